@@ -1,0 +1,13 @@
+// Shared constants of the uplink access detector
+package uad_pkg;
+
+  localparam int ANT = 8;
+  localparam int CAR = 3;
+  localparam int CODES = 8;
+  localparam int CHIPS = 128;
+  localparam logic [31:0] IDLE_WORD = 32'h1ACF_FC1D;
+  localparam int SAMPLES_PER_SUBFRAME = 25600;
+  localparam int CYCLES_PER_SAMPLE = 10;
+  localparam int CYCLES_PER_SUBFRAME = 256000;
+
+endpackage
