@@ -1,0 +1,34 @@
+# CI chain, run by .ci/run
+
+# Every step runs even after a failure, so that one log shows the whole state. A step whose
+# target is not defined yet fails like any other.
+CI_STEPS := lint cmodel-test montecarlo-smoke link-test chan-test corr-test resolve-test \
+	top-test tb-short synth pack utilization mutant-check
+
+.PHONY: test
+test:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/passed $(BUILD)/ci/failed
+	@touch $(BUILD)/ci/passed $(BUILD)/ci/failed
+	@for step in $(CI_STEPS); do \
+		echo "ci: ---- $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "$$step $$(( $$(date +%s) - start ))s" >> $(BUILD)/ci/passed; \
+		else \
+			echo "$$step $$(( $$(date +%s) - start ))s" >> $(BUILD)/ci/failed; \
+		fi; \
+	done; \
+	echo "ci: passed"; sed 's/^/ci:   /' $(BUILD)/ci/passed; \
+	echo "ci: failed"; sed 's/^/ci:   /' $(BUILD)/ci/failed; \
+	passed=$$(wc -l < $(BUILD)/ci/passed); failed=$$(wc -l < $(BUILD)/ci/failed); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Utilization print from the synthesis run
+UTILIZATION_REPORT ?= $(BUILD)/top/utilization.txt
+
+.PHONY: utilization
+utilization:
+	@test -s $(UTILIZATION_REPORT) || { echo "utilization: $(UTILIZATION_REPORT) missing or empty" >&2; exit 1; }
+	@cat $(UTILIZATION_REPORT)
