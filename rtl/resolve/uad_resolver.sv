@@ -1,0 +1,767 @@
+// Profile store and collision resolver
+//
+// Metrics from the combiner are written into a block RAM profile store, one word per (carrier, code,
+// position). Once a code's group is complete we resolve it with a few sequential passes over its
+// profile: mean and censored level, floor update, sliding-window search, collision check, and the
+// leading-edge timing. After the carrier's last enabled code the leakage guard is applied and the
+// eight report entries are written. Queued groups simply wait in the store until their turn.
+module uad_resolver #(
+  parameter int W = 128
+) (
+  input  logic                clk_core,
+  input  logic                rst_core_n,
+
+  input  logic                start,
+  input  logic [31:0]         seq,
+
+  input  logic                met_valid,
+  input  logic [1:0]          met_carrier,
+  input  logic [2:0]          met_code,
+  input  logic [9:0]          met_pos,
+  input  logic [35:0]         met_value,
+  input  logic                met_last,
+
+  input  logic [2:0]          carrier_enable,
+  input  logic [2:0][7:0]     code_enable,
+  input  logic [9:0]          npos,
+  input  logic [15:0]         threshold,
+  input  logic [4:0]          energy_window,
+  input  logic [8:0]          multipath_window,
+  input  logic [8:0]          collision_ratio,
+  input  logic [8:0]          timing_fraction,
+  input  logic [8:0]          leakage_ratio,
+  input  logic [2:0]          floor_shift,
+  input  logic [15:0]         censor,
+  input  logic [2:0][7:0]     restart,
+
+  output logic                rep_we,
+  output logic [1:0]          rep_carrier,
+  output logic [2:0]          rep_code,
+  output logic [3:0][31:0]    rep_word,
+  output logic                done,
+
+  output logic                lvl_valid,
+  output logic [1:0]          lvl_carrier,
+  output logic [2:0]          lvl_code,
+  output logic [35:0]         lvl_mean,
+  output logic [35:0]         lvl_level,
+  output logic [43:0]         lvl_floor,
+  output logic [35:0]         lvl_effective,
+  output logic                lvl_restart
+);
+
+  localparam int P_MAX  = 2 * W;
+  localparam int SLOTS  = 24;
+  localparam int DEPTH  = SLOTS * P_MAX;
+  localparam int ADDR_W = $clog2(DEPTH);
+  localparam int SUM_W  = 36 + $clog2(P_MAX);
+  localparam int PROD_W = 56;
+
+  // Start address of a (carrier, code) profile. Written as shifts and adds so that synthesis builds
+  // no multiplier for the constant P_MAX.
+  function automatic logic [ADDR_W-1:0] slot_base(input logic [4:0] slot);
+    logic [ADDR_W-1:0] base;
+    base = '0;
+    for (int i = 0; i < 10; i++) begin
+      if (((P_MAX >> i) & 1) != 0) base = base + (ADDR_W'(slot) << i);
+    end
+    return base;
+  endfunction
+
+  // Settings, latched at start
+  logic [2:0]      carriers_on;
+  logic [2:0][7:0] codes_on;
+  logic [9:0]      positions;
+  logic [15:0]     threshold_set;
+  logic [4:0]      window_length;
+  logic [8:0]      multipath_set;
+  logic [8:0]      collision_set;
+  logic [8:0]      fraction_set;
+  logic [8:0]      leakage_set;
+  logic [2:0]      shift_set;
+  logic [15:0]     censor_set;
+  logic [23:0]     restart_pending;
+
+  // Profile store write side
+  logic              store_we;
+  logic [ADDR_W-1:0] store_waddr;
+  logic [35:0]       store_wdata;
+  logic              store_group_end;
+  logic [1:0]        store_carrier;
+  logic [2:0]        store_code;
+  logic [2:0][7:0]   code_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      store_we        <= 1'b0;
+      store_waddr     <= '0;
+      store_wdata     <= '0;
+      store_group_end <= 1'b0;
+      store_carrier   <= '0;
+      store_code      <= '0;
+    end else begin
+      store_we        <= met_valid;
+      store_waddr     <= slot_base({met_carrier, met_code}) + ADDR_W'(met_pos);
+      store_wdata     <= met_value;
+      store_group_end <= met_valid && met_last;
+      store_carrier   <= met_carrier;
+      store_code      <= met_code;
+    end
+  end
+
+  logic              read_active;
+  logic [9:0]        read_pos;
+  logic [9:0]        read_end;
+  logic [ADDR_W-1:0] read_base;
+  logic [35:0]       store_rdata;
+
+  tech_ram_sdp #(.DEPTH(DEPTH), .WIDTH(36)) u_store (
+    .clk_w (clk_core),
+    .we    (store_we),
+    .waddr (store_waddr),
+    .wdata (store_wdata),
+    .clk_r (clk_core),
+    .en_r  (read_active),
+    .raddr (read_base + ADDR_W'(read_pos)),
+    .rdata (store_rdata)
+  );
+
+  // Profile read stream
+  logic        fetch_valid, fetch_last;
+  logic [9:0]  fetch_pos;
+  logic        m_valid, m_last;
+  logic [9:0]  m_pos;
+  logic [35:0] m_value;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_valid <= 1'b0;
+      fetch_last  <= 1'b0;
+      fetch_pos   <= '0;
+      m_valid     <= 1'b0;
+      m_last      <= 1'b0;
+      m_pos       <= '0;
+      m_value     <= '0;
+    end else begin
+      fetch_valid <= read_active;
+      fetch_last  <= read_active && read_pos == read_end;
+      fetch_pos   <= read_pos;
+      m_valid     <= fetch_valid;
+      m_last      <= fetch_last;
+      m_pos       <= fetch_pos;
+      m_value     <= store_rdata;
+    end
+  end
+
+  // Shared divider and multiplier
+  logic               div_start, div_busy, div_done;
+  logic [SUM_W-1:0]   div_numerator, div_quotient;
+  logic [9:0]         div_denominator;
+  logic               mul_start, mul_busy, mul_done;
+  logic [39:0]        mul_a;
+  logic [15:0]        mul_b;
+  logic [PROD_W-1:0]  mul_product;
+
+  tech_divider #(.NUM_W(SUM_W), .DEN_W(10)) u_divider (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .start       (div_start),
+    .numerator   (div_numerator),
+    .denominator (div_denominator),
+    .busy        (div_busy),
+    .done        (div_done),
+    .quotient    (div_quotient)
+  );
+
+  uad_serial_mult #(.A_W(40), .B_W(16)) u_multiplier (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .start   (mul_start),
+    .a       (mul_a),
+    .b       (mul_b),
+    .busy    (mul_busy),
+    .done    (mul_done),
+    .product (mul_product)
+  );
+
+  // The subframe number is not part of an entry, and the quotients never exceed 36 bits
+  logic unused;
+  assign unused = ^{seq, div_busy, mul_busy, div_quotient[SUM_W-1:36]};
+
+  // Sequencer states
+  typedef enum logic [5:0] {
+    S_IDLE, S_CARRIER, S_CODE, S_WAIT,
+    S_SUM, S_MEAN_GO, S_MEAN, S_CENSOR_GO, S_CENSOR_MUL, S_CENSOR, S_LEVEL_GO, S_LEVEL,
+    S_FLOOR_READ, S_FLOOR_DIFF, S_FLOOR_NEW, S_FLOOR_WRITE,
+    S_THRESHOLD_GO, S_THRESHOLD_MUL, S_WINDOW, S_DETECT,
+    S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END,
+    S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
+    S_EDGE_END, S_INTERP_SCALE, S_INTERP_COMPARE, S_INTERP_TIMING,
+    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_REPORT, S_DONE
+  } state_t;
+
+  state_t state;
+
+  typedef struct packed {
+    logic [1:0]  status;
+    logic [10:0] timing;
+    logic [39:0] energy;
+    logic [35:0] peak;
+    logic [35:0] effective;
+  } result_t;
+
+  logic [1:0]  carrier;
+  logic [3:0]  code;
+  logic [4:0]  slot;
+  logic [2:0]  report_code;
+
+  assign slot = {carrier, code[2:0]};
+
+  // Per-code values
+  logic [SUM_W-1:0]  sum_all, sum_kept;
+  logic [9:0]        kept_count;
+  logic [35:0]       mean, level, effective;
+  logic [PROD_W-1:0] censor_limit, threshold_level, collision_level, fraction_level, leakage_level;
+  logic [43:0]       floor_old, floor_new;
+  logic signed [44:0] floor_step;
+  logic              restart_now;
+  logic [40:0]       window_sum;
+  logic [39:0]       energy_max;
+  logic [9:0]        peak_pos;
+  logic              collided;
+  logic [35:0]       peak;
+  logic              found;
+  logic [9:0]        edge_pos;
+  logic [35:0]       edge_value, edge_before, previous;
+  logic              interpolate;
+  logic [47:0]       excess, excess8, step1, step3, step5, step7;
+  logic [2:0]        fraction_count;
+  logic [10:0]       timing;
+  logic [1:0]        status;
+  logic [39:0]       accepted_max;
+  result_t           results [8];
+
+  // Floor state per (carrier, code)
+  logic [43:0] floor_rdata;
+
+  tech_lutram #(.DEPTH(32), .WIDTH(44)) u_floor (
+    .clk   (clk_core),
+    .we    (state == S_FLOOR_WRITE),
+    .waddr (slot),
+    .wdata (floor_new),
+    .raddr (slot),
+    .rdata (floor_rdata)
+  );
+
+  // Sliding window sum. The delay line returns m(p - EW) before the write at p lands, which also
+  // covers EW = 16 where both addresses are the same.
+  logic              window_pass;
+  logic [35:0]       delayed_value;
+  logic              sum_valid, sum_last, sum_full;
+  logic [9:0]        sum_pos;
+  logic signed [37:0] sum_step;
+  logic              window_valid, window_last;
+  logic [9:0]        window_pos;
+
+  assign window_pass = state == S_WINDOW || state == S_COLLIDE;
+
+  tech_lutram #(.DEPTH(16), .WIDTH(36)) u_delay (
+    .clk   (clk_core),
+    .we    (m_valid && window_pass),
+    .waddr (m_pos[3:0]),
+    .wdata (m_value),
+    .raddr (m_pos[3:0] - window_length[3:0]),
+    .rdata (delayed_value)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sum_valid    <= 1'b0;
+      sum_last     <= 1'b0;
+      sum_full     <= 1'b0;
+      sum_pos      <= '0;
+      sum_step     <= '0;
+      window_valid <= 1'b0;
+      window_last  <= 1'b0;
+      window_pos   <= '0;
+    end else begin
+      sum_valid <= m_valid && window_pass;
+      sum_last  <= m_valid && window_pass && m_last;
+      sum_full  <= m_pos >= 10'(window_length) - 1'b1;
+      sum_pos   <= m_pos;
+      sum_step  <= $signed({2'b00, m_value})
+                 - $signed({2'b00, (m_pos >= 10'(window_length)) ? delayed_value : 36'd0});
+
+      window_valid <= sum_valid && sum_full;
+      window_last  <= sum_last;
+      window_pos   <= sum_pos - (10'(window_length) - 1'b1);
+    end
+  end
+
+  // Collision compares
+  logic       check_valid, check_last, check_above, check_ratio, check_far;
+  logic [9:0] distance;
+
+  assign distance = (window_pos >= peak_pos) ? window_pos - peak_pos : peak_pos - window_pos;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      check_valid <= 1'b0;
+      check_last  <= 1'b0;
+      check_above <= 1'b0;
+      check_ratio <= 1'b0;
+      check_far   <= 1'b0;
+    end else begin
+      check_valid <= window_valid && state == S_COLLIDE;
+      check_last  <= window_last && state == S_COLLIDE;
+      check_above <= PROD_W'({window_sum, 8'd0}) > threshold_level;
+      check_ratio <= PROD_W'({window_sum, 8'd0}) >= collision_level;
+      check_far   <= distance >= 10'(multipath_set);
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state           <= S_IDLE;
+      carriers_on     <= '0;
+      codes_on        <= '0;
+      positions       <= 10'd2;
+      threshold_set   <= '0;
+      window_length   <= 5'd1;
+      multipath_set   <= '0;
+      collision_set   <= '0;
+      fraction_set    <= '0;
+      leakage_set     <= '0;
+      shift_set       <= '0;
+      censor_set      <= 16'd256;
+      restart_pending <= '1;
+      code_ready      <= '0;
+      carrier         <= '0;
+      code            <= '0;
+      report_code     <= '0;
+      read_active     <= 1'b0;
+      read_pos        <= '0;
+      read_end        <= '0;
+      read_base       <= '0;
+      div_start       <= 1'b0;
+      div_numerator   <= '0;
+      div_denominator <= '0;
+      mul_start       <= 1'b0;
+      mul_a           <= '0;
+      mul_b           <= '0;
+      sum_all         <= '0;
+      sum_kept        <= '0;
+      kept_count      <= '0;
+      mean            <= '0;
+      level           <= '0;
+      effective       <= '0;
+      censor_limit    <= '0;
+      threshold_level <= '0;
+      collision_level <= '0;
+      fraction_level  <= '0;
+      leakage_level   <= '0;
+      floor_old       <= '0;
+      floor_new       <= '0;
+      floor_step      <= '0;
+      restart_now     <= 1'b0;
+      window_sum      <= '0;
+      energy_max      <= '0;
+      peak_pos        <= '0;
+      collided        <= 1'b0;
+      peak            <= '0;
+      found           <= 1'b0;
+      edge_pos        <= '0;
+      edge_value      <= '0;
+      edge_before     <= '0;
+      previous        <= '0;
+      interpolate     <= 1'b0;
+      excess          <= '0;
+      excess8         <= '0;
+      step1           <= '0;
+      step3           <= '0;
+      step5           <= '0;
+      step7           <= '0;
+      fraction_count  <= '0;
+      timing          <= '0;
+      status          <= '0;
+      accepted_max    <= '0;
+      rep_we          <= 1'b0;
+      rep_carrier     <= '0;
+      rep_code        <= '0;
+      rep_word        <= '0;
+      done            <= 1'b0;
+      lvl_valid       <= 1'b0;
+      lvl_carrier     <= '0;
+      lvl_code        <= '0;
+      lvl_mean        <= '0;
+      lvl_level       <= '0;
+      lvl_floor       <= '0;
+      lvl_effective   <= '0;
+      lvl_restart     <= 1'b0;
+    end else begin
+      div_start <= 1'b0;
+      mul_start <= 1'b0;
+      rep_we    <= 1'b0;
+      done      <= 1'b0;
+      lvl_valid <= 1'b0;
+
+      // Profile reads
+      if (read_active) begin
+        if (read_pos == read_end) read_active <= 1'b0;
+        else read_pos <= read_pos + 1'b1;
+      end
+
+      // Completed groups. A group end makes every code up to it ready, since the codes of skipped
+      // groups before it are disabled anyway.
+      if (store_group_end) begin
+        for (int k = 0; k < 8; k++) begin
+          if (k <= int'(store_code)) code_ready[store_carrier][k] <= 1'b1;
+        end
+      end
+
+      // Pass accumulators
+      if (state == S_SUM && m_valid) sum_all <= sum_all + SUM_W'(m_value);
+      if (state == S_PEAK && m_valid && m_value > peak) peak <= m_value;
+      if (window_pass && sum_valid) window_sum <= window_sum + 41'($signed(sum_step));
+      if (state == S_WINDOW && window_valid && 40'(window_sum) > energy_max) begin
+        energy_max <= 40'(window_sum);
+        peak_pos   <= window_pos;
+      end
+      if (state == S_COLLIDE && check_valid && check_above && check_ratio && check_far) collided <= 1'b1;
+      if (state == S_EDGE && m_valid) begin
+        previous <= m_value;
+        if (!found && m_pos >= peak_pos && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
+          found       <= 1'b1;
+          edge_pos    <= m_pos;
+          edge_value  <= m_value;
+          edge_before <= previous;
+        end
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (start) begin
+            carriers_on     <= carrier_enable;
+            codes_on        <= code_enable;
+            positions       <= (npos < 10'd2) ? 10'd2 : (npos > 10'(P_MAX)) ? 10'(P_MAX) : npos;
+            threshold_set   <= threshold;
+            window_length   <= (energy_window == 0) ? 5'd1 : (energy_window > 5'd16) ? 5'd16 : energy_window;
+            multipath_set   <= multipath_window;
+            collision_set   <= collision_ratio;
+            fraction_set    <= timing_fraction;
+            leakage_set     <= leakage_ratio;
+            shift_set       <= floor_shift;
+            censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
+            restart_pending <= restart_pending | restart;
+            code_ready      <= '0;
+            carrier         <= '0;
+            state           <= S_CARRIER;
+          end
+        end
+
+        // Carrier and code loop
+        S_CARRIER: begin
+          if (carrier == 2'd3) begin
+            state <= S_DONE;
+          end else if (!carriers_on[carrier]) begin
+            carrier <= carrier + 1'b1;
+          end else begin
+            code         <= '0;
+            accepted_max <= '0;
+            state        <= S_CODE;
+          end
+        end
+
+        S_CODE: begin
+          if (code == 4'd8) state <= S_GUARD_GO;
+          else if (!codes_on[carrier][code[2:0]]) code <= code + 1'b1;
+          else state <= S_WAIT;
+        end
+
+        S_WAIT: begin
+          if (code_ready[carrier][code[2:0]]) begin
+            read_base   <= slot_base(slot);
+            read_active <= 1'b1;
+            read_pos    <= '0;
+            read_end    <= positions - 1'b1;
+            sum_all     <= '0;
+            state       <= S_SUM;
+          end
+        end
+
+        // Mean and censored level
+        S_SUM: if (m_valid && m_last) state <= S_MEAN_GO;
+
+        S_MEAN_GO: begin
+          div_start       <= 1'b1;
+          div_numerator   <= sum_all;
+          div_denominator <= positions;
+          state           <= S_MEAN;
+        end
+
+        S_MEAN: begin
+          if (div_done) begin
+            mean  <= 36'(div_quotient);
+            state <= S_CENSOR_GO;
+          end
+        end
+
+        S_CENSOR_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= 40'(mean);
+          mul_b     <= censor_set;
+          state     <= S_CENSOR_MUL;
+        end
+
+        S_CENSOR_MUL: begin
+          if (mul_done) begin
+            censor_limit <= mul_product;
+            read_active  <= 1'b1;
+            read_pos     <= '0;
+            read_end     <= positions - 1'b1;
+            sum_kept     <= '0;
+            kept_count   <= '0;
+            state        <= S_CENSOR;
+          end
+        end
+
+        S_CENSOR: begin
+          if (m_valid && PROD_W'({m_value, 8'd0}) <= censor_limit) begin
+            sum_kept   <= sum_kept + SUM_W'(m_value);
+            kept_count <= kept_count + 1'b1;
+          end
+          if (m_valid && m_last) state <= S_LEVEL_GO;
+        end
+
+        S_LEVEL_GO: begin
+          div_start       <= 1'b1;
+          div_numerator   <= sum_kept;
+          div_denominator <= kept_count;
+          state           <= S_LEVEL;
+        end
+
+        S_LEVEL: begin
+          if (div_done) begin
+            level <= 36'(div_quotient);
+            state <= S_FLOOR_READ;
+          end
+        end
+
+        // Floor update
+        S_FLOOR_READ: begin
+          floor_old   <= floor_rdata;
+          restart_now <= restart_pending[slot];
+          state       <= S_FLOOR_DIFF;
+        end
+
+        S_FLOOR_DIFF: begin
+          floor_step <= $signed({1'b0, level, 8'd0}) - $signed({1'b0, floor_old});
+          state      <= S_FLOOR_NEW;
+        end
+
+        S_FLOOR_NEW: begin
+          if (restart_now) floor_new <= {level, 8'd0};
+          else floor_new <= floor_old + 44'(floor_step >>> shift_set);
+          state <= S_FLOOR_WRITE;
+        end
+
+        S_FLOOR_WRITE: begin
+          effective             <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
+          restart_pending[slot] <= 1'b0;
+          lvl_valid             <= 1'b1;
+          lvl_carrier           <= carrier;
+          lvl_code              <= code[2:0];
+          lvl_mean              <= mean;
+          lvl_level             <= level;
+          lvl_floor             <= floor_new;
+          lvl_effective         <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
+          lvl_restart           <= restart_now;
+          state                 <= S_THRESHOLD_GO;
+        end
+
+        // Window search
+        S_THRESHOLD_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= 40'(effective);
+          mul_b     <= threshold_set;
+          state     <= S_THRESHOLD_MUL;
+        end
+
+        S_THRESHOLD_MUL: begin
+          if (mul_done) begin
+            threshold_level <= mul_product;
+            read_active     <= 1'b1;
+            read_pos        <= '0;
+            read_end        <= positions - 1'b1;
+            window_sum      <= '0;
+            energy_max      <= '0;
+            peak_pos        <= '0;
+            state           <= S_WINDOW;
+          end
+        end
+
+        S_WINDOW: if (window_last) state <= S_DETECT;
+
+        S_DETECT: begin
+          if (PROD_W'({energy_max, 8'd0}) > threshold_level) begin
+            state <= S_RATIO_GO;
+          end else begin
+            status <= 2'd0;
+            timing <= '0;
+            peak   <= '0;
+            state  <= S_STORE;
+          end
+        end
+
+        // Collision check
+        S_RATIO_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= energy_max;
+          mul_b     <= 16'(collision_set);
+          state     <= S_RATIO_MUL;
+        end
+
+        S_RATIO_MUL: begin
+          if (mul_done) begin
+            collision_level <= mul_product;
+            read_active     <= 1'b1;
+            read_pos        <= '0;
+            read_end        <= positions - 1'b1;
+            window_sum      <= '0;
+            collided        <= 1'b0;
+            state           <= S_COLLIDE;
+          end
+        end
+
+        S_COLLIDE: if (check_last) state <= S_COLLIDE_END;
+
+        S_COLLIDE_END: begin
+          if (collided) begin
+            status <= 2'd2;
+            timing <= '0;
+            peak   <= '0;
+            state  <= S_STORE;
+          end else begin
+            state <= S_PEAK_GO;
+          end
+        end
+
+        // Leading-edge timing
+        S_PEAK_GO: begin
+          read_active <= 1'b1;
+          read_pos    <= peak_pos;
+          read_end    <= peak_pos + 10'(window_length) - 1'b1;
+          peak        <= '0;
+          state       <= S_PEAK;
+        end
+
+        S_PEAK: if (m_valid && m_last) state <= S_FRACTION_GO;
+
+        S_FRACTION_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= 40'(peak);
+          mul_b     <= 16'(fraction_set);
+          state     <= S_FRACTION_MUL;
+        end
+
+        S_FRACTION_MUL: begin
+          if (mul_done) begin
+            fraction_level <= mul_product;
+            read_active    <= 1'b1;
+            read_pos       <= (peak_pos == 0) ? 10'd0 : peak_pos - 1'b1;
+            read_end       <= peak_pos + 10'(window_length) - 1'b1;
+            found          <= 1'b0;
+            edge_pos       <= peak_pos;
+            state          <= S_EDGE;
+          end
+        end
+
+        S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
+
+        S_EDGE_END: begin
+          interpolate <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+          excess      <= 48'(fraction_level) - 48'({edge_before, 8'd0});
+          step1       <= 48'({edge_value - edge_before, 8'd0});
+          state       <= S_INTERP_SCALE;
+        end
+
+        S_INTERP_SCALE: begin
+          excess8 <= excess << 3;
+          step3   <= step1 + (step1 << 1);
+          step5   <= step1 + (step1 << 2);
+          step7   <= (step1 << 3) - step1;
+          state   <= S_INTERP_COMPARE;
+        end
+
+        S_INTERP_COMPARE: begin
+          fraction_count <= 3'(excess8 >= step1) + 3'(excess8 >= step3)
+                          + 3'(excess8 >= step5) + 3'(excess8 >= step7);
+          state          <= S_INTERP_TIMING;
+        end
+
+        S_INTERP_TIMING: begin
+          if (interpolate) timing <= 11'({edge_pos - 1'b1, 2'b00}) + 11'(fraction_count);
+          else timing <= 11'({edge_pos, 2'b00});
+          status <= 2'd1;
+          state  <= S_STORE;
+        end
+
+        S_STORE: begin
+          results[code[2:0]] <= '{status: status, timing: timing, energy: energy_max,
+                                  peak: peak, effective: effective};
+          if (status == 2'd1 && energy_max > accepted_max) accepted_max <= energy_max;
+          code  <= code + 1'b1;
+          state <= S_CODE;
+        end
+
+        // Leakage guard and reports
+        S_GUARD_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= accepted_max;
+          mul_b     <= 16'(leakage_set);
+          state     <= S_GUARD_MUL;
+        end
+
+        S_GUARD_MUL: begin
+          if (mul_done) begin
+            leakage_level <= mul_product;
+            report_code   <= '0;
+            state         <= S_REPORT;
+          end
+        end
+
+        S_REPORT: begin
+          rep_we      <= 1'b1;
+          rep_carrier <= carrier;
+          rep_code    <= report_code;
+          if (codes_on[carrier][report_code]) begin
+            rep_word[0] <= {results[report_code].status, 19'd0, results[report_code].timing};
+            if (results[report_code].status == 2'd1
+                && PROD_W'({results[report_code].energy, 8'd0}) < leakage_level) begin
+              rep_word[0][31:30] <= 2'd3;
+            end
+            rep_word[1] <= results[report_code].energy[39:8];
+            rep_word[2] <= results[report_code].peak[35:4];
+            rep_word[3] <= results[report_code].effective[35:4];
+          end else begin
+            rep_word <= '0;
+          end
+          report_code <= report_code + 1'b1;
+          if (report_code == 3'd7) begin
+            carrier <= carrier + 1'b1;
+            state   <= S_CARRIER;
+          end
+        end
+
+        S_DONE: begin
+          done  <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+endmodule
