@@ -109,6 +109,15 @@ class Detector {
   // Runs every subframe whose collection time has passed by slot.
   void advance(uint64_t slot);
 
+  // Words are queued and run in slot order at the next call that gives a time (advance, a host
+  // access, link_down, force_overflow, clock_state, soft_reset). Words of slot s run before an
+  // access at slot s, and a processing start at slot s runs before both.
+
+  // Forwarded clock of group 0 (antennas 0-3) or 1 (4-7) lost or back. A loss drops the group's lock.
+  void clock_state(int group, bool present, uint64_t slot);
+  // Report interrupt, raised with each report and cleared by a REPORT_ACK write
+  bool interrupt() const;
+
   // Results, appended in the order produced. The caller may clear them.
   std::vector<WindowTap> windows;
   std::vector<LaneTap> lanes;

@@ -1,0 +1,335 @@
+// Step functions of the bit-exact model
+#include "uad_dsp.h"
+
+#include <algorithm>
+
+#include "uad_model.h"
+
+namespace uad {
+
+uint32_t crc6(uint32_t bits31_6) { return dsp::crc6_field(bits31_6); }
+
+uint32_t make_sample_word(int i, int q, bool subframe_start) {
+  uint32_t word = (1u << 31) | (subframe_start ? 1u << 30 : 0u) |
+                  ((static_cast<uint32_t>(i) & 0xFFFu) << 18) |
+                  ((static_cast<uint32_t>(q) & 0xFFFu) << 6);
+  return word | dsp::crc6_field(word >> 6);
+}
+
+bool word_is_sample(uint32_t word) {
+  dsp::LinkSample sample;
+  return dsp::decode_word(word, &sample) == dsp::WordKind::kSample;
+}
+
+namespace dsp {
+
+// Link word
+
+uint32_t crc6_field(uint32_t bits31_6) {
+  uint32_t crc = 0;
+  for (int bit = 25; bit >= 0; --bit) {
+    uint32_t feedback = ((crc >> 5) ^ (bits31_6 >> bit)) & 1u;
+    crc = (crc << 1) & 0x3Fu;
+    if (feedback) crc ^= 0x03u;
+  }
+  return crc;
+}
+
+static int sign_extend12(uint32_t field) {
+  return static_cast<int>(field ^ 0x800u) - 0x800;
+}
+
+WordKind decode_word(uint32_t word, LinkSample* sample) {
+  if (word == kIdleWord) return WordKind::kIdle;
+  if (!(word >> 31)) return WordKind::kError;
+  if (crc6_field(word >> 6) != (word & 0x3Fu)) return WordKind::kError;
+  sample->subframe_start = (word >> 30) & 1u;
+  sample->i = sign_extend12((word >> 18) & 0xFFFu);
+  sample->q = sign_extend12((word >> 6) & 0xFFFu);
+  return WordKind::kSample;
+}
+
+// Receiver lock
+
+LockEvent lock_step(LockState& state, WordKind kind) {
+  if (!state.locked) {
+    if (kind == WordKind::kError) {
+      state.idles = 0;
+    } else if (kind == WordKind::kIdle && ++state.idles == kLockIdles) {
+      state.locked = true;
+      state.block_words = 0;
+      state.block_errors = 0;
+      return LockEvent::kLocked;
+    }
+    return LockEvent::kNone;
+  }
+
+  if (kind == WordKind::kError) ++state.block_errors;
+  ++state.block_words;
+  if (state.block_errors == kLossErrors) {
+    state = LockState();
+    return LockEvent::kLost;
+  }
+  if (state.block_words == kLossBlock) {
+    state.block_words = 0;
+    state.block_errors = 0;
+  }
+  return LockEvent::kNone;
+}
+
+// Framer
+
+FramerResult framer_sample(FramerState& state, bool subframe_start) {
+  FramerResult result;
+  uint32_t next = state.started ? ((state.count + 1) & 0x7FFFu) : 0;
+
+  if (subframe_start) {
+    if (state.framing == Framing::kUnframed) {
+      state.framing = Framing::kPending;
+    } else if (state.started && next == kSamplesPerSubframe) {
+      state.framing = Framing::kFramed;
+    } else {
+      state.framing = Framing::kUnframed;
+      result.fault = true;
+    }
+    next = 0;
+  } else if (state.framing != Framing::kUnframed && next == kSamplesPerSubframe) {
+    state.framing = Framing::kUnframed;
+    result.fault = true;
+  }
+
+  state.count = next;
+  state.started = true;
+  result.n = next;
+  return result;
+}
+
+bool framer_drop(FramerState& state) {
+  bool fault = state.framing != Framing::kUnframed;
+  state.framing = Framing::kUnframed;
+  return fault;
+}
+
+void framer_relock(FramerState& state) {
+  state.started = false;
+  state.count = 0;
+}
+
+// Mixer tables, round(16384 cos) and round(16384 sin) of 2 pi k / 16
+
+const std::array<int32_t, 16> kMixCos = {16384,  15137,  11585,  6270,  0,     -6270,
+                                         -11585, -15137, -16384, -15137, -11585, -6270,
+                                         0,      6270,   11585,  15137};
+const std::array<int32_t, 16> kMixSin = {0,     6270,   11585,  15137,  16384,  15137,
+                                         11585, 6270,   0,      -6270,  -11585, -15137,
+                                         -16384, -15137, -11585, -6270};
+
+// Filter
+
+void filter_output(const DelayLine& line, int64_t* z_i, int64_t* z_q) {
+  int64_t sum_i = 0;
+  int64_t sum_q = 0;
+  for (int tap = 0; tap < kChanTaps / 2; ++tap) {
+    int64_t h = kChanCoeff[tap];
+    sum_i += h * (line.i_at(tap) + line.i_at(kChanTaps - 1 - tap));
+    sum_q += h * (line.q_at(tap) + line.q_at(kChanTaps - 1 - tap));
+  }
+  *z_i = sum_i;
+  *z_q = sum_q;
+}
+
+// Correlation
+
+std::array<uint8_t, 128> chips_from_words(const uint32_t* words) {
+  std::array<uint8_t, 128> chips{};
+  for (int chip = 0; chip < 128; ++chip)
+    chips[chip] = (words[chip / 16] >> (2 * (chip % 16))) & 3u;
+  return chips;
+}
+
+ConjCode conj_code(const std::array<uint8_t, 128>& chips) {
+  static const int8_t kRe[4] = {1, 0, -1, 0};
+  static const int8_t kIm[4] = {0, -1, 0, 1};
+  ConjCode code;
+  for (int chip = 0; chip < 128; ++chip) {
+    code.re[chip] = kRe[chips[chip] & 3];
+    code.im[chip] = kIm[chips[chip] & 3];
+  }
+  return code;
+}
+
+void correlate(const int16_t* x_i, const int16_t* x_q, const ConjCode& code, int position,
+               int32_t* y_i, int32_t* y_q) {
+  const int16_t* in_i = x_i + position;
+  const int16_t* in_q = x_q + position;
+  int32_t sum_i = 0;
+  int32_t sum_q = 0;
+  for (int chip = 0; chip < 128; ++chip) {
+    int32_t re = code.re[chip];
+    int32_t im = code.im[chip];
+    int32_t xi = in_i[2 * chip];
+    int32_t xq = in_q[2 * chip];
+    sum_i += re * xi - im * xq;
+    sum_q += re * xq + im * xi;
+  }
+  *y_i = static_cast<int16_t>(sum_i);
+  *y_q = static_cast<int16_t>(sum_q);
+}
+
+// Combiner
+
+void beam_sum(const int32_t* y_i, const int32_t* y_q, const Weight* weights, uint32_t mask,
+              int64_t* beam_i, int64_t* beam_q) {
+  int64_t sum_i = 0;
+  int64_t sum_q = 0;
+  for (int antenna = 0; antenna < kAntennas; ++antenna) {
+    if (!((mask >> antenna) & 1u)) continue;
+    int64_t w_i = weights[antenna].i;
+    int64_t w_q = weights[antenna].q;
+    sum_i += w_i * y_i[antenna] + w_q * y_q[antenna];
+    sum_q += w_i * y_q[antenna] - w_q * y_i[antenna];
+  }
+  *beam_i = round_beam(sum_i);
+  *beam_q = round_beam(sum_q);
+}
+
+uint64_t combine_metric(const int32_t* y_i, const int32_t* y_q, const Weight* weights, int beams,
+                        uint32_t mask) {
+  uint64_t metric = 0;
+  for (int beam = 0; beam < beams; ++beam) {
+    int64_t r_i, r_q;
+    beam_sum(y_i, y_q, weights + beam * kAntennas, mask, &r_i, &r_q);
+    metric += static_cast<uint64_t>(r_i * r_i) + static_cast<uint64_t>(r_q * r_q);
+  }
+  return metric;
+}
+
+// Resolver
+
+Level censored_level(const uint64_t* metric, int positions, uint32_t censor) {
+  Level result;
+  uint64_t total = 0;
+  for (int p = 0; p < positions; ++p) total += metric[p];
+  result.mean = total / static_cast<uint64_t>(positions);
+
+  uint64_t limit = static_cast<uint64_t>(std::max<uint32_t>(censor & 0xFFFFu, 256)) * result.mean;
+  uint64_t kept_sum = 0;
+  for (int p = 0; p < positions; ++p) {
+    if (256 * metric[p] <= limit) {
+      kept_sum += metric[p];
+      ++result.kept;
+    }
+  }
+  result.level = kept_sum / static_cast<uint64_t>(result.kept);
+  return result;
+}
+
+uint64_t update_floor(uint64_t floor, uint64_t level, bool restart, uint32_t floor_shift) {
+  int64_t target = static_cast<int64_t>(level << 8);
+  if (restart) return static_cast<uint64_t>(target);
+  int64_t current = static_cast<int64_t>(floor);
+  return static_cast<uint64_t>(current + ((target - current) >> (floor_shift & 7u)));
+}
+
+int clamp_energy_window(uint32_t value, int positions) {
+  int window = static_cast<int>(value & 0x1Fu);
+  window = std::min(std::max(window, 1), 16);
+  return std::min(window, positions);
+}
+
+std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int window) {
+  std::vector<uint64_t> sums(positions - window + 1);
+  uint64_t running = 0;
+  for (int p = 0; p < window; ++p) running += metric[p];
+  sums[0] = running;
+  for (int p = 1; p + window <= positions; ++p) {
+    running += metric[p + window - 1] - metric[p - 1];
+    sums[p] = running;
+  }
+  return sums;
+}
+
+int timing_eighths(const uint64_t* metric, int position, int window, uint64_t peak,
+                   uint32_t timing_fraction) {
+  // A fraction above 1.0 is held at 1.0 so that the search always finds the peak.
+  uint64_t threshold = std::min<uint32_t>(timing_fraction & 0x1FFu, 256) * peak;
+  int q = position;
+  for (int p = position; p < position + window; ++p) {
+    if (256 * metric[p] >= threshold) {
+      q = p;
+      break;
+    }
+  }
+
+  if (q > 0 && 256 * metric[q - 1] < threshold) {
+    uint64_t excess = threshold - 256 * metric[q - 1];
+    uint64_t step = 256 * (metric[q] - metric[q - 1]);
+    int r = 0;
+    for (uint64_t k = 1; k <= 7; k += 2)
+      if (8 * excess >= k * step) ++r;
+    return 4 * (q - 1) + r;
+  }
+  return 4 * q;
+}
+
+CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
+                           uint64_t floor, bool restart) {
+  CodeResult result;
+  result.restart = restart;
+  result.level = censored_level(metric, positions, settings.censor);
+  result.floor = update_floor(floor, result.level.level, restart, settings.floor_shift);
+  result.effective = std::max(result.floor >> 8, result.level.level);
+
+  int window = clamp_energy_window(settings.energy_window, positions);
+  std::vector<uint64_t> sums = energy_sums(metric, positions, window);
+  uint32_t threshold = settings.threshold & 0xFFFFu;
+
+  int best = 0;
+  for (int p = 1; p < static_cast<int>(sums.size()); ++p)
+    if (sums[p] > sums[best]) best = p;
+  result.position = best;
+  result.energy = sums[best];
+  result.detected = above_threshold(result.energy, threshold, result.effective);
+
+  uint64_t peak = 0;
+  for (int p = best; p < best + window; ++p) peak = std::max(peak, metric[p]);
+  result.peak = peak;
+
+  if (result.detected) {
+    uint64_t ratio = settings.collision_ratio & 0x1FFu;
+    int spacing = static_cast<int>(settings.multipath_window & 0x1FFu);
+    for (int p = 0; p < static_cast<int>(sums.size()); ++p) {
+      int distance = p > best ? p - best : best - p;
+      if (distance >= spacing && above_threshold(sums[p], threshold, result.effective) &&
+          256 * sums[p] >= ratio * result.energy) {
+        result.collided = true;
+        break;
+      }
+    }
+  }
+
+  if (!result.detected) {
+    result.status = kNotDetected;
+  } else if (result.collided) {
+    result.status = kCollided;
+  } else {
+    result.status = kAccepted;
+    result.timing = timing_eighths(metric, best, window, peak, settings.timing_fraction);
+  }
+  return result;
+}
+
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio) {
+  uint64_t strongest = 0;
+  for (int k = 0; k < codes; ++k)
+    if (enabled[k] && results[k].status == kAccepted)
+      strongest = std::max(strongest, results[k].energy);
+
+  uint64_t ratio = leakage_ratio & 0x1FFu;
+  for (int k = 0; k < codes; ++k)
+    if (enabled[k] && results[k].status == kAccepted && 256 * results[k].energy < ratio * strongest)
+      results[k].status = kGuarded;
+}
+
+}  // namespace dsp
+}  // namespace uad
