@@ -1,0 +1,3 @@
+`verilator_config
+// The shared package carries constants that not every build uses
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/uad_pkg.sv"

@@ -1,0 +1,481 @@
+// Register file: host register map, shadow and active settings, commit state, sticky status
+//
+// The host writes shadow copies of every setting and then COMMIT. The sequencer moves the capture
+// settings to their active copies at the next subframe start and the processing settings at that
+// subframe's processing start, and the state returns to IDLE once the code and weight banks have been
+// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
+// weight and report reads go to their own RAMs and take one cycle more than the other registers.
+module uad_regfile #(
+  parameter int COLS = 4,
+  parameter int W    = 128
+) (
+  input  logic              clk_core,
+  input  logic              rst_core_n,
+
+  // Host commands
+  input  logic              cmd_valid,
+  output logic              cmd_ready,
+  input  logic              cmd_write,
+  input  logic [15:0]       cmd_addr,
+  input  logic [31:0]       cmd_wdata,
+  output logic              rsp_valid,
+  input  logic              rsp_ready,
+  output logic [1:0]        rsp_status,
+  output logic [31:0]       rsp_rdata,
+  output logic              rsp_write,
+
+  // Control
+  output logic              soft_reset,
+  output logic [1:0]        group_reset,
+  output logic [7:0]        force_ovf,
+  output logic              irq,
+
+  // Status and events
+  input  logic [7:0]        locked,
+  input  logic [7:0]        framed,
+  input  logic [1:0]        clock_present,
+  input  logic [7:0]        overflow_event,
+  input  logic [7:0]        lock_loss_event,
+  input  logic [7:0]        framing_fault_event,
+  input  logic [1:0]        clock_loss_event,
+  input  logic              deadline_miss,
+  input  logic [31:0]       seq,
+  input  logic              report_done,
+
+  // Commit handshake with the sequencer
+  output logic              commit_armed,
+  output logic              commit_captured,
+  output logic [31:0]       commit_tag,
+  input  logic              capture_copy,
+  input  logic [31:0]       capture_seq,
+  input  logic              process_copy,
+  input  logic              process_copy_done,
+  input  logic              proc_begin,
+  input  logic [7:0]        proc_mask,
+  output logic [7:0]        config_number,
+
+  // Capture-active settings
+  output logic [13:0]       window_start,
+  output logic [2:0]        capture_carrier_enable,
+  output logic [4:0]        chan_shift,
+
+  // Processing-active settings
+  output logic [2:0]        carrier_enable,
+  output logic [2:0][7:0]   code_enable,
+  output logic [2:0][3:0]   beams,
+  output logic [9:0]        npos,
+  output logic [15:0]       threshold,
+  output logic [4:0]        energy_window,
+  output logic [8:0]        multipath_window,
+  output logic [8:0]        collision_ratio,
+  output logic [8:0]        timing_fraction,
+  output logic [8:0]        leakage_ratio,
+  output logic [2:0]        floor_shift,
+  output logic [15:0]       censor,
+  output logic [2:0][7:0]   restart,
+
+  // Code bank and weight host ports
+  output logic              code_we,
+  output logic [7:0]        code_addr,
+  output logic [31:0]       code_wdata,
+  input  logic [31:0]       code_rdata,
+  input  logic [2:0][7:0]   code_changed,
+  output logic              wt_we,
+  output logic [7:0]        wt_addr,
+  output logic [31:0]       wt_wdata,
+  input  logic [31:0]       wt_rdata,
+  input  logic [2:0]        weights_changed,
+
+  // Report table read port
+  output logic              rep_rd_en,
+  output logic [8:0]        rep_rd_addr,
+  input  logic [31:0]       rep_rd_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h55AD_0001;
+  localparam int          LANES    = 8 * COLS;
+  localparam int          NWIN     = 2 * W + 256;
+  localparam logic [9:0]  NPOS_MAX = 10'(2 * W);
+
+  localparam logic [1:0] STATUS_OK      = 2'd0;
+  localparam logic [1:0] STATUS_REFUSED = 2'd1;
+  localparam logic [1:0] STATUS_BAD     = 2'd2;
+
+  // Address decode
+  typedef enum logic [3:0] {
+    A_NONE, A_ID, A_PARAMS, A_CONTROL, A_COMMIT, A_STATUS, A_STICKY, A_SEQ, A_DEBUG,
+    A_REPORT_ACK, A_SHADOW, A_CODE, A_WEIGHT, A_REPORT
+  } target_e;
+
+  function automatic target_e decode(input logic [15:0] address);
+    logic [7:0] offset;
+    offset = address[7:0];
+    unique casez (address)
+      16'h0000: decode = A_ID;
+      16'h0001: decode = A_PARAMS;
+      16'h0002: decode = A_CONTROL;
+      16'h0003: decode = A_COMMIT;
+      16'h0004: decode = A_STATUS;
+      16'h0005: decode = A_STICKY;
+      16'h0006: decode = A_SEQ;
+      16'h0008: decode = A_DEBUG;
+      16'h000A: decode = A_REPORT_ACK;
+      16'h0010, 16'h0011, 16'h0012,
+      16'h0020, 16'h0021, 16'h0022,
+      16'h0024, 16'h0025, 16'h0026,
+      16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
+      16'h0030: decode = A_SHADOW;
+      16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
+      16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
+      16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
+                                   ? A_REPORT : A_NONE;
+      default: decode = A_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] beams_used(input logic [3:0] value);
+    if (value == 4'd0)      beams_used = 4'd1;
+    else if (value > 4'd8)  beams_used = 4'd8;
+    else                    beams_used = value;
+  endfunction
+
+  // Commit state
+  typedef enum logic [1:0] { C_IDLE = 2'd0, C_ARMED = 2'd1, C_CAPTURED = 2'd2 } commit_e;
+  commit_e    commit_state;
+  logic [7:0] armed_number;
+
+  assign commit_armed    = (commit_state == C_ARMED);
+  assign commit_captured = (commit_state == C_CAPTURED);
+
+  // Shadow settings
+  logic [13:0]     sh_window_start;
+  logic [2:0]      sh_carrier_enable;
+  logic [4:0]      sh_chan_shift;
+  logic [2:0][7:0] sh_code_enable;
+  logic [2:0][3:0] sh_beams;
+  logic [9:0]      sh_npos;
+  logic [15:0]     sh_threshold;
+  logic [4:0]      sh_energy_window;
+  logic [8:0]      sh_multipath_window;
+  logic [8:0]      sh_collision_ratio;
+  logic [8:0]      sh_timing_fraction;
+  logic [8:0]      sh_leakage_ratio;
+  logic [2:0]      sh_floor_shift;
+  logic [15:0]     sh_censor;
+
+  // Host command pipeline
+  typedef enum logic [1:0] { H_IDLE, H_EXEC, H_WAIT, H_RESP } host_e;
+  host_e       host_state;
+  logic        op_write;
+  logic [8:0]  op_addr;
+  logic [31:0] op_wdata;
+  target_e     op_target;
+
+  assign cmd_ready = (host_state == H_IDLE);
+
+  logic shadow_locked;
+  logic exec_write;
+  logic write_allowed;
+  logic write_is_shadow;
+
+  assign shadow_locked   = (commit_state != C_IDLE);
+  assign write_is_shadow = (op_target == A_SHADOW) || (op_target == A_CODE)
+                         || (op_target == A_WEIGHT) || (op_target == A_COMMIT);
+  assign exec_write      = (host_state == H_EXEC) && op_write;
+  assign write_allowed   = exec_write && write_is_shadow && !shadow_locked;
+
+  logic [1:0] write_status;
+  always_comb begin
+    unique case (op_target)
+      A_CONTROL, A_STICKY, A_DEBUG, A_REPORT_ACK: write_status = STATUS_OK;
+      A_SHADOW, A_CODE, A_WEIGHT, A_COMMIT:       write_status = shadow_locked ? STATUS_REFUSED
+                                                                                : STATUS_OK;
+      default:                                    write_status = STATUS_BAD;
+    endcase
+  end
+
+  // Bank and report routing
+  assign code_addr   = op_addr[7:0];
+  assign code_wdata  = op_wdata;
+  assign code_we     = write_allowed && (op_target == A_CODE);
+  assign wt_addr     = op_addr[7:0];
+  assign wt_wdata    = op_wdata;
+  assign wt_we       = write_allowed && (op_target == A_WEIGHT);
+  assign rep_rd_addr = op_addr[8:0];
+  assign rep_rd_en   = (host_state == H_EXEC) && !op_write && (op_target == A_REPORT);
+
+  // Register read data
+  logic [26:0] sticky;
+  logic [7:0]  last_mask;
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    unique case (op_target)
+      A_ID:     read_value = ID_VALUE;
+      A_PARAMS: read_value = {8'd0, 8'(uad_pkg::CODES), 8'(W), 8'(LANES)};
+      A_COMMIT: read_value = {14'd0, commit_state, armed_number, config_number};
+      A_STATUS: read_value = {6'd0, last_mask, clock_present, framed, locked};
+      A_STICKY: read_value = {5'd0, sticky};
+      A_SEQ:    read_value = seq;
+      A_SHADOW: begin
+        unique casez (op_addr[7:0])
+          8'h10: read_value = 32'(sh_window_start);
+          8'h11: read_value = 32'(sh_carrier_enable);
+          8'h12: read_value = 32'(sh_chan_shift);
+          8'h20, 8'h21, 8'h22: read_value = 32'(sh_code_enable[op_addr[1:0]]);
+          8'h24, 8'h25, 8'h26: read_value = 32'(sh_beams[op_addr[1:0]]);
+          8'h28: read_value = 32'(sh_npos);
+          8'h29: read_value = 32'(sh_threshold);
+          8'h2A: read_value = 32'(sh_energy_window);
+          8'h2B: read_value = 32'(sh_multipath_window);
+          8'h2C: read_value = 32'(sh_collision_ratio);
+          8'h2D: read_value = 32'(sh_timing_fraction);
+          8'h2E: read_value = 32'(sh_leakage_ratio);
+          8'h2F: read_value = 32'(sh_floor_shift);
+          8'h30: read_value = 32'(sh_censor);
+          default: read_value = '0;
+        endcase
+      end
+      default:  read_value = '0;
+    endcase
+  end
+
+  // Host command sequence
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      host_state <= H_IDLE;
+      op_write   <= 1'b0;
+      op_addr    <= '0;
+      op_wdata   <= '0;
+      op_target  <= A_NONE;
+      rsp_valid  <= 1'b0;
+      rsp_status <= '0;
+      rsp_rdata  <= '0;
+      rsp_write  <= 1'b0;
+    end else begin
+      unique case (host_state)
+        H_IDLE: begin
+          if (cmd_valid) begin
+            op_write   <= cmd_write;
+            op_addr    <= cmd_addr[8:0];
+            op_wdata   <= cmd_wdata;
+            op_target  <= decode(cmd_addr);
+            host_state <= H_EXEC;
+          end
+        end
+
+        H_EXEC: begin
+          rsp_write <= op_write;
+          if (op_write) begin
+            rsp_status <= write_status;
+            rsp_rdata  <= '0;
+            if (op_target == A_CONTROL && op_wdata[0]) begin
+              host_state <= H_IDLE;
+            end else begin
+              rsp_valid  <= 1'b1;
+              host_state <= H_RESP;
+            end
+          end else if (op_target == A_CODE || op_target == A_WEIGHT || op_target == A_REPORT) begin
+            host_state <= H_WAIT;
+          end else begin
+            rsp_status <= (op_target == A_NONE) ? STATUS_BAD : STATUS_OK;
+            rsp_rdata  <= read_value;
+            rsp_valid  <= 1'b1;
+            host_state <= H_RESP;
+          end
+        end
+
+        H_WAIT: begin
+          rsp_status <= STATUS_OK;
+          unique case (op_target)
+            A_CODE:   rsp_rdata <= code_rdata;
+            A_WEIGHT: rsp_rdata <= wt_rdata;
+            default:  rsp_rdata <= rep_rd_data;
+          endcase
+          rsp_valid  <= 1'b1;
+          host_state <= H_RESP;
+        end
+
+        H_RESP: begin
+          if (rsp_ready) begin
+            rsp_valid  <= 1'b0;
+            host_state <= H_IDLE;
+          end
+        end
+
+        default: host_state <= H_IDLE;
+      endcase
+    end
+  end
+
+  // Control pulses
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      soft_reset  <= 1'b0;
+      group_reset <= '0;
+      force_ovf   <= '0;
+    end else begin
+      soft_reset  <= exec_write && (op_target == A_CONTROL) && op_wdata[0];
+      group_reset <= (exec_write && (op_target == A_CONTROL)) ? op_wdata[2:1] : 2'b00;
+      force_ovf   <= (exec_write && (op_target == A_DEBUG)) ? op_wdata[7:0] : 8'd0;
+    end
+  end
+
+  // Sticky bits and interrupt
+  logic [26:0] sticky_set;
+  logic [26:0] sticky_clear;
+
+  assign sticky_set   = {deadline_miss, clock_loss_event, framing_fault_event, lock_loss_event,
+                         overflow_event};
+  assign sticky_clear = (exec_write && (op_target == A_STICKY)) ? op_wdata[26:0] : '0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sticky <= '0;
+      irq    <= 1'b0;
+    end else begin
+      sticky <= (sticky & ~sticky_clear) | sticky_set;
+      if (report_done)                                   irq <= 1'b1;
+      else if (exec_write && (op_target == A_REPORT_ACK)) irq <= 1'b0;
+    end
+  end
+
+  // Shadow writes
+  logic shadow_we;
+  assign shadow_we = write_allowed && (op_target == A_SHADOW);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sh_window_start     <= '0;
+      sh_carrier_enable   <= 3'h7;
+      sh_chan_shift       <= '0;
+      sh_code_enable      <= {3{8'hFF}};
+      sh_beams            <= {3{4'd8}};
+      sh_npos             <= NPOS_MAX;
+      sh_threshold        <= '0;
+      sh_energy_window    <= 5'd8;
+      sh_multipath_window <= 9'd32;
+      sh_collision_ratio  <= '0;
+      sh_timing_fraction  <= '0;
+      sh_leakage_ratio    <= '0;
+      sh_floor_shift      <= '0;
+      sh_censor           <= 16'd1024;
+    end else if (shadow_we) begin
+      unique casez (op_addr[7:0])
+        8'h10: sh_window_start     <= op_wdata[13:0];
+        8'h11: sh_carrier_enable   <= op_wdata[2:0];
+        8'h12: sh_chan_shift       <= op_wdata[4:0];
+        8'h20, 8'h21, 8'h22: sh_code_enable[op_addr[1:0]] <= op_wdata[7:0];
+        8'h24, 8'h25, 8'h26: sh_beams[op_addr[1:0]]       <= op_wdata[3:0];
+        8'h28: sh_npos             <= op_wdata[9:0];
+        8'h29: sh_threshold        <= op_wdata[15:0];
+        8'h2A: sh_energy_window    <= op_wdata[4:0];
+        8'h2B: sh_multipath_window <= op_wdata[8:0];
+        8'h2C: sh_collision_ratio  <= op_wdata[8:0];
+        8'h2D: sh_timing_fraction  <= op_wdata[8:0];
+        8'h2E: sh_leakage_ratio    <= op_wdata[8:0];
+        8'h2F: sh_floor_shift      <= op_wdata[2:0];
+        8'h30: sh_censor           <= op_wdata[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Commit state and active copies
+  localparam logic [13:0] WS_MAX = 14'(uad_pkg::SAMPLES_PER_SUBFRAME / 2 - NWIN);
+
+  logic [2:0] beams_changed;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      commit_state           <= C_IDLE;
+      armed_number           <= '0;
+      commit_tag             <= '0;
+      config_number          <= '0;
+      window_start           <= '0;
+      capture_carrier_enable <= 3'h7;
+      chan_shift             <= '0;
+      carrier_enable         <= 3'h7;
+      code_enable            <= {3{8'hFF}};
+      beams                  <= {3{4'd8}};
+      npos                   <= NPOS_MAX;
+      threshold              <= '0;
+      energy_window          <= 5'd8;
+      multipath_window       <= 9'd32;
+      collision_ratio        <= '0;
+      timing_fraction        <= '0;
+      leakage_ratio          <= '0;
+      floor_shift            <= '0;
+      censor                 <= 16'd1024;
+      beams_changed          <= '0;
+    end else begin
+      unique case (commit_state)
+        C_IDLE: begin
+          if (write_allowed && (op_target == A_COMMIT)) begin
+            armed_number <= op_wdata[7:0];
+            commit_state <= C_ARMED;
+          end
+        end
+
+        C_ARMED: begin
+          if (capture_copy) begin
+            window_start           <= (sh_window_start > WS_MAX) ? WS_MAX : sh_window_start;
+            capture_carrier_enable <= sh_carrier_enable;
+            chan_shift             <= sh_chan_shift;
+            commit_tag             <= capture_seq;
+            commit_state           <= C_CAPTURED;
+          end
+        end
+
+        C_CAPTURED: begin
+          if (process_copy) begin
+            carrier_enable   <= sh_carrier_enable;
+            code_enable      <= sh_code_enable;
+            beams            <= sh_beams;
+            npos             <= (sh_npos < 10'd2) ? 10'd2
+                              : (sh_npos > NPOS_MAX) ? NPOS_MAX : sh_npos;
+            threshold        <= sh_threshold;
+            energy_window    <= sh_energy_window;
+            multipath_window <= sh_multipath_window;
+            collision_ratio  <= sh_collision_ratio;
+            timing_fraction  <= sh_timing_fraction;
+            leakage_ratio    <= sh_leakage_ratio;
+            floor_shift      <= sh_floor_shift;
+            censor           <= sh_censor;
+            config_number    <= armed_number;
+            for (int c = 0; c < 3; c++) begin
+              beams_changed[c] <= beams_used(sh_beams[c]) != beams_used(beams[c]);
+            end
+          end
+          if (process_copy_done) commit_state <= C_IDLE;
+        end
+
+        default: commit_state <= C_IDLE;
+      endcase
+    end
+  end
+
+  // Floor restart flags
+  logic [2:0][7:0] restart_pending;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      restart_pending <= '1;
+      restart         <= '1;
+      last_mask       <= '0;
+    end else begin
+      if (proc_begin) begin
+        restart         <= restart_pending | ((proc_mask != last_mask) ? '1 : '0);
+        restart_pending <= '0;
+        last_mask       <= proc_mask;
+      end else if (process_copy_done) begin
+        for (int c = 0; c < 3; c++) begin
+          restart_pending[c] <= restart_pending[c] | code_changed[c]
+                              | {8{weights_changed[c] | beams_changed[c]}};
+        end
+      end
+    end
+  end
+
+endmodule
