@@ -50,6 +50,7 @@ module uad_regfile #(
   input  logic [31:0]       capture_seq,
   input  logic              process_copy,
   input  logic              process_copy_done,
+  input  logic              copy_busy,
   input  logic              proc_begin,
   input  logic [7:0]        proc_mask,
   output logic [7:0]        config_number,
@@ -133,12 +134,6 @@ module uad_regfile #(
     endcase
   endfunction
 
-  function automatic logic [3:0] beams_used(input logic [3:0] value);
-    if (value == 4'd0)      beams_used = 4'd1;
-    else if (value > 4'd8)  beams_used = 4'd8;
-    else                    beams_used = value;
-  endfunction
-
   // Commit state
   typedef enum logic [1:0] { C_IDLE = 2'd0, C_ARMED = 2'd1, C_CAPTURED = 2'd2 } commit_e;
   commit_e    commit_state;
@@ -164,14 +159,15 @@ module uad_regfile #(
   logic [15:0]     sh_censor;
 
   // Host command pipeline
-  typedef enum logic [1:0] { H_IDLE, H_EXEC, H_WAIT, H_RESP } host_e;
+  typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_RESP } host_e;
   host_e       host_state;
   logic        op_write;
   logic [8:0]  op_addr;
   logic [31:0] op_wdata;
   target_e     op_target;
 
-  assign cmd_ready = (host_state == H_IDLE);
+  // Commands wait while the sequencer copies settings, so that the host sees a copy as one step
+  assign cmd_ready = (host_state == H_IDLE) && !copy_busy;
 
   logic shadow_locked;
   logic exec_write;
@@ -256,7 +252,7 @@ module uad_regfile #(
     end else begin
       unique case (host_state)
         H_IDLE: begin
-          if (cmd_valid) begin
+          if (cmd_valid && cmd_ready) begin
             op_write   <= cmd_write;
             op_addr    <= cmd_addr[8:0];
             op_wdata   <= cmd_wdata;
@@ -272,6 +268,8 @@ module uad_regfile #(
             rsp_rdata  <= '0;
             if (op_target == A_CONTROL && op_wdata[0]) begin
               host_state <= H_IDLE;
+            end else if (write_allowed && op_target == A_COMMIT) begin
+              host_state <= H_HOLD;
             end else begin
               rsp_valid  <= 1'b1;
               host_state <= H_RESP;
@@ -295,6 +293,14 @@ module uad_regfile #(
           endcase
           rsp_valid  <= 1'b1;
           host_state <= H_RESP;
+        end
+
+        // With no antenna on line a commit is copied at once, and its reply waits for the copy
+        H_HOLD: begin
+          if (!copy_busy) begin
+            rsp_valid  <= 1'b1;
+            host_state <= H_RESP;
+          end
         end
 
         H_RESP: begin
@@ -445,7 +451,7 @@ module uad_regfile #(
             censor           <= sh_censor;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
-              beams_changed[c] <= beams_used(sh_beams[c]) != beams_used(beams[c]);
+              beams_changed[c] <= sh_beams[c] != beams[c];
             end
           end
           if (process_copy_done) commit_state <= C_IDLE;

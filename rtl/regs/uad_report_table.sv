@@ -8,6 +8,7 @@
 module uad_report_table (
   input  logic              clk_core,
   input  logic              rst_core_n,
+  input  logic              rst_board_n,
 
   input  logic              slot,
   input  logic              clear,
@@ -44,8 +45,9 @@ module uad_report_table (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Reports outlive a core reset like the RAM behind them, so only power-on clears them
+  always_ff @(posedge clk_core or negedge rst_board_n) begin
+    if (!rst_board_n) begin
       row_valid <= '0;
     end else begin
       if (clear) row_valid[slot] <= '0;

@@ -30,6 +30,7 @@ module uad_sequencer #(
   output logic [31:0]       capture_seq,
   output logic              process_copy,
   output logic              process_copy_done,
+  output logic              copy_busy,
   output logic              proc_begin,
   output logic [7:0]        antenna_mask,
   input  logic [7:0]        config_number,
@@ -179,6 +180,8 @@ module uad_sequencer #(
   assign tag_reached = $signed(queued_seq - commit_tag) >= 0;
   assign take_queued = (proc_state == P_IDLE) && queued;
   assign busy        = (proc_state != P_IDLE);
+  assign copy_busy   = (proc_state == P_CONFIG) || (proc_state == P_COPY)
+                    || ((proc_state == P_IDLE) && !queued && commit_armed && links_idle);
 
   // The capture copy comes either from a subframe start or, with no antenna on line, from an idle
   // sequencer. The register file acts on it only while a commit is armed.
@@ -236,7 +239,7 @@ module uad_sequencer #(
             end else begin
               proc_state <= P_BEGIN;
             end
-          end else if ((commit_armed || commit_captured) && links_idle) begin
+          end else if (commit_armed && links_idle) begin
             config_only <= 1'b1;
             proc_state  <= P_CONFIG;
           end

@@ -386,6 +386,7 @@ module uad_core #(
   logic [31:0] capture_seq;
   logic        process_copy;
   logic        process_copy_done;
+  logic        copy_busy;
   logic        proc_begin;
   logic [7:0]  config_number;
   logic        rep_rd_en;
@@ -430,6 +431,7 @@ module uad_core #(
     .capture_seq           (capture_seq),
     .process_copy          (process_copy),
     .process_copy_done     (process_copy_done),
+    .copy_busy             (copy_busy),
     .proc_begin            (proc_begin),
     .proc_mask             (antenna_mask),
     .config_number         (config_number),
@@ -481,6 +483,7 @@ module uad_core #(
     .capture_seq      (capture_seq),
     .process_copy     (process_copy),
     .process_copy_done(process_copy_done),
+    .copy_busy        (copy_busy),
     .proc_begin       (proc_begin),
     .antenna_mask     (antenna_mask),
     .config_number    (config_number),
@@ -505,6 +508,7 @@ module uad_core #(
   uad_report_table u_report (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_sync_n),
+    .rst_board_n(rst_board_n),
     .slot       (proc_seq[0]),
     .clear      (report_clear),
     .rep_we     (rep_we),
