@@ -1,6 +1,5 @@
 # Link receivers, speed bridges, CDC FIFO and technology wrappers
 LINK_BUILD := $(BUILD)/link
-TECH_ECP5 := $(sort $(wildcard rtl/tech/ecp5/*.sv))
 
 .PHONY: tech-synth
 
@@ -20,3 +19,16 @@ tech-synth:
 	    || { echo "tech-synth: $$module did not map to $$cell"; exit 1; }; \
 	  echo "tech-synth: $$module maps to $$cell"; \
 	done
+
+# Murphi model of the CDC FIFO reset handshake, outside CI
+.PHONY: model link-model
+model: link-model
+
+link-model:
+	mkdir -p $(LINK_BUILD)/formal
+	rumur --threads 2 formal/cdc_fifo.m --output $(LINK_BUILD)/formal/cdc_fifo.c
+	$(CC) -std=gnu11 -O2 -mcx16 -o $(LINK_BUILD)/formal/cdc_fifo $(LINK_BUILD)/formal/cdc_fifo.c -lpthread
+	timeout 300 $(LINK_BUILD)/formal/cdc_fifo > $(LINK_BUILD)/formal/cdc_fifo.log 2>&1 \
+	  || { tail -40 $(LINK_BUILD)/formal/cdc_fifo.log; exit 1; }
+	grep -q "No error found" $(LINK_BUILD)/formal/cdc_fifo.log
+	grep -E "states, .* rules fired" $(LINK_BUILD)/formal/cdc_fifo.log
