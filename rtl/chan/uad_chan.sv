@@ -1,0 +1,293 @@
+// Channelizer and window capture of one antenna.
+// Each sample is mixed into three carriers and queued in a 16-entry elastic buffer, from which the
+// filter takes one sample at a time and produces a decimated output per carrier on every even n.
+// The outputs are rounded, saturated to +-255 and written to the carrier's capture buffer at
+// address m - window_start, counted from the antenna's own subframe start.
+module uad_chan #(
+  parameter int NWIN = 512
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        smp_valid,
+  input  logic        smp_sf,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  input  logic [14:0] smp_n,
+  input  logic        framed,
+
+  input  logic [4:0]  chan_shift,
+  input  logic [13:0] window_start,
+  input  logic [2:0]  carrier_enable,
+
+  input  logic        force_ovf,
+  output logic        overflow_event,
+  output logic [4:0]  backlog,
+
+  output logic        win_done,
+  output logic        win_valid,
+
+  input  logic        rd_en,
+  input  logic [1:0]  rd_carrier,
+  input  logic [9:0]  rd_addr,
+  output logic [17:0] rd_data,
+
+  output logic        tap_valid,
+  output logic [1:0]  tap_carrier,
+  output logic [9:0]  tap_addr,
+  output logic [17:0] tap_data
+);
+
+  localparam int DECIMATED_PER_SUBFRAME = 12800;
+  localparam int WS_MAX = DECIMATED_PER_SUBFRAME - NWIN;
+  localparam int ACC_W = 32;
+  localparam int BUFFER_DEPTH = 16;
+
+  // Side information of a sample: {framed, sf, n}
+  localparam int SIDE_W = 17;
+
+  // Mixer
+  logic              mix_valid;
+  logic [2:0][12:0]  mix_i, mix_q;
+  logic [SIDE_W-1:0] mix_side;
+
+  uad_chan_mixer #(.SIDE_W(SIDE_W)) u_mixer (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .in_valid  (smp_valid),
+    .in_i      (smp_i),
+    .in_q      (smp_q),
+    .in_phase  (smp_n[3:0]),
+    .in_side   ({framed, smp_sf, smp_n}),
+    .out_valid (mix_valid),
+    .out_i     (mix_i),
+    .out_q     (mix_q),
+    .out_side  (mix_side)
+  );
+
+  // Elastic buffer
+  localparam int BUFFER_W = 6 * 13 + SIDE_W;
+
+  logic [4:0]          write_ptr, read_ptr;
+  logic                buffer_full, buffer_push, buffer_drop;
+  logic [BUFFER_W-1:0] head_word;
+  logic                head_valid, head_pop;
+
+  assign backlog     = write_ptr - read_ptr;
+  assign buffer_full = backlog == 5'(BUFFER_DEPTH);
+  assign buffer_push = mix_valid && !buffer_full;
+  assign buffer_drop = mix_valid && buffer_full;
+  assign head_valid  = backlog != '0;
+
+  tech_lutram #(.DEPTH(BUFFER_DEPTH), .WIDTH(BUFFER_W)) u_buffer (
+    .clk   (clk_core),
+    .we    (buffer_push),
+    .waddr (write_ptr[3:0]),
+    .wdata ({mix_side, mix_i, mix_q}),
+    .raddr (read_ptr[3:0]),
+    .rdata (head_word)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (buffer_push) write_ptr <= write_ptr + 5'd1;
+      if (head_pop)    read_ptr  <= read_ptr + 5'd1;
+    end
+  end
+
+  // Filter
+  logic [SIDE_W-1:0]       head_side;
+  logic [2:0][12:0]        head_i, head_q;
+  logic                    res_valid;
+  logic [1:0]              res_carrier;
+  logic signed [ACC_W-1:0] res_i, res_q;
+  logic [15:0]             res_meta;
+
+  assign {head_side, head_i, head_q} = head_word;
+
+  // The filter only needs m = n / 2 of the even samples, with sf and framed
+  uad_chan_filter #(.META_W(16), .ACC_W(ACC_W)) u_filter (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .head_valid  (head_valid),
+    .head_i      (head_i),
+    .head_q      (head_q),
+    .head_even   (!head_side[0]),
+    .head_meta   (head_side[16:1]),
+    .head_pop    (head_pop),
+    .res_valid   (res_valid),
+    .res_carrier (res_carrier),
+    .res_i       (res_i),
+    .res_q       (res_q),
+    .res_meta    (res_meta)
+  );
+
+  // Capture settings, taken when the antenna's own subframe start leaves the filter. A window
+  // then keeps one setting even if another antenna has already started the next subframe.
+  logic        settings_take;
+  logic [4:0]  shift_now, capture_shift;
+  logic [13:0] capture_start;
+  logic [2:0]  capture_enable;
+
+  assign settings_take = res_valid && res_carrier == 2'd0 && res_meta[14];
+  assign shift_now     = settings_take ? chan_shift : capture_shift;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      capture_shift  <= '0;
+      capture_start  <= '0;
+      capture_enable <= '0;
+    end else if (settings_take) begin
+      capture_shift  <= chan_shift;
+      capture_start  <= window_start > 14'(WS_MAX) ? 14'(WS_MAX) : window_start;
+      capture_enable <= carrier_enable;
+    end
+  end
+
+  // Rounding offset
+  logic                    round_valid;
+  logic [1:0]              round_carrier;
+  logic [15:0]             round_meta;
+  logic [4:0]              round_shift;
+  logic signed [ACC_W:0]   round_i, round_q;
+  logic signed [ACC_W:0]   round_bias;
+
+  assign round_bias = shift_now == '0 ? '0 : (ACC_W+1)'(1) <<< (shift_now - 5'd1);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      round_valid   <= 1'b0;
+      round_carrier <= '0;
+      round_meta    <= '0;
+      round_shift   <= '0;
+      round_i       <= '0;
+      round_q       <= '0;
+    end else begin
+      round_valid   <= res_valid;
+      round_carrier <= res_carrier;
+      round_meta    <= res_meta;
+      round_shift   <= shift_now;
+      round_i       <= (ACC_W+1)'(res_i) + round_bias;
+      round_q       <= (ACC_W+1)'(res_q) + round_bias;
+    end
+  end
+
+  // Shift and saturate
+  function automatic logic [8:0] saturate(input logic signed [ACC_W:0] value, input logic [4:0] shift);
+    logic signed [ACC_W:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 255)       saturate = 9'sd255;
+    else if (shifted < -255) saturate = -9'sd255;
+    else                     saturate = shifted[8:0];
+  endfunction
+
+  // Window position
+  logic [13:0] round_m, offset;
+  logic        round_sf, round_framed, in_window, last_sample, write_now;
+
+  assign round_m      = round_meta[13:0];
+  assign round_sf     = round_meta[14];
+  assign round_framed = round_meta[15];
+  assign offset       = round_m - capture_start;
+  assign in_window    = round_m >= capture_start && offset < 14'(NWIN);
+  assign last_sample  = in_window && offset == 14'(NWIN - 1);
+  assign write_now    = round_valid && in_window && round_framed && capture_enable[round_carrier];
+
+  // Capture writes
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tap_valid   <= 1'b0;
+      tap_carrier <= '0;
+      tap_addr    <= '0;
+      tap_data    <= '0;
+    end else begin
+      tap_valid <= write_now;
+      if (write_now) begin
+        tap_carrier <= round_carrier;
+        tap_addr    <= offset[9:0];
+        tap_data    <= {saturate(round_i, round_shift), saturate(round_q, round_shift)};
+      end
+    end
+  end
+
+  // Window state and validity
+  logic window_open, framed_run, overflow_mark, window_finish, finish_pending, finish_valid;
+
+  assign window_finish = round_valid && round_carrier == 2'd2 && last_sample && window_open
+                      && capture_enable != '0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      window_open    <= 1'b0;
+      framed_run     <= 1'b0;
+      overflow_mark  <= 1'b0;
+      finish_pending <= 1'b0;
+      finish_valid   <= 1'b0;
+      win_done       <= 1'b0;
+      win_valid      <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      if (round_valid && round_carrier == 2'd0) begin
+        if (round_sf) begin
+          window_open <= 1'b1;
+          framed_run  <= round_framed;
+        end else begin
+          framed_run  <= framed_run && round_framed;
+        end
+      end
+      if (window_finish) window_open <= 1'b0;
+
+      if (buffer_drop || force_ovf) overflow_mark <= 1'b1;
+      else if (window_finish)       overflow_mark <= 1'b0;
+
+      // Done follows the last write by one cycle, so a read issued on done sees the whole window
+      finish_pending <= window_finish;
+      finish_valid   <= framed_run && !overflow_mark;
+      win_done       <= finish_pending;
+      win_valid      <= finish_pending && finish_valid;
+
+      overflow_event <= buffer_drop || force_ovf;
+    end
+  end
+
+  // Capture buffers
+  logic [2:0][17:0] ram_rdata;
+  logic [1:0]       read_carrier;
+  logic             read_pending;
+
+  for (genvar c = 0; c < 3; c++) begin : g_buffer
+    logic [17:0] unused_rdata_a;
+
+    tech_ram_dp #(.DEPTH(1024), .WIDTH(18)) u_ram (
+      .clk_a   (clk_core),
+      .en_a    (tap_valid && tap_carrier == 2'(c)),
+      .we_a    (1'b1),
+      .addr_a  (tap_addr),
+      .wdata_a (tap_data),
+      .rdata_a (unused_rdata_a),
+      .clk_b   (clk_core),
+      .en_b    (rd_en && rd_carrier == 2'(c)),
+      .we_b    (1'b0),
+      .addr_b  (rd_addr),
+      .wdata_b ('0),
+      .rdata_b (ram_rdata[c])
+    );
+  end
+
+  // Read port, RAM latency plus one output register
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_pending <= 1'b0;
+      read_carrier <= '0;
+      rd_data      <= '0;
+    end else begin
+      read_pending <= rd_en;
+      read_carrier <= rd_carrier;
+      if (read_pending) rd_data <= read_carrier == 2'd3 ? '0 : ram_rdata[read_carrier];
+    end
+  end
+
+endmodule
