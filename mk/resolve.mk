@@ -1,0 +1,76 @@
+# Combiner, profile store and resolver: unit tests and out-of-context timing
+RESOLVE_BUILD := $(BUILD)/resolve
+RESOLVE_TB := tb/unit/resolve
+COMB_RTL := rtl/comb/uad_combiner.sv
+RESOLVE_RTL := rtl/resolve/uad_serial_mult.sv rtl/resolve/uad_resolver.sv
+COMB_TECH_GENERIC := rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_lutram.sv
+RESOLVE_TECH_GENERIC := rtl/tech/generic/tech_ram_sdp.sv rtl/tech/generic/tech_lutram.sv \
+	rtl/tech/generic/tech_divider.sv
+COMB_TECH_ECP5 := rtl/tech/ecp5/tech_ram_dp.sv rtl/tech/ecp5/tech_lutram.sv
+RESOLVE_TECH_ECP5 := rtl/tech/ecp5/tech_ram_sdp.sv rtl/tech/ecp5/tech_lutram.sv \
+	rtl/tech/ecp5/tech_divider.sv
+RESOLVE_VFLAGS := -Wall -Wno-DECLFILENAME
+RESOLVE_CFLAGS := -O2 -std=c++17
+RESOLVE_OOC_MHZ := 75
+
+.PHONY: resolve-lint resolve-test resolve-ooc resolve-sim
+
+resolve-test: resolve-lint resolve-sim
+
+resolve-lint:
+	for cols in 1 2 4 8; do \
+	  $(VERILATOR) --lint-only $(RESOLVE_VFLAGS) -GCOLS=$$cols --top-module uad_combiner \
+	    $(COMB_TECH_GENERIC) $(COMB_RTL) || exit 1; \
+	done
+	for w in 128 141; do \
+	  $(VERILATOR) --lint-only $(RESOLVE_VFLAGS) -GW=$$w --top-module uad_resolver \
+	    $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) || exit 1; \
+	done
+
+# Unit testbenches
+RESOLVE_VERILATE = $(VERILATOR) --cc --exe --build --build-jobs 2 -j 2 $(RESOLVE_VFLAGS) -Wno-fatal \
+	-CFLAGS "$(RESOLVE_CFLAGS) -I$(CURDIR)/$(RESOLVE_TB)"
+
+$(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
+		$(RESOLVE_TB)/reference.h
+	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=$* -CFLAGS -DTB_W=$* \
+	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
+	  || { tail -30 $(@D).build.log; exit 1; }
+
+$(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(RESOLVE_TB)/tb_combiner.cpp \
+		$(RESOLVE_TB)/reference.h
+	$(RESOLVE_VERILATE) --Mdir $(@D) --top-module uad_combiner -GCOLS=$* -CFLAGS -DTB_COLS=$* \
+	  $(COMB_TECH_GENERIC) $(COMB_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_combiner.cpp > $(@D).build.log 2>&1 \
+	  || { tail -30 $(@D).build.log; exit 1; }
+
+RESOLVE_SIMS := $(RESOLVE_BUILD)/resolver_w128/Vuad_resolver $(RESOLVE_BUILD)/resolver_w141/Vuad_resolver \
+	$(RESOLVE_BUILD)/combiner_c4/Vuad_combiner $(RESOLVE_BUILD)/combiner_c1/Vuad_combiner \
+	$(RESOLVE_BUILD)/combiner_c8/Vuad_combiner
+
+resolve-sim: $(RESOLVE_SIMS)
+	status=0; for sim in $(RESOLVE_SIMS); do \
+	  $$sim > $$sim.log 2>&1 || status=1; \
+	  grep -E "FAIL|PASSED|FAILED|subframes|passes" $$sim.log | head -40; \
+	  grep -q "PASSED" $$sim.log || status=1; \
+	done; exit $$status
+
+# Out-of-context timing, one unit at a time
+$(RESOLVE_BUILD)/ooc/uad_combiner.json: $(COMB_RTL) $(COMB_TECH_ECP5)
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/uad_combiner.synth.log -p "read_slang $(COMB_TECH_ECP5) $(COMB_RTL) --top uad_combiner; \
+	  synth_ecp5 -top uad_combiner -nowidelut -json $@; tee -q -o $(@D)/uad_combiner.stat stat"
+
+$(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5)
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
+	  synth_ecp5 -top uad_resolver -nowidelut -json $@; tee -q -o $(@D)/uad_resolver.stat stat"
+
+$(RESOLVE_BUILD)/ooc/%.report.json: $(RESOLVE_BUILD)/ooc/%.json
+	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \
+	  --freq $(RESOLVE_OOC_MHZ) --report $@ --log $(RESOLVE_BUILD)/ooc/$*.pnr.log
+
+resolve-ooc: $(RESOLVE_BUILD)/ooc/uad_combiner.report.json $(RESOLVE_BUILD)/ooc/uad_resolver.report.json
+	$(PYTHON) $(RESOLVE_TB)/ooc_summary.py uad_combiner $(RESOLVE_BUILD)/ooc/uad_combiner.report.json \
+	  $(RESOLVE_BUILD)/ooc/uad_combiner.stat $(RESOLVE_OOC_MHZ)
+	$(PYTHON) $(RESOLVE_TB)/ooc_summary.py uad_resolver $(RESOLVE_BUILD)/ooc/uad_resolver.report.json \
+	  $(RESOLVE_BUILD)/ooc/uad_resolver.stat $(RESOLVE_OOC_MHZ)

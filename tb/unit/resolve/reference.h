@@ -1,0 +1,180 @@
+// Reference arithmetic of the combiner and the resolver (Detector specification, sections Combiner and Resolver)
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <vector>
+
+namespace ref {
+
+struct Weight {
+  int16_t i = 0;
+  int16_t q = 0;
+};
+
+// Beam count from the BEAMS register
+inline int beam_count(int value) { return value == 0 ? 1 : std::min(value, 8); }
+
+// Stored metric of one code: sum over beams of |conj(w) y|^2 with each rail rounded to 18 bits
+inline uint64_t combine(const std::array<int16_t, 8>& yi, const std::array<int16_t, 8>& yq,
+                        const std::array<std::array<Weight, 8>, 8>& weights, uint8_t mask, int beams) {
+  uint64_t metric = 0;
+  for (int b = 0; b < beam_count(beams); b++) {
+    int64_t sum_i = 0;
+    int64_t sum_q = 0;
+    for (int a = 0; a < 8; a++) {
+      if (!((mask >> a) & 1)) continue;
+      const int64_t wi = weights[b][a].i;
+      const int64_t wq = weights[b][a].q;
+      sum_i += wi * yi[a] + wq * yq[a];
+      sum_q += wi * yq[a] - wq * yi[a];
+    }
+    // >> on a negative int64 is an arithmetic shift with gcc and clang
+    const int64_t ri = (sum_i + (1 << 17)) >> 18;
+    const int64_t rq = (sum_q + (1 << 17)) >> 18;
+    metric += static_cast<uint64_t>(ri * ri + rq * rq);
+  }
+  return metric >> 4;
+}
+
+struct Settings {
+  int npos = 256;
+  uint32_t threshold = 0;
+  int energy_window = 8;
+  int multipath_window = 32;
+  uint32_t collision_ratio = 0;
+  uint32_t timing_fraction = 0;
+  uint32_t leakage_ratio = 0;
+  int floor_shift = 0;
+  uint32_t censor = 1024;
+};
+
+struct Level {
+  uint64_t mean = 0;
+  uint64_t level = 0;
+  uint64_t floor = 0;
+  uint64_t effective = 0;
+  bool restart = false;
+};
+
+struct Entry {
+  int status = 0;
+  int timing = 0;
+  uint64_t energy = 0;
+  uint64_t peak = 0;
+  uint64_t effective = 0;
+
+  std::array<uint32_t, 4> words() const {
+    return {static_cast<uint32_t>(status) << 30 | static_cast<uint32_t>(timing),
+            static_cast<uint32_t>(energy >> 8), static_cast<uint32_t>(peak >> 4),
+            static_cast<uint32_t>(effective >> 4)};
+  }
+};
+
+inline int clamp_positions(int npos, int max_positions) { return std::clamp(npos, 2, max_positions); }
+inline int clamp_window(int value) { return std::clamp(value, 1, 16); }
+
+// One code: level, floor update, search, collision and timing. floor is the (carrier, code) state.
+inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t& floor, bool restart,
+                     Level* tap) {
+  const int P = static_cast<int>(m.size());
+  const int ew = clamp_window(s.energy_window);
+  const uint64_t censor = std::max<uint32_t>(s.censor, 256);
+
+  // Level
+  uint64_t s0 = 0;
+  for (uint64_t v : m) s0 += v;
+  const uint64_t mean = s0 / P;
+  uint64_t s1 = 0;
+  uint64_t n1 = 0;
+  for (uint64_t v : m) {
+    if (256 * v <= censor * mean) {
+      s1 += v;
+      n1++;
+    }
+  }
+  const uint64_t level = s1 / n1;
+
+  // Floor
+  if (restart) {
+    floor = level << 8;
+  } else {
+    const int64_t step = (static_cast<int64_t>(level << 8) - static_cast<int64_t>(floor)) >> s.floor_shift;
+    floor = static_cast<uint64_t>(static_cast<int64_t>(floor) + step);
+  }
+  const uint64_t effective = std::max(floor >> 8, level);
+  if (tap) *tap = Level{mean, level, floor, effective, restart};
+
+  Entry entry;
+  entry.effective = effective;
+
+  // Search
+  const uint64_t threshold_level = uint64_t(s.threshold) * effective;
+  std::vector<uint64_t> windows;
+  for (int p = 0; p + ew <= P; p++) {
+    uint64_t sum = 0;
+    for (int i = 0; i < ew; i++) sum += m[p + i];
+    windows.push_back(sum);
+  }
+  uint64_t s_max = 0;
+  int p_star = 0;
+  for (int p = 0; p < static_cast<int>(windows.size()); p++) {
+    if (windows[p] > s_max) {
+      s_max = windows[p];
+      p_star = p;
+    }
+  }
+  entry.energy = s_max;
+  if (!(256 * s_max > threshold_level)) return entry;
+
+  // Collision
+  for (int p = 0; p < static_cast<int>(windows.size()); p++) {
+    const bool above = 256 * windows[p] > threshold_level;
+    const bool far = std::abs(p - p_star) >= s.multipath_window;
+    const bool strong = 256 * windows[p] >= uint64_t(s.collision_ratio) * s_max;
+    if (above && far && strong) {
+      entry.status = 2;
+      return entry;
+    }
+  }
+
+  // Timing. With TIMING_FRACTION above 256 no position may qualify, and then T8 = 4 p*.
+  uint64_t peak = 0;
+  for (int i = 0; i < ew; i++) peak = std::max(peak, m[p_star + i]);
+  const uint64_t thr = uint64_t(s.timing_fraction) * peak;
+  int q = -1;
+  for (int i = 0; i < ew && q < 0; i++) {
+    if (256 * m[p_star + i] >= thr) q = p_star + i;
+  }
+  int timing = 4 * p_star;
+  if (q >= 0) {
+    timing = 4 * q;
+    if (q > 0 && 256 * m[q - 1] < thr) {
+      const uint64_t e = thr - 256 * m[q - 1];
+      const uint64_t d = 256 * (m[q] - m[q - 1]);
+      int r = 0;
+      for (uint64_t k : {1, 3, 5, 7}) r += (8 * e >= k * d) ? 1 : 0;
+      timing = 4 * (q - 1) + r;
+    }
+  }
+  entry.status = 1;
+  entry.timing = timing;
+  entry.peak = peak;
+  return entry;
+}
+
+// Leakage guard over the enabled codes of one carrier
+inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s) {
+  uint64_t p_max = 0;
+  for (int k = 0; k < 8; k++) {
+    if ((enabled >> k & 1) && entries[k].status == 1) p_max = std::max(p_max, entries[k].energy);
+  }
+  for (int k = 0; k < 8; k++) {
+    if ((enabled >> k & 1) && entries[k].status == 1 && 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max) {
+      entries[k].status = 3;
+    }
+  }
+}
+
+}  // namespace ref

@@ -1,0 +1,524 @@
+// Resolver unit testbench: profiles in, report entries and level taps compared with the reference
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vuad_resolver.h"
+#include "Vuad_resolver___024root.h"
+#include "reference.h"
+#include "verilated.h"
+
+#ifndef TB_W
+#define TB_W 128
+#endif
+
+namespace {
+
+constexpr int kMaxPositions = 2 * TB_W;
+constexpr int kCols = 4;
+constexpr uint64_t kMetricMask = (uint64_t(1) << 36) - 1;
+
+// Resolver state index of S_WAIT, in the order of the state enumeration
+constexpr int kStateWait = 3;
+
+struct Subframe {
+  std::string name;
+  uint8_t carriers = 0x7;
+  std::array<uint8_t, 3> codes{0xFF, 0xFF, 0xFF};
+  std::array<uint8_t, 3> restart{0, 0, 0};
+  ref::Settings settings;
+  int npos_register = kMaxPositions;
+  int pass_period = 0;  // cycles from one pass to the next, 0 for back-to-back metrics
+  std::array<std::array<std::vector<uint64_t>, 8>, 3> profile;
+};
+
+struct Written {
+  std::array<uint32_t, 4> words{};
+  int count = 0;
+};
+
+class Bench {
+ public:
+  Bench() : context_(new VerilatedContext), dut_(new Vuad_resolver(context_.get())) {
+    dut_->clk_core = 0;
+    dut_->rst_core_n = 0;
+    dut_->eval();
+    for (int i = 0; i < 4; i++) tick();
+    dut_->rst_core_n = 1;
+    tick();
+    for (auto& row : floor_) row.fill(0);
+    for (auto& row : pending_) row.fill(true);
+  }
+
+  int failures = 0;
+  uint64_t longest_tail = 0;
+
+  void run(Subframe& sf) {
+    const int P = ref::clamp_positions(sf.npos_register, kMaxPositions);
+    for (auto& carrier : sf.profile) {
+      for (auto& code : carrier) code.resize(P, 0);
+    }
+
+    // Expected results
+    std::map<int, std::array<uint32_t, 4>> expected_entries;
+    std::map<int, ref::Level> expected_levels;
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 8; k++) pending_[c][k] = pending_[c][k] || ((sf.restart[c] >> k) & 1);
+    }
+    for (int c = 0; c < 3; c++) {
+      if (!((sf.carriers >> c) & 1)) continue;
+      std::array<ref::Entry, 8> entries{};
+      for (int k = 0; k < 8; k++) {
+        if (!((sf.codes[c] >> k) & 1)) continue;
+        ref::Level level;
+        entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], pending_[c][k], &level);
+        pending_[c][k] = false;
+        expected_levels[c * 8 + k] = level;
+      }
+      ref::guard(entries, sf.codes[c], sf.settings);
+      for (int k = 0; k < 8; k++) {
+        expected_entries[c * 8 + k] = ((sf.codes[c] >> k) & 1) ? entries[k].words() : std::array<uint32_t, 4>{};
+      }
+    }
+
+    // Settings and start
+    const ref::Settings& s = sf.settings;
+    dut_->carrier_enable = sf.carriers;
+    dut_->code_enable = sf.codes[0] | sf.codes[1] << 8 | sf.codes[2] << 16;
+    dut_->restart = sf.restart[0] | sf.restart[1] << 8 | sf.restart[2] << 16;
+    dut_->npos = sf.npos_register;
+    dut_->threshold = s.threshold;
+    dut_->energy_window = s.energy_window;
+    dut_->multipath_window = s.multipath_window;
+    dut_->collision_ratio = s.collision_ratio;
+    dut_->timing_fraction = s.timing_fraction;
+    dut_->leakage_ratio = s.leakage_ratio;
+    dut_->floor_shift = s.floor_shift;
+    dut_->censor = s.censor;
+    dut_->seq = ++seq_;
+    entries_.clear();
+    levels_.clear();
+    done_count_ = 0;
+    late_entries_ = 0;
+    dut_->start = 1;
+    tick();
+    dut_->start = 0;
+    tick();
+    tick();
+
+    // Metric stream in pass order
+    uint64_t last_group_end = cycle_;
+    for (int c = 0; c < 3; c++) {
+      if (!((sf.carriers >> c) & 1)) continue;
+      for (int g = 0; g < 8 / kCols; g++) {
+        if (((sf.codes[c] >> (g * kCols)) & ((1 << kCols) - 1)) == 0) continue;
+        for (int p = 0; p < P; p++) {
+          const uint64_t pass_start = cycle_;
+          for (int j = 0; j < kCols; j++) {
+            const int k = g * kCols + j;
+            const bool last = p == P - 1 && j == kCols - 1;
+            dut_->met_valid = 1;
+            dut_->met_carrier = c;
+            dut_->met_code = k;
+            dut_->met_pos = p;
+            dut_->met_value = sf.profile[c][k][p] & kMetricMask;
+            dut_->met_last = last;
+            if (last && sf.pass_period >= 128) {
+              // At the full pass rate the previous group must be resolved before this one ends
+              if (dut_->rootp->uad_resolver__DOT__state != kStateWait) {
+                fail(sf.name, "resolver still busy with the previous group when carrier %d group %d ended", c, g);
+              }
+            }
+            tick();
+          }
+          dut_->met_valid = 0;
+          dut_->met_last = 0;
+          while (sf.pass_period > 0 && cycle_ - pass_start < static_cast<uint64_t>(sf.pass_period)) tick();
+        }
+        last_group_end = cycle_;
+      }
+    }
+
+    // Drain
+    const uint64_t limit = cycle_ + 200000;
+    while (done_count_ == 0 && cycle_ < limit) tick();
+    for (int i = 0; i < 50; i++) tick();
+    if (done_count_ != 1) fail(sf.name, "done seen %d times", done_count_);
+    if (sf.pass_period >= 128) longest_tail = std::max(longest_tail, done_cycle_ - last_group_end);
+    if (late_entries_) fail(sf.name, "%d entries written after done", late_entries_);
+
+    // Entries
+    for (auto& [index, words] : expected_entries) {
+      auto it = entries_.find(index);
+      if (it == entries_.end()) {
+        fail(sf.name, "no entry for carrier %d code %d", index / 8, index % 8);
+        continue;
+      }
+      if (it->second.count != 1) fail(sf.name, "carrier %d code %d written %d times", index / 8, index % 8, it->second.count);
+      for (int i = 0; i < 4; i++) {
+        if (it->second.words[i] != words[i]) {
+          fail(sf.name, "carrier %d code %d word %d: got 0x%08x, expected 0x%08x", index / 8, index % 8, i,
+               it->second.words[i], words[i]);
+        }
+      }
+    }
+    for (auto& [index, written] : entries_) {
+      if (!expected_entries.count(index)) fail(sf.name, "unexpected entry for carrier %d code %d", index / 8, index % 8);
+    }
+
+    // Level taps
+    for (auto& [index, level] : expected_levels) {
+      auto it = levels_.find(index);
+      if (it == levels_.end()) {
+        fail(sf.name, "no level tap for carrier %d code %d", index / 8, index % 8);
+        continue;
+      }
+      const ref::Level& got = it->second;
+      if (got.mean != level.mean || got.level != level.level || got.floor != level.floor ||
+          got.effective != level.effective || got.restart != level.restart) {
+        fail(sf.name,
+             "carrier %d code %d level tap: got M0 %" PRIu64 " L %" PRIu64 " F %" PRIu64 " E %" PRIu64
+             " restart %d, expected %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %d",
+             index / 8, index % 8, got.mean, got.level, got.floor, got.effective, got.restart, level.mean,
+             level.level, level.floor, level.effective, level.restart);
+      }
+    }
+    if (levels_.size() != expected_levels.size()) {
+      fail(sf.name, "%zu level taps, expected %zu", levels_.size(), expected_levels.size());
+    }
+
+    // Status counts and the first accepted timing, so that each hand-made case shows what it hit
+    int counts[4] = {0, 0, 0, 0};
+    int first_timing = -1;
+    for (auto& [index, words] : expected_entries) {
+      if (!((sf.codes[index / 8] >> (index % 8)) & 1)) continue;
+      counts[words[0] >> 30]++;
+      if (first_timing < 0 && (words[0] >> 30) == 1) first_timing = words[0] & 0x7FF;
+    }
+    std::printf("resolver: %-26s %2zu entries, %2zu levels, none/acc/coll/guard %2d/%2d/%2d/%2d, T8 %5d, "
+                "%6" PRIu64 " cycles after the last group\n",
+                sf.name.c_str(), entries_.size(), levels_.size(), counts[0], counts[1], counts[2], counts[3],
+                first_timing, done_cycle_ - last_group_end);
+  }
+
+ private:
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vuad_resolver> dut_;
+  uint64_t cycle_ = 0;
+  uint64_t done_cycle_ = 0;
+  uint32_t seq_ = 0;
+  int done_count_ = 0;
+  int late_entries_ = 0;
+  std::array<std::array<uint64_t, 8>, 3> floor_{};
+  std::array<std::array<bool, 8>, 3> pending_{};
+  std::map<int, Written> entries_;
+  std::map<int, ref::Level> levels_;
+
+  template <typename... Args>
+  void fail(const std::string& name, const char* format, Args... args) {
+    if (failures < 20) {
+      std::printf("FAIL resolver %s: ", name.c_str());
+      std::printf(format, args...);
+      std::printf("\n");
+    }
+    failures++;
+  }
+
+  void tick() {
+    dut_->clk_core = 1;
+    dut_->eval();
+    cycle_++;
+    if (dut_->rep_we) {
+      const int index = dut_->rep_carrier * 8 + dut_->rep_code;
+      Written& w = entries_[index];
+      for (int i = 0; i < 4; i++) w.words[i] = dut_->rep_word[i];
+      w.count++;
+      if (done_count_) late_entries_++;
+    }
+    if (dut_->lvl_valid) {
+      levels_[dut_->lvl_carrier * 8 + dut_->lvl_code] =
+          ref::Level{dut_->lvl_mean, dut_->lvl_level, dut_->lvl_floor, dut_->lvl_effective, dut_->lvl_restart != 0};
+    }
+    if (dut_->done) {
+      done_count_++;
+      done_cycle_ = cycle_;
+    }
+    dut_->clk_core = 0;
+    dut_->eval();
+  }
+};
+
+// Profile helpers
+std::vector<uint64_t> noise(std::mt19937_64& rng, int P, uint64_t scale) {
+  std::exponential_distribution<double> power(1.0);
+  std::vector<uint64_t> m(P);
+  for (auto& v : m) v = std::min<uint64_t>(kMetricMask, static_cast<uint64_t>(power(rng) * scale));
+  return m;
+}
+
+ref::Settings defaults() {
+  ref::Settings s;
+  s.threshold = 24 * 256;
+  s.energy_window = 8;
+  s.multipath_window = 32;
+  s.collision_ratio = 128;
+  s.timing_fraction = 128;
+  s.leakage_ratio = 16;
+  s.floor_shift = 3;
+  s.censor = 1024;
+  return s;
+}
+
+Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos) {
+  Subframe sf;
+  sf.name = name;
+  sf.npos_register = npos;
+  sf.settings = defaults();
+  const uint32_t thresholds[4] = {12 * 256, 20 * 256, 28 * 256, 40 * 256};
+  sf.settings.threshold = thresholds[rng() % 4];
+  const int P = ref::clamp_positions(npos, kMaxPositions);
+  for (int c = 0; c < 3; c++) {
+    for (int k = 0; k < 8; k++) {
+      sf.profile[c][k] = noise(rng, P, 1000000);
+      // Some codes carry an access with a few paths
+      if (rng() % 3 == 0) {
+        const int at = static_cast<int>(rng() % P);
+        const uint64_t strength = (rng() % 200 + 10) * 1000000;
+        for (int path = 0; path < 3; path++) {
+          const int p = at + path * static_cast<int>(rng() % 6);
+          if (p < P) sf.profile[c][k][p] += strength >> path;
+        }
+      }
+      // And a few a second access far away
+      if (rng() % 8 == 0) {
+        const int at = static_cast<int>(rng() % P);
+        sf.profile[c][k][at] += (rng() % 200 + 10) * 1000000;
+      }
+    }
+  }
+  return sf;
+}
+
+// A flat profile with one access whose leading edge sits between positions q - 1 and q
+Subframe edge_case(const std::string& name, uint64_t before, uint64_t at_edge, int q) {
+  Subframe sf;
+  sf.name = name;
+  sf.carriers = 0x1;
+  sf.codes = {0x01, 0, 0};
+  sf.restart = {0x01, 0, 0};
+  sf.settings = defaults();
+  sf.settings.timing_fraction = 128;
+  std::vector<uint64_t> m(kMaxPositions, 1000);
+  for (int i = 0; i < 8; i++) m[q + i] = 1000000;
+  m[q - 1] = before;
+  m[q] = at_edge;
+  sf.profile[0][0] = m;
+  return sf;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Bench bench;
+  std::mt19937_64 rng(20261221);
+  std::vector<Subframe> cases;
+
+  // Random profiles over several subframes, so that the floor runs on
+  for (int i = 0; i < 4; i++) cases.push_back(random_subframe(rng, "random " + std::to_string(i), kMaxPositions));
+
+  // Full rate: passes 128 cycles apart, every group resolved before the next one ends
+  {
+    Subframe sf = random_subframe(rng, "full rate", kMaxPositions);
+    sf.pass_period = 128;
+    cases.push_back(sf);
+  }
+
+  // Interpolation. mpk = 1e6 and TIMING_FRACTION = 128, so the edge threshold is 500,000 and
+  // (m(q-1), m(q)) sets r through 8 (500,000 - m(q-1)) >= k (m(q) - m(q-1)).
+  {
+    const uint64_t pairs[5][2] = {{490000, 1000000}, {400000, 1000000}, {0, 1000000}, {0, 700000}, {0, 550000}};
+    for (int r = 0; r < 5; r++) {
+      cases.push_back(edge_case("interpolation r " + std::to_string(r), pairs[r][0], pairs[r][1], 40));
+    }
+    // Exactly on a step, 8e = 3d
+    cases.push_back(edge_case("interpolation on a step", 200000, 1000000, 40));
+    // The position before q is exactly at the threshold, so T8 = 4q
+    cases.push_back(edge_case("edge before window", 500000, 1000000, 40));
+  }
+  {
+    Subframe sf = edge_case("edge at position 0", 1000, 1000000, 1);
+    std::fill(sf.profile[0][0].begin(), sf.profile[0][0].end(), 1000);
+    for (int i = 0; i < 8; i++) sf.profile[0][0][i] = 1000000;
+    cases.push_back(sf);
+  }
+  cases.push_back(edge_case("access at the end", 1000, 700000, kMaxPositions - 8));
+
+  // Collision exactly at and just inside the multipath window, single-position windows
+  for (int gap : {32, 31}) {
+    Subframe sf = edge_case("collision gap " + std::to_string(gap), 1000, 1000000, 60);
+    sf.settings.energy_window = 1;
+    sf.profile[0][0][60 + gap] = 600000;
+    cases.push_back(sf);
+  }
+  {
+    // Second window exactly at the collision ratio, 256 s = COLLISION_RATIO s_max
+    Subframe sf = edge_case("collision at the ratio", 1000, 1000000, 60);
+    for (int i = 0; i < 8; i++) sf.profile[0][0][150 + i] = 500000;
+    cases.push_back(sf);
+  }
+  {
+    // Zero multipath window: the access collides with itself
+    Subframe sf = edge_case("multipath window 0", 1000, 1000000, 60);
+    sf.settings.multipath_window = 0;
+    cases.push_back(sf);
+  }
+
+  // Ties: two equal windows, the earlier one wins
+  {
+    Subframe sf = edge_case("tie", 1000, 1000000, 20);
+    for (int i = 0; i < 8; i++) sf.profile[0][0][100 + i] = 1000000;
+    sf.settings.collision_ratio = 300;
+    sf.settings.multipath_window = 200;
+    cases.push_back(sf);
+  }
+
+  // Leakage guard: one strong code, one below the ratio, one exactly at it
+  {
+    Subframe sf;
+    sf.name = "leakage guard";
+    sf.carriers = 0x2;
+    sf.codes = {0, 0x07, 0};
+    sf.restart = {0, 0x07, 0};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 64;
+    for (int k = 0; k < 3; k++) sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+    const uint64_t strength[3] = {8000000, 1000000, 2000000};
+    for (int k = 0; k < 3; k++) {
+      for (int i = 0; i < 8; i++) sf.profile[1][k][70 + i] = strength[k];
+    }
+    cases.push_back(sf);
+  }
+
+  // Censoring, including a CENSOR value below 256
+  for (uint32_t censor : {1024u, 100u, 65535u}) {
+    Subframe sf = random_subframe(rng, "censor " + std::to_string(censor), kMaxPositions);
+    sf.carriers = 0x1;
+    sf.settings.censor = censor;
+    for (int k = 0; k < 8; k++) sf.profile[0][k][k * 10] = 1ull << 34;
+    cases.push_back(sf);
+  }
+
+  // Floor restart and update across subframes
+  for (int i = 0; i < 6; i++) {
+    Subframe sf = random_subframe(rng, "floor " + std::to_string(i), kMaxPositions);
+    sf.settings.floor_shift = i;
+    sf.restart = {static_cast<uint8_t>(i == 2 ? 0xFF : 0), static_cast<uint8_t>(1 << i), 0};
+    // A noise step on carrier 2
+    if (i == 3) {
+      for (auto& code : sf.profile[2]) {
+        for (auto& v : code) v *= 4;
+      }
+    }
+    cases.push_back(sf);
+  }
+  {
+    // Restart flagged for a code that is disabled this subframe must still apply when it returns
+    Subframe off = random_subframe(rng, "restart while disabled", kMaxPositions);
+    off.codes = {0xFE, 0xFF, 0xFF};
+    off.restart = {0x01, 0, 0};
+    cases.push_back(off);
+    Subframe back = random_subframe(rng, "restart on return", kMaxPositions);
+    cases.push_back(back);
+  }
+
+  // Enables
+  {
+    Subframe sf = random_subframe(rng, "all codes disabled", kMaxPositions);
+    sf.codes = {0, 0, 0};
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = random_subframe(rng, "one carrier only", kMaxPositions);
+    sf.carriers = 0x4;
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = random_subframe(rng, "no carrier", kMaxPositions);
+    sf.carriers = 0;
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = random_subframe(rng, "sparse codes", kMaxPositions);
+    sf.codes = {0x81, 0x10, 0x00};
+    cases.push_back(sf);
+  }
+
+  // Energy window settings
+  for (int ew : {0, 1, 16, 31}) {
+    Subframe sf = random_subframe(rng, "energy window " + std::to_string(ew), kMaxPositions);
+    sf.settings.energy_window = ew;
+    cases.push_back(sf);
+  }
+
+  // Small NPOS with back-to-back groups, so that groups queue up
+  for (int npos : {0, 2, 3, 9, 17}) {
+    Subframe sf = random_subframe(rng, "npos " + std::to_string(npos), npos);
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = random_subframe(rng, "npos above maximum", 1023);
+    cases.push_back(sf);
+  }
+
+  // Largest metrics everywhere
+  {
+    Subframe sf;
+    sf.name = "full-scale metrics";
+    sf.settings = defaults();
+    sf.settings.threshold = 256;
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 8; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, kMetricMask);
+    }
+    sf.profile[0][1] = noise(rng, kMaxPositions, 1ull << 33);
+    for (int i = 0; i < 16; i++) sf.profile[0][1][100 + i] = kMetricMask;
+    sf.settings.energy_window = 16;
+    sf.settings.timing_fraction = 511;
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = random_subframe(rng, "large settings", kMaxPositions);
+    sf.settings.threshold = 0;
+    sf.settings.collision_ratio = 511;
+    sf.settings.timing_fraction = 256;
+    sf.settings.leakage_ratio = 511;
+    sf.settings.multipath_window = 511;
+    sf.settings.floor_shift = 7;
+    cases.push_back(sf);
+  }
+
+  for (auto& sf : cases) bench.run(sf);
+
+  std::printf("resolver: %zu subframes, at full rate %" PRIu64 " cycles from the last group to done\n", cases.size(),
+              bench.longest_tail);
+  if (bench.longest_tail == 0) {
+    std::printf("FAIL resolver: no full-rate subframe was timed\n");
+    bench.failures++;
+  }
+  if (bench.longest_tail > 32768) {
+    std::printf("FAIL resolver: last group took %" PRIu64 " cycles, more than one group correlation (32768)\n",
+                bench.longest_tail);
+    bench.failures++;
+  }
+  if (bench.failures) {
+    std::printf("resolver: FAILED with %d errors\n", bench.failures);
+    return 1;
+  }
+  std::printf("resolver: PASSED\n");
+  return 0;
+}
