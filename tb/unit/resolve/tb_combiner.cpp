@@ -1,0 +1,292 @@
+// Combiner unit testbench: weight bank, copy and metric stream compared with the reference
+#include <cinttypes>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+
+#include "Vuad_combiner.h"
+#include "reference.h"
+#include "verilated.h"
+
+#ifndef TB_COLS
+#define TB_COLS 4
+#endif
+
+namespace {
+
+constexpr int kCols = TB_COLS;
+constexpr int kPassCycles = 128;
+
+using WeightBank = std::array<std::array<std::array<ref::Weight, 8>, 8>, 3>;
+using Lanes = std::array<std::array<std::array<int16_t, 8>, 8>, 2>;  // rail, code column, antenna
+
+struct Metric {
+  int carrier;
+  int code;
+  int pos;
+  uint64_t value;
+  bool last;
+};
+
+WeightBank reset_bank() {
+  WeightBank bank{};
+  for (int c = 0; c < 3; c++) {
+    for (int b = 0; b < 8; b++) bank[c][b][b].i = 32767;
+  }
+  return bank;
+}
+
+class Bench {
+ public:
+  Bench() : context_(new VerilatedContext), dut_(new Vuad_combiner(context_.get())) {
+    dut_->clk_core = 0;
+    dut_->rst_core_n = 0;
+    dut_->eval();
+    for (int i = 0; i < 4; i++) tick();
+    dut_->rst_core_n = 1;
+    tick();
+    shadow_ = reset_bank();
+    active_ = reset_bank();
+  }
+
+  int failures = 0;
+  int metrics_checked = 0;
+  int passes_run = 0;
+
+  template <typename... Args>
+  void fail(const char* format, Args... args) {
+    if (failures < 20) {
+      std::printf("FAIL combiner: ");
+      std::printf(format, args...);
+      std::printf("\n");
+    }
+    failures++;
+  }
+
+  void write_weight(int c, int b, int a, ref::Weight w) {
+    dut_->wt_we = 1;
+    dut_->wt_addr = c << 6 | b << 3 | a;
+    dut_->wt_wdata = static_cast<uint32_t>(static_cast<uint16_t>(w.i)) << 16 | static_cast<uint16_t>(w.q);
+    tick();
+    dut_->wt_we = 0;
+    shadow_[c][b][a] = w;
+  }
+
+  // Reads every weight word back, one cycle latency
+  void check_readback(const char* phase) {
+    for (int c = 0; c < 3; c++) {
+      for (int b = 0; b < 8; b++) {
+        for (int a = 0; a < 8; a++) {
+          dut_->wt_addr = c << 6 | b << 3 | a;
+          tick();
+          const ref::Weight& w = shadow_[c][b][a];
+          const uint32_t expected = static_cast<uint32_t>(static_cast<uint16_t>(w.i)) << 16 | static_cast<uint16_t>(w.q);
+          if (dut_->wt_rdata != expected) {
+            fail("%s: weight %d/%d/%d reads 0x%08x, expected 0x%08x", phase, c, b, a, dut_->wt_rdata, expected);
+          }
+        }
+      }
+    }
+  }
+
+  void copy(const char* phase) {
+    int expected = 0;
+    for (int c = 0; c < 3; c++) {
+      for (int b = 0; b < 8; b++) {
+        for (int a = 0; a < 8; a++) {
+          if (shadow_[c][b][a].i != active_[c][b][a].i || shadow_[c][b][a].q != active_[c][b][a].q) expected |= 1 << c;
+        }
+      }
+    }
+    dut_->wt_copy_start = 1;
+    tick();
+    dut_->wt_copy_start = 0;
+    int cycles = 0;
+    while (!dut_->wt_copy_done && cycles < 1000) {
+      tick();
+      cycles++;
+    }
+    if (!dut_->wt_copy_done) {
+      fail("%s: no wt_copy_done", phase);
+      return;
+    }
+    if (dut_->weights_changed != expected) {
+      fail("%s: weights_changed 0x%x, expected 0x%x", phase, dut_->weights_changed, expected);
+    }
+    active_ = shadow_;
+    copy_cycles = cycles + 1;
+    // The flags hold until the next copy
+    for (int i = 0; i < 5; i++) tick();
+    if (dut_->weights_changed != expected) fail("%s: weights_changed did not hold", phase);
+  }
+
+  // One subframe of passes in array order
+  void subframe(std::mt19937_64& rng, uint8_t mask, std::array<int, 3> beams, uint8_t carriers, int npos,
+                const std::function<int16_t(std::mt19937_64&)>& sample) {
+    dut_->antenna_mask = mask;
+    dut_->beams = beams[0] | beams[1] << 4 | beams[2] << 8;
+    for (int c = 0; c < 3; c++) {
+      if (!((carriers >> c) & 1)) continue;
+      for (int g = 0; g < 8 / kCols; g++) {
+        for (int p = 0; p < npos; p++) {
+          Lanes lanes;
+          for (auto& rail : lanes) {
+            for (auto& column : rail) {
+              for (auto& v : column) v = sample(rng);
+            }
+          }
+          pass(c, g, p, p == npos - 1, lanes, mask, beams[c]);
+        }
+      }
+    }
+    for (int i = 0; i < 40; i++) tick();
+    if (!expected_.empty()) fail("%zu metrics missing at the end of a subframe", expected_.size());
+    expected_.clear();
+  }
+
+  int copy_cycles = 0;
+
+ private:
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vuad_combiner> dut_;
+  WeightBank shadow_;
+  WeightBank active_;
+  std::deque<Metric> expected_;
+
+  void pass(int c, int g, int p, bool last, const Lanes& lanes, uint8_t mask, int beams) {
+    for (int k = 0; k < kCols; k++) {
+      for (int a = 0; a < 8; a++) {
+        const int offset = (k * 8 + a) * 16;
+        auto put = [&](auto& wide, int16_t v) {
+          uint32_t& word = wide[offset / 32];
+          const int shift = offset % 32;
+          word = (word & ~(0xFFFFu << shift)) | (static_cast<uint32_t>(static_cast<uint16_t>(v)) << shift);
+        };
+        put(dut_->res_i, lanes[0][k][a]);
+        put(dut_->res_q, lanes[1][k][a]);
+      }
+      std::array<int16_t, 8> yi;
+      std::array<int16_t, 8> yq;
+      for (int a = 0; a < 8; a++) {
+        yi[a] = lanes[0][k][a];
+        yq[a] = lanes[1][k][a];
+      }
+      expected_.push_back(
+          Metric{c, g * kCols + k, p, ref::combine(yi, yq, active_[c], mask, beams), last && k == kCols - 1});
+    }
+    dut_->res_valid = 1;
+    dut_->res_carrier = c;
+    dut_->res_group = g;
+    dut_->res_pos = p;
+    dut_->res_last = last;
+    tick();
+    dut_->res_valid = 0;
+    for (int i = 1; i < kPassCycles; i++) tick();
+    passes_run++;
+  }
+
+  void tick() {
+    dut_->clk_core = 1;
+    dut_->eval();
+    if (dut_->met_valid) {
+      if (expected_.empty()) {
+        fail("unexpected metric carrier %d code %d pos %d", dut_->met_carrier, dut_->met_code, dut_->met_pos);
+      } else {
+        const Metric m = expected_.front();
+        expected_.pop_front();
+        if (dut_->met_carrier != m.carrier || dut_->met_code != m.code || dut_->met_pos != m.pos ||
+            dut_->met_value != m.value || (dut_->met_last != 0) != m.last) {
+          fail("metric %d/%d/%d: got carrier %d code %d pos %d value %" PRIu64 " last %d, expected value %" PRIu64
+               " last %d",
+               m.carrier, m.code, m.pos, dut_->met_carrier, dut_->met_code, dut_->met_pos,
+               static_cast<uint64_t>(dut_->met_value), dut_->met_last, m.value, m.last);
+        }
+        metrics_checked++;
+      }
+    }
+    dut_->clk_core = 0;
+    dut_->eval();
+  }
+};
+
+int16_t lane_value(std::mt19937_64& rng) {
+  return static_cast<int16_t>(static_cast<int>(rng() % 65281) - 32640);
+}
+
+ref::Weight random_weight(std::mt19937_64& rng) {
+  return ref::Weight{static_cast<int16_t>(rng()), static_cast<int16_t>(rng())};
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Bench bench;
+  std::mt19937_64 rng(7 + kCols);
+
+  // Reset weights and noncoherent combining on unit beams
+  bench.check_readback("after reset");
+  bench.subframe(rng, 0xFF, {8, 0, 3}, 0x7, 3, lane_value);
+  bench.subframe(rng, 0xFF, {8, 8, 8}, 0x7, 2, [](std::mt19937_64& r) { return static_cast<int16_t>(r() % 2001) - 1000; });
+
+  // A copy of the reset bank changes nothing
+  bench.copy("copy of reset values");
+
+  // Random weights, every B and mixed masks
+  for (int c = 0; c < 3; c++) {
+    for (int b = 0; b < 8; b++) {
+      for (int a = 0; a < 8; a++) {
+        if (rng() % 3 != 0) bench.write_weight(c, b, a, random_weight(rng));
+      }
+    }
+  }
+  bench.check_readback("random weights");
+  bench.copy("random weights");
+  const uint8_t masks[] = {0xFF, 0x0F, 0xF0, 0x5A, 0x01, 0x00, 0x80};
+  for (int beams = 0; beams <= 9; beams++) {
+    const uint8_t mask = masks[beams % 7];
+    bench.subframe(rng, mask, {beams, (beams + 3) % 16, 15 - beams}, 0x7, 2, lane_value);
+  }
+
+  // One changed word flags only its carrier, a rewrite with the same value flags nothing
+  bench.write_weight(1, 4, 6, ref::Weight{123, -456});
+  bench.copy("one word on carrier 1");
+  bench.write_weight(1, 4, 6, ref::Weight{123, -456});
+  bench.copy("same value rewritten");
+  bench.write_weight(2, 7, 7, ref::Weight{0, 1});
+  bench.write_weight(0, 0, 0, ref::Weight{-1, 0});
+  bench.copy("carriers 0 and 2");
+
+  // Full scale: the largest weights against the largest and the most negative lane values
+  for (int c = 0; c < 3; c++) {
+    for (int b = 0; b < 8; b++) {
+      for (int a = 0; a < 8; a++) {
+        const int16_t big = (b & 1) ? -32768 : 32767;
+        bench.write_weight(c, b, a, ref::Weight{big, static_cast<int16_t>((a + b) & 1 ? -32768 : 32767)});
+      }
+    }
+  }
+  bench.copy("full-scale weights");
+  for (int16_t rail : {int16_t(32640), int16_t(-32640), int16_t(-32768)}) {
+    bench.subframe(rng, 0xFF, {8, 1, 4}, 0x7, 2, [rail](std::mt19937_64&) { return rail; });
+  }
+  bench.subframe(rng, 0xFF, {8, 8, 8}, 0x7, 2, [](std::mt19937_64& r) {
+    return static_cast<int16_t>((r() & 1) ? 32640 : -32640);
+  });
+
+  // One carrier and a longer run
+  bench.subframe(rng, 0x3C, {2, 5, 7}, 0x2, 6, lane_value);
+
+  std::printf("combiner COLS %d: %d passes, %d metrics, copy %d cycles\n", kCols, bench.passes_run,
+              bench.metrics_checked, bench.copy_cycles);
+  if (bench.metrics_checked == 0) bench.fail("no metric compared");
+  if (bench.failures) {
+    std::printf("combiner: FAILED with %d errors\n", bench.failures);
+    return 1;
+  }
+  std::printf("combiner: PASSED\n");
+  return 0;
+}
