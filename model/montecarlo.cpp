@@ -1,0 +1,762 @@
+// Monte Carlo figures of the bit-exact detector model
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <mutex>
+#include <sstream>
+#include <stdexcept>
+#include <string>
+#include <thread>
+#include <vector>
+
+#include "stimulus.h"
+#include "uad_model.h"
+
+using namespace uad;
+using namespace uad::stim;
+
+namespace {
+
+constexpr int kWarmupSubframes = 4;
+constexpr int kEventSubframes = 8;  // subframes watched after a reset, rejoin or noise step
+
+// Noise is drawn only around the window, with room for the channelizer history
+constexpr int kNoiseMargin = 128;
+
+struct Interval {
+  double low;
+  double high;
+};
+
+// Wilson score interval at 95 %
+Interval wilson(uint64_t events, uint64_t trials) {
+  if (trials == 0) return {0.0, 1.0};
+  const double z = 1.959964;
+  double n = double(trials);
+  double p = double(events) / n;
+  double centre = (p + z * z / (2 * n)) / (1 + z * z / n);
+  double half = z * std::sqrt(p * (1 - p) / n + z * z / (4 * n * n)) / (1 + z * z / n);
+  return {std::max(0.0, centre - half), std::min(1.0, centre + half)};
+}
+
+bool is_alarm(int status) { return status == 1 || status == 2; }
+
+// Counts of one experiment, merged over chunks
+struct Tally {
+  uint64_t subframes = 0;
+  uint64_t missing_reports = 0;
+  uint64_t trials = 0;
+  uint64_t detected = 0;
+  uint64_t collided = 0;
+  uint64_t guarded = 0;
+  uint64_t timed = 0;
+  double error_sum = 0;
+  double error_square = 0;
+  double error_worst = 0;
+  // False alarms on codes without an access, also per (carrier, code)
+  uint64_t alarm_events = 0;
+  uint64_t alarm_chances = 0;
+  std::array<std::array<uint64_t, kCodes>, kCarriers> code_events{};
+  std::array<std::array<uint64_t, kCodes>, kCarriers> code_chances{};
+  // After an event, per subframe index
+  std::array<uint64_t, kEventSubframes> event_alarms{};
+  std::array<uint64_t, kEventSubframes> event_chances{};
+  uint64_t events = 0;
+  // Threshold sweep: 256 s_max / E of empty codes and of the accessed code
+  std::vector<double> empty_ratio;
+  std::vector<double> access_ratio;
+
+  void merge(const Tally& t) {
+    subframes += t.subframes;
+    missing_reports += t.missing_reports;
+    trials += t.trials;
+    detected += t.detected;
+    collided += t.collided;
+    guarded += t.guarded;
+    timed += t.timed;
+    error_sum += t.error_sum;
+    error_square += t.error_square;
+    error_worst = std::max(error_worst, t.error_worst);
+    alarm_events += t.alarm_events;
+    alarm_chances += t.alarm_chances;
+    for (int c = 0; c < kCarriers; ++c) {
+      for (int k = 0; k < kCodes; ++k) {
+        code_events[c][k] += t.code_events[c][k];
+        code_chances[c][k] += t.code_chances[c][k];
+      }
+    }
+    for (int i = 0; i < kEventSubframes; ++i) {
+      event_alarms[i] += t.event_alarms[i];
+      event_chances[i] += t.event_chances[i];
+    }
+    events += t.events;
+    empty_ratio.insert(empty_ratio.end(), t.empty_ratio.begin(), t.empty_ratio.end());
+    access_ratio.insert(access_ratio.end(), t.access_ratio.begin(), t.access_ratio.end());
+  }
+};
+
+enum class Kind { kNoise, kAccess, kReset, kRejoin, kNoiseStep };
+
+struct Experiment {
+  std::string name;
+  Kind kind = Kind::kNoise;
+  int trials = 0;  // subframes for noise, accesses otherwise, events for the R6 cases
+  double snr_db = -12.0;
+  Profile profile = Profile::kCase1;
+  Fading fading = Fading::kRandomPhase;
+  bool noise = true;
+  int chunk = 250;
+};
+
+struct Options {
+  int threads = 12;
+  double noise_rms = 128.0;
+  bool smoke = false;
+  bool sweep = false;
+  uint64_t seed = 20261;
+  std::string out;
+  std::vector<std::string> only;
+  double scale = 1.0;
+  Settings settings;
+};
+
+// One detector fed a continuous stream of subframes
+class Stream {
+ public:
+  Stream(const Options& options, uint64_t seed, bool noise)
+      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(1)) {
+    detector_.record_windows = false;
+    detector_.record_lanes = false;
+    detector_.record_metrics = options.sweep;
+    int ws = int(std::min<uint32_t>(options.settings.window_start,
+                                    kSamplesPerSubframe / 2 - Params().window_samples()));
+    noise_first_ = 2 * ws - kNoiseMargin;
+    noise_last_ = 2 * (ws + Params().window_samples()) + kNoiseMargin;
+    zero_word_ = make_sample_word(0, 0, false);
+    start_word_ = make_sample_word(0, 0, true);
+    configure();
+    // Lead-in before the first subframe start, so that every link locks first
+    slot_ = 0;
+    push_until(slot_of_sample(kLead));
+    subframe_ = 0;
+  }
+
+  void configure() {
+    Scenario scenario;
+    scenario.settings = options_.settings;
+    for (const auto& w : configuration_writes(scenario, uint8_t(++config_))) {
+      ReplyStatus status = detector_.write(w.address, w.data, slot_);
+      if (status != ReplyStatus::kOk) {
+        throw std::runtime_error("configuration write refused at address " +
+                                 std::to_string(w.address));
+      }
+    }
+  }
+
+  void soft_reset() {
+    detector_.soft_reset(slot_);
+    configure();
+  }
+
+  void set_group(int group, bool on) {
+    if (group_on_[group] == on) return;
+    group_on_[group] = on;
+    if (!on) {
+      for (int a = 4 * group; a < 4 * group + 4; ++a) detector_.link_down(a, slot_);
+    }
+  }
+
+  // Runs one subframe. Returns the report that it produced, if any.
+  struct Placed {
+    Access access;
+    double delay;
+  };
+  bool run(const std::vector<Placed>& accesses, double noise_db, SubframeReport* report,
+           int group_off_at = -1, int group_on_at = -1) {
+    samples_.clear();
+    if (noise_) add_noise(samples_, random_, noise_db, noise_first_, noise_last_);
+    for (const Placed& p : accesses) {
+      add_access(samples_, random_, p.access, bank_[p.access.carrier][p.access.code], p.delay);
+    }
+    quantize_span();
+
+    uint64_t begin = slot_of_sample(kLead + uint64_t(subframe_) * kSamplesPerSubframe);
+    uint64_t end = slot_of_sample(kLead + uint64_t(subframe_ + 1) * kSamplesPerSubframe);
+    for (uint64_t slot = begin; slot < end; ++slot) {
+      if (group_off_at >= 0 && slot == begin + uint64_t(group_off_at)) set_group(1, false);
+      if (group_on_at >= 0 && slot == begin + uint64_t(group_on_at)) set_group(1, true);
+      slot_ = slot;
+      push_slot(slot);
+    }
+    slot_ = end;
+    detector_.advance(end);
+    ++subframe_;
+
+    bool produced = !detector_.reports.empty();
+    if (produced) *report = detector_.reports.back();
+    if (detector_.reports.size() > 1) throw std::runtime_error("two reports in one subframe");
+    detector_.reports.clear();
+    last_levels_.swap(detector_.levels);
+    detector_.levels.clear();
+    last_metrics_.swap(detector_.metrics);
+    detector_.metrics.clear();
+    return produced;
+  }
+
+  // 256 s_max / E of one code, from the metric and level taps of the last subframe
+  double ratio(int carrier, int code) const {
+    int window = std::clamp<int>(int(options_.settings.energy_window), 1, 16);
+    std::vector<uint64_t> profile;
+    for (const auto& m : last_metrics_) {
+      if (m.carrier == carrier && m.code == code) {
+        if (int(profile.size()) <= m.position) profile.resize(m.position + 1, 0);
+        profile[m.position] = m.metric;
+      }
+    }
+    uint64_t effective = 0;
+    bool found = false;
+    for (const auto& l : last_levels_) {
+      if (l.carrier == carrier && l.code == code) {
+        effective = l.effective;
+        found = true;
+      }
+    }
+    if (!found || profile.size() < size_t(window)) {
+      throw std::runtime_error("sweep needs the metric and level taps");
+    }
+    uint64_t best = 0;
+    for (size_t p = 0; p + window <= profile.size(); ++p) {
+      uint64_t sum = 0;
+      for (int i = 0; i < window; ++i) sum += profile[p + i];
+      best = std::max(best, sum);
+    }
+    return effective == 0 ? 1e30 : 256.0 * double(best) / double(effective);
+  }
+
+  Random& random() { return random_; }
+  const CodeBank& bank() const { return bank_; }
+
+ private:
+  static constexpr uint64_t kLead = 512;
+
+  void quantize_span() {
+    double gain = options_.noise_rms * std::sqrt(2.0);
+    for (int a = 0; a < kAntennas; ++a) {
+      auto& words = words_[a];
+      words.assign(kSamplesPerSubframe, zero_word_);
+      words[0] = start_word_;
+      const auto& in = samples_.antenna[a];
+      for (int n = 0; n < kSamplesPerSubframe; ++n) {
+        if (in[n] == Complex(0, 0)) continue;
+        int i = int(std::clamp<long>(std::lround(in[n].real() * gain), -2048, 2047));
+        int q = int(std::clamp<long>(std::lround(in[n].imag() * gain), -2048, 2047));
+        words[n] = make_sample_word(i, q, n == 0);
+      }
+    }
+  }
+
+  void push_slot(uint64_t slot) {
+    bool sample = slot_has_sample(slot);
+    int64_t n = int64_t(samples_before(slot)) - int64_t(kLead) -
+                int64_t(subframe_) * kSamplesPerSubframe;
+    for (int a = 0; a < kAntennas; ++a) {
+      if (!group_on_[a / 4]) continue;
+      uint32_t word = kIdleWord;
+      if (sample) word = (n >= 0 && n < kSamplesPerSubframe) ? words_[a][n] : zero_word_;
+      detector_.push_word(a, word, slot);
+    }
+  }
+
+  void push_until(uint64_t end) {
+    for (uint64_t slot = slot_; slot < end; ++slot) {
+      bool sample = slot_has_sample(slot);
+      for (int a = 0; a < kAntennas; ++a) {
+        detector_.push_word(a, sample ? zero_word_ : kIdleWord, slot);
+      }
+    }
+    slot_ = end;
+  }
+
+  const Options& options_;
+  bool noise_;
+  Detector detector_;
+  Random random_;
+  CodeBank bank_;
+  SubframeSamples samples_;
+  std::array<std::vector<uint32_t>, kAntennas> words_;
+  std::array<bool, 2> group_on_{{true, true}};
+  std::vector<LevelTap> last_levels_;
+  std::vector<MetricTap> last_metrics_;
+  uint64_t slot_ = 0;
+  int subframe_ = 0;
+  int config_ = 0;
+  int noise_first_ = 0;
+  int noise_last_ = 0;
+  uint32_t zero_word_ = 0;
+  uint32_t start_word_ = 0;
+};
+
+// Chunks
+
+void count_alarms(const SubframeReport& report, int skip_carrier, int skip_code, Tally& t,
+                  int event_index = -1) {
+  for (int c = 0; c < kCarriers; ++c) {
+    for (int k = 0; k < kCodes; ++k) {
+      if (c == skip_carrier && k == skip_code) continue;
+      bool alarm = is_alarm(report.entries[c][k].status);
+      t.alarm_events += alarm;
+      t.alarm_chances += 1;
+      t.code_events[c][k] += alarm;
+      t.code_chances[c][k] += 1;
+      if (event_index >= 0 && event_index < kEventSubframes) {
+        t.event_alarms[event_index] += alarm;
+        t.event_chances[event_index] += 1;
+      }
+    }
+  }
+}
+
+void access_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
+  Random& random = stream.random();
+  Access access;
+  access.carrier = random.below(kCarriers);
+  access.code = random.below(kCodes);
+  access.snr_db = e.snr_db;
+  access.profile = e.profile;
+  access.fading = e.fading;
+  double delay = random.uniform() * kDelaySpan;
+
+  SubframeReport report;
+  t.subframes += 1;
+  t.trials += 1;
+  if (!stream.run({{access, delay}}, 0.0, &report)) {
+    t.missing_reports += 1;
+    return;
+  }
+  const ReportEntry& entry = report.entries[access.carrier][access.code];
+  t.collided += entry.status == 2;
+  t.guarded += entry.status == 3;
+  if (entry.status == 1) {
+    t.detected += 1;
+    double expected = first_path_t8(delay, options.settings.window_start) +
+                      options.settings.timing_offset;
+    double error = entry.timing - expected;
+    t.error_sum += error;
+    t.error_square += error * error;
+    t.error_worst = std::max(t.error_worst, std::fabs(error));
+    // A quarter chip is 2 in the 1/8-chip timing unit
+    t.timed += std::fabs(error) <= 2.0;
+  }
+
+  // Ghosts on the other codes of the same carrier
+  for (int k = 0; k < kCodes; ++k) {
+    if (k == access.code) continue;
+    bool alarm = is_alarm(report.entries[access.carrier][k].status);
+    t.alarm_events += alarm;
+    t.alarm_chances += 1;
+    t.code_events[access.carrier][k] += alarm;
+    t.code_chances[access.carrier][k] += 1;
+  }
+  if (options.sweep) t.access_ratio.push_back(stream.ratio(access.carrier, access.code));
+}
+
+// Runs subframes until a report arrives and returns it, or fails after a few subframes
+SubframeReport next_report(Stream& stream, double noise_db, Tally& t, int group_off_at = -1,
+                           int group_on_at = -1) {
+  SubframeReport report;
+  for (int tries = 0; tries < 6; ++tries) {
+    t.subframes += 1;
+    if (stream.run({}, noise_db, &report, tries == 0 ? group_off_at : -1,
+                   tries == 0 ? group_on_at : -1)) {
+      return report;
+    }
+  }
+  throw std::runtime_error("no report for six subframes");
+}
+
+void run_chunk(const Options& options, const Experiment& e, int chunk, int count, Tally& t) {
+  uint64_t name_hash = std::hash<std::string>()(e.name);
+  Stream stream(options, mix_seed(options.seed, name_hash, uint64_t(chunk)), e.noise);
+  SubframeReport report;
+  for (int w = 0; w < kWarmupSubframes; ++w) stream.run({}, 0.0, &report);
+
+  for (int n = 0; n < count; ++n) {
+    switch (e.kind) {
+      case Kind::kNoise:
+        t.subframes += 1;
+        t.trials += 1;
+        if (!stream.run({}, 0.0, &report)) {
+          t.missing_reports += 1;
+          break;
+        }
+        count_alarms(report, -1, -1, t);
+        if (options.sweep) {
+          for (int c = 0; c < kCarriers; ++c) {
+            for (int k = 0; k < kCodes; ++k) t.empty_ratio.push_back(stream.ratio(c, k));
+          }
+        }
+        break;
+
+      case Kind::kAccess:
+        access_trial(options, e, stream, t);
+        break;
+
+      case Kind::kReset: {
+        next_report(stream, 0.0, t);
+        stream.soft_reset();
+        for (int i = 0; i < kEventSubframes; ++i) count_alarms(next_report(stream, 0.0, t), -1, -1, t, i);
+        t.events += 1;
+        break;
+      }
+
+      case Kind::kRejoin: {
+        // Group B stops in mid-subframe for one subframe, then relocks and reframes
+        next_report(stream, 0.0, t, 20000, -1);
+        SubframeReport r = next_report(stream, 0.0, t, -1, 20000);
+        for (int tries = 0; r.antenna_mask != 0xFF; ++tries) {
+          if (tries > 6) throw std::runtime_error("group B did not rejoin");
+          r = next_report(stream, 0.0, t);
+        }
+        count_alarms(r, -1, -1, t, 0);
+        for (int i = 1; i < kEventSubframes; ++i) count_alarms(next_report(stream, 0.0, t), -1, -1, t, i);
+        t.events += 1;
+        break;
+      }
+
+      case Kind::kNoiseStep: {
+        for (int i = 0; i < kEventSubframes; ++i) count_alarms(next_report(stream, 6.0, t), -1, -1, t, i);
+        for (int i = 0; i < 4; ++i) next_report(stream, 0.0, t);
+        t.events += 1;
+        break;
+      }
+    }
+  }
+}
+
+// Experiments
+
+std::vector<Experiment> experiments(const Options& options) {
+  auto trials = [&](int full, int smoke) {
+    return std::max(1, int(std::lround((options.smoke ? smoke : full) * options.scale)));
+  };
+  double snr = options.smoke ? -6.0 : -12.0;
+  std::vector<Experiment> list;
+  auto add = [&](Experiment e) { list.push_back(e); };
+
+  Experiment calibrate{"calibrate-flat", Kind::kAccess, trials(400, 40), 10.0, Profile::kFlat};
+  calibrate.noise = false;
+  calibrate.chunk = 100;
+  add(calibrate);
+  add({"noise", Kind::kNoise, trials(20000, 200)});
+  add({"case1", Kind::kAccess, trials(10000, 150), snr, Profile::kCase1});
+  add({"case3", Kind::kAccess, trials(10000, 150), snr, Profile::kCase3});
+  add({"case1-rayleigh", Kind::kAccess, trials(5000, 0), snr, Profile::kCase1, Fading::kRayleigh});
+  add({"case3-rayleigh", Kind::kAccess, trials(5000, 0), snr, Profile::kCase3, Fading::kRayleigh});
+  for (int level : {-12, -9, -6, -3, 0, 3, 6, 10}) {
+    std::string name = "nearfar" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
+    add({name, Kind::kAccess, trials(1500, 0), double(level), Profile::kCase3});
+  }
+  add({"reset", Kind::kReset, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+  add({"rejoin", Kind::kRejoin, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+  add({"noise-step", Kind::kNoiseStep, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+
+  std::vector<Experiment> chosen;
+  for (const auto& e : list) {
+    if (e.trials <= 0 || (options.smoke && e.name != "noise" && e.name != "case1" &&
+                          e.name != "case3" && e.name != "calibrate-flat")) {
+      continue;
+    }
+    if (!options.only.empty() &&
+        std::find(options.only.begin(), options.only.end(), e.name) == options.only.end()) {
+      continue;
+    }
+    chosen.push_back(e);
+  }
+  return chosen;
+}
+
+// Output
+
+std::string percent(double v) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%.2f %%", 100.0 * v);
+  return text;
+}
+
+std::string rate(double v) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%.2e", v);
+  return text;
+}
+
+std::string interval(uint64_t events, uint64_t trials, bool as_percent) {
+  Interval ci = wilson(events, trials);
+  auto f = as_percent ? percent : rate;
+  return f(double(events) / std::max<uint64_t>(trials, 1)) + " [" + f(ci.low) + ", " +
+         f(ci.high) + "]";
+}
+
+struct Verdict {
+  bool bar_missed = false;
+  bool absurd = false;
+  std::vector<std::string> lines;
+  void check(bool ok, const std::string& what, bool absurd_if_not = false) {
+    lines.push_back(std::string(ok ? "pass " : "FAIL ") + what);
+    if (!ok) (absurd_if_not ? absurd : bar_missed) = true;
+  }
+};
+
+std::string describe(const Options& options, const std::vector<Experiment>& list,
+                     const std::vector<Tally>& tallies, Verdict& verdict, double seconds) {
+  std::ostringstream out;
+  const Settings& s = options.settings;
+  out << "Monte Carlo figures (" << (options.smoke ? "smoke" : "full") << ", seed " << options.seed
+      << ", " << options.threads << " threads, " << int(seconds) << " s)\n";
+  out << "settings: window_start " << s.window_start << " chan_shift " << s.chan_shift
+      << " threshold " << s.threshold << " energy_window " << s.energy_window
+      << " multipath_window " << s.multipath_window << " collision_ratio " << s.collision_ratio
+      << " timing_fraction " << s.timing_fraction << " leakage_ratio " << s.leakage_ratio
+      << " floor_shift " << s.floor_shift << " censor " << s.censor << " timing_offset "
+      << s.timing_offset << " beams 8 (unit vectors)\n";
+  CodeBank bank = make_code_bank(1);
+  for (int c = 0; c < kCarriers; ++c) {
+    CorrelationBound b = correlation_bound(bank, c);
+    char text[96];
+    std::snprintf(text, sizeof text, "code bank carrier %d: worst cross %.3f, worst sidelobe %.3f\n",
+                  c, b.cross, b.auto_sidelobe);
+    out << text;
+  }
+  out << "intervals: Wilson score, 95 %\n\n";
+
+  for (size_t n = 0; n < list.size(); ++n) {
+    const Experiment& e = list[n];
+    const Tally& t = tallies[n];
+    out << e.name << ": " << t.subframes << " subframes, " << t.missing_reports
+        << " without a report\n";
+    if (t.missing_reports > 0 && e.kind != Kind::kRejoin) {
+      verdict.check(false, e.name + ": every subframe has a report", true);
+    }
+    if (e.kind == Kind::kAccess) {
+      char text[160];
+      double mean = t.detected ? t.error_sum / t.detected : 0.0;
+      double sd = t.detected ? std::sqrt(std::max(0.0, t.error_square / t.detected - mean * mean)) : 0.0;
+      out << "  snr " << e.snr_db << " dB, detected " << interval(t.detected, t.trials, true)
+          << " of " << t.trials << " (collided " << t.collided << ", guarded " << t.guarded
+          << ")\n";
+      out << "  timing within 1/4 chip " << interval(t.timed, t.detected, true) << " of "
+          << t.detected << "\n";
+      std::snprintf(text, sizeof text, "  timing error mean %+.2f, sd %.2f, worst %.1f (1/8 chip)\n",
+                    mean, sd, t.error_worst);
+      out << text;
+      out << "  alarms on the other codes of the carrier "
+          << interval(t.alarm_events, t.alarm_chances, false) << " per code and subframe\n";
+    }
+    if (e.kind == Kind::kNoise) {
+      out << "  alarms per code and subframe " << interval(t.alarm_events, t.alarm_chances, false)
+          << " (" << t.alarm_events << " in " << t.alarm_chances << ")\n";
+      double worst = 0.0;
+      int worst_c = 0;
+      int worst_k = 0;
+      for (int c = 0; c < kCarriers; ++c) {
+        for (int k = 0; k < kCodes; ++k) {
+          double r = double(t.code_events[c][k]) / std::max<uint64_t>(t.code_chances[c][k], 1);
+          if (r >= worst) {
+            worst = r;
+            worst_c = c;
+            worst_k = k;
+          }
+        }
+      }
+      out << "  worst code (carrier " << worst_c << ", code " << worst_k << ") "
+          << interval(t.code_events[worst_c][worst_k], t.code_chances[worst_c][worst_k], false)
+          << "\n";
+    }
+    if (e.kind == Kind::kReset || e.kind == Kind::kRejoin || e.kind == Kind::kNoiseStep) {
+      out << "  " << t.events << " events, alarms per code over the next " << kEventSubframes
+          << " reports " << interval(t.alarm_events, t.alarm_chances, false) << "\n  by report:";
+      for (int i = 0; i < kEventSubframes; ++i) {
+        out << " " << rate(double(t.event_alarms[i]) / std::max<uint64_t>(t.event_chances[i], 1));
+      }
+      out << "\n";
+    }
+  }
+
+  // Bars and sanity checks
+  for (size_t n = 0; n < list.size(); ++n) {
+    const Experiment& e = list[n];
+    const Tally& t = tallies[n];
+    double pd = double(t.detected) / std::max<uint64_t>(t.trials, 1);
+    double timed = double(t.timed) / std::max<uint64_t>(t.detected, 1);
+    double alarms = double(t.alarm_events) / std::max<uint64_t>(t.alarm_chances, 1);
+    if (options.smoke) {
+      if (e.name == "noise") verdict.check(alarms <= 0.05, "noise: alarms at most 5 %", true);
+      if (e.name == "case1" || e.name == "case3") {
+        verdict.check(pd >= 0.80, e.name + ": detection at least 80 % at -6 dB", true);
+      }
+      continue;
+    }
+    if (e.name == "noise") verdict.check(alarms < 1e-3, "noise: alarms per code below 1e-3");
+    if (e.name == "case1" || e.name == "case3") {
+      verdict.check(pd >= 0.99, e.name + ": detection at least 99 %");
+      verdict.check(timed >= 0.95, e.name + ": timing within 1/4 chip in at least 95 %");
+    }
+    if (e.name == "calibrate-flat") {
+      double mean = t.detected ? t.error_sum / t.detected : 99.0;
+      verdict.check(t.detected == t.trials && std::fabs(mean) <= 1.0,
+                    "calibrate-flat: noise-free timing offset within 1/8 chip", true);
+    }
+  }
+  out << "\n";
+  for (const auto& line : verdict.lines) out << line << "\n";
+
+  // Threshold sweep from the taps
+  if (options.sweep) {
+    out << "\nthreshold sweep (from metric taps: detection ignores collision, guard and timing)\n";
+    out << "threshold  alarms/code";
+    for (size_t n = 0; n < list.size(); ++n) {
+      if (!tallies[n].access_ratio.empty()) out << "  " << list[n].name;
+    }
+    out << "\n";
+    std::vector<double> empty;
+    for (const auto& t : tallies) empty.insert(empty.end(), t.empty_ratio.begin(), t.empty_ratio.end());
+    for (int threshold = 2048; threshold <= 8192; threshold += 128) {
+      auto above = [&](const std::vector<double>& v) {
+        return double(std::count_if(v.begin(), v.end(), [&](double r) { return r > threshold; })) /
+               std::max<size_t>(v.size(), 1);
+      };
+      char text[64];
+      std::snprintf(text, sizeof text, "%9d  %11.2e", threshold, above(empty));
+      out << text;
+      for (const auto& t : tallies) {
+        if (t.access_ratio.empty()) continue;
+        std::snprintf(text, sizeof text, "  %7.2f%%", 100.0 * above(t.access_ratio));
+        out << text;
+      }
+      out << "\n";
+    }
+  }
+  return out.str();
+}
+
+std::vector<std::string> split(const std::string& text, char separator) {
+  std::vector<std::string> parts;
+  std::stringstream stream(text);
+  for (std::string part; std::getline(stream, part, separator);) {
+    if (!part.empty()) parts.push_back(part);
+  }
+  return parts;
+}
+
+int usage() {
+  std::fprintf(stderr,
+               "usage: montecarlo [--smoke] [--threads N] [--seed N] [--scale X] [--sweep]\n"
+               "                  [--only name,...] [--set key=value]... [--out file]\n");
+  return 2;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  std::string overrides;
+  for (int n = 1; n < argc; ++n) {
+    std::string arg = argv[n];
+    auto value = [&]() -> std::string {
+      if (n + 1 >= argc) throw std::runtime_error(arg + " needs a value");
+      return argv[++n];
+    };
+    try {
+      if (arg == "--smoke") options.smoke = true;
+      else if (arg == "--sweep") options.sweep = true;
+      else if (arg == "--threads") options.threads = std::stoi(value());
+      else if (arg == "--seed") options.seed = std::stoull(value());
+      else if (arg == "--scale") options.scale = std::stod(value());
+      else if (arg == "--only") options.only = split(value(), ',');
+      else if (arg == "--set") overrides += value() + "\n";
+      else if (arg == "--out") options.out = value();
+      else return usage();
+    } catch (const std::exception& e) {
+      std::fprintf(stderr, "montecarlo: %s\n", e.what());
+      return usage();
+    }
+  }
+  if (options.threads < 1 || options.threads > 12) {
+    std::fprintf(stderr, "montecarlo: threads must be 1 to 12\n");
+    return 2;
+  }
+
+  try {
+    options.settings = parse_scenario(overrides, "--set").settings;
+    std::vector<Experiment> list = experiments(options);
+    if (list.empty()) throw std::runtime_error("no experiment selected");
+
+    struct Task {
+      size_t experiment;
+      int chunk;
+      int count;
+    };
+    std::vector<Task> tasks;
+    for (size_t n = 0; n < list.size(); ++n) {
+      int chunk_size = options.smoke ? std::min(list[n].chunk, 50) : list[n].chunk;
+      for (int start = 0, chunk = 0; start < list[n].trials; start += chunk_size, ++chunk) {
+        tasks.push_back({n, chunk, std::min(chunk_size, list[n].trials - start)});
+      }
+    }
+
+    std::vector<Tally> tallies(list.size());
+    std::mutex lock;
+    std::atomic<size_t> next{0};
+    std::atomic<size_t> finished{0};
+    std::string failure;
+    auto started = std::chrono::steady_clock::now();
+    auto worker = [&]() {
+      for (size_t index; (index = next++) < tasks.size();) {
+        const Task& task = tasks[index];
+        Tally tally;
+        try {
+          run_chunk(options, list[task.experiment], task.chunk, task.count, tally);
+        } catch (const std::exception& e) {
+          std::lock_guard<std::mutex> guard(lock);
+          failure = list[task.experiment].name + " chunk " + std::to_string(task.chunk) + ": " +
+                    e.what();
+          next = tasks.size();
+          return;
+        }
+        std::lock_guard<std::mutex> guard(lock);
+        tallies[task.experiment].merge(tally);
+        size_t done = ++finished;
+        if (done % 10 == 0 || done == tasks.size()) {
+          double elapsed = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+          std::fprintf(stderr, "montecarlo: %zu of %zu chunks, %.0f s\n", done, tasks.size(), elapsed);
+        }
+      }
+    };
+    std::vector<std::thread> threads;
+    for (int n = 0; n < options.threads; ++n) threads.emplace_back(worker);
+    for (auto& t : threads) t.join();
+    if (!failure.empty()) throw std::runtime_error(failure);
+
+    double seconds =
+        std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+    Verdict verdict;
+    std::string text = describe(options, list, tallies, verdict, seconds);
+    std::fputs(text.c_str(), stdout);
+    if (!options.out.empty()) {
+      std::ofstream file(options.out);
+      file << text;
+      if (!file) throw std::runtime_error("cannot write " + options.out);
+    }
+    if (verdict.absurd) return 3;
+    return verdict.bar_missed ? 1 : 0;
+  } catch (const std::exception& e) {
+    std::fprintf(stderr, "montecarlo: %s\n", e.what());
+    return 3;
+  }
+}
