@@ -167,7 +167,14 @@ module uad_regfile #(
   target_e     op_target;
 
   // Commands wait while the sequencer copies settings, so that the host sees a copy as one step
-  assign cmd_ready = (host_state == H_IDLE) && !copy_busy;
+  logic out_of_reset;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) out_of_reset <= 1'b0;
+    else             out_of_reset <= 1'b1;
+  end
+
+  assign cmd_ready = out_of_reset && (host_state == H_IDLE) && !copy_busy;
 
   logic shadow_locked;
   logic exec_write;

@@ -1,0 +1,568 @@
+// Register file, sequencer and report table testbench
+
+module tb_regs;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #9.765 clk = ~clk;
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // Host command port
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic        cmd_write = 1'b0;
+  logic [15:0] cmd_addr = '0;
+  logic [31:0] cmd_wdata = '0;
+  logic        rsp_valid;
+  logic        rsp_ready = 1'b1;
+  logic [1:0]  rsp_status;
+  logic [31:0] rsp_rdata;
+  logic        rsp_write;
+
+  // Link, window and bank models
+  logic [7:0]  smp_valid = '0;
+  logic [7:0]  smp_sf = '0;
+  logic [7:0]  framed = '0;
+  logic [7:0]  pending = '0;
+  logic [7:0]  win_done = '0;
+  logic [7:0]  win_valid = '0;
+  logic [7:0]  overflow_event = '0;
+  logic [7:0]  lock_loss_event = '0;
+  logic [7:0]  framing_fault_event = '0;
+  logic [1:0]  clock_loss_event = '0;
+
+  logic              soft_reset;
+  logic [1:0]        group_reset;
+  logic [7:0]        force_ovf;
+  logic              irq;
+  logic [31:0]       seq;
+  logic              report_done;
+  logic              commit_armed;
+  logic              commit_captured;
+  logic [31:0]       commit_tag;
+  logic              capture_copy;
+  logic [31:0]       capture_seq;
+  logic              process_copy;
+  logic              process_copy_done;
+  logic              copy_busy;
+  logic              proc_begin;
+  logic [7:0]        antenna_mask;
+  logic [7:0]        config_number;
+  logic [13:0]       window_start;
+  logic [2:0]        capture_carrier_enable;
+  logic [4:0]        chan_shift;
+  logic [2:0]        carrier_enable;
+  logic [2:0][7:0]   code_enable;
+  logic [2:0][3:0]   beams;
+  logic [9:0]        npos;
+  logic [15:0]       threshold;
+  logic [4:0]        energy_window;
+  logic [8:0]        multipath_window;
+  logic [8:0]        collision_ratio;
+  logic [8:0]        timing_fraction;
+  logic [8:0]        leakage_ratio;
+  logic [2:0]        floor_shift;
+  logic [15:0]       censor;
+  logic [2:0][7:0]   restart;
+  logic              code_we;
+  logic [7:0]        code_addr;
+  logic [31:0]       code_wdata;
+  logic [31:0]       code_rdata;
+  logic [2:0][7:0]   code_changed;
+  logic              wt_we;
+  logic [7:0]        wt_addr;
+  logic [31:0]       wt_wdata;
+  logic [31:0]       wt_rdata;
+  logic [2:0]        weights_changed;
+  logic              rep_rd_en;
+  logic [8:0]        rep_rd_addr;
+  logic [31:0]       rep_rd_data;
+  logic              code_copy_start;
+  logic              code_copy_done;
+  logic              wt_copy_start;
+  logic              wt_copy_done;
+  logic              corr_start;
+  logic              resolver_start;
+  logic              resolver_done;
+  logic              met_valid;
+  logic [31:0]       proc_seq;
+  logic              report_clear;
+  logic              hdr_we;
+  logic [3:0][31:0]  hdr_word;
+  logic              deadline_miss;
+  logic              seq_busy;
+  logic              rep_we;
+  logic [1:0]        rep_carrier;
+  logic [2:0]        rep_code;
+  logic [3:0][31:0]  rep_word;
+
+  uad_regfile u_regfile (
+    .clk_core(clk), .rst_core_n(rst_n),
+    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata,
+    .rsp_valid, .rsp_ready, .rsp_status, .rsp_rdata, .rsp_write,
+    .soft_reset, .group_reset, .force_ovf, .irq,
+    .locked(framed), .framed, .clock_present(2'b11),
+    .overflow_event, .lock_loss_event, .framing_fault_event, .clock_loss_event,
+    .deadline_miss, .seq, .report_done,
+    .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
+    .process_copy, .process_copy_done, .copy_busy, .proc_begin, .proc_mask(antenna_mask),
+    .config_number,
+    .window_start, .capture_carrier_enable, .chan_shift,
+    .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
+    .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
+    .censor, .restart,
+    .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
+    .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
+    .rep_rd_en, .rep_rd_addr, .rep_rd_data
+  );
+
+  uad_sequencer u_seq (
+    .clk_core(clk), .rst_core_n(rst_n),
+    .smp_valid, .smp_sf, .framed, .pending, .win_done, .win_valid, .seq,
+    .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
+    .process_copy, .process_copy_done, .copy_busy, .proc_begin, .antenna_mask,
+    .config_number, .carrier_enable,
+    .code_copy_start, .code_copy_done, .wt_copy_start, .wt_copy_done,
+    .corr_start, .resolver_start, .resolver_done, .met_valid, .proc_seq,
+    .report_clear, .hdr_we, .hdr_word, .report_done, .deadline_miss, .busy(seq_busy)
+  );
+
+  uad_report_table u_report (
+    .clk_core(clk), .rst_core_n(rst_n), .rst_board_n(1'b1),
+    .slot(proc_seq[0]), .clear(report_clear),
+    .rep_we, .rep_carrier, .rep_code, .rep_word,
+    .hdr_we, .hdr_word,
+    .rd_en(rep_rd_en), .rd_addr(rep_rd_addr), .rd_data(rep_rd_data)
+  );
+
+  // Bank models: shadow, active and a copy that takes a while
+  logic [31:0] code_shadow [192];
+  logic [31:0] code_active [192];
+  logic [31:0] wt_shadow [192];
+  logic [31:0] wt_active [192];
+  int          code_copies = 0;
+  int          wt_copies = 0;
+  int          copy_delay = 200;
+
+  initial begin
+    for (int i = 0; i < 192; i++) begin
+      code_shadow[i] = '0; code_active[i] = '0; wt_shadow[i] = '0; wt_active[i] = '0;
+    end
+    code_changed = '0;
+    weights_changed = '0;
+    code_copy_done = 1'b0;
+    wt_copy_done = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    code_rdata <= code_shadow[code_addr];
+    wt_rdata   <= wt_shadow[wt_addr];
+    if (code_we) code_shadow[code_addr] <= code_wdata;
+    if (wt_we)   wt_shadow[wt_addr] <= wt_wdata;
+  end
+
+  always @(posedge clk) begin
+    if (code_copy_start) begin
+      code_copies++;
+      fork
+        begin
+          repeat (copy_delay) @(posedge clk);
+          for (int c = 0; c < 3; c++)
+            for (int k = 0; k < 8; k++) begin
+              code_changed[c][k] = 1'b0;
+              for (int w = 0; w < 8; w++)
+                if (code_shadow[c*64 + k*8 + w] != code_active[c*64 + k*8 + w])
+                  code_changed[c][k] = 1'b1;
+            end
+          for (int i = 0; i < 192; i++) code_active[i] = code_shadow[i];
+          code_copy_done <= 1'b1;
+          @(posedge clk);
+          code_copy_done <= 1'b0;
+        end
+      join_none
+    end
+    if (wt_copy_start) begin
+      wt_copies++;
+      fork
+        begin
+          repeat (copy_delay / 2) @(posedge clk);
+          for (int c = 0; c < 3; c++) begin
+            weights_changed[c] = 1'b0;
+            for (int i = 0; i < 64; i++)
+              if (wt_shadow[c*64 + i] != wt_active[c*64 + i]) weights_changed[c] = 1'b1;
+          end
+          for (int i = 0; i < 192; i++) wt_active[i] = wt_shadow[i];
+          wt_copy_done <= 1'b1;
+          @(posedge clk);
+          wt_copy_done <= 1'b0;
+        end
+      join_none
+    end
+  end
+
+  // Resolver model: one entry per enabled code of each enabled carrier, then done
+  int          resolver_delay = 3000;
+  int          resolver_runs = 0;
+  logic [2:0][7:0] restart_seen;
+
+  function automatic logic [31:0] entry_word(input logic [31:0] s, input int c, input int k,
+                                             input int i);
+    return {s[7:0], 8'(c), 8'(k), 8'(i)} ^ 32'h5A00_0000;
+  endfunction
+
+  initial begin
+    rep_we = 1'b0;
+    rep_carrier = '0;
+    rep_code = '0;
+    rep_word = '0;
+    resolver_done = 1'b0;
+    met_valid = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (resolver_start) begin
+      resolver_runs++;
+      restart_seen = restart;
+      fork
+        begin
+          repeat (resolver_delay) @(posedge clk);
+          met_valid <= 1'b1;
+          @(posedge clk);
+          met_valid <= 1'b0;
+          for (int c = 0; c < 3; c++) begin
+            if (!carrier_enable[c]) continue;
+            for (int k = 0; k < 8; k++) begin
+              rep_we <= 1'b1;
+              rep_carrier <= 2'(c);
+              rep_code <= 3'(k);
+              for (int i = 0; i < 4; i++)
+                rep_word[i] <= code_enable[c][k] ? entry_word(proc_seq, c, k, i) : '0;
+              @(posedge clk);
+            end
+          end
+          rep_we <= 1'b0;
+          resolver_done <= 1'b1;
+          @(posedge clk);
+          resolver_done <= 1'b0;
+        end
+      join_none
+    end
+  end
+
+  // Host access
+  task automatic host(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                      output logic [1:0] status, output logic [31:0] rdata);
+    bit accepted;
+    cmd_valid = 1'b1;
+    cmd_write = write;
+    cmd_addr  = addr;
+    cmd_wdata = data;
+    do begin
+      accepted = cmd_ready;
+      step();
+    end while (!accepted);
+    cmd_valid = 1'b0;
+    while (!rsp_valid) step();
+    status = rsp_status;
+    rdata  = rsp_rdata;
+    check(rsp_write == write, $sformatf("reply kind for %h", addr));
+    step();
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] data,
+                              input logic [1:0] expected);
+    logic [1:0]  status;
+    logic [31:0] rdata;
+    host(1'b1, addr, data, status, rdata);
+    check(status == expected, $sformatf("write %h status %0d, expected %0d", addr, status,
+                                        expected));
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected,
+                             input logic [1:0] expected_status);
+    logic [1:0]  status;
+    logic [31:0] rdata;
+    host(1'b0, addr, '0, status, rdata);
+    check(status == expected_status, $sformatf("read %h status %0d, expected %0d", addr,
+                                               status, expected_status));
+    check(rdata == expected, $sformatf("read %h = %h, expected %h", addr, rdata, expected));
+  endtask
+
+  task automatic read_value(input logic [15:0] addr, output logic [31:0] value);
+    logic [1:0] status;
+    host(1'b0, addr, '0, status, value);
+    check(status == 2'd0, $sformatf("read %h status %0d", addr, status));
+  endtask
+
+  // Link and window stimulus
+  task automatic subframe_start_pulse(input int antenna);
+    smp_valid[antenna] = 1'b1;
+    smp_sf[antenna]    = 1'b1;
+    step();
+    smp_valid[antenna] = 1'b0;
+    smp_sf[antenna]    = 1'b0;
+  endtask
+
+  task automatic window_pulse(input logic [7:0] antennas, input logic [7:0] valid);
+    win_done  = antennas;
+    win_valid = valid;
+    step();
+    win_done  = '0;
+    win_valid = '0;
+  endtask
+
+  task automatic wait_report();
+    int timeout = 0;
+    while (!irq && timeout < 400000) begin
+      step();
+      timeout++;
+    end
+    check(irq, "report interrupt");
+  endtask
+
+  // One subframe: start on antenna 0, windows from the given antennas, one late
+  task automatic run_subframe(input logic [7:0] antennas, input logic [7:0] late);
+    subframe_start_pulse(0);
+    repeat (5000) step();
+    window_pulse(antennas & 8'h0F, antennas & 8'h0F);
+    repeat (1500) step();
+    window_pulse(antennas & 8'hF0, antennas & 8'hF0);
+    repeat (600) step();
+    window_pulse(late, late);
+  endtask
+
+  task automatic check_report(input logic [31:0] s, input logic [7:0] mask,
+                              input logic [7:0] number);
+    logic [15:0] base;
+    logic [31:0] value;
+    base = 16'h4000 + 16'(s[0]) * 16'h100;
+    read_expect(base, s, 2'd0);
+    read_expect(base + 16'd1, {13'd0, carrier_enable, mask, number}, 2'd0);
+    read_value(base + 16'd2, value);
+    check(value > 32'(2048 + resolver_delay) && value < 32'd304640, $sformatf("h2 = %0d", value));
+    read_value(base + 16'd3, value);
+    check(value == 32'(resolver_delay + 2), $sformatf("h3 = %0d", value));
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < 8; k += 3)
+        for (int i = 0; i < 4; i++)
+          read_expect(base + 16'h10 + 16'((c * 8 + k) * 4 + i),
+                      (carrier_enable[c] && code_enable[c][k]) ? entry_word(s, c, k, i) : '0,
+                      2'd0);
+  endtask
+
+  // Copy counters
+  int capture_copies = 0;
+  always @(posedge clk) if (capture_copy && commit_armed) capture_copies++;
+
+  // Soft reset pulse count
+  int soft_resets = 0;
+  always @(posedge clk) if (soft_reset) soft_resets++;
+
+  // Debug and control pulses
+  int force_pulses = 0;
+  int group_pulses = 0;
+  always @(posedge clk) begin
+    if (force_ovf == 8'h81) force_pulses++;
+    if (group_reset == 2'b10) group_pulses++;
+  end
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] soft_resets_before;
+
+    // An access in the first cycle after reset
+    cmd_valid = 1'b1;
+    cmd_write = 1'b0;
+    cmd_addr  = 16'h0000;
+    repeat (4) step();
+    rst_n = 1'b1;
+    while (!cmd_ready) step();
+    step();
+    cmd_valid = 1'b0;
+    while (!rsp_valid) step();
+    check(rsp_rdata == 32'h55AD_0001 && rsp_status == 2'd0, "ID in the first cycle after reset");
+    step();
+
+    // Reset values and decode
+    $display("regs: reset values and decode");
+    read_expect(16'h0001, {8'd0, 8'd8, 8'd128, 8'd32}, 2'd0);
+    read_expect(16'h0011, 32'h7, 2'd0);
+    read_expect(16'h0022, 32'hFF, 2'd0);
+    read_expect(16'h0026, 32'h8, 2'd0);
+    read_expect(16'h0028, 32'd256, 2'd0);
+    read_expect(16'h002A, 32'd8, 2'd0);
+    read_expect(16'h002B, 32'd32, 2'd0);
+    read_expect(16'h0030, 32'd1024, 2'd0);
+    read_expect(16'h0003, 32'h0, 2'd0);
+    read_expect(16'h0002, 32'h0, 2'd0);
+    read_expect(16'h0007, 32'h0, 2'd2);
+    read_expect(16'h10C0, 32'h0, 2'd2);
+    read_expect(16'h4004, 32'h0, 2'd2);
+    read_expect(16'h4070, 32'h0, 2'd2);
+    read_expect(16'h4200, 32'h0, 2'd2);
+    write_expect(16'h0000, 32'h1, 2'd2);
+    write_expect(16'h0006, 32'h1, 2'd2);
+    write_expect(16'h4010, 32'h1, 2'd2);
+    write_expect(16'h0031, 32'h1, 2'd2);
+    write_expect(16'h0029, 32'hFFFF_0300, 2'd0);
+    read_expect(16'h0029, 32'h0300, 2'd0);
+    write_expect(16'h1045, 32'hDEAD_0001, 2'd0);
+    read_expect(16'h1045, 32'hDEAD_0001, 2'd0);
+    write_expect(16'h2081, 32'h1234_5678, 2'd0);
+    read_expect(16'h2081, 32'h1234_5678, 2'd0);
+
+    // Commit with no antenna on line: both copies at once, reply after the copy
+    $display("regs: commit with no antenna on line");
+    write_expect(16'h0010, 32'd100, 2'd0);
+    write_expect(16'h0028, 32'd64, 2'd0);
+    write_expect(16'h0003, 32'd5, 2'd0);
+    read_expect(16'h0003, 32'h0000_0505, 2'd0);
+    check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
+    check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
+    write_expect(16'h0028, 32'd1, 2'd0);
+    write_expect(16'h0010, 32'd14000, 2'd0);
+    write_expect(16'h0003, 32'd6, 2'd0);
+    check(npos == 10'd2 && window_start == 14'(12800 - 512), "clamped active copies");
+
+    // Framed links: first subframe restarts everything
+    $display("regs: first subframe");
+    framed = 8'hFF;
+    write_expect(16'h0028, 32'd128, 2'd0);
+    write_expect(16'h0010, 32'd300, 2'd0);
+    write_expect(16'h0020, 32'h0F, 2'd0);
+    write_expect(16'h0003, 32'd7, 2'd0);
+    read_expect(16'h0003, 32'h0001_0706, 2'd0);
+
+    // Refusals while armed
+    write_expect(16'h0010, 32'd999, 2'd1);
+    write_expect(16'h1000, 32'd999, 2'd1);
+    write_expect(16'h2000, 32'd999, 2'd1);
+    write_expect(16'h0003, 32'd9, 2'd1);
+    write_expect(16'h0005, 32'h0, 2'd0);
+    read_expect(16'h0010, 32'd300, 2'd0);
+    check(window_start == 14'(12800 - 512) && npos == 10'd2, "no copy soft_resets_before the subframe start");
+
+    subframe_start_pulse(0);
+    repeat (3) step();
+    read_expect(16'h0003, 32'h0002_0706, 2'd0);
+    check(window_start == 14'd300 && npos == 10'd2, "capture copy only at the subframe start");
+    check(commit_tag == 32'd1 && seq == 32'd1, "tag is the SEQ of the capturing subframe");
+    write_expect(16'h0029, 32'd1, 2'd1);
+
+    // Holdoff: a second start sample soon after is ignored
+    repeat (1000) step();
+    subframe_start_pulse(3);
+    check(seq == 32'd1, "start sample inside the holdoff ignored");
+
+    // Windows: one group early, one later, one antenna after the collection time
+    window_pulse(8'h0F, 8'h0F);
+    repeat (1500) step();
+    window_pulse(8'h70, 8'h70);
+    repeat (600) step();
+    window_pulse(8'h80, 8'h80);
+    wait_report();
+    check(npos == 10'd128 && code_enable[0] == 8'h0F, "processing copy at processing start");
+    check(restart_seen == '1, "first subframe after reset restarts every floor");
+    read_expect(16'h0003, 32'h0000_0707, 2'd0);
+    check_report(32'd1, 8'h7F, 8'd7);
+    read_value(16'h0004, value);
+    check(value[25:18] == 8'h7F, "STATUS antenna mask of the last subframe");
+    write_expect(16'h000A, 32'd0, 2'd0);
+    check(!irq, "REPORT_ACK clears the interrupt");
+
+    // Second subframe, same mask, no commit: no restart, other slot
+    $display("regs: second subframe");
+    repeat (125000) step();
+    run_subframe(8'h7F, 8'h80);
+    wait_report();
+    check(restart_seen == '0, "no restart without a change");
+    write_expect(16'h000A, 32'd0, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen == '1, "mask change restarts every floor");
+    check_report(32'd3, 8'hFF, 8'd7);
+    check_report(32'd2, 8'h7F, 8'd7);
+    write_expect(16'h000A, 32'd0, 2'd0);
+
+    // Commit that changes one code and one beam count
+    $display("regs: restart flags from a commit");
+    write_expect(16'h1000 + 16'h40 + 16'(2 * 8 + 5), 32'h0000_0003, 2'd0);
+    write_expect(16'h0026, 32'd4, 2'd0);
+    write_expect(16'h0003, 32'd8, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen[1] == 8'h04 && restart_seen[2] == 8'hFF && restart_seen[0] == 8'h00,
+          $sformatf("restart flags %h", restart_seen));
+    check(beams[2] == 4'd4, "beam count copied");
+    check_report(32'd4, 8'hFF, 8'd8);
+    write_expect(16'h000A, 32'd0, 2'd0);
+
+    // Deadline: a late resolver sets the sticky bit
+    $display("regs: deadline miss");
+    resolver_delay = 300000;
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    read_value(16'h0005, value);
+    check(value[26], "deadline miss sticky");
+    write_expect(16'h0005, 32'h0400_0000, 2'd0);
+    read_expect(16'h0005, 32'h0, 2'd0);
+    resolver_delay = 3000;
+
+    // Sticky events, RW1C, and control pulses
+    $display("regs: sticky, debug and control");
+    lock_loss_event = 8'h21;
+    clock_loss_event = 2'b10;
+    step();
+    lock_loss_event = '0;
+    clock_loss_event = '0;
+    read_expect(16'h0005, 32'h0200_2100, 2'd0);
+    write_expect(16'h0005, 32'h0000_0100, 2'd0);
+    read_expect(16'h0005, 32'h0200_2000, 2'd0);
+    write_expect(16'h0008, 32'h0000_0081, 2'd0);
+    write_expect(16'h0002, 32'h0000_0004, 2'd0);
+    soft_resets_before = soft_resets;
+    cmd_valid = 1'b1;
+    cmd_write = 1'b1;
+    cmd_addr  = 16'h0002;
+    cmd_wdata = 32'h1;
+    step();
+    cmd_valid = 1'b0;
+    repeat (20) begin
+      check(!rsp_valid, "no reply to a soft reset");
+      step();
+    end
+    check(soft_resets == soft_resets_before + 1, "soft reset pulse");
+
+    check(force_pulses == 1 && group_pulses == 1,
+          $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));
+
+    $display("regs: %0d checks, %0d errors", checks, errors);
+    if (errors != 0) $fatal(1, "regs: FAILED");
+    $display("regs: PASSED");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "regs: timeout");
+  end
+
+endmodule
