@@ -28,17 +28,19 @@ resolve-lint:
 	done
 
 # Unit testbenches
+# The testbenches link the bit-exact model's library for a second opinion on every result
+RESOLVE_MODEL_LIB := $(BUILD)/model/libuadmodel.a
 RESOLVE_VERILATE = $(VERILATOR) --cc --exe --build --build-jobs 2 -j 2 $(RESOLVE_VFLAGS) -Wno-fatal \
-	-CFLAGS "$(RESOLVE_CFLAGS) -I$(CURDIR)/$(RESOLVE_TB)"
+	-CFLAGS "$(RESOLVE_CFLAGS) -I$(CURDIR)/$(RESOLVE_TB) -I$(CURDIR)/model" -LDFLAGS $(abspath $(RESOLVE_MODEL_LIB))
 
 $(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
-		$(RESOLVE_TB)/reference.h
+		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=$* -CFLAGS -DTB_W=$* \
 	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
 $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(RESOLVE_TB)/tb_combiner.cpp \
-		$(RESOLVE_TB)/reference.h
+		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	$(RESOLVE_VERILATE) --Mdir $(@D) --top-module uad_combiner -GCOLS=$* -CFLAGS -DTB_COLS=$* \
 	  $(COMB_TECH_GENERIC) $(COMB_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_combiner.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }

@@ -80,7 +80,9 @@ module uad_resolver #(
   logic [8:0]      leakage_set;
   logic [2:0]      shift_set;
   logic [15:0]     censor_set;
-  logic [23:0]     restart_pending;
+  logic [23:0]     restart_set;
+  logic            after_reset;
+  logic [23:0]     floor_valid;
 
   // Profile store write side
   logic              store_we;
@@ -320,6 +322,14 @@ module uad_resolver #(
     end
   end
 
+  // Window and positions as clamped at start. A window longer than the profile is cut to the
+  // profile, so a short profile still has exactly one window.
+  logic [9:0] start_positions;
+  logic [4:0] start_window;
+
+  assign start_positions = (npos < 10'd2) ? 10'd2 : (npos > 10'(P_MAX)) ? 10'(P_MAX) : npos;
+  assign start_window    = (energy_window == 0) ? 5'd1 : (energy_window > 5'd16) ? 5'd16 : energy_window;
+
   // Sequencer
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -335,7 +345,9 @@ module uad_resolver #(
       leakage_set     <= '0;
       shift_set       <= '0;
       censor_set      <= 16'd256;
-      restart_pending <= '1;
+      restart_set     <= '0;
+      after_reset     <= 1'b1;
+      floor_valid     <= '0;
       code_ready      <= '0;
       carrier         <= '0;
       code            <= '0;
@@ -444,16 +456,17 @@ module uad_resolver #(
           if (start) begin
             carriers_on     <= carrier_enable;
             codes_on        <= code_enable;
-            positions       <= (npos < 10'd2) ? 10'd2 : (npos > 10'(P_MAX)) ? 10'(P_MAX) : npos;
+            positions       <= start_positions;
             threshold_set   <= threshold;
-            window_length   <= (energy_window == 0) ? 5'd1 : (energy_window > 5'd16) ? 5'd16 : energy_window;
+            window_length   <= (10'(start_window) > start_positions) ? 5'(start_positions) : start_window;
             multipath_set   <= multipath_window;
             collision_set   <= collision_ratio;
-            fraction_set    <= timing_fraction;
+            fraction_set    <= (timing_fraction > 9'd256) ? 9'd256 : timing_fraction;
             leakage_set     <= leakage_ratio;
             shift_set       <= floor_shift;
             censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
-            restart_pending <= restart_pending | restart;
+            restart_set     <= after_reset ? '1 : restart;
+            after_reset     <= 1'b0;
             code_ready      <= '0;
             carrier         <= '0;
             state           <= S_CARRIER;
@@ -550,8 +563,8 @@ module uad_resolver #(
 
         // Floor update
         S_FLOOR_READ: begin
-          floor_old   <= floor_rdata;
-          restart_now <= restart_pending[slot];
+          floor_old   <= floor_valid[slot] ? floor_rdata : 44'd0;
+          restart_now <= restart_set[slot];
           state       <= S_FLOOR_DIFF;
         end
 
@@ -568,7 +581,7 @@ module uad_resolver #(
 
         S_FLOOR_WRITE: begin
           effective             <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
-          restart_pending[slot] <= 1'b0;
+          floor_valid[slot]     <= 1'b1;
           lvl_valid             <= 1'b1;
           lvl_carrier           <= carrier;
           lvl_code              <= code[2:0];
@@ -601,7 +614,18 @@ module uad_resolver #(
           end
         end
 
-        S_WINDOW: if (window_last) state <= S_DETECT;
+        S_WINDOW: if (window_last) state <= S_PEAK_GO;
+
+        // Peak of the strongest window, reported for every code
+        S_PEAK_GO: begin
+          read_active <= 1'b1;
+          read_pos    <= peak_pos;
+          read_end    <= peak_pos + 10'(window_length) - 1'b1;
+          peak        <= '0;
+          state       <= S_PEAK;
+        end
+
+        S_PEAK: if (m_valid && m_last) state <= S_DETECT;
 
         S_DETECT: begin
           if (PROD_W'({energy_max, 8'd0}) > threshold_level) begin
@@ -609,7 +633,6 @@ module uad_resolver #(
           end else begin
             status <= 2'd0;
             timing <= '0;
-            peak   <= '0;
             state  <= S_STORE;
           end
         end
@@ -640,24 +663,13 @@ module uad_resolver #(
           if (collided) begin
             status <= 2'd2;
             timing <= '0;
-            peak   <= '0;
             state  <= S_STORE;
           end else begin
-            state <= S_PEAK_GO;
+            state <= S_FRACTION_GO;
           end
         end
 
         // Leading-edge timing
-        S_PEAK_GO: begin
-          read_active <= 1'b1;
-          read_pos    <= peak_pos;
-          read_end    <= peak_pos + 10'(window_length) - 1'b1;
-          peak        <= '0;
-          state       <= S_PEAK;
-        end
-
-        S_PEAK: if (m_valid && m_last) state <= S_FRACTION_GO;
-
         S_FRACTION_GO: begin
           mul_start <= 1'b1;
           mul_a     <= 40'(peak);
@@ -680,7 +692,7 @@ module uad_resolver #(
         S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
 
         S_EDGE_END: begin
-          interpolate <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+          interpolate <= edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
           excess      <= 48'(fraction_level) - 48'({edge_before, 8'd0});
           step1       <= 48'({edge_value - edge_before, 8'd0});
           state       <= S_INTERP_SCALE;
@@ -739,7 +751,7 @@ module uad_resolver #(
             rep_word[0] <= {results[report_code].status, 19'd0, results[report_code].timing};
             if (results[report_code].status == 2'd1
                 && PROD_W'({results[report_code].energy, 8'd0}) < leakage_level) begin
-              rep_word[0][31:30] <= 2'd3;
+              rep_word[0] <= {2'd3, 30'd0};
             end
             rep_word[1] <= results[report_code].energy[39:8];
             rep_word[2] <= results[report_code].peak[35:4];

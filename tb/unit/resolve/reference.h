@@ -73,13 +73,14 @@ struct Entry {
 };
 
 inline int clamp_positions(int npos, int max_positions) { return std::clamp(npos, 2, max_positions); }
-inline int clamp_window(int value) { return std::clamp(value, 1, 16); }
+// A window longer than the profile is cut to the profile
+inline int clamp_window(int value, int positions) { return std::min(std::clamp(value, 1, 16), positions); }
 
 // One code: level, floor update, search, collision and timing. floor is the (carrier, code) state.
 inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t& floor, bool restart,
                      Level* tap) {
   const int P = static_cast<int>(m.size());
-  const int ew = clamp_window(s.energy_window);
+  const int ew = clamp_window(s.energy_window, P);
   const uint64_t censor = std::max<uint32_t>(s.censor, 256);
 
   // Level
@@ -126,6 +127,7 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
     }
   }
   entry.energy = s_max;
+  for (int i = 0; i < ew; i++) entry.peak = std::max(entry.peak, m[p_star + i]);
   if (!(256 * s_max > threshold_level)) return entry;
 
   // Collision
@@ -139,28 +141,20 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
     }
   }
 
-  // Timing. With TIMING_FRACTION above 256 no position may qualify, and then T8 = 4 p*.
-  uint64_t peak = 0;
-  for (int i = 0; i < ew; i++) peak = std::max(peak, m[p_star + i]);
-  const uint64_t thr = uint64_t(s.timing_fraction) * peak;
-  int q = -1;
-  for (int i = 0; i < ew && q < 0; i++) {
-    if (256 * m[p_star + i] >= thr) q = p_star + i;
-  }
-  int timing = 4 * p_star;
-  if (q >= 0) {
-    timing = 4 * q;
-    if (q > 0 && 256 * m[q - 1] < thr) {
-      const uint64_t e = thr - 256 * m[q - 1];
-      const uint64_t d = 256 * (m[q] - m[q - 1]);
-      int r = 0;
-      for (uint64_t k : {1, 3, 5, 7}) r += (8 * e >= k * d) ? 1 : 0;
-      timing = 4 * (q - 1) + r;
-    }
+  // Timing, with TIMING_FRACTION held at 1.0 so that the peak itself always qualifies
+  const uint64_t thr = uint64_t(std::min<uint32_t>(s.timing_fraction, 256)) * entry.peak;
+  int q = p_star;
+  while (256 * m[q] < thr) q++;
+  int timing = 4 * q;
+  if (q > 0 && 256 * m[q - 1] < thr) {
+    const uint64_t e = thr - 256 * m[q - 1];
+    const uint64_t d = 256 * (m[q] - m[q - 1]);
+    int r = 0;
+    for (uint64_t k : {1, 3, 5, 7}) r += (8 * e >= k * d) ? 1 : 0;
+    timing = 4 * (q - 1) + r;
   }
   entry.status = 1;
   entry.timing = timing;
-  entry.peak = peak;
   return entry;
 }
 
@@ -173,6 +167,7 @@ inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings
   for (int k = 0; k < 8; k++) {
     if ((enabled >> k & 1) && entries[k].status == 1 && 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max) {
       entries[k].status = 3;
+      entries[k].timing = 0;
     }
   }
 }

@@ -9,6 +9,7 @@
 
 #include "Vuad_combiner.h"
 #include "reference.h"
+#include "uad_dsp.h"
 #include "verilated.h"
 
 #ifndef TB_COLS
@@ -55,6 +56,7 @@ class Bench {
   int failures = 0;
   int metrics_checked = 0;
   int passes_run = 0;
+  int model_compared = 0;
 
   template <typename... Args>
   void fail(const char* format, Args... args) {
@@ -174,8 +176,22 @@ class Bench {
         yi[a] = lanes[0][k][a];
         yq[a] = lanes[1][k][a];
       }
-      expected_.push_back(
-          Metric{c, g * kCols + k, p, ref::combine(yi, yq, active_[c], mask, beams), last && k == kCols - 1});
+      const uint64_t metric = ref::combine(yi, yq, active_[c], mask, beams);
+      expected_.push_back(Metric{c, g * kCols + k, p, metric, last && k == kCols - 1});
+
+      // Second opinion from the bit-exact model
+      int32_t y_i[8];
+      int32_t y_q[8];
+      uad::dsp::Weight weights[64];
+      for (int a = 0; a < 8; a++) {
+        y_i[a] = yi[a];
+        y_q[a] = yq[a];
+        for (int b = 0; b < 8; b++) weights[b * 8 + a] = uad::dsp::Weight{active_[c][b][a].i, active_[c][b][a].q};
+      }
+      const uint64_t model = uad::dsp::stored_metric(
+          uad::dsp::combine_metric(y_i, y_q, weights, uad::dsp::effective_beams(beams), mask));
+      if (model != metric) fail("reference %" PRIu64 " and model %" PRIu64 " differ at %d/%d/%d", metric, model, c, k, p);
+      model_compared++;
     }
     dut_->res_valid = 1;
     dut_->res_carrier = c;
@@ -280,9 +296,9 @@ int main(int argc, char** argv) {
   // One carrier and a longer run
   bench.subframe(rng, 0x3C, {2, 5, 7}, 0x2, 6, lane_value);
 
-  std::printf("combiner COLS %d: %d passes, %d metrics, copy %d cycles\n", kCols, bench.passes_run,
-              bench.metrics_checked, bench.copy_cycles);
-  if (bench.metrics_checked == 0) bench.fail("no metric compared");
+  std::printf("combiner COLS %d: %d passes, %d metrics, %d also compared with the model, copy %d cycles\n", kCols,
+              bench.passes_run, bench.metrics_checked, bench.model_compared, bench.copy_cycles);
+  if (bench.metrics_checked == 0 || bench.model_compared == 0) bench.fail("no metric compared");
   if (bench.failures) {
     std::printf("combiner: FAILED with %d errors\n", bench.failures);
     return 1;

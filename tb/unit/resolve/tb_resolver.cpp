@@ -11,6 +11,8 @@
 #include "Vuad_resolver.h"
 #include "Vuad_resolver___024root.h"
 #include "reference.h"
+#include "uad_dsp.h"
+#include "uad_model.h"
 #include "verilated.h"
 
 #ifndef TB_W
@@ -52,7 +54,6 @@ class Bench {
     dut_->rst_core_n = 1;
     tick();
     for (auto& row : floor_) row.fill(0);
-    for (auto& row : pending_) row.fill(true);
   }
 
   int failures = 0;
@@ -67,24 +68,28 @@ class Bench {
     // Expected results
     std::map<int, std::array<uint32_t, 4>> expected_entries;
     std::map<int, ref::Level> expected_levels;
+    // Every floor restarts in the first subframe after reset, whatever the flags say
     for (int c = 0; c < 3; c++) {
-      for (int k = 0; k < 8; k++) pending_[c][k] = pending_[c][k] || ((sf.restart[c] >> k) & 1);
+      for (int k = 0; k < 8; k++) restart_[c][k] = first_ || ((sf.restart[c] >> k) & 1);
     }
+    first_ = false;
     for (int c = 0; c < 3; c++) {
       if (!((sf.carriers >> c) & 1)) continue;
       std::array<ref::Entry, 8> entries{};
       for (int k = 0; k < 8; k++) {
         if (!((sf.codes[c] >> k) & 1)) continue;
         ref::Level level;
-        entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], pending_[c][k], &level);
-        pending_[c][k] = false;
+        entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], restart_[c][k], &level);
         expected_levels[c * 8 + k] = level;
       }
       ref::guard(entries, sf.codes[c], sf.settings);
+      model_check(sf, c, P, entries, expected_levels);
       for (int k = 0; k < 8; k++) {
         expected_entries[c * 8 + k] = ((sf.codes[c] >> k) & 1) ? entries[k].words() : std::array<uint32_t, 4>{};
       }
     }
+
+    model_first_ = false;
 
     // Settings and start
     const ref::Settings& s = sf.settings;
@@ -215,8 +220,59 @@ class Bench {
   int done_count_ = 0;
   int late_entries_ = 0;
   std::array<std::array<uint64_t, 8>, 3> floor_{};
-  std::array<std::array<bool, 8>, 3> pending_{};
+  std::array<std::array<bool, 8>, 3> restart_{};
+  bool first_ = true;
   std::map<int, Written> entries_;
+  std::array<std::array<uint64_t, 8>, 3> model_floor_{};
+  bool model_first_ = true;
+
+  // The bit-exact model's step functions on the same profiles must give the same words and levels
+  void model_check(const Subframe& sf, int c, int P, const std::array<ref::Entry, 8>& entries,
+                   const std::map<int, ref::Level>& levels) {
+    uad::dsp::ResolverSettings settings;
+    settings.threshold = sf.settings.threshold;
+    settings.energy_window = sf.settings.energy_window;
+    settings.multipath_window = sf.settings.multipath_window;
+    settings.collision_ratio = sf.settings.collision_ratio;
+    settings.timing_fraction = sf.settings.timing_fraction;
+    settings.leakage_ratio = sf.settings.leakage_ratio;
+    settings.floor_shift = sf.settings.floor_shift;
+    settings.censor = sf.settings.censor;
+    std::array<uad::dsp::CodeResult, 8> results{};
+    bool enabled[8];
+    for (int k = 0; k < 8; k++) {
+      enabled[k] = (sf.codes[c] >> k) & 1;
+      if (!enabled[k]) continue;
+      const bool restart = model_first_ || ((sf.restart[c] >> k) & 1);
+      results[k] = uad::dsp::resolve_profile(sf.profile[c][k].data(), P, settings, model_floor_[c][k], restart);
+      model_floor_[c][k] = results[k].floor;
+      const ref::Level& level = levels.at(c * 8 + k);
+      if (results[k].level.mean != level.mean || results[k].level.level != level.level ||
+          results[k].floor != level.floor || results[k].effective != level.effective) {
+        fail(sf.name, "reference and model differ on the level of carrier %d code %d", c, k);
+      }
+    }
+    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio);
+    for (int k = 0; k < 8; k++) {
+      if (!enabled[k]) continue;
+      uad::ReportEntry entry;
+      entry.status = results[k].status;
+      entry.timing = results[k].status == uad::dsp::kAccepted ? results[k].timing : 0;
+      entry.energy = results[k].energy;
+      entry.peak = results[k].peak;
+      entry.floor = results[k].effective;
+      if (entry.words() != entries[k].words()) {
+        fail(sf.name, "reference and model differ on carrier %d code %d: status %d/%d T8 %d/%d", c, k,
+             entries[k].status, entry.status, entries[k].timing, entry.timing);
+      }
+      model_compared++;
+    }
+  }
+
+ public:
+  int model_compared = 0;
+
+ private:
   std::map<int, ref::Level> levels_;
 
   template <typename... Args>
@@ -329,8 +385,10 @@ int main(int argc, char** argv) {
   std::mt19937_64 rng(20261221);
   std::vector<Subframe> cases;
 
-  // Random profiles over several subframes, so that the floor runs on
+  // Random profiles over several subframes, so that the floor runs on. Code 7 of carrier 0 is off
+  // in the first subframe after reset, so it later starts from a zero floor without a restart.
   for (int i = 0; i < 4; i++) cases.push_back(random_subframe(rng, "random " + std::to_string(i), kMaxPositions));
+  cases[0].codes[0] = 0x7F;
 
   // Full rate: passes 128 cycles apart, every group resolved before the next one ends
   {
@@ -428,7 +486,7 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
   {
-    // Restart flagged for a code that is disabled this subframe must still apply when it returns
+    // A restart flagged for a disabled code is dropped, and its floor carries on when it returns
     Subframe off = random_subframe(rng, "restart while disabled", kMaxPositions);
     off.codes = {0xFE, 0xFF, 0xFF};
     off.restart = {0x01, 0, 0};
@@ -506,6 +564,11 @@ int main(int argc, char** argv) {
 
   std::printf("resolver: %zu subframes, at full rate %" PRIu64 " cycles from the last group to done\n", cases.size(),
               bench.longest_tail);
+  std::printf("resolver: %d entries also compared with the bit-exact model's step functions\n", bench.model_compared);
+  if (bench.model_compared == 0) {
+    std::printf("FAIL resolver: nothing compared with the model\n");
+    bench.failures++;
+  }
   if (bench.longest_tail == 0) {
     std::printf("FAIL resolver: no full-rate subframe was timed\n");
     bench.failures++;
