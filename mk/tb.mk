@@ -1,0 +1,62 @@
+# Top-level Verilator testbench against the bit-exact model
+TB_BUILD := $(BUILD)/tb
+TB_ROOT := $(CURDIR)
+TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(filter-out rtl/tech/ecp5/% rtl/pkg/uad_pkg.sv,$(shell find rtl -name '*.sv')))
+# Private stand-ins for units that are not committed yet (never set in CI)
+TB_STUBS ?=
+TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h)
+TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
+TB_SHORT := $(filter-out tests/cases/top/full_load.txt,$(TB_CASES))
+TB_JOBS ?= 2
+
+TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fatal -Wno-lint -Wno-style \
+	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
+	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" -LDFLAGS "$(abspath $(BUILD))/model/libuadmodel.a"
+
+.PHONY: tb-build tb-short tb-full coverage
+
+$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a
+	@mkdir -p $(TB_BUILD)/fast
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign fast --x-initial fast -Mdir $(TB_BUILD)/fast \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/fast.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
+
+$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a
+	@mkdir -p $(TB_BUILD)/cov
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/cov.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
+
+tb-build: cmodel $(TB_BUILD)/fast/Vuad_core
+
+# Every case runs even after a failure; the summary counts both
+tb-short: tb-build
+	@test -n "$(TB_SHORT)" || { echo "tb-short: no cases in tests/cases/top"; exit 1; }
+	@mkdir -p $(TB_BUILD)/runs
+	@printf '%s\n' $(TB_SHORT) | xargs -P $(TB_JOBS) -I{} sh -c \
+		'name=$$(basename {} .txt); timeout 900 $(TB_BUILD)/fast/Vuad_core --name=$$name {} \
+		> $(TB_BUILD)/runs/$$name.log 2>&1; echo $$? > $(TB_BUILD)/runs/$$name.rc'
+	@passed=0; failed=0; for case in $(TB_SHORT); do \
+		name=$$(basename $$case .txt); \
+		summary=$$(grep '^tb: '"$$name"' ' $(TB_BUILD)/runs/$$name.log | tail -1); \
+		if [ "$$(cat $(TB_BUILD)/runs/$$name.rc)" = 0 ] && echo "$$summary" | grep -q ' PASS '; then \
+			passed=$$((passed + 1)); echo "$$summary"; \
+		else \
+			failed=$$((failed + 1)); echo "tb: $$name FAIL (exit $$(cat $(TB_BUILD)/runs/$$name.rc))"; \
+			grep 'FAIL\|first failure' $(TB_BUILD)/runs/$$name.log | head -3; \
+		fi; \
+	done; echo "tb-short: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+tb-full: tb-build
+	$(TB_BUILD)/fast/Vuad_core --name=full_load tests/cases/top/full_load.txt
+
+# Line coverage of the RTL over the short regression
+coverage: cmodel $(TB_BUILD)/cov/Vuad_core
+	@rm -rf $(TB_BUILD)/coverage && mkdir -p $(TB_BUILD)/coverage
+	@set -e; for case in $(TB_SHORT); do \
+		name=$$(basename $$case .txt); \
+		$(TB_BUILD)/cov/Vuad_core --name=$$name --coverage=$(TB_BUILD)/coverage/$$name.dat $$case \
+			| grep '^tb: '; done
+	verilator_coverage --write-info $(TB_BUILD)/coverage/lines.info $(TB_BUILD)/coverage/*.dat
+	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-min 1 $(TB_BUILD)/coverage/*.dat \
+		| tail -3

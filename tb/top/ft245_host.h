@@ -1,0 +1,290 @@
+// FT245 synchronous FIFO host and register access bookkeeping
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+void fail(const std::string& message);
+
+struct HostCommand {
+  uint64_t id = 0;
+  bool write = false;
+  uint16_t address = 0;
+  uint32_t data = 0;
+  std::string origin;
+
+  int expect_status = -1;
+  bool check_data = true;
+  bool has_expect_data = false;
+  uint32_t expect_data = 0;
+  std::function<void(const HostCommand&, int, uint32_t)> on_reply;
+  std::function<void(const HostCommand&)> on_drop;
+
+  bool soft_reset = false;
+  bool droppable = false;  // queued or executed before a reset, so its reply may never come
+  bool executed = false;
+  int model_status = -1;
+  uint32_t model_data = 0;
+  uint64_t slot = 0;
+};
+
+using CommandPtr = std::shared_ptr<HostCommand>;
+
+struct UsbPins {
+  bool rd_n, wr_n, oe_n, data_oe;
+  uint8_t data_out;
+};
+
+class Ft245Host {
+ public:
+  double rx_stall = 0.0;  // chance per cycle that RXF# is held high with data waiting
+  double tx_stall = 0.0;  // chance per cycle that TXE# is high
+  bool rxf_n = true;
+  bool txe_n = true;
+  uint8_t data_in = 0;
+
+  // Model execution of a command at the instant the register file takes it
+  std::function<void(HostCommand&)> execute;
+
+  uint64_t replies = 0;
+  uint64_t bytes_to_device = 0;
+  uint64_t bytes_from_device = 0;
+
+  void seed(uint32_t value) { rng_.seed(value); }
+
+  CommandPtr send(bool write, uint16_t address, uint32_t data, const std::string& origin) {
+    auto command = std::make_shared<HostCommand>();
+    command->id = ++next_id_;
+    command->write = write;
+    command->address = address;
+    command->data = data;
+    command->origin = origin;
+    command->soft_reset = write && address == 0x0002 && (data & 1u);
+    if (write) {
+      queue_bytes(command, {0x01, uint8_t(address), uint8_t(address >> 8), uint8_t(data), uint8_t(data >> 8),
+                            uint8_t(data >> 16), uint8_t(data >> 24)});
+    } else {
+      queue_bytes(command, {0x02, uint8_t(address), uint8_t(address >> 8)});
+    }
+    return command;
+  }
+
+  bool idle() const { return tx_.empty() && sent_.empty() && executed_.empty(); }
+  size_t outstanding() const { return unsent_.size() + sent_.size() + executed_.size(); }
+
+  // Transfers happen on the rising edge, with the pins as the device drove them before it
+  void before_rise(const UsbPins& pins, bool usb_in_reset) {
+    bool read_transfer = !rxf_n && !pins.rd_n;
+    bool write_transfer = !txe_n && !pins.wr_n;
+    if (pins.data_oe && !pins.oe_n) fail("usb: device drives the data bus while OE# is asserted");
+    if (usb_in_reset && (read_transfer || write_transfer)) fail("usb: transfer while rst_usb_n is asserted");
+    if (read_transfer) {
+      if (pins.oe_n) fail("usb: RD# asserted without OE#");
+      take_byte();
+    }
+    if (write_transfer) {
+      if (!pins.data_oe) fail("usb: WR# asserted without the data bus driven");
+      receive(pins.data_out);
+    }
+  }
+
+  void after_rise(const UsbPins& pins) {
+    rxf_n = tx_.empty() || chance(rx_stall);
+    txe_n = chance(tx_stall);
+    data_in = (!pins.oe_n && !tx_.empty()) ? tx_.front().value : 0xA5;
+  }
+
+  // Register file took a command: match it against the host's own order
+  void executed(bool write, uint16_t address, uint32_t data, uint64_t slot) {
+    while (!sent_.empty()) {
+      CommandPtr& head = sent_.front();
+      bool same = head->write == write && head->address == address && (!write || head->data == data);
+      if (same) break;
+      if (!head->droppable) {
+        char text[256];
+        snprintf(text, sizeof text,
+                 "host: register file executed %s 0x%04x data 0x%08x, expected %s 0x%04x data 0x%08x (%s)",
+                 write ? "write" : "read", address, data, head->write ? "write" : "read", head->address,
+                 head->data, head->origin.c_str());
+        fail(text);
+        return;
+      }
+      drop(head);
+      sent_.pop_front();
+    }
+    if (sent_.empty()) {
+      char text[160];
+      snprintf(text, sizeof text, "host: register file executed %s 0x%04x data 0x%08x that was never sent",
+               write ? "write" : "read", address, data);
+      fail(text);
+      return;
+    }
+    CommandPtr command = sent_.front();
+    sent_.pop_front();
+    command->slot = slot;
+    command->executed = true;
+    if (execute) execute(*command);
+    if (command->soft_reset) {
+      core_reset();
+      return;
+    }
+    executed_.push_back(command);
+  }
+
+  // Everything queued or executed before a core reset may lose its reply
+  void core_reset() {
+    for (auto& command : sent_) command->droppable = true;
+    for (auto& command : executed_) command->droppable = true;
+  }
+
+  // A USB reset drops the bridge state: the host abandons its own queue and partial replies
+  void usb_reset() {
+    core_reset();
+    while (!tx_.empty()) tx_.pop_front();
+    for (auto& command : unsent_) drop(command);
+    unsent_.clear();
+    reply_.clear();
+  }
+
+  // Whatever is still outstanding at the end of a test
+  void finish() {
+    for (auto* list : {&unsent_, &sent_, &executed_}) {
+      for (auto& command : *list) {
+        if (command->droppable) continue;
+        fail("host: no reply for " + command->origin);
+        return;
+      }
+    }
+  }
+
+ private:
+  struct Byte {
+    uint8_t value;
+    CommandPtr last;  // set on the final byte of a command
+  };
+
+  void queue_bytes(const CommandPtr& command, std::initializer_list<uint8_t> bytes) {
+    size_t count = 0;
+    for (uint8_t value : bytes) {
+      ++count;
+      tx_.push_back({value, count == bytes.size() ? command : nullptr});
+    }
+    unsent_.push_back(command);
+  }
+
+  void take_byte() {
+    if (tx_.empty()) {
+      fail("usb: RD# transfer with RXF# deasserted");
+      return;
+    }
+    Byte byte = tx_.front();
+    tx_.pop_front();
+    ++bytes_to_device;
+    if (byte.last) {
+      if (!unsent_.empty() && unsent_.front() == byte.last) unsent_.pop_front();
+      sent_.push_back(byte.last);
+    }
+  }
+
+  void receive(uint8_t value) {
+    ++bytes_from_device;
+    reply_.push_back(value);
+    uint8_t opcode = reply_[0];
+    size_t length = 0;
+    switch (opcode) {
+      case 0x81: length = 2; break;
+      case 0x82: length = 6; break;
+      case 0xEE: length = 2; break;
+      case 0x83:
+        length = reply_.size() >= 4 ? 4 + 4 * size_t(reply_[2] | (reply_[3] << 8)) : 4;
+        break;
+      default: {
+        char text[80];
+        snprintf(text, sizeof text, "usb: unknown reply opcode 0x%02x", opcode);
+        fail(text);
+        reply_.clear();
+        return;
+      }
+    }
+    if (reply_.size() < length) return;
+    int status = reply_.size() > 1 ? reply_[1] : 0;
+    uint32_t data = 0;
+    if (opcode == 0x82) data = reply_[2] | (reply_[3] << 8) | (reply_[4] << 16) | (uint32_t(reply_[5]) << 24);
+    complete(opcode, status, data);
+    reply_.clear();
+  }
+
+  void complete(uint8_t opcode, int status, uint32_t data) {
+    ++replies;
+    if (opcode == 0xEE || opcode == 0x83) {
+      char text[80];
+      snprintf(text, sizeof text, "usb: unexpected reply 0x%02x 0x%02x", opcode, status);
+      fail(text);
+      return;
+    }
+    bool write = opcode == 0x81;
+    while (!executed_.empty()) {
+      CommandPtr& head = executed_.front();
+      bool match = head->write == write && status == head->model_status &&
+                   (write || !head->check_data || data == head->model_data);
+      if (match || !head->droppable) break;
+      drop(head);
+      executed_.pop_front();
+    }
+    if (executed_.empty()) {
+      char text[120];
+      snprintf(text, sizeof text, "usb: reply 0x%02x status %d data 0x%08x with no command outstanding (replay?)",
+               opcode, status, data);
+      fail(text);
+      return;
+    }
+    CommandPtr command = executed_.front();
+    executed_.pop_front();
+    char text[320];
+    if (command->write != write) {
+      snprintf(text, sizeof text, "usb: reply 0x%02x to %s", opcode, command->origin.c_str());
+      fail(text);
+    } else if (status != command->model_status) {
+      snprintf(text, sizeof text, "usb: %s replied status %d, model %d (slot %llu)", command->origin.c_str(),
+               status, command->model_status, (unsigned long long)command->slot);
+      fail(text);
+    } else if (!write && command->check_data && data != command->model_data) {
+      snprintf(text, sizeof text, "usb: %s read 0x%08x, model 0x%08x (slot %llu)", command->origin.c_str(), data,
+               command->model_data, (unsigned long long)command->slot);
+      fail(text);
+    } else if (command->expect_status >= 0 && status != command->expect_status) {
+      snprintf(text, sizeof text, "usb: %s replied status %d, scenario expects %d", command->origin.c_str(),
+               status, command->expect_status);
+      fail(text);
+    } else if (command->has_expect_data && data != command->expect_data) {
+      snprintf(text, sizeof text, "usb: %s read 0x%08x, scenario expects 0x%08x", command->origin.c_str(), data,
+               command->expect_data);
+      fail(text);
+    }
+    if (command->on_reply) command->on_reply(*command, status, data);
+  }
+
+  void drop(const CommandPtr& command) {
+    if (command->on_drop) command->on_drop(*command);
+  }
+
+  bool chance(double probability) {
+    return probability > 0 && std::uniform_real_distribution<double>(0, 1)(rng_) < probability;
+  }
+
+  std::deque<Byte> tx_;
+  std::deque<CommandPtr> unsent_, sent_, executed_;
+  std::vector<uint8_t> reply_;
+  std::mt19937 rng_{7};
+  uint64_t next_id_ = 0;
+};
+
+}  // namespace tb

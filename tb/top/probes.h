@@ -1,0 +1,125 @@
+// Unit ports inside uad_core, read through Verilator public signals
+#pragma once
+
+#include <array>
+#include <cstdint>
+
+#include "Vuad_core.h"
+#include "Vuad_core___024root.h"
+
+namespace tb {
+
+constexpr int kColumns = 4;
+
+#define TB_CORE(name) (&root->uad_core__DOT__##name)
+#define TB_CHAN(index, name) (&root->uad_core__DOT__g_chan__BRA__##index##__KET____DOT__u_chan__DOT__##name)
+
+// Packed array element of a wide signal
+template <typename Wide>
+inline uint32_t wide_bits(const Wide& wide, int lsb, int width) {
+  uint64_t low = wide[lsb / 32];
+  uint64_t high = (lsb / 32 + 1) < int(sizeof(Wide) / 4) ? uint64_t(wide[lsb / 32 + 1]) : 0;
+  uint64_t both = low | (high << 32);
+  return uint32_t((both >> (lsb % 32)) & ((uint64_t(1) << width) - 1));
+}
+
+struct ChanProbe {
+  const CData* tap_valid;
+  const CData* tap_carrier;
+  const SData* tap_addr;
+  const IData* tap_data;
+  const CData* backlog;
+  const CData* overflow_event;
+};
+
+struct Probes {
+  const CData* locked[2];
+  std::array<ChanProbe, 8> chan;
+
+  const CData* corr_start;
+  const CData* corr_done;
+  const CData* res_valid;
+  const CData* res_carrier;
+  const CData* res_group;
+  const SData* res_pos;
+  const VlWide<16>* res_i;
+  const VlWide<16>* res_q;
+
+  const CData* met_valid;
+  const CData* met_carrier;
+  const CData* met_code;
+  const SData* met_pos;
+  const QData* met_value;
+
+  const CData* resolver_start;
+  const CData* resolver_done;
+  const IData* resolver_seq;
+  const CData* lvl_valid;
+  const CData* lvl_carrier;
+  const CData* lvl_code;
+  const QData* lvl_mean;
+  const QData* lvl_level;
+  const QData* lvl_floor;
+  const QData* lvl_effective;
+  const CData* lvl_restart;
+
+  const CData* cmd_valid;
+  const CData* cmd_ready;
+  const CData* cmd_write;
+  const SData* cmd_addr;
+  const IData* cmd_wdata;
+
+  explicit Probes(Vuad_core___024root* root) {
+    locked[0] = TB_CORE(u_link_a__DOT__locked);
+    locked[1] = TB_CORE(u_link_b__DOT__locked);
+    chan = {{
+#define TB_CHAN_PROBE(index)                                                                          \
+  {TB_CHAN(index, tap_valid), TB_CHAN(index, tap_carrier), TB_CHAN(index, tap_addr), TB_CHAN(index, tap_data), \
+   TB_CHAN(index, backlog), TB_CHAN(index, overflow_event)}
+        TB_CHAN_PROBE(0), TB_CHAN_PROBE(1), TB_CHAN_PROBE(2), TB_CHAN_PROBE(3),
+        TB_CHAN_PROBE(4), TB_CHAN_PROBE(5), TB_CHAN_PROBE(6), TB_CHAN_PROBE(7),
+#undef TB_CHAN_PROBE
+    }};
+
+    corr_start = TB_CORE(u_corr__DOT__start);
+    corr_done = TB_CORE(u_corr__DOT__done);
+    res_valid = TB_CORE(u_corr__DOT__res_valid);
+    res_carrier = TB_CORE(u_corr__DOT__res_carrier);
+    res_group = TB_CORE(u_corr__DOT__res_group);
+    res_pos = TB_CORE(u_corr__DOT__res_pos);
+    res_i = TB_CORE(u_corr__DOT__res_i);
+    res_q = TB_CORE(u_corr__DOT__res_q);
+
+    met_valid = TB_CORE(u_comb__DOT__met_valid);
+    met_carrier = TB_CORE(u_comb__DOT__met_carrier);
+    met_code = TB_CORE(u_comb__DOT__met_code);
+    met_pos = TB_CORE(u_comb__DOT__met_pos);
+    met_value = TB_CORE(u_comb__DOT__met_value);
+
+    resolver_start = TB_CORE(u_resolver__DOT__start);
+    resolver_done = TB_CORE(u_resolver__DOT__done);
+    resolver_seq = TB_CORE(u_resolver__DOT__seq);
+    lvl_valid = TB_CORE(u_resolver__DOT__lvl_valid);
+    lvl_carrier = TB_CORE(u_resolver__DOT__lvl_carrier);
+    lvl_code = TB_CORE(u_resolver__DOT__lvl_code);
+    lvl_mean = TB_CORE(u_resolver__DOT__lvl_mean);
+    lvl_level = TB_CORE(u_resolver__DOT__lvl_level);
+    lvl_floor = TB_CORE(u_resolver__DOT__lvl_floor);
+    lvl_effective = TB_CORE(u_resolver__DOT__lvl_effective);
+    lvl_restart = TB_CORE(u_resolver__DOT__lvl_restart);
+
+    cmd_valid = TB_CORE(u_regfile__DOT__cmd_valid);
+    cmd_ready = TB_CORE(u_regfile__DOT__cmd_ready);
+    cmd_write = TB_CORE(u_regfile__DOT__cmd_write);
+    cmd_addr = TB_CORE(u_regfile__DOT__cmd_addr);
+    cmd_wdata = TB_CORE(u_regfile__DOT__cmd_wdata);
+  }
+
+  uint32_t lane_i(int column, int antenna) const { return wide_bits(*res_i, (column * 8 + antenna) * 16, 16); }
+  uint32_t lane_q(int column, int antenna) const { return wide_bits(*res_q, (column * 8 + antenna) * 16, 16); }
+};
+
+#undef TB_CORE
+#undef TB_CHAN
+
+}  // namespace tb

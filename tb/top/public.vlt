@@ -1,0 +1,15 @@
+`verilator_config
+// Unit ports read by the scoreboard
+public_flat_rd -module "uad_link_group" -var "locked"
+public_flat_rd -module "uad_chan" -var "tap_*"
+public_flat_rd -module "uad_chan" -var "backlog"
+public_flat_rd -module "uad_chan" -var "overflow_event"
+public_flat_rd -module "uad_corr_array" -var "start"
+public_flat_rd -module "uad_corr_array" -var "done"
+public_flat_rd -module "uad_corr_array" -var "res_*"
+public_flat_rd -module "uad_combiner" -var "met_*"
+public_flat_rd -module "uad_resolver" -var "start"
+public_flat_rd -module "uad_resolver" -var "done"
+public_flat_rd -module "uad_resolver" -var "seq"
+public_flat_rd -module "uad_resolver" -var "lvl_*"
+public_flat_rd -module "uad_regfile" -var "cmd_*"

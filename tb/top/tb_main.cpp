@@ -1,0 +1,836 @@
+// Top-level testbench of uad_core against the bit-exact model
+
+#include <chrono>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vuad_core.h"
+#include "Vuad_core___024root.h"
+#include "clocks.h"
+#include "frontend.h"
+#include "ft245_host.h"
+#include "link_driver.h"
+#include "probes.h"
+#include "scoreboard.h"
+#include "uad_model.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+namespace tb {
+
+// First failure wins, later ones are counted
+static std::string g_first_failure;
+static uint64_t g_failures = 0;
+static double g_now_ps = 0;
+
+void fail(const std::string& message) {
+  if (g_failures++ == 0) {
+    g_first_failure = message;
+    fprintf(stderr, "tb: FAIL at %.3f us: %s\n", g_now_ps * 1e-6, message.c_str());
+  } else if (g_failures <= 5) {
+    fprintf(stderr, "tb: also at %.3f us: %s\n", g_now_ps * 1e-6, message.c_str());
+  }
+}
+
+static const std::map<std::string, uint16_t> kRegisters = {
+    {"ID", 0x0000},           {"PARAMS", 0x0001},          {"CONTROL", 0x0002},
+    {"COMMIT", 0x0003},       {"STATUS", 0x0004},          {"STICKY", 0x0005},
+    {"SEQ", 0x0006},          {"DEBUG", 0x0008},           {"REPORT_ACK", 0x000A},
+    {"WINDOW_START", 0x0010}, {"CARRIER_ENABLE", 0x0011},  {"CHAN_SHIFT", 0x0012},
+    {"CODE_ENABLE0", 0x0020}, {"CODE_ENABLE1", 0x0021},    {"CODE_ENABLE2", 0x0022},
+    {"BEAMS0", 0x0024},       {"BEAMS1", 0x0025},          {"BEAMS2", 0x0026},
+    {"NPOS", 0x0028},         {"THRESHOLD", 0x0029},       {"ENERGY_WINDOW", 0x002A},
+    {"MULTIPATH_WINDOW", 0x002B}, {"COLLISION_RATIO", 0x002C}, {"TIMING_FRACTION", 0x002D},
+    {"LEAKAGE_RATIO", 0x002E}, {"FLOOR_SHIFT", 0x002F},    {"CENSOR", 0x0030},
+};
+
+constexpr uint16_t kReportBase = 0x4000;
+constexpr int kCyclesUpptsEnd = 1216 * 40;
+constexpr int kCorrelationBudget = 204800;
+constexpr int kReportBudget = 256000;
+
+struct Expectation {
+  int mask = -1;
+  std::map<std::pair<int, int>, int> status;
+  bool checked = false;
+  std::string origin;
+};
+
+class Harness {
+ public:
+  std::unique_ptr<VerilatedContext> context;
+  std::unique_ptr<Vuad_core> dut;
+  std::unique_ptr<Probes> probes;
+  std::unique_ptr<uad::Detector> model;
+  Scheduler scheduler;
+  FrontEnd frontend;
+  LinkDriver links[2];
+  Ft245Host host;
+  Scoreboard scoreboard;
+
+  int clk_core = -1, clk_sdram = -1, clk_usb = -1, clk_link[2] = {-1, -1};
+  bool verbose = false;
+  bool budget_report = false;
+  std::string name;
+
+  // Model feed per antenna: a link that went down is fed again only once the RTL has relocked,
+  // because the model takes words that are already aligned
+  enum class Feed { kWaitLow, kWaitHigh, kLive };
+  Feed feed[8] = {Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh,
+                  Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh};
+
+  // Reports
+  std::map<uint32_t, Expectation> expectations;
+  std::map<uint32_t, double> model_report_time;
+  std::vector<uint32_t> reports_read;
+  uint64_t reports_compared = 0;
+  size_t model_reports_seen = 0;
+  double poll_interval_ps = 200e6;
+  double next_poll_ps = 0;
+  bool reader_busy = false;
+  bool refresh_stale = true;
+  uint32_t seen[2] = {0, 0};
+  uint32_t stale[2] = {0, 0};
+  uint32_t head[2] = {0, 0};
+
+  // Checks
+  int backlog_limit = -1;
+  int overflow_limit = -1;
+  int lane_magnitude = -1;
+  uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
+
+  // Timed pin events
+  std::multimap<double, std::function<void()>> events;
+
+  void build(uint32_t seed, double ppm, double phase_b_ps, bool sdram_clock) {
+    context = std::make_unique<VerilatedContext>();
+    dut = std::make_unique<Vuad_core>(context.get());
+    probes = std::make_unique<Probes>(dut->rootp);
+    model = std::make_unique<uad::Detector>(uad::Params());
+    scoreboard.window_samples = model->params().window_samples();
+
+    clk_core = scheduler.add("core", 51.2e6, 0, 0);
+    clk_usb = scheduler.add("usb", 60e6, 0, 3100);
+    if (sdram_clock) clk_sdram = scheduler.add("sdram", 100e6, 0, 1700);
+    std::mt19937 rng(seed);
+    clk_link[0] = scheduler.add("link_a", 120e6, ppm, 500 + (rng() % 4000));
+    clk_link[1] = scheduler.add("link_b", 120e6, ppm, 500 + phase_b_ps);
+    for (int g = 0; g < 2; ++g) {
+      links[g].group = g;
+      links[g].frontend = &frontend;
+      for (int link = 0; link < 4; ++link) links[g].bit_offset[link] = int(rng() % 32);
+    }
+    frontend.seed(seed * 7919u + 1);
+    host.seed(seed * 104729u + 3);
+    host.execute = [this](HostCommand& command) { execute(command); };
+
+    dut->rst_board_n = 0;
+    dut->rst_core_n = 0;
+    dut->rst_sdram_n = 0;
+    dut->rst_usb_n = 0;
+    dut->clk_core = 0;
+    dut->clk_usb = 0;
+    dut->clk_sdram = 0;
+    dut->link_clk = 0;
+    dut->usb_rxf_n = 1;
+    dut->usb_txe_n = 1;
+    dut->usb_data_in = 0;
+    dut->sdram_dq_in = 0;
+    dut->link_data = uint8_t(links[0].pads_for(0) | (links[1].pads_for(0) << 4));
+    dut->eval();
+
+    events.insert({200e3, [this] { dut->rst_board_n = 1; }});
+    events.insert({260e3, [this] { dut->rst_usb_n = 1; }});
+    events.insert({300e3, [this] {
+                     dut->rst_core_n = 1;
+                     dut->rst_sdram_n = 1;
+                   }});
+  }
+
+  double now_ps() const { return scheduler.now_ps(); }
+
+  uint64_t slot_now() const {
+    const Clock& clock = scheduler.clock(clk_link[0]);
+    double edge = (now_ps() - clock.origin_ps) / clock.half_period_ps - 1.0;
+    double slot = (edge + links[0].bit_offset[0]) / 32.0;
+    return slot < 0 ? 0 : uint64_t(slot);
+  }
+
+  // Slot in which group A sends sample index sample (first slot at or after it)
+  uint64_t slot_of_sample(int64_t sample) const { return uint64_t((sample * 375 + 255) / 256); }
+
+  void step() {
+    const std::vector<Edge>& edges = scheduler.next();
+    g_now_ps = scheduler.now_ps();
+    bool usb_rise = false, core_rise = false, any = false;
+    UsbPins pins{};
+    for (const Edge& edge : edges) {
+      if (!edge.visible) continue;
+      any = true;
+      if (edge.clock == clk_usb && edge.rising) {
+        usb_rise = true;
+        pins = usb_pins();
+      }
+      if (edge.clock == clk_core && edge.rising) core_rise = true;
+    }
+    if (usb_rise) host.before_rise(pins, dut->rst_usb_n == 0);
+
+    for (const Edge& edge : edges) {
+      if (!edge.visible) continue;
+      uint8_t level = edge.rising ? 1 : 0;
+      if (edge.clock == clk_core) dut->clk_core = level;
+      else if (edge.clock == clk_usb) dut->clk_usb = level;
+      else if (edge.clock == clk_sdram) dut->clk_sdram = level;
+      else if (edge.clock == clk_link[0]) dut->link_clk = uint8_t((dut->link_clk & 2) | level);
+      else if (edge.clock == clk_link[1]) dut->link_clk = uint8_t((dut->link_clk & 1) | (level << 1));
+    }
+    if (any) dut->eval();
+
+    for (const Edge& edge : edges) {
+      for (int g = 0; g < 2; ++g) {
+        if (edge.clock != clk_link[g]) continue;
+        uint64_t index = scheduler.clock(edge.clock).edge_count - 1;
+        links[g].edge_done(index, edge.visible, [this](int antenna, uint32_t word, uint64_t slot) {
+          if (feed[antenna] == Feed::kLive) model->push_word(antenna, word, slot);
+          if (antenna == 0 && (slot & 63) == 0) model->advance(slot);
+        });
+        uint8_t pads = links[g].pads_for(index + 1);
+        dut->link_data = uint8_t(g == 0 ? (dut->link_data & 0xF0) | pads : (dut->link_data & 0x0F) | (pads << 4));
+      }
+    }
+    if (core_rise) core_cycle();
+    if (usb_rise) {
+      host.after_rise(usb_pins());
+      dut->usb_rxf_n = host.rxf_n;
+      dut->usb_txe_n = host.txe_n;
+      dut->usb_data_in = host.data_in;
+    }
+
+    while (!events.empty() && events.begin()->first <= now_ps()) {
+      auto action = events.begin()->second;
+      events.erase(events.begin());
+      action();
+    }
+    if (now_ps() >= next_poll_ps) {
+      next_poll_ps = now_ps() + poll_interval_ps;
+      poll_reports();
+    }
+  }
+
+  UsbPins usb_pins() const {
+    return {dut->usb_rd_n != 0, dut->usb_wr_n != 0, dut->usb_oe_n != 0, dut->usb_data_oe != 0, dut->usb_data_out};
+  }
+
+  void core_cycle() {
+    for (int a = 0; a < 8; ++a) {
+      bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
+      if (feed[a] == Feed::kWaitLow && !locked) feed[a] = Feed::kWaitHigh;
+      else if (feed[a] == Feed::kWaitHigh && locked) feed[a] = Feed::kLive;
+    }
+    if (*probes->cmd_valid && *probes->cmd_ready) {
+      host.executed(*probes->cmd_write != 0, *probes->cmd_addr, *probes->cmd_wdata, slot_now());
+    }
+    scoreboard.cycle(*probes, *model);
+    if (model->reports.size() != model_reports_seen) {
+      for (size_t index = model_reports_seen; index < model->reports.size(); ++index) {
+        model_report_time[model->reports[index].seq] = now_ps();
+      }
+      model_reports_seen = model->reports.size();
+    }
+    if (dut->irq && !reader_busy) poll_reports();
+  }
+
+  // Model side of one host access, at the instant the register file takes it
+  void execute(HostCommand& command) {
+    uint64_t slot = slot_now();
+    model->advance(slot);
+    if (command.soft_reset) {
+      if (verbose) printf("tb: %.3f us soft reset\n", now_ps() * 1e-6);
+      model->soft_reset(slot);
+      core_reset_side_effects();
+      return;
+    }
+    if (command.write) {
+      command.model_status = int(model->write(command.address, command.data, slot));
+      if (command.address == 0x0002 && (command.data & 6u)) {
+        for (int g = 0; g < 2; ++g) {
+          if (command.data & (2u << g)) link_down(g);
+        }
+      }
+      if (command.address == 0x0008) {
+        for (int a = 0; a < 8; ++a) {
+          if (command.data & (1u << a)) model->force_overflow(a, slot);
+        }
+      }
+    } else {
+      uint32_t data = 0;
+      command.model_status = int(model->read(command.address, &data, slot));
+      command.model_data = data;
+    }
+  }
+
+  void link_down(int group) {
+    uint64_t slot = slot_now();
+    for (int a = 4 * group; a < 4 * group + 4; ++a) {
+      model->link_down(a, slot);
+      feed[a] = Feed::kWaitLow;
+    }
+  }
+
+  void core_reset_side_effects() {
+    host.core_reset();
+    scoreboard.reset(*model);
+    model->reports.clear();
+    model_reports_seen = 0;
+    model_report_time.clear();
+    reader_busy = false;
+    refresh_stale = true;
+    seen[0] = seen[1] = 0;
+  }
+
+  // Report reader: as a host would, on the interrupt or by polling h0 of both slots
+  void poll_reports() {
+    if (reader_busy || dut->rst_core_n == 0) return;
+    reader_busy = true;
+    for (int s = 0; s < 2; ++s) {
+      auto command = host.send(false, uint16_t(kReportBase + s * 0x100), 0, "report h0 poll");
+      command->check_data = false;
+      command->on_drop = [this](const HostCommand&) { reader_busy = false; };
+      command->on_reply = [this, s](const HostCommand&, int, uint32_t data) {
+        head[s] = data;
+        if (s == 1) decide();
+      };
+    }
+  }
+
+  void decide() {
+    if (refresh_stale) {
+      stale[0] = head[0];
+      stale[1] = head[1];
+      refresh_stale = false;
+      reader_busy = false;
+      return;
+    }
+    int slot = -1;
+    for (int s = 0; s < 2; ++s) {
+      if (head[s] == 0 || head[s] == seen[s] || head[s] == stale[s]) continue;
+      if (slot < 0 || head[s] < head[slot]) slot = s;
+    }
+    if (slot < 0) {
+      reader_busy = false;
+      return;
+    }
+    uint32_t seq = head[slot];
+    if ((seq & 1u) != uint32_t(slot)) {
+      fail("report: slot " + std::to_string(slot) + " holds SEQ " + std::to_string(seq));
+      reader_busy = false;
+      seen[slot] = seq;
+      return;
+    }
+    if (!dut->irq) fail("report: SEQ " + std::to_string(seq) + " is in the table but irq is low");
+    read_report(slot, seq);
+  }
+
+  void read_report(int slot, uint32_t seq) {
+    auto words = std::make_shared<std::vector<uint32_t>>(100, 0);
+    uint16_t base = uint16_t(kReportBase + slot * 0x100);
+    std::vector<uint16_t> addresses = {uint16_t(base + 1), uint16_t(base + 2), uint16_t(base + 3)};
+    for (int index = 0; index < 96; ++index) addresses.push_back(uint16_t(base + 0x10 + index));
+    addresses.push_back(base);
+    for (size_t index = 0; index < addresses.size(); ++index) {
+      auto command = host.send(false, addresses[index], 0, "report read");
+      command->check_data = false;
+      command->on_drop = [this](const HostCommand&) { reader_busy = false; };
+      bool last = index + 1 == addresses.size();
+      command->on_reply = [this, words, index, last, slot, seq](const HostCommand&, int, uint32_t data) {
+        (*words)[index] = data;
+        if (!last) return;
+        seen[slot] = seq;
+        compare_report(seq, *words);
+        auto ack = host.send(true, 0x000A, 1, "REPORT_ACK");
+        ack->on_drop = [this](const HostCommand&) { reader_busy = false; };
+        ack->on_reply = [this](const HostCommand&, int, uint32_t) { reader_busy = false; };
+      };
+    }
+  }
+
+  void compare_report(uint32_t seq, const std::vector<uint32_t>& words) {
+    reports_read.push_back(seq);
+    char text[240];
+    if (words[99] != seq) {
+      snprintf(text, sizeof text, "report: h0 changed from %u to %u while the slot was read", seq, words[99]);
+      fail(text);
+      return;
+    }
+    const uad::SubframeReport* expected = nullptr;
+    for (const auto& report : model->reports) {
+      if (report.seq == seq) expected = &report;
+    }
+    if (!expected) {
+      fail("report: RTL SEQ " + std::to_string(seq) + " has no model report");
+      return;
+    }
+    uint32_t h1 = uint32_t(expected->config) | (uint32_t(expected->antenna_mask) << 8) |
+                  (uint32_t(expected->carriers & 7) << 16);
+    if (words[0] != h1) {
+      snprintf(text, sizeof text, "report: SEQ %u h1 RTL 0x%08x (config %u mask 0x%02x carriers 0x%x), model 0x%08x",
+               seq, words[0], words[0] & 0xFF, (words[0] >> 8) & 0xFF, (words[0] >> 16) & 7, h1);
+      fail(text);
+      return;
+    }
+    for (int c = 0; c < 3; ++c) {
+      for (int k = 0; k < 8; ++k) {
+        std::array<uint32_t, 4> model_words{};
+        if (expected->enabled[c * 8 + k]) model_words = expected->entries[c][k].words();
+        for (int i = 0; i < 4; ++i) {
+          uint32_t actual = words[3 + (c * 8 + k) * 4 + i];
+          if (actual != model_words[i]) {
+            snprintf(text, sizeof text, "report: SEQ %u carrier %d code %d word %d: RTL 0x%08x, model 0x%08x", seq,
+                     c, k, i, actual, model_words[i]);
+            fail(text);
+            return;
+          }
+        }
+      }
+    }
+    reports_compared++;
+
+    int cycles = int(words[1]);
+    int correlation = int(words[2]);
+    if (verbose || budget_report) {
+      printf("tb: report SEQ %u mask 0x%02x carriers 0x%x, h2 %d cycles, h3 %d cycles\n", seq, expected->antenna_mask,
+             expected->carriers, cycles, correlation);
+      for (int c = 0; c < 3; ++c)
+        for (int k = 0; k < 8; ++k)
+          if (expected->enabled[c * 8 + k] && expected->entries[c][k].status != 0)
+            printf("tb:   carrier %d code %d status %d T8 %d\n", c, k, expected->entries[c][k].status,
+                   expected->entries[c][k].timing);
+    }
+    if (budget_report && expected->carriers == 7) {
+      int after_uppts = cycles - kCyclesUpptsEnd;
+      printf("tb: budget SEQ %u correlation %d of %d cycles (%.1f %% of the subframe), reports %d cycles after "
+             "UpPTS end, limit %d\n",
+             seq, correlation, kCorrelationBudget, 100.0 * correlation / 256000.0, after_uppts, kReportBudget);
+      if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 204,800");
+      if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
+      budget_checked = true;
+    }
+
+    auto found = expectations.find(seq);
+    if (found != expectations.end()) {
+      Expectation& expectation = found->second;
+      expectation.checked = true;
+      if (expectation.mask >= 0 && expected->antenna_mask != expectation.mask) {
+        snprintf(text, sizeof text, "report: SEQ %u mask 0x%02x, scenario expects 0x%02x (%s)", seq,
+                 expected->antenna_mask, expectation.mask, expectation.origin.c_str());
+        fail(text);
+      }
+      for (const auto& [key, status] : expectation.status) {
+        int actual = expected->enabled[key.first * 8 + key.second] ? expected->entries[key.first][key.second].status : -1;
+        if (actual != status) {
+          snprintf(text, sizeof text, "report: SEQ %u carrier %d code %d status %d, scenario expects %d (%s)", seq,
+                   key.first, key.second, actual, status, expectation.origin.c_str());
+          fail(text);
+        }
+      }
+    }
+  }
+
+  bool budget_checked = false;
+
+  bool report_read(uint32_t seq) const {
+    for (uint32_t value : reports_read)
+      if (value == seq) return true;
+    return false;
+  }
+
+  void finish() {
+    host.finish();
+    scoreboard.finish(*model);
+    for (const auto& [seq, time] : model_report_time) {
+      if (!report_read(seq) && now_ps() - time > 2e9) {
+        fail("report: model report SEQ " + std::to_string(seq) + " never appeared in the RTL table");
+        break;
+      }
+    }
+    for (const auto& [seq, expectation] : expectations) {
+      if (!expectation.checked) fail("report: SEQ " + std::to_string(seq) + " expected but never read");
+    }
+    for (int a = 0; a < 8; ++a) {
+      if (backlog_limit >= 0 && scoreboard.max_backlog[a] > backlog_limit) {
+        fail("backlog: antenna " + std::to_string(a) + " reached " + std::to_string(scoreboard.max_backlog[a]) +
+             ", limit " + std::to_string(backlog_limit));
+      }
+      if (overflow_limit >= 0 && int(scoreboard.overflow_events[a]) > overflow_limit) {
+        fail("backlog: antenna " + std::to_string(a) + " overflowed " +
+             std::to_string(scoreboard.overflow_events[a]) + " times");
+      }
+    }
+    if (lane_magnitude >= 0 && scoreboard.largest_lane != lane_magnitude) {
+      fail("lanes: largest magnitude " + std::to_string(scoreboard.largest_lane) + ", scenario expects " +
+           std::to_string(lane_magnitude));
+    }
+    if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    const TapCounts& counts = scoreboard.counts;
+    struct Minimum {
+      const char* what;
+      uint64_t seen, wanted;
+    } minimums[] = {{"reports", reports_compared, min_reports}, {"windows", counts.windows, min_windows},
+                    {"lane results", counts.lanes, min_lanes},   {"metrics", counts.metrics, min_metrics},
+                    {"levels", counts.levels, min_levels}};
+    for (const Minimum& minimum : minimums) {
+      if (minimum.seen < minimum.wanted) {
+        fail(std::string("nothing to compare: ") + std::to_string(minimum.seen) + " " + minimum.what +
+             " compared, scenario needs " + std::to_string(minimum.wanted));
+      }
+    }
+  }
+};
+
+// Scenario file: one command per line, key=value arguments, '#' comments
+class Scenario {
+ public:
+  Harness& harness;
+  double limit_ps = 60e9;
+  std::string path;
+
+  explicit Scenario(Harness& h) : harness(h) {}
+
+  struct Line {
+    int number;
+    std::string command;
+    std::vector<std::string> words;
+    std::map<std::string, std::string> args;
+    std::string text;
+  };
+
+  std::vector<Line> lines;
+
+  bool load(const std::string& file) {
+    path = file;
+    std::ifstream in(file);
+    if (!in) {
+      fprintf(stderr, "tb: cannot open %s\n", file.c_str());
+      return false;
+    }
+    std::string text;
+    int number = 0;
+    while (std::getline(in, text)) {
+      ++number;
+      std::string body = text.substr(0, text.find('#'));
+      std::istringstream stream(body);
+      Line line;
+      line.number = number;
+      line.text = body;
+      std::string word;
+      while (stream >> word) {
+        if (line.command.empty()) {
+          line.command = word;
+          continue;
+        }
+        size_t equal = word.find('=');
+        if (equal == std::string::npos) line.words.push_back(word);
+        else line.args[word.substr(0, equal)] = word.substr(equal + 1);
+      }
+      if (!line.command.empty()) lines.push_back(line);
+    }
+    return true;
+  }
+
+  static long number(const std::string& text) { return std::stol(text, nullptr, 0); }
+
+  long arg(const Line& line, const std::string& key, long fallback) const {
+    auto found = line.args.find(key);
+    return found == line.args.end() ? fallback : number(found->second);
+  }
+
+  double real(const Line& line, const std::string& key, double fallback) const {
+    auto found = line.args.find(key);
+    return found == line.args.end() ? fallback : std::stod(found->second);
+  }
+
+  long required(const Line& line, const std::string& key) const {
+    auto found = line.args.find(key);
+    if (found == line.args.end()) throw std::runtime_error("missing " + key + "=");
+    return number(found->second);
+  }
+
+  uint16_t address(const std::string& text) const {
+    auto found = kRegisters.find(text);
+    if (found != kRegisters.end()) return found->second;
+    return uint16_t(number(text));
+  }
+
+  std::string origin(const Line& line) const { return path + ":" + std::to_string(line.number) + " " + line.text; }
+
+  // Header commands set up the harness before time starts
+  void prepare() {
+    uint32_t seed = 1;
+    double ppm = 0, phase_b = 1234;
+    bool sdram = true;
+    for (const Line& line : lines) {
+      if (line.command == "seed") seed = uint32_t(number(line.words.at(0)));
+      if (line.command == "clocks") {
+        ppm = real(line, "ppm", 0);
+        phase_b = real(line, "phase_b_ps", 1234);
+        sdram = arg(line, "sdram", 1) != 0;
+      }
+    }
+    harness.build(seed, ppm, phase_b, sdram);
+    for (const Line& line : lines) {
+      try {
+        header(line);
+      } catch (const std::exception& error) {
+        fail(origin(line) + ": " + error.what());
+      }
+    }
+  }
+
+  void header(const Line& line) {
+    FrontEnd& fe = harness.frontend;
+    if (line.command == "frontend") {
+      fe.first_sf = arg(line, "first_sf", fe.first_sf);
+      fe.noise = real(line, "noise", fe.noise);
+    } else if (line.command == "codes") {
+      fe.bank.generate(uint32_t(arg(line, "seed", 1)));
+    } else if (line.command == "code_fill") {
+      fe.bank.fill(int(required(line, "carrier")), int(required(line, "code")), uint8_t(required(line, "value")));
+    } else if (line.command == "access") {
+      Access access;
+      access.carrier = int(required(line, "carrier"));
+      access.code = int(required(line, "code"));
+      access.delay = int(required(line, "delay"));
+      access.amplitude = real(line, "amplitude", 200);
+      access.from = int(arg(line, "from", 0));
+      access.to = int(arg(line, "to", 1 << 30));
+      access.steer = real(line, "steer", 0);
+      fe.accesses.push_back(access);
+    } else if (line.command == "rail") {
+      Rail rail;
+      rail.i = int(required(line, "i"));
+      rail.q = int(required(line, "q"));
+      rail.from = int(arg(line, "from", 0));
+      rail.to = int(arg(line, "to", 1 << 30));
+      fe.rails.push_back(rail);
+    } else if (line.command == "usb") {
+      harness.host.rx_stall = real(line, "rx_stall", 0);
+      harness.host.tx_stall = real(line, "tx_stall", 0);
+    } else if (line.command == "limit") {
+      limit_ps = real(line, "ms", 60) * 1e9;
+    } else if (line.command == "poll") {
+      harness.poll_interval_ps = real(line, "us", 200) * 1e6;
+    } else if (line.command == "minimum") {
+      harness.min_reports = arg(line, "reports", harness.min_reports);
+      harness.min_windows = arg(line, "windows", harness.min_windows);
+      harness.min_lanes = arg(line, "lanes", harness.min_lanes);
+      harness.min_metrics = arg(line, "metrics", harness.min_metrics);
+      harness.min_levels = arg(line, "levels", harness.min_levels);
+    } else if (line.command == "expect_backlog") {
+      harness.backlog_limit = int(required(line, "max"));
+    } else if (line.command == "expect_overflow") {
+      harness.overflow_limit = int(required(line, "max"));
+    } else if (line.command == "expect_lane") {
+      harness.lane_magnitude = int(required(line, "magnitude"));
+    } else if (line.command == "budget") {
+      harness.budget_report = true;
+    } else if (line.command == "expect_report") {
+      Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
+      expectation.origin = origin(line);
+      if (line.args.count("mask")) expectation.mask = int(required(line, "mask"));
+      if (line.args.count("status")) {
+        expectation.status[{int(required(line, "carrier")), int(required(line, "code"))}] =
+            int(required(line, "status"));
+      }
+    }
+  }
+
+  CommandPtr write(uint16_t where, uint32_t value, const Line& line) {
+    auto command = harness.host.send(true, where, value, origin(line));
+    if (line.args.count("expect")) command->expect_status = int(number(line.args.at("expect")));
+    return command;
+  }
+
+  // Runs the timed part; returns false when the time limit was hit
+  bool run() {
+    for (const Line& line : lines) {
+      if (g_failures) return true;
+      try {
+        if (!timed(line)) return false;
+      } catch (const std::exception& error) {
+        fail(origin(line) + ": " + error.what());
+        return true;
+      }
+    }
+    return true;
+  }
+
+  bool run_until(const std::function<bool()>& done) {
+    while (!done()) {
+      if (harness.now_ps() > limit_ps) return false;
+      if (g_failures) return true;
+      harness.step();
+    }
+    return true;
+  }
+
+  bool timed(const Line& line) {
+    Harness& h = harness;
+    const std::string& command = line.command;
+    if (command == "write") {
+      write(address(line.words.at(0)), uint32_t(number(line.words.at(1))), line);
+    } else if (command == "read") {
+      auto read = h.host.send(false, address(line.words.at(0)), 0, origin(line));
+      if (line.args.count("expect")) {
+        read->has_expect_data = true;
+        read->expect_data = uint32_t(number(line.args.at("expect")));
+      }
+      if (line.args.count("status")) read->expect_status = int(number(line.args.at("status")));
+      if (line.args.count("nocompare")) read->check_data = false;
+    } else if (command == "repeat") {
+      // repeat N write ADDR VALUE: N back-to-back writes of VALUE + index
+      long count = number(line.words.at(0));
+      for (long index = 0; index < count; ++index)
+        write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
+    } else if (command == "load_codes") {
+      int carrier = int(required(line, "carrier"));
+      for (int k = 0; k < kCodes; ++k)
+        for (int w = 0; w < 8; ++w)
+          write(uint16_t(0x1000 + carrier * 0x40 + k * 8 + w), h.frontend.bank.word(carrier, k, w), line);
+    } else if (command == "load_weights") {
+      int carrier = int(required(line, "carrier"));
+      std::string mode = line.args.count("mode") ? line.args.at("mode") : "unit";
+      long value = arg(line, "value", 16384);
+      for (int b = 0; b < 8; ++b) {
+        for (int a = 0; a < 8; ++a) {
+          uint32_t weight = 0;
+          if (mode == "unit") weight = (a == b) ? (uint32_t(32767) << 16) : 0;
+          if (mode == "broadside") weight = b == 0 ? (uint32_t(value & 0xFFFF) << 16) : 0;
+          if (mode == "full") weight = (uint32_t(value & 0xFFFF) << 16) | uint32_t(value & 0xFFFF);
+          write(uint16_t(0x2000 + carrier * 0x40 + b * 8 + a), weight, line);
+        }
+      }
+    } else if (command == "commit") {
+      write(0x0003, uint32_t(number(line.words.at(0))), line);
+    } else if (command == "soft_reset") {
+      write(0x0002, 1, line);
+    } else if (command == "group_reset") {
+      write(0x0002, line.args.at("group") == "a" ? 2u : 4u, line);
+    } else if (command == "force_overflow") {
+      write(0x0008, 1u << required(line, "antenna"), line);
+    } else if (command == "wait_sf") {
+      int64_t sample = h.frontend.first_sf + required(line, "subframe") * kSamplesPerSubframe + arg(line, "sample", 0);
+      uint64_t slot = h.slot_of_sample(sample);
+      return run_until([&] { return h.slot_now() >= slot; });
+    } else if (command == "wait_us") {
+      double until = h.now_ps() + real(line, "us", std::stod(line.words.at(0))) * 1e6;
+      return run_until([&] { return h.now_ps() >= until; });
+    } else if (command == "wait_idle") {
+      return run_until([&] { return h.host.idle() && !h.reader_busy; });
+    } else if (command == "wait_report") {
+      uint32_t seq = uint32_t(required(line, "seq"));
+      return run_until([&] { return h.report_read(seq); });
+    } else if (command == "stop_clock" || command == "start_clock") {
+      std::string which = line.args.at("group");
+      int id = which == "a" ? h.clk_link[0] : which == "b" ? h.clk_link[1] : which == "usb" ? h.clk_usb : -1;
+      if (id < 0) throw std::runtime_error("unknown clock " + which);
+      if (command == "stop_clock") {
+        h.scheduler.stop(id);
+        if (which != "usb") h.link_down(which == "a" ? 0 : 1);
+      } else {
+        h.scheduler.start(id, h.now_ps());
+      }
+    } else if (command == "reset") {
+      std::string domain = line.words.at(0);
+      double length = real(line, "us", 1.0) * 1e6;
+      if (domain == "core") {
+        h.dut->rst_core_n = 0;
+        h.model->soft_reset(h.slot_now());
+        h.core_reset_side_effects();
+        h.events.insert({h.now_ps() + length, [&h] { h.dut->rst_core_n = 1; }});
+      } else if (domain == "usb") {
+        h.dut->rst_usb_n = 0;
+        h.host.usb_reset();
+        h.reader_busy = false;
+        h.events.insert({h.now_ps() + length, [&h] { h.dut->rst_usb_n = 1; }});
+      } else {
+        throw std::runtime_error("unknown reset domain " + domain);
+      }
+    } else if (command == "fault") {
+      int link = int(required(line, "link"));
+      std::string kind = line.args.at("kind");
+      WordFault fault = kind == "check" ? WordFault::kCheck : kind == "sf" ? WordFault::kSubframeStart : WordFault::kIdle;
+      uint64_t start = h.slot_now() + 4;
+      long count = arg(line, "count", 1);
+      for (long index = 0; index < count; ++index) h.links[link / 4].inject(link % 4, start + index, fault);
+    } else if (command == "end") {
+      bool ok = run_until([&] { return h.host.idle() && !h.reader_busy; });
+      return ok;
+    }
+    return true;
+  }
+};
+
+}  // namespace tb
+
+int main(int argc, char** argv) {
+  using namespace tb;
+  std::string scenario_path;
+  std::string name;
+  bool verbose = false;
+  std::string coverage_file;
+  for (int index = 1; index < argc; ++index) {
+    std::string argument = argv[index];
+    if (argument == "-v") verbose = true;
+    else if (argument.rfind("--name=", 0) == 0) name = argument.substr(7);
+    else if (argument.rfind("--coverage=", 0) == 0) coverage_file = argument.substr(11);
+    else if (argument[0] != '+') scenario_path = argument;
+  }
+  if (scenario_path.empty()) {
+    fprintf(stderr, "usage: %s [-v] [--name=NAME] [--coverage=FILE] scenario.txt\n", argv[0]);
+    return 2;
+  }
+  if (name.empty()) {
+    name = scenario_path.substr(scenario_path.find_last_of('/') + 1);
+    name = name.substr(0, name.find('.'));
+  }
+
+  Harness harness;
+  harness.verbose = verbose;
+  harness.name = name;
+  Scenario scenario(harness);
+  if (!scenario.load(scenario_path)) return 2;
+
+  auto wall_start = std::chrono::steady_clock::now();
+  scenario.prepare();
+  bool in_time = scenario.run();
+  if (!in_time) fail("time limit reached");
+  if (!g_failures) harness.finish();
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+
+#if VM_COVERAGE
+  if (!coverage_file.empty()) harness.context->coveragep()->write(coverage_file.c_str());
+#endif
+
+  const TapCounts& counts = harness.scoreboard.counts;
+  int backlog = 0;
+  for (int value : harness.scoreboard.max_backlog) backlog = std::max(backlog, value);
+  printf("tb: %-24s %s  sim %7.2f ms  wall %6.1f s  reports %llu windows %llu lanes %llu metrics %llu levels %llu "
+         "accesses %llu backlog %d\n",
+         name.c_str(), g_failures ? "FAIL" : "PASS", harness.now_ps() * 1e-9, wall,
+         (unsigned long long)harness.reports_compared, (unsigned long long)counts.windows,
+         (unsigned long long)counts.lanes, (unsigned long long)counts.metrics, (unsigned long long)counts.levels,
+         (unsigned long long)harness.host.replies, backlog);
+  if (g_failures) printf("tb: %s first failure: %s\n", name.c_str(), g_first_failure.c_str());
+  return g_failures ? 1 : 0;
+}
