@@ -28,3 +28,10 @@ regs-test:
 	  > $(TOP_BUILD)/regs-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs-build.log; exit 1; }
 	$(TOP_BUILD)/regs/Vtb_regs | tee $(TOP_BUILD)/regs-test.log
 	grep -q "^regs: PASSED" $(TOP_BUILD)/regs-test.log
+
+usb-test:
+	$(TOP_VERILATOR_TB) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \
+	  tb/unit/usb/tb_usb.sv > $(TOP_BUILD)/usb-build.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/usb-build.log; exit 1; }
+	$(TOP_BUILD)/usb/Vtb_usb | tee $(TOP_BUILD)/usb-test.log
+	grep -q "^usb: PASSED" $(TOP_BUILD)/usb-test.log
