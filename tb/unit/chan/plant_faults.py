@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Plants one fault at a time in a copy of the channelizer RTL and requires the testbench to catch it."""
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+# file, original text, faulty text, check that must report it
+FAULTS = [
+    ("uad_chan_mixer.sv", "(v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 5) + v",
+     "(v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 4) + v", "write"),
+    ("uad_chan_mixer.sv", "s1_k    <= in_phase + (in_phase << 2);",
+     "s1_k    <= in_phase + (in_phase << 1);", "write"),
+    ("uad_chan_filter.sv", "line_i[pass_carrier][CHAN_TAPS - 1 - MULTS * pass_phase - u]",
+     "line_i[pass_carrier][CHAN_TAPS - 2 - MULTS * pass_phase - u]", "write"),
+    ("uad_chan.sv", ".head_even   (!head_side[0]),", ".head_even   (head_side[0]),", "writes"),
+    ("uad_chan.sv", "(ACC_W+1)'(1) <<< (shift_now - 5'd1)", "(ACC_W+1)'(1) <<< shift_now", "write"),
+    ("uad_chan.sv", "else if (shifted < -255) saturate = -9'sd255;",
+     "else if (shifted < -256) saturate = -9'sd256;", "write"),
+    ("uad_chan.sv", "capture_start  <= window_start > 14'(WS_MAX) ? 14'(WS_MAX) : window_start;",
+     "capture_start  <= window_start;", "write"),
+    ("uad_chan.sv", "finish_valid   <= framed_run && !overflow_mark;",
+     "finish_valid   <= framed_run;", "valid"),
+    ("uad_chan.sv", "framed_run  <= framed_run && round_framed;", "framed_run  <= framed_run;", "valid"),
+    ("uad_chan.sv", "if (read_pending) rd_data <= read_carrier == 2'd3 ? '0 : ram_rdata[read_carrier];",
+     "if (rd_en) rd_data <= rd_carrier == 2'd3 ? '0 : ram_rdata[rd_carrier];", "read"),
+    ("uad_chan.sv", "assign settings_take = res_valid && res_carrier == 2'd0 && res_meta[14];",
+     "assign settings_take = res_valid && res_carrier == 2'd2 && res_meta[14];", "write"),
+    ("uad_chan_filter.sv", "assign head_pop  = head_valid && (!pass_active || pass_last);",
+     "assign head_pop  = head_valid && !pass_active && !rd_stage.valid && !mul_stage.valid"
+     " && !add1_stage.valid && !add2_stage.valid;", "backlog"),
+    ("uad_chan_mixer.sv", "      s1_k    <= in_phase + (in_phase << 2);",
+     "      s1_k    <= s1_k + 4'd5;", "restart"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--only", type=int, default=None)
+    args = parser.parse_args()
+    root = pathlib.Path(__file__).resolve().parents[3]
+    build = pathlib.Path(args.build).resolve()
+    missed = 0
+    for index, (name, original, faulty, check) in enumerate(FAULTS):
+        if args.only is not None and index != args.only:
+            continue
+        work = build / f"fault{index}"
+        shutil.rmtree(work, ignore_errors=True)
+        shutil.copytree(root / "rtl" / "chan", work / "rtl")
+        target = work / "rtl" / name
+        text = target.read_text()
+        if text.count(original) != 1:
+            print(f"fault {index}: text to replace found {text.count(original)} times in {name}")
+            missed += 1
+            continue
+        target.write_text(text.replace(original, faulty))
+        sources = [str(root / "rtl/tech/generic/tech_lutram.sv"), str(root / "rtl/tech/generic/tech_ram_dp.sv")]
+        sources += [str(work / "rtl" / f) for f in ("uad_chan_mixer.sv", "uad_chan_filter.sv", "uad_chan.sv")]
+        build_cmd = [args.verilator, "--cc", "--exe", "--build", "-j", "2", f"-I{work / 'rtl'}",
+                     "--top-module", "uad_chan", "--Mdir", str(work / "obj"), "-o", "tb_chan",
+                     "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O2",
+                     "-CFLAGS", f"-O2 -std=c++17 -I{root / 'model'} -I{root / 'tb/unit/chan'}",
+                     *sources, str(root / "tb/unit/chan/tb_chan.cpp")]
+        result = subprocess.run(build_cmd, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(f"fault {index}: does not build\n{result.stderr[-2000:]}")
+            missed += 1
+            continue
+        run = subprocess.run([str(work / "obj" / "tb_chan")], capture_output=True, text=True, timeout=600)
+        caught = run.returncode != 0 and f"FAIL {check} " in run.stdout
+        lines = [line for line in run.stdout.splitlines() if line.startswith(f"FAIL {check} ")]
+        first = lines[0] if lines else "no failure of that check"
+
+        print(f"fault {index} in {name}, expected {check}: {'caught' if caught else 'MISSED'} ({first})")
+        if not caught:
+            missed += 1
+    print(f"{missed} faults missed")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
