@@ -32,3 +32,24 @@ link-model:
 	  || { tail -40 $(LINK_BUILD)/formal/cdc_fifo.log; exit 1; }
 	grep -q "No error found" $(LINK_BUILD)/formal/cdc_fifo.log
 	grep -E "states, .* rules fired" $(LINK_BUILD)/formal/cdc_fifo.log
+
+# Unit tests, in CI. A run passes only if the simulator exits cleanly and prints PASSED.
+link_run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; grep -E "^tb_|ERROR" $(2) | head -5; \
+	grep -q PASSED $(2) && ! grep -q -E "ERROR|FAILED" $(2)
+
+LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
+	rtl/tech/generic/tech_lutram.sv rtl/tech/generic/tech_iddr.sv \
+	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
+LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: link-test link-test-cdc
+link-test: link-test-cdc
+
+link-test-cdc:
+	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2 -GDEPTH_LOG2=1 \
+	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc2.build.log 2>&1
+	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc8 -GDEPTH_LOG2=3 \
+	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc8.build.log 2>&1
+	set -e; for depth in 2 8; do for seed in 1 2 3 4; do \
+	  $(call link_run,$(LINK_BUILD)/cdc$$depth/Vtb_cdc_fifo +seed=$$seed,$(LINK_BUILD)/cdc$$depth.$$seed.log); \
+	done; done
