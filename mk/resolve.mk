@@ -13,7 +13,7 @@ RESOLVE_VFLAGS := -Wall -Wno-DECLFILENAME
 RESOLVE_CFLAGS := -O2 -std=c++17
 RESOLVE_OOC_MHZ := 75
 
-.PHONY: resolve-lint resolve-test resolve-ooc resolve-sim
+.PHONY: resolve-lint resolve-test resolve-ooc resolve-sim resolve-faults
 
 resolve-test: resolve-lint resolve-sim
 
@@ -30,7 +30,9 @@ resolve-lint:
 # Unit testbenches
 # The testbenches link the bit-exact model's library for a second opinion on every result
 RESOLVE_MODEL_LIB := $(BUILD)/model/libuadmodel.a
+# Flops and RAMs without a reset start from random values, so that a read of unwritten state shows up
 RESOLVE_VERILATE = $(VERILATOR) --cc --exe --build --build-jobs 2 -j 2 $(RESOLVE_VFLAGS) -Wno-fatal \
+	--x-assign unique --x-initial unique \
 	-CFLAGS "$(RESOLVE_CFLAGS) -I$(CURDIR)/$(RESOLVE_TB) -I$(CURDIR)/model" -LDFLAGS $(abspath $(RESOLVE_MODEL_LIB))
 
 $(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
@@ -51,10 +53,14 @@ RESOLVE_SIMS := $(RESOLVE_BUILD)/resolver_w128/Vuad_resolver $(RESOLVE_BUILD)/re
 
 resolve-sim: $(RESOLVE_SIMS)
 	status=0; for sim in $(RESOLVE_SIMS); do \
-	  $$sim > $$sim.log 2>&1 || status=1; \
+	  $$sim +verilator+rand+reset+2 +verilator+seed+5 > $$sim.log 2>&1 || status=1; \
 	  grep -E "FAIL|PASSED|FAILED|subframes|passes" $$sim.log | head -40; \
 	  grep -q "PASSED" $$sim.log || status=1; \
 	done; exit $$status
+
+# Each planted fault must make its testbench fail (outside CI, a few minutes)
+resolve-faults: $(RESOLVE_MODEL_LIB)
+	BUILD=$(BUILD) MAKE="$(MAKE)" $(PYTHON) $(RESOLVE_TB)/plant_faults.py
 
 # Out-of-context timing, one unit at a time
 $(RESOLVE_BUILD)/ooc/uad_combiner.json: $(COMB_RTL) $(COMB_TECH_ECP5)

@@ -42,9 +42,28 @@ WeightBank reset_bank() {
 
 class Bench {
  public:
-  Bench() : context_(new VerilatedContext), dut_(new Vuad_combiner(context_.get())) {
+  Bench(int argc, char** argv) : context_(new VerilatedContext) {
+    // Arguments go to this context before the model exists, so that +verilator+rand+reset applies
+    context_->commandArgs(argc, argv);
+    dut_.reset(new Vuad_combiner(context_.get()));
+    // Inputs start random under +verilator+rand+reset, so every one is driven here
     dut_->clk_core = 0;
     dut_->rst_core_n = 0;
+    dut_->res_valid = 0;
+    dut_->res_carrier = 0;
+    dut_->res_group = 0;
+    dut_->res_pos = 0;
+    dut_->res_last = 0;
+    for (int i = 0; i < (kCols * 128 + 31) / 32; i++) {
+      dut_->res_i[i] = 0;
+      dut_->res_q[i] = 0;
+    }
+    dut_->antenna_mask = 0xFF;
+    dut_->beams = 0;
+    dut_->wt_we = 0;
+    dut_->wt_addr = 0;
+    dut_->wt_wdata = 0;
+    dut_->wt_copy_start = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
     dut_->rst_core_n = 1;
@@ -60,7 +79,7 @@ class Bench {
 
   template <typename... Args>
   void fail(const char* format, Args... args) {
-    if (failures < 20) {
+    if (failures < 40) {
       std::printf("FAIL combiner: ");
       std::printf(format, args...);
       std::printf("\n");
@@ -239,8 +258,7 @@ ref::Weight random_weight(std::mt19937_64& rng) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  Verilated::commandArgs(argc, argv);
-  Bench bench;
+  Bench bench(argc, argv);
   std::mt19937_64 rng(7 + kCols);
 
   // Reset weights and noncoherent combining on unit beams

@@ -46,9 +46,33 @@ struct Written {
 
 class Bench {
  public:
-  Bench() : context_(new VerilatedContext), dut_(new Vuad_resolver(context_.get())) {
+  Bench(int argc, char** argv) : context_(new VerilatedContext) {
+    // Arguments go to this context before the model exists, so that +verilator+rand+reset applies
+    context_->commandArgs(argc, argv);
+    dut_.reset(new Vuad_resolver(context_.get()));
+    // Inputs start random under +verilator+rand+reset, so every one is driven here
     dut_->clk_core = 0;
     dut_->rst_core_n = 0;
+    dut_->start = 0;
+    dut_->seq = 0;
+    dut_->met_valid = 0;
+    dut_->met_carrier = 0;
+    dut_->met_code = 0;
+    dut_->met_pos = 0;
+    dut_->met_value = 0;
+    dut_->met_last = 0;
+    dut_->carrier_enable = 0;
+    dut_->code_enable = 0;
+    dut_->npos = 0;
+    dut_->threshold = 0;
+    dut_->energy_window = 0;
+    dut_->multipath_window = 0;
+    dut_->collision_ratio = 0;
+    dut_->timing_fraction = 0;
+    dut_->leakage_ratio = 0;
+    dut_->floor_shift = 0;
+    dut_->censor = 0;
+    dut_->restart = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
     dut_->rst_core_n = 1;
@@ -277,7 +301,7 @@ class Bench {
 
   template <typename... Args>
   void fail(const std::string& name, const char* format, Args... args) {
-    if (failures < 20) {
+    if (failures < 40) {
       std::printf("FAIL resolver %s: ", name.c_str());
       std::printf(format, args...);
       std::printf("\n");
@@ -380,8 +404,7 @@ Subframe edge_case(const std::string& name, uint64_t before, uint64_t at_edge, i
 }  // namespace
 
 int main(int argc, char** argv) {
-  Verilated::commandArgs(argc, argv);
-  Bench bench;
+  Bench bench(argc, argv);
   std::mt19937_64 rng(20261221);
   std::vector<Subframe> cases;
 
@@ -470,6 +493,20 @@ int main(int argc, char** argv) {
     sf.settings.censor = censor;
     for (int k = 0; k < 8; k++) sf.profile[0][k][k * 10] = 1ull << 34;
     cases.push_back(sf);
+  }
+
+  {
+    // One position exactly at the censor limit: 252 values of 240 and four of 1008 give M0 = 252,
+    // and 256 x 1008 = 1024 x 252, so the four are kept
+    Subframe sf;
+    sf.name = "censor boundary";
+    sf.carriers = 0x1;
+    sf.codes = {0x01, 0, 0};
+    sf.restart = {0x01, 0, 0};
+    sf.settings = defaults();
+    sf.profile[0][0] = std::vector<uint64_t>(kMaxPositions, 240);
+    for (int i = 0; i < 4; i++) sf.profile[0][0][50 * i + 7] = 1008;
+    if (kMaxPositions == 256) cases.push_back(sf);
   }
 
   // Floor restart and update across subframes

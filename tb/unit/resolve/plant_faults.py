@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a copy of the RTL and check that the unit testbench catches it."""
+import os
+import shutil
+import subprocess
+import sys
+
+RESOLVER = "rtl/resolve/uad_resolver.sv"
+COMBINER = "rtl/comb/uad_combiner.sv"
+
+# name, file, original text, faulty text, testbench, text the failure report must contain
+FAULTS = [
+    ("censor bound", RESOLVER,
+     "PROD_W'({m_value, 8'd0}) <= censor_limit", "PROD_W'({m_value, 8'd0}) < censor_limit",
+     "resolver", "level tap"),
+    ("floor shift sign", RESOLVER,
+     "floor_old + 44'(floor_step >>> shift_set)", "floor_old + 44'(floor_step >> shift_set)",
+     "resolver", "level tap"),
+    ("no restart after reset", RESOLVER,
+     "restart_set     <= after_reset ? '1 : restart;", "restart_set     <= restart;",
+     "resolver", "level tap"),
+    ("stale floor after reset", RESOLVER,
+     "floor_valid[slot] ? floor_rdata : 44'd0", "floor_rdata",
+     "resolver", "level tap"),
+    ("tie goes to the later window", RESOLVER,
+     "40'(window_sum) > energy_max", "40'(window_sum) >= energy_max",
+     "resolver", "tie"),
+    ("multipath window bound", RESOLVER,
+     "distance >= 10'(multipath_set)", "distance > 10'(multipath_set)",
+     "resolver", "collision gap 32"),
+    ("collision ratio bound", RESOLVER,
+     "PROD_W'({window_sum, 8'd0}) >= collision_level", "PROD_W'({window_sum, 8'd0}) > collision_level",
+     "resolver", "collision at the ratio"),
+    ("interpolation step bound", RESOLVER,
+     "3'(excess8 >= step3)", "3'(excess8 > step3)",
+     "resolver", "interpolation on a step"),
+    ("leakage bound", RESOLVER,
+     "PROD_W'({results[report_code].energy, 8'd0}) < leakage_level",
+     "PROD_W'({results[report_code].energy, 8'd0}) <= leakage_level",
+     "resolver", "leakage guard"),
+    ("guarded code keeps its timing", RESOLVER,
+     "rep_word[0] <= {2'd3, 30'd0};", "rep_word[0][31:30] <= 2'd3;",
+     "resolver", "word 0"),
+    ("disabled code reported", RESOLVER,
+     "if (codes_on[carrier][report_code]) begin", "if (1'b1) begin",
+     "resolver", "word"),
+    ("group end readies one code", RESOLVER,
+     "if (k <= int'(store_code)) code_ready", "if (k == int'(store_code)) code_ready",
+     "resolver", "done seen 0 times"),
+    ("window not cut to the profile", RESOLVER,
+     "(10'(start_window) > start_positions) ? 5'(start_positions) : start_window", "start_window",
+     "resolver", "npos"),
+    ("timing fraction not held at 1.0", RESOLVER,
+     "(timing_fraction > 9'd256) ? 9'd256 : timing_fraction", "timing_fraction",
+     "resolver", "full-scale metrics"),
+    ("slow divider", RESOLVER,
+     "tech_divider #(.NUM_W(SUM_W), .DEN_W(10))", "tech_divider #(.NUM_W(SUM_W + 4000), .DEN_W(10))",
+     "resolver", "still busy"),
+    ("done repeated", RESOLVER,
+     "done  <= 1'b1;\n          state <= S_IDLE;", "done  <= 1'b1;\n          state <= S_DONE;",
+     "resolver", "done seen"),
+    ("rounding constant", COMBINER,
+     "(sum_i + 36'sd131072) >>> 18", "(sum_i + 36'sd131071) >>> 18",
+     "combiner", "metric"),
+    ("mask ignored", COMBINER,
+     "if (!antenna_mask[a]) issue_weight[a] = '0;", "if (1'b0) issue_weight[a] = '0;",
+     "combiner", "metric"),
+    ("beam count not limited", COMBINER,
+     "if (value > 8) return 4'd8;", "if (value > 9) return 4'd8;",
+     "combiner", "metric"),
+    ("conjugate sign", COMBINER,
+     "term_q[a] <= 33'(p_iq[a]) - 33'(p_qi[a]);", "term_q[a] <= 33'(p_iq[a]) + 33'(p_qi[a]);",
+     "combiner", "metric"),
+    ("last flag on every code", COMBINER,
+     "issue_control.group_end = pass_last && issue_last_column;", "issue_control.group_end = pass_last;",
+     "combiner", "last"),
+    ("readback without reset values", COMBINER,
+     "assign wt_rdata = host_written ? host_rdata : default_weight(host_addr[5:3], host_addr[2:0]);",
+     "assign wt_rdata = host_rdata;",
+     "combiner", "reads"),
+    ("change flag on carrier 0", COMBINER,
+     "changed_run[check_index[7:6]] <= 1'b1;", "changed_run[0] <= 1'b1;",
+     "combiner", "weights_changed"),
+    ("row loaded too early", COMBINER,
+     "if (check_index[2:0] == 3'd7) active_loaded", "if (check_index[2:0] == 3'd0) active_loaded",
+     "combiner", "weights_changed"),
+]
+
+
+def main():
+    build = os.path.join(os.environ.get("BUILD", "build"), "resolve", "faults")
+    make = os.environ.get("MAKE", "make")
+    only = sys.argv[1:]
+    caught = 0
+    missed = []
+    for index, (name, path, original, faulty, bench, message) in enumerate(FAULTS):
+        if only and str(index) not in only:
+            continue
+        area = os.path.join(build, f"{index:02d}")
+        shutil.rmtree(area, ignore_errors=True)
+        rtl = os.path.join(area, "rtl")
+        for folder in ("rtl/comb", "rtl/resolve"):
+            shutil.copytree(folder, os.path.join(area, folder))
+        target = os.path.join(area, path)
+        with open(target) as handle:
+            text = handle.read()
+        if text.count(original) != 1:
+            sys.exit(f"fault {index} ({name}): original text found {text.count(original)} times in {path}")
+        with open(target, "w") as handle:
+            handle.write(text.replace(original, faulty))
+
+        comb = os.path.join(rtl, "comb", "uad_combiner.sv")
+        resolve = " ".join(os.path.join(rtl, "resolve", f) for f in ("uad_serial_mult.sv", "uad_resolver.sv"))
+        binary = (os.path.join(area, "resolver_w128", "Vuad_resolver") if bench == "resolver"
+                  else os.path.join(area, "combiner_c4", "Vuad_combiner"))
+        built = subprocess.run([make, "--no-print-directory", f"RESOLVE_BUILD={area}", f"COMB_RTL={comb}",
+                                f"RESOLVE_RTL={resolve}", binary], capture_output=True, text=True)
+        if built.returncode != 0:
+            missed.append(f"{index} {name}: did not build")
+            print(f"fault {index:2d} {name}: did not build")
+            continue
+        try:
+            run = subprocess.run([binary, "+verilator+rand+reset+2", "+verilator+seed+5"], capture_output=True,
+                                 text=True, timeout=300)
+            output = run.stdout + run.stderr
+            failed = run.returncode != 0
+        except subprocess.TimeoutExpired:
+            output, failed = "time-out", True
+        failures = [line for line in output.splitlines() if line.startswith("FAIL")]
+        first = failures[0] if failures else output.strip()[-200:]
+        if failed and any(message in line for line in failures):
+            caught += 1
+            print(f"fault {index:2d} {name}: caught ({first})")
+        else:
+            missed.append(f"{index} {name}")
+            print(f"fault {index:2d} {name}: MISSED (testbench failed: {failed}, expected '{message}')")
+    print(f"planted faults: {caught} caught, {len(missed)} missed")
+    if missed or caught == 0:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
