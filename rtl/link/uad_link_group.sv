@@ -1,0 +1,96 @@
+// One link group: four receivers on a forwarded clock, their FIFOs into the core,
+// the framers and the speed bridge that resets the group on its own
+module uad_link_group (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             rst_board_n,
+  input  logic             link_clk,
+  input  logic [3:0]       link_pad,
+  input  logic             host_group_reset,
+
+  output logic             clock_present,
+  output logic [3:0]       locked,
+  output logic [3:0]       framed,
+  output logic [3:0]       pending,
+  output logic [3:0]       lock_loss_event,
+  output logic [3:0]       framing_fault_event,
+  output logic             clock_loss_event,
+
+  output logic [3:0]       smp_valid,
+  output logic [3:0]       smp_sf,
+  output logic [3:0][11:0] smp_i,
+  output logic [3:0][11:0] smp_q,
+  output logic [3:0][14:0] smp_n
+);
+
+  logic group_rst_n;
+
+  uad_speed_bridge u_bridge (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_board_n     (rst_board_n),
+    .link_clk        (link_clk),
+    .host_group_reset(host_group_reset),
+    .clock_present   (clock_present),
+    .clock_loss_event(clock_loss_event),
+    .group_rst_n     (group_rst_n)
+  );
+
+  for (genvar a = 0; a < 4; a++) begin : g_link
+    logic        word_valid;
+    logic [31:0] word_data;
+    logic        word_locked;
+    logic        entry_valid;
+    logic [32:0] entry;
+    logic        fifo_open;
+
+    uad_link_rx u_rx (
+      .link_clk   (link_clk),
+      .rst_n      (group_rst_n),
+      .pad        (link_pad[a]),
+      .word_valid (word_valid),
+      .word_data  (word_data),
+      .word_locked(word_locked)
+    );
+
+    // Words that arrive while the FIFO is closed or full are dropped, and the framer
+    // sees the gap as a closed FIFO or as a sample count that no longer fits
+    /* verilator lint_off PINCONNECTEMPTY */
+    uad_cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) u_fifo (
+      .rst_board_n(rst_board_n),
+      .wr_clk     (link_clk),
+      .wr_rst_n   (group_rst_n),
+      .wr_valid   (word_valid),
+      .wr_data    ({word_locked, word_data}),
+      .wr_ready   (),
+      .wr_open    (),
+      .rd_clk     (clk_core),
+      .rd_rst_n   (rst_core_n),
+      .rd_valid   (entry_valid),
+      .rd_data    (entry),
+      .rd_ready   (1'b1),
+      .rd_open    (fifo_open)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    uad_link_framer u_framer (
+      .clk_core           (clk_core),
+      .rst_core_n         (rst_core_n),
+      .entry_valid        (entry_valid),
+      .entry_locked       (entry[32]),
+      .entry_word         (entry[31:0]),
+      .fifo_open          (fifo_open),
+      .locked             (locked[a]),
+      .framed             (framed[a]),
+      .pending            (pending[a]),
+      .lock_loss_event    (lock_loss_event[a]),
+      .framing_fault_event(framing_fault_event[a]),
+      .smp_valid          (smp_valid[a]),
+      .smp_sf             (smp_sf[a]),
+      .smp_i              (smp_i[a]),
+      .smp_q              (smp_q[a]),
+      .smp_n              (smp_n[a])
+    );
+  end
+
+endmodule
