@@ -13,9 +13,9 @@ RESOLVE_VFLAGS := -Wall -Wno-DECLFILENAME
 RESOLVE_CFLAGS := -O2 -std=c++17
 RESOLVE_OOC_MHZ := 75
 
-.PHONY: resolve-lint resolve-test resolve-ooc resolve-sim resolve-faults
+.PHONY: resolve-lint resolve-test resolve-ooc resolve-sim resolve-xcheck resolve-faults
 
-resolve-test: resolve-lint resolve-sim
+resolve-test: resolve-lint resolve-sim resolve-xcheck
 
 resolve-lint:
 	for cols in 1 2 4 8; do \
@@ -57,6 +57,18 @@ resolve-sim: $(RESOLVE_SIMS)
 	  grep -E "FAIL|PASSED|FAILED|subframes|passes" $$sim.log | head -40; \
 	  grep -q "PASSED" $$sim.log || status=1; \
 	done; exit $$status
+
+# Four-state run in Icarus, which also proves that it elaborates both units
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+resolve-xcheck: $(COMB_RTL) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
+	mkdir -p $(RESOLVE_BUILD)/icarus
+	$(IVERILOG) -g2012 -o $(RESOLVE_BUILD)/icarus/xcheck.vvp -s tb_xcheck $(sort $(COMB_TECH_GENERIC) \
+	  $(RESOLVE_TECH_GENERIC)) $(COMB_RTL) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
+	timeout 300 $(VVP) -n $(RESOLVE_BUILD)/icarus/xcheck.vvp > $(RESOLVE_BUILD)/icarus/xcheck.log
+	grep -E "FAIL|PASSED|FAILED" $(RESOLVE_BUILD)/icarus/xcheck.log | head -20
+	grep -q "xcheck: PASSED" $(RESOLVE_BUILD)/icarus/xcheck.log
 
 # Each planted fault must make its testbench fail (outside CI, a few minutes)
 resolve-faults: $(RESOLVE_MODEL_LIB)

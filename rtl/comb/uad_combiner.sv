@@ -104,7 +104,7 @@ module uad_combiner #(
   logic [31:0] active_value;
   logic [4:0]  issue_row;
   logic [4:0]  active_raddr;
-  logic [ANT-1:0][31:0] active_rdata;
+  logic [31:0] active_rdata [ANT];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -248,8 +248,17 @@ module uad_combiner #(
   end
 
   // Weights and samples
-  logic [ANT-1:0][31:0] issue_weight;
-  logic [ANT-1:0][15:0] w_i, w_q, y_i, y_q;
+  // Lanes are read through flat copies because Icarus cannot index a multi-dimensional packed array
+  // with a variable
+  logic [COLS*128-1:0] lanes_i, lanes_q;
+  logic [31:0]         issue_weight [ANT];
+  logic [15:0]         w_i [ANT];
+  logic [15:0]         w_q [ANT];
+  logic [15:0]         y_i [ANT];
+  logic [15:0]         y_q [ANT];
+
+  assign lanes_i = res_i;
+  assign lanes_q = res_q;
 
   always_comb begin
     for (int a = 0; a < ANT; a++) begin
@@ -263,8 +272,8 @@ module uad_combiner #(
     for (int a = 0; a < ANT; a++) begin
       w_i[a] <= issue_weight[a][31:16];
       w_q[a] <= issue_weight[a][15:0];
-      y_i[a] <= res_i[column][a];
-      y_q[a] <= res_q[column][a];
+      y_i[a] <= lanes_i[(int'(column) * ANT + a) * 16 +: 16];
+      y_q[a] <= lanes_q[(int'(column) * ANT + a) * 16 +: 16];
     end
   end
 
@@ -328,10 +337,12 @@ module uad_combiner #(
   end
 
   // Beam sum and output
+  control_t    output_control;
   logic [39:0] beam_sum;
   logic [39:0] beam_total;
 
-  assign beam_total = (control[DEPTH-1].first ? 40'd0 : beam_sum) + magnitude;
+  assign output_control = control[DEPTH-1];
+  assign beam_total     = (output_control.first ? 40'd0 : beam_sum) + magnitude;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -345,15 +356,15 @@ module uad_combiner #(
     end else begin
       met_valid <= 1'b0;
       met_last  <= 1'b0;
-      if (control[DEPTH-1].valid) begin
+      if (output_control.valid) begin
         beam_sum <= beam_total;
-        if (control[DEPTH-1].last_beam) begin
+        if (output_control.last_beam) begin
           met_valid   <= 1'b1;
-          met_carrier <= control[DEPTH-1].carrier;
-          met_code    <= control[DEPTH-1].code;
-          met_pos     <= control[DEPTH-1].pos;
+          met_carrier <= output_control.carrier;
+          met_code    <= output_control.code;
+          met_pos     <= output_control.pos;
           met_value   <= beam_total[39:4];
-          met_last    <= control[DEPTH-1].group_end;
+          met_last    <= output_control.group_end;
         end
       end
     end

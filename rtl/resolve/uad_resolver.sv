@@ -70,7 +70,7 @@ module uad_resolver #(
 
   // Settings, latched at start
   logic [2:0]      carriers_on;
-  logic [2:0][7:0] codes_on;
+  logic [23:0]     codes_on;
   logic [9:0]      positions;
   logic [15:0]     threshold_set;
   logic [4:0]      window_length;
@@ -91,7 +91,7 @@ module uad_resolver #(
   logic              store_group_end;
   logic [1:0]        store_carrier;
   logic [2:0]        store_code;
-  logic [2:0][7:0]   code_ready;
+  logic [23:0]       code_ready;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -242,6 +242,10 @@ module uad_resolver #(
   logic [1:0]        status;
   logic [39:0]       accepted_max;
   result_t           results [8];
+
+  result_t           report_result;
+
+  assign report_result = results[report_code];
 
   // Floor state per (carrier, code)
   logic [43:0] floor_rdata;
@@ -428,7 +432,7 @@ module uad_resolver #(
       // groups before it are disabled anyway.
       if (store_group_end) begin
         for (int k = 0; k < 8; k++) begin
-          if (k <= int'(store_code)) code_ready[store_carrier][k] <= 1'b1;
+          if (k <= int'(store_code)) code_ready[int'(store_carrier) * 8 + k] <= 1'b1;
         end
       end
 
@@ -488,12 +492,12 @@ module uad_resolver #(
 
         S_CODE: begin
           if (code == 4'd8) state <= S_GUARD_GO;
-          else if (!codes_on[carrier][code[2:0]]) code <= code + 1'b1;
+          else if (!codes_on[slot]) code <= code + 1'b1;
           else state <= S_WAIT;
         end
 
         S_WAIT: begin
-          if (code_ready[carrier][code[2:0]]) begin
+          if (code_ready[slot]) begin
             read_base   <= slot_base(slot);
             read_active <= 1'b1;
             read_pos    <= '0;
@@ -720,8 +724,7 @@ module uad_resolver #(
         end
 
         S_STORE: begin
-          results[code[2:0]] <= '{status: status, timing: timing, energy: energy_max,
-                                  peak: peak, effective: effective};
+          results[code[2:0]] <= {status, timing, energy_max, peak, effective};
           if (status == 2'd1 && energy_max > accepted_max) accepted_max <= energy_max;
           code  <= code + 1'b1;
           state <= S_CODE;
@@ -747,15 +750,15 @@ module uad_resolver #(
           rep_we      <= 1'b1;
           rep_carrier <= carrier;
           rep_code    <= report_code;
-          if (codes_on[carrier][report_code]) begin
-            rep_word[0] <= {results[report_code].status, 19'd0, results[report_code].timing};
-            if (results[report_code].status == 2'd1
-                && PROD_W'({results[report_code].energy, 8'd0}) < leakage_level) begin
+          if (codes_on[{carrier, report_code}]) begin
+            rep_word[0] <= {report_result.status, 19'd0, report_result.timing};
+            if (report_result.status == 2'd1
+                && PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
               rep_word[0] <= {2'd3, 30'd0};
             end
-            rep_word[1] <= results[report_code].energy[39:8];
-            rep_word[2] <= results[report_code].peak[35:4];
-            rep_word[3] <= results[report_code].effective[35:4];
+            rep_word[1] <= report_result.energy[39:8];
+            rep_word[2] <= report_result.peak[35:4];
+            rep_word[3] <= report_result.effective[35:4];
           end else begin
             rep_word <= '0;
           end

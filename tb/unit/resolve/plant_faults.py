@@ -35,17 +35,17 @@ FAULTS = [
      "3'(excess8 >= step3)", "3'(excess8 > step3)",
      "resolver", "interpolation on a step"),
     ("leakage bound", RESOLVER,
-     "PROD_W'({results[report_code].energy, 8'd0}) < leakage_level",
-     "PROD_W'({results[report_code].energy, 8'd0}) <= leakage_level",
+     "PROD_W'({report_result.energy, 8'd0}) < leakage_level",
+     "PROD_W'({report_result.energy, 8'd0}) <= leakage_level",
      "resolver", "leakage guard"),
     ("guarded code keeps its timing", RESOLVER,
      "rep_word[0] <= {2'd3, 30'd0};", "rep_word[0][31:30] <= 2'd3;",
      "resolver", "word 0"),
     ("disabled code reported", RESOLVER,
-     "if (codes_on[carrier][report_code]) begin", "if (1'b1) begin",
+     "if (codes_on[{carrier, report_code}]) begin", "if (1'b1) begin",
      "resolver", "word"),
     ("group end readies one code", RESOLVER,
-     "if (k <= int'(store_code)) code_ready", "if (k == int'(store_code)) code_ready",
+     "if (k <= int'(store_code))", "if (k == int'(store_code))",
      "resolver", "done seen 0 times"),
     ("window not cut to the profile", RESOLVER,
      "(10'(start_window) > start_positions) ? 5'(start_positions) : start_window", "start_window",
@@ -105,7 +105,9 @@ def main():
         with open(target) as handle:
             text = handle.read()
         if text.count(original) != 1:
-            sys.exit(f"fault {index} ({name}): original text found {text.count(original)} times in {path}")
+            missed.append(f"{index} {name}: original text found {text.count(original)} times")
+            print(f"fault {index:2d} {name}: original text found {text.count(original)} times in {path}")
+            continue
         with open(target, "w") as handle:
             handle.write(text.replace(original, faulty))
 
