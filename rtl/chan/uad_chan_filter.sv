@@ -1,8 +1,8 @@
 // Decimating low-pass filter of the three carriers, eight multipliers shared over 15 cycles.
-// Every sample taken from the input buffer is shifted into the 40-tap delay line of each carrier.
-// An even sample then starts a pass of 3 carriers x 5 cycles, in which four multipliers per rail
-// take the pre-added symmetric pairs 4p + u (p = cycle in the carrier, u = multiplier).
-// The next sample can be taken in the last cycle of a pass, so a pair of input samples costs 16 cycles.
+// Every sample taken from the input buffer goes into the delay line of each carrier. An even sample
+// then starts a pass of 3 carriers x 5 phases, in which four multipliers per rail take the pre-added
+// symmetric pairs of taps 4p .. 4p + 3. The next sample can be taken in the last cycle of a pass,
+// so a pair of input samples costs 16 cycles.
 module uad_chan_filter #(
   parameter int META_W = 16,
   parameter int ACC_W  = 32
@@ -30,27 +30,40 @@ module uad_chan_filter #(
   localparam int MULTS = 4;
   localparam int PHASES = HALF / MULTS;
 
-  // Delay lines, newest sample at index 0
-  logic signed [12:0] line_i [3][CHAN_TAPS];
-  logic signed [12:0] line_q [3][CHAN_TAPS];
+  // Delay line in eight LUT RAM banks, one write per sample for all three carriers. Sample x is
+  // kept in bank x mod 8 at slot x / 8 mod 16. In phase p with newest sample S, the four front taps
+  // S-4p-u and the four back taps S-39+4p+u fall in eight different banks, so every bank is read once.
+  localparam int BANKS = 8;
+  localparam int LINE_W = 6 * 13;
 
+  logic [6:0]  take_index;
+  logic [4:0]  clear_count;
+  logic        clearing;
+
+  assign clearing = !clear_count[4];
+
+  logic [BANKS-1:0][LINE_W-1:0] bank_rdata;
+  logic [BANKS-1:0][3:0]        bank_raddr;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    tech_lutram #(.DEPTH(16), .WIDTH(LINE_W)) u_line (
+      .clk   (clk),
+      .we    (clearing || (head_pop && take_index[2:0] == 3'(b))),
+      .waddr (clearing ? clear_count[3:0] : take_index[6:3]),
+      .wdata (clearing ? '0 : {head_i, head_q}),
+      .raddr (bank_raddr[b]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // The banks cannot be reset, so they are written with zeros for 16 cycles after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
-        for (int j = 0; j < CHAN_TAPS; j++) begin
-          line_i[c][j] <= '0;
-          line_q[c][j] <= '0;
-        end
-      end
-    end else if (head_pop) begin
-      for (int c = 0; c < 3; c++) begin
-        line_i[c][0] <= head_i[c];
-        line_q[c][0] <= head_q[c];
-        for (int j = 1; j < CHAN_TAPS; j++) begin
-          line_i[c][j] <= line_i[c][j-1];
-          line_q[c][j] <= line_q[c][j-1];
-        end
-      end
+      clear_count <= '0;
+      take_index  <= '0;
+    end else begin
+      if (clearing) clear_count <= clear_count + 5'd1;
+      if (head_pop) take_index  <= take_index + 7'd1;
     end
   end
 
@@ -58,22 +71,25 @@ module uad_chan_filter #(
   logic              pass_active;
   logic [1:0]        pass_carrier;
   logic [2:0]        pass_phase;
+  logic [6:0]        pass_index;
   logic [META_W-1:0] pass_meta;
   logic              pass_last;
 
   assign pass_last = pass_active && pass_carrier == 2'd2 && pass_phase == 3'(PHASES - 1);
-  assign head_pop  = head_valid && (!pass_active || pass_last);
+  assign head_pop  = head_valid && !clearing && (!pass_active || pass_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active  <= 1'b0;
       pass_carrier <= '0;
       pass_phase   <= '0;
+      pass_index   <= '0;
       pass_meta    <= '0;
     end else if (head_pop && head_even) begin
       pass_active  <= 1'b1;
       pass_carrier <= '0;
       pass_phase   <= '0;
+      pass_index   <= take_index;
       pass_meta    <= head_meta;
     end else if (pass_last) begin
       pass_active  <= 1'b0;
@@ -87,7 +103,7 @@ module uad_chan_filter #(
     end
   end
 
-  // Control pipeline: read, multiply, two adder levels, accumulate
+  // Control pipeline: address, read and pre-add, multiply, two adder levels, accumulate
   typedef struct packed {
     logic              valid;
     logic [1:0]        carrier;
@@ -95,35 +111,80 @@ module uad_chan_filter #(
     logic [META_W-1:0] meta;
   } stage_t;
 
-  stage_t rd_stage, mul_stage, add1_stage, add2_stage;
+  stage_t addr_stage, rd_stage, mul_stage, add1_stage, add2_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      addr_stage <= '0;
       rd_stage   <= '0;
       mul_stage  <= '0;
       add1_stage <= '0;
       add2_stage <= '0;
     end else begin
-      rd_stage   <= '{pass_active, pass_carrier, pass_phase, pass_meta};
+      addr_stage <= '{pass_active, pass_carrier, pass_phase, pass_meta};
+      rd_stage   <= addr_stage;
       mul_stage  <= rd_stage;
       add1_stage <= mul_stage;
       add2_stage <= add1_stage;
     end
   end
 
-  // Pre-add the symmetric pairs
+  // Bank addresses, pairing and coefficients of the phase
+  logic [2:0]        front_top;
+  logic [6:0]        front_base, back_base;
+  logic [3:0][1:0]       pair_select, read_select;
+  logic [3:0][4:0]       pair_tap, tap_index;
+  logic [1:0]            read_carrier;
+  logic [BANKS-1:0][3:0] bank_raddr_next;
+
+  assign front_top  = pass_index[2:0] - {pass_phase[0], 2'b00};
+  assign front_base = pass_index - 7'(MULTS * pass_phase);
+  assign back_base  = pass_index - 7'(CHAN_TAPS - 1 - 7) + 7'(MULTS * pass_phase);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] depth;
+      depth = front_top - 3'(b);
+      bank_raddr_next[b] = depth[2] ? 4'((back_base - 7'(depth)) >> 3) : 4'((front_base - 7'(depth)) >> 3);
+    end
+    for (int l = 0; l < MULTS; l++) begin
+      logic [2:0] depth;
+      depth = front_top - 3'(2 * l);
+      pair_select[l] = 2'(front_top[1:0] - 2'(l));
+      pair_tap[l]    = 5'(MULTS * pass_phase) + (depth[2] ? 5'(3'd7 - depth) : 5'(depth));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_active) begin
+      bank_raddr   <= bank_raddr_next;
+      read_select  <= pair_select;
+      tap_index    <= pair_tap;
+      read_carrier <= pass_carrier;
+    end
+  end
+
+  // Read, carrier select and pre-add of the symmetric pairs
+  logic [BANKS-1:0][12:0] bank_i, bank_q;
   logic signed [13:0] pre_i [MULTS];
   logic signed [13:0] pre_q [MULTS];
   logic signed [15:0] coeff [MULTS];
 
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0][12:0] line_i, line_q;
+      {line_i, line_q} = bank_rdata[b];
+      bank_i[b] = line_i[read_carrier];
+      bank_q[b] = line_q[read_carrier];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pass_active) begin
-      for (int u = 0; u < MULTS; u++) begin
-        pre_i[u] <= 14'(line_i[pass_carrier][MULTS * pass_phase + u])
-                  + 14'(line_i[pass_carrier][CHAN_TAPS - 1 - MULTS * pass_phase - u]);
-        pre_q[u] <= 14'(line_q[pass_carrier][MULTS * pass_phase + u])
-                  + 14'(line_q[pass_carrier][CHAN_TAPS - 1 - MULTS * pass_phase - u]);
-        coeff[u] <= CHAN_COEFF[MULTS * pass_phase + u];
+    if (addr_stage.valid) begin
+      for (int l = 0; l < MULTS; l++) begin
+        pre_i[l] <= 14'(signed'(bank_i[2 * l])) + 14'(signed'(bank_i[2 * read_select[l] + 1]));
+        pre_q[l] <= 14'(signed'(bank_q[2 * l])) + 14'(signed'(bank_q[2 * read_select[l] + 1]));
+        coeff[l] <= CHAN_COEFF[tap_index[l]];
       end
     end
   end
