@@ -1,0 +1,168 @@
+// ECP5 clock generation from the 10 MHz board reference
+//
+// PLL A makes the 100 MHz SDRAM clock and a copy shifted by 105 degrees for read capture. The
+// 51.2 MHz core clock needs a cascade, because 10 MHz / 25 gives a phase detector below the
+// 3.125 MHz minimum: PLL B makes 80 MHz and PLL C divides that by 25 to 3.2 MHz and multiplies by 16.
+module uad_fpga_clocks (
+  input  logic clk_ref,
+  output logic clk_sdram,
+  output logic clk_sdram_read,
+  output logic clk_core,
+  output logic sdram_locked,
+  output logic core_locked
+);
+
+  // PLL A: 10 MHz / 1 x 10 = 100 MHz, VCO 100 x 6 = 600 MHz. CLKOS is CLKOP delayed by one VCO
+  // period plus 6/8 of one (2.92 ns, 105 degrees).
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* FREQUENCY_PIN_CLKI = "10" *)
+  (* FREQUENCY_PIN_CLKOP = "100" *)
+  (* FREQUENCY_PIN_CLKOS = "100" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (10),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (6),
+    .CLKOP_CPHASE    (5),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (6),
+    .CLKOS_CPHASE    (6),
+    .CLKOS_FPHASE    (6)
+  ) u_pll_sdram (
+    .CLKI        (clk_ref),
+    .CLKFB       (clk_sdram),
+    .PHASESEL1   (1'b0),
+    .PHASESEL0   (1'b0),
+    .PHASEDIR    (1'b1),
+    .PHASESTEP   (1'b1),
+    .PHASELOADREG(1'b1),
+    .STDBY       (1'b0),
+    .PLLWAKESYNC (1'b0),
+    .RST         (1'b0),
+    .ENCLKOP     (1'b0),
+    .ENCLKOS     (1'b0),
+    .ENCLKOS2    (1'b0),
+    .ENCLKOS3    (1'b0),
+    .CLKOP       (clk_sdram),
+    .CLKOS       (clk_sdram_read),
+    .CLKOS2      (),
+    .CLKOS3      (),
+    .LOCK        (sdram_locked),
+    .INTLOCK     (),
+    .REFCLK      (),
+    .CLKINTFB    ()
+  );
+
+  // PLL B: 10 MHz / 1 x 8 = 80 MHz, VCO 80 x 8 = 640 MHz
+  logic clk_mid;
+  logic mid_locked;
+  logic core_pll_locked;
+
+  (* FREQUENCY_PIN_CLKI = "10" *)
+  (* FREQUENCY_PIN_CLKOP = "80" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (8),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (8),
+    .CLKOP_CPHASE    (7),
+    .CLKOP_FPHASE    (0)
+  ) u_pll_mid (
+    .CLKI        (clk_ref),
+    .CLKFB       (clk_mid),
+    .PHASESEL1   (1'b0),
+    .PHASESEL0   (1'b0),
+    .PHASEDIR    (1'b1),
+    .PHASESTEP   (1'b1),
+    .PHASELOADREG(1'b1),
+    .STDBY       (1'b0),
+    .PLLWAKESYNC (1'b0),
+    .RST         (1'b0),
+    .ENCLKOP     (1'b0),
+    .ENCLKOS     (1'b0),
+    .ENCLKOS2    (1'b0),
+    .ENCLKOS3    (1'b0),
+    .CLKOP       (clk_mid),
+    .CLKOS       (),
+    .CLKOS2      (),
+    .CLKOS3      (),
+    .LOCK        (mid_locked),
+    .INTLOCK     (),
+    .REFCLK      (),
+    .CLKINTFB    ()
+  );
+
+  // PLL C: 80 MHz / 25 = 3.2 MHz phase detector, x 16 = 51.2 MHz, VCO 51.2 x 12 = 614.4 MHz.
+  // It is held in reset until PLL B locks, so that it never trains on a drifting input.
+  (* FREQUENCY_PIN_CLKI = "80" *)
+  (* FREQUENCY_PIN_CLKOP = "51.2" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("ENABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (25),
+    .CLKFB_DIV       (16),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (12),
+    .CLKOP_CPHASE    (11),
+    .CLKOP_FPHASE    (0)
+  ) u_pll_core (
+    .CLKI        (clk_mid),
+    .CLKFB       (clk_core),
+    .PHASESEL1   (1'b0),
+    .PHASESEL0   (1'b0),
+    .PHASEDIR    (1'b1),
+    .PHASESTEP   (1'b1),
+    .PHASELOADREG(1'b1),
+    .STDBY       (1'b0),
+    .PLLWAKESYNC (1'b0),
+    .RST         (~mid_locked),
+    .ENCLKOP     (1'b0),
+    .ENCLKOS     (1'b0),
+    .ENCLKOS2    (1'b0),
+    .ENCLKOS3    (1'b0),
+    .CLKOP       (clk_core),
+    .CLKOS       (),
+    .CLKOS2      (),
+    .CLKOS3      (),
+    .LOCK        (core_pll_locked),
+    .INTLOCK     (),
+    .REFCLK      (),
+    .CLKINTFB    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign core_locked = core_pll_locked & mid_locked;
+
+endmodule
