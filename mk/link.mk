@@ -42,8 +42,8 @@ LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
 LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: link-test link-test-cdc
-link-test: link-test-cdc
+.PHONY: link-test link-test-cdc link-test-rx
+link-test: link-test-cdc link-test-rx
 
 link-test-cdc:
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2 -GDEPTH_LOG2=1 \
@@ -53,3 +53,8 @@ link-test-cdc:
 	set -e; for depth in 2 8; do for seed in 1 2 3 4; do \
 	  $(call link_run,$(LINK_BUILD)/cdc$$depth/Vtb_cdc_fifo +seed=$$seed,$(LINK_BUILD)/cdc$$depth.$$seed.log); \
 	done; done
+
+link-test-rx:
+	$(LINK_VERILATOR) --top-module tb_link_rx -Mdir $(LINK_BUILD)/rx rtl/pkg/uad_pkg.sv \
+	  tb/unit/link/tb_link_rx.sv $(LINK_RTL) rtl/link/uad_link_rx.sv > $(LINK_BUILD)/rx.build.log 2>&1
+	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1,$(LINK_BUILD)/rx.log)

@@ -33,10 +33,10 @@ module uad_link_framer (
   localparam logic [14:0] SUBFRAME = 15'(SAMPLES_PER_SUBFRAME);
 
   function automatic logic [5:0] crc6(input logic [25:0] bits);
-    logic [5:0] crc = '0;
+    logic [5:0] crc;
+    crc = '0;
     for (int i = 25; i >= 0; i--) begin
-      logic feedback = crc[5] ^ bits[i];
-      crc = {crc[4:0], 1'b0} ^ (feedback ? CRC_POLY : 6'h00);
+      crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ bits[i]) ? CRC_POLY : 6'h00);
     end
     return crc;
   endfunction
