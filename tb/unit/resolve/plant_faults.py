@@ -52,7 +52,7 @@ FAULTS = [
      "resolver", "npos"),
     ("timing fraction not held at 1.0", RESOLVER,
      "(timing_fraction > 9'd256) ? 9'd256 : timing_fraction", "timing_fraction",
-     "resolver", "full-scale metrics"),
+     "resolver", "timing fraction above 1.0"),
     ("slow divider", RESOLVER,
      "tech_divider #(.NUM_W(SUM_W), .DEN_W(10))", "tech_divider #(.NUM_W(SUM_W + 4000), .DEN_W(10))",
      "resolver", "still busy"),
@@ -130,6 +130,8 @@ def main():
             output, failed = "time-out", True
         failures = [line for line in output.splitlines() if line.startswith("FAIL")]
         first = failures[0] if failures else output.strip()[-200:]
+        with open(os.path.join(area, "run.log"), "w") as handle:
+            handle.write(output)
         if failed and any(message in line for line in failures):
             caught += 1
             print(f"fault {index:2d} {name}: caught ({first})")

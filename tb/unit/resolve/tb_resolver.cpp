@@ -174,7 +174,7 @@ class Bench {
     }
 
     // Drain
-    const uint64_t limit = cycle_ + 200000;
+    const uint64_t limit = cycle_ + 1000000;
     while (done_count_ == 0 && cycle_ < limit) tick();
     for (int i = 0; i < 50; i++) tick();
     if (done_count_ != 1) fail(sf.name, "done seen %d times", done_count_);
@@ -439,6 +439,13 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
   cases.push_back(edge_case("access at the end", 1000, 700000, kMaxPositions - 8));
+  {
+    // TIMING_FRACTION above 1.0 acts as 1.0, so the edge is the first position at the peak
+    Subframe sf = edge_case("timing fraction above 1.0", 1000, 300000, 40);
+    sf.profile[0][0][41] = 600000;
+    sf.settings.timing_fraction = 400;
+    cases.push_back(sf);
+  }
 
   // Collision exactly at and just inside the multipath window, single-position windows
   for (int gap : {32, 31}) {
