@@ -13,7 +13,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fa
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
 	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" -LDFLAGS "$(abspath $(BUILD))/model/libuadmodel.a"
 
-.PHONY: tb-build tb-short tb-full coverage
+.PHONY: tb-build tb-short tb-smoke tb-full coverage
 
 $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a
 	@mkdir -p $(TB_BUILD)/fast
@@ -46,6 +46,10 @@ tb-short: tb-build
 			grep 'FAIL\|first failure' $(TB_BUILD)/runs/$$name.log | head -3; \
 		fi; \
 	done; echo "tb-short: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# One case, for the planted-bug runs
+tb-smoke: tb-build
+	$(TB_BUILD)/fast/Vuad_core --name=basic tests/cases/top/basic.txt
 
 tb-full: tb-build
 	$(TB_BUILD)/fast/Vuad_core --name=full_load tests/cases/top/full_load.txt

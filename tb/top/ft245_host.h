@@ -13,6 +13,7 @@
 namespace tb {
 
 void fail(const std::string& message);
+double sim_time_us();
 
 struct HostCommand {
   uint64_t id = 0;
@@ -23,6 +24,7 @@ struct HostCommand {
 
   int expect_status = -1;
   bool check_data = true;
+  uint32_t compare_mask = 0xFFFFFFFFu;
   bool has_expect_data = false;
   uint32_t expect_data = 0;
   std::function<void(const HostCommand&, int, uint32_t)> on_reply;
@@ -54,6 +56,7 @@ class Ft245Host {
   // Model execution of a command at the instant the register file takes it
   std::function<void(HostCommand&)> execute;
 
+  bool verbose = false;
   uint64_t replies = 0;
   uint64_t bytes_to_device = 0;
   uint64_t bytes_from_device = 0;
@@ -129,6 +132,7 @@ class Ft245Host {
     }
     CommandPtr command = sent_.front();
     sent_.pop_front();
+    if (verbose) log("executed", *command);
     command->slot = slot;
     command->executed = true;
     if (execute) execute(*command);
@@ -139,8 +143,10 @@ class Ft245Host {
     executed_.push_back(command);
   }
 
-  // Everything queued or executed before a core reset may lose its reply
+  // Everything queued or executed before a core reset may lose its reply. A command whose last
+  // byte goes out just after the reset can still be in the FIFO when the USB side closes it.
   void core_reset() {
+    reset_time_us_ = sim_time_us();
     for (auto& command : sent_) command->droppable = true;
     for (auto& command : executed_) command->droppable = true;
   }
@@ -189,6 +195,8 @@ class Ft245Host {
     tx_.pop_front();
     ++bytes_to_device;
     if (byte.last) {
+      if (sim_time_us() - reset_time_us_ < kResetGuardUs) byte.last->droppable = true;
+      if (verbose) log("sent", *byte.last);
       if (!unsent_.empty() && unsent_.front() == byte.last) unsent_.pop_front();
       sent_.push_back(byte.last);
     }
@@ -234,7 +242,7 @@ class Ft245Host {
     while (!executed_.empty()) {
       CommandPtr& head = executed_.front();
       bool match = head->write == write && status == head->model_status &&
-                   (write || !head->check_data || data == head->model_data);
+                   (write || !head->check_data || ((data ^ head->model_data) & head->compare_mask) == 0);
       if (match || !head->droppable) break;
       drop(head);
       executed_.pop_front();
@@ -248,6 +256,7 @@ class Ft245Host {
     }
     CommandPtr command = executed_.front();
     executed_.pop_front();
+    if (verbose) log("replied", *command);
     char text[320];
     if (command->write != write) {
       snprintf(text, sizeof text, "usb: reply 0x%02x to %s", opcode, command->origin.c_str());
@@ -256,7 +265,7 @@ class Ft245Host {
       snprintf(text, sizeof text, "usb: %s replied status %d, model %d (slot %llu)", command->origin.c_str(),
                status, command->model_status, (unsigned long long)command->slot);
       fail(text);
-    } else if (!write && command->check_data && data != command->model_data) {
+    } else if (!write && command->check_data && ((data ^ command->model_data) & command->compare_mask) != 0) {
       snprintf(text, sizeof text, "usb: %s read 0x%08x, model 0x%08x (slot %llu)", command->origin.c_str(), data,
                command->model_data, (unsigned long long)command->slot);
       fail(text);
@@ -272,7 +281,14 @@ class Ft245Host {
     if (command->on_reply) command->on_reply(*command, status, data);
   }
 
+  void log(const char* what, const HostCommand& command) const {
+    printf("host: %10.3f us %-8s #%llu %s 0x%04x 0x%08x%s %s\n", sim_time_us(), what, (unsigned long long)command.id,
+           command.write ? "write" : "read", command.address, command.data, command.droppable ? " (droppable)" : "",
+           command.origin.c_str());
+  }
+
   void drop(const CommandPtr& command) {
+    if (verbose) log("dropped", *command);
     if (command->on_drop) command->on_drop(*command);
   }
 
@@ -283,6 +299,8 @@ class Ft245Host {
   std::deque<Byte> tx_;
   std::deque<CommandPtr> unsent_, sent_, executed_;
   std::vector<uint8_t> reply_;
+  static constexpr double kResetGuardUs = 0.3;
+  double reset_time_us_ = -1e9;
   std::mt19937 rng_{7};
   uint64_t next_id_ = 0;
 };

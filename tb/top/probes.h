@@ -68,6 +68,11 @@ struct Probes {
   const CData* cmd_write;
   const SData* cmd_addr;
   const IData* cmd_wdata;
+  const CData* rsp_valid;
+  const CData* rsp_ready;
+  const CData* rsp_write;
+  const IData* rsp_rdata;
+  const CData* regfile_rst_n;
 
   explicit Probes(Vuad_core___024root* root) {
     locked[0] = TB_CORE(u_link_a__DOT__locked);
@@ -113,6 +118,11 @@ struct Probes {
     cmd_write = TB_CORE(u_regfile__DOT__cmd_write);
     cmd_addr = TB_CORE(u_regfile__DOT__cmd_addr);
     cmd_wdata = TB_CORE(u_regfile__DOT__cmd_wdata);
+    rsp_valid = TB_CORE(u_regfile__DOT__rsp_valid);
+    rsp_ready = TB_CORE(u_regfile__DOT__rsp_ready);
+    rsp_write = TB_CORE(u_regfile__DOT__rsp_write);
+    rsp_rdata = TB_CORE(u_regfile__DOT__rsp_rdata);
+    regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
   }
 
   uint32_t lane_i(int column, int antenna) const { return wide_bits(*res_i, (column * 8 + antenna) * 16, 16); }

@@ -13,3 +13,5 @@ public_flat_rd -module "uad_resolver" -var "done"
 public_flat_rd -module "uad_resolver" -var "seq"
 public_flat_rd -module "uad_resolver" -var "lvl_*"
 public_flat_rd -module "uad_regfile" -var "cmd_*"
+public_flat_rd -module "uad_regfile" -var "rsp_*"
+public_flat_rd -module "uad_regfile" -var "rst_core_n"

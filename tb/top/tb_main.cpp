@@ -34,6 +34,8 @@ static std::string g_first_failure;
 static uint64_t g_failures = 0;
 static double g_now_ps = 0;
 
+double sim_time_us() { return g_now_ps * 1e-6; }
+
 void fail(const std::string& message) {
   if (g_failures++ == 0) {
     g_first_failure = message;
@@ -99,6 +101,7 @@ class Harness {
   double poll_interval_ps = 200e6;
   double next_poll_ps = 0;
   bool reader_busy = false;
+  double reader_hold_ps = 0;
   bool refresh_stale = true;
   uint32_t seen[2] = {0, 0};
   uint32_t stale[2] = {0, 0};
@@ -238,6 +241,10 @@ class Harness {
       if (feed[a] == Feed::kWaitLow && !locked) feed[a] = Feed::kWaitHigh;
       else if (feed[a] == Feed::kWaitHigh && locked) feed[a] = Feed::kLive;
     }
+    if (verbose && *probes->rsp_valid && *probes->rsp_ready) {
+      printf("host: %10.3f us response from the register file, %s 0x%08x\n", now_ps() * 1e-6,
+             *probes->rsp_write ? "write" : "read", *probes->rsp_rdata);
+    }
     if (*probes->cmd_valid && *probes->cmd_ready) {
       host.executed(*probes->cmd_write != 0, *probes->cmd_addr, *probes->cmd_wdata, slot_now());
     }
@@ -288,7 +295,12 @@ class Harness {
     }
   }
 
+  // Replies of reads queued before a reset may be dropped, so the reader keeps clear of resets
+  // to avoid mistaking a dropped poll for a later read
+  void hold_reader(double microseconds) { reader_hold_ps = std::max(reader_hold_ps, now_ps() + microseconds * 1e6); }
+
   void core_reset_side_effects() {
+    reader_hold_ps = now_ps() + 30e6;
     host.core_reset();
     scoreboard.reset(*model);
     model->reports.clear();
@@ -301,7 +313,7 @@ class Harness {
 
   // Report reader: as a host would, on the interrupt or by polling h0 of both slots
   void poll_reports() {
-    if (reader_busy || dut->rst_core_n == 0) return;
+    if (reader_busy || dut->rst_core_n == 0 || now_ps() < reader_hold_ps) return;
     reader_busy = true;
     for (int s = 0; s < 2; ++s) {
       auto command = host.send(false, uint16_t(kReportBase + s * 0x100), 0, "report h0 poll");
@@ -503,11 +515,11 @@ class Scenario {
  public:
   Harness& harness;
   double limit_ps = 60e9;
-  std::string path;
 
   explicit Scenario(Harness& h) : harness(h) {}
 
   struct Line {
+    std::string file;
     int number;
     std::string command;
     std::vector<std::string> words;
@@ -518,7 +530,6 @@ class Scenario {
   std::vector<Line> lines;
 
   bool load(const std::string& file) {
-    path = file;
     std::ifstream in(file);
     if (!in) {
       fprintf(stderr, "tb: cannot open %s\n", file.c_str());
@@ -531,9 +542,17 @@ class Scenario {
       std::string body = text.substr(0, text.find('#'));
       std::istringstream stream(body);
       Line line;
+      line.file = file.substr(file.find_last_of('/') + 1);
       line.number = number;
       line.text = body;
       std::string word;
+      if (body.rfind("include ", 0) == 0) {
+        std::string included;
+        stream >> word >> included;
+        std::string directory = file.substr(0, file.find_last_of('/') + 1);
+        if (!load(directory + included)) return false;
+        continue;
+      }
       while (stream >> word) {
         if (line.command.empty()) {
           line.command = word;
@@ -572,7 +591,9 @@ class Scenario {
     return uint16_t(number(text));
   }
 
-  std::string origin(const Line& line) const { return path + ":" + std::to_string(line.number) + " " + line.text; }
+  std::string origin(const Line& line) const {
+    return line.file + ":" + std::to_string(line.number) + " " + line.text;
+  }
 
   // Header commands set up the harness before time starts
   void prepare() {
@@ -684,6 +705,10 @@ class Scenario {
     return true;
   }
 
+  bool quiet_reader() {
+    return run_until([&] { return !harness.reader_busy; });
+  }
+
   bool timed(const Line& line) {
     Harness& h = harness;
     const std::string& command = line.command;
@@ -696,12 +721,16 @@ class Scenario {
         read->expect_data = uint32_t(number(line.args.at("expect")));
       }
       if (line.args.count("status")) read->expect_status = int(number(line.args.at("status")));
-      if (line.args.count("nocompare")) read->check_data = false;
+      for (const std::string& word : line.words)
+        if (word == "nocompare") read->check_data = false;
+      if (line.args.count("mask")) read->compare_mask = uint32_t(number(line.args.at("mask")));
     } else if (command == "repeat") {
-      // repeat N write ADDR VALUE: N back-to-back writes of VALUE + index
+      // repeat N write ADDR VALUE writes VALUE + index; repeat N read ADDR reads ADDR + index
       long count = number(line.words.at(0));
-      for (long index = 0; index < count; ++index)
-        write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
+      for (long index = 0; index < count; ++index) {
+        if (line.words.at(1) == "read") h.host.send(false, uint16_t(address(line.words.at(2)) + index), 0, origin(line));
+        else write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
+      }
     } else if (command == "load_codes") {
       int carrier = int(required(line, "carrier"));
       for (int k = 0; k < kCodes; ++k)
@@ -723,6 +752,8 @@ class Scenario {
     } else if (command == "commit") {
       write(0x0003, uint32_t(number(line.words.at(0))), line);
     } else if (command == "soft_reset") {
+      if (!quiet_reader()) return false;
+      h.hold_reader(1e6);
       write(0x0002, 1, line);
     } else if (command == "group_reset") {
       write(0x0002, line.args.at("group") == "a" ? 2u : 4u, line);
@@ -753,12 +784,14 @@ class Scenario {
     } else if (command == "reset") {
       std::string domain = line.words.at(0);
       double length = real(line, "us", 1.0) * 1e6;
+      if (!quiet_reader()) return false;
       if (domain == "core") {
         h.dut->rst_core_n = 0;
         h.model->soft_reset(h.slot_now());
         h.core_reset_side_effects();
         h.events.insert({h.now_ps() + length, [&h] { h.dut->rst_core_n = 1; }});
       } else if (domain == "usb") {
+        h.hold_reader(30);
         h.dut->rst_usb_n = 0;
         h.host.usb_reset();
         h.reader_busy = false;
@@ -807,6 +840,7 @@ int main(int argc, char** argv) {
 
   Harness harness;
   harness.verbose = verbose;
+  harness.host.verbose = verbose;
   harness.name = name;
   Scenario scenario(harness);
   if (!scenario.load(scenario_path)) return 2;

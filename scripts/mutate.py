@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+"""Planted-bug table: draw rows, apply them to copies of the design and run their checks."""
+
+import argparse
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TABLE = "tests/mutants/table.txt"
+FIELDS = ("id", "file", "operator", "check", "run", "line")
+
+# Operators and the fault each one plants in a matching line
+OPERATORS = {
+    "invert-condition": (r"\bif\s*\((.+)\)", lambda m: "if (!(" + m.group(1) + "))"),
+    "swap-plus-minus": (r"(?<=\w|\)|\])\s*([+-])\s*(?=[\w(])",
+                        lambda m: " - " if m.group(1) == "+" else " + "),
+    "constant-off-by-one": (r"(?<![\w'.])(\d+)(?![\w'.])", lambda m: str(int(m.group(1)) + 1)),
+    "swap-and-or": (r"&&|\|\|", lambda m: "||" if m.group(0) == "&&" else "&&"),
+    "flip-compare": (r"==|!=|<=|>=", lambda m: {"==": "!=", "!=": "==", "<=": ">", ">=": "<"}[m.group(0)]),
+    "drop-reset-term": (r"\s+or\s+negedge\s+\w+", lambda m: ""),
+    "clock-frequency": (r"(FREQUENCY\s+(?:PORT|NET)\s+\"?[\w\[\]]+\"?\s+)([\d.]+)",
+                        lambda m: m.group(1) + "%g" % (float(m.group(2)) * 2)),
+    "drop-io-type": (r"\s*IO_TYPE\s*=\s*\w+", lambda m: ""),
+}
+
+# Two-line operators work on a pair of lines in one file
+PAIR_OPERATORS = {"swap-pins"}
+LOCATE = re.compile(r"(LOCATE\s+COMP\s+\"[^\"]+\"\s+SITE\s+)\"([^\"]+)\"")
+
+# Where each area of the design is checked
+CHECKS = [
+    ("rtl/link/", "link-test"),
+    ("rtl/chan/", "chan-test"),
+    ("rtl/corr/", "corr-test"),
+    ("rtl/comb/", "resolve-test"),
+    ("rtl/resolve/", "resolve-test"),
+    ("rtl/regs/", "top-test"),
+    ("rtl/usb/", "top-test"),
+    ("rtl/top/", "tb-smoke"),
+    ("fpga/", "pack"),
+    ("flow/", "synth"),
+]
+
+
+def read_table(path):
+    rows = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.rstrip("\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            parts = text.split("\t")
+            if len(parts) != len(FIELDS):
+                sys.exit("mutate: %s: malformed row: %r" % (path, text))
+            rows.append(dict(zip(FIELDS, parts)))
+    return rows
+
+
+def candidate_files(root):
+    files = []
+    for base, _, names in os.walk(os.path.join(root, "rtl")):
+        if "/tech" in base.replace(root, ""):
+            continue
+        files += [os.path.relpath(os.path.join(base, n), root) for n in names if n.endswith(".sv")]
+    for area in ("fpga", "flow"):
+        for base, _, names in os.walk(os.path.join(root, area)):
+            files += [os.path.relpath(os.path.join(base, n), root) for n in names
+                      if n.endswith((".lpf", ".tcl", ".ys", ".mk", ".py"))]
+    return sorted(files)
+
+
+def is_code(line):
+    stripped = line.strip()
+    return stripped and not stripped.startswith(("//", "#", "*", "/*"))
+
+
+def check_for(path):
+    for prefix, check in CHECKS:
+        if path.startswith(prefix):
+            return check
+    return "tb-smoke"
+
+
+def mutate_line(line, operator):
+    pattern, replace = OPERATORS[operator]
+    code, _, comment = line.partition("//")
+    mutated, count = re.subn(pattern, replace, code, count=1)
+    if count == 0 or mutated == code:
+        return None
+    return mutated + ("//" + comment if comment else "")
+
+
+def find_line(lines, content, operator):
+    """Index of the line that carries the row's content, following it if it was moved or rewritten."""
+    stripped = [line.strip() for line in lines]
+    if content in stripped:
+        return stripped.index(content)
+    best, best_ratio = None, 0.0
+    for index, line in enumerate(stripped):
+        if operator not in PAIR_OPERATORS and mutate_line(lines[index], operator) is None:
+            continue
+        ratio = difflib.SequenceMatcher(None, content, line).ratio()
+        if ratio > best_ratio:
+            best, best_ratio = index, ratio
+    return best if best_ratio >= 0.75 else None
+
+
+def apply_row(root, row):
+    path = os.path.join(root, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = find_line(lines, row["line"], row["operator"])
+    if index is None:
+        raise RuntimeError("%s: line not found in %s: %s" % (row["id"], row["file"], row["line"]))
+    if row["operator"] == "swap-pins":
+        first = LOCATE.search(lines[index])
+        partner = next((j for j in range(index + 1, len(lines)) if LOCATE.search(lines[j])), None)
+        if not first or partner is None:
+            raise RuntimeError("%s: no pair of LOCATE lines at %s" % (row["id"], row["file"]))
+        second = LOCATE.search(lines[partner])
+        lines[index] = LOCATE.sub(lambda m: m.group(1) + '"%s"' % second.group(2), lines[index])
+        lines[partner] = LOCATE.sub(lambda m: m.group(1) + '"%s"' % first.group(2), lines[partner])
+    else:
+        mutated = mutate_line(lines[index], row["operator"])
+        if mutated is None:
+            raise RuntimeError("%s: operator %s does not apply to: %s" % (row["id"], row["operator"], lines[index]))
+        lines[index] = mutated
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return index + 1, lines[index].strip()
+
+
+def copy_design(root, destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    listed = subprocess.run(["git", "-C", root, "ls-files", "-z"], check=True, capture_output=True).stdout
+    for name in listed.decode().split("\0"):
+        if not name or name.startswith("build"):
+            continue
+        source = os.path.join(root, name)
+        if not os.path.isfile(source):
+            continue
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
+    os.makedirs(os.path.join(destination, "build"), exist_ok=True)
+
+
+def lint_rtl(copy):
+    """A mutant that no longer elaborates counts as not built, never as caught."""
+    rtl = ["rtl/pkg/uad_pkg.sv"]
+    for base, _, names in os.walk(os.path.join(copy, "rtl")):
+        relative = os.path.relpath(base, copy)
+        if relative.startswith("rtl/tech/ecp5"):
+            continue
+        rtl += [os.path.join(relative, n) for n in sorted(names) if n.endswith(".sv") and n != "uad_pkg.sv"]
+    result = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Irtl/chan",
+                             "--top-module", "uad_core"] + rtl, cwd=copy, capture_output=True, text=True)
+    return result.returncode == 0, result.stderr
+
+
+def run_rows(root, rows, work, jobs):
+    failures = 0
+    for row in rows:
+        copy = os.path.join(work, row["id"])
+        copy_design(root, copy)
+        try:
+            number, mutated = apply_row(copy, row)
+        except RuntimeError as error:
+            print("mutate: %s FAIL %s" % (row["id"], error))
+            failures += 1
+            continue
+        if row["file"].startswith("rtl/"):
+            built, errors = lint_rtl(copy)
+            if not built:
+                print("mutate: %s FAIL does not build, remove the row: %s" % (row["id"], errors.strip()[:300]))
+                failures += 1
+                continue
+        start = time.time()
+        log = os.path.join(work, row["id"] + ".log")
+        with open(log, "w") as handle:
+            result = subprocess.run(["make", "--no-print-directory", "-j%d" % jobs, row["check"]], cwd=copy,
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        caught = result.returncode != 0
+        print("mutate: %s %s %s:%d %s by %s in %.0f s (%s)" % (
+            row["id"], "caught" if caught else "MISSED", row["file"], number, row["operator"], row["check"],
+            time.time() - start, mutated[:70]))
+        if not caught:
+            failures += 1
+        else:
+            shutil.rmtree(copy, ignore_errors=True)
+    return failures
+
+
+def draw(root, count, seed, files):
+    rows = read_table(os.path.join(root, TABLE)) if os.path.exists(os.path.join(root, TABLE)) else []
+    taken = {(r["file"], r["line"], r["operator"]) for r in rows}
+    rng = random.Random(seed)
+    pool = files or candidate_files(root)
+    numbers = [int(r["id"][1:]) for r in rows] or [0]
+    next_id = max(numbers) + 1
+    added = []
+    attempts = 0
+    while len(added) < count and attempts < 10000:
+        attempts += 1
+        path = rng.choice(pool)
+        with open(os.path.join(root, path)) as handle:
+            lines = handle.read().split("\n")
+        index = rng.randrange(len(lines))
+        line = lines[index]
+        if not is_code(line):
+            continue
+        operators = list(OPERATORS) + (["swap-pins"] if LOCATE.search(line) else [])
+        rng.shuffle(operators)
+        for operator in operators:
+            if operator != "swap-pins" and mutate_line(line, operator) is None:
+                continue
+            key = (path, line.strip(), operator)
+            if key in taken or [l.strip() for l in lines].count(line.strip()) != 1:
+                break
+            row = {"id": "m%02d" % next_id, "file": path, "operator": operator, "check": check_for(path),
+                   "run": "full", "line": line.strip()}
+            next_id += 1
+            taken.add(key)
+            added.append(row)
+            break
+    with open(os.path.join(root, TABLE), "a") as handle:
+        for row in added:
+            handle.write("\t".join(row[f] for f in FIELDS) + "\n")
+            print("mutate: drew %s %s %s: %s" % (row["id"], row["file"], row["operator"], row["line"]))
+    return 0 if len(added) == count else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["draw", "run", "show"])
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--count", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--file", action="append", default=[])
+    parser.add_argument("--run", default="ci", help="rows to apply: ci, full or all")
+    parser.add_argument("--id", action="append", default=[])
+    parser.add_argument("--work", default="build/mutants")
+    parser.add_argument("--jobs", type=int, default=2)
+    args = parser.parse_args()
+    root = os.path.abspath(args.root)
+
+    if args.action == "draw":
+        return draw(root, args.count, args.seed, args.file)
+
+    rows = read_table(os.path.join(root, TABLE))
+    if args.id:
+        rows = [r for r in rows if r["id"] in args.id]
+    elif args.run != "all":
+        rows = [r for r in rows if r["run"] == args.run]
+    if args.action == "show":
+        for row in rows:
+            copy = os.path.join(args.work, "show")
+            copy_design(root, copy)
+            number, mutated = apply_row(copy, row)
+            print("%s %s:%d %s -> %s" % (row["id"], row["file"], number, row["operator"], mutated))
+        return 0
+
+    constraint_rows = [r for r in rows if not r["file"].startswith("rtl/")]
+    if len(rows) < 3 or not constraint_rows:
+        print("mutate: FAIL need at least three rows, one in the constraints or flow settings (have %d, %d)" % (
+            len(rows), len(constraint_rows)))
+        return 1
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    failures = run_rows(root, rows, work, args.jobs)
+    print("mutate: %d caught, %d failed" % (len(rows) - failures, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
