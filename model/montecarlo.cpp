@@ -60,9 +60,11 @@ struct Tally {
   double error_sum = 0;
   double error_square = 0;
   double error_worst = 0;
+  std::array<uint64_t, 9> error_histogram{};  // -4 .. +4 in 1/8 chip, ends open
   // False alarms on codes without an access, also per (carrier, code)
   uint64_t alarm_events = 0;
   uint64_t alarm_chances = 0;
+  uint64_t collided_alarms = 0;
   std::array<std::array<uint64_t, kCodes>, kCarriers> code_events{};
   std::array<std::array<uint64_t, kCodes>, kCarriers> code_chances{};
   // After an event, per subframe index
@@ -84,7 +86,9 @@ struct Tally {
     error_sum += t.error_sum;
     error_square += t.error_square;
     error_worst = std::max(error_worst, t.error_worst);
+    for (size_t i = 0; i < error_histogram.size(); ++i) error_histogram[i] += t.error_histogram[i];
     alarm_events += t.alarm_events;
+    collided_alarms += t.collided_alarms;
     alarm_chances += t.alarm_chances;
     for (int c = 0; c < kCarriers; ++c) {
       for (int k = 0; k < kCodes; ++k) {
@@ -311,6 +315,7 @@ void count_alarms(const SubframeReport& report, int skip_carrier, int skip_code,
     for (int k = 0; k < kCodes; ++k) {
       if (c == skip_carrier && k == skip_code) continue;
       bool alarm = is_alarm(report.entries[c][k].status);
+      t.collided_alarms += report.entries[c][k].status == 2;
       t.alarm_events += alarm;
       t.alarm_chances += 1;
       t.code_events[c][k] += alarm;
@@ -351,6 +356,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
     t.error_sum += error;
     t.error_square += error * error;
     t.error_worst = std::max(t.error_worst, std::fabs(error));
+    t.error_histogram[std::clamp<int>(int(std::lround(error)) + 4, 0, 8)] += 1;
     // A quarter chip is 2 in the 1/8-chip timing unit
     t.timed += std::fabs(error) <= 2.0;
   }
@@ -359,6 +365,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   for (int k = 0; k < kCodes; ++k) {
     if (k == access.code) continue;
     bool alarm = is_alarm(report.entries[access.carrier][k].status);
+    t.collided_alarms += report.entries[access.carrier][k].status == 2;
     t.alarm_events += alarm;
     t.alarm_chances += 1;
     t.code_events[access.carrier][k] += alarm;
@@ -454,6 +461,13 @@ std::vector<Experiment> experiments(const Options& options) {
   calibrate.noise = false;
   calibrate.chunk = 100;
   add(calibrate);
+  for (auto [name, profile] : {std::pair{"calibrate-case1", Profile::kCase1},
+                               std::pair{"calibrate-case3", Profile::kCase3}}) {
+    Experiment e = calibrate;
+    e.name = name;
+    e.profile = profile;
+    add(e);
+  }
   add({"noise", Kind::kNoise, trials(20000, 200)});
   add({"case1", Kind::kAccess, trials(10000, 150), snr, Profile::kCase1});
   add({"case3", Kind::kAccess, trials(10000, 150), snr, Profile::kCase3});
@@ -555,12 +569,17 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       std::snprintf(text, sizeof text, "  timing error mean %+.2f, sd %.2f, worst %.1f (1/8 chip)\n",
                     mean, sd, t.error_worst);
       out << text;
+      out << "  timing error histogram (<=-4 .. >=+4):";
+      for (uint64_t count : t.error_histogram) out << " " << count;
+      out << "\n";
       out << "  alarms on the other codes of the carrier "
-          << interval(t.alarm_events, t.alarm_chances, false) << " per code and subframe\n";
+          << interval(t.alarm_events, t.alarm_chances, false) << " per code and subframe, "
+          << t.collided_alarms << " of " << t.alarm_events << " flagged as collided\n";
     }
     if (e.kind == Kind::kNoise) {
       out << "  alarms per code and subframe " << interval(t.alarm_events, t.alarm_chances, false)
-          << " (" << t.alarm_events << " in " << t.alarm_chances << ")\n";
+          << " (" << t.alarm_events << " in " << t.alarm_chances << ", " << t.collided_alarms
+          << " flagged as collided)\n";
       double worst = 0.0;
       int worst_c = 0;
       int worst_k = 0;

@@ -413,7 +413,7 @@ void global_field(Scenario& s, const std::string& key, const std::string& value)
   else if (key == "leakage_ratio") set.leakage_ratio = uint32_t(parse_int(value));
   else if (key == "floor_shift") set.floor_shift = uint32_t(parse_int(value));
   else if (key == "censor") set.censor = uint32_t(parse_int(value));
-  else if (key == "timing_offset") set.timing_offset = int(parse_int(value));
+  else if (key == "timing_offset") set.timing_offset = parse_double(value);
   else throw ParseError("unknown key '" + key + "'");
 }
 

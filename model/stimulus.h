@@ -69,16 +69,16 @@ CorrelationBound correlation_bound(const CodeBank& bank, int carrier);
 struct Settings {
   uint32_t window_start = 2118;
   uint32_t chan_shift = 18;
-  uint32_t threshold = 4352;
-  uint32_t energy_window = 8;
+  uint32_t threshold = 3264;
+  uint32_t energy_window = 6;
   uint32_t multipath_window = 32;
   uint32_t collision_ratio = 64;
-  uint32_t timing_fraction = 128;
-  uint32_t leakage_ratio = 40;
+  uint32_t timing_fraction = 160;
+  uint32_t leakage_ratio = 80;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // Reported timing minus the first path, 1/8 chip, removed by the host
-  int timing_offset = -4;
+  double timing_offset = -3.10;
 };
 
 std::vector<RegisterWrite> settings_writes(const Settings& settings);
