@@ -42,8 +42,8 @@ LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
 LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: link-test link-test-cdc link-test-rx
-link-test: link-test-cdc link-test-rx
+.PHONY: link-test link-test-cdc link-test-rx link-test-group
+link-test: link-test-cdc link-test-rx link-test-group
 
 link-test-cdc:
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2 -GDEPTH_LOG2=1 \
@@ -58,3 +58,14 @@ link-test-rx:
 	$(LINK_VERILATOR) --top-module tb_link_rx -Mdir $(LINK_BUILD)/rx rtl/pkg/uad_pkg.sv \
 	  tb/unit/link/tb_link_rx.sv $(LINK_RTL) rtl/link/uad_link_rx.sv > $(LINK_BUILD)/rx.build.log 2>&1
 	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1,$(LINK_BUILD)/rx.log)
+
+LINK_GROUP_TESTS := framing ppm clock_stop core_reset
+
+link-test-group:
+	$(LINK_VERILATOR) --top-module tb_link_group -Mdir $(LINK_BUILD)/group rtl/pkg/uad_pkg.sv \
+	  tb/unit/link/tb_link_group.sv $(LINK_RTL) \
+	  rtl/link/uad_link_rx.sv rtl/link/uad_link_framer.sv rtl/link/uad_speed_bridge.sv \
+	  rtl/link/uad_link_group.sv > $(LINK_BUILD)/group.build.log 2>&1
+	set -e; for test in $(LINK_GROUP_TESTS); do \
+	  $(call link_run,$(LINK_BUILD)/group/Vtb_link_group +test=$$test +seed=1,$(LINK_BUILD)/group.$$test.log); \
+	done

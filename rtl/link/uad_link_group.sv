@@ -54,7 +54,9 @@ module uad_link_group (
     );
 
     // Words that arrive while the FIFO is closed or full are dropped, and the framer
-    // sees the gap as a closed FIFO or as a sample count that no longer fits
+    // sees the gap as a closed FIFO or as a sample count that no longer fits.
+    // A stopped link clock cannot close the FIFO from the write side, so the framer
+    // also treats a lost clock as a closed FIFO.
     /* verilator lint_off PINCONNECTEMPTY */
     uad_cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) u_fifo (
       .rst_board_n(rst_board_n),
@@ -79,7 +81,7 @@ module uad_link_group (
       .entry_valid        (entry_valid),
       .entry_locked       (entry[32]),
       .entry_word         (entry[31:0]),
-      .fifo_open          (fifo_open),
+      .fifo_open          (fifo_open && clock_present),
       .locked             (locked[a]),
       .framed             (framed[a]),
       .pending            (pending[a]),
