@@ -45,7 +45,7 @@ YOSYS_DATDIR = $(shell $(YOSYS)-config --datdir)
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
 PNR_SEED := $(shell cat flow/pnr_seed)
 
-.PHONY: lint-fpga pins pins-check synth pack pnr bit floorplan
+.PHONY: lint-fpga pins pins-check synth pack pnr bit
 
 lint: lint-fpga
 
@@ -60,14 +60,13 @@ pins-check:
 	$(PYTHON) fpga/gen_pins.py check $(FPGA_LPF)
 	$(PYTHON) fpga/gen_pins.py selftest $(FPGA_LPF)
 
-# Hierarchy is kept so that the utilization can be split by unit
 synth: pins-check
 	mkdir -p $(TOP_BUILD)
 	$(YOSYS) -q -l $(TOP_BUILD)/synth.log -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v \
 	  -v flow/ecp5_io_cells.sv --empty-blackboxes $(TOP_INCLUDE) $(FPGA_RTL) --top $(FPGA_TOP); \
-	  synth_ecp5 -top $(FPGA_TOP) -nowidelut -noflatten -json $(TOP_BUILD)/$(FPGA_TOP).json; \
+	  synth_ecp5 -top $(FPGA_TOP) -nowidelut -json $(TOP_BUILD)/$(FPGA_TOP).json; \
 	  tee -q -o $(TOP_BUILD)/synth.stat stat -top $(FPGA_TOP)"
-	$(PYTHON) flow/utilization.py $(TOP_BUILD)/synth.stat > $(TOP_BUILD)/utilization.txt
+	$(PYTHON) flow/utilization.py $(TOP_BUILD)/$(FPGA_TOP).json > $(TOP_BUILD)/utilization.txt
 	cat $(TOP_BUILD)/utilization.txt
 
 pack: pins-check
@@ -77,20 +76,20 @@ pack: pins-check
 	  || { tail -30 $(TOP_BUILD)/pack.log; exit 1; }
 	grep -A 30 "Device utilisation" $(TOP_BUILD)/pack.log | grep -E "TRELLIS|DP16KD|MULT18|EHXPLLL|DCC"
 
-# Full place and route, outside CI, on the committed seed
+# Full place and route, outside CI, on the committed seed. The timing summary is written even
+# when nextpnr fails, so that a failing run still leaves its figures.
 pnr: pins-check
 	test -s $(TOP_BUILD)/$(FPGA_TOP).json || { echo "pnr: run make synth first" >&2; exit 1; }
-	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(TOP_BUILD)/$(FPGA_TOP).json --lpf $(FPGA_LPF) \
+	status=0; $(NEXTPNR) $(NEXTPNR_DEVICE) --json $(TOP_BUILD)/$(FPGA_TOP).json --lpf $(FPGA_LPF) \
 	  --placer static --seed $(PNR_SEED) --report $(TOP_BUILD)/pnr-report.json \
-	  --write $(TOP_BUILD)/$(FPGA_TOP)-routed.json --textcfg $(TOP_BUILD)/$(FPGA_TOP).config \
-	  --log $(TOP_BUILD)/pnr.log > /dev/null 2>&1 || { tail -40 $(TOP_BUILD)/pnr.log; exit 1; }
+	  --placed-svg $(TOP_BUILD)/placement.svg --write $(TOP_BUILD)/$(FPGA_TOP)-routed.json \
+	  --textcfg $(TOP_BUILD)/$(FPGA_TOP).config --log $(TOP_BUILD)/pnr.log > /dev/null 2>&1 \
+	  || status=$$?; \
 	$(PYTHON) flow/timing.py $(TOP_BUILD)/pnr.log $(TOP_BUILD)/pnr-report.json \
-	  | tee $(TOP_BUILD)/timing.txt
+	  | tee $(TOP_BUILD)/timing.txt; \
+	test $$status -eq 0 && grep -q "^timing: PASS" $(TOP_BUILD)/timing.txt
 
 bit:
 	test -s $(TOP_BUILD)/$(FPGA_TOP).config || { echo "bit: run make pnr first" >&2; exit 1; }
 	ecppack --compress $(TOP_BUILD)/$(FPGA_TOP).config $(TOP_BUILD)/$(FPGA_TOP).bit
 
-# Placement picture from the routed netlist
-floorplan:
-	$(PYTHON) flow/floorplan.py $(TOP_BUILD)/$(FPGA_TOP)-routed.json $(TOP_BUILD)/floorplan.svg

@@ -1,0 +1,85 @@
+# FPGA top level
+
+`uad_fpga_top` puts the generic core (`uad_core`) on the LFE5U-85F-8 in the CABGA554 package.
+It adds the PLLs, the reset logic and the I/O cells, and nothing else, so every ECP5 primitive
+of the design is either here or in `rtl/tech/ecp5`. The core sees plain clocks, resets and pad
+signals and does not know which device it runs on.
+
+## Clocks
+
+All clocks come from the 10 MHz board reference, except the two forwarded link clocks and the
+60 MHz USB clock, which arrive on their own PCLK pins. The ECP5 PLL needs a VCO between 400 and
+800 MHz and a phase detector of at least 3.125 MHz. With feedback from CLKOP the output is
+f_in x CLKFB_DIV / CLKI_DIV and the VCO runs at the output times CLKOP_DIV.
+
+| PLL | input | CLKI_DIV | phase detector | CLKFB_DIV | output | CLKOP_DIV | VCO |
+|---|---|---|---|---|---|---|---|
+| A (`u_pll_sdram`) | 10 MHz reference | 1 | 10 MHz | 10 | 100 MHz SDRAM clock | 6 | 600 MHz |
+| B (`u_pll_mid`) | 10 MHz reference | 1 | 10 MHz | 8 | 80 MHz | 8 | 640 MHz |
+| C (`u_pll_core`) | 80 MHz from PLL B | 25 | 3.2 MHz | 16 | 51.2 MHz core clock | 12 | 614.4 MHz |
+
+The core clock cannot be made in one step. Since 51.2 / 10 = 128 / 25, a single PLL would need
+an input divider of 25 and a 0.4 MHz phase detector, so we go through 80 MHz, which divides by 25
+to 3.2 MHz. PLL C is held in reset until PLL B has locked, and the core reset is released only
+when both are locked.
+
+The later 56.32 MHz core clock (44 x 1.28 MHz) has no legal plan with this cascade. PLL B would
+have to make 88 MHz, which needs CLKFB_DIV = 8.8 at a 10 MHz phase detector. More generally,
+56.32 / 10 = 704 / 125, and we found no integer divider set for two PLLs with both phase
+detectors at 3.125 MHz or more and the intermediate clock at 400 MHz or less. The nearest legal
+chip-rate multiple above it is 57.6 MHz (45 x 1.28 MHz): PLL B stays at 80 MHz, and PLL C
+divides by 25 to 3.2 MHz and multiplies by 18, with CLKOP_DIV 12 and a 691.2 MHz VCO. The wider
+window of 216,576 cycles then takes 75.2 % of the 288,000 cycles of a subframe. Neither plan is
+built yet.
+
+PLL A also drives CLKOS, the SDRAM clock delayed by three VCO periods (5.0 ns, 180 degrees),
+for read capture. The SDRAM clock leaves through an `ODDRX1F` clocked by CLKOP, so that it has
+the same output path as the data. The phase comes from the budget below.
+
+| read path item | value | source |
+|---|---|---|
+| internal clock edge to SDRAM clock pin (ODDRX1F and output buffer) | 4.0 ns | assumed |
+| board flight, each way | 0.5 ns | assumed |
+| SDRAM access time tAC, CL 3 | 5.4 ns max | assumed, typical 100 MHz part |
+| SDRAM output hold tOH | 2.7 ns min | assumed, typical 100 MHz part |
+| pad to capture flop | 1.0 ns | assumed |
+
+The word launched by SDRAM clock edge k is valid at the capture flop from 4.0 + 0.5 + 5.4 + 0.5
++ 1.0 = 11.4 ns after internal edge k until 10 + 4.0 + 0.5 + 2.7 + 0.5 + 1.0 = 18.7 ns. A capture
+edge at 15.0 ns (the next edge of the 180 degree copy) leaves 3.6 ns before it and 3.7 ns after
+it. Every assumed figure must be replaced by the board and part data and by the routed delays
+before the trace path is signed off.
+
+## Resets
+
+| reset | asserted by | released |
+|---|---|---|
+| `rst_board_n` | board reset pin, and four reference cycles after configuration | on the reference clock |
+| `rst_core_n` | board reset, loss of lock of PLL B or C | when both are locked |
+| `rst_sdram_n` | board reset, loss of lock of PLL A | when PLL A is locked |
+| `rst_usb_n` | board reset | with the board reset |
+
+Each of them is synchronized inside the core in its own domain, and the core adds the host soft
+reset to the core reset.
+
+## Pins and banks
+
+The pins are picked by `gen_pins.py` from the Trellis database and written to
+`uad_fpga_top.lpf`, which must not be edited by hand. The same script checks a constraint file
+against the ports of the top: every port must have a pin and an I/O standard, each interface must
+sit in its bank, the clocks on their PCLK pins, LVDS inputs on the true side of an A/B pair with
+the complement left free and 100 ohm termination, one VCCIO per bank, and a FREQUENCY on every
+clock input. `make pins` rewrites the file, and `make pins-check` checks it and runs the
+self-test, in which nine broken pin plans must all be rejected.
+
+| interface | bank | VCCIO | standard | clock pin | other pins |
+|---|---|---|---|---|---|
+| reference, reset, interrupt, LEDs | 0 | 3.3 V | LVCMOS33 | A12 (PCLKT0_0) | 6 |
+| USB FIFO | 1 | 3.3 V | LVCMOS33 | D13 (PCLKT1_0) | 14 |
+| SDRAM control, address, clock | 2 | 3.3 V | LVCMOS33 | none, clock out on C23 | 24 |
+| SDRAM data | 3 | 3.3 V | LVCMOS33 | none | 32 |
+| link group A | 7 | 2.5 V | LVDS | K4 (PCLKT7_1) | J6, F5, F2, D2 |
+| link group B | 6 | 2.5 V | LVDS | H3 (PCLKT6_1) | L2, P4, R4, V4 |
+
+The data pairs of a link group are the A/B pairs nearest to their clock pair that carry no
+special function on either pin. Banks 6 and 7 hold nothing but the LVDS inputs.
