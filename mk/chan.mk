@@ -24,3 +24,21 @@ chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan
 # Each planted fault must be reported by the check named for it (outside CI, about three minutes)
 chan-faults:
 	$(PYTHON) tb/unit/chan/plant_faults.py --build $(CHAN_BUILD)/faults --verilator $(VERILATOR)
+
+# Synthesis of one instance with the ECP5 wrappers; every filter multiply must take one MULT18X18D
+$(CHAN_BUILD)/synth/uad_chan.json: $(CHAN_RTL) $(CHAN_TECH_ECP5) rtl/chan/uad_chan_coeffs.svh
+	mkdir -p $(CHAN_BUILD)/synth
+	$(YOSYS) -q -l $(CHAN_BUILD)/synth/yosys.log -p "read_slang -I rtl/chan $(CHAN_TECH_ECP5) $(CHAN_RTL) --top uad_chan; \
+	  synth_ecp5 -top uad_chan -nowidelut -json $@; tee -q -o $(CHAN_BUILD)/synth/stat.txt stat"
+
+chan-synth: $(CHAN_BUILD)/synth/uad_chan.json
+	@grep -Eq "^ +8 +MULT18X18D$$" $(CHAN_BUILD)/synth/stat.txt || { echo "chan-synth: expected exactly 8 MULT18X18D"; exit 1; }
+	@grep -Eq "^ +3 +DP16KD$$" $(CHAN_BUILD)/synth/stat.txt || { echo "chan-synth: expected exactly 3 DP16KD"; exit 1; }
+	@grep -E "CCU2C|LUT4|MULT18X18D|DP16KD|DPR16X4|TRELLIS_FF" $(CHAN_BUILD)/synth/stat.txt
+
+# Out-of-context place and route of one instance at 75 MHz (outside CI)
+chan-ooc: chan-synth
+	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $(CHAN_BUILD)/synth/uad_chan.json \
+	  --out-of-context --placer static --freq 75 --seed 1 \
+	  --report $(CHAN_BUILD)/ooc_report.json -l $(CHAN_BUILD)/ooc.log
+	$(PYTHON) tb/unit/chan/ooc_summary.py $(CHAN_BUILD)/ooc_report.json 75

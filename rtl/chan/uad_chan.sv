@@ -1,6 +1,6 @@
 // Channelizer and window capture of one antenna.
-// Each sample is mixed into three carriers and queued in a 16-entry elastic buffer, from which the
-// filter takes one sample at a time and produces a decimated output per carrier on every even n.
+// Samples wait in a 16-entry elastic buffer, are mixed into three carriers and filtered, with one
+// decimated output per carrier on every even n.
 // The outputs are rounded, saturated to +-255 and written to the carrier's capture buffer at
 // address m - window_start, counted from the antenna's own subframe start.
 module uad_chan #(
@@ -46,44 +46,25 @@ module uad_chan #(
   // Side information of a sample: {framed, sf, n}
   localparam int SIDE_W = 17;
 
-  // Mixer
-  logic              mix_valid;
-  logic [2:0][12:0]  mix_i, mix_q;
-  logic [SIDE_W-1:0] mix_side;
-
-  uad_chan_mixer #(.SIDE_W(SIDE_W)) u_mixer (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .in_valid  (smp_valid),
-    .in_i      (smp_i),
-    .in_q      (smp_q),
-    .in_phase  (smp_n[3:0]),
-    .in_side   ({framed, smp_sf, smp_n}),
-    .out_valid (mix_valid),
-    .out_i     (mix_i),
-    .out_q     (mix_q),
-    .out_side  (mix_side)
-  );
-
-  // Elastic buffer
-  localparam int BUFFER_W = 6 * 13 + SIDE_W;
+  // Elastic buffer of raw samples
+  localparam int BUFFER_W = 24 + SIDE_W;
 
   logic [4:0]          write_ptr, read_ptr;
   logic                buffer_full, buffer_push, buffer_drop;
   logic [BUFFER_W-1:0] head_word;
-  logic                head_valid, head_pop;
+  logic                head_valid, head_take;
 
   assign backlog     = write_ptr - read_ptr;
   assign buffer_full = backlog == 5'(BUFFER_DEPTH);
-  assign buffer_push = mix_valid && !buffer_full;
-  assign buffer_drop = mix_valid && buffer_full;
+  assign buffer_push = smp_valid && !buffer_full;
+  assign buffer_drop = smp_valid && buffer_full;
   assign head_valid  = backlog != '0;
 
   tech_lutram #(.DEPTH(BUFFER_DEPTH), .WIDTH(BUFFER_W)) u_buffer (
     .clk   (clk_core),
     .we    (buffer_push),
     .waddr (write_ptr[3:0]),
-    .wdata ({mix_side, mix_i, mix_q}),
+    .wdata ({framed, smp_sf, smp_n, smp_i, smp_q}),
     .raddr (read_ptr[3:0]),
     .rdata (head_word)
   );
@@ -94,30 +75,49 @@ module uad_chan #(
       read_ptr  <= '0;
     end else begin
       if (buffer_push) write_ptr <= write_ptr + 5'd1;
-      if (head_pop)    read_ptr  <= read_ptr + 5'd1;
+      if (head_take)   read_ptr  <= read_ptr + 5'd1;
     end
   end
 
-  // Filter
-  logic [SIDE_W-1:0]       head_side;
-  logic [2:0][12:0]        head_i, head_q;
+  // Mixer
+  logic [SIDE_W-1:0] head_side, mix_side;
+  logic [11:0]       head_i, head_q;
+  logic              mix_valid, mix_ready;
+  logic [2:0][12:0]  mix_i, mix_q;
+
+  assign {head_side, head_i, head_q} = head_word;
+
+  uad_chan_mixer #(.SIDE_W(SIDE_W)) u_mixer (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .in_valid  (head_valid),
+    .in_i      (head_i),
+    .in_q      (head_q),
+    .in_phase  (head_side[3:0]),
+    .in_side   (head_side),
+    .in_take   (head_take),
+    .out_ready (mix_ready),
+    .out_valid (mix_valid),
+    .out_i     (mix_i),
+    .out_q     (mix_q),
+    .out_side  (mix_side)
+  );
+
+  // Filter, which only needs m = n / 2 of the even samples, with sf and framed
   logic                    res_valid;
   logic [1:0]              res_carrier;
   logic signed [ACC_W-1:0] res_i, res_q;
   logic [15:0]             res_meta;
 
-  assign {head_side, head_i, head_q} = head_word;
-
-  // The filter only needs m = n / 2 of the even samples, with sf and framed
   uad_chan_filter #(.META_W(16), .ACC_W(ACC_W)) u_filter (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
-    .head_valid  (head_valid),
-    .head_i      (head_i),
-    .head_q      (head_q),
-    .head_even   (!head_side[0]),
-    .head_meta   (head_side[16:1]),
-    .head_pop    (head_pop),
+    .in_valid    (mix_valid),
+    .in_i        (mix_i),
+    .in_q        (mix_q),
+    .in_even     (!mix_side[0]),
+    .in_meta     (mix_side[16:1]),
+    .in_ready    (mix_ready),
     .res_valid   (res_valid),
     .res_carrier (res_carrier),
     .res_i       (res_i),

@@ -1,8 +1,7 @@
 // Decimating low-pass filter of the three carriers, eight multipliers shared over 15 cycles.
-// Every sample taken from the input buffer goes into the delay line of each carrier. An even sample
-// then starts a pass of 3 carriers x 5 phases, in which four multipliers per rail take the pre-added
-// symmetric pairs of taps 4p .. 4p + 3. The next sample can be taken in the last cycle of a pass,
-// so a pair of input samples costs 16 cycles.
+// Every mixed sample is written to the delay line of each carrier, and every even sample queues a
+// pass of 3 carriers x 5 phases, in which four multipliers per rail take the pre-added symmetric
+// pairs of taps 4p .. 4p + 3. Passes run back to back, so a pair of input samples costs 15 cycles.
 module uad_chan_filter #(
   parameter int META_W = 16,
   parameter int ACC_W  = 32
@@ -10,12 +9,12 @@ module uad_chan_filter #(
   input  logic                     clk,
   input  logic                     rst_n,
 
-  input  logic                     head_valid,
-  input  logic [2:0][12:0]         head_i,
-  input  logic [2:0][12:0]         head_q,
-  input  logic                     head_even,
-  input  logic [META_W-1:0]        head_meta,
-  output logic                     head_pop,
+  input  logic                     in_valid,
+  input  logic [2:0][12:0]         in_i,
+  input  logic [2:0][12:0]         in_q,
+  input  logic                     in_even,
+  input  logic [META_W-1:0]        in_meta,
+  output logic                     in_ready,
 
   output logic                     res_valid,
   output logic [1:0]               res_carrier,
@@ -35,6 +34,7 @@ module uad_chan_filter #(
   // S-4p-u and the four back taps S-39+4p+u fall in eight different banks, so every bank is read once.
   localparam int BANKS = 8;
   localparam int LINE_W = 6 * 13;
+  localparam int QUEUE = 4;
 
   logic [6:0]  take_index;
   logic [4:0]  clear_count;
@@ -48,9 +48,9 @@ module uad_chan_filter #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     tech_lutram #(.DEPTH(16), .WIDTH(LINE_W)) u_line (
       .clk   (clk),
-      .we    (clearing || (head_pop && take_index[2:0] == 3'(b))),
+      .we    (clearing || (in_valid && take_index[2:0] == 3'(b))),
       .waddr (clearing ? clear_count[3:0] : take_index[6:3]),
-      .wdata (clearing ? '0 : {head_i, head_q}),
+      .wdata (clearing ? '0 : {in_i, in_q}),
       .raddr (bank_raddr[b]),
       .rdata (bank_rdata[b])
     );
@@ -63,7 +63,38 @@ module uad_chan_filter #(
       take_index  <= '0;
     end else begin
       if (clearing) clear_count <= clear_count + 5'd1;
-      if (head_pop) take_index  <= take_index + 7'd1;
+      if (in_valid) take_index  <= take_index + 7'd1;
+    end
+  end
+
+  // Even samples waiting for their pass. The mixer starts a sample only while at most one is
+  // waiting, and at most three are in flight behind that, so the queue cannot overflow.
+  typedef struct packed {
+    logic [6:0]        index;
+    logic [META_W-1:0] meta;
+  } request_t;
+
+  request_t                 queue [QUEUE];
+  logic [$clog2(QUEUE):0]   queue_count;
+  logic [$clog2(QUEUE)-1:0] queue_head, queue_tail;
+  logic                     queue_push, queue_pop;
+
+  assign in_ready   = !clearing && queue_count <= 1;
+  assign queue_push = in_valid && in_even;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) queue[queue_tail] <= '{take_index, in_meta};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (queue_push) queue_tail <= queue_tail + 1'b1;
+      if (queue_pop)  queue_head <= queue_head + 1'b1;
     end
   end
 
@@ -76,7 +107,7 @@ module uad_chan_filter #(
   logic              pass_last;
 
   assign pass_last = pass_active && pass_carrier == 2'd2 && pass_phase == 3'(PHASES - 1);
-  assign head_pop  = head_valid && !clearing && (!pass_active || pass_last);
+  assign queue_pop = queue_count != '0 && (!pass_active || pass_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,12 +116,12 @@ module uad_chan_filter #(
       pass_phase   <= '0;
       pass_index   <= '0;
       pass_meta    <= '0;
-    end else if (head_pop && head_even) begin
+    end else if (queue_pop) begin
       pass_active  <= 1'b1;
       pass_carrier <= '0;
       pass_phase   <= '0;
-      pass_index   <= take_index;
-      pass_meta    <= head_meta;
+      pass_index   <= queue[queue_head].index;
+      pass_meta    <= queue[queue_head].meta;
     end else if (pass_last) begin
       pass_active  <= 1'b0;
     end else if (pass_active) begin

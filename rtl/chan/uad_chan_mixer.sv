@@ -1,7 +1,8 @@
-// Carrier mixer: one input sample in, three carriers out, four cycles later.
-// The outer carriers are rotated by the 16-step table at index k = 5n mod 16 (carrier 0) and
-// its negative (carrier 2), using shift-and-add constant multipliers so that no DSP is spent here.
-// Carrier 1 is passed through unchanged. The side word travels with the sample.
+// Carrier mixer: one sample every two cycles, I in the first and Q in the second.
+// The outer carriers use the 16-step table at k = 5n mod 16 (carrier 0) and its conjugate (carrier 2).
+// Each rail is multiplied by the table magnitudes with shift-and-add constant multipliers, and the
+// table signs are applied in the final sums, where negation and rounding share one adder.
+// Carrier 1 is passed through unchanged.
 module uad_chan_mixer #(
   parameter int SIDE_W = 17
 ) (
@@ -13,7 +14,9 @@ module uad_chan_mixer #(
   input  logic signed [11:0]       in_q,
   input  logic [3:0]               in_phase,
   input  logic [SIDE_W-1:0]        in_side,
+  output logic                     in_take,
 
+  input  logic                     out_ready,
   output logic                     out_valid,
   output logic [2:0][12:0]         out_i,
   output logic [2:0][12:0]         out_q,
@@ -49,136 +52,117 @@ module uad_chan_mixer #(
     endcase
   endfunction
 
-  // Constant products in canonical signed digits
-  function automatic logic signed [PW-1:0] times_6270(input logic signed [11:0] x);
-    logic signed [PW-1:0] v;
-    v = PW'(x);
-    times_6270 = (v <<< 12) + (v <<< 11) + (v <<< 7) - (v <<< 1);
+  // Rounded (+-y + 8192) >>> 14. The negative case uses -(u + c) = ~u + !c with c the round bit
+  // of -y, so one carry chain does both.
+  function automatic logic [12:0] round14(input logic signed [PW:0] y, input logic negative);
+    logic [13:0] upper;
+    logic        carry;
+    upper = y[PW:14];
+    carry = negative ? y[13] && y[12:0] != '0 : y[13];
+    round14 = 13'((upper ^ {14{negative}}) + 14'(carry ^ negative));
   endfunction
 
-  function automatic logic signed [PW-1:0] times_11585(input logic signed [11:0] x);
-    logic signed [PW-1:0] v;
-    v = PW'(x);
-    times_11585 = (v <<< 13) + (v <<< 12) - (v <<< 10) + (v <<< 8) + (v <<< 6) + v;
-  endfunction
+  // Sample register and sequencing
+  logic                 busy, second;
+  logic signed [11:0]   x_i, x_q;
+  logic [3:0]           x_k;
+  logic [SIDE_W-1:0]    x_side;
 
-  function automatic logic signed [PW-1:0] times_15137(input logic signed [11:0] x);
-    logic signed [PW-1:0] v;
-    v = PW'(x);
-    times_15137 = (v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 5) + v;
-  endfunction
+  assign in_take = in_valid && out_ready && (!busy || second);
 
-  function automatic logic signed [PW-1:0] pick(input logic signed [PW-1:0] p1, input logic signed [PW-1:0] p2,
-                                                input logic signed [PW-1:0] p3, input logic signed [PW-1:0] p4,
-                                                input entry_t e);
-    logic signed [PW-1:0] v;
-    case (e.magnitude)
-      3'd1:    v = p1;
-      3'd2:    v = p2;
-      3'd3:    v = p3;
-      3'd4:    v = p4;
-      default: v = '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy   <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      busy   <= in_take || (busy && !second);
+      second <= busy && !second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      x_i    <= in_i;
+      x_q    <= in_q;
+      x_k    <= in_phase + (in_phase << 2);
+      x_side <= in_side;
+    end
+  end
+
+  // Constant products of the rail in turn
+  logic signed [11:0]   x;
+  logic signed [PW-1:0] v, times_6270, times_11585, times_15137, times_16384;
+  entry_t               cos_now, sin_now;
+
+  assign x = second ? x_q : x_i;
+  assign v = PW'(x);
+  assign times_6270  = (v <<< 12) + (v <<< 11) + (v <<< 7) - (v <<< 1);
+  assign times_11585 = (v <<< 13) + (v <<< 12) - (v <<< 10) + (v <<< 8) + (v <<< 6) + v;
+  assign times_15137 = (v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 5) + v;
+  assign times_16384 = v <<< 14;
+  assign cos_now = cos_entry(x_k);
+  assign sin_now = cos_entry(x_k - 4'd4);
+
+  function automatic logic signed [PW-1:0] pick(input logic [2:0] magnitude,
+                                                input logic signed [PW-1:0] p1, input logic signed [PW-1:0] p2,
+                                                input logic signed [PW-1:0] p3, input logic signed [PW-1:0] p4);
+    case (magnitude)
+      3'd1:    pick = p1;
+      3'd2:    pick = p2;
+      3'd3:    pick = p3;
+      3'd4:    pick = p4;
+      default: pick = '0;
     endcase
-    pick = e.negative ? -v : v;
   endfunction
 
-  function automatic logic [12:0] round14(input logic signed [PW:0] x);
-    round14 = 13'((x + (PW+1)'(8192)) >>> 14);
-  endfunction
-
-  // Stage 1: input register
-  logic                    s1_valid;
-  logic signed [11:0]      s1_i, s1_q;
-  logic [3:0]              s1_k;
-  logic [SIDE_W-1:0]       s1_side;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) s1_valid <= 1'b0;
-    else        s1_valid <= in_valid;
-  end
+  logic signed [PW-1:0] i_cos, i_sin, q_cos, q_sin;
+  logic signed [11:0]   pass_i, pass_q;
+  logic                 cos_negative, same_sign, products_valid;
+  logic [SIDE_W-1:0]    products_side;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      s1_i    <= in_i;
-      s1_q    <= in_q;
-      s1_k    <= in_phase + (in_phase << 2);
-      s1_side <= in_side;
+    if (busy && !second) begin
+      i_cos <= pick(cos_now.magnitude, times_6270, times_11585, times_15137, times_16384);
+      i_sin <= pick(sin_now.magnitude, times_6270, times_11585, times_15137, times_16384);
+    end
+    if (second) begin
+      q_cos         <= pick(cos_now.magnitude, times_6270, times_11585, times_15137, times_16384);
+      q_sin         <= pick(sin_now.magnitude, times_6270, times_11585, times_15137, times_16384);
+      pass_i        <= x_i;
+      pass_q        <= x_q;
+      cos_negative  <= cos_now.negative;
+      same_sign     <= cos_now.negative == sin_now.negative;
+      products_side <= x_side;
     end
   end
 
-  // Stage 2: constant products
-  logic                    s2_valid;
-  logic signed [PW-1:0]    s2_i1, s2_i2, s2_i3, s2_q1, s2_q2, s2_q3;
-  logic signed [11:0]      s2_i, s2_q;
-  logic [3:0]              s2_k;
-  logic [SIDE_W-1:0]       s2_side;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) s2_valid <= 1'b0;
-    else        s2_valid <= s1_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_i1   <= times_6270(s1_i);
-      s2_i2   <= times_11585(s1_i);
-      s2_i3   <= times_15137(s1_i);
-      s2_q1   <= times_6270(s1_q);
-      s2_q2   <= times_11585(s1_q);
-      s2_q3   <= times_15137(s1_q);
-      s2_i    <= s1_i;
-      s2_q    <= s1_q;
-      s2_k    <= s1_k;
-      s2_side <= s1_side;
+    if (!rst_n) begin
+      products_valid <= 1'b0;
+      out_valid      <= 1'b0;
+    end else begin
+      products_valid <= second;
+      out_valid      <= products_valid;
     end
   end
 
-  // Stage 3: select cos and sin terms
-  logic                    s3_valid;
-  logic signed [PW-1:0]    s3_ic, s3_is, s3_qc, s3_qs;
-  logic signed [11:0]      s3_i, s3_q;
-  logic [SIDE_W-1:0]       s3_side;
-  logic signed [PW-1:0]    s2_i4, s2_q4;
-  entry_t                  s2_cos, s2_sin;
+  // Sums with the table signs taken out: I C - Q S = sc (I|C| -+ Q|S|) and so on
+  logic signed [PW:0] i_plus, i_minus, q_plus, q_minus;
 
-  assign s2_i4  = PW'(s2_i) <<< 14;
-  assign s2_q4  = PW'(s2_q) <<< 14;
-  assign s2_cos = cos_entry(s2_k);
-  assign s2_sin = cos_entry(s2_k - 4'd4);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) s3_valid <= 1'b0;
-    else        s3_valid <= s2_valid;
-  end
+  assign i_plus  = (PW+1)'(i_cos) + (PW+1)'(q_sin);
+  assign i_minus = (PW+1)'(i_cos) - (PW+1)'(q_sin);
+  assign q_plus  = (PW+1)'(q_cos) + (PW+1)'(i_sin);
+  assign q_minus = (PW+1)'(q_cos) - (PW+1)'(i_sin);
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_ic   <= pick(s2_i1, s2_i2, s2_i3, s2_i4, s2_cos);
-      s3_is   <= pick(s2_i1, s2_i2, s2_i3, s2_i4, s2_sin);
-      s3_qc   <= pick(s2_q1, s2_q2, s2_q3, s2_q4, s2_cos);
-      s3_qs   <= pick(s2_q1, s2_q2, s2_q3, s2_q4, s2_sin);
-      s3_i    <= s2_i;
-      s3_q    <= s2_q;
-      s3_side <= s2_side;
-    end
-  end
-
-  // Stage 4: rotate and round
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) out_valid <= 1'b0;
-    else        out_valid <= s3_valid;
-  end
-
-  // Carrier 2 uses the conjugate rotation, so the sine terms change sign
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      out_i[0] <= round14((PW+1)'(s3_ic) - (PW+1)'(s3_qs));
-      out_q[0] <= round14((PW+1)'(s3_is) + (PW+1)'(s3_qc));
-      out_i[1] <= 13'(s3_i);
-      out_q[1] <= 13'(s3_q);
-      out_i[2] <= round14((PW+1)'(s3_ic) + (PW+1)'(s3_qs));
-      out_q[2] <= round14((PW+1)'(s3_qc) - (PW+1)'(s3_is));
-      out_side <= s3_side;
+    if (products_valid) begin
+      out_i[0] <= round14(same_sign ? i_minus : i_plus, cos_negative);
+      out_q[0] <= round14(same_sign ? q_plus : q_minus, cos_negative);
+      out_i[1] <= 13'(pass_i);
+      out_q[1] <= 13'(pass_q);
+      out_i[2] <= round14(same_sign ? i_plus : i_minus, cos_negative);
+      out_q[2] <= round14(same_sign ? q_minus : q_plus, cos_negative);
+      out_side <= products_side;
     end
   end
 

@@ -21,7 +21,7 @@ constexpr double kCyclesPerSlot = 51.2 / 7.5;
 
 // A sample reaches the elastic buffer this many cycles after smp_valid, so an overflow_event seen
 // kDropLatency cycles after a sample without a force in between means that sample was dropped.
-constexpr int kDropLatency = 4;
+constexpr int kDropLatency = 0;
 
 // With 16 cycles per sample pair and at least 6.8 cycles between link samples, the buffer never
 // holds more than a few samples; four leaves room for the link FIFO handing over samples back to back.
