@@ -172,10 +172,19 @@ module tb_link_group;
   int  events[2];
 
   logic [3:0] lock_losses;
+  int         flags_since_lock[2][4];
 
   always @(posedge clk_core) begin
     lock_losses |= lock_loss_event[1];
     for (int g = 0; g < 2; g++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (!locked[g][a]) flags_since_lock[g][a] = 0;
+        if (smp_valid[g][a] && smp_sf[g][a]) flags_since_lock[g][a]++;
+        if (framed[g][a] && flags_since_lock[g][a] < 2)
+          fail($sformatf("group %0d antenna %0d framed after %0d subframe flags", g, a, flags_since_lock[g][a]));
+        if (pending[g][a] && flags_since_lock[g][a] < 1)
+          fail($sformatf("group %0d antenna %0d pending without a subframe flag", g, a));
+      end
       if (clock_loss_event[g] || lock_loss_event[g] != 0 || framing_fault_event[g] != 0) events[g]++;
       for (int a = 0; a < 4; a++) begin
         if (!locked[g][a]) have_last[g][a] = 0;
