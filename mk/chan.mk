@@ -11,11 +11,16 @@ CHAN_RATE_SUBFRAMES ?= 4
 chan-lint:
 	$(VERILATOR) --lint-only -Wall -Irtl/chan $(CHAN_TECH_GENERIC) $(CHAN_RTL) --top-module uad_chan
 
-$(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h
+# The testbench also checks every capture write against the model's step functions
+CHAN_MODEL_LIB := $(BUILD)/model/libuadmodel.a
+
+$(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h \
+	  model/uad_dsp.h $(CHAN_MODEL_LIB)
 	mkdir -p $(CHAN_BUILD)
 	$(VERILATOR) --cc --exe --build -j 2 -Irtl/chan --top-module uad_chan \
 	  --Mdir $(CHAN_BUILD)/obj -o tb_chan -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
 	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/chan" \
+	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
 	  $(CHAN_TECH_GENERIC) $(CHAN_RTL) $(CURDIR)/tb/unit/chan/tb_chan.cpp
 
 chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan

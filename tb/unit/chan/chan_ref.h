@@ -32,6 +32,7 @@ struct Write {
   int y_i;
   int y_q;
   int shift;
+  uint32_t model_data = 0;
 };
 
 struct Done {

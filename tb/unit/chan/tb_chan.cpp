@@ -12,6 +12,7 @@
 
 #include "Vuad_chan.h"
 #include "chan_ref.h"
+#include "uad_dsp.h"
 #include "verilated.h"
 
 namespace {
@@ -61,6 +62,29 @@ struct Drive {
 struct Window {
   int tag;
   std::vector<chanref::Write> writes;
+};
+
+// The same samples through the step functions of the bit-exact model
+class ModelChannel {
+ public:
+  // Outputs of the three carriers for an even sample, packed as in the capture buffer
+  std::array<uint32_t, 3> push(const chanref::Sample& s, int shift) {
+    std::array<uint32_t, 3> out{};
+    for (int c = 0; c < 3; c++) {
+      int mixed_i, mixed_q;
+      uad::dsp::mix(c, uint32_t(s.n), s.i, s.q, &mixed_i, &mixed_q);
+      lines_[c].push(mixed_i, mixed_q);
+      if (s.n % 2 != 0) continue;
+      int64_t z_i, z_q;
+      uad::dsp::filter_output(lines_[c], &z_i, &z_q);
+      int y_i = uad::dsp::scale_output(z_i, shift), y_q = uad::dsp::scale_output(z_q, shift);
+      out[c] = (uint32_t(y_i) & 0x1FF) << 9 | (uint32_t(y_q) & 0x1FF);
+    }
+    return out;
+  }
+
+ private:
+  uad::dsp::DelayLine lines_[3];
 };
 
 int failures = 0;
@@ -328,7 +352,11 @@ class Bench {
           current_subframe_ = d.subframe;
         }
         size_t dones = ref_.dones.size();
+        size_t writes = ref_.writes.size();
         ref_.push(d.sample);
+        int shift = ref_.active().shift;
+        std::array<uint32_t, 3> model = model_.push(d.sample, shift);
+        for (size_t w = writes; w < ref_.writes.size(); w++) ref_.writes[w].model_data = model[ref_.writes[w].carrier];
         if (ref_.dones.size() > dones) done_subframes_.push_back({current_subframe_, ref_.active()});
       }
       pending_.pop_front();
@@ -346,6 +374,12 @@ class Bench {
                         int(top_->tap_carrier), int(top_->tap_addr), unsigned(top_->tap_data), e.carrier, e.addr,
                         e.data);
           fail("write", cycle_, text);
+        }
+        if (e.model_data != e.data) {
+          char text[120];
+          std::snprintf(text, sizeof text, "carrier %d addr %d: model %05x, reference %05x", e.carrier, e.addr,
+                        e.model_data, e.data);
+          fail("model", cycle_, text);
         }
         shifts_.insert(e.shift);
         if (e.y_i == -255) rails_[0][0] = true;
@@ -392,6 +426,7 @@ class Bench {
 
   std::unique_ptr<Vuad_chan> top_;
   chanref::Channelizer ref_;
+  ModelChannel model_;
   std::mt19937 rng_;
   uint64_t cycle_ = 0;
 
