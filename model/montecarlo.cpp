@@ -614,6 +614,11 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
     double pd = double(t.detected) / std::max<uint64_t>(t.trials, 1);
     double timed = double(t.timed) / std::max<uint64_t>(t.detected, 1);
     double alarms = double(t.alarm_events) / std::max<uint64_t>(t.alarm_chances, 1);
+    if (e.name == "calibrate-flat") {
+      double mean = t.detected ? t.error_sum / t.detected : 99.0;
+      verdict.check(t.detected == t.trials && std::fabs(mean) <= 1.0,
+                    "calibrate-flat: noise-free timing offset within 1/8 chip", true);
+    }
     if (options.smoke) {
       if (e.name == "noise") verdict.check(alarms <= 0.05, "noise: alarms at most 5 %", true);
       if (e.name == "case1" || e.name == "case3") {
@@ -625,11 +630,6 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
     if (e.name == "case1" || e.name == "case3") {
       verdict.check(pd >= 0.99, e.name + ": detection at least 99 %");
       verdict.check(timed >= 0.95, e.name + ": timing within 1/4 chip in at least 95 %");
-    }
-    if (e.name == "calibrate-flat") {
-      double mean = t.detected ? t.error_sum / t.detected : 99.0;
-      verdict.check(t.detected == t.trials && std::fabs(mean) <= 1.0,
-                    "calibrate-flat: noise-free timing offset within 1/8 chip", true);
     }
   }
   out << "\n";
