@@ -14,19 +14,39 @@ import time
 TABLE = "tests/mutants/table.txt"
 FIELDS = ("id", "file", "operator", "check", "run", "line")
 
+def invert_condition(code):
+    """Negate the condition of the first if, found by matching parentheses."""
+    match = re.search(r"\bif\s*\(", code)
+    if not match:
+        return None
+    depth, start = 0, match.end() - 1
+    for index in range(start, len(code)):
+        depth += {"(": 1, ")": -1}.get(code[index], 0)
+        if depth == 0:
+            return code[:start] + "(!" + code[start:index + 1] + ")" + code[index + 1:]
+    return None
+
+
+def regex(pattern, replace):
+    return lambda code: (lambda result: result[0] if result[1] else None)(re.subn(pattern, replace, code, count=1))
+
+
 # Operators and the fault each one plants in a matching line
 OPERATORS = {
-    "invert-condition": (r"\bif\s*\((.+)\)", lambda m: "if (!(" + m.group(1) + "))"),
-    "swap-plus-minus": (r"(?<=\w|\)|\])\s*([+-])\s*(?=[\w(])",
-                        lambda m: " - " if m.group(1) == "+" else " + "),
-    "constant-off-by-one": (r"(?<![\w'.])(\d+)(?![\w'.])", lambda m: str(int(m.group(1)) + 1)),
-    "swap-and-or": (r"&&|\|\|", lambda m: "||" if m.group(0) == "&&" else "&&"),
-    "flip-compare": (r"==|!=|<=|>=", lambda m: {"==": "!=", "!=": "==", "<=": ">", ">=": "<"}[m.group(0)]),
-    "drop-reset-term": (r"\s+or\s+negedge\s+\w+", lambda m: ""),
-    "clock-frequency": (r"(FREQUENCY\s+(?:PORT|NET)\s+\"?[\w\[\]]+\"?\s+)([\d.]+)",
-                        lambda m: m.group(1) + "%g" % (float(m.group(2)) * 2)),
-    "drop-io-type": (r"\s*IO_TYPE\s*=\s*\w+", lambda m: ""),
+    "invert-condition": invert_condition,
+    "swap-plus-minus": regex(r"(?<=[\w)\]])\s*([+-])\s*(?=[\w(])", lambda m: " - " if m.group(1) == "+" else " + "),
+    "constant-off-by-one": regex(r"(?<![\w'.\[:])(\d+)(?![\w'.\]:])", lambda m: str(int(m.group(1)) + 1)),
+    "swap-and-or": regex(r"&&|\|\|", lambda m: "||" if m.group(0) == "&&" else "&&"),
+    "flip-compare": regex(r"==|!=|>=", lambda m: {"==": "!=", "!=": "==", ">=": "<"}[m.group(0)]),
+    "drop-reset-term": regex(r"\s+or\s+negedge\s+\w+", lambda m: ""),
+    "clock-frequency": regex(r"(FREQUENCY\s+(?:PORT|NET)\s+\"?[\w\[\]]+\"?\s+)([\d.]+)",
+                             lambda m: m.group(1) + "%g" % (float(m.group(2)) * 2)),
+    "drop-io-type": regex(r"\s*IO_TYPE\s*=\s*\w+", lambda m: ""),
 }
+
+# Declarations carry widths, not logic, so only constants of parameters are drawn from them
+DECLARATION = re.compile(r"^\s*(logic|input|output|inout|wire|reg|module|endmodule|typedef|import|`|end|begin|else\s*$)")
+PARAMETER = re.compile(r"^\s*(localparam|parameter)\b")
 
 # Two-line operators work on a pair of lines in one file
 PAIR_OPERATORS = {"swap-pins"}
@@ -42,7 +62,7 @@ CHECKS = [
     ("rtl/regs/", "top-test"),
     ("rtl/usb/", "top-test"),
     ("rtl/top/", "tb-smoke"),
-    ("fpga/", "pack"),
+    ("fpga/", "pins-check"),
     ("flow/", "synth"),
 ]
 
@@ -64,7 +84,7 @@ def read_table(path):
 def candidate_files(root):
     files = []
     for base, _, names in os.walk(os.path.join(root, "rtl")):
-        if "/tech" in base.replace(root, ""):
+        if "/tech" in base.replace(root, "") or "/pkg" in base.replace(root, ""):
             continue
         files += [os.path.relpath(os.path.join(base, n), root) for n in names if n.endswith(".sv")]
     for area in ("fpga", "flow"):
@@ -87,12 +107,15 @@ def check_for(path):
 
 
 def mutate_line(line, operator):
-    pattern, replace = OPERATORS[operator]
-    code, _, comment = line.partition("//")
-    mutated, count = re.subn(pattern, replace, code, count=1)
-    if count == 0 or mutated == code:
+    code, marker, comment = line.partition("//")
+    if line.lstrip().startswith("#") and operator not in ("clock-frequency", "drop-io-type"):
         return None
-    return mutated + ("//" + comment if comment else "")
+    if DECLARATION.match(code) or (PARAMETER.match(code) and operator != "constant-off-by-one"):
+        return None
+    mutated = OPERATORS[operator](code)
+    if mutated is None or mutated == code:
+        return None
+    return mutated + marker + comment
 
 
 def find_line(lines, content, operator):
@@ -197,7 +220,7 @@ def run_rows(root, rows, work, jobs):
     return failures
 
 
-def draw(root, count, seed, files):
+def draw(root, count, seed, files, run, check=None):
     rows = read_table(os.path.join(root, TABLE)) if os.path.exists(os.path.join(root, TABLE)) else []
     taken = {(r["file"], r["line"], r["operator"]) for r in rows}
     rng = random.Random(seed)
@@ -223,8 +246,8 @@ def draw(root, count, seed, files):
             key = (path, line.strip(), operator)
             if key in taken or [l.strip() for l in lines].count(line.strip()) != 1:
                 break
-            row = {"id": "m%02d" % next_id, "file": path, "operator": operator, "check": check_for(path),
-                   "run": "full", "line": line.strip()}
+            row = {"id": "m%02d" % next_id, "file": path, "operator": operator, "check": check or check_for(path),
+                   "run": run, "line": line.strip()}
             next_id += 1
             taken.add(key)
             added.append(row)
@@ -243,15 +266,17 @@ def main():
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--file", action="append", default=[])
-    parser.add_argument("--run", default="ci", help="rows to apply: ci, full or all")
+    parser.add_argument("--run", default="ci", help="rows to apply (ci, full or all), or the run of drawn rows")
     parser.add_argument("--id", action="append", default=[])
+    parser.add_argument("--check", help="check for drawn rows instead of the one for their area")
     parser.add_argument("--work", default="build/mutants")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
     root = os.path.abspath(args.root)
 
     if args.action == "draw":
-        return draw(root, args.count, args.seed, args.file)
+        return draw(root, args.count, args.seed, args.file, args.run if args.run in ("ci", "full") else "full",
+                    args.check)
 
     rows = read_table(os.path.join(root, TABLE))
     if args.id:
@@ -267,7 +292,7 @@ def main():
         return 0
 
     constraint_rows = [r for r in rows if not r["file"].startswith("rtl/")]
-    if len(rows) < 3 or not constraint_rows:
+    if not args.id and (len(rows) < 3 or not constraint_rows):
         print("mutate: FAIL need at least three rows, one in the constraints or flow settings (have %d, %d)" % (
             len(rows), len(constraint_rows)))
         return 1
