@@ -50,6 +50,24 @@ edge at 15.0 ns (the next edge of the 180 degree copy) leaves 3.6 ns before it a
 it. Every assumed figure must be replaced by the board and part data and by the routed delays
 before the trace path is signed off.
 
+The USB FIFO runs on the 60 MHz CLKOUT of the FT232H (16.67 ns). Every bridge output is a flop
+and every input is sampled straight into the bridge logic on the same edge.
+
+| USB path item | value | source |
+|---|---|---|
+| FT232H output valid after CLKOUT (RXF#, TXE#, data) | 1.0 to 7.2 ns | assumed, FT232H data sheet |
+| FT232H setup of RD#, WR#, OE# and data before CLKOUT | 8.0 ns | assumed, FT232H data sheet |
+| CLKOUT pin to bridge flops (PCLK pin and global network) | 3.5 ns | assumed |
+| bridge flop to output pin | 4.0 ns | assumed |
+| board flight, each way | 0.5 ns | assumed |
+
+Inputs reach the bridge at most 7.2 + 0.5 = 7.7 ns after CLKOUT, while the capturing edge arrives
+16.67 + 3.5 = 20.2 ns after it, which leaves about 12 ns for the logic behind the pad. Outputs
+leave 3.5 + 4.0 + 0.5 = 8.0 ns after CLKOUT and must arrive 8.0 ns before the next edge, which
+leaves only 0.67 ns. This is the tightest external path in the design. If the routed output
+delay is longer, the outputs must move into the I/O cell flops or the bridge must launch them
+from the falling edge.
+
 ## Resets
 
 | reset | asserted by | released |
