@@ -1,0 +1,38 @@
+# Combiner and resolver unit tests
+
+The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone in Verilator, each against a reference written for these tests (`reference.h`) and against the step functions of the bit-exact model (`uad::dsp::combine_metric`, `resolve_profile` and `leakage_guard`), which the benches link from `build/model/libuadmodel.a`. Every flop, RAM and input starts from a random value (`--x-initial unique` and `+verilator+rand+reset+2`), so a read of state that reset does not clear shows up as a mismatch. A short Icarus run of both units checks that no control output is unknown after reset.
+
+| target | where | what it runs |
+|---|---|---|
+| `make resolve-test` | CI | lint (COLS 1, 2, 4, 8 and W 128, 141), both Verilator benches, the Icarus four-state run |
+| `make resolve-faults` | outside CI | plants each fault of `plant_faults.py` in a copy of the RTL and expects its bench to fail with the named check |
+| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75 MHz for each unit, fails below 75 MHz |
+
+## Combiner bench
+
+The bench plays the correlator array. It sets a new lane result every 128 cycles and expects the metric stream in array order, with `met_last` on the last code of the last position. The weight bank is read back word by word after reset and after host writes, and every copy is checked for its `weights_changed` flags. The cases are the reset weights (unit beams), random weights with every BEAMS value from 0 to 15 and masks down to no antenna, single-word changes on one carrier, a rewrite with the same value, and full-scale weights (32767 and -32768) against lanes at +-32,640 and -32,768. The bench is built for COLS 1, 4 and 8.
+
+## Resolver bench
+
+The bench plays the combiner. It sends each subframe's profiles in pass order with four codes per group, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
+
+The hand-made profiles hit each rule at its boundary:
+
+| case | what it shows |
+|---|---|
+| interpolation r 0 to 4, on a step | each value of r, and 8e = 3d counted |
+| edge before window, edge at position 0 | T8 = 4q when the previous metric reaches the threshold or q = 0 |
+| timing fraction above 1.0 | the fraction is held at 1.0, so q is the first position at the peak |
+| collision gap 32 and 31 | a window exactly MULTIPATH_WINDOW away collides, one position closer does not |
+| collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
+| tie | the earlier of two equal windows is p* |
+| leakage guard | a code below the ratio is guarded and loses its timing, a code exactly at the ratio is kept |
+| censor boundary | a metric with 256 m = CENSOR x M0 is kept |
+| floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
+| npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
+| all codes disabled, one carrier, no carrier | eight zero entries, one carrier only, and `done` with no entry |
+| full-scale metrics | every metric at 2^36 - 1 |
+
+## Resolver throughput
+
+A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles and four serial multiplies of 16 cycles, about 4P + 250 cycles in all. With P = 256 that is about 1,280 cycles per code, or 5,100 cycles for a group of four codes against the 32,768 cycles that the next group takes to correlate. The bench measures 4,244 cycles from the last metric of a subframe to `done` at W = 128 and 5,196 at W = 141, which includes the leakage guard and the eight report writes.
