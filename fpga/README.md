@@ -88,7 +88,9 @@ against the ports of the top: every port must have a pin and an I/O standard, ea
 sit in its bank, the clocks on their PCLK pins, LVDS inputs on the true side of an A/B pair with
 the complement left free and 100 ohm termination, one VCCIO per bank, and a FREQUENCY on every
 clock input. `make pins` rewrites the file, and `make pins-check` checks it and runs the
-self-test, in which nine broken pin plans must all be rejected.
+self-test, in which nine broken pin plans must all be rejected. The check also fails when the
+file differs from what the script would write, so a hand edit such as two swapped data pins is
+caught as well.
 
 | interface | bank | VCCIO | standard | clock pin | other pins |
 |---|---|---|---|---|---|
