@@ -69,3 +69,23 @@ link-test-group:
 	set -e; for test in $(LINK_GROUP_TESTS); do \
 	  $(call link_run,$(LINK_BUILD)/group/Vtb_link_group +test=$$test +seed=1,$(LINK_BUILD)/group.$$test.log); \
 	done
+
+# Out-of-context timing of one link group, outside CI. The I/O cell has no pad to sit on
+# out of context, so the generic flop pair stands in for IDDRX1F here.
+LINK_OOC_SRC := rtl/pkg/uad_pkg.sv $(filter-out rtl/tech/ecp5/tech_iddr.sv,$(wildcard rtl/tech/ecp5/*.sv)) \
+	rtl/tech/generic/tech_iddr.sv $(wildcard rtl/link/*.sv)
+
+.PHONY: link-ooc
+link-ooc:
+	mkdir -p $(LINK_BUILD)/ooc
+	$(YOSYS) -q -l $(LINK_BUILD)/ooc/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(LINK_OOC_SRC) --top uad_link_group; \
+	  synth_ecp5 -top uad_link_group -nowidelut -json $(LINK_BUILD)/ooc/group.json; \
+	  tee -q -o $(LINK_BUILD)/ooc/group.stat stat"
+	printf 'ctx.addClock("link_clk", 160)\nctx.addClock("clk_core", 75)\n' > $(LINK_BUILD)/ooc/clocks.py
+	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $(LINK_BUILD)/ooc/group.json --out-of-context \
+	  --placer static --pre-pack $(LINK_BUILD)/ooc/clocks.py --seed 1 \
+	  --report $(LINK_BUILD)/ooc/report.json > $(LINK_BUILD)/ooc/pnr.log 2>&1
+	grep -A8 "cells$$" $(LINK_BUILD)/ooc/group.stat
+	grep -E "Max frequency|Max delay" $(LINK_BUILD)/ooc/pnr.log | tail -4
+	test $$(grep -E "Max frequency for clock '(link_clk|clk_core)'" $(LINK_BUILD)/ooc/pnr.log | tail -2 | grep -c PASS) -eq 2
