@@ -6,7 +6,7 @@ CHAN_TECH_ECP5 := rtl/tech/ecp5/tech_lutram.sv rtl/tech/ecp5/tech_ram_dp.sv
 CHAN_TB := tb/unit/chan/tb_chan.cpp tb/unit/chan/chan_ref.h
 CHAN_RATE_SUBFRAMES ?= 4
 
-.PHONY: chan-lint chan-test chan-synth chan-ooc chan-faults
+.PHONY: chan-lint chan-test chan-synth chan-ooc chan-faults chan-xcheck
 
 chan-lint:
 	$(VERILATOR) --lint-only -Wall -Irtl/chan $(CHAN_TECH_GENERIC) $(CHAN_RTL) --top-module uad_chan
@@ -47,3 +47,18 @@ chan-ooc: chan-synth
 	  --out-of-context --placer static --freq 75 --seed 1 \
 	  --report $(CHAN_BUILD)/ooc_report.json -l $(CHAN_BUILD)/ooc.log
 	$(PYTHON) tb/unit/chan/ooc_summary.py $(CHAN_BUILD)/ooc_report.json 75
+
+# Four-state run with Icarus: no unknown control output after reset
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+$(CHAN_BUILD)/icarus/uad_chan_coeffs_flat.svh: rtl/chan/uad_chan_coeffs.svh tb/unit/chan/flatten_coeffs.py
+	mkdir -p $(dir $@)
+	$(PYTHON) tb/unit/chan/flatten_coeffs.py $< $@
+
+chan-xcheck: $(CHAN_BUILD)/icarus/uad_chan_coeffs_flat.svh
+	$(IVERILOG) -g2012 -DUAD_CHAN_COEFF_FLAT -I$(CHAN_BUILD)/icarus -Irtl/chan -o $(CHAN_BUILD)/icarus/xcheck.vvp \
+	  -s tb_chan_xcheck $(CHAN_TECH_GENERIC) $(CHAN_RTL) tb/unit/chan/tb_chan_xcheck.sv
+	timeout 300 $(VVP) -n $(CHAN_BUILD)/icarus/xcheck.vvp > $(CHAN_BUILD)/icarus/xcheck.log
+	grep -E "FAIL|PASSED|FAILED" $(CHAN_BUILD)/icarus/xcheck.log | head -20
+	grep -q "xcheck: PASSED" $(CHAN_BUILD)/icarus/xcheck.log

@@ -23,7 +23,20 @@ module uad_chan_filter #(
   output logic [META_W-1:0]        res_meta
 );
 
+`ifdef UAD_CHAN_COEFF_FLAT
+  // Icarus holds no array parameters, so a four-state run reads a flattened copy of the table
+  `include "uad_chan_coeffs_flat.svh"
+
+  function automatic logic signed [15:0] coefficient(input logic [4:0] tap);
+    coefficient = CHAN_COEFF_FLAT[16 * tap +: 16];
+  endfunction
+`else
   `include "uad_chan_coeffs.svh"
+
+  function automatic logic signed [15:0] coefficient(input logic [4:0] tap);
+    coefficient = CHAN_COEFF[tap];
+  endfunction
+`endif
 
   localparam int HALF = CHAN_TAPS / 2;
   localparam int MULTS = 4;
@@ -75,12 +88,14 @@ module uad_chan_filter #(
   } request_t;
 
   request_t                 queue [QUEUE];
+  request_t                 queue_front;
   logic [$clog2(QUEUE):0]   queue_count;
   logic [$clog2(QUEUE)-1:0] queue_head, queue_tail;
   logic                     queue_push, queue_pop;
 
-  assign in_ready   = !clearing && queue_count <= 1;
-  assign queue_push = in_valid && in_even;
+  assign in_ready    = !clearing && queue_count <= 1;
+  assign queue_front = queue[queue_head];
+  assign queue_push  = in_valid && in_even;
 
   always_ff @(posedge clk) begin
     if (queue_push) queue[queue_tail] <= '{take_index, in_meta};
@@ -120,8 +135,8 @@ module uad_chan_filter #(
       pass_active  <= 1'b1;
       pass_carrier <= '0;
       pass_phase   <= '0;
-      pass_index   <= queue[queue_head].index;
-      pass_meta    <= queue[queue_head].meta;
+      pass_index   <= queue_front.index;
+      pass_meta    <= queue_front.meta;
     end else if (pass_last) begin
       pass_active  <= 1'b0;
     end else if (pass_active) begin
@@ -215,7 +230,7 @@ module uad_chan_filter #(
       for (int l = 0; l < MULTS; l++) begin
         pre_i[l] <= 14'(signed'(bank_i[2 * l])) + 14'(signed'(bank_i[2 * read_select[l] + 1]));
         pre_q[l] <= 14'(signed'(bank_q[2 * l])) + 14'(signed'(bank_q[2 * read_select[l] + 1]));
-        coeff[l] <= CHAN_COEFF[tap_index[l]];
+        coeff[l] <= coefficient(tap_index[l]);
       end
     end
   end
