@@ -42,8 +42,14 @@ LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
 LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: link-test link-test-cdc link-test-rx link-test-group
-link-test: link-test-cdc link-test-rx link-test-group
+.PHONY: link-test link-test-tech link-test-cdc link-test-rx link-test-group
+link-test: link-test-tech link-test-cdc link-test-rx link-test-group
+
+link-test-tech:
+	$(LINK_VERILATOR) --top-module tb_tech -Mdir $(LINK_BUILD)/tech_tb tb/unit/link/tb_tech.sv \
+	  rtl/tech/generic/tech_divider.sv rtl/tech/generic/tech_ram_dp.sv \
+	  rtl/tech/generic/tech_lutram.sv > $(LINK_BUILD)/tech_tb.build.log 2>&1
+	$(call link_run,$(LINK_BUILD)/tech_tb/Vtb_tech,$(LINK_BUILD)/tech_tb.log)
 
 link-test-cdc:
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2 -GDEPTH_LOG2=1 \
