@@ -27,8 +27,8 @@ def main():
     multipliers = sum(int(n) for n in re.findall(r"^\s+(\d+)\s+MULT18X18D\s*$", stat, re.M))
     block_rams = sum(int(n) for n in re.findall(r"^\s+(\d+)\s+DP16KD\s*$", stat, re.M))
     luts = sum(int(n) for n in re.findall(r"^\s+(\d+)\s+LUT4\s*$", stat, re.M))
-    if not re.search(r"Number of cells", stat) and not re.search(r"cells", stat):
-        sys.exit(f"{unit}: {stat_path} has no cell count")
+    if luts == 0:
+        sys.exit(f"{unit}: no LUT4 count in {stat_path}")
 
     worst = min(entry["achieved"] for entry in fmax.values())
     for clock, entry in sorted(fmax.items()):
