@@ -117,16 +117,16 @@ module uad_sequencer #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      collect_armed       <= 1'b0;
-      collect_running     <= 1'b0;
-      collect_count       <= '0;
-      collect_mask        <= '0;
-      collect_seq         <= '0;
+      collect_armed          <= 1'b0;
+      collect_running        <= 1'b0;
+      collect_count          <= '0;
+      collect_mask           <= '0;
+      collect_seq            <= '0;
       collect_subframe_cycle <= '0;
-      subframe_cycle      <= '0;
-      queued              <= 1'b0;
-      queued_mask         <= '0;
-      queued_seq          <= '0;
+      subframe_cycle         <= '0;
+      queued                 <= 1'b0;
+      queued_mask            <= '0;
+      queued_seq             <= '0;
       queued_subframe_cycle  <= '0;
     end else begin
       if (subframe_start) begin
@@ -135,11 +135,11 @@ module uad_sequencer #(
       end
 
       if (collect_armed && !subframe_start && |window_hit) begin
-        collect_armed       <= 1'b0;
-        collect_running     <= 1'b1;
-        collect_count       <= '0;
-        collect_mask        <= window_hit;
-        collect_seq         <= seq;
+        collect_armed          <= 1'b0;
+        collect_running        <= 1'b1;
+        collect_count          <= '0;
+        collect_mask           <= window_hit;
+        collect_seq            <= seq;
         collect_subframe_cycle <= subframe_cycle;
       end else if (collect_running) begin
         collect_mask  <= collect_mask | window_hit;
@@ -150,9 +150,9 @@ module uad_sequencer #(
       // A subframe whose collection ends while the previous one still waits is dropped. It has
       // missed its deadline by then, which the sticky bit of the waiting subframe reports.
       if (collect_running && collect_count == 12'(COLLECT - 2) && !(queued && !take_queued)) begin
-        queued             <= 1'b1;
-        queued_mask        <= collect_mask | window_hit;
-        queued_seq         <= collect_seq;
+        queued                <= 1'b1;
+        queued_mask           <= collect_mask | window_hit;
+        queued_seq            <= collect_seq;
         queued_subframe_cycle <= collect_subframe_cycle;
       end else if (take_queued) begin
         queued <= 1'b0;
@@ -191,25 +191,25 @@ module uad_sequencer #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      proc_state        <= P_IDLE;
-      config_only       <= 1'b0;
-      code_done_seen    <= 1'b0;
-      wt_done_seen      <= 1'b0;
-      process_copy      <= 1'b0;
-      process_copy_done <= 1'b0;
-      code_copy_start   <= 1'b0;
-      wt_copy_start     <= 1'b0;
-      proc_begin        <= 1'b0;
-      report_clear      <= 1'b0;
-      corr_start        <= 1'b0;
-      resolver_start    <= 1'b0;
-      hdr_we            <= 1'b0;
-      report_done       <= 1'b0;
-      antenna_mask      <= '0;
-      proc_seq          <= '0;
-      proc_subframe_cycle  <= '0;
-      corr_start_cycle  <= '0;
-      corr_cycles       <= '0;
+      proc_state          <= P_IDLE;
+      config_only         <= 1'b0;
+      code_done_seen      <= 1'b0;
+      wt_done_seen        <= 1'b0;
+      process_copy        <= 1'b0;
+      process_copy_done   <= 1'b0;
+      code_copy_start     <= 1'b0;
+      wt_copy_start       <= 1'b0;
+      proc_begin          <= 1'b0;
+      report_clear        <= 1'b0;
+      corr_start          <= 1'b0;
+      resolver_start      <= 1'b0;
+      hdr_we              <= 1'b0;
+      report_done         <= 1'b0;
+      antenna_mask        <= '0;
+      proc_seq            <= '0;
+      proc_subframe_cycle <= '0;
+      corr_start_cycle    <= '0;
+      corr_cycles         <= '0;
     end else begin
       process_copy      <= 1'b0;
       process_copy_done <= 1'b0;
@@ -227,10 +227,10 @@ module uad_sequencer #(
           code_done_seen <= 1'b0;
           wt_done_seen   <= 1'b0;
           if (queued) begin
-            antenna_mask     <= queued_mask;
-            proc_seq         <= queued_seq;
+            antenna_mask        <= queued_mask;
+            proc_seq            <= queued_seq;
             proc_subframe_cycle <= queued_subframe_cycle;
-            config_only      <= 1'b0;
+            config_only         <= 1'b0;
             if (commit_captured && tag_reached) begin
               process_copy    <= 1'b1;
               code_copy_start <= 1'b1;
