@@ -42,48 +42,74 @@ module uad_chan_filter #(
   localparam int MULTS = 4;
   localparam int PHASES = HALF / MULTS;
 
-  // Delay line in eight LUT RAM banks, one write per sample for all three carriers. Sample x is
-  // kept in bank x mod 8 at slot x / 8 mod 16. In phase p with newest sample S, the four front taps
-  // S-4p-u and the four back taps S-39+4p+u fall in eight different banks, so every bank is read once.
+  // Delay line in eight LUT RAM banks. Sample x of carrier c is kept in bank x mod 8 at address
+  // {c, x / 8 mod 8}. In phase p with newest sample S, the four front taps S-4p-u and the four back
+  // taps S-39+4p+u fall in eight different banks, so every bank is read once per cycle.
   localparam int BANKS = 8;
-  localparam int LINE_W = 6 * 13;
   localparam int QUEUE = 4;
 
-  logic [6:0]  take_index;
-  logic [4:0]  clear_count;
-  logic        clearing;
+  logic [5:0] take_index, write_index;
+  logic [1:0] write_carrier;
+  logic [5:0] clear_count;
+  logic       clearing;
 
-  assign clearing = !clear_count[4];
+  assign clearing = !clear_count[5];
 
-  logic [BANKS-1:0][LINE_W-1:0] bank_rdata;
-  logic [BANKS-1:0][3:0]        bank_raddr;
+  // The carriers of a sample are written in three cycles. The mixer delivers a sample at most
+  // every third cycle and holds its outputs in between.
+  logic [2:0]  line_bank;
+  logic [4:0]  line_addr;
+  logic [25:0] line_data;
+  logic        line_write;
+
+  always_comb begin
+    line_write = in_valid || write_carrier != '0;
+    line_bank  = in_valid ? take_index[2:0] : write_index[2:0];
+    line_addr  = in_valid ? {2'd0, take_index[5:3]} : {write_carrier, write_index[5:3]};
+    line_data  = {in_i[in_valid ? 2'd0 : write_carrier], in_q[in_valid ? 2'd0 : write_carrier]};
+    if (clearing) begin
+      line_addr = clear_count[4:0];
+      line_data = '0;
+    end
+  end
+
+  logic [BANKS-1:0][25:0] bank_rdata;
+  logic [BANKS-1:0][4:0]  bank_raddr;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    tech_lutram #(.DEPTH(16), .WIDTH(LINE_W)) u_line (
+    tech_lutram #(.DEPTH(32), .WIDTH(26)) u_line (
       .clk   (clk),
-      .we    (clearing || (in_valid && take_index[2:0] == 3'(b))),
-      .waddr (clearing ? clear_count[3:0] : take_index[6:3]),
-      .wdata (clearing ? '0 : {in_i, in_q}),
+      .we    (clearing || (line_write && line_bank == 3'(b))),
+      .waddr (line_addr),
+      .wdata (line_data),
       .raddr (bank_raddr[b]),
       .rdata (bank_rdata[b])
     );
   end
 
-  // The banks cannot be reset, so they are written with zeros for 16 cycles after reset
+  // The banks cannot be reset, so they are written with zeros for 32 cycles after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_count <= '0;
-      take_index  <= '0;
+      clear_count   <= '0;
+      take_index    <= '0;
+      write_index   <= '0;
+      write_carrier <= '0;
     end else begin
-      if (clearing) clear_count <= clear_count + 5'd1;
-      if (in_valid) take_index  <= take_index + 7'd1;
+      if (clearing) clear_count <= clear_count + 6'd1;
+      if (in_valid) begin
+        take_index    <= take_index + 6'd1;
+        write_index   <= take_index;
+        write_carrier <= 2'd1;
+      end else if (write_carrier != '0) begin
+        write_carrier <= write_carrier == 2'd2 ? 2'd0 : 2'd2;
+      end
     end
   end
 
   // Even samples waiting for their pass. The mixer starts a sample only while at most one is
   // waiting, and at most three are in flight behind that, so the queue cannot overflow.
   typedef struct packed {
-    logic [6:0]        index;
+    logic [5:0]        index;
     logic [META_W-1:0] meta;
   } request_t;
 
@@ -117,7 +143,7 @@ module uad_chan_filter #(
   logic              pass_active;
   logic [1:0]        pass_carrier;
   logic [2:0]        pass_phase;
-  logic [6:0]        pass_index;
+  logic [5:0]        pass_index;
   logic [META_W-1:0] pass_meta;
   logic              pass_last;
 
@@ -176,22 +202,21 @@ module uad_chan_filter #(
   end
 
   // Bank addresses, pairing and coefficients of the phase
-  logic [2:0]        front_top;
-  logic [6:0]        front_base, back_base;
+  logic [2:0]            front_top;
+  logic [5:0]            front_base, back_base;
   logic [3:0][1:0]       pair_select, read_select;
   logic [3:0][4:0]       pair_tap, tap_index;
-  logic [1:0]            read_carrier;
-  logic [BANKS-1:0][3:0] bank_raddr_next;
+  logic [BANKS-1:0][4:0] bank_raddr_next;
 
   assign front_top  = pass_index[2:0] - {pass_phase[0], 2'b00};
-  assign front_base = pass_index - 7'(MULTS * pass_phase);
-  assign back_base  = pass_index - 7'(CHAN_TAPS - 1 - 7) + 7'(MULTS * pass_phase);
+  assign front_base = pass_index - 6'(MULTS * pass_phase);
+  assign back_base  = pass_index - 6'(CHAN_TAPS - 1 - 7) + 6'(MULTS * pass_phase);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [2:0] depth;
       depth = front_top - 3'(b);
-      bank_raddr_next[b] = depth[2] ? 4'((back_base - 7'(depth)) >> 3) : 4'((front_base - 7'(depth)) >> 3);
+      bank_raddr_next[b] = {pass_carrier, 3'((depth[2] ? back_base - 6'(depth) : front_base - 6'(depth)) >> 3)};
     end
     for (int l = 0; l < MULTS; l++) begin
       logic [2:0] depth;
@@ -203,33 +228,28 @@ module uad_chan_filter #(
 
   always_ff @(posedge clk) begin
     if (pass_active) begin
-      bank_raddr   <= bank_raddr_next;
-      read_select  <= pair_select;
-      tap_index    <= pair_tap;
-      read_carrier <= pass_carrier;
+      bank_raddr  <= bank_raddr_next;
+      read_select <= pair_select;
+      tap_index   <= pair_tap;
     end
   end
 
-  // Read, carrier select and pre-add of the symmetric pairs
-  logic [BANKS-1:0][12:0] bank_i, bank_q;
+  // Read and pre-add of the symmetric pairs
   logic signed [13:0] pre_i [MULTS];
   logic signed [13:0] pre_q [MULTS];
   logic signed [15:0] coeff [MULTS];
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [2:0][12:0] line_i, line_q;
-      {line_i, line_q} = bank_rdata[b];
-      bank_i[b] = line_i[read_carrier];
-      bank_q[b] = line_q[read_carrier];
-    end
-  end
+  for (genvar l = 0; l < MULTS; l++) begin : g_pair
+    logic [25:0] even_word, odd_word;
 
-  always_ff @(posedge clk) begin
-    if (addr_stage.valid) begin
-      for (int l = 0; l < MULTS; l++) begin
-        pre_i[l] <= 14'(signed'(bank_i[2 * l])) + 14'(signed'(bank_i[2 * read_select[l] + 1]));
-        pre_q[l] <= 14'(signed'(bank_q[2 * l])) + 14'(signed'(bank_q[2 * read_select[l] + 1]));
+    assign even_word = bank_rdata[2 * l];
+
+    assign odd_word  = bank_rdata[2 * read_select[l] + 1];
+
+    always_ff @(posedge clk) begin
+      if (addr_stage.valid) begin
+        pre_i[l] <= 14'(signed'(even_word[25:13])) + 14'(signed'(odd_word[25:13]));
+        pre_q[l] <= 14'(signed'(even_word[12:0])) + 14'(signed'(odd_word[12:0]));
         coeff[l] <= coefficient(tap_index[l]);
       end
     end

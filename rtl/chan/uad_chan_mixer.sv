@@ -1,4 +1,4 @@
-// Carrier mixer: one sample every two cycles, I in the first and Q in the second.
+// Carrier mixer: one sample in three cycles, I in the first and Q in the second.
 // The outer carriers use the 16-step table at k = 5n mod 16 (carrier 0) and its conjugate (carrier 2).
 // Each rail is multiplied by the table magnitudes with shift-and-add constant multipliers, and the
 // table signs are applied in the final sums, where negation and rounding share one adder.
@@ -62,22 +62,21 @@ module uad_chan_mixer #(
     round14 = 13'((upper ^ {14{negative}}) + 14'(carry ^ negative));
   endfunction
 
-  // Sample register and sequencing
-  logic                 busy, second;
+  // Sample register and sequencing. A new sample is taken every third cycle at most, because the
+  // filter writes the three carriers of a sample one after the other from the output register.
+  logic [1:0]           step;
+  logic                 second;
   logic signed [11:0]   x_i, x_q;
   logic [3:0]           x_k;
   logic [SIDE_W-1:0]    x_side;
 
-  assign in_take = in_valid && out_ready && (!busy || second);
+  assign second  = step == 2'd2;
+  assign in_take = in_valid && out_ready && (step == 2'd0 || step == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy   <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      busy   <= in_take || (busy && !second);
-      second <= busy && !second;
-    end
+    if (!rst_n)       step <= '0;
+    else if (in_take) step <= 2'd1;
+    else if (step != '0) step <= step + 2'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +120,7 @@ module uad_chan_mixer #(
   logic [SIDE_W-1:0]    products_side;
 
   always_ff @(posedge clk) begin
-    if (busy && !second) begin
+    if (step == 2'd1) begin
       i_cos <= pick(cos_now.magnitude, times_6270, times_11585, times_15137, times_16384);
       i_sin <= pick(sin_now.magnitude, times_6270, times_11585, times_15137, times_16384);
     end
