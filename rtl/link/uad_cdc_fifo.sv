@@ -72,29 +72,46 @@ module uad_cdc_fifo #(
     .clear       (wr_clear)
   );
 
-  assign wr_full  = wr_bin - from_gray(wr_seen_rd_gray) == PTR_W'(2 ** DEPTH_LOG2);
+  // An accepted word is staged in one flop and written in the next edge. The RAM write
+  // and the pointer step then come from the same flop, so a reset that asserts near an
+  // edge cannot advance the pointer over a word that was never written.
+  logic             staged;
+  logic [WIDTH-1:0] staged_data;
+  logic [PTR_W-1:0] wr_count;
+
+  assign wr_count = wr_bin + PTR_W'(staged);
+  assign wr_full  = wr_count - from_gray(wr_seen_rd_gray) == PTR_W'(2 ** DEPTH_LOG2);
   assign wr_ready = wr_open && !wr_full;
   assign wr_push  = wr_valid && wr_ready;
 
-  // A clear in the same edge as a push wins, and the pushed word is dropped with the rest
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) staged_data <= wr_data;
+  end
+
+  // A clear wins over a staged or accepted word, which is dropped with the rest
   always_ff @(posedge wr_clk or negedge rst_board_n) begin
     if (!rst_board_n) begin
+      staged  <= 1'b0;
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_clear) begin
+      staged  <= 1'b0;
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+    end else begin
+      staged <= wr_push;
+      if (staged) begin
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= to_gray(wr_bin + 1'b1);
+      end
     end
   end
 
   tech_lutram #(.DEPTH(2 ** DEPTH_LOG2), .WIDTH(WIDTH)) u_ram (
     .clk  (wr_clk),
-    .we   (wr_push),
+    .we   (staged),
     .waddr(wr_bin[DEPTH_LOG2-1:0]),
-    .wdata(wr_data),
+    .wdata(staged_data),
     .raddr(rd_bin[DEPTH_LOG2-1:0]),
     .rdata(rd_data)
   );

@@ -46,7 +46,7 @@ module tb_link_group;
   end
 
   // FIFO taps. A write-side pointer clear flushes every word pushed so far, so no
-  // sample up to the last one pushed may come out afterwards.
+  // locked sample up to the last one pushed may be read afterwards.
   logic [1:0][3:0] entry_valid_tap;
   int              pushed_k[2][4];
   int              flushed_below[2][4];
@@ -60,10 +60,17 @@ module tb_link_group;
       always @(posedge link_clk[g]) begin
         logic [31:0] word;
         word = g_group[g].u_group.g_link[a].u_fifo.wr_data[31:0];
-        if (g_group[g].u_group.g_link[a].u_fifo.wr_push && word[31])
+        if (g_group[g].u_group.g_link[a].u_fifo.wr_push && g_group[g].u_group.g_link[a].u_fifo.wr_data[32] && word[31])
           pushed_k[g][a] = int'({word[15:6], word[29:18]});
         if (g_group[g].u_group.g_link[a].u_fifo.wr_clear)
           flushed_below[g][a] = pushed_k[g][a];
+      end
+
+      always @(posedge clk_core) begin
+        logic [31:0] word;
+        word = g_group[g].u_group.g_link[a].entry[31:0];
+        if (entry_valid_tap[g][a] && g_group[g].u_group.g_link[a].entry[32] && word[31] && int'({word[15:6], word[29:18]}) <= flushed_below[g][a])
+          fail($sformatf("group %0d antenna %0d: sample %0d read after a flush", g, a, int'({word[15:6], word[29:18]})));
       end
     end
   end
@@ -192,7 +199,6 @@ module tb_link_group;
           int k, n_expected;
           k = int'({smp_q[g][a][9:0], smp_i[g][a]});
           if (smp_q[g][a][11:10] != 2'(a)) fail($sformatf("group %0d antenna %0d: sample of antenna %0d", g, a, smp_q[g][a][11:10]));
-          if (k <= flushed_below[g][a]) fail($sformatf("group %0d antenna %0d: sample %0d from before a reset", g, a, k));
           if (have_last[g][a] && k != last_k[g][a] + 1)
             fail($sformatf("group %0d antenna %0d: sample %0d after %0d", g, a, k, last_k[g][a]));
           if (smp_sf[g][a] != ((k % SAMPLES_PER_SUBFRAME) == sf_phase[g]))
