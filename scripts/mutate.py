@@ -187,9 +187,35 @@ def lint_rtl(copy):
     return result.returncode == 0, result.stderr
 
 
-def run_rows(root, rows, work, jobs):
+def run_check(copy, check, jobs, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "--no-print-directory", "-j%d" % jobs, check], cwd=copy,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def run_baselines(root, rows, work, jobs):
+    """Checks that pass on an unmutated copy; a failure under a mutant proves nothing otherwise."""
+    passing = set()
+    for check in sorted({row["check"] for row in rows}):
+        copy = os.path.join(work, "baseline-" + check)
+        copy_design(root, copy)
+        start = time.time()
+        code = run_check(copy, check, jobs, copy + ".log")
+        print("mutate: baseline %s %s in %.0f s" % (check, "passes" if code == 0 else "FAILS", time.time() - start))
+        if code == 0:
+            passing.add(check)
+            shutil.rmtree(copy, ignore_errors=True)
+    return passing
+
+
+def run_rows(root, rows, work, jobs, passing):
     failures = 0
     for row in rows:
+        if row["check"] not in passing:
+            print("mutate: %s FAIL undecided, %s fails without the mutant" % (row["id"], row["check"]))
+            failures += 1
+            continue
         copy = os.path.join(work, row["id"])
         copy_design(root, copy)
         try:
@@ -205,11 +231,7 @@ def run_rows(root, rows, work, jobs):
                 failures += 1
                 continue
         start = time.time()
-        log = os.path.join(work, row["id"] + ".log")
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "--no-print-directory", "-j%d" % jobs, row["check"]], cwd=copy,
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        caught = result.returncode != 0
+        caught = run_check(copy, row["check"], jobs, os.path.join(work, row["id"] + ".log")) != 0
         print("mutate: %s %s %s:%d %s by %s in %.0f s (%s)" % (
             row["id"], "caught" if caught else "MISSED", row["file"], number, row["operator"], row["check"],
             time.time() - start, mutated[:70]))
@@ -298,7 +320,8 @@ def main():
         return 1
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    failures = run_rows(root, rows, work, args.jobs)
+    passing = run_baselines(root, rows, work, args.jobs)
+    failures = run_rows(root, rows, work, args.jobs, passing)
     print("mutate: %d caught, %d failed" % (len(rows) - failures, failures))
     return 1 if failures else 0
 

@@ -228,6 +228,21 @@ class Harness {
     if (now_ps() >= next_poll_ps) {
       next_poll_ps = now_ps() + poll_interval_ps;
       poll_reports();
+      watch_host();
+    }
+  }
+
+  // A bridge or register file that stops answering shows up here rather than as a time-out
+  uint64_t watched_replies = 0;
+  double last_progress_ps = 0;
+  void watch_host() {
+    if (host.replies != watched_replies || host.outstanding() == 0 || dut->rst_core_n == 0 ||
+        scheduler.clock(clk_usb).stopped) {
+      watched_replies = host.replies;
+      last_progress_ps = now_ps();
+    } else if (now_ps() - last_progress_ps > 2e9) {
+      fail("host: no reply for 2 ms with " + std::to_string(host.outstanding()) + " commands outstanding");
+      last_progress_ps = now_ps();
     }
   }
 

@@ -1,0 +1,68 @@
+# Top-level testbench
+
+The testbench runs `uad_core` in Verilator with the generic technology wrappers and checks it bit for bit against the model library (`uad::Detector`). Both sides get the same link words and the same host accesses. The RTL side sees them as pins: serial DDR bits on the two forwarded link clocks and bytes on the FT245 interface. The model side gets them as calls with the word-slot time at which they happen.
+
+## How it works
+
+A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 51.2 MHz, the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
+
+The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample).
+
+The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
+
+The scoreboard (`scoreboard.h`) reads the unit ports through Verilator public signals (listed in `public.vlt`, with `--flatten` so that the names do not depend on inlining):
+
+| tap | RTL signals | compared with |
+|---|---|---|
+| capture writes | `g_chan[a].u_chan.tap_*` | `WindowTap`, every sample of every completed window, in order per antenna and carrier |
+| lane results | `u_corr.res_*` | `LaneTap`, keyed by carrier, code, position and antenna, per processed subframe |
+| metrics | `u_comb.met_*` | `MetricTap`, keyed by carrier, code and position |
+| levels | `u_resolver.lvl_*` | `LevelTap` (mean, level, floor, effective level, restart) |
+| reports | host reads of the report table | `SubframeReport`, header word h1 and all 96 entry words |
+
+A processed subframe is closed at `u_resolver.done`, and its lane results, metrics and levels are compared there with the model's taps of the same SEQ (`u_resolver.seq` at `start`). Reports are read the way a host would: on the interrupt, or by polling h0 of both slots every 200 us. When a new SEQ is found, the reader checks that `irq` is high, reads h1 to h3 and the entries, reads h0 again to make sure the slot was not overwritten, and writes REPORT_ACK. The first difference stops the test with the subframe, unit, index and both values. A test fails also when it compares nothing: by default it needs at least one report, window, lane result, metric and level.
+
+### Rules that keep both sides in step
+
+The model takes words that are already aligned, so it starts receiving an antenna's words only once the RTL reports that link as locked (`u_link_a.locked`, `u_link_b.locked`). After a link goes down (clock stopped, group reset), the model gets `link_down` and is fed again after the RTL has dropped and regained lock. A subframe start that falls inside this relock gap of a few dozen word slots would make the two sides frame differently, so the cases keep their link events well away from subframe starts.
+
+A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
+
+The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
+
+## Cases
+
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `include` pulls in shared settings (`one_carrier.inc`).
+
+| case | what it shows |
+|---|---|
+| basic | two codes on carrier 1 accepted, 64 positions, USB stalls both ways |
+| collided | two accesses 70 positions apart on one code reported as collided |
+| noise_only | every enabled code reports not detected over two subframes |
+| r1_link_fast, r1_link_slow | 40 subframes with the link clocks 200 ppm fast and slow, backlog at most 8 and no overflow, DEBUG.FORCE_OVF on antenna 3 leaves it out of that subframe's mask (0xF7) and back in the next |
+| r3_railed | input railed at -2048 with an all -1 code, largest lane value exactly 32,640 |
+| r9_full_scale | railed input with every weight at -32768 on eight beams |
+| r11_window_move | commits move the window from 600 to 300 and then to 900, each used from the next subframe start, the access detected every time |
+| refusals | shadow writes, code and weight writes and COMMIT refused with status 1 while armed and while captured, accepted again afterwards |
+| r4_core_reset | rst_core_n during a window and during host reads, settings written again right behind it |
+| r4_soft_reset_burst | soft reset as the 20th of 20 back-to-back writes, then reads proving nothing was replayed |
+| r4_usb_reset | rst_usb_n during host traffic, a read right behind it, reports unaffected |
+| r4_group_reset | host reset of group A, out of the mask for one subframe and back by itself |
+| rejoin_coherent | group B forwarded clock stopped for 300 us, one coherent beam on carrier 2 detects a broadside access after the rejoin |
+| rejoin_stale | group A clock stopped before its window, its stale buffers stay out of the mask until it is framed again |
+| soft_reset_reply | soft reset while the bridge is still sending replies to a host that accepts only 15 % of the bytes |
+| full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
+
+## Running
+
+| target | what it does |
+|---|---|
+| `make tb-build` | builds the model library and the testbench into `build/tb/fast` |
+| `make tb-short` | every case except `full_load`, two at a time, one summary line each |
+| `make tb-smoke` | `basic` only, used by the planted-bug runs |
+| `make tb-full` | `full_load`, printing the correlation cycles against the 204,800-cycle budget and the report time after the UpPTS end |
+| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
+
+A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report.
+
+The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
