@@ -147,35 +147,19 @@ module uad_chan #(
     end
   end
 
-  // Rounding offset
-  logic                    round_valid;
+  // Rounding, with I and Q through one adder and shifter in consecutive cycles
+  logic                    round_first, round_valid;
   logic [1:0]              round_carrier;
   logic [15:0]             round_meta;
-  logic [4:0]              round_shift;
-  logic signed [ACC_W:0]   round_i, round_q;
-  logic signed [ACC_W:0]   round_bias;
+  logic [4:0]              round_shift, bias_shift;
+  logic signed [ACC_W-1:0] round_in, round_q_hold;
+  logic signed [ACC_W:0]   round_value, round_bias;
+  logic [8:0]              round_y_i, round_y;
 
-  assign round_bias = shift_now == '0 ? '0 : (ACC_W+1)'(1) <<< (shift_now - 5'd1);
+  assign round_in   = res_valid ? res_i : round_q_hold;
+  assign bias_shift = res_valid ? shift_now : round_shift;
+  assign round_bias = bias_shift == '0 ? '0 : (ACC_W+1)'(1) <<< (bias_shift - 5'd1);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      round_valid   <= 1'b0;
-      round_carrier <= '0;
-      round_meta    <= '0;
-      round_shift   <= '0;
-      round_i       <= '0;
-      round_q       <= '0;
-    end else begin
-      round_valid   <= res_valid;
-      round_carrier <= res_carrier;
-      round_meta    <= res_meta;
-      round_shift   <= shift_now;
-      round_i       <= (ACC_W+1)'(res_i) + round_bias;
-      round_q       <= (ACC_W+1)'(res_q) + round_bias;
-    end
-  end
-
-  // Shift and saturate
   function automatic logic [8:0] saturate(input logic signed [ACC_W:0] value, input logic [4:0] shift);
     logic signed [ACC_W:0] shifted;
     shifted = value >>> shift;
@@ -183,6 +167,32 @@ module uad_chan #(
     else if (shifted < -255) saturate = -9'sd255;
     else                     saturate = shifted[8:0];
   endfunction
+
+  assign round_y = saturate(round_value, round_shift);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      round_first   <= 1'b0;
+      round_valid   <= 1'b0;
+      round_carrier <= '0;
+      round_meta    <= '0;
+      round_shift   <= '0;
+      round_q_hold  <= '0;
+      round_value   <= '0;
+      round_y_i     <= '0;
+    end else begin
+      round_first <= res_valid;
+      round_valid <= round_first;
+      if (res_valid) begin
+        round_carrier <= res_carrier;
+        round_meta    <= res_meta;
+        round_shift   <= shift_now;
+        round_q_hold  <= res_q;
+      end
+      if (res_valid || round_first) round_value <= (ACC_W+1)'(round_in) + round_bias;
+      if (round_first) round_y_i <= round_y;
+    end
+  end
 
   // Window position
   logic [13:0] round_m, offset;
@@ -208,7 +218,7 @@ module uad_chan #(
       if (write_now) begin
         tap_carrier <= round_carrier;
         tap_addr    <= offset[9:0];
-        tap_data    <= {saturate(round_i, round_shift), saturate(round_q, round_shift)};
+        tap_data    <= {round_y_i, round_y};
       end
     end
   end
