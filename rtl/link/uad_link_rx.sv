@@ -63,23 +63,36 @@ module uad_link_rx (
     if (cycles_left == 0) taken_word <= half ? history[32:1] : history[31:0];
   end
 
-  // Word check
+  // Word check, in two stages to keep the idle compare and the CRC tree apart
+  logic        matched;
+  logic [31:0] matched_word;
+  logic        idle_match;
+  logic        crc_match;
   logic        checked;
   logic [31:0] checked_word;
   logic        is_idle;
   logic        is_error;
 
   always_ff @(posedge link_clk or negedge rst_n) begin
-    if (!rst_n) checked <= 1'b0;
-    else checked <= taken;
+    if (!rst_n) begin
+      matched <= 1'b0;
+      checked <= 1'b0;
+    end else begin
+      matched <= taken;
+      checked <= matched;
+    end
   end
 
   always_ff @(posedge link_clk) begin
     if (taken) begin
-      checked_word <= taken_word;
-      is_idle      <= taken_word == IDLE_WORD;
-      is_error     <= taken_word != IDLE_WORD
-                      && !(taken_word[31] && crc6(taken_word[31:6]) == taken_word[5:0]);
+      matched_word <= taken_word;
+      idle_match   <= taken_word == IDLE_WORD;
+      crc_match    <= crc6(taken_word[31:6]) == taken_word[5:0];
+    end
+    if (matched) begin
+      checked_word <= matched_word;
+      is_idle      <= idle_match;
+      is_error     <= !idle_match && !(matched_word[31] && crc_match);
     end
   end
 
