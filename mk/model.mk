@@ -24,7 +24,7 @@ $(MODEL_BUILD)/libuadmodel.a: $(MODEL_LIB_OBJECTS)
 $(MODEL_BUILD)/uadmodel: model/uadmodel.cpp $(MODEL_HEADERS) $(MODEL_BUILD)/libuadmodel.a
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_BUILD)/libuadmodel.a -o $@
 
-$(MODEL_BUILD)/tests/%: model/tests/%.cpp model/tests/check.h $(MODEL_HEADERS) $(MODEL_BUILD)/libuadmodel.a
+$(MODEL_BUILD)/tests/%: model/tests/%.cpp model/tests/check.h model/tests/frontend.h $(MODEL_HEADERS) $(MODEL_BUILD)/libuadmodel.a
 	@mkdir -p $(dir $@)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_BUILD)/libuadmodel.a -o $@
 
