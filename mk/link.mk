@@ -21,8 +21,9 @@ tech-synth:
 	done
 
 # Murphi model of the CDC FIFO reset handshake, outside CI
-.PHONY: model link-model
+.PHONY: model link-model full
 model: link-model
+full: link-model link-ooc
 
 link-model:
 	mkdir -p $(LINK_BUILD)/formal
