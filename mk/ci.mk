@@ -37,3 +37,8 @@ utilization:
 .PHONY: mutant-check
 mutant-check:
 	$(PYTHON) scripts/mutate.py run --run ci --work $(BUILD)/mutants
+
+# Every drawn row, outside CI
+.PHONY: mutant-full
+mutant-full:
+	$(PYTHON) scripts/mutate.py run --run full --work $(BUILD)/mutants

@@ -51,6 +51,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | rejoin_coherent | group B forwarded clock stopped for 300 us, one coherent beam on carrier 2 detects a broadside access after the rejoin |
 | rejoin_stale | group A clock stopped before its window, its stale buffers stay out of the mask until it is framed again |
 | soft_reset_reply | soft reset while the bridge is still sending replies to a host that accepts only 15 % of the bytes |
+| link_faults | one check error, a burst of eight and a misplaced subframe flag on three antennas, each out of the mask until framed again |
 | full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
 
 ## Running
