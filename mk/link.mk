@@ -43,8 +43,8 @@ LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
 LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: link-test link-test-tech link-test-cdc link-test-rx link-test-group
-link-test: link-test-tech link-test-cdc link-test-rx link-test-group
+.PHONY: link-test link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
+link-test: link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
 
 link-test-tech:
 	$(LINK_VERILATOR) --top-module tb_tech -Mdir $(LINK_BUILD)/tech_tb tb/unit/link/tb_tech.sv \
@@ -96,3 +96,10 @@ link-ooc:
 	grep -A8 "cells$$" $(LINK_BUILD)/ooc/group.stat
 	grep -E "Max frequency|Max delay" $(LINK_BUILD)/ooc/pnr.log | tail -4
 	test $$(grep -E "Max frequency for clock '(link_clk|clk_core)'" $(LINK_BUILD)/ooc/pnr.log | tail -2 | grep -c PASS) -eq 2
+
+# Four-state run in Icarus: no unknown control output of a group after reset
+link-xcheck:
+	mkdir -p $(LINK_BUILD)/icarus
+	iverilog -g2012 -o $(LINK_BUILD)/icarus/xcheck.vvp -s tb_link_xcheck rtl/pkg/uad_pkg.sv \
+	  $(wildcard rtl/tech/generic/*.sv) $(wildcard rtl/link/*.sv) tb/unit/link/tb_link_xcheck.sv
+	$(call link_run,vvp -n $(LINK_BUILD)/icarus/xcheck.vvp,$(LINK_BUILD)/icarus/xcheck.log)
