@@ -41,6 +41,12 @@ $(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERI
 	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
+$(RESOLVE_BUILD)/resolver_cols%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
+		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
+	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=128 -CFLAGS -DTB_COLS=$* \
+	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
+	  || { tail -30 $(@D).build.log; exit 1; }
+
 $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(RESOLVE_TB)/tb_combiner.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	$(RESOLVE_VERILATE) --Mdir $(@D) --top-module uad_combiner -GCOLS=$* -CFLAGS -DTB_COLS=$* \
@@ -48,13 +54,14 @@ $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(R
 	  || { tail -30 $(@D).build.log; exit 1; }
 
 RESOLVE_SIMS := $(RESOLVE_BUILD)/resolver_w128/Vuad_resolver $(RESOLVE_BUILD)/resolver_w141/Vuad_resolver \
+	$(RESOLVE_BUILD)/resolver_cols1/Vuad_resolver $(RESOLVE_BUILD)/resolver_cols8/Vuad_resolver \
 	$(RESOLVE_BUILD)/combiner_c4/Vuad_combiner $(RESOLVE_BUILD)/combiner_c1/Vuad_combiner \
 	$(RESOLVE_BUILD)/combiner_c8/Vuad_combiner
 
 resolve-sim: $(RESOLVE_SIMS)
 	status=0; for sim in $(RESOLVE_SIMS); do \
 	  $$sim +verilator+rand+reset+2 +verilator+seed+5 > $$sim.log 2>&1 || status=1; \
-	  grep -E "FAIL|PASSED|FAILED|subframes|passes" $$sim.log | head -40; \
+	  grep -E "FAIL|PASSED|FAILED|subframes|passes|codes per group|compared" $$sim.log | head -40; \
 	  grep -q "PASSED" $$sim.log || status=1; \
 	done; exit $$status
 

@@ -19,10 +19,15 @@
 #define TB_W 128
 #endif
 
+// Codes per group of the array that the bench plays, which the resolver itself does not know
+#ifndef TB_COLS
+#define TB_COLS 4
+#endif
+
 namespace {
 
 constexpr int kMaxPositions = 2 * TB_W;
-constexpr int kCols = 4;
+constexpr int kCols = TB_COLS;
 constexpr uint64_t kMetricMask = (uint64_t(1) << 36) - 1;
 
 // Resolver state index of S_WAIT, in the order of the state enumeration
@@ -606,6 +611,7 @@ int main(int argc, char** argv) {
 
   for (auto& sf : cases) bench.run(sf);
 
+  std::printf("resolver: W %d, %d codes per group\n", TB_W, kCols);
   std::printf("resolver: %zu subframes, at full rate %" PRIu64 " cycles from the last group to done\n", cases.size(),
               bench.longest_tail);
   std::printf("resolver: %d entries also compared with the bit-exact model's step functions\n", bench.model_compared);

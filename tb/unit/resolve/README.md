@@ -14,7 +14,7 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner. It sends each subframe's profiles in pass order with four codes per group, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
+The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 128 and 141 and with one and eight codes per group at W = 128, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
 
 The hand-made profiles hit each rule at its boundary:
 
