@@ -111,6 +111,13 @@ module tb_link_rx;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
+    // Sample words as the detector model builds them
+    if (sample_word(5, 5, 0) != 32'h8014_0159 || sample_word(-1, 2047, 1) != 32'hFFFD_FFE0
+        || sample_word(-2048, -2048, 0) != 32'hA002_003B || sample_word(1234, -777, 1) != 32'hD34B_3DF2) begin
+      $display("ERROR: sample word CRC differs from the detector model");
+      errors++;
+    end
+
     // Alignment from every bit offset: idles with samples between them, as the slot
     // schedule sends, and a random number of leading bits
     for (offset = 0; offset < 32; offset++) begin
