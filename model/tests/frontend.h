@@ -39,7 +39,7 @@ struct Frontend {
     }
   }
 
-  // Runs until the slot after the next sample with index % 25600 == offset
+  // Runs up to and including the slot that carries sample target
   void run_to_sample(uad::Detector& detector, uint64_t target) {
     while (sample <= target) run(detector, 1);
   }

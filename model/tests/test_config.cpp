@@ -1,0 +1,398 @@
+// Commit timing, refusals, window moves, antenna mask, floor restarts and register reads
+#include <chrono>
+
+#include "check.h"
+#include "frontend.h"
+#include "uad_dsp.h"
+#include "uad_model.h"
+#include "uad_regs.h"
+
+using namespace uad;
+
+namespace {
+
+constexpr uint64_t kSubframe = kSamplesPerSubframe;
+constexpr int kWindowStart = 2112;
+
+uint32_t read_value(Detector& detector, uint16_t address, uint64_t slot, ReplyStatus* status = nullptr) {
+  uint32_t value = 0;
+  ReplyStatus reply = detector.read(address, &value, slot);
+  if (status) *status = reply;
+  return value;
+}
+
+uint32_t commit_state(Detector& detector, uint64_t slot) {
+  return (read_value(detector, reg::kCommit, slot) >> 16) & 3u;
+}
+
+test::Frontend noise_frontend() {
+  test::Frontend frontend;
+  frontend.sample = kSubframe - 100;
+  frontend.source = [](int a, uint64_t n, int* i, int* q) {
+    *i = test::hashed_noise(a, n, 0, 400);
+    *q = test::hashed_noise(a, n, 1, 400);
+  };
+  return frontend;
+}
+
+void basic_setup(Detector& detector, int positions) {
+  detector.write(reg::kWindowStart, kWindowStart, 0);
+  detector.write(reg::kChanShift, 15, 0);
+  detector.write(reg::kCarrierEnable, 2, 0);
+  detector.write(reg::kCodeEnable + 1, 0x03, 0);
+  detector.write(reg::kNpos, positions, 0);
+  detector.write(reg::kThreshold, 0x1800, 0);
+  for (int k = 0; k < 8; ++k)
+    for (int w = 0; w < 8; ++w) detector.write(reg::code(1, k, w), 0x2D4B1E87u * (k * 8 + w + 1), 0);
+  detector.write(reg::kCommit, 1, 0);
+}
+
+// Window of one antenna and carrier in one subframe
+const WindowTap* window_of(const Detector& detector, uint32_t seq, int antenna, int carrier) {
+  for (const WindowTap& tap : detector.windows)
+    if (tap.seq == seq && tap.antenna == antenna && tap.carrier == carrier) return &tap;
+  return nullptr;
+}
+
+const SubframeReport* report_of(const Detector& detector, uint32_t seq) {
+  for (const SubframeReport& report : detector.reports)
+    if (report.seq == seq) return &report;
+  return nullptr;
+}
+
+int metric_count(const Detector& detector, uint32_t seq) {
+  int count = 0;
+  for (const MetricTap& tap : detector.metrics) count += tap.seq == seq;
+  return count;
+}
+
+// Slot of the last window sample of a subframe, the window starting at start
+uint64_t completion_slot(test::Frontend& frontend, Detector& detector, uint64_t subframe, int start) {
+  frontend.run_to_sample(detector, subframe * kSubframe + 2 * (start + 511));
+  return frontend.slot - 1;
+}
+
+void commit_sequence() {
+  Detector detector;
+  detector.record_lanes = false;
+  basic_setup(detector, 12);
+  test::Frontend frontend = noise_frontend();
+
+  // Subframe 2 is the first with a valid window
+  uint64_t done = completion_slot(frontend, detector, 2, kWindowStart);
+  frontend.run(detector, 400);
+  detector.advance(frontend.slot);
+  CHECK(report_of(detector, 2) != nullptr);
+  CHECK_EQ(metric_count(detector, 2), 12 * 4);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00000101u);
+
+  // Shadow writes, then a commit that moves the window earlier
+  uint64_t slot = frontend.slot;
+  CHECK(detector.write(reg::kNpos, 16, slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kWindowStart, kWindowStart - 100, slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 2, slot) == ReplyStatus::kOk);
+  CHECK_EQ(read_value(detector, reg::kCommit, slot), 0x00010201u);
+
+  // Refused while armed, and nothing changes
+  CHECK(detector.write(reg::kNpos, 8, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::kCommit, 9, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::code(1, 0, 0), 0, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::weight(1, 0, 0), 0, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::kSticky, 0xFFFFFFFFu, slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kId, 0, slot) == ReplyStatus::kBadAddress);
+  CHECK_EQ(read_value(detector, reg::kNpos, slot), 16u);
+  CHECK_EQ(read_value(detector, reg::code(1, 0, 0), slot), 0x2D4B1E87u);
+  CHECK_EQ(read_value(detector, reg::kCommit, slot), 0x00010201u);
+
+  // Captured at the next subframe start, on the start sample itself
+  frontend.run_to_sample(detector, 3 * kSubframe - 1);
+  CHECK_EQ(commit_state(detector, frontend.slot), 1u);
+  CHECK_EQ(read_value(detector, reg::kSeq, frontend.slot), 2u);
+  frontend.run_to_sample(detector, 3 * kSubframe);
+  CHECK_EQ(commit_state(detector, frontend.slot - 1), 2u);
+  CHECK_EQ(read_value(detector, reg::kSeq, frontend.slot - 1), 3u);
+  CHECK(detector.write(reg::kNpos, 8, frontend.slot) == ReplyStatus::kRefused);
+
+  // Processing copy exactly 300 slots after the first window completes
+  done = completion_slot(frontend, detector, 3, kWindowStart - 100);
+  CHECK_EQ(commit_state(detector, done + 299), 2u);
+  CHECK(report_of(detector, 3) == nullptr);
+  CHECK_EQ(commit_state(detector, done + 300), 0u);
+  CHECK_EQ(read_value(detector, reg::kCommit, done + 300), 0x00000202u);
+  const SubframeReport* report = report_of(detector, 3);
+  CHECK(report != nullptr);
+  if (report) CHECK_EQ(report->config, 2);
+  CHECK_EQ(metric_count(detector, 3), 16 * 4);
+
+  // Window moved 100 samples earlier in the very next subframe
+  const WindowTap* found = window_of(detector, 2, 4, 1);
+  const WindowTap* earlier = window_of(detector, 3, 4, 1);
+  CHECK(found && earlier);
+  WindowTap before_copy = found ? *found : WindowTap{};
+  const WindowTap* before = found ? &before_copy : nullptr;
+  if (before && earlier) {
+    CHECK_EQ(earlier->i.size(), 512u);
+    int matched = 0;
+    for (int k = 0; k < 412; ++k)
+      matched += earlier->i[k + 100] == before->i[k] && earlier->q[k + 100] == before->q[k];
+    CHECK_EQ(matched, 412);
+    CHECK(earlier->i[0] != before->i[0] || earlier->i[1] != before->i[1]);
+  }
+
+  // And 200 later than that
+  slot = done + 400;
+  CHECK(detector.write(reg::kWindowStart, kWindowStart + 100, slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 3, slot) == ReplyStatus::kOk);
+  done = completion_slot(frontend, detector, 4, kWindowStart + 100);
+  frontend.run(detector, 400);
+  detector.advance(frontend.slot);
+  const WindowTap* later = window_of(detector, 4, 4, 1);
+  CHECK(later != nullptr);
+  if (before && later) {
+    int matched = 0;
+    for (int k = 0; k < 412; ++k) matched += later->i[k] == before->i[k + 100] && later->q[k] == before->q[k + 100];
+    CHECK_EQ(matched, 412);
+  }
+  report = report_of(detector, 4);
+  CHECK(report != nullptr);
+  if (report) CHECK_EQ(report->config, 3);
+  CHECK_EQ(detector.reports.size(), 3u);
+}
+
+// A commit with no antenna in step copies both halves at once
+void commit_without_links() {
+  Detector detector;
+  CHECK(detector.write(reg::kThreshold, 77, 10) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 4, 10) == ReplyStatus::kOk);
+  CHECK_EQ(read_value(detector, reg::kCommit, 10), 0x00000404u);
+  CHECK(detector.write(reg::kThreshold, 78, 11) == ReplyStatus::kOk);
+}
+
+// Group B drops and comes back: its old window stays in the buffer but is not used
+void stale_window_and_restarts() {
+  Detector detector;
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 3 * kSubframe + 6000);
+  for (int a = 4; a < 8; ++a) detector.link_down(a, frontend.slot);
+  frontend.active = 0x0F;
+  frontend.run_to_sample(detector, 4 * kSubframe + 6000);
+  frontend.active = 0xFF;
+  frontend.run_to_sample(detector, 8 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+
+  // Subframes 2 and 3 full, 4 without B, 5 with B pending, 6 on full again
+  const uint8_t expected[] = {0xFF, 0xFF, 0x0F, 0x0F, 0xFF, 0xFF, 0xFF};
+  CHECK_EQ(detector.reports.size(), 7u);
+  for (size_t n = 0; n < detector.reports.size() && n < 7; ++n) {
+    CHECK_EQ(detector.reports[n].seq, n + 2);
+    CHECK_EQ(detector.reports[n].antenna_mask, expected[n]);
+  }
+
+  // Lanes of antenna 5 in subframe 5 still come from its last window, from subframe 3
+  const WindowTap* stale = window_of(detector, 3, 5, 1);
+  CHECK(stale != nullptr);
+  CHECK(window_of(detector, 5, 5, 1) == nullptr);
+  int lanes = 0, matched = 0;
+  if (stale) {
+    std::vector<int16_t> i(stale->i.begin(), stale->i.end()), q(stale->q.begin(), stale->q.end());
+    std::array<uint32_t, 8> words;
+    for (int w = 0; w < 8; ++w) words[w] = 0x2D4B1E87u * (w + 1);
+    dsp::ConjCode code = dsp::conj_code(dsp::chips_from_words(words.data()));
+    for (const LaneTap& tap : detector.lanes) {
+      if (tap.seq != 5 || tap.antenna != 5 || tap.code != 0) continue;
+      int32_t y_i, y_q;
+      dsp::correlate(i.data(), q.data(), code, tap.position, &y_i, &y_q);
+      ++lanes;
+      matched += tap.i == y_i && tap.q == y_q;
+    }
+  }
+  CHECK_EQ(lanes, 8);
+  CHECK_EQ(matched, 8);
+
+  // Every mask change restarts the floor, a steady mask does not
+  int restarts[10] = {};
+  int levels[10] = {};
+  for (const LevelTap& tap : detector.levels) {
+    ++levels[tap.seq];
+    restarts[tap.seq] += tap.restart;
+  }
+  const int restarted[] = {2, 0, 2, 0, 2, 0, 0};
+  for (int seq = 2; seq <= 8; ++seq) {
+    CHECK_EQ(levels[seq], 2);
+    CHECK_EQ(restarts[seq], restarted[seq - 2]);
+  }
+
+  // Overflow forced on antenna 2 takes it out of the next subframe only
+  detector.write(reg::kDebug, 1u << 2, frontend.slot);
+  frontend.run_to_sample(detector, 10 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+  const SubframeReport* forced = report_of(detector, 9);
+  const SubframeReport* after = report_of(detector, 10);
+  CHECK(forced && after);
+  if (forced && after) {
+    CHECK_EQ(forced->antenna_mask, 0xFB);
+    CHECK_EQ(after->antenna_mask, 0xFF);
+  }
+  CHECK_EQ(read_value(detector, reg::kSticky, frontend.slot) & 0xFFu, 0x04u);
+
+  // Code 1 changed: only code 1 restarts. Then a weight change restarts the carrier.
+  detector.write(reg::code(1, 1, 3), 0x12345678u, frontend.slot);
+  detector.write(reg::kCommit, 7, frontend.slot);
+  frontend.run_to_sample(detector, 11 * kSubframe + 6000);
+  detector.write(reg::weight(1, 2, 2), reg::weight_word(1000, -1000), frontend.slot);
+  detector.write(reg::kCommit, 8, frontend.slot);
+  frontend.run_to_sample(detector, 12 * kSubframe + 6000);
+  detector.write(reg::kBeams + 1, 4, frontend.slot);
+  detector.write(reg::kCommit, 9, frontend.slot);
+  frontend.run_to_sample(detector, 13 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+  int code_restart[16][2] = {};
+  for (const LevelTap& tap : detector.levels)
+    if (tap.seq >= 11) code_restart[tap.seq][tap.code] = tap.restart;
+  CHECK_EQ(code_restart[11][0], 0);
+  CHECK_EQ(code_restart[11][1], 1);
+  CHECK_EQ(code_restart[12][0], 1);
+  CHECK_EQ(code_restart[12][1], 1);
+  CHECK_EQ(code_restart[13][0], 1);
+  CHECK_EQ(code_restart[13][1], 1);
+}
+
+void registers() {
+  Detector detector;
+  ReplyStatus status;
+  CHECK_EQ(read_value(detector, reg::kId, 0), 0x55AD0001u);
+  CHECK_EQ(read_value(detector, reg::kParams, 0), 0x00088020u);
+  CHECK_EQ(read_value(detector, reg::kCarrierEnable, 0), 7u);
+  CHECK_EQ(read_value(detector, reg::kCodeEnable + 2, 0), 0xFFu);
+  CHECK_EQ(read_value(detector, reg::kBeams, 0), 8u);
+  CHECK_EQ(read_value(detector, reg::kNpos, 0), 256u);
+  CHECK_EQ(read_value(detector, reg::kEnergyWindow, 0), 8u);
+  CHECK_EQ(read_value(detector, reg::kMultipathWindow, 0), 32u);
+  CHECK_EQ(read_value(detector, reg::kCensor, 0), 1024u);
+  CHECK_EQ(read_value(detector, reg::kThreshold, 0), 0u);
+  CHECK_EQ(read_value(detector, reg::weight(2, 3, 3), 0), 0x7FFF0000u);
+  CHECK_EQ(read_value(detector, reg::weight(2, 3, 2), 0), 0u);
+
+  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0031,
+                               0x10C0, 0x20C0, 0x4004, 0x4070, 0x4200, 0xFFFF};
+  for (uint16_t address : unmapped) {
+    CHECK_EQ(read_value(detector, address, 0, &status), 0u);
+    CHECK(status == ReplyStatus::kBadAddress);
+    CHECK(detector.write(address, 1, 0) == ReplyStatus::kBadAddress);
+  }
+  const uint16_t read_only[] = {reg::kId, reg::kParams, reg::kStatus, reg::kSeq, 0x4000, 0x4110};
+  for (uint16_t address : read_only) CHECK(detector.write(address, 1, 0) == ReplyStatus::kBadAddress);
+  read_value(detector, reg::kControl, 0, &status);
+  CHECK(status == ReplyStatus::kOk);
+
+  // Field widths
+  detector.write(reg::kWindowStart, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kWindowStart, 0), 0x3FFFu);
+  detector.write(reg::kFloorShift, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kFloorShift, 0), 7u);
+  detector.write(reg::kCollisionRatio, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kCollisionRatio, 0), 0x1FFu);
+  detector.write(reg::code(2, 7, 7), 0xDEADBEEFu, 0);
+  CHECK_EQ(read_value(detector, reg::code(2, 7, 7), 0), 0xDEADBEEFu);
+
+  // A report in the table, header and entries
+  basic_setup(detector, 8);
+  detector.write(reg::kWindowStart, kWindowStart, 0);
+  detector.write(reg::kFloorShift, 2, 0);
+  detector.write(reg::kCommit, 6, 0);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+  CHECK(detector.interrupt());
+  const SubframeReport* report = report_of(detector, 2);
+  CHECK(report != nullptr);
+  if (report) {
+    CHECK_EQ(read_value(detector, reg::report_header(0, 0), frontend.slot), 2u);
+    CHECK_EQ(read_value(detector, reg::report_header(0, 1), frontend.slot), 0x0002FF06u);
+    for (int k = 0; k < 8; ++k) {
+      std::array<uint32_t, 4> words = report->entries[1][k].words();
+      for (int i = 0; i < 4; ++i)
+        CHECK_EQ(read_value(detector, reg::report_entry(0, 1, k, i), frontend.slot), words[i]);
+    }
+    CHECK_EQ(read_value(detector, reg::report_entry(0, 1, 5, 0), frontend.slot), 0u);
+    CHECK_EQ(read_value(detector, reg::kStatus, frontend.slot), 0x03FFFFFFu);
+  }
+  detector.write(reg::kReportAck, 0, frontend.slot);
+  CHECK(!detector.interrupt());
+
+  // Report words
+  ReportEntry entry;
+  entry.status = 3;
+  entry.timing = 0x5A5;
+  entry.energy = 0xAB12345678ull;
+  entry.peak = 0xF87654321ull;
+  entry.floor = 0x123456789ull;
+  std::array<uint32_t, 4> words = entry.words();
+  CHECK_EQ(words[0], 0xC00005A5u);
+  CHECK_EQ(words[1], 0xAB123456u);
+  CHECK_EQ(words[2], 0xF8765432u);
+  CHECK_EQ(words[3], 0x12345678u);
+
+  // Sticky bits clear by writing ones
+  detector.write(reg::kDebug, 0x81, frontend.slot);
+  CHECK_EQ(read_value(detector, reg::kSticky, frontend.slot) & 0xFFu, 0x81u);
+  detector.write(reg::kSticky, 0x01, frontend.slot);
+  CHECK_EQ(read_value(detector, reg::kSticky, frontend.slot) & 0xFFu, 0x80u);
+
+  // Soft reset: configuration, counters and floors start over
+  detector.write(reg::kControl, reg::kControlSoftReset, frontend.slot);
+  CHECK_EQ(read_value(detector, reg::kSeq, frontend.slot), 0u);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0u);
+  CHECK_EQ(read_value(detector, reg::kNpos, frontend.slot), 256u);
+  CHECK_EQ(read_value(detector, reg::kSticky, frontend.slot), 0u);
+  CHECK_EQ(read_value(detector, reg::kStatus, frontend.slot) & 0xFFFF00u, 0x030000u);
+  basic_setup(detector, 8);
+  frontend.run_to_sample(detector, 4 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+  const SubframeReport* last = detector.reports.empty() ? nullptr : &detector.reports.back();
+  CHECK(last != nullptr);
+  if (last) CHECK_EQ(last->seq, 2u);
+  bool restarted = true;
+  for (const LevelTap& tap : detector.levels)
+    if (tap.seq == 2 && &tap >= &detector.levels[detector.levels.size() - 2]) restarted &= tap.restart;
+  CHECK(restarted);
+}
+
+// One full subframe of processing: 3 carriers, 8 codes, 256 positions, 8 antennas
+void speed() {
+  Detector detector;
+  detector.record_windows = false;
+  detector.record_lanes = false;
+  detector.record_metrics = false;
+  detector.write(reg::kWindowStart, kWindowStart, 0);
+  detector.write(reg::kChanShift, 15, 0);
+  for (int c = 0; c < 3; ++c)
+    for (int k = 0; k < 8; ++k)
+      for (int w = 0; w < 8; ++w) detector.write(reg::code(c, k, w), 0x6C8E9CF5u * (c * 64 + k * 8 + w + 1), 0);
+  detector.write(reg::kCommit, 1, 0);
+  test::Frontend frontend = noise_frontend();
+
+  auto begin = std::chrono::steady_clock::now();
+  uint64_t done = completion_slot(frontend, detector, 2, kWindowStart);
+  auto words_done = std::chrono::steady_clock::now();
+  detector.advance(done + 300);
+  auto end = std::chrono::steady_clock::now();
+  CHECK_EQ(detector.reports.size(), 1u);
+  double processing = std::chrono::duration<double>(end - words_done).count();
+  double words = std::chrono::duration<double>(words_done - begin).count();
+  std::printf("speed: one full subframe processed in %.3f s, %.3f s for %.2f subframes of link words\n",
+              processing, words, static_cast<double>(frontend.slot) / test::kSlotsPerSubframe);
+  CHECK(processing < 0.5);
+}
+
+}  // namespace
+
+int main() {
+  commit_sequence();
+  commit_without_links();
+  stale_window_and_restarts();
+  registers();
+  speed();
+  return check::finish("test_config");
+}

@@ -1,0 +1,292 @@
+// Resolver on hand-made profiles
+#include <vector>
+
+#include "check.h"
+#include "uad_dsp.h"
+
+using namespace uad;
+using Profile = std::vector<uint64_t>;
+
+namespace {
+
+dsp::ResolverSettings settings() {
+  dsp::ResolverSettings s;
+  s.threshold = 4 * 256;
+  s.energy_window = 1;
+  s.multipath_window = 8;
+  s.collision_ratio = 128;
+  s.timing_fraction = 128;
+  s.leakage_ratio = 0;
+  s.floor_shift = 2;
+  s.censor = 1024;
+  return s;
+}
+
+void censoring() {
+  // 14 x 100, 500 and 10000: M0 = 11900 / 16 = 743
+  Profile profile(14, 100);
+  profile.push_back(500);
+  profile.push_back(10000);
+  dsp::Level level = dsp::censored_level(profile.data(), 16, 1024);
+  CHECK_EQ(level.mean, 743);
+  CHECK_EQ(level.kept, 15);
+  CHECK_EQ(level.level, 1900 / 15);
+
+  // 0.5 is held at 1.0: 500 is kept against M0
+  level = dsp::censored_level(profile.data(), 16, 128);
+  CHECK_EQ(level.kept, 15);
+  CHECK_EQ(level.level, 126);
+
+  // 1.5 keeps m <= 1114.5 and drops 10000 only; 0.9 would have been 1.0 as well
+  level = dsp::censored_level(profile.data(), 16, 384);
+  CHECK_EQ(level.kept, 15);
+
+  // Limit exactly on a value keeps it: M0 = 100, 256 x 400 = 1024 x 100
+  Profile edge = {400, 0, 0, 0};
+  level = dsp::censored_level(edge.data(), 4, 1024);
+  CHECK_EQ(level.mean, 100);
+  CHECK_EQ(level.kept, 4);
+  CHECK_EQ(level.level, 100);
+  Profile above = {401, 0, 0, 0};
+  level = dsp::censored_level(above.data(), 4, 1024);
+  CHECK_EQ(level.kept, 3);
+  CHECK_EQ(level.level, 0);
+}
+
+void floor_update() {
+  CHECK_EQ(dsp::update_floor(12345, 100, true, 2), 25600);
+  CHECK_EQ(dsp::update_floor(25600, 200, false, 2), 32000);
+  CHECK_EQ(dsp::update_floor(32000, 0, false, 2), 24000);
+  CHECK_EQ(dsp::update_floor(1001, 0, false, 1), 500);
+  CHECK_EQ(dsp::update_floor(1001, 0, false, 0), 0);
+  CHECK_EQ(dsp::update_floor(25600, 101, false, 7), 25602);
+
+  // Floor state across subframes and a restart
+  dsp::ResolverSettings s = settings();
+  Profile flat(32, 100);
+  dsp::CodeResult first = dsp::resolve_profile(flat.data(), 32, s, 0, true);
+  CHECK_EQ(first.floor, 25600);
+  Profile louder(32, 500);
+  dsp::CodeResult second = dsp::resolve_profile(louder.data(), 32, s, first.floor, false);
+  CHECK_EQ(second.floor, 25600 + (128000 - 25600) / 4);
+  CHECK_EQ(second.effective, 500);
+  dsp::CodeResult quieter = dsp::resolve_profile(flat.data(), 32, s, second.floor, false);
+  CHECK_EQ(quieter.floor, 51200 + ((25600 - 51200) >> 2));
+  CHECK_EQ(quieter.effective, 175);
+  CHECK(!quieter.restart);
+  dsp::CodeResult again = dsp::resolve_profile(flat.data(), 32, s, second.floor, true);
+  CHECK_EQ(again.floor, 25600);
+  CHECK(again.restart);
+}
+
+// Threshold against the larger of floor and level, strictly above
+void threshold() {
+  dsp::ResolverSettings s = settings();
+  Profile profile(32, 100);
+  profile[10] = 500;
+  // M0 = 3600 / 32 = 112, 500 is censored, L = 100: 256 x 500 > 1024 x 100
+  dsp::CodeResult result = dsp::resolve_profile(profile.data(), 32, s, 0, true);
+  CHECK_EQ(result.level.mean, 112);
+  CHECK_EQ(result.effective, 100);
+  CHECK(result.detected);
+  CHECK_EQ(result.position, 10);
+  CHECK_EQ(result.status, dsp::kAccepted);
+
+  // A floor below the level leaves E at the level
+  result = dsp::resolve_profile(profile.data(), 32, s, 90 * 256, false);
+  CHECK_EQ(result.floor, 90 * 256 + 640);
+  CHECK_EQ(result.effective, 100);
+  CHECK(result.detected);
+
+  // A floor of 130 moving slowly: F = 33280 - 60, E = 129 hides the peak
+  s.floor_shift = 7;
+  result = dsp::resolve_profile(profile.data(), 32, s, 130 * 256, false);
+  CHECK_EQ(result.floor, 130 * 256 - 60);
+  CHECK_EQ(result.effective, 129);
+  CHECK(!result.detected);
+  CHECK_EQ(result.status, dsp::kNotDetected);
+
+  // Equality is not above
+  CHECK(!dsp::above_threshold(400, 1024, 100));
+  CHECK(dsp::above_threshold(401, 1024, 100));
+  CHECK(dsp::above_threshold(1, 0, 1000));
+}
+
+void energy_window() {
+  CHECK_EQ(dsp::clamp_energy_window(0, 256), 1);
+  CHECK_EQ(dsp::clamp_energy_window(8, 256), 8);
+  CHECK_EQ(dsp::clamp_energy_window(17, 256), 16);
+  CHECK_EQ(dsp::clamp_energy_window(31, 256), 16);
+  CHECK_EQ(dsp::clamp_energy_window(16, 4), 4);
+
+  Profile profile = {1, 2, 3, 4, 5, 6};
+  std::vector<uint64_t> sums = dsp::energy_sums(profile.data(), 6, 3);
+  CHECK_EQ(sums.size(), 4u);
+  CHECK(sums == std::vector<uint64_t>({6, 9, 12, 15}));
+
+  // Spread energy wins over a single spike once the window covers it
+  dsp::ResolverSettings s = settings();
+  s.energy_window = 4;
+  Profile spread(64, 10);
+  spread[5] = 300;
+  for (int p = 40; p < 44; ++p) spread[p] = 120;
+  dsp::CodeResult result = dsp::resolve_profile(spread.data(), 64, s, 0, true);
+  CHECK_EQ(result.position, 40);
+  CHECK_EQ(result.energy, 480);
+  CHECK_EQ(result.peak, 120);
+}
+
+void collision() {
+  dsp::ResolverSettings s = settings();
+  s.multipath_window = 8;
+  Profile profile(64, 10);
+  profile[20] = 1000;
+
+  // Second peak exactly 8 positions away collides, 7 away does not
+  Profile at = profile;
+  at[28] = 600;
+  dsp::CodeResult result = dsp::resolve_profile(at.data(), 64, s, 0, true);
+  CHECK(result.detected);
+  CHECK(result.collided);
+  CHECK_EQ(result.status, dsp::kCollided);
+  CHECK_EQ(result.timing, 0);
+
+  Profile inside = profile;
+  inside[13] = 600;
+  result = dsp::resolve_profile(inside.data(), 64, s, 0, true);
+  CHECK(!result.collided);
+  CHECK_EQ(result.status, dsp::kAccepted);
+
+  Profile before = profile;
+  before[12] = 600;
+  result = dsp::resolve_profile(before.data(), 64, s, 0, true);
+  CHECK(result.collided);
+
+  // Collision ratio: 256 x 500 >= 128 x 1000 collides, 499 does not
+  Profile ratio = profile;
+  ratio[40] = 500;
+  result = dsp::resolve_profile(ratio.data(), 64, s, 0, true);
+  CHECK(result.collided);
+  ratio[40] = 499;
+  result = dsp::resolve_profile(ratio.data(), 64, s, 0, true);
+  CHECK(!result.collided);
+
+  // A far peak below threshold never collides: L = 10 here, threshold 40
+  s.collision_ratio = 0;
+  Profile weak = profile;
+  weak[50] = 40;
+  result = dsp::resolve_profile(weak.data(), 64, s, 0, true);
+  CHECK(!result.collided);
+  weak[50] = 41;
+  result = dsp::resolve_profile(weak.data(), 64, s, 0, true);
+  CHECK(result.collided);
+}
+
+void timing() {
+  // Peak 1600 at position 12 and TIMING_FRACTION 0.5: threshold 800 in metric units.
+  // m[q-1] = a and m[q] = b, fraction (800 - a) / (b - a) picks r.
+  struct Case {
+    uint64_t a, b;
+    int r;
+  };
+  const Case cases[] = {{790, 1590, 0}, {700, 1500, 1}, {701, 1500, 0}, {400, 1200, 2},
+                        {200, 1000, 3}, {100, 900, 4},  {101, 900, 3}};
+  for (const Case& c : cases) {
+    Profile profile(32, 0);
+    profile[9] = c.a;
+    profile[10] = c.b;
+    profile[12] = 1600;
+    CHECK_EQ(dsp::timing_eighths(profile.data(), 8, 8, 1600, 128), 4 * 9 + c.r);
+  }
+
+  // q at 0 has no neighbour, and a neighbour already above threshold gives 4q
+  Profile start = {900, 1600, 0, 0};
+  CHECK_EQ(dsp::timing_eighths(start.data(), 0, 2, 1600, 128), 0);
+  Profile shoulder = {850, 900, 1600, 0};
+  CHECK_EQ(dsp::timing_eighths(shoulder.data(), 1, 2, 1600, 128), 4);
+
+  // The earliest position reaching the fraction, and a fraction above one held at one
+  Profile twin = {0, 0, 1000, 0, 1000, 0};
+  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 256), 4 * 1 + 4);
+  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 511), 4 * 1 + 4);
+
+  // End to end with an energy window of 4
+  dsp::ResolverSettings s = settings();
+  s.energy_window = 4;
+  Profile profile(64, 10);
+  profile[30] = 200;
+  profile[31] = 1000;
+  profile[32] = 1600;
+  profile[33] = 900;
+  dsp::CodeResult result = dsp::resolve_profile(profile.data(), 64, s, 0, true);
+  CHECK_EQ(result.status, dsp::kAccepted);
+  CHECK_EQ(result.position, 30);
+  CHECK_EQ(result.peak, 1600);
+  // q = 31, fraction (800 - 200) / 800 = 0.75, r = 3
+  CHECK_EQ(result.timing, 4 * 30 + 3);
+}
+
+void ties() {
+  dsp::ResolverSettings s = settings();
+  s.multipath_window = 100;
+  Profile profile(64, 10);
+  profile[20] = 1000;
+  profile[45] = 1000;
+  dsp::CodeResult result = dsp::resolve_profile(profile.data(), 64, s, 0, true);
+  CHECK_EQ(result.position, 20);
+  CHECK(!result.collided);
+
+  s.energy_window = 2;
+  Profile flat_top(64, 10);
+  flat_top[30] = 500;
+  flat_top[31] = 500;
+  flat_top[32] = 500;
+  result = dsp::resolve_profile(flat_top.data(), 64, s, 0, true);
+  CHECK_EQ(result.position, 30);
+  CHECK_EQ(result.energy, 1000);
+}
+
+void leakage() {
+  dsp::CodeResult results[4];
+  bool enabled[4] = {true, true, true, false};
+  results[0].status = dsp::kAccepted;
+  results[0].energy = 1000;
+  results[1].status = dsp::kAccepted;
+  results[1].energy = 100;
+  results[2].status = dsp::kCollided;
+  results[2].energy = 5000;
+  results[3].status = dsp::kAccepted;
+  results[3].energy = 10;
+
+  // 256 x 100 = 25600 < 26 x 1000, the collided code does not set the strongest peak
+  dsp::CodeResult guarded[4] = {results[0], results[1], results[2], results[3]};
+  dsp::leakage_guard(guarded, enabled, 4, 26);
+  CHECK_EQ(guarded[0].status, dsp::kAccepted);
+  CHECK_EQ(guarded[1].status, dsp::kGuarded);
+  CHECK_EQ(guarded[2].status, dsp::kCollided);
+  CHECK_EQ(guarded[3].status, dsp::kAccepted);
+
+  dsp::CodeResult kept[4] = {results[0], results[1], results[2], results[3]};
+  dsp::leakage_guard(kept, enabled, 4, 25);
+  CHECK_EQ(kept[1].status, dsp::kAccepted);
+
+  // The strongest code is never guarded by itself, even with a ratio of 1.0
+  dsp::CodeResult one[1] = {results[0]};
+  bool only[1] = {true};
+  dsp::leakage_guard(one, only, 1, 256);
+  CHECK_EQ(one[0].status, dsp::kAccepted);
+}
+
+}  // namespace
+
+int main() {
+  censoring();
+  floor_update();
+  threshold();
+  energy_window();
+  collision();
+  timing();
+  ties();
+  leakage();
+  return check::finish("test_resolver");
+}
