@@ -27,8 +27,9 @@ chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan
 	$(CHAN_BUILD)/obj/tb_chan --rate-subframes=$(CHAN_RATE_SUBFRAMES)
 
 # Each planted fault must be reported by the check named for it (outside CI, about three minutes)
-chan-faults:
-	$(PYTHON) tb/unit/chan/plant_faults.py --build $(CHAN_BUILD)/faults --verilator $(VERILATOR)
+chan-faults: $(CHAN_MODEL_LIB)
+	$(PYTHON) tb/unit/chan/plant_faults.py --build $(CHAN_BUILD)/faults --verilator $(VERILATOR) \
+	  --model-lib $(CHAN_MODEL_LIB)
 
 # Synthesis of one instance with the ECP5 wrappers; every filter multiply must take one MULT18X18D
 $(CHAN_BUILD)/synth/uad_chan.json: $(CHAN_RTL) $(CHAN_TECH_ECP5) rtl/chan/uad_chan_coeffs.svh

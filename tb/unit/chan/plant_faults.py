@@ -10,28 +10,27 @@ import sys
 FAULTS = [
     ("uad_chan_mixer.sv", "(v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 5) + v",
      "(v <<< 14) - (v <<< 10) - (v <<< 8) + (v <<< 4) + v", "write"),
-    ("uad_chan_mixer.sv", "s1_k    <= in_phase + (in_phase << 2);",
-     "s1_k    <= in_phase + (in_phase << 1);", "write"),
-    ("uad_chan_filter.sv", "line_i[pass_carrier][CHAN_TAPS - 1 - MULTS * pass_phase - u]",
-     "line_i[pass_carrier][CHAN_TAPS - 2 - MULTS * pass_phase - u]", "write"),
-    ("uad_chan.sv", ".head_even   (!head_side[0]),", ".head_even   (head_side[0]),", "writes"),
-    ("uad_chan.sv", "(ACC_W+1)'(1) <<< (shift_now - 5'd1)", "(ACC_W+1)'(1) <<< shift_now", "write"),
+    ("uad_chan_mixer.sv", "x_k    <= in_phase + (in_phase << 2);", "x_k    <= in_phase + (in_phase << 1);", "write"),
+    ("uad_chan_filter.sv", "6'(CHAN_TAPS - 1 - 7)", "6'(CHAN_TAPS - 7)", "write"),
+    ("uad_chan.sv", ".in_even     (!mix_side[0]),", ".in_even     (mix_side[0]),", "writes"),
+    ("uad_chan.sv", "(ACC_W+1)'(1) <<< (bias_shift - 5'd1)", "(ACC_W+1)'(1) <<< bias_shift", "write"),
     ("uad_chan.sv", "else if (shifted < -255) saturate = -9'sd255;",
      "else if (shifted < -256) saturate = -9'sd256;", "write"),
     ("uad_chan.sv", "capture_start  <= window_start > 14'(WS_MAX) ? 14'(WS_MAX) : window_start;",
      "capture_start  <= window_start;", "write"),
-    ("uad_chan.sv", "finish_valid   <= framed_run && !overflow_mark;",
-     "finish_valid   <= framed_run;", "valid"),
+    ("uad_chan.sv", "finish_valid   <= framed_run && !overflow_mark;", "finish_valid   <= framed_run;", "valid"),
     ("uad_chan.sv", "framed_run  <= framed_run && round_framed;", "framed_run  <= framed_run;", "valid"),
     ("uad_chan.sv", "if (read_pending) rd_data <= read_carrier == 2'd3 ? '0 : ram_rdata[read_carrier];",
      "if (rd_en) rd_data <= rd_carrier == 2'd3 ? '0 : ram_rdata[rd_carrier];", "read"),
     ("uad_chan.sv", "assign settings_take = res_valid && res_carrier == 2'd0 && res_meta[14];",
      "assign settings_take = res_valid && res_carrier == 2'd2 && res_meta[14];", "write"),
-    ("uad_chan_filter.sv", "assign head_pop  = head_valid && (!pass_active || pass_last);",
-     "assign head_pop  = head_valid && !pass_active && !rd_stage.valid && !mul_stage.valid"
-     " && !add1_stage.valid && !add2_stage.valid;", "backlog"),
-    ("uad_chan_mixer.sv", "      s1_k    <= in_phase + (in_phase << 2);",
-     "      s1_k    <= s1_k + 4'd5;", "restart"),
+    ("uad_chan_filter.sv", "assign queue_pop = queue_count != '0 && (!pass_active || pass_last);",
+     "assign queue_pop = queue_count != '0 && !pass_active && !addr_stage.valid && !rd_stage.valid"
+     " && !mul_stage.valid && !add1_stage.valid && !add2_stage.valid;", "backlog"),
+    ("uad_chan_mixer.sv", "x_k    <= in_phase + (in_phase << 2);", "x_k    <= x_k + 4'd5;", "restart"),
+    ("uad_chan_filter.sv", "pair_select[l] = 2'(front_top[1:0] - 2'(l));",
+     "pair_select[l] = 2'(front_top[1:0] + 2'(l));", "write"),
+    ("uad_chan_filter.sv", "line_write = in_valid || write_carrier != '0;", "line_write = in_valid;", "write"),
 ]
 
 
@@ -39,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--model-lib", required=True)
     parser.add_argument("--only", type=int, default=None)
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parents[3]
@@ -63,6 +63,7 @@ def main():
                      "--top-module", "uad_chan", "--Mdir", str(work / "obj"), "-o", "tb_chan",
                      "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O2",
                      "-CFLAGS", f"-O2 -std=c++17 -I{root / 'model'} -I{root / 'tb/unit/chan'}",
+                     "-LDFLAGS", str(pathlib.Path(args.model_lib).resolve()),
                      *sources, str(root / "tb/unit/chan/tb_chan.cpp")]
         result = subprocess.run(build_cmd, capture_output=True, text=True)
         if result.returncode != 0:
