@@ -645,7 +645,7 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
     out << "\n";
     std::vector<double> empty;
     for (const auto& t : tallies) empty.insert(empty.end(), t.empty_ratio.begin(), t.empty_ratio.end());
-    for (int threshold = 2048; threshold <= 8192; threshold += 128) {
+    for (int threshold = 2048; threshold <= 8192; threshold += 64) {
       auto above = [&](const std::vector<double>& v) {
         return double(std::count_if(v.begin(), v.end(), [&](double r) { return r > threshold; })) /
                std::max<size_t>(v.size(), 1);
