@@ -11,23 +11,26 @@ TB_JOBS ?= 2
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fatal -Wno-lint -Wno-style \
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
-	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" -LDFLAGS "$(abspath $(BUILD))/model/libuadmodel.a"
+	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" \
+	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
 .PHONY: tb-build tb-short tb-smoke tb-full coverage
 
-$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a
+$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
+		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/fast
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign fast --x-initial fast -Mdir $(TB_BUILD)/fast \
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/fast.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
 
-$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a
+$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
+		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/cov
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/cov.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
 
-tb-build: cmodel $(TB_BUILD)/fast/Vuad_core
+tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
 # Every case runs even after a failure; the summary counts both
 tb-short: tb-build
@@ -55,7 +58,7 @@ tb-full: tb-build
 	$(TB_BUILD)/fast/Vuad_core --name=full_load tests/cases/top/full_load.txt
 
 # Line coverage of the RTL over the short regression
-coverage: cmodel $(TB_BUILD)/cov/Vuad_core
+coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core
 	@rm -rf $(TB_BUILD)/coverage && mkdir -p $(TB_BUILD)/coverage
 	@set -e; for case in $(TB_SHORT); do \
 		name=$$(basename $$case .txt); \

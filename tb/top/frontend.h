@@ -5,8 +5,11 @@
 #include <cmath>
 #include <cstdint>
 #include <deque>
+#include <memory>
 #include <random>
 #include <vector>
+
+#include "stimulus.h"
 
 namespace tb {
 
@@ -82,8 +85,18 @@ class FrontEnd {
   std::vector<Access> accesses;
   std::vector<Rail> rails;
   CodeBank bank;
+  // Frames from the stimulus library replace the generator above when a case names them
+  std::unique_ptr<uad::stim::FrameGenerator> frames;
 
   void seed(uint32_t value) { rng_.seed(value); }
+
+  void use_frames(const uad::stim::Scenario& scenario) {
+    frames = std::make_unique<uad::stim::FrameGenerator>(scenario);
+    first_sf = scenario.lead_samples;
+    for (int c = 0; c < kCarriers; ++c)
+      for (int k = 0; k < kCodes; ++k)
+        for (int i = 0; i < kChips; ++i) bank.chips[c][k][i] = frames->bank()[c][k][i];
+  }
 
   // Front-end subframe number and position of a sample index
   int64_t subframe_of(int64_t sample) const { return floor_div(sample - first_sf, kSamplesPerSubframe); }
@@ -101,6 +114,10 @@ class FrontEnd {
   }
 
   uint32_t word(int antenna, uint64_t slot) {
+    if (frames) {
+      uint32_t value = kIdleWord;
+      return frames->word(antenna, slot, &value) ? value : kIdleWord;
+    }
     if (!slot_has_sample(slot)) return kIdleWord;
     int64_t index = slot_sample(slot);
     const auto& values = sample(index);

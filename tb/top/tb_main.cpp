@@ -110,6 +110,7 @@ class Harness {
   // Checks
   int backlog_limit = -1;
   int overflow_limit = -1;
+  std::map<int, int> overflow_limits;  // per antenna, over the default
   int lane_magnitude = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
 
@@ -250,7 +251,27 @@ class Harness {
     return {dut->usb_rd_n != 0, dut->usb_wr_n != 0, dut->usb_oe_n != 0, dut->usb_data_oe != 0, dut->usb_data_out};
   }
 
+  // Group stops written in a stimulus scenario become stops of the forwarded clock
+  uint64_t core_cycles = 0;
+  bool frames_stopped[2] = {false, false};
+  void follow_frame_stops() {
+    uint64_t slot = slot_now();
+    for (int g = 0; g < 2; ++g) {
+      bool stopped = frontend.frames->group_stopped(g, slot);
+      if (stopped == frames_stopped[g]) continue;
+      frames_stopped[g] = stopped;
+      if (verbose) printf("tb: %.3f us group %c clock %s\n", now_ps() * 1e-6, 'A' + g, stopped ? "stops" : "restarts");
+      if (stopped) {
+        scheduler.stop(clk_link[g]);
+        link_down(g);
+      } else {
+        scheduler.start(clk_link[g], now_ps());
+      }
+    }
+  }
+
   void core_cycle() {
+    if (frontend.frames && (++core_cycles & 63) == 0) follow_frame_stops();
     for (int a = 0; a < 8; ++a) {
       bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
       if (feed[a] == Feed::kWaitLow && !locked) feed[a] = Feed::kWaitHigh;
@@ -499,7 +520,8 @@ class Harness {
         fail("backlog: antenna " + std::to_string(a) + " reached " + std::to_string(scoreboard.max_backlog[a]) +
              ", limit " + std::to_string(backlog_limit));
       }
-      if (overflow_limit >= 0 && int(scoreboard.overflow_events[a]) > overflow_limit) {
+      int limit = overflow_limits.count(a) ? overflow_limits[a] : overflow_limit;
+      if (limit >= 0 && int(scoreboard.overflow_events[a]) > limit) {
         fail("backlog: antenna " + std::to_string(a) + " overflowed " +
              std::to_string(scoreboard.overflow_events[a]) + " times");
       }
@@ -530,11 +552,13 @@ class Scenario {
  public:
   Harness& harness;
   double limit_ps = 60e9;
+  uad::stim::Scenario frames;
 
   explicit Scenario(Harness& h) : harness(h) {}
 
   struct Line {
     std::string file;
+    std::string file_path;
     int number;
     std::string command;
     std::vector<std::string> words;
@@ -558,6 +582,7 @@ class Scenario {
       std::istringstream stream(body);
       Line line;
       line.file = file.substr(file.find_last_of('/') + 1);
+      line.file_path = file;
       line.number = number;
       line.text = body;
       std::string word;
@@ -635,7 +660,11 @@ class Scenario {
 
   void header(const Line& line) {
     FrontEnd& fe = harness.frontend;
-    if (line.command == "frontend") {
+    if (line.command == "frames") {
+      std::string file = line.file_path.substr(0, line.file_path.find_last_of('/') + 1) + line.words.at(0);
+      frames = uad::stim::load_scenario(file);
+      fe.use_frames(frames);
+    } else if (line.command == "frontend") {
       fe.first_sf = arg(line, "first_sf", fe.first_sf);
       fe.noise = real(line, "noise", fe.noise);
     } else if (line.command == "codes") {
@@ -676,6 +705,10 @@ class Scenario {
       harness.backlog_limit = int(required(line, "max"));
     } else if (line.command == "expect_overflow") {
       harness.overflow_limit = int(required(line, "max"));
+      for (int a = 0; a < 8; ++a) {
+        std::string key = "antenna" + std::to_string(a);
+        if (line.args.count(key)) harness.overflow_limits[a] = int(required(line, key));
+      }
     } else if (line.command == "expect_lane") {
       harness.lane_magnitude = int(required(line, "magnitude"));
     } else if (line.command == "budget") {
@@ -764,6 +797,10 @@ class Scenario {
           write(uint16_t(0x2000 + carrier * 0x40 + b * 8 + a), weight, line);
         }
       }
+    } else if (command == "frames_config") {
+      if (!h.frontend.frames) throw std::runtime_error("frames_config without frames");
+      for (const auto& access : uad::stim::configuration_writes(frames, uint8_t(arg(line, "config", 1))))
+        write(access.address, access.data, line);
     } else if (command == "commit") {
       write(0x0003, uint32_t(number(line.words.at(0))), line);
     } else if (command == "soft_reset") {
