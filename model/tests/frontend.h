@@ -1,6 +1,7 @@
 // Link-word source for the model unit tests
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <functional>
 
@@ -16,6 +17,7 @@ struct Frontend {
   uint64_t slot = 0;
   uint64_t sample = 0;  // front-end sample index, subframe start when sample % 25600 == 0
   uint32_t active = 0xFF;
+  std::array<uint64_t, uad::kAntennas> latency{};  // slots added on the way to the detector
   // Samples of one antenna at one front-end sample index
   std::function<void(int antenna, uint64_t sample, int* i, int* q)> source;
   // Subframe start flag, by default on every 25,600th sample
@@ -27,13 +29,13 @@ struct Frontend {
       for (int a = 0; a < uad::kAntennas; ++a) {
         if (!((active >> a) & 1u)) continue;
         if (!carries) {
-          detector.push_word(a, uad::kIdleWord, slot);
+          detector.push_word(a, uad::kIdleWord, slot + latency[a]);
           continue;
         }
         int i = 0, q = 0;
         if (source) source(a, sample, &i, &q);
         bool start = subframe_start ? subframe_start(a, sample) : sample % uad::kSamplesPerSubframe == 0;
-        detector.push_word(a, uad::make_sample_word(i, q, start), slot);
+        detector.push_word(a, uad::make_sample_word(i, q, start), slot + latency[a]);
       }
       if (carries) ++sample;
     }

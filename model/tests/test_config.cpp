@@ -359,6 +359,26 @@ void registers() {
   CHECK(restarted);
 }
 
+// Group B arrives later than group A. One subframe start covers both, and B is in the mask only
+// while its windows complete within 300 slots of A's.
+void group_skew() {
+  const uint64_t skews[] = {120, 299, 300, 5000};
+  const uint8_t masks[] = {0xFF, 0xFF, 0x0F, 0x0F};
+  for (int n = 0; n < 4; ++n) {
+    Detector detector;
+    detector.record_lanes = false;
+    detector.record_metrics = false;
+    basic_setup(detector, 4);
+    test::Frontend frontend = noise_frontend();
+    for (int a = 4; a < 8; ++a) frontend.latency[a] = skews[n];
+    frontend.run_to_sample(detector, 5 * kSubframe + 10000);
+    detector.advance(frontend.slot + skews[n]);
+    CHECK_EQ(read_value(detector, reg::kSeq, frontend.slot + skews[n]), 5u);
+    CHECK_EQ(detector.reports.size(), 4u);
+    for (const SubframeReport& report : detector.reports) CHECK_EQ(report.antenna_mask, masks[n]);
+  }
+}
+
 // One full subframe of processing: 3 carriers, 8 codes, 256 positions, 8 antennas
 void speed() {
   Detector detector;
@@ -393,6 +413,7 @@ int main() {
   commit_without_links();
   stale_window_and_restarts();
   registers();
+  group_skew();
   speed();
   return check::finish("test_config");
 }
