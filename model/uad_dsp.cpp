@@ -148,8 +148,8 @@ std::array<uint8_t, 128> chips_from_words(const uint32_t* words) {
 }
 
 ConjCode conj_code(const std::array<uint8_t, 128>& chips) {
-  static const int8_t kRe[4] = {1, 0, -1, 0};
-  static const int8_t kIm[4] = {0, -1, 0, 1};
+  static const int16_t kRe[4] = {1, 0, -1, 0};
+  static const int16_t kIm[4] = {0, -1, 0, 1};
   ConjCode code;
   for (int chip = 0; chip < 128; ++chip) {
     code.re[chip] = kRe[chips[chip] & 3];

@@ -121,8 +121,8 @@ inline int scale_output(int64_t z, int shift) {
 
 // conj(j^v) for chip value v, as (real, imaginary)
 struct ConjCode {
-  std::array<int8_t, 128> re{};
-  std::array<int8_t, 128> im{};
+  std::array<int16_t, 128> re{};
+  std::array<int16_t, 128> im{};
 };
 
 // Chip 16w+i of code word w is bits [2i+1:2i]
@@ -132,6 +132,25 @@ ConjCode conj_code(const std::array<uint8_t, 128>& chips);
 // y(p) = sum over j < 128 of x[p + 2j] * conj(j^v[j]), 16 bits per rail
 void correlate(const int16_t* x_i, const int16_t* x_q, const ConjCode& code, int position,
                int32_t* y_i, int32_t* y_q);
+
+// The same sum on a window already split by position parity: x[j] here is x[p + 2j] above
+inline void correlate_packed(const int16_t* x_i, const int16_t* x_q, const ConjCode& code,
+                             int32_t* y_i, int32_t* y_q) {
+  int32_t sum_i = 0;
+  int32_t sum_q = 0;
+  for (int chip = 0; chip < 128; ++chip) {
+    sum_i += code.re[chip] * x_i[chip] - code.im[chip] * x_q[chip];
+    sum_q += code.re[chip] * x_q[chip] + code.im[chip] * x_i[chip];
+  }
+  *y_i = static_cast<int16_t>(sum_i);
+  *y_q = static_cast<int16_t>(sum_q);
+}
+
+// Even samples first, then odd ones, so that position p starts at packed[(p & 1) * half + p / 2]
+inline void pack_by_parity(const int16_t* x, int length, int16_t* packed) {
+  int half = (length + 1) / 2;
+  for (int k = 0; k < length; ++k) packed[(k & 1) * half + k / 2] = x[k];
+}
 
 // Combiner
 

@@ -361,11 +361,18 @@ void Engine::process(const Collection& collection) {
   int cols = params.cols;
   std::vector<uint64_t> profile(static_cast<size_t>(cols) * positions);
   std::vector<dsp::ConjCode> codes(cols);
+  constexpr int kHalf = kBufferDepth / 2;
+  std::vector<std::array<int16_t, kBufferDepth>> packed_i(kAntennas), packed_q(kAntennas);
   int32_t y_i[8][kAntennas];
   int32_t y_q[8][kAntennas];
 
   for (int c = 0; c < kCarriers; ++c) {
     if (!((cfg.carrier_enable >> c) & 1u)) continue;
+
+    for (int a = 0; a < kAntennas; ++a) {
+      dsp::pack_by_parity(s.antennas[a].buffer_i[c].data(), kBufferDepth, packed_i[a].data());
+      dsp::pack_by_parity(s.antennas[a].buffer_q[c].data(), kBufferDepth, packed_q[a].data());
+    }
 
     std::array<dsp::Weight, 64> weights;
     for (int w = 0; w < 64; ++w) weights[w] = dsp::weight_from_word(cfg.weights[c * 64 + w]);
@@ -382,10 +389,11 @@ void Engine::process(const Collection& collection) {
 
       // Passes
       for (int p = 0; p < positions; ++p) {
+        int offset = (p & 1) * kHalf + p / 2;
         for (int column = 0; column < cols; ++column) {
           for (int a = 0; a < kAntennas; ++a) {
-            dsp::correlate(s.antennas[a].buffer_i[c].data(), s.antennas[a].buffer_q[c].data(),
-                           codes[column], p, &y_i[column][a], &y_q[column][a]);
+            dsp::correlate_packed(&packed_i[a][offset], &packed_q[a][offset], codes[column],
+                                  &y_i[column][a], &y_q[column][a]);
             if (d.record_lanes)
               d.lanes.push_back(LaneTap{collection.seq, c, first + column, p, a,
                                         static_cast<int16_t>(y_i[column][a]),

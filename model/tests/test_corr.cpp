@@ -103,6 +103,24 @@ void correlation() {
   }
   CHECK_EQ(matched, total);
 
+  // Parity-packed window used by the detector gives the same sums
+  std::vector<int16_t> full_i(1024), full_q(1024), packed_i(1024), packed_q(1024);
+  for (int k = 0; k < 1024; ++k) {
+    full_i[k] = static_cast<int16_t>(static_cast<int>(random() % 511) - 255);
+    full_q[k] = static_cast<int16_t>(static_cast<int>(random() % 511) - 255);
+  }
+  dsp::pack_by_parity(full_i.data(), 1024, packed_i.data());
+  dsp::pack_by_parity(full_q.data(), 1024, packed_q.data());
+  int same = 0;
+  for (int p = 0; p < 282; ++p) {
+    int32_t packed_y_i, packed_y_q;
+    int offset = (p & 1) * 512 + p / 2;
+    dsp::correlate_packed(&packed_i[offset], &packed_q[offset], code, &packed_y_i, &packed_y_q);
+    dsp::correlate(full_i.data(), full_q.data(), code, p, &y_i, &y_q);
+    same += packed_y_i == y_i && packed_y_q == y_q;
+  }
+  CHECK_EQ(same, 282);
+
   // Packing round trip
   std::array<uint32_t, 8> words = words_of(chips);
   CHECK(dsp::chips_from_words(words.data()) == chips);
