@@ -51,26 +51,30 @@ module uad_corr_code_bank #(
     end
   end
 
-  // Copy sequence
-  logic       copy_busy, copy_read, copy_write, copy_finish;
-  logic [7:0] copy_addr, write_addr;
+  // Copy sequence: read, fetch, then compare and write
+  logic       copy_busy, copy_read, copy_fetch, copy_write, copy_finish;
+  logic [7:0] copy_addr, fetch_addr, write_addr;
   logic       copy_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_busy    <= 1'b0;
       copy_read    <= 1'b0;
+      copy_fetch   <= 1'b0;
       copy_write   <= 1'b0;
       copy_finish  <= 1'b0;
       copy_done    <= 1'b0;
       copy_addr    <= '0;
+      fetch_addr   <= '0;
       write_addr   <= '0;
       copy_written <= 1'b0;
     end else begin
       copy_done   <= copy_finish;
       copy_finish <= copy_write && write_addr == 8'(WORDS - 1);
-      copy_write  <= copy_read;
-      write_addr  <= copy_addr;
+      copy_write  <= copy_fetch;
+      copy_fetch  <= copy_read;
+      write_addr  <= fetch_addr;
+      fetch_addr  <= copy_addr;
       if (copy_read) copy_written <= shadow_written[copy_addr];
 
       if (copy_go) begin
@@ -102,14 +106,24 @@ module uad_corr_code_bank #(
   logic [ACTIVE_AW-1:0]  active_raddr, active_waddr;
   logic [COLS-1:0][31:0] active_rdata;
   logic [31:0]           new_word, old_word;
-  int unsigned           write_code;
+  int unsigned           fetch_code, write_code;
 
+  assign fetch_code   = int'(fetch_addr[5:3]);
   assign write_code   = int'(write_addr[5:3]);
   assign active_raddr = copy_busy ? active_index(copy_addr[7:6], int'(copy_addr[5:3]) / COLS, copy_addr[2:0])
                                   : active_index(rd_carrier, int'(rd_group), rd_word);
   assign active_waddr = active_index(write_addr[7:6], write_code / COLS, write_addr[2:0]);
-  assign new_word     = copy_written ? shadow_rdata : 32'd0;
-  assign old_word     = active_loaded ? active_rdata[write_code % COLS] : 32'd0;
+
+  // Block RAM outputs are slow, so both words are registered before the compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_word <= '0;
+      old_word <= '0;
+    end else if (copy_fetch) begin
+      new_word <= copy_written ? shadow_rdata : 32'd0;
+      old_word <= active_loaded ? active_rdata[fetch_code % COLS] : 32'd0;
+    end
+  end
 
   for (genvar col = 0; col < COLS; col++) begin : g_active
     tech_ram_sdp #(.DEPTH(ACTIVE_DEPTH), .WIDTH(32)) u_active (

@@ -1,0 +1,47 @@
+# Correlator array: lint, unit test and out-of-context timing
+CORR_BUILD := $(BUILD)/corr
+CORR_RTL := rtl/corr/uad_corr_lane.sv rtl/corr/uad_corr_code_bank.sv rtl/corr/uad_corr_array.sv
+CORR_WRAPPERS := tech_clock_gate.sv tech_ram_dp.sv tech_ram_sdp.sv
+CORR_GENERIC := $(addprefix rtl/tech/generic/,$(CORR_WRAPPERS))
+CORR_ECP5 := $(addprefix rtl/tech/ecp5/,$(CORR_WRAPPERS))
+CORR_COLS := 1 2 4 8
+CORR_TB_SEED ?= 1
+CORR_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal \
+	--output-split 0 --output-split-cfuncs 0
+
+.PHONY: corr-lint corr-test corr-ooc
+
+corr-lint:
+	set -e; for cols in $(CORR_COLS); do \
+	  $(VERILATOR) --lint-only -Wall -GCOLS=$$cols --top-module uad_corr_array $(CORR_GENERIC) $(CORR_RTL); \
+	  echo "corr-lint: COLS=$$cols clean"; \
+	done
+
+# Verilator splits fork/join processes across files it then cannot link, so output splitting is off
+corr-test: corr-lint
+	mkdir -p $(CORR_BUILD)
+	set -e; for cols in $(CORR_COLS); do \
+	  $(CORR_VERILATOR) -GCOLS=$$cols --top-module tb_corr -Mdir $(CORR_BUILD)/sim$$cols \
+	    $(CORR_GENERIC) $(CORR_RTL) tb/unit/corr/tb_corr.sv > $(CORR_BUILD)/build$$cols.log 2>&1 \
+	    || { tail -20 $(CORR_BUILD)/build$$cols.log; exit 1; }; \
+	  $(CORR_BUILD)/sim$$cols/Vtb_corr +seed=$(CORR_TB_SEED) | tee $(CORR_BUILD)/test$$cols.log; \
+	  grep -q '^TB_CORR_OK$$' $(CORR_BUILD)/test$$cols.log \
+	    || { echo "corr-test: COLS=$$cols failed"; exit 1; }; \
+	done
+
+# Timing of the prototype array alone at 75 MHz, a few seeds, two at a time
+CORR_OOC_SEEDS ?= 1 2 3 4
+CORR_OOC_MHZ ?= 75
+
+corr-ooc:
+	mkdir -p $(CORR_BUILD)/ooc
+	$(YOSYS) -q -l $(CORR_BUILD)/ooc/synth.log -p "read_slang -GCOLS=4 -GW=128 $(CORR_ECP5) $(CORR_RTL) \
+	  --top uad_corr_array; synth_ecp5 -top uad_corr_array -nowidelut -json $(CORR_BUILD)/ooc/corr.json; \
+	  tee -q -o $(CORR_BUILD)/ooc/stat.txt stat"
+	rm -f $(CORR_BUILD)/ooc/seed*.json
+	printf '%s\n' $(CORR_OOC_SEEDS) | xargs -P 2 -I{} $(NEXTPNR) --85k --package CABGA554 --speed 8 \
+	  --json $(CORR_BUILD)/ooc/corr.json --out-of-context --placer static --freq $(CORR_OOC_MHZ) \
+	  --seed {} --report $(CORR_BUILD)/ooc/seed{}.json -l $(CORR_BUILD)/ooc/seed{}.log -q
+	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$' $(CORR_BUILD)/ooc/stat.txt
+	$(PYTHON) tb/unit/corr/ooc_summary.py $(CORR_OOC_MHZ) \
+	  $(foreach seed,$(CORR_OOC_SEEDS),$(CORR_BUILD)/ooc/seed$(seed).json)
