@@ -4,7 +4,7 @@ CHAN_RTL := rtl/chan/uad_chan_mixer.sv rtl/chan/uad_chan_filter.sv rtl/chan/uad_
 CHAN_TECH_GENERIC := rtl/tech/generic/tech_lutram.sv rtl/tech/generic/tech_ram_dp.sv
 CHAN_TECH_ECP5 := rtl/tech/ecp5/tech_lutram.sv rtl/tech/ecp5/tech_ram_dp.sv
 CHAN_TB := tb/unit/chan/tb_chan.cpp tb/unit/chan/chan_ref.h
-CHAN_RATE_SUBFRAMES ?= 4
+CHAN_RATE_SUBFRAMES ?= 40
 
 .PHONY: chan-lint chan-test chan-synth chan-ooc chan-faults chan-xcheck
 
@@ -17,13 +17,13 @@ CHAN_MODEL_LIB := $(BUILD)/model/libuadmodel.a
 $(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h \
 	  model/uad_dsp.h $(CHAN_MODEL_LIB)
 	mkdir -p $(CHAN_BUILD)
-	$(VERILATOR) --cc --exe --build -j 2 -Irtl/chan --top-module uad_chan \
+	$(VERILATOR) --cc --exe --build -j 2 --assert -Irtl/chan --top-module uad_chan \
 	  --Mdir $(CHAN_BUILD)/obj -o tb_chan -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
 	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/chan" \
 	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
 	  $(CHAN_TECH_GENERIC) $(CHAN_RTL) $(CURDIR)/tb/unit/chan/tb_chan.cpp
 
-chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan
+chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan chan-xcheck chan-synth
 	$(CHAN_BUILD)/obj/tb_chan --rate-subframes=$(CHAN_RATE_SUBFRAMES)
 
 # Each planted fault must be reported by the check named for it (outside CI, about three minutes)

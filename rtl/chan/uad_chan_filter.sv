@@ -309,4 +309,23 @@ module uad_chan_filter #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Schedule assumptions of the delay line and the pass queue
+  logic [5:0] run_ahead;
+
+  assign run_ahead = take_index - pass_index;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (in_valid && write_carrier != '0)
+        $error("FAIL assert: a sample arrived while the carriers of the last one were written");
+      if (queue_push && !queue_pop && queue_count == ($clog2(QUEUE)+1)'(QUEUE))
+        $error("FAIL assert: pass queue overflow");
+      if (pass_active && run_ahead > 6'(64 - CHAN_TAPS))
+        $error("FAIL assert: delay line overwritten %0d samples ahead of the pass", run_ahead);
+    end
+  end
+`endif
+
 endmodule

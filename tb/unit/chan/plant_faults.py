@@ -31,6 +31,9 @@ FAULTS = [
     ("uad_chan_filter.sv", "pair_select[l] = 2'(front_top[1:0] - 2'(l));",
      "pair_select[l] = 2'(front_top[1:0] + 2'(l));", "write"),
     ("uad_chan_filter.sv", "line_write = in_valid || write_carrier != '0;", "line_write = in_valid;", "write"),
+    ("uad_chan_filter.sv", "assign in_ready    = !clearing && queue_count <= 1;",
+     "assign in_ready    = !clearing;", "assert:"),
+    ("uad_chan_mixer.sv", "(step == 2'd0 || step == 2'd3)", "(step == 2'd0 || step == 2'd2)", "assert:"),
 ]
 
 
@@ -59,7 +62,7 @@ def main():
         target.write_text(text.replace(original, faulty))
         sources = [str(root / "rtl/tech/generic/tech_lutram.sv"), str(root / "rtl/tech/generic/tech_ram_dp.sv")]
         sources += [str(work / "rtl" / f) for f in ("uad_chan_mixer.sv", "uad_chan_filter.sv", "uad_chan.sv")]
-        build_cmd = [args.verilator, "--cc", "--exe", "--build", "-j", "2", f"-I{work / 'rtl'}",
+        build_cmd = [args.verilator, "--cc", "--exe", "--build", "-j", "2", "--assert", f"-I{work / 'rtl'}",
                      "--top-module", "uad_chan", "--Mdir", str(work / "obj"), "-o", "tb_chan",
                      "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O2",
                      "-CFLAGS", f"-O2 -std=c++17 -I{root / 'model'} -I{root / 'tb/unit/chan'}",
@@ -71,8 +74,9 @@ def main():
             missed += 1
             continue
         run = subprocess.run([str(work / "obj" / "tb_chan")], capture_output=True, text=True, timeout=600)
-        caught = run.returncode != 0 and f"FAIL {check} " in run.stdout
-        lines = [line for line in run.stdout.splitlines() if line.startswith(f"FAIL {check} ")]
+        output = run.stdout + run.stderr
+        caught = run.returncode != 0 and f"FAIL {check} " in output
+        lines = [line for line in output.splitlines() if f"FAIL {check} " in line]
         first = lines[0] if lines else "no failure of that check"
 
         print(f"fault {index} in {name}, expected {check}: {'caught' if caught else 'MISSED'} ({first})")

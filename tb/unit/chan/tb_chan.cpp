@@ -536,12 +536,12 @@ Stream restart_stream() {
   return st;
 }
 
-// Full-length subframes with the link 200 ppm fast
-Stream rate_stream(int subframes) {
+// Full-length subframes with the link clock off by ppm
+Stream rate_stream(int subframes, double ppm) {
   Stream st;
   st.name = "rate";
   st.gap = 1000;
-  st.ppm = 200;
+  st.ppm = ppm;
   st.check_backlog = true;
   for (int f = 0; f < subframes; f++) st.subframes.push_back(sub(25600, 2112, 7, 12, Data::kRandom, 500 + f));
   return st;
@@ -558,7 +558,8 @@ int main(int argc, char** argv) {
   Bench bench;
   bench.run(main_stream());
   bench.run(restart_stream());
-  bench.run(rate_stream(rate_subframes));
+  bench.run(rate_stream(rate_subframes, 200));
+  bench.run(rate_stream(rate_subframes, -200));
   bench.finish();
 
   if (failures) {
