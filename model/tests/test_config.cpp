@@ -223,6 +223,12 @@ void stale_window_and_restarts() {
     CHECK_EQ(restarts[seq], restarted[seq - 2]);
   }
 
+  // The drop set the framing-fault bits of group B and no lock-loss bit
+  uint32_t sticky = read_value(detector, reg::kSticky, frontend.slot);
+  CHECK_EQ((sticky >> 16) & 0xFFu, 0xF0u);
+  CHECK_EQ((sticky >> 8) & 0xFFu, 0u);
+  detector.write(reg::kSticky, sticky, frontend.slot);
+
   // Overflow forced on antenna 2 takes it out of the next subframe only
   detector.write(reg::kDebug, 1u << 2, frontend.slot);
   frontend.run_to_sample(detector, 10 * kSubframe + 6000);
@@ -318,6 +324,15 @@ void registers() {
     CHECK_EQ(read_value(detector, reg::report_entry(0, 1, 5, 0), frontend.slot), 0u);
     CHECK_EQ(read_value(detector, reg::kStatus, frontend.slot), 0x03FFFFFFu);
   }
+  if (report) {
+    int untimed = 0, entries = 0;
+    for (int k = 0; k < 2; ++k) {
+      const ReportEntry& entry = report->entries[1][k];
+      ++entries;
+      untimed += entry.status == 1 || (entry.timing == 0 && entry.floor > 0 && entry.energy > 0);
+    }
+    CHECK_EQ(untimed, entries);
+  }
   detector.write(reg::kReportAck, 0, frontend.slot);
   CHECK(!detector.interrupt());
 
@@ -346,7 +361,7 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0u);
   CHECK_EQ(read_value(detector, reg::kNpos, frontend.slot), 256u);
   CHECK_EQ(read_value(detector, reg::kSticky, frontend.slot), 0u);
-  CHECK_EQ(read_value(detector, reg::kStatus, frontend.slot) & 0xFFFF00u, 0x030000u);
+  CHECK_EQ(read_value(detector, reg::kStatus, frontend.slot), 0x000300FFu);
   basic_setup(detector, 8);
   frontend.run_to_sample(detector, 4 * kSubframe + 6000);
   detector.advance(frontend.slot);

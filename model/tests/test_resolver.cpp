@@ -171,6 +171,12 @@ void collision() {
   result = dsp::resolve_profile(ratio.data(), 64, s, 0, true);
   CHECK(!result.collided);
 
+  // A multipath window of 0 is applied as written: the strongest window collides with itself
+  s.multipath_window = 0;
+  result = dsp::resolve_profile(profile.data(), 64, s, 0, true);
+  CHECK(result.collided);
+  s.multipath_window = 8;
+
   // A far peak below threshold never collides: L = 10 here, threshold 40
   s.collision_ratio = 0;
   Profile weak = profile;

@@ -1,0 +1,66 @@
+# Bit-exact model
+
+The model takes word-aligned link words and host register accesses, each stamped with its front-end word slot (7.5 Mwords/s), and produces the same reports, register replies and intermediate values as the RTL. The Verilator testbench links it as its scoreboard and the Monte Carlo runs it for the detection figures, so the RTL is judged against this code and not the other way round. Every arithmetic step lives in `uad_dsp.h` as a small pure function, and `uad::Detector` in `uad_model.cpp` only chains them and keeps the state between subframes.
+
+All arithmetic is integer, with the widths, rounding points and saturation of the Detector specification. One subframe at full load (3 carriers, 8 codes, 256 positions, 8 antennas) takes about 25 ms of processing and about 12 ms of link-word handling on one core.
+
+## Building and running
+
+```
+make cmodel         # build/model/libuadmodel.a and build/model/uadmodel
+make cmodel-test    # unit tests and the driver cases in tests/cases/model
+build/model/uadmodel --check --lanes tests/cases/model/detect_one.case
+```
+
+The library needs only `uad_model.h`, `uad_dsp.h`, `uad_regs.h` and `chan_coeffs.h` on the include path. The driver reads a case file, whose directives are described at the top of `uadmodel.cpp`, and prints the register replies, levels and reports. The `--windows`, `--lanes` and `--metrics` options add those taps. With `--check` it exits with an error when an expected reply, report status or report count does not match, or when the case checks nothing.
+
+## Time
+
+Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `force_overflow`, `clock_state` or `soft_reset`). At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
+
+| event | rule in the model |
+|---|---|
+| subframe start | start flag of an antenna that is PENDING or FRAMED after that sample, at least 18,750 slots after the previous start |
+| window collection | valid completions at slots t with t0 <= t < t0 + 300, t0 being the first valid completion of the subframe |
+| processing start | slot t0 + 300, all of processing, floor update and report writing happen there |
+| capture copy of an armed commit | at the subframe start |
+| processing copy | at the processing start of the first subframe whose SEQ is at least the tag |
+
+Because processing is instantaneous here, a host read of the report table between the processing start and the time the RTL finishes its report sees the new report early. The testbench should poll h0 as a host would. Header words h2 and h3 are RTL cycle counts and read as zero from the model.
+
+## Taps
+
+| vector | one entry per | order |
+|---|---|---|
+| `windows` | (antenna, carrier) window that completed or was cut short by a framing fault, with the samples written so far | completion |
+| `lanes` | (carrier, code, position, antenna) for every code of a correlated group, disabled codes included | carrier, group, position, code, antenna |
+| `metrics` | (carrier, code, position), stored 36-bit value, every code of the group | carrier, group, position, code |
+| `levels` | enabled (carrier, code) | after its group, codes in order |
+| `reports` | processed subframe | SEQ |
+
+Buffers start as zero at construction and are not cleared by a soft reset, like the block RAM they stand for. The lanes of an antenna outside the mask are still produced from whatever its buffer holds.
+
+## Decisions where the rules leave a choice
+
+These are the points on which the RTL must follow the model. Each is exercised by a unit test.
+
+- A start flag at the wrong count makes a framing fault and leaves the antenna UNFRAMED, so the misplaced flag is not taken as the first start of a new PENDING state. After lock and before any start flag, the first sample has n = 0.
+- A window completes only while the antenna is FRAMED and at least one carrier is enabled for capture. The completion, valid or not, consumes a pending overflow mark.
+- Floor restart flags collect between processing starts and are cleared at each one, including flags of codes that were not processed. A change of BEAMS is judged on the raw register value.
+- Every enabled code reports s_max, mpk over its strongest window and E. T8 is reported for accepted codes only and is zero otherwise.
+- ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256 so that the timing search always finds a position. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
+- The report block decodes h0 to h3 and the entries of both slots. The rest of the block, like any unmapped address, reads 0 with status 2. Reads of the write-only registers return 0 with status 0. A bad address is reported ahead of a refusal.
+- A soft reset keeps the link receivers locked (they are in the link domain), the capture buffers and the report table. Everything else returns to its reset value, framing starts again and every floor restarts.
+- `link_down` and a group reset set the framing-fault sticky bit of each antenna that was PENDING or FRAMED, but not the lock-loss bit, which is kept for the 4-in-64 check rule. The two group clock bits of STATUS follow `clock_state` and read as present by default.
+
+## Tests
+
+| test | covers |
+|---|---|
+| `test_link` | CRC-6 against long division and hand-computed remainders, word decode, lock after the 8th idle and loss at the 4th error of a 64-word block (also through STATUS), framing with two starts, a start one sample early |
+| `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
+| `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
+| `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, each value of r, ties, the leakage guard |
+| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
+
+Every test was seen to fail once with a fault planted in a copy of the model (25 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
