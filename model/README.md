@@ -42,7 +42,7 @@ Buffers start as zero at construction and are not cleared by a soft reset, like 
 
 ## Decisions where the rules leave a choice
 
-These are the points on which the RTL must follow the model. Each is exercised by a unit test.
+These are the points on which the RTL must follow the model. Each is exercised by a unit test, except the clearing of restart flags of codes that were not processed and the raw comparison of BEAMS.
 
 - A start flag at the wrong count makes a framing fault and leaves the antenna UNFRAMED, so the misplaced flag is not taken as the first start of a new PENDING state. After lock and before any start flag, the first sample has n = 0.
 - A window completes only while the antenna is FRAMED and at least one carrier is enabled for capture. The completion, valid or not, consumes a pending overflow mark.
