@@ -24,8 +24,13 @@ constexpr double kCyclesPerSlot = 51.2 / 7.5;
 // kDropLatency cycles after a sample without a force in between means that sample was dropped.
 constexpr int kDropLatency = 0;
 
-// With 16 cycles per sample pair and at least 6.8 cycles between link samples, the buffer never
-// holds more than a few samples; four leaves room for the link FIFO handing over samples back to back.
+// New capture settings reach the inputs this many cycles after the subframe start sample. The
+// sequencer takes 2, and uad_chan samples them 17 cycles after the sample at the earliest, so the
+// testbench uses the latest value that still works.
+constexpr int kSettingsDelay = 17;
+
+// With 15 cycles per sample pair and at least 6.8 cycles between link samples, the buffer never
+// holds more than a few samples. Four leaves room for the link FIFO handing over samples back to back.
 constexpr int kBacklogBound = 4;
 
 enum class Data { kRandom, kFullScale, kMatched };
@@ -134,7 +139,7 @@ class Bench {
           ref_.force_overflow();
           forced_++;
         }
-        if (d.sample.sf) settings_due_ = {now + 2, stream.subframes[d.subframe].settings};
+        if (d.sample.sf) settings_due_ = {now + kSettingsDelay, stream.subframes[d.subframe].settings};
         pending_.push_back({now, d});
         next++;
       } else if (next < drives.size() && arrival[next] < now) {
