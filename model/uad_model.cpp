@@ -472,6 +472,15 @@ void Detector::link_down(int antenna, uint64_t slot) {
   engine.drop_link(antenna);
 }
 
+void Detector::link_locked(int antenna, uint64_t slot) {
+  Engine{*state_, *this, params_}.flush(slot);
+  Antenna& a = state_->antennas.at(antenna);
+  if (a.lock.locked) return;
+  a.lock = dsp::LockState();
+  a.lock.locked = true;
+  dsp::framer_relock(a.framer);
+}
+
 void Detector::force_overflow(int antenna, uint64_t slot) {
   Engine{*state_, *this, params_}.flush(slot);
   state_->antennas.at(antenna).overflow_mark = true;

@@ -115,6 +115,8 @@ class Detector {
 
   // Forwarded clock of group 0 (antennas 0-3) or 1 (4-7) lost or back. A loss drops the group's lock.
   void clock_state(int group, bool present, uint64_t slot);
+  // Lock declared at slot without the 8 idles, for a caller that follows the receiver's own lock
+  void link_locked(int antenna, uint64_t slot);
   // Report interrupt, raised with each report and cleared by a REPORT_ACK write
   bool interrupt() const;
 

@@ -118,6 +118,17 @@ void lock_in_detector() {
   uint32_t sticky = 0;
   detector.read(reg::kSticky, &sticky, slot);
   CHECK_EQ((sticky >> 8) & 0xFFu, 1u);
+
+  // Lock taken from the caller, then lost by the same error rule
+  ++slot;
+  detector.link_locked(0, slot);
+  CHECK_EQ(status_of(detector, slot) & 1u, 1u);
+  for (int n = 0; n < 64; ++n) detector.push_word(0, n < 3 ? bad : sample_word(), ++slot);
+  CHECK_EQ(status_of(detector, slot) & 1u, 1u);
+  detector.push_word(0, bad, ++slot);
+  CHECK_EQ(status_of(detector, slot) & 1u, 1u);
+  for (int n = 0; n < 3; ++n) detector.push_word(0, bad, ++slot);
+  CHECK_EQ(status_of(detector, slot) & 1u, 0u);
 }
 
 // A valid window, and with it a report, needs two subframe starts 25,600 samples apart

@@ -16,7 +16,7 @@ The library needs only `uad_model.h`, `uad_dsp.h`, `uad_regs.h` and `chan_coeffs
 
 ## Time
 
-Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `force_overflow`, `clock_state` or `soft_reset`). At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
+Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `link_locked`, `force_overflow`, `clock_state` or `soft_reset`). A caller that follows the RTL's own lock can declare it with `link_locked` instead of sending 8 idles first. At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
 
 | event | rule in the model |
 |---|---|
@@ -63,4 +63,4 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, each value of r, ties, the leakage guard |
 | `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
 
-Every test was seen to fail once with a fault planted in a copy of the model (25 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
+Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
