@@ -110,8 +110,8 @@ class Detector {
   void advance(uint64_t slot);
 
   // Words are queued and run in slot order at the next call that gives a time (advance, a host
-  // access, link_down, force_overflow, clock_state, soft_reset). Words of slot s run before an
-  // access at slot s, and a processing start at slot s runs before both.
+  // access, link_down, link_locked, force_overflow, clock_state, soft_reset). Words of slot s run
+  // before an access at slot s, and a processing start at slot s runs before both.
 
   // Forwarded clock of group 0 (antennas 0-3) or 1 (4-7) lost or back. A loss drops the group's lock.
   void clock_state(int group, bool present, uint64_t slot);
