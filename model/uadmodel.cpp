@@ -16,8 +16,12 @@
 //       are uniform noise in [-NOISE, NOISE]. The optional access sends the code as written to
 //       the code registers, on every antenna alike, at 4 samples per chip, starting DELAY chips
 //       after chip 1056 of each subframe, with AMPLITUDE per rail.
+//   constant FIRST COUNT SAMPLE I Q        the same slot schedule with every sample equal to (I, Q)
 //   expect SEQ CARRIER CODE STATUS [TIMING]   report entry, checked at the end
+//   expect_lane SEQ CARRIER CODE POSITION ANTENNA I Q
+//   expect_metric SEQ CARRIER CODE POSITION VALUE
 //   reports COUNT                          number of reports, checked at the end
+// With --check, lanes and metrics are recorded so that the last two can be checked.
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -42,6 +46,12 @@ struct Expectation {
   int line;
 };
 
+struct TapExpectation {
+  std::vector<uint64_t> fields;  // seq, carrier, code, position, then antenna, I, Q or the metric
+  bool lane;
+  int line;
+};
+
 bool parse_number(const std::string& text, uint64_t* value) {
   if (text.empty()) return false;
   char* end = nullptr;
@@ -56,6 +66,7 @@ struct Driver {
   uad::Detector detector;
   std::map<uint16_t, uint32_t> code_registers;
   std::vector<Expectation> expectations;
+  std::vector<TapExpectation> tap_expectations;
   long expected_reports = -1;
   bool check = false;
   int failures = 0;
@@ -68,13 +79,15 @@ struct Driver {
     ++failures;
   }
 
-  void frontend(const std::vector<uint64_t>& arg) {
+  void frontend(const std::vector<uint64_t>& arg, bool constant = false) {
     uint64_t first = arg[0];
     uint64_t count = arg[1];
     uint64_t sample = arg[2];
-    uint64_t seed = arg[3];
-    int noise = static_cast<int>(arg[4]);
-    bool access = arg.size() >= 9;
+    uint64_t seed = constant ? 0 : arg[3];
+    int noise = constant ? 0 : static_cast<int>(arg[4]);
+    int level_i = constant ? static_cast<int>(arg[3]) : 0;
+    int level_q = constant ? static_cast<int>(arg[4]) : 0;
+    bool access = !constant && arg.size() >= 9;
     int carrier = access ? static_cast<int>(arg[5]) : 1;
     int code = access ? static_cast<int>(arg[6]) : 0;
     int delay = access ? static_cast<int>(arg[7]) : 0;
@@ -100,7 +113,7 @@ struct Driver {
         continue;
       }
       uint32_t n = static_cast<uint32_t>(sample % uad::kSamplesPerSubframe);
-      int signal_i = 0, signal_q = 0;
+      int signal_i = level_i, signal_q = level_q;
       int chip = static_cast<int>(n / 4) - 1056 - delay;
       if (access && chip >= 0 && chip < 128) {
         int base_i = amplitude * kChipI[chips[chip]];
@@ -179,11 +192,20 @@ struct Driver {
     } else if (name == "frontend") {
       if (arg.size() != 5 && arg.size() != 9) return need(5, 5);
       frontend(arg);
+    } else if (name == "constant") {
+      if (!need(5, 5)) return false;
+      frontend(arg, true);
     } else if (name == "expect") {
       if (!need(4, 5)) return false;
       expectations.push_back(Expectation{static_cast<uint32_t>(arg[0]), static_cast<int>(arg[1]),
                                          static_cast<int>(arg[2]), static_cast<int>(arg[3]),
                                          arg.size() == 5 ? static_cast<int>(arg[4]) : -1, line});
+    } else if (name == "expect_lane") {
+      if (!need(7, 7)) return false;
+      tap_expectations.push_back(TapExpectation{arg, true, line});
+    } else if (name == "expect_metric") {
+      if (!need(5, 5)) return false;
+      tap_expectations.push_back(TapExpectation{arg, false, line});
     } else if (name == "reports") {
       if (!need(1, 1)) return false;
       expected_reports = static_cast<long>(arg[0]);
@@ -241,6 +263,29 @@ struct Driver {
       else if (want.timing >= 0 && entry.timing != want.timing)
         fail(want.line, "timing " + std::to_string(entry.timing));
     }
+    for (const TapExpectation& want : tap_expectations) {
+      ++checks;
+      const std::vector<uint64_t>& f = want.fields;
+      bool found = false;
+      if (want.lane) {
+        for (const uad::LaneTap& tap : detector.lanes) {
+          if (tap.seq != f[0] || tap.carrier != int(f[1]) || tap.code != int(f[2]) ||
+              tap.position != int(f[3]) || tap.antenna != int(f[4]))
+            continue;
+          found = true;
+          if (tap.i != static_cast<int16_t>(f[5]) || tap.q != static_cast<int16_t>(f[6]))
+            fail(want.line, "lane " + std::to_string(tap.i) + " " + std::to_string(tap.q));
+        }
+      } else {
+        for (const uad::MetricTap& tap : detector.metrics) {
+          if (tap.seq != f[0] || tap.carrier != int(f[1]) || tap.code != int(f[2]) || tap.position != int(f[3]))
+            continue;
+          found = true;
+          if (tap.metric != f[4]) fail(want.line, "metric " + std::to_string(tap.metric));
+        }
+      }
+      if (!found) fail(want.line, "no such tap");
+    }
     if (expected_reports >= 0) {
       ++checks;
       if (static_cast<long>(detector.reports.size()) != expected_reports)
@@ -288,8 +333,8 @@ int main(int argc, char** argv) {
   Driver driver(params);
   driver.check = check;
   driver.detector.record_windows = windows;
-  driver.detector.record_lanes = lanes;
-  driver.detector.record_metrics = metrics;
+  driver.detector.record_lanes = lanes || check;
+  driver.detector.record_metrics = metrics || check;
 
   std::string text;
   int line = 0;
@@ -315,8 +360,10 @@ int main(int argc, char** argv) {
     if (!driver.run_line(name, arg, line)) return 1;
   }
 
-  driver.print_results();
   driver.check_results();
+  if (!lanes) driver.detector.lanes.clear();
+  if (!metrics) driver.detector.metrics.clear();
+  driver.print_results();
   if (check && driver.checks == 0) {
     std::printf("FAIL: the case checks nothing\n");
     return 1;
