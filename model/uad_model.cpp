@@ -490,11 +490,11 @@ void Detector::force_overflow(int antenna, uint64_t slot) {
 void Detector::clock_state(int group, bool present, uint64_t slot) {
   Engine engine{*state_, *this, params_};
   engine.flush(slot);
-  if (state_->clock_present[group] && !present) {
+  if (state_->clock_present.at(group) && !present) {
     state_->sticky |= 1u << (24 + group);
     for (int a = 4 * group; a < 4 * group + 4; ++a) engine.drop_link(a);
   }
-  state_->clock_present[group] = present;
+  state_->clock_present.at(group) = present;
 }
 
 void Detector::soft_reset(uint64_t slot) {
