@@ -69,7 +69,7 @@ CorrelationBound correlation_bound(const CodeBank& bank, int carrier);
 struct Settings {
   uint32_t window_start = 2118;
   uint32_t chan_shift = 18;
-  uint32_t threshold = 3200;
+  uint32_t threshold = 3264;
   uint32_t energy_window = 6;
   uint32_t multipath_window = 32;
   uint32_t collision_ratio = 64;

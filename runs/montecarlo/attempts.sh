@@ -35,3 +35,7 @@ done
 
 # Timing offset centred on the noisy Case 3 error instead of the noise-free one
 run offset_centred.txt --only case1,case3 --scale 0.2 --set timing_offset=-3.45
+
+# First settings, for the before-and-after table
+run baseline.txt --only noise,case1,case3 --scale 0.3 --set threshold=4352 --set energy_window=8 \
+  --set timing_fraction=128 --set timing_offset=-3.77 --set leakage_ratio=40
