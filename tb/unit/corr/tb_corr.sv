@@ -210,11 +210,15 @@ module tb_corr #(
   // Copy, checking the changed flags and the time it takes
   logic [2:0][7:0] want_changed;
 
-  task automatic copy_codes();
-    int waited = 0;
+  function automatic void expect_changed();
     want_changed = '0;
     for (int n = 0; n < 192; n++)
       if (shadow[n] != active[n]) want_changed[n / 64][(n / 8) % 8] = 1'b1;
+  endfunction
+
+  task automatic copy_codes();
+    int waited = 0;
+    expect_changed();
     @(negedge clk);
     code_copy_start = 1'b1;
     @(negedge clk);
@@ -227,6 +231,19 @@ module tb_corr #(
     check(waited < COPY_LIMIT, $sformatf("copy took %0d cycles", waited + 1));
     check(code_changed == want_changed,
           $sformatf("code_changed %h, expected %h", code_changed, want_changed));
+    for (int n = 0; n < 192; n++) active[n] = shadow[n];
+  endtask
+
+  task automatic copy_wait();
+    int waited = 0;
+    expect_changed();
+    while (!code_copy_done && waited < 4 * COPY_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(code_copy_done, "deferred code_copy_done never came");
+    check(code_changed == want_changed,
+          $sformatf("deferred copy: code_changed %h, expected %h", code_changed, want_changed));
     for (int n = 0; n < 192; n++) active[n] = shadow[n];
   endtask
 
@@ -302,8 +319,34 @@ module tb_corr #(
     check(!busy, {name, ": busy still set after done"});
   endtask
 
-  function automatic logic [31:0] random_word();
-    return $urandom;
+  // Scenario plan, interpreted by one loop so that each task has one call site
+  typedef enum {
+    FILL_RANDOM, FILL_RAILED, CODES_RANDOM, CODES_RAILED, READ_ALL, COPY, RUN, SECTION
+  } action_t;
+
+  typedef enum {ALONE, HOST_WRITES, COPY_REQUEST, RAILED_VALUES} side_t;
+
+  typedef struct {
+    action_t         action;
+    logic [2:0]      carriers;
+    logic [2:0][7:0] codes;
+    int              positions;
+    side_t           side;
+    string           name;
+  } step_t;
+
+  step_t plan [$];
+
+  function automatic void add(action_t action, string name = "", logic [2:0] carriers = 3'b111,
+                              logic [2:0][7:0] codes = '1, int positions = 2, side_t side = ALONE);
+    step_t step;
+    step.action = action;
+    step.carriers = carriers;
+    step.codes = codes;
+    step.positions = positions;
+    step.side = side;
+    step.name = name;
+    plan.push_back(step);
   endfunction
 
   function automatic logic [2:0][7:0] random_enables();
@@ -312,118 +355,142 @@ module tb_corr #(
     return codes;
   endfunction
 
-  // Scenarios
+  // Activity beside a run
+  task automatic beside_run(side_t side, int first_result);
+    case (side)
+      HOST_WRITES: begin
+        repeat (20) @(negedge clk);
+        for (int n = 0; n < 192; n += 3) host_write(n, $urandom);
+        host_write(64 + 9, active[64 + 9]);
+        for (int n = 0; n < 192; n += 7) host_read_check(n);
+      end
+      COPY_REQUEST: begin
+        logic [2:0][7:0] changed_before = code_changed;
+        repeat (30) @(negedge clk);
+        code_copy_start = 1'b1;
+        @(negedge clk);
+        code_copy_start = 1'b0;
+        while (busy) begin
+          check(!code_copy_done && code_changed == changed_before, "copy finished during a run");
+          @(negedge clk);
+        end
+      end
+      RAILED_VALUES: begin
+        while (res_count == first_result) @(posedge clk);
+        #1;
+        for (int col = 0; col < COLS; col++)
+          for (int a = 0; a < 8; a++)
+            check(res_i[col][a] == 16'd32640 && res_q[col][a] == 16'd32640,
+                  $sformatf("railed lane %0d/%0d gives (%0d, %0d)", col, a, $signed(res_i[col][a]),
+                            $signed(res_q[col][a])));
+      end
+      default: ;
+    endcase
+  endtask
+
   int seed = 1;
-  int cycles;
   int full_cycles = 0;
-  int failures_before;
+  int failures_before = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    fill_random(255);
+
+    // Reset state: the shadow reads zero and the active codes are all chip 1
+    add(FILL_RANDOM);
+    add(READ_ALL);
+    add(RUN, "reset codes", 3'b001, '{default: 8'h01}, 3);
+    add(SECTION, "reset state");
+
+    add(CODES_RANDOM);
+    add(READ_ALL);
+    add(COPY);
+    add(SECTION, "host port and copy");
+
+    add(RUN, "npos 2", 3'b111, '1, 2);
+    add(RUN, "npos 0", 3'b101, '1, 0);
+    add(RUN, "npos above 2W", 3'b010, '1, 1023);
+    add(RUN, "no carrier", 3'b000, '1, 4);
+    add(RUN, "no code", 3'b111, '0, 4);
+    add(RUN, "single codes", 3'b110, '{8'h80, 8'h01, 8'h10}, 3);
+    for (int n = 0; n < 6; n++)
+      add(RUN, $sformatf("random %0d", n), 3'($urandom), random_enables(), int'($urandom_range(2, 9)));
+    add(SECTION, "enables and npos");
+
+    // Host writes and a copy request during correlation touch only the shadow
+    add(FILL_RANDOM);
+    add(RUN, "writes during run", 3'b111, '1, 6, HOST_WRITES);
+    add(READ_ALL);
+    add(COPY);
+    add(RUN, "after copy", 3'b111, '1, 3);
+    add(RUN, "copy request during run", 3'b100, '1, 4, COPY_REQUEST);
+    add(RUN, "after deferred copy", 3'b100, '1, 2);
+    add(SECTION, "shadow isolation");
+
+    add(FILL_RAILED);
+    add(CODES_RAILED);
+    add(COPY);
+    add(RUN, "railed", 3'b001, '1, 2, RAILED_VALUES);
+    add(SECTION, "railed input gives 32640");
+
+    add(FILL_RANDOM);
+    add(CODES_RANDOM);
+    add(COPY);
+    add(RUN, "full load", 3'b111, '1, NPOS_MAX);
+    add(SECTION, "full load");
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Reset state: the shadow reads zero and the active codes are all chip 1
-    failures_before = failures;
-    for (int n = 0; n < 256; n += 37) host_read_check(n);
-    run(3'b001, '{default: 8'h01}, 3, "reset codes", cycles);
-    $display("%s COLS=%0d reset state", failures == failures_before ? "PASS" : "FAIL", COLS);
-
-    // Random codes, read back, copy
-    failures_before = failures;
-    for (int n = 0; n < 192; n++) host_write(n, random_word());
-    for (int n = 0; n < 256; n++) host_read_check(n);
-    host_write(200, 32'hFFFF_FFFF);
-    host_read_check(200);
-    copy_codes();
-    $display("%s COLS=%0d host port and copy", failures == failures_before ? "PASS" : "FAIL", COLS);
-
-    // Small runs over carrier and group enables, npos clamped at both ends
-    failures_before = failures;
-    run(3'b111, '{default: 8'hFF}, 2, "npos 2", cycles);
-    run(3'b101, '{default: 8'hFF}, 0, "npos 0", cycles);
-    run(3'b010, '{default: 8'hFF}, 1023, "npos above 2W", cycles);
-    run(3'b000, '{default: 8'hFF}, 4, "no carrier", cycles);
-    run(3'b111, '{default: 8'h00}, 4, "no code", cycles);
-    run(3'b110, '{8'h80, 8'h01, 8'h10}, 3, "single codes", cycles);
-    for (int n = 0; n < 6; n++)
-      run(3'($urandom), random_enables(), int'($urandom_range(2, 9)), $sformatf("random %0d", n), cycles);
-    $display("%s COLS=%0d enables and npos", failures == failures_before ? "PASS" : "FAIL", COLS);
-
-    // Host writes and a copy request during correlation touch only the shadow
-    failures_before = failures;
-    fill_random(255);
-    fork
-      run(3'b111, '{default: 8'hFF}, 6, "writes during run", cycles);
-      begin
-        repeat (20) @(negedge clk);
-        for (int n = 0; n < 192; n += 3) host_write(n, random_word());
-        host_write(64 + 9, active[64 + 9]);
-        for (int n = 0; n < 192; n += 7) host_read_check(n);
-      end
-    join
-    copy_codes();
-    run(3'b111, '{default: 8'hFF}, 3, "after copy", cycles);
-    host_write(2 * 64 + 5 * 8 + 3, ~shadow[2 * 64 + 5 * 8 + 3]);
-    fork
-      run(3'b100, '{default: 8'hFF}, 4, "copy request during run", cycles);
-      begin
-        repeat (30) @(negedge clk);
-        code_copy_start = 1'b1;
-        @(negedge clk);
-        code_copy_start = 1'b0;
-        check(!code_copy_done, "copy finished during a run");
-      end
-    join
-    check(code_changed == want_changed, "code_changed moved during a run");
-    while (!code_copy_done) @(negedge clk);
-    want_changed = '0;
-    want_changed[2][5] = 1'b1;
-    check(code_changed == want_changed,
-          $sformatf("deferred copy: code_changed %h, expected %h", code_changed, want_changed));
-    for (int n = 0; n < 192; n++) active[n] = shadow[n];
-    run(3'b100, '{default: 8'hFF}, 2, "after deferred copy", cycles);
-    $display("%s COLS=%0d shadow isolation", failures == failures_before ? "PASS" : "FAIL", COLS);
-
-    // Railed input of -255 against an all -1 code
-    failures_before = failures;
-    for (int a = 0; a < 8; a++)
-      for (int n = 0; n < 1024; n++) buffer[a][0][n] = pack_sample(-255, -255);
-    for (int n = 0; n < 64; n++) host_write(n, 32'hAAAA_AAAA);
-    copy_codes();
-    begin
-      automatic int first_result = res_count;
-      fork
-        run(3'b001, '{default: 8'hFF}, 2, "railed", cycles);
-        begin
-          while (res_count == first_result) @(posedge clk);
-          #1;
-          for (int col = 0; col < COLS; col++)
-            for (int a = 0; a < 8; a++)
-              check(res_i[col][a] == 16'd32640 && res_q[col][a] == 16'd32640,
-                    $sformatf("railed lane %0d/%0d gives (%0d, %0d)", col, a, $signed(res_i[col][a]),
-                              $signed(res_q[col][a])));
+    for (int index = 0; index < plan.size(); index++) begin
+      automatic step_t step = plan[index];
+      case (step.action)
+        FILL_RANDOM: fill_random(255);
+        FILL_RAILED: begin
+          for (int a = 0; a < 8; a++)
+            for (int n = 0; n < 1024; n++) buffer[a][0][n] = pack_sample(-255, -255);
         end
-      join
-    end
-    $display("%s COLS=%0d railed input gives 32640", failures == failures_before ? "PASS" : "FAIL", COLS);
-
-    // Full load
-    failures_before = failures;
-    fill_random(255);
-    for (int n = 0; n < 192; n++) host_write(n, random_word());
-    copy_codes();
-    run(3'b111, '{default: 8'hFF}, NPOS_MAX, "full load", full_cycles);
-    $display("%s COLS=%0d full load: %0d cycles from start to the last result (%0d passes)",
-             failures == failures_before ? "PASS" : "FAIL", COLS, full_cycles, 3 * GROUPS * NPOS_MAX);
-    if (COLS == 4) begin
-      check(full_cycles <= 204800, $sformatf("full load %0d cycles exceeds 204800", full_cycles));
-      $display("%s COLS=%0d full load within 204800 cycles",
-               full_cycles <= 204800 && full_cycles > 0 ? "PASS" : "FAIL", COLS);
+        CODES_RANDOM: begin
+          for (int n = 0; n < 192; n++) host_write(n, $urandom);
+          host_write(200, 32'hFFFF_FFFF);
+        end
+        CODES_RAILED: begin
+          for (int n = 0; n < 64; n++) host_write(n, 32'hAAAA_AAAA);
+        end
+        READ_ALL: begin
+          for (int n = 0; n < 256; n++) host_read_check(n);
+        end
+        COPY: copy_codes();
+        RUN: begin
+          int cycles;
+          automatic int first_result = res_count;
+          if (step.side == COPY_REQUEST) host_write(2 * 64 + 5 * 8 + 3, ~shadow[2 * 64 + 5 * 8 + 3]);
+          fork
+            run(step.carriers, step.codes, step.positions, step.name, cycles);
+            beside_run(step.side, first_result);
+          join
+          if (step.side == COPY_REQUEST) copy_wait();
+          if (step.name == "full load") full_cycles = cycles;
+        end
+        SECTION: begin
+          if (step.name == "full load") begin
+            $display("%s COLS=%0d full load: %0d cycles from start to the last result (%0d passes)",
+                     failures == failures_before ? "PASS" : "FAIL", COLS, full_cycles,
+                     3 * GROUPS * NPOS_MAX);
+            if (COLS == 4) begin
+              check(full_cycles > 0 && full_cycles <= 204800,
+                    $sformatf("full load %0d cycles exceeds 204800", full_cycles));
+              $display("%s COLS=%0d full load within 204800 cycles",
+                       full_cycles > 0 && full_cycles <= 204800 ? "PASS" : "FAIL", COLS);
+            end
+          end else begin
+            $display("%s COLS=%0d %s", failures == failures_before ? "PASS" : "FAIL", COLS, step.name);
+          end
+          failures_before = failures;
+        end
+        default: ;
+      endcase
     end
 
     $display("corr COLS=%0d seed %0d: %0d checks, %0d failed", COLS, seed, checks, failures);
