@@ -23,8 +23,19 @@ $(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/
 	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
 	  $(CHAN_TECH_GENERIC) $(CHAN_RTL) $(CURDIR)/tb/unit/chan/tb_chan.cpp
 
-chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan chan-xcheck chan-synth
+# The same testbench with the window of the wider search (W = 141)
+$(CHAN_BUILD)/obj538/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h \
+	  model/uad_dsp.h $(CHAN_MODEL_LIB)
+	mkdir -p $(CHAN_BUILD)
+	$(VERILATOR) --cc --exe --build -j 2 --assert -Irtl/chan --top-module uad_chan -GNWIN=538 \
+	  --Mdir $(CHAN_BUILD)/obj538 -o tb_chan -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
+	  -CFLAGS "-O2 -std=c++17 -DCHAN_NWIN=538 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/chan" \
+	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
+	  $(CHAN_TECH_GENERIC) $(CHAN_RTL) $(CURDIR)/tb/unit/chan/tb_chan.cpp
+
+chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan $(CHAN_BUILD)/obj538/tb_chan chan-xcheck chan-synth
 	$(CHAN_BUILD)/obj/tb_chan --rate-subframes=$(CHAN_RATE_SUBFRAMES)
+	$(CHAN_BUILD)/obj538/tb_chan --rate-subframes=4
 
 # Each planted fault must be reported by the check named for it (outside CI, about three minutes)
 chan-faults: $(CHAN_MODEL_LIB)

@@ -17,7 +17,11 @@
 
 namespace {
 
-constexpr int kWindow = 512;
+#ifndef CHAN_NWIN
+#define CHAN_NWIN 512
+#endif
+
+constexpr int kWindow = CHAN_NWIN;
 constexpr double kCyclesPerSlot = 51.2 / 7.5;
 
 // A sample reaches the elastic buffer this many cycles after smp_valid, so an overflow_event seen

@@ -71,10 +71,12 @@ the next SF.
 
 ## Verification
 
-`make chan-test` (CI, about 25 s) runs the lint, the four-state run, the synthesis count check and
+`make chan-test` (CI, about 30 s) runs the lint, the four-state run, the synthesis count check and
 the Verilator testbench in `tb/unit/chan`. The testbench drives the link slot schedule with a cycle
 of jitter and compares every capture write, every window completion and every read against its own
 reference (`chan_ref.h`), and every write also against the step functions of the bit-exact model.
+It runs once with NWIN = 512 and once with NWIN = 538, the window of the wider search, with 4
+instead of 40 subframes at each clock offset.
 
 | case | what is shown |
 |---|---|
