@@ -33,5 +33,6 @@ cmodel-test: cmodel $(MODEL_TEST_BINS)
 	@test -n "$(MODEL_CASES)" || { echo "cmodel-test: no cases in tests/cases/model"; exit 1; }
 	@set -e; for test in $(MODEL_TEST_BINS); do timeout 60 $$test; done
 	@set -e; for case in $(MODEL_CASES); do \
-	  timeout 60 $(MODEL_BUILD)/uadmodel --check $$case > $(MODEL_BUILD)/$$(basename $$case .case).out; \
+	  out=$(MODEL_BUILD)/$$(basename $$case .case).out; \
+	  timeout 60 $(MODEL_BUILD)/uadmodel --check $$case > $$out || { grep FAIL $$out; echo "case $$case: FAIL"; exit 1; }; \
 	  echo "case $$case: pass"; done
