@@ -107,7 +107,7 @@ module uad_chan_filter #(
   end
 
   // Even samples waiting for their pass. The mixer starts a sample only while at most one is
-  // waiting, and at most three are in flight behind that, so the queue cannot overflow.
+  // waiting, and at most two more are in flight, so the queue cannot overflow.
   typedef struct packed {
     logic [5:0]        index;
     logic [META_W-1:0] meta;
@@ -243,7 +243,6 @@ module uad_chan_filter #(
     logic [25:0] even_word, odd_word;
 
     assign even_word = bank_rdata[2 * l];
-
     assign odd_word  = bank_rdata[2 * read_select[l] + 1];
 
     always_ff @(posedge clk) begin
