@@ -7,7 +7,7 @@ CORR_ECP5 := $(addprefix rtl/tech/ecp5/,$(CORR_WRAPPERS))
 CORR_COLS := 1 2 4 8
 CORR_TB_SEED ?= 1
 CORR_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal \
-	--output-split 0 --output-split-cfuncs 0
+	--output-split 0 --output-split-cfuncs 0 --x-assign unique --x-initial unique
 
 .PHONY: corr-lint corr-test corr-ooc
 
@@ -17,14 +17,15 @@ corr-lint:
 	  echo "corr-lint: COLS=$$cols clean"; \
 	done
 
-# Verilator splits fork/join processes across files it then cannot link, so output splitting is off
+# Verilator splits fork/join processes across files it then cannot link, so output splitting is off.
+# Memories and flops start random, so that a missing reset or zero mask shows up.
 corr-test: corr-lint
 	mkdir -p $(CORR_BUILD)
 	set -e; for cols in $(CORR_COLS); do \
 	  $(CORR_VERILATOR) -GCOLS=$$cols --top-module tb_corr -Mdir $(CORR_BUILD)/sim$$cols \
 	    $(CORR_GENERIC) $(CORR_RTL) tb/unit/corr/tb_corr.sv > $(CORR_BUILD)/build$$cols.log 2>&1 \
 	    || { tail -20 $(CORR_BUILD)/build$$cols.log; exit 1; }; \
-	  $(CORR_BUILD)/sim$$cols/Vtb_corr +seed=$(CORR_TB_SEED) | tee $(CORR_BUILD)/test$$cols.log; \
+	  $(CORR_BUILD)/sim$$cols/Vtb_corr +seed=$(CORR_TB_SEED) +verilator+rand+reset+2 +verilator+seed+$(CORR_TB_SEED) | tee $(CORR_BUILD)/test$$cols.log; \
 	  grep -q '^TB_CORR_OK$$' $(CORR_BUILD)/test$$cols.log \
 	    || { echo "corr-test: COLS=$$cols failed"; exit 1; }; \
 	done
@@ -45,3 +46,9 @@ corr-ooc:
 	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$' $(CORR_BUILD)/ooc/stat.txt
 	$(PYTHON) tb/unit/corr/ooc_summary.py $(CORR_OOC_MHZ) \
 	  $(foreach seed,$(CORR_OOC_SEEDS),$(CORR_BUILD)/ooc/seed$(seed).json)
+
+# Each planted fault in a copy of the RTL must make the testbench fail
+.PHONY: corr-faults
+corr-faults:
+	mkdir -p $(CORR_BUILD)/faults
+	$(PYTHON) tb/unit/corr/plant_faults.py --verilator $(VERILATOR) --build $(CORR_BUILD)/faults $(CORR_GENERIC)
