@@ -65,5 +65,6 @@ coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core
 		$(TB_BUILD)/cov/Vuad_core --name=$$name --coverage=$(TB_BUILD)/coverage/$$name.dat $$case \
 			| grep '^tb: '; done
 	verilator_coverage --write-info $(TB_BUILD)/coverage/lines.info $(TB_BUILD)/coverage/*.dat
+	awk -f tb/top/coverage_summary.awk $(TB_BUILD)/coverage/lines.info | sort
 	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-min 1 $(TB_BUILD)/coverage/*.dat \
 		| tail -3

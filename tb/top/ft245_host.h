@@ -30,6 +30,11 @@ struct HostCommand {
   std::function<void(const HostCommand&, int, uint32_t)> on_reply;
   std::function<void(const HostCommand&)> on_drop;
 
+  // Trace reads and unknown opcodes are answered by the bridge and never reach the register file
+  enum class Kind { kRegister, kTrace, kRaw } kind = Kind::kRegister;
+  uint8_t raw = 0;
+  uint16_t count = 0;
+
   bool soft_reset = false;
   bool droppable = false;  // queued or executed before a reset, so its reply may never come
   bool executed = false;
@@ -77,6 +82,27 @@ class Ft245Host {
     } else {
       queue_bytes(command, {0x02, uint8_t(address), uint8_t(address >> 8)});
     }
+    return command;
+  }
+
+  CommandPtr send_trace(uint32_t address, uint16_t count, const std::string& origin) {
+    auto command = std::make_shared<HostCommand>();
+    command->id = ++next_id_;
+    command->kind = HostCommand::Kind::kTrace;
+    command->count = count;
+    command->origin = origin;
+    queue_bytes(command, {0x03, uint8_t(address), uint8_t(address >> 8), uint8_t(address >> 16),
+                          uint8_t(address >> 24), uint8_t(count), uint8_t(count >> 8)});
+    return command;
+  }
+
+  CommandPtr send_raw(uint8_t value, const std::string& origin) {
+    auto command = std::make_shared<HostCommand>();
+    command->id = ++next_id_;
+    command->kind = HostCommand::Kind::kRaw;
+    command->raw = value;
+    command->origin = origin;
+    queue_bytes(command, {value});
     return command;
   }
 
@@ -198,7 +224,8 @@ class Ft245Host {
       if (sim_time_us() - reset_time_us_ < kResetGuardUs) byte.last->droppable = true;
       if (verbose) log("sent", *byte.last);
       if (!unsent_.empty() && unsent_.front() == byte.last) unsent_.pop_front();
-      sent_.push_back(byte.last);
+      if (byte.last->kind == HostCommand::Kind::kRegister) sent_.push_back(byte.last);
+      else executed_.push_back(byte.last);
     }
   }
 
@@ -226,18 +253,62 @@ class Ft245Host {
     int status = reply_.size() > 1 ? reply_[1] : 0;
     uint32_t data = 0;
     if (opcode == 0x82) data = reply_[2] | (reply_[3] << 8) | (reply_[4] << 16) | (uint32_t(reply_[5]) << 24);
-    complete(opcode, status, data);
+    if (opcode == 0x83 || opcode == 0xEE) bridge_reply(opcode);
+    else complete(opcode, status, data);
     reply_.clear();
+  }
+
+  // Replies made by the bridge itself: the burst must close at its stated length
+  void bridge_reply(uint8_t opcode) {
+    ++replies;
+    while (!executed_.empty() && executed_.front()->droppable && executed_.front()->kind == HostCommand::Kind::kRegister) {
+      drop(executed_.front());
+      executed_.pop_front();
+    }
+    char text[200];
+    if (executed_.empty() || executed_.front()->kind == HostCommand::Kind::kRegister) {
+      snprintf(text, sizeof text, "usb: bridge reply 0x%02x 0x%02x with no trace read or unknown opcode outstanding",
+               opcode, reply_[1]);
+      fail(text);
+      return;
+    }
+    CommandPtr command = executed_.front();
+    executed_.pop_front();
+    if (verbose) log("replied", *command);
+    if (opcode == 0xEE) {
+      if (command->kind != HostCommand::Kind::kRaw || reply_[1] != command->raw) {
+        snprintf(text, sizeof text, "usb: 0xEE 0x%02x in reply to %s", reply_[1], command->origin.c_str());
+        fail(text);
+      }
+      return;
+    }
+    int status = reply_[1];
+    int count = reply_[2] | (reply_[3] << 8);
+    if (verbose) printf("host: %10.3f us trace reply status %d, %d words\n", sim_time_us(), status, count);
+    if (command->kind != HostCommand::Kind::kTrace || count != command->count) {
+      snprintf(text, sizeof text, "usb: trace reply of %d words to %s", count, command->origin.c_str());
+      fail(text);
+      return;
+    }
+    if (command->expect_status >= 0 && status != command->expect_status) {
+      snprintf(text, sizeof text, "usb: trace status %d, scenario expects %d (%s)", status, command->expect_status,
+               command->origin.c_str());
+      fail(text);
+    }
+    for (int index = 0; status != 0 && index < count; ++index) {
+      uint32_t word = reply_[4 + 4 * index] | (reply_[5 + 4 * index] << 8) | (reply_[6 + 4 * index] << 16) |
+                      (uint32_t(reply_[7 + 4 * index]) << 24);
+      if (word != 0xDEADBEEFu) {
+        snprintf(text, sizeof text, "usb: aborted trace word %d is 0x%08x, not 0xDEADBEEF (%s)", index, word,
+                 command->origin.c_str());
+        fail(text);
+        return;
+      }
+    }
   }
 
   void complete(uint8_t opcode, int status, uint32_t data) {
     ++replies;
-    if (opcode == 0xEE || opcode == 0x83) {
-      char text[80];
-      snprintf(text, sizeof text, "usb: unexpected reply 0x%02x 0x%02x", opcode, status);
-      fail(text);
-      return;
-    }
     bool write = opcode == 0x81;
     while (!executed_.empty()) {
       CommandPtr& head = executed_.front();
@@ -252,6 +323,10 @@ class Ft245Host {
       snprintf(text, sizeof text, "usb: reply 0x%02x status %d data 0x%08x with no command outstanding (replay?)",
                opcode, status, data);
       fail(text);
+      return;
+    }
+    if (executed_.front()->kind != HostCommand::Kind::kRegister) {
+      fail("usb: register reply where " + executed_.front()->origin + " expects a bridge reply");
       return;
     }
     CommandPtr command = executed_.front();

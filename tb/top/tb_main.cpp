@@ -779,6 +779,11 @@ class Scenario {
         if (line.words.at(1) == "read") h.host.send(false, uint16_t(address(line.words.at(2)) + index), 0, origin(line));
         else write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
       }
+    } else if (command == "trace_read") {
+      auto trace = h.host.send_trace(uint32_t(arg(line, "address", 0)), uint16_t(required(line, "count")), origin(line));
+      if (line.args.count("expect")) trace->expect_status = int(number(line.args.at("expect")));
+    } else if (command == "raw_byte") {
+      h.host.send_raw(uint8_t(number(line.words.at(0))), origin(line));
     } else if (command == "load_codes") {
       int carrier = int(required(line, "carrier"));
       for (int k = 0; k < kCodes; ++k)

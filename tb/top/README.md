@@ -6,7 +6,7 @@ The testbench runs `uad_core` in Verilator with the generic technology wrappers 
 
 A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 51.2 MHz, the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
 
-The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample).
+The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample). A case can instead name a scenario of the stimulus library (`frames`), which brings RRC pulses, the Case 1 and Case 3 multipath profiles and the library's default settings (`frames_config`). Group stops in such a scenario stop the forwarded clock of that group.
 
 The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
 
@@ -36,10 +36,10 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 
 | case | what it shows |
 |---|---|
-| basic | two codes on carrier 1 accepted, 64 positions, USB stalls both ways |
+| basic | two codes on carrier 1 accepted, 64 positions, USB stalls both ways, then a trace read (closed at its stated length with 0xDEADBEEF words) and an unknown opcode |
 | collided | two accesses 70 positions apart on one code reported as collided |
 | noise_only | every enabled code reports not detected over two subframes |
-| r1_link_fast, r1_link_slow | 40 subframes with the link clocks 200 ppm fast and slow, backlog at most 8 and no overflow, DEBUG.FORCE_OVF on antenna 3 leaves it out of that subframe's mask (0xF7) and back in the next |
+| r1_link_fast, r1_link_slow | 40 subframes with the link clocks 200 ppm fast and slow, backlog at most 8 and no overflow except the forced one, DEBUG.FORCE_OVF on antenna 3 leaves it out of that subframe's mask (0xF7) and back in the next |
 | r3_railed | input railed at -2048 with an all -1 code, largest lane value exactly 32,640 |
 | r9_full_scale | railed input with every weight at -32768 on eight beams |
 | r11_window_move | commits move the window from 600 to 300 and then to 900, each used from the next subframe start, the access detected every time |
@@ -52,6 +52,8 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | rejoin_stale | group A clock stopped before its window, its stale buffers stay out of the mask until it is framed again |
 | soft_reset_reply | soft reset while the bridge is still sending replies to a host that accepts only 15 % of the bytes |
 | link_faults | one check error, a burst of eight and a misplaced subframe flag on three antennas, each out of the mask until framed again |
+| frames_multipath | stimulus-library frames, Case 3 and Case 1 accesses, three carriers and eight codes at 128 positions |
+| frames_group_stop | a stimulus-library group stop of 20,000 slots, group B out for one subframe and back |
 | full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
 
 ## Running
@@ -65,5 +67,9 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
 
 A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report.
+
+## Results
+
+The short regression passes bit exact on every case. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
