@@ -55,7 +55,7 @@ def main():
     else:
         print("hold: no hold/min-delay violation listed by nextpnr after routing")
 
-    for source, sink, delay in re.findall(r"Max delay (\S+) -> (\S+): ([0-9.]+) ns", final):
+    for source, sink, delay in re.findall(r"Max delay (.+?)\s+->\s+(.+?)\s*:\s*([0-9.]+) ns", final):
         print(f"cross-domain or I/O path {source} -> {sink}: {delay} ns")
 
     print(f"timing: {'PASS' if ok else 'FAIL'}")
