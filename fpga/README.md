@@ -64,9 +64,13 @@ and every input is sampled straight into the bridge logic on the same edge.
 Inputs reach the bridge at most 7.2 + 0.5 = 7.7 ns after CLKOUT, while the capturing edge arrives
 16.67 + 3.5 = 20.2 ns after it, which leaves about 12 ns for the logic behind the pad. Outputs
 leave 3.5 + 4.0 + 0.5 = 8.0 ns after CLKOUT and must arrive 8.0 ns before the next edge, which
-leaves only 0.67 ns. This is the tightest external path in the design. If the routed output
-delay is longer, the outputs must move into the I/O cell flops or the bridge must launch them
-from the falling edge.
+leaves only 0.67 ns. This is the tightest external path in the design.
+
+The first routed run (seed 1) confirms the risk. The slowest input path, from a data pad through
+the command parser, takes 9.70 ns, which fits. The slowest output, `usb_rd_n`, takes 5.75 ns from
+its flop to the pad, because the placer put the bridge flops near the core logic and far from
+bank 1, and nextpnr does not report the clock insertion delay that comes on top. Before a board
+is run, the outputs must move into the I/O cell flops or the bridge must be kept next to bank 1.
 
 ## Resets
 
