@@ -557,7 +557,7 @@ module uad_core #(
     end
   end
 
-  // Unused until the trace path is built
+  // Testbench taps and inputs of the trace path, which is not built yet
   logic unused_inputs;
   assign unused_inputs = ^{sdram_dq_in, corr_done, corr_busy, lvl_valid, lvl_carrier, lvl_code, lvl_mean,
                            lvl_level, lvl_floor, lvl_effective, lvl_restart};

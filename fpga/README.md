@@ -107,3 +107,7 @@ caught as well.
 
 The data pairs of a link group are the A/B pairs nearest to their clock pair that carry no
 special function on either pin. Banks 6 and 7 hold nothing but the LVDS inputs.
+
+The four LEDs show, from `led[0]` up: clock present on group A, clock present on group B, all
+eight antennas framed, and subframe processing in progress. `report_irq` is high while a report
+waits for REPORT_ACK.
