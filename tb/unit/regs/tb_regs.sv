@@ -494,6 +494,8 @@ module tb_regs;
     write_expect(16'h000A, 32'd0, 2'd0);
     repeat (125000) step();
     run_subframe(8'hFF, 8'h00);
+    read_expect(16'h4100, 32'd0, 2'd0);
+    read_expect(16'h4100 + 16'h10, 32'd0, 2'd0);
     wait_report();
     check(restart_seen == '1, "mask change restarts every floor");
     check_report(32'd3, 8'hFF, 8'd7);
