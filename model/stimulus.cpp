@@ -224,8 +224,7 @@ std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_d
 }
 
 double first_path_t8(double delay_chips, uint32_t window_start, const Params& params) {
-  int limit = kSamplesPerSubframe / 2 - params.window_samples();
-  double ws = std::min<double>(window_start, limit);
+  double ws = std::min<double>(window_start, window_start_limit(params));
   return 8.0 * (kUpptsChip + delay_chips) + 2.0 * kFilterDelay - 4.0 * ws;
 }
 

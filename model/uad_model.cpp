@@ -19,7 +19,6 @@ namespace {
 constexpr uint64_t kHoldoffSlots = 18750;     // 128,000 core cycles
 constexpr uint64_t kCollectionSlots = 300;    // 2048 core cycles
 constexpr int kBufferDepth = 1024;
-constexpr int kDecimatedPerSubframe = kSamplesPerSubframe / 2;
 
 enum class CommitState : uint32_t { kIdle = 0, kArmed = 1, kCaptured = 2 };
 
@@ -148,7 +147,9 @@ struct Engine {
       bool weights_changed =
           !std::equal(&s.shadow.weights[c * 64], &s.shadow.weights[c * 64 + 64],
                       &s.processing.weights[c * 64]);
-      if (weights_changed || s.shadow.beams[c] != s.processing.beams[c]) s.restart[c] = 0xFF;
+      bool beams_changed =
+          dsp::effective_beams(s.shadow.beams[c]) != dsp::effective_beams(s.processing.beams[c]);
+      if (weights_changed || beams_changed) s.restart[c] = 0xFF;
     }
     Settings next = s.shadow;
     next.window_start = s.processing.window_start;
@@ -157,13 +158,13 @@ struct Engine {
     s.in_use_number = s.armed_number;
   }
 
-  // An armed commit with no antenna in step takes both copies at once
-  void check_armed() {
-    if (s.commit == CommitState::kArmed && !any_framing()) {
-      copy_capture();
-      copy_processing();
-      s.commit = CommitState::kIdle;
-    }
+  // A commit with no antenna in step and no collection open or queued is taken at once. An armed
+  // commit gets both copies, a captured one the processing copy that its subframe will never make.
+  void check_idle_commit() {
+    if (s.commit == CommitState::kIdle || any_framing() || !s.collections.empty()) return;
+    if (s.commit == CommitState::kArmed) copy_capture();
+    copy_processing();
+    s.commit = CommitState::kIdle;
   }
 
   void emit_windows(int antenna, int count) {
@@ -191,7 +192,7 @@ struct Engine {
   void framing_fault(int antenna) {
     s.sticky |= 1u << (16 + antenna);
     abort_window(antenna);
-    check_armed();
+    check_idle_commit();
   }
 
   void subframe_start(uint64_t slot) {
@@ -249,7 +250,7 @@ struct Engine {
     if (!a.window_open || carriers == 0 || (framed.n & 1u)) return;
     int nwin = window_samples();
     int start = static_cast<int>(std::min<uint32_t>(s.capture.window_start & 0x3FFFu,
-                                                    kDecimatedPerSubframe - nwin));
+                                                    window_start_limit(params)));
     int k = static_cast<int>(framed.n / 2) - start;
     if (k < 0 || k >= nwin) return;
 
@@ -287,6 +288,7 @@ struct Engine {
       Collection next = s.collections.front();
       s.collections.pop_front();
       process(next);
+      check_idle_commit();
     }
   }
 
@@ -425,6 +427,9 @@ void Engine::process(const Collection& collection) {
 
     dsp::leakage_guard(results.data(), enabled, kCodes, cfg.resolver.leakage_ratio);
 
+    // Restart flags of codes that were not processed wait for their next subframe
+    s.restart[c] &= ~enable;
+
     for (int k = 0; k < kCodes; ++k) {
       report.enabled[c * kCodes + k] = enabled[k];
       if (!enabled[k]) continue;
@@ -438,10 +443,10 @@ void Engine::process(const Collection& collection) {
       entry.position = result.position;
     }
   }
-  s.restart.fill(0);
 
-  // Report table, entries first and SEQ last
+  // Report table, slot cleared, entries first and SEQ last
   uint32_t base = (report.seq & 1u) * 0x100;
+  std::fill(&s.report_table[base], &s.report_table[base + 0x100], 0u);
   for (int c = 0; c < kCarriers; ++c) {
     if (!((report.carriers >> c) & 1u)) continue;
     for (int k = 0; k < kCodes; ++k) {
@@ -525,7 +530,7 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
       if (busy) return ReplyStatus::kRefused;
       s.armed_number = data & 0xFFu;
       s.commit = CommitState::kArmed;
-      engine.check_armed();
+      engine.check_idle_commit();
       return ReplyStatus::kOk;
     case reg::kSticky:
       s.sticky &= ~data;

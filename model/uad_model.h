@@ -22,6 +22,13 @@ constexpr int kChips = 128;
 constexpr uint32_t kIdleWord = 0x1ACFFC1Du;
 constexpr int kSamplesPerSubframe = 25600;
 
+// Largest WINDOW_START. The window ends 16 decimated samples (32 input samples) before the next
+// subframe start, so that the hardware finishes it inside its own subframe.
+constexpr int kWindowEndMargin = 16;
+inline int window_start_limit(const Params& params) {
+  return kSamplesPerSubframe / 2 - params.window_samples() - kWindowEndMargin;
+}
+
 // Link word helpers
 uint32_t crc6(uint32_t bits31_6);
 uint32_t make_sample_word(int i, int q, bool subframe_start);

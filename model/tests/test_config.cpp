@@ -1,5 +1,7 @@
 // Commit timing, refusals, window moves, antenna mask, floor restarts and register reads
+#include <algorithm>
 #include <chrono>
+#include <vector>
 
 #include "check.h"
 #include "frontend.h"
@@ -166,6 +168,173 @@ void commit_without_links() {
   CHECK(detector.write(reg::kCommit, 4, 10) == ReplyStatus::kOk);
   CHECK_EQ(read_value(detector, reg::kCommit, 10), 0x00000404u);
   CHECK(detector.write(reg::kThreshold, 78, 11) == ReplyStatus::kOk);
+}
+
+// The armed-with-no-links copy waits for a collection that is still open, so the subframe that
+// collected under the old configuration is processed with it
+void commit_while_collecting() {
+  Detector detector;
+  detector.record_lanes = false;
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 1000);
+  CHECK(detector.write(reg::kThreshold, 0x2000, frontend.slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 2, frontend.slot) == ReplyStatus::kOk);
+
+  uint64_t done = completion_slot(frontend, detector, 2, kWindowStart);
+  for (int a = 0; a < kAntennas; ++a) detector.link_down(a, done + 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, done + 100), 0x00010201u);
+  CHECK(detector.write(reg::kThreshold, 0x3000, done + 100) == ReplyStatus::kRefused);
+
+  detector.advance(done + 300);
+  const SubframeReport* report = report_of(detector, 2);
+  CHECK(report != nullptr);
+  if (report) CHECK_EQ(report->config, 1);
+  CHECK_EQ(read_value(detector, reg::kCommit, done + 300), 0x00000202u);
+  CHECK(detector.write(reg::kThreshold, 0x3000, done + 301) == ReplyStatus::kOk);
+}
+
+// A captured commit whose subframe loses every link before its window completes
+void captured_without_links() {
+  Detector detector;
+  detector.record_lanes = false;
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 20000);
+  CHECK(detector.write(reg::kThreshold, 0x2000, frontend.slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 2, frontend.slot) == ReplyStatus::kOk);
+  frontend.run_to_sample(detector, 3 * kSubframe + 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00020201u);
+
+  for (int a = 0; a < 7; ++a) detector.link_down(a, frontend.slot);
+  CHECK_EQ(commit_state(detector, frontend.slot), 2u);
+  detector.link_down(7, frontend.slot);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00000202u);
+  CHECK(detector.write(reg::kThreshold, 0x3000, frontend.slot) == ReplyStatus::kOk);
+  CHECK_EQ(read_value(detector, reg::kThreshold, frontend.slot), 0x3000u);
+}
+
+// A carrier disabled by a later commit leaves no entries behind in its report slot
+void report_slot_cleared() {
+  Detector detector;
+  detector.record_lanes = false;
+  detector.write(reg::kCodeEnable + 0, 0x01, 0);
+  basic_setup(detector, 8);
+  detector.write(reg::kCarrierEnable, 3, 0);
+  detector.write(reg::kCommit, 1, 0);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 6000);
+  CHECK(read_value(detector, reg::report_entry(0, 0, 0, 3), frontend.slot) != 0u);
+
+  detector.write(reg::kCarrierEnable, 2, frontend.slot);
+  detector.write(reg::kCommit, 2, frontend.slot);
+  frontend.run_to_sample(detector, 4 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+  CHECK_EQ(read_value(detector, reg::report_header(0, 0), frontend.slot), 4u);
+  CHECK_EQ(read_value(detector, reg::report_header(0, 1), frontend.slot) >> 16, 2u);
+  for (int k = 0; k < 8; ++k)
+    for (int i = 0; i < 4; ++i) CHECK_EQ(read_value(detector, reg::report_entry(0, 0, k, i), frontend.slot), 0u);
+  CHECK(read_value(detector, reg::report_entry(0, 1, 0, 3), frontend.slot) != 0u);
+}
+
+// Restart flags of one carrier's two codes in the subframes from first on
+void restart_flags(const Detector& detector, uint32_t first, int flags[][2], int count) {
+  for (int n = 0; n < count; ++n) flags[n][0] = flags[n][1] = -1;
+  for (const LevelTap& tap : detector.levels)
+    if (tap.seq >= first && tap.seq < first + count && tap.code < 2) flags[tap.seq - first][tap.code] = tap.restart;
+}
+
+// B restarts the floors only when its effective value changes
+void beams_restart() {
+  Detector detector;
+  detector.record_lanes = false;
+  detector.write(reg::kBeams + 1, 0, 0);
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  const uint32_t values[] = {1, 9, 8, 2};
+  for (int n = 0; n < 4; ++n) {
+    frontend.run_to_sample(detector, (3 + n) * kSubframe + 6000);
+    detector.write(reg::kBeams + 1, values[n], frontend.slot);
+    detector.write(reg::kCommit, 2 + n, frontend.slot);
+  }
+  frontend.run_to_sample(detector, 7 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+
+  // SEQ 3 keeps B = 1, then 0 to 1 (1), 1 to 9 (8), 9 to 8 (8) and 8 to 2
+  int flags[5][2];
+  restart_flags(detector, 3, flags, 5);
+  const int expected[] = {0, 0, 1, 0, 1};
+  for (int n = 0; n < 5; ++n) {
+    CHECK_EQ(flags[n][0], expected[n]);
+    CHECK_EQ(flags[n][1], expected[n]);
+  }
+}
+
+// A code whose words change while it is disabled restarts its floor when it is enabled again
+void restart_kept_while_disabled() {
+  Detector detector;
+  detector.record_lanes = false;
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 6000);
+  detector.write(reg::kCodeEnable + 1, 0x01, frontend.slot);
+  detector.write(reg::kCommit, 2, frontend.slot);
+  frontend.run_to_sample(detector, 3 * kSubframe + 6000);
+  detector.write(reg::code(1, 1, 4), 0x0F0F0F0Fu, frontend.slot);
+  detector.write(reg::kCommit, 3, frontend.slot);
+  frontend.run_to_sample(detector, 4 * kSubframe + 6000);
+  detector.write(reg::kCodeEnable + 1, 0x03, frontend.slot);
+  detector.write(reg::kCommit, 4, frontend.slot);
+  frontend.run_to_sample(detector, 6 * kSubframe + 6000);
+  detector.advance(frontend.slot);
+
+  // SEQ 3 and 4 without code 1, SEQ 5 restarts code 1 only, SEQ 6 restarts nothing
+  int flags[4][2];
+  restart_flags(detector, 3, flags, 4);
+  CHECK_EQ(flags[0][0], 0);
+  CHECK_EQ(flags[0][1], -1);
+  CHECK_EQ(flags[1][0], 0);
+  CHECK_EQ(flags[1][1], -1);
+  CHECK_EQ(flags[2][0], 0);
+  CHECK_EQ(flags[2][1], 1);
+  CHECK_EQ(flags[3][0], 0);
+  CHECK_EQ(flags[3][1], 0);
+}
+
+// Window start at and above its limit, for W = 128 and the wider W = 141
+void window_start_limit_check() {
+  for (int chips : {128, 141}) {
+    Params params;
+    params.window_chips = chips;
+    int limit = window_start_limit(params);
+    CHECK_EQ(limit, 12800 - (2 * chips + 256) - 16);
+    std::vector<WindowTap> windows;
+    std::vector<uint32_t> report_seqs;
+    for (int start : {limit - 1, limit, limit + 1, 16383}) {
+      Detector detector(params);
+      detector.record_lanes = false;
+      detector.record_metrics = false;
+      basic_setup(detector, 8);
+      detector.write(reg::kWindowStart, start, 0);
+      detector.write(reg::kCommit, 1, 0);
+      test::Frontend frontend = noise_frontend();
+      frontend.run_to_sample(detector, 3 * kSubframe - 1);
+      detector.advance(frontend.slot + 300);
+      const WindowTap* tap = window_of(detector, 2, 0, 1);
+      CHECK(tap != nullptr);
+      windows.push_back(tap ? *tap : WindowTap{});
+      CHECK_EQ(detector.reports.size(), 1u);
+      report_seqs.push_back(detector.reports.empty() ? 0 : detector.reports.front().seq);
+    }
+    for (uint32_t seq : report_seqs) CHECK_EQ(seq, 2u);
+    size_t length = static_cast<size_t>(params.window_samples());
+    for (const WindowTap& tap : windows) CHECK_EQ(tap.i.size(), length);
+    if (windows[0].i.size() == length && windows[1].i.size() == length) {
+      CHECK(windows[1].i == windows[2].i && windows[1].q == windows[2].q);
+      CHECK(windows[1].i == windows[3].i && windows[1].q == windows[3].q);
+      CHECK(std::equal(windows[1].i.begin(), windows[1].i.end() - 1, windows[0].i.begin() + 1));
+    }
+  }
 }
 
 // Group B drops and comes back: its old window stays in the buffer but is not used
@@ -426,6 +595,12 @@ void speed() {
 int main() {
   commit_sequence();
   commit_without_links();
+  commit_while_collecting();
+  captured_without_links();
+  report_slot_cleared();
+  beams_restart();
+  restart_kept_while_disabled();
+  window_start_limit_check();
   stale_window_and_restarts();
   registers();
   group_skew();

@@ -79,7 +79,7 @@ void test_settings() {
 
   CHECK(std::fabs(first_path_t8(0.0, 2118) - (8.0 * 1056 + 39 - 4 * 2118)) < 1e-9, "t8 at zero delay");
   CHECK(first_path_t8(1.0, 2118) - first_path_t8(0.0, 2118) == 8.0, "one chip is 8");
-  CHECK(first_path_t8(0.0, 13000) == first_path_t8(0.0, 12800 - 512), "window start clamp");
+  CHECK(first_path_t8(0.0, 13000) == first_path_t8(0.0, 12800 - 512 - 16), "window start clamp");
 }
 
 void test_channel() {
