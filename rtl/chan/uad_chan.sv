@@ -39,7 +39,11 @@ module uad_chan #(
 );
 
   localparam int DECIMATED_PER_SUBFRAME = 12800;
-  localparam int WS_MAX = DECIMATED_PER_SUBFRAME - NWIN;
+
+  // The window ends 32 input samples before the next subframe start, which covers the pipeline
+  // from the last sample to win_done, so the sequencer credits the window to its own subframe.
+  localparam int END_MARGIN = 16;
+  localparam int WS_MAX = DECIMATED_PER_SUBFRAME - NWIN - END_MARGIN;
   localparam int ACC_W = 32;
   localparam int BUFFER_DEPTH = 16;
 
@@ -250,8 +254,9 @@ module uad_chan #(
       end
       if (window_finish) window_open <= 1'b0;
 
-      if (buffer_drop || force_ovf) overflow_mark <= 1'b1;
-      else if (window_finish)       overflow_mark <= 1'b0;
+      // Only a window framed from its start to its last sample uses up the mark
+      if (buffer_drop || force_ovf)         overflow_mark <= 1'b1;
+      else if (window_finish && framed_run) overflow_mark <= 1'b0;
 
       // Done follows the last write by one cycle, so a read issued on done sees the whole window
       finish_pending <= window_finish;

@@ -82,7 +82,7 @@ class Channelizer {
 
     if (s.n % 2 != 0) return;
 
-    int start = std::min(active_.window_start, 12800 - window_length_);
+    int start = std::min(active_.window_start, 12800 - window_length_ - 16);
     int m = s.n / 2;
     bool in_window = m >= start && m < start + window_length_;
 
@@ -102,7 +102,7 @@ class Channelizer {
 
     if (in_window && m == start + window_length_ - 1 && window_open_ && active_.carrier_enable != 0) {
       dones.push_back({framed_run_ && !overflow_mark_});
-      overflow_mark_ = false;
+      if (framed_run_) overflow_mark_ = false;
       window_open_ = false;
     }
   }

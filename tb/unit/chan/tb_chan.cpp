@@ -22,6 +22,7 @@ namespace {
 #endif
 
 constexpr int kWindow = CHAN_NWIN;
+constexpr int kStartLimit = 12800 - kWindow - 16;
 constexpr double kCyclesPerSlot = 51.2 / 7.5;
 
 // A sample reaches the elastic buffer this many cycles after smp_valid, so an overflow_event seen
@@ -143,7 +144,10 @@ class Bench {
           ref_.force_overflow();
           forced_++;
         }
-        if (d.sample.sf) settings_due_ = {now + kSettingsDelay, stream.subframes[d.subframe].settings};
+        if (d.sample.sf) {
+          settings_due_ = {now + kSettingsDelay, stream.subframes[d.subframe].settings};
+          starts_driven_++;
+        }
         pending_.push_back({now, d});
         next++;
       } else if (next < drives.size() && arrival[next] < now) {
@@ -366,7 +370,10 @@ class Bench {
         int shift = ref_.active().shift;
         std::array<uint32_t, 3> model = model_.push(d.sample, shift);
         for (size_t w = writes; w < ref_.writes.size(); w++) ref_.writes[w].model_data = model[ref_.writes[w].carrier];
-        if (ref_.dones.size() > dones) done_subframes_.push_back({current_subframe_, ref_.active()});
+        if (ref_.dones.size() > dones) {
+          done_subframes_.push_back({current_subframe_, ref_.active()});
+          done_starts_.push_back(starts_driven_);
+        }
       }
       pending_.pop_front();
     }
@@ -410,6 +417,11 @@ class Bench {
         auto [subframe, settings] = done_subframes_.front();
         ref_.dones.pop_front();
         done_subframes_.pop_front();
+
+        // The sequencer credits a window to the subframe in which win_done arrives
+        if (starts_driven_ != done_starts_.front())
+          fail("late", cycle_, "win_done after the next subframe start sample");
+        done_starts_.pop_front();
         if (bool(top_->win_valid) != valid)
           fail("valid", cycle_, std::string("win_valid ") + (top_->win_valid ? "1" : "0") + ", expected " +
                                     (valid ? "1" : "0"));
@@ -444,6 +456,8 @@ class Bench {
   std::pair<uint64_t, chanref::Settings> settings_due_{~0ull, {}};
   int current_subframe_ = -1;
   std::deque<std::pair<int, chanref::Settings>> done_subframes_;
+  std::deque<int> done_starts_;
+  int starts_driven_ = 0;
 
   uint32_t mirror_[3][1024] = {};
   std::deque<std::pair<int, int>> reads_;
@@ -486,12 +500,13 @@ Stream main_stream() {
     st.subframes.push_back(sub(1400, starts[s % 5], enables[s % 8], s, data, 200 + s));
   }
 
-  // Window start moved later and earlier, clamped at the end of the subframe, and at the subframe start
+  // Window start moved later and earlier, at and above its limit, and at the subframe start
   st.subframes.push_back(sub(1800, 300, 7, 13, Data::kRandom, 300));
   st.subframes.push_back(sub(1400, 30, 7, 13, Data::kRandom, 301));
   st.subframes.push_back(sub(25600, 16000, 7, 12, Data::kRandom, 302));
   st.subframes.push_back(sub(1400, 0, 7, 12, Data::kRandom, 303));
-  st.subframes.push_back(sub(25600, 12288, 7, 11, Data::kRandom, 304));
+  st.subframes.push_back(sub(25600, kStartLimit, 7, 11, Data::kRandom, 304));
+  st.subframes.push_back(sub(25600, kStartLimit + 1, 7, 11, Data::kRandom, 305));
 
   // Largest filter outputs
   st.subframes.push_back(sub(1400, 60, 7, 0, Data::kMatched, 310));
@@ -505,6 +520,14 @@ Stream main_stream() {
   forced.force_overflow = 600;
   st.subframes.push_back(forced);
   st.subframes.push_back(sub(1400, 100, 7, 12, Data::kRandom, 331));
+
+  // Overflow forced while pending: that window does not use up the mark, the next framed one does
+  Subframe pending_forced = sub(1400, 100, 7, 12, Data::kRandom, 332);
+  pending_forced.framed = false;
+  pending_forced.force_overflow = 100;
+  st.subframes.push_back(pending_forced);
+  st.subframes.push_back(sub(1400, 100, 7, 12, Data::kRandom, 333));
+  st.subframes.push_back(sub(1400, 100, 7, 12, Data::kRandom, 334));
 
   // Framing lost in the middle of a window, pending at the next start, framed again after it
   Subframe dropped = sub(1400, 100, 7, 12, Data::kRandom, 340);

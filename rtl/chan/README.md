@@ -58,10 +58,10 @@ next pass is queued while the current one runs.
 
 | port | behaviour |
 |---|---|
-| `chan_shift`, `window_start`, `carrier_enable` | Taken when the antenna's own SF sample leaves the filter, at least 17 cycles after `smp_valid` of that sample. The sequencer changes them 2 cycles after it. A window keeps these settings to its end, even when another antenna has already started the next subframe. `window_start` is clamped to 12,800 - NWIN. |
+| `chan_shift`, `window_start`, `carrier_enable` | Taken when the antenna's own SF sample leaves the filter, at least 17 cycles after `smp_valid` of that sample. The sequencer changes them 2 cycles after it. A window keeps these settings to its end, even when another antenna has already started the next subframe. `window_start` is clamped to 12,800 - NWIN - 16, so the last window sample comes 32 input samples before the next SF and `win_done` reaches the sequencer inside its own subframe. |
 | `tap_valid`, `tap_carrier`, `tap_addr`, `tap_data` | Exactly the RAM write, in the cycle it is presented. Written only for samples with `framed` set and carriers enabled. Order per sample is carrier 0, 1, 2. |
 | `win_done`, `win_valid` | One pulse per window, one cycle after the write of the last sample of carrier 2, so a read issued on `win_done` sees the whole window. A window opens at an SF sample and completes at decimated sample `window_start + NWIN - 1`. No pulse when no carrier is enabled, or when the stream stops before the last sample. `win_valid` is set when `framed` was set at the SF and at every even sample since, and no overflow mark is pending. |
-| `force_ovf`, `overflow_event` | A dropped sample or `force_ovf` sets the overflow mark and pulses `overflow_event` one cycle later. The mark makes the next window to complete invalid and is cleared by it. |
+| `force_ovf`, `overflow_event` | A dropped sample or `force_ovf` sets the overflow mark and pulses `overflow_event` one cycle later. The mark makes the next window that completes with `framed` set from its SF to its last sample invalid, and only such a window clears it. A window of a PENDING antenna, or one that lost its framing, leaves the mark for the next one. |
 | `rd_en`, `rd_carrier`, `rd_addr`, `rd_data` | Data two cycles after the request, held until the next read. Carrier 3 reads as zero. Only the selected carrier's RAM is enabled. |
 | `backlog` | Fill of the elastic buffer, 0 to 16. |
 
@@ -81,10 +81,11 @@ instead of 40 subframes at each clock offset.
 | case | what is shown |
 |---|---|
 | every shift 0 to 31, random and full-scale input, matched worst-case pattern | writes exact, both rails saturate at +255 and -255, peak filter output 212,875,186 |
-| window start 100, 40, 150, 20, 120, 300, 30, 0, 16000 (clamped), 12288 | writes exact, earlier and later between subframes |
+| window start 100, 40, 150, 20, 120, 300, 30, 0, 16000 (clamped), 12800 - NWIN - 16 and one above it | writes exact, earlier and later between subframes, `win_done` before the next SF sample |
 | carrier enables 7, 5, 2, 6 and 0 | only enabled carriers written, no completion with 0 |
 | framing lost at sample 701 of a window, PENDING at the next SF | both windows invalid, the next valid |
 | `force_ovf` in the middle of a window, samples back to back for 60 samples | that window invalid, the next valid and exact |
+| `force_ovf` while PENDING | the PENDING window and the next framed one invalid, the one after valid |
 | stream restarted after a gap with 777 samples before its SF, -200 ppm | window identical to the one before the restart |
 | 40 full subframes at +200 ppm and 40 at -200 ppm | no overflow, backlog at most 1 (bound 4) |
 | random reads with gaps, 182,272 in all | data two cycles after the request, read-first against writes |
