@@ -4,11 +4,8 @@
 #include <chrono>
 #include <cmath>
 #include <cstdio>
-#include <cstring>
 #include <fstream>
 #include <functional>
-#include <map>
-#include <memory>
 #include <mutex>
 #include <sstream>
 #include <stdexcept>
@@ -111,7 +108,7 @@ enum class Kind { kNoise, kAccess, kReset, kRejoin, kNoiseStep };
 struct Experiment {
   std::string name;
   Kind kind = Kind::kNoise;
-  int trials = 0;  // subframes for noise, accesses otherwise, events for the R6 cases
+  int trials = 0;  // subframes for noise, accesses, or reset, rejoin and step events
   double snr_db = -12.0;
   Profile profile = Profile::kCase1;
   Fading fading = Fading::kRandomPhase;

@@ -78,7 +78,7 @@ struct Settings {
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // Reported timing minus the first path, 1/8 chip, removed by the host
-  double timing_offset = -3.10;
+  double timing_offset = -3.43;
 };
 
 std::vector<RegisterWrite> settings_writes(const Settings& settings);
