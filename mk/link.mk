@@ -66,7 +66,7 @@ link-test-rx:
 	  tb/unit/link/tb_link_rx.sv $(LINK_RTL) rtl/link/uad_link_rx.sv > $(LINK_BUILD)/rx.build.log 2>&1
 	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1,$(LINK_BUILD)/rx.log)
 
-LINK_GROUP_TESTS := framing ppm clock_stop core_reset
+LINK_GROUP_TESTS := framing ppm clock_stop core_reset core_reset_clock_stop
 
 link-test-group:
 	$(LINK_VERILATOR) --top-module tb_link_group -Mdir $(LINK_BUILD)/group rtl/pkg/uad_pkg.sv \

@@ -29,46 +29,51 @@ module uad_speed_bridge (
     else divider <= divider + 1'b1;
   end
 
-  // Clock-loss detector
+  // Clock-loss detector. It runs on the board reset only: a core reset while the clock is stopped
+  // must not report the clock present for 64 cycles and raise the loss event a second time.
+  logic       board_core_n;
   logic       toggle_seen;
   logic       toggle_last;
   logic [6:0] quiet_cycles;
   logic       lost;
+  logic       lost_edge;
+
+  tech_reset_sync u_board_core (.clk(clk_core), .rst_n_in(rst_board_n), .rst_n_out(board_core_n));
 
   tech_sync #(.WIDTH(1)) u_toggle_sync (
-    .clk(clk_core), .rst_n(rst_core_n), .d(divider[2]), .q(toggle_seen)
+    .clk(clk_core), .rst_n(board_core_n), .d(divider[2]), .q(toggle_seen)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      toggle_last      <= 1'b0;
-      quiet_cycles     <= '0;
-      lost             <= 1'b0;
-      clock_loss_event <= 1'b0;
+  assign lost_edge = toggle_seen == toggle_last && quiet_cycles == 7'(LOSS_CYCLES - 1);
+
+  always_ff @(posedge clk_core or negedge board_core_n) begin
+    if (!board_core_n) begin
+      toggle_last  <= 1'b0;
+      quiet_cycles <= '0;
+      lost         <= 1'b0;
     end else begin
-      toggle_last      <= toggle_seen;
-      clock_loss_event <= 1'b0;
+      toggle_last <= toggle_seen;
       if (toggle_seen != toggle_last) begin
         quiet_cycles <= '0;
         lost         <= 1'b0;
       end else if (quiet_cycles != 7'(LOSS_CYCLES)) begin
         quiet_cycles <= quiet_cycles + 1'b1;
-        if (quiet_cycles == 7'(LOSS_CYCLES - 1)) begin
-          lost             <= 1'b1;
-          clock_loss_event <= 1'b1;
-        end
+        if (lost_edge) lost <= 1'b1;
       end
     end
+  end
+
+  // The event goes to the core, so it follows the core reset
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) clock_loss_event <= 1'b0;
+    else             clock_loss_event <= lost_edge;
   end
 
   assign clock_present = !lost;
 
   // Group reset request, one flop so that the reset into the link domain cannot glitch.
   // It runs on the board reset only, so that a core reset leaves the group alone.
-  logic board_core_n;
   logic request;
-
-  tech_reset_sync u_board_core (.clk(clk_core), .rst_n_in(rst_board_n), .rst_n_out(board_core_n));
 
   always_ff @(posedge clk_core or negedge board_core_n) begin
     if (!board_core_n) request <= 1'b1;

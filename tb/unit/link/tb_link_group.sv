@@ -340,6 +340,30 @@ module tb_link_group;
         fail("core reset reached a group reset");
     end
 
+    if (test_name == "core_reset_clock_stop") begin
+      // Core reset while group A's clock is stopped: the clock stays lost through the reset and
+      // after it, with no second loss event, and the group rejoins once the clock is back
+      running[0] = 0;
+      wait (!clock_present[0]);
+      wait_core(10);
+      events[0] = 0;
+      @(negedge clk_core) rst_core_n = 1'b0;
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        @(posedge clk_core);
+        if (clock_present[0]) fail("clock present during the core reset");
+      end
+      @(negedge clk_core) rst_core_n = 1'b1;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(posedge clk_core);
+        if (clock_present[0]) fail($sformatf("clock present %0d cycles after the core reset", cycle));
+        if (clock_loss_event[0]) fail("second clock loss event after the core reset");
+      end
+      if (!clock_present[1]) fail("group B clock lost");
+      running[0] = 1;
+      expect_join(0, "clock back after the core reset");
+      expect_join(1, "after core reset");
+    end
+
     for (int g = 0; g < 2; g++) for (int a = 0; a < 4; a++) if (samples[g][a] < 20000)
       fail($sformatf("group %0d antenna %0d: only %0d samples", g, a, samples[g][a]));
 
