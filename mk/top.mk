@@ -22,12 +22,15 @@ TOP_VERILATOR_TB := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -Wno-
 
 top-test: regs-test usb-test
 
+# Once for the prototype window and once for the wider W = 141
 regs-test:
-	$(TOP_VERILATOR_TB) --top-module tb_regs -Mdir $(TOP_BUILD)/regs $(TOP_PKG) \
-	  rtl/tech/generic/tech_ram_dp.sv $(sort $(wildcard rtl/regs/*.sv)) tb/unit/regs/tb_regs.sv \
-	  > $(TOP_BUILD)/regs-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs-build.log; exit 1; }
-	$(TOP_BUILD)/regs/Vtb_regs | tee $(TOP_BUILD)/regs-test.log
-	grep -q "^regs: PASSED" $(TOP_BUILD)/regs-test.log
+	set -e; for w in 128 141; do \
+	  $(TOP_VERILATOR_TB) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
+	    rtl/tech/generic/tech_ram_dp.sv $(sort $(wildcard rtl/regs/*.sv)) tb/unit/regs/tb_regs.sv \
+	    > $(TOP_BUILD)/regs$$w-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs$$w-build.log; exit 1; }; \
+	  $(TOP_BUILD)/regs$$w/Vtb_regs | tee $(TOP_BUILD)/regs$$w-test.log; \
+	  grep -q "^regs: PASSED" $(TOP_BUILD)/regs$$w-test.log; \
+	done
 
 usb-test:
 	$(TOP_VERILATOR_TB) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \

@@ -330,7 +330,8 @@ module uad_regfile #(
       force_ovf   <= '0;
     end else begin
       soft_reset  <= exec_write && (op_target == A_CONTROL) && op_wdata[0];
-      group_reset <= (exec_write && (op_target == A_CONTROL)) ? op_wdata[2:1] : 2'b00;
+      // The soft reset wins, and the group bits of the same write are ignored
+      group_reset <= (exec_write && (op_target == A_CONTROL) && !op_wdata[0]) ? op_wdata[2:1] : 2'b00;
       force_ovf   <= (exec_write && (op_target == A_DEBUG)) ? op_wdata[7:0] : 8'd0;
     end
   end
@@ -395,8 +396,13 @@ module uad_regfile #(
     end
   end
 
-  // Commit state and active copies
-  localparam logic [13:0] WS_MAX = 14'(uad_pkg::SAMPLES_PER_SUBFRAME / 2 - NWIN);
+  // Commit state and active copies. The window must end 32 input samples before the next subframe
+  // start, so that its completion is counted in its own subframe.
+  localparam logic [13:0] WS_MAX = 14'(uad_pkg::SAMPLES_PER_SUBFRAME / 2 - NWIN - 16);
+
+  function automatic logic [3:0] effective_beams(input logic [3:0] value);
+    effective_beams = (value == 4'd0) ? 4'd1 : (value > 4'd8) ? 4'd8 : value;
+  endfunction
 
   logic [2:0] beams_changed;
 
@@ -458,7 +464,7 @@ module uad_regfile #(
             censor           <= sh_censor;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
-              beams_changed[c] <= sh_beams[c] != beams[c];
+              beams_changed[c] <= effective_beams(sh_beams[c]) != effective_beams(beams[c]);
             end
           end
           if (process_copy_done) commit_state <= C_IDLE;
@@ -469,8 +475,16 @@ module uad_regfile #(
     end
   end
 
-  // Floor restart flags
+  // Floor restart flags. A flag waits until its code is processed, so a code changed while it was
+  // disabled still restarts when it is enabled again.
   logic [2:0][7:0] restart_pending;
+  logic [2:0][7:0] restart_now;
+  logic [2:0][7:0] processed;
+
+  always_comb begin
+    restart_now = restart_pending | ((proc_mask != last_mask) ? '1 : '0);
+    for (int c = 0; c < 3; c++) processed[c] = carrier_enable[c] ? code_enable[c] : 8'd0;
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -479,8 +493,8 @@ module uad_regfile #(
       last_mask       <= '0;
     end else begin
       if (proc_begin) begin
-        restart         <= restart_pending | ((proc_mask != last_mask) ? '1 : '0);
-        restart_pending <= '0;
+        restart         <= restart_now & processed;
+        restart_pending <= restart_now & ~processed;
         last_mask       <= proc_mask;
       end else if (process_copy_done) begin
         for (int c = 0; c < 3; c++) begin

@@ -174,14 +174,19 @@ module uad_sequencer #(
   logic [31:0] corr_cycles;
   logic        proc_late;
   logic        links_idle;
+  logic        idle_commit;
   logic        tag_reached;
 
+  // With no link running and no collection open or queued, an armed commit takes both copies and a
+  // captured one its processing copy, because no subframe will come to take them. The register
+  // file leaves CAPTURED one cycle after process_copy_done, which must not start a second copy.
   assign links_idle  = !(|(framed | pending)) && !collect_running && !queued;
+  assign idle_commit = (commit_armed || commit_captured) && links_idle && !process_copy_done;
   assign tag_reached = $signed(queued_seq - commit_tag) >= 0;
   assign take_queued = (proc_state == P_IDLE) && queued;
   assign busy        = (proc_state != P_IDLE);
   assign copy_busy   = (proc_state == P_CONFIG) || (proc_state == P_COPY)
-                    || ((proc_state == P_IDLE) && !queued && commit_armed && links_idle);
+                    || ((proc_state == P_IDLE) && !queued && idle_commit);
 
   // The capture copy comes either from a subframe start or, with no antenna on line, from an idle
   // sequencer. The register file acts on it only while a commit is armed.
@@ -239,7 +244,7 @@ module uad_sequencer #(
             end else begin
               proc_state <= P_BEGIN;
             end
-          end else if (commit_armed && links_idle) begin
+          end else if (idle_commit) begin
             config_only <= 1'b1;
             proc_state  <= P_CONFIG;
           end

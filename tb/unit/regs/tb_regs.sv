@@ -1,6 +1,11 @@
 // Register file, sequencer and report table testbench
 
-module tb_regs;
+module tb_regs #(
+  parameter int W = 128
+);
+
+  localparam int NWIN = 2 * W + 256;
+  localparam int WS_LIMIT = 12800 - NWIN - 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -111,7 +116,7 @@ module tb_regs;
   logic [2:0]        rep_code;
   logic [3:0][31:0]  rep_word;
 
-  uad_regfile u_regfile (
+  uad_regfile #(.W(W)) u_regfile (
     .clk_core(clk), .rst_core_n(rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata,
     .rsp_valid, .rsp_ready, .rsp_status, .rsp_rdata, .rsp_write,
@@ -378,7 +383,7 @@ module tb_regs;
   int group_pulses = 0;
   always @(posedge clk) begin
     if (force_ovf == 8'h81) force_pulses++;
-    if (group_reset == 2'b10) group_pulses++;
+    if (group_reset != 2'b00) group_pulses++;
   end
 
   initial begin
@@ -400,11 +405,11 @@ module tb_regs;
 
     // Reset values and decode
     $display("regs: reset values and decode");
-    read_expect(16'h0001, {8'd0, 8'd8, 8'd128, 8'd32}, 2'd0);
+    read_expect(16'h0001, {8'd0, 8'd8, 8'(W), 8'd32}, 2'd0);
     read_expect(16'h0011, 32'h7, 2'd0);
     read_expect(16'h0022, 32'hFF, 2'd0);
     read_expect(16'h0026, 32'h8, 2'd0);
-    read_expect(16'h0028, 32'd256, 2'd0);
+    read_expect(16'h0028, 32'(2 * W), 2'd0);
     read_expect(16'h002A, 32'd8, 2'd0);
     read_expect(16'h002B, 32'd32, 2'd0);
     read_expect(16'h0030, 32'd1024, 2'd0);
@@ -434,10 +439,16 @@ module tb_regs;
     read_expect(16'h0003, 32'h0000_0505, 2'd0);
     check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
     check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
+    write_expect(16'h0010, 32'(WS_LIMIT), 2'd0);
+    write_expect(16'h0003, 32'd5, 2'd0);
+    check(window_start == 14'(WS_LIMIT), "window start at its limit");
+    write_expect(16'h0010, 32'(WS_LIMIT + 1), 2'd0);
+    write_expect(16'h0003, 32'd5, 2'd0);
+    check(window_start == 14'(WS_LIMIT), "window start one above its limit");
     write_expect(16'h0028, 32'd1, 2'd0);
     write_expect(16'h0010, 32'd14000, 2'd0);
     write_expect(16'h0003, 32'd6, 2'd0);
-    check(npos == 10'd2 && window_start == 14'(12800 - 512), "clamped active copies");
+    check(npos == 10'd2 && window_start == 14'(WS_LIMIT), "clamped active copies");
 
     // Framed links: first subframe restarts everything
     $display("regs: first subframe");
@@ -455,7 +466,7 @@ module tb_regs;
     write_expect(16'h0003, 32'd9, 2'd1);
     write_expect(16'h0005, 32'h0, 2'd0);
     read_expect(16'h0010, 32'd300, 2'd0);
-    check(window_start == 14'(12800 - 512) && npos == 10'd2, "no copy soft_resets_before the subframe start");
+    check(window_start == 14'(WS_LIMIT) && npos == 10'd2, "no copy before the subframe start");
 
     subframe_start_pulse(0);
     repeat (3) step();
@@ -477,7 +488,7 @@ module tb_regs;
     window_pulse(8'h80, 8'h80);
     wait_report();
     check(npos == 10'd128 && code_enable[0] == 8'h0F, "processing copy at processing start");
-    check(restart_seen == '1, "first subframe after reset restarts every floor");
+    check(restart_seen == {8'hFF, 8'hFF, 8'h0F}, "first subframe after reset restarts every processed floor");
     read_expect(16'h0003, 32'h0000_0707, 2'd0);
     check_report(32'd1, 8'h7F, 8'd7);
     read_value(16'h0004, value);
@@ -497,7 +508,7 @@ module tb_regs;
     read_expect(16'h4100, 32'd0, 2'd0);
     read_expect(16'h4100 + 16'h10, 32'd0, 2'd0);
     wait_report();
-    check(restart_seen == '1, "mask change restarts every floor");
+    check(restart_seen == {8'hFF, 8'hFF, 8'h0F}, "mask change restarts every processed floor");
     check_report(32'd3, 8'hFF, 8'd7);
     check_report(32'd2, 8'h7F, 8'd7);
     write_expect(16'h000A, 32'd0, 2'd0);
@@ -515,6 +526,70 @@ module tb_regs;
     check(beams[2] == 4'd4, "beam count copied");
     check_report(32'd4, 8'hFF, 8'd8);
     write_expect(16'h000A, 32'd0, 2'd0);
+
+    // B compared by its effective value: 8 to 1 and 4 to 9 restart, 1 to 0 and 9 to 8 do not
+    $display("regs: restart flags from B");
+    write_expect(16'h0020, 32'hFF, 2'd0);
+    write_expect(16'h0024, 32'd1, 2'd0);
+    write_expect(16'h0026, 32'd9, 2'd0);
+    write_expect(16'h0003, 32'd9, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen[0] == 8'hFF && restart_seen[1] == 8'h00 && restart_seen[2] == 8'hFF,
+          $sformatf("restart flags %h after B 8 to 1 and 4 to 9", restart_seen));
+    write_expect(16'h000A, 32'd0, 2'd0);
+    write_expect(16'h0024, 32'd0, 2'd0);
+    write_expect(16'h0026, 32'd8, 2'd0);
+    write_expect(16'h0003, 32'd10, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen == '0, $sformatf("restart flags %h after B 1 to 0 and 9 to 8", restart_seen));
+    write_expect(16'h000A, 32'd0, 2'd0);
+
+    // Codes changed while not processed keep their flags until they are processed again
+    $display("regs: restart flags of codes not processed");
+    write_expect(16'h0011, 32'h5, 2'd0);
+    write_expect(16'h0020, 32'h7F, 2'd0);
+    write_expect(16'h1000 + 16'(7 * 8 + 1), 32'h0000_0030, 2'd0);
+    write_expect(16'h1000 + 16'h40 + 16'(5 * 8 + 2), 32'h0000_0030, 2'd0);
+    write_expect(16'h0003, 32'd11, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen == '0, $sformatf("restart flags %h with carrier 1 and code 7 of carrier 0 off",
+                                        restart_seen));
+    write_expect(16'h000A, 32'd0, 2'd0);
+    write_expect(16'h0011, 32'h7, 2'd0);
+    write_expect(16'h0020, 32'hFF, 2'd0);
+    write_expect(16'h0003, 32'd12, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen[0] == 8'h80 && restart_seen[1] == 8'h20 && restart_seen[2] == 8'h00,
+          $sformatf("restart flags %h when they are processed again", restart_seen));
+    write_expect(16'h000A, 32'd0, 2'd0);
+    repeat (125000) step();
+    run_subframe(8'hFF, 8'h00);
+    wait_report();
+    check(restart_seen == '0, $sformatf("restart flags %h one subframe later", restart_seen));
+    write_expect(16'h000A, 32'd0, 2'd0);
+
+    // Captured commit whose links all go down before a window: the processing copy follows at once
+    $display("regs: captured commit without links");
+    write_expect(16'h0029, 32'd1234, 2'd0);
+    write_expect(16'h0003, 32'd13, 2'd0);
+    repeat (125000) step();
+    subframe_start_pulse(0);
+    repeat (3) step();
+    read_expect(16'h0003, 32'h0002_0D0C, 2'd0);
+    framed = 8'h00;
+    repeat (20) step();
+    read_expect(16'h0003, 32'h0000_0D0D, 2'd0);
+    check(threshold == 16'd1234, "processing copy of a captured commit without links");
+    write_expect(16'h0029, 32'd1235, 2'd0);
+    framed = 8'hFF;
 
     // Deadline: a late resolver sets the sticky bit
     $display("regs: deadline miss");
@@ -540,11 +615,12 @@ module tb_regs;
     read_expect(16'h0005, 32'h0200_2000, 2'd0);
     write_expect(16'h0008, 32'h0000_0081, 2'd0);
     write_expect(16'h0002, 32'h0000_0004, 2'd0);
+    // Soft reset with both group bits: the reset wins and no group reset is pulsed
     soft_resets_before = soft_resets;
     cmd_valid = 1'b1;
     cmd_write = 1'b1;
     cmd_addr  = 16'h0002;
-    cmd_wdata = 32'h1;
+    cmd_wdata = 32'h7;
     step();
     cmd_valid = 1'b0;
     repeat (20) begin
@@ -563,7 +639,7 @@ module tb_regs;
   end
 
   initial begin
-    #50ms;
+    #100ms;
     $fatal(1, "regs: timeout");
   end
 
