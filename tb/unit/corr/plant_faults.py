@@ -22,47 +22,48 @@ BUBBLE_NEW = """          end else if (!issue_pos_last && issue_valid) begin
             issue_valid <= 1'b1;
             issue_chip <= '0;"""
 
-# name, expected check, [(file, old text, new text)]
+# name, failure messages that must appear, [(file, old text, new text)]
 FAULTS = [
-    ("chip-negate", "lane values",
+    ("chip-negate", ["lane col"],
      [(LANE, "if (chip[1] ^ chip[0]) term_q = -term_q;", "if (chip[1]) term_q = -term_q;")]),
-    ("address-step", "lane values",
+    ("address-step", ["lane col"],
      [(ARRAY, "issue_addr <= issue_addr + 10'd2;", "issue_addr <= issue_addr + 10'd1;")]),
-    ("no-restart", "lane values",
+    ("no-restart", ["lane col"],
      [(LANE, "acc_i <= (acc_first ? 16'sd0 : acc_i)", "acc_i <= (acc_i)")]),
-    ("narrow-accumulator", "railed 32640",
+    ("narrow-accumulator", ["lanes give 32640", "FAIL COLS=4 railed input gives 32640"],
      [(LANE, "logic signed [15:0] acc_i, acc_q;", "logic signed [14:0] acc_i, acc_q;")]),
-    ("last-flag", "tags",
+    ("last-flag", ["tags c0"],
      [(ARRAY, "res_last    <= tag_pos_last;", "res_last    <= 1'b0;")]),
-    ("group-skip", "result count",
+    ("group-skip", ["results, expected"],
      [(ARRAY, "enables[slot] = carriers[slot / GROUPS] && |codes[slot / GROUPS][(slot % GROUPS) * COLS +: COLS];",
        "enables[slot] = carriers[slot / GROUPS];")]),
-    ("npos-clamp", "result count",
+    ("npos-clamp", ["npos 0: 4 results, expected 8"],
      [(ARRAY, "if (value < 10'd2) return 10'd2;", "if (value < 10'd1) return 10'd1;")]),
-    ("pass-bubble", "gaps, cycle count and budget",
+    ("pass-bubble", ["result gaps other than 128", "cycles from start to the last result, expected",
+                     "more than 204800"],
      [(ARRAY, BUBBLE_OLD, BUBBLE_NEW)]),
-    ("empty-done", "done",
+    ("empty-done", ["no carrier: done never came"],
      [(ARRAY, "done      <= finish || (state == SEEK && !first_found[SLOT_W]);", "done      <= finish;")]),
-    ("result-hold", "held results",
+    ("result-hold", ["results changed between res_valid pulses"],
      [(LANE, ".enable(res_load),", ".enable(acc_valid),"),
       (LANE, "end else if (res_load) begin", "end else if (acc_valid) begin")]),
-    ("copy-during-run", "shadow isolation",
-     [(ARRAY, "assign copy_go        = state == IDLE && copy_pending;", "assign copy_go        = copy_pending;")]),
-    ("changed-flags", "code_changed",
+    ("copy-during-run", ["copy finished during a run"],
+     [(ARRAY, "assign copy_go        = state == IDLE && copy_pending;", "assign copy_go        = code_copy_start;")]),
+    ("changed-flags", ["code_changed"],
      [(BANK, "else if (copy_write && new_word != old_word)", "else if (copy_write)")]),
-    ("shadow-zero", "host read after reset",
+    ("shadow-zero", ["code_rdata[0] = "],
      [(BANK, "assign code_rdata = host_valid ? host_rdata : 32'd0;", "assign code_rdata = host_rdata;")]),
-    ("active-zero", "codes before the first copy",
+    ("active-zero", ["lane col", "FAIL COLS=4 reset state"],
      [(BANK, "assign rd_data[col] = active_loaded ? active_rdata[col] : 32'd0;",
        "assign rd_data[col] = active_rdata[col];")]),
-    ("copy-length", "copy time",
+    ("copy-length", ["copy took"],
      [(BANK, "if (copy_addr == 8'(WORDS - 1)) copy_read <= 1'b0;", "if (copy_addr == 8'd255) copy_read <= 1'b0;"),
       (BANK, "copy_finish <= copy_write && write_addr == 8'(WORDS - 1);",
        "copy_finish <= copy_write && write_addr == 8'd255;")]),
 ]
 
 
-def run_case(name, edits, args):
+def run_case(name, messages, edits, args):
     work = Path(args.build) / name
     shutil.rmtree(work, ignore_errors=True)
     rtl = work / "rtl"
@@ -91,6 +92,9 @@ def run_case(name, edits, args):
     failures = [line for line in output.splitlines() if line.startswith("FAIL")]
     if "TB_CORR_OK" in output.splitlines() or not failures:
         return name, "missed", output[-400:]
+    absent = [message for message in messages if not any(message in line for line in failures)]
+    if absent:
+        return name, "missed", f"no failure mentions {absent}; first was {failures[0]}"
     return name, "caught", failures[0]
 
 
@@ -105,11 +109,11 @@ def main():
     args = parser.parse_args()
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda fault: run_case(fault[0], fault[2], args), FAULTS))
+        results = list(pool.map(lambda fault: run_case(*fault, args), FAULTS))
 
     bad = 0
-    for (name, expected, _), (_, verdict, detail) in zip(FAULTS, results):
-        print(f"{name:<20} {expected:<30} {verdict}: {detail.strip()}")
+    for name, verdict, detail in results:
+        print(f"{name:<20} {verdict}: {detail.strip()}")
         bad += verdict != "caught"
     print(f"{len(FAULTS) - bad} passed, {bad} failed")
     sys.exit(1 if bad else 0)

@@ -60,12 +60,23 @@ module tb_corr #(
   // Checks
   int checks = 0;
   int failures = 0;
+  int step_failures = 0;
 
   function automatic void check(bit ok, string what);
     checks++;
     if (!ok) begin
       failures++;
-      if (failures <= 20) $display("FAIL COLS=%0d t=%0t: %s", COLS, $time, what);
+      $display("FAIL COLS=%0d t=%0t: %s", COLS, $time, what);
+    end
+  endfunction
+
+  // Result checks can fail on every lane, so only the first few of each plan step are printed
+  function automatic void check_result(bit ok, string what);
+    checks++;
+    if (!ok) begin
+      failures++;
+      step_failures++;
+      if (step_failures <= 3) $display("FAIL COLS=%0d t=%0t: %s", COLS, $time, what);
     end
   endfunction
 
@@ -147,16 +158,16 @@ module tb_corr #(
     if (rst_n && res_valid) begin
       pass_t want;
       if (expected.size() == 0) begin
-        check(0, "res_valid with no pass expected");
+        check_result(0, "res_valid with no pass expected");
       end else begin
         want = expected.pop_front();
-        check(res_carrier == 2'(want.carrier) && res_group == 3'(want.group) && res_pos == 10'(want.pos)
+        check_result(res_carrier == 2'(want.carrier) && res_group == 3'(want.group) && res_pos == 10'(want.pos)
               && res_last == want.last,
               $sformatf("tags c%0d g%0d p%0d last %0d, expected c%0d g%0d p%0d last %0d",
                         res_carrier, res_group, res_pos, res_last, want.carrier, want.group, want.pos, want.last));
         for (int col = 0; col < COLS; col++)
           for (int a = 0; a < 8; a++)
-            check(res_i[col][a] == want.res_i[col][a] && res_q[col][a] == want.res_q[col][a],
+            check_result(res_i[col][a] == want.res_i[col][a] && res_q[col][a] == want.res_q[col][a],
                   $sformatf("c%0d g%0d p%0d lane col %0d antenna %0d: (%0d, %0d), expected (%0d, %0d)",
                             want.carrier, want.group, want.pos, col, a,
                             $signed(res_i[col][a]), $signed(res_q[col][a]),
@@ -173,7 +184,7 @@ module tb_corr #(
       held.res_i = res_i;
       held.res_q = res_q;
     end else if (rst_n && seen_result) begin
-      check(res_carrier == 2'(held.carrier) && res_group == 3'(held.group) && res_pos == 10'(held.pos)
+      check_result(res_carrier == 2'(held.carrier) && res_group == 3'(held.group) && res_pos == 10'(held.pos)
             && res_last == held.last && res_i == held.res_i && res_q == held.res_q,
             "results changed between res_valid pulses");
     end
@@ -274,7 +285,8 @@ module tb_corr #(
   // One run: start, wait for done, check counts and cycles
   task automatic run(logic [2:0] carriers, logic [2:0][7:0] codes, int positions, string name,
                      output int cycles);
-    int passes, start_cycle, first_res, limit, waited;
+    int passes, start_cycle, limit, waited;
+    bit busy_held;
     int results_before = res_count;
     int done_before = done_count;
     passes = build_expected(carriers, codes, positions);
@@ -290,14 +302,15 @@ module tb_corr #(
     @(negedge clk);
     start = 1'b0;
     check(busy, {name, ": busy not asserted after start"});
-    limit = passes * 130 + 100;
+    limit = passes * 140 + 1000;
     waited = 0;
+    busy_held = 1;
     while (done_count == done_before && waited < limit) begin
       @(negedge clk);
       waited++;
-      if (done_count == done_before)
-        check(busy || done, {name, ": busy dropped before done"});
+      if (done_count == done_before && !busy && !done) busy_held = 0;
     end
+    check(busy_held, {name, ": busy dropped before done"});
     strict_spacing = 0;
     check(done_count == done_before + 1, {name, ": done never came"});
     check(res_count - results_before == passes,
@@ -305,7 +318,9 @@ module tb_corr #(
     check(expected.size() == 0, $sformatf("%s: %0d passes missing", name, expected.size()));
     expected.delete();
     check(spacing_errors == 0, $sformatf("%s: %0d result gaps other than 128 cycles", name, spacing_errors));
-    if (passes > 0) begin
+    if (done_count == done_before) begin
+      cycles = 0;
+    end else if (passes > 0) begin
       cycles = last_res_cycle - start_cycle + 1;
       check(done_cycle == last_res_cycle, {name, ": done not with the last res_valid"});
       check(cycles == passes * 128 + LATENCY,
@@ -365,24 +380,28 @@ module tb_corr #(
         for (int n = 0; n < 192; n += 7) host_read_check(n);
       end
       COPY_REQUEST: begin
-        logic [2:0][7:0] changed_before = code_changed;
+        automatic logic [2:0][7:0] changed_before = code_changed;
+        automatic bit copy_held;
         repeat (30) @(negedge clk);
         code_copy_start = 1'b1;
         @(negedge clk);
         code_copy_start = 1'b0;
+        copy_held = 1;
         while (busy) begin
-          check(!code_copy_done && code_changed == changed_before, "copy finished during a run");
+          if (code_copy_done || code_changed != changed_before) copy_held = 0;
           @(negedge clk);
         end
+        check(copy_held, "copy finished during a run");
       end
       RAILED_VALUES: begin
+        automatic int railed = 0;
         while (res_count == first_result) @(posedge clk);
         #1;
         for (int col = 0; col < COLS; col++)
           for (int a = 0; a < 8; a++)
-            check(res_i[col][a] == 16'd32640 && res_q[col][a] == 16'd32640,
-                  $sformatf("railed lane %0d/%0d gives (%0d, %0d)", col, a, $signed(res_i[col][a]),
-                            $signed(res_q[col][a])));
+            if (res_i[col][a] == 16'd32640 && res_q[col][a] == 16'd32640) railed++;
+        check(railed == 8 * COLS, $sformatf("railed input: %0d of %0d lanes give 32640, lane 0 gives (%0d, %0d)",
+                                            railed, 8 * COLS, $signed(res_i[0][0]), $signed(res_q[0][0])));
       end
       default: ;
     endcase
@@ -445,6 +464,7 @@ module tb_corr #(
 
     for (int index = 0; index < plan.size(); index++) begin
       automatic step_t step = plan[index];
+      step_failures = 0;
       case (step.action)
         FILL_RANDOM: fill_random(255);
         FILL_RAILED: begin
@@ -480,7 +500,8 @@ module tb_corr #(
                      3 * GROUPS * NPOS_MAX);
             if (COLS == 4) begin
               check(full_cycles > 0 && full_cycles <= 204800,
-                    $sformatf("full load %0d cycles exceeds 204800", full_cycles));
+                    $sformatf("full load took %0d cycles (0 if it never finished), more than 204800",
+                              full_cycles));
               $display("%s COLS=%0d full load within 204800 cycles",
                        full_cycles > 0 && full_cycles <= 204800 ? "PASS" : "FAIL", COLS);
             end
