@@ -5,9 +5,14 @@
 CI_STEPS := lint cmodel-test montecarlo-smoke link-test chan-test corr-test resolve-test \
 	top-test tb-short synth pack utilization mutant-check
 
+# Some unit-test recipes write their logs before anything has made their folder, which only
+# works in a checkout that built them once. CI starts from a fresh clone, so it lays out the
+# build folder of every area first.
+CI_AREAS := ci tb model montecarlo link chan corr resolve top mutants
+
 .PHONY: test
 test:
-	@mkdir -p $(BUILD)/ci
+	@mkdir -p $(addprefix $(BUILD)/,$(CI_AREAS))
 	@rm -f $(BUILD)/ci/passed $(BUILD)/ci/failed
 	@touch $(BUILD)/ci/passed $(BUILD)/ci/failed
 	@for step in $(CI_STEPS); do \

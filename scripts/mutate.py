@@ -171,7 +171,9 @@ def copy_design(root, destination):
         target = os.path.join(destination, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(source, target)
-    os.makedirs(os.path.join(destination, "build"), exist_ok=True)
+    # Same build layout as a CI run, whose recipes may expect their folders to exist
+    for area in ("model", "montecarlo", "link", "chan", "corr", "resolve", "top", "tb"):
+        os.makedirs(os.path.join(destination, "build", area), exist_ok=True)
 
 
 def lint_rtl(copy):
