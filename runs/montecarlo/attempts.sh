@@ -42,8 +42,12 @@ done
 # Timing offset centred on the noisy Case 3 error instead of the noise-free one
 run offset_centred.txt --only case1,case3 --scale 0.2 --set timing_offset=-3.45
 
-# Offset at the sensitivity level, on another seed: the mean error of Case 1 and Case 3 at -12 dB
+# Offset at the sensitivity level, on another seed: the mean error of Case 1 and Case 3 at -12 dB,
+# then the chosen offset and its neighbours on the same seed
 run offset_seed7.txt --seed 7 --only case1,case3 --scale 0.2 --set timing_offset=-3.10
+for offset in -3.30 -3.43 -3.55 -3.70; do
+  run "offset_seed7_$offset.txt" --seed 7 --only case1,case3 --scale 0.3 --set timing_offset=$offset
+done
 
 # First settings, for the before-and-after table
 run baseline.txt --only noise,case1,case3 --scale 0.3 --set threshold=4352 --set energy_window=8 \
