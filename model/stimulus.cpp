@@ -510,10 +510,14 @@ Scenario parse_scenario(const std::string& text, const std::string& name) {
       }
 
       const std::string& head = words[0];
+      bool all_fields = fields.size() + 1 == words.size();
+      if ((head == "noise_step" || head == "steer") && !all_fields) {
+        throw ParseError(head + " fields are key=value");
+      }
       if (head == "codes") {
         parse_codes(s, words);
       } else if (head == "access") {
-        if (fields.size() + 1 != words.size()) throw ParseError("access fields are key=value");
+        if (!all_fields) throw ParseError("access fields are key=value");
         s.accesses.push_back(parse_access(fields));
       } else if (head == "fault") {
         if (words.size() < 2 || fields.size() + 2 != words.size()) {

@@ -289,6 +289,8 @@ void test_parser() {
       "noise = maybe\n",
       "codes 0xFF 0x01\n",
       "register THRESHOLD\n",
+      "noise_step 3 db=6\n",
+      "steer carrier=0 beam=0 0\n",
       "subframes = 0\n",
   };
   for (const char* text : bad) {
