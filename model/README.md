@@ -42,11 +42,13 @@ Buffers start as zero at construction and are not cleared by a soft reset, like 
 
 ## Decisions where the rules leave a choice
 
-These are the points on which the RTL must follow the model. Each is exercised by a unit test, except the clearing of restart flags of codes that were not processed and the raw comparison of BEAMS.
+These are the points on which the RTL must follow the model. Each is exercised by a unit test.
 
 - A start flag at the wrong count makes a framing fault and leaves the antenna UNFRAMED, so the misplaced flag is not taken as the first start of a new PENDING state. After lock and before any start flag, the first sample has n = 0.
-- A window completes only while the antenna is FRAMED and at least one carrier is enabled for capture. The completion, valid or not, consumes a pending overflow mark.
-- Floor restart flags collect between processing starts and are cleared at each one, including flags of codes that were not processed. A change of BEAMS is judged on the raw register value.
+- A window completes only while the antenna is FRAMED from its SF to its last sample and at least one carrier is enabled for capture. Only such a completion uses up a pending overflow mark.
+- Floor restart flags collect between processing starts and are cleared only for the codes that the subframe processes, so a flag of a disabled code or carrier waits for its next processed subframe. A change of BEAMS is judged on the effective B.
+- A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. The model's processing takes no time, so it completes such a commit at the processing start, while the RTL completes it when processing has finished. A host read of COMMIT in between sees the difference, and the top-level cases avoid it.
+- The report slot is cleared before it is written, so the entries of a carrier that is no longer enabled read zero.
 - Every enabled code reports s_max, mpk over its strongest window and E. T8 is reported for accepted codes only and is zero otherwise.
 - ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256 so that the timing search always finds a position. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
 - The report block decodes h0 to h3 and the entries of both slots. The rest of the block, like any unmapped address, reads 0 with status 2. Reads of the write-only registers return 0 with status 0. A bad address is reported ahead of a refusal.
@@ -61,6 +63,6 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
 | `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
 | `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, each value of r, ties, the leakage guard |
-| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
+| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
 
 Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.

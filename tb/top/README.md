@@ -55,6 +55,12 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | frames_multipath | stimulus-library frames, Case 3 and Case 1 accesses, three carriers and eight codes at 128 positions |
 | frames_group_stop | a stimulus-library group stop of 20,000 slots, group B out for one subframe and back |
 | full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
+| late_window_start | WINDOW_START 12288 clamped to 12,272, so both windows are credited to their own subframes with the full mask |
+| armed_all_links_down | commit armed in SEQ 2, both groups reset while SEQ 2 collects: the commit stays armed, SEQ 2 is processed with configuration 1, the copies follow after it |
+| captured_no_links | commit captured at the start of SEQ 2, both link clocks stopped before its window: the processing copy is taken at once, shadow writes are accepted again and SEQ 4 reports with configuration 2 |
+| overflow_mark_pending | DEBUG.FORCE_OVF on antenna 0 while it is PENDING after a group reset: out of the mask of SEQ 4 (0xFE), back in SEQ 5 |
+| stale_carrier_entries | carrier 0 disabled by a later commit, its entries in slot 0 read zero in SEQ 4 |
+| soft_reset_with_group_bit | CONTROL written with SOFT_RESET and GROUP_A_RESET: the group keeps its lock (STATUS 0x000300FF) and reports resume after the reset |
 
 ## Running
 
