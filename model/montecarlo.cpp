@@ -136,8 +136,7 @@ class Stream {
     detector_.record_windows = false;
     detector_.record_lanes = false;
     detector_.record_metrics = options.sweep;
-    int ws = int(std::min<uint32_t>(options.settings.window_start,
-                                    kSamplesPerSubframe / 2 - Params().window_samples()));
+    int ws = int(std::min<uint32_t>(options.settings.window_start, window_start_limit(Params())));
     noise_first_ = 2 * ws - kNoiseMargin;
     noise_last_ = 2 * (ws + Params().window_samples()) + kNoiseMargin;
     zero_word_ = make_sample_word(0, 0, false);
