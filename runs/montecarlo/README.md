@@ -37,7 +37,7 @@ All intervals are Wilson score intervals at 95 %.
 
 The recorded full run was made at commit 15f101f.
 It exits with status 1 because one bar is missed (see below).
-The sweeps ran at 05e23a9 and 15f101f, which differ only in the default timing offset and in comments, with the settings given by `--set`.
+The sweeps ran at 05e23a9 and 15f101f with the settings given by `--set`. Between these two commits the model gained a tighter window start limit and some configuration fixes, and the Monte Carlo its new timing offset, and every figure that both full runs produce is the same digit for digit apart from the timing.
 
 ## Results
 
