@@ -38,7 +38,7 @@ address                         name      access            fields
 =============================== ========= ================= ===========================================================================
 0x0000                          ID        RO                0x55AD0001
 0x0001                          PARAMS    RO                [7:0] LANES, [15:8] W, [23:16] CODES
-0x0002                          CONTROL   WO, self-clearing [0] SOFT_RESET (no reply), [1] GROUP_A_RESET, [2] GROUP_B_RESET
+0x0002                          CONTROL   WO, self-clearing [0] SOFT_RESET (no reply, the group bits of the same write are ignored), [1] GROUP_A_RESET, [2] GROUP_B_RESET
 0x0003                          COMMIT    RW                write [7:0] configuration number; read [7:0] number in use for processing, [15:8] armed number, [17:16] state (0 IDLE, 1 ARMED, 2 CAPTURED)
 0x0004                          STATUS    RO                [7:0] locked, [15:8] framed, [17:16] group clock present, [25:18] antenna mask of the last processed subframe
 0x0005                          STICKY    RW1C              [7:0] overflow, [15:8] lock loss, [23:16] framing fault, [25:24] clock loss A and B, [26] deadline miss

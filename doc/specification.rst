@@ -188,19 +188,26 @@ An input sample lasts 10 core cycles, so six multipliers would be exactly full a
 With eight MULT18X18D per antenna the schedule is 75 % busy, and 75.02 % with the link clock 200 ppm fast.
 With seven it is 85.7 %.
 A small elastic buffer in front of the filter absorbs the burstiness of the link FIFO.
-If it overflows, the overflow flag is set and the next window of that antenna to complete is invalid.
-The host can force the same flag through DEBUG.FORCE_OVF.
+If it overflows, the sample is dropped and the antenna's overflow mark is set (see Capture).
+The host can set the same mark through DEBUG.FORCE_OVF.
 
 Capture
 -------
 
 Each (antenna, carrier) pair owns one 1024 x 18 block RAM, with I in bits 17:9 and Q in bits 8:0.
 WINDOW_START (WS) is counted in decimated samples after the SF, and decimated sample m = WS + k is written to address k for k = 0 to NWIN - 1, where NWIN = 2W + 256 (512 now, 538 for W = 141).
-WS is clamped to 12,800 - NWIN so that a window never spans a subframe start.
+WS is clamped to 12,800 - NWIN - 16, which is 12,272 for NWIN = 512 and 12,246 for NWIN = 538.
+The last window sample then comes 32 input samples (about 320 cycles) before the next SF.
+The pipeline from that sample to the window completion is much shorter, so the sequencer always credits the window to its own subframe.
+With a clamp of 12,800 - NWIN the last sample would come only two input samples before the next SF, and the window would be counted in the next subframe.
 Only FRAMED antennas and carriers enabled in the capture copy of CARRIER_ENABLE are written.
 
 A window is valid when the antenna was FRAMED at this subframe's SF, stayed FRAMED up to the last window sample, and had no overflow mark pending.
 A stale window, left from an earlier subframe in the buffer of an antenna that rejoined, never completes and is never valid.
+
+The overflow mark makes the next window that the antenna completes while FRAMED from its SF to its last sample invalid, and only such a window clears it.
+A window of a PENDING antenna, or one that loses its framing before its last sample, leaves the mark in place.
+For example, an overflow forced while an antenna is PENDING after a rejoin takes the antenna out of the mask of its first FRAMED subframe, and it returns in the subframe after that.
 
 One buffer per pair is enough.
 Window n is written from WS to WS + 511 (chips 1056 to 1312 with the default), and the correlation of subframe n ends about 5,100 chips after its processing starts, which is before chip 1056 of subframe n + 1 (chip 7456 counted from the SF of n), with about 1,000 chips to spare.
@@ -260,7 +267,7 @@ For each (code, position) the combiner takes the eight antenna values y and form
 
    metric = sum over b < B of |w_b^H y|^2
 
-B (BEAMS, 1 to 8, with 0 read as 1) and the complex 16-bit weights w[c][b][a] are set per carrier.
+B (BEAMS, 1 to 8, with 0 read as 1 and values above 8 as 8) and the complex 16-bit weights w[c][b][a] are set per carrier.
 Weights of antennas outside the mask are forced to zero.
 One beam with steering weights is coherent combining, eight unit-vector beams are noncoherent combining, and anything between (two subarrays of four, for example) mixes the two.
 
@@ -284,7 +291,8 @@ All arithmetic is unsigned and exact, and P = NPOS.
    L depends only on this profile, so it needs no earlier state.
 2. Floor. The running floor F has 8 fraction bits.
    On a restart F = L << 8, otherwise F = F + (((L << 8) - F) >>> FLOOR_SHIFT) with a signed difference.
-   A restart follows a reset and every change of the antenna mask, and for a carrier every change of its B or weights, and for a code every change of its code words.
+   A restart follows a reset and every change of the antenna mask, and for a carrier every change of its effective B or its weights, and for a code every change of its code words.
+   B is compared as used (see Combiner), so BEAMS changing from 0 to 1 or from 9 to 8 restarts nothing.
    The threshold uses E = max(F >> 8, L), so a step in noise or a strong access on another code raises it at once.
 3. Search. The detection statistic is a sliding sum s_p of ENERGY_WINDOW (EW, 1 to 16, and at most P) metrics starting at p, for p = 0 to P - EW.
    A window is above threshold when 256 s_p > THRESHOLD x E.
@@ -309,7 +317,8 @@ T8 is given only for accepted codes and reads zero otherwise, while s_max, mpk a
 
 Floors are kept for every (carrier, code) across subframes and updated only in subframes where the code is enabled.
 Every floor restarts in the first processed subframe after a reset.
-A restart caused by a change while the code is disabled is not kept for later.
+Restart flags are kept per (carrier, code) until that code is next processed.
+A code whose words changed while it or its carrier was disabled therefore restarts its floor in the first subframe that processes it again.
 
 Configuration
 -------------
@@ -332,7 +341,11 @@ CAPTURED               capture settings applied at subframe SEQ = tag, waiting f
 At the subframe start the capture settings are copied and the subframe's SEQ is kept as the tag.
 At the processing start of the tagged subframe the processing settings are copied and the state returns to IDLE.
 A subframe is therefore captured and processed with one configuration, and the previous subframe, which may still be processing when the next subframe starts, finishes entirely on its own.
-In ARMED with no antenna FRAMED or PENDING, both copies are made as soon as processing is idle.
+
+A commit must not wait for a subframe that will never come.
+When no antenna is FRAMED or PENDING and no collection is open or queued, an ARMED commit makes both copies and a CAPTURED commit makes its processing copy as soon as processing is idle, and the state returns to IDLE.
+A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
+Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
 The host reads COMMIT to see the state.
