@@ -126,6 +126,8 @@ module uad_corr_array #(
       end
       if (code_copy_start) copy_pending <= 1'b1;
 
+      // The next group lags a slot change by one cycle, which is harmless because a group
+      // lasts at least 256 cycles and the search stays off the issue path
       next_slot   <= next_found[SLOT_W-1:0];
       next_exists <= next_found[SLOT_W];
 

@@ -220,6 +220,7 @@ module tb_corr #(
 
   // Copy, checking the changed flags and the time it takes
   logic [2:0][7:0] want_changed;
+  int copy_cycles = 0;
 
   function automatic void expect_changed();
     want_changed = '0;
@@ -239,7 +240,8 @@ module tb_corr #(
       waited++;
     end
     check(code_copy_done, "code_copy_done never came");
-    check(waited < COPY_LIMIT, $sformatf("copy took %0d cycles", waited + 1));
+    copy_cycles = waited + 1;
+    check(copy_cycles <= COPY_LIMIT, $sformatf("copy took %0d cycles", copy_cycles));
     check(code_changed == want_changed,
           $sformatf("code_changed %h, expected %h", code_changed, want_changed));
     for (int n = 0; n < 192; n++) active[n] = shadow[n];
@@ -505,6 +507,9 @@ module tb_corr #(
               $display("%s COLS=%0d full load within 204800 cycles",
                        full_cycles > 0 && full_cycles <= 204800 ? "PASS" : "FAIL", COLS);
             end
+          end else if (step.name == "host port and copy") begin
+            $display("%s COLS=%0d %s: copy done %0d cycles after code_copy_start",
+                     failures == failures_before ? "PASS" : "FAIL", COLS, step.name, copy_cycles);
           end else begin
             $display("%s COLS=%0d %s", failures == failures_before ? "PASS" : "FAIL", COLS, step.name);
           end
