@@ -35,7 +35,7 @@ All intervals are Wilson score intervals at 95 %.
     runs/montecarlo/attempts.sh      # the sweeps behind the defaults, 12 threads, about 16 minutes
     make montecarlo-smoke            # CI, 2 threads, under a minute
 
-The recorded full run was made at commit 15f101f.
+The recorded full run was made at commit 15f101f, and `make montecarlo` in a fresh clone at e3884eb gave the same results file digit for digit.
 It exits with status 1 because one bar is missed (see below).
 The sweeps ran at 05e23a9 and 15f101f with the settings given by `--set`. Between these two commits the model gained a tighter window start limit and some configuration fixes, and the Monte Carlo its new timing offset, and every figure that both full runs produce is the same digit for digit apart from the timing.
 
