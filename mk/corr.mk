@@ -9,7 +9,7 @@ CORR_TB_SEED ?= 1
 CORR_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal \
 	--output-split 0 --output-split-cfuncs 0 --x-assign unique --x-initial unique
 
-.PHONY: corr-lint corr-test corr-ooc
+.PHONY: corr-lint corr-fanout corr-test corr-ooc
 
 corr-lint:
 	set -e; for cols in $(CORR_COLS); do \
@@ -17,9 +17,19 @@ corr-lint:
 	  echo "corr-lint: COLS=$$cols clean"; \
 	done
 
+# The distribution must survive synthesis, which merges identical flops unless they are kept
+corr-fanout:
+	set -e; for cols in 4 8; do \
+	  mkdir -p $(CORR_BUILD)/synth$$cols; \
+	  $(YOSYS) -q -l $(CORR_BUILD)/synth$$cols/synth.log -p "read_slang -GCOLS=$$cols -GW=128 $(CORR_ECP5) \
+	    $(CORR_RTL) --top uad_corr_array; synth_ecp5 -top uad_corr_array -nowidelut \
+	    -json $(CORR_BUILD)/synth$$cols/corr.json"; \
+	  $(PYTHON) tb/unit/corr/fanout_check.py $(CORR_BUILD)/synth$$cols/corr.json uad_corr_array; \
+	done
+
 # Verilator splits fork/join processes across files it then cannot link, so output splitting is off.
 # Memories and flops start random, so that a missing reset or zero mask shows up.
-corr-test: corr-lint
+corr-test: corr-lint corr-fanout
 	mkdir -p $(CORR_BUILD)
 	set -e; for cols in $(CORR_COLS); do \
 	  $(CORR_VERILATOR) -GCOLS=$$cols --top-module tb_corr -Mdir $(CORR_BUILD)/sim$$cols \
@@ -44,6 +54,7 @@ corr-ooc:
 	  --json $(CORR_BUILD)/ooc/corr.json --out-of-context --placer static --freq $(CORR_OOC_MHZ) \
 	  --seed {} --report $(CORR_BUILD)/ooc/seed{}.json -l $(CORR_BUILD)/ooc/seed{}.log -q
 	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$' $(CORR_BUILD)/ooc/stat.txt
+	$(PYTHON) tb/unit/corr/fanout_check.py $(CORR_BUILD)/ooc/corr.json uad_corr_array
 	$(PYTHON) tb/unit/corr/ooc_summary.py $(CORR_OOC_MHZ) \
 	  $(foreach seed,$(CORR_OOC_SEEDS),$(CORR_BUILD)/ooc/seed$(seed).json)
 

@@ -315,15 +315,20 @@ module uad_corr_array #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      column_valid <= '0;
-      column_first <= '0;
-      column_last  <= '0;
-    end else begin
-      column_valid <= {COLS{root_valid}};
-      column_first <= {COLS{root_first}};
-      column_last  <= {COLS{root_last}};
+  // The column copies are logically identical, so synthesis would merge them back into one flop
+  // driving every lane. The keep attribute holds them apart (dont_touch in the ASIC flow).
+  for (genvar col = 0; col < COLS; col++) begin : g_column
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        column_valid[col] <= 1'b0;
+        column_first[col] <= 1'b0;
+        column_last[col]  <= 1'b0;
+      end else begin
+        column_valid[col] <= root_valid;
+        column_first[col] <= root_first;
+        column_last[col]  <= root_last;
+      end
     end
   end
 

@@ -13,11 +13,12 @@ module uad_corr_lane (
   output logic [15:0] res_q
 );
 
-  // Lane control
+  // Lane control, kept per lane so that each lane enable has its own driver
   logic product_valid, product_first, product_last;
   logic acc_valid, acc_first, acc_last;
   logic res_load;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
