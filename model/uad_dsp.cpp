@@ -320,14 +320,17 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
 }
 
 void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio) {
+  auto detected = [](const CodeResult& result) {
+    return result.status == kAccepted || result.status == kCollided;
+  };
+
   uint64_t strongest = 0;
   for (int k = 0; k < codes; ++k)
-    if (enabled[k] && results[k].status == kAccepted)
-      strongest = std::max(strongest, results[k].energy);
+    if (enabled[k] && detected(results[k])) strongest = std::max(strongest, results[k].energy);
 
   uint64_t ratio = leakage_ratio & 0x1FFu;
   for (int k = 0; k < codes; ++k)
-    if (enabled[k] && results[k].status == kAccepted && 256 * results[k].energy < ratio * strongest)
+    if (enabled[k] && detected(results[k]) && 256 * results[k].energy < ratio * strongest)
       results[k].status = kGuarded;
 }
 

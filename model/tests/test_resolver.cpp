@@ -259,17 +259,17 @@ void leakage() {
   results[0].energy = 1000;
   results[1].status = dsp::kAccepted;
   results[1].energy = 100;
-  results[2].status = dsp::kCollided;
+  results[2].status = dsp::kNotDetected;
   results[2].energy = 5000;
   results[3].status = dsp::kAccepted;
   results[3].energy = 10;
 
-  // 256 x 100 = 25600 < 26 x 1000, the collided code does not set the strongest peak
+  // 256 x 100 = 25600 < 26 x 1000, and a code that was not detected does not set Pmax
   dsp::CodeResult guarded[4] = {results[0], results[1], results[2], results[3]};
   dsp::leakage_guard(guarded, enabled, 4, 26);
   CHECK_EQ(guarded[0].status, dsp::kAccepted);
   CHECK_EQ(guarded[1].status, dsp::kGuarded);
-  CHECK_EQ(guarded[2].status, dsp::kCollided);
+  CHECK_EQ(guarded[2].status, dsp::kNotDetected);
   CHECK_EQ(guarded[3].status, dsp::kAccepted);
 
   dsp::CodeResult kept[4] = {results[0], results[1], results[2], results[3]};
@@ -283,6 +283,37 @@ void leakage() {
   CHECK_EQ(one[0].status, dsp::kAccepted);
 }
 
+void leakage_collided() {
+  // Ghosts beside one access: 256 x 100 < 26 x 1000 is guarded, 256 x 102 = 26112 stays collided
+  dsp::CodeResult ghosts[3];
+  bool enabled[3] = {true, true, true};
+  ghosts[0].status = dsp::kAccepted;
+  ghosts[0].energy = 1000;
+  ghosts[1].status = dsp::kCollided;
+  ghosts[1].energy = 100;
+  ghosts[2].status = dsp::kCollided;
+  ghosts[2].energy = 102;
+  dsp::leakage_guard(ghosts, enabled, 3, 26);
+  CHECK_EQ(ghosts[0].status, dsp::kAccepted);
+  CHECK_EQ(ghosts[1].status, dsp::kGuarded);
+  CHECK_EQ(ghosts[2].status, dsp::kCollided);
+
+  // A collided code sets Pmax: 256 x 1000 < 64 x 5000 guards the accepted code, and
+  // 256 x 1250 = 64 x 5000 exactly keeps the other one
+  dsp::CodeResult strong[3];
+  strong[0].status = dsp::kCollided;
+  strong[0].energy = 5000;
+  strong[1].status = dsp::kAccepted;
+  strong[1].energy = 1000;
+  strong[2].status = dsp::kAccepted;
+  strong[2].energy = 1250;
+  dsp::leakage_guard(strong, enabled, 3, 64);
+  CHECK_EQ(strong[0].status, dsp::kCollided);
+  CHECK_EQ(strong[1].status, dsp::kGuarded);
+  CHECK_EQ(strong[2].status, dsp::kAccepted);
+
+}
+
 }  // namespace
 
 int main() {
@@ -294,5 +325,6 @@ int main() {
   timing();
   ties();
   leakage();
+  leakage_collided();
   return check::finish("test_resolver");
 }

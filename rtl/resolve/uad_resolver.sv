@@ -240,7 +240,7 @@ module uad_resolver #(
   logic [2:0]        fraction_count;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       accepted_max;
+  logic [39:0]       detected_max;
   result_t           results [8];
 
   result_t           report_result;
@@ -401,7 +401,7 @@ module uad_resolver #(
       fraction_count  <= '0;
       timing          <= '0;
       status          <= '0;
-      accepted_max    <= '0;
+      detected_max    <= '0;
       rep_we          <= 1'b0;
       rep_carrier     <= '0;
       rep_code        <= '0;
@@ -485,7 +485,7 @@ module uad_resolver #(
             carrier <= carrier + 1'b1;
           end else begin
             code         <= '0;
-            accepted_max <= '0;
+            detected_max <= '0;
             state        <= S_CODE;
           end
         end
@@ -725,7 +725,7 @@ module uad_resolver #(
 
         S_STORE: begin
           results[code[2:0]] <= {status, timing, energy_max, peak, effective};
-          if (status == 2'd1 && energy_max > accepted_max) accepted_max <= energy_max;
+          if ((status == 2'd1 || status == 2'd2) && energy_max > detected_max) detected_max <= energy_max;
           code  <= code + 1'b1;
           state <= S_CODE;
         end
@@ -733,7 +733,7 @@ module uad_resolver #(
         // Leakage guard and reports
         S_GUARD_GO: begin
           mul_start <= 1'b1;
-          mul_a     <= accepted_max;
+          mul_a     <= detected_max;
           mul_b     <= 16'(leakage_set);
           state     <= S_GUARD_MUL;
         end
@@ -752,7 +752,7 @@ module uad_resolver #(
           rep_code    <= report_code;
           if (codes_on[{carrier, report_code}]) begin
             rep_word[0] <= {report_result.status, 19'd0, report_result.timing};
-            if (report_result.status == 2'd1
+            if ((report_result.status == 2'd1 || report_result.status == 2'd2)
                 && PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
               rep_word[0] <= {2'd3, 30'd0};
             end

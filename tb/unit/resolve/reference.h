@@ -158,14 +158,15 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
   return entry;
 }
 
-// Leakage guard over the enabled codes of one carrier
+// Leakage guard over the detected (accepted or collided) codes of one carrier
 inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s) {
+  auto detected = [&](int k) { return (enabled >> k & 1) && (entries[k].status == 1 || entries[k].status == 2); };
   uint64_t p_max = 0;
   for (int k = 0; k < 8; k++) {
-    if ((enabled >> k & 1) && entries[k].status == 1) p_max = std::max(p_max, entries[k].energy);
+    if (detected(k)) p_max = std::max(p_max, entries[k].energy);
   }
   for (int k = 0; k < 8; k++) {
-    if ((enabled >> k & 1) && entries[k].status == 1 && 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max) {
+    if (detected(k) && 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max) {
       entries[k].status = 3;
       entries[k].timing = 0;
     }

@@ -42,6 +42,8 @@ struct Subframe {
   int npos_register = kMaxPositions;
   int pass_period = 0;  // cycles from one pass to the next, 0 for back-to-back metrics
   std::array<std::array<std::vector<uint64_t>, 8>, 3> profile;
+  // Hand-worked statuses {carrier, code, status} that the reference must give
+  std::vector<std::array<int, 3>> expect_status;
 };
 
 struct Written {
@@ -112,6 +114,12 @@ class Bench {
         expected_levels[c * 8 + k] = level;
       }
       ref::guard(entries, sf.codes[c], sf.settings);
+      for (const auto& [carrier, code, status] : sf.expect_status) {
+        if (carrier == c && entries[code].status != status) {
+          fail(sf.name, "reference gives carrier %d code %d status %d, expected %d", c, code, entries[code].status,
+               status);
+        }
+      }
       model_check(sf, c, P, entries, expected_levels);
       for (int k = 0; k < 8; k++) {
         expected_entries[c * 8 + k] = ((sf.codes[c] >> k) & 1) ? entries[k].words() : std::array<uint32_t, 4>{};
@@ -495,6 +503,49 @@ int main(int argc, char** argv) {
     for (int k = 0; k < 3; k++) {
       for (int i = 0; i < 8; i++) sf.profile[1][k][70 + i] = strength[k];
     }
+    sf.expect_status = {{1, 0, 1}, {1, 1, 3}, {1, 2, 1}};
+    cases.push_back(sf);
+  }
+
+  // Collided ghosts beside one access. Code 1 has two windows at 1/8 of code 0 and is guarded,
+  // code 2 has two at 3/8 and stays collided.
+  {
+    Subframe sf;
+    sf.name = "leakage guard collided";
+    sf.carriers = 0x2;
+    sf.codes = {0, 0x07, 0};
+    sf.restart = {0, 0x07, 0};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 64;
+    for (int k = 0; k < 3; k++) sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+    for (int i = 0; i < 8; i++) {
+      sf.profile[1][0][70 + i] = 8000000;
+      sf.profile[1][1][70 + i] = 1000000;
+      sf.profile[1][1][170 + i] = 1000000;
+      sf.profile[1][2][90 + i] = 3000000;
+      sf.profile[1][2][190 + i] = 3000000;
+    }
+    sf.expect_status = {{1, 0, 1}, {1, 1, 3}, {1, 2, 2}};
+    cases.push_back(sf);
+  }
+
+  // A collided code sets Pmax. Code 1 at 1/8 of it is guarded, code 2 exactly at 1/4 is kept.
+  {
+    Subframe sf;
+    sf.name = "collided code sets Pmax";
+    sf.carriers = 0x2;
+    sf.codes = {0, 0x07, 0};
+    sf.restart = {0, 0x07, 0};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 64;
+    for (int k = 0; k < 3; k++) sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+    for (int i = 0; i < 8; i++) {
+      sf.profile[1][0][70 + i] = 8000000;
+      sf.profile[1][0][170 + i] = 8000000;
+      sf.profile[1][1][70 + i] = 1000000;
+      sf.profile[1][2][70 + i] = 2000000;
+    }
+    sf.expect_status = {{1, 0, 2}, {1, 1, 3}, {1, 2, 1}};
     cases.push_back(sf);
   }
 

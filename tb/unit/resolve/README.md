@@ -14,7 +14,7 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 128 and 141 and with one and eight codes per group at W = 128, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
+The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 128 and 141 and with one and eight codes per group at W = 128, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, checks the hand-worked statuses of the leakage cases against the reference, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
 
 The hand-made profiles hit each rule at its boundary:
 
@@ -27,6 +27,8 @@ The hand-made profiles hit each rule at its boundary:
 | collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
 | tie | the earlier of two equal windows is p* |
 | leakage guard | a code below the ratio is guarded and loses its timing, a code exactly at the ratio is kept |
+| leakage guard collided | a collided code below the ratio is guarded, one above it stays collided |
+| collided code sets Pmax | a collided code is the strongest of its carrier, so an accepted code at 1/8 of it is guarded and one exactly at the ratio is kept |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept |
 | floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
