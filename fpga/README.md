@@ -69,8 +69,11 @@ leaves only 0.67 ns. This is the tightest external path in the design.
 The first routed run (seed 1) confirms the risk. The slowest input path, from a data pad through
 the command parser, takes 9.70 ns, which fits. The slowest output, `usb_rd_n`, takes 5.75 ns from
 its flop to the pad, because the placer put the bridge flops near the core logic and far from
-bank 1, and nextpnr does not report the clock insertion delay that comes on top. Before a board
-is run, the outputs must move into the I/O cell flops or the bridge must be kept next to bank 1.
+bank 1, and nextpnr does not report the clock insertion delay that comes on top. A second run on
+a smaller netlist put the bridge next to bank 1 and the same path took 2.01 ns, so the figure
+depends on the placement and nothing holds it. Before a board is run, the outputs must move into
+the I/O cell flops (nextpnr packs flops marked `syn_useioff` that drive only their pad) or the
+bridge must be kept next to bank 1.
 
 ## Resets
 
