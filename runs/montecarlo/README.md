@@ -35,14 +35,18 @@ All intervals are Wilson score intervals at 95 %.
     runs/montecarlo/attempts.sh      # the sweeps behind the defaults, 12 threads, about 16 minutes
     make montecarlo-smoke            # CI, 2 threads, under a minute
 
-The recorded full run was made at commit 15f101f, and `make montecarlo` in a fresh clone at e3884eb gave the same results file digit for digit.
+The recorded full run was made at commit 03ef3ba, whose model is that of dc91515, where the leakage guard was extended to collided codes (see the collided ghosts below).
 It exits with status 1 because one bar is missed (see below).
-The sweeps ran at 05e23a9 and 15f101f with the settings given by `--set`. Between these two commits the model gained a tighter window start limit and some configuration fixes, and the Monte Carlo its new timing offset, and every figure that both full runs produce is the same digit for digit apart from the timing.
+Against the run of 15f101f, the last one under the old guard rule, every figure is the same digit for digit apart from the alarms on the other codes beside a strong access, which is what the rule change targets.
+`make montecarlo` in a fresh clone gave the 15f101f results digit for digit at e3884eb, and this check was not repeated for 03ef3ba.
+The sweeps ran at 05e23a9 and 15f101f, under the old guard rule, with the settings given by `--set`. Between these two commits the model gained a tighter window start limit and some configuration fixes, and the Monte Carlo its new timing offset, and every figure that both full runs produce is the same digit for digit apart from the timing.
+The sweeps were not rerun for the new rule, because no default had to change (see Default settings).
 
 ## Results
 
 All runs use the default settings below, with B = 8 unit-vector beams, which is noncoherent combining.
 We kept noncoherent combining for the bars because the paths carry independent phases on each antenna, so no fixed beam can collect more.
+None of these figures moved with the guard change, because a lone access is the strongest detected code on its carrier and the guard leaves it alone.
 
 | run | trials | figure | 95 % interval | bar |
 |---|---|---|---|---|
@@ -71,18 +75,20 @@ These are the bar lines of `results.txt`:
     pass case3: detection at least 99 %
     FAIL case3: timing within 1/4 chip in at least 95 %
 
-Ghosts on the other seven codes of the carrier beside one Case 3 access (1,500 trials per level, 10,500 code-subframes):
+Ghosts on the other seven codes of the carrier beside one Case 3 access (1,500 trials per level, 10,500 code-subframes), with the collided flags of the old guard rule (15f101f) beside those of the recorded run:
 
-| access SNR | accepted ghosts per code | collided flags per code | all alarms, 95 % interval |
-|---|---|---|---|
-| -12 dB | 9.5e-5 | 0 | 1.7e-5 to 5.4e-4 |
-| -9 dB | 5.7e-4 | 0 | 2.6e-4 to 1.25e-3 |
-| -6 dB | 0 | 0 | 0 to 3.7e-4 |
-| -3 dB | 0 | 1.9e-4 | 5.2e-5 to 6.9e-4 |
-| 0 dB | 0 | 4.6e-3 | 3.5e-3 to 6.1e-3 |
-| +3 dB | 0 | 6.0e-2 | 5.5e-2 to 6.5e-2 |
-| +6 dB | 0 | 0.248 | 0.240 to 0.257 |
-| +10 dB | 0 | 0.502 | 0.492 to 0.511 |
+| access SNR | accepted ghosts per code | collided flags, old rule | collided flags | all alarms, 95 % interval |
+|---|---|---|---|---|
+| -12 dB | 9.5e-5 | 0 | 0 | 1.7e-5 to 5.4e-4 |
+| -9 dB | 5.7e-4 | 0 | 0 | 2.6e-4 to 1.25e-3 |
+| -6 dB | 0 | 0 | 0 | 0 to 3.7e-4 |
+| -3 dB | 0 | 1.9e-4 | 0 | 0 to 3.7e-4 |
+| 0 dB | 0 | 4.6e-3 | 0 | 0 to 3.7e-4 |
+| +3 dB | 0 | 6.0e-2 | 0 | 0 to 3.7e-4 |
+| +6 dB | 0 | 0.248 | 0 | 0 to 3.7e-4 |
+| +10 dB | 0 | 0.502 | 0 | 0 to 3.7e-4 |
+
+The noise-free calibration runs at +10 dB show the same change. The other codes of the carrier were flagged as collided in 95 % (flat), 89 % (Case 1) and 68 % (Case 3) of their code-subframes, and now none are (0 of 2,800, interval up to 1.37e-3).
 
 False alarms per code in the eight reports after an event, noise only (500 events each, 12,000 code-subframes per report):
 
@@ -101,9 +107,9 @@ False alarms per code in the eight reports after an event, noise only (500 event
 | THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a -9 dB access all stay below 1e-3. At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. |
 | ENERGY_WINDOW | 6 (3 chips) | Best detection at equal false alarms in the window sweep below. |
 | MULTIPATH_WINDOW | 32 (16 chips) | Reset value, not swept. It keeps a path up to 16 chips after the strongest in one access, which covers the 15.4-chip echo of TDD Case 2. |
-| COLLISION_RATIO | 64 (0.25) | A second arrival on one code within 6 dB of the strongest marks a collision. Values of 128 and 192 left the collided ghosts almost unchanged, so leakage gives no reason to move it. |
+| COLLISION_RATIO | 64 (0.25) | A second arrival on one code within 6 dB of the strongest marks a collision. Under the old guard rule, values of 128 and 192 left the collided ghosts almost unchanged. Collided ghosts are now guarded, so leakage gives no reason to move it. |
 | TIMING_FRACTION | 160 (0.625) | Best Case 3 timing in the fraction sweep, with Case 1 unchanged. |
-| LEAKAGE_RATIO | 80 (0.3125) | The lowest of the ratios tried that keeps accepted ghosts below 1e-3 at every level from -12 to +10 dB. The near-far limit is 256 / 80 = 3.2, or 5.0 dB: a second access more than 5 dB below the strongest code on its carrier is guarded. |
+| LEAKAGE_RATIO | 80 (0.3125) | The lowest of the ratios tried that keeps accepted ghosts below 1e-3 at every level from -12 to +10 dB. It sets the near-far limit of 5.0 dB (Detector specification, section Resolver). |
 | FLOOR_SHIFT | 3 | An average over about eight subframes. Not swept, because the threshold uses the larger of the floor and the current level, so a step up in noise is covered at once (noise-step row). |
 | CENSOR | 1024 (4.0) | Reset value, not swept. |
 | BEAMS, weights | 8, unit vectors | Reset values, noncoherent combining. |
@@ -161,24 +167,33 @@ The best recorded figure is 94.89 %, with the bar inside its interval, and it st
 
 At 3200 (commit 9cbda6b) the threshold bought Case 3 detection margin (99.35 %) but put the worst code and the first report after a reset within 10 % of the false-alarm bar, so we went back to 3264.
 
-The ghosts flagged as collided beside a strong access are a limit of the resolver rules, not of the settings.
+Under the old guard rule one strong access made the other seven codes of its carrier report collided from 0 dB up, 0.50 per code at +10 dB.
 A ghost profile is cross-correlation leakage, with many peaks of similar height that are the same on every antenna, so a ghost that crosses the threshold usually also has a second window above threshold outside the multipath window and is marked collided.
-The leakage guard only looks at accepted codes (Detector specification, section Resolver), so these flags pass it.
-From 0 dB up every ghost alarm in the table is a collided flag and none is accepted, so none carries a timing or leads to an FPACH.
-With COLLISION_RATIO at 256 the same ghosts were accepted and then guarded, with no alarm left at 0 dB and above, which shows the mechanism but gives up collision detection.
-Applying the guard to collided codes as well would remove them.
+The guard then looked only at accepted codes, so these flags passed it.
+None of them carried a timing, but each counted as an alarm by the definition above.
+With COLLISION_RATIO at 256 the same ghosts were accepted and then guarded, with no alarm left at 0 dB and above, which showed the mechanism but gave up collision detection.
 
-The leakage ratio was raised from 40 because accepted ghosts beside a -6 dB or -3 dB access came above the bar (6,300 code-subframes per level):
+We changed the rule instead of the settings (dc91515).
+Pmax is now the largest s_max among the detected codes (accepted or collided), and a detected code below LEAKAGE_RATIO / 256 of it is guarded.
+The recorded run has no collided ghost left at any level, and the accepted ghosts, the noise-only alarms and every detection and timing figure are unchanged.
+The Case 3 timing figure is 94.89 % as before, so that bar is still missed.
+The cost is that a collided code more than 5 dB below the strongest detected code on its carrier is now guarded, as an accepted one already was.
+
+The leakage ratio was raised from 40 because accepted ghosts beside a -6 dB or -3 dB access came above the bar (6,300 code-subframes per level, old guard rule).
+Under the new rule Pmax can only be larger, so every accepted ghost that the old rule guarded is still guarded and the rates below are upper bounds:
 
 | LEAKAGE_RATIO | -9 dB | -6 dB | -3 dB | 0 dB and up |
 |---|---|---|---|---|
 | 40 | 3.2e-4 | 2.7e-3 | 9.8e-3 | 0 accepted |
 | 64 | 3.2e-4 | 1.4e-3 | 0 | 0 accepted |
-| 80 (recorded run, 10,500 per level) | 5.7e-4 | 0 | 0 | 0 accepted |
+| 80 (recorded run, new rule, 10,500 per level) | 5.7e-4 | 0 | 0 | 0 accepted |
 | 96 | 3.2e-4 | 0 | 0 | 0 accepted |
 
 ## Not run
 
+- The sweeps of `runs/montecarlo/attempts.sh` under the new guard rule. The window, fraction, offset, leakage and collision ratio tables are from 05e23a9 and 15f101f.
+- A fresh-clone run of `make montecarlo` at 03ef3ba.
+- A collision on one code beside a stronger access on another code of the same carrier, which is where the new rule can guard a real arrival.
 - The wider window (W = 141) and any RTL run. These figures are the model's.
 - Coherent or mixed beams, Case 2, frequency offsets and Doppler.
 - Other code banks than seed 1, and other front-end levels than 128 LSB.
