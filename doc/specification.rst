@@ -210,7 +210,8 @@ A window of a PENDING antenna, or one that loses its framing before its last sam
 For example, an overflow forced while an antenna is PENDING after a rejoin takes the antenna out of the mask of its first FRAMED subframe, and it returns in the subframe after that.
 
 One buffer per pair is enough.
-Window n is written from WS to WS + 511 (chips 1056 to 1312 with the default), and the correlation of subframe n ends about 5,100 chips after its processing starts, which is before chip 1056 of subframe n + 1 (chip 7456 counted from the SF of n), with about 1,000 chips to spare.
+Window n is written from WS to WS + 511, which with the default WS of 2118 is decimated samples 2118 to 2629, or chips 1059 to 1315 after the SF.
+The correlation of subframe n ends about 5,100 chips after its processing starts, which is before window n + 1 starts at chip 1059 of subframe n + 1 (chip 7459 counted from the SF of n), with about 1,000 chips to spare.
 
 Subframe timing and processing
 ------------------------------
@@ -303,13 +304,19 @@ All arithmetic is unsigned and exact, and P = NPOS.
    r counts the k in {1, 3, 5, 7} with 8e >= k d, and T8 = 4 (q - 1) + r.
    Otherwise T8 = 4q.
    T8 is the timing in 1/8 chip from window sample 0, found by linear interpolation of the leading edge.
-6. Leakage guard. After all enabled codes of a carrier are searched, Pmax is the largest s_max among the accepted codes, and an accepted code with 256 s_max < LEAKAGE_RATIO x Pmax is guarded.
+6. Leakage guard. After all enabled codes of a carrier are searched, Pmax is the largest s_max among the codes that were detected (accepted or collided).
+   A detected code with 256 s_max < LEAKAGE_RATIO x Pmax is guarded (status 3).
 
 The energy window is needed because on Case 3 a single position holds only about half of the energy and the path one chip late is often the strongest, so a one-position peak misses both the detection and the timing targets.
 
-The leakage guard sets the detector's near-far limit.
-A code whose window energy is below LEAKAGE_RATIO / 256 of the carrier's strongest code is rejected even when it is a real access, so the largest power ratio between two accesses on one carrier that are both reported is 256 / LEAKAGE_RATIO.
-With the default ratio the limit is given in the Monte Carlo record.
+The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
+A ghost profile has many peaks of similar height, so a ghost that crosses the threshold usually has a second window above threshold as well and comes out of step 4 as collided.
+The guard therefore applies to collided codes as it does to accepted ones, and a collided code also counts for Pmax, because its strongest window is a real arrival and leaks like one.
+
+The guard also sets the detector's near-far limit.
+A detected code whose window energy is below LEAKAGE_RATIO / 256 of the carrier's strongest detected code is guarded even when it is a real access, so the largest power ratio between two accesses on one carrier that are both reported is 256 / LEAKAGE_RATIO.
+With the default LEAKAGE_RATIO of 80 the limit is 256 / 80 = 3.2, or 5.0 dB.
+For example, a second access whose window energy is 6 dB below the strongest code on its carrier is guarded, and one 4 dB below is not.
 
 Status 0 means not detected, 1 accepted, 2 collided and 3 guarded.
 Every enabled code of a processed carrier gets a report entry.
@@ -361,7 +368,7 @@ The resolver writes the entries first, then the header words h1 to h3, then h0 (
 A host that reads h0 before and after the entries knows that the slot did not change under it.
 
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
-With the default window, processing starts about 50 chips after the window ends (chip 1312 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take 4,244 cycles (106 chips) more.
+With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take 4,244 cycles (106 chips) more.
 Reports are then complete near chip 6,450, about 1,150 chips before the deadline.
 Header word h2 gives the cycles from the subframe start to complete reports and h3 the correlation cycles, so every subframe's margin is measured.
 A subframe that misses the deadline sets STICKY bit 26.
