@@ -49,6 +49,10 @@ FAULTS = [
       (LANE, "end else if (res_load) begin", "end else if (acc_valid) begin")]),
     ("copy-during-run", ["copy finished during a run"],
      [(ARRAY, "assign copy_go        = state == IDLE && copy_pending;", "assign copy_go        = code_copy_start;")]),
+    ("start-before-copy", ["run started before the copy requested with it"],
+     [(ARRAY, "assign copy_go        = state == IDLE && copy_pending;",
+       "assign copy_go        = state == IDLE && copy_pending && !start_pending;"),
+      (ARRAY, "          if (copy_pending) begin", "          if (copy_pending && !start_pending) begin")]),
     ("changed-flags", ["code_changed"],
      [(BANK, "else if (copy_write && new_word != old_word)", "else if (copy_write)")]),
     ("shadow-zero", ["code_rdata[0] = "],
@@ -105,17 +109,24 @@ def main():
     parser.add_argument("--rtl", default="rtl/corr")
     parser.add_argument("--testbench", default="tb/unit/corr/tb_corr.sv")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--only", help="comma-separated fault names")
     parser.add_argument("wrappers", nargs="+")
     args = parser.parse_args()
 
+    faults = FAULTS
+    if args.only:
+        wanted = args.only.split(",")
+        faults = [fault for fault in FAULTS if fault[0] in wanted]
+        if len(faults) != len(wanted):
+            sys.exit(f"unknown fault in {args.only}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda fault: run_case(*fault, args), FAULTS))
+        results = list(pool.map(lambda fault: run_case(*fault, args), faults))
 
     bad = 0
     for name, verdict, detail in results:
         print(f"{name:<20} {verdict}: {detail.strip()}")
         bad += verdict != "caught"
-    print(f"{len(FAULTS) - bad} passed, {bad} failed")
+    print(f"{len(faults) - bad} passed, {bad} failed")
     sys.exit(1 if bad else 0)
 
 

@@ -286,7 +286,7 @@ module tb_corr #(
 
   // One run: start, wait for done, check counts and cycles
   task automatic run(logic [2:0] carriers, logic [2:0][7:0] codes, int positions, string name,
-                     output int cycles);
+                     bit copy_first, output int cycles);
     int passes, start_cycle, limit, waited;
     bit busy_held;
     int results_before = res_count;
@@ -325,9 +325,14 @@ module tb_corr #(
     end else if (passes > 0) begin
       cycles = last_res_cycle - start_cycle + 1;
       check(done_cycle == last_res_cycle, {name, ": done not with the last res_valid"});
-      check(cycles == passes * 128 + LATENCY,
-            $sformatf("%s: %0d cycles from start to the last result, expected %0d", name, cycles,
-                      passes * 128 + LATENCY));
+      if (copy_first)
+        check(cycles > passes * 128 + LATENCY && cycles <= passes * 128 + LATENCY + COPY_LIMIT,
+              $sformatf("%s: %0d cycles from start to the last result, expected %0d plus the copy", name,
+                        cycles, passes * 128 + LATENCY));
+      else
+        check(cycles == passes * 128 + LATENCY,
+              $sformatf("%s: %0d cycles from start to the last result, expected %0d", name, cycles,
+                        passes * 128 + LATENCY));
     end else begin
       cycles = done_cycle - start_cycle + 1;
       check(cycles <= 8, $sformatf("%s: empty run took %0d cycles", name, cycles));
@@ -341,7 +346,7 @@ module tb_corr #(
     FILL_RANDOM, FILL_RAILED, CODES_RANDOM, CODES_RAILED, READ_ALL, COPY, RUN, SECTION
   } action_t;
 
-  typedef enum {ALONE, HOST_WRITES, COPY_REQUEST, RAILED_VALUES} side_t;
+  typedef enum {ALONE, HOST_WRITES, COPY_REQUEST, COPY_WITH_START, RAILED_VALUES} side_t;
 
   typedef struct {
     action_t         action;
@@ -395,6 +400,16 @@ module tb_corr #(
         end
         check(copy_held, "copy finished during a run");
       end
+      COPY_WITH_START: begin
+        @(negedge clk);
+        code_copy_start = 1'b1;
+        @(negedge clk);
+        code_copy_start = 1'b0;
+        while (!code_copy_done) @(negedge clk);
+        check(res_count == first_result, "run started before the copy requested with it");
+        check(code_changed == want_changed,
+              $sformatf("copy with start: code_changed %h, expected %h", code_changed, want_changed));
+      end
       RAILED_VALUES: begin
         automatic int railed = 0;
         while (res_count == first_result) @(posedge clk);
@@ -446,6 +461,7 @@ module tb_corr #(
     add(RUN, "after copy", 3'b111, '1, 3);
     add(RUN, "copy request during run", 3'b100, '1, 4, COPY_REQUEST);
     add(RUN, "after deferred copy", 3'b100, '1, 2);
+    add(RUN, "copy with start", 3'b010, '1, 3, COPY_WITH_START);
     add(SECTION, "shadow isolation");
 
     add(FILL_RAILED);
@@ -488,8 +504,13 @@ module tb_corr #(
           int cycles;
           automatic int first_result = res_count;
           if (step.side == COPY_REQUEST) host_write(2 * 64 + 5 * 8 + 3, ~shadow[2 * 64 + 5 * 8 + 3]);
+          if (step.side == COPY_WITH_START) begin
+            host_write(1 * 64 + 2 * 8 + 6, ~shadow[1 * 64 + 2 * 8 + 6]);
+            expect_changed();
+            for (int n = 0; n < 192; n++) active[n] = shadow[n];
+          end
           fork
-            run(step.carriers, step.codes, step.positions, step.name, cycles);
+            run(step.carriers, step.codes, step.positions, step.name, step.side == COPY_WITH_START, cycles);
             beside_run(step.side, first_result);
           join
           if (step.side == COPY_REQUEST) copy_wait();
