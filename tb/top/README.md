@@ -79,3 +79,16 @@ A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, 
 The short regression passes bit exact on every case. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
+
+## Planted bugs
+
+`scripts/mutate.py` draws lines at random from the RTL (outside the technology wrappers and the package), the pin constraints and the flow scripts, and picks each line's fault from a fixed list of operators: invert a condition, swap + and -, add one to a constant, swap && and ||, flip a comparison, drop an asynchronous reset term, double a clock FREQUENCY, drop an IO_TYPE, swap two pins. The rows live in `tests/mutants/table.txt` and are matched by content, so a fault follows its line when the line moves or is rewritten. Each row is applied to its own copy of the committed files under `build/mutants`, and its check must fail there. A check is first run on an unmutated copy, and a row whose check fails even then counts as undecided, never as caught.
+
+`make mutant-check` (in CI) applies the rows marked `ci`. `make mutant-full` applies the rows marked `full`. The last runs gave:
+
+| rows | caught | missed or undecided |
+|---|---|---|
+| ci: m02, m03, m17, m24 | all four (link-test, resolve-test, pins-check, top-test) | none |
+| full: m05 to m21 except the ci and equivalent rows, m25, m26 | 13 | m08 (asynchronous board reset dropped from a CDC FIFO read-side flop, not seen by link-test), m10 (an estimate in the utilization table, which no check compares), m15 (undecided: corr-test does not run in a clean copy) |
+
+The rows marked `equivalent` stay in the table with the reason in its header.
