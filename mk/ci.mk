@@ -38,7 +38,7 @@ utilization:
 	@test -s $(UTILIZATION_REPORT) || { echo "utilization: $(UTILIZATION_REPORT) missing or empty" >&2; exit 1; }
 	@cat $(UTILIZATION_REPORT)
 
-# Planted bugs: the table rows marked for CI, each applied to its own copy of the design
+# Planted bugs marked for CI, each applied to its own copy of the design
 .PHONY: mutant-check
 mutant-check:
 	$(PYTHON) scripts/mutate.py run --run ci --work $(BUILD)/mutants

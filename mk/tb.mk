@@ -32,7 +32,7 @@ $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
-# Every case runs even after a failure; the summary counts both
+# Every case runs even after a failure, and the summary counts both
 tb-short: tb-build
 	@test -n "$(TB_SHORT)" || { echo "tb-short: no cases in tests/cases/top"; exit 1; }
 	@mkdir -p $(TB_BUILD)/runs
