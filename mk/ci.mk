@@ -18,7 +18,7 @@ test:
 	@for step in $(CI_STEPS); do \
 		echo "ci: ---- $$step"; \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory $$step CI_PASSED=$(BUILD)/ci/passed; then \
 			echo "$$step $$(( $$(date +%s) - start ))s" >> $(BUILD)/ci/passed; \
 		else \
 			echo "$$step $$(( $$(date +%s) - start ))s" >> $(BUILD)/ci/failed; \
@@ -41,7 +41,7 @@ utilization:
 # Planted bugs marked for CI, each applied to its own copy of the design
 .PHONY: mutant-check
 mutant-check:
-	$(PYTHON) scripts/mutate.py run --run ci --work $(BUILD)/mutants
+	$(PYTHON) scripts/mutate.py run --run ci --work $(BUILD)/mutants $(if $(CI_PASSED),--passed $(CI_PASSED))
 
 # Every drawn row, outside CI
 .PHONY: mutant-full

@@ -196,10 +196,10 @@ def run_check(copy, check, jobs, log):
     return result.returncode
 
 
-def run_baselines(root, rows, work, jobs):
+def run_baselines(root, rows, work, jobs, passed):
     """Checks that pass on an unmutated copy; a failure under a mutant proves nothing otherwise."""
-    passing = set()
-    for check in sorted({row["check"] for row in rows}):
+    passing = set(passed)
+    for check in sorted({row["check"] for row in rows} - passing):
         copy = os.path.join(work, "baseline-" + check)
         copy_design(root, copy)
         start = time.time()
@@ -295,6 +295,7 @@ def main():
     parser.add_argument("--check", help="check for drawn rows instead of the one for their area")
     parser.add_argument("--work", default="build/mutants")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--passed", help="file of steps that passed on the unmutated design, one a line")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
 
@@ -322,7 +323,14 @@ def main():
         return 1
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    passing = run_baselines(root, rows, work, args.jobs)
+    # Steps that CI has just passed on the same files need no second baseline
+    passed = set()
+    if args.passed and os.path.exists(args.passed):
+        with open(args.passed) as handle:
+            passed = {text.split()[0] for text in handle if text.strip()}
+    for check in sorted(passed & {row["check"] for row in rows}):
+        print("mutate: baseline %s passed in this CI run" % check)
+    passing = run_baselines(root, rows, work, args.jobs, passed)
     failures = run_rows(root, rows, work, args.jobs, passing)
     print("mutate: %d caught, %d failed" % (len(rows) - failures, failures))
     return 1 if failures else 0
