@@ -54,6 +54,11 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | link_faults | one check error, a burst of eight and a misplaced subframe flag on three antennas, each out of the mask until framed again |
 | frames_multipath | stimulus-library frames, Case 3 and Case 1 accesses, three carriers and eight codes at 128 positions |
 | frames_group_stop | a stimulus-library group stop of 20,000 slots, group B out for one subframe and back |
+| late_window_start | WINDOW_START above its limit, clamped so the window ends 32 samples before the next subframe start |
+| armed_all_links_down, captured_no_links | a commit armed or captured while every link goes down |
+| overflow_mark_pending | FORCE_OVF on an antenna that is PENDING after a rejoin |
+| soft_reset_with_group_bit | soft reset written together with a group reset bit |
+| stale_carrier_entries | entries of a carrier disabled by a later commit read zero |
 | full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
 | late_window_start | WINDOW_START 12288 clamped to 12,272, so both windows are credited to their own subframes with the full mask |
 | armed_all_links_down | commit armed in SEQ 2, both groups reset while SEQ 2 collects: the commit stays armed, SEQ 2 is processed with configuration 1, the copies follow after it |
@@ -76,7 +81,7 @@ A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, 
 
 ## Results
 
-The short regression passes bit exact on every case. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
+The short regression passes bit exact on all 25 cases, in about 4.5 minutes with two cases at a time (the two R1 cases take about two minutes each). A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
 
