@@ -47,12 +47,14 @@ LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fa
 link-test: link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
 
 link-test-tech:
+	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_tech -Mdir $(LINK_BUILD)/tech_tb tb/unit/link/tb_tech.sv \
 	  rtl/tech/generic/tech_divider.sv rtl/tech/generic/tech_ram_dp.sv \
 	  rtl/tech/generic/tech_lutram.sv > $(LINK_BUILD)/tech_tb.build.log 2>&1
 	$(call link_run,$(LINK_BUILD)/tech_tb/Vtb_tech,$(LINK_BUILD)/tech_tb.log)
 
 link-test-cdc:
+	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2 -GDEPTH_LOG2=1 \
 	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc2.build.log 2>&1
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc8 -GDEPTH_LOG2=3 \
@@ -62,6 +64,7 @@ link-test-cdc:
 	done; done
 
 link-test-rx:
+	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_link_rx -Mdir $(LINK_BUILD)/rx rtl/pkg/uad_pkg.sv \
 	  tb/unit/link/tb_link_rx.sv $(LINK_RTL) rtl/link/uad_link_rx.sv > $(LINK_BUILD)/rx.build.log 2>&1
 	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1,$(LINK_BUILD)/rx.log)
@@ -69,6 +72,7 @@ link-test-rx:
 LINK_GROUP_TESTS := framing ppm clock_stop core_reset core_reset_clock_stop
 
 link-test-group:
+	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_link_group -Mdir $(LINK_BUILD)/group rtl/pkg/uad_pkg.sv \
 	  tb/unit/link/tb_link_group.sv $(LINK_RTL) \
 	  rtl/link/uad_link_rx.sv rtl/link/uad_link_framer.sv rtl/link/uad_speed_bridge.sv \
@@ -99,6 +103,7 @@ link-ooc:
 
 # Four-state run in Icarus: no unknown control output of a group after reset
 link-xcheck:
+	@mkdir -p $(LINK_BUILD)
 	mkdir -p $(LINK_BUILD)/icarus
 	iverilog -g2012 -o $(LINK_BUILD)/icarus/xcheck.vvp -s tb_link_xcheck rtl/pkg/uad_pkg.sv \
 	  $(wildcard rtl/tech/generic/*.sv) $(wildcard rtl/link/*.sv) tb/unit/link/tb_link_xcheck.sv

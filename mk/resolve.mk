@@ -37,18 +37,21 @@ RESOLVE_VERILATE = $(VERILATOR) --cc --exe --build --build-jobs 2 -j 2 $(RESOLVE
 
 $(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
+	mkdir -p $(@D)
 	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=$* -CFLAGS -DTB_W=$* \
 	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
 $(RESOLVE_BUILD)/resolver_cols%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
+	mkdir -p $(@D)
 	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=128 -CFLAGS -DTB_COLS=$* \
 	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
 $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(RESOLVE_TB)/tb_combiner.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
+	mkdir -p $(@D)
 	$(RESOLVE_VERILATE) --Mdir $(@D) --top-module uad_combiner -GCOLS=$* -CFLAGS -DTB_COLS=$* \
 	  $(COMB_TECH_GENERIC) $(COMB_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_combiner.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }

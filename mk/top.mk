@@ -24,6 +24,7 @@ top-test: regs-test usb-test
 
 # Once for the prototype window and once for the wider W = 141
 regs-test:
+	@mkdir -p $(TOP_BUILD)
 	set -e; for w in 128 141; do \
 	  $(TOP_VERILATOR_TB) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
 	    rtl/tech/generic/tech_ram_dp.sv $(sort $(wildcard rtl/regs/*.sv)) tb/unit/regs/tb_regs.sv \
@@ -33,6 +34,7 @@ regs-test:
 	done
 
 usb-test:
+	@mkdir -p $(TOP_BUILD)
 	$(TOP_VERILATOR_TB) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \
 	  tb/unit/usb/tb_usb.sv > $(TOP_BUILD)/usb-build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/usb-build.log; exit 1; }
