@@ -2,12 +2,15 @@
 
 PNR_SEEDS := 1 2 3 4
 
+# Targets are expanded when this file is read, ahead of mk/top.mk, so the paths are spelled out
+SEED_BUILD := $(BUILD)/top
+
 .PHONY: full pnr-seeds
 full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc tb-full montecarlo coverage model
 
 # Every seed is routed on its own; the committed seed must meet every clock, and so must at
 # least one of the others
-pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/timing.txt)
+pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(SEED_BUILD)/seed$(seed)/timing.txt)
 	@for seed in $(PNR_SEEDS); do echo "seed $$seed"; sed 's/^/  /' $(TOP_BUILD)/seed$$seed/timing.txt; done
 	@grep -q "^timing: PASS" $(TOP_BUILD)/seed$(PNR_SEED)/timing.txt \
 	  || { echo "pnr-seeds: committed seed $(PNR_SEED) fails" >&2; exit 1; }
@@ -15,9 +18,9 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed)/timing.txt)
 	  grep -q "^timing: PASS" $(TOP_BUILD)/seed$$seed/timing.txt && passed=$$((passed + 1)); done; \
 	  test $$passed -ge 1 || { echo "pnr-seeds: no other seed meets every clock" >&2; exit 1; }
 
-$(TOP_BUILD)/seed%/timing.txt: $(TOP_BUILD)/$(FPGA_TOP).json $(FPGA_LPF)
+$(SEED_BUILD)/seed%/timing.txt: $(SEED_BUILD)/uad_fpga_top.json fpga/uad_fpga_top.lpf
 	mkdir -p $(@D)
-	status=0; $(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --seed $* \
+	status=0; $(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf fpga/uad_fpga_top.lpf --placer static --seed $* \
 	  --report $(@D)/pnr-report.json --write $(@D)/routed.json --textcfg $(@D)/$(FPGA_TOP).config \
 	  --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \
 	$(PYTHON) flow/timing.py $(@D)/pnr.log $(@D)/pnr-report.json > $@.part; \
@@ -25,5 +28,5 @@ $(TOP_BUILD)/seed%/timing.txt: $(TOP_BUILD)/$(FPGA_TOP).json $(FPGA_LPF)
 	ecppack --compress $(@D)/$(FPGA_TOP).config $(@D)/$(FPGA_TOP).bit
 	$(PYTHON) flow/placement_png.py $(@D)/routed.json $(@D)/placement.png
 
-$(TOP_BUILD)/$(FPGA_TOP).json:
+$(SEED_BUILD)/uad_fpga_top.json:
 	$(MAKE) synth
