@@ -60,8 +60,13 @@ The ECP5 PLL needs a phase detector frequency of at least 3.125 MHz, and 51.2 MH
 A single PLL would need a 0.4 MHz phase detector, so we cascade.
 PLL B makes 80 MHz from 10 MHz (input divider 1, feedback divider 8, VCO 640 MHz, output divider 8).
 PLL C divides 80 MHz by 25 to 3.2 MHz, multiplies by 16 and runs its VCO at 614.4 MHz (output divider 12).
-For 56.32 MHz PLL B makes 88 MHz and PLL C divides by 25 to 3.52 MHz and multiplies by 16 (VCO 450.56 MHz, output divider 8).
+PLL C is held in reset until PLL B has locked, and the core reset is released only when both are locked.
+PLL A makes the 100 MHz SDRAM clock (feedback divider 10, VCO 600 MHz, output divider 6) and a copy delayed by 180 degrees for read capture.
 All six clocks are asynchronous to each other.
+
+The architecture's plan for 56.32 MHz (PLL B at 88 MHz) does not fit with the feedback taken from the main output, because 88 MHz needs a feedback divider of 8.8 at a 10 MHz phase detector, and no other two-PLL plan with that feedback keeps both phase detectors at 3.125 MHz or more.
+Taking the feedback of PLL B through a secondary output would allow it (feedback through an output divider of 44, VCO 440 MHz, main output divider 5), but that has not been built or checked with the tools.
+The nearest plan that does fit with main-output feedback is 57.6 MHz (45 times the chip rate, PLL C at 80 / 25 x 18, VCO 691.2 MHz), where the wider window takes 75.2 % of a subframe.
 
 Link format and receiver
 ------------------------
@@ -220,6 +225,7 @@ Subframe start
 ~~~~~~~~~~~~~~
 
 The core's subframe start is the first SF sample of a FRAMED or PENDING antenna after a holdoff of 128,000 cycles since the previous start.
+The state is taken after the sample, so the SF that makes an antenna PENDING counts.
 The subframe counter SEQ then increments, so the first subframe after a reset is SEQ = 1.
 A commit that was armed takes its capture settings at this instant (see Configuration).
 
@@ -234,6 +240,8 @@ The skew between antennas is only their FIFO and crossing latency (well under 10
 The model, which has no core clock, works in front-end word slots: a slot is 6.8267 core cycles, the holdoff is 18,750 slots and the collection time is 300 slots.
 
 At processing start the processing settings of a captured commit are copied (see Configuration), then the array starts.
+If a second subframe finishes its collection while the first still waits for processing, the second is dropped and the first sets the deadline-miss bit.
+This cannot happen at the rates above and only guards against a stalled pipeline.
 
 Correlator array
 ----------------
@@ -354,6 +362,9 @@ When no antenna is FRAMED or PENDING and no collection is open or queued, an ARM
 A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
+The processing copy takes at most about 260 cycles (192 code words and 192 weights in parallel), and the register file holds host commands meanwhile.
+A COMMIT written with no antenna on line is answered after both copies are done.
+
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
 The host reads COMMIT to see the state.
 Without the refusal a half-written next configuration could be taken with the committed one.
@@ -364,13 +375,16 @@ Reports
 -------
 
 Reports go to a two-slot table indexed by SEQ parity, so the host can read subframe n while n + 1 is produced.
-The resolver writes the entries first, then the header words h1 to h3, then h0 (SEQ) last, and the report interrupt is raised when h0 is written.
+From the processing start until the header is written, the subframe's slot reads zero.
+The resolver writes the entries first and the header (h0 to h3) last as one row, and the report interrupt rises with it.
 A host that reads h0 before and after the entries knows that the slot did not change under it.
+The table is not cleared by a core reset.
 
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
 With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take 4,244 cycles (106 chips) more.
 Reports are then complete near chip 6,450, about 1,150 chips before the deadline.
-Header word h2 gives the cycles from the subframe start to complete reports and h3 the correlation cycles, so every subframe's margin is measured.
+Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
+Counted from the subframe start, the deadline is 304,640 cycles (chip 7616).
 A subframe that misses the deadline sets STICKY bit 26.
 
 Resets
@@ -477,13 +491,27 @@ The bus moves at most one byte per USB clock, 60 MB/s, so reading a 24 MB raw tr
 Resources
 ---------
 
-================ ======================================== ======= ==========
-resource         use                                      planned device
-================ ======================================== ======= ==========
-block RAM        capture 24, code bank 1 to 2, profile 12 to 14, reports 2, trace up to 16 about 60 208
-multipliers      channelizer 8 x 8, combiner 34, resolver up to 4 about 102 156
-LUTs             reported per unit by synthesis            \-      83,640
-================ ======================================== ======= ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
 
+   * - resource
+     - use
+     - synthesized
+     - device
+   * - block RAM
+     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4 (trace FIFO up to 16, not built)
+     - 48
+     - 208
+   * - multipliers
+     - channelizer 8 x 8, combiner 34 (the resolver multiplies by shift and add)
+     - 98
+     - 156
+   * - LUTs
+     - per unit in the synthesis report
+     - 41,680
+     - 83,640
+
+The synthesized figures are from the release synthesis recorded under ``runs/pnr``.
 The customer's LUT figures are estimates, and the design is neither padded nor cut to meet them.
-The synthesis report gives the figures per unit.
+The channelizer takes 24,354 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,244 against 22,400.
