@@ -23,13 +23,25 @@ The correlation load per subframe is
 A lane does one complex tap per cycle.
 The core clock must be a chip-rate multiple near 50 MHz, and the whole load must fit in 80 % of a subframe, counted from the first tap to the last combined output:
 
-========== ======== ============================ ==================
-core clock multiple cycles per subframe (80 %)  32-lane load
-========== ======== ============================ ==================
-48.64 MHz  38       243,200 (194,560)            196,608, too slow
-49.92 MHz  39       249,600 (199,680)            196,608, no room
-51.2 MHz   40       256,000 (204,800)            196,608, 76.8 %
-========== ======== ============================ ==================
+.. list-table::
+   :header-rows: 1
+
+   * - core clock
+     - multiple of the chip rate
+     - cycles per subframe (80 %)
+     - 32-lane load
+   * - 48.64 MHz
+     - 38
+     - 243,200 (194,560)
+     - 196,608, too slow
+   * - 49.92 MHz
+     - 39
+     - 249,600 (199,680)
+     - 196,608, no room for pass overhead
+   * - 51.2 MHz
+     - 40
+     - 256,000 (204,800)
+     - 196,608, 76.8 %
 
 We use 51.2 MHz, so a chip is 40 cycles and a 5.12 MS/s input sample is 10 cycles.
 The 8,192 spare cycles cover the pass boundaries, which cost at most one cycle each (1,536 passes), and the pipeline fill.
@@ -45,16 +57,37 @@ The prototype has COLS = 4.
 Clocks
 ------
 
-============== ================================= =========== ===================================
-clock          source                            frequency   notes
-============== ================================= =========== ===================================
-ref            board reference (LVCMOS33)        10 MHz      PLL inputs only
-sdram          PLL A from ref                    100 MHz     and a phase-shifted copy for capture
-mid            PLL B from ref                    80 MHz      feeds PLL C only
-core           PLL C from mid                    51.2 MHz    phase detector 3.2 MHz
-link_a, link_b forwarded LVDS clock of each group 120 MHz     may stop at any time, +-200 ppm
-usb            FT232H CLKOUT                     60 MHz      stops when the host is absent
-============== ================================= =========== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - notes
+   * - ref
+     - board reference (LVCMOS33)
+     - 10 MHz
+     - PLL inputs only
+   * - sdram
+     - PLL A from ref
+     - 100 MHz
+     - and a copy delayed by 180 degrees for read capture
+   * - mid
+     - PLL B from ref
+     - 80 MHz
+     - feeds PLL C only
+   * - core
+     - PLL C from mid
+     - 51.2 MHz
+     - phase detector 3.2 MHz
+   * - link_a, link_b
+     - forwarded LVDS clock of each group
+     - 120 MHz
+     - may stop at any time, +-200 ppm
+   * - usb
+     - FT232H CLKOUT
+     - 60 MHz
+     - stops when the host is absent
 
 The ECP5 PLL needs a phase detector frequency of at least 3.125 MHz, and 51.2 MHz is 10 MHz x 128 / 25.
 A single PLL would need a 0.4 MHz phase detector, so we cascade.
@@ -274,7 +307,7 @@ Combiner
 
 For each (code, position) the combiner takes the eight antenna values y and forms the metric
 
-   metric = sum over b < B of |w_b^H y|^2
+   ``metric = sum over b < B of |w_b^H y|^2``
 
 B (BEAMS, 1 to 8, with 0 read as 1 and values above 8 as 8) and the complex 16-bit weights w[c][b][a] are set per carrier.
 Weights of antennas outside the mask are forced to zero.
@@ -306,7 +339,7 @@ All arithmetic is unsigned and exact, and P = NPOS.
 3. Search. The detection statistic is a sliding sum s_p of ENERGY_WINDOW (EW, 1 to 16, and at most P) metrics starting at p, for p = 0 to P - EW.
    A window is above threshold when 256 s_p > THRESHOLD x E.
    The strongest window s_max at p* (the earliest on a tie) is the access if it is above threshold.
-4. Collision. Any other window above threshold with |p - p*| >= MULTIPATH_WINDOW and 256 s_p >= COLLISION_RATIO x s_max marks the code as collided.
+4. Collision. Any other window above threshold with ``|p - p*| >= MULTIPATH_WINDOW`` and 256 s_p >= COLLISION_RATIO x s_max marks the code as collided.
 5. Timing. mpk is the largest metric in p* to p* + EW - 1, and q the earliest position there with 256 m_q >= TIMING_FRACTION x mpk (a fraction above 256 is read as 256).
    With thr = TIMING_FRACTION x mpk, if q > 0 and 256 m_(q-1) < thr, let e = thr - 256 m_(q-1) and d = 256 (m_q - m_(q-1)).
    r counts the k in {1, 3, 5, 7} with 8e >= k d, and T8 = 4 (q - 1) + r.
@@ -383,6 +416,8 @@ The table is not cleared by a core reset.
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
 With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take 4,244 cycles (106 chips) more.
 Reports are then complete near chip 6,450, about 1,150 chips before the deadline.
+The full-load run (``make tb-full`` at commit 3bce388: 3 carriers, 8 codes, 256 positions, 8 beams) measured 196,659 correlation cycles and wrote its header 255,802 cycles after the subframe start (chip 6,395).
+That is 207,162 cycles after the UpPTS end, and 48,838 cycles (1,221 chips) before the deadline.
 Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
 Counted from the subframe start, the deadline is 304,640 cycles (chip 7616).
 A subframe that misses the deadline sets STICKY bit 26.
