@@ -23,6 +23,9 @@ UNITS = [
     ("USB bridge, clocks, resets and top level", [r"u_core\.u_usb\.", r""], 2600, 4, 0),
 ]
 
+# Totals of the customer's table, which the unit rows must add up to
+ESTIMATE_TOTALS = (51400, 118, 94)
+
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 
@@ -38,6 +41,10 @@ def main():
     if len(sys.argv) != 2:
         print("usage: utilization.py NETLIST_JSON")
         return 2
+    totals = tuple(sum(unit[column] for unit in UNITS) for column in (2, 3, 4))
+    if totals != ESTIMATE_TOTALS:
+        print(f"utilization: error: estimates add up to {totals}, the customer's table to {ESTIMATE_TOTALS}")
+        return 1
     try:
         with open(sys.argv[1]) as handle:
             netlist = json.load(handle)
