@@ -60,7 +60,7 @@ link-test-cdc:
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc8 -GDEPTH_LOG2=3 \
 	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc8.build.log 2>&1
 	set -e; for depth in 2 8; do for seed in 1 2 3 4; do \
-	  $(call link_run,$(LINK_BUILD)/cdc$$depth/Vtb_cdc_fifo +seed=$$seed,$(LINK_BUILD)/cdc$$depth.$$seed.log); \
+	  $(call link_run,$(LINK_BUILD)/cdc$$depth/Vtb_cdc_fifo +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed,$(LINK_BUILD)/cdc$$depth.$$seed.log); \
 	done; done
 
 link-test-rx:

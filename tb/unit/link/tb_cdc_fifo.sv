@@ -6,9 +6,9 @@ module tb_cdc_fifo;
   parameter int DEPTH_LOG2 = 1;
   localparam int WIDTH = 16;
 
-  logic rst_board_n = 1'b0;
+  logic rst_board_n = 1'b1;
   logic wr_clk = 1'b0, rd_clk = 1'b0;
-  logic wr_rst_n = 1'b0, rd_rst_n = 1'b0;
+  logic wr_rst_n = 1'b1, rd_rst_n = 1'b1;
   logic wr_run = 1'b1, rd_run = 1'b1;
   real  wr_half = 4.1, rd_half = 9.7;
 
@@ -74,6 +74,9 @@ module tb_cdc_fifo;
     end
   end
 
+  // A board reset clears both pointers and drops every stored word
+  always @(negedge rst_board_n) queue.delete();
+
   // Both ports must be open within a bounded number of slow-clock edges after every reset is released
   task automatic expect_reopen(input string name);
     real slow = (wr_half > rd_half ? wr_half : rd_half) * 2.0;
@@ -124,12 +127,70 @@ module tb_cdc_fifo;
     end
   endtask
 
+  // Board reset asserted and released while one clock is stopped. The local resets stay
+  // released, so no handshake clears the stopped side's pointer and only the asynchronous
+  // board reset can. The side is stopped with a nonzero pointer, because a pointer that
+  // keeps its old value is otherwise indistinguishable from one that was cleared.
+  task automatic board_reset_clock_stopped(input bit write_side);
+    string name = write_side ? "board reset, write clock stopped" : "board reset, read clock stopped";
+    int    stray = 0;
+    int    pops_before;
+
+    // Stop one side mid-traffic
+    wr_rate = 100; rd_rate = 100;
+    if (write_side) begin
+      do @(negedge wr_clk); while (dut.wr_bin == '0);
+      wr_run = 1'b0;
+    end else begin
+      do @(negedge rd_clk); while (dut.rd_bin == '0 || queue.size() == 0);
+      rd_run = 1'b0;
+    end
+    run_for(500);
+
+    // Board reset, released in the low phase of the running clock
+    wr_rate = 0;
+    run_for($urandom_range(200, 20));
+    rst_board_n = 1'b0;
+    run_for($urandom_range(200, 20));
+    if (write_side) begin
+      @(negedge rd_clk);
+      #(int'(real'($urandom_range(90, 10)) * rd_half * 10.0));
+    end else begin
+      @(negedge wr_clk);
+      #(int'(real'($urandom_range(90, 10)) * wr_half * 10.0));
+    end
+    rst_board_n = 1'b1;
+    run_for(500);
+
+    // Restart with the writer idle
+    wr_run = 1'b1; rd_run = 1'b1;
+    repeat (40) @(posedge rd_clk) stray += int'(rd_valid);
+    if (stray != 0) begin
+      $display("ERROR %0t: %s: FIFO not empty for %0d of 40 read edges", $time, name, stray);
+      errors++;
+    end
+    expect_reopen(name);
+
+    // Traffic resumes
+    pops_before = pops;
+    wr_rate = 100;
+    run_for(2000);
+    if (pops - pops_before < 2 ** DEPTH_LOG2 * 4) begin
+      $display("ERROR %0t: %s: only %0d words read afterwards", $time, name, pops - pops_before);
+      errors++;
+    end
+  endtask
+
   int flushes_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
+    // Flops start from random values (+verilator+rand+reset+2). The resets fall here rather
+    // than in their declarations, because an initial value is no edge and would leave the
+    // asynchronously reset flops random until their first clock.
+    #1 rst_board_n = 1'b0; wr_rst_n = 1'b0; rd_rst_n = 1'b0;
     #20000 rst_board_n = 1'b1;
     #15000 wr_rst_n = 1'b1; rd_rst_n = 1'b1;
     expect_reopen("power on");
@@ -234,6 +295,10 @@ module tb_cdc_fifo;
     end
     wr_run = 1'b1;
     expect_reopen("write clock stopped");
+
+    // Board reset with the read clock stopped, then with the write clock stopped
+    board_reset_clock_stopped(0);
+    board_reset_clock_stopped(1);
     run_for(2000);
 
     $display("tb_cdc_fifo: depth %0d, %0d pushes, %0d pops, %0d flushes, %0d errors",

@@ -94,6 +94,8 @@ The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe,
 | rows | caught | missed or undecided |
 |---|---|---|
 | ci: m02, m03, m17, m24 | all four (link-test, resolve-test, pins-check, top-test) | none |
-| full: m05 to m21 except the ci and equivalent rows, m25, m26 | 13 | m08 (asynchronous board reset dropped from a CDC FIFO read-side flop, not seen by link-test), m10 (an estimate in the utilization table, which no check compares), m15 (undecided: corr-test does not run in a clean copy) |
+| full: m05 to m21 except the ci and equivalent rows, m25, m26 | 14 | m10 (an estimate in the utilization table, which no check compares), m15 (undecided: corr-test does not run in a clean copy) |
+
+m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It was missed while the read clock ran through every board reset, because the reset branch then still acts on the clock edge. The CDC FIFO test now also asserts and releases the board reset with the read clock stopped, and then with the write clock stopped. The mutated read pointer keeps its old value, so the FIFO reports stale words as soon as the clock restarts, and all eight runs of link-test-cdc fail on it. This result comes from `scripts/mutate.py run --id m08`, not from a new run of every full row.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
