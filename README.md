@@ -78,7 +78,7 @@ Each item gives its reason.
 5. Clock-domain crossings are bounded only by reading each routed report (1.70 ns at most on the release run), because nextpnr has no maximum-delay constraint.
 6. Hold is judged only by what nextpnr lists after routing. The synthesized netlist was not simulated, and the four-state Icarus runs cover the channelizer, the link group and the resolver and combiner, not the whole core.
 7. The channelizers take 24,354 LUTs against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna). The device is 56 % full and closes, so nothing was cut.
-8. Planted bugs outside CI: m08 (the board reset dropped from a CDC FIFO read-side flop) is not seen by link-test, m10 (an estimate in the utilization table) is compared by no check, and m15 was undecided when the table ran (`tb/top/README.md`).
+8. The planted bugs outside CI were last judged row by row: every `full` row is caught, three of them (m08, m10 and m15) only after their checks were added or completed, and those three were run alone rather than in a new `make mutant-full`.
 9. The model processes a subframe in no time, so a host read of COMMIT, or of a report slot, between the RTL's processing start and its end gets a different answer from the two. The model also takes aligned words, so a subframe start inside a link's relock gap would frame differently. The top-level cases keep host reads and link events away from those instants.
 10. The false-alarm bar is judged on the rate pooled over the 24 codes. The worst single code measured 6.0e-4, and 20,000 subframes cannot resolve one code's rate near 1e-3 (its interval reaches 1.05e-3).
 11. The reported timing T8 is 3.43 eighths of a chip early on average at -12 dB with the default timing fraction. The offset is not a register, so the host must add it.

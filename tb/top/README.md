@@ -94,8 +94,10 @@ The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe,
 | rows | caught | missed or undecided |
 |---|---|---|
 | ci: m02, m03, m17, m24 | all four (link-test, resolve-test, pins-check, top-test) | none |
-| full: m05 to m21 except the ci and equivalent rows, m25, m26 | 14 | m10 (an estimate in the utilization table, which no check compares), m15 (undecided: corr-test does not run in a clean copy) |
+| full: m05 to m21 except the ci and equivalent rows, m25, m26 | all 16 | none |
 
 m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It was missed while the read clock ran through every board reset, because the reset branch then still acts on the clock edge. The CDC FIFO test now also asserts and releases the board reset with the read clock stopped, and then with the write clock stopped. The mutated read pointer keeps its old value, so the FIFO reports stale words as soon as the clock restarts, and all eight runs of link-test-cdc fail on it. This result comes from `scripts/mutate.py run --id m08`, not from a new run of every full row.
+
+m10 changes an estimate in the utilization table. It was missed while no check compared the estimates, and synthesis now fails unless the unit estimates add up to the customer's totals (`scripts/mutate.py run --run all --id m10`, caught by synth). m15 was undecided while corr-test needed a script that was not yet committed, and a run of that row alone (`--id m15`) shows it caught by corr-test.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
