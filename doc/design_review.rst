@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan.
-Rows R1 to R11 are their findings, rows R12 to R16 come from a second reading of the plan against the requirements, and later rows are faults that directed runs found in the design itself.
+Rows R1 to R11 are the faults found in the plan before design work, each shown with a concrete failing case.
+Rows R12 to R16 come from a second pass over the plan against the requirements, and later rows are faults that directed runs found in the design itself.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
