@@ -39,7 +39,7 @@ The RTL and the model are the same from commit 03ef3ba to the head, so the figur
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make test`, clean clone of ee090ab, 17.6 min |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 3bce388 |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,162 cycles after the UpPTS end | same run |
 | false alarms per code on noise alone below 1e-3 | 2.58e-4 (2.17e-4 to 3.08e-4), 20,000 subframes | Monte Carlo at 03ef3ba, `runs/montecarlo` |
