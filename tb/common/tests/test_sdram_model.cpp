@@ -525,6 +525,17 @@ std::vector<Violation> violations() {
          bus.step(p);
          bus.command(Op::kTerminate);
        }},
+      {"DQ driven as read data turns on", "contention:", [](Driver& bus) {
+         open_row(bus);
+         write_words(bus, 0, 5, 0, 8);
+         bus.command(Op::kRead, 0, 0);
+         bus.nop(1);
+         SdramPins p = Driver::pins(Op::kNop);
+         p.dq_oe = true;
+         bus.step(p);
+         bus.command(Op::kTerminate);
+         bus.nop(4);
+       }},
       {"write data not driven", "write data:", [](Driver& bus) {
          open_row(bus);
          bus.command(Op::kWrite, 0, 0);
