@@ -4,14 +4,14 @@ TB_ROOT := $(CURDIR)
 TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(filter-out rtl/tech/ecp5/% rtl/pkg/uad_pkg.sv,$(shell find rtl -name '*.sv')))
 # Private stand-ins for units that are not committed yet (never set in CI)
 TB_STUBS ?=
-TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h)
+TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h) tb/common/sdram_model.cpp tb/common/sdram_model.h
 TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
 TB_SHORT := $(filter-out tests/cases/top/full_load.txt,$(TB_CASES))
 TB_JOBS ?= 2
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fatal -Wno-lint -Wno-style \
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
-	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" \
+	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
 .PHONY: tb-build tb-short tb-smoke tb-full coverage
@@ -20,14 +20,14 @@ $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vl
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/fast
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign fast --x-initial fast -Mdir $(TB_BUILD)/fast \
-		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/fast.log 2>&1 \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/fast.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
 
 $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/cov
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
-		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/cov.log 2>&1 \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/cov.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core

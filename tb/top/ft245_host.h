@@ -29,6 +29,7 @@ struct HostCommand {
   uint32_t expect_data = 0;
   std::function<void(const HostCommand&, int, uint32_t)> on_reply;
   std::function<void(const HostCommand&)> on_drop;
+  std::function<void(const HostCommand&, int, const std::vector<uint32_t>&)> on_trace;
 
   // Trace reads and unknown opcodes are answered by the bridge and never reach the register file
   enum class Kind { kRegister, kTrace, kRaw } kind = Kind::kRegister;
@@ -57,6 +58,7 @@ class Ft245Host {
   bool rxf_n = true;
   bool txe_n = true;
   uint8_t data_in = 0;
+  double hold_until_us = 0;  // RXF# stays high until then, to place a command at a chosen edge
 
   // Model execution of a command at the instant the register file takes it
   std::function<void(HostCommand&)> execute;
@@ -126,7 +128,7 @@ class Ft245Host {
   }
 
   void after_rise(const UsbPins& pins) {
-    rxf_n = tx_.empty() || chance(rx_stall);
+    rxf_n = tx_.empty() || chance(rx_stall) || sim_time_us() < hold_until_us;
     txe_n = chance(tx_stall);
     data_in = (!pins.oe_n && !tx_.empty()) ? tx_.front().value : 0xA5;
   }
@@ -295,16 +297,19 @@ class Ft245Host {
                command->origin.c_str());
       fail(text);
     }
-    for (int index = 0; status != 0 && index < count; ++index) {
+    std::vector<uint32_t> words(size_t(count), 0);
+    for (int index = 0; index < count; ++index) {
       uint32_t word = reply_[4 + 4 * index] | (reply_[5 + 4 * index] << 8) | (reply_[6 + 4 * index] << 16) |
                       (uint32_t(reply_[7 + 4 * index]) << 24);
-      if (word != 0xDEADBEEFu) {
+      words[size_t(index)] = word;
+      if (status != 0 && word != 0xDEADBEEFu) {
         snprintf(text, sizeof text, "usb: aborted trace word %d is 0x%08x, not 0xDEADBEEF (%s)", index, word,
                  command->origin.c_str());
         fail(text);
         return;
       }
     }
+    if (command->on_trace) command->on_trace(*command, status, words);
   }
 
   void complete(uint8_t opcode, int status, uint32_t data) {

@@ -21,6 +21,8 @@
 #include "link_driver.h"
 #include "probes.h"
 #include "scoreboard.h"
+#include "sdram_port.h"
+#include "trace_checker.h"
 #include "uad_model.h"
 #include "verilated.h"
 #if VM_COVERAGE
@@ -80,6 +82,11 @@ class Harness {
   LinkDriver links[2];
   Ft245Host host;
   Scoreboard scoreboard;
+  SdramPort sdram;
+  LinkRecorder recorder;
+  TraceChecker trace;
+  TraceReader trace_reader;
+  int clk_sdram_read = -1;
 
   int clk_core = -1, clk_sdram = -1, clk_usb = -1, clk_link[2] = {-1, -1};
   bool verbose = false;
@@ -127,6 +134,7 @@ class Harness {
     clk_core = scheduler.add("core", 51.2e6, 0, 0);
     clk_usb = scheduler.add("usb", 60e6, 0, 3100);
     if (sdram_clock) clk_sdram = scheduler.add("sdram", 100e6, 0, 1700);
+    if (sdram_clock) clk_sdram_read = scheduler.add("sdram_read", 100e6, 0, 1700 + 5000);
     std::mt19937 rng(seed);
     clk_link[0] = scheduler.add("link_a", 120e6, ppm, 500 + (rng() % 4000));
     clk_link[1] = scheduler.add("link_b", 120e6, ppm, 500 + phase_b_ps);
@@ -146,6 +154,11 @@ class Harness {
     dut->clk_core = 0;
     dut->clk_usb = 0;
     dut->clk_sdram = 0;
+    dut->clk_sdram_read = 0;
+    trace.recorder = &recorder;
+    trace.frontend = &frontend;
+    trace_reader.host = &host;
+    trace_reader.sdram = &sdram;
     dut->link_clk = 0;
     dut->usb_rxf_n = 1;
     dut->usb_txe_n = 1;
@@ -188,7 +201,11 @@ class Harness {
       }
       if (edge.clock == clk_core && edge.rising) core_rise = true;
     }
-    if (usb_rise) host.before_rise(pins, dut->rst_usb_n == 0);
+    if (usb_rise) {
+      host_rxf_before_edge = host.rxf_n;
+      host_byte_taken = !host.rxf_n && !pins.rd_n;
+      host.before_rise(pins, dut->rst_usb_n == 0);
+    }
 
     for (const Edge& edge : edges) {
       if (!edge.visible) continue;
@@ -196,9 +213,11 @@ class Harness {
       if (edge.clock == clk_core) dut->clk_core = level;
       else if (edge.clock == clk_usb) dut->clk_usb = level;
       else if (edge.clock == clk_sdram) dut->clk_sdram = level;
+      else if (edge.clock == clk_sdram_read) dut->clk_sdram_read = level;
       else if (edge.clock == clk_link[0]) dut->link_clk = uint8_t((dut->link_clk & 2) | level);
       else if (edge.clock == clk_link[1]) dut->link_clk = uint8_t((dut->link_clk & 1) | (level << 1));
     }
+    sdram_edges(edges);
     if (any) dut->eval();
 
     for (const Edge& edge : edges) {
@@ -207,6 +226,7 @@ class Harness {
         uint64_t index = scheduler.clock(edge.clock).edge_count - 1;
         links[g].edge_done(index, edge.visible, [this](int antenna, uint32_t word, uint64_t slot) {
           if (feed[antenna] == Feed::kLive) model->push_word(antenna, word, slot);
+          recorder.word(antenna, word, slot, feed[antenna] == Feed::kLive);
           if (antenna == 0 && (slot & 63) == 0) model->advance(slot);
         });
         uint8_t pads = links[g].pads_for(index + 1);
@@ -216,6 +236,8 @@ class Harness {
     if (core_rise) core_cycle();
     if (usb_rise) {
       host.after_rise(usb_pins());
+      usb_edge_watch();
+      run_byte_actions();
       dut->usb_rxf_n = host.rxf_n;
       dut->usb_txe_n = host.txe_n;
       dut->usb_data_in = host.data_in;
@@ -271,6 +293,7 @@ class Harness {
   }
 
   void core_cycle() {
+    core_edge_watch();
     if (frontend.frames && (++core_cycles & 63) == 0) follow_frame_stops();
     for (int a = 0; a < 8; ++a) {
       bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
@@ -297,6 +320,10 @@ class Harness {
   // Model side of one host access, at the instant the register file takes it
   void execute(HostCommand& command) {
     uint64_t slot = slot_now();
+    if (!command.soft_reset && is_trace_register(command.address)) {
+      trace_access(command, slot);
+      return;
+    }
     model->advance(slot);
     if (command.soft_reset) {
       if (verbose) printf("tb: %.3f us soft reset\n", now_ps() * 1e-6);
@@ -505,6 +532,7 @@ class Harness {
 
   void finish() {
     host.finish();
+    trace_finish();
     scoreboard.finish(*model);
     for (const auto& [seq, time] : model_report_time) {
       if (!report_read(seq) && now_ps() - time > 2e9) {
@@ -543,6 +571,174 @@ class Harness {
         fail(std::string("nothing to compare: ") + std::to_string(minimum.seen) + " " + minimum.what +
              " compared, scenario needs " + std::to_string(minimum.wanted));
       }
+    }
+  }
+
+  // Trace memory, trace registers and whole-board resets
+
+  uint32_t trace_mode = 0;
+  bool trace_used = false;
+  int expect_initializations = -1;
+
+  void sdram_edges(const std::vector<Edge>& edges) {
+    for (const Edge& edge : edges) {
+      if (!edge.visible) continue;
+      if (edge.clock == clk_sdram && !edge.rising) sdram.part_edge(*dut, now_ps());
+      if (edge.clock == clk_sdram_read && edge.rising) sdram.capture_edge(*dut, now_ps());
+    }
+  }
+
+  // Trace registers live in uad_trace, which the model does not cover: the case states the
+  // status, and read data are checked only where the case gives a value
+  void trace_access(HostCommand& command, uint64_t slot) {
+    command.model_status = command.expect_status >= 0 ? command.expect_status : 0;
+    if (command.write) {
+      if (command.model_status != 0) return;
+      if (command.address == 0x0041) trace_mode = command.data;
+      if (command.address == 0x0040 && (command.data & 1u)) trace.armed(slot, trace_mode);
+      return;
+    }
+    command.check_data = command.has_expect_data;
+    command.model_data = command.expect_data;
+    command.has_expect_data = false;
+  }
+
+  // First access after a reset. A host command queued during the reset keeps RXF# low, so the
+  // bridge finds a byte waiting in its first cycle and the register file gets the command as soon
+  // as the FIFO handshake reopens the port. Both distances are measured from the synchronizer.
+  struct FirstAccess {
+    bool armed = false;
+    double pin_ps = 0;
+    int edges = 0;        // clock edges since the pin was released
+    int released = -1;    // edge at which the domain left reset
+    bool waiting = false; // the host had a byte on the bus at that edge
+    int taken = -1;       // cycles from the release to the first transfer
+  };
+  FirstAccess first_usb, first_core;
+  int first_usb_limit = -1, first_core_limit = -1;
+  bool usb_rst_seen = true, core_rst_seen = true;
+
+  void usb_edge_watch() {
+    bool released = dut->rst_usb_n != 0;
+    if (released && !usb_rst_seen) first_usb = {true, now_ps(), 0, -1, false, -1};
+    usb_rst_seen = released;
+    FirstAccess& watch = first_usb;
+    if (!watch.armed) return;
+    ++watch.edges;
+    // tech_reset_sync has two stages, so the bridge is out of reset from the third edge on
+    if (watch.edges == 2) watch.waiting = !host_rxf_before_edge;
+    if (watch.edges == 3) watch.released = 3;
+    if (watch.released > 0 && watch.taken < 0 && host_byte_taken) {
+      watch.taken = watch.edges - watch.released;
+      report_first("usb", watch, "USB");
+      watch.armed = false;
+    }
+  }
+
+  void core_edge_watch() {
+    bool released = *probes->regfile_rst_n != 0;
+    if (released && !core_rst_seen) first_core = {true, now_ps(), 0, 0, true, -1};
+    core_rst_seen = released;
+    FirstAccess& watch = first_core;
+    if (!watch.armed) return;
+    if (*probes->cmd_valid && *probes->cmd_ready) {
+      watch.taken = watch.edges;
+      report_first("core", watch, "core");
+      watch.armed = false;
+    }
+    ++watch.edges;
+  }
+
+  void report_first(const char* domain, const FirstAccess& watch, const char* clock) {
+    if (verbose || trace_used)
+      printf("tb: %.3f us first %s access %d %s cycles after the domain left reset%s\n", now_ps() * 1e-6, domain,
+             watch.taken, clock, watch.waiting ? "" : " (no byte was waiting)");
+    int limit = std::string(domain) == "usb" ? first_usb_limit : first_core_limit;
+    if (limit >= 0 && (!watch.waiting || watch.taken > limit)) {
+      fail(std::string("reset: first ") + domain + " access " + std::to_string(watch.taken) + " cycles after the "
+           "release" + (watch.waiting ? "" : " with no byte waiting") + ", limit " + std::to_string(limit));
+    }
+  }
+
+  bool host_rxf_before_edge = true;
+  bool host_byte_taken = false;
+
+  // Byte-triggered actions, to land a reset or a clock stop inside a reply
+  struct ByteAction {
+    uint64_t bytes;
+    std::function<void()> action;
+  };
+  std::vector<ByteAction> byte_actions;
+
+  void run_byte_actions() {
+    for (size_t index = 0; index < byte_actions.size();) {
+      if (host.bytes_from_device >= byte_actions[index].bytes) {
+        auto action = byte_actions[index].action;
+        byte_actions.erase(byte_actions.begin() + long(index));
+        action();
+      } else {
+        ++index;
+      }
+    }
+  }
+
+  // Resets that the host sequencing does not wait for. The FPGA top derives the core, SDRAM and
+  // USB resets from the board reset, so a board reset asserts all four pins.
+  void apply_reset(const std::string& domain, double length_ps, bool stop_clocks) {
+    double release = now_ps() + length_ps;
+    if (verbose) printf("tb: %.3f us %s reset for %.3f us\n", now_ps() * 1e-6, domain.c_str(), length_ps * 1e-6);
+    if (domain == "board" || domain == "core") {
+      dut->rst_core_n = 0;
+      model->soft_reset(slot_now());
+      core_reset_side_effects();
+      events.insert({release, [this] { dut->rst_core_n = 1; }});
+    }
+    if (domain == "board" || domain == "usb") {
+      hold_reader(30);
+      dut->rst_usb_n = 0;
+      host.usb_reset();
+      reader_busy = false;
+      events.insert({release, [this] { dut->rst_usb_n = 1; }});
+    }
+    if (domain == "board") {
+      dut->rst_board_n = 0;
+      link_down(0);
+      link_down(1);
+      events.insert({release, [this] { dut->rst_board_n = 1; }});
+    }
+    if (domain == "board" || domain == "sdram") {
+      dut->rst_sdram_n = 0;
+      if (clk_sdram >= 0) {
+        sdram.restart(now_ps());
+        if (stop_clocks) {
+          scheduler.stop(clk_sdram);
+          scheduler.stop(clk_sdram_read);
+          events.insert({release, [this] {
+                           scheduler.start(clk_sdram, now_ps());
+                           scheduler.start(clk_sdram_read, now_ps());
+                         }});
+          release += 1e6;
+        }
+      }
+      events.insert({release, [this] { dut->rst_sdram_n = 1; }});
+    }
+  }
+
+  void trace_finish() {
+    if (clk_sdram >= 0) {
+      sdram.finish(now_ps());
+      if (trace_used || verbose) sdram.print_stats();
+    }
+    if (trace_reader.busy) fail("trace: read-back still running at the end of the case");
+    if (expect_initializations >= 0 && sdram.initializations != expect_initializations) {
+      fail("sdram: the part was initialized " + std::to_string(sdram.initializations) + " times, case expects " +
+           std::to_string(expect_initializations));
+    }
+    for (const auto* watch : {&first_usb, &first_core}) {
+      if (watch->armed && watch->released >= 0 && ((watch == &first_usb && first_usb_limit >= 0) ||
+                                                   (watch == &first_core && first_core_limit >= 0)))
+        fail("reset: no access after the last reset of the " + std::string(watch == &first_usb ? "usb" : "core") +
+             " domain");
     }
   }
 };
@@ -649,6 +845,8 @@ class Scenario {
       }
     }
     harness.build(seed, ppm, phase_b, sdram);
+    for (const Line& line : lines)
+      if (line.command.rfind("trace_", 0) == 0) harness.recorder.enabled = harness.trace_used = true;
     for (const Line& line : lines) {
       try {
         header(line);
@@ -758,6 +956,8 @@ class Scenario {
   }
 
   bool timed(const Line& line) {
+    bool result = true;
+    if (trace_command(line, result)) return result;
     Harness& h = harness;
     const std::string& command = line.command;
     if (command == "write") {
@@ -869,6 +1069,169 @@ class Scenario {
     }
     return true;
   }
+
+  // Trace capture, trace reads, whole-board resets and actions placed inside a reply
+  bool trace_command(const Line& line, bool& result) {
+    Harness& h = harness;
+    const std::string& command = line.command;
+    auto with_status = [&](CommandPtr sent) {
+      if (line.args.count("expect")) sent->expect_status = int(number(line.args.at("expect")));
+      return sent;
+    };
+    if (command == "trace_mode") {
+      static const std::map<std::string, uint32_t> kTriggers = {
+          {"immediate", 0}, {"subframe", 1}, {"detection", 2}, {"link_fault", 3}};
+      std::string trigger = line.args.count("trigger") ? line.args.at("trigger") : "immediate";
+      uint32_t value = uint32_t(line.args.count("mode") && line.args.at("mode") == "probe") |
+                       (kTriggers.at(trigger) << 1) | (uint32_t(arg(line, "point", 0) & 0xFF) << 8) |
+                       (uint32_t(arg(line, "links", 0) & 0xFF) << 16);
+      with_status(h.host.send(true, 0x0041, value, origin(line)));
+    } else if (command == "trace_arm" || command == "trace_force" || command == "trace_abort") {
+      uint32_t value = command == "trace_arm" ? 1u : command == "trace_force" ? 2u : 4u;
+      with_status(h.host.send(true, 0x0040, value, origin(line)));
+    } else if (command == "trace_wait") {
+      struct Poll {
+        bool busy = false;
+        int state = -1;
+        double next = 0;
+      };
+      auto poll = std::make_shared<Poll>();
+      int state = int(arg(line, "state", 3));
+      double interval = real(line, "us", 20) * 1e6;
+      result = run_until([&] {
+        if (!poll->busy && h.now_ps() >= poll->next) {
+          poll->busy = true;
+          auto read = h.host.send(false, 0x0045, 0, origin(line));
+          read->on_reply = [&h, poll, interval](const HostCommand&, int, uint32_t data) {
+            poll->state = int(data & 3);
+            poll->busy = false;
+            poll->next = h.now_ps() + interval;
+          };
+          read->on_drop = [poll](const HostCommand&) { poll->busy = false; };
+        }
+        return poll->state == state && !poll->busy;
+      });
+    } else if (command == "trace_readback") {
+      TraceExpectation expect;
+      expect.origin = origin(line);
+      expect.kind = line.args.count("kind") && line.args.at("kind") == "probe" ? 2 : 1;
+      expect.links = int(arg(line, "links", expect.kind == 1 ? 0xFF : 0x01));
+      expect.min_words = uint64_t(arg(line, "min_words", 1));
+      expect.min_records = arg(line, "min_records", 1);
+      expect.gaps = int(arg(line, "gaps", 0));
+      expect.gap_links = int(arg(line, "gap_links", 0));
+      expect.trigger = int(arg(line, "trigger", -1));
+      expect.trig_seq = arg(line, "trig_seq", -1);
+      expect.status = uint32_t(arg(line, "status", 3));
+      expect.status_mask = uint32_t(arg(line, "status_mask", 3));
+      expect.holds_seq = int(arg(line, "holds_seq", -1));
+      expect.holds_from = arg(line, "from", 0);
+      expect.holds_to = arg(line, "to", 0);
+      expect.holds_fault = int(arg(line, "holds_fault", -1));
+      expect.span = int(arg(line, "span", 48));
+      expect.check_start = arg(line, "start", 0) != 0;
+      expect.max_lost = int(arg(line, "max_lost", 24));
+      expect.post_blocks = int(arg(line, "post_blocks", -1));
+      bool whole = std::find(line.words.begin(), line.words.end(), "whole") != line.words.end();
+      h.trace_reader.whole = whole;
+      h.trace_reader.window = whole ? 2 : 4;
+      h.trace_reader.start(origin(line));
+      result = run_until([&] { return h.trace_reader.finished(); });
+      if (!result || g_failures) return true;
+      TraceSummary summary;
+      h.trace.stored.clear();
+      for (const TraceBlock& block : h.trace_reader.blocks) {
+        h.trace.stored[block.address] = block.word0;
+        h.trace.stored[block.address + 1] = block.header.index;
+        for (size_t index = 0; index < block.payload.size(); ++index)
+          h.trace.stored[block.address + 2 + uint32_t(index)] = block.payload[index];
+      }
+      bool good = h.trace.check(h.trace_reader.regs, h.trace_reader.blocks, expect, summary);
+      const TraceRegisters& regs = h.trace_reader.regs;
+      uint64_t total = 0;
+      for (uint64_t words : summary.words) total += words;
+      printf("tb: %.3f us trace capture %d status 0x%08x, %u blocks from 0x%06x, trigger 0x%06x SEQ %u sample %u, "
+             "%u words; %zu blocks read, %llu link words, %llu records, %d gaps, %d trigger flags%s\n",
+             h.now_ps() * 1e-6, regs.capture(), regs.status, regs.blocks, regs.start, regs.trig_addr,
+             regs.trig_seq, regs.trig_sample, regs.words, h.trace_reader.blocks.size(),
+             (unsigned long long)total, (unsigned long long)summary.records, summary.gaps, summary.triggers,
+             good ? ", checked" : "");
+      ++trace_captures;
+    } else if (command == "trace_read" && (line.args.count("unwritten") || line.args.count("check"))) {
+      // A read of what an earlier read-back stored, or of memory that was never written on purpose
+      uint32_t where = uint32_t(arg(line, "address", 0));
+      uint16_t count = uint16_t(required(line, "count"));
+      bool relaxed = line.args.count("unwritten") != 0;
+      long good_words = arg(line, "good", -1);
+      if (relaxed) h.sdram.relax_reads(true);
+      auto trace = with_status(h.host.send_trace(where, count, origin(line)));
+      std::string text = origin(line);
+      trace->on_trace = [&h, where, relaxed, good_words, text](const HostCommand&, int status,
+                                                              const std::vector<uint32_t>& words) {
+        if (relaxed) h.sdram.relax_reads(false);
+        if (status != 0 || good_words < 0) return;
+        size_t index = 0;
+        for (; index < words.size(); ++index) {
+          auto found = h.trace.stored.find((where + uint32_t(index)) & 0x7FFFFF);
+          if (found == h.trace.stored.end() || found->second != words[index]) break;
+        }
+        size_t matched = index;
+        for (; index < words.size(); ++index) {
+          if (words[index] != kErrorWord) {
+            fail("trace: word " + std::to_string(index) + " of " + text + " is neither stored data nor 0xDEADBEEF");
+            return;
+          }
+        }
+        printf("tb: %.3f us trace read of %zu words: %zu stored words, then %zu error words\n", sim_time_us(),
+               words.size(), matched, words.size() - matched);
+        if (long(matched) < good_words || matched == words.size())
+          fail("trace: " + std::to_string(matched) + " good words in " + text + ", case expects at least " +
+               std::to_string(good_words) + " and an error tail");
+      };
+    } else if (command == "reset" && (line.words.at(0) == "board" || line.words.at(0) == "sdram" ||
+                                      line.args.count("after_bytes"))) {
+      std::string domain = line.words.at(0);
+      double length = real(line, "us", 1.0) * 1e6;
+      bool stop = line.args.count("clock") && line.args.at("clock") == "stop";
+      if (line.args.count("after_bytes")) {
+        h.hold_reader(1e4);
+        h.byte_actions.push_back({h.host.bytes_from_device + uint64_t(required(line, "after_bytes")),
+                                  [&h, domain, length, stop] {
+                                    h.reader_hold_ps = h.now_ps() + 30e6;
+                                    h.apply_reset(domain, length, stop);
+                                  }});
+      } else {
+        if (domain != "sdram" && !quiet_reader()) {
+          result = false;
+          return true;
+        }
+        h.apply_reset(domain, length, stop);
+      }
+    } else if (command == "stop_clock" && line.args.count("after_bytes")) {
+      int id = line.args.at("group") == "usb" ? h.clk_usb : -1;
+      if (id < 0) throw std::runtime_error("after_bytes stops only the usb clock");
+      h.byte_actions.push_back({h.host.bytes_from_device + uint64_t(required(line, "after_bytes")),
+                                [&h, id] {
+                                  if (h.verbose) printf("tb: %.3f us usb clock stops\n", h.now_ps() * 1e-6);
+                                  h.scheduler.stop(id);
+                                }});
+      result = run_until([&] { return h.byte_actions.empty(); });
+    } else if (command == "expect_first") {
+      h.first_usb_limit = int(arg(line, "usb", -1));
+      h.first_core_limit = int(arg(line, "core", -1));
+      h.first_usb.armed = h.first_core.armed = false;
+    } else if (command == "expect_sdram") {
+      h.expect_initializations = int(required(line, "initializations"));
+    } else if (command == "fault") {
+      h.trace.fault(int(required(line, "link")), h.slot_now() + 4);
+      return false;
+    } else {
+      return false;
+    }
+    return true;
+  }
+
+  int trace_captures = 0;
 };
 
 }  // namespace tb

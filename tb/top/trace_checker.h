@@ -1,0 +1,524 @@
+// Trace capture read back over the host and checked against the words the links sent
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "frontend.h"
+#include "ft245_host.h"
+#include "sdram_port.h"
+
+namespace tb {
+
+void fail(const std::string& message);
+
+static const std::map<std::string, uint16_t> kTraceRegisters = {
+    {"TRACE_CONTROL", 0x0040},   {"TRACE_MODE", 0x0041},       {"TRACE_TRIGGER_SEQ", 0x0042},
+    {"TRACE_POST", 0x0043},      {"TRACE_RING", 0x0044},       {"TRACE_STATUS", 0x0045},
+    {"TRACE_BLOCKS", 0x0046},    {"TRACE_START", 0x0047},      {"TRACE_TRIG_ADDR", 0x0048},
+    {"TRACE_TRIG_SEQ", 0x0049},  {"TRACE_TRIG_SAMPLE", 0x004A}, {"TRACE_WORDS", 0x004B},
+};
+
+inline bool is_trace_register(uint16_t address) { return address >= 0x0040 && address <= 0x004F; }
+
+constexpr int kBlockWords = 256;
+constexpr int kPayloadWords = 254;
+constexpr uint32_t kErrorWord = 0xDEADBEEFu;
+constexpr int kDefaultRing = 32768;
+
+struct TraceHeader {
+  int kind = 0, stream = 0, capture = 0, valid = 0, zero = 0;
+  bool trigger = false, gap = false, last = false;
+  uint32_t index = 0;
+
+  static TraceHeader parse(uint32_t word0, uint32_t word1) {
+    TraceHeader header;
+    header.kind = int(word0 >> 28);
+    header.stream = int((word0 >> 24) & 0xF);
+    header.trigger = (word0 >> 23) & 1;
+    header.gap = (word0 >> 22) & 1;
+    header.last = (word0 >> 21) & 1;
+    header.zero = int((word0 >> 16) & 0x1F);
+    header.capture = int((word0 >> 8) & 0xFF);
+    header.valid = int(word0 & 0xFF);
+    header.index = word1;
+    return header;
+  }
+};
+
+struct TraceBlock {
+  uint32_t address = 0;
+  uint32_t word0 = 0;
+  TraceHeader header;
+  std::vector<uint32_t> payload;
+};
+
+// Every word each link driver put on the wire. A word counts as locked when the model feed had
+// that link live as its last bit went out, which is the rule that keeps the model in step.
+class LinkRecorder {
+ public:
+  struct Link {
+    std::vector<uint32_t> words;
+    std::vector<uint64_t> slots;
+    std::vector<uint32_t> locked_index;  // index among the locked words, or kUnlocked
+  };
+  static constexpr uint32_t kUnlocked = 0xFFFFFFFFu;
+
+  bool enabled = false;
+  std::array<Link, 8> links;
+  std::array<uint32_t, 8> locked_count{};
+
+  void word(int link, uint32_t value, uint64_t slot, bool locked) {
+    if (!enabled) return;
+    Link& record = links[link];
+    record.words.push_back(value);
+    record.slots.push_back(slot);
+    record.locked_index.push_back(locked ? locked_count[link]++ : kUnlocked);
+  }
+
+  // Position of the first word sent at or after slot
+  size_t position(int link, uint64_t slot) const {
+    const auto& slots = links[link].slots;
+    return size_t(std::lower_bound(slots.begin(), slots.end(), slot) - slots.begin());
+  }
+};
+
+// Register snapshot taken before a read-back
+struct TraceRegisters {
+  uint32_t status = 0, blocks = 0, start = 0, trig_addr = 0, trig_seq = 0, trig_sample = 0, words = 0;
+  uint32_t ring = 0, mode = 0, post = 0;
+
+  int state() const { return int(status & 3); }
+  bool ready() const { return (status >> 8) & 1; }
+  bool loss() const { return (status >> 9) & 1; }
+  bool abort() const { return (status >> 10) & 1; }
+  bool full() const { return (status >> 11) & 1; }
+  bool wrapped() const { return (status >> 12) & 1; }
+  int capture() const { return int((status >> 16) & 0xFF); }
+  int ring_blocks() const {
+    int value = int(ring & 0xFFFF);
+    return value == 0 || value > kDefaultRing ? kDefaultRing : value;
+  }
+};
+
+// What a case expects of one capture
+struct TraceExpectation {
+  std::string origin;
+  int kind = 1;
+  int links = 0xFF;
+  uint64_t min_words = 1;
+  int gaps = 0;
+  int gap_links = 0;
+  int trigger = -1;
+  int64_t trig_seq = -1;
+  uint32_t status = 0x3, status_mask = 0x3;
+  int holds_seq = -1;
+  int64_t holds_from = 0, holds_to = 0;
+  int holds_fault = -1;
+  int span = 48;
+  bool check_start = false;
+  int max_lost = 24;
+  int64_t min_records = 1;
+  int post_blocks = -1;
+};
+
+struct TraceSummary {
+  uint64_t words[8] = {};
+  int gaps = 0;
+  int gap_links = 0;
+  int triggers = 0;
+  uint64_t records = 0;
+  uint64_t lost[8] = {};
+  uint64_t first_slot[8] = {}, last_slot[8] = {};
+};
+
+class TraceChecker {
+ public:
+  const LinkRecorder* recorder = nullptr;
+  const FrontEnd* frontend = nullptr;
+  bool verbose = false;
+
+  // Case history of the capture that is read back
+  uint64_t arm_slot = 0;
+  bool immediate = false;
+  std::map<int, uint64_t> fault_slots;  // first faulted slot per link since ARM
+
+  // Words read back, by word address, for later reads of the same area
+  std::map<uint32_t, uint32_t> stored;
+
+  void armed(uint64_t slot, uint32_t mode) {
+    arm_slot = slot;
+    immediate = ((mode >> 1) & 3) == 0;
+    fault_slots.clear();
+  }
+
+  void fault(int link, uint64_t slot) {
+    if (!fault_slots.count(link)) fault_slots[link] = slot;
+  }
+
+  uint64_t slot_of_sample(int64_t sample) const { return uint64_t((sample * 375 + 255) / 256); }
+
+  bool check(const TraceRegisters& regs, const std::vector<TraceBlock>& blocks, const TraceExpectation& expect,
+             TraceSummary& summary) {
+    origin_ = expect.origin;
+    if ((regs.status & expect.status_mask) != expect.status) {
+      return bad("TRACE_STATUS 0x%08x, case expects 0x%08x under mask 0x%08x", regs.status, expect.status,
+                 expect.status_mask);
+    }
+    if (expect.trig_seq >= 0 && regs.trig_seq != uint32_t(expect.trig_seq))
+      return bad("TRACE_TRIG_SEQ %u, case expects %lld", regs.trig_seq, (long long)expect.trig_seq);
+
+    // Block headers
+    uint64_t words_written = 0;
+    for (const TraceBlock& block : blocks) {
+      const TraceHeader& header = block.header;
+      words_written += 2 + uint64_t(header.valid);
+      if (header.kind != expect.kind || header.zero != 0 || header.valid < 1 || header.valid > kPayloadWords ||
+          header.capture != regs.capture() || (header.kind == 1 && header.stream > 7) ||
+          (header.kind == 2 && header.stream != 0)) {
+        return bad("block 0x%06x header 0x%08x: kind %d stream %d zero bits 0x%x valid %d capture %d (status "
+                   "capture %d)",
+                   block.address, block.word0, header.kind, header.stream, header.zero, header.valid,
+                   header.capture, regs.capture());
+      }
+      if (header.trigger) summary.triggers++;
+      if (header.gap) {
+        summary.gaps++;
+        summary.gap_links |= 1 << header.stream;
+      }
+    }
+    if (!regs.wrapped() && words_written != regs.words)
+      return bad("headers account for %llu words, TRACE_WORDS is %u", (unsigned long long)words_written, regs.words);
+    if (expect.trigger >= 0 && (summary.triggers > 0) != (expect.trigger > 0))
+      return bad("%d blocks carry the trigger flag, case expects %s", summary.triggers,
+                 expect.trigger ? "at least one" : "none");
+    if (summary.gaps != expect.gaps) return bad("%d blocks carry the gap flag, case expects %d", summary.gaps, expect.gaps);
+    if (expect.gap_links && (summary.gap_links & ~expect.gap_links))
+      return bad("gap flags on links 0x%02x, case allows 0x%02x", summary.gap_links, expect.gap_links);
+    if (expect.post_blocks >= 0) {
+      int ring = regs.ring_blocks();
+      int start = int(regs.start / kBlockWords), trigger = int(regs.trig_addr / kBlockWords);
+      int after = int(regs.blocks) - ((trigger - start + ring) % ring);
+      if (after != expect.post_blocks)
+        return bad("%d blocks from TRACE_TRIG_ADDR on, case expects %d", after, expect.post_blocks);
+    }
+
+    // Streams in order of their header index
+    std::map<int, std::vector<const TraceBlock*>> streams;
+    for (const TraceBlock& block : blocks) streams[block.header.stream].push_back(&block);
+    for (auto& [stream, list] : streams) {
+      std::sort(list.begin(), list.end(),
+                [](const TraceBlock* a, const TraceBlock* b) { return a->header.index < b->header.index; });
+      for (size_t n = 0; n < list.size(); ++n) {
+        const TraceHeader& header = list[n]->header;
+        bool newest = n + 1 == list.size();
+        if (!newest && list[n + 1]->header.index != header.index + uint32_t(header.valid))
+          return bad("stream %d: block at index %u holds %d words, the next starts at index %u", stream,
+                     header.index, header.valid, list[n + 1]->header.index);
+        bool closed_early = header.last || (!newest && list[n + 1]->header.gap);
+        if (header.valid < kPayloadWords && !closed_early)
+          return bad("stream %d: block 0x%06x holds %d words without the last flag or a gap behind it", stream,
+                     list[n]->address, header.valid);
+        if (header.last && !newest)
+          return bad("stream %d: block 0x%06x has the last flag but is not the newest", stream, list[n]->address);
+        if (newest && !header.last && regs.state() == 3 && !regs.abort())
+          return bad("stream %d: newest block 0x%06x has no last flag", stream, list[n]->address);
+      }
+    }
+    return expect.kind == 1 ? check_raw(streams, regs, expect, summary) : check_probe(streams, expect, summary);
+  }
+
+ private:
+  bool check_raw(const std::map<int, std::vector<const TraceBlock*>>& streams, const TraceRegisters& regs,
+                 const TraceExpectation& expect, TraceSummary& summary) {
+    if (!recorder || !recorder->enabled) return bad("no record of the link words (trace_mode comes before ARM)");
+    int present = 0;
+    for (const auto& [stream, list] : streams) present |= 1 << stream;
+    if (present != expect.links) return bad("streams 0x%02x hold data, case expects 0x%02x", present, expect.links);
+
+    for (const auto& [link, list] : streams) {
+      const LinkRecorder::Link& sent = recorder->links[link];
+      size_t from = 0;
+      size_t position = 0;
+      bool first = true;
+      for (const TraceBlock* block : list) {
+        const std::vector<uint32_t>& words = block->payload;
+        if (first || block->header.gap) {
+          size_t found = find(sent, words, from);
+          if (found == SIZE_MAX) {
+            return bad("link %d: words at index %u (0x%08x 0x%08x ...) were never sent after slot %llu", link,
+                       block->header.index, words[0], words.size() > 1 ? words[1] : 0,
+                       (unsigned long long)(from < sent.slots.size() ? sent.slots[from] : 0));
+          }
+          if (!first) {
+            for (size_t skipped = position; skipped < found; ++skipped)
+              if (sent.locked_index[skipped] != LinkRecorder::kUnlocked) summary.lost[link]++;
+          } else {
+            summary.first_slot[link] = sent.slots[found];
+          }
+          position = found;
+          first = false;
+        }
+        for (size_t index = 0; index < words.size(); ++index, ++position) {
+          if (position >= sent.words.size())
+            return bad("link %d: stored word %u is beyond the last word sent", link, block->header.index + index);
+          if (words[index] != sent.words[position]) {
+            return bad("link %d: stored word %u (block 0x%06x payload %zu) is 0x%08x, sent 0x%08x in slot %llu", link,
+                       uint32_t(block->header.index + index), block->address, index, words[index],
+                       sent.words[position], (unsigned long long)sent.slots[position]);
+          }
+          if (position > 0 && !block->header.gap && index == 0 && block != list.front() &&
+              sent.slots[position] != sent.slots[position - 1] + 1) {
+            return bad("link %d: stored word %u follows a stopped clock without the gap flag", link,
+                       block->header.index);
+          }
+        }
+        from = position;
+        summary.words[link] += words.size();
+        summary.last_slot[link] = sent.slots[position - 1];
+      }
+      if (summary.words[link] < expect.min_words)
+        return bad("link %d: %llu words stored, case expects at least %llu", link,
+                   (unsigned long long)summary.words[link], (unsigned long long)expect.min_words);
+      if (summary.lost[link] > uint64_t(expect.max_lost) * uint64_t(summary.gaps + 1))
+        return bad("link %d: %llu locked words are missing between the stored ones", link,
+                   (unsigned long long)summary.lost[link]);
+    }
+
+    // Every link starts and stops together, and an immediate capture starts at the ARM
+    if (!regs.wrapped()) {
+      uint64_t low = UINT64_MAX, high = 0;
+      for (const auto& [link, list] : streams) {
+        low = std::min(low, summary.first_slot[link]);
+        high = std::max(high, summary.first_slot[link]);
+      }
+      if (high - low > uint64_t(expect.span))
+        return bad("first stored slots of the links spread over %llu slots, at most %d allowed",
+                   (unsigned long long)(high - low), expect.span);
+      if (expect.check_start && (low + 32 < arm_slot || low > arm_slot + 32))
+        return bad("first stored slot %llu, ARM executed at slot %llu", (unsigned long long)low,
+                   (unsigned long long)arm_slot);
+    }
+    if (!regs.abort()) {
+      uint64_t low = UINT64_MAX, high = 0;
+      for (const auto& [link, list] : streams) {
+        low = std::min(low, summary.last_slot[link]);
+        high = std::max(high, summary.last_slot[link]);
+      }
+      if (high - low > uint64_t(expect.span) + 2 * kPayloadWords)
+        return bad("last stored slots of the links spread over %llu slots", (unsigned long long)(high - low));
+    }
+
+    // The data that fired a trigger must be in the capture
+    if (expect.holds_seq >= 0) {
+      int64_t base = frontend->first_sf + int64_t(expect.holds_seq - 1) * kSamplesPerSubframe;
+      uint64_t begin = slot_of_sample(base + expect.holds_from), end = slot_of_sample(base + expect.holds_to);
+      for (const auto& [link, list] : streams) {
+        if (summary.first_slot[link] > begin || summary.last_slot[link] < end)
+          return bad("link %d holds slots %llu to %llu, not SEQ %d samples %lld to %lld (slots %llu to %llu)", link,
+                     (unsigned long long)summary.first_slot[link], (unsigned long long)summary.last_slot[link],
+                     expect.holds_seq, (long long)expect.holds_from, (long long)expect.holds_to,
+                     (unsigned long long)begin, (unsigned long long)end);
+      }
+    }
+    if (expect.holds_fault >= 0) {
+      auto found = fault_slots.find(expect.holds_fault);
+      if (found == fault_slots.end()) return bad("no fault was injected on link %d", expect.holds_fault);
+      int link = expect.holds_fault;
+      if (summary.first_slot[link] > found->second || summary.last_slot[link] < found->second)
+        return bad("link %d holds slots %llu to %llu, not the first bad word in slot %llu", link,
+                   (unsigned long long)summary.first_slot[link], (unsigned long long)summary.last_slot[link],
+                   (unsigned long long)found->second);
+    }
+    return true;
+  }
+
+  // Probe records are checked for order and count here
+  bool check_probe(const std::map<int, std::vector<const TraceBlock*>>& streams, const TraceExpectation& expect,
+                   TraceSummary& summary) {
+    for (const auto& [stream, list] : streams) {
+      for (const TraceBlock* block : list) {
+        if (block->header.valid % 2 != 0)
+          return bad("probe block 0x%06x holds %d words, not whole records", block->address, block->header.valid);
+        if (block->header.index != summary.records && !block->header.gap && block != list.front())
+          return bad("probe block 0x%06x starts at record %u, %llu expected", block->address, block->header.index,
+                     (unsigned long long)summary.records);
+        summary.records = block->header.index + uint32_t(block->header.valid / 2);
+        for (int index = 0; index + 1 < block->header.valid; index += 2)
+          records.push_back(uint64_t(block->payload[index]) | (uint64_t(block->payload[index + 1]) << 32));
+      }
+    }
+    if (int64_t(records.size()) < expect.min_records)
+      return bad("%zu probe records, case expects at least %lld", records.size(), (long long)expect.min_records);
+    return true;
+  }
+
+ public:
+  std::vector<uint64_t> records;
+
+ private:
+  // First position at or after from where the sent words continue exactly as stored
+  static size_t find(const LinkRecorder::Link& sent, const std::vector<uint32_t>& words, size_t from) {
+    size_t length = std::min<size_t>(words.size(), 16);
+    for (size_t position = from; position + length <= sent.words.size(); ++position) {
+      if (sent.words[position] != words[0]) continue;
+      if (std::equal(words.begin(), words.begin() + long(length), sent.words.begin() + long(position)))
+        return position;
+    }
+    return SIZE_MAX;
+  }
+
+  template <typename... Args>
+  bool bad(const char* pattern, Args... args) {
+    char text[400];
+    snprintf(text, sizeof text, pattern, args...);
+    fail(std::string("trace: ") + text + " (" + origin_ + ")");
+    return false;
+  }
+
+  std::string origin_;
+};
+
+// Reads a capture the way a host does: registers first, then each block's header and only the
+// words it says are valid. A whole read takes every block in long bursts instead, with the
+// unwritten-read check of the part off, because partial blocks are not written to the end.
+class TraceReader {
+ public:
+  Ft245Host* host = nullptr;
+  SdramPort* sdram = nullptr;
+  bool whole = false;
+  bool busy = false;
+  int window = 4;
+  TraceRegisters regs;
+  std::vector<TraceBlock> blocks;
+  std::function<void()> done;
+
+  void start(const std::string& origin) {
+    origin_ = origin;
+    busy = true;
+    blocks.clear();
+    addresses_.clear();
+    next_ = 0;
+    in_flight_ = 0;
+    const std::pair<uint16_t, uint32_t TraceRegisters::*> reads[] = {
+        {0x0045, &TraceRegisters::status},   {0x0046, &TraceRegisters::blocks},
+        {0x0047, &TraceRegisters::start},    {0x0048, &TraceRegisters::trig_addr},
+        {0x0049, &TraceRegisters::trig_seq}, {0x004A, &TraceRegisters::trig_sample},
+        {0x004B, &TraceRegisters::words},    {0x0044, &TraceRegisters::ring},
+        {0x0041, &TraceRegisters::mode},     {0x0043, &TraceRegisters::post},
+    };
+    size_t count = sizeof reads / sizeof reads[0];
+    for (size_t index = 0; index < count; ++index) {
+      auto command = host->send(false, reads[index].first, 0, origin);
+      auto member = reads[index].second;
+      bool last = index + 1 == count;
+      command->on_reply = [this, member, last](const HostCommand&, int, uint32_t data) {
+        regs.*member = data;
+        if (last) plan();
+      };
+    }
+  }
+
+  bool finished() const { return !busy; }
+
+ private:
+  void plan() {
+    int ring = regs.ring_blocks();
+    if (regs.start % kBlockWords || int(regs.start / kBlockWords) >= ring || int(regs.blocks) > ring) {
+      char text[200];
+      snprintf(text, sizeof text, "trace: TRACE_START 0x%06x and TRACE_BLOCKS %u do not fit a ring of %d blocks (%s)",
+               regs.start, regs.blocks, ring, origin_.c_str());
+      fail(text);
+      finish();
+      return;
+    }
+    for (uint32_t n = 0; n < regs.blocks; ++n)
+      addresses_.push_back(((regs.start / kBlockWords + n) % uint32_t(ring)) * kBlockWords);
+    if (whole) sdram->relax_reads(true);
+    pump();
+  }
+
+  void pump() {
+    while (in_flight_ < window && next_ < addresses_.size()) {
+      if (whole) {
+        size_t first = next_;
+        while (next_ < addresses_.size() && next_ - first < 255 &&
+               (next_ == first || addresses_[next_] == addresses_[next_ - 1] + kBlockWords))
+          ++next_;
+        read_whole(addresses_[first], int(next_ - first));
+      } else {
+        read_header(addresses_[next_++]);
+      }
+      ++in_flight_;
+    }
+    if (in_flight_ == 0 && next_ == addresses_.size()) finish();
+  }
+
+  void finish() {
+    if (whole && !addresses_.empty()) sdram->relax_reads(false);
+    busy = false;
+    if (done) done();
+  }
+
+  bool reply_ok(int status, uint32_t address) {
+    if (status == 0) return true;
+    char text[160];
+    snprintf(text, sizeof text, "trace: read of block 0x%06x replied status %d (%s)", address, status, origin_.c_str());
+    fail(text);
+    return false;
+  }
+
+  void read_header(uint32_t address) {
+    auto command = host->send_trace(address, 2, origin_);
+    command->on_trace = [this, address](const HostCommand&, int status, const std::vector<uint32_t>& words) {
+      if (!reply_ok(status, address)) return;
+      TraceHeader header = TraceHeader::parse(words[0], words[1]);
+      if (header.valid < 1 || header.valid > kPayloadWords) {
+        blocks.push_back({address, words[0], header, {}});
+        complete();
+        return;
+      }
+      auto payload = host->send_trace(address + 2, uint16_t(header.valid), origin_);
+      payload->on_trace = [this, address, header, word0 = words[0]](const HostCommand&, int status,
+                                                                    const std::vector<uint32_t>& data) {
+        if (reply_ok(status, address)) blocks.push_back({address, word0, header, data});
+        complete();
+      };
+    };
+  }
+
+  void read_whole(uint32_t address, int count) {
+    auto command = host->send_trace(address, uint16_t(count * kBlockWords), origin_);
+    command->on_trace = [this, address, count](const HostCommand&, int status, const std::vector<uint32_t>& data) {
+      if (reply_ok(status, address)) {
+        for (int n = 0; n < count; ++n) {
+          const uint32_t* block = data.data() + size_t(n) * kBlockWords;
+          TraceHeader header = TraceHeader::parse(block[0], block[1]);
+          int valid = std::clamp(header.valid, 0, kPayloadWords);
+          blocks.push_back({address + uint32_t(n) * kBlockWords, block[0], header,
+                            std::vector<uint32_t>(block + 2, block + 2 + valid)});
+        }
+      }
+      complete();
+    };
+  }
+
+  void complete() {
+    --in_flight_;
+    pump();
+  }
+
+  std::string origin_;
+  std::vector<uint32_t> addresses_;
+  size_t next_ = 0;
+  int in_flight_ = 0;
+};
+
+}  // namespace tb
