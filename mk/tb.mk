@@ -6,7 +6,7 @@ TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(filter-out rtl/tech/ecp5/% rtl/pkg/uad_pkg
 TB_STUBS ?=
 TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h) tb/common/sdram_model.cpp tb/common/sdram_model.h
 TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
-TB_SHORT := $(filter-out tests/cases/top/full_load.txt,$(TB_CASES))
+TB_SHORT := $(filter-out tests/cases/top/full_load.txt tests/cases/top/trace_raw_100ms.txt,$(TB_CASES))
 TB_JOBS ?= 2
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fatal -Wno-lint -Wno-style \
@@ -14,7 +14,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fa
 	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
-.PHONY: tb-build tb-short tb-smoke tb-full coverage
+.PHONY: tb-build tb-short tb-smoke tb-full tb-trace-full coverage
 
 $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
@@ -56,6 +56,10 @@ tb-smoke: tb-build
 
 tb-full: tb-build
 	$(TB_BUILD)/fast/Vuad_core --name=full_load tests/cases/top/full_load.txt
+
+# 100 ms raw capture of all eight links read back whole over USB
+tb-trace-full: tb-build
+	$(TB_BUILD)/fast/Vuad_core --name=trace_raw_100ms tests/cases/top/trace_raw_100ms.txt
 
 # Line coverage of the RTL over the short regression
 coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core

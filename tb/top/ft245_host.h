@@ -109,6 +109,7 @@ class Ft245Host {
   }
 
   bool idle() const { return tx_.empty() && sent_.empty() && executed_.empty(); }
+  size_t reply_bytes() const { return reply_.size(); }
   size_t outstanding() const { return unsent_.size() + sent_.size() + executed_.size(); }
 
   // Transfers happen on the rising edge, with the pins as the device drove them before it

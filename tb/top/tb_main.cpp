@@ -650,10 +650,10 @@ class Harness {
   }
 
   void report_first(const char* domain, const FirstAccess& watch, const char* clock) {
-    if (verbose || trace_used)
+    int limit = std::string(domain) == "usb" ? first_usb_limit : first_core_limit;
+    if (verbose || limit >= 0)
       printf("tb: %.3f us first %s access %d %s cycles after the domain left reset%s\n", now_ps() * 1e-6, domain,
              watch.taken, clock, watch.waiting ? "" : " (no byte was waiting)");
-    int limit = std::string(domain) == "usb" ? first_usb_limit : first_core_limit;
     if (limit >= 0 && (!watch.waiting || watch.taken > limit)) {
       fail(std::string("reset: first ") + domain + " access " + std::to_string(watch.taken) + " cycles after the "
            "release" + (watch.waiting ? "" : " with no byte waiting") + ", limit " + std::to_string(limit));
@@ -846,7 +846,7 @@ class Scenario {
     }
     harness.build(seed, ppm, phase_b, sdram);
     for (const Line& line : lines)
-      if (line.command.rfind("trace_", 0) == 0) harness.recorder.enabled = harness.trace_used = true;
+      if (line.command.rfind("trace_", 0) == 0) harness.trace_used = true;
     for (const Line& line : lines) {
       try {
         header(line);
@@ -1087,30 +1087,37 @@ class Scenario {
                        (uint32_t(arg(line, "links", 0) & 0xFF) << 16);
       with_status(h.host.send(true, 0x0041, value, origin(line)));
     } else if (command == "trace_arm" || command == "trace_force" || command == "trace_abort") {
+      if (command == "trace_arm") h.recorder.restart();
       uint32_t value = command == "trace_arm" ? 1u : command == "trace_force" ? 2u : 4u;
       with_status(h.host.send(true, 0x0040, value, origin(line)));
     } else if (command == "trace_wait") {
       struct Poll {
         bool busy = false;
-        int state = -1;
+        uint32_t status = 0;
+        bool seen = false;
         double next = 0;
       };
       auto poll = std::make_shared<Poll>();
-      int state = int(arg(line, "state", 3));
+      bool ready = line.args.count("ready") != 0;
+      int state = int(arg(line, ready ? "ready" : "state", ready ? 1 : 3));
       double interval = real(line, "us", 20) * 1e6;
       result = run_until([&] {
         if (!poll->busy && h.now_ps() >= poll->next) {
           poll->busy = true;
           auto read = h.host.send(false, 0x0045, 0, origin(line));
           read->on_reply = [&h, poll, interval](const HostCommand&, int, uint32_t data) {
-            poll->state = int(data & 3);
+            poll->status = data;
+            poll->seen = true;
             poll->busy = false;
             poll->next = h.now_ps() + interval;
           };
           read->on_drop = [poll](const HostCommand&) { poll->busy = false; };
         }
-        return poll->state == state && !poll->busy;
+        int value = ready ? int((poll->status >> 8) & 1) : int(poll->status & 3);
+        return poll->seen && !poll->busy && value == state;
       });
+      // Every stored word was sent before the capture ended
+      if (!ready && state == 3) h.recorder.enabled = false;
     } else if (command == "trace_readback") {
       TraceExpectation expect;
       expect.origin = origin(line);
@@ -1141,6 +1148,7 @@ class Scenario {
       TraceSummary summary;
       h.trace.stored.clear();
       for (const TraceBlock& block : h.trace_reader.blocks) {
+        if (whole) break;
         h.trace.stored[block.address] = block.word0;
         h.trace.stored[block.address + 1] = block.header.index;
         for (size_t index = 0; index < block.payload.size(); ++index)
@@ -1163,10 +1171,11 @@ class Scenario {
       uint16_t count = uint16_t(required(line, "count"));
       bool relaxed = line.args.count("unwritten") != 0;
       long good_words = arg(line, "good", -1);
+      bool error_tail = arg(line, "errors", 0) != 0;
       if (relaxed) h.sdram.relax_reads(true);
       auto trace = with_status(h.host.send_trace(where, count, origin(line)));
       std::string text = origin(line);
-      trace->on_trace = [&h, where, relaxed, good_words, text](const HostCommand&, int status,
+      trace->on_trace = [&h, where, relaxed, good_words, error_tail, text](const HostCommand&, int status,
                                                               const std::vector<uint32_t>& words) {
         if (relaxed) h.sdram.relax_reads(false);
         if (status != 0 || good_words < 0) return;
@@ -1184,9 +1193,9 @@ class Scenario {
         }
         printf("tb: %.3f us trace read of %zu words: %zu stored words, then %zu error words\n", sim_time_us(),
                words.size(), matched, words.size() - matched);
-        if (long(matched) < good_words || matched == words.size())
+        if (long(matched) < good_words || error_tail != (matched < words.size()))
           fail("trace: " + std::to_string(matched) + " good words in " + text + ", case expects at least " +
-               std::to_string(good_words) + " and an error tail");
+               std::to_string(good_words) + (error_tail ? " and an error tail" : " and no error words"));
       };
     } else if (command == "reset" && (line.words.at(0) == "board" || line.words.at(0) == "sdram" ||
                                       line.args.count("after_bytes"))) {
@@ -1212,10 +1221,19 @@ class Scenario {
       if (id < 0) throw std::runtime_error("after_bytes stops only the usb clock");
       h.byte_actions.push_back({h.host.bytes_from_device + uint64_t(required(line, "after_bytes")),
                                 [&h, id] {
-                                  if (h.verbose) printf("tb: %.3f us usb clock stops\n", h.now_ps() * 1e-6);
+                                  printf("tb: %.3f us usb clock stops with %zu bytes of a reply received\n",
+                                         h.now_ps() * 1e-6, h.host.reply_bytes());
+                                  if (h.host.reply_bytes() == 0) fail("usb: the clock stop fell between replies");
                                   h.scheduler.stop(id);
                                 }});
       result = run_until([&] { return h.byte_actions.empty(); });
+    } else if (command == "wait_release") {
+      // tech_reset_sync releases the SDRAM domain at the second rising edge after the pin
+      result = run_until([&] { return h.dut->rst_sdram_n != 0; });
+      if (result && h.clk_sdram >= 0) {
+        uint64_t edge = h.scheduler.clock(h.clk_sdram).rising_edges() + 2;
+        result = run_until([&] { return h.scheduler.clock(h.clk_sdram).rising_edges() >= edge; });
+      }
     } else if (command == "expect_first") {
       h.first_usb_limit = int(arg(line, "usb", -1));
       h.first_core_limit = int(arg(line, "core", -1));

@@ -66,7 +66,7 @@ class LinkRecorder {
  public:
   struct Link {
     std::vector<uint32_t> words;
-    std::vector<uint64_t> slots;
+    std::vector<uint32_t> slots;
     std::vector<uint32_t> locked_index;  // index among the locked words, or kUnlocked
   };
   static constexpr uint32_t kUnlocked = 0xFFFFFFFFu;
@@ -75,18 +75,24 @@ class LinkRecorder {
   std::array<Link, 8> links;
   std::array<uint32_t, 8> locked_count{};
 
+  void restart() {
+    for (Link& link : links) link = Link{};
+    locked_count.fill(0);
+    enabled = true;
+  }
+
   void word(int link, uint32_t value, uint64_t slot, bool locked) {
     if (!enabled) return;
     Link& record = links[link];
     record.words.push_back(value);
-    record.slots.push_back(slot);
+    record.slots.push_back(uint32_t(slot));
     record.locked_index.push_back(locked ? locked_count[link]++ : kUnlocked);
   }
 
   // Position of the first word sent at or after slot
   size_t position(int link, uint64_t slot) const {
     const auto& slots = links[link].slots;
-    return size_t(std::lower_bound(slots.begin(), slots.end(), slot) - slots.begin());
+    return size_t(std::lower_bound(slots.begin(), slots.end(), uint32_t(slot)) - slots.begin());
   }
 };
 
@@ -274,10 +280,10 @@ class TraceChecker {
                        uint32_t(block->header.index + index), block->address, index, words[index],
                        sent.words[position], (unsigned long long)sent.slots[position]);
           }
-          if (position > 0 && !block->header.gap && index == 0 && block != list.front() &&
-              sent.slots[position] != sent.slots[position - 1] + 1) {
+          bool segment_start = index == 0 && (block == list.front() || block->header.gap);
+          if (!segment_start && sent.slots[position] != sent.slots[position - 1] + 1) {
             return bad("link %d: stored word %u follows a stopped clock without the gap flag", link,
-                       block->header.index);
+                       uint32_t(block->header.index + index));
           }
         }
         from = position;
