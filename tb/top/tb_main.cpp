@@ -259,9 +259,11 @@ class Harness {
   uint64_t watched_replies = 0;
   double last_progress_ps = 0;
   void watch_host() {
-    if (host.replies != watched_replies || host.outstanding() == 0 || dut->rst_core_n == 0 ||
+    // A long trace reply is progress byte by byte
+    uint64_t progress = host.replies + host.bytes_from_device;
+    if (progress != watched_replies || host.outstanding() == 0 || dut->rst_core_n == 0 ||
         scheduler.clock(clk_usb).stopped) {
-      watched_replies = host.replies;
+      watched_replies = progress;
       last_progress_ps = now_ps();
     } else if (now_ps() - last_progress_ps > 2e9) {
       fail("host: no reply for 2 ms with " + std::to_string(host.outstanding()) + " commands outstanding");

@@ -30,6 +30,45 @@ A core reset (pin or soft reset) drops queued commands and replies still in the 
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
 
+## Trace memory and trace capture
+
+The SDRAM pins of `uad_core` drive the SDRAM model of `tb/common` (`sdram_port.h`). The scheduler runs `clk_sdram` at 100 MHz and `clk_sdram_read` at the same frequency 5 ns later, which is the 180-degree copy that PLL A makes for read capture. The part's clock is `clk_sdram` inverted, so `part_edge` is called at every falling edge of `clk_sdram` with the pins as the I/O cell registers drive them. The value of `dq_out` is put on `sdram_dq_in` before every rising edge of `clk_sdram_read` is evaluated. Every error of the model fails the test when it happens, and `finish` runs the refresh checks at the end of the case.
+
+The link recorder (`LinkRecorder` in `trace_checker.h`) keeps every word that each link driver put on the wire from the last ARM until the capture is DONE, with its slot. A word counts as locked when the model feed had that link live as its last bit went out, which is the rule of the model feed above. That view lags the receiver's own lock flag by a few slots, so the checker does not use it to line the streams up. It finds the first stored word of each link among the sent words and then requires every following word to match, one for one.
+
+A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of up to 255 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 93 commands rather than 47,000.
+
+The checker (`TraceChecker`) then requires the following:
+
+- every header has the expected kind, a stream number in range, zero in bits 20 to 16, a valid count from 1 to 254 and the capture number of TRACE_STATUS;
+- the headers add up to TRACE_WORDS when the ring did not wrap;
+- in each stream the header indices follow on without a hole, a block is partial only if it is the newest or a gap block follows it, and only the newest carries the last flag (it must, unless the capture was aborted);
+- raw payload equals the recorded words one for one, and the position is searched again only after a gap flag, where at most 24 words that the recorder saw as locked may be missing per gap;
+- no stored stretch runs across a stopped forwarded clock without a gap flag;
+- the first stored words of all links lie within 48 slots of each other, and for an immediate trigger within 32 slots of the slot at which the register file took ARM, and the last stored words lie within 48 slots plus two blocks of each other;
+- where the case asks for it, every link holds a given sample range of a subframe (the window in which the detection was found), or a faulted link holds its first bad word.
+
+Probe records are checked for whole records and a record index without holes, and the cases count them. They are not yet compared with the model's taps.
+
+Trace registers are not in the model, so their replies are not compared with it. A case gives the status that it expects (0 by default) and, where it needs one, the value under a mask. `trace_read ... check=stored good=N errors=1` compares a later trace read with the words of the last read-back and accepts a tail of 0xDEADBEEF words only when `errors=1`.
+
+### Resets and the first access
+
+`reset board` asserts rst_board_n, rst_core_n, rst_sdram_n and rst_usb_n together, because the FPGA top derives the other three from the board reset. The model gets a soft reset and a link-down of both groups, and the SDRAM model is told to expect a new power-up, because a controller in reset issues no refresh. `reset sdram` asserts rst_sdram_n alone. With `clock=stop` it also stops both SDRAM clocks for the reset time, as an unlocked SDRAM PLL would, and releases the pin 1 us after they restart. `after_bytes=N` places a reset, or a stop of the USB clock, after the next N bytes from the bridge, so that it lands inside a reply.
+
+An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. tech_reset_sync releases a domain at the second rising edge after its pin, so the bridge's input registers hold a waiting byte at that edge and the bridge can take it in its first cycle out of reset. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`) to the first command handshake. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
+
+| domain | reset | cases |
+|---|---|---|
+| board | rst_board_n | r4_board_reset |
+| core | rst_core_n (core PLL unlock) | r4_core_reset, r4_core_reset_first |
+| core | CONTROL.SOFT_RESET | r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply, soft_reset_with_group_bit |
+| link group | CONTROL.GROUP_A_RESET | r4_group_reset, overflow_mark_pending, trace_group_reset_during_raw |
+| link group | forwarded clock loss | rejoin_coherent, rejoin_stale, frames_group_stop, captured_no_links, trace_group_reset_during_raw |
+| USB | rst_usb_n | r4_usb_reset, r4_usb_reset_first |
+| SDRAM | rst_sdram_n with the clock running | trace_sdram_reset_read |
+| SDRAM | SDRAM PLL unlock, clocks stopped | trace_sdram_reset_capture |
+
 ## Cases
 
 Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `include` pulls in shared settings (`one_carrier.inc`).
@@ -67,14 +106,39 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | stale_carrier_entries | carrier 0 disabled by a later commit, its entries in slot 0 read zero in SEQ 4 |
 | soft_reset_with_group_bit | CONTROL written with SOFT_RESET and GROUP_A_RESET: the group keeps its lock (STATUS 0x000300FF) and reports resume after the reset |
 
+### Trace, reset and USB clock cases
+
+Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|link_fault point=N links=MASK`, `trace_arm`, `trace_force` and `trace_abort` (each with `expect=STATUS`), `trace_wait state=S` or `trace_wait ready=1` (polls TRACE_STATUS), and `trace_readback` with the expectations of the capture. The trace registers can be named in `write` and `read` (TRACE_POST, TRACE_STATUS and so on).
+
+| case | what it shows |
+|---|---|
+| trace_raw | raw capture of all eight links across the first subframe start, immediate trigger, 241 blocks read back block by block, every word equal to what the link drivers sent |
+| trace_trigger_subframe | subframe trigger on SEQ 2 with a ring of 512 blocks, which wraps, holding 1.5 ms before that subframe start |
+| trace_trigger_detection_raw | detection trigger: the capture holds the whole search window of SEQ 2, where the access was found |
+| trace_trigger_link_fault | link-fault trigger on link 5 only, a check error on link 2 leaves the capture armed, the first bad word of link 5 is stored |
+| trace_trigger_force | FORCE_TRIGGER in ARMED, with a subframe trigger that never comes |
+| trace_trigger_abort | ABORT while armed and while triggered, state DONE with the abort flag, stored blocks readable |
+| trace_read_during_capture | trace reads (status 1 with error words), trace settings and a second ARM refused while armed and triggered |
+| trace_full_memory | ring of 64 blocks with 100 post blocks, full and wrapped flags, 64 blocks read back |
+| trace_link_fault_during_raw | link 6 loses its lock during a raw capture: one gap flag on link 6, nothing lost on the others |
+| trace_group_reset_during_raw | group A reset by the host and group B's clock stopped during one raw capture: one gap on each link |
+| trace_sdram_reset_read | rst_sdram_n about 1000 words into a 4096-word trace read: stored words, then 0xDEADBEEF to the stated length, register reads go on, the part is initialized again and the next capture checks |
+| trace_sdram_reset_capture | SDRAM PLL unlock during a capture: abort flag, a trace read and ARM at the release refused, a new power-up of the part, the next capture checks |
+| r4_board_reset | board reset during a window, host reads and a capture: commands wait on the bus for the first open cycle, the links rejoin, the part is initialized again and a capture works |
+| r4_core_reset_first, r4_soft_reset_first, r4_usb_reset_first | each reset in mid-traffic with a command waiting on the bus, taken within the `expect_first` distance |
+| usb_clock_stop_reply | USB clock stopped inside a register reply for 40 us, the reply resumes with no byte lost or repeated |
+| usb_clock_stop_trace | USB clock stopped inside a 2048-word trace reply for 50 us, every word arrives once and in order |
+| trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
+
 ## Running
 
 | target | what it does |
 |---|---|
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast` |
-| `make tb-short` | every case except `full_load`, two at a time, one summary line each |
+| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 204,800-cycle budget and the report time after the UpPTS end |
+| `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
 | `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
 
 A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report.
