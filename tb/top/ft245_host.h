@@ -59,6 +59,8 @@ class Ft245Host {
   bool txe_n = true;
   uint8_t data_in = 0;
   double hold_until_us = 0;  // RXF# stays high until then, to place a command at a chosen edge
+  bool gate_next = false;    // the next command waits until the gate opens
+  bool gate_closed = false;
 
   // Model execution of a command at the instant the register file takes it
   std::function<void(HostCommand&)> execute;
@@ -129,13 +131,14 @@ class Ft245Host {
   }
 
   void after_rise(const UsbPins& pins) {
-    rxf_n = tx_.empty() || chance(rx_stall) || sim_time_us() < hold_until_us;
+    rxf_n = tx_.empty() || chance(rx_stall) || sim_time_us() < hold_until_us || (tx_.front().gated && gate_closed);
     txe_n = chance(tx_stall);
     data_in = (!pins.oe_n && !tx_.empty()) ? tx_.front().value : 0xA5;
   }
 
   // Register file took a command: match it against the host's own order
   void executed(bool write, uint16_t address, uint32_t data, uint64_t slot) {
+    release_bridge_commands();
     while (!sent_.empty()) {
       CommandPtr& head = sent_.front();
       bool same = head->write == write && head->address == address && (!write || head->data == data);
@@ -151,6 +154,7 @@ class Ft245Host {
       }
       drop(head);
       sent_.pop_front();
+      release_bridge_commands();
     }
     if (sent_.empty()) {
       char text[160];
@@ -167,9 +171,11 @@ class Ft245Host {
     if (execute) execute(*command);
     if (command->soft_reset) {
       core_reset();
+      release_bridge_commands();
       return;
     }
     executed_.push_back(command);
+    release_bridge_commands();
   }
 
   // Everything queued or executed before a core reset may lose its reply. A command whose last
@@ -204,14 +210,23 @@ class Ft245Host {
   struct Byte {
     uint8_t value;
     CommandPtr last;  // set on the final byte of a command
+    bool gated = false;
   };
+
+  void release_bridge_commands() {
+    while (!sent_.empty() && sent_.front()->kind != HostCommand::Kind::kRegister) {
+      executed_.push_back(sent_.front());
+      sent_.pop_front();
+    }
+  }
 
   void queue_bytes(const CommandPtr& command, std::initializer_list<uint8_t> bytes) {
     size_t count = 0;
     for (uint8_t value : bytes) {
       ++count;
-      tx_.push_back({value, count == bytes.size() ? command : nullptr});
+      tx_.push_back({value, count == bytes.size() ? command : nullptr, count == 1 && gate_next});
     }
+    gate_next = false;
     unsent_.push_back(command);
   }
 
@@ -227,7 +242,8 @@ class Ft245Host {
       if (sim_time_us() - reset_time_us_ < kResetGuardUs) byte.last->droppable = true;
       if (verbose) log("sent", *byte.last);
       if (!unsent_.empty() && unsent_.front() == byte.last) unsent_.pop_front();
-      if (byte.last->kind == HostCommand::Kind::kRegister) sent_.push_back(byte.last);
+      // A bridge command sent behind register commands replies after them
+      if (byte.last->kind == HostCommand::Kind::kRegister || !sent_.empty()) sent_.push_back(byte.last);
       else executed_.push_back(byte.last);
     }
   }
@@ -264,6 +280,15 @@ class Ft245Host {
   // Replies made by the bridge itself: the burst must close at its stated length
   void bridge_reply(uint8_t opcode) {
     ++replies;
+    // Replies come in command order, so register commands sent before this one and never taken
+    // by the register file were dropped by a reset
+    if (executed_.empty()) {
+      while (!sent_.empty() && sent_.front()->droppable && sent_.front()->kind == HostCommand::Kind::kRegister) {
+        drop(sent_.front());
+        sent_.pop_front();
+      }
+      release_bridge_commands();
+    }
     while (!executed_.empty() && executed_.front()->droppable && executed_.front()->kind == HostCommand::Kind::kRegister) {
       drop(executed_.front());
       executed_.pop_front();

@@ -639,7 +639,10 @@ class Harness {
 
   void core_edge_watch() {
     bool released = *probes->regfile_rst_n != 0;
-    if (released && !core_rst_seen) first_core = {true, now_ps(), 0, 0, true, -1};
+    if (released && !core_rst_seen) {
+      first_core = {true, now_ps(), 0, 0, true, -1};
+      host.gate_closed = false;
+    }
     core_rst_seen = released;
     FirstAccess& watch = first_core;
     if (!watch.armed) return;
@@ -826,6 +829,8 @@ class Scenario {
   uint16_t address(const std::string& text) const {
     auto found = kRegisters.find(text);
     if (found != kRegisters.end()) return found->second;
+    found = kTraceRegisters.find(text);
+    if (found != kTraceRegisters.end()) return found->second;
     return uint16_t(number(text));
   }
 
@@ -1089,7 +1094,7 @@ class Scenario {
                        (uint32_t(arg(line, "links", 0) & 0xFF) << 16);
       with_status(h.host.send(true, 0x0041, value, origin(line)));
     } else if (command == "trace_arm" || command == "trace_force" || command == "trace_abort") {
-      if (command == "trace_arm") h.recorder.restart();
+      if (command == "trace_arm" && arg(line, "expect", 0) == 0) h.recorder.restart();
       uint32_t value = command == "trace_arm" ? 1u : command == "trace_force" ? 2u : 4u;
       with_status(h.host.send(true, 0x0040, value, origin(line)));
     } else if (command == "trace_wait") {
@@ -1236,6 +1241,11 @@ class Scenario {
         uint64_t edge = h.scheduler.clock(h.clk_sdram).rising_edges() + 2;
         result = run_until([&] { return h.scheduler.clock(h.clk_sdram).rising_edges() >= edge; });
       }
+    } else if (command == "hold_until_release") {
+      // The next command leaves the host only when the core domain comes out of reset, because
+      // one queued behind a soft reset is flushed with it
+      h.host.gate_next = true;
+      h.host.gate_closed = true;
     } else if (command == "expect_first") {
       h.first_usb_limit = int(arg(line, "usb", -1));
       h.first_core_limit = int(arg(line, "core", -1));

@@ -72,13 +72,14 @@ class LinkRecorder {
   static constexpr uint32_t kUnlocked = 0xFFFFFFFFu;
 
   bool enabled = false;
+  bool started = false;
   std::array<Link, 8> links;
   std::array<uint32_t, 8> locked_count{};
 
   void restart() {
     for (Link& link : links) link = Link{};
     locked_count.fill(0);
-    enabled = true;
+    enabled = started = true;
   }
 
   void word(int link, uint32_t value, uint64_t slot, bool locked) {
@@ -244,7 +245,7 @@ class TraceChecker {
  private:
   bool check_raw(const std::map<int, std::vector<const TraceBlock*>>& streams, const TraceRegisters& regs,
                  const TraceExpectation& expect, TraceSummary& summary) {
-    if (!recorder || !recorder->enabled) return bad("no record of the link words (trace_mode comes before ARM)");
+    if (!recorder || !recorder->started) return bad("no record of the link words (trace_mode comes before ARM)");
     int present = 0;
     for (const auto& [stream, list] : streams) present |= 1 << stream;
     if (present != expect.links) return bad("streams 0x%02x hold data, case expects 0x%02x", present, expect.links);
