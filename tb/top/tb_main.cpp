@@ -86,6 +86,7 @@ class Harness {
   LinkRecorder recorder;
   TraceChecker trace;
   TraceReader trace_reader;
+  ProbeLog probe_log;
   int clk_sdram_read = -1;
 
   int clk_core = -1, clk_sdram = -1, clk_usb = -1, clk_link[2] = {-1, -1};
@@ -157,6 +158,8 @@ class Harness {
     dut->clk_sdram_read = 0;
     trace.recorder = &recorder;
     trace.frontend = &frontend;
+    trace.probe_log = &probe_log;
+    trace.window_samples = model->params().window_samples();
     trace_reader.host = &host;
     trace_reader.sdram = &sdram;
     dut->link_clk = 0;
@@ -296,6 +299,7 @@ class Harness {
 
   void core_cycle() {
     core_edge_watch();
+    probe_log.take(*model);
     if (frontend.frames && (++core_cycles & 63) == 0) follow_frame_stops();
     for (int a = 0; a < 8; ++a) {
       bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
@@ -1089,12 +1093,16 @@ class Scenario {
       static const std::map<std::string, uint32_t> kTriggers = {
           {"immediate", 0}, {"subframe", 1}, {"detection", 2}, {"link_fault", 3}};
       std::string trigger = line.args.count("trigger") ? line.args.at("trigger") : "immediate";
-      uint32_t value = uint32_t(line.args.count("mode") && line.args.at("mode") == "probe") |
+      probe_mode = line.args.count("mode") && line.args.at("mode") == "probe";
+      uint32_t value = uint32_t(probe_mode) |
                        (kTriggers.at(trigger) << 1) | (uint32_t(arg(line, "point", 0) & 0xFF) << 8) |
                        (uint32_t(arg(line, "links", 0) & 0xFF) << 16);
       with_status(h.host.send(true, 0x0041, value, origin(line)));
     } else if (command == "trace_arm" || command == "trace_force" || command == "trace_abort") {
-      if (command == "trace_arm" && arg(line, "expect", 0) == 0) h.recorder.restart();
+      if (command == "trace_arm" && arg(line, "expect", 0) == 0) {
+        h.recorder.restart();
+        if (probe_mode) h.probe_log.restart();
+      }
       uint32_t value = command == "trace_arm" ? 1u : command == "trace_force" ? 2u : 4u;
       with_status(h.host.send(true, 0x0040, value, origin(line)));
     } else if (command == "trace_wait") {
@@ -1146,6 +1154,11 @@ class Scenario {
       expect.check_start = arg(line, "start", 0) != 0;
       expect.max_lost = int(arg(line, "max_lost", 24));
       expect.post_blocks = int(arg(line, "post_blocks", -1));
+      expect.min_windows = int(arg(line, "min_windows", 0));
+      expect.check_links = int(arg(line, "check_links", -1));
+      expect.lock_links = int(arg(line, "lock_links", -1));
+      expect.framing_links = int(arg(line, "framing_links", -1));
+      expect.clock_groups = int(arg(line, "clock_groups", -1));
       bool whole = std::find(line.words.begin(), line.words.end(), "whole") != line.words.end();
       h.trace_reader.whole = whole;
       h.trace_reader.window = whole ? 2 : 4;
@@ -1166,10 +1179,11 @@ class Scenario {
       uint64_t total = 0;
       for (uint64_t words : summary.words) total += words;
       printf("tb: %.3f us trace capture %d status 0x%08x, %u blocks from 0x%06x, trigger 0x%06x SEQ %u sample %u, "
-             "%u words; %zu blocks read, %llu link words, %llu records, %d gaps, %d trigger flags%s\n",
+             "%u words; %zu blocks read, %llu link words, %llu records (%llu compared), %d gaps, %d trigger flags%s\n",
              h.now_ps() * 1e-6, regs.capture(), regs.status, regs.blocks, regs.start, regs.trig_addr,
              regs.trig_seq, regs.trig_sample, regs.words, h.trace_reader.blocks.size(),
-             (unsigned long long)total, (unsigned long long)summary.records, summary.gaps, summary.triggers,
+             (unsigned long long)total, (unsigned long long)h.trace.records.size(),
+             (unsigned long long)h.trace.compared, summary.gaps, summary.triggers,
              good ? ", checked" : "");
       ++trace_captures;
     } else if (command == "trace_read" && (line.args.count("unwritten") || line.args.count("check"))) {
@@ -1262,6 +1276,7 @@ class Scenario {
   }
 
   int trace_captures = 0;
+  bool probe_mode = false;
 };
 
 }  // namespace tb

@@ -9,11 +9,13 @@
 #include <map>
 #include <memory>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "frontend.h"
 #include "ft245_host.h"
 #include "sdram_port.h"
+#include "uad_model.h"
 
 namespace tb {
 
@@ -134,6 +136,54 @@ struct TraceExpectation {
   int max_lost = 24;
   int64_t min_records = 1;
   int post_blocks = -1;
+  int min_windows = 0;
+  int check_links = -1, lock_links = -1, framing_links = -1, clock_groups = -1;
+};
+
+// Model taps of the subframes processed while a probe capture runs, kept by key and SEQ. The
+// scoreboard consumes the model's tap lists as it compares, so they are copied here first.
+class ProbeLog {
+ public:
+  bool enabled = false;
+  std::map<std::tuple<int, int, uint32_t>, std::vector<uint32_t>> windows;  // antenna, carrier, SEQ
+  std::map<std::tuple<int, int, int, int>, std::map<uint32_t, uint32_t>> lanes;    // carrier, code, position, antenna
+  std::map<std::tuple<int, int, int>, std::map<uint32_t, uint64_t>> metrics;      // carrier, code, position
+  std::map<uint32_t, uad::SubframeReport> reports;
+
+  void restart() {
+    windows.clear();
+    lanes.clear();
+    metrics.clear();
+    reports.clear();
+    lanes_seen_ = metrics_seen_ = reports_seen_ = 0;
+    enabled = true;
+  }
+
+  void take(const uad::Detector& model) {
+    if (!enabled) return;
+    for (const uad::WindowTap& tap : model.windows) {
+      std::vector<uint32_t>& words = windows[{tap.antenna, tap.carrier, tap.seq}];
+      words.clear();
+      for (size_t k = 0; k < tap.i.size(); ++k)
+        words.push_back(((uint32_t(tap.i[k]) & 0x1FFu) << 9) | (uint32_t(tap.q[k]) & 0x1FFu));
+    }
+    if (model.lanes.size() < lanes_seen_) lanes_seen_ = 0;
+    for (; lanes_seen_ < model.lanes.size(); ++lanes_seen_) {
+      const uad::LaneTap& tap = model.lanes[lanes_seen_];
+      lanes[{tap.carrier, tap.code, tap.position, tap.antenna}][tap.seq] =
+          (uint32_t(uint16_t(tap.i)) << 16) | uint16_t(tap.q);
+    }
+    if (model.metrics.size() < metrics_seen_) metrics_seen_ = 0;
+    for (; metrics_seen_ < model.metrics.size(); ++metrics_seen_) {
+      const uad::MetricTap& tap = model.metrics[metrics_seen_];
+      metrics[{tap.carrier, tap.code, tap.position}][tap.seq] = tap.metric;
+    }
+    if (model.reports.size() < reports_seen_) reports_seen_ = 0;
+    for (; reports_seen_ < model.reports.size(); ++reports_seen_) reports[model.reports[reports_seen_].seq] = model.reports[reports_seen_];
+  }
+
+ private:
+  size_t lanes_seen_ = 0, metrics_seen_ = 0, reports_seen_ = 0;
 };
 
 struct TraceSummary {
@@ -150,6 +200,8 @@ class TraceChecker {
  public:
   const LinkRecorder* recorder = nullptr;
   const FrontEnd* frontend = nullptr;
+  const ProbeLog* probe_log = nullptr;
+  int window_samples = 512;
   bool verbose = false;
 
   // Case history of the capture that is read back
@@ -175,6 +227,8 @@ class TraceChecker {
   bool check(const TraceRegisters& regs, const std::vector<TraceBlock>& blocks, const TraceExpectation& expect,
              TraceSummary& summary) {
     origin_ = expect.origin;
+    records.clear();
+    compared = 0;
     if ((regs.status & expect.status_mask) != expect.status) {
       return bad("TRACE_STATUS 0x%08x, case expects 0x%08x under mask 0x%08x", regs.status, expect.status,
                  expect.status_mask);
@@ -226,7 +280,9 @@ class TraceChecker {
       for (size_t n = 0; n < list.size(); ++n) {
         const TraceHeader& header = list[n]->header;
         bool newest = n + 1 == list.size();
-        if (!newest && list[n + 1]->header.index != header.index + uint32_t(header.valid))
+        // Raw headers count link words and probe headers count records
+        uint32_t step = uint32_t(header.kind == 2 ? header.valid / 2 : header.valid);
+        if (!newest && list[n + 1]->header.index != header.index + step)
           return bad("stream %d: block at index %u holds %d words, the next starts at index %u", stream,
                      header.index, header.valid, list[n + 1]->header.index);
         bool closed_early = header.last || (!newest && list[n + 1]->header.gap);
@@ -239,7 +295,8 @@ class TraceChecker {
           return bad("stream %d: newest block 0x%06x has no last flag", stream, list[n]->address);
       }
     }
-    return expect.kind == 1 ? check_raw(streams, regs, expect, summary) : check_probe(streams, expect, summary);
+    if (expect.kind == 1) return check_raw(streams, regs, expect, summary);
+    return check_probe(streams, expect, summary) && check_records(int((regs.mode >> 8) & 0xFF), expect, summary);
   }
 
  private:
@@ -366,6 +423,164 @@ class TraceChecker {
       return bad("%zu probe records, case expects at least %lld", records.size(), (long long)expect.min_records);
     return true;
   }
+
+  // Probe records: [63:60] type, [59:36] fields, [35:0] value
+  static int type_of(uint64_t record) { return int(record >> 60); }
+  static uint32_t fields_of(uint64_t record) { return uint32_t(record >> 36) & 0xFFFFFFu; }
+  static uint64_t value_of(uint64_t record) { return record & 0xFFFFFFFFFull; }
+
+  bool check_records(int point, const TraceExpectation& expect, TraceSummary& summary) {
+    if (!probe_log || !probe_log->enabled) return bad("no model taps were kept for this probe capture");
+    static const int kTypes[] = {1, 1, 1, 1, 1, 1, 1, 1, 2, 3, 4, 6};
+    if (point > 11) return bad("probe point %d is not defined", point);
+    for (size_t index = 0; index < records.size(); ++index) {
+      int type = type_of(records[index]);
+      bool header = point == 10 && type == 5;
+      if (type != kTypes[point] && !header)
+        return bad("probe record %zu has type %d, point %d gives type %d", index, type, point, kTypes[point]);
+    }
+    if (point < 8) return check_windows(point, expect, summary);
+    if (point == 8) return check_lanes();
+    if (point == 9) return check_metrics();
+    if (point == 10) return check_reports();
+    return check_events(expect);
+  }
+
+  // Channelizer output: whole windows of 512 samples, each equal to the model's window of one SEQ
+  bool check_windows(int antenna, const TraceExpectation& expect, TraceSummary& summary) {
+    std::map<int, std::vector<uint32_t>> partial;
+    std::map<int, uint32_t> last_seq;
+    int complete = 0;
+    bool holds = false;
+    for (uint64_t record : records) {
+      uint32_t fields = fields_of(record);
+      int field_antenna = int(fields >> 21), carrier = int((fields >> 19) & 3), address = int(fields & 0x3FF);
+      if (field_antenna != antenna || (fields >> 10 & 0x1FF) != 0)
+        return bad("channelizer record fields 0x%06x, antenna %d expected", fields, antenna);
+      std::vector<uint32_t>& window = partial[carrier];
+      if (address == 0) window.assign(1, uint32_t(value_of(record)));
+      else if (!window.empty() && address == int(window.size())) window.push_back(uint32_t(value_of(record)));
+      else if (!window.empty()) return bad("antenna %d carrier %d: sample %d follows sample %zu", antenna, carrier, address, window.size() - 1);
+      if (int(window.size()) != window_samples) continue;
+      bool found = false;
+      for (const auto& [key, words] : probe_log->windows) {
+        if (std::get<0>(key) != antenna || std::get<1>(key) != carrier || words != window) continue;
+        uint32_t seq = std::get<2>(key);
+        if (last_seq.count(carrier) && seq <= last_seq[carrier])
+          return bad("antenna %d carrier %d: window of SEQ %u stored after SEQ %u", antenna, carrier, seq, last_seq[carrier]);
+        last_seq[carrier] = seq;
+        holds |= expect.holds_seq >= 0 && seq == uint32_t(expect.holds_seq);
+        found = true;
+        break;
+      }
+      if (!found) return bad("antenna %d carrier %d: a stored window equals no model window", antenna, carrier);
+      ++complete;
+      window.clear();
+    }
+    summary.records = records.size();
+    if (complete < expect.min_windows)
+      return bad("%d whole windows stored, case expects at least %d", complete, expect.min_windows);
+    if (expect.holds_seq >= 0 && !holds) return bad("no stored window of SEQ %d", expect.holds_seq);
+    compared = complete;
+    return true;
+  }
+
+  // A value must equal the model's for its key in a SEQ no earlier than the record before it
+  template <typename Value>
+  bool later_match(const std::map<uint32_t, Value>& by_seq, Value value, uint32_t& seq) const {
+    for (auto found = by_seq.lower_bound(seq); found != by_seq.end(); ++found) {
+      if (found->second != value) continue;
+      seq = found->first;
+      return true;
+    }
+    return false;
+  }
+
+  bool check_lanes() {
+    uint32_t seq = 0;
+    for (size_t index = 0; index < records.size(); ++index) {
+      uint32_t fields = fields_of(records[index]);
+      int antenna = int(fields >> 21), carrier = int((fields >> 19) & 3), code = int((fields >> 16) & 7);
+      int position = int(fields & 0x3FF);
+      uint32_t value = uint32_t(value_of(records[index]));
+      auto found = probe_log->lanes.find({carrier, code, position, antenna});
+      if (found == probe_log->lanes.end() || !later_match(found->second, value, seq))
+        return bad("lane record %zu (carrier %d code %d position %d antenna %d) is 0x%08x, no model lane result "
+                   "from SEQ %u on has it", index, carrier, code, position, antenna, value, seq);
+    }
+    compared = records.size();
+    return true;
+  }
+
+  bool check_metrics() {
+    uint32_t seq = 0;
+    for (size_t index = 0; index < records.size(); ++index) {
+      uint32_t fields = fields_of(records[index]);
+      int carrier = int((fields >> 19) & 3), code = int((fields >> 16) & 7), position = int(fields & 0x3FF);
+      uint64_t value = value_of(records[index]);
+      auto found = probe_log->metrics.find({carrier, code, position});
+      if (found == probe_log->metrics.end() || !later_match(found->second, value, seq))
+        return bad("metric record %zu (carrier %d code %d position %d) is %llu, no model metric from SEQ %u on has it",
+                   index, carrier, code, position, (unsigned long long)value, seq);
+    }
+    compared = records.size();
+    return true;
+  }
+
+  // Entries come first and the header, which gives the SEQ, last
+  bool check_reports() {
+    std::vector<uint64_t> entries;
+    size_t headers = 0;
+    for (uint64_t record : records) {
+      if (type_of(record) == 4) {
+        entries.push_back(record);
+        continue;
+      }
+      uint32_t seq = uint32_t(value_of(record));
+      auto report = probe_log->reports.find(seq);
+      if (report == probe_log->reports.end()) return bad("report header of SEQ %u has no model report", seq);
+      for (uint64_t entry : entries) {
+        uint32_t fields = fields_of(entry);
+        int carrier = int((fields >> 19) & 3), code = int((fields >> 16) & 7), word = int(fields & 3);
+        uint32_t expected = report->second.entries[carrier][code].words()[word];
+        if (uint32_t(value_of(entry)) != expected)
+          return bad("SEQ %u carrier %d code %d word %d stored 0x%08x, model 0x%08x", seq, carrier, code, word,
+                     uint32_t(value_of(entry)), expected);
+        compared++;
+      }
+      entries.clear();
+      headers++;
+    }
+    if (headers == 0) return bad("no report header among %zu records", records.size());
+    return true;
+  }
+
+  // Link events against what the case drove
+  bool check_events(const TraceExpectation& expect) {
+    int kinds[4] = {0, 0, 0, 0};
+    uint64_t last_time = 0;
+    for (uint64_t record : records) {
+      uint32_t fields = fields_of(record);
+      int link = int(fields >> 21), kind = int((fields >> 19) & 3);
+      uint64_t time = (value_of(record) << 18) | (fields & 0x3FFFF);
+      if (time < last_time) return bad("event of link %d kind %d stored out of time order", link, kind);
+      last_time = time;
+      kinds[kind] |= 1 << link;
+    }
+    const char* names[4] = {"check error", "lock loss", "framing fault", "clock loss"};
+    int wanted[4] = {expect.check_links, expect.lock_links, expect.framing_links, expect.clock_groups};
+    for (int kind = 0; kind < 4; ++kind) {
+      if (wanted[kind] >= 0 && kinds[kind] != wanted[kind])
+        return bad("%s events on links or groups 0x%02x, case expects 0x%02x", names[kind], kinds[kind], wanted[kind]);
+    }
+    compared = records.size();
+    return true;
+  }
+
+ public:
+  uint64_t compared = 0;
+
+ private:
 
  public:
   std::vector<uint64_t> records;

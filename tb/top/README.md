@@ -48,7 +48,17 @@ The checker (`TraceChecker`) then requires the following:
 - the first stored words of all links lie within 48 slots of each other, and for an immediate trigger within 32 slots of the slot at which the register file took ARM, and the last stored words lie within 48 slots plus two blocks of each other;
 - where the case asks for it, every link holds a given sample range of a subframe (the window in which the detection was found), or a faulted link holds its first bad word.
 
-Probe records are checked for whole records and a record index without holes, and the cases count them. They are not yet compared with the model's taps.
+A probe capture keeps the model's taps of the subframes processed while it runs (`ProbeLog`), because the scoreboard consumes the model's tap lists as it compares them. Every record must have the type of its probe point, and its value is compared by point:
+
+| point | record | compared with |
+|---|---|---|
+| 0 to 7 | channelizer output of that antenna | every whole window of 512 samples equals the model's `WindowTap` of one SEQ, in SEQ order |
+| 8 | lane result | the model's `LaneTap` for its carrier, code, position and antenna, in a SEQ no earlier than the record before it |
+| 9 | combiner metric | the model's `MetricTap` in the same way |
+| 10 | report entry word and header | every entry word before a header equals the model's report of the header's SEQ |
+| 11 | link event | the links with check errors, lock losses, framing faults and the groups with clock losses, as far as the case gives them |
+
+A record whose value matches the model in some later subframe passes, so a record from the wrong subframe with an equal value would not be caught. The record types and fields are those of the trace-core probe unit (`uad_trace_probe`).
 
 Trace registers are not in the model, so their replies are not compared with it. A case gives the status that it expects (0 by default) and, where it needs one, the value under a mask. `trace_read ... check=stored good=N errors=1` compares a later trace read with the words of the last read-back and accepts a tail of 0xDEADBEEF words only when `errors=1`.
 
@@ -115,6 +125,12 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_raw | raw capture of all eight links across the first subframe start, immediate trigger, 241 blocks read back block by block, every word equal to what the link drivers sent |
 | trace_trigger_subframe | subframe trigger on SEQ 2 with a ring of 512 blocks, which wraps, holding 1.5 ms before that subframe start |
 | trace_trigger_detection_raw | detection trigger: the capture holds the whole search window of SEQ 2, where the access was found |
+| trace_trigger_detection_probe | detection trigger on a probe capture of antenna 0's channelizer output, which still holds the window of SEQ 2 |
+| trace_probe_chan | antenna 3's channelizer output from the start of SEQ 2, the whole window equal to the model's |
+| trace_probe_lanes | 1016 lane results of SEQ 2, each equal to the model's |
+| trace_probe_metrics | 254 combiner metrics from SEQ 2 on, each equal to the model's |
+| trace_probe_reports | report entries and headers of SEQ 2 and 3, captured until ABORT, equal to the model's reports |
+| trace_probe_events | check errors on links 5 and 6, the lock loss of link 5 and a group A reset (no lock loss), then a clock loss of group B, as driven |
 | trace_trigger_link_fault | link-fault trigger on link 5 only, a check error on link 2 leaves the capture armed, the first bad word of link 5 is stored |
 | trace_trigger_force | FORCE_TRIGGER in ARMED, with a subframe trigger that never comes |
 | trace_trigger_abort | ABORT while armed and while triggered, state DONE with the abort flag, stored blocks readable |
