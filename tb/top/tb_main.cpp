@@ -614,7 +614,6 @@ class Harness {
   // as the FIFO handshake reopens the port. Both distances are measured from the synchronizer.
   struct FirstAccess {
     bool armed = false;
-    double pin_ps = 0;
     int edges = 0;        // clock edges since the pin was released
     int released = -1;    // edge at which the domain left reset
     bool waiting = false; // the host had a byte on the bus at that edge
@@ -626,7 +625,7 @@ class Harness {
 
   void usb_edge_watch() {
     bool released = dut->rst_usb_n != 0;
-    if (released && !usb_rst_seen) first_usb = {true, now_ps(), 0, -1, false, -1};
+    if (released && !usb_rst_seen) first_usb = {true, 0, -1, false, -1};
     usb_rst_seen = released;
     FirstAccess& watch = first_usb;
     if (!watch.armed) return;
@@ -644,7 +643,7 @@ class Harness {
   void core_edge_watch() {
     bool released = *probes->regfile_rst_n != 0;
     if (released && !core_rst_seen) {
-      first_core = {true, now_ps(), 0, 0, true, -1};
+      first_core = {true, 0, 0, true, -1};
       host.gate_closed = false;
     }
     core_rst_seen = released;
