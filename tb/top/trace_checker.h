@@ -613,6 +613,10 @@ class TraceChecker {
 // unwritten-read check of the part off, because partial blocks are not written to the end.
 class TraceReader {
  public:
+  // Bursts of 32 blocks take about 1.1 ms at the bridge's 30 MB/s, so the report reader's
+  // commands between them still keep up with the subframes
+  static constexpr size_t kWholeBlocks = 32;
+
   Ft245Host* host = nullptr;
   SdramPort* sdram = nullptr;
   bool whole = false;
@@ -671,7 +675,7 @@ class TraceReader {
     while (in_flight_ < window && next_ < addresses_.size()) {
       if (whole) {
         size_t first = next_;
-        while (next_ < addresses_.size() && next_ - first < 255 &&
+        while (next_ < addresses_.size() && next_ - first < kWholeBlocks &&
                (next_ == first || addresses_[next_] == addresses_[next_ - 1] + kBlockWords))
           ++next_;
         read_whole(addresses_[first], int(next_ - first));

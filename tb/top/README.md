@@ -36,7 +36,7 @@ The SDRAM pins of `uad_core` drive the SDRAM model of `tb/common` (`sdram_port.h
 
 The link recorder (`LinkRecorder` in `trace_checker.h`) keeps every word that each link driver put on the wire from the last ARM until the capture is DONE, with its slot. A word counts as locked when the model feed had that link live as its last bit went out, which is the rule of the model feed above. That view lags the receiver's own lock flag by a few slots, so the checker does not use it to line the streams up. It finds the first stored word of each link among the sent words and then requires every following word to match, one for one.
 
-A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of up to 255 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 93 commands rather than 47,000.
+A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of 32 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 741 commands rather than 47,400. A burst of 32 blocks takes about 1.1 ms at the bridge's 30 MB/s, and longer bursts kept the report reader's commands queued behind them until the slot it was reading had been overwritten.
 
 The checker (`TraceChecker`) then requires the following:
 
@@ -45,7 +45,7 @@ The checker (`TraceChecker`) then requires the following:
 - in each stream the header indices follow on without a hole, a block is partial only if it is the newest or a gap block follows it, and only the newest carries the last flag (it must, unless the capture was aborted);
 - raw payload equals the recorded words one for one, and the position is searched again only after a gap flag, where at most 24 words that the recorder saw as locked may be missing per gap;
 - no stored stretch runs across a stopped forwarded clock without a gap flag;
-- the first stored words of all links lie within 48 slots of each other, and for an immediate trigger within 32 slots of the slot at which the register file took ARM, and the last stored words lie within 48 slots plus two blocks of each other;
+- the first stored words of all links lie within 48 slots of each other, and with `start=1` within 32 slots of the slot at which the register file took ARM, and the last stored words lie within 48 slots plus two blocks of each other;
 - where the case asks for it, every link holds a given sample range of a subframe (the window in which the detection was found), or a faulted link holds its first bad word.
 
 A probe capture keeps the model's taps of the subframes processed while it runs (`ProbeLog`), because the scoreboard consumes the model's tap lists as it compares them. Every record must have the type of its probe point, and its value is compared by point:
