@@ -613,9 +613,9 @@ class TraceChecker {
 // unwritten-read check of the part off, because partial blocks are not written to the end.
 class TraceReader {
  public:
-  // Bursts of 32 blocks take about 1.1 ms at the bridge's 30 MB/s, so the report reader's
-  // commands between them still keep up with the subframes
-  static constexpr size_t kWholeBlocks = 32;
+  // Bursts of 8 blocks take about 0.3 ms at the bridge's 30 MB/s, so the report reader's
+  // commands between them keep up with the subframes and its REPORT_ACK is not late
+  static constexpr size_t kWholeBlocks = 8;
 
   Ft245Host* host = nullptr;
   SdramPort* sdram = nullptr;

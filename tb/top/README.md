@@ -36,7 +36,7 @@ The SDRAM pins of `uad_core` drive the SDRAM model of `tb/common` (`sdram_port.h
 
 The link recorder (`LinkRecorder` in `trace_checker.h`) keeps every word that each link driver put on the wire from the last ARM until the capture is DONE, with its slot. A word counts as locked when the model feed had that link live as its last bit went out, which is the rule of the model feed above. That view lags the receiver's own lock flag by a few slots, so the checker does not use it to line the streams up. It finds the first stored word of each link among the sent words and then requires every following word to match, one for one.
 
-A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of 32 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 741 commands rather than 47,400. A burst of 32 blocks takes about 1.1 ms at the bridge's 30 MB/s, and longer bursts kept the report reader's commands queued behind them until the slot it was reading had been overwritten.
+A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of 8 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 2,963 commands rather than 47,400. A burst of 8 blocks takes about 0.3 ms at the bridge's 30 MB/s. Longer bursts held the report reader's commands back until the slot it was reading had been overwritten, or until its REPORT_ACK cleared the interrupt of the next report.
 
 The checker (`TraceChecker`) then requires the following:
 
