@@ -11,7 +11,7 @@ tech-synth:
 	  "tech_ram_sdp:-G DEPTH=512 -G WIDTH=36:DP16KD" \
 	  "tech_lutram:-G DEPTH=16 -G WIDTH=33:TRELLIS_DPR16X4" \
 	  "tech_iddr::IDDRX1F" \
-	  "tech_divider::CCU2C"; do \
+	  "tech_arith_divider::CCU2C"; do \
 	  module=$${check%%:*}; rest=$${check#*:}; params=$${rest%%:*}; cell=$${rest#*:}; \
 	  $(YOSYS) -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $$params rtl/tech/ecp5/$$module.sv --top $$module; \
 	    synth_ecp5 -top $$module -nowidelut; tee -q -o $(LINK_BUILD)/tech/$$module.stat stat"; \
@@ -49,7 +49,7 @@ link-test: link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
 link-test-tech:
 	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_tech -Mdir $(LINK_BUILD)/tech_tb tb/unit/link/tb_tech.sv \
-	  rtl/tech/generic/tech_divider.sv rtl/tech/generic/tech_ram_dp.sv \
+	  rtl/tech/generic/tech_arith_divider.sv rtl/tech/generic/tech_ram_dp.sv \
 	  rtl/tech/generic/tech_lutram.sv > $(LINK_BUILD)/tech_tb.build.log 2>&1
 	$(call link_run,$(LINK_BUILD)/tech_tb/Vtb_tech,$(LINK_BUILD)/tech_tb.log)
 

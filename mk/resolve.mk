@@ -5,10 +5,10 @@ COMB_RTL := rtl/comb/uad_combiner.sv
 RESOLVE_RTL := rtl/resolve/uad_serial_mult.sv rtl/resolve/uad_resolver.sv
 COMB_TECH_GENERIC := rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_lutram.sv
 RESOLVE_TECH_GENERIC := rtl/tech/generic/tech_ram_sdp.sv rtl/tech/generic/tech_lutram.sv \
-	rtl/tech/generic/tech_divider.sv
+	rtl/tech/generic/tech_arith_divider.sv
 COMB_TECH_ECP5 := rtl/tech/ecp5/tech_ram_dp.sv rtl/tech/ecp5/tech_lutram.sv
 RESOLVE_TECH_ECP5 := rtl/tech/ecp5/tech_ram_sdp.sv rtl/tech/ecp5/tech_lutram.sv \
-	rtl/tech/ecp5/tech_divider.sv
+	rtl/tech/ecp5/tech_arith_divider.sv
 RESOLVE_VFLAGS := -Wall -Wno-DECLFILENAME
 RESOLVE_CFLAGS := -O2 -std=c++17
 RESOLVE_OOC_MHZ := 75

@@ -164,7 +164,7 @@ module uad_resolver #(
   logic [15:0]        mul_b;
   logic [PROD_W-1:0]  mul_product;
 
-  tech_divider #(.NUM_W(SUM_W), .DEN_W(10)) u_divider (
+  tech_arith_divider #(.NUM_W(SUM_W), .DEN_W(10)) u_divider (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .start       (div_start),

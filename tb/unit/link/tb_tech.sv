@@ -1,4 +1,4 @@
-// Generic technology wrappers: divider against plain division, RAM read-first and LUT RAM
+// Generic technology wrappers: arithmetic divider against plain division, RAM read-first and LUT RAM
 `timescale 1ps / 1ps
 
 module tb_tech;
@@ -17,7 +17,7 @@ module tb_tech;
   logic [NUM_W-1:0] numerator = '0, quotient;
   logic [DEN_W-1:0] denominator = '0;
 
-  tech_divider #(.NUM_W(NUM_W), .DEN_W(DEN_W)) u_divider (.*);
+  tech_arith_divider #(.NUM_W(NUM_W), .DEN_W(DEN_W)) u_divider (.*);
 
   task automatic divide(input logic [NUM_W-1:0] n, input logic [DEN_W-1:0] d);
     logic [NUM_W-1:0] expected;

@@ -62,7 +62,7 @@ FAULTS = [
      "(timing_fraction > 9'd256) ? 9'd256 : timing_fraction", "timing_fraction",
      "resolver", "timing fraction above 1.0"),
     ("slow divider", RESOLVER,
-     "tech_divider #(.NUM_W(SUM_W), .DEN_W(10))", "tech_divider #(.NUM_W(SUM_W + 4000), .DEN_W(10))",
+     "tech_arith_divider #(.NUM_W(SUM_W), .DEN_W(10))", "tech_arith_divider #(.NUM_W(SUM_W + 4000), .DEN_W(10))",
      "resolver", "still busy"),
     ("done repeated", RESOLVER,
      "done  <= 1'b1;\n          state <= S_IDLE;", "done  <= 1'b1;\n          state <= S_DONE;",

@@ -1,5 +1,5 @@
 // Sequential restoring divider, one quotient bit per cycle (done NUM_W cycles after start)
-module tech_divider #(
+module tech_arith_divider #(
   parameter int NUM_W = 36,
   parameter int DEN_W = 10
 ) (
