@@ -18,20 +18,43 @@ lint-core:
 TOP_VERILATOR_TB := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint \
 	-Wno-style -j 2 --build-jobs 2
 
-.PHONY: top-test regs-test usb-test
+.PHONY: top-test regs-test report-test usb-test
 
-top-test: regs-test usb-test
+top-test: regs-test report-test usb-test
 
 # Once for the prototype window and once for the wider W = 141
 regs-test:
 	@mkdir -p $(TOP_BUILD)
 	set -e; for w in 128 141; do \
 	  $(TOP_VERILATOR_TB) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
-	    rtl/tech/generic/tech_ram_dp.sv $(sort $(wildcard rtl/regs/*.sv)) tb/unit/regs/tb_regs.sv \
+	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_clock_divider.sv $(sort $(wildcard rtl/regs/*.sv)) \
+	    tb/unit/regs/tb_regs.sv \
 	    > $(TOP_BUILD)/regs$$w-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs$$w-build.log; exit 1; }; \
 	  $(TOP_BUILD)/regs$$w/Vtb_regs | tee $(TOP_BUILD)/regs$$w-test.log; \
 	  grep -q "^regs: PASSED" $(TOP_BUILD)/regs$$w-test.log; \
 	done
+
+# Report table across its clock boundary, on a real divided clock and on the FPGA's clock enable.
+# Both runs must leave the same signature of the core-side ports.
+report-test:
+	@mkdir -p $(TOP_BUILD)
+	set -e; for tech in generic ecp5; do \
+	  $(TOP_VERILATOR_TB) --top-module tb_report_table -Mdir $(TOP_BUILD)/report-$$tech \
+	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/$$tech/tech_clock_divider.sv rtl/regs/uad_report_table.sv \
+	    tb/unit/regs/tb_report_table.sv > $(TOP_BUILD)/report-$$tech-build.log 2>&1 \
+	    || { tail -40 $(TOP_BUILD)/report-$$tech-build.log; exit 1; }; \
+	  $(TOP_BUILD)/report-$$tech/Vtb_report_table | tee $(TOP_BUILD)/report-$$tech-test.log; \
+	  grep -q "^report: PASSED" $(TOP_BUILD)/report-$$tech-test.log; \
+	done
+	grep "^report: signature" $(TOP_BUILD)/report-generic-test.log > $(TOP_BUILD)/report-signatures.txt
+	grep "^report: signature" $(TOP_BUILD)/report-ecp5-test.log >> $(TOP_BUILD)/report-signatures.txt
+	test $$(sort -u $(TOP_BUILD)/report-signatures.txt | wc -l) -eq 1 \
+	  || { echo "report-test: the two clock divider wrappers differ"; cat $(TOP_BUILD)/report-signatures.txt; exit 1; }
+
+# Each planted fault must make report-test fail (outside CI, about a minute)
+.PHONY: report-faults
+report-faults:
+	MAKE="$(MAKE)" BUILD=$(BUILD) $(PYTHON) tb/unit/regs/plant_faults.py
 
 usb-test:
 	@mkdir -p $(TOP_BUILD)

@@ -3,8 +3,9 @@
 // The host writes shadow copies of every setting and then COMMIT. The sequencer moves the capture
 // settings to their active copies at the next subframe start and the processing settings at that
 // subframe's processing start, and the state returns to IDLE once the code and weight banks have been
-// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
-// weight and report reads go to their own RAMs and take one cycle more than the other registers.
+// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank
+// and weight reads take one cycle more than the other registers, and report reads wait for the
+// report table's reply.
 module uad_regfile #(
   parameter int COLS = 4,
   parameter int W    = 128
@@ -90,6 +91,7 @@ module uad_regfile #(
   // Report table read port
   output logic              rep_rd_en,
   output logic [8:0]        rep_rd_addr,
+  input  logic              rep_rd_valid,
   input  logic [31:0]       rep_rd_data
 );
 
@@ -291,7 +293,7 @@ module uad_regfile #(
           end
         end
 
-        H_WAIT: begin
+        H_WAIT: if (op_target != A_REPORT || rep_rd_valid) begin
           rsp_status <= STATUS_OK;
           unique case (op_target)
             A_CODE:   rsp_rdata <= code_rdata;

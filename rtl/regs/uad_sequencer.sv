@@ -52,6 +52,7 @@ module uad_sequencer #(
   // Report header
   output logic              report_clear,
   output logic              hdr_we,
+  input  logic              hdr_ready,
   output logic [3:0][31:0]  hdr_word,
   output logic              report_done,
   output logic              deadline_miss,
@@ -284,13 +285,18 @@ module uad_sequencer #(
           if (met_valid) corr_cycles <= cycle - corr_start_cycle;
           if (resolver_done) begin
             hdr_we      <= 1'b1;
-            report_done <= 1'b1;
             proc_state  <= P_HEADER;
           end
         end
 
+        // The header is held until the report table takes it at its own clock phase
         P_HEADER: begin
-          proc_state <= P_IDLE;
+          if (hdr_ready) begin
+            report_done <= 1'b1;
+            proc_state  <= P_IDLE;
+          end else begin
+            hdr_we <= 1'b1;
+          end
         end
 
         default: proc_state <= P_IDLE;

@@ -35,6 +35,7 @@ module uad_resolver #(
   input  logic [2:0][7:0]     restart,
 
   output logic                rep_we,
+  input  logic                rep_ready,
   output logic [1:0]          rep_carrier,
   output logic [2:0]          rep_code,
   output logic [3:0][31:0]    rep_word,
@@ -418,7 +419,7 @@ module uad_resolver #(
     end else begin
       div_start <= 1'b0;
       mul_start <= 1'b0;
-      rep_we    <= 1'b0;
+      if (rep_ready) rep_we <= 1'b0;
       done      <= 1'b0;
       lvl_valid <= 1'b0;
 
@@ -746,7 +747,8 @@ module uad_resolver #(
           end
         end
 
-        S_REPORT: begin
+        // An entry is held until the report table takes it at its own clock phase
+        S_REPORT: if (!rep_we || rep_ready) begin
           rep_we      <= 1'b1;
           rep_carrier <= carrier;
           rep_code    <= report_code;

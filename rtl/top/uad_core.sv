@@ -286,6 +286,7 @@ module uad_core #(
   logic              resolver_done;
   logic [31:0]       proc_seq;
   logic              rep_we;
+  logic              rep_ready;
   logic [1:0]        rep_carrier;
   logic [2:0]        rep_code;
   logic [3:0][31:0]  rep_word;
@@ -322,6 +323,7 @@ module uad_core #(
     .censor          (censor),
     .restart         (restart),
     .rep_we          (rep_we),
+    .rep_ready       (rep_ready),
     .rep_carrier     (rep_carrier),
     .rep_code        (rep_code),
     .rep_word        (rep_word),
@@ -391,9 +393,11 @@ module uad_core #(
   logic [7:0]  config_number;
   logic        rep_rd_en;
   logic [8:0]  rep_rd_addr;
+  logic        rep_rd_valid;
   logic [31:0] rep_rd_data;
   logic        report_clear;
   logic        hdr_we;
+  logic        hdr_ready;
   logic [3:0][31:0] hdr_word;
   logic        proc_busy;
 
@@ -463,6 +467,7 @@ module uad_core #(
     .weights_changed       (weights_changed),
     .rep_rd_en             (rep_rd_en),
     .rep_rd_addr           (rep_rd_addr),
+    .rep_rd_valid          (rep_rd_valid),
     .rep_rd_data           (rep_rd_data)
   );
 
@@ -499,27 +504,48 @@ module uad_core #(
     .proc_seq         (proc_seq),
     .report_clear     (report_clear),
     .hdr_we           (hdr_we),
+    .hdr_ready        (hdr_ready),
     .hdr_word         (hdr_word),
     .report_done      (report_done),
     .deadline_miss    (deadline_miss),
     .busy             (proc_busy)
   );
 
+  // Report clock, the core clock divided by two. Only the board reset stops it, so that the
+  // report table can leave a core reset on either phase.
+  logic clk_report;
+  logic report_enable;
+  logic report_phase;
+
+  tech_clock_divider u_report_clock (
+    .clk    (clk_core),
+    .rst_n  (rst_board_n),
+    .clk_div(clk_report),
+    .enable (report_enable),
+    .phase  (report_phase)
+  );
+
   uad_report_table u_report (
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_sync_n),
-    .rst_board_n(rst_board_n),
-    .slot       (proc_seq[0]),
-    .clear      (report_clear),
-    .rep_we     (rep_we),
-    .rep_carrier(rep_carrier),
-    .rep_code   (rep_code),
-    .rep_word   (rep_word),
-    .hdr_we     (hdr_we),
-    .hdr_word   (hdr_word),
-    .rd_en      (rep_rd_en),
-    .rd_addr    (rep_rd_addr),
-    .rd_data    (rep_rd_data)
+    .clk_core     (clk_core),
+    .clk_report   (clk_report),
+    .report_enable(report_enable),
+    .report_phase (report_phase),
+    .rst_core_n   (rst_core_sync_n),
+    .rst_board_n  (rst_board_n),
+    .slot         (proc_seq[0]),
+    .clear        (report_clear),
+    .rep_we       (rep_we),
+    .rep_ready    (rep_ready),
+    .rep_carrier  (rep_carrier),
+    .rep_code     (rep_code),
+    .rep_word     (rep_word),
+    .hdr_we       (hdr_we),
+    .hdr_ready    (hdr_ready),
+    .hdr_word     (hdr_word),
+    .rd_en        (rep_rd_en),
+    .rd_addr      (rep_rd_addr),
+    .rd_valid     (rep_rd_valid),
+    .rd_data      (rep_rd_data)
   );
 
   // SDRAM held idle until the trace path is built

@@ -96,6 +96,7 @@ module tb_regs #(
   logic [2:0]        weights_changed;
   logic              rep_rd_en;
   logic [8:0]        rep_rd_addr;
+  logic              rep_rd_valid;
   logic [31:0]       rep_rd_data;
   logic              code_copy_start;
   logic              code_copy_done;
@@ -108,10 +109,12 @@ module tb_regs #(
   logic [31:0]       proc_seq;
   logic              report_clear;
   logic              hdr_we;
+  logic              hdr_ready;
   logic [3:0][31:0]  hdr_word;
   logic              deadline_miss;
   logic              seq_busy;
   logic              rep_we;
+  logic              rep_ready;
   logic [1:0]        rep_carrier;
   logic [2:0]        rep_code;
   logic [3:0][31:0]  rep_word;
@@ -133,7 +136,7 @@ module tb_regs #(
     .censor, .restart,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
-    .rep_rd_en, .rep_rd_addr, .rep_rd_data
+    .rep_rd_en, .rep_rd_addr, .rep_rd_valid, .rep_rd_data
   );
 
   uad_sequencer u_seq (
@@ -144,15 +147,22 @@ module tb_regs #(
     .config_number, .carrier_enable,
     .code_copy_start, .code_copy_done, .wt_copy_start, .wt_copy_done,
     .corr_start, .resolver_start, .resolver_done, .met_valid, .proc_seq,
-    .report_clear, .hdr_we, .hdr_word, .report_done, .deadline_miss, .busy(seq_busy)
+    .report_clear, .hdr_we, .hdr_ready, .hdr_word, .report_done, .deadline_miss, .busy(seq_busy)
+  );
+
+  logic clk_report, report_enable, report_phase;
+
+  tech_clock_divider u_report_clock (
+    .clk(clk), .rst_n(1'b1), .clk_div(clk_report), .enable(report_enable), .phase(report_phase)
   );
 
   uad_report_table u_report (
-    .clk_core(clk), .rst_core_n(rst_n), .rst_board_n(1'b1),
+    .clk_core(clk), .clk_report, .report_enable, .report_phase,
+    .rst_core_n(rst_n), .rst_board_n(1'b1),
     .slot(proc_seq[0]), .clear(report_clear),
-    .rep_we, .rep_carrier, .rep_code, .rep_word,
-    .hdr_we, .hdr_word,
-    .rd_en(rep_rd_en), .rd_addr(rep_rd_addr), .rd_data(rep_rd_data)
+    .rep_we, .rep_ready, .rep_carrier, .rep_code, .rep_word,
+    .hdr_we, .hdr_ready, .hdr_word,
+    .rd_en(rep_rd_en), .rd_addr(rep_rd_addr), .rd_valid(rep_rd_valid), .rd_data(rep_rd_data)
   );
 
   // Bank models: shadow, active and a copy that takes a while
@@ -251,13 +261,19 @@ module tb_regs #(
           met_valid <= 1'b0;
           for (int c = 0; c < 3; c++) begin
             if (!carrier_enable[c]) continue;
+            // Each entry is held until the table takes it
             for (int k = 0; k < 8; k++) begin
-              rep_we <= 1'b1;
-              rep_carrier <= 2'(c);
-              rep_code <= 3'(k);
+              bit accepted;
+              #1;
+              rep_we = 1'b1;
+              rep_carrier = 2'(c);
+              rep_code = 3'(k);
               for (int i = 0; i < 4; i++)
-                rep_word[i] <= code_enable[c][k] ? entry_word(proc_seq, c, k, i) : '0;
-              @(posedge clk);
+                rep_word[i] = code_enable[c][k] ? entry_word(proc_seq, c, k, i) : '0;
+              do begin
+                accepted = rep_ready;
+                @(posedge clk);
+              end while (!accepted);
             end
           end
           rep_we <= 1'b0;

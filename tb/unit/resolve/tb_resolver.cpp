@@ -80,6 +80,7 @@ class Bench {
     dut_->floor_shift = 0;
     dut_->censor = 0;
     dut_->restart = 0;
+    dut_->rep_ready = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
     dut_->rst_core_n = 1;
@@ -322,17 +323,18 @@ class Bench {
     failures++;
   }
 
+  // The report table takes an entry only on every other edge, as at its divided clock's phase
   void tick() {
-    dut_->clk_core = 1;
-    dut_->eval();
-    cycle_++;
-    if (dut_->rep_we) {
+    if (dut_->rep_we && dut_->rep_ready) {
       const int index = dut_->rep_carrier * 8 + dut_->rep_code;
       Written& w = entries_[index];
       for (int i = 0; i < 4; i++) w.words[i] = dut_->rep_word[i];
       w.count++;
       if (done_count_) late_entries_++;
     }
+    dut_->clk_core = 1;
+    dut_->eval();
+    cycle_++;
     if (dut_->lvl_valid) {
       levels_[dut_->lvl_carrier * 8 + dut_->lvl_code] =
           ref::Level{dut_->lvl_mean, dut_->lvl_level, dut_->lvl_floor, dut_->lvl_effective, dut_->lvl_restart != 0};
@@ -342,6 +344,7 @@ class Bench {
       done_cycle_ = cycle_;
     }
     dut_->clk_core = 0;
+    dut_->rep_ready = cycle_ & 1;
     dut_->eval();
   }
 };

@@ -61,6 +61,10 @@ module tb_xcheck;
   logic [3:0][31:0]  rep_word;
   logic [35:0]       lvl_mean, lvl_level, lvl_effective;
   logic [43:0]       lvl_floor;
+  logic              rep_ready = 1'b0;
+
+  // The report table takes an entry on every other edge
+  always @(posedge clk) rep_ready <= !rep_ready;
 
   uad_resolver #(.W(128)) u_resolver (
     .clk_core         (clk),
@@ -86,6 +90,7 @@ module tb_xcheck;
     .censor           (16'd1024),
     .restart          ('0),
     .rep_we           (rep_we),
+    .rep_ready        (rep_ready),
     .rep_carrier      (rep_carrier),
     .rep_code         (rep_code),
     .rep_word         (rep_word),
@@ -120,7 +125,7 @@ module tb_xcheck;
         $display("FAIL xcheck: unknown report entry at %0t", $time);
         errors++;
       end
-      if (rep_we) entries++;
+      if (rep_we && rep_ready) entries++;
       if (done) dones++;
     end
   end
