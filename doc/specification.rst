@@ -101,6 +101,67 @@ The architecture's plan for 56.32 MHz (PLL B at 88 MHz) does not fit with the fe
 Taking the feedback of PLL B through a secondary output would allow it (feedback through an output divider of 44, VCO 440 MHz, main output divider 5), but that has not been built or checked with the tools.
 The nearest plan that does fit with main-output feedback is 57.6 MHz (45 times the chip rate, PLL C at 80 / 25 x 18, VCO 691.2 MHz), where the wider window takes 75.2 % of a subframe.
 
+Report clock
+~~~~~~~~~~~~
+
+The report table runs on the report clock, which is the core clock divided by two (25.6 MHz now, 28.16 MHz at 56.32 MHz) by the clock divider wrapper ``tech_clock_divider``.
+Everything else stays on the core clock.
+We chose the table because its traffic is light and its boundary is narrow.
+The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 9 bus bytes (a 3-byte command and a 6-byte reply on the half-duplex FIFO), which is 7.7 core cycles.
+The boundary is one write port, a slot clear and one read port.
+The register file would have a far wider boundary, because its settings fan out to every unit, and logic at the decimated sample rate does not fit, because the channelizer's multipliers are 75 % busy at the full core clock.
+
+In silicon the table's flops and RAM switch at half the rate, and paths inside it have two core cycles.
+On the FPGA the ECP5 wrapper passes the core clock through and gives an enable that is high in every other core cycle, so the table runs on the core clock with clock enables and no clock net is added, the same way as the clock gates.
+Both wrappers give the same phase signal, ``report_phase``, which is high in the core cycle that ends on a falling edge of the report clock.
+We call those edges phase edges.
+The divider is reset only by the board reset, so the report clock keeps running through a core reset and a core reset can end on either phase.
+
+The boundary follows three rules, so that no boundary signal changes on a rising edge of the report clock:
+
+* every signal into the table comes from a core flop that is loaded only at a phase edge, so it is held from one phase edge to the next and the report clock rises halfway between them;
+* every signal out of the table is sampled by a core flop at a phase edge, half a report clock cycle after it changed;
+* the core reset reaches the report clock domain through a flop that asserts with it and releases only at a phase edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - signal
+     - from, to
+     - crossing
+   * - rep_we, rep_carrier, rep_code, rep_word
+     - resolver, table
+     - held by the resolver until rep_ready, which is high in every cycle before a phase edge, then loaded into the launch register
+   * - hdr_we, hdr_word
+     - sequencer, table
+     - held by the sequencer until hdr_ready, which also waits while an entry is offered, then loaded into the launch register
+   * - clear, slot
+     - sequencer, table
+     - the clear pulse waits in a pending flag for the next phase edge, and the slot is loaded with every launch
+   * - rd_en, rd_addr
+     - register file, table
+     - the request pulse waits in a pending flag for the next phase edge, and the register file holds the address until the reply
+   * - rd_valid, rd_data
+     - table, register file
+     - sampled at the phase edge after the read's report clock edge
+   * - core reset
+     - core, table
+     - asserted at once, released at a phase edge
+
+An entry or a header offered in a cycle with ``report_phase`` high is taken at the end of that cycle, and one offered with it low waits one cycle, so back-to-back entries are taken every other cycle.
+A report read replies three cycles after its request when the request comes with ``report_phase`` high and four cycles after it when low.
+After a core reset ends, the first transfer is taken at the second phase edge.
+A read launched together with a write to the same row returns the row as it was before the write, as it did on the core clock.
+The clock divider wrappers and these rules are tested by ``make report-test``, which runs the table once on each wrapper and requires the two runs to give the same signature of the core-side ports.
+
+The change moves the real-time budget only slightly.
+The resolver now spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
+The header is taken at most one cycle later than before and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
+That is small against the 48,838 cycles of margin before the report deadline (see Reports).
+The settings copy does not pass through the table and is unchanged, and so is the correlation time.
+A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 7.7 cycles that the bus needs per read.
+
 Link format and receiver
 ------------------------
 
@@ -435,6 +496,7 @@ core       board reset, core PLL unlock, CONTROL.SOFT_RESET  clears all state an
 link group board reset, clock loss, CONTROL.GROUP_x_RESET    that group's receivers and FIFO write sides; the group leaves combining
 USB        board reset (rst_usb_n)                           bridge state only; the two USB FIFOs are cleared through the handshake
 SDRAM      board reset, SDRAM PLL unlock                     aborts a trace with a status flag and re-initializes the memory
+report     board reset, core reset at a phase edge           the report table's read path, while its rows and their flags are kept through a core reset
 ========== ================================================= ===================================================
 
 Cross-domain FIFO reset
@@ -494,6 +556,9 @@ group reset request       core         link_a/b     asynchronous assert, two-flo
 command FIFO              usb          core         gray code, two flops                       one command
 response FIFO             core         usb          gray code, two flops                       one reply
 board reset release       ref          every domain reset synchronizer per domain              two cycles
+report table requests     core         report       launch register loaded at a phase edge     half a report cycle
+report read data          report       core         sampled at a phase edge                    half a report cycle
+core reset release        core         report       flop released at a phase edge              half a report cycle
 ========================= ============ ============ ========================================== ======================
 
 The routed delays of each crossing are bounded by the place-and-route report (see the run records).

@@ -56,6 +56,22 @@ report-test:
 report-faults:
 	MAKE="$(MAKE)" BUILD=$(BUILD) $(PYTHON) tb/unit/regs/plant_faults.py
 
+# Report table and its clock divider alone, at 75 MHz on the core clock (outside CI)
+REPORT_OOC_MHZ := 75
+REPORT_OOC_RTL := rtl/tech/ecp5/tech_ram_dp.sv rtl/tech/ecp5/tech_clock_divider.sv rtl/regs/uad_report_table.sv \
+	tb/unit/regs/report_ooc.sv
+
+.PHONY: report-ooc
+report-ooc:
+	mkdir -p $(TOP_BUILD)/ooc
+	$(YOSYS) -q -l $(TOP_BUILD)/ooc/report.synth.log -p "read_slang $(REPORT_OOC_RTL) --top report_ooc; \
+	  synth_ecp5 -top report_ooc -nowidelut -json $(TOP_BUILD)/ooc/report.json; \
+	  tee -q -o $(TOP_BUILD)/ooc/report.stat stat"
+	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(TOP_BUILD)/ooc/report.json --out-of-context --placer static \
+	  --freq $(REPORT_OOC_MHZ) --report $(TOP_BUILD)/ooc/report.report.json --log $(TOP_BUILD)/ooc/report.pnr.log
+	$(PYTHON) tb/unit/resolve/ooc_summary.py report_ooc $(TOP_BUILD)/ooc/report.report.json \
+	  $(TOP_BUILD)/ooc/report.stat $(REPORT_OOC_MHZ)
+
 usb-test:
 	@mkdir -p $(TOP_BUILD)
 	$(TOP_VERILATOR_TB) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \

@@ -4,7 +4,8 @@ FPGA prototype of a base-station ASIC's TD-SCDMA uplink access detector: SYNC-UL
 Eight antennas arrive as 240 Mb/s LVDS links, each antenna is channelized into three carriers, the UpPTS window of each carrier is correlated against up to eight codes on 32 lanes, the antennas are combined into one delay profile per code, and the resolver reports timing and power of each accepted code to a register table that a host reads over a USB FIFO bridge.
 
 The RTL is SystemVerilog in ASIC style.
-SRAMs, clock gates, dividers, synchronizers and input DDR cells sit behind technology wrappers, with a generic set for simulation and the ASIC (`rtl/tech/generic`) and an ECP5 set (`rtl/tech/ecp5`).
+SRAMs, clock gates, the clock divider, the arithmetic divider, synchronizers and input DDR cells sit behind technology wrappers, with a generic set for simulation and the ASIC (`rtl/tech/generic`) and an ECP5 set (`rtl/tech/ecp5`).
+The report table runs on the core clock divided by two, which becomes a clock enable on the FPGA (specification, section Report clock).
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
 
 ## Test command

@@ -23,6 +23,12 @@ an input divider of 25 and a 0.4 MHz phase detector, so we go through 80 MHz, wh
 to 3.2 MHz. PLL C is held in reset until PLL B has locked, and the core reset is released only
 when both are locked.
 
+The core's report clock, the core clock divided by two in silicon, is not a clock here. The ECP5
+clock divider wrapper passes the core clock through and gives an enable for every other cycle,
+so the report table runs on the core clock with clock enables. The synthesized netlist clocks
+its cells from seven nets: the core, SDRAM, reference and USB clocks, the two link clocks and
+the PLL B output that feeds PLL C.
+
 The later 56.32 MHz core clock (44 x 1.28 MHz) has no legal plan with this cascade. PLL B would
 have to make 88 MHz, which needs CLKFB_DIV = 8.8 at a 10 MHz phase detector. More generally,
 56.32 / 10 = 704 / 125, and we found no integer divider set for two PLLs with both phase
