@@ -159,6 +159,7 @@ The change moves the real-time budget only slightly.
 The resolver now spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
 The header is taken at most one cycle later than before and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
 That is small against the 48,838 cycles of margin before the report deadline (see Reports).
+The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group, and its correlation count is unchanged at 196,659 cycles.
 The settings copy does not pass through the table and is unchanged, and so is the correlation time.
 A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 7.7 cycles that the bus needs per read.
 
