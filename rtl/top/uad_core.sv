@@ -526,26 +526,26 @@ module uad_core #(
   );
 
   uad_report_table u_report (
-    .clk_core     (clk_core),
-    .clk_report   (clk_report),
+    .clk_core   (clk_core),
+    .clk_report (clk_report),
     .report_enable(report_enable),
-    .report_phase (report_phase),
-    .rst_core_n   (rst_core_sync_n),
-    .rst_board_n  (rst_board_n),
-    .slot         (proc_seq[0]),
-    .clear        (report_clear),
-    .rep_we       (rep_we),
-    .rep_ready    (rep_ready),
-    .rep_carrier  (rep_carrier),
-    .rep_code     (rep_code),
-    .rep_word     (rep_word),
-    .hdr_we       (hdr_we),
-    .hdr_ready    (hdr_ready),
-    .hdr_word     (hdr_word),
-    .rd_en        (rep_rd_en),
-    .rd_addr      (rep_rd_addr),
-    .rd_valid     (rep_rd_valid),
-    .rd_data      (rep_rd_data)
+    .report_phase(report_phase),
+    .rst_core_n (rst_core_sync_n),
+    .rst_board_n(rst_board_n),
+    .slot       (proc_seq[0]),
+    .clear      (report_clear),
+    .rep_we     (rep_we),
+    .rep_ready  (rep_ready),
+    .rep_carrier(rep_carrier),
+    .rep_code   (rep_code),
+    .rep_word   (rep_word),
+    .hdr_we     (hdr_we),
+    .hdr_ready  (hdr_ready),
+    .hdr_word   (hdr_word),
+    .rd_en      (rep_rd_en),
+    .rd_addr    (rep_rd_addr),
+    .rd_valid   (rep_rd_valid),
+    .rd_data    (rep_rd_data)
   );
 
   // SDRAM held idle until the trace path is built
