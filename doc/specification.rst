@@ -119,9 +119,9 @@ The divider is reset only by the board reset, so the report clock keeps running 
 
 The boundary follows three rules, so that no boundary signal changes on a rising edge of the report clock:
 
-* every signal into the table comes from a core flop that is loaded only at a phase edge, so it is held from one phase edge to the next and the report clock rises halfway between them;
-* every signal out of the table is sampled by a core flop at a phase edge, half a report clock cycle after it changed;
-* the core reset reaches the report clock domain through a flop that asserts with it and releases only at a phase edge.
+* Every signal into the table comes from a core flop that is loaded only at a phase edge. It is held from one phase edge to the next, and the report clock rises halfway between them.
+* Every signal out of the table is sampled by a core flop at a phase edge, half a report clock cycle after it changed.
+* The core reset reaches the report clock domain through a flop that asserts with it and releases only at a phase edge.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ The boundary follows three rules, so that no boundary signal changes on a rising
      - crossing
    * - rep_we, rep_carrier, rep_code, rep_word
      - resolver, table
-     - held by the resolver until rep_ready, which is high in every cycle before a phase edge, then loaded into the launch register
+     - held by the resolver until rep_ready, which is high in every cycle that ends at a phase edge once the table is out of reset, then loaded into the launch register
    * - hdr_we, hdr_word
      - sequencer, table
      - held by the sequencer until hdr_ready, which also waits while an entry is offered, then loaded into the launch register
@@ -150,17 +150,16 @@ The boundary follows three rules, so that no boundary signal changes on a rising
      - asserted at once, released at a phase edge
 
 An entry or a header offered in a cycle with ``report_phase`` high is taken at the end of that cycle, and one offered with it low waits one cycle, so back-to-back entries are taken every other cycle.
-A report read replies three cycles after its request when the request comes with ``report_phase`` high and four cycles after it when low.
+The reply to a report read (rd_valid) comes three cycles after the cycle of the request when the request comes with ``report_phase`` high, and four cycles after it when low.
 After a core reset ends, the first transfer is taken at the second phase edge.
 A read launched together with a write to the same row returns the row as it was before the write, as it did on the core clock.
 The clock divider wrappers and these rules are tested by ``make report-test``, which runs the table once on each wrapper and requires the two runs to give the same signature of the core-side ports.
 
-The change moves the real-time budget only slightly.
 The resolver now spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
 The header is taken at most one cycle later than before and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
 That is small against the 48,838 cycles of margin before the report deadline (see Reports).
-The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group, and its correlation count is unchanged at 196,659 cycles.
-The settings copy does not pass through the table and is unchanged, and so is the correlation time.
+The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group.
+The correlation time (196,659 cycles in that run) and the settings copy do not pass through the table and are unchanged.
 A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 7.7 cycles that the bus needs per read.
 
 Link format and receiver
