@@ -38,6 +38,14 @@ The flops and RAMs of the netlist are clocked from the same seven nets before an
     report.pnr.log:        Max frequency for clock 'clk_core': 146.16 MHz (PASS at 75.00 MHz)
     uad_resolver.pnr.log:  Max frequency for clock 'clk_core': 134.12 MHz (PASS at 75.00 MHz)
 
+## Place and route
+
+`make pnr` on the committed seed 1 meets every clock with no hold violation listed: core 80.7 MHz at 51.2 (79.5 MHz at 3bce388), link A 146.9 and link B 134.6 MHz at 120, USB 113.4 MHz at 60.
+The crossing list is the same as before, because the report clock is no clock net on the FPGA.
+
+    $glbnet$clk_core                             80.68    51.20   57.6%  PASS
+    hold: no hold/min-delay violation listed by nextpnr after routing
+
 ## Simulation
 
 | run | result |
@@ -52,4 +60,4 @@ The planted bug m04 (report read enable asserted for every command) was listed a
 
 ## Not checked
 
-Hold out of context, the resolver on other seeds, a four-state run of the table, and the ASIC timing of the half-cycle crossings, which needs the ASIC flow's generated clock and is not part of this repository.
+Hold out of context, the other three place-and-route seeds, the resolver on other seeds, a four-state run of the table, and the ASIC timing of the half-cycle crossings, which needs the ASIC flow's generated clock and is not part of this repository.
