@@ -1,3 +1,13 @@
 // Declaration of the ECP5 bidirectional pad for tools that cannot read its Yosys model
 module BB (input I, input T, output O, inout B);
 endmodule
+
+// I/O cell registers, which Yosys passes through as black boxes for nextpnr to pack
+module IFS1P3DX (input D, input SP, input SCLK, input CD, output Q);
+endmodule
+
+module OFS1P3DX (input D, input SP, input SCLK, input CD, output Q);
+endmodule
+
+module OFS1P3BX (input D, input SP, input SCLK, input PD, output Q);
+endmodule

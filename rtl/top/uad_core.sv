@@ -348,6 +348,7 @@ module uad_core #(
   logic [31:0] rsp_rdata;
   logic        rsp_write;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
     .rst_usb_n   (rst_usb_n),
@@ -372,8 +373,18 @@ module uad_core #(
     .rsp_ready   (rsp_ready),
     .rsp_status  (rsp_status),
     .rsp_rdata   (rsp_rdata),
-    .rsp_write   (rsp_write)
+    .rsp_write   (rsp_write),
+    .trace_read_status(2'd3),
+    .rdreq_valid (),
+    .rdreq_ready (1'b0),
+    .rdreq_addr  (),
+    .rdreq_count (),
+    .rddat_valid (1'b0),
+    .rddat_ready (),
+    .rddat_word  ('0),
+    .rddat_open  (1'b0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Register file and sequencing
   logic        deadline_miss;

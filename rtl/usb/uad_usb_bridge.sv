@@ -1,18 +1,22 @@
-// USB bridge: FT245-style synchronous FIFO on the USB clock, host packets to register commands
+// USB bridge: FT232H synchronous FIFO on the USB clock, host packets to register commands
 //
-// On the USB side a parser turns received bytes into commands and pushes them into a 16-entry
-// cross-domain FIFO, and a serializer turns entries of the response FIFO into reply bytes. On the
-// core side one command at a time is handed to the register file and its reply queued in order.
-// Trace reads and unknown opcodes are answered from the core side as well, so replies keep the
-// command order. Both FIFOs reset through their handshake, so either domain can reset alone.
-module uad_usb_bridge (
+// Every USB pin passes through an I/O cell register, so the bridge learns RXF# and TXE# of a
+// clock edge one cycle after it and its strobes reach the pins one cycle after it decides them.
+// Received bytes are judged by the registered view of both strobes and go through a small byte
+// buffer whose free space covers the bytes still in flight. A byte is offered only when the
+// outcome of the previous offer is known, so it is sent again after a refusal and never lost or
+// repeated. Commands cross to the core one at a time in order, and trace reads are answered on
+// the USB side from the SDRAM read port, padded with error words when that port closes.
+module uad_usb_bridge #(
+  parameter int INPUT_DELAY = 127
+) (
   input  logic        clk_usb,
   input  logic        rst_usb_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_board_n,
 
-  // FT245 synchronous FIFO
+  // FT232H synchronous FIFO
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
   output logic        usb_data_oe,
@@ -33,7 +37,18 @@ module uad_usb_bridge (
   output logic        rsp_ready,
   input  logic [1:0]  rsp_status,
   input  logic [31:0] rsp_rdata,
-  input  logic        rsp_write
+  input  logic        rsp_write,
+
+  // Trace reads
+  input  logic [1:0]  trace_read_status,
+  output logic        rdreq_valid,
+  input  logic        rdreq_ready,
+  output logic [22:0] rdreq_addr,
+  output logic [15:0] rdreq_count,
+  input  logic        rddat_valid,
+  output logic        rddat_ready,
+  input  logic [31:0] rddat_word,
+  input  logic        rddat_open
 );
 
   // Entry kinds, shared by both FIFOs
@@ -42,12 +57,13 @@ module uad_usb_bridge (
   localparam logic [1:0] K_TRACE   = 2'd2;
   localparam logic [1:0] K_UNKNOWN = 2'd3;
 
+  // A trace reply entry carries {address, count} in place of the read data
   localparam int CMD_WIDTH = 2 + 16 + 32;
-  localparam int RSP_WIDTH = 2 + 2 + 32;
+  localparam int RSP_WIDTH = 2 + 2 + 39;
 
   localparam logic [15:0] CONTROL_ADDR = 16'h0002;
   localparam logic [31:0] ERROR_WORD   = 32'hDEAD_BEEF;
-  localparam logic [1:0]  TRACE_STATUS = 2'd3;
+  localparam int          RX_DEPTH     = 8;
 
   logic rst_usb_sync_n;
 
@@ -107,21 +123,109 @@ module uad_usb_bridge (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // ---------------------------------------------------------------- USB side
+  // ---------------------------------------------------------------- USB pins
+
+  logic [7:0] pin_data;
+  logic       pin_rxf_n;
+  logic       pin_txe_n;
+
+  tech_in_reg #(.WIDTH(10), .DELAY(INPUT_DELAY)) u_in_reg (
+    .clk(clk_usb),
+    .pad({usb_data_in, usb_rxf_n, usb_txe_n}),
+    .q  ({pin_data, pin_rxf_n, pin_txe_n})
+  );
+
+  logic       rd_n_next, wr_n_next, oe_n_next;
+  logic [7:0] data_next;
+
+  tech_out_reg #(.WIDTH(4), .INIT(4'hF)) u_out_strobes (
+    .clk  (clk_usb),
+    .rst_n(rst_usb_sync_n),
+    .d    ({rd_n_next, wr_n_next, oe_n_next, 1'b1}),
+    .pad  ({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n})
+  );
+
+  // The data register shares its I/O cell with the data input register, which has no reset, and
+  // the two must share one reset net. The data bus is undriven in reset, so it gets none.
+  tech_out_reg #(.WIDTH(8), .INIT(8'h00)) u_out_data (
+    .clk  (clk_usb),
+    .rst_n(1'b1),
+    .d    (data_next),
+    .pad  (usb_data_out)
+  );
+
+  // Fabric copies of the strobes: as driven now, and as they were at the last edge
+  logic rd_n_pin, wr_n_pin, oe_n_pin;
+  logic rd_n_edge, wr_n_edge;
+
+  always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
+    if (!rst_usb_sync_n) begin
+      rd_n_pin  <= 1'b1;
+      wr_n_pin  <= 1'b1;
+      oe_n_pin  <= 1'b1;
+      rd_n_edge <= 1'b1;
+      wr_n_edge <= 1'b1;
+    end else begin
+      rd_n_pin  <= rd_n_next;
+      wr_n_pin  <= wr_n_next;
+      oe_n_pin  <= oe_n_next;
+      rd_n_edge <= rd_n_pin;
+      wr_n_edge <= wr_n_pin;
+    end
+  end
+
+  // Transfers of the last edge
+  logic rx_got;
+  logic tx_sent;
+
+  assign rx_got  = !rd_n_edge && !pin_rxf_n;
+  assign tx_sent = !wr_n_edge && !pin_txe_n;
+
+  // ---------------------------------------------------------------- received bytes
+
+  logic [7:0]  rx_buffer [RX_DEPTH];
+  logic [2:0]  rx_write_ptr;
+  logic [2:0]  rx_read_ptr;
+  logic [3:0]  rx_used;
+  logic        rx_take;
+  logic        rx_room;
+  logic [7:0]  rx_byte;
+
+  // RD# low now can still bring a byte at the coming edge, and one more if we keep it low, so
+  // both count against the free space together with the byte of the last edge.
+  assign rx_room = 5'(rx_used) + 5'(rx_got) + 5'(!rd_n_pin) + 5'd1 <= 5'(RX_DEPTH);
+  assign rx_byte = rx_buffer[rx_read_ptr];
+
+  always_ff @(posedge clk_usb) begin
+    if (rx_got) rx_buffer[rx_write_ptr] <= pin_data;
+  end
+
+  always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
+    if (!rst_usb_sync_n) begin
+      rx_write_ptr <= '0;
+      rx_read_ptr  <= '0;
+      rx_used      <= '0;
+    end else begin
+      if (rx_got)  rx_write_ptr <= rx_write_ptr + 3'd1;
+      if (rx_take) rx_read_ptr  <= rx_read_ptr + 3'd1;
+      rx_used <= rx_used + 4'(rx_got) - 4'(rx_take);
+    end
+  end
 
   // Command parser
   logic [2:0]  rx_count;
   logic [7:0]  rx_opcode;
   logic [39:0] rx_fields;
   logic        cmd_held;
-  logic        rx_take;
   logic        rx_last;
   logic [2:0]  rx_length;
+  logic [7:0]  rx_kind_byte;
 
-  assign rx_take = !usb_rd_n && !usb_rxf_n;
+  assign rx_take      = rx_used != 4'd0 && !cmd_held;
+  assign rx_kind_byte = (rx_count == 3'd0) ? rx_byte : rx_opcode;
 
   always_comb begin
-    unique case (rx_count == 3'd0 ? usb_data_in : rx_opcode)
+    unique case (rx_kind_byte)
       8'h01:   rx_length = 3'd7;
       8'h02:   rx_length = 3'd3;
       8'h03:   rx_length = 3'd7;
@@ -142,17 +246,17 @@ module uad_usb_bridge (
       if (cmd_wr_valid && cmd_wr_ready) cmd_held <= 1'b0;
 
       if (rx_take) begin
-        if (rx_count == 3'd0) rx_opcode <= usb_data_in;
-        else                  rx_fields[8*(rx_count-3'd1) +: 8] <= usb_data_in;
+        if (rx_count == 3'd0) rx_opcode <= rx_byte;
+        else                  rx_fields[8*(rx_count-3'd1) +: 8] <= rx_byte;
 
         if (rx_last) begin
           rx_count <= '0;
           cmd_held <= 1'b1;
-          unique case (rx_count == 3'd0 ? usb_data_in : rx_opcode)
-            8'h01:   cmd_wr_data <= {K_WRITE, rx_fields[15:0], usb_data_in, rx_fields[39:16]};
-            8'h02:   cmd_wr_data <= {K_READ, usb_data_in, rx_fields[7:0], 32'd0};
-            8'h03:   cmd_wr_data <= {K_TRACE, 16'd0, 16'd0, usb_data_in, rx_fields[39:32]};
-            default: cmd_wr_data <= {K_UNKNOWN, 16'd0, 24'd0, usb_data_in};
+          unique case (rx_kind_byte)
+            8'h01:   cmd_wr_data <= {K_WRITE, rx_fields[15:0], rx_byte, rx_fields[39:16]};
+            8'h02:   cmd_wr_data <= {K_READ, rx_byte, rx_fields[7:0], 32'd0};
+            8'h03:   cmd_wr_data <= {K_TRACE, 9'd0, rx_fields[22:0], rx_byte, rx_fields[39:32]};
+            default: cmd_wr_data <= {K_UNKNOWN, 16'd0, 24'd0, rx_byte};
           endcase
         end else begin
           rx_count <= rx_count + 3'd1;
@@ -163,14 +267,19 @@ module uad_usb_bridge (
 
   assign cmd_wr_valid = cmd_held;
 
-  // Reply serializer
-  logic [RSP_WIDTH-1:0] tx_entry;
-  logic                 tx_loaded;
-  logic [18:0]          tx_index;
-  logic [18:0]          tx_length;
-  logic                 tx_sent;
-  logic                 tx_last;
-  logic [18:0]          tx_next_index;
+  // ---------------------------------------------------------------- replies
+
+  logic [1:0]  tx_kind;
+  logic [1:0]  tx_status;
+  logic [38:0] tx_data;
+  logic        tx_loaded;
+  logic [18:0] tx_index;
+  logic [18:0] tx_length;
+  logic [18:0] tx_index_after;
+  logic        tx_last;
+  logic        tx_more;
+  logic        tx_byte_ready;
+  logic [7:0]  tx_byte;
 
   function automatic logic [18:0] reply_length(input logic [1:0] kind, input logic [15:0] count);
     unique case (kind)
@@ -181,118 +290,192 @@ module uad_usb_bridge (
     endcase
   endfunction
 
-  function automatic logic [7:0] reply_byte(input logic [RSP_WIDTH-1:0] entry,
-                                            input logic [18:0] index);
-    logic [1:0]  kind;
-    logic [1:0]  status;
-    logic [31:0] data;
-    kind   = entry[35:34];
-    status = entry[33:32];
-    data   = entry[31:0];
-    reply_byte = 8'h00;
-    unique case (kind)
-      K_WRITE: reply_byte = (index == 19'd0) ? 8'h81 : {6'd0, status};
+  assign tx_index_after = tx_index + 19'(tx_sent);
+  assign tx_last        = tx_sent && tx_index_after == tx_length;
+  assign tx_more        = tx_loaded && !tx_last;
+  assign rsp_rd_ready   = !tx_loaded && rsp_rd_valid;
+
+  // Trace words, two deep so that the next word is ready when the last byte of one is taken
+  logic [1:0]        word_valid;
+  logic [1:0][31:0]  word_data;
+  logic [16:0]       words_fetched;
+  logic              word_done;
+  logic              word_next_valid;
+  logic [31:0]       word_next;
+  logic              trace_pad;
+  logic              trace_request;
+  logic              trace_active;
+
+  assign trace_active    = tx_loaded && tx_kind == K_TRACE;
+  assign word_done       = tx_sent && tx_index >= 19'd4 && tx_index[1:0] == 2'd3;
+  assign word_next_valid = word_done ? word_valid[1] : word_valid[0];
+  assign word_next       = word_done ? word_data[1] : word_data[0];
+
+  assign rdreq_valid = trace_active && trace_request;
+  assign rdreq_addr  = tx_data[38:16];
+  assign rdreq_count = tx_data[15:0];
+  assign rddat_ready = trace_active && !trace_pad && !trace_request && rddat_open &&
+                       words_fetched != {1'b0, tx_data[15:0]} && !word_valid[1];
+
+  // Byte at the index that follows the outcome of the last edge
+  always_comb begin
+    tx_byte       = 8'h00;
+    tx_byte_ready = tx_more;
+    unique case (tx_kind)
+      K_WRITE: tx_byte = (tx_index_after == 19'd0) ? 8'h81 : {6'd0, tx_status};
       K_READ: begin
-        unique case (index[2:0])
-          3'd0:    reply_byte = 8'h82;
-          3'd1:    reply_byte = {6'd0, status};
-          3'd2:    reply_byte = data[7:0];
-          3'd3:    reply_byte = data[15:8];
-          3'd4:    reply_byte = data[23:16];
-          default: reply_byte = data[31:24];
+        unique case (tx_index_after[2:0])
+          3'd0:    tx_byte = 8'h82;
+          3'd1:    tx_byte = {6'd0, tx_status};
+          3'd2:    tx_byte = tx_data[7:0];
+          3'd3:    tx_byte = tx_data[15:8];
+          3'd4:    tx_byte = tx_data[23:16];
+          default: tx_byte = tx_data[31:24];
         endcase
       end
       K_TRACE: begin
-        if (index == 19'd0)      reply_byte = 8'h83;
-        else if (index == 19'd1) reply_byte = {6'd0, status};
-        else if (index == 19'd2) reply_byte = data[7:0];
-        else if (index == 19'd3) reply_byte = data[15:8];
-        else                     reply_byte = ERROR_WORD[8*index[1:0] +: 8];
+        if (tx_index_after == 19'd0)      tx_byte = 8'h83;
+        else if (tx_index_after == 19'd1) tx_byte = {6'd0, tx_status};
+        else if (tx_index_after == 19'd2) tx_byte = tx_data[7:0];
+        else if (tx_index_after == 19'd3) tx_byte = tx_data[15:8];
+        else if (word_next_valid)         tx_byte = word_next[8*tx_index_after[1:0] +: 8];
+        else begin
+          tx_byte       = ERROR_WORD[8*tx_index_after[1:0] +: 8];
+          tx_byte_ready = tx_more && trace_pad;
+        end
       end
-      default: reply_byte = (index == 19'd0) ? 8'hEE : data[7:0];
+      default: tx_byte = (tx_index_after == 19'd0) ? 8'hEE : tx_data[7:0];
     endcase
-  endfunction
-
-  // Bus modes
-  typedef enum logic [1:0] { M_IDLE, M_READ, M_WRITE } mode_e;
-  mode_e mode;
-
-  logic cmd_full_after;
-  logic tx_available_after;
-
-  assign tx_sent            = !usb_wr_n && !usb_txe_n;
-  assign tx_next_index      = tx_index + 19'd1;
-  assign tx_last            = tx_sent && (tx_next_index == tx_length);
-  assign tx_available_after = tx_sent ? !tx_last : tx_loaded;
-  assign cmd_full_after     = (cmd_held && !(cmd_wr_valid && cmd_wr_ready)) || rx_last;
-  assign rsp_rd_ready       = !tx_loaded && rsp_rd_valid;
+  end
 
   always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
     if (!rst_usb_sync_n) begin
-      mode         <= M_IDLE;
-      usb_oe_n     <= 1'b1;
-      usb_rd_n     <= 1'b1;
-      usb_wr_n     <= 1'b1;
-      usb_data_oe  <= 1'b0;
-      usb_data_out <= '0;
-      tx_entry     <= '0;
-      tx_loaded    <= 1'b0;
-      tx_index     <= '0;
-      tx_length    <= '0;
+      tx_kind       <= K_WRITE;
+      tx_status     <= '0;
+      tx_data       <= '0;
+      tx_loaded     <= 1'b0;
+      tx_index      <= '0;
+      tx_length     <= '0;
+      word_valid    <= '0;
+      word_data     <= '0;
+      words_fetched <= '0;
+      trace_pad     <= 1'b0;
+      trace_request <= 1'b0;
     end else begin
-      // Serializer
       if (rsp_rd_ready) begin
-        tx_entry     <= rsp_rd_data;
-        tx_loaded    <= 1'b1;
-        tx_index     <= '0;
-        tx_length    <= reply_length(rsp_rd_data[35:34], rsp_rd_data[15:0]);
-        usb_data_out <= reply_byte(rsp_rd_data, 19'd0);
-      end else if (tx_sent) begin
-        tx_index     <= tx_next_index;
-        usb_data_out <= reply_byte(tx_entry, tx_next_index);
+        tx_kind       <= rsp_rd_data[42:41];
+        tx_status     <= rsp_rd_data[40:39];
+        tx_data       <= rsp_rd_data[38:0];
+        tx_loaded     <= 1'b1;
+        tx_index      <= '0;
+        tx_length     <= reply_length(rsp_rd_data[42:41], rsp_rd_data[15:0]);
+        words_fetched <= '0;
+        word_valid    <= '0;
+
+        // Status 0 asks the read port once, unless it is closed already
+        trace_request <= rsp_rd_data[42:41] == K_TRACE && rsp_rd_data[40:39] == 2'd0 &&
+                         rsp_rd_data[15:0] != 16'd0 && rddat_open;
+        trace_pad     <= rsp_rd_data[40:39] != 2'd0 || !rddat_open;
+      end else begin
+        tx_index <= tx_index_after;
         if (tx_last) tx_loaded <= 1'b0;
+
+        if (trace_active && !rddat_open) begin
+          trace_pad     <= 1'b1;
+          trace_request <= 1'b0;
+        end else if (rdreq_valid && rdreq_ready) begin
+          trace_request <= 1'b0;
+        end
+
+        if (rddat_valid && rddat_ready) words_fetched <= words_fetched + 17'd1;
+
+        unique case ({word_done, rddat_valid && rddat_ready})
+          2'b10: begin
+            word_data[0]  <= word_data[1];
+            word_valid    <= {1'b0, word_valid[1]};
+          end
+          2'b01: begin
+            if (word_valid[0]) word_data[1] <= rddat_word;
+            else               word_data[0] <= rddat_word;
+            word_valid <= word_valid[0] ? 2'b11 : 2'b01;
+          end
+          2'b11: begin
+            word_data[0] <= rddat_word;
+            word_valid   <= 2'b01;
+          end
+          default: ;
+        endcase
       end
-
-      // Bus direction. OE# is asserted a cycle before RD#, and the bus is left undriven for a
-      // cycle between reading and writing.
-      unique case (mode)
-        M_IDLE: begin
-          if (tx_loaded && !usb_txe_n) begin
-            mode        <= M_WRITE;
-            usb_data_oe <= 1'b1;
-            usb_wr_n    <= 1'b0;
-          end else if (!usb_rxf_n && !cmd_full_after) begin
-            mode     <= M_READ;
-            usb_oe_n <= 1'b0;
-          end
-        end
-
-        M_READ: begin
-          if ((tx_loaded && !usb_txe_n) || usb_rxf_n) begin
-            mode     <= M_IDLE;
-            usb_oe_n <= 1'b1;
-            usb_rd_n <= 1'b1;
-          end else begin
-            usb_rd_n <= cmd_full_after;
-          end
-        end
-
-        M_WRITE: begin
-          if (!tx_available_after || usb_txe_n) begin
-            mode        <= M_IDLE;
-            usb_data_oe <= 1'b0;
-            usb_wr_n    <= 1'b1;
-          end else begin
-            usb_wr_n <= 1'b0;
-          end
-        end
-
-        default: mode <= M_IDLE;
-      endcase
     end
   end
 
-  assign usb_siwu_n = 1'b1;
+  // ---------------------------------------------------------------- bus direction
+  //
+  // OE# goes low a cycle before RD#, and the bus is left undriven for a cycle at each turn, which
+  // lets usb_data_oe stay a fabric flop. Writes are offered on every second edge at most, because
+  // the outcome of an offer is known only a cycle after its edge.
+
+  typedef enum logic [1:0] { M_IDLE, M_READ, M_WRITE, M_RELEASE } mode_e;
+  mode_e mode;
+  mode_e mode_next;
+  logic  data_oe_next;
+
+  always_comb begin
+    mode_next    = mode;
+    rd_n_next    = 1'b1;
+    wr_n_next    = 1'b1;
+    oe_n_next    = oe_n_pin;
+    data_oe_next = usb_data_oe;
+    data_next    = tx_byte;
+
+    unique case (mode)
+      M_IDLE: begin
+        if (tx_byte_ready && !pin_txe_n && oe_n_pin) begin
+          mode_next    = M_WRITE;
+          data_oe_next = 1'b1;
+        end else if (!pin_rxf_n && rx_room && !usb_data_oe) begin
+          mode_next = M_READ;
+          oe_n_next = 1'b0;
+        end
+      end
+
+      M_READ: begin
+        if ((tx_byte_ready && !pin_txe_n) || pin_rxf_n) begin
+          mode_next = M_IDLE;
+          oe_n_next = 1'b1;
+        end else begin
+          rd_n_next = oe_n_pin || !rx_room;
+        end
+      end
+
+      M_WRITE: begin
+        if (!tx_more || ((pin_txe_n || !tx_byte_ready) && !pin_rxf_n && rx_room)) begin
+          mode_next = M_RELEASE;
+        end else begin
+          wr_n_next = !(wr_n_pin && tx_byte_ready);
+        end
+      end
+
+      M_RELEASE: begin
+        if (wr_n_pin) begin
+          mode_next    = M_IDLE;
+          data_oe_next = 1'b0;
+        end
+      end
+
+      default: mode_next = M_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
+    if (!rst_usb_sync_n) begin
+      mode        <= M_IDLE;
+      usb_data_oe <= 1'b0;
+    end else begin
+      mode        <= mode_next;
+      usb_data_oe <= data_oe_next;
+    end
+  end
 
   // ---------------------------------------------------------------- core side
 
@@ -320,12 +503,12 @@ module uad_usb_bridge (
     unique case (core_state)
       C_WAIT: begin
         rsp_wr_valid = rsp_valid;
-        rsp_wr_data  = {rsp_write ? K_WRITE : K_READ, rsp_status, rsp_rdata};
+        rsp_wr_data  = {rsp_write ? K_WRITE : K_READ, rsp_status, 7'd0, rsp_rdata};
       end
       C_LOCAL: begin
         rsp_wr_valid = 1'b1;
-        if (core_kind == K_TRACE) rsp_wr_data = {K_TRACE, TRACE_STATUS, 16'd0, core_entry[15:0]};
-        else                      rsp_wr_data = {K_UNKNOWN, 2'd0, 24'd0, core_entry[7:0]};
+        if (core_kind == K_TRACE) rsp_wr_data = {K_TRACE, trace_read_status, core_entry[38:0]};
+        else                      rsp_wr_data = {K_UNKNOWN, 2'd0, 31'd0, core_entry[7:0]};
       end
       default: ;
     endcase
