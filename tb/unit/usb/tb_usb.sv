@@ -6,9 +6,15 @@ module tb_usb;
   logic clk_core = 1'b0;
   logic clk_usb = 1'b0;
   logic clk_sdram = 1'b0;
+  bit   usb_clock_run = 1'b1;
   always #9.765 clk_core = ~clk_core;
-  always #8.333 clk_usb = ~clk_usb;
   always #5.0 clk_sdram = ~clk_sdram;
+
+  // A stopped USB clock parks low after its next falling edge
+  always begin
+    #8.333;
+    if (usb_clock_run || clk_usb) clk_usb = ~clk_usb;
+  end
 
   logic rst_board_n = 1'b0;
   logic rst_core_n = 1'b0;
@@ -51,15 +57,22 @@ module tb_usb;
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // FT245 host model
+  // FT232H host model. RXF#, TXE# and the data change just after the edge, and a byte moves on
+  // an edge where both strobes of its direction are low.
   byte unsigned to_device[$];
   byte unsigned from_device[$];
   int           rx_stall = 0;
   int           tx_stall = 0;
+  int           rx_drop_after = 0;
+  int           tx_drop_after = 0;
   bit           tx_block = 1'b0;
   bit           rx_block = 1'b0;
   logic         oe_n_before = 1'b1;
+  logic         data_oe_before = 1'b0;
   int           protocol_errors = 0;
+  int           bytes_in = 0;
+  int           bytes_out = 0;
+  int           tx_refused = 0;
 
   assign usb_data_in = (!usb_oe_n && to_device.size() != 0) ? to_device[0] : 8'hXX;
 
@@ -76,26 +89,164 @@ module tb_usb;
       protocol_errors++;
       $display("FAIL %0t: both sides drive the data bus", $time);
     end
-    if (rst_board_n && !usb_wr_n && !usb_data_oe) begin
+    if (rst_board_n && !usb_wr_n && !(usb_data_oe && data_oe_before)) begin
       protocol_errors++;
-      $display("FAIL %0t: WR# asserted with the bus undriven", $time);
+      $display("FAIL %0t: WR# asserted without the bus driven for a cycle before", $time);
+    end
+    if (rst_board_n && ((usb_data_oe && !oe_n_before) || (!usb_oe_n && data_oe_before))) begin
+      protocol_errors++;
+      $display("FAIL %0t: no idle cycle at a bus turnaround", $time);
     end
     take_rx = !usb_rd_n && !usb_rxf_n;
     take_tx = !usb_wr_n && !usb_txe_n;
+    if (!usb_wr_n && usb_txe_n) tx_refused++;
     tx_byte = usb_data_out;
     oe_n_before = usb_oe_n;
+    data_oe_before = usb_data_oe;
 
     // Move the queues after the edge, so that the device samples the byte of this cycle
     #1;
-    if (take_rx && to_device.size() != 0) void'(to_device.pop_front());
-    if (take_tx) from_device.push_back(tx_byte);
-    usb_rxf_n = rx_block || to_device.size() == 0 || ($urandom_range(99) < rx_stall);
-    usb_txe_n = tx_block || ($urandom_range(99) < tx_stall);
+    if (take_rx && to_device.size() != 0) begin
+      void'(to_device.pop_front());
+      bytes_in++;
+    end
+    if (take_tx) begin
+      from_device.push_back(tx_byte);
+      bytes_out++;
+    end
+    usb_rxf_n = rx_block || to_device.size() == 0 || ($urandom_range(99) < rx_stall) ||
+                (take_rx && $urandom_range(99) < rx_drop_after);
+    usb_txe_n = tx_block || ($urandom_range(99) < tx_stall) ||
+                (take_tx && $urandom_range(99) < tx_drop_after);
   end
 
-  // Expected replies, one byte string each
+  // The byte buffer behind the input registers must never overflow
+  int rx_overflows = 0;
+  always @(posedge clk_usb) begin
+    if (u_core.u_usb.rx_used > 4'd8) begin
+      rx_overflows++;
+      $display("FAIL %0t: received byte buffer holds %0d bytes", $time, u_core.u_usb.rx_used);
+    end
+  end
+
+  // SDRAM read port stand-in on the USB clock. The status goes to the core side, which samples it
+  // when a trace read executes. Requests and words stall at random, and the port can close in
+  // the middle of a burst, abandoning it, as a reset of the SDRAM side would.
+  logic [1:0]  trace_status = 2'd3;
+  logic        port_open = 1'b1;
+  logic        port_req_ready = 1'b0;
+  logic        port_dat_valid = 1'b0;
+  logic [31:0] port_dat_word = '0;
+  int          port_req_stall = 0;
+  int          port_dat_stall = 0;
+  bit          port_busy = 1'b0;
+  logic [22:0] port_addr;
+  int          port_left = 0;
+  int          port_words = 0;
+  int          port_reply = -1;
+  int          port_requests = 0;
+  int          port_total_words = 0;
+  int          port_errors = 0;
+  int          close_after = -1;
+  int          close_cycles = 0;
+  int          close_timer = 0;
+  int          closes = 0;
+
+  typedef struct { logic [22:0] addr; logic [15:0] count; int reply; } request_t;
+  request_t expected_requests[$];
+  int       pad_from[$];
+
+  initial begin
+    force u_core.u_usb.trace_read_status = trace_status;
+    force u_core.u_usb.rdreq_ready = port_req_ready;
+    force u_core.u_usb.rddat_valid = port_dat_valid;
+    force u_core.u_usb.rddat_word = port_dat_word;
+    force u_core.u_usb.rddat_open = port_open;
+  end
+
+  // Stored words never equal the error word, because bit 31 is clear
+  function automatic logic [31:0] trace_word(input logic [22:0] addr);
+    return {1'b0, addr, addr[7:0] ^ 8'h5A};
+  endfunction
+
+  task automatic port_fail(input string what);
+    port_errors++;
+    $display("FAIL %0t: read port: %s", $time, what);
+  endtask
+
+  always @(posedge clk_usb or negedge rst_usb_n) begin
+    bit req_fire;
+    bit dat_fire;
+    if (!rst_usb_n) begin
+      port_open      = 1'b0;
+      port_busy      = 1'b0;
+      port_req_ready = 1'b0;
+      port_dat_valid = 1'b0;
+      close_timer    = 20;
+    end else begin
+      req_fire = u_core.u_usb.rdreq_valid && port_req_ready;
+      dat_fire = port_dat_valid && u_core.u_usb.rddat_ready;
+      if (req_fire) begin
+        request_t want;
+        if (port_busy) port_fail("second request with a burst in flight");
+        if (expected_requests.size() == 0) begin
+          port_fail($sformatf("unexpected request %h count %0d", u_core.u_usb.rdreq_addr,
+                              u_core.u_usb.rdreq_count));
+        end else begin
+          want = expected_requests.pop_front();
+          if (want.addr != u_core.u_usb.rdreq_addr || want.count != u_core.u_usb.rdreq_count)
+            port_fail($sformatf("request %h count %0d, expected %h count %0d",
+                                u_core.u_usb.rdreq_addr, u_core.u_usb.rdreq_count, want.addr,
+                                want.count));
+          port_reply = want.reply;
+        end
+        port_busy  = 1'b1;
+        port_addr  = u_core.u_usb.rdreq_addr;
+        port_left  = int'(u_core.u_usb.rdreq_count);
+        port_words = 0;
+        port_requests++;
+      end
+      if (dat_fire) begin
+        port_left--;
+        port_words++;
+        port_total_words++;
+        port_addr++;
+        if (port_left == 0) port_busy = 1'b0;
+      end
+      if (u_core.u_usb.rddat_ready && !port_open && port_dat_valid)
+        port_fail("word taken from a closed port");
+
+      #1;
+      if (close_after >= 0 && port_busy && port_words == close_after) begin
+        port_open  = 1'b0;
+        port_busy  = 1'b0;
+        if (port_reply >= 0 && port_reply < pad_from.size()) pad_from[port_reply] = port_words;
+        close_timer = close_cycles;
+        close_after = -1;
+        closes++;
+      end else if (!port_open) begin
+        if (close_timer > 0) close_timer--;
+        else                 port_open = 1'b1;
+      end
+      port_req_ready = port_open && $urandom_range(99) >= port_req_stall;
+      if (!port_open) begin
+        port_dat_valid = 1'b0;
+      end else if (!port_dat_valid || dat_fire) begin
+        port_dat_valid = port_busy && port_left > 0 && $urandom_range(99) >= port_dat_stall;
+        port_dat_word  = trace_word(port_addr);
+      end
+    end
+  end
+
+  // Expected replies, one byte string each. A trace reply whose port closed carries error words
+  // from word pad_from on.
   typedef byte unsigned bytes_t[$];
   bytes_t expected[$];
+
+  task automatic expect_reply(input bytes_t reply);
+    expected.push_back(reply);
+    pad_from.push_back(-1);
+  endtask
 
   task automatic push_bytes(input bytes_t data);
     foreach (data[i]) to_device.push_back(data[i]);
@@ -110,7 +261,7 @@ module tb_usb;
     bytes_t reply;
     push_bytes('{8'h01, addr[7:0], addr[15:8], data[7:0], data[15:8], data[23:16], data[31:24]});
     reply = '{8'h81, 8'(status)};
-    expected.push_back(reply);
+    expect_reply(reply);
   endtask
 
   task automatic send_read(input logic [15:0] addr, input logic [31:0] value,
@@ -119,23 +270,30 @@ module tb_usb;
     push_bytes('{8'h02, addr[7:0], addr[15:8]});
     reply = '{8'h82, 8'(status)};
     reply = {reply, word_bytes(value)};
-    expected.push_back(reply);
+    expect_reply(reply);
   endtask
 
+  // With status 0 the words come from the read port, unless it closes during the burst
   task automatic send_trace(input logic [31:0] addr, input logic [15:0] count);
     bytes_t reply;
+    logic [22:0] word_addr = addr[22:0];
     push_bytes('{8'h03, addr[7:0], addr[15:8], addr[23:16], addr[31:24], count[7:0],
                  count[15:8]});
-    reply = '{8'h83, 8'h03, count[7:0], count[15:8]};
-    for (int i = 0; i < int'(count); i++) reply = {reply, word_bytes(32'hDEAD_BEEF)};
-    expected.push_back(reply);
+    reply = '{8'h83, 8'(trace_status), count[7:0], count[15:8]};
+    for (int i = 0; i < int'(count); i++) begin
+      reply = {reply, word_bytes(trace_status == 2'd0 ? trace_word(word_addr) : 32'hDEAD_BEEF)};
+      word_addr++;
+    end
+    if (trace_status == 2'd0 && count != 0)
+      expected_requests.push_back('{addr[22:0], count, expected.size()});
+    expect_reply(reply);
   endtask
 
   task automatic send_unknown(input byte unsigned opcode);
     bytes_t reply;
     push_bytes('{opcode});
     reply = '{8'hEE, opcode};
-    expected.push_back(reply);
+    expect_reply(reply);
   endtask
 
   task automatic send_soft_reset();
@@ -173,7 +331,11 @@ module tb_usb;
         return;
       end
       for (int i = 0; i < length; i++) begin
-        if (i >= expected[replies].size() || from_device[at+i] != expected[replies][i]) begin
+        byte unsigned want;
+        want = i < expected[replies].size() ? expected[replies][i] : 8'h00;
+        if (i >= 4 && pad_from[replies] >= 0 && (i - 4) / 4 >= pad_from[replies])
+          want = 8'(32'hDEAD_BEEF >> (8 * (i % 4)));
+        if (i >= expected[replies].size() || from_device[at+i] != want) begin
           check(1'b0, $sformatf("%s: reply %0d byte %0d is %h", name, replies, i,
                                 from_device[at+i]));
           return;
@@ -204,6 +366,9 @@ module tb_usb;
     to_device.delete();
     from_device.delete();
     expected.delete();
+    pad_from.delete();
+    expected_requests.delete();
+    port_reply = -1;
   endtask
 
   // Pointers of the running side move only on their own clock
@@ -239,6 +404,7 @@ module tb_usb;
     int replies;
     int seen;
     int pick;
+    int close_after_list[3] = '{37, 0, 199};
 
     // Access in the first cycle after the USB and core resets end
     send_read(16'h0000, 32'h55AD_0001, 2'd0);
@@ -336,6 +502,8 @@ module tb_usb;
     $display("usb: core reset during a reply");
     tx_stall = 40;
     send_write(16'h0029, 32'd77, 2'd0);
+    trace_status = 2'd0;
+    port_dat_stall = 30;
     send_trace(32'h0000_1000, 16'd100);
     send_read(16'h0029, 32'd77, 2'd0);
     send_read(16'h0000, 32'h55AD_0001, 2'd0);
@@ -347,6 +515,8 @@ module tb_usb;
     compare_replies("core reset during a reply", 1'b1, replies);
     check(replies >= 2, $sformatf("reply on the bus finished (%0d replies)", replies));
     clear_streams();
+    trace_status = 2'd3;
+    port_dat_stall = 0;
 
     // Access in the first cycle after a core reset ends
     send_read(16'h0029, 32'h0, 2'd0);
@@ -375,8 +545,7 @@ module tb_usb;
     tx_block = 1'b0;
     to_device.delete();
     wait_usb(10);
-    from_device.delete();
-    expected.delete();
+    clear_streams();
     send_read(16'h0029, 32'd1234, 2'd0);
     send_read(16'h002B, 32'd32, 2'd0);
     wait_usb(5);
@@ -385,6 +554,148 @@ module tb_usb;
     compare_replies("first access after a USB reset", 1'b0, replies);
     check(core_resets == 0, "USB reset left the core alone");
     clear_streams();
+
+    // Strobes dropped at random and on the edge right after a byte, trace reads from the port
+    $display("usb: drops after a byte, trace reads from the read port");
+    rx_stall = 15;
+    tx_stall = 15;
+    rx_drop_after = 50;
+    tx_drop_after = 50;
+    port_req_stall = 40;
+    port_dat_stall = 40;
+    trace_status = 2'd0;
+    send_write(16'h0029, 32'd4321, 2'd0);
+    threshold_value = 32'd4321;
+    for (int i = 0; i < 120; i++) begin
+      pick = $urandom_range(5);
+      unique case (pick)
+        0: send_read(16'h0029, threshold_value, 2'd0);
+        1: send_read(16'h0000, 32'h55AD_0001, 2'd0);
+        2: send_unknown(8'($urandom_range(4, 255)));
+        3: send_trace(32'($urandom()), 16'($urandom_range(0, 3)));
+        default: send_trace(32'($urandom()), 16'($urandom_range(4, 40)));
+      endcase
+    end
+    wait_replies("drops and trace reads", 200000);
+    compare_replies("drops and trace reads", 1'b0, replies);
+    check(expected_requests.size() == 0, $sformatf("%0d read requests never made",
+                                                   expected_requests.size()));
+    $display("usb: %0d replies, %0d port words, %0d refused offers", replies, port_total_words,
+             tx_refused);
+    clear_streams();
+
+    // Refused and unavailable trace reads: error words and no request
+    $display("usb: trace status 1 and 3");
+    for (int status = 1; status <= 3; status += 2) begin
+      trace_status = 2'(status);
+      seen = port_requests;
+      send_trace(32'h0000_0200, 16'd9);
+      send_read(16'h0000, 32'h55AD_0001, 2'd0);
+      send_trace(32'h007F_FFFF, 16'd0);
+      wait_replies($sformatf("trace status %0d", status), 20000);
+      compare_replies($sformatf("trace status %0d", status), 1'b0, replies);
+      check(port_requests == seen, $sformatf("status %0d made a read request", status));
+      clear_streams();
+    end
+
+    // Read port closed in the middle of a burst, then register reads behind it, and a clean
+    // burst after the port reopens
+    $display("usb: read port closes during a burst");
+    trace_status = 2'd0;
+    foreach (close_after_list[k]) begin
+      close_after = close_after_list[k];
+      close_cycles = 60;
+      seen = closes;
+      send_trace(32'h007F_FFF0, 16'd200);
+      send_read(16'h0029, threshold_value, 2'd0);
+      send_read(16'h0000, 32'h55AD_0001, 2'd0);
+      wait_replies($sformatf("port closed after %0d words", close_after_list[k]), 60000);
+      check(closes == seen + 1, $sformatf("port closed after %0d words", close_after_list[k]));
+      check(pad_from[0] == close_after_list[k], $sformatf("burst padded from word %0d",
+                                                           pad_from[0]));
+      compare_replies($sformatf("port closed after %0d words", close_after_list[k]), 1'b0,
+                      replies);
+      clear_streams();
+      send_trace(32'h0000_0010, 16'd20);
+      wait_replies("burst after the port reopened", 20000);
+      compare_replies("burst after the port reopened", 1'b0, replies);
+      clear_streams();
+    end
+    close_after = -1;
+
+    // Replies held back: the bridge stops reading before its byte buffer or command FIFO fills
+    $display("usb: replies held back");
+    rx_drop_after = 0;
+    tx_drop_after = 0;
+    rx_stall = 0;
+    tx_block = 1'b1;
+    for (int i = 0; i < 60; i++) send_read(16'(i % 2 == 0 ? 16'h0029 : 16'h0000),
+                                           i % 2 == 0 ? threshold_value : 32'h55AD_0001, 2'd0);
+    wait_usb(3000);
+    check(to_device.size() > 0, "bridge stopped reading while replies were held");
+    seen = to_device.size();
+    wait_usb(500);
+    check(to_device.size() == seen, "no byte read while the FIFOs are full");
+    tx_block = 1'b0;
+    wait_replies("replies held back", 20000);
+    compare_replies("replies held back", 1'b0, replies);
+    clear_streams();
+
+    // USB clock stopped in the middle of a register reply
+    $display("usb: USB clock stop during a register reply");
+    tx_stall = 0;
+    for (int i = 0; i < 30; i++) send_read(16'(i % 2 == 0 ? 16'h0029 : 16'h0000),
+                                           i % 2 == 0 ? threshold_value : 32'h55AD_0001, 2'd0);
+    while (from_device.size() < 15) @(posedge clk_usb);
+    usb_clock_run = 1'b0;
+    #20us;
+    check(from_device.size() == 15, $sformatf("%0d bytes moved with the clock stopped",
+                                              from_device.size() - 15));
+    usb_clock_run = 1'b1;
+    wait_replies("clock stop in a register reply", 20000);
+    compare_replies("clock stop in a register reply", 1'b0, replies);
+    clear_streams();
+
+    // USB clock stopped in the middle of a trace read, with register reads behind it
+    $display("usb: USB clock stop during a trace read");
+    tx_stall = 20;
+    send_trace(32'h0001_0000, 16'd300);
+    send_read(16'h0029, threshold_value, 2'd0);
+    while (from_device.size() < 4 + 4 * 120 + 2) @(posedge clk_usb);
+    usb_clock_run = 1'b0;
+    #30us;
+    check(from_device.size() == 4 + 4 * 120 + 2, "no byte moved with the clock stopped");
+    usb_clock_run = 1'b1;
+    wait_replies("clock stop in a trace read", 40000);
+    compare_replies("clock stop in a trace read", 1'b0, replies);
+    clear_streams();
+
+    // USB reset while the clock is stopped in a trace read: the reply is dropped, and a read
+    // queued before the reset ends is served first
+    $display("usb: USB reset with the clock stopped");
+    core_resets = 0;
+    send_trace(32'h0002_0000, 16'd300);
+    while (from_device.size() < 4 + 4 * 50 + 1) @(posedge clk_usb);
+    usb_clock_run = 1'b0;
+    #2us;
+    rst_usb_n = 1'b0;
+    to_device.delete();
+    #10us;
+    clear_streams();
+    usb_clock_run = 1'b1;
+    send_read(16'h0029, threshold_value, 2'd0);
+    send_trace(32'h0003_0000, 16'd30);
+    wait_usb(10);
+    rst_usb_n = 1'b1;
+    wait_replies("first access after a USB reset in a clock stop", 20000);
+    compare_replies("first access after a USB reset in a clock stop", 1'b0, replies);
+    check(core_resets == 0, "USB reset in a clock stop left the core alone");
+    clear_streams();
+
+    check(rx_overflows == 0, $sformatf("%0d byte buffer overflows", rx_overflows));
+    check(port_errors == 0, $sformatf("%0d read port errors", port_errors));
+    $display("usb: %0d bytes in, %0d bytes out, %0d read requests, %0d port words",
+             bytes_in, bytes_out, port_requests, port_total_words);
 
     check(protocol_errors == 0, $sformatf("%0d FT245 protocol errors", protocol_errors));
     check(async_pointer_moves == 0, $sformatf("%0d pointer moves off the clock",
