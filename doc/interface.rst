@@ -331,17 +331,27 @@ Fields are little-endian.
    * - 0
      - done
    * - 1
-     - refused, a commit is armed or captured
+     - refused: a commit is armed or captured (register writes), or a capture is armed or triggered (trace reads)
    * - 2
      - bad address, or a write to a read-only register
    * - 3
-     - trace memory not available; the data are 0xDEADBEEF error words
+     - trace memory not available, because the SDRAM is not ready or in reset (trace reads)
+
+A trace read reply always carries count words, read from the word address upwards with addresses wrapping at 2^23 words.
+With status 1 or 3 every word is 0xDEADBEEF.
+With status 0 the words are the stored ones, but if the SDRAM side is reset during the burst the words from some point on are 0xDEADBEEF, and the burst still closes at its stated length.
+Bits 31 to 23 of the word address are ignored.
 
 A write of CONTROL.SOFT_RESET gets no reply.
 Commands run in order and replies come back in command order.
 While the settings copy of a commit runs (at most about 260 core cycles) the register file holds the next command, and a COMMIT written with no antenna on line replies only after both copies are done.
 
-The bridge follows the FT232H synchronous FIFO mode: OE# is asserted one cycle before RD#, a byte is taken on each USB clock edge with RXF# and RD# low, and a byte is sent on each edge with TXE# and WR# low.
+The bridge follows the FT232H synchronous FIFO mode.
+A byte is read on each USB clock edge with RXF# and RD# low at the pins, and written on each edge with TXE# and WR# low.
+Every USB pin is registered in its I/O cell, so the strobes of the bridge react to a change of RXF# or TXE# two clocks after the FT232H makes it.
+OE# is asserted one clock before RD#, and the bus is undriven for one clock at each change of direction.
+WR# is low on every second edge at most, and a byte refused by TXE# is offered again, so the host never loses or receives twice a byte.
+RD# is raised early enough that every byte read after it has a place, and SIWU# is held high.
 
 Report table
 ------------

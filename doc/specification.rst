@@ -518,10 +518,122 @@ USB bridge
 The bridge speaks the packet protocol of the Detector interface document over the FT232H synchronous FIFO at 60 MHz.
 Commands cross to the core through a 16-command FIFO and replies come back through a response FIFO, both with the handshake above.
 Commands run in order and every reply is pushed in command order.
-When the USB clock stops, a pending register read completes in the core and its reply waits in the response FIFO, and the reply is dropped only by a reset.
 A soft reset write gets no reply, and replies still queued when the core resets are dropped.
 
-The bus moves at most one byte per USB clock, 60 MB/s, so reading a 24 MB raw trace takes at least 0.4 s.
+Pin registers and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every USB pin goes through a register in its I/O cell: the data, RXF# and TXE# on the way in, behind the input delay, and the data, RD#, WR#, OE# and SIWU# on the way out.
+The bridge therefore sees RXF# and TXE# of a clock edge one USB clock after that edge, and a strobe that it decides reaches the pin one clock later.
+It keeps a fabric copy of each strobe as driven at the pin and as it was at the last edge, and judges every transfer from those copies and the registered RXF# and TXE#, never from a guess.
+
+A byte is read on an edge where RXF# and RD# are both low at the pins.
+Received bytes go into an 8-byte buffer in front of the command parser.
+RD# is driven low only while the buffer has room for the byte of the last edge, the byte that can still arrive at the next edge and one more, so every byte that arrives after RD# is raised has a place.
+The parser stops while a finished command waits for room in the command FIFO, the buffer then fills, and RD# goes high before anything is lost.
+
+A byte is written on an edge where TXE# and WR# are both low.
+By the time the bridge learns whether a byte was taken, it has already set WR# for the following edge.
+If a byte refused at one edge were followed by the next byte taken at the following edge, the host would lose a byte, and TXE# may rise for a single edge.
+The bridge therefore offers a byte only when the outcome of the previous offer is known, which is on every second edge at most, and offers the same byte again after a refusal.
+For example, with the two bytes of a write reply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - WR# at the pin
+     - TXE#
+     - byte on the bus
+     - outcome
+   * - n
+     - low
+     - high
+     - 0x81
+     - refused
+   * - n + 1
+     - high
+     - low
+     -
+     - no offer, the refusal is seen
+   * - n + 2
+     - low
+     - low
+     - 0x81
+     - taken
+   * - n + 3
+     - high
+     - high
+     -
+     - no offer, the transfer is seen
+   * - n + 4
+     - low
+     - low
+     - status
+     - taken
+
+OE# goes low one clock before RD#.
+At each change of direction the bus is left undriven for one clock (OE# high before the bridge drives, and the bridge's enable low before OE# falls), which gives the bus enable (``usb_data_oe``) a clock of slack and lets it stay a fabric flop.
+SIWU# is held high.
+The bus reads at most one byte per USB clock (60 MB/s) and writes at most one byte every two clocks (30 MB/s), so reading a 24 MB raw trace takes at least 0.8 s.
+
+Trace reads
+~~~~~~~~~~~
+
+The core side of the bridge takes the trace read status from the trace unit when a trace read command executes, and queues a reply entry with that status, the word address and the count.
+The USB side sends 0x83, the status and the count, and then exactly count words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - read port
+     - words sent
+   * - 0
+     - one request for the address and count, unless the count is 0 or the port is closed
+     - the words from the read port, in order
+   * - 1 (capture armed or triggered), 3 (SDRAM not ready or in reset)
+     - no request
+     - 0xDEADBEEF
+
+The bridge holds up to two words ahead of the bus.
+Only one request is in flight, because the next reply is loaded only after the burst before it closes.
+If the read port closes (``rddat_open`` low) between the loading of the reply and the end of its burst, the bridge withdraws a request not yet taken, takes no more words, sends the words it already holds and fills the rest of the burst with 0xDEADBEEF.
+A burst thus always closes at its stated length as true words followed by error words, and the commands behind it run.
+The read port must drop the rest of a burst when it closes, so that no word of an old burst reaches a later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (USB clock unless noted)
+     - dir
+     - meaning
+   * - trace_read_status[1:0]
+     - in
+     - core clock, status for a trace read, sampled when the command executes
+   * - rdreq_valid, rdreq_ready
+     - out, in
+     - request handshake
+   * - rdreq_addr[22:0], rdreq_count[15:0]
+     - out
+     - first word address and word count of the burst
+   * - rddat_valid, rddat_ready, rddat_word[31:0]
+     - in, out, in
+     - words of the burst, in address order
+   * - rddat_open
+     - in
+     - low while the read crossing is closed by a reset of either side
+
+USB clock stop
+~~~~~~~~~~~~~~
+
+The FT232H stops CLKOUT when it suspends.
+Every USB-side flop, the pin registers included, then holds its value, so a reply that stops in the middle resumes at the same byte when the clock returns, with no byte lost or repeated.
+A write offered at the pins when the clock stopped is judged at the first edge after the restart.
+Meanwhile the core keeps executing the commands already in the command FIFO, and their replies wait in the response FIFO.
+The read port holds its words as well.
+A USB reset, during a clock stop or at any other time, drops the reply in progress, the received bytes and every queued command and reply (see Resets).
+The read port closes with it, and the host must start its session again.
 
 Resources
 ---------

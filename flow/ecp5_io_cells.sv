@@ -2,7 +2,8 @@
 module BB (input I, input T, output O, inout B);
 endmodule
 
-// I/O cell registers, which Yosys passes through as black boxes for nextpnr to pack
+// I/O cell registers for read_slang. synth_ecp5 replaces them with its own flops marked for
+// the I/O cell, which nextpnr packs there when the pin is constrained.
 module IFS1P3DX (input D, input SP, input SCLK, input CD, output Q);
 endmodule
 
