@@ -623,6 +623,38 @@ module tb_usb;
     end
     close_after = -1;
 
+    // Port closed when the reply is loaded, and closed while the request waits to be taken: no
+    // request is left behind and every word is an error word
+    $display("usb: read port closed before its request is taken");
+    port_open = 1'b0;
+    close_timer = 4000;
+    send_trace(32'h0000_0400, 16'd10);
+    void'(expected_requests.pop_back());
+    pad_from[0] = 0;
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    wait_replies("port closed at the load", 20000);
+    compare_replies("port closed at the load", 1'b0, replies);
+    clear_streams();
+    while (!port_open) @(posedge clk_usb);
+    port_req_stall = 100;
+    send_trace(32'h0000_0800, 16'd200);
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    while (!u_core.u_usb.rdreq_valid) @(posedge clk_usb);
+    wait_usb(20);
+    port_open = 1'b0;
+    close_timer = 20;
+    port_req_stall = 40;
+    void'(expected_requests.pop_back());
+    pad_from[0] = 0;
+    wait_replies("port closed with the request waiting", 20000);
+    compare_replies("port closed with the request waiting", 1'b0, replies);
+    clear_streams();
+    while (!port_open) @(posedge clk_usb);
+    send_trace(32'h0000_0C00, 16'd12);
+    wait_replies("burst after the waiting request was dropped", 20000);
+    compare_replies("burst after the waiting request was dropped", 1'b0, replies);
+    clear_streams();
+
     // Replies held back: the bridge stops reading before its byte buffer or command FIFO fills
     $display("usb: replies held back");
     rx_drop_after = 0;

@@ -8,7 +8,7 @@ A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 5
 
 The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample). A case can instead name a scenario of the stimulus library (`frames`), which brings RRC pulses, the Case 1 and Case 3 multipath profiles and the library's default settings (`frames_config`). Group stops in such a scenario stop the forwarded clock of that group.
 
-The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
+The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. The bridge's USB pins pass through I/O cell registers, which the generic wrappers model as plain flops, so every case runs with the extra clock of latency in each direction that the FPGA has. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
 
 The scoreboard (`scoreboard.h`) reads the unit ports through Verilator public signals (listed in `public.vlt`, with `--flatten` so that the names do not depend on inlining):
 
