@@ -50,30 +50,68 @@ edge at 15.0 ns (the next edge of the 180 degree copy) leaves 3.6 ns before it a
 it. Every assumed figure must be replaced by the board and part data and by the routed delays
 before the trace path is signed off.
 
-The USB FIFO runs on the 60 MHz CLKOUT of the FT232H (16.67 ns). Every bridge output is a flop
-and every input is sampled straight into the bridge logic on the same edge.
+### USB FIFO
 
-| USB path item | value | source |
-|---|---|---|
-| FT232H output valid after CLKOUT (RXF#, TXE#, data) | 1.0 to 7.2 ns | assumed, FT232H data sheet |
-| FT232H setup of RD#, WR#, OE# and data before CLKOUT | 8.0 ns | assumed, FT232H data sheet |
-| CLKOUT pin to bridge flops (PCLK pin and global network) | 3.5 ns | assumed |
-| bridge flop to output pin | 4.0 ns | assumed |
-| board flight, each way | 0.5 ns | assumed |
+The USB FIFO runs on the 60 MHz CLKOUT of the FT232H (16.67 ns). Every USB pin has its register
+in its I/O cell: the data, RXF# and TXE# come in through the input delay line (`DELAYG`) into an
+input register, and the data, RD#, WR#, OE# and SIWU# leave from output registers. Placement
+therefore no longer enters the pad paths. The bus enable (`usb_data_oe`) stays a fabric flop,
+because the bridge leaves the bus undriven for a whole clock at each turnaround. The protocol
+that copes with the extra clock in each direction is in the specification, section USB bridge.
 
-Inputs reach the bridge at most 7.2 + 0.5 = 7.7 ns after CLKOUT, while the capturing edge arrives
-16.67 + 3.5 = 20.2 ns after it, which leaves about 12 ns for the logic behind the pad. Outputs
-leave 3.5 + 4.0 + 0.5 = 8.0 ns after CLKOUT and must arrive 8.0 ns before the next edge, which
-leaves only 0.67 ns. This is the tightest external path in the design.
+All times below are measured from the CLKOUT edge at the FT232H pin. Figures marked assumed come
+from memory of the FT232H and ECP5 data sheets or are typical board values, and nextpnr does not
+report the paths inside the I/O cell or the clock insertion delay.
 
-The first routed run (seed 1) confirms the risk. The slowest input path, from a data pad through
-the command parser, takes 9.70 ns, which fits. The slowest output, `usb_rd_n`, takes 5.75 ns from
-its flop to the pad, because the placer put the bridge flops near the core logic and far from
-bank 1, and nextpnr does not report the clock insertion delay that comes on top. A second run on
-a smaller netlist put the bridge next to bank 1 and the same path took 2.01 ns, so the figure
-depends on the placement and nothing holds it. Before a board is run, the outputs must move into
-the I/O cell flops (nextpnr packs flops marked `syn_useioff` that drive only their pad) or the
-bridge must be kept next to bank 1.
+| USB path item | min | max | source |
+|---|---|---|---|
+| FT232H output valid after CLKOUT (RXF#, TXE#, data) | 1.0 ns | 7.2 ns | assumed, FT232H data sheet |
+| FT232H setup of RD#, WR#, OE# and data before CLKOUT | 8.0 ns | | assumed, FT232H data sheet |
+| FT232H hold after CLKOUT | 0.0 ns | | assumed, FT232H data sheet |
+| board flight of CLKOUT and of each signal, matched | 0.4 ns | 0.5 ns | assumed |
+| CLKOUT pin to I/O register clock (PCLK pin, global network) | 3.0 ns | 3.5 ns | assumed |
+| pad to input register, without the delay line | 0.8 ns | 1.0 ns | assumed |
+| delay line at 127 taps (about 25 ps a tap) | 2.8 ns | 3.6 ns | assumed |
+| input register setup, hold | 0.1 ns | 0.0 ns | assumed |
+| output register clock to pad, LVCMOS33 | 1.5 ns | 3.0 ns | assumed |
+| output buffer enable or disable | | 3.0 ns | assumed |
+| bus enable flop to pad T, routed | | 2.61 ns | nextpnr, seed 1 |
+
+Inputs. The byte launched at one edge arrives at the input register at most 7.2 + 0.5 + 1.0 +
+3.6 = 12.3 ns after that edge, while the next edge reaches the register at least 16.67 + 0.4 +
+3.0 = 20.07 ns after it. The setup margin is 20.07 - 12.3 - 0.1 = 7.67 ns. The next byte can
+start to change 16.67 + 1.0 + 0.4 + 0.8 + 2.8 = 21.67 ns after the first edge, and the capturing
+edge arrives at most 16.67 + 0.5 + 3.5 = 20.67 ns after it, so the hold margin is 1.0 ns.
+Without the delay line the hold margin would be 1.0 - 2.8 = -1.8 ns, and a byte could mix two
+bytes. Centering the window would need about 6.5 ns of delay, more than the line can give, so we
+set the largest value, 127 taps (`INPUT_DELAY` of `uad_usb_bridge`), which puts all the spare
+time on the hold side.
+
+Outputs. An output register launches at 0.4 + 3.0 = 3.4 ns to 0.5 + 3.5 = 4.0 ns after the
+CLKOUT edge, and its value reaches the FT232H 5.3 ns to 7.5 ns after that edge. It must arrive
+8.0 ns before the next edge, at 8.67 ns, which leaves a setup margin of 1.17 ns. The hold margin
+at the same edge is 5.3 ns. This is still the tightest external path of the design, but it no
+longer depends on where the bridge is placed.
+
+Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.61 + 3.0 = 9.61 ns after the
+edge that sets it. The bridge raises it one clock after OE# has gone high at the FT232H, and OE#
+goes low again only one clock after the enable has fallen, so either side has 16.67 ns plus the
+launch time before the other one drives. The same clock lies between the enable and the first
+WR#, and between the last WR# and the enable falling.
+
+The routed run was made with `make synth` and `make pnr` (seed 1) at commit 4beacfa. All 14
+USB pads have their registers in the I/O logic (14 SIOLOGIC, 10 of them with the input register
+and a delay value of 127, the eight data pins with the output register as well), and no flop
+marked for the I/O cell was left in the fabric. Every register-to-register path of the USB clock
+meets 60 MHz. The slowest one goes from the TXE# input register through the bus-direction
+logic to the OE# output register in 10.37 ns (96.44 MHz), and the slowest output path of the
+previous layout (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. The other clocks
+of that run are core 76.23 MHz, link A 138.24 MHz, link B 133.05 MHz and SDRAM 666 MHz, with no
+hold violation listed, and the USB crossings route in 1.40 ns (to the core) and 1.27 ns (from it).
+
+Every assumed figure of this budget must be replaced by the FT232H and ECP5 data sheet values
+and the board's lengths before a board is run. The output setup margin of 1.17 ns is the one to
+watch.
 
 ## Resets
 
