@@ -59,7 +59,11 @@ link-test-cdc:
 	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc2.build.log 2>&1
 	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc8 -GDEPTH_LOG2=3 \
 	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) > $(LINK_BUILD)/cdc8.build.log 2>&1
-	set -e; for depth in 2 8; do for seed in 1 2 3 4; do \
+	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc2b -GDEPTH_LOG2=1 -GBLOCK_RAM=1 \
+	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) rtl/tech/generic/tech_ram_sdp.sv > $(LINK_BUILD)/cdc2b.build.log 2>&1
+	$(LINK_VERILATOR) --top-module tb_cdc_fifo -Mdir $(LINK_BUILD)/cdc8b -GDEPTH_LOG2=3 -GBLOCK_RAM=1 \
+	  tb/unit/link/tb_cdc_fifo.sv $(LINK_RTL) rtl/tech/generic/tech_ram_sdp.sv > $(LINK_BUILD)/cdc8b.build.log 2>&1
+	set -e; for depth in 2 8 2b 8b; do for seed in 1 2 3 4; do \
 	  $(call link_run,$(LINK_BUILD)/cdc$$depth/Vtb_cdc_fifo +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed,$(LINK_BUILD)/cdc$$depth.$$seed.log); \
 	done; done
 

@@ -5,7 +5,8 @@
 // Only the board reset clears the pointers asynchronously, on both sides together.
 module uad_cdc_fifo #(
   parameter int WIDTH      = 33,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic             rst_board_n,
 
@@ -107,14 +108,6 @@ module uad_cdc_fifo #(
     end
   end
 
-  tech_lutram #(.DEPTH(2 ** DEPTH_LOG2), .WIDTH(WIDTH)) u_ram (
-    .clk  (wr_clk),
-    .we   (staged),
-    .waddr(wr_bin[DEPTH_LOG2-1:0]),
-    .wdata(staged_data),
-    .raddr(rd_bin[DEPTH_LOG2-1:0]),
-    .rdata(rd_data)
-  );
 
   // ---------------------------------------------------------------- read side
   logic             rd_local_n;
@@ -146,8 +139,51 @@ module uad_cdc_fifo #(
     .clear       (rd_clear)
   );
 
-  assign rd_valid = rd_open && rd_gray != rd_seen_wr_gray;
-  assign rd_pop   = rd_valid && rd_ready;
+  logic rd_step;
+
+  if (BLOCK_RAM) begin : g_block
+    // The block RAM answers a cycle after its address, so the word is fetched into the RAM
+    // output register ahead of the reader. The pointer steps at the fetch, which frees the
+    // slot only once its word has been read out of the array.
+    logic rd_available;
+    logic rd_held;
+
+    assign rd_available = rd_open && rd_gray != rd_seen_wr_gray;
+    assign rd_valid     = rd_open && rd_held;
+    assign rd_pop       = rd_valid && rd_ready;
+    assign rd_step      = rd_available && (!rd_held || rd_ready);
+
+    always_ff @(posedge rd_clk or negedge rst_board_n) begin
+      if (!rst_board_n)  rd_held <= 1'b0;
+      else if (rd_clear) rd_held <= 1'b0;
+      else if (rd_step)  rd_held <= 1'b1;
+      else if (rd_pop)   rd_held <= 1'b0;
+    end
+
+    tech_ram_sdp #(.DEPTH(2 ** DEPTH_LOG2), .WIDTH(WIDTH)) u_ram (
+      .clk_w(wr_clk),
+      .we   (staged),
+      .waddr(wr_bin[DEPTH_LOG2-1:0]),
+      .wdata(staged_data),
+      .clk_r(rd_clk),
+      .en_r (rd_step),
+      .raddr(rd_bin[DEPTH_LOG2-1:0]),
+      .rdata(rd_data)
+    );
+  end else begin : g_lut
+    assign rd_valid = rd_open && rd_gray != rd_seen_wr_gray;
+    assign rd_pop   = rd_valid && rd_ready;
+    assign rd_step  = rd_pop;
+
+    tech_lutram #(.DEPTH(2 ** DEPTH_LOG2), .WIDTH(WIDTH)) u_ram (
+      .clk  (wr_clk),
+      .we   (staged),
+      .waddr(wr_bin[DEPTH_LOG2-1:0]),
+      .wdata(staged_data),
+      .raddr(rd_bin[DEPTH_LOG2-1:0]),
+      .rdata(rd_data)
+    );
+  end
 
   always_ff @(posedge rd_clk or negedge rst_board_n) begin
     if (!rst_board_n) begin
@@ -156,7 +192,7 @@ module uad_cdc_fifo #(
     end else if (rd_clear) begin
       rd_bin  <= '0;
       rd_gray <= '0;
-    end else if (rd_pop) begin
+    end else if (rd_step) begin
       rd_bin  <= rd_bin + 1'b1;
       rd_gray <= to_gray(rd_bin + 1'b1);
     end

@@ -4,6 +4,7 @@
 module tb_cdc_fifo;
 
   parameter int DEPTH_LOG2 = 1;
+  parameter bit BLOCK_RAM  = 1'b0;
   localparam int WIDTH = 16;
 
   logic rst_board_n = 1'b1;
@@ -20,7 +21,7 @@ module tb_cdc_fifo;
   always #(wr_half * 1000.0) if (wr_run) wr_clk = !wr_clk;
   always #(rd_half * 1000.0) if (rd_run) rd_clk = !rd_clk;
 
-  uad_cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  uad_cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .BLOCK_RAM(BLOCK_RAM)) dut (.*);
 
   // Traffic
   int unsigned seed = 1;
