@@ -20,7 +20,12 @@ module uad_link_group (
   output logic [3:0]       smp_sf,
   output logic [3:0][11:0] smp_i,
   output logic [3:0][11:0] smp_q,
-  output logic [3:0][14:0] smp_n
+  output logic [3:0][14:0] smp_n,
+
+  // Every word leaving the link FIFOs, for trace capture
+  output logic [3:0]       raw_valid,
+  output logic [3:0]       raw_locked,
+  output logic [3:0][31:0] raw_word
 );
 
   logic group_rst_n;
@@ -74,6 +79,10 @@ module uad_link_group (
       .rd_open    (fifo_open)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    assign raw_valid[a]  = entry_valid;
+    assign raw_locked[a] = entry[32];
+    assign raw_word[a]   = entry[31:0];
 
     uad_link_framer u_framer (
       .clk_core           (clk_core),

@@ -90,7 +90,16 @@ module uad_regfile #(
   // Report table read port
   output logic              rep_rd_en,
   output logic [8:0]        rep_rd_addr,
-  input  logic [31:0]       rep_rd_data
+  input  logic [31:0]       rep_rd_data,
+
+  // Trace registers 0x0040 to 0x004F, answered by the trace unit
+  output logic              trace_reg_valid,
+  output logic              trace_reg_write,
+  output logic [3:0]        trace_reg_addr,
+  output logic [31:0]       trace_reg_wdata,
+  input  logic              trace_reg_ready,
+  input  logic [1:0]        trace_reg_status,
+  input  logic [31:0]       trace_reg_rdata
 );
 
   localparam logic [31:0] ID_VALUE = 32'h55AD_0001;
@@ -105,7 +114,7 @@ module uad_regfile #(
   // Address decode
   typedef enum logic [3:0] {
     A_NONE, A_ID, A_PARAMS, A_CONTROL, A_COMMIT, A_STATUS, A_STICKY, A_SEQ, A_DEBUG,
-    A_REPORT_ACK, A_SHADOW, A_CODE, A_WEIGHT, A_REPORT
+    A_REPORT_ACK, A_SHADOW, A_CODE, A_WEIGHT, A_REPORT, A_TRACE
   } target_e;
 
   function automatic target_e decode(input logic [15:0] address);
@@ -126,6 +135,7 @@ module uad_regfile #(
       16'h0024, 16'h0025, 16'h0026,
       16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
       16'h0030: decode = A_SHADOW;
+      16'h004?: decode = A_TRACE;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
       16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
@@ -159,7 +169,7 @@ module uad_regfile #(
   logic [15:0]     sh_censor;
 
   // Host command pipeline
-  typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_RESP } host_e;
+  typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_TRACE, H_RESP } host_e;
   host_e       host_state;
   logic        op_write;
   logic [8:0]  op_addr;
@@ -206,6 +216,11 @@ module uad_regfile #(
   assign wt_we       = write_allowed && (op_target == A_WEIGHT);
   assign rep_rd_addr = op_addr[8:0];
   assign rep_rd_en   = (host_state == H_EXEC) && !op_write && (op_target == A_REPORT);
+
+  assign trace_reg_valid = (host_state == H_EXEC) && (op_target == A_TRACE);
+  assign trace_reg_write = op_write;
+  assign trace_reg_addr  = op_addr[3:0];
+  assign trace_reg_wdata = op_wdata;
 
   // Register read data
   logic [26:0] sticky;
@@ -270,7 +285,9 @@ module uad_regfile #(
 
         H_EXEC: begin
           rsp_write <= op_write;
-          if (op_write) begin
+          if (op_target == A_TRACE) begin
+            host_state <= H_TRACE;
+          end else if (op_write) begin
             rsp_status <= write_status;
             rsp_rdata  <= '0;
             if (op_target == A_CONTROL && op_wdata[0]) begin
@@ -300,6 +317,15 @@ module uad_regfile #(
           endcase
           rsp_valid  <= 1'b1;
           host_state <= H_RESP;
+        end
+
+        H_TRACE: begin
+          if (trace_reg_ready) begin
+            rsp_status <= trace_reg_status;
+            rsp_rdata  <= trace_reg_rdata;
+            rsp_valid  <= 1'b1;
+            host_state <= H_RESP;
+          end
         end
 
         // With no antenna on line a commit is copied at once, and its reply waits for the copy

@@ -82,6 +82,7 @@ module uad_core #(
   logic [7:0][11:0]  smp_q;
   logic [7:0][14:0]  smp_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_link_group u_link_a (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
@@ -100,7 +101,10 @@ module uad_core #(
     .smp_sf             (smp_sf[3:0]),
     .smp_i              (smp_i[3:0]),
     .smp_q              (smp_q[3:0]),
-    .smp_n              (smp_n[3:0])
+    .smp_n              (smp_n[3:0]),
+    .raw_valid          (),
+    .raw_locked         (),
+    .raw_word           ()
   );
 
   uad_link_group u_link_b (
@@ -121,8 +125,12 @@ module uad_core #(
     .smp_sf             (smp_sf[7:4]),
     .smp_i              (smp_i[7:4]),
     .smp_q              (smp_q[7:4]),
-    .smp_n              (smp_n[7:4])
+    .smp_n              (smp_n[7:4]),
+    .raw_valid          (),
+    .raw_locked         (),
+    .raw_word           ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Settings from the register file
   logic [13:0]     window_start;
@@ -396,7 +404,9 @@ module uad_core #(
   logic        hdr_we;
   logic [3:0][31:0] hdr_word;
   logic        proc_busy;
+  logic        trace_reg_valid;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_regfile #(.COLS(COLS), .W(W)) u_regfile (
     .clk_core              (clk_core),
     .rst_core_n            (rst_core_sync_n),
@@ -463,8 +473,16 @@ module uad_core #(
     .weights_changed       (weights_changed),
     .rep_rd_en             (rep_rd_en),
     .rep_rd_addr           (rep_rd_addr),
-    .rep_rd_data           (rep_rd_data)
+    .rep_rd_data           (rep_rd_data),
+    .trace_reg_valid       (trace_reg_valid),
+    .trace_reg_write       (),
+    .trace_reg_addr        (),
+    .trace_reg_wdata       (),
+    .trace_reg_ready       (trace_reg_valid),
+    .trace_reg_status      (2'd2),
+    .trace_reg_rdata       ('0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   uad_sequencer u_seq (
     .clk_core         (clk_core),

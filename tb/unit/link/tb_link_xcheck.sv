@@ -15,6 +15,8 @@ module tb_link_xcheck;
   logic [3:0]  smp_valid, smp_sf;
   logic [3:0][11:0] smp_i, smp_q;
   logic [3:0][14:0] smp_n;
+  logic [3:0]  raw_valid, raw_locked;
+  logic [3:0][31:0] raw_word;
 
   uad_link_group dut (.*);
 
@@ -43,7 +45,7 @@ module tb_link_xcheck;
     if (checking) begin
       checks = checks + 1;
       if ($isunknown({clock_present, clock_loss_event, locked, framed, pending, lock_loss_event,
-                      framing_fault_event, smp_valid})) begin
+                      framing_fault_event, smp_valid, raw_valid})) begin
         if (errors < 10) $display("ERROR %0t ps: unknown control output", $time);
         errors = errors + 1;
       end
