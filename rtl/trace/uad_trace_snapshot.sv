@@ -1,0 +1,80 @@
+// SDRAM status snapshot into the core domain.
+// The SDRAM side keeps the newest snapshot and sends a copy whenever the previous transfer has
+// been answered, so the core always holds a recent, coherent one. A transfer is a toggle
+// request and a toggle answer, with the copy held still from the request until the answer.
+module uad_trace_snapshot #(
+  parameter int WIDTH = 87
+) (
+  input  logic             rst_board_n,
+
+  input  logic             clk_sdram,
+  input  logic             rst_sdram_n,
+  input  logic             snap_valid,
+  input  logic [WIDTH-1:0] snap_data,
+
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             core_accept,
+  output logic [WIDTH-1:0] core_data
+);
+
+  logic answer;
+
+  // SDRAM side
+  logic             sdram_local_n;
+  logic             newest_ready;
+  logic [WIDTH-1:1] newest_rest;
+  logic [WIDTH-1:0] held;
+  logic             request;
+  logic             answer_seen;
+
+  tech_reset_sync u_sdram_reset (.clk(clk_sdram), .rst_n_in(rst_sdram_n), .rst_n_out(sdram_local_n));
+
+  // Bit 0 is the ready flag, which an SDRAM reset clears, so that a copy taken in reset never
+  // reports the memory as ready. The other fields keep the last report.
+  always_ff @(posedge clk_sdram or negedge sdram_local_n) begin
+    if (!sdram_local_n)  newest_ready <= 1'b0;
+    else if (snap_valid) newest_ready <= snap_data[0];
+  end
+
+  always_ff @(posedge clk_sdram or negedge rst_board_n) begin
+    if (!rst_board_n)    newest_rest <= '0;
+    else if (snap_valid) newest_rest <= snap_data[WIDTH-1:1];
+  end
+
+  tech_sync u_answer_sync (.clk(clk_sdram), .rst_n(rst_board_n), .d(answer), .q(answer_seen));
+
+  // The request and the held copy run on the board reset only, because a transfer in flight
+  // must finish with its data still when either side is reset
+  always_ff @(posedge clk_sdram or negedge rst_board_n) begin
+    if (!rst_board_n) begin
+      request <= 1'b0;
+      held    <= '0;
+    end else if (answer_seen == request) begin
+      request <= !request;
+      held    <= {newest_rest, newest_ready};
+    end
+  end
+
+  // Core side
+  logic request_seen;
+  logic core_update;
+
+  tech_sync u_request_sync (.clk(clk_core), .rst_n(rst_board_n), .d(request), .q(request_seen));
+
+  always_ff @(posedge clk_core or negedge rst_board_n) begin
+    if (!rst_board_n) answer <= 1'b0;
+    else              answer <= request_seen;
+  end
+
+  assign core_update = request_seen != answer && core_accept;
+
+  // While the core does not accept, its ready copy reads zero, so that a report from before a
+  // closed period cannot show the memory as ready after it
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)       core_data    <= '0;
+    else if (!core_accept) core_data[0] <= 1'b0;
+    else if (core_update)  core_data    <= held;
+  end
+
+endmodule
