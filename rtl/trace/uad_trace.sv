@@ -284,7 +284,7 @@ module uad_trace #(
 
   always_comb begin
     trigger_now = 1'b0;
-    if (state == ARMED && !halted) begin
+    if (state == ARMED && !halted && !do_abort) begin
       unique case (trigger_kind)
         2'd0: trigger_now = 1'b1;
         2'd1: trigger_now = subframe_seen && seq == trigger_seq;
@@ -321,7 +321,6 @@ module uad_trace #(
     else if (trigger_pending) command_data = {trig_sample, trig_seq};
   end
 
-  assign command_push = command_valid && fifo_ready;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -405,11 +404,12 @@ module uad_trace #(
         force_next      <= 1'b0;
       end
 
-      // Nothing queued survives a closed crossing, on either side
+      // Nothing queued survives a closed crossing. A STOP is sent first after every reopening,
+      // because a core reset may have left the SDRAM side in a capture that nobody will end.
       if (!fifo_open) begin
         arm_pending     <= 1'b0;
         trigger_pending <= 1'b0;
-        stop_pending    <= 1'b0;
+        stop_pending    <= 1'b1;
         commands_sent   <= '0;
       end
     end
@@ -420,7 +420,6 @@ module uad_trace #(
   logic       sources_clear;
   logic [8:0] source_valid;
   logic [8:0] source_pop;
-  logic [8:0] source_drop;
   logic [8:0] source_lost;
   logic [8:0][63:0] source_data;
   logic [8:0] source_half;
@@ -428,7 +427,7 @@ module uad_trace #(
 
   assign data_enable   = capturing && !halted;
   assign sources_clear = !capturing || do_arm;
-  assign stages_empty  = !(|source_valid);
+  assign stages_empty  = !(|source_valid) && !(out_valid && out_record[71:70] == KIND_DATA);
 
   for (genvar link = 0; link < 8; link++) begin : g_raw
     uad_trace_raw u_raw (
@@ -445,7 +444,6 @@ module uad_trace #(
       .half       (source_half[link]),
       .gap        (source_gap[link]),
       .pop        (source_pop[link]),
-      .drop       (source_drop[link]),
       .lost       (source_lost[link])
     );
   end
@@ -488,52 +486,58 @@ module uad_trace #(
     .data               (source_data[8]),
     .gap                (source_gap[8]),
     .pop                (source_pop[8]),
-    .drop               (source_drop[8]),
     .lost               (source_lost[8])
   );
 
-  // Arbiter. Commands go first and wait for room. Otherwise the sources take turns, and a data
-  // record that meets a full crossing is dropped and marks the next record of its stream.
-  logic [3:0]  turn;
-  logic [3:0]  grant;
+  // Arbiter and output register. Commands go first. The sources take turns, and while the
+  // crossing is full their records wait in the stages, where a record that finds its stage
+  // full is dropped and marks the next record of its stream.
+  logic [8:0]  turn_mask;
+  logic [8:0]  masked;
+  logic [8:0]  candidates;
+  logic [8:0]  grant;
   logic        granted;
-  logic        fifo_write;
-  logic [71:0] fifo_data;
-  logic [3:0]  stream;
+  logic        load;
+  logic        out_valid;
+  logic [71:0] out_record;
+  logic [71:0] source_record;
+
+  assign masked     = source_valid & turn_mask;
+  assign candidates = (masked != '0) ? masked : source_valid;
+  assign grant      = candidates & (~candidates + 9'd1);
+  assign granted    = source_valid != '0;
+  assign load       = !out_valid || fifo_ready;
 
   always_comb begin
-    grant   = '0;
-    granted = 1'b0;
-    for (int step = 8; step >= 0; step--) begin
-      int index;
-      index = int'(turn) + step;
-      if (index > 8) index = index - 9;
-      if (source_valid[index]) begin
-        grant   = 4'(index);
-        granted = 1'b1;
+    source_record = '0;
+    for (int index = 0; index < 9; index++) begin
+      if (grant[index]) begin
+        source_record |= {KIND_DATA, source_gap[index], source_half[index],
+                          (index == 8) ? 4'd0 : 4'(index), source_data[index]};
       end
     end
   end
 
-  always_comb begin
-    source_pop  = '0;
-    source_drop = '0;
-    if (!command_valid && granted) begin
-      source_pop[grant]  = 1'b1;
-      source_drop[grant] = !fifo_ready;
+  assign command_push = command_valid && load;
+  assign source_pop   = (load && !command_valid) ? grant : '0;
+  assign data_lost    = |source_lost;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_valid  <= 1'b0;
+      out_record <= '0;
+    end else if (!fifo_open) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid  <= command_valid || granted;
+      out_record <= command_valid ? {command_kind, 6'd0, command_data} : source_record;
     end
   end
 
-  assign data_lost  = |source_lost || |source_drop;
-  assign stream     = (grant == 4'd8) ? 4'd0 : grant;
-  assign fifo_write = command_valid || granted;
-  assign fifo_data  = command_valid
-                    ? {command_kind, 6'd0, command_data}
-                    : {KIND_DATA, source_gap[grant], source_half[grant], stream, source_data[grant]};
-
+  // The sources above the one just served come first next time
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)                       turn <= '0;
-    else if (!command_valid && granted)    turn <= (grant == 4'd8) ? 4'd0 : grant + 4'd1;
+    if (!rst_core_n)                            turn_mask <= '1;
+    else if (load && !command_valid && granted) turn_mask <= grant[8] ? '1 : ~((grant << 1) - 9'd1);
   end
 
   // Record crossing, 512 records in block RAM
@@ -544,8 +548,8 @@ module uad_trace #(
     .rst_board_n(rst_board_n),
     .wr_clk     (clk_core),
     .wr_rst_n   (rst_core_n),
-    .wr_valid   (fifo_write),
-    .wr_data    (fifo_data),
+    .wr_valid   (out_valid),
+    .wr_data    (out_record),
     .wr_ready   (fifo_ready),
     .wr_open    (fifo_open),
     .rd_clk     (clk_sdram),

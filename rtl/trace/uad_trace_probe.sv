@@ -45,7 +45,6 @@ module uad_trace_probe #(
   output logic [63:0]                data,
   output logic                       gap,
   input  logic                       pop,
-  input  logic                       drop,
   output logic                       lost
 );
 
@@ -300,8 +299,7 @@ module uad_trace_probe #(
     .valid    (valid),
     .data     (data),
     .gap      (gap),
-    .pop      (pop),
-    .drop     (drop)
+    .pop      (pop)
   );
 
 endmodule

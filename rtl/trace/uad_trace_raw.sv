@@ -15,7 +15,6 @@ module uad_trace_raw (
   output logic        half,
   output logic        gap,
   input  logic        pop,
-  input  logic        drop,
   output logic        lost
 );
 
@@ -66,8 +65,7 @@ module uad_trace_raw (
     .valid    (valid),
     .data     ({half, data}),
     .gap      (gap),
-    .pop      (pop),
-    .drop     (drop)
+    .pop      (pop)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -15,8 +15,7 @@ module uad_trace_stage #(
   output logic             valid,
   output logic [WIDTH-1:0] data,
   output logic             gap,
-  input  logic             pop,
-  input  logic             drop
+  input  logic             pop
 );
 
   logic [1:0]             entry_valid;
@@ -30,8 +29,8 @@ module uad_trace_stage #(
   assign room  = !entry_valid[1];
   assign lost  = push && entry_valid[1] && !pop;
 
-  // A dropped head marks the record behind it, or the next one to arrive.
-  // A gap event in the same cycle as a push belongs after the pushed record.
+  // A record pushed into a full stage is dropped and marks the next one to arrive. A gap event
+  // in the same cycle as a push belongs after the pushed record.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -56,8 +55,7 @@ module uad_trace_stage #(
       if (pop) begin
         next_valid = {1'b0, entry_valid[1]};
         next_data  = {entry_data[1], entry_data[1]};
-        next_gap   = {1'b0, entry_gap[1] | (drop & entry_valid[1])};
-        if (drop && !entry_valid[1]) next_carry = 1'b1;
+        next_gap   = {1'b0, entry_gap[1]};
       end
 
       if (push) begin

@@ -112,6 +112,7 @@ module tb_trace_smoke;
   int          model_post = 0;
   int          model_words = 0;
   bit          model_stall = 1'b1;
+  bit          model_hold = 1'b0;
   int          ready_delay = 0;
 
   always @(posedge clk_sdram or negedge rst_sdram_n) begin
@@ -124,7 +125,7 @@ module tb_trace_smoke;
     end else begin
       logic changed;
       changed = 1'b0;
-      rec_ready <= model_stall ? ($urandom_range(0, 3) != 0) : 1'b1;
+      rec_ready <= !model_hold && (model_stall ? ($urandom_range(0, 3) != 0) : 1'b1);
       if (ready_delay > 0) begin
         ready_delay <= ready_delay - 1;
         if (ready_delay == 1) begin
@@ -140,7 +141,10 @@ module tb_trace_smoke;
         unique case (rec_tag[7:6])
           2'd1: begin model_state <= 2'd1; model_words <= 0; changed = 1'b1; end
           2'd2: if (model_state == 2'd1) begin model_state <= 2'd2; model_post <= 0; changed = 1'b1; end
-          2'd3: if (model_state != 2'd3) begin model_state <= 2'd3; changed = 1'b1; end
+          2'd3: if (model_state == 2'd1 || model_state == 2'd2) begin
+            model_state <= 2'd3;
+            changed = 1'b1;
+          end
           default: begin
             model_words <= model_words + 2;
             if (model_state == 2'd2) begin
@@ -202,6 +206,7 @@ module tb_trace_smoke;
   // from wherever the capture picked them up
   task automatic check_raw(input int first_record, input int last_record, input string name);
     logic [31:0] got[8][$];
+    bit          got_gap[8][$];
     int          gap_at[8];
     int          trigger_seen;
     for (int link = 0; link < 8; link++) gap_at[link] = -1;
@@ -216,7 +221,11 @@ module tb_trace_smoke;
       check(link < LINKS_USED, $sformatf("%s: record of unused link %0d", name, link));
       if (entry.tag[5] && gap_at[link] < 0) gap_at[link] = got[link].size();
       got[link].push_back(entry.data[31:0]);
-      if (!entry.tag[4]) got[link].push_back(entry.data[63:32]);
+      got_gap[link].push_back(entry.tag[5]);
+      if (!entry.tag[4]) begin
+        got[link].push_back(entry.data[63:32]);
+        got_gap[link].push_back(1'b0);
+      end
       else check(entry.data[63:32] == 32'd0, $sformatf("%s: half record with a high word", name));
     end
     check(trigger_seen == 1, $sformatf("%s: %0d TRIGGER records", name, trigger_seen));
@@ -232,11 +241,20 @@ module tb_trace_smoke;
       if (start < 0) continue;
       matched = 0;
       foreach (got[link][k]) begin
+        if (k > 0 && got_gap[link][k]) begin
+          // A gap may skip words, never go back
+          int resume;
+          resume = -1;
+          for (int j = start + k; j < sent_locked[link].size(); j++) begin
+            if (resume < 0 && sent_locked[link][j] == got[link][k]) resume = j;
+          end
+          if (resume >= 0) start = resume - k;
+        end
         if (start + k < sent_locked[link].size() && got[link][k] == sent_locked[link][start + k]) matched++;
       end
       check(matched == got[link].size(), $sformatf("%s: link %0d %0d of %0d words in order", name, link,
                                                    matched, got[link].size()));
-      if (link == 2 && unlocked_after[2] > start) begin
+      if (link == 2 && unlocked_after[2] > start && name == "raw") begin
         check(gap_at[2] == unlocked_after[2] - start,
               $sformatf("%s: link 2 gap at word %0d, lock lost after %0d", name, gap_at[2],
                         unlocked_after[2] - start));
@@ -320,11 +338,12 @@ module tb_trace_smoke;
     reg_read(4'h5, value);
     check(value[23:16] == 8'd1 && !value[10], $sformatf("TRACE_STATUS %h after the first capture", value));
     repeat (50) @(posedge clk_sdram);
+    check(received[0].tag == 8'hC0, "STOP record first after the crossing opens");
     first = find_command(2'd1, 0);
-    check(first == 0, "ARM record first");
-    check(received[0].data[15:0] == 16'h8000 && received[0].data[31:16] == 16'd3
-          && received[0].data[47:40] == 8'd1, $sformatf("ARM record %h", received[0].data));
-    check_raw(1, received.size(), "raw");
+    check(first == 1, $sformatf("ARM record at %0d", first));
+    check(received[first].data[15:0] == 16'h8000 && received[first].data[31:16] == 16'd3
+          && received[first].data[47:40] == 8'd1, $sformatf("ARM record %h", received[first].data));
+    check_raw(first + 1, received.size(), "raw");
 
     // Probe capture of metrics and report entries, ended by ABORT
     links_on = 1'b0;
@@ -407,11 +426,33 @@ module tb_trace_smoke;
     repeat (600) @(posedge clk_core);
     reg_read(4'h5, value);
     check(value[8] && read_status == 2'd0, "ready again after the SDRAM reset");
+    check(received.size() > 0 && received[received.size() - 1].tag == 8'hC0,
+          "STOP record after the crossing reopens");
     reg_write_expect(4'h1, 32'h0000_0000, 2'd0, "TRACE_MODE raw, immediate trigger");
     reg_write_expect(4'h0, 32'h1, 2'd0, "ARM after the SDRAM reset");
     wait_state(2'd3, 400, "capture after the SDRAM reset");
     reg_read(4'h5, value);
     check(!value[10] && !value[9], $sformatf("TRACE_STATUS %h after the capture", value));
+
+    // The SDRAM side stops taking records until the crossing and the stages overflow
+    received.delete();
+    reg_write_expect(4'h3, 32'd2, 2'd0, "TRACE_POST");
+    reg_write_expect(4'h0, 32'h1, 2'd0, "ARM for the overflow");
+    repeat (50) @(posedge clk_core);
+    model_hold = 1'b1;
+    repeat (4000) @(posedge clk_core);
+    model_hold = 1'b0;
+    wait_state(2'd3, 400, "overflow capture ends");
+    reg_read(4'h5, value);
+    check(value[9] && !value[10], $sformatf("TRACE_STATUS %h after the overflow", value));
+    repeat (2000) @(posedge clk_sdram);
+    begin
+      int gaps;
+      gaps = 0;
+      foreach (received[index]) gaps += int'(received[index].tag[7:6] == 2'd0 && received[index].tag[5]);
+      check(gaps >= LINKS_USED, $sformatf("%0d records marked with a gap", gaps));
+    end
+    check_raw(find_command(2'd1, 0) + 1, received.size(), "overflow");
 
     $display("trace-smoke: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("trace-smoke: PASSED");
