@@ -277,6 +277,54 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - CENSOR
      - shadow
      - [15:0] in 1/256, reset 1024
+   * - 0x0040
+     - TRACE_CONTROL
+     - WO, self-clearing
+     - [0] ARM, [1] FORCE_TRIGGER, [2] ABORT. With ABORT set, the other bits of the write are ignored.
+   * - 0x0041
+     - TRACE_MODE
+     - RW
+     - [0] mode (0 raw, 1 probe), [2:1] trigger (0 immediate, 1 subframe, 2 detection, 3 link fault), [15:8] probe point, [23:16] link mask of the link-fault trigger
+   * - 0x0042
+     - TRACE_TRIGGER_SEQ
+     - RW
+     - [31:0] SEQ of the subframe trigger
+   * - 0x0043
+     - TRACE_POST
+     - RW
+     - [15:0] blocks allocated after the trigger block
+   * - 0x0044
+     - TRACE_RING
+     - RW
+     - [15:0] ring blocks, reset 32,768, read back as written. 0 and values above 32,768 are used as 32,768.
+   * - 0x0045
+     - TRACE_STATUS
+     - RO
+     - [1:0] state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 DONE), [8] ready (SDRAM initialized), [9] loss, [10] abort, [11] full, [12] wrapped (the ring was overwritten at least once), [23:16] capture number
+   * - 0x0046
+     - TRACE_BLOCKS
+     - RO
+     - [15:0] blocks in the ring holding data of this capture
+   * - 0x0047
+     - TRACE_START
+     - RO
+     - [22:0] word address of the oldest block of this capture
+   * - 0x0048
+     - TRACE_TRIG_ADDR
+     - RO
+     - [22:0] word address of the first block allocated after the trigger
+   * - 0x0049
+     - TRACE_TRIG_SEQ
+     - RO
+     - SEQ in the trigger cycle
+   * - 0x004A
+     - TRACE_TRIG_SAMPLE
+     - RO
+     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (10 per input sample)
+   * - 0x004B
+     - TRACE_WORDS
+     - RO
+     - words written since ARM, headers included, modulo 2^32
    * - 0x1000 + 0x40 c + 8 k + w
      - CODE
      - shadow
@@ -295,6 +343,9 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - i = 0: [31:30] status, [10:0] T8; i = 1: s_max[39:8]; i = 2: mpk[35:4]; i = 3: E[35:4]
 
 Writes to read-only or unmapped addresses reply status 2, and reads of unmapped addresses return 0 with status 2.
+TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING written while a capture is ARMED or TRIGGERED are refused with status 1 and change nothing, and so is ARM then or while TRACE_STATUS.ready is 0.
+TRACE_STATUS (apart from state, loss, abort and the capture number), TRACE_BLOCKS, TRACE_START, TRACE_TRIG_ADDR and TRACE_WORDS come from the SDRAM side and may lag by a few microseconds, and they are final once the state is DONE.
+The capture states and triggers are described in the specification, section Trace capture and SDRAM.
 WINDOW_START, CHAN_SHIFT and the capture use of CARRIER_ENABLE take effect at the subframe start, and every other shadow register at the processing start of that subframe (see Configuration in the specification).
 
 USB packets
@@ -331,11 +382,15 @@ Fields are little-endian.
    * - 0
      - done
    * - 1
-     - refused, a commit is armed or captured
+     - refused, a commit is armed or captured, or a trace capture is ARMED or TRIGGERED
    * - 2
      - bad address, or a write to a read-only register
    * - 3
-     - trace memory not available; the data are 0xDEADBEEF error words
+     - trace memory not available, because the SDRAM is not initialized or is in reset
+
+A trace read reads count words from the word address (bits 22:0 are used, and addresses wrap at 2^23 words).
+With status 1 or 3 the reply still carries count words, all 0xDEADBEEF.
+An SDRAM reset during the data phase turns the remaining words into 0xDEADBEEF, the reply still closes at its stated length, and later commands go on.
 
 A write of CONTROL.SOFT_RESET gets no reply.
 Commands run in order and replies come back in command order.
@@ -376,8 +431,30 @@ Concurrent requests
      - the event wins and the bit stays set
    * - SOFT_RESET with a group bit in one write
      - the soft reset is done and the group bits are ignored
-   * - a trace read during capture
-     - not built (status 3)
+   * - a trace read while a capture is ARMED or TRIGGERED
+     - status 1 and count error words
+   * - a trace read while the SDRAM is not initialized or in reset
+     - status 3 and count error words
+   * - a trace setting write, or ARM, while a capture is ARMED or TRIGGERED
+     - refused with status 1, nothing changes
+   * - ARM while TRACE_STATUS.ready is 0
+     - refused with status 1
+   * - ARM and FORCE_TRIGGER in one write
+     - armed and triggered at once
+   * - a trigger condition and ABORT in one cycle
+     - ABORT wins, no trigger is taken, the capture ends with the abort flag
+   * - a second trigger, or FORCE_TRIGGER, while TRIGGERED
+     - ignored, status 0
+   * - FORCE_TRIGGER or ABORT in IDLE or DONE
+     - nothing changes, status 0
+   * - an SDRAM reset during a capture
+     - the capture ends (DONE) with the abort flag, ready reads 0 until the part is initialized again
+   * - a core reset during a capture
+     - the core returns to IDLE with reset settings, and the SDRAM side's capture is ended by a STOP as soon as the record crossing reopens
+   * - a record for the SDRAM side while the record crossing is full
+     - the record waits in its stage, and a record that finds its stage full is dropped, sets TRACE_STATUS.loss and marks the next record of its stream with gap
+   * - a read of the trace status registers during a capture
+     - a snapshot a few microseconds old, final once the state is DONE
    * - any access in the first cycle after a reset ends
      - the port is closed until the FIFO reset handshake completes, then the command is executed normally
    * - commands queued behind a soft reset
@@ -388,5 +465,77 @@ Concurrent requests
 Trace formats
 -------------
 
-Trace capture is not built yet.
-Raw words will be stored 64 bits at a time as two link words of one link, with the link number and a sequence count in a tag word, so that every word can be accounted for.
+The trace memory is a ring of blocks of 256 words (1 KB), and block b occupies word addresses 256 b to 256 b + 255.
+A block holds records of one stream only.
+It starts with two header words, followed by up to 254 payload words (127 records of 64 bits, the earlier word in the low half at the lower address).
+Words of a block after its last valid payload word are not written.
+A block is closed when it is full, at a gap in its stream, and at the end of the capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - header word 0
+     - content
+   * - [31:28]
+     - kind, 1 raw, 2 probe
+   * - [27:24]
+     - stream, raw: link 0 to 7, probe: 0
+   * - [23]
+     - trigger, the trigger fell inside this block or just before its first word
+   * - [22]
+     - gap, words of this stream were lost or not stored just before this block's first word
+   * - [21]
+     - last, the block was closed by the end of the capture
+   * - [20:16]
+     - 0
+   * - [15:8]
+     - capture number (TRACE_STATUS[23:16])
+   * - [7:0]
+     - payload words valid, 1 to 254
+
+Header word 1 is the index of the block's first payload word among the stored words of its link since ARM (raw), or the index of its first record among the probe records since ARM (probe).
+
+Raw payload is the 32-bit link words exactly as received, locked words only, in arrival order.
+For example, if link 3 delivers locked words A, B and C and then an unlocked word, the stream of link 3 holds A, B, C at increasing addresses, and its next block starts with the gap flag set.
+C went out alone as a half record because it had no partner when the lock was lost.
+
+A probe record is 64 bits: [63:60] type, [59:36] context and [35:0] value.
+The context bits below are counted within the context, so context bit 0 is record bit 36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 44 34
+
+   * - type
+     - point
+     - context
+     - value
+   * - 1
+     - channelizer output (points 0 to 7)
+     - [23:21] antenna, [20:19] carrier, [9:0] window address (sample k of the window)
+     - [17:9] I, [8:0] Q, as written to the capture buffer
+   * - 2
+     - lane result (point 8)
+     - [23:21] antenna, [20:19] carrier, [18:16] code (group x COLS + column), [9:0] position
+     - [31:16] I, [15:0] Q of the lane accumulator
+   * - 3
+     - combiner metric (point 9)
+     - [20:19] carrier, [18:16] code, [9:0] position
+     - [35:0] stored metric
+   * - 4
+     - report entry (point 10)
+     - [20:19] carrier, [18:16] code, [1:0] word i
+     - [31:0] entry word i as in the report table
+   * - 5
+     - report header written (point 10)
+     - 0
+     - [31:0] the core's SEQ when the header was written
+   * - 6
+     - link event (point 11)
+     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [17:0] core cycles since the subframe start, held at 262,143
+     - [31:0] SEQ at the event
+
+Context and value bits not listed are 0, and type 0 is never used.
+Lane results of a pass come code by code and, within a code, antenna 0 first.
+The four records of a report entry come in word order 0 to 3.

@@ -501,16 +501,278 @@ The routed delays of each crossing are bounded by the place-and-route report (se
 Trace capture and SDRAM
 -----------------------
 
-Trace capture is not built yet.
-These are the rules that it must meet.
+Trace capture writes either every received link word or the records of one probe point into a 256 Mbit x32 SDR SDRAM (Micron MT48LC8M32B2, 33,554,432 bytes) at 100 MHz.
+The core side (``uad_trace``) turns the host's commands and the chosen data into one stream of 64-bit records, which crosses into the SDRAM clock domain through a 512-record FIFO.
+The SDRAM side (``uad_sdram_trace``) writes the stream into a ring of 1 KB blocks and reports its progress back through a status snapshot.
+While a capture is armed the ring is overwritten all the time, and a trigger ends the capture a host-set number of blocks later, so the memory holds what happened before the trigger as well as after it.
 
-A trigger (immediate, at a chosen subframe, on a detection or on a link fault) starts a capture of either raw words or selected probes.
-Raw mode stores every received word of all eight links, 8 x 7.5 Mwords/s x 4 bytes = 240 MB/s, and 100 ms needs 24 MB, so the memory is one 256 Mbit x32 SDR device (32 MB).
-At 100 MHz the device peaks at 400 MB/s, and the requirement assumes 70 % of that, 280 MB/s.
-The controller writes full-page bursts with bank interleaving, and a FIFO of up to 16 block RAMs covers refresh and row changes.
-60 Mwords/s is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide.
-Probe mode stores tagged words from a host-selected point (a channelizer output, lane outputs, metrics, report and link events).
+We need the ring because the interesting triggers come late.
+A detection is known only when its report is written, about 5 ms after its subframe start, and its UpPTS arrived about 4 ms before that (about 1 MB of raw words).
+A link fault seen as a lock loss is late too, because the receiver drops its lock only at the fourth check error of a 64-word block.
+A capture that started at the trigger would therefore never hold the event that fired it.
+For the link-fault trigger we also do not wait for the lock loss and trigger on the first bad word itself.
+
+Rates and memory
+~~~~~~~~~~~~~~~~
+
+Raw mode stores 8 x 7.5 Mwords/s = 60 Mwords/s, or 240 MB/s.
+That is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide and carries two words of one link per record, 30 M records/s against one record per core cycle.
+A block is 256 words, of which two are a header and 254 are payload, so the memory is written at
+
+   240 MB/s x 256 / 254 = 241.9 MB/s
+
+and at 241.94 MB/s with the link clocks 200 ppm fast, against the 280 MB/s (70 % of the 400 MB/s peak) that the requirement allows.
+A block holds one link, so 100 ms of raw words (750,000 per link) takes 2,953 blocks per link, or 23,624 blocks = 24,190,976 bytes (24.19 MB) of the 32 MB.
+The default ring of 32,768 blocks is the whole part and holds 32,768 x 254 / 60 M = 138.7 ms of raw words.
+To keep the subframe that fired a detection trigger, the ring must hold at least 5 ms before the trigger, which is 148 blocks per link or 1,184 blocks in raw mode, plus TRACE_POST.
+
+Probe records are much slower.
+The busiest point is the lane results, 32 records per 128-cycle pass, or 12.8 M records/s (102.4 MB/s) while the array runs.
+
+The record FIFO holds 512 records (4 KB, two block RAMs), which covers 17 us of a stalled SDRAM side at the raw rate.
+
+Capture states
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - state
+     - name
+     - meaning
+   * - 0
+     - IDLE
+     - after a core reset, nothing captured
+   * - 1
+     - ARMED
+     - records flow into the ring, which wraps, and the trigger is awaited
+   * - 2
+     - TRIGGERED
+     - records flow until the SDRAM side has allocated TRACE_POST blocks after the trigger block
+   * - 3
+     - DONE
+     - the capture has ended, the status registers are final and the memory can be read
+
+ARM is accepted in IDLE and DONE when TRACE_STATUS.ready is set, and it is refused with status 1 otherwise.
+It counts the capture number (modulo 256, so the first capture after a core reset is 1), clears the loss and abort flags and the trigger time, and sends an ARM record.
+The ring starts at block 0 and is TRACE_RING blocks long, where 0 and values above 32,768 mean 32,768.
+A capture in ARMED or TRIGGERED refuses writes to TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING with status 1, so one capture runs with one set of settings.
+
+The core moves to DONE when a snapshot from the SDRAM side reports DONE and has counted every command record sent (a final STOP need not be counted, see Record crossing).
+When TRACE_POST is at least TRACE_RING, the SDRAM side stops when the ring is full of post-trigger data and sets the full flag.
+When the ring wraps while ARMED, the oldest blocks are overwritten and the wrapped flag is set, and TRACE_START gives the oldest block that holds data of this capture.
+
+ABORT in ARMED or TRIGGERED sets the abort flag and stops new data at once.
+The half words held for pairing go out as half records, the stages drain, and a STOP record follows, on which the SDRAM side closes its partial blocks with the last flag.
+The state shows DONE once the SDRAM side has reported it, normally within a few microseconds.
+ABORT in IDLE or DONE does nothing, and a write with ABORT set ignores its other bits.
+
+Triggers
+~~~~~~~~
+
+A trigger is taken only in ARMED, and later triggers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - kind
+     - name
+     - condition (TRACE_MODE[2:1])
+   * - 0
+     - immediate
+     - the first cycle in ARMED
+   * - 1
+     - subframe
+     - the first cycle of the subframe whose SEQ equals TRACE_TRIGGER_SEQ
+   * - 2
+     - detection
+     - a report entry written with status 1 (accepted)
+   * - 3
+     - link fault
+     - on a link of TRACE_MODE.link_mask, a locked word that is neither the idle word nor a sample word with a correct CRC, a lock loss, or a clock loss of its group
+
+FORCE_TRIGGER triggers in ARMED whatever the kind, in the cycle in which the write is executed.
+ARM and FORCE_TRIGGER in one write arm and trigger at once.
+ABORT wins over a trigger in the same cycle.
+A link-fault trigger from a bad word is taken two cycles after the word leaves its link FIFO.
+
+The trigger time is kept in the core.
+TRACE_TRIG_SEQ is the core's SEQ in the trigger cycle.
+TRACE_TRIG_SAMPLE counts core cycles from the first cycle of that subframe, which is the first cycle in which SEQ holds its new number, to the trigger cycle.
+A subframe trigger therefore reads 0, and dividing by 10 gives 5.12 MS/s input samples.
+Before the first subframe start after a core reset, SEQ is 0 and the count runs from the reset.
+Note that a detection trigger usually comes in the subframe after the one detected, whose SEQ is in the report header.
+The trigger address (TRACE_TRIG_ADDR) is kept on the SDRAM side.
+It is the word address of the first block allocated after the TRIGGER record arrived there.
+
+Records
+~~~~~~~
+
+Raw mode takes every word that leaves a link FIFO with its locked flag set, and pairs the words of each link into a record with the earlier word in the low half.
+A word without the locked flag is not stored, and a word held for pairing then goes out alone as a half record.
+The next record of that link is marked with gap.
+The formats of raw blocks and probe records are in the Detector interface document, section Trace formats.
+
+Probe mode takes the point chosen by TRACE_MODE.probe_point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - point
+     - records
+   * - 0 to 7
+     - channelizer output of antenna 0 to 7, one record per window sample written to the capture buffer
+   * - 8
+     - lane results, 8 x COLS records per pass, entered one per cycle from the cycle after the pass result
+   * - 9
+     - combiner metrics, one per metric
+   * - 10
+     - report entries (four records each) and report headers, in write order
+   * - 11
+     - link events: check error, lock loss, framing fault and group clock loss
+   * - other
+     - none, only the command records are sent
+
+Lane results are read from the array's output register, which holds for a pass.
+A pass whose records are not all entered within 96 cycles, or before the next pass result, loses the rest.
+Report writes wait in a 16-entry queue.
+Link events of one cycle are entered one per cycle, lowest kind and link first, and carry the time of the cycle of the event.
+Events that come while a set is being entered collect in a second set, which carries the time of its first event.
+An event that is already waiting in the second set is lost.
+
+Every data source has a two-record stage in front of a round-robin arbiter, which enters one record per cycle into an output register in front of the record FIFO.
+Command records go first.
+While the FIFO is full the records wait in their stages, and a record that finds its stage full is dropped.
+A dropped or lost record sets TRACE_STATUS.loss and marks the next record of its stream with gap.
+Command records are never dropped.
+A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last two records of each stream that were formed before the trigger.
+
+Record crossing
+~~~~~~~~~~~~~~~
+
+The record FIFO is a ``uad_cdc_fifo`` of 72-bit entries in block RAM, with the usual reset handshake between clk_core and clk_sdram.
+Its read side gives ``rec_valid``, ``rec_data`` and ``rec_tag`` to the SDRAM side, which takes a record with ``rec_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - rec_tag bits
+     - meaning
+   * - [3:0]
+     - stream (raw: link 0 to 7, probe: 0, commands: 0)
+   * - [4]
+     - half, only rec_data[31:0] is valid
+   * - [5]
+     - gap, words or records of this stream were lost or not stored just before this record
+   * - [7:6]
+     - 0 data, 1 ARM, 2 TRIGGER, 3 STOP
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - command
+     - rec_data
+   * - ARM
+     - [15:0] ring blocks (1 to 32,768), [31:16] TRACE_POST, [32] mode, [47:40] capture number, other bits 0
+   * - TRIGGER
+     - [31:0] TRACE_TRIG_SEQ, [63:32] TRACE_TRIG_SAMPLE, for information only, the record's place in the stream marks the trigger
+   * - STOP
+     - 0, end the capture, close partial blocks with the last flag and report DONE
+
+The status comes back as the 83-bit ``sdram_status`` (fields from bit 0: ready 1, state 2, full 1, wrapped 1, blocks 16, start block 15, trigger block 15, words 32).
+The SDRAM side of the snapshot crossing keeps the newest value presented with ``sdram_status_valid`` and sends a copy with a toggle request whenever the previous copy has been answered.
+The copy is held still from the request until the answer, so every field arrives from one snapshot, and the core always holds one that is a few microseconds old at most.
+With each copy goes the number of command records that the SDRAM side had taken when the snapshot was presented, and the core takes DONE only from a copy that has counted every command it sent.
+Without that count, the DONE of the previous capture would end a new capture that the SDRAM side has not yet seen.
+A final STOP need not be counted, because a capture that the SDRAM side has ended on its own stays DONE and reports nothing new for the STOP.
+
+``uad_sdram_trace`` must keep these rules, which the core relies on:
+
+1. A snapshot presented with sdram_status_valid reflects every record taken in an earlier clk_sdram cycle.
+2. A new snapshot is presented whenever a field changes, in particular after an ARM, after a TRIGGER and at DONE.
+3. After DONE, records are still taken and data records are discarded until the next ARM.
+4. A STOP in IDLE or DONE changes nothing.
+5. Ready stays 0 until the part is initialized.
+
+Resets and host access
+~~~~~~~~~~~~~~~~~~~~~~
+
+An SDRAM reset (board reset or SDRAM PLL unlock) closes the record FIFO through its handshake.
+The core then ends a capture in ARMED or TRIGGERED with the abort flag (state DONE), drops its queued commands, and reads ready as 0 until a snapshot taken after the reopening reports the part initialized.
+The SDRAM side re-initializes the part, and ARM works again once TRACE_STATUS.ready is set.
+A stopped SDRAM clock cannot close the FIFO, so the abort follows only when the clock returns, and records meanwhile fill the FIFO and are lost.
+
+A core reset returns the core to IDLE and clears the settings and the status copy.
+The first record after every reopening of the FIFO is a STOP, which ends a capture that a core reset left open on the SDRAM side and changes nothing otherwise.
+
+A trace read while ARMED or TRIGGERED is refused with status 1, and one while ready is 0 gets status 3, both with count error words (Detector interface, USB packets).
+``read_status`` gives the USB bridge this outcome (0, 1 or 3) one cycle after the state changes.
+The registers can be read at any time, and the status registers from the SDRAM side lag by a few microseconds.
+They are final once the state is DONE.
+
+The controller writes full-page bursts with bank interleaving.
 An SDRAM reset during a trace read closes the burst at its stated length with 0xDEADBEEF error words, so the bridge never waits mid-packet.
+
+Ports of uad_trace
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - use
+   * - clk_core, rst_core_n, rst_board_n
+     - in
+     - core clock, synchronized core reset, board reset
+   * - clk_sdram, rst_sdram_n
+     - in
+     - SDRAM clock and its unsynchronized reset
+   * - reg_valid, reg_write, reg_addr[3:0], reg_wdata[31:0]
+     - in
+     - one register command (address 0x0040 + reg_addr), reg_valid high for one cycle, the next only after the reply
+   * - reg_ready, reg_status[1:0], reg_rdata[31:0]
+     - out
+     - reply, reg_ready high for one cycle, the cycle after reg_valid
+   * - read_status[1:0]
+     - out
+     - outcome of a trace read now (0 ok, 1 capture running, 3 SDRAM not ready)
+   * - raw_valid[7:0], raw_locked[7:0], raw_word[7:0][31:0]
+     - in
+     - every entry leaving each link FIFO in the core domain
+   * - seq[31:0], subframe_start
+     - in
+     - the sequencer's SEQ, and its subframe start, high in the cycle before SEQ takes the new number
+   * - lock_loss_event[7:0], framing_fault_event[7:0], clock_loss_event[1:0]
+     - in
+     - one-cycle events of the framers and the speed bridges
+   * - chan_tap_valid[7:0], chan_tap_carrier, chan_tap_addr, chan_tap_data
+     - in
+     - capture-buffer writes of each channelizer
+   * - res_valid, res_carrier, res_group, res_pos, res_i, res_q
+     - in
+     - pass results of the correlator array (COLS x 8 lanes)
+   * - met_valid, met_carrier, met_code, met_pos, met_value[35:0]
+     - in
+     - combiner metrics
+   * - rep_we, rep_carrier, rep_code, rep_word[3:0][31:0], hdr_we
+     - in
+     - report entry and header writes of the resolver and the sequencer
+   * - rec_valid, rec_data[63:0], rec_tag[7:0]
+     - out
+     - record stream in the clk_sdram domain
+   * - rec_ready
+     - in
+     - the SDRAM side takes a record
+   * - sdram_status[82:0], sdram_status_valid
+     - in
+     - status snapshot from the SDRAM side and its one-cycle strobe
 
 USB bridge
 ----------

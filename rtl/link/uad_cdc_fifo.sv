@@ -141,6 +141,19 @@ module uad_cdc_fifo #(
 
   logic rd_step;
 
+  always_ff @(posedge rd_clk or negedge rst_board_n) begin
+    if (!rst_board_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_clear) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_step) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+  end
+
   if (BLOCK_RAM) begin : g_block
     // The block RAM answers a cycle after its address, so the word is fetched into the RAM
     // output register ahead of the reader. The pointer steps at the fetch, which frees the
@@ -183,19 +196,6 @@ module uad_cdc_fifo #(
       .raddr(rd_bin[DEPTH_LOG2-1:0]),
       .rdata(rd_data)
     );
-  end
-
-  always_ff @(posedge rd_clk or negedge rst_board_n) begin
-    if (!rst_board_n) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else if (rd_step) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
-    end
   end
 
 endmodule

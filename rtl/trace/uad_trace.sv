@@ -427,7 +427,6 @@ module uad_trace #(
 
   assign data_enable   = capturing && !halted;
   assign sources_clear = !capturing || do_arm;
-  assign stages_empty  = !(|source_valid) && !(out_valid && out_record[71:70] == KIND_DATA);
 
   for (genvar link = 0; link < 8; link++) begin : g_raw
     uad_trace_raw u_raw (
@@ -521,6 +520,7 @@ module uad_trace #(
   assign command_push = command_valid && load;
   assign source_pop   = (load && !command_valid) ? grant : '0;
   assign data_lost    = |source_lost;
+  assign stages_empty = !(|source_valid) && !(out_valid && out_record[71:70] == KIND_DATA);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
