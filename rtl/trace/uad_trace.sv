@@ -186,6 +186,7 @@ module uad_trace #(
   logic        fifo_open;
   logic        ready;
   logic        data_lost;
+  logic        data_lost_seen;
   logic        stages_empty;
 
   assign capturing = state == ARMED || state == TRIGGERED;
@@ -339,6 +340,7 @@ module uad_trace #(
       trig_seq        <= '0;
       trig_sample     <= '0;
       commands_sent   <= '0;
+      data_lost_seen  <= 1'b0;
     end else begin
       flush <= do_abort;
 
@@ -353,7 +355,9 @@ module uad_trace #(
         end
       end
 
-      if (capturing && data_lost) loss <= 1'b1;
+      // The loss flag follows the lost record by a cycle to keep the stage logic off its path
+      data_lost_seen <= data_lost;
+      if (capturing && data_lost_seen) loss <= 1'b1;
 
       if (do_arm) begin
         state          <= ARMED;

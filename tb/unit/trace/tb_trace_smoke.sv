@@ -4,7 +4,7 @@
 module tb_trace_smoke;
 
   localparam int COLS = 4;
-  localparam int LINKS_USED = 4;
+  localparam int LINKS_USED = 8;
   localparam int POST_RECORDS = 150;
 
   logic clk_core = 1'b0;
@@ -336,7 +336,8 @@ module tb_trace_smoke;
     reg_read(4'hA, value);
     check(value == 32'd0, $sformatf("TRACE_TRIG_SAMPLE %0d at a subframe trigger", value));
     reg_read(4'h5, value);
-    check(value[23:16] == 8'd1 && !value[10], $sformatf("TRACE_STATUS %h after the first capture", value));
+    check(value[23:16] == 8'd1 && !value[10] && !value[9],
+          $sformatf("TRACE_STATUS %h after the first capture", value));
     repeat (50) @(posedge clk_sdram);
     check(received[0].tag == 8'hC0, "STOP record first after the crossing opens");
     first = find_command(2'd1, 0);
