@@ -492,9 +492,10 @@ module uad_trace #(
     .lost               (source_lost[8])
   );
 
-  // Arbiter and output register. Commands go first. The sources take turns, and while the
+  // Arbiter and output queue. Commands go first. The sources take turns, and while the
   // crossing is full their records wait in the stages, where a record that finds its stage
-  // full is dropped and marks the next record of its stream.
+  // full is dropped and marks the next record of its stream. The two-record output queue
+  // lets the arbiter go on its own registered room flag rather than on the crossing's full flag.
   logic [8:0]  turn_mask;
   logic [8:0]  masked;
   logic [8:0]  candidates;
@@ -509,7 +510,6 @@ module uad_trace #(
   assign candidates = (masked != '0) ? masked : source_valid;
   assign grant      = candidates & (~candidates + 9'd1);
   assign granted    = source_valid != '0;
-  assign load       = !out_valid || fifo_ready;
 
   always_comb begin
     source_record = '0;
@@ -524,19 +524,24 @@ module uad_trace #(
   assign command_push = command_valid && load;
   assign source_pop   = (load && !command_valid) ? grant : '0;
   assign data_lost    = |source_lost;
-  assign stages_empty = !(|source_valid) && !(out_valid && out_record[71:70] == KIND_DATA);
+  assign stages_empty = !(|source_valid);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      out_valid  <= 1'b0;
-      out_record <= '0;
-    end else if (!fifo_open) begin
-      out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid  <= command_valid || granted;
-      out_record <= command_valid ? {command_kind, 6'd0, command_data} : source_record;
-    end
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  uad_trace_stage #(.WIDTH(72)) u_out (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .clear    (!fifo_open),
+    .push     (load && (command_valid || granted)),
+    .push_data(command_valid ? {command_kind, 6'd0, command_data} : source_record),
+    .gap_event(1'b0),
+    .room     (load),
+    .lost     (),
+    .valid    (out_valid),
+    .data     (out_record),
+    .gap      (),
+    .pop      (out_valid && fifo_ready)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The sources above the one just served come first next time
   always_ff @(posedge clk_core or negedge rst_core_n) begin
