@@ -243,9 +243,9 @@ module uad_trace #(
         reg_rdata  <= '0;
         reg_status <= STATUS_OK;
         if (reg_write) begin
-          if (reg_addr == 4'h0)                          reg_status <= arm_refused ? STATUS_REFUSED : STATUS_OK;
-          else if (reg_addr <= 4'h4)                     reg_status <= capturing ? STATUS_REFUSED : STATUS_OK;
-          else                                           reg_status <= STATUS_BAD;
+          if (reg_addr == 4'h0)      reg_status <= arm_refused ? STATUS_REFUSED : STATUS_OK;
+          else if (reg_addr <= 4'h4) reg_status <= capturing ? STATUS_REFUSED : STATUS_OK;
+          else                       reg_status <= STATUS_BAD;
         end else begin
           unique case (reg_addr)
             4'h1: reg_rdata <= {8'd0, link_mask, probe_point, 5'd0, trigger_kind, mode};
@@ -321,7 +321,6 @@ module uad_trace #(
     if (arm_pending) command_data = {16'd0, capture_number, 7'd0, mode, post_blocks, ring_used};
     else if (trigger_pending) command_data = {trig_sample, trig_seq};
   end
-
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

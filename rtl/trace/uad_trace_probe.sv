@@ -285,21 +285,62 @@ module uad_trace_probe #(
   end
 
   assign source_lost = lane_given_up || queue_lost || event_lost;
-  assign lost        = source_lost || stage_lost;
 
-  uad_trace_stage #(.WIDTH(64)) u_stage (
-    .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .clear    (clear),
-    .push     (push),
-    .push_data(push_data),
-    .gap_event(source_lost),
-    .room     (room),
-    .lost     (stage_lost),
-    .valid    (valid),
-    .data     (data),
-    .gap      (gap),
-    .pop      (pop)
+  // Output queue. The chosen record is registered before it is queued, because the source
+  // multiplexers are deep. Sources that wait for room leave space for the record in flight.
+  localparam int OUT_LOG2 = 4;
+
+  logic                out_push;
+  logic [63:0]         out_push_data;
+  logic                out_gap_event;
+  logic [OUT_LOG2:0]   out_wr;
+  logic [OUT_LOG2:0]   out_rd;
+  logic [OUT_LOG2:0]   out_count;
+  logic                out_full;
+  logic                carry;
+  logic [64:0]         out_head;
+
+  assign out_count  = out_wr - out_rd;
+  assign out_full   = out_count == (OUT_LOG2+1)'(2 ** OUT_LOG2);
+  assign room       = out_count < (OUT_LOG2+1)'(2 ** OUT_LOG2 - 2);
+  assign stage_lost = out_push && out_full;
+  assign lost       = source_lost || stage_lost;
+  assign valid      = out_wr != out_rd;
+  assign data       = out_head[63:0];
+  assign gap        = out_head[64];
+
+  tech_lutram #(.DEPTH(2 ** OUT_LOG2), .WIDTH(65)) u_out (
+    .clk  (clk_core),
+    .we   (out_push && !out_full),
+    .waddr(out_wr[OUT_LOG2-1:0]),
+    .wdata({carry, out_push_data}),
+    .raddr(out_rd[OUT_LOG2-1:0]),
+    .rdata(out_head)
   );
+
+  // A gap event belongs after the record pushed with it, as in the stages
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_push      <= 1'b0;
+      out_push_data <= '0;
+      out_gap_event <= 1'b0;
+      out_wr        <= '0;
+      out_rd        <= '0;
+      carry         <= 1'b0;
+    end else if (clear) begin
+      out_push      <= 1'b0;
+      out_gap_event <= 1'b0;
+      out_wr        <= '0;
+      out_rd        <= '0;
+      carry         <= 1'b0;
+    end else begin
+      out_push      <= push;
+      out_push_data <= push_data;
+      out_gap_event <= source_lost;
+      if (out_push && !out_full) out_wr <= out_wr + 1'b1;
+      if (pop && valid)          out_rd <= out_rd + 1'b1;
+      if (out_push || out_gap_event) carry <= (out_push && out_full) || out_gap_event;
+    end
+  end
 
 endmodule
