@@ -186,7 +186,6 @@ module uad_trace #(
   logic        fifo_open;
   logic        ready;
   logic        data_lost;
-  logic        data_lost_seen;
   logic        stages_empty;
 
   assign capturing = state == ARMED || state == TRIGGERED;
@@ -339,7 +338,6 @@ module uad_trace #(
       trig_seq        <= '0;
       trig_sample     <= '0;
       commands_sent   <= '0;
-      data_lost_seen  <= 1'b0;
     end else begin
       flush <= do_abort;
 
@@ -354,9 +352,7 @@ module uad_trace #(
         end
       end
 
-      // The loss flag follows the lost record by a cycle to keep the stage logic off its path
-      data_lost_seen <= data_lost;
-      if (capturing && data_lost_seen) loss <= 1'b1;
+      if (capturing && data_lost) loss <= 1'b1;
 
       if (do_arm) begin
         state          <= ARMED;
@@ -507,7 +503,12 @@ module uad_trace #(
 
   assign masked     = source_valid & turn_mask;
   assign candidates = (masked != '0) ? masked : source_valid;
-  assign grant      = candidates & (~candidates + 9'd1);
+  always_comb begin
+    grant = '0;
+    for (int index = 0; index < 9; index++) begin
+      grant[index] = candidates[index] && !(|(candidates & ((9'd1 << index) - 9'd1)));
+    end
+  end
   assign granted    = source_valid != '0;
 
   always_comb begin

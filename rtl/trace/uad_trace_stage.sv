@@ -18,68 +18,64 @@ module uad_trace_stage #(
   input  logic             pop
 );
 
-  logic [1:0]             entry_valid;
-  logic [1:0][WIDTH-1:0]  entry_data;
-  logic [1:0]             entry_gap;
-  logic                   carry;
+  // The two slots are used in turn and never shifted, so a pop moves only the head
+  // pointer and the slot registers load on their clock enables
+  logic [1:0]            slot_valid;
+  logic [1:0][WIDTH-1:0] slot_data;
+  logic [1:0]            slot_gap;
+  logic                  head;
+  logic                  tail;
+  logic                  carry;
+  logic                  full;
+  logic                  accept;
+  logic                  popped;
 
-  assign valid = entry_valid[0];
-  assign data  = entry_data[0];
-  assign gap   = entry_gap[0];
-  assign room  = !entry_valid[1];
-  assign lost  = push && entry_valid[1] && !pop;
+  assign full   = &slot_valid;
+  assign popped = pop && slot_valid[head];
+  assign accept = push && (!full || popped);
+  assign valid  = slot_valid[head];
+  assign data   = slot_data[head];
+  assign gap    = slot_gap[head];
+  assign room   = !full;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (accept && tail == 1'(slot)) slot_data[slot] <= push_data;
+    end
+  end
 
   // A record pushed into a full stage is dropped and marks the next one to arrive. A gap event
   // in the same cycle as a push belongs after the pushed record.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_data  <= '0;
-      entry_gap   <= '0;
-      carry       <= 1'b0;
+      slot_valid <= '0;
+      slot_gap   <= '0;
+      head       <= 1'b0;
+      tail       <= 1'b0;
+      carry      <= 1'b0;
+      lost       <= 1'b0;
     end else if (clear) begin
-      entry_valid <= '0;
-      entry_gap   <= '0;
-      carry       <= 1'b0;
+      slot_valid <= '0;
+      head       <= 1'b0;
+      tail       <= 1'b0;
+      carry      <= 1'b0;
+      lost       <= 1'b0;
     end else begin
-      logic [1:0]            next_valid;
-      logic [1:0][WIDTH-1:0] next_data;
-      logic [1:0]            next_gap;
-      logic                  next_carry;
+      lost <= push && !accept;
 
-      next_valid = entry_valid;
-      next_data  = entry_data;
-      next_gap   = entry_gap;
-      next_carry = carry;
-
-      if (pop) begin
-        next_valid = {1'b0, entry_valid[1]};
-        next_data  = {entry_data[1], entry_data[1]};
-        next_gap   = {1'b0, entry_gap[1]};
+      if (popped) begin
+        slot_valid[head] <= 1'b0;
+        head             <= !head;
       end
 
-      if (push) begin
-        if (!next_valid[0]) begin
-          next_valid[0] = 1'b1;
-          next_data[0]  = push_data;
-          next_gap[0]   = next_carry;
-          next_carry    = 1'b0;
-        end else if (!next_valid[1]) begin
-          next_valid[1] = 1'b1;
-          next_data[1]  = push_data;
-          next_gap[1]   = next_carry;
-          next_carry    = 1'b0;
-        end else begin
-          next_carry = 1'b1;
-        end
+      if (accept) begin
+        slot_valid[tail] <= 1'b1;
+        slot_gap[tail]   <= carry;
+        tail             <= !tail;
       end
 
-      if (gap_event) next_carry = 1'b1;
-
-      entry_valid <= next_valid;
-      entry_data  <= next_data;
-      entry_gap   <= next_gap;
-      carry       <= next_carry;
+      if (gap_event || (push && !accept)) carry <= 1'b1;
+      else if (accept)                    carry <= 1'b0;
     end
   end
 
