@@ -423,6 +423,7 @@ module uad_trace #(
   logic [8:0][63:0] source_data;
   logic [8:0] source_half;
   logic [8:0] source_gap;
+  logic [8:0] source_spare;
 
   assign data_enable   = capturing && !halted;
   assign sources_clear = !capturing || do_arm;
@@ -441,6 +442,7 @@ module uad_trace #(
       .data       (source_data[link]),
       .half       (source_half[link]),
       .gap        (source_gap[link]),
+      .spare      (source_spare[link]),
       .pop        (source_pop[link]),
       .lost       (source_lost[link])
     );
@@ -483,33 +485,58 @@ module uad_trace #(
     .valid              (source_valid[8]),
     .data               (source_data[8]),
     .gap                (source_gap[8]),
+    .spare              (source_spare[8]),
     .pop                (source_pop[8]),
     .lost               (source_lost[8])
   );
 
-  // Arbiter and output queue. Commands go first. The sources take turns, and while the
-  // crossing is full their records wait in the stages, where a record that finds its stage
-  // full is dropped and marks the next record of its stream. The two-record output queue
-  // lets the arbiter go on its own registered room flag rather than on the crossing's full flag.
+  // Arbiter and output queue. Commands go first, and the sources take turns. The turn is
+  // decided a cycle ahead from what each source will still hold after this cycle's pop, so
+  // the pop and the record multiplexer run from a registered one-hot grant. While the crossing
+  // is full the records wait in the stages, where a record that finds its stage full is
+  // dropped and marks the next record of its stream. The two-record output queue lets the
+  // arbiter go on its own registered room flag rather than on the crossing's full flag.
   logic [8:0]  turn_mask;
+  logic [8:0]  requests;
   logic [8:0]  masked;
   logic [8:0]  candidates;
+  logic [8:0]  grant_next;
   logic [8:0]  grant;
+  logic [8:0]  granted_valid;
   logic        granted;
+  logic        take;
   logic        load;
   logic        out_valid;
   logic [71:0] out_record;
   logic [71:0] source_record;
 
-  assign masked     = source_valid & turn_mask;
-  assign candidates = (masked != '0) ? masked : source_valid;
+  assign granted_valid = grant & source_valid;
+  assign granted       = granted_valid != '0;
+  assign take          = load && !command_valid;
+  assign source_pop    = take ? granted_valid : '0;
+  assign requests      = (source_pop & source_spare) | (~source_pop & source_valid);
+  assign masked        = requests & turn_mask;
+  assign candidates    = (masked != '0) ? masked : requests;
+
   always_comb begin
-    grant = '0;
+    logic seen;
+    seen = 1'b0;
     for (int index = 0; index < 9; index++) begin
-      grant[index] = candidates[index] && !(|(candidates & ((9'd1 << index) - 9'd1)));
+      grant_next[index] = candidates[index] && !seen;
+      seen              = seen || candidates[index];
     end
   end
-  assign granted    = source_valid != '0;
+
+  // The sources above the one just served come first next time
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      grant     <= '0;
+      turn_mask <= '1;
+    end else begin
+      grant <= grant_next;
+      if (grant_next != '0) turn_mask <= grant_next[8] ? '1 : ~((grant_next << 1) - 9'd1);
+    end
+  end
 
   always_comb begin
     source_record = '0;
@@ -522,7 +549,6 @@ module uad_trace #(
   end
 
   assign command_push = command_valid && load;
-  assign source_pop   = (load && !command_valid) ? grant : '0;
   assign data_lost    = |source_lost;
   assign stages_empty = !(|source_valid);
 
@@ -531,7 +557,7 @@ module uad_trace #(
     .clk      (clk_core),
     .rst_n    (rst_core_n),
     .clear    (!fifo_open),
-    .push     (load && (command_valid || granted)),
+    .push     (command_push || (take && granted)),
     .push_data(command_valid ? {command_kind, 6'd0, command_data} : source_record),
     .gap_event(1'b0),
     .room     (load),
@@ -539,15 +565,10 @@ module uad_trace #(
     .valid    (out_valid),
     .data     (out_record),
     .gap      (),
+    .spare    (),
     .pop      (out_valid && fifo_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  // The sources above the one just served come first next time
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)                            turn_mask <= '1;
-    else if (load && !command_valid && granted) turn_mask <= grant[8] ? '1 : ~((grant << 1) - 9'd1);
-  end
 
   // Record crossing, 512 records in block RAM
   logic        rec_open;

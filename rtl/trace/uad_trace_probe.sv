@@ -44,6 +44,7 @@ module uad_trace_probe #(
   output logic                       valid,
   output logic [63:0]                data,
   output logic                       gap,
+  output logic                       spare,
   input  logic                       pop,
   output logic                       lost
 );
@@ -288,33 +289,35 @@ module uad_trace_probe #(
 
   // Output queue. The chosen record is registered before it is queued, because the source
   // multiplexers are deep. Sources that wait for room leave space for the record in flight.
+  // The fill count and its flags are registered, because the queue's valid flag feeds the
+  // arbiter of every stream.
   localparam int OUT_LOG2 = 4;
 
   logic                out_push;
   logic [63:0]         out_push_data;
   logic                out_gap_event;
-  logic [OUT_LOG2:0]   out_wr;
-  logic [OUT_LOG2:0]   out_rd;
+  logic [OUT_LOG2-1:0] out_wr;
+  logic [OUT_LOG2-1:0] out_rd;
   logic [OUT_LOG2:0]   out_count;
   logic                out_full;
+  logic                out_write;
+  logic                out_read;
   logic                carry;
   logic [64:0]         out_head;
 
-  assign out_count  = out_wr - out_rd;
-  assign out_full   = out_count == (OUT_LOG2+1)'(2 ** OUT_LOG2);
-  assign room       = out_count < (OUT_LOG2+1)'(2 ** OUT_LOG2 - 2);
+  assign out_write  = out_push && !out_full;
+  assign out_read   = pop && valid;
   assign stage_lost = out_push && out_full;
   assign lost       = source_lost || stage_lost;
-  assign valid      = out_wr != out_rd;
   assign data       = out_head[63:0];
   assign gap        = out_head[64];
 
   tech_lutram #(.DEPTH(2 ** OUT_LOG2), .WIDTH(65)) u_out (
     .clk  (clk_core),
-    .we   (out_push && !out_full),
-    .waddr(out_wr[OUT_LOG2-1:0]),
+    .we   (out_write),
+    .waddr(out_wr),
     .wdata({carry, out_push_data}),
-    .raddr(out_rd[OUT_LOG2-1:0]),
+    .raddr(out_rd),
     .rdata(out_head)
   );
 
@@ -326,19 +329,37 @@ module uad_trace_probe #(
       out_gap_event <= 1'b0;
       out_wr        <= '0;
       out_rd        <= '0;
+      out_count     <= '0;
+      out_full      <= 1'b0;
+      valid         <= 1'b0;
+      spare         <= 1'b0;
+      room          <= 1'b1;
       carry         <= 1'b0;
     end else if (clear) begin
       out_push      <= 1'b0;
       out_gap_event <= 1'b0;
       out_wr        <= '0;
       out_rd        <= '0;
+      out_count     <= '0;
+      out_full      <= 1'b0;
+      valid         <= 1'b0;
+      spare         <= 1'b0;
+      room          <= 1'b1;
       carry         <= 1'b0;
     end else begin
+      logic [OUT_LOG2:0] count_next;
+
+      count_next    = out_count + (OUT_LOG2+1)'(out_write) - (OUT_LOG2+1)'(out_read);
       out_push      <= push;
       out_push_data <= push_data;
       out_gap_event <= source_lost;
-      if (out_push && !out_full) out_wr <= out_wr + 1'b1;
-      if (pop && valid)          out_rd <= out_rd + 1'b1;
+      out_count     <= count_next;
+      out_full      <= count_next == (OUT_LOG2+1)'(2 ** OUT_LOG2);
+      valid         <= count_next != '0;
+      spare         <= count_next > (OUT_LOG2+1)'(1);
+      room          <= count_next < (OUT_LOG2+1)'(2 ** OUT_LOG2 - 2);
+      if (out_write) out_wr <= out_wr + 1'b1;
+      if (out_read)  out_rd <= out_rd + 1'b1;
       if (out_push || out_gap_event) carry <= (out_push && out_full) || out_gap_event;
     end
   end

@@ -14,6 +14,7 @@ module uad_trace_raw (
   output logic [63:0] data,
   output logic        half,
   output logic        gap,
+  output logic        spare,
   input  logic        pop,
   output logic        lost
 );
@@ -65,6 +66,7 @@ module uad_trace_raw (
     .valid    (valid),
     .data     ({half, data}),
     .gap      (gap),
+    .spare    (spare),
     .pop      (pop)
   );
   /* verilator lint_on PINCONNECTEMPTY */

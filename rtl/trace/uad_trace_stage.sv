@@ -15,6 +15,7 @@ module uad_trace_stage #(
   output logic             valid,
   output logic [WIDTH-1:0] data,
   output logic             gap,
+  output logic             spare,
   input  logic             pop
 );
 
@@ -37,6 +38,7 @@ module uad_trace_stage #(
   assign data   = slot_data[head];
   assign gap    = slot_gap[head];
   assign room   = !full;
+  assign spare  = full;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     always_ff @(posedge clk) begin
