@@ -518,23 +518,26 @@ module uad_trace #(
   assign masked        = requests & turn_mask;
   assign candidates    = (masked != '0) ? masked : requests;
 
+  // The sources above the one granted come first next time
+  logic [8:0] mask_next;
+
   always_comb begin
     logic seen;
     seen = 1'b0;
     for (int index = 0; index < 9; index++) begin
       grant_next[index] = candidates[index] && !seen;
+      mask_next[index]  = seen;
       seen              = seen || candidates[index];
     end
   end
 
-  // The sources above the one just served come first next time
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       grant     <= '0;
       turn_mask <= '1;
     end else begin
       grant <= grant_next;
-      if (grant_next != '0) turn_mask <= grant_next[8] ? '1 : ~((grant_next << 1) - 9'd1);
+      if (grant_next != '0) turn_mask <= grant_next[8] ? '1 : mask_next;
     end
   end
 
