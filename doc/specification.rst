@@ -638,17 +638,17 @@ Probe mode takes the point chosen by TRACE_MODE.probe_point.
 
 Lane results are read from the array's output register, which holds for a pass.
 A pass whose records are not all entered within 96 cycles, or before the next pass result, loses the rest.
-Report writes wait in a 16-entry queue.
+Report writes wait in a 16-entry queue of their own.
 Link events of one cycle are entered one per cycle, lowest kind and link first, and carry the time of the cycle of the event.
 Events that come while a set is being entered collect in a second set, which carries the time of its first event.
 An event that is already waiting in the second set is lost.
 
-Every data source has a two-record stage in front of a round-robin arbiter, which enters one record per cycle into an output register in front of the record FIFO.
+Each link has a two-record stage and the probe point a 16-record queue, in front of a round-robin arbiter that enters one record per cycle into a two-record output queue in front of the record FIFO.
 Command records go first.
-While the FIFO is full the records wait in their stages, and a record that finds its stage full is dropped.
+While the FIFO is full the records wait in their stages, and a record that finds its stage or queue full is dropped.
 A dropped or lost record sets TRACE_STATUS.loss and marks the next record of its stream with gap.
 Command records are never dropped.
-A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last two records of each stream that were formed before the trigger.
+A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last few records of each stream that were formed before the trigger (two per link, and those in the probe queue).
 
 Record crossing
 ~~~~~~~~~~~~~~~

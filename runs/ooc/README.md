@@ -44,3 +44,32 @@ Its critical path is the output shifter and saturation.
 ## Not run
 
 Hold timing out of context, the combiner and resolver on other seeds, the resolver at W = 141 (synthesized only: 14 EBR) and the link group with its real IDDRX1F cells, which cannot be placed without pads out of context (the generic flop pair stands in for them).
+
+## Trace capture, core side
+
+`uad_trace` (registers, capture states, raw and probe sources, the arbiter, the 512-record crossing in block RAM and the status snapshot) was placed and routed alone at commit e30670e with `make trace-ooc` (seed 1), and seeds 2 and 3 were run by hand on the same netlist with the same clock file.
+The core clock is timed at 75 MHz and clk_sdram, which runs the crossing's read side, at 133 MHz (a third above 100 MHz).
+
+| unit | seed | core at 75 MHz | clk_sdram at 133 MHz | LUT sites (TRELLIS_COMB) | FF | EBR |
+|---|---|---|---|---|---|---|
+| trace core side, COLS = 4 | 1 | 96.3 MHz | 148.1 MHz | 4,685 (4,183 LUT4, 72 CCU2C, 50 DPR16X4 in the netlist) | 2,773 | 2 |
+| | 2 | 99.1 MHz | 143.3 MHz | | | |
+| | 3 | 102.9 MHz | 146.0 MHz | | | |
+
+    build/trace/ooc/pnr.log:  Max frequency for clock 'clk_sdram': 148.06 MHz (PASS at 133.01 MHz)
+    build/trace/ooc/pnr.log:  Max frequency for clock  'clk_core': 96.32 MHz (PASS at 75.00 MHz)
+    build/trace/ooc/pnr.log:  Max delay posedge clk_core  -> posedge clk_sdram: 1.22 ns
+    build/trace/ooc/pnr.log:  Max delay posedge clk_sdram -> posedge clk_core : 1.23 ns
+
+The first version reached 66.9 MHz in placement and 74.3 MHz after routing on seed 1, with its critical path through a round-robin arbiter that rotated an index with integer arithmetic, the 72-bit record multiplexer and the crossing's full flag into the stages' drop logic.
+We registered the arbiter output, took the full flag off the arbiter with a two-record output queue, and moved the deep probe multiplexers behind a register and a 16-record LUT RAM queue, which gave 87.8 MHz on seed 1 but 70.5 MHz on seed 2.
+Two carry chains remained on the grant path, one from a subtraction that picked the lowest request and one from the subtraction that formed the next turn mask.
+The stages now use their two slots in turn instead of shifting, the grant is decided a cycle ahead into a one-hot register, and both masks are prefix ORs.
+
+| trace netlist | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| first version | 74.3 MHz (fail) | not run | not run |
+| output register and probe queue | 87.8 MHz | 70.5 MHz (fail) | 82.0 MHz |
+| grant a cycle ahead, prefix-OR masks | 96.3 MHz | 99.1 MHz | 102.9 MHz |
+
+Hold was not checked out of context, and the unit has not yet been placed in the whole design.
