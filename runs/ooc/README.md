@@ -61,15 +61,19 @@ The core clock is timed at 75 MHz and clk_sdram, which runs the crossing's read 
     build/trace/ooc/pnr.log:  Max delay posedge clk_core  -> posedge clk_sdram: 1.22 ns
     build/trace/ooc/pnr.log:  Max delay posedge clk_sdram -> posedge clk_core : 1.23 ns
 
-The first version reached 66.9 MHz in placement and 74.3 MHz after routing on seed 1, with its critical path through a round-robin arbiter that rotated an index with integer arithmetic, the 72-bit record multiplexer and the crossing's full flag into the stages' drop logic.
-We registered the arbiter output, took the full flag off the arbiter with a two-record output queue, and moved the deep probe multiplexers behind a register and a 16-record LUT RAM queue, which gave 87.8 MHz on seed 1 but 70.5 MHz on seed 2.
-Two carry chains remained on the grant path, one from a subtraction that picked the lowest request and one from the subtraction that formed the next turn mask.
-The stages now use their two slots in turn instead of shifting, the grant is decided a cycle ahead into a one-hot register, and both masks are prefix ORs.
+The first version (fb62623) reached 74.3 MHz after routing on seed 1, with its critical path through a round-robin arbiter that rotated an index with integer arithmetic, the 72-bit record multiplexer and the crossing's full flag into the stages' drop logic.
+A registered arbiter output and a two-record output queue, which takes the full flag off the arbiter, gave 87.8 MHz on seed 1 but 70.5 MHz on seed 2.
+Moving the deep probe multiplexers behind a register and a 16-record LUT RAM queue did not help on its own, because the paths were mostly routing between the stages, the grant and the multiplexer.
+The stages now use their two slots in turn instead of shifting, and the grant is decided a cycle ahead into a one-hot register.
+Two attempts on the way were slower because Yosys built carry chains, first for a mask written as a shift and a subtraction inside the grant loop (57.8 MHz), then for the next turn mask written the same way (69.8 MHz).
+Both masks are now prefix ORs.
 
 | trace netlist | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|
-| first version | 74.3 MHz (fail) | not run | not run |
-| output register and probe queue | 87.8 MHz | 70.5 MHz (fail) | 82.0 MHz |
-| grant a cycle ahead, prefix-OR masks | 96.3 MHz | 99.1 MHz | 102.9 MHz |
+| first version, fb62623 | 74.3 MHz (fail) | not run | not run |
+| two-record output queue, f304562 | 87.8 MHz | 70.5 MHz (fail) | 82.0 MHz |
+| probe queue, stages used in turn, registered fill flags | 78.8 MHz | 73.9 MHz (fail) | 84.4 MHz |
+| grant a cycle ahead, turn mask by subtraction | 69.8 MHz (fail) | 68.5 MHz (fail) | 67.4 MHz (fail) |
+| grant a cycle ahead, prefix-OR masks, e30670e | 96.3 MHz | 99.1 MHz | 102.9 MHz |
 
 Hold was not checked out of context, and the unit has not yet been placed in the whole design.
