@@ -41,7 +41,16 @@ module tb_trace_smoke;
   logic [7:0][31:0]           raw_word = '0;
   logic [31:0]                seq = '0;
   logic                       subframe_start = 1'b0;
-  logic [7:0]                 met_valid_bits;
+  logic [7:0]                 lock_loss_event = '0;
+  logic [1:0]                 clock_loss_event = '0;
+  logic [7:0]                 chan_tap_valid = '0;
+  logic [7:0][1:0]            chan_tap_carrier = '0;
+  logic [7:0][9:0]            chan_tap_addr = '0;
+  logic [7:0][17:0]           chan_tap_data = '0;
+  logic                       res_valid = 1'b0;
+  logic [COLS-1:0][7:0][15:0] res_i;
+  logic [COLS-1:0][7:0][15:0] res_q;
+  bit                         bad_word_link5 = 1'b0;
   logic                       met_valid = 1'b0;
   logic [35:0]                met_value = '0;
   logic                       rep_we = 1'b0;
@@ -59,14 +68,22 @@ module tb_trace_smoke;
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_status, .reg_rdata,
     .read_status,
     .raw_valid, .raw_locked, .raw_word,
-    .seq, .subframe_start, .lock_loss_event(8'd0), .framing_fault_event(8'd0),
-    .clock_loss_event(2'd0),
-    .chan_tap_valid(8'd0), .chan_tap_carrier('0), .chan_tap_addr('0), .chan_tap_data('0),
-    .res_valid(1'b0), .res_carrier(2'd0), .res_group(3'd0), .res_pos(10'd0), .res_i('0), .res_q('0),
+    .seq, .subframe_start, .lock_loss_event, .framing_fault_event(8'd0), .clock_loss_event,
+    .chan_tap_valid, .chan_tap_carrier, .chan_tap_addr, .chan_tap_data,
+    .res_valid, .res_carrier(2'd2), .res_group(3'd1), .res_pos(10'd33), .res_i, .res_q,
     .met_valid, .met_carrier(2'd1), .met_code(3'd5), .met_pos(10'd77), .met_value,
     .rep_we, .rep_carrier(2'd2), .rep_code, .rep_word, .hdr_we(1'b0),
     .rec_valid, .rec_ready, .rec_data, .rec_tag, .sdram_status, .sdram_status_valid
   );
+
+  always_comb begin
+    for (int col = 0; col < COLS; col++) begin
+      for (int antenna = 0; antenna < 8; antenna++) begin
+        res_i[col][antenna] = 16'(16'h1000 * col + 16'h0100 * antenna + 16'h0011);
+        res_q[col][antenna] = 16'(16'h8000 - 16'h0010 * col - antenna);
+      end
+    end
+  end
 
   // Register access
   task automatic reg_access(input bit write, input logic [3:0] address, input logic [31:0] value,
@@ -168,6 +185,16 @@ module tb_trace_smoke;
     sdram_status[82:51] = 32'(model_words);
   end
 
+  // Sample words with a correct CRC, so that only the planted bad word is a check error
+  function automatic logic [31:0] sample_word(input logic [23:0] payload);
+    logic [25:0] bits;
+    logic [5:0]  crc;
+    bits = {2'b10, payload};
+    crc  = '0;
+    for (int i = 25; i >= 0; i--) crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ bits[i]) ? 6'h03 : 6'h00);
+    return {bits, crc};
+  endfunction
+
   // Link words. Each used link sends a numbered word every few cycles, and link 2 drops its
   // lock for a few words in the middle of the first capture.
   logic [31:0] sent_locked[8][$];
@@ -190,7 +217,11 @@ module tb_trace_smoke;
           logic        locked;
           logic [31:0] value;
           locked = !(link == 2 && unlock_link2);
-          value  = {4'(link), 28'(word_number[link])};
+          value  = sample_word({4'(link), 20'(word_number[link])});
+          if (link == 5 && bad_word_link5) begin
+            value          = 32'h8000_0001;
+            bad_word_link5 = 1'b0;
+          end
           word_number[link]++;
           raw_valid[link]  <= 1'b1;
           raw_locked[link] <= locked;
@@ -454,6 +485,135 @@ module tb_trace_smoke;
       check(gaps >= LINKS_USED, $sformatf("%0d records marked with a gap", gaps));
     end
     check_raw(find_command(2'd1, 0) + 1, received.size(), "overflow");
+
+    // Probe points: lane results, channelizer output of antenna 2, link events
+    links_on = 1'b0;
+    received.delete();
+    reg_write_expect(4'h1, 32'h0000_0801, 2'd0, "TRACE_MODE probe lanes");
+    reg_write_expect(4'h0, 32'h1, 2'd0, "ARM lanes");
+    repeat (5) @(posedge clk_core);
+    res_valid <= 1'b1;
+    @(posedge clk_core);
+    res_valid <= 1'b0;
+    repeat (60) @(posedge clk_core);
+    reg_write_expect(4'h0, 32'h4, 2'd0, "ABORT lanes");
+    wait_state(2'd3, 50, "lane capture aborted");
+    repeat (50) @(posedge clk_sdram);
+    begin
+      int lanes;
+      lanes = 0;
+      foreach (received[index]) begin
+        if (received[index].tag[7:6] == 2'd0) begin
+          int col;
+          int antenna;
+          col     = lanes / 8;
+          antenna = lanes % 8;
+          check(received[index].data[63:60] == 4'd2 && received[index].data[59:57] == 3'(antenna)
+                && received[index].data[56:55] == 2'd2 && received[index].data[54:52] == 3'(4 + col)
+                && received[index].data[45:36] == 10'd33
+                && received[index].data[31:16] == res_i[col][antenna]
+                && received[index].data[15:0] == res_q[col][antenna],
+                $sformatf("lane record %0d %h", lanes, received[index].data));
+          lanes++;
+        end
+      end
+      check(lanes == 8 * COLS, $sformatf("%0d lane records", lanes));
+    end
+
+    received.delete();
+    reg_write_expect(4'h1, 32'h0000_0201, 2'd0, "TRACE_MODE probe antenna 2");
+    reg_write_expect(4'h0, 32'h1, 2'd0, "ARM channelizer");
+    for (int k = 0; k < 5; k++) begin
+      @(posedge clk_core);
+      chan_tap_valid   <= 8'b0000_0110;
+      chan_tap_carrier <= {8{2'd1}};
+      chan_tap_addr    <= {8{10'(100 + k)}};
+      chan_tap_data    <= {8{18'(k * 3 + 1)}};
+      @(posedge clk_core);
+      chan_tap_valid <= '0;
+    end
+    repeat (20) @(posedge clk_core);
+    reg_write_expect(4'h0, 32'h4, 2'd0, "ABORT channelizer");
+    wait_state(2'd3, 50, "channelizer capture aborted");
+    repeat (50) @(posedge clk_sdram);
+    begin
+      int taps;
+      taps = 0;
+      foreach (received[index]) begin
+        if (received[index].tag[7:6] == 2'd0) begin
+          check(received[index].data[63:60] == 4'd1 && received[index].data[59:57] == 3'd2
+                && received[index].data[56:55] == 2'd1 && received[index].data[45:36] == 10'(100 + taps)
+                && received[index].data[35:0] == 36'(taps * 3 + 1),
+                $sformatf("channelizer record %h", received[index].data));
+          taps++;
+        end
+      end
+      check(taps == 5, $sformatf("%0d channelizer records", taps));
+    end
+
+    received.delete();
+    links_on = 1'b1;
+    seq <= 32'd77;
+    reg_write_expect(4'h1, 32'h0000_0B01, 2'd0, "TRACE_MODE probe link events");
+    reg_write_expect(4'h0, 32'h1, 2'd0, "ARM events");
+    repeat (5) @(posedge clk_core);
+    lock_loss_event  <= 8'b0000_1000;
+    clock_loss_event <= 2'b10;
+    @(posedge clk_core);
+    lock_loss_event  <= '0;
+    clock_loss_event <= '0;
+    bad_word_link5 = 1'b1;
+    repeat (200) @(posedge clk_core);
+    reg_write_expect(4'h0, 32'h4, 2'd0, "ABORT events");
+    wait_state(2'd3, 50, "event capture aborted");
+    repeat (50) @(posedge clk_sdram);
+    begin
+      int events;
+      logic [5:0] seen;
+      events = 0;
+      seen   = '0;
+      foreach (received[index]) begin
+        if (received[index].tag[7:6] == 2'd0) begin
+          logic [1:0] kind;
+          logic [2:0] link;
+          kind = received[index].data[56:55];
+          link = received[index].data[59:57];
+          check(received[index].data[63:60] == 4'd6 && received[index].data[31:0] == 32'd77,
+                $sformatf("event record %h", received[index].data));
+          if (kind == 2'd1 && link == 3'd3) seen[0] = 1'b1;
+          if (kind == 2'd3 && link == 3'd1) seen[1] = 1'b1;
+          if (kind == 2'd0 && link == 3'd5) seen[2] = 1'b1;
+          events++;
+        end
+      end
+      check(events == 3 && seen[2:0] == 3'b111, $sformatf("%0d event records, seen %b", events, seen[2:0]));
+    end
+
+    // Link-fault trigger on the bad word of link 5
+    received.delete();
+    reg_write_expect(4'h1, 32'h0020_0006, 2'd0, "TRACE_MODE raw, link fault on link 5");
+    reg_write_expect(4'h3, 32'd1, 2'd0, "TRACE_POST");
+    reg_write_expect(4'h0, 32'h1, 2'd0, "ARM link fault");
+    repeat (300) @(posedge clk_core);
+    reg_read(4'h5, value);
+    check(value[1:0] == 2'd1, $sformatf("still armed without a fault, TRACE_STATUS %h", value));
+    bad_word_link5 = 1'b1;
+    wait_state(2'd3, 400, "link-fault capture ends");
+    begin
+      int trigger_index;
+      int bad_index;
+      repeat (300) @(posedge clk_sdram);
+      trigger_index = find_command(2'd2, 0);
+      bad_index     = -1;
+      foreach (received[index]) begin
+        if (bad_index < 0 && received[index].tag == 8'h05
+            && (received[index].data[31:0] == 32'h8000_0001 || received[index].data[63:32] == 32'h8000_0001)) begin
+          bad_index = index;
+        end
+      end
+      check(trigger_index > 0 && bad_index > 0, $sformatf("TRIGGER record at %0d, bad word at %0d",
+                                                           trigger_index, bad_index));
+    end
 
     $display("trace-smoke: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("trace-smoke: PASSED");
