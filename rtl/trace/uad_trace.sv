@@ -97,19 +97,24 @@ module uad_trace #(
   logic [7:0][31:0] word;
   logic [7:0]       check_error;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      word_valid  <= '0;
-      word_locked <= '0;
-      word        <= '0;
-      check_error <= '0;
-    end else begin
-      word_valid  <= raw_valid;
-      word_locked <= raw_locked;
-      for (int link = 0; link < 8; link++) begin
+  for (genvar link = 0; link < 8; link++) begin : g_word
+    logic [31:0] held;
+    logic        good;
+
+    assign held = word[link];
+    assign good = held == IDLE_WORD || (held[31] && crc6(held[31:6]) == held[5:0]);
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        word_valid[link]  <= 1'b0;
+        word_locked[link] <= 1'b0;
+        word[link]        <= '0;
+        check_error[link] <= 1'b0;
+      end else begin
+        word_valid[link]  <= raw_valid[link];
+        word_locked[link] <= raw_locked[link];
         if (raw_valid[link]) word[link] <= raw_word[link];
-        check_error[link] <= word_valid[link] && word_locked[link] && word[link] != IDLE_WORD
-                          && !(word[link][31] && crc6(word[link][31:6]) == word[link][5:0]);
+        check_error[link] <= word_valid[link] && word_locked[link] && !good;
       end
     end
   end

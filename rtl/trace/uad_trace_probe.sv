@@ -97,31 +97,46 @@ module uad_trace_probe #(
   // Lane results. The lane outputs hold for a whole pass of 128 cycles, so they are read in
   // place rather than copied. Records not entered within LANE_LIMIT cycles are given up,
   // because the next pass may already be loading its results by then.
-  logic       lane_active;
-  logic [5:0] lane_index;
-  logic [6:0] lane_age;
-  logic [1:0] lane_carrier;
-  logic [2:0] lane_group;
-  logic [9:0] lane_pos;
-  logic       lane_push;
-  logic       lane_given_up;
-  logic       lane_start;
-  logic       lane_remaining;
+  logic             lane_active;
+  logic [5:0]       lane_index;
+  logic [6:0]       lane_age;
+  logic [1:0]       lane_carrier;
+  logic [2:0]       lane_group;
+  logic [9:0]       lane_pos;
+  logic             lane_push;
+  logic             lane_given_up;
+  logic             lane_start;
+  logic             lane_remaining;
   logic [COL_W-1:0] lane_column;
-  logic [2:0] lane_antenna;
-  logic [2:0] lane_code;
-  logic [63:0] lane_record;
+  logic [2:0]       lane_antenna;
+  logic [2:0]       lane_code;
+  logic [31:0]      lane_value;
+  logic [63:0]      lane_record;
 
-  assign lane_start    = enable && point == POINT_LANE && res_valid;
-  assign lane_push     = lane_active && room;
+  assign lane_start     = enable && point == POINT_LANE && res_valid;
+  assign lane_push      = lane_active && room;
   assign lane_remaining = !(lane_push && lane_index == 6'(LANE_RECORDS - 1));
   assign lane_given_up  = lane_active && lane_remaining
                        && (lane_start || lane_age == 7'(LANE_LIMIT - 1));
   assign lane_column    = COL_W'(lane_index >> 3);
   assign lane_antenna   = lane_index[2:0];
   assign lane_code      = 3'(6'(lane_group) * 6'(COLS) + 6'(lane_column));
-  assign lane_record   = record(TYPE_LANE, {lane_antenna, lane_carrier, lane_code, 6'd0, lane_pos},
-                                {4'd0, res_i[lane_column][lane_antenna], res_q[lane_column][lane_antenna]});
+  assign lane_record    = record(TYPE_LANE, {lane_antenna, lane_carrier, lane_code, 6'd0, lane_pos},
+                                 {4'd0, lane_value});
+
+  // The results are laid out flat first, because Icarus cannot index two packed levels by
+  // variables
+  localparam int INDEX_W = $clog2(LANE_RECORDS);
+
+  logic [LANE_RECORDS-1:0][31:0] lane_values;
+
+  for (genvar col = 0; col < COLS; col++) begin : g_col
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      assign lane_values[8 * col + row] = {res_i[col][row], res_q[col][row]};
+    end
+  end
+
+  assign lane_value = lane_values[INDEX_W'(lane_index)];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
