@@ -47,19 +47,19 @@ Hold timing out of context, the combiner and resolver on other seeds, the resolv
 
 ## Trace capture, core side
 
-`uad_trace` (registers, capture states, raw and probe sources, the arbiter, the 512-record crossing in block RAM and the status snapshot) was placed and routed alone at commit e30670e with `make trace-ooc` (seed 1), and seeds 2 and 3 were run by hand on the same netlist with the same clock file.
+`uad_trace` (registers, capture states, raw and probe sources, the arbiter, the 512-record crossing in block RAM and the status snapshot) was placed and routed alone at commit 41b0aae with `make trace-ooc` (seed 1), and seeds 2 and 3 were run by hand on the same netlist with the same clock file.
 The core clock is timed at 75 MHz and clk_sdram, which runs the crossing's read side, at 133 MHz (a third above 100 MHz).
 
 | unit | seed | core at 75 MHz | clk_sdram at 133 MHz | LUT sites (TRELLIS_COMB) | FF | EBR |
 |---|---|---|---|---|---|---|
-| trace core side, COLS = 4 | 1 | 96.3 MHz | 148.1 MHz | 4,685 (4,183 LUT4, 72 CCU2C, 50 DPR16X4 in the netlist) | 2,773 | 2 |
-| | 2 | 99.1 MHz | 143.3 MHz | | | |
-| | 3 | 102.9 MHz | 146.0 MHz | | | |
+| trace core side, COLS = 4 | 1 | 93.9 MHz | 151.3 MHz | 4,703 (4,201 LUT4, 72 CCU2C, 50 DPR16X4 in the netlist) | 2,773 | 2 |
+| | 2 | 98.2 MHz | 157.3 MHz | | | |
+| | 3 | 96.9 MHz | 155.5 MHz | | | |
 
-    build/trace/ooc/pnr.log:  Max frequency for clock 'clk_sdram': 148.06 MHz (PASS at 133.01 MHz)
-    build/trace/ooc/pnr.log:  Max frequency for clock  'clk_core': 96.32 MHz (PASS at 75.00 MHz)
-    build/trace/ooc/pnr.log:  Max delay posedge clk_core  -> posedge clk_sdram: 1.22 ns
-    build/trace/ooc/pnr.log:  Max delay posedge clk_sdram -> posedge clk_core : 1.23 ns
+    build/trace/ooc/pnr.log:  Max frequency for clock 'clk_sdram': 151.31 MHz (PASS at 133.01 MHz)
+    build/trace/ooc/pnr.log:  Max frequency for clock  'clk_core': 93.92 MHz (PASS at 75.00 MHz)
+    build/trace/ooc/pnr.log:  Max delay posedge clk_core  -> posedge clk_sdram: 1.36 ns
+    build/trace/ooc/pnr.log:  Max delay posedge clk_sdram -> posedge clk_core : 1.38 ns
 
 The first version (fb62623) reached 74.3 MHz after routing on seed 1, with its critical path through a round-robin arbiter that rotated an index with integer arithmetic, the 72-bit record multiplexer and the crossing's full flag into the stages' drop logic.
 A registered arbiter output and a two-record output queue, which takes the full flag off the arbiter, gave 87.8 MHz on seed 1 but 70.5 MHz on seed 2.
@@ -75,5 +75,6 @@ Both masks are now prefix ORs.
 | probe queue, stages used in turn, registered fill flags | 78.8 MHz | 73.9 MHz (fail) | 84.4 MHz |
 | grant a cycle ahead, turn mask by subtraction | 69.8 MHz (fail) | 68.5 MHz (fail) | 67.4 MHz (fail) |
 | grant a cycle ahead, prefix-OR masks, e30670e | 96.3 MHz | 99.1 MHz | 102.9 MHz |
+| the same, rewritten for Icarus, 41b0aae | 93.9 MHz | 98.2 MHz | 96.9 MHz |
 
 Hold was not checked out of context, and the unit has not yet been placed in the whole design.
