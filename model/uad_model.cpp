@@ -1,10 +1,12 @@
 // Bit-exact model of the uplink access detector.
 // Words are queued per antenna and run in slot order whenever the caller gives a time, so that
 // subframe starts, window completions, processing starts and host accesses happen in the order
-// the hardware sees them. Processing of a subframe is taken as instantaneous at its start.
+// the hardware sees them. Processing of a subframe is taken as instantaneous at its start, unless
+// the caller gives the hardware's processing steps (follow_hardware).
 #include "uad_model.h"
 
 #include <algorithm>
+#include <cstdio>
 #include <deque>
 #include <stdexcept>
 #include <utility>
@@ -49,12 +51,26 @@ struct Antenna {
   std::array<std::array<int16_t, kBufferDepth>, kCarriers> buffer_i{};
   std::array<std::array<int16_t, kBufferDepth>, kCarriers> buffer_q{};
   std::deque<std::pair<uint64_t, uint32_t>> queue;
+
+  // Lock search while the caller owns the lock decision
+  int search_idles = 0;
+  bool last_idle = false;
+  bool any_word = false;
+  uint64_t last_slot = 0;
 };
 
 struct Collection {
   uint32_t seq;
   uint64_t first;
   uint32_t mask;
+};
+
+// Report slot computed at the processing start and shown row by row as the hardware writes it
+struct ShownReport {
+  bool active = false;
+  uint32_t base = 0;
+  std::array<uint32_t, 0x100> words{};
+  std::array<bool, 32> shown{};
 };
 
 struct Data {
@@ -83,6 +99,7 @@ struct Data {
   uint32_t last_mask = 0;
 
   std::array<uint32_t, 512> report_table{};
+  ShownReport shown;
   uint32_t sticky = 0;
   bool interrupt = false;
   std::array<bool, 2> clock_present{true, true};
@@ -160,11 +177,22 @@ struct Engine {
 
   // A commit with no antenna in step and no collection open or queued is taken at once. An armed
   // commit gets both copies, a captured one the processing copy that its subframe will never make.
-  void check_idle_commit() {
-    if (s.commit == CommitState::kIdle || any_framing() || !s.collections.empty()) return;
+  bool idle_commit_due() const {
+    return s.commit != CommitState::kIdle && !any_framing() && s.collections.empty();
+  }
+
+  void idle_commit() {
     if (s.commit == CommitState::kArmed) copy_capture();
     copy_processing();
     s.commit = CommitState::kIdle;
+  }
+
+  void check_idle_commit() {
+    if (!d.follow_hardware && idle_commit_due()) idle_commit();
+  }
+
+  bool processing_copy_due(const Collection& collection) const {
+    return s.commit == CommitState::kCaptured && collection.seq >= s.tag;
   }
 
   void emit_windows(int antenna, int count) {
@@ -270,6 +298,18 @@ struct Engine {
     Antenna& a = s.antennas[antenna];
     dsp::LinkSample in;
     dsp::WordKind kind = dsp::decode_word(word, &in);
+    a.any_word = true;
+    a.last_slot = slot;
+    a.last_idle = kind == dsp::WordKind::kIdle;
+
+    // The receiver's bit alignment is not modelled, so with follow_hardware the caller decides
+    // when an unlocked link locks. The idles are still counted to check that decision.
+    if (d.follow_hardware && !a.lock.locked) {
+      if (kind == dsp::WordKind::kError) a.search_idles = 0;
+      if (kind == dsp::WordKind::kIdle) ++a.search_idles;
+      if (dsp::framer_drop(a.framer)) framing_fault(antenna);
+      return;
+    }
     dsp::LockEvent event = dsp::lock_step(a.lock, kind);
 
     if (event == dsp::LockEvent::kLocked) dsp::framer_relock(a.framer);
@@ -284,6 +324,7 @@ struct Engine {
   void process(const Collection& collection);
 
   void run_processing(uint64_t limit) {
+    if (d.follow_hardware) return;
     while (!s.collections.empty() && s.collections.front().first + kCollectionSlots <= limit) {
       Collection next = s.collections.front();
       s.collections.pop_front();
@@ -316,6 +357,7 @@ struct Engine {
   void drop_link(int antenna) {
     Antenna& a = s.antennas[antenna];
     a.lock = dsp::LockState();
+    a.search_idles = 0;
     if (dsp::framer_drop(a.framer)) framing_fault(antenna);
     abort_window(antenna);
   }
@@ -326,6 +368,10 @@ struct Engine {
     for (int a = 0; a < kAntennas; ++a) {
       Antenna& old = s.antennas[a];
       kept[a].lock = old.lock;
+      kept[a].search_idles = old.search_idles;
+      kept[a].last_idle = old.last_idle;
+      kept[a].any_word = old.any_word;
+      kept[a].last_slot = old.last_slot;
       kept[a].buffer_i = old.buffer_i;
       kept[a].buffer_q = old.buffer_q;
       kept[a].queue = std::move(old.queue);
@@ -342,7 +388,7 @@ struct Engine {
 };
 
 void Engine::process(const Collection& collection) {
-  if (s.commit == CommitState::kCaptured && collection.seq >= s.tag) {
+  if (!d.follow_hardware && processing_copy_due(collection)) {
     copy_processing();
     s.commit = CommitState::kIdle;
   }
@@ -444,22 +490,31 @@ void Engine::process(const Collection& collection) {
     }
   }
 
-  // Report table, slot cleared, entries first and SEQ last
-  uint32_t base = (report.seq & 1u) * 0x100;
-  std::fill(&s.report_table[base], &s.report_table[base + 0x100], 0u);
+  // Report slot, entries of enabled carriers and the header. Words h2 and h3 are hardware cycle
+  // counts and stay zero here.
+  std::array<uint32_t, 0x100> slot{};
   for (int c = 0; c < kCarriers; ++c) {
     if (!((report.carriers >> c) & 1u)) continue;
     for (int k = 0; k < kCodes; ++k) {
       std::array<uint32_t, 4> words = report.entries[c][k].words();
-      for (int i = 0; i < 4; ++i) s.report_table[base + 0x10 + (c * 8 + k) * 4 + i] = words[i];
+      for (int i = 0; i < 4; ++i) slot[0x10 + (c * 8 + k) * 4 + i] = words[i];
     }
   }
-  s.report_table[base + 1] = report.config | (uint32_t{report.antenna_mask} << 8) |
-                             (uint32_t{report.carriers} << 16);
-  s.report_table[base + 2] = 0;
-  s.report_table[base + 3] = 0;
-  s.report_table[base + 0] = report.seq;
-  s.interrupt = true;
+  slot[1] = report.config | (uint32_t{report.antenna_mask} << 8) | (uint32_t{report.carriers} << 16);
+  slot[0] = report.seq;
+
+  // The slot reads zero from the processing start until each row is written
+  uint32_t base = (report.seq & 1u) * 0x100;
+  std::fill(&s.report_table[base], &s.report_table[base + 0x100], 0u);
+  if (d.follow_hardware) {
+    s.shown = ShownReport();
+    s.shown.active = true;
+    s.shown.base = base;
+    s.shown.words = slot;
+  } else {
+    std::copy(slot.begin(), slot.end(), &s.report_table[base]);
+    s.interrupt = true;
+  }
   d.reports.push_back(report);
 }
 
@@ -477,13 +532,16 @@ void Detector::link_down(int antenna, uint64_t slot) {
   engine.drop_link(antenna);
 }
 
-void Detector::link_locked(int antenna, uint64_t slot) {
+bool Detector::link_locked(int antenna, uint64_t slot) {
   Engine{*state_, *this, params_}.flush(slot);
   Antenna& a = state_->antennas.at(antenna);
-  if (a.lock.locked) return;
+  if (a.lock.locked) return !follow_hardware;
+  bool fits = a.any_word && a.last_slot == slot && a.last_idle && a.search_idles >= dsp::kLockIdles;
   a.lock = dsp::LockState();
   a.lock.locked = true;
+  a.search_idles = 0;
   dsp::framer_relock(a.framer);
+  return fits || !follow_hardware;
 }
 
 void Detector::force_overflow(int antenna, uint64_t slot) {
@@ -509,6 +567,81 @@ void Detector::soft_reset(uint64_t slot) {
 }
 
 bool Detector::interrupt() const { return state_->interrupt; }
+
+std::string Detector::hardware_step(Step step, uint64_t slot, uint32_t seq, int carrier, int code) {
+  Engine engine{*state_, *this, params_};
+  engine.flush(slot);
+  Data& s = *state_;
+  char text[200];
+
+  switch (step) {
+    case Step::kCopyDone: {
+      if (!s.collections.empty() && s.collections.front().first + kCollectionSlots <= slot &&
+          engine.processing_copy_due(s.collections.front())) {
+        engine.copy_processing();
+        s.commit = CommitState::kIdle;
+        return "";
+      }
+      if (engine.idle_commit_due()) {
+        engine.idle_commit();
+        return "";
+      }
+      snprintf(text, sizeof text,
+               "settings copy that the model does not expect (commit state %u, %zu collections, tag %u)",
+               static_cast<unsigned>(s.commit), s.collections.size(), s.tag);
+      return text;
+    }
+
+    case Step::kBegin: {
+      if (s.collections.empty()) {
+        snprintf(text, sizeof text, "processing of SEQ %u began, the model has no collection", seq);
+        return text;
+      }
+      Collection next = s.collections.front();
+      if (next.seq != seq || next.first + kCollectionSlots > slot) {
+        snprintf(text, sizeof text,
+                 "processing of SEQ %u began at slot %llu, the model's next is SEQ %u, closing at slot %llu", seq,
+                 static_cast<unsigned long long>(slot), next.seq,
+                 static_cast<unsigned long long>(next.first + kCollectionSlots));
+        return text;
+      }
+      if (engine.processing_copy_due(next)) {
+        snprintf(text, sizeof text, "processing of SEQ %u began without the settings copy of tag %u", seq, s.tag);
+        return text;
+      }
+      s.collections.pop_front();
+      engine.process(next);
+      return "";
+    }
+
+    case Step::kEntry:
+    case Step::kHeader: {
+      ShownReport& shown = s.shown;
+      if (!shown.active) return "report row written while the model has no report in progress";
+      if (step == Step::kEntry) {
+        int row = 4 + carrier * 8 + code;
+        if (carrier < 0 || carrier >= kCarriers || code < 0 || code >= kCodes) return "report entry out of range";
+        std::copy(&shown.words[row * 4], &shown.words[row * 4 + 4], &s.report_table[shown.base + row * 4]);
+        shown.shown[row] = true;
+        return "";
+      }
+      for (int row = 4; row < 28; ++row) {
+        bool written = shown.words[row * 4] | shown.words[row * 4 + 1] | shown.words[row * 4 + 2] |
+                       shown.words[row * 4 + 3];
+        if (written && !shown.shown[row]) {
+          snprintf(text, sizeof text, "header of SEQ %u written before the entry of carrier %d code %d",
+                   shown.words[0], (row - 4) / 8, (row - 4) % 8);
+          return text;
+        }
+      }
+      std::copy(&shown.words[0], &shown.words[4], &s.report_table[shown.base]);
+      shown.active = false;
+      s.interrupt = true;
+      return "";
+    }
+  }
+  return "unknown step";
+}
 
 ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   Engine engine{*state_, *this, params_};

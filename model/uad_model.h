@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <string>
 #include <vector>
 
 namespace uad {
@@ -122,10 +123,21 @@ class Detector {
 
   // Forwarded clock of group 0 (antennas 0-3) or 1 (4-7) lost or back. A loss drops the group's lock.
   void clock_state(int group, bool present, uint64_t slot);
-  // Lock declared at slot without the 8 idles, for a caller that follows the receiver's own lock
-  void link_locked(int antenna, uint64_t slot);
+  // Lock declared on the word of slot. Without follow_hardware the lock is taken as given. With it,
+  // the word must be an idle with at least 8 idles and no check error since the last error, and
+  // the call returns false otherwise.
+  bool link_locked(int antenna, uint64_t slot);
   // Report interrupt, raised with each report and cleared by a REPORT_ACK write
   bool interrupt() const;
+
+  // Instants taken from the hardware. With follow_hardware set, a receiver locks only when the
+  // caller says so (link_locked), a settings copy happens only at kCopyDone, and a subframe whose
+  // collection has closed waits for kBegin. The model still decides what each step does, and
+  // kEntry and kHeader only show the rows that kBegin computed.
+  enum class Step { kCopyDone, kBegin, kEntry, kHeader };
+  bool follow_hardware = false;
+  // Returns an empty string when the step fits the model's own sequence, else the reason.
+  std::string hardware_step(Step step, uint64_t slot, uint32_t seq = 0, int carrier = 0, int code = 0);
 
   // Results, appended in the order produced. The caller may clear them.
   std::vector<WindowTap> windows;

@@ -237,6 +237,84 @@ void report_slot_cleared() {
   CHECK(read_value(detector, reg::report_entry(0, 1, 0, 3), frontend.slot) != 0u);
 }
 
+// With the hardware's processing steps, the report slot and COMMIT change only at those steps
+void hardware_steps() {
+  Detector detector;
+  detector.follow_hardware = true;
+  detector.record_lanes = false;
+  basic_setup(detector, 8);
+  CHECK_EQ(commit_state(detector, 0), 1u);
+  CHECK(detector.hardware_step(Detector::Step::kCopyDone, 0).empty());
+  CHECK_EQ(read_value(detector, reg::kCommit, 0), 0x00000101u);
+  CHECK(!detector.hardware_step(Detector::Step::kCopyDone, 0).empty());
+
+  // Links lock only when told, and only on an idle after at least eight of them
+  test::Frontend frontend = noise_frontend();
+  frontend.run(detector, 40);
+  uint64_t idle = frontend.slot - 1;
+  while (test::slot_has_sample(idle)) --idle;
+  uint64_t sample = idle - 1;
+  while (!test::slot_has_sample(sample)) --sample;
+  CHECK(!detector.link_locked(0, sample));
+  detector.soft_reset(sample);
+  CHECK_EQ(read_value(detector, reg::kStatus, sample) & 0xFFu, 1u);
+  for (int a = 1; a < kAntennas; ++a) CHECK(detector.link_locked(a, idle));
+  CHECK(!detector.link_locked(1, idle + 1));
+  Detector early;
+  early.follow_hardware = true;
+  test::Frontend first = noise_frontend();
+  first.run(early, 1);
+  CHECK(!test::slot_has_sample(0));
+  CHECK(!early.link_locked(0, 0));
+
+  // Collection closed, processing waits for its start
+  Detector steps;
+  steps.follow_hardware = true;
+  steps.record_lanes = false;
+  basic_setup(steps, 8);
+  steps.hardware_step(Detector::Step::kCopyDone, 0);
+  test::Frontend source = noise_frontend();
+  source.run(steps, 40);
+  for (int a = 0; a < kAntennas; ++a) steps.link_locked(a, idle);
+  uint64_t done = completion_slot(source, steps, 2, kWindowStart);
+  source.run(steps, 400);
+  steps.advance(source.slot);
+  CHECK(report_of(steps, 2) == nullptr);
+  CHECK(!steps.hardware_step(Detector::Step::kBegin, done + 299, 2).empty());
+  CHECK(!steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
+  CHECK(steps.hardware_step(Detector::Step::kBegin, source.slot, 2).empty());
+  CHECK(report_of(steps, 2) != nullptr);
+  CHECK_EQ(read_value(steps, reg::report_header(0, 0), source.slot), 0u);
+  CHECK(!steps.interrupt());
+
+  // Rows appear as they are written, the header only after every entry
+  CHECK(steps.hardware_step(Detector::Step::kEntry, source.slot, 0, 1, 0).empty());
+  CHECK(read_value(steps, reg::report_entry(0, 1, 0, 3), source.slot) != 0u);
+  CHECK_EQ(read_value(steps, reg::report_entry(0, 1, 1, 3), source.slot), 0u);
+  CHECK(!steps.hardware_step(Detector::Step::kHeader, source.slot).empty());
+  for (int k = 1; k < kCodes; ++k) steps.hardware_step(Detector::Step::kEntry, source.slot, 0, 1, k);
+  CHECK(read_value(steps, reg::report_entry(0, 1, 1, 3), source.slot) != 0u);
+  CHECK_EQ(read_value(steps, reg::report_header(0, 0), source.slot), 0u);
+  CHECK(steps.hardware_step(Detector::Step::kHeader, source.slot).empty());
+  CHECK_EQ(read_value(steps, reg::report_header(0, 0), source.slot), 2u);
+  CHECK(steps.interrupt());
+  CHECK(!steps.hardware_step(Detector::Step::kHeader, source.slot).empty());
+
+  // A captured commit is copied only at the copy step, ahead of the start
+  CHECK(steps.write(reg::kThreshold, 0x2000, source.slot) == ReplyStatus::kOk);
+  CHECK(steps.write(reg::kCommit, 2, source.slot) == ReplyStatus::kOk);
+  done = completion_slot(source, steps, 3, kWindowStart);
+  source.run(steps, 400);
+  CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00020201u);
+  CHECK(!steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
+  CHECK(steps.hardware_step(Detector::Step::kCopyDone, source.slot).empty());
+  CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00000202u);
+  CHECK(steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
+  const SubframeReport* report = report_of(steps, 3);
+  CHECK(report != nullptr);
+  if (report) CHECK_EQ(report->config, 2);
+}
+
 // Restart flags of one carrier's two codes in the subframes from first on
 void restart_flags(const Detector& detector, uint32_t first, int flags[][2], int count) {
   for (int n = 0; n < count; ++n) flags[n][0] = flags[n][1] = -1;
@@ -598,6 +676,7 @@ int main() {
   commit_while_collecting();
   captured_without_links();
   report_slot_cleared();
+  hardware_steps();
   beams_restart();
   restart_kept_while_disabled();
   window_start_limit_check();
