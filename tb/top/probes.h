@@ -13,6 +13,8 @@ constexpr int kColumns = 4;
 
 #define TB_CORE(name) (&root->uad_core__DOT__##name)
 #define TB_CHAN(index, name) (&root->uad_core__DOT__g_chan__BRA__##index##__KET____DOT__u_chan__DOT__##name)
+#define TB_RX(group, index) \
+  (&root->uad_core__DOT__u_link_##group##__DOT__g_link__BRA__##index##__KET____DOT__u_rx__DOT__locked)
 
 // Packed array element of a wide signal
 template <typename Wide>
@@ -34,6 +36,7 @@ struct ChanProbe {
 
 struct Probes {
   const CData* locked[2];
+  std::array<const CData*, 8> receiver_locked;
   std::array<ChanProbe, 8> chan;
 
   const CData* corr_start;
@@ -74,9 +77,19 @@ struct Probes {
   const IData* rsp_rdata;
   const CData* regfile_rst_n;
 
+  const CData* copy_done;
+  const CData* report_clear;
+  const IData* proc_seq;
+  const CData* header_write;
+  const CData* entry_write;
+  const CData* entry_carrier;
+  const CData* entry_code;
+
   explicit Probes(Vuad_core___024root* root) {
     locked[0] = TB_CORE(u_link_a__DOT__locked);
     locked[1] = TB_CORE(u_link_b__DOT__locked);
+    receiver_locked = {TB_RX(a, 0), TB_RX(a, 1), TB_RX(a, 2), TB_RX(a, 3),
+                       TB_RX(b, 0), TB_RX(b, 1), TB_RX(b, 2), TB_RX(b, 3)};
     chan = {{
 #define TB_CHAN_PROBE(index)                                                                          \
   {TB_CHAN(index, tap_valid), TB_CHAN(index, tap_carrier), TB_CHAN(index, tap_addr), TB_CHAN(index, tap_data), \
@@ -123,6 +136,14 @@ struct Probes {
     rsp_write = TB_CORE(u_regfile__DOT__rsp_write);
     rsp_rdata = TB_CORE(u_regfile__DOT__rsp_rdata);
     regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
+
+    copy_done = TB_CORE(u_seq__DOT__process_copy_done);
+    report_clear = TB_CORE(u_seq__DOT__report_clear);
+    proc_seq = TB_CORE(u_seq__DOT__proc_seq);
+    header_write = TB_CORE(u_seq__DOT__hdr_we);
+    entry_write = TB_CORE(u_resolver__DOT__rep_we);
+    entry_carrier = TB_CORE(u_resolver__DOT__rep_carrier);
+    entry_code = TB_CORE(u_resolver__DOT__rep_code);
   }
 
   uint32_t lane_i(int column, int antenna) const { return wide_bits(*res_i, (column * 8 + antenna) * 16, 16); }
@@ -131,5 +152,6 @@ struct Probes {
 
 #undef TB_CORE
 #undef TB_CHAN
+#undef TB_RX
 
 }  // namespace tb

@@ -15,3 +15,11 @@ public_flat_rd -module "uad_resolver" -var "lvl_*"
 public_flat_rd -module "uad_regfile" -var "cmd_*"
 public_flat_rd -module "uad_regfile" -var "rsp_*"
 public_flat_rd -module "uad_regfile" -var "rst_core_n"
+public_flat_rd -module "uad_link_rx" -var "locked"
+public_flat_rd -module "uad_sequencer" -var "process_copy_done"
+public_flat_rd -module "uad_sequencer" -var "report_clear"
+public_flat_rd -module "uad_sequencer" -var "proc_seq"
+public_flat_rd -module "uad_sequencer" -var "hdr_we"
+public_flat_rd -module "uad_resolver" -var "rep_we"
+public_flat_rd -module "uad_resolver" -var "rep_carrier"
+public_flat_rd -module "uad_resolver" -var "rep_code"

@@ -86,11 +86,9 @@ class Harness {
   bool budget_report = false;
   std::string name;
 
-  // Model feed per antenna: a link that went down is fed again only once the RTL has relocked,
-  // because the model takes words that are already aligned
-  enum class Feed { kWaitLow, kWaitHigh, kLive };
-  Feed feed[8] = {Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh,
-                  Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh};
+  // Receiver lock per antenna and the slot of the last word sent to it
+  bool receiver_locked[8] = {};
+  uint64_t last_word_slot[8] = {};
 
   // Reports
   std::map<uint32_t, Expectation> expectations;
@@ -122,6 +120,7 @@ class Harness {
     dut = std::make_unique<Vuad_core>(context.get());
     probes = std::make_unique<Probes>(dut->rootp);
     model = std::make_unique<uad::Detector>(uad::Params());
+    model->follow_hardware = true;
     scoreboard.window_samples = model->params().window_samples();
 
     clk_core = scheduler.add("core", 51.2e6, 0, 0);
@@ -200,13 +199,15 @@ class Harness {
       else if (edge.clock == clk_link[1]) dut->link_clk = uint8_t((dut->link_clk & 1) | (level << 1));
     }
     if (any) dut->eval();
+    follow_receiver_locks();
 
     for (const Edge& edge : edges) {
       for (int g = 0; g < 2; ++g) {
         if (edge.clock != clk_link[g]) continue;
         uint64_t index = scheduler.clock(edge.clock).edge_count - 1;
         links[g].edge_done(index, edge.visible, [this](int antenna, uint32_t word, uint64_t slot) {
-          if (feed[antenna] == Feed::kLive) model->push_word(antenna, word, slot);
+          model->push_word(antenna, word, slot);
+          last_word_slot[antenna] = slot;
           if (antenna == 0 && (slot & 63) == 0) model->advance(slot);
         });
         uint8_t pads = links[g].pads_for(index + 1);
@@ -247,6 +248,43 @@ class Harness {
     }
   }
 
+  // A receiver locks a few link clocks after the last bit of its lock word, well before the next
+  // word ends, so the lock word is the last one handed over. This runs before the words of the
+  // current edge are handed over.
+  void follow_receiver_locks() {
+    for (int a = 0; a < 8; ++a) {
+      bool locked = *probes->receiver_locked[a] != 0;
+      if (locked && !receiver_locked[a]) {
+        if (verbose) printf("tb: %.3f us antenna %d locked on the word of slot %llu\n", now_ps() * 1e-6, a,
+                            (unsigned long long)last_word_slot[a]);
+        if (!model->link_locked(a, last_word_slot[a])) {
+          fail("link: antenna " + std::to_string(a) + " locked on the word of slot " +
+               std::to_string(last_word_slot[a]) + ", which the model's lock rule does not allow");
+        }
+      }
+      receiver_locked[a] = locked;
+    }
+  }
+
+  // Processing steps of the sequencer. They come ahead of a command taken in the same cycle,
+  // because the register file executes that command one cycle later.
+  void hardware_step(uad::Detector::Step step, uint32_t seq = 0, int carrier = 0, int code = 0) {
+    std::string why = model->hardware_step(step, slot_now(), seq, carrier, code);
+    if (!why.empty()) fail("sequencer: " + why);
+  }
+
+  void follow_processing() {
+    using Step = uad::Detector::Step;
+    if (*probes->copy_done) hardware_step(Step::kCopyDone);
+    if (*probes->report_clear) {
+      if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
+                          (unsigned long long)slot_now());
+      hardware_step(Step::kBegin, *probes->proc_seq);
+    }
+    if (*probes->entry_write) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
+    if (*probes->header_write) hardware_step(Step::kHeader);
+  }
+
   UsbPins usb_pins() const {
     return {dut->usb_rd_n != 0, dut->usb_wr_n != 0, dut->usb_oe_n != 0, dut->usb_data_oe != 0, dut->usb_data_out};
   }
@@ -272,11 +310,7 @@ class Harness {
 
   void core_cycle() {
     if (frontend.frames && (++core_cycles & 63) == 0) follow_frame_stops();
-    for (int a = 0; a < 8; ++a) {
-      bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
-      if (feed[a] == Feed::kWaitLow && !locked) feed[a] = Feed::kWaitHigh;
-      else if (feed[a] == Feed::kWaitHigh && locked) feed[a] = Feed::kLive;
-    }
+    if (dut->rst_core_n) follow_processing();
     if (verbose && *probes->rsp_valid && *probes->rsp_ready) {
       printf("host: %10.3f us response from the register file, %s 0x%08x\n", now_ps() * 1e-6,
              *probes->rsp_write ? "write" : "read", *probes->rsp_rdata);
@@ -325,10 +359,7 @@ class Harness {
 
   void link_down(int group) {
     uint64_t slot = slot_now();
-    for (int a = 4 * group; a < 4 * group + 4; ++a) {
-      model->link_down(a, slot);
-      feed[a] = Feed::kWaitLow;
-    }
+    for (int a = 4 * group; a < 4 * group + 4; ++a) model->link_down(a, slot);
   }
 
   // Replies of reads queued before a reset may be dropped, so the reader keeps clear of resets
@@ -353,7 +384,6 @@ class Harness {
     reader_busy = true;
     for (int s = 0; s < 2; ++s) {
       auto command = host.send(false, uint16_t(kReportBase + s * 0x100), 0, "report h0 poll");
-      command->check_data = false;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       command->on_reply = [this, s](const HostCommand&, int, uint32_t data) {
         head[s] = data;
@@ -398,7 +428,8 @@ class Harness {
     addresses.push_back(base);
     for (size_t index = 0; index < addresses.size(); ++index) {
       auto command = host.send(false, addresses[index], 0, "report read");
-      command->check_data = false;
+      // h2 and h3 are the hardware's own cycle counts
+      command->check_data = index != 1 && index != 2;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       bool last = index + 1 == addresses.size();
       command->on_reply = [this, words, index, last, slot, seq](const HostCommand&, int, uint32_t data) {
