@@ -16,9 +16,12 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fa
 
 .PHONY: tb-build tb-short tb-smoke tb-full coverage
 
+# Verilator's own make does not know the model libraries, so each recipe removes the binary first
+# to link it again when only the model changed
 $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/fast
+	@rm -f $@
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign fast --x-initial fast -Mdir $(TB_BUILD)/fast \
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/fast.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
@@ -26,6 +29,7 @@ $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vl
 $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/cov
+	@rm -f $@
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp > $(TB_BUILD)/cov.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }

@@ -87,6 +87,9 @@ struct Data {
   std::array<Antenna, kAntennas> antennas;
 
   uint32_t seq = 0;
+  // Subframe starts that the hardware has not shown yet, and a commit armed meanwhile
+  uint32_t unshown_starts = 0;
+  bool armed_unshown = false;
   bool any_start = false;
   uint64_t last_start = 0;
   std::deque<Collection> collections;
@@ -225,6 +228,7 @@ struct Engine {
 
   void subframe_start(uint64_t slot) {
     ++s.seq;
+    if (d.follow_hardware) ++s.unshown_starts;
     s.any_start = true;
     s.last_start = slot;
     if (s.commit == CommitState::kArmed) {
@@ -575,6 +579,33 @@ std::string Detector::hardware_step(Step step, uint64_t slot, uint32_t seq, int 
   char text[200];
 
   switch (step) {
+    case Step::kSubframeStart: {
+      if (s.unshown_starts == 0 || seq != s.seq - s.unshown_starts + 1) {
+        snprintf(text, sizeof text, "subframe start of SEQ %u, the model has started SEQ %u and shown SEQ %u", seq,
+                 s.seq, s.seq - s.unshown_starts);
+        return text;
+      }
+      --s.unshown_starts;
+
+      // A commit armed after the model's own start but before the hardware's is captured here. That
+      // is exact only while no window sample has been written since the start.
+      if (s.armed_unshown && s.unshown_starts == 0) {
+        s.armed_unshown = false;
+        for (const Antenna& a : s.antennas) {
+          if (a.window_open && a.written > 0) {
+            snprintf(text, sizeof text, "commit captured at SEQ %u after its window samples were written", seq);
+            return text;
+          }
+        }
+        if (s.commit == CommitState::kArmed) {
+          engine.copy_capture();
+          s.tag = s.seq;
+          s.commit = CommitState::kCaptured;
+        }
+      }
+      return "";
+    }
+
     case Step::kCopyDone: {
       if (!s.collections.empty() && s.collections.front().first + kCollectionSlots <= slot &&
           engine.processing_copy_due(s.collections.front())) {
@@ -663,6 +694,7 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
       if (busy) return ReplyStatus::kRefused;
       s.armed_number = data & 0xFFu;
       s.commit = CommitState::kArmed;
+      s.armed_unshown = s.unshown_starts > 0;
       engine.check_idle_commit();
       return ReplyStatus::kOk;
     case reg::kSticky:
@@ -756,7 +788,9 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
   } else if (address == reg::kControl || address == reg::kDebug || address == reg::kReportAck) {
     value = 0;
   } else if (address == reg::kCommit) {
-    value = s.in_use_number | (s.armed_number << 8) | (static_cast<uint32_t>(s.commit) << 16);
+    CommitState shown = s.commit;
+    if (shown == CommitState::kCaptured && s.tag > s.seq - s.unshown_starts) shown = CommitState::kArmed;
+    value = s.in_use_number | (s.armed_number << 8) | (static_cast<uint32_t>(shown) << 16);
   } else if (address == reg::kStatus) {
     for (int a = 0; a < kAntennas; ++a) {
       if (s.antennas[a].lock.locked) value |= 1u << a;
@@ -767,7 +801,7 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
   } else if (address == reg::kSticky) {
     value = s.sticky;
   } else if (address == reg::kSeq) {
-    value = s.seq;
+    value = s.seq - s.unshown_starts;
   } else if (address == reg::kWindowStart) {
     value = sh.window_start;
   } else if (address == reg::kCarrierEnable) {

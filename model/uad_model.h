@@ -133,8 +133,9 @@ class Detector {
   // Instants taken from the hardware. With follow_hardware set, a receiver locks only when the
   // caller says so (link_locked), a settings copy happens only at kCopyDone, and a subframe whose
   // collection has closed waits for kBegin. The model still decides what each step does, and
-  // kEntry and kHeader only show the rows that kBegin computed.
-  enum class Step { kCopyDone, kBegin, kEntry, kHeader };
+  // kEntry and kHeader only show the rows that kBegin computed. A subframe start runs at the
+  // model's own time, and SEQ and the commit capture show it to the host from kSubframeStart on.
+  enum class Step { kSubframeStart, kCopyDone, kBegin, kEntry, kHeader };
   bool follow_hardware = false;
   // Returns an empty string when the step fits the model's own sequence, else the reason.
   std::string hardware_step(Step step, uint64_t slot, uint32_t seq = 0, int carrier = 0, int code = 0);

@@ -280,6 +280,16 @@ void hardware_steps() {
   source.run(steps, 400);
   steps.advance(source.slot);
   CHECK(report_of(steps, 2) == nullptr);
+
+  // Subframe starts reach SEQ at the hardware's start
+  CHECK_EQ(read_value(steps, reg::kSeq, source.slot), 0u);
+  CHECK(!steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 2).empty());
+  CHECK(steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 1).empty());
+  CHECK_EQ(read_value(steps, reg::kSeq, source.slot), 1u);
+  CHECK(steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 2).empty());
+  CHECK_EQ(read_value(steps, reg::kSeq, source.slot), 2u);
+  CHECK(!steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 3).empty());
+
   CHECK(!steps.hardware_step(Detector::Step::kBegin, done + 299, 2).empty());
   CHECK(!steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
   CHECK(steps.hardware_step(Detector::Step::kBegin, source.slot, 2).empty());
@@ -305,6 +315,8 @@ void hardware_steps() {
   CHECK(steps.write(reg::kCommit, 2, source.slot) == ReplyStatus::kOk);
   done = completion_slot(source, steps, 3, kWindowStart);
   source.run(steps, 400);
+  CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00010201u);
+  CHECK(steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 3).empty());
   CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00020201u);
   CHECK(!steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
   CHECK(steps.hardware_step(Detector::Step::kCopyDone, source.slot).empty());
@@ -313,6 +325,23 @@ void hardware_steps() {
   const SubframeReport* report = report_of(steps, 3);
   CHECK(report != nullptr);
   if (report) CHECK_EQ(report->config, 2);
+
+  // A commit armed between the model's start and the hardware's is captured at the latter
+  source.run_to_sample(steps, 4 * kSubframe);
+  CHECK(steps.write(reg::kCommit, 3, source.slot) == ReplyStatus::kOk);
+  CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00010302u);
+  CHECK(steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 4).empty());
+  CHECK_EQ(read_value(steps, reg::kCommit, source.slot), 0x00020302u);
+  CHECK_EQ(read_value(steps, reg::kSeq, source.slot), 4u);
+
+  // but not once its window has begun
+  done = completion_slot(source, steps, 4, kWindowStart);
+  source.run(steps, 400);
+  CHECK(steps.hardware_step(Detector::Step::kCopyDone, source.slot).empty());
+  CHECK(steps.hardware_step(Detector::Step::kBegin, source.slot, 4).empty());
+  source.run_to_sample(steps, 5 * kSubframe + 2 * kWindowStart + 20);
+  CHECK(steps.write(reg::kCommit, 4, source.slot) == ReplyStatus::kOk);
+  CHECK(!steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 5).empty());
 }
 
 // Restart flags of one carrier's two codes in the subframes from first on

@@ -36,6 +36,7 @@ struct HostCommand {
   uint16_t count = 0;
 
   bool soft_reset = false;
+  bool watch = false;
   bool droppable = false;  // queued or executed before a reset, so its reply may never come
   bool executed = false;
   int model_status = -1;

@@ -77,6 +77,8 @@ struct Probes {
   const IData* rsp_rdata;
   const CData* regfile_rst_n;
 
+  const CData* subframe_start;
+  const IData* seq;
   const CData* copy_done;
   const CData* report_clear;
   const IData* proc_seq;
@@ -137,6 +139,8 @@ struct Probes {
     rsp_rdata = TB_CORE(u_regfile__DOT__rsp_rdata);
     regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
 
+    subframe_start = TB_CORE(u_seq__DOT__subframe_start);
+    seq = TB_CORE(u_seq__DOT__seq);
     copy_done = TB_CORE(u_seq__DOT__process_copy_done);
     report_clear = TB_CORE(u_seq__DOT__report_clear);
     proc_seq = TB_CORE(u_seq__DOT__proc_seq);

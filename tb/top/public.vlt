@@ -16,6 +16,8 @@ public_flat_rd -module "uad_regfile" -var "cmd_*"
 public_flat_rd -module "uad_regfile" -var "rsp_*"
 public_flat_rd -module "uad_regfile" -var "rst_core_n"
 public_flat_rd -module "uad_link_rx" -var "locked"
+public_flat_rd -module "uad_sequencer" -var "subframe_start"
+public_flat_rd -module "uad_sequencer" -var "seq"
 public_flat_rd -module "uad_sequencer" -var "process_copy_done"
 public_flat_rd -module "uad_sequencer" -var "report_clear"
 public_flat_rd -module "uad_sequencer" -var "proc_seq"

@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <fstream>
 #include <functional>
 #include <map>
@@ -61,6 +62,8 @@ constexpr uint16_t kReportBase = 0x4000;
 constexpr int kCyclesUpptsEnd = 1216 * 40;
 constexpr int kCorrelationBudget = 204800;
 constexpr int kReportBudget = 256000;
+// The model takes a subframe start about 150 ns before the core does
+constexpr double kNearStartPs = 300e3;
 
 struct Expectation {
   int mask = -1;
@@ -111,6 +114,15 @@ class Harness {
   std::map<int, int> overflow_limits;  // per antenna, over the default
   int lane_magnitude = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
+
+  // Periodic reads, and how many of them ran while a subframe was being processed
+  std::vector<uint16_t> watch_addresses;
+  double watch_interval_ps = 0;
+  double next_watch_ps = 0;
+  bool processing = false;
+  uint64_t watch_reads = 0, watch_inside = 0, watch_inside_minimum = 0;
+  uint64_t watch_near_start = 0, watch_near_start_minimum = 0;
+  std::deque<double> watch_times;
 
   // Timed pin events
   std::multimap<double, std::function<void()>> events;
@@ -227,6 +239,10 @@ class Harness {
       events.erase(events.begin());
       action();
     }
+    if (!watch_addresses.empty() && now_ps() >= next_watch_ps) {
+      next_watch_ps = now_ps() + watch_interval_ps;
+      send_watch();
+    }
     if (now_ps() >= next_poll_ps) {
       next_poll_ps = now_ps() + poll_interval_ps;
       poll_reports();
@@ -275,14 +291,35 @@ class Harness {
 
   void follow_processing() {
     using Step = uad::Detector::Step;
+    if (*probes->subframe_start) {
+      if (verbose) printf("tb: %.3f us SEQ %u starts at slot %llu\n", now_ps() * 1e-6, *probes->seq + 1,
+                          (unsigned long long)slot_now());
+      hardware_step(Step::kSubframeStart, *probes->seq + 1);
+      for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
+      watch_times.clear();
+    }
     if (*probes->copy_done) hardware_step(Step::kCopyDone);
     if (*probes->report_clear) {
+      processing = true;
       if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
     }
     if (*probes->entry_write) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
-    if (*probes->header_write) hardware_step(Step::kHeader);
+    if (*probes->header_write) {
+      processing = false;
+      hardware_step(Step::kHeader);
+    }
+  }
+
+  // A round is skipped while the host is still busy with the last ones, so that a stalled bridge
+  // does not pile up reads
+  void send_watch() {
+    if (host.outstanding() > 4 * watch_addresses.size()) return;
+    for (uint16_t address : watch_addresses) {
+      auto command = host.send(false, address, 0, "watch read");
+      command->watch = true;
+    }
   }
 
   UsbPins usb_pins() const {
@@ -331,6 +368,12 @@ class Harness {
   // Model side of one host access, at the instant the register file takes it
   void execute(HostCommand& command) {
     uint64_t slot = slot_now();
+    if (command.watch) {
+      ++watch_reads;
+      if (processing) ++watch_inside;
+      watch_times.push_back(now_ps());
+      while (now_ps() - watch_times.front() > kNearStartPs) watch_times.pop_front();
+    }
     model->advance(slot);
     if (command.soft_reset) {
       if (verbose) printf("tb: %.3f us soft reset\n", now_ps() * 1e-6);
@@ -367,6 +410,7 @@ class Harness {
   void hold_reader(double microseconds) { reader_hold_ps = std::max(reader_hold_ps, now_ps() + microseconds * 1e6); }
 
   void core_reset_side_effects() {
+    processing = false;
     reader_hold_ps = now_ps() + 30e6;
     host.core_reset();
     scoreboard.reset(*model);
@@ -562,6 +606,18 @@ class Harness {
            std::to_string(lane_magnitude));
     }
     if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    if (watch_inside < watch_inside_minimum) {
+      fail("watch: " + std::to_string(watch_inside) + " of " + std::to_string(watch_reads) +
+           " reads ran during processing, scenario needs " + std::to_string(watch_inside_minimum));
+    }
+    if (watch_near_start < watch_near_start_minimum) {
+      fail("watch: " + std::to_string(watch_near_start) + " of " + std::to_string(watch_reads) +
+           " reads ran just before a subframe start, scenario needs " + std::to_string(watch_near_start_minimum));
+    }
+    if (watch_reads) {
+      printf("tb: %s watch reads %llu, %llu during processing, %llu just before a subframe start\n", name.c_str(),
+             (unsigned long long)watch_reads, (unsigned long long)watch_inside, (unsigned long long)watch_near_start);
+    }
     const TapCounts& counts = scoreboard.counts;
     struct Minimum {
       const char* what;
@@ -740,6 +796,9 @@ class Scenario {
         std::string key = "antenna" + std::to_string(a);
         if (line.args.count(key)) harness.overflow_limits[a] = int(required(line, key));
       }
+    } else if (line.command == "expect_watch") {
+      harness.watch_inside_minimum = uint64_t(arg(line, "inside", 0));
+      harness.watch_near_start_minimum = uint64_t(arg(line, "near_start", 0));
     } else if (line.command == "expect_lane") {
       harness.lane_magnitude = int(required(line, "magnitude"));
     } else if (line.command == "budget") {
@@ -809,6 +868,14 @@ class Scenario {
       for (long index = 0; index < count; ++index) {
         if (line.words.at(1) == "read") h.host.send(false, uint16_t(address(line.words.at(2)) + index), 0, origin(line));
         else write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
+      }
+    } else if (command == "watch") {
+      // watch us=T REG... reads every register listed every T us; watch off stops
+      h.watch_addresses.clear();
+      if (line.words.empty() || line.words.at(0) != "off") {
+        for (const std::string& word : line.words) h.watch_addresses.push_back(address(word));
+        h.watch_interval_ps = real(line, "us", 4) * 1e6;
+        h.next_watch_ps = h.now_ps();
       }
     } else if (command == "trace_read") {
       auto trace = h.host.send_trace(uint32_t(arg(line, "address", 0)), uint16_t(required(line, "count")), origin(line));
