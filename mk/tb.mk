@@ -9,7 +9,7 @@ TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
 TB_SHORT := $(filter-out tests/cases/top/full_load.txt,$(TB_CASES))
 TB_JOBS ?= 2
 
-TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten -Wno-fatal -Wno-lint -Wno-style \
+TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --assert -Wno-fatal -Wno-lint -Wno-style \
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
 	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/model" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"

@@ -149,6 +149,16 @@ module uad_combiner #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Host writes against the settings copy, from its start to its done pulse
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      assert (!(wt_we && (wt_copy_start || copy_read || copy_check || copy_finish || wt_copy_done)))
+        else $error("FAIL assert: weight 0x%02x written during a settings copy", wt_addr);
+    end
+  end
+`endif
+
   assign copy_value = check_written ? copy_rdata : default_weight(check_index[5:3], check_index[2:0]);
   assign active_value = active_loaded[check_index[7:3]] ? active_rdata[check_index[2:0]]
                                                         : default_weight(check_index[5:3], check_index[2:0]);

@@ -64,6 +64,7 @@ constexpr int kCorrelationBudget = 204800;
 constexpr int kReportBudget = 256000;
 // The model takes a subframe start about 150 ns before the core does
 constexpr double kNearStartPs = 300e3;
+constexpr double kNearCopyPs = 500e3;
 
 struct Expectation {
   int mask = -1;
@@ -122,6 +123,9 @@ class Harness {
   bool processing = false;
   uint64_t watch_reads = 0, watch_inside = 0, watch_inside_minimum = 0;
   uint64_t watch_near_start = 0, watch_near_start_minimum = 0;
+  // Code and weight writes that the register file took right after a settings copy
+  double copy_done_ps = -1e18;
+  uint64_t bank_writes_after_copy = 0, bank_writes_after_copy_minimum = 0;
   std::deque<double> watch_times;
 
   // Timed pin events
@@ -188,6 +192,7 @@ class Harness {
   void step() {
     const std::vector<Edge>& edges = scheduler.next();
     g_now_ps = scheduler.now_ps();
+    context->time(uint64_t(g_now_ps));
     bool usb_rise = false, core_rise = false, any = false;
     UsbPins pins{};
     for (const Edge& edge : edges) {
@@ -298,7 +303,10 @@ class Harness {
       for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
       watch_times.clear();
     }
-    if (*probes->copy_done) hardware_step(Step::kCopyDone);
+    if (*probes->copy_done) {
+      copy_done_ps = now_ps();
+      hardware_step(Step::kCopyDone);
+    }
     if (*probes->report_clear) {
       processing = true;
       if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
@@ -368,6 +376,9 @@ class Harness {
   // Model side of one host access, at the instant the register file takes it
   void execute(HostCommand& command) {
     uint64_t slot = slot_now();
+    uint16_t page = command.address & 0xFF00;
+    bool bank_write = command.write && (page == 0x1000 || page == 0x2000);
+    if (bank_write && now_ps() - copy_done_ps < kNearCopyPs) ++bank_writes_after_copy;
     if (command.watch) {
       ++watch_reads;
       if (processing) ++watch_inside;
@@ -614,6 +625,14 @@ class Harness {
       fail("watch: " + std::to_string(watch_near_start) + " of " + std::to_string(watch_reads) +
            " reads ran just before a subframe start, scenario needs " + std::to_string(watch_near_start_minimum));
     }
+    if (bank_writes_after_copy < bank_writes_after_copy_minimum) {
+      fail("watch: " + std::to_string(bank_writes_after_copy) + " code or weight writes ran just after a settings copy, "
+           "scenario needs " + std::to_string(bank_writes_after_copy_minimum));
+    }
+    if (bank_writes_after_copy_minimum) {
+      printf("tb: %s code or weight writes just after a settings copy %llu\n", name.c_str(),
+             (unsigned long long)bank_writes_after_copy);
+    }
     if (watch_reads) {
       printf("tb: %s watch reads %llu, %llu during processing, %llu just before a subframe start\n", name.c_str(),
              (unsigned long long)watch_reads, (unsigned long long)watch_inside, (unsigned long long)watch_near_start);
@@ -799,6 +818,7 @@ class Scenario {
     } else if (line.command == "expect_watch") {
       harness.watch_inside_minimum = uint64_t(arg(line, "inside", 0));
       harness.watch_near_start_minimum = uint64_t(arg(line, "near_start", 0));
+      harness.bank_writes_after_copy_minimum = uint64_t(arg(line, "after_copy", 0));
     } else if (line.command == "expect_lane") {
       harness.lane_magnitude = int(required(line, "magnitude"));
     } else if (line.command == "budget") {
