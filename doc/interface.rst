@@ -347,8 +347,8 @@ Report table
 ------------
 
 The table has two slots, and subframe SEQ uses slot SEQ mod 2.
-From the processing start of a subframe until its header is written, its slot reads zero, h0 included.
-The entries are written first and the header last, as one row, and the interrupt rises with it.
+At the processing start of a subframe its slot is cleared and reads zero.
+Each entry reads its new value as soon as it is written, and the header is written last, as one row, with the interrupt, so h0 reads zero until every entry is in place.
 Entry (c, k) is written for every enabled code of a processed carrier; a disabled code's entry reads zero.
 T8 is nonzero only for status 1 (accepted), while s_max, mpk and E are given for every enabled code.
 The table is not cleared by a core reset, so after a reset the host waits for the interrupt before it reads a slot.
@@ -365,11 +365,15 @@ Concurrent requests
    * - a shadow, code, weight or COMMIT write while a commit is armed or captured
      - refused with status 1, nothing changes
    * - a host command while a settings copy runs
-     - held until the copy is done, then executed
+     - held until the copy is done, then executed, so a COMMIT read sees the state before the copy or after it (IDLE, new number in use), never a mix
+   * - code or weight writes queued against the settings copy of a commit
+     - refused with status 1 up to the copy, held during it and accepted after it; the code bank and the combiner assert that none reaches the shadow between the copy request and its done pulse
+   * - a COMMIT read between a subframe start and its processing start
+     - CAPTURED when that start captured the commit, and IDLE from the first command after the processing copy, which comes before the processing start; a commit armed while a subframe is processed reads ARMED until the next subframe start
    * - COMMIT and a subframe start in one cycle
      - the commit waits for the next subframe start
    * - a report slot read while it is written
-     - the slot reads zero until the header row is written, then the new report; reading h0 before and after the entries shows whether it changed
+     - zero from the processing start, each entry from the cycle after it is written, h0 to h3 only once the header row is written; reading h0 before and after the entries shows whether it changed
    * - a code bank or weight write during correlation
      - only the shadow copy changes; the active copy is written only at a processing start
    * - a STICKY write-one-to-clear and a new event in one cycle

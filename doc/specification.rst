@@ -271,6 +271,10 @@ The same mask is used, unchanged, through correlation, combining, the floor upda
 The skew between antennas is only their FIFO and crossing latency (well under 100 cycles), so 2048 cycles lose no antenna.
 
 The model, which has no core clock, works in front-end word slots: a slot is 6.8267 core cycles, the holdoff is 18,750 slots and the collection time is 300 slots.
+Standing alone it processes a subframe in no time at the end of the collection time.
+Against the RTL, the testbench gives it five instants instead, because they depend on the link and FIFO latencies and on the correlator's schedule, which the model does not know: the word on which a receiver locks, the core's subframe start, the end of a settings copy, the processing start and each report row write.
+The model still decides what each of them does (which copy, which mask, every word of the report), and it rejects an instant that does not fit its own sequence.
+With these, a host read of COMMIT, SEQ or a report slot gets the same answer from both at every instant, and a subframe start inside a relock frames the same on both.
 
 At processing start the processing settings of a captured commit are copied (see Configuration), then the array starts.
 If a second subframe finishes its collection while the first still waits for processing, the second is dropped and the first sets the deadline-miss bit.
@@ -397,6 +401,12 @@ Without the CAPTURED case, a commit captured at a subframe start whose links the
 
 The processing copy takes at most about 260 cycles (192 code words and 192 weights in parallel), and the register file holds host commands meanwhile.
 A COMMIT written with no antenna on line is answered after both copies are done.
+The host therefore sees each copy as one step.
+COMMIT reads ARMED up to the core's subframe start and CAPTURED from it, and reads IDLE with the new number in use from the first command after the processing copy.
+
+The code bank and the combiner check this from their side.
+Each asserts that no host write reaches its shadow from the copy request to its done pulse (simulation only, run with ``--assert`` in the top-level testbench).
+The hold and the refusal each keep such a write out on their own, so only a fault that removes both can fire the assertion.
 
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
 The host reads COMMIT to see the state.
@@ -408,8 +418,9 @@ Reports
 -------
 
 Reports go to a two-slot table indexed by SEQ parity, so the host can read subframe n while n + 1 is produced.
-From the processing start until the header is written, the subframe's slot reads zero.
-The resolver writes the entries first and the header (h0 to h3) last as one row, and the report interrupt rises with it.
+At the processing start the subframe's slot is cleared and reads zero.
+Each entry reads its new value from the cycle after the resolver writes it, carrier by carrier, and the header (h0 to h3) is written last as one row, with the report interrupt.
+h0 therefore reads zero until every entry is in place.
 A host that reads h0 before and after the entries knows that the slot did not change under it.
 The table is not cleared by a core reset.
 

@@ -151,7 +151,7 @@ module uad_combiner #(
 
 `ifndef SYNTHESIS
   // Host writes against the settings copy, from its start to its done pulse
-  always @(posedge clk_core) begin
+  always @(posedge clk_core or negedge rst_core_n) begin
     if (rst_core_n) begin
       assert (!(wt_we && (wt_copy_start || copy_read || copy_check || copy_finish || wt_copy_done)))
         else $error("FAIL assert: weight 0x%02x written during a settings copy", wt_addr);

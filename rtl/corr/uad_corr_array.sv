@@ -268,7 +268,7 @@ module uad_corr_array #(
 `ifndef SYNTHESIS
   // The register file keeps host writes off the code bank from the copy request to its end. A
   // write in between would go half into the active copy, so it is checked here as well.
-  always @(posedge clk_core) begin
+  always @(posedge clk_core or negedge rst_core_n) begin
     if (rst_core_n) begin
       assert (!(code_we && (code_copy_start || copy_pending || state == COPY)))
         else $error("FAIL assert: code word 0x%02x written during a settings copy", code_addr);

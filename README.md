@@ -79,10 +79,10 @@ Each item gives its reason.
 6. Hold is judged only by what nextpnr lists after routing. The synthesized netlist was not simulated, and the four-state Icarus runs cover the channelizer, the link group and the resolver and combiner, not the whole core.
 7. The channelizers take 24,354 LUTs against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna). The device is 56 % full and closes, so nothing was cut.
 8. The planted bugs outside CI were last judged row by row: every `full` row is caught, three of them (m08, m10 and m15) only after their checks were added or completed, and those three were run alone rather than in a new `make mutant-full`.
-9. The model processes a subframe in no time, so a host read of COMMIT, or of a report slot, between the RTL's processing start and its end gets a different answer from the two. The model also takes aligned words, so a subframe start inside a link's relock gap would frame differently. The top-level cases keep host reads and link events away from those instants.
+9. In the top-level testbench the model takes five instants from the RTL (a receiver's lock word, the subframe start, the end of a settings copy, the processing start and each report row write), so COMMIT, SEQ and report reads agree at every instant. Locks, framing changes and subframe starts still run at the word's slot in the model, about 150 ns ahead of the core, so a STATUS or STICKY read within that time of such an event can differ. No case reads them there.
 10. The false-alarm bar is judged on the rate pooled over the 24 codes. The worst single code measured 6.0e-4, and 20,000 subframes cannot resolve one code's rate near 1e-3 (its interval reaches 1.05e-3).
 11. The reported timing T8 is 3.43 eighths of a chip early on average at -12 dB with the default timing fraction. The offset is not a register, so the host must add it.
-12. Nothing inside the correlator array or the combiner stops a shadow write from racing the settings copy. The register file holds host commands during the copy and refuses shadow writes while a commit is outstanding, and no assertion checks the array side.
+12. The correlator array and the combiner assert that no code or weight write lands during a settings copy, but the assertion can fire only when the register file both stops holding commands during the copy and stops refusing shadow writes. No single-line fault from the planted-bug operators removes both, so the table has no row for it, and it was shown to fire only with both removed by hand.
 13. The board reset's release reaches the CDC FIFO pointer flops without a per-domain synchronizer. The flops are idle at that moment, because every domain is also held in its own synchronized reset.
 14. With the leakage guard over accepted and collided codes, a real second access more than 5.0 dB below the strongest code of its carrier is guarded (the near-far limit of the default LEAKAGE_RATIO), and no Monte Carlo run has a real collision beside a stronger code.
 15. The unit testbenches run one seed each in CI, and a USB clock stop is not tested.

@@ -16,17 +16,31 @@ The library needs only `uad_model.h`, `uad_dsp.h`, `uad_regs.h` and `chan_coeffs
 
 ## Time
 
-Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `link_locked`, `force_overflow`, `clock_state` or `soft_reset`). A caller that follows the RTL's own lock can declare it with `link_locked` instead of sending 8 idles first. At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
+Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `link_locked`, `force_overflow`, `clock_state`, `soft_reset` or `hardware_step`). A caller can declare a lock with `link_locked` instead of sending 8 idles first. At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
 
 | event | rule in the model |
 |---|---|
 | subframe start | start flag of an antenna that is PENDING or FRAMED after that sample, at least 18,750 slots after the previous start |
 | window collection | valid completions at slots t with t0 <= t < t0 + 300, t0 being the first valid completion of the subframe |
-| processing start | slot t0 + 300, all of processing, floor update and report writing happen there |
+| processing start | slot t0 + 300, all of processing, floor update and report writing happen there (standing alone) |
 | capture copy of an armed commit | at the subframe start |
 | processing copy | at the processing start of the first subframe whose SEQ is at least the tag |
 
-Because processing is instantaneous here, a host read of the report table between the processing start and the time the RTL finishes its report sees the new report early. The testbench should poll h0 as a host would. Header words h2 and h3 are RTL cycle counts and read as zero from the model.
+Header words h2 and h3 are RTL cycle counts and read as zero from the model.
+
+### Following the hardware's instants
+
+Standing alone (unit tests, the driver, the Monte Carlo), the model processes a subframe in no time at its processing start. A host that reads COMMIT or a report slot while the RTL is still copying settings or writing rows would then see a different answer from the two. The model has no core clock and cannot know these cycles exactly, because they depend on the link and FIFO latencies and on the correlator's schedule. So with `follow_hardware` set, the caller tells the model when the RTL reaches each step, and the model decides what the step does. The top-level testbench sets it and takes the instants from the RTL as follows.
+
+| instant | taken from | what the model still decides |
+|---|---|---|
+| lock of a receiver (`link_locked`) | the word on which `uad_link_rx` asserts `locked` | the word must be an idle with at least 8 idles and no check error since the last error, else the call returns false; lock loss keeps the model's own 4-in-64 rule |
+| subframe start (`kSubframeStart`) | `u_seq.subframe_start` | the start itself, its holdoff and the capture copy run at the start word's slot. SEQ and the CAPTURED state of COMMIT are shown from the hardware's start on, and a commit armed in between is captured there |
+| end of a settings copy (`kCopyDone`) | `u_seq.process_copy_done` | whether it is the processing copy of the next subframe or a commit completed with no link running, and its restart flags |
+| processing start (`kBegin`) | `u_seq.report_clear`, with `proc_seq` | the collection and its mask, which must have closed by then, and the whole report, computed at this instant. The slot is cleared |
+| report row written (`kEntry`, `kHeader`) | `u_resolver.rep_we` and `u_seq.hdr_we` | the row's words. The header is refused before every nonzero entry has been shown, and the interrupt rises with it |
+
+We take the lock word because the model does not model the receiver's bit alignment search, which can take up to 505 words after a relock. Fed from the RTL's lock on and left to its own rule, the model would lock 8 idles later than the RTL, and a subframe start in between would frame differently on the two sides. The other four instants are where the core's latency becomes visible to a host. `hardware_step` returns the reason when a step does not fit the model's own sequence, and the testbench fails on it. A commit armed between the model's start and the hardware's is exact only while no window sample has been written since the start, and the step fails otherwise (the model leads the core by about 150 ns there, so only a WINDOW_START of 0 is close enough).
 
 ## Taps
 
@@ -47,7 +61,7 @@ These are the points on which the RTL must follow the model. Each is exercised b
 - A start flag at the wrong count makes a framing fault and leaves the antenna UNFRAMED, so the misplaced flag is not taken as the first start of a new PENDING state. After lock and before any start flag, the first sample has n = 0.
 - A window completes only while the antenna is FRAMED from its SF to its last sample and at least one carrier is enabled for capture. Only such a completion uses up a pending overflow mark.
 - Floor restart flags collect between processing starts and are cleared only for the codes that the subframe processes, so a flag of a disabled code or carrier waits for its next processed subframe. A change of BEAMS is judged on the effective B.
-- A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. The model's processing takes no time, so it completes such a commit at the processing start, while the RTL completes it when processing has finished. A host read of COMMIT in between sees the difference, and the top-level cases avoid it.
+- A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. Standing alone, the model completes such a commit at the processing start, while the RTL completes it when processing has finished. With `follow_hardware` the model completes it at the RTL's copy instead.
 - The report slot is cleared before it is written, so the entries of a carrier that is no longer enabled read zero.
 - Every enabled code reports s_max, mpk over its strongest window and E. T8 is reported for accepted codes only and is zero otherwise.
 - ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256 so that the timing search always finds a position. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
@@ -63,6 +77,6 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
 | `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
 | `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, each value of r, ties, the leakage guard over accepted and collided codes |
-| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
+| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, the hardware's steps (lock only on an idle after 8, SEQ and COMMIT shown at the hardware's start, a commit armed in between captured there but not once its window has begun, copy before start, rows shown one by one, header refused before its entries), window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
 
-Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
+Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. The hardware steps were seen to fail on four planted faults (the header check, the idle count, SEQ shown at the model's own start, and no capture of a commit armed in between). Not covered here: bit slip and the alignment search (the model takes aligned words, and the lock word from the caller when it follows the hardware), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.

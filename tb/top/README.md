@@ -20,11 +20,23 @@ The scoreboard (`scoreboard.h`) reads the unit ports through Verilator public si
 | levels | `u_resolver.lvl_*` | `LevelTap` (mean, level, floor, effective level, restart) |
 | reports | host reads of the report table | `SubframeReport`, header word h1 and all 96 entry words |
 
-A processed subframe is closed at `u_resolver.done`, and its lane results, metrics and levels are compared there with the model's taps of the same SEQ (`u_resolver.seq` at `start`). Reports are read the way a host would: on the interrupt, or by polling h0 of both slots every 200 us. When a new SEQ is found, the reader checks that `irq` is high, reads h1 to h3 and the entries, reads h0 again to make sure the slot was not overwritten, and writes REPORT_ACK. The first difference stops the test with the subframe, unit, index and both values. A test fails also when it compares nothing: by default it needs at least one report, window, lane result, metric and level.
+A processed subframe is closed at `u_resolver.done`, and its lane results, metrics and levels are compared there with the model's taps of the same SEQ (`u_resolver.seq` at `start`). Reports are read the way a host would: on the interrupt, or by polling h0 of both slots every 200 us. When a new SEQ is found, the reader checks that `irq` is high, reads h1 to h3 and the entries, reads h0 again to make sure the slot was not overwritten, and writes REPORT_ACK. Every one of these reads is compared with the model at the instant the register file executes it, except h2 and h3, which are the RTL's own cycle counts. The whole report is then compared once more with the model's report of that SEQ. The first difference stops the test with the subframe, unit, index and both values. A test fails also when it compares nothing: by default it needs at least one report, window, lane result, metric and level.
 
-### Rules that keep both sides in step
+### Instants the model takes from the RTL
 
-The model takes words that are already aligned, so it starts receiving an antenna's words only once the RTL reports that link as locked (`u_link_a.locked`, `u_link_b.locked`). After a link goes down (clock stopped, group reset), the model gets `link_down` and is fed again after the RTL has dropped and regained lock. A subframe start that falls inside this relock gap of a few dozen word slots would make the two sides frame differently, so the cases keep their link events well away from subframe starts.
+The model gets every word that goes out on a link, from time zero and through every relock. It runs with `follow_hardware` set, so it takes five instants from the RTL and decides everything else itself (see the model's README):
+
+| instant | RTL signal | model call |
+|---|---|---|
+| a receiver locks | `u_rx.locked` of each link, rising | `link_locked` with the slot of the last word handed to that link |
+| subframe start | `u_seq.subframe_start` | `hardware_step(kSubframeStart)` |
+| end of a settings copy | `u_seq.process_copy_done` | `hardware_step(kCopyDone)` |
+| processing start | `u_seq.report_clear` | `hardware_step(kBegin)` with `u_seq.proc_seq` |
+| report row written | `u_resolver.rep_we`, `u_seq.hdr_we` | `hardware_step(kEntry)`, `hardware_step(kHeader)` |
+
+The receiver asserts `locked` 10 to 14 link edges after the last bit of its lock word and the next word needs 32 edges, so the lock word is always the last one handed over. The lock is checked before the words of the current edge are handed over. The sequencer steps are taken in the core cycle in which the signal is seen, ahead of a command taken in the same cycle. That command reaches the register file one cycle later, so it must see the step, and the model then gives the same answer as the RTL at every instant. A step or a lock that does not fit the model's own sequence fails the test with the model's reason.
+
+Because of this, a subframe start may fall inside a relock, and host reads of COMMIT, SEQ and the report slots may come at any time, processing and subframe starts included. The model still runs its link events at the word's slot, about 150 ns ahead of the core, so STATUS and STICKY bits read within that time of a lock, a framing change or a subframe start can differ. No case reads them there.
 
 A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
 
@@ -32,7 +44,7 @@ The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because t
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `include` pulls in shared settings (`one_carrier.inc`).
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`).
 
 | case | what it shows |
 |---|---|
@@ -66,12 +78,16 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | DEBUG.FORCE_OVF on antenna 0 while it is PENDING after a group reset: out of the mask of SEQ 4 (0xFE), back in SEQ 5 |
 | stale_carrier_entries | carrier 0 disabled by a later commit, its entries in slot 0 read zero in SEQ 4 |
 | soft_reset_with_group_bit | CONTROL written with SOFT_RESET and GROUP_A_RESET: the group keeps its lock (STATUS 0x000300FF) and reports resume after the reset |
+| watch_processing | COMMIT and h0, h1 and three entry words of both slots read every 4 us through the processing of SEQ 2 to 5, with commit 2 armed between subframes and commit 3 armed during processing; at least 1,000 of the reads must run between a processing start and its header write |
+| watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 90 ns later each time; at least 10 reads must run within 300 ns before the core's start |
+| relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that one link locks 5 to 11 slots before a subframe start and the next 5 to 11 after it (masks 0xF0, 0xF8, 0xFF and 0x0F, 0x2F, 0xFF) |
+| copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
 
 ## Running
 
 | target | what it does |
 |---|---|
-| `make tb-build` | builds the model library and the testbench into `build/tb/fast` |
+| `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
 | `make tb-short` | every case except `full_load`, two at a time, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 204,800-cycle budget and the report time after the UpPTS end |
