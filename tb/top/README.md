@@ -34,13 +34,15 @@ The model gets every word that goes out on a link, from time zero and through ev
 | processing start | `u_seq.report_clear` | `hardware_step(kBegin)` with `u_seq.proc_seq` |
 | report row written | `u_resolver.rep_we`, `u_seq.hdr_we` | `hardware_step(kEntry)`, `hardware_step(kHeader)` |
 
-The receiver asserts `locked` 10 to 14 link edges after the last bit of its lock word and the next word needs 32 edges, so the lock word is always the last one handed over. The lock is checked before the words of the current edge are handed over. The sequencer steps are taken in the core cycle in which the signal is seen, ahead of a command taken in the same cycle. That command reaches the register file one cycle later, so it must see the step, and the model then gives the same answer as the RTL at every instant. A step or a lock that does not fit the model's own sequence fails the test with the model's reason.
+The receiver asserts `locked` a few link clocks after the last bit of its lock word, well before the 32 edges of the next word have gone out, so the lock word is always the last one handed over. The lock is checked before the words of the current edge are handed over. The sequencer steps are taken in the core cycle in which the signal is seen, ahead of a command taken in the same cycle. That command reaches the register file one cycle later, so it must see the step, and the model then gives the same answer as the RTL at every instant. A step or a lock that does not fit the model's own sequence fails the test with the model's reason.
 
 Because of this, a subframe start may fall inside a relock, and host reads of COMMIT, SEQ and the report slots may come at any time, processing and subframe starts included. The model still runs its link events at the word's slot, about 150 ns ahead of the core, so STATUS and STICKY bits read within that time of a lock, a framing change or a subframe start can differ. No case reads them there.
 
 A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
+
+The testbench is built with `--assert`, so the immediate assertions in the RTL run as well. The correlator array and the combiner assert that no code or weight write lands between a settings copy request and its done pulse. A failing assertion stops the run with its message, for example `%Error: uad_corr_array.sv:274: Assertion failed in TOP.uad_core.u_corr: FAIL assert: code word 0x79 written during a settings copy`.
 
 ## Cases
 
@@ -97,7 +99,7 @@ A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, 
 
 ## Results
 
-The short regression passes bit exact on all 25 cases, in about 4.5 minutes with two cases at a time (the two R1 cases take about two minutes each). A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
+The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3` at commit c20ddea, about six minutes with three cases at a time, of which the two R1 cases take under three minutes each). In the same tree `make tb-full` passed with the budget figures below unchanged. A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
 
@@ -117,3 +119,7 @@ m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It
 m10 changes an estimate in the utilization table. It was missed while no check compared the estimates, and synthesis now fails unless the unit estimates add up to the customer's totals (`scripts/mutate.py run --run all --id m10`, caught by synth). m15 was undecided while corr-test needed a script that was not yet committed, and a run of that row alone (`--id m15`) shows it caught by corr-test.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
+
+The copy assertions have no row. The register file keeps shadow writes off a running copy twice, by holding commands and by refusing shadow writes while a commit is outstanding, and no single-line fault from the operators above removes both. With both removed by hand, `copy_race` stops at the combiner's assertion (weight 0x40, at 10,553.03 us) and a copy of it with only the code writes at the array's (code word 0x79). With only the hold removed, no write lands during the copy, `copy_race` passes, and `watch_processing` fails on a COMMIT read in the middle of the copy (RTL 0x00020202, model 0x00020201).
+
+The cases on the model's instants were each seen to fail once without the instant they test. `relock_across_start` fails on the testbench of commit 02977fb, which let the model lock by its own rule (antenna 3 is in the RTL's mask of SEQ 4 and not in the model's). `watch_processing` fails on a model that writes the whole report at the processing start (h0 read 0, model 2), and `watch_subframe_start` on a model that shows SEQ at its own start (RTL 7, model 8).
