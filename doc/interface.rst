@@ -367,7 +367,7 @@ Concurrent requests
    * - a host command while a settings copy runs
      - held until the copy is done, then executed, so a COMMIT read sees the state before the copy or after it (IDLE, new number in use), never a mix
    * - code or weight writes queued against the settings copy of a commit
-     - refused with status 1 up to the copy, held during it and accepted after it; the code bank and the combiner assert that none reaches the shadow between the copy request and its done pulse
+     - refused with status 1 up to the copy, held during it and accepted after it; the correlator array and the combiner assert that none reaches the shadow between the copy request and its done pulse
    * - a COMMIT read between a subframe start and its processing start
      - CAPTURED when that start captured the commit, and IDLE from the first command after the processing copy, which comes before the processing start; a commit armed while a subframe is processed reads ARMED until the next subframe start
    * - COMMIT and a subframe start in one cycle

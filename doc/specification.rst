@@ -404,13 +404,13 @@ A COMMIT written with no antenna on line is answered after both copies are done.
 The host therefore sees each copy as one step.
 COMMIT reads ARMED up to the core's subframe start and CAPTURED from it, and reads IDLE with the new number in use from the first command after the processing copy.
 
-The code bank and the combiner check this from their side.
-Each asserts that no host write reaches its shadow from the copy request to its done pulse (simulation only, run with ``--assert`` in the top-level testbench).
-The hold and the refusal each keep such a write out on their own, so only a fault that removes both can fire the assertion.
-
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
 The host reads COMMIT to see the state.
 Without the refusal a half-written next configuration could be taken with the committed one.
+
+The correlator array and the combiner check the copy from their side.
+Each asserts that no host write reaches its code or weight shadow from the copy request to its done pulse (simulation only, run with ``--assert`` in the top-level testbench).
+The hold and the refusal each keep such a write out on their own, so only a fault that removes both can fire the assertion.
 
 Moving the window earlier or later works in the next subframe, because the capture settings change at the subframe start, ahead of either window.
 
