@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <fstream>
 #include <functional>
 #include <map>
@@ -61,6 +62,9 @@ constexpr uint16_t kReportBase = 0x4000;
 constexpr int kCyclesUpptsEnd = 1216 * 40;
 constexpr int kCorrelationBudget = 204800;
 constexpr int kReportBudget = 256000;
+// The model takes a subframe start about 150 ns before the core does
+constexpr double kNearStartPs = 300e3;
+constexpr double kNearCopyPs = 500e3;
 
 struct Expectation {
   int mask = -1;
@@ -86,11 +90,9 @@ class Harness {
   bool budget_report = false;
   std::string name;
 
-  // Model feed per antenna: a link that went down is fed again only once the RTL has relocked,
-  // because the model takes words that are already aligned
-  enum class Feed { kWaitLow, kWaitHigh, kLive };
-  Feed feed[8] = {Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh,
-                  Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh, Feed::kWaitHigh};
+  // Receiver lock per antenna and the slot of the last word sent to it
+  bool receiver_locked[8] = {};
+  uint64_t last_word_slot[8] = {};
 
   // Reports
   std::map<uint32_t, Expectation> expectations;
@@ -114,6 +116,18 @@ class Harness {
   int lane_magnitude = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
 
+  // Periodic reads, and how many of them ran while a subframe was being processed
+  std::vector<uint16_t> watch_addresses;
+  double watch_interval_ps = 0;
+  double next_watch_ps = 0;
+  bool processing = false;
+  uint64_t watch_reads = 0, watch_inside = 0, watch_inside_minimum = 0;
+  uint64_t watch_near_start = 0, watch_near_start_minimum = 0;
+  // Code and weight writes that the register file took right after a settings copy
+  double copy_done_ps = -1e18;
+  uint64_t bank_writes_after_copy = 0, bank_writes_after_copy_minimum = 0;
+  std::deque<double> watch_times;
+
   // Timed pin events
   std::multimap<double, std::function<void()>> events;
 
@@ -122,6 +136,7 @@ class Harness {
     dut = std::make_unique<Vuad_core>(context.get());
     probes = std::make_unique<Probes>(dut->rootp);
     model = std::make_unique<uad::Detector>(uad::Params());
+    model->follow_hardware = true;
     scoreboard.window_samples = model->params().window_samples();
 
     clk_core = scheduler.add("core", 51.2e6, 0, 0);
@@ -177,6 +192,7 @@ class Harness {
   void step() {
     const std::vector<Edge>& edges = scheduler.next();
     g_now_ps = scheduler.now_ps();
+    context->time(uint64_t(g_now_ps));
     bool usb_rise = false, core_rise = false, any = false;
     UsbPins pins{};
     for (const Edge& edge : edges) {
@@ -200,13 +216,15 @@ class Harness {
       else if (edge.clock == clk_link[1]) dut->link_clk = uint8_t((dut->link_clk & 1) | (level << 1));
     }
     if (any) dut->eval();
+    follow_receiver_locks();
 
     for (const Edge& edge : edges) {
       for (int g = 0; g < 2; ++g) {
         if (edge.clock != clk_link[g]) continue;
         uint64_t index = scheduler.clock(edge.clock).edge_count - 1;
         links[g].edge_done(index, edge.visible, [this](int antenna, uint32_t word, uint64_t slot) {
-          if (feed[antenna] == Feed::kLive) model->push_word(antenna, word, slot);
+          model->push_word(antenna, word, slot);
+          last_word_slot[antenna] = slot;
           if (antenna == 0 && (slot & 63) == 0) model->advance(slot);
         });
         uint8_t pads = links[g].pads_for(index + 1);
@@ -226,6 +244,10 @@ class Harness {
       events.erase(events.begin());
       action();
     }
+    if (!watch_addresses.empty() && now_ps() >= next_watch_ps) {
+      next_watch_ps = now_ps() + watch_interval_ps;
+      send_watch();
+    }
     if (now_ps() >= next_poll_ps) {
       next_poll_ps = now_ps() + poll_interval_ps;
       poll_reports();
@@ -244,6 +266,67 @@ class Harness {
     } else if (now_ps() - last_progress_ps > 2e9) {
       fail("host: no reply for 2 ms with " + std::to_string(host.outstanding()) + " commands outstanding");
       last_progress_ps = now_ps();
+    }
+  }
+
+  // A receiver locks a few link clocks after the last bit of its lock word, well before the next
+  // word ends, so the lock word is the last one handed over. This runs before the words of the
+  // current edge are handed over.
+  void follow_receiver_locks() {
+    for (int a = 0; a < 8; ++a) {
+      bool locked = *probes->receiver_locked[a] != 0;
+      if (locked && !receiver_locked[a]) {
+        if (verbose) printf("tb: %.3f us antenna %d locked on the word of slot %llu\n", now_ps() * 1e-6, a,
+                            (unsigned long long)last_word_slot[a]);
+        if (!model->link_locked(a, last_word_slot[a])) {
+          fail("link: antenna " + std::to_string(a) + " locked on the word of slot " +
+               std::to_string(last_word_slot[a]) + ", which the model's lock rule does not allow");
+        }
+      }
+      receiver_locked[a] = locked;
+    }
+  }
+
+  // Processing steps of the sequencer. They come ahead of a command taken in the same cycle,
+  // because the register file executes that command one cycle later.
+  void hardware_step(uad::Detector::Step step, uint32_t seq = 0, int carrier = 0, int code = 0) {
+    std::string why = model->hardware_step(step, slot_now(), seq, carrier, code);
+    if (!why.empty()) fail("sequencer: " + why);
+  }
+
+  void follow_processing() {
+    using Step = uad::Detector::Step;
+    if (*probes->subframe_start) {
+      if (verbose) printf("tb: %.3f us SEQ %u starts at slot %llu\n", now_ps() * 1e-6, *probes->seq + 1,
+                          (unsigned long long)slot_now());
+      hardware_step(Step::kSubframeStart, *probes->seq + 1);
+      for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
+      watch_times.clear();
+    }
+    if (*probes->copy_done) {
+      copy_done_ps = now_ps();
+      hardware_step(Step::kCopyDone);
+    }
+    if (*probes->report_clear) {
+      processing = true;
+      if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
+                          (unsigned long long)slot_now());
+      hardware_step(Step::kBegin, *probes->proc_seq);
+    }
+    if (*probes->entry_write) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
+    if (*probes->header_write) {
+      processing = false;
+      hardware_step(Step::kHeader);
+    }
+  }
+
+  // A round is skipped while the host is still busy with the last ones, so that a stalled bridge
+  // does not pile up reads
+  void send_watch() {
+    if (host.outstanding() > 4 * watch_addresses.size()) return;
+    for (uint16_t address : watch_addresses) {
+      auto command = host.send(false, address, 0, "watch read");
+      command->watch = true;
     }
   }
 
@@ -272,11 +355,7 @@ class Harness {
 
   void core_cycle() {
     if (frontend.frames && (++core_cycles & 63) == 0) follow_frame_stops();
-    for (int a = 0; a < 8; ++a) {
-      bool locked = (*probes->locked[a / 4] >> (a % 4)) & 1;
-      if (feed[a] == Feed::kWaitLow && !locked) feed[a] = Feed::kWaitHigh;
-      else if (feed[a] == Feed::kWaitHigh && locked) feed[a] = Feed::kLive;
-    }
+    if (dut->rst_core_n) follow_processing();
     if (verbose && *probes->rsp_valid && *probes->rsp_ready) {
       printf("host: %10.3f us response from the register file, %s 0x%08x\n", now_ps() * 1e-6,
              *probes->rsp_write ? "write" : "read", *probes->rsp_rdata);
@@ -297,6 +376,15 @@ class Harness {
   // Model side of one host access, at the instant the register file takes it
   void execute(HostCommand& command) {
     uint64_t slot = slot_now();
+    uint16_t page = command.address & 0xFF00;
+    bool bank_write = command.write && (page == 0x1000 || page == 0x2000);
+    if (bank_write && now_ps() - copy_done_ps < kNearCopyPs) ++bank_writes_after_copy;
+    if (command.watch) {
+      ++watch_reads;
+      if (processing) ++watch_inside;
+      watch_times.push_back(now_ps());
+      while (now_ps() - watch_times.front() > kNearStartPs) watch_times.pop_front();
+    }
     model->advance(slot);
     if (command.soft_reset) {
       if (verbose) printf("tb: %.3f us soft reset\n", now_ps() * 1e-6);
@@ -325,10 +413,7 @@ class Harness {
 
   void link_down(int group) {
     uint64_t slot = slot_now();
-    for (int a = 4 * group; a < 4 * group + 4; ++a) {
-      model->link_down(a, slot);
-      feed[a] = Feed::kWaitLow;
-    }
+    for (int a = 4 * group; a < 4 * group + 4; ++a) model->link_down(a, slot);
   }
 
   // Replies of reads queued before a reset may be dropped, so the reader keeps clear of resets
@@ -336,6 +421,7 @@ class Harness {
   void hold_reader(double microseconds) { reader_hold_ps = std::max(reader_hold_ps, now_ps() + microseconds * 1e6); }
 
   void core_reset_side_effects() {
+    processing = false;
     reader_hold_ps = now_ps() + 30e6;
     host.core_reset();
     scoreboard.reset(*model);
@@ -353,7 +439,6 @@ class Harness {
     reader_busy = true;
     for (int s = 0; s < 2; ++s) {
       auto command = host.send(false, uint16_t(kReportBase + s * 0x100), 0, "report h0 poll");
-      command->check_data = false;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       command->on_reply = [this, s](const HostCommand&, int, uint32_t data) {
         head[s] = data;
@@ -398,7 +483,8 @@ class Harness {
     addresses.push_back(base);
     for (size_t index = 0; index < addresses.size(); ++index) {
       auto command = host.send(false, addresses[index], 0, "report read");
-      command->check_data = false;
+      // h2 and h3 are the hardware's own cycle counts
+      command->check_data = index != 1 && index != 2;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       bool last = index + 1 == addresses.size();
       command->on_reply = [this, words, index, last, slot, seq](const HostCommand&, int, uint32_t data) {
@@ -531,6 +617,26 @@ class Harness {
            std::to_string(lane_magnitude));
     }
     if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    if (watch_inside < watch_inside_minimum) {
+      fail("watch: " + std::to_string(watch_inside) + " of " + std::to_string(watch_reads) +
+           " reads ran during processing, scenario needs " + std::to_string(watch_inside_minimum));
+    }
+    if (watch_near_start < watch_near_start_minimum) {
+      fail("watch: " + std::to_string(watch_near_start) + " of " + std::to_string(watch_reads) +
+           " reads ran just before a subframe start, scenario needs " + std::to_string(watch_near_start_minimum));
+    }
+    if (bank_writes_after_copy < bank_writes_after_copy_minimum) {
+      fail("watch: " + std::to_string(bank_writes_after_copy) + " code or weight writes ran just after a settings copy, "
+           "scenario needs " + std::to_string(bank_writes_after_copy_minimum));
+    }
+    if (bank_writes_after_copy_minimum) {
+      printf("tb: %s code or weight writes just after a settings copy %llu\n", name.c_str(),
+             (unsigned long long)bank_writes_after_copy);
+    }
+    if (watch_reads) {
+      printf("tb: %s watch reads %llu, %llu during processing, %llu just before a subframe start\n", name.c_str(),
+             (unsigned long long)watch_reads, (unsigned long long)watch_inside, (unsigned long long)watch_near_start);
+    }
     const TapCounts& counts = scoreboard.counts;
     struct Minimum {
       const char* what;
@@ -709,6 +815,10 @@ class Scenario {
         std::string key = "antenna" + std::to_string(a);
         if (line.args.count(key)) harness.overflow_limits[a] = int(required(line, key));
       }
+    } else if (line.command == "expect_watch") {
+      harness.watch_inside_minimum = uint64_t(arg(line, "inside", 0));
+      harness.watch_near_start_minimum = uint64_t(arg(line, "near_start", 0));
+      harness.bank_writes_after_copy_minimum = uint64_t(arg(line, "after_copy", 0));
     } else if (line.command == "expect_lane") {
       harness.lane_magnitude = int(required(line, "magnitude"));
     } else if (line.command == "budget") {
@@ -778,6 +888,14 @@ class Scenario {
       for (long index = 0; index < count; ++index) {
         if (line.words.at(1) == "read") h.host.send(false, uint16_t(address(line.words.at(2)) + index), 0, origin(line));
         else write(address(line.words.at(2)), uint32_t(number(line.words.at(3)) + index), line);
+      }
+    } else if (command == "watch") {
+      // watch us=T REG... reads every register listed every T us; watch off stops
+      h.watch_addresses.clear();
+      if (line.words.empty() || line.words.at(0) != "off") {
+        for (const std::string& word : line.words) h.watch_addresses.push_back(address(word));
+        h.watch_interval_ps = real(line, "us", 4) * 1e6;
+        h.next_watch_ps = h.now_ps();
       }
     } else if (command == "trace_read") {
       auto trace = h.host.send_trace(uint32_t(arg(line, "address", 0)), uint16_t(required(line, "count")), origin(line));
