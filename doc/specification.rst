@@ -101,6 +101,67 @@ The architecture's plan for 56.32 MHz (PLL B at 88 MHz) does not fit with the fe
 Taking the feedback of PLL B through a secondary output would allow it (feedback through an output divider of 44, VCO 440 MHz, main output divider 5), but that has not been built or checked with the tools.
 The nearest plan that does fit with main-output feedback is 57.6 MHz (45 times the chip rate, PLL C at 80 / 25 x 18, VCO 691.2 MHz), where the wider window takes 75.2 % of a subframe.
 
+Report clock
+~~~~~~~~~~~~
+
+The report table runs on the report clock, which is the core clock divided by two (25.6 MHz now, 28.16 MHz at 56.32 MHz) by the clock divider wrapper ``tech_clock_divider``.
+Everything else stays on the core clock.
+We chose the table because its traffic is light and its boundary is narrow.
+The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 9 bus bytes (a 3-byte command and a 6-byte reply on the half-duplex FIFO), which is 7.7 core cycles.
+The boundary is one write port, a slot clear and one read port.
+The register file would have a far wider boundary, because its settings fan out to every unit, and logic at the decimated sample rate does not fit, because the channelizer's multipliers are 75 % busy at the full core clock.
+
+In silicon the table's flops and RAM switch at half the rate, and paths inside it have two core cycles.
+On the FPGA the ECP5 wrapper passes the core clock through and gives an enable that is high in every other core cycle, so the table runs on the core clock with clock enables and no clock net is added, the same way as the clock gates.
+Both wrappers give the same phase signal, ``report_phase``, which is high in the core cycle that ends on a falling edge of the report clock.
+We call those edges phase edges.
+The divider is reset only by the board reset, so the report clock keeps running through a core reset and a core reset can end on either phase.
+
+The boundary follows three rules, so that no boundary signal changes on a rising edge of the report clock:
+
+* Every signal into the table comes from a core flop that is loaded only at a phase edge. It is held from one phase edge to the next, and the report clock rises halfway between them.
+* Every signal out of the table is sampled by a core flop at a phase edge, half a report clock cycle after it changed.
+* The core reset reaches the report clock domain through a flop that asserts with it and releases only at a phase edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - signal
+     - from, to
+     - crossing
+   * - rep_we, rep_carrier, rep_code, rep_word
+     - resolver, table
+     - held by the resolver until rep_ready, which is high in every cycle that ends at a phase edge once the table is out of reset, then loaded into the launch register
+   * - hdr_we, hdr_word
+     - sequencer, table
+     - held by the sequencer until hdr_ready, which also waits while an entry is offered, then loaded into the launch register
+   * - clear, slot
+     - sequencer, table
+     - the clear pulse waits in a pending flag for the next phase edge, and the slot is loaded with every launch
+   * - rd_en, rd_addr
+     - register file, table
+     - the request pulse waits in a pending flag for the next phase edge, and the register file holds the address until the reply
+   * - rd_valid, rd_data
+     - table, register file
+     - sampled at the phase edge after the read's report clock edge
+   * - core reset
+     - core, table
+     - asserted at once, released at a phase edge
+
+An entry or a header offered in a cycle with ``report_phase`` high is taken at the end of that cycle, and one offered with it low waits one cycle, so back-to-back entries are taken every other cycle.
+The reply to a report read (rd_valid) comes three cycles after the cycle of the request when the request comes with ``report_phase`` high, and four cycles after it when low.
+After a core reset ends, the first transfer is taken at the second phase edge.
+A read launched together with a write to the same row returns the row as it was before the write, as it did on the core clock.
+The clock divider wrappers and these rules are tested by ``make report-test``, which runs the table once on each wrapper and requires the two runs to give the same signature of the core-side ports.
+
+The resolver now spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
+The header is taken at most one cycle later than before and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
+That is small against the 48,838 cycles of margin before the report deadline (see Reports).
+The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group.
+The correlation time (196,659 cycles in that run) and the settings copy do not pass through the table and are unchanged.
+A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 7.7 cycles that the bus needs per read.
+
 Link format and receiver
 ------------------------
 
@@ -271,6 +332,10 @@ The same mask is used, unchanged, through correlation, combining, the floor upda
 The skew between antennas is only their FIFO and crossing latency (well under 100 cycles), so 2048 cycles lose no antenna.
 
 The model, which has no core clock, works in front-end word slots: a slot is 6.8267 core cycles, the holdoff is 18,750 slots and the collection time is 300 slots.
+Standing alone it processes a subframe in no time at the end of the collection time.
+Against the RTL, the testbench gives it five instants instead, because they depend on the link and FIFO latencies and on the correlator's schedule, which the model does not know: the word on which a receiver locks, the core's subframe start, the end of a settings copy, the processing start and each report row write.
+The model still decides what each of them does (which copy, which mask, every word of the report), and it rejects an instant that does not fit its own sequence.
+With these, a host read of COMMIT, SEQ or a report slot gets the same answer from both at every instant, and a subframe start inside a relock frames the same on both.
 
 At processing start the processing settings of a captured commit are copied (see Configuration), then the array starts.
 If a second subframe finishes its collection while the first still waits for processing, the second is dropped and the first sets the deadline-miss bit.
@@ -397,10 +462,16 @@ Without the CAPTURED case, a commit captured at a subframe start whose links the
 
 The processing copy takes at most about 260 cycles (192 code words and 192 weights in parallel), and the register file holds host commands meanwhile.
 A COMMIT written with no antenna on line is answered after both copies are done.
+The host therefore sees each copy as one step.
+COMMIT reads ARMED up to the core's subframe start and CAPTURED from it, and reads IDLE with the new number in use from the first command after the processing copy.
 
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
 The host reads COMMIT to see the state.
 Without the refusal a half-written next configuration could be taken with the committed one.
+
+The correlator array and the combiner check the copy from their side.
+Each asserts that no host write reaches its code or weight shadow from the copy request to its done pulse (simulation only, run with ``--assert`` in the top-level testbench).
+The hold and the refusal each keep such a write out on their own, so only a fault that removes both can fire the assertion.
 
 Moving the window earlier or later works in the next subframe, because the capture settings change at the subframe start, ahead of either window.
 
@@ -408,8 +479,9 @@ Reports
 -------
 
 Reports go to a two-slot table indexed by SEQ parity, so the host can read subframe n while n + 1 is produced.
-From the processing start until the header is written, the subframe's slot reads zero.
-The resolver writes the entries first and the header (h0 to h3) last as one row, and the report interrupt rises with it.
+At the processing start the subframe's slot is cleared and reads zero.
+Each entry reads its new value from the cycle after the resolver writes it, carrier by carrier, and the header (h0 to h3) is written last as one row, with the report interrupt.
+h0 therefore reads zero until every entry is in place.
 A host that reads h0 before and after the entries knows that the slot did not change under it.
 The table is not cleared by a core reset.
 
@@ -435,6 +507,7 @@ core       board reset, core PLL unlock, CONTROL.SOFT_RESET  clears all state an
 link group board reset, clock loss, CONTROL.GROUP_x_RESET    that group's receivers and FIFO write sides; the group leaves combining
 USB        board reset (rst_usb_n)                           bridge state only; the two USB FIFOs are cleared through the handshake
 SDRAM      board reset, SDRAM PLL unlock                     aborts a trace with a status flag and re-initializes the memory
+report     board reset, core reset at a phase edge           the report table's read path, while its rows and their flags are kept through a core reset
 ========== ================================================= ===================================================
 
 Cross-domain FIFO reset
@@ -494,6 +567,9 @@ group reset request       core         link_a/b     asynchronous assert, two-flo
 command FIFO              usb          core         gray code, two flops                       one command
 response FIFO             core         usb          gray code, two flops                       one reply
 board reset release       ref          every domain reset synchronizer per domain              two cycles
+report table requests     core         report       launch register loaded at a phase edge     half a report cycle
+report read data          report       core         sampled at a phase edge                    half a report cycle
+core reset release        core         report       flop released at a phase edge              half a report cycle
 ========================= ============ ============ ========================================== ======================
 
 The routed delays of each crossing are bounded by the place-and-route report (see the run records).
@@ -501,16 +577,278 @@ The routed delays of each crossing are bounded by the place-and-route report (se
 Trace capture and SDRAM
 -----------------------
 
-Trace capture is not built yet.
-These are the rules that it must meet.
+Trace capture writes either every received link word or the records of one probe point into a 256 Mbit x32 SDR SDRAM (Micron MT48LC8M32B2, 33,554,432 bytes) at 100 MHz.
+The core side (``uad_trace``) turns the host's commands and the chosen data into one stream of 64-bit records, which crosses into the SDRAM clock domain through a 512-record FIFO.
+The SDRAM side (``uad_sdram_trace``) writes the stream into a ring of 1 KB blocks and reports its progress back through a status snapshot.
+While a capture is armed the ring is overwritten all the time, and a trigger ends the capture a host-set number of blocks later, so the memory holds what happened before the trigger as well as after it.
 
-A trigger (immediate, at a chosen subframe, on a detection or on a link fault) starts a capture of either raw words or selected probes.
-Raw mode stores every received word of all eight links, 8 x 7.5 Mwords/s x 4 bytes = 240 MB/s, and 100 ms needs 24 MB, so the memory is one 256 Mbit x32 SDR device (32 MB).
-At 100 MHz the device peaks at 400 MB/s, and the requirement assumes 70 % of that, 280 MB/s.
-The controller writes full-page bursts with bank interleaving, and a FIFO of up to 16 block RAMs covers refresh and row changes.
-60 Mwords/s is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide.
-Probe mode stores tagged words from a host-selected point (a channelizer output, lane outputs, metrics, report and link events).
+We need the ring because the interesting triggers come late.
+A detection is known only when its report is written, about 5 ms after its subframe start, and its UpPTS arrived about 4 ms before that (about 1 MB of raw words).
+A link fault seen as a lock loss is late too, because the receiver drops its lock only at the fourth check error of a 64-word block.
+A capture that started at the trigger would therefore never hold the event that fired it.
+For the link-fault trigger we also do not wait for the lock loss and trigger on the first bad word itself.
+
+Rates and memory
+~~~~~~~~~~~~~~~~
+
+Raw mode stores 8 x 7.5 Mwords/s = 60 Mwords/s, or 240 MB/s.
+That is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide and carries two words of one link per record, 30 M records/s against one record per core cycle.
+A block is 256 words, of which two are a header and 254 are payload, so the memory is written at
+
+   240 MB/s x 256 / 254 = 241.9 MB/s
+
+and at 241.94 MB/s with the link clocks 200 ppm fast, against the 280 MB/s (70 % of the 400 MB/s peak) that the requirement allows.
+A block holds one link, so 100 ms of raw words (750,000 per link) takes 2,953 blocks per link, or 23,624 blocks = 24,190,976 bytes (24.19 MB) of the 32 MB.
+The default ring of 32,768 blocks is the whole part and holds 32,768 x 254 / 60 M = 138.7 ms of raw words.
+To keep the subframe that fired a detection trigger, the ring must hold at least 5 ms before the trigger, which is 148 blocks per link or 1,184 blocks in raw mode, plus TRACE_POST.
+
+Probe records are much slower.
+The busiest point is the lane results, 32 records per 128-cycle pass, or 12.8 M records/s (102.4 MB/s) while the array runs.
+
+The record FIFO holds 512 records (4 KB, two block RAMs), which covers 17 us of a stalled SDRAM side at the raw rate.
+
+Capture states
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - state
+     - name
+     - meaning
+   * - 0
+     - IDLE
+     - after a core reset, nothing captured
+   * - 1
+     - ARMED
+     - records flow into the ring, which wraps, and the trigger is awaited
+   * - 2
+     - TRIGGERED
+     - records flow until the SDRAM side has allocated TRACE_POST blocks after the trigger block
+   * - 3
+     - DONE
+     - the capture has ended, the status registers are final and the memory can be read
+
+ARM is accepted in IDLE and DONE when TRACE_STATUS.ready is set, and it is refused with status 1 otherwise.
+It counts the capture number (modulo 256, so the first capture after a core reset is 1), clears the loss and abort flags and the trigger time, and sends an ARM record.
+The ring starts at block 0 and is TRACE_RING blocks long, where 0 and values above 32,768 mean 32,768.
+A capture in ARMED or TRIGGERED refuses writes to TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING with status 1, so one capture runs with one set of settings.
+
+The core moves to DONE when a snapshot from the SDRAM side reports DONE and has counted every command record sent (a final STOP need not be counted, see Record crossing).
+When TRACE_POST is at least TRACE_RING, the SDRAM side stops when the ring is full of post-trigger data and sets the full flag.
+When the ring wraps while ARMED, the oldest blocks are overwritten and the wrapped flag is set, and TRACE_START gives the oldest block that holds data of this capture.
+
+ABORT in ARMED or TRIGGERED sets the abort flag and stops new data at once.
+The half words held for pairing go out as half records, the stages drain, and a STOP record follows, on which the SDRAM side closes its partial blocks with the last flag.
+The state shows DONE once the SDRAM side has reported it, normally within a few microseconds.
+ABORT in IDLE or DONE does nothing, and a write with ABORT set ignores its other bits.
+
+Triggers
+~~~~~~~~
+
+A trigger is taken only in ARMED, and later triggers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - kind
+     - name
+     - condition (TRACE_MODE[2:1])
+   * - 0
+     - immediate
+     - the first cycle in ARMED
+   * - 1
+     - subframe
+     - the first cycle of the subframe whose SEQ equals TRACE_TRIGGER_SEQ
+   * - 2
+     - detection
+     - a report entry written with status 1 (accepted)
+   * - 3
+     - link fault
+     - on a link of TRACE_MODE.link_mask, a locked word that is neither the idle word nor a sample word with a correct CRC, a lock loss, or a clock loss of its group
+
+FORCE_TRIGGER triggers in ARMED whatever the kind, in the cycle in which the write is executed.
+ARM and FORCE_TRIGGER in one write arm and trigger at once.
+ABORT wins over a trigger in the same cycle.
+A link-fault trigger from a bad word is taken two cycles after the word leaves its link FIFO.
+
+The trigger time is kept in the core.
+TRACE_TRIG_SEQ is the core's SEQ in the trigger cycle.
+TRACE_TRIG_SAMPLE counts core cycles from the first cycle of that subframe, which is the first cycle in which SEQ holds its new number, to the trigger cycle.
+A subframe trigger therefore reads 0, and dividing by 10 gives 5.12 MS/s input samples.
+Before the first subframe start after a core reset, SEQ is 0 and the count runs from the reset.
+Note that a detection trigger usually comes in the subframe after the one detected, whose SEQ is in the report header.
+The trigger address (TRACE_TRIG_ADDR) is kept on the SDRAM side.
+It is the word address of the first block allocated after the TRIGGER record arrived there.
+
+Records
+~~~~~~~
+
+Raw mode takes every word that leaves a link FIFO with its locked flag set, and pairs the words of each link into a record with the earlier word in the low half.
+A word without the locked flag is not stored, and a word held for pairing then goes out alone as a half record.
+The next record of that link is marked with gap.
+The formats of raw blocks and probe records are in the Detector interface document, section Trace formats.
+
+Probe mode takes the point chosen by TRACE_MODE.probe_point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - point
+     - records
+   * - 0 to 7
+     - channelizer output of antenna 0 to 7, one record per window sample written to the capture buffer
+   * - 8
+     - lane results, 8 x COLS records per pass, entered one per cycle from the cycle after the pass result
+   * - 9
+     - combiner metrics, one per metric
+   * - 10
+     - report entries (four records each) and report headers, in write order
+   * - 11
+     - link events: check error, lock loss, framing fault and group clock loss
+   * - other
+     - none, only the command records are sent
+
+Lane results are read from the array's output register, which holds for a pass.
+A pass whose records are not all entered within 96 cycles, or before the next pass result, loses the rest.
+Report writes wait in a 16-entry queue of their own.
+Link events of one cycle are entered one per cycle, lowest kind and link first, and carry the time of the cycle of the event.
+Events that come while a set is being entered collect in a second set, which carries the time of its first event.
+An event that is already waiting in the second set is lost.
+
+Each link has a two-record stage and the probe point a 16-record queue, in front of a round-robin arbiter that enters one record per cycle into a two-record output queue in front of the record FIFO.
+Command records go first.
+While the FIFO is full the records wait in their stages, and a record that finds its stage or queue full is dropped.
+A dropped or lost record sets TRACE_STATUS.loss and marks the next record of its stream with gap.
+Command records are never dropped.
+A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last few records of each stream that were formed before the trigger (two per link, and those in the probe queue).
+
+Record crossing
+~~~~~~~~~~~~~~~
+
+The record FIFO is a ``uad_cdc_fifo`` of 72-bit entries in block RAM, with the usual reset handshake between clk_core and clk_sdram.
+Its read side gives ``rec_valid``, ``rec_data`` and ``rec_tag`` to the SDRAM side, which takes a record with ``rec_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - rec_tag bits
+     - meaning
+   * - [3:0]
+     - stream (raw: link 0 to 7, probe: 0, commands: 0)
+   * - [4]
+     - half, only rec_data[31:0] is valid
+   * - [5]
+     - gap, words or records of this stream were lost or not stored just before this record
+   * - [7:6]
+     - 0 data, 1 ARM, 2 TRIGGER, 3 STOP
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - command
+     - rec_data
+   * - ARM
+     - [15:0] ring blocks (1 to 32,768), [31:16] TRACE_POST, [32] mode, [47:40] capture number, other bits 0
+   * - TRIGGER
+     - [31:0] TRACE_TRIG_SEQ, [63:32] TRACE_TRIG_SAMPLE, for information only, the record's place in the stream marks the trigger
+   * - STOP
+     - 0, end the capture, close partial blocks with the last flag and report DONE
+
+The status comes back as the 83-bit ``sdram_status`` (fields from bit 0: ready 1, state 2, full 1, wrapped 1, blocks 16, start block 15, trigger block 15, words 32).
+The SDRAM side of the snapshot crossing keeps the newest value presented with ``sdram_status_valid`` and sends a copy with a toggle request whenever the previous copy has been answered.
+The copy is held still from the request until the answer, so every field arrives from one snapshot, and the core always holds one that is a few microseconds old at most.
+With each copy goes the number of command records that the SDRAM side had taken when the snapshot was presented, and the core takes DONE only from a copy that has counted every command it sent.
+Without that count, the DONE of the previous capture would end a new capture that the SDRAM side has not yet seen.
+A final STOP need not be counted, because a capture that the SDRAM side has ended on its own stays DONE and reports nothing new for the STOP.
+
+``uad_sdram_trace`` must keep these rules, which the core relies on:
+
+1. A snapshot presented with sdram_status_valid reflects every record taken in an earlier clk_sdram cycle.
+2. A new snapshot is presented whenever a field changes, in particular after an ARM, after a TRIGGER and at DONE.
+3. After DONE, records are still taken and data records are discarded until the next ARM.
+4. A STOP in IDLE or DONE changes nothing.
+5. Ready stays 0 until the part is initialized.
+
+Resets and host access
+~~~~~~~~~~~~~~~~~~~~~~
+
+An SDRAM reset (board reset or SDRAM PLL unlock) closes the record FIFO through its handshake.
+The core then ends a capture in ARMED or TRIGGERED with the abort flag (state DONE), drops its queued commands, and reads ready as 0 until a snapshot taken after the reopening reports the part initialized.
+The SDRAM side re-initializes the part, and ARM works again once TRACE_STATUS.ready is set.
+A stopped SDRAM clock cannot close the FIFO, so the abort follows only when the clock returns, and records meanwhile fill the FIFO and are lost.
+
+A core reset returns the core to IDLE and clears the settings and the status copy.
+The first record after every reopening of the FIFO is a STOP, which ends a capture that a core reset left open on the SDRAM side and changes nothing otherwise.
+
+A trace read while ARMED or TRIGGERED is refused with status 1, and one while ready is 0 gets status 3, both with count error words (Detector interface, USB packets).
+``read_status`` gives the USB bridge this outcome (0, 1 or 3) one cycle after the state changes.
+The registers can be read at any time, and the status registers from the SDRAM side lag by a few microseconds.
+They are final once the state is DONE.
+
+The controller writes full-page bursts with bank interleaving.
 An SDRAM reset during a trace read closes the burst at its stated length with 0xDEADBEEF error words, so the bridge never waits mid-packet.
+
+Ports of uad_trace
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - use
+   * - clk_core, rst_core_n, rst_board_n
+     - in
+     - core clock, synchronized core reset, board reset
+   * - clk_sdram, rst_sdram_n
+     - in
+     - SDRAM clock and its unsynchronized reset
+   * - reg_valid, reg_write, reg_addr[3:0], reg_wdata[31:0]
+     - in
+     - one register command (address 0x0040 + reg_addr), reg_valid high for one cycle, the next only after the reply
+   * - reg_ready, reg_status[1:0], reg_rdata[31:0]
+     - out
+     - reply, reg_ready high for one cycle, the cycle after reg_valid
+   * - read_status[1:0]
+     - out
+     - outcome of a trace read now (0 ok, 1 capture running, 3 SDRAM not ready)
+   * - raw_valid[7:0], raw_locked[7:0], raw_word[7:0][31:0]
+     - in
+     - every entry leaving each link FIFO in the core domain
+   * - seq[31:0], subframe_start
+     - in
+     - the sequencer's SEQ, and its subframe start, high in the cycle before SEQ takes the new number
+   * - lock_loss_event[7:0], framing_fault_event[7:0], clock_loss_event[1:0]
+     - in
+     - one-cycle events of the framers and the speed bridges
+   * - chan_tap_valid[7:0], chan_tap_carrier, chan_tap_addr, chan_tap_data
+     - in
+     - capture-buffer writes of each channelizer
+   * - res_valid, res_carrier, res_group, res_pos, res_i, res_q
+     - in
+     - pass results of the correlator array (COLS x 8 lanes)
+   * - met_valid, met_carrier, met_code, met_pos, met_value[35:0]
+     - in
+     - combiner metrics
+   * - rep_we, rep_carrier, rep_code, rep_word[3:0][31:0], hdr_we
+     - in
+     - report entry and header writes of the resolver and the sequencer
+   * - rec_valid, rec_data[63:0], rec_tag[7:0]
+     - out
+     - record stream in the clk_sdram domain
+   * - rec_ready
+     - in
+     - the SDRAM side takes a record
+   * - sdram_status[82:0], sdram_status_valid
+     - in
+     - status snapshot from the SDRAM side and its one-cycle strobe
 
 USB bridge
 ----------
@@ -518,10 +856,122 @@ USB bridge
 The bridge speaks the packet protocol of the Detector interface document over the FT232H synchronous FIFO at 60 MHz.
 Commands cross to the core through a 16-command FIFO and replies come back through a response FIFO, both with the handshake above.
 Commands run in order and every reply is pushed in command order.
-When the USB clock stops, a pending register read completes in the core and its reply waits in the response FIFO, and the reply is dropped only by a reset.
 A soft reset write gets no reply, and replies still queued when the core resets are dropped.
 
-The bus moves at most one byte per USB clock, 60 MB/s, so reading a 24 MB raw trace takes at least 0.4 s.
+Pin registers and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every USB pin goes through a register in its I/O cell: the data, RXF# and TXE# on the way in, behind the input delay, and the data, RD#, WR#, OE# and SIWU# on the way out.
+The bridge therefore sees RXF# and TXE# of a clock edge one USB clock after that edge, and a strobe that it decides reaches the pin one clock later.
+It keeps a fabric copy of each strobe as driven at the pin and as it was at the last edge, and judges every transfer from those copies and the registered RXF# and TXE#, never from a guess.
+
+A byte is read on an edge where RXF# and RD# are both low at the pins.
+Received bytes go into an 8-byte buffer in front of the command parser.
+RD# is driven low only while the buffer has room for the byte of the last edge, the byte that can still arrive at the next edge and one more, so every byte that arrives after RD# is raised has a place.
+The parser stops while a finished command waits for room in the command FIFO, the buffer then fills, and RD# goes high before anything is lost.
+
+A byte is written on an edge where TXE# and WR# are both low.
+By the time the bridge learns whether a byte was taken, it has already set WR# for the following edge.
+If a byte refused at one edge were followed by the next byte taken at the following edge, the host would lose a byte, and TXE# may rise for a single edge.
+The bridge therefore offers a byte only when the outcome of the previous offer is known, which is on every second edge at most, and offers the same byte again after a refusal.
+For example, with the two bytes of a write reply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - WR# at the pin
+     - TXE#
+     - byte on the bus
+     - outcome
+   * - n
+     - low
+     - high
+     - 0x81
+     - refused
+   * - n + 1
+     - high
+     - low
+     -
+     - no offer, the refusal is seen
+   * - n + 2
+     - low
+     - low
+     - 0x81
+     - taken
+   * - n + 3
+     - high
+     - high
+     -
+     - no offer, the transfer is seen
+   * - n + 4
+     - low
+     - low
+     - status
+     - taken
+
+OE# goes low one clock before RD#.
+At each change of direction the bus is left undriven for one clock (OE# high before the bridge drives, and the bridge's enable low before OE# falls), which gives the bus enable (``usb_data_oe``) a clock of slack and lets it stay a fabric flop.
+SIWU# is held high.
+The bus reads at most one byte per USB clock (60 MB/s) and writes at most one byte every two clocks (30 MB/s), so reading a 24 MB raw trace takes at least 0.8 s.
+
+Trace reads
+~~~~~~~~~~~
+
+The core side of the bridge takes the trace read status from the trace unit when a trace read command executes, and queues a reply entry with that status, the word address and the count.
+The USB side sends 0x83, the status and the count, and then exactly count words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - read port
+     - words sent
+   * - 0
+     - one request for the address and count, unless the count is 0 or the port is closed
+     - the words from the read port, in order
+   * - 1 (capture armed or triggered), 3 (SDRAM not ready or in reset)
+     - no request
+     - 0xDEADBEEF
+
+The bridge holds up to two words ahead of the bus.
+Only one request is in flight, because the next reply is loaded only after the burst before it closes.
+If the read port closes (``rddat_open`` low) between the loading of the reply and the end of its burst, the bridge withdraws a request not yet taken, takes no more words, sends the words it already holds and fills the rest of the burst with 0xDEADBEEF.
+A burst thus always closes at its stated length as true words followed by error words, and the commands behind it run.
+The read port must drop the rest of a burst when it closes, so that no word of an old burst reaches a later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (USB clock unless noted)
+     - dir
+     - meaning
+   * - trace_read_status[1:0]
+     - in
+     - core clock, status for a trace read, sampled when the command executes
+   * - rdreq_valid, rdreq_ready
+     - out, in
+     - request handshake
+   * - rdreq_addr[22:0], rdreq_count[15:0]
+     - out
+     - first word address and word count of the burst
+   * - rddat_valid, rddat_ready, rddat_word[31:0]
+     - in, out, in
+     - words of the burst, in address order
+   * - rddat_open
+     - in
+     - low while the read crossing is closed by a reset of either side
+
+USB clock stop
+~~~~~~~~~~~~~~
+
+The FT232H stops CLKOUT when it suspends.
+Every USB-side flop, the pin registers included, then holds its value, so a reply that stops in the middle resumes at the same byte when the clock returns, with no byte lost or repeated.
+A write offered at the pins when the clock stopped is judged at the first edge after the restart.
+Meanwhile the core keeps executing the commands already in the command FIFO, and their replies wait in the response FIFO.
+The read port holds its words as well.
+A USB reset, during a clock stop or at any other time, drops the reply in progress, the received bytes and every queued command and reply (see Resets).
+The read port closes with it, and the host must start its session again.
 
 Resources
 ---------

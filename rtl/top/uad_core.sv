@@ -82,6 +82,7 @@ module uad_core #(
   logic [7:0][11:0]  smp_q;
   logic [7:0][14:0]  smp_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_link_group u_link_a (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
@@ -100,7 +101,10 @@ module uad_core #(
     .smp_sf             (smp_sf[3:0]),
     .smp_i              (smp_i[3:0]),
     .smp_q              (smp_q[3:0]),
-    .smp_n              (smp_n[3:0])
+    .smp_n              (smp_n[3:0]),
+    .raw_valid          (),
+    .raw_locked         (),
+    .raw_word           ()
   );
 
   uad_link_group u_link_b (
@@ -121,8 +125,12 @@ module uad_core #(
     .smp_sf             (smp_sf[7:4]),
     .smp_i              (smp_i[7:4]),
     .smp_q              (smp_q[7:4]),
-    .smp_n              (smp_n[7:4])
+    .smp_n              (smp_n[7:4]),
+    .raw_valid          (),
+    .raw_locked         (),
+    .raw_word           ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Settings from the register file
   logic [13:0]     window_start;
@@ -286,6 +294,7 @@ module uad_core #(
   logic              resolver_done;
   logic [31:0]       proc_seq;
   logic              rep_we;
+  logic              rep_ready;
   logic [1:0]        rep_carrier;
   logic [2:0]        rep_code;
   logic [3:0][31:0]  rep_word;
@@ -322,6 +331,7 @@ module uad_core #(
     .censor          (censor),
     .restart         (restart),
     .rep_we          (rep_we),
+    .rep_ready       (rep_ready),
     .rep_carrier     (rep_carrier),
     .rep_code        (rep_code),
     .rep_word        (rep_word),
@@ -348,6 +358,7 @@ module uad_core #(
   logic [31:0] rsp_rdata;
   logic        rsp_write;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
     .rst_usb_n   (rst_usb_n),
@@ -372,8 +383,18 @@ module uad_core #(
     .rsp_ready   (rsp_ready),
     .rsp_status  (rsp_status),
     .rsp_rdata   (rsp_rdata),
-    .rsp_write   (rsp_write)
+    .rsp_write   (rsp_write),
+    .trace_read_status(2'd3),
+    .rdreq_valid (),
+    .rdreq_ready (1'b0),
+    .rdreq_addr  (),
+    .rdreq_count (),
+    .rddat_valid (1'b0),
+    .rddat_ready (),
+    .rddat_word  ('0),
+    .rddat_open  (1'b0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Register file and sequencing
   logic        deadline_miss;
@@ -391,12 +412,16 @@ module uad_core #(
   logic [7:0]  config_number;
   logic        rep_rd_en;
   logic [8:0]  rep_rd_addr;
+  logic        rep_rd_valid;
   logic [31:0] rep_rd_data;
   logic        report_clear;
   logic        hdr_we;
+  logic        hdr_ready;
   logic [3:0][31:0] hdr_word;
   logic        proc_busy;
+  logic        trace_reg_valid;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   uad_regfile #(.COLS(COLS), .W(W)) u_regfile (
     .clk_core              (clk_core),
     .rst_core_n            (rst_core_sync_n),
@@ -463,8 +488,17 @@ module uad_core #(
     .weights_changed       (weights_changed),
     .rep_rd_en             (rep_rd_en),
     .rep_rd_addr           (rep_rd_addr),
-    .rep_rd_data           (rep_rd_data)
+    .rep_rd_valid          (rep_rd_valid),
+    .rep_rd_data           (rep_rd_data),
+    .trace_reg_valid       (trace_reg_valid),
+    .trace_reg_write       (),
+    .trace_reg_addr        (),
+    .trace_reg_wdata       (),
+    .trace_reg_ready       (trace_reg_valid),
+    .trace_reg_status      (2'd2),
+    .trace_reg_rdata       ('0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   uad_sequencer u_seq (
     .clk_core         (clk_core),
@@ -499,26 +533,47 @@ module uad_core #(
     .proc_seq         (proc_seq),
     .report_clear     (report_clear),
     .hdr_we           (hdr_we),
+    .hdr_ready        (hdr_ready),
     .hdr_word         (hdr_word),
     .report_done      (report_done),
     .deadline_miss    (deadline_miss),
     .busy             (proc_busy)
   );
 
+  // Report clock, the core clock divided by two. Only the board reset stops it, so that the
+  // report table can leave a core reset on either phase.
+  logic clk_report;
+  logic report_enable;
+  logic report_phase;
+
+  tech_clock_divider u_report_clock (
+    .clk    (clk_core),
+    .rst_n  (rst_board_n),
+    .clk_div(clk_report),
+    .enable (report_enable),
+    .phase  (report_phase)
+  );
+
   uad_report_table u_report (
     .clk_core   (clk_core),
+    .clk_report (clk_report),
+    .report_enable(report_enable),
+    .report_phase(report_phase),
     .rst_core_n (rst_core_sync_n),
     .rst_board_n(rst_board_n),
     .slot       (proc_seq[0]),
     .clear      (report_clear),
     .rep_we     (rep_we),
+    .rep_ready  (rep_ready),
     .rep_carrier(rep_carrier),
     .rep_code   (rep_code),
     .rep_word   (rep_word),
     .hdr_we     (hdr_we),
+    .hdr_ready  (hdr_ready),
     .hdr_word   (hdr_word),
     .rd_en      (rep_rd_en),
     .rd_addr    (rep_rd_addr),
+    .rd_valid   (rep_rd_valid),
     .rd_data    (rep_rd_data)
   );
 

@@ -84,6 +84,22 @@ class LinkRecorder {
     enabled = started = true;
   }
 
+  // The receiver's lock rises after its lock word and falls after the fourth bad word of a
+  // block, and either word is the last one recorded then. A reset drops the lock after a good
+  // word, which keeps its flag.
+  void lock_changed(int link, bool locked) {
+    Link& record = links[link];
+    if (!enabled || record.words.empty()) return;
+    uint32_t& last = record.locked_index.back();
+    uint32_t value = record.words.back();
+    bool good = value == kIdleWord || ((value >> 31) && link_crc6(value >> 6) == (value & 0x3Fu));
+    if (locked && last == kUnlocked) last = locked_count[link]++;
+    if (!locked && !good && last != kUnlocked) {
+      last = kUnlocked;
+      locked_count[link]--;
+    }
+  }
+
   void word(int link, uint32_t value, uint64_t slot, bool locked) {
     if (!enabled) return;
     Link& record = links[link];
@@ -133,7 +149,7 @@ struct TraceExpectation {
   int holds_fault = -1;
   int span = 48;
   bool check_start = false;
-  int max_lost = 24;
+  int max_lost = 0;
   int64_t min_records = 1;
   int post_blocks = -1;
   int min_windows = 0;
@@ -190,6 +206,7 @@ struct TraceSummary {
   uint64_t words[8] = {};
   int gaps = 0;
   int gap_links = 0;
+  int link_gaps[8] = {};
   int triggers = 0;
   uint64_t records = 0;
   uint64_t lost[8] = {};
@@ -253,6 +270,7 @@ class TraceChecker {
       if (header.gap) {
         summary.gaps++;
         summary.gap_links |= 1 << header.stream;
+        summary.link_gaps[header.stream & 7]++;
       }
     }
     if (!regs.wrapped() && words_written != regs.words)
@@ -333,6 +351,10 @@ class TraceChecker {
         for (size_t index = 0; index < words.size(); ++index, ++position) {
           if (position >= sent.words.size())
             return bad("link %d: stored word %u is beyond the last word sent", link, block->header.index + index);
+          if (sent.locked_index[position] == LinkRecorder::kUnlocked) {
+            return bad("link %d: stored word %u (0x%08x, slot %llu) was sent while the receiver was not locked", link,
+                       uint32_t(block->header.index + index), words[index], (unsigned long long)sent.slots[position]);
+          }
           if (words[index] != sent.words[position]) {
             return bad("link %d: stored word %u (block 0x%06x payload %zu) is 0x%08x, sent 0x%08x in slot %llu", link,
                        uint32_t(block->header.index + index), block->address, index, words[index],
@@ -351,9 +373,9 @@ class TraceChecker {
       if (summary.words[link] < expect.min_words)
         return bad("link %d: %llu words stored, case expects at least %llu", link,
                    (unsigned long long)summary.words[link], (unsigned long long)expect.min_words);
-      if (summary.lost[link] > uint64_t(expect.max_lost) * uint64_t(summary.gaps + 1))
-        return bad("link %d: %llu locked words are missing between the stored ones", link,
-                   (unsigned long long)summary.lost[link]);
+      if (summary.lost[link] > uint64_t(expect.max_lost) * uint64_t(summary.link_gaps[link]))
+        return bad("link %d: %llu locked words are missing between the stored ones (%d gaps)", link,
+                   (unsigned long long)summary.lost[link], summary.link_gaps[link]);
     }
 
     // Every link starts and stops together, and an immediate capture starts at the ARM

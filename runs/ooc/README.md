@@ -44,3 +44,37 @@ Its critical path is the output shifter and saturation.
 ## Not run
 
 Hold timing out of context, the combiner and resolver on other seeds, the resolver at W = 141 (synthesized only: 14 EBR) and the link group with its real IDDRX1F cells, which cannot be placed without pads out of context (the generic flop pair stands in for them).
+
+## Trace capture, core side
+
+`uad_trace` (registers, capture states, raw and probe sources, the arbiter, the 512-record crossing in block RAM and the status snapshot) was placed and routed alone at commit 41b0aae with `make trace-ooc` (seed 1), and seeds 2 and 3 were run by hand on the same netlist with the same clock file.
+The core clock is timed at 75 MHz and clk_sdram, which runs the crossing's read side, at 133 MHz (a third above 100 MHz).
+
+| unit | seed | core at 75 MHz | clk_sdram at 133 MHz | LUT sites (TRELLIS_COMB) | FF | EBR |
+|---|---|---|---|---|---|---|
+| trace core side, COLS = 4 | 1 | 93.9 MHz | 151.3 MHz | 4,703 (4,201 LUT4, 72 CCU2C, 50 DPR16X4 in the netlist) | 2,773 | 2 |
+| | 2 | 98.2 MHz | 157.3 MHz | | | |
+| | 3 | 96.9 MHz | 155.5 MHz | | | |
+
+    build/trace/ooc/pnr.log:  Max frequency for clock 'clk_sdram': 151.31 MHz (PASS at 133.01 MHz)
+    build/trace/ooc/pnr.log:  Max frequency for clock  'clk_core': 93.92 MHz (PASS at 75.00 MHz)
+    build/trace/ooc/pnr.log:  Max delay posedge clk_core  -> posedge clk_sdram: 1.36 ns
+    build/trace/ooc/pnr.log:  Max delay posedge clk_sdram -> posedge clk_core : 1.38 ns
+
+The first version (fb62623) reached 74.3 MHz after routing on seed 1, with its critical path through a round-robin arbiter that rotated an index with integer arithmetic, the 72-bit record multiplexer and the crossing's full flag into the stages' drop logic.
+A registered arbiter output and a two-record output queue, which takes the full flag off the arbiter, gave 87.8 MHz on seed 1 but 70.5 MHz on seed 2.
+Moving the deep probe multiplexers behind a register and a 16-record LUT RAM queue did not help on its own, because the paths were mostly routing between the stages, the grant and the multiplexer.
+The stages now use their two slots in turn instead of shifting, and the grant is decided a cycle ahead into a one-hot register.
+Two attempts on the way were slower because Yosys built carry chains, first for a mask written as a shift and a subtraction inside the grant loop (57.8 MHz), then for the next turn mask written the same way (69.8 MHz).
+Both masks are now prefix ORs.
+
+| trace netlist | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| first version, fb62623 | 74.3 MHz (fail) | not run | not run |
+| two-record output queue, f304562 | 87.8 MHz | 70.5 MHz (fail) | 82.0 MHz |
+| probe queue, stages used in turn, registered fill flags | 78.8 MHz | 73.9 MHz (fail) | 84.4 MHz |
+| grant a cycle ahead, turn mask by subtraction | 69.8 MHz (fail) | 68.5 MHz (fail) | 67.4 MHz (fail) |
+| grant a cycle ahead, prefix-OR masks, e30670e | 96.3 MHz | 99.1 MHz | 102.9 MHz |
+| the same, rewritten for Icarus, 41b0aae | 93.9 MHz | 98.2 MHz | 96.9 MHz |
+
+Hold was not checked out of context, and the unit has not yet been placed in the whole design.

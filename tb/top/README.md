@@ -8,7 +8,7 @@ A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 5
 
 The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample). A case can instead name a scenario of the stimulus library (`frames`), which brings RRC pulses, the Case 1 and Case 3 multipath profiles and the library's default settings (`frames_config`). Group stops in such a scenario stop the forwarded clock of that group.
 
-The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
+The host model (`ft245_host.h`) drives RXF#, TXE# and the data bus on the USB clock and stalls either direction at random with the probabilities set by the case. It sends register reads and writes as packets and parses the replies. The bridge's USB pins pass through I/O cell registers, which the generic wrappers model as plain flops, so every case runs with the extra clock of latency in each direction that the FPGA has. Every command is tracked from the host queue to the register file: the testbench watches the `cmd_valid`/`cmd_ready` handshake of `u_regfile`, matches the command against the host's own order, and makes the same access on the model at that instant. The reply status and read data must then equal what the model returned. A command that the register file executes out of order, twice or without being sent fails the test, which is how a replay after a reset shows up.
 
 The scoreboard (`scoreboard.h`) reads the unit ports through Verilator public signals (listed in `public.vlt`, with `--flatten` so that the names do not depend on inlining):
 
@@ -20,15 +20,29 @@ The scoreboard (`scoreboard.h`) reads the unit ports through Verilator public si
 | levels | `u_resolver.lvl_*` | `LevelTap` (mean, level, floor, effective level, restart) |
 | reports | host reads of the report table | `SubframeReport`, header word h1 and all 96 entry words |
 
-A processed subframe is closed at `u_resolver.done`, and its lane results, metrics and levels are compared there with the model's taps of the same SEQ (`u_resolver.seq` at `start`). Reports are read the way a host would: on the interrupt, or by polling h0 of both slots every 200 us. When a new SEQ is found, the reader checks that `irq` is high, reads h1 to h3 and the entries, reads h0 again to make sure the slot was not overwritten, and writes REPORT_ACK. The first difference stops the test with the subframe, unit, index and both values. A test fails also when it compares nothing: by default it needs at least one report, window, lane result, metric and level.
+A processed subframe is closed at `u_resolver.done`, and its lane results, metrics and levels are compared there with the model's taps of the same SEQ (`u_resolver.seq` at `start`). Reports are read the way a host would: on the interrupt, or by polling h0 of both slots every 200 us. When a new SEQ is found, the reader checks that `irq` is high, reads h1 to h3 and the entries, reads h0 again to make sure the slot was not overwritten, and writes REPORT_ACK. Every one of these reads is compared with the model at the instant the register file executes it, except h2 and h3, which are the RTL's own cycle counts. The whole report is then compared once more with the model's report of that SEQ. The first difference stops the test with the subframe, unit, index and both values. A test fails also when it compares nothing: by default it needs at least one report, window, lane result, metric and level.
 
-### Rules that keep both sides in step
+### Instants the model takes from the RTL
 
-The model takes words that are already aligned, so it starts receiving an antenna's words only once the RTL reports that link as locked (`u_link_a.locked`, `u_link_b.locked`). After a link goes down (clock stopped, group reset), the model gets `link_down` and is fed again after the RTL has dropped and regained lock. A subframe start that falls inside this relock gap of a few dozen word slots would make the two sides frame differently, so the cases keep their link events well away from subframe starts.
+The model gets every word that goes out on a link, from time zero and through every relock. It runs with `follow_hardware` set, so it takes five instants from the RTL and decides everything else itself (see the model's README):
+
+| instant | RTL signal | model call |
+|---|---|---|
+| a receiver locks | `u_rx.locked` of each link, rising | `link_locked` with the slot of the last word handed to that link |
+| subframe start | `u_seq.subframe_start` | `hardware_step(kSubframeStart)` |
+| end of a settings copy | `u_seq.process_copy_done` | `hardware_step(kCopyDone)` |
+| processing start | `u_seq.report_clear` | `hardware_step(kBegin)` with `u_seq.proc_seq` |
+| report row written | `u_resolver.rep_we`, `u_seq.hdr_we` | `hardware_step(kEntry)`, `hardware_step(kHeader)` |
+
+The receiver asserts `locked` a few link clocks after the last bit of its lock word, well before the 32 edges of the next word have gone out, so the lock word is always the last one handed over. The lock is checked before the words of the current edge are handed over. The sequencer steps are taken in the core cycle in which the signal is seen, ahead of a command taken in the same cycle. That command reaches the register file one cycle later, so it must see the step, and the model then gives the same answer as the RTL at every instant. A step or a lock that does not fit the model's own sequence fails the test with the model's reason.
+
+Because of this, a subframe start may fall inside a relock, and host reads of COMMIT, SEQ and the report slots may come at any time, processing and subframe starts included. The model still runs its link events at the word's slot, about 150 ns ahead of the core, so STATUS and STICKY bits read within that time of a lock, a framing change or a subframe start can differ. No case reads them there.
 
 A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
+
+The testbench is built with `--assert`, so the immediate assertions in the RTL run as well. The correlator array and the combiner assert that no code or weight write lands between a settings copy request and its done pulse. A failing assertion stops the run with its message, for example `%Error: uad_corr_array.sv:274: Assertion failed in TOP.uad_core.u_corr: FAIL assert: code word 0x79 written during a settings copy`.
 
 ## Trace memory and trace capture
 
@@ -81,7 +95,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `include` pulls in shared settings (`one_carrier.inc`).
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`).
 
 | case | what it shows |
 |---|---|
@@ -115,6 +129,10 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | DEBUG.FORCE_OVF on antenna 0 while it is PENDING after a group reset: out of the mask of SEQ 4 (0xFE), back in SEQ 5 |
 | stale_carrier_entries | carrier 0 disabled by a later commit, its entries in slot 0 read zero in SEQ 4 |
 | soft_reset_with_group_bit | CONTROL written with SOFT_RESET and GROUP_A_RESET: the group keeps its lock (STATUS 0x000300FF) and reports resume after the reset |
+| watch_processing | COMMIT and h0, h1 and three entry words of both slots read every 4 us through the processing of SEQ 2 to 5, with commit 2 armed between subframes and commit 3 armed during processing; at least 1,000 of the reads must run between a processing start and its header write |
+| watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 90 ns later each time; at least 10 reads must run within 300 ns before the core's start |
+| relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that one link locks 5 to 11 slots before a subframe start and the next 5 to 11 after it (masks 0xF0, 0xF8, 0xFF and 0x0F, 0x2F, 0xFF) |
+| copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
 
 ### Trace, reset and USB clock cases
 
@@ -150,7 +168,7 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 
 | target | what it does |
 |---|---|
-| `make tb-build` | builds the model library and the testbench into `build/tb/fast` |
+| `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
 | `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 204,800-cycle budget and the report time after the UpPTS end |
@@ -161,7 +179,7 @@ A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, 
 
 ## Results
 
-The short regression passes bit exact on all 25 cases, in about 4.5 minutes with two cases at a time (the two R1 cases take about two minutes each). A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
+The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3` at commit c20ddea, about six minutes with three cases at a time, of which the two R1 cases take under three minutes each). In the same tree `make tb-full` passed with the budget figures below unchanged. A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
 
@@ -181,3 +199,7 @@ m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It
 m10 changes an estimate in the utilization table. It was missed while no check compared the estimates, and synthesis now fails unless the unit estimates add up to the customer's totals (`scripts/mutate.py run --run all --id m10`, caught by synth). m15 was undecided while corr-test needed a script that was not yet committed, and a run of that row alone (`--id m15`) shows it caught by corr-test.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
+
+The copy assertions have no row. The register file keeps shadow writes off a running copy twice, by holding commands and by refusing shadow writes while a commit is outstanding, and no single-line fault from the operators above removes both. With both removed by hand, `copy_race` stops at the combiner's assertion (weight 0x40, at 10,553.03 us) and a copy of it with only the code writes at the array's (code word 0x79). With only the hold removed, no write lands during the copy, `copy_race` passes, and `watch_processing` fails on a COMMIT read in the middle of the copy (RTL 0x00020202, model 0x00020201).
+
+The cases on the model's instants were each seen to fail once without the instant they test. `relock_across_start` fails on the testbench of commit 02977fb, which let the model lock by its own rule (antenna 3 is in the RTL's mask of SEQ 4 and not in the model's). `watch_processing` fails on a model that writes the whole report at the processing start (h0 read 0, model 2), and `watch_subframe_start` on a model that shows SEQ at its own start (RTL 7, model 8).
