@@ -48,7 +48,7 @@ The testbench is built with `--assert`, so the immediate assertions in the RTL r
 
 The SDRAM pins of `uad_core` drive the SDRAM model of `tb/common` (`sdram_port.h`). The scheduler runs `clk_sdram` at 100 MHz and `clk_sdram_read` at the same frequency 5 ns later, which is the 180-degree copy that PLL A makes for read capture. The part's clock is `clk_sdram` inverted, so `part_edge` is called at every falling edge of `clk_sdram` with the pins as the I/O cell registers drive them. The value of `dq_out` is put on `sdram_dq_in` before every rising edge of `clk_sdram_read` is evaluated. Every error of the model fails the test when it happens, and `finish` runs the refresh checks at the end of the case.
 
-The link recorder (`LinkRecorder` in `trace_checker.h`) keeps every word that each link driver put on the wire from the last ARM until the capture is DONE, with its slot. A word counts as locked when the model feed had that link live as its last bit went out, which is the rule of the model feed above. That view lags the receiver's own lock flag by a few slots, so the checker does not use it to line the streams up. It finds the first stored word of each link among the sent words and then requires every following word to match, one for one.
+The link recorder (`LinkRecorder` in `trace_checker.h`) keeps every word that each link driver put on the wire from the last ARM until the capture is DONE, with its slot. A word counts as locked from the lock word on, which is the word the model takes as the lock when the receiver's `locked` rises, until the receiver drops the lock. When the lock drops after the fourth bad word of a block, that word counts as unlocked, as its FIFO entry does. The checker finds the first stored word of each link among the sent words and then requires every following word to match, one for one, and to be a locked word.
 
 A capture is read the way a host would read it (`trace_readback`). The reader takes TRACE_STATUS, TRACE_BLOCKS, TRACE_START, the trigger registers, TRACE_WORDS, TRACE_RING, TRACE_MODE and TRACE_POST. It then reads each block's two-word header and only the payload words that the header gives as valid. Partial blocks are not written to the end, so this never reads an unwritten word. `trace_readback whole` reads the blocks in bursts of 8 blocks instead and turns the unwritten-read check of the model off for exactly those reads. Only `trace_raw_100ms` uses it, so that its 24 MB go over USB in 2,963 commands rather than 47,400. A burst of 8 blocks takes about 0.3 ms at the bridge's 30 MB/s. Longer bursts held the report reader's commands back until the slot it was reading had been overwritten, or until its REPORT_ACK cleared the interrupt of the next report.
 
@@ -57,7 +57,7 @@ The checker (`TraceChecker`) then requires the following:
 - every header has the expected kind, a stream number in range, zero in bits 20 to 16, a valid count from 1 to 254 and the capture number of TRACE_STATUS;
 - the headers add up to TRACE_WORDS when the ring did not wrap;
 - in each stream the header indices follow on without a hole, a block is partial only if it is the newest or a gap block follows it, and only the newest carries the last flag (it must, unless the capture was aborted);
-- raw payload equals the recorded words one for one, and the position is searched again only after a gap flag, where at most 24 words that the recorder saw as locked may be missing per gap;
+- raw payload equals the recorded words one for one, and the position is searched again only after a gap flag, where no locked word may be missing unless the case allows some per gap (`max_lost`, for the words that a group reset flushes from the link FIFO);
 - no stored stretch runs across a stopped forwarded clock without a gap flag;
 - the first stored words of all links lie within 48 slots of each other, and with `start=1` within 32 slots of the slot at which the register file took ARM, and the last stored words lie within 48 slots plus two blocks of each other;
 - where the case asks for it, every link holds a given sample range of a subframe (the window in which the detection was found), or a faulted link holds its first bad word.
