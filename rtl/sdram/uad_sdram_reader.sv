@@ -84,14 +84,21 @@ module uad_sdram_reader (
   logic [15:0] current_left;
   logic [8:0]  to_block_end;
   logic [8:0]  chunk;
+  logic        room;
+  logic [1:0]  settle;
 
+  // The chunk and the room for it are registered, so a request waits two cycles after every
+  // change of the current request before it is offered again.
   assign request_pop  = request_valid && !current_valid && !purge;
   assign to_block_end = 9'd256 - 9'(current_addr[7:0]);
-  assign chunk        = 16'(to_block_end) < current_left ? to_block_end : current_left[8:0];
-  assign rjob_valid   = current_valid && !purge
-                        && 11'(in_flight) + 11'(buffered) + 11'(chunk) <= 11'(BUFFER_WORDS);
+  assign rjob_valid   = current_valid && !purge && settle == '0 && room;
   assign rjob_addr    = current_addr;
   assign rjob_len     = chunk;
+
+  always_ff @(posedge clk) begin
+    chunk <= 16'(to_block_end) < current_left ? to_block_end : current_left[8:0];
+    room  <= 11'(in_flight) + 11'(buffered) + 11'(chunk) <= 11'(BUFFER_WORDS);
+  end
 
   // Buffer
   logic [8:0]  buffer_write;
@@ -126,6 +133,7 @@ module uad_sdram_reader (
       in_flight     <= '0;
       buffered      <= '0;
       current_valid <= 1'b0;
+      settle        <= '0;
       buffer_write  <= '0;
       buffer_read   <= '0;
       buffer_arrive <= 1'b0;
@@ -143,6 +151,8 @@ module uad_sdram_reader (
         current_left  <= current_left - 16'(chunk);
       end
       if (purge) current_valid <= 1'b0;
+      if (request_pop || rjob_take) settle <= 2'd2;
+      else if (settle != '0)        settle <= settle - 1'b1;
 
       in_flight <= in_flight + (rjob_take ? 10'(chunk) : 10'd0) - 10'(rdata_valid);
 

@@ -1,8 +1,8 @@
 // Block writer of the trace capture. Records from the core side are staged per stream in block
 // RAM (two 254-word buffers per stream, split into even and odd word banks), and a block is closed
-// when full, at a gap, and at the end of the capture. A closed block gets its ring slot from the
-// allocation made when it was opened, its header, and a place in the write queue that the
-// controller drains one burst per block.
+// when full, at a gap, and at the end of the capture. A closed block gets the next ring slot, its
+// header and a place in the write queue, which the controller drains one burst per block, so
+// blocks reach the memory in the order of their slots.
 module uad_sdram_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -90,7 +90,7 @@ module uad_sdram_writer (
   logic [7:0]       fill_buffer;
   logic [7:0][7:0]  fill;
   logic [7:0][31:0] stream_words;
-  logic [7:0][14:0] open_block;
+  logic [3:0]       open_count;
   logic [7:0][31:0] open_index;
   logic [7:0]       open_trigger;
   logic [7:0]       open_gap;
@@ -124,11 +124,11 @@ module uad_sdram_writer (
   assign need_close = stream_open[stream] && (head_tag[5] || fill_after > 9'(PAYLOAD));
   assign need_open  = !stream_open[stream] || need_close;
   assign new_buffer = !fill_buffer[stream];
-  assign limit_hit  = need_open && state == TRIGGERED && post_count == post_limit;
+  assign limit_hit  = need_open && state == TRIGGERED && 17'(post_count) + 17'(open_count) >= 17'(post_limit);
   assign blocked    = need_open && busy[{stream, new_buffer}];
 
-  // A data record that would need a block beyond the post-trigger limit ends the capture and is
-  // not stored. An ARM during a capture first ends it and is taken once everything is written.
+  // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
+  // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM during a capture first ends it and is taken once everything is written.
   always_comb begin
     intake_pop = 1'b0;
     take_data  = 1'b0;
@@ -195,7 +195,7 @@ module uad_sdram_writer (
     .clk  (clk),
     .we   (close_valid),
     .waddr(queue_write),
-    .wdata({close_tag, open_block[close_stream], 9'(fill[close_stream]) + 9'd2}),
+    .wdata({close_tag, alloc_block, 9'(fill[close_stream]) + 9'd2}),
     .raddr(queue_read),
     .rdata(queue_head)
   );
@@ -247,6 +247,7 @@ module uad_sdram_writer (
       trig_block      <= '0;
       words           <= '0;
       stream_open     <= '0;
+      open_count      <= '0;
       fill_buffer     <= '1;
       trigger_pending <= '0;
       busy            <= '0;
@@ -266,6 +267,7 @@ module uad_sdram_writer (
         trig_block      <= '0;
         words           <= '0;
         stream_open     <= '0;
+        open_count      <= '0;
         fill_buffer     <= '1;
         trigger_pending <= '0;
       end
@@ -298,18 +300,17 @@ module uad_sdram_writer (
       if (close_valid) begin
         stream_open[close_stream] <= 1'b0;
         busy[close_tag]           <= 1'b1;
+        alloc_block               <= alloc_next;
+        if (blocks == ring_blocks) wrapped <= 1'b1;
+        else                       blocks  <= blocks + 1'b1;
+        if (state == TRIGGERED) post_count <= post_count + 1'b1;
       end
-      if (take_data) begin
-        if (need_open) begin
-          stream_open[stream]     <= 1'b1;
-          fill_buffer[stream]     <= new_buffer;
-          trigger_pending[stream] <= 1'b0;
-          alloc_block             <= alloc_next;
-          if (blocks == ring_blocks) wrapped <= 1'b1;
-          else                       blocks  <= blocks + 1'b1;
-          if (state == TRIGGERED) post_count <= post_count + 1'b1;
-        end
+      if (take_data && need_open) begin
+        stream_open[stream]     <= 1'b1;
+        fill_buffer[stream]     <= new_buffer;
+        trigger_pending[stream] <= 1'b0;
       end
+      open_count <= open_count + 4'(take_data && need_open) - 4'(close_valid);
 
       // Burst written
       if (wdone) begin
@@ -330,7 +331,6 @@ module uad_sdram_writer (
     if (take_data) begin
       if (need_open) begin
         fill[stream]         <= half ? 8'd1 : 8'd2;
-        open_block[stream]   <= alloc_block;
         open_index[stream]   <= stream_words[stream];
         open_trigger[stream] <= trigger_pending[stream];
         open_gap[stream]     <= head_tag[5];
