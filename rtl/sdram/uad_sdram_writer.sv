@@ -3,6 +3,10 @@
 // when full, at a gap, and at the end of the capture. A closed block gets the next ring slot, its
 // header and a place in the write queue, which the controller drains one burst per block, so
 // blocks reach the memory in the order of their slots.
+//
+// The head record is decided from a few flags per stream (open, no room for a full or a half
+// record, other buffer busy), and the bookkeeping that follows runs one cycle later in the
+// execute stage, in record order.
 module uad_sdram_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,8 +49,6 @@ module uad_sdram_writer (
   localparam logic [1:0] KIND_TRIGGER = 2'd2;
   localparam logic [1:0] KIND_STOP    = 2'd3;
 
-  localparam int PAYLOAD = 254;
-
   // Two-entry intake, so that rec_ready is a flop
   logic [1:0][71:0] intake;
   logic [1:0]       intake_count;
@@ -59,11 +61,8 @@ module uad_sdram_writer (
   assign head_tag  = intake[0][71:64];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      intake_count <= '0;
-    end else begin
-      intake_count <= intake_count + 2'(rec_valid && rec_ready) - 2'(intake_pop);
-    end
+    if (!rst_n) intake_count <= '0;
+    else        intake_count <= intake_count + 2'(rec_valid && rec_ready) - 2'(intake_pop);
   end
 
   always_ff @(posedge clk) begin
@@ -74,42 +73,37 @@ module uad_sdram_writer (
     end
   end
 
-  // Capture settings and counters
+  // ---------------------------------------------------------------- decide
   logic        mode_probe;
-  logic [7:0]  capture_number;
   logic [15:0] ring_blocks;
-  logic [15:0] post_limit;
-  logic [15:0] post_count;
-  logic [14:0] alloc_block;
   logic        ending;
   logic        flushing;
   logic [2:0]  flush_stream;
+  logic [15:0] remaining;
+  logic        remaining_zero;
+  logic        remaining_one;
+  logic [3:0]  open_count;
+  logic [15:0] post_limit;
+  logic [15:0] ring_limit;
 
-  // Per stream
   logic [7:0]       stream_open;
   logic [7:0]       fill_buffer;
   logic [7:0][7:0]  fill;
-  logic [7:0][31:0] stream_words;
-  logic [3:0]       open_count;
-  logic [7:0][31:0] open_index;
-  logic [7:0]       open_trigger;
-  logic [7:0]       open_gap;
-  logic [7:0]       trigger_pending;
+  logic [7:0]       no_room_full;
+  logic [7:0]       no_room_half;
   logic [15:0]      busy;
+  logic [7:0]       other_busy;
 
-  // Head record
   logic [1:0]  head_kind;
   logic [2:0]  stream;
   logic        half;
+  logic        gap;
   logic        running;
-  logic        need_close;
   logic        need_open;
-  logic        new_buffer;
-  logic        limit_hit;
-  logic        blocked;
+  logic        need_close;
   logic        take_data;
-  logic [7:0]  head_fill;
-  logic [8:0]  fill_after;
+  logic        take_trigger;
+  logic        end_capture;
 
   // Stream numbers above 7 do not occur, so bit 3 is left out
   logic unused_stream_bit;
@@ -118,170 +112,112 @@ module uad_sdram_writer (
   assign head_kind  = head_tag[7:6];
   assign stream     = mode_probe ? 3'd0 : head_tag[2:0];
   assign half       = head_tag[4];
+  assign gap        = head_tag[5];
   assign running    = (state == ARMED || state == TRIGGERED) && !ending;
-  assign head_fill  = fill[stream];
-  assign fill_after = 9'(head_fill) + (half ? 9'd1 : 9'd2);
-  assign need_close = stream_open[stream] && (head_tag[5] || fill_after > 9'(PAYLOAD));
-  assign need_open  = !stream_open[stream] || need_close;
-  assign new_buffer = !fill_buffer[stream];
-  assign limit_hit  = need_open && state == TRIGGERED && 17'(post_count) + 17'(open_count) >= 17'(post_limit);
-  assign blocked    = need_open && busy[{stream, new_buffer}];
+  assign ring_limit = (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768 : head_data[15:0];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) other_busy[s] = busy[{3'(s), !fill_buffer[s]}];
+  end
+
+  assign need_open  = gap || (half ? no_room_half[stream] : no_room_full[stream]);
+  assign need_close = need_open && stream_open[stream];
 
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
-  // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM during a capture first ends it and is taken once everything is written.
+  // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM
+  // during a capture first ends it, and is taken once every block is written.
   always_comb begin
-    intake_pop = 1'b0;
-    take_data  = 1'b0;
-    if (intake_count != '0) begin
+    intake_pop   = 1'b0;
+    take_data    = 1'b0;
+    take_trigger = 1'b0;
+    end_capture  = 1'b0;
+    if (intake_count != '0 && !flushing) begin
       case (head_kind)
         KIND_DATA: begin
-          if (!running)        intake_pop = 1'b1;
-          else if (limit_hit)  intake_pop = 1'b1;
-          else if (!blocked) begin
+          if (!running) begin
+            intake_pop = 1'b1;
+          end else if (need_open && state == TRIGGERED && remaining_zero) begin
+            intake_pop  = 1'b1;
+            end_capture = 1'b1;
+          end else if (!(need_open && other_busy[stream])) begin
             intake_pop = 1'b1;
             take_data  = 1'b1;
           end
         end
-        KIND_ARM: intake_pop = !ending && state != ARMED && state != TRIGGERED && busy == '0;
-        default:  intake_pop = 1'b1;
+        KIND_ARM: begin
+          intake_pop  = !running && !ending && busy == '0;
+          end_capture = running;
+        end
+        KIND_TRIGGER: begin
+          intake_pop   = 1'b1;
+          take_trigger = running && state == ARMED;
+        end
+        KIND_STOP: begin
+          intake_pop  = 1'b1;
+          end_capture = running;
+        end
+        default: ;
       endcase
     end
   end
 
-  // Closing a block: from the head record, or from the flush at the end of a capture
-  logic        close_valid;
-  logic [2:0]  close_stream;
-  logic        close_last;
-  logic [3:0]  close_tag;
-  logic [31:0] close_header_0;
-  logic [31:0] close_header_1;
+  // Comparisons per stream, ahead of the head record's stream select
+  logic [7:0] above_250, above_251, above_252;
 
   always_comb begin
-    close_valid  = 1'b0;
-    close_stream = stream;
-    close_last   = 1'b0;
-    if (flushing) begin
-      close_stream = flush_stream;
-      close_valid  = stream_open[flush_stream];
-      close_last   = 1'b1;
-    end else if (take_data && need_close) begin
-      close_valid = 1'b1;
-    end
-    close_tag      = {close_stream, fill_buffer[close_stream]};
-    close_header_0 = {mode_probe ? 4'd2 : 4'd1, mode_probe ? 4'd0 : {1'b0, close_stream},
-                      open_trigger[close_stream], open_gap[close_stream], close_last, 5'd0,
-                      capture_number, fill[close_stream]};
-    close_header_1 = mode_probe ? {1'b0, open_index[close_stream][31:1]} : open_index[close_stream];
-  end
-
-  // Headers, read while the block's burst runs
-  logic [63:0] header_pair;
-
-  tech_lutram #(.DEPTH(16), .WIDTH(64)) u_headers (
-    .clk  (clk),
-    .we   (close_valid),
-    .waddr(close_tag),
-    .wdata({close_header_1, close_header_0}),
-    .raddr(wdata_tag),
-    .rdata(header_pair)
-  );
-
-  // Write queue of closed blocks
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
-  logic [27:0] queue_head;
-
-  tech_lutram #(.DEPTH(16), .WIDTH(28)) u_queue (
-    .clk  (clk),
-    .we   (close_valid),
-    .waddr(queue_write),
-    .wdata({close_tag, alloc_block, 9'(fill[close_stream]) + 9'd2}),
-    .raddr(queue_read),
-    .rdata(queue_head)
-  );
-
-  logic [4:0] queue_count;
-
-  assign wjob_valid = queue_count != '0;
-  assign {wjob_tag, wjob_block, wjob_len} = queue_head;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_count <= '0;
-    end else begin
-      if (close_valid) queue_write <= queue_write + 1'b1;
-      if (wjob_take)   queue_read  <= queue_read + 1'b1;
-      queue_count <= queue_count + 5'(close_valid) - 5'(wjob_take);
+    for (int s = 0; s < 8; s++) begin
+      above_250[s] = fill[s] > 8'd250;
+      above_251[s] = fill[s] > 8'd251;
+      above_252[s] = fill[s] > 8'd252;
     end
   end
 
-  // Capture control
-  logic [14:0] alloc_next;
-  logic        alloc_wraps;
-  logic [15:0] arm_ring;
-  logic [15:0] arm_post;
+  logic close_now;
+  logic [2:0] close_stream;
 
-  assign alloc_wraps = 16'(alloc_block) + 16'd1 == ring_blocks;
-  assign alloc_next  = alloc_wraps ? '0 : alloc_block + 1'b1;
-  assign arm_ring    = (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768
-                                                                              : head_data[15:0];
-  assign arm_post    = head_data[31:16];
+  assign close_now    = flushing ? stream_open[flush_stream] : take_data && need_close;
+  assign close_stream = flushing ? flush_stream : stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      ending          <= 1'b0;
-      flushing        <= 1'b0;
-      flush_stream    <= '0;
-      mode_probe      <= 1'b0;
-      capture_number  <= '0;
-      ring_blocks     <= 16'd32768;
-      post_limit      <= '0;
-      post_count      <= '0;
-      alloc_block     <= '0;
-      full            <= 1'b0;
-      wrapped         <= 1'b0;
-      blocks          <= '0;
-      trig_block      <= '0;
-      words           <= '0;
-      stream_open     <= '0;
-      open_count      <= '0;
-      fill_buffer     <= '1;
-      trigger_pending <= '0;
-      busy            <= '0;
+      state          <= IDLE;
+      ending         <= 1'b0;
+      flushing       <= 1'b0;
+      flush_stream   <= '0;
+      mode_probe     <= 1'b0;
+      ring_blocks    <= 16'd32768;
+      remaining      <= '0;
+      remaining_zero <= 1'b1;
+      remaining_one  <= 1'b0;
+      full           <= 1'b0;
+      stream_open    <= '0;
+      fill_buffer    <= '1;
+      no_room_full   <= '1;
+      no_room_half   <= '1;
+      busy           <= '0;
     end else begin
       // ARM
       if (intake_pop && head_kind == KIND_ARM) begin
-        state           <= ARMED;
-        mode_probe      <= head_data[32];
-        capture_number  <= head_data[47:40];
-        ring_blocks     <= arm_ring;
-        post_limit      <= arm_post < arm_ring ? arm_post : arm_ring;
-        post_count      <= '0;
-        alloc_block     <= '0;
-        full            <= 1'b0;
-        wrapped         <= 1'b0;
-        blocks          <= '0;
-        trig_block      <= '0;
-        words           <= '0;
-        stream_open     <= '0;
-        open_count      <= '0;
-        fill_buffer     <= '1;
-        trigger_pending <= '0;
+        state        <= ARMED;
+        mode_probe   <= head_data[32];
+        ring_blocks  <= ring_limit;
+        full         <= 1'b0;
+        stream_open  <= '0;
+        fill_buffer  <= '1;
+        no_room_full <= '1;
+        no_room_half <= '1;
       end
 
-      // TRIGGER
-      if (intake_pop && head_kind == KIND_TRIGGER && state == ARMED && !ending) begin
-        state           <= TRIGGERED;
-        trig_block      <= alloc_block;
-        trigger_pending <= ~stream_open;
+      // TRIGGER: the blocks open now count against the post-trigger limit
+      if (take_trigger) begin
+        state          <= TRIGGERED;
+        remaining      <= post_limit - 16'(open_count);
+        remaining_zero <= post_limit <= 16'(open_count);
+        remaining_one  <= post_limit == 16'(open_count) + 16'd1;
       end
 
-      // End of capture: STOP, post-trigger limit, or an ARM while running
-      if (intake_count != '0 && running
-          && ((head_kind == KIND_DATA && limit_hit) || head_kind == KIND_STOP || head_kind == KIND_ARM)) begin
+      // End: STOP, post-trigger limit, or an ARM while running
+      if (end_capture) begin
         ending       <= 1'b1;
         flushing     <= 1'b1;
         flush_stream <= '0;
@@ -297,77 +233,237 @@ module uad_sdram_writer (
       end
 
       // Data
-      if (close_valid) begin
-        stream_open[close_stream] <= 1'b0;
-        busy[close_tag]           <= 1'b1;
-        alloc_block               <= alloc_next;
-        if (blocks == ring_blocks) wrapped <= 1'b1;
-        else                       blocks  <= blocks + 1'b1;
-        if (state == TRIGGERED) post_count <= post_count + 1'b1;
+      if (close_now) begin
+        stream_open[close_stream]               <= 1'b0;
+        busy[{close_stream, fill_buffer[close_stream]}] <= 1'b1;
+        no_room_full[close_stream]              <= 1'b1;
+        no_room_half[close_stream]              <= 1'b1;
       end
-      if (take_data && need_open) begin
-        stream_open[stream]     <= 1'b1;
-        fill_buffer[stream]     <= new_buffer;
-        trigger_pending[stream] <= 1'b0;
+      if (take_data) begin
+        if (need_open) begin
+          stream_open[stream]  <= 1'b1;
+          fill_buffer[stream]  <= !fill_buffer[stream];
+          no_room_full[stream] <= 1'b0;
+          no_room_half[stream] <= 1'b0;
+          if (state == TRIGGERED && !remaining_zero) begin
+            remaining      <= remaining - 1'b1;
+            remaining_zero <= remaining_one;
+            remaining_one  <= remaining == 16'd2;
+          end
+        end else begin
+          no_room_full[stream] <= half ? above_251[stream] : above_250[stream];
+          no_room_half[stream] <= half ? above_252[stream] : above_251[stream];
+        end
       end
-      open_count <= open_count + 4'(take_data && need_open) - 4'(close_valid);
 
-      // Burst written
-      if (wdone) begin
-        busy[wdone_tag] <= 1'b0;
-        words           <= words + 32'(wdone_len);
-      end
+      if (wdone) busy[wdone_tag] <= 1'b0;
     end
   end
 
-  // Open block state, meaningful only while its stream is open
   always_ff @(posedge clk) begin
-    if (intake_pop && head_kind == KIND_ARM) stream_words <= '0;
+    if (take_data) fill[stream] <= (need_open ? 8'd0 : fill[stream]) + (half ? 8'd1 : 8'd2);
+  end
 
-    if (intake_pop && head_kind == KIND_TRIGGER && state == ARMED && !ending) begin
-      open_trigger <= open_trigger | stream_open;
+  // Open blocks, counted for the post-trigger limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_count <= '0;
+      post_limit <= '0;
+    end else if (intake_pop && head_kind == KIND_ARM) begin
+      open_count <= '0;
+      post_limit <= head_data[31:16] < ring_limit ? head_data[31:16] : ring_limit;
+    end else begin
+      open_count <= open_count + 4'(take_data && need_open) - 4'(close_now);
     end
+  end
 
-    if (take_data) begin
-      if (need_open) begin
-        fill[stream]         <= half ? 8'd1 : 8'd2;
-        open_index[stream]   <= stream_words[stream];
-        open_trigger[stream] <= trigger_pending[stream];
-        open_gap[stream]     <= head_tag[5];
-      end else begin
-        fill[stream] <= fill_after[7:0];
+  // ---------------------------------------------------------------- execute
+  logic        x_take;
+  logic        x_open;
+  logic        x_close;
+  logic        x_last;
+  logic        x_half;
+  logic        x_gap;
+  logic        x_trigger;
+  logic        x_arm;
+  logic [2:0]  x_stream;
+  logic [2:0]  x_close_stream;
+  logic [7:0]  x_fill;
+  logic [7:0]  x_close_fill;
+  logic        x_buffer;
+  logic        x_close_buffer;
+  logic [63:0] x_data;
+  logic [7:0]  x_open_streams;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_take    <= 1'b0;
+      x_close   <= 1'b0;
+      x_trigger <= 1'b0;
+      x_arm     <= 1'b0;
+    end else begin
+      x_take    <= take_data;
+      x_close   <= close_now;
+      x_trigger <= take_trigger;
+      x_arm     <= intake_pop && head_kind == KIND_ARM;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_open         <= need_open;
+    x_last         <= flushing;
+    x_half         <= half;
+    x_gap          <= gap;
+    x_stream       <= stream;
+    x_close_stream <= close_stream;
+    x_fill         <= fill[stream];
+    x_close_fill   <= fill[close_stream];
+    x_buffer       <= need_open ? !fill_buffer[stream] : fill_buffer[stream];
+    x_close_buffer <= fill_buffer[close_stream];
+    x_data         <= head_data;
+    x_open_streams <= stream_open;
+  end
+
+  // Settings and counters kept with the execute stage
+  logic             x_probe;
+  logic [7:0]       capture_number;
+  logic [15:0]      x_ring;
+  logic [14:0]      alloc_block;
+  logic [7:0][31:0] stream_words;
+  logic [7:0][31:0] open_index;
+  logic [7:0]       open_trigger;
+  logic [7:0]       open_gap;
+  logic [7:0]       trigger_pending;
+  logic             alloc_wraps;
+
+  assign alloc_wraps = 16'(alloc_block) + 16'd1 == x_ring;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_probe         <= 1'b0;
+      capture_number  <= '0;
+      x_ring          <= 16'd32768;
+      alloc_block     <= '0;
+      wrapped         <= 1'b0;
+      blocks          <= '0;
+      trig_block      <= '0;
+      words           <= '0;
+      trigger_pending <= '0;
+    end else begin
+      if (x_arm) begin
+        x_probe         <= x_data[32];
+        capture_number  <= x_data[47:40];
+        x_ring          <= (x_data[15:0] == '0 || x_data[15:0] > 16'd32768) ? 16'd32768 : x_data[15:0];
+        alloc_block     <= '0;
+        wrapped         <= 1'b0;
+        blocks          <= '0;
+        trig_block      <= '0;
+        words           <= '0;
+        trigger_pending <= '0;
       end
-      stream_words[stream] <= stream_words[stream] + (half ? 32'd1 : 32'd2);
+      if (x_trigger) begin
+        trig_block      <= alloc_block;
+        trigger_pending <= ~x_open_streams;
+      end
+      if (x_close) begin
+        alloc_block <= alloc_wraps ? '0 : alloc_block + 1'b1;
+        if (blocks == x_ring) wrapped <= 1'b1;
+        else                  blocks  <= blocks + 1'b1;
+      end
+      if (x_take && x_open) trigger_pending[x_stream] <= 1'b0;
+      if (wdone) words <= words + 32'(wdone_len);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_arm) stream_words <= '0;
+    if (x_trigger) open_trigger <= open_trigger | x_open_streams;
+    if (x_take) begin
+      if (x_open) begin
+        open_index[x_stream]   <= stream_words[x_stream];
+        open_trigger[x_stream] <= trigger_pending[x_stream];
+        open_gap[x_stream]     <= x_gap;
+      end
+      stream_words[x_stream] <= stream_words[x_stream] + (x_half ? 32'd1 : 32'd2);
     end
   end
 
   assign start_block = wrapped ? alloc_block : '0;
 
-  // Staging writes, one cycle after the record is taken
+  // Headers, read while the block's burst runs
+  logic [3:0]  close_tag;
+  logic [31:0] header_0;
+  logic [31:0] header_1;
+  logic [63:0] header_pair;
+
+  assign close_tag = {x_close_stream, x_close_buffer};
+  assign header_0  = {x_probe ? 4'd2 : 4'd1, x_probe ? 4'd0 : {1'b0, x_close_stream},
+                      open_trigger[x_close_stream], open_gap[x_close_stream], x_last, 5'd0,
+                      capture_number, x_close_fill};
+  assign header_1  = x_probe ? {1'b0, open_index[x_close_stream][31:1]} : open_index[x_close_stream];
+
+  tech_lutram #(.DEPTH(16), .WIDTH(64)) u_headers (
+    .clk  (clk),
+    .we   (x_close),
+    .waddr(close_tag),
+    .wdata({header_1, header_0}),
+    .raddr(wdata_tag),
+    .rdata(header_pair)
+  );
+
+  // Write queue of closed blocks
+  logic [3:0] queue_write;
+  logic [3:0] queue_read;
+  logic [4:0] queue_count;
+
+  tech_lutram #(.DEPTH(16), .WIDTH(28)) u_queue (
+    .clk  (clk),
+    .we   (x_close),
+    .waddr(queue_write),
+    .wdata({close_tag, alloc_block, 9'(x_close_fill) + 9'd2}),
+    .raddr(queue_read),
+    .rdata({wjob_tag, wjob_block, wjob_len})
+  );
+
+  assign wjob_valid = queue_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (x_close)   queue_write <= queue_write + 1'b1;
+      if (wjob_take) queue_read  <= queue_read + 1'b1;
+      queue_count <= queue_count + 5'(x_close) - 5'(wjob_take);
+    end
+  end
+
+  // Staging writes, one cycle after the execute stage
   logic [7:0]  write_pos;
   logic [3:0]  write_tag;
   logic        even_we, odd_we;
   logic [10:0] even_waddr, odd_waddr;
   logic [31:0] even_wdata, odd_wdata;
 
-  assign write_pos = need_open ? 8'd0 : head_fill;
-  assign write_tag = {stream, need_open ? new_buffer : fill_buffer[stream]};
+  assign write_pos = x_open ? 8'd0 : x_fill;
+  assign write_tag = {x_stream, x_buffer};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_we <= 1'b0;
       odd_we  <= 1'b0;
     end else begin
-      even_we <= take_data && (!write_pos[0] || !half);
-      odd_we  <= take_data && (write_pos[0] || !half);
+      even_we <= x_take && (!write_pos[0] || !x_half);
+      odd_we  <= x_take && (write_pos[0] || !x_half);
     end
   end
 
   always_ff @(posedge clk) begin
     even_waddr <= {write_tag, write_pos[7:1] + 7'(write_pos[0])};
     odd_waddr  <= {write_tag, write_pos[7:1]};
-    even_wdata <= write_pos[0] ? head_data[63:32] : head_data[31:0];
-    odd_wdata  <= write_pos[0] ? head_data[31:0] : head_data[63:32];
+    even_wdata <= write_pos[0] ? x_data[63:32] : x_data[31:0];
+    odd_wdata  <= write_pos[0] ? x_data[31:0] : x_data[63:32];
   end
 
   // Burst data: header words from the LUT RAM, payload from the even and odd banks
