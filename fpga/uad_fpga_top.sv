@@ -33,22 +33,21 @@ module uad_fpga_top (
   inout  wire  [31:0] sdram_dq
 );
 
-  // Clocks. The shifted read clock has no load until the trace path is built.
+  // Clocks
   logic clk_sdram;
+  logic clk_sdram_read;
   logic clk_core;
   logic sdram_locked;
   logic core_locked;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   uad_fpga_clocks u_clocks (
     .clk_ref       (clk_ref),
     .clk_sdram     (clk_sdram),
-    .clk_sdram_read(),
+    .clk_sdram_read(clk_sdram_read),
     .clk_core      (clk_core),
     .sdram_locked  (sdram_locked),
     .core_locked   (core_locked)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Power-on and board reset. The flops start at zero after configuration, so the board reset
   // stays asserted for four reference cycles after power-on.
@@ -73,6 +72,7 @@ module uad_fpga_top (
   uad_core #(.COLS(4), .W(128)) u_core (
     .clk_core    (clk_core),
     .clk_sdram   (clk_sdram),
+    .clk_sdram_read(clk_sdram_read),
     .clk_usb     (usb_clkout),
     .link_clk    (link_clk_p),
     .rst_board_n (rst_board_n),
@@ -104,12 +104,13 @@ module uad_fpga_top (
     .led         (led)
   );
 
-  // SDRAM clock forwarded through an output DDR cell, so that it leaves with the data timing
+  // SDRAM clock forwarded inverted through an output DDR cell. The part's rising edge then falls
+  // half a cycle after the I/O cell registers launch commands and write data.
   ODDRX1F u_sdram_clk (
     .SCLK(clk_sdram),
     .RST (1'b0),
-    .D0  (1'b1),
-    .D1  (1'b0),
+    .D0  (1'b0),
+    .D1  (1'b1),
     .Q   (sdram_clk)
   );
 

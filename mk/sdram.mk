@@ -44,3 +44,20 @@ sdram-test: sdram-lint
 	  grep -E "^(capture|ready|refreshes|ERROR|sdram:)" $(SDRAM_BUILD)/test$$seed.log | head -30; \
 	  grep -q "^sdram: PASSED" $(SDRAM_BUILD)/test$$seed.log; \
 	done
+
+# Routed I/O delays of the unit on its own pins (outside CI). The pin lines are taken from the
+# generated pin plan, so the harness sits exactly where the full design does.
+SDRAM_IO_SRC := $(addprefix rtl/tech/ecp5/,$(SDRAM_WRAPPERS)) $(SDRAM_RTL) fpga/uad_fpga_clocks.sv \
+	tb/unit/sdram/sdram_io_top.sv
+
+.PHONY: sdram-io
+sdram-io:
+	mkdir -p $(SDRAM_BUILD)/io
+	grep -E '"(clk_ref|board_reset_n|sdram_[a-z_]+(\[[0-9]+\])?)"' fpga/uad_fpga_top.lpf > $(SDRAM_BUILD)/io/pins.lpf
+	printf 'LOCATE COMP "led" SITE "D5";\nIOBUF PORT "led" IO_TYPE=LVCMOS33;\n' >> $(SDRAM_BUILD)/io/pins.lpf
+	$(YOSYS) -q -l $(SDRAM_BUILD)/io/synth.log -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v \
+	  -v flow/ecp5_io_cells.sv --empty-blackboxes $(SDRAM_IO_SRC) --top sdram_io_top; \
+	  synth_ecp5 -top sdram_io_top -nowidelut -json $(SDRAM_BUILD)/io/io.json"
+	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(SDRAM_BUILD)/io/io.json --lpf $(SDRAM_BUILD)/io/pins.lpf \
+	  --placer static --seed 1 --report $(SDRAM_BUILD)/io/report.json > $(SDRAM_BUILD)/io/pnr.log 2>&1
+	grep -E "Max frequency|Max delay" $(SDRAM_BUILD)/io/pnr.log | tail -12

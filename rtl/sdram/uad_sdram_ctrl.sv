@@ -6,10 +6,10 @@
 module uad_sdram_ctrl #(
   parameter int POWERUP_CYCLES = 10_050,
   parameter int REFRESH_CYCLES = 780,
-  parameter int READ_LATENCY   = 9
+  parameter int READ_LATENCY   = 9,
+  parameter int DQ_DELAY       = 0
 ) (
   input  logic        clk,
-  input  logic        clk_read,
   input  logic        rst_n,
   output logic        ready,
 
@@ -429,11 +429,13 @@ module uad_sdram_ctrl #(
     .pad  (sdram_dq_out)
   );
 
-  // Read capture on the shifted clock, then the next edge of clk
+  // Read capture in the DQ pin's own I/O cell. The ECP5 I/O logic has one clock for its input and
+  // output registers, so the capture runs on clk like the write data, and the capture point is
+  // moved with the input delay taps instead of a clock phase.
   logic [31:0] dq_captured;
 
-  tech_in_reg #(.WIDTH(32)) u_dq_capture (
-    .clk(clk_read),
+  tech_in_reg #(.WIDTH(32), .DELAY(DQ_DELAY)) u_dq_capture (
+    .clk(clk),
     .pad(sdram_dq_in),
     .q  (dq_captured)
   );

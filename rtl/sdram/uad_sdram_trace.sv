@@ -42,6 +42,12 @@ module uad_sdram_trace #(
 
   logic rst_n;
 
+  // The read clock is not used, because DQ capture has to share its I/O cell clock with the write
+  // data (see the SDRAM I/O budget)
+  logic unused_read_clock;
+
+  assign unused_read_clock = clk_sdram_read;
+
   tech_reset_sync u_reset (.clk(clk_sdram), .rst_n_in(rst_sdram_n), .rst_n_out(rst_n));
 
   // Controller
@@ -68,7 +74,6 @@ module uad_sdram_trace #(
     .REFRESH_CYCLES(REFRESH_CYCLES)
   ) u_ctrl (
     .clk         (clk_sdram),
-    .clk_read    (clk_sdram_read),
     .rst_n       (rst_n),
     .ready       (ready),
     .wjob_valid  (wjob_valid),

@@ -232,28 +232,30 @@ module uad_sdram_writer (
         state  <= DONE;
       end
 
-      // Data
-      if (close_now) begin
-        stream_open[close_stream]               <= 1'b0;
-        busy[{close_stream, fill_buffer[close_stream]}] <= 1'b1;
-        no_room_full[close_stream]              <= 1'b1;
-        no_room_half[close_stream]              <= 1'b1;
-      end
-      if (take_data) begin
-        if (need_open) begin
-          stream_open[stream]  <= 1'b1;
-          fill_buffer[stream]  <= !fill_buffer[stream];
-          no_room_full[stream] <= 1'b0;
-          no_room_half[stream] <= 1'b0;
-          if (state == TRIGGERED && !remaining_zero) begin
-            remaining      <= remaining - 1'b1;
-            remaining_zero <= remaining_one;
-            remaining_one  <= remaining == 16'd2;
-          end
-        end else begin
-          no_room_full[stream] <= half ? above_251[stream] : above_250[stream];
-          no_room_half[stream] <= half ? above_252[stream] : above_251[stream];
+      // Data, written out per stream so that no stream select sits in front of the flops
+      for (int s = 0; s < 8; s++) begin
+        if (close_now && close_stream == 3'(s)) begin
+          stream_open[s]              <= 1'b0;
+          busy[{3'(s), fill_buffer[s]}] <= 1'b1;
+          no_room_full[s]             <= 1'b1;
+          no_room_half[s]             <= 1'b1;
         end
+        if (take_data && stream == 3'(s)) begin
+          if (need_open) begin
+            stream_open[s]  <= 1'b1;
+            fill_buffer[s]  <= !fill_buffer[s];
+            no_room_full[s] <= 1'b0;
+            no_room_half[s] <= 1'b0;
+          end else begin
+            no_room_full[s] <= half ? above_251[s] : above_250[s];
+            no_room_half[s] <= half ? above_252[s] : above_251[s];
+          end
+        end
+      end
+      if (take_data && need_open && state == TRIGGERED && !remaining_zero) begin
+        remaining      <= remaining - 1'b1;
+        remaining_zero <= remaining_one;
+        remaining_one  <= remaining == 16'd2;
       end
 
       if (wdone) busy[wdone_tag] <= 1'b0;
@@ -261,7 +263,9 @@ module uad_sdram_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (take_data) fill[stream] <= (need_open ? 8'd0 : fill[stream]) + (half ? 8'd1 : 8'd2);
+    for (int s = 0; s < 8; s++) begin
+      if (take_data && stream == 3'(s)) fill[s] <= (need_open ? 8'd0 : fill[s]) + (half ? 8'd1 : 8'd2);
+    end
   end
 
   // Open blocks, counted for the post-trigger limit

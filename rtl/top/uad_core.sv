@@ -5,6 +5,7 @@ module uad_core #(
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
+  input  logic        clk_sdram_read,
   input  logic        clk_usb,
   input  logic [1:0]  link_clk,
   input  logic        rst_board_n,
@@ -522,44 +523,46 @@ module uad_core #(
     .rd_data    (rep_rd_data)
   );
 
-  // SDRAM held idle until the trace path is built
-  logic rst_sdram_sync_n;
-
-  tech_reset_sync u_sdram_reset (
-    .clk      (clk_sdram),
-    .rst_n_in (rst_sdram_n),
-    .rst_n_out(rst_sdram_sync_n)
+  // SDRAM side of the trace path, with no records or reads until the core side is built
+  /* verilator lint_off PINCONNECTEMPTY */
+  uad_sdram_trace u_sdram_trace (
+    .clk_sdram         (clk_sdram),
+    .clk_sdram_read    (clk_sdram_read),
+    .rst_sdram_n       (rst_sdram_n),
+    .rst_board_n       (rst_board_n),
+    .clk_usb           (clk_usb),
+    .rst_usb_n         (rst_usb_n),
+    .rec_valid         (1'b0),
+    .rec_ready         (),
+    .rec_data          ('0),
+    .rec_tag           ('0),
+    .sdram_status      (),
+    .sdram_status_valid(),
+    .rdreq_valid       (1'b0),
+    .rdreq_ready       (),
+    .rdreq_addr        ('0),
+    .rdreq_count       ('0),
+    .rddat_valid       (),
+    .rddat_ready       (1'b0),
+    .rddat_word        (),
+    .rddat_open        (),
+    .sdram_cke         (sdram_cke),
+    .sdram_cs_n        (sdram_cs_n),
+    .sdram_ras_n       (sdram_ras_n),
+    .sdram_cas_n       (sdram_cas_n),
+    .sdram_we_n        (sdram_we_n),
+    .sdram_ba          (sdram_ba),
+    .sdram_a           (sdram_a),
+    .sdram_dqm         (sdram_dqm),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_oe       (sdram_dq_oe),
+    .sdram_dq_in       (sdram_dq_in)
   );
-
-  always_ff @(posedge clk_sdram or negedge rst_sdram_sync_n) begin
-    if (!rst_sdram_sync_n) begin
-      sdram_cke    <= 1'b0;
-      sdram_cs_n   <= 1'b1;
-      sdram_ras_n  <= 1'b1;
-      sdram_cas_n  <= 1'b1;
-      sdram_we_n   <= 1'b1;
-      sdram_ba     <= '0;
-      sdram_a      <= '0;
-      sdram_dqm    <= 4'hF;
-      sdram_dq_out <= '0;
-      sdram_dq_oe  <= 1'b0;
-    end else begin
-      sdram_cke    <= 1'b1;
-      sdram_cs_n   <= 1'b1;
-      sdram_ras_n  <= 1'b1;
-      sdram_cas_n  <= 1'b1;
-      sdram_we_n   <= 1'b1;
-      sdram_ba     <= '0;
-      sdram_a      <= '0;
-      sdram_dqm    <= 4'hF;
-      sdram_dq_out <= '0;
-      sdram_dq_oe  <= 1'b0;
-    end
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Testbench taps and inputs of the trace path, which is not built yet
   logic unused_inputs;
-  assign unused_inputs = ^{sdram_dq_in, corr_done, corr_busy, lvl_valid, lvl_carrier, lvl_code, lvl_mean,
+  assign unused_inputs = ^{corr_done, corr_busy, lvl_valid, lvl_carrier, lvl_code, lvl_mean,
                            lvl_level, lvl_floor, lvl_effective, lvl_restart};
 
   // Status lights
