@@ -1,6 +1,6 @@
 // ECP5 clock generation from the 10 MHz board reference
 //
-// PLL A makes the 100 MHz SDRAM clock and a copy shifted by 180 degrees for read capture. The
+// PLL A makes the 100 MHz SDRAM clock and the read clock copy. The
 // 51.2 MHz core clock needs a cascade, because 10 MHz / 25 gives a phase detector below the
 // 3.125 MHz minimum: PLL B makes 80 MHz and PLL C divides that by 25 to 3.2 MHz and multiplies by 16.
 module uad_fpga_clocks (
@@ -12,8 +12,9 @@ module uad_fpga_clocks (
   output logic core_locked
 );
 
-  // PLL A: 10 MHz / 1 x 10 = 100 MHz, VCO 100 x 6 = 600 MHz. CLKOS is CLKOP delayed by three
-  // VCO periods (5.0 ns, 180 degrees), the centre of the read window in the SDRAM budget.
+  // PLL A: 10 MHz / 1 x 10 = 100 MHz, VCO 100 x 6 = 600 MHz. CLKOS has CLKOP's phase, because the
+  // SDRAM budget puts read capture on the SDRAM clock edge four cycles after the READ. A step of
+  // CLKOS_CPHASE moves it by one VCO period (1.67 ns).
   /* verilator lint_off PINCONNECTEMPTY */
   (* FREQUENCY_PIN_CLKI = "10" *)
   (* FREQUENCY_PIN_CLKOP = "100" *)
@@ -38,7 +39,7 @@ module uad_fpga_clocks (
     .CLKOP_FPHASE    (0),
     .CLKOS_ENABLE    ("ENABLED"),
     .CLKOS_DIV       (6),
-    .CLKOS_CPHASE    (8),
+    .CLKOS_CPHASE    (5),
     .CLKOS_FPHASE    (0)
   ) u_pll_sdram (
     .CLKI        (clk_ref),

@@ -422,9 +422,11 @@ module uad_sdram_ctrl #(
     .pad  (sdram_dqm)
   );
 
+  // Write data has no reset, because it shares its I/O cell's set and reset input with the
+  // capture register, which has none. The output enable keeps DQ off in reset.
   tech_out_reg #(.WIDTH(32)) u_dq_pins (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (wdata),
     .pad  (sdram_dq_out)
   );

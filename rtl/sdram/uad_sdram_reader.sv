@@ -166,8 +166,16 @@ module uad_sdram_reader (
         if (rdata_valid) buffer_write <= buffer_write + 1'b1;
         if (buffer_issue) buffer_read <= buffer_read + 1'b1;
         buffer_arrive <= buffer_issue;
-        buffered  <= buffered + 10'(rdata_valid) - 10'(out_pop);
-        out_count <= out_count + 2'(buffer_arrive) - 2'(out_pop);
+        case ({rdata_valid, out_pop})
+          2'b10:   buffered <= buffered + 1'b1;
+          2'b01:   buffered <= buffered - 1'b1;
+          default: ;
+        endcase
+        case ({buffer_arrive, out_pop})
+          2'b10:   out_count <= out_count + 1'b1;
+          2'b01:   out_count <= out_count - 1'b1;
+          default: ;
+        endcase
       end
     end
   end

@@ -49,27 +49,40 @@ module uad_sdram_writer (
   localparam logic [1:0] KIND_TRIGGER = 2'd2;
   localparam logic [1:0] KIND_STOP    = 2'd3;
 
-  // Two-entry intake, so that rec_ready is a flop
+  // Two-entry intake, so that rec_ready is a flop. The entries never move, so the pop (the end of
+  // the longest decision path) only steps a pointer.
   logic [1:0][71:0] intake;
+  logic [1:0][7:0]  intake_hot;
   logic [1:0]       intake_count;
+  logic             intake_read;
+  logic             intake_write;
   logic             intake_pop;
   logic [63:0]      head_data;
   logic [7:0]       head_tag;
 
   assign rec_ready = intake_count != 2'd2;
-  assign head_data = intake[0][63:0];
-  assign head_tag  = intake[0][71:64];
+  assign {head_tag, head_data} = intake[intake_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) intake_count <= '0;
-    else        intake_count <= intake_count + 2'(rec_valid && rec_ready) - 2'(intake_pop);
+    if (!rst_n) begin
+      intake_count <= '0;
+      intake_read  <= 1'b0;
+      intake_write <= 1'b0;
+    end else begin
+      case ({rec_valid && rec_ready, intake_pop})
+        2'b10:   intake_count <= intake_count + 1'b1;
+        2'b01:   intake_count <= intake_count - 1'b1;
+        default: ;
+      endcase
+      if (intake_pop)             intake_read  <= !intake_read;
+      if (rec_valid && rec_ready) intake_write <= !intake_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (intake_pop) intake[0] <= intake[1];
     if (rec_valid && rec_ready) begin
-      if (intake_count == 2'd0 || (intake_count == 2'd1 && intake_pop)) intake[0] <= {rec_tag, rec_data};
-      else intake[1] <= {rec_tag, rec_data};
+      intake[intake_write]     <= {rec_tag, rec_data};
+      intake_hot[intake_write] <= 8'b1 << rec_tag[2:0];
     end
   end
 
@@ -100,7 +113,6 @@ module uad_sdram_writer (
   logic        gap;
   logic        running;
   logic        need_open;
-  logic        need_close;
   logic        take_data;
   logic        take_trigger;
   logic        end_capture;
@@ -120,29 +132,47 @@ module uad_sdram_writer (
     for (int s = 0; s < 8; s++) other_busy[s] = busy[{3'(s), !fill_buffer[s]}];
   end
 
-  assign need_open  = gap || (half ? no_room_half[stream] : no_room_full[stream]);
-  assign need_close = need_open && stream_open[stream];
+  // The decision is made for all eight streams at once and then picked by the decoded stream, so
+  // that the per-stream flops see only a few levels of logic.
+  logic [7:0] stream_hot;
+  logic [7:0] open_for;
+  logic [7:0] take_for;
+  logic [7:0] close_for;
+  logic       data_head;
+  logic       open_more;
+  logic       open_less;
+  logic       limit_now;
+
+  assign data_head = intake_count != '0 && !flushing && head_kind == KIND_DATA && running;
+  assign limit_now = state == TRIGGERED && remaining_zero;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      stream_hot[s] = mode_probe ? s == 0 : intake_hot[intake_read][s];
+      open_for[s]   = gap || (half ? no_room_half[s] : no_room_full[s]);
+      take_for[s]   = stream_hot[s] && data_head && !(open_for[s] && (other_busy[s] || limit_now));
+      close_for[s]  = flushing ? flush_stream == 3'(s) && stream_open[s]
+                               : take_for[s] && open_for[s] && stream_open[s];
+    end
+  end
+
+  assign take_data = take_for != '0;
+  assign open_more = (take_for & open_for & ~stream_open) != '0;
+  assign open_less = flushing && stream_open[flush_stream];
+  assign need_open = (stream_hot & open_for) != '0;
 
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
   // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM
   // during a capture first ends it, and is taken once every block is written.
   always_comb begin
     intake_pop   = 1'b0;
-    take_data    = 1'b0;
     take_trigger = 1'b0;
     end_capture  = 1'b0;
     if (intake_count != '0 && !flushing) begin
       case (head_kind)
         KIND_DATA: begin
-          if (!running) begin
-            intake_pop = 1'b1;
-          end else if (need_open && state == TRIGGERED && remaining_zero) begin
-            intake_pop  = 1'b1;
-            end_capture = 1'b1;
-          end else if (!(need_open && other_busy[stream])) begin
-            intake_pop = 1'b1;
-            take_data  = 1'b1;
-          end
+          end_capture = running && need_open && limit_now;
+          intake_pop  = !running || take_data || end_capture;
         end
         KIND_ARM: begin
           intake_pop  = !running && !ending && busy == '0;
@@ -175,7 +205,7 @@ module uad_sdram_writer (
   logic close_now;
   logic [2:0] close_stream;
 
-  assign close_now    = flushing ? stream_open[flush_stream] : take_data && need_close;
+  assign close_now    = close_for != '0;
   assign close_stream = flushing ? flush_stream : stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,14 +264,14 @@ module uad_sdram_writer (
 
       // Data, written out per stream so that no stream select sits in front of the flops
       for (int s = 0; s < 8; s++) begin
-        if (close_now && close_stream == 3'(s)) begin
-          stream_open[s]              <= 1'b0;
+        if (close_for[s]) begin
+          stream_open[s]                <= 1'b0;
           busy[{3'(s), fill_buffer[s]}] <= 1'b1;
-          no_room_full[s]             <= 1'b1;
-          no_room_half[s]             <= 1'b1;
+          no_room_full[s]               <= 1'b1;
+          no_room_half[s]               <= 1'b1;
         end
-        if (take_data && stream == 3'(s)) begin
-          if (need_open) begin
+        if (take_for[s]) begin
+          if (open_for[s]) begin
             stream_open[s]  <= 1'b1;
             fill_buffer[s]  <= !fill_buffer[s];
             no_room_full[s] <= 1'b0;
@@ -264,7 +294,7 @@ module uad_sdram_writer (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (take_data && stream == 3'(s)) fill[s] <= (need_open ? 8'd0 : fill[s]) + (half ? 8'd1 : 8'd2);
+      if (take_for[s]) fill[s] <= (open_for[s] ? 8'd0 : fill[s]) + (half ? 8'd1 : 8'd2);
     end
   end
 
@@ -277,7 +307,11 @@ module uad_sdram_writer (
       open_count <= '0;
       post_limit <= head_data[31:16] < ring_limit ? head_data[31:16] : ring_limit;
     end else begin
-      open_count <= open_count + 4'(take_data && need_open) - 4'(close_now);
+      case ({open_more, open_less})
+        2'b10:   open_count <= open_count + 1'b1;
+        2'b01:   open_count <= open_count - 1'b1;
+        default: ;
+      endcase
     end
   end
 

@@ -32,23 +32,68 @@ divides by 25 to 3.2 MHz and multiplies by 18, with CLKOP_DIV 12 and a 691.2 MHz
 window of 216,576 cycles then takes 75.2 % of the 288,000 cycles of a subframe. Neither plan is
 built yet.
 
-PLL A also drives CLKOS, the SDRAM clock delayed by three VCO periods (5.0 ns, 180 degrees),
-for read capture. The SDRAM clock leaves through an `ODDRX1F` clocked by CLKOP, so that it has
-the same output path as the data. The phase comes from the budget below.
+PLL A also drives CLKOS (`clk_sdram_read`) at the same phase as CLKOP. The SDRAM budget below
+places read capture on an edge of the SDRAM clock itself, and the ECP5 I/O logic has a single
+clock for the input and output registers of a pin, so the DQ input registers run on `clk_sdram`
+and CLKOS has no load. Its phase can still be moved in steps of 1.67 ns (CLKOS_CPHASE) if a later
+board needs a separate capture clock for pins without write data.
 
-| read path item | value | source |
+## SDRAM I/O budget
+
+The part is the Micron MT48LC8M32B2-6A at 100 MHz and CL 3 (Micron MT48LC8M32B2 256Mb x32 SDRAM
+data sheet, AC characteristics). Every command, address, DQM and write data pin is launched by an
+output register in its own I/O cell on the rising edge of `clk_sdram`. The clock pin leaves
+through an `ODDRX1F` with D0 = 0 and D1 = 1, so the part's rising edge comes half a cycle later
+and its setup and hold both see about 5 ns. The DQ input registers sit in the same I/O cells as
+the write data registers, behind a `DELAYG` (tap count `DQ_DELAY` of `uad_sdram_ctrl`, 0 today),
+and capture a read word on the fourth rising edge after the READ left its register.
+
+nextpnr does not time the paths inside the I/O logic or the clock insertion delay, so the I/O
+cell figures below are assumed. The clock pin and every other SDRAM pin use the same kind of I/O
+cell on the same clock network, so most of their delay cancels and only the skew between them
+counts. The one fabric path at the pins is the DQ output enable, which routes in 3.63 ns
+(`make sdram-io`, seed 1, path to `g_dq[31].u_pad.T`). It
+rises a cycle before the first write word and falls a cycle after the last, so it has a full
+cycle of slack.
+
+| SDRAM item | value | source |
 |---|---|---|
-| internal clock edge to SDRAM clock pin (ODDRX1F and output buffer) | 4.0 ns | assumed |
-| board flight, each way | 0.5 ns | assumed |
-| SDRAM access time tAC, CL 3 | 5.4 ns max | assumed, typical 100 MHz part |
-| SDRAM output hold tOH | 2.7 ns min | assumed, typical 100 MHz part |
-| pad to capture flop | 1.0 ns | assumed |
+| skew between the clock pin and a command or data pin (I/O cells) | 0.5 ns | assumed |
+| board trace mismatch between clock and command or data | 0.5 ns | assumed |
+| internal clock edge to SDRAM clock pin (ODDRX1F and LVCMOS33 buffer) | 4.0 ns | assumed |
+| board flight, clock out and DQ back | 0.5 ns each | assumed |
+| pad through DELAYG (0 taps) to the input register | 1.0 ns | assumed |
+| setup and hold of the I/O input register | 0.5 ns each | assumed |
+| tCMS, tDS (setup at the part) | 1.5 ns | data sheet |
+| tCMH, tDH (hold at the part) | 0.8 ns | data sheet |
+| tAC (CL 3), tOH | 5.4 ns max, 2.7 ns min | data sheet |
 
-The word launched by SDRAM clock edge k is valid at the capture flop from 4.0 + 0.5 + 5.4 + 0.5
-+ 1.0 = 11.4 ns after internal edge k until 10 + 4.0 + 0.5 + 2.7 + 0.5 + 1.0 = 18.7 ns. A capture
-edge at 15.0 ns (the next edge of the 180 degree copy) leaves 3.6 ns before it and 3.7 ns after
-it. Every assumed figure must be replaced by the board and part data and by the routed delays
-before the trace path is signed off.
+Commands and write data change 5.0 ns before the part's edge and again 5.0 ns after it. With
+1.0 ns of skew in all, the setup margin at the part is 5.0 - 1.0 - 1.5 = 2.5 ns and the hold
+margin is 5.0 - 1.0 - 0.8 = 3.2 ns, for the commands (tCMS, tCMH) and the write data (tDS, tDH)
+alike.
+
+For reads, let S be the round trip from the internal clock edge through the clock pin, the
+board, the part's DQ pins and back to the input register, 4.0 + 0.5 + 0.5 + 1.0 = 6.0 ns. The
+part sees the READ at 5.0 + 4.0 + 0.5 = 9.5 ns, and the word due at its third edge after that is
+driven from tAC after the second edge until tOH after the third. At the input register it is
+valid from 5.0 + 20.0 + 5.4 + S = 36.4 ns until 5.0 + 30.0 + 2.7 + S = 43.7 ns. The capture edge
+at 40.0 ns leaves 3.6 - 0.5 = 3.1 ns of setup margin (tAC) and 3.7 - 0.5 = 3.2 ns of hold margin
+(tOH).
+
+| margin | value |
+|---|---|
+| command setup, tCMS | 2.5 ns |
+| command hold, tCMH | 3.2 ns |
+| write data setup, tDS | 2.5 ns |
+| write data hold, tDH | 3.2 ns |
+| read capture setup, tAC | 3.1 ns |
+| read capture hold, tOH | 3.2 ns |
+
+Any round trip S from 2.8 ns to 9.1 ns still captures the right word. If the board gives less,
+the `DELAYG` taps add delay to S, and if it gives more, the capture edge moves one cycle later
+through `READ_LATENCY` of `uad_sdram_ctrl`. Every assumed figure must be replaced by the board and
+I/O cell data before the trace path is signed off.
 
 The USB FIFO runs on the 60 MHz CLKOUT of the FT232H (16.67 ns). Every bridge output is a flop
 and every input is sampled straight into the bridge logic on the same edge.
