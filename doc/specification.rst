@@ -71,7 +71,7 @@ Clocks
    * - sdram
      - PLL A from ref
      - 100 MHz
-     - and a copy delayed by 180 degrees for read capture
+     - and a copy at the same phase (read clock, no load, see SDRAM I/O)
    * - mid
      - PLL B from ref
      - 80 MHz
@@ -94,7 +94,7 @@ A single PLL would need a 0.4 MHz phase detector, so we cascade.
 PLL B makes 80 MHz from 10 MHz (input divider 1, feedback divider 8, VCO 640 MHz, output divider 8).
 PLL C divides 80 MHz by 25 to 3.2 MHz, multiplies by 16 and runs its VCO at 614.4 MHz (output divider 12).
 PLL C is held in reset until PLL B has locked, and the core reset is released only when both are locked.
-PLL A makes the 100 MHz SDRAM clock (feedback divider 10, VCO 600 MHz, output divider 6) and a copy delayed by 180 degrees for read capture.
+PLL A makes the 100 MHz SDRAM clock (feedback divider 10, VCO 600 MHz, output divider 6) and a copy at the same phase.
 All six clocks are asynchronous to each other.
 
 The architecture's plan for 56.32 MHz (PLL B at 88 MHz) does not fit with the feedback taken from the main output, because 88 MHz needs a feedback divider of 8.8 at a 10 MHz phase detector, and no other two-PLL plan with that feedback keeps both phase detectors at 3.125 MHz or more.
@@ -511,6 +511,229 @@ The controller writes full-page bursts with bank interleaving, and a FIFO of up 
 60 Mwords/s is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide.
 Probe mode stores tagged words from a host-selected point (a channelizer output, lane outputs, metrics, report and link events).
 An SDRAM reset during a trace read closes the burst at its stated length with 0xDEADBEEF error words, so the bridge never waits mid-packet.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The SDRAM side of the trace path (``uad_sdram_trace``) runs on clk_sdram and has three parts.
+The block writer stages the records from the core side per stream and turns each closed block into one write job.
+The read path cuts USB trace reads into read jobs.
+The controller runs the jobs on the part one burst at a time, writes first, and keeps the part refreshed.
+The part is a Micron MT48LC8M32B2-6A run at 100 MHz with CAS latency 3 (Micron MT48LC8M32B2 256Mb x32 SDRAM data sheet, AC characteristics).
+
+Pins and clocking
+^^^^^^^^^^^^^^^^^
+
+Every command, address, DQM and write data pin comes from an output register in its own I/O cell, clocked on the rising edge of clk_sdram.
+The clock pin is forwarded inverted, so the part samples each command on the falling edge of clk_sdram, half a cycle after it was launched.
+The DQ input registers share the I/O cells of the write data registers, and because an ECP5 I/O cell has one clock for both, read data is captured on clk_sdram too.
+The capture point is set by the input delay taps (``DQ_DELAY``) and by the read latency below, and clk_sdram_read has no load.
+The DQ output enable comes from a fabric flop and is asserted from one cycle before the first write word to one cycle after the last, which leaves its routing a full cycle.
+The setup and hold margins at the part and at the capture register are derived in the SDRAM I/O budget of the FPGA README.
+
+A read word is captured four clk_sdram cycles after the READ left its register.
+In time, if a READ is on the pins from rising edge T, word i of the burst is sampled at the rising edge T + 4 + i cycles, and it reaches the read path at T + 5 + i.
+The budget assumes that the part's output reaches the input register S = 6.0 ns after the internal clock edge that made the part's clock edge (clock pin 4.0 ns, board 0.5 ns each way, input 1.0 ns).
+A testbench without board delays must therefore delay the forwarded clock or the read data by about S, or the capture edge falls after the word's hold time (the bring-up testbench delays the clock by 4.5 ns and the data by 1.5 ns).
+
+Power-up and mode
+^^^^^^^^^^^^^^^^^
+
+After the SDRAM reset is released, the controller keeps CKE high with NOP on the pins for 10,050 cycles (100.5 us) and then issues the sequence below.
+Until the sequence ends DQM is high and status ready is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - command
+     - address
+   * - 0
+     - PRECHARGE ALL
+     - A10 = 1
+   * - 2
+     - AUTO REFRESH
+     -
+   * - 9
+     - AUTO REFRESH
+     -
+   * - 16
+     - LOAD MODE REGISTER
+     - BA = 0, A = 0x037 (full page, sequential, CL 3, programmed write burst)
+   * - 18
+     - first ACTIVE allowed
+     - ready set
+
+The controller keeps these spacings, counted at 10 ns per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - cycles
+     - data sheet
+   * - ACTIVE to READ or WRITE (tRCD)
+     - 2
+     - 18 ns
+   * - PRECHARGE to ACTIVE (tRP)
+     - 2
+     - 18 ns
+   * - ACTIVE to PRECHARGE (tRAS)
+     - 5
+     - 42 ns
+   * - ACTIVE to ACTIVE, same bank (tRC)
+     - 6
+     - 60 ns
+   * - ACTIVE to ACTIVE, other bank (tRRD)
+     - 2
+     - 12 ns
+   * - last write word to PRECHARGE (tWR)
+     - 2
+     - 12 ns
+   * - AUTO REFRESH to any command (tRFC)
+     - 7
+     - 60 ns
+   * - LOAD MODE REGISTER to ACTIVE (tMRD)
+     - 2
+     - 2 tCK
+   * - end of a read burst to the next WRITE
+     - 6
+     - DQ turnaround
+   * - end of a write burst to the next READ
+     - 2
+     - DQ turnaround
+
+Address mapping
+^^^^^^^^^^^^^^^
+
+A word address wa[22:0] maps to bank wa[9:8], row wa[22:11] and column {wa[10], wa[7:0]}.
+Block b (wa = 256 b) therefore lies in bank b mod 4, row b / 8 and the lower or upper half of the row (b[2]), so consecutive blocks are in different banks.
+For example, block 13 (wa 0x000D00) is in bank 1, row 1, columns 256 to 511.
+
+Bursts and banks
+^^^^^^^^^^^^^^^^
+
+A job is one burst of at most 256 words in one row, a block write of (valid words + 2) words or a read chunk.
+The controller holds one job while it opens its bank and starts it when the previous burst ends.
+The ACTIVE for the next job is issued during the running burst as soon as its bank is closed, so when the next job has the same direction its READ or WRITE follows the last word of the running burst on the next cycle and interrupts the full-page burst.
+Otherwise the burst is ended by BURST TERMINATE on the cycle after its last word.
+Every bank is precharged right after its burst (two cycles after the last write word), so no row is left open.
+Auto precharge is not used, and DQM is low after power-up.
+
+Two full blocks in a row look like this, with the WRITE of block b at cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - command
+     - data
+   * - 0
+     - WRITE bank b mod 4 (header word 0)
+     - block b word 0
+   * - 1 to 255
+     - ACTIVE bank (b + 1) mod 4 at the first free cycle, and PRECHARGE of the previous block's bank
+     - block b words 1 to 255
+   * - 256
+     - WRITE bank (b + 1) mod 4
+     - block b + 1 word 0
+   * - 258
+     - PRECHARGE bank b mod 4
+     - block b + 1 word 2
+
+Reads use the same bursts.
+A trace read request (address, count) is cut into chunks that end at block boundaries, so a chunk never leaves its row, and the data of READ is followed by BURST TERMINATE after the chunk's length.
+A chunk is handed to the controller only when the read buffer (512 words of block RAM) has room for all of it, because read data cannot be held back.
+Write jobs always go first, and the controller takes a read job only when the write queue is empty.
+
+Refresh
+^^^^^^^
+
+A refresh is requested every 780 cycles (7.80 us).
+While a request is pending no burst starts and no bank is opened, the running burst ends at its length, every open bank is precharged and AUTO REFRESH is issued.
+The longest wait is a 256-word burst that has just started plus its precharge, 262 cycles, so the longest gap between two refreshes is 780 + 262 = 1,042 cycles (10.4 us), inside the 15.625 us limit even under full write load.
+The part then gets 8,205 refreshes in 64 ms against the 4,096 that it needs.
+The bring-up testbench measured 10.35 us as its longest gap.
+
+Efficiency
+^^^^^^^^^^
+
+The part peaks at 400 MB/s.
+Full blocks keep the data bus busy on every cycle, because the ACTIVE and PRECHARGE of each bank hide behind the neighbouring bursts.
+A refresh costs 13 cycles of data bus (terminate, precharge, tRP, tRFC, ACTIVE and tRCD) in every 780, so the schedule moves 400 x (1 - 13 / 780) = 393 MB/s.
+Raw capture writes 240 MB/s x 256 / 254 = 241.9 MB/s (242.0 MB/s at +200 ppm), 62 % of that and 151 MB/s below it, where the requirement assumed 280 MB/s at 70 % of the peak.
+Two blocks in the same bank can only follow each other at a ring wrap (when the ring length is not a multiple of four), and cost 5 cycles there.
+
+The staging cannot overflow in raw mode.
+Each link fills a block in 254 / 7.5 M = 33.9 us, and a closed block waits at most behind one block of each other link.
+Eight bursts of 256 cycles and two refreshes take 8 x 256 + 2 x 13 = 2,074 cycles, 20.7 us, so every block is in the memory before its stream fills the other buffer.
+
+Block writer
+^^^^^^^^^^^^
+
+Each of the eight streams (the raw links, or the probe stream as stream 0) has two buffers of 254 words in block RAM, one filling while the other waits for its burst.
+A record goes to its stream's filling buffer.
+A record marked gap closes the block before it and opens a new one with the gap flag, and a record that does not fit closes the block first (a full record that meets 253 words closes it at 253).
+When the other buffer of the stream is still waiting for its burst, the writer stops taking records (rec_ready low) until it has been written.
+A closed block takes the next ring slot (blocks 0 to TRACE_RING - 1, then 0 again), gets its header and joins the write queue, so blocks reach the memory in the order of their slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - effect
+   * - ARM
+     - taken when nothing is running and every block is written, then the ring, post-trigger count, mode and capture number are set and the state is ARMED. An ARM during a capture first ends it as STOP does.
+   * - TRIGGER
+     - in ARMED, the state becomes TRIGGERED, the trigger block is the next ring slot, the open blocks get the trigger flag and every other stream's next block gets it. Ignored in any other state.
+   * - STOP
+     - in ARMED or TRIGGERED, every open block is closed with the last flag, and the state becomes DONE once all are written.
+   * - data
+     - stored in ARMED and TRIGGERED, dropped otherwise.
+
+Every block open at the trigger or opened after it takes a ring slot after the trigger.
+A record that would open one more block than TRACE_POST allows ends the capture like STOP and is not stored, so exactly TRACE_POST blocks follow the trigger in the ring (TRACE_POST 0 ends the capture at the first block boundary after the trigger).
+When more streams have open blocks at the trigger than TRACE_POST, those blocks are still written, and the capture holds more than TRACE_POST blocks after the trigger.
+When TRACE_POST is at least TRACE_RING the limit is the ring, and the full flag is set when it is reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - snapshot field
+     - meaning
+   * - ready
+     - power-up sequence done
+   * - state
+     - 0 idle, 1 armed, 2 triggered, 3 done (set only once every block is written)
+   * - full
+     - the capture ended with the ring full of post-trigger blocks
+   * - wrapped
+     - a slot was taken a second time
+   * - blocks
+     - slots holding blocks of this capture, at most TRACE_RING
+   * - start_block
+     - oldest block of the capture (the next slot when wrapped, else 0)
+   * - trig_block
+     - first slot taken after the TRIGGER record reached the writer
+   * - words
+     - words written since ARM, headers included
+
+The snapshot (83 bits, ready in bit 0) is sent every 16 cycles.
+
+Read path
+^^^^^^^^^
+
+Requests cross from the USB clock in a 4-entry FIFO and words go back in a 16-entry FIFO, both ``uad_cdc_fifo`` in LUT RAM with the reset handshake above.
+Words leave the read buffer for the data FIFO as it has room.
+When either FIFO closes for a reset, the SDRAM side drops the running request and the buffer, and discards read words still in flight before it takes another request.
+
+SDRAM reset
+^^^^^^^^^^^
+
+An SDRAM reset (board reset or loss of lock of PLL A) drives CKE low and the command pins to COMMAND INHIBIT, turns DQ off, and clears the writer, the controller and the read buffer.
+Both FIFOs close, so rddat_open is low for the USB side, and pending requests are lost.
+After the release the part is initialized again as at power-up, and the snapshot shows ready 0 and state 0 for at least 100 us.
+A capture that was running is aborted, and the core side sees this as a snapshot with ready 0 or state 0 while it thought the capture was armed or triggered.
 
 USB bridge
 ----------

@@ -21,15 +21,14 @@ sdram-ooc:
 	  read_slang $(SDRAM_OOC_SRC) --top uad_sdram_trace; \
 	  synth_ecp5 -top uad_sdram_trace -nowidelut -json $(SDRAM_BUILD)/ooc/sdram.json; \
 	  tee -q -o $(SDRAM_BUILD)/ooc/sdram.stat stat"
-	printf 'ctx.addClock("clk_sdram", 133)\nctx.addClock("clk_sdram_read", 133)\nctx.addClock("clk_usb", 80)\n' \
-	  > $(SDRAM_BUILD)/ooc/clocks.py
+	printf 'ctx.addClock("clk_sdram", 133)\nctx.addClock("clk_usb", 80)\n' > $(SDRAM_BUILD)/ooc/clocks.py
 	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $(SDRAM_BUILD)/ooc/sdram.json --out-of-context \
 	  --placer static --pre-pack $(SDRAM_BUILD)/ooc/clocks.py --seed $(SDRAM_OOC_SEED) \
 	  --report $(SDRAM_BUILD)/ooc/report.json > $(SDRAM_BUILD)/ooc/pnr.log 2>&1
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(SDRAM_BUILD)/ooc/sdram.stat
-	grep -E "Max frequency" $(SDRAM_BUILD)/ooc/pnr.log | tail -3
-	test $$(grep -E "Max frequency for clock '(clk_sdram|clk_sdram_read|clk_usb)'" $(SDRAM_BUILD)/ooc/pnr.log \
-	  | tail -3 | grep -c PASS) -eq 3
+	grep -E "Max frequency" $(SDRAM_BUILD)/ooc/pnr.log | tail -2
+	test $$(grep -E "Max frequency for clock +'(clk_sdram|clk_usb)'" $(SDRAM_BUILD)/ooc/pnr.log \
+	  | tail -2 | grep -c PASS) -eq 2
 
 # Bring-up test against the stand-in in the testbench. A run passes only if it prints PASSED.
 SDRAM_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
