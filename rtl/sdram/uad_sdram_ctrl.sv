@@ -85,7 +85,10 @@ module uad_sdram_ctrl #(
   } init_step_t;
 
   init_step_t  init_step;
-  logic [13:0] init_count;
+  localparam int INIT_W    = $clog2(POWERUP_CYCLES + 1);
+  localparam int REFRESH_W = $clog2(REFRESH_CYCLES + 1);
+
+  logic [INIT_W-1:0] init_count;
 
   // Bank state
   logic [3:0]      bank_open;
@@ -117,7 +120,7 @@ module uad_sdram_ctrl #(
   logic [2:0]  turn_wait;
 
   // Refresh request
-  logic [9:0]  refresh_count;
+  logic [REFRESH_W-1:0] refresh_count;
   logic        refresh_pending;
 
   // Decision
@@ -219,7 +222,7 @@ module uad_sdram_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_step       <= INIT_WAIT;
-      init_count      <= 14'(POWERUP_CYCLES - 1);
+      init_count      <= INIT_W'(POWERUP_CYCLES - 1);
       bank_open       <= '0;
       rw_wait         <= '0;
       pre_wait        <= '0;
@@ -252,9 +255,9 @@ module uad_sdram_ctrl #(
           init_step <= init_step_t'(init_step + 1'b1);
           case (init_step)
             INIT_WAIT:      init_count <= '0;
-            INIT_PRECHARGE: init_count <= 14'(T_RP);
-            INIT_MODE:      init_count <= 14'(T_MRD);
-            default:        init_count <= 14'(T_RFC);
+            INIT_PRECHARGE: init_count <= INIT_W'(T_RP);
+            INIT_MODE:      init_count <= INIT_W'(T_MRD);
+            default:        init_count <= INIT_W'(T_RFC);
           endcase
         end
       end
@@ -262,7 +265,7 @@ module uad_sdram_ctrl #(
       // refresh request
       if (init_step == INIT_DONE) begin
         if (refresh_count == '0) begin
-          refresh_count   <= 10'(REFRESH_CYCLES - 1);
+          refresh_count   <= REFRESH_W'(REFRESH_CYCLES - 1);
           refresh_pending <= 1'b1;
         end else begin
           refresh_count <= refresh_count - 1'b1;

@@ -44,3 +44,42 @@ Its critical path is the output shifter and saturation.
 ## Not run
 
 Hold timing out of context, the combiner and resolver on other seeds, the resolver at W = 141 (synthesized only: 14 EBR) and the link group with its real IDDRX1F cells, which cannot be placed without pads out of context (the generic flop pair stands in for them).
+
+## SDRAM side of trace capture
+
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1.
+The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
+
+| unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|---|---|
+| SDRAM trace side | clk_sdram | 133 MHz | 139.3 MHz | 2,313 | 281 | 39 | 2,166 | 9 |
+| SDRAM trace side | clk_usb | 80 MHz | 214.4 MHz | | | | | |
+
+    Info: Max frequency for clock 'clk_sdram': 139.33 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock   'clk_usb': 214.36 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_COMB:    3331/  83640     3%
+
+The nine block RAMs are the two staging banks of 2,048 x 32 words (eight) and the 512-word read buffer (one).
+With the two block RAMs of the record FIFO on the core side, the trace path uses 11 of its 16.
+
+### What changed on the way
+
+The first netlist reached 82.8 MHz, on the read path's chunk length and room check (a 23-bit add and compare in front of the controller's job intake), which were then registered.
+The block writer came next.
+It decided each record with the stream's state picked by a multiplexer and then updated that state, the counters and the staging address in the same cycle, about eleven levels of logic.
+Splitting it into a decide stage and an execute stage helped most.
+After that the writer decided all eight streams in parallel from registered flags (open, no room for a full or a half record, other buffer busy) and picked the result with the stream decoded when the record entered, its intake entries stay in place so that a pop only steps a pointer, and the small up and down counters on the decision paths (open blocks, intake count, read buffer count) became increment and decrement cases.
+The figures in between moved by several MHz from placement alone, so only the first and last steps are clear.
+
+| netlist | clk_sdram |
+|---|---|
+| first version | 82.8 MHz |
+| read chunk and room registered | 90.8 MHz |
+| writer in decide and execute stages | 126.1 MHz |
+| per-stream update loops | 111.2 MHz |
+| streams decided in parallel | 114.5 MHz |
+| intake entries in place | 119.0 MHz |
+| stream decoded at intake, counters without adders | 129.4 MHz |
+| read buffer counters without adders | 139.3 MHz |
+
+Not run: other seeds, and hold out of context.
