@@ -70,8 +70,8 @@ Each item gives its reason.
    Three attempts (the energy window, the timing fraction, and the timing offset taken at the sensitivity level) raised it from 89.4 %.
    The cause is noise on the leading edge of the first path, which holds 53 % of the power and sits at -14.7 dB per antenna (`runs/montecarlo`).
    `make montecarlo` exits with an error because of it.
-2. Trace capture and the SDRAM controller are not built (findings R8 and the SDRAM part of R10).
-   The SDRAM pins, clock and 180 degree capture clock are in place, the capture phase comes from assumed part and board figures, and trace reads reply with status 3 and error words.
+2. The core side of trace capture is not built (findings R8 and the SDRAM part of R10), so no records or trace reads reach the SDRAM side yet, and trace reads reply with status 3 and error words.
+   The SDRAM side (controller, block writer, read path) is built and passes its bring-up test against a simple stand-in, not the SDRAM model, and its I/O budget rests on assumed I/O cell and board figures (`fpga/README.md`).
 3. The wider window (W = 141) and its faster core clock are not built.
    The architecture's 56.32 MHz plan does not fit with PLL feedback from the main output, and the plan with feedback through a secondary output divider has not been checked with the tools (specification, section Clocks).
 4. The external USB output path has 0.67 ns of budget with assumed FT232H figures, the flop-to-pad delay depends on placement, and the outputs are not yet in the I/O cell flops (`fpga/README.md`).
