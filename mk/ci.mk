@@ -2,13 +2,13 @@
 
 # Every step runs even after a failure, so that one log shows the whole state. A step whose
 # target is not defined yet fails like any other.
-CI_STEPS := lint cmodel-test montecarlo-smoke link-test chan-test corr-test resolve-test \
+CI_STEPS := lint cmodel-test montecarlo-smoke link-test chan-test corr-test resolve-test sdram-test \
 	top-test tb-short synth pack utilization mutant-check
 
 # Some unit-test recipes write their logs before anything has made their folder, which only
 # works in a checkout that built them once. CI starts from a fresh clone, so it lays out the
 # build folder of every area first.
-CI_AREAS := ci tb model montecarlo link chan corr resolve top mutants
+CI_AREAS := ci tb model montecarlo link chan corr resolve sdram top mutants
 
 .PHONY: test
 test:
