@@ -19,7 +19,7 @@ UNITS = [
     ("Delay-profile store and collision resolver", [r"u_core\.u_resolver\."], 4600, 24, 4),
     ("Register file and FPACH report",
      [r"u_core\.u_regfile\.", r"u_core\.u_seq\.", r"u_core\.u_report\."], 2400, 2, 2),
-    ("Trace capture and SDRAM controller", [r"u_core\.u_trace\."], 4200, 16, 0),
+    ("Trace capture and SDRAM controller", [r"u_core\.u_trace\.", r"u_core\.u_sdram_trace\."], 4200, 16, 0),
     ("USB bridge, clocks, resets and top level", [r"u_core\.u_usb\.", r""], 2600, 4, 0),
 ]
 
@@ -81,7 +81,7 @@ def main():
     print(f"{'Total':44s} {totals['luts']:7d} {totals['lut_est']:7d} {totals['ffs']:7d} "
           f"{totals['ebr']:4d} {totals['ebr_est']:5d} {totals['mult']:5d} {totals['mult_est']:5d}")
     print(f"{'Device (LFE5U-85F)':44s} {83640:7d} {'':7s} {83640:7d} {208:4d} {'':5s} {156:5d}")
-    print("The trace capture and SDRAM controller is not built yet.")
+    print("The core side of trace capture is not built yet, and the SDRAM side gets no records or reads.")
     return 0
 
 
