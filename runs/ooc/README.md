@@ -47,13 +47,14 @@ Hold timing out of context, the combiner and resolver on other seeds, the resolv
 
 ## SDRAM side of trace capture
 
-`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1.
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 8d28540 and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, whose netlist is the same.
 The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
 
 | unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
 |---|---|---|---|---|---|---|---|---|
 | SDRAM trace side | clk_sdram | 133 MHz | 139.3 MHz | 2,313 | 281 | 39 | 2,166 | 9 |
 | SDRAM trace side | clk_usb | 80 MHz | 214.4 MHz | | | | | |
+| SDRAM trace side, seeds 2 and 3 | clk_sdram | 133 MHz | 140.1, 141.0 MHz | | | | | |
 
     Info: Max frequency for clock 'clk_sdram': 139.33 MHz (PASS at 133.01 MHz)
     Info: Max frequency for clock   'clk_usb': 214.36 MHz (PASS at 80.00 MHz)
@@ -82,4 +83,4 @@ The figures in between moved by several MHz from placement alone, so only the fi
 | stream decoded at intake, counters without adders | 129.4 MHz |
 | read buffer counters without adders | 139.3 MHz |
 
-Not run: other seeds, and hold out of context.
+Not run: hold out of context.
