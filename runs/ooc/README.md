@@ -47,7 +47,7 @@ Hold timing out of context, the combiner and resolver on other seeds, the resolv
 
 ## SDRAM side of trace capture
 
-`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 8d28540 and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, whose netlist is the same.
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 8d28540 and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, whose RTL differs only in how two counter widths are written (same widths).
 The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
 
 | unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
