@@ -231,6 +231,7 @@ module tb_sdram_trace;
   bit          sent_gap [8][$];
   int          trigger_position [8];
   int          idle_percent = 20;
+  bit          probe_mode = 0;
 
   always @(posedge clk_sdram) begin
     record_t r;
@@ -249,6 +250,7 @@ module tb_sdram_trace;
     r.data[15:0] = 16'(ring);
     r.data[31:16] = 16'(post);
     r.data[32] = probe;
+    probe_mode = probe;
     r.data[47:40] = 8'(number);
     r.tag = 8'h40;
     pending.push_back(r);
@@ -281,7 +283,7 @@ module tb_sdram_trace;
     logic [31:0] word0, word1;
     for (int n = 0; n < records; n++) begin
       s = $urandom_range(7);
-      half = $urandom_range(99) < half_percent;
+      half = !probe_mode && $urandom_range(99) < half_percent;
       gap = $urandom_range(99) < gap_percent;
       word0 = {4'(s), 28'($urandom)};
       word1 = {4'(s), 28'($urandom)};
@@ -291,6 +293,7 @@ module tb_sdram_trace;
       r.tag[4] = half;
       r.tag[5] = gap;
       pending.push_back(r);
+      if (probe_mode) s = 0;
       sent[s].push_back(word0);
       sent_gap[s].push_back(gap);
       if (!half) begin
@@ -354,9 +357,9 @@ module tb_sdram_trace;
       h1 = memory[base + 1];
       s = h0[26:24];
       valid = h0[7:0];
-      index = h1;
+      index = probe_mode ? 2 * h1 : h1;
       blocks_seen++;
-      if (h0[31:28] != 4'd1 || h0[27] || h0[20:16] != '0 || h0[15:8] != 8'(number)) fail($sformatf("block %0d header %h", block, h0));
+      if (h0[31:28] != (probe_mode ? 4'd2 : 4'd1) || h0[27] || (probe_mode && h0[26:24] != 0) || h0[20:16] != '0 || h0[15:8] != 8'(number)) fail($sformatf("block %0d header %h", block, h0));
       if (valid < 1 || valid > 254) fail($sformatf("block %0d valid %0d", block, valid));
       for (int j = 0; j < valid; j++) begin
         if (index + j >= sent[s].size()) begin
@@ -505,7 +508,17 @@ module tb_sdram_trace;
     wait_status(0, 0, 10_000.0);
     wait_status(0, 1, 120_000.0);
 
-    // a capture right after re-initialization
+    // probe capture right after re-initialization: one stream, header index counts records
+    written_words = 0;
+    send_arm(24, 6, 1, 10);
+    send_data(600, 1, 0);
+    send_trigger();
+    send_data(2000, 1, 0);
+    wait_capture();
+    pending.delete();
+    check_capture(24, 6, 10, 0);
+
+    // raw capture with a post-trigger count below the number of streams
     written_words = 0;
     send_arm(32, 4, 0, 9);
     send_trigger();
