@@ -133,6 +133,8 @@ module uad_sdram_reader (
       in_flight     <= '0;
       buffered      <= '0;
       current_valid <= 1'b0;
+      current_addr  <= '0;
+      current_left  <= '0;
       settle        <= '0;
       buffer_write  <= '0;
       buffer_read   <= '0;
