@@ -47,18 +47,18 @@ Hold timing out of context, the combiner and resolver on other seeds, the resolv
 
 ## SDRAM side of trace capture
 
-`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 8d28540 and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, whose RTL differs only in how two counter widths are written (same widths).
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 9184cac, and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, which differs only in a few registers that gained a reset.
 The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
 
 | unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
 |---|---|---|---|---|---|---|---|---|
-| SDRAM trace side | clk_sdram | 133 MHz | 139.3 MHz | 2,313 | 281 | 39 | 2,166 | 9 |
-| SDRAM trace side | clk_usb | 80 MHz | 214.4 MHz | | | | | |
+| SDRAM trace side | clk_sdram | 133 MHz | 140.7 MHz | 2,328 | 282 | 39 | 2,165 | 9 |
+| SDRAM trace side | clk_usb | 80 MHz | 218.9 MHz | | | | | |
 | SDRAM trace side, seeds 2 and 3 | clk_sdram | 133 MHz | 140.1, 141.0 MHz | | | | | |
 
-    Info: Max frequency for clock 'clk_sdram': 139.33 MHz (PASS at 133.01 MHz)
-    Info: Max frequency for clock   'clk_usb': 214.36 MHz (PASS at 80.00 MHz)
-    Info:           TRELLIS_COMB:    3331/  83640     3%
+    Info: Max frequency for clock 'clk_sdram': 140.65 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock   'clk_usb': 218.87 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_COMB:    3348/  83640     4%
 
 The nine block RAMs are the two staging banks of 2,048 x 32 words (eight) and the 512-word read buffer (one).
 With the two block RAMs of the record FIFO on the core side, the trace path uses 11 of its 16.
