@@ -82,5 +82,6 @@ The figures in between moved by several MHz from placement alone, so only the fi
 | intake entries in place | 119.0 MHz |
 | stream decoded at intake, counters without adders | 129.4 MHz |
 | read buffer counters without adders | 139.3 MHz |
+| job registers with reset (9184cac) | 140.7 MHz |
 
 Not run: hold out of context.
