@@ -51,10 +51,11 @@ and capture a read word on the fourth rising edge after the READ left its regist
 nextpnr does not time the paths inside the I/O logic or the clock insertion delay, so the I/O
 cell figures below are assumed. The clock pin and every other SDRAM pin use the same kind of I/O
 cell on the same clock network, so most of their delay cancels and only the skew between them
-counts. The one fabric path at the pins is the DQ output enable, which routes in 3.63 ns
-(`make sdram-io`, seed 1, path to `g_dq[31].u_pad.T`). It
-rises a cycle before the first write word and falls a cycle after the last, so it has a full
-cycle of slack.
+counts. `make sdram-io` places the unit alone on its real pins (seed 1, at 9184cac), and all 55
+SDRAM pins and the clock pin get their registers in the I/O logic (56 IOLOGIC components in the
+log). The one fabric path at the pins is the DQ output enable, which routes in 3.95 ns there (path
+to `g_dq[31].u_pad.T`). It rises a cycle before the first write word and falls a cycle after the
+last, so it has a full cycle of slack.
 
 | SDRAM item | value | source |
 |---|---|---|
