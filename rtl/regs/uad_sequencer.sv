@@ -56,7 +56,8 @@ module uad_sequencer #(
   output logic [3:0][31:0]  hdr_word,
   output logic              report_done,
   output logic              deadline_miss,
-  output logic              busy
+  output logic              busy,
+  output logic              subframe_start
 );
 
   // Free-running cycle count, used only through differences
@@ -71,7 +72,6 @@ module uad_sequencer #(
   logic [7:0]  sf_seen;
   logic        holdoff_done;
   logic [17:0] holdoff_count;
-  logic        subframe_start;
 
   // Judge the antenna's framing state one cycle after its start sample, so that the sample that
   // moves an antenna into PENDING counts as a subframe start as well.

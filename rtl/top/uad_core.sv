@@ -74,6 +74,9 @@ module uad_core #(
   logic [7:0]        pending;
   logic [7:0]        lock_loss_event;
   logic [7:0]        framing_fault_event;
+  logic [7:0]        raw_valid;
+  logic [7:0]        raw_locked;
+  logic [7:0][31:0]  raw_word;
   logic [1:0]        clock_present;
   logic [1:0]        clock_loss_event;
   logic [1:0]        group_reset;
@@ -103,9 +106,9 @@ module uad_core #(
     .smp_i              (smp_i[3:0]),
     .smp_q              (smp_q[3:0]),
     .smp_n              (smp_n[3:0]),
-    .raw_valid          (),
-    .raw_locked         (),
-    .raw_word           ()
+    .raw_valid          (raw_valid[3:0]),
+    .raw_locked         (raw_locked[3:0]),
+    .raw_word           (raw_word[3:0])
   );
 
   uad_link_group u_link_b (
@@ -127,9 +130,9 @@ module uad_core #(
     .smp_i              (smp_i[7:4]),
     .smp_q              (smp_q[7:4]),
     .smp_n              (smp_n[7:4]),
-    .raw_valid          (),
-    .raw_locked         (),
-    .raw_word           ()
+    .raw_valid          (raw_valid[7:4]),
+    .raw_locked         (raw_locked[7:4]),
+    .raw_word           (raw_word[7:4])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -161,7 +164,12 @@ module uad_core #(
   logic [9:0]       cap_addr;
   logic [7:0][17:0] cap_data;
 
-  // Backlog and capture taps are read by the testbench only
+  logic [7:0]       chan_tap_valid;
+  logic [7:0][1:0]  chan_tap_carrier;
+  logic [7:0][9:0]  chan_tap_addr;
+  logic [7:0][17:0] chan_tap_data;
+
+  // The backlog is read by the testbench only
   /* verilator lint_off UNUSEDSIGNAL */
   for (genvar a = 0; a < 8; a++) begin : g_chan
     logic [4:0]  backlog;
@@ -196,6 +204,11 @@ module uad_core #(
       .tap_addr      (tap_addr),
       .tap_data      (tap_data)
     );
+
+    assign chan_tap_valid[a]   = tap_valid;
+    assign chan_tap_carrier[a] = tap_carrier;
+    assign chan_tap_addr[a]    = tap_addr;
+    assign chan_tap_data[a]    = tap_data;
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -360,6 +373,17 @@ module uad_core #(
   logic        rsp_write;
 
   /* verilator lint_off PINCONNECTEMPTY */
+  // Trace reads
+  logic [1:0]  trace_read_status;
+  logic        rdreq_valid;
+  logic        rdreq_ready;
+  logic [22:0] rdreq_addr;
+  logic [15:0] rdreq_count;
+  logic        rddat_valid;
+  logic        rddat_ready;
+  logic [31:0] rddat_word;
+  logic        rddat_open;
+
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
     .rst_usb_n   (rst_usb_n),
@@ -385,15 +409,15 @@ module uad_core #(
     .rsp_status  (rsp_status),
     .rsp_rdata   (rsp_rdata),
     .rsp_write   (rsp_write),
-    .trace_read_status(2'd3),
-    .rdreq_valid (),
-    .rdreq_ready (1'b0),
-    .rdreq_addr  (),
-    .rdreq_count (),
-    .rddat_valid (1'b0),
-    .rddat_ready (),
-    .rddat_word  ('0),
-    .rddat_open  (1'b0)
+    .trace_read_status(trace_read_status),
+    .rdreq_valid (rdreq_valid),
+    .rdreq_ready (rdreq_ready),
+    .rdreq_addr  (rdreq_addr),
+    .rdreq_count (rdreq_count),
+    .rddat_valid (rddat_valid),
+    .rddat_ready (rddat_ready),
+    .rddat_word  (rddat_word),
+    .rddat_open  (rddat_open)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -420,7 +444,14 @@ module uad_core #(
   logic        hdr_ready;
   logic [3:0][31:0] hdr_word;
   logic        proc_busy;
+  logic        subframe_start;
   logic        trace_reg_valid;
+  logic        trace_reg_write;
+  logic [3:0]  trace_reg_addr;
+  logic [31:0] trace_reg_wdata;
+  logic        trace_reg_ready;
+  logic [1:0]  trace_reg_status;
+  logic [31:0] trace_reg_rdata;
 
   /* verilator lint_off PINCONNECTEMPTY */
   uad_regfile #(.COLS(COLS), .W(W)) u_regfile (
@@ -492,12 +523,12 @@ module uad_core #(
     .rep_rd_valid          (rep_rd_valid),
     .rep_rd_data           (rep_rd_data),
     .trace_reg_valid       (trace_reg_valid),
-    .trace_reg_write       (),
-    .trace_reg_addr        (),
-    .trace_reg_wdata       (),
-    .trace_reg_ready       (trace_reg_valid),
-    .trace_reg_status      (2'd2),
-    .trace_reg_rdata       ('0)
+    .trace_reg_write       (trace_reg_write),
+    .trace_reg_addr        (trace_reg_addr),
+    .trace_reg_wdata       (trace_reg_wdata),
+    .trace_reg_ready       (trace_reg_ready),
+    .trace_reg_status      (trace_reg_status),
+    .trace_reg_rdata       (trace_reg_rdata)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -538,7 +569,8 @@ module uad_core #(
     .hdr_word         (hdr_word),
     .report_done      (report_done),
     .deadline_miss    (deadline_miss),
-    .busy             (proc_busy)
+    .busy             (proc_busy),
+    .subframe_start   (subframe_start)
   );
 
   // Report clock, the core clock divided by two. Only the board reset stops it, so that the
@@ -578,8 +610,66 @@ module uad_core #(
     .rd_data    (rep_rd_data)
   );
 
-  // SDRAM side of the trace path, with no records or reads until the core side is built
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Trace capture, core side
+  logic        rec_valid;
+  logic        rec_ready;
+  logic [63:0] rec_data;
+  logic [7:0]  rec_tag;
+  logic [82:0] sdram_status;
+  logic        sdram_status_valid;
+
+  // Report rows count once, when the report table takes them
+  uad_trace #(.COLS(COLS)) u_trace (
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_sync_n),
+    .rst_board_n        (rst_board_n),
+    .clk_sdram          (clk_sdram),
+    .rst_sdram_n        (rst_sdram_n),
+    .reg_valid          (trace_reg_valid),
+    .reg_write          (trace_reg_write),
+    .reg_addr           (trace_reg_addr),
+    .reg_wdata          (trace_reg_wdata),
+    .reg_ready          (trace_reg_ready),
+    .reg_status         (trace_reg_status),
+    .reg_rdata          (trace_reg_rdata),
+    .read_status        (trace_read_status),
+    .raw_valid          (raw_valid),
+    .raw_locked         (raw_locked),
+    .raw_word           (raw_word),
+    .seq                (seq),
+    .subframe_start     (subframe_start),
+    .lock_loss_event    (lock_loss_event),
+    .framing_fault_event(framing_fault_event),
+    .clock_loss_event   (clock_loss_event),
+    .chan_tap_valid     (chan_tap_valid),
+    .chan_tap_carrier   (chan_tap_carrier),
+    .chan_tap_addr      (chan_tap_addr),
+    .chan_tap_data      (chan_tap_data),
+    .res_valid          (res_valid),
+    .res_carrier        (res_carrier),
+    .res_group          (res_group),
+    .res_pos            (res_pos),
+    .res_i              (res_i),
+    .res_q              (res_q),
+    .met_valid          (met_valid),
+    .met_carrier        (met_carrier),
+    .met_code           (met_code),
+    .met_pos            (met_pos),
+    .met_value          (met_value),
+    .rep_we             (rep_we && rep_ready),
+    .rep_carrier        (rep_carrier),
+    .rep_code           (rep_code),
+    .rep_word           (rep_word),
+    .hdr_we             (hdr_we && hdr_ready),
+    .rec_valid          (rec_valid),
+    .rec_ready          (rec_ready),
+    .rec_data           (rec_data),
+    .rec_tag            (rec_tag),
+    .sdram_status       (sdram_status),
+    .sdram_status_valid (sdram_status_valid)
+  );
+
+  // Trace capture, SDRAM side
   uad_sdram_trace u_sdram_trace (
     .clk_sdram         (clk_sdram),
     .clk_sdram_read    (clk_sdram_read),
@@ -587,20 +677,20 @@ module uad_core #(
     .rst_board_n       (rst_board_n),
     .clk_usb           (clk_usb),
     .rst_usb_n         (rst_usb_n),
-    .rec_valid         (1'b0),
-    .rec_ready         (),
-    .rec_data          ('0),
-    .rec_tag           ('0),
-    .sdram_status      (),
-    .sdram_status_valid(),
-    .rdreq_valid       (1'b0),
-    .rdreq_ready       (),
-    .rdreq_addr        ('0),
-    .rdreq_count       ('0),
-    .rddat_valid       (),
-    .rddat_ready       (1'b0),
-    .rddat_word        (),
-    .rddat_open        (),
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready),
+    .rec_data          (rec_data),
+    .rec_tag           (rec_tag),
+    .sdram_status      (sdram_status),
+    .sdram_status_valid(sdram_status_valid),
+    .rdreq_valid       (rdreq_valid),
+    .rdreq_ready       (rdreq_ready),
+    .rdreq_addr        (rdreq_addr),
+    .rdreq_count       (rdreq_count),
+    .rddat_valid       (rddat_valid),
+    .rddat_ready       (rddat_ready),
+    .rddat_word        (rddat_word),
+    .rddat_open        (rddat_open),
     .sdram_cke         (sdram_cke),
     .sdram_cs_n        (sdram_cs_n),
     .sdram_ras_n       (sdram_ras_n),
@@ -613,9 +703,8 @@ module uad_core #(
     .sdram_dq_oe       (sdram_dq_oe),
     .sdram_dq_in       (sdram_dq_in)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Testbench taps and inputs of the trace path, which is not built yet
+  // Testbench taps
   logic unused_inputs;
   assign unused_inputs = ^{corr_done, corr_busy, lvl_valid, lvl_carrier, lvl_code, lvl_mean,
                            lvl_level, lvl_floor, lvl_effective, lvl_restart};
