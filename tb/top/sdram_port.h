@@ -32,7 +32,7 @@ class SdramPort {
     report_new_errors();
   }
 
-  // Read data for the capture edge of clk_sdram_read, set before that edge is evaluated
+  // DQ as the part drove it at t_ps, set before the capture edge is evaluated
   template <typename Dut>
   void capture_edge(Dut& dut, double t_ps) {
     uint32_t value = 0;

@@ -91,7 +91,6 @@ class Harness {
   TraceChecker trace;
   TraceReader trace_reader;
   ProbeLog probe_log;
-  int clk_sdram_read = -1;
 
   int clk_core = -1, clk_sdram = -1, clk_usb = -1, clk_link[2] = {-1, -1};
   bool verbose = false;
@@ -150,7 +149,6 @@ class Harness {
     clk_core = scheduler.add("core", 51.2e6, 0, 0);
     clk_usb = scheduler.add("usb", 60e6, 0, 3100);
     if (sdram_clock) clk_sdram = scheduler.add("sdram", 100e6, 0, 1700);
-    if (sdram_clock) clk_sdram_read = scheduler.add("sdram_read", 100e6, 0, 1700 + 5000);
     std::mt19937 rng(seed);
     clk_link[0] = scheduler.add("link_a", 120e6, ppm, 500 + (rng() % 4000));
     clk_link[1] = scheduler.add("link_b", 120e6, ppm, 500 + phase_b_ps);
@@ -231,8 +229,7 @@ class Harness {
       uint8_t level = edge.rising ? 1 : 0;
       if (edge.clock == clk_core) dut->clk_core = level;
       else if (edge.clock == clk_usb) dut->clk_usb = level;
-      else if (edge.clock == clk_sdram) dut->clk_sdram = level;
-      else if (edge.clock == clk_sdram_read) dut->clk_sdram_read = level;
+      else if (edge.clock == clk_sdram) dut->clk_sdram = dut->clk_sdram_read = level;
       else if (edge.clock == clk_link[0]) dut->link_clk = uint8_t((dut->link_clk & 2) | level);
       else if (edge.clock == clk_link[1]) dut->link_clk = uint8_t((dut->link_clk & 1) | (level << 1));
     }
@@ -693,11 +690,16 @@ class Harness {
   bool trace_used = false;
   int expect_initializations = -1;
 
+  // The DQ input registers capture on the rising edge of clk_sdram. The testbench has no board,
+  // so the part's clock edge is clk_sdram's falling edge, and the pins are read 6.0 ns before the
+  // capture edge, which is the round trip S of the SDRAM I/O budget.
+  static constexpr double kReadRoundTripPs = 6000;
+
   void sdram_edges(const std::vector<Edge>& edges) {
     for (const Edge& edge : edges) {
-      if (!edge.visible) continue;
-      if (edge.clock == clk_sdram && !edge.rising) sdram.part_edge(*dut, now_ps());
-      if (edge.clock == clk_sdram_read && edge.rising) sdram.capture_edge(*dut, now_ps());
+      if (!edge.visible || edge.clock != clk_sdram) continue;
+      if (edge.rising) sdram.capture_edge(*dut, now_ps() - kReadRoundTripPs);
+      else sdram.part_edge(*dut, now_ps());
     }
   }
 
@@ -827,11 +829,7 @@ class Harness {
         sdram.restart(now_ps());
         if (stop_clocks) {
           scheduler.stop(clk_sdram);
-          scheduler.stop(clk_sdram_read);
-          events.insert({release, [this] {
-                           scheduler.start(clk_sdram, now_ps());
-                           scheduler.start(clk_sdram_read, now_ps());
-                         }});
+          events.insert({release, [this] { scheduler.start(clk_sdram, now_ps()); }});
           release += 1e6;
         }
       }

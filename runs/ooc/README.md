@@ -78,3 +78,44 @@ Both masks are now prefix ORs.
 | the same, rewritten for Icarus, 41b0aae | 93.9 MHz | 98.2 MHz | 96.9 MHz |
 
 Hold was not checked out of context, and the unit has not yet been placed in the whole design.
+
+## SDRAM side of trace capture
+
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 9184cac, and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, which differs only in a few registers that gained a reset.
+The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
+
+| unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|---|---|
+| SDRAM trace side | clk_sdram | 133 MHz | 140.7 MHz | 2,328 | 282 | 39 | 2,165 | 9 |
+| SDRAM trace side | clk_usb | 80 MHz | 218.9 MHz | | | | | |
+| SDRAM trace side, seeds 2 and 3 | clk_sdram | 133 MHz | 140.1, 141.0 MHz | | | | | |
+
+    Info: Max frequency for clock 'clk_sdram': 140.65 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock   'clk_usb': 218.87 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_COMB:    3348/  83640     4%
+
+The nine block RAMs are the two staging banks of 2,048 x 32 words (eight) and the 512-word read buffer (one).
+With the two block RAMs of the record FIFO on the core side, the trace path uses 11 of its 16.
+
+### What changed on the way
+
+The first netlist reached 82.8 MHz, on the read path's chunk length and room check (a 23-bit add and compare in front of the controller's job intake), which were then registered.
+The block writer came next.
+It decided each record with the stream's state picked by a multiplexer and then updated that state, the counters and the staging address in the same cycle, about eleven levels of logic.
+Splitting it into a decide stage and an execute stage helped most.
+After that the writer decided all eight streams in parallel from registered flags (open, no room for a full or a half record, other buffer busy) and picked the result with the stream decoded when the record entered, its intake entries stay in place so that a pop only steps a pointer, and the small up and down counters on the decision paths (open blocks, intake count, read buffer count) became increment and decrement cases.
+The figures in between moved by several MHz from placement alone, so only the first and last steps are clear.
+
+| netlist | clk_sdram |
+|---|---|
+| first version | 82.8 MHz |
+| read chunk and room registered | 90.8 MHz |
+| writer in decide and execute stages | 126.1 MHz |
+| per-stream update loops | 111.2 MHz |
+| streams decided in parallel | 114.5 MHz |
+| intake entries in place | 119.0 MHz |
+| stream decoded at intake, counters without adders | 129.4 MHz |
+| read buffer counters without adders | 139.3 MHz |
+| job registers with reset (9184cac) | 140.7 MHz |
+
+Not run: hold out of context.
