@@ -84,6 +84,8 @@ struct Probes {
   const IData* proc_seq;
   const CData* header_write;
   const CData* entry_write;
+  const CData* entry_ready;
+  const CData* header_ready;
   const CData* entry_carrier;
   const CData* entry_code;
 
@@ -146,6 +148,8 @@ struct Probes {
     proc_seq = TB_CORE(u_seq__DOT__proc_seq);
     header_write = TB_CORE(u_seq__DOT__hdr_we);
     entry_write = TB_CORE(u_resolver__DOT__rep_we);
+    entry_ready = TB_CORE(u_resolver__DOT__rep_ready);
+    header_ready = TB_CORE(u_seq__DOT__hdr_ready);
     entry_carrier = TB_CORE(u_resolver__DOT__rep_carrier);
     entry_code = TB_CORE(u_resolver__DOT__rep_code);
   }
