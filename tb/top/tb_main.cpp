@@ -1301,6 +1301,18 @@ class Scenario {
              (unsigned long long)total, (unsigned long long)h.trace.records.size(),
              (unsigned long long)h.trace.compared, summary.gaps, summary.triggers,
              good ? ", checked" : "");
+      if (expect.kind == 1 && good && total > 0) {
+        uint64_t first = UINT64_MAX, last = 0;
+        for (int link = 0; link < 8; ++link) {
+          if (!summary.words[link]) continue;
+          first = std::min(first, summary.first_slot[link]);
+          last = std::max(last, summary.last_slot[link]);
+        }
+        // Slots are front-end word times, 7.5 Mwords/s before the drift of the case
+        double span_ms = double(last - first + 1) / 7500.0;
+        printf("tb: trace capture spans %.3f ms of link words, %.1f MB/s written with the headers\n", span_ms,
+               double(regs.words) * 4.0 / (span_ms * 1e3));
+      }
       ++trace_captures;
     } else if (command == "trace_read" && (line.args.count("unwritten") || line.args.count("check"))) {
       // A read of what an earlier read-back stored, or of memory that was never written on purpose
