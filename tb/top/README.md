@@ -183,6 +183,25 @@ The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3`
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
 
+The trace, reset and USB clock cases were run at 4b03b70, on the integration that places trace capture in the core (fe4ccb1). `make tb-short TB_JOBS=3` passed 52 of 53 cases in about six minutes, and the 24 new short cases take 327 s of wall time between them. The miss is relock_across_start, where SEQ 4 has the mask 0xF0 in the model and the RTL alike, while the case expects 0xF8. It fails the same way on the integration branch alone, so the relock timing that the case relies on moved with the integration.
+
+| figure | value |
+|---|---|
+| R10, rst_sdram_n during a 4096-word read | 1023 stored words, then 3073 error words, the next register read answered |
+| USB clock stopped inside a reply | 3 bytes of a register reply and 2,988 bytes of a trace reply received, both complete after the restart |
+| first byte after a USB or board reset | 2 USB cycles after the bridge's domain left reset |
+| first command after a core, soft or board reset | 9 to 11 core cycles after the register file's domain left reset |
+
+`make tb-trace-full` passed at 4b03b70 in 1,083 s of wall time (18 minutes) and 133 MB of memory, for 916.75 ms of simulated time. The capture holds 23,700 blocks and 6,066,192 words (TRACE_WORDS), of which 6,018,792 are link words, 752,349 per link. Every one of them matched the word that its link driver sent, with no gap and the loss flag clear. The links of the case run 200 ppm fast at 7.5015 Mwords/s, so the capture spans 100.29 ms and was written at 241.9 MB/s with the headers. The SDRAM model counted 117,521 refreshes with a longest gap of 10.38 us and no error. Reading the 24 MB back took about 0.8 s of simulated USB time, because the bridge writes one byte every two clocks.
+
+The trace checker was seen to fail on three faults planted in a copy of the testbench at 4b03b70, and the copy was then discarded:
+
+| planted fault | case | message |
+|---|---|---|
+| one payload bit flipped in a read-back block | trace_raw | link 2: stored word 100 (block 0x000300 payload 100) is 0x1acffc5d, sent 0x1acffc1d in slot 954 |
+| a header's valid count lowered by one | trace_raw | headers account for 30719 words, TRACE_WORDS is 30720 |
+| one metric record increased by one | trace_probe_metrics | metric record 40 (carrier 1 code 0 position 10) is 42226, no model metric from SEQ 2 on has it |
+
 ## Planted bugs
 
 `scripts/mutate.py` draws lines at random from the RTL (outside the technology wrappers and the package), the pin constraints and the flow scripts, and picks each line's fault from a fixed list of operators: invert a condition, swap + and -, add one to a constant, swap && and ||, flip a comparison, drop an asynchronous reset term, double a clock FREQUENCY, drop an IO_TYPE, swap two pins. The rows live in `tests/mutants/table.txt` and are matched by content, so a fault follows its line when the line moves or is rewritten. Each row is applied to its own copy of the committed files under `build/mutants`, and its check must fail there. A check is first run on an unmutated copy, and a row whose check fails even then counts as undecided, never as caught.
