@@ -80,7 +80,7 @@ Trace registers are not in the model, so their replies are not compared with it.
 
 `reset board` asserts rst_board_n, rst_core_n, rst_sdram_n and rst_usb_n together, because the FPGA top derives the other three from the board reset. The model gets a soft reset and a link-down of both groups, and the SDRAM model is told to expect a new power-up, because a controller in reset issues no refresh. `reset sdram` asserts rst_sdram_n alone. With `clock=stop` it also stops both SDRAM clocks for the reset time, as an unlocked SDRAM PLL would, and releases the pin 1 us after they restart. `after_bytes=N` places a reset, or a stop of the USB clock, after the next N bytes from the bridge, so that it lands inside a reply.
 
-An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. tech_reset_sync releases a domain at the second rising edge after its pin, so the bridge's input registers hold a waiting byte at that edge and the bridge can take it in its first cycle out of reset. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`) to the first command handshake. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
+An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. tech_reset_sync releases a domain at the second rising edge after its pin, so the bridge's input registers hold a waiting byte at that edge and the bridge can take it in its first cycle out of reset. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`) to the first command handshake. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
 
 | domain | reset | cases |
 |---|---|---|
@@ -140,7 +140,7 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 
 | case | what it shows |
 |---|---|
-| trace_raw | raw capture of all eight links across the first subframe start, immediate trigger, 241 blocks read back block by block, every word equal to what the link drivers sent |
+| trace_raw | raw capture of all eight links across the first subframe start, immediate trigger, 120 blocks read back block by block, every word equal to what the link drivers sent |
 | trace_trigger_subframe | subframe trigger on SEQ 2 with a ring of 512 blocks, which wraps, holding 1.5 ms before that subframe start |
 | trace_trigger_detection_raw | detection trigger: the capture holds the whole search window of SEQ 2, where the access was found |
 | trace_trigger_detection_probe | detection trigger on a probe capture of antenna 0's channelizer output, which still holds the window of SEQ 2 |
