@@ -83,7 +83,9 @@ struct Probes {
   const CData* report_clear;
   const IData* proc_seq;
   const CData* header_write;
+  const CData* header_taken;
   const CData* entry_write;
+  const CData* entry_taken;
   const CData* entry_carrier;
   const CData* entry_code;
 
@@ -145,7 +147,9 @@ struct Probes {
     report_clear = TB_CORE(u_seq__DOT__report_clear);
     proc_seq = TB_CORE(u_seq__DOT__proc_seq);
     header_write = TB_CORE(u_seq__DOT__hdr_we);
+    header_taken = TB_CORE(u_seq__DOT__hdr_ready);
     entry_write = TB_CORE(u_resolver__DOT__rep_we);
+    entry_taken = TB_CORE(u_resolver__DOT__rep_ready);
     entry_carrier = TB_CORE(u_resolver__DOT__rep_carrier);
     entry_code = TB_CORE(u_resolver__DOT__rep_code);
   }

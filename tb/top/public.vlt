@@ -25,3 +25,5 @@ public_flat_rd -module "uad_sequencer" -var "hdr_we"
 public_flat_rd -module "uad_resolver" -var "rep_we"
 public_flat_rd -module "uad_resolver" -var "rep_carrier"
 public_flat_rd -module "uad_resolver" -var "rep_code"
+public_flat_rd -module "uad_sequencer" -var "hdr_ready"
+public_flat_rd -module "uad_resolver" -var "rep_ready"

@@ -314,8 +314,8 @@ class Harness {
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
     }
-    if (*probes->entry_write) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
-    if (*probes->header_write) {
+    if (*probes->entry_write && *probes->entry_taken) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
+    if (*probes->header_write && *probes->header_taken) {
       processing = false;
       hardware_step(Step::kHeader);
     }
