@@ -1,0 +1,420 @@
+// Clocks, ports and the SDRAM part around the trace path
+
+#include "bench.h"
+
+#include <cmath>
+
+namespace trace_tb {
+
+Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 2654435761u + 17) {
+  context_ = std::make_unique<VerilatedContext>();
+  context_->randReset(2);
+  context_->randSeed(int(options.seed));
+  dut_ = std::make_unique<Vtb_trace_top>(context_.get());
+  model_ = std::make_unique<uad_tb::SdramModel>(10.0);
+
+  // Clocks
+  double sdram_phase_ps = 1700;
+  clk_core_ = scheduler_.add("core", 51.2e6, 0, 0);
+  clk_sdram_ = scheduler_.add("sdram", 100e6, 0, sdram_phase_ps);
+  clk_read_ = scheduler_.add("sdram_read", 100e6, 0,
+                             sdram_phase_ps + std::fmod(options.read_phase_deg, 360.0) / 360.0 * 10000.0);
+  clk_usb_ = scheduler_.add("usb", 60e6, 0, 3100);
+
+  // Raw sources, one word clock per group of four
+  double period_ps = 1e12 / (kWordRate * (1.0 + options.ppm * 1e-6));
+  double group_origin[2] = {5e5 + double(rng_() % 130000), 5e5 + double(rng_() % 130000)};
+  links.resize(8);
+  for (int l = 0; l < 8; ++l) {
+    links[l].link = l;
+    links[l].origin_ps = group_origin[l / 4];
+    links[l].period_ps = period_ps;
+    links[l].skew_cycles = int(l % 2);
+  }
+  next_subframe_ps_ = options.subframe_us * 1e6;
+
+  // Inputs at rest
+  Vtb_trace_top& d = *dut_;
+  d.clk_core = d.clk_sdram = d.clk_sdram_read = d.clk_usb = 0;
+  d.rst_board_n = d.rst_core_n = d.rst_sdram_n = d.rst_usb_n = 0;
+  d.reg_valid = d.reg_write = 0;
+  d.reg_addr = 0;
+  d.reg_wdata = 0;
+  d.raw_valid = 0;
+  d.raw_locked = 0xFF;
+  for (int l = 0; l < 8; ++l) d.raw_word[l] = 0;
+  d.seq = 0;
+  d.subframe_start = 0;
+  d.lock_loss_event = 0;
+  d.clock_loss_event = 0;
+  d.chan_tap_valid = 0;
+  d.res_valid = 0;
+  d.met_valid = 0;
+  d.rep_we = 0;
+  d.hdr_we = 0;
+  d.rec_hold = 0;
+  d.rdreq_valid = 0;
+  d.rdreq_addr = 0;
+  d.rdreq_count = 0;
+  d.rddat_ready = 0;
+  d.sdram_dq_in = 0;
+  d.eval();
+}
+
+Bench::~Bench() { dut_->final(); }
+
+void Bench::fail(const std::string& message) {
+  if (failures_++ == 0) first_failure_ = message;
+  if (failures_ <= 12) fprintf(stderr, "trace: FAIL at %.3f us: %s\n", now_us(), message.c_str());
+}
+
+uint64_t Bench::presented_total() const {
+  uint64_t total = 0;
+  for (const LinkSource& link : links) total += link.next;
+  return total;
+}
+
+void Bench::step() {
+  const std::vector<tb::Edge>& edges = scheduler_.next();
+  bool core_rise = false, usb_rise = false, sdram_rise = false, sdram_fall = false, read_rise = false;
+  for (const tb::Edge& edge : edges) {
+    if (!edge.visible) continue;
+    if (edge.clock == clk_core_ && edge.rising) core_rise = true;
+    if (edge.clock == clk_usb_ && edge.rising) usb_rise = true;
+    if (edge.clock == clk_sdram_) (edge.rising ? sdram_rise : sdram_fall) = true;
+    if (edge.clock == clk_read_ && edge.rising) read_rise = true;
+  }
+  Vtb_trace_top& d = *dut_;
+
+  // Handshakes as the flops see them before the edge
+  bool req_taken = usb_rise && d.rdreq_valid && d.rdreq_ready;
+  bool word_taken = usb_rise && d.rddat_valid && d.rddat_ready;
+  uint32_t word = d.rddat_word;
+  bool open_before = d.rddat_open;
+  if (sdram_rise && d.rec_fire) {
+    records++;
+    int kind = (d.rec_fire_tag >> 6) & 3;
+    if (kind == 0) records_since_arm += (d.rec_fire_tag & 0x10) ? 1 : 2;
+  }
+
+  // The part takes its pins on the falling edge of clk_sdram, and DQ is sampled on clk_sdram_read
+  if (sdram_fall) sdram_part_edge();
+  if (read_rise) {
+    uint32_t value = 0;
+    if (!model_->dq_out(int64_t(now_ps()), value)) value = rng_();
+    d.sdram_dq_in = value;
+  }
+
+  for (const tb::Edge& edge : edges) {
+    if (!edge.visible) continue;
+    uint8_t level = edge.rising ? 1 : 0;
+    if (edge.clock == clk_core_) d.clk_core = level;
+    else if (edge.clock == clk_sdram_) d.clk_sdram = level;
+    else if (edge.clock == clk_read_) d.clk_sdram_read = level;
+    else if (edge.clock == clk_usb_) d.clk_usb = level;
+  }
+  d.eval();
+
+  if (sdram_rise && on_sdram_cycle) on_sdram_cycle();
+  bool changed = false;
+  if (core_rise) {
+    core_edge();
+    changed = true;
+  }
+  if (usb_rise) {
+    usb_edge(req_taken, word_taken, word, open_before);
+    changed = true;
+  }
+  if (changed) d.eval();
+
+  while (!events_.empty() && events_.begin()->first <= now_ps()) {
+    auto action = events_.begin()->second;
+    events_.erase(events_.begin());
+    action();
+    d.eval();
+  }
+}
+
+void Bench::sdram_part_edge() {
+  const Vtb_trace_top& d = *dut_;
+  uad_tb::SdramPins pins{};
+  pins.cke = d.sdram_cke;
+  pins.cs_n = d.sdram_cs_n;
+  pins.ras_n = d.sdram_ras_n;
+  pins.cas_n = d.sdram_cas_n;
+  pins.we_n = d.sdram_we_n;
+  pins.ba = d.sdram_ba;
+  pins.a = d.sdram_a;
+  pins.dqm = d.sdram_dqm;
+  pins.dq = d.sdram_dq_out;
+  pins.dq_oe = d.sdram_dq_oe;
+  model_->part_edge(int64_t(now_ps()), pins);
+}
+
+void Bench::core_edge() {
+  Vtb_trace_top& d = *dut_;
+  core_cycle_count_++;
+
+  // Register reply
+  if (reg_pending_ && d.reg_valid && d.reg_ready) {
+    reg_reply_.status = d.reg_status;
+    reg_reply_.data = d.reg_rdata;
+    reg_pending_ = false;
+    d.reg_valid = 0;
+  }
+  if (pending_core_reset_) {
+    d.rst_core_n = core_reset_value_ ? 0 : 1;
+    pending_core_reset_ = false;
+    if (after_core_release_) {
+      auto first_cycle = std::move(after_core_release_);
+      after_core_release_ = nullptr;
+      first_cycle();
+    }
+  }
+
+  // Subframe start, with SEQ counting on the edge that takes the pulse
+  if (d.subframe_start) {
+    d.subframe_start = 0;
+    seq++;
+    d.seq = seq;
+  }
+  if (now_ps() >= next_subframe_ps_) {
+    d.subframe_start = 1;
+    subframe_starts.push_back({now_ps(), seq + 1});
+    next_subframe_ps_ += options_.subframe_us * 1e6;
+  }
+
+  // Raw words
+  uint8_t valid = 0;
+  if (links_running) {
+    for (LinkSource& link : links) {
+      double due = link.due_ps(link.next) + link.skew_cycles * (1e12 / 51.2e6);
+      if (due > now_ps()) continue;
+      valid |= uint8_t(1u << link.link);
+      d.raw_word[link.link] = link.word(link.next);
+      link.present_ps.push_back(now_ps());
+      link.next++;
+      words_presented_since_arm++;
+    }
+  }
+  d.raw_valid = valid;
+  int64_t in_flight = int64_t(words_presented_since_arm) - int64_t(records_since_arm);
+  if (in_flight > in_flight_peak) in_flight_peak = in_flight;
+
+  // Metric tap, one value every third cycle
+  d.met_valid = 0;
+  if (!metric_queue.empty() && core_cycle_count_ % 3 == 0) {
+    ProbeEvent event = metric_queue.front();
+    metric_queue.pop_front();
+    event.time_ps = now_ps();
+    d.met_valid = 1;
+    d.met_carrier = uint8_t(event.carrier);
+    d.met_code = uint8_t(event.code);
+    d.met_pos = uint16_t(event.pos);
+    d.met_value = event.value;
+    metrics_sent.push_back(event);
+  }
+
+  // Report writes
+  d.rep_we = 0;
+  if (!report_queue.empty()) {
+    Report report = report_queue.front();
+    report_queue.pop_front();
+    d.rep_we = 1;
+    d.rep_carrier = uint8_t(report.carrier);
+    d.rep_code = uint8_t(report.code);
+    for (int w = 0; w < 4; ++w) d.rep_word[w] = report.words[w];
+    reports_sent.push_back({now_ps(), report});
+  }
+
+  if (on_core_cycle) on_core_cycle();
+}
+
+void Bench::usb_edge(bool req_taken, bool word_taken, uint32_t word, bool open_before) {
+  Vtb_trace_top& d = *dut_;
+  if (reader_state_ == ReaderState::kRequest && req_taken) {
+    reader_state_ = ReaderState::kData;
+    d.rdreq_valid = 0;
+  } else if (reader_state_ == ReaderState::kData) {
+    Burst& burst = bursts_.back();
+    if (word_taken) burst.words.push_back(word);
+    if (!open_before) burst.closed = true;
+    if (burst.words.size() >= burst.count || burst.closed) {
+      burst.end_ps = now_ps();
+      reader_state_ = ReaderState::kIdle;
+    }
+  }
+  std::uniform_real_distribution<double> uniform(0.0, 1.0);
+  d.rddat_ready = (reader_state_ == ReaderState::kData && uniform(rng_) < options_.reader_ready) ? 1 : 0;
+}
+
+void Bench::run_us(double microseconds) {
+  double end = now_ps() + microseconds * 1e6;
+  while (now_ps() < end) step();
+}
+
+bool Bench::run_until(const std::function<bool()>& done, double timeout_us, const std::string& what) {
+  double end = now_ps() + timeout_us * 1e6;
+  while (!done()) {
+    if (now_ps() >= end) {
+      fail("time-out after " + std::to_string(int(timeout_us)) + " us waiting for " + what);
+      return false;
+    }
+    step();
+  }
+  return true;
+}
+
+void Bench::core_cycles(int cycles) {
+  uint64_t end = core_cycle_count_ + uint64_t(cycles);
+  while (core_cycle_count_ < end) step();
+}
+
+void Bench::usb_cycles(int cycles) {
+  double end = now_ps() + cycles * (1e12 / 60e6);
+  while (now_ps() < end) step();
+}
+
+void Bench::power_up() {
+  at_us(0.2, [this] { dut_->rst_board_n = 1; });
+  at_us(0.26, [this] { dut_->rst_usb_n = 1; });
+  at_us(0.3, [this] { dut_->rst_sdram_n = 1; });
+  at_us(0.3, [this] { set_core_reset(false); });
+  run_us(0.5);
+}
+
+void Bench::set_core_reset(bool asserted) {
+  if (asserted) {
+    dut_->rst_core_n = 0;
+    dut_->eval();
+    if (reg_pending_) {
+      reg_pending_ = false;
+      dut_->reg_valid = 0;
+      reg_reply_ = RegReply{};
+    }
+    return;
+  }
+  pending_core_reset_ = true;
+  core_reset_value_ = false;
+}
+
+void Bench::release_core_reset(std::function<void()> first_cycle) {
+  after_core_release_ = std::move(first_cycle);
+  set_core_reset(false);
+}
+
+void Bench::set_sdram_reset(bool asserted) {
+  dut_->rst_sdram_n = asserted ? 0 : 1;
+  dut_->eval();
+}
+
+void Bench::set_usb_reset(bool asserted) {
+  dut_->rst_usb_n = asserted ? 0 : 1;
+  dut_->eval();
+}
+
+void Bench::stop_sdram_clocks() {
+  scheduler_.stop(clk_sdram_);
+  scheduler_.stop(clk_read_);
+  model_->clock_stopped(int64_t(now_ps()));
+}
+
+void Bench::start_sdram_clocks() {
+  scheduler_.start(clk_sdram_, now_ps());
+  scheduler_.start(clk_read_, now_ps());
+}
+
+void Bench::reg_issue(bool write, int address, uint32_t data) {
+  if (reg_pending_) fail("register access issued while another is pending");
+  reg_pending_ = true;
+  reg_reply_ = RegReply{};
+  Vtb_trace_top& d = *dut_;
+  d.reg_valid = 1;
+  d.reg_write = write;
+  d.reg_addr = uint8_t(address & 0xF);
+  d.reg_wdata = data;
+  d.eval();
+}
+
+RegReply Bench::reg_access(bool write, int address, uint32_t data, double timeout_us) {
+  reg_issue(write, address, data);
+  char what[64];
+  snprintf(what, sizeof what, "the reply to a register %s of 0x%04X", write ? "write" : "read", 0x40 + address);
+  if (!run_until([this] { return !reg_pending_; }, timeout_us, what)) {
+    reg_pending_ = false;
+    dut_->reg_valid = 0;
+    return RegReply{};
+  }
+  return reg_reply_;
+}
+
+uint32_t Bench::reg_read(int address) {
+  RegReply reply = reg_access(false, address, 0);
+  if (reply.status != 0) {
+    char message[64];
+    snprintf(message, sizeof message, "register read of 0x%04X replied status %d", 0x40 + address, reply.status);
+    fail(message);
+  }
+  return reply.data;
+}
+
+bool Bench::wait_state(int state, double timeout_us) {
+  double end = now_ps() + timeout_us * 1e6;
+  while (now_ps() < end) {
+    if (status().state() == state) return true;
+    run_us(5);
+  }
+  fail("state " + std::to_string(state) + " not reached within " + std::to_string(int(timeout_us)) + " us");
+  return false;
+}
+
+bool Bench::wait_ready(double timeout_us) {
+  double end = now_ps() + timeout_us * 1e6;
+  while (now_ps() < end) {
+    if (status().ready()) return true;
+    run_us(5);
+  }
+  fail("TRACE_STATUS.ready not set within " + std::to_string(int(timeout_us)) + " us");
+  return false;
+}
+
+void Bench::read_issue(uint32_t address, uint32_t count) {
+  if (reader_state_ != ReaderState::kIdle) fail("trace read issued while the reader is busy");
+  Burst burst;
+  burst.address = address;
+  burst.count = count;
+  burst.start_ps = now_ps();
+  burst.words.reserve(count);
+  bursts_.push_back(std::move(burst));
+  if (bursts_.size() > 4) bursts_.erase(bursts_.begin());
+  reader_state_ = ReaderState::kRequest;
+  Vtb_trace_top& d = *dut_;
+  d.rdreq_valid = 1;
+  d.rdreq_addr = address & 0x7FFFFF;
+  d.rdreq_count = uint16_t(count);
+  d.eval();
+}
+
+void Bench::reader_reset() {
+  if (reader_state_ != ReaderState::kIdle) {
+    bursts_.back().closed = true;
+    bursts_.back().end_ps = now_ps();
+  }
+  reader_state_ = ReaderState::kIdle;
+  dut_->rdreq_valid = 0;
+  dut_->rddat_ready = 0;
+  dut_->eval();
+}
+
+Burst Bench::read_burst(uint32_t address, uint32_t count, double timeout_us) {
+  read_issue(address, count);
+  if (!run_until([this] { return reader_state_ == ReaderState::kIdle; }, timeout_us,
+                 "a trace read of " + std::to_string(count) + " words at " + std::to_string(address))) {
+    reader_state_ = ReaderState::kIdle;
+    dut_->rdreq_valid = 0;
+    dut_->rddat_ready = 0;
+  }
+  return bursts_.back();
+}
+
+}  // namespace trace_tb

@@ -1,0 +1,581 @@
+// Unit testbench of the trace path against the SDRAM model
+
+#include <chrono>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <map>
+#include <string>
+
+#include "bench.h"
+#include "capture.h"
+
+using namespace trace_tb;
+
+namespace {
+
+std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* pattern, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, pattern);
+  vsnprintf(text, sizeof text, pattern, arguments);
+  va_end(arguments);
+  return text;
+}
+
+constexpr int kTriggerImmediate = 0, kTriggerSubframe = 1, kTriggerDetection = 2, kTriggerLinkFault = 3;
+constexpr uint32_t kArm = 1, kForceTrigger = 2, kAbort = 4;
+
+struct Run {
+  Options options;
+  double duration_ms = 2;
+  std::map<std::string, std::string> figures;
+};
+
+void figure(Run& run, const std::string& name, const std::string& value) {
+  run.figures[name] = value;
+  printf("trace: figure %s %s\n", name.c_str(), value.c_str());
+}
+
+// Blocks that raw capture fills in a given time at the source rate
+uint32_t raw_blocks(double ms, double ppm) {
+  return uint32_t(std::ceil(8 * kWordRate * (1 + ppm * 1e-6) * ms * 1e-3 / 254.0));
+}
+
+void start(Bench& bench) {
+  bench.power_up();
+  bench.check(bench.read_status() == 3, format("read_status %d before the SDRAM is ready", bench.read_status()));
+  bench.wait_ready(400);
+  bench.core_cycles(4);
+  bench.check(bench.read_status() == 0, format("read_status %d once ready and idle", bench.read_status()));
+}
+
+void finish_model(Bench& bench) {
+  uad_tb::SdramModel& model = bench.model();
+  if (model.errors() != 0) {
+    bench.fail(format("SDRAM model reports %d errors", model.errors()));
+    for (const std::string& message : model.messages()) fprintf(stderr, "trace: model: %s\n", message.c_str());
+  }
+}
+
+// Wait for DONE, polling at a rate that suits the capture length
+bool wait_done(Bench& bench, double timeout_us, double poll_us = 5) {
+  double end = bench.now_ps() + timeout_us * 1e6;
+  while (bench.now_ps() < end) {
+    if (bench.status().state() == kDone) return true;
+    bench.run_us(poll_us);
+  }
+  bench.fail(format("capture not DONE within %.0f us", timeout_us));
+  return false;
+}
+
+// Full-rate raw capture with an immediate trigger
+void case_raw(Bench& bench, Run& run) {
+  start(bench);
+  double last_record_ps = 0;
+  bench.on_sdram_cycle = [&] {
+    if (bench.dut().rec_fire) last_record_ps = bench.now_ps();
+  };
+  uint32_t post = raw_blocks(run.duration_ms, run.options.ppm) + 16;
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, post, 0);
+  auto wall = std::chrono::steady_clock::now();
+  wait_done(bench, run.duration_ms * 1300 + 500, run.duration_ms > 10 ? 50 : 5);
+  double capture_wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+  bench.run_us(10);
+
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.post_blocks = int(post);
+  expect.trigger_ps = armed.issue_ps;
+  expect.min_span_ms = run.duration_ms;
+  RawResult result = check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  finish_model(bench);
+
+  uint64_t stored = 0;
+  for (int l = 0; l < 8; ++l) stored += result.stored[l];
+  double seconds = (last_record_ps - armed.reply_ps) * 1e-12;
+  figure(run, "blocks", std::to_string(capture.blocks));
+  figure(run, "words_checked", std::to_string(result.words_checked));
+  figure(run, "link_words_stored", std::to_string(stored));
+  figure(run, "trace_words", std::to_string(capture.words));
+  figure(run, "capture_ms", format("%.3f", seconds * 1e3));
+  figure(run, "write_rate_MBps", format("%.1f", capture.words * 4.0 / seconds * 1e-6));
+  figure(run, "in_flight_peak_words", std::to_string(bench.in_flight_peak));
+  figure(run, "capture_wall_s", format("%.0f", capture_wall));
+}
+
+// A small ring, armed for longer than it holds, then a subframe trigger
+void case_ring_wrap(Bench& bench, Run&) {
+  start(bench);
+  uint32_t ring = 64, post = 20;
+  uint32_t target = bench.seq + 4;
+  ArmRecord armed = arm(bench, 0, kTriggerSubframe, post, ring, 0, target);
+  wait_done(bench, 4 * bench.options().subframe_us + 2000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+
+  double trigger_ps = -1;
+  for (const auto& start_event : bench.subframe_starts) {
+    if (start_event.second == target) trigger_ps = start_event.first;
+  }
+  bench.check(trigger_ps > 0, "the subframe start of the trigger SEQ never came");
+  bench.check(trigger_ps - armed.reply_ps > 2 * 64 * 254 / 60e6 * 1e12, "armed for less than twice the ring");
+  bench.check(capture.trig_seq == target, format("TRACE_TRIG_SEQ %u, trigger SEQ %u", capture.trig_seq, target));
+
+  RawExpect expect;
+  expect.wrapped = true;
+  expect.cut_at_arm = false;
+  expect.post_blocks = int(post);
+  expect.trigger_ps = trigger_ps;
+  check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+
+  // The pre-trigger blocks sit just behind the trigger address, in allocation order
+  uint32_t trig_block = capture.trig_addr / 256;
+  uint32_t oldest = capture.start / 256;
+  bench.check((trig_block + ring - oldest) % ring == ring - post,
+              format("oldest block %u and trigger block %u leave %u pre-trigger blocks, expected %u", oldest,
+                     trig_block, (trig_block + ring - oldest) % ring, ring - post));
+  finish_model(bench);
+}
+
+// Post-trigger length longer than the ring: the capture stops when the ring is full
+void case_full_memory(Bench& bench, Run&) {
+  start(bench);
+  uint32_t ring = 64;
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 100, ring);
+  wait_done(bench, 2000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(capture.blocks == ring, format("TRACE_BLOCKS %u, ring %u", capture.blocks, ring));
+  RawExpect expect;
+  expect.full = true;
+  expect.trigger_ps = armed.issue_ps;
+  check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
+// Report writes of other status first, then an accepted one
+void case_trigger_detection(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 0, kTriggerDetection, 8, 0);
+  bench.run_us(40);
+  for (uint32_t status : {0u, 2u, 3u}) {
+    Bench::Report report{1, 3, {status << 30, 0x1234, 0x5678, 0x9ABC}};
+    bench.report_queue.push_back(report);
+  }
+  bench.run_us(20);
+  bench.check(bench.status().state() == kArmed, "a report write without status accepted triggered");
+  Bench::Report accepted{2, 5, {(1u << 30) | 77u, 0x1111, 0x2222, 0x3333}};
+  bench.report_queue.push_back(accepted);
+  bench.core_cycles(2);
+  double trigger_ps = bench.reports_sent.back().first;
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.post_blocks = 8;
+  expect.trigger_ps = trigger_ps;
+  check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
+// A bad word on an unmasked link is stored but does not trigger, one on a masked link does
+void case_trigger_link_fault(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 0, kTriggerLinkFault, 8, 0, 1u << 5);
+  bench.run_us(40);
+  auto plant = [&](int link, uint64_t ahead) {
+    LinkSource& source = bench.links[link];
+    uint64_t k = source.next + ahead;
+    while (is_idle_slot(k)) k++;
+    source.replaced[k] = link_word(link, k) ^ 0x1u;
+    return k;
+  };
+  uint64_t unmasked = plant(2, 10);
+  bench.run_us(20);
+  bench.check(bench.links[2].next > unmasked, "the unmasked bad word was not presented");
+  bench.check(bench.status().state() == kArmed, "a bad word on an unmasked link triggered");
+  uint64_t masked = plant(5, 10);
+  bench.run_until([&] { return bench.links[5].next > masked; }, 50, "the masked bad word");
+  double trigger_ps = bench.links[5].present_ps[masked];
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.post_blocks = 8;
+  expect.trigger_ps = trigger_ps;
+  RawResult result = check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  bench.check(result.first[5] <= masked && result.last[5] >= masked, "the capture does not hold the first bad word");
+  bench.check(result.first[2] <= unmasked && result.last[2] >= unmasked,
+              "the capture does not hold the unmasked link's bad word");
+  finish_model(bench);
+}
+
+// A subframe trigger, then FORCE_TRIGGER and the matching SEQ again while TRIGGERED
+void case_second_trigger(Bench& bench, Run&) {
+  start(bench);
+  uint32_t target = bench.seq + 2;
+  uint32_t post = 200;
+  ArmRecord armed = arm(bench, 0, kTriggerSubframe, post, 0, 0, target);
+  double trigger_ps = -1;
+  bench.run_until([&] { return bench.seq >= target; }, 3 * bench.options().subframe_us, "the trigger SEQ");
+  for (const auto& start_event : bench.subframe_starts) {
+    if (start_event.second == target) trigger_ps = start_event.first;
+  }
+  bench.run_us(30);
+  bench.check(bench.status().state() == kTriggered, "not TRIGGERED after the subframe start");
+  RegReply reply = bench.reg_write(kControl, kForceTrigger);
+  bench.check(reply.status == 0, format("FORCE_TRIGGER while TRIGGERED replied status %d", reply.status));
+  bench.run_us(50);
+  reply = bench.reg_write(kControl, kForceTrigger);
+  wait_done(bench, 3000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(capture.trig_seq == target, format("TRACE_TRIG_SEQ %u, first trigger SEQ %u", capture.trig_seq, target));
+  RawExpect expect;
+  expect.post_blocks = int(post);
+  expect.trigger_ps = trigger_ps;
+  check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
+// ABORT while ARMED and while TRIGGERED
+void case_abort(Bench& bench, Run&) {
+  start(bench);
+  for (int variant = 0; variant < 2; ++variant) {
+    int trigger = variant == 0 ? kTriggerSubframe : kTriggerImmediate;
+    ArmRecord armed = arm(bench, 0, trigger, 4000, 0, 0, bench.seq + 1000);
+    bench.run_us(150);
+    bench.check(bench.status().state() == (variant == 0 ? kArmed : kTriggered),
+                format("state %d before ABORT", bench.status().state()));
+    RegReply reply = bench.reg_write(kControl, kAbort);
+    bench.check(reply.status == 0, format("ABORT replied status %d", reply.status));
+    wait_done(bench, 100, 1);
+    bench.run_us(10);
+    Capture capture = read_capture(bench, armed);
+    RawExpect expect;
+    expect.abort = true;
+    expect.trigger_ps = variant == 0 ? -1 : armed.issue_ps;
+    check_raw(bench, capture, armed, expect);
+    check_words_register(bench, capture);
+  }
+  finish_model(bench);
+}
+
+// Trace reads are refused on the core side while a capture runs, and settings do not change
+void case_read_refused(Bench& bench, Run&) {
+  start(bench);
+  uint32_t target = bench.seq + 2;
+  ArmRecord armed = arm(bench, 0, kTriggerSubframe, 50, 0, 0, target);
+  bench.run_us(20);
+  bench.check(bench.status().state() == kArmed, "not ARMED");
+  bench.check(bench.read_status() == 1, format("read_status %d while ARMED", bench.read_status()));
+  RegReply reply = bench.reg_write(kPost, 7);
+  bench.check(reply.status == 1, format("TRACE_POST write while ARMED replied status %d", reply.status));
+  reply = bench.reg_write(kRing, 9);
+  bench.check(reply.status == 1, format("TRACE_RING write while ARMED replied status %d", reply.status));
+  bench.check(bench.reg_read(kPost) == 50, "TRACE_POST changed while ARMED");
+  bench.run_until([&] { return bench.seq >= target; }, 3 * bench.options().subframe_us, "the trigger SEQ");
+  bench.run_us(20);
+  bench.check(bench.status().state() == kTriggered, "not TRIGGERED");
+  bench.check(bench.read_status() == 1, format("read_status %d while TRIGGERED", bench.read_status()));
+  reply = bench.reg_write(kMode, 1);
+  bench.check(reply.status == 1, format("TRACE_MODE write while TRIGGERED replied status %d", reply.status));
+  wait_done(bench, 1000);
+  bench.core_cycles(4);
+  bench.check(bench.read_status() == 0, format("read_status %d when DONE", bench.read_status()));
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.post_blocks = 50;
+  for (const auto& start_event : bench.subframe_starts) {
+    if (start_event.second == target) expect.trigger_ps = start_event.first;
+  }
+  check_raw(bench, capture, armed, expect);
+  finish_model(bench);
+}
+
+// The record port held long enough for the FIFO to fill
+void case_loss(Bench& bench, Run&) {
+  start(bench);
+  uint32_t post = 400;
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, post, 0);
+  bench.run_us(100);
+  bench.rec_hold = true;
+  bench.dut().rec_hold = 1;
+  bench.run_us(400);
+  bench.rec_hold = false;
+  bench.dut().rec_hold = 0;
+  wait_done(bench, 4000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.loss = true;
+  expect.allow_gap = true;
+  expect.trigger_ps = armed.issue_ps;
+  RawResult result = check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  int links_with_loss = 0;
+  for (int l = 0; l < 8; ++l) links_with_loss += result.lost[l] > 0;
+  bench.check(links_with_loss == 8, format("%d links lost words during a 400 us hold", links_with_loss));
+  bench.check(result.gap_blocks >= 8, format("%d blocks with the gap flag", result.gap_blocks));
+  printf("trace: loss %d gap blocks, lost words per link", result.gap_blocks);
+  for (int l = 0; l < 8; ++l) printf(" %llu", (unsigned long long)result.lost[l]);
+  printf("\n");
+  finish_model(bench);
+}
+
+// Read phase chosen away from the data window: the words read must differ from what the part holds
+void case_wrong_phase(Bench& bench, Run&) {
+  start(bench);
+  arm(bench, 0, kTriggerImmediate, 16, 0);
+  wait_done(bench, 1000);
+  bench.run_us(10);
+
+  // The first eight blocks are full, so whole blocks can be read without the headers
+  Burst burst = bench.read_burst(0, 8 * 256);
+  int compared = 0, differ = 0;
+  for (size_t i = 0; i < burst.words.size(); ++i) {
+    auto held = bench.model().peek(uint32_t(i));
+    if (!held) continue;
+    compared++;
+    differ += *held != burst.words[i];
+  }
+  printf("trace: read phase %.0f degrees, %d of %d words differ from the part\n", bench.options().read_phase_deg,
+         differ, compared);
+  bench.check(compared == 8 * 256, format("%d words compared with the part, expected 2048", compared));
+  if (bench.options().read_phase_deg == 180) {
+    bench.check(differ == 0, format("%d words read wrong at the chosen phase", differ));
+  } else {
+    bench.check(differ > 0, "a read phase outside the data window went unnoticed");
+  }
+  finish_model(bench);
+}
+
+// Reference read of the first eight (full) blocks of a small capture
+std::vector<uint32_t> small_capture(Bench& bench, int& capture_number) {
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 16, 0);
+  capture_number = armed.capture;
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.trigger_ps = armed.issue_ps;
+  expect.post_blocks = 16;
+  check_raw(bench, capture, armed, expect);
+  Burst burst = bench.read_burst(0, 8 * 256);
+  bench.check(!burst.closed && burst.words.size() == 8 * 256, "reference read incomplete");
+  return burst.words;
+}
+
+void sdram_reset_pulse(Bench& bench, double stopped_us) {
+  bench.stop_sdram_clocks();
+  bench.set_sdram_reset(true);
+  bench.run_us(stopped_us);
+  bench.start_sdram_clocks();
+  bench.run_us(0.5);
+}
+
+// SDRAM PLL unlock during a capture, then during an idle period with ARM right behind it
+void case_reset_sdram_capture(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 4000, 0);
+  bench.run_us(200);
+  sdram_reset_pulse(bench, 3);
+  bench.check(bench.read_status() == 3, format("read_status %d while the SDRAM side is in reset", bench.read_status()));
+
+  // A settings write in the first core cycle after the release
+  bench.set_sdram_reset(false);
+  RegReply reply = bench.reg_write(kPost, 24);
+  bench.check(reply.status == 0, format("TRACE_POST write right after the SDRAM reset replied %d", reply.status));
+  bench.check(bench.reg_read(kPost) == 24, "TRACE_POST write right after the SDRAM reset was lost");
+  bench.wait_ready(400);
+  bench.run_us(10);
+  Status status = bench.status();
+  bench.check(status.abort(), "no abort flag after an SDRAM reset during a capture");
+  bench.check(status.state() == kDone || status.state() == kIdle,
+              format("state %d after an SDRAM reset during a capture", status.state()));
+  bench.check(bench.read_status() == 0, format("read_status %d after re-initialization", bench.read_status()));
+  (void)armed;
+
+  // The next capture
+  int number = 0;
+  small_capture(bench, number);
+
+  // ARM in the first core cycle after an SDRAM reset ends: taken, or refused and taken later
+  sdram_reset_pulse(bench, 3);
+  bench.set_sdram_reset(false);
+  uint32_t ring_before = bench.reg_read(kRing);
+  (void)ring_before;
+  bench.reg_issue(true, kControl, kArm);
+  bench.run_until([&] { return !bench.reg_busy(); }, 1000, "the reply to ARM after an SDRAM reset");
+  int arm_status = bench.reg_last().status;
+  printf("trace: ARM in the first cycle after an SDRAM reset replied status %d\n", arm_status);
+  if (arm_status == 0) {
+    wait_done(bench, 2000);
+    Status after = bench.status();
+    bench.check(!after.abort(), "capture armed right after an SDRAM reset ended with abort");
+  } else {
+    bench.wait_ready(400);
+  }
+  small_capture(bench, number);
+  finish_model(bench);
+}
+
+// SDRAM PLL unlock in the middle of a trace read
+void case_reset_sdram_read(Bench& bench, Run& run) {
+  start(bench);
+  int number = 0;
+  std::vector<uint32_t> reference = small_capture(bench, number);
+
+  bench.read_issue(0, 8 * 256);
+  bench.run_until([&] { return bench.last_burst().words.size() >= 500; }, 200, "500 words of a read");
+  sdram_reset_pulse(bench, 3);
+  bench.run_until([&] { return !bench.read_busy(); }, 50, "the read to close after an SDRAM reset");
+  Burst cut = bench.last_burst();
+  bench.check(cut.closed, "the reader never saw the read crossing close");
+  bench.check(cut.words.size() < reference.size(), "a read cut by an SDRAM reset delivered every word");
+  for (size_t i = 0; i < cut.words.size(); ++i) {
+    if (cut.words[i] != reference[i] && cut.words[i] != kErrorWord) {
+      bench.fail(format("word %zu of the cut read is 0x%08X, expected 0x%08X", i, cut.words[i], reference[i]));
+      break;
+    }
+  }
+
+  // A read request in the first USB cycle after the release
+  bench.set_sdram_reset(false);
+  bench.read_issue(0, 8 * 256);
+  bench.run_until([&] { return !bench.read_busy(); }, 2000, "a read issued right after an SDRAM reset");
+  Burst first = bench.last_burst();
+  size_t good = 0, error = 0;
+  for (size_t i = 0; i < first.words.size(); ++i) {
+    good += first.words[i] == reference[i];
+    error += first.words[i] == kErrorWord;
+  }
+  printf("trace: read right after an SDRAM reset: %zu words, %zu as stored, %zu error words%s\n",
+         first.words.size(), good, error, first.closed ? ", closed" : "");
+  bench.check(!first.closed && first.words.size() == reference.size(), "read right after an SDRAM reset incomplete");
+  bench.check(good == reference.size() || error == reference.size(),
+              "read right after an SDRAM reset mixes stored and other words");
+
+  bench.wait_ready(400);
+  Burst again = bench.read_burst(0, 8 * 256);
+  bench.check(again.words == reference, "read after re-initialization differs from the capture");
+  (void)run;
+  finish_model(bench);
+}
+
+// USB reset in the middle of a trace read
+void case_reset_usb_read(Bench& bench, Run&) {
+  start(bench);
+  int number = 0;
+  std::vector<uint32_t> reference = small_capture(bench, number);
+
+  bench.read_issue(0, 8 * 256);
+  bench.run_until([&] { return bench.last_burst().words.size() >= 500; }, 200, "500 words of a read");
+  bench.set_usb_reset(true);
+  bench.reader_reset();
+  bench.run_until([&] { return !bench.read_open(); }, 2, "rddat_open to fall in a USB reset");
+  bench.run_us(1);
+
+  bench.set_usb_reset(false);
+  bench.read_issue(0, 8 * 256);
+  bench.run_until([&] { return !bench.read_busy(); }, 500, "a read issued right after a USB reset");
+  Burst first = bench.last_burst();
+  bench.check(!first.closed && first.words == reference, "read right after a USB reset differs from the capture");
+  finish_model(bench);
+}
+
+// Core reset in the middle of a capture, with a register write in the first cycle after it
+void case_reset_core_capture(Bench& bench, Run&) {
+  start(bench);
+  arm(bench, 0, kTriggerImmediate, 4000, 0);
+  bench.run_us(200);
+  bench.set_core_reset(true);
+  bench.run_us(1);
+  bench.release_core_reset([&] { bench.reg_issue(true, kRing, 96); });
+  bench.run_until([&] { return !bench.reg_busy(); }, 100, "the reply to a write right after a core reset");
+  bench.check(bench.reg_last().status == 0,
+              format("TRACE_RING write right after a core reset replied %d", bench.reg_last().status));
+  bench.check(bench.reg_read(kRing) == 96, "TRACE_RING write right after a core reset was lost");
+  bench.run_us(20);
+  Status status = bench.status();
+  printf("trace: after a core reset during a capture TRACE_STATUS is 0x%08X\n", status.raw);
+  bench.check(status.state() == kDone || status.state() == kIdle,
+              format("state %d after a core reset during a capture", status.state()));
+
+  int number = 0;
+  small_capture(bench, number);
+  finish_model(bench);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Run run;
+  std::string name;
+  for (int index = 1; index < argc; ++index) {
+    std::string argument = argv[index];
+    if (argument.rfind("--case=", 0) == 0) name = argument.substr(7);
+    else if (argument.rfind("--ms=", 0) == 0) run.duration_ms = atof(argument.c_str() + 5);
+    else if (argument.rfind("--seed=", 0) == 0) run.options.seed = uint32_t(atoi(argument.c_str() + 7));
+    else if (argument.rfind("--ppm=", 0) == 0) run.options.ppm = atof(argument.c_str() + 6);
+    else if (argument.rfind("--read-phase=", 0) == 0) run.options.read_phase_deg = atof(argument.c_str() + 13);
+    else if (argument == "-v") run.options.verbose = true;
+    else if (argument[0] != '+') {
+      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--read-phase=DEG] [-v]\n", argv[0]);
+      return 2;
+    }
+  }
+
+  struct Case {
+    std::function<void(Bench&, Run&)> body;
+    double subframe_us;
+    double reader_ready;
+  };
+  const std::map<std::string, Case> cases = {
+      {"raw", {case_raw, 5000, 1.0}},
+      {"ring_wrap", {case_ring_wrap, 200, 1.0}},
+      {"full_memory", {case_full_memory, 5000, 1.0}},
+      {"trigger_detection", {case_trigger_detection, 5000, 1.0}},
+      {"trigger_link_fault", {case_trigger_link_fault, 5000, 1.0}},
+      {"second_trigger", {case_second_trigger, 100, 1.0}},
+      {"abort", {case_abort, 5000, 1.0}},
+      {"read_refused", {case_read_refused, 100, 1.0}},
+      {"loss", {case_loss, 5000, 1.0}},
+      {"wrong_phase", {case_wrong_phase, 5000, 1.0}},
+      {"reset_sdram_capture", {case_reset_sdram_capture, 5000, 1.0}},
+      {"reset_sdram_read", {case_reset_sdram_read, 5000, 0.3}},
+      {"reset_usb_read", {case_reset_usb_read, 5000, 0.3}},
+      {"reset_core_capture", {case_reset_core_capture, 5000, 1.0}},
+  };
+  auto found = cases.find(name);
+  if (found == cases.end()) {
+    fprintf(stderr, "trace: unknown case '%s'; cases:", name.c_str());
+    for (const auto& entry : cases) fprintf(stderr, " %s", entry.first.c_str());
+    fprintf(stderr, "\n");
+    return 2;
+  }
+  run.options.subframe_us = found->second.subframe_us;
+  run.options.reader_ready = found->second.reader_ready;
+
+  auto wall = std::chrono::steady_clock::now();
+  Bench bench(run.options);
+  found->second.body(bench, run);
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+  bool pass = bench.failures() == 0;
+  printf("trace: %s %s, %.3f ms simulated in %.0f s%s%s\n", name.c_str(), pass ? "PASS" : "FAIL", bench.now_us() * 1e-3,
+         seconds, pass ? "" : ", first failure: ", pass ? "" : bench.first_failure().c_str());
+  return pass ? 0 : 1;
+}
