@@ -301,6 +301,7 @@ void Bench::set_core_reset(bool asserted) {
 void Bench::release_core_reset(std::function<void()> first_cycle) {
   after_core_release_ = std::move(first_cycle);
   set_core_reset(false);
+  while (pending_core_reset_) step();
 }
 
 void Bench::set_sdram_reset(bool asserted) {

@@ -168,7 +168,6 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
   }
 
   // Every stored word against what its link sent, in order
-  double period_ps = bench.links[0].period_ps;
   int reported = 0;
   for (int l = 0; l < 8; ++l) {
     const LinkSource& link = bench.links[l];
@@ -242,7 +241,6 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
     }
     result.last[l] = uint64_t(cursor - 1);
     result.stored[l] = expected_index - first_index;
-    (void)period_ps;
   }
 
   // Losses only where a gap says so
@@ -266,15 +264,16 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
                        before * 1e-6, after * 1e-6, armed.issue_ps * 1e-6, armed.reply_ps * 1e-6));
   }
 
-  // Every link stops at one point of the record stream, so the last stored words were presented
-  // before the next-but-one unstored word of any link
+  // Every link stops at one point of the record stream. A record is complete when its second word
+  // arrives, so the last stored words came no later than the second unstored word of any link,
+  // give or take the few core cycles that records of one instant take to enter the FIFO.
   if (expect.cut_at_end) {
     double last_stored = -1e300, unstored = 1e300;
     for (int l = 0; l < 8; ++l) {
       last_stored = std::max(last_stored, present(bench.links[l], int64_t(result.last[l])));
       unstored = std::min(unstored, present(bench.links[l], int64_t(result.last[l]) + 2));
     }
-    bench.check(last_stored < unstored,
+    bench.check(last_stored <= unstored + 4 * 1e12 / 51.2e6,
                 format("links end at different points (a stored word at %.3f us, unstored words from %.3f us)",
                        last_stored * 1e-6, unstored * 1e-6));
   }

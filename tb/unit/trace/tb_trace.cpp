@@ -76,10 +76,6 @@ bool wait_done(Bench& bench, double timeout_us, double poll_us = 5) {
 // Full-rate raw capture with an immediate trigger
 void case_raw(Bench& bench, Run& run) {
   start(bench);
-  double last_record_ps = 0;
-  bench.on_sdram_cycle = [&] {
-    if (bench.dut().rec_fire) last_record_ps = bench.now_ps();
-  };
   uint32_t post = raw_blocks(run.duration_ms, run.options.ppm) + 16;
   ArmRecord armed = arm(bench, 0, kTriggerImmediate, post, 0);
   auto wall = std::chrono::steady_clock::now();
@@ -96,9 +92,17 @@ void case_raw(Bench& bench, Run& run) {
   check_words_register(bench, capture);
   finish_model(bench);
 
+  // Rate over the time that the stored words span
   uint64_t stored = 0;
-  for (int l = 0; l < 8; ++l) stored += result.stored[l];
-  double seconds = (last_record_ps - armed.reply_ps) * 1e-12;
+  double first_ps = 1e300, last_ps = 0;
+  for (int l = 0; l < 8; ++l) {
+    stored += result.stored[l];
+    const std::vector<double>& times = bench.links[l].present_ps;
+    if (result.stored[l] == 0 || result.last[l] >= times.size()) continue;
+    first_ps = std::min(first_ps, times[result.first[l]]);
+    last_ps = std::max(last_ps, times[result.last[l]]);
+  }
+  double seconds = last_ps > first_ps ? (last_ps - first_ps) * 1e-12 : 1;
   figure(run, "blocks", std::to_string(capture.blocks));
   figure(run, "words_checked", std::to_string(result.words_checked));
   figure(run, "link_words_stored", std::to_string(stored));
@@ -342,18 +346,31 @@ void case_wrong_phase(Bench& bench, Run&) {
   wait_done(bench, 1000);
   bench.run_us(10);
 
-  // The first eight blocks are full, so whole blocks can be read without the headers
+  // The first eight blocks are full, so whole blocks can be read without the headers. A word
+  // differs when it is not the header or link word that the block must hold.
   Burst burst = bench.read_burst(0, 8 * 256);
   int compared = 0, differ = 0;
-  for (size_t i = 0; i < burst.words.size(); ++i) {
-    auto held = bench.model().peek(uint32_t(i));
-    if (!held) continue;
-    compared++;
-    differ += *held != burst.words[i];
+  for (size_t block = 0; block * 256 + 256 <= burst.words.size(); ++block) {
+    const uint32_t* words = burst.words.data() + block * 256;
+    compared += 256;
+    bool header_good = (words[0] >> 28) == 1 && ((words[0] >> 24) & 0xF) < 8 && (words[0] & 0xFF) == 254;
+    differ += header_good ? 0 : 1;
+    int link = header_good ? int((words[0] >> 24) & 7) : -1;
+    int64_t base = -1;
+    for (int w = 2; w < 256 && base < 0; ++w) {
+      int word_link;
+      uint64_t counter;
+      if (decode_word(words[w], word_link, counter) && word_link == link) base = int64_t(counter) - (w - 2);
+    }
+    if (link < 0 || base < 0) {
+      differ += 255;
+      continue;
+    }
+    for (int w = 2; w < 256; ++w) differ += words[w] != bench.links[link].word(uint64_t(base + w - 2));
   }
   printf("trace: read phase %.0f degrees, %d of %d words differ from the part\n", bench.options().read_phase_deg,
          differ, compared);
-  bench.check(compared == 8 * 256, format("%d words compared with the part, expected 2048", compared));
+  bench.check(compared == 8 * 256, format("%d words compared, expected 2048", compared));
   if (bench.options().read_phase_deg == 180) {
     bench.check(differ == 0, format("%d words read wrong at the chosen phase", differ));
   } else {
