@@ -12,7 +12,7 @@ TRACE_CASES := raw ring_wrap full_memory trigger_detection trigger_link_fault se
 	abort read_refused probe loss wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read \
 	reset_core_capture
 
-.PHONY: trace-build trace-test trace-full
+.PHONY: trace-build trace-test trace-full trace-faults
 
 $(TRACE_BUILD)/obj/tb_trace: $(TRACE_RTL) $(TRACE_CPP) $(TRACE_HEADERS) tb/unit/trace/public.vlt
 	@mkdir -p $(TRACE_BUILD)
@@ -46,3 +46,7 @@ trace-full: trace-build
 	@mkdir -p $(TRACE_BUILD)/runs
 	$(TRACE_BUILD)/obj/tb_trace --case=raw --ms=100 | tee $(TRACE_BUILD)/runs/raw_full.log
 	grep -q "^trace: raw PASS" $(TRACE_BUILD)/runs/raw_full.log
+
+# Each planted fault must make its case fail (outside CI)
+trace-faults:
+	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_JOBS)

@@ -30,6 +30,13 @@ std::string format(const char* pattern, ...) {
 constexpr int kTriggerImmediate = 0, kTriggerSubframe = 1, kTriggerDetection = 2, kTriggerLinkFault = 3;
 constexpr uint32_t kArm = 1, kForceTrigger = 2, kAbort = 4;
 
+// Probe point and record layout of the metric tap
+constexpr int kProbeMetrics = 0;
+constexpr int kProbeMetricType = 0;
+uint32_t probe_metric_context(const ProbeEvent& event) {
+  return (uint32_t(event.carrier) << 13) | (uint32_t(event.code) << 10) | uint32_t(event.pos);
+}
+
 struct Run {
   Options options;
   double duration_ms = 2;
@@ -339,6 +346,63 @@ void case_loss(Bench& bench, Run&) {
   finish_model(bench);
 }
 
+// Metric tap captured as probe records, every record against what was driven on the tap
+void case_probe(Bench& bench, Run&) {
+  start(bench);
+  uint32_t post = 4;
+  ArmRecord armed = arm(bench, 1, kTriggerImmediate, post, 0, 0, 0, kProbeMetrics);
+  bench.run_us(5);
+  const int sent = 1000;
+  for (int i = 0; i < sent; ++i) {
+    uint64_t value = (uint64_t(i) * 0x9E3779B97F4A7C15ull >> 20) & 0xFFFFFFFFFull;
+    bench.metric_queue.push_back(ProbeEvent{0, i % 3, (i / 3) % 8, (i * 7) % 1024, value});
+  }
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(capture.complete, "probe capture not read back");
+  bench.check(!capture.status.loss() && !capture.status.abort(), "probe capture with loss or abort flag");
+
+  // Blocks in order, records numbered from ARM
+  std::vector<std::pair<uint32_t, uint32_t>> records;
+  uint32_t expected_index = 0;
+  for (const Block& block : capture.held) {
+    if (block.kind() != 2 || block.stream() != 0 || block.capture() != armed.capture || block.valid() % 2 != 0 ||
+        block.zero_bits() != 0) {
+      bench.fail(format("probe block at 0x%06X has header 0x%08X", block.address, block.h0));
+      continue;
+    }
+    bench.check(block.h1 == expected_index,
+                format("probe block at 0x%06X has index %u, expected %u", block.address, block.h1, expected_index));
+    expected_index = block.h1 + uint32_t(block.valid() / 2);
+    for (size_t w = 0; w + 1 < block.payload.size(); w += 2) records.push_back({block.payload[w], block.payload[w + 1]});
+  }
+  bench.check(capture.blocks == post, format("TRACE_BLOCKS %u, TRACE_POST %u", capture.blocks, post));
+  bench.check(records.size() == size_t(post) * 127,
+              format("%zu probe records held, %u full blocks expected", records.size(), post));
+  size_t compared = 0;
+  for (size_t i = 0; i < records.size() && i < bench.metrics_sent.size(); ++i) {
+    const ProbeEvent& event = bench.metrics_sent[i];
+    uint64_t record = uint64_t(records[i].first) | (uint64_t(records[i].second) << 32);
+    uint64_t value = record & 0xFFFFFFFFFull;
+    uint32_t context = uint32_t(record >> 36) & 0xFFFFFF;
+    int type = int(record >> 60);
+    uint32_t expected_context = probe_metric_context(event);
+    compared++;
+    if (value != event.value || context != expected_context || type != kProbeMetricType) {
+      bench.fail(format("probe record %zu is type %d context 0x%06X value 0x%09llX, driven context 0x%06X value "
+                        "0x%09llX",
+                        i, type, context, (unsigned long long)value, expected_context,
+                        (unsigned long long)event.value));
+      break;
+    }
+  }
+  printf("trace: probe, %zu records compared with the metric tap\n", compared);
+  bench.check(compared > 0, "no probe record compared");
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
 // Read phase chosen away from the data window: the words read must differ from what the part holds
 void case_wrong_phase(Bench& bench, Run&) {
   start(bench);
@@ -571,6 +635,7 @@ int main(int argc, char** argv) {
       {"abort", {case_abort, 5000, 1.0}},
       {"read_refused", {case_read_refused, 100, 1.0}},
       {"loss", {case_loss, 5000, 1.0}},
+      {"probe", {case_probe, 5000, 1.0}},
       {"wrong_phase", {case_wrong_phase, 5000, 1.0}},
       {"reset_sdram_capture", {case_reset_sdram_capture, 5000, 1.0}},
       {"reset_sdram_read", {case_reset_sdram_read, 5000, 0.3}},
