@@ -1,52 +1,52 @@
 # Trace path unit testbench: core side, SDRAM side and the SDRAM model
-TRACE_BUILD := $(BUILD)/trace
-TRACE_JOBS ?= 3
-TRACE_RTL := rtl/pkg/uad_pkg.sv $(sort $(wildcard rtl/tech/generic/*.sv)) rtl/link/uad_cdc_handshake.sv \
+TRACE_TB_BUILD := $(BUILD)/trace-tb
+TRACE_TB_JOBS ?= 3
+TRACE_TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(wildcard rtl/tech/generic/*.sv)) rtl/link/uad_cdc_handshake.sv \
 	rtl/link/uad_cdc_fifo.sv $(sort $(wildcard rtl/trace/*.sv)) $(sort $(wildcard rtl/sdram/*.sv)) \
 	tb/unit/trace/tb_trace_top.sv
-TRACE_CPP := tb/unit/trace/tb_trace.cpp tb/unit/trace/bench.cpp tb/unit/trace/capture.cpp tb/common/sdram_model.cpp
-TRACE_HEADERS := $(wildcard tb/unit/trace/*.h) tb/common/sdram_model.h tb/top/clocks.h
+TRACE_TB_CPP := tb/unit/trace/tb_trace.cpp tb/unit/trace/bench.cpp tb/unit/trace/capture.cpp tb/common/sdram_model.cpp
+TRACE_TB_HEADERS := $(wildcard tb/unit/trace/*.h) tb/common/sdram_model.h tb/top/clocks.h
 
-# Every case of the short run; wrong_phase moves the read clock to 0 degrees and must see bad words
-TRACE_CASES := raw ring_wrap full_memory trigger_detection trigger_link_fault second_trigger \
+# Every case of the short run; wrong_phase moves the read clock to 180 degrees and must see bad words
+TRACE_TB_CASES := raw ring_wrap full_memory trigger_detection trigger_link_fault second_trigger \
 	abort read_refused probe loss wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read \
 	reset_core_capture
 
 .PHONY: trace-build trace-test trace-full trace-faults
 
-$(TRACE_BUILD)/obj/tb_trace: $(TRACE_RTL) $(TRACE_CPP) $(TRACE_HEADERS) tb/unit/trace/public.vlt
-	@mkdir -p $(TRACE_BUILD)
+$(TRACE_TB_BUILD)/obj/tb_trace: $(TRACE_TB_RTL) $(TRACE_TB_CPP) $(TRACE_TB_HEADERS) tb/unit/trace/public.vlt
+	@mkdir -p $(TRACE_TB_BUILD)
 	$(VERILATOR) --cc --exe --build --top-module tb_trace_top -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs $(TRACE_JOBS) -j $(TRACE_JOBS) -Mdir $(TRACE_BUILD)/obj -o tb_trace \
+	  --build-jobs $(TRACE_TB_JOBS) -j $(TRACE_TB_JOBS) -Mdir $(TRACE_TB_BUILD)/obj -o tb_trace \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/top -I$(CURDIR)/tb/common -I$(CURDIR)/tb/unit/trace" \
-	  tb/unit/trace/public.vlt $(TRACE_RTL) $(addprefix $(CURDIR)/,$(TRACE_CPP)) \
-	  > $(TRACE_BUILD)/build.log 2>&1 || { tail -40 $(TRACE_BUILD)/build.log; exit 1; }
+	  tb/unit/trace/public.vlt $(TRACE_TB_RTL) $(addprefix $(CURDIR)/,$(TRACE_TB_CPP)) \
+	  > $(TRACE_TB_BUILD)/build.log 2>&1 || { tail -40 $(TRACE_TB_BUILD)/build.log; exit 1; }
 
-trace-build: $(TRACE_BUILD)/obj/tb_trace
+trace-build: $(TRACE_TB_BUILD)/obj/tb_trace
 
 # Every case runs even after a failure, and each must print its PASS line
 trace-test: trace-build
-	@mkdir -p $(TRACE_BUILD)/runs
-	@printf '%s\n' $(TRACE_CASES) | xargs -P $(TRACE_JOBS) -I{} sh -c \
-	  'extra=; [ {} = wrong_phase ] && extra=--read-phase=0; \
-	   timeout 600 $(TRACE_BUILD)/obj/tb_trace --case={} $$extra > $(TRACE_BUILD)/runs/{}.log 2>&1; \
-	   echo $$? > $(TRACE_BUILD)/runs/{}.rc'
-	@passed=0; failed=0; for name in $(TRACE_CASES); do \
-	  line=$$(grep "^trace: $$name " $(TRACE_BUILD)/runs/$$name.log | tail -1); \
-	  if [ "$$(cat $(TRACE_BUILD)/runs/$$name.rc)" = 0 ] && echo "$$line" | grep -q " PASS"; then \
+	@mkdir -p $(TRACE_TB_BUILD)/runs
+	@printf '%s\n' $(TRACE_TB_CASES) | xargs -P $(TRACE_TB_JOBS) -I{} sh -c \
+	  'extra=; [ {} = wrong_phase ] && extra=--read-phase=180; \
+	   timeout 600 $(TRACE_TB_BUILD)/obj/tb_trace --case={} $$extra > $(TRACE_TB_BUILD)/runs/{}.log 2>&1; \
+	   echo $$? > $(TRACE_TB_BUILD)/runs/{}.rc'
+	@passed=0; failed=0; for name in $(TRACE_TB_CASES); do \
+	  line=$$(grep "^trace: $$name " $(TRACE_TB_BUILD)/runs/$$name.log | tail -1); \
+	  if [ "$$(cat $(TRACE_TB_BUILD)/runs/$$name.rc)" = 0 ] && echo "$$line" | grep -q " PASS"; then \
 	    passed=$$((passed + 1)); echo "$$line"; \
 	  else \
-	    failed=$$((failed + 1)); echo "trace: $$name FAIL (exit $$(cat $(TRACE_BUILD)/runs/$$name.rc))"; \
-	    grep "FAIL" $(TRACE_BUILD)/runs/$$name.log | head -4; \
+	    failed=$$((failed + 1)); echo "trace: $$name FAIL (exit $$(cat $(TRACE_TB_BUILD)/runs/$$name.rc))"; \
+	    grep "FAIL" $(TRACE_TB_BUILD)/runs/$$name.log | head -4; \
 	  fi; \
 	done; echo "trace-test: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # 100 ms of raw capture at the full link rate, outside CI
 trace-full: trace-build
-	@mkdir -p $(TRACE_BUILD)/runs
-	$(TRACE_BUILD)/obj/tb_trace --case=raw --ms=100 | tee $(TRACE_BUILD)/runs/raw_full.log
-	grep -q "^trace: raw PASS" $(TRACE_BUILD)/runs/raw_full.log
+	@mkdir -p $(TRACE_TB_BUILD)/runs
+	$(TRACE_TB_BUILD)/obj/tb_trace --case=raw --ms=100 | tee $(TRACE_TB_BUILD)/runs/raw_full.log
+	grep -q "^trace: raw PASS" $(TRACE_TB_BUILD)/runs/raw_full.log
 
 # Each planted fault must make its case fail (outside CI)
 trace-faults:
-	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_JOBS)
+	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_TB_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_TB_JOBS)

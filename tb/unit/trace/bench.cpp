@@ -21,6 +21,9 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
                              sdram_phase_ps + std::fmod(options.read_phase_deg, 360.0) / 360.0 * 10000.0);
   clk_usb_ = scheduler_.add("usb", 60e6, 0, 3100);
 
+  // The part's clock is clk_sdram inverted and delayed on its way out
+  clk_part_ = scheduler_.add("sdram_part", 100e6, 0, sdram_phase_ps + 5000 + options.clock_out_ns * 1000);
+
   // Raw sources, one word clock per group of four
   double period_ps = 1e12 / (kWordRate * (1.0 + options.ppm * 1e-6));
   double group_origin[2] = {5e5 + double(rng_() % 130000), 5e5 + double(rng_() % 130000)};
@@ -46,6 +49,7 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
   d.seq = 0;
   d.subframe_start = 0;
   d.lock_loss_event = 0;
+  d.framing_fault_event = 0;
   d.clock_loss_event = 0;
   d.chan_tap_valid = 0;
   d.res_valid = 0;
@@ -76,12 +80,13 @@ uint64_t Bench::presented_total() const {
 
 void Bench::step() {
   const std::vector<tb::Edge>& edges = scheduler_.next();
-  bool core_rise = false, usb_rise = false, sdram_rise = false, sdram_fall = false, read_rise = false;
+  bool core_rise = false, usb_rise = false, sdram_rise = false, part_rise = false, read_rise = false;
   for (const tb::Edge& edge : edges) {
     if (!edge.visible) continue;
     if (edge.clock == clk_core_ && edge.rising) core_rise = true;
     if (edge.clock == clk_usb_ && edge.rising) usb_rise = true;
-    if (edge.clock == clk_sdram_) (edge.rising ? sdram_rise : sdram_fall) = true;
+    if (edge.clock == clk_sdram_ && edge.rising) sdram_rise = true;
+    if (edge.clock == clk_part_ && edge.rising) part_rise = true;
     if (edge.clock == clk_read_ && edge.rising) read_rise = true;
   }
   Vtb_trace_top& d = *dut_;
@@ -97,11 +102,11 @@ void Bench::step() {
     if (kind == 0) records_since_arm += (d.rec_fire_tag & 0x10) ? 1 : 2;
   }
 
-  // The part takes its pins on the falling edge of clk_sdram, and DQ is sampled on clk_sdram_read
-  if (sdram_fall) sdram_part_edge();
+  // The part takes its pins on its own clock edge, and the capture flop sees DQ a little late
+  if (part_rise) sdram_part_edge();
   if (read_rise) {
     uint32_t value = 0;
-    if (!model_->dq_out(int64_t(now_ps()), value)) value = rng_();
+    if (!model_->dq_out(int64_t(now_ps() - options_.data_back_ns * 1000), value)) value = rng_();
     d.sdram_dq_in = value;
   }
 
@@ -317,12 +322,14 @@ void Bench::set_usb_reset(bool asserted) {
 void Bench::stop_sdram_clocks() {
   scheduler_.stop(clk_sdram_);
   scheduler_.stop(clk_read_);
+  scheduler_.stop(clk_part_);
   model_->clock_stopped(int64_t(now_ps()));
 }
 
 void Bench::start_sdram_clocks() {
   scheduler_.start(clk_sdram_, now_ps());
   scheduler_.start(clk_read_, now_ps());
+  scheduler_.start(clk_part_, now_ps());
 }
 
 void Bench::reg_issue(bool write, int address, uint32_t data) {

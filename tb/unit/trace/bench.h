@@ -53,7 +53,9 @@ struct Burst {
 
 struct Options {
   double ppm = 200;
-  double read_phase_deg = 180;
+  double read_phase_deg = 0;
+  double clock_out_ns = 4.5;   // clk_sdram falling edge to the part's clock pin
+  double data_back_ns = 1.5;   // part's DQ pins to the capture flop
   double subframe_us = 5000;
   double reader_ready = 1.0;   // chance per USB cycle that the reader takes a word
   uint32_t seed = 1;
@@ -154,7 +156,7 @@ class Bench {
   std::unique_ptr<Vtb_trace_top> dut_;
   std::unique_ptr<uad_tb::SdramModel> model_;
   tb::Scheduler scheduler_;
-  int clk_core_ = -1, clk_sdram_ = -1, clk_read_ = -1, clk_usb_ = -1;
+  int clk_core_ = -1, clk_sdram_ = -1, clk_read_ = -1, clk_usb_ = -1, clk_part_ = -1;
   std::mt19937 rng_;
   std::multimap<double, std::function<void()>> events_;
 

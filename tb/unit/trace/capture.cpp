@@ -316,13 +316,28 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
         bench.check(after == expect.post_blocks,
                     format("%ld blocks from the trigger address to the end, TRACE_POST %d", after, expect.post_blocks));
       }
-      int word_link;
-      uint64_t counter;
-      if (!at->payload.empty() && decode_word(at->payload[0], word_link, counter)) {
-        double first = present(bench.links[word_link], int64_t(counter));
-        bench.check(first >= expect.trigger_ps - slack,
-                    format("block at TRACE_TRIG_ADDR starts with a word from %.3f us, before the trigger at %.3f us",
-                           first * 1e-6, expect.trigger_ps * 1e-6));
+      // A block takes its ring slot when it is closed, so the block at the trigger address is the
+      // first to close after the trigger and the one before it closed before the trigger
+      double slack_after = slack + 4 * 1e12 / 51.2e6;
+      auto last_present = [&](const Block& block) {
+        int word_link;
+        uint64_t counter;
+        for (size_t w = block.payload.size(); w-- > 0;) {
+          if (decode_word(block.payload[w], word_link, counter) && word_link == block.stream()) {
+            return present(bench.links[word_link], int64_t(counter) + int64_t(block.payload.size() - 1 - w));
+          }
+        }
+        return -1.0;
+      };
+      double at_last = last_present(*at);
+      bench.check(at_last >= expect.trigger_ps - slack,
+                  format("block at TRACE_TRIG_ADDR ends with a word from %.3f us, before the trigger at %.3f us",
+                         at_last * 1e-6, expect.trigger_ps * 1e-6));
+      if (at != capture.held.begin()) {
+        double before_last = last_present(*(at - 1));
+        bench.check(before_last <= expect.trigger_ps + slack_after,
+                    format("block before TRACE_TRIG_ADDR ends with a word from %.3f us, after the trigger at %.3f us",
+                           before_last * 1e-6, expect.trigger_ps * 1e-6));
       }
     }
   }

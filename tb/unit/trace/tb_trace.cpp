@@ -31,10 +31,10 @@ constexpr int kTriggerImmediate = 0, kTriggerSubframe = 1, kTriggerDetection = 2
 constexpr uint32_t kArm = 1, kForceTrigger = 2, kAbort = 4;
 
 // Probe point and record layout of the metric tap
-constexpr int kProbeMetrics = 0;
-constexpr int kProbeMetricType = 0;
+constexpr int kProbeMetrics = 9;
+constexpr int kProbeMetricType = 3;
 uint32_t probe_metric_context(const ProbeEvent& event) {
-  return (uint32_t(event.carrier) << 13) | (uint32_t(event.code) << 10) | uint32_t(event.pos);
+  return (uint32_t(event.carrier) << 19) | (uint32_t(event.code) << 16) | uint32_t(event.pos);
 }
 
 struct Run {
@@ -435,7 +435,7 @@ void case_wrong_phase(Bench& bench, Run&) {
   printf("trace: read phase %.0f degrees, %d of %d words differ from the part\n", bench.options().read_phase_deg,
          differ, compared);
   bench.check(compared == 8 * 256, format("%d words compared, expected 2048", compared));
-  if (bench.options().read_phase_deg == 180) {
+  if (bench.options().read_phase_deg == 0) {
     bench.check(differ == 0, format("%d words read wrong at the chosen phase", differ));
   } else {
     bench.check(differ > 0, "a read phase outside the data window went unnoticed");

@@ -26,6 +26,7 @@ module tb_trace_top #(
   input  logic [31:0]                seq,
   input  logic                       subframe_start,
   input  logic [7:0]                 lock_loss_event,
+  input  logic [7:0]                 framing_fault_event,
   input  logic [1:0]                 clock_loss_event,
 
   input  logic [7:0]                 chan_tap_valid,
@@ -107,6 +108,7 @@ module tb_trace_top #(
     .seq                (seq),
     .subframe_start     (subframe_start),
     .lock_loss_event    (lock_loss_event),
+    .framing_fault_event(framing_fault_event),
     .clock_loss_event   (clock_loss_event),
     .chan_tap_valid     (chan_tap_valid),
     .chan_tap_carrier   (chan_tap_carrier),
