@@ -16,7 +16,7 @@ TRACE_TB_CASES := raw ring_wrap full_memory trigger_detection trigger_link_fault
 
 $(TRACE_TB_BUILD)/obj/tb_trace: $(TRACE_TB_RTL) $(TRACE_TB_CPP) $(TRACE_TB_HEADERS) tb/unit/trace/public.vlt
 	@mkdir -p $(TRACE_TB_BUILD)
-	$(VERILATOR) --cc --exe --build --top-module tb_trace_top -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --cc --exe --build --flatten --top-module tb_trace_top -Wno-fatal -Wno-lint -Wno-style \
 	  --build-jobs $(TRACE_TB_JOBS) -j $(TRACE_TB_JOBS) -Mdir $(TRACE_TB_BUILD)/obj -o tb_trace \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/top -I$(CURDIR)/tb/common -I$(CURDIR)/tb/unit/trace" \
 	  tb/unit/trace/public.vlt $(TRACE_TB_RTL) $(addprefix $(CURDIR)/,$(TRACE_TB_CPP)) \

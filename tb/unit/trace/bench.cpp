@@ -96,11 +96,7 @@ void Bench::step() {
   bool word_taken = usb_rise && d.rddat_valid && d.rddat_ready;
   uint32_t word = d.rddat_word;
   bool open_before = d.rddat_open;
-  if (sdram_rise && d.rec_fire) {
-    records++;
-    int kind = (d.rec_fire_tag >> 6) & 3;
-    if (kind == 0) records_since_arm += (d.rec_fire_tag & 0x10) ? 1 : 2;
-  }
+  if (sdram_rise && d.rec_fire) records++;
 
   // The part takes its pins on its own clock edge, and the capture flop sees DQ a little late
   if (part_rise) sdram_part_edge();
@@ -199,12 +195,9 @@ void Bench::core_edge() {
       d.raw_word[link.link] = link.word(link.next);
       link.present_ps.push_back(now_ps());
       link.next++;
-      words_presented_since_arm++;
     }
   }
   d.raw_valid = valid;
-  int64_t in_flight = int64_t(words_presented_since_arm) - int64_t(records_since_arm);
-  if (in_flight > in_flight_peak) in_flight_peak = in_flight;
 
   // Metric tap, one value every third cycle
   d.met_valid = 0;

@@ -136,9 +136,6 @@ class Bench {
   // Record port and statistics
   bool rec_hold = false;
   uint64_t records = 0;
-  uint64_t words_presented_since_arm = 0;
-  uint64_t records_since_arm = 0;
-  int64_t in_flight_peak = 0;
   std::function<void()> on_sdram_cycle;   // public probes are sampled here
   std::function<void()> on_core_cycle;
 

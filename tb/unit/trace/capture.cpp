@@ -40,9 +40,6 @@ ArmRecord arm(Bench& bench, int mode, int trigger, uint32_t post, uint32_t ring,
   record.reply_status = reply.status;
   record.seq = bench.seq;
   bench.check(reply.status == 0, format("ARM replied status %d", reply.status));
-  bench.words_presented_since_arm = 0;
-  bench.records_since_arm = 0;
-  bench.in_flight_peak = 0;
 
   record.capture = bench.status().capture();
   bench.check(record.capture == ((before + 1) & 0xFF),

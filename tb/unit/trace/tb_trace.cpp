@@ -10,6 +10,7 @@
 #include <map>
 #include <string>
 
+#include "Vtb_trace_top___024root.h"
 #include "bench.h"
 #include "capture.h"
 
@@ -80,13 +81,62 @@ bool wait_done(Bench& bench, double timeout_us, double poll_us = 5) {
   return false;
 }
 
+// Peaks of the record crossing (records) and of each link's stage (words), while a capture runs
+struct Occupancy {
+  int fifo_peak = 0;
+  int stage_peak[8] = {};
+  bool measuring = false;
+
+  static uint32_t from_gray(uint32_t gray) {
+    uint32_t value = gray;
+    for (uint32_t shift = 1; shift < 16; shift <<= 1) value ^= value >> shift;
+    return value;
+  }
+
+  void sample(Vtb_trace_top___024root* root) {
+    if (!measuring) return;
+    uint32_t written = root->tb_trace_top__DOT__u_trace__DOT__u_records__DOT__wr_count;
+    uint32_t read = from_gray(root->tb_trace_top__DOT__u_trace__DOT__u_records__DOT__wr_seen_rd_gray);
+    fifo_peak = std::max(fifo_peak, int((written - read) & 0x3FF));
+    const CData* entries[8] = {
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__0__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__1__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__2__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__3__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__4__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__5__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__6__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__7__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+    };
+    const CData* held[8] = {
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__0__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__1__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__2__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__3__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__4__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__5__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__6__KET____DOT__u_raw__DOT__held,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__7__KET____DOT__u_raw__DOT__held,
+    };
+    for (int l = 0; l < 8; ++l) {
+      int words = 2 * __builtin_popcount(*entries[l] & 3) + (*held[l] & 1);
+      stage_peak[l] = std::max(stage_peak[l], words);
+    }
+  }
+};
+
 // Full-rate raw capture with an immediate trigger
 void case_raw(Bench& bench, Run& run) {
   start(bench);
+  Occupancy occupancy;
+  Vtb_trace_top___024root* root = bench.dut().rootp;
+  bench.on_core_cycle = [&] { occupancy.sample(root); };
   uint32_t post = raw_blocks(run.duration_ms, run.options.ppm) + 16;
+  occupancy.measuring = true;
   ArmRecord armed = arm(bench, 0, kTriggerImmediate, post, 0);
   auto wall = std::chrono::steady_clock::now();
   wait_done(bench, run.duration_ms * 1300 + 500, run.duration_ms > 10 ? 50 : 5);
+  occupancy.measuring = false;
   double capture_wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
   bench.run_us(10);
 
@@ -116,7 +166,15 @@ void case_raw(Bench& bench, Run& run) {
   figure(run, "trace_words", std::to_string(capture.words));
   figure(run, "capture_ms", format("%.3f", seconds * 1e3));
   figure(run, "write_rate_MBps", format("%.1f", capture.words * 4.0 / seconds * 1e-6));
-  figure(run, "in_flight_peak_words", std::to_string(bench.in_flight_peak));
+  figure(run, "record_fifo_peak_records", format("%d of 512", occupancy.fifo_peak));
+  int stage_peak = 0;
+  for (int l = 0; l < 8; ++l) stage_peak = std::max(stage_peak, occupancy.stage_peak[l]);
+  figure(run, "link_stage_peak_words", format("%d of 5", stage_peak));
+  const uad_tb::SdramStats& stats = bench.model().stats();
+  figure(run, "refreshes", std::to_string(stats.refreshes));
+  figure(run, "longest_refresh_gap_ns", format("%.0f", stats.longest_refresh_gap_ns));
+  figure(run, "sdram_words_written", std::to_string(stats.words_written));
+  figure(run, "sdram_words_read", std::to_string(stats.words_read));
   figure(run, "capture_wall_s", format("%.0f", capture_wall));
 }
 
