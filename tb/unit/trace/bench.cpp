@@ -199,6 +199,13 @@ void Bench::core_edge() {
   }
   d.raw_valid = valid;
 
+  // Link events
+  d.lock_loss_event = lock_loss_pulse;
+  d.clock_loss_event = clock_loss_pulse;
+  if (lock_loss_pulse || clock_loss_pulse) last_event_ps = now_ps();
+  lock_loss_pulse = 0;
+  clock_loss_pulse = 0;
+
   // Metric tap, one value every third cycle
   d.met_valid = 0;
   if (!metric_queue.empty() && core_cycle_count_ % 3 == 0) {

@@ -126,6 +126,11 @@ class Bench {
   uint32_t seq = 0;
   std::vector<std::pair<double, uint32_t>> subframe_starts;  // time, SEQ of the new subframe
 
+  // One-cycle link events, sent on the next core cycle
+  uint8_t lock_loss_pulse = 0;
+  uint8_t clock_loss_pulse = 0;
+  double last_event_ps = -1;
+
   // Taps
   std::deque<ProbeEvent> metric_queue;
   std::vector<ProbeEvent> metrics_sent;

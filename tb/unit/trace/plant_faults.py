@@ -11,6 +11,8 @@ FAULTS = [
     ("sdram/uad_sdram_ctrl.sv", "localparam int T_RCD = 1;", "localparam int T_RCD = 0;", "raw"),
     ("sdram/uad_sdram_writer.sv", "capture_number, fill[close_stream]};", "capture_number, fill[close_stream] - 8'd1};",
      "raw"),
+    ("trace/uad_trace.sv", "      word_valid  <= raw_valid;",
+     "      word_valid  <= raw_valid & ~{7'd0, raw_word[0] == IDLE_WORD};", "raw"),
 ]
 
 

@@ -289,6 +289,30 @@ void case_trigger_link_fault(Bench& bench, Run&) {
   finish_model(bench);
 }
 
+// Lock and clock loss events outside the mask do not trigger, a lock loss on a masked link does
+void case_trigger_lock_loss(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 0, kTriggerLinkFault, 8, 0, 1u << 6);
+  bench.run_us(40);
+  bench.lock_loss_pulse = 1u << 1;
+  bench.run_us(5);
+  bench.clock_loss_pulse = 1;
+  bench.run_us(5);
+  bench.check(bench.status().state() == kArmed, "a lock or clock loss outside the mask triggered");
+  bench.lock_loss_pulse = 1u << 6;
+  bench.core_cycles(2);
+  double trigger_ps = bench.last_event_ps;
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.post_blocks = 8;
+  expect.trigger_ps = trigger_ps;
+  check_raw(bench, capture, armed, expect);
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
 // A subframe trigger, then FORCE_TRIGGER and the matching SEQ again while TRIGGERED
 void case_second_trigger(Bench& bench, Run&) {
   start(bench);
@@ -689,6 +713,7 @@ int main(int argc, char** argv) {
       {"full_memory", {case_full_memory, 5000, 1.0}},
       {"trigger_detection", {case_trigger_detection, 5000, 1.0}},
       {"trigger_link_fault", {case_trigger_link_fault, 5000, 1.0}},
+      {"trigger_lock_loss", {case_trigger_lock_loss, 5000, 1.0}},
       {"second_trigger", {case_second_trigger, 100, 1.0}},
       {"abort", {case_abort, 5000, 1.0}},
       {"read_refused", {case_read_refused, 100, 1.0}},
