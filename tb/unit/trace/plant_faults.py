@@ -9,8 +9,7 @@ import sys
 # file under rtl/, original text, faulty text, case that must fail
 FAULTS = [
     ("sdram/uad_sdram_ctrl.sv", "localparam int T_RCD = 1;", "localparam int T_RCD = 0;", "raw"),
-    ("sdram/uad_sdram_writer.sv", "capture_number, fill[close_stream]};", "capture_number, fill[close_stream] - 8'd1};",
-     "raw"),
+    ("sdram/uad_sdram_writer.sv", "capture_number, x_close_fill};", "capture_number, x_close_fill - 8'd1};", "raw"),
     ("trace/uad_trace.sv", "      word_valid  <= raw_valid;",
      "      word_valid  <= raw_valid & ~{7'd0, raw_word[0] == IDLE_WORD};", "raw"),
 ]

@@ -4,3 +4,4 @@ public_flat_rd -module "uad_cdc_fifo" -var "wr_count"
 public_flat_rd -module "uad_cdc_fifo" -var "wr_seen_rd_gray"
 public_flat_rd -module "uad_trace_stage" -var "entry_valid"
 public_flat_rd -module "uad_trace_raw" -var "held"
+public_flat_rd -module "uad_sdram_writer" -var "busy"

@@ -85,6 +85,7 @@ bool wait_done(Bench& bench, double timeout_us, double poll_us = 5) {
 struct Occupancy {
   int fifo_peak = 0;
   int stage_peak[8] = {};
+  int buffers_peak = 0;
   bool measuring = false;
 
   static uint32_t from_gray(uint32_t gray) {
@@ -122,6 +123,7 @@ struct Occupancy {
       int words = 2 * __builtin_popcount(*entries[l] & 3) + (*held[l] & 1);
       stage_peak[l] = std::max(stage_peak[l], words);
     }
+    buffers_peak = std::max(buffers_peak, __builtin_popcount(root->tb_trace_top__DOT__u_sdram__DOT__u_writer__DOT__busy));
   }
 };
 
@@ -170,6 +172,7 @@ void case_raw(Bench& bench, Run& run) {
   int stage_peak = 0;
   for (int l = 0; l < 8; ++l) stage_peak = std::max(stage_peak, occupancy.stage_peak[l]);
   figure(run, "link_stage_peak_words", format("%d of 5", stage_peak));
+  figure(run, "closed_blocks_waiting_peak", format("%d of 16", occupancy.buffers_peak));
   const uad_tb::SdramStats& stats = bench.model().stats();
   figure(run, "refreshes", std::to_string(stats.refreshes));
   figure(run, "longest_refresh_gap_ns", format("%.0f", stats.longest_refresh_gap_ns));
