@@ -8,7 +8,7 @@ TRACE_TB_CPP := tb/unit/trace/tb_trace.cpp tb/unit/trace/bench.cpp tb/unit/trace
 TRACE_TB_HEADERS := $(wildcard tb/unit/trace/*.h) tb/common/sdram_model.h tb/top/clocks.h
 
 # Every case of the short run; wrong_phase moves the read clock to 180 degrees and must see bad words
-TRACE_TB_CASES := raw ring_wrap full_memory trigger_detection trigger_link_fault trigger_lock_loss second_trigger \
+TRACE_TB_CASES := raw raw_slow unlocked ring_wrap full_memory trigger_detection trigger_link_fault trigger_lock_loss second_trigger \
 	abort read_refused probe loss wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read \
 	reset_core_capture
 
@@ -50,3 +50,5 @@ trace-full: trace-build
 # Each planted fault must make its case fail (outside CI)
 trace-faults:
 	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_TB_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_TB_JOBS)
+
+CI_STEPS += trace-test

@@ -186,18 +186,20 @@ void Bench::core_edge() {
   }
 
   // Raw words
-  uint8_t valid = 0;
+  uint8_t valid = 0, locked = 0xFF;
   if (links_running) {
     for (LinkSource& link : links) {
       double due = link.due_ps(link.next) + link.skew_cycles * (1e12 / 51.2e6);
       if (due > now_ps()) continue;
       valid |= uint8_t(1u << link.link);
+      if (!link.locked(link.next)) locked &= uint8_t(~(1u << link.link));
       d.raw_word[link.link] = link.word(link.next);
       link.present_ps.push_back(now_ps());
       link.next++;
     }
   }
   d.raw_valid = valid;
+  d.raw_locked = locked;
 
   // Link events
   d.lock_loss_event = lock_loss_pulse;

@@ -243,7 +243,15 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
   // Losses only where a gap says so
   uint64_t lost = 0;
   for (int l = 0; l < 8; ++l) lost += result.lost[l];
-  if (!expect.allow_gap) {
+  if (expect.unlocked_link >= 0) {
+    const LinkSource& link = bench.links[expect.unlocked_link];
+    uint64_t skipped = link.unlocked_to - link.unlocked_from;
+    bench.check(result.lost[expect.unlocked_link] == skipped,
+                format("link %d skipped %llu words, %llu were presented unlocked", expect.unlocked_link,
+                       (unsigned long long)result.lost[expect.unlocked_link], (unsigned long long)skipped));
+    bench.check(lost == skipped, format("%llu words missing in all, %llu unlocked", (unsigned long long)lost,
+                                        (unsigned long long)skipped));
+  } else if (!expect.allow_gap) {
     bench.check(result.gap_blocks == 0, format("%d blocks carry the gap flag", result.gap_blocks));
     bench.check(lost == 0, format("%llu words lost", (unsigned long long)lost));
   }

@@ -54,6 +54,7 @@ struct RawExpect {
   double trigger_ps = -1;     // when the trigger event reached the core
   double min_span_ms = 0;     // each link's stored words span at least this
   bool allow_gap = false;
+  int unlocked_link = -1;     // the only link that may skip words, exactly its unlocked ones
 };
 
 struct RawResult {

@@ -48,9 +48,11 @@ struct LinkSource {
   int skew_cycles = 0;
   uint64_t next = 0;             // index of the next word to present
   std::map<uint64_t, uint32_t> replaced;  // planted bad words
+  uint64_t unlocked_from = 0, unlocked_to = 0;  // words presented with raw_locked low
   std::vector<double> present_ps;         // when each word was presented, filled on demand
 
   double due_ps(uint64_t k) const { return origin_ps + double(k) * period_ps; }
+  bool locked(uint64_t k) const { return k < unlocked_from || k >= unlocked_to; }
   uint32_t word(uint64_t k) const {
     auto found = replaced.find(k);
     return found == replaced.end() ? link_word(link, k) : found->second;

@@ -64,6 +64,7 @@ void start(Bench& bench) {
 
 void finish_model(Bench& bench) {
   uad_tb::SdramModel& model = bench.model();
+  model.finish(int64_t(bench.now_ps()));
   if (model.errors() != 0) {
     bench.fail(format("SDRAM model reports %d errors", model.errors()));
     for (const std::string& message : model.messages()) fprintf(stderr, "trace: model: %s\n", message.c_str());
@@ -401,6 +402,27 @@ void case_read_refused(Bench& bench, Run&) {
   finish_model(bench);
 }
 
+// Words presented with raw_locked low are not stored, and the next block of that link has the gap flag
+void case_unlocked(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 60, 0);
+  bench.run_us(30);
+  LinkSource& link = bench.links[3];
+  link.unlocked_from = link.next + 5;
+  link.unlocked_to = link.unlocked_from + 150;
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  RawExpect expect;
+  expect.trigger_ps = armed.issue_ps;
+  expect.post_blocks = 60;
+  expect.unlocked_link = 3;
+  RawResult result = check_raw(bench, capture, armed, expect);
+  bench.check(result.gap_blocks == 1, format("%d blocks with the gap flag, expected one on link 3", result.gap_blocks));
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
+
 // The record port held long enough for the FIFO to fill
 void case_loss(Bench& bench, Run&) {
   start(bench);
@@ -691,12 +713,16 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Run run;
   std::string name;
+  bool ppm_given = false;
   for (int index = 1; index < argc; ++index) {
     std::string argument = argv[index];
     if (argument.rfind("--case=", 0) == 0) name = argument.substr(7);
     else if (argument.rfind("--ms=", 0) == 0) run.duration_ms = atof(argument.c_str() + 5);
     else if (argument.rfind("--seed=", 0) == 0) run.options.seed = uint32_t(atoi(argument.c_str() + 7));
-    else if (argument.rfind("--ppm=", 0) == 0) run.options.ppm = atof(argument.c_str() + 6);
+    else if (argument.rfind("--ppm=", 0) == 0) {
+      run.options.ppm = atof(argument.c_str() + 6);
+      ppm_given = true;
+    }
     else if (argument.rfind("--read-phase=", 0) == 0) run.options.read_phase_deg = atof(argument.c_str() + 13);
     else if (argument == "-v") run.options.verbose = true;
     else if (argument[0] != '+') {
@@ -709,9 +735,12 @@ int main(int argc, char** argv) {
     std::function<void(Bench&, Run&)> body;
     double subframe_us;
     double reader_ready;
+    double ppm = 200;
   };
   const std::map<std::string, Case> cases = {
-      {"raw", {case_raw, 5000, 1.0}},
+      {"raw", {case_raw, 5000, 0.8}},
+      {"raw_slow", {case_raw, 5000, 0.8, -200}},
+      {"unlocked", {case_unlocked, 5000, 1.0}},
       {"ring_wrap", {case_ring_wrap, 200, 1.0}},
       {"full_memory", {case_full_memory, 5000, 1.0}},
       {"trigger_detection", {case_trigger_detection, 5000, 1.0}},
@@ -737,6 +766,7 @@ int main(int argc, char** argv) {
   }
   run.options.subframe_us = found->second.subframe_us;
   run.options.reader_ready = found->second.reader_ready;
+  if (!ppm_given) run.options.ppm = found->second.ppm;
 
   auto wall = std::chrono::steady_clock::now();
   Bench bench(run.options);
