@@ -12,6 +12,16 @@ FAULTS = [
     ("sdram/uad_sdram_writer.sv", "capture_number, x_close_fill};", "capture_number, x_close_fill - 8'd1};", "raw"),
     ("trace/uad_trace.sv", "      word_valid  <= raw_valid;",
      "      word_valid  <= raw_valid & ~{7'd0, raw_word[0] == IDLE_WORD};", "raw"),
+    ("sdram/uad_sdram_writer.sv", "        trig_block      <= alloc_block;", "        trig_block      <= alloc_block + 1'b1;",
+     "ring_wrap"),
+    ("sdram/uad_sdram_writer.sv", "if (blocks == x_ring) wrapped <= 1'b1;", "if (blocks == x_ring) wrapped <= 1'b0;",
+     "ring_wrap"),
+    ("trace/uad_trace_raw.sv", ".gap_event(not_stored),", ".gap_event(1'b0),", "unlocked"),
+    ("trace/uad_trace.sv", "rep_word[0][31:30] == 2'd1;", "rep_word[0][31:30] != 2'd0;", "trigger_detection"),
+    ("trace/uad_trace.sv", "|(link_mask & (check_error | lock_loss_event))", "|(check_error | lock_loss_event)",
+     "trigger_link_fault"),
+    ("sdram/uad_sdram_reader.sv", "purge <= !data_open || !request_open || (purge && in_flight != '0);",
+     "purge <= !data_open || !request_open;", "reset_usb_read"),
 ]
 
 

@@ -642,18 +642,19 @@ void case_reset_sdram_read(Bench& bench, Run& run) {
 
   // A read request in the first USB cycle after the release
   bench.set_sdram_reset(false);
-  bench.read_issue(0, 8 * 256);
+  bench.read_issue(4 * 256, 4 * 256);
   bench.run_until([&] { return !bench.read_busy(); }, 2000, "a read issued right after an SDRAM reset");
   Burst first = bench.last_burst();
+  std::vector<uint32_t> second_half(reference.begin() + 4 * 256, reference.end());
   size_t good = 0, error = 0;
-  for (size_t i = 0; i < first.words.size(); ++i) {
-    good += first.words[i] == reference[i];
+  for (size_t i = 0; i < first.words.size() && i < second_half.size(); ++i) {
+    good += first.words[i] == second_half[i];
     error += first.words[i] == kErrorWord;
   }
   printf("trace: read right after an SDRAM reset: %zu words, %zu as stored, %zu error words%s\n",
          first.words.size(), good, error, first.closed ? ", closed" : "");
-  bench.check(!first.closed && first.words.size() == reference.size(), "read right after an SDRAM reset incomplete");
-  bench.check(good == reference.size() || error == reference.size(),
+  bench.check(!first.closed && first.words.size() == second_half.size(), "read right after an SDRAM reset incomplete");
+  bench.check(good == second_half.size() || error == second_half.size(),
               "read right after an SDRAM reset mixes stored and other words");
 
   bench.wait_ready(400);
@@ -676,11 +677,13 @@ void case_reset_usb_read(Bench& bench, Run&) {
   bench.run_until([&] { return !bench.read_open(); }, 2, "rddat_open to fall in a USB reset");
   bench.run_us(1);
 
+  // The second half of the range, so that a word left over from the cut read would show
   bench.set_usb_reset(false);
-  bench.read_issue(0, 8 * 256);
+  bench.read_issue(4 * 256, 4 * 256);
   bench.run_until([&] { return !bench.read_busy(); }, 500, "a read issued right after a USB reset");
   Burst first = bench.last_burst();
-  bench.check(!first.closed && first.words == reference, "read right after a USB reset differs from the capture");
+  std::vector<uint32_t> second_half(reference.begin() + 4 * 256, reference.end());
+  bench.check(!first.closed && first.words == second_half, "read right after a USB reset differs from the capture");
   finish_model(bench);
 }
 
