@@ -199,6 +199,7 @@ void case_ring_wrap(Bench& bench, Run&) {
   bench.check(trigger_ps > 0, "the subframe start of the trigger SEQ never came");
   bench.check(trigger_ps - armed.reply_ps > 2 * 64 * 254 / 60e6 * 1e12, "armed for less than twice the ring");
   bench.check(capture.trig_seq == target, format("TRACE_TRIG_SEQ %u, trigger SEQ %u", capture.trig_seq, target));
+  bench.check(capture.trig_sample == 0, format("TRACE_TRIG_SAMPLE %u at a subframe trigger", capture.trig_sample));
 
   RawExpect expect;
   expect.wrapped = true;
@@ -252,6 +253,21 @@ void case_trigger_detection(Bench& bench, Run&) {
   wait_done(bench, 1000);
   bench.run_us(10);
   Capture capture = read_capture(bench, armed);
+
+  // TRACE_TRIG_SAMPLE counts core cycles from the cycle after the subframe start pulse
+  double start_ps = -1;
+  uint32_t start_seq = 0;
+  for (const auto& start_event : bench.subframe_starts) {
+    if (start_event.first < trigger_ps) {
+      start_ps = start_event.first;
+      start_seq = start_event.second;
+    }
+  }
+  bench.check(start_ps > 0, "no subframe start before the detection");
+  double cycles = (trigger_ps - start_ps) * 51.2e6 * 1e-12 - 1;
+  bench.check(capture.trig_seq == start_seq, format("TRACE_TRIG_SEQ %u, SEQ %u", capture.trig_seq, start_seq));
+  bench.check(std::fabs(double(capture.trig_sample) - cycles) <= 2,
+              format("TRACE_TRIG_SAMPLE %u, %.1f core cycles after the subframe start", capture.trig_sample, cycles));
   RawExpect expect;
   expect.post_blocks = 8;
   expect.trigger_ps = trigger_ps;
@@ -581,6 +597,7 @@ void case_reset_sdram_capture(Bench& bench, Run&) {
   bench.run_us(200);
   sdram_reset_pulse(bench, 3);
   bench.check(bench.read_status() == 3, format("read_status %d while the SDRAM side is in reset", bench.read_status()));
+  bench.check(!bench.model().initialized(), "the model still counts the part as initialized after its clock stopped");
 
   // A settings write in the first core cycle after the release
   bench.set_sdram_reset(false);
@@ -588,6 +605,7 @@ void case_reset_sdram_capture(Bench& bench, Run&) {
   bench.check(reply.status == 0, format("TRACE_POST write right after the SDRAM reset replied %d", reply.status));
   bench.check(bench.reg_read(kPost) == 24, "TRACE_POST write right after the SDRAM reset was lost");
   bench.wait_ready(400);
+  bench.check(bench.model().initialized(), "TRACE_STATUS.ready before the part was initialized again");
   bench.run_us(10);
   Status status = bench.status();
   bench.check(status.abort(), "no abort flag after an SDRAM reset during a capture");
@@ -727,9 +745,12 @@ int main(int argc, char** argv) {
       ppm_given = true;
     }
     else if (argument.rfind("--read-phase=", 0) == 0) run.options.read_phase_deg = atof(argument.c_str() + 13);
+    else if (argument.rfind("--clock-out-ns=", 0) == 0) run.options.clock_out_ns = atof(argument.c_str() + 15);
+    else if (argument.rfind("--data-back-ns=", 0) == 0) run.options.data_back_ns = atof(argument.c_str() + 15);
     else if (argument == "-v") run.options.verbose = true;
     else if (argument[0] != '+') {
-      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--read-phase=DEG] [-v]\n", argv[0]);
+      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--read-phase=DEG] [--clock-out-ns=4.5] "
+                      "[--data-back-ns=1.5] [-v]\n", argv[0]);
       return 2;
     }
   }
@@ -746,7 +767,7 @@ int main(int argc, char** argv) {
       {"unlocked", {case_unlocked, 5000, 1.0}},
       {"ring_wrap", {case_ring_wrap, 200, 1.0}},
       {"full_memory", {case_full_memory, 5000, 1.0}},
-      {"trigger_detection", {case_trigger_detection, 5000, 1.0}},
+      {"trigger_detection", {case_trigger_detection, 100, 1.0}},
       {"trigger_link_fault", {case_trigger_link_fault, 5000, 1.0}},
       {"trigger_lock_loss", {case_trigger_lock_loss, 5000, 1.0}},
       {"second_trigger", {case_second_trigger, 100, 1.0}},
