@@ -83,13 +83,13 @@ Capture read_capture(Bench& bench, const ArmRecord& armed, bool whole_blocks_onl
     block.h1 = burst.words[1];
   }
 
-  // Payloads, full blocks in runs of up to 64
+  // Payloads, full blocks in runs of up to 255 (65,280 words, near the largest count of a read)
   uint32_t i = 0;
   while (i < capture.blocks) {
     uint32_t run = 1;
     bool whole = whole_blocks_only || capture.held[i].valid() == 254;
     if (whole) {
-      while (i + run < capture.blocks && run < 64 &&
+      while (i + run < capture.blocks && run < 255 &&
              (whole_blocks_only || capture.held[i + run].valid() == 254) &&
              capture.held[i + run].address == capture.held[i].address + run * 256) {
         run++;

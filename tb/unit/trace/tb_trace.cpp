@@ -182,39 +182,43 @@ void case_raw(Bench& bench, Run& run) {
   figure(run, "capture_wall_s", format("%.0f", capture_wall));
 }
 
-// A small ring, armed for longer than it holds, then a subframe trigger
+// A small ring, armed for longer than it holds, then a subframe trigger. The second ring is not
+// a power of two.
 void case_ring_wrap(Bench& bench, Run&) {
   start(bench);
-  uint32_t ring = 64, post = 20;
-  uint32_t target = bench.seq + 4;
-  ArmRecord armed = arm(bench, 0, kTriggerSubframe, post, ring, 0, target);
-  wait_done(bench, 4 * bench.options().subframe_us + 2000);
-  bench.run_us(10);
-  Capture capture = read_capture(bench, armed);
+  const std::pair<uint32_t, uint32_t> sizes[] = {{64, 20}, {37, 11}};
+  for (const auto& size : sizes) {
+    uint32_t ring = size.first, post = size.second;
+    uint32_t target = bench.seq + 4;
+    ArmRecord armed = arm(bench, 0, kTriggerSubframe, post, ring, 0, target);
+    wait_done(bench, 4 * bench.options().subframe_us + 2000);
+    bench.run_us(10);
+    Capture capture = read_capture(bench, armed);
 
-  double trigger_ps = -1;
-  for (const auto& start_event : bench.subframe_starts) {
-    if (start_event.second == target) trigger_ps = start_event.first;
+    double trigger_ps = -1;
+    for (const auto& start_event : bench.subframe_starts) {
+      if (start_event.second == target) trigger_ps = start_event.first;
+    }
+    bench.check(trigger_ps > 0, "the subframe start of the trigger SEQ never came");
+    bench.check(trigger_ps - armed.reply_ps > 2 * ring * 254 / 60e6 * 1e12, "armed for less than twice the ring");
+    bench.check(capture.trig_seq == target, format("TRACE_TRIG_SEQ %u, trigger SEQ %u", capture.trig_seq, target));
+    bench.check(capture.trig_sample == 0, format("TRACE_TRIG_SAMPLE %u at a subframe trigger", capture.trig_sample));
+
+    RawExpect expect;
+    expect.wrapped = true;
+    expect.cut_at_arm = false;
+    expect.post_blocks = int(post);
+    expect.trigger_ps = trigger_ps;
+    check_raw(bench, capture, armed, expect);
+    check_words_register(bench, capture);
+
+    // The pre-trigger blocks sit just behind the trigger address, in allocation order
+    uint32_t trig_block = capture.trig_addr / 256;
+    uint32_t oldest = capture.start / 256;
+    bench.check((trig_block + ring - oldest) % ring == ring - post,
+                format("ring %u: oldest block %u and trigger block %u leave %u pre-trigger blocks, expected %u", ring,
+                       oldest, trig_block, (trig_block + ring - oldest) % ring, ring - post));
   }
-  bench.check(trigger_ps > 0, "the subframe start of the trigger SEQ never came");
-  bench.check(trigger_ps - armed.reply_ps > 2 * 64 * 254 / 60e6 * 1e12, "armed for less than twice the ring");
-  bench.check(capture.trig_seq == target, format("TRACE_TRIG_SEQ %u, trigger SEQ %u", capture.trig_seq, target));
-  bench.check(capture.trig_sample == 0, format("TRACE_TRIG_SAMPLE %u at a subframe trigger", capture.trig_sample));
-
-  RawExpect expect;
-  expect.wrapped = true;
-  expect.cut_at_arm = false;
-  expect.post_blocks = int(post);
-  expect.trigger_ps = trigger_ps;
-  check_raw(bench, capture, armed, expect);
-  check_words_register(bench, capture);
-
-  // The pre-trigger blocks sit just behind the trigger address, in allocation order
-  uint32_t trig_block = capture.trig_addr / 256;
-  uint32_t oldest = capture.start / 256;
-  bench.check((trig_block + ring - oldest) % ring == ring - post,
-              format("oldest block %u and trigger block %u leave %u pre-trigger blocks, expected %u", oldest,
-                     trig_block, (trig_block + ring - oldest) % ring, ring - post));
   finish_model(bench);
 }
 
@@ -702,6 +706,14 @@ void case_reset_usb_read(Bench& bench, Run&) {
   Burst first = bench.last_burst();
   std::vector<uint32_t> second_half(reference.begin() + 4 * 256, reference.end());
   bench.check(!first.closed && first.words == second_half, "read right after a USB reset differs from the capture");
+
+  // A read of no words, then one that must not see anything of it
+  Burst empty = bench.read_burst(0, 0, 100);
+  bench.check(empty.words.empty() && !empty.closed, "a read of no words returned words");
+  bench.usb_cycles(50);
+  Burst after = bench.read_burst(3 * 256, 256);
+  bench.check(!after.closed && std::equal(after.words.begin(), after.words.end(), reference.begin() + 3 * 256),
+              "read after a read of no words differs from the capture");
   finish_model(bench);
 }
 
