@@ -7,7 +7,7 @@ TRACE_TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(wildcard rtl/tech/generic/*.sv)) rtl
 TRACE_TB_CPP := tb/unit/trace/tb_trace.cpp tb/unit/trace/bench.cpp tb/unit/trace/capture.cpp tb/common/sdram_model.cpp
 TRACE_TB_HEADERS := $(wildcard tb/unit/trace/*.h) tb/common/sdram_model.h tb/top/clocks.h
 
-# Every case of the short run; wrong_phase moves the read clock to 180 degrees and must see bad words
+# Every case of the short run; wrong_phase captures DQ half a cycle late and must see bad words
 TRACE_TB_CASES := raw raw_slow unlocked ring_wrap full_memory trigger_detection trigger_link_fault trigger_lock_loss second_trigger \
 	abort read_refused probe loss wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read \
 	reset_core_capture
@@ -28,7 +28,7 @@ trace-build: $(TRACE_TB_BUILD)/obj/tb_trace
 trace-test: trace-build
 	@mkdir -p $(TRACE_TB_BUILD)/runs
 	@printf '%s\n' $(TRACE_TB_CASES) | xargs -P $(TRACE_TB_JOBS) -I{} sh -c \
-	  'extra=; [ {} = wrong_phase ] && extra=--read-phase=180; \
+	  'extra=; [ {} = wrong_phase ] && extra=--capture-shift-ns=5; \
 	   timeout 600 $(TRACE_TB_BUILD)/obj/tb_trace --case={} $$extra > $(TRACE_TB_BUILD)/runs/{}.log 2>&1; \
 	   echo $$? > $(TRACE_TB_BUILD)/runs/{}.rc'
 	@passed=0; failed=0; for name in $(TRACE_TB_CASES); do \

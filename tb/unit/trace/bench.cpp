@@ -17,8 +17,7 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
   double sdram_phase_ps = 1700;
   clk_core_ = scheduler_.add("core", 51.2e6, 0, 0);
   clk_sdram_ = scheduler_.add("sdram", 100e6, 0, sdram_phase_ps);
-  clk_read_ = scheduler_.add("sdram_read", 100e6, 0,
-                             sdram_phase_ps + std::fmod(options.read_phase_deg, 360.0) / 360.0 * 10000.0);
+  clk_read_ = scheduler_.add("sdram_read", 100e6, 0, sdram_phase_ps + 5000);
   clk_usb_ = scheduler_.add("usb", 60e6, 0, 3100);
 
   // The part's clock is clk_sdram inverted and delayed on its way out
@@ -80,14 +79,13 @@ uint64_t Bench::presented_total() const {
 
 void Bench::step() {
   const std::vector<tb::Edge>& edges = scheduler_.next();
-  bool core_rise = false, usb_rise = false, sdram_rise = false, part_rise = false, read_rise = false;
+  bool core_rise = false, usb_rise = false, sdram_rise = false, part_rise = false;
   for (const tb::Edge& edge : edges) {
     if (!edge.visible) continue;
     if (edge.clock == clk_core_ && edge.rising) core_rise = true;
     if (edge.clock == clk_usb_ && edge.rising) usb_rise = true;
     if (edge.clock == clk_sdram_ && edge.rising) sdram_rise = true;
     if (edge.clock == clk_part_ && edge.rising) part_rise = true;
-    if (edge.clock == clk_read_ && edge.rising) read_rise = true;
   }
   Vtb_trace_top& d = *dut_;
 
@@ -98,11 +96,13 @@ void Bench::step() {
   bool open_before = d.rddat_open;
   if (sdram_rise && d.rec_fire) records++;
 
-  // The part takes its pins on its own clock edge, and the capture flop sees DQ a little late
+  // The part takes its pins on its own clock edge, and DQ is captured in its I/O cell on clk_sdram,
+  // where it arrives a little late
   if (part_rise) sdram_part_edge();
-  if (read_rise) {
+  if (sdram_rise) {
     uint32_t value = 0;
-    if (!model_->dq_out(int64_t(now_ps() - options_.data_back_ns * 1000), value)) value = rng_();
+    double seen_ps = now_ps() - (options_.data_back_ns + options_.capture_shift_ns) * 1000;
+    if (!model_->dq_out(int64_t(seen_ps), value)) value = rng_();
     d.sdram_dq_in = value;
   }
 

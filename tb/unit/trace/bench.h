@@ -53,9 +53,9 @@ struct Burst {
 
 struct Options {
   double ppm = 200;
-  double read_phase_deg = 0;
-  double clock_out_ns = 4.5;   // clk_sdram falling edge to the part's clock pin
-  double data_back_ns = 1.5;   // part's DQ pins to the capture flop
+  double clock_out_ns = 4.5;    // clk_sdram falling edge to the part's clock pin
+  double data_back_ns = 1.5;    // part's DQ pins to the capture flop
+  double capture_shift_ns = 0;  // extra input delay in front of the capture flop
   double subframe_us = 5000;
   double reader_ready = 1.0;   // chance per USB cycle that the reader takes a word
   uint32_t seed = 1;

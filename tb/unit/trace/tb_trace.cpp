@@ -530,7 +530,7 @@ void case_probe(Bench& bench, Run&) {
   finish_model(bench);
 }
 
-// Read phase chosen away from the data window: the words read must differ from what the part holds
+// Capture point moved out of the data window: the words read must differ from what the part holds
 void case_wrong_phase(Bench& bench, Run&) {
   start(bench);
   arm(bench, 0, kTriggerImmediate, 16, 0);
@@ -559,13 +559,13 @@ void case_wrong_phase(Bench& bench, Run&) {
     }
     for (int w = 2; w < 256; ++w) differ += words[w] != bench.links[link].word(uint64_t(base + w - 2));
   }
-  printf("trace: read phase %.0f degrees, %d of %d words differ from the part\n", bench.options().read_phase_deg,
+  printf("trace: capture %.2f ns late, %d of %d words differ from the part\n", bench.options().capture_shift_ns,
          differ, compared);
   bench.check(compared == 8 * 256, format("%d words compared, expected 2048", compared));
-  if (bench.options().read_phase_deg == 0) {
-    bench.check(differ == 0, format("%d words read wrong at the chosen phase", differ));
+  if (bench.options().capture_shift_ns == 0) {
+    bench.check(differ == 0, format("%d words read wrong at the design's capture point", differ));
   } else {
-    bench.check(differ > 0, "a read phase outside the data window went unnoticed");
+    bench.check(differ > 0, "a capture point outside the data window went unnoticed");
   }
   finish_model(bench);
 }
@@ -756,13 +756,13 @@ int main(int argc, char** argv) {
       run.options.ppm = atof(argument.c_str() + 6);
       ppm_given = true;
     }
-    else if (argument.rfind("--read-phase=", 0) == 0) run.options.read_phase_deg = atof(argument.c_str() + 13);
+    else if (argument.rfind("--capture-shift-ns=", 0) == 0) run.options.capture_shift_ns = atof(argument.c_str() + 19);
     else if (argument.rfind("--clock-out-ns=", 0) == 0) run.options.clock_out_ns = atof(argument.c_str() + 15);
     else if (argument.rfind("--data-back-ns=", 0) == 0) run.options.data_back_ns = atof(argument.c_str() + 15);
     else if (argument == "-v") run.options.verbose = true;
     else if (argument[0] != '+') {
-      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--read-phase=DEG] [--clock-out-ns=4.5] "
-                      "[--data-back-ns=1.5] [-v]\n", argv[0]);
+      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--data-back-ns=1.5] "
+                      "[--capture-shift-ns=0] [-v]\n", argv[0]);
       return 2;
     }
   }
