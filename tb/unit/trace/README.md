@@ -1,75 +1,97 @@
 # Trace path testbench
 
-The testbench runs the whole trace path as one unit in Verilator: `uad_trace` (core side and record crossing) and `uad_sdram_trace` (block writer, controller and read path), with the generic technology wrappers.
+This testbench runs the whole trace path as one unit in Verilator: `uad_trace` (core side and record crossing) and `uad_sdram_trace` (block writer, controller and read path), with the generic technology wrappers.
 `tb_trace_top.sv` joins the record port and the status snapshot of the two, and everything else is driven from C++.
 The SDRAM part is the behavioural model of `tb/common/sdram_model.h`, and every case fails if the model reports an error.
+The core side's own smoke test (`tb_trace_smoke.sv`, `make trace-smoke`) is separate.
 
 ## How it works
 
 The clocks come from the scheduler of the top-level testbench (`tb/top/clocks.h`), with edges in picoseconds.
 
-| clock | frequency | phase | role |
+| clock | frequency | first rising edge | role |
 |---|---|---|---|
 | clk_core | 51.2 MHz | 0 | core side, register port, link words, taps |
-| clk_sdram | 100 MHz | 1.7 ns | SDRAM side and pins |
-| clk_sdram_read | 100 MHz | 180 degrees behind clk_sdram | DQ input registers |
+| clk_sdram | 100 MHz | 1.7 ns | SDRAM side, pin registers and DQ capture |
+| clk_sdram_read | 100 MHz | 6.7 ns | driven as the specification's Clocks section says, not used by the RTL |
+| part clock | 100 MHz | 11.2 ns | clk_sdram inverted and delayed by 4.5 ns on its way to the part |
 | clk_usb | 60 MHz | 3.1 ns | read port |
 
-The part's clock is forwarded inverted, so the model is called on every falling edge of clk_sdram with the pins as the I/O registers drive them.
-At every rising edge of clk_sdram_read the DQ input takes what the model drives at that instant (`dq_out`), and a random word where the part drives nothing.
-The `wrong_phase` case moves clk_sdram_read to 0 degrees, where it samples inside the part's change window, and must find wrong words.
+The part's clock is forwarded inverted, so the model takes the pins at every falling edge of clk_sdram plus the clock's output delay.
+DQ is captured in its I/O cell on the rising edge of clk_sdram, and at that edge the capture flop gets what the model drove 1.5 ns earlier (`dq_out`), or a random word where the part drives nothing.
+The 4.5 ns and 1.5 ns are the assumed board figures of the SDRAM read budget in the FPGA notes, which the SDRAM side's bring-up bench uses as well.
+With them the data window at the capture flop runs from 3.6 ns before the clk_sdram edge to 3.7 ns after it.
+The controller's read latency counts on that delay, so with both delays set to zero no capture point gives correct data.
+The `wrong_phase` case moves the capture point 5 ns late (`--capture-shift-ns=5`, as the input delay taps would) and must find wrong words.
 
-The eight link sources run at 7.5 Mwords/s with a common drift (+200 ppm by default).
+The eight link sources run at 7.5 Mwords/s with a common drift (+200 ppm unless a case says otherwise).
 Each group of four shares one word clock with its own phase, and a link hands over at most one word per core cycle, as the link FIFOs do.
-Word k of link l is an idle (0x1ACFFC1D) when k mod 13 is 7, and otherwise a sample word with a good CRC that carries l and k in its I and Q fields, so a stored word names its own link and place.
-The time at which every word was presented is kept for the checks below.
+Word k of link l is an idle (0x1ACFFC1D) when k mod 13 is 7, and otherwise a sample word with a good CRC that carries l and k in its I and Q fields, so every stored word names its own link and place.
+The time at which each word was presented is kept for the checks below.
 
-The register port holds `reg_valid` until the `reg_ready` strobe.
-The USB reader sends one request at a time on `rdreq` and takes words on `rddat` with a set chance per cycle (1.0, or 0.3 in the reset cases so that a reset lands in mid-burst).
+The register port raises `reg_valid` for one cycle and waits for the `reg_ready` reply.
+The USB reader sends one request at a time on `rdreq` and takes words on `rddat` with a set chance per cycle (0.8 in the raw cases, 0.3 in the read reset cases so that a reset lands in mid-burst, 1.0 otherwise).
 A burst counts as closed when `rddat_open` is seen low during it.
 
 ### Reading a capture back
 
-A capture is read as the host would, from TRACE_START over TRACE_BLOCKS blocks, wrapping at the ring.
+A capture is read as a host would, from TRACE_START over TRACE_BLOCKS blocks, wrapping at the ring.
 Every header is read first, because reading the unwritten tail of a partial block would be a read of never-written words in the model.
-Full blocks are then read in runs of up to 64, and partial ones up to their last valid word, and both header words must read the same twice.
+Full blocks are then read in runs of up to 255 (65,280 words in one request), partial ones up to their last valid word, and both header words must read the same twice.
 
 Every raw capture is checked as follows:
 
 - every header has kind 1, a link number, zero bits 20:16, this capture's number and 1 to 254 valid words;
 - per link, header word 1 continues the previous block's index, a block marked last is the link's final one, and a block closed short is either last or followed by a gap block;
-- every stored word equals the word that its link sent at that place, and words are missing only in front of a block with the gap flag (and a gap flag always has missing words in front of it);
-- the oldest stored words are the first ones presented after ARM on every link (not after a wrap), and every link ends at one point of the record stream, within the pairing of two words per record and four core cycles;
-- the loss, abort, full and wrapped flags are as the case expects, TRACE_START is 0 without a wrap and TRACE_BLOCKS equals the ring after one;
-- every block with the trigger flag holds the trigger instant or starts just after it, TRACE_TRIG_ADDR is a held block whose words come after the trigger, and the blocks from it to the end number exactly TRACE_POST;
-- TRACE_WORDS equals the held blocks' words, or after a wrap the held words plus the overwritten blocks' headers and payload, with TRACE_START the next block to be allocated.
+- every stored word equals the word that its link sent at that place, words are missing only in front of a block with the gap flag, and a gap flag always has missing words in front of it;
+- the oldest stored words are the first ones presented after ARM on every link (unless the ring wrapped), and every link ends at one point of the record stream, within the pairing of two words per record and four core cycles;
+- the loss, abort, full and wrapped flags are as the case expects, TRACE_START is 0 without a wrap, and TRACE_BLOCKS equals the ring after one;
+- every block with the trigger flag holds the trigger instant or starts just after it, the block at TRACE_TRIG_ADDR ends after the trigger, the block before it ends before the trigger, and the blocks from TRACE_TRIG_ADDR to the end number exactly TRACE_POST;
+- TRACE_WORDS equals the held blocks' words, or after a wrap the held words plus the headers and payload of the overwritten blocks, with TRACE_START the next block to be allocated.
+
+The slack of the trigger checks is three word periods, because a TRIGGER record may overtake the last two records of each stream that were formed before it.
+Blocks take their ring slot when they are closed, which is why the block at TRACE_TRIG_ADDR may start before the trigger.
 
 ## Cases
 
 | case | what it shows |
 |---|---|
-| raw | all eight links at +200 ppm with an immediate trigger and a post-trigger length covering the run (2 ms, or 100 ms in `trace-full`), every word accounted for, with the write rate |
-| ring_wrap | a ring of 64 blocks armed for four subframes of 200 us, then a subframe trigger by SEQ: the 44 last blocks before the trigger and 20 after it, wrapped flag, TRACE_START and TRACE_TRIG_SEQ |
+| raw | all eight links at +200 ppm with an immediate trigger and a post-trigger length covering the run (2 ms, or 100 ms in `trace-full`), every word accounted for, with the write rate and the peaks below |
+| raw_slow | the same at -200 ppm |
+| unlocked | 150 words of link 3 presented with raw_locked low are not stored, one gap block follows, no loss flag |
+| ring_wrap | rings of 64 and 37 blocks, each armed for four subframes of 200 us and then triggered by SEQ: only the last blocks before the trigger and TRACE_POST after it, wrapped flag, TRACE_START, TRACE_TRIG_SEQ, and TRACE_TRIG_SAMPLE 0 |
 | full_memory | TRACE_POST 100 on a ring of 64: the capture stops with the ring full and the full flag |
-| trigger_detection | report writes with status 0, 2 and 3 leave the capture ARMED, a write with status accepted triggers |
-| trigger_link_fault | a bad CRC word on link 2 outside the mask is stored and does not trigger, the first bad word on masked link 5 triggers and is stored |
-| second_trigger | after a subframe trigger, FORCE_TRIGGER twice and the matching SEQ again change nothing |
-| abort | ABORT while ARMED and while TRIGGERED: DONE at once with the abort flag, and what was written reads back correctly |
-| read_refused | read_status is 3 before the SDRAM is ready, 1 while ARMED and TRIGGERED, 0 when DONE, and settings writes are refused with status 1 during a capture |
-| probe | the metric tap as probe records, each against the value, carrier, code and position driven |
-| loss | the record port held for 400 us: loss flag, a gap block on every link, every stored word right |
-| wrong_phase | run at 0 degrees, every word of the first eight blocks must be found wrong |
-| reset_sdram_capture | SDRAM PLL unlock during a capture (clocks stopped, reset, the model told that its clock stopped): abort flag, new initialization, a settings write in the first core cycle after the release, the next capture, and ARM in the first cycle after a second reset |
-| reset_sdram_read | SDRAM PLL unlock after 500 words of a 2048-word read: the reader sees the crossing close, a request in the first USB cycle after the release completes, and a later read equals the capture |
-| reset_usb_read | USB reset after 500 words of a read: rddat_open falls, and a request in the first USB cycle after the release returns the capture |
-| reset_core_capture | core reset during a capture, a register write in the first core cycle after it, then a new capture |
+| trigger_detection | report writes with status 0, 2 and 3 leave the capture ARMED, a write with status accepted triggers, and TRACE_TRIG_SEQ and TRACE_TRIG_SAMPLE give its subframe and core cycle |
+| trigger_link_fault | a bad CRC word on link 2 outside the mask is stored and does not trigger, and the first bad word on masked link 5 triggers and is stored |
+| trigger_lock_loss | a lock loss on link 1 and a clock loss of group A, both outside a mask of link 6, do not trigger, and a lock loss on link 6 does |
+| second_trigger | after a subframe trigger, two FORCE_TRIGGER writes and the matching SEQ change nothing |
+| abort | ABORT while ARMED and while TRIGGERED: DONE with the abort flag, and what was written reads back correctly |
+| read_refused | read_status is 3 before the SDRAM is ready, 1 while ARMED and TRIGGERED and 0 when DONE, and settings writes are refused with status 1 during a capture |
+| probe | probe point 9 (metrics): 508 records, each against the value, carrier, code and position driven on the tap |
+| loss | the record port held for 400 us: loss flag, gap blocks on every link, every stored word right |
+| wrong_phase | DQ captured 5 ns late: every word of the first eight blocks must be found wrong |
+| reset_sdram_capture | SDRAM PLL unlock during a capture (clocks stopped, reset, the model told that its clock stopped): abort flag, initialization from power-up, a settings write in the first core cycle after the release, the next capture, and ARM in the first cycle after a second reset (refused with status 1 until ready) |
+| reset_sdram_read | SDRAM PLL unlock after 500 words of a 2048-word read: the reader sees the crossing close, a request in the first USB cycle after the release completes with stored data, and a later read equals the capture |
+| reset_usb_read | USB reset after 500 words of a read: rddat_open falls, a request in the first USB cycle after the release returns other words of the capture correctly, then a read of no words and another read |
+| reset_core_capture | core reset during a capture, a register write in the first core cycle after it, then a new capture without loss |
+
+The raw case prints these figures:
+
+| figure | meaning |
+|---|---|
+| write_rate_MBps | TRACE_WORDS x 4 bytes over the time that the stored words span |
+| record_fifo_peak_records | most records in the record crossing, from its write side (of 512) |
+| link_stage_peak_words | most words held in one link's pairing flop and stage (of 5) |
+| closed_blocks_waiting_peak | most closed blocks in the SDRAM side's staging waiting for their burst (of 16) |
+| refreshes, longest_refresh_gap_ns | AUTO REFRESH commands and the longest gap between two, from the model |
 
 ## Running
 
 | target | what it does |
 |---|---|
-| `make trace-test` | builds the testbench and runs every case, three at a time (in CI) |
-| `make trace-full` | the 100 ms raw capture, outside CI |
-| `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail |
+| `make trace-test` | builds the testbench and runs every case, three at a time (in CI, about 20 s with the build) |
+| `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about one minute) |
+| `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about three minutes) |
 
-One case runs as `build/trace/obj/tb_trace --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--read-phase=180]`, and it ends with a line `trace: NAME PASS` or `FAIL` and its first failure.
+One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
+It ends with a line `trace: NAME PASS` or `FAIL` and the first failure.
