@@ -94,7 +94,6 @@ void Bench::step() {
   bool word_taken = usb_rise && d.rddat_valid && d.rddat_ready;
   uint32_t word = d.rddat_word;
   bool open_before = d.rddat_open;
-  if (sdram_rise && d.rec_fire) records++;
 
   // The part takes its pins on its own clock edge, and DQ is captured in its I/O cell on clk_sdram,
   // where it arrives a little late
@@ -116,7 +115,6 @@ void Bench::step() {
   }
   d.eval();
 
-  if (sdram_rise && on_sdram_cycle) on_sdram_cycle();
   bool changed = false;
   if (core_rise) {
     core_edge();

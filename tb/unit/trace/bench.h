@@ -59,7 +59,6 @@ struct Options {
   double subframe_us = 5000;
   double reader_ready = 1.0;   // chance per USB cycle that the reader takes a word
   uint32_t seed = 1;
-  bool verbose = false;
 };
 
 class Bench {
@@ -138,10 +137,8 @@ class Bench {
   std::deque<Report> report_queue;
   std::vector<std::pair<double, Report>> reports_sent;
 
-  // Record port and statistics
+  // Record port hold, and a hook for public probes
   bool rec_hold = false;
-  uint64_t records = 0;
-  std::function<void()> on_sdram_cycle;   // public probes are sampled here
   std::function<void()> on_core_cycle;
 
   uad_tb::SdramModel& model() { return *model_; }

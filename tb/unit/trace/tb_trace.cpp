@@ -571,9 +571,8 @@ void case_wrong_phase(Bench& bench, Run&) {
 }
 
 // Reference read of the first eight (full) blocks of a small capture
-std::vector<uint32_t> small_capture(Bench& bench, int& capture_number) {
+std::vector<uint32_t> small_capture(Bench& bench) {
   ArmRecord armed = arm(bench, 0, kTriggerImmediate, 16, 0);
-  capture_number = armed.capture;
   wait_done(bench, 1000);
   bench.run_us(10);
   Capture capture = read_capture(bench, armed);
@@ -597,7 +596,7 @@ void sdram_reset_pulse(Bench& bench, double stopped_us) {
 // SDRAM PLL unlock during a capture, then during an idle period with ARM right behind it
 void case_reset_sdram_capture(Bench& bench, Run&) {
   start(bench);
-  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 4000, 0);
+  arm(bench, 0, kTriggerImmediate, 4000, 0);
   bench.run_us(200);
   sdram_reset_pulse(bench, 3);
   bench.check(bench.read_status() == 3, format("read_status %d while the SDRAM side is in reset", bench.read_status()));
@@ -616,17 +615,13 @@ void case_reset_sdram_capture(Bench& bench, Run&) {
   bench.check(status.state() == kDone || status.state() == kIdle,
               format("state %d after an SDRAM reset during a capture", status.state()));
   bench.check(bench.read_status() == 0, format("read_status %d after re-initialization", bench.read_status()));
-  (void)armed;
 
   // The next capture
-  int number = 0;
-  small_capture(bench, number);
+  small_capture(bench);
 
   // ARM in the first core cycle after an SDRAM reset ends: taken, or refused and taken later
   sdram_reset_pulse(bench, 3);
   bench.set_sdram_reset(false);
-  uint32_t ring_before = bench.reg_read(kRing);
-  (void)ring_before;
   bench.reg_issue(true, kControl, kArm);
   bench.run_until([&] { return !bench.reg_busy(); }, 1000, "the reply to ARM after an SDRAM reset");
   int arm_status = bench.reg_last().status;
@@ -638,15 +633,14 @@ void case_reset_sdram_capture(Bench& bench, Run&) {
   } else {
     bench.wait_ready(400);
   }
-  small_capture(bench, number);
+  small_capture(bench);
   finish_model(bench);
 }
 
 // SDRAM PLL unlock in the middle of a trace read
-void case_reset_sdram_read(Bench& bench, Run& run) {
+void case_reset_sdram_read(Bench& bench, Run&) {
   start(bench);
-  int number = 0;
-  std::vector<uint32_t> reference = small_capture(bench, number);
+  std::vector<uint32_t> reference = small_capture(bench);
 
   bench.read_issue(0, 8 * 256);
   bench.run_until([&] { return bench.last_burst().words.size() >= 500; }, 200, "500 words of a read");
@@ -654,6 +648,8 @@ void case_reset_sdram_read(Bench& bench, Run& run) {
   bench.run_until([&] { return !bench.read_busy(); }, 50, "the read to close after an SDRAM reset");
   Burst cut = bench.last_burst();
   bench.check(cut.closed, "the reader never saw the read crossing close");
+  RegReply reply = bench.reg_access(false, kStatus, 0, 20);
+  bench.check(reply.status == 0, "a register read behind the cut read did not complete");
   bench.check(cut.words.size() < reference.size(), "a read cut by an SDRAM reset delivered every word");
   for (size_t i = 0; i < cut.words.size(); ++i) {
     if (cut.words[i] != reference[i] && cut.words[i] != kErrorWord) {
@@ -682,15 +678,13 @@ void case_reset_sdram_read(Bench& bench, Run& run) {
   bench.wait_ready(400);
   Burst again = bench.read_burst(0, 8 * 256);
   bench.check(again.words == reference, "read after re-initialization differs from the capture");
-  (void)run;
   finish_model(bench);
 }
 
 // USB reset in the middle of a trace read
 void case_reset_usb_read(Bench& bench, Run&) {
   start(bench);
-  int number = 0;
-  std::vector<uint32_t> reference = small_capture(bench, number);
+  std::vector<uint32_t> reference = small_capture(bench);
 
   bench.read_issue(0, 8 * 256);
   bench.run_until([&] { return bench.last_burst().words.size() >= 500; }, 200, "500 words of a read");
@@ -735,8 +729,7 @@ void case_reset_core_capture(Bench& bench, Run&) {
   bench.check(status.state() == kDone || status.state() == kIdle,
               format("state %d after a core reset during a capture", status.state()));
 
-  int number = 0;
-  small_capture(bench, number);
+  small_capture(bench);
   finish_model(bench);
 }
 
@@ -759,7 +752,6 @@ int main(int argc, char** argv) {
     else if (argument.rfind("--capture-shift-ns=", 0) == 0) run.options.capture_shift_ns = atof(argument.c_str() + 19);
     else if (argument.rfind("--clock-out-ns=", 0) == 0) run.options.clock_out_ns = atof(argument.c_str() + 15);
     else if (argument.rfind("--data-back-ns=", 0) == 0) run.options.data_back_ns = atof(argument.c_str() + 15);
-    else if (argument == "-v") run.options.verbose = true;
     else if (argument[0] != '+') {
       fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--data-back-ns=1.5] "
                       "[--capture-shift-ns=0] [-v]\n", argv[0]);
