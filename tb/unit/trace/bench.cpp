@@ -176,10 +176,12 @@ void Bench::core_edge() {
     d.subframe_start = 0;
     seq++;
     d.seq = seq;
+    seq_in_cycle[core_cycle_count_] = seq;
   }
   if (now_ps() >= next_subframe_ps_) {
     d.subframe_start = 1;
     subframe_starts.push_back({now_ps(), seq + 1});
+    subframe_pulse_cycle = core_cycle_count_;
     next_subframe_ps_ += options_.subframe_us * 1e6;
   }
 
@@ -201,9 +203,16 @@ void Bench::core_edge() {
 
   // Link events
   d.lock_loss_event = lock_loss_pulse;
+  d.framing_fault_event = framing_fault_pulse;
   d.clock_loss_event = clock_loss_pulse;
-  if (lock_loss_pulse || clock_loss_pulse) last_event_ps = now_ps();
+  if (lock_loss_pulse || framing_fault_pulse || clock_loss_pulse) last_event_ps = now_ps();
+  for (int i = 0; i < 8; ++i) {
+    if ((lock_loss_pulse >> i) & 1) events_sent.push_back({core_cycle_count_, 1, i});
+    if ((framing_fault_pulse >> i) & 1) events_sent.push_back({core_cycle_count_, 2, i});
+    if (i < 2 && ((clock_loss_pulse >> i) & 1)) events_sent.push_back({core_cycle_count_, 3, i});
+  }
   lock_loss_pulse = 0;
+  framing_fault_pulse = 0;
   clock_loss_pulse = 0;
 
   // Metric tap, one value every third cycle
@@ -220,9 +229,15 @@ void Bench::core_edge() {
     metrics_sent.push_back(event);
   }
 
-  // Report writes
+  // Report writes, and header writes between them
   d.rep_we = 0;
-  if (!report_queue.empty()) {
+  d.hdr_we = 0;
+  bool report_slot = core_cycle_count_ % uint64_t(report_spacing) == 0;
+  if (report_slot && header_writes > 0 && (report_queue.empty() || core_cycle_count_ % 2 == 0)) {
+    d.hdr_we = 1;
+    headers_sent.push_back({core_cycle_count_, seq});
+    header_writes--;
+  } else if (report_slot && !report_queue.empty()) {
     Report report = report_queue.front();
     report_queue.pop_front();
     d.rep_we = 1;
@@ -230,6 +245,7 @@ void Bench::core_edge() {
     d.rep_code = uint8_t(report.code);
     for (int w = 0; w < 4; ++w) d.rep_word[w] = report.words[w];
     reports_sent.push_back({now_ps(), report});
+    report_cycles.push_back(core_cycle_count_);
   }
 
   if (on_core_cycle) on_core_cycle();

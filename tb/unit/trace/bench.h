@@ -127,8 +127,16 @@ class Bench {
 
   // One-cycle link events, sent on the next core cycle
   uint8_t lock_loss_pulse = 0;
+  uint8_t framing_fault_pulse = 0;
   uint8_t clock_loss_pulse = 0;
   double last_event_ps = -1;
+  struct Event { uint64_t cycle; int kind, index; };  // kind as in the probe record
+  std::vector<Event> events_sent;
+
+  // Core cycles: inputs set after edge n are in cycle n
+  uint64_t core_cycle() const { return core_cycle_count_; }
+  uint64_t subframe_pulse_cycle = 0;
+  std::map<uint64_t, uint32_t> seq_in_cycle;  // SEQ from the cycle given on, once it changes
 
   // Taps
   std::deque<ProbeEvent> metric_queue;
@@ -136,6 +144,10 @@ class Bench {
   struct Report { int carrier, code; uint32_t words[4]; };
   std::deque<Report> report_queue;
   std::vector<std::pair<double, Report>> reports_sent;
+  std::vector<uint64_t> report_cycles;
+  int report_spacing = 1;                  // core cycles between report writes
+  int header_writes = 0;                   // hdr_we pulses still to send, between the reports
+  std::vector<std::pair<uint64_t, uint32_t>> headers_sent;  // cycle, SEQ
 
   // Record port hold, and a hook for public probes
   bool rec_hold = false;

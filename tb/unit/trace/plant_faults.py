@@ -22,6 +22,10 @@ FAULTS = [
      "trigger_link_fault"),
     ("sdram/uad_sdram_reader.sv", "purge <= !data_open || !request_open || (purge && in_flight != '0);",
      "purge <= !data_open || !request_open;", "reset_usb_read"),
+    ("trace/uad_trace_probe.sv", "{3'd0, met_carrier, met_code, 6'd0, met_pos}", "{3'd0, met_code[1:0], met_carrier, "
+     "met_code[2], 6'd0, met_pos}", "probe"),
+    ("trace/uad_trace_probe.sv", "for (int i = EVENTS - 1; i >= 0; i--) begin", "for (int i = 0; i < EVENTS; i++) begin",
+     "probe_events"),
 ]
 
 

@@ -1,5 +1,6 @@
 // Unit testbench of the trace path against the SDRAM model
 
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstdarg>
@@ -9,6 +10,7 @@
 #include <functional>
 #include <map>
 #include <string>
+#include <tuple>
 
 #include "Vtb_trace_top___024root.h"
 #include "bench.h"
@@ -473,25 +475,10 @@ void case_loss(Bench& bench, Run&) {
   finish_model(bench);
 }
 
-// Metric tap captured as probe records, every record against what was driven on the tap
-void case_probe(Bench& bench, Run&) {
-  start(bench);
-  uint32_t post = 4;
-  ArmRecord armed = arm(bench, 1, kTriggerImmediate, post, 0, 0, 0, kProbeMetrics);
-  bench.run_us(5);
-  const int sent = 1000;
-  for (int i = 0; i < sent; ++i) {
-    uint64_t value = (uint64_t(i) * 0x9E3779B97F4A7C15ull >> 20) & 0xFFFFFFFFFull;
-    bench.metric_queue.push_back(ProbeEvent{0, i % 3, (i / 3) % 8, (i * 7) % 1024, value});
-  }
-  wait_done(bench, 1000);
-  bench.run_us(10);
-  Capture capture = read_capture(bench, armed);
+// Probe records of a capture, with the block format checked on the way
+std::vector<uint64_t> probe_records(Bench& bench, const Capture& capture, const ArmRecord& armed) {
+  std::vector<uint64_t> records;
   bench.check(capture.complete, "probe capture not read back");
-  bench.check(!capture.status.loss() && !capture.status.abort(), "probe capture with loss or abort flag");
-
-  // Blocks in order, records numbered from ARM
-  std::vector<std::pair<uint32_t, uint32_t>> records;
   uint32_t expected_index = 0;
   for (const Block& block : capture.held) {
     if (block.kind() != 2 || block.stream() != 0 || block.capture() != armed.capture || block.valid() % 2 != 0 ||
@@ -502,31 +489,167 @@ void case_probe(Bench& bench, Run&) {
     bench.check(block.h1 == expected_index,
                 format("probe block at 0x%06X has index %u, expected %u", block.address, block.h1, expected_index));
     expected_index = block.h1 + uint32_t(block.valid() / 2);
-    for (size_t w = 0; w + 1 < block.payload.size(); w += 2) records.push_back({block.payload[w], block.payload[w + 1]});
-  }
-  bench.check(capture.blocks == post, format("TRACE_BLOCKS %u, TRACE_POST %u", capture.blocks, post));
-  bench.check(records.size() == size_t(post) * 127,
-              format("%zu probe records held, %u full blocks expected", records.size(), post));
-  size_t compared = 0;
-  for (size_t i = 0; i < records.size() && i < bench.metrics_sent.size(); ++i) {
-    const ProbeEvent& event = bench.metrics_sent[i];
-    uint64_t record = uint64_t(records[i].first) | (uint64_t(records[i].second) << 32);
-    uint64_t value = record & 0xFFFFFFFFFull;
-    uint32_t context = uint32_t(record >> 36) & 0xFFFFFF;
-    int type = int(record >> 60);
-    uint32_t expected_context = probe_metric_context(event);
-    compared++;
-    if (value != event.value || context != expected_context || type != kProbeMetricType) {
-      bench.fail(format("probe record %zu is type %d context 0x%06X value 0x%09llX, driven context 0x%06X value "
-                        "0x%09llX",
-                        i, type, context, (unsigned long long)value, expected_context,
-                        (unsigned long long)event.value));
-      break;
+    for (size_t w = 0; w + 1 < block.payload.size(); w += 2) {
+      records.push_back(uint64_t(block.payload[w]) | (uint64_t(block.payload[w + 1]) << 32));
     }
   }
-  printf("trace: probe, %zu records compared with the metric tap\n", compared);
+  return records;
+}
+
+uint64_t probe_record(int type, uint32_t context, uint64_t value) {
+  return (uint64_t(type) << 60) | (uint64_t(context & 0xFFFFFF) << 36) | (value & 0xFFFFFFFFFull);
+}
+
+// Every held record against the expected ones, in order
+void compare_records(Bench& bench, const std::vector<uint64_t>& held, const std::vector<uint64_t>& expected,
+                     const char* tap) {
+  size_t compared = 0;
+  for (size_t i = 0; i < held.size() && i < expected.size(); ++i, ++compared) {
+    if (held[i] == expected[i]) continue;
+    bench.fail(format("probe record %zu is type %d context 0x%06X value 0x%09llX, driven type %d context 0x%06X "
+                      "value 0x%09llX",
+                      i, int(held[i] >> 60), uint32_t(held[i] >> 36) & 0xFFFFFF,
+                      (unsigned long long)(held[i] & 0xFFFFFFFFFull), int(expected[i] >> 60),
+                      uint32_t(expected[i] >> 36) & 0xFFFFFF, (unsigned long long)(expected[i] & 0xFFFFFFFFFull)));
+    break;
+  }
+  printf("trace: %zu probe records compared with the %s, %zu held, %zu driven\n", compared, tap, held.size(),
+         expected.size());
   bench.check(compared > 0, "no probe record compared");
+}
+
+// Metric tap captured as probe records until the post-trigger limit
+void case_probe(Bench& bench, Run&) {
+  start(bench);
+  uint32_t post = 4;
+  ArmRecord armed = arm(bench, 1, kTriggerImmediate, post, 0, 0, 0, kProbeMetrics);
+  bench.run_us(5);
+  for (int i = 0; i < 1000; ++i) {
+    uint64_t value = (uint64_t(i) * 0x9E3779B97F4A7C15ull >> 20) & 0xFFFFFFFFFull;
+    bench.metric_queue.push_back(ProbeEvent{0, i % 3, (i / 3) % 8, (i * 7) % 1024, value});
+  }
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(!capture.status.loss() && !capture.status.abort(), "probe capture with loss or abort flag");
+  bench.check(capture.blocks == post, format("TRACE_BLOCKS %u, TRACE_POST %u", capture.blocks, post));
+
+  std::vector<uint64_t> held = probe_records(bench, capture, armed);
+  std::vector<uint64_t> expected;
+  for (const ProbeEvent& event : bench.metrics_sent) {
+    expected.push_back(probe_record(kProbeMetricType, probe_metric_context(event), event.value));
+  }
+  bench.check(held.size() == size_t(post) * 127,
+              format("%zu probe records held, %u full blocks expected", held.size(), post));
+  compare_records(bench, held, expected, "metric tap");
   check_words_register(bench, capture);
+  finish_model(bench);
+}
+
+// Report entries and headers (point 10), in write order, ended by ABORT
+void case_probe_reports(Bench& bench, Run&) {
+  start(bench);
+  ArmRecord armed = arm(bench, 1, kTriggerImmediate, 100, 0, 0, 0, 10);
+  bench.run_us(5);
+  bench.report_spacing = 6;
+  for (int i = 0; i < 40; ++i) {
+    Bench::Report report{i % 3, (i * 5) % 8, {uint32_t(i) << 24 | 0x10000u, uint32_t(i) * 0x01010101u, ~uint32_t(i),
+                                              0xA5000000u | uint32_t(i)}};
+    report.words[0] |= uint32_t(i % 4) << 30;
+    bench.report_queue.push_back(report);
+  }
+  bench.header_writes = 5;
+  bench.run_until([&] { return bench.report_queue.empty() && bench.header_writes == 0; }, 100, "the report writes");
+  bench.run_us(5);
+  bench.reg_write(kControl, kAbort);
+  wait_done(bench, 100, 1);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(!capture.status.loss(), "report probe capture with the loss flag");
+
+  // Entries and headers merged by the cycle of their write
+  std::vector<std::pair<uint64_t, std::vector<uint64_t>>> writes;
+  for (size_t i = 0; i < bench.reports_sent.size(); ++i) {
+    const Bench::Report& report = bench.reports_sent[i].second;
+    std::vector<uint64_t> records;
+    for (uint32_t w = 0; w < 4; ++w) {
+      uint32_t context = (uint32_t(report.carrier) << 19) | (uint32_t(report.code) << 16) | w;
+      records.push_back(probe_record(4, context, report.words[w]));
+    }
+    writes.push_back({bench.report_cycles[i], records});
+  }
+  for (const auto& header : bench.headers_sent) writes.push_back({header.first, {probe_record(5, 0, header.second)}});
+  std::stable_sort(writes.begin(), writes.end(),
+                   [](const auto& a, const auto& b) { return a.first < b.first; });
+  std::vector<uint64_t> expected;
+  for (const auto& write : writes) expected.insert(expected.end(), write.second.begin(), write.second.end());
+
+  std::vector<uint64_t> held = probe_records(bench, capture, armed);
+  bench.check(held.size() == expected.size(), format("%zu report records held, %zu written", held.size(),
+                                                     expected.size()));
+  compare_records(bench, held, expected, "report writes");
+  finish_model(bench);
+}
+
+// Link events (point 11): each kind alone, with its link, core cycles since the subframe start and SEQ
+void case_probe_events(Bench& bench, Run&) {
+  start(bench);
+  bench.run_until([&] { return !bench.subframe_starts.empty(); }, 200, "a subframe start");
+  bench.run_us(3);
+  ArmRecord armed = arm(bench, 1, kTriggerImmediate, 100, 0, 0, 0, 11);
+  bench.run_us(2);
+
+  // A bad word is seen as a check error two cycles after it leaves its link FIFO
+  LinkSource& link = bench.links[4];
+  uint64_t k = link.next + 3;
+  while (is_idle_slot(k)) k++;
+  link.replaced[k] = link_word(4, k) ^ 0x2u;
+  bench.run_until([&] { return link.next > k; }, 5, "the bad word");
+  uint64_t check_cycle = bench.core_cycle() + 2;
+  bench.core_cycles(20);
+  bench.lock_loss_pulse = 1u << 2;
+  bench.core_cycles(20);
+  bench.framing_fault_pulse = 1u << 5;
+  bench.core_cycles(20);
+  bench.clock_loss_pulse = 1u << 1;
+  bench.core_cycles(20);
+  bench.lock_loss_pulse = 1u << 7;
+  bench.core_cycles(20);
+
+  // Events of one cycle go in kind order, then link order
+  bench.lock_loss_pulse = 0x44;
+  bench.framing_fault_pulse = 0x02;
+  bench.clock_loss_pulse = 0x01;
+  bench.core_cycles(20);
+  bench.reg_write(kControl, kAbort);
+  wait_done(bench, 100, 1);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+
+  auto seq_at = [&](uint64_t cycle) {
+    uint32_t value = 0;
+    for (const auto& change : bench.seq_in_cycle) {
+      if (change.first <= cycle) value = change.second;
+    }
+    return value;
+  };
+  auto record = [&](uint64_t cycle, int kind, int index) {
+    uint64_t since = cycle - bench.subframe_pulse_cycle - 1;
+    uint32_t context = (uint32_t(index) << 21) | (uint32_t(kind) << 19) | uint32_t(std::min<uint64_t>(since, 262143));
+    return probe_record(6, context, seq_at(cycle));
+  };
+  std::vector<Bench::Event> events = bench.events_sent;
+  events.push_back({check_cycle, 0, 4});
+  std::sort(events.begin(), events.end(), [](const Bench::Event& a, const Bench::Event& b) {
+    return std::make_tuple(a.cycle, a.kind, a.index) < std::make_tuple(b.cycle, b.kind, b.index);
+  });
+  std::vector<uint64_t> expected;
+  for (const Bench::Event& event : events) expected.push_back(record(event.cycle, event.kind, event.index));
+
+  std::vector<uint64_t> held = probe_records(bench, capture, armed);
+  bench.check(held.size() == expected.size(), format("%zu event records held, %zu events", held.size(),
+                                                     expected.size()));
+  compare_records(bench, held, expected, "link events");
   finish_model(bench);
 }
 
@@ -779,6 +902,8 @@ int main(int argc, char** argv) {
       {"read_refused", {case_read_refused, 100, 1.0}},
       {"loss", {case_loss, 5000, 1.0}},
       {"probe", {case_probe, 5000, 1.0}},
+      {"probe_reports", {case_probe_reports, 5000, 1.0}},
+      {"probe_events", {case_probe_events, 100, 1.0}},
       {"wrong_phase", {case_wrong_phase, 5000, 1.0}},
       {"reset_sdram_capture", {case_reset_sdram_capture, 5000, 1.0}},
       {"reset_sdram_read", {case_reset_sdram_read, 5000, 0.3}},

@@ -67,7 +67,9 @@ Blocks take their ring slot when they are closed, which is why the block at TRAC
 | second_trigger | after a subframe trigger, two FORCE_TRIGGER writes and the matching SEQ change nothing |
 | abort | ABORT while ARMED and while TRIGGERED: DONE with the abort flag, and what was written reads back correctly |
 | read_refused | read_status is 3 before the SDRAM is ready, 1 while ARMED and TRIGGERED and 0 when DONE, and settings writes are refused with status 1 during a capture |
-| probe | probe point 9 (metrics): 508 records, each against the value, carrier, code and position driven on the tap |
+| probe | probe point 9 (metrics) up to the post-trigger limit: 508 records, each against the value, carrier, code and position driven on the tap |
+| probe_reports | probe point 10: 40 report entries (four records each) and 5 header writes in write order, ended by ABORT |
+| probe_events | probe point 11: a check error, lock losses, a framing fault and a clock loss, alone and four in one cycle, each with its link, core cycles since the subframe start and SEQ, in kind and link order within a cycle |
 | loss | the record port held for 400 us: loss flag, gap blocks on every link, every stored word right |
 | wrong_phase | DQ captured 5 ns late: every word of the first eight blocks must be found wrong |
 | reset_sdram_capture | SDRAM PLL unlock during a capture (clocks stopped, reset, the model told that its clock stopped): abort flag, initialization from power-up, a settings write in the first core cycle after the release, the next capture, and ARM in the first cycle after a second reset (refused with status 1 until ready) |
