@@ -2,6 +2,6 @@
 // Occupancy of the record crossing and of the per-link stages, for the full-rate figures
 public_flat_rd -module "uad_cdc_fifo" -var "wr_count"
 public_flat_rd -module "uad_cdc_fifo" -var "wr_seen_rd_gray"
-public_flat_rd -module "uad_trace_stage" -var "entry_valid"
+public_flat_rd -module "uad_trace_stage" -var "slot_valid"
 public_flat_rd -module "uad_trace_raw" -var "held"
 public_flat_rd -module "uad_sdram_writer" -var "busy"

@@ -103,14 +103,14 @@ struct Occupancy {
     uint32_t read = from_gray(root->tb_trace_top__DOT__u_trace__DOT__u_records__DOT__wr_seen_rd_gray);
     fifo_peak = std::max(fifo_peak, int((written - read) & 0x3FF));
     const CData* entries[8] = {
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__0__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__1__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__2__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__3__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__4__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__5__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__6__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
-        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__7__KET____DOT__u_raw__DOT__u_stage__DOT__entry_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__0__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__1__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__2__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__3__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__4__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__5__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__6__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
+        &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__7__KET____DOT__u_raw__DOT__u_stage__DOT__slot_valid,
     };
     const CData* held[8] = {
         &root->tb_trace_top__DOT__u_trace__DOT__g_raw__BRA__0__KET____DOT__u_raw__DOT__held,

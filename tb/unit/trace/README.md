@@ -87,6 +87,8 @@ The raw case prints these figures:
 | closed_blocks_waiting_peak | most closed blocks in the SDRAM side's staging waiting for their burst (of 16) |
 | refreshes, longest_refresh_gap_ns | AUTO REFRESH commands and the longest gap between two, from the model |
 
+The peaks are read from internal signals made public in `public.vlt`, so a renamed signal stops the build rather than giving a wrong figure.
+
 ## Running
 
 | target | what it does |
