@@ -94,7 +94,7 @@ The peaks are read from internal signals made public in `public.vlt`, so a renam
 | target | what it does |
 |---|---|
 | `make trace-test` | builds the testbench and runs every case, three at a time (in CI, about 20 s with the build) |
-| `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about one minute) |
+| `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about 75 s after the build) |
 | `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about three minutes) |
 
 One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
