@@ -81,7 +81,6 @@ def main():
     print(f"{'Total':44s} {totals['luts']:7d} {totals['lut_est']:7d} {totals['ffs']:7d} "
           f"{totals['ebr']:4d} {totals['ebr_est']:5d} {totals['mult']:5d} {totals['mult_est']:5d}")
     print(f"{'Device (LFE5U-85F)':44s} {83640:7d} {'':7s} {83640:7d} {208:4d} {'':5s} {156:5d}")
-    print("The core side of trace capture is not built yet, and the SDRAM side gets no records or reads.")
     return 0
 
 
