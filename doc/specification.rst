@@ -566,6 +566,10 @@ clock toggle              link_a/b     core         two flops                   
 group reset request       core         link_a/b     asynchronous assert, two-flop release      1024 link cycles
 command FIFO              usb          core         gray code, two flops                       one command
 response FIFO             core         usb          gray code, two flops                       one reply
+trace record FIFO         core         sdram        gray code, two flops, block RAM            one record
+trace status snapshot     sdram        core         request and acknowledge, data held         one snapshot
+trace read request FIFO   usb          sdram        gray code, two flops                       one request
+trace read data FIFO      sdram        usb          gray code, two flops                       one word
 board reset release       ref          every domain reset synchronizer per domain              two cycles
 report table requests     core         report       launch register loaded at a phase edge     half a report cycle
 report read data          report       core         sampled at a phase edge                    half a report cycle
