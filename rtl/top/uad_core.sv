@@ -384,9 +384,20 @@ module uad_core #(
   logic [31:0] rddat_word;
   logic        rddat_open;
 
+  // USB reset, also asserted while the FT232H has stopped CLKOUT
+  logic usb_reset_n;
+
+  uad_usb_clock_watch u_usb_watch (
+    .clk_core   (clk_core),
+    .rst_board_n(rst_board_n),
+    .clk_usb    (clk_usb),
+    .rst_usb_n  (rst_usb_n),
+    .usb_reset_n(usb_reset_n)
+  );
+
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
-    .rst_usb_n   (rst_usb_n),
+    .rst_usb_n   (usb_reset_n),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_sync_n),
     .rst_board_n (rst_board_n),
@@ -676,7 +687,7 @@ module uad_core #(
     .rst_sdram_n       (rst_sdram_n),
     .rst_board_n       (rst_board_n),
     .clk_usb           (clk_usb),
-    .rst_usb_n         (rst_usb_n),
+    .rst_usb_n         (usb_reset_n),
     .rec_valid         (rec_valid),
     .rec_ready         (rec_ready),
     .rec_data          (rec_data),

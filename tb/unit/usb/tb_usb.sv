@@ -23,6 +23,9 @@ module tb_usb;
   int errors = 0;
   int checks = 0;
 
+  // Reset synchronizer, OE# a clock ahead of RD#, and a pin register each way
+  localparam int FIRST_READ_CLOCKS = 6;
+
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
@@ -99,6 +102,10 @@ module tb_usb;
     end
     take_rx = !usb_rd_n && !usb_rxf_n;
     take_tx = !usb_wr_n && !usb_txe_n;
+    if (rst_board_n && !u_core.usb_reset_n && (take_rx || take_tx)) begin
+      protocol_errors++;
+      $display("FAIL %0t: byte moved while the USB domain is in reset", $time);
+    end
     if (!usb_wr_n && usb_txe_n) tx_refused++;
     tx_byte = usb_data_out;
     oe_n_before = usb_oe_n;
@@ -174,10 +181,10 @@ module tb_usb;
     $display("FAIL %0t: read port: %s", $time, what);
   endtask
 
-  always @(posedge clk_usb or negedge rst_usb_n) begin
+  always @(posedge clk_usb or negedge u_core.usb_reset_n) begin
     bit req_fire;
     bit dat_fire;
-    if (!rst_usb_n) begin
+    if (!u_core.usb_reset_n) begin
       port_open      = 1'b0;
       port_busy      = 1'b0;
       port_req_ready = 1'b0;
@@ -396,6 +403,33 @@ module tb_usb;
 
   int soft_resets = 0;
   always @(posedge clk_core) if (u_core.u_regfile.soft_reset) soft_resets++;
+
+  // USB clock losses seen by the detector
+  int clock_losses = 0;
+  always @(posedge u_core.u_usb_watch.usb_clock_lost) clock_losses++;
+
+  // USB clocks from the end of the USB reset to the first byte read
+  task automatic first_read_after_reset(input string name);
+    int cycles = 0;
+    if (!u_core.usb_reset_n) @(posedge u_core.usb_reset_n);
+    while (usb_rd_n || usb_rxf_n) begin
+      @(posedge clk_usb);
+      cycles++;
+    end
+    $display("usb: %s: first byte read %0d USB clocks after the reset ends", name, cycles);
+    check(cycles <= FIRST_READ_CLOCKS, $sformatf("%s: first byte read after %0d USB clocks", name,
+                                                 cycles));
+  endtask
+
+  // Abandoned session: the host forgets its queue and partial reply, as after an unplug
+  task automatic long_stop(input string name, input realtime length);
+    int losses = clock_losses;
+    usb_clock_run = 1'b0;
+    #(length);
+    check(clock_losses == losses + 1, $sformatf("%s: clock loss detected once", name));
+    check(!u_core.usb_reset_n, $sformatf("%s: USB reset asserted during the stop", name));
+    clear_streams();
+  endtask
 
   // Register values the host expects
   logic [31:0] threshold_value = 32'd0;
@@ -673,33 +707,87 @@ module tb_usb;
     compare_replies("replies held back", 1'b0, replies);
     clear_streams();
 
-    // USB clock stopped in the middle of a register reply
-    $display("usb: USB clock stop during a register reply");
+    // Short USB clock stop in the middle of a register reply: the reply resumes
+    $display("usb: short USB clock stop during a register reply");
     tx_stall = 0;
+    seen = clock_losses;
     for (int i = 0; i < 30; i++) send_read(16'(i % 2 == 0 ? 16'h0029 : 16'h0000),
                                            i % 2 == 0 ? threshold_value : 32'h55AD_0001, 2'd0);
     while (from_device.size() < 15) @(posedge clk_usb);
     usb_clock_run = 1'b0;
-    #20us;
+    #2us;
     check(from_device.size() == 15, $sformatf("%0d bytes moved with the clock stopped",
                                               from_device.size() - 15));
     usb_clock_run = 1'b1;
-    wait_replies("clock stop in a register reply", 20000);
-    compare_replies("clock stop in a register reply", 1'b0, replies);
+    wait_replies("short clock stop in a register reply", 20000);
+    compare_replies("short clock stop in a register reply", 1'b0, replies);
+    check(clock_losses == seen, "no clock loss on a 2 us stop");
     clear_streams();
 
-    // USB clock stopped in the middle of a trace read, with register reads behind it
-    $display("usb: USB clock stop during a trace read");
+    // Stop just under the limit in the middle of a trace read, with register reads behind it
+    $display("usb: short USB clock stop during a trace read");
     tx_stall = 20;
     send_trace(32'h0001_0000, 16'd300);
     send_read(16'h0029, threshold_value, 2'd0);
     while (from_device.size() < 4 + 4 * 120 + 2) @(posedge clk_usb);
     usb_clock_run = 1'b0;
-    #30us;
+    #4us;
     check(from_device.size() == 4 + 4 * 120 + 2, "no byte moved with the clock stopped");
     usb_clock_run = 1'b1;
-    wait_replies("clock stop in a trace read", 40000);
-    compare_replies("clock stop in a trace read", 1'b0, replies);
+    wait_replies("short clock stop in a trace read", 40000);
+    compare_replies("short clock stop in a trace read", 1'b0, replies);
+    check(clock_losses == seen, "no clock loss on a 4 us stop");
+    clear_streams();
+
+    // Stop just over the limit after the first three bytes of a write to THRESHOLD. The partial
+    // write must not absorb the next session's read of ID, and the reads queued before the clock
+    // returns are taken as soon as the USB reset ends.
+    $display("usb: long USB clock stop in the middle of a command");
+    tx_stall = 0;
+    core_resets = 0;
+    push_bytes('{8'h01, 8'h29, 8'h00});
+    while (to_device.size() != 0) @(posedge clk_usb);
+    wait_usb(10);
+    check(u_core.u_usb.rx_count == 3'd3, "bridge holds a partial command");
+    long_stop("stop in a command", 6us);
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    send_read(16'h0029, threshold_value, 2'd0);
+    usb_clock_run = 1'b1;
+    first_read_after_reset("stop in a command");
+    wait_replies("long clock stop in a command", 6000);
+    compare_replies("long clock stop in a command", 1'b0, replies);
+    clear_streams();
+
+    // Long stop in the middle of a register reply: the rest of it and the queued replies go
+    $display("usb: long USB clock stop during a register reply");
+    for (int i = 0; i < 30; i++) send_read(16'(i % 2 == 0 ? 16'h0029 : 16'h0000),
+                                           i % 2 == 0 ? threshold_value : 32'h55AD_0001, 2'd0);
+    while (from_device.size() < 15) @(posedge clk_usb);
+    long_stop("stop in a register reply", 20us);
+    send_read(16'h002B, 32'd32, 2'd0);
+    send_read(16'h0029, threshold_value, 2'd0);
+    usb_clock_run = 1'b1;
+    first_read_after_reset("stop in a register reply");
+    wait_replies("long clock stop in a register reply", 6000);
+    wait_usb(2000);
+    compare_replies("long clock stop in a register reply", 1'b0, replies);
+    clear_streams();
+
+    // Long stop in the middle of a trace read: the burst is dropped and the next one is clean
+    $display("usb: long USB clock stop during a trace read");
+    tx_stall = 20;
+    send_trace(32'h0002_0000, 16'd300);
+    send_read(16'h0029, threshold_value, 2'd0);
+    while (from_device.size() < 4 + 4 * 50 + 1) @(posedge clk_usb);
+    long_stop("stop in a trace read", 20us);
+    send_trace(32'h0003_0000, 16'd30);
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    usb_clock_run = 1'b1;
+    first_read_after_reset("stop in a trace read");
+    wait_replies("long clock stop in a trace read", 20000);
+    wait_usb(2000);
+    compare_replies("long clock stop in a trace read", 1'b0, replies);
+    check(core_resets == 0, "clock losses left the core alone");
     clear_streams();
 
     // USB reset while the clock is stopped in a trace read: the reply is dropped, and a read
