@@ -38,6 +38,7 @@ struct HostCommand {
   bool soft_reset = false;
   bool watch = false;
   bool droppable = false;  // queued or executed before a reset, so its reply may never come
+  bool abandoned = false;  // sent before an unplug: it may still execute, but must get no reply
   bool executed = false;
   int model_status = -1;
   uint32_t model_data = 0;
@@ -167,6 +168,7 @@ class Ft245Host {
       core_reset();
       return;
     }
+    if (command->abandoned) return;
     executed_.push_back(command);
   }
 
@@ -186,6 +188,27 @@ class Ft245Host {
     unsent_.clear();
     reply_.clear();
   }
+
+  // An unplugged host forgets its session. Commands already in the device may still execute, but
+  // any byte of an old reply in the next session fails the test, because the bridge must drop it.
+  void unplug() {
+    reset_time_us_ = sim_time_us();
+    while (!tx_.empty()) tx_.pop_front();
+    for (auto& command : unsent_) drop(command);
+    unsent_.clear();
+    for (auto& command : sent_) {
+      command->droppable = true;
+      command->abandoned = true;
+      drop(command);
+    }
+    for (auto& command : executed_) drop(command);
+    executed_.clear();
+    reply_.clear();
+  }
+
+  // Inside a read reply, at least two bytes before its end
+  bool inside_read_reply() const { return !reply_.empty() && reply_[0] == 0x82 && reply_.size() <= 4; }
+  size_t reply_bytes() const { return reply_.size(); }
 
   // Whatever is still outstanding at the end of a test
   void finish() {

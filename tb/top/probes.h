@@ -76,6 +76,7 @@ struct Probes {
   const CData* rsp_write;
   const IData* rsp_rdata;
   const CData* regfile_rst_n;
+  const CData* usb_reset_n;
 
   const CData* subframe_start;
   const IData* seq;
@@ -140,6 +141,7 @@ struct Probes {
     rsp_write = TB_CORE(u_regfile__DOT__rsp_write);
     rsp_rdata = TB_CORE(u_regfile__DOT__rsp_rdata);
     regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
+    usb_reset_n = TB_CORE(u_usb_watch__DOT__usb_reset_n);
 
     subframe_start = TB_CORE(u_seq__DOT__subframe_start);
     seq = TB_CORE(u_seq__DOT__seq);

@@ -205,7 +205,7 @@ class Harness {
       }
       if (edge.clock == clk_core && edge.rising) core_rise = true;
     }
-    if (usb_rise) host.before_rise(pins, dut->rst_usb_n == 0);
+    if (usb_rise) host.before_rise(pins, dut->rst_usb_n == 0 || *probes->usb_reset_n == 0);
 
     for (const Edge& edge : edges) {
       if (!edge.visible) continue;
@@ -952,11 +952,28 @@ class Scenario {
       int id = which == "a" ? h.clk_link[0] : which == "b" ? h.clk_link[1] : which == "usb" ? h.clk_usb : -1;
       if (id < 0) throw std::runtime_error("unknown clock " + which);
       if (command == "stop_clock") {
+        if (which == "usb" && arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); }))
+          return false;
         h.scheduler.stop(id);
+        if (h.verbose && which == "usb")
+          printf("tb: %.3f us USB clock stops with %zu reply bytes received\n", h.now_ps() * 1e-6, h.host.reply_bytes());
         if (which != "usb") h.link_down(which == "a" ? 0 : 1);
       } else {
         h.scheduler.start(id, h.now_ps());
       }
+    } else if (command == "unplug") {
+      // unplug us=T [mid_reply=1]: CLKOUT stops for T us and the host abandons its session
+      double length = real(line, "us", 20.0) * 1e6;
+      if (arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); })) return false;
+      h.scheduler.stop(h.clk_usb);
+      if (!run_until([&] { return h.scheduler.clock(h.clk_usb).stopped; })) return false;
+      if (h.verbose) printf("tb: %.3f us unplugged with %zu reply bytes received\n", h.now_ps() * 1e-6,
+                            h.host.reply_bytes());
+      if (arg(line, "mid_reply", 0) && h.host.reply_bytes() == 0) fail("unplug: not inside a reply");
+      h.hold_reader(length * 1e-6 + 30);
+      h.host.unplug();
+      h.reader_busy = false;
+      h.events.insert({h.now_ps() + length, [&h] { h.scheduler.start(h.clk_usb, h.now_ps()); }});
     } else if (command == "reset") {
       std::string domain = line.words.at(0);
       double length = real(line, "us", 1.0) * 1e6;
