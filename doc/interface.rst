@@ -404,6 +404,21 @@ OE# is asserted one clock before RD#, and the bus is undriven for one clock at e
 WR# is low on every second edge at most, and a byte refused by TXE# is offered again, so the host never loses or receives twice a byte.
 RD# is raised early enough that every byte read after it has a place, and SIWU# is held high.
 
+If the FT232H stops CLKOUT for less than 4 us, the transfer resumes at the same byte when the clock returns.
+A stop of more than 6 us is taken as a suspend or an unplug, and the USB side of the bridge is reset (a stop between the two limits may be either).
+That reset drops a partly received command, the rest of the reply on the bus and every command and reply still queued in the bridge.
+Commands that had already reached the core may still be executed, but their replies are dropped, so a write sent just before the stop may or may not have taken effect.
+The bridge reads bytes again about 4.5 us after CLKOUT returns.
+
+After a suspend or a reconnect the host resynchronizes as follows:
+
+1. It purges the FT232H's receive and transmit buffers through its driver.
+2. It sends a read of ID (0x02 0x00 0x00) and discards every byte until the reply, which is 0x82 0x00 and the four bytes of ID (0x01 0x00 0xAD 0x55).
+3. It reads back any register that it wrote just before the stop.
+
+Every reply after that belongs to a command of the new session, in order.
+A host that reads traces can send two reads of ID and wait for both replies back to back, because a stale trace word could match one of them.
+
 Report table
 ------------
 
@@ -467,6 +482,8 @@ Concurrent requests
      - a snapshot a few microseconds old, final once the state is DONE
    * - any access in the first cycle after a reset ends
      - the port is closed until the FIFO reset handshake completes, then the command is executed normally
+   * - a USB clock stop of more than 6 us inside a command or a reply
+     - the USB reset drops the partial command, the rest of the reply and every queued command and reply, and the next session starts clean
    * - commands queued behind a soft reset
      - dropped, with every reply still queued
    * - a subframe whose collection ends while another still waits for processing

@@ -505,7 +505,7 @@ domain     reset sources                                     what the reset does
 ========== ================================================= ===================================================
 core       board reset, core PLL unlock, CONTROL.SOFT_RESET  clears all state and configuration, flushes queued host commands and replies
 link group board reset, clock loss, CONTROL.GROUP_x_RESET    that group's receivers and FIFO write sides; the group leaves combining
-USB        board reset (rst_usb_n)                           bridge state only; the two USB FIFOs are cleared through the handshake
+USB        board reset (rst_usb_n), USB clock loss           the bridge and the USB side of its two FIFOs and of the trace read crossing, whose other sides drop queued commands, replies and words through the handshake
 SDRAM      board reset, SDRAM PLL unlock                     aborts a trace with a status flag and re-initializes the memory
 report     board reset, core reset at a phase edge           the report table's read path, while its rows and their flags are kept through a core reset
 ========== ================================================= ===================================================
@@ -564,6 +564,8 @@ link FIFO data            link_a/b     core         held by the FIFO, read after
 FIFO request, acknowledge both sides   both sides   two flops                                  level, handshake
 clock toggle              link_a/b     core         two flops                                  64 core cycles
 group reset request       core         link_a/b     asynchronous assert, two-flop release      1024 link cycles
+USB clock toggle          usb          core         two flops                                  256 core cycles
+USB reset request         core         usb          asynchronous assert, two-flop release      256 USB cycles
 command FIFO              usb          core         gray code, two flops                       one command
 response FIFO             core         usb          gray code, two flops                       one reply
 trace record FIFO         core         sdram        gray code, two flops, block RAM            one record
@@ -1192,13 +1194,29 @@ The read port must drop the rest of a burst when it closes, so that no word of a
 USB clock stop
 ~~~~~~~~~~~~~~
 
-The FT232H stops CLKOUT when it suspends.
-Every USB-side flop, the pin registers included, then holds its value, so a reply that stops in the middle resumes at the same byte when the clock returns, with no byte lost or repeated.
+The FT232H stops CLKOUT when it suspends and when it loses power.
+We assume that CLKOUT runs without gaps otherwise, because the FT232H data sheet gives no gap figure.
+Every USB-side flop, the pin registers included, holds its value while the clock is stopped, so after a short stop a reply resumes at the same byte with no byte lost or repeated.
 A write offered at the pins when the clock stopped is judged at the first edge after the restart.
-Meanwhile the core keeps executing the commands already in the command FIFO, and their replies wait in the response FIFO.
-The read port holds its words as well.
-A USB reset, during a clock stop or at any other time, drops the reply in progress, the received bytes and every queued command and reply (see Resets).
-The read port closes with it, and the host must start its session again.
+
+A long stop means that the host has gone, and its next session must not meet a half-received command or a half-sent reply.
+The USB clock watch (``uad_usb_clock_watch``) therefore gives the USB domain a reset of its own, in the same way as the speed bridge does for a link group.
+A toggle of the USB clock (one level per four clocks) is sampled in the core domain, and 256 core cycles without an edge (5.0 us at 51.2 MHz) mean that the clock is lost.
+The USB reset is asserted at once on a lost clock or the reset pin, and it is released only after the USB clock has run for 256 cycles (4.3 us) with both removed, which also holds at power-up.
+The last edge of the toggle can come up to eight USB clocks before the stop, so a stop shorter than 4 us always resumes, a stop longer than 6 us always resets, and a stop in between may do either.
+The limit is far above a few missing clocks and far below the 3 ms of bus idle that come before a USB suspend.
+
+The USB reset clears the received bytes, the parser and the reply in progress, and it closes the USB side of the command FIFO, the response FIFO and the trace read crossing at once.
+The core side sees the reset request only when the clock returns, because the request is raised on a USB clock edge.
+Until then the core keeps executing the commands already in the command FIFO and queues their replies.
+When the clock returns, the handshake clears both FIFOs, so these replies and any commands still queued are dropped, and the read port drops the rest of its burst.
+The host must then start a new session, as the Detector interface describes.
+
+For example, the host sends 0x01 0x29 0x00, the first three bytes of a write to THRESHOLD, and is unplugged.
+Without the watch the parser would resume in the next session, and that session's read of ID (0x02 0x00 0x00) would complete the old write.
+With it, the partial write is dropped once the clock has been gone for 5 us, and the read of ID is the first command of the new session.
+``make usb-test`` runs this case, long stops inside a register reply and inside a trace read, stops of 2 and 4 us that resume, and a read waiting at the end of each USB reset.
+The top-level case ``usb_clock_loss`` unplugs the host inside a read reply and plugs it in again.
 
 Resources
 ---------

@@ -86,4 +86,5 @@ Each item gives its reason.
 12. The correlator array and the combiner assert that no code or weight write lands during a settings copy, but the assertion can fire only when the register file both stops holding commands during the copy and stops refusing shadow writes. No single-line fault from the planted-bug operators removes both, so the table has no row for it, and it was shown to fire only with both removed by hand.
 13. The board reset's release reaches the CDC FIFO pointer flops without a per-domain synchronizer. The flops are idle at that moment, because every domain is also held in its own synchronized reset.
 14. With the leakage guard over accepted and collided codes, a real second access more than 5.0 dB below the strongest code of its carrier is guarded (the near-far limit of the default LEAKAGE_RATIO), and no Monte Carlo run has a real collision beside a stronger code.
-15. The unit testbenches run one seed each in CI, and a USB clock stop is not tested.
+15. The unit testbenches run one seed each in CI.
+16. The USB clock-loss limit (5 us) rests on the assumption that the FT232H stops CLKOUT only when it suspends or loses power. Its data sheet gives no gap figure, and no board has been measured.

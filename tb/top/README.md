@@ -46,7 +46,7 @@ The testbench is built with `--assert`, so the immediate assertions in the RTL r
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`).
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -61,6 +61,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | r4_core_reset | rst_core_n during a window and during host reads, settings written again right behind it |
 | r4_soft_reset_burst | soft reset as the 20th of 20 back-to-back writes, then reads proving nothing was replayed |
 | r4_usb_reset | rst_usb_n during host traffic, a read right behind it, reports unaffected |
+| usb_clock_loss | the host is unplugged inside a read reply (CLKOUT stopped for 20 us) and comes back with a read of ID, then a stop of 2 us inside a reply of the new session resumes it, reports unaffected |
 | r4_group_reset | host reset of group A, out of the mask for one subframe and back by itself |
 | rejoin_coherent | group B forwarded clock stopped for 300 us, one coherent beam on carrier 2 detects a broadside access after the rejoin |
 | rejoin_stale | group A clock stopped before its window, its stale buffers stay out of the mask until it is framed again |
