@@ -878,7 +878,10 @@ The setup and hold margins at the part and at the capture register are derived i
 A read word is captured four clk_sdram cycles after the READ left its register.
 In time, if a READ is on the pins from rising edge T, word i of the burst is sampled at the rising edge T + 4 + i cycles, and it reaches the read path at T + 5 + i.
 The budget assumes that the part's output reaches the input register S = 6.0 ns after the internal clock edge that made the part's clock edge (clock pin 4.0 ns, board 0.5 ns each way, input 1.0 ns).
-A testbench without board delays must therefore delay the forwarded clock or the read data by about S, or the capture edge falls after the word's hold time (the bring-up testbench delays the clock by 4.5 ns and the data by 1.5 ns).
+A testbench without board delays must therefore delay the forwarded clock or the read data by about S, or the capture edge falls after the word's hold time.
+The bring-up testbench and the trace path testbench delay the clock by 4.5 ns and the read data by 1.5 ns, and they delay the commands, DQM and write data by 4.5 ns as well, as the board does with every pin that leaves through an I/O cell.
+The part then sees every pin change 5 ns before and 5 ns after its edge, against its setup of 1.5 ns and hold of 0.8 ns.
+Delaying the clock alone would leave the part 0.5 ns of hold, because its edge would come 9.5 ns after the launch and the next launch 0.5 ns later.
 
 Power-up and mode
 ^^^^^^^^^^^^^^^^^

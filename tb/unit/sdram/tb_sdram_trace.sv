@@ -3,7 +3,8 @@
 
 module tb_sdram_trace;
 
-  // Board figures of the stand-in: forwarded clock to the part, and DQ back to the capture flop
+  // Board figures of the stand-in: forwarded clock (and every other pin) to the part, and DQ back
+  // to the capture flop
   localparam realtime CLOCK_OUT = 4.5;
   localparam realtime DATA_BACK = 1.5;
   localparam realtime T_AC      = 5.4;
@@ -97,18 +98,26 @@ module tb_sdram_trace;
     due_valid.delete();
   endtask
 
+  // Pins as the part sees them. Commands, DQM and write data travel with the same delay as the
+  // clock pin, so the part takes at its edge what was on the FPGA pins at the falling edge.
+  logic        part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_dq_oe;
+  logic [1:0]  part_ba;
+  logic [11:0] part_a;
+  logic [3:0]  part_dqm;
+  logic [31:0] part_dq_out;
+
   task automatic part_edge();
     realtime now = $realtime;
-    logic [3:0] command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-    int unsigned bank = sdram_ba;
+    logic [3:0] command = {part_cs_n, part_ras_n, part_cas_n, part_we_n};
+    int unsigned bank = part_ba;
     bit terminate = 0;
 
-    if (!sdram_cke) begin
+    if (!part_cke) begin
       edge_count++;
       return;
     end
 
-    if (sdram_dq_oe && (due_valid.exists(edge_count) || due_valid.exists(edge_count + 1)))
+    if (part_dq_oe && (due_valid.exists(edge_count) || due_valid.exists(edge_count + 1)))
       fail("DQ driven by both sides");
 
     casez (command)
@@ -122,19 +131,19 @@ module tb_sdram_trace;
         if (now - last_refresh_cmd < 60.0) fail("tRFC");
         if (now - last_mode < 20.0) fail("tMRD");
         bank_open[bank] = 1;
-        bank_row[bank] = sdram_a;
+        bank_row[bank] = part_a;
         bank_activated[bank] = now;
         last_activate = now;
       end
       4'b0101, 4'b0100: begin
         if (!bank_open[bank]) fail($sformatf("READ or WRITE to closed bank %0d", bank));
         if (now - bank_activated[bank] < 18.0) fail("tRCD");
-        if (sdram_a[10]) fail("auto precharge used");
+        if (part_a[10]) fail("auto precharge used");
         burst_active = 1;
         burst_write = command == 4'b0100;
         burst_bank = bank;
         burst_row = bank_row[bank];
-        burst_col = sdram_a[8:0];
+        burst_col = part_a[8:0];
       end
       4'b0110: begin
         if (!burst_active) fail("BURST TERMINATE without a burst");
@@ -142,7 +151,7 @@ module tb_sdram_trace;
       end
       4'b0010: begin
         for (int b = 0; b < 4; b++) begin
-          if (sdram_a[10] || b == bank) begin
+          if (part_a[10] || b == bank) begin
             if (bank_open[b] && now - bank_activated[b] < 42.0) fail("tRAS");
             if (bank_open[b] && now - bank_last_write[b] < 12.0) fail("tWR");
             if (burst_active && burst_bank == b) terminate = 1;
@@ -150,7 +159,7 @@ module tb_sdram_trace;
             bank_precharged[b] = now;
           end
         end
-        if (sdram_a[10] && !init_done) begin
+        if (part_a[10] && !init_done) begin
           if (now - clock_start < 100_000.0) fail("PRECHARGE ALL before 100 us of clock");
           init_precharged = 1;
         end
@@ -174,7 +183,7 @@ module tb_sdram_trace;
       4'b0000: begin
         if (init_refreshes < 2) fail("LOAD MODE REGISTER before two refreshes");
         if (bank_open != '0) fail("LOAD MODE REGISTER with a bank open");
-        if (sdram_a != 12'h037 || sdram_ba != '0) fail($sformatf("mode word %h", sdram_a));
+        if (part_a != 12'h037 || part_ba != '0) fail($sformatf("mode word %h", part_a));
         init_done = 1;
         last_mode = now;
       end
@@ -189,9 +198,9 @@ module tb_sdram_trace;
     if (burst_active) begin
       int unsigned address = word_address(burst_bank, burst_row, burst_col);
       if (burst_write) begin
-        if (!sdram_dq_oe) fail("write data without output enable");
-        if (sdram_dqm != '0) fail("write data masked");
-        memory[address] = sdram_dq_out;
+        if (!part_dq_oe) fail("write data without output enable");
+        if (part_dqm != '0) fail("write data masked");
+        memory[address] = part_dq_out;
         bank_last_write[burst_bank] = now;
         written_words++;
       end else begin
@@ -206,6 +215,9 @@ module tb_sdram_trace;
   endtask
 
   always @(negedge clk_sdram) begin
+    {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_dq_oe} =
+      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe};
+    {part_ba, part_a, part_dqm, part_dq_out} = {sdram_ba, sdram_a, sdram_dqm, sdram_dq_out};
     #(CLOCK_OUT);
     part_edge();
   end

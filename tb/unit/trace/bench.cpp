@@ -23,6 +23,17 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
   // The part's clock is clk_sdram inverted and delayed on its way out
   clk_part_ = scheduler_.add("sdram_part", 100e6, 0, sdram_phase_ps + 5000 + options.clock_out_ns * 1000);
 
+  // Commands and write data change at the part command_out after a rising edge, and the part's
+  // edge comes clock_out after a falling edge. Both must clear its setup and hold.
+  constexpr double kPartSetupNs = 1.5, kPartHoldNs = 0.8;
+  double setup_ns = std::fmod(5.0 + options.clock_out_ns - options.command_out_ns + 100.0, 10.0);
+  if (setup_ns < kPartSetupNs || 10.0 - setup_ns < kPartHoldNs) {
+    char text[160];
+    snprintf(text, sizeof text, "part pins: setup %.2f ns and hold %.2f ns against tCMS %.1f ns and tCMH %.1f ns",
+             setup_ns, 10.0 - setup_ns, kPartSetupNs, kPartHoldNs);
+    fail(text);
+  }
+
   // Raw sources, one word clock per group of four
   double period_ps = 1e12 / (kWordRate * (1.0 + options.ppm * 1e-6));
   double group_origin[2] = {5e5 + double(rng_() % 130000), 5e5 + double(rng_() % 130000)};
@@ -62,6 +73,7 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
   d.rddat_ready = 0;
   d.sdram_dq_in = 0;
   d.eval();
+  launched_.push_back({-1e18, pins_now()});
 }
 
 Bench::~Bench() { dut_->final(); }
@@ -114,6 +126,7 @@ void Bench::step() {
     else if (edge.clock == clk_usb_) d.clk_usb = level;
   }
   d.eval();
+  if (sdram_rise) launched_.push_back({now_ps(), pins_now()});
 
   bool changed = false;
   if (core_rise) {
@@ -134,7 +147,7 @@ void Bench::step() {
   }
 }
 
-void Bench::sdram_part_edge() {
+uad_tb::SdramPins Bench::pins_now() const {
   const Vtb_trace_top& d = *dut_;
   uad_tb::SdramPins pins{};
   pins.cke = d.sdram_cke;
@@ -147,7 +160,14 @@ void Bench::sdram_part_edge() {
   pins.dqm = d.sdram_dqm;
   pins.dq = d.sdram_dq_out;
   pins.dq_oe = d.sdram_dq_oe;
-  model_->part_edge(int64_t(now_ps()), pins);
+  return pins;
+}
+
+// The part takes the last launch that has reached its pins
+void Bench::sdram_part_edge() {
+  double arrived_ps = now_ps() - options_.command_out_ns * 1000;
+  while (launched_.size() > 1 && launched_[1].first <= arrived_ps) launched_.pop_front();
+  model_->part_edge(int64_t(now_ps()), launched_.front().second);
 }
 
 void Bench::core_edge() {

@@ -54,6 +54,7 @@ struct Burst {
 struct Options {
   double ppm = 200;
   double clock_out_ns = 4.5;    // clk_sdram falling edge to the part's clock pin
+  double command_out_ns = 4.5;  // clk_sdram rising edge to the part's command, DQM and DQ pins
   double data_back_ns = 1.5;    // part's DQ pins to the capture flop
   double capture_shift_ns = 0;  // extra input delay in front of the capture flop
   double subframe_us = 5000;
@@ -161,6 +162,7 @@ class Bench {
   void core_edge();
   void usb_edge(bool req_taken, bool word_taken, uint32_t word, bool open_before);
   void sdram_part_edge();
+  uad_tb::SdramPins pins_now() const;
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -170,6 +172,9 @@ class Bench {
   int clk_core_ = -1, clk_sdram_ = -1, clk_read_ = -1, clk_usb_ = -1, clk_part_ = -1;
   std::mt19937 rng_;
   std::multimap<double, std::function<void()>> events_;
+
+  // Pins launched at each clk_sdram rising edge, on their way to the part
+  std::deque<std::pair<double, uad_tb::SdramPins>> launched_;
 
   uint64_t failures_ = 0;
   std::string first_failure_;

@@ -875,8 +875,9 @@ int main(int argc, char** argv) {
     else if (argument.rfind("--capture-shift-ns=", 0) == 0) run.options.capture_shift_ns = atof(argument.c_str() + 19);
     else if (argument.rfind("--clock-out-ns=", 0) == 0) run.options.clock_out_ns = atof(argument.c_str() + 15);
     else if (argument.rfind("--data-back-ns=", 0) == 0) run.options.data_back_ns = atof(argument.c_str() + 15);
+    else if (argument.rfind("--command-out-ns=", 0) == 0) run.options.command_out_ns = atof(argument.c_str() + 17);
     else if (argument[0] != '+') {
-      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--data-back-ns=1.5] "
+      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--command-out-ns=4.5] [--data-back-ns=1.5] "
                       "[--capture-shift-ns=0] [-v]\n", argv[0]);
       return 2;
     }

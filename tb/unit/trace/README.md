@@ -18,6 +18,8 @@ The clocks come from the scheduler of the top-level testbench (`tb/top/clocks.h`
 | clk_usb | 60 MHz | 3.1 ns | read port |
 
 The part's clock is forwarded inverted, so the model takes the pins at every falling edge of clk_sdram plus the clock's output delay.
+The commands, DQM and write data reach the part 4.5 ns after their rising edge, like the clock pin, so the model gets the pins launched at the rising edge before its own edge, with 5 ns of setup and hold.
+The bench fails at the start if the two delays leave less than the part's 1.5 ns of setup or 0.8 ns of hold (`--command-out-ns=0` leaves 0.5 ns of hold).
 DQ is captured in its I/O cell on the rising edge of clk_sdram, and at that edge the capture flop gets what the model drove 1.5 ns earlier (`dq_out`), or a random word where the part drives nothing.
 The 4.5 ns and 1.5 ns are the assumed board figures of the SDRAM read budget in the FPGA notes, which the SDRAM side's bring-up bench uses as well.
 With them the data window at the capture flop runs from 3.6 ns before the clk_sdram edge to 3.7 ns after it.
@@ -97,5 +99,5 @@ The peaks are read from internal signals made public in `public.vlt`, so a renam
 | `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about 75 s after the build) |
 | `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about three minutes) |
 
-One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
+One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--command-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
 It ends with a line `trace: NAME PASS` or `FAIL` and the first failure.
