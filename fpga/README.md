@@ -175,7 +175,9 @@ watch.
 | `rst_usb_n` | board reset | with the board reset |
 
 Each of them is synchronized inside the core in its own domain, and the core adds the host soft
-reset to the core reset.
+reset to the core reset. It also asserts the USB reset while CLKOUT is stopped for more than
+256 core cycles, and releases it 256 USB clocks after CLKOUT returns (specification, section USB
+clock stop).
 
 ## Pins and banks
 
