@@ -26,6 +26,13 @@ FAULTS = [
      "met_code[2], 6'd0, met_pos}", "probe"),
     ("trace/uad_trace_probe.sv", "for (int i = EVENTS - 1; i >= 0; i--) begin", "for (int i = 0; i < EVENTS; i++) begin",
      "probe_events"),
+    ("trace/uad_trace.sv", "if (capturing && !fifo_open) begin",
+     "if (capturing && (!fifo_open || snap_state == IDLE)) begin", "status_first_arm"),
+    ("trace/uad_trace.sv", "else if (!rec_open)                                          commands_taken <= '0;",
+     "else if (1'b0)                                              commands_taken <= '0;", "status_sdram_reset"),
+    ("trace/uad_trace.sv", "else if (!rec_open)                                          commands_taken <= '0;",
+     "else if (1'b0)                                              commands_taken <= '0;", "status_core_reset"),
+    ("sdram/uad_sdram_trace.sv", "logic [3:0] snapshot_count;", "logic [7:0] snapshot_count;", "status_core_reset"),
 ]
 
 

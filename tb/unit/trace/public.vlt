@@ -5,3 +5,6 @@ public_flat_rd -module "uad_cdc_fifo" -var "wr_seen_rd_gray"
 public_flat_rd -module "uad_trace_stage" -var "slot_valid"
 public_flat_rd -module "uad_trace_raw" -var "held"
 public_flat_rd -module "uad_sdram_writer" -var "busy"
+// Capture state on both sides, for the snapshot checks
+public_flat_rd -module "uad_trace" -var "state"
+public_flat_rd -module "uad_sdram_writer" -var "state"

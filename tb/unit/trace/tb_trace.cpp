@@ -856,6 +856,171 @@ void case_reset_core_capture(Bench& bench, Run&) {
   finish_model(bench);
 }
 
+
+// The core side must never show DONE while the SDRAM side still captures
+struct StateWatch {
+  Bench& bench;
+  Vtb_trace_top___024root* root;
+  uint64_t false_done = 0;
+  uint64_t first_ps = 0;
+
+  explicit StateWatch(Bench& owner) : bench(owner), root(owner.dut().rootp) {
+    bench.on_core_cycle = [this] {
+      int core = root->tb_trace_top__DOT__u_trace__DOT__state;
+      int sdram = root->tb_trace_top__DOT__u_sdram__DOT__u_writer__DOT__state;
+      if (core == kDone && (sdram == kArmed || sdram == kTriggered)) {
+        if (false_done++ == 0) first_ps = uint64_t(bench.now_ps());
+      }
+    };
+  }
+  ~StateWatch() { bench.on_core_cycle = nullptr; }
+
+  void check(const std::string& when) {
+    bench.check(false_done == 0, format("%s: core DONE while the SDRAM side captures, %llu cycles from %.3f us",
+                                        when.c_str(), (unsigned long long)false_done, first_ps * 1e-6));
+  }
+};
+
+// ARM repeated from the current cycle until it is taken
+bool arm_when_ready(Bench& bench, uint32_t control, double timeout_us) {
+  double end = bench.now_ps() + timeout_us * 1e6;
+  while (bench.now_ps() < end) {
+    if (bench.reg_write(kControl, control).status == 0) return true;
+  }
+  bench.fail(format("ARM not taken within %.0f us", timeout_us));
+  return false;
+}
+
+// ARMED must hold for 30 us, read every few cycles, while the snapshots from before the ARM record
+// arrive
+void hold_armed(Bench& bench, const std::string& when) {
+  double end = bench.now_ps() + 30e6;
+  while (bench.now_ps() < end) {
+    Status status = bench.status();
+    if (status.state() != kArmed || status.abort() || !status.ready()) {
+      bench.fail(format("%s: TRACE_STATUS 0x%08X instead of ARMED", when.c_str(), status.raw));
+      return;
+    }
+  }
+  bench.check(bench.reg_write(kControl, kAbort).status == 0, when + ": ABORT refused");
+  wait_done(bench, 100, 1);
+}
+
+void far_trigger_settings(Bench& bench) {
+  bench.check(bench.reg_write(kMode, uint32_t(kTriggerSubframe) << 1).status == 0, "TRACE_MODE write refused");
+  bench.check(bench.reg_write(kTriggerSeq, bench.seq + 1000).status == 0, "TRACE_TRIGGER_SEQ write refused");
+  bench.check(bench.reg_write(kPost, 4000).status == 0, "TRACE_POST write refused");
+}
+
+// ARM taken as soon as ready shows, after power-up, after an SDRAM reset and after a core reset
+void case_status_first_arm(Bench& bench, Run&) {
+  StateWatch watch(bench);
+  bench.power_up();
+  far_trigger_settings(bench);
+  arm_when_ready(bench, kArm, 400);
+  hold_armed(bench, "first ARM after power-up");
+
+  sdram_reset_pulse(bench, 3);
+  bench.set_sdram_reset(false);
+  arm_when_ready(bench, kArm, 400);
+  hold_armed(bench, "first ARM after an SDRAM reset");
+
+  bench.set_core_reset(true);
+  bench.core_cycles(2);
+  bench.release_core_reset(nullptr);
+  far_trigger_settings(bench);
+  arm_when_ready(bench, kArm, 100);
+  hold_armed(bench, "first ARM after a core reset");
+  watch.check("first ARM");
+  finish_model(bench);
+}
+
+// SDRAM reset after ARM and TRIGGER, then a capture with an immediate trigger and one ended by ABORT
+void case_status_sdram_reset(Bench& bench, Run&) {
+  StateWatch watch(bench);
+  start(bench);
+  far_trigger_settings(bench);
+  bench.check(bench.reg_write(kControl, kArm | kForceTrigger).status == 0, "ARM with FORCE_TRIGGER refused");
+  bench.run_us(50);
+  bench.check(bench.status().state() == kTriggered, "not TRIGGERED before the SDRAM reset");
+  sdram_reset_pulse(bench, 3);
+  bench.set_sdram_reset(false);
+  bench.wait_ready(400);
+  Status status = bench.status();
+  bench.check(status.state() == kDone && status.abort(),
+              format("TRACE_STATUS 0x%08X after the SDRAM reset, expected DONE with abort", status.raw));
+
+  ArmRecord armed = arm(bench, 0, kTriggerImmediate, 16, 0);
+  if (wait_done(bench, 1000)) {
+    bench.run_us(10);
+    Capture capture = read_capture(bench, armed);
+    RawExpect expect;
+    expect.trigger_ps = armed.issue_ps;
+    expect.post_blocks = 16;
+    check_raw(bench, capture, armed, expect);
+  }
+
+  far_trigger_settings(bench);
+  bench.check(bench.reg_write(kControl, kArm | kForceTrigger).status == 0, "second ARM with FORCE_TRIGGER refused");
+  bench.run_us(20);
+  bench.check(bench.reg_write(kControl, kAbort).status == 0, "ABORT refused");
+  if (wait_done(bench, 100, 1)) bench.check(bench.status().abort(), "no abort flag after ABORT");
+  bench.core_cycles(4);
+  bench.check(bench.read_status() == 0, format("read_status %d after the last capture", bench.read_status()));
+  watch.check("after an SDRAM reset");
+  finish_model(bench);
+}
+
+// Short core resets after a finished capture, each followed by ARM with an immediate trigger as
+// soon as the core takes it. The capture cannot end within 5 us, because its 16 blocks take over
+// 60 us to fill. The copies of the old DONE that are still in flight count the same
+// three commands (STOP, ARM, TRIGGER) as the new capture.
+void case_status_core_reset(Bench& bench, Run&) {
+  StateWatch watch(bench);
+  start(bench);
+  arm(bench, 0, kTriggerImmediate, 16, 0);
+  wait_done(bench, 1000);
+  for (int cycles = 1; cycles <= 24; ++cycles) {
+    bench.set_core_reset(true);
+    bench.core_cycles(cycles);
+    bench.release_core_reset(nullptr);
+    bench.check(bench.reg_write(kPost, 16).status == 0, "TRACE_POST write after a core reset refused");
+    if (!arm_when_ready(bench, kArm, 100)) break;
+    double armed_ps = bench.now_ps();
+    bench.run_us(5);
+    Status status = bench.status();
+    if (status.state() == kDone) {
+      bench.fail(format("core reset of %d cycles: DONE %.2f us after ARM", cycles, (bench.now_ps() - armed_ps) * 1e-6));
+      wait_done(bench, 1000);
+      break;
+    }
+    wait_done(bench, 1000);
+    bench.core_cycles(4);
+    bench.check(bench.read_status() == 0, format("read_status %d after the capture", bench.read_status()));
+  }
+  watch.check("after core resets");
+  finish_model(bench);
+}
+
+// ARM while a trace read with status 0 is still in its burst is refused, and the burst returns the
+// old capture
+void case_arm_during_read(Bench& bench, Run&) {
+  start(bench);
+  std::vector<uint32_t> reference = small_capture(bench);
+  bench.check(bench.read_status() == 0, "read_status not 0 before the read");
+  bench.read_issue(0, 8 * 256);
+  bench.core_cycles(8);
+  RegReply reply = bench.reg_write(kControl, kArm);
+  bench.check(reply.status == 1, format("ARM during an open trace read replied status %d", reply.status));
+  bench.run_until([&] { return !bench.read_busy(); }, 2000, "the read to close");
+  Burst burst = bench.last_burst();
+  bench.check(!burst.closed && burst.words == reference, "the read beside ARM differs from the capture");
+  bench.core_cycles(8);
+  reply = bench.reg_write(kControl, kArm);
+  bench.check(reply.status == 0, format("ARM after the read closed replied status %d", reply.status));
+  wait_done(bench, 1000);
+  finish_model(bench);
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -909,6 +1074,10 @@ int main(int argc, char** argv) {
       {"reset_sdram_read", {case_reset_sdram_read, 5000, 0.3}},
       {"reset_usb_read", {case_reset_usb_read, 5000, 0.3}},
       {"reset_core_capture", {case_reset_core_capture, 5000, 1.0}},
+      {"status_first_arm", {case_status_first_arm, 5000, 1.0}},
+      {"status_sdram_reset", {case_status_sdram_reset, 5000, 1.0}},
+      {"status_core_reset", {case_status_core_reset, 5000, 1.0}},
+      {"arm_during_read", {case_arm_during_read, 5000, 0.3}},
   };
   auto found = cases.find(name);
   if (found == cases.end()) {
