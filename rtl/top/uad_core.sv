@@ -375,6 +375,7 @@ module uad_core #(
   /* verilator lint_off PINCONNECTEMPTY */
   // Trace reads
   logic [1:0]  trace_read_status;
+  logic        trace_reads_open;
   logic        rdreq_valid;
   logic        rdreq_ready;
   logic [22:0] rdreq_addr;
@@ -410,6 +411,7 @@ module uad_core #(
     .rsp_rdata   (rsp_rdata),
     .rsp_write   (rsp_write),
     .trace_read_status(trace_read_status),
+    .trace_reads_open(trace_reads_open),
     .rdreq_valid (rdreq_valid),
     .rdreq_ready (rdreq_ready),
     .rdreq_addr  (rdreq_addr),
@@ -633,6 +635,7 @@ module uad_core #(
     .reg_status         (trace_reg_status),
     .reg_rdata          (trace_reg_rdata),
     .read_status        (trace_read_status),
+    .reads_open         (trace_reads_open),
     .raw_valid          (raw_valid),
     .raw_locked         (raw_locked),
     .raw_word           (raw_word),

@@ -23,6 +23,7 @@ module uad_trace #(
   output logic [31:0]                reg_rdata,
 
   output logic [1:0]                 read_status,
+  input  logic                       reads_open,
 
   // Link words in the core domain
   input  logic [7:0]                 raw_valid,
@@ -206,8 +207,8 @@ module uad_trace #(
 
   assign control_write  = reg_valid && reg_write && reg_addr == 4'h0;
   assign do_abort       = control_write && reg_wdata[2] && capturing && !halted;
-  assign arm_refused    = control_write && !reg_wdata[2] && reg_wdata[0] && (capturing || !ready);
-  assign do_arm         = control_write && !reg_wdata[2] && reg_wdata[0] && !capturing && ready;
+  assign arm_refused    = control_write && !reg_wdata[2] && reg_wdata[0] && (capturing || !ready || reads_open);
+  assign do_arm         = control_write && !reg_wdata[2] && reg_wdata[0] && !capturing && ready && !reads_open;
   assign do_force       = control_write && !reg_wdata[2] && !reg_wdata[0] && reg_wdata[1];
   assign settings_write = reg_valid && reg_write && reg_addr >= 4'h1 && reg_addr <= 4'h4 && !capturing;
 

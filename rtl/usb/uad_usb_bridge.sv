@@ -41,6 +41,7 @@ module uad_usb_bridge #(
 
   // Trace reads
   input  logic [1:0]  trace_read_status,
+  output logic        trace_reads_open,
   output logic        rdreq_valid,
   input  logic        rdreq_ready,
   output logic [22:0] rdreq_addr,
@@ -409,6 +410,15 @@ module uad_usb_bridge #(
     end
   end
 
+  // Every status-0 trace burst that closes toggles this flop back to the core side. It runs on the
+  // board reset only, so that a USB reset cannot fake a close.
+  logic trace_close_toggle;
+
+  always_ff @(posedge clk_usb or negedge rst_board_n) begin
+    if (!rst_board_n) trace_close_toggle <= 1'b0;
+    else if (tx_last && tx_kind == K_TRACE && tx_status == 2'd0) trace_close_toggle <= !trace_close_toggle;
+  end
+
   // ---------------------------------------------------------------- bus direction
   //
   // OE# goes low a cycle before RD#, and the bus is left undriven for a cycle at each turn, which
@@ -513,6 +523,33 @@ module uad_usb_bridge #(
       default: ;
     endcase
   end
+
+  // Status-0 trace reads whose bursts have not closed. The trace unit refuses ARM while there are
+  // any, because the capture would overwrite the blocks that they still read. A closed response
+  // FIFO drops every reply, so the count restarts there.
+  logic       close_seen;
+  logic       close_last;
+  logic       read_queued;
+  logic       read_closed;
+  logic [4:0] reads_open;
+
+  tech_sync u_close_sync (.clk(clk_core), .rst_n(rst_board_n), .d(trace_close_toggle), .q(close_seen));
+
+  always_ff @(posedge clk_core or negedge rst_board_n) begin
+    if (!rst_board_n) close_last <= 1'b0;
+    else              close_last <= close_seen;
+  end
+
+  assign read_queued = core_state == C_LOCAL && core_kind == K_TRACE && trace_read_status == 2'd0 && rsp_wr_ready;
+  assign read_closed = close_seen != close_last && reads_open != '0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)       reads_open <= '0;
+    else if (!rsp_wr_open) reads_open <= '0;
+    else                   reads_open <= reads_open + 5'(read_queued) - 5'(read_closed);
+  end
+
+  assign trace_reads_open = reads_open != '0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

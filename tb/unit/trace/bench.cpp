@@ -60,6 +60,7 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
   d.rdreq_addr = 0;
   d.rdreq_count = 0;
   d.rddat_ready = 0;
+  d.reads_open = 0;
   d.sdram_dq_in = 0;
   d.eval();
 }
@@ -267,6 +268,7 @@ void Bench::usb_edge(bool req_taken, bool word_taken, uint32_t word, bool open_b
   }
   std::uniform_real_distribution<double> uniform(0.0, 1.0);
   d.rddat_ready = (reader_state_ == ReaderState::kData && uniform(rng_) < options_.reader_ready) ? 1 : 0;
+  d.reads_open = reader_state_ != ReaderState::kIdle;
 }
 
 void Bench::run_us(double microseconds) {
@@ -413,6 +415,7 @@ void Bench::read_issue(uint32_t address, uint32_t count) {
   if (bursts_.size() > 4) bursts_.erase(bursts_.begin());
   reader_state_ = ReaderState::kRequest;
   Vtb_trace_top& d = *dut_;
+  d.reads_open = 1;
   d.rdreq_valid = 1;
   d.rdreq_addr = address & 0x7FFFFF;
   d.rdreq_count = uint16_t(count);
@@ -427,6 +430,7 @@ void Bench::reader_reset() {
   reader_state_ = ReaderState::kIdle;
   dut_->rdreq_valid = 0;
   dut_->rddat_ready = 0;
+  dut_->reads_open = 0;
   dut_->eval();
 }
 

@@ -36,6 +36,7 @@ module tb_trace_smoke;
   logic [1:0]                 reg_status;
   logic [31:0]                reg_rdata;
   logic [1:0]                 read_status;
+  logic                       reads_open = 1'b0;
   logic [7:0]                 raw_valid = '0;
   logic [7:0]                 raw_locked = '0;
   logic [7:0][31:0]           raw_word = '0;
@@ -67,6 +68,7 @@ module tb_trace_smoke;
     .clk_core, .rst_core_n, .rst_board_n, .clk_sdram, .rst_sdram_n,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_status, .reg_rdata,
     .read_status,
+    .reads_open,
     .raw_valid, .raw_locked, .raw_word,
     .seq, .subframe_start, .lock_loss_event, .framing_fault_event(8'd0), .clock_loss_event,
     .chan_tap_valid, .chan_tap_carrier, .chan_tap_addr, .chan_tap_data,

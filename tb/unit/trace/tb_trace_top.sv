@@ -19,6 +19,7 @@ module tb_trace_top #(
   output logic [1:0]                 reg_status,
   output logic [31:0]                reg_rdata,
   output logic [1:0]                 read_status,
+  input  logic                       reads_open,
 
   input  logic [7:0]                 raw_valid,
   input  logic [7:0]                 raw_locked,
@@ -102,6 +103,7 @@ module tb_trace_top #(
     .reg_status         (reg_status),
     .reg_rdata          (reg_rdata),
     .read_status        (read_status),
+    .reads_open         (reads_open),
     .raw_valid          (raw_valid),
     .raw_locked         (raw_locked),
     .raw_word           (raw_word),

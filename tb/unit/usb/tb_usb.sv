@@ -724,6 +724,49 @@ module tb_usb;
     check(core_resets == 0, "USB reset in a clock stop left the core alone");
     clear_streams();
 
+    // Status-0 trace reads count as open from their execution until their bursts close, and a
+    // USB reset drops them with their replies
+    $display("usb: open trace reads for the ARM fence");
+    tx_stall = 0;
+    tx_block = 1'b1;
+    trace_status = 2'd0;
+    send_trace(32'h0004_0000, 16'd20);
+    send_trace(32'h0004_0100, 16'd0);
+    wait_usb(1000);
+    trace_status = 2'd1;
+    send_trace(32'h0004_0200, 16'd5);
+    wait_usb(1000);
+    check(u_core.u_usb.reads_open == 5'd2, $sformatf("%0d open trace reads with two of status 0 held",
+                                                      u_core.u_usb.reads_open));
+    check(u_core.u_trace.reads_open, "trace unit not told of the open reads");
+    tx_block = 1'b0;
+    wait_replies("open trace reads", 20000);
+    compare_replies("open trace reads", 1'b0, replies);
+    repeat (4) @(posedge clk_core);
+    check(!u_core.u_usb.trace_reads_open, "trace reads still open after their bursts closed");
+    clear_streams();
+
+    tx_block = 1'b1;
+    trace_status = 2'd0;
+    send_trace(32'h0005_0000, 16'd40);
+    send_trace(32'h0005_0100, 16'd40);
+    wait_usb(1000);
+    check(u_core.u_usb.reads_open == 5'd2, "two status-0 reads not counted before a USB reset");
+    rst_usb_n = 1'b0;
+    tx_block = 1'b0;
+    to_device.delete();
+    wait_usb(10);
+    clear_streams();
+    check(!u_core.u_usb.trace_reads_open, "open trace reads kept through a USB reset");
+    send_trace(32'h0006_0000, 16'd10);
+    wait_usb(5);
+    rst_usb_n = 1'b1;
+    wait_replies("trace read after a USB reset", 20000);
+    compare_replies("trace read after a USB reset", 1'b0, replies);
+    repeat (4) @(posedge clk_core);
+    check(!u_core.u_usb.trace_reads_open, "trace read after a USB reset left open");
+    clear_streams();
+
     check(rx_overflows == 0, $sformatf("%0d byte buffer overflows", rx_overflows));
     check(port_errors == 0, $sformatf("%0d read port errors", port_errors));
     $display("usb: %0d bytes in, %0d bytes out, %0d read requests, %0d port words",
