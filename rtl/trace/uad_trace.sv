@@ -124,7 +124,7 @@ module uad_trace #(
   // subframe start, which is the first cycle in which seq holds the new number.
   logic [31:0] cycles;
   logic        subframe_seen;
-  logic [17:0] cycles_short;
+  logic [18:0] cycles_short;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -136,7 +136,7 @@ module uad_trace #(
     end
   end
 
-  assign cycles_short = (cycles > 32'h3FFFF) ? 18'h3FFFF : cycles[17:0];
+  assign cycles_short = (cycles > 32'h7FFFF) ? 19'h7FFFF : cycles[18:0];
 
   // Settings
   logic        mode;

@@ -13,7 +13,7 @@ module uad_trace_probe #(
 
   // Time of the current cycle
   input  logic [31:0]                seq,
-  input  logic [17:0]                cycles,
+  input  logic [18:0]                cycles,
 
   // Taps
   input  logic [7:0]                 chan_tap_valid,
@@ -232,9 +232,9 @@ module uad_trace_probe #(
   logic [EVENTS-1:0] event_now;
   logic [EVENTS-1:0] current_mask;
   logic [EVENTS-1:0] next_mask;
-  logic [49:0]       current_time;
-  logic [49:0]       next_time;
-  logic [49:0]       time_now;
+  logic [50:0]       current_time;
+  logic [50:0]       next_time;
+  logic [50:0]       time_now;
   logic [4:0]        event_bit;
   logic              event_push;
   logic              event_lost;
@@ -249,8 +249,8 @@ module uad_trace_probe #(
   assign event_lost = |(event_now & next_mask);
   assign event_kind = 2'(event_bit >> 3);
   assign event_link = event_bit[2:0];
-  assign event_record = record(TYPE_EVENT, {event_link, event_kind, 1'b0, current_time[17:0]},
-                               {4'd0, current_time[49:18]});
+  assign event_record = record(TYPE_EVENT, {event_link, event_kind, current_time[18:0]},
+                               {4'd0, current_time[50:19]});
 
   always_comb begin
     event_bit = '0;
@@ -271,7 +271,7 @@ module uad_trace_probe #(
     end else begin
       logic [EVENTS-1:0] current_after;
       logic [EVENTS-1:0] next_merged;
-      logic [49:0]       next_stamp;
+      logic [50:0]       next_stamp;
 
       current_after = current_mask;
       if (event_push) current_after[event_bit] = 1'b0;

@@ -635,7 +635,7 @@ void case_probe_events(Bench& bench, Run&) {
   };
   auto record = [&](uint64_t cycle, int kind, int index) {
     uint64_t since = cycle - bench.subframe_pulse_cycle - 1;
-    uint32_t context = (uint32_t(index) << 21) | (uint32_t(kind) << 19) | uint32_t(std::min<uint64_t>(since, 262143));
+    uint32_t context = (uint32_t(index) << 21) | (uint32_t(kind) << 19) | uint32_t(std::min<uint64_t>(since, 524287));
     return probe_record(6, context, seq_at(cycle));
   };
   std::vector<Bench::Event> events = bench.events_sent;
