@@ -132,7 +132,8 @@ Buses list their pins from bit 0 upwards.
 
 Each LVDS port is the true pin of an A/B pair, and the complement pin of the pair is left to the differential buffer.
 Banks 6 and 7 run at 2.5 V and banks 0 to 3 at 3.3 V.
-The SDRAM pins are placed, and the clock and its 180 degree capture copy run, but the controller is not built yet, so the device is held deselected (CS# high, CKE high after reset) and DQ is not driven.
+The SDRAM controller drives every SDRAM pin, and commands, address, DQM and write data leave from output registers in their I/O cells.
+The clock is forwarded inverted through the output DDR cell, so the part samples each command half a cycle after it was launched, and read data is captured on clk_sdram in each DQ pin's own I/O cell (see SDRAM controller in the specification).
 
 The LEDs show, from led[0] up: clock present on group A, clock present on group B, all eight antennas framed, and subframe processing in progress.
 report_irq is high while a report waits for REPORT_ACK.
@@ -292,7 +293,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0043
      - TRACE_POST
      - RW
-     - [15:0] blocks allocated after the trigger block
+     - [15:0] post-trigger blocks, counted from the block at TRACE_TRIG_ADDR (see Block writer in the specification)
    * - 0x0044
      - TRACE_RING
      - RW
@@ -320,7 +321,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x004A
      - TRACE_TRIG_SAMPLE
      - RO
-     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (10 per input sample)
+     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (core clock / 5.12 MHz per input sample)
    * - 0x004B
      - TRACE_WORDS
      - RO
@@ -343,7 +344,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - i = 0: [31:30] status, [10:0] T8; i = 1: s_max[39:8]; i = 2: mpk[35:4]; i = 3: E[35:4]
 
 Writes to read-only or unmapped addresses reply status 2, and reads of unmapped addresses return 0 with status 2.
-TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING written while a capture is ARMED or TRIGGERED are refused with status 1 and change nothing, and so is ARM then or while TRACE_STATUS.ready is 0.
+TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING written while a capture is ARMED or TRIGGERED are refused with status 1 and change nothing, and so is ARM then, while TRACE_STATUS.ready is 0, or while a trace read with status 0 has not closed its burst.
 TRACE_STATUS (apart from state, loss, abort and the capture number), TRACE_BLOCKS, TRACE_START, TRACE_TRIG_ADDR and TRACE_WORDS come from the SDRAM side and may lag by a few microseconds, and they are final once the state is DONE.
 The capture states and triggers are described in the specification, section Trace capture and SDRAM.
 WINDOW_START, CHAN_SHIFT and the capture use of CARRIER_ENABLE take effect at the subframe start, and every other shadow register at the processing start of that subframe (see Configuration in the specification).
@@ -449,6 +450,8 @@ Concurrent requests
      - refused with status 1, nothing changes
    * - ARM while TRACE_STATUS.ready is 0
      - refused with status 1
+   * - ARM while a trace read that got status 0 has not closed its burst, counted from when the read executes
+     - refused with status 1 and nothing changes, so the burst returns the old capture, and ARM is taken once every such burst has closed
    * - ARM and FORCE_TRIGGER in one write
      - armed and triggered at once
    * - a trigger condition and ABORT in one cycle
@@ -543,7 +546,7 @@ The context bits below are counted within the context, so context bit 0 is recor
      - [31:0] the core's SEQ when the header was written
    * - 6
      - link event (point 11)
-     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [17:0] core cycles since the subframe start, held at 262,143
+     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [18:0] core cycles since the subframe start, held at 524,287
      - [31:0] SEQ at the event
 
 Context and value bits not listed are 0, and type 0 is never used.

@@ -107,7 +107,7 @@ Report clock
 The report table runs on the report clock, which is the core clock divided by two (25.6 MHz now, 28.16 MHz at 56.32 MHz) by the clock divider wrapper ``tech_clock_divider``.
 Everything else stays on the core clock.
 We chose the table because its traffic is light and its boundary is narrow.
-The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 9 bus bytes (a 3-byte command and a 6-byte reply on the half-duplex FIFO), which is 7.7 core cycles.
+The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 15 USB clocks (a 3-byte command at one byte per clock and a 6-byte reply at one byte every two clocks), which is 250 ns or 12.8 core cycles.
 The boundary is one write port, a slot clear and one read port.
 The register file would have a far wider boundary, because its settings fan out to every unit, and logic at the decimated sample rate does not fit, because the channelizer's multipliers are 75 % busy at the full core clock.
 
@@ -160,7 +160,7 @@ The header is taken at most one cycle later than before and reaches the RAM half
 That is small against the 48,838 cycles of margin before the report deadline (see Reports).
 The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group.
 The correlation time (196,659 cycles in that run) and the settings copy do not pass through the table and are unchanged.
-A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 7.7 cycles that the bus needs per read.
+A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 12.8 cycles that the bus needs per read.
 
 Link format and receiver
 ------------------------
@@ -570,6 +570,7 @@ trace record FIFO         core         sdram        gray code, two flops, block 
 trace status snapshot     sdram        core         request and acknowledge, data held         one snapshot
 trace read request FIFO   usb          sdram        gray code, two flops                       one request
 trace read data FIFO      sdram        usb          gray code, two flops                       one word
+trace read close toggle   usb          core         two flops                                  8 USB cycles
 board reset release       ref          every domain reset synchronizer per domain              two cycles
 report table requests     core         report       launch register loaded at a phase edge     half a report cycle
 report read data          report       core         sampled at a phase edge                    half a report cycle
@@ -604,7 +605,9 @@ A block is 256 words, of which two are a header and 254 are payload, so the memo
 and at 241.94 MB/s with the link clocks 200 ppm fast, against the 280 MB/s (70 % of the 400 MB/s peak) that the requirement allows.
 A block holds one link, so 100 ms of raw words (750,000 per link) takes 2,953 blocks per link, or 23,624 blocks = 24,190,976 bytes (24.19 MB) of the 32 MB.
 The default ring of 32,768 blocks is the whole part and holds 32,768 x 254 / 60 M = 138.7 ms of raw words.
-To keep the subframe that fired a detection trigger, the ring must hold at least 5 ms before the trigger, which is 148 blocks per link or 1,184 blocks in raw mode, plus TRACE_POST.
+To keep the subframe that fired a detection trigger, the ring must hold everything from that subframe's start to the trigger.
+A report entry can be written as late as the report deadline, 304,640 cycles or 5.95 ms after its subframe start (see Reports), so the ring must hold 5.95 ms before the trigger.
+That is 44,625 words or 176 blocks per link, 1,408 blocks in raw mode, plus TRACE_POST.
 
 Probe records are much slower.
 The busiest point is the lane results, 32 records per 128-cycle pass, or 12.8 M records/s (102.4 MB/s) while the array runs.
@@ -629,12 +632,13 @@ Capture states
      - records flow into the ring, which wraps, and the trigger is awaited
    * - 2
      - TRIGGERED
-     - records flow until the SDRAM side has allocated TRACE_POST blocks after the trigger block
+     - records flow until the SDRAM side has allocated the post-trigger blocks (see Block writer)
    * - 3
      - DONE
      - the capture has ended, the status registers are final and the memory can be read
 
-ARM is accepted in IDLE and DONE when TRACE_STATUS.ready is set, and it is refused with status 1 otherwise.
+ARM is accepted in IDLE and DONE when TRACE_STATUS.ready is set and no trace read with status 0 is still sending its burst, and it is refused with status 1 otherwise.
+The second condition is there because a new capture starts writing at block 0 at once and would overwrite blocks that an accepted read has not fetched yet (see USB bridge, Trace reads).
 It counts the capture number (modulo 256, so the first capture after a core reset is 1), clears the loss and abort flags and the trigger time, and sends an ARM record.
 The ring starts at block 0 and is TRACE_RING blocks long, where 0 and values above 32,768 mean 32,768.
 A capture in ARMED or TRIGGERED refuses writes to TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING with status 1, so one capture runs with one set of settings.
@@ -681,9 +685,10 @@ A link-fault trigger from a bad word is taken two cycles after the word leaves i
 The trigger time is kept in the core.
 TRACE_TRIG_SEQ is the core's SEQ in the trigger cycle.
 TRACE_TRIG_SAMPLE counts core cycles from the first cycle of that subframe, which is the first cycle in which SEQ holds its new number, to the trigger cycle.
-A subframe trigger therefore reads 0, and dividing by 10 gives 5.12 MS/s input samples.
+A subframe trigger therefore reads 0, and dividing by the core clock over 5.12 MHz gives input samples (10 cycles per sample at 51.2 MHz, 11 at 56.32 MHz).
 Before the first subframe start after a core reset, SEQ is 0 and the count runs from the reset.
-Note that a detection trigger usually comes in the subframe after the one detected, whose SEQ is in the report header.
+A detection trigger usually comes late in the subframe detected, because the full-load run of section Report clock wrote its header 255,808 cycles after the subframe start, just before the next start at 256,000.
+A later report, up to the deadline, triggers in the next subframe, so TRACE_TRIG_SEQ is the SEQ in the report header or one more.
 The trigger address (TRACE_TRIG_ADDR) is kept on the SDRAM side.
 It is the word address of the first block allocated after the TRIGGER record arrived there.
 
@@ -771,6 +776,12 @@ With each copy goes the number of command records that the SDRAM side had taken 
 Without that count, the DONE of the previous capture would end a new capture that the SDRAM side has not yet seen.
 A final STOP need not be counted, because a capture that the SDRAM side has ended on its own stays DONE and reports nothing new for the STOP.
 
+Both counts restart at every reopening of the record FIFO, the core's while its write side is closed and the SDRAM side's while its read side is closed, so a reset of either side leaves them equal.
+A copy taken before the closing can still arrive after the reopening and carry the old count.
+It does no harm because a fresh copy overtakes it before the core can send its first commands.
+The SDRAM side presents a snapshot every 16 cycles, which puts the restarted count into the copies within 16 cycles and one transfer of the closing, and the reopening handshake and the first accepted ARM take longer than that.
+The trace testbench checks this with core resets of 1 to 24 cycles, each followed by ARM as soon as it is taken, and it fails when the snapshot is sent only every 256 cycles.
+
 ``uad_sdram_trace`` must keep these rules, which the core relies on:
 
 1. A snapshot presented with sdram_status_valid reflects every record taken in an earlier clk_sdram cycle.
@@ -823,6 +834,9 @@ Ports of uad_trace
    * - read_status[1:0]
      - out
      - outcome of a trace read now (0 ok, 1 capture running, 3 SDRAM not ready)
+   * - reads_open
+     - in
+     - a trace read with status 0 has not closed its burst yet, and ARM is refused
    * - raw_valid[7:0], raw_locked[7:0], raw_word[7:0][31:0]
      - in
      - every entry leaving each link FIFO in the core domain
@@ -843,7 +857,7 @@ Ports of uad_trace
      - combiner metrics
    * - rep_we, rep_carrier, rep_code, rep_word[3:0][31:0], hdr_we
      - in
-     - report entry and header writes of the resolver and the sequencer
+     - report entry and header writes of the resolver and the sequencer, as taken by the report table (the core connects rep_we && rep_ready and hdr_we && hdr_ready)
    * - rec_valid, rec_data[63:0], rec_tag[7:0]
      - out
      - record stream in the clk_sdram domain
@@ -1002,13 +1016,15 @@ Efficiency
 
 The part peaks at 400 MB/s.
 Full blocks keep the data bus busy on every cycle, because the ACTIVE and PRECHARGE of each bank hide behind the neighbouring bursts.
-A refresh costs 13 cycles of data bus (terminate, precharge, tRP, tRFC, ACTIVE and tRCD) in every 780, so the schedule moves 400 x (1 - 13 / 780) = 393 MB/s.
-Raw capture writes 240 MB/s x 256 / 254 = 241.9 MB/s (242.0 MB/s at +200 ppm), 62 % of that and 151 MB/s below it, where the requirement assumed 280 MB/s at 70 % of the peak.
-Two blocks in the same bank can only follow each other at a ring wrap (when the ring length is not a multiple of four), and cost 5 cycles there.
+A refresh after a write burst leaves the data bus idle for 12 cycles, because the PRECHARGE comes two cycles after the last word, AUTO REFRESH two cycles later, ACTIVE seven cycles after that and the next WRITE two cycles later.
+With 12 cycles in every 780 the schedule moves 400 x (1 - 12 / 780) = 394 MB/s.
+Raw capture writes 240 MB/s x 256 / 254 = 241.9 MB/s (242.0 MB/s at +200 ppm), 61 % of that and 152 MB/s below it, where the requirement assumed 280 MB/s at 70 % of the peak.
+Two consecutive blocks are in the same bank only at a ring wrap with TRACE_RING = 1 modulo 4, where block TRACE_RING - 1 and block 0 are both in bank 0, and they cost 5 cycles there.
 
 The staging cannot overflow in raw mode.
 Each link fills a block in 254 / 7.5 M = 33.9 us, and a closed block waits at most behind one block of each other link.
-Eight bursts of 256 cycles and two refreshes take 8 x 256 + 2 x 13 = 2,074 cycles, 20.7 us, so every block is in the memory before its stream fills the other buffer.
+Eight bursts of 256 cycles span more than two refresh periods, so the 780-cycle timer can fire three times among them.
+Eight bursts and three refreshes take 8 x 256 + 3 x 12 = 2,084 cycles (20.8 us), so every block is in the memory before its stream fills the other buffer.
 
 Block writer
 ^^^^^^^^^^^^
@@ -1034,7 +1050,8 @@ A closed block takes the next ring slot (blocks 0 to TRACE_RING - 1, then 0 agai
      - stored in ARMED and TRIGGERED, dropped otherwise.
 
 Every block open at the trigger or opened after it takes a ring slot after the trigger.
-A record that would open one more block than TRACE_POST allows ends the capture like STOP and is not stored, so exactly TRACE_POST blocks follow the trigger in the ring (TRACE_POST 0 ends the capture at the first block boundary after the trigger).
+The blocks open at the trigger count against TRACE_POST, and a record that would open one more block than TRACE_POST allows ends the capture like STOP and is not stored.
+The ring then holds exactly TRACE_POST blocks from the trigger block (TRACE_TRIG_ADDR) on, the trigger block included, and TRACE_POST 0 ends the capture at the first block boundary after the trigger.
 When more streams have open blocks at the trigger than TRACE_POST, those blocks are still written, and the capture holds more than TRACE_POST blocks after the trigger.
 When TRACE_POST is at least TRACE_RING the limit is the ring, and the full flag is set when it is reached.
 
@@ -1075,7 +1092,8 @@ SDRAM reset
 An SDRAM reset (board reset or loss of lock of PLL A) drives CKE low and the command pins to COMMAND INHIBIT, turns DQ off, and clears the writer, the controller and the read buffer.
 Both FIFOs close, so rddat_open is low for the USB side, and pending requests are lost.
 After the release the part is initialized again as at power-up, and the snapshot shows ready 0 and state 0 for at least 100 us.
-A capture that was running is aborted, and the core side sees this as a snapshot with ready 0 or state 0 while it thought the capture was armed or triggered.
+A capture that was running is aborted.
+The core side learns of the reset from the closing of the record FIFO (see Resets and host access) and never from a snapshot that says state 0, because copies with state 0 are normal for a short time after every ARM.
 
 USB bridge
 ----------
@@ -1167,6 +1185,13 @@ If the read port closes (``rddat_open`` low) between the loading of the reply an
 A burst thus always closes at its stated length as true words followed by error words, and the commands behind it run.
 The read port must drop the rest of a burst when it closes, so that no word of an old burst reaches a later one.
 
+The core side counts the trace reads that got status 0 and whose bursts have not closed, and drives ``trace_reads_open`` while the count is not zero, so that the trace unit refuses ARM.
+A read counts from the cycle in which its reply entry is queued.
+The USB side toggles a flop when such a burst sends its last byte, and the core side takes the toggle through two flops and counts the read as closed.
+The toggle flop runs on the board reset only, so a USB reset cannot fake a close.
+The count restarts while the response FIFO is closed, because a closed FIFO drops every queued reply, and it restarts at a core reset.
+Note that a burst already loaded on the USB side runs on through a core reset, and ARM is not refused for it.
+
 .. list-table::
    :header-rows: 1
 
@@ -1176,6 +1201,9 @@ The read port must drop the rest of a burst when it closes, so that no word of a
    * - trace_read_status[1:0]
      - in
      - core clock, status for a trace read, sampled when the command executes
+   * - trace_reads_open
+     - out
+     - core clock, a trace read with status 0 has not closed its burst yet
    * - rdreq_valid, rdreq_ready
      - out, in
      - request handshake
@@ -1212,7 +1240,7 @@ Resources
      - synthesized
      - device
    * - block RAM
-     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4 (trace FIFO up to 16, not built)
+     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4 (trace FIFO up to 16)
      - 48
      - 208
    * - multipliers

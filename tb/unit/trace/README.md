@@ -32,6 +32,7 @@ The time at which each word was presented is kept for the checks below.
 The register port raises `reg_valid` for one cycle and waits for the `reg_ready` reply.
 The USB reader sends one request at a time on `rdreq` and takes words on `rddat` with a set chance per cycle (0.8 in the raw cases, 0.3 in the read reset cases so that a reset lands in mid-burst, 1.0 otherwise).
 A burst counts as closed when `rddat_open` is seen low during it.
+The reader holds `reads_open` high from each request until its burst ends, as the USB bridge does for a read with status 0.
 
 ### Reading a capture back
 
@@ -76,6 +77,10 @@ Blocks take their ring slot when they are closed, which is why the block at TRAC
 | reset_sdram_read | SDRAM PLL unlock after 500 words of a 2048-word read: the reader sees the crossing close, a request in the first USB cycle after the release completes with stored data, and a later read equals the capture |
 | reset_usb_read | USB reset after 500 words of a read: rddat_open falls, a request in the first USB cycle after the release returns other words of the capture correctly, then a read of no words and another read |
 | reset_core_capture | core reset during a capture, a register write in the first core cycle after it, then a new capture without loss |
+| status_first_arm | ARM as soon as ready shows after power-up, after an SDRAM reset and after a core reset, with the trigger far off: the capture stays ARMED for 30 us while copies of the status from before the ARM still arrive |
+| status_sdram_reset | an SDRAM reset after ARM and TRIGGER, then a capture with an immediate trigger that ends DONE and reads back, and one ended by ABORT |
+| status_core_reset | core resets of 1 to 24 cycles after a finished capture, each followed by ARM with an immediate trigger as soon as it is taken: no DONE within 5 us, and the core side never shows DONE while the SDRAM side captures |
+| arm_during_read | ARM while a trace read of eight blocks is still in its burst is refused with status 1, the burst returns the old capture, and ARM is taken after it |
 
 The raw case prints these figures:
 
