@@ -780,7 +780,7 @@ Both counts restart at every reopening of the record FIFO, the core's while its 
 A copy taken before the closing can still arrive after the reopening and carry the old count.
 It does no harm because a fresh copy overtakes it before the core can send its first commands.
 The SDRAM side presents a snapshot every 16 cycles, which puts the restarted count into the copies within 16 cycles and one transfer of the closing, and the reopening handshake and the first accepted ARM take longer than that.
-The trace testbench checks this with core resets of 1 to 24 cycles, each followed by ARM as soon as it is taken, and it fails when the snapshot is sent only every 256 cycles.
+The trace testbench checks this with core resets of 1 to 24 cycles, each followed by ARM as soon as it is taken, and it fails when the snapshot is sent only every 256 cycles (a planted fault of ``make trace-faults``).
 
 ``uad_sdram_trace`` must keep these rules, which the core relies on:
 
