@@ -10,8 +10,8 @@ import sys
 FAULTS = [
     ("sdram/uad_sdram_ctrl.sv", "localparam int T_RCD = 1;", "localparam int T_RCD = 0;", "raw"),
     ("sdram/uad_sdram_writer.sv", "capture_number, x_close_fill};", "capture_number, x_close_fill - 8'd1};", "raw"),
-    ("trace/uad_trace.sv", "      word_valid  <= raw_valid;",
-     "      word_valid  <= raw_valid & ~{7'd0, raw_word[0] == IDLE_WORD};", "raw"),
+    ("trace/uad_trace.sv", "        word_valid[link]  <= raw_valid[link];",
+     "        word_valid[link]  <= raw_valid[link] && !(link == 0 && raw_word[link] == IDLE_WORD);", "raw"),
     ("sdram/uad_sdram_writer.sv", "        trig_block      <= alloc_block;", "        trig_block      <= alloc_block + 1'b1;",
      "ring_wrap"),
     ("sdram/uad_sdram_writer.sv", "if (blocks == x_ring) wrapped <= 1'b1;", "if (blocks == x_ring) wrapped <= 1'b0;",
