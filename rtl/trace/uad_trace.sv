@@ -23,6 +23,7 @@ module uad_trace #(
   output logic [31:0]                reg_rdata,
 
   output logic [1:0]                 read_status,
+  input  logic                       reads_open,
 
   // Link words in the core domain
   input  logic [7:0]                 raw_valid,
@@ -123,7 +124,7 @@ module uad_trace #(
   // subframe start, which is the first cycle in which seq holds the new number.
   logic [31:0] cycles;
   logic        subframe_seen;
-  logic [17:0] cycles_short;
+  logic [18:0] cycles_short;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -135,7 +136,7 @@ module uad_trace #(
     end
   end
 
-  assign cycles_short = (cycles > 32'h3FFFF) ? 18'h3FFFF : cycles[17:0];
+  assign cycles_short = (cycles > 32'h7FFFF) ? 19'h7FFFF : cycles[18:0];
 
   // Settings
   logic        mode;
@@ -206,8 +207,8 @@ module uad_trace #(
 
   assign control_write  = reg_valid && reg_write && reg_addr == 4'h0;
   assign do_abort       = control_write && reg_wdata[2] && capturing && !halted;
-  assign arm_refused    = control_write && !reg_wdata[2] && reg_wdata[0] && (capturing || !ready);
-  assign do_arm         = control_write && !reg_wdata[2] && reg_wdata[0] && !capturing && ready;
+  assign arm_refused    = control_write && !reg_wdata[2] && reg_wdata[0] && (capturing || !ready || reads_open);
+  assign do_arm         = control_write && !reg_wdata[2] && reg_wdata[0] && !capturing && ready && !reads_open;
   assign do_force       = control_write && !reg_wdata[2] && !reg_wdata[0] && reg_wdata[1];
   assign settings_write = reg_valid && reg_write && reg_addr >= 4'h1 && reg_addr <= 4'h4 && !capturing;
 
