@@ -375,6 +375,7 @@ module uad_core #(
   /* verilator lint_off PINCONNECTEMPTY */
   // Trace reads
   logic [1:0]  trace_read_status;
+  logic        trace_reads_open;
   logic        rdreq_valid;
   logic        rdreq_ready;
   logic [22:0] rdreq_addr;
@@ -384,9 +385,20 @@ module uad_core #(
   logic [31:0] rddat_word;
   logic        rddat_open;
 
+  // USB reset, also asserted while the FT232H has stopped CLKOUT
+  logic usb_reset_n;
+
+  uad_usb_clock_watch u_usb_watch (
+    .clk_core   (clk_core),
+    .rst_board_n(rst_board_n),
+    .clk_usb    (clk_usb),
+    .rst_usb_n  (rst_usb_n),
+    .usb_reset_n(usb_reset_n)
+  );
+
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
-    .rst_usb_n   (rst_usb_n),
+    .rst_usb_n   (usb_reset_n),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_sync_n),
     .rst_board_n (rst_board_n),
@@ -410,6 +422,7 @@ module uad_core #(
     .rsp_rdata   (rsp_rdata),
     .rsp_write   (rsp_write),
     .trace_read_status(trace_read_status),
+    .trace_reads_open(trace_reads_open),
     .rdreq_valid (rdreq_valid),
     .rdreq_ready (rdreq_ready),
     .rdreq_addr  (rdreq_addr),
@@ -633,6 +646,7 @@ module uad_core #(
     .reg_status         (trace_reg_status),
     .reg_rdata          (trace_reg_rdata),
     .read_status        (trace_read_status),
+    .reads_open         (trace_reads_open),
     .raw_valid          (raw_valid),
     .raw_locked         (raw_locked),
     .raw_word           (raw_word),
@@ -676,7 +690,7 @@ module uad_core #(
     .rst_sdram_n       (rst_sdram_n),
     .rst_board_n       (rst_board_n),
     .clk_usb           (clk_usb),
-    .rst_usb_n         (rst_usb_n),
+    .rst_usb_n         (usb_reset_n),
     .rec_valid         (rec_valid),
     .rec_ready         (rec_ready),
     .rec_data          (rec_data),

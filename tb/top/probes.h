@@ -76,6 +76,7 @@ struct Probes {
   const CData* rsp_write;
   const IData* rsp_rdata;
   const CData* regfile_rst_n;
+  const CData* usb_reset_n;
 
   const CData* subframe_start;
   const IData* seq;
@@ -83,9 +84,9 @@ struct Probes {
   const CData* report_clear;
   const IData* proc_seq;
   const CData* header_write;
+  const CData* header_taken;
   const CData* entry_write;
-  const CData* entry_ready;
-  const CData* header_ready;
+  const CData* entry_taken;
   const CData* entry_carrier;
   const CData* entry_code;
 
@@ -140,6 +141,7 @@ struct Probes {
     rsp_write = TB_CORE(u_regfile__DOT__rsp_write);
     rsp_rdata = TB_CORE(u_regfile__DOT__rsp_rdata);
     regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
+    usb_reset_n = TB_CORE(u_usb_watch__DOT__usb_reset_n);
 
     subframe_start = TB_CORE(u_seq__DOT__subframe_start);
     seq = TB_CORE(u_seq__DOT__seq);
@@ -147,9 +149,9 @@ struct Probes {
     report_clear = TB_CORE(u_seq__DOT__report_clear);
     proc_seq = TB_CORE(u_seq__DOT__proc_seq);
     header_write = TB_CORE(u_seq__DOT__hdr_we);
+    header_taken = TB_CORE(u_seq__DOT__hdr_ready);
     entry_write = TB_CORE(u_resolver__DOT__rep_we);
-    entry_ready = TB_CORE(u_resolver__DOT__rep_ready);
-    header_ready = TB_CORE(u_seq__DOT__hdr_ready);
+    entry_taken = TB_CORE(u_resolver__DOT__rep_ready);
     entry_carrier = TB_CORE(u_resolver__DOT__rep_carrier);
     entry_code = TB_CORE(u_resolver__DOT__rep_code);
   }

@@ -219,9 +219,8 @@ class Harness {
       if (edge.clock == clk_core && edge.rising) core_rise = true;
     }
     if (usb_rise) {
-      host_rxf_before_edge = host.rxf_n;
       host_byte_taken = !host.rxf_n && !pins.rd_n;
-      host.before_rise(pins, dut->rst_usb_n == 0);
+      host.before_rise(pins, dut->rst_usb_n == 0 || *probes->usb_reset_n == 0);
     }
 
     for (const Edge& edge : edges) {
@@ -338,8 +337,8 @@ class Harness {
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
     }
-    if (*probes->entry_write && *probes->entry_ready) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
-    if (*probes->header_write && *probes->header_ready) {
+    if (*probes->entry_write && *probes->entry_taken) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
+    if (*probes->header_write && *probes->header_taken) {
       processing = false;
       hardware_step(Step::kHeader);
     }
@@ -720,44 +719,43 @@ class Harness {
 
   // First access after a reset. A host command queued during the reset keeps RXF# low, so the
   // bridge finds a byte waiting in its first cycle and the register file gets the command as soon
-  // as the FIFO handshake reopens the port. Both distances are measured from the synchronizer.
+  // as the FIFO handshake reopens the port. Both distances are measured from the domain's release.
   struct FirstAccess {
     bool armed = false;
-    int edges = 0;        // clock edges since the pin was released
-    int released = -1;    // edge at which the domain left reset
-    bool waiting = false; // the host had a byte on the bus at that edge
+    int edges = 0;        // clock edges since the domain left reset
+    bool waiting = false; // the host had a byte on the bus at the release
     int taken = -1;       // cycles from the release to the first transfer
   };
   FirstAccess first_usb, first_core;
   int first_usb_limit = -1, first_core_limit = -1;
   bool usb_rst_seen = true, core_rst_seen = true;
 
+  // The USB domain leaves reset when the clock watch releases it, 256 USB clocks after the pin
   void usb_edge_watch() {
-    bool released = dut->rst_usb_n != 0;
-    if (released && !usb_rst_seen) first_usb = {true, 0, -1, false, -1};
+    bool released = *probes->usb_reset_n != 0;
+    if (released && !usb_rst_seen) first_usb = {true, 0, !host.rxf_n, -1};
     usb_rst_seen = released;
     FirstAccess& watch = first_usb;
     if (!watch.armed) return;
-    ++watch.edges;
-    // tech_reset_sync has two stages, so the bridge is out of reset from the third edge on
-    if (watch.edges == 2) watch.waiting = !host_rxf_before_edge;
-    if (watch.edges == 3) watch.released = 3;
-    if (watch.released > 0 && watch.taken < 0 && host_byte_taken) {
-      watch.taken = watch.edges - watch.released;
+    if (watch.edges > 0 && host_byte_taken) {
+      watch.taken = watch.edges;
       report_first("usb", watch, "USB");
       watch.armed = false;
     }
+    ++watch.edges;
   }
 
   void core_edge_watch() {
     bool released = *probes->regfile_rst_n != 0;
     if (released && !core_rst_seen) {
-      first_core = {true, 0, 0, true, -1};
+      first_core = {true, 0, true, -1};
       host.gate_closed = false;
     }
     core_rst_seen = released;
     FirstAccess& watch = first_core;
     if (!watch.armed) return;
+    // The command FIFO reopens only when both of its sides are out of reset
+    if (*probes->usb_reset_n == 0) watch.edges = 0;
     if (*probes->cmd_valid && *probes->cmd_ready) {
       watch.taken = watch.edges;
       report_first("core", watch, "core");
@@ -777,7 +775,6 @@ class Harness {
     }
   }
 
-  bool host_rxf_before_edge = true;
   bool host_byte_taken = false;
 
   // Byte-triggered actions, to land a reset or a clock stop inside a reply
@@ -848,7 +845,7 @@ class Harness {
            std::to_string(expect_initializations));
     }
     for (const auto* watch : {&first_usb, &first_core}) {
-      if (watch->armed && watch->released >= 0 && ((watch == &first_usb && first_usb_limit >= 0) ||
+      if (watch->armed && ((watch == &first_usb && first_usb_limit >= 0) ||
                                                    (watch == &first_core && first_core_limit >= 0)))
         fail("reset: no access after the last reset of the " + std::string(watch == &first_usb ? "usb" : "core") +
              " domain");
@@ -1160,11 +1157,28 @@ class Scenario {
       int id = which == "a" ? h.clk_link[0] : which == "b" ? h.clk_link[1] : which == "usb" ? h.clk_usb : -1;
       if (id < 0) throw std::runtime_error("unknown clock " + which);
       if (command == "stop_clock") {
+        if (which == "usb" && arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); }))
+          return false;
         h.scheduler.stop(id);
+        if (h.verbose && which == "usb")
+          printf("tb: %.3f us USB clock stops with %zu reply bytes received\n", h.now_ps() * 1e-6, h.host.reply_bytes());
         if (which != "usb") h.link_down(which == "a" ? 0 : 1);
       } else {
         h.scheduler.start(id, h.now_ps());
       }
+    } else if (command == "unplug") {
+      // unplug us=T [mid_reply=1]: CLKOUT stops for T us and the host abandons its session
+      double length = real(line, "us", 20.0) * 1e6;
+      if (arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); })) return false;
+      h.scheduler.stop(h.clk_usb);
+      if (!run_until([&] { return h.scheduler.clock(h.clk_usb).stopped; })) return false;
+      if (h.verbose) printf("tb: %.3f us unplugged with %zu reply bytes received\n", h.now_ps() * 1e-6,
+                            h.host.reply_bytes());
+      if (arg(line, "mid_reply", 0) && h.host.reply_bytes() == 0) fail("unplug: not inside a reply");
+      h.hold_reader(length * 1e-6 + 30);
+      h.host.unplug();
+      h.reader_busy = false;
+      h.events.insert({h.now_ps() + length, [&h] { h.scheduler.start(h.clk_usb, h.now_ps()); }});
     } else if (command == "reset") {
       std::string domain = line.words.at(0);
       double length = real(line, "us", 1.0) * 1e6;

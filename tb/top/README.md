@@ -80,7 +80,7 @@ Trace registers are not in the model, so their replies are not compared with it.
 
 `reset board` asserts rst_board_n, rst_core_n, rst_sdram_n and rst_usb_n together, because the FPGA top derives the other three from the board reset. The model gets a soft reset and a link-down of both groups, and the SDRAM model is told to expect a new power-up, because a controller in reset issues no refresh. `reset sdram` asserts rst_sdram_n alone. With `clock=stop` it also stops both SDRAM clocks for the reset time, as an unlocked SDRAM PLL would, and releases the pin 1 us after they restart. `after_bytes=N` places a reset, or a stop of the USB clock, after the next N bytes from the bridge, so that it lands inside a reply.
 
-An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. tech_reset_sync releases a domain at the second rising edge after its pin, so the bridge's input registers hold a waiting byte at that edge and the bridge can take it in its first cycle out of reset. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`) to the first command handshake. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
+An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. The bridge's input registers then hold a waiting byte when its domain leaves reset, and the bridge can take it in its first cycle. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`), or of the USB domain if that comes later, to the first command handshake. The USB domain is released by the USB clock watch (`u_usb_watch.usb_reset_n`), 256 USB clocks after its pin. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
 
 | domain | reset | cases |
 |---|---|---|
@@ -95,7 +95,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`).
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -110,6 +110,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | r4_core_reset | rst_core_n during a window and during host reads, settings written again right behind it |
 | r4_soft_reset_burst | soft reset as the 20th of 20 back-to-back writes, then reads proving nothing was replayed |
 | r4_usb_reset | rst_usb_n during host traffic, a read right behind it, reports unaffected |
+| usb_clock_loss | the host is unplugged inside a read reply (CLKOUT stopped for 20 us) and comes back with a read of ID, then a stop of 2 us inside a reply of the new session resumes it, reports unaffected |
 | r4_group_reset | host reset of group A, out of the mask for one subframe and back by itself |
 | rejoin_coherent | group B forwarded clock stopped for 300 us, one coherent beam on carrier 2 detects a broadside access after the rejoin |
 | rejoin_stale | group A clock stopped before its window, its stale buffers stay out of the mask until it is framed again |
@@ -160,8 +161,8 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_sdram_reset_capture | SDRAM PLL unlock during a capture: abort flag, a trace read and ARM at the release refused, a new power-up of the part, the next capture checks |
 | r4_board_reset | board reset during a window, host reads and a capture: commands wait on the bus for the first open cycle, the links rejoin, the part is initialized again and a capture works |
 | r4_core_reset_first, r4_soft_reset_first, r4_usb_reset_first | each reset in mid-traffic with a command waiting on the bus, taken within the `expect_first` distance |
-| usb_clock_stop_reply | USB clock stopped inside a register reply for 40 us, the reply resumes with no byte lost or repeated |
-| usb_clock_stop_trace | USB clock stopped inside a 2048-word trace reply for 50 us, every word arrives once and in order |
+| usb_clock_stop_reply | USB clock stopped inside a register reply for 3 us, below the 4 us that always resume, the reply goes on with no byte lost or repeated |
+| usb_clock_stop_trace | USB clock stopped inside a 2048-word trace reply for 3 us, every word arrives once and in order |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
 
 ## Running
