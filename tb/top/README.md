@@ -184,16 +184,16 @@ The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3`
 
 The full-load subframe needs 196,659 correlation cycles (76.8 % of the subframe, budget 204,800) and completes its reports 207,161 cycles after the UpPTS end, against a limit of 256,000.
 
-The trace, reset and USB clock cases were run at 4b03b70, on the integration that places trace capture in the core (fe4ccb1). `make tb-short TB_JOBS=3` passed 52 of 53 cases in about six minutes, and the 24 new short cases take 327 s of wall time between them. The miss is relock_across_start, where SEQ 4 has the mask 0xF0 in the model and the RTL alike, while the case expects 0xF8. It fails the same way on the integration branch alone, so the relock timing that the case relies on moved with the integration.
+The trace, reset and USB clock cases were run at 20551e3, on the integration that places trace capture in the core and adds the USB clock watch. `make tb-short TB_JOBS=3` passed all 54 cases in 4 minutes 50 seconds, and the 24 new short cases take about 330 s of wall time between them. An earlier run at 4b03b70, on an older integration, passed 52 of 53. The miss, relock_across_start, failed in the same way on that integration branch alone and passes at 20551e3.
 
 | figure | value |
 |---|---|
 | R10, rst_sdram_n during a 4096-word read | 1023 stored words, then 3073 error words, the next register read answered |
-| USB clock stopped inside a reply | 3 bytes of a register reply and 2,988 bytes of a trace reply received, both complete after the restart |
-| first byte after a USB or board reset | 2 USB cycles after the bridge's domain left reset |
-| first command after a core, soft or board reset | 9 to 11 core cycles after the register file's domain left reset |
+| USB clock stopped for 3 us inside a reply | 3 bytes of a register reply and 2,988 bytes of a trace reply received, both complete after the restart |
+| first byte after a USB or board reset | 5 USB cycles after the clock watch released the USB domain |
+| first command after a core, soft or board reset | 9 to 12 core cycles after the later of the core and USB releases |
 
-`make tb-trace-full` passed at 4b03b70 in 1,083 s of wall time (18 minutes) and 133 MB of memory, for 916.75 ms of simulated time. The capture holds 23,700 blocks and 6,066,192 words (TRACE_WORDS), of which 6,018,792 are link words, 752,349 per link. Every one of them matched the word that its link driver sent, with no gap and the loss flag clear. The links of the case run 200 ppm fast at 7.5015 Mwords/s, so the capture spans 100.29 ms and was written at 241.9 MB/s with the headers. The SDRAM model counted 117,521 refreshes with a longest gap of 10.38 us and no error. Reading the 24 MB back took about 0.8 s of simulated USB time, because the bridge writes one byte every two clocks.
+`make tb-trace-full` passed at 20551e3 in 694 s of wall time (about 12 minutes, and up to 18 minutes on a loaded machine) and 133 MB of memory, for 916.75 ms of simulated time. The capture holds 23,700 blocks and 6,066,192 words (TRACE_WORDS), of which 6,018,792 are link words, 752,349 per link. Every one of them matched the word that its link driver sent, with no gap and the loss flag clear. The capture spans 100.3 ms of link words and was written at 241.9 MB/s with the headers. The SDRAM model counted 117,522 refreshes with a longest gap of 10.38 us and no error. Reading the 24 MB back took about 0.8 s of simulated USB time, because the bridge writes one byte every two clocks.
 
 The trace checker was seen to fail on three faults planted in a copy of the testbench at 4b03b70, and the copy was then discarded:
 
