@@ -3,6 +3,7 @@
 # Every step runs even after a failure, so that one log shows the whole state. A step whose
 # target is not defined yet fails like any other.
 CI_STEPS := lint cmodel-test montecarlo-smoke sdram-model-test link-test chan-test corr-test resolve-test sdram-test \
+	trace-test \
 	top-test tb-short synth pack utilization mutant-check
 
 # Some unit-test recipes write their logs before anything has made their folder, which only

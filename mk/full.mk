@@ -6,7 +6,8 @@ PNR_SEEDS := 1 2 3 4
 SEED_BUILD := $(BUILD)/top
 
 .PHONY: full pnr-seeds
-full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc tb-full montecarlo coverage model
+full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full \
+	trace-full montecarlo coverage model
 
 # Every seed is routed on its own; the committed seed must meet every clock, and so must at
 # least one of the others

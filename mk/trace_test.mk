@@ -51,4 +51,3 @@ trace-full: trace-build
 trace-faults:
 	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_TB_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_TB_JOBS)
 
-CI_STEPS += trace-test
