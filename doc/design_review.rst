@@ -2,7 +2,8 @@ Design review
 =============
 
 Rows R1 to R11 are the faults found in the plan before design work, each shown with a concrete failing case.
-Rows R12 to R16 come from a second pass over the plan against the requirements, and later rows are faults that directed runs found in the design itself.
+Rows R12 to R16 come from a second pass over the plan against the requirements, and rows R17 to R22 are faults that directed runs found in the design itself.
+Rows T1 to T4 are the faults found in the trace plan before trace capture was built, and rows T5 to T14 come from a review of the documents of the design as built (trace path, USB bridge pin registers and the report clock) by reviewers who had not worked on it.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -149,3 +150,87 @@ Where a row is still open or its target is missed, the README lists it among the
      - The soft reset wins and the group bits of that write are ignored.
      - Top case soft_reset_with_group_bit; regs-test.
      - passes in CI
+   * - T1
+     - serious
+     - One 32-bit tag per 64-bit record of two link words stores 96 bits per 64, so raw mode needs 360 MB/s (90 % of the 400 MB/s peak, against the 280 MB/s allowed) and 36,000,000 bytes for 100 ms, more than the 33,554,432 bytes of the part.
+     - Blocks of 256 words with a two-word header and one stream per block, so the overhead is 2/256: 241.9 MB/s and 24.19 MB for 100 ms.
+     - trace-full (100 ms of eight links at +200 ppm, read back and every word accounted for); trace-test raw and raw_slow; tb-trace-full (top case trace_raw_100ms, read back over USB); top case trace_raw.
+     - met: 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost (trace-full); short versions pass in CI
+   * - T2
+     - serious
+     - A detection is known when its report is written, about 5 ms after its subframe start, so a capture started by the trigger never holds the UpPTS that fired it, and a link-fault trigger is late by the check-error count.
+     - While armed the memory is written as a ring, and the trigger stops it after TRACE_POST blocks, recording its address and time.
+     - trace-test trigger_detection, trigger_link_fault, trigger_lock_loss and ring_wrap; top cases trace_trigger_detection_raw, trace_trigger_detection_probe and trace_trigger_link_fault.
+     - passes in CI
+   * - T3
+     - serious
+     - The SDRAM clock left through an output DDR cell on the same edge and path as commands and data, so they changed at the part with its clock edge (hold near 0 ns against 0.8 ns).
+     - Clock forwarded inverted, every command, address, DQM and data pin from an I/O cell output register, read data captured on clk_sdram in the pin's own I/O cell behind input delay taps, four cycles after the READ.
+     - SDRAM I/O budget in the FPGA notes; sdram-model-test (command timing checks); trace-test wrong_phase (a capture point 4 ns off fails); both SDRAM testbenches refuse board delays that break tCMS or tCMH.
+     - budget met with assumed board and I/O cell figures (2.5 ns setup and 3.2 ns hold at the part, 3.1 and 3.2 ns at capture); pin setup and hold are not simulated
+   * - T4
+     - serious
+     - The FT232H outputs change 2.5 to 8.7 ns after CLKOUT at the bridge flops, which are clocked about 3.5 ns after it, so a byte can mix two bytes and TXE# seen in different cycles drops or repeats a reply byte.
+     - Every USB pin in an I/O cell register, the inputs behind 127 delay taps, the protocol judged one cycle late, and a byte offered only when the previous offer's outcome is known (writes at most every second clock).
+     - USB budget in the FPGA notes; usb-test (random TXE# and RXF# drops, 50 % on the clock after a byte); every top case through the FT245 host.
+     - passes in CI; budget margins 7.67 ns setup and 1.0 ns hold at the inputs with assumed figures
+   * - T5
+     - serious
+     - A snapshot of the SDRAM side taken before an ARM, or counted across an SDRAM or core reset, could end a new capture or show DONE while the SDRAM side still writes (first ARM after power-up, ARM after an SDRAM reset, ARM right after a core reset).
+     - None needed: both sides restart their command counts at every reopening of the record FIFO, an SDRAM reset is taken from the FIFO closing and never from state 0, and DONE needs equal counts. The specification now says so.
+     - trace-test status_first_arm, status_sdram_reset and status_core_reset, each seen to fail on a planted fault.
+     - passes in CI; the last case rests on the 16-cycle snapshot period (known issues)
+   * - T6
+     - moderate
+     - Two trace reads and an ARM in one packet: both reads get status 0, and the capture then overwrites the blocks that the first read returns and serves the second read while ARMED.
+     - The bridge counts status-0 trace reads until their burst closes, and ARM is refused with status 1 while any is open.
+     - trace-test arm_during_read (failed before the fix); usb-test count checks.
+     - passes in CI; no top case issues ARM during an open read
+   * - T7
+     - moderate
+     - The USB reset was the board reset only, so a host that left in the middle of a command or reply met the old parser and serializer state in its next session, and a USB reset alone could not happen on the board.
+     - A USB clock watch resets the bridge and the USB side of every crossing after 256 core cycles without CLKOUT, until the clock has run 256 cycles.
+     - usb-test long stops inside a write, a reply and a trace read; top case usb_clock_loss; short stops resume in top cases usb_clock_stop_reply and usb_clock_stop_trace.
+     - passes in CI; the 5 us limit is assumed (known issues)
+   * - T8
+     - moderate
+     - The interface document still said the SDRAM controller was not built and the clock had a 180 degree capture copy, against the specification.
+     - Documents rewritten to the design as built.
+     - document change
+     - fixed
+   * - T9
+     - low
+     - The SDRAM testbenches delayed the forwarded clock by 4.5 ns but not the commands, which gives 0.5 ns of hold at the part against tCMH of 0.8 ns.
+     - Commands, DQM and write data are delayed like the clock pin, and the bench refuses delays that break tCMS or tCMH.
+     - trace-test (fails at start with the old delays); sdram-test.
+     - passes in CI
+   * - T10
+     - low
+     - TRACE_POST counted the trigger block in the block writer and not in the register description.
+     - One rule: TRACE_POST blocks from TRACE_TRIG_ADDR on, the trigger block included.
+     - sdram-test post-trigger count; no top case asserts the count.
+     - documents fixed
+   * - T11
+     - low
+     - The pre-trigger ring rule allowed 5 ms, but a report entry may come up to the deadline, 5.95 ms after its subframe start.
+     - The ring must hold 5.95 ms before the trigger (176 blocks per link, 1,408 in raw mode) plus TRACE_POST.
+     - top case trace_trigger_detection_raw (the capture holds the UpPTS).
+     - documents fixed
+   * - T12
+     - low
+     - The report clock budget assumed one register read per 9 bus bytes at 60 MB/s, while replies move at 30 MB/s.
+     - Figure corrected to 15 USB clocks per read, 12.8 core cycles; the conclusion holds.
+     - report-test
+     - documents fixed
+   * - T13
+     - low
+     - The link-event time field saturated at 262,143 core cycles, short of a subframe at 56.32 MHz (281,600).
+     - Field widened to 19 bits and the sample divisor stated as the core clock over 5.12 MHz.
+     - trace-test probe_events; saturation not reached in any test.
+     - fixed
+   * - T14
+     - low
+     - The SDRAM staging bound counted two refreshes where three can fall in 2,074 cycles, and a refresh cost was given as 13 bus cycles where the spacings give 12.
+     - Figures corrected (2,084 cycles against the 3,390 that a link needs to fill a block; 394 MB/s after refresh).
+     - trace-full staging peak (11 of 16 closed blocks waiting)
+     - documents fixed
