@@ -71,6 +71,7 @@ struct Tally {
   // Threshold sweep: 256 s_max / E of empty codes and of the accessed code
   std::vector<double> empty_ratio;
   std::vector<double> access_ratio;
+  std::vector<std::string> dump;
 
   void merge(const Tally& t) {
     subframes += t.subframes;
@@ -100,6 +101,7 @@ struct Tally {
     events += t.events;
     empty_ratio.insert(empty_ratio.end(), t.empty_ratio.begin(), t.empty_ratio.end());
     access_ratio.insert(access_ratio.end(), t.access_ratio.begin(), t.access_ratio.end());
+    dump.insert(dump.end(), t.dump.begin(), t.dump.end());
   }
 };
 
@@ -122,7 +124,9 @@ struct Options {
   bool smoke = false;
   bool sweep = false;
   uint64_t seed = 20261;
+  uint64_t code_seed = 1;
   std::string out;
+  std::string dump;
   std::vector<std::string> only;
   double scale = 1.0;
   Settings settings;
@@ -132,10 +136,10 @@ struct Options {
 class Stream {
  public:
   Stream(const Options& options, uint64_t seed, bool noise)
-      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(1)) {
+      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(options.code_seed)) {
     detector_.record_windows = false;
     detector_.record_lanes = false;
-    detector_.record_metrics = options.sweep;
+    detector_.record_metrics = options.sweep || !options.dump.empty();
     int ws = int(std::min<uint32_t>(options.settings.window_start, window_start_limit(Params())));
     noise_first_ = 2 * ws - kNoiseMargin;
     noise_last_ = 2 * (ws + Params().window_samples()) + kNoiseMargin;
@@ -151,6 +155,7 @@ class Stream {
   void configure() {
     Scenario scenario;
     scenario.settings = options_.settings;
+    scenario.code_seed = options_.code_seed;
     for (const auto& w : configuration_writes(scenario, uint8_t(++config_))) {
       ReplyStatus status = detector_.write(w.address, w.data, slot_);
       if (status != ReplyStatus::kOk) {
@@ -208,6 +213,21 @@ class Stream {
     last_metrics_.swap(detector_.metrics);
     detector_.metrics.clear();
     return produced;
+  }
+
+  // Metric profile and E of one code, from the taps of the last subframe
+  std::vector<uint64_t> profile(int carrier, int code, uint64_t* effective) const {
+    std::vector<uint64_t> metric;
+    for (const auto& m : last_metrics_) {
+      if (m.carrier == carrier && m.code == code) {
+        if (int(metric.size()) <= m.position) metric.resize(m.position + 1, 0);
+        metric[m.position] = m.metric;
+      }
+    }
+    for (const auto& l : last_levels_) {
+      if (l.carrier == carrier && l.code == code) *effective = l.effective;
+    }
+    return metric;
   }
 
   // 256 s_max / E of one code, from the metric and level taps of the last subframe
@@ -346,8 +366,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   t.guarded += entry.status == 3;
   if (entry.status == 1) {
     t.detected += 1;
-    double expected = first_path_t8(delay, options.settings.window_start) +
-                      options.settings.timing_offset;
+    double expected = first_path_t8(delay, options.settings.window_start);
     double error = entry.timing - expected;
     t.error_sum += error;
     t.error_square += error * error;
@@ -355,6 +374,15 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
     t.error_histogram[std::clamp<int>(int(std::lround(error)) + 4, 0, 8)] += 1;
     // A quarter chip is 2 in the 1/8-chip timing unit
     t.timed += std::fabs(error) <= 2.0;
+  }
+  if (!options.dump.empty() && entry.status != 0) {
+    uint64_t effective = 0;
+    std::vector<uint64_t> metric = stream.profile(access.carrier, access.code, &effective);
+    std::ostringstream line;
+    line << e.name << " " << first_path_t8(delay, options.settings.window_start) << " "
+         << entry.status << " " << entry.timing << " " << effective << " " << entry.position;
+    for (uint64_t m : metric) line << " " << m;
+    t.dump.push_back(line.str());
   }
 
   // Ghosts on the other codes of the same carrier
@@ -528,14 +556,15 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
   std::ostringstream out;
   const Settings& s = options.settings;
   out << "Monte Carlo figures (" << (options.smoke ? "smoke" : "full") << ", seed " << options.seed
-      << ", " << options.threads << " threads, " << int(seconds) << " s)\n";
+      << ", code bank " << options.code_seed << ", " << options.threads << " threads, "
+      << int(seconds) << " s)\n";
   out << "settings: window_start " << s.window_start << " chan_shift " << s.chan_shift
       << " threshold " << s.threshold << " energy_window " << s.energy_window
       << " multipath_window " << s.multipath_window << " collision_ratio " << s.collision_ratio
       << " timing_fraction " << s.timing_fraction << " leakage_ratio " << s.leakage_ratio
       << " floor_shift " << s.floor_shift << " censor " << s.censor << " timing_offset "
       << s.timing_offset << " beams 8 (unit vectors)\n";
-  CodeBank bank = make_code_bank(1);
+  CodeBank bank = make_code_bank(options.code_seed);
   for (int c = 0; c < kCarriers; ++c) {
     CorrelationBound b = correlation_bound(bank, c);
     char text[96];
@@ -671,8 +700,9 @@ std::vector<std::string> split(const std::string& text, char separator) {
 
 int usage() {
   std::fprintf(stderr,
-               "usage: montecarlo [--smoke] [--threads N] [--seed N] [--scale X] [--sweep]\n"
-               "                  [--only name,...] [--set key=value]... [--out file]\n");
+               "usage: montecarlo [--smoke] [--threads N] [--seed N] [--code-seed N] [--scale X]\n"
+               "                  [--sweep] [--only name,...] [--set key=value]... [--out file]\n"
+               "                  [--dump file]\n");
   return 2;
 }
 
@@ -692,6 +722,8 @@ int main(int argc, char** argv) {
       else if (arg == "--sweep") options.sweep = true;
       else if (arg == "--threads") options.threads = std::stoi(value());
       else if (arg == "--seed") options.seed = std::stoull(value());
+      else if (arg == "--code-seed") options.code_seed = std::stoull(value());
+      else if (arg == "--dump") options.dump = value();
       else if (arg == "--scale") options.scale = std::stod(value());
       else if (arg == "--only") options.only = split(value(), ',');
       else if (arg == "--set") overrides += value() + "\n";
@@ -763,6 +795,13 @@ int main(int argc, char** argv) {
     Verdict verdict;
     std::string text = describe(options, list, tallies, verdict, seconds);
     std::fputs(text.c_str(), stdout);
+    if (!options.dump.empty()) {
+      std::ofstream file(options.dump);
+      for (const auto& t : tallies) {
+        for (const auto& line : t.dump) file << line << "\n";
+      }
+      if (!file) throw std::runtime_error("cannot write " + options.dump);
+    }
     if (!options.out.empty()) {
       std::ofstream file(options.out);
       file << text;

@@ -208,7 +208,7 @@ std::vector<RegisterWrite> settings_writes(const Settings& s) {
   return {{0x0010, s.window_start},     {0x0012, s.chan_shift},     {0x0029, s.threshold},
           {0x002A, s.energy_window},    {0x002B, s.multipath_window}, {0x002C, s.collision_ratio},
           {0x002D, s.timing_fraction},  {0x002E, s.leakage_ratio},  {0x002F, s.floor_shift},
-          {0x0030, s.censor}};
+          {0x0030, s.censor},           {0x0031, uint32_t(s.timing_offset) & 0xFFFu}};
 }
 
 std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_deg) {
@@ -412,7 +412,7 @@ void global_field(Scenario& s, const std::string& key, const std::string& value)
   else if (key == "leakage_ratio") set.leakage_ratio = uint32_t(parse_int(value));
   else if (key == "floor_shift") set.floor_shift = uint32_t(parse_int(value));
   else if (key == "censor") set.censor = uint32_t(parse_int(value));
-  else if (key == "timing_offset") set.timing_offset = parse_double(value);
+  else if (key == "timing_offset") set.timing_offset = int32_t(parse_int(value));
   else throw ParseError("unknown key '" + key + "'");
 }
 
@@ -629,8 +629,7 @@ const FrameGenerator::Cached& FrameGenerator::subframe(int index) {
     Random random(mix_seed(scenario_.seed, 0xACCE, uint64_t(int64_t(index)), n));
     double delay = access.random_delay ? random.uniform() * kDelaySpan : access.delay;
     add_access(samples, random, access, bank_[access.carrier][access.code], delay);
-    double t8 = first_path_t8(delay, scenario_.settings.window_start) +
-                scenario_.settings.timing_offset;
+    double t8 = first_path_t8(delay, scenario_.settings.window_start);
     entry.truth.push_back({index, access.carrier, access.code, delay, t8});
   }
   quantize(samples, scenario_.noise_rms, &entry.samples);

@@ -9,6 +9,7 @@
 #include <string>
 #include <vector>
 
+#include "uad_dsp.h"
 #include "uad_model.h"
 
 namespace uad {
@@ -73,19 +74,19 @@ struct Settings {
   uint32_t energy_window = 6;
   uint32_t multipath_window = 32;
   uint32_t collision_ratio = 64;
-  uint32_t timing_fraction = 160;
+  uint32_t timing_fraction = 120;
   uint32_t leakage_ratio = 80;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
-  // Reported timing minus the first path, 1/8 chip, removed by the host
-  double timing_offset = -3.43;
+  // TIMING_OFFSET in 1/64 chip, written like the other settings
+  int32_t timing_offset = int32_t(dsp::kTimingOffsetReset);
 };
 
 std::vector<RegisterWrite> settings_writes(const Settings& settings);
 // Beam weights steered to a broadside angle, for coherent combining
 std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_deg);
 
-// Expected timing of a first path in 1/8 chip from window sample 0, before timing_offset
+// Timing of a first path in 1/8 chip from window sample 0, as T8 should report it
 double first_path_t8(double delay_chips, uint32_t window_start, const Params& params = Params());
 
 // Channel
@@ -192,7 +193,7 @@ struct AccessTruth {
   int carrier;
   int code;
   double delay;  // chips after the UpPTS start
-  double t8;  // expected report timing including the timing offset
+  double t8;  // first path in the unit of T8
 };
 
 class FrameGenerator {

@@ -249,27 +249,39 @@ std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int win
   return sums;
 }
 
-int timing_eighths(const uint64_t* metric, int position, int window, uint64_t peak,
-                   uint32_t timing_fraction) {
-  // A fraction above 1.0 is held at 1.0 so that the search always finds the peak.
-  uint64_t threshold = std::min<uint32_t>(timing_fraction & 0x1FFu, 256) * peak;
-  int q = position;
-  for (int p = position; p < position + window; ++p) {
-    if (256 * metric[p] >= threshold) {
+int edge_timing(const uint64_t* metric, int position, int window, uint64_t peak, uint64_t effective,
+                uint32_t timing_fraction) {
+  // A fraction above 1.0 is held at 1.0, where the level is the peak itself.
+  uint64_t fraction = std::min<uint32_t>(timing_fraction & 0x1FFu, 256);
+  int64_t excess = static_cast<int64_t>(peak) - static_cast<int64_t>(effective);
+  int64_t level = 256 * static_cast<int64_t>(effective) + static_cast<int64_t>(fraction) * excess;
+
+  int first = std::max(position - kEdgeLead, 0);
+  int q = -1;
+  for (int p = first; p < position + window; ++p) {
+    if (256 * static_cast<int64_t>(metric[p]) >= level) {
       q = p;
       break;
     }
   }
+  if (q < 0) return 32 * position;
 
-  if (q > 0 && 256 * metric[q - 1] < threshold) {
-    uint64_t excess = threshold - 256 * metric[q - 1];
-    uint64_t step = 256 * (metric[q] - metric[q - 1]);
-    int r = 0;
-    for (uint64_t k = 1; k <= 7; k += 2)
-      if (8 * excess >= k * step) ++r;
-    return 4 * (q - 1) + r;
-  }
-  return 4 * q;
+  int64_t before = 256 * static_cast<int64_t>(metric[std::max(q - 1, 0)]);
+  if (q == 0 || before >= level) return 32 * q;
+
+  // n = round(32 e / d), counted as the odd k up to 63 with 64 e >= k d
+  int64_t excess_level = level - before;
+  int64_t step = 256 * static_cast<int64_t>(metric[q]) - before;
+  int n = 0;
+  for (int64_t k = 1; k <= 63; k += 2)
+    if (64 * excess_level >= k * step) ++n;
+  return 32 * (q - 1) + n;
+}
+
+int report_timing(int edge, uint32_t timing_offset) {
+  int offset = static_cast<int>(timing_offset & 0xFFFu) - ((timing_offset & 0x800u) ? 0x1000 : 0);
+  int t8 = (edge + offset + 4) >> 3;
+  return std::min(std::max(t8, 0), 2047);
 }
 
 CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
@@ -314,7 +326,9 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
     result.status = kCollided;
   } else {
     result.status = kAccepted;
-    result.timing = timing_eighths(metric, best, window, peak, settings.timing_fraction);
+    result.timing = report_timing(
+        edge_timing(metric, best, window, peak, result.effective, settings.timing_fraction),
+        settings.timing_offset);
   }
   return result;
 }

@@ -182,6 +182,11 @@ inline int effective_beams(uint32_t value) {
 
 // Resolver
 
+// TIMING_OFFSET at reset, in 1/64 chip, from the Monte Carlo at -12 dB with the default settings
+constexpr uint32_t kTimingOffsetReset = 31;
+// The edge search starts this many positions before the strongest window
+constexpr int kEdgeLead = 2;
+
 struct ResolverSettings {
   uint32_t threshold = 0;
   uint32_t energy_window = 8;
@@ -191,6 +196,7 @@ struct ResolverSettings {
   uint32_t leakage_ratio = 0;
   uint32_t floor_shift = 0;
   uint32_t censor = 1024;
+  uint32_t timing_offset = kTimingOffsetReset;  // 12-bit two's complement
 };
 
 struct Level {
@@ -223,9 +229,11 @@ std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int win
 inline bool above_threshold(uint64_t energy, uint32_t threshold, uint64_t effective) {
   return 256 * energy > static_cast<uint64_t>(threshold) * effective;
 }
-// Timing in 1/8 chip from the window's position and peak
-int timing_eighths(const uint64_t* metric, int position, int window, uint64_t peak,
-                   uint32_t timing_fraction);
+// Leading edge in 1/64 chip from window sample 0, at TIMING_FRACTION of the way from E to mpk
+int edge_timing(const uint64_t* metric, int position, int window, uint64_t peak, uint64_t effective,
+                uint32_t timing_fraction);
+// T8 as reported: TIMING_OFFSET added and rounded once to 1/8 chip, held to 0 .. 2047
+int report_timing(int edge, uint32_t timing_offset);
 
 // One code's profile. floor is the state before this subframe.
 CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,

@@ -595,6 +595,9 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   } else if (address == reg::kCensor) {
     field = &sh.resolver.censor;
     width_mask = 0xFFFF;
+  } else if (address == reg::kTimingOffset) {
+    field = &sh.resolver.timing_offset;
+    width_mask = 0xFFF;
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     field = &sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {
@@ -663,6 +666,8 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
     value = sh.resolver.floor_shift;
   } else if (address == reg::kCensor) {
     value = sh.resolver.censor;
+  } else if (address == reg::kTimingOffset) {
+    value = sh.resolver.timing_offset;
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     value = sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {

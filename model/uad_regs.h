@@ -30,6 +30,7 @@ constexpr uint16_t kTimingFraction = 0x002D;
 constexpr uint16_t kLeakageRatio = 0x002E;
 constexpr uint16_t kFloorShift = 0x002F;
 constexpr uint16_t kCensor = 0x0030;
+constexpr uint16_t kTimingOffset = 0x0031;
 
 constexpr uint32_t kIdValue = 0x55AD0001u;
 

@@ -446,10 +446,11 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kMultipathWindow, 0), 32u);
   CHECK_EQ(read_value(detector, reg::kCensor, 0), 1024u);
   CHECK_EQ(read_value(detector, reg::kThreshold, 0), 0u);
+  CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 31u);
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 3), 0), 0x7FFF0000u);
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 2), 0), 0u);
 
-  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0031,
+  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0032,
                                0x10C0, 0x20C0, 0x4004, 0x4070, 0x4200, 0xFFFF};
   for (uint16_t address : unmapped) {
     CHECK_EQ(read_value(detector, address, 0, &status), 0u);
@@ -468,6 +469,8 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kFloorShift, 0), 7u);
   detector.write(reg::kCollisionRatio, 0xFFFFFFFFu, 0);
   CHECK_EQ(read_value(detector, reg::kCollisionRatio, 0), 0x1FFu);
+  detector.write(reg::kTimingOffset, 0xFFFFFFC0u, 0);
+  CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 0xFC0u);
   detector.write(reg::code(2, 7, 7), 0xDEADBEEFu, 0);
   CHECK_EQ(read_value(detector, reg::code(2, 7, 7), 0), 0xDEADBEEFu);
 

@@ -189,34 +189,65 @@ void collision() {
 }
 
 void timing() {
-  // Peak 1600 at position 12 and TIMING_FRACTION 0.5: threshold 800 in metric units.
-  // m[q-1] = a and m[q] = b, fraction (800 - a) / (b - a) picks r.
+  // Peak 1600 at position 12, E = 0 and TIMING_FRACTION 0.5 put the edge level at 800.
+  // m[q-1] = a and m[q] = b give n = round(32 (800 - a) / (b - a)) in 1/64 chip.
   struct Case {
     uint64_t a, b;
-    int r;
+    int n;
   };
-  const Case cases[] = {{790, 1590, 0}, {700, 1500, 1}, {701, 1500, 0}, {400, 1200, 2},
-                        {200, 1000, 3}, {100, 900, 4},  {101, 900, 3}};
+  const Case cases[] = {{790, 1590, 0},  {700, 1500, 4},  {400, 1200, 16}, {200, 1000, 24},
+                        {100, 900, 28},  {0, 2048, 13},   {1, 2048, 12}};
   for (const Case& c : cases) {
     Profile profile(32, 0);
     profile[9] = c.a;
     profile[10] = c.b;
     profile[12] = 1600;
-    CHECK_EQ(dsp::timing_eighths(profile.data(), 8, 8, 1600, 128), 4 * 9 + c.r);
+    CHECK_EQ(dsp::edge_timing(profile.data(), 8, 8, 1600, 0, 128), 32 * 9 + c.n);
   }
 
-  // q at 0 has no neighbour, and a neighbour already above threshold gives 4q
+  // With E = 400 the level is halfway from 400 to 1600
+  Profile raised(32, 400);
+  raised[9] = 600;
+  raised[10] = 1400;
+  raised[12] = 1600;
+  CHECK_EQ(dsp::edge_timing(raised.data(), 8, 8, 1600, 400, 128), 32 * 9 + 16);
+
+  // The search starts two positions before the window, and not three
+  Profile lead(32, 0);
+  lead[6] = 400;
+  lead[7] = 1200;
+  lead[12] = 1600;
+  CHECK_EQ(dsp::edge_timing(lead.data(), 8, 8, 1600, 0, 128), 32 * 6 + 16);
+  lead[5] = 1200;
+  lead[6] = 1200;
+  CHECK_EQ(dsp::edge_timing(lead.data(), 8, 8, 1600, 0, 128), 32 * 6);
+
+  // q at 0 has no neighbour, and a neighbour already above the level gives 32 q
   Profile start = {900, 1600, 0, 0};
-  CHECK_EQ(dsp::timing_eighths(start.data(), 0, 2, 1600, 128), 0);
-  Profile shoulder = {850, 900, 1600, 0};
-  CHECK_EQ(dsp::timing_eighths(shoulder.data(), 1, 2, 1600, 128), 4);
+  CHECK_EQ(dsp::edge_timing(start.data(), 0, 2, 1600, 0, 128), 0);
+  Profile shoulder = {850, 850, 900, 1600, 0};
+  CHECK_EQ(dsp::edge_timing(shoulder.data(), 3, 2, 1600, 0, 128), 32);
+
+  // A peak below E leaves every metric under the level, so the edge is the window start
+  Profile low = {100, 200, 300, 200};
+  CHECK_EQ(dsp::edge_timing(low.data(), 1, 2, 300, 5000, 128), 32);
 
   // The earliest position reaching the fraction, and a fraction above one held at one
   Profile twin = {0, 0, 1000, 0, 1000, 0};
-  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 256), 4 * 1 + 4);
-  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 511), 4 * 1 + 4);
+  CHECK_EQ(dsp::edge_timing(twin.data(), 1, 4, 1000, 0, 256), 32 * 1 + 32);
+  CHECK_EQ(dsp::edge_timing(twin.data(), 1, 4, 1000, 0, 511), 32 * 1 + 32);
 
-  // End to end with an energy window of 4
+  // Offset, one rounding with halves up, and the limits of the field
+  CHECK_EQ(dsp::report_timing(100, 31), 16);
+  CHECK_EQ(dsp::report_timing(100, 0xFFF), 12);
+  CHECK_EQ(dsp::report_timing(3, 0), 0);
+  CHECK_EQ(dsp::report_timing(4, 0), 1);
+  CHECK_EQ(dsp::report_timing(10, 0x800), 0);
+  CHECK_EQ(dsp::report_timing(9000, 0x7FF), 1381);
+  CHECK_EQ(dsp::report_timing(20000, 0x7FF), 2047);
+
+  // End to end with an energy window of 4. M0 = 67 and L = 800 / 61 = 13, so the level is
+  // 206,464 / 256, q = 31 and n = 24, and T8 = (32 x 30 + 24 + 31 + 4) >> 3.
   dsp::ResolverSettings s = settings();
   s.energy_window = 4;
   Profile profile(64, 10);
@@ -228,8 +259,8 @@ void timing() {
   CHECK_EQ(result.status, dsp::kAccepted);
   CHECK_EQ(result.position, 30);
   CHECK_EQ(result.peak, 1600);
-  // q = 31, fraction (800 - 200) / 800 = 0.75, r = 3
-  CHECK_EQ(result.timing, 4 * 30 + 3);
+  CHECK_EQ(result.effective, 13);
+  CHECK_EQ(result.timing, 127);
 }
 
 void ties() {

@@ -73,6 +73,7 @@ module uad_regfile #(
   output logic [8:0]        leakage_ratio,
   output logic [2:0]        floor_shift,
   output logic [15:0]       censor,
+  output logic [11:0]       timing_offset,
   output logic [2:0][7:0]   restart,
 
   // Code bank and weight host ports
@@ -125,7 +126,7 @@ module uad_regfile #(
       16'h0020, 16'h0021, 16'h0022,
       16'h0024, 16'h0025, 16'h0026,
       16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
-      16'h0030: decode = A_SHADOW;
+      16'h0030, 16'h0031: decode = A_SHADOW;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
       16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
@@ -157,6 +158,10 @@ module uad_regfile #(
   logic [8:0]      sh_leakage_ratio;
   logic [2:0]      sh_floor_shift;
   logic [15:0]     sh_censor;
+  logic [11:0]     sh_timing_offset;
+
+  // Calibrated leading-edge offset in 1/64 chip (Monte Carlo at -12 dB, default settings)
+  localparam logic [11:0] TIMING_OFFSET_RESET = 12'd31;
 
   // Host command pipeline
   typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_RESP } host_e;
@@ -237,6 +242,7 @@ module uad_regfile #(
           8'h2E: read_value = 32'(sh_leakage_ratio);
           8'h2F: read_value = 32'(sh_floor_shift);
           8'h30: read_value = 32'(sh_censor);
+          8'h31: read_value = 32'(sh_timing_offset);
           default: read_value = '0;
         endcase
       end
@@ -375,6 +381,7 @@ module uad_regfile #(
       sh_leakage_ratio    <= '0;
       sh_floor_shift      <= '0;
       sh_censor           <= 16'd1024;
+      sh_timing_offset    <= TIMING_OFFSET_RESET;
     end else if (shadow_we) begin
       unique casez (op_addr[7:0])
         8'h10: sh_window_start     <= op_wdata[13:0];
@@ -391,6 +398,7 @@ module uad_regfile #(
         8'h2E: sh_leakage_ratio    <= op_wdata[8:0];
         8'h2F: sh_floor_shift      <= op_wdata[2:0];
         8'h30: sh_censor           <= op_wdata[15:0];
+        8'h31: sh_timing_offset    <= op_wdata[11:0];
         default: ;
       endcase
     end
@@ -427,6 +435,7 @@ module uad_regfile #(
       leakage_ratio          <= '0;
       floor_shift            <= '0;
       censor                 <= 16'd1024;
+      timing_offset          <= TIMING_OFFSET_RESET;
       beams_changed          <= '0;
     end else begin
       unique case (commit_state)
@@ -462,6 +471,7 @@ module uad_regfile #(
             leakage_ratio    <= sh_leakage_ratio;
             floor_shift      <= sh_floor_shift;
             censor           <= sh_censor;
+            timing_offset    <= sh_timing_offset;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
               beams_changed[c] <= effective_beams(sh_beams[c]) != effective_beams(beams[c]);

@@ -3,7 +3,7 @@
 // Metrics from the combiner are written into a block RAM profile store, one word per (carrier, code,
 // position). Once a code's group is complete we resolve it with a few sequential passes over its
 // profile: mean and censored level, floor update, sliding-window search, collision check, and the
-// leading-edge timing. After the carrier's last enabled code the leakage guard is applied and the
+// leading-edge timing at a fraction of the way from the floor to the peak. After the carrier's last enabled code the leakage guard is applied and the
 // eight report entries are written. Queued groups simply wait in the store until their turn.
 module uad_resolver #(
   parameter int W = 128
@@ -32,6 +32,7 @@ module uad_resolver #(
   input  logic [8:0]          leakage_ratio,
   input  logic [2:0]          floor_shift,
   input  logic [15:0]         censor,
+  input  logic [11:0]         timing_offset,
   input  logic [2:0][7:0]     restart,
 
   output logic                rep_we,
@@ -56,6 +57,7 @@ module uad_resolver #(
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int SUM_W  = 36 + $clog2(P_MAX);
   localparam int PROD_W = 56;
+  localparam int EDGE_LEAD = 2;
 
   // Start address of a (carrier, code) profile. Written as shifts and adds so that synthesis builds
   // no multiplier for the constant P_MAX.
@@ -80,6 +82,7 @@ module uad_resolver #(
   logic [8:0]      leakage_set;
   logic [2:0]      shift_set;
   logic [15:0]     censor_set;
+  logic [11:0]     offset_set;
   logic [23:0]     restart_set;
   logic            after_reset;
   logic [23:0]     floor_valid;
@@ -198,7 +201,7 @@ module uad_resolver #(
     S_THRESHOLD_GO, S_THRESHOLD_MUL, S_WINDOW, S_DETECT,
     S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END,
     S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
-    S_EDGE_END, S_INTERP_SCALE, S_INTERP_COMPARE, S_INTERP_TIMING,
+    S_EDGE_END, S_INTERP, S_OFFSET, S_INTERP_TIMING,
     S_STORE, S_GUARD_GO, S_GUARD_MUL, S_REPORT, S_DONE
   } state_t;
 
@@ -232,12 +235,14 @@ module uad_resolver #(
   logic [9:0]        peak_pos;
   logic              collided;
   logic [35:0]       peak;
+  logic              peak_above;
   logic              found;
   logic [9:0]        edge_pos;
   logic [35:0]       edge_value, edge_before, previous;
   logic              interpolate;
-  logic [47:0]       excess, excess8, step1, step3, step5, step7;
-  logic [2:0]        fraction_count;
+  logic [PROD_W-1:0] excess64, step2, bound;
+  logic [5:0]        edge_fraction;
+  logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
   logic [39:0]       detected_max;
@@ -349,6 +354,7 @@ module uad_resolver #(
       leakage_set     <= '0;
       shift_set       <= '0;
       censor_set      <= 16'd256;
+      offset_set      <= '0;
       restart_set     <= '0;
       after_reset     <= 1'b1;
       floor_valid     <= '0;
@@ -386,19 +392,18 @@ module uad_resolver #(
       peak_pos        <= '0;
       collided        <= 1'b0;
       peak            <= '0;
+      peak_above      <= 1'b0;
       found           <= 1'b0;
       edge_pos        <= '0;
       edge_value      <= '0;
       edge_before     <= '0;
       previous        <= '0;
       interpolate     <= 1'b0;
-      excess          <= '0;
-      excess8         <= '0;
-      step1           <= '0;
-      step3           <= '0;
-      step5           <= '0;
-      step7           <= '0;
-      fraction_count  <= '0;
+      excess64        <= '0;
+      step2           <= '0;
+      bound           <= '0;
+      edge_fraction   <= '0;
+      edge_time       <= '0;
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
@@ -447,7 +452,8 @@ module uad_resolver #(
       if (state == S_COLLIDE && check_valid && check_above && check_ratio && check_far) collided <= 1'b1;
       if (state == S_EDGE && m_valid) begin
         previous <= m_value;
-        if (!found && m_pos >= peak_pos && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
+        if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
+            && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
           found       <= 1'b1;
           edge_pos    <= m_pos;
           edge_value  <= m_value;
@@ -469,6 +475,7 @@ module uad_resolver #(
             leakage_set     <= leakage_ratio;
             shift_set       <= floor_shift;
             censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
+            offset_set      <= timing_offset;
             restart_set     <= after_reset ? '1 : restart;
             after_reset     <= 1'b0;
             code_ready      <= '0;
@@ -673,19 +680,22 @@ module uad_resolver #(
           end
         end
 
-        // Leading-edge timing
+        // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
+        // of |mpk - E| because mpk can sit below E on a weak accepted code.
         S_FRACTION_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= 40'(peak);
-          mul_b     <= 16'(fraction_set);
-          state     <= S_FRACTION_MUL;
+          mul_start  <= 1'b1;
+          mul_a      <= (peak >= effective) ? 40'(peak - effective) : 40'(effective - peak);
+          mul_b      <= 16'(fraction_set);
+          peak_above <= peak >= effective;
+          state      <= S_FRACTION_MUL;
         end
 
         S_FRACTION_MUL: begin
           if (mul_done) begin
-            fraction_level <= mul_product;
+            fraction_level <= peak_above ? PROD_W'({effective, 8'd0}) + mul_product
+                                         : PROD_W'({effective, 8'd0}) - mul_product;
             read_active    <= 1'b1;
-            read_pos       <= (peak_pos == 0) ? 10'd0 : peak_pos - 1'b1;
+            read_pos       <= (peak_pos > 10'(EDGE_LEAD)) ? peak_pos - 10'(EDGE_LEAD + 1) : 10'd0;
             read_end       <= peak_pos + 10'(window_length) - 1'b1;
             found          <= 1'b0;
             edge_pos       <= peak_pos;
@@ -695,30 +705,36 @@ module uad_resolver #(
 
         S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
 
+        // Linear interpolation to 1/64 chip: the fraction counts the odd k up to 63 with 64 e >= k d
         S_EDGE_END: begin
-          interpolate <= edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
-          excess      <= 48'(fraction_level) - 48'({edge_before, 8'd0});
-          step1       <= 48'({edge_value - edge_before, 8'd0});
-          state       <= S_INTERP_SCALE;
+          interpolate   <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+          excess64      <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
+          bound         <= PROD_W'({edge_value - edge_before, 8'd0});
+          step2         <= PROD_W'({edge_value - edge_before, 9'd0});
+          edge_fraction <= '0;
+          state         <= S_INTERP;
         end
 
-        S_INTERP_SCALE: begin
-          excess8 <= excess << 3;
-          step3   <= step1 + (step1 << 1);
-          step5   <= step1 + (step1 << 2);
-          step7   <= (step1 << 3) - step1;
-          state   <= S_INTERP_COMPARE;
+        S_INTERP: begin
+          if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) begin
+            edge_fraction <= edge_fraction + 1'b1;
+            bound         <= bound + step2;
+          end else begin
+            state <= S_OFFSET;
+          end
         end
 
-        S_INTERP_COMPARE: begin
-          fraction_count <= 3'(excess8 >= step1) + 3'(excess8 >= step3)
-                          + 3'(excess8 >= step5) + 3'(excess8 >= step7);
-          state          <= S_INTERP_TIMING;
+        S_OFFSET: begin
+          edge_time <= (interpolate ? 16'({edge_pos - 1'b1, 5'd0}) + 16'(edge_fraction) : 16'({edge_pos, 5'd0}))
+                     + {{4{offset_set[11]}}, offset_set} + 16'sd4;
+          state     <= S_INTERP_TIMING;
         end
 
+        // One rounding to 1/8 chip, held to the 11-bit field
         S_INTERP_TIMING: begin
-          if (interpolate) timing <= 11'({edge_pos - 1'b1, 2'b00}) + 11'(fraction_count);
-          else timing <= 11'({edge_pos, 2'b00});
+          if (edge_time < 0) timing <= '0;
+          else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
+          else timing <= 11'(edge_time >>> 3);
           status <= 2'd1;
           state  <= S_STORE;
         end

@@ -140,6 +140,7 @@ module uad_core #(
   logic [8:0]      leakage_ratio;
   logic [2:0]      floor_shift;
   logic [15:0]     censor;
+  logic [11:0]     timing_offset;
   logic [2:0][7:0] restart;
   logic [7:0]      force_ovf;
 
@@ -320,6 +321,7 @@ module uad_core #(
     .leakage_ratio   (leakage_ratio),
     .floor_shift     (floor_shift),
     .censor          (censor),
+    .timing_offset   (timing_offset),
     .restart         (restart),
     .rep_we          (rep_we),
     .rep_carrier     (rep_carrier),
@@ -450,6 +452,7 @@ module uad_core #(
     .leakage_ratio         (leakage_ratio),
     .floor_shift           (floor_shift),
     .censor                (censor),
+    .timing_offset         (timing_offset),
     .restart               (restart),
     .code_we               (code_we),
     .code_addr             (code_addr),

@@ -83,6 +83,7 @@ module tb_regs #(
   logic [8:0]        leakage_ratio;
   logic [2:0]        floor_shift;
   logic [15:0]       censor;
+  logic [11:0]       timing_offset;
   logic [2:0][7:0]   restart;
   logic              code_we;
   logic [7:0]        code_addr;
@@ -130,7 +131,7 @@ module tb_regs #(
     .window_start, .capture_carrier_enable, .chan_shift,
     .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
     .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
-    .censor, .restart,
+    .censor, .timing_offset, .restart,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
     .rep_rd_en, .rep_rd_addr, .rep_rd_data
@@ -413,6 +414,8 @@ module tb_regs #(
     read_expect(16'h002A, 32'd8, 2'd0);
     read_expect(16'h002B, 32'd32, 2'd0);
     read_expect(16'h0030, 32'd1024, 2'd0);
+    read_expect(16'h0031, 32'd31, 2'd0);
+    check(timing_offset == 12'd31, "active TIMING_OFFSET at reset");
     read_expect(16'h0003, 32'h0, 2'd0);
     read_expect(16'h0002, 32'h0, 2'd0);
     read_expect(16'h0007, 32'h0, 2'd2);
@@ -423,7 +426,10 @@ module tb_regs #(
     write_expect(16'h0000, 32'h1, 2'd2);
     write_expect(16'h0006, 32'h1, 2'd2);
     write_expect(16'h4010, 32'h1, 2'd2);
-    write_expect(16'h0031, 32'h1, 2'd2);
+    write_expect(16'h0032, 32'h1, 2'd2);
+    read_expect(16'h0032, 32'h0, 2'd2);
+    write_expect(16'h0031, 32'hFFFF_FFC0, 2'd0);
+    read_expect(16'h0031, 32'hFC0, 2'd0);
     write_expect(16'h0029, 32'hFFFF_0300, 2'd0);
     read_expect(16'h0029, 32'h0300, 2'd0);
     write_expect(16'h1045, 32'hDEAD_0001, 2'd0);
@@ -438,6 +444,7 @@ module tb_regs #(
     write_expect(16'h0003, 32'd5, 2'd0);
     read_expect(16'h0003, 32'h0000_0505, 2'd0);
     check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
+    check(timing_offset == 12'hFC0, "active TIMING_OFFSET after an idle commit");
     check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
     write_expect(16'h0010, 32'(WS_LIMIT), 2'd0);
     write_expect(16'h0003, 32'd5, 2'd0);

@@ -48,6 +48,7 @@ struct Settings {
   uint32_t leakage_ratio = 0;
   int floor_shift = 0;
   uint32_t censor = 1024;
+  uint32_t timing_offset = 31;  // 12-bit two's complement, 1/64 chip
 };
 
 struct Level {
@@ -141,20 +142,26 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
     }
   }
 
-  // Timing, with TIMING_FRACTION held at 1.0 so that the peak itself always qualifies
-  const uint64_t thr = uint64_t(std::min<uint32_t>(s.timing_fraction, 256)) * entry.peak;
-  int q = p_star;
-  while (256 * m[q] < thr) q++;
-  int timing = 4 * q;
-  if (q > 0 && 256 * m[q - 1] < thr) {
-    const uint64_t e = thr - 256 * m[q - 1];
-    const uint64_t d = 256 * (m[q] - m[q - 1]);
-    int r = 0;
-    for (uint64_t k : {1, 3, 5, 7}) r += (8 * e >= k * d) ? 1 : 0;
-    timing = 4 * (q - 1) + r;
+  // Timing. The edge level lies TIMING_FRACTION (held at 1.0) of the way from E up to mpk, and the
+  // search starts two positions before the window.
+  const int64_t f = std::min<uint32_t>(s.timing_fraction, 256);
+  const int64_t edge = 256 * int64_t(effective) + f * (int64_t(entry.peak) - int64_t(effective));
+  int q = std::max(p_star - 2, 0);
+  while (q < p_star + ew && 256 * int64_t(m[q]) < edge) q++;
+  int t64 = 32 * p_star;
+  if (q < p_star + ew) {
+    t64 = 32 * q;
+    if (q > 0 && 256 * int64_t(m[q - 1]) < edge) {
+      const int64_t e = edge - 256 * int64_t(m[q - 1]);
+      const int64_t d = 256 * (int64_t(m[q]) - int64_t(m[q - 1]));
+      int n = 0;
+      for (int64_t k = 1; k < 64; k += 2) n += (64 * e >= k * d) ? 1 : 0;
+      t64 = 32 * (q - 1) + n;
+    }
   }
+  const int offset = int(s.timing_offset & 0x7FF) - int(s.timing_offset & 0x800);
   entry.status = 1;
-  entry.timing = timing;
+  entry.timing = std::clamp((t64 + offset + 4) >> 3, 0, 2047);
   return entry;
 }
 

@@ -79,6 +79,7 @@ class Bench {
     dut_->leakage_ratio = 0;
     dut_->floor_shift = 0;
     dut_->censor = 0;
+    dut_->timing_offset = 0;
     dut_->restart = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
@@ -142,6 +143,7 @@ class Bench {
     dut_->leakage_ratio = s.leakage_ratio;
     dut_->floor_shift = s.floor_shift;
     dut_->censor = s.censor;
+    dut_->timing_offset = s.timing_offset & 0xFFF;
     dut_->seq = ++seq_;
     entries_.clear();
     levels_.clear();
@@ -275,6 +277,7 @@ class Bench {
     settings.leakage_ratio = sf.settings.leakage_ratio;
     settings.floor_shift = sf.settings.floor_shift;
     settings.censor = sf.settings.censor;
+    settings.timing_offset = sf.settings.timing_offset;
     std::array<uad::dsp::CodeResult, 8> results{};
     bool enabled[8];
     for (int k = 0; k < 8; k++) {
@@ -433,17 +436,19 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
 
-  // Interpolation. mpk = 1e6 and TIMING_FRACTION = 128, so the edge threshold is 500,000 and
-  // (m(q-1), m(q)) sets r through 8 (500,000 - m(q-1)) >= k (m(q) - m(q-1)).
+  // Interpolation. mpk = 1e6, E = 1000 and TIMING_FRACTION = 128 put the edge level at 500,500, and
+  // (m(q-1), m(q)) sets n through 64 (500,500 - m(q-1)) >= k (m(q) - m(q-1)) for odd k.
   {
-    const uint64_t pairs[5][2] = {{490000, 1000000}, {400000, 1000000}, {0, 1000000}, {0, 700000}, {0, 550000}};
-    for (int r = 0; r < 5; r++) {
-      cases.push_back(edge_case("interpolation r " + std::to_string(r), pairs[r][0], pairs[r][1], 40));
+    const uint64_t pairs[5][2] = {{490000, 1000000}, {400000, 1000000}, {0, 1000000}, {0, 700000}, {0, 510000}};
+    for (int i = 0; i < 5; i++) {
+      cases.push_back(edge_case("interpolation " + std::to_string(i), pairs[i][0], pairs[i][1], 40));
     }
-    // Exactly on a step, 8e = 3d
-    cases.push_back(edge_case("interpolation on a step", 200000, 1000000, 40));
-    // The position before q is exactly at the threshold, so T8 = 4q
-    cases.push_back(edge_case("edge before window", 500000, 1000000, 40));
+    // Exactly on a step, 64 e = 25 d, so n = 13 and T64 + 35 = 1296 is a multiple of 8
+    Subframe step = edge_case("interpolation on a step", 250500, 890500, 40);
+    step.settings.timing_offset = 31;
+    cases.push_back(step);
+    // The position before q is exactly at the level, so T64 = 32 q
+    cases.push_back(edge_case("edge before window", 500500, 1000000, 40));
   }
   {
     Subframe sf = edge_case("edge at position 0", 1000, 1000000, 1);
@@ -458,6 +463,50 @@ int main(int argc, char** argv) {
     sf.profile[0][0][41] = 600000;
     sf.settings.timing_fraction = 400;
     cases.push_back(sf);
+  }
+
+  // The search starts two positions before the window. Here the window starts at 42 and the edge
+  // is at 40, the first position searched, so 39 is interpolated.
+  {
+    Subframe sf = edge_case("edge at the first search position", 1000, 1000000, 42);
+    sf.profile[0][0][40] = 600000;
+    sf.profile[0][0][41] = 600000;
+    cases.push_back(sf);
+  }
+  {
+    // A flat front: 39 is already above the level, so T64 = 32 x 40 with no interpolation
+    Subframe sf = edge_case("flat front", 1000, 1000000, 42);
+    for (int p = 36; p < 42; p++) sf.profile[0][0][p] = 600000;
+    cases.push_back(sf);
+  }
+
+  // TIMING_OFFSET positive and negative, and held at zero
+  for (int offset : {700, -700}) {
+    Subframe sf = edge_case("timing offset " + std::to_string(offset), 0, 700000, 40);
+    sf.settings.timing_offset = static_cast<uint32_t>(offset) & 0xFFF;
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = edge_case("timing offset held at zero", 1000, 1000000, 1);
+    std::fill(sf.profile[0][0].begin(), sf.profile[0][0].end(), 1000);
+    for (int i = 1; i < 9; i++) sf.profile[0][0][i] = 1000000;
+    sf.settings.timing_offset = 0x800;
+    cases.push_back(sf);
+  }
+
+  // Peak below the floor. A high level in one subframe leaves F far above the next profile, which
+  // is accepted at THRESHOLD = 0, so the edge level lies above every metric and T64 = 32 p*.
+  {
+    Subframe high = edge_case("floor raised", 1000000, 1000000, 40);
+    std::fill(high.profile[0][0].begin(), high.profile[0][0].end(), 1000000);
+    cases.push_back(high);
+    Subframe low = edge_case("peak below the floor", 1000, 5000, 60);
+    low.restart = {0, 0, 0};
+    for (int i = 0; i < 8; i++) low.profile[0][0][60 + i] = 5000;
+    low.settings.threshold = 0;
+    low.settings.floor_shift = 7;
+    low.settings.collision_ratio = 511;
+    cases.push_back(low);
   }
 
   // Collision exactly at and just inside the multipath window, single-position windows

@@ -84,6 +84,7 @@ module tb_xcheck;
     .leakage_ratio    (9'd16),
     .floor_shift      (3'd3),
     .censor           (16'd1024),
+    .timing_offset    (12'hFE0),
     .restart          ('0),
     .rep_we           (rep_we),
     .rep_carrier      (rep_carrier),
