@@ -40,7 +40,8 @@ Interval wilson(uint64_t events, uint64_t trials) {
   double p = double(events) / n;
   double centre = (p + z * z / (2 * n)) / (1 + z * z / n);
   double half = z * std::sqrt(p * (1 - p) / n + z * z / (4 * n * n)) / (1 + z * z / n);
-  return {std::max(0.0, centre - half), std::min(1.0, centre + half)};
+  return {events == 0 ? 0.0 : std::max(0.0, centre - half),
+          events == trials ? 1.0 : std::min(1.0, centre + half)};
 }
 
 bool is_alarm(int status) { return status == 1 || status == 2; }
@@ -72,6 +73,17 @@ struct Tally {
   std::vector<double> empty_ratio;
   std::vector<double> access_ratio;
   std::vector<std::string> dump;
+  // Two accesses: the weaker one on two codes, the collided flag on one code
+  uint64_t weak_detected = 0;
+  uint64_t weak_timed = 0;
+  uint64_t weak_collided = 0;
+  uint64_t weak_guarded = 0;
+  uint64_t strong_detected = 0;
+  uint64_t strong_collided = 0;
+  uint64_t apart = 0;
+  uint64_t apart_collided = 0;
+  uint64_t silent_accepted = 0;
+  uint64_t silent_chances = 0;
 
   void merge(const Tally& t) {
     subframes += t.subframes;
@@ -102,10 +114,20 @@ struct Tally {
     empty_ratio.insert(empty_ratio.end(), t.empty_ratio.begin(), t.empty_ratio.end());
     access_ratio.insert(access_ratio.end(), t.access_ratio.begin(), t.access_ratio.end());
     dump.insert(dump.end(), t.dump.begin(), t.dump.end());
+    weak_detected += t.weak_detected;
+    weak_timed += t.weak_timed;
+    weak_collided += t.weak_collided;
+    weak_guarded += t.weak_guarded;
+    strong_detected += t.strong_detected;
+    strong_collided += t.strong_collided;
+    apart += t.apart;
+    apart_collided += t.apart_collided;
+    silent_accepted += t.silent_accepted;
+    silent_chances += t.silent_chances;
   }
 };
 
-enum class Kind { kNoise, kAccess, kReset, kRejoin, kNoiseStep };
+enum class Kind { kNoise, kAccess, kPair, kReset, kRejoin, kNoiseStep };
 
 struct Experiment {
   std::string name;
@@ -116,6 +138,8 @@ struct Experiment {
   Fading fading = Fading::kRandomPhase;
   bool noise = true;
   int chunk = 250;
+  double below_db = 0.0;  // second access of a pair, dB below the first
+  bool same_code = false;
 };
 
 struct Options {
@@ -398,6 +422,52 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   if (options.sweep) t.access_ratio.push_back(stream.ratio(access.carrier, access.code));
 }
 
+// Two accesses on one carrier, the second below_db weaker, on another code or on the same one
+void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
+  Random& random = stream.random();
+  Access strong;
+  strong.carrier = random.below(kCarriers);
+  strong.code = random.below(kCodes);
+  strong.snr_db = e.snr_db;
+  strong.profile = e.profile;
+  Access weak = strong;
+  weak.snr_db = e.snr_db - e.below_db;
+  if (!e.same_code) weak.code = (strong.code + 1 + random.below(kCodes - 1)) % kCodes;
+  double strong_delay = random.uniform() * kDelaySpan;
+  double weak_delay = random.uniform() * kDelaySpan;
+
+  SubframeReport report;
+  t.subframes += 1;
+  t.trials += 1;
+  if (!stream.run({{strong, strong_delay}, {weak, weak_delay}}, 0.0, &report)) {
+    t.missing_reports += 1;
+    return;
+  }
+  const auto& entries = report.entries[strong.carrier];
+  int strong_status = entries[strong.code].status;
+  t.strong_detected += strong_status == 1 || strong_status == 2;
+  t.strong_collided += strong_status == 2;
+  if (e.same_code) {
+    // 16 chips is the default MULTIPATH_WINDOW
+    bool apart = std::fabs(strong_delay - weak_delay) >= 16.0;
+    t.apart += apart;
+    t.apart_collided += apart && strong_status == 2;
+  } else {
+    int weak_status = entries[weak.code].status;
+    t.weak_collided += weak_status == 2;
+    t.weak_guarded += weak_status == 3;
+    if (weak_status == 1) {
+      t.weak_detected += 1;
+      t.weak_timed += std::fabs(entries[weak.code].timing - first_path_t8(weak_delay, 2118)) <= 2.0;
+    }
+  }
+  for (int k = 0; k < kCodes; ++k) {
+    if (k == strong.code || k == weak.code) continue;
+    t.silent_accepted += entries[k].status == 1;
+    t.silent_chances += 1;
+  }
+}
+
 // Runs subframes until a report arrives and returns it, or fails after a few subframes
 SubframeReport next_report(Stream& stream, double noise_db, Tally& t, int group_off_at = -1,
                            int group_on_at = -1) {
@@ -437,6 +507,10 @@ void run_chunk(const Options& options, const Experiment& e, int chunk, int count
 
       case Kind::kAccess:
         access_trial(options, e, stream, t);
+        break;
+
+      case Kind::kPair:
+        pair_trial(e, stream, t);
         break;
 
       case Kind::kReset: {
@@ -492,7 +566,7 @@ std::vector<Experiment> experiments(const Options& options) {
     e.profile = profile;
     add(e);
   }
-  add({"noise", Kind::kNoise, trials(20000, 200)});
+  add({"noise", Kind::kNoise, trials(100000, 200)});
   add({"case1", Kind::kAccess, trials(10000, 150), snr, Profile::kCase1});
   add({"case3", Kind::kAccess, trials(10000, 150), snr, Profile::kCase3});
   add({"case1-rayleigh", Kind::kAccess, trials(5000, 0), snr, Profile::kCase1, Fading::kRayleigh});
@@ -500,6 +574,27 @@ std::vector<Experiment> experiments(const Options& options) {
   for (int level : {-12, -9, -6, -3, 0, 3, 6, 10}) {
     std::string name = "nearfar" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
     add({name, Kind::kAccess, trials(1500, 0), double(level), Profile::kCase3});
+  }
+  // Near-far: two accesses on one carrier, and lone accesses at the weaker levels
+  for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
+    for (double strong : {-12.0, 10.0}) {
+      for (double below : {0.0, 3.0, 5.0, 6.0, 9.0, 12.0}) {
+        char name[64];
+        std::snprintf(name, sizeof name, "pair-%s%+.0f-%.0f", tag, strong, below);
+        Experiment pair{name, Kind::kPair, trials(1000, 0), strong, profile};
+        pair.below_db = below;
+        add(pair);
+        std::snprintf(name, sizeof name, "same-%s%+.0f-%.0f", tag, strong, below);
+        pair.name = name;
+        pair.trials = trials(500, 0);
+        pair.same_code = true;
+        add(pair);
+        if (strong - below == -12.0) continue;
+        std::snprintf(name, sizeof name, "lone-%s%+.0f", tag, strong - below);
+        if (std::none_of(list.begin(), list.end(), [&](const Experiment& x) { return x.name == name; }))
+          add({name, Kind::kAccess, trials(1000, 0), strong - below, profile});
+      }
+    }
   }
   add({"reset", Kind::kReset, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
   add({"rejoin", Kind::kRejoin, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
@@ -601,6 +696,22 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
           << interval(t.alarm_events, t.alarm_chances, false) << " per code and subframe, "
           << t.collided_alarms << " of " << t.alarm_events << " flagged as collided\n";
     }
+    if (e.kind == Kind::kPair) {
+      out << "  snr " << e.snr_db << " dB and " << e.snr_db - e.below_db << " dB, "
+          << (e.same_code ? "one code" : "two codes") << ", stronger detected "
+          << interval(t.strong_detected, t.trials, true) << ", collided "
+          << interval(t.strong_collided, t.trials, true) << "\n";
+      if (e.same_code) {
+        out << "  apart by 16 chips or more in " << t.apart << ", collided "
+            << interval(t.apart_collided, t.apart, true) << "\n";
+      } else {
+        out << "  weaker accepted " << interval(t.weak_detected, t.trials, true) << ", collided "
+            << t.weak_collided << ", guarded " << t.weak_guarded << ", timing within 1/4 chip "
+            << interval(t.weak_timed, t.weak_detected, true) << "\n";
+      }
+      out << "  accepted on the silent codes of the carrier "
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
+    }
     if (e.kind == Kind::kNoise) {
       out << "  alarms per code and subframe " << interval(t.alarm_events, t.alarm_chances, false)
           << " (" << t.alarm_events << " in " << t.alarm_chances << ", " << t.collided_alarms
@@ -621,6 +732,13 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       out << "  worst code (carrier " << worst_c << ", code " << worst_k << ") "
           << interval(t.code_events[worst_c][worst_k], t.code_chances[worst_c][worst_k], false)
           << "\n";
+      for (int c = 0; c < kCarriers; ++c) {
+        for (int k = 0; k < kCodes; ++k) {
+          out << "  carrier " << c << " code " << k << ": " << t.code_events[c][k] << " in "
+              << t.code_chances[c][k] << ", "
+              << interval(t.code_events[c][k], t.code_chances[c][k], false) << "\n";
+        }
+      }
     }
     if (e.kind == Kind::kReset || e.kind == Kind::kRejoin || e.kind == Kind::kNoiseStep) {
       out << "  " << t.events << " events, alarms per code over the next " << kEventSubframes
@@ -651,7 +769,16 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       }
       continue;
     }
-    if (e.name == "noise") verdict.check(alarms < 1e-3, "noise: alarms per code below 1e-3");
+    if (e.name == "noise") {
+      verdict.check(alarms < 1e-3, "noise: alarms per code below 1e-3");
+      double worst_high = 0.0;
+      for (int c = 0; c < kCarriers; ++c) {
+        for (int k = 0; k < kCodes; ++k) {
+          worst_high = std::max(worst_high, wilson(t.code_events[c][k], t.code_chances[c][k]).high);
+        }
+      }
+      verdict.check(worst_high < 1e-3, "noise: every code's upper bound below 1e-3");
+    }
     if (e.name == "case1" || e.name == "case3") {
       verdict.check(pd >= 0.99, e.name + ": detection at least 99 %");
       verdict.check(timed >= 0.95, e.name + ": timing within 1/4 chip in at least 95 %");

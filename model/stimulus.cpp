@@ -71,6 +71,65 @@ double worst_auto(const Code& a) {
   return worst;
 }
 
+// Correlator of code b fed code a, at an integer chip lag
+Complex correlation_value(const Code& a, const Code& b, int lag) {
+  Complex sum(0, 0);
+  for (int j = std::max(0, -lag); j < kChips && j + lag < kChips; ++j)
+    sum += kChipValue[(a[j + lag] - b[j]) & 3];
+  return sum;
+}
+
+// One chip as the correlator sees it, through the channel filter with its delay removed
+double chip_pulse(double t) {
+  double sum = 0.0;
+  for (int tap = 0; tap < kChanTaps; ++tap)
+    sum += dsp::filter_coeff(tap) * rrc(t + (19.5 - tap) / kSamplesPerChip);
+  return sum;
+}
+
+// Largest sum of energy_window metrics, at half-chip spacing, of code b's correlator fed one path
+// of code a, over the path's fraction of a half chip in steps of 1/8 chip. With worst false the
+// smallest such window over the fractions is returned instead.
+double window_energy(const Code& a, const Code& b, int energy_window, bool worst) {
+  constexpr int kPulseSpan = 6;
+  constexpr int kSteps = 8;
+  static const std::vector<double> pulse = [] {
+    std::vector<double> values(2 * kPulseSpan * kSteps + 1);
+    double peak = chip_pulse(0.0);
+    for (size_t n = 0; n < values.size(); ++n)
+      values[n] = chip_pulse(double(int(n) - kPulseSpan * kSteps) / kSteps) / peak;
+    return values;
+  }();
+  std::vector<Complex> lags(2 * kChips - 1);
+  for (int lag = -kChips + 1; lag < kChips; ++lag) lags[lag + kChips - 1] = correlation_value(a, b, lag);
+
+  double result = worst ? 0.0 : 1e300;
+  for (int fraction = 0; fraction < kSteps / 2; ++fraction) {
+    // Position p is at t = p / 2 + fraction / 8 chips from the path
+    std::vector<double> metric;
+    for (int p = -2 * (kChips + kPulseSpan); p <= 2 * (kChips + kPulseSpan); ++p) {
+      int t8 = 4 * p + fraction;
+      Complex sum(0, 0);
+      int first = std::max(-kChips + 1, int(std::floor(double(t8) / kSteps)) - kPulseSpan);
+      int last = std::min(kChips - 1, int(std::ceil(double(t8) / kSteps)) + kPulseSpan);
+      for (int lag = first; lag <= last; ++lag) {
+        int offset = t8 - kSteps * lag;
+        if (std::abs(offset) <= kPulseSpan * kSteps)
+          sum += lags[lag + kChips - 1] * pulse[offset + kPulseSpan * kSteps];
+      }
+      metric.push_back(std::norm(sum));
+    }
+    double best = 0.0;
+    for (size_t p = 0; p + energy_window <= metric.size(); ++p) {
+      double window = 0.0;
+      for (int i = 0; i < energy_window; ++i) window += metric[p + i];
+      best = std::max(best, window);
+    }
+    result = worst ? std::max(result, best) : std::min(result, best);
+  }
+  return result;
+}
+
 double worst_cross(const Code& a, const Code& b) {
   double worst = 0.0;
   for (int lag = -kChips + 1; lag < kChips; ++lag) worst = std::max(worst, correlation(a, b, lag));
@@ -176,6 +235,31 @@ uint32_t code_word(const Code& code, int word) {
   uint32_t data = 0;
   for (int i = 0; i < 16; ++i) data |= uint32_t(code[16 * word + i] & 3) << (2 * i);
   return data;
+}
+
+LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, double margin) {
+  int window = std::clamp(int(energy_window), 1, 16);
+  LeakageBounds bounds{};
+  for (int c = 0; c < kCarriers; ++c) {
+    std::array<double, kCodes> own;
+    for (int j = 0; j < kCodes; ++j) own[j] = window_energy(bank[c][j], bank[c][j], window, false);
+    for (int k = 0; k < kCodes; ++k) {
+      double worst = 0.0;
+      for (int j = 0; j < kCodes; ++j) {
+        if (j != k) worst = std::max(worst, window_energy(bank[c][j], bank[c][k], window, true) / own[j]);
+      }
+      bounds[c][k] = uint32_t(std::min(511.0, std::ceil(256.0 * margin * worst)));
+    }
+  }
+  return bounds;
+}
+
+std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds) {
+  std::vector<RegisterWrite> writes;
+  for (int c = 0; c < kCarriers; ++c) {
+    for (int k = 0; k < kCodes; ++k) writes.push_back({uint16_t(0x0040 + c * 8 + k), bounds[c][k]});
+  }
+  return writes;
 }
 
 std::vector<RegisterWrite> code_bank_writes(const CodeBank& bank) {
@@ -410,6 +494,7 @@ void global_field(Scenario& s, const std::string& key, const std::string& value)
   else if (key == "collision_ratio") set.collision_ratio = uint32_t(parse_int(value));
   else if (key == "timing_fraction") set.timing_fraction = uint32_t(parse_int(value));
   else if (key == "leakage_ratio") set.leakage_ratio = uint32_t(parse_int(value));
+  else if (key == "leakage_margin") set.leakage_margin = parse_double(value);
   else if (key == "floor_shift") set.floor_shift = uint32_t(parse_int(value));
   else if (key == "censor") set.censor = uint32_t(parse_int(value));
   else if (key == "timing_offset") set.timing_offset = int32_t(parse_int(value));
@@ -577,7 +662,11 @@ std::vector<RegisterWrite> configuration_writes(const Scenario& scenario, uint8_
   writes.push_back({0x0011, scenario.carriers});
   for (int c = 0; c < kCarriers; ++c) writes.push_back({uint16_t(0x0020 + c), scenario.codes[c]});
   writes.push_back({0x0028, uint32_t(scenario.npos)});
-  for (const auto& w : code_bank_writes(make_code_bank(scenario.code_seed))) writes.push_back(w);
+  CodeBank bank = make_code_bank(scenario.code_seed);
+  for (const auto& w : code_bank_writes(bank)) writes.push_back(w);
+  LeakageBounds bounds =
+      leakage_bounds(bank, scenario.settings.energy_window, scenario.settings.leakage_margin);
+  for (const auto& w : leakage_bound_writes(bounds)) writes.push_back(w);
   for (const auto& w : scenario.registers) writes.push_back(w);
   writes.push_back({0x0003, config});
   return writes;

@@ -59,6 +59,12 @@ CodeBank make_code_bank(uint64_t seed);
 uint32_t code_word(const Code& code, int word);
 std::vector<RegisterWrite> code_bank_writes(const CodeBank& bank);
 
+// LEAKAGE_BOUND of every code: the largest window energy that one path of another code of the
+// carrier leaves on it, against that code's own smallest window, times the margin, in 1/256
+using LeakageBounds = std::array<std::array<uint32_t, kCodes>, kCarriers>;
+LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, double margin);
+std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds);
+
 // Largest aperiodic correlation magnitude over integer chip lags, relative to 128
 struct CorrelationBound {
   double cross = 0.0;  // between two codes of one carrier
@@ -75,7 +81,9 @@ struct Settings {
   uint32_t multipath_window = 32;
   uint32_t collision_ratio = 64;
   uint32_t timing_fraction = 120;
-  uint32_t leakage_ratio = 80;
+  uint32_t leakage_ratio = 0;
+  // Host margin over the leakage computed from the code bank, for LEAKAGE_BOUND
+  double leakage_margin = 1.5;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // TIMING_OFFSET in 1/64 chip, written like the other settings

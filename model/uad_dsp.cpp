@@ -333,19 +333,31 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
   return result;
 }
 
-void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio) {
-  auto detected = [](const CodeResult& result) {
-    return result.status == kAccepted || result.status == kCollided;
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
+                   const uint32_t* bounds, uint32_t threshold) {
+  auto detected = [&](int k) {
+    return enabled[k] && (results[k].status == kAccepted || results[k].status == kCollided);
   };
 
   uint64_t strongest = 0;
   for (int k = 0; k < codes; ++k)
-    if (enabled[k] && detected(results[k])) strongest = std::max(strongest, results[k].energy);
+    if (detected(k)) strongest = std::max(strongest, results[k].energy);
 
+  // A code is guarded when it falls under LEAKAGE_RATIO of the strongest, or when it would not
+  // be detected with the leakage bound of the strongest other code added to its threshold.
   uint64_t ratio = leakage_ratio & 0x1FFu;
+  std::vector<bool> guarded(codes, false);
+  for (int k = 0; k < codes; ++k) {
+    if (!detected(k)) continue;
+    uint64_t other = 0;
+    for (int j = 0; j < codes; ++j)
+      if (j != k && detected(j)) other = std::max(other, results[j].energy);
+    uint64_t level = static_cast<uint64_t>(threshold & 0xFFFFu) * results[k].effective +
+                     static_cast<uint64_t>(bounds[k] & 0x1FFu) * other;
+    guarded[k] = 256 * results[k].energy < ratio * strongest || 256 * results[k].energy <= level;
+  }
   for (int k = 0; k < codes; ++k)
-    if (enabled[k] && detected(results[k]) && 256 * results[k].energy < ratio * strongest)
-      results[k].status = kGuarded;
+    if (guarded[k]) results[k].status = kGuarded;
 }
 
 }  // namespace dsp

@@ -239,8 +239,10 @@ int report_timing(int edge, uint32_t timing_offset);
 CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
                            uint64_t floor, bool restart);
 
-// Carrier leakage guard over the codes that have enabled[k] set
-void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio);
+// Carrier leakage guard over the codes that have enabled[k] set. bounds[k] is LEAKAGE_BOUND of
+// code k on this carrier.
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
+                   const uint32_t* bounds, uint32_t threshold);
 
 }  // namespace dsp
 }  // namespace uad

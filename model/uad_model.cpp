@@ -30,6 +30,7 @@ struct Settings {
   std::array<uint32_t, kCarriers> beams{8, 8, 8};
   uint32_t npos = 0;
   dsp::ResolverSettings resolver;
+  std::array<uint32_t, kCarriers * kCodes> leakage_bound{};
   std::array<uint32_t, kCarriers * 64> code_words{};
   std::array<uint32_t, kCarriers * 64> weights{};
 
@@ -425,7 +426,8 @@ void Engine::process(const Collection& collection) {
       }
     }
 
-    dsp::leakage_guard(results.data(), enabled, kCodes, cfg.resolver.leakage_ratio);
+    dsp::leakage_guard(results.data(), enabled, kCodes, cfg.resolver.leakage_ratio,
+                       &cfg.leakage_bound[c * kCodes], cfg.resolver.threshold);
 
     // Restart flags of codes that were not processed wait for their next subframe
     s.restart[c] &= ~enable;
@@ -598,6 +600,9 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   } else if (address == reg::kTimingOffset) {
     field = &sh.resolver.timing_offset;
     width_mask = 0xFFF;
+  } else if (address >= reg::kLeakageBound && address < reg::kLeakageBound + kCarriers * kCodes) {
+    field = &sh.leakage_bound[address - reg::kLeakageBound];
+    width_mask = 0x1FF;
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     field = &sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {
@@ -668,6 +673,8 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
     value = sh.resolver.censor;
   } else if (address == reg::kTimingOffset) {
     value = sh.resolver.timing_offset;
+  } else if (address >= reg::kLeakageBound && address < reg::kLeakageBound + kCarriers * kCodes) {
+    value = sh.leakage_bound[address - reg::kLeakageBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     value = sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {

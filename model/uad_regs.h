@@ -31,6 +31,7 @@ constexpr uint16_t kLeakageRatio = 0x002E;
 constexpr uint16_t kFloorShift = 0x002F;
 constexpr uint16_t kCensor = 0x0030;
 constexpr uint16_t kTimingOffset = 0x0031;
+constexpr uint16_t kLeakageBound = 0x0040;  // + 8 carrier + code
 
 constexpr uint32_t kIdValue = 0x55AD0001u;
 
@@ -40,6 +41,9 @@ constexpr uint32_t kControlGroupB = 1u << 2;
 
 inline uint16_t code(int carrier, int code, int word) {
   return static_cast<uint16_t>(0x1000 + carrier * 0x40 + code * 8 + word);
+}
+inline uint16_t leakage_bound(int carrier, int code) {
+  return static_cast<uint16_t>(kLeakageBound + carrier * 8 + code);
 }
 inline uint16_t weight(int carrier, int beam, int antenna) {
   return static_cast<uint16_t>(0x2000 + carrier * 0x40 + beam * 8 + antenna);

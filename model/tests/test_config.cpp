@@ -450,7 +450,7 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 3), 0), 0x7FFF0000u);
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 2), 0), 0u);
 
-  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0032,
+  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0032, 0x003F, 0x0058,
                                0x10C0, 0x20C0, 0x4004, 0x4070, 0x4200, 0xFFFF};
   for (uint16_t address : unmapped) {
     CHECK_EQ(read_value(detector, address, 0, &status), 0u);
@@ -471,6 +471,10 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kCollisionRatio, 0), 0x1FFu);
   detector.write(reg::kTimingOffset, 0xFFFFFFC0u, 0);
   CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 0xFC0u);
+  CHECK_EQ(read_value(detector, reg::leakage_bound(2, 7), 0), 0u);
+  detector.write(reg::leakage_bound(2, 7), 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::leakage_bound(2, 7), 0), 0x1FFu);
+  CHECK_EQ(read_value(detector, reg::leakage_bound(0, 0), 0), 0u);
   detector.write(reg::code(2, 7, 7), 0xDEADBEEFu, 0);
   CHECK_EQ(read_value(detector, reg::code(2, 7, 7), 0), 0xDEADBEEFu);
 

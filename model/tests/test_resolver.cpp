@@ -283,6 +283,8 @@ void ties() {
   CHECK_EQ(result.energy, 1000);
 }
 
+const uint32_t kNoBounds[8] = {};
+
 void leakage() {
   dsp::CodeResult results[4];
   bool enabled[4] = {true, true, true, false};
@@ -297,20 +299,20 @@ void leakage() {
 
   // 256 x 100 = 25600 < 26 x 1000, and a code that was not detected does not set Pmax
   dsp::CodeResult guarded[4] = {results[0], results[1], results[2], results[3]};
-  dsp::leakage_guard(guarded, enabled, 4, 26);
+  dsp::leakage_guard(guarded, enabled, 4, 26, kNoBounds, 0);
   CHECK_EQ(guarded[0].status, dsp::kAccepted);
   CHECK_EQ(guarded[1].status, dsp::kGuarded);
   CHECK_EQ(guarded[2].status, dsp::kNotDetected);
   CHECK_EQ(guarded[3].status, dsp::kAccepted);
 
   dsp::CodeResult kept[4] = {results[0], results[1], results[2], results[3]};
-  dsp::leakage_guard(kept, enabled, 4, 25);
+  dsp::leakage_guard(kept, enabled, 4, 25, kNoBounds, 0);
   CHECK_EQ(kept[1].status, dsp::kAccepted);
 
   // The strongest code is never guarded by itself, even with a ratio of 1.0
   dsp::CodeResult one[1] = {results[0]};
   bool only[1] = {true};
-  dsp::leakage_guard(one, only, 1, 256);
+  dsp::leakage_guard(one, only, 1, 256, kNoBounds, 0);
   CHECK_EQ(one[0].status, dsp::kAccepted);
 }
 
@@ -324,7 +326,7 @@ void leakage_collided() {
   ghosts[1].energy = 100;
   ghosts[2].status = dsp::kCollided;
   ghosts[2].energy = 102;
-  dsp::leakage_guard(ghosts, enabled, 3, 26);
+  dsp::leakage_guard(ghosts, enabled, 3, 26, kNoBounds, 0);
   CHECK_EQ(ghosts[0].status, dsp::kAccepted);
   CHECK_EQ(ghosts[1].status, dsp::kGuarded);
   CHECK_EQ(ghosts[2].status, dsp::kCollided);
@@ -338,11 +340,46 @@ void leakage_collided() {
   strong[1].energy = 1000;
   strong[2].status = dsp::kAccepted;
   strong[2].energy = 1250;
-  dsp::leakage_guard(strong, enabled, 3, 64);
+  dsp::leakage_guard(strong, enabled, 3, 64, kNoBounds, 0);
   CHECK_EQ(strong[0].status, dsp::kCollided);
   CHECK_EQ(strong[1].status, dsp::kGuarded);
   CHECK_EQ(strong[2].status, dsp::kAccepted);
+}
 
+void leakage_bound() {
+  // THRESHOLD 2.5 and E = 10 give 6400. Code 1 at 256 x 100 = 6400 + 24 x 800 is guarded, and kept
+  // with a bound of 23. Code 0 is judged against code 1, so even a bound of 511 keeps it, and a
+  // code that was not detected is no one's strongest other code.
+  dsp::CodeResult results[3];
+  bool enabled[3] = {true, true, true};
+  results[0].status = dsp::kAccepted;
+  results[0].energy = 800;
+  results[0].effective = 10;
+  results[1].status = dsp::kAccepted;
+  results[1].energy = 100;
+  results[1].effective = 10;
+  results[2].status = dsp::kNotDetected;
+  results[2].energy = 5000;
+  results[2].effective = 10;
+
+  const uint32_t at_limit[3] = {511, 24, 0};
+  dsp::CodeResult guarded[3] = {results[0], results[1], results[2]};
+  dsp::leakage_guard(guarded, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(guarded[0].status, dsp::kAccepted);
+  CHECK_EQ(guarded[1].status, dsp::kGuarded);
+  CHECK_EQ(guarded[2].status, dsp::kNotDetected);
+
+  const uint32_t below[3] = {511, 23, 0};
+  dsp::CodeResult kept[3] = {results[0], results[1], results[2]};
+  dsp::leakage_guard(kept, enabled, 3, 0, below, 640);
+  CHECK_EQ(kept[1].status, dsp::kAccepted);
+
+  // Two equal codes with a bound of 1.0 guard each other
+  const uint32_t full[3] = {256, 256, 0};
+  dsp::CodeResult twins[3] = {results[0], results[0], results[2]};
+  dsp::leakage_guard(twins, enabled, 3, 0, full, 0);
+  CHECK_EQ(twins[0].status, dsp::kGuarded);
+  CHECK_EQ(twins[1].status, dsp::kGuarded);
 }
 
 }  // namespace
@@ -356,6 +393,7 @@ int main() {
   timing();
   ties();
   leakage();
+  leakage_bound();
   leakage_collided();
   return check::finish("test_resolver");
 }

@@ -74,6 +74,7 @@ module uad_regfile #(
   output logic [2:0]        floor_shift,
   output logic [15:0]       censor,
   output logic [11:0]       timing_offset,
+  output logic [2:0][7:0][8:0] leakage_bound,
   output logic [2:0][7:0]   restart,
 
   // Code bank and weight host ports
@@ -126,7 +127,8 @@ module uad_regfile #(
       16'h0020, 16'h0021, 16'h0022,
       16'h0024, 16'h0025, 16'h0026,
       16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
-      16'h0030, 16'h0031: decode = A_SHADOW;
+      16'h0030, 16'h0031,
+      16'h004?, 16'b0000_0000_0101_0???: decode = A_SHADOW;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
       16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
@@ -159,6 +161,7 @@ module uad_regfile #(
   logic [2:0]      sh_floor_shift;
   logic [15:0]     sh_censor;
   logic [11:0]     sh_timing_offset;
+  logic [2:0][7:0][8:0] sh_leakage_bound;
 
   // Calibrated leading-edge offset in 1/64 chip (Monte Carlo at -12 dB, default settings)
   localparam logic [11:0] TIMING_OFFSET_RESET = 12'd31;
@@ -243,6 +246,7 @@ module uad_regfile #(
           8'h2F: read_value = 32'(sh_floor_shift);
           8'h30: read_value = 32'(sh_censor);
           8'h31: read_value = 32'(sh_timing_offset);
+          8'b0100_????, 8'b0101_0???: read_value = 32'(sh_leakage_bound[op_addr[4:3]][op_addr[2:0]]);
           default: read_value = '0;
         endcase
       end
@@ -382,6 +386,7 @@ module uad_regfile #(
       sh_floor_shift      <= '0;
       sh_censor           <= 16'd1024;
       sh_timing_offset    <= TIMING_OFFSET_RESET;
+      sh_leakage_bound    <= '0;
     end else if (shadow_we) begin
       unique casez (op_addr[7:0])
         8'h10: sh_window_start     <= op_wdata[13:0];
@@ -399,6 +404,7 @@ module uad_regfile #(
         8'h2F: sh_floor_shift      <= op_wdata[2:0];
         8'h30: sh_censor           <= op_wdata[15:0];
         8'h31: sh_timing_offset    <= op_wdata[11:0];
+        8'b0100_????, 8'b0101_0???: sh_leakage_bound[op_addr[4:3]][op_addr[2:0]] <= op_wdata[8:0];
         default: ;
       endcase
     end
@@ -436,6 +442,7 @@ module uad_regfile #(
       floor_shift            <= '0;
       censor                 <= 16'd1024;
       timing_offset          <= TIMING_OFFSET_RESET;
+      leakage_bound          <= '0;
       beams_changed          <= '0;
     end else begin
       unique case (commit_state)
@@ -472,6 +479,7 @@ module uad_regfile #(
             floor_shift      <= sh_floor_shift;
             censor           <= sh_censor;
             timing_offset    <= sh_timing_offset;
+            leakage_bound    <= sh_leakage_bound;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
               beams_changed[c] <= effective_beams(sh_beams[c]) != effective_beams(beams[c]);

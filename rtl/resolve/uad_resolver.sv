@@ -3,8 +3,9 @@
 // Metrics from the combiner are written into a block RAM profile store, one word per (carrier, code,
 // position). Once a code's group is complete we resolve it with a few sequential passes over its
 // profile: mean and censored level, floor update, sliding-window search, collision check, and the
-// leading-edge timing at a fraction of the way from the floor to the peak. After the carrier's last enabled code the leakage guard is applied and the
-// eight report entries are written. Queued groups simply wait in the store until their turn.
+// leading-edge timing at a fraction of the way from the floor to the peak. After the carrier's last
+// enabled code the leakage guard is applied and the eight report entries are written. Queued
+// groups simply wait in the store until their turn.
 module uad_resolver #(
   parameter int W = 128
 ) (
@@ -33,6 +34,7 @@ module uad_resolver #(
   input  logic [2:0]          floor_shift,
   input  logic [15:0]         censor,
   input  logic [11:0]         timing_offset,
+  input  logic [2:0][7:0][8:0] leakage_bound,
   input  logic [2:0][7:0]     restart,
 
   output logic                rep_we,
@@ -83,6 +85,7 @@ module uad_resolver #(
   logic [2:0]      shift_set;
   logic [15:0]     censor_set;
   logic [11:0]     offset_set;
+  logic [23:0][8:0] bound_set;
   logic [23:0]     restart_set;
   logic            after_reset;
   logic [23:0]     floor_valid;
@@ -202,7 +205,8 @@ module uad_resolver #(
     S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END,
     S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
     S_EDGE_END, S_INTERP, S_OFFSET, S_INTERP_TIMING,
-    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_REPORT, S_DONE
+    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_BOUND_GO, S_BOUND_MUL, S_LIMIT_GO, S_LIMIT_MUL,
+    S_REPORT, S_DONE
   } state_t;
 
   state_t state;
@@ -245,7 +249,9 @@ module uad_resolver #(
   logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       detected_max;
+  logic [39:0]       detected_max, second_max;
+  logic [2:0]        max_code;
+  logic [PROD_W-1:0] bound_level, guard_limit;
   result_t           results [8];
 
   result_t           report_result;
@@ -355,6 +361,7 @@ module uad_resolver #(
       shift_set       <= '0;
       censor_set      <= 16'd256;
       offset_set      <= '0;
+      bound_set       <= '0;
       restart_set     <= '0;
       after_reset     <= 1'b1;
       floor_valid     <= '0;
@@ -407,6 +414,10 @@ module uad_resolver #(
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
+      second_max      <= '0;
+      max_code        <= '0;
+      bound_level     <= '0;
+      guard_limit     <= '0;
       rep_we          <= 1'b0;
       rep_carrier     <= '0;
       rep_code        <= '0;
@@ -476,6 +487,7 @@ module uad_resolver #(
             shift_set       <= floor_shift;
             censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
             offset_set      <= timing_offset;
+            bound_set       <= leakage_bound;
             restart_set     <= after_reset ? '1 : restart;
             after_reset     <= 1'b0;
             code_ready      <= '0;
@@ -493,6 +505,8 @@ module uad_resolver #(
           end else begin
             code         <= '0;
             detected_max <= '0;
+            second_max   <= '0;
+            max_code     <= '0;
             state        <= S_CODE;
           end
         end
@@ -741,7 +755,16 @@ module uad_resolver #(
 
         S_STORE: begin
           results[code[2:0]] <= {status, timing, energy_max, peak, effective};
-          if ((status == 2'd1 || status == 2'd2) && energy_max > detected_max) detected_max <= energy_max;
+          // The two largest s_max of the carrier, so that each code can find the strongest other one
+          if (status == 2'd1 || status == 2'd2) begin
+            if (energy_max > detected_max) begin
+              detected_max <= energy_max;
+              second_max   <= detected_max;
+              max_code     <= code[2:0];
+            end else if (energy_max > second_max) begin
+              second_max <= energy_max;
+            end
+          end
           code  <= code + 1'b1;
           state <= S_CODE;
         end
@@ -758,7 +781,36 @@ module uad_resolver #(
           if (mul_done) begin
             leakage_level <= mul_product;
             report_code   <= '0;
-            state         <= S_REPORT;
+            state         <= S_BOUND_GO;
+          end
+        end
+
+        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the strongest other s_max
+        S_BOUND_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= (report_code == max_code) ? second_max : detected_max;
+          mul_b     <= 16'(bound_set[{carrier, report_code}]);
+          state     <= S_BOUND_MUL;
+        end
+
+        S_BOUND_MUL: begin
+          if (mul_done) begin
+            bound_level <= mul_product;
+            state       <= S_LIMIT_GO;
+          end
+        end
+
+        S_LIMIT_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= 40'(report_result.effective);
+          mul_b     <= threshold_set;
+          state     <= S_LIMIT_MUL;
+        end
+
+        S_LIMIT_MUL: begin
+          if (mul_done) begin
+            guard_limit <= bound_level + mul_product;
+            state       <= S_REPORT;
           end
         end
 
@@ -769,7 +821,8 @@ module uad_resolver #(
           if (codes_on[{carrier, report_code}]) begin
             rep_word[0] <= {report_result.status, 19'd0, report_result.timing};
             if ((report_result.status == 2'd1 || report_result.status == 2'd2)
-                && PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
+                && (PROD_W'({report_result.energy, 8'd0}) < leakage_level
+                    || PROD_W'({report_result.energy, 8'd0}) <= guard_limit)) begin
               rep_word[0] <= {2'd3, 30'd0};
             end
             rep_word[1] <= report_result.energy[39:8];
@@ -782,6 +835,8 @@ module uad_resolver #(
           if (report_code == 3'd7) begin
             carrier <= carrier + 1'b1;
             state   <= S_CARRIER;
+          end else begin
+            state <= S_BOUND_GO;
           end
         end
 

@@ -141,6 +141,7 @@ module uad_core #(
   logic [2:0]      floor_shift;
   logic [15:0]     censor;
   logic [11:0]     timing_offset;
+  logic [2:0][7:0][8:0] leakage_bound;
   logic [2:0][7:0] restart;
   logic [7:0]      force_ovf;
 
@@ -322,6 +323,7 @@ module uad_core #(
     .floor_shift     (floor_shift),
     .censor          (censor),
     .timing_offset   (timing_offset),
+    .leakage_bound   (leakage_bound),
     .restart         (restart),
     .rep_we          (rep_we),
     .rep_carrier     (rep_carrier),
@@ -453,6 +455,7 @@ module uad_core #(
     .floor_shift           (floor_shift),
     .censor                (censor),
     .timing_offset         (timing_offset),
+    .leakage_bound         (leakage_bound),
     .restart               (restart),
     .code_we               (code_we),
     .code_addr             (code_addr),

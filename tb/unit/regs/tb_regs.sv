@@ -84,6 +84,7 @@ module tb_regs #(
   logic [2:0]        floor_shift;
   logic [15:0]       censor;
   logic [11:0]       timing_offset;
+  logic [2:0][7:0][8:0] leakage_bound;
   logic [2:0][7:0]   restart;
   logic              code_we;
   logic [7:0]        code_addr;
@@ -131,7 +132,7 @@ module tb_regs #(
     .window_start, .capture_carrier_enable, .chan_shift,
     .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
     .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
-    .censor, .timing_offset, .restart,
+    .censor, .timing_offset, .leakage_bound, .restart,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
     .rep_rd_en, .rep_rd_addr, .rep_rd_data
@@ -427,6 +428,16 @@ module tb_regs #(
     write_expect(16'h0006, 32'h1, 2'd2);
     write_expect(16'h4010, 32'h1, 2'd2);
     write_expect(16'h0032, 32'h1, 2'd2);
+    write_expect(16'h003F, 32'h1, 2'd2);
+    write_expect(16'h0058, 32'h1, 2'd2);
+    read_expect(16'h0058, 32'h0, 2'd2);
+    read_expect(16'h0057, 32'h0, 2'd0);
+    write_expect(16'h0040, 32'hFFFF_FFFF, 2'd0);
+    read_expect(16'h0040, 32'h1FF, 2'd0);
+    write_expect(16'h004F, 32'd77, 2'd0);
+    write_expect(16'h0057, 32'd23, 2'd0);
+    read_expect(16'h004F, 32'd77, 2'd0);
+    read_expect(16'h0057, 32'd23, 2'd0);
     read_expect(16'h0032, 32'h0, 2'd2);
     write_expect(16'h0031, 32'hFFFF_FFC0, 2'd0);
     read_expect(16'h0031, 32'hFC0, 2'd0);
@@ -445,6 +456,8 @@ module tb_regs #(
     read_expect(16'h0003, 32'h0000_0505, 2'd0);
     check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
     check(timing_offset == 12'hFC0, "active TIMING_OFFSET after an idle commit");
+    check(leakage_bound[0][0] == 9'h1FF && leakage_bound[1][7] == 9'd77 && leakage_bound[2][7] == 9'd23
+          && leakage_bound[1][6] == 9'd0, "active LEAKAGE_BOUND after an idle commit");
     check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
     write_expect(16'h0010, 32'(WS_LIMIT), 2'd0);
     write_expect(16'h0003, 32'd5, 2'd0);

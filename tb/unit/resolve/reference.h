@@ -49,6 +49,7 @@ struct Settings {
   int floor_shift = 0;
   uint32_t censor = 1024;
   uint32_t timing_offset = 31;  // 12-bit two's complement, 1/64 chip
+  std::array<std::array<uint32_t, 8>, 3> leakage_bound{};
 };
 
 struct Level {
@@ -165,15 +166,26 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
   return entry;
 }
 
-// Leakage guard over the detected (accepted or collided) codes of one carrier
-inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s) {
+// Leakage guard over the detected (accepted or collided) codes of carrier c: below LEAKAGE_RATIO of
+// Pmax, or not above THRESHOLD x E plus LEAKAGE_BOUND x the strongest other detected s_max
+inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s, int c) {
   auto detected = [&](int k) { return (enabled >> k & 1) && (entries[k].status == 1 || entries[k].status == 2); };
   uint64_t p_max = 0;
   for (int k = 0; k < 8; k++) {
     if (detected(k)) p_max = std::max(p_max, entries[k].energy);
   }
+  std::array<bool, 8> guarded{};
   for (int k = 0; k < 8; k++) {
-    if (detected(k) && 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max) {
+    if (!detected(k)) continue;
+    uint64_t other = 0;
+    for (int j = 0; j < 8; j++) {
+      if (j != k && detected(j)) other = std::max(other, entries[j].energy);
+    }
+    const uint64_t limit = uint64_t(s.threshold) * entries[k].effective + uint64_t(s.leakage_bound[c][k]) * other;
+    guarded[k] = 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max || 256 * entries[k].energy <= limit;
+  }
+  for (int k = 0; k < 8; k++) {
+    if (guarded[k]) {
       entries[k].status = 3;
       entries[k].timing = 0;
     }

@@ -80,6 +80,7 @@ class Bench {
     dut_->floor_shift = 0;
     dut_->censor = 0;
     dut_->timing_offset = 0;
+    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
     dut_->restart = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
@@ -114,7 +115,7 @@ class Bench {
         entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], restart_[c][k], &level);
         expected_levels[c * 8 + k] = level;
       }
-      ref::guard(entries, sf.codes[c], sf.settings);
+      ref::guard(entries, sf.codes[c], sf.settings, c);
       for (const auto& [carrier, code, status] : sf.expect_status) {
         if (carrier == c && entries[code].status != status) {
           fail(sf.name, "reference gives carrier %d code %d status %d, expected %d", c, code, entries[code].status,
@@ -144,6 +145,15 @@ class Bench {
     dut_->floor_shift = s.floor_shift;
     dut_->censor = s.censor;
     dut_->timing_offset = s.timing_offset & 0xFFF;
+    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 8; k++) {
+        for (int b = 0; b < 9; b++) {
+          const int bit = (c * 8 + k) * 9 + b;
+          if ((s.leakage_bound[c][k] >> b) & 1) dut_->leakage_bound[bit / 32] |= 1u << (bit % 32);
+        }
+      }
+    }
     dut_->seq = ++seq_;
     entries_.clear();
     levels_.clear();
@@ -292,7 +302,9 @@ class Bench {
         fail(sf.name, "reference and model differ on the level of carrier %d code %d", c, k);
       }
     }
-    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio);
+    uint32_t bounds[8];
+    for (int k = 0; k < 8; k++) bounds[k] = sf.settings.leakage_bound[c][k];
+    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio, bounds, settings.threshold);
     for (int k = 0; k < 8; k++) {
       if (!enabled[k]) continue;
       uad::ReportEntry entry;
@@ -396,6 +408,10 @@ Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos
         sf.profile[c][k][at] += (rng() % 200 + 10) * 1000000;
       }
     }
+  }
+  // Leakage bounds from none to about 0.19, so that some weaker accesses are guarded
+  for (auto& carrier : sf.settings.leakage_bound) {
+    for (auto& bound : carrier) bound = (rng() % 4 == 0) ? 0 : static_cast<uint32_t>(rng() % 48);
   }
   return sf;
 }
@@ -596,6 +612,27 @@ int main(int argc, char** argv) {
     }
     sf.expect_status = {{1, 0, 2}, {1, 1, 3}, {1, 2, 1}};
     cases.push_back(sf);
+  }
+
+  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256. Code 1 sits exactly at
+  // 256 s = THRESHOLD x E + 16 x s_max(0) and is guarded, code 2 is one above and kept. Code 0 is
+  // judged against code 3, the strongest other code, so a bound of 511 keeps it.
+  {
+    Subframe sf;
+    sf.name = "leakage bound";
+    sf.carriers = 0x2;
+    sf.codes = {0, 0x0F, 0};
+    sf.restart = {0, 0x0F, 0};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 0;
+    sf.settings.leakage_bound[1] = {511, 16, 16, 16, 0, 0, 0, 0};
+    const uint64_t strength[4] = {8000000, 503000, 503001, 4000000};
+    for (int k = 0; k < 4; k++) {
+      sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+      for (int i = 0; i < 8; i++) sf.profile[1][k][70 + i] = strength[k];
+    }
+    sf.expect_status = {{1, 0, 1}, {1, 1, 3}, {1, 2, 1}, {1, 3, 1}};
+    if (kMaxPositions == 256) cases.push_back(sf);
   }
 
   // Censoring, including a CENSOR value below 256

@@ -85,6 +85,7 @@ module tb_xcheck;
     .floor_shift      (3'd3),
     .censor           (16'd1024),
     .timing_offset    (12'hFE0),
+    .leakage_bound    ('0),
     .restart          ('0),
     .rep_we           (rep_we),
     .rep_carrier      (rep_carrier),
