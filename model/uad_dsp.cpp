@@ -307,17 +307,19 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
   for (int p = best; p < best + window; ++p) peak = std::max(peak, metric[p]);
   result.peak = peak;
 
+  // The strongest window at least MULTIPATH_WINDOW away decides the collision, here against the
+  // threshold and again in the guard against the raised limit
   if (result.detected) {
-    uint64_t ratio = settings.collision_ratio & 0x1FFu;
     int spacing = static_cast<int>(settings.multipath_window & 0x1FFu);
     for (int p = 0; p < static_cast<int>(sums.size()); ++p) {
       int distance = p > best ? p - best : best - p;
-      if (distance >= spacing && above_threshold(sums[p], threshold, result.effective) &&
-          256 * sums[p] >= ratio * result.energy) {
-        result.collided = true;
-        break;
-      }
+      if (distance >= spacing) result.far_energy = std::max(result.far_energy, sums[p]);
     }
+    result.far_strong = 256 * result.far_energy >= (settings.collision_ratio & 0x1FFu) * result.energy;
+    result.collided = result.far_strong && above_threshold(result.far_energy, threshold, result.effective);
+    result.timing = report_timing(
+        edge_timing(metric, best, window, peak, result.effective, settings.timing_fraction),
+        settings.timing_offset);
   }
 
   if (!result.detected) {
@@ -326,9 +328,6 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
     result.status = kCollided;
   } else {
     result.status = kAccepted;
-    result.timing = report_timing(
-        edge_timing(metric, best, window, peak, result.effective, settings.timing_fraction),
-        settings.timing_offset);
   }
   return result;
 }
@@ -343,21 +342,33 @@ void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t
   for (int k = 0; k < codes; ++k)
     if (detected(k)) strongest = std::max(strongest, results[k].energy);
 
+  // Excess of a detected code's window over its own threshold, floor(THRESHOLD x E / 256) taken
+  // off. Leakage is counted from this excess rather than from s_max, so that two accesses near the
+  // sensitivity level hardly raise each other's limit.
+  auto excess = [&](int j) {
+    return results[j].energy - ((static_cast<uint64_t>(threshold & 0xFFFFu) * results[j].effective) >> 8);
+  };
+
   // A code is guarded when it falls under LEAKAGE_RATIO of the strongest, or when it would not
-  // be detected with the leakage bound of the strongest other code added to its threshold.
+  // be detected with LEAKAGE_BOUND times the largest excess of the other codes added to its
+  // threshold. Its second window must clear the same raised limit to mark a collision.
   uint64_t ratio = leakage_ratio & 0x1FFu;
   std::vector<bool> guarded(codes, false);
+  std::vector<bool> collided(codes, false);
   for (int k = 0; k < codes; ++k) {
     if (!detected(k)) continue;
     uint64_t other = 0;
     for (int j = 0; j < codes; ++j)
-      if (j != k && detected(j)) other = std::max(other, results[j].energy);
+      if (j != k && detected(j)) other = std::max(other, excess(j));
     uint64_t level = static_cast<uint64_t>(threshold & 0xFFFFu) * results[k].effective +
                      static_cast<uint64_t>(bounds[k] & 0x1FFu) * other;
     guarded[k] = 256 * results[k].energy < ratio * strongest || 256 * results[k].energy <= level;
+    collided[k] = results[k].far_strong && 256 * results[k].far_energy > level;
   }
-  for (int k = 0; k < codes; ++k)
-    if (guarded[k]) results[k].status = kGuarded;
+  for (int k = 0; k < codes; ++k) {
+    if (!detected(k)) continue;
+    results[k].status = guarded[k] ? kGuarded : (collided[k] ? kCollided : kAccepted);
+  }
 }
 
 }  // namespace dsp

@@ -214,10 +214,12 @@ struct CodeResult {
   bool restart = false;
   bool detected = false;
   bool collided = false;
+  uint64_t far_energy = 0;  // strongest window at least MULTIPATH_WINDOW from p*
+  bool far_strong = false;  // 256 far_energy >= COLLISION_RATIO x s_max
   uint64_t energy = 0;  // s_max
   int position = 0;     // p*
   uint64_t peak = 0;    // mpk
-  int timing = 0;       // T8
+  int timing = 0;       // T8, for every detected code
   int status = kNotDetected;
 };
 
@@ -240,7 +242,7 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
                            uint64_t floor, bool restart);
 
 // Carrier leakage guard over the codes that have enabled[k] set. bounds[k] is LEAKAGE_BOUND of
-// code k on this carrier.
+// code k on this carrier, and threshold is THRESHOLD.
 void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
                    const uint32_t* bounds, uint32_t threshold);
 

@@ -149,7 +149,8 @@ void collision() {
   CHECK(result.detected);
   CHECK(result.collided);
   CHECK_EQ(result.status, dsp::kCollided);
-  CHECK_EQ(result.timing, 0);
+  CHECK_EQ(result.far_energy, 600);
+  CHECK(result.far_strong);
 
   Profile inside = profile;
   inside[13] = 600;
@@ -324,8 +325,12 @@ void leakage_collided() {
   ghosts[0].energy = 1000;
   ghosts[1].status = dsp::kCollided;
   ghosts[1].energy = 100;
+  ghosts[1].far_energy = 100;
+  ghosts[1].far_strong = true;
   ghosts[2].status = dsp::kCollided;
   ghosts[2].energy = 102;
+  ghosts[2].far_energy = 102;
+  ghosts[2].far_strong = true;
   dsp::leakage_guard(ghosts, enabled, 3, 26, kNoBounds, 0);
   CHECK_EQ(ghosts[0].status, dsp::kAccepted);
   CHECK_EQ(ghosts[1].status, dsp::kGuarded);
@@ -336,6 +341,8 @@ void leakage_collided() {
   dsp::CodeResult strong[3];
   strong[0].status = dsp::kCollided;
   strong[0].energy = 5000;
+  strong[0].far_energy = 5000;
+  strong[0].far_strong = true;
   strong[1].status = dsp::kAccepted;
   strong[1].energy = 1000;
   strong[2].status = dsp::kAccepted;
@@ -347,13 +354,14 @@ void leakage_collided() {
 }
 
 void leakage_bound() {
-  // THRESHOLD 2.5 and E = 10 give 6400. Code 1 at 256 x 100 = 6400 + 24 x 800 is guarded, and kept
-  // with a bound of 23. Code 0 is judged against code 1, so even a bound of 511 keeps it, and a
-  // code that was not detected is no one's strongest other code.
+  // THRESHOLD 2.5 and E = 10 give 6400, so code 0's excess is 825 - 25 = 800. Code 1 at
+  // 256 x 100 = 6400 + 24 x 800 is guarded, and kept with a bound of 23. Code 0 is judged against
+  // code 1's excess of 75, so even a bound of 511 keeps it, and a code that was not detected is no
+  // one's strongest other code.
   dsp::CodeResult results[3];
   bool enabled[3] = {true, true, true};
   results[0].status = dsp::kAccepted;
-  results[0].energy = 800;
+  results[0].energy = 825;
   results[0].effective = 10;
   results[1].status = dsp::kAccepted;
   results[1].energy = 100;
@@ -374,7 +382,21 @@ void leakage_bound() {
   dsp::leakage_guard(kept, enabled, 3, 0, below, 640);
   CHECK_EQ(kept[1].status, dsp::kAccepted);
 
-  // Two equal codes with a bound of 1.0 guard each other
+  // Two equal codes with a bound of 1.0 and no threshold guard each other
+  // A second window that clears the threshold but not the raised limit is no collision.
+  // Code 1's limit is 25,600 when the bound is 24.
+  dsp::CodeResult pair[3] = {results[0], results[1], results[2]};
+  pair[1].energy = 101;
+  pair[1].far_energy = 100;
+  pair[1].far_strong = true;
+  pair[1].status = dsp::kCollided;
+  dsp::leakage_guard(pair, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(pair[1].status, dsp::kAccepted);
+  pair[1].far_energy = 101;
+  pair[1].status = dsp::kCollided;
+  dsp::leakage_guard(pair, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(pair[1].status, dsp::kCollided);
+
   const uint32_t full[3] = {256, 256, 0};
   dsp::CodeResult twins[3] = {results[0], results[0], results[2]};
   dsp::leakage_guard(twins, enabled, 3, 0, full, 0);

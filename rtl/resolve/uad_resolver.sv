@@ -217,6 +217,8 @@ module uad_resolver #(
     logic [39:0] energy;
     logic [35:0] peak;
     logic [35:0] effective;
+    logic [39:0] far_energy;
+    logic        far_strong;
   } result_t;
 
   logic [1:0]  carrier;
@@ -238,6 +240,8 @@ module uad_resolver #(
   logic [39:0]       energy_max;
   logic [9:0]        peak_pos;
   logic              collided;
+  logic [39:0]       far_max;
+  logic              far_strong;
   logic [35:0]       peak;
   logic              peak_above;
   logic              found;
@@ -249,7 +253,7 @@ module uad_resolver #(
   logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       detected_max, second_max;
+  logic [39:0]       detected_max, code_excess, excess_max, excess_second;
   logic [2:0]        max_code;
   logic [PROD_W-1:0] bound_level, guard_limit;
   result_t           results [8];
@@ -257,6 +261,9 @@ module uad_resolver #(
   result_t           report_result;
 
   assign report_result = results[report_code];
+
+  // s_max less floor(THRESHOLD x E / 256), which is positive for a detected code
+  assign code_excess = energy_max - threshold_level[47:8];
 
   // Floor state per (carrier, code)
   logic [43:0] floor_rdata;
@@ -317,6 +324,7 @@ module uad_resolver #(
 
   // Collision compares
   logic       check_valid, check_last, check_above, check_ratio, check_far;
+  logic [39:0] check_sum;
   logic [9:0] distance;
 
   assign distance = (window_pos >= peak_pos) ? window_pos - peak_pos : peak_pos - window_pos;
@@ -328,12 +336,14 @@ module uad_resolver #(
       check_above <= 1'b0;
       check_ratio <= 1'b0;
       check_far   <= 1'b0;
+      check_sum   <= '0;
     end else begin
       check_valid <= window_valid && state == S_COLLIDE;
       check_last  <= window_last && state == S_COLLIDE;
       check_above <= PROD_W'({window_sum, 8'd0}) > threshold_level;
       check_ratio <= PROD_W'({window_sum, 8'd0}) >= collision_level;
       check_far   <= distance >= 10'(multipath_set);
+      check_sum   <= 40'(window_sum);
     end
   end
 
@@ -398,6 +408,8 @@ module uad_resolver #(
       energy_max      <= '0;
       peak_pos        <= '0;
       collided        <= 1'b0;
+      far_max         <= '0;
+      far_strong      <= 1'b0;
       peak            <= '0;
       peak_above      <= 1'b0;
       found           <= 1'b0;
@@ -414,7 +426,8 @@ module uad_resolver #(
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
-      second_max      <= '0;
+      excess_max      <= '0;
+      excess_second   <= '0;
       max_code        <= '0;
       bound_level     <= '0;
       guard_limit     <= '0;
@@ -461,6 +474,7 @@ module uad_resolver #(
         peak_pos   <= window_pos;
       end
       if (state == S_COLLIDE && check_valid && check_above && check_ratio && check_far) collided <= 1'b1;
+      if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) far_max <= check_sum;
       if (state == S_EDGE && m_valid) begin
         previous <= m_value;
         if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
@@ -504,9 +518,10 @@ module uad_resolver #(
             carrier <= carrier + 1'b1;
           end else begin
             code         <= '0;
-            detected_max <= '0;
-            second_max   <= '0;
-            max_code     <= '0;
+            detected_max  <= '0;
+            excess_max    <= '0;
+            excess_second <= '0;
+            max_code      <= '0;
             state        <= S_CODE;
           end
         end
@@ -678,20 +693,17 @@ module uad_resolver #(
             read_end        <= positions - 1'b1;
             window_sum      <= '0;
             collided        <= 1'b0;
+            far_max         <= '0;
             state           <= S_COLLIDE;
           end
         end
 
         S_COLLIDE: if (check_last) state <= S_COLLIDE_END;
 
+        // A collided code gets its timing too, because the guard may still accept it
         S_COLLIDE_END: begin
-          if (collided) begin
-            status <= 2'd2;
-            timing <= '0;
-            state  <= S_STORE;
-          end else begin
-            state <= S_FRACTION_GO;
-          end
+          far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
+          state      <= S_FRACTION_GO;
         end
 
         // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
@@ -749,20 +761,22 @@ module uad_resolver #(
           if (edge_time < 0) timing <= '0;
           else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
           else timing <= 11'(edge_time >>> 3);
-          status <= 2'd1;
+          status <= collided ? 2'd2 : 2'd1;
           state  <= S_STORE;
         end
 
         S_STORE: begin
-          results[code[2:0]] <= {status, timing, energy_max, peak, effective};
-          // The two largest s_max of the carrier, so that each code can find the strongest other one
+          results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong};
+          // Pmax, and the two largest excesses over the threshold so that each code can find the
+          // largest of the others
           if (status == 2'd1 || status == 2'd2) begin
-            if (energy_max > detected_max) begin
-              detected_max <= energy_max;
-              second_max   <= detected_max;
-              max_code     <= code[2:0];
-            end else if (energy_max > second_max) begin
-              second_max <= energy_max;
+            if (energy_max > detected_max) detected_max <= energy_max;
+            if (code_excess > excess_max) begin
+              excess_max    <= code_excess;
+              excess_second <= excess_max;
+              max_code      <= code[2:0];
+            end else if (code_excess > excess_second) begin
+              excess_second <= code_excess;
             end
           end
           code  <= code + 1'b1;
@@ -785,10 +799,11 @@ module uad_resolver #(
           end
         end
 
-        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the strongest other s_max
+        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the largest excess of the
+        // other detected codes
         S_BOUND_GO: begin
           mul_start <= 1'b1;
-          mul_a     <= (report_code == max_code) ? second_max : detected_max;
+          mul_a     <= (report_code == max_code) ? excess_second : excess_max;
           mul_b     <= 16'(bound_set[{carrier, report_code}]);
           state     <= S_BOUND_MUL;
         end
@@ -819,11 +834,16 @@ module uad_resolver #(
           rep_carrier <= carrier;
           rep_code    <= report_code;
           if (codes_on[{carrier, report_code}]) begin
-            rep_word[0] <= {report_result.status, 19'd0, report_result.timing};
-            if ((report_result.status == 2'd1 || report_result.status == 2'd2)
-                && (PROD_W'({report_result.energy, 8'd0}) < leakage_level
-                    || PROD_W'({report_result.energy, 8'd0}) <= guard_limit)) begin
-              rep_word[0] <= {2'd3, 30'd0};
+            rep_word[0] <= '0;
+            if (report_result.status == 2'd1 || report_result.status == 2'd2) begin
+              if (PROD_W'({report_result.energy, 8'd0}) < leakage_level
+                  || PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+                rep_word[0] <= {2'd3, 30'd0};
+              end else if (report_result.far_strong && PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) begin
+                rep_word[0] <= {2'd2, 30'd0};
+              end else begin
+                rep_word[0] <= {2'd1, 19'd0, report_result.timing};
+              end
             end
             rep_word[1] <= report_result.energy[39:8];
             rep_word[2] <= report_result.peak[35:4];

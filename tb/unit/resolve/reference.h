@@ -66,9 +66,12 @@ struct Entry {
   uint64_t energy = 0;
   uint64_t peak = 0;
   uint64_t effective = 0;
+  uint64_t far_energy = 0;
+  bool far_strong = false;
 
+  // T8 is reported for accepted codes only
   std::array<uint32_t, 4> words() const {
-    return {static_cast<uint32_t>(status) << 30 | static_cast<uint32_t>(timing),
+    return {static_cast<uint32_t>(status) << 30 | static_cast<uint32_t>(status == 1 ? timing : 0),
             static_cast<uint32_t>(energy >> 8), static_cast<uint32_t>(peak >> 4),
             static_cast<uint32_t>(effective >> 4)};
   }
@@ -132,16 +135,13 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
   for (int i = 0; i < ew; i++) entry.peak = std::max(entry.peak, m[p_star + i]);
   if (!(256 * s_max > threshold_level)) return entry;
 
-  // Collision
+  // Collision: the strongest window at least MULTIPATH_WINDOW away, judged here against the
+  // threshold and in the guard against the raised limit
   for (int p = 0; p < static_cast<int>(windows.size()); p++) {
-    const bool above = 256 * windows[p] > threshold_level;
-    const bool far = std::abs(p - p_star) >= s.multipath_window;
-    const bool strong = 256 * windows[p] >= uint64_t(s.collision_ratio) * s_max;
-    if (above && far && strong) {
-      entry.status = 2;
-      return entry;
-    }
+    if (std::abs(p - p_star) >= s.multipath_window) entry.far_energy = std::max(entry.far_energy, windows[p]);
   }
+  entry.far_strong = 256 * entry.far_energy >= uint64_t(s.collision_ratio) * s_max;
+  const bool collided = entry.far_strong && 256 * entry.far_energy > threshold_level;
 
   // Timing. The edge level lies TIMING_FRACTION (held at 1.0) of the way from E up to mpk, and the
   // search starts two positions before the window.
@@ -161,34 +161,36 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
     }
   }
   const int offset = int(s.timing_offset & 0x7FF) - int(s.timing_offset & 0x800);
-  entry.status = 1;
+  entry.status = collided ? 2 : 1;
   entry.timing = std::clamp((t64 + offset + 4) >> 3, 0, 2047);
   return entry;
 }
 
 // Leakage guard over the detected (accepted or collided) codes of carrier c: below LEAKAGE_RATIO of
-// Pmax, or not above THRESHOLD x E plus LEAKAGE_BOUND x the strongest other detected s_max
+// Pmax, or not above THRESHOLD x E plus LEAKAGE_BOUND x the largest excess of the others. The
+// second window must clear that same limit for a collision.
 inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s, int c) {
   auto detected = [&](int k) { return (enabled >> k & 1) && (entries[k].status == 1 || entries[k].status == 2); };
   uint64_t p_max = 0;
   for (int k = 0; k < 8; k++) {
     if (detected(k)) p_max = std::max(p_max, entries[k].energy);
   }
+  // Leakage is counted from the excess over the code's own threshold, s_max - floor(THRESHOLD x E / 256)
+  auto excess = [&](int j) { return entries[j].energy - ((uint64_t(s.threshold) * entries[j].effective) >> 8); };
   std::array<bool, 8> guarded{};
+  std::array<bool, 8> collided{};
   for (int k = 0; k < 8; k++) {
     if (!detected(k)) continue;
     uint64_t other = 0;
     for (int j = 0; j < 8; j++) {
-      if (j != k && detected(j)) other = std::max(other, entries[j].energy);
+      if (j != k && detected(j)) other = std::max(other, excess(j));
     }
     const uint64_t limit = uint64_t(s.threshold) * entries[k].effective + uint64_t(s.leakage_bound[c][k]) * other;
     guarded[k] = 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max || 256 * entries[k].energy <= limit;
+    collided[k] = entries[k].far_strong && 256 * entries[k].far_energy > limit;
   }
   for (int k = 0; k < 8; k++) {
-    if (guarded[k]) {
-      entries[k].status = 3;
-      entries[k].timing = 0;
-    }
+    if (detected(k)) entries[k].status = guarded[k] ? 3 : (collided[k] ? 2 : 1);
   }
 }
 

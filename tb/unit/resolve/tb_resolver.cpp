@@ -614,9 +614,10 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
 
-  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256. Code 1 sits exactly at
-  // 256 s = THRESHOLD x E + 16 x s_max(0) and is guarded, code 2 is one above and kept. Code 0 is
-  // judged against code 3, the strongest other code, so a bound of 511 keeps it.
+  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256, so code 0's excess over its threshold is
+  // 64,000,000 - 24,000. Code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and is
+  // guarded, code 2 is one above and kept. Code 0 is judged against code 3's excess of 31,976,000,
+  // so a bound of 511 keeps it.
   {
     Subframe sf;
     sf.name = "leakage bound";
@@ -626,12 +627,39 @@ int main(int argc, char** argv) {
     sf.settings = defaults();
     sf.settings.leakage_ratio = 0;
     sf.settings.leakage_bound[1] = {511, 16, 16, 16, 0, 0, 0, 0};
-    const uint64_t strength[4] = {8000000, 503000, 503001, 4000000};
+    const uint64_t strength[4] = {8000000, 502812, 502812, 4000000};
     for (int k = 0; k < 4; k++) {
       sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
       for (int i = 0; i < 8; i++) sf.profile[1][k][70 + i] = strength[k];
     }
+    sf.profile[1][1][77] = 502816;
+    sf.profile[1][2][77] = 502817;
     sf.expect_status = {{1, 0, 1}, {1, 1, 3}, {1, 2, 1}, {1, 3, 1}};
+    if (kMaxPositions == 256) cases.push_back(sf);
+  }
+
+  // Collision against the raised limit of 4,022,500 per window. Code 1's second window sits exactly
+  // at the limit, clearing the threshold and the collision ratio but not the limit, so code 1 is
+  // accepted. Code 2's second window of 4,080,000 clears it and collides.
+  {
+    Subframe sf;
+    sf.name = "collision above the leakage";
+    sf.carriers = 0x2;
+    sf.codes = {0, 0x07, 0};
+    sf.restart = {0, 0x07, 0};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 0;
+    sf.settings.leakage_bound[1] = {16, 16, 16, 0, 0, 0, 0, 0};
+    const uint64_t second[3] = {1000, 502812, 510000};
+    for (int k = 0; k < 3; k++) {
+      sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+      for (int i = 0; i < 8; i++) {
+        sf.profile[1][k][70 + i] = k == 0 ? 8000000 : 1000000;
+        sf.profile[1][k][170 + i] = second[k];
+      }
+    }
+    sf.profile[1][1][177] = 502816;
+    sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {1, 2, 2}};
     if (kMaxPositions == 256) cases.push_back(sf);
   }
 
