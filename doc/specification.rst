@@ -339,25 +339,48 @@ All arithmetic is unsigned and exact, and P = NPOS.
 3. Search. The detection statistic is a sliding sum s_p of ENERGY_WINDOW (EW, 1 to 16, and at most P) metrics starting at p, for p = 0 to P - EW.
    A window is above threshold when 256 s_p > THRESHOLD x E.
    The strongest window s_max at p* (the earliest on a tie) is the access if it is above threshold.
-4. Collision. Any other window above threshold with ``|p - p*| >= MULTIPATH_WINDOW`` and 256 s_p >= COLLISION_RATIO x s_max marks the code as collided.
-5. Timing. mpk is the largest metric in p* to p* + EW - 1, and q the earliest position there with 256 m_q >= TIMING_FRACTION x mpk (a fraction above 256 is read as 256).
-   With thr = TIMING_FRACTION x mpk, if q > 0 and 256 m_(q-1) < thr, let e = thr - 256 m_(q-1) and d = 256 (m_q - m_(q-1)).
-   r counts the k in {1, 3, 5, 7} with 8e >= k d, and T8 = 4 (q - 1) + r.
-   Otherwise T8 = 4q.
-   T8 is the timing in 1/8 chip from window sample 0, found by linear interpolation of the leading edge.
-6. Leakage guard. After all enabled codes of a carrier are searched, Pmax is the largest s_max among the codes that were detected (accepted or collided).
-   A detected code with 256 s_max < LEAKAGE_RATIO x Pmax is guarded (status 3).
+4. Collision. s_far is the largest s_p with ``|p - p*| >= MULTIPATH_WINDOW``, or zero when there is none.
+   It is judged in step 6, because the limit that it must clear depends on the other codes of the carrier.
+5. Timing. mpk is the largest metric in p* to p* + EW - 1.
+   The edge level is thr = 256 E + f (mpk - E) with f = TIMING_FRACTION (a fraction above 256 is read as 256), which lies the fraction f / 256 of the way from the floor E up to mpk.
+   q is the earliest position from max(p* - 2, 0) to p* + EW - 1 with 256 m_q >= thr.
+   When there is no such position, T64 = 32 p*.
+   When q > 0 and 256 m_(q-1) < thr, let e = thr - 256 m_(q-1) and d = 256 (m_q - m_(q-1)).
+   n counts the odd k from 1 to 63 with 64 e >= k d, and T64 = 32 (q - 1) + n.
+   Otherwise T64 = 32 q.
+   T64 is the leading edge in 1/64 chip from window sample 0.
+   The report gives T8 = (T64 + TIMING_OFFSET + 4) >>> 3, held to 0 to 2047, so the offset is added at the finer step and the timing is rounded once.
+   Timing is found for every detected code and reported for accepted codes only.
+6. Leakage guard. After all enabled codes of a carrier are searched, the detected codes (those above threshold in step 3) are judged together.
+   The excess of code j over its own threshold is x_j = s_max,j - floor(THRESHOLD x E_j / 256), and X_k is the largest x_j among the other detected codes of the carrier (zero when there is none).
+   The limit of code k on carrier c is G_k = THRESHOLD x E_k + LEAKAGE_BOUND[c][k] x X_k.
+   Pmax is the largest s_max among the detected codes.
+   A detected code with 256 s_max <= G_k, or with 256 s_max < LEAKAGE_RATIO x Pmax, is guarded (status 3).
+   Otherwise it is collided (status 2) when 256 s_far >= COLLISION_RATIO x s_max and 256 s_far > G_k, and accepted (status 1) when not.
 
 The energy window is needed because on Case 3 a single position holds only about half of the energy and the path one chip late is often the strongest, so a one-position peak misses both the detection and the timing targets.
 
-The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
-A ghost profile has many peaks of similar height, so a ghost that crosses the threshold usually has a second window above threshold as well and comes out of step 4 as collided.
-The guard therefore applies to collided codes as it does to accepted ones, and a collided code also counts for Pmax, because its strongest window is a real arrival and leaks like one.
+The edge level is measured from the floor because the floor is about an eighth of the peak at -12 dB.
+A level that is a fraction of mpk alone sits higher on the first path's rising edge as the noise grows, where the edge is flatter and the crossing noisier, and its offset then depends on the SNR.
+Measured from E, the same fraction gives the same point of the pulse at every level, so the calibrated offset also holds for a noise-free access (within 0.1 eighth in the Monte Carlo).
+The search starts one chip before the window because on Case 3 the later paths often make the strongest window start after the first path's edge.
+Starting at p* gave T8 = 4 p* in those cases, up to half a chip late.
+The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) is the mean error of Case 1 and Case 3 at -12 dB with the default settings, so a host that reads T8 needs no correction.
+For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 96 % of Case 3 detections at -12 dB.
 
-The guard also sets the detector's near-far limit.
-A detected code whose window energy is below LEAKAGE_RATIO / 256 of the carrier's strongest detected code is guarded even when it is a real access, so the largest power ratio between two accesses on one carrier that are both reported is 256 / LEAKAGE_RATIO.
-With the default LEAKAGE_RATIO of 80 the limit is 256 / 80 = 3.2, or 5.0 dB.
-For example, a second access whose window energy is 6 dB below the strongest code on its carrier is guarded, and one 4 dB below is not.
+The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
+The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
+It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, so a ghost can exceed G_k only when its noise alone would have crossed the plain threshold.
+Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
+Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
+A ghost profile has many peaks of similar height, so its second window clears the plain threshold as often as its first, and a real second access beside a strong one has leakage peaks of the same kind.
+s_far is therefore held to the same limit G_k, and a collision is only flagged for a second arrival that leakage cannot explain.
+
+The bound also sets the detector's near-far limit.
+A real second access on code k is guarded when its window falls under about LEAKAGE_BOUND / 256 of the stronger access's excess.
+With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the limit is 11 to 12.6 dB.
+For example, beside a +10 dB access a second access 9 dB weaker is reported as accepted in 97 % of trials or more and one 12 dB weaker is guarded in about 90 % of trials (Monte Carlo record).
+LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.
 
 Status 0 means not detected, 1 accepted, 2 collided and 3 guarded.
 Every enabled code of a processed carrier gets a report entry.
@@ -414,10 +437,11 @@ A host that reads h0 before and after the entries knows that the slot did not ch
 The table is not cleared by a core reset.
 
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
-With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take 4,244 cycles (106 chips) more.
-Reports are then complete near chip 6,450, about 1,150 chips before the deadline.
+With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take at most 5,250 cycles (131 chips) more, the resolver unit bench's figure with every code detected.
+Reports are then complete near chip 6,475, about 1,140 chips before the deadline.
 The full-load run (``make tb-full`` at commit 3bce388: 3 carriers, 8 codes, 256 positions, 8 beams) measured 196,659 correlation cycles and wrote its header 255,802 cycles after the subframe start (chip 6,395).
 That is 207,162 cycles after the UpPTS end, and 48,838 cycles (1,221 chips) before the deadline.
+That run predates the leading-edge search from the floor and the leakage bound, which add up to about 1,000 cycles to the resolver's tail, and it was not repeated.
 Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
 Counted from the subframe start, the deadline is 304,640 cycles (chip 7616).
 A subframe that misses the deadline sets STICKY bit 26.

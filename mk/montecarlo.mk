@@ -34,3 +34,7 @@ montecarlo-smoke: stimulus-test $(MC_BUILD)/montecarlo
 # Full figures, outside CI. Exits 1 when a bar is missed.
 montecarlo: $(MC_BUILD)/montecarlo
 	$(MC_BUILD)/montecarlo --threads $(MC_THREADS) --out $(MC_BUILD)/results.txt
+
+# Leading-edge estimators compared on dumped profiles (runs/montecarlo/attempts.sh)
+$(MC_BUILD)/edge_study: model/edge_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@

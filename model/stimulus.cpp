@@ -79,14 +79,6 @@ Complex correlation_value(const Code& a, const Code& b, int lag) {
   return sum;
 }
 
-// One chip as the correlator sees it, through the channel filter with its delay removed
-double chip_pulse(double t) {
-  double sum = 0.0;
-  for (int tap = 0; tap < kChanTaps; ++tap)
-    sum += dsp::filter_coeff(tap) * rrc(t + (19.5 - tap) / kSamplesPerChip);
-  return sum;
-}
-
 // Largest sum of energy_window metrics, at half-chip spacing, of code b's correlator fed one path
 // of code a, over the path's fraction of a half chip in steps of 1/8 chip. With worst false the
 // smallest such window over the fractions is returned instead.
@@ -137,6 +129,13 @@ double worst_cross(const Code& a, const Code& b) {
 }
 
 }  // namespace
+
+double chip_pulse(double t) {
+  double sum = 0.0;
+  for (int tap = 0; tap < kChanTaps; ++tap)
+    sum += dsp::filter_coeff(tap) * rrc(t + (19.5 - tap) / kSamplesPerChip);
+  return sum;
+}
 
 // Random numbers
 

@@ -59,6 +59,9 @@ CodeBank make_code_bank(uint64_t seed);
 uint32_t code_word(const Code& code, int word);
 std::vector<RegisterWrite> code_bank_writes(const CodeBank& bank);
 
+// One chip as the correlator sees it, through the channel filter with its delay removed, at t chips
+double chip_pulse(double t);
+
 // LEAKAGE_BOUND of every code: the largest window energy that one path of another code of the
 // carrier leaves on it, against that code's own smallest window, times the margin, in 1/256
 using LeakageBounds = std::array<std::array<uint32_t, kCodes>, kCarriers>;

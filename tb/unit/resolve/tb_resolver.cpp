@@ -451,6 +451,17 @@ int main(int argc, char** argv) {
     sf.pass_period = 128;
     cases.push_back(sf);
   }
+  {
+    // The slowest tail: every code detected, so each one runs its timing and guard multiplies
+    Subframe sf = random_subframe(rng, "full rate, all detected", kMaxPositions);
+    sf.pass_period = 128;
+    for (auto& carrier : sf.profile) {
+      for (auto& code : carrier) {
+        for (int i = 0; i < 6; i++) code[40 + i] += 500000000;
+      }
+    }
+    cases.push_back(sf);
+  }
 
   // Interpolation. mpk = 1e6, E = 1000 and TIMING_FRACTION = 128 put the edge level at 500,500, and
   // (m(q-1), m(q)) sets n through 64 (500,500 - m(q-1)) >= k (m(q) - m(q-1)) for odd k.

@@ -49,8 +49,9 @@ These are the points on which the RTL must follow the model. Each is exercised b
 - Floor restart flags collect between processing starts and are cleared only for the codes that the subframe processes, so a flag of a disabled code or carrier waits for its next processed subframe. A change of BEAMS is judged on the effective B.
 - A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. The model's processing takes no time, so it completes such a commit at the processing start, while the RTL completes it when processing has finished. A host read of COMMIT in between sees the difference, and the top-level cases avoid it.
 - The report slot is cleared before it is written, so the entries of a carrier that is no longer enabled read zero.
-- Every enabled code reports s_max, mpk over its strongest window and E. T8 is reported for accepted codes only and is zero otherwise.
-- ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256 so that the timing search always finds a position. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
+- Every enabled code reports s_max, mpk over its strongest window and E. T8 is found for every detected code, because the guard can still turn a collided code into an accepted one, and it is reported for accepted codes only.
+- ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256. The edge level can lie above every metric of the window only when mpk is below E, and T64 is then 32 p*.
+- The collision check keeps the strongest window at least MULTIPATH_WINDOW from p* (s_far) and decides the status in the guard, since a maximum clears the threshold and the ratio whenever any such window does. The guard judges the detected codes of a carrier against the same snapshot, so one code's new status never changes another's limit. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
 - The report block decodes h0 to h3 and the entries of both slots. The rest of the block, like any unmapped address, reads 0 with status 2. Reads of the write-only registers return 0 with status 0. A bad address is reported ahead of a refusal.
 - A soft reset keeps the link receivers locked (they are in the link domain), the capture buffers and the report table. Everything else returns to its reset value, framing starts again and every floor restarts.
 - `link_down` and a group reset set the framing-fault sticky bit of each antenna that was PENDING or FRAMED, but not the lock-loss bit, which is kept for the 4-in-64 check rule. The two group clock bits of STATUS follow `clock_state` and read as present by default.
@@ -62,7 +63,7 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_link` | CRC-6 against long division and hand-computed remainders, word decode, lock after the 8th idle and loss at the 4th error of a 64-word block (also through STATUS), framing with two starts, a start one sample early |
 | `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
 | `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
-| `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, each value of r, ties, the leakage guard over accepted and collided codes |
+| `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, the edge level from E, interpolation to 1/64 chip at and beside a step, the search from two positions before the window, a peak below E, TIMING_OFFSET with one rounding and both limits of T8, ties, the leakage guard over accepted and collided codes, LEAKAGE_BOUND at and below its limit with each code judged against the largest other excess, a second window at the raised limit |
 | `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
 
-Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
+Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test, and five more for the edge level, the search start, the rounding of T8, the excess in the guard and the collision limit), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.

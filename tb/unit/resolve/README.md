@@ -20,8 +20,11 @@ The hand-made profiles hit each rule at its boundary:
 
 | case | what it shows |
 |---|---|
-| interpolation r 0 to 4, on a step | each value of r, and 8e = 3d counted |
-| edge before window, edge at position 0 | T8 = 4q when the previous metric reaches the threshold or q = 0 |
+| interpolation 0 to 4, on a step | the edge level from E, n across a half-chip position, and 64e = 25d counted where it moves T8 |
+| edge before window, edge at position 0 | T64 = 32q when the previous metric reaches the level or q = 0 |
+| edge at the first search position, flat front | the search starts two positions before p*, and a front already above the level gives T64 = 32q |
+| timing offset 700 and -700, held at zero | TIMING_OFFSET of either sign added before the one rounding, and a negative T8 held at 0 |
+| peak below the floor | a raised floor puts the level above every metric, so T64 = 32p* |
 | timing fraction above 1.0 | the fraction is held at 1.0, so q is the first position at the peak |
 | collision gap 32 and 31 | a window exactly MULTIPATH_WINDOW away collides, one position closer does not |
 | collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
@@ -29,6 +32,8 @@ The hand-made profiles hit each rule at its boundary:
 | leakage guard | a code below the ratio is guarded and loses its timing, a code exactly at the ratio is kept |
 | leakage guard collided | a collided code below the ratio is guarded, one above it stays collided |
 | collided code sets Pmax | a collided code is the strongest of its carrier, so an accepted code at 1/8 of it is guarded and one exactly at the ratio is kept |
+| leakage bound | a code exactly at THRESHOLD x E + LEAKAGE_BOUND x the other code's excess is guarded and one above is kept, and the strongest code is judged against the second largest excess |
+| collision above the leakage | a second window exactly at the raised limit is no collision, one above it is |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept |
 | floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
@@ -37,4 +42,4 @@ The hand-made profiles hit each rule at its boundary:
 
 ## Resolver throughput
 
-A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles and four serial multiplies of 16 cycles, about 4P + 250 cycles in all. With P = 256 that is about 1,280 cycles per code, or 5,100 cycles for a group of four codes against the 32,768 cycles that the next group takes to correlate. The bench measures 4,244 cycles from the last metric of a subframe to `done` at W = 128 and 5,196 at W = 141, which includes the leakage guard and the eight report writes.
+A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles, four serial multiplies of 16 cycles and up to 32 interpolation steps, about 4P + 290 cycles in all. With P = 256 that is about 1,310 cycles per code, or 5,200 cycles for a group of four codes against the 32,768 cycles that the next group takes to correlate. The guard then takes two serial multiplies per code, about 300 cycles per carrier. The bench has two full-rate subframes, one with random profiles and one with every code detected, which is the slowest. From the last metric of a subframe to `done` it measures 3,918 and 5,250 cycles at W = 128, and 4,956 and 5,674 cycles at W = 141, including the guard and the eight report writes.
