@@ -352,7 +352,7 @@ All arithmetic is unsigned and exact, and P = NPOS.
    The report gives T8 = (T64 + TIMING_OFFSET + 4) >>> 3, held to 0 to 2047, so the offset is added at the finer step and the timing is rounded once.
    Timing is found for every detected code and reported for accepted codes only.
 6. Leakage guard. After all enabled codes of a carrier are searched, the detected codes (those above threshold in step 3) are judged together.
-   The excess of code j over its own threshold is x_j = s_max,j - floor(THRESHOLD x E_j / 256), and X_k is the largest x_j among the other detected codes of the carrier (zero when there is none).
+   The excess of code j over its own threshold is x_j = s_max,j - floor(THRESHOLD x E_j / 256), and X_k is the sum of x_j over the other detected codes of the carrier, held to 2^40 - 1 (zero when there is none).
    The limit of code k on carrier c is G_k = THRESHOLD x E_k + LEAKAGE_BOUND[c][k] x X_k.
    Pmax is the largest s_max among the detected codes.
    A detected code with 256 s_max <= G_k, or with 256 s_max < LEAKAGE_RATIO x Pmax, is guarded (status 3).
@@ -373,6 +373,7 @@ The host computes LEAKAGE_BOUND from the code bank that it writes (Detector inte
 It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, so a ghost can exceed G_k only when its noise alone would have crossed the plain threshold.
 Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
+The excesses are summed because two strong accesses leak onto a silent code together.
 A ghost profile has many peaks of similar height, so its second window clears the plain threshold as often as its first, and a real second access beside a strong one has leakage peaks of the same kind.
 s_far is therefore held to the same limit G_k, and a collision is only flagged for a second arrival that leakage cannot explain.
 

@@ -344,13 +344,14 @@ void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t
 
   // Excess of a detected code's window over its own threshold, floor(THRESHOLD x E / 256) taken
   // off. Leakage is counted from this excess rather than from s_max, so that two accesses near the
-  // sensitivity level hardly raise each other's limit.
+  // sensitivity level hardly raise each other's limit, and summed because the leakage of several
+  // strong codes adds up on a silent one.
   auto excess = [&](int j) {
     return results[j].energy - ((static_cast<uint64_t>(threshold & 0xFFFFu) * results[j].effective) >> 8);
   };
 
   // A code is guarded when it falls under LEAKAGE_RATIO of the strongest, or when it would not
-  // be detected with LEAKAGE_BOUND times the largest excess of the other codes added to its
+  // be detected with LEAKAGE_BOUND times the summed excess of the other codes added to its
   // threshold. Its second window must clear the same raised limit to mark a collision.
   uint64_t ratio = leakage_ratio & 0x1FFu;
   std::vector<bool> guarded(codes, false);
@@ -359,7 +360,9 @@ void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t
     if (!detected(k)) continue;
     uint64_t other = 0;
     for (int j = 0; j < codes; ++j)
-      if (j != k && detected(j)) other = std::max(other, excess(j));
+      if (j != k && detected(j)) other += excess(j);
+    // Held to 40 bits, the width of the resolver's multiplier input
+    other = std::min<uint64_t>(other, (uint64_t{1} << 40) - 1);
     uint64_t level = static_cast<uint64_t>(threshold & 0xFFFFu) * results[k].effective +
                      static_cast<uint64_t>(bounds[k] & 0x1FFu) * other;
     guarded[k] = 256 * results[k].energy < ratio * strongest || 256 * results[k].energy <= level;

@@ -356,8 +356,8 @@ void leakage_collided() {
 void leakage_bound() {
   // THRESHOLD 2.5 and E = 10 give 6400, so code 0's excess is 825 - 25 = 800. Code 1 at
   // 256 x 100 = 6400 + 24 x 800 is guarded, and kept with a bound of 23. Code 0 is judged against
-  // code 1's excess of 75, so even a bound of 511 keeps it, and a code that was not detected is no
-  // one's strongest other code.
+  // code 1's excess of 75, so even a bound of 511 keeps it, and a code that was not detected adds
+  // nothing.
   dsp::CodeResult results[3];
   bool enabled[3] = {true, true, true};
   results[0].status = dsp::kAccepted;
@@ -381,6 +381,15 @@ void leakage_bound() {
   dsp::CodeResult kept[3] = {results[0], results[1], results[2]};
   dsp::leakage_guard(kept, enabled, 3, 0, below, 640);
   CHECK_EQ(kept[1].status, dsp::kAccepted);
+
+  // The excesses of the other codes add up: code 1 against two codes of excess 800 each is at
+  // 6400 + 12 x 1600 = 256 x 100, where either one alone would keep it
+  dsp::CodeResult three[3] = {results[0], results[1], results[0]};
+  const uint32_t summed[3] = {0, 12, 0};
+  dsp::leakage_guard(three, enabled, 3, 0, summed, 640);
+  CHECK_EQ(three[1].status, dsp::kGuarded);
+  CHECK_EQ(three[0].status, dsp::kAccepted);
+  CHECK_EQ(three[2].status, dsp::kAccepted);
 
   // Two equal codes with a bound of 1.0 and no threshold guard each other
   // A second window that clears the threshold but not the raised limit is no collision.

@@ -253,9 +253,9 @@ module uad_resolver #(
   logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       detected_max, code_excess, excess_max, excess_second;
-  logic [2:0]        max_code;
-  logic [PROD_W-1:0] bound_level, guard_limit;
+  logic [39:0]       detected_max, code_excess, other_excess;
+  logic [42:0]       excess_sum, others_sum;
+  logic [PROD_W-1:0] te_level, guard_limit;
   result_t           results [8];
 
   result_t           report_result;
@@ -264,6 +264,11 @@ module uad_resolver #(
 
   // s_max less floor(THRESHOLD x E / 256), which is positive for a detected code
   assign code_excess = energy_max - threshold_level[47:8];
+
+  // The other codes' excess, held to the multiplier's 40 bits
+  assign others_sum   = (report_result.status == 2'd1 || report_result.status == 2'd2)
+                      ? excess_sum - 43'(report_result.energy - te_level[47:8]) : excess_sum;
+  assign other_excess = (others_sum > 43'h0FF_FFFF_FFFF) ? '1 : others_sum[39:0];
 
   // Floor state per (carrier, code)
   logic [43:0] floor_rdata;
@@ -426,10 +431,8 @@ module uad_resolver #(
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
-      excess_max      <= '0;
-      excess_second   <= '0;
-      max_code        <= '0;
-      bound_level     <= '0;
+      excess_sum      <= '0;
+      te_level        <= '0;
       guard_limit     <= '0;
       rep_we          <= 1'b0;
       rep_carrier     <= '0;
@@ -519,9 +522,7 @@ module uad_resolver #(
           end else begin
             code         <= '0;
             detected_max  <= '0;
-            excess_max    <= '0;
-            excess_second <= '0;
-            max_code      <= '0;
+            excess_sum    <= '0;
             state        <= S_CODE;
           end
         end
@@ -767,17 +768,10 @@ module uad_resolver #(
 
         S_STORE: begin
           results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong};
-          // Pmax, and the two largest excesses over the threshold so that each code can find the
-          // largest of the others
+          // Pmax, and the summed excess over the threshold of the carrier's detected codes
           if (status == 2'd1 || status == 2'd2) begin
             if (energy_max > detected_max) detected_max <= energy_max;
-            if (code_excess > excess_max) begin
-              excess_max    <= code_excess;
-              excess_second <= excess_max;
-              max_code      <= code[2:0];
-            end else if (code_excess > excess_second) begin
-              excess_second <= code_excess;
-            end
+            excess_sum <= excess_sum + 43'(code_excess);
           end
           code  <= code + 1'b1;
           state <= S_CODE;
@@ -795,26 +789,12 @@ module uad_resolver #(
           if (mul_done) begin
             leakage_level <= mul_product;
             report_code   <= '0;
-            state         <= S_BOUND_GO;
+            state         <= S_LIMIT_GO;
           end
         end
 
-        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the largest excess of the
+        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the
         // other detected codes
-        S_BOUND_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= (report_code == max_code) ? excess_second : excess_max;
-          mul_b     <= 16'(bound_set[{carrier, report_code}]);
-          state     <= S_BOUND_MUL;
-        end
-
-        S_BOUND_MUL: begin
-          if (mul_done) begin
-            bound_level <= mul_product;
-            state       <= S_LIMIT_GO;
-          end
-        end
-
         S_LIMIT_GO: begin
           mul_start <= 1'b1;
           mul_a     <= 40'(report_result.effective);
@@ -824,7 +804,21 @@ module uad_resolver #(
 
         S_LIMIT_MUL: begin
           if (mul_done) begin
-            guard_limit <= bound_level + mul_product;
+            te_level <= mul_product;
+            state    <= S_BOUND_GO;
+          end
+        end
+
+        S_BOUND_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= other_excess;
+          mul_b     <= 16'(bound_set[{carrier, report_code}]);
+          state     <= S_BOUND_MUL;
+        end
+
+        S_BOUND_MUL: begin
+          if (mul_done) begin
+            guard_limit <= te_level + mul_product;
             state       <= S_REPORT;
           end
         end
@@ -856,7 +850,7 @@ module uad_resolver #(
             carrier <= carrier + 1'b1;
             state   <= S_CARRIER;
           end else begin
-            state <= S_BOUND_GO;
+            state <= S_LIMIT_GO;
           end
         end
 

@@ -167,7 +167,7 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, uint64_t
 }
 
 // Leakage guard over the detected (accepted or collided) codes of carrier c: below LEAKAGE_RATIO of
-// Pmax, or not above THRESHOLD x E plus LEAKAGE_BOUND x the largest excess of the others. The
+// Pmax, or not above THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the others. The
 // second window must clear that same limit for a collision.
 inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings& s, int c) {
   auto detected = [&](int k) { return (enabled >> k & 1) && (entries[k].status == 1 || entries[k].status == 2); };
@@ -183,8 +183,9 @@ inline void guard(std::array<Entry, 8>& entries, uint8_t enabled, const Settings
     if (!detected(k)) continue;
     uint64_t other = 0;
     for (int j = 0; j < 8; j++) {
-      if (j != k && detected(j)) other = std::max(other, excess(j));
+      if (j != k && detected(j)) other += excess(j);
     }
+    other = std::min<uint64_t>(other, (uint64_t(1) << 40) - 1);
     const uint64_t limit = uint64_t(s.threshold) * entries[k].effective + uint64_t(s.leakage_bound[c][k]) * other;
     guarded[k] = 256 * entries[k].energy < uint64_t(s.leakage_ratio) * p_max || 256 * entries[k].energy <= limit;
     collided[k] = entries[k].far_strong && 256 * entries[k].far_energy > limit;

@@ -625,52 +625,65 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
 
-  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256, so code 0's excess over its threshold is
-  // 64,000,000 - 24,000. Code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and is
-  // guarded, code 2 is one above and kept. Code 0 is judged against code 3's excess of 31,976,000,
-  // so a bound of 511 keeps it.
+  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256, so a code's excess over its threshold is
+  // s_max - 24,000. On carrier 1, code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and
+  // is guarded, and code 0 is judged against code 1's excess alone, so a bound of 511 keeps it.
+  // Carrier 2 repeats this with code 1 one above, which is kept. On carrier 0 the excesses of codes
+  // 0 and 1 (32,000,000 each) add up, so code 2 at exactly 16 x 64,000,000 above its threshold is
+  // guarded where the larger excess alone would keep it.
   {
     Subframe sf;
     sf.name = "leakage bound";
-    sf.carriers = 0x2;
-    sf.codes = {0, 0x0F, 0};
-    sf.restart = {0, 0x0F, 0};
+    sf.carriers = 0x7;
+    sf.codes = {0x07, 0x03, 0x03};
+    sf.restart = {0x07, 0x03, 0x03};
     sf.settings = defaults();
     sf.settings.leakage_ratio = 0;
-    sf.settings.leakage_bound[1] = {511, 16, 16, 16, 0, 0, 0, 0};
-    const uint64_t strength[4] = {8000000, 502812, 502812, 4000000};
-    for (int k = 0; k < 4; k++) {
-      sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
-      for (int i = 0; i < 8; i++) sf.profile[1][k][70 + i] = strength[k];
+    sf.settings.leakage_bound[0] = {16, 16, 16, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[1] = {511, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[2] = {511, 16, 0, 0, 0, 0, 0, 0};
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 3; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
     }
-    sf.profile[1][1][77] = 502816;
-    sf.profile[1][2][77] = 502817;
-    sf.expect_status = {{1, 0, 1}, {1, 1, 3}, {1, 2, 1}, {1, 3, 1}};
+    for (int i = 0; i < 8; i++) {
+      sf.profile[0][0][70 + i] = 4003000;
+      sf.profile[0][1][90 + i] = 4003000;
+      sf.profile[0][2][110 + i] = 503000;
+      for (int c = 1; c < 3; c++) {
+        sf.profile[c][0][70 + i] = 8000000;
+        sf.profile[c][1][110 + i] = 502812;
+      }
+    }
+    sf.profile[1][1][117] = 502816;
+    sf.profile[2][1][117] = 502817;
+    sf.expect_status = {{0, 0, 1}, {0, 1, 1}, {0, 2, 3}, {1, 0, 1}, {1, 1, 3}, {2, 0, 1}, {2, 1, 1}};
     if (kMaxPositions == 256) cases.push_back(sf);
   }
 
-  // Collision against the raised limit of 4,022,500 per window. Code 1's second window sits exactly
-  // at the limit, clearing the threshold and the collision ratio but not the limit, so code 1 is
-  // accepted. Code 2's second window of 4,080,000 clears it and collides.
+  // Collision against the raised limit of 4,022,500 per window. On carrier 1, code 1's second
+  // window sits exactly at the limit, clearing the threshold and the collision ratio but not the
+  // limit, so code 1 is accepted. On carrier 2 the second window of 4,080,000 clears it and collides.
   {
     Subframe sf;
     sf.name = "collision above the leakage";
-    sf.carriers = 0x2;
-    sf.codes = {0, 0x07, 0};
-    sf.restart = {0, 0x07, 0};
+    sf.carriers = 0x6;
+    sf.codes = {0, 0x03, 0x03};
+    sf.restart = {0, 0x03, 0x03};
     sf.settings = defaults();
     sf.settings.leakage_ratio = 0;
-    sf.settings.leakage_bound[1] = {16, 16, 16, 0, 0, 0, 0, 0};
-    const uint64_t second[3] = {1000, 502812, 510000};
-    for (int k = 0; k < 3; k++) {
-      sf.profile[1][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+    sf.settings.leakage_bound[1] = {16, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[2] = {16, 16, 0, 0, 0, 0, 0, 0};
+    const uint64_t second[3] = {0, 502812, 510000};
+    for (int c = 1; c < 3; c++) {
+      for (int k = 0; k < 2; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
       for (int i = 0; i < 8; i++) {
-        sf.profile[1][k][70 + i] = k == 0 ? 8000000 : 1000000;
-        sf.profile[1][k][170 + i] = second[k];
+        sf.profile[c][0][70 + i] = 8000000;
+        sf.profile[c][1][70 + i] = 1000000;
+        sf.profile[c][1][170 + i] = second[c];
       }
     }
     sf.profile[1][1][177] = 502816;
-    sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {1, 2, 2}};
+    sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {2, 0, 1}, {2, 1, 2}};
     if (kMaxPositions == 256) cases.push_back(sf);
   }
 
