@@ -366,11 +366,11 @@ Measured from E, the same fraction gives the same point of the pulse at every le
 The search starts one chip before the window because on Case 3 the later paths often make the strongest window start after the first path's edge.
 Starting at p* gave T8 = 4 p* in those cases, up to half a chip late.
 The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) is the mean error of Case 1 and Case 3 at -12 dB with the default settings, so a host that reads T8 needs no correction.
-For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 96 % of Case 3 detections at -12 dB.
+For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 95.6 % of Case 3 detections at -12 dB (Monte Carlo at bab4caa).
 
 The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
 The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
-It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, so a ghost can exceed G_k only when its noise alone would have crossed the plain threshold.
+It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, so a ghost clears G_k little more often than noise alone clears the plain threshold.
 Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
 The excesses are summed because two strong accesses leak onto a silent code together.
@@ -379,8 +379,9 @@ s_far is therefore held to the same limit G_k, and a collision is only flagged f
 
 The bound also sets the detector's near-far limit.
 A real second access on code k is guarded when its window falls under about LEAKAGE_BOUND / 256 of the stronger access's excess.
-With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the limit is 11 to 12.6 dB.
-For example, beside a +10 dB access a second access 9 dB weaker is reported as accepted in 97 % of trials or more and one 12 dB weaker is guarded in about 90 % of trials (Monte Carlo record).
+With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the nominal limit is 11 to 12.6 dB, and the limit reached in the Monte Carlo at bab4caa is about 9 dB.
+Beside a +10 dB access a second access 9 dB weaker was accepted in 99.0 % of Case 1 and 96.2 % of Case 3 pairs, and one 12 dB weaker was guarded in 93 to 94 % of pairs.
+Near the sensitivity level the guard costs more, because the weaker access is itself near the threshold, and a second access 3 dB below a -12 dB access was accepted in 32 % of Case 3 pairs against 43 % alone.
 LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.
 
 Status 0 means not detected, 1 accepted, 2 collided and 3 guarded.

@@ -239,7 +239,6 @@ module uad_resolver #(
   logic [40:0]       window_sum;
   logic [39:0]       energy_max;
   logic [9:0]        peak_pos;
-  logic              collided;
   logic [39:0]       far_max;
   logic              far_strong;
   logic [35:0]       peak;
@@ -328,7 +327,7 @@ module uad_resolver #(
   end
 
   // Collision compares
-  logic       check_valid, check_last, check_above, check_ratio, check_far;
+  logic       check_valid, check_last, check_far;
   logic [39:0] check_sum;
   logic [9:0] distance;
 
@@ -338,15 +337,11 @@ module uad_resolver #(
     if (!rst_core_n) begin
       check_valid <= 1'b0;
       check_last  <= 1'b0;
-      check_above <= 1'b0;
-      check_ratio <= 1'b0;
       check_far   <= 1'b0;
       check_sum   <= '0;
     end else begin
       check_valid <= window_valid && state == S_COLLIDE;
       check_last  <= window_last && state == S_COLLIDE;
-      check_above <= PROD_W'({window_sum, 8'd0}) > threshold_level;
-      check_ratio <= PROD_W'({window_sum, 8'd0}) >= collision_level;
       check_far   <= distance >= 10'(multipath_set);
       check_sum   <= 40'(window_sum);
     end
@@ -412,7 +407,6 @@ module uad_resolver #(
       window_sum      <= '0;
       energy_max      <= '0;
       peak_pos        <= '0;
-      collided        <= 1'b0;
       far_max         <= '0;
       far_strong      <= 1'b0;
       peak            <= '0;
@@ -476,7 +470,6 @@ module uad_resolver #(
         energy_max <= 40'(window_sum);
         peak_pos   <= window_pos;
       end
-      if (state == S_COLLIDE && check_valid && check_above && check_ratio && check_far) collided <= 1'b1;
       if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) far_max <= check_sum;
       if (state == S_EDGE && m_valid) begin
         previous <= m_value;
@@ -693,7 +686,6 @@ module uad_resolver #(
             read_pos        <= '0;
             read_end        <= positions - 1'b1;
             window_sum      <= '0;
-            collided        <= 1'b0;
             far_max         <= '0;
             state           <= S_COLLIDE;
           end
@@ -701,7 +693,7 @@ module uad_resolver #(
 
         S_COLLIDE: if (check_last) state <= S_COLLIDE_END;
 
-        // A collided code gets its timing too, because the guard may still accept it
+        // Every detected code gets its timing, and the guard decides the collision
         S_COLLIDE_END: begin
           far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
           state      <= S_FRACTION_GO;
@@ -732,7 +724,7 @@ module uad_resolver #(
 
         S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
 
-        // Linear interpolation to 1/64 chip: the fraction counts the odd k up to 63 with 64 e >= k d
+        // Linear interpolation to 1/64 chip, counting the odd k up to 63 with 64 e >= k d
         S_EDGE_END: begin
           interpolate   <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
           excess64      <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
@@ -762,7 +754,7 @@ module uad_resolver #(
           if (edge_time < 0) timing <= '0;
           else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
           else timing <= 11'(edge_time >>> 3);
-          status <= collided ? 2'd2 : 2'd1;
+          status <= 2'd1;
           state  <= S_STORE;
         end
 
@@ -793,7 +785,7 @@ module uad_resolver #(
           end
         end
 
-        // Guard limit of each code: THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the
+        // Guard limit of each code, THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the
         // other detected codes
         S_LIMIT_GO: begin
           mul_start <= 1'b1;

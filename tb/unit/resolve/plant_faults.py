@@ -29,7 +29,7 @@ FAULTS = [
      "distance >= 10'(multipath_set)", "distance > 10'(multipath_set)",
      "resolver", "collision gap 32"),
     ("collision ratio bound", RESOLVER,
-     "PROD_W'({window_sum, 8'd0}) >= collision_level", "PROD_W'({window_sum, 8'd0}) > collision_level",
+     "PROD_W'({far_max, 8'd0}) >= collision_level", "PROD_W'({far_max, 8'd0}) > collision_level",
      "resolver", "collision at the ratio"),
     ("interpolation step bound", RESOLVER,
      "excess64 >= bound", "excess64 > bound",

@@ -42,11 +42,11 @@ The lone runs put one access at each of the weaker levels, for comparison.
     make montecarlo-smoke            # CI, 2 threads, about 20 s
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3.
-It took 1,189 s with 6 threads at 66221ee.
+It took 1,085 s with 6 threads at bab4caa.
 
 ## Results
 
-The recorded run is `make montecarlo` at commit 66221ee (seed 20261, code bank 1), and every bar is met.
+The recorded run is `make montecarlo` at commit bab4caa (seed 20261, code bank 1), and every bar is met.
 All runs use the default settings below, with B = 8 unit-vector beams, which is noncoherent combining.
 
 | run | trials | figure | 95 % interval | bar |
@@ -78,7 +78,7 @@ These are the bar lines of `results.txt`:
     pass case3: timing within 1/4 chip in at least 95 %
 
 The Case 3 timing bar is met on the recorded seed, on a held-out seed and on a second code bank (see the leading-edge attempts below), but by less than one point.
-The lower ends of its intervals are 95.14 %, 95.73 % and 95.07 %.
+The lower ends of its intervals are 95.14 %, 95.73 % and 95.07 %, so a worse code bank or front-end level could miss it.
 
 False alarms per code in the eight reports after an event, noise only (500 events each, 12,000 code-subframes per report):
 
@@ -124,7 +124,89 @@ No code's upper bound reaches 1e-3, so no code is a listed miss.
 The rates differ by a factor of four between codes, more than the counts explain, because a code's noise statistic depends on its own sidelobes.
 The worst code is still below half the bar.
 
-NEARFAR_TABLES
+## Near-far
+
+Two accesses on two codes of one carrier, 1,000 pairs per row, from the recorded run.
+"Alone" is a lone access at the weaker level (the Case 1 and Case 3 runs for -12 dB), and the timing is that of the weaker access's accepted reports.
+The last column counts accepted reports on the six silent codes of the carrier, per code and subframe (6,000 chances).
+
+| profile | stronger | weaker, dB below | weaker accepted | alone | weaker timing within 1/4 chip | weaker collided | weaker guarded | accepted on silent codes |
+|---|---|---|---|---|---|---|---|---|
+| Case 1 | -12 dB | 0 | 99.3 % (98.6 to 99.7) | 99.7 % | 99.9 % | 0 | 1 | 0.00e+00 |
+| Case 1 | -12 dB | 3 | 37.5 % (34.5 to 40.5) | 49.6 % | 96.0 % | 0 | 74 | 1.67e-04 |
+| Case 1 | -12 dB | 5 | 7.2 % (5.8 to 9.0) | 11.4 % | 88.9 % | 0 | 28 | 1.67e-04 |
+| Case 1 | -12 dB | 6 | 2.3 % (1.5 to 3.4) | 5.0 % | 87.0 % | 0 | 12 | 1.67e-04 |
+| Case 1 | -12 dB | 9 | 0.1 % (0.0 to 0.6) | 0.4 % | 100.0 % | 0 | 1 | 0.00e+00 |
+| Case 1 | -12 dB | 12 | 0.1 % (0.0 to 0.6) | 0.0 % | 0.0 % | 0 | 0 | 1.67e-04 |
+| Case 1 | +10 dB | 0 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 1 | +10 dB | 3 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 1 | +10 dB | 5 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 1 | +10 dB | 6 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 1 | +10 dB | 9 | 99.0 % (98.2 to 99.5) | 100.0 % | 99.7 % | 0 | 10 | 0.00e+00 |
+| Case 1 | +10 dB | 12 | 7.3 % (5.8 to 9.1) | 100.0 % | 90.4 % | 0 | 927 | 0.00e+00 |
+| Case 3 | -12 dB | 0 | 98.6 % (97.7 to 99.2) | 99.2 % | 95.0 % | 0 | 5 | 1.67e-04 |
+| Case 3 | -12 dB | 3 | 32.1 % (29.3 to 35.1) | 42.7 % | 84.4 % | 0 | 60 | 5.00e-04 |
+| Case 3 | -12 dB | 5 | 4.2 % (3.1 to 5.6) | 7.4 % | 71.4 % | 0 | 28 | 1.67e-04 |
+| Case 3 | -12 dB | 6 | 1.1 % (0.6 to 2.0) | 3.0 % | 63.6 % | 0 | 8 | 1.67e-04 |
+| Case 3 | -12 dB | 9 | 0.0 % (0.0 to 0.4) | 0.2 % | - | 0 | 0 | 1.67e-04 |
+| Case 3 | -12 dB | 12 | 0.0 % (0.0 to 0.4) | 0.1 % | - | 0 | 0 | 3.33e-04 |
+| Case 3 | +10 dB | 0 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 3 | +10 dB | 3 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 3 | +10 dB | 5 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 3 | +10 dB | 6 | 100.0 % (99.6 to 100.0) | 100.0 % | 100.0 % | 0 | 0 | 0.00e+00 |
+| Case 3 | +10 dB | 9 | 96.2 % (94.8 to 97.2) | 100.0 % | 99.1 % | 0 | 38 | 0.00e+00 |
+| Case 3 | +10 dB | 12 | 5.6 % (4.3 to 7.2) | 100.0 % | 87.5 % | 0 | 944 | 0.00e+00 |
+
+Two accesses on one code, 500 pairs per row, of which about 370 arrive at least 16 chips apart.
+A collision is flagged when the weaker arrival is within 6 dB of the stronger (COLLISION_RATIO 64), so the flags fall off past 6 dB by design.
+
+| profile | stronger | weaker, dB below | pairs 16 chips apart | collided | accepted on silent codes |
+|---|---|---|---|---|---|
+| Case 1 | -12 dB | 0 | 376 | 99.5 % | 5.71e-04 |
+| Case 1 | -12 dB | 3 | 369 | 45.3 % | 0.00e+00 |
+| Case 1 | -12 dB | 5 | 362 | 7.2 % | 2.86e-04 |
+| Case 1 | -12 dB | 6 | 366 | 2.7 % | 2.86e-04 |
+| Case 1 | -12 dB | 9 | 376 | 0.0 % | 0.00e+00 |
+| Case 1 | -12 dB | 12 | 371 | 0.0 % | 0.00e+00 |
+| Case 1 | +10 dB | 0 | 369 | 100.0 % | 2.86e-04 |
+| Case 1 | +10 dB | 3 | 390 | 100.0 % | 0.00e+00 |
+| Case 1 | +10 dB | 5 | 382 | 100.0 % | 0.00e+00 |
+| Case 1 | +10 dB | 6 | 383 | 84.9 % | 0.00e+00 |
+| Case 1 | +10 dB | 9 | 387 | 0.0 % | 0.00e+00 |
+| Case 1 | +10 dB | 12 | 364 | 0.0 % | 0.00e+00 |
+| Case 3 | -12 dB | 0 | 380 | 94.5 % | 0.00e+00 |
+| Case 3 | -12 dB | 3 | 377 | 23.3 % | 2.86e-04 |
+| Case 3 | -12 dB | 5 | 377 | 5.3 % | 0.00e+00 |
+| Case 3 | -12 dB | 6 | 384 | 1.3 % | 0.00e+00 |
+| Case 3 | -12 dB | 9 | 372 | 0.0 % | 0.00e+00 |
+| Case 3 | -12 dB | 12 | 376 | 0.0 % | 2.86e-04 |
+| Case 3 | +10 dB | 0 | 384 | 100.0 % | 5.71e-04 |
+| Case 3 | +10 dB | 3 | 397 | 100.0 % | 0.00e+00 |
+| Case 3 | +10 dB | 5 | 375 | 100.0 % | 0.00e+00 |
+| Case 3 | +10 dB | 6 | 377 | 77.5 % | 0.00e+00 |
+| Case 3 | +10 dB | 9 | 385 | 0.0 % | 0.00e+00 |
+| Case 3 | +10 dB | 12 | 366 | 0.0 % | 0.00e+00 |
+
+Accepted ghosts on the other seven codes beside one Case 3 access (1,500 trials per level, 10,500 code-subframes):
+
+| access | accepted ghosts per code | 95 % interval |
+|---|---|---|
+| -12 dB | 9.52e-05 | up to 5.39e-04 |
+| -9 dB | 9.52e-05 | up to 5.39e-04 |
+| -6 dB | 9.52e-05 | up to 5.39e-04 |
+| -3 dB | 0.00e+00 | up to 3.66e-04 |
+| 0 dB | 0.00e+00 | up to 3.66e-04 |
+| +3 dB | 0.00e+00 | up to 3.66e-04 |
+| +6 dB | 0.00e+00 | up to 3.66e-04 |
+| +10 dB | 0.00e+00 | up to 3.66e-04 |
+
+The limit we reached is about 9 dB.
+Beside a +10 dB access a second access 9 dB weaker is accepted in 99.0 % of Case 1 and 96.2 % of Case 3 pairs, where the same access alone is always detected, and one 12 dB weaker is guarded in 93 to 94 % of pairs.
+On Case 3 its window holds less of its energy than the stronger access leaks at the worst delay, so 3.8 % of the 9 dB pairs are still guarded.
+At -12 dB the weaker access is near or below the sensitivity level, and one 3 dB weaker is accepted in 37.5 % (Case 1) and 32.1 % (Case 3) of pairs against 49.6 % and 42.7 % alone.
+Of the difference, 6 to 7 points are guarded reports and the rest comes from the stronger code's leakage in the weaker one's floor E, which raises its threshold before the guard.
+With the former guard the same pairs gave 44.9 % and 38.1 %.
+No silent code sees more than 5.7e-4 accepted reports beside two accesses.
 
 ## Default settings
 
@@ -158,9 +240,23 @@ Three more causes showed up in them.
 3. On Case 3 the later paths often make the strongest window start after the first path's edge. The search started at p*, so it found the first position already above the level and gave T8 = 4 p*, up to half a chip late.
 
 Each attempt below was chosen on the tuning seed (101) and judged on a held-out seed (202) and on a second code bank (bank 2, seed 303) on which nothing was chosen.
-All are from `runs/montecarlo/attempts.sh` at EDGE_COMMIT, which dumps about 9,900 accepted Case 3 accesses and 9,960 Case 1 accesses per set.
+All are from `runs/montecarlo/attempts.sh` at 95df4ca, which dumps about 9,900 accepted Case 3 accesses and 9,960 Case 1 accesses per set.
 
-EDGE_TABLE
+| attempt | estimator | offset (1/64 chip) | Case 3, tuning | Case 3, held out | Case 3, bank 2 | Case 1, tuning | Case 1, held out | Case 1, bank 2 |
+|---|---|---|---|---|---|---|---|---|
+| former | level 160/256 of mpk, from p* | 27 | 95.11 % (94.67 to 95.52) | 95.28 % (94.84 to 95.68) | 94.99 % (94.54 to 95.40) | 99.73 % (99.61 to 99.81) | 99.74 % (99.62 to 99.82) | 99.65 % (99.51 to 99.75) |
+| 4 | level from E at 120, from p*, two positions | 31 | 96.15 % (95.76 to 96.51) | 96.17 % (95.77 to 96.53) | 95.61 % (95.19 to 95.99) | 99.79 % (99.68 to 99.86) | 99.84 % (99.74 to 99.90) | 99.69 % (99.56 to 99.78) |
+| 4 | level from E at 120, line over q-2 to q | 34 | 93.88 % (93.39 to 94.34) | 94.05 % (93.57 to 94.50) | 93.50 % (92.99 to 93.97) | 99.22 % (99.02 to 99.37) | 99.31 % (99.12 to 99.45) | 99.14 % (98.93 to 99.30) |
+| 4 | level from E at 120, line over q-1 to q+1 | 29 | 91.43 % (90.86 to 91.96) | 91.63 % (91.06 to 92.15) | 91.53 % (90.96 to 92.06) | 91.28 % (90.71 to 91.81) | 90.69 % (90.10 to 91.24) | 90.49 % (89.90 to 91.05) |
+| 4 | level from E at 120, line over q-2 to q+1 | 28 | 84.22 % (83.49 to 84.92) | 84.55 % (83.83 to 85.25) | 83.91 % (83.17 to 84.62) | 85.35 % (84.64 to 86.03) | 84.23 % (83.50 to 84.93) | 83.58 % (82.84 to 84.30) |
+| 5 | pulse fit over q-2 to q+1 | -1 | 95.04 % (94.60 to 95.45) | 94.74 % (94.28 to 95.16) | 94.82 % (94.37 to 95.24) | 99.93 % (99.86 to 99.97) | 99.98 % (99.93 to 99.99) | 99.95 % (99.88 to 99.98) |
+| 5 | pulse fit over q-1 to q+1 | -1 | 95.02 % (94.58 to 95.43) | 94.70 % (94.24 to 95.12) | 94.72 % (94.26 to 95.14) | 99.93 % (99.86 to 99.97) | 99.98 % (99.93 to 99.99) | 99.95 % (99.88 to 99.98) |
+| 6 | level from E at 104, from p* - 2 | 34 | 95.83 % (95.42 to 96.21) | 95.75 % (95.34 to 96.13) | 95.21 % (94.78 to 95.62) | 99.74 % (99.62 to 99.82) | 99.81 % (99.70 to 99.88) | 99.65 % (99.51 to 99.75) |
+| 6 | level from E at 112, from p* - 2 | 33 | 95.87 % (95.46 to 96.24) | 95.80 % (95.39 to 96.18) | 95.17 % (94.73 to 95.58) | 99.84 % (99.74 to 99.90) | 99.85 % (99.75 to 99.91) | 99.70 % (99.57 to 99.79) |
+| 6 | level from E at 120, from p* - 2, chosen | 31 | 96.07 % (95.67 to 96.44) | 96.12 % (95.73 to 96.49) | 95.50 % (95.07 to 95.89) | 99.79 % (99.68 to 99.86) | 99.84 % (99.74 to 99.90) | 99.69 % (99.56 to 99.78) |
+| 6 | level from E at 128, from p* - 2 | 30 | 95.97 % (95.57 to 96.34) | 96.04 % (95.64 to 96.41) | 95.44 % (95.01 to 95.83) | 99.83 % (99.73 to 99.89) | 99.85 % (99.75 to 99.91) | 99.73 % (99.61 to 99.81) |
+| 6 | level from E at 136, from p* - 2 | 28 | 96.01 % (95.61 to 96.38) | 96.14 % (95.75 to 96.51) | 95.54 % (95.11 to 95.93) | 99.80 % (99.69 to 99.87) | 99.82 % (99.71 to 99.89) | 99.67 % (99.54 to 99.76) |
+| 6 | level from E at 144, from p* - 2 | 27 | 95.80 % (95.39 to 96.18) | 95.81 % (95.40 to 96.19) | 95.41 % (94.98 to 95.80) | 99.82 % (99.71 to 99.89) | 99.81 % (99.70 to 99.88) | 99.70 % (99.57 to 99.79) |
 
 Attempt 4, the level from the floor, addresses the first cause.
 The level becomes 256 E + f (mpk - E), so the fraction f is measured from E, and it gained a point on every set with the two-point interpolation.
@@ -182,7 +278,16 @@ The chosen estimator costs one serial multiply (16 cycles), the edge pass over E
 The former guard marked a detected code as guarded when its s_max was below LEAKAGE_RATIO / 256 of the carrier's strongest (80, a limit of 5.0 dB).
 A second access 6 dB or more below a +10 dB access was therefore lost, while the same access alone was always detected:
 
-GUARD_BEFORE
+| weaker, dB below +10 dB | Case 1, weaker accepted | Case 1, guarded | Case 3, weaker accepted | Case 3, guarded | lone access at that level |
+|---|---|---|---|---|---|
+| 0 | 100.0 % | 0 | 100.0 % | 0 | 100 % |
+| 3 | 100.0 % | 0 | 100.0 % | 0 | 100 % |
+| 5 | 79.4 % | 200 | 72.1 % | 270 | 100 % |
+| 6 | 5.8 % | 941 | 8.6 % | 914 | 100 % |
+| 9 | 0.0 % | 1000 | 0.0 % | 1000 | 100 % |
+| 12 | 0.0 % | 1000 | 0.0 % | 1000 | 100 % |
+
+These are 1,000 pairs per row (seed 20261) with the model of de4a1fa and the near-far runs of 02a1afc's `montecarlo`, which is the former guard as `--set leakage_ratio=80 --set leakage_margin=0` gives it at the head.
 
 The cause is that the guard compared powers, while leakage is a property of each pair of codes, and the ratio had been set to cover the noise in the ghost's own window as well as the leakage.
 The cross-correlation of the bank's codes leaves at most 0.055 to 0.078 of a path's window on another code, which is the bound that LEAKAGE_BOUND now carries, computed by the host from its own code bank.
@@ -191,13 +296,14 @@ A code is guarded when it would not be detected with LEAKAGE_BOUND times the oth
 
 We reached that rule in four steps, each measured on the near-far trials of the tuning seed.
 
-1. Bound times the strongest other s_max (02a1afc, margin 1.0 and 1.5). The ghosts were gone, but the weaker access came out collided instead of guarded, 78 % of trials at 9 dB below +10 dB, because the strong code's leakage peaks on its profile cleared the plain threshold as a second window. A margin of 1.5 also guarded 40 to 50 % of accesses 9 dB down, so the margin stays at 1.0.
+1. Bound times the strongest other s_max (02a1afc, margin 1.0 and 1.5). The ghosts were gone, but the weaker access came out collided instead of guarded, in 65 to 78 % of trials at 9 dB below +10 dB, because the strong code's leakage peaks on its profile cleared the plain threshold as a second window. A margin of 1.5 also guarded 40 to 50 % of accesses 9 dB down, so the margin stays at 1.0.
 2. The second window held to the same raised limit. At +10 dB an access 9 dB down was then accepted in 97 to 99 % of trials, but two accesses at -12 dB lost 5 points, because the limit rose by 6 % of an s_max that is itself barely above the threshold.
 3. The leakage counted from the other code's excess over its own threshold instead of its s_max (66221ee). Two accesses at -12 dB then lose less than a point.
-4. The excesses summed over the other codes instead of their largest. At 66221ee two equal accesses at +10 dB left accepted ghosts on the silent codes at 1.0e-3 (6 in 6,000), because their leakage adds up on the same code.
+4. The excesses summed over the other codes instead of their largest (bab4caa). At 66221ee two equal accesses at +10 dB left accepted ghosts on the silent codes at 1.0e-3 (6 in 6,000 on both profiles), and at bab4caa none, because their leakage adds up on the same code.
 
-Steps 2 and 3 were measured with variants of the guard that were not committed, so their figures are not recorded here.
-The margin, the first step and the former guard on the same trials are rerun by `attempts.sh`.
+Step 2 was measured with a variant of the guard that was not committed, so its figures are given in words only.
+Step 3 is the full run at 66221ee, whose figures match those of bab4caa apart from the two-access rows.
+The margin and the former guard on the same trials are rerun by `attempts.sh`.
 
 ## Earlier history
 
