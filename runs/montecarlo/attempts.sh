@@ -35,7 +35,7 @@ run edge_bank2.txt --seed 303 --code-seed 2 --only case1,case3 --dump "$out/bank
 nearfar=nearfar-12,nearfar-9,nearfar-6,nearfar-3,nearfar+0,nearfar+3,nearfar+6,nearfar+10
 pairs=pair-case1+10-6,pair-case1+10-9,pair-case1+10-12,pair-case3+10-6,pair-case3+10-9,pair-case3+10-12
 pairs=$pairs,pair-case1-12-0,pair-case3-12-0,pair-case3-12-3
-for margin in 1.0 1.5; do
+for margin in 0.8 1.0 1.5; do
   run "margin_$margin.txt" --seed 101 --only "$nearfar,$pairs" --set leakage_margin=$margin
 done
 
