@@ -265,7 +265,7 @@ module uad_resolver #(
   assign code_excess = energy_max - threshold_level[47:8];
 
   // The other codes' excess, held to the multiplier's 40 bits
-  assign others_sum   = (report_result.status == 2'd1 || report_result.status == 2'd2)
+  assign others_sum   = (report_result.status == 2'd1)
                       ? excess_sum - 43'(report_result.energy - te_level[47:8]) : excess_sum;
   assign other_excess = (others_sum > 43'h0FF_FFFF_FFFF) ? '1 : others_sum[39:0];
 
@@ -761,7 +761,7 @@ module uad_resolver #(
         S_STORE: begin
           results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong};
           // Pmax, and the summed excess over the threshold of the carrier's detected codes
-          if (status == 2'd1 || status == 2'd2) begin
+          if (status == 2'd1) begin
             if (energy_max > detected_max) detected_max <= energy_max;
             excess_sum <= excess_sum + 43'(code_excess);
           end
@@ -821,7 +821,7 @@ module uad_resolver #(
           rep_code    <= report_code;
           if (codes_on[{carrier, report_code}]) begin
             rep_word[0] <= '0;
-            if (report_result.status == 2'd1 || report_result.status == 2'd2) begin
+            if (report_result.status == 2'd1) begin
               if (PROD_W'({report_result.energy, 8'd0}) < leakage_level
                   || PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
                 rep_word[0] <= {2'd3, 30'd0};

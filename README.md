@@ -56,8 +56,8 @@ The release runs (at 922a0bd and 3bce388) predate that change and were not repea
 
 Beside the bars, from the same Monte Carlo run: Rayleigh-faded detection is 91.0 % on Case 1 and 95.1 % on Case 3; beside one access from -12 to +10 dB the other seven codes see at most 9.5e-5 accepted ghosts per code; a second access up to 9 dB below a +10 dB access on another code is accepted in 96.2 % (Case 3) and 99.0 % (Case 1) of trials; and in the eight reports after a core reset, a group rejoin or a 6 dB noise step no code exceeds 7.5e-4 false alarms per report.
 
-Utilization after synthesis (release run at 3bce388): 41,680 LUTs, 25,803 flops, 48 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
-The per-unit table is in `runs/pnr/README.md`.
+Utilization after synthesis (`make synth` on bab4caa's RTL): 43,108 LUTs, 26,643 flops, 48 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
+The per-unit table of the release run at 3bce388 is in `runs/pnr/README.md`.
 
 ### Not met or not built
 
@@ -87,5 +87,7 @@ Each item gives its reason.
     At the sensitivity level a second access 3 dB below a -12 dB access is accepted in 32.1 % of Case 3 trials against 42.7 % alone, partly because the leakage raises its threshold and floor.
     No run has three or more accesses on a carrier or a collision on one code beside a stronger code, and LEAKAGE_BOUND was computed for one code bank only.
 15. The unit testbenches run one seed each in CI, and a USB clock stop is not tested.
-16. The release runs predate the leading-edge and leakage-bound changes to the resolver and the register file: place and route on four seeds, `make tb-full`, coverage, the full synthesis and its utilization, and the planted-bug runs were not repeated. Out of context with Yosys the resolver grew from 1,901 to 2,665 LUT4 and the register file from 612 to 869, and the resolver's last group and guard now take up to 5,250 cycles (4,244 before) at W = 128.
+16. The release runs predate the leading-edge and leakage-bound changes to the resolver and the register file: place and route on four seeds, `make tb-full`, coverage and the CI planted-bug runs were not repeated.
+    Synthesis of bab4caa's RTL gives 43,108 LUTs and 26,643 flops (41,680 and 25,803 at 3bce388), with the resolver at 4,083 LUTs (3,059) and the register file at 1,885 (1,633), and the design packs.
+    The resolver's last group and guard take up to 5,250 cycles at W = 128 in its unit bench (4,244 before), which leaves about 47,800 cycles of the report deadline.
 17. The leakage bound changes the resolver's algorithm and adds a register set, and it has not been through the design review that the requirements ask for such changes.
