@@ -221,7 +221,7 @@ No silent code sees more than 5.7e-4 accepted reports beside two accesses.
 | TIMING_FRACTION | 120 (0.47 of the way from E to mpk) | Best Case 3 timing on the tuning seed in the leading-edge study. |
 | TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with the other defaults, rounded to 1/64 chip. |
 | LEAKAGE_RATIO | 0 | The leakage bound does its work, so the blunt ratio is off. |
-| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest margin tried, and it keeps the accepted ghosts beside one access at 1.0e-4 or less at every level. |
+| LEAKAGE_BOUND | 11 to 16, computed from the code bank with a margin of 0.8 | Chosen on the tuning seed from 0.8, 1.0 and 1.5 (table in the near-far section). At 0.8 a second access 9 dB below a +10 dB one is kept as often as alone, and the accepted ghosts beside one access stay near the noise-only rate. |
 | FLOOR_SHIFT | 3 | An average over about eight subframes. Not swept, because the threshold uses the larger of the floor and the current level, so a step up in noise is covered at once (noise-step row). |
 | CENSOR | 1024 (4.0) | Reset value, not swept. |
 | BEAMS, weights | 8, unit vectors | Reset values, noncoherent combining. |
@@ -290,20 +290,23 @@ A second access 6 dB or more below a +10 dB access was therefore lost, while the
 These are 1,000 pairs per row (seed 20261) with the model of de4a1fa and the near-far runs of 02a1afc's `montecarlo`, which is the former guard as `--set leakage_ratio=80 --set leakage_margin=0` gives it at the head.
 
 The cause is that the guard compared powers, while leakage is a property of each pair of codes, and the ratio had been set to cover the noise in the ghost's own window as well as the leakage.
-The cross-correlation of the bank's codes leaves at most 0.055 to 0.078 of a path's window on another code, which is the bound that LEAKAGE_BOUND now carries, computed by the host from its own code bank.
+The cross-correlation of the bank's codes leaves at most 0.055 to 0.078 of a path's window on another code, which is the bound that LEAKAGE_BOUND now carries, times a margin, computed by the host from its own code bank.
 A ghost is noise plus leakage, so the guard now adds the leakage bound to the threshold instead of comparing powers.
 A code is guarded when it would not be detected with LEAKAGE_BOUND times the other codes' excess over their thresholds added to its own threshold (Detector specification, section Resolver).
 
-We reached that rule in four steps, each measured on the near-far trials of the tuning seed.
+We reached that rule in five steps.
+The first two were measured on the near-far trials of the tuning seed (101), the next two in full runs on the recorded seed, and the margin again on the tuning seed.
 
 1. Bound times the strongest other s_max (02a1afc, margin 1.0 and 1.5). The ghosts were gone, but the weaker access came out collided instead of guarded, in 65 to 78 % of trials at 9 dB below +10 dB, because the strong code's leakage peaks on its profile cleared the plain threshold as a second window. A margin of 1.5 also guarded 40 to 50 % of accesses 9 dB down, so the margin stays at 1.0.
 2. The second window held to the same raised limit. At +10 dB an access 9 dB down was then accepted in 97 to 99 % of trials, but two accesses at -12 dB lost 5 points, because the limit rose by 6 % of an s_max that is itself barely above the threshold.
 3. The leakage counted from the other code's excess over its own threshold instead of its s_max (66221ee). Two accesses at -12 dB then lose less than a point.
 4. The excesses summed over the other codes instead of their largest (bab4caa). At 66221ee two equal accesses at +10 dB left accepted ghosts on the silent codes at 1.0e-3 (6 in 6,000 on both profiles), and at bab4caa none, because their leakage adds up on the same code.
+5. The margin lowered from 1.0 to 0.8 (fd81437). At 1.0 the full run at bab4caa still guarded 3.8 % of the Case 3 accesses 9 dB below a +10 dB access, whose window on Case 3 holds less of their energy than the worst-case leakage assumes.
 
 Step 2 was measured with a variant of the guard that was not committed, so its figures are given in words only.
-Step 3 is the full run at 66221ee, whose figures match those of bab4caa apart from the two-access rows.
-The margin and the former guard on the same trials are rerun by `attempts.sh`.
+The margins below are from `attempts.sh` on the tuning seed at the head, 1,500 single accesses per level for the ghosts and 1,000 pairs per row.
+
+MARGIN_TABLE
 
 ## Earlier history
 

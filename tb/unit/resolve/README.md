@@ -32,7 +32,7 @@ The hand-made profiles hit each rule at its boundary:
 | leakage guard | a code below the ratio is guarded and loses its timing, a code exactly at the ratio is kept |
 | leakage guard collided | a collided code below the ratio is guarded, one above it stays collided |
 | collided code sets Pmax | a collided code is the strongest of its carrier, so an accepted code at 1/8 of it is guarded and one exactly at the ratio is kept |
-| leakage bound | a code exactly at THRESHOLD x E + LEAKAGE_BOUND x the other code's excess is guarded and one above is kept, and the strongest code is judged against the second largest excess |
+| leakage bound | a code exactly at THRESHOLD x E + LEAKAGE_BOUND x the other codes' excess is guarded and one above is kept, the excesses of two codes add up, and no code counts its own excess |
 | collision above the leakage | a second window exactly at the raised limit is no collision, one above it is |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept |
 | floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
