@@ -306,9 +306,9 @@ LEAKAGE_BOUND must follow the code bank, so the host writes it with the code wor
 For every pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip, forms code k's metrics |X_jk(p/2 + delay)|^2 at half-chip spacing, and keeps the largest sum W_jk of ENERGY_WINDOW consecutive metrics over all delays.
 X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
 A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
-Then LEAKAGE_BOUND[c][k] = min(511, ceil(256 x margin x max over j of W_jk / A_j)), with a margin of 0.8 in the Monte Carlo record.
+Then LEAKAGE_BOUND[c][k] = min(511, ceil(256 x margin x max over j of W_jk / A_j)), with a margin of 1.0 in the Monte Carlo record.
 The testbench and the Monte Carlo compute it in ``leakage_bounds`` of the stimulus library.
-For example, the code bank of seed 1 gives bounds from 11 to 16 at an energy window of 6 and a margin of 0.8.
+For example, the code bank of seed 1 gives bounds from 14 to 20 at an energy window of 6 and a margin of 1.0.
 
 Writes to read-only or unmapped addresses reply status 2, and reads of unmapped addresses return 0 with status 2.
 WINDOW_START, CHAN_SHIFT and the capture use of CARRIER_ENABLE take effect at the subframe start, and every other shadow register at the processing start of that subframe (see Configuration in the specification).

@@ -371,7 +371,8 @@ For example, T8 = 100 means that the first path is at 12.5 chips from window sam
 The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
 The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
 It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, times a margin that the host chooses.
-The margin is 0.8 in the Monte Carlo record, because a ghost reaches the worst case only at one lag and delay of one pair, and with it a ghost clears G_k about as often as noise alone clears the plain threshold.
+With the margin of 1.0 of the Monte Carlo record a ghost clears G_k about as often as noise alone clears the plain threshold.
+A smaller margin keeps more weak accesses, but the bound covers one arrival of each code, and two arrivals of one strong code then leave more ghosts than that.
 Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
 The excesses are summed because two strong accesses leak onto a silent code together.

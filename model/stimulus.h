@@ -86,7 +86,7 @@ struct Settings {
   uint32_t timing_fraction = 120;
   uint32_t leakage_ratio = 0;
   // Host margin over the leakage computed from the code bank, for LEAKAGE_BOUND
-  double leakage_margin = 0.8;
+  double leakage_margin = 1.0;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // TIMING_OFFSET in 1/64 chip, written like the other settings

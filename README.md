@@ -83,7 +83,8 @@ Each item gives its reason.
 11. The reset value of TIMING_OFFSET (31/64 chip) is calibrated for the default TIMING_FRACTION and ENERGY_WINDOW. A host that changes either must calibrate the offset again.
 12. Nothing inside the correlator array or the combiner stops a shadow write from racing the settings copy. The register file holds host commands during the copy and refuses shadow writes while a commit is outstanding, and no assertion checks the array side.
 13. The board reset's release reaches the CDC FIFO pointer flops without a per-domain synchronizer. The flops are idle at that moment, because every domain is also held in its own synchronized reset.
-14. The near-far limit is set by LEAKAGE_BOUND, 11 to 12.6 dB with the Monte Carlo code bank, so a second access 12 dB below a strong one is mostly guarded.
+14. The near-far limit is set by LEAKAGE_BOUND, nominally 11 to 12.6 dB with the Monte Carlo code bank and about 9 dB as reached: beside a +10 dB access a second access 9 dB weaker is kept in 99.0 % of Case 1 but only 96.2 % of Case 3 pairs, and one 12 dB weaker is mostly guarded.
+    A margin of 0.8 keeps the 9 dB pairs but lets two arrivals on one strong code leave ghosts above 1e-3, because the bound counts one arrival per code. Counting the second arrival's excess too would allow it, and was not tried.
     At the sensitivity level a second access 3 dB below a -12 dB access is accepted in 32.1 % of Case 3 trials against 42.7 % alone, partly because the leakage raises its threshold and floor.
     No run has three or more accesses on a carrier or a collision on one code beside a stronger code, and LEAKAGE_BOUND was computed for one code bank only.
 15. The unit testbenches run one seed each in CI, and a USB clock stop is not tested.

@@ -221,7 +221,7 @@ No silent code sees more than 5.7e-4 accepted reports beside two accesses.
 | TIMING_FRACTION | 120 (0.47 of the way from E to mpk) | Best Case 3 timing on the tuning seed in the leading-edge study. |
 | TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with the other defaults, rounded to 1/64 chip. |
 | LEAKAGE_RATIO | 0 | The leakage bound does its work, so the blunt ratio is off. |
-| LEAKAGE_BOUND | 11 to 16, computed from the code bank with a margin of 0.8 | Chosen on the tuning seed from 0.8, 1.0 and 1.5 (table in the near-far section). At 0.8 a second access 9 dB below a +10 dB one is kept as often as alone, and the accepted ghosts beside one access stay near the noise-only rate. |
+| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code (see the leakage guard). |
 | FLOOR_SHIFT | 3 | An average over about eight subframes. Not swept, because the threshold uses the larger of the floor and the current level, so a step up in noise is covered at once (noise-step row). |
 | CENSOR | 1024 (4.0) | Reset value, not swept. |
 | BEAMS, weights | 8, unit vectors | Reset values, noncoherent combining. |
@@ -301,12 +301,18 @@ The first two were measured on the near-far trials of the tuning seed (101), the
 2. The second window held to the same raised limit. At +10 dB an access 9 dB down was then accepted in 97 to 99 % of trials, but two accesses at -12 dB lost 5 points, because the limit rose by 6 % of an s_max that is itself barely above the threshold.
 3. The leakage counted from the other code's excess over its own threshold instead of its s_max (66221ee). Two accesses at -12 dB then lose less than a point.
 4. The excesses summed over the other codes instead of their largest (bab4caa). At 66221ee two equal accesses at +10 dB left accepted ghosts on the silent codes at 1.0e-3 (6 in 6,000 on both profiles), and at bab4caa none, because their leakage adds up on the same code.
-5. The margin lowered from 1.0 to 0.8 (fd81437). At 1.0 the full run at bab4caa still guarded 3.8 % of the Case 3 accesses 9 dB below a +10 dB access, whose window on Case 3 holds less of their energy than the worst-case leakage assumes.
+5. A margin of 0.8, tried and withdrawn (fd81437). At 1.0 the full run at bab4caa still guarded 3.8 % of the Case 3 accesses 9 dB below a +10 dB access, whose window on Case 3 holds less of their energy than the worst-case leakage assumes. At 0.8 the full run kept 99.7 % of them, but two arrivals on one code at +10 dB left accepted reports on the silent codes at 1.4e-3 (Case 1) and 2.0e-3 (Case 3), against 2.9e-4 and 5.7e-4 at 1.0. The bound covers the strongest window of each code, and a second arrival of the same code leaks as much again.
 
 Step 2 was measured with a variant of the guard that was not committed, so its figures are given in words only.
 The margins below are from `attempts.sh` on the tuning seed at the head, 1,500 single accesses per level for the ghosts and 1,000 pairs per row.
 
-MARGIN_TABLE
+| margin | bounds | accepted ghosts beside one access, worst level | Case 1, 9 dB below +10 dB | Case 3, 9 dB below +10 dB | Case 3, 12 dB below +10 dB | Case 1, two at -12 dB | Case 3, two at -12 dB | Case 3, 3 dB below -12 dB |
+|---|---|---|---|---|---|---|---|---|
+| 0.8 | 11 to 16 | 2.9e-04 (+10 dB) | 100.0 % | 99.7 % | 15.5 % | 99.0 % | 98.3 % | 33.4 % |
+| 1.0 | 14 to 20 | 9.5e-05 (-9 dB) | 98.1 % | 97.2 % | 4.7 % | 98.9 % | 98.2 % | 32.4 % |
+| 1.5 | 21 to 29 | 9.5e-05 (-9 dB) | 54.2 % | 48.3 % | 0.4 % | 98.7 % | 97.9 % | 29.7 % |
+
+Beside two arrivals on one code, which the tuning runs do not place, the margin of 0.8 failed as described in step 5.
 
 ## Earlier history
 
