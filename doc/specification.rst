@@ -365,7 +365,7 @@ A level that is a fraction of mpk alone sits higher on the first path's rising e
 Measured from E, the same fraction gives the same point of the pulse at every level, so the calibrated offset also holds for a noise-free access (within 0.1 eighth in the Monte Carlo).
 The search starts one chip before the window because on Case 3 the later paths often make the strongest window start after the first path's edge.
 Starting at p* gave T8 = 4 p* in those cases, up to half a chip late.
-The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) is the mean error of Case 1 and Case 3 at -12 dB with the default settings, so a host that reads T8 needs no correction.
+The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) cancels the mean error of the uncorrected edge over Case 1 and Case 3 at -12 dB with the default settings, so a host that reads T8 needs no correction.
 For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 95.6 % of Case 3 detections at -12 dB (Monte Carlo at bab4caa).
 
 The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.

@@ -295,7 +295,7 @@ A ghost is noise plus leakage, so the guard now adds the leakage bound to the th
 A code is guarded when it would not be detected with LEAKAGE_BOUND times the other codes' excess over their thresholds added to its own threshold (Detector specification, section Resolver).
 
 We reached that rule in five steps.
-The first two were measured on the near-far trials of the tuning seed (101), the next two in full runs on the recorded seed, and the margin again on the tuning seed.
+Steps 1 and 2 were measured on the near-far trials of the tuning seed (101), and steps 3 to 5 in full runs on the recorded seed.
 
 1. Bound times the strongest other s_max (02a1afc, margin 1.0 and 1.5). The ghosts were gone, but the weaker access came out collided instead of guarded, in 65 to 78 % of trials at 9 dB below +10 dB, because the strong code's leakage peaks on its profile cleared the plain threshold as a second window. A margin of 1.5 also guarded 40 to 50 % of accesses 9 dB down, so the margin stays at 1.0.
 2. The second window held to the same raised limit. At +10 dB an access 9 dB down was then accepted in 97 to 99 % of trials, but two accesses at -12 dB lost 5 points, because the limit rose by 6 % of an s_max that is itself barely above the threshold.
@@ -304,7 +304,7 @@ The first two were measured on the near-far trials of the tuning seed (101), the
 5. A margin of 0.8, tried and withdrawn (fd81437). At 1.0 the full run at bab4caa still guarded 3.8 % of the Case 3 accesses 9 dB below a +10 dB access, whose window on Case 3 holds less of their energy than the worst-case leakage assumes. At 0.8 the full run kept 99.7 % of them, but two arrivals on one code at +10 dB left accepted reports on the silent codes at 1.4e-3 (Case 1) and 2.0e-3 (Case 3), against 2.9e-4 and 5.7e-4 at 1.0. The bound covers the strongest window of each code, and a second arrival of the same code leaks as much again.
 
 Step 2 was measured with a variant of the guard that was not committed, so its figures are given in words only.
-The margins below are from `attempts.sh` on the tuning seed at the head, 1,500 single accesses per level for the ghosts and 1,000 pairs per row.
+The margins below are the margin runs of `attempts.sh` on the tuning seed, made at b1aecdf, whose model is that of the head, with 1,500 single accesses per level for the ghosts and 1,000 pairs per row.
 
 | margin | bounds | accepted ghosts beside one access, worst level | Case 1, 9 dB below +10 dB | Case 3, 9 dB below +10 dB | Case 3, 12 dB below +10 dB | Case 1, two at -12 dB | Case 3, two at -12 dB | Case 3, 3 dB below -12 dB |
 |---|---|---|---|---|---|---|---|---|
