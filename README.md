@@ -43,7 +43,7 @@ The release runs (at 922a0bd and 3bce388) predate that change and were not repea
 | whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make tb-short TB_JOBS=3` at bab4caa; `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 3bce388 |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,162 cycles after the UpPTS end | same run |
-| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | Monte Carlo at bab4caa, `runs/montecarlo` |
+| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | Monte Carlo at bab4caa, repeated at 4a8a45e, `runs/montecarlo` |
 | detection of a lone access at -12 dB at least 99 % | Case 1 99.67 %, Case 3 99.16 % | same |
 | timing within a quarter chip in 95 % of detections | Case 1 99.70 %, Case 3 95.56 % (95.14 to 95.95 %) | same, and Case 3 96.12 % on a held-out seed and 95.50 % on a second code bank |
 | every clock met with hold, committed seed and at least one other | all four seeds: core 67.5 to 80.4 MHz at 51.2, links 128.6 to 143.7 MHz at 120, USB 110.4 to 115.1 MHz at 60, no hold violation listed | `make -j4 pnr-seeds`, release run at 3bce388, `runs/pnr` |

@@ -39,7 +39,7 @@ The lone runs put one access at each of the weaker levels, for comparison.
 
     make montecarlo                  # every figure into build/montecarlo/results.txt, MC_THREADS (12) threads
     runs/montecarlo/attempts.sh      # the sweeps and studies behind the defaults, THREADS (6) threads
-    make montecarlo-smoke            # CI, 2 threads, about 20 s
+    make montecarlo-smoke            # CI, 2 threads, about 10 s with the stimulus test
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3.
 It took 1,085 s with 6 threads at bab4caa.
@@ -47,6 +47,7 @@ It took 1,085 s with 6 threads at bab4caa.
 ## Results
 
 The recorded run is `make montecarlo` at commit bab4caa (seed 20261, code bank 1), and every bar is met.
+It was repeated at 4a8a45e, after the RTL clean-up and the margin trial, with the same figures digit for digit.
 All runs use the default settings below, with B = 8 unit-vector beams, which is noncoherent combining.
 
 | run | trials | figure | 95 % interval | bar |
