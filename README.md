@@ -40,7 +40,7 @@ The release runs (at 922a0bd and 3bce388) predate that change and were not repea
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make tb-short TB_JOBS=3` at bab4caa; `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make tb-short` at 4a8a45e; `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 3bce388 |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,162 cycles after the UpPTS end | same run |
 | false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | Monte Carlo at bab4caa, repeated at 4a8a45e, `runs/montecarlo` |
