@@ -9,6 +9,7 @@
 #include <string>
 #include <vector>
 
+#include "uad_dsp.h"
 #include "uad_model.h"
 
 namespace uad {
@@ -58,6 +59,15 @@ CodeBank make_code_bank(uint64_t seed);
 uint32_t code_word(const Code& code, int word);
 std::vector<RegisterWrite> code_bank_writes(const CodeBank& bank);
 
+// One chip as the correlator sees it, through the channel filter with its delay removed, at t chips
+double chip_pulse(double t);
+
+// LEAKAGE_BOUND of every code: the largest window energy that one path of another code of the
+// carrier leaves on it, against that code's own smallest window, times the margin, in 1/256
+using LeakageBounds = std::array<std::array<uint32_t, kCodes>, kCarriers>;
+LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, double margin);
+std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds);
+
 // Largest aperiodic correlation magnitude over integer chip lags, relative to 128
 struct CorrelationBound {
   double cross = 0.0;  // between two codes of one carrier
@@ -73,19 +83,21 @@ struct Settings {
   uint32_t energy_window = 6;
   uint32_t multipath_window = 32;
   uint32_t collision_ratio = 64;
-  uint32_t timing_fraction = 160;
-  uint32_t leakage_ratio = 80;
+  uint32_t timing_fraction = 120;
+  uint32_t leakage_ratio = 0;
+  // Host margin over the leakage computed from the code bank, for LEAKAGE_BOUND
+  double leakage_margin = 1.0;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
-  // Reported timing minus the first path, 1/8 chip, removed by the host
-  double timing_offset = -3.43;
+  // TIMING_OFFSET in 1/64 chip, written like the other settings
+  int32_t timing_offset = int32_t(dsp::kTimingOffsetReset);
 };
 
 std::vector<RegisterWrite> settings_writes(const Settings& settings);
 // Beam weights steered to a broadside angle, for coherent combining
 std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_deg);
 
-// Expected timing of a first path in 1/8 chip from window sample 0, before timing_offset
+// Timing of a first path in 1/8 chip from window sample 0, as T8 should report it
 double first_path_t8(double delay_chips, uint32_t window_start, const Params& params = Params());
 
 // Channel
@@ -192,7 +204,7 @@ struct AccessTruth {
   int carrier;
   int code;
   double delay;  // chips after the UpPTS start
-  double t8;  // expected report timing including the timing offset
+  double t8;  // first path in the unit of T8
 };
 
 class FrameGenerator {

@@ -249,27 +249,39 @@ std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int win
   return sums;
 }
 
-int timing_eighths(const uint64_t* metric, int position, int window, uint64_t peak,
-                   uint32_t timing_fraction) {
-  // A fraction above 1.0 is held at 1.0 so that the search always finds the peak.
-  uint64_t threshold = std::min<uint32_t>(timing_fraction & 0x1FFu, 256) * peak;
-  int q = position;
-  for (int p = position; p < position + window; ++p) {
-    if (256 * metric[p] >= threshold) {
+int edge_timing(const uint64_t* metric, int position, int window, uint64_t peak, uint64_t effective,
+                uint32_t timing_fraction) {
+  // A fraction above 1.0 is held at 1.0, where the level is the peak itself.
+  uint64_t fraction = std::min<uint32_t>(timing_fraction & 0x1FFu, 256);
+  int64_t excess = static_cast<int64_t>(peak) - static_cast<int64_t>(effective);
+  int64_t level = 256 * static_cast<int64_t>(effective) + static_cast<int64_t>(fraction) * excess;
+
+  int first = std::max(position - kEdgeLead, 0);
+  int q = -1;
+  for (int p = first; p < position + window; ++p) {
+    if (256 * static_cast<int64_t>(metric[p]) >= level) {
       q = p;
       break;
     }
   }
+  if (q < 0) return 32 * position;
 
-  if (q > 0 && 256 * metric[q - 1] < threshold) {
-    uint64_t excess = threshold - 256 * metric[q - 1];
-    uint64_t step = 256 * (metric[q] - metric[q - 1]);
-    int r = 0;
-    for (uint64_t k = 1; k <= 7; k += 2)
-      if (8 * excess >= k * step) ++r;
-    return 4 * (q - 1) + r;
-  }
-  return 4 * q;
+  int64_t before = 256 * static_cast<int64_t>(metric[std::max(q - 1, 0)]);
+  if (q == 0 || before >= level) return 32 * q;
+
+  // n = round(32 e / d), counted as the odd k up to 63 with 64 e >= k d
+  int64_t excess_level = level - before;
+  int64_t step = 256 * static_cast<int64_t>(metric[q]) - before;
+  int n = 0;
+  for (int64_t k = 1; k <= 63; k += 2)
+    if (64 * excess_level >= k * step) ++n;
+  return 32 * (q - 1) + n;
+}
+
+int report_timing(int edge, uint32_t timing_offset) {
+  int offset = static_cast<int>(timing_offset & 0xFFFu) - ((timing_offset & 0x800u) ? 0x1000 : 0);
+  int t8 = (edge + offset + 4) >> 3;
+  return std::min(std::max(t8, 0), 2047);
 }
 
 CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
@@ -295,17 +307,19 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
   for (int p = best; p < best + window; ++p) peak = std::max(peak, metric[p]);
   result.peak = peak;
 
+  // The strongest window at least MULTIPATH_WINDOW away decides the collision, here against the
+  // threshold and again in the guard against the raised limit
   if (result.detected) {
-    uint64_t ratio = settings.collision_ratio & 0x1FFu;
     int spacing = static_cast<int>(settings.multipath_window & 0x1FFu);
     for (int p = 0; p < static_cast<int>(sums.size()); ++p) {
       int distance = p > best ? p - best : best - p;
-      if (distance >= spacing && above_threshold(sums[p], threshold, result.effective) &&
-          256 * sums[p] >= ratio * result.energy) {
-        result.collided = true;
-        break;
-      }
+      if (distance >= spacing) result.far_energy = std::max(result.far_energy, sums[p]);
     }
+    result.far_strong = 256 * result.far_energy >= (settings.collision_ratio & 0x1FFu) * result.energy;
+    result.collided = result.far_strong && above_threshold(result.far_energy, threshold, result.effective);
+    result.timing = report_timing(
+        edge_timing(metric, best, window, peak, result.effective, settings.timing_fraction),
+        settings.timing_offset);
   }
 
   if (!result.detected) {
@@ -314,24 +328,50 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
     result.status = kCollided;
   } else {
     result.status = kAccepted;
-    result.timing = timing_eighths(metric, best, window, peak, settings.timing_fraction);
   }
   return result;
 }
 
-void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio) {
-  auto detected = [](const CodeResult& result) {
-    return result.status == kAccepted || result.status == kCollided;
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
+                   const uint32_t* bounds, uint32_t threshold) {
+  auto detected = [&](int k) {
+    return enabled[k] && (results[k].status == kAccepted || results[k].status == kCollided);
   };
 
   uint64_t strongest = 0;
   for (int k = 0; k < codes; ++k)
-    if (enabled[k] && detected(results[k])) strongest = std::max(strongest, results[k].energy);
+    if (detected(k)) strongest = std::max(strongest, results[k].energy);
 
+  // Excess of a detected code's window over its own threshold, floor(THRESHOLD x E / 256) taken
+  // off. Leakage is counted from this excess rather than from s_max, so that two accesses near the
+  // sensitivity level hardly raise each other's limit, and summed because the leakage of several
+  // strong codes adds up on a silent one.
+  auto excess = [&](int j) {
+    return results[j].energy - ((static_cast<uint64_t>(threshold & 0xFFFFu) * results[j].effective) >> 8);
+  };
+
+  // A code is guarded when it falls under LEAKAGE_RATIO of the strongest, or when it would not
+  // be detected with LEAKAGE_BOUND times the summed excess of the other codes added to its
+  // threshold. Its second window must clear the same raised limit to mark a collision.
   uint64_t ratio = leakage_ratio & 0x1FFu;
-  for (int k = 0; k < codes; ++k)
-    if (enabled[k] && detected(results[k]) && 256 * results[k].energy < ratio * strongest)
-      results[k].status = kGuarded;
+  std::vector<bool> guarded(codes, false);
+  std::vector<bool> collided(codes, false);
+  for (int k = 0; k < codes; ++k) {
+    if (!detected(k)) continue;
+    uint64_t other = 0;
+    for (int j = 0; j < codes; ++j)
+      if (j != k && detected(j)) other += excess(j);
+    // Held to 40 bits, the width of the resolver's multiplier input
+    other = std::min<uint64_t>(other, (uint64_t{1} << 40) - 1);
+    uint64_t level = static_cast<uint64_t>(threshold & 0xFFFFu) * results[k].effective +
+                     static_cast<uint64_t>(bounds[k] & 0x1FFu) * other;
+    guarded[k] = 256 * results[k].energy < ratio * strongest || 256 * results[k].energy <= level;
+    collided[k] = results[k].far_strong && 256 * results[k].far_energy > level;
+  }
+  for (int k = 0; k < codes; ++k) {
+    if (!detected(k)) continue;
+    results[k].status = guarded[k] ? kGuarded : (collided[k] ? kCollided : kAccepted);
+  }
 }
 
 }  // namespace dsp

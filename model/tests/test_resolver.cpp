@@ -149,7 +149,8 @@ void collision() {
   CHECK(result.detected);
   CHECK(result.collided);
   CHECK_EQ(result.status, dsp::kCollided);
-  CHECK_EQ(result.timing, 0);
+  CHECK_EQ(result.far_energy, 600);
+  CHECK(result.far_strong);
 
   Profile inside = profile;
   inside[13] = 600;
@@ -189,34 +190,65 @@ void collision() {
 }
 
 void timing() {
-  // Peak 1600 at position 12 and TIMING_FRACTION 0.5: threshold 800 in metric units.
-  // m[q-1] = a and m[q] = b, fraction (800 - a) / (b - a) picks r.
+  // Peak 1600 at position 12, E = 0 and TIMING_FRACTION 0.5 put the edge level at 800.
+  // m[q-1] = a and m[q] = b give n = round(32 (800 - a) / (b - a)) in 1/64 chip.
   struct Case {
     uint64_t a, b;
-    int r;
+    int n;
   };
-  const Case cases[] = {{790, 1590, 0}, {700, 1500, 1}, {701, 1500, 0}, {400, 1200, 2},
-                        {200, 1000, 3}, {100, 900, 4},  {101, 900, 3}};
+  const Case cases[] = {{790, 1590, 0},  {700, 1500, 4},  {400, 1200, 16}, {200, 1000, 24},
+                        {100, 900, 28},  {0, 2048, 13},   {1, 2048, 12}};
   for (const Case& c : cases) {
     Profile profile(32, 0);
     profile[9] = c.a;
     profile[10] = c.b;
     profile[12] = 1600;
-    CHECK_EQ(dsp::timing_eighths(profile.data(), 8, 8, 1600, 128), 4 * 9 + c.r);
+    CHECK_EQ(dsp::edge_timing(profile.data(), 8, 8, 1600, 0, 128), 32 * 9 + c.n);
   }
 
-  // q at 0 has no neighbour, and a neighbour already above threshold gives 4q
+  // With E = 400 the level is halfway from 400 to 1600
+  Profile raised(32, 400);
+  raised[9] = 600;
+  raised[10] = 1400;
+  raised[12] = 1600;
+  CHECK_EQ(dsp::edge_timing(raised.data(), 8, 8, 1600, 400, 128), 32 * 9 + 16);
+
+  // The search starts two positions before the window, and not three
+  Profile lead(32, 0);
+  lead[6] = 400;
+  lead[7] = 1200;
+  lead[12] = 1600;
+  CHECK_EQ(dsp::edge_timing(lead.data(), 8, 8, 1600, 0, 128), 32 * 6 + 16);
+  lead[5] = 1200;
+  lead[6] = 1200;
+  CHECK_EQ(dsp::edge_timing(lead.data(), 8, 8, 1600, 0, 128), 32 * 6);
+
+  // q at 0 has no neighbour, and a neighbour already above the level gives 32 q
   Profile start = {900, 1600, 0, 0};
-  CHECK_EQ(dsp::timing_eighths(start.data(), 0, 2, 1600, 128), 0);
-  Profile shoulder = {850, 900, 1600, 0};
-  CHECK_EQ(dsp::timing_eighths(shoulder.data(), 1, 2, 1600, 128), 4);
+  CHECK_EQ(dsp::edge_timing(start.data(), 0, 2, 1600, 0, 128), 0);
+  Profile shoulder = {850, 850, 900, 1600, 0};
+  CHECK_EQ(dsp::edge_timing(shoulder.data(), 3, 2, 1600, 0, 128), 32);
+
+  // A peak below E leaves every metric under the level, so the edge is the window start
+  Profile low = {100, 200, 300, 200};
+  CHECK_EQ(dsp::edge_timing(low.data(), 1, 2, 300, 5000, 128), 32);
 
   // The earliest position reaching the fraction, and a fraction above one held at one
   Profile twin = {0, 0, 1000, 0, 1000, 0};
-  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 256), 4 * 1 + 4);
-  CHECK_EQ(dsp::timing_eighths(twin.data(), 1, 4, 1000, 511), 4 * 1 + 4);
+  CHECK_EQ(dsp::edge_timing(twin.data(), 1, 4, 1000, 0, 256), 32 * 1 + 32);
+  CHECK_EQ(dsp::edge_timing(twin.data(), 1, 4, 1000, 0, 511), 32 * 1 + 32);
 
-  // End to end with an energy window of 4
+  // Offset, one rounding with halves up, and the limits of the field
+  CHECK_EQ(dsp::report_timing(100, 31), 16);
+  CHECK_EQ(dsp::report_timing(100, 0xFFF), 12);
+  CHECK_EQ(dsp::report_timing(3, 0), 0);
+  CHECK_EQ(dsp::report_timing(4, 0), 1);
+  CHECK_EQ(dsp::report_timing(10, 0x800), 0);
+  CHECK_EQ(dsp::report_timing(9000, 0x7FF), 1381);
+  CHECK_EQ(dsp::report_timing(20000, 0x7FF), 2047);
+
+  // End to end with an energy window of 4. M0 = 67 and L = 800 / 61 = 13, so the level is
+  // 206,464 / 256, q = 31 and n = 24, and T8 = (32 x 30 + 24 + 31 + 4) >> 3.
   dsp::ResolverSettings s = settings();
   s.energy_window = 4;
   Profile profile(64, 10);
@@ -228,8 +260,8 @@ void timing() {
   CHECK_EQ(result.status, dsp::kAccepted);
   CHECK_EQ(result.position, 30);
   CHECK_EQ(result.peak, 1600);
-  // q = 31, fraction (800 - 200) / 800 = 0.75, r = 3
-  CHECK_EQ(result.timing, 4 * 30 + 3);
+  CHECK_EQ(result.effective, 13);
+  CHECK_EQ(result.timing, 127);
 }
 
 void ties() {
@@ -252,6 +284,8 @@ void ties() {
   CHECK_EQ(result.energy, 1000);
 }
 
+const uint32_t kNoBounds[8] = {};
+
 void leakage() {
   dsp::CodeResult results[4];
   bool enabled[4] = {true, true, true, false};
@@ -266,20 +300,20 @@ void leakage() {
 
   // 256 x 100 = 25600 < 26 x 1000, and a code that was not detected does not set Pmax
   dsp::CodeResult guarded[4] = {results[0], results[1], results[2], results[3]};
-  dsp::leakage_guard(guarded, enabled, 4, 26);
+  dsp::leakage_guard(guarded, enabled, 4, 26, kNoBounds, 0);
   CHECK_EQ(guarded[0].status, dsp::kAccepted);
   CHECK_EQ(guarded[1].status, dsp::kGuarded);
   CHECK_EQ(guarded[2].status, dsp::kNotDetected);
   CHECK_EQ(guarded[3].status, dsp::kAccepted);
 
   dsp::CodeResult kept[4] = {results[0], results[1], results[2], results[3]};
-  dsp::leakage_guard(kept, enabled, 4, 25);
+  dsp::leakage_guard(kept, enabled, 4, 25, kNoBounds, 0);
   CHECK_EQ(kept[1].status, dsp::kAccepted);
 
   // The strongest code is never guarded by itself, even with a ratio of 1.0
   dsp::CodeResult one[1] = {results[0]};
   bool only[1] = {true};
-  dsp::leakage_guard(one, only, 1, 256);
+  dsp::leakage_guard(one, only, 1, 256, kNoBounds, 0);
   CHECK_EQ(one[0].status, dsp::kAccepted);
 }
 
@@ -291,9 +325,13 @@ void leakage_collided() {
   ghosts[0].energy = 1000;
   ghosts[1].status = dsp::kCollided;
   ghosts[1].energy = 100;
+  ghosts[1].far_energy = 100;
+  ghosts[1].far_strong = true;
   ghosts[2].status = dsp::kCollided;
   ghosts[2].energy = 102;
-  dsp::leakage_guard(ghosts, enabled, 3, 26);
+  ghosts[2].far_energy = 102;
+  ghosts[2].far_strong = true;
+  dsp::leakage_guard(ghosts, enabled, 3, 26, kNoBounds, 0);
   CHECK_EQ(ghosts[0].status, dsp::kAccepted);
   CHECK_EQ(ghosts[1].status, dsp::kGuarded);
   CHECK_EQ(ghosts[2].status, dsp::kCollided);
@@ -303,15 +341,76 @@ void leakage_collided() {
   dsp::CodeResult strong[3];
   strong[0].status = dsp::kCollided;
   strong[0].energy = 5000;
+  strong[0].far_energy = 5000;
+  strong[0].far_strong = true;
   strong[1].status = dsp::kAccepted;
   strong[1].energy = 1000;
   strong[2].status = dsp::kAccepted;
   strong[2].energy = 1250;
-  dsp::leakage_guard(strong, enabled, 3, 64);
+  dsp::leakage_guard(strong, enabled, 3, 64, kNoBounds, 0);
   CHECK_EQ(strong[0].status, dsp::kCollided);
   CHECK_EQ(strong[1].status, dsp::kGuarded);
   CHECK_EQ(strong[2].status, dsp::kAccepted);
+}
 
+void leakage_bound() {
+  // THRESHOLD 2.5 and E = 10 give 6400, so code 0's excess is 825 - 25 = 800. Code 1 at
+  // 256 x 100 = 6400 + 24 x 800 is guarded, and kept with a bound of 23. Code 0 is judged against
+  // code 1's excess of 75, so even a bound of 511 keeps it, and a code that was not detected adds
+  // nothing.
+  dsp::CodeResult results[3];
+  bool enabled[3] = {true, true, true};
+  results[0].status = dsp::kAccepted;
+  results[0].energy = 825;
+  results[0].effective = 10;
+  results[1].status = dsp::kAccepted;
+  results[1].energy = 100;
+  results[1].effective = 10;
+  results[2].status = dsp::kNotDetected;
+  results[2].energy = 5000;
+  results[2].effective = 10;
+
+  const uint32_t at_limit[3] = {511, 24, 0};
+  dsp::CodeResult guarded[3] = {results[0], results[1], results[2]};
+  dsp::leakage_guard(guarded, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(guarded[0].status, dsp::kAccepted);
+  CHECK_EQ(guarded[1].status, dsp::kGuarded);
+  CHECK_EQ(guarded[2].status, dsp::kNotDetected);
+
+  const uint32_t below[3] = {511, 23, 0};
+  dsp::CodeResult kept[3] = {results[0], results[1], results[2]};
+  dsp::leakage_guard(kept, enabled, 3, 0, below, 640);
+  CHECK_EQ(kept[1].status, dsp::kAccepted);
+
+  // The excesses of the other codes add up: code 1 against two codes of excess 800 each is at
+  // 6400 + 12 x 1600 = 256 x 100, where either one alone would keep it
+  dsp::CodeResult three[3] = {results[0], results[1], results[0]};
+  const uint32_t summed[3] = {0, 12, 0};
+  dsp::leakage_guard(three, enabled, 3, 0, summed, 640);
+  CHECK_EQ(three[1].status, dsp::kGuarded);
+  CHECK_EQ(three[0].status, dsp::kAccepted);
+  CHECK_EQ(three[2].status, dsp::kAccepted);
+
+  // Two equal codes with a bound of 1.0 and no threshold guard each other
+  // A second window that clears the threshold but not the raised limit is no collision.
+  // Code 1's limit is 25,600 when the bound is 24.
+  dsp::CodeResult pair[3] = {results[0], results[1], results[2]};
+  pair[1].energy = 101;
+  pair[1].far_energy = 100;
+  pair[1].far_strong = true;
+  pair[1].status = dsp::kCollided;
+  dsp::leakage_guard(pair, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(pair[1].status, dsp::kAccepted);
+  pair[1].far_energy = 101;
+  pair[1].status = dsp::kCollided;
+  dsp::leakage_guard(pair, enabled, 3, 0, at_limit, 640);
+  CHECK_EQ(pair[1].status, dsp::kCollided);
+
+  const uint32_t full[3] = {256, 256, 0};
+  dsp::CodeResult twins[3] = {results[0], results[0], results[2]};
+  dsp::leakage_guard(twins, enabled, 3, 0, full, 0);
+  CHECK_EQ(twins[0].status, dsp::kGuarded);
+  CHECK_EQ(twins[1].status, dsp::kGuarded);
 }
 
 }  // namespace
@@ -325,6 +424,7 @@ int main() {
   timing();
   ties();
   leakage();
+  leakage_bound();
   leakage_collided();
   return check::finish("test_resolver");
 }

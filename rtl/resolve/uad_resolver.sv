@@ -3,8 +3,9 @@
 // Metrics from the combiner are written into a block RAM profile store, one word per (carrier, code,
 // position). Once a code's group is complete we resolve it with a few sequential passes over its
 // profile: mean and censored level, floor update, sliding-window search, collision check, and the
-// leading-edge timing. After the carrier's last enabled code the leakage guard is applied and the
-// eight report entries are written. Queued groups simply wait in the store until their turn.
+// leading-edge timing at a fraction of the way from the floor to the peak. After the carrier's last
+// enabled code the leakage guard is applied and the eight report entries are written. Queued
+// groups simply wait in the store until their turn.
 module uad_resolver #(
   parameter int W = 128
 ) (
@@ -32,6 +33,8 @@ module uad_resolver #(
   input  logic [8:0]          leakage_ratio,
   input  logic [2:0]          floor_shift,
   input  logic [15:0]         censor,
+  input  logic [11:0]         timing_offset,
+  input  logic [2:0][7:0][8:0] leakage_bound,
   input  logic [2:0][7:0]     restart,
 
   output logic                rep_we,
@@ -57,6 +60,7 @@ module uad_resolver #(
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int SUM_W  = 36 + $clog2(P_MAX);
   localparam int PROD_W = 56;
+  localparam int EDGE_LEAD = 2;
 
   // Start address of a (carrier, code) profile. Written as shifts and adds so that synthesis builds
   // no multiplier for the constant P_MAX.
@@ -81,6 +85,8 @@ module uad_resolver #(
   logic [8:0]      leakage_set;
   logic [2:0]      shift_set;
   logic [15:0]     censor_set;
+  logic [11:0]     offset_set;
+  logic [23:0][8:0] bound_set;
   logic [23:0]     restart_set;
   logic            after_reset;
   logic [23:0]     floor_valid;
@@ -199,8 +205,9 @@ module uad_resolver #(
     S_THRESHOLD_GO, S_THRESHOLD_MUL, S_WINDOW, S_DETECT,
     S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END,
     S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
-    S_EDGE_END, S_INTERP_SCALE, S_INTERP_COMPARE, S_INTERP_TIMING,
-    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_REPORT, S_DONE
+    S_EDGE_END, S_INTERP, S_OFFSET, S_INTERP_TIMING,
+    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_BOUND_GO, S_BOUND_MUL, S_LIMIT_GO, S_LIMIT_MUL,
+    S_REPORT, S_DONE
   } state_t;
 
   state_t state;
@@ -211,6 +218,8 @@ module uad_resolver #(
     logic [39:0] energy;
     logic [35:0] peak;
     logic [35:0] effective;
+    logic [39:0] far_energy;
+    logic        far_strong;
   } result_t;
 
   logic [1:0]  carrier;
@@ -231,22 +240,35 @@ module uad_resolver #(
   logic [40:0]       window_sum;
   logic [39:0]       energy_max;
   logic [9:0]        peak_pos;
-  logic              collided;
+  logic [39:0]       far_max;
+  logic              far_strong;
   logic [35:0]       peak;
+  logic              peak_above;
   logic              found;
   logic [9:0]        edge_pos;
   logic [35:0]       edge_value, edge_before, previous;
   logic              interpolate;
-  logic [47:0]       excess, excess8, step1, step3, step5, step7;
-  logic [2:0]        fraction_count;
+  logic [PROD_W-1:0] excess64, step2, bound;
+  logic [5:0]        edge_fraction;
+  logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       detected_max;
+  logic [39:0]       detected_max, code_excess, other_excess;
+  logic [42:0]       excess_sum, others_sum;
+  logic [PROD_W-1:0] te_level, guard_limit;
   result_t           results [8];
 
   result_t           report_result;
 
   assign report_result = results[report_code];
+
+  // s_max less floor(THRESHOLD x E / 256), which is positive for a detected code
+  assign code_excess = energy_max - threshold_level[47:8];
+
+  // The other codes' excess, held to the multiplier's 40 bits
+  assign others_sum   = (report_result.status == 2'd1)
+                      ? excess_sum - 43'(report_result.energy - te_level[47:8]) : excess_sum;
+  assign other_excess = (others_sum > 43'h0FF_FFFF_FFFF) ? '1 : others_sum[39:0];
 
   // Floor state per (carrier, code)
   logic [43:0] floor_rdata;
@@ -306,7 +328,8 @@ module uad_resolver #(
   end
 
   // Collision compares
-  logic       check_valid, check_last, check_above, check_ratio, check_far;
+  logic       check_valid, check_last, check_far;
+  logic [39:0] check_sum;
   logic [9:0] distance;
 
   assign distance = (window_pos >= peak_pos) ? window_pos - peak_pos : peak_pos - window_pos;
@@ -315,15 +338,13 @@ module uad_resolver #(
     if (!rst_core_n) begin
       check_valid <= 1'b0;
       check_last  <= 1'b0;
-      check_above <= 1'b0;
-      check_ratio <= 1'b0;
       check_far   <= 1'b0;
+      check_sum   <= '0;
     end else begin
       check_valid <= window_valid && state == S_COLLIDE;
       check_last  <= window_last && state == S_COLLIDE;
-      check_above <= PROD_W'({window_sum, 8'd0}) > threshold_level;
-      check_ratio <= PROD_W'({window_sum, 8'd0}) >= collision_level;
       check_far   <= distance >= 10'(multipath_set);
+      check_sum   <= 40'(window_sum);
     end
   end
 
@@ -350,6 +371,8 @@ module uad_resolver #(
       leakage_set     <= '0;
       shift_set       <= '0;
       censor_set      <= 16'd256;
+      offset_set      <= '0;
+      bound_set       <= '0;
       restart_set     <= '0;
       after_reset     <= 1'b1;
       floor_valid     <= '0;
@@ -385,24 +408,27 @@ module uad_resolver #(
       window_sum      <= '0;
       energy_max      <= '0;
       peak_pos        <= '0;
-      collided        <= 1'b0;
+      far_max         <= '0;
+      far_strong      <= 1'b0;
       peak            <= '0;
+      peak_above      <= 1'b0;
       found           <= 1'b0;
       edge_pos        <= '0;
       edge_value      <= '0;
       edge_before     <= '0;
       previous        <= '0;
       interpolate     <= 1'b0;
-      excess          <= '0;
-      excess8         <= '0;
-      step1           <= '0;
-      step3           <= '0;
-      step5           <= '0;
-      step7           <= '0;
-      fraction_count  <= '0;
+      excess64        <= '0;
+      step2           <= '0;
+      bound           <= '0;
+      edge_fraction   <= '0;
+      edge_time       <= '0;
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
+      excess_sum      <= '0;
+      te_level        <= '0;
+      guard_limit     <= '0;
       rep_we          <= 1'b0;
       rep_carrier     <= '0;
       rep_code        <= '0;
@@ -445,10 +471,11 @@ module uad_resolver #(
         energy_max <= 40'(window_sum);
         peak_pos   <= window_pos;
       end
-      if (state == S_COLLIDE && check_valid && check_above && check_ratio && check_far) collided <= 1'b1;
+      if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) far_max <= check_sum;
       if (state == S_EDGE && m_valid) begin
         previous <= m_value;
-        if (!found && m_pos >= peak_pos && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
+        if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
+            && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
           found       <= 1'b1;
           edge_pos    <= m_pos;
           edge_value  <= m_value;
@@ -470,6 +497,8 @@ module uad_resolver #(
             leakage_set     <= leakage_ratio;
             shift_set       <= floor_shift;
             censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
+            offset_set      <= timing_offset;
+            bound_set       <= leakage_bound;
             restart_set     <= after_reset ? '1 : restart;
             after_reset     <= 1'b0;
             code_ready      <= '0;
@@ -486,7 +515,8 @@ module uad_resolver #(
             carrier <= carrier + 1'b1;
           end else begin
             code         <= '0;
-            detected_max <= '0;
+            detected_max  <= '0;
+            excess_sum    <= '0;
             state        <= S_CODE;
           end
         end
@@ -657,36 +687,35 @@ module uad_resolver #(
             read_pos        <= '0;
             read_end        <= positions - 1'b1;
             window_sum      <= '0;
-            collided        <= 1'b0;
+            far_max         <= '0;
             state           <= S_COLLIDE;
           end
         end
 
         S_COLLIDE: if (check_last) state <= S_COLLIDE_END;
 
+        // Every detected code gets its timing, and the guard decides the collision
         S_COLLIDE_END: begin
-          if (collided) begin
-            status <= 2'd2;
-            timing <= '0;
-            state  <= S_STORE;
-          end else begin
-            state <= S_FRACTION_GO;
-          end
+          far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
+          state      <= S_FRACTION_GO;
         end
 
-        // Leading-edge timing
+        // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
+        // of |mpk - E| because mpk can sit below E on a weak accepted code.
         S_FRACTION_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= 40'(peak);
-          mul_b     <= 16'(fraction_set);
-          state     <= S_FRACTION_MUL;
+          mul_start  <= 1'b1;
+          mul_a      <= (peak >= effective) ? 40'(peak - effective) : 40'(effective - peak);
+          mul_b      <= 16'(fraction_set);
+          peak_above <= peak >= effective;
+          state      <= S_FRACTION_MUL;
         end
 
         S_FRACTION_MUL: begin
           if (mul_done) begin
-            fraction_level <= mul_product;
+            fraction_level <= peak_above ? PROD_W'({effective, 8'd0}) + mul_product
+                                         : PROD_W'({effective, 8'd0}) - mul_product;
             read_active    <= 1'b1;
-            read_pos       <= (peak_pos == 0) ? 10'd0 : peak_pos - 1'b1;
+            read_pos       <= (peak_pos > 10'(EDGE_LEAD)) ? peak_pos - 10'(EDGE_LEAD + 1) : 10'd0;
             read_end       <= peak_pos + 10'(window_length) - 1'b1;
             found          <= 1'b0;
             edge_pos       <= peak_pos;
@@ -696,37 +725,47 @@ module uad_resolver #(
 
         S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
 
+        // Linear interpolation to 1/64 chip, counting the odd k up to 63 with 64 e >= k d
         S_EDGE_END: begin
-          interpolate <= edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
-          excess      <= 48'(fraction_level) - 48'({edge_before, 8'd0});
-          step1       <= 48'({edge_value - edge_before, 8'd0});
-          state       <= S_INTERP_SCALE;
+          interpolate   <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+          excess64      <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
+          bound         <= PROD_W'({edge_value - edge_before, 8'd0});
+          step2         <= PROD_W'({edge_value - edge_before, 9'd0});
+          edge_fraction <= '0;
+          state         <= S_INTERP;
         end
 
-        S_INTERP_SCALE: begin
-          excess8 <= excess << 3;
-          step3   <= step1 + (step1 << 1);
-          step5   <= step1 + (step1 << 2);
-          step7   <= (step1 << 3) - step1;
-          state   <= S_INTERP_COMPARE;
+        S_INTERP: begin
+          if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) begin
+            edge_fraction <= edge_fraction + 1'b1;
+            bound         <= bound + step2;
+          end else begin
+            state <= S_OFFSET;
+          end
         end
 
-        S_INTERP_COMPARE: begin
-          fraction_count <= 3'(excess8 >= step1) + 3'(excess8 >= step3)
-                          + 3'(excess8 >= step5) + 3'(excess8 >= step7);
-          state          <= S_INTERP_TIMING;
+        S_OFFSET: begin
+          edge_time <= (interpolate ? 16'({edge_pos - 1'b1, 5'd0}) + 16'(edge_fraction) : 16'({edge_pos, 5'd0}))
+                     + {{4{offset_set[11]}}, offset_set} + 16'sd4;
+          state     <= S_INTERP_TIMING;
         end
 
+        // One rounding to 1/8 chip, held to the 11-bit field
         S_INTERP_TIMING: begin
-          if (interpolate) timing <= 11'({edge_pos - 1'b1, 2'b00}) + 11'(fraction_count);
-          else timing <= 11'({edge_pos, 2'b00});
+          if (edge_time < 0) timing <= '0;
+          else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
+          else timing <= 11'(edge_time >>> 3);
           status <= 2'd1;
           state  <= S_STORE;
         end
 
         S_STORE: begin
-          results[code[2:0]] <= {status, timing, energy_max, peak, effective};
-          if ((status == 2'd1 || status == 2'd2) && energy_max > detected_max) detected_max <= energy_max;
+          results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong};
+          // Pmax, and the summed excess over the threshold of the carrier's detected codes
+          if (status == 2'd1) begin
+            if (energy_max > detected_max) detected_max <= energy_max;
+            excess_sum <= excess_sum + 43'(code_excess);
+          end
           code  <= code + 1'b1;
           state <= S_CODE;
         end
@@ -743,7 +782,37 @@ module uad_resolver #(
           if (mul_done) begin
             leakage_level <= mul_product;
             report_code   <= '0;
-            state         <= S_REPORT;
+            state         <= S_LIMIT_GO;
+          end
+        end
+
+        // Guard limit of each code, THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the
+        // other detected codes
+        S_LIMIT_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= 40'(report_result.effective);
+          mul_b     <= threshold_set;
+          state     <= S_LIMIT_MUL;
+        end
+
+        S_LIMIT_MUL: begin
+          if (mul_done) begin
+            te_level <= mul_product;
+            state    <= S_BOUND_GO;
+          end
+        end
+
+        S_BOUND_GO: begin
+          mul_start <= 1'b1;
+          mul_a     <= other_excess;
+          mul_b     <= 16'(bound_set[{carrier, report_code}]);
+          state     <= S_BOUND_MUL;
+        end
+
+        S_BOUND_MUL: begin
+          if (mul_done) begin
+            guard_limit <= te_level + mul_product;
+            state       <= S_REPORT;
           end
         end
 
@@ -753,10 +822,16 @@ module uad_resolver #(
           rep_carrier <= carrier;
           rep_code    <= report_code;
           if (codes_on[{carrier, report_code}]) begin
-            rep_word[0] <= {report_result.status, 19'd0, report_result.timing};
-            if ((report_result.status == 2'd1 || report_result.status == 2'd2)
-                && PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
-              rep_word[0] <= {2'd3, 30'd0};
+            rep_word[0] <= '0;
+            if (report_result.status == 2'd1) begin
+              if (PROD_W'({report_result.energy, 8'd0}) < leakage_level
+                  || PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+                rep_word[0] <= {2'd3, 30'd0};
+              end else if (report_result.far_strong && PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) begin
+                rep_word[0] <= {2'd2, 30'd0};
+              end else begin
+                rep_word[0] <= {2'd1, 19'd0, report_result.timing};
+              end
             end
             rep_word[1] <= report_result.energy[39:8];
             rep_word[2] <= report_result.peak[35:4];
@@ -768,6 +843,8 @@ module uad_resolver #(
           if (report_code == 3'd7) begin
             carrier <= carrier + 1'b1;
             state   <= S_CARRIER;
+          end else begin
+            state <= S_LIMIT_GO;
           end
         end
 

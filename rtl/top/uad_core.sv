@@ -152,6 +152,8 @@ module uad_core #(
   logic [8:0]      leakage_ratio;
   logic [2:0]      floor_shift;
   logic [15:0]     censor;
+  logic [11:0]     timing_offset;
+  logic [2:0][7:0][8:0] leakage_bound;
   logic [2:0][7:0] restart;
   logic [7:0]      force_ovf;
 
@@ -343,6 +345,8 @@ module uad_core #(
     .leakage_ratio   (leakage_ratio),
     .floor_shift     (floor_shift),
     .censor          (censor),
+    .timing_offset   (timing_offset),
+    .leakage_bound   (leakage_bound),
     .restart         (restart),
     .rep_we          (rep_we),
     .rep_ready       (rep_ready),
@@ -520,6 +524,8 @@ module uad_core #(
     .leakage_ratio         (leakage_ratio),
     .floor_shift           (floor_shift),
     .censor                (censor),
+    .timing_offset         (timing_offset),
+    .leakage_bound         (leakage_bound),
     .restart               (restart),
     .code_we               (code_we),
     .code_addr             (code_addr),

@@ -79,6 +79,8 @@ class Bench {
     dut_->leakage_ratio = 0;
     dut_->floor_shift = 0;
     dut_->censor = 0;
+    dut_->timing_offset = 0;
+    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
     dut_->restart = 0;
     dut_->rep_ready = 0;
     dut_->eval();
@@ -114,7 +116,7 @@ class Bench {
         entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], restart_[c][k], &level);
         expected_levels[c * 8 + k] = level;
       }
-      ref::guard(entries, sf.codes[c], sf.settings);
+      ref::guard(entries, sf.codes[c], sf.settings, c);
       for (const auto& [carrier, code, status] : sf.expect_status) {
         if (carrier == c && entries[code].status != status) {
           fail(sf.name, "reference gives carrier %d code %d status %d, expected %d", c, code, entries[code].status,
@@ -143,6 +145,16 @@ class Bench {
     dut_->leakage_ratio = s.leakage_ratio;
     dut_->floor_shift = s.floor_shift;
     dut_->censor = s.censor;
+    dut_->timing_offset = s.timing_offset & 0xFFF;
+    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 8; k++) {
+        for (int b = 0; b < 9; b++) {
+          const int bit = (c * 8 + k) * 9 + b;
+          if ((s.leakage_bound[c][k] >> b) & 1) dut_->leakage_bound[bit / 32] |= 1u << (bit % 32);
+        }
+      }
+    }
     dut_->seq = ++seq_;
     entries_.clear();
     levels_.clear();
@@ -276,6 +288,7 @@ class Bench {
     settings.leakage_ratio = sf.settings.leakage_ratio;
     settings.floor_shift = sf.settings.floor_shift;
     settings.censor = sf.settings.censor;
+    settings.timing_offset = sf.settings.timing_offset;
     std::array<uad::dsp::CodeResult, 8> results{};
     bool enabled[8];
     for (int k = 0; k < 8; k++) {
@@ -290,7 +303,9 @@ class Bench {
         fail(sf.name, "reference and model differ on the level of carrier %d code %d", c, k);
       }
     }
-    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio);
+    uint32_t bounds[8];
+    for (int k = 0; k < 8; k++) bounds[k] = sf.settings.leakage_bound[c][k];
+    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio, bounds, settings.threshold);
     for (int k = 0; k < 8; k++) {
       if (!enabled[k]) continue;
       uad::ReportEntry entry;
@@ -397,6 +412,10 @@ Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos
       }
     }
   }
+  // Leakage bounds from none to about 0.19, so that some weaker accesses are guarded
+  for (auto& carrier : sf.settings.leakage_bound) {
+    for (auto& bound : carrier) bound = (rng() % 4 == 0) ? 0 : static_cast<uint32_t>(rng() % 48);
+  }
   return sf;
 }
 
@@ -435,18 +454,31 @@ int main(int argc, char** argv) {
     sf.pass_period = 128;
     cases.push_back(sf);
   }
-
-  // Interpolation. mpk = 1e6 and TIMING_FRACTION = 128, so the edge threshold is 500,000 and
-  // (m(q-1), m(q)) sets r through 8 (500,000 - m(q-1)) >= k (m(q) - m(q-1)).
   {
-    const uint64_t pairs[5][2] = {{490000, 1000000}, {400000, 1000000}, {0, 1000000}, {0, 700000}, {0, 550000}};
-    for (int r = 0; r < 5; r++) {
-      cases.push_back(edge_case("interpolation r " + std::to_string(r), pairs[r][0], pairs[r][1], 40));
+    // The slowest tail: every code detected, so each one runs its timing and guard multiplies
+    Subframe sf = random_subframe(rng, "full rate, all detected", kMaxPositions);
+    sf.pass_period = 128;
+    for (auto& carrier : sf.profile) {
+      for (auto& code : carrier) {
+        for (int i = 0; i < 6; i++) code[40 + i] += 500000000;
+      }
     }
-    // Exactly on a step, 8e = 3d
-    cases.push_back(edge_case("interpolation on a step", 200000, 1000000, 40));
-    // The position before q is exactly at the threshold, so T8 = 4q
-    cases.push_back(edge_case("edge before window", 500000, 1000000, 40));
+    cases.push_back(sf);
+  }
+
+  // Interpolation. mpk = 1e6, E = 1000 and TIMING_FRACTION = 128 put the edge level at 500,500, and
+  // (m(q-1), m(q)) sets n through 64 (500,500 - m(q-1)) >= k (m(q) - m(q-1)) for odd k.
+  {
+    const uint64_t pairs[5][2] = {{490000, 1000000}, {400000, 1000000}, {0, 1000000}, {0, 700000}, {0, 510000}};
+    for (int i = 0; i < 5; i++) {
+      cases.push_back(edge_case("interpolation " + std::to_string(i), pairs[i][0], pairs[i][1], 40));
+    }
+    // Exactly on a step, 64 e = 25 d, so n = 13 and T64 + 35 = 1296 is a multiple of 8
+    Subframe step = edge_case("interpolation on a step", 250500, 890500, 40);
+    step.settings.timing_offset = 31;
+    cases.push_back(step);
+    // The position before q is exactly at the level, so T64 = 32 q
+    cases.push_back(edge_case("edge before window", 500500, 1000000, 40));
   }
   {
     Subframe sf = edge_case("edge at position 0", 1000, 1000000, 1);
@@ -461,6 +493,50 @@ int main(int argc, char** argv) {
     sf.profile[0][0][41] = 600000;
     sf.settings.timing_fraction = 400;
     cases.push_back(sf);
+  }
+
+  // The search starts two positions before the window. Here the window starts at 42 and the edge
+  // is at 40, the first position searched, so 39 is interpolated.
+  {
+    Subframe sf = edge_case("edge at the first search position", 1000, 1000000, 42);
+    sf.profile[0][0][40] = 600000;
+    sf.profile[0][0][41] = 600000;
+    cases.push_back(sf);
+  }
+  {
+    // A flat front: 39 is already above the level, so T64 = 32 x 40 with no interpolation
+    Subframe sf = edge_case("flat front", 1000, 1000000, 42);
+    for (int p = 36; p < 42; p++) sf.profile[0][0][p] = 600000;
+    cases.push_back(sf);
+  }
+
+  // TIMING_OFFSET positive and negative, and held at zero
+  for (int offset : {700, -700}) {
+    Subframe sf = edge_case("timing offset " + std::to_string(offset), 0, 700000, 40);
+    sf.settings.timing_offset = static_cast<uint32_t>(offset) & 0xFFF;
+    cases.push_back(sf);
+  }
+  {
+    Subframe sf = edge_case("timing offset held at zero", 1000, 1000000, 1);
+    std::fill(sf.profile[0][0].begin(), sf.profile[0][0].end(), 1000);
+    for (int i = 1; i < 9; i++) sf.profile[0][0][i] = 1000000;
+    sf.settings.timing_offset = 0x800;
+    cases.push_back(sf);
+  }
+
+  // Peak below the floor. A high level in one subframe leaves F far above the next profile, which
+  // is accepted at THRESHOLD = 0, so the edge level lies above every metric and T64 = 32 p*.
+  {
+    Subframe high = edge_case("floor raised", 1000000, 1000000, 40);
+    std::fill(high.profile[0][0].begin(), high.profile[0][0].end(), 1000000);
+    cases.push_back(high);
+    Subframe low = edge_case("peak below the floor", 1000, 5000, 60);
+    low.restart = {0, 0, 0};
+    for (int i = 0; i < 8; i++) low.profile[0][0][60 + i] = 5000;
+    low.settings.threshold = 0;
+    low.settings.floor_shift = 7;
+    low.settings.collision_ratio = 511;
+    cases.push_back(low);
   }
 
   // Collision exactly at and just inside the multipath window, single-position windows
@@ -550,6 +626,68 @@ int main(int argc, char** argv) {
     }
     sf.expect_status = {{1, 0, 2}, {1, 1, 3}, {1, 2, 1}};
     cases.push_back(sf);
+  }
+
+  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256, so a code's excess over its threshold is
+  // s_max - 24,000. On carrier 1, code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and
+  // is guarded, and code 0 is judged against code 1's excess alone, so a bound of 511 keeps it.
+  // Carrier 2 repeats this with code 1 one above, which is kept. On carrier 0 the excesses of codes
+  // 0 and 1 (32,000,000 each) add up, so code 2 at exactly 16 x 64,000,000 above its threshold is
+  // guarded where the larger excess alone would keep it.
+  {
+    Subframe sf;
+    sf.name = "leakage bound";
+    sf.carriers = 0x7;
+    sf.codes = {0x07, 0x03, 0x03};
+    sf.restart = {0x07, 0x03, 0x03};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 0;
+    sf.settings.leakage_bound[0] = {16, 16, 16, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[1] = {511, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[2] = {511, 16, 0, 0, 0, 0, 0, 0};
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 3; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+    }
+    for (int i = 0; i < 8; i++) {
+      sf.profile[0][0][70 + i] = 4003000;
+      sf.profile[0][1][90 + i] = 4003000;
+      sf.profile[0][2][110 + i] = 503000;
+      for (int c = 1; c < 3; c++) {
+        sf.profile[c][0][70 + i] = 8000000;
+        sf.profile[c][1][110 + i] = 502812;
+      }
+    }
+    sf.profile[1][1][117] = 502816;
+    sf.profile[2][1][117] = 502817;
+    sf.expect_status = {{0, 0, 1}, {0, 1, 1}, {0, 2, 3}, {1, 0, 1}, {1, 1, 3}, {2, 0, 1}, {2, 1, 1}};
+    if (kMaxPositions == 256) cases.push_back(sf);
+  }
+
+  // Collision against the raised limit of 4,022,500 per window. On carrier 1, code 1's second
+  // window sits exactly at the limit, clearing the threshold and the collision ratio but not the
+  // limit, so code 1 is accepted. On carrier 2 the second window of 4,080,000 clears it and collides.
+  {
+    Subframe sf;
+    sf.name = "collision above the leakage";
+    sf.carriers = 0x6;
+    sf.codes = {0, 0x03, 0x03};
+    sf.restart = {0, 0x03, 0x03};
+    sf.settings = defaults();
+    sf.settings.leakage_ratio = 0;
+    sf.settings.leakage_bound[1] = {16, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.leakage_bound[2] = {16, 16, 0, 0, 0, 0, 0, 0};
+    const uint64_t second[3] = {0, 502812, 510000};
+    for (int c = 1; c < 3; c++) {
+      for (int k = 0; k < 2; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
+      for (int i = 0; i < 8; i++) {
+        sf.profile[c][0][70 + i] = 8000000;
+        sf.profile[c][1][70 + i] = 1000000;
+        sf.profile[c][1][170 + i] = second[c];
+      }
+    }
+    sf.profile[1][1][177] = 502816;
+    sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {2, 0, 1}, {2, 1, 2}};
+    if (kMaxPositions == 256) cases.push_back(sf);
   }
 
   // Censoring, including a CENSOR value below 256

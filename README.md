@@ -34,30 +34,31 @@ The full-size runs are one target outside CI: `make -k -j4 full` (place and rout
 ## Status
 
 Figures below name the commit or run that made them.
-The RTL and the model are the same from commit 03ef3ba to the head, so the figures of the release runs (at 922a0bd and 3bce388) and of the Monte Carlo (at 03ef3ba) hold for the head.
+The resolver, the register file and the model changed at de4a1fa (leading edge from the floor, TIMING_OFFSET) and at 02a1afc to bab4caa (leakage bound), so the Monte Carlo figures below are from bab4caa.
+The release runs (at 922a0bd and 3bce388) predate that change and were not repeated, apart from the resolver's out-of-context timing and the short top-level cases (see known issue 16).
 
 ### Met
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults) | 25 of 25 top-level cases pass | `make tb-short` at 4a8a45e; `make test` (`.ci/run` with an empty HOME), clean clone of 82edc73, 16.6 min |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 3bce388 |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,162 cycles after the UpPTS end | same run |
-| false alarms per code on noise alone below 1e-3 | 2.58e-4 (2.17e-4 to 3.08e-4), 20,000 subframes | Monte Carlo at 03ef3ba, `runs/montecarlo` |
+| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | Monte Carlo at bab4caa, repeated at 4a8a45e, `runs/montecarlo` |
 | detection of a lone access at -12 dB at least 99 % | Case 1 99.67 %, Case 3 99.16 % | same |
-| timing within a quarter chip in 95 % of detections, Case 1 | 99.75 % | same |
+| timing within a quarter chip in 95 % of detections | Case 1 99.70 %, Case 3 95.56 % (95.14 to 95.95 %) | same, and Case 3 96.12 % on a held-out seed and 95.50 % on a second code bank |
 | every clock met with hold, committed seed and at least one other | all four seeds: core 67.5 to 80.4 MHz at 51.2, links 128.6 to 143.7 MHz at 120, USB 110.4 to 115.1 MHz at 60, no hold violation listed | `make -j4 pnr-seeds`, release run at 3bce388, `runs/pnr` |
 | every port with its pin and I/O standard, banks as required | 88 ports, `make pins-check` | CI |
 | bitstream packs | ecppack on every seed | release run |
-| each heavy unit alone at 75 MHz | channelizer 104.2, correlator 141.1, combiner 102.5, resolver 137.0, link group 137.0 (core) and 178.4 (link at 160) MHz | release run at 922a0bd, `runs/ooc` |
+| each heavy unit alone at 75 MHz | channelizer 104.2, correlator 141.1, combiner 102.5, resolver 137.0, link group 137.0 (core) and 178.4 (link at 160) MHz | release run at 922a0bd, `runs/ooc`; the resolver alone 117.7 MHz at bab4caa's RTL (`make resolve-ooc`) |
 | RTL line coverage of the testbench at least 90 % | 97.0 % (1,905 of 1,960 lines) | `make coverage`, release run at 3bce388 |
 | FIFO reset handshake model-checked | no error, 78,908 states | `make model`, release run |
 | planted bugs caught in CI | 4 of 4 (one in the pin constraints) | `make test` |
 
-Beside the bars, from the same Monte Carlo run: Rayleigh-faded detection is 91.0 % on Case 1 and 95.1 % on Case 3; beside one access from -12 to +10 dB the other seven codes see at most 5.7e-4 accepted ghosts per code and no collided ones; and in the eight reports after a core reset, a group rejoin or a 6 dB noise step no code exceeds 7.5e-4 false alarms per report.
+Beside the bars, from the same Monte Carlo run: Rayleigh-faded detection is 91.0 % on Case 1 and 95.1 % on Case 3; beside one access from -12 to +10 dB the other seven codes see at most 9.5e-5 accepted ghosts per code; a second access up to 9 dB below a +10 dB access on another code is accepted in 96.2 % (Case 3) and 99.0 % (Case 1) of trials; and in the eight reports after a core reset, a group rejoin or a 6 dB noise step no code exceeds 7.5e-4 false alarms per report.
 
-Utilization after synthesis (release run at 3bce388): 41,680 LUTs, 25,803 flops, 48 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
-The per-unit table is in `runs/pnr/README.md`.
+Utilization after synthesis (`make synth` on bab4caa's RTL): 43,108 LUTs, 26,643 flops, 48 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
+The per-unit table of the release run at 3bce388 is in `runs/pnr/README.md`.
 
 ### Not met or not built
 
