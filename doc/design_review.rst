@@ -40,7 +40,7 @@ Where a row is still open or its target is missed, the README lists it among the
      - serious
      - A soft reset as the 20th command of a 16-deep FIFO resets only the core read pointer, so commands 0 to 3, the soft reset among them, replay forever.
      - Every CDC FIFO clears both pointers through a four-phase handshake on their own clocks; a core reset flushes queued commands.
-     - Top cases r4_core_reset, r4_group_reset, r4_usb_reset and r4_soft_reset_burst; usb-test; link-test.
+     - Every reset alone in mid-traffic, with an access in the first cycle after it ends: board reset (top case r4_board_reset), core reset pin (r4_core_reset, r4_core_reset_first), soft reset (r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply), host group reset (r4_group_reset, trace_group_reset_during_raw), group clock loss (rejoin_coherent, rejoin_stale, frames_group_stop), USB reset and USB clock loss (r4_usb_reset, r4_usb_reset_first, usb_clock_loss), SDRAM reset (trace_sdram_reset_read, trace_sdram_reset_capture), report clock reset (report-test); usb-test; link-test; trace-test reset cases.
      - passes in CI
    * - R5
      - serious
@@ -63,9 +63,9 @@ Where a row is still open or its target is missed, the README lists it among the
    * - R8
      - moderate
      - Raw trace is 60 Mwords/s against 51.2 Mwords/s for a 32-bit path at 51.2 MHz, so 15 % of raw words are lost.
-     - 64-bit trace path in the core.
-     - Raw capture at full link rate with a per-link word count and sequence check, written with trace capture.
-     - not built
+     - 64-bit trace path in the core, records of two words of one link, blocks of one stream with a two-word header.
+     - trace-full (100 ms of eight links at +200 ppm through the trace unit, the crossing, the controller and the SDRAM model, every word accounted for by link and index); trace-test raw; top cases trace_raw and trace_raw_100ms (make tb-trace-full).
+     - met: 6,004,566 link words, none lost (trace-full); short cases pass in CI
    * - R9
      - moderate
      - Unrounded beam sums need 3 to 4 multipliers per square and a 73-bit metric, 27 block RAMs for the profile.
@@ -76,8 +76,8 @@ Where a row is still open or its target is missed, the README lists it among the
      - moderate
      - An SDRAM reset during a 4096-word trace read leaves the bridge waiting mid-packet and blocks register reads.
      - Every accepted burst closes at its stated length with marked error words.
-     - usb-test checks the length and padding of trace-read replies; the SDRAM reset mid-burst is written with the controller.
-     - partly built
+     - usb-test (port closed after 0, 37 and 199 words, register reads behind); trace-test reset_sdram_read; top case trace_sdram_reset_read (SDRAM reset during a 4096-word read: 1,023 stored words, then 3,073 error words, and the next register read answered).
+     - passes in CI
    * - R11
      - moderate
      - A commit applied at the next window start, moving the window from 2800 to 2600, loses window n.
