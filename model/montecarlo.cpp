@@ -84,6 +84,9 @@ struct Tally {
   uint64_t apart_collided = 0;
   uint64_t silent_accepted = 0;
   uint64_t silent_chances = 0;
+  // Placed access: accepted and collided reports on the code that sees the worst leakage
+  uint64_t victim_accepted = 0;
+  uint64_t victim_collided = 0;
 
   void merge(const Tally& t) {
     subframes += t.subframes;
@@ -124,10 +127,12 @@ struct Tally {
     apart_collided += t.apart_collided;
     silent_accepted += t.silent_accepted;
     silent_chances += t.silent_chances;
+    victim_accepted += t.victim_accepted;
+    victim_collided += t.victim_collided;
   }
 };
 
-enum class Kind { kNoise, kAccess, kPair, kReset, kRejoin, kNoiseStep };
+enum class Kind { kNoise, kAccess, kPair, kTriple, kPlaced, kReset, kRejoin, kNoiseStep };
 
 struct Experiment {
   std::string name;
@@ -140,6 +145,7 @@ struct Experiment {
   int chunk = 250;
   double below_db = 0.0;  // second access of a pair, dB below the first
   bool same_code = false;
+  double delay_span = kDelaySpan;
 };
 
 struct Options {
@@ -376,7 +382,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   access.snr_db = e.snr_db;
   access.profile = e.profile;
   access.fading = e.fading;
-  double delay = random.uniform() * kDelaySpan;
+  double delay = random.uniform() * e.delay_span;
 
   SubframeReport report;
   t.subframes += 1;
@@ -468,6 +474,77 @@ void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
   }
 }
 
+// Two equal accesses and a third below_db weaker, on three codes of one carrier. The weaker
+// one is counted in the weak fields and both stronger ones in the strong fields.
+void triple_trial(const Experiment& e, Stream& stream, Tally& t) {
+  Random& random = stream.random();
+  Access first;
+  first.carrier = random.below(kCarriers);
+  first.code = random.below(kCodes);
+  first.snr_db = e.snr_db;
+  first.profile = e.profile;
+  Access second = first;
+  second.code = (first.code + 1 + random.below(kCodes - 1)) % kCodes;
+  Access weak = first;
+  weak.snr_db = e.snr_db - e.below_db;
+  do weak.code = random.below(kCodes);
+  while (weak.code == first.code || weak.code == second.code);
+  double first_delay = random.uniform() * kDelaySpan;
+  double second_delay = random.uniform() * kDelaySpan;
+  double weak_delay = random.uniform() * kDelaySpan;
+
+  SubframeReport report;
+  t.subframes += 1;
+  t.trials += 1;
+  if (!stream.run({{first, first_delay}, {second, second_delay}, {weak, weak_delay}}, 0.0, &report)) {
+    t.missing_reports += 1;
+    return;
+  }
+  const auto& entries = report.entries[first.carrier];
+  for (int code : {first.code, second.code}) {
+    t.strong_detected += entries[code].status == 1 || entries[code].status == 2;
+    t.strong_collided += entries[code].status == 2;
+  }
+  int weak_status = entries[weak.code].status;
+  t.weak_collided += weak_status == 2;
+  t.weak_guarded += weak_status == 3;
+  if (weak_status == 1) {
+    t.weak_detected += 1;
+    t.weak_timed += std::fabs(entries[weak.code].timing - first_path_t8(weak_delay, 2118)) <= 2.0;
+  }
+  for (int k = 0; k < kCodes; ++k) {
+    if (k == first.code || k == second.code || k == weak.code) continue;
+    t.silent_accepted += entries[k].status == 1;
+    t.silent_chances += 1;
+  }
+}
+
+// One access on the code and delay whose leakage onto another code comes nearest its bound
+void placed_trial(const Experiment& e, const LeakagePlacement& placement, Stream& stream, Tally& t) {
+  Access access;
+  access.carrier = placement.carrier;
+  access.code = placement.code;
+  access.snr_db = e.snr_db;
+  access.profile = e.profile;
+
+  SubframeReport report;
+  t.subframes += 1;
+  t.trials += 1;
+  if (!stream.run({{access, placement.delay}}, 0.0, &report)) {
+    t.missing_reports += 1;
+    return;
+  }
+  const auto& entries = report.entries[placement.carrier];
+  t.strong_detected += entries[placement.code].status == 1 || entries[placement.code].status == 2;
+  t.victim_accepted += entries[placement.victim].status == 1;
+  t.victim_collided += entries[placement.victim].status == 2;
+  for (int k = 0; k < kCodes; ++k) {
+    if (k == placement.code || k == placement.victim) continue;
+    t.silent_accepted += entries[k].status == 1;
+    t.silent_chances += 1;
+  }
+}
+
 // Runs subframes until a report arrives and returns it, or fails after a few subframes
 SubframeReport next_report(Stream& stream, double noise_db, Tally& t, int group_off_at = -1,
                            int group_on_at = -1) {
@@ -482,7 +559,8 @@ SubframeReport next_report(Stream& stream, double noise_db, Tally& t, int group_
   throw std::runtime_error("no report for six subframes");
 }
 
-void run_chunk(const Options& options, const Experiment& e, int chunk, int count, Tally& t) {
+void run_chunk(const Options& options, const Experiment& e, const LeakagePlacement& placement,
+               int chunk, int count, Tally& t) {
   uint64_t name_hash = std::hash<std::string>()(e.name);
   Stream stream(options, mix_seed(options.seed, name_hash, uint64_t(chunk)), e.noise);
   SubframeReport report;
@@ -511,6 +589,14 @@ void run_chunk(const Options& options, const Experiment& e, int chunk, int count
 
       case Kind::kPair:
         pair_trial(e, stream, t);
+        break;
+
+      case Kind::kTriple:
+        triple_trial(e, stream, t);
+        break;
+
+      case Kind::kPlaced:
+        placed_trial(e, placement, stream, t);
         break;
 
       case Kind::kReset: {
@@ -596,6 +682,30 @@ std::vector<Experiment> experiments(const Options& options) {
       }
     }
   }
+  // Three accesses on one carrier, two equal and one weaker
+  for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
+    for (double below : {3.0, 6.0, 9.0}) {
+      char name[64];
+      std::snprintf(name, sizeof name, "triple-%s+10-%.0f", tag, below);
+      Experiment triple{name, Kind::kTriple, trials(1000, 0), 10.0, profile};
+      triple.below_db = below;
+      add(triple);
+    }
+  }
+  // One path at the worst leakage placement, and Case 3 from the same first-path delay
+  for (auto [tag, profile] : {std::pair{"flat", Profile::kFlat}, std::pair{"case3", Profile::kCase3}}) {
+    for (int level : {10, 20, 30}) {
+      std::string name = "placed-" + std::string(tag) + "+" + std::to_string(level);
+      add({name, Kind::kPlaced, trials(1000, 0), double(level), profile});
+    }
+  }
+  // Lone Case 2 accesses, delays held so that the 15.4-chip echo stays in the window
+  for (int level : {-12, 10}) {
+    std::string name = "case2" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
+    Experiment lone{name, Kind::kAccess, trials(1000, 0), double(level), Profile::kCase2};
+    lone.delay_span = 100.0;
+    add(lone);
+  }
   add({"reset", Kind::kReset, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
   add({"rejoin", Kind::kRejoin, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
   add({"noise-step", Kind::kNoiseStep, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
@@ -647,7 +757,8 @@ struct Verdict {
 };
 
 std::string describe(const Options& options, const std::vector<Experiment>& list,
-                     const std::vector<Tally>& tallies, Verdict& verdict, double seconds) {
+                     const std::vector<Tally>& tallies, const LeakagePlacement& placement,
+                     Verdict& verdict, double seconds) {
   std::ostringstream out;
   const Settings& s = options.settings;
   out << "Monte Carlo figures (" << (options.smoke ? "smoke" : "full") << ", seed " << options.seed
@@ -710,6 +821,32 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
             << interval(t.weak_timed, t.weak_detected, true) << "\n";
       }
       out << "  accepted on the silent codes of the carrier "
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
+    }
+    if (e.kind == Kind::kTriple) {
+      out << "  snr " << e.snr_db << " dB twice and " << e.snr_db - e.below_db
+          << " dB, stronger detected " << interval(t.strong_detected, 2 * t.trials, true)
+          << ", collided " << t.strong_collided << "\n";
+      out << "  weaker accepted " << interval(t.weak_detected, t.trials, true) << ", collided "
+          << t.weak_collided << ", guarded " << t.weak_guarded << ", timing within 1/4 chip "
+          << interval(t.weak_timed, t.weak_detected, true) << "\n";
+      out << "  accepted on the silent codes of the carrier "
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
+    }
+    if (e.kind == Kind::kPlaced) {
+      char text[200];
+      std::snprintf(text, sizeof text,
+                    "  carrier %d, code %d at %.3f chips, window %.4f of its own on code %d at "
+                    "position %d\n",
+                    placement.carrier, placement.code, placement.delay, placement.ratio,
+                    placement.victim, placement.position);
+      out << text;
+      out << "  snr " << e.snr_db << " dB, detected " << interval(t.strong_detected, t.trials, true)
+          << "\n";
+      out << "  accepted on code " << placement.victim << " "
+          << interval(t.victim_accepted, t.trials, false) << ", collided " << t.victim_collided
+          << "\n";
+      out << "  accepted on the other silent codes "
           << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
     }
     if (e.kind == Kind::kNoise) {
@@ -884,6 +1021,10 @@ int main(int argc, char** argv) {
       }
     }
 
+    LeakagePlacement placement = worst_leakage(make_code_bank(options.code_seed),
+                                               options.settings.energy_window,
+                                               options.settings.window_start, kDelaySpan);
+
     std::vector<Tally> tallies(list.size());
     std::mutex lock;
     std::atomic<size_t> next{0};
@@ -895,7 +1036,7 @@ int main(int argc, char** argv) {
         const Task& task = tasks[index];
         Tally tally;
         try {
-          run_chunk(options, list[task.experiment], task.chunk, task.count, tally);
+          run_chunk(options, list[task.experiment], placement, task.chunk, task.count, tally);
         } catch (const std::exception& e) {
           std::lock_guard<std::mutex> guard(lock);
           failure = list[task.experiment].name + " chunk " + std::to_string(task.chunk) + ": " +
@@ -920,7 +1061,7 @@ int main(int argc, char** argv) {
     double seconds =
         std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
     Verdict verdict;
-    std::string text = describe(options, list, tallies, verdict, seconds);
+    std::string text = describe(options, list, tallies, placement, verdict, seconds);
     std::fputs(text.c_str(), stdout);
     if (!options.dump.empty()) {
       std::ofstream file(options.dump);

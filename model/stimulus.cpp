@@ -79,11 +79,12 @@ Complex correlation_value(const Code& a, const Code& b, int lag) {
   return sum;
 }
 
-// Largest sum of energy_window metrics, at half-chip spacing, of code b's correlator fed one path
-// of code a, over the path's fraction of a half chip in steps of 1/8 chip. With worst false the
-// smallest such window over the fractions is returned instead.
-double window_energy(const Code& a, const Code& b, int energy_window, bool worst) {
-  constexpr int kPulseSpan = 6;
+// Metrics of code b's correlator fed one path of code a, at half-chip spacing. Entry i is at
+// t = (i - kLeakSpan) / 2 + fraction / 8 chips from the path.
+constexpr int kPulseSpan = 6;
+constexpr int kLeakSpan = 2 * (kChips + kPulseSpan);
+
+std::vector<double> leakage_metric(const std::vector<Complex>& lags, int fraction) {
   constexpr int kSteps = 8;
   static const std::vector<double> pulse = [] {
     std::vector<double> values(2 * kPulseSpan * kSteps + 1);
@@ -92,25 +93,36 @@ double window_energy(const Code& a, const Code& b, int energy_window, bool worst
       values[n] = chip_pulse(double(int(n) - kPulseSpan * kSteps) / kSteps) / peak;
     return values;
   }();
+  std::vector<double> metric;
+  for (int p = -kLeakSpan; p <= kLeakSpan; ++p) {
+    int t8 = 4 * p + fraction;
+    Complex sum(0, 0);
+    int first = std::max(-kChips + 1, int(std::floor(double(t8) / kSteps)) - kPulseSpan);
+    int last = std::min(kChips - 1, int(std::ceil(double(t8) / kSteps)) + kPulseSpan);
+    for (int lag = first; lag <= last; ++lag) {
+      int offset = t8 - kSteps * lag;
+      if (std::abs(offset) <= kPulseSpan * kSteps)
+        sum += lags[lag + kChips - 1] * pulse[offset + kPulseSpan * kSteps];
+    }
+    metric.push_back(std::norm(sum));
+  }
+  return metric;
+}
+
+std::vector<Complex> correlation_lags(const Code& a, const Code& b) {
   std::vector<Complex> lags(2 * kChips - 1);
   for (int lag = -kChips + 1; lag < kChips; ++lag) lags[lag + kChips - 1] = correlation_value(a, b, lag);
+  return lags;
+}
 
+// Largest sum of energy_window metrics of code b's correlator fed one path of code a, over the
+// path's fraction of a half chip in steps of 1/8 chip. With worst false the smallest such window
+// over the fractions is returned instead.
+double window_energy(const Code& a, const Code& b, int energy_window, bool worst) {
+  std::vector<Complex> lags = correlation_lags(a, b);
   double result = worst ? 0.0 : 1e300;
-  for (int fraction = 0; fraction < kSteps / 2; ++fraction) {
-    // Position p is at t = p / 2 + fraction / 8 chips from the path
-    std::vector<double> metric;
-    for (int p = -2 * (kChips + kPulseSpan); p <= 2 * (kChips + kPulseSpan); ++p) {
-      int t8 = 4 * p + fraction;
-      Complex sum(0, 0);
-      int first = std::max(-kChips + 1, int(std::floor(double(t8) / kSteps)) - kPulseSpan);
-      int last = std::min(kChips - 1, int(std::ceil(double(t8) / kSteps)) + kPulseSpan);
-      for (int lag = first; lag <= last; ++lag) {
-        int offset = t8 - kSteps * lag;
-        if (std::abs(offset) <= kPulseSpan * kSteps)
-          sum += lags[lag + kChips - 1] * pulse[offset + kPulseSpan * kSteps];
-      }
-      metric.push_back(std::norm(sum));
-    }
+  for (int fraction = 0; fraction < 4; ++fraction) {
+    std::vector<double> metric = leakage_metric(lags, fraction);
     double best = 0.0;
     for (size_t p = 0; p + energy_window <= metric.size(); ++p) {
       double window = 0.0;
@@ -261,6 +273,43 @@ std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds) {
   return writes;
 }
 
+LeakagePlacement worst_leakage(const CodeBank& bank, uint32_t energy_window, uint32_t window_start,
+                               double max_delay) {
+  int window = std::clamp(int(energy_window), 1, 16);
+  Params params;
+  int last_start = params.positions() - window;
+  double first_position = first_path_t8(0.0, window_start, params) / 4.0;
+  LeakagePlacement placement;
+  for (int c = 0; c < kCarriers; ++c) {
+    for (int j = 0; j < kCodes; ++j) {
+      double own = window_energy(bank[c][j], bank[c][j], window, false);
+      for (int k = 0; k < kCodes; ++k) {
+        if (k == j) continue;
+        std::vector<Complex> lags = correlation_lags(bank[c][j], bank[c][k]);
+        for (int fraction = 0; fraction < 4; ++fraction) {
+          std::vector<double> metric = leakage_metric(lags, fraction);
+          for (size_t p = 0; p + window <= metric.size(); ++p) {
+            double sum = 0.0;
+            for (int i = 0; i < window; ++i) sum += metric[p + i];
+            if (sum / own <= placement.ratio) continue;
+
+            // The path must arrive within the delay span and the leaked window must lie inside
+            // the profile. Take the earliest such start.
+            double from_path = double(int(p) - kLeakSpan) + fraction / 4.0;
+            for (int start = 0; start <= last_start; ++start) {
+              double delay = (start - from_path - first_position) / 2.0;
+              if (delay < 0.0 || delay > max_delay) continue;
+              placement = {c, j, k, delay, start, sum / own};
+              break;
+            }
+          }
+        }
+      }
+    }
+  }
+  return placement;
+}
+
 std::vector<RegisterWrite> code_bank_writes(const CodeBank& bank) {
   std::vector<RegisterWrite> writes;
   for (int c = 0; c < kCarriers; ++c) {
@@ -321,6 +370,9 @@ std::vector<Path> profile_paths(Profile profile) {
       break;
     case Profile::kCase1:
       paths = {{0.0, 1.0}, {2928e-9 * 1.28e6, 0.1}};
+      break;
+    case Profile::kCase2:
+      paths = {{0.0, 1.0}, {2928e-9 * 1.28e6, 1.0}, {12000e-9 * 1.28e6, 1.0}};
       break;
     case Profile::kCase3:
       paths = {{0.0, 1.0},
@@ -518,6 +570,7 @@ Access parse_access(const Fields& fields) {
     else if (key == "profile") {
       if (value == "flat") a.profile = Profile::kFlat;
       else if (value == "case1") a.profile = Profile::kCase1;
+      else if (value == "case2") a.profile = Profile::kCase2;
       else if (value == "case3") a.profile = Profile::kCase3;
       else throw ParseError("unknown profile '" + value + "'");
     }

@@ -68,6 +68,19 @@ using LeakageBounds = std::array<std::array<uint32_t, kCodes>, kCarriers>;
 LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, double margin);
 std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds);
 
+// The one path, over every pair of codes of a carrier, whose window on the other code comes
+// nearest the bound, placed so that the window lies inside the profile
+struct LeakagePlacement {
+  int carrier = 0;
+  int code = 0;    // the path's own code
+  int victim = 0;  // the code that sees the leaked window
+  double delay = 0.0;  // first path, chips after the UpPTS start
+  int position = 0;    // start of the leaked window in the victim's profile
+  double ratio = 0.0;  // leaked window against the path's own smallest window
+};
+LeakagePlacement worst_leakage(const CodeBank& bank, uint32_t energy_window, uint32_t window_start,
+                               double max_delay);
+
 // Largest aperiodic correlation magnitude over integer chip lags, relative to 128
 struct CorrelationBound {
   double cross = 0.0;  // between two codes of one carrier
@@ -101,7 +114,7 @@ std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_d
 double first_path_t8(double delay_chips, uint32_t window_start, const Params& params = Params());
 
 // Channel
-enum class Profile { kFlat, kCase1, kCase3 };
+enum class Profile { kFlat, kCase1, kCase2, kCase3 };
 enum class Fading { kRandomPhase, kRayleigh, kBroadside };
 
 struct Path {
