@@ -84,7 +84,7 @@ void test_settings() {
 }
 
 void test_channel() {
-  for (Profile p : {Profile::kFlat, Profile::kCase1, Profile::kCase3}) {
+  for (Profile p : {Profile::kFlat, Profile::kCase1, Profile::kCase2, Profile::kCase3}) {
     double total = 0.0;
     for (const Path& path : profile_paths(p)) total += path.power;
     CHECK(std::fabs(total - 1.0) < 1e-12, "profile power %.6f", total);
@@ -93,6 +93,10 @@ void test_channel() {
   CHECK(case1.size() == 2 && std::fabs(case1[1].delay_chips - 3.74784) < 1e-4 &&
             std::fabs(10 * std::log10(case1[1].power / case1[0].power) + 10) < 1e-9,
         "Case 1 second path");
+  auto case2 = profile_paths(Profile::kCase2);
+  CHECK(case2.size() == 3 && std::fabs(case2[2].delay_chips - 15.36) < 1e-9 &&
+            case2[2].power == case2[0].power && case2[1].power == case2[0].power,
+        "Case 2 echo");
   auto case3 = profile_paths(Profile::kCase3);
   CHECK(case3.size() == 4 && std::fabs(case3[3].delay_chips - 3.00032) < 1e-4 &&
             std::fabs(10 * std::log10(case3[3].power / case3[0].power) + 9) < 1e-9,
@@ -284,7 +288,7 @@ void test_parser() {
       "subframes = three\n",
       "access carrier=1 code=9\n",
       "access carrier=1 colour=red\n",
-      "access carrier=1 profile=case2\n",
+      "access carrier=1 profile=case4\n",
       "fault stop group=2\n",
       "fault flood antenna=1\n",
       "noise = maybe\n",
