@@ -233,6 +233,11 @@ void timing() {
   Profile low = {100, 200, 300, 200};
   CHECK_EQ(dsp::edge_timing(low.data(), 1, 2, 300, 5000, 128), 32);
 
+  // Below E the level is 256 E - f (E - mpk), signed, so a position before the window can still
+  // reach it. E = 1000, mpk = 900 and f = 120 give 244,000, reached at p* - 2 with n = 11.
+  Profile early = {0, 940, 980, 10, 900, 900};
+  CHECK_EQ(dsp::edge_timing(early.data(), 4, 2, 900, 1000, 120), 32 * 1 + 11);
+
   // The earliest position reaching the fraction, and a fraction above one held at one
   Profile twin = {0, 0, 1000, 0, 1000, 0};
   CHECK_EQ(dsp::edge_timing(twin.data(), 1, 4, 1000, 0, 256), 32 * 1 + 32);
