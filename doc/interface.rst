@@ -281,7 +281,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0031
      - TIMING_OFFSET
      - shadow
-     - [11:0] two's complement in 1/64 chip, added to the leading edge before T8 is rounded, reset 31
+     - [11:0] two's complement in 1/64 chip, added to the leading edge before T8 is rounded, reset 31 (calibrated for TIMING_FRACTION 120 and ENERGY_WINDOW 6, not for their reset values)
    * - 0x0040
      - TRACE_CONTROL
      - WO, self-clearing
@@ -351,13 +351,19 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - RO
      - i = 0: [31:30] status, [10:0] T8; i = 1: s_max[39:8]; i = 2: mpk[35:4]; i = 3: E[35:4]
 
-LEAKAGE_BOUND must follow the code bank, so the host writes it with the code words.
+LEAKAGE_BOUND depends on the code bank and on ENERGY_WINDOW, so the host computes it again and writes it in the same commit whenever it changes a code word of the carrier or ENERGY_WINDOW.
 For every pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip, forms code k's metrics |X_jk(p/2 + delay)|^2 at half-chip spacing, and keeps the largest sum W_jk of ENERGY_WINDOW consecutive metrics over all delays.
 X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
 A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
 Then LEAKAGE_BOUND[c][k] = min(511, ceil(256 x margin x max over j of W_jk / A_j)), with a margin of 1.0 in the Monte Carlo record.
 The testbench and the Monte Carlo compute it in ``leakage_bounds`` of the stimulus library.
 For example, the code bank of seed 1 gives bounds from 14 to 20 at an energy window of 6 and a margin of 1.0.
+
+The detector cannot check a bound against the bank, and a bound left from another bank or energy window is used as written.
+At reset every LEAKAGE_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
+The guard also sees only the enabled codes of a carrier.
+An access on a code that is in the bank but cleared in CODE_ENABLE has no excess, so its ghosts on the enabled codes are judged against the plain threshold alone, as without the guard.
+A host that clears a code in CODE_ENABLE while a mobile may still send it should expect such ghosts.
 
 Writes to read-only or unmapped addresses reply status 2, and reads of unmapped addresses return 0 with status 2.
 TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING written while a capture is ARMED or TRIGGERED are refused with status 1 and change nothing, and so is ARM then, while TRACE_STATUS.ready is 0, or while a trace read with status 0 has not closed its burst.

@@ -390,7 +390,8 @@ Resolver
 
 The profile store holds one 36-bit metric per (carrier, code, position).
 Once a code group's profile is complete, the resolver works on each of its enabled codes in the following steps.
-All arithmetic is unsigned and exact, and P = NPOS.
+All arithmetic is exact, and P = NPOS.
+It is unsigned except in the floor update and the edge level, which use signed differences.
 
 1. Level. S0 is the sum of the profile and M0 = floor(S0 / P).
    A position is kept when 256 m_p <= CENSOR x M0 (CENSOR in 1/256, values below 256 read as 256).
@@ -408,6 +409,7 @@ All arithmetic is unsigned and exact, and P = NPOS.
    It is judged in step 6, because the limit that it must clear depends on the other codes of the carrier.
 5. Timing. mpk is the largest metric in p* to p* + EW - 1.
    The edge level is thr = 256 E + f (mpk - E) with f = TIMING_FRACTION (a fraction above 256 is read as 256), which lies the fraction f / 256 of the way from the floor E up to mpk.
+   mpk - E is signed, so when mpk < E the level is 256 E - f (E - mpk), never negative and neither clamped nor wrapped.
    q is the earliest position from max(p* - 2, 0) to p* + EW - 1 with 256 m_q >= thr.
    When there is no such position, T64 = 32 p*.
    When q > 0 and 256 m_(q-1) < thr, let e = thr - 256 m_(q-1) and d = 256 (m_q - m_(q-1)).
@@ -425,19 +427,36 @@ All arithmetic is unsigned and exact, and P = NPOS.
 
 The energy window is needed because on Case 3 a single position holds only about half of the energy and the path one chip late is often the strongest, so a one-position peak misses both the detection and the timing targets.
 
+A path of the same access that lies at least MULTIPATH_WINDOW from p* counts as a second arrival.
+The distance is taken between window starts, and p* sits about EW / 2 - 0.5 positions before a path's peak, so MULTIPATH_WINDOW must exceed the largest path spacing of one access by that much plus the pulse's width.
+At the reset value of 32 a lone Case 2 access, whose last path is 30.7 positions after the first, was flagged collided in 62 % of trials at +10 dB, and at 40 in none (Monte Carlo figures, section Case 2).
+
 The edge level is measured from the floor because the floor is about an eighth of the peak at -12 dB.
 A level that is a fraction of mpk alone sits higher on the first path's rising edge as the noise grows, where the edge is flatter and the crossing noisier, and its offset then depends on the SNR.
 Measured from E, the same fraction gives the same point of the pulse at every level, so the calibrated offset also holds for a noise-free access (within 0.1 eighth in the Monte Carlo).
 The search starts one chip before the window because on Case 3 the later paths often make the strongest window start after the first path's edge.
 Starting at p* gave T8 = 4 p* in those cases, up to half a chip late.
-The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) cancels the mean error of the uncorrected edge over Case 1 and Case 3 at -12 dB with the default settings, so a host that reads T8 needs no correction.
+
+A detected code can have mpk < E only when THRESHOLD < 256 EW, because s_max is at most EW x mpk.
+This never happens at the settings of the Monte Carlo record (3264 against 1536), but it does at the reset value THRESHOLD = 0.
+For f < 256 the level then lies above 256 mpk, so no position of the window reaches it and only p* - 2 or p* - 1 can.
+For example, E = 1000, mpk = 900 and f = 120 give thr = 244,000.
+With m = 940, 980 and 10 at p* - 3 to p* - 1, q = p* - 2, e = 3,360, d = 10,240 and n = 11, so T64 = 32 (p* - 3) + 11.
+If no position before the window reaches the level, T64 = 32 p*.
+
+The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) cancels the mean error of the uncorrected edge over Case 1 and Case 3 at -12 dB with TIMING_FRACTION 120 and ENERGY_WINDOW 6, the settings of the Monte Carlo record.
+These are not the reset values of those registers (0 and 8), so the offset of 31 holds only after the host has written them.
+A host that uses another fraction or energy window must calibrate its own offset, because the edge level moves along the pulse with f.
 For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 95.6 % of Case 3 detections at -12 dB (Monte Carlo at bab4caa).
 
 The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
 The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
 It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, times a margin that the host chooses.
-With the margin of 1.0 of the Monte Carlo record a ghost clears G_k about as often as noise alone clears the plain threshold.
-A smaller margin keeps more weak accesses, but the bound covers one arrival of each code, and two arrivals of one strong code then leave more ghosts than that.
+A single path placed where its window on another code comes nearest the bound left no accepted report on that code in 4,000 subframes at each of +10, +20 and +30 dB (Monte Carlo figures, section Near-far).
+The bound covers one path of one arrival of each code, though.
+Paths outside the strongest window leak as well, while only the strongest window counts in the excess.
+On Case 2 (three equal paths, the last 15.4 chips late) a lone +10 dB access leaves accepted ghosts on the other codes of its carrier at 2.5e-3 per code, above the rate of noise alone.
+A smaller margin keeps more weak accesses, but two arrivals of one strong code then leave more ghosts than the bound covers.
 Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
 The excesses are summed because two strong accesses leak onto a silent code together.
@@ -445,10 +464,18 @@ A ghost profile has many peaks of similar height, so its second window clears th
 s_far is therefore held to the same limit G_k, and a collision is only flagged for a second arrival that leakage cannot explain.
 
 The bound also sets the detector's near-far limit.
-A real second access on code k is guarded when its window falls under about LEAKAGE_BOUND / 256 of the stronger access's excess.
-With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the nominal limit is 11 to 12.6 dB, and the limit reached in the Monte Carlo at bab4caa is about 9 dB.
+A real access on code k is guarded when its own excess x_k falls under about LEAKAGE_BOUND / 256 of the summed excess of the other detected codes.
+With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the nominal limit beside one stronger access is 11 to 12.6 dB, and the limit reached in the Monte Carlo at bab4caa is about 9 dB.
 Beside a +10 dB access a second access 9 dB weaker was accepted in 99.0 % of Case 1 and 96.2 % of Case 3 pairs, and one 12 dB weaker was guarded in 93 to 94 % of pairs.
 Near the sensitivity level the guard costs more, because the weaker access is itself near the threshold, and a second access 3 dB below a -12 dB access was accepted in 32 % of Case 3 pairs against 43 % alone.
+
+The limit shrinks as more codes are detected, because the excesses are summed.
+Beside two equal +10 dB accesses it is 3 dB lower, and a third access 9 dB below them was accepted in only 7.3 % (Case 1) and 5.3 % (Case 3) of trials, as in the 12 dB pairs, while one 6 dB below was accepted in 99.3 % and 99.1 %.
+Beside N - 1 equal accesses the nominal limit is 10 log10(256 / ((N - 1) LEAKAGE_BOUND)), for example 2.6 dB (bound 20) to 4.2 dB (bound 14) for the eighth code beside seven.
+N equal accesses guard one another when LEAKAGE_BOUND >= 256 / (N - 1), which for eight codes needs a bound of 37 (a worst window ratio of 0.145).
+No code bank of the Monte Carlo comes near that, but a host must check its own bank against it, because all eight accesses would then get no FPACH.
+Only the two- and three-access cases were run.
+
 LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.
 
 Status 0 means not detected, 1 accepted, 2 collided and 3 guarded.
@@ -513,8 +540,8 @@ A host that reads h0 before and after the entries knows that the slot did not ch
 The table is not cleared by a core reset.
 
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
-With the default window, processing starts about 50 chips after the window ends (chip 1315 plus the collection time), correlation takes 4,954 chips at most, and resolving the last group and the guard take at most 5,250 cycles (131 chips) more, the resolver unit bench's figure with every code detected.
-Reports are then complete near chip 6,475, about 1,140 chips before the deadline.
+With the default window, processing starts about 51 chips after the window ends at chip 1315 (the 300-slot collection), correlation takes 4,954 chips at most, and resolving the last group and the guard take at most 5,250 cycles (131 chips) more, the resolver unit bench's figure with every code detected.
+Reports are then complete near chip 6,451 (1315 + 51 + 4,954 + 131), about 1,165 chips before the deadline.
 The full-load run (``make tb-full`` at commit 3bce388: 3 carriers, 8 codes, 256 positions, 8 beams) measured 196,659 correlation cycles and wrote its header 255,802 cycles after the subframe start (chip 6,395).
 That is 207,162 cycles after the UpPTS end, and 48,838 cycles (1,221 chips) before the deadline.
 That run predates the leading-edge search from the floor and the leakage bound, which add up to about 1,000 cycles to the resolver's tail, and it was not repeated.
