@@ -430,6 +430,7 @@ The energy window is needed because on Case 3 a single position holds only about
 A path of the same access that lies at least MULTIPATH_WINDOW from p* counts as a second arrival.
 The distance is taken between window starts, and p* sits about EW / 2 - 0.5 positions before a path's peak, so MULTIPATH_WINDOW must exceed the largest path spacing of one access by that much plus the pulse's width.
 At the reset value of 32 a lone Case 2 access, whose last path is 30.7 positions after the first, was flagged collided in 62 % of trials at +10 dB, and at 40 in none (Monte Carlo figures, section Case 2).
+A host that expects Case 2 channels must therefore write 40.
 
 The edge level is measured from the floor because the floor is about an eighth of the peak at -12 dB.
 A level that is a fraction of mpk alone sits higher on the first path's rising edge as the noise grows, where the edge is flatter and the crossing noisier, and its offset then depends on the SNR.
@@ -446,6 +447,7 @@ If no position before the window reaches the level, T64 = 32 p*.
 
 The reset value of TIMING_OFFSET (31, or 3.9 eighths of a chip) cancels the mean error of the uncorrected edge over Case 1 and Case 3 at -12 dB with TIMING_FRACTION 120 and ENERGY_WINDOW 6, the settings of the Monte Carlo record.
 These are not the reset values of those registers (0 and 8), so the offset of 31 holds only after the host has written them.
+With the reset values, noise-free accesses read one to two chips early (Monte Carlo figures, section Default settings).
 A host that uses another fraction or energy window must calibrate its own offset, because the edge level moves along the pulse with f.
 For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 95.6 % of Case 3 detections at -12 dB (Monte Carlo at bab4caa).
 
@@ -455,7 +457,7 @@ It is the largest window that one path of another code of the carrier can leave 
 A single path placed where its window on another code comes nearest the bound left no accepted report on that code in 4,000 subframes at each of +10, +20 and +30 dB (Monte Carlo figures, section Near-far).
 The bound covers one path of one arrival of each code, though.
 Paths outside the strongest window leak as well, while only the strongest window counts in the excess.
-On Case 2 (three equal paths, the last 15.4 chips late) a lone +10 dB access leaves accepted ghosts on the other codes of its carrier at 2.5e-3 per code, above the rate of noise alone.
+On Case 2 (three equal paths, the last 15.4 chips late) a lone +10 dB access leaves accepted ghosts on the other codes of its carrier at 2.5e-3 per code (Monte Carlo figures, section Case 2), ten times the rate of noise alone.
 A smaller margin keeps more weak accesses, but two arrivals of one strong code then leave more ghosts than the bound covers.
 Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.

@@ -182,7 +182,8 @@ inline int effective_beams(uint32_t value) {
 
 // Resolver
 
-// TIMING_OFFSET at reset, in 1/64 chip, from the Monte Carlo at -12 dB with the default settings
+// TIMING_OFFSET at reset, in 1/64 chip, from the Monte Carlo at -12 dB with TIMING_FRACTION 120 and
+// ENERGY_WINDOW 6, which are not the reset values of those two registers
 constexpr uint32_t kTimingOffsetReset = 31;
 // The edge search starts this many positions before the strongest window
 constexpr int kEdgeLead = 2;

@@ -64,7 +64,7 @@ All runs use the default settings below, with B = 8 unit-vector beams, which is 
 | Case 3 Rayleigh, timing | 4,756 | 90.39 % | 89.52 to 91.20 % | |
 
 The timing error in 1/8 chip has a mean of -0.01 and a standard deviation of 0.67 on Case 1, and +0.07 and 1.09 on Case 3.
-The noise-free runs at +10 dB (400 accesses each) have a mean error of -0.06 (flat), -0.08 (Case 1) and -0.08 (Case 3), so the offset taken at -12 dB also holds without noise.
+The noise-free runs (400 accesses each, at the signal level of a +10 dB access) have a mean error of -0.06 (flat), -0.08 (Case 1) and -0.08 (Case 3), so the offset taken at -12 dB also holds without noise.
 These are the bar lines of `results.txt`:
 
     case3: 10000 subframes, 0 without a report
@@ -207,7 +207,70 @@ On Case 3 its window holds less of its energy than the stronger access leaks at 
 At -12 dB the weaker access is near or below the sensitivity level, and one 3 dB weaker is accepted in 37.5 % (Case 1) and 32.1 % (Case 3) of pairs against 49.6 % and 42.7 % alone.
 Of the difference, 6 to 7 points are guarded reports and the rest comes from the stronger code's leakage in the weaker one's floor E, which raises its threshold before the guard.
 With the former guard the same pairs gave 44.9 % and 38.1 %.
-No silent code sees more than 5.7e-4 accepted reports beside two accesses.
+Beside two accesses the rate on the silent codes, pooled over the codes of each row, is at most 5.7e-4 (2 in 3,500, up to 2.1e-3), so these rows show no single code below 1e-3.
+
+The guard sums the excesses of the other detected codes, so its limit falls as more codes are detected.
+We checked that with three accesses on three codes of one carrier, two equal ones at +10 dB and a third below them, 1,000 trials per row.
+These rows and the two below were run at fe98119 with `montecarlo --only` and the row names (`triple-case1+10-3` and so on), seed 20261 and code bank 1.
+
+| profile | third, dB below the two | third accepted | third guarded | third's timing within 1/4 chip | accepted on the five silent codes | pair at the same level |
+|---|---|---|---|---|---|---|
+| Case 1 | 3 | 100.0 % (99.6 to 100.0) | 0 | 100.0 % | 0 (up to 7.7e-4) | 100.0 % |
+| Case 1 | 6 | 99.3 % (98.6 to 99.7) | 7 | 99.9 % | 0 (up to 7.7e-4) | 100.0 % |
+| Case 1 | 9 | 7.3 % (5.9 to 9.1) | 927 | 97.3 % | 0 (up to 7.7e-4) | 99.0 % |
+| Case 3 | 3 | 100.0 % (99.6 to 100.0) | 0 | 100.0 % | 0 (up to 7.7e-4) | 100.0 % |
+| Case 3 | 6 | 99.1 % (98.3 to 99.5) | 9 | 99.2 % | 0 (up to 7.7e-4) | 100.0 % |
+| Case 3 | 9 | 5.3 % (4.1 to 6.9) | 947 | 92.5 % | 0 (up to 7.7e-4) | 96.2 % |
+
+Beside two equal accesses the limit is about 3 dB lower than beside one, as the sum predicts.
+A third access 9 dB below fares as a second access 12 dB below a single one (7.3 % and 5.6 %).
+Four or more accesses were not run.
+
+To check the guard at its bound, we placed one path where its window on another code comes nearest that code's bound.
+Over the bank of seed 1 and every delay in steps of 1/8 chip this is code 1 of carrier 1, arriving 28.125 chips after the UpPTS start, whose window on code 7 (from position 0) is 0.0754 of its own smallest window, against a bound of 20 (0.078).
+The Case 3 rows put the first of the four paths at the same delay.
+We counted the accepted and collided reports on code 7 and the accepted reports on the other six codes.
+
+| profile | access | trials | accepted on code 7 | collided on code 7 | accepted on the other six codes |
+|---|---|---|---|---|---|
+| one path | +10 dB | 4,000 | 0 (up to 9.6e-4) | 0 | 0 (up to 1.6e-4) |
+| one path | +20 dB | 4,000 | 0 (up to 9.6e-4) | 0 | 0 (up to 1.6e-4) |
+| one path | +30 dB | 4,000 | 0 (up to 9.6e-4) | 0 | 0 (up to 1.6e-4) |
+| Case 3 | +10 dB | 1,000 | 0 (up to 3.8e-3) | 0 | 0 (up to 6.4e-4) |
+| Case 3 | +20 dB | 1,000 | 0 (up to 3.8e-3) | 0 | 0 (up to 6.4e-4) |
+| Case 3 | +30 dB | 1,000 | 0 (up to 3.8e-3) | 0 | 0 (up to 6.4e-4) |
+
+A ghost at the bound therefore does not clear its limit at these levels, where an idealized estimate with E at the noise level alone gave 11 to 35 %.
+That estimate leaves out that a strong access leaks at every lag of the other codes, which raises their level L, and so their threshold, in proportion to the access's power.
+We have not checked this explanation separately.
+Note that the +20 dB access clips at the channelizer output (255) and the +30 dB access also at the 12-bit front end, so those rows show the detector as it clips.
+The one-path rows at 4,000 trials are from `--scale 4`, and their chunks include those of the 1,000-trial run.
+
+## Case 2
+
+Case 2 of the 1.28 Mcps TDD profiles has three paths of equal power at 0, 2928 and 12000 ns (0, 3.75 and 15.36 chips).
+`montecarlo` runs it as `case2-12` and `case2+10`, lone accesses whose first path is drawn over 0 to 100 chips so that the last path stays inside the window.
+The rows are from fe98119 (seed 20261), with MULTIPATH_WINDOW set by `--set multipath_window=` and the +10 dB rows at 32 and 40 run with `--scale 4`.
+
+| access | MULTIPATH_WINDOW | trials | accepted | collided | accepted with timing within 1/4 chip | accepted ghosts on the other codes, per code |
+|---|---|---|---|---|---|---|
+| -12 dB | 32 | 1,000 | 33.7 % | 11 | 31.5 % | 2.9e-4 (2 in 7,000) |
+| -12 dB | 40 | 1,000 | 34.8 % | 0 | 31.6 % | 2.9e-4 (2 in 7,000) |
+| +10 dB | 32 | 4,000 | 38.0 % | 2,480 | 0.0 % | 2.5e-3 (71 in 28,000, 2.0e-3 to 3.2e-3) |
+| +10 dB | 36 | 1,000 | 99.9 % | 1 | 31.7 % | 2.0e-3 (14 in 7,000) |
+| +10 dB | 37 | 1,000 | 100.0 % | 0 | 31.7 % | 2.0e-3 (14 in 7,000) |
+| +10 dB | 40 | 4,000 | 100.0 % | 0 | 33.1 % | 2.5e-3 (71 in 28,000) |
+
+At the default of 32 the last path of a strong access counts as a second arrival, and 62 % of lone +10 dB accesses are flagged collided and get no FPACH.
+The distance is taken between window starts and p* sits about 2.5 positions before a path's peak, so the window at p* + 32 still holds the whole of the path 30.7 positions later.
+From 36 up almost none is flagged, and 40 leaves a margin of a few positions for the pulse's width.
+We left the default at 32 for this release, so a host that expects Case 2 channels must write 40.
+
+Two more problems showed up that MULTIPATH_WINDOW does not touch.
+At -12 dB only about a third of the accesses is accepted, because the 3-chip energy window collects one of the three equal paths, a third of the power.
+The strongest window also often lies on the second or third path, and the edge search starts only two positions before it, so about two thirds of the accepted reports are half a chip or more late, by up to the 15.4 chips of the last path (mean error +47 eighths at +10 dB and 40).
+The accepted ghosts beside a +10 dB access, 2.5e-3 per code, come from the paths outside the strongest window, whose leakage the excess does not count (Detector specification, section Resolver).
+Case 2 is not a profile of the detection bars, and none of these was fixed.
 
 ## Default settings
 
@@ -215,14 +278,14 @@ No silent code sees more than 5.7e-4 accepted reports beside two accesses.
 |---|---|---|
 | WINDOW_START | 2118 | A first path at chip 1056 (input sample 4224) comes out of the 19.5-sample channelizer delay at decimated sample 2121.75, so it lands at position 3.75 and its leading edge is inside the window. The latest delay, 120 chips, puts the first path at position 243.75 and the Case 1 echo at 251.25, inside the 256 positions. |
 | CHAN_SHIFT | 18 | The filter's noise gain is 31,380 (root of the summed squared taps), so 128 LSB of front-end noise gives 15.3 LSB per rail after the shift. Rounding then costs nothing and a +10 dB access peaks near 150, below the 255 clamp. |
-| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside an access all stay below 1e-3. At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. |
+| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a Case 1 or Case 3 access all stay below 1e-3. Beside a Case 2 access at +10 dB they do not (see Case 2). At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. |
 | ENERGY_WINDOW | 6 (3 chips) | Best detection at equal false alarms in the window sweep below. |
-| MULTIPATH_WINDOW | 32 (16 chips) | Reset value, not swept. It keeps a path up to 16 chips after the strongest in one access, which covers the 15.4-chip echo of TDD Case 2. |
+| MULTIPATH_WINDOW | 32 (16 chips) | Reset value, not swept. It does not cover the 15.4-chip echo of TDD Case 2, because the distance is taken between window starts and p* sits about 2.5 positions before a path's peak. A lone Case 2 access at +10 dB is flagged collided in 62 % of trials at 32 and in none at 40 (see Case 2). The value was left at 32 for this release. |
 | COLLISION_RATIO | 64 (0.25) | A second arrival on one code within 6 dB of the strongest marks a collision. |
 | TIMING_FRACTION | 120 (0.47 of the way from E to mpk) | Best Case 3 timing on the tuning seed in the leading-edge study. |
-| TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with the other defaults, rounded to 1/64 chip. |
+| TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with TIMING_FRACTION 120 and ENERGY_WINDOW 6, rounded to 1/64 chip. Those two are not at their reset values (0 and 8), so the reset value of TIMING_OFFSET fits only once the host has written them. With the reset values the noise-free runs read -17.1 (one path), -16.0 (Case 1) and -9.1 (Case 3) eighths, about one to two chips early (fe98119, `--only calibrate-flat,calibrate-case1,calibrate-case3 --set timing_fraction=0 --set energy_window=8`). |
 | LEAKAGE_RATIO | 0 | The leakage bound does its work, so the blunt ratio is off. |
-| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code (see the leakage guard). |
+| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code (see the leakage guard). It was chosen on the recorded seed and checked afterwards with 5,000 pairs on the tuning and held-out seeds. |
 | FLOOR_SHIFT | 3 | An average over about eight subframes. Not swept, because the threshold uses the larger of the floor and the current level, so a step up in noise is covered at once (noise-step row). |
 | CENSOR | 1024 (4.0) | Reset value, not swept. |
 | BEAMS, weights | 8, unit vectors | Reset values, noncoherent combining. |
@@ -268,6 +331,9 @@ It is the best on Case 1 (99.9 %) but stays at 94.7 to 95.0 % on Case 3, because
 It would also cost a table of the pulse and a search over 64 delays per code in the resolver.
 
 Attempt 6 starts the search two positions before the window, which addresses the third cause, and interpolates to 1/64 chip so that TIMING_OFFSET adds no second rounding.
+The table does not show a gain from the earlier start, though.
+Attempt 4 searched from p* with the same level and fraction and scored 96.15, 96.17 and 95.61 % on Case 3, against 96.07, 96.12 and 95.50 % for the chosen search, with Case 1 the same to the digit.
+The differences are well inside the intervals, so the choice of p* - 2 rests on the third cause seen in the dumped profiles and not on these scores.
 With the level from the floor it is the chosen estimator, at TIMING_FRACTION 120, the best of the six fractions on the tuning seed.
 An extrapolation of the two-point line before the window, without the earlier search start, scores within 0.1 points of it on all three sets.
 We kept the search, because it reads only positions of the profile and never needs a signed crossing.
@@ -315,6 +381,23 @@ The margins below are the margin runs of `attempts.sh` on the tuning seed, made 
 
 Beside two arrivals on one code, which the tuning runs do not place, the margin of 0.8 failed as described in step 5.
 
+Steps 3 to 5 were decided in full runs on the recorded seed, whose figures are the ones reported above, and on thin counts.
+At a margin of 1.0 the two-arrival rows at +10 dB had 1 and 2 accepted reports in 3,500 silent code-subframes, with upper bounds of 1.6e-3 and 2.1e-3, so they did not show the rate below 1e-3 by this record's own rule.
+The 0.8 rows (5 and 7 reports) overlapped them.
+We therefore ran the two rows (two arrivals on one code at +10 dB, 0 dB apart) again with 5,000 pairs, 35,000 silent code-subframes each, first on the tuning seed and then on the held-out seed.
+These are from fe98119 (`--seed 101` or `202`, `--scale 10`, `--set leakage_margin=`), pooled over the seven silent codes.
+
+| margin | seed | Case 1, accepted on silent codes | Case 3, accepted on silent codes |
+|---|---|---|---|
+| 0.8 | 101 | 3.66e-3 (128), 3.08e-3 to 4.35e-3 | 2.06e-3 (72), 1.63e-3 to 2.59e-3 |
+| 1.0 | 101 | 7.43e-4 (26), 5.07e-4 to 1.09e-3 | 2.57e-4 (9), 1.35e-4 to 4.89e-4 |
+| 0.8 | 202 | 3.40e-3 (119), 2.84e-3 to 4.07e-3 | 2.00e-3 (70), 1.58e-3 to 2.53e-3 |
+| 1.0 | 202 | 6.00e-4 (21), 3.92e-4 to 9.17e-4 | 2.86e-4 (10), 1.55e-4 to 5.26e-4 |
+
+The intervals of the two margins no longer overlap, and 1.0 stays.
+Its Case 1 rate is below 1e-3 on both seeds, but the upper bound on the tuning seed reaches 1.09e-3, so the bar is shown by the interval only on the held-out seed.
+No per-code rate was taken for these rows.
+
 ## Earlier history
 
 The first settings (ENERGY_WINDOW 8, TIMING_FRACTION 128 of mpk, THRESHOLD 4352, LEAKAGE_RATIO 40) missed both detection bars.
@@ -342,8 +425,9 @@ The leakage bound now covers that case, because a ghost's second window must cle
 
 - The window sweep of `attempts.sh` with the new noise count. The table is from 05e23a9.
 - A fresh-clone run of `make montecarlo`.
-- Three or more accesses on one carrier, and collisions on one code beside a stronger access on another code.
+- Four or more accesses on one carrier, and collisions on one code beside a stronger access on another code.
+- An access on a code that is in the bank but cleared in CODE_ENABLE, which the guard cannot see.
 - The wider window (W = 141) and any RTL run. These figures are the model's.
-- Coherent or mixed beams, Case 2, frequency offsets and Doppler.
+- Coherent or mixed beams, frequency offsets and Doppler. Case 2 was run only for the rows in its own section.
 - Other front-end levels than 128 LSB. The second code bank was run for the timing study only.
 - The rejoin case with a single beam. Only B = 8 was run.
