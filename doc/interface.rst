@@ -352,7 +352,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - i = 0: [31:30] status, [10:0] T8; i = 1: s_max[39:8]; i = 2: mpk[35:4]; i = 3: E[35:4]
 
 LEAKAGE_BOUND depends on the code bank and on ENERGY_WINDOW, so the host computes it again and writes it in the same commit whenever it changes a code word of the carrier or ENERGY_WINDOW.
-For every pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip, forms code k's metrics |X_jk(p/2 + delay)|^2 at half-chip spacing, and keeps the largest sum W_jk of ENERGY_WINDOW consecutive metrics over all delays.
+For every pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip, forms code k's metrics ``|X_jk(p/2 + delay)|^2`` at half-chip spacing, and keeps the largest sum W_jk of ENERGY_WINDOW consecutive metrics over all delays.
 X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
 A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
 Then LEAKAGE_BOUND[c][k] = min(511, ceil(256 x margin x max over j of W_jk / A_j)), with a margin of 1.0 in the Monte Carlo record.

@@ -15,7 +15,7 @@ The stimulus (`model/stimulus.cpp`) builds each subframe at 5.12 MS/s.
 
 - The code bank has eight random-like 128-chip QPSK codes per carrier, picked greedily from 48 seeded candidates so that the worst aperiodic correlation stays low. With seed 1 the worst cross-correlation is 0.190 of the peak and the worst sidelobe 0.189. `--code-seed` picks another bank.
 - Chips are shaped with a root-raised cosine (roll-off 0.22) at 4 samples per chip and placed on the carrier at -1.6, 0 or +1.6 MHz, with the carrier phase counted from the subframe start sample.
-- The paths follow the 1.28 Mcps TDD profiles Case 1 (0 and 2928 ns at 0 and -10 dB) and Case 3 (0, 781, 1563 and 2344 ns at 0, -3, -6 and -9 dB). Each path has its own uniform random phase on each antenna, or a complex Gaussian gain in the Rayleigh runs.
+- The paths follow the 1.28 Mcps TDD profiles Case 1 (0 and 2928 ns at 0 and -10 dB) and Case 3 (0, 781, 1563 and 2344 ns at 0, -3, -6 and -9 dB), and Case 2 (0, 2928 and 12000 ns, all at 0 dB) in its own section. Each path has its own uniform random phase on each antenna, or a complex Gaussian gain in the Rayleigh runs.
 - The first path arrives uniformly over 0 to 120 chips after the UpPTS start (chip 1056), fractional chips included. Carrier and code are drawn per trial, and the other 23 codes are silent.
 - White Gaussian noise covers the whole 5.12 MHz band. The per-antenna chip SNR is the signal power summed over paths, per chip, against the noise power in the 1.28 MHz chip bandwidth. With unit noise power per sample that bandwidth holds 1/4, so a -12 dB access has a power of 0.0158 per sample.
 - The front end quantizes to 12 bits with the noise at 128 LSB rms per rail.
@@ -43,6 +43,7 @@ The lone runs put one access at each of the weaker levels, for comparison.
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3.
 It took 1,085 s with 6 threads at bab4caa.
+Since fe98119 it also runs the three-access rows, the rows at the worst leakage placement and the Case 2 rows, 14,000 subframes more, and the full run has not been repeated since.
 
 ## Results
 
