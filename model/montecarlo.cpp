@@ -146,6 +146,7 @@ struct Experiment {
   double below_db = 0.0;  // second access of a pair, dB below the first
   bool same_code = false;
   double delay_span = kDelaySpan;
+  bool hidden = false;  // placed access on a code cleared in CODE_ENABLE
 };
 
 struct Options {
@@ -165,8 +166,10 @@ struct Options {
 // One detector fed a continuous stream of subframes
 class Stream {
  public:
-  Stream(const Options& options, uint64_t seed, bool noise)
-      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(options.code_seed)) {
+  Stream(const Options& options, uint64_t seed, bool noise, int hidden_carrier = -1,
+         int hidden_code = -1)
+      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(options.code_seed)),
+        hidden_carrier_(hidden_carrier), hidden_code_(hidden_code) {
     detector_.record_windows = false;
     detector_.record_lanes = false;
     detector_.record_metrics = options.sweep || !options.dump.empty();
@@ -186,6 +189,7 @@ class Stream {
     Scenario scenario;
     scenario.settings = options_.settings;
     scenario.code_seed = options_.code_seed;
+    if (hidden_carrier_ >= 0) scenario.codes[hidden_carrier_] &= uint8_t(~(1u << hidden_code_));
     for (const auto& w : configuration_writes(scenario, uint8_t(++config_))) {
       ReplyStatus status = detector_.write(w.address, w.data, slot_);
       if (status != ReplyStatus::kOk) {
@@ -351,6 +355,8 @@ class Stream {
   int noise_last_ = 0;
   uint32_t zero_word_ = 0;
   uint32_t start_word_ = 0;
+  int hidden_carrier_ = -1;
+  int hidden_code_ = -1;
 };
 
 // Chunks
@@ -562,7 +568,8 @@ SubframeReport next_report(Stream& stream, double noise_db, Tally& t, int group_
 void run_chunk(const Options& options, const Experiment& e, const LeakagePlacement& placement,
                int chunk, int count, Tally& t) {
   uint64_t name_hash = std::hash<std::string>()(e.name);
-  Stream stream(options, mix_seed(options.seed, name_hash, uint64_t(chunk)), e.noise);
+  Stream stream(options, mix_seed(options.seed, name_hash, uint64_t(chunk)), e.noise,
+                e.hidden ? placement.carrier : -1, placement.code);
   SubframeReport report;
   for (int w = 0; w < kWarmupSubframes; ++w) stream.run({}, 0.0, &report);
 
@@ -698,6 +705,13 @@ std::vector<Experiment> experiments(const Options& options) {
       std::string name = "placed-" + std::string(tag) + "+" + std::to_string(level);
       add({name, Kind::kPlaced, trials(1000, 0), double(level), profile});
     }
+  }
+  // The same placement with the access's own code cleared in CODE_ENABLE, so the guard cannot see it
+  for (int level : {-6, -3, 0, 3, 10}) {
+    std::string name = "hidden" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
+    Experiment hidden{name, Kind::kPlaced, trials(1000, 0), double(level), Profile::kFlat};
+    hidden.hidden = true;
+    add(hidden);
   }
   // Lone Case 2 accesses, delays held so that the 15.4-chip echo stays in the window
   for (int level : {-12, 10}) {
