@@ -363,7 +363,8 @@ The detector cannot check a bound against the bank, and a bound left from anothe
 At reset every LEAKAGE_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
 The guard also sees only the enabled codes of a carrier.
 An access on a code that is in the bank but cleared in CODE_ENABLE has no excess, so its ghosts on the enabled codes are judged against the plain threshold alone, as without the guard.
-A host that clears a code in CODE_ENABLE while a mobile may still send it should expect such ghosts.
+In the Monte Carlo one such access at the worst delay left accepted ghosts from about -6 dB per antenna up (Monte Carlo figures, section Near-far).
+The host must therefore keep every code that a mobile may send enabled.
 
 Writes to read-only or unmapped addresses reply status 2, and reads of unmapped addresses return 0 with status 2.
 TRACE_MODE, TRACE_TRIGGER_SEQ, TRACE_POST and TRACE_RING written while a capture is ARMED or TRIGGERED are refused with status 1 and change nothing, and so is ARM then, while TRACE_STATUS.ready is 0, or while a trace read with status 0 has not closed its burst.

@@ -247,6 +247,21 @@ We have not checked this explanation separately.
 Note that the +20 dB access clips at the channelizer output (255) and the +30 dB access also at the 12-bit front end, so those rows show the detector as it clips.
 The one-path rows at 4,000 trials are from `--scale 4`, and their chunks include those of the 1,000-trial run.
 
+The guard sees only enabled codes.
+We ran the same placement with code 1 of carrier 1 cleared in CODE_ENABLE, 1,000 trials per level (rows `hidden-6` to `hidden+10`, aa42025).
+Code 1 then has no report and no excess, and its leakage meets only the plain threshold of the other codes.
+
+| access on the cleared code | accepted on code 7 | collided on code 7 | accepted on the other six codes, per code |
+|---|---|---|---|
+| -6 dB | 1.6 % (1.0 to 2.6) | 0 | 4.8e-3 (3.4e-3 to 6.9e-3) |
+| -3 dB | 18.8 % (16.5 to 21.3) | 6 | 3.7e-2 (3.3e-2 to 4.2e-2) |
+| 0 dB | 68.2 % (65.2 to 71.0) | 100 | 0.22 (0.21 to 0.23) |
+| +3 dB | 67.8 % (64.8 to 70.6) | 318 | 0.48 (0.47 to 0.50) |
+| +10 dB | 13.7 % (11.7 to 16.0) | 863 | 0.52 (0.50 to 0.53) |
+
+From about -6 dB up, an access on a cleared code leaves ghosts that each get an FPACH, far above the false-alarm bar.
+The host must therefore keep every code that a mobile may send enabled, or accept these ghosts (Detector interface, section Registers).
+
 ## Case 2
 
 Case 2 of the 1.28 Mcps TDD profiles has three paths of equal power at 0, 2928 and 12000 ns (0, 3.75 and 15.36 chips).
@@ -427,7 +442,6 @@ The leakage bound now covers that case, because a ghost's second window must cle
 - The window sweep of `attempts.sh` with the new noise count. The table is from 05e23a9.
 - A fresh-clone run of `make montecarlo`.
 - Four or more accesses on one carrier, and collisions on one code beside a stronger access on another code.
-- An access on a code that is in the bank but cleared in CODE_ENABLE, which the guard cannot see.
 - The wider window (W = 141) and any RTL run. These figures are the model's.
 - Coherent or mixed beams, frequency offsets and Doppler. Case 2 was run only for the rows in its own section.
 - Other front-end levels than 128 LSB. The second code bank was run for the timing study only.
