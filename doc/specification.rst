@@ -428,9 +428,11 @@ It is unsigned except in the floor update and the edge level, which use signed d
 The energy window is needed because on Case 3 a single position holds only about half of the energy and the path one chip late is often the strongest, so a one-position peak misses both the detection and the timing targets.
 
 A path of the same access that lies at least MULTIPATH_WINDOW from p* counts as a second arrival.
-The distance is taken between window starts, and p* sits about EW / 2 - 0.5 positions before a path's peak, so MULTIPATH_WINDOW must exceed the largest path spacing of one access by that much plus the pulse's width.
-At the reset value of 32 a lone Case 2 access, whose last path is 30.7 positions after the first, was flagged collided in 62 % of trials at +10 dB, and at 40 in none (Monte Carlo figures, section Case 2).
-A host that expects Case 2 channels must therefore write 40.
+The distance is taken between window starts, and p* sits about EW / 2 - 0.5 positions before a path's peak.
+MULTIPATH_WINDOW must therefore exceed the largest path spacing of one access, in positions, by that much plus the two positions (one chip) over which a path's pulse falls to zero.
+For Case 2, whose last path is 30.7 positions after the first, that is 30.7 + 2.5 + 2 = 35.2 at EW = 6.
+At the reset value of 32 a lone Case 2 access at +10 dB was flagged collided in 62 % of trials, at 36 in 0.1 % and at 37 and 40 in none (Monte Carlo figures, section Case 2).
+A host that expects Case 2 channels should write 40, which leaves a few positions of margin.
 
 The edge level is measured from the floor because the floor is about an eighth of the peak at -12 dB.
 A level that is a fraction of mpk alone sits higher on the first path's rising edge as the noise grows, where the edge is flatter and the crossing noisier, and its offset then depends on the SNR.
@@ -439,7 +441,7 @@ The search starts one chip before the window because on Case 3 the later paths o
 Starting at p* gave T8 = 4 p* in those cases, up to half a chip late.
 
 A detected code can have mpk < E only when THRESHOLD < 256 EW, because s_max is at most EW x mpk.
-This never happens at the settings of the Monte Carlo record (3264 against 1536), but it does at the reset value THRESHOLD = 0.
+This never happens at the settings of the Monte Carlo record (THRESHOLD 3264 against 256 EW = 1536), but it can at the reset value THRESHOLD = 0.
 For f < 256 the level then lies above 256 mpk, so no position of the window reaches it and only p* - 2 or p* - 1 can.
 For example, E = 1000, mpk = 900 and f = 120 give thr = 244,000.
 With m = 940, 980 and 10 at p* - 3 to p* - 1, q = p* - 2, e = 3,360, d = 10,240 and n = 11, so T64 = 32 (p* - 3) + 11.
@@ -455,7 +457,7 @@ The leakage guard removes the ghosts that a strong access leaves on the other co
 The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
 It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, times a margin that the host chooses.
 A single path placed where its window on another code comes nearest the bound left no accepted report on that code in 4,000 subframes at each of +10, +20 and +30 dB (Monte Carlo figures, section Near-far).
-The bound covers one path of one arrival of each code, though.
+The bound covers a single path of each code, though.
 Paths outside the strongest window leak as well, while only the strongest window counts in the excess.
 On Case 2 (three equal paths, the last 15.4 chips late) a lone +10 dB access leaves accepted ghosts on the other codes of its carrier at 2.5e-3 per code (Monte Carlo figures, section Case 2), ten times the rate of noise alone.
 A smaller margin keeps more weak accesses, but two arrivals of one strong code then leave more ghosts than the bound covers.
@@ -475,7 +477,7 @@ The limit shrinks as more codes are detected, because the excesses are summed.
 Beside two equal +10 dB accesses it is 3 dB lower, and a third access 9 dB below them was accepted in only 7.3 % (Case 1) and 5.3 % (Case 3) of trials, as in the 12 dB pairs, while one 6 dB below was accepted in 99.3 % and 99.1 %.
 Beside N - 1 equal accesses the nominal limit is 10 log10(256 / ((N - 1) LEAKAGE_BOUND)), for example 2.6 dB (bound 20) to 4.2 dB (bound 14) for the eighth code beside seven.
 N equal accesses guard one another when LEAKAGE_BOUND >= 256 / (N - 1), which for eight codes needs a bound of 37 (a worst window ratio of 0.145).
-No code bank of the Monte Carlo comes near that, but a host must check its own bank against it, because all eight accesses would then get no FPACH.
+The code bank of seed 1 is far from that, but a host must check its own bank against it, because all eight accesses would then get no FPACH.
 Only the two- and three-access cases were run.
 
 LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.

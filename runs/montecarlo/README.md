@@ -43,7 +43,7 @@ The lone runs put one access at each of the weaker levels, for comparison.
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3.
 It took 1,085 s with 6 threads at bab4caa.
-Since fe98119 it also runs the three-access rows, the rows at the worst leakage placement and the Case 2 rows, 14,000 subframes more, and the full run has not been repeated since.
+Since fe98119 and aa42025 it also runs the three-access rows, the rows at the worst leakage placement (with and without the code cleared) and the Case 2 rows, 19,000 subframes more, and the full run has not been repeated since.
 
 ## Results
 
@@ -279,7 +279,7 @@ The rows are from fe98119 (seed 20261), with MULTIPATH_WINDOW set by `--set mult
 
 At the default of 32 the last path of a strong access counts as a second arrival, and 62 % of lone +10 dB accesses are flagged collided and get no FPACH.
 The distance is taken between window starts and p* sits about 2.5 positions before a path's peak, so the window at p* + 32 still holds the whole of the path 30.7 positions later.
-From 36 up almost none is flagged, and 40 leaves a margin of a few positions for the pulse's width.
+From 36 up almost none is flagged, as the spacing of 30.7 positions plus 2.5 plus the two positions of the pulse (35.2) predicts, and 40 leaves a few positions of margin.
 We left the default at 32 for this release, so a host that expects Case 2 channels must write 40.
 
 Two more problems showed up that MULTIPATH_WINDOW does not touch.
