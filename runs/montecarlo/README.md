@@ -208,7 +208,8 @@ On Case 3 its window holds less of its energy than the stronger access leaks at 
 At -12 dB the weaker access is near or below the sensitivity level, and one 3 dB weaker is accepted in 37.5 % (Case 1) and 32.1 % (Case 3) of pairs against 49.6 % and 42.7 % alone.
 Of the difference, 6 to 7 points are guarded reports and the rest comes from the stronger code's leakage in the weaker one's floor E, which raises its threshold before the guard.
 With the former guard the same pairs gave 44.9 % and 38.1 %.
-Beside two accesses the rate on the silent codes, pooled over the codes of each row, is at most 5.7e-4 (2 in 3,500, up to 2.1e-3), so these rows show no single code below 1e-3.
+Beside two accesses the rate on the silent codes, pooled over the codes of each row, is at most 5.7e-4 (2 in 3,500, up to 2.1e-3).
+That is a pooled rate, and these rows do not show the rate of any single code below 1e-3.
 
 The guard sums the excesses of the other detected codes, so its limit falls as more codes are detected.
 We checked that with three accesses on three codes of one carrier, two equal ones at +10 dB and a third below them, 1,000 trials per row.
@@ -241,7 +242,7 @@ We counted the accepted and collided reports on code 7 and the accepted reports 
 | Case 3 | +20 dB | 1,000 | 0 (up to 3.8e-3) | 0 | 0 (up to 6.4e-4) |
 | Case 3 | +30 dB | 1,000 | 0 (up to 3.8e-3) | 0 | 0 (up to 6.4e-4) |
 
-A ghost at the bound therefore does not clear its limit at these levels, where an idealized estimate with E at the noise level alone gave 11 to 35 %.
+A ghost at the bound therefore does not clear its limit at these levels, where an idealized estimate with E at the noise level alone gave about 16 % at +10 dB and 35 % at +20 dB.
 That estimate leaves out that a strong access leaks at every lag of the other codes, which raises their level L, and so their threshold, in proportion to the access's power.
 We have not checked this explanation separately.
 Note that the +20 dB access clips at the channelizer output (255) and the +30 dB access also at the 12-bit front end, so those rows show the detector as it clips.
@@ -259,7 +260,7 @@ Code 1 then has no report and no excess, and its leakage meets only the plain th
 | +3 dB | 67.8 % (64.8 to 70.6) | 318 | 0.48 (0.47 to 0.50) |
 | +10 dB | 13.7 % (11.7 to 16.0) | 863 | 0.52 (0.50 to 0.53) |
 
-From about -6 dB up, an access on a cleared code leaves ghosts that each get an FPACH, far above the false-alarm bar.
+From about -6 dB up, an access on a cleared code leaves accepted or collided reports on the other codes far above the false-alarm bar, and each accepted one gets an FPACH.
 The host must therefore keep every code that a mobile may send enabled, or accept these ghosts (Detector interface, section Registers).
 
 ## Case 2
@@ -283,7 +284,7 @@ From 36 up almost none is flagged, as the spacing of 30.7 positions plus 2.5 plu
 We left the default at 32 for this release, so a host that expects Case 2 channels must write 40.
 
 Two more problems showed up that MULTIPATH_WINDOW does not touch.
-At -12 dB only about a third of the accesses is accepted, because the 3-chip energy window collects one of the three equal paths, a third of the power.
+At -12 dB only about a third of the accesses is accepted, because the 3-chip energy window collects only one of the three equal paths, a third of the power.
 The strongest window also often lies on the second or third path, and the edge search starts only two positions before it, so about two thirds of the accepted reports are half a chip or more late, by up to the 15.4 chips of the last path (mean error +47 eighths at +10 dB and 40).
 The accepted ghosts beside a +10 dB access, 2.5e-3 per code, come from the paths outside the strongest window, whose leakage the excess does not count (Detector specification, section Resolver).
 Case 2 is not a profile of the detection bars, and none of these was fixed.
@@ -294,7 +295,7 @@ Case 2 is not a profile of the detection bars, and none of these was fixed.
 |---|---|---|
 | WINDOW_START | 2118 | A first path at chip 1056 (input sample 4224) comes out of the 19.5-sample channelizer delay at decimated sample 2121.75, so it lands at position 3.75 and its leading edge is inside the window. The latest delay, 120 chips, puts the first path at position 243.75 and the Case 1 echo at 251.25, inside the 256 positions. |
 | CHAN_SHIFT | 18 | The filter's noise gain is 31,380 (root of the summed squared taps), so 128 LSB of front-end noise gives 15.3 LSB per rail after the shift. Rounding then costs nothing and a +10 dB access peaks near 150, below the 255 clamp. |
-| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a Case 1 or Case 3 access all stay below 1e-3. Beside a Case 2 access at +10 dB they do not (see Case 2). At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. |
+| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a Case 1 or Case 3 access all stay below 1e-3. At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. Beside a Case 2 access at +10 dB the ghosts are above 1e-3 even at 3264 (see Case 2). |
 | ENERGY_WINDOW | 6 (3 chips) | Best detection at equal false alarms in the window sweep below. |
 | MULTIPATH_WINDOW | 32 (16 chips) | Reset value, not swept. It does not cover the 15.4-chip echo of TDD Case 2, because the distance is taken between window starts and p* sits about 2.5 positions before a path's peak. A lone Case 2 access at +10 dB is flagged collided in 62 % of trials at 32 and in none at 40 (see Case 2). The value was left at 32 for this release. |
 | COLLISION_RATIO | 64 (0.25) | A second arrival on one code within 6 dB of the strongest marks a collision. |
