@@ -64,7 +64,7 @@ These are the points on which the RTL must follow the model. Each is exercised b
 - A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. Standing alone, the model completes such a commit at the processing start, while the RTL completes it when processing has finished. With `follow_hardware` the model completes it at the RTL's copy instead.
 - The report slot is cleared before it is written, so the entries of a carrier that is no longer enabled read zero.
 - Every enabled code reports s_max, mpk over its strongest window and E. T8 is found for every detected code, because the guard can still turn a collided code into an accepted one, and it is reported for accepted codes only.
-- ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256. The edge level is formed with a signed mpk - E. It can lie above every metric of the window only when mpk is below E, and T64 is then 32 p* unless p* - 2 or p* - 1 reaches it.
+- ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256. The edge level is formed with a signed mpk - E. It can lie above every metric of the window only when mpk is below E and TIMING_FRACTION below 256, and T64 is then 32 p* unless p* - 2 or p* - 1 reaches it.
 - The collision check keeps the strongest window at least MULTIPATH_WINDOW from p* (s_far) and decides the status in the guard, since a maximum clears the threshold and the ratio whenever any such window does. The guard judges the detected codes of a carrier against the same snapshot, so one code's new status never changes another's limit. MULTIPATH_WINDOW = 0 is applied as written, which lets the strongest window collide with itself.
 - The report block decodes h0 to h3 and the entries of both slots. The rest of the block, like any unmapped address, reads 0 with status 2. Reads of the write-only registers return 0 with status 0. A bad address is reported ahead of a refusal.
 - A soft reset keeps the link receivers locked (they are in the link domain), the capture buffers and the report table. Everything else returns to its reset value, framing starts again and every floor restarts.
