@@ -4,6 +4,7 @@ Design review
 Rows R1 to R11 are the faults found in the plan before design work, each shown with a concrete failing case.
 Rows R12 to R16 come from a second pass over the plan against the requirements, and rows R17 to R22 are faults that directed runs found in the design itself.
 Rows T1 to T4 are the faults found in the trace plan before trace capture was built, and rows T5 to T14 come from a review of the documents of the design as built (trace path, USB bridge pin registers and the report clock) by reviewers who had not worked on it.
+Rows E1 to E10 come from the same kind of review of the resolver's changed detection rules (the leading-edge estimator with TIMING_OFFSET and the leakage guard with LEAKAGE_BOUND), each checked afterwards against the model.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -234,3 +235,63 @@ Where a row is still open or its target is missed, the README lists it among the
      - Figures corrected (2,084 cycles against the 3,390 that a link needs to fill a block; 394 MB/s after refresh).
      - trace-full staging peak (11 of 16 closed blocks waiting)
      - documents fixed
+   * - E1
+     - moderate
+     - The guard sums the other detected codes' excess, so the near-far limit falls as more codes are detected: beside two equal +10 dB accesses a third one 9 dB weaker is guarded.
+     - None yet; per-pair bounds would remove it. The limit is stated against the number of detected codes in the specification.
+     - make montecarlo rows triple-* (third access 9 dB below two +10 dB accesses accepted in 7.3 % of Case 1 and 5.3 % of Case 3 trials, 6 dB below in 99.3 % and 99.1 %).
+     - open, listed in the README
+   * - E2
+     - moderate
+     - A leaking path outside the strongest window is not counted in the excess, so ghosts at their bound could clear the raised limit.
+     - None yet. The worst single-path placement was measured and stays clean; a Case 2 access is not.
+     - make montecarlo rows placed-* (0 accepted ghosts in 4,000 subframes at each of +10, +20 and +30 dB) and case2+10 (2.5e-3 accepted ghosts per code).
+     - met for single-path and Case 3 accesses; open for Case 2, listed in the README
+   * - E3
+     - moderate
+     - MULTIPATH_WINDOW 32 counts between window starts, so the 15.4-chip echo of TDD Case 2 lies inside the second window and a lone access is flagged collided.
+     - The rule is stated (path spacing plus half the energy window plus the pulse width, 35.2 positions), and a host expecting Case 2 writes 40; the default is unchanged.
+     - make montecarlo rows case2-12 and case2+10 at 32 and 40 (62.0 % collided at +10 dB with 32, none with 40).
+     - open for Case 2, listed in the README
+   * - E4
+     - moderate
+     - The guard sees neither a code left out of CODE_ENABLE nor a LEAKAGE_BOUND written for another code bank or ENERGY_WINDOW.
+     - The interface states that every usable code stays enabled and that LEAKAGE_BOUND is recomputed on any code or ENERGY_WINDOW change.
+     - make montecarlo rows hidden-* (an access on a cleared code leaves accepted reports on code 7 in 1.6 % of trials at -6 dB and 68 % at 0 dB).
+     - host rule documented, listed in the README
+   * - E5
+     - low
+     - The leakage margin was chosen on the recorded seed with 3,500 pairs, whose upper bounds reached 1.6e-3 and 2.1e-3.
+     - Margin 1.0 checked against 0.8 on seeds 101 and 202 with 5,000 pairs each.
+     - make montecarlo with --only pairs (Monte Carlo record).
+     - margin kept; its Case 1 upper bound reaches 1.09e-3 on one seed, listed in the README
+   * - E6
+     - low
+     - The record did not support the search from two positions before the window over the search from p*, which scored about 0.1 point higher.
+     - The record states the scores and that the choice rests on the dumped profiles.
+     - Monte Carlo record
+     - documented
+   * - E7
+     - low
+     - The edge level was undefined when mpk < E (signed or clamped), a one-chip difference.
+     - The level is signed, 256 E - f (E - mpk), as in the model and the RTL; the specification says so.
+     - cmodel-test test_resolver (the reviewer's case gives T64 = 32 (p* - 3) + 11); resolve-test cross-check.
+     - passes in CI
+   * - E8
+     - low
+     - TIMING_OFFSET's reset value was calibrated at TIMING_FRACTION 120 and ENERGY_WINDOW 6, not at the reset values.
+     - The interface states the calibration settings; at the reset values T8 reads one to two chips early.
+     - Monte Carlo record calibration check
+     - documented, listed in the README
+   * - E9
+     - low
+     - The README contradicted the Monte Carlo record in several places, and a per-report rate was a pooled figure.
+     - README rewritten from the record.
+     - document change
+     - fixed
+   * - E10
+     - low
+     - Report deadline arithmetic gave chip 6,475 where the figures add to 6,451, and two sentences of the record and the specification were wrong.
+     - Corrected (1,165 chips of margin).
+     - document change
+     - fixed
