@@ -1320,8 +1320,8 @@ Resources
      - synthesized
      - device
    * - block RAM
-     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4 (trace FIFO up to 16)
-     - 48
+     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4, trace 11 (record FIFO 2, block staging 8, read buffer 1)
+     - 59
      - 208
    * - multipliers
      - channelizer 8 x 8, combiner 34 (the resolver multiplies by shift and add)
@@ -1329,9 +1329,10 @@ Resources
      - 156
    * - LUTs
      - per unit in the synthesis report
-     - 41,680
+     - 50,688
      - 83,640
 
 The synthesized figures are from the release synthesis recorded under ``runs/pnr``.
 The customer's LUT figures are estimates, and the design is neither padded nor cut to meet them.
-The channelizer takes 24,354 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,244 against 22,400.
+The channelizer takes 24,471 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,187 against 22,400.
+Trace capture and the SDRAM controller take 7,736 LUTs against 4,200, about half in the core side's register block, triggers, probe queue and eight raw stages, and half in the SDRAM side's writer, controller and reader.
