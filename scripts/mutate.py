@@ -61,6 +61,8 @@ CHECKS = [
     ("rtl/resolve/", "resolve-test"),
     ("rtl/regs/", "top-test"),
     ("rtl/usb/", "top-test"),
+    ("rtl/trace/", "trace-test"),
+    ("rtl/sdram/", "trace-test"),
     ("rtl/top/", "tb-smoke"),
     ("fpga/", "pins-check"),
     ("flow/", "synth"),
