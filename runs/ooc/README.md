@@ -3,6 +3,27 @@
 Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context --placer static` on the LFE5U-85F-8, against 75 MHz on the core clock (a third above the later 56.32 MHz) and 160 MHz on the link clock (a third above 120 MHz).
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
 
+## Release run at 0ac122e
+
+Every unit was timed again from a clean clone at commit 0ac122e by `make -k -j8 full`, with the trace path and the report clock in the design.
+
+| unit | clock | target | Fmax |
+|---|---|---|---|
+| link group | link, core | 160, 75 MHz | 173.5, 138.3 MHz |
+| channelizer, one antenna | core | 75 MHz | 104.2 MHz |
+| correlator array, seeds 1 to 4 | core | 75 MHz | 141.1, 143.3, 140.7, 140.5 MHz |
+| combiner | core | 75 MHz | 102.5 MHz |
+| resolver, W = 128 (leading-edge estimator and leakage bound) | core | 75 MHz | 110.1 MHz |
+| report table with its divider | core | 75 MHz | 146.2 MHz |
+| trace core side | core, clk_sdram | 75, 133 MHz | 94.4, 159.2 MHz |
+| SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 133.5, 212.6 MHz |
+
+The SDRAM side meets its 133 MHz by 0.4 MHz here, against 140.7 MHz when it was timed before it met the core side (below).
+The difference is the writer's decision path, which is again its critical path, and the full device takes more of it (108.9 MHz on the committed seed, `runs/pnr`).
+The resolver went from 137.0 to 110.1 MHz with the leading-edge search and the leakage guard's sums.
+
+## Earlier runs
+
 The runs below were made from a clean clone at commit 922a0bd with `make -k -j3 link-ooc chan-ooc corr-ooc resolve-ooc` (the RTL is the same at 3bce388).
 
 | unit | clock | target | Fmax | LUT sites (TRELLIS_COMB) | FF | EBR | MULT18X18D |
@@ -77,7 +98,7 @@ Both masks are now prefix ORs.
 | grant a cycle ahead, prefix-OR masks, e30670e | 96.3 MHz | 99.1 MHz | 102.9 MHz |
 | the same, rewritten for Icarus, 41b0aae | 93.9 MHz | 98.2 MHz | 96.9 MHz |
 
-Hold was not checked out of context, and the unit has not yet been placed in the whole design.
+Hold was not checked out of context. The unit's figures in the whole design are in the release run above and in `runs/pnr`.
 
 ## SDRAM side of trace capture
 
