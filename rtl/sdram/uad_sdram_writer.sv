@@ -49,14 +49,17 @@ module uad_sdram_writer (
   localparam logic [1:0] KIND_TRIGGER = 2'd2;
   localparam logic [1:0] KIND_STOP    = 2'd3;
 
-  // Two-entry intake, so that rec_ready is a flop. The entries never move, so the pop (the end of
-  // the longest decision path) only steps a pointer.
+  // Two-entry intake, so that rec_ready is a flop. The entries never move, so a load into the
+  // decide stage only steps a pointer. Each entry keeps its stream decoded and whether its stream
+  // is that of the record before it.
   logic [1:0][71:0] intake;
   logic [1:0][7:0]  intake_hot;
+  logic [1:0]       intake_same;
   logic [1:0]       intake_count;
   logic             intake_read;
   logic             intake_write;
-  logic             intake_pop;
+  logic [2:0]       last_stream;
+  logic             load;
   logic [63:0]      head_data;
   logic [7:0]       head_tag;
 
@@ -69,20 +72,22 @@ module uad_sdram_writer (
       intake_read  <= 1'b0;
       intake_write <= 1'b0;
     end else begin
-      case ({rec_valid && rec_ready, intake_pop})
+      case ({rec_valid && rec_ready, load})
         2'b10:   intake_count <= intake_count + 1'b1;
         2'b01:   intake_count <= intake_count - 1'b1;
         default: ;
       endcase
-      if (intake_pop)             intake_read  <= !intake_read;
+      if (load)                   intake_read  <= !intake_read;
       if (rec_valid && rec_ready) intake_write <= !intake_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rec_valid && rec_ready) begin
-      intake[intake_write]     <= {rec_tag, rec_data};
-      intake_hot[intake_write] <= 8'b1 << rec_tag[2:0];
+      intake[intake_write]      <= {rec_tag, rec_data};
+      intake_hot[intake_write]  <= 8'b1 << rec_tag[2:0];
+      intake_same[intake_write] <= rec_tag[2:0] == last_stream;
+      last_stream               <= rec_tag[2:0];
     end
   end
 
@@ -107,91 +112,134 @@ module uad_sdram_writer (
   logic [15:0]      busy;
   logic [7:0]       other_busy;
 
-  logic [1:0]  head_kind;
-  logic [2:0]  stream;
-  logic        half;
-  logic        gap;
-  logic        running;
-  logic        need_open;
-  logic        take_data;
-  logic        take_trigger;
-  logic        end_capture;
-
-  // Stream numbers above 7 do not occur, so bit 3 is left out
-  logic unused_stream_bit;
-
-  assign unused_stream_bit = head_tag[3];
-  assign head_kind  = head_tag[7:6];
-  assign stream     = mode_probe ? 3'd0 : head_tag[2:0];
-  assign half       = head_tag[4];
-  assign gap        = head_tag[5];
-  assign running    = (state == ARMED || state == TRIGGERED) && !ending;
-  assign ring_limit = (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768 : head_data[15:0];
-
   always_comb begin
     for (int s = 0; s < 8; s++) other_busy[s] = busy[{3'(s), !fill_buffer[s]}];
   end
 
-  // The decision is made for all eight streams at once and then picked by the decoded stream, so
-  // that the per-stream flops see only a few levels of logic.
-  logic [7:0] stream_hot;
-  logic [7:0] open_for;
-  logic [7:0] take_for;
-  logic [7:0] close_for;
-  logic       data_head;
-  logic       open_more;
-  logic       open_less;
-  logic       limit_now;
+  // Decide stage register. Whether the record opens a block is found while it is loaded, so the
+  // decision below starts from flops. A record follows one that opens a block, a command, or a
+  // record of its own stream only after a free cycle, because it would be loaded against the
+  // stream flags that the record ahead of it is still changing.
+  logic        d_valid;
+  logic        d_is_data;
+  logic        d_is_arm;
+  logic        d_is_trigger;
+  logic        d_is_stop;
+  logic        d_half;
+  logic        d_gap;
+  logic [2:0]  d_stream;
+  logic [7:0]  d_hot;
+  logic        d_open;
+  logic        d_other_busy;
+  logic [63:0] d_data;
 
-  assign data_head = intake_count != '0 && !flushing && head_kind == KIND_DATA && running;
-  assign limit_now = state == TRIGGERED && remaining_zero;
+  // Stream numbers above 7 do not occur, so bit 3 is left out
+  logic unused_stream_bit;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      stream_hot[s] = mode_probe ? s == 0 : intake_hot[intake_read][s];
-      open_for[s]   = gap || (half ? no_room_half[s] : no_room_full[s]);
-      take_for[s]   = stream_hot[s] && data_head && !(open_for[s] && (other_busy[s] || limit_now));
-      close_for[s]  = flushing ? flush_stream == 3'(s) && stream_open[s]
-                               : take_for[s] && open_for[s] && stream_open[s];
+  logic [7:0] load_hot;
+  logic       load_half;
+  logic       load_gap;
+  logic       load_open;
+  logic       load_other_busy;
+  logic       hazard;
+  logic       d_other_busy_now;
+
+  assign unused_stream_bit = head_tag[3];
+  assign load_half = head_tag[4];
+  assign load_gap  = head_tag[5];
+  assign load_hot  = mode_probe ? 8'd1 : intake_hot[intake_read];
+  assign load_open = load_gap || (load_hot & (load_half ? no_room_half : no_room_full)) != '0;
+
+  assign load_other_busy  = (load_hot & other_busy) != '0;
+  assign d_other_busy_now = (d_hot & other_busy) != '0;
+
+  assign hazard = d_valid && (!d_is_data || d_open || mode_probe || intake_same[intake_read]);
+  assign load   = intake_count != '0 && !flushing && !hazard;
+
+  // The other buffer's busy flag is sampled one cycle late. It can only clear while the record
+  // waits, so a waiting record is at most one cycle slower than with a live flag.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      d_is_data    <= head_tag[7:6] == KIND_DATA;
+      d_is_arm     <= head_tag[7:6] == KIND_ARM;
+      d_is_trigger <= head_tag[7:6] == KIND_TRIGGER;
+      d_is_stop    <= head_tag[7:6] == KIND_STOP;
+      d_half       <= load_half;
+      d_gap        <= load_gap;
+      d_stream     <= mode_probe ? 3'd0 : head_tag[2:0];
+      d_hot        <= load_hot;
+      d_open       <= load_open;
+      d_data       <= head_data;
     end
+    d_other_busy <= load ? load_other_busy : d_other_busy_now;
   end
 
-  assign take_data = take_for != '0;
-  assign open_more = (take_for & open_for & ~stream_open) != '0;
-  assign open_less = flushing && stream_open[flush_stream];
-  assign need_open = (stream_hot & open_for) != '0;
+  logic running;
+  logic limit_now;
+  logic take_data;
+  logic take_arm;
+  logic take_trigger;
+  logic end_capture;
+  logic d_done;
+
+  assign running    = (state == ARMED || state == TRIGGERED) && !ending;
+  assign limit_now  = state == TRIGGERED && remaining_zero;
+  assign ring_limit = (d_data[15:0] == '0 || d_data[15:0] > 16'd32768) ? 16'd32768 : d_data[15:0];
 
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
   // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM
   // during a capture first ends it, and is taken once every block is written.
   always_comb begin
-    intake_pop   = 1'b0;
+    take_data    = 1'b0;
+    take_arm     = 1'b0;
     take_trigger = 1'b0;
     end_capture  = 1'b0;
-    if (intake_count != '0 && !flushing) begin
-      case (head_kind)
-        KIND_DATA: begin
-          end_capture = running && need_open && limit_now;
-          intake_pop  = !running || take_data || end_capture;
-        end
-        KIND_ARM: begin
-          intake_pop  = !running && !ending && busy == '0;
-          end_capture = running;
-        end
-        KIND_TRIGGER: begin
-          intake_pop   = 1'b1;
-          take_trigger = running && state == ARMED;
-        end
-        KIND_STOP: begin
-          intake_pop  = 1'b1;
-          end_capture = running;
-        end
-        default: ;
-      endcase
+    d_done       = 1'b0;
+    if (d_valid && !flushing) begin
+      if (d_is_data) begin
+        take_data   = running && !(d_open && (d_other_busy || limit_now));
+        end_capture = running && d_open && limit_now;
+        d_done      = !running || !d_open || !d_other_busy || limit_now;
+      end
+      if (d_is_arm) begin
+        take_arm    = !running && !ending && busy == '0;
+        end_capture = running;
+        d_done      = take_arm;
+      end
+      if (d_is_trigger) begin
+        take_trigger = running && state == ARMED;
+        d_done       = 1'b1;
+      end
+      if (d_is_stop) begin
+        end_capture = running;
+        d_done      = 1'b1;
+      end
     end
   end
 
-  // Comparisons per stream, ahead of the head record's stream select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) d_valid <= 1'b0;
+    else        d_valid <= load || (d_valid && !d_done);
+  end
+
+  // Per-stream decisions
+  logic [7:0] take_for;
+  logic [7:0] close_for;
+  logic       open_more;
+  logic       open_less;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      take_for[s]  = take_data && d_hot[s];
+      close_for[s] = flushing ? flush_stream == 3'(s) && stream_open[s]
+                              : take_for[s] && d_open && stream_open[s];
+    end
+  end
+
+  assign open_more = d_open && (take_for & ~stream_open) != '0;
+  assign open_less = flushing && stream_open[flush_stream];
+
+  // Comparisons per stream, ahead of the stream select
   logic [7:0] above_250, above_251, above_252;
 
   always_comb begin
@@ -206,7 +254,7 @@ module uad_sdram_writer (
   logic [2:0] close_stream;
 
   assign close_now    = close_for != '0;
-  assign close_stream = flushing ? flush_stream : stream;
+  assign close_stream = flushing ? flush_stream : d_stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,9 +275,9 @@ module uad_sdram_writer (
       busy           <= '0;
     end else begin
       // ARM
-      if (intake_pop && head_kind == KIND_ARM) begin
+      if (take_arm) begin
         state        <= ARMED;
-        mode_probe   <= head_data[32];
+        mode_probe   <= d_data[32];
         ring_blocks  <= ring_limit;
         full         <= 1'b0;
         stream_open  <= '0;
@@ -251,7 +299,7 @@ module uad_sdram_writer (
         ending       <= 1'b1;
         flushing     <= 1'b1;
         flush_stream <= '0;
-        if (head_kind == KIND_DATA && post_limit == ring_blocks) full <= 1'b1;
+        if (d_is_data && post_limit == ring_blocks) full <= 1'b1;
       end
       if (flushing) begin
         flush_stream <= flush_stream + 1'b1;
@@ -271,18 +319,18 @@ module uad_sdram_writer (
           no_room_half[s]               <= 1'b1;
         end
         if (take_for[s]) begin
-          if (open_for[s]) begin
+          if (d_open) begin
             stream_open[s]  <= 1'b1;
             fill_buffer[s]  <= !fill_buffer[s];
             no_room_full[s] <= 1'b0;
             no_room_half[s] <= 1'b0;
           end else begin
-            no_room_full[s] <= half ? above_251[s] : above_250[s];
-            no_room_half[s] <= half ? above_252[s] : above_251[s];
+            no_room_full[s] <= d_half ? above_251[s] : above_250[s];
+            no_room_half[s] <= d_half ? above_252[s] : above_251[s];
           end
         end
       end
-      if (take_data && need_open && state == TRIGGERED && !remaining_zero) begin
+      if (take_data && d_open && state == TRIGGERED && !remaining_zero) begin
         remaining      <= remaining - 1'b1;
         remaining_zero <= remaining_one;
         remaining_one  <= remaining == 16'd2;
@@ -294,7 +342,7 @@ module uad_sdram_writer (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (take_for[s]) fill[s] <= (open_for[s] ? 8'd0 : fill[s]) + (half ? 8'd1 : 8'd2);
+      if (take_for[s]) fill[s] <= (d_open ? 8'd0 : fill[s]) + (d_half ? 8'd1 : 8'd2);
     end
   end
 
@@ -303,9 +351,9 @@ module uad_sdram_writer (
     if (!rst_n) begin
       open_count <= '0;
       post_limit <= '0;
-    end else if (intake_pop && head_kind == KIND_ARM) begin
+    end else if (take_arm) begin
       open_count <= '0;
-      post_limit <= head_data[31:16] < ring_limit ? head_data[31:16] : ring_limit;
+      post_limit <= d_data[31:16] < ring_limit ? d_data[31:16] : ring_limit;
     end else begin
       case ({open_more, open_less})
         2'b10:   open_count <= open_count + 1'b1;
@@ -332,6 +380,9 @@ module uad_sdram_writer (
   logic        x_close_buffer;
   logic [63:0] x_data;
   logic [7:0]  x_open_streams;
+  logic [31:0] x_words;
+
+  logic [7:0][31:0] stream_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,23 +394,26 @@ module uad_sdram_writer (
       x_take    <= take_data;
       x_close   <= close_now;
       x_trigger <= take_trigger;
-      x_arm     <= intake_pop && head_kind == KIND_ARM;
+      x_arm     <= take_arm;
     end
   end
 
+  // The word count is read here and written back by the execute stage. Records of one stream are
+  // a cycle apart at least, so the read never misses the write of the record before.
   always_ff @(posedge clk) begin
-    x_open         <= need_open;
+    x_open         <= d_open;
     x_last         <= flushing;
-    x_half         <= half;
-    x_gap          <= gap;
-    x_stream       <= stream;
+    x_half         <= d_half;
+    x_gap          <= d_gap;
+    x_stream       <= d_stream;
     x_close_stream <= close_stream;
-    x_fill         <= fill[stream];
+    x_fill         <= fill[d_stream];
     x_close_fill   <= fill[close_stream];
-    x_buffer       <= need_open ? !fill_buffer[stream] : fill_buffer[stream];
+    x_buffer       <= d_open ? !fill_buffer[d_stream] : fill_buffer[d_stream];
     x_close_buffer <= fill_buffer[close_stream];
-    x_data         <= head_data;
+    x_data         <= d_data;
     x_open_streams <= stream_open;
+    x_words        <= stream_words[d_stream];
   end
 
   // Settings and counters kept with the execute stage
@@ -367,7 +421,6 @@ module uad_sdram_writer (
   logic [7:0]       capture_number;
   logic [15:0]      x_ring;
   logic [14:0]      alloc_block;
-  logic [7:0][31:0] stream_words;
   logic [7:0][31:0] open_index;
   logic [7:0]       open_trigger;
   logic [7:0]       open_gap;
@@ -418,11 +471,11 @@ module uad_sdram_writer (
     if (x_trigger) open_trigger <= open_trigger | x_open_streams;
     if (x_take) begin
       if (x_open) begin
-        open_index[x_stream]   <= stream_words[x_stream];
+        open_index[x_stream]   <= x_words;
         open_trigger[x_stream] <= trigger_pending[x_stream];
         open_gap[x_stream]     <= x_gap;
       end
-      stream_words[x_stream] <= stream_words[x_stream] + (x_half ? 32'd1 : 32'd2);
+      stream_words[x_stream] <= x_words + (x_half ? 32'd1 : 32'd2);
     end
   end
 
