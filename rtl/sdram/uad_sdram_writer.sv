@@ -117,9 +117,9 @@ module uad_sdram_writer (
   end
 
   // Decide stage register. Whether the record opens a block is found while it is loaded, so the
-  // decision below starts from flops. A record follows one that opens a block, a command, or a
-  // record of its own stream only after a free cycle, because it would be loaded against the
-  // stream flags that the record ahead of it is still changing.
+  // decision below starts from flops. A data record is not loaded behind an ARM, or behind a
+  // record of its own stream or one that opens a block while the capture runs, because the stream
+  // flags it is loaded against are still changing.
   logic        d_valid;
   logic        d_is_data;
   logic        d_is_arm;
@@ -141,8 +141,10 @@ module uad_sdram_writer (
   logic       load_gap;
   logic       load_open;
   logic       load_other_busy;
+  logic       head_is_data;
   logic       hazard;
   logic       d_other_busy_now;
+  logic       running;
 
   assign unused_stream_bit = head_tag[3];
   assign load_half = head_tag[4];
@@ -153,7 +155,9 @@ module uad_sdram_writer (
   assign load_other_busy  = (load_hot & other_busy) != '0;
   assign d_other_busy_now = (d_hot & other_busy) != '0;
 
-  assign hazard = d_valid && (!d_is_data || d_open || mode_probe || intake_same[intake_read]);
+  assign head_is_data = head_tag[7:6] == KIND_DATA;
+  assign hazard = d_valid && (d_is_arm || (d_is_data && running && (d_open || (head_is_data
+                  && (mode_probe || intake_same[intake_read])))));
   assign load   = intake_count != '0 && !flushing && !hazard;
 
   // The other buffer's busy flag is sampled one cycle late. It can only clear while the record
@@ -174,7 +178,6 @@ module uad_sdram_writer (
     d_other_busy <= load ? load_other_busy : d_other_busy_now;
   end
 
-  logic running;
   logic limit_now;
   logic take_data;
   logic take_arm;
@@ -182,8 +185,27 @@ module uad_sdram_writer (
   logic end_capture;
   logic d_done;
 
-  assign running    = (state == ARMED || state == TRIGGERED) && !ending;
-  assign limit_now  = state == TRIGGERED && remaining_zero;
+  logic [1:0] capture_state;
+
+  // An ARM that could have been taken when it was loaded shows ARMED on the state port a cycle
+  // early, which is when the writer without the decide stage showed it. The core matches the state
+  // against a command count taken at the intake, and a later ARMED lets it read the old DONE as the
+  // end of the new capture.
+  logic d_arm_early;
+
+  always_ff @(posedge clk) begin
+    if (load) d_arm_early <= !running && !ending && busy == '0;
+  end
+
+  logic early_arm;
+  logic capture_full;
+
+  assign early_arm = take_arm && d_arm_early;
+  assign state     = early_arm ? ARMED : capture_state;
+  assign full      = capture_full && !early_arm;
+
+  assign running    = (capture_state == ARMED || capture_state == TRIGGERED) && !ending;
+  assign limit_now  = capture_state == TRIGGERED && remaining_zero;
   assign ring_limit = (d_data[15:0] == '0 || d_data[15:0] > 16'd32768) ? 16'd32768 : d_data[15:0];
 
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
@@ -207,7 +229,7 @@ module uad_sdram_writer (
         d_done      = take_arm;
       end
       if (d_is_trigger) begin
-        take_trigger = running && state == ARMED;
+        take_trigger = running && capture_state == ARMED;
         d_done       = 1'b1;
       end
       if (d_is_stop) begin
@@ -258,7 +280,7 @@ module uad_sdram_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      capture_state  <= IDLE;
       ending         <= 1'b0;
       flushing       <= 1'b0;
       flush_stream   <= '0;
@@ -267,7 +289,7 @@ module uad_sdram_writer (
       remaining      <= '0;
       remaining_zero <= 1'b1;
       remaining_one  <= 1'b0;
-      full           <= 1'b0;
+      capture_full   <= 1'b0;
       stream_open    <= '0;
       fill_buffer    <= '1;
       no_room_full   <= '1;
@@ -276,19 +298,19 @@ module uad_sdram_writer (
     end else begin
       // ARM
       if (take_arm) begin
-        state        <= ARMED;
-        mode_probe   <= d_data[32];
-        ring_blocks  <= ring_limit;
-        full         <= 1'b0;
-        stream_open  <= '0;
-        fill_buffer  <= '1;
-        no_room_full <= '1;
-        no_room_half <= '1;
+        capture_state <= ARMED;
+        mode_probe    <= d_data[32];
+        ring_blocks   <= ring_limit;
+        capture_full  <= 1'b0;
+        stream_open   <= '0;
+        fill_buffer   <= '1;
+        no_room_full  <= '1;
+        no_room_half  <= '1;
       end
 
       // TRIGGER: the blocks open now count against the post-trigger limit
       if (take_trigger) begin
-        state          <= TRIGGERED;
+        capture_state  <= TRIGGERED;
         remaining      <= post_limit - 16'(open_count);
         remaining_zero <= post_limit <= 16'(open_count);
         remaining_one  <= post_limit == 16'(open_count) + 16'd1;
@@ -299,7 +321,7 @@ module uad_sdram_writer (
         ending       <= 1'b1;
         flushing     <= 1'b1;
         flush_stream <= '0;
-        if (d_is_data && post_limit == ring_blocks) full <= 1'b1;
+        if (d_is_data && post_limit == ring_blocks) capture_full <= 1'b1;
       end
       if (flushing) begin
         flush_stream <= flush_stream + 1'b1;
@@ -307,7 +329,7 @@ module uad_sdram_writer (
       end
       if (ending && !flushing && busy == '0) begin
         ending <= 1'b0;
-        state  <= DONE;
+        capture_state <= DONE;
       end
 
       // Data, written out per stream so that no stream select sits in front of the flops
@@ -330,7 +352,7 @@ module uad_sdram_writer (
           end
         end
       end
-      if (take_data && d_open && state == TRIGGERED && !remaining_zero) begin
+      if (take_data && d_open && capture_state == TRIGGERED && !remaining_zero) begin
         remaining      <= remaining - 1'b1;
         remaining_zero <= remaining_one;
         remaining_one  <= remaining == 16'd2;
