@@ -50,8 +50,8 @@ module uad_sdram_writer (
   localparam logic [1:0] KIND_STOP    = 2'd3;
 
   // Two-entry intake, so that rec_ready is a flop. The entries never move, so a load into the
-  // decide stage only steps a pointer. Each entry keeps its stream decoded and whether its stream
-  // is that of the record before it.
+  // decide stage only steps a pointer. Each entry keeps its stream decoded and whether it is a data
+  // record of the stream of the record before it.
   logic [1:0][71:0] intake;
   logic [1:0][7:0]  intake_hot;
   logic [1:0]       intake_same;
@@ -86,14 +86,15 @@ module uad_sdram_writer (
     if (rec_valid && rec_ready) begin
       intake[intake_write]      <= {rec_tag, rec_data};
       intake_hot[intake_write]  <= 8'b1 << rec_tag[2:0];
-      intake_same[intake_write] <= rec_tag[2:0] == last_stream;
+      intake_same[intake_write] <= rec_tag[7:6] == KIND_DATA && rec_tag[2:0] == last_stream;
       last_stream               <= rec_tag[2:0];
     end
   end
 
   // ---------------------------------------------------------------- decide
   logic        mode_probe;
-  logic [15:0] ring_blocks;
+  logic        post_fills_ring;
+  logic        running;
   logic        ending;
   logic        flushing;
   logic [2:0]  flush_stream;
@@ -102,7 +103,6 @@ module uad_sdram_writer (
   logic        remaining_one;
   logic [3:0]  open_count;
   logic [15:0] post_limit;
-  logic [15:0] ring_limit;
 
   logic [7:0]       stream_open;
   logic [7:0]       fill_buffer;
@@ -132,6 +132,7 @@ module uad_sdram_writer (
   logic        d_open;
   logic        d_other_busy;
   logic [63:0] d_data;
+  logic [15:0] d_ring;
 
   // Stream numbers above 7 do not occur, so bit 3 is left out
   logic unused_stream_bit;
@@ -141,10 +142,8 @@ module uad_sdram_writer (
   logic       load_gap;
   logic       load_open;
   logic       load_other_busy;
-  logic       head_is_data;
   logic       hazard;
   logic       d_other_busy_now;
-  logic       running;
 
   assign unused_stream_bit = head_tag[3];
   assign load_half = head_tag[4];
@@ -155,9 +154,8 @@ module uad_sdram_writer (
   assign load_other_busy  = (load_hot & other_busy) != '0;
   assign d_other_busy_now = (d_hot & other_busy) != '0;
 
-  assign head_is_data = head_tag[7:6] == KIND_DATA;
-  assign hazard = d_valid && (d_is_arm || (d_is_data && running && (d_open || (head_is_data
-                  && (mode_probe || intake_same[intake_read])))));
+  assign hazard = d_valid && (d_is_arm || (d_is_data && running && (d_open || mode_probe
+                  || intake_same[intake_read])));
   assign load   = intake_count != '0 && !flushing && !hazard;
 
   // The other buffer's busy flag is sampled one cycle late. It can only clear while the record
@@ -174,6 +172,7 @@ module uad_sdram_writer (
       d_hot        <= load_hot;
       d_open       <= load_open;
       d_data       <= head_data;
+      d_ring       <= (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768 : head_data[15:0];
     end
     d_other_busy <= load ? load_other_busy : d_other_busy_now;
   end
@@ -192,9 +191,17 @@ module uad_sdram_writer (
   // against a command count taken at the intake, and a later ARMED lets it read the old DONE as the
   // end of the new capture.
   logic d_arm_early;
+  logic blocks_written;
+
+  // A cycle late, which costs an ARM nothing, because blocks are closed only while running or
+  // ending, and ending waits for the live flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) blocks_written <= 1'b1;
+    else        blocks_written <= busy == '0;
+  end
 
   always_ff @(posedge clk) begin
-    if (load) d_arm_early <= !running && !ending && busy == '0;
+    if (load) d_arm_early <= !running && !ending && blocks_written;
   end
 
   logic early_arm;
@@ -204,9 +211,7 @@ module uad_sdram_writer (
   assign state     = early_arm ? ARMED : capture_state;
   assign full      = capture_full && !early_arm;
 
-  assign running    = (capture_state == ARMED || capture_state == TRIGGERED) && !ending;
-  assign limit_now  = capture_state == TRIGGERED && remaining_zero;
-  assign ring_limit = (d_data[15:0] == '0 || d_data[15:0] > 16'd32768) ? 16'd32768 : d_data[15:0];
+  assign limit_now = capture_state == TRIGGERED && remaining_zero;
 
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
   // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM
@@ -224,7 +229,7 @@ module uad_sdram_writer (
         d_done      = !running || !d_open || !d_other_busy || limit_now;
       end
       if (d_is_arm) begin
-        take_arm    = !running && !ending && busy == '0;
+        take_arm    = !running && !ending && blocks_written;
         end_capture = running;
         d_done      = take_arm;
       end
@@ -280,32 +285,34 @@ module uad_sdram_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_state  <= IDLE;
-      ending         <= 1'b0;
-      flushing       <= 1'b0;
-      flush_stream   <= '0;
-      mode_probe     <= 1'b0;
-      ring_blocks    <= 16'd32768;
-      remaining      <= '0;
-      remaining_zero <= 1'b1;
-      remaining_one  <= 1'b0;
-      capture_full   <= 1'b0;
-      stream_open    <= '0;
-      fill_buffer    <= '1;
-      no_room_full   <= '1;
-      no_room_half   <= '1;
-      busy           <= '0;
+      capture_state   <= IDLE;
+      ending          <= 1'b0;
+      flushing        <= 1'b0;
+      flush_stream    <= '0;
+      mode_probe      <= 1'b0;
+      running         <= 1'b0;
+      post_fills_ring <= 1'b0;
+      remaining       <= '0;
+      remaining_zero  <= 1'b1;
+      remaining_one   <= 1'b0;
+      capture_full    <= 1'b0;
+      stream_open     <= '0;
+      fill_buffer     <= '1;
+      no_room_full    <= '1;
+      no_room_half    <= '1;
+      busy            <= '0;
     end else begin
       // ARM
       if (take_arm) begin
-        capture_state <= ARMED;
-        mode_probe    <= d_data[32];
-        ring_blocks   <= ring_limit;
-        capture_full  <= 1'b0;
-        stream_open   <= '0;
-        fill_buffer   <= '1;
-        no_room_full  <= '1;
-        no_room_half  <= '1;
+        capture_state   <= ARMED;
+        mode_probe      <= d_data[32];
+        running         <= 1'b1;
+        post_fills_ring <= d_data[31:16] >= d_ring;
+        capture_full    <= 1'b0;
+        stream_open     <= '0;
+        fill_buffer     <= '1;
+        no_room_full    <= '1;
+        no_room_half    <= '1;
       end
 
       // TRIGGER: the blocks open now count against the post-trigger limit
@@ -318,10 +325,11 @@ module uad_sdram_writer (
 
       // End: STOP, post-trigger limit, or an ARM while running
       if (end_capture) begin
+        running      <= 1'b0;
         ending       <= 1'b1;
         flushing     <= 1'b1;
         flush_stream <= '0;
-        if (d_is_data && post_limit == ring_blocks) capture_full <= 1'b1;
+        if (d_is_data && post_fills_ring) capture_full <= 1'b1;
       end
       if (flushing) begin
         flush_stream <= flush_stream + 1'b1;
@@ -375,7 +383,7 @@ module uad_sdram_writer (
       post_limit <= '0;
     end else if (take_arm) begin
       open_count <= '0;
-      post_limit <= d_data[31:16] < ring_limit ? d_data[31:16] : ring_limit;
+      post_limit <= d_data[31:16] < d_ring ? d_data[31:16] : d_ring;
     end else begin
       case ({open_more, open_less})
         2'b10:   open_count <= open_count + 1'b1;
