@@ -101,6 +101,7 @@ module uad_sdram_writer (
   logic [15:0] remaining;
   logic        remaining_zero;
   logic        remaining_one;
+  logic        limit_now;
   logic [3:0]  open_count;
   logic [15:0] post_limit;
 
@@ -120,7 +121,6 @@ module uad_sdram_writer (
   // decision below starts from flops. A data record is not loaded behind an ARM, or behind a
   // record of its own stream or one that opens a block while the capture runs, because the stream
   // flags it is loaded against are still changing.
-  logic        d_valid;
   logic        d_is_data;
   logic        d_is_arm;
   logic        d_is_trigger;
@@ -130,6 +130,7 @@ module uad_sdram_writer (
   logic [2:0]  d_stream;
   logic [7:0]  d_hot;
   logic        d_open;
+  logic        d_stream_open;
   logic        d_other_busy;
   logic [63:0] d_data;
   logic [15:0] d_ring;
@@ -154,35 +155,44 @@ module uad_sdram_writer (
   assign load_other_busy  = (load_hot & other_busy) != '0;
   assign d_other_busy_now = (d_hot & other_busy) != '0;
 
-  assign hazard = d_valid && (d_is_arm || (d_is_data && running && (d_open || mode_probe
-                  || intake_same[intake_read])));
+  assign hazard = d_is_arm || (d_is_data && running && (d_open || mode_probe || intake_same[intake_read]));
   assign load   = intake_count != '0 && !flushing && !hazard;
 
   // The other buffer's busy flag is sampled one cycle late. It can only clear while the record
   // waits, so a waiting record is at most one cycle slower than with a live flag.
   always_ff @(posedge clk) begin
     if (load) begin
-      d_is_data    <= head_tag[7:6] == KIND_DATA;
-      d_is_arm     <= head_tag[7:6] == KIND_ARM;
-      d_is_trigger <= head_tag[7:6] == KIND_TRIGGER;
-      d_is_stop    <= head_tag[7:6] == KIND_STOP;
-      d_half       <= load_half;
-      d_gap        <= load_gap;
-      d_stream     <= mode_probe ? 3'd0 : head_tag[2:0];
-      d_hot        <= load_hot;
-      d_open       <= load_open;
-      d_data       <= head_data;
-      d_ring       <= (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768 : head_data[15:0];
+      d_half        <= load_half;
+      d_gap         <= load_gap;
+      d_stream      <= mode_probe ? 3'd0 : head_tag[2:0];
+      d_hot         <= load_hot;
+      d_open        <= load_open;
+      d_stream_open <= (load_hot & stream_open) != '0;
+      d_data        <= head_data;
+      d_ring        <= (head_data[15:0] == '0 || head_data[15:0] > 16'd32768) ? 16'd32768 : head_data[15:0];
     end
-    d_other_busy <= load ? load_other_busy : d_other_busy_now;
+    d_other_busy  <= load ? load_other_busy : d_other_busy_now;
   end
 
-  logic limit_now;
   logic take_data;
   logic take_arm;
   logic take_trigger;
   logic end_capture;
   logic d_done;
+
+  // The kind flags are cleared when the record leaves, so one set flag means a record is held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {d_is_data, d_is_arm, d_is_trigger, d_is_stop} <= '0;
+    end else if (load) begin
+      d_is_data    <= head_tag[7:6] == KIND_DATA;
+      d_is_arm     <= head_tag[7:6] == KIND_ARM;
+      d_is_trigger <= head_tag[7:6] == KIND_TRIGGER;
+      d_is_stop    <= head_tag[7:6] == KIND_STOP;
+    end else if (d_done) begin
+      {d_is_data, d_is_arm, d_is_trigger, d_is_stop} <= '0;
+    end
+  end
 
   logic [1:0] capture_state;
 
@@ -211,42 +221,34 @@ module uad_sdram_writer (
   assign state     = early_arm ? ARMED : capture_state;
   assign full      = capture_full && !early_arm;
 
-  assign limit_now = capture_state == TRIGGERED && remaining_zero;
-
   // Every block open in TRIGGERED will take a slot after the trigger, so a record that would open
   // one more block than the post-trigger limit allows ends the capture and is not stored. An ARM
-  // during a capture first ends it, and is taken once every block is written.
+  // during a capture first ends it, and is taken once every block is written. Running is never
+  // set while flushing, so the decisions need no flushing term.
   always_comb begin
     take_data    = 1'b0;
     take_arm     = 1'b0;
     take_trigger = 1'b0;
     end_capture  = 1'b0;
     d_done       = 1'b0;
-    if (d_valid && !flushing) begin
-      if (d_is_data) begin
-        take_data   = running && !(d_open && (d_other_busy || limit_now));
-        end_capture = running && d_open && limit_now;
-        d_done      = !running || !d_open || !d_other_busy || limit_now;
-      end
-      if (d_is_arm) begin
-        take_arm    = !running && !ending && blocks_written;
-        end_capture = running;
-        d_done      = take_arm;
-      end
-      if (d_is_trigger) begin
-        take_trigger = running && capture_state == ARMED;
-        d_done       = 1'b1;
-      end
-      if (d_is_stop) begin
-        end_capture = running;
-        d_done      = 1'b1;
-      end
+    if (d_is_data) begin
+      take_data   = running && !(d_open && (d_other_busy || limit_now));
+      end_capture = running && d_open && limit_now;
+      d_done      = !running || !d_open || !d_other_busy || limit_now;
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) d_valid <= 1'b0;
-    else        d_valid <= load || (d_valid && !d_done);
+    if (d_is_arm) begin
+      take_arm    = !running && !ending && blocks_written;
+      end_capture = running;
+      d_done      = take_arm;
+    end
+    if (d_is_trigger) begin
+      take_trigger = running && capture_state == ARMED;
+      d_done       = 1'b1;
+    end
+    if (d_is_stop) begin
+      end_capture = running;
+      d_done      = 1'b1;
+    end
   end
 
   // Per-stream decisions
@@ -259,11 +261,11 @@ module uad_sdram_writer (
     for (int s = 0; s < 8; s++) begin
       take_for[s]  = take_data && d_hot[s];
       close_for[s] = flushing ? flush_stream == 3'(s) && stream_open[s]
-                              : take_for[s] && d_open && stream_open[s];
+                              : take_for[s] && d_open && d_stream_open;
     end
   end
 
-  assign open_more = d_open && (take_for & ~stream_open) != '0;
+  assign open_more = take_data && d_open && !d_stream_open;
   assign open_less = flushing && stream_open[flush_stream];
 
   // Comparisons per stream, ahead of the stream select
@@ -280,7 +282,7 @@ module uad_sdram_writer (
   logic close_now;
   logic [2:0] close_stream;
 
-  assign close_now    = close_for != '0;
+  assign close_now    = flushing ? stream_open[flush_stream] : take_data && d_open && d_stream_open;
   assign close_stream = flushing ? flush_stream : d_stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,6 +297,7 @@ module uad_sdram_writer (
       remaining       <= '0;
       remaining_zero  <= 1'b1;
       remaining_one   <= 1'b0;
+      limit_now       <= 1'b0;
       capture_full    <= 1'b0;
       stream_open     <= '0;
       fill_buffer     <= '1;
@@ -307,6 +310,7 @@ module uad_sdram_writer (
         capture_state   <= ARMED;
         mode_probe      <= d_data[32];
         running         <= 1'b1;
+        limit_now       <= 1'b0;
         post_fills_ring <= d_data[31:16] >= d_ring;
         capture_full    <= 1'b0;
         stream_open     <= '0;
@@ -321,6 +325,7 @@ module uad_sdram_writer (
         remaining      <= post_limit - 16'(open_count);
         remaining_zero <= post_limit <= 16'(open_count);
         remaining_one  <= post_limit == 16'(open_count) + 16'd1;
+        limit_now      <= post_limit <= 16'(open_count);
       end
 
       // End: STOP, post-trigger limit, or an ARM while running
@@ -336,7 +341,8 @@ module uad_sdram_writer (
         if (flush_stream == 3'd7) flushing <= 1'b0;
       end
       if (ending && !flushing && busy == '0) begin
-        ending <= 1'b0;
+        ending        <= 1'b0;
+        limit_now     <= 1'b0;
         capture_state <= DONE;
       end
 
@@ -364,6 +370,7 @@ module uad_sdram_writer (
         remaining      <= remaining - 1'b1;
         remaining_zero <= remaining_one;
         remaining_one  <= remaining == 16'd2;
+        limit_now      <= remaining_one;
       end
 
       if (wdone) busy[wdone_tag] <= 1'b0;
