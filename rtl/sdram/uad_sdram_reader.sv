@@ -88,7 +88,9 @@ module uad_sdram_reader (
   logic [1:0]  settle;
 
   // The chunk and the room for it are registered, so a request waits two cycles after every
-  // change of the current request before it is offered again.
+  // change of the current request before it is offered again. A word leaves the buffered count
+  // a cycle after its pop, which keeps the data FIFO's full flag away from the counter's carry
+  // chain and only ever overstates the count.
   assign request_pop  = request_valid && !current_valid && !purge;
   assign to_block_end = 9'd256 - 9'(current_addr[7:0]);
   assign rjob_valid   = current_valid && !purge && settle == '0 && room;
@@ -109,6 +111,7 @@ module uad_sdram_reader (
   logic [1:0]  out_count;
   logic [1:0][31:0] out_hold;
   logic        out_pop;
+  logic        out_popped;
 
   assign out_valid    = out_count != '0 && !purge;
   assign out_word     = out_hold[0];
@@ -140,6 +143,7 @@ module uad_sdram_reader (
       buffer_read   <= '0;
       buffer_arrive <= 1'b0;
       out_count     <= '0;
+      out_popped    <= 1'b0;
     end else begin
       purge <= !data_open || !request_open || (purge && in_flight != '0);
 
@@ -164,11 +168,13 @@ module uad_sdram_reader (
         buffer_write  <= buffer_write + 9'(rdata_valid);
         buffer_arrive <= 1'b0;
         out_count     <= '0;
+        out_popped    <= 1'b0;
       end else begin
         if (rdata_valid) buffer_write <= buffer_write + 1'b1;
         if (buffer_issue) buffer_read <= buffer_read + 1'b1;
         buffer_arrive <= buffer_issue;
-        case ({rdata_valid, out_pop})
+        out_popped    <= out_pop;
+        case ({rdata_valid, out_popped})
           2'b10:   buffered <= buffered + 1'b1;
           2'b01:   buffered <= buffered - 1'b1;
           default: ;
