@@ -1097,6 +1097,9 @@ Each of the eight streams (the raw links, or the probe stream as stream 0) has t
 A record goes to its stream's filling buffer.
 A record marked gap closes the block before it and opens a new one with the gap flag, and a record that does not fit closes the block first (a full record that meets 253 words closes it at 253).
 When the other buffer of the stream is still waiting for its burst, the writer stops taking records (rec_ready low) until it has been written.
+The writer decides a record in the cycle after it leaves the two-entry intake, from flags found while it was loaded, and in most cases takes one record per cycle.
+A data record waits one cycle behind a record of its own stream, and every record waits one cycle behind an ARM or behind a data record that opens a block, because those change the flags it is decided on.
+A single stream (the probe stream, for example) is therefore taken at up to 50 M records/s at 100 MHz, which is above the 35 M records/s (280 MB/s) that the memory absorbs.
 A closed block takes the next ring slot (blocks 0 to TRACE_RING - 1, then 0 again), gets its header and joins the write queue, so blocks reach the memory in the order of their slots.
 
 .. list-table::

@@ -4,9 +4,9 @@
 // header and a place in the write queue, which the controller drains one burst per block, so
 // blocks reach the memory in the order of their slots.
 //
-// The head record is decided from a few flags per stream (open, no room for a full or a half
-// record, other buffer busy), and the bookkeeping that follows runs one cycle later in the
-// execute stage, in record order.
+// A record moves from a two-entry intake into a decide stage, where it is decided from flags that
+// were found while it was loaded (opens a block, its stream has a block open, other buffer busy).
+// The bookkeeping that follows runs one cycle later in the execute stage, in record order.
 module uad_sdram_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -117,10 +117,10 @@ module uad_sdram_writer (
     for (int s = 0; s < 8; s++) other_busy[s] = busy[{3'(s), !fill_buffer[s]}];
   end
 
-  // Decide stage register. Whether the record opens a block is found while it is loaded, so the
-  // decision below starts from flops. A data record is not loaded behind an ARM, or behind a
-  // record of its own stream or one that opens a block while the capture runs, because the stream
-  // flags it is loaded against are still changing.
+  // Decide stage register. The flags of the record's stream are looked at while it is loaded, so
+  // the decision below starts from flops. Nothing is loaded behind an ARM or behind a running data
+  // record that opens a block, and a data record is not loaded behind a running data record of its
+  // own stream, because the flags it would be loaded against are still changing.
   logic        d_is_data;
   logic        d_is_arm;
   logic        d_is_trigger;

@@ -81,18 +81,18 @@ Hold was not checked out of context, and the unit has not yet been placed in the
 
 ## SDRAM side of trace capture
 
-`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seed 1 at commit 9184cac, and seeds 2 and 3 (`SDRAM_OOC_SEED`) at 0236e05, which differs only in a few registers that gained a reset.
+`uad_sdram_trace` (controller, block writer, read path and its two cross-domain FIFOs) is placed and routed alone with `make sdram-ooc`, against 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock, seeds 1 to 3 (`SDRAM_OOC_SEED`) at commit 4568e86.
 The I/O cell registers cannot be placed without pads out of context, so the generic flops stand in for them, and their own timing is in the SDRAM I/O budget of the FPGA README.
 
 | unit | clock | target | Fmax | LUT4 | CCU2C | DPR16X4 | FF | EBR |
 |---|---|---|---|---|---|---|---|---|
-| SDRAM trace side | clk_sdram | 133 MHz | 140.7 MHz | 2,328 | 282 | 39 | 2,165 | 9 |
-| SDRAM trace side | clk_usb | 80 MHz | 218.9 MHz | | | | | |
-| SDRAM trace side, seeds 2 and 3 | clk_sdram | 133 MHz | 140.1, 141.0 MHz | | | | | |
+| SDRAM trace side | clk_sdram | 133 MHz | 144.4 MHz | 2,308 | 282 | 39 | 2,292 | 9 |
+| SDRAM trace side | clk_usb | 80 MHz | 210.3 MHz | | | | | |
+| SDRAM trace side, seeds 2 and 3 | clk_sdram | 133 MHz | 144.8, 155.6 MHz | | | | | |
 
-    Info: Max frequency for clock 'clk_sdram': 140.65 MHz (PASS at 133.01 MHz)
-    Info: Max frequency for clock   'clk_usb': 218.87 MHz (PASS at 80.00 MHz)
-    Info:           TRELLIS_COMB:    3348/  83640     4%
+    Info: Max frequency for clock   'clk_usb': 210.26 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock 'clk_sdram': 144.43 MHz (PASS at 133.01 MHz)
+    Info:           TRELLIS_COMB:    3328/  83640     3%
 
 The nine block RAMs are the two staging banks of 2,048 x 32 words (eight) and the 512-word read buffer (one).
 With the two block RAMs of the record FIFO on the core side, the trace path uses 11 of its 16.
@@ -118,4 +118,43 @@ The figures in between moved by several MHz from placement alone, so only the fi
 | read buffer counters without adders | 139.3 MHz |
 | job registers with reset (9184cac) | 140.7 MHz |
 
-Not run: hold out of context.
+### Block writer decide stage
+
+In the first placement of the whole design, clk_sdram reached only 106.55 MHz.
+Its critical path ran through about ten LUT levels in the block writer, from the intake read pointer through the head record's kind and stream, the per-stream decisions and the OR of their take signals, to the intake pop and back into the stream flags.
+Out of context that path had not been the critical one, and a rerun of `make sdram-ooc` at f47b8e9 (the SDRAM RTL of 9184cac with the newer `uad_cdc_fifo`) gave 133.46 MHz, limited by the writer's per-stream word count in the execute stage.
+
+We now load the head record into a decide-stage register before it is decided.
+Whether the record opens a block, whether its stream has a block open and whether its other buffer is busy are worked out while it is loaded, so the decision starts from flops, and the intake pops on a condition that looks only at the held record.
+The price is a free cycle in a few places, because a stream's flags change when one of its records is taken.
+A data record waits one cycle behind a record of its own stream, and every record waits behind an ARM or behind a data record that opens a block.
+The running flag, the post-trigger limit flag, the ring limit and the full condition became flops, and the word count of the record's stream is read in the decide stage and written back by the execute stage.
+The state port shows ARMED in the cycle it did before, because the core pairs the state with a command count taken at the intake (see Record crossing in the specification), and an ARMED one cycle later made `status_core_reset` fail.
+
+With the writer out of the way, the read path became critical on every seed.
+The data FIFO's full flag (a Gray decode and a subtraction in `uad_cdc_fifo`) ran through the word pop into the carry chain of the read buffer's word count.
+The count now takes a pop one cycle late, which only ever overstates it by one word, so a read chunk can wait one cycle longer for room.
+
+| netlist | clk_sdram, seeds 1, 2, 3 | critical path | LUT levels |
+|---|---|---|---|
+| integration head, f47b8e9 | 133.5 MHz, not run, not run | writer word count | 6 and a 32-bit carry |
+| decide stage, 742f670 | 147.9 MHz, not run, not run | read path full flag | 7 and a carry |
+| commands without a free cycle, 2205ec3 | 140.9 MHz, not run, not run | read path full flag | 7 and a carry |
+| running, limits and full in flops, 2ea1118 | 138.2, 143.3, 153.8 MHz | read path (seed 1), writer take to stream_open (2, 3) | 7, 8 |
+| held kind and limit flag in flops, 6b4f685 | 132.9, 130.9, 124.7 MHz (fail) | read path full flag | 8 and a carry |
+| read buffer count a cycle late, 4568e86 | 144.4, 144.8, 155.6 MHz | read path full flag to the output holding registers | 7 and a carry |
+
+The failed row is the same read path, synthesized one level deeper.
+The SDRAM side is synthesized flat, so a change in the writer moves the LUT mapping of the reader and controller as well, and their depth varied by a level between these netlists.
+
+We also placed the writer alone with the same synthesis and placer settings (a one-off run, not a make target) and counted LUT levels between flops in the netlists with a small script.
+Its deepest path went from 8 to 5 LUT levels (a carry chain counted as one), and it went from 139.6 to 161.6 MHz, now limited by the staging RAM output into the burst data register.
+In the flat SDRAM-side netlist at 4568e86 the deepest writer paths (take to stream_open, and a closed block into the block count) are mapped at 7 LUT levels.
+
+Memory contents are unchanged.
+A one-off testbench ran the previous and the new writer side by side on the same 200,000 records (all kinds, gaps, half records, probe captures, small rings, post-trigger limits, slow bursts) for eight seeds.
+Every write job and burst word was identical, and every state change was identical apart from the words field at TRIGGERED, which moves with the trigger's later cycle.
+The same testbench caught a planted change to one no-room comparison, and did not notice another that changes only a rare half-record case.
+`make sdram-test`, `make trace-test` (24 of 24) and `make lint` pass at 4568e86.
+
+Not run: hold out of context, the whole-design placement after this change, and `make trace-full`.
