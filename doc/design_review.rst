@@ -46,9 +46,9 @@ Where a row is still open or its target is missed, the README lists it among the
    * - R5
      - serious
      - One strong access makes ghosts on the other codes (0.16 false alarms per subframe on another code at -6 dB), because cross-correlation leakage is the same on every antenna.
-     - Threshold against the larger of the running floor and the code's current level, plus a carrier leakage guard; the near-far limit is stated.
+     - Threshold against the larger of the running floor and the code's current level, plus a carrier leakage guard with a per-code bound (LEAKAGE_BOUND) on the other detected codes' excess; the near-far limit is stated.
      - make montecarlo, ghost runs beside one access from -12 to +10 dB.
-     - met in the model: accepted ghosts at most 5.7e-4 per code, collided ghosts 0, from -12 to +10 dB (Monte Carlo record)
+     - met in the model for one or two accesses: accepted ghosts at most 9.5e-5 per code beside one Case 3 access from -12 to +10 dB; three accesses and Case 2 are open (rows E1 and E2)
    * - R6
      - serious
      - After reset the floor is 0 and stays 0; after a group rejoins, the restart censors against a stale floor and false alarms reach 4 % per code.
@@ -58,9 +58,9 @@ Where a row is still open or its target is missed, the README lists it among the
    * - R7
      - serious
      - On Case 3 at -12 dB a one-position peak detects 97.7 % and times 82 % within a quarter chip.
-     - Detection on a sliding energy window, timing from the earliest position reaching a fraction of the window's peak.
-     - make montecarlo, Case 1 and Case 3 bars.
-     - Case 1 met; Case 3 detection met (99.16 %), Case 3 timing missed (94.89 % against 95 %), listed in the README
+     - Detection on a sliding energy window; timing from the leading edge at TIMING_FRACTION of the way from the floor level E to the window peak, searched from two positions before the window, interpolated to 1/64 chip, with TIMING_OFFSET added before one rounding to T8.
+     - make montecarlo, Case 1 and Case 3 bars, with held-out seeds and a second code bank in the Monte Carlo record; resolve-test and cmodel-test edge cases.
+     - met: Case 3 detection 99.16 %, timing 95.56 % (95.14 to 95.95 %), Case 1 99.67 % and 99.70 % (release run at 0ac122e); the Case 3 timing margin is under a point, listed in the README
    * - R8
      - moderate
      - Raw trace is 60 Mwords/s against 51.2 Mwords/s for a 32-bit path at 51.2 MHz, so 15 % of raw words are lost.
