@@ -6,18 +6,19 @@ No allow-fail or allow-unconstrained option is used, and `flow/timing.py` fails 
 
 ## Result
 
-The committed seed is 1 (`flow/pnr_seed`), and it meets every clock, as does seed 3.
-The bitstream packs with ecppack on every routed seed.
+The committed seed is 1 (`flow/pnr_seed`), and it meets every clock, as do seeds 3 and 4.
+Seed 2 misses the SDRAM clock by 0.2 %, on the controller's path from a spacing counter through the write-data and ACTIVE decisions (2.73 ns of logic, 7.28 ns of routing).
+The bitstream packs with ecppack on every seed.
 
 | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core | 51.2 MHz | 68.4 MHz | {S2_CORE} | 75.0 MHz | {S4_CORE} |
-| SDRAM | 100 MHz | 108.9 MHz | {S2_SDRAM} | 104.2 MHz | {S4_SDRAM} |
-| link A | 120 MHz | 153.6 MHz | {S2_LA} | 151.0 MHz | {S4_LA} |
-| link B | 120 MHz | 154.1 MHz | {S2_LB} | 152.4 MHz | {S4_LB} |
-| USB | 60 MHz | 72.0 MHz | {S2_USB} | 80.4 MHz | {S4_USB} |
-| hold | | none listed | {S2_HOLD} | none listed | {S4_HOLD} |
-| run time | | 33 min | {S2_TIME} | 24 min | {S4_TIME} |
+| core | 51.2 MHz | 68.4 MHz | 71.2 MHz | 75.0 MHz | 73.9 MHz |
+| SDRAM | 100 MHz | 108.9 MHz | **99.8 MHz (fails)** | 104.2 MHz | 100.6 MHz |
+| link A | 120 MHz | 153.6 MHz | 146.2 MHz | 151.0 MHz | 156.3 MHz |
+| link B | 120 MHz | 154.1 MHz | 143.4 MHz | 152.4 MHz | 159.3 MHz |
+| USB | 60 MHz | 72.0 MHz | 87.4 MHz | 80.4 MHz | 86.9 MHz |
+| hold | | none listed | none listed | none listed | none listed |
+| run time | | 33 min | 57 min | 24 min | 44 min |
 
 Lines from the seed 1 report:
 
@@ -34,7 +35,7 @@ Lines from the seed 1 report:
     Info: 	        TRELLIS_COMB:   56510/  83640    67%
 
 The SDRAM clock has the least margin.
-Its critical path on seeds 1 and 3 is the block writer's per-stream decision, from the intake pop through the stream's open and buffer flags to the open-block register, about ten LUT levels, mostly routing between the writer's cells.
+Its critical path on seeds 1, 3 and 4 is the block writer's per-stream decision, from the intake pop through the stream's open and buffer flags to the open-block register, about ten LUT levels, mostly routing between the writer's cells.
 The core path is the combiner's pass bookkeeping, and the USB path starts at the TXE# input register in its I/O cell, whose routing to the fabric takes 1.4 ns.
 All 14 USB pins and all 55 SDRAM pins other than the clock have their registers in the I/O logic (64 IOLOGIC and 14 SIOLOGIC cells, the link IDDRs among them).
 
