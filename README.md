@@ -42,7 +42,7 @@ Later commits change documents, extra rows of the Monte Carlo tool with their mo
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `make test` on 0ac122e's tree, 15.3 min; {CI_RUN} |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `.ci/run` with an empty HOME on a clean clone of def0b95, 16 steps in about 15 min |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 0ac122e |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,586 cycles after the UpPTS end | same run |
 | false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | `make montecarlo`, release run at 0ac122e, `runs/montecarlo` |
@@ -50,7 +50,7 @@ Later commits change documents, extra rows of the Monte Carlo tool with their mo
 | timing within a quarter chip in 95 % of detections | Case 1 99.70 %, Case 3 95.56 % (95.14 to 95.95 %) | same; Case 3 96.12 % on a held-out seed and 95.50 % on a second code bank (Monte Carlo record) |
 | 100 ms of raw trace of all eight links at full rate, every word accounted for (R8, T1) | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, no loss, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, release run |
 | the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks, checked word for word against the link drivers | `make tb-trace-full` (trace_raw_100ms), release run, 696 s |
-| every clock met with hold, committed seed and at least one other | {PNR_FIG} | `make pnr-seeds`, release run, `runs/pnr` |
+| every clock met with hold, committed seed and at least one other | seeds 1 (committed), 3 and 4 meet every clock: core 68.4 to 75.0 MHz at 51.2, SDRAM 100.6 to 108.9 MHz at 100, links 151.0 to 159.3 MHz at 120, USB 72.0 to 86.9 MHz at 60, no hold violation listed; seed 2 misses the SDRAM clock at 99.8 MHz | `make pnr-seeds`, release run, `runs/pnr` |
 | every port with its pin and I/O standard, banks as required | 88 ports, `make pins-check` | CI |
 | bitstream packs | ecppack on every routed seed | release run |
 | each unit alone at least a third above its clock | channelizer 104.2, correlator 140.5 to 143.3 (four seeds), combiner 102.5, resolver 110.1, report table 146.2, link group 138.3 (core) and 173.5 (link at 160), trace core side 94.4 (core) and 159.2 (SDRAM at 133), SDRAM side 133.5 (SDRAM at 133) and 212.6 (USB at 80) MHz | release run at 0ac122e, `runs/ooc` |
@@ -84,8 +84,8 @@ Each item gives its reason.
 5. TDD Case 2 is outside the bars and handled poorly: MULTIPATH_WINDOW 32 flags 62 % of lone +10 dB Case 2 accesses as collided (40 is needed), only 34 % are accepted at -12 dB, and a +10 dB Case 2 access leaves 2.5e-3 accepted ghosts per code, because paths outside the strongest window are not counted in the guard's excess.
 6. Beside two arrivals on one code at +10 dB, the leakage margin of 1.0 gives 6.0e-4 to 7.4e-4 accepted ghosts per code, pooled over the silent codes, whose upper bound reaches 1.09e-3 on one seed. The per-code false-alarm figures and the leakage bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. The SDRAM clock has little margin in the whole device: {SDRAM_MARGIN}. The SDRAM side alone reaches 133.5 MHz against its 133 MHz target, and the critical path is the block writer's per-stream decision (about ten LUT levels), which registering the decision a cycle earlier would shorten.
-9. Place and route takes far longer than before the trace path was added: {ROUTE_TIME}, because router1 spends most of its time ripping up arcs. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
+8. The SDRAM clock has little margin in the whole device: 100.6 to 108.9 MHz on the three seeds that meet it, and seed 2 misses it at 99.8 MHz. The SDRAM side alone reaches 133.5 MHz against its 133 MHz target, and the critical path is the block writer's per-stream decision (about ten LUT levels), which registering the decision a cycle earlier would shorten.
+9. Place and route takes far longer than before the trace path was added: 24 to 57 minutes per seed in the release run, against 17 to 27 before, because router1 spends most of its time ripping up arcs. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
 10. The SDRAM and USB I/O budgets rest on assumed I/O cell, board and FT232H figures, and nextpnr does not time the I/O logic, so the margins in `fpga/README.md` are not closed by the routed runs. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins. The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used.
 11. The USB bridge sends at most one byte every second USB clock (30 MB/s), because with its pins in I/O cell registers it learns whether a byte was taken only after the next byte is on the bus. Reading a 24 MB raw trace therefore takes at least 0.8 s.
 12. The USB clock-loss limit (5 us) rests on the assumption that the FT232H stops CLKOUT only when it suspends or loses power. Its data sheet gives no gap figure, and no board has been measured. The USB data output register has no reset (it shares its I/O cell with the input register), so in a four-state run it is unknown until the first USB clock.
