@@ -102,7 +102,7 @@ the `DELAYG` taps add delay to S, and if it gives more, the capture edge moves o
 through `READ_LATENCY` of `uad_sdram_ctrl`. Every assumed figure must be replaced by the board and
 I/O cell data before the trace path is signed off.
 
-### USB FIFO
+## USB I/O budget
 
 The USB FIFO runs on the 60 MHz CLKOUT of the FT232H (16.67 ns). Every USB pin has its register
 in its I/O cell: the data, RXF# and TXE# come in through the input delay line (`DELAYG`) into an
