@@ -1332,10 +1332,10 @@ Resources
      - 156
    * - LUTs
      - per unit in the synthesis report
-     - 50,688
+     - 50,691
      - 83,640
 
 The synthesized figures are from the release synthesis recorded under ``runs/pnr``.
 The customer's LUT figures are estimates, and the design is neither padded nor cut to meet them.
-The channelizer takes 24,471 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,187 against 22,400.
-Trace capture and the SDRAM controller take 7,736 LUTs against 4,200, about half in the core side's register block, triggers, probe queue and eight raw stages, and half in the SDRAM side's writer, controller and reader.
+The channelizer takes 24,444 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,192 against 22,400.
+Trace capture and the SDRAM controller take 7,779 LUTs against 4,200, about half in the core side's register block, triggers, probe queue and eight raw stages, and half in the SDRAM side's writer, controller and reader.

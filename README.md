@@ -36,32 +36,35 @@ The full-size runs are one target outside CI: `make -k -j8 full` (place and rout
 
 Figures below name the commit or run that made them.
 The release runs were made from a clean clone of commit 0ac122e with `make -k -j8 full MC_THREADS=4` (`runs/`).
-Later commits change documents, extra rows of the Monte Carlo tool with their model tests, the placement picture's colours and the planted-bug table. The RTL, the model's detection rules and the constraints of the head are those of 0ac122e, so the figures hold for it.
+The SDRAM side's block writer and reader then gained a registered decide stage (4ee807d), because the SDRAM clock had 0.6 % margin on one seed and failed on another.
+Every full-size run that involves the SDRAM side was repeated from a clean clone of 4ee807d (`make -k -j10 pnr-seeds trace-ooc sdram-ooc trace-full tb-trace-full tb-full coverage model`), and the figures below come from that run where it has them.
+The Monte Carlo and the other units' timing alone are from 0ac122e, whose model and RTL of those units are the same as the head's.
+Later commits change documents, extra rows of the Monte Carlo tool with their model tests, the placement picture's colours and the planted-bug table.
 
 ### Met
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `.ci/run` with an empty HOME on a clean clone of def0b95, 16 steps in about 15 min |
-| correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 0ac122e |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `.ci/run` with an empty HOME on a clean clone of 67c5590, 16 steps in 919 s |
+| correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 4ee807d |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,586 cycles after the UpPTS end | same run |
 | false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | `make montecarlo`, release run at 0ac122e, `runs/montecarlo` |
 | detection of a lone access at -12 dB at least 99 % | Case 1 99.67 %, Case 3 99.16 % (98.96 to 99.32 %) | same |
 | timing within a quarter chip in 95 % of detections | Case 1 99.70 %, Case 3 95.56 % (95.14 to 95.95 %) | same; Case 3 96.12 % on a held-out seed and 95.50 % on a second code bank (Monte Carlo record) |
-| 100 ms of raw trace of all eight links at full rate, every word accounted for (R8, T1) | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, no loss, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, release run |
-| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks, checked word for word against the link drivers | `make tb-trace-full` (trace_raw_100ms), release run, 696 s |
-| every clock met with hold, committed seed and at least one other | seeds 1 (committed), 3 and 4 meet every clock: core 68.4 to 75.0 MHz at 51.2, SDRAM 100.6 to 108.9 MHz at 100, links 151.0 to 159.3 MHz at 120, USB 72.0 to 86.9 MHz at 60, no hold violation listed; seed 2 misses the SDRAM clock at 99.8 MHz | `make pnr-seeds`, release run, `runs/pnr` |
+| 100 ms of raw trace of all eight links at full rate, every word accounted for (R8, T1) | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, no loss, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, release run at 4ee807d |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks, checked word for word against the link drivers | `make tb-trace-full` (trace_raw_100ms), release run at 4ee807d, 783 s |
+| every clock met with hold, committed seed and at least one other | seeds 1 (committed) and 3 meet every clock: core 79.0 and 74.4 MHz at 51.2, SDRAM 110.6 MHz at 100, links 124.9 to 148.5 MHz at 120, USB 67.5 and 68.6 MHz at 60, no hold violation listed; {R2_PNR_OTHERS} | `make pnr-seeds`, release run at 4ee807d, `runs/pnr` |
 | every port with its pin and I/O standard, banks as required | 88 ports, `make pins-check` | CI |
-| bitstream packs | ecppack on every routed seed | release run |
-| each unit alone at least a third above its clock | channelizer 104.2, correlator 140.5 to 143.3 (four seeds), combiner 102.5, resolver 110.1, report table 146.2, link group 138.3 (core) and 173.5 (link at 160), trace core side 94.4 (core) and 159.2 (SDRAM at 133), SDRAM side 133.5 (SDRAM at 133) and 212.6 (USB at 80) MHz | release run at 0ac122e, `runs/ooc` |
-| RTL line coverage of the testbench at least 90 % | 97.0 % (2,919 of 3,001 lines) | `make coverage`, release run |
-| FIFO reset handshake model-checked | no error, 78,908 states | `make model`, release run |
+| bitstream packs | ecppack on every seed that finished routing | release run at 4ee807d |
+| each unit alone at least a third above its clock | channelizer 104.2, correlator 140.5 to 143.3 (four seeds), combiner 102.5, resolver 110.1, report table 146.2, link group 138.3 (core) and 173.5 (link at 160), trace core side 94.4 (core) and 159.2 (SDRAM at 133), SDRAM side 144.4 (SDRAM at 133) and 210.3 (USB at 80) MHz | release runs at 0ac122e and, for the trace path, 4ee807d, `runs/ooc` |
+| RTL line coverage of the testbench at least 90 % | 97.0 % (2,960 of 3,041 lines) | `make coverage`, release run at 4ee807d |
+| FIFO reset handshake model-checked | no error, 78,908 states | `make model`, release run at 4ee807d |
 | planted bugs caught in CI | 4 of 4 (one in the pin constraints) | `make test` |
 
 Beside the bars, from the same Monte Carlo run: Rayleigh-faded detection is 91.0 % on Case 1 and 95.1 % on Case 3; beside one Case 3 access from -12 to +10 dB the other seven codes see at most 9.5e-5 accepted ghosts per code; a second access up to 9 dB below a +10 dB access on another code is accepted in 96.2 % (Case 3) and 99.0 % (Case 1) of trials; and in the eight reports after a core reset, a group rejoin or a 6 dB noise step the false alarms, pooled over the codes, stay at or below 7.5e-4 per code and report.
 
-Utilization after synthesis (release run at 0ac122e): 50,688 LUTs, 31,923 flops, 59 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
-After placement the device is 67 % full (56,510 of 83,640 LUT sites).
+Utilization after synthesis (release run at 4ee807d): 50,691 LUTs, 32,050 flops, 59 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
+After placement the device is 67 % full (56,521 of 83,640 LUT sites).
 The per-unit table is in `runs/pnr/README.md`.
 
 ### Not met or not built
@@ -84,17 +87,17 @@ Each item gives its reason.
 5. TDD Case 2 is outside the bars and handled poorly: MULTIPATH_WINDOW 32 flags 62 % of lone +10 dB Case 2 accesses as collided (40 is needed), only 34 % are accepted at -12 dB, and a +10 dB Case 2 access leaves 2.5e-3 accepted ghosts per code, because paths outside the strongest window are not counted in the guard's excess.
 6. Beside two arrivals on one code at +10 dB, the leakage margin of 1.0 gives 6.0e-4 to 7.4e-4 accepted ghosts per code, pooled over the silent codes, whose upper bound reaches 1.09e-3 on one seed. The per-code false-alarm figures and the leakage bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. The SDRAM clock has little margin in the whole device: 100.6 to 108.9 MHz on the three seeds that meet it, and seed 2 misses it at 99.8 MHz. The SDRAM side alone reaches 133.5 MHz against its 133 MHz target, and the critical path is the block writer's per-stream decision (about ten LUT levels), which registering the decision a cycle earlier would shorten.
-9. Place and route takes far longer than before the trace path was added: 24 to 57 minutes per seed in the release run, against 17 to 27 before, because router1 spends most of its time ripping up arcs. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
+8. The SDRAM clock keeps about 10 % margin in the whole device on the seeds that finished at 4ee807d (110.6 MHz on seeds 1 and 3), on the controller's read-data spacing counter. Before the block writer's decide stage (0ac122e) the margin was 0.6 to 8.9 % and seed 2 missed the clock at 99.8 MHz, so the SDRAM side is the unit to watch when the core clock moves to 56.32 MHz and the device fills. Link B has 4.1 % margin on the committed seed, on a receiver's word register routed across the trace core side's raw stages.
+9. Place and route takes far longer than before the trace path was added: 24 to 57 minutes per seed at 0ac122e and 32 to 45 minutes or more at 4ee807d (with other runs beside it), against 17 to 27 before, because router1 spends most of its time ripping up arcs. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
 10. The SDRAM and USB I/O budgets rest on assumed I/O cell, board and FT232H figures, and nextpnr does not time the I/O logic, so the margins in `fpga/README.md` are not closed by the routed runs. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins. The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used.
 11. The USB bridge sends at most one byte every second USB clock (30 MB/s), because with its pins in I/O cell registers it learns whether a byte was taken only after the next byte is on the bus. Reading a 24 MB raw trace therefore takes at least 0.8 s.
 12. The USB clock-loss limit (5 us) rests on the assumption that the FT232H stops CLKOUT only when it suspends or loses power. Its data sheet gives no gap figure, and no board has been measured. The USB data output register has no reset (it shares its I/O cell with the input register), so in a four-state run it is unknown until the first USB clock.
 13. The trace path's status snapshot carries no epoch bit, so a core reset right after a capture relies on the snapshot arriving every 16 SDRAM cycles, faster than the FIFO reopening and an ARM. No top-level case issues ARM during an open trace read (the fence is checked in the unit tests). A stopped SDRAM clock cannot close the record FIFO, so a capture is aborted only when the clock returns.
 14. Some trace behaviour is not checked: TRACE_TRIG_SAMPLE, the position of the trigger-flagged block, the 19-bit event-time saturation and the TRACE_POST count at the top level; a lane or metric probe record passes if its value matches the model in any later subframe; lane results not taken within 96 cycles are dropped.
 15. Planted bug m27 (a reversed part-select of the snapshot's command count in the trace core side) is missed by trace-test. The other five rows drawn in the trace and SDRAM areas are caught. The rows outside CI were last judged row by row and not in one `make mutant-full`.
-16. Clock-domain crossings are bounded only by reading each routed report (1.56 ns at most on the committed seed), because nextpnr has no maximum-delay constraint.
+16. Clock-domain crossings are bounded only by reading each routed report (1.67 ns at most on the committed seed at 4ee807d), because nextpnr has no maximum-delay constraint.
 17. Hold is judged only by what nextpnr lists after routing. The synthesized netlist was not simulated, and the four-state Icarus runs cover the channelizer, the link group and the resolver and combiner, not the whole core.
-18. The channelizers take 24,471 LUTs against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,736 against 4,200. The device closes at 67 %, so nothing was cut.
+18. The channelizers take 24,444 LUTs against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,779 against 4,200. The device closes at 67 %, so nothing was cut.
 19. In the top-level testbench the model takes five instants from the RTL (a receiver's lock word, the subframe start, the end of a settings copy, the processing start and each report row write). Locks, framing changes and subframe starts still run at the word's slot in the model, about 150 ns ahead of the core, so a STATUS or STICKY read within that time of such an event can differ. No case reads them there.
 20. The correlator array and the combiner assert that no code or weight write lands during a settings copy, but the assertion can fire only when the register file both stops holding commands during the copy and stops refusing shadow writes. No single-line fault from the planted-bug operators removes both, so the table has no row for it.
 21. The board reset's release reaches the CDC FIFO pointer flops without a per-domain synchronizer. The flops are idle at that moment, because every domain is also held in its own synchronized reset.
