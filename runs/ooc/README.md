@@ -17,8 +17,10 @@ Every unit was timed again from a clean clone at commit 0ac122e by `make -k -j8 
 | report table with its divider | core | 75 MHz | 146.2 MHz |
 | trace core side | core, clk_sdram | 75, 133 MHz | 94.4, 159.2 MHz |
 | SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 133.5, 212.6 MHz |
+| SDRAM side with the writer's decide stage, release run at 4ee807d | clk_sdram, clk_usb | 133, 80 MHz | 144.4, 210.3 MHz |
+| trace core side, release run at 4ee807d | core, clk_sdram | 75, 133 MHz | 94.4, 159.2 MHz |
 
-The SDRAM side meets its 133 MHz by 0.4 MHz here, against 140.7 MHz when it was timed before it met the core side (below).
+The SDRAM side met its 133 MHz by only 0.4 MHz at 0ac122e, against 140.7 MHz when it was timed before it met the core side (below), and the writer's decide stage at 4ee807d brought it to 144.4 MHz (see the SDRAM side section).
 The difference is the writer's decision path, which is again its critical path, and the full device takes more of it (108.9 MHz on the committed seed, `runs/pnr`).
 The resolver went from 137.0 to 110.1 MHz with the leading-edge search and the leakage guard's sums.
 
