@@ -546,9 +546,8 @@ The table is not cleared by a core reset.
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
 With the default window, processing starts about 51 chips after the window ends at chip 1315 (the 300-slot collection), correlation takes 4,954 chips at most, and resolving the last group and the guard take at most 5,250 cycles (131 chips) more, the resolver unit bench's figure with every code detected.
 Reports are then complete near chip 6,451 (1315 + 51 + 4,954 + 131), about 1,165 chips before the deadline.
-The full-load run (``make tb-full`` at commit 3bce388: 3 carriers, 8 codes, 256 positions, 8 beams) measured 196,659 correlation cycles and wrote its header 255,802 cycles after the subframe start (chip 6,395).
-That is 207,162 cycles after the UpPTS end, and 48,838 cycles (1,221 chips) before the deadline.
-That run predates the leading-edge search from the floor and the leakage bound, which add up to about 1,000 cycles to the resolver's tail, and it was not repeated.
+The full-load run (``make tb-full`` in the release run at 4ee807d: 3 carriers, 8 codes, 256 positions, 8 beams) measured 196,659 correlation cycles and completed its reports 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before the deadline.
+The header is therefore written about 256,226 cycles after the subframe start (chip 6,406), just after the next subframe start, where the run at 3bce388, before the leading-edge search and the leakage bound, wrote it at 255,802.
 Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
 Counted from the subframe start, the deadline is 304,640 cycles (chip 7616).
 A subframe that misses the deadline sets STICKY bit 26.
@@ -748,8 +747,7 @@ TRACE_TRIG_SEQ is the core's SEQ in the trigger cycle.
 TRACE_TRIG_SAMPLE counts core cycles from the first cycle of that subframe, which is the first cycle in which SEQ holds its new number, to the trigger cycle.
 A subframe trigger therefore reads 0, and dividing by the core clock over 5.12 MHz gives input samples (10 cycles per sample at 51.2 MHz, 11 at 56.32 MHz).
 Before the first subframe start after a core reset, SEQ is 0 and the count runs from the reset.
-A detection trigger usually comes late in the subframe detected, because the full-load run of section Report clock wrote its header 255,808 cycles after the subframe start, just before the next start at 256,000.
-A later report, up to the deadline, triggers in the next subframe, so TRACE_TRIG_SEQ is the SEQ in the report header or one more.
+A detection trigger comes near the next subframe start, because the full-load run wrote its header about 256,226 cycles after the subframe start (section Reports), so under full load it falls in the next subframe and TRACE_TRIG_SEQ is the SEQ in the report header or one more.
 The trigger address (TRACE_TRIG_ADDR) is kept on the SDRAM side.
 It is the word address of the first block allocated after the TRIGGER record arrived there.
 
