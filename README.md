@@ -53,9 +53,9 @@ Later commits change documents, extra rows of the Monte Carlo tool with their mo
 | timing within a quarter chip in 95 % of detections | Case 1 99.70 %, Case 3 95.56 % (95.14 to 95.95 %) | same; Case 3 96.12 % on a held-out seed and 95.50 % on a second code bank (Monte Carlo record) |
 | 100 ms of raw trace of all eight links at full rate, every word accounted for (R8, T1) | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, no loss, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, release run at 4ee807d |
 | the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks, checked word for word against the link drivers | `make tb-trace-full` (trace_raw_100ms), release run at 4ee807d, 783 s |
-| every clock met with hold, committed seed and at least one other | seeds 1 (committed) and 3 meet every clock: core 79.0 and 74.4 MHz at 51.2, SDRAM 110.6 MHz at 100, links 124.9 to 148.5 MHz at 120, USB 67.5 and 68.6 MHz at 60, no hold violation listed; {R2_PNR_OTHERS} | `make pnr-seeds`, release run at 4ee807d, `runs/pnr` |
+| every clock met with hold, committed seed and at least one other | seeds 1 (committed), 2 and 3 meet every clock: core 74.4 to 79.0 MHz at 51.2, SDRAM 104.5 to 110.6 MHz at 100, links 124.9 to 152.5 MHz at 120, USB 67.5 to 80.7 MHz at 60, no hold violation listed; seed 4 did not finish routing in 75 minutes and was stopped | `make pnr-seeds`, release run at 4ee807d, `runs/pnr` |
 | every port with its pin and I/O standard, banks as required | 88 ports, `make pins-check` | CI |
-| bitstream packs | ecppack on every seed that finished routing | release run at 4ee807d |
+| bitstream packs | ecppack on seeds 1 to 3 | release run at 4ee807d |
 | each unit alone at least a third above its clock | channelizer 104.2, correlator 140.5 to 143.3 (four seeds), combiner 102.5, resolver 110.1, report table 146.2, link group 138.3 (core) and 173.5 (link at 160), trace core side 94.4 (core) and 159.2 (SDRAM at 133), SDRAM side 144.4 (SDRAM at 133) and 210.3 (USB at 80) MHz | release runs at 0ac122e and, for the trace path, 4ee807d, `runs/ooc` |
 | RTL line coverage of the testbench at least 90 % | 97.0 % (2,960 of 3,041 lines) | `make coverage`, release run at 4ee807d |
 | FIFO reset handshake model-checked | no error, 78,908 states | `make model`, release run at 4ee807d |
@@ -87,8 +87,8 @@ Each item gives its reason.
 5. TDD Case 2 is outside the bars and handled poorly: MULTIPATH_WINDOW 32 flags 62 % of lone +10 dB Case 2 accesses as collided (40 is needed), only 34 % are accepted at -12 dB, and a +10 dB Case 2 access leaves 2.5e-3 accepted ghosts per code, because paths outside the strongest window are not counted in the guard's excess.
 6. Beside two arrivals on one code at +10 dB, the leakage margin of 1.0 gives 6.0e-4 to 7.4e-4 accepted ghosts per code, pooled over the silent codes, whose upper bound reaches 1.09e-3 on one seed. The per-code false-alarm figures and the leakage bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. The SDRAM clock keeps about 10 % margin in the whole device on the seeds that finished at 4ee807d (110.6 MHz on seeds 1 and 3), on the controller's read-data spacing counter. Before the block writer's decide stage (0ac122e) the margin was 0.6 to 8.9 % and seed 2 missed the clock at 99.8 MHz, so the SDRAM side is the unit to watch when the core clock moves to 56.32 MHz and the device fills. Link B has 4.1 % margin on the committed seed, on a receiver's word register routed across the trace core side's raw stages.
-9. Place and route takes far longer than before the trace path was added: 24 to 57 minutes per seed at 0ac122e and 32 to 45 minutes or more at 4ee807d (with other runs beside it), against 17 to 27 before, because router1 spends most of its time ripping up arcs. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
+8. The SDRAM clock keeps 4.5 to 10.6 % margin in the whole device at 4ee807d (104.5 to 110.6 MHz on seeds 1 to 3), on the controller's read-data spacing counter. Before the block writer's decide stage (0ac122e) the margin was 0.6 to 8.9 % and seed 2 missed the clock at 99.8 MHz, so the SDRAM side is the unit to watch when the core clock moves to 56.32 MHz and the device fills. Link B has 4.1 % margin on the committed seed, on a receiver's word register routed across the trace core side's raw stages.
+9. Place and route takes far longer than before the trace path was added: 24 to 57 minutes per seed at 0ac122e and 32 to 60 minutes at 4ee807d (with other runs beside it), against 17 to 27 before, because router1 spends most of its time ripping up arcs, and seed 4 at 4ee807d was stopped unfinished after 75 minutes. router2 was tried on one seed and diverged (3,783 overused wires at its 17th iteration, 5,234 at its 23rd), so it is not used.
 10. The SDRAM and USB I/O budgets rest on assumed I/O cell, board and FT232H figures, and nextpnr does not time the I/O logic, so the margins in `fpga/README.md` are not closed by the routed runs. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins. The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used.
 11. The USB bridge sends at most one byte every second USB clock (30 MB/s), because with its pins in I/O cell registers it learns whether a byte was taken only after the next byte is on the bus. Reading a 24 MB raw trace therefore takes at least 0.8 s.
 12. The USB clock-loss limit (5 us) rests on the assumption that the FT232H stops CLKOUT only when it suspends or loses power. Its data sheet gives no gap figure, and no board has been measured. The USB data output register has no reset (it shares its I/O cell with the input register), so in a four-state run it is unknown until the first USB clock.

@@ -6,19 +6,19 @@ No allow-fail or allow-unconstrained option is used, and `flow/timing.py` fails 
 
 ## Result
 
-The committed seed is 1 (`flow/pnr_seed`), and it meets every clock, as does seed 3.
-{R2_OTHERS}
-The bitstream packs with ecppack on every seed that finished.
+The committed seed is 1 (`flow/pnr_seed`), and it meets every clock, as do seeds 2 and 3.
+Seed 4 was still routing after 75 minutes (47,881 arcs left after 3,825 s of routing, with single rip-up steps of up to 557 s) and was stopped so that the work could land, so it gives no timing.
+The bitstream packs with ecppack on seeds 1 to 3.
 
 | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core | 51.2 MHz | 79.0 MHz | {S2_CORE} | 74.4 MHz | {S4_CORE} |
-| SDRAM | 100 MHz | 110.6 MHz | {S2_SDRAM} | 110.6 MHz | {S4_SDRAM} |
-| link A | 120 MHz | 144.1 MHz | {S2_LA} | 148.5 MHz | {S4_LA} |
-| link B | 120 MHz | 124.9 MHz | {S2_LB} | 134.5 MHz | {S4_LB} |
-| USB | 60 MHz | 67.5 MHz | {S2_USB} | 68.6 MHz | {S4_USB} |
-| hold | | none listed | {S2_HOLD} | none listed | {S4_HOLD} |
-| run time | | 32 min | {S2_TIME} | 45 min | {S4_TIME} |
+| core | 51.2 MHz | 79.0 MHz | 75.6 MHz | 74.4 MHz | not finished |
+| SDRAM | 100 MHz | 110.6 MHz | 104.5 MHz | 110.6 MHz | not finished |
+| link A | 120 MHz | 144.1 MHz | 152.5 MHz | 148.5 MHz | not finished |
+| link B | 120 MHz | 124.9 MHz | 151.3 MHz | 134.5 MHz | not finished |
+| USB | 60 MHz | 67.5 MHz | 80.7 MHz | 68.6 MHz | not finished |
+| hold | | none listed | none listed | none listed |  |
+| run time | | 32 min | 60 min | 45 min | stopped after 75 min |
 
 Lines from the seed 1 report:
 
@@ -32,7 +32,7 @@ Lines from the seed 1 report:
     Info: 	          TRELLIS_FF:   31941/  83640    38%
     Info: 	        TRELLIS_COMB:   56521/  83640    67%
 
-With the writer's decide stage the SDRAM clock's critical path on seeds 1 and 3 is the controller's read-data spacing counter, and the writer is off it.
+With the writer's decide stage the SDRAM clock's critical path on seeds 1 to 3 is the controller's read-data spacing counter, and the writer is off it.
 Link B has the least margin on seed 1 (4.1 %), on a receiver's word register, routed 1.3 ns across to its check logic, because the link groups now sit in the lower left with the trace core side's raw stages between them.
 The USB path starts at the TXE# input register in its I/O cell, whose routing into the fabric takes 1.5 ns.
 All 14 USB pins and all 55 SDRAM pins other than the clock have their registers in the I/O logic (64 IOLOGIC and 14 SIOLOGIC cells, the link IDDRs among them).
