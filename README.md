@@ -45,7 +45,7 @@ Later commits change documents, extra rows of the Monte Carlo tool with their mo
 
 | target | figure | from |
 |---|---|---|
-| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `.ci/run` with an empty HOME on a clean clone of 67c5590, 16 steps in 919 s |
+| whole main path bit exact against the model on short frames (links as LVDS bit streams with drift, FT245 host with stalls, resets, link faults, trace captures read back over USB) | 54 of 54 top-level cases pass | `.ci/run` with an empty HOME on a clean clone of 14e51dd, 16 steps in 890 s |
 | correlation within 80 % of a subframe (204,800 cycles) at W = 128 | 196,659 cycles (76.8 %) | `make tb-full`, release run at 4ee807d |
 | reports within one subframe of the UpPTS end (256,000 cycles) | 207,586 cycles after the UpPTS end | same run |
 | false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.50e-4 (2.30e-4 to 2.70e-4), worst code (carrier 2, code 5) 4.50e-4 (3.36e-4 to 6.02e-4), 100,000 subframes | `make montecarlo`, release run at 0ac122e, `runs/montecarlo` |
