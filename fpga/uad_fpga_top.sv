@@ -67,7 +67,7 @@ module uad_fpga_top (
   logic [31:0] sdram_dq_out;
   logic        sdram_dq_oe;
 
-  uad_core #(.COLS(4), .W(128)) u_core (
+  uad_core #(.COLS(4), .W(141), .CHIP_CYCLES(44)) u_core (
     .clk_core    (clk_core),
     .clk_sdram   (clk_sdram),
     .clk_usb     (usb_clkout),

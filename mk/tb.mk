@@ -8,10 +8,14 @@ TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h) tb/common/sdram_model.cpp tb/c
 TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
 TB_SHORT := $(filter-out tests/cases/top/full_load.txt tests/cases/top/trace_raw_100ms.txt,$(TB_CASES))
 TB_JOBS ?= 2
+# Search window and core clock (cycles per chip) of the top level under test
+TB_W := 141
+TB_CHIP_CYCLES := 44
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --assert -Wno-fatal -Wno-lint -Wno-style \
-	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg \
-	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model" \
+	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg -GW=$(TB_W) -GCHIP_CYCLES=$(TB_CHIP_CYCLES) \
+	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
+	-DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
 .PHONY: tb-build tb-short tb-smoke tb-full tb-trace-full coverage

@@ -18,8 +18,6 @@ namespace uad {
 
 namespace {
 
-constexpr uint64_t kHoldoffSlots = 18750;     // 128,000 core cycles
-constexpr uint64_t kCollectionSlots = 300;    // 2048 core cycles
 constexpr int kBufferDepth = 1024;
 
 enum class CommitState : uint32_t { kIdle = 0, kArmed = 1, kCaptured = 2 };

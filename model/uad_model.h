@@ -23,6 +23,11 @@ constexpr int kChips = 128;
 constexpr uint32_t kIdleWord = 0x1ACFFC1Du;
 constexpr int kSamplesPerSubframe = 25600;
 
+// Sequencer times in front-end word slots (7.5 M slots/s). Both are whole numbers of core cycles
+// at 51.2 and at 56.32 MHz: the holdoff is 2.5 ms, the collection time 50 us.
+constexpr uint64_t kHoldoffSlots = 18750;
+constexpr uint64_t kCollectionSlots = 375;
+
 // Largest WINDOW_START. The window ends 16 decimated samples (32 input samples) before the next
 // subframe start, so that the hardware finishes it inside its own subframe.
 constexpr int kWindowEndMargin = 16;

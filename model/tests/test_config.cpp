@@ -115,12 +115,12 @@ void commit_sequence() {
   CHECK_EQ(read_value(detector, reg::kSeq, frontend.slot - 1), 3u);
   CHECK(detector.write(reg::kNpos, 8, frontend.slot) == ReplyStatus::kRefused);
 
-  // Processing copy exactly 300 slots after the first window completes
+  // Processing copy exactly one collection time after the first window completes
   done = completion_slot(frontend, detector, 3, kWindowStart - 100);
-  CHECK_EQ(commit_state(detector, done + 299), 2u);
+  CHECK_EQ(commit_state(detector, done + kCollectionSlots - 1), 2u);
   CHECK(report_of(detector, 3) == nullptr);
-  CHECK_EQ(commit_state(detector, done + 300), 0u);
-  CHECK_EQ(read_value(detector, reg::kCommit, done + 300), 0x00000202u);
+  CHECK_EQ(commit_state(detector, done + kCollectionSlots), 0u);
+  CHECK_EQ(read_value(detector, reg::kCommit, done + kCollectionSlots), 0x00000202u);
   const SubframeReport* report = report_of(detector, 3);
   CHECK(report != nullptr);
   if (report) CHECK_EQ(report->config, 2);
@@ -186,12 +186,12 @@ void commit_while_collecting() {
   CHECK_EQ(read_value(detector, reg::kCommit, done + 100), 0x00010201u);
   CHECK(detector.write(reg::kThreshold, 0x3000, done + 100) == ReplyStatus::kRefused);
 
-  detector.advance(done + 300);
+  detector.advance(done + kCollectionSlots);
   const SubframeReport* report = report_of(detector, 2);
   CHECK(report != nullptr);
   if (report) CHECK_EQ(report->config, 1);
-  CHECK_EQ(read_value(detector, reg::kCommit, done + 300), 0x00000202u);
-  CHECK(detector.write(reg::kThreshold, 0x3000, done + 301) == ReplyStatus::kOk);
+  CHECK_EQ(read_value(detector, reg::kCommit, done + kCollectionSlots), 0x00000202u);
+  CHECK(detector.write(reg::kThreshold, 0x3000, done + kCollectionSlots + 1) == ReplyStatus::kOk);
 }
 
 // A captured commit whose subframe loses every link before its window completes
@@ -290,7 +290,7 @@ void hardware_steps() {
   CHECK_EQ(read_value(steps, reg::kSeq, source.slot), 2u);
   CHECK(!steps.hardware_step(Detector::Step::kSubframeStart, source.slot, 3).empty());
 
-  CHECK(!steps.hardware_step(Detector::Step::kBegin, done + 299, 2).empty());
+  CHECK(!steps.hardware_step(Detector::Step::kBegin, done + kCollectionSlots - 1, 2).empty());
   CHECK(!steps.hardware_step(Detector::Step::kBegin, source.slot, 3).empty());
   CHECK(steps.hardware_step(Detector::Step::kBegin, source.slot, 2).empty());
   CHECK(report_of(steps, 2) != nullptr);
@@ -426,7 +426,7 @@ void window_start_limit_check() {
       detector.write(reg::kCommit, 1, 0);
       test::Frontend frontend = noise_frontend();
       frontend.run_to_sample(detector, 3 * kSubframe - 1);
-      detector.advance(frontend.slot + 300);
+      detector.advance(frontend.slot + kCollectionSlots);
       const WindowTap* tap = window_of(detector, 2, 0, 1);
       CHECK(tap != nullptr);
       windows.push_back(tap ? *tap : WindowTap{});
@@ -658,9 +658,9 @@ void registers() {
 }
 
 // Group B arrives later than group A. One subframe start covers both, and B is in the mask only
-// while its windows complete within 300 slots of A's.
+// while its windows complete within one collection time of A's.
 void group_skew() {
-  const uint64_t skews[] = {120, 299, 300, 5000};
+  const uint64_t skews[] = {120, kCollectionSlots - 1, kCollectionSlots, 5000};
   const uint8_t masks[] = {0xFF, 0xFF, 0x0F, 0x0F};
   for (int n = 0; n < 4; ++n) {
     Detector detector;
@@ -694,7 +694,7 @@ void speed() {
   auto begin = std::chrono::steady_clock::now();
   uint64_t done = completion_slot(frontend, detector, 2, kWindowStart);
   auto words_done = std::chrono::steady_clock::now();
-  detector.advance(done + 300);
+  detector.advance(done + kCollectionSlots);
   auto end = std::chrono::steady_clock::now();
   CHECK_EQ(detector.reports.size(), 1u);
   double processing = std::chrono::duration<double>(end - words_done).count();

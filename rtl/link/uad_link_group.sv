@@ -1,6 +1,8 @@
 // One link group: four receivers on a forwarded clock, their FIFOs into the core,
 // the framers and the speed bridge (a clock watch) that resets the group on its own
-module uad_link_group (
+module uad_link_group #(
+  parameter int CHIP_CYCLES = 44
+) (
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             rst_board_n,
@@ -33,7 +35,10 @@ module uad_link_group (
   logic clock_lost;
   logic loss_edge;
 
-  uad_clock_watch #(.LOSS_CYCLES(64), .CLEAN_RUN(1024)) u_bridge (
+  // Clock lost after 1.25 us without a toggle, rounded up to whole core cycles
+  localparam int LOSS_CYCLES = (16 * CHIP_CYCLES + 9) / 10;
+
+  uad_clock_watch #(.LOSS_CYCLES(LOSS_CYCLES), .CLEAN_RUN(1024)) u_bridge (
     .clk_core    (clk_core),
     .rst_board_n (rst_board_n),
     .clk_watched (link_clk),

@@ -7,7 +7,7 @@ package uad_pkg;
   localparam int CHIPS = 128;
   localparam logic [31:0] IDLE_WORD = 32'h1ACF_FC1D;
   localparam int SAMPLES_PER_SUBFRAME = 25600;
-  localparam int CYCLES_PER_SAMPLE = 10;
-  localparam int CYCLES_PER_SUBFRAME = 256000;
+  localparam int CHIPS_PER_SUBFRAME = 6400;
+  localparam int UPPTS_END_CHIP = 1216;
 
 endpackage

@@ -5,10 +5,9 @@
 // collection time, at whose end the antenna mask is frozen. Processing then copies an armed
 // configuration if this subframe captured it, starts the array and the resolver, and writes the
 // report header after the resolver is done. The deadline is counted from the subframe start.
+// CHIP_CYCLES is the core clock over the chip rate (40 at 51.2 MHz, 44 at 56.32 MHz).
 module uad_sequencer #(
-  parameter int HOLDOFF  = uad_pkg::CYCLES_PER_SUBFRAME / 2,
-  parameter int COLLECT  = 2048,
-  parameter int DEADLINE = 1216 * 40 + uad_pkg::CYCLES_PER_SUBFRAME
+  parameter int CHIP_CYCLES = 44
 ) (
   input  logic              clk_core,
   input  logic              rst_core_n,
@@ -59,6 +58,16 @@ module uad_sequencer #(
   output logic              busy,
   output logic              subframe_start
 );
+
+  // Holdoff of half a subframe, collection time of 50 us (64 chips), and the report deadline
+  // one subframe after the UpPTS end
+  localparam int HOLDOFF  = uad_pkg::CHIPS_PER_SUBFRAME / 2 * CHIP_CYCLES;
+  localparam int COLLECT  = 64 * CHIP_CYCLES;
+  localparam int DEADLINE = (uad_pkg::UPPTS_END_CHIP + uad_pkg::CHIPS_PER_SUBFRAME) * CHIP_CYCLES;
+
+  if (HOLDOFF > 2 ** 18 || COLLECT > 2 ** 12) begin : g_bad_clock
+    $error("uad_sequencer: CHIP_CYCLES %0d overflows the holdoff or collection counter", CHIP_CYCLES);
+  end
 
   // Free-running cycle count, used only through differences
   logic [31:0] cycle;

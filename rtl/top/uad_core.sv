@@ -1,7 +1,8 @@
 // Uplink access detector core, technology independent
 module uad_core #(
-  parameter int COLS = 4,
-  parameter int W    = 128
+  parameter int COLS        = 4,
+  parameter int W           = 141,
+  parameter int CHIP_CYCLES = 44
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
@@ -40,6 +41,13 @@ module uad_core #(
 );
 
   localparam int NWIN = 2 * W + 256;
+
+  // The correlation load, with one cycle per pass boundary, must fit in 80 % of a subframe
+  localparam int PASSES = 3 * 2 * W * (8 / COLS);
+
+  if (PASSES * 129 > uad_pkg::CHIPS_PER_SUBFRAME * CHIP_CYCLES * 4 / 5) begin : g_load_too_long
+    $error("uad_core: %0d passes do not fit in 80 %% of a subframe at %0d cycles per chip", PASSES, CHIP_CYCLES);
+  end
 
   // Core reset
   logic rst_core_hard_n;
@@ -86,7 +94,7 @@ module uad_core #(
   logic [7:0][14:0]  smp_n;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  uad_link_group u_link_a (
+  uad_link_group #(.CHIP_CYCLES(CHIP_CYCLES)) u_link_a (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .rst_board_n        (rst_board_n),
@@ -110,7 +118,7 @@ module uad_core #(
     .raw_word           (raw_word[3:0])
   );
 
-  uad_link_group u_link_b (
+  uad_link_group #(.CHIP_CYCLES(CHIP_CYCLES)) u_link_b (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .rst_board_n        (rst_board_n),
@@ -388,11 +396,14 @@ module uad_core #(
   logic [31:0] rddat_word;
   logic        rddat_open;
 
-  // USB reset, also asserted while the FT232H has stopped CLKOUT
+  // USB reset, also asserted while the FT232H has stopped CLKOUT (5 us without a toggle,
+  // rounded up to whole core cycles)
+  localparam int USB_LOSS_CYCLES = (64 * CHIP_CYCLES + 9) / 10;
+
   logic usb_reset_n;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  uad_clock_watch #(.LOSS_CYCLES(256), .CLEAN_RUN(256)) u_usb_watch (
+  uad_clock_watch #(.LOSS_CYCLES(USB_LOSS_CYCLES), .CLEAN_RUN(256)) u_usb_watch (
     .clk_core    (clk_core),
     .rst_board_n (rst_board_n),
     .clk_watched (clk_usb),
@@ -555,7 +566,7 @@ module uad_core #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  uad_sequencer u_seq (
+  uad_sequencer #(.CHIP_CYCLES(CHIP_CYCLES)) u_seq (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_sync_n),
     .smp_valid        (smp_valid),

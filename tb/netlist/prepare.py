@@ -16,7 +16,7 @@ LIBRARY_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_DPR
 MODEL_CELLS = {"DP16KD", "MULT18X18D", "IDDRX1F", "ODDRX1F", "DELAYG"}
 
 # Clocks that the testbench drives in place of the PLL outputs (MHz), and the lock signal of each
-HARNESS_CLOCKS = {"clk_core": 51.2, "clk_sdram": 100.0}
+HARNESS_CLOCKS = {"clk_core": 56.32, "clk_sdram": 100.0}
 HARNESS_LOCKS = {"clk_core": "lock_core", "clk_sdram": "lock_sdram"}
 REFERENCE_PORTS = {"clk_ref": 10.0}
 

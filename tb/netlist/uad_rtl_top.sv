@@ -40,7 +40,7 @@ module uad_netlist_top (
 
   assign sdram_clk = ~clk_sdram;
 
-  uad_core #(.COLS(4), .W(128)) u_core (
+  uad_core #(.COLS(4), .W(141), .CHIP_CYCLES(44)) u_core (
     .clk_core      (clk_core),
     .clk_sdram     (clk_sdram),
     .clk_usb       (clk_usb),

@@ -65,10 +65,21 @@ static const std::map<std::string, uint16_t> kRegisters = {
     {"LEAKAGE_RATIO", 0x002E}, {"FLOOR_SHIFT", 0x002F},    {"CENSOR", 0x0030},
 };
 
+#ifndef TB_W
+#define TB_W 141
+#endif
+#ifndef TB_CHIP_CYCLES
+#define TB_CHIP_CYCLES 44
+#endif
+
 constexpr uint16_t kReportBase = 0x4000;
-constexpr int kCyclesUpptsEnd = 1216 * 40;
-constexpr int kCorrelationBudget = 204800;
-constexpr int kReportBudget = 256000;
+constexpr int kWindowChips = TB_W;
+constexpr int kChipCycles = TB_CHIP_CYCLES;
+constexpr double kCoreHz = 1.28e6 * kChipCycles;
+constexpr int kSubframeCycles = 6400 * kChipCycles;
+constexpr int kCyclesUpptsEnd = 1216 * kChipCycles;
+constexpr int kCorrelationBudget = kSubframeCycles / 5 * 4;
+constexpr int kReportBudget = kSubframeCycles;
 // The model takes a subframe start about 150 ns before the core does
 constexpr double kNearStartPs = 300e3;
 constexpr double kNearCopyPs = 500e3;
@@ -167,7 +178,9 @@ class Harness {
   void build(uint32_t seed, double ppm, double phase_b_ps, bool sdram_clock) {
     context = std::make_unique<VerilatedContext>();
     dut = std::make_unique<Vuad_core>(context.get());
-    model = std::make_unique<uad::Detector>(uad::Params());
+    uad::Params params;
+    params.window_chips = kWindowChips;
+    model = std::make_unique<uad::Detector>(params);
 #ifdef TB_NETLIST
     configure_netlist();
 #else
@@ -176,7 +189,7 @@ class Harness {
 #endif
     scoreboard.window_samples = model->params().window_samples();
 
-    clk_core = scheduler.add("core", 51.2e6, 0, 0);
+    clk_core = scheduler.add("core", kCoreHz, 0, 0);
     clk_usb = scheduler.add("usb", 60e6, 0, 3100);
     if (sdram_clock) clk_sdram = scheduler.add("sdram", 100e6, 0, 1700);
     std::mt19937 rng(seed);
@@ -707,8 +720,8 @@ class Harness {
       int after_uppts = cycles - kCyclesUpptsEnd;
       printf("tb: budget SEQ %u correlation %d of %d cycles (%.1f %% of the subframe), reports %d cycles after "
              "UpPTS end, limit %d\n",
-             seq, correlation, kCorrelationBudget, 100.0 * correlation / 256000.0, after_uppts, kReportBudget);
-      if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 204,800");
+             seq, correlation, kCorrelationBudget, 100.0 * correlation / kSubframeCycles, after_uppts, kReportBudget);
+      if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 80 % of a subframe");
       if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
       budget_checked = true;
     }

@@ -1,12 +1,15 @@
 // Link group unit test: two groups on their own forwarded clocks into one core clock
 `timescale 1ps / 1ps
 
-module tb_link_group;
+module tb_link_group #(
+  parameter int CHIP_CYCLES = 44
+);
 
   import uad_pkg::IDLE_WORD;
   import uad_pkg::SAMPLES_PER_SUBFRAME;
 
-  localparam real CORE_PERIOD = 1.0e6 / 51.2;
+  localparam real CORE_PERIOD = 1.0e6 / (1.28 * CHIP_CYCLES);
+  localparam int  LOSS_CYCLES = (16 * CHIP_CYCLES + 9) / 10;
   localparam real LINK_PERIOD = 1.0e6 / 120.0;
 
   logic clk_core = 1'b0;
@@ -23,7 +26,7 @@ module tb_link_group;
   logic [1:0][3:0][14:0] smp_n;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
-    uad_link_group u_group (
+    uad_link_group #(.CHIP_CYCLES(CHIP_CYCLES)) u_group (
       .clk_core           (clk_core),
       .rst_core_n         (rst_core_n),
       .rst_board_n        (rst_board_n),
@@ -294,7 +297,7 @@ module tb_link_group;
       running[0] = 0;
       stop_time = $time;
       wait (!clock_present[0]);
-      if ($time - stop_time > 64 * CORE_PERIOD + 8 * LINK_PERIOD + 5 * CORE_PERIOD)
+      if ($time - stop_time > LOSS_CYCLES * CORE_PERIOD + 8 * LINK_PERIOD + 5 * CORE_PERIOD)
         fail($sformatf("clock loss seen after %0d ns", ($time - stop_time) / 1000));
       wait_core(4);
       if (g_group[0].u_group.group_rst_n) fail("group A not in reset with its clock stopped");

@@ -20,7 +20,7 @@ module tb_link_xcheck;
 
   uad_link_group dut (.*);
 
-  always #9766 clk_core = !clk_core;
+  always #8878 clk_core = !clk_core;
 
   // Idle words on all four pads, MSB first, earlier bit on the rising edge
   logic [31:0] pattern = 32'h1ACF_FC1D;

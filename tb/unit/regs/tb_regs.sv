@@ -1,15 +1,18 @@
 // Register file, sequencer and report table testbench
 
 module tb_regs #(
-  parameter int W = 128
+  parameter int W           = 128,
+  parameter int CHIP_CYCLES = W > 128 ? 44 : 40
 );
 
   localparam int NWIN = 2 * W + 256;
   localparam int WS_LIMIT = 12800 - NWIN - 16;
+  localparam int HOLDOFF  = 3200 * CHIP_CYCLES;
+  localparam int COLLECT  = 64 * CHIP_CYCLES;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  always #9.765 clk = ~clk;
+  always #(1.0e3 / (2.56 * CHIP_CYCLES)) clk = ~clk;
 
   int errors = 0;
   int checks = 0;
@@ -141,7 +144,7 @@ module tb_regs #(
     .rep_rd_en, .rep_rd_addr, .rep_rd_valid, .rep_rd_data
   );
 
-  uad_sequencer u_seq (
+  uad_sequencer #(.CHIP_CYCLES(CHIP_CYCLES)) u_seq (
     .clk_core(clk), .rst_core_n(rst_n),
     .smp_valid, .smp_sf, .framed, .pending, .win_done, .win_valid, .seq,
     .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
@@ -363,7 +366,7 @@ module tb_regs #(
     subframe_start_pulse(0);
     repeat (5000) step();
     window_pulse(antennas & 8'h0F, antennas & 8'h0F);
-    repeat (1500) step();
+    repeat (COLLECT - 548) step();
     window_pulse(antennas & 8'hF0, antennas & 8'hF0);
     repeat (600) step();
     window_pulse(late, late);
@@ -377,7 +380,7 @@ module tb_regs #(
     read_expect(base, s, 2'd0);
     read_expect(base + 16'd1, {13'd0, carrier_enable, mask, number}, 2'd0);
     read_value(base + 16'd2, value);
-    check(value > 32'(2048 + resolver_delay) && value < 32'd304640, $sformatf("h2 = %0d", value));
+    check(value > 32'(64 * CHIP_CYCLES + resolver_delay) && value < 32'(7616 * CHIP_CYCLES), $sformatf("h2 = %0d", value));
     read_value(base + 16'd3, value);
     check(value == 32'(resolver_delay + 2), $sformatf("h3 = %0d", value));
     for (int c = 0; c < 3; c++)
@@ -518,7 +521,7 @@ module tb_regs #(
 
     // Windows: one group early, one later, one antenna after the collection time
     window_pulse(8'h0F, 8'h0F);
-    repeat (1500) step();
+    repeat (COLLECT - 548) step();
     window_pulse(8'h70, 8'h70);
     repeat (600) step();
     window_pulse(8'h80, 8'h80);
@@ -534,12 +537,12 @@ module tb_regs #(
 
     // Second subframe, same mask, no commit: no restart, other slot
     $display("regs: second subframe");
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'h7F, 8'h80);
     wait_report();
     check(restart_seen == '0, "no restart without a change");
     write_expect(16'h000A, 32'd0, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     read_expect(16'h4100, 32'd0, 2'd0);
     read_expect(16'h4100 + 16'h10, 32'd0, 2'd0);
@@ -554,7 +557,7 @@ module tb_regs #(
     write_expect(16'h1000 + 16'h40 + 16'(2 * 8 + 5), 32'h0000_0003, 2'd0);
     write_expect(16'h0026, 32'd4, 2'd0);
     write_expect(16'h0003, 32'd8, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen[1] == 8'h04 && restart_seen[2] == 8'hFF && restart_seen[0] == 8'h00,
@@ -569,7 +572,7 @@ module tb_regs #(
     write_expect(16'h0024, 32'd1, 2'd0);
     write_expect(16'h0026, 32'd9, 2'd0);
     write_expect(16'h0003, 32'd9, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen[0] == 8'hFF && restart_seen[1] == 8'h00 && restart_seen[2] == 8'hFF,
@@ -578,7 +581,7 @@ module tb_regs #(
     write_expect(16'h0024, 32'd0, 2'd0);
     write_expect(16'h0026, 32'd8, 2'd0);
     write_expect(16'h0003, 32'd10, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen == '0, $sformatf("restart flags %h after B 1 to 0 and 9 to 8", restart_seen));
@@ -591,7 +594,7 @@ module tb_regs #(
     write_expect(16'h1000 + 16'(7 * 8 + 1), 32'h0000_0030, 2'd0);
     write_expect(16'h1000 + 16'h40 + 16'(5 * 8 + 2), 32'h0000_0030, 2'd0);
     write_expect(16'h0003, 32'd11, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen == '0, $sformatf("restart flags %h with carrier 1 and code 7 of carrier 0 off",
@@ -600,13 +603,13 @@ module tb_regs #(
     write_expect(16'h0011, 32'h7, 2'd0);
     write_expect(16'h0020, 32'hFF, 2'd0);
     write_expect(16'h0003, 32'd12, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen[0] == 8'h80 && restart_seen[1] == 8'h20 && restart_seen[2] == 8'h00,
           $sformatf("restart flags %h when they are processed again", restart_seen));
     write_expect(16'h000A, 32'd0, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     check(restart_seen == '0, $sformatf("restart flags %h one subframe later", restart_seen));
@@ -616,7 +619,7 @@ module tb_regs #(
     $display("regs: captured commit without links");
     write_expect(16'h0029, 32'd1234, 2'd0);
     write_expect(16'h0003, 32'd13, 2'd0);
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     subframe_start_pulse(0);
     repeat (3) step();
     read_expect(16'h0003, 32'h0002_0D0C, 2'd0);
@@ -630,7 +633,7 @@ module tb_regs #(
     // Deadline: a late resolver sets the sticky bit
     $display("regs: deadline miss");
     resolver_delay = 300000;
-    repeat (125000) step();
+    repeat (HOLDOFF - 3000) step();
     run_subframe(8'hFF, 8'h00);
     wait_report();
     read_value(16'h0005, value);
