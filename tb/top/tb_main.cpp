@@ -80,6 +80,8 @@ constexpr int kSubframeCycles = 6400 * kChipCycles;
 constexpr int kCyclesUpptsEnd = 1216 * kChipCycles;
 constexpr int kCorrelationBudget = kSubframeCycles / 5 * 4;
 constexpr int kReportBudget = kSubframeCycles;
+// 3 carriers x 2W positions x 2 code groups of four x 128 taps
+constexpr int kFullLoadTaps = 3 * 2 * kWindowChips * 2 * 128;
 // The model takes a subframe start about 150 ns before the core does
 constexpr double kNearStartPs = 300e3;
 constexpr double kNearCopyPs = 500e3;
@@ -722,6 +724,7 @@ class Harness {
              "UpPTS end, limit %d\n",
              seq, correlation, kCorrelationBudget, 100.0 * correlation / kSubframeCycles, after_uppts, kReportBudget);
       if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 80 % of a subframe");
+      if (correlation < kFullLoadTaps) fail("budget: fewer correlation cycles than the full load's taps");
       if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
       budget_checked = true;
     }
