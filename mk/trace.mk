@@ -19,7 +19,7 @@ trace-lint:
 trace-smoke:
 	mkdir -p $(TRACE_BUILD)
 	$(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	  --x-assign unique --x-initial unique --top-module tb_trace_smoke -Mdir $(TRACE_BUILD)/smoke \
+	  --x-assign unique --x-initial unique --top-module tb_trace_smoke -GCORE_MHZ=$(TRACE_CORE_MHZ) -Mdir $(TRACE_BUILD)/smoke \
 	  $(TRACE_GENERIC) tb/unit/trace/tb_trace_smoke.sv > $(TRACE_BUILD)/smoke.build.log 2>&1 \
 	  || { tail -30 $(TRACE_BUILD)/smoke.build.log; exit 1; }
 	$(TRACE_BUILD)/smoke/Vtb_trace_smoke +verilator+rand+reset+2 +verilator+seed+1 > $(TRACE_BUILD)/smoke.log 2>&1 \

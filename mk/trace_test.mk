@@ -1,6 +1,8 @@
 # Trace path unit testbench: core side, SDRAM side and the SDRAM model
 TRACE_TB_BUILD := $(BUILD)/trace-tb
 TRACE_TB_JOBS ?= 3
+# Core clock of every trace bench (56.32 MHz, 44 cycles per chip)
+TRACE_CORE_MHZ ?= 56.32
 TRACE_TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(wildcard rtl/tech/generic/*.sv)) rtl/link/uad_cdc_handshake.sv \
 	rtl/link/uad_cdc_fifo.sv $(sort $(wildcard rtl/trace/*.sv)) $(sort $(wildcard rtl/sdram/*.sv)) \
 	tb/unit/trace/tb_trace_top.sv
@@ -30,7 +32,7 @@ trace-test: trace-build
 	@mkdir -p $(TRACE_TB_BUILD)/runs
 	@printf '%s\n' $(TRACE_TB_CASES) | xargs -P $(TRACE_TB_JOBS) -I{} sh -c \
 	  'extra=; [ {} = wrong_phase ] && extra=--capture-shift-ns=5; \
-	   timeout 600 $(TRACE_TB_BUILD)/obj/tb_trace --case={} $$extra > $(TRACE_TB_BUILD)/runs/{}.log 2>&1; \
+	   timeout 600 $(TRACE_TB_BUILD)/obj/tb_trace --case={} --core-mhz=$(TRACE_CORE_MHZ) $$extra > $(TRACE_TB_BUILD)/runs/{}.log 2>&1; \
 	   echo $$? > $(TRACE_TB_BUILD)/runs/{}.rc'
 	@passed=0; failed=0; for name in $(TRACE_TB_CASES); do \
 	  line=$$(grep "^trace: $$name " $(TRACE_TB_BUILD)/runs/$$name.log | tail -1); \
@@ -45,10 +47,11 @@ trace-test: trace-build
 # 100 ms of raw capture at the full link rate, outside CI
 trace-full: trace-build
 	@mkdir -p $(TRACE_TB_BUILD)/runs
-	$(TRACE_TB_BUILD)/obj/tb_trace --case=raw --ms=100 | tee $(TRACE_TB_BUILD)/runs/raw_full.log
+	$(TRACE_TB_BUILD)/obj/tb_trace --case=raw --ms=100 --core-mhz=$(TRACE_CORE_MHZ) | tee $(TRACE_TB_BUILD)/runs/raw_full.log
 	grep -q "^trace: raw PASS" $(TRACE_TB_BUILD)/runs/raw_full.log
 
 # Each planted fault must make its case fail (outside CI)
 trace-faults:
-	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_TB_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_TB_JOBS)
+	$(PYTHON) tb/unit/trace/plant_faults.py --build $(TRACE_TB_BUILD)/faults --verilator $(VERILATOR) --jobs $(TRACE_TB_JOBS) \
+	  --core-mhz $(TRACE_CORE_MHZ)
 

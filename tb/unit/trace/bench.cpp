@@ -15,7 +15,7 @@ Bench::Bench(const Options& options) : options_(options), rng_(options.seed * 26
 
   // Clocks
   double sdram_phase_ps = 1700;
-  clk_core_ = scheduler_.add("core", 51.2e6, 0, 0);
+  clk_core_ = scheduler_.add("core", options.core_mhz * 1e6, 0, 0);
   clk_sdram_ = scheduler_.add("sdram", 100e6, 0, sdram_phase_ps);
   clk_usb_ = scheduler_.add("usb", 60e6, 0, 3100);
 
@@ -208,7 +208,7 @@ void Bench::core_edge() {
   uint8_t valid = 0, locked = 0xFF;
   if (links_running) {
     for (LinkSource& link : links) {
-      double due = link.due_ps(link.next) + link.skew_cycles * (1e12 / 51.2e6);
+      double due = link.due_ps(link.next) + link.skew_cycles * core_period_ps();
       if (due > now_ps()) continue;
       valid |= uint8_t(1u << link.link);
       if (!link.locked(link.next)) locked &= uint8_t(~(1u << link.link));

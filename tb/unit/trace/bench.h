@@ -52,6 +52,7 @@ struct Burst {
 };
 
 struct Options {
+  double core_mhz = 56.32;      // 44 cycles per chip
   double ppm = 200;
   double clock_out_ns = 4.5;    // clk_sdram falling edge to the part's clock pin
   double command_out_ns = 4.5;  // clk_sdram rising edge to the part's command, DQM and DQ pins
@@ -78,6 +79,7 @@ class Bench {
   // Time
   double now_ps() const { return scheduler_.now_ps(); }
   double now_us() const { return scheduler_.now_ps() * 1e-6; }
+  double core_period_ps() const { return 1e6 / options_.core_mhz; }
   void step();
   void run_us(double microseconds);
   bool run_until(const std::function<bool()>& done, double timeout_us, const std::string& what);

@@ -278,7 +278,7 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
       last_stored = std::max(last_stored, present(bench.links[l], int64_t(result.last[l])));
       unstored = std::min(unstored, present(bench.links[l], int64_t(result.last[l]) + 2));
     }
-    bench.check(last_stored <= unstored + 4 * 1e12 / 51.2e6,
+    bench.check(last_stored <= unstored + 4 * bench.core_period_ps(),
                 format("links end at different points (a stored word at %.3f us, unstored words from %.3f us)",
                        last_stored * 1e-6, unstored * 1e-6));
   }
@@ -323,7 +323,7 @@ RawResult check_raw(Bench& bench, const Capture& capture, const ArmRecord& armed
       }
       // A block takes its ring slot when it is closed, so the block at the trigger address is the
       // first to close after the trigger and the one before it closed before the trigger
-      double slack_after = slack + 4 * 1e12 / 51.2e6;
+      double slack_after = slack + 4 * bench.core_period_ps();
       auto last_present = [&](const Block& block) {
         int word_link;
         uint64_t counter;

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", type=int, default=None)
+    parser.add_argument("--core-mhz", default="56.32")
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parents[3]
     build = pathlib.Path(args.build).resolve()
@@ -84,8 +85,8 @@ def main():
             print(f"trace-faults: fault {index}: does not build\n{result.stderr[-2000:]}")
             missed += 1
             continue
-        run = subprocess.run([str(work / "obj/tb_trace"), f"--case={case}"], capture_output=True, text=True,
-                             timeout=900)
+        run = subprocess.run([str(work / "obj/tb_trace"), f"--case={case}", f"--core-mhz={args.core_mhz}"],
+                             capture_output=True, text=True, timeout=900)
         output = run.stdout + run.stderr
         caught = run.returncode != 0 and f"trace: {case} FAIL" in output
         failures = [line for line in output.splitlines() if line.startswith("trace: FAIL")]

@@ -270,7 +270,7 @@ void case_trigger_detection(Bench& bench, Run&) {
     }
   }
   bench.check(start_ps > 0, "no subframe start before the detection");
-  double cycles = (trigger_ps - start_ps) * 51.2e6 * 1e-12 - 1;
+  double cycles = (trigger_ps - start_ps) / bench.core_period_ps() - 1;
   bench.check(capture.trig_seq == start_seq, format("TRACE_TRIG_SEQ %u, SEQ %u", capture.trig_seq, start_seq));
   bench.check(std::fabs(double(capture.trig_sample) - cycles) <= 2,
               format("TRACE_TRIG_SAMPLE %u, %.1f core cycles after the subframe start", capture.trig_sample, cycles));
@@ -1228,6 +1228,7 @@ int main(int argc, char** argv) {
     std::string argument = argv[index];
     if (argument.rfind("--case=", 0) == 0) name = argument.substr(7);
     else if (argument.rfind("--ms=", 0) == 0) run.duration_ms = atof(argument.c_str() + 5);
+    else if (argument.rfind("--core-mhz=", 0) == 0) run.options.core_mhz = atof(argument.c_str() + 11);
     else if (argument.rfind("--seed=", 0) == 0) run.options.seed = uint32_t(atoi(argument.c_str() + 7));
     else if (argument.rfind("--ppm=", 0) == 0) {
       run.options.ppm = atof(argument.c_str() + 6);
@@ -1238,7 +1239,7 @@ int main(int argc, char** argv) {
     else if (argument.rfind("--data-back-ns=", 0) == 0) run.options.data_back_ns = atof(argument.c_str() + 15);
     else if (argument.rfind("--command-out-ns=", 0) == 0) run.options.command_out_ns = atof(argument.c_str() + 17);
     else if (argument[0] != '+') {
-      fprintf(stderr, "usage: %s --case=NAME [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--command-out-ns=4.5] [--data-back-ns=1.5] "
+      fprintf(stderr, "usage: %s --case=NAME [--core-mhz=56.32] [--ms=2] [--seed=1] [--ppm=200] [--clock-out-ns=4.5] [--command-out-ns=4.5] [--data-back-ns=1.5] "
                       "[--capture-shift-ns=0] [-v]\n", argv[0]);
       return 2;
     }
@@ -1281,6 +1282,12 @@ int main(int argc, char** argv) {
       {"arm_during_read", {case_arm_during_read, 5000, 0.3}},
       {"status_command_count", {case_status_command_count, 5000, 1.0}},
   };
+  // A link hands over at most one word per core cycle, so a slower clock cannot carry the links
+  if (!(run.options.core_mhz > kWordRate * 1e-6 * 1.001 && run.options.core_mhz < 500)) {
+    fprintf(stderr, "trace: core clock of %g MHz is not usable\n", run.options.core_mhz);
+    return 2;
+  }
+
   auto found = cases.find(name);
   if (found == cases.end()) {
     fprintf(stderr, "trace: unknown case '%s'; cases:", name.c_str());
@@ -1297,7 +1304,8 @@ int main(int argc, char** argv) {
   found->second.body(bench, run);
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
   bool pass = bench.failures() == 0;
-  printf("trace: %s %s, %.3f ms simulated in %.0f s%s%s\n", name.c_str(), pass ? "PASS" : "FAIL", bench.now_us() * 1e-3,
-         seconds, pass ? "" : ", first failure: ", pass ? "" : bench.first_failure().c_str());
+  printf("trace: %s %s at %.2f MHz, %.3f ms simulated in %.0f s%s%s\n", name.c_str(), pass ? "PASS" : "FAIL",
+         run.options.core_mhz, bench.now_us() * 1e-3, seconds, pass ? "" : ", first failure: ",
+         pass ? "" : bench.first_failure().c_str());
   return pass ? 0 : 1;
 }

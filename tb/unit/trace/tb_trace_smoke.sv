@@ -1,7 +1,9 @@
 // Bring-up test of uad_trace: raw and probe captures through the record crossing
 `timescale 1ns/1ps
 
-module tb_trace_smoke;
+module tb_trace_smoke #(
+  parameter real CORE_MHZ = 56.32
+);
 
   localparam int COLS = 4;
   localparam int LINKS_USED = 8;
@@ -9,7 +11,7 @@ module tb_trace_smoke;
 
   logic clk_core = 1'b0;
   logic clk_sdram = 1'b0;
-  always #9.765 clk_core = ~clk_core;
+  always #(500.0 / CORE_MHZ) clk_core = ~clk_core;
   always #5.0 clk_sdram = ~clk_sdram;
 
   logic rst_board_n = 1'b0;
@@ -627,7 +629,8 @@ module tb_trace_smoke;
                                                            trigger_index, bad_index));
     end
 
-    $display("trace-smoke: %0d checks, %0d errors", checks, errors);
+    $display("trace-smoke: %0d checks, %0d errors, core clock %0.2f MHz, %0.1f us simulated", checks, errors,
+             CORE_MHZ, $realtime / 1000.0);
     if (errors == 0) $display("trace-smoke: PASSED");
     else $display("trace-smoke: FAILED");
     $finish;

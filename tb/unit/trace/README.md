@@ -4,7 +4,7 @@ This testbench runs the whole trace path as one unit in Verilator: `uad_trace` (
 `tb_trace_top.sv` holds only `uad_trace_path`, the module that joins the two in the core as well, so the record port and the status snapshot are wired exactly as in the design.
 Everything else is driven from C++, including the wrapper's `rec_hold`, which stalls the record port as a busy SDRAM side would and is tied low in the core.
 The SDRAM part is the behavioural model of `tb/common/sdram_model.h`, and every case fails if the model reports an error.
-The core side's own smoke test (`tb_trace_smoke.sv`, `make trace-smoke`) is separate.
+The core side's own smoke test (`tb_trace_smoke.sv`, `make trace-smoke`) is separate, and it runs at the same core clock (its parameter `CORE_MHZ`).
 
 ## How it works
 
@@ -12,10 +12,17 @@ The clocks come from the scheduler of the top-level testbench (`tb/top/clocks.h`
 
 | clock | frequency | first rising edge | role |
 |---|---|---|---|
-| clk_core | 51.2 MHz | 0 | core side, register port, link words, taps |
+| clk_core | 56.32 MHz (44 cycles per chip) | 0 | core side, register port, link words, taps |
 | clk_sdram | 100 MHz | 1.7 ns | SDRAM side, pin registers and DQ capture |
 | part clock | 100 MHz | 11.2 ns | clk_sdram inverted and delayed by 4.5 ns on its way to the part |
 | clk_usb | 60 MHz | 3.1 ns | read port |
+
+The core clock is an option of the bench (`--core-mhz`) and of the make targets (`TRACE_CORE_MHZ`), with 56.32 MHz as the default.
+The trace path has no clock parameter of its own, but the bench derives three figures from the core period: the skew of a group's odd links (one core cycle), the four core cycles by which the links may end apart, and the count that TRACE_TRIG_SAMPLE must show in `trigger_detection`.
+In a copy of the bench whose core period stayed at 51.2 MHz while the clock ran at 56.32 MHz, `trigger_detection` failed (TRACE_TRIG_SAMPLE 3710 against 3372.6 cycles), and `raw` and `probe_events` passed, because the other two figures are slacks that only grow at the slower period.
+CI runs 56.32 MHz only, because no expected value depends on the ratio of the core clock to clk_sdram.
+The ratio only decides which phases of the crossings the status cases meet, and `status_arm_phase` moves its ARM one core cycle later each time, which is 1.78 SDRAM cycles at 56.32 MHz and 1.95 at 51.2 MHz.
+The release 1.0 clock can still be run by hand (`make trace-test TRACE_CORE_MHZ=51.2`).
 
 The part's clock is forwarded inverted, so the model takes the pins at every falling edge of clk_sdram plus the clock's output delay.
 The commands, DQM and write data reach the part 4.5 ns after their rising edge, like the clock pin, so the model gets the pins launched at the rising edge before its own edge, with 5 ns of setup and hold.
@@ -101,6 +108,32 @@ The raw case prints these figures:
 | closed_blocks_waiting_peak | most closed blocks in the SDRAM side's staging waiting for their burst (of 16) |
 | refreshes, longest_refresh_gap_ns | AUTO REFRESH commands and the longest gap between two, from the model |
 
+## Results
+
+These are the figures of `make trace-full` at both clocks, on the working tree on top of cd0e02b (the 51.2 MHz run as `tb_trace --case=raw --ms=100 --core-mhz=51.2`).
+
+| figure | 56.32 MHz | 51.2 MHz |
+|---|---|---|
+| link words stored and checked | 6,004,566 | 6,004,566 |
+| blocks | 23,643 | 23,643 |
+| words lost, gap blocks | 0, 0 | 0, 0 |
+| capture span | 100.056 ms | 100.056 ms |
+| write rate | 241.9 MB/s | 241.9 MB/s |
+| record FIFO peak | 4 of 512 | 4 of 512 |
+| link stage peak | 2 of 5 | 3 of 5 |
+| closed blocks waiting, peak | 11 of 16 | 11 of 16 |
+| refreshes, longest refresh gap | 29,947, 10.38 us | 29,951, 10.38 us |
+| run time | 64 s | 62 s |
+
+The release run at 07d9726 (51.2 MHz) gave the same link words, blocks, write rate, record FIFO peak and longest refresh gap.
+The link words and blocks do not depend on the core clock, because the links run at their own rate and the capture ends after TRACE_POST blocks.
+
+The 100 ms capture at the top level (`make tb-trace-full`, W = 141 at 56.32 MHz, working tree on top of 1cb0c8a) stored 6,018,792 link words in 23,700 blocks over 100.313 ms at 241.9 MB/s, read every block back over USB and checked it word for word against the link drivers, with no gap and 0 model errors (longest refresh gap 10.38 us).
+It simulated 916.7 ms in 1,156 s, against 6,018,792 words, 23,700 blocks and 1,110 s in the release run (W = 128 at 51.2 MHz).
+
+On the same tree as the unit runs, `make trace-test` passed 29 of 29 cases at 56.32 MHz and again at 51.2 MHz, `make trace-faults` caught 16 of 16 planted faults at 56.32 MHz (274 s), and `make trace-smoke` passed 1,198 checks at 56.32 MHz and 1,204 at 51.2 MHz.
+The planted faults were not run at 51.2 MHz.
+
 The peaks, and the writer's decide flag that `status_reset_arm_waiting` waits for, are read from internal signals made public in `public.vlt`, so a renamed signal stops the build rather than giving a wrong figure.
 
 ## Running
@@ -108,10 +141,10 @@ The peaks, and the writer's decide flag that `status_reset_arm_waiting` waits fo
 | target | what it does |
 |---|---|
 | `make trace-test` | builds the testbench and runs every case, three at a time (in CI, about 20 s with the build) |
-| `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about 75 s after the build) |
-| `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about three minutes) |
+| `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about 65 s after the build) |
+| `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about five minutes) |
 
 The build treats Verilator's SELRANGE warning as an error, because Verilator simulates a part-select written in the wrong direction exactly like the forward one, so no case could tell them apart.
 
-One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--command-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
-It ends with a line `trace: NAME PASS` or `FAIL` and the first failure.
+One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--core-mhz=56.32`, `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--command-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
+It ends with a line `trace: NAME PASS at 56.32 MHz` or `FAIL`, with the first failure.
