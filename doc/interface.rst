@@ -208,6 +208,7 @@ Registers
 Addresses are 16-bit word addresses and data is 32 bits.
 Shadow registers read back the shadow value, and reads of write-only registers return 0 with status 0.
 Reset values not listed are zero.
+The figures depend on two build parameters of the core, the search window W (141 chips) and CHIP_CYCLES (44 core cycles per chip, a 56.32 MHz core clock), and times in core cycles are given for those values.
 The recommended values from the Monte Carlo runs are in the Monte Carlo record and are written by the host after a reset.
 
 .. list-table::
@@ -225,7 +226,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0001
      - PARAMS
      - RO
-     - [7:0] LANES, [15:8] W, [23:16] CODES
+     - [7:0] LANES (32), [15:8] W (141), [23:16] CODES (8)
    * - 0x0002
      - CONTROL
      - WO, self-clearing
@@ -257,7 +258,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0010
      - WINDOW_START
      - shadow, capture
-     - [13:0] decimated samples after the SF, limited to 12,784 - NWIN in the active copy
+     - [13:0] decimated samples after the SF. The active copy takes the smaller of the value and 12,784 - NWIN, which is 12,246 (NWIN = 2W + 256 = 538), and the shadow reads back as written.
    * - 0x0011
      - CARRIER_ENABLE
      - shadow
@@ -277,7 +278,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0028
      - NPOS
      - shadow
-     - [9:0], reset 2W, limited to 2 to 2W in the active copy
+     - [9:0] positions searched, reset 2W = 282. The active copy takes the value held to 2 to 282, and the shadow reads back as written.
    * - 0x0029
      - THRESHOLD
      - shadow
@@ -357,7 +358,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x004A
      - TRACE_TRIG_SAMPLE
      - RO
-     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (core clock / 5.12 MHz per input sample)
+     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (11 per input sample)
    * - 0x004B
      - TRACE_WORDS
      - RO
@@ -377,7 +378,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x4000 + 0x100 s + h
      - REPORT header
      - RO
-     - slot s: h0 SEQ, h1 [7:0] configuration, [15:8] antenna mask, [18:16] carriers, h2 cycles from the subframe start to the header write, h3 cycles from the array start to the last metric
+     - slot s: h0 SEQ, h1 [7:0] configuration, [15:8] antenna mask, [18:16] carriers, h2 core cycles from the subframe start to the header write, h3 core cycles from the array start to the last metric (see Report table)
    * - 0x4010 + 0x100 s + 4 (8c + k) + i
      - REPORT entry
      - RO
@@ -484,6 +485,10 @@ Each entry reads its new value as soon as it is written, and the header is writt
 Entry (c, k) is written for every enabled code of a processed carrier; a disabled code's entry reads zero.
 T8 is nonzero only for status 1 (accepted), while s_max, mpk and E are given for every enabled code.
 The table is not cleared by a core reset, so after a reset the host waits for the interrupt before it reads a slot.
+
+The header's timing words measure each subframe's margin.
+An h2 above 335,104 ((1216 + 6400) x 44 cycles, one subframe after the UpPTS end) means that the subframe missed the report deadline, which sets STICKY bit 26.
+With all three carriers and both code groups correlated over 282 positions, h3 is at least 216,576 (1,692 passes of 128 cycles) and must not exceed 225,280, 80 % of a subframe.
 
 Concurrent requests
 -------------------
@@ -608,15 +613,15 @@ The context bits below are counted within the context, so context bit 0 is recor
      - value
    * - 1
      - channelizer output (points 0 to 7)
-     - [23:21] antenna, [20:19] carrier, [9:0] window address (sample k of the window)
+     - [23:21] antenna, [20:19] carrier, [9:0] window address (sample k of the window, 0 to 537)
      - [17:9] I, [8:0] Q, as written to the capture buffer
    * - 2
      - lane result (point 8)
-     - [23:21] antenna, [20:19] carrier, [18:16] code (group x COLS + column), [9:0] position
+     - [23:21] antenna, [20:19] carrier, [18:16] code (group x COLS + column), [9:0] position (0 to NPOS - 1, at most 281)
      - [31:16] I, [15:0] Q of the lane accumulator
    * - 3
      - combiner metric (point 9)
-     - [20:19] carrier, [18:16] code, [9:0] position
+     - [20:19] carrier, [18:16] code, [9:0] position (0 to NPOS - 1)
      - [35:0] stored metric
    * - 4
      - report entry (point 10)
@@ -628,9 +633,10 @@ The context bits below are counted within the context, so context bit 0 is recor
      - [31:0] the core's SEQ when the header was written
    * - 6
      - link event (point 11)
-     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [18:0] core cycles since the subframe start, held at 524,287
+     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [18:0] core cycles since the subframe start, held at 524,287 (9.31 ms, 1.86 subframes)
      - [31:0] SEQ at the event
 
 Context and value bits not listed are 0, and type 0 is never used.
 Lane results of a pass come code by code and, within a code, antenna 0 first.
+At full load (three carriers, eight codes, 282 positions) a subframe gives 1,692 passes of 32 lane results, or 54,144 type 2 records, and 3 x 8 x 282 = 6,768 type 3 records.
 The four records of a report entry come in word order 0 to 3.

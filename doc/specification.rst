@@ -14,41 +14,68 @@ Rates and the core clock
 
 A subframe is 5 ms, or 6400 chips at 1.28 Mcps.
 UpPTS occupies chips 1056 to 1215 (128 chips of SYNC-UL and 32 of guard).
-We search W = 128 chip positions at half-chip spacing, so there are P = 2W = 256 positions and a window holds W + 128 = 256 chips, or 512 samples at two samples per chip.
+We search W = 141 chip positions at half-chip spacing, so there are P = 2W = 282 positions, and a window holds W + 128 = 269 chips, or NWIN = 2W + 256 = 538 samples at two samples per chip.
+W is a parameter of the core.
+The FPGA top and the top-level testbench use W = 141, and the unit tests also run W = 128, the window of release 1.0.
 
 The correlation load per subframe is
 
-   3 carriers x 8 antennas x 8 codes x 256 positions x 128 taps = 6,291,456 complex taps.
+   3 carriers x 8 antennas x 8 codes x 282 positions x 128 taps = 6,930,432 complex taps.
 
-A lane does one complex tap per cycle.
-The core clock must be a chip-rate multiple near 50 MHz, and the whole load must fit in 80 % of a subframe, counted from the first tap to the last combined output:
+A lane does one complex tap per cycle, and a pass takes 128 cycles for one position of one carrier and the COLS codes of one code group on all eight antennas.
+With 32 lanes there are two code groups, and the load is
+
+   3 carriers x 282 positions x 2 code groups x 128 taps = 216,576 cycles in 1,692 passes.
+
+The core clock must be a chip-rate multiple near 50 MHz, and the whole load must fit in 80 % of a subframe, counted from the first tap to the last combined output.
+We also want a whole number of core cycles per 5.12 MS/s input sample for the channelizer's multiplier schedule, which needs a multiple of four times the chip rate.
 
 .. list-table::
    :header-rows: 1
 
    * - core clock
      - multiple of the chip rate
+     - cycles per input sample
      - cycles per subframe (80 %)
-     - 32-lane load
-   * - 48.64 MHz
-     - 38
-     - 243,200 (194,560)
-     - 196,608, too slow
-   * - 49.92 MHz
-     - 39
-     - 249,600 (199,680)
-     - 196,608, no room for pass overhead
+     - 32-lane load at W = 141
    * - 51.2 MHz
      - 40
+     - 10
      - 256,000 (204,800)
-     - 196,608, 76.8 %
+     - too slow
+   * - 53.76 MHz
+     - 42
+     - 10.5
+     - 268,800 (215,040)
+     - too slow
+   * - 55.04 MHz
+     - 43
+     - 10.75
+     - 275,200 (220,160)
+     - 78.7 %, not a whole number of cycles per sample
+   * - 56.32 MHz
+     - 44
+     - 11
+     - 281,600 (225,280)
+     - 76.9 %
+   * - 57.6 MHz
+     - 45
+     - 11.25
+     - 288,000 (230,400)
+     - 75.2 %, not a whole number of cycles per sample
 
-We use 51.2 MHz, so a chip is 40 cycles and a 5.12 MS/s input sample is 10 cycles.
-The 8,192 spare cycles cover the pass boundaries, which cost at most one cycle each (1,536 passes), and the pipeline fill.
+We use 56.32 MHz, the next multiple of four times the chip rate after 51.2 MHz, so a chip is 44 cycles and an input sample is 11 cycles.
+57.6 MHz is not used, because an input sample would last 11.25 cycles.
+The budget of 225,280 cycles leaves 8,704 cycles above the load.
+The pass boundaries cost at most one cycle each (1,692 cycles), which leaves 7,012 cycles for the pipeline fill.
+``uad_core`` refuses to elaborate when its passes at 129 cycles each do not fit in 80 % of a subframe (218,268 of 225,280 cycles here).
+The full-load run at W = 141 (``make tb-full`` at cd0e02b) took 216,627 cycles from the array start to the last metric, 51 cycles above the load and 76.9 % of the subframe.
+Release 1.0 ran W = 128 (256 positions, 196,608 cycles in 1,536 passes) at 51.2 MHz, and its full-load run took 196,659 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).
+Every unit is timed alone at 75 MHz, a third above 56.32 MHz.
 
-The wider window of W = 141 chips (282 positions) needs 216,576 cycles with 32 lanes, or 84.6 % of a subframe at 51.2 MHz.
-That change also raises the core clock to 56.32 MHz (44 times the chip rate), where 281,600 cycles per subframe make the load 76.9 %.
-Every unit is therefore timed alone at 75 MHz, a third above 56.32 MHz.
+The core parameter CHIP_CYCLES is the number of core cycles per chip (44 at 56.32 MHz, 40 at 51.2 MHz).
+Every figure that the RTL counts in core cycles (the holdoff, the collection time, the report deadline and the two clock-loss limits) is derived from it rather than fixed, so the rules below are stated as times, and the cycle counts are given at 56.32 MHz with the 51.2 MHz value where the unit tests use it.
+A core clock period is 17.76 ns.
 
 Silicon will run the same RTL faster with fewer lanes.
 The lane count is LANES = 8 x COLS with COLS = 1, 2, 4 or 8 code columns, and a pass covers COLS codes.
@@ -57,17 +84,17 @@ The prototype has COLS = 4.
 Clocks
 ------
 
-The six clocks, their sources, frequencies and PLL settings, the domains they feed and the PLL plans for the later core clock are given in the Clock and reset plan, section Clocks.
+The six clocks, their sources, frequencies and PLL settings, the domains they feed and the PLL plan of the 56.32 MHz core clock are given in the Clock and reset plan, section Clocks.
 
 Report clock
 ~~~~~~~~~~~~
 
-The report table runs on the report clock, which is the core clock divided by two (25.6 MHz now, 28.16 MHz at 56.32 MHz) by the clock divider wrapper ``tech_clock_divider``.
+The report table runs on the report clock, which is the core clock divided by two (28.16 MHz, or 25.6 MHz at 51.2 MHz) by the clock divider wrapper ``tech_clock_divider``.
 Everything else stays on the core clock.
 We chose the table because its traffic is light and its boundary is narrow.
-The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 15 USB clocks (a 3-byte command at one byte per clock and a 6-byte reply at one byte every two clocks), which is 250 ns or 12.8 core cycles.
+The resolver writes at most 24 entries and one header per subframe, and the host can read no faster than one register every 15 USB clocks (a 3-byte command at one byte per clock and a 6-byte reply at one byte every two clocks), which is 250 ns or 14.08 core cycles.
 The boundary is one write port, a slot clear and one read port.
-The register file would have a far wider boundary, because its settings fan out to every unit, and logic at the decimated sample rate does not fit, because the channelizer's multipliers are 75 % busy at the full core clock.
+The register file would have a far wider boundary, because its settings fan out to every unit, and logic at the decimated sample rate does not fit, because the channelizer's multipliers are 68 % busy at the full core clock and would need 136 % at half of it.
 
 In silicon the table's flops and RAM switch at half the rate, and paths inside it have two core cycles.
 On the FPGA the ECP5 wrapper passes the core clock through and gives an enable that is high in every other core cycle, so the table runs on the core clock with clock enables and no clock net is added, the same way as the clock gates.
@@ -113,12 +140,12 @@ After a core reset ends, the first transfer is taken at the second phase edge.
 A read launched together with a write to the same row returns the row as it was before the write, as it did on the core clock.
 The clock divider wrappers and these rules are tested by ``make report-test``, which runs the table once on each wrapper and requires the two runs to give the same signature of the core-side ports.
 
-The resolver now spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
-The header is taken at most one cycle later than before and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
-That is small against the 48,414 cycles of margin before the report deadline that the release run measured (see Reports).
-The full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 255,808 cycles after the subframe start, 6 cycles later than at 3bce388, because only the last carrier's entries follow the last correlated group.
-The correlation time (196,659 cycles in that run) and the settings copy do not pass through the table and are unchanged.
-A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 12.8 cycles that the bus needs per read.
+Against a table on the core clock, the resolver spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
+The header is taken at most one cycle later and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
+That is small against the report margin of 51,558 cycles in the full-load run (see Reports).
+At W = 128 and 51.2 MHz the full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 6 cycles later than without the report clock (3bce388), because only the last carrier's entries follow the last correlated group.
+The correlation time and the settings copy do not pass through the table.
+A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 14.08 cycles that the bus needs per read.
 
 Link format and receiver
 ------------------------
@@ -190,14 +217,15 @@ Every sample word with the locked flag set goes to the channelizer with its SF f
 Speed bridge
 ~~~~~~~~~~~~
 
-Each group's speed bridge (``uad_clock_watch``) watches a toggle flop on the link clock through a synchronizer in the core domain, and declares the clock lost after 64 core cycles without a toggle edge.
-The flop toggles every four link clocks, because a toggle at half the 120 MHz clock would alias to 8.8 MHz in the 51.2 MHz core.
+Each group's speed bridge (``uad_clock_watch``) watches a toggle flop on the link clock through a synchronizer in the core domain, and declares the clock lost after 1.25 us without a toggle edge, rounded up to whole core cycles (71 cycles at 56.32 MHz, 64 at 51.2 MHz).
+The flop toggles every four link clocks, so each level lasts 33.3 ns, almost two core periods, and the synchronizer sees every level.
+A flop toggling on every link clock would change every 8.3 ns, faster than the core samples it, and would alias to 3.68 MHz in the 56.32 MHz core (8.8 MHz at 51.2 MHz).
 A lost clock, a board reset or the host's group reset bit asserts the group's reset asynchronously into its receivers and the write sides of its FIFOs.
 The reset is released only after the link clock has run for 1024 cycles with the request removed, which is counted in the link domain.
 Nothing in the other group or the core is reset.
 
 A lost group leaves the combining at once, because its antennas are no longer FRAMED and their windows are invalid (see Capture).
-A lost clock is detected within 64 core cycles.
+A lost clock is detected within 71 core cycles (1.26 us) of the last toggle edge that the core saw.
 A link that loses framing leaves within the same subframe.
 When the clock returns, the group needs 1024 clean cycles (8.5 us), realignment (at most 32 slips of 16 words, 68 us), 8 idles and two SFs, so it rejoins by itself within two subframes.
 
@@ -254,9 +282,9 @@ Multiplier schedule
 ~~~~~~~~~~~~~~~~~~~
 
 After pre-adding the symmetric taps, a decimated output needs 3 carriers x 2 rails x 20 = 120 multiplies, or 60 per input sample.
-An input sample lasts 10 core cycles, so six multipliers would be exactly full and fall behind on any fast link clock.
-With eight MULT18X18D per antenna the schedule is 75 % busy, and 75.02 % with the link clock 200 ppm fast.
-With seven it is 85.7 %.
+Eight MULT18X18D per antenna do them in 15 cycles, against the 22 cycles of two input samples at 11 cycles each, so the schedule is 68.2 % busy, also with the link clock 200 ppm fast.
+At 51.2 MHz two samples last 20 cycles and the schedule is 75 % busy (75.02 % at +200 ppm).
+Six multipliers would be 90.9 % busy at 56.32 MHz, but exactly full at 51.2 MHz, where they would fall behind on any fast link clock, so we keep eight.
 A small elastic buffer in front of the filter absorbs the burstiness of the link FIFO.
 If it overflows, the sample is dropped and the antenna's overflow mark is set (see Capture).
 The host can set the same mark through DEBUG.FORCE_OVF.
@@ -265,9 +293,9 @@ Capture
 -------
 
 Each (antenna, carrier) pair owns one 1024 x 18 block RAM, with I in bits 17:9 and Q in bits 8:0.
-WINDOW_START (WS) is counted in decimated samples after the SF, and decimated sample m = WS + k is written to address k for k = 0 to NWIN - 1, where NWIN = 2W + 256 (512 now, 538 for W = 141).
-WS is clamped to 12,800 - NWIN - 16, which is 12,272 for NWIN = 512 and 12,246 for NWIN = 538.
-The last window sample then comes 32 input samples (about 320 cycles) before the next SF.
+WINDOW_START (WS) is counted in decimated samples after the SF, and decimated sample m = WS + k is written to address k for k = 0 to NWIN - 1, where NWIN = 2W + 256 (538, or 512 at W = 128).
+WS is clamped to 12,800 - NWIN - 16, which is 12,246 (12,272 at W = 128).
+The last window sample then comes 32 input samples (352 cycles) before the next SF.
 The pipeline from that sample to the window completion is much shorter, so the sequencer always credits the window to its own subframe.
 With a clamp of 12,800 - NWIN the last sample would come only two input samples before the next SF, and the window would be counted in the next subframe.
 Only FRAMED antennas and carriers enabled in the capture copy of CARRIER_ENABLE are written.
@@ -280,8 +308,9 @@ A window of a PENDING antenna, or one that loses its framing before its last sam
 For example, an overflow forced while an antenna is PENDING after a rejoin takes the antenna out of the mask of its first FRAMED subframe, and it returns in the subframe after that.
 
 One buffer per pair is enough.
-Window n is written from WS to WS + 511, which with the default WS of 2118 is decimated samples 2118 to 2629, or chips 1059 to 1315 after the SF.
-The correlation of subframe n ends about 5,100 chips after its processing starts, which is before window n + 1 starts at chip 1059 of subframe n + 1 (chip 7459 counted from the SF of n), with about 1,000 chips to spare.
+Window n is written from WS to WS + 537, which with the Monte Carlo record's WS of 2118 is decimated samples 2118 to 2655, or chips 1059 to 1328 after the SF.
+Processing starts one collection time (64 chips) later, near chip 1392, and the correlation ends at most about 4,962 chips after that, near chip 6354.
+That is before window n + 1 starts at chip 1059 of subframe n + 1 (chip 7459 counted from the SF of n), with about 1,100 chips to spare.
 
 Subframe timing and processing
 ------------------------------
@@ -289,7 +318,7 @@ Subframe timing and processing
 Subframe start
 ~~~~~~~~~~~~~~
 
-The core's subframe start is the first SF sample of a FRAMED or PENDING antenna after a holdoff of 128,000 cycles since the previous start.
+The core's subframe start is the first SF sample of a FRAMED or PENDING antenna after a holdoff of half a subframe (2.5 ms, 140,800 cycles) since the previous start.
 The state is taken after the sample, so the SF that makes an antenna PENDING counts.
 The subframe counter SEQ then increments, so the first subframe after a reset is SEQ = 1.
 A commit that was armed takes its capture settings at this instant (see Configuration).
@@ -297,12 +326,13 @@ A commit that was armed takes its capture settings at this instant (see Configur
 Processing start and the antenna mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first valid window completion of a subframe starts a collection timer of 2048 cycles.
+The first valid window completion of a subframe starts a collection time of 50 us (64 chips, 2,816 cycles, or 2,560 at 51.2 MHz).
 When it expires, the antenna mask is latched with every antenna whose valid window completed in that time, and the subframe's processing starts as soon as the previous subframe's reports are complete.
 The same mask is used, unchanged, through correlation, combining, the floor update and reporting.
-The skew between antennas is only their FIFO and crossing latency (well under 100 cycles), so 2048 cycles lose no antenna.
+The skew between antennas is only their FIFO and crossing latency (well under 100 cycles), so the collection time loses no antenna.
 
-The model, which has no core clock, works in front-end word slots: a slot is 6.8267 core cycles, the holdoff is 18,750 slots and the collection time is 300 slots.
+The model, which has no core clock, works in front-end word slots of 7.5093 core cycles (7.5 M slots/s), so the holdoff is 18,750 slots and the collection time is 375 slots.
+Both are whole numbers of slots and of core cycles at 56.32 and at 51.2 MHz, because otherwise the RTL and the model could disagree on a window that completes near the end of the collection.
 Standing alone it processes a subframe in no time at the end of the collection time.
 Against the RTL, the testbench gives it five instants instead, because they depend on the link and FIFO latencies and on the correlator's schedule, which the model does not know: the word on which a receiver locks, the core's subframe start, the end of a settings copy, the processing start and each report row write.
 The model still decides what each of them does (which copy, which mask, every word of the report), and it rejects an instant that does not fit its own sequence.
@@ -395,6 +425,8 @@ It is unsigned except in the floor update and the edge level, which use signed d
    Pmax is the largest s_max among the detected codes.
    A detected code with 256 s_max <= G_k, or with 256 s_max < LEAKAGE_RATIO x Pmax, is guarded (status 3).
    Otherwise it is collided (status 2) when 256 s_far >= COLLISION_RATIO x s_max and 256 s_far > G_k, and accepted (status 1) when not.
+
+The Monte Carlo figures in this section are those of release 1.0 at W = 128 (the Monte Carlo record's run at bab4caa), and they have not been measured again at W = 141.
 
 The energy window is needed because on Case 3 a single position holds only about half of the energy and the path one chip late is often the strongest, so a one-position peak misses both the detection and the timing targets.
 
@@ -514,13 +546,15 @@ h0 therefore reads zero until every entry is in place.
 A host that reads h0 before and after the entries knows that the slot did not change under it.
 The table is not cleared by a core reset.
 
-A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 256,000 cycles after chip 1216 of the subframe.
-With the default window, processing starts about 51 chips after the window ends at chip 1315 (the 300-slot collection), correlation takes 4,954 chips at most, and resolving the last group and the guard take at most 5,250 cycles (131 chips) more, the resolver unit bench's figure with every code detected.
-Reports are then complete near chip 6,451 (1315 + 51 + 4,954 + 131), about 1,165 chips before the deadline.
-The full-load run of 3 carriers, 8 codes, 256 positions and 8 beams (``make tb-full`` in the release run, ``make full`` at 07d9726) measured 196,659 correlation cycles and completed its reports 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before the deadline.
-The header is therefore written about 256,226 cycles after the subframe start (chip 6,406), just after the next subframe start, where the run at 3bce388, before the leading-edge search and the leakage bound, wrote it at 255,802.
+A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 281,600 cycles after chip 1216 of the subframe.
+The sequencer counts the deadline from the subframe start, (1216 + 6400) x CHIP_CYCLES = 335,104 cycles (chip 7616, or 304,640 cycles at 51.2 MHz).
+With WS = 2118 the window ends at chip 1328, and processing starts one collection time (64 chips) later.
+Correlation takes at most 1,692 passes of 129 cycles and the fill, about 4,962 chips, and resolving the last group and the guard take 5,674 cycles (129 chips) more, the figure of the W = 141 resolver bench of ``make resolve-test`` with every code detected (run on the working tree on top of cd0e02b).
+Reports are then complete near chip 6,483 (1328 + 64 + 4,962 + 129), about 1,133 chips before the deadline.
+The full-load run of 3 carriers, 8 codes, 282 positions and 8 beams (``make tb-full`` at cd0e02b, with WS = 2112) measured 216,627 correlation cycles and completed its reports 230,042 cycles after the UpPTS end, 51,558 cycles (1,172 chips) before the deadline.
+Its header was therefore written 283,546 cycles after the subframe start (chip 6,444), just after the next subframe start.
+At W = 128 and 51.2 MHz, release 1.0 completed its full load (256 positions) 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before its deadline, with the header at 256,226 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).
 Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
-Counted from the subframe start, the deadline is 304,640 cycles (chip 7616).
 A subframe that misses the deadline sets STICKY bit 26.
 
 Resets
@@ -601,11 +635,12 @@ does:
 
 The routed delay of a crossing is bounded from its launching flop to its synchronizer or capture
 flop. A gray pointer, a FIFO request or acknowledge and a snapshot toggle must arrive within one
-period of the receiving clock, so that a synchronizer sees a changing bit at most one sample
-late, as the FIFO model assumes. A toggle or level that only has to be seen at all has its
-latency as its bound: 64 core cycles for a link clock toggle, 256 core cycles for the USB clock
-toggle, 8 USB cycles for the trace read close toggle and the trace burst level, 1024 link
-cycles for a group reset request and 256 USB cycles for the USB reset request. A LUT RAM word,
+period of the receiving clock (17.76 ns into the core), so that a synchronizer sees a changing
+bit at most one sample late, as the FIFO model assumes. A toggle or level that only has to be
+seen at all has its latency as its bound: the clock-loss limit for a clock toggle (71 core
+cycles for a link clock, 282 for the USB clock, or 64 and 256 at 51.2 MHz), 8 USB cycles for the
+trace read close toggle and the trace burst level, 1024 link cycles for a group reset request
+and 256 USB cycles for the USB reset request. A LUT RAM word,
 the snapshot copy and the board reset release are bounded by two receiving periods, because
 they are used no earlier than two receiving edges after the pointer, toggle or reset that
 announces them.
@@ -637,7 +672,7 @@ Rates and memory
 ~~~~~~~~~~~~~~~~
 
 Raw mode stores 8 x 7.5 Mwords/s = 60 Mwords/s, or 240 MB/s.
-That is more than one 32-bit word per core cycle (51.2 M/s), so the trace path in the core is 64 bits wide and carries two words of one link per record, 30 M records/s against one record per core cycle.
+That is more than one 32-bit word per core cycle (56.32 M/s), so the trace path in the core is 64 bits wide and carries two words of one link per record, 30 M records/s against one record per core cycle.
 A block is 256 words, of which two are a header and 254 are payload, so the memory is written at
 
    240 MB/s x 256 / 254 = 241.9 MB/s
@@ -646,11 +681,11 @@ and at 241.94 MB/s with the link clocks 200 ppm fast, against the 280 MB/s (70 %
 A block holds one link, so 100 ms of raw words (750,000 per link) takes 2,953 blocks per link, or 23,624 blocks = 24,190,976 bytes (24.19 MB) of the 32 MB.
 The default ring of 32,768 blocks is the whole part and holds 32,768 x 254 / 60 M = 138.7 ms of raw words.
 To keep the subframe that fired a detection trigger, the ring must hold everything from that subframe's start to the trigger.
-A report entry can be written as late as the report deadline, 304,640 cycles or 5.95 ms after its subframe start (see Reports), so the ring must hold 5.95 ms before the trigger.
+A report entry can be written as late as the report deadline, 5.95 ms (335,104 cycles) after its subframe start (see Reports), so the ring must hold 5.95 ms before the trigger.
 That is 44,625 words or 176 blocks per link, 1,408 blocks in raw mode, plus TRACE_POST.
 
 Probe records are much slower.
-The busiest point is the lane results, 32 records per 128-cycle pass, or 12.8 M records/s (102.4 MB/s) while the array runs.
+The busiest point is the lane results, 32 records per 128-cycle pass, or 14.08 M records/s (112.6 MB/s) while the array runs.
 
 The record FIFO holds 512 records (4 KB, two block RAMs), which covers 17 us of a stalled SDRAM side at the raw rate.
 
@@ -725,9 +760,9 @@ A link-fault trigger from a bad word is taken two cycles after the word leaves i
 The trigger time is kept in the core.
 TRACE_TRIG_SEQ is the core's SEQ in the trigger cycle.
 TRACE_TRIG_SAMPLE counts core cycles from the first cycle of that subframe, which is the first cycle in which SEQ holds its new number, to the trigger cycle.
-A subframe trigger therefore reads 0, and dividing by the core clock over 5.12 MHz gives input samples (10 cycles per sample at 51.2 MHz, 11 at 56.32 MHz).
+A subframe trigger therefore reads 0, and dividing by 11 (CHIP_CYCLES / 4, or 10 at 51.2 MHz) gives input samples.
 Before the first subframe start after a core reset, SEQ is 0 and the count runs from the reset.
-A detection trigger comes near the next subframe start, because the full-load run wrote its header about 256,226 cycles after the subframe start (section Reports), so under full load it falls in the next subframe and TRACE_TRIG_SEQ is the SEQ in the report header or one more.
+A detection trigger comes near the next subframe start, because the full-load run wrote its header 283,546 cycles after the subframe start, about 1,950 cycles after the next one (section Reports), so under full load it falls in the next subframe and TRACE_TRIG_SEQ is the SEQ in the report header or one more.
 The trigger address (TRACE_TRIG_ADDR) is kept on the SDRAM side.
 It is the word address of the first block allocated after the TRIGGER record arrived there.
 
@@ -762,8 +797,8 @@ Probe mode takes the point chosen by TRACE_MODE.probe_point.
 
 Lane results are read from the array's output register, which holds for a pass.
 A pass whose records are not all entered within 96 cycles, or before the next pass result, loses the rest, and the loss sets TRACE_STATUS.loss and marks the next record with gap like any other (below).
-The 8 x COLS records of a pass need that many of the 96 cycles, and the probe stream's 12.8 M records/s are a quarter of what the record crossing and the writer take, so lane results are lost only when the SDRAM side stops taking records for longer than the crossing and the probe queue cover.
-At the lane rate that is 530 records (512 in the crossing, 16 in the probe queue and 2 in the output queue), or 41 us, while a block of the probe stream fills in 9.9 us and is written in under 3 us, so in practice only a stopped SDRAM clock loses them.
+The 8 x COLS records of a pass need that many of the 96 cycles, and the probe stream's 14.08 M records/s are a quarter of what the record crossing takes and 28 % of the writer's 50 M records/s, so lane results are lost only when the SDRAM side stops taking records for longer than the crossing and the probe queue cover.
+At the lane rate that is 530 records (512 in the crossing, 16 in the probe queue and 2 in the output queue), or 37.6 us, while a block of the probe stream fills in 9.0 us and is written in under 3 us, so in practice only a stopped SDRAM clock loses them.
 Holding the results for longer would need a copy of every lane's output and would still lose them in such a stop, so the loss is reported instead.
 The trace testbench holds the record port for 100 us during back-to-back passes (``probe_lanes_stall``).
 Report writes wait in a 16-entry queue of their own.
@@ -1280,7 +1315,7 @@ A burst already loaded on the USB side runs on through a core reset, and a burst
 The USB side therefore also sets a flop (``trace_burst_busy``) while a status-0 trace reply is loaded and its last byte has not gone out, and ``trace_reads_open`` is the count or this level after two core flops (``u_busy_sync``).
 The flop is cleared by the USB reset, which drops the burst, and its synchronizer runs on the board reset only, so a core reset leaves it alone.
 ARM is thus refused while any status-0 read is queued or its burst is on the bus, across a core reset, until the last byte has gone out or a USB reset has dropped the burst.
-The level falls one USB clock after the last byte is taken and reaches the trace unit two core clocks later, 74 ns after that byte in ``make usb-test``, which allows 8 USB clocks.
+The level falls one USB clock after the last byte is taken and reaches the trace unit two core clocks later, 74 ns after that byte in ``make usb-test`` (which runs the core at 51.2 MHz and allows 8 USB clocks).
 
 .. list-table::
    :header-rows: 1
@@ -1317,7 +1352,7 @@ A write offered at the pins when the clock stopped is judged at the first edge a
 
 A long stop means that the host has gone, and its next session must not meet a half-received command or a half-sent reply.
 The USB clock watch therefore gives the USB domain a reset of its own, with the same module (``uad_clock_watch``) as a link group's speed bridge and its own limits.
-A toggle of the USB clock (one level per four clocks) is sampled in the core domain, and 256 core cycles without an edge (5.0 us at 51.2 MHz) mean that the clock is lost.
+A toggle of the USB clock (one level per four clocks, 66.7 ns) is sampled in the core domain, and 5 us without an edge, rounded up to whole core cycles (282 at 56.32 MHz, 256 at 51.2 MHz), mean that the clock is lost.
 The USB reset is asserted at once on a lost clock or the reset pin, and it is released only after the USB clock has run for 256 cycles (4.3 us) with both removed, which also holds at power-up.
 The last edge of the toggle can come up to eight USB clocks before the stop, so a stop shorter than 4 us always resumes, a stop longer than 6 us always resets, and a stop in between may do either.
 The limit is far above a few missing clocks and far below the 3 ms of bus idle that come before a USB suspend.
@@ -1343,10 +1378,10 @@ Resources
 
    * - resource
      - use
-     - synthesized
+     - synthesized at W = 128
      - device
    * - block RAM
-     - capture 24, correlator code bank 6, profile store 12, weight shadow 2, register file and reports 4, trace 11 (record FIFO 2, block staging 8, read buffer 1)
+     - capture 24, correlator code bank 6, profile store 12 (14 at W = 141), weight shadow 2, register file and reports 4, trace 11 (record FIFO 2, block staging 8, read buffer 1)
      - 59
      - 208
    * - multipliers
@@ -1358,7 +1393,10 @@ Resources
      - 50,743
      - 83,640
 
-The synthesized figures are from ``make synth`` in the release run at 07d9726 (``make full``), recorded under ``runs/pnr``.
+The synthesized figures are those of release 1.0 at W = 128, from ``make synth`` in the release run at 07d9726 (``make full``), recorded under ``runs/pnr``.
+At W = 141 the profile store grows from 6,144 to 6,768 words of 36 bits and needs 14 block RAMs instead of 12, so we expect 61 block RAMs in all.
+The capture buffers keep their 1024 x 18 RAMs, and the multipliers do not depend on W.
+The W = 141 design has not been synthesized for this table.
 The customer's LUT figures are estimates, and the design is neither padded nor cut to meet them.
 The channelizer takes 24,255 LUTs against its estimate of 7,600, mostly in the three full-precision delay lines and the mixer constants per antenna, while the correlator lanes take 5,206 against 22,400.
 Trace capture and the SDRAM controller take 7,779 LUTs against 4,200, about half in the core side's register block, triggers, probe queue and eight raw stages, and half in the SDRAM side's writer, controller and reader.
