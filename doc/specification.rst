@@ -1315,7 +1315,7 @@ A burst already loaded on the USB side runs on through a core reset, and a burst
 The USB side therefore also sets a flop (``trace_burst_busy``) while a status-0 trace reply is loaded and its last byte has not gone out, and ``trace_reads_open`` is the count or this level after two core flops (``u_busy_sync``).
 The flop is cleared by the USB reset, which drops the burst, and its synchronizer runs on the board reset only, so a core reset leaves it alone.
 ARM is thus refused while any status-0 read is queued or its burst is on the bus, across a core reset, until the last byte has gone out or a USB reset has dropped the burst.
-The level falls one USB clock after the last byte is taken and reaches the trace unit two core clocks later, 74 ns after that byte in ``make usb-test`` (which runs the core at 51.2 MHz and allows 8 USB clocks).
+The level falls one USB clock after the last byte is taken and reaches the trace unit two core clocks later, 63.3 ns after that byte in ``make usb-test`` (core at 56.32 MHz, W = 141, working tree on top of ab90d26; the test allows 8 USB clocks).
 
 .. list-table::
    :header-rows: 1

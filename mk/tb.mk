@@ -22,7 +22,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --asser
 
 # Verilator's own make does not know the model libraries, so each recipe removes the binary first
 # to link it again when only the model changed
-$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
+$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/fast
 	@rm -f $@
@@ -30,7 +30,7 @@ $(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vl
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/fast.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
 
-$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt $(BUILD)/model/libuadmodel.a \
+$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(TB_BUILD)/cov
 	@rm -f $@

@@ -1,13 +1,16 @@
 // USB bridge testbench: FT245 host model against the whole core with its links idle
 
-module tb_usb;
+module tb_usb #(
+  parameter int W           = 141,
+  parameter int CHIP_CYCLES = 44
+);
 
   // Clocks
   logic clk_core = 1'b0;
   logic clk_usb = 1'b0;
   logic clk_sdram = 1'b0;
   bit   usb_clock_run = 1'b1;
-  always #9.765 clk_core = ~clk_core;
+  always #(1.0e3 / (2.56 * CHIP_CYCLES)) clk_core = ~clk_core;
   always #5.0 clk_sdram = ~clk_sdram;
 
   // A stopped USB clock parks low after its next falling edge
@@ -48,7 +51,7 @@ module tb_usb;
   logic [3:0] led;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  uad_core u_core (
+  uad_core #(.W(W), .CHIP_CYCLES(CHIP_CYCLES)) u_core (
     .clk_core, .clk_sdram, .clk_usb, .link_clk(2'b00),
     .rst_board_n, .rst_core_n, .rst_sdram_n(rst_board_n), .rst_usb_n,
     .link_data(8'h00),
@@ -503,7 +506,7 @@ module tb_usb;
         end
         1: send_read(16'h0029, threshold_value, 2'd0);
         2: send_read(16'h0000, 32'h55AD_0001, 2'd0);
-        3: send_read(16'h0001, 32'h0008_8020, 2'd0);
+        3: send_read(16'h0001, 32'h0008_0020 | (32'(W) << 8), 2'd0);
         4: send_read(16'h0007, 32'h0, 2'd2);
         5: send_write(16'h0006, 32'h1, 2'd2);
         6: send_unknown(8'($urandom_range(4, 255)));

@@ -49,10 +49,10 @@ never overlap.
 ## Schedule
 
 A decimated output needs 3 carriers x 2 rails x 20 pairs = 120 multiplies, which eight
-multipliers do in 15 cycles. A pair of input samples lasts 20 cycles at the nominal rate and
-19.996 cycles with the link clock 200 ppm fast, so the multipliers are 75.0 % busy (the limit is
-86 %). The mixer needs 6 of the 20 cycles. Passes follow each other without a gap, because the
-next pass is queued while the current one runs.
+multipliers do in 15 cycles. A pair of input samples lasts 22 cycles at 56.32 MHz (21.996 with
+the link clock 200 ppm fast), so the multipliers are 68.2 % busy (the limit is 86 %). At 51.2 MHz
+the pair lasts 20 cycles and they are 75.0 % busy. The mixer needs 6 cycles of a pair. Passes
+follow each other without a gap, because the next pass is queued while the current one runs.
 
 ## Behaviour at the ports
 
