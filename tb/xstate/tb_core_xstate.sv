@@ -11,7 +11,7 @@ module tb_core_xstate;
   logic strobe = 1'b0;
   logic usb_clock_on = 1'b0;
 
-  always #9766 clk_core = !clk_core;
+  always #8878 clk_core = !clk_core;
   always #5000 clk_sdram = !clk_sdram;
   always #8334 if (usb_clock_on) clk_usb = !clk_usb;
 

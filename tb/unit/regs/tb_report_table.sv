@@ -5,7 +5,7 @@ module tb_report_table;
   logic clk = 1'b0;
   logic rst_board_n = 1'b0;
   logic rst_core_n = 1'b0;
-  always #9.765 clk = ~clk;
+  always #8.878 clk = ~clk;
 
   int errors = 0;
   int checks = 0;
