@@ -32,11 +32,11 @@ Clocks
      - PLL C only
    * - ``clk_core``
      - PLL C (``u_pll_core``), CLKOP
-     - 51.2 MHz
+     - 56.32 MHz
      - core domain: read sides of the link FIFOs, framers, channelizers, correlator array, combiner, resolver, register file, sequencer, the trace core side, the core sides of the command, response and record FIFOs, and the loss detectors of every clock watch
    * - report clock
      - ``clk_core`` through ``tech_clock_divider``
-     - 25.6 MHz in silicon
+     - 28.16 MHz in silicon
      - report table. On the FPGA the wrapper passes ``clk_core`` through with an enable in every other cycle (specification, section Report clock)
    * - ``link_clk[0]``, ``link_clk[1]``
      - forwarded LVDS clock of link group A and B
@@ -48,69 +48,130 @@ Clocks
      - USB domain: the bridge and its I/O cell registers, the USB sides of the command, response and both trace read FIFOs, and the divider and clean-run counter of the USB clock watch
 
 With feedback from CLKOP, a PLL's output is f_in x CLKFB_DIV / CLKI_DIV and its VCO runs at the output times CLKOP_DIV.
+PLL C closes its loop through CLKOS instead, so its VCO runs at f_in / CLKI_DIV x CLKFB_DIV x CLKOS_DIV and CLKOP is the VCO divided by CLKOP_DIV.
 The ECP5 PLL needs a VCO between 400 and 800 MHz and a phase detector of at least 3.125 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 10 14 10 12 10 10 10
+   :widths: 6 14 9 11 15 9 12 10 9 10
 
    * - PLL
      - input
      - CLKI_DIV
      - phase detector
+     - feedback
      - CLKFB_DIV
+     - CLKOS_DIV
      - VCO
      - CLKOP_DIV
-     - CLKOP_CPHASE
      - output
    * - A
      - 10 MHz ``clk_ref``
      - 1
      - 10 MHz
+     - CLKOP
      - 10
+     - unused
      - 600 MHz
      - 6
-     - 5
      - 100 MHz
    * - B
      - 10 MHz ``clk_ref``
      - 1
      - 10 MHz
+     - CLKOP
      - 8
+     - unused
      - 640 MHz
      - 8
-     - 7
      - 80 MHz
    * - C
      - 80 MHz ``clk_mid``
      - 25
      - 3.2 MHz
+     - CLKOS, internal (INT_OS)
      - 16
-     - 614.4 MHz
-     - 12
-     - 11
-     - 51.2 MHz
+     - 11 (51.2 MHz)
+     - 563.2 MHz
+     - 10
+     - 56.32 MHz
 
-CLKOP_CPHASE is CLKOP_DIV - 1 in every PLL, which puts the output in phase with the feedback.
-All three use ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2, and only CLKOP is enabled.
-The core clock cannot be made in one step, because 51.2 / 10 = 128 / 25 and a single PLL would need an input divider of 25 and a 0.4 MHz phase detector.
+Every CPHASE is its divider less one (CLKOP_CPHASE in every PLL, CLKOS_CPHASE in PLL C), as for an output without a phase shift.
+All three use ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2, which are the values that Trellis' ``ecppll`` writes for every plan.
+PLLs A and B enable only CLKOP. PLL C enables CLKOP and CLKOS and leaves the CLKOS pin open.
+
+The core clock is 56.32 MHz (44 x 1.28 MHz) and cannot be made in one step, because 56.32 / 10 = 704 / 125 and a PLL fed by the reference would need an input divider of 125 and a 0.08 MHz phase detector.
 We therefore go through 80 MHz, which divides by 25 to 3.2 MHz.
+From there the loop has to multiply by 17.6, which no single CLKFB_DIV can do, so PLL C closes it through CLKOS.
+CLKFB_DIV 16 and CLKOS_DIV 11 together multiply by 176, the VCO runs at 563.2 MHz, and CLKOP_DIV 10 gives 56.32 MHz.
+A search over every divider set with feedback from CLKOP in both PLLs finds none for 56.32 MHz with both phase detectors at 3.125 MHz or more and the intermediate clock at 400 MHz or less.
+
+The loop of PLL C is closed on the PLL's internal path from CLKOS (FEEDBK_PATH INT_OS, with CLKFB tied to CLKINTFB), not through the clock network.
+In the Trellis database the external feedback paths (FEEDBK_PATH CLKOP, CLKOS, CLKOS2 and CLKOS3) have no bits in the PLL tile.
+A bitstream fed back externally from CLKOS would therefore read back exactly like one with CLKFB left on CLKOP, which runs the core at 3.2 x 16 = 51.2 MHz with the same dividers.
+INT_OS has bits of its own, so internal feedback is the only kind that the read-back below can confirm, and we chose it for that reason.
+A fourth PLL fed by the 51.2 MHz output was kept as a fallback in case internal feedback could not be built, and it was not needed.
+
 PLL C is held in reset (PLLRST_ENA, RST driven by the inverted lock of PLL B) until PLL B has locked, so that it never trains on a drifting input.
 PLLs A and B run from configuration and are never reset.
 The lock of PLL A gives ``sdram_locked``, and ``core_locked`` is the lock of PLL C and of PLL B together.
 
 The constraint file puts a FREQUENCY on the three clock pins of the reference, the USB clock and both link clocks, and nextpnr takes the PLL outputs from the frequency attributes of each PLL instance.
 The synthesized netlist clocks its cells from seven nets: the core, SDRAM, reference and USB clocks, the two link clocks and the PLL B output.
-The report clock adds none on the FPGA.
+PLL C's feedback net (``core_feedback``) runs from its CLKINTFB output to its CLKFB input and clocks nothing else.
+The report clock adds no net on the FPGA.
 
-The later wider window raises the core clock to 56.32 MHz (44 x 1.28 MHz), which has no legal plan with this cascade.
-PLL B would have to make 88 MHz, which needs CLKFB_DIV = 8.8 at a 10 MHz phase detector.
-More generally 56.32 / 10 = 704 / 125, and we found no integer divider set for two PLLs with feedback from CLKOP, both phase detectors at 3.125 MHz or more and the intermediate clock at 400 MHz or less.
-Taking the feedback of PLL B through a secondary output would allow it (feedback through an output divider of 44, VCO 440 MHz, main output divider 5), but that has not been built or checked with the tools.
-The nearest plan that fits with feedback from CLKOP is 57.6 MHz (45 x 1.28 MHz).
-PLL B stays at 80 MHz, and PLL C divides by 25 to 3.2 MHz and multiplies by 18, with CLKOP_DIV 12 and a 691.2 MHz VCO.
-The wider window of 216,576 cycles then takes 75.2 % of the 288,000 cycles of a subframe.
-Neither plan is built yet.
+PLL read-back
+~~~~~~~~~~~~~
+
+nextpnr times the core clock from the FREQUENCY_PIN_CLKOP attribute of PLL C, not from its dividers, so its timing report says nothing about what the bitstream programs.
+``make pll-check`` (in CI) reads PLL C back from a real bitstream instead.
+It builds ``uad_fpga_clocks`` alone in a small wrapper (``tests/cases/pll``) with the reference and the LEDs on the pins of the FPGA top, places and routes it, packs it with ecppack and unpacks it with ecpunpack.
+``flow/pll_check.py`` then reads the unpacked configuration.
+Note that ecpunpack shows PLL C's CLKFB input on the fabric wire JCLKFB1, because that routing choice shares bit F11B0 with INT_OS.
+nextpnr's own configuration has the dedicated route from CLKINTFB, which has no bits, so the check reads no routing of the PLL tiles.
+
+The check finds PLL C by placement, not by its settings.
+It takes the site of the one PLL instance named ``u_pll_core`` from nextpnr's routed netlist and reads that site's two tiles (``PLL0_LL`` and ``BANKREF8`` for the lower left site).
+The bitstream must have PLLs at exactly the sites of the routed netlist, and only PLL C's tile may have its reset input enabled (PLLRST_ENA), so a routed netlist of another run cannot point the check at PLL A or B.
+
+The check then requires FEEDBK_PATH INT_OS and reads CLKI_DIV, CLKFB_DIV, CLKOS_DIV and CLKOP_DIV, each stored less one.
+From the 80 MHz input it computes CLKOP as 80 / CLKI_DIV x CLKFB_DIV x CLKOS_DIV / CLKOP_DIV and fails unless that is exactly 56.32 MHz, with the VCO between 400 and 800 MHz and the phase detector at 3.125 MHz or more.
+It also fails on a missing tile or word and on any line of a PLL tile that it cannot read.
+The same target builds two copies of the clock module with a planted fault each, made by sed in the build folder, and feeds the check two damaged copies of the good configuration.
+Each must fail with its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - build
+     - read back
+     - result
+   * - as written
+     - INT_OS, dividers 25, 16, 11 and 10, VCO 563.2 MHz, CLKOP 56.32 MHz
+     - pass
+   * - CLKOP feedback (FEEDBK_PATH and CLKFB changed)
+     - no FEEDBK_PATH bits, the same dividers, CLKOP computed as 56.32 MHz
+     - fails, feedback external
+   * - CLKOP_DIV 11
+     - INT_OS, CLKOP 51.2 MHz
+     - fails, wrong frequency
+   * - as written, CLKOS_DIV word removed
+     - no CLKOS_DIV in ``BANKREF8``
+     - fails, missing word
+   * - as written, FEEDBK_PATH line garbled
+     - a line of ``PLL0_LL`` not understood
+     - fails, unread line
+
+These are the results of ``make pll-check`` on the working tree on top of commit 1cb0c8a, which took 29 s.
+Every seed of ``make pnr-seeds`` runs the same check on its own compressed bitstream, and a seed whose bitstream fails it fails too.
+On the same tree, seed 1 of the whole design placed PLL C at the lower left site as well and passed the check with the same dividers.
+A stand-in for nextpnr that returned that seed's results with FEEDBK_PATH CLKOP made the seed fail.
+
+A pass shows that the bitstream programs PLL C for 56.32 MHz from an 80 MHz input with internal feedback from CLKOS.
+PLL B is not read back, so the 80 MHz input rests on its settings.
+The check says nothing about lock time or jitter, and the loop filter settings at a loop division of 176 have been tried neither on a board nor against Lattice's own loop calculation.
 
 Resets
 ------
@@ -290,34 +351,34 @@ ref       ``clk_ref$TRELLIS_IO_IN``
 ============================================= ====== ====== =========================================================================== ========================================================================= ===== ==================
 crossing                                      from   to     launch                                                                      capture                                                                   pin   bound
 ============================================= ====== ====== =========================================================================== ========================================================================= ===== ==================
-link A FIFO pointers, request                 link_a core   ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_rd_sync_*``                          data  1 core cycle
+link A FIFO pointers, request                 link_a core   ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_rd_sync_*``                          data  1 link_a cycle
 link A FIFO pointers, acknowledge             core   link_a ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_wr_sync_*``                          data  1 link_a cycle
 link A FIFO LUT RAM read                      link_a core   ``u_core.u_link_a.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  2 core cycles
-link A clock toggle                           link_a core   ``u_core.u_link_a.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_a.u_bridge.u_toggle_sync.stage*``                         data  64 core cycles
+link A clock toggle                           link_a core   ``u_core.u_link_a.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_a.u_bridge.u_toggle_sync.stage*``                         data  71 core cycles
 link A group reset request                    core   link_a ``u_core.u_link_a.u_bridge.*``                                              ``u_core.u_link_a.u_bridge.u_request_watched.*``                          reset 1024 link_a cycles
-link B FIFO pointers, request                 link_b core   ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_rd_sync_*``                          data  1 core cycle
+link B FIFO pointers, request                 link_b core   ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_rd_sync_*``                          data  1 link_b cycle
 link B FIFO pointers, acknowledge             core   link_b ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_wr_sync_*``                          data  1 link_b cycle
 link B FIFO LUT RAM read                      link_b core   ``u_core.u_link_b.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  2 core cycles
-link B clock toggle                           link_b core   ``u_core.u_link_b.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_b.u_bridge.u_toggle_sync.stage*``                         data  64 core cycles
+link B clock toggle                           link_b core   ``u_core.u_link_b.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_b.u_bridge.u_toggle_sync.stage*``                         data  71 core cycles
 link B group reset request                    core   link_b ``u_core.u_link_b.u_bridge.*``                                              ``u_core.u_link_b.u_bridge.u_request_watched.*``                          reset 1024 link_b cycles
-USB clock toggle                              usb    core   ``u_core.u_usb_watch.u_toggle_sync.d*``                                     ``u_core.u_usb_watch.u_toggle_sync.stage*``                               data  256 core cycles
+USB clock toggle                              usb    core   ``u_core.u_usb_watch.u_toggle_sync.d*``                                     ``u_core.u_usb_watch.u_toggle_sync.stage*``                               data  282 core cycles
 USB reset request                             core   usb    ``u_core.u_usb_watch.*``                                                    ``u_core.u_usb_watch.u_request_watched.*``                                reset 256 usb cycles
-command FIFO pointers, request                usb    core   ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_rd_sync_*``                                   data  1 core cycle
+command FIFO pointers, request                usb    core   ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_rd_sync_*``                                   data  1 usb cycle
 command FIFO pointers, acknowledge            core   usb    ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_wr_sync_*``                                   data  1 usb cycle
 command FIFO LUT RAM read                     usb    core   ``u_core.u_usb.u_cmd_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  2 core cycles
 response FIFO pointers, request               core   usb    ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_rd_sync_*``                                   data  1 usb cycle
-response FIFO pointers, acknowledge           usb    core   ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_wr_sync_*``                                   data  1 core cycle
+response FIFO pointers, acknowledge           usb    core   ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_wr_sync_*``                                   data  1 usb cycle
 response FIFO LUT RAM read                    core   usb    ``u_core.u_usb.u_rsp_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  2 usb cycles
 trace read request FIFO pointers, request     usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_rd_sync_*`` data  1 sdram cycle
-trace read request FIFO pointers, acknowledge sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_wr_sync_*`` data  1 usb cycle
+trace read request FIFO pointers, acknowledge sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_wr_sync_*`` data  1 sdram cycle
 trace read request FIFO LUT RAM read          usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.g_lut.u_ram.*`` ``*``                                                                     data  2 sdram cycles
-trace read data FIFO pointers, request        sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_rd_sync_*``    data  1 usb cycle
+trace read data FIFO pointers, request        sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_rd_sync_*``    data  1 sdram cycle
 trace read data FIFO pointers, acknowledge    usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_wr_sync_*``    data  1 sdram cycle
 trace read data FIFO LUT RAM read             sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.g_lut.u_ram.*``    ``*``                                                                     data  2 usb cycles
 trace read close toggle                       usb    core   ``u_core.u_usb.trace_close_toggle*``                                        ``u_core.u_usb.u_close_sync.*``                                           data  8 usb cycles
 trace read burst level                        usb    core   ``u_core.u_usb.trace_burst_busy*``                                          ``u_core.u_usb.u_busy_sync.*``                                            data  8 usb cycles
 trace record FIFO pointers, request           core   sdram  ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_rd_sync_*``                     data  1 sdram cycle
-trace record FIFO pointers, acknowledge       sdram  core   ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_wr_sync_*``                     data  1 core cycle
+trace record FIFO pointers, acknowledge       sdram  core   ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_wr_sync_*``                     data  1 sdram cycle
 trace status snapshot request                 sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.request*``                         ``u_core.u_trace_path.u_trace.u_snapshot.u_request_sync.*``               data  1 core cycle
 trace status snapshot answer                  core   sdram  ``u_core.u_trace_path.u_trace.u_snapshot.answer*``                          ``u_core.u_trace_path.u_trace.u_snapshot.u_answer_sync.*``                data  1 sdram cycle
 trace status snapshot copy                    sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.*``                                ``*``                                                                     data  2 core cycles
@@ -334,11 +395,25 @@ report phase and reset release                core   report ``u_core.u_report_cl
 Bounds
 ~~~~~~
 
-A gray pointer, a FIFO request or acknowledge and the snapshot toggles must settle within one
-period of the receiving clock, because the FIFO model allows a synchronizer to see a changing
-bit one sample late but not two. A single toggle or level that only has to be seen at all
-(the clock toggles, the close toggle, the burst level and the reset requests) has the
-specification's latency as its bound.
+A bound in cycles is converted with the period that nextpnr's report gives for that clock, so
+every bound in core cycles follows the core clock (17.76 ns a cycle at 56.32 MHz).
+
+A gray pointer and a FIFO's reset request and acknowledge must settle within the shorter of the
+launching and the receiving clock periods. The receiving period comes from the FIFO model, which
+allows a synchronizer to see a changing bit one sample late but not two. The launching period
+keeps the skew between the bits under one step of the source, so that a step has arrived before
+the next one leaves and the receiver never sees two steps in flight. The link FIFOs' request
+path from the 120 MHz link clock into the core, for example, is bounded by the 8.33 ns link
+period and not by the 17.76 ns core period. The snapshot request and answer are single toggles
+that do not change again until they are answered, so they keep one receiving period. Seed 1 of
+the whole design at 56.32 MHz (working tree on top of commit 1cb0c8a) meets every row, with
+17,503 paths between clocks, none unlisted, and the slowest pointer or handshake path at 1.49 ns
+(trace record FIFO acknowledge, against 10 ns).
+
+A single toggle or level that only has to be seen at all (the clock toggles, the close toggle,
+the burst level and the reset requests) has the specification's latency as its bound. The
+clock-loss limits are times, 1.25 us for a link clock and 5 us for the USB clock, which are 71
+and 282 core cycles at 56.32 MHz.
 
 Three kinds of path are not bounded by a synchronizer and get an argument instead.
 

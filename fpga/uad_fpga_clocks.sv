@@ -1,7 +1,8 @@
 // ECP5 clock generation from the 10 MHz board reference
 //
-// PLL A makes the 100 MHz SDRAM clock. The 51.2 MHz core clock needs a cascade, because 10 MHz / 25 gives a phase detector below the
-// 3.125 MHz minimum: PLL B makes 80 MHz and PLL C divides that by 25 to 3.2 MHz and multiplies by 16.
+// PLL A makes the 100 MHz SDRAM clock. The 56.32 MHz core clock needs a cascade, because no
+// phase detector of 3.125 MHz or more divides it from 10 MHz. PLL B makes 80 MHz, and PLL C
+// divides that by 25 and closes its loop through CLKOS to reach 17.6 times 3.2 MHz.
 module uad_fpga_clocks (
   input  logic clk_ref,
   output logic clk_sdram,
@@ -108,10 +109,16 @@ module uad_fpga_clocks (
     .CLKINTFB    ()
   );
 
-  // PLL C: 80 MHz / 25 = 3.2 MHz phase detector, x 16 = 51.2 MHz, VCO 51.2 x 12 = 614.4 MHz.
-  // It is held in reset until PLL B locks, so that it never trains on a drifting input.
+  // PLL C: 80 MHz / 25 = 3.2 MHz phase detector, VCO 3.2 x 16 x 11 = 563.2 MHz, CLKOP 563.2 / 10
+  // = 56.32 MHz. The loop closes through CLKOS (51.2 MHz) on the internal path, because the
+  // external feedback paths leave no bits in the PLL tile and the bitstream read-back could not
+  // tell this build from one fed back from CLKOP. It is held in reset until PLL B locks, so that
+  // it never trains on a drifting input.
+  logic core_feedback;
+
   (* FREQUENCY_PIN_CLKI = "80" *)
-  (* FREQUENCY_PIN_CLKOP = "51.2" *)
+  (* FREQUENCY_PIN_CLKOP = "56.32" *)
+  (* FREQUENCY_PIN_CLKOS = "51.2" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -125,14 +132,18 @@ module uad_fpga_clocks (
     .OUTDIVIDER_MUXD ("DIVD"),
     .CLKI_DIV        (25),
     .CLKFB_DIV       (16),
-    .FEEDBK_PATH     ("CLKOP"),
+    .FEEDBK_PATH     ("INT_OS"),
     .CLKOP_ENABLE    ("ENABLED"),
-    .CLKOP_DIV       (12),
-    .CLKOP_CPHASE    (11),
-    .CLKOP_FPHASE    (0)
+    .CLKOP_DIV       (10),
+    .CLKOP_CPHASE    (9),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (11),
+    .CLKOS_CPHASE    (10),
+    .CLKOS_FPHASE    (0)
   ) u_pll_core (
     .CLKI        (clk_mid),
-    .CLKFB       (clk_core),
+    .CLKFB       (core_feedback),
     .PHASESEL1   (1'b0),
     .PHASESEL0   (1'b0),
     .PHASEDIR    (1'b1),
@@ -152,7 +163,7 @@ module uad_fpga_clocks (
     .LOCK        (core_pll_locked),
     .INTLOCK     (),
     .REFCLK      (),
-    .CLKINTFB    ()
+    .CLKINTFB    (core_feedback)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -8,6 +8,17 @@ PNR_TIMEOUT ?= 5400
 # Targets are expanded when this file is read, ahead of mk/top.mk, so the paths are spelled out
 SEED_BUILD := $(BUILD)/top
 
+# Tools of the full-size runs, checked when make reads this file with full as a goal, so that a
+# missing one stops make before any step starts. A CI machine has every one but rumur.
+FULL_TOOLS := $(PYTHON) $(YOSYS) $(YOSYS)-config $(NEXTPNR) ecppack ecpunpack $(VERILATOR) verilator_coverage \
+	$(or $(IVERILOG),iverilog) $(or $(VVP),vvp) rumur $(CC) g++ git timeout
+ifneq ($(filter full,$(MAKECMDGOALS)),)
+FULL_MISSING := $(strip $(foreach tool,$(FULL_TOOLS),$(if $(shell command -v $(tool)),,$(tool))))
+ifneq ($(FULL_MISSING),)
+$(error full: missing $(FULL_MISSING) (needs $(FULL_TOOLS)))
+endif
+endif
+
 .PHONY: full pnr-seeds
 full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full \
 	trace-full montecarlo coverage model xstate xstate-planted netlist-smoke mutant-full
@@ -25,6 +36,8 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(SEED_BUILD)/seed$(seed)/timing.txt)
 	  grep -q "^timing: PASS" $(TOP_BUILD)/seed$$seed/timing.txt && passed=$$((passed + 1)); done; \
 	  test $$passed -ge 1 || { echo "pnr-seeds: no other seed meets every clock" >&2; exit 1; }
 
+# PLL C is read back from every seed's bitstream. A seed that fails the read-back loses its
+# timing summary, so that pnr-seeds cannot pass on it and the next run routes it again.
 $(SEED_BUILD)/seed%/timing.txt: $(SEED_BUILD)/uad_fpga_top.json fpga/uad_fpga_top.lpf flow/floorplan.py
 	mkdir -p $(@D)
 	status=0; timeout $(PNR_TIMEOUT) $(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf fpga/uad_fpga_top.lpf --placer static \
@@ -37,6 +50,10 @@ $(SEED_BUILD)/seed%/timing.txt: $(SEED_BUILD)/uad_fpga_top.json fpga/uad_fpga_to
 	$(PYTHON) flow/crossings.py $(@D)/routed.json $(@D)/pnr-report.json $(CROSSING_TABLE) \
 	  > $(@D)/crossings.txt || true; mv $@.part $@
 	ecppack --compress $(@D)/$(FPGA_TOP).config $(@D)/$(FPGA_TOP).bit
+	ecpunpack $(@D)/$(FPGA_TOP).bit $(@D)/$(FPGA_TOP).unpacked.config > /dev/null 2>&1 \
+	  || { echo "seed $*: ecpunpack failed"; rm -f $@; exit 1; }
+	$(PYTHON) flow/pll_check.py $(@D)/$(FPGA_TOP).unpacked.config $(@D)/routed.json > $(@D)/pll.txt \
+	  || { cat $(@D)/pll.txt; rm -f $@; exit 1; }
 	$(PYTHON) flow/placement_png.py $(@D)/routed.json $(@D)/placement.png
 
 # The netlist's own rule, which runs synthesis when its inputs' content changes, is in mk/top.mk
