@@ -1,12 +1,15 @@
 // Front-end sample source and link word generator
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdint>
 #include <deque>
 #include <memory>
 #include <random>
+#include <stdexcept>
+#include <string>
 #include <vector>
 
 #include "stimulus.h"
@@ -85,10 +88,17 @@ class FrontEnd {
   std::vector<Access> accesses;
   std::vector<Rail> rails;
   CodeBank bank;
+  // Extra link latency per antenna in word slots, ahead of the receiver
+  std::array<uint64_t, kAntennas> lag{};
   // Frames from the stimulus library replace the generator above when a case names them
   std::unique_ptr<uad::stim::FrameGenerator> frames;
 
   void seed(uint32_t value) { rng_.seed(value); }
+
+  void set_lag(int antenna, uint64_t slots) {
+    lag.at(antenna) = slots;
+    for (uint64_t value : lag) history_ = std::max<int64_t>(history_, int64_t(value * 256 / 375) + 2);
+  }
 
   void use_frames(const uad::stim::Scenario& scenario) {
     frames = std::make_unique<uad::stim::FrameGenerator>(scenario);
@@ -106,14 +116,18 @@ class FrontEnd {
 
   const std::array<std::array<int, 2>, kAntennas>& sample(int64_t index) {
     while (cache_base_ + int64_t(cache_.size()) <= index) cache_.push_back(generate(cache_base_ + cache_.size()));
-    while (int64_t(cache_.size()) > 64 && cache_base_ < index - 32) {
+    while (int64_t(cache_.size()) > 64 + history_ && cache_base_ < index - 32 - history_) {
       cache_.pop_front();
       cache_base_++;
     }
+    if (index < cache_base_) throw std::logic_error("front-end sample " + std::to_string(index) + " is no longer kept");
     return cache_[index - cache_base_];
   }
 
+  // A lagged antenna sends idles until its own word 0 goes out
   uint32_t word(int antenna, uint64_t slot) {
+    if (slot < lag[antenna]) return kIdleWord;
+    slot -= lag[antenna];
     if (frames) {
       uint32_t value = kIdleWord;
       return frames->word(antenna, slot, &value) ? value : kIdleWord;
@@ -176,6 +190,7 @@ class FrontEnd {
   std::normal_distribution<double> gauss_{0.0, 1.0};
   std::deque<std::array<std::array<int, 2>, kAntennas>> cache_;
   int64_t cache_base_ = 0;
+  int64_t history_ = 0;
 };
 
 }  // namespace tb

@@ -1256,6 +1256,10 @@ class Scenario {
     } else if (line.command == "frontend") {
       fe.first_sf = arg(line, "first_sf", fe.first_sf);
       fe.noise = real(line, "noise", fe.noise);
+    } else if (line.command == "lag") {
+      long slots = required(line, "slots");
+      if (slots < 0) throw std::runtime_error("slots= must not be negative");
+      fe.set_lag(int(required(line, "antenna")), uint64_t(slots));
     } else if (line.command == "codes") {
       fe.bank.generate(uint32_t(arg(line, "seed", 1)));
     } else if (line.command == "code_fill") {
@@ -1565,6 +1569,8 @@ class Scenario {
       expect.links = int(arg(line, "links", expect.kind == 1 ? 0xFF : 0x01));
       expect.min_words = uint64_t(arg(line, "min_words", 1));
       expect.min_records = arg(line, "min_records", 1);
+      expect.complete_seq = arg(line, "complete_seq", -1);
+      if (expect.complete_seq >= 0 && expect.kind != 2) throw std::runtime_error("complete_seq needs kind=probe");
       expect.gaps = int(arg(line, "gaps", 0));
       expect.gap_links = int(arg(line, "gap_links", 0));
       expect.trigger = int(arg(line, "trigger", -1));
@@ -1611,6 +1617,10 @@ class Scenario {
              (unsigned long long)total, (unsigned long long)h.trace.records.size(),
              (unsigned long long)h.trace.compared, summary.gaps, summary.triggers,
              good ? ", checked" : "");
+      if (good && expect.complete_seq >= 0)
+        printf("tb: trace capture holds all %llu results of SEQ %lld, %llu positions\n",
+               (unsigned long long)h.trace.complete_results, (long long)expect.complete_seq,
+               (unsigned long long)h.trace.complete_positions);
       if (expect.kind == 1 && good && total > 0) {
         uint64_t first = UINT64_MAX, last = 0;
         for (int link = 0; link < 8; ++link) {

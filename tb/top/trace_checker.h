@@ -152,6 +152,7 @@ struct TraceExpectation {
   bool check_start = false;
   int max_lost = 0;
   int64_t min_records = 1;
+  int64_t complete_seq = -1;
   int post_blocks = -1;
   int min_windows = 0;
   int check_links = -1, lock_links = -1, framing_links = -1, clock_groups = -1;
@@ -277,6 +278,7 @@ class TraceChecker {
     origin_ = expect.origin;
     records.clear();
     compared = 0;
+    complete_results = complete_positions = 0;
     if ((regs.status & expect.status_mask) != expect.status) {
       return bad("TRACE_STATUS 0x%08x, case expects 0x%08x under mask 0x%08x", regs.status, expect.status,
                  expect.status_mask);
@@ -602,9 +604,11 @@ class TraceChecker {
       if (type != kTypes[point] && !header)
         return bad("probe record %zu has type %d, point %d gives type %d", index, type, point, kTypes[point]);
     }
+    if (expect.complete_seq >= 0 && point != 8 && point != 9)
+      return bad("complete_seq needs probe point 8 or 9, the capture has point %d", point);
     if (point < 8) return check_windows(point, expect, summary);
-    if (point == 8) return check_lanes();
-    if (point == 9) return check_metrics();
+    if (point == 8) return check_lanes(expect);
+    if (point == 9) return check_metrics(expect);
     if (point == 10) return check_reports();
     return check_events(expect);
   }
@@ -665,7 +669,31 @@ class TraceChecker {
     return false;
   }
 
-  bool check_lanes() {
+  // Every result that the model computed for that SEQ must have a record
+  template <typename Key, typename Value>
+  bool check_complete(const std::map<Key, std::map<uint32_t, Value>>& by_key,
+                      const std::set<std::pair<Key, uint32_t>>& taken, int64_t complete_seq, const char* what) {
+    if (complete_seq < 0) return true;
+    uint32_t seq = uint32_t(complete_seq);
+    std::set<int> positions;
+    complete_results = 0;
+    for (const auto& [key, values] : by_key) {
+      if (!values.count(seq)) continue;
+      if (!taken.count({key, seq})) {
+        int antenna = -1;
+        if constexpr (std::tuple_size<Key>::value == 4) antenna = std::get<3>(key);
+        return bad("the %s of carrier %d code %d position %d antenna %d of SEQ %u has no record", what,
+                   std::get<0>(key), std::get<1>(key), std::get<2>(key), antenna, seq);
+      }
+      positions.insert(std::get<2>(key));
+      ++complete_results;
+    }
+    if (complete_results == 0) return bad("the model computed no %s for SEQ %u", what, seq);
+    complete_positions = positions.size();
+    return true;
+  }
+
+  bool check_lanes(const TraceExpectation& expect) {
     uint32_t seq = 0;
     std::set<std::pair<std::tuple<int, int, int, int>, uint32_t>> taken;
     for (size_t index = 0; index < records.size(); ++index) {
@@ -683,10 +711,10 @@ class TraceChecker {
                    "0x%08x", index, carrier, code, position, antenna, value, seq, expected);
     }
     compared = records.size();
-    return true;
+    return check_complete(probe_log->lanes, taken, expect.complete_seq, "lane result");
   }
 
-  bool check_metrics() {
+  bool check_metrics(const TraceExpectation& expect) {
     uint32_t seq = 0;
     std::set<std::pair<std::tuple<int, int, int>, uint32_t>> taken;
     for (size_t index = 0; index < records.size(); ++index) {
@@ -703,7 +731,7 @@ class TraceChecker {
                    carrier, code, position, (unsigned long long)value, seq, (unsigned long long)expected);
     }
     compared = records.size();
-    return true;
+    return check_complete(probe_log->metrics, taken, expect.complete_seq, "metric");
   }
 
   // Entries come first and the header, which gives the SEQ, last
@@ -787,6 +815,7 @@ class TraceChecker {
 
  public:
   uint64_t compared = 0;
+  uint64_t complete_results = 0, complete_positions = 0;
 
  private:
 

@@ -79,7 +79,7 @@ A probe capture keeps the model's taps of the subframes processed while it runs 
 | 10 | report entry word and header | every entry word before a header equals the model's report of the header's SEQ |
 | 11 | link event | the links with check errors, lock losses, framing faults and the groups with clock losses, as far as the case gives them, and the time of every event of a kind and link that the case drove |
 
-A lane or metric record belongs to the earliest subframe, no earlier than that of the record before it, whose result for the record's key has not been taken by an earlier record. The record's SEQ is thus decided without looking at its value, and the value must equal the model's of that subframe. A record from a later subframe in the place of its own fails unless the two subframes happen to give the same value.
+A lane or metric record belongs to the earliest subframe, no earlier than that of the record before it, whose result for the record's key has not been taken by an earlier record. The record's SEQ is thus decided without looking at its value, and the value must equal the model's of that subframe. A record from a later subframe in the place of its own fails unless the two subframes happen to give the same value. With `complete_seq=N` the read-back must also hold a record for every lane result or metric that the model computed in SEQ N, so that a capture of a whole subframe shows every position (282 of them at W = 141, where a position field cut to 8 bits puts positions 256 to 281 on positions 0 to 25).
 
 An event's time field counts core cycles from the first cycle of the SEQ in its value field and holds at 524,287. For every event of a kind and link that the case drove (a `fault` or the stop of a forwarded clock), the start of that SEQ plus the time must fall within 600 cycles after a driven event, and a held time needs a driven event at least 524,287 cycles after that start. Events that the case did not drive, such as framing faults while the links first frame, are judged by the case's masks alone. The record types and fields are those of the trace-core probe unit (`uad_trace_probe`).
 
@@ -106,7 +106,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -145,6 +145,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 90 ns later each time; at least 10 reads must run within 300 ns before the core's start |
 | relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that one link locks 5 to 11 slots before a subframe start and the next 5 to 11 after it (masks 0xF0, 0xF8, 0xFF and 0x0F, 0x2F, 0xFF) |
 | copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
+| collect_boundary | antenna 6 lags antenna 0 by 377 slots and the other six by 373: it completes 2 slots (15 cycles) after the 375-slot collection time opened by antenna 0 in SEQ 2 and 4 (mask 0xBF), and 2 slots before the end of the one opened by the others in SEQ 3, where FORCE_OVF makes antenna 0's window invalid (mask 0xFE) |
 
 ### Trace, reset and USB clock cases
 
@@ -160,6 +161,7 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_probe_chan | antenna 3's channelizer output from the start of SEQ 2, the whole window equal to the model's |
 | trace_probe_lanes | 1016 lane results of SEQ 2, each equal to the model's |
 | trace_probe_metrics | 254 combiner metrics from SEQ 2 on, each equal to the model's |
+| trace_probe_full_window | NPOS 282: all 9,024 lane results of SEQ 2 and all 1,128 metrics of SEQ 4 stored (`complete_seq`) and equal to the model's, with a second access detected at position 275, beyond the 256 positions of W = 128 |
 | trace_probe_reports | report entries and headers of SEQ 2 and 3, captured until ABORT, equal to the model's reports |
 | trace_probe_events | check errors on links 5 and 6, the lock loss of link 5 and a group A reset (no lock loss), then a clock loss of group B, as driven |
 | trace_trigger_link_fault | link-fault trigger on link 5 only, a check error on link 2 leaves the capture armed, the first bad word of link 5 is stored |
