@@ -330,6 +330,12 @@ for the capture cell, the net at its pin, and ``*`` stands for any text. Because
 sometimes names a flop after a neighbouring instance, a launch pattern names the FIFO or unit
 and the capture pattern names the synchronizer.
 
+The kind column says what crosses: ``pointer`` (a gray pointer, or a FIFO's reset request or
+acknowledge), ``toggle``, ``level``, ``reset`` (a reset request), ``release`` (the board reset
+release), ``RAM read``, ``copy`` or ``one clock``. The check fails a ``pointer`` row whose bound
+is longer than the shorter of its two clock periods, which it takes from the clock constraints
+in nextpnr's report (see Bounds below).
+
 The report clock is the core clock divided by two in silicon, but on the FPGA it is the core
 clock with an enable (``tech_clock_divider`` in ``rtl/tech/ecp5``). Its three crossings
 therefore have the same net on both sides. They are marked ``same clock``, timed as core paths
@@ -348,49 +354,49 @@ usb       ``$glbnet$usb_clkout$TRELLIS_IO_IN``
 ref       ``clk_ref$TRELLIS_IO_IN``
 ========= ==============================================
 
-============================================= ====== ====== =========================================================================== ========================================================================= ===== ==================
-crossing                                      from   to     launch                                                                      capture                                                                   pin   bound
-============================================= ====== ====== =========================================================================== ========================================================================= ===== ==================
-link A FIFO pointers, request                 link_a core   ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_rd_sync_*``                          data  1 link_a cycle
-link A FIFO pointers, acknowledge             core   link_a ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_wr_sync_*``                          data  1 link_a cycle
-link A FIFO LUT RAM read                      link_a core   ``u_core.u_link_a.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  2 core cycles
-link A clock toggle                           link_a core   ``u_core.u_link_a.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_a.u_bridge.u_toggle_sync.stage*``                         data  71 core cycles
-link A group reset request                    core   link_a ``u_core.u_link_a.u_bridge.*``                                              ``u_core.u_link_a.u_bridge.u_request_watched.*``                          reset 1024 link_a cycles
-link B FIFO pointers, request                 link_b core   ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_rd_sync_*``                          data  1 link_b cycle
-link B FIFO pointers, acknowledge             core   link_b ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_wr_sync_*``                          data  1 link_b cycle
-link B FIFO LUT RAM read                      link_b core   ``u_core.u_link_b.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  2 core cycles
-link B clock toggle                           link_b core   ``u_core.u_link_b.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_b.u_bridge.u_toggle_sync.stage*``                         data  71 core cycles
-link B group reset request                    core   link_b ``u_core.u_link_b.u_bridge.*``                                              ``u_core.u_link_b.u_bridge.u_request_watched.*``                          reset 1024 link_b cycles
-USB clock toggle                              usb    core   ``u_core.u_usb_watch.u_toggle_sync.d*``                                     ``u_core.u_usb_watch.u_toggle_sync.stage*``                               data  282 core cycles
-USB reset request                             core   usb    ``u_core.u_usb_watch.*``                                                    ``u_core.u_usb_watch.u_request_watched.*``                                reset 256 usb cycles
-command FIFO pointers, request                usb    core   ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_rd_sync_*``                                   data  1 usb cycle
-command FIFO pointers, acknowledge            core   usb    ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_wr_sync_*``                                   data  1 usb cycle
-command FIFO LUT RAM read                     usb    core   ``u_core.u_usb.u_cmd_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  2 core cycles
-response FIFO pointers, request               core   usb    ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_rd_sync_*``                                   data  1 usb cycle
-response FIFO pointers, acknowledge           usb    core   ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_wr_sync_*``                                   data  1 usb cycle
-response FIFO LUT RAM read                    core   usb    ``u_core.u_usb.u_rsp_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  2 usb cycles
-trace read request FIFO pointers, request     usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_rd_sync_*`` data  1 sdram cycle
-trace read request FIFO pointers, acknowledge sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_wr_sync_*`` data  1 sdram cycle
-trace read request FIFO LUT RAM read          usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.g_lut.u_ram.*`` ``*``                                                                     data  2 sdram cycles
-trace read data FIFO pointers, request        sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_rd_sync_*``    data  1 sdram cycle
-trace read data FIFO pointers, acknowledge    usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_wr_sync_*``    data  1 sdram cycle
-trace read data FIFO LUT RAM read             sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.g_lut.u_ram.*``    ``*``                                                                     data  2 usb cycles
-trace read close toggle                       usb    core   ``u_core.u_usb.trace_close_toggle*``                                        ``u_core.u_usb.u_close_sync.*``                                           data  8 usb cycles
-trace read burst level                        usb    core   ``u_core.u_usb.trace_burst_busy*``                                          ``u_core.u_usb.u_busy_sync.*``                                            data  8 usb cycles
-trace record FIFO pointers, request           core   sdram  ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_rd_sync_*``                     data  1 sdram cycle
-trace record FIFO pointers, acknowledge       sdram  core   ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_wr_sync_*``                     data  1 sdram cycle
-trace status snapshot request                 sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.request*``                         ``u_core.u_trace_path.u_trace.u_snapshot.u_request_sync.*``               data  1 core cycle
-trace status snapshot answer                  core   sdram  ``u_core.u_trace_path.u_trace.u_snapshot.answer*``                          ``u_core.u_trace_path.u_trace.u_snapshot.u_answer_sync.*``                data  1 sdram cycle
-trace status snapshot copy                    sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.*``                                ``*``                                                                     data  2 core cycles
-board reset release to core                   ref    core   ``*``                                                                       ``*``                                                                     reset 2 core cycles
-board reset release to sdram                  ref    sdram  ``*``                                                                       ``*``                                                                     reset 2 sdram cycles
-board reset release to link_a                 ref    link_a ``*``                                                                       ``*``                                                                     reset 2 link_a cycles
-board reset release to link_b                 ref    link_b ``*``                                                                       ``*``                                                                     reset 2 link_b cycles
-board reset release to usb                    ref    usb    ``*``                                                                       ``*``                                                                     reset 2 usb cycles
-report table requests                         core   report ``u_core.u_report.launch_*``                                                ``u_core.u_report.u_ram.*``                                               data  same clock
-report read data                              report core   ``u_core.u_report.u_ram.*``                                                 ``u_core.*``                                                              data  same clock
-report phase and reset release                core   report ``u_core.u_report_clock.*``                                                 ``u_core.u_report.*``                                                     data  same clock
-============================================= ====== ====== =========================================================================== ========================================================================= ===== ==================
+============================================= ====== ====== =========================================================================== ========================================================================= ===== ========= ==================
+crossing                                      from   to     launch                                                                      capture                                                                   pin   kind      bound
+============================================= ====== ====== =========================================================================== ========================================================================= ===== ========= ==================
+link A FIFO pointers, request                 link_a core   ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_rd_sync_*``                          data  pointer   1 link_a cycle
+link A FIFO pointers, acknowledge             core   link_a ``u_core.u_link_a.g_link[*].u_fifo.*``                                      ``u_core.u_link_a.g_link[*].u_fifo.u_wr_sync_*``                          data  pointer   1 link_a cycle
+link A FIFO LUT RAM read                      link_a core   ``u_core.u_link_a.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  RAM read  2 core cycles
+link A clock toggle                           link_a core   ``u_core.u_link_a.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_a.u_bridge.u_toggle_sync.stage*``                         data  toggle    71 core cycles
+link A group reset request                    core   link_a ``u_core.u_link_a.u_bridge.*``                                              ``u_core.u_link_a.u_bridge.u_request_watched.*``                          reset reset     1024 link_a cycles
+link B FIFO pointers, request                 link_b core   ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_rd_sync_*``                          data  pointer   1 link_b cycle
+link B FIFO pointers, acknowledge             core   link_b ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_wr_sync_*``                          data  pointer   1 link_b cycle
+link B FIFO LUT RAM read                      link_b core   ``u_core.u_link_b.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  RAM read  2 core cycles
+link B clock toggle                           link_b core   ``u_core.u_link_b.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_b.u_bridge.u_toggle_sync.stage*``                         data  toggle    71 core cycles
+link B group reset request                    core   link_b ``u_core.u_link_b.u_bridge.*``                                              ``u_core.u_link_b.u_bridge.u_request_watched.*``                          reset reset     1024 link_b cycles
+USB clock toggle                              usb    core   ``u_core.u_usb_watch.u_toggle_sync.d*``                                     ``u_core.u_usb_watch.u_toggle_sync.stage*``                               data  toggle    282 core cycles
+USB reset request                             core   usb    ``u_core.u_usb_watch.*``                                                    ``u_core.u_usb_watch.u_request_watched.*``                                reset reset     256 usb cycles
+command FIFO pointers, request                usb    core   ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_rd_sync_*``                                   data  pointer   1 usb cycle
+command FIFO pointers, acknowledge            core   usb    ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_wr_sync_*``                                   data  pointer   1 usb cycle
+command FIFO LUT RAM read                     usb    core   ``u_core.u_usb.u_cmd_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  RAM read  2 core cycles
+response FIFO pointers, request               core   usb    ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_rd_sync_*``                                   data  pointer   1 usb cycle
+response FIFO pointers, acknowledge           usb    core   ``u_core.u_usb.u_rsp_fifo.*``                                               ``u_core.u_usb.u_rsp_fifo.u_wr_sync_*``                                   data  pointer   1 usb cycle
+response FIFO LUT RAM read                    core   usb    ``u_core.u_usb.u_rsp_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  RAM read  2 usb cycles
+trace read request FIFO pointers, request     usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_rd_sync_*`` data  pointer   1 sdram cycle
+trace read request FIFO pointers, acknowledge sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.u_wr_sync_*`` data  pointer   1 sdram cycle
+trace read request FIFO LUT RAM read          usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.u_request_fifo.g_lut.u_ram.*`` ``*``                                                                     data  RAM read  2 sdram cycles
+trace read data FIFO pointers, request        sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_rd_sync_*``    data  pointer   1 sdram cycle
+trace read data FIFO pointers, acknowledge    usb    sdram  ``u_core.u_trace_path.u_sdram_trace.u_reader.*``                            ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.u_wr_sync_*``    data  pointer   1 sdram cycle
+trace read data FIFO LUT RAM read             sdram  usb    ``u_core.u_trace_path.u_sdram_trace.u_reader.u_data_fifo.g_lut.u_ram.*``    ``*``                                                                     data  RAM read  2 usb cycles
+trace read close toggle                       usb    core   ``u_core.u_usb.trace_close_toggle*``                                        ``u_core.u_usb.u_close_sync.*``                                           data  toggle    8 usb cycles
+trace read burst level                        usb    core   ``u_core.u_usb.trace_burst_busy*``                                          ``u_core.u_usb.u_busy_sync.*``                                            data  level     8 usb cycles
+trace record FIFO pointers, request           core   sdram  ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_rd_sync_*``                     data  pointer   1 sdram cycle
+trace record FIFO pointers, acknowledge       sdram  core   ``u_core.u_trace_path.u_trace.u_records.*``                                 ``u_core.u_trace_path.u_trace.u_records.u_wr_sync_*``                     data  pointer   1 sdram cycle
+trace status snapshot request                 sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.request*``                         ``u_core.u_trace_path.u_trace.u_snapshot.u_request_sync.*``               data  toggle    1 core cycle
+trace status snapshot answer                  core   sdram  ``u_core.u_trace_path.u_trace.u_snapshot.answer*``                          ``u_core.u_trace_path.u_trace.u_snapshot.u_answer_sync.*``                data  toggle    1 sdram cycle
+trace status snapshot copy                    sdram  core   ``u_core.u_trace_path.u_trace.u_snapshot.*``                                ``*``                                                                     data  copy      2 core cycles
+board reset release to core                   ref    core   ``*``                                                                       ``*``                                                                     reset release   2 core cycles
+board reset release to sdram                  ref    sdram  ``*``                                                                       ``*``                                                                     reset release   2 sdram cycles
+board reset release to link_a                 ref    link_a ``*``                                                                       ``*``                                                                     reset release   2 link_a cycles
+board reset release to link_b                 ref    link_b ``*``                                                                       ``*``                                                                     reset release   2 link_b cycles
+board reset release to usb                    ref    usb    ``*``                                                                       ``*``                                                                     reset release   2 usb cycles
+report table requests                         core   report ``u_core.u_report.launch_*``                                                ``u_core.u_report.u_ram.*``                                               data  one clock same clock
+report read data                              report core   ``u_core.u_report.u_ram.*``                                                 ``u_core.*``                                                              data  one clock same clock
+report phase and reset release                core   report ``u_core.u_report_clock.*``                                                 ``u_core.u_report.*``                                                     data  one clock same clock
+============================================= ====== ====== =========================================================================== ========================================================================= ===== ========= ==================
 
 Bounds
 ~~~~~~

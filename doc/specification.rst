@@ -634,23 +634,29 @@ does:
 * the trace status snapshot, a copy held still from its request toggle to its answer.
 
 The routed delay of a crossing is bounded from its launching flop to its synchronizer or capture
-flop. A gray pointer, a FIFO request or acknowledge and a snapshot toggle must arrive within one
-period of the receiving clock (17.76 ns into the core), so that a synchronizer sees a changing
-bit at most one sample late, as the FIFO model assumes. A toggle or level that only has to be
-seen at all has its latency as its bound: the clock-loss limit for a clock toggle (71 core
-cycles for a link clock, 282 for the USB clock, or 64 and 256 at 51.2 MHz), 8 USB cycles for the
-trace read close toggle and the trace burst level, 1024 link cycles for a group reset request
-and 256 USB cycles for the USB reset request. A LUT RAM word,
-the snapshot copy and the board reset release are bounded by two receiving periods, because
-they are used no earlier than two receiving edges after the pointer, toggle or reset that
-announces them.
+flop. A gray pointer and a FIFO's reset request and acknowledge must arrive within the shorter of
+the launching and the receiving clock periods. The receiving period makes a synchronizer see a
+changing bit at most one sample late, as the FIFO model assumes, and the launching period keeps
+the skew between the bits under one step of the source, so that the receiver never has two steps
+in flight. A write pointer from a 120 MHz link clock into the core, for example, must arrive
+within 8.33 ns, not within the 17.76 ns of a core cycle. The snapshot request and answer are
+single toggles that do not change again until they are answered, so they keep one receiving
+period.
+
+A toggle, level or reset request that only has to be seen at all has its latency as its bound.
+For a clock toggle this is the clock-loss limit of its watch, 1.25 us for a link clock and 5 us
+for the USB clock, which are 71 and 282 core cycles at 56.32 MHz (see Speed bridge and USB clock
+stop). A LUT RAM word, the snapshot copy and the board reset release are bounded by two
+receiving periods, because they are used no earlier than two receiving edges after the pointer,
+toggle or reset that announces them.
 
 The report clock's three boundaries (requests, read data and the core reset release, see Report
 clock) are one clock on the FPGA and are timed there as core paths.
 
 The crossing list of the FPGA build, with each crossing's launching and capturing cells, its bound
 and the arguments for the paths that nextpnr does not time, is the table in the clock and reset
-plan, section Crossings, and the flow checks every routed run against it.
+plan, section Crossings. The flow checks every routed run against it and also fails a pointer row
+whose bound is longer than the shorter of its two clock periods.
 
 Trace capture and SDRAM
 -----------------------

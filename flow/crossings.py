@@ -9,6 +9,10 @@ import sys
 # nextpnr does not time this arc.
 LUT_RAM_WRITE_TO_READ = 0.72
 
+# What a row carries. A pointer (gray pointer, FIFO reset request or acknowledge) must settle within
+# the shorter of its two clock periods, so that the receiver never has two steps in flight.
+KINDS = {"pointer", "toggle", "level", "reset", "release", "RAM read", "copy", "one clock"}
+
 IGNORED = {"DCCA", "EHXPLLL", "TRELLIS_IO"}
 THROUGH = {"TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D"}
 PAD_PORTS = {"PADDI", "DI"}
@@ -102,24 +106,33 @@ def load_table(path):
     for rows in tables:
         if rows and {"clock", "net"} <= set(rows[0]):
             clocks = rows
-        elif rows and {"crossing", "from", "to", "launch", "capture", "pin", "bound"} <= set(rows[0]):
+        elif rows and {"crossing", "from", "to", "launch", "capture", "pin", "kind", "bound"} <= set(rows[0]):
             crossings = rows
     if clocks is None:
         raise CheckError(f"{path}: no clock net table (columns clock, net) in section Crossings")
     if crossings is None:
         raise CheckError(f"{path}: no crossing table (columns crossing, from, to, launch, capture, pin, "
-                         "bound)")
+                         "kind, bound)")
 
     nets = {row["clock"]: row["net"] for row in clocks}
+    names = [row["crossing"] for row in crossings]
     for row in crossings:
+        if names.count(row["crossing"]) > 1:
+            raise CheckError(f"{path}:{row['line']}: crossing '{row['crossing']}' is listed twice")
         for side in ("from", "to"):
             if row[side] not in nets:
                 raise CheckError(f"{path}:{row['line']}: clock '{row[side]}' has no net")
         if row["pin"] not in ("data", "reset"):
             raise CheckError(f"{path}:{row['line']}: pin must be data or reset")
+        if row["kind"] not in KINDS:
+            raise CheckError(f"{path}:{row['line']}: kind '{row['kind']}' is not one of "
+                             f"{', '.join(sorted(KINDS))}")
         row["launch_re"] = pattern(row["launch"])
         row["capture_re"] = pattern(row["capture"])
         row["same"] = nets[row["from"]] == nets[row["to"]]
+        if row["same"] != (row["kind"] == "one clock"):
+            raise CheckError(f"{path}:{row['line']}: kind 'one clock' goes with exactly the rows whose "
+                             "two clocks share a net")
         bound = row["bound"]
         if row["same"]:
             if bound != "same clock":
@@ -128,7 +141,7 @@ def load_table(path):
         cycles = re.fullmatch(r"([0-9.]+) (\S+) cycles?", bound)
         fixed = re.fullmatch(r"([0-9.]+) ns", bound)
         if cycles and cycles.group(2) in nets:
-            row["bound_cycles"] = (float(cycles.group(1)), nets[cycles.group(2)])
+            row["bound_cycles"] = (float(cycles.group(1)), cycles.group(2))
         elif fixed:
             row["bound_ns"] = float(fixed.group(1))
         else:
@@ -424,6 +437,30 @@ def check(routed_path, report_path, table_path):
     for name, net in nets.items():
         name_of.setdefault(net, name)
 
+    def period(clock):
+        if nets[clock] not in periods:
+            raise CheckError(f"clock {clock} ({nets[clock]}) has no constraint in the report")
+        return periods[nets[clock]]
+
+    bounds = {}
+    for row in rows:
+        if row["same"]:
+            continue
+        if "bound_cycles" in row:
+            cycles, clock = row["bound_cycles"]
+            bounds[row["crossing"]] = cycles * period(clock)
+        else:
+            bounds[row["crossing"]] = row["bound_ns"]
+
+    # Pointer bounds against the shorter period, from the clock constraints in the report
+    too_long = {}
+    for row in rows:
+        if row["kind"] != "pointer":
+            continue
+        shorter = min((period(row["from"]), row["from"]), (period(row["to"]), row["to"]))
+        if bounds[row["crossing"]] > shorter[0] * (1 + 1e-9):
+            too_long[row["crossing"]] = shorter
+
     ok = True
     worst = {}
     count = {}
@@ -455,19 +492,16 @@ def check(routed_path, report_path, table_path):
             print(f"{key:44s} {row['from']:>6s} {row['to']:>6s} {len(reached):5d} {'':>8s} {'':>8s}  {verdict}")
             ok &= good
             continue
-        if "bound_cycles" in row:
-            cycles, net = row["bound_cycles"]
-            if net not in periods:
-                raise CheckError(f"clock {net} has no constraint in the report")
-            bound = cycles * periods[net]
-        else:
-            bound = row["bound_ns"]
+        bound = bounds[key]
+        above = ["ABOVE PERIOD"] if key in too_long else []
+        ok &= not above
         if key not in worst:
-            print(f"{key:44s} {row['from']:>6s} {row['to']:>6s} {0:5d} {'':>8s} {bound:8.2f}  MISSING")
+            verdict = ", ".join(["MISSING"] + above)
+            print(f"{key:44s} {row['from']:>6s} {row['to']:>6s} {0:5d} {'':>8s} {bound:8.2f}  {verdict}")
             ok = False
             continue
         launch, _, capture, port, _, _, delay, how, _ = worst[key]
-        verdict = "PASS" if delay <= bound else "OVER BOUND"
+        verdict = ", ".join((["OVER BOUND"] if delay > bound else []) + above) or "PASS"
         ok &= delay <= bound
         print(f"{key:44s} {row['from']:>6s} {row['to']:>6s} {count[key]:5d} {delay:8.2f} {bound:8.2f}  {verdict}")
         print(f"    worst {how}: {launch} -> {capture}.{port}")
@@ -477,7 +511,16 @@ def check(routed_path, report_path, table_path):
               f"{delay:.2f} ns): {launch} -> {capture}.{port}")
         ok = False
 
-    print(f"crossings: {len(paths)} paths between clocks, {len(unlisted)} unlisted")
+    for row in rows:
+        if row["crossing"] in too_long:
+            shortest, clock = too_long[row["crossing"]]
+            print(f"crossings: pointer row '{row['crossing']}' (line {row['line']}) has a bound of "
+                  f"{bounds[row['crossing']]:.3f} ns, above the {shortest:.3f} ns period of {clock}, the "
+                  f"shorter of {row['from']} and {row['to']}")
+
+    pointers = sum(row["kind"] == "pointer" for row in rows)
+    print(f"crossings: {len(paths)} paths between clocks, {len(unlisted)} unlisted, "
+          f"{len(too_long)} of {pointers} pointer bounds above the shorter period")
     print(f"crossings: {'PASS' if ok else 'FAIL'}")
     return 0 if ok else 1
 

@@ -1,5 +1,6 @@
 # Crossing check on a small two-clock design, routed in seconds: clean, with an unsynchronized
-# flop planted (PLANT=1) and with the toggle routed through 32 LUT levels (PLANT=2)
+# flop planted (PLANT=1), with the toggle routed through 32 LUT levels (PLANT=2) and, on the clean
+# routing, with a pointer bound longer than its source period (plant 3)
 CROSSINGS_BUILD := $(BUILD)/crossings
 CROSSINGS_CASE := tests/cases/crossings
 CROSSINGS_RTL := rtl/tech/ecp5/tech_sync.sv rtl/tech/ecp5/tech_reset_sync.sv rtl/tech/ecp5/tech_lutram.sv \
@@ -30,4 +31,19 @@ crossings-test:
 	! $(PYTHON) flow/crossings.py $(CROSSINGS_BUILD)/plant0/routed.json $(CROSSINGS_BUILD)/plant0/no-detail.json \
 	  $(CROSSINGS_CASE)/crossing_pair.rst > $(CROSSINGS_BUILD)/plant0/no-detail.txt
 	grep -q "no detailed_net_timings section" $(CROSSINGS_BUILD)/plant0/no-detail.txt
-	@echo "crossings-test: PASSED (clean design passes, planted unsynchronized flop, slow crossing and missing report section fail)"
+
+# One a cycle on the acknowledge is its receiving period but longer than its source period on b
+	mkdir -p $(CROSSINGS_BUILD)/plant3
+	sed '/^FIFO pointers, acknowledge /s/1 b cycle/1 a cycle/' $(CROSSINGS_CASE)/crossing_pair.rst \
+	  > $(CROSSINGS_BUILD)/plant3/crossing_pair.rst
+	grep -q "^FIFO pointers, acknowledge .* pointer  1 a cycle" $(CROSSINGS_BUILD)/plant3/crossing_pair.rst
+	status=0; $(PYTHON) flow/crossings.py $(CROSSINGS_BUILD)/plant0/routed.json $(CROSSINGS_BUILD)/plant0/pnr-report.json \
+	  $(CROSSINGS_BUILD)/plant3/crossing_pair.rst > $(CROSSINGS_BUILD)/plant3/crossings.txt || status=$$?; \
+	  sed "s/^/plant 3: /" $(CROSSINGS_BUILD)/plant3/crossings.txt | grep -v "^plant 3:     worst"; \
+	  echo "plant 3: exit $$status" >> $(CROSSINGS_BUILD)/plant3/crossings.txt
+	grep -q "^FIFO pointers, acknowledge .*  ABOVE PERIOD$$" $(CROSSINGS_BUILD)/plant3/crossings.txt
+	grep -q "^crossings: pointer row 'FIFO pointers, acknowledge' .* above the 6.66[0-9] ns period of b" \
+	  $(CROSSINGS_BUILD)/plant3/crossings.txt
+	grep -q "^crossings: FAIL" $(CROSSINGS_BUILD)/plant3/crossings.txt
+	grep -q "^plant 3: exit 1" $(CROSSINGS_BUILD)/plant3/crossings.txt
+	@echo "crossings-test: PASSED (clean design passes, planted unsynchronized flop, slow crossing, missing report section and pointer bound above its source period fail)"

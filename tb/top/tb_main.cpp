@@ -1141,6 +1141,17 @@ class Scenario {
 
   explicit Scenario(Harness& h) : harness(h) {}
 
+  // Every command of the case language; a line with any other is an error
+  inline static const std::set<std::string> kCommands = {
+      "access", "budget", "clocks", "code_fill", "codes", "commit", "end", "expect_backlog",
+      "expect_first", "expect_lane", "expect_overflow", "expect_report", "expect_sdram", "expect_watch",
+      "fault", "force_overflow", "frames", "frames_config", "frontend", "group_reset", "hold_reports",
+      "hold_until_release", "lag", "limit", "load_codes", "load_weights", "minimum", "poll", "rail",
+      "raw_byte", "read", "repeat", "reset", "seed", "soft_reset", "start_clock", "stop_clock",
+      "trace_abort", "trace_arm", "trace_force", "trace_mode", "trace_read", "trace_readback",
+      "trace_wait", "unplug", "usb", "wait_burst", "wait_idle", "wait_release", "wait_report", "wait_sf",
+      "wait_us", "watch", "write"};
+
   struct Line {
     std::string file;
     std::string file_path;
@@ -1187,7 +1198,12 @@ class Scenario {
         if (equal == std::string::npos) line.words.push_back(word);
         else line.args[word.substr(0, equal)] = word.substr(equal + 1);
       }
-      if (!line.command.empty()) lines.push_back(line);
+      if (line.command.empty()) continue;
+      if (!kCommands.count(line.command)) {
+        fprintf(stderr, "tb: %s:%d: unknown command %s\n", line.file.c_str(), number, line.command.c_str());
+        return false;
+      }
+      lines.push_back(line);
     }
     return true;
   }

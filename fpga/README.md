@@ -19,18 +19,31 @@ every seed of `make pnr-seeds` run `flow/crossings.py` on the routed netlist and
 detailed timing report (`--detailed-timing-report`). It finds every path from a flop or RAM of
 one clock to a flop or RAM of another, takes the worst arrival at each capture pin, and fails on
 a listed crossing with no path, a path over its own bound, a path on no list, or a report without
-the per-endpoint section. The report clock has no net of its own here, so its crossings are core
-paths.
+the per-endpoint section. It also fails a pointer row (a gray pointer, or a FIFO's reset request
+or acknowledge) whose bound is longer than the shorter of its two clock periods, taken from the
+clock constraints in nextpnr's report. The report clock has no net of its own here, so its
+crossings are core paths.
 
 nextpnr does not time a LUT RAM from its write clock to its read data. The check bounds those
 paths by the RAM's write clock to read data delay (0.72 ns, Trellis timing database, speed
 grade 8) plus the worst arrival at the reading flop. `make crossings-test` (in CI) routes a small
 two-clock design in seconds and shows the check passing on it and failing on a planted
 unsynchronized flop, on a toggle routed through 32 LUT levels (7.23 ns against its 6.67 ns
-bound, beside a 6.93 ns status path that meets its own loose bound in the same clock pair, in
-the CI run at cdbe3ae) and on a report without the detailed section. In the release run at
-07d9726 the check passes on all four seeds of `make pnr-seeds`, with 17,503 paths between
-clocks and none unlisted (place-and-route record).
+bound, beside a 6.93 ns status path that meets its own loose bound in the same clock pair), on a
+report without the detailed section, and on a table whose FIFO acknowledge row allows one 10 ns
+period of its receiving clock although the acknowledge leaves on the 6.67 ns clock. These
+figures are from `make crossings-test` on the working tree on top of d482b8f, where the run
+took 29 s.
+
+In the release 1.0 run at 07d9726 (51.2 MHz core clock) the check passes on all four seeds of
+`make pnr-seeds`, with 17,503 paths between clocks and none unlisted (place-and-route record).
+At 56.32 MHz only seed 1 has been routed so far (working tree on top of 1cb0c8a with the new
+PLL). Its routed netlist was checked again by the current `flow/crossings.py` against the
+crossing table of d482b8f with the kind column added, and it passes with 17,503 paths between
+clocks, none unlisted, all 14 pointer bounds within the shorter period and the slowest pointer
+path at 1.49 ns (trace record FIFO acknowledge, against 10 ns). The same netlist against that
+table with every pointer row bounded by its receiving period, as before d482b8f, fails on 7 of
+the 14 pointer rows. Seeds 2 to 4 have not been run at 56.32 MHz.
 
 ## SDRAM I/O budget
 
@@ -48,9 +61,10 @@ cell on the same clock network, so most of their delay cancels and only the skew
 counts. `make sdram-io` places the unit alone on its real pins (seed 1, at 9184cac), and all 55
 SDRAM pins and the clock pin get their registers in the I/O logic (56 IOLOGIC components in the
 log). The one fabric path at the pins is the DQ output enable, which routes in 3.95 ns there (path
-to `g_dq[31].u_pad.T`). In the whole design of the release run at 07d9726 the same path takes
-4.01 to 4.69 ns on the four seeds. It rises a cycle before the first write word and falls a cycle
-after the last, so it has a full cycle of slack.
+to `g_dq[31].u_pad.T`). In the whole design of the release 1.0 run at 07d9726 the same path
+takes 4.01 to 4.69 ns on the four seeds, and 3.87 ns on seed 1 at 56.32 MHz (working tree on top
+of 1cb0c8a). It rises a cycle before the first write word and falls a cycle after the last, so
+it has a full cycle of slack.
 
 | SDRAM item | value | source |
 |---|---|---|
@@ -116,7 +130,7 @@ report the paths inside the I/O cell or the clock insertion delay.
 | input register setup, hold | 0.1 ns | 0.0 ns | assumed |
 | output register clock to pad, LVCMOS33 | 1.5 ns | 3.0 ns | assumed |
 | output buffer enable or disable | | 3.0 ns | assumed |
-| bus enable flop to pad T, routed | | 2.99 ns | nextpnr, release run at 07d9726 (2.55 to 2.99 ns on the four seeds) |
+| bus enable flop to pad T, routed | | 2.99 ns | nextpnr, release 1.0 run at 07d9726 (2.55 to 2.99 ns on the four seeds) |
 
 Inputs. The byte launched at one edge arrives at the input register at most 7.2 + 0.5 + 1.0 +
 3.6 = 12.3 ns after that edge, while the next edge reaches the register at least 16.67 + 0.4 +
@@ -146,12 +160,18 @@ and a delay value of 127, the eight data pins with the output register as well),
 marked for the I/O cell was left in the fabric. Every register-to-register path of the USB clock
 meets 60 MHz. The slowest one goes from the TXE# input register through the bus-direction
 logic to the OE# output register in 10.37 ns (96.44 MHz), and the slowest output path of the
-previous layout (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. The other clocks
-of that run are core 76.23 MHz, link A 138.24 MHz, link B 133.05 MHz and SDRAM 666 MHz, with no
-hold violation listed, and the USB crossings route in 1.40 ns (to the core) and 1.27 ns (from it).
-In the release run at 07d9726 the USB clock meets 60 MHz on all four seeds (71.66 to 84.67 MHz),
-its critical path on every seed still runs from the TXE# input register to the OE# output
-register, and seed 1 has 64 IOLOGIC and 14 SIOLOGIC cells after packing.
+previous layout (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. That run had the
+51.2 MHz core clock. Its other clocks reached core 76.23 MHz, link A 138.24 MHz, link B
+133.05 MHz and SDRAM 666 MHz, with no hold violation listed, and the USB crossings routed in
+1.40 ns (to the core) and 1.27 ns (from it). In the release 1.0 run at 07d9726, also at
+51.2 MHz, the USB clock meets 60 MHz on all four seeds (71.66 to 84.67 MHz), its critical path
+on every seed still runs from the TXE# input register to the OE# output register, and seed 1 has
+64 IOLOGIC and 14 SIOLOGIC cells after packing.
+
+At 56.32 MHz, seed 1 (working tree on top of 1cb0c8a with the new PLL) reaches 88.84 MHz on the
+USB clock and 64.11 MHz on the core clock, with no hold violation listed. Its worst USB crossing
+paths are 1.13 ns to the core and 1.65 ns from it, and the bus enable reaches the data pads' T
+inputs in 2.38 ns, within the 2.99 ns used above.
 
 Every assumed figure of this budget must be replaced by the FT232H and ECP5 data sheet values
 and the board's lengths before a board is run. The output setup margin of 1.17 ns is the one to
@@ -227,8 +247,8 @@ paths inside the I/O logic or the clock insertion delay, so no routed run checks
 The `IDDRX1F` outputs and everything after them are fabric paths of the link clock and are
 timed by nextpnr. `make synth pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED
 and DEL_VALUE 39, one on each link data pin, each feeding the `IDDRX1F` of its pin, and the pack
-log connects each of them to its pin's I/O logic. The netlist of the release run at 07d9726 has
-the same eight (netlist run record).
+log connects each of them to its pin's I/O logic. The netlist of the release 1.0 run at 07d9726
+has the same eight (netlist run record).
 
 ## Resets
 

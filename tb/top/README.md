@@ -4,7 +4,7 @@ The testbench runs `uad_core` in Verilator with the generic technology wrappers 
 
 ## How it works
 
-A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 51.2 MHz, the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
+A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 56.32 MHz (1.28 MHz times `TB_CHIP_CYCLES`, 44, in mk/tb.mk), the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
 
 The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample). A case can instead name a scenario of the stimulus library (`frames`), which brings RRC pulses, the Case 1 and Case 3 multipath profiles and the library's default settings (`frames_config`). Group stops in such a scenario stop the forwarded clock of that group.
 
@@ -73,7 +73,7 @@ A probe capture keeps the model's taps of the subframes processed while it runs 
 
 | point | record | compared with |
 |---|---|---|
-| 0 to 7 | channelizer output of that antenna | every whole window of 512 samples equals the model's `WindowTap` of one SEQ, in SEQ order |
+| 0 to 7 | channelizer output of that antenna | every whole window of NWIN samples (538 at W = 141) equals the model's `WindowTap` of one SEQ, in SEQ order |
 | 8 | lane result | the model's `LaneTap` for its carrier, code, position and antenna in the record's own subframe |
 | 9 | combiner metric | the model's `MetricTap` for its carrier, code and position in the record's own subframe |
 | 10 | report entry word and header | every entry word before a header equals the model's report of the header's SEQ |
@@ -134,7 +134,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | FORCE_OVF on an antenna that is PENDING after a rejoin |
 | soft_reset_with_group_bit | soft reset written together with a group reset bit |
 | stale_carrier_entries | entries of a carrier disabled by a later commit read zero |
-| full_load | three carriers, eight codes, 256 positions, eight beams, window at the UpPTS, with the budget check |
+| full_load | three carriers, eight codes, 282 positions, eight beams, window at the UpPTS, with the budget check |
 | late_window_start | WINDOW_START 12288 clamped to 12,272, so both windows are credited to their own subframes with the full mask |
 | armed_all_links_down | commit armed in SEQ 2, both groups reset while SEQ 2 collects: the commit stays armed, SEQ 2 is processed with configuration 1, the copies follow after it |
 | captured_no_links | commit captured at the start of SEQ 2, both link clocks stopped before its window: the processing copy is taken at once, shadow writes are accepted again and SEQ 4 reports with configuration 2 |
@@ -202,7 +202,7 @@ Only what the host sees is compared: every register reply, the reports and the t
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
 | `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
-| `make tb-full` | `full_load`, printing the correlation cycles against the 204,800-cycle budget and the report time after the UpPTS end |
+| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when the load is short of 3 x 2W x 2 x 128 taps |
 | `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
 | `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
 | `make netlist-smoke` | the netlist smoke case (`tests/cases/netlist/smoke.txt`) on the synthesized netlist, outside CI |
@@ -212,7 +212,11 @@ A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, 
 
 ## Results
 
-The release run, `make -k -j10 full MC_THREADS=4` from a clean clone of commit 07d9726, gave these results:
+At W = 141 and 56.32 MHz, `make tb-full` at cd0e02b correlated the full load in 216,627 of 225,280 cycles (76.9 % of the subframe) and completed its reports 230,042 cycles after the UpPTS end (limit 281,600), and `make tb-trace-full` on the working tree on top of 1cb0c8a read 6,018,792 link words in 23,700 blocks back over USB word for word in 1,156 s. The short regression passed 62 of 62 cases at a4b3135's tree (`make tb-short TB_JOBS=3`, 9 min 44 s).
+
+    tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
+
+The release 1.0 run at W = 128 and 51.2 MHz, `make -k -j10 full MC_THREADS=4` from a clean clone of commit 07d9726, gave these results:
 
 | target | result |
 |---|---|
