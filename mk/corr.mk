@@ -6,22 +6,26 @@ CORR_GENERIC := $(addprefix rtl/tech/generic/,$(CORR_WRAPPERS))
 CORR_ECP5 := $(addprefix rtl/tech/ecp5/,$(CORR_WRAPPERS))
 CORR_COLS := 1 2 4 8
 CORR_TB_SEED ?= 1
+
+# Testbench runs as COLS:W:CHIP_CYCLES. Every lane count at W = 141 and 56.32 MHz, and the
+# prototype array once more at W = 128 and 51.2 MHz.
+CORR_RUNS := $(foreach cols,$(CORR_COLS),$(cols):141:44) 4:128:40
 CORR_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal \
 	--output-split 0 --output-split-cfuncs 0 --x-assign unique --x-initial unique
 
 .PHONY: corr-lint corr-fanout corr-test corr-ooc
 
 corr-lint:
-	set -e; for cols in $(CORR_COLS); do \
-	  $(VERILATOR) --lint-only -Wall -GCOLS=$$cols --top-module uad_corr_array $(CORR_GENERIC) $(CORR_RTL); \
-	  echo "corr-lint: COLS=$$cols clean"; \
-	done
+	set -e; for w in 128 141; do for cols in $(CORR_COLS); do \
+	  $(VERILATOR) --lint-only -Wall -GCOLS=$$cols -GW=$$w --top-module uad_corr_array $(CORR_GENERIC) $(CORR_RTL); \
+	  echo "corr-lint: COLS=$$cols W=$$w clean"; \
+	done; done
 
 # The distribution must survive synthesis, which merges identical flops unless they are kept
 corr-fanout:
 	set -e; for cols in 4 8; do \
 	  mkdir -p $(CORR_BUILD)/synth$$cols; \
-	  $(YOSYS) -q -l $(CORR_BUILD)/synth$$cols/synth.log -p "read_slang -GCOLS=$$cols -GW=128 $(CORR_ECP5) \
+	  $(YOSYS) -q -l $(CORR_BUILD)/synth$$cols/synth.log -p "read_slang -GCOLS=$$cols -GW=141 $(CORR_ECP5) \
 	    $(CORR_RTL) --top uad_corr_array; synth_ecp5 -top uad_corr_array -nowidelut \
 	    -json $(CORR_BUILD)/synth$$cols/corr.json"; \
 	  $(PYTHON) tb/unit/corr/fanout_check.py $(CORR_BUILD)/synth$$cols/corr.json uad_corr_array; \
@@ -31,22 +35,24 @@ corr-fanout:
 # Memories and flops start random, so that a missing reset or zero mask shows up.
 corr-test: corr-lint corr-fanout
 	mkdir -p $(CORR_BUILD)
-	set -e; for cols in $(CORR_COLS); do \
-	  $(CORR_VERILATOR) -GCOLS=$$cols --top-module tb_corr -Mdir $(CORR_BUILD)/sim$$cols \
-	    $(CORR_GENERIC) $(CORR_RTL) tb/unit/corr/tb_corr.sv > $(CORR_BUILD)/build$$cols.log 2>&1 \
-	    || { tail -20 $(CORR_BUILD)/build$$cols.log; exit 1; }; \
-	  $(CORR_BUILD)/sim$$cols/Vtb_corr +seed=$(CORR_TB_SEED) +verilator+rand+reset+2 +verilator+seed+$(CORR_TB_SEED) | tee $(CORR_BUILD)/test$$cols.log; \
-	  grep -q '^TB_CORR_OK$$' $(CORR_BUILD)/test$$cols.log \
-	    || { echo "corr-test: COLS=$$cols failed"; exit 1; }; \
+	set -e; for run in $(CORR_RUNS); do \
+	  cols=$${run%%:*}; rest=$${run#*:}; w=$${rest%%:*}; chip=$${rest#*:}; name=c$$cols-w$$w; \
+	  $(CORR_VERILATOR) -GCOLS=$$cols -GW=$$w -GCHIP_CYCLES=$$chip --top-module tb_corr -Mdir $(CORR_BUILD)/sim-$$name \
+	    $(CORR_GENERIC) $(CORR_RTL) tb/unit/corr/tb_corr.sv > $(CORR_BUILD)/build-$$name.log 2>&1 \
+	    || { tail -20 $(CORR_BUILD)/build-$$name.log; exit 1; }; \
+	  $(CORR_BUILD)/sim-$$name/Vtb_corr +seed=$(CORR_TB_SEED) +verilator+rand+reset+2 +verilator+seed+$(CORR_TB_SEED) \
+	    | tee $(CORR_BUILD)/test-$$name.log; \
+	  grep -q '^TB_CORR_OK$$' $(CORR_BUILD)/test-$$name.log \
+	    || { echo "corr-test: COLS=$$cols W=$$w failed"; exit 1; }; \
 	done
 
-# Timing of the prototype array alone at 75 MHz, a few seeds, two at a time
+# Timing of the prototype array alone at W = 141 and 75.1 MHz, a few seeds, two at a time
 CORR_OOC_SEEDS ?= 1 2 3 4
-CORR_OOC_MHZ ?= 75
+CORR_OOC_MHZ ?= 75.1
 
 corr-ooc:
 	mkdir -p $(CORR_BUILD)/ooc
-	$(YOSYS) -q -l $(CORR_BUILD)/ooc/synth.log -p "read_slang -GCOLS=4 -GW=128 $(CORR_ECP5) $(CORR_RTL) \
+	$(YOSYS) -q -l $(CORR_BUILD)/ooc/synth.log -p "read_slang -GCOLS=4 -GW=141 $(CORR_ECP5) $(CORR_RTL) \
 	  --top uad_corr_array; synth_ecp5 -top uad_corr_array -nowidelut -json $(CORR_BUILD)/ooc/corr.json; \
 	  tee -q -o $(CORR_BUILD)/ooc/stat.txt stat"
 	rm -f $(CORR_BUILD)/ooc/seed*.json

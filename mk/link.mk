@@ -122,7 +122,7 @@ link-ooc:
 	  read_slang $(LINK_OOC_SRC) --top uad_link_group; \
 	  synth_ecp5 -top uad_link_group -nowidelut -json $(LINK_BUILD)/ooc/group.json; \
 	  tee -q -o $(LINK_BUILD)/ooc/group.stat stat"
-	printf 'ctx.addClock("link_clk", 160)\nctx.addClock("clk_core", 75)\n' > $(LINK_BUILD)/ooc/clocks.py
+	printf 'ctx.addClock("link_clk", 160)\nctx.addClock("clk_core", 75.1)\n' > $(LINK_BUILD)/ooc/clocks.py
 	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $(LINK_BUILD)/ooc/group.json --out-of-context \
 	  --placer static --pre-pack $(LINK_BUILD)/ooc/clocks.py --seed 1 \
 	  --report $(LINK_BUILD)/ooc/report.json > $(LINK_BUILD)/ooc/pnr.log 2>&1

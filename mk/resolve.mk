@@ -11,7 +11,7 @@ RESOLVE_TECH_ECP5 := rtl/tech/ecp5/tech_ram_sdp.sv rtl/tech/ecp5/tech_lutram.sv 
 	rtl/tech/ecp5/tech_arith_divider.sv
 RESOLVE_VFLAGS := -Wall -Wno-DECLFILENAME
 RESOLVE_CFLAGS := -O2 -std=c++17
-RESOLVE_OOC_MHZ := 75
+RESOLVE_OOC_MHZ := 75.1
 
 .PHONY: resolve-lint resolve-test resolve-ooc resolve-sim resolve-xcheck resolve-faults
 
@@ -45,7 +45,8 @@ $(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERI
 $(RESOLVE_BUILD)/resolver_cols%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	mkdir -p $(@D)
-	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=128 -CFLAGS -DTB_COLS=$* \
+	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=141 -CFLAGS -DTB_W=141 \
+	  -CFLAGS -DTB_COLS=$* \
 	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
@@ -56,7 +57,7 @@ $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(R
 	  $(COMB_TECH_GENERIC) $(COMB_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_combiner.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
-RESOLVE_SIMS := $(RESOLVE_BUILD)/resolver_w128/Vuad_resolver $(RESOLVE_BUILD)/resolver_w141/Vuad_resolver \
+RESOLVE_SIMS := $(RESOLVE_BUILD)/resolver_w141/Vuad_resolver $(RESOLVE_BUILD)/resolver_w128/Vuad_resolver \
 	$(RESOLVE_BUILD)/resolver_cols1/Vuad_resolver $(RESOLVE_BUILD)/resolver_cols8/Vuad_resolver \
 	$(RESOLVE_BUILD)/combiner_c4/Vuad_combiner $(RESOLVE_BUILD)/combiner_c1/Vuad_combiner \
 	$(RESOLVE_BUILD)/combiner_c8/Vuad_combiner
@@ -84,20 +85,25 @@ resolve-xcheck: $(COMB_RTL) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
 resolve-faults: $(RESOLVE_MODEL_LIB)
 	BUILD=$(BUILD) MAKE="$(MAKE)" $(PYTHON) $(RESOLVE_TB)/plant_faults.py
 
-# Out-of-context timing, one unit at a time
-$(RESOLVE_BUILD)/ooc/uad_combiner.json: $(COMB_RTL) $(COMB_TECH_ECP5)
+# Out-of-context timing, one unit at a time, the resolver at W = 141
+$(RESOLVE_BUILD)/ooc/uad_combiner.json: $(COMB_RTL) $(COMB_TECH_ECP5) mk/resolve.mk
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(@D)/uad_combiner.synth.log -p "read_slang $(COMB_TECH_ECP5) $(COMB_RTL) --top uad_combiner; \
 	  synth_ecp5 -top uad_combiner -nowidelut -json $@; tee -q -o $(@D)/uad_combiner.stat stat"
 
-$(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5)
+$(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5) mk/resolve.mk
 	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
+	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang -GW=141 $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
 	  synth_ecp5 -top uad_resolver -nowidelut -json $@; tee -q -o $(@D)/uad_resolver.stat stat"
 
+# The static placer never settles the resolver at W = 141 on seeds 1 and 3 (four of its 14 block
+# RAMs stay overlapped for thousands of iterations), so the units use seed 2, and a run that has not
+# finished in 30 minutes fails.
+RESOLVE_OOC_SEED ?= 2
+
 $(RESOLVE_BUILD)/ooc/%.report.json: $(RESOLVE_BUILD)/ooc/%.json
-	$(NEXTPNR) --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \
-	  --freq $(RESOLVE_OOC_MHZ) --report $@ --log $(RESOLVE_BUILD)/ooc/$*.pnr.log
+	timeout 1800 $(NEXTPNR) --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \
+	  --seed $(RESOLVE_OOC_SEED) --freq $(RESOLVE_OOC_MHZ) --report $@ --log $(RESOLVE_BUILD)/ooc/$*.pnr.log
 
 resolve-ooc: $(RESOLVE_BUILD)/ooc/uad_combiner.report.json $(RESOLVE_BUILD)/ooc/uad_resolver.report.json
 	$(PYTHON) $(RESOLVE_TB)/ooc_summary.py uad_combiner $(RESOLVE_BUILD)/ooc/uad_combiner.report.json \

@@ -56,8 +56,8 @@ report-test:
 report-faults:
 	MAKE="$(MAKE)" BUILD=$(BUILD) $(PYTHON) tb/unit/regs/plant_faults.py
 
-# Report table and its clock divider alone, at 75 MHz on the core clock (outside CI)
-REPORT_OOC_MHZ := 75
+# Report table and its clock divider alone, at 75.1 MHz on the core clock (outside CI)
+REPORT_OOC_MHZ := 75.1
 REPORT_OOC_RTL := rtl/tech/ecp5/tech_ram_dp.sv rtl/tech/ecp5/tech_clock_divider.sv rtl/regs/uad_report_table.sv \
 	tb/unit/regs/report_ooc.sv
 

@@ -27,8 +27,8 @@ trace-smoke:
 	grep -E "^(FAIL|trace-smoke)" $(TRACE_BUILD)/smoke.log | head -20
 	grep -q "^trace-smoke: PASSED" $(TRACE_BUILD)/smoke.log
 
-# The core side at 75 MHz and the crossing's read side at 133 MHz on clk_sdram
-TRACE_OOC_CORE_MHZ ?= 75
+# The core side at 75.1 MHz and the crossing's read side at 133 MHz on clk_sdram
+TRACE_OOC_CORE_MHZ ?= 75.1
 TRACE_OOC_SDRAM_MHZ ?= 133
 
 trace-ooc:

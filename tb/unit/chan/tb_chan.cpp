@@ -18,12 +18,20 @@
 namespace {
 
 #ifndef CHAN_NWIN
-#define CHAN_NWIN 512
+#define CHAN_NWIN 538
+#endif
+
+// Core cycles per chip: 44 at 56.32 MHz, 40 at 51.2 MHz
+#ifndef CHAN_CHIP_CYCLES
+#define CHAN_CHIP_CYCLES 44
 #endif
 
 constexpr int kWindow = CHAN_NWIN;
 constexpr int kStartLimit = 12800 - kWindow - 16;
-constexpr double kCyclesPerSlot = 51.2 / 7.5;
+constexpr int kChipCycles = CHAN_CHIP_CYCLES;
+
+// The core clock is kChipCycles x 1.28 MHz, and the link's word slots come at 7.5 MHz
+constexpr double kCyclesPerSlot = kChipCycles * 1.28 / 7.5;
 
 // A sample reaches the elastic buffer this many cycles after smp_valid, so an overflow_event seen
 // kDropLatency cycles after a sample without a force in between means that sample was dropped.
@@ -34,8 +42,9 @@ constexpr int kDropLatency = 0;
 // testbench uses the latest value that still works.
 constexpr int kSettingsDelay = 17;
 
-// With 15 cycles per sample pair and at least 6.8 cycles between link samples, the buffer never
-// holds more than a few samples. Four leaves room for the link FIFO handing over samples back to back.
+// With 15 cycles per sample pair and at least 6.8 cycles between link samples (7.5 at 56.32 MHz),
+// the buffer never holds more than a few samples. Four leaves room for the link FIFO handing over
+// samples back to back.
 constexpr int kBacklogBound = 4;
 
 enum class Data { kRandom, kFullScale, kMatched };
@@ -119,7 +128,8 @@ class Bench {
   }
 
   void run(const Stream& stream) {
-    std::printf("stream %s: %zu subframes, %+.0f ppm\n", stream.name.c_str(), stream.subframes.size(), stream.ppm);
+    std::printf("stream %s: %zu subframes, %+.0f ppm, NWIN %d, %.3f cycles per slot\n", stream.name.c_str(),
+                stream.subframes.size(), stream.ppm, kWindow, kCyclesPerSlot);
     std::vector<Drive> drives = build(stream);
     std::vector<uint64_t> arrival = schedule(stream, drives);
     int max_backlog = 0;

@@ -1,7 +1,9 @@
 // Four-state run of uad_chan: no unknown control output from the end of reset on
 `timescale 1ns / 1ps
 
-module tb_chan_xcheck;
+module tb_chan_xcheck #(
+  parameter int NWIN = 538
+);
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -20,7 +22,7 @@ module tb_chan_xcheck;
   logic [1:0]  tap_carrier;
   logic [9:0]  tap_addr;
 
-  uad_chan #(.NWIN(512)) dut (
+  uad_chan #(.NWIN(NWIN)) dut (
     .clk_core       (clk),
     .rst_core_n     (rst_n),
     .smp_valid      (smp_valid),
@@ -119,9 +121,9 @@ module tb_chan_xcheck;
     rd_en = 1'b0;
     repeat (4) @(negedge clk);
 
-    if (writes != 3 * 512) begin
+    if (writes != 3 * NWIN) begin
       errors++;
-      $display("FAIL xcheck: %0d capture writes, expected %0d", writes, 3 * 512);
+      $display("FAIL xcheck: %0d capture writes, expected %0d", writes, 3 * NWIN);
     end
     if (dones != 1 || reads != 64) begin
       errors++;

@@ -40,7 +40,7 @@ FAULTS = [
     ("npos-clamp", ["npos 0: 4 results, expected 8"],
      [(ARRAY, "if (value < 10'd2) return 10'd2;", "if (value < 10'd1) return 10'd1;")]),
     ("pass-bubble", ["result gaps other than 128", "cycles from start to the last result, expected",
-                     "more than 204800"],
+                     "more than the budget of"],
      [(ARRAY, BUBBLE_OLD, BUBBLE_NEW)]),
     ("empty-done", ["no carrier: done never came"],
      [(ARRAY, "done      <= finish || (state == SEEK && !first_found[SLOT_W]);", "done      <= finish;")]),

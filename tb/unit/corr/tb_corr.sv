@@ -1,13 +1,17 @@
 // Unit testbench of the correlator array against a behavioural reference
 module tb_corr #(
   parameter int COLS = 4,
-  parameter int W = 128
+  parameter int W = 141,
+  parameter int CHIP_CYCLES = 44
 );
 
   localparam int GROUPS = 8 / COLS;
   localparam int NPOS_MAX = 2 * W;
   localparam int LATENCY = 9;
   localparam int COPY_LIMIT = 256;
+
+  // Correlation budget, 80 % of a subframe of 6400 chips
+  localparam int LOAD_BUDGET = 6400 * CHIP_CYCLES * 4 / 5;
 
   typedef logic [COLS-1:0][7:0][15:0] lanes_t;
 
@@ -522,11 +526,12 @@ module tb_corr #(
                      failures == failures_before ? "PASS" : "FAIL", COLS, full_cycles,
                      3 * GROUPS * NPOS_MAX);
             if (COLS == 4) begin
-              check(full_cycles > 0 && full_cycles <= 204800,
-                    $sformatf("full load took %0d cycles (0 if it never finished), more than 204800",
-                              full_cycles));
-              $display("%s COLS=%0d full load within 204800 cycles",
-                       full_cycles > 0 && full_cycles <= 204800 ? "PASS" : "FAIL", COLS);
+              check(full_cycles > 0 && full_cycles <= LOAD_BUDGET,
+                    $sformatf("full load took %0d cycles (0 if it never finished), more than the budget of %0d",
+                              full_cycles, LOAD_BUDGET));
+              $display("%s COLS=%0d W=%0d full load within %0d cycles (%0d per chip)",
+                       full_cycles > 0 && full_cycles <= LOAD_BUDGET ? "PASS" : "FAIL", COLS, W, LOAD_BUDGET,
+                       CHIP_CYCLES);
             end
           end else if (step.name == "host port and copy") begin
             $display("%s COLS=%0d %s: copy done %0d cycles after code_copy_start",
@@ -540,7 +545,7 @@ module tb_corr #(
       endcase
     end
 
-    $display("corr COLS=%0d seed %0d: %0d checks, %0d failed", COLS, seed, checks, failures);
+    $display("corr COLS=%0d W=%0d seed %0d: %0d checks, %0d failed", COLS, W, seed, checks, failures);
     if (failures == 0 && checks > 0) $display("TB_CORR_OK");
     $finish;
   end

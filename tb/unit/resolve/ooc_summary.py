@@ -32,12 +32,12 @@ def main():
 
     worst = min(entry["achieved"] for entry in fmax.values())
     for clock, entry in sorted(fmax.items()):
-        print(f"{unit}: {clock} Fmax {entry['achieved']:.1f} MHz (target {target:.0f})")
+        print(f"{unit}: {clock} Fmax {entry['achieved']:.1f} MHz (target {target:g})")
     print(f"{unit}: LUT4 {luts}, TRELLIS_COMB {cells('TRELLIS_COMB')}, TRELLIS_FF {cells('TRELLIS_FF')}, "
           f"DP16KD {cells('DP16KD')} (netlist {block_rams}), MULT18X18D {cells('MULT18X18D')} "
           f"(netlist {multipliers}), TRELLIS_RAMW {cells('TRELLIS_RAMW')}")
     if worst < target:
-        sys.exit(f"{unit}: Fmax {worst:.1f} MHz is below {target:.0f} MHz")
+        sys.exit(f"{unit}: Fmax {worst:.1f} MHz is below {target:g} MHz")
 
 
 if __name__ == "__main__":

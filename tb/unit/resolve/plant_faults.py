@@ -135,7 +135,7 @@ def main():
 
         comb = os.path.join(rtl, "comb", "uad_combiner.sv")
         resolve = " ".join(os.path.join(rtl, "resolve", f) for f in ("uad_serial_mult.sv", "uad_resolver.sv"))
-        binary = (os.path.join(area, "resolver_w128", "Vuad_resolver") if bench == "resolver"
+        binary = (os.path.join(area, "resolver_w141", "Vuad_resolver") if bench == "resolver"
                   else os.path.join(area, "combiner_c4", "Vuad_combiner"))
         built = subprocess.run([make, "--no-print-directory", f"RESOLVE_BUILD={area}", f"COMB_RTL={comb}",
                                 f"RESOLVE_RTL={resolve}", binary], capture_output=True, text=True)

@@ -660,7 +660,7 @@ int main(int argc, char** argv) {
     sf.profile[1][1][117] = 502816;
     sf.profile[2][1][117] = 502817;
     sf.expect_status = {{0, 0, 1}, {0, 1, 1}, {0, 2, 3}, {1, 0, 1}, {1, 1, 3}, {2, 0, 1}, {2, 1, 1}};
-    if (kMaxPositions == 256) cases.push_back(sf);
+    cases.push_back(sf);
   }
 
   // Collision against the raised limit of 4,022,500 per window. On carrier 1, code 1's second
@@ -687,7 +687,7 @@ int main(int argc, char** argv) {
     }
     sf.profile[1][1][177] = 502816;
     sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {2, 0, 1}, {2, 1, 2}};
-    if (kMaxPositions == 256) cases.push_back(sf);
+    cases.push_back(sf);
   }
 
   // Censoring, including a CENSOR value below 256
@@ -700,8 +700,15 @@ int main(int argc, char** argv) {
   }
 
   {
-    // One position exactly at the censor limit: 252 values of 240 and four of 1008 give M0 = 252,
-    // and 256 x 1008 = 1024 x 252, so the four are kept
+    // Four positions exactly at the censor limit over a background of 240, so they are kept. The
+    // mean M0 is the m with M0 = floor(((P - 4) x 240 + 16 m) / P), and the four are set to 4m, so
+    // that 256 x 4m = 1024 x M0. With P = 256 that is m = 252 (four of 1008), with P = 282 m = 250.
+    int mean = 240;
+    while (mean < 1000 && ((kMaxPositions - 4) * 240 + 16 * mean) / kMaxPositions != mean) mean++;
+    if (((kMaxPositions - 4) * 240 + 16 * mean) / kMaxPositions != mean) {
+      std::printf("FAIL resolver censor boundary: no mean found for %d positions\n", kMaxPositions);
+      return 1;
+    }
     Subframe sf;
     sf.name = "censor boundary";
     sf.carriers = 0x1;
@@ -709,8 +716,8 @@ int main(int argc, char** argv) {
     sf.restart = {0x01, 0, 0};
     sf.settings = defaults();
     sf.profile[0][0] = std::vector<uint64_t>(kMaxPositions, 240);
-    for (int i = 0; i < 4; i++) sf.profile[0][0][50 * i + 7] = 1008;
-    if (kMaxPositions == 256) cases.push_back(sf);
+    for (int i = 0; i < 4; i++) sf.profile[0][0][50 * i + 7] = 4 * mean;
+    cases.push_back(sf);
   }
 
   // Floor restart and update across subframes
@@ -815,9 +822,11 @@ int main(int argc, char** argv) {
     std::printf("FAIL resolver: no full-rate subframe was timed\n");
     bench.failures++;
   }
-  if (bench.longest_tail > 32768) {
-    std::printf("FAIL resolver: last group took %" PRIu64 " cycles, more than one group correlation (32768)\n",
-                bench.longest_tail);
+  // One group correlation is a pass of 128 cycles at every position
+  const uint64_t group_cycles = uint64_t(kMaxPositions) * 128;
+  if (bench.longest_tail > group_cycles) {
+    std::printf("FAIL resolver: last group took %" PRIu64 " cycles, more than one group correlation (%" PRIu64
+                ")\n", bench.longest_tail, group_cycles);
     bench.failures++;
   }
   if (bench.failures) {

@@ -66,7 +66,7 @@ module tb_xcheck;
   // The report table takes an entry on every other edge
   always @(posedge clk) rep_ready <= !rep_ready;
 
-  uad_resolver #(.W(128)) u_resolver (
+  uad_resolver #(.W(141)) u_resolver (
     .clk_core         (clk),
     .rst_core_n       (rst_n),
     .start            (start),

@@ -1,7 +1,69 @@
 # Unit timing out of context
 
-Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context --placer static` on the LFE5U-85F-8, against 75 MHz on the core clock (a third above the later 56.32 MHz) and 160 MHz on the link clock (a third above 120 MHz).
+Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context --placer static` on the LFE5U-85F-8, against 75.1 MHz on the core clock (a third above 56.32 MHz), 160 MHz on the link clock (a third above 120 MHz), 133 MHz on clk_sdram (a third above 100 MHz) and 80 MHz on the USB clock.
+Release 1.0 ran the core clock at 51.2 MHz and timed it alone at 75 MHz, which is the target in the older sections below.
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
+
+## W = 141 at 75.1 MHz
+
+With the wider window the core clock is 56.32 MHz, so every unit alone must now reach 75.1 MHz.
+The correlator array and the resolver are built at W = 141 and the channelizer with its window of 538 samples.
+The combiner, the report table, the link group, the trace core side and the SDRAM side do not depend on W.
+The figures below come from the working tree on top of a4b3135, whose unit RTL is that of 1cb0c8a (nothing under `rtl/` differs but the channelizer notes).
+Each target ran on its own, at most four at a time:
+
+    make -B chan-ooc
+    make -B corr-ooc
+    make -B resolve-ooc
+    make link-ooc
+    make report-ooc
+    make trace-ooc
+    make sdram-ooc
+
+Every unit meets its clocks.
+The same commands gave the same figures in an earlier pass on the same RTL.
+
+| unit | clock | target | achieved |
+|---|---|---|---|
+| link group | link, core | 160, 75.1 MHz | 186.6, 135.1 MHz |
+| channelizer, one antenna, NWIN = 538 | core | 75.1 MHz | 105.2 MHz |
+| correlator array, COLS = 4, W = 141, seeds 1 to 4 | core | 75.1 MHz | 145.9, 139.5, 138.6, 143.7 MHz |
+| combiner, COLS = 4, seed 2 | core | 75.1 MHz | 94.8 MHz |
+| resolver, W = 141, seed 2 | core | 75.1 MHz | 118.3 MHz |
+| report table with its divider | core | 75.1 MHz | 146.2 MHz |
+| trace core side | core, clk_sdram | 75.1, 133 MHz | 102.8, 188.1 MHz |
+| SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 154.6, 204.2 MHz |
+
+    build/resolve/ooc/uad_combiner.pnr.log:  Max frequency for clock 'clk_core': 94.75 MHz (PASS at 75.10 MHz)
+    build/trace/ooc/pnr.log:                 Max frequency for clock  'clk_core': 102.75 MHz (PASS at 75.10 MHz)
+    build/chan/ooc.log:                      Max frequency for clock 'clk_core': 105.22 MHz (PASS at 75.10 MHz)
+    build/resolve/ooc/uad_resolver.pnr.log:  Max frequency for clock 'clk_core': 118.26 MHz (PASS at 75.10 MHz)
+
+The tightest units and their worst paths on the core clock are below.
+All three are mostly routing.
+
+| unit | achieved | worst path | LUT levels | logic, routing |
+|---|---|---|---|---|
+| combiner, seed 2 | 94.8 MHz | weight copy check index (`check_index`) through the LUT RAM read of the active weights and the compare of old and new words into `changed_run` | 10 | 2.20, 8.36 ns |
+| trace core side | 102.8 MHz | a flop of the output queue through its pop, the raw stage's half-record logic and the next grant (`grant_next`) into a clock enable | 13 | 2.74, 7.00 ns |
+| channelizer | 105.2 MHz | host shift (`bias_shift`) through the rounding bias, the 32-bit add and saturation into `round_y_i` | 6 and a carry chain | 3.51, 5.99 ns |
+
+The combiner's path is the same kind that limited the correlator's first version (a memory read into a compare of the old and new word).
+If it ever becomes critical in the whole design, we expect that registering the active weight read before the compare removes most of it, as it did in the correlator.
+The correlator array at W = 141 is limited, as before, by an active code RAM output into the code bank's copy logic (4.80 ns logic, 2.05 to 2.41 ns routing), and the resolver by a path from the report code through the result LUT RAM and two carry chains into the serial multiplier's operand (3.43 ns logic, 5.02 ns routing).
+
+### Resolver placement
+
+The static placer did not finish the resolver at W = 141 on seed 1 or seed 3.
+Four of its 14 block RAMs stayed overlapped (`overlap: ... RAM=28.6%`) for over 9,000 iterations on seed 1 and over 4,000 on seed 3, with no change, and both runs were stopped.
+Seeds 2 and 4 placed in under 500 iterations and reached 118.3 and 119.9 MHz (seed 4 by hand with the same nextpnr options).
+The resolver at W = 128, with 12 block RAMs, placed on seed 1 in the release runs, so the extra RAMs of the wider store are the likely trigger, but we have not shown it.
+`resolve-ooc` now uses seed 2 for both units (`RESOLVE_OOC_SEED`) and fails a run that takes more than 30 minutes instead of waiting forever.
+On seed 1, before that change, the combiner reached 102.5 MHz with the same RTL.
+
+### Not run
+
+Hold out of context, the register file and the sequencer alone (both take W or the core clock, and no out-of-context target exists for them), the combiner on seeds other than 1 and 2, the channelizer, report table, link group, trace core side and SDRAM side on seeds other than 1, and the link group with its real IDDRX1F cells.
 
 ## Release run at 07d9726
 

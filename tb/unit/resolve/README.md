@@ -4,9 +4,9 @@ The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone
 
 | target | where | what it runs |
 |---|---|---|
-| `make resolve-test` | CI | lint (COLS 1, 2, 4, 8 and W 128, 141), both Verilator benches, the Icarus four-state run |
+| `make resolve-test` | CI | lint (COLS 1, 2, 4, 8 and W 128, 141), both Verilator benches, the Icarus four-state run at W = 141 |
 | `make resolve-faults` | outside CI | plants each fault of `plant_faults.py` in a copy of the RTL and expects its bench to fail with the named check |
-| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75 MHz for each unit, fails below 75 MHz |
+| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75.1 MHz for each unit (the resolver at W = 141, seed 2), fails below 75.1 MHz |
 
 ## Combiner bench
 
@@ -14,7 +14,7 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 128 and 141 and with one and eight codes per group at W = 128, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, checks the hand-worked statuses of the leakage cases against the reference, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
+The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, checks the hand-worked statuses of the leakage cases against the reference, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
 
 The hand-made profiles hit each rule at its boundary:
 
@@ -34,7 +34,7 @@ The hand-made profiles hit each rule at its boundary:
 | collided code sets Pmax | a collided code is the strongest of its carrier, so an accepted code at 1/8 of it is guarded and one exactly at the ratio is kept |
 | leakage bound | a code exactly at THRESHOLD x E + LEAKAGE_BOUND x the other codes' excess is guarded and one above is kept, the excesses of two codes add up, and no code counts its own excess |
 | collision above the leakage | a second window exactly at the raised limit is no collision, one above it is |
-| censor boundary | a metric with 256 m = CENSOR x M0 is kept |
+| censor boundary | a metric with 256 m = CENSOR x M0 is kept, with the background and M0 worked out for the window (four of 1,008 with M0 = 252 at W = 128, four of 1,000 with M0 = 250 at W = 141) |
 | floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
 | all codes disabled, one carrier, no carrier | eight zero entries, one carrier only, and `done` with no entry |
@@ -42,4 +42,4 @@ The hand-made profiles hit each rule at its boundary:
 
 ## Resolver throughput
 
-A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles, four serial multiplies of 16 cycles and up to 32 interpolation steps, about 4P + 290 cycles in all. With P = 256 that is about 1,310 cycles per code, or 5,200 cycles for a group of four codes against the 32,768 cycles that the next group takes to correlate. The guard then takes two serial multiplies per code, about 300 cycles per carrier. The bench has two full-rate subframes, one with random profiles and one with every code detected, which is the slowest. From the last metric of a subframe to `done` it measures 3,918 and 5,250 cycles at W = 128, and 4,956 and 5,674 cycles at W = 141, including the guard and the eight report writes.
+A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles, four serial multiplies of 16 cycles and up to 32 interpolation steps, about 4P + 290 cycles in all. With P = 282 (W = 141) that is about 1,420 cycles per code, or 5,700 cycles for a group of four codes against the 36,096 cycles (2W x 128) that the next group takes to correlate, and the bench fails when the last group takes longer than that. The guard then takes two serial multiplies per code, about 300 cycles per carrier. The bench has two full-rate subframes, one with random profiles and one with every code detected, which is the slowest. From the last metric of a subframe to `done` it measures 3,918 and 5,250 cycles at W = 128, and 4,956 and 5,674 cycles at W = 141, including the guard and the eight report writes.
