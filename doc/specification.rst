@@ -71,7 +71,7 @@ The pass boundaries cost at most one cycle each (1,692 cycles), which leaves 7,0
 ``uad_core`` refuses to elaborate when its passes at 129 cycles each do not fit in 80 % of a subframe (218,268 of 225,280 cycles here).
 The full-load run at W = 141 (``make tb-full`` at cd0e02b) took 216,627 cycles from the array start to the last metric, 51 cycles above the load and 76.9 % of the subframe.
 Release 1.0 ran W = 128 (256 positions, 196,608 cycles in 1,536 passes) at 51.2 MHz, and its full-load run took 196,659 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).
-Every unit is timed alone at 75 MHz, a third above 56.32 MHz.
+Every unit is timed alone at 75.1 MHz, a third above 56.32 MHz.
 
 The core parameter CHIP_CYCLES is the number of core cycles per chip (44 at 56.32 MHz, 40 at 51.2 MHz).
 Every figure that the RTL counts in core cycles (the holdoff, the collection time, the report deadline and the two clock-loss limits) is derived from it rather than fixed, so the rules below are stated as times, and the cycle counts are given at 56.32 MHz with the 51.2 MHz value where the unit tests use it.

@@ -75,8 +75,9 @@ the next SF.
 the Verilator testbench in `tb/unit/chan`. The testbench drives the link slot schedule with a cycle
 of jitter and compares every capture write, every window completion and every read against its own
 reference (`chan_ref.h`), and every write also against the step functions of the bit-exact model.
-It runs once with NWIN = 512 and once with NWIN = 538, the window of the wider search, with 4
-instead of 40 subframes at each clock offset.
+It runs with NWIN = 538 at 44 core cycles per chip (56.32 MHz) over 40 subframes at each clock
+offset, and once more with NWIN = 512 at 40 cycles per chip (51.2 MHz) over 4, where the schedule
+has less spare time.
 
 | case | what is shown |
 |---|---|
@@ -97,7 +98,7 @@ table, built from `uad_chan_coeffs.svh` under `build/chan/icarus`.
 
 ## Implementation figures
 
-`make chan-ooc` places and routes one instance out of context at 75 MHz with seed 1.
+`make chan-ooc` places and routes one instance out of context at 75.1 MHz with seed 1.
 
 | item | value |
 |---|---|
