@@ -3,6 +3,8 @@ MC_BUILD := $(BUILD)/montecarlo
 MC_CXX ?= g++
 MC_CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 MC_THREADS ?= 12
+# W in chips. 128 gives the release 1.0 figures for comparison.
+MC_WINDOW ?= 141
 MC_MODEL_LIB := $(BUILD)/model/libuadmodel.a
 MC_FRAMES := $(sort $(wildcard tests/cases/frames/*.txt))
 
@@ -29,11 +31,11 @@ stimulus-test: $(MC_BUILD)/test_stimulus
 
 # CI: a few hundred subframes at -6 dB, failing on a crash or an absurd figure
 montecarlo-smoke: stimulus-test $(MC_BUILD)/montecarlo
-	timeout 120 $(MC_BUILD)/montecarlo --smoke --threads 2 --out $(MC_BUILD)/smoke.txt
+	timeout 120 $(MC_BUILD)/montecarlo --smoke --window $(MC_WINDOW) --threads 2 --out $(MC_BUILD)/smoke.txt
 
 # Full figures, outside CI. Exits 1 when a bar is missed.
 montecarlo: $(MC_BUILD)/montecarlo
-	$(MC_BUILD)/montecarlo --threads $(MC_THREADS) --out $(MC_BUILD)/results.txt
+	$(MC_BUILD)/montecarlo --window $(MC_WINDOW) --threads $(MC_THREADS) --out $(MC_BUILD)/results.txt
 
 # Leading-edge estimators compared on dumped profiles (runs/montecarlo/attempts.sh)
 $(MC_BUILD)/edge_study: model/edge_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)

@@ -145,12 +145,13 @@ struct Experiment {
   int chunk = 250;
   double below_db = 0.0;  // second access of a pair, dB below the first
   bool same_code = false;
-  double delay_span = kDelaySpan;
+  double delay_span = 0.0;  // latest first path in chips after the UpPTS start, 0 for W - 8
   bool hidden = false;  // placed access on a code cleared in CODE_ENABLE
 };
 
 struct Options {
   int threads = 12;
+  Params params{4, 141};
   double noise_rms = 128.0;
   bool smoke = false;
   bool sweep = false;
@@ -168,14 +169,16 @@ class Stream {
  public:
   Stream(const Options& options, uint64_t seed, bool noise, int hidden_carrier = -1,
          int hidden_code = -1)
-      : options_(options), noise_(noise), random_(seed), bank_(make_code_bank(options.code_seed)),
-        hidden_carrier_(hidden_carrier), hidden_code_(hidden_code) {
+      : options_(options), noise_(noise), detector_(options.params), random_(seed),
+        bank_(make_code_bank(options.code_seed)), hidden_carrier_(hidden_carrier),
+        hidden_code_(hidden_code) {
     detector_.record_windows = false;
     detector_.record_lanes = false;
     detector_.record_metrics = options.sweep || !options.dump.empty();
-    int ws = int(std::min<uint32_t>(options.settings.window_start, window_start_limit(Params())));
+    const Params& params = options.params;
+    int ws = int(std::min<uint32_t>(options.settings.window_start, window_start_limit(params)));
     noise_first_ = 2 * ws - kNoiseMargin;
-    noise_last_ = 2 * (ws + Params().window_samples()) + kNoiseMargin;
+    noise_last_ = 2 * (ws + params.window_samples()) + kNoiseMargin;
     zero_word_ = make_sample_word(0, 0, false);
     start_word_ = make_sample_word(0, 0, true);
     configure();
@@ -189,6 +192,7 @@ class Stream {
     Scenario scenario;
     scenario.settings = options_.settings;
     scenario.code_seed = options_.code_seed;
+    scenario.npos = options_.params.positions();
     if (hidden_carrier_ >= 0) scenario.codes[hidden_carrier_] &= uint8_t(~(1u << hidden_code_));
     for (const auto& w : configuration_writes(scenario, uint8_t(++config_))) {
       ReplyStatus status = detector_.write(w.address, w.data, slot_);
@@ -402,7 +406,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   t.guarded += entry.status == 3;
   if (entry.status == 1) {
     t.detected += 1;
-    double expected = first_path_t8(delay, options.settings.window_start);
+    double expected = first_path_t8(delay, options.settings.window_start, options.params);
     double error = entry.timing - expected;
     t.error_sum += error;
     t.error_square += error * error;
@@ -415,7 +419,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
     uint64_t effective = 0;
     std::vector<uint64_t> metric = stream.profile(access.carrier, access.code, &effective);
     std::ostringstream line;
-    line << e.name << " " << first_path_t8(delay, options.settings.window_start) << " "
+    line << e.name << " " << first_path_t8(delay, options.settings.window_start, options.params) << " "
          << entry.status << " " << entry.timing << " " << effective << " " << entry.position;
     for (uint64_t m : metric) line << " " << m;
     t.dump.push_back(line.str());
@@ -435,7 +439,7 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
 }
 
 // Two accesses on one carrier, the second below_db weaker, on another code or on the same one
-void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
+void pair_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
   Random& random = stream.random();
   Access strong;
   strong.carrier = random.below(kCarriers);
@@ -445,8 +449,8 @@ void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
   Access weak = strong;
   weak.snr_db = e.snr_db - e.below_db;
   if (!e.same_code) weak.code = (strong.code + 1 + random.below(kCodes - 1)) % kCodes;
-  double strong_delay = random.uniform() * kDelaySpan;
-  double weak_delay = random.uniform() * kDelaySpan;
+  double strong_delay = random.uniform() * e.delay_span;
+  double weak_delay = random.uniform() * e.delay_span;
 
   SubframeReport report;
   t.subframes += 1;
@@ -470,7 +474,8 @@ void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
     t.weak_guarded += weak_status == 3;
     if (weak_status == 1) {
       t.weak_detected += 1;
-      t.weak_timed += std::fabs(entries[weak.code].timing - first_path_t8(weak_delay, 2118)) <= 2.0;
+      double expected = first_path_t8(weak_delay, options.settings.window_start, options.params);
+      t.weak_timed += std::fabs(entries[weak.code].timing - expected) <= 2.0;
     }
   }
   for (int k = 0; k < kCodes; ++k) {
@@ -482,7 +487,7 @@ void pair_trial(const Experiment& e, Stream& stream, Tally& t) {
 
 // Two equal accesses and a third below_db weaker, on three codes of one carrier. The weaker
 // one is counted in the weak fields and both stronger ones in the strong fields.
-void triple_trial(const Experiment& e, Stream& stream, Tally& t) {
+void triple_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
   Random& random = stream.random();
   Access first;
   first.carrier = random.below(kCarriers);
@@ -495,9 +500,9 @@ void triple_trial(const Experiment& e, Stream& stream, Tally& t) {
   weak.snr_db = e.snr_db - e.below_db;
   do weak.code = random.below(kCodes);
   while (weak.code == first.code || weak.code == second.code);
-  double first_delay = random.uniform() * kDelaySpan;
-  double second_delay = random.uniform() * kDelaySpan;
-  double weak_delay = random.uniform() * kDelaySpan;
+  double first_delay = random.uniform() * e.delay_span;
+  double second_delay = random.uniform() * e.delay_span;
+  double weak_delay = random.uniform() * e.delay_span;
 
   SubframeReport report;
   t.subframes += 1;
@@ -516,7 +521,8 @@ void triple_trial(const Experiment& e, Stream& stream, Tally& t) {
   t.weak_guarded += weak_status == 3;
   if (weak_status == 1) {
     t.weak_detected += 1;
-    t.weak_timed += std::fabs(entries[weak.code].timing - first_path_t8(weak_delay, 2118)) <= 2.0;
+    double expected = first_path_t8(weak_delay, options.settings.window_start, options.params);
+    t.weak_timed += std::fabs(entries[weak.code].timing - expected) <= 2.0;
   }
   for (int k = 0; k < kCodes; ++k) {
     if (k == first.code || k == second.code || k == weak.code) continue;
@@ -595,11 +601,11 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
         break;
 
       case Kind::kPair:
-        pair_trial(e, stream, t);
+        pair_trial(options, e, stream, t);
         break;
 
       case Kind::kTriple:
-        triple_trial(e, stream, t);
+        triple_trial(options, e, stream, t);
         break;
 
       case Kind::kPlaced:
@@ -646,7 +652,11 @@ std::vector<Experiment> experiments(const Options& options) {
   };
   double snr = options.smoke ? -6.0 : -12.0;
   std::vector<Experiment> list;
-  auto add = [&](Experiment e) { list.push_back(e); };
+  double span = delay_span(options.params);
+  auto add = [&](Experiment e) {
+    if (e.delay_span == 0.0) e.delay_span = span;
+    list.push_back(e);
+  };
 
   Experiment calibrate{"calibrate-flat", Kind::kAccess, trials(400, 40), 10.0, Profile::kFlat};
   calibrate.noise = false;
@@ -713,11 +723,11 @@ std::vector<Experiment> experiments(const Options& options) {
     hidden.hidden = true;
     add(hidden);
   }
-  // Lone Case 2 accesses, delays held so that the 15.4-chip echo stays in the window
+  // Lone Case 2 accesses over a span 20 chips shorter, so that the 15.4-chip echo stays in the window
   for (int level : {-12, 10}) {
     std::string name = "case2" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
     Experiment lone{name, Kind::kAccess, trials(1000, 0), double(level), Profile::kCase2};
-    lone.delay_span = 100.0;
+    lone.delay_span = span - 20.0;
     add(lone);
   }
   add({"reset", Kind::kReset, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
@@ -778,6 +788,9 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
   out << "Monte Carlo figures (" << (options.smoke ? "smoke" : "full") << ", seed " << options.seed
       << ", code bank " << options.code_seed << ", " << options.threads << " threads, "
       << int(seconds) << " s)\n";
+  out << "window: W = " << options.params.window_chips << " chips, " << options.params.positions()
+      << " positions, NWIN " << options.params.window_samples() << ", arrivals over 0 to "
+      << delay_span(options.params) << " chips after the UpPTS start\n";
   out << "settings: window_start " << s.window_start << " chan_shift " << s.chan_shift
       << " threshold " << s.threshold << " energy_window " << s.energy_window
       << " multipath_window " << s.multipath_window << " collision_ratio " << s.collision_ratio
@@ -978,9 +991,9 @@ std::vector<std::string> split(const std::string& text, char separator) {
 
 int usage() {
   std::fprintf(stderr,
-               "usage: montecarlo [--smoke] [--threads N] [--seed N] [--code-seed N] [--scale X]\n"
-               "                  [--sweep] [--only name,...] [--set key=value]... [--out file]\n"
-               "                  [--dump file]\n");
+               "usage: montecarlo [--smoke] [--window W] [--threads N] [--seed N] [--code-seed N]\n"
+               "                  [--scale X] [--sweep] [--only name,...] [--set key=value]...\n"
+               "                  [--out file] [--dump file]\n");
   return 2;
 }
 
@@ -999,6 +1012,7 @@ int main(int argc, char** argv) {
       if (arg == "--smoke") options.smoke = true;
       else if (arg == "--sweep") options.sweep = true;
       else if (arg == "--threads") options.threads = std::stoi(value());
+      else if (arg == "--window") options.params.window_chips = std::stoi(value());
       else if (arg == "--seed") options.seed = std::stoull(value());
       else if (arg == "--code-seed") options.code_seed = std::stoull(value());
       else if (arg == "--dump") options.dump = value();
@@ -1014,6 +1028,11 @@ int main(int argc, char** argv) {
   }
   if (options.threads < 1 || options.threads > 12) {
     std::fprintf(stderr, "montecarlo: threads must be 1 to 12\n");
+    return 2;
+  }
+  // The delay span and the Case 2 span below it must stay positive
+  if (options.params.window_chips < 32 || options.params.window_samples() > 1024) {
+    std::fprintf(stderr, "montecarlo: window must be 32 to 384 chips\n");
     return 2;
   }
 
@@ -1037,7 +1056,8 @@ int main(int argc, char** argv) {
 
     LeakagePlacement placement = worst_leakage(make_code_bank(options.code_seed),
                                                options.settings.energy_window,
-                                               options.settings.window_start, kDelaySpan);
+                                               options.settings.window_start,
+                                               delay_span(options.params), options.params);
 
     std::vector<Tally> tallies(list.size());
     std::mutex lock;

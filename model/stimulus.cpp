@@ -274,9 +274,8 @@ std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds) {
 }
 
 LeakagePlacement worst_leakage(const CodeBank& bank, uint32_t energy_window, uint32_t window_start,
-                               double max_delay) {
+                               double max_delay, const Params& params) {
   int window = std::clamp(int(energy_window), 1, 16);
-  Params params;
   int last_start = params.positions() - window;
   double first_position = first_path_t8(0.0, window_start, params) / 4.0;
   LeakagePlacement placement;

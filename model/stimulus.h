@@ -32,8 +32,12 @@ constexpr int kUpptsChip = 1056;
 constexpr int kSlotsPerSubframe = 37500;
 constexpr double kFilterDelay = 19.5;  // channelizer group delay, input samples
 
-// Arrival delays are drawn over this span (chips after the UpPTS start). The rest of the
-// 128-chip window holds the multipath spread and the leading edge of the first path.
+// Arrival delays are drawn over the window less 8 chips (chips after the UpPTS start), which
+// leave room for the multipath spread and the leading edge of the first path
+constexpr double kDelayMargin = 8.0;
+inline double delay_span(const Params& params) { return params.window_chips - kDelayMargin; }
+
+// Scenario files draw over the span of the 128-chip window, so that they fit both windows
 constexpr double kDelaySpan = 120.0;
 
 // Small deterministic generator, identical on every platform
@@ -79,7 +83,7 @@ struct LeakagePlacement {
   double ratio = 0.0;  // leaked window against the path's own smallest window
 };
 LeakagePlacement worst_leakage(const CodeBank& bank, uint32_t energy_window, uint32_t window_start,
-                               double max_delay);
+                               double max_delay, const Params& params = Params());
 
 // Largest aperiodic correlation magnitude over integer chip lags, relative to 128
 struct CorrelationBound {

@@ -81,6 +81,18 @@ void test_settings() {
   CHECK(std::fabs(first_path_t8(0.0, 2118) - (8.0 * 1056 + 39 - 4 * 2118)) < 1e-9, "t8 at zero delay");
   CHECK(first_path_t8(1.0, 2118) - first_path_t8(0.0, 2118) == 8.0, "one chip is 8");
   CHECK(first_path_t8(0.0, 13000) == first_path_t8(0.0, 12800 - 512 - 16), "window start clamp");
+  Params wide{4, 141};
+  CHECK(first_path_t8(0.0, 13000, wide) == first_path_t8(0.0, 12800 - 538 - 16, wide),
+        "window start clamp at W = 141");
+
+  // The latest arrival ends 12.25 positions before the window's end at both windows
+  for (int chips : {128, 141}) {
+    Params params{4, chips};
+    double last = first_path_t8(delay_span(params), 2118, params) / 4.0;
+    CHECK(params.positions() - last == 12.25, "W = %d: latest first path at position %.2f of %d",
+          chips, last, params.positions());
+  }
+  CHECK(delay_span(wide) == 133.0, "delay span %.1f at W = 141", delay_span(wide));
 }
 
 void test_channel() {

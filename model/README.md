@@ -2,7 +2,9 @@
 
 The model takes word-aligned link words and host register accesses, each stamped with its front-end word slot (7.5 Mwords/s), and produces the same reports, register replies and intermediate values as the RTL. The Verilator testbench links it as its scoreboard and the Monte Carlo runs it for the detection figures, so the RTL is judged against this code and not the other way round. Every arithmetic step lives in `uad_dsp.h` as a small pure function, and `uad::Detector` in `uad_model.cpp` only chains them and keeps the state between subframes.
 
-All arithmetic is integer, with the widths, rounding points and saturation of the Detector specification. One subframe at full load (3 carriers, 8 codes, 256 positions, 8 antennas) takes about 25 ms of processing and about 12 ms of link-word handling on one core.
+`uad::Params` sets the lane columns (COLS) and the window W in chips, which gives 2W half-chip positions and NWIN = 2W + 256 window samples. Its default is W = 128, and the top-level testbench and the Monte Carlo build the model at W = 141 (282 positions, NWIN 538).
+
+All arithmetic is integer, with the widths, rounding points and saturation of the Detector specification. One subframe at full load at W = 128 (3 carriers, 8 codes, 256 positions, 8 antennas) takes about 25 ms of processing and about 12 ms of link-word handling on one core.
 
 ## Building and running
 
@@ -16,13 +18,13 @@ The library needs only `uad_model.h`, `uad_dsp.h`, `uad_regs.h` and `chan_coeffs
 
 ## Time
 
-Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `link_locked`, `force_overflow`, `clock_state`, `soft_reset` or `hardware_step`). A caller can declare a lock with `link_locked` instead of sending 8 idles first. At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 6.8267 core cycles to a slot.
+Words are queued per antenna and run in slot order whenever the caller passes a time (`advance`, a register access, `link_down`, `link_locked`, `force_overflow`, `clock_state`, `soft_reset` or `hardware_step`). A caller can declare a lock with `link_locked` instead of sending 8 idles first. At one slot, a due processing start runs first, then the words of that slot, then the host access. The hardware times convert as follows, with 7.5093 core cycles to a slot at 56.32 MHz (6.8267 at 51.2 MHz).
 
 | event | rule in the model |
 |---|---|
 | subframe start | start flag of an antenna that is PENDING or FRAMED after that sample, at least 18,750 slots after the previous start |
-| window collection | valid completions at slots t with t0 <= t < t0 + 300, t0 being the first valid completion of the subframe |
-| processing start | slot t0 + 300, all of processing, floor update and report writing happen there (standing alone) |
+| window collection | valid completions at slots t with t0 <= t < t0 + 375 (50 us), t0 being the first valid completion of the subframe |
+| processing start | slot t0 + 375, all of processing, floor update and report writing happen there (standing alone) |
 | capture copy of an armed commit | at the subframe start |
 | processing copy | at the processing start of the first subframe whose SEQ is at least the tag |
 
@@ -78,6 +80,6 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
 | `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
 | `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, the edge level from E, interpolation to 1/64 chip at and beside a step, the search from two positions before the window, a peak below E, TIMING_OFFSET with one rounding and both limits of T8, ties, the leakage guard over accepted and collided codes, LEAKAGE_BOUND at and below its limit with the other codes' excesses summed, a second window at the raised limit |
-| `test_config` | commit arming, capture at the start sample, copy exactly 300 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, the hardware's steps (lock only on an idle after 8, SEQ and COMMIT shown at the hardware's start, a commit armed in between captured there but not once its window has begun, copy before start, rows shown one by one, header refused before its entries), window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
+| `test_config` | commit arming, capture at the start sample, copy exactly 375 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, the hardware's steps (lock only on an idle after 8, SEQ and COMMIT shown at the hardware's start, a commit armed in between captured there but not once its window has begun, copy before start, rows shown one by one, header refused before its entries), window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
 
 Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test, and six more for the edge level, the search start, the rounding of T8, the excess in the guard, its sum over the other codes and the collision limit), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. The hardware steps were seen to fail on four planted faults (the header check, the idle count, SEQ shown at the model's own start, and no capture of a commit armed in between). Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.

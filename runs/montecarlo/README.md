@@ -7,6 +7,7 @@ No figure from a floating-point or simplified model is recorded here.
 ## How the runs work
 
 `model/montecarlo.cpp` starts up to 12 threads.
+It builds the Detector at W = 141 (282 positions, NWIN 538) and writes NPOS = 2W, and `--window 128` runs the release 1.0 window instead.
 Each thread feeds its own Detector a continuous stream of subframes in chunks of 250 (25 events for the reset, rejoin and noise-step runs), with four warm-up subframes per chunk that are not counted.
 The host writes go through `Detector::write` and a commit, as in the testbench, and the floors run from subframe to subframe as they would on air.
 Every subframe must produce a report, and a run with a missing report fails.
@@ -16,7 +17,7 @@ The stimulus (`model/stimulus.cpp`) builds each subframe at 5.12 MS/s.
 - The code bank has eight random-like 128-chip QPSK codes per carrier, picked greedily from 48 seeded candidates so that the worst aperiodic correlation stays low. With seed 1 the worst cross-correlation is 0.190 of the peak and the worst sidelobe 0.189. `--code-seed` picks another bank.
 - Chips are shaped with a root-raised cosine (roll-off 0.22) at 4 samples per chip and placed on the carrier at -1.6, 0 or +1.6 MHz, with the carrier phase counted from the subframe start sample.
 - The paths follow the 1.28 Mcps TDD profiles Case 1 (0 and 2928 ns at 0 and -10 dB) and Case 3 (0, 781, 1563 and 2344 ns at 0, -3, -6 and -9 dB), and Case 2 (0, 2928 and 12000 ns, all at 0 dB) in its own section. Each path has its own uniform random phase on each antenna, or a complex Gaussian gain in the Rayleigh runs.
-- The first path arrives uniformly over 0 to 120 chips after the UpPTS start (chip 1056), fractional chips included. Carrier and code are drawn per trial, and the other 23 codes are silent.
+- The first path arrives uniformly over 0 to W - 8 chips after the UpPTS start (chip 1056), fractional chips included, which is 120 chips at W = 128 and 133 at W = 141. The last 8 chips of the window leave room for the multipath spread, so the latest first path lies 12.25 positions before the window's end at either W. Carrier and code are drawn per trial, and the other 23 codes are silent.
 - White Gaussian noise covers the whole 5.12 MHz band. The per-antenna chip SNR is the signal power summed over paths, per chip, against the noise power in the 1.28 MHz chip bandwidth. With unit noise power per sample that bandwidth holds 1/4, so a -12 dB access has a power of 0.0158 per sample.
 - The front end quantizes to 12 bits with the noise at 128 LSB rms per rail.
 
@@ -38,14 +39,182 @@ The lone runs put one access at each of the weaker levels, for comparison.
 ## Commands
 
     make montecarlo                  # every figure into build/montecarlo/results.txt, MC_THREADS (12) threads
-    runs/montecarlo/attempts.sh      # the sweeps and studies behind the defaults, THREADS (6) threads
+    make montecarlo MC_WINDOW=128    # the same at the release 1.0 window
+    runs/montecarlo/attempts.sh      # the sweeps and studies behind the defaults, THREADS (6) threads, WINDOW (141)
+    runs/montecarlo/attempts.sh edge # one step of them (window, threshold, edge, margin, guard)
     make montecarlo-smoke            # CI, 2 threads, about 10 s with the stimulus test
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3.
-It took 1,085 s with 6 threads at bab4caa.
-Since fe98119 and aa42025 it also runs the three-access rows, the rows at the worst leakage placement (with and without the code cleared) and the Case 2 rows, 19,000 subframes more, and the full run has not been repeated since.
+At W = 141 it took 1,207 s with 5 threads, and the calibration steps of `attempts.sh` (`window`, `threshold`, `edge` and `margin`) took 3,688 s with 5 threads.
+At W = 128 it took 1,085 s with 6 threads at bab4caa, before the three-access, placement and Case 2 rows were added (19,000 subframes).
 
-## Results
+## Results at W = 141
+
+Release 2 widens the window to W = 141 chips, and the Monte Carlo runs it by default.
+The recorded run is `make montecarlo MC_THREADS=5` on the working tree on top of 1cb0c8a (seed 20261, code bank 1), and every bar is met.
+The commits after 1cb0c8a up to 855bd28 do not touch the model, the stimulus or the Monte Carlo.
+The settings are the defaults below, which the calibration at W = 141 left as they were, with B = 8 unit-vector beams.
+
+| run | trials | figure | 95 % interval | bar |
+|---|---|---|---|---|
+| noise only, alarms per code and subframe | 100,000 subframes x 24 codes | 2.98e-4 (714 alarms) | 2.76e-4 to 3.20e-4 | below 1e-3, met |
+| noise only, worst single code (carrier 0, code 0) | 100,000 | 5.80e-4 | 4.49e-4 to 7.50e-4 | below 1e-3, met |
+| Case 1, -12 dB, detection | 10,000 | 99.62 % | 99.48 to 99.72 % | 99 %, met |
+| Case 1, timing within 1/4 chip | 9,962 detections | 99.73 % | 99.61 to 99.81 % | 95 %, met |
+| Case 3, -12 dB, detection | 10,000 | 99.09 % | 98.88 to 99.26 % | 99 %, met |
+| Case 3, timing within 1/4 chip | 9,909 detections | 95.62 % | 95.20 to 96.01 % | 95 %, met |
+| Case 1 Rayleigh, detection | 5,000 | 92.40 % | 91.63 to 93.10 % | |
+| Case 1 Rayleigh, timing | 4,620 | 99.46 % | 99.20 to 99.63 % | |
+| Case 3 Rayleigh, detection | 5,000 | 95.20 % | 94.57 to 95.76 % | |
+| Case 3 Rayleigh, timing | 4,760 | 91.62 % | 90.80 to 92.37 % | |
+
+These are the bar lines of `results.txt`:
+
+    window: W = 141 chips, 282 positions, NWIN 538, arrivals over 0 to 133 chips after the UpPTS start
+    case3: 10000 subframes, 0 without a report
+      snr -12 dB, detected 99.09 % [98.88 %, 99.26 %] of 10000 (collided 4, guarded 0)
+      timing within 1/4 chip 95.62 % [95.20 %, 96.01 %] of 9909
+      timing error mean +0.05, sd 1.08, worst 17.3 (1/8 chip)
+    pass noise: alarms per code below 1e-3
+    pass noise: every code's upper bound below 1e-3
+    pass case1: detection at least 99 %
+    pass case1: timing within 1/4 chip in at least 95 %
+    pass case3: detection at least 99 %
+    pass case3: timing within 1/4 chip in at least 95 %
+
+Note that Case 3 detection is met by its figure but not by its interval.
+99.09 % is 9 trials above the bar in 10,000, and the lower end of the interval is 98.88 %.
+The tuning seed gave 99.02 % and the held-out seed 99.12 % with the same settings, so the bar holds on all three seeds by a margin smaller than the trial noise.
+The pooled false-alarm rate is 19 % above W = 128 (2.50e-4), which is about what the 10 % more positions and window starts would give.
+
+Case 3 timing was also measured on the held-out seed and on the second code bank, which the calibration did not use.
+These are the `edge` runs of `attempts.sh` (`montecarlo --window 141 --only case1,case3`), with the same settings.
+
+| seed, code bank | Case 3 detection | Case 3 timing within 1/4 chip | Case 1 timing within 1/4 chip |
+|---|---|---|---|
+| 20261, bank 1 (recorded) | 99.09 % (98.88 to 99.26) | 95.62 % (95.20 to 96.01) of 9,909 | 99.73 % (99.61 to 99.81) |
+| 202, bank 1 (held out) | 99.12 % (98.92 to 99.29) | 95.65 % (95.23 to 96.04) of 9,912 | 99.73 % (99.61 to 99.81) |
+| 303, bank 2 | 99.22 % (99.03 to 99.37) | 96.45 % (96.07 to 96.80) of 9,922 | 99.80 % (99.69 to 99.87) |
+| 101, bank 1 (tuning) | 99.02 % (98.81 to 99.20) | 95.63 % (95.21 to 96.01) of 9,902 | 99.74 % (99.62 to 99.82) |
+
+Case 3 timing meets its bar on every set by 0.6 to 1.5 points, which is within the trial noise of W = 128 (95.56 %, 96.12 % and 95.50 % on the first three sets).
+The lower ends of the intervals are 95.20 to 96.07 %.
+We checked the misses in the profiles that the `edge` runs dump.
+Of the 351 to 433 misses per set, 341 to 415 are within one chip of the first path, early or late, which is noise on its leading edge as at W = 128.
+The other 10 to 18 are more than a chip off, and in none of the misses does the strongest window start more than 4 chips from the first path.
+So the 26 extra positions did not let noise ahead of the path take the strongest window.
+
+False alarms per code on noise alone, from the 100,000 subframes of the recorded run:
+
+| carrier | code | alarms | rate | 95 % interval |
+|---|---|---|---|---|
+| 0 | 0 | 58 | 5.8e-4 | 4.5e-4 to 7.5e-4 |
+| 0 | 1 | 30 | 3.0e-4 | 2.1e-4 to 4.3e-4 |
+| 0 | 2 | 27 | 2.7e-4 | 1.9e-4 to 3.9e-4 |
+| 0 | 3 | 16 | 1.6e-4 | 9.8e-5 to 2.6e-4 |
+| 0 | 4 | 18 | 1.8e-4 | 1.1e-4 to 2.8e-4 |
+| 0 | 5 | 36 | 3.6e-4 | 2.6e-4 to 5.0e-4 |
+| 0 | 6 | 47 | 4.7e-4 | 3.5e-4 to 6.3e-4 |
+| 0 | 7 | 23 | 2.3e-4 | 1.5e-4 to 3.4e-4 |
+| 1 | 0 | 32 | 3.2e-4 | 2.3e-4 to 4.5e-4 |
+| 1 | 1 | 26 | 2.6e-4 | 1.8e-4 to 3.8e-4 |
+| 1 | 2 | 44 | 4.4e-4 | 3.3e-4 to 5.9e-4 |
+| 1 | 3 | 26 | 2.6e-4 | 1.8e-4 to 3.8e-4 |
+| 1 | 4 | 21 | 2.1e-4 | 1.4e-4 to 3.2e-4 |
+| 1 | 5 | 32 | 3.2e-4 | 2.3e-4 to 4.5e-4 |
+| 1 | 6 | 30 | 3.0e-4 | 2.1e-4 to 4.3e-4 |
+| 1 | 7 | 43 | 4.3e-4 | 3.2e-4 to 5.8e-4 |
+| 2 | 0 | 14 | 1.4e-4 | 8.3e-5 to 2.3e-4 |
+| 2 | 1 | 21 | 2.1e-4 | 1.4e-4 to 3.2e-4 |
+| 2 | 2 | 21 | 2.1e-4 | 1.4e-4 to 3.2e-4 |
+| 2 | 3 | 17 | 1.7e-4 | 1.1e-4 to 2.7e-4 |
+| 2 | 4 | 28 | 2.8e-4 | 1.9e-4 to 4.0e-4 |
+| 2 | 5 | 49 | 4.9e-4 | 3.7e-4 to 6.5e-4 |
+| 2 | 6 | 36 | 3.6e-4 | 2.6e-4 to 5.0e-4 |
+| 2 | 7 | 19 | 1.9e-4 | 1.2e-4 to 3.0e-4 |
+
+The other rows of the recorded run stay close to W = 128, and the full tables below are kept at W = 128.
+These rows moved the most:
+
+| row | W = 141 | W = 128 |
+|---|---|---|
+| reports after a core soft reset, all eight, worst report | 2.8e-4, 5.8e-4 | 3.0e-4, 7.5e-4 |
+| reports after group B stopped for one subframe, all eight, worst report | 3.8e-4, 6.7e-4 | 3.2e-4, 5.0e-4 |
+| reports after noise 6 dB up, all eight, worst report | 3.9e-4, 9.2e-4 (11 in 12,000) | 1.9e-4, 3.3e-4 |
+| Case 1, weaker 9 dB below +10 dB, accepted | 98.5 % | 99.0 % |
+| Case 3, weaker 9 dB below +10 dB, accepted | 95.9 % | 96.2 % |
+| Case 1 and Case 3, two at -12 dB, weaker accepted | 98.8 %, 98.4 % | 99.3 %, 98.6 % |
+| two arrivals on one code at +10 dB, accepted on silent codes | 5.7e-4 on both profiles (2 in 3,500) | 2.9e-4, 5.7e-4 |
+| Case 2 at -12 dB, accepted | 38.8 % | 33.7 % |
+| Case 2 at +10 dB, accepted, collided | 36.2 %, 638 of 1,000 | 38.0 %, 62 % |
+
+The second report after the noise step, at 9.2e-4, has an interval that reaches well above 1e-3 (12,000 code-subframes), so these rows do not show the bar for a single report after a noise step.
+The worst leakage placement is the same path as at W = 128 (code 1 of carrier 1 at 28.125 chips onto code 7) and left no accepted or collided report on code 7 at +10, +20 and +30 dB.
+The Case 2 rows draw the first path over 0 to 113 chips, 20 chips less than the other profiles, so that the 15.4-chip path stays inside the window.
+
+### Calibration at W = 141
+
+We ran the calibration of release 1.0 again at W = 141, on the tuning seed (101) and code bank 1 only, with `runs/montecarlo/attempts.sh` (`WINDOW=141 THREADS=5`, steps `window`, `threshold`, `edge` and `margin`) on the working tree on top of 1cb0c8a.
+The `edge` step also scores the held-out seed (202) and the second bank (bank 2, seed 303), and nothing was chosen on them or on the recorded seed (20261).
+Every setting came out as at W = 128, so the defaults and the reset values stay as they are.
+Note that release 1.0 ran its window sweep on the recorded seed, and `attempts.sh` now runs it on the tuning seed.
+
+The threshold is set first, for the false-alarm bar.
+The sweep over the metric and level taps (15,000 noise subframes, 1,500 accesses per profile, collision, guard and timing ignored) puts the 64-step grid point nearest 3.5e-4 for ENERGY_WINDOW 6 at 3264 (2.75e-4), as at W = 128.
+We then ran the grid point and its two neighbours in full on the tuning seed, and took the lowest one at which every code's upper bound stays below 1e-3, and so do the rates of each of the eight reports after a reset, a rejoin and a noise step and of the ghosts beside an access.
+At 3200 the worst code reaches 1.14e-3 at its upper bound and the sixth report after a rejoin 1.17e-3, so 3264 stays.
+
+| THRESHOLD | alarms per code | worst code | 95 % interval | worst report after reset, rejoin, noise step | ghosts beside Case 1, Case 3 | Case 1 detection | Case 3 detection | Case 3 timing |
+|---|---|---|---|---|---|---|---|---|
+| 3200 | 5.55e-4 | 9.30e-4 | 7.59e-4 to 1.14e-3 | 6.7e-4, 1.17e-3, 8.3e-4 | 3.0e-4, 2.0e-4 | 99.80 % | 99.36 % | 95.61 % |
+| 3264, kept | 3.01e-4 | 5.30e-4 | 4.05e-4 to 6.93e-4 | 5.0e-4, 7.5e-4, 4.2e-4 | 1.6e-4, 7.1e-5 | 99.73 % | 99.02 % | 95.63 % |
+| 3328 | 1.73e-4 | 3.00e-4 | 2.10e-4 to 4.28e-4 | 2.5e-4, 5.0e-4, 2.5e-4 | 1.4e-5, 1.4e-5 | 99.51 % | 98.80 % | 95.63 % |
+
+The noise rows have 100,000 subframes, the access rows 10,000 and each event row 500 events of eight reports (12,000 code-subframes per report).
+Note that on the tuning seed Case 3 detection at 3264 is 99.02 %, only 2 trials above the bar.
+
+The energy window sweep on the tuning seed, at the grid point nearest 3.5e-4 for each window, shows no reason to move from 6 positions.
+Windows 5, 6 and 7 detect Case 3 equally at equal false alarms (98.73 % at 3.17e-4, 2.75e-4 and 2.44e-4), and 1,500 accesses resolve about half a point.
+
+| ENERGY_WINDOW | THRESHOLD | alarms per code | Case 1 detection | Case 3 detection |
+|---|---|---|---|---|
+| 4 | 2496 | 2.8e-4 | 100.00 % | 98.40 % |
+| 5 | 2880 | 3.2e-4 | 99.93 % | 98.73 % |
+| 6 | 3264 | 2.8e-4 | 99.73 % | 98.73 % |
+| 7 | 3584 | 4.0e-4 | 99.67 % | 99.13 % |
+| 7 | 3648 | 2.4e-4 | 99.47 % | 98.73 % |
+| 8 | 3968 | 3.2e-4 | 99.33 % | 98.87 % |
+| 10 | 4672 | 3.5e-4 | 99.20 % | 98.40 % |
+| 12 | 5312 | 3.7e-4 | 98.60 % | 97.00 % |
+
+LEAKAGE_BOUND is computed by the host from its code bank over every lag, so W does not enter it, and the bounds stay 14 to 20 at a margin of 1.0.
+The margin was chosen again by its rule, the smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code, now measured on the tuning seed alone.
+At 0.8 those rows reach 4.8e-3 and 2.7e-3, and at 1.0 both upper bounds are below 1e-3, so 1.0 stays.
+The two-arrival rows have 5,000 pairs (35,000 silent code-subframes), the others 1,500 accesses per level for the ghosts and 1,000 pairs per row.
+
+| margin | accepted ghosts beside one access, worst level | Case 1, 9 dB below +10 dB | Case 3, 9 dB below +10 dB | Case 3, 12 dB below +10 dB | Case 1, two at -12 dB | Case 3, two at -12 dB | Case 3, 3 dB below -12 dB | two arrivals on one code at +10 dB, Case 1 | the same, Case 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| 0.8 | 2.9e-4 (-12 dB) | 100.0 % | 99.5 % | 16.3 % | 98.9 % | 98.1 % | 32.6 % | 4.80e-3 (4.13e-3 to 5.58e-3) | 2.69e-3 (2.20e-3 to 3.29e-3) |
+| 1.0 | 2.9e-4 (-12 dB) | 99.0 % | 95.7 % | 5.8 % | 98.8 % | 97.8 % | 31.2 % | 6.29e-4 (4.15e-4 to 9.52e-4) | 4.86e-4 (3.03e-4 to 7.78e-4) |
+| 1.5 | 2.9e-4 (-12 dB) | 52.7 % | 51.4 % | 0.1 % | 98.6 % | 97.8 % | 28.3 % | not run | not run |
+
+The leading-edge study on dumped profiles gives TIMING_OFFSET 31 again for TIMING_FRACTION 120, so the reset value holds at W = 141.
+The fractions from 104 to 136 lie within 0.35 points of each other on every set.
+Fraction 136 scores 11 trials more than 120 on the tuning seed (95.74 % against 95.63 % of 9,902) and fewer on the held-out seed, which is well inside the intervals, and we left the fraction at 120.
+
+| TIMING_FRACTION, search from p* - 2 | offset (1/64 chip) | Case 3, tuning | Case 3, held out | Case 3, bank 2 | Case 1, tuning |
+|---|---|---|---|---|---|
+| 104 | 34 | 95.49 % (95.06 to 95.88) | 95.58 % (95.16 to 95.97) | 96.18 % (95.78 to 96.54) | 99.67 % |
+| 112 | 33 | 95.51 % (95.08 to 95.90) | 95.61 % (95.19 to 96.00) | 96.18 % (95.78 to 96.54) | 99.77 % |
+| 120, chosen | 31 | 95.63 % (95.21 to 96.01) | 95.65 % (95.23 to 96.04) | 96.46 % (96.08 to 96.81) | 99.74 % |
+| 128 | 30 | 95.61 % (95.19 to 95.99) | 95.54 % (95.12 to 95.93) | 96.35 % (95.96 to 96.70) | 99.76 % |
+| 136 | 28 | 95.74 % (95.32 to 96.12) | 95.56 % (95.14 to 95.95) | 96.51 % (96.13 to 96.86) | 99.76 % |
+| 144 | 27 | 95.43 % (95.00 to 95.82) | 95.29 % (94.85 to 95.69) | 96.21 % (95.82 to 96.57) | 99.72 % |
+
+## Results at W = 128 (release 1.0)
+
+This section and the ones after it, down to the earlier history, are the record of release 1.0 at W = 128 unless they say otherwise.
+On the working tree on top of 1cb0c8a, `montecarlo --window 128 --only case3` gives the Case 3 row below digit for digit.
 
 The recorded run is `make montecarlo` at commit bab4caa (seed 20261, code bank 1), and every bar is met.
 It was repeated at 4a8a45e, after the RTL clean-up and the margin trial, with the same figures digit for digit.
@@ -293,16 +462,17 @@ Case 2 is not a profile of the detection bars, and none of these was fixed.
 
 | register | value | reason |
 |---|---|---|
-| WINDOW_START | 2118 | A first path at chip 1056 (input sample 4224) comes out of the 19.5-sample channelizer delay at decimated sample 2121.75, so it lands at position 3.75 and its leading edge is inside the window. The latest delay, 120 chips, puts the first path at position 243.75 and the Case 1 echo at 251.25, inside the 256 positions. |
+| WINDOW_START | 2118 | A first path at chip 1056 (input sample 4224) comes out of the 19.5-sample channelizer delay at decimated sample 2121.75, so it lands at position 3.75 and its leading edge is inside the window. The latest delay, 120 chips, puts the first path at position 243.75 and the Case 1 echo at 251.25, inside the 256 positions. At W = 141 the latest delay, 133 chips, puts them at 269.75 and 277.25, inside the 282 positions. |
 | CHAN_SHIFT | 18 | The filter's noise gain is 31,380 (root of the summed squared taps), so 128 LSB of front-end noise gives 15.3 LSB per rail after the shift. Rounding then costs nothing and a +10 dB access peaks near 150, below the 255 clamp. |
-| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a Case 1 or Case 3 access all stay below 1e-3. At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. Beside a Case 2 access at +10 dB the ghosts are above 1e-3 even at 3264 (see Case 2). |
-| ENERGY_WINDOW | 6 (3 chips) | Best detection at equal false alarms in the window sweep below. |
+| THRESHOLD | 3264 (12.75) | Set first, for the false-alarm bar. The noise-only rate is a quarter of the bar, so the worst single code, the first report after a reset or rejoin and the ghosts beside a Case 1 or Case 3 access all stay below 1e-3. At 3200 these came to 9.5e-4, 9.2e-4 and 1.1e-3, for a Case 3 detection of 99.35 %. Beside a Case 2 access at +10 dB the ghosts are above 1e-3 even at 3264 (see Case 2). The calibration at W = 141 on the tuning seed kept 3264, because 3200 failed the same checks. |
+| ENERGY_WINDOW | 6 (3 chips) | Best detection at equal false alarms in the window sweep below. The sweep at W = 141 shows 5, 6 and 7 level on Case 3 and gives no reason to move. |
 | MULTIPATH_WINDOW | 32 (16 chips) | Reset value, not swept. It does not cover the 15.4-chip echo of TDD Case 2, because the distance is taken between window starts and p* sits about 2.5 positions before a path's peak. A lone Case 2 access at +10 dB is flagged collided in 62 % of trials at 32 and in none at 40 (see Case 2). The value was left at 32 for this release. |
 | COLLISION_RATIO | 64 (0.25) | A second arrival on one code within 6 dB of the strongest marks a collision. |
-| TIMING_FRACTION | 120 (0.47 of the way from E to mpk) | Best Case 3 timing on the tuning seed in the leading-edge study. |
-| TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with TIMING_FRACTION 120 and ENERGY_WINDOW 6, rounded to 1/64 chip. Those two are not at their reset values (0 and 8), so the reset value of TIMING_OFFSET fits only once the host has written them. With the reset values the noise-free runs read -17.1 (one path), -16.0 (Case 1) and -9.1 (Case 3) eighths, about one to two chips early (fe98119, `--only calibrate-flat,calibrate-case1,calibrate-case3 --set timing_fraction=0 --set energy_window=8`). |
+| TIMING_FRACTION | 120 (0.47 of the way from E to mpk) | Best Case 3 timing on the tuning seed in the leading-edge study. At W = 141, 136 scores 0.11 points more on the tuning seed and less on the held-out seed, which is within the trial noise, and 120 was kept. |
+| TIMING_OFFSET | 31 (3.9 eighths of a chip), the reset value | The mean error of Case 1 and Case 3 at -12 dB on the tuning seed with TIMING_FRACTION 120 and ENERGY_WINDOW 6, rounded to 1/64 chip, at W = 128 and again at W = 141. Those two are not at their reset values (0 and 8), so the reset value of TIMING_OFFSET fits only once the host has written them. With the reset values the noise-free runs read -17.1 (one path), -16.0 (Case 1) and -9.1 (Case 3) eighths, about one to two chips early (fe98119, `--only calibrate-flat,calibrate-case1,calibrate-case3 --set timing_fraction=0 --set energy_window=8`). |
 | LEAKAGE_RATIO | 0 | The leakage bound does its work, so the blunt ratio is off. |
-| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code (see the leakage guard). It was chosen on the recorded seed and checked afterwards with 5,000 pairs on the tuning and held-out seeds. |
+| LEAKAGE_BOUND | 14 to 20, computed from the code bank with a margin of 1.0 | The smallest of 0.8, 1.0 and 1.5 that keeps the accepted reports on silent codes below 1e-3 beside two arrivals on one code (see the leakage guard). It was chosen on the recorded seed and checked afterwards with 5,000 pairs on the tuning and held-out seeds. At W = 141 it was chosen again on the tuning seed alone, with the same result. The bounds do not depend on W. |
+| NPOS | 2W (282 at W = 141), the reset value | The whole window is searched. The Monte Carlo writes it with the other settings. |
 | FLOOR_SHIFT | 3 | An average over about eight subframes. Not swept, because the threshold uses the larger of the floor and the current level, so a step up in noise is covered at once (noise-step row). |
 | CENSOR | 1024 (4.0) | Reset value, not swept. |
 | BEAMS, weights | 8, unit vectors | Reset values, noncoherent combining. |
@@ -440,10 +610,12 @@ The leakage bound now covers that case, because a ghost's second window must cle
 
 ## Not run
 
-- The window sweep of `attempts.sh` with the new noise count. The table is from 05e23a9.
-- A fresh-clone run of `make montecarlo`.
+- At W = 128, the window sweep of `attempts.sh` with the new noise count. The table is from 05e23a9. At W = 141 it was run on the tuning seed.
+- A fresh-clone run of `make montecarlo`, at either W, and a full run at W = 141 on any seed but the recorded one.
+- A full run at W = 128 with the rows added since bab4caa.
+- At W = 141, the `guard` step of `attempts.sh` (the former guard), and the three-access, placement, cleared-code and Case 2 rows on any seed but the recorded one.
 - Four or more accesses on one carrier, and collisions on one code beside a stronger access on another code.
-- The wider window (W = 141) and any RTL run. These figures are the model's.
+- Any RTL run. These figures are the model's.
 - Coherent or mixed beams, frequency offsets and Doppler. Case 2 was run only for the rows in its own section.
 - Other front-end levels than 128 LSB. The second code bank was run for the timing study only.
 - The rejoin case with a single beam. Only B = 8 was run.
