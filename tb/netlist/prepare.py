@@ -92,13 +92,22 @@ def pll_frequencies(module, plls):
             if clki not in source:
                 continue
             params = {key: value(raw) for key, raw in cell["parameters"].items()}
-            if params.get("FEEDBK_PATH") != "CLKOP":
-                fail(f"PLL {name}: feedback path {params.get('FEEDBK_PATH')} is not modelled")
-            if cell["connections"]["CLKFB"] != cell["connections"]["CLKOP"]:
-                fail(f"PLL {name}: CLKFB is not CLKOP")
+            # Feedback from CLKOP through the fabric, or from CLKOS on the internal path
+            path = params.get("FEEDBK_PATH")
+            if path == "CLKOP":
+                if cell["connections"]["CLKFB"] != cell["connections"]["CLKOP"]:
+                    fail(f"PLL {name}: CLKFB is not CLKOP")
+                feedback_divider = params["CLKOP_DIV"]
+            elif path == "INT_OS":
+                if cell["connections"]["CLKFB"] != cell["connections"].get("CLKINTFB"):
+                    fail(f"PLL {name}: CLKFB is not CLKINTFB")
+                if params.get("CLKOS_ENABLE") != "ENABLED":
+                    fail(f"PLL {name}: INT_OS feedback with CLKOS disabled")
+                feedback_divider = params["CLKOS_DIV"]
+            else:
+                fail(f"PLL {name}: feedback path {path} is not modelled")
             f_in = source[clki][0]
-            f_op = f_in / params["CLKI_DIV"] * params["CLKFB_DIV"]
-            f_vco = f_op * params["CLKOP_DIV"]
+            f_vco = f_in / params["CLKI_DIV"] * params["CLKFB_DIV"] * feedback_divider
             outputs = {}
             for pin in PLL_OUTPUTS:
                 if params.get(pin + "_ENABLE", "ENABLED" if pin == "CLKOP" else "DISABLED") != "ENABLED":
