@@ -8,6 +8,7 @@ The RTL is SystemVerilog in ASIC style.
 SRAMs, clock gates, the clock divider, the arithmetic divider, synchronizers, input DDR cells and the I/O cell registers sit behind technology wrappers, with a generic set for simulation and the ASIC (`rtl/tech/generic`) and an ECP5 set (`rtl/tech/ecp5`).
 The report table runs on the core clock divided by two, which becomes a clock enable on the FPGA (specification, section Report clock).
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
+The design now searches W = 141 chips (282 half-chip positions) on 32 lanes with a 56.32 MHz core clock (44 cycles per chip, parameter CHIP_CYCLES); release 1.0 closed W = 128 at 51.2 MHz.
 
 ## Test command
 
@@ -15,13 +16,16 @@ The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W)
 make test
 ```
 
-`.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus, and runs `make test`.
-That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge).
-It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench on short frames bit for bit against the model (60 cases, trace captures read back over USB among them).
-Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, prints the utilization, shows the crossing check passing on a small routed design and failing on three planted faults, and checks that four planted bugs are caught.
+`.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, ecpunpack, Verilator and Icarus, and runs `make test`.
+That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge), with W = 141 at 56.32 MHz and W = 128 at 51.2 MHz as a second value where a unit depends on them.
+It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (62 cases, trace captures read back over USB among them).
+Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that four planted bugs are caught.
 The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the four planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
 
-The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check on each, every unit alone, the full-load subframe, 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
+The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
+It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
+
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 8a48dff, passed 22 of 22 steps in 445 s, 62 of 62 top-level cases at W = 141 among them. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -39,6 +43,36 @@ The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: 
 | `model/README.md`, `tb/top/README.md`, `tb/unit/trace/README.md`, `tb/common/README.md` | the bit-exact model, the top-level testbench, the trace testbench and the SDRAM model |
 
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
+
+## Wider window at 56.32 MHz
+
+The search window is W = 141 chips within the same 32 lanes, and the core clock is 56.32 MHz from PLL C with internal feedback from its secondary output (clock and reset plan, section Clocks).
+The load is 3 carriers x 282 positions x 2 code groups x 128 taps = 216,576 cycles in 1,692 passes against an 80 % budget of 225,280 cycles, and the reports are due 281,600 cycles after the UpPTS end (specification, section Rates and the core clock).
+Every figure that was a fixed number of core cycles now follows CHIP_CYCLES: the 2.5 ms holdoff, the 50 us collection time (375 word slots in the model), the report deadline and the clock-loss limits of 1.25 us and 5 us.
+Release 2.0 has not been made: the place and route on four seeds with the trace core side in its own region, every planted bug outside CI and the clean-checkout run of the full-size target are still to come.
+The table gives each figure with its run; "tree on top of X" means the working tree of that commit with changes that were committed right after it, none of them in the RTL that the run used.
+
+| item | figure | run | met |
+|---|---|---|---|
+| top-level regression bit exact against the model, collided frames included, at W = 141 and 56.32 MHz | 62 of 62 short cases, among them collect_boundary (one antenna's window 2 slots outside and 2 slots inside the collection time) and trace_probe_full_window (every lane result and metric of a subframe at 282 positions) | `make tb-short TB_JOBS=3`, tree on top of 1cb0c8a (committed as a4b3135) | yes |
+| correlation within 80 % of a subframe (225,280 cycles) | 216,627 cycles (76.9 %) | `make tb-full` at cd0e02b | yes |
+| reports within one subframe of the UpPTS end (281,600 cycles) | 230,042 cycles after the UpPTS end | same | yes |
+| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.98e-4 (2.76e-4 to 3.20e-4), worst code (carrier 0, code 0) 5.80e-4 (4.49e-4 to 7.50e-4), 100,000 subframes | `make montecarlo MC_THREADS=5`, tree on top of 1cb0c8a (committed as 14a9195), `runs/montecarlo` | yes |
+| detection of a lone access at -12 dB at least 99 % | Case 1 99.62 %, Case 3 99.09 % (98.88 to 99.26 %) | same | yes, Case 3 by 0.09 point (known issue 1) |
+| timing within a quarter chip in 95 % of detections | Case 1 99.73 %, Case 3 95.62 % (95.20 to 96.01 %); Case 3 on the held-out seed 95.65 %, on the second code bank 96.45 % | same | yes, Case 3 by less than a point (known issue 1) |
+| thresholds and leakage bounds calibrated for W = 141 on the calibration seed only | every register default kept (THRESHOLD 3264, LEAKAGE_BOUND margin 1.0, ENERGY_WINDOW 6, TIMING_FRACTION 120, TIMING_OFFSET 31) | `runs/montecarlo/attempts.sh` with WINDOW=141, tuning seed 101 | yes |
+| 100 ms raw trace at unit level, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, tree on top of cd0e02b (committed as df488da) | yes |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,156 s) | `make tb-trace-full`, tree on top of 1cb0c8a | yes |
+| every unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3 (seed 2), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 102.8 (core) and 188.1 (SDRAM at 133), SDRAM side 154.6 (SDRAM at 133) and 204.2 (USB at 80) MHz | `make chan-ooc corr-ooc resolve-ooc link-ooc report-ooc trace-ooc sdram-ooc`, tree on top of a4b3135 (committed as 24fd44f), `runs/ooc` | yes |
+| PLL C built with internal feedback from CLKOS and read back | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz | `make pll-check` in CI from d482b8f | yes |
+| testbench covers 90 % of the RTL's lines | 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), 62 cases PASS | `make coverage TB_BUILD=build/tb-cov TB_JOBS=4`, tree on top of bde20f9 | yes |
+| four-state run shows no unknown control output after reset | passes, the planted flop without reset caught | `make xstate xstate-planted` at 74e5603 and in CI | yes |
+| place and route at 56.32 MHz meets every clock with hold | without a region for the trace core side, seeds 1 and 2 meet every clock with no hold violation listed: core 64.11 and 64.44 MHz (13.8 and 14.4 %), SDRAM 112.88 and 107.31 MHz (12.9 and 7.3 %), links 131.23 to 153.42 MHz, USB 88.84 and 96.82 MHz; the crossing check passes on both (17,503 paths, none unlisted) and the PLL read-back on seed 1 | the seed rule of `make pnr-seeds`, tree on top of 1cb0c8a with the PLL of d482b8f, `runs/pnr` | yes on two seeds; the four seeds of the release are open |
+| smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, 5.84 ms simulated in 279 s | `make netlist-smoke`, tree on top of bde20f9 with the preparation fix of 8a48dff | yes |
+| FIFO reset handshake model-checked | no error, 78,908 states (the model does not depend on W or the clock) | `make model` at 8a48dff | yes |
+| every planted bug outside CI, four seeds with the trace core side's region, clean-checkout release run | not run at W = 141 | | open |
+
+Utilization after synthesis at W = 141: 50,986 LUTs, 32,135 flops, 61 block RAMs and 98 MULT18X18D (`make synth` on the tree of d482b8f).
 
 ## Release 1.0
 
@@ -81,7 +115,7 @@ Later commits change documents and comments, and the coverage rule, which until 
 | a link group that loses its clock, or a link that loses framing, leaves combining within a subframe and rejoins by itself | top cases rejoin_coherent, rejoin_stale, frames_group_stop, r4_group_reset | CI | yes |
 | each reset alone, in mid-traffic, and an access in the first cycle after each reset | every reset with its case in the review table, board reset released with clocks stopped and at the worst phase (r4_board_reset_stopped, r4_board_reset_phase) | CI | yes |
 | FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
-| wider window (W = 141) and its faster core clock, closed again | not built | | no (known issue 2, a later release) |
+| wider window (W = 141) and its faster core clock, closed again | not built at this release (built since, section Wider window at 56.32 MHz) | | no |
 
 Beside the bars, from the same Monte Carlo run: Rayleigh-faded detection is 91.0 % on Case 1 and 95.1 % on Case 3; beside one Case 3 access from -12 to +10 dB the other seven codes see at most 9.5e-5 accepted ghosts per code; a second access up to 9 dB below a +10 dB access on another code is accepted in 96.2 % (Case 3) and 99.0 % (Case 1) of trials; and in the eight reports after a core reset, a group rejoin or a 6 dB noise step the false alarms, pooled over the codes, stay at or below 7.5e-4 per code and report.
 The Monte Carlo figures are the same as those of the runs at 0ac122e and 4ee807d, because the model has not changed since.
@@ -90,18 +124,20 @@ Utilization after synthesis: 50,743 LUTs, 32,122 flops, 59 block RAMs and 98 MUL
 After packing the device is 67 % full (56,565 of 83,640 LUT sites).
 The per-unit table is in `runs/pnr/README.md`.
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of adbd8a6, passed 21 of 21 steps in 613 s, 60 of 60 top-level cases among them. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side. The head differs from adbd8a6 only in this README.
 
 ## Known issues
 
 Each item gives its reason.
 
-1. Case 3 timing meets its bar by less than a point: 95.56 % (95.14 to 95.95 %) on the recorded seed, 96.12 % on a held-out seed and 95.50 % (95.07 to 95.89 %) on a second code bank, so another bank or front end may fall below it.
+1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.02 % on the tuning seed) and timing 95.62 % (95.20 to 96.01 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank, so another bank or front end may fall below them. At W = 128 timing was 95.56 %, 96.12 % and 95.50 %.
+   In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. The wider window (W = 141) and its faster core clock are not built; they belong to the next release.
-   The architecture's 56.32 MHz plan does not fit with PLL feedback from the main output, and the plan with feedback through a secondary output divider has not been checked with the tools (clock and reset plan, section Clocks).
-   The core clock has 24.5 to 38.1 % margin at 51.2 MHz on the four seeds, 13 to 26 % at 56.32 MHz. Its worst path starts in the trace core side, which has no region apart from its raw stages, and is 82 to 90 % routing (13.87 of 15.53 ns on seed 1, across most of the device's width), so a region for the trace core side is the first thing to try when the clock rises.
-3. The near-far limit of the leakage guard falls as more codes of a carrier are detected, because each code's limit sums the excess of every other detected code.
+2. Release 2.0 (W = 141 at 56.32 MHz) is not closed. Without a region the trace core side's control spreads across the device, and the core clock's worst path (seed 1: 1.84 ns logic and 13.76 ns routing of 15.60 ns) runs from the record FIFO's write-side reset synchronizer at X 16 to X 111, back to X 76, up to the USB bridge's burst-level synchronizer at Y 9 and back, so the region for that side is still to be settled on four seeds. A first region that held the whole trace core side, the probe unit included, in 13 columns (70 % of its LUT sites) stalled the router on both seeds tried (place-and-route record).
+   The SDRAM clock's worst path at 56.32 MHz is the controller's command decision into its write-recovery counter, about 15 LUT levels placed beside the pads where short hops cost 0.3 to 0.9 ns, so its margin is lower than at 51.2 MHz (7.3 to 12.9 % against 19.7 to 33.7 %).
+   The planted bugs outside CI have not been run at W = 141, and no clean-checkout run of the full-size target has been made.
+   PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
+3. Items 3 to 6 give the release 1.0 figures at W = 128. The W = 141 run (Monte Carlo record) gives 98.5 % (Case 1) and 95.9 % (Case 3) for a second access 9 dB below a +10 dB access, 5.7e-4 accepted ghosts per silent code beside two arrivals on one code at +10 dB, and 38.8 % of Case 2 accesses accepted at -12 dB; in it the second report after a 6 dB noise step has 9.2e-4 false alarms per code, whose interval reaches above 1e-3.
+   The near-far limit of the leakage guard falls as more codes of a carrier are detected, because each code's limit sums the excess of every other detected code.
    Beside one +10 dB access a second one 9 dB weaker is accepted in 99.0 % (Case 1) and 96.2 % (Case 3) of trials, but beside two equal +10 dB accesses a third one 9 dB weaker is accepted in only 7.3 % and 5.3 %.
    Per-pair bounds would remove this and were not built.
    At the sensitivity level a second access 3 dB below a -12 dB access is accepted in 32.1 % of Case 3 trials against 42.7 % alone.
@@ -111,7 +147,7 @@ Each item gives its reason.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
 8. Routing time and margins still depend on the seed. In the release run the four seeds routed in 16 to 21 minutes and the SDRAM clock kept 19.7 to 33.7 %, but in the floorplan's own runs at 82d9bbc one seed spent about 17 minutes with the arcs left hardly falling and took 38 minutes. router1 prints no congestion figures, and router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes) then stops the seed and reports it as failed.
-9. The channelizers take 24,255 LUTs against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,779 against 4,200. The device closes at 67 %, so nothing was cut.
+9. The channelizers take 24,603 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,546 against 4,200. The device closes, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
     The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins.
@@ -132,3 +168,9 @@ Each item gives its reason.
 22. The report table's move to a divided clock needs a generated-clock constraint in the ASIC flow, which is not in this repository.
 23. The unit testbenches run one seed each in CI. usb-test takes about 30 s more than before because of its 65,535-word burst.
 24. The synthesized netlist is made again only when the content of what synthesis reads changes (a hash of every input in `build/top/synth.inputs`), so `make -j full` runs one synthesis for the seeds and the netlist smoke run (seen: touching the RTL left the netlist alone, one changed line started synthesis; this came after the release run, whose clean checkout was not affected). The seed, unit-timing and simulation rules still decide from file dates, so a checkout laid anew repeats them even when nothing changed, which costs time and no result.
+25. At 56.32 MHz a sample pair has 22 cycles against the channelizer's 15-cycle schedule, so a schedule regression is hidden in the main channelizer run; only its second run at 51.2 MHz (20 cycles, 4 subframes, in CI) catches the planted drained-pipeline fault.
+    The combiner is the tightest unit alone (94.8 MHz at 75.1, a weight LUT RAM read into a compare, mostly routing); registering that read was not tried.
+    The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), so `resolve-ooc` uses seed 2 with a 30-minute time-out; the cause is not shown.
+26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
+27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
+28. `make tb-trace-full` at W = 141 ran a testbench binary built from the tree on top of 1cb0c8a that held uncommitted stimulus library changes, which a raw trace does not use. The trace unit bench's smoke test (`make trace-smoke`, outside CI) waits a fixed 300 core cycles for the SDRAM to be ready, 5.3 us at 56.32 MHz against about 2 us needed. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
