@@ -215,9 +215,9 @@ module uad_sdram_ctrl #(
 
   // Sequencer state
   logic        cmd_write_data;
+  logic [3:0]  recovery_next, recovery_burst;
   logic        cmd_read_data;
   logic        wdone_next;
-  logic [1:0]  write_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,14 +344,24 @@ module uad_sdram_ctrl #(
       end
 
       // write recovery from every data word, without cutting tRAS short
-      if (cmd_write_data && pre_wait[write_bank] <= 3'(T_WR + 1)) pre_wait[write_bank] <= 3'(T_WR);
+      for (int b = 0; b < 4; b++)
+        if (start_next ? recovery_next[b] : recovery_burst[b]) pre_wait[b] <= 3'(T_WR);
+    end
+  end
+
+  // Write recovery per bank for both outcomes of start_next, which settles late in the cycle and
+  // then only selects between them (the bank of a data word is next_bank or burst_bank).
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      recovery_next[b]  = next_write && next_bank == 2'(b) && pre_wait[b] <= 3'(T_WR + 1);
+      recovery_burst[b] = burst_active && burst_left != '0 && burst_write && burst_bank == 2'(b)
+                          && pre_wait[b] <= 3'(T_WR + 1);
     end
   end
 
   assign cmd_write_data = start_next ? next_write : burst_active && burst_left != '0 && burst_write;
   assign cmd_read_data  = start_next ? !next_write : burst_active && burst_left != '0 && !burst_write;
   assign wdone_next     = boundary && burst_write;
-  assign write_bank     = start_next ? next_bank : burst_bank;
 
   // Registered decision, then two stages so that write data from the staging RAM meets its command
   logic [3:0]  cmd_q, cmd_s1, cmd_s2;
