@@ -6,6 +6,7 @@ Rows R12 to R16 come from a second pass over the plan against the requirements, 
 Rows T1 to T4 are the faults found in the trace plan before trace capture was built, and rows T5 to T14 come from a review of the documents of the design as built (trace path, USB bridge pin registers and the report clock) by reviewers who had not worked on it.
 Rows E1 to E10 come from the same kind of review of the resolver's changed detection rules (the leading-edge estimator with TIMING_OFFSET and the leakage guard with LEAKAGE_BOUND), each checked afterwards against the model.
 Rows C1 to C5 come from a review of the closure plan against the FPGA notes, the place-and-route record, the crossing check and the installed place-and-route tools and cell libraries.
+Rows W1 to W3 come from a review of the wider-window plan (W = 141 at 56.32 MHz) against the specification, the clock and reset plan, the FPGA notes, the place-and-route record and the PLL wrapper of release 1.0, with the RTL and the model searched for fixed cycle counts and the Trellis database's PLL tiles read.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -29,9 +30,9 @@ Where a row is still open or its target is missed, the README lists it among the
    * - R2
      - serious
      - W = 141 needs 216,576 cycles, 84.6 % of a subframe at 51.2 MHz, before any pass overhead.
-     - Back-to-back passes with at most one cycle per boundary; the wider window moves the core clock to 56.32 MHz (76.9 %); every unit timed alone at 75 MHz.
-     - Top case full_load (make tb-full) at W = 128; corr-test cycle count; the W = 141 run comes with the wider window.
-     - met at W = 128: 196,659 correlation cycles of 204,800 (make tb-full in the release run at 07d9726); W = 141 not built
+     - Back-to-back passes with at most one cycle per boundary; the wider window moves the core clock to 56.32 MHz (76.9 %); every unit timed alone at 75.1 MHz.
+     - Top case full_load (make tb-full), which fails on a load short of 3 x 2W x 2 x 128 taps; corr-test cycle count at both windows.
+     - met at W = 141: 216,627 correlation cycles of 225,280 (make tb-full at cd0e02b), corr-test 216,585; release 1.0 at W = 128: 196,659 of 204,800
    * - R3
      - moderate
      - A 9-bit sample of -256 with an all -1 code sums to 32,768 and wraps the 16-bit accumulator.
@@ -326,3 +327,21 @@ Where a row is still open or its target is missed, the README lists it among the
      - The duty cycle is a requirement of the link format and a term of the budget. The tap count that nextpnr builds for SCLK_CENTERED (39) is read back from a bitstream, and the wrapper passes it as DEL_VALUE, because nextpnr writes the DEL_VALUE 0 that synthesis gives the cell whatever the mode says.
      - Link input budget in the FPGA notes (0.60 ns setup and hold on falling-edge bits); link-delay-taps in CI (the mode alone and tech_iddr must give the same count, seen to fail with 0 taps).
      - documented, data sheet figures assumed; link-delay-taps passes in CI at cdbe3ae (SCLK_CENTERED alone and tech_iddr both built as 39 taps)
+   * - W1
+     - moderate
+     - The collection time stayed 2,048 core cycles while the model counts 300 word slots. At 56.32 MHz a word slot is 7.509 cycles, so 2,048 cycles are 272.7 slots, processing starts about 27 slots before the model allows, the antenna masks differ near the boundary, and every top case fails on its first processed subframe.
+     - The collection time is 50 us (64 chips, 375 word slots), a whole number of cycles at both clocks (2,560 and 2,816). The sequencer takes it, the holdoff (2.5 ms) and the report deadline from CHIP_CYCLES, and the clock watches take their loss limits as times rounded up to whole cycles (1.25 us and 5 us). The model counts 375 slots.
+     - Every top case at W = 141 and 56.32 MHz bit exact against the model; top case collect_boundary (one antenna's window 2 slots outside, then 2 slots inside the collection time).
+     - tb-short 62 of 62 at a4b3135; collect_boundary fails with the collection time one chip shorter or longer and with the old 2,048 cycles
+   * - W2
+     - moderate
+     - Reading the bitstream back could not confirm external feedback from CLKOS: the external feedback paths have no bits in any ECP5 PLL tile, so PLL C fed back from CLKOS (56.32 MHz) reads back the same as with CLKFB left on CLKOP (51.2 MHz).
+     - PLL C uses internal feedback from CLKOS (FEEDBK_PATH INT_OS, CLKOS_DIV 11, CLKFB_DIV 16, CLKI_DIV 25, CLKOP_DIV 10), which has bits. The read-back requires INT_OS and the four dividers and computes the output frequency.
+     - pll-check in CI (a packed build of the clock wrapper; planted CLKOP feedback, a wrong divider, a missing word and a garbled line must fail); the same check on every seed's bitstream.
+     - passes in CI from d482b8f, each planted fault failing with its own message; passes on seed 1 at 56.32 MHz
+   * - W3
+     - risk, not shown
+     - A region for the trace core side could pull the record FIFO's SDRAM read port across the device: block RAM clock to output is 4.07 ns, and its unregistered read data must reach the SDRAM writer at the right edge within 10 ns.
+     - The trace core side's control gets its own region beside the raw stages, and the record FIFO's block RAM and SDRAM-clock read port are never constrained into it.
+     - SDRAM clock margin and worst path on every seed of the place and route at 56.32 MHz.
+     - open: in the runs at 56.32 MHz so far (place-and-route record) the SDRAM clock's worst path was inside the SDRAM controller on every seed, never the record FIFO's read data; the four seeds of the release are still to run

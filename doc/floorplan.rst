@@ -2,7 +2,7 @@ Floorplan
 =========
 
 The whole design (``uad_fpga_top``) fills 67 % of the LUT sites of the LFE5U-85F (56,565 of 83,640 after packing in the release run at 07d9726), and without guidance the placer spreads the link groups and the trace path across the middle of the device.
-We therefore constrain six groups of units to rectangular regions of the tile grid, next to the pins they serve, and leave the rest of the design free.
+We therefore constrain seven groups of units to rectangular regions of the tile grid, next to the pins they serve, and leave the rest of the design free.
 The constraints are applied by ``flow/floorplan.py``, which ``nextpnr-ecp5`` runs through ``--pre-place`` in ``make pnr`` and ``make pnr-seeds``.
 
 Tile grid and pins
@@ -61,10 +61,15 @@ Regions
      - raw stages of the trace core side (``u_trace.g_raw[*]``)
      - 543 / 5,440
      - next to both link groups instead of between them
+   * - trace
+     - 33 to 45, 1 to 56
+     - control of the trace core side (``u_trace`` without its raw stages and probe unit) and the write side of its record FIFO
+     - 855 / 5,304
+     - beside the raw stages and the correlator, so that the command, snapshot and output queue logic stays in one place
    * - centre
-     - 34 to 110, 1 to 56
+     - 46 to 110, 1 to 56
      - correlator, combiner, resolver (``u_corr``, ``u_comb``, ``u_resolver``)
-     - 13,116 / 31,416
+     - 14,012 / 26,520
      - the block between the link groups and the SDRAM side, where the placer puts these units anyway
    * - usb
      - 64 to 104, 1 to 10
@@ -73,15 +78,21 @@ Regions
      - below the bank 1 pads, whose registers are in the I/O cells
    * - sdram
      - 111 to 125, 8 to 90
-     - SDRAM side of the trace path (``u_sdram_trace``)
-     - 3,155 / 8,512
-     - beside banks 2 and 3, along the whole SDRAM pin range
+     - SDRAM side of the trace path (``u_sdram_trace``), and the block RAM and read side of the trace record FIFO
+     - 3,359 / 8,512
+     - beside banks 2 and 3, along the whole SDRAM pin range; the record FIFO's block RAM output is not registered, so its read data must stay beside the writer
 
-The LUT counts are those that the script printed in the release run (``make full`` at 07d9726), the same on every seed.
-The channelizers (about 24,000 LUTs), the register file, the report table, the rest of the trace core side (probe, output stage and record FIFO), and the clock and reset logic are not constrained.
+The LUT counts are those that the script printed for W = 141 (seed 1 on the tree of b4b138a with this floorplan), the same on every seed.
+The channelizers (about 24,600 LUTs), the register file, the report table, the trace probe unit, and the clock and reset logic are not constrained.
 They fill the lower half of the device and the space left inside the regions.
 The usb region lies inside the top of the centre region, and every other pair of regions is disjoint.
-No region has more than 42 % of its LUT sites taken by its own units.
+No region has more than 53 % of its LUT sites taken by its own units.
+
+The trace and centre regions were added for W = 141 at 56.32 MHz.
+In the first run at that clock, with the regions of release 1.0, the core clock kept only 13.8 and 14.4 % on two seeds, and its worst path ran through the unconstrained control of the trace core side across the device and back several times (place-and-route record).
+A region that took the whole trace core side, probe unit included, filled 70 % of its LUT sites and stalled the router.
+With the probe unit left out and the record FIFO in the SDRAM region, the FIFO's write interface (ready, the output queue's pop and the write) crossed the device twice in one core cycle, so the FIFO is split by instance name: its write side (``wr_*``, ``u_wr_*``, ``staged*``) goes with the output queue and its block RAM and read side (``rd_*``, ``u_rd_*``, ``g_block``) with the SDRAM writer.
+Its gray pointers, handshakes and the RAM's write port then cross the device, and the crossing check bounds the pointers by the SDRAM period.
 
 The centre region follows the arrangement that the placer finds without constraints, with the correlator on the left, the combiner in the middle and the resolver on the right of the upper half.
 Our first centre region (X 30 to 105, Y 15 to 70) pushed these units down from the top rows.
@@ -107,17 +118,23 @@ Both checks were seen to fail: a pattern for the USB bridge that matches nothing
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement-seed1.png
-   :alt: Placement of seed 1 in the release run at 07d9726, one colour per unit, regions outlined
+.. image:: ../runs/pnr/placement-w141-seed1.png
+   :alt: Placement of seed 1 at W = 141 and 56.32 MHz, one colour per unit, regions outlined
 
-The picture shows the committed seed (1) of ``make pnr-seeds`` in the release run at 07d9726, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
+The picture shows seed 1 of the seed rule at W = 141 and 56.32 MHz on the tree of b4b138a with this floorplan, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
 The regions are outlined in cyan and the colours are listed in the place-and-route record.
+The trace region is the white strip left of the correlator.
 Link group A (green) sits beside its pads in rows 17 to 44 and group B beside rows 47 to 77, each next to the raw stages (light pink) that record its words.
 The correlator, combiner and resolver run from left to right across the upper middle, the USB bridge sits under its pads at the top right, and the SDRAM side fills the right edge.
 The channelizers take the lower half and the free sites of the regions.
 
 Routed runs
 -----------
+
+At W = 141 and 56.32 MHz, with these regions and the SDRAM controller of b4b138a, seeds 1 and 4 meet every clock with no hold violation listed and pass the crossing check and the PLL read-back: core 75.88 and 74.63 MHz (34.7 and 32.5 %), SDRAM 114.92 and 119.56 MHz (14.9 and 19.6 %), link A 153.23 and 148.79 MHz, link B 143.70 and 136.69 MHz, USB 70.04 and 68.70 MHz (16.7 and 14.5 %), routing 860 and 800 s.
+Seeds 2 and 3 were still routing when this was written, and the runs that led to these regions are in the place-and-route record.
+The four seeds of release 2.0 from a clean checkout have not been run.
+The release 1.0 runs at 51.2 MHz follow.
 
 The release run (``make -k -j10 full MC_THREADS=4`` from a clean clone of 07d9726) routed the four seeds of ``make pnr-seeds`` side by side with the rest of the full-size target.
 Every seed meets every clock with no hold violation listed and passes the crossing check, and the place-and-route record has the full figures and the runs before the floorplan.

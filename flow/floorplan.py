@@ -6,13 +6,19 @@ FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA"}
 
 # Name, tile box (x0, y0, x1, y1, inclusive) and cell name pattern of each region. The patterns
 # skip the instances above the unit, so that a wrapper around the trace path does not lose them.
+# The trace record FIFO's block RAM and read side go with the SDRAM side, so that the RAM's
+# unregistered read data stays next to the writer, and its write side stays with the output queue
+# that fills it. The RAM's write port and the pointers then cross the device.
+# The trace core side's control (commands, snapshot, output queue) gets its own strip, while the
+# probe unit, which reads every unit of the core, is left to the placer.
 REGIONS = [
     ("link_a", (1, 10, 22, 46), r"(^|\.)u_link_a\."),
     ("link_b", (1, 47, 22, 84), r"(^|\.)u_link_b\."),
     ("raw", (23, 10, 32, 84), r"(^|\.)u_trace\.g_raw\["),
-    ("centre", (34, 1, 110, 56), r"(^|\.)u_(corr|comb|resolver)\."),
+    ("sdram", (111, 8, 125, 90), r"(^|\.)(u_sdram_trace\.|u_trace\.u_records\.(rd_|u_rd_|g_block))"),
+    ("trace", (33, 1, 45, 56), r"(^|\.)u_trace_path\.u_trace\.(?!u_probe\.)"),
+    ("centre", (46, 1, 110, 56), r"(^|\.)u_(corr|comb|resolver)\."),
     ("usb", (64, 1, 104, 10), r"(^|\.)u_usb\."),
-    ("sdram", (111, 8, 125, 90), r"(^|\.)u_sdram_trace\."),
 ]
 
 

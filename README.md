@@ -63,11 +63,12 @@ The table gives each figure with its run; "tree on top of X" means the working t
 | thresholds and leakage bounds calibrated for W = 141 on the calibration seed only | every register default kept (THRESHOLD 3264, LEAKAGE_BOUND margin 1.0, ENERGY_WINDOW 6, TIMING_FRACTION 120, TIMING_OFFSET 31) | `runs/montecarlo/attempts.sh` with WINDOW=141, tuning seed 101 | yes |
 | 100 ms raw trace at unit level, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, tree on top of cd0e02b (committed as df488da) | yes |
 | the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,156 s) | `make tb-trace-full`, tree on top of 1cb0c8a | yes |
-| every unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3 (seed 2), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 102.8 (core) and 188.1 (SDRAM at 133), SDRAM side 154.6 (SDRAM at 133) and 204.2 (USB at 80) MHz | `make chan-ooc corr-ooc resolve-ooc link-ooc report-ooc trace-ooc sdram-ooc`, tree on top of a4b3135 (committed as 24fd44f), `runs/ooc` | yes |
+| every unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3 (seed 2), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 102.8 (core) and 188.1 (SDRAM at 133), SDRAM side 139.6 (SDRAM at 133) and 209.2 (USB at 80) MHz at b4b138a | `make chan-ooc corr-ooc resolve-ooc link-ooc report-ooc trace-ooc sdram-ooc`, tree on top of a4b3135 (committed as 24fd44f), SDRAM side at b4b138a, `runs/ooc` | yes |
 | PLL C built with internal feedback from CLKOS and read back | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz | `make pll-check` in CI from d482b8f | yes |
 | testbench covers 90 % of the RTL's lines | 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), 62 cases PASS | `make coverage TB_BUILD=build/tb-cov TB_JOBS=4`, tree on top of bde20f9 | yes |
 | four-state run shows no unknown control output after reset | passes, the planted flop without reset caught | `make xstate xstate-planted` at 74e5603 and in CI | yes |
-| place and route at 56.32 MHz meets every clock with hold | without a region for the trace core side, seeds 1 and 2 meet every clock with no hold violation listed: core 64.11 and 64.44 MHz (13.8 and 14.4 %), SDRAM 112.88 and 107.31 MHz (12.9 and 7.3 %), links 131.23 to 153.42 MHz, USB 88.84 and 96.82 MHz; the crossing check passes on both (17,503 paths, none unlisted) and the PLL read-back on seed 1 | the seed rule of `make pnr-seeds`, tree on top of 1cb0c8a with the PLL of d482b8f, `runs/pnr` | yes on two seeds; the four seeds of the release are open |
+| place and route at 56.32 MHz meets every clock with hold | without a region for the trace core side, seeds 1 and 2 meet every clock with no hold violation listed: core 64.11 and 64.44 MHz (13.8 and 14.4 %), SDRAM 112.88 and 107.31 MHz (12.9 and 7.3 %), links 131.23 to 153.42 MHz, USB 88.84 and 96.82 MHz; the crossing check passes on both (17,503 paths, none unlisted) and the PLL read-back on seed 1 | the seed rule of `make pnr-seeds`, tree on top of 1cb0c8a with the PLL of d482b8f, `runs/pnr` | yes on two seeds |
+| the same with the trace core side's region, the split record FIFO and the SDRAM controller of b4b138a | seeds 1 and 4 meet every clock with no hold violation listed: core 75.88 and 74.63 MHz (34.7 and 32.5 %), SDRAM 114.92 and 119.56 MHz (14.9 and 19.6 %), links 136.69 to 153.23 MHz, USB 70.04 and 68.70 MHz (16.7 and 14.5 %); crossing check and PLL read-back pass; seeds 2 and 3 unfinished when recorded | the seed rule, tree of b4b138a with this floorplan, `runs/pnr` | yes on two seeds; the release's four seeds are open |
 | smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, 5.84 ms simulated in 279 s | `make netlist-smoke`, tree on top of bde20f9 with the preparation fix of 8a48dff | yes |
 | FIFO reset handshake model-checked | no error, 78,908 states (the model does not depend on W or the clock) | `make model` at 8a48dff | yes |
 | every planted bug outside CI, four seeds with the trace core side's region, clean-checkout release run | not run at W = 141 | | open |
@@ -132,9 +133,9 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.02 % on the tuning seed) and timing 95.62 % (95.20 to 96.01 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank, so another bank or front end may fall below them. At W = 128 timing was 95.56 %, 96.12 % and 95.50 %.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. Release 2.0 (W = 141 at 56.32 MHz) is not closed. Without a region the trace core side's control spreads across the device, and the core clock's worst path (seed 1: 1.84 ns logic and 13.76 ns routing of 15.60 ns) runs from the record FIFO's write-side reset synchronizer at X 16 to X 111, back to X 76, up to the USB bridge's burst-level synchronizer at Y 9 and back, so the region for that side is still to be settled on four seeds. A first region that held the whole trace core side, the probe unit included, in 13 columns (70 % of its LUT sites) stalled the router on both seeds tried (place-and-route record).
-   The SDRAM clock's worst path at 56.32 MHz is the controller's command decision into its write-recovery counter, about 15 LUT levels placed beside the pads where short hops cost 0.3 to 0.9 ns, so its margin is lower than at 51.2 MHz (7.3 to 12.9 % against 19.7 to 33.7 %).
-   The planted bugs outside CI have not been run at W = 141, and no clean-checkout run of the full-size target has been made.
+2. Release 2.0 (W = 141 at 56.32 MHz) is not closed: the four seeds from a clean checkout, every planted bug outside CI and the clean-checkout run of the full-size target are still to run.
+   The floorplan now gives the trace core side's control a region beside the raw stages and splits the record FIFO between it and the SDRAM region, and the SDRAM controller's write-recovery logic was shortened (b4b138a), after the first runs at 56.32 MHz had put the core clock's worst path across the device through that side (13.8 % margin) and the SDRAM clock's in the controller (down to -1.2 % on one seed with a first region). With both, seeds 1 and 4 meet every clock with 32 to 35 % on the core clock and 15 to 20 % on the SDRAM clock, but seeds 2 and 3 were still routing after 1,150 s when this was written, one of them ripping up slowly, and in the earlier runs at 56.32 MHz two seeds stalled in routing and were stopped (place-and-route record), so a seed may again need `PNR_TIMEOUT`.
+   The USB clock keeps only 14.5 and 16.7 % on those two seeds.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. Items 3 to 6 give the release 1.0 figures at W = 128. The W = 141 run (Monte Carlo record) gives 98.5 % (Case 1) and 95.9 % (Case 3) for a second access 9 dB below a +10 dB access, 5.7e-4 accepted ghosts per silent code beside two arrivals on one code at +10 dB, and 38.8 % of Case 2 accesses accepted at -12 dB; in it the second report after a 6 dB noise step has 9.2e-4 false alarms per code, whose interval reaches above 1e-3.
    The near-far limit of the leakage guard falls as more codes of a carrier are detected, because each code's limit sums the excess of every other detected code.

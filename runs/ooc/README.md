@@ -32,7 +32,9 @@ The same commands gave the same figures in an earlier pass on the same RTL.
 | resolver, W = 141, seed 2 | core | 75.1 MHz | 118.3 MHz |
 | report table with its divider | core | 75.1 MHz | 146.2 MHz |
 | trace core side | core, clk_sdram | 75.1, 133 MHz | 102.8, 188.1 MHz |
-| SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 154.6, 204.2 MHz |
+| SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 154.6, 204.2 MHz; 139.6, 209.2 MHz after b4b138a |
+
+The SDRAM controller's write-recovery update was restructured afterwards (b4b138a), because it was the SDRAM clock's worst path in the whole design at 56.32 MHz. `make sdram-ooc` on that commit gave 139.57 MHz on the SDRAM clock and 209.21 MHz on the USB clock; its worst path is now in the reader (a FIFO pointer synchronizer into the output hold register, 2.16 ns logic and 5.01 ns routing), not in the controller.
 
     build/resolve/ooc/uad_combiner.pnr.log:  Max frequency for clock 'clk_core': 94.75 MHz (PASS at 75.10 MHz)
     build/trace/ooc/pnr.log:                 Max frequency for clock  'clk_core': 102.75 MHz (PASS at 75.10 MHz)

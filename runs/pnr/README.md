@@ -5,6 +5,52 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Place and route at 56.32 MHz (W = 141)
+
+These runs used the seed rule of `make pnr-seeds` (the crossing check, ecppack and the PLL read-back on every seed) on working trees with W = 141 and PLL C at 56.32 MHz, each with its own build folder, several runs side by side on one machine, so routing times are not comparable between runs.
+The netlist is the same in runs 1 to 4 (50,986 LUTs, 32,135 flops, 61 block RAMs, 98 multipliers), and run 5 adds the SDRAM controller change of b4b138a. Every seed that finished passed the crossing check (17,503 paths, none unlisted) and, from run 3 on, the PLL read-back; hold was met wherever the clocks were. Seed 1 of run 4 was stopped when run 5 had started, and a run of the split FIFO without the controller change was stopped unfinished for the same reason.
+
+| run | regions | seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, B, 120 MHz | USB, 60 MHz | routing | result |
+|---|---|---|---|---|---|---|---|---|
+| 1, regions of release 1.0 | 1 | 64.11 MHz, 13.8 % | 112.88 MHz, 12.9 % | 153.42, 148.74 MHz | 88.84 MHz | 373 s | meets every clock |
+| 1 | 2 | 64.44 MHz, 14.4 % | 107.31 MHz, 7.3 % | 131.23, 135.72 MHz | 96.82 MHz | 597 s | meets every clock |
+| 2, whole trace core side in a region, record FIFO in the SDRAM region | 1, 2 | | | | | over 1,900 s | stopped, router stalled (33,198 and 79,352 arcs left) |
+| 3, trace region without the probe unit, record FIFO in the SDRAM region | 1 | 63.22 MHz, 12.3 % | 101.66 MHz, 1.7 % | 154.80, 158.08 MHz | 96.76 MHz | 1,730 s | meets every clock |
+| 3 | 2 | 72.75 MHz, 29.2 % | 106.66 MHz, 6.7 % | 171.44, 164.47 MHz | 92.77 MHz | 815 s | meets every clock |
+| 3 | 3 | 70.73 MHz, 25.6 % | 98.85 MHz, -1.2 % | 160.95, 150.81 MHz | 97.55 MHz | 1,486 s | misses the SDRAM clock |
+| 3 | 4 | | | | | over 2,800 s | stopped, router stalled |
+| 4, trace region without the probe unit, record FIFO unconstrained | 2 | 78.71 MHz, 39.8 % | 105.51 MHz, 5.5 % | 156.01, 150.90 MHz | 93.56 MHz | 1,243 s | meets every clock |
+| 4 | 3 | 70.94 MHz, 26.0 % | 100.78 MHz, 0.8 % | 156.62, 147.19 MHz | 88.98 MHz | 1,253 s | meets every clock |
+| 4 | 4 | 73.23 MHz, 30.0 % | 105.72 MHz, 5.7 % | 143.72, 156.35 MHz | 86.27 MHz | 992 s | meets every clock |
+| 5, record FIFO split: write side in the trace region, block RAM and read side in the SDRAM region, with the SDRAM controller of b4b138a | 1 | 75.88 MHz, 34.7 % | 114.92 MHz, 14.9 % | 153.23, 143.70 MHz | 70.04 MHz | 860 s | meets every clock |
+| 5 | 4 | 74.63 MHz, 32.5 % | 119.56 MHz, 19.6 % | 148.79, 136.69 MHz | 68.70 MHz | 800 s | meets every clock |
+
+Run 1 is the first full place and route at 56.32 MHz, with the floorplan of release 1.0, and its reports were read before any region was changed.
+Both seeds meet every clock, but the core clock keeps only 13.8 and 14.4 %, and its worst path is again in the trace core side: on seed 1 it runs from the record FIFO's write-side reset synchronizer at X 16 to X 111, back to X 76, up to the USB bridge's burst-level synchronizer at Y 9 and down again, 1.84 ns of logic and 13.76 ns of routing.
+The SDRAM clock's worst path is the controller's command decision (start_next) through the data-word flag and the bank mux into the write-recovery counters, about 15 LUT levels placed beside the pads.
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.u_trace_path.u_trace.u_records.u_wr_reset.stage_TRELLIS_FF_DI.Q
+    Info:    routing  5.24  5.64 Net u_core.u_report.slot_LUT4_C_Z_LUT4_Z_1_C_LUT4_A_B_LUT4_D_Z_LUT4_C_D[2] (16,30) -> (111,53)
+    Info: 1.84 ns logic, 13.76 ns routing
+
+Run 2 gave the whole trace core side a region of 13 columns beside the raw stages (X 33 to 45, Y 1 to 56, taken from the centre region) and moved the record FIFO into the SDRAM side's region, as the review row W3 asks.
+The region held 3,688 LUTs in 5,304 sites (70 %), because the probe unit, which reads every unit of the core, came with it, and the router stalled on both seeds: after 2,200 s seed 1 still had 33,198 arcs to route and seed 2 79,352, where run 1 had finished in 373 and 597 s.
+Both were stopped.
+
+Run 3 kept the probe unit out of the region (803 LUTs left in it).
+The core clock rose to 63.2 to 72.8 MHz, but its worst path on seed 1 now went from the record FIFO's write side in the SDRAM region to the output queue in the trace region and back (two crossings of the device, 3.44 ns each), because the FIFO's ready, the queue's pop and the FIFO's write form one combinational loop.
+The SDRAM clock fell to 98.9 to 106.7 MHz, on the same controller path, and seed 3 missed 100 MHz; seed 4 stalled in routing and was stopped after 2,880 s.
+
+Run 4 left the record FIFO to the placer: the core clock kept 26 to 40 %, but the SDRAM clock stayed at 0.8 to 5.7 %, still on the controller path.
+That path was then cut down in the RTL (b4b138a): each bank's write-recovery flag is formed for both outcomes of start_next, which now only selects between them, and the SDRAM side alone reaches 139.6 MHz with its worst path in the reader.
+
+Run 5 is the floorplan now in `flow/floorplan.py`.
+The record FIFO is split by instance name so that its write side stays with the output queue and its unregistered block RAM output stays beside the SDRAM writer (review row W3).
+On seeds 1 and 4 the core clock keeps 32 to 35 % and the SDRAM clock 15 to 20 %; the core clock's worst path has moved out of the trace core side into a link FIFO's read side (2.38 ns logic, 11.02 ns routing on seed 4), and the SDRAM clock's into the reader's data FIFO reset synchronizer (0.75 ns logic, 7.61 ns routing).
+Seeds 2 and 3 of run 5 were still routing when this record was written (1,150 s, with seed 2 ripping up slowly).
+The USB clock keeps 14.5 and 16.7 %, less than before; its path runs from the TXE# input register to the bridge's write logic.
+The picture `placement-w141-seed1.png` shows seed 1 of run 5 in the colours listed below, with the trace region as the white strip left of the correlator.
+
 ## Release run at 07d9726
 
 The release run was `make -k -j10 full MC_THREADS=4` from a clean clone of commit 07d9726, and make ended with exit status 0.
