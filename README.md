@@ -25,7 +25,7 @@ The steps run side by side, six at a time, each with its own log printed whole w
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 8a48dff, passed 22 of 22 steps in 445 s, 62 of 62 top-level cases at W = 141 among them. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 71b57ea, passed 22 of 22 steps in 623 s (with the full-size target running beside it), 62 of 62 top-level cases at W = 141 among them; at 8a48dff it took 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
