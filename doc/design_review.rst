@@ -332,16 +332,16 @@ Where a row is still open or its target is missed, the README lists it among the
      - The collection time stayed 2,048 core cycles while the model counts 300 word slots. At 56.32 MHz a word slot is 7.509 cycles, so 2,048 cycles are 272.7 slots, processing starts about 27 slots before the model allows, the antenna masks differ near the boundary, and every top case fails on its first processed subframe.
      - The collection time is 50 us (64 chips, 375 word slots), a whole number of cycles at both clocks (2,560 and 2,816). The sequencer takes it, the holdoff (2.5 ms) and the report deadline from CHIP_CYCLES, and the clock watches take their loss limits as times rounded up to whole cycles (1.25 us and 5 us). The model counts 375 slots.
      - Every top case at W = 141 and 56.32 MHz bit exact against the model; top case collect_boundary (one antenna's window 2 slots outside, then 2 slots inside the collection time).
-     - tb-short 62 of 62 at a4b3135; collect_boundary fails with the collection time one chip shorter or longer and with the old 2,048 cycles
+     - tb-short 62 of 62 at a4b3135 and in CI; collect_boundary fails with the collection time one chip shorter or longer and with the old 2,048 cycles; coverage in the release run at 71b57ea ran all 62 cases PASS
    * - W2
      - moderate
      - Reading the bitstream back could not confirm external feedback from CLKOS: the external feedback paths have no bits in any ECP5 PLL tile, so PLL C fed back from CLKOS (56.32 MHz) reads back the same as with CLKFB left on CLKOP (51.2 MHz).
      - PLL C uses internal feedback from CLKOS (FEEDBK_PATH INT_OS, CLKOS_DIV 11, CLKFB_DIV 16, CLKI_DIV 25, CLKOP_DIV 10), which has bits. The read-back requires INT_OS and the four dividers and computes the output frequency.
      - pll-check in CI (a packed build of the clock wrapper; planted CLKOP feedback, a wrong divider, a missing word and a garbled line must fail); the same check on every seed's bitstream.
-     - passes in CI from d482b8f, each planted fault failing with its own message; passes on seed 1 at 56.32 MHz
+     - passes in CI from d482b8f, each planted fault failing with its own message; passes on all four seeds of the release run at 71b57ea
    * - W3
      - risk, not shown
      - A region for the trace core side could pull the record FIFO's SDRAM read port across the device: block RAM clock to output is 4.07 ns, and its unregistered read data must reach the SDRAM writer at the right edge within 10 ns.
      - The trace core side's control gets its own region beside the raw stages, and the record FIFO's block RAM and SDRAM-clock read port are never constrained into it.
      - SDRAM clock margin and worst path on every seed of the place and route at 56.32 MHz.
-     - open: in the runs at 56.32 MHz so far (place-and-route record) the SDRAM clock's worst path was inside the SDRAM controller on every seed, never the record FIFO's read data; the four seeds of the release are still to run
+     - met in the release run of release 2.0 at 71b57ea: SDRAM 14.9 to 24.0 % on the four seeds, worst path inside the sdram region on every seed (controller or reader), never the record FIFO's read data; with a first region that put the whole FIFO with the SDRAM side the core path crossed the device twice instead (place-and-route record)

@@ -82,7 +82,7 @@ Regions
      - 3,359 / 8,512
      - beside banks 2 and 3, along the whole SDRAM pin range; the record FIFO's block RAM output is not registered, so its read data must stay beside the writer
 
-The LUT counts are those that the script printed for W = 141 (seed 1 on the tree of b4b138a with this floorplan), the same on every seed.
+The LUT counts are those that the script printed in the release run of release 2.0 at 71b57ea, the same on every seed.
 The channelizers (about 24,600 LUTs), the register file, the report table, the trace probe unit, and the clock and reset logic are not constrained.
 They fill the lower half of the device and the space left inside the regions.
 The usb region lies inside the top of the centre region, and every other pair of regions is disjoint.
@@ -119,9 +119,9 @@ Placement
 ---------
 
 .. image:: ../runs/pnr/placement-w141-seed1.png
-   :alt: Placement of seed 1 at W = 141 and 56.32 MHz, one colour per unit, regions outlined
+   :alt: Placement of seed 1 in the release run of release 2.0, one colour per unit, regions outlined
 
-The picture shows seed 1 of the seed rule at W = 141 and 56.32 MHz on the tree of b4b138a with this floorplan, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
+The picture shows the committed seed (1) of the release run of release 2.0 at 71b57ea, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
 The regions are outlined in cyan and the colours are listed in the place-and-route record.
 The trace region is the white strip left of the correlator.
 Link group A (green) sits beside its pads in rows 17 to 44 and group B beside rows 47 to 77, each next to the raw stages (light pink) that record its words.
@@ -131,9 +131,10 @@ The channelizers take the lower half and the free sites of the regions.
 Routed runs
 -----------
 
-At W = 141 and 56.32 MHz, with these regions and the SDRAM controller of b4b138a, seeds 1 and 4 meet every clock with no hold violation listed and pass the crossing check and the PLL read-back: core 75.88 and 74.63 MHz (34.7 and 32.5 %), SDRAM 114.92 and 119.56 MHz (14.9 and 19.6 %), link A 153.23 and 148.79 MHz, link B 143.70 and 136.69 MHz, USB 70.04 and 68.70 MHz (16.7 and 14.5 %), routing 860 and 800 s.
-Seeds 2 and 3 were still routing when this was written, and the runs that led to these regions are in the place-and-route record.
-The four seeds of release 2.0 from a clean checkout have not been run.
+In the release run of release 2.0 (``make -k -j10 full MC_THREADS=4`` from a clean clone of 71b57ea, W = 141 at 56.32 MHz) every seed meets every clock with no hold violation listed and passes the crossing check and the PLL read-back.
+The core clock keeps 32.5 to 34.7 % on the four seeds (74.63 to 75.88 MHz), the SDRAM clock 14.9 to 24.0 %, link A 24.0 to 38.8 %, link B 6.6 to 19.8 % and the USB clock 10.1 to 16.7 %, and routing took 14 to 39 minutes per seed.
+The core clock's worst path has left the trace core side, and the SDRAM clock's stays inside the sdram region on every seed.
+The place-and-route record has every seed and the runs that led to these regions.
 The release 1.0 runs at 51.2 MHz follow.
 
 The release run (``make -k -j10 full MC_THREADS=4`` from a clean clone of 07d9726) routed the four seeds of ``make pnr-seeds`` side by side with the rest of the full-size target.

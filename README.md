@@ -44,40 +44,55 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
 
-## Wider window at 56.32 MHz
+## Release 2.0
 
-The search window is W = 141 chips within the same 32 lanes, and the core clock is 56.32 MHz from PLL C with internal feedback from its secondary output (clock and reset plan, section Clocks).
+Release 2.0 is commit 71b57ea: the search window is W = 141 chips within the same 32 lanes, and the core clock is 56.32 MHz from PLL C with internal feedback from its secondary output (clock and reset plan, section Clocks).
 The load is 3 carriers x 282 positions x 2 code groups x 128 taps = 216,576 cycles in 1,692 passes against an 80 % budget of 225,280 cycles, and the reports are due 281,600 cycles after the UpPTS end (specification, section Rates and the core clock).
 Every figure that was a fixed number of core cycles now follows CHIP_CYCLES: the 2.5 ms holdoff, the 50 us collection time (375 word slots in the model), the report deadline and the clock-loss limits of 1.25 us and 5 us.
-Release 2.0 has not been made: the place and route on four seeds with the trace core side in its own region, every planted bug outside CI and the clean-checkout run of the full-size target are still to come.
-The table gives each figure with its run; "tree on top of X" means the working tree of that commit with changes that were committed right after it, none of them in the RTL that the run used.
+Its full-size target was run once from a clean clone of 71b57ea with `make -k -j10 full MC_THREADS=4` and passed every target in 56 minutes (record in `runs/release`).
+Every figure below comes from that run unless its row names another; later commits change only documents.
+
+### Sign-off items of an FPGA design
 
 | item | figure | run | met |
 |---|---|---|---|
-| top-level regression bit exact against the model, collided frames included, at W = 141 and 56.32 MHz | 62 of 62 short cases, among them collect_boundary (one antenna's window 2 slots outside and 2 slots inside the collection time) and trace_probe_full_window (every lane result and metric of a subframe at 282 positions) | `make tb-short TB_JOBS=3`, tree on top of 1cb0c8a (committed as a4b3135) | yes |
-| correlation within 80 % of a subframe (225,280 cycles) | 216,627 cycles (76.9 %) | `make tb-full` at cd0e02b | yes |
-| reports within one subframe of the UpPTS end (281,600 cycles) | 230,042 cycles after the UpPTS end | same | yes |
-| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.98e-4 (2.76e-4 to 3.20e-4), worst code (carrier 0, code 0) 5.80e-4 (4.49e-4 to 7.50e-4), 100,000 subframes | `make montecarlo MC_THREADS=5`, tree on top of 1cb0c8a (committed as 14a9195), `runs/montecarlo` | yes |
-| detection of a lone access at -12 dB at least 99 % | Case 1 99.62 %, Case 3 99.09 % (98.88 to 99.26 %) | same | yes, Case 3 by 0.09 point (known issue 1) |
-| timing within a quarter chip in 95 % of detections | Case 1 99.73 %, Case 3 95.62 % (95.20 to 96.01 %); Case 3 on the held-out seed 95.65 %, on the second code bank 96.45 % | same | yes, Case 3 by less than a point (known issue 1) |
-| thresholds and leakage bounds calibrated for W = 141 on the calibration seed only | every register default kept (THRESHOLD 3264, LEAKAGE_BOUND margin 1.0, ENERGY_WINDOW 6, TIMING_FRACTION 120, TIMING_OFFSET 31) | `runs/montecarlo/attempts.sh` with WINDOW=141, tuning seed 101 | yes |
-| 100 ms raw trace at unit level, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | `make trace-full`, tree on top of cd0e02b (committed as df488da) | yes |
-| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,156 s) | `make tb-trace-full`, tree on top of 1cb0c8a | yes |
-| every unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3 (seed 2), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 102.8 (core) and 188.1 (SDRAM at 133), SDRAM side 139.6 (SDRAM at 133) and 209.2 (USB at 80) MHz at b4b138a | `make chan-ooc corr-ooc resolve-ooc link-ooc report-ooc trace-ooc sdram-ooc`, tree on top of a4b3135 (committed as 24fd44f), SDRAM side at b4b138a, `runs/ooc` | yes |
-| PLL C built with internal feedback from CLKOS and read back | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz | `make pll-check` in CI from d482b8f | yes |
-| testbench covers 90 % of the RTL's lines | 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), 62 cases PASS | `make coverage TB_BUILD=build/tb-cov TB_JOBS=4`, tree on top of bde20f9 | yes |
-| four-state run shows no unknown control output after reset | passes, the planted flop without reset caught | `make xstate xstate-planted` at 74e5603 and in CI | yes |
-| place and route at 56.32 MHz meets every clock with hold | without a region for the trace core side, seeds 1 and 2 meet every clock with no hold violation listed: core 64.11 and 64.44 MHz (13.8 and 14.4 %), SDRAM 112.88 and 107.31 MHz (12.9 and 7.3 %), links 131.23 to 153.42 MHz, USB 88.84 and 96.82 MHz; the crossing check passes on both (17,503 paths, none unlisted) and the PLL read-back on seed 1 | the seed rule of `make pnr-seeds`, tree on top of 1cb0c8a with the PLL of d482b8f, `runs/pnr` | yes on two seeds |
-| the same with the trace core side's region, the split record FIFO and the SDRAM controller of b4b138a | seeds 1 and 4 meet every clock with no hold violation listed: core 75.88 and 74.63 MHz (34.7 and 32.5 %), SDRAM 114.92 and 119.56 MHz (14.9 and 19.6 %), links 136.69 to 153.23 MHz, USB 70.04 and 68.70 MHz (16.7 and 14.5 %); crossing check and PLL read-back pass; seeds 2 and 3 unfinished when recorded | the seed rule, tree of b4b138a with this floorplan, `runs/pnr` | yes on two seeds; the release's four seeds are open |
-| smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, 5.84 ms simulated in 279 s | `make netlist-smoke`, tree on top of bde20f9 with the preparation fix of 8a48dff | yes |
-| FIFO reset handshake model-checked | no error, 78,908 states (the model does not depend on W or the clock) | `make model` at 8a48dff | yes |
-| every planted bug outside CI, four seeds with the trace core side's region, clean-checkout release run | not run at W = 141 | | open |
+| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 22 steps pass, 62 of 62 top-level cases at W = 141 | `.ci/run` with an empty HOME on a clean clone of 71b57ea | yes |
+| full-length Verilator runs show the stated rates | full-load subframe, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
+| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 74.63 to 75.88 MHz at 56.32 (32.5 to 34.7 %), SDRAM 114.92 to 123.95 MHz at 100 (14.9 to 24.0 %), links 127.88 to 166.61 MHz at 120 (lowest link B on seed 3, 6.6 %), USB 66.04 to 70.04 MHz at 60 (10.1 to 16.7 %); routing 822 to 2,323 s per seed | release run, `make pnr-seeds`, `runs/pnr` | yes |
+| PLL C read back from every bitstream | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
+| every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
+| every clock crossing listed, synchronized and bounded in the routed delays | 17,503 paths between clocks on each seed, none unlisted, every crossing within its bound, pointers and handshakes bounded by the shorter of their two periods (0 of 14 above it) | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
+| each external interface has a timing budget with its assumed figures marked | SDRAM, USB and link input budgets at 56.32 MHz, every margin positive on assumed figures | `fpga/README.md` | yes, on assumed figures (known issue 10) |
+| testbench covers 90 % of the RTL's lines | 2,965 of 3,045 lines with every point hit (97.37 %), 3,014 with a point hit (98.98 %), 62 cases PASS | release run, `make coverage` | yes |
+| smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, PLLs replaced by testbench clocks at 56.32 and 100 MHz (5.84 ms simulated, 300 s); cell model tests 296,135 checks | release run, `make netlist-smoke`, `runs/netlist` | yes |
+| short four-state run (Icarus) shows no unknown control output after reset | passes at 56.32 MHz, the planted flop without reset caught | release run and CI, `make xstate xstate-planted` | yes (core only, known issue 17) |
+| bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
+| pin and bank plan, clock and reset plan, floorplan; interface specified fully enough to verify from | `doc/pin_plan.rst`, `doc/clock_reset_plan.rst` (PLL C with its feedback and read-back), `doc/floorplan.rst` (regions with the trace region and the split record FIFO, picture of seed 1), `doc/interface.rst` (W = 141 ranges) | documents | yes |
+| planted bugs: at least three in CI, one in the constraints, each caught | CI 4 of 4 (one in the pin constraints); outside CI 24 of 24 in one `make mutant-full` | CI and release run | yes |
+| FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
 
-Utilization after synthesis at W = 141: 50,986 LUTs, 32,135 flops, 61 block RAMs and 98 MULT18X18D (`make synth` on the tree of d482b8f).
+### Targets
+
+| target | figure | run | met |
+|---|---|---|---|
+| whole main path bit exact against the model on every regression frame, collided frames included | 62 of 62 short cases at W = 141, among them collect_boundary (one antenna's window 2 slots outside and 2 slots inside the collection time) and trace_probe_full_window (every lane result and metric of a subframe at 282 positions); full_load and trace_raw_100ms | CI and release run | yes |
+| correlation within 80 % of a subframe (225,280 cycles at 56.32 MHz) | 216,627 cycles (76.9 %) | release run, `make tb-full` | yes |
+| reports within one subframe of the UpPTS end (281,600 cycles) | 230,042 cycles after the UpPTS end | same | yes |
+| false alarms per code on noise alone below 1e-3, every code on its own | pooled 2.98e-4 (2.76e-4 to 3.20e-4), worst code (carrier 0, code 0) 5.80e-4 (4.49e-4 to 7.50e-4), 100,000 subframes | release run, `make montecarlo`, `runs/montecarlo` | yes |
+| detection of a lone access at -12 dB per-antenna chip SNR at least 99 % | Case 1 99.62 %, Case 3 99.09 % (98.88 to 99.26 %) | same | yes, Case 3 by 0.09 point (known issue 1) |
+| timing within a quarter chip in 95 % of detections | Case 1 99.73 %, Case 3 95.62 % (95.20 to 96.01 %); Case 3 on the held-out seed 95.65 %, on the second code bank 96.45 % | same; held-out seed and second bank from `make montecarlo` options on the tree on top of 1cb0c8a (`runs/montecarlo`) | yes, Case 3 by less than a point (known issue 1) |
+| thresholds and leakage bounds calibrated for W = 141 on the calibration seed only | every register default kept (THRESHOLD 3264, LEAKAGE_BOUND margin 1.0, ENERGY_WINDOW 6, TIMING_FRACTION 120, TIMING_OFFSET 31) | `runs/montecarlo/attempts.sh` with WINDOW=141, tuning seed 101 | yes |
+| raw trace at 240 MB/s into the SDRAM, 100 ms of it held, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | release run, `make trace-full` | yes |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,509 s) | release run, `make tb-trace-full` | yes |
+| each unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3 (seed 2), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 102.8 (core) and 188.1 (SDRAM at 133), SDRAM side 139.6 (SDRAM at 133) and 209.2 (USB at 80) MHz | release run, `runs/ooc` | yes |
+| a link group that loses its clock, or a link that loses framing, leaves combining within a subframe and rejoins by itself | top cases rejoin_coherent, rejoin_stale, frames_group_stop, r4_group_reset, relock_across_start | CI | yes |
+| each reset alone, in mid-traffic, and an access in the first cycle after each reset | every reset with its case in the review table | CI | yes |
+
+Utilization after synthesis: 51,025 LUTs, 32,135 flops, 61 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers; after packing 56,859 of 83,640 LUT sites (67 %). The per-unit table is in `runs/pnr/README.md`.
 
 ## Release 1.0
 
-Release 1.0 is commit 07d9726.
+Release 1.0 (W = 128 at 51.2 MHz) is commit 07d9726, kept here as the record of that release.
 Its full-size target was run once from a clean clone of that commit with `make -k -j10 full MC_THREADS=4` and passed in 36 minutes (record in `runs/release`).
 Every figure below comes from that run unless its row names another.
 Later commits change documents and comments, and the coverage rule, which until then passed a failing case's summary line and did not check the 90 % itself; in the release run all 59 cases printed PASS and covered 2,960 of the 3,040 lines (97.4 %; Verilator's summary line prints 97.00 %, an integer percent). The rule as now written (cases side by side, failing on a failing or missing case and on either line count below 90 %) ran all 59 cases at 6e4b740 with the rule's own edits: 59 PASS, 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), in 504 s with twelve cases at a time; one case alone fails it (89.51 % and 84.31 %).
@@ -133,9 +148,7 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.02 % on the tuning seed) and timing 95.62 % (95.20 to 96.01 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank, so another bank or front end may fall below them. At W = 128 timing was 95.56 %, 96.12 % and 95.50 %.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. Release 2.0 (W = 141 at 56.32 MHz) is not closed: the four seeds from a clean checkout, every planted bug outside CI and the clean-checkout run of the full-size target are still to run.
-   The floorplan now gives the trace core side's control a region beside the raw stages and splits the record FIFO between it and the SDRAM region, and the SDRAM controller's write-recovery logic was shortened (b4b138a), after the first runs at 56.32 MHz had put the core clock's worst path across the device through that side (13.8 % margin) and the SDRAM clock's in the controller (down to -1.2 % on one seed with a first region). With both, seeds 1 and 4 meet every clock with 32 to 35 % on the core clock and 15 to 20 % on the SDRAM clock, but seeds 2 and 3 were still routing after 1,150 s when this was written, one of them ripping up slowly, and in the earlier runs at 56.32 MHz two seeds stalled in routing and were stopped (place-and-route record), so a seed may again need `PNR_TIMEOUT`.
-   The USB clock keeps only 14.5 and 16.7 % on those two seeds.
+2. Release 2.0 closes with thinner margins on some clocks than release 1.0: link B keeps 6.6 % on seed 3 and the USB clock 10.1 to 16.7 % on the four seeds (its path from the TXE# input register is mostly routing), and routing took up to 39 minutes on a seed, with long rip-up phases on seeds 2 and 3; in the development runs at 56.32 MHz two seeds stalled and were stopped (place-and-route record).
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. Items 3 to 6 give the release 1.0 figures at W = 128. The W = 141 run (Monte Carlo record) gives 98.5 % (Case 1) and 95.9 % (Case 3) for a second access 9 dB below a +10 dB access, 5.7e-4 accepted ghosts per silent code beside two arrivals on one code at +10 dB, and 38.8 % of Case 2 accesses accepted at -12 dB; in it the second report after a 6 dB noise step has 9.2e-4 false alarms per code, whose interval reaches above 1e-3.
    The near-far limit of the leakage guard falls as more codes of a carrier are detected, because each code's limit sums the excess of every other detected code.
@@ -146,9 +159,9 @@ Each item gives its reason.
 5. TDD Case 2 is outside the bars and handled poorly: MULTIPATH_WINDOW 32 flags 62 % of lone +10 dB Case 2 accesses as collided (40 is needed), only 34 % are accepted at -12 dB, and a +10 dB Case 2 access leaves 2.5e-3 accepted ghosts per code, because paths outside the strongest window are not counted in the guard's excess.
 6. Beside two arrivals on one code at +10 dB, the leakage margin of 1.0 gives 6.0e-4 to 7.4e-4 accepted ghosts per code, pooled over the silent codes, whose upper bound reaches 1.09e-3 on one seed. The per-code false-alarm figures and the leakage bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins still depend on the seed. In the release run the four seeds routed in 16 to 21 minutes and the SDRAM clock kept 19.7 to 33.7 %, but in the floorplan's own runs at 82d9bbc one seed spent about 17 minutes with the arcs left hardly falling and took 38 minutes. router1 prints no congestion figures, and router2 diverged on one seed before the floorplan, so it is not used.
+8. Routing time and margins still depend on the seed. In the release 2.0 run the four seeds routed in 14 to 39 minutes and the SDRAM clock kept 14.9 to 24.0 % (19.7 to 33.7 % at 51.2 MHz in release 1.0), but in the floorplan's own runs at 82d9bbc one seed spent about 17 minutes with the arcs left hardly falling and took 38 minutes. router1 prints no congestion figures, and router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes) then stops the seed and reports it as failed.
-9. The channelizers take 24,603 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,546 against 4,200. The device closes, so nothing was cut.
+9. The channelizers take 24,517 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,574 against 4,200 (release 2.0 run). The device closes at 67 %, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
     The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins.
@@ -174,4 +187,4 @@ Each item gives its reason.
     The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), so `resolve-ooc` uses seed 2 with a 30-minute time-out; the cause is not shown.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
-28. `make tb-trace-full` at W = 141 ran a testbench binary built from the tree on top of 1cb0c8a that held uncommitted stimulus library changes, which a raw trace does not use. The trace unit bench's smoke test (`make trace-smoke`, outside CI) waits a fixed 300 core cycles for the SDRAM to be ready, 5.3 us at 56.32 MHz against about 2 us needed. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
+28. The trace unit bench's smoke test (`make trace-smoke`, outside CI) waits a fixed 300 core cycles for the SDRAM to be ready, 5.3 us at 56.32 MHz against about 2 us needed. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.

@@ -5,6 +5,42 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Release run of release 2.0 at 71b57ea
+
+`make -k -j10 full MC_THREADS=4` from a clean clone of 71b57ea routed the four seeds side by side with the rest of the full-size target, with the floorplan of run 5 below.
+Every seed meets every clock with no hold violation listed, passes the crossing check and the PLL read-back and packs with ecppack.
+The committed seed stays 1.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing | crossing check |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 75.88 MHz, 34.7 % | 114.92 MHz, 14.9 % | 153.23 MHz, 27.7 % | 143.70 MHz, 19.8 % | 70.04 MHz, 16.7 % | 917 s | pass |
+| 2 | 74.95 MHz, 33.1 % | 123.78 MHz, 23.8 % | 163.32 MHz, 36.1 % | 143.37 MHz, 19.5 % | 66.04 MHz, 10.1 % | 2,323 s | pass |
+| 3 | 74.86 MHz, 32.9 % | 123.95 MHz, 24.0 % | 166.61 MHz, 38.8 % | 127.88 MHz, 6.6 % | 68.89 MHz, 14.8 % | 1,761 s | pass |
+| 4 | 74.63 MHz, 32.5 % | 119.56 MHz, 19.6 % | 148.79 MHz, 24.0 % | 136.69 MHz, 13.9 % | 68.70 MHz, 14.5 % | 822 s | pass |
+
+The core clock's worst path no longer starts in the trace core side: it runs from a link FIFO's read pointer (seeds 2 and 4) or through the combiner's weight check (seeds 1 and 3), with 10.6 to 11.0 ns of routing.
+The SDRAM clock's worst path is inside the SDRAM region on every seed, in the controller's command logic (seeds 1 and 3) or from the reader's data FIFO reset synchronizer (seeds 2 and 4), never the record FIFO's read data (review row W3).
+The USB clock's path runs from the TXE# input register into the bridge's write logic on every seed, 3.4 to 3.7 ns of logic and 10.8 to 11.7 ns of routing, and keeps 10.1 to 16.7 %.
+Link B keeps only 6.6 % on seed 3.
+Seeds 2 and 3 routed for 29 and 39 minutes; in the runs below the same seeds were stopped unfinished while many runs shared the machine.
+
+Synthesis by unit in this run (`build/top/utilization.txt`):
+
+| unit | LUTs | estimate | flops | EBR | estimate | MULT18X18D | estimate |
+|---|---|---|---|---|---|---|---|
+| link receiver and speed bridge | 2,228 | 2,400 | 2,699 | 0 | 0 | 0 | 0 |
+| channelizer and UpPTS capture | 24,517 | 7,600 | 12,119 | 24 | 24 | 64 | 48 |
+| correlator lanes with code banks | 5,225 | 22,400 | 2,754 | 6 | 40 | 0 | 0 |
+| beamforming and noncoherent combiner | 4,050 | 5,200 | 3,652 | 2 | 8 | 34 | 40 |
+| delay-profile store and collision resolver | 4,335 | 4,600 | 2,317 | 14 | 24 | 0 | 4 |
+| register file and FPACH report | 2,163 | 2,400 | 2,064 | 4 | 2 | 0 | 2 |
+| trace capture and SDRAM controller | 7,574 | 4,200 | 5,867 | 11 | 16 | 0 | 0 |
+| USB bridge, clocks, resets and top level | 933 | 2,600 | 663 | 0 | 4 | 0 | 0 |
+| total | 51,025 | 51,400 | 32,135 | 61 | 118 | 98 | 94 |
+| device (LFE5U-85F) | 83,640 | | 83,640 | 208 | | 156 | |
+
+After packing, 56,859 of 83,640 LUT sites (67 %) are used.
+
 ## Place and route at 56.32 MHz (W = 141)
 
 These runs used the seed rule of `make pnr-seeds` (the crossing check, ecppack and the PLL read-back on every seed) on working trees with W = 141 and PLL C at 56.32 MHz, each with its own build folder, several runs side by side on one machine, so routing times are not comparable between runs.
@@ -47,9 +83,9 @@ That path was then cut down in the RTL (b4b138a): each bank's write-recovery fla
 Run 5 is the floorplan now in `flow/floorplan.py`.
 The record FIFO is split by instance name so that its write side stays with the output queue and its unregistered block RAM output stays beside the SDRAM writer (review row W3).
 On seeds 1 and 4 the core clock keeps 32 to 35 % and the SDRAM clock 15 to 20 %; the core clock's worst path has moved out of the trace core side into a link FIFO's read side (2.38 ns logic, 11.02 ns routing on seed 4), and the SDRAM clock's into the reader's data FIFO reset synchronizer (0.75 ns logic, 7.61 ns routing).
-Seeds 2 and 3 of run 5 were still routing when this record was written (1,150 s, with seed 2 ripping up slowly).
+Seeds 2 and 3 of run 5 were stopped after about 1,150 s so that the release run could have the machine; in the release run they finished (above).
 The USB clock keeps 14.5 and 16.7 %, less than before; its path runs from the TXE# input register to the bridge's write logic.
-The picture `placement-w141-seed1.png` shows seed 1 of run 5 in the colours listed below, with the trace region as the white strip left of the correlator.
+The picture `placement-w141-seed1.png` shows seed 1 of the release run (the same placement as seed 1 of run 5) in the colours listed below, with the trace region as the white strip left of the correlator.
 
 ## Release run at 07d9726
 

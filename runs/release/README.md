@@ -1,4 +1,51 @@
-# Release run of release 1.0
+# Release runs
+
+## Release 2.0
+
+The release commit is 71b57ea (W = 141 at 56.32 MHz). We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
+
+    make -k -j10 full MC_THREADS=4
+
+make exited 0 after 55 minutes 36 seconds (22:34:53 to 23:30:29 UTC), so every target of `full` passed: the four place-and-route seeds with the crossing check and the PLL read-back, every unit alone, the full-load subframe, both 100 ms raw captures, the Monte Carlo figures, coverage, the Rumur model, the four-state run and its planted flop, the netlist smoke run with its cell model tests, and every planted bug outside CI.
+A CI dry run of the same commit ran beside it for its first ten minutes, so the wall times include that load.
+No item failed, so nothing was run again. Later commits change only documents.
+
+| item | result |
+|---|---|
+| place and route, four seeds | all meet every clock, no hold violation listed, crossing check and PLL read-back PASS on each, bitstream packed on each |
+| committed seed 1 | core 75.88 (34.7 %), SDRAM 114.92 (14.9 %), link A 153.23, link B 143.70, USB 70.04 MHz |
+| seeds 2 to 4 | core 74.63 to 74.95 MHz, SDRAM 119.56 to 123.95 MHz, lowest link 127.88 MHz (6.6 %, link B on seed 3), lowest USB 66.04 MHz (10.1 %, seed 2) |
+| routing time | 822 to 2,323 s per seed (router1); seeds 2 and 3 spent several minutes ripping up with the arcs left hardly falling |
+| crossings | 17,503 paths between clocks on each seed, none unlisted, none over its bound, 0 of 14 pointer bounds above the shorter period |
+| PLL C read back from each bitstream | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz |
+| synthesis | 51,025 LUTs, 32,135 flops, 61 DP16KD, 98 MULT18X18D; 56,859 of 83,640 LUT sites (67 %) after packing |
+| units alone at 75.1 MHz on the core clock | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 94.8, resolver 118.3, report table 146.2, link group 135.1 and 186.6 (link at 160), trace core side 102.8 and 188.1 (SDRAM at 133), SDRAM side 139.6 (SDRAM at 133) and 209.2 (USB at 80) MHz |
+| full-load subframe | correlation 216,627 of 225,280 cycles (76.9 %), reports 230,042 cycles after the UpPTS end (limit 281,600) |
+| 100 ms raw capture, unit level | 6,004,566 link words in 23,643 blocks, none lost, 241.9 MB/s, record FIFO peak 4 of 512, longest refresh gap 10.38 us |
+| 100 ms raw capture over USB | 6,018,792 link words in 23,700 blocks read back word for word, 1,509 s |
+| Monte Carlo | every bar met, figures equal to the recorded W = 141 run (`runs/montecarlo`), 2,024 s |
+| coverage | 62 cases PASS, 2,965 of 3,045 lines with every point hit (97.37 %), 3,014 with a point hit (98.98 %) |
+| Rumur model of the FIFO reset handshake | no error, 78,908 states |
+| four-state run | PASSED; the planted flop without reset fails it as it must |
+| netlist smoke run | PASS, 5.84 ms simulated in 300 s; cell model tests 296,135 checks with every planted fault caught |
+| planted bugs outside CI | 24 caught, 0 failed |
+
+Lines from the log:
+
+    seed 1
+      $glbnet$clk_sdram                           114.92   100.00   14.9%  PASS
+      $glbnet$clk_core                             75.88    56.32   34.7%  PASS
+      hold: no hold/min-delay violation listed by nextpnr after routing
+    crossings: 17503 paths between clocks, 0 unlisted, 0 of 14 pointer bounds above the shorter period
+    pll-check: 80 MHz in, phase detector 3.2 MHz, VCO 563.2 MHz, CLKOP 56.32 MHz
+    tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
+    pass case3: timing within 1/4 chip in at least 95 %
+    coverage: 2965 of 3045 lines with every point hit, 97.37 %
+    mutate: 24 caught, 0 failed
+
+Not checked by this run: hold is judged only by what nextpnr lists, the netlist smoke run is untimed and two-state, and the four-state run covers the core only (README known issues).
+
+## Release 1.0
 
 The release commit is 07d9726. We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand:
 
@@ -8,7 +55,7 @@ make exited 0 after 36 minutes (02:38:50 to 03:14:40 UTC), so every target of `f
 All four seeds and the other long jobs ran side by side on one 15-core machine, so the wall times below include that load.
 No item failed, so nothing was run again.
 
-## Results
+### Results
 
 | item | result |
 |---|---|
@@ -28,7 +75,7 @@ No item failed, so nothing was run again.
 | netlist smoke run | PASS, 5.83 ms simulated in 236 s; cell model tests 296,135 checks, 10 planted faults caught |
 | planted bugs outside CI | 24 caught, 0 failed |
 
-## Report excerpts
+### Report excerpts
 
 Seed 1, nextpnr:
 
@@ -65,7 +112,7 @@ Full-load subframe and the Monte Carlo bars:
       snr -12 dB, detected 99.16 % [98.96 %, 99.32 %] of 10000 (collided 0, guarded 0)
       timing within 1/4 chip 95.56 % [95.14 %, 95.95 %] of 9916
 
-## What the run does not show
+### What the run does not show
 
 The release run checks timing inside the device only. The SDRAM, USB and link input budgets rest on assumed figures, the netlist smoke run has no delays, and no board was measured (README, known issues).
 The place-and-route figures are one run per seed on a loaded machine; routing time in particular varied from 12 to 38 minutes per seed in earlier runs of the same floorplan.
