@@ -290,7 +290,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x002B
      - MULTIPATH_WINDOW
      - shadow
-     - [8:0] positions, reset 32
+     - [8:0] positions, reset 40
    * - 0x002C
      - COLLISION_RATIO
      - shadow
@@ -315,6 +315,18 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - TIMING_OFFSET
      - shadow
      - [11:0] two's complement in 1/64 chip, added to the leading edge before T8 is rounded, reset 31 (calibrated for TIMING_FRACTION 120 and ENERGY_WINDOW 6, not for their reset values)
+   * - 0x0032
+     - EXCESS_WINDOWS
+     - shadow
+     - [2:0] windows R counted in a detected code's excess, 0 used as 1 and 5 to 7 as 4, reset 3
+   * - 0x0033
+     - GUARD_SHARE
+     - shadow
+     - [8:0] in 1/256, the share of the guard terms after the largest, values above 256 used as 256, reset 64
+   * - 0x0034
+     - FLOOR_MODE
+     - shadow
+     - [0] the floor follows the smaller of this and the previous level, reset 1
    * - 0x0040
      - TRACE_CONTROL
      - WO, self-clearing
@@ -363,10 +375,6 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - TRACE_WORDS
      - RO
      - words written since ARM, headers included, modulo 2^32
-   * - 0x0060 + 8c + k
-     - LEAKAGE_BOUND
-     - shadow
-     - [8:0] in 1/256 for code k of carrier c, computed by the host from its code bank
    * - 0x1000 + 0x40 c + 8 k + w
      - CODE
      - shadow
@@ -375,6 +383,10 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - WEIGHT
      - shadow
      - [31:16] wI, [15:0] wQ (two's complement); reset: beam b is the unit vector on antenna b (wI = 32767)
+   * - 0x3000 + 0x200 c + 0x40 j + 8 k + w
+     - PAIR_BOUND
+     - shadow
+     - lag bins 4w to 4w + 3 of the bound of code j onto code k of carrier c, bin 4w + n in bits [8n+7:8n], in 1/256; words with j = k are stored and never used; reset 0
    * - 0x4000 + 0x100 s + h
      - REPORT header
      - RO

@@ -398,16 +398,17 @@ It is unsigned except in the floor update and the edge level, which use signed d
    A position is kept when 256 m_p <= CENSOR x M0 (CENSOR in 1/256, values below 256 read as 256).
    The level is L = floor(S1 / N1) over the N1 kept positions with sum S1.
    L depends only on this profile, so it needs no earlier state.
-2. Floor. The running floor F has 8 fraction bits.
-   On a restart F = L << 8, otherwise F = F + (((L << 8) - F) >>> FLOOR_SHIFT) with a signed difference.
+2. Floor. The running floor F has 8 fraction bits, and the code also keeps its previous level L' (the L of the last subframe that processed it).
+   On a restart F = L << 8, otherwise F = F + (((T << 8) - F) >>> FLOOR_SHIFT) with a signed difference, where the target T is min(L, L') when FLOOR_MODE bit 0 is set and L when it is clear.
+   L' then takes this subframe's L, restart or not.
    A restart follows a reset and every change of the antenna mask, and for a carrier every change of its effective B or its weights, and for a code every change of its code words.
    B is compared as used (see Combiner), so BEAMS changing from 0 to 1 or from 9 to 8 restarts nothing.
    The threshold uses E = max(F >> 8, L), so a step in noise or a strong access on another code raises it at once.
 3. Search. The detection statistic is a sliding sum s_p of ENERGY_WINDOW (EW, 1 to 16, and at most P) metrics starting at p, for p = 0 to P - EW.
    A window is above threshold when 256 s_p > THRESHOLD x E.
    The strongest window s_max at p* (the earliest on a tie) is the access if it is above threshold.
-4. Collision. s_far is the largest s_p with ``|p - p*| >= MULTIPATH_WINDOW``, or zero when there is none.
-   It is judged in step 6, because the limit that it must clear depends on the other codes of the carrier.
+4. Collision. s_far is the largest s_p with ``|p - p*| >= MULTIPATH_WINDOW``, or zero when there is none, and p_far is its position (the earliest on a tie).
+   It is judged in step 7, because the limit that it must clear depends on the other codes of the carrier.
 5. Timing. mpk is the largest metric in p* to p* + EW - 1.
    The edge level is thr = 256 E + f (mpk - E) with f = TIMING_FRACTION (a fraction above 256 is read as 256), which lies the fraction f / 256 of the way from the floor E up to mpk.
    mpk - E is signed, so when mpk < E the level is 256 E - f (E - mpk), never negative and neither clamped nor wrapped.
@@ -419,12 +420,21 @@ It is unsigned except in the floor update and the edge level, which use signed d
    T64 is the leading edge in 1/64 chip from window sample 0.
    The report gives T8 = (T64 + TIMING_OFFSET + 4) >>> 3, held to 0 to 2047, so the offset is added at the finer step and the timing is rounded once.
    Timing is found for every detected code and reported for accepted codes only.
-6. Leakage guard. After all enabled codes of a carrier are searched, the detected codes (those above threshold in step 3) are judged together.
-   The excess of code j over its own threshold is x_j = s_max,j - floor(THRESHOLD x E_j / 256), and X_k is the sum of x_j over the other detected codes of the carrier, held to 2^40 - 1 (zero when there is none).
-   The limit of code k on carrier c is G_k = THRESHOLD x E_k + LEAKAGE_BOUND[c][k] x X_k.
+6. Excess. A detected code counts up to R windows (R = EXCESS_WINDOWS, 0 read as 1 and values above 4 as 4).
+   The first is the strongest window at p*.
+   Each further one is the largest s_p (the earliest on a tie) whose start lies at least EW positions from the start of every window counted so far, that is p >= q + EW or q >= p + EW for each counted q.
+   It is counted only when it is above threshold (256 s_p > THRESHOLD x E), and the search stops at the first one that is not, or when no start is left.
+   Window n of code j has its start q_jn and its excess x_jn = s(q_jn) - floor(THRESHOLD x E_j / 256), which is below 2^40.
+7. Leakage guard. After all enabled codes of a carrier are searched, the detected codes (those above threshold in step 3) are judged together.
+   The host writes a pair bound B[c][j][k][b] in 1/256 (8 bits) for every ordered pair of codes j and k of a carrier and every lag bin b from 0 to 31.
+   A window of code k that starts at position q lies in bin b(q - q_jn) of window n of code j, where b(d) = (d + 256) >>> 4 held to 0 to 31, so that each bin spans 16 positions (8 chips) and the two end bins take every larger lag.
+   The term of another detected code j at q is t_j(q) = sum over its counted windows n of B[c][j][k][b(q - q_jn)] x x_jn.
+   S(q) is the sum of t_j(q) over the other detected codes and P(q) the largest of them (both zero when there is none).
+   The limit of code k at q is G_k(q) = THRESHOLD x E_k + P(q) + floor(GUARD_SHARE x (S(q) - P(q)) / 256), with GUARD_SHARE above 256 read as 256.
    Pmax is the largest s_max among the detected codes.
-   A detected code with 256 s_max <= G_k, or with 256 s_max < LEAKAGE_RATIO x Pmax, is guarded (status 3).
-   Otherwise it is collided (status 2) when 256 s_far >= COLLISION_RATIO x s_max and 256 s_far > G_k, and accepted (status 1) when not.
+   A detected code with 256 s_max <= G_k(p*), or with 256 s_max < LEAKAGE_RATIO x Pmax, is guarded (status 3).
+   Otherwise it is collided (status 2) when 256 s_far >= COLLISION_RATIO x s_max and 256 s_far > G_k(p_far), and accepted (status 1) when not.
+   The widths hold every value without saturation: t_j < 2^50, S < 2^53 and G < 2^54.
 
 The Monte Carlo figures in this section are those of release 1.0 at W = 128 (the Monte Carlo record's run at bab4caa), and they have not been measured again at W = 141.
 

@@ -87,6 +87,12 @@ struct Tally {
   // Placed access: accepted and collided reports on the code that sees the worst leakage
   uint64_t victim_accepted = 0;
   uint64_t victim_collided = 0;
+  // Weak access in each subframe after a strong one, per subframe index
+  std::array<uint64_t, kEventSubframes> after_detected{};
+  std::array<uint64_t, kEventSubframes> after_timed{};
+  std::array<uint64_t, kEventSubframes> after_trials{};
+  // Level taps around events, for the floor study
+  std::vector<std::string> levels;
 
   void merge(const Tally& t) {
     subframes += t.subframes;
@@ -129,10 +135,16 @@ struct Tally {
     silent_chances += t.silent_chances;
     victim_accepted += t.victim_accepted;
     victim_collided += t.victim_collided;
+    for (int i = 0; i < kEventSubframes; ++i) {
+      after_detected[i] += t.after_detected[i];
+      after_timed[i] += t.after_timed[i];
+      after_trials[i] += t.after_trials[i];
+    }
+    levels.insert(levels.end(), t.levels.begin(), t.levels.end());
   }
 };
 
-enum class Kind { kNoise, kAccess, kPair, kTriple, kPlaced, kReset, kRejoin, kNoiseStep };
+enum class Kind { kNoise, kAccess, kPair, kTriple, kEight, kAfterStrong, kPlaced, kReset, kRejoin, kNoiseStep };
 
 struct Experiment {
   std::string name;
@@ -159,6 +171,7 @@ struct Options {
   uint64_t code_seed = 1;
   std::string out;
   std::string dump;
+  std::string levels;
   std::vector<std::string> only;
   double scale = 1.0;
   Settings settings;
@@ -300,6 +313,7 @@ class Stream {
 
   Random& random() { return random_; }
   const CodeBank& bank() const { return bank_; }
+  const std::vector<LevelTap>& levels() const { return last_levels_; }
 
  private:
   static constexpr uint64_t kLead = 512;
@@ -428,6 +442,8 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   // Ghosts on the other codes of the same carrier
   for (int k = 0; k < kCodes; ++k) {
     if (k == access.code) continue;
+    t.silent_accepted += report.entries[access.carrier][k].status == 1;
+    t.silent_chances += 1;
     bool alarm = is_alarm(report.entries[access.carrier][k].status);
     t.collided_alarms += report.entries[access.carrier][k].status == 2;
     t.alarm_events += alarm;
@@ -524,11 +540,105 @@ void triple_trial(const Options& options, const Experiment& e, Stream& stream, T
     double expected = first_path_t8(weak_delay, options.settings.window_start, options.params);
     t.weak_timed += std::fabs(entries[weak.code].timing - expected) <= 2.0;
   }
+  if (!options.dump.empty()) {
+    // status, s_max and E of the two strong codes and the weak one, for the guard study
+    std::ostringstream line;
+    line << e.name << " " << first.carrier;
+    for (int code : {first.code, second.code, weak.code}) {
+      line << " " << code << " " << entries[code].status << " " << entries[code].energy << " "
+           << entries[code].floor;
+    }
+    t.dump.push_back(line.str());
+  }
   for (int k = 0; k < kCodes; ++k) {
     if (k == first.code || k == second.code || k == weak.code) continue;
     t.silent_accepted += entries[k].status == 1;
     t.silent_chances += 1;
   }
+}
+
+// Eight equal accesses on the eight codes of one carrier, each with its own delay
+void eight_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
+  Random& random = stream.random();
+  int carrier = random.below(kCarriers);
+  std::vector<Stream::Placed> accesses;
+  for (int k = 0; k < kCodes; ++k) {
+    Access access;
+    access.carrier = carrier;
+    access.code = k;
+    access.snr_db = e.snr_db;
+    access.profile = e.profile;
+    accesses.push_back({access, random.uniform() * e.delay_span});
+  }
+
+  SubframeReport report;
+  t.subframes += 1;
+  t.trials += 1;
+  if (!stream.run(accesses, 0.0, &report)) {
+    t.missing_reports += 1;
+    return;
+  }
+  for (const auto& placed : accesses) {
+    const ReportEntry& entry = report.entries[carrier][placed.access.code];
+    t.weak_collided += entry.status == 2;
+    t.weak_guarded += entry.status == 3;
+    if (entry.status == 1) {
+      t.weak_detected += 1;
+      double expected = first_path_t8(placed.delay, options.settings.window_start, options.params);
+      t.weak_timed += std::fabs(entry.timing - expected) <= 2.0;
+    }
+  }
+}
+
+// Level taps of one subframe, one line per code
+void record_levels(const Experiment& e, int event, int index, const Stream& stream, Tally& t) {
+  for (const LevelTap& l : stream.levels()) {
+    std::ostringstream line;
+    line << e.name << " " << event << " " << index << " " << l.carrier << " " << l.code << " "
+         << l.level << " " << l.floor << " " << l.effective;
+    t.levels.push_back(line.str());
+  }
+}
+
+// A strong access, then a weak access on another code of the same carrier in each of the next
+// kEventSubframes subframes, then four quiet subframes
+void after_strong_event(const Options& options, const Experiment& e, Stream& stream, Tally& t,
+                        bool record, int event) {
+  Random& random = stream.random();
+  Access strong;
+  strong.carrier = random.below(kCarriers);
+  strong.code = random.below(kCodes);
+  strong.snr_db = 10.0;
+  strong.profile = e.profile;
+
+  SubframeReport report;
+  t.subframes += 1;
+  if (!stream.run({{strong, random.uniform() * e.delay_span}}, 0.0, &report)) t.missing_reports += 1;
+  if (record) record_levels(e, event, 0, stream, t);
+  for (int i = 0; i < kEventSubframes; ++i) {
+    Access weak = strong;
+    weak.snr_db = e.snr_db;
+    weak.code = (strong.code + 1 + random.below(kCodes - 1)) % kCodes;
+    double delay = random.uniform() * e.delay_span;
+    t.subframes += 1;
+    t.after_trials[i] += 1;
+    if (!stream.run({{weak, delay}}, 0.0, &report)) {
+      t.missing_reports += 1;
+      continue;
+    }
+    if (record) record_levels(e, event, i + 1, stream, t);
+    const ReportEntry& entry = report.entries[weak.carrier][weak.code];
+    if (entry.status == 1) {
+      t.after_detected[i] += 1;
+      double expected = first_path_t8(delay, options.settings.window_start, options.params);
+      t.after_timed[i] += std::fabs(entry.timing - expected) <= 2.0;
+    }
+  }
+  for (int i = 0; i < 4; ++i) {
+    t.subframes += 1;
+    if (!stream.run({}, 0.0, &report)) t.missing_reports += 1;
+  }
+  t.events += 1;
 }
 
 // One access on the code and delay whose leakage onto another code comes nearest its bound
@@ -608,6 +718,14 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
         triple_trial(options, e, stream, t);
         break;
 
+      case Kind::kEight:
+        eight_trial(options, e, stream, t);
+        break;
+
+      case Kind::kAfterStrong:
+        after_strong_event(options, e, stream, t, !options.levels.empty() && chunk == 0 && n < 10, n);
+        break;
+
       case Kind::kPlaced:
         placed_trial(e, placement, stream, t);
         break;
@@ -635,8 +753,15 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
       }
 
       case Kind::kNoiseStep: {
-        for (int i = 0; i < kEventSubframes; ++i) count_alarms(next_report(stream, 6.0, t), -1, -1, t, i);
-        for (int i = 0; i < 4; ++i) next_report(stream, 0.0, t);
+        bool record = !options.levels.empty() && chunk == 0 && n < 10;
+        for (int i = 0; i < kEventSubframes; ++i) {
+          count_alarms(next_report(stream, 6.0, t), -1, -1, t, i);
+          if (record) record_levels(e, n, i, stream, t);
+        }
+        for (int i = 0; i < 4; ++i) {
+          next_report(stream, 0.0, t);
+          if (record) record_levels(e, n, kEventSubframes + i, stream, t);
+        }
         t.events += 1;
         break;
       }
@@ -684,12 +809,14 @@ std::vector<Experiment> experiments(const Options& options) {
       for (double below : {0.0, 3.0, 5.0, 6.0, 9.0, 12.0}) {
         char name[64];
         std::snprintf(name, sizeof name, "pair-%s%+.0f-%.0f", tag, strong, below);
-        Experiment pair{name, Kind::kPair, trials(1000, 0), strong, profile};
+        // The two equal +10 dB rows carry a ghost bar and get enough trials to decide it
+        bool ghosts = strong == 10.0 && below == 0.0;
+        Experiment pair{name, Kind::kPair, trials(ghosts ? 2000 : 1000, 0), strong, profile};
         pair.below_db = below;
         add(pair);
         std::snprintf(name, sizeof name, "same-%s%+.0f-%.0f", tag, strong, below);
         pair.name = name;
-        pair.trials = trials(500, 0);
+        pair.trials = trials(ghosts ? 2000 : 500, 0);
         pair.same_code = true;
         add(pair);
         if (strong - below == -12.0) continue;
@@ -709,6 +836,12 @@ std::vector<Experiment> experiments(const Options& options) {
       add(triple);
     }
   }
+  // Eight equal accesses on one carrier, and a weak access in each subframe after a strong one
+  for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
+    add({std::string("eight-") + tag + "+0", Kind::kEight, trials(1000, 0), 0.0, profile});
+    add({std::string("after-") + tag, Kind::kAfterStrong, trials(2000, 0), snr, profile,
+         Fading::kRandomPhase, true, 25});
+  }
   // One path at the worst leakage placement, and Case 3 from the same first-path delay
   for (auto [tag, profile] : {std::pair{"flat", Profile::kFlat}, std::pair{"case3", Profile::kCase3}}) {
     for (int level : {10, 20, 30}) {
@@ -726,13 +859,14 @@ std::vector<Experiment> experiments(const Options& options) {
   // Lone Case 2 accesses over a span 20 chips shorter, so that the 15.4-chip echo stays in the window
   for (int level : {-12, 10}) {
     std::string name = "case2" + std::string(level >= 0 ? "+" : "") + std::to_string(level);
-    Experiment lone{name, Kind::kAccess, trials(1000, 0), double(level), Profile::kCase2};
+    Experiment lone{name, Kind::kAccess, trials(level > 0 ? 2000 : 1000, 0), double(level), Profile::kCase2};
     lone.delay_span = span - 20.0;
     add(lone);
   }
-  add({"reset", Kind::kReset, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
-  add({"rejoin", Kind::kRejoin, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
-  add({"noise-step", Kind::kNoiseStep, trials(500, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+  // 1,700 events give 40,800 code-subframes per report position
+  add({"reset", Kind::kReset, trials(1700, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+  add({"rejoin", Kind::kRejoin, trials(1700, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
+  add({"noise-step", Kind::kNoiseStep, trials(1700, 0), 0, Profile::kCase1, Fading::kRandomPhase, true, 25});
 
   std::vector<Experiment> chosen;
   for (const auto& e : list) {
@@ -796,7 +930,9 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       << " multipath_window " << s.multipath_window << " collision_ratio " << s.collision_ratio
       << " timing_fraction " << s.timing_fraction << " leakage_ratio " << s.leakage_ratio
       << " floor_shift " << s.floor_shift << " censor " << s.censor << " timing_offset "
-      << s.timing_offset << " beams 8 (unit vectors)\n";
+      << s.timing_offset << " excess_windows " << s.excess_windows << " guard_share " << s.guard_share
+      << " floor_mode " << s.floor_mode << " bounds " << (s.code_bounds ? "code" : "pair")
+      << " leakage_margin " << s.leakage_margin << " beams 8 (unit vectors)\n";
   CodeBank bank = make_code_bank(options.code_seed);
   for (int c = 0; c < kCarriers; ++c) {
     CorrelationBound b = correlation_bound(bank, c);
@@ -833,6 +969,25 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       out << "  alarms on the other codes of the carrier "
           << interval(t.alarm_events, t.alarm_chances, false) << " per code and subframe, "
           << t.collided_alarms << " of " << t.alarm_events << " flagged as collided\n";
+      out << "  accepted ghosts on the other codes of the carrier "
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code ("
+          << t.silent_accepted << " in " << t.silent_chances << ")\n";
+    }
+    if (e.kind == Kind::kEight) {
+      out << "  snr " << e.snr_db << " dB on all eight codes, accepted "
+          << interval(t.weak_detected, 8 * t.trials, true) << " of " << 8 * t.trials << ", collided "
+          << t.weak_collided << ", guarded " << t.weak_guarded << ", timing within 1/4 chip "
+          << interval(t.weak_timed, t.weak_detected, true) << "\n";
+    }
+    if (e.kind == Kind::kAfterStrong) {
+      out << "  " << t.events << " events, a +10 dB access then a " << e.snr_db
+          << " dB access on another code of its carrier in each of the next " << kEventSubframes
+          << " subframes\n";
+      for (int i = 0; i < kEventSubframes; ++i) {
+        out << "  subframe " << i + 1 << ": detected " << interval(t.after_detected[i], t.after_trials[i], true)
+            << " of " << t.after_trials[i] << ", timing within 1/4 chip "
+            << interval(t.after_timed[i], t.after_detected[i], true) << "\n";
+      }
     }
     if (e.kind == Kind::kPair) {
       out << "  snr " << e.snr_db << " dB and " << e.snr_db - e.below_db << " dB, "
@@ -848,7 +1003,8 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
             << interval(t.weak_timed, t.weak_detected, true) << "\n";
       }
       out << "  accepted on the silent codes of the carrier "
-          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe ("
+          << t.silent_accepted << " in " << t.silent_chances << ")\n";
     }
     if (e.kind == Kind::kTriple) {
       out << "  snr " << e.snr_db << " dB twice and " << e.snr_db - e.below_db
@@ -910,7 +1066,11 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       for (int i = 0; i < kEventSubframes; ++i) {
         out << " " << rate(double(t.event_alarms[i]) / std::max<uint64_t>(t.event_chances[i], 1));
       }
-      out << "\n";
+      out << "\n  upper ends by report:";
+      for (int i = 0; i < kEventSubframes; ++i) {
+        out << " " << rate(wilson(t.event_alarms[i], t.event_chances[i]).high);
+      }
+      out << " (" << (t.event_chances[0]) << " code-subframes per report)\n";
     }
   }
 
@@ -946,6 +1106,50 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
     if (e.name == "case1" || e.name == "case3") {
       verdict.check(pd >= 0.99, e.name + ": detection at least 99 %");
       verdict.check(timed >= 0.95, e.name + ": timing within 1/4 chip in at least 95 %");
+    }
+
+    // Busy cell
+    double weak = double(t.weak_detected) / std::max<uint64_t>(t.trials, 1);
+    if (e.name == "triple-case1+10-9") verdict.check(weak >= 0.95, e.name + ": third access accepted in at least 95 %");
+    if (e.name == "triple-case3+10-9") verdict.check(weak >= 0.90, e.name + ": third access accepted in at least 90 %");
+    if (e.kind == Kind::kEight) {
+      double accepted = double(t.weak_detected) / std::max<uint64_t>(8 * t.trials, 1);
+      verdict.check(accepted >= 0.99, e.name + ": each of eight equal accesses accepted in at least 99 %");
+    }
+    bool ghost_row = e.name == "pair-case1+10-0" || e.name == "pair-case3+10-0" ||
+                     e.name == "same-case1+10-0" || e.name == "same-case3+10-0" || e.name == "case2+10";
+    if (ghost_row) {
+      verdict.check(wilson(t.silent_accepted, t.silent_chances).high < 1e-3,
+                    e.name + ": accepted ghosts per silent code below 1e-3 (upper end)");
+    }
+    if (e.kind == Kind::kReset || e.kind == Kind::kRejoin || e.kind == Kind::kNoiseStep) {
+      for (int i = 0; i < kEventSubframes; ++i) {
+        verdict.check(wilson(t.event_alarms[i], t.event_chances[i]).high < 1e-3,
+                      e.name + ": report " + std::to_string(i + 1) + " alarms per code below 1e-3 (upper end)");
+      }
+    }
+    if (e.kind == Kind::kAfterStrong) {
+      // Within one point of the lone figure of the same run, judged on the interval of the
+      // difference (Newcombe's hybrid score). An interval that straddles the point is a miss.
+      std::string lone_name = e.name == "after-case1" ? "case1" : "case3";
+      auto lone = std::find_if(list.begin(), list.end(), [&](const Experiment& x) { return x.name == lone_name; });
+      if (lone == list.end()) {
+        verdict.check(false, e.name + ": needs the " + lone_name + " row in the same run");
+        continue;
+      }
+      const Tally& base = tallies[size_t(lone - list.begin())];
+      double p1 = double(base.detected) / std::max<uint64_t>(base.trials, 1);
+      Interval c1 = wilson(base.detected, base.trials);
+      for (int i = 0; i < kEventSubframes; ++i) {
+        double p2 = double(t.after_detected[i]) / std::max<uint64_t>(t.after_trials[i], 1);
+        Interval c2 = wilson(t.after_detected[i], t.after_trials[i]);
+        double high = (p1 - p2) + std::sqrt((c1.high - p1) * (c1.high - p1) + (p2 - c2.low) * (p2 - c2.low));
+        char text[160];
+        std::snprintf(text, sizeof text,
+                      "%s: subframe %d within one point of %s (difference %.2f points, upper end %.2f)",
+                      e.name.c_str(), i + 1, lone_name.c_str(), 100.0 * (p1 - p2), 100.0 * high);
+        verdict.check(high < 0.01, text);
+      }
     }
   }
   out << "\n";
@@ -993,7 +1197,7 @@ int usage() {
   std::fprintf(stderr,
                "usage: montecarlo [--smoke] [--window W] [--threads N] [--seed N] [--code-seed N]\n"
                "                  [--scale X] [--sweep] [--only name,...] [--set key=value]...\n"
-               "                  [--out file] [--dump file]\n");
+               "                  [--out file] [--dump file] [--levels file]\n");
   return 2;
 }
 
@@ -1016,6 +1220,7 @@ int main(int argc, char** argv) {
       else if (arg == "--seed") options.seed = std::stoull(value());
       else if (arg == "--code-seed") options.code_seed = std::stoull(value());
       else if (arg == "--dump") options.dump = value();
+      else if (arg == "--levels") options.levels = value();
       else if (arg == "--scale") options.scale = std::stod(value());
       else if (arg == "--only") options.only = split(value(), ',');
       else if (arg == "--set") overrides += value() + "\n";
@@ -1103,6 +1308,13 @@ int main(int argc, char** argv) {
         for (const auto& line : t.dump) file << line << "\n";
       }
       if (!file) throw std::runtime_error("cannot write " + options.dump);
+    }
+    if (!options.levels.empty()) {
+      std::ofstream file(options.levels);
+      for (const auto& t : tallies) {
+        for (const auto& line : t.levels) file << line << "\n";
+      }
+      if (!file) throw std::runtime_error("cannot write " + options.levels);
     }
     if (!options.out.empty()) {
       std::ofstream file(options.out);

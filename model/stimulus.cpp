@@ -1,6 +1,8 @@
 // Test stimulus for the uplink access detector
 #include "stimulus.h"
 
+#include "uad_regs.h"
+
 #include <algorithm>
 #include <cmath>
 #include <fstream>
@@ -265,12 +267,74 @@ LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, doubl
   return bounds;
 }
 
-std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds) {
-  std::vector<RegisterWrite> writes;
+PairRatios pair_ratios(const CodeBank& bank, uint32_t energy_window) {
+  int window = std::clamp(int(energy_window), 1, 16);
+  PairRatios ratios{};
   for (int c = 0; c < kCarriers; ++c) {
-    for (int k = 0; k < kCodes; ++k) writes.push_back({uint16_t(0x0060 + c * 8 + k), bounds[c][k]});
+    for (int i = 0; i < kCodes; ++i) {
+      double own = window_energy(bank[c][i], bank[c][i], window, false);
+      for (int k = 0; k < kCodes; ++k) {
+        if (k != i) ratios[c][i][k] = window_energy(bank[c][i], bank[c][k], window, true) / own;
+      }
+    }
   }
+  return ratios;
+}
+
+PairBounds pair_bounds(const CodeBank& bank, uint32_t energy_window, double margin, bool binned) {
+  int window = std::clamp(int(energy_window), 1, 16);
+  PairBounds bounds{};
+  for (int c = 0; c < kCarriers; ++c) {
+    for (int i = 0; i < kCodes; ++i) {
+      double own = window_energy(bank[c][i], bank[c][i], window, false);
+      for (int k = 0; k < kCodes; ++k) {
+        if (k == i) continue;
+        std::vector<Complex> lags = correlation_lags(bank[c][i], bank[c][k]);
+        std::array<double, dsp::kBoundBins> worst{};
+        for (int fraction = 0; fraction < 4; ++fraction) {
+          std::vector<double> metric = leakage_metric(lags, fraction);
+          for (size_t n = 0; n + window <= metric.size(); ++n) {
+            double sum = 0.0;
+            for (int t = 0; t < window; ++t) sum += metric[n + t];
+            // A window of code i that holds the path starts from EW + 1 positions before it to
+            // one position after it, so this leaked window falls in the bins of those starts
+            int offset = int(n) - kLeakSpan;
+            for (int start = -1; start <= window + 1; ++start) {
+              int bin = binned ? dsp::bound_bin(offset + start - 1) : 0;
+              worst[bin] = std::max(worst[bin], sum);
+            }
+          }
+        }
+        if (!binned) worst.fill(worst[0]);
+        for (int bin = 0; bin < dsp::kBoundBins; ++bin)
+          bounds[c][i][k][bin] = uint32_t(std::min(255.0, std::ceil(256.0 * margin * worst[bin] / own)));
+      }
+    }
+  }
+  return bounds;
+}
+
+std::vector<RegisterWrite> pair_bound_writes(const PairBounds& bounds) {
+  std::vector<RegisterWrite> writes;
+  for (int c = 0; c < kCarriers; ++c)
+    for (int i = 0; i < kCodes; ++i)
+      for (int k = 0; k < kCodes; ++k)
+        if (k != i)
+          for (int word = 0; word < dsp::kBoundBins / 4; ++word) {
+            uint32_t data = 0;
+            for (int byte = 0; byte < 4; ++byte) data |= bounds[c][i][k][4 * word + byte] << (8 * byte);
+            writes.push_back({reg::pair_bound(c, i, k, word), data});
+          }
   return writes;
+}
+
+PairBounds code_pair_bounds(const LeakageBounds& bounds) {
+  PairBounds pairs{};
+  for (int c = 0; c < kCarriers; ++c)
+    for (int i = 0; i < kCodes; ++i)
+      for (int k = 0; k < kCodes; ++k)
+        if (k != i) pairs[c][i][k].fill(bounds[c][k]);
+  return pairs;
 }
 
 LeakagePlacement worst_leakage(const CodeBank& bank, uint32_t energy_window, uint32_t window_start,
@@ -339,7 +403,8 @@ std::vector<RegisterWrite> settings_writes(const Settings& s) {
   return {{0x0010, s.window_start},     {0x0012, s.chan_shift},     {0x0029, s.threshold},
           {0x002A, s.energy_window},    {0x002B, s.multipath_window}, {0x002C, s.collision_ratio},
           {0x002D, s.timing_fraction},  {0x002E, s.leakage_ratio},  {0x002F, s.floor_shift},
-          {0x0030, s.censor},           {0x0031, uint32_t(s.timing_offset) & 0xFFFu}};
+          {0x0030, s.censor},           {0x0031, uint32_t(s.timing_offset) & 0xFFFu},
+          {0x0032, s.excess_windows},   {0x0033, s.guard_share},    {0x0034, s.floor_mode}};
 }
 
 std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_deg) {
@@ -545,6 +610,14 @@ void global_field(Scenario& s, const std::string& key, const std::string& value)
   else if (key == "timing_fraction") set.timing_fraction = uint32_t(parse_int(value));
   else if (key == "leakage_ratio") set.leakage_ratio = uint32_t(parse_int(value));
   else if (key == "leakage_margin") set.leakage_margin = parse_double(value);
+  else if (key == "bounds") {
+    if (value != "pair" && value != "code") throw ParseError("bounds must be pair or code");
+    set.code_bounds = value == "code";
+  }
+  else if (key == "binned") set.binned_bounds = parse_int(value) != 0;
+  else if (key == "excess_windows") set.excess_windows = uint32_t(parse_int(value));
+  else if (key == "guard_share") set.guard_share = uint32_t(parse_int(value));
+  else if (key == "floor_mode") set.floor_mode = uint32_t(parse_int(value));
   else if (key == "floor_shift") set.floor_shift = uint32_t(parse_int(value));
   else if (key == "censor") set.censor = uint32_t(parse_int(value));
   else if (key == "timing_offset") set.timing_offset = int32_t(parse_int(value));
@@ -715,9 +788,11 @@ std::vector<RegisterWrite> configuration_writes(const Scenario& scenario, uint8_
   writes.push_back({0x0028, uint32_t(scenario.npos)});
   CodeBank bank = make_code_bank(scenario.code_seed);
   for (const auto& w : code_bank_writes(bank)) writes.push_back(w);
-  LeakageBounds bounds =
-      leakage_bounds(bank, scenario.settings.energy_window, scenario.settings.leakage_margin);
-  for (const auto& w : leakage_bound_writes(bounds)) writes.push_back(w);
+  const Settings& set = scenario.settings;
+  PairBounds bounds = set.code_bounds
+                          ? code_pair_bounds(leakage_bounds(bank, set.energy_window, set.leakage_margin))
+                          : pair_bounds(bank, set.energy_window, set.leakage_margin, set.binned_bounds);
+  for (const auto& w : pair_bound_writes(bounds)) writes.push_back(w);
   for (const auto& w : scenario.registers) writes.push_back(w);
   writes.push_back({0x0003, config});
   return writes;

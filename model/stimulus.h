@@ -70,7 +70,22 @@ double chip_pulse(double t);
 // carrier leaves on it, against that code's own smallest window, times the margin, in 1/256
 using LeakageBounds = std::array<std::array<uint32_t, kCodes>, kCarriers>;
 LeakageBounds leakage_bounds(const CodeBank& bank, uint32_t energy_window, double margin);
-std::vector<RegisterWrite> leakage_bound_writes(const LeakageBounds& bounds);
+
+// Pair bounds B[c][i][k][b]: the largest window that one path of code i leaves on code k, against
+// code i's own smallest window, times the margin, in 1/256 and held to 255. Bin b takes the
+// windows of code k whose start lies in lag bin b from the start of a window of code i that holds
+// the path (dsp::bound_bin). Unbinned, every bin holds the worst over all lags. The diagonal is 0.
+using BinBounds = std::array<uint32_t, dsp::kBoundBins>;
+using PairBounds = std::array<std::array<std::array<BinBounds, kCodes>, kCodes>, kCarriers>;
+PairBounds pair_bounds(const CodeBank& bank, uint32_t energy_window, double margin, bool binned);
+// Unbinned ratios of the same windows, for the guard study
+using PairRatios = std::array<std::array<std::array<double, kCodes>, kCodes>, kCarriers>;
+PairRatios pair_ratios(const CodeBank& bank, uint32_t energy_window);
+// Off-diagonal pair bounds only
+std::vector<RegisterWrite> pair_bound_writes(const PairBounds& bounds);
+// Every pair bound onto code k set to the code's own bound in every bin, the guard of release 2.0
+// at EXCESS_WINDOWS 1 and GUARD_SHARE 256
+PairBounds code_pair_bounds(const LeakageBounds& bounds);
 
 // The one path, over every pair of codes of a carrier, whose window on the other code comes
 // nearest the bound, placed so that the window lies inside the profile
@@ -98,12 +113,18 @@ struct Settings {
   uint32_t chan_shift = 18;
   uint32_t threshold = 3264;
   uint32_t energy_window = 6;
-  uint32_t multipath_window = 32;
+  uint32_t multipath_window = 40;
   uint32_t collision_ratio = 64;
   uint32_t timing_fraction = 120;
   uint32_t leakage_ratio = 0;
   // Host margin over the leakage computed from the code bank, for LEAKAGE_BOUND
   double leakage_margin = 1.0;
+  // Pair bounds as computed, or each set to the worst bound onto its code
+  bool code_bounds = false;
+  bool binned_bounds = true;
+  uint32_t excess_windows = dsp::kExcessWindowsReset;
+  uint32_t guard_share = dsp::kGuardShareReset;
+  uint32_t floor_mode = dsp::kFloorModeReset;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // TIMING_OFFSET in 1/64 chip, written like the other settings

@@ -224,9 +224,11 @@ Level censored_level(const uint64_t* metric, int positions, uint32_t censor) {
   return result;
 }
 
-uint64_t update_floor(uint64_t floor, uint64_t level, bool restart, uint32_t floor_shift) {
-  int64_t target = static_cast<int64_t>(level << 8);
-  if (restart) return static_cast<uint64_t>(target);
+uint64_t update_floor(uint64_t floor, uint64_t level, uint64_t previous, bool restart,
+                      uint32_t floor_shift, uint32_t floor_mode) {
+  if (restart) return level << 8;
+  uint64_t follow = (floor_mode & 1u) ? std::min(level, previous) : level;
+  int64_t target = static_cast<int64_t>(follow << 8);
   int64_t current = static_cast<int64_t>(floor);
   return static_cast<uint64_t>(current + ((target - current) >> (floor_shift & 7u)));
 }
@@ -284,12 +286,40 @@ int report_timing(int edge, uint32_t timing_offset) {
   return std::min(std::max(t8, 0), 2047);
 }
 
+void count_windows(const std::vector<uint64_t>& sums, int best, int window, uint32_t threshold,
+                   uint64_t effective, int windows_allowed, CodeResult* result) {
+  uint64_t own = (static_cast<uint64_t>(threshold & 0xFFFFu) * effective) >> 8;
+  int count = 1;
+  result->window_position[0] = best;
+  result->window_excess[0] = sums[best] - own;
+  uint64_t excess = result->window_excess[0];
+  while (count < windows_allowed) {
+    int next = -1;
+    for (int p = 0; p < static_cast<int>(sums.size()); ++p) {
+      bool apart = true;
+      for (int n = 0; n < count; ++n) {
+        int q = result->window_position[n];
+        apart = apart && (p >= q + window || q >= p + window);
+      }
+      if (apart && (next < 0 || sums[p] > sums[next])) next = p;
+    }
+    if (next < 0 || !above_threshold(sums[next], threshold, effective)) break;
+    result->window_position[count] = next;
+    result->window_excess[count] = sums[next] - own;
+    excess += sums[next] - own;
+    ++count;
+  }
+  result->windows = count;
+  result->excess = std::min<uint64_t>(excess, (uint64_t{1} << 40) - 1);
+}
+
 CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
-                           uint64_t floor, bool restart) {
+                           uint64_t floor, uint64_t previous_level, bool restart) {
   CodeResult result;
   result.restart = restart;
   result.level = censored_level(metric, positions, settings.censor);
-  result.floor = update_floor(floor, result.level.level, restart, settings.floor_shift);
+  result.floor = update_floor(floor, result.level.level, previous_level, restart, settings.floor_shift,
+                              settings.floor_mode);
   result.effective = std::max(result.floor >> 8, result.level.level);
 
   int window = clamp_energy_window(settings.energy_window, positions);
@@ -313,13 +343,18 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
     int spacing = static_cast<int>(settings.multipath_window & 0x1FFu);
     for (int p = 0; p < static_cast<int>(sums.size()); ++p) {
       int distance = p > best ? p - best : best - p;
-      if (distance >= spacing) result.far_energy = std::max(result.far_energy, sums[p]);
+      if (distance >= spacing && sums[p] > result.far_energy) {
+        result.far_energy = sums[p];
+        result.far_position = p;
+      }
     }
     result.far_strong = 256 * result.far_energy >= (settings.collision_ratio & 0x1FFu) * result.energy;
     result.collided = result.far_strong && above_threshold(result.far_energy, threshold, result.effective);
     result.timing = report_timing(
         edge_timing(metric, best, window, peak, result.effective, settings.timing_fraction),
         settings.timing_offset);
+    count_windows(sums, best, window, threshold, result.effective,
+                  clamp_excess_windows(settings.excess_windows), &result);
   }
 
   if (!result.detected) {
@@ -332,8 +367,8 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
   return result;
 }
 
-void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
-                   const uint32_t* bounds, uint32_t threshold) {
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, const ResolverSettings& settings,
+                   const uint32_t* bounds) {
   auto detected = [&](int k) {
     return enabled[k] && (results[k].status == kAccepted || results[k].status == kCollided);
   };
@@ -342,31 +377,37 @@ void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t
   for (int k = 0; k < codes; ++k)
     if (detected(k)) strongest = std::max(strongest, results[k].energy);
 
-  // Excess of a detected code's window over its own threshold, floor(THRESHOLD x E / 256) taken
-  // off. Leakage is counted from this excess rather than from s_max, so that two accesses near the
-  // sensitivity level hardly raise each other's limit, and summed because the leakage of several
-  // strong codes adds up on a silent one.
-  auto excess = [&](int j) {
-    return results[j].energy - ((static_cast<uint64_t>(threshold & 0xFFFFu) * results[j].effective) >> 8);
-  };
-
-  // A code is guarded when it falls under LEAKAGE_RATIO of the strongest, or when it would not
-  // be detected with LEAKAGE_BOUND times the summed excess of the other codes added to its
-  // threshold. Its second window must clear the same raised limit to mark a collision.
-  uint64_t ratio = leakage_ratio & 0x1FFu;
+  // Each other detected code j leaks at most B[j][k] x x_j onto code k. The largest term is
+  // taken whole and the others at GUARD_SHARE, because two leaked windows seldom meet at their
+  // peaks on one position.
+  uint64_t threshold = settings.threshold & 0xFFFFu;
+  uint64_t share = std::min<uint32_t>(settings.guard_share & 0x1FFu, 256);
+  uint64_t ratio = settings.leakage_ratio & 0x1FFu;
   std::vector<bool> guarded(codes, false);
   std::vector<bool> collided(codes, false);
+  // Limit of code k for its window at position
+  auto limit = [&](int k, int position) {
+    uint64_t sum = 0;
+    uint64_t largest = 0;
+    for (int j = 0; j < codes; ++j) {
+      if (j == k || !detected(j)) continue;
+      uint64_t term = 0;
+      for (int w = 0; w < results[j].windows; ++w) {
+        int bin = bound_bin(position - results[j].window_position[w]);
+        uint64_t bound = (bounds[(j * codes + k) * (kBoundBins / 4) + bin / 4] >> (8 * (bin % 4))) & 0xFFu;
+        term += bound * results[j].window_excess[w];
+      }
+      sum += term;
+      largest = std::max(largest, term);
+    }
+    return threshold * results[k].effective + largest + ((share * (sum - largest)) >> 8);
+  };
+
   for (int k = 0; k < codes; ++k) {
     if (!detected(k)) continue;
-    uint64_t other = 0;
-    for (int j = 0; j < codes; ++j)
-      if (j != k && detected(j)) other += excess(j);
-    // Held to 40 bits, the width of the resolver's multiplier input
-    other = std::min<uint64_t>(other, (uint64_t{1} << 40) - 1);
-    uint64_t level = static_cast<uint64_t>(threshold & 0xFFFFu) * results[k].effective +
-                     static_cast<uint64_t>(bounds[k] & 0x1FFu) * other;
-    guarded[k] = 256 * results[k].energy < ratio * strongest || 256 * results[k].energy <= level;
-    collided[k] = results[k].far_strong && 256 * results[k].far_energy > level;
+    guarded[k] = 256 * results[k].energy < ratio * strongest ||
+                 256 * results[k].energy <= limit(k, results[k].position);
+    collided[k] = results[k].far_strong && 256 * results[k].far_energy > limit(k, results[k].far_position);
   }
   for (int k = 0; k < codes; ++k) {
     if (!detected(k)) continue;

@@ -187,18 +187,31 @@ inline int effective_beams(uint32_t value) {
 constexpr uint32_t kTimingOffsetReset = 31;
 // The edge search starts this many positions before the strongest window
 constexpr int kEdgeLead = 2;
+// Reset values of the busy-cell settings, from the Monte Carlo calibration
+constexpr uint32_t kExcessWindowsReset = 3;
+constexpr uint32_t kGuardShareReset = 64;
+constexpr uint32_t kFloorModeReset = 1;
+constexpr uint32_t kMultipathWindowReset = 40;
 
 struct ResolverSettings {
   uint32_t threshold = 0;
   uint32_t energy_window = 8;
-  uint32_t multipath_window = 32;
+  uint32_t multipath_window = kMultipathWindowReset;
   uint32_t collision_ratio = 0;
   uint32_t timing_fraction = 0;
   uint32_t leakage_ratio = 0;
   uint32_t floor_shift = 0;
   uint32_t censor = 1024;
   uint32_t timing_offset = kTimingOffsetReset;  // 12-bit two's complement
+  uint32_t excess_windows = kExcessWindowsReset;  // R, 0 read as 1 and above 4 as 4
+  uint32_t guard_share = kGuardShareReset;        // in 1/256, above 256 read as 256
+  uint32_t floor_mode = kFloorModeReset;          // bit 0: a rise must hold for two subframes
 };
+
+inline int clamp_excess_windows(uint32_t value) {
+  value &= 0x7u;
+  return value == 0 ? 1 : (value > 4 ? 4 : static_cast<int>(value));
+}
 
 struct Level {
   uint64_t mean = 0;  // M0
@@ -216,16 +229,24 @@ struct CodeResult {
   bool detected = false;
   bool collided = false;
   uint64_t far_energy = 0;  // strongest window at least MULTIPATH_WINDOW from p*
+  int far_position = 0;     // its start, the earliest on a tie
   bool far_strong = false;  // 256 far_energy >= COLLISION_RATIO x s_max
   uint64_t energy = 0;  // s_max
   int position = 0;     // p*
   uint64_t peak = 0;    // mpk
   int timing = 0;       // T8, for every detected code
+  uint64_t excess = 0;  // x, summed over the counted windows, held to 40 bits
+  int windows = 0;      // windows counted in x
+  std::array<int, 4> window_position{};       // start of each counted window, strongest first
+  std::array<uint64_t, 4> window_excess{};    // its excess over the threshold
   int status = kNotDetected;
 };
 
 Level censored_level(const uint64_t* metric, int positions, uint32_t censor);
-uint64_t update_floor(uint64_t floor, uint64_t level, bool restart, uint32_t floor_shift);
+// previous is the level of the code's last processed subframe. With floor_mode bit 0 the floor
+// moves towards the smaller of the two levels, so a rise that lasts one subframe leaves it alone.
+uint64_t update_floor(uint64_t floor, uint64_t level, uint64_t previous, bool restart,
+                      uint32_t floor_shift, uint32_t floor_mode);
 int clamp_energy_window(uint32_t value, int positions);
 // s_p for p = 0 .. positions - window
 std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int window);
@@ -238,14 +259,30 @@ int edge_timing(const uint64_t* metric, int position, int window, uint64_t peak,
 // T8 as reported: TIMING_OFFSET added and rounded once to 1/8 chip, held to 0 .. 2047
 int report_timing(int edge, uint32_t timing_offset);
 
-// One code's profile. floor is the state before this subframe.
-CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
-                           uint64_t floor, bool restart);
+// Excess of a detected code: its strongest window and up to R - 1 further windows above its
+// threshold, each at least EW positions from every counted one, each counted by its excess over
+// floor(THRESHOLD x E / 256). The sum is held to 40 bits.
+void count_windows(const std::vector<uint64_t>& sums, int best, int window, uint32_t threshold,
+                   uint64_t effective, int windows_allowed, CodeResult* result);
 
-// Carrier leakage guard over the codes that have enabled[k] set. bounds[k] is LEAKAGE_BOUND of
-// code k on this carrier, and threshold is THRESHOLD.
-void leakage_guard(CodeResult* results, const bool* enabled, int codes, uint32_t leakage_ratio,
-                   const uint32_t* bounds, uint32_t threshold);
+// Lag bins of the pair bounds: the victim's window start less the leaking window's start, in
+// positions, over 16-position bins from -256, the end bins taking everything beyond
+constexpr int kBoundBins = 32;
+constexpr int kBoundBinShift = 4;
+inline int bound_bin(int difference) {
+  int bin = (difference + 256) >> kBoundBinShift;
+  return bin < 0 ? 0 : (bin >= kBoundBins ? kBoundBins - 1 : bin);
+}
+
+// One code's profile. floor and previous_level are the state before this subframe.
+CodeResult resolve_profile(const uint64_t* metric, int positions, const ResolverSettings& settings,
+                           uint64_t floor, uint64_t previous_level, bool restart);
+
+// Carrier leakage guard over the codes that have enabled[k] set. Byte b % 4 of
+// bounds[(i * codes + k) * kBoundBins / 4 + b / 4] is the pair bound of code i onto code k on this
+// carrier in lag bin b.
+void leakage_guard(CodeResult* results, const bool* enabled, int codes, const ResolverSettings& settings,
+                   const uint32_t* bounds);
 
 }  // namespace dsp
 }  // namespace uad

@@ -30,7 +30,7 @@ struct Settings {
   std::array<uint32_t, kCarriers> beams{8, 8, 8};
   uint32_t npos = 0;
   dsp::ResolverSettings resolver;
-  std::array<uint32_t, kCarriers * kCodes> leakage_bound{};
+  std::array<uint32_t, kCarriers * 64 * dsp::kBoundBins / 4> pair_bound{};
   std::array<uint32_t, kCarriers * 64> code_words{};
   std::array<uint32_t, kCarriers * 64> weights{};
 
@@ -97,6 +97,7 @@ struct Data {
 
   std::array<uint32_t, kCarriers> restart{};
   std::array<uint64_t, kCarriers * kCodes> floors{};
+  std::array<uint64_t, kCarriers * kCodes> previous_levels{};
   bool mask_known = false;
   uint32_t last_mask = 0;
 
@@ -467,15 +468,16 @@ void Engine::process(const Collection& collection) {
         bool restart = (s.restart[c] >> k) & 1u;
         dsp::CodeResult& result = results[k];
         result = dsp::resolve_profile(&profile[static_cast<size_t>(column) * positions], positions,
-                                      cfg.resolver, s.floors[c * kCodes + k], restart);
+                                      cfg.resolver, s.floors[c * kCodes + k],
+                                      s.previous_levels[c * kCodes + k], restart);
         s.floors[c * kCodes + k] = result.floor;
+        s.previous_levels[c * kCodes + k] = result.level.level;
         d.levels.push_back(LevelTap{collection.seq, c, k, result.level.mean, result.level.level,
                                     result.floor, result.effective, restart});
       }
     }
 
-    dsp::leakage_guard(results.data(), enabled, kCodes, cfg.resolver.leakage_ratio,
-                       &cfg.leakage_bound[c * kCodes], cfg.resolver.threshold);
+    dsp::leakage_guard(results.data(), enabled, kCodes, cfg.resolver, &cfg.pair_bound[c * 64 * dsp::kBoundBins / 4]);
 
     // Restart flags of codes that were not processed wait for their next subframe
     s.restart[c] &= ~enable;
@@ -763,9 +765,17 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   } else if (address == reg::kTimingOffset) {
     field = &sh.resolver.timing_offset;
     width_mask = 0xFFF;
-  } else if (address >= reg::kLeakageBound && address < reg::kLeakageBound + kCarriers * kCodes) {
-    field = &sh.leakage_bound[address - reg::kLeakageBound];
+  } else if (address == reg::kExcessWindows) {
+    field = &sh.resolver.excess_windows;
+    width_mask = 0x7;
+  } else if (address == reg::kGuardShare) {
+    field = &sh.resolver.guard_share;
     width_mask = 0x1FF;
+  } else if (address == reg::kFloorMode) {
+    field = &sh.resolver.floor_mode;
+    width_mask = 0x3;
+  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x200) {
+    field = &sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     field = &sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {
@@ -838,8 +848,14 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
     value = sh.resolver.censor;
   } else if (address == reg::kTimingOffset) {
     value = sh.resolver.timing_offset;
-  } else if (address >= reg::kLeakageBound && address < reg::kLeakageBound + kCarriers * kCodes) {
-    value = sh.leakage_bound[address - reg::kLeakageBound];
+  } else if (address == reg::kExcessWindows) {
+    value = sh.resolver.excess_windows;
+  } else if (address == reg::kGuardShare) {
+    value = sh.resolver.guard_share;
+  } else if (address == reg::kFloorMode) {
+    value = sh.resolver.floor_mode;
+  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x200) {
+    value = sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     value = sh.code_words[address - 0x1000];
   } else if (address >= 0x2000 && address < 0x2000 + kCarriers * 0x40) {
