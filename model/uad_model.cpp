@@ -773,7 +773,7 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
     width_mask = 0x1FF;
   } else if (address == reg::kFloorMode) {
     field = &sh.resolver.floor_mode;
-    width_mask = 0x3;
+    width_mask = 0x1;
   } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x200) {
     field = &sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
