@@ -100,10 +100,18 @@ void commit_sequence() {
   CHECK(detector.write(reg::kCommit, 9, slot) == ReplyStatus::kRefused);
   CHECK(detector.write(reg::code(1, 0, 0), 0, slot) == ReplyStatus::kRefused);
   CHECK(detector.write(reg::weight(1, 0, 0), 0, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::kExcessWindows, 1, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::kGuardShare, 1, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::kFloorMode, 0, slot) == ReplyStatus::kRefused);
+  CHECK(detector.write(reg::pair_bound(2, 1, 0, 7), 1, slot) == ReplyStatus::kRefused);
   CHECK(detector.write(reg::kSticky, 0xFFFFFFFFu, slot) == ReplyStatus::kOk);
   CHECK(detector.write(reg::kId, 0, slot) == ReplyStatus::kBadAddress);
   CHECK_EQ(read_value(detector, reg::kNpos, slot), 16u);
   CHECK_EQ(read_value(detector, reg::code(1, 0, 0), slot), 0x2D4B1E87u);
+  CHECK_EQ(read_value(detector, reg::kExcessWindows, slot), dsp::kExcessWindowsReset);
+  CHECK_EQ(read_value(detector, reg::kGuardShare, slot), dsp::kGuardShareReset);
+  CHECK_EQ(read_value(detector, reg::kFloorMode, slot), dsp::kFloorModeReset);
+  CHECK_EQ(read_value(detector, reg::pair_bound(2, 1, 0, 7), slot), 0u);
   CHECK_EQ(read_value(detector, reg::kCommit, slot), 0x00010201u);
 
   // Captured at the next subframe start, on the start sample itself
@@ -550,15 +558,20 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kBeams, 0), 8u);
   CHECK_EQ(read_value(detector, reg::kNpos, 0), 256u);
   CHECK_EQ(read_value(detector, reg::kEnergyWindow, 0), 8u);
-  CHECK_EQ(read_value(detector, reg::kMultipathWindow, 0), 32u);
+  CHECK_EQ(read_value(detector, reg::kMultipathWindow, 0), dsp::kMultipathWindowReset);
+  CHECK_EQ(read_value(detector, reg::kExcessWindows, 0), dsp::kExcessWindowsReset);
+  CHECK_EQ(read_value(detector, reg::kGuardShare, 0), dsp::kGuardShareReset);
+  CHECK_EQ(read_value(detector, reg::kFloorMode, 0), dsp::kFloorModeReset);
   CHECK_EQ(read_value(detector, reg::kCensor, 0), 1024u);
   CHECK_EQ(read_value(detector, reg::kThreshold, 0), 0u);
   CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 31u);
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 3), 0), 0x7FFF0000u);
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 2), 0), 0u);
 
-  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0032, 0x003F, 0x0058,
-                               0x10C0, 0x20C0, 0x4004, 0x4070, 0x4200, 0xFFFF};
+  // LEAKAGE_BOUND (0x0060 to 0x0077) is gone and answers like any unused address
+  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0035, 0x003F, 0x0058,
+                               0x0060, 0x006B, 0x0077, 0x10C0, 0x20C0, 0x2FFF, 0x3600, 0x3FFF, 0x4004,
+                               0x4070, 0x4200, 0xFFFF};
   for (uint16_t address : unmapped) {
     CHECK_EQ(read_value(detector, address, 0, &status), 0u);
     CHECK(status == ReplyStatus::kBadAddress);
@@ -578,10 +591,35 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kCollisionRatio, 0), 0x1FFu);
   detector.write(reg::kTimingOffset, 0xFFFFFFC0u, 0);
   CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 0xFC0u);
-  CHECK_EQ(read_value(detector, reg::leakage_bound(2, 7), 0), 0u);
-  detector.write(reg::leakage_bound(2, 7), 0xFFFFFFFFu, 0);
-  CHECK_EQ(read_value(detector, reg::leakage_bound(2, 7), 0), 0x1FFu);
-  CHECK_EQ(read_value(detector, reg::leakage_bound(0, 0), 0), 0u);
+  detector.write(reg::kExcessWindows, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kExcessWindows, 0), 7u);
+  detector.write(reg::kGuardShare, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kGuardShare, 0), 0x1FFu);
+  detector.write(reg::kFloorMode, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kFloorMode, 0), 1u);
+  detector.write(reg::kFloorMode, 0, 0);
+  CHECK_EQ(read_value(detector, reg::kFloorMode, 0), 0u);
+
+  // Pair bounds: every word of the three carriers, the diagonal included, reads back whole
+  CHECK_EQ(reg::pair_bound(2, 7, 7, 7), 0x35FFu);
+  CHECK_EQ(reg::pair_bound(1, 2, 3, 4), 0x329Cu);
+  for (int c = 0; c < 3; ++c)
+    for (int j = 0; j < 8; ++j)
+      for (int k = 0; k < 8; ++k)
+        for (int w = 0; w < 8; ++w) CHECK_EQ(read_value(detector, reg::pair_bound(c, j, k, w), 0), 0u);
+  for (int c = 0; c < 3; ++c)
+    for (int j = 0; j < 8; ++j)
+      for (int k = 0; k < 8; ++k)
+        for (int w = 0; w < 8; ++w)
+          detector.write(reg::pair_bound(c, j, k, w), 0x9E3779B9u * (c * 512 + j * 64 + k * 8 + w + 1), 0);
+  int bound_mismatches = 0;
+  for (int c = 0; c < 3; ++c)
+    for (int j = 0; j < 8; ++j)
+      for (int k = 0; k < 8; ++k)
+        for (int w = 0; w < 8; ++w)
+          bound_mismatches += read_value(detector, reg::pair_bound(c, j, k, w), 0) !=
+                              0x9E3779B9u * (c * 512 + j * 64 + k * 8 + w + 1);
+  CHECK_EQ(bound_mismatches, 0);
   detector.write(reg::code(2, 7, 7), 0xDEADBEEFu, 0);
   CHECK_EQ(read_value(detector, reg::code(2, 7, 7), 0), 0xDEADBEEFu);
 
