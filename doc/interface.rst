@@ -322,7 +322,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0033
      - GUARD_SHARE
      - shadow
-     - [8:0] in 1/256, the share of the guard terms after the largest, values above 256 used as 256, reset 64
+     - [8:0] in 1/256, the share of the guard terms after the largest, values above 256 used as 256, reset 128
    * - 0x0034
      - FLOOR_MODE
      - shadow

@@ -40,3 +40,7 @@ montecarlo: $(MC_BUILD)/montecarlo
 # Leading-edge estimators compared on dumped profiles (runs/montecarlo/attempts.sh)
 $(MC_BUILD)/edge_study: model/edge_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@
+
+# Pair bounds of the Monte Carlo code banks and the guard limits they give (runs/montecarlo/attempts.sh)
+$(MC_BUILD)/guard_study: model/guard_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@

@@ -65,6 +65,7 @@ int main(int argc, char** argv) {
   for (uint64_t code_seed : {1, 2}) {
     CodeBank bank = make_code_bank(code_seed);
     PairBounds binned = pair_bounds(bank, energy_window, margin, false);
+    PairBounds binned_bounds = pair_bounds(bank, energy_window, margin, true);
     std::array<std::array<std::array<uint32_t, kCodes>, kCodes>, kCarriers> bounds{};
     for (int c = 0; c < kCarriers; ++c)
       for (int i = 0; i < kCodes; ++i)
@@ -95,6 +96,21 @@ int main(int argc, char** argv) {
     std::printf("pair bound below its code's bound: median %.2f dB, 90 %% of pairs within %.2f dB\n",
                 below.at(0.5), below.at(0.9));
 
+    // Lag bins: how far a bin's bound lies below the pair's worst, over the lags that a weak window
+    // 0 to 266 positions from a strong one meets
+    Spread bin_below;
+    for (int c = 0; c < kCarriers; ++c)
+      for (int i = 0; i < kCodes; ++i)
+        for (int k = 0; k < kCodes; ++k) {
+          if (i == k) continue;
+          for (int d = -266; d <= 266; ++d) {
+            uint32_t b = binned_bounds[c][i][k][uad::dsp::bound_bin(d)];
+            bin_below.add(b == 0 ? 30.0 : 10.0 * std::log10(double(bounds[c][i][k]) / b));
+          }
+        }
+    std::printf("binned bound below the pair's worst at a uniform lag: median %.2f dB, 10 %% of lags within %.2f dB\n",
+                bin_below.at(0.5), bin_below.at(0.1));
+
     std::printf("nominal limit in dB (weak excess against each strong excess), min / median / max\n");
     std::printf("%-46s %-22s %-22s %-22s\n", "candidate", "beside one", "beside two", "beside seven");
     for (auto& candidate : candidates) {
@@ -122,6 +138,37 @@ int main(int argc, char** argv) {
       }
       std::printf("\n");
     }
+    // Binned bounds at random lags, largest term plus a share of the others
+    for (int share : {0, 64, 128, 256}) {
+      std::printf("%-46s", ("binned pairs, largest + " + std::to_string(share) + "/256 of the rest").c_str());
+      Random random(mix_seed(7, code_seed, uint64_t(share)));
+      for (int strong : {1, 2, 7}) {
+        Spread limits;
+        for (int draw = 0; draw < 20000; ++draw) {
+          int c = random.below(kCarriers);
+          int k = random.below(kCodes);
+          std::vector<int> others;
+          for (int j = 0; j < kCodes; ++j)
+            if (j != k) others.push_back(j);
+          for (int n = 0; n < strong; ++n) std::swap(others[n], others[n + random.below(7 - n)]);
+          std::vector<double> terms;
+          for (int n = 0; n < strong; ++n) {
+            int d = random.below(533) - 266;
+            terms.push_back(binned_bounds[c][others[n]][k][uad::dsp::bound_bin(d)]);
+          }
+          double largest = *std::max_element(terms.begin(), terms.end());
+          double sum = 0;
+          for (double t : terms) sum += t;
+          double term = largest + share * (sum - largest) / 256.0;
+          limits.add(term <= 0 ? 30.0 : limit_db(term));
+        }
+        char text[40];
+        std::snprintf(text, sizeof text, "%5.1f / %5.1f / %5.1f", limits.at(0.01), limits.at(0.5), limits.at(0.99));
+        std::printf(" %-22s", text);
+      }
+      std::printf("\n");
+    }
   }
+  std::printf("binned rows: 1st percentile / median / 99th percentile over 20,000 random draws of codes and lags\n");
   return 0;
 }

@@ -118,7 +118,7 @@ struct Settings {
   uint32_t timing_fraction = 120;
   uint32_t leakage_ratio = 0;
   // Host margin over the leakage computed from the code bank, for LEAKAGE_BOUND
-  double leakage_margin = 1.0;
+  double leakage_margin = 0.9;
   // Pair bounds as computed, or each set to the worst bound onto its code
   bool code_bounds = false;
   bool binned_bounds = true;

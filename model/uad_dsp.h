@@ -189,7 +189,7 @@ constexpr uint32_t kTimingOffsetReset = 31;
 constexpr int kEdgeLead = 2;
 // Reset values of the busy-cell settings, from the Monte Carlo calibration
 constexpr uint32_t kExcessWindowsReset = 3;
-constexpr uint32_t kGuardShareReset = 64;
+constexpr uint32_t kGuardShareReset = 128;
 constexpr uint32_t kFloorModeReset = 1;
 constexpr uint32_t kMultipathWindowReset = 40;
 

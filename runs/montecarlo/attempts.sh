@@ -6,10 +6,10 @@ study=${STUDY:-build/montecarlo/edge_study}
 window=${WINDOW:-141}
 out=${OUT:-build/montecarlo/attempts_w$window}
 threads=${THREADS:-6}
-steps=" ${*:-window threshold edge margin guard} "
+steps=" ${*:-window threshold edge margin guard floor pairs busy busy-threshold} "
 for step in $steps; do
   case $step in
-    window | threshold | edge | margin | guard) ;;
+    window | threshold | edge | margin | guard | floor | pairs | busy | busy-threshold) ;;
     *) echo "attempts: unknown step $step" >&2; exit 2 ;;
   esac
 done
@@ -72,4 +72,45 @@ fi
 # The former guard alone (LEAKAGE_RATIO 80, no bound) on the same trials
 if [[ $steps == *" guard "* ]]; then
   run guard_ratio80.txt --seed 101 --only "$nearfar,$pairs" --set leakage_ratio=80 --set leakage_margin=0
+fi
+
+# Release 2.0's guard and floor as settings of the busy-cell resolver
+release2="--set bounds=code --set excess_windows=1 --set guard_share=256 --set floor_mode=0 --set multipath_window=32"
+
+# Floor: level taps after a +10 dB access and during a +6 dB noise step, with release 2.0's rule
+# and with the floor following the smaller of two levels
+if [[ $steps == *" floor "* ]]; then
+  only=case1,case3,after-case1,after-case3,noise-step
+  run floor_release2.txt --seed 101 --scale 0.25 --only $only $release2 --levels "$out/levels_release2.txt"
+  run floor_mode1.txt --seed 101 --scale 0.25 --only $only $release2 --set floor_mode=1 \
+    --levels "$out/levels_mode1.txt"
+fi
+
+# Pair bounds of both code banks and the nominal limits of each guard beside one, two and seven
+if [[ $steps == *" pairs "* ]]; then
+  "${GUARD_STUDY:-build/montecarlo/guard_study}" > "$out/guard_study.txt"
+fi
+
+# Guard: unbinned pair bounds summed (share 256) or largest term (share 0 and 64), then lag-binned
+# bounds over GUARD_SHARE and the host margin, then R at the chosen point
+busy=triple-case1+10-9,triple-case3+10-9,triple-case1+10-6,triple-case3+10-6,pair-case1+10-0,pair-case3+10-0
+busy=$busy,same-case1+10-0,same-case3+10-0,case2+10,nearfar+10,pair-case1+10-9,pair-case3+10-9
+if [[ $steps == *" busy "* ]]; then
+  for share in 256 64 0; do
+    run "busy_unbinned_$share.txt" --seed 101 --only "$busy" --set binned=0 --set guard_share=$share
+  done
+  for point in 64:1.0 96:1.0 96:0.95 128:0.95 128:0.9 128:0.85 160:0.85 192:0.8; do
+    run "busy_${point/:/_}.txt" --seed 101 --only "$busy" --set guard_share=${point%:*} \
+      --set leakage_margin=${point#*:}
+  done
+  for windows in 1 2 4; do
+    run "busy_windows_$windows.txt" --seed 101 --only "$busy" --set guard_share=128 \
+      --set leakage_margin=0.9 --set excess_windows=$windows
+  done
+fi
+
+# Threshold at the chosen guard: noise alone, the reports after each event, lone and eight accesses
+if [[ $steps == *" busy-threshold "* ]]; then
+  run busy_threshold_3264.txt --seed 101 --set guard_share=128 --set leakage_margin=0.9 \
+    --only noise,case1,case3,reset,rejoin,noise-step,after-case1,after-case3,eight-case1+0,eight-case3+0
 fi
