@@ -444,8 +444,7 @@ A path of the same access that lies at least MULTIPATH_WINDOW from p* counts as 
 The distance is taken between window starts, and p* sits about EW / 2 - 0.5 positions before a path's peak.
 MULTIPATH_WINDOW must therefore exceed the largest path spacing of one access, in positions, by that much plus the two positions (one chip) over which a path's pulse falls to zero.
 For Case 2, whose last path is 30.7 positions after the first, that is 30.7 + 2.5 + 2 = 35.2 at EW = 6.
-At the reset value of 32 a lone Case 2 access at +10 dB was flagged collided in 62 % of trials, at 36 in 0.1 % and at 37 and 40 in none (Monte Carlo figures, section Case 2).
-A host that expects Case 2 channels should write 40, which leaves a few positions of margin.
+At release 2.0's reset value of 32 a lone Case 2 access at +10 dB was flagged collided in 62 % of trials, at 36 in 0.1 % and at 37 and 40 in none (Monte Carlo figures, section Case 2), so the reset value is now 40, which leaves a few positions of margin.
 
 The edge level is measured from the floor because the floor is about an eighth of the peak at -12 dB.
 A level that is a fraction of mpk alone sits higher on the first path's rising edge as the noise grows, where the edge is flatter and the crossing noisier, and its offset then depends on the SNR.
@@ -467,31 +466,46 @@ A host that uses another fraction or energy window must calibrate its own offset
 For example, T8 = 100 means that the first path is at 12.5 chips from window sample 0, within a quarter chip in 95.6 % of Case 3 detections at -12 dB (Monte Carlo at bab4caa, and the same in the release run at 07d9726).
 
 The leakage guard removes the ghosts that a strong access leaves on the other codes of its carrier through cross-correlation.
-The host computes LEAKAGE_BOUND from the code bank that it writes (Detector interface, section Registers).
-It is the largest window that one path of another code of the carrier can leave on code k, as a fraction of that code's own window, times a margin that the host chooses.
-A single path placed where its window on another code comes nearest the bound left no accepted report on that code in 4,000 subframes at each of +10, +20 and +30 dB (Monte Carlo figures, section Near-far).
-The bound covers a single path of each code, though.
-Paths outside the strongest window leak as well, while only the strongest window counts in the excess.
-On Case 2 (three equal paths, the last 15.4 chips late) a lone +10 dB access leaves accepted ghosts on the other codes of its carrier at 2.5e-3 per code (Monte Carlo figures, section Case 2), ten times the rate of noise alone.
-A smaller margin keeps more weak accesses, but two arrivals of one strong code then leave more ghosts than the bound covers.
-Because the leakage of code j is in proportion to its signal, it is counted from the excess over the threshold rather than from s_max.
+The host computes the pair bounds from the code bank that it writes (Detector interface, section Pair bounds).
+B[c][j][k][b] is the largest window that one path of code j can leave on code k at the lags of bin b, as a fraction of code j's own window, times a margin that the host chooses (0.9 in the Monte Carlo record).
+A strong access leaks at every lag of the other codes, and the mean of that leakage already raises their level L and so their threshold, while the guard term covers the peaks of the leakage above it.
+The leakage of code j is in proportion to its signal, so it is counted from the excess over the threshold rather than from s_max.
 Two accesses near the sensitivity level then raise each other's limit by a few percent at most, while a strong access raises the limit of every other code by nearly its full leakage.
-The excesses are summed because two strong accesses leak onto a silent code together.
+
+Every path of a strong access leaks, so the excess counts the separate windows of the access above its own threshold, not only the strongest.
+On Case 2 (three equal paths, the last 15.4 chips late) release 2.0 counted only the strongest window and a lone +10 dB access left accepted ghosts at 2.5e-3 per code.
+With R = 2 the tuning seed still gave 1.0e-3 (14 in 14,000), and with R = 3 and R = 4 it gave 1.4e-4 (2 in 14,000), so the reset value of EXCESS_WINDOWS is 3 (Monte Carlo figures, section Busy cell).
+The further windows of a strong access also hold its echo and the peaks of its own sidelobes, which raise its excess by a few percent.
+
+We chose the form of the guard from the pair bounds of both Monte Carlo code banks before any RTL, and then from the Monte Carlo.
+The 168 pair bounds of each bank lie from 9 to 20 (median 14), and a pair's bound lies a median 0.8 to 1.0 dB below the worst bound onto the same code, so bounds per pair alone gain about 1 dB over release 2.0's per-code bounds.
+The table gives the nominal limit, the weak excess against each strong excess below which a weak code is guarded (10 log10(256 / term)), beside one, two and seven strong codes of equal excess, as the median over every code and every set of strong codes of bank 1 (``guard_study``, bank 2 within 0.8 dB).
+
+====================================================== =========== =========== =============
+guard term of the other codes                          beside one  beside two  beside seven
+====================================================== =========== =========== =============
+per-code bound times the summed excess (release 2.0)   12.0 dB     9.0 dB      3.6 dB
+sum of per-pair terms                                  12.6 dB     9.8 dB      4.3 dB
+largest per-pair term                                  12.6 dB     12.3 dB     12.0 dB
+largest per-pair term and 64/256 of the others         12.6 dB     11.6 dB     8.5 dB
+lag-binned pair terms, largest and 128/256 of others   17.1 dB     14.3 dB     9.9 dB
+====================================================== =========== =========== =============
+
+The sum costs 3 dB beside two codes, which is why a third access 9 dB below two +10 dB accesses was accepted in only 7.3 % (Case 1) and 5.3 % (Case 3) of release 2.0's trials.
+The largest term alone keeps the limit of one code, but the Monte Carlo showed that it is not enough either.
+Beside two strong codes the weak code's level L carries the mean leakage of both, so its own excess shrinks, and on the tuning seed the largest term with unbinned pair bounds accepted the third access in only 90.4 % and 80.6 % of trials.
+A smaller host margin or a share of the other terms only moves the loss between the third access and the ghosts that two strong codes leave where their leakage peaks meet (Monte Carlo record, section Busy cell).
+The pair bounds are therefore kept per lag bin.
+One path's leakage onto another code is a random-like function of the lag, so over the lags that a weak window meets, a bin's bound lies a median 3.9 dB (bank 2: 4.2 dB) below the pair's worst, and the ghost of a silent code is still held to the bound of the lags where it lies.
+The largest term is taken whole and the others at GUARD_SHARE, because two leakage peaks seldom meet on one position, and the host margin and GUARD_SHARE were chosen together on the tuning seed as the point that meets the third-access bar and the ghost bars (margin 0.9, GUARD_SHARE 128).
+The collision window is judged at its own position, because its bins differ from those of p*, and with the limit of p* the weak code of a strong pair was flagged collided in up to 9 % of the tuning trials.
+
 A ghost profile has many peaks of similar height, so its second window clears the plain threshold as often as its first, and a real second access beside a strong one has leakage peaks of the same kind.
-s_far is therefore held to the same limit G_k, and a collision is only flagged for a second arrival that leakage cannot explain.
+s_far is therefore held to the guard limit at its position, and a collision is only flagged for a second arrival that leakage cannot explain.
 
-The bound also sets the detector's near-far limit.
-A real access on code k is guarded when its own excess x_k falls under about LEAKAGE_BOUND / 256 of the summed excess of the other detected codes.
-With the bounds of the Monte Carlo code bank (14 to 20, that is 0.055 to 0.078) the nominal limit beside one stronger access is 11 to 12.6 dB, and the limit reached in the Monte Carlo at bab4caa is about 9 dB.
-Beside a +10 dB access a second access 9 dB weaker was accepted in 99.0 % of Case 1 and 96.2 % of Case 3 pairs, and one 12 dB weaker was guarded in 93 to 94 % of pairs.
-Near the sensitivity level the guard costs more, because the weaker access is itself near the threshold, and a second access 3 dB below a -12 dB access was accepted in 32 % of Case 3 pairs against 43 % alone.
-
-The limit shrinks as more codes are detected, because the excesses are summed.
-Beside two equal +10 dB accesses it is 3 dB lower, and a third access 9 dB below them was accepted in only 7.3 % (Case 1) and 5.3 % (Case 3) of trials, as in the 12 dB pairs, while one 6 dB below was accepted in 99.3 % and 99.1 %.
-Beside N - 1 equal accesses the nominal limit is 10 log10(256 / ((N - 1) LEAKAGE_BOUND)), for example 2.6 dB (bound 20) to 4.2 dB (bound 14) for the eighth code beside seven.
-N equal accesses guard one another when LEAKAGE_BOUND >= 256 / (N - 1), which for eight codes needs a bound of 37 (a worst window ratio of 0.145).
-The code bank of seed 1 is far from that, but a host must check its own bank against it, because all eight accesses would then get no FPACH.
-Only the two- and three-access cases were run.
+The bounds also set the detector's near-far limit, which now depends on the lags of the accesses.
+Beside N - 1 equal accesses whose bins all hold B the nominal limit is 10 log10(256 / (B (1 + (N - 2) GUARD_SHARE / 256))), so N equal accesses guard one another only when that falls to 0 dB, for eight codes at GUARD_SHARE 128 a bound of 64 (a window ratio of 0.25), against at most 20 in the Monte Carlo banks.
+A host must still check its own bank against it, because all eight accesses would then get no FPACH.
 
 LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.
 
