@@ -129,6 +129,7 @@ module uad_sdram_ctrl #(
   logic [11:0] cmd_a;
   logic        start_next;
   logic        boundary;
+  logic        burst_continues;
   logic        issue_precharge;
   logic [1:0]  precharge_bank;
   logic        issue_activate;
@@ -137,8 +138,9 @@ module uad_sdram_ctrl #(
   logic        banks_idle;
   logic [3:0]  precharge_candidates;
 
-  assign boundary = burst_active && burst_left == '0;
-  assign turn_ok  = next_write == last_write || turn_wait == '0;
+  assign boundary        = burst_active && burst_left == '0;
+  assign burst_continues = burst_active && burst_left != '0;
+  assign turn_ok         = next_write == last_write || turn_wait == '0;
 
   always_comb begin
     banks_idle = bank_open == '0 && !burst_active;
@@ -338,7 +340,7 @@ module uad_sdram_ctrl #(
         burst_len    <= next_len;
         burst_tag    <= next_tag;
         last_write   <= next_write;
-      end else if (burst_active && burst_left != '0) begin
+      end else if (burst_continues) begin
         burst_left  <= burst_left - 1'b1;
         burst_index <= burst_index + 1'b1;
       end
@@ -354,13 +356,13 @@ module uad_sdram_ctrl #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       recovery_next[b]  = next_write && next_bank == 2'(b) && pre_wait[b] <= 3'(T_WR + 1);
-      recovery_burst[b] = burst_active && burst_left != '0 && burst_write && burst_bank == 2'(b)
+      recovery_burst[b] = burst_continues && burst_write && burst_bank == 2'(b)
                           && pre_wait[b] <= 3'(T_WR + 1);
     end
   end
 
-  assign cmd_write_data = start_next ? next_write : burst_active && burst_left != '0 && burst_write;
-  assign cmd_read_data  = start_next ? !next_write : burst_active && burst_left != '0 && !burst_write;
+  assign cmd_write_data = start_next ? next_write : burst_continues && burst_write;
+  assign cmd_read_data  = start_next ? !next_write : burst_continues && !burst_write;
   assign wdone_next     = boundary && burst_write;
 
   // Registered decision, then two stages so that write data from the staging RAM meets its command
