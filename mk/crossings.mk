@@ -5,6 +5,8 @@ CROSSINGS_BUILD := $(BUILD)/crossings
 CROSSINGS_CASE := tests/cases/crossings
 CROSSINGS_RTL := rtl/tech/ecp5/tech_sync.sv rtl/tech/ecp5/tech_reset_sync.sv rtl/tech/ecp5/tech_lutram.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv $(CROSSINGS_CASE)/crossing_pair.sv
+# Printed without the per-path lines
+CROSSINGS_WORST := | grep -v "^plant .:     worst"
 
 .PHONY: crossings-test
 crossings-test:
@@ -15,10 +17,8 @@ crossings-test:
 	  $(NEXTPNR) $(NEXTPNR_DEVICE) --json $$dir/crossing_pair.json --lpf $(CROSSINGS_CASE)/crossing_pair.lpf \
 	    --placer static --seed 1 --report $$dir/pnr-report.json --detailed-timing-report \
 	    --write $$dir/routed.json --log $$dir/pnr.log > /dev/null 2>&1 || { tail -20 $$dir/pnr.log; exit 1; }; \
-	  status=0; $(PYTHON) flow/crossings.py $$dir/routed.json $$dir/pnr-report.json \
-	    $(CROSSINGS_CASE)/crossing_pair.rst > $$dir/crossings.txt || status=$$?; \
-	  sed "s/^/plant $$plant: /" $$dir/crossings.txt | grep -v "^plant .:     worst"; \
-	  echo "plant $$plant: exit $$status" >> $$dir/crossings.txt; \
+	  $(call keep_status,$(PYTHON) flow/crossings.py $$dir/routed.json $$dir/pnr-report.json \
+	    $(CROSSINGS_CASE)/crossing_pair.rst,$$dir/crossings.txt,plant $$plant,$(CROSSINGS_WORST)); \
 	done
 	grep -q "^crossings: PASS" $(CROSSINGS_BUILD)/plant0/crossings.txt
 	grep -q "^unlisted data path a -> b .*planted_level.* -> planted_seen" $(CROSSINGS_BUILD)/plant1/crossings.txt
@@ -37,10 +37,9 @@ crossings-test:
 	sed '/^FIFO pointers, acknowledge /s/1 b cycle/1 a cycle/' $(CROSSINGS_CASE)/crossing_pair.rst \
 	  > $(CROSSINGS_BUILD)/plant3/crossing_pair.rst
 	grep -q "^FIFO pointers, acknowledge .* pointer  1 a cycle" $(CROSSINGS_BUILD)/plant3/crossing_pair.rst
-	status=0; $(PYTHON) flow/crossings.py $(CROSSINGS_BUILD)/plant0/routed.json $(CROSSINGS_BUILD)/plant0/pnr-report.json \
-	  $(CROSSINGS_BUILD)/plant3/crossing_pair.rst > $(CROSSINGS_BUILD)/plant3/crossings.txt || status=$$?; \
-	  sed "s/^/plant 3: /" $(CROSSINGS_BUILD)/plant3/crossings.txt | grep -v "^plant 3:     worst"; \
-	  echo "plant 3: exit $$status" >> $(CROSSINGS_BUILD)/plant3/crossings.txt
+	$(call keep_status,$(PYTHON) flow/crossings.py $(CROSSINGS_BUILD)/plant0/routed.json \
+	  $(CROSSINGS_BUILD)/plant0/pnr-report.json $(CROSSINGS_BUILD)/plant3/crossing_pair.rst,\
+	  $(CROSSINGS_BUILD)/plant3/crossings.txt,plant 3,$(CROSSINGS_WORST))
 	grep -q "^FIFO pointers, acknowledge .*  ABOVE PERIOD$$" $(CROSSINGS_BUILD)/plant3/crossings.txt
 	grep -q "^crossings: pointer row 'FIFO pointers, acknowledge' .* above the 6.66[0-9] ns period of b" \
 	  $(CROSSINGS_BUILD)/plant3/crossings.txt

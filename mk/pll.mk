@@ -30,19 +30,15 @@ pll-check:
 	  ecppack --compress $$dir/pll_check.config $$dir/pll_check.bit; \
 	  ecpunpack $$dir/pll_check.bit $$dir/unpacked.config > $$dir/unpack.log 2>&1 \
 	    || { tail -5 $$dir/unpack.log; exit 1; }; \
-	  status=0; $(PYTHON) flow/pll_check.py $$dir/unpacked.config $$dir/routed.json > $$dir/pll.txt || status=$$?; \
-	  sed "s/^/$$variant: /" $$dir/pll.txt; \
-	  echo "$$variant: exit $$status" >> $$dir/pll.txt; \
+	  $(call keep_status,$(PYTHON) flow/pll_check.py $$dir/unpacked.config $$dir/routed.json,$$dir/pll.txt,$$variant); \
 	done
 
 	grep -v "^word: CLKOS_DIV " $(PLL_BUILD)/real/unpacked.config > $(PLL_BUILD)/real/no-word.config
 	sed 's/^enum: FEEDBK_PATH INT_OS$$/enum FEEDBK_PATH INT_OS/' $(PLL_BUILD)/real/unpacked.config \
 	  > $(PLL_BUILD)/real/bad-line.config
 	set -e; for plant in no-word bad-line; do \
-	  status=0; $(PYTHON) flow/pll_check.py $(PLL_BUILD)/real/$$plant.config $(PLL_BUILD)/real/routed.json \
-	    > $(PLL_BUILD)/real/$$plant.txt || status=$$?; \
-	  sed "s/^/$$plant: /" $(PLL_BUILD)/real/$$plant.txt; \
-	  echo "$$plant: exit $$status" >> $(PLL_BUILD)/real/$$plant.txt; \
+	  $(call keep_status,$(PYTHON) flow/pll_check.py $(PLL_BUILD)/real/$$plant.config $(PLL_BUILD)/real/routed.json,\
+	    $(PLL_BUILD)/real/$$plant.txt,$$plant); \
 	done
 
 	grep -q "^pll-check: PASS" $(PLL_BUILD)/real/pll.txt
