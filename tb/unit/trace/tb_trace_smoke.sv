@@ -326,8 +326,21 @@ module tb_trace_smoke #(
     check(value[1:0] == state, $sformatf("%s: state %0d, expected %0d", what, value[1:0], state));
   endtask
 
+  // TRACE_STATUS.ready after an SDRAM reset release, polled against a time-out
+  localparam real READY_TIMEOUT_US = 10.0;
+
+  task automatic wait_ready(input realtime released_at, input string what);
+    logic [31:0] value;
+    do reg_read(4'h5, value);
+    while (!value[8] && $realtime - released_at < READY_TIMEOUT_US * 1000.0);
+    check(value[8], $sformatf("%s: not ready %0.1f us after the SDRAM reset release", what, READY_TIMEOUT_US));
+    if (value[8]) $display("trace-smoke: %s, ready %0.2f us after the SDRAM reset release", what,
+                           ($realtime - released_at) / 1000.0);
+  endtask
+
   initial begin
     logic [31:0] value;
+    realtime     released_at;
     int          arm_index;
     int          stop_index;
     int          first;
@@ -337,15 +350,14 @@ module tb_trace_smoke #(
     repeat (3) @(posedge clk_core);
     rst_core_n  = 1'b1;
     rst_sdram_n = 1'b1;
+    released_at = $realtime;
     links_on    = 1'b1;
 
     // Not ready until the SDRAM side reports it
     repeat (20) @(posedge clk_core);
     check(read_status == 2'd3, "read status before the SDRAM side is ready");
     reg_write_expect(4'h0, 32'h1, 2'd1, "ARM before ready");
-    repeat (300) @(posedge clk_core);
-    reg_read(4'h5, value);
-    check(value[8], "ready after initialization");
+    wait_ready(released_at, "first initialization");
     check(read_status == 2'd0, "read status when idle and ready");
 
     // Raw capture with a subframe trigger
@@ -469,9 +481,9 @@ module tb_trace_smoke #(
     check(read_status == 2'd3, "read status in SDRAM reset");
     reg_write_expect(4'h0, 32'h1, 2'd1, "ARM in SDRAM reset");
     rst_sdram_n = 1'b1;
-    repeat (600) @(posedge clk_core);
-    reg_read(4'h5, value);
-    check(value[8] && read_status == 2'd0, "ready again after the SDRAM reset");
+    released_at = $realtime;
+    wait_ready(released_at, "after the SDRAM reset");
+    check(read_status == 2'd0, "read status when ready again");
     check(received.size() > 0 && received[received.size() - 1].tag == 8'hC0,
           "STOP record after the crossing reopens");
     reg_write_expect(4'h1, 32'h0000_0000, 2'd0, "TRACE_MODE raw, immediate trigger");

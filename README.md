@@ -187,4 +187,4 @@ Each item gives its reason.
     The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), so `resolve-ooc` uses seed 2 with a 30-minute time-out; the cause is not shown.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
-28. The trace unit bench's smoke test (`make trace-smoke`, outside CI) waits a fixed 300 core cycles for the SDRAM to be ready, 5.3 us at 56.32 MHz against about 2 us needed. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
+28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.

@@ -5,6 +5,7 @@ This testbench runs the whole trace path as one unit in Verilator: `uad_trace` (
 Everything else is driven from C++, including the wrapper's `rec_hold`, which stalls the record port as a busy SDRAM side would and is tied low in the core.
 The SDRAM part is the behavioural model of `tb/common/sdram_model.h`, and every case fails if the model reports an error.
 The core side's own smoke test (`tb_trace_smoke.sv`, `make trace-smoke`) is separate, and it runs at the same core clock (its parameter `CORE_MHZ`).
+Its stand-in for the SDRAM side reports ready 200 SDRAM clocks after its reset, and after each SDRAM reset release the test polls TRACE_STATUS until ready reads 1. It fails when ready has not come within 10 us. On the working tree on top of 186db5c, `make trace-smoke` saw ready 2.13 us after both releases and passed 1,190 checks at 56.32 MHz; with the stand-in's delay raised to 2,000 clocks in a copy of the bench, it failed with `first initialization: not ready 10.0 us after the SDRAM reset release`.
 
 ## How it works
 
