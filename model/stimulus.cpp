@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cmath>
 #include <fstream>
+#include <initializer_list>
 #include <sstream>
 #include <stdexcept>
 
@@ -522,6 +523,15 @@ void parse_subframes(const std::string& value, int* first, int* last) {
 
 using Fields = std::vector<std::pair<std::string, std::string>>;
 
+// Fields without a default
+void require(const Fields& fields, const std::string& what, std::initializer_list<const char*> keys) {
+  for (const char* key : keys) {
+    bool found = false;
+    for (const auto& field : fields) found = found || field.first == key;
+    if (!found) throw ParseError(what + " needs " + key + "=");
+  }
+}
+
 void global_field(Scenario& s, const std::string& key, const std::string& value) {
   Settings& set = s.settings;
   if (key == "seed") s.seed = uint64_t(parse_int(value));
@@ -557,6 +567,7 @@ void parse_codes(Scenario& s, const std::vector<std::string>& words) {
 }
 
 Access parse_access(const Fields& fields) {
+  require(fields, "access", {"carrier", "code", "delay", "snr", "profile"});
   Access a;
   for (const auto& [key, value] : fields) {
     if (key == "carrier") a.carrier = int(parse_int(value));
@@ -595,15 +606,20 @@ Fault parse_fault(const std::string& kind, const Fields& fields) {
   else if (kind == "crc") f.kind = FaultKind::kCrcError;
   else if (kind == "sf") f.kind = FaultKind::kMisplacedStart;
   else throw ParseError("unknown fault '" + kind + "'");
+  if (f.kind == FaultKind::kGroupStop) require(fields, "fault stop", {"group", "subframe", "slot", "slots"});
+  if (f.kind == FaultKind::kCrcError) require(fields, "fault crc", {"antenna", "subframe", "slot"});
+  if (f.kind == FaultKind::kMisplacedStart) require(fields, "fault sf", {"antenna", "subframe", "offset"});
+  bool stop = f.kind == FaultKind::kGroupStop;
+  bool crc = f.kind == FaultKind::kCrcError;
   for (const auto& [key, value] : fields) {
-    if (key == "group" || key == "antenna") f.target = int(parse_int(value));
+    if (key == (stop ? "group" : "antenna")) f.target = int(parse_int(value));
     else if (key == "subframe") f.subframe = int(parse_int(value));
-    else if (key == "slot") f.slot = parse_int(value);
-    else if (key == "slots") f.slots = parse_int(value);
-    else if (key == "count") f.count = int(parse_int(value));
-    else if (key == "every") f.every = int(parse_int(value));
-    else if (key == "offset") f.offset = int(parse_int(value));
-    else throw ParseError("unknown fault field '" + key + "'");
+    else if (key == "slot" && f.kind != FaultKind::kMisplacedStart) f.slot = parse_int(value);
+    else if (key == "slots" && stop) f.slots = parse_int(value);
+    else if (key == "count" && crc) f.count = int(parse_int(value));
+    else if (key == "every" && crc) f.every = int(parse_int(value));
+    else if (key == "offset" && f.kind == FaultKind::kMisplacedStart) f.offset = int(parse_int(value));
+    else throw ParseError("unknown fault " + kind + " field '" + key + "'");
   }
   int limit = f.kind == FaultKind::kGroupStop ? 2 : kAntennas;
   if (f.target < 0 || f.target >= limit) throw ParseError("fault target out of range");
@@ -661,6 +677,7 @@ Scenario parse_scenario(const std::string& text, const std::string& name) {
         }
         s.faults.push_back(parse_fault(words[1], fields));
       } else if (head == "noise_step") {
+        require(fields, "noise_step", {"subframe", "db"});
         NoiseStep step{0, 0.0};
         for (const auto& [key, value] : fields) {
           if (key == "subframe") step.subframe = int(parse_int(value));
@@ -669,6 +686,7 @@ Scenario parse_scenario(const std::string& text, const std::string& name) {
         }
         s.noise_steps.push_back(step);
       } else if (head == "steer") {
+        require(fields, "steer", {"carrier", "beam", "angle"});
         int carrier = 0;
         int beam = 0;
         double angle = 0.0;

@@ -298,11 +298,17 @@ void test_parser() {
   const char* bad[] = {
       "seeds = 3\n",
       "subframes = three\n",
-      "access carrier=1 code=9\n",
-      "access carrier=1 colour=red\n",
-      "access carrier=1 profile=case4\n",
-      "fault stop group=2\n",
+      "access carrier=1 code=9 delay=0 snr=0 profile=flat\n",
+      "access carrier=1 code=0 delay=0 snr=0 profile=flat colour=red\n",
+      "access carrier=1 code=0 delay=0 snr=0 profile=case4\n",
+      "access carrier=1 code=0 delay=0 snr=0\n",
+      "fault stop group=2 subframe=1 slot=0 slots=10\n",
+      "fault stop antenna=1 subframe=1 slot=0 slots=10\n",
+      "fault stop group=1 subframe=1 slot=0\n",
+      "fault sf antenna=1 subframe=1 offset=2 slots=5\n",
       "fault flood antenna=1\n",
+      "noise_step db=6\n",
+      "steer carrier=0 beam=0\n",
       "noise = maybe\n",
       "codes 0xFF 0x01\n",
       "register THRESHOLD\n",
@@ -311,13 +317,15 @@ void test_parser() {
       "subframes = 0\n",
   };
   for (const char* text : bad) {
-    bool thrown = false;
+    std::string message;
     try {
-      parse_scenario(text, "bad");
-    } catch (const std::exception&) {
-      thrown = true;
+      parse_scenario(std::string("seed = 3\n") + text, "bad");
+    } catch (const std::exception& error) {
+      message = error.what();
     }
-    CHECK(thrown, "accepted '%s'", text);
+    CHECK(!message.empty(), "accepted '%s'", text);
+    CHECK(message.empty() || message.rfind("bad:2: ", 0) == 0 || message.rfind("bad: ", 0) == 0,
+          "'%s' gives '%s', without the line", text, message.c_str());
   }
 
   Scenario s = parse_scenario(

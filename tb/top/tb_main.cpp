@@ -1141,26 +1141,84 @@ class Scenario {
 
   explicit Scenario(Harness& h) : harness(h) {}
 
-  // Every command of the case language; a line with any other is an error
-  inline static const std::set<std::string> kCommands = {
-      "access", "budget", "clocks", "code_fill", "codes", "commit", "end", "expect_backlog",
-      "expect_first", "expect_lane", "expect_overflow", "expect_report", "expect_sdram", "expect_watch",
-      "fault", "force_overflow", "frames", "frames_config", "frontend", "group_reset", "hold_reports",
-      "hold_until_release", "lag", "limit", "load_codes", "load_weights", "minimum", "poll", "rail",
-      "raw_byte", "read", "repeat", "reset", "seed", "soft_reset", "start_clock", "stop_clock",
-      "trace_abort", "trace_arm", "trace_force", "trace_mode", "trace_read", "trace_readback",
-      "trace_wait", "unplug", "usb", "wait_burst", "wait_idle", "wait_release", "wait_report", "wait_sf",
-      "wait_us", "watch", "write"};
+  // Words and key=value options of a line. Each one that a handler reads is marked, and a line
+  // left with an unread one fails, because an option that nothing reads would otherwise pass
+  // silently as if it had been obeyed.
+  class Words {
+   public:
+    std::vector<std::string> items;
+    mutable std::vector<bool> used;
+
+    void push_back(const std::string& word) {
+      items.push_back(word);
+      used.push_back(false);
+    }
+    bool empty() const { return items.empty(); }
+    const std::string& at(size_t index) const {
+      if (index >= items.size()) throw std::runtime_error("missing word " + std::to_string(index + 1));
+      used[index] = true;
+      return items[index];
+    }
+    // Reads every word, as a list of register names does
+    const std::vector<std::string>& all() const {
+      used.assign(items.size(), true);
+      return items;
+    }
+    bool flag(const std::string& word) const {
+      bool found = false;
+      for (size_t index = 0; index < items.size(); ++index) {
+        if (items[index] == word) used[index] = found = true;
+      }
+      return found;
+    }
+  };
+
+  class Options {
+   public:
+    std::map<std::string, std::string> values;
+    mutable std::set<std::string> read;
+
+    size_t count(const std::string& key) const {
+      read.insert(key);
+      return values.count(key);
+    }
+    const std::string& at(const std::string& key) const {
+      read.insert(key);
+      auto found = values.find(key);
+      if (found == values.end()) throw std::runtime_error("missing " + key + "=");
+      return found->second;
+    }
+    // One of a fixed set of values
+    const std::string& choice(const std::string& key, const std::set<std::string>& allowed) const {
+      const std::string& value = at(key);
+      if (!allowed.count(value)) throw std::runtime_error("bad " + key + "=" + value);
+      return value;
+    }
+    void operator()(const std::string& key, const std::string& value) { values[key] = value; }
+  };
 
   struct Line {
     std::string file;
     std::string file_path;
     int number;
     std::string command;
-    std::vector<std::string> words;
-    std::map<std::string, std::string> args;
+    Words words;
+    Options args;
     std::string text;
+    bool header = false;
   };
+
+  // A line that every dispatch chain passed by, or that left a word or option unread
+  static void check_used(const Line& line, bool handled) {
+    if (!handled) throw std::runtime_error("unknown command " + line.command);
+    for (const auto& [key, value] : line.args.values) {
+      if (!line.args.read.count(key)) throw std::runtime_error("unknown option " + key + "= of " + line.command);
+    }
+    for (size_t index = 0; index < line.words.items.size(); ++index) {
+      if (!line.words.used[index])
+        throw std::runtime_error("unexpected word " + line.words.items[index] + " after " + line.command);
+    }
+  }
 
   std::vector<Line> lines;
 
@@ -1196,35 +1254,46 @@ class Scenario {
         }
         size_t equal = word.find('=');
         if (equal == std::string::npos) line.words.push_back(word);
-        else line.args[word.substr(0, equal)] = word.substr(equal + 1);
+        else line.args(word.substr(0, equal), word.substr(equal + 1));
       }
-      if (line.command.empty()) continue;
-      if (!kCommands.count(line.command)) {
-        fprintf(stderr, "tb: %s:%d: unknown command %s\n", line.file.c_str(), number, line.command.c_str());
-        return false;
-      }
-      lines.push_back(line);
+      if (!line.command.empty()) lines.push_back(line);
     }
     return true;
   }
 
-  static long number(const std::string& text) { return std::stol(text, nullptr, 0); }
+  static long number(const std::string& text) {
+    size_t used = 0;
+    long value = 0;
+    try {
+      value = std::stol(text, &used, 0);
+    } catch (const std::exception&) {
+    }
+    if (used == 0 || used != text.size()) throw std::runtime_error("bad number " + text);
+    return value;
+  }
+
+  static double decimal(const std::string& text) {
+    size_t used = 0;
+    double value = 0;
+    try {
+      value = std::stod(text, &used);
+    } catch (const std::exception&) {
+    }
+    if (used == 0 || used != text.size()) throw std::runtime_error("bad number " + text);
+    return value;
+  }
 
   long arg(const Line& line, const std::string& key, long fallback) const {
-    auto found = line.args.find(key);
-    return found == line.args.end() ? fallback : number(found->second);
+    return line.args.count(key) ? number(line.args.at(key)) : fallback;
   }
 
   double real(const Line& line, const std::string& key, double fallback) const {
-    auto found = line.args.find(key);
-    return found == line.args.end() ? fallback : std::stod(found->second);
+    return line.args.count(key) ? decimal(line.args.at(key)) : fallback;
   }
 
-  long required(const Line& line, const std::string& key) const {
-    auto found = line.args.find(key);
-    if (found == line.args.end()) throw std::runtime_error("missing " + key + "=");
-    return number(found->second);
-  }
+  long required(const Line& line, const std::string& key) const { return number(line.args.at(key)); }
+
+  double required_real(const Line& line, const std::string& key) const { return decimal(line.args.at(key)); }
 
   uint16_t address(const std::string& text) const {
     auto found = kRegisters.find(text);
@@ -1244,40 +1313,48 @@ class Scenario {
     double ppm = 0, phase_b = 1234;
     bool sdram = true;
     for (const Line& line : lines) {
-      if (line.command == "seed") seed = uint32_t(number(line.words.at(0)));
-      if (line.command == "clocks") {
-        ppm = real(line, "ppm", 0);
-        phase_b = real(line, "phase_b_ps", 1234);
-        sdram = arg(line, "sdram", 1) != 0;
+      try {
+        if (line.command == "seed") seed = uint32_t(number(line.words.at(0)));
+        if (line.command == "clocks") {
+          ppm = required_real(line, "ppm");
+          phase_b = required_real(line, "phase_b_ps");
+          sdram = arg(line, "sdram", 1) != 0;
+        }
+      } catch (const std::exception& error) {
+        fail(origin(line) + ": " + error.what());
       }
     }
     harness.build(seed, ppm, phase_b, sdram);
     for (const Line& line : lines)
       if (line.command.rfind("trace_", 0) == 0) harness.trace_used = true;
-    for (const Line& line : lines) {
+    for (Line& line : lines) {
       try {
-        header(line);
+        line.header = header(line);
+        if (line.header) check_used(line, true);
       } catch (const std::exception& error) {
         fail(origin(line) + ": " + error.what());
       }
     }
   }
 
-  void header(const Line& line) {
+  // Returns whether the line is a header command
+  bool header(const Line& line) {
     FrontEnd& fe = harness.frontend;
-    if (line.command == "frames") {
+    if (line.command == "seed" || line.command == "clocks") {
+      // read before the harness is built
+    } else if (line.command == "frames") {
       std::string file = line.file_path.substr(0, line.file_path.find_last_of('/') + 1) + line.words.at(0);
       frames = uad::stim::load_scenario(file);
       fe.use_frames(frames);
     } else if (line.command == "frontend") {
-      fe.first_sf = arg(line, "first_sf", fe.first_sf);
-      fe.noise = real(line, "noise", fe.noise);
+      fe.first_sf = required(line, "first_sf");
+      fe.noise = required_real(line, "noise");
     } else if (line.command == "lag") {
       long slots = required(line, "slots");
       if (slots < 0) throw std::runtime_error("slots= must not be negative");
       fe.set_lag(int(required(line, "antenna")), uint64_t(slots));
     } else if (line.command == "codes") {
-      fe.bank.generate(uint32_t(arg(line, "seed", 1)));
+      fe.bank.generate(uint32_t(required(line, "seed")));
     } else if (line.command == "code_fill") {
       fe.bank.fill(int(required(line, "carrier")), int(required(line, "code")), uint8_t(required(line, "value")));
     } else if (line.command == "access") {
@@ -1285,7 +1362,7 @@ class Scenario {
       access.carrier = int(required(line, "carrier"));
       access.code = int(required(line, "code"));
       access.delay = int(required(line, "delay"));
-      access.amplitude = real(line, "amplitude", 200);
+      access.amplitude = required_real(line, "amplitude");
       access.from = int(arg(line, "from", 0));
       access.to = int(arg(line, "to", 1 << 30));
       access.steer = real(line, "steer", 0);
@@ -1301,7 +1378,7 @@ class Scenario {
       harness.host.rx_stall = real(line, "rx_stall", 0);
       harness.host.tx_stall = real(line, "tx_stall", 0);
     } else if (line.command == "limit") {
-      limit_ps = real(line, "ms", 60) * 1e9;
+      limit_ps = required_real(line, "ms") * 1e9;
     } else if (line.command == "poll") {
       harness.poll_interval_ps = real(line, "us", 200) * 1e6;
     } else if (line.command == "minimum") {
@@ -1336,7 +1413,10 @@ class Scenario {
         expectation.status[{int(required(line, "carrier")), int(required(line, "code"))}] =
             int(required(line, "status"));
       }
+    } else {
+      return false;
     }
+    return true;
   }
 
   CommandPtr write(uint16_t where, uint32_t value, const Line& line) {
@@ -1349,8 +1429,11 @@ class Scenario {
   bool run() {
     for (const Line& line : lines) {
       if (g_failures) return true;
+      if (line.header) continue;
       try {
-        if (!timed(line)) return false;
+        bool in_time = true;
+        check_used(line, trace_command(line, in_time) || timed(line, in_time));
+        if (!in_time) return false;
       } catch (const std::exception& error) {
         fail(origin(line) + ": " + error.what());
         return true;
@@ -1372,9 +1455,9 @@ class Scenario {
     return run_until([&] { return !harness.reader_busy; });
   }
 
-  bool timed(const Line& line) {
-    bool result = true;
-    if (trace_command(line, result)) return result;
+  // Host commands, waits and clock and link events; returns whether it took the line and sets result
+  // to false when the time limit was hit
+  bool timed(const Line& line, bool& result) {
     Harness& h = harness;
     const std::string& command = line.command;
     if (command == "write") {
@@ -1386,8 +1469,7 @@ class Scenario {
         read->expect_data = uint32_t(number(line.args.at("expect")));
       }
       if (line.args.count("status")) read->expect_status = int(number(line.args.at("status")));
-      for (const std::string& word : line.words)
-        if (word == "nocompare") read->check_data = false;
+      if (line.words.flag("nocompare")) read->check_data = false;
       if (line.args.count("mask")) read->compare_mask = uint32_t(number(line.args.at("mask")));
     } else if (command == "repeat") {
       // repeat N write ADDR VALUE writes VALUE + index; repeat N read ADDR reads ADDR + index
@@ -1399,8 +1481,8 @@ class Scenario {
     } else if (command == "watch") {
       // watch us=T REG... reads every register listed every T us; watch off stops
       h.watch_addresses.clear();
-      if (line.words.empty() || line.words.at(0) != "off") {
-        for (const std::string& word : line.words) h.watch_addresses.push_back(address(word));
+      if (!line.words.flag("off")) {
+        for (const std::string& word : line.words.all()) h.watch_addresses.push_back(address(word));
         h.watch_interval_ps = real(line, "us", 4) * 1e6;
         h.next_watch_ps = h.now_ps();
       }
@@ -1416,8 +1498,8 @@ class Scenario {
           write(uint16_t(0x1000 + carrier * 0x40 + k * 8 + w), h.frontend.bank.word(carrier, k, w), line);
     } else if (command == "load_weights") {
       int carrier = int(required(line, "carrier"));
-      std::string mode = line.args.count("mode") ? line.args.at("mode") : "unit";
-      long value = arg(line, "value", 16384);
+      std::string mode = line.args.choice("mode", {"unit", "broadside", "full"});
+      long value = mode == "unit" ? 0 : required(line, "value");
       for (int b = 0; b < 8; ++b) {
         for (int a = 0; a < 8; ++a) {
           uint32_t weight = 0;
@@ -1434,32 +1516,35 @@ class Scenario {
     } else if (command == "commit") {
       write(0x0003, uint32_t(number(line.words.at(0))), line);
     } else if (command == "soft_reset") {
-      if (!quiet_reader()) return false;
+      result = quiet_reader();
+      if (!result) return true;
       h.hold_reader(1e6);
       write(0x0002, 1, line)->expect_reads_open = int(arg(line, "reads_open", -1));
     } else if (command == "group_reset") {
-      write(0x0002, line.args.at("group") == "a" ? 2u : 4u, line);
+      write(0x0002, line.args.choice("group", {"a", "b"}) == "a" ? 2u : 4u, line);
     } else if (command == "force_overflow") {
       write(0x0008, 1u << required(line, "antenna"), line);
     } else if (command == "wait_sf") {
       int64_t sample = h.frontend.first_sf + required(line, "subframe") * kSamplesPerSubframe + arg(line, "sample", 0);
       uint64_t slot = h.slot_of_sample(sample);
-      return run_until([&] { return h.slot_now() >= slot; });
+      result = run_until([&] { return h.slot_now() >= slot; });
     } else if (command == "wait_us") {
-      double until = h.now_ps() + real(line, "us", std::stod(line.words.at(0))) * 1e6;
-      return run_until([&] { return h.now_ps() >= until; });
+      double until = h.now_ps() + decimal(line.words.at(0)) * 1e6;
+      result = run_until([&] { return h.now_ps() >= until; });
     } else if (command == "wait_idle") {
-      return run_until([&] { return h.host.idle() && !h.reader_busy; });
+      result = run_until([&] { return h.host.idle() && !h.reader_busy; });
     } else if (command == "wait_report") {
       uint32_t seq = uint32_t(required(line, "seq"));
-      return run_until([&] { return h.report_read(seq); });
+      result = run_until([&] { return h.report_read(seq); });
     } else if (command == "stop_clock" || command == "start_clock") {
       std::string which = line.args.at("group");
       int id = which == "a" ? h.clk_link[0] : which == "b" ? h.clk_link[1] : which == "usb" ? h.clk_usb : -1;
       if (id < 0) throw std::runtime_error("unknown clock " + which);
       if (command == "stop_clock") {
-        if (which == "usb" && arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); }))
-          return false;
+        if (which == "usb" && arg(line, "mid_reply", 0)) {
+          result = run_until([&] { return h.host.inside_read_reply(); });
+          if (!result) return true;
+        }
         h.scheduler.stop(id);
         if (which != "usb") h.trace.driven_events.push_back({3, which == "a" ? 0 : 1, h.core_cycle_index});
         if (h.verbose && which == "usb")
@@ -1471,9 +1556,13 @@ class Scenario {
     } else if (command == "unplug") {
       // unplug us=T [mid_reply=1]: CLKOUT stops for T us and the host abandons its session
       double length = real(line, "us", 20.0) * 1e6;
-      if (arg(line, "mid_reply", 0) && !run_until([&] { return h.host.inside_read_reply(); })) return false;
+      if (arg(line, "mid_reply", 0)) {
+        result = run_until([&] { return h.host.inside_read_reply(); });
+        if (!result) return true;
+      }
       h.scheduler.stop(h.clk_usb);
-      if (!run_until([&] { return h.scheduler.clock(h.clk_usb).stopped; })) return false;
+      result = run_until([&] { return h.scheduler.clock(h.clk_usb).stopped; });
+      if (!result) return true;
       if (h.verbose) printf("tb: %.3f us unplugged with %zu reply bytes received\n", h.now_ps() * 1e-6,
                             h.host.reply_bytes());
       if (arg(line, "mid_reply", 0) && h.host.reply_bytes() == 0) fail("unplug: not inside a reply");
@@ -1484,7 +1573,8 @@ class Scenario {
     } else if (command == "reset") {
       std::string domain = line.words.at(0);
       double length = real(line, "us", 1.0) * 1e6;
-      if (!quiet_reader()) return false;
+      result = quiet_reader();
+      if (!result) return true;
       if (domain == "core") {
         h.dut->rst_core_n = 0;
         h.model->soft_reset(h.slot_now());
@@ -1501,14 +1591,15 @@ class Scenario {
       }
     } else if (command == "fault") {
       int link = int(required(line, "link"));
-      std::string kind = line.args.at("kind");
+      std::string kind = line.args.choice("kind", {"check", "sf", "idle"});
       WordFault fault = kind == "check" ? WordFault::kCheck : kind == "sf" ? WordFault::kSubframeStart : WordFault::kIdle;
       uint64_t start = h.slot_now() + 4;
       long count = arg(line, "count", 1);
       for (long index = 0; index < count; ++index) h.links[link / 4].inject(link % 4, start + index, fault);
     } else if (command == "end") {
-      bool ok = run_until([&] { return h.host.idle() && !h.reader_busy; });
-      return ok;
+      result = run_until([&] { return h.host.idle() && !h.reader_busy; });
+    } else {
+      return false;
     }
     return true;
   }
@@ -1525,8 +1616,8 @@ class Scenario {
     if (command == "trace_mode") {
       static const std::map<std::string, uint32_t> kTriggers = {
           {"immediate", 0}, {"subframe", 1}, {"detection", 2}, {"link_fault", 3}};
-      std::string trigger = line.args.count("trigger") ? line.args.at("trigger") : "immediate";
-      probe_mode = line.args.count("mode") && line.args.at("mode") == "probe";
+      std::string trigger = line.args.choice("trigger", {"immediate", "subframe", "detection", "link_fault"});
+      probe_mode = line.args.choice("mode", {"raw", "probe"}) == "probe";
       uint32_t value = uint32_t(probe_mode) |
                        (kTriggers.at(trigger) << 1) | (uint32_t(arg(line, "point", 0) & 0xFF) << 8) |
                        (uint32_t(arg(line, "links", 0) & 0xFF) << 16);
@@ -1581,7 +1672,7 @@ class Scenario {
     } else if (command == "trace_readback") {
       TraceExpectation expect;
       expect.origin = origin(line);
-      expect.kind = line.args.count("kind") && line.args.at("kind") == "probe" ? 2 : 1;
+      expect.kind = line.args.choice("kind", {"raw", "probe"}) == "probe" ? 2 : 1;
       expect.links = int(arg(line, "links", expect.kind == 1 ? 0xFF : 0x01));
       expect.min_words = uint64_t(arg(line, "min_words", 1));
       expect.min_records = arg(line, "min_records", 1);
@@ -1606,7 +1697,7 @@ class Scenario {
       expect.lock_links = int(arg(line, "lock_links", -1));
       expect.framing_links = int(arg(line, "framing_links", -1));
       expect.clock_groups = int(arg(line, "clock_groups", -1));
-      bool whole = std::find(line.words.begin(), line.words.end(), "whole") != line.words.end();
+      bool whole = line.words.flag("whole");
       h.trace_reader.whole = whole;
       h.trace_reader.window = whole ? 2 : 4;
       h.trace_reader.start(origin(line));
@@ -1655,6 +1746,8 @@ class Scenario {
       uint32_t where = uint32_t(arg(line, "address", 0));
       uint16_t count = uint16_t(required(line, "count"));
       bool relaxed = line.args.count("unwritten") != 0;
+      if (relaxed) line.args.choice("unwritten", {"ok"});
+      if (line.args.count("check")) line.args.choice("check", {"stored"});
       long good_words = arg(line, "good", -1);
       bool error_tail = arg(line, "errors", 0) != 0;
       if (relaxed) h.sdram.relax_reads(true);
@@ -1688,10 +1781,10 @@ class Scenario {
                                       line.args.count("after_bytes"))) {
       std::string domain = line.words.at(0);
       double length = real(line, "us", 1.0) * 1e6;
-      bool stop = line.args.count("clock") && line.args.at("clock") == "stop";
+      bool stop = line.args.count("clock") && line.args.choice("clock", {"stop"}) == "stop";
       BoardReset board;
       if (line.args.count("stop")) {
-        board.stopped = line.args.at("stop");
+        board.stopped = line.args.choice("stop", {"usb", "a", "b", "sdram"});
         board.restart_ps = real(line, "restart_us", 10) * 1e6;
         if (board.stopped == "a" || board.stopped == "b")
           h.trace.driven_events.push_back({3, board.stopped == "a" ? 0 : 1, h.core_cycle_index});
@@ -1699,7 +1792,7 @@ class Scenario {
       if (line.args.count("release_edge")) {
         const std::map<std::string, int> ids = {{"core", h.clk_core}, {"usb", h.clk_usb}, {"a", h.clk_link[0]},
                                                 {"b", h.clk_link[1]}, {"sdram", h.clk_sdram}};
-        board.release_clock = ids.at(line.args.at("release_edge"));
+        board.release_clock = ids.at(line.args.choice("release_edge", {"core", "usb", "a", "b", "sdram"}));
       }
       if (line.args.count("after_bytes")) {
         h.hold_reader(1e4);
@@ -1727,6 +1820,7 @@ class Scenario {
                                 }});
       result = run_until([&] { return h.byte_actions.empty(); });
     } else if (command == "wait_release") {
+      if (line.args.count("domain")) line.args.choice("domain", {"sdram"});
       // tech_reset_sync releases the SDRAM domain at the second rising edge after the pin
       result = run_until([&] { return h.dut->rst_sdram_n != 0; });
       if (result && h.clk_sdram >= 0) {
@@ -1753,7 +1847,7 @@ class Scenario {
       h.expect_initializations = int(required(line, "initializations"));
     } else if (command == "fault") {
       int link = int(required(line, "link"));
-      std::string kind = line.args.at("kind");
+      std::string kind = line.args.choice("kind", {"check", "sf", "idle"});
       long count = arg(line, "count", 1);
       uint64_t first = h.slot_now() + 4;
       h.trace.fault(link, first);

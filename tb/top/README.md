@@ -185,6 +185,82 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | r4_board_reset_phase | board resets released on a rising edge of the core, USB, group A and SDRAM clocks, with the same accesses |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
 
+### Commands and options
+
+Every command is taken by one part of the testbench: the header setup before time starts, or one of the two chains that run the timed commands. A line fails the case, with its file and line, when no part takes its command, when it carries an option or a word that its command does not read, when a required option is missing, or when a value does not parse or is not one of the listed choices. Header lines are checked before time starts and the others when they run, for example
+
+    tb: FAIL at 5798.853 us: timed_option.txt:21 wait_report seq=2 timeout=5: unknown option timeout= of wait_report
+
+An option that is read only in some uses, such as `carrier` and `code` of `expect_report` without `status`, or `mid_reply` of a stop of a link clock, counts as unknown in the others. The options are these, with the value that an option left out takes:
+
+| command | required | optional, with its default |
+|---|---|---|
+| `seed N` | N | without the line the seed is 1 |
+| `clocks` | `ppm`, `phase_b_ps` | `sdram=1` (0 runs no SDRAM clock); without the line 0 ppm and 1234 ps |
+| `frontend` | `first_sf`, `noise` | without the line sample 1000 and 30 LSB per rail |
+| `frames FILE` | FILE | |
+| `lag` | `antenna`, `slots` | |
+| `codes` | `seed` | |
+| `code_fill` | `carrier`, `code`, `value` | |
+| `access` | `carrier`, `code`, `delay`, `amplitude` | `from=0`, `to` (no end), `steer=0` |
+| `rail` | `i`, `q` | `from=0`, `to` (no end) |
+| `usb` | | `rx_stall=0`, `tx_stall=0` |
+| `limit` | `ms` | without the line 60 ms |
+| `poll` | | `us=200` |
+| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0` |
+| `expect_backlog` | `max` | without the line no limit |
+| `expect_overflow` | `max` | `antennaN` for antenna N (`max`) |
+| `expect_watch` | | `inside=0`, `near_start=0`, `after_copy=0` |
+| `expect_lane` | `magnitude` | |
+| `budget` | | |
+| `expect_report` | `seq` | `mask` (not compared), `status` with `carrier` and `code` (not compared) |
+| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
+| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
+| `repeat N write ADDR VALUE`, `repeat N read ADDR` | the words | `expect` as for `write` |
+| `watch REG...`, `watch off` | the words | `us=4` |
+| `load_codes` | `carrier` | `expect` |
+| `load_weights` | `carrier`, `mode` (unit, broadside, full), `value` (broadside and full) | `expect` |
+| `frames_config` | | `config=1`, `expect` |
+| `soft_reset` | | `reads_open` (not checked), `expect` |
+| `group_reset` | `group` (a, b) | `expect` |
+| `force_overflow` | `antenna` | `expect` |
+| `raw_byte N` | N | |
+| `wait_sf` | `subframe` | `sample=0` |
+| `wait_us T` | T | |
+| `wait_idle`, `end`, `hold_until_release` | | |
+| `wait_report` | `seq` | |
+| `stop_clock`, `start_clock` | `group` (a, b, usb) | for a stop of usb `mid_reply=0` or `after_bytes` |
+| `unplug` | | `us=20`, `mid_reply=0` |
+| `reset DOMAIN` | DOMAIN (core, usb, board, sdram) | `us=1`, `after_bytes`; for board and sdram `clock=stop`, `stop` (usb, a, b, sdram) with `restart_us=10`, `release_edge` (core, usb, a, b, sdram) |
+| `fault` | `link`, `kind` (check, sf, idle) | `count=1` |
+| `expect_first` | | `usb`, `core` (not checked) |
+| `expect_sdram` | `initializations` | |
+| `trace_mode` | `mode` (raw, probe), `trigger` (immediate, subframe, detection, link_fault) | `point=0`, `links=0`, `expect=0`, `inside_burst=0` |
+| `trace_arm`, `trace_force`, `trace_abort` | | `expect=0`, `inside_burst=0`, `during_read=0` |
+| `trace_wait` | | `state=3`, or `ready=1`; `us=20` between polls |
+| `trace_read` | `count` | `address=0`, `expect=0`, `inside_burst=0`, `check=stored` with `good` (not compared) and `errors=0`, `unwritten=ok` |
+| `trace_readback` | `kind` (raw, probe) | see below |
+| `hold_reports` | | `us=1000` |
+| `wait_burst` | `bytes` | |
+| `wait_release` | | `domain=sdram`, the only one |
+
+`trace_readback` takes the word `whole` and these options: `links` (0xFF raw, 0x01 probe), `min_words=1`, `min_records=1`, `gaps=0`, `gap_links` (any link), `status=3` under `status_mask=3`, `span=48`, `start=0`, `max_lost=0`, `min_windows=0`, `holds_seq` with `from=0` and `to=0`, and `complete_seq`, `trigger` (0 none, 1 at least one), `trig_seq`, `holds_fault`, `post_blocks`, `check_links`, `lock_links`, `framing_links` and `clock_groups`, none of which is checked when left out.
+
+### Stimulus scenarios
+
+A `frames` file is read by the stimulus library (`model/stimulus.cpp`) with the same rules: an unknown field, a missing required one or a value that does not parse fails with the scenario's file and line, which the case's own line precedes. Settings lines (`key = value`) default to the library's values: `seed=1`, `code_seed=1`, `subframes=4`, `lead_samples=512`, `carriers=0x7`, `npos=256`, `noise=on`, `noise_db=0`, `noise_rms=128`, and the register settings chosen from the Monte Carlo runs (`window_start=2118`, `chan_shift=18`, `threshold=3264`, `energy_window=6`, `multipath_window=32`, `collision_ratio=64`, `timing_fraction=120`, `leakage_ratio=0`, `leakage_margin=1.0`, `floor_shift=3`, `censor=1024`, `timing_offset=31`).
+
+| line | required | optional, with its default |
+|---|---|---|
+| `codes M0 M1 M2` | one mask per carrier | without the line 0xFF each |
+| `access` | `carrier`, `code`, `delay` (chips, or random), `snr` (dB), `profile` (flat, case1, case2, case3) | `fading=phase` (phase, rayleigh, broadside), `angle=0`, `subframes=all` |
+| `fault stop` | `group`, `subframe`, `slot`, `slots` | |
+| `fault crc` | `antenna`, `subframe`, `slot` | `count=1`, `every=1` |
+| `fault sf` | `antenna`, `subframe`, `offset` | |
+| `noise_step` | `subframe`, `db` | |
+| `steer` | `carrier`, `beam`, `angle` | |
+| `register NAME=VALUE` | both | |
+
 ## Netlist build
 
 The same testbench also runs the synthesized netlist of the whole FPGA design. Built with `TB_NETLIST`, its DUT is `uad_netlist_top` (`tb/netlist`), which puts the pins of `uad_core` around the netlist's `uad_fpga_top`. The PLLs are replaced by the scheduler's clocks, the USB and SDRAM buses are resolved between the FPGA pads and the board, and a 10 MHz `clk_ref` is added for the power-on reset. The netlist has none of the unit ports or sequencer signals above, so this build changes three things:
