@@ -238,11 +238,13 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `trace_mode` | `mode` (raw, probe), `trigger` (immediate, subframe, detection, link_fault) | `point=0`, `links=0`, `expect=0`, `inside_burst=0` |
 | `trace_arm`, `trace_force`, `trace_abort` | | `expect=0`, `inside_burst=0`, `during_read=0` |
 | `trace_wait` | | `state=3`, or `ready=1`; `us=20` between polls |
-| `trace_read` | `count` | `address=0`, `expect=0`, `inside_burst=0`, `check=stored` with `good` (not compared) and `errors=0`, `unwritten=ok` |
+| `trace_read` | `count` | `address=0`, `expect=0`, `check=stored` with `good` (not compared), `errors=0` and `inside_burst=0`, `unwritten=ok` |
 | `trace_readback` | `kind` (raw, probe) | see below |
 | `hold_reports` | | `us=1000` |
 | `wait_burst` | `bytes` | |
 | `wait_release` | | `domain=sdram`, the only one |
+
+Note that `inside_burst=1` on a `trace_read` checks nothing, because a trace read is answered by the bridge and never reaches the register file, where the check is made.
 
 `trace_readback` takes the word `whole` and these options: `links` (0xFF raw, 0x01 probe), `min_words=1`, `min_records=1`, `gaps=0`, `gap_links` (any link), `status=3` under `status_mask=3`, `span=48`, `start=0`, `max_lost=0`, `min_windows=0`, `holds_seq` with `from=0` and `to=0`, and `complete_seq`, `trigger` (0 none, 1 at least one), `trig_seq`, `holds_fault`, `post_blocks`, `check_links`, `lock_links`, `framing_links` and `clock_groups`, none of which is checked when left out.
 
