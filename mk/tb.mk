@@ -40,23 +40,32 @@ $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
-# Every case runs even after a failure, and the summary counts both
+# Short cases on binary $(1), TB_JOBS at a time and at most 900 s each, with a log and an exit
+# status per case in folder $(2) and extra options $(3) ($$name is the case). Every case runs even
+# after a failure, a case passes only with exit 0 and its PASS line, and a missing status counts
+# as a failure. The number of failed cases is left in $(2)/failed, so that a report can still
+# follow before the rule fails.
+define run_cases
+@test -n "$(TB_SHORT)" || { echo "$@: no cases in tests/cases/top"; exit 1; }
+@mkdir -p $(2) && rm -f $(2)/*.rc $(2)/failed
+@printf '%s\n' $(TB_SHORT) | xargs -P $(TB_JOBS) -I{} sh -c \
+	'name=$$(basename {} .txt); timeout 900 $(1) --name=$$name $(3) {} \
+	> $(2)/$$name.log 2>&1; echo $$? > $(2)/$$name.rc'
+@passed=0; failed=0; for case in $(TB_SHORT); do \
+	name=$$(basename $$case .txt); status=$$(cat $(2)/$$name.rc 2>/dev/null || echo missing); \
+	summary=$$(grep '^tb: '"$$name"' ' $(2)/$$name.log | tail -1); \
+	if [ "$$status" = 0 ] && echo "$$summary" | grep -q ' PASS '; then \
+		passed=$$((passed + 1)); echo "$$summary"; \
+	else \
+		failed=$$((failed + 1)); echo "tb: $$name FAIL (exit $$status)"; \
+		grep 'FAIL\|first failure' $(2)/$$name.log | head -3; \
+	fi; \
+done; echo "$@: $$passed passed, $$failed failed"; echo $$failed > $(2)/failed
+endef
+
 tb-short: tb-build
-	@test -n "$(TB_SHORT)" || { echo "tb-short: no cases in tests/cases/top"; exit 1; }
-	@mkdir -p $(TB_BUILD)/runs
-	@printf '%s\n' $(TB_SHORT) | xargs -P $(TB_JOBS) -I{} sh -c \
-		'name=$$(basename {} .txt); timeout 900 $(TB_BUILD)/fast/Vuad_core --name=$$name {} \
-		> $(TB_BUILD)/runs/$$name.log 2>&1; echo $$? > $(TB_BUILD)/runs/$$name.rc'
-	@passed=0; failed=0; for case in $(TB_SHORT); do \
-		name=$$(basename $$case .txt); \
-		summary=$$(grep '^tb: '"$$name"' ' $(TB_BUILD)/runs/$$name.log | tail -1); \
-		if [ "$$(cat $(TB_BUILD)/runs/$$name.rc)" = 0 ] && echo "$$summary" | grep -q ' PASS '; then \
-			passed=$$((passed + 1)); echo "$$summary"; \
-		else \
-			failed=$$((failed + 1)); echo "tb: $$name FAIL (exit $$(cat $(TB_BUILD)/runs/$$name.rc))"; \
-			grep 'FAIL\|first failure' $(TB_BUILD)/runs/$$name.log | head -3; \
-		fi; \
-	done; echo "tb-short: $$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_cases,$(TB_BUILD)/fast/Vuad_core,$(TB_BUILD)/runs)
+	@test "$$(cat $(TB_BUILD)/runs/failed)" = 0
 
 # One case, for the planted-bug runs
 tb-smoke: tb-build
@@ -71,33 +80,26 @@ tb-trace-full: tb-build
 
 # Line coverage of the RTL over the short regression
 coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core
-	@rm -rf $(TB_BUILD)/coverage && mkdir -p $(TB_BUILD)/coverage
-	@# The cases run TB_JOBS at a time, each with its own log and coverage file
-	@printf '%s\n' $(TB_SHORT) | xargs -P $(TB_JOBS) -I{} sh -c \
-		'name=$$(basename {} .txt); $(TB_BUILD)/cov/Vuad_core --name=$$name --coverage=$(TB_BUILD)/coverage/$$name.dat {} \
-		> $(TB_BUILD)/coverage/$$name.log 2>&1; echo $$? > $(TB_BUILD)/coverage/$$name.rc'
-	@failed=0; for case in $(TB_SHORT); do \
-		name=$$(basename $$case .txt); status=$$(cat $(TB_BUILD)/coverage/$$name.rc 2>/dev/null || echo missing); \
-		summary=$$(grep '^tb: '"$$name"' ' $(TB_BUILD)/coverage/$$name.log | tail -1); \
-		if [ "$$status" = 0 ] && echo "$$summary" | grep -q ' PASS '; then echo "$$summary"; \
-		else failed=$$((failed + 1)); echo "coverage: $$name FAIL (exit $$status)"; fi; \
-	done; echo $$failed > $(TB_BUILD)/coverage/failed
+	@rm -rf $(TB_BUILD)/coverage
+	$(call run_cases,$(TB_BUILD)/cov/Vuad_core,$(TB_BUILD)/coverage,--coverage=$(TB_BUILD)/coverage/$$name.dat)
 	verilator_coverage --write-info $(TB_BUILD)/coverage/lines.info $(TB_BUILD)/coverage/*.dat
 	awk -f tb/top/coverage_summary.awk $(TB_BUILD)/coverage/lines.info | sort
 	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-min 1 $(TB_BUILD)/coverage/*.dat \
 		> $(TB_BUILD)/coverage/annotate.txt
 	tail -3 $(TB_BUILD)/coverage/annotate.txt
 	@# Coverage of a run with a failing case is no figure, and the sign-off asks for 90 % of the lines.
-	@# Two counts are checked: a line with any coverage point hit (from lines.info), and the
-	@# annotated total, which counts a line only when every point on it is hit; the second is the
-	@# figure that the README gives.
+	@# The gate is the annotated total, which counts a line only when every point on it is hit and is
+	@# the figure that the README gives. The lines with any point hit (lines.info) are printed only:
+	@# they are the same lines, which is checked, so they can never be fewer.
 	@test "$$(cat $(TB_BUILD)/coverage/failed)" = 0 \
 		|| { echo "coverage: $$(cat $(TB_BUILD)/coverage/failed) cases failed"; exit 1; }
 	@awk -F'[:,]' '/^DA:/ { total++; if ($$3 > 0) hit++ } END { if (total == 0) { print "coverage: no lines"; exit 1 } \
 		printf "coverage: %d of %d lines with a point hit, %.2f %%\n", hit, total, 100 * hit / total; \
-		exit (100 * hit < 90 * total) }' $(TB_BUILD)/coverage/lines.info
-	@awk '/^Total coverage \([0-9]+\/[0-9]+\)/ { text = $$3; gsub(/[()]/, "", text); split(text, part, "/"); \
+		print total > "$(TB_BUILD)/coverage/lines.total" }' $(TB_BUILD)/coverage/lines.info
+	@awk -v lines=$$(cat $(TB_BUILD)/coverage/lines.total) \
+		'/^Total coverage \([0-9]+\/[0-9]+\)/ { text = $$3; gsub(/[()]/, "", text); split(text, part, "/"); \
 		hit = part[1]; total = part[2] } \
 		END { if (total == 0) { print "coverage: no annotated total"; exit 1 } \
+		if (total != lines) { printf "coverage: annotated total of %d lines, lines.info %d\n", total, lines; exit 1 } \
 		printf "coverage: %d of %d lines with every point hit, %.2f %%\n", hit, total, 100 * hit / total; \
 		exit (100 * hit < 90 * total) }' $(TB_BUILD)/coverage/annotate.txt

@@ -63,7 +63,7 @@ Every figure below comes from that run unless its row names another; later commi
 | every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
 | every clock crossing listed, synchronized and bounded in the routed delays | 17,503 paths between clocks on each seed, none unlisted, every crossing within its bound, pointers and handshakes bounded by the shorter of their two periods (0 of 14 above it) | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
 | each external interface has a timing budget with its assumed figures marked | SDRAM, USB and link input budgets at 56.32 MHz, every margin positive on assumed figures | `fpga/README.md` | yes, on assumed figures (known issue 10) |
-| testbench covers 90 % of the RTL's lines | 2,965 of 3,045 lines with every point hit (97.37 %), 3,014 with a point hit (98.98 %), 62 cases PASS | release run, `make coverage` | yes |
+| testbench covers 90 % of the RTL's lines | 2,965 of 3,045 lines with every point hit (97.37 %), 3,014 with a point hit (98.98 %), 62 cases PASS; since the release the rule gates on the first figure alone and stops a case after 900 s, and on the working tree on top of 8333c40 it gave the same figures with the longest case at 343 s (r1_link_fast, 956 s in all with three cases at a time) | release run, `make coverage` | yes |
 | smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, PLLs replaced by testbench clocks at 56.32 and 100 MHz (5.84 ms simulated, 300 s); cell model tests 296,135 checks | release run, `make netlist-smoke`, `runs/netlist` | yes |
 | short four-state run (Icarus) shows no unknown control output after reset | passes at 56.32 MHz, the planted flop without reset caught | release run and CI, `make xstate xstate-planted` | yes (core only, known issue 17) |
 | bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
@@ -95,7 +95,7 @@ Utilization after synthesis: 51,025 LUTs, 32,135 flops, 61 block RAMs and 98 MUL
 Release 1.0 (W = 128 at 51.2 MHz) is commit 07d9726, kept here as the record of that release.
 Its full-size target was run once from a clean clone of that commit with `make -k -j10 full MC_THREADS=4` and passed in 36 minutes (record in `runs/release`).
 Every figure below comes from that run unless its row names another.
-Later commits change documents and comments, and the coverage rule, which until then passed a failing case's summary line and did not check the 90 % itself; in the release run all 59 cases printed PASS and covered 2,960 of the 3,040 lines (97.4 %; Verilator's summary line prints 97.00 %, an integer percent). The rule as now written (cases side by side, failing on a failing or missing case and on either line count below 90 %) ran all 59 cases at 6e4b740 with the rule's own edits: 59 PASS, 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), in 504 s with twelve cases at a time; one case alone fails it (89.51 % and 84.31 %).
+Later commits change documents and comments, and the coverage rule, which until then passed a failing case's summary line and did not check the 90 % itself; in the release run all 59 cases printed PASS and covered 2,960 of the 3,040 lines (97.4 %; Verilator's summary line prints 97.00 %, an integer percent). The rule as then written (cases side by side, failing on a failing or missing case and on either line count below 90 %) ran all 59 cases at 6e4b740 with the rule's own edits: 59 PASS, 2,960 of 3,040 lines with every point hit (97.37 %), 3,009 with a point hit (98.98 %), in 504 s with twelve cases at a time; one case alone fails it (89.51 % and 84.31 %).
 
 ### Sign-off items of an FPGA design
 

@@ -278,11 +278,11 @@ Only what the host sees is compared: every register reply, the reports and the t
 | target | what it does |
 |---|---|
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
-| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
+| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default) and at most 900 s each, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when the load is short of 3 x 2W x 2 x 128 taps |
 | `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
-| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
+| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage`, with the same case runner and 900 s limit as `make tb-short` |
 | `make netlist-smoke` | the netlist smoke case (`tests/cases/netlist/smoke.txt`) on the synthesized netlist, outside CI |
 | `make netlist-smoke-rtl` | the same case on the RTL core with the netlist build of the testbench |
 
@@ -308,7 +308,7 @@ The release 1.0 run at W = 128 and 51.2 MHz, `make -k -j10 full MC_THREADS=4` fr
     tb: trace_raw_100ms          PASS  sim  916.76 ms  wall 1109.9 s  reports 183 windows 1464 lanes 374784 metrics 46848 levels 366 accesses 25101 backlog 1
     Total coverage (2960/3040) 97.00%
 
-The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and on either line count below 90 %. The runs below are earlier.
+The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and below 90 % of the lines. The gate is the annotated total, the lines with every coverage point hit, which is the figure given above. The count of lines with any point hit (`lines.info`) is printed beside it and is not a gate, because it counts the same lines (the rule fails if the two totals differ) and so can never be the lower one. Each case is stopped after 900 s, as in `make tb-short`, since both rules use one case runner. On the working tree on top of 8333c40, `make coverage TB_JOBS=3` passed all 62 cases with 2,965 of 3,045 lines with every point hit (97.37 %) and 3,014 with a point hit (98.98 %) in 956 s, the longest case r1_link_fast at 343 s. Run on `basic` alone it failed at the gate (84.43 % with every point hit, 89.59 % with a point hit), with a failing case added it printed the report and then failed on the case, and with one line taken out of `lines.info` it failed on the two totals. The runs below are earlier.
 
 The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3` at commit c20ddea, about six minutes with three cases at a time, of which the two R1 cases take under three minutes each). In the same tree `make tb-full` passed with the budget figures below unchanged. A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
