@@ -185,6 +185,84 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | r4_board_reset_phase | board resets released on a rising edge of the core, USB, group A and SDRAM clocks, with the same accesses |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
 
+### Commands and options
+
+Every command is taken by one part of the testbench: the header setup before time starts, or one of the two chains that run the timed commands. A line fails the case, with its file and line, when no part takes its command, when it carries an option or a word that its command does not read, when a required option is missing, or when a value does not parse or is not one of the listed choices. Header lines are checked before time starts and the others when they run, for example
+
+    tb: FAIL at 5798.853 us: timed_option.txt:21 wait_report seq=2 timeout=5: unknown option timeout= of wait_report
+
+An option that is read only in some uses, such as `carrier` and `code` of `expect_report` without `status`, or `mid_reply` of a stop of a link clock, counts as unknown in the others. The options are these, with the value that an option left out takes:
+
+| command | required | optional, with its default |
+|---|---|---|
+| `seed N` | N | without the line the seed is 1 |
+| `clocks` | `ppm`, `phase_b_ps` | `sdram=1` (0 runs no SDRAM clock); without the line 0 ppm and 1234 ps |
+| `frontend` | `first_sf`, `noise` | without the line sample 1000 and 30 LSB per rail |
+| `frames FILE` | FILE | |
+| `lag` | `antenna`, `slots` | |
+| `codes` | `seed` | |
+| `code_fill` | `carrier`, `code`, `value` | |
+| `access` | `carrier`, `code`, `delay`, `amplitude` | `from=0`, `to` (no end), `steer=0` |
+| `rail` | `i`, `q` | `from=0`, `to` (no end) |
+| `usb` | | `rx_stall=0`, `tx_stall=0` |
+| `limit` | `ms` | without the line 60 ms |
+| `poll` | | `us=200` |
+| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0` |
+| `expect_backlog` | `max` | without the line no limit |
+| `expect_overflow` | `max` | `antennaN` for antenna N (`max`) |
+| `expect_watch` | | `inside=0`, `near_start=0`, `after_copy=0` |
+| `expect_lane` | `magnitude` | |
+| `budget` | | |
+| `expect_report` | `seq` | `mask` (not compared), `status` with `carrier` and `code` (not compared) |
+| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
+| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
+| `repeat N write ADDR VALUE`, `repeat N read ADDR` | the words | `expect` as for `write` |
+| `watch REG...`, `watch off` | the words | `us=4` |
+| `load_codes` | `carrier` | `expect` |
+| `load_weights` | `carrier`, `mode` (unit, broadside, full), `value` (broadside and full) | `expect` |
+| `frames_config` | | `config=1`, `expect` |
+| `soft_reset` | | `reads_open` (not checked), `expect` |
+| `group_reset` | `group` (a, b) | `expect` |
+| `force_overflow` | `antenna` | `expect` |
+| `raw_byte N` | N | |
+| `wait_sf` | `subframe` | `sample=0` |
+| `wait_us T` | T | |
+| `wait_idle`, `end`, `hold_until_release` | | |
+| `wait_report` | `seq` | |
+| `stop_clock`, `start_clock` | `group` (a, b, usb) | for a stop of usb `mid_reply=0` or `after_bytes` |
+| `unplug` | | `us=20`, `mid_reply=0` |
+| `reset DOMAIN` | DOMAIN (core, usb, board, sdram) | `us=1`, `after_bytes`; for board and sdram `clock=stop`, `stop` (usb, a, b, sdram) with `restart_us=10`, `release_edge` (core, usb, a, b, sdram) |
+| `fault` | `link`, `kind` (check, sf, idle) | `count=1` |
+| `expect_first` | | `usb`, `core` (not checked) |
+| `expect_sdram` | `initializations` | |
+| `trace_mode` | `mode` (raw, probe), `trigger` (immediate, subframe, detection, link_fault) | `point=0`, `links=0`, `expect=0`, `inside_burst=0` |
+| `trace_arm`, `trace_force`, `trace_abort` | | `expect=0`, `inside_burst=0`, `during_read=0` |
+| `trace_wait` | | `state=3`, or `ready=1`; `us=20` between polls |
+| `trace_read` | `count` | `address=0`, `expect=0`, `check=stored` with `good` (not compared), `errors=0` and `inside_burst=0`, `unwritten=ok` |
+| `trace_readback` | `kind` (raw, probe) | see below |
+| `hold_reports` | | `us=1000` |
+| `wait_burst` | `bytes` | |
+| `wait_release` | | `domain=sdram`, the only one |
+
+Note that `inside_burst=1` on a `trace_read` checks nothing, because a trace read is answered by the bridge and never reaches the register file, where the check is made.
+
+`trace_readback` takes the word `whole` and these options: `links` (0xFF raw, 0x01 probe), `min_words=1`, `min_records=1`, `gaps=0`, `gap_links` (any link), `status=3` under `status_mask=3`, `span=48`, `start=0`, `max_lost=0`, `min_windows=0`, `holds_seq` with `from=0` and `to=0`, and `complete_seq`, `trigger` (0 none, 1 at least one), `trig_seq`, `holds_fault`, `post_blocks`, `check_links`, `lock_links`, `framing_links` and `clock_groups`, none of which is checked when left out.
+
+### Stimulus scenarios
+
+A `frames` file is read by the stimulus library (`model/stimulus.cpp`) with the same rules: an unknown field, a missing required one or a value that does not parse fails with the scenario's file and line, which the case's own line precedes. Settings lines (`key = value`) default to the library's values: `seed=1`, `code_seed=1`, `subframes=4`, `lead_samples=512`, `carriers=0x7`, `npos=256`, `noise=on`, `noise_db=0`, `noise_rms=128`, and the register settings chosen from the Monte Carlo runs (`window_start=2118`, `chan_shift=18`, `threshold=3264`, `energy_window=6`, `multipath_window=32`, `collision_ratio=64`, `timing_fraction=120`, `leakage_ratio=0`, `leakage_margin=1.0`, `floor_shift=3`, `censor=1024`, `timing_offset=31`).
+
+| line | required | optional, with its default |
+|---|---|---|
+| `codes M0 M1 M2` | one mask per carrier | without the line 0xFF each |
+| `access` | `carrier`, `code`, `delay` (chips, or random), `snr` (dB), `profile` (flat, case1, case2, case3) | `fading=phase` (phase, rayleigh, broadside), `angle=0`, `subframes=all` |
+| `fault stop` | `group`, `subframe`, `slot`, `slots` | |
+| `fault crc` | `antenna`, `subframe`, `slot` | `count=1`, `every=1` |
+| `fault sf` | `antenna`, `subframe`, `offset` | |
+| `noise_step` | `subframe`, `db` | |
+| `steer` | `carrier`, `beam`, `angle` | |
+| `register NAME=VALUE` | both | |
+
 ## Netlist build
 
 The same testbench also runs the synthesized netlist of the whole FPGA design. Built with `TB_NETLIST`, its DUT is `uad_netlist_top` (`tb/netlist`), which puts the pins of `uad_core` around the netlist's `uad_fpga_top`. The PLLs are replaced by the scheduler's clocks, the USB and SDRAM buses are resolved between the FPGA pads and the board, and a 10 MHz `clk_ref` is added for the power-on reset. The netlist has none of the unit ports or sequencer signals above, so this build changes three things:
@@ -200,11 +278,11 @@ Only what the host sees is compared: every register reply, the reports and the t
 | target | what it does |
 |---|---|
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
-| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
+| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default) and at most 900 s each, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when the load is short of 3 x 2W x 2 x 128 taps |
 | `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
-| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
+| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage`, with the same case runner and 900 s limit as `make tb-short` |
 | `make netlist-smoke` | the netlist smoke case (`tests/cases/netlist/smoke.txt`) on the synthesized netlist, outside CI |
 | `make netlist-smoke-rtl` | the same case on the RTL core with the netlist build of the testbench |
 
@@ -230,7 +308,7 @@ The release 1.0 run at W = 128 and 51.2 MHz, `make -k -j10 full MC_THREADS=4` fr
     tb: trace_raw_100ms          PASS  sim  916.76 ms  wall 1109.9 s  reports 183 windows 1464 lanes 374784 metrics 46848 levels 366 accesses 25101 backlog 1
     Total coverage (2960/3040) 97.00%
 
-The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and on either line count below 90 %. The runs below are earlier.
+The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and below 90 % of the lines. The gate is the annotated total, the lines with every coverage point hit, which is the figure given above. The count of lines with any point hit (`lines.info`) is printed beside it and is not a gate, because it counts the same lines (the rule fails if the two totals differ) and so can never be the lower one. Each case is stopped after 900 s, as in `make tb-short`, since both rules use one case runner. On the working tree on top of 8333c40, `make coverage TB_JOBS=3` passed all 62 cases with 2,965 of 3,045 lines with every point hit (97.37 %) and 3,014 with a point hit (98.98 %) in 956 s, the longest case r1_link_fast at 343 s. Run on `basic` alone it failed at the gate (84.43 % with every point hit, 89.59 % with a point hit), with a failing case added it printed the report and then failed on the case, and with one line taken out of `lines.info` it failed on the two totals. The runs below are earlier.
 
 The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3` at commit c20ddea, about six minutes with three cases at a time, of which the two R1 cases take under three minutes each). In the same tree `make tb-full` passed with the budget figures below unchanged. A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
