@@ -396,16 +396,23 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - RO
      - i = 0: [31:30] status, [10:0] T8; i = 1: s_max[39:8]; i = 2: mpk[35:4]; i = 3: E[35:4]
 
-LEAKAGE_BOUND depends on the code bank and on ENERGY_WINDOW, so the host computes it again and writes it in the same commit whenever it changes a code word of the carrier or ENERGY_WINDOW.
-For every pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip, forms code k's metrics ``|X_jk(p/2 + delay)|^2`` at half-chip spacing, and keeps the largest sum W_jk of ENERGY_WINDOW consecutive metrics over all delays.
-X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
-A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
-Then LEAKAGE_BOUND[c][k] = min(511, ceil(256 x margin x max over j of W_jk / A_j)), with a margin of 1.0 in the Monte Carlo record.
-The testbench and the Monte Carlo compute it in ``leakage_bounds`` of the stimulus library.
-For example, the code bank of seed 1 gives bounds from 14 to 20 at an energy window of 6 and a margin of 1.0.
+Pair bounds
+~~~~~~~~~~~
 
+The pair bounds depend on the code bank and on ENERGY_WINDOW, so the host computes them again and writes them in the same commit whenever it changes a code word of the carrier or ENERGY_WINDOW.
+For every ordered pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip and forms code k's metrics ``|X_jk(o/2 + delay)|^2`` at half-chip offsets o from the path.
+X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
+W_jk(o) is the sum of ENERGY_WINDOW consecutive metrics from offset o, and A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
+A window of code j that holds the path starts from EW + 1 positions before it to one position after it, so the window of code k at offset o lies at lags d = o - 2 to o + EW from such a window, and W_jk(o) counts in every bin b(d) of those lags, where b(d) = (d + 256) >>> 4 held to 0 to 31 as in the resolver.
+Then B[c][j][k][b] = min(255, ceil(256 x margin x max over the delays and over the offsets counted in bin b of W_jk(o) / A_j)), with a margin of 0.9 in the Monte Carlo record.
+The testbench and the Monte Carlo compute it in ``pair_bounds`` of the stimulus library, and ``guard_study`` prints them.
+For example, the code bank of seed 1 at an energy window of 6 and a margin of 1.0 gives bins from 0 to 20, and the worst bin of each pair from 9 to 20.
+
+The bounds are a processing setting like the code words, and the copy at the processing start takes them in the same step.
+The guard of the last carrier of a subframe runs after the next subframe has started, so a commit that changes both the code words and the bounds guards that carrier with the old ones and the next subframe with the new ones.
+Writing the same value into every bin of B[c][j][k] for every j gives one bound per victim code, and with EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0 and MULTIPATH_WINDOW 32 the detector then gives the statuses of release 2.0, whose per-code LEAKAGE_BOUND registers (0x0060 to 0x0077) are gone and answer bad address.
 The detector cannot check a bound against the bank, and a bound left from another bank or energy window is used as written.
-At reset every LEAKAGE_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
+At reset every PAIR_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
 The guard also sees only the enabled codes of a carrier.
 An access on a code that is in the bank but cleared in CODE_ENABLE has no excess, so its ghosts on the enabled codes are judged against the plain threshold alone, as without the guard.
 In the Monte Carlo one such access at the worst delay left accepted ghosts from about -6 dB per antenna up (Monte Carlo figures, section Near-far).

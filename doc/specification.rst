@@ -513,7 +513,19 @@ Status 0 means not detected, 1 accepted, 2 collided and 3 guarded.
 Every enabled code of a processed carrier gets a report entry.
 T8 is given only for accepted codes and reads zero otherwise, while s_max, mpk and E are given for every enabled code, so the host can watch the margin of codes that were not detected.
 
+The floor must follow the noise and not the accesses.
+A strong access leaks onto every lag of the other codes of its carrier, and censoring cannot remove a rise that covers the whole profile.
+In the level taps of the tuning seed a +10 dB access raised L on all eight codes of its carrier to 5 to 8 times the noise, in that subframe only, and with release 2.0's rule (FLOOR_MODE 0, FLOOR_SHIFT 3) the floor took an eighth of that rise and was still 1.2 to 1.35 times the noise eight subframes later.
+A -12 dB access on another code of the carrier in the next subframe was then detected in only 33.6 % (Case 1) and 28.8 % (Case 3) of trials, and 93.0 % and 84.0 % in the eighth (Monte Carlo record, section Busy cell).
+A +6 dB noise step, by contrast, raises L on every code of every carrier, and it lasts.
+With FLOOR_MODE 1 the floor moves towards the smaller of this and the previous level, so a rise must be seen in two subframes in a row before the floor follows it, while a fall is followed at once.
+The same trials then gave the lone-access figures in every subframe after the access.
+After a noise step the floor follows one subframe later than before, and until it catches up the threshold uses E = L as it did with the old rule, because L is above F in either case.
+A restart keyed on the ratio of L to F alone was not used, because a +3 dB access on one code raises L past F by more than a 6 dB noise step does.
+Two strong accesses on one carrier in consecutive subframes still move the floor, by an eighth of the smaller rise.
+
 Floors are kept for every (carrier, code) across subframes and updated only in subframes where the code is enabled.
+The previous level L' is kept and updated with the floor.
 Every floor restarts in the first processed subframe after a reset.
 Restart flags are kept per (carrier, code) until that code is next processed.
 A code whose words changed while it or its carrier was disabled therefore restarts its floor in the first subframe that processes it again.
