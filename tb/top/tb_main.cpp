@@ -165,6 +165,13 @@ class Harness {
   uint64_t bank_writes_after_copy = 0, bank_writes_after_copy_minimum = 0;
   std::deque<double> watch_times;
 
+  // Guard of one carrier in SEQ guard_seq against the start of the next subframe, in core cycles:
+  // from its last level tap, after which the guard runs, to its first entry write
+  int guard_seq = -1;
+  int guard_carrier = 2;
+  uint32_t guard_processing = 0;
+  uint64_t guard_next_start = 0, guard_last_level = 0, guard_first_entry = 0;
+
   // Timed pin events
   std::multimap<double, std::function<void()>> events;
 
@@ -442,6 +449,7 @@ class Harness {
       if (verbose) printf("tb: %.3f us SEQ %u starts at slot %llu\n", now_ps() * 1e-6, *probes->seq + 1,
                           (unsigned long long)slot_now());
       hardware_step(Step::kSubframeStart, *probes->seq + 1);
+      if (guard_seq >= 0 && *probes->seq == uint32_t(guard_seq)) guard_next_start = core_cycle_index;
       for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
       watch_times.clear();
     }
@@ -454,6 +462,12 @@ class Harness {
       if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
+      guard_processing = *probes->proc_seq;
+    }
+    if (guard_processing == uint32_t(guard_seq)) {
+      if (*probes->lvl_valid && *probes->lvl_carrier == guard_carrier) guard_last_level = core_cycle_index;
+      if (*probes->entry_write && *probes->entry_taken && *probes->entry_carrier == guard_carrier && !guard_first_entry)
+        guard_first_entry = core_cycle_index;
     }
     if (*probes->entry_write && *probes->entry_taken) hardware_step(Step::kEntry, 0, *probes->entry_carrier, *probes->entry_code);
     if (*probes->header_write && *probes->header_taken) {
@@ -786,6 +800,17 @@ class Harness {
            std::to_string(lane_magnitude));
     }
     if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    if (guard_seq >= 0) {
+      std::string which = "carrier " + std::to_string(guard_carrier) + " of SEQ " + std::to_string(guard_seq);
+      if (!guard_next_start || !guard_last_level || !guard_first_entry) {
+        fail("guard: the start of the next subframe or the guard of " + which + " was not seen");
+      } else {
+        printf("tb: %s guard of %s from %lld to %lld cycles after the start of SEQ %d\n", name.c_str(), which.c_str(),
+               (long long)(guard_last_level - guard_next_start), (long long)(guard_first_entry - guard_next_start),
+               guard_seq + 1);
+        if (guard_last_level <= guard_next_start) fail("guard: " + which + " began before the next subframe start");
+      }
+    }
     if (watch_inside < watch_inside_minimum) {
       fail("watch: " + std::to_string(watch_inside) + " of " + std::to_string(watch_reads) +
            " reads ran during processing, scenario needs " + std::to_string(watch_inside_minimum));
@@ -1144,7 +1169,7 @@ class Scenario {
   // Every command of the case language; a line with any other is an error
   inline static const std::set<std::string> kCommands = {
       "access", "budget", "clocks", "code_fill", "codes", "commit", "end", "expect_backlog",
-      "expect_first", "expect_lane", "expect_overflow", "expect_report", "expect_sdram", "expect_watch",
+      "expect_first", "expect_guard_after_start", "expect_lane", "expect_overflow", "expect_report", "expect_sdram", "expect_watch",
       "fault", "force_overflow", "frames", "frames_config", "frontend", "group_reset", "hold_reports",
       "hold_until_release", "lag", "limit", "load_codes", "load_weights", "minimum", "poll", "rail",
       "raw_byte", "read", "repeat", "reset", "seed", "soft_reset", "start_clock", "stop_clock",
@@ -1328,6 +1353,9 @@ class Scenario {
       harness.lane_magnitude = int(required(line, "magnitude"));
     } else if (line.command == "budget") {
       harness.budget_report = true;
+    } else if (line.command == "expect_guard_after_start") {
+      harness.guard_seq = int(required(line, "seq"));
+      harness.guard_carrier = int(arg(line, "carrier", 2));
     } else if (line.command == "expect_report") {
       Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
       expectation.origin = origin(line);
