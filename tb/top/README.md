@@ -106,7 +106,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -146,6 +146,13 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that one link locks 5 to 11 slots before a subframe start and the next 5 to 11 after it (masks 0xF0, 0xF8, 0xFF and 0x0F, 0x2F, 0xFF) |
 | copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
 | collect_boundary | antenna 6 lags antenna 0 by 377 slots and the other six by 373: it completes 2 slots (15 cycles) after the 375-slot collection time opened by antenna 0 in SEQ 2 and 4 (mask 0xBF), and 2 slots before the end of the one opened by the others in SEQ 3, where FORCE_OVF makes antenna 0's window invalid (mask 0xFE) |
+| busy_third_access | two +10 dB Case 1 accesses and a third 9 dB weaker on carrier 1, the third accepted in SEQ 2 to 4 |
+| busy_eight_equal | eight Case 3 accesses at 0 dB on the eight codes of carrier 1, each accepted in SEQ 2 to 4 |
+| busy_weak_after_strong | a -12 dB access in the three subframes after a +10 dB access on another code of carrier 1, detected in each |
+| busy_case2_ghosts | a +10 dB Case 2 access accepted and not collided at MULTIPATH_WINDOW 40, its ghosts on other codes guarded |
+| busy_noise_step | a +6 dB noise step at the start of SEQ 4, no false alarm on the seven silent codes in SEQ 4 to 6 |
+| busy_bounds_copy | full load, with a commit of code words and pair bounds armed during SEQ 2: SEQ 2 is guarded with the old bounds although SEQ 3 starts before its last carrier's guard (`expect_guard_after_start`), and SEQ 3 with the new |
+| release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
 
 ### Trace, reset and USB clock cases
 
@@ -184,6 +191,12 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | r4_board_reset_stopped | board resets released with the USB clock (20 us), group B's forwarded clock (50 us) and the SDRAM clock (30 us) stopped, each with commands waiting for the first open cycle, a trace read at the SDRAM domain's release refused with status 3, and a checked capture |
 | r4_board_reset_phase | board resets released on a rising edge of the core, USB, group A and SDRAM clocks, with the same accesses |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
+
+## Cases on the model alone
+
+`make tb-model` runs the cases on the bit-exact model without the RTL (`tb/top/model_cases.cpp`), for cases whose RTL is not written yet. It reads the same case language and sends the same link words (`frontend.h`, or the stimulus library with `frames`), but the model decides every instant itself, as in the netlist build, and each host command reaches it 3 slots (0.4 us) after the one before. It judges `expect_report` and the `expect=` and `status=` of reads and writes against the model. Trace commands, USB clock stops, the release timing of resets and the RTL-side checks (`budget`, `expect_watch`, `expect_first` and the like) are counted as not modelled in each case's line. `relock_across_start` is left out, because its masks come from the lock instants of the RTL's receivers, and the model alone locks by its own rule and reports 0xFF there. `trace_raw_100ms` is left out for its length.
+
+`make cmodel-release2` (part of `make cmodel-test`) runs `release2_guard` this way and compares every report line, entry words included, with `tests/cases/model/release2_guard.reports`. `scripts/gen_release2_reports.sh` made that file: it checks out 71b57ea in a scratch worktree, builds that model and stimulus library, drops the scenario keys that release 2.0 does not know (which leaves its own guard), and runs the same runner on it. The two models give the same 24 entries because the settings reduce the new guard to the old one. With one bound per victim code in every bin, EXCESS_WINDOWS 1 and GUARD_SHARE 256 the limit is THRESHOLD x E_k + B_k x (sum of the other codes' strongest-window excess), which is release 2.0's G_k as long as the sum stays below the old 2^40 clamp and every bound is below 256 (the largest of this bank is 20), because a pair-bound byte holds 8 bits where LEAKAGE_BOUND held 9. FLOOR_MODE 0 is the old floor, MULTIPATH_WINDOW 32 the old default, and the collision window judged at its own position meets the same limit when the bins are flat.
 
 ## Netlist build
 
