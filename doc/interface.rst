@@ -322,7 +322,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0033
      - GUARD_SHARE
      - shadow
-     - [8:0] in 1/256, the share of the guard terms after the largest, values above 256 used as 256, reset 128
+     - [8:0] in 1/256, the share of the guard terms after the largest, values above 256 used as 256, reset 160
    * - 0x0034
      - FLOOR_MODE
      - shadow
@@ -383,7 +383,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - WEIGHT
      - shadow
      - [31:16] wI, [15:0] wQ (two's complement); reset: beam b is the unit vector on antenna b (wI = 32767)
-   * - 0x3000 + 0x200 c + 0x40 j + 8 k + w
+   * - 0x3000 + 0x400 c + 0x80 j + 0x10 k + w
      - PAIR_BOUND
      - shadow
      - lag bins 4w to 4w + 3 of the bound of code j onto code k of carrier c, bin 4w + n in bits [8n+7:8n], in 1/256; words with j = k are stored and never used; reset 0
@@ -403,10 +403,10 @@ The pair bounds depend on the code bank and on ENERGY_WINDOW, so the host comput
 For every ordered pair of codes j and k of a carrier, it takes one noise-free path of code j at delays from 0 to 3/8 chip in steps of 1/8 chip and forms code k's metrics ``|X_jk(o/2 + delay)|^2`` at half-chip offsets o from the path.
 X_jk(t) is the sum over integer chip lags l of the aperiodic correlation R_jk(l) = sum over i of j^(v_j[i + l] - v_k[i]) times the chip pulse at t - l, where the chip pulse is the transmit root-raised cosine (roll-off 0.22) through the channel filter, normalized to 1 at its peak.
 W_jk(o) is the sum of ENERGY_WINDOW consecutive metrics from offset o, and A_j is the smallest, over the same delays, of the largest such sum on code j's own correlator.
-A window of code j that holds the path starts from EW + 1 positions before it to one position after it, so the window of code k at offset o lies at lags d = o - 2 to o + EW from such a window, and W_jk(o) counts in every bin b(d) of those lags, where b(d) = (d + 256) >>> 4 held to 0 to 31 as in the resolver.
+A window of code j that holds the path starts from EW + 1 positions before it to one position after it, so the window of code k at offset o lies at lags d = o - 2 to o + EW from such a window, and W_jk(o) counts in every bin b(d) of those lags, where b(d) = (d + 256) >>> 3 held to 0 to 63 as in the resolver.
 Then B[c][j][k][b] = min(255, ceil(256 x margin x max over the delays and over the offsets counted in bin b of W_jk(o) / A_j)), with a margin of 0.9 in the Monte Carlo record.
 The testbench and the Monte Carlo compute it in ``pair_bounds`` of the stimulus library, and ``guard_study`` prints them.
-For example, the code bank of seed 1 at an energy window of 6 and a margin of 1.0 gives bins from 0 to 20, and the worst bin of each pair from 9 to 20.
+For example, the code bank of seed 1 at an energy window of 6 and a margin of 1.0 gives bins from 0 to 20, and the worst bin of each pair from 9 to 20, and a bin lies a median 4.4 dB below its pair's worst over the lags that a weak window meets.
 
 The bounds are a processing setting like the code words, and the copy at the processing start takes them in the same step.
 The guard of the last carrier of a subframe runs after the next subframe has started, so a commit that changes both the code words and the bounds guards that carrier with the old ones and the next subframe with the new ones.

@@ -426,8 +426,8 @@ It is unsigned except in the floor update and the edge level, which use signed d
    It is counted only when it is above threshold (256 s_p > THRESHOLD x E), and the search stops at the first one that is not, or when no start is left.
    Window n of code j has its start q_jn and its excess x_jn = s(q_jn) - floor(THRESHOLD x E_j / 256), which is below 2^40.
 7. Leakage guard. After all enabled codes of a carrier are searched, the detected codes (those above threshold in step 3) are judged together.
-   The host writes a pair bound B[c][j][k][b] in 1/256 (8 bits) for every ordered pair of codes j and k of a carrier and every lag bin b from 0 to 31.
-   A window of code k that starts at position q lies in bin b(q - q_jn) of window n of code j, where b(d) = (d + 256) >>> 4 held to 0 to 31, so that each bin spans 16 positions (8 chips) and the two end bins take every larger lag.
+   The host writes a pair bound B[c][j][k][b] in 1/256 (8 bits) for every ordered pair of codes j and k of a carrier and every lag bin b from 0 to 63.
+   A window of code k that starts at position q lies in bin b(q - q_jn) of window n of code j, where b(d) = (d + 256) >>> 3 held to 0 to 63, so that each bin spans 8 positions (4 chips) and the two end bins take every larger lag.
    The term of another detected code j at q is t_j(q) = sum over its counted windows n of B[c][j][k][b(q - q_jn)] x x_jn.
    S(q) is the sum of t_j(q) over the other detected codes and P(q) the largest of them (both zero when there is none).
    The limit of code k at q is G_k(q) = THRESHOLD x E_k + P(q) + floor(GUARD_SHARE x (S(q) - P(q)) / 256), with GUARD_SHARE above 256 read as 256.
@@ -488,7 +488,7 @@ per-code bound times the summed excess (release 2.0)   12.0 dB     9.0 dB      3
 sum of per-pair terms                                  12.6 dB     9.8 dB      4.3 dB
 largest per-pair term                                  12.6 dB     12.3 dB     12.0 dB
 largest per-pair term and 64/256 of the others         12.6 dB     11.6 dB     8.5 dB
-lag-binned pair terms, largest and 128/256 of others   17.1 dB     14.3 dB     9.9 dB
+lag-binned pair terms, largest and 160/256 of others   17.1 dB     14.4 dB     9.7 dB
 ====================================================== =========== =========== =============
 
 The sum costs 3 dB beside two codes, which is why a third access 9 dB below two +10 dB accesses was accepted in only 7.3 % (Case 1) and 5.3 % (Case 3) of release 2.0's trials.
@@ -496,15 +496,17 @@ The largest term alone keeps the limit of one code, but the Monte Carlo showed t
 Beside two strong codes the weak code's level L carries the mean leakage of both, so its own excess shrinks, and on the tuning seed the largest term with unbinned pair bounds accepted the third access in only 90.4 % and 80.6 % of trials.
 A smaller host margin or a share of the other terms only moves the loss between the third access and the ghosts that two strong codes leave where their leakage peaks meet (Monte Carlo record, section Busy cell).
 The pair bounds are therefore kept per lag bin.
-One path's leakage onto another code is a random-like function of the lag, so over the lags that a weak window meets, a bin's bound lies a median 3.9 dB (bank 2: 4.2 dB) below the pair's worst, and the ghost of a silent code is still held to the bound of the lags where it lies.
-The largest term is taken whole and the others at GUARD_SHARE, because two leakage peaks seldom meet on one position, and the host margin and GUARD_SHARE were chosen together on the tuning seed as the point that meets the third-access bar and the ghost bars (margin 0.9, GUARD_SHARE 128).
+One path's leakage onto another code is a random-like function of the lag, so over the lags that a weak window meets, a bin's bound lies a median 4.4 dB (bank 2: 4.5 dB) below the pair's worst, and the ghost of a silent code is still held to the bound of the lags where it lies.
+The largest term is taken whole and the others at GUARD_SHARE, because two leakage peaks seldom meet on one position, and the host margin and GUARD_SHARE were chosen together on the tuning seed as the point that meets the third-access bar and the ghost bars (margin 0.9, GUARD_SHARE 160).
+The ghosts that remained beside two strong codes with 16-position bins were such meetings: in all ten of the recorded seed, the ghost's excess lay between the largest term with half of the other and the full sum of both.
+Bins of 8 positions lower the terms that a real access meets and leave those of a ghost, which lies where the leakage peaks, so they buy the share that covers the meetings.
 The collision window is judged at its own position, because its bins differ from those of p*, and with the limit of p* the weak code of a strong pair was flagged collided in up to 9 % of the tuning trials.
 
 A ghost profile has many peaks of similar height, so its second window clears the plain threshold as often as its first, and a real second access beside a strong one has leakage peaks of the same kind.
 s_far is therefore held to the guard limit at its position, and a collision is only flagged for a second arrival that leakage cannot explain.
 
 The bounds also set the detector's near-far limit, which now depends on the lags of the accesses.
-Beside N - 1 equal accesses whose bins all hold B the nominal limit is 10 log10(256 / (B (1 + (N - 2) GUARD_SHARE / 256))), so N equal accesses guard one another only when that falls to 0 dB, for eight codes at GUARD_SHARE 128 a bound of 64 (a window ratio of 0.25), against at most 20 in the Monte Carlo banks.
+Beside N - 1 equal accesses whose bins all hold B the nominal limit is 10 log10(256 / (B (1 + (N - 2) GUARD_SHARE / 256))), so N equal accesses guard one another only when that falls to 0 dB, for eight codes at GUARD_SHARE 160 a bound of 53 (a window ratio of 0.21), against at most 20 in the Monte Carlo banks.
 A host must still check its own bank against it, because all eight accesses would then get no FPACH.
 
 LEAKAGE_RATIO adds a blunt limit of 256 / LEAKAGE_RATIO on top and is zero by default.

@@ -11,7 +11,7 @@ MC_FRAMES := $(sort $(wildcard tests/cases/frames/*.txt))
 .PHONY: stimulus stimulus-test montecarlo montecarlo-smoke
 stimulus: $(MC_BUILD)/libuadstim.a
 
-$(MC_BUILD)/stimulus.o: model/stimulus.cpp model/stimulus.h model/uad_model.h
+$(MC_BUILD)/stimulus.o: model/stimulus.cpp model/stimulus.h $(MODEL_HEADERS)
 	@mkdir -p $(dir $@)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel -c $< -o $@
 
@@ -19,10 +19,10 @@ $(MC_BUILD)/libuadstim.a: $(MC_BUILD)/stimulus.o
 	rm -f $@
 	ar rcs $@ $^
 
-$(MC_BUILD)/test_stimulus: model/tests/test_stimulus.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+$(MC_BUILD)/test_stimulus: model/tests/test_stimulus.cpp model/stimulus.h $(MODEL_HEADERS) $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@
 
-$(MC_BUILD)/montecarlo: model/montecarlo.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+$(MC_BUILD)/montecarlo: model/montecarlo.cpp model/stimulus.h $(MODEL_HEADERS) $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -pthread -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@
 
 stimulus-test: $(MC_BUILD)/test_stimulus
@@ -38,9 +38,9 @@ montecarlo: $(MC_BUILD)/montecarlo
 	$(MC_BUILD)/montecarlo --window $(MC_WINDOW) --threads $(MC_THREADS) --out $(MC_BUILD)/results.txt
 
 # Leading-edge estimators compared on dumped profiles (runs/montecarlo/attempts.sh)
-$(MC_BUILD)/edge_study: model/edge_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+$(MC_BUILD)/edge_study: model/edge_study.cpp model/stimulus.h $(MODEL_HEADERS) $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@
 
 # Pair bounds of the Monte Carlo code banks and the guard limits they give (runs/montecarlo/attempts.sh)
-$(MC_BUILD)/guard_study: model/guard_study.cpp $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
+$(MC_BUILD)/guard_study: model/guard_study.cpp model/stimulus.h $(MODEL_HEADERS) $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@

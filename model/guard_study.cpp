@@ -139,7 +139,7 @@ int main(int argc, char** argv) {
       std::printf("\n");
     }
     // Binned bounds at random lags, largest term plus a share of the others
-    for (int share : {0, 64, 128, 256}) {
+    for (int share : {0, 64, 160, 256}) {
       std::printf("%-46s", ("binned pairs, largest + " + std::to_string(share) + "/256 of the rest").c_str());
       Random random(mix_seed(7, code_seed, uint64_t(share)));
       for (int strong : {1, 2, 7}) {

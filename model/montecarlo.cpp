@@ -7,6 +7,7 @@
 #include <fstream>
 #include <functional>
 #include <mutex>
+#include <numeric>
 #include <sstream>
 #include <stdexcept>
 #include <string>
@@ -454,6 +455,53 @@ void access_trial(const Options& options, const Experiment& e, Stream& stream, T
   if (options.sweep) t.access_ratio.push_back(stream.ratio(access.carrier, access.code));
 }
 
+// An accepted ghost taken apart: its window's excess over THRESHOLD x E against the guard term of
+// each detected code at the ghost's position, largest first, from the metric and level taps
+std::string ghost_line(const Options& options, const Experiment& e, const Stream& stream, int carrier,
+                       int ghost, const std::vector<int>& detected) {
+  const Settings& set = options.settings;
+  static const stim::PairBounds* bounds = nullptr;
+  static std::mutex bounds_lock;
+  {
+    std::lock_guard<std::mutex> guard(bounds_lock);
+    if (!bounds) {
+      bounds = new stim::PairBounds(pair_bounds(make_code_bank(options.code_seed), set.energy_window,
+                                                set.leakage_margin, set.binned_bounds));
+    }
+  }
+  int window = std::clamp<int>(int(set.energy_window), 1, 16);
+  auto result_of = [&](int code) {
+    uint64_t effective = 0;
+    std::vector<uint64_t> metric = stream.profile(carrier, code, &effective);
+    std::vector<uint64_t> sums = dsp::energy_sums(metric.data(), int(metric.size()), window);
+    dsp::CodeResult r;
+    r.effective = effective;
+    r.position = int(std::max_element(sums.begin(), sums.end()) - sums.begin());
+    r.energy = sums[r.position];
+    dsp::count_windows(sums, r.position, window, set.threshold, effective,
+                       dsp::clamp_excess_windows(set.excess_windows), &r);
+    return r;
+  };
+  dsp::CodeResult g = result_of(ghost);
+  double own = double(set.threshold) * double(g.effective) / 256.0;
+  std::vector<double> terms;
+  for (int j : detected) {
+    dsp::CodeResult r = result_of(j);
+    double term = 0;
+    for (int w = 0; w < r.windows; ++w) {
+      int bin = dsp::bound_bin(g.position - r.window_position[w]);
+      term += double((*bounds)[carrier][j][ghost][bin]) * double(r.window_excess[w]) / 256.0;
+    }
+    terms.push_back(term);
+  }
+  std::sort(terms.rbegin(), terms.rend());
+  std::ostringstream line;
+  line << "ghost " << e.name << " excess " << double(g.energy) - own << " terms";
+  for (double t : terms) line << " " << t;
+  line << " excess_over_largest " << (double(g.energy) - own) / std::max(terms[0], 1.0);
+  return line.str();
+}
+
 // Two accesses on one carrier, the second below_db weaker, on another code or on the same one
 void pair_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
   Random& random = stream.random();
@@ -498,6 +546,9 @@ void pair_trial(const Options& options, const Experiment& e, Stream& stream, Tal
     if (k == strong.code || k == weak.code) continue;
     t.silent_accepted += entries[k].status == 1;
     t.silent_chances += 1;
+    if (!options.dump.empty() && entries[k].status == 1) {
+      t.dump.push_back(ghost_line(options, e, stream, strong.carrier, k, {strong.code, weak.code}));
+    }
   }
 }
 

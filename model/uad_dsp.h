@@ -189,7 +189,7 @@ constexpr uint32_t kTimingOffsetReset = 31;
 constexpr int kEdgeLead = 2;
 // Reset values of the busy-cell settings, from the Monte Carlo calibration
 constexpr uint32_t kExcessWindowsReset = 3;
-constexpr uint32_t kGuardShareReset = 128;
+constexpr uint32_t kGuardShareReset = 160;
 constexpr uint32_t kFloorModeReset = 1;
 constexpr uint32_t kMultipathWindowReset = 40;
 
@@ -266,9 +266,9 @@ void count_windows(const std::vector<uint64_t>& sums, int best, int window, uint
                    uint64_t effective, int windows_allowed, CodeResult* result);
 
 // Lag bins of the pair bounds: the victim's window start less the leaking window's start, in
-// positions, over 16-position bins from -256, the end bins taking everything beyond
-constexpr int kBoundBins = 32;
-constexpr int kBoundBinShift = 4;
+// positions, over 8-position bins from -256, the end bins taking everything beyond
+constexpr int kBoundBins = 64;
+constexpr int kBoundBinShift = 3;
 inline int bound_bin(int difference) {
   int bin = (difference + 256) >> kBoundBinShift;
   return bin < 0 ? 0 : (bin >= kBoundBins ? kBoundBins - 1 : bin);

@@ -774,7 +774,7 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   } else if (address == reg::kFloorMode) {
     field = &sh.resolver.floor_mode;
     width_mask = 0x1;
-  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x200) {
+  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x400) {
     field = &sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     field = &sh.code_words[address - 0x1000];
@@ -854,7 +854,7 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
     value = sh.resolver.guard_share;
   } else if (address == reg::kFloorMode) {
     value = sh.resolver.floor_mode;
-  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x200) {
+  } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x400) {
     value = sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
     value = sh.code_words[address - 0x1000];

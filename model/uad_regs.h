@@ -34,7 +34,7 @@ constexpr uint16_t kTimingOffset = 0x0031;
 constexpr uint16_t kExcessWindows = 0x0032;
 constexpr uint16_t kGuardShare = 0x0033;
 constexpr uint16_t kFloorMode = 0x0034;
-constexpr uint16_t kPairBound = 0x3000;  // + 0x200 carrier + 0x40 leaking code + 8 victim code + word
+constexpr uint16_t kPairBound = 0x3000;  // + 0x400 carrier + 0x80 leaking code + 0x10 victim code + word
 
 constexpr uint32_t kIdValue = 0x55AD0001u;
 
@@ -47,7 +47,7 @@ inline uint16_t code(int carrier, int code, int word) {
 }
 // Word w holds lag bins 4w to 4w + 3, bin 4w in bits 7:0
 inline uint16_t pair_bound(int carrier, int from, int onto, int word) {
-  return static_cast<uint16_t>(kPairBound + carrier * 0x200 + from * 0x40 + onto * 8 + word);
+  return static_cast<uint16_t>(kPairBound + carrier * 0x400 + from * 0x80 + onto * 0x10 + word);
 }
 inline uint16_t weight(int carrier, int beam, int antenna) {
   return static_cast<uint16_t>(0x2000 + carrier * 0x40 + beam * 8 + antenna);

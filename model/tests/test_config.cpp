@@ -570,7 +570,7 @@ void registers() {
 
   // LEAKAGE_BOUND (0x0060 to 0x0077) is gone and answers like any unused address
   const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0035, 0x003F, 0x0058,
-                               0x0060, 0x006B, 0x0077, 0x10C0, 0x20C0, 0x2FFF, 0x3600, 0x3FFF, 0x4004,
+                               0x0060, 0x006B, 0x0077, 0x10C0, 0x20C0, 0x2FFF, 0x3C00, 0x3FFF, 0x4004,
                                0x4070, 0x4200, 0xFFFF};
   for (uint16_t address : unmapped) {
     CHECK_EQ(read_value(detector, address, 0, &status), 0u);
@@ -601,24 +601,24 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kFloorMode, 0), 0u);
 
   // Pair bounds: every word of the three carriers, the diagonal included, reads back whole
-  CHECK_EQ(reg::pair_bound(2, 7, 7, 7), 0x35FFu);
-  CHECK_EQ(reg::pair_bound(1, 2, 3, 4), 0x329Cu);
+  CHECK_EQ(reg::pair_bound(2, 7, 7, 15), 0x3BFFu);
+  CHECK_EQ(reg::pair_bound(1, 2, 3, 4), 0x3534u);
   for (int c = 0; c < 3; ++c)
     for (int j = 0; j < 8; ++j)
       for (int k = 0; k < 8; ++k)
-        for (int w = 0; w < 8; ++w) CHECK_EQ(read_value(detector, reg::pair_bound(c, j, k, w), 0), 0u);
+        for (int w = 0; w < dsp::kBoundBins / 4; ++w) CHECK_EQ(read_value(detector, reg::pair_bound(c, j, k, w), 0), 0u);
   for (int c = 0; c < 3; ++c)
     for (int j = 0; j < 8; ++j)
       for (int k = 0; k < 8; ++k)
-        for (int w = 0; w < 8; ++w)
-          detector.write(reg::pair_bound(c, j, k, w), 0x9E3779B9u * (c * 512 + j * 64 + k * 8 + w + 1), 0);
+        for (int w = 0; w < dsp::kBoundBins / 4; ++w)
+          detector.write(reg::pair_bound(c, j, k, w), 0x9E3779B9u * (c * 1024 + j * 128 + k * 16 + w + 1), 0);
   int bound_mismatches = 0;
   for (int c = 0; c < 3; ++c)
     for (int j = 0; j < 8; ++j)
       for (int k = 0; k < 8; ++k)
-        for (int w = 0; w < 8; ++w)
+        for (int w = 0; w < dsp::kBoundBins / 4; ++w)
           bound_mismatches += read_value(detector, reg::pair_bound(c, j, k, w), 0) !=
-                              0x9E3779B9u * (c * 512 + j * 64 + k * 8 + w + 1);
+                              0x9E3779B9u * (c * 1024 + j * 128 + k * 16 + w + 1);
   CHECK_EQ(bound_mismatches, 0);
   detector.write(reg::code(2, 7, 7), 0xDEADBEEFu, 0);
   CHECK_EQ(read_value(detector, reg::code(2, 7, 7), 0), 0xDEADBEEFu);

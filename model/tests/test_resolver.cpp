@@ -340,11 +340,12 @@ void ties() {
   CHECK_EQ(result.energy, 1000);
 }
 
-// Pair bounds of one carrier, word (j * codes + k) * 8 + b / 4, byte b % 4
+// Pair bounds of one carrier, word (j * codes + k) * kBoundBins / 4 + b / 4, byte b % 4
 struct Bounds {
-  explicit Bounds(int codes) : codes(codes), words(static_cast<size_t>(codes) * codes * 8, 0) {}
+  explicit Bounds(int codes)
+      : codes(codes), words(static_cast<size_t>(codes) * codes * (dsp::kBoundBins / 4), 0) {}
   void set(int j, int k, int bin, uint32_t value) {
-    uint32_t& word = words[static_cast<size_t>(j * codes + k) * 8 + bin / 4];
+    uint32_t& word = words[static_cast<size_t>(j * codes + k) * (dsp::kBoundBins / 4) + bin / 4];
     word = (word & ~(0xFFu << (8 * (bin % 4)))) | (value << (8 * (bin % 4)));
   }
   void fill(int j, int k, uint32_t value) {
@@ -612,28 +613,28 @@ void lag_bins() {
   CHECK_EQ(dsp::bound_bin(-1000), 0);
   CHECK_EQ(dsp::bound_bin(-257), 0);
   CHECK_EQ(dsp::bound_bin(-256), 0);
-  CHECK_EQ(dsp::bound_bin(-241), 0);
-  CHECK_EQ(dsp::bound_bin(-240), 1);
-  CHECK_EQ(dsp::bound_bin(-1), 15);
-  CHECK_EQ(dsp::bound_bin(0), 16);
-  CHECK_EQ(dsp::bound_bin(15), 16);
-  CHECK_EQ(dsp::bound_bin(16), 17);
-  CHECK_EQ(dsp::bound_bin(239), 30);
-  CHECK_EQ(dsp::bound_bin(240), 31);
-  CHECK_EQ(dsp::bound_bin(255), 31);
-  CHECK_EQ(dsp::bound_bin(256), 31);
-  CHECK_EQ(dsp::bound_bin(1000), 31);
+  CHECK_EQ(dsp::bound_bin(-249), 0);
+  CHECK_EQ(dsp::bound_bin(-248), 1);
+  CHECK_EQ(dsp::bound_bin(-1), 31);
+  CHECK_EQ(dsp::bound_bin(0), 32);
+  CHECK_EQ(dsp::bound_bin(7), 32);
+  CHECK_EQ(dsp::bound_bin(8), 33);
+  CHECK_EQ(dsp::bound_bin(247), 62);
+  CHECK_EQ(dsp::bound_bin(248), 63);
+  CHECK_EQ(dsp::bound_bin(255), 63);
+  CHECK_EQ(dsp::bound_bin(256), 63);
+  CHECK_EQ(dsp::bound_bin(1000), 63);
 }
 
 // THRESHOLD 4.0 and E = 100 on every code give T x E = 102,400. Code 0 has windows at 50 and 80
 // with excesses 1024 and 512, code 1 one window at 50 with 512, and code 2 is judged at p* = 60,
-// which lies in bin 16 of code 0's first window (d = 10) and bin 14 of its second (d = -20).
+// which lies in bin 33 of code 0's first window (d = 10) and bin 29 of its second (d = -20).
 void guard_terms() {
   bool enabled[3] = {true, true, true};
   Bounds bounds(3);
   bounds.fill(0, 2, 200);
-  bounds.set(0, 2, 16, 10);
-  bounds.set(0, 2, 14, 20);
+  bounds.set(0, 2, 33, 10);
+  bounds.set(0, 2, 29, 20);
   bounds.fill(1, 2, 30);
   // A code's own row and the rows onto the stronger codes are never used here
   bounds.fill(2, 2, 255);
@@ -691,14 +692,14 @@ void guard_terms() {
 }
 
 // The collision window is judged at p_far with its own bins. Code 0 has one window at 50 with
-// excess 1024, code 1 has p* = 60 (bin 16) and p_far = 200 (bin 25).
+// excess 1024, code 1 has p* = 60 (bin 33) and p_far = 200 (bin 50).
 void guard_far_position() {
   bool enabled[2] = {true, true};
   auto judge = [&](uint32_t at_peak, uint32_t at_far, uint64_t energy, uint64_t far) {
     Bounds bounds(2);
     bounds.fill(0, 1, 255);
-    bounds.set(0, 1, 16, at_peak);
-    bounds.set(0, 1, 25, at_far);
+    bounds.set(0, 1, 33, at_peak);
+    bounds.set(0, 1, 50, at_far);
     dsp::CodeResult results[2] = {detected_code(9000, 50, 100, {{50, 1024}}), detected_code(energy, 60, 100)};
     results[1].far_energy = far;
     results[1].far_position = 200;
