@@ -7,6 +7,7 @@ Rows T1 to T4 are the faults found in the trace plan before trace capture was bu
 Rows E1 to E10 come from the same kind of review of the resolver's changed detection rules (the leading-edge estimator with TIMING_OFFSET and the leakage guard with LEAKAGE_BOUND), each checked afterwards against the model.
 Rows C1 to C5 come from a review of the closure plan against the FPGA notes, the place-and-route record, the crossing check and the installed place-and-route tools and cell libraries.
 Rows W1 to W3 come from a review of the wider-window plan (W = 141 at 56.32 MHz) against the specification, the clock and reset plan, the FPGA notes, the place-and-route record and the PLL wrapper of release 1.0, with the RTL and the model searched for fixed cycle counts and the Trellis database's PLL tiles read.
+Rows B1, B2, B4 and B5 come from a review of the busy-cell plan (the guard beside several strong codes, the floor after strong accesses, the trial counts of the rate bars and the moment the bounds take effect) against the Monte Carlo record and the full-load run of release 2.0.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -345,3 +346,27 @@ Where a row is still open or its target is missed, the README lists it among the
      - The trace core side's control gets its own region beside the raw stages, and the record FIFO's block RAM and SDRAM-clock read port are never constrained into it.
      - SDRAM clock margin and worst path on every seed of the place and route at 56.32 MHz.
      - met in the release run of release 2.0 at 71b57ea: SDRAM 14.9 to 24.0 % on the four seeds, worst path inside the sdram region on every seed (controller or reader), never the record FIFO's read data; with a first region that put the whole FIFO with the SDRAM side the core path crossed the device twice instead (place-and-route record)
+   * - B1
+     - serious
+     - Beside two equal +10 dB accesses a third 9 dB weaker was accepted in 7.3 % (Case 1) and 5.3 % (Case 3) of release 2.0's trials, because the strong codes' guard terms add. Per-pair bounds alone shrink each term by only 0.8 to 1.0 dB (median), so their sum still costs 3 dB beside two codes.
+     - The guard was chosen from the 168 pair bounds of both banks and then the Monte Carlo: pair bounds per 8-position lag bin, the largest term whole and GUARD_SHARE (160/256) of the others, each code's excess over up to three windows, the collision judged at its own position. The unbinned sum and largest term, and 16-position bins, missed the third-access or the ghost bar (Monte Carlo record, section Busy cell).
+     - Pair-bound study (`guard_study`) in the specification; Monte Carlo rows for the third access, eight equal accesses, the ghosts beside two strong codes and beside two arrivals of one code; top cases busy_third_access and busy_eight_equal; resolver unit bench guard cases.
+     - met in the recorded Monte Carlo run (sources of 1ccc22b): third access 96.20 % and 93.10 %, eight equal accesses 100.00 %, ghosts beside two +10 dB accesses 1.67e-4 and 0 in 12,000
+   * - B2
+     - serious
+     - A +10 dB access raised L on every code of its carrier to 5 to 8 times the noise for one subframe, and release 2.0's floor took an eighth of that and kept it for many subframes, so a -12 dB access in the next subframe was detected in only 33.6 % (Case 1) and 28.8 % (Case 3) of trials. A restart on the ratio of L to F would fire on every strong access instead.
+     - FLOOR_MODE 1: the floor follows the smaller of this and the previous level, so a rise must last two subframes before it moves the floor, found from the level taps after a +10 dB access and a +6 dB noise step.
+     - Monte Carlo rows of a -12 dB access in each of the eight subframes after a +10 dB access and of the reports after a noise step; top cases busy_weak_after_strong and busy_noise_step; resolver unit bench floor cases.
+     - met in the recorded Monte Carlo run: every subframe after the access within 0.19 point of the lone figure (upper end at most 0.77 point), 2,000 events per profile
+   * - B4
+     - serious
+     - Release 2.0's worst reports after a reset, a rejoin and a noise step had 7, 8 and 11 alarms in 12,000 code-subframes, whose upper 95 % ends (1.20e-3 to 1.64e-3) can neither show nor refute the 1e-3 bar.
+     - Rate bars pooled over the 24 codes per report position after an event, 1,700 events per event type (40,800 code-subframes per position), judged at the upper end of the interval; per-code false alarms on noise alone stay at 100,000 subframes.
+     - Monte Carlo reset, rejoin and noise-step rows, which fail `make montecarlo` on any position whose upper end reaches 1e-3.
+     - met in the recorded Monte Carlo run: worst upper ends 8.75e-4 (reset, first report), 6.67e-4 (rejoin) and 8.75e-4 (noise step, second report)
+   * - B5
+     - serious
+     - The last carrier's guard of a subframe runs about 1,000 to 1,700 cycles after the next subframe starts, so bounds switched at the subframe start would guard carrier 2 of subframe n - 1 with bounds written for a new code bank.
+     - The pair bounds are a processing setting, copied with the code words at the processing start of the tagged subframe, one row per cycle beside the code words' and weights' copy, into an active store inside the resolver.
+     - Top case busy_bounds_copy (full load, a commit of code words and bounds armed during SEQ 2, `expect_guard_after_start` shows SEQ 2's last guard after SEQ 3 starts); register file bench copy checks.
+     - RTL_B5_STATUS

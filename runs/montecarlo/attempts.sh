@@ -91,26 +91,32 @@ if [[ $steps == *" pairs "* ]]; then
   "${GUARD_STUDY:-build/montecarlo/guard_study}" > "$out/guard_study.txt"
 fi
 
-# Guard: unbinned pair bounds summed (share 256) or largest term (share 0 and 64), then lag-binned
-# bounds over GUARD_SHARE and the host margin, then R at the chosen point
+# Guard: unbinned pair bounds summed (share 256) or largest term (share 0 and 64, and at lower
+# margins), then lag-binned bounds over GUARD_SHARE and the host margin, then R at the chosen point.
+# The 16-position bins of the first binned attempt need a build with kBoundBinShift 4 and 32 bins,
+# so this step runs the 8-position bins of the chosen design only.
 busy=triple-case1+10-9,triple-case3+10-9,triple-case1+10-6,triple-case3+10-6,pair-case1+10-0,pair-case3+10-0
 busy=$busy,same-case1+10-0,same-case3+10-0,case2+10,nearfar+10,pair-case1+10-9,pair-case3+10-9
 if [[ $steps == *" busy "* ]]; then
   for share in 256 64 0; do
-    run "busy_unbinned_$share.txt" --seed 101 --only "$busy" --set binned=0 --set guard_share=$share
+    run "busy_unbinned_$share.txt" --seed 101 --only "$busy" --set binned=0 --set guard_share=$share \
+      --set leakage_margin=1.0
   done
-  for point in 64:1.0 96:1.0 96:0.95 128:0.95 128:0.9 128:0.85 160:0.85 192:0.8; do
+  for point in 0:0.8 0:0.6; do
+    run "busy_unbinned_${point/:/_}.txt" --seed 101 --only "$busy" --set binned=0 \
+      --set guard_share=${point%:*} --set leakage_margin=${point#*:}
+  done
+  for point in 128:0.9 160:0.9 176:0.9 192:0.9 256:0.9 192:1.0 256:1.0; do
     run "busy_${point/:/_}.txt" --seed 101 --only "$busy" --set guard_share=${point%:*} \
       --set leakage_margin=${point#*:}
   done
   for windows in 1 2 4; do
-    run "busy_windows_$windows.txt" --seed 101 --only "$busy" --set guard_share=128 \
-      --set leakage_margin=0.9 --set excess_windows=$windows
+    run "busy_windows_$windows.txt" --seed 101 --only "$busy" --set excess_windows=$windows
   done
 fi
 
 # Threshold at the chosen guard: noise alone, the reports after each event, lone and eight accesses
 if [[ $steps == *" busy-threshold "* ]]; then
-  run busy_threshold_3264.txt --seed 101 --set guard_share=128 --set leakage_margin=0.9 \
+  run busy_threshold_3264.txt --seed 101 \
     --only noise,case1,case3,reset,rejoin,noise-step,after-case1,after-case3,eight-case1+0,eight-case3+0
 fi
