@@ -4,7 +4,7 @@
 # target is not defined yet fails like any other. CI_STEPS is the order of the summary.
 CI_STEPS := lint cmodel-test montecarlo-smoke sdram-model-test link-test link-delay-taps chan-test corr-test resolve-test \
 	sdram-test trace-test xstate xstate-planted \
-	top-test tb-short synth pin-plan-check pack pll-check utilization crossings-test mutant-check
+	top-test tb-short tb-ci-cols2 synth pin-plan-check pack pll-check utilization crossings-test mutant-check
 
 # Steps run side by side, CI_JOBS at a time, each as its own serial make with its output in its
 # own log, which is printed whole when the step ends. The order below is what the steps share:
@@ -15,7 +15,7 @@ CI_STEPS := lint cmodel-test montecarlo-smoke sdram-model-test link-test link-de
 CI_JOBS ?= 6
 CI_LIBRARY_STEPS := cmodel-test montecarlo-smoke
 CI_NETLIST_STEPS := pin-plan-check pack utilization
-CI_SIDE_STEPS := tb-short synth corr-test top-test link-test chan-test resolve-test crossings-test link-delay-taps \
+CI_SIDE_STEPS := tb-short synth corr-test top-test link-test chan-test resolve-test tb-ci-cols2 crossings-test link-delay-taps \
 	pll-check trace-test sdram-test xstate xstate-planted sdram-model-test
 CI_LAST_STEP := mutant-check
 CI_LOGS = $(BUILD)/ci/logs

@@ -1,5 +1,4 @@
 # Top-level Verilator testbench against the bit-exact model
-TB_BUILD := $(BUILD)/tb
 TB_ROOT := $(CURDIR)
 TB_RTL := rtl/pkg/uad_pkg.sv $(sort $(filter-out rtl/tech/ecp5/% rtl/pkg/uad_pkg.sv,$(shell find rtl -name '*.sv')))
 # Private stand-ins for units that are not committed yet (never set in CI)
@@ -8,14 +7,18 @@ TB_SOURCES := $(wildcard tb/top/*.cpp tb/top/*.h) tb/common/sdram_model.cpp tb/c
 TB_CASES := $(sort $(wildcard tests/cases/top/*.txt))
 TB_SHORT := $(filter-out tests/cases/top/full_load.txt tests/cases/top/trace_raw_100ms.txt,$(TB_CASES))
 TB_JOBS ?= 2
-# Search window and core clock (cycles per chip) of the top level under test
+# Code columns, search window and core clock (cycles per chip) of the top level under test. Any
+# other setting builds in its own folder, so that the FPGA setting keeps build/tb.
+TB_COLS := 4
 TB_W := 141
 TB_CHIP_CYCLES := 44
+TB_SETTING := $(TB_COLS)-$(TB_W)-$(TB_CHIP_CYCLES)
+TB_BUILD := $(BUILD)/tb$(if $(filter 4-141-44,$(TB_SETTING)),,-$(TB_SETTING))
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --assert -Wno-fatal -Wno-lint -Wno-style \
-	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg -GW=$(TB_W) -GCHIP_CYCLES=$(TB_CHIP_CYCLES) \
-	-CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
-	-DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
+	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg -GCOLS=$(TB_COLS) -GW=$(TB_W) \
+	-GCHIP_CYCLES=$(TB_CHIP_CYCLES) -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
+	-DTB_COLS=$(TB_COLS) -DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
 .PHONY: tb-build tb-short tb-smoke tb-full tb-trace-full coverage
@@ -101,3 +104,37 @@ coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core
 		END { if (total == 0) { print "coverage: no annotated total"; exit 1 } \
 		printf "coverage: %d of %d lines with every point hit, %.2f %%\n", hit, total, 100 * hit / total; \
 		exit (100 * hit < 90 * total) }' $(TB_BUILD)/coverage/annotate.txt
+
+# Silicon lane counts, each in its own make with its own folder: two code columns at 112.64 MHz
+# and one at 225.28 MHz. The parent make builds the model libraries and each binary once, so that
+# a parallel make does not build them twice at the same time.
+TB_COLS2 := TB_COLS=2 TB_CHIP_CYCLES=88
+TB_COLS1 := TB_COLS=1 TB_CHIP_CYCLES=176
+
+.PHONY: tb-build-cols2 tb-build-cols1 tb-short-cols2 tb-short-cols1 tb-full-cols2 tb-full-cols1 tb-ci-cols2
+
+tb-build-cols2: cmodel stimulus
+	$(MAKE) --no-print-directory tb-build $(TB_COLS2)
+
+tb-build-cols1: cmodel stimulus
+	$(MAKE) --no-print-directory tb-build $(TB_COLS1)
+
+tb-short-cols2: tb-build-cols2
+	$(MAKE) --no-print-directory tb-short $(TB_COLS2)
+
+tb-short-cols1: tb-build-cols1
+	$(MAKE) --no-print-directory tb-short $(TB_COLS1)
+
+tb-full-cols2: tb-build-cols2
+	$(MAKE) --no-print-directory tb-full $(TB_COLS2)
+
+tb-full-cols1: tb-build-cols1
+	$(MAKE) --no-print-directory tb-full $(TB_COLS1)
+
+# A few cases at two code columns for CI: detections and collisions, the collection boundary, lane
+# records and link event times in the trace
+TB_CI_COLS2 := $(addprefix tests/cases/top/,basic.txt collided.txt collect_boundary.txt trace_probe_lanes.txt \
+	trace_probe_events.txt)
+
+tb-ci-cols2: tb-build-cols2
+	$(MAKE) --no-print-directory tb-short $(TB_COLS2) TB_SHORT="$(TB_CI_COLS2)"

@@ -11,8 +11,13 @@ TOP_INCLUDE := -Irtl/chan
 
 lint: lint-core
 
+# The core at the FPGA setting and at the two silicon lane counts
 lint-core:
 	$(VERILATOR) --lint-only -Wall $(TOP_INCLUDE) --top-module uad_core flow/lint.vlt $(TOP_GENERIC)
+	$(VERILATOR) --lint-only -Wall $(TOP_INCLUDE) --top-module uad_core -GCOLS=2 -GCHIP_CYCLES=88 flow/lint.vlt \
+	  $(TOP_GENERIC)
+	$(VERILATOR) --lint-only -Wall $(TOP_INCLUDE) --top-module uad_core -GCOLS=1 -GCHIP_CYCLES=176 flow/lint.vlt \
+	  $(TOP_GENERIC)
 
 # Unit tests of the register file and the USB bridge
 TOP_VERILATOR_TB := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint \

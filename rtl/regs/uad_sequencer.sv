@@ -5,7 +5,8 @@
 // collection time, at whose end the antenna mask is frozen. Processing then copies an armed
 // configuration if this subframe captured it, starts the array and the resolver, and writes the
 // report header after the resolver is done. The deadline is counted from the subframe start.
-// CHIP_CYCLES is the core clock over the chip rate (40 at 51.2 MHz, 44 at 56.32 MHz).
+// CHIP_CYCLES is the core clock over the chip rate (40 at 51.2 MHz, 44 at 56.32 MHz, and 88 and
+// 176 for silicon with two and one code columns).
 module uad_sequencer #(
   parameter int CHIP_CYCLES = 44
 ) (
@@ -65,9 +66,8 @@ module uad_sequencer #(
   localparam int COLLECT  = 64 * CHIP_CYCLES;
   localparam int DEADLINE = (uad_pkg::UPPTS_END_CHIP + uad_pkg::CHIPS_PER_SUBFRAME) * CHIP_CYCLES;
 
-  if (HOLDOFF > 2 ** 18 || COLLECT > 2 ** 12) begin : g_bad_clock
-    $error("uad_sequencer: CHIP_CYCLES %0d overflows the holdoff or collection counter", CHIP_CYCLES);
-  end
+  localparam int HOLDOFF_W = $clog2(HOLDOFF);
+  localparam int COLLECT_W = $clog2(COLLECT);
 
   // Free-running cycle count, used only through differences
   logic [31:0] cycle;
@@ -80,7 +80,7 @@ module uad_sequencer #(
   // Subframe start
   logic [7:0]  sf_seen;
   logic        holdoff_done;
-  logic [17:0] holdoff_count;
+  logic [HOLDOFF_W-1:0] holdoff_count;
 
   // Judge the antenna's framing state one cycle after its start sample, so that the sample that
   // moves an antenna into PENDING counts as a subframe start as well.
@@ -101,15 +101,15 @@ module uad_sequencer #(
       holdoff_count <= '0;
       seq           <= seq + 32'd1;
     end else if (!holdoff_done) begin
-      holdoff_count <= holdoff_count + 18'd1;
-      if (holdoff_count == 18'(HOLDOFF - 2)) holdoff_done <= 1'b1;
+      holdoff_count <= holdoff_count + 1'b1;
+      if (holdoff_count == HOLDOFF_W'(HOLDOFF - 2)) holdoff_done <= 1'b1;
     end
   end
 
   // Window collection
   logic        collect_armed;
   logic        collect_running;
-  logic [11:0] collect_count;
+  logic [COLLECT_W-1:0] collect_count;
   logic [7:0]  collect_mask;
   logic [31:0] collect_seq;
   logic [31:0] collect_subframe_cycle;
@@ -153,13 +153,13 @@ module uad_sequencer #(
         collect_subframe_cycle <= subframe_cycle;
       end else if (collect_running) begin
         collect_mask  <= collect_mask | window_hit;
-        collect_count <= collect_count + 12'd1;
-        if (collect_count == 12'(COLLECT - 2)) collect_running <= 1'b0;
+        collect_count <= collect_count + 1'b1;
+        if (collect_count == COLLECT_W'(COLLECT - 2)) collect_running <= 1'b0;
       end
 
       // A subframe whose collection ends while the previous one still waits is dropped. It has
       // missed its deadline by then, which the sticky bit of the waiting subframe reports.
-      if (collect_running && collect_count == 12'(COLLECT - 2) && !(queued && !take_queued)) begin
+      if (collect_running && collect_count == COLLECT_W'(COLLECT - 2) && !(queued && !take_queued)) begin
         queued                <= 1'b1;
         queued_mask           <= collect_mask | window_hit;
         queued_seq            <= collect_seq;

@@ -649,7 +649,7 @@ module uad_core #(
   );
 
   // Trace capture. Report rows count once, when the report table takes them.
-  uad_trace_path #(.COLS(COLS)) u_trace_path (
+  uad_trace_path #(.COLS(COLS), .CHIP_CYCLES(CHIP_CYCLES)) u_trace_path (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .rst_board_n        (rst_board_n),

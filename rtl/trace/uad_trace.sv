@@ -4,8 +4,9 @@
 // sends a TRIGGER record and ABORT a STOP record, and the SDRAM side writes the ring and ends
 // the capture, which the core learns from the status snapshot that comes back.
 module uad_trace #(
-  parameter int COLS   = 4,
-  parameter int SNAP_W = 94
+  parameter int COLS        = 4,
+  parameter int CHIP_CYCLES = 44,
+  parameter int SNAP_W      = 94
 ) (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
@@ -123,9 +124,14 @@ module uad_trace #(
 
   // Time since the subframe start. The count restarts in the cycle after the sequencer's
   // subframe start, which is the first cycle in which seq holds the new number.
+  // The 19-bit event time counts ticks of 2^EVENT_SHIFT cycles: one cycle up to 56.32 MHz, and
+  // 17.76 ns at 112.64 and 225.28 MHz, so that the field covers 9.31 ms at every lane count.
+  localparam int EVENT_SHIFT = $clog2((CHIP_CYCLES + 43) / 44);
+
   logic [31:0] cycles;
+  logic [31:0] ticks;
   logic        subframe_seen;
-  logic [18:0] cycles_short;
+  logic [18:0] event_time;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -137,7 +143,8 @@ module uad_trace #(
     end
   end
 
-  assign cycles_short = (cycles > 32'h7FFFF) ? 19'h7FFFF : cycles[18:0];
+  assign ticks      = cycles >> EVENT_SHIFT;
+  assign event_time = (ticks > 32'h7FFFF) ? 19'h7FFFF : ticks[18:0];
 
   // Settings
   logic        mode;
@@ -478,7 +485,7 @@ module uad_trace #(
     .clear              (sources_clear),
     .point              (probe_point),
     .seq                (seq),
-    .cycles             (cycles_short),
+    .cycles             (event_time),
     .chan_tap_valid     (chan_tap_valid),
     .chan_tap_carrier   (chan_tap_carrier),
     .chan_tap_addr      (chan_tap_addr),

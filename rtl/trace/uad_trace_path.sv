@@ -1,6 +1,7 @@
 // Trace path: core side with its record crossing, and the SDRAM side with the part's pins
 module uad_trace_path #(
-  parameter int COLS = 4
+  parameter int COLS        = 4,
+  parameter int CHIP_CYCLES = 44
 ) (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
@@ -99,7 +100,7 @@ module uad_trace_path #(
   assign rec_valid_held = rec_valid && !rec_hold;
   assign rec_ready_held = rec_ready && !rec_hold;
 
-  uad_trace #(.COLS(COLS), .SNAP_W(SNAP_W)) u_trace (
+  uad_trace #(.COLS(COLS), .CHIP_CYCLES(CHIP_CYCLES), .SNAP_W(SNAP_W)) u_trace (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .rst_board_n        (rst_board_n),

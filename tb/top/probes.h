@@ -9,7 +9,10 @@
 
 namespace tb {
 
-constexpr int kColumns = 4;
+#ifndef TB_COLS
+#define TB_COLS 4
+#endif
+constexpr int kColumns = TB_COLS;
 
 #define TB_CORE(name) (&root->uad_core__DOT__##name)
 #define TB_CHAN(index, name) (&root->uad_core__DOT__g_chan__BRA__##index##__KET____DOT__u_chan__DOT__##name)
@@ -45,8 +48,8 @@ struct Probes {
   const CData* res_carrier;
   const CData* res_group;
   const SData* res_pos;
-  const VlWide<16>* res_i;
-  const VlWide<16>* res_q;
+  const VlWide<kColumns * 4>* res_i;
+  const VlWide<kColumns * 4>* res_q;
 
   const CData* met_valid;
   const CData* met_carrier;

@@ -65,6 +65,9 @@ static const std::map<std::string, uint16_t> kRegisters = {
     {"LEAKAGE_RATIO", 0x002E}, {"FLOOR_SHIFT", 0x002F},    {"CENSOR", 0x0030},
 };
 
+#ifndef TB_COLS
+#define TB_COLS 4
+#endif
 #ifndef TB_W
 #define TB_W 141
 #endif
@@ -80,8 +83,9 @@ constexpr int kSubframeCycles = 6400 * kChipCycles;
 constexpr int kCyclesUpptsEnd = 1216 * kChipCycles;
 constexpr int kCorrelationBudget = kSubframeCycles / 5 * 4;
 constexpr int kReportBudget = kSubframeCycles;
-// 3 carriers x 2W positions x 2 code groups of four x 128 taps
-constexpr int kFullLoadTaps = 3 * 2 * kWindowChips * 2 * 128;
+// 3 carriers x 2W positions x 8 / COLS code groups, 128 taps per pass
+constexpr int kFullLoadPasses = 3 * 2 * kWindowChips * (8 / TB_COLS);
+constexpr int kFullLoadTaps = kFullLoadPasses * 128;
 // The model takes a subframe start about 150 ns before the core does
 constexpr double kNearStartPs = 300e3;
 constexpr double kNearCopyPs = 500e3;
@@ -181,6 +185,7 @@ class Harness {
     context = std::make_unique<VerilatedContext>();
     dut = std::make_unique<Vuad_core>(context.get());
     uad::Params params;
+    params.cols = TB_COLS;
     params.window_chips = kWindowChips;
     model = std::make_unique<uad::Detector>(params);
 #ifdef TB_NETLIST
@@ -217,6 +222,9 @@ class Harness {
     trace.frontend = &frontend;
     trace.probe_log = &probe_log;
     trace.window_samples = model->params().window_samples();
+    // Event time ticks as in uad_trace, and the event latency kept the same in time
+    for (int tick = 1; tick * 44 < kChipCycles; tick *= 2) trace.event_shift++;
+    trace.event_window = 600 * kChipCycles / 44;
     trace_reader.host = &host;
     trace_reader.sdram = &sdram;
     dut->link_clk = 0;
@@ -723,6 +731,8 @@ class Harness {
       printf("tb: budget SEQ %u correlation %d of %d cycles (%.1f %% of the subframe), reports %d cycles after "
              "UpPTS end, limit %d\n",
              seq, correlation, kCorrelationBudget, 100.0 * correlation / kSubframeCycles, after_uppts, kReportBudget);
+      printf("tb: budget COLS %d, full load %d passes, %d taps, %d cycles with the pass boundaries\n", TB_COLS,
+             kFullLoadPasses, kFullLoadTaps, kFullLoadPasses * 129);
       if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 80 % of a subframe");
       if (correlation < kFullLoadTaps) fail("budget: fewer correlation cycles than the full load's taps");
       if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
@@ -1024,6 +1034,9 @@ class Harness {
 
   void report_first(const char* domain, const FirstAccess& watch, const char* clock) {
     int limit = std::string(domain) == "usb" ? first_usb_limit : first_core_limit;
+    // The reopening rounds take USB clocks as well, so the core distance of a case is read as
+    // cycles at 44 per chip and kept as a time at a faster core clock
+    if (limit >= 0 && std::string(domain) == "core" && kChipCycles > 44) limit = limit * kChipCycles / 44;
     if (verbose || limit >= 0)
       printf("tb: %.3f us first %s access %d %s cycles after the domain left reset%s\n", now_ps() * 1e-6, domain,
              watch.taken, clock, watch.waiting ? "" : " (no byte was waiting)");

@@ -762,11 +762,15 @@ class TraceChecker {
     return true;
   }
 
-  // The time field counts core cycles from the start of the record's SEQ and holds at 524,287. An
-  // event of a kind and link that the case drove must match one of those within kEventWindow
-  // cycles, and a held time must belong to an event that came at least that late in its subframe.
-  // Other events (framing at start-up, for example) are judged by the case's masks alone.
-  static constexpr uint64_t kEventWindow = 600;
+  // The time field counts ticks of 2^event_shift core cycles from the start of the record's SEQ and
+  // holds at 524,287. An event of a kind and link that the case drove must match one of those within
+  // event_window cycles, and a held time must belong to an event that came at least that late in its
+  // subframe. Other events (framing at start-up, for example) are judged by the case's masks alone.
+ public:
+  int event_shift = 0;
+  uint64_t event_window = 600;
+
+ private:
   bool check_event_time(int link, int kind, uint32_t seq, uint32_t time) {
     if (!seq_starts) return true;
     auto start = seq_starts->find(seq);
@@ -778,10 +782,10 @@ class TraceChecker {
     if (!driven) return true;
     for (const DrivenEvent& event : driven_events) {
       if (event.kind != kind || event.link != link || event.cycle >= end) continue;
-      uint64_t late = event.cycle + kEventWindow;
+      uint64_t late = event.cycle + event_window;
       if (late < start->second) continue;
-      uint64_t elapsed_low = event.cycle > start->second ? event.cycle - start->second : 0;
-      uint64_t elapsed_high = late - start->second;
+      uint64_t elapsed_low = (event.cycle > start->second ? event.cycle - start->second : 0) >> event_shift;
+      uint64_t elapsed_high = (late - start->second) >> event_shift;
       if (time == kEventTimeHeld && elapsed_high >= kEventTimeHeld) return true;
       if (time != kEventTimeHeld && time >= elapsed_low && time <= elapsed_high) return true;
     }
