@@ -128,10 +128,10 @@ module uad_trace #(
   // 17.76 ns at 112.64 and 225.28 MHz, so that the field covers 9.31 ms at every lane count.
   localparam int EVENT_SHIFT = $clog2((CHIP_CYCLES + 43) / 44);
 
-  logic [31:0] cycles;
-  logic [31:0] ticks;
-  logic        subframe_seen;
-  logic [18:0] event_time;
+  logic [31:0]             cycles;
+  logic [31-EVENT_SHIFT:0] ticks;
+  logic                    subframe_seen;
+  logic [18:0]             event_time;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -143,8 +143,8 @@ module uad_trace #(
     end
   end
 
-  assign ticks      = cycles >> EVENT_SHIFT;
-  assign event_time = (ticks > 32'h7FFFF) ? 19'h7FFFF : ticks[18:0];
+  assign ticks      = cycles[31:EVENT_SHIFT];
+  assign event_time = (ticks > (32 - EVENT_SHIFT)'(20'h7FFFF)) ? 19'h7FFFF : ticks[18:0];
 
   // Settings
   logic        mode;
