@@ -7,6 +7,7 @@ Rows T1 to T4 are the faults found in the trace plan before trace capture was bu
 Rows E1 to E10 come from the same kind of review of the resolver's changed detection rules (the leading-edge estimator with TIMING_OFFSET and the leakage guard with LEAKAGE_BOUND), each checked afterwards against the model.
 Rows C1 to C5 come from a review of the closure plan against the FPGA notes, the place-and-route record, the crossing check and the installed place-and-route tools and cell libraries.
 Rows W1 to W3 come from a review of the wider-window plan (W = 141 at 56.32 MHz) against the specification, the clock and reset plan, the FPGA notes, the place-and-route record and the PLL wrapper of release 1.0, with the RTL and the model searched for fixed cycle counts and the Trellis database's PLL tiles read.
+Row B3 comes from a review of the plan for the busy cell and the silicon lane counts against the specification, the interface, the sequencer, the core and the top-level testbench of release 2.0.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -345,3 +346,9 @@ Where a row is still open or its target is missed, the README lists it among the
      - The trace core side's control gets its own region beside the raw stages, and the record FIFO's block RAM and SDRAM-clock read port are never constrained into it.
      - SDRAM clock margin and worst path on every seed of the place and route at 56.32 MHz.
      - met in the release run of release 2.0 at 71b57ea: SDRAM 14.9 to 24.0 % on the four seeds, worst path inside the sdram region on every seed (controller or reader), never the record FIFO's read data; with a first region that put the whole FIFO with the SDRAM side the core path crossed the device twice instead (place-and-route record)
+   * - B3
+     - serious
+     - The whole core did not elaborate at COLS = 2 or 1. The sequencer refused a holdoff above 2^18 and a collection time above 2^12 cycles (281,600 and 5,632 at 88 cycles per chip, 563,200 and 11,264 at 176). The 19-bit trace event time in core cycles held at 4.65 ms at 112.64 MHz and at 2.33 ms at 225.28 MHz, short of a 5 ms subframe. The testbench's full-load check expected two code groups, so a run that dropped three quarters of the load at COLS = 1 would pass, and its build took no COLS.
+     - The holdoff and collection counters take their widths from their cycle counts, and the event time counts ticks of 2^s cycles (s = clog2(ceil(CHIP_CYCLES / 44)), 17.76 ns at 88 and 176), so the record layout is the same at every lane count. The testbench builds at TB_COLS, TB_W and TB_CHIP_CYCLES and expects 3 x 2W x 8 / COLS passes of 128 taps. The core lints at COLS = 2 and 1 as well.
+     - tb-short-cols2 and tb-short-cols1 (every short top case at 112.64 and 225.28 MHz) and tb-full-cols2 and tb-full-cols1 (full load against 80 % of a subframe and the report deadline) in the full-size target; tb-ci-cols2 in CI (five cases at COLS = 2); lint.
+     - met at 21a398c: full load 433,187 of 450,560 (COLS = 2) and 866,331 of 901,120 (COLS = 1) correlation cycles, reports 451,458 and 898,431 cycles after the UpPTS end; tb-short-cols2 60 of 62 and tb-short-cols1 58 of 62, every case bit exact against the model, four cases missing expectations set for 56.32 MHz (README known issues); tb-ci-cols2 5 of 5; the full-load check fails on a planted dropped code group at every setting

@@ -208,7 +208,8 @@ Registers
 Addresses are 16-bit word addresses and data is 32 bits.
 Shadow registers read back the shadow value, and reads of write-only registers return 0 with status 0.
 Reset values not listed are zero.
-The figures depend on two build parameters of the core, the search window W (141 chips) and CHIP_CYCLES (44 core cycles per chip, a 56.32 MHz core clock), and times in core cycles are given for those values.
+The figures depend on three build parameters of the core, the code columns COLS (4, 32 lanes), the search window W (141 chips) and CHIP_CYCLES (44 core cycles per chip, a 56.32 MHz core clock), and times in core cycles are given for those values.
+The silicon settings COLS = 2 and 1 run at 88 and 176 cycles per chip, where every time in core cycles scales with CHIP_CYCLES (specification, section Rates and the core clock).
 The recommended values from the Monte Carlo runs are in the Monte Carlo record and are written by the host after a reset.
 
 .. list-table::
@@ -226,7 +227,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0001
      - PARAMS
      - RO
-     - [7:0] LANES (32), [15:8] W (141), [23:16] CODES (8)
+     - [7:0] LANES (8 x COLS, 32), [15:8] W (141), [23:16] CODES (8)
    * - 0x0002
      - CONTROL
      - WO, self-clearing
@@ -358,7 +359,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x004A
      - TRACE_TRIG_SAMPLE
      - RO
-     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (11 per input sample)
+     - core cycles from the first cycle of subframe TRACE_TRIG_SEQ to the trigger (CHIP_CYCLES / 4 per input sample, 11 at 44)
    * - 0x004B
      - TRACE_WORDS
      - RO
@@ -488,7 +489,8 @@ The table is not cleared by a core reset, so after a reset the host waits for th
 
 The header's timing words measure each subframe's margin.
 An h2 above 335,104 ((1216 + 6400) x 44 cycles, one subframe after the UpPTS end) means that the subframe missed the report deadline, which sets STICKY bit 26.
-With all three carriers and both code groups correlated over 282 positions, h3 is at least 216,576 (1,692 passes of 128 cycles) and must not exceed 225,280, 80 % of a subframe.
+With all three carriers and all 8 / COLS code groups correlated over 282 positions, h3 is at least 216,576 (1,692 passes of 128 cycles) and must not exceed 225,280, 80 % of a subframe.
+At COLS = 2 these are 670,208, 433,152 and 450,560 cycles, and at COLS = 1 they are 1,340,416, 866,304 and 901,120.
 
 Concurrent requests
 -------------------
@@ -633,10 +635,38 @@ The context bits below are counted within the context, so context bit 0 is recor
      - [31:0] the core's SEQ when the header was written
    * - 6
      - link event (point 11)
-     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [18:0] core cycles since the subframe start, held at 524,287 (9.31 ms, 1.86 subframes)
+     - [23:21] link (group for a clock loss), [20:19] event (0 check error, 1 lock loss, 2 framing fault, 3 clock loss), [18:0] time since the subframe start in ticks (below), held at 524,287
      - [31:0] SEQ at the event
 
 Context and value bits not listed are 0, and type 0 is never used.
 Lane results of a pass come code by code and, within a code, antenna 0 first.
 At full load (three carriers, eight codes, 282 positions) a subframe gives 1,692 passes of 32 lane results, or 54,144 type 2 records, and 3 x 8 x 282 = 6,768 type 3 records.
+At COLS = 2 and 1 the same 54,144 type 2 records come as 3,384 passes of 16 and 6,768 passes of 8.
 The four records of a report entry come in word order 0 to 3.
+
+The layout of every record is the same at every lane count.
+Only the tick of the link event time changes with the core clock, so that the 19-bit field covers 9.31 ms, 1.86 subframes, at each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLS
+     - CHIP_CYCLES
+     - core clock
+     - event time tick
+     - held at 524,287
+   * - 4
+     - 44
+     - 56.32 MHz
+     - 1 core cycle, 17.76 ns
+     - 9.31 ms
+   * - 2
+     - 88
+     - 112.64 MHz
+     - 2 core cycles, 17.76 ns
+     - 9.31 ms
+   * - 1
+     - 176
+     - 225.28 MHz
+     - 4 core cycles, 17.76 ns
+     - 9.31 ms

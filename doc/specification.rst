@@ -79,7 +79,106 @@ A core clock period is 17.76 ns.
 
 Silicon will run the same RTL faster with fewer lanes.
 The lane count is LANES = 8 x COLS with COLS = 1, 2, 4 or 8 code columns, and a pass covers COLS codes.
-The prototype has COLS = 4.
+The prototype has COLS = 4, and silicon is planned with COLS = 2 or 1.
+With COLS columns there are 8 / COLS code groups, so the load is
+
+   passes = 3 carriers x 2W positions x 8 / COLS code groups,
+
+each pass 128 cycles plus at most one boundary cycle, and it must fit in 80 % of a subframe, 0.8 x 6400 x CHIP_CYCLES cycles.
+Halving COLS doubles the passes, so CHIP_CYCLES doubles with it (44 x 4 / COLS) and the load stays at 76.9 % of the subframe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLS
+     - lanes
+     - CHIP_CYCLES
+     - core clock
+     - passes at W = 141
+     - load, with the boundaries
+     - 80 % of a subframe
+   * - 4
+     - 32
+     - 44
+     - 56.32 MHz
+     - 1,692
+     - 216,576 (218,268)
+     - 225,280
+   * - 2
+     - 16
+     - 88
+     - 112.64 MHz
+     - 3,384
+     - 433,152 (436,536)
+     - 450,560
+   * - 1
+     - 8
+     - 176
+     - 225.28 MHz
+     - 6,768
+     - 866,304 (873,072)
+     - 901,120
+
+The full-load runs at COLS = 2 and 1 (``make tb-full-cols2`` and ``make tb-full-cols1`` at 21a398c) took 433,187 and 866,331 cycles from the array start to the last metric, 35 and 27 cycles above the load.
+These are simulation figures of the RTL, and the FPGA image stays at COLS = 4.
+
+Every counter and field that holds core cycles is sized from CHIP_CYCLES, or counts a fixed unit of time, so the core elaborates and keeps its times at every lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - time
+     - 44 cycles per chip
+     - 88
+     - 176
+     - held in
+   * - holdoff
+     - 2.5 ms
+     - 140,800
+     - 281,600
+     - 563,200
+     - counter of 18, 19 and 20 bits (clog2 of the holdoff)
+   * - collection time
+     - 50 us
+     - 2,816
+     - 5,632
+     - 11,264
+     - counter of 12, 13 and 14 bits
+   * - report deadline from the subframe start
+     - chip 7616
+     - 335,104
+     - 670,208
+     - 1,340,416
+     - 32-bit cycle differences, as are h2, h3 and TRACE_TRIG_SAMPLE
+   * - link clock loss
+     - 1.25 us
+     - 71
+     - 141
+     - 282
+     - clock watch counter of clog2(limit + 1) bits
+   * - USB clock loss
+     - 5 us
+     - 282
+     - 564
+     - 1,127
+     - the same
+   * - trace event time tick
+     - 17.76 ns
+     - 1
+     - 2
+     - 4
+     - 19-bit field, 9.31 ms
+   * - shortest host register read
+     - 250 ns
+     - 14.08
+     - 28.16
+     - 56.32
+     - not counted
+
+The trace event time counts ticks of 2^s cycles with s = clog2(ceil(CHIP_CYCLES / 44)), so its record layout is the same at every lane count.
+The tick is one cycle at 40 and 44 cycles per chip, and 17.76 ns wherever CHIP_CYCLES is 44 times a power of two.
+A 19-bit count of core cycles would hold at 4.65 ms at 112.64 MHz and at 2.33 ms at 225.28 MHz, short of a subframe.
 
 Clocks
 ------
@@ -332,7 +431,8 @@ The same mask is used, unchanged, through correlation, combining, the floor upda
 The skew between antennas is only their FIFO and crossing latency (well under 100 cycles), so the collection time loses no antenna.
 
 The model, which has no core clock, works in front-end word slots of 7.5093 core cycles (7.5 M slots/s), so the holdoff is 18,750 slots and the collection time is 375 slots.
-Both are whole numbers of slots and of core cycles at 56.32 and at 51.2 MHz, because otherwise the RTL and the model could disagree on a window that completes near the end of the collection.
+Both are whole numbers of slots and, being whole numbers of chips (3,200 and 64), of core cycles at every core clock.
+Otherwise the RTL and the model could disagree on a window that completes near the end of the collection.
 Standing alone it processes a subframe in no time at the end of the collection time.
 Against the RTL, the testbench gives it five instants instead, because they depend on the link and FIFO latencies and on the correlator's schedule, which the model does not know: the word on which a receiver locks, the core's subframe start, the end of a settings copy, the processing start and each report row write.
 The model still decides what each of them does (which copy, which mask, every word of the report), and it rejects an instant that does not fit its own sequence.
@@ -554,6 +654,9 @@ Reports are then complete near chip 6,483 (1328 + 64 + 4,962 + 129), about 1,133
 The full-load run of 3 carriers, 8 codes, 282 positions and 8 beams (``make tb-full`` at cd0e02b, with WS = 2112) measured 216,627 correlation cycles and completed its reports 230,042 cycles after the UpPTS end, 51,558 cycles (1,172 chips) before the deadline.
 Its header was therefore written 283,546 cycles after the subframe start (chip 6,444), just after the next subframe start.
 At W = 128 and 51.2 MHz, release 1.0 completed its full load (256 positions) 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before its deadline, with the header at 256,226 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).
+At COLS = 2 and 1 the deadline falls at the same chip (section Rates and the core clock gives it in cycles).
+The full-load runs there (``make tb-full-cols2`` and ``make tb-full-cols1`` at 21a398c) completed their reports 451,458 cycles (5,130 chips) and 898,431 cycles (5,105 chips) after the UpPTS end, against 563,200 and 1,126,400.
+They finish earlier in chips than at COLS = 4 (5,228), because the resolver's cycles after the last group do not grow with the clock.
 Header word h2 gives the cycles from the subframe start to the header write and h3 the cycles from the array start to the last metric, so every subframe's margin is measured.
 A subframe that misses the deadline sets STICKY bit 26.
 

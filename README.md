@@ -18,11 +18,11 @@ make test
 
 `.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, ecpunpack, Verilator and Icarus, and runs `make test`.
 That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge), with W = 141 at 56.32 MHz and W = 128 at 51.2 MHz as a second value where a unit depends on them.
-It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (62 cases, trace captures read back over USB among them).
+It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (62 cases, trace captures read back over USB among them), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
 Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that four planted bugs are caught.
 The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the four planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
 
-The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
+The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
 The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 71b57ea, passed 22 of 22 steps in 623 s (with the full-size target running beside it), 62 of 62 top-level cases at W = 141 among them; at 8a48dff it took 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
@@ -37,12 +37,14 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 | `doc/clock_reset_plan.rst` | every clock with its source, PLL settings and domains, every reset with its causes, order, synchronizer and effect on each port, and every clock crossing with its bound |
 | `doc/floorplan.rst` | the placement regions, the reasons for them, the placement picture and the routed results |
 | `doc/design_review.rst` | the review table: failing case, fix and covering test of every finding |
+| `doc/silicon_lanes.rst` | the hand-off of the silicon lane counts: parameters, the load that sets the clock, and what was run at each setting |
 | `fpga/README.md` | SDRAM, USB and link input timing budgets |
 | `runs/` | records of the runs that decided something: the release run, place and route, unit timing, Monte Carlo, the netlist smoke run, the four-state run and the report clock |
 | `rtl/link/README.rst`, `rtl/chan/README.md`, `formal/README.rst` | unit notes and the FIFO reset model |
 | `model/README.md`, `tb/top/README.md`, `tb/unit/trace/README.md`, `tb/common/README.md` | the bit-exact model, the top-level testbench, the trace testbench and the SDRAM model |
 
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
+The silicon team takes the RTL with the silicon lane counts document, the specification and the interface document.
 
 ## Release 2.0
 
@@ -188,3 +190,4 @@ Each item gives its reason.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The trace unit bench's smoke test (`make trace-smoke`, outside CI) waits a fixed 300 core cycles for the SDRAM to be ready, 5.3 us at 56.32 MHz against about 2 us needed. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
+29. At the silicon lane counts four short cases miss expectations that were set for 56.32 MHz, while the RTL and the model agree on every report and read: relock_across_start (COLS = 2 and 1, other links lock on each side of the subframe start), watch_subframe_start (2 and 1, 5 reads just before a start against 10), watch_processing (1, 721 reads during processing against 1,000) and trace_probe_full_window (1, its post-trigger lengths assume four codes per group, so its second trigger subframe has passed when it is armed). `make tb-short-cols2` and `make tb-short-cols1` therefore fail. Nothing is synthesized or timed at COLS = 2 or 1 (silicon lane counts document).

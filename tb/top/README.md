@@ -4,7 +4,7 @@ The testbench runs `uad_core` in Verilator with the generic technology wrappers 
 
 ## How it works
 
-A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 56.32 MHz (1.28 MHz times `TB_CHIP_CYCLES`, 44, in mk/tb.mk), the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
+A scheduler keeps every clock as an edge grid in picoseconds. The core runs at 56.32 MHz (1.28 MHz times `TB_CHIP_CYCLES`, 44, in mk/tb.mk, with `TB_COLS` 4 and `TB_W` 141 as in the FPGA image; the silicon settings are 2 columns at 88 and 1 at 176), the SDRAM clock at 100 MHz and the USB clock at 60 MHz. Each link group has its forwarded 120 MHz clock with its own phase, and both groups share one drift in ppm, because they come from one front end. A clock can be stopped (it parks low after its next falling edge) and restarted. Its grid keeps running while it is stopped, so a restarted group comes back in phase with the front end, as on the board. Edges that fall on the same picosecond share one evaluation.
 
 The link driver serializes each antenna's word stream MSB first, one bit per clock edge, with the earlier bit of a pair on the rising edge. Every link starts at a random bit offset inside its first word, so the receivers must slip to find the word boundary. The words come from a small front-end generator in `frontend.h`: QPSK code chips with a rectangular four-sample pulse, mixed to the carrier with the phase counted from the subframe start, plus Gaussian noise, quantized to 12 bits. Faults are injected per word (a bad check field, a misplaced subframe flag, an idle in place of a sample). A case can instead name a scenario of the stimulus library (`frames`), which brings RRC pulses, the Case 1 and Case 3 multipath profiles and the library's default settings (`frames_config`). Group stops in such a scenario stop the forwarded clock of that group.
 
@@ -81,7 +81,7 @@ A probe capture keeps the model's taps of the subframes processed while it runs 
 
 A lane or metric record belongs to the earliest subframe, no earlier than that of the record before it, whose result for the record's key has not been taken by an earlier record. The record's SEQ is thus decided without looking at its value, and the value must equal the model's of that subframe. A record from a later subframe in the place of its own fails unless the two subframes happen to give the same value. With `complete_seq=N` the read-back must also hold a record for every lane result or metric that the model computed in SEQ N, so that a capture of a whole subframe shows every position (282 of them at W = 141, where a position field cut to 8 bits puts positions 256 to 281 on positions 0 to 25).
 
-An event's time field counts core cycles from the first cycle of the SEQ in its value field and holds at 524,287. For every event of a kind and link that the case drove (a `fault` or the stop of a forwarded clock), the start of that SEQ plus the time must fall within 600 cycles after a driven event, and a held time needs a driven event at least 524,287 cycles after that start. Events that the case did not drive, such as framing faults while the links first frame, are judged by the case's masks alone. The record types and fields are those of the trace-core probe unit (`uad_trace_probe`).
+An event's time field counts ticks from the first cycle of the SEQ in its value field and holds at 524,287. A tick is one core cycle at 44 cycles per chip, two at 88 and four at 176. For every event of a kind and link that the case drove (a `fault` or the stop of a forwarded clock), the start of that SEQ plus the time must fall within 600 cycles at 56.32 MHz (10.65 us, scaled with the clock) after a driven event, and a held time needs a driven event at least 524,287 ticks after that start. Events that the case did not drive, such as framing faults while the links first frame, are judged by the case's masks alone. The record types and fields are those of the trace-core probe unit (`uad_trace_probe`).
 
 Trace registers are not in the model, so their replies are not compared with it. A case gives the status that it expects (0 by default) and, where it needs one, the value under a mask. `trace_read ... check=stored good=N errors=1` compares a later trace read with the words of the last read-back and accepts a tail of 0xDEADBEEF words only when `errors=1`.
 
@@ -89,7 +89,7 @@ Trace registers are not in the model, so their replies are not compared with it.
 
 `reset board` asserts rst_board_n, rst_core_n, rst_sdram_n and rst_usb_n together, because the FPGA top derives the other three from the board reset. The model gets a soft reset and a link-down of both groups, and the SDRAM model is told to expect a new power-up, because a controller in reset issues no refresh. `reset sdram` asserts rst_sdram_n alone. With `clock=stop` it also stops both SDRAM clocks for the reset time, as an unlocked SDRAM PLL would, and releases the pin 1 us after they restart. `after_bytes=N` places a reset, or a stop of the USB clock, after the next N bytes from the bridge, so that it lands inside a reply.
 
-An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. The bridge's input registers then hold a waiting byte when its domain leaves reset, and the bridge can take it in its first cycle. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`), or of the USB domain if that comes later, to the first command handshake. The USB domain is released by the USB clock watch (`u_usb_watch.domain_rst_n`), 256 USB clocks after its pin. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
+An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. The bridge's input registers then hold a waiting byte when its domain leaves reset, and the bridge can take it in its first cycle. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`), or of the USB domain if that comes later, to the first command handshake. The USB domain is released by the USB clock watch (`u_usb_watch.domain_rst_n`), 256 USB clocks after its pin. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. Those rounds take USB clocks as well, so at a faster core clock the core distance is kept as a time (80 cycles at 88 per chip, 160 at 176); the runs there took at most 24 and 44 cycles, against 16 at 56.32 MHz. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
 
 | domain | reset | cases |
 |---|---|---|
@@ -202,19 +202,27 @@ Only what the host sees is compared: every register reply, the reports and the t
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
 | `make tb-short` | every case except `full_load` and `trace_raw_100ms`, two at a time, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
-| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when the load is short of 3 x 2W x 2 x 128 taps |
+| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when either is exceeded or the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
+| `make tb-short-cols2`, `make tb-short-cols1` | the short cases at 2 code columns and 88 cycles per chip, or 1 and 176, each setting built in its own folder (`build/tb-2-141-88`, `build/tb-1-141-176`); outside CI, in `make full` |
+| `make tb-full-cols2`, `make tb-full-cols1` | `full_load` at those settings, in `make full` |
+| `make tb-ci-cols2` | basic, collided, collect_boundary, trace_probe_lanes and trace_probe_events at 2 code columns, a CI step |
 | `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
 | `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage` |
 | `make netlist-smoke` | the netlist smoke case (`tests/cases/netlist/smoke.txt`) on the synthesized netlist, outside CI |
 | `make netlist-smoke-rtl` | the same case on the RTL core with the netlist build of the testbench |
 
-A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report.
+A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report. Any other setting is given on the command line, for example `make tb-short TB_COLS=2 TB_W=141 TB_CHIP_CYCLES=88`, and builds in `build/tb-COLS-W-CHIP_CYCLES`; the core refuses to elaborate when the load does not fit 80 % of a subframe.
 
 ## Results
 
 At W = 141 and 56.32 MHz, `make tb-full` at cd0e02b correlated the full load in 216,627 of 225,280 cycles (76.9 % of the subframe) and completed its reports 230,042 cycles after the UpPTS end (limit 281,600), and `make tb-trace-full` on the working tree on top of 1cb0c8a read 6,018,792 link words in 23,700 blocks back over USB word for word in 1,156 s. The short regression passed 62 of 62 cases at a4b3135's tree (`make tb-short TB_JOBS=3`, 9 min 44 s).
 
     tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
+
+At the silicon lane counts (commit 21a398c, `TB_JOBS=5`), `make tb-full-cols2` correlated the full load in 433,187 of 450,560 cycles and completed its reports 451,458 cycles after the UpPTS end (limit 563,200), and `make tb-full-cols1` in 866,331 of 901,120 cycles with reports at 898,431 (limit 1,126,400), 17 s and 25 s. `make tb-short-cols2` passed 60 of 62 cases in 8 min 5 s and `make tb-short-cols1` 58 of 62 in 11 min 34 s, the misses being expectations tuned at 56.32 MHz (README known issues), and `make tb-ci-cols2` passed its 5 cases in 48 s from an empty build folder. A copy of full_load that clears one code group of carrier 1 failed the load check at all three settings (for example `budget: fewer correlation cycles than the full load's taps` at 830,235 of 866,304 at COLS = 1), and the event-time check with cycles in place of ticks failed trace_probe_events and trace_event_time_held at COLS = 2.
+
+    tb: budget SEQ 2 correlation 433187 of 450560 cycles (76.9 % of the subframe), reports 451458 cycles after UpPTS end, limit 563200
+    tb: budget SEQ 2 correlation 866331 of 901120 cycles (76.9 % of the subframe), reports 898431 cycles after UpPTS end, limit 1126400
 
 The release 1.0 run at W = 128 and 51.2 MHz, `make -k -j10 full MC_THREADS=4` from a clean clone of commit 07d9726, gave these results:
 
