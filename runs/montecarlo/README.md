@@ -173,7 +173,9 @@ EXCESS_WINDOWS was chosen with the third attempt at 128/256 and margin 0.9: R = 
 ### Threshold
 
 The `busy-threshold` step runs noise alone, the event rows and the lone and eight-access rows on the tuning seed at the chosen guard, to see whether THRESHOLD 3264 still meets the false-alarm bars.
-TUNING_THRESHOLD_RESULT
+With THRESHOLD 3264 (789 s with 8 threads) every false-alarm bar is met: noise alone 3.50e-4 per code pooled, worst code (carrier 0, code 0) 6.00e-4 up to 7.72e-4, and the worst upper end of any report position after a reset, a rejoin or a noise step 7.87e-4 (noise step, fifth report).
+Case 3 detection was 99.05 % (98.84 to 99.22 %), so a higher threshold would cost that bar, and THRESHOLD stays 3264.
+The energy window, the edge fraction and TIMING_OFFSET were not swept again, because a lone access meets no other detected code and the rows that depend on them read as in release 2.0.
 
 ## Results at W = 141 (release 2.0)
 
