@@ -147,19 +147,20 @@ The per-unit table is in `runs/pnr/README.md`.
 
 Each item gives its reason.
 
-1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.02 % on the tuning seed) and timing 95.62 % (95.20 to 96.01 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank, so another bank or front end may fall below them. At W = 128 timing was 95.56 %, 96.12 % and 95.50 %.
+1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
 2. Release 2.0 closes with thinner margins on some clocks than release 1.0: link B keeps 6.6 % on seed 3 and the USB clock 10.1 to 16.7 % on the four seeds (its path from the TXE# input register is mostly routing), and routing took up to 39 minutes on a seed, with long rip-up phases on seeds 2 and 3; in the development runs at 56.32 MHz two seeds stalled and were stopped (place-and-route record).
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
-3. Items 3 to 6 give the release 1.0 figures at W = 128. The W = 141 run (Monte Carlo record) gives 98.5 % (Case 1) and 95.9 % (Case 3) for a second access 9 dB below a +10 dB access, 5.7e-4 accepted ghosts per silent code beside two arrivals on one code at +10 dB, and 38.8 % of Case 2 accesses accepted at -12 dB; in it the second report after a 6 dB noise step has 9.2e-4 false alarms per code, whose interval reaches above 1e-3.
-   The near-far limit of the leakage guard falls as more codes of a carrier are detected, because each code's limit sums the excess of every other detected code.
-   Beside one +10 dB access a second one 9 dB weaker is accepted in 99.0 % (Case 1) and 96.2 % (Case 3) of trials, but beside two equal +10 dB accesses a third one 9 dB weaker is accepted in only 7.3 % and 5.3 %.
-   Per-pair bounds would remove this and were not built.
-   At the sensitivity level a second access 3 dB below a -12 dB access is accepted in 32.1 % of Case 3 trials against 42.7 % alone.
-4. The guard sees only enabled codes and trusts LEAKAGE_BOUND as written. An access on a code left out of CODE_ENABLE leaves accepted reports on other codes (1.6 % of trials at -6 dB, 68 % at 0 dB), and a bound left at its reset value of 0 gives no guard, so the host must keep every usable code enabled and recompute the bounds on any code bank or ENERGY_WINDOW change (interface, LEAKAGE_BOUND).
-5. TDD Case 2 is outside the bars and handled poorly: MULTIPATH_WINDOW 32 flags 62 % of lone +10 dB Case 2 accesses as collided (40 is needed), only 34 % are accepted at -12 dB, and a +10 dB Case 2 access leaves 2.5e-3 accepted ghosts per code, because paths outside the strongest window are not counted in the guard's excess.
-6. Beside two arrivals on one code at +10 dB, the leakage margin of 1.0 gives 6.0e-4 to 7.4e-4 accepted ghosts per code, pooled over the silent codes, whose upper bound reaches 1.09e-3 on one seed. The per-code false-alarm figures and the leakage bounds are for one code bank.
+3. Two busy-cell bars pull against each other and are met by small margins: a third access 9 dB below two +10 dB accesses is accepted in 96.20 % (Case 1, bar 95 %) and 93.10 % (Case 3, bar 90 %) of trials, and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
+   GUARD_SHARE and the host margin trade one against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so another bank or energy window moves both figures and its host must check them.
+   Beside three to six strong accesses only the nominal limits of the pair-bound study are known, because the Monte Carlo runs one, two and seven other accesses (the eight equal accesses at 0 dB).
+   Near the sensitivity level a second access 3 dB below a -12 dB access is still accepted in only 37.4 % of Case 3 trials against 42.7 % alone, because the stronger code's leakage raises the weaker one's level.
+4. The guard sees only enabled codes and trusts PAIR_BOUND as written. An access on a code left out of CODE_ENABLE leaves accepted reports on other codes (69.5 % of trials on the worst-placed code at 0 dB), and a bound left at its reset value of 0 gives no guard, so the host must keep every usable code enabled and recompute the bounds on any code bank or ENERGY_WINDOW change (interface, section Pair bounds).
+5. TDD Case 2 is outside the bars: at -12 dB only 40.0 % of lone accesses are accepted, and of the accepted ones only 27.5 % (34.1 % at +10 dB) have their timing within a quarter chip, because with three equal paths the strongest window is often a later path. With MULTIPATH_WINDOW 40 and three counted windows none of 2,000 +10 dB accesses was collided and the ghosts are 1.4e-4 per code.
+6. The floor that follows the smaller of two levels still moves when strong accesses on one carrier come in two subframes in a row (by an eighth of the smaller rise), and no Monte Carlo row measures such a run of accesses.
+   When a noise step ends the floor is left at 2.7 to 3 times the noise and comes down by an eighth of the gap per subframe, so the threshold stays raised for about 20 subframes after interference stops (level taps of the floor study); no bar covers it.
+   On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
 8. Routing time and margins still depend on the seed. In the release 2.0 run the four seeds routed in 14 to 39 minutes and the SDRAM clock kept 14.9 to 24.0 % (19.7 to 33.7 % at 51.2 MHz in release 1.0), but in the floorplan's own runs at 82d9bbc one seed spent about 17 minutes with the arcs left hardly falling and took 38 minutes. router1 prints no congestion figures, and router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes) then stops the seed and reports it as failed.
