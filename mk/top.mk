@@ -27,7 +27,8 @@ regs-test:
 	@mkdir -p $(TOP_BUILD)
 	set -e; for w in 128 141; do \
 	  $(TOP_VERILATOR_TB) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
-	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_clock_divider.sv $(sort $(wildcard rtl/regs/*.sv)) \
+	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_ram_sdp.sv rtl/tech/generic/tech_clock_divider.sv \
+	    $(sort $(wildcard rtl/regs/*.sv)) \
 	    tb/unit/regs/tb_regs.sv \
 	    > $(TOP_BUILD)/regs$$w-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs$$w-build.log; exit 1; }; \
 	  $(TOP_BUILD)/regs$$w/Vtb_regs | tee $(TOP_BUILD)/regs$$w-test.log; \

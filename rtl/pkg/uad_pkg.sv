@@ -10,4 +10,10 @@ package uad_pkg;
   localparam int CHIPS_PER_SUBFRAME = 6400;
   localparam int UPPTS_END_CHIP = 1216;
 
+  // Reset values of the resolver settings that the Monte Carlo calibration may still move
+  localparam logic [2:0] EXCESS_WINDOWS_RESET = 3'd3;
+  localparam logic [8:0] GUARD_SHARE_RESET = 9'd64;
+  localparam logic FLOOR_MODE_RESET = 1'b1;
+  localparam logic [8:0] MULTIPATH_WINDOW_RESET = 9'd40;
+
 endpackage

@@ -3,9 +3,10 @@
 // The host writes shadow copies of every setting and then COMMIT. The sequencer moves the capture
 // settings to their active copies at the next subframe start and the processing settings at that
 // subframe's processing start, and the state returns to IDLE once the code and weight banks have been
-// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank
-// and weight reads take one cycle more than the other registers, and report reads wait for the
-// report table's reply.
+// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
+// weight and pair-bound reads take one cycle more than the other registers, and report reads wait
+// for the report table's reply. The pair-bound shadow store is copied to the resolver's active
+// store row by row at the processing copy, beside the code and weight banks.
 module uad_regfile #(
   parameter int COLS = 4,
   parameter int W    = 128
@@ -51,6 +52,7 @@ module uad_regfile #(
   input  logic [31:0]       capture_seq,
   input  logic              process_copy,
   input  logic              process_copy_done,
+  output logic              bound_copy_done,
   input  logic              copy_busy,
   input  logic              proc_begin,
   input  logic [7:0]        proc_mask,
@@ -75,8 +77,15 @@ module uad_regfile #(
   output logic [2:0]        floor_shift,
   output logic [15:0]       censor,
   output logic [11:0]       timing_offset,
-  output logic [2:0][7:0][8:0] leakage_bound,
+  output logic [2:0]        excess_windows,
+  output logic [8:0]        guard_share,
+  output logic              floor_mode,
   output logic [2:0][7:0]   restart,
+
+  // Active pair-bound store in the resolver, one row of eight words per cycle
+  output logic              bound_we,
+  output logic [7:0]        bound_row,
+  output logic [7:0][31:0]  bound_wdata,
 
   // Code bank and weight host ports
   output logic              code_we,
@@ -118,7 +127,7 @@ module uad_regfile #(
   // Address decode
   typedef enum logic [3:0] {
     A_NONE, A_ID, A_PARAMS, A_CONTROL, A_COMMIT, A_STATUS, A_STICKY, A_SEQ, A_DEBUG,
-    A_REPORT_ACK, A_SHADOW, A_CODE, A_WEIGHT, A_REPORT, A_TRACE
+    A_REPORT_ACK, A_SHADOW, A_CODE, A_WEIGHT, A_BOUND, A_REPORT, A_TRACE
   } target_e;
 
   function automatic target_e decode(input logic [15:0] address);
@@ -138,11 +147,11 @@ module uad_regfile #(
       16'h0020, 16'h0021, 16'h0022,
       16'h0024, 16'h0025, 16'h0026,
       16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
-      16'h0030, 16'h0031,
-      16'h006?, 16'b0000_0000_0111_0???: decode = A_SHADOW;
+      16'h0030, 16'h0031, 16'h0032, 16'h0033, 16'h0034: decode = A_SHADOW;
       16'h004?: decode = A_TRACE;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
+      16'b0011_0???_????_????: decode = (address[10:9] != 2'd3) ? A_BOUND : A_NONE;
       16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
                                    ? A_REPORT : A_NONE;
       default: decode = A_NONE;
@@ -173,7 +182,9 @@ module uad_regfile #(
   logic [2:0]      sh_floor_shift;
   logic [15:0]     sh_censor;
   logic [11:0]     sh_timing_offset;
-  logic [2:0][7:0][8:0] sh_leakage_bound;
+  logic [2:0]      sh_excess_windows;
+  logic [8:0]      sh_guard_share;
+  logic            sh_floor_mode;
 
   // Calibrated leading-edge offset in 1/64 chip (Monte Carlo at -12 dB, default settings)
   localparam logic [11:0] TIMING_OFFSET_RESET = 12'd31;
@@ -182,7 +193,7 @@ module uad_regfile #(
   typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_TRACE, H_RESP } host_e;
   host_e       host_state;
   logic        op_write;
-  logic [8:0]  op_addr;
+  logic [10:0] op_addr;
   logic [31:0] op_wdata;
   target_e     op_target;
 
@@ -203,7 +214,7 @@ module uad_regfile #(
 
   assign shadow_locked   = (commit_state != C_IDLE);
   assign write_is_shadow = (op_target == A_SHADOW) || (op_target == A_CODE)
-                         || (op_target == A_WEIGHT) || (op_target == A_COMMIT);
+                         || (op_target == A_WEIGHT) || (op_target == A_BOUND) || (op_target == A_COMMIT);
   assign exec_write      = (host_state == H_EXEC) && op_write;
   assign write_allowed   = exec_write && write_is_shadow && !shadow_locked;
 
@@ -211,8 +222,8 @@ module uad_regfile #(
   always_comb begin
     unique case (op_target)
       A_CONTROL, A_STICKY, A_DEBUG, A_REPORT_ACK: write_status = STATUS_OK;
-      A_SHADOW, A_CODE, A_WEIGHT, A_COMMIT:       write_status = shadow_locked ? STATUS_REFUSED
-                                                                                : STATUS_OK;
+      A_SHADOW, A_CODE, A_WEIGHT, A_BOUND, A_COMMIT: write_status = shadow_locked ? STATUS_REFUSED
+                                                                                   : STATUS_OK;
       default:                                    write_status = STATUS_BAD;
     endcase
   end
@@ -263,7 +274,9 @@ module uad_regfile #(
           8'h2F: read_value = 32'(sh_floor_shift);
           8'h30: read_value = 32'(sh_censor);
           8'h31: read_value = 32'(sh_timing_offset);
-          8'b0110_????, 8'b0111_0???: read_value = 32'(sh_leakage_bound[op_addr[4:3]][op_addr[2:0]]);
+          8'h32: read_value = 32'(sh_excess_windows);
+          8'h33: read_value = 32'(sh_guard_share);
+          8'h34: read_value = 32'(sh_floor_mode);
           default: read_value = '0;
         endcase
       end
@@ -288,7 +301,7 @@ module uad_regfile #(
         H_IDLE: begin
           if (cmd_valid && cmd_ready) begin
             op_write   <= cmd_write;
-            op_addr    <= cmd_addr[8:0];
+            op_addr    <= cmd_addr[10:0];
             op_wdata   <= cmd_wdata;
             op_target  <= decode(cmd_addr);
             host_state <= H_EXEC;
@@ -310,7 +323,8 @@ module uad_regfile #(
               rsp_valid  <= 1'b1;
               host_state <= H_RESP;
             end
-          end else if (op_target == A_CODE || op_target == A_WEIGHT || op_target == A_REPORT) begin
+          end else if (op_target == A_CODE || op_target == A_WEIGHT || op_target == A_BOUND
+                       || op_target == A_REPORT) begin
             host_state <= H_WAIT;
           end else begin
             rsp_status <= (op_target == A_NONE) ? STATUS_BAD : STATUS_OK;
@@ -325,6 +339,7 @@ module uad_regfile #(
           unique case (op_target)
             A_CODE:   rsp_rdata <= code_rdata;
             A_WEIGHT: rsp_rdata <= wt_rdata;
+            A_BOUND:  rsp_rdata <= bound_host_rdata;
             default:  rsp_rdata <= rep_rd_data;
           endcase
           rsp_valid  <= 1'b1;
@@ -407,14 +422,16 @@ module uad_regfile #(
       sh_npos             <= NPOS_MAX;
       sh_threshold        <= '0;
       sh_energy_window    <= 5'd8;
-      sh_multipath_window <= 9'd32;
+      sh_multipath_window <= uad_pkg::MULTIPATH_WINDOW_RESET;
       sh_collision_ratio  <= '0;
       sh_timing_fraction  <= '0;
       sh_leakage_ratio    <= '0;
       sh_floor_shift      <= '0;
       sh_censor           <= 16'd1024;
       sh_timing_offset    <= TIMING_OFFSET_RESET;
-      sh_leakage_bound    <= '0;
+      sh_excess_windows   <= uad_pkg::EXCESS_WINDOWS_RESET;
+      sh_guard_share      <= uad_pkg::GUARD_SHARE_RESET;
+      sh_floor_mode       <= uad_pkg::FLOOR_MODE_RESET;
     end else if (shadow_we) begin
       unique casez (op_addr[7:0])
         8'h10: sh_window_start     <= op_wdata[13:0];
@@ -432,7 +449,9 @@ module uad_regfile #(
         8'h2F: sh_floor_shift      <= op_wdata[2:0];
         8'h30: sh_censor           <= op_wdata[15:0];
         8'h31: sh_timing_offset    <= op_wdata[11:0];
-        8'b0110_????, 8'b0111_0???: sh_leakage_bound[op_addr[4:3]][op_addr[2:0]] <= op_wdata[8:0];
+        8'h32: sh_excess_windows   <= op_wdata[2:0];
+        8'h33: sh_guard_share      <= op_wdata[8:0];
+        8'h34: sh_floor_mode       <= op_wdata[0];
         default: ;
       endcase
     end
@@ -463,14 +482,16 @@ module uad_regfile #(
       npos                   <= NPOS_MAX;
       threshold              <= '0;
       energy_window          <= 5'd8;
-      multipath_window       <= 9'd32;
+      multipath_window       <= uad_pkg::MULTIPATH_WINDOW_RESET;
       collision_ratio        <= '0;
       timing_fraction        <= '0;
       leakage_ratio          <= '0;
       floor_shift            <= '0;
       censor                 <= 16'd1024;
       timing_offset          <= TIMING_OFFSET_RESET;
-      leakage_bound          <= '0;
+      excess_windows         <= uad_pkg::EXCESS_WINDOWS_RESET;
+      guard_share            <= uad_pkg::GUARD_SHARE_RESET;
+      floor_mode             <= uad_pkg::FLOOR_MODE_RESET;
       beams_changed          <= '0;
     end else begin
       unique case (commit_state)
@@ -507,7 +528,9 @@ module uad_regfile #(
             floor_shift      <= sh_floor_shift;
             censor           <= sh_censor;
             timing_offset    <= sh_timing_offset;
-            leakage_bound    <= sh_leakage_bound;
+            excess_windows   <= sh_excess_windows;
+            guard_share      <= sh_guard_share;
+            floor_mode       <= sh_floor_mode;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
               beams_changed[c] <= effective_beams(sh_beams[c]) != effective_beams(beams[c]);
@@ -518,6 +541,84 @@ module uad_regfile #(
 
         default: commit_state <= C_IDLE;
       endcase
+    end
+  end
+
+  // Pair-bound shadow store, one RAM per word of a row (row = 64 c + 8 j + k). A row not written
+  // since reset reads as zero, so its first write clears the other seven words beside it.
+  logic [191:0] row_written;
+  logic [7:0]   host_row;
+  logic [2:0]   host_word;
+  logic         bound_host_we;
+  logic         bound_host_re;
+  logic         host_row_written;
+  logic [31:0]  bound_rdata [8];
+  logic [31:0]  bound_host_rdata;
+
+  assign host_row         = op_addr[10:3];
+  assign host_word        = op_addr[2:0];
+  assign bound_host_we    = write_allowed && (op_target == A_BOUND);
+  assign bound_host_re    = (host_state == H_EXEC) && !op_write && (op_target == A_BOUND);
+  assign bound_host_rdata = host_row_written ? bound_rdata[host_word] : 32'd0;
+
+  // Copy to the resolver, one row per cycle. It waits a cycle for a host read that holds the read
+  // port, which a command taken just before the copy began can still do.
+  logic       copy_pending;
+  logic       copy_read;
+  logic [7:0] copy_row;
+  logic       copy_fetch;
+  logic [7:0] fetch_row;
+  logic       fetch_written;
+  logic       fetch_last;
+
+  assign copy_read = copy_pending && !bound_host_re;
+
+  for (genvar w = 0; w < 8; w++) begin : g_bound
+    tech_ram_sdp #(.DEPTH(192), .WIDTH(32)) u_shadow (
+      .clk_w (clk_core),
+      .we    (bound_host_we && (host_word == 3'(w) || !row_written[host_row])),
+      .waddr (host_row),
+      .wdata ((host_word == 3'(w)) ? op_wdata : 32'd0),
+      .clk_r (clk_core),
+      .en_r  (copy_read || bound_host_re),
+      .raddr (copy_read ? copy_row : host_row),
+      .rdata (bound_rdata[w])
+    );
+
+    assign bound_wdata[w] = fetch_written ? bound_rdata[w] : 32'd0;
+  end
+
+  assign bound_we  = copy_fetch;
+  assign bound_row = fetch_row;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      row_written      <= '0;
+      host_row_written <= 1'b0;
+      copy_pending     <= 1'b0;
+      copy_row         <= '0;
+      copy_fetch       <= 1'b0;
+      fetch_row        <= '0;
+      fetch_written    <= 1'b0;
+      fetch_last       <= 1'b0;
+      bound_copy_done  <= 1'b0;
+    end else begin
+      if (bound_host_we) row_written[host_row] <= 1'b1;
+      if (bound_host_re) host_row_written <= row_written[host_row];
+
+      if (process_copy) begin
+        copy_pending <= 1'b1;
+        copy_row     <= '0;
+      end else if (copy_read) begin
+        copy_row <= copy_row + 1'b1;
+        if (copy_row == 8'd191) copy_pending <= 1'b0;
+      end
+
+      copy_fetch      <= copy_read;
+      fetch_row       <= copy_row;
+      fetch_written   <= row_written[copy_row];
+      fetch_last      <= copy_read && copy_row == 8'd191;
+      bound_copy_done <= fetch_last;
     end
   end
 

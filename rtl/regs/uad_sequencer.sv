@@ -40,6 +40,7 @@ module uad_sequencer #(
   input  logic              code_copy_done,
   output logic              wt_copy_start,
   input  logic              wt_copy_done,
+  input  logic              bound_copy_done,
 
   // Processing
   output logic              corr_start,
@@ -179,6 +180,7 @@ module uad_sequencer #(
   logic        config_only;
   logic        code_done_seen;
   logic        wt_done_seen;
+  logic        bound_done_seen;
   logic [31:0] proc_subframe_cycle;
   logic [31:0] corr_start_cycle;
   logic [31:0] corr_cycles;
@@ -210,6 +212,7 @@ module uad_sequencer #(
       config_only         <= 1'b0;
       code_done_seen      <= 1'b0;
       wt_done_seen        <= 1'b0;
+      bound_done_seen     <= 1'b0;
       process_copy        <= 1'b0;
       process_copy_done   <= 1'b0;
       code_copy_start     <= 1'b0;
@@ -239,8 +242,9 @@ module uad_sequencer #(
 
       unique case (proc_state)
         P_IDLE: begin
-          code_done_seen <= 1'b0;
-          wt_done_seen   <= 1'b0;
+          code_done_seen  <= 1'b0;
+          wt_done_seen    <= 1'b0;
+          bound_done_seen <= 1'b0;
           if (queued) begin
             antenna_mask        <= queued_mask;
             proc_seq            <= queued_seq;
@@ -267,10 +271,13 @@ module uad_sequencer #(
           proc_state      <= P_COPY;
         end
 
+        // The register file copies the pair bounds on process_copy
         P_COPY: begin
-          if (code_copy_done) code_done_seen <= 1'b1;
-          if (wt_copy_done)   wt_done_seen   <= 1'b1;
-          if ((code_done_seen || code_copy_done) && (wt_done_seen || wt_copy_done)) begin
+          if (code_copy_done)  code_done_seen  <= 1'b1;
+          if (wt_copy_done)    wt_done_seen    <= 1'b1;
+          if (bound_copy_done) bound_done_seen <= 1'b1;
+          if ((code_done_seen || code_copy_done) && (wt_done_seen || wt_copy_done)
+              && (bound_done_seen || bound_copy_done)) begin
             process_copy_done <= 1'b1;
             proc_state        <= config_only ? P_IDLE : P_BEGIN;
           end

@@ -2,10 +2,11 @@
 //
 // Metrics from the combiner are written into a block RAM profile store, one word per (carrier, code,
 // position). Once a code's group is complete we resolve it with a few sequential passes over its
-// profile: mean and censored level, floor update, sliding-window search, collision check, and the
-// leading-edge timing at a fraction of the way from the floor to the peak. After the carrier's last
-// enabled code the leakage guard is applied and the eight report entries are written. Queued
-// groups simply wait in the store until their turn.
+// profile: mean and censored level, floor update, sliding-window search, collision check and the
+// further counted windows, and the leading-edge timing at a fraction of the way from the floor to the
+// peak. After the carrier's last enabled code the guard judges each detected code against the pair
+// bounds of the other detected codes' counted windows, at its own window and at its far window, and
+// the eight report entries are written. Queued groups simply wait in the store until their turn.
 module uad_resolver #(
   parameter int W = 128
 ) (
@@ -34,8 +35,14 @@ module uad_resolver #(
   input  logic [2:0]          floor_shift,
   input  logic [15:0]         censor,
   input  logic [11:0]         timing_offset,
-  input  logic [2:0][7:0][8:0] leakage_bound,
+  input  logic [2:0]          excess_windows,
+  input  logic [8:0]          guard_share,
+  input  logic                floor_mode,
   input  logic [2:0][7:0]     restart,
+
+  input  logic                bound_we,
+  input  logic [7:0]          bound_row,
+  input  logic [7:0][31:0]    bound_wdata,
 
   output logic                rep_we,
   input  logic                rep_ready,
@@ -60,7 +67,9 @@ module uad_resolver #(
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int SUM_W  = 36 + $clog2(P_MAX);
   localparam int PROD_W = 56;
+  localparam int GUARD_W = 62;
   localparam int EDGE_LEAD = 2;
+  localparam int ROWS = 192;
 
   // Start address of a (carrier, code) profile. Written as shifts and adds so that synthesis builds
   // no multiplier for the constant P_MAX.
@@ -86,7 +95,9 @@ module uad_resolver #(
   logic [2:0]      shift_set;
   logic [15:0]     censor_set;
   logic [11:0]     offset_set;
-  logic [23:0][8:0] bound_set;
+  logic [2:0]      excess_set;
+  logic [8:0]      share_set;
+  logic            floor_mode_set;
   logic [23:0]     restart_set;
   logic            after_reset;
   logic [23:0]     floor_valid;
@@ -193,9 +204,28 @@ module uad_resolver #(
     .product (mul_product)
   );
 
-  // The subframe number is not part of an entry, and the quotients never exceed 36 bits
+  // Guard products: pair bound x window excess, and GUARD_SHARE x (S - P)
+  logic               guard_mul_start, guard_mul_busy, guard_mul_done;
+  logic [52:0]        guard_mul_a;
+  logic [8:0]         guard_mul_b;
+  logic [GUARD_W-1:0] guard_mul_product;
+
+  uad_serial_mult #(.A_W(53), .B_W(9)) u_guard_multiplier (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .start   (guard_mul_start),
+    .a       (guard_mul_a),
+    .b       (guard_mul_b),
+    .busy    (guard_mul_busy),
+    .done    (guard_mul_done),
+    .product (guard_mul_product)
+  );
+
+  // The subframe number is not part of an entry, the quotients never exceed 36 bits and a share
+  // product never exceeds 61 bits
   logic unused;
-  assign unused = ^{seq, div_busy, mul_busy, div_quotient[SUM_W-1:36]};
+  assign unused = ^{seq, div_busy, mul_busy, guard_mul_busy, div_quotient[SUM_W-1:36],
+                    guard_mul_product[GUARD_W-1]};
 
   // Sequencer states
   typedef enum logic [5:0] {
@@ -203,10 +233,12 @@ module uad_resolver #(
     S_SUM, S_MEAN_GO, S_MEAN, S_CENSOR_GO, S_CENSOR_MUL, S_CENSOR, S_LEVEL_GO, S_LEVEL,
     S_FLOOR_READ, S_FLOOR_DIFF, S_FLOOR_NEW, S_FLOOR_WRITE,
     S_THRESHOLD_GO, S_THRESHOLD_MUL, S_WINDOW, S_DETECT,
-    S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END,
+    S_RATIO_GO, S_RATIO_MUL, S_COLLIDE, S_COLLIDE_END, S_COUNT, S_EXCESS,
     S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
     S_EDGE_END, S_INTERP, S_OFFSET, S_INTERP_TIMING,
-    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_BOUND_GO, S_BOUND_MUL, S_LIMIT_GO, S_LIMIT_MUL,
+    S_STORE, S_GUARD_GO, S_GUARD_MUL, S_LIMIT_GO, S_LIMIT_MUL,
+    S_TERM_CODE, S_TERM_BIN, S_TERM_BYTE, S_TERM_GO, S_TERM_MUL, S_TERM_END,
+    S_SHARE_GO, S_SHARE_MUL, S_JUDGE,
     S_REPORT, S_DONE
   } state_t;
 
@@ -220,12 +252,16 @@ module uad_resolver #(
     logic [35:0] effective;
     logic [39:0] far_energy;
     logic        far_strong;
+    logic [9:0]  position;
+    logic [9:0]  far_position;
+    logic [2:0]  windows;
   } result_t;
 
   logic [1:0]  carrier;
   logic [3:0]  code;
   logic [4:0]  slot;
   logic [2:0]  report_code;
+  logic [3:0]  guard_code;
 
   assign slot = {carrier, code[2:0]};
 
@@ -235,13 +271,19 @@ module uad_resolver #(
   logic [35:0]       mean, level, effective;
   logic [PROD_W-1:0] censor_limit, threshold_level, collision_level, fraction_level, leakage_level;
   logic [43:0]       floor_old, floor_new;
+  logic [35:0]       level_before;
   logic signed [44:0] floor_step;
   logic              restart_now;
   logic [40:0]       window_sum;
   logic [39:0]       energy_max;
   logic [9:0]        peak_pos;
   logic [39:0]       far_max;
+  logic [9:0]        far_pos;
   logic              far_strong;
+  logic [39:0]       candidate_sum;
+  logic [9:0]        candidate_pos;
+  logic [2:0]        window_count;
+  logic [3:0][9:0]   window_start;
   logic [35:0]       peak;
   logic              peak_above;
   logic              found;
@@ -253,34 +295,101 @@ module uad_resolver #(
   logic signed [15:0] edge_time;
   logic [10:0]       timing;
   logic [1:0]        status;
-  logic [39:0]       detected_max, code_excess, other_excess;
-  logic [42:0]       excess_sum, others_sum;
+  logic [39:0]       detected_max, code_excess, candidate_excess;
+  logic              count_window;
   logic [PROD_W-1:0] te_level, guard_limit;
+  logic              guard_far;
+  logic [49:0]       term;
+  logic [52:0]       guard_sum;
+  logic [49:0]       guard_largest;
+  logic [1:0]        window_index;
+  logic [4:0]        bound_bin;
+  logic [39:0]       bound_excess;
+  logic              bound_valid;
+  logic [7:0]        bound_value;
+  logic [1:0]        verdict;
   result_t           results [8];
 
-  result_t           report_result;
+  result_t           report_result, guard_result;
 
   assign report_result = results[report_code];
+  assign guard_result  = results[guard_code[2:0]];
 
-  // s_max less floor(THRESHOLD x E / 256), which is positive for a detected code
-  assign code_excess = energy_max - threshold_level[47:8];
+  // A window's excess over floor(THRESHOLD x E / 256), positive for a window above threshold
+  assign code_excess      = energy_max - threshold_level[47:8];
+  assign candidate_excess = candidate_sum - threshold_level[47:8];
+  assign count_window     = window_count < excess_set && PROD_W'({candidate_sum, 8'd0}) > threshold_level;
 
-  // The other codes' excess, held to the multiplier's 40 bits
-  assign others_sum   = (report_result.status == 2'd1)
-                      ? excess_sum - 43'(report_result.energy - te_level[47:8]) : excess_sum;
-  assign other_excess = (others_sum > 43'h0FF_FFFF_FFFF) ? '1 : others_sum[39:0];
+  // Floor and previous level per (carrier, code)
+  logic [79:0] floor_rdata;
 
-  // Floor state per (carrier, code)
-  logic [43:0] floor_rdata;
-
-  tech_lutram #(.DEPTH(32), .WIDTH(44)) u_floor (
+  tech_lutram #(.DEPTH(32), .WIDTH(80)) u_floor (
     .clk   (clk_core),
     .we    (state == S_FLOOR_WRITE),
     .waddr (slot),
-    .wdata (floor_new),
+    .wdata ({level, floor_new}),
     .raddr (slot),
     .rdata (floor_rdata)
   );
+
+  // Counted windows of the carrier's codes, start and excess
+  logic        window_we;
+  logic [4:0]  window_waddr;
+  logic [49:0] window_wdata, window_rdata;
+
+  assign window_we    = state == S_RATIO_GO || (state == S_COUNT && count_window);
+  assign window_waddr = {code[2:0], (state == S_RATIO_GO) ? 2'd0 : window_count[1:0]};
+  assign window_wdata = (state == S_RATIO_GO) ? {peak_pos, code_excess} : {candidate_pos, candidate_excess};
+
+  tech_lutram #(.DEPTH(32), .WIDTH(50)) u_windows (
+    .clk   (clk_core),
+    .we    (window_we),
+    .waddr (window_waddr),
+    .wdata (window_wdata),
+    .raddr ({guard_code[2:0], window_index}),
+    .rdata (window_rdata)
+  );
+
+  // Active pair bounds, one row of 32 lag bins per (carrier, leaking code, victim code). Rows not
+  // written since reset read as zero, because the RAM itself has no reset.
+  logic [ROWS-1:0] row_written;
+  logic [7:0]      bound_raddr;
+  logic [255:0]    bound_rdata;
+  logic [7:0]      bound_byte;
+
+  assign bound_raddr = {carrier, guard_code[2:0], report_code};
+
+  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(256)) u_bounds (
+    .clk_w (clk_core),
+    .we    (bound_we && bound_row < 8'(ROWS)),
+    .waddr (bound_row),
+    .wdata (bound_wdata),
+    .clk_r (clk_core),
+    .en_r  (state == S_TERM_CODE),
+    .raddr (bound_raddr),
+    .rdata (bound_rdata)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      row_written <= '0;
+    end else if (bound_we && bound_row < 8'(ROWS)) begin
+      row_written[bound_row] <= 1'b1;
+    end
+  end
+
+  assign bound_byte = bound_valid ? bound_rdata[8 * bound_bin +: 8] : 8'd0;
+
+  // Lag bin of the victim's window against a counted window, (d + 256) >>> 4 held to 0 .. 31
+  logic [9:0]         guard_pos;
+  logic signed [11:0] lag;
+
+  assign guard_pos = guard_far ? report_result.far_position : report_result.position;
+  assign lag       = $signed({2'b00, guard_pos}) - $signed({2'b00, window_rdata[49:40]}) + 12'sd256;
+
+  // Fields that one of the two views never reads
+  logic unused_fields;
+  assign unused_fields = ^{report_result.windows, guard_result, lag[3:0]};
 
   // Sliding window sum. The delay line returns m(p - EW) before the write at p lands, which also
   // covers EW = 16 where both addresses are the same.
@@ -292,7 +401,7 @@ module uad_resolver #(
   logic              window_valid, window_last;
   logic [9:0]        window_pos;
 
-  assign window_pass = state == S_WINDOW || state == S_COLLIDE;
+  assign window_pass = state == S_WINDOW || state == S_COLLIDE || state == S_EXCESS;
 
   tech_lutram #(.DEPTH(16), .WIDTH(36)) u_delay (
     .clk   (clk_core),
@@ -327,24 +436,39 @@ module uad_resolver #(
     end
   end
 
-  // Collision compares
-  logic       check_valid, check_last, check_far;
+  // Collision and counted-window compares. A window counts only when it starts at least EW
+  // positions from the start of every window counted so far.
+  logic       check_valid, check_last, check_far, check_apart;
   logic [39:0] check_sum;
+  logic [9:0] check_pos;
   logic [9:0] distance;
+  logic [3:0] apart;
 
   assign distance = (window_pos >= peak_pos) ? window_pos - peak_pos : peak_pos - window_pos;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      apart[n] = 3'(n) >= window_count
+              || 11'(window_pos) >= 11'(window_start[n]) + 11'(window_length)
+              || 11'(window_start[n]) >= 11'(window_pos) + 11'(window_length);
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       check_valid <= 1'b0;
       check_last  <= 1'b0;
       check_far   <= 1'b0;
+      check_apart <= 1'b0;
       check_sum   <= '0;
+      check_pos   <= '0;
     end else begin
-      check_valid <= window_valid && state == S_COLLIDE;
-      check_last  <= window_last && state == S_COLLIDE;
+      check_valid <= window_valid && (state == S_COLLIDE || state == S_EXCESS);
+      check_last  <= window_last && (state == S_COLLIDE || state == S_EXCESS);
       check_far   <= distance >= 10'(multipath_set);
+      check_apart <= &apart;
       check_sum   <= 40'(window_sum);
+      check_pos   <= window_pos;
     end
   end
 
@@ -372,7 +496,9 @@ module uad_resolver #(
       shift_set       <= '0;
       censor_set      <= 16'd256;
       offset_set      <= '0;
-      bound_set       <= '0;
+      excess_set      <= 3'd1;
+      share_set       <= '0;
+      floor_mode_set  <= 1'b0;
       restart_set     <= '0;
       after_reset     <= 1'b1;
       floor_valid     <= '0;
@@ -380,6 +506,7 @@ module uad_resolver #(
       carrier         <= '0;
       code            <= '0;
       report_code     <= '0;
+      guard_code      <= '0;
       read_active     <= 1'b0;
       read_pos        <= '0;
       read_end        <= '0;
@@ -390,6 +517,9 @@ module uad_resolver #(
       mul_start       <= 1'b0;
       mul_a           <= '0;
       mul_b           <= '0;
+      guard_mul_start <= 1'b0;
+      guard_mul_a     <= '0;
+      guard_mul_b     <= '0;
       sum_all         <= '0;
       sum_kept        <= '0;
       kept_count      <= '0;
@@ -403,13 +533,19 @@ module uad_resolver #(
       leakage_level   <= '0;
       floor_old       <= '0;
       floor_new       <= '0;
+      level_before    <= '0;
       floor_step      <= '0;
       restart_now     <= 1'b0;
       window_sum      <= '0;
       energy_max      <= '0;
       peak_pos        <= '0;
       far_max         <= '0;
+      far_pos         <= '0;
       far_strong      <= 1'b0;
+      candidate_sum   <= '0;
+      candidate_pos   <= '0;
+      window_count    <= '0;
+      window_start    <= '0;
       peak            <= '0;
       peak_above      <= 1'b0;
       found           <= 1'b0;
@@ -426,9 +562,18 @@ module uad_resolver #(
       timing          <= '0;
       status          <= '0;
       detected_max    <= '0;
-      excess_sum      <= '0;
       te_level        <= '0;
       guard_limit     <= '0;
+      guard_far       <= 1'b0;
+      term            <= '0;
+      guard_sum       <= '0;
+      guard_largest   <= '0;
+      window_index    <= '0;
+      bound_bin       <= '0;
+      bound_excess    <= '0;
+      bound_valid     <= 1'b0;
+      bound_value     <= '0;
+      verdict         <= '0;
       rep_we          <= 1'b0;
       rep_carrier     <= '0;
       rep_code        <= '0;
@@ -443,8 +588,9 @@ module uad_resolver #(
       lvl_effective   <= '0;
       lvl_restart     <= 1'b0;
     end else begin
-      div_start <= 1'b0;
-      mul_start <= 1'b0;
+      div_start       <= 1'b0;
+      mul_start       <= 1'b0;
+      guard_mul_start <= 1'b0;
       if (rep_ready) rep_we <= 1'b0;
       done      <= 1'b0;
       lvl_valid <= 1'b0;
@@ -471,7 +617,14 @@ module uad_resolver #(
         energy_max <= 40'(window_sum);
         peak_pos   <= window_pos;
       end
-      if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) far_max <= check_sum;
+      if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) begin
+        far_max <= check_sum;
+        far_pos <= check_pos;
+      end
+      if (check_valid && check_apart && check_sum > candidate_sum) begin
+        candidate_sum <= check_sum;
+        candidate_pos <= check_pos;
+      end
       if (state == S_EDGE && m_valid) begin
         previous <= m_value;
         if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
@@ -498,7 +651,9 @@ module uad_resolver #(
             shift_set       <= floor_shift;
             censor_set      <= (censor < 16'd256) ? 16'd256 : censor;
             offset_set      <= timing_offset;
-            bound_set       <= leakage_bound;
+            excess_set      <= (excess_windows == 3'd0) ? 3'd1 : (excess_windows > 3'd4) ? 3'd4 : excess_windows;
+            share_set       <= (guard_share > 9'd256) ? 9'd256 : guard_share;
+            floor_mode_set  <= floor_mode;
             restart_set     <= after_reset ? '1 : restart;
             after_reset     <= 1'b0;
             code_ready      <= '0;
@@ -515,8 +670,7 @@ module uad_resolver #(
             carrier <= carrier + 1'b1;
           end else begin
             code         <= '0;
-            detected_max  <= '0;
-            excess_sum    <= '0;
+            detected_max <= '0;
             state        <= S_CODE;
           end
         end
@@ -598,14 +752,19 @@ module uad_resolver #(
 
         // Floor update
         S_FLOOR_READ: begin
-          floor_old   <= floor_valid[slot] ? floor_rdata : 44'd0;
-          restart_now <= restart_set[slot];
-          state       <= S_FLOOR_DIFF;
+          floor_old    <= floor_valid[slot] ? floor_rdata[43:0] : 44'd0;
+          level_before <= floor_valid[slot] ? floor_rdata[79:44] : 36'd0;
+          restart_now  <= restart_set[slot];
+          state        <= S_FLOOR_DIFF;
         end
 
+        // With FLOOR_MODE set the floor follows the smaller of this and the previous level
         S_FLOOR_DIFF: begin
-          floor_step <= $signed({1'b0, level, 8'd0}) - $signed({1'b0, floor_old});
-          state      <= S_FLOOR_NEW;
+          if (floor_mode_set && level_before < level)
+            floor_step <= $signed({1'b0, level_before, 8'd0}) - $signed({1'b0, floor_old});
+          else
+            floor_step <= $signed({1'b0, level, 8'd0}) - $signed({1'b0, floor_old});
+          state <= S_FLOOR_NEW;
         end
 
         S_FLOOR_NEW: begin
@@ -672,12 +831,15 @@ module uad_resolver #(
           end
         end
 
-        // Collision check
+        // Collision check, with the search for the second counted window in the same pass. The
+        // strongest window is the first counted one.
         S_RATIO_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= energy_max;
-          mul_b     <= 16'(collision_set);
-          state     <= S_RATIO_MUL;
+          mul_start       <= 1'b1;
+          mul_a           <= energy_max;
+          mul_b           <= 16'(collision_set);
+          window_count    <= 3'd1;
+          window_start[0] <= peak_pos;
+          state           <= S_RATIO_MUL;
         end
 
         S_RATIO_MUL: begin
@@ -688,6 +850,9 @@ module uad_resolver #(
             read_end        <= positions - 1'b1;
             window_sum      <= '0;
             far_max         <= '0;
+            far_pos         <= '0;
+            candidate_sum   <= '0;
+            candidate_pos   <= '0;
             state           <= S_COLLIDE;
           end
         end
@@ -697,8 +862,30 @@ module uad_resolver #(
         // Every detected code gets its timing, and the guard decides the collision
         S_COLLIDE_END: begin
           far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
-          state      <= S_FRACTION_GO;
+          state      <= S_COUNT;
         end
+
+        // Counted windows, one more pass for each further window. The search stops at the first
+        // window below threshold.
+        S_COUNT: begin
+          if (count_window) begin
+            window_start[window_count[1:0]] <= candidate_pos;
+            window_count                    <= window_count + 1'b1;
+          end
+          if (count_window && window_count + 1'b1 < excess_set) begin
+            read_active   <= 1'b1;
+            read_pos      <= '0;
+            read_end      <= positions - 1'b1;
+            window_sum    <= '0;
+            candidate_sum <= '0;
+            candidate_pos <= '0;
+            state         <= S_EXCESS;
+          end else begin
+            state <= S_FRACTION_GO;
+          end
+        end
+
+        S_EXCESS: if (check_last) state <= S_COUNT;
 
         // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
         // of |mpk - E| because mpk can sit below E on a weak accepted code.
@@ -760,12 +947,10 @@ module uad_resolver #(
         end
 
         S_STORE: begin
-          results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong};
-          // Pmax, and the summed excess over the threshold of the carrier's detected codes
-          if (status == 2'd1) begin
-            if (energy_max > detected_max) detected_max <= energy_max;
-            excess_sum <= excess_sum + 43'(code_excess);
-          end
+          results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong,
+                                 peak_pos, far_pos, window_count};
+          // Pmax of the carrier's detected codes
+          if (status == 2'd1 && energy_max > detected_max) detected_max <= energy_max;
           code  <= code + 1'b1;
           state <= S_CODE;
         end
@@ -786,33 +971,130 @@ module uad_resolver #(
           end
         end
 
-        // Guard limit of each code, THRESHOLD x E plus LEAKAGE_BOUND x the summed excess of the
-        // other detected codes
+        // Guard limit of each detected code, at its own window and then at its far window. A code
+        // below the leakage ratio needs no limit.
         S_LIMIT_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= 40'(report_result.effective);
-          mul_b     <= threshold_set;
-          state     <= S_LIMIT_MUL;
+          if (!codes_on[{carrier, report_code}] || report_result.status != 2'd1) begin
+            state <= S_REPORT;
+          end else if (PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
+            verdict <= 2'd3;
+            state   <= S_REPORT;
+          end else begin
+            mul_start <= 1'b1;
+            mul_a     <= 40'(report_result.effective);
+            mul_b     <= threshold_set;
+            state     <= S_LIMIT_MUL;
+          end
         end
 
         S_LIMIT_MUL: begin
           if (mul_done) begin
-            te_level <= mul_product;
-            state    <= S_BOUND_GO;
+            te_level      <= mul_product;
+            guard_far     <= 1'b0;
+            guard_code    <= '0;
+            guard_sum     <= '0;
+            guard_largest <= '0;
+            state         <= S_TERM_CODE;
           end
         end
 
-        S_BOUND_GO: begin
-          mul_start <= 1'b1;
-          mul_a     <= other_excess;
-          mul_b     <= 16'(bound_set[{carrier, report_code}]);
-          state     <= S_BOUND_MUL;
+        // Term of each other detected code, its pair bound in each counted window's lag bin times
+        // that window's excess. The bound row is read here and held for the code's windows.
+        S_TERM_CODE: begin
+          if (guard_code == 4'd8) begin
+            state <= S_SHARE_GO;
+          end else if (guard_code[2:0] == report_code || !codes_on[{carrier, guard_code[2:0]}]
+                       || guard_result.status != 2'd1) begin
+            guard_code <= guard_code + 1'b1;
+          end else begin
+            bound_valid  <= row_written[bound_raddr];
+            term         <= '0;
+            window_index <= '0;
+            state        <= S_TERM_BIN;
+          end
         end
 
-        S_BOUND_MUL: begin
-          if (mul_done) begin
-            guard_limit <= te_level + mul_product;
-            state       <= S_REPORT;
+        S_TERM_BIN: begin
+          bound_bin    <= lag[11] ? 5'd0 : (lag[10:4] > 7'd31) ? 5'd31 : lag[8:4];
+          bound_excess <= window_rdata[39:0];
+          state        <= S_TERM_BYTE;
+        end
+
+        // The bound RAM's output is not registered, so the byte select gets a cycle of its own
+        S_TERM_BYTE: begin
+          bound_value <= bound_byte;
+          state       <= S_TERM_GO;
+        end
+
+        S_TERM_GO: begin
+          if (bound_value != 8'd0) begin
+            guard_mul_start <= 1'b1;
+            guard_mul_a     <= 53'(bound_excess);
+            guard_mul_b     <= 9'(bound_value);
+            state           <= S_TERM_MUL;
+          end else if (3'(window_index) + 1'b1 == guard_result.windows) begin
+            state <= S_TERM_END;
+          end else begin
+            window_index <= window_index + 1'b1;
+            state        <= S_TERM_BIN;
+          end
+        end
+
+        S_TERM_MUL: begin
+          if (guard_mul_done) begin
+            term <= term + 50'(guard_mul_product);
+            if (3'(window_index) + 1'b1 == guard_result.windows) begin
+              state <= S_TERM_END;
+            end else begin
+              window_index <= window_index + 1'b1;
+              state        <= S_TERM_BIN;
+            end
+          end
+        end
+
+        S_TERM_END: begin
+          guard_sum <= guard_sum + 53'(term);
+          if (term > guard_largest) guard_largest <= term;
+          guard_code <= guard_code + 1'b1;
+          state      <= S_TERM_CODE;
+        end
+
+        // G = THRESHOLD x E + P + floor(GUARD_SHARE x (S - P) / 256)
+        S_SHARE_GO: begin
+          if (guard_sum == 53'(guard_largest)) begin
+            guard_limit <= te_level + PROD_W'(guard_largest);
+            state       <= S_JUDGE;
+          end else begin
+            guard_mul_start <= 1'b1;
+            guard_mul_a     <= guard_sum - 53'(guard_largest);
+            guard_mul_b     <= share_set;
+            state           <= S_SHARE_MUL;
+          end
+        end
+
+        S_SHARE_MUL: begin
+          if (guard_mul_done) begin
+            guard_limit <= te_level + PROD_W'(guard_largest) + PROD_W'(guard_mul_product[GUARD_W-2:8]);
+            state       <= S_JUDGE;
+          end
+        end
+
+        S_JUDGE: begin
+          if (guard_far) begin
+            verdict <= (PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) ? 2'd2 : 2'd1;
+            state   <= S_REPORT;
+          end else if (PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+            verdict <= 2'd3;
+            state   <= S_REPORT;
+          end else if (report_result.far_strong) begin
+            guard_far     <= 1'b1;
+            guard_code    <= '0;
+            guard_sum     <= '0;
+            guard_largest <= '0;
+            state         <= S_TERM_CODE;
+          end else begin
+            verdict <= 2'd1;
+            state   <= S_REPORT;
           end
         end
 
@@ -824,10 +1106,9 @@ module uad_resolver #(
           if (codes_on[{carrier, report_code}]) begin
             rep_word[0] <= '0;
             if (report_result.status == 2'd1) begin
-              if (PROD_W'({report_result.energy, 8'd0}) < leakage_level
-                  || PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+              if (verdict == 2'd3) begin
                 rep_word[0] <= {2'd3, 30'd0};
-              end else if (report_result.far_strong && PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) begin
+              end else if (verdict == 2'd2) begin
                 rep_word[0] <= {2'd2, 30'd0};
               end else begin
                 rep_word[0] <= {2'd1, 19'd0, report_result.timing};

@@ -160,7 +160,9 @@ module uad_core #(
   logic [2:0]      floor_shift;
   logic [15:0]     censor;
   logic [11:0]     timing_offset;
-  logic [2:0][7:0][8:0] leakage_bound;
+  logic [2:0]      excess_windows;
+  logic [8:0]      guard_share;
+  logic            floor_mode;
   logic [2:0][7:0] restart;
   logic [7:0]      force_ovf;
 
@@ -329,6 +331,9 @@ module uad_core #(
   logic [43:0]       lvl_floor;
   logic [35:0]       lvl_effective;
   logic              lvl_restart;
+  logic              bound_we;
+  logic [7:0]        bound_row;
+  logic [7:0][31:0]  bound_wdata;
 
   uad_resolver #(.W(W)) u_resolver (
     .clk_core        (clk_core),
@@ -353,8 +358,13 @@ module uad_core #(
     .floor_shift     (floor_shift),
     .censor          (censor),
     .timing_offset   (timing_offset),
-    .leakage_bound   (leakage_bound),
+    .excess_windows  (excess_windows),
+    .guard_share     (guard_share),
+    .floor_mode      (floor_mode),
     .restart         (restart),
+    .bound_we        (bound_we),
+    .bound_row       (bound_row),
+    .bound_wdata     (bound_wdata),
     .rep_we          (rep_we),
     .rep_ready       (rep_ready),
     .rep_carrier     (rep_carrier),
@@ -464,6 +474,7 @@ module uad_core #(
   logic [31:0] capture_seq;
   logic        process_copy;
   logic        process_copy_done;
+  logic        bound_copy_done;
   logic        copy_busy;
   logic        proc_begin;
   logic [7:0]  config_number;
@@ -520,6 +531,7 @@ module uad_core #(
     .capture_seq           (capture_seq),
     .process_copy          (process_copy),
     .process_copy_done     (process_copy_done),
+    .bound_copy_done       (bound_copy_done),
     .copy_busy             (copy_busy),
     .proc_begin            (proc_begin),
     .proc_mask             (antenna_mask),
@@ -540,8 +552,13 @@ module uad_core #(
     .floor_shift           (floor_shift),
     .censor                (censor),
     .timing_offset         (timing_offset),
-    .leakage_bound         (leakage_bound),
+    .excess_windows        (excess_windows),
+    .guard_share           (guard_share),
+    .floor_mode            (floor_mode),
     .restart               (restart),
+    .bound_we              (bound_we),
+    .bound_row             (bound_row),
+    .bound_wdata           (bound_wdata),
     .code_we               (code_we),
     .code_addr             (code_addr),
     .code_wdata            (code_wdata),
@@ -592,6 +609,7 @@ module uad_core #(
     .code_copy_done   (code_copy_done),
     .wt_copy_start    (wt_copy_start),
     .wt_copy_done     (wt_copy_done),
+    .bound_copy_done  (bound_copy_done),
     .corr_start       (corr_start),
     .resolver_start   (resolver_start),
     .resolver_done    (resolver_done),

@@ -21,18 +21,6 @@ REWRITES = [
      "genvar compared with an int unsigned variable in a port expression",
      "write_code % COLS == col)",
      "write_code % COLS == 32'(col))"),
-    ("rtl/regs/uad_regfile.sv",
-     "variable index on the outer dimension of a packed array, then an element (read)",
-     "32'(sh_leakage_bound[op_addr[4:3]][op_addr[2:0]])",
-     "32'(op_addr[4:3] == 2'd0 ? sh_leakage_bound[0][op_addr[2:0]] : "
-     "op_addr[4:3] == 2'd1 ? sh_leakage_bound[1][op_addr[2:0]] : "
-     "op_addr[4:3] == 2'd2 ? sh_leakage_bound[2][op_addr[2:0]] : 9'bx)"),
-    ("rtl/regs/uad_regfile.sv",
-     "variable index on the outer dimension of a packed array, then an element (write)",
-     "sh_leakage_bound[op_addr[4:3]][op_addr[2:0]] <= op_wdata[8:0];",
-     "case (op_addr[4:3]) 2'd0: sh_leakage_bound[0][op_addr[2:0]] <= op_wdata[8:0]; "
-     "2'd1: sh_leakage_bound[1][op_addr[2:0]] <= op_wdata[8:0]; "
-     "2'd2: sh_leakage_bound[2][op_addr[2:0]] <= op_wdata[8:0]; default: ; endcase"),
     ("rtl/regs/uad_report_table.sv",
      "variable index on the outer dimension of a packed array, then a bit (write)",
      "row_valid[launch_slot][launch_row] <= 1'b1;",

@@ -67,6 +67,7 @@ module tb_regs #(
   logic [31:0]       capture_seq;
   logic              process_copy;
   logic              process_copy_done;
+  logic              bound_copy_done;
   logic              copy_busy;
   logic              proc_begin;
   logic [7:0]        antenna_mask;
@@ -87,8 +88,13 @@ module tb_regs #(
   logic [2:0]        floor_shift;
   logic [15:0]       censor;
   logic [11:0]       timing_offset;
-  logic [2:0][7:0][8:0] leakage_bound;
+  logic [2:0]        excess_windows;
+  logic [8:0]        guard_share;
+  logic              floor_mode;
   logic [2:0][7:0]   restart;
+  logic              bound_we;
+  logic [7:0]        bound_row;
+  logic [7:0][31:0]  bound_wdata;
   logic              code_we;
   logic [7:0]        code_addr;
   logic [31:0]       code_wdata;
@@ -133,12 +139,13 @@ module tb_regs #(
     .overflow_event, .lock_loss_event, .framing_fault_event, .clock_loss_event,
     .deadline_miss, .seq, .report_done,
     .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
-    .process_copy, .process_copy_done, .copy_busy, .proc_begin, .proc_mask(antenna_mask),
-    .config_number,
+    .process_copy, .process_copy_done, .bound_copy_done, .copy_busy, .proc_begin,
+    .proc_mask(antenna_mask), .config_number,
     .window_start, .capture_carrier_enable, .chan_shift,
     .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
     .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
-    .censor, .timing_offset, .leakage_bound, .restart,
+    .censor, .timing_offset, .excess_windows, .guard_share, .floor_mode, .restart,
+    .bound_we, .bound_row, .bound_wdata,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
     .rep_rd_en, .rep_rd_addr, .rep_rd_valid, .rep_rd_data
@@ -150,7 +157,7 @@ module tb_regs #(
     .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
     .process_copy, .process_copy_done, .copy_busy, .proc_begin, .antenna_mask,
     .config_number, .carrier_enable,
-    .code_copy_start, .code_copy_done, .wt_copy_start, .wt_copy_done,
+    .code_copy_start, .code_copy_done, .wt_copy_start, .wt_copy_done, .bound_copy_done,
     .corr_start, .resolver_start, .resolver_done, .met_valid, .proc_seq,
     .report_clear, .hdr_we, .hdr_ready, .hdr_word, .report_done, .deadline_miss, .busy(seq_busy)
   );
@@ -233,6 +240,26 @@ module tb_regs #(
         end
       join_none
     end
+  end
+
+  // Active pair-bound store of the resolver, with the rows of the last copy and its length
+  logic [7:0][31:0] bound_active [192];
+  int               bound_rows = 0;
+  int               bound_copy_cycles = 0;
+  int               bound_copy_start = 0;
+  int               cycle_count = 0;
+
+  always @(posedge clk) begin
+    cycle_count++;
+    if (process_copy) begin
+      bound_rows = 0;
+      bound_copy_start = cycle_count;
+    end
+    if (bound_we) begin
+      if (bound_row == 8'(bound_rows)) bound_rows++;
+      bound_active[bound_row] = bound_wdata;
+    end
+    if (bound_copy_done) bound_copy_cycles = cycle_count - bound_copy_start;
   end
 
   // Resolver model: one entry per enabled code of each enabled carrier, then done
@@ -432,10 +459,15 @@ module tb_regs #(
     read_expect(16'h0026, 32'h8, 2'd0);
     read_expect(16'h0028, 32'(2 * W), 2'd0);
     read_expect(16'h002A, 32'd8, 2'd0);
-    read_expect(16'h002B, 32'd32, 2'd0);
+    read_expect(16'h002B, 32'd40, 2'd0);
     read_expect(16'h0030, 32'd1024, 2'd0);
     read_expect(16'h0031, 32'd31, 2'd0);
+    read_expect(16'h0032, 32'd3, 2'd0);
+    read_expect(16'h0033, 32'd64, 2'd0);
+    read_expect(16'h0034, 32'd1, 2'd0);
     check(timing_offset == 12'd31, "active TIMING_OFFSET at reset");
+    check(multipath_window == 9'd40 && excess_windows == 3'd3 && guard_share == 9'd64 && floor_mode,
+          "active MULTIPATH_WINDOW, EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE at reset");
     read_expect(16'h0003, 32'h0, 2'd0);
     read_expect(16'h0002, 32'h0, 2'd0);
     read_expect(16'h0007, 32'h0, 2'd2);
@@ -446,18 +478,39 @@ module tb_regs #(
     write_expect(16'h0000, 32'h1, 2'd2);
     write_expect(16'h0006, 32'h1, 2'd2);
     write_expect(16'h4010, 32'h1, 2'd2);
-    write_expect(16'h0032, 32'h1, 2'd2);
+    write_expect(16'h0035, 32'h1, 2'd2);
     write_expect(16'h003F, 32'h1, 2'd2);
     write_expect(16'h0078, 32'h1, 2'd2);
     read_expect(16'h0078, 32'h0, 2'd2);
-    read_expect(16'h0077, 32'h0, 2'd0);
-    write_expect(16'h0060, 32'hFFFF_FFFF, 2'd0);
-    read_expect(16'h0060, 32'h1FF, 2'd0);
-    write_expect(16'h006F, 32'd77, 2'd0);
-    write_expect(16'h0077, 32'd23, 2'd0);
-    read_expect(16'h006F, 32'd77, 2'd0);
-    read_expect(16'h0077, 32'd23, 2'd0);
-    read_expect(16'h0032, 32'h0, 2'd2);
+    read_expect(16'h0077, 32'h0, 2'd2);
+    write_expect(16'h0060, 32'hFFFF_FFFF, 2'd2);
+    read_expect(16'h0060, 32'h0, 2'd2);
+    read_expect(16'h0035, 32'h0, 2'd2);
+    write_expect(16'h0032, 32'hFFFF_FFFF, 2'd0);
+    read_expect(16'h0032, 32'h7, 2'd0);
+    write_expect(16'h0033, 32'hFFFF_FFFF, 2'd0);
+    read_expect(16'h0033, 32'h1FF, 2'd0);
+    write_expect(16'h0034, 32'hFFFF_FFFE, 2'd0);
+    read_expect(16'h0034, 32'h0, 2'd0);
+
+    // Pair bounds: a row's unwritten words read zero, carrier 3 is no address
+    write_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
+    write_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd7, 32'h0102_0304, 2'd0);
+    write_expect(16'h35FF, 32'h8000_0001, 2'd0);
+    write_expect(16'h3600, 32'h1, 2'd2);
+    write_expect(16'h37FF, 32'h1, 2'd2);
+    read_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
+    read_expect(16'h3001, 32'h0, 2'd0);
+    read_expect(16'h3007, 32'h0, 2'd0);
+    read_expect(16'h3008, 32'h0, 2'd0);
+    read_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd7, 32'h0102_0304, 2'd0);
+    read_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd6, 32'h0, 2'd0);
+    read_expect(16'h35FF, 32'h8000_0001, 2'd0);
+    read_expect(16'h3600, 32'h0, 2'd2);
+    read_expect(16'h3800, 32'h0, 2'd2);
+    write_expect(16'h3001, 32'h0000_0055, 2'd0);
+    read_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
+    read_expect(16'h3001, 32'h0000_0055, 2'd0);
     write_expect(16'h0031, 32'hFFFF_FFC0, 2'd0);
     read_expect(16'h0031, 32'hFC0, 2'd0);
     write_expect(16'h0029, 32'hFFFF_0300, 2'd0);
@@ -475,8 +528,15 @@ module tb_regs #(
     read_expect(16'h0003, 32'h0000_0505, 2'd0);
     check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
     check(timing_offset == 12'hFC0, "active TIMING_OFFSET after an idle commit");
-    check(leakage_bound[0][0] == 9'h1FF && leakage_bound[1][7] == 9'd77 && leakage_bound[2][7] == 9'd23
-          && leakage_bound[1][6] == 9'd0, "active LEAKAGE_BOUND after an idle commit");
+    check(excess_windows == 3'd7 && guard_share == 9'h1FF && !floor_mode,
+          "active EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE after an idle commit");
+    check(bound_rows == 192, $sformatf("%0d pair-bound rows copied in order", bound_rows));
+    check(bound_active[0] == {192'd0, 32'h0000_0055, 32'hDEAD_BEEF}
+          && bound_active[64 + 24 + 5] == {32'h0102_0304, 224'd0}
+          && bound_active[191] == {32'h8000_0001, 224'd0} && bound_active[1] == '0
+          && bound_active[190] == '0, "active pair bounds after an idle commit");
+    check(bound_copy_cycles > 0 && bound_copy_cycles <= 200,
+          $sformatf("pair-bound copy done after %0d cycles", bound_copy_cycles));
     check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
     write_expect(16'h0010, 32'(WS_LIMIT), 2'd0);
     write_expect(16'h0003, 32'd5, 2'd0);
@@ -502,6 +562,8 @@ module tb_regs #(
     write_expect(16'h0010, 32'd999, 2'd1);
     write_expect(16'h1000, 32'd999, 2'd1);
     write_expect(16'h2000, 32'd999, 2'd1);
+    write_expect(16'h3000, 32'd999, 2'd1);
+    write_expect(16'h0033, 32'd999, 2'd1);
     write_expect(16'h0003, 32'd9, 2'd1);
     write_expect(16'h0005, 32'h0, 2'd0);
     read_expect(16'h0010, 32'd300, 2'd0);
