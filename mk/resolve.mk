@@ -96,10 +96,12 @@ $(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5) mk/r
 	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang -GW=141 $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
 	  synth_ecp5 -top uad_resolver -nowidelut -json $@; tee -q -o $(@D)/uad_resolver.stat stat"
 
-# The static placer never settles the resolver at W = 141 on seeds 1 and 3 (four of its 14 block
-# RAMs stay overlapped for thousands of iterations), so the units use seed 2, and a run that has not
-# finished in 30 minutes fails.
-RESOLVE_OOC_SEED ?= 2
+# The static placer does not always settle the resolver at W = 141: some of its block RAMs stay
+# overlapped for thousands of iterations. Seeds 1 and 3 never settled with the 14 RAMs of the profile
+# store alone, and with the 8 RAMs of the pair-bound store beside them seeds 2, 3, 4, 5 and 7 did not
+# settle within six minutes, so the units use seed 6, and a run that has not finished in 30 minutes
+# fails.
+RESOLVE_OOC_SEED ?= 6
 
 $(RESOLVE_BUILD)/ooc/%.report.json: $(RESOLVE_BUILD)/ooc/%.json
 	timeout 1800 $(NEXTPNR) --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \

@@ -228,6 +228,16 @@ module uad_regfile #(
     endcase
   end
 
+  // Pair-bound shadow store ports
+  logic [191:0] row_written;
+  logic [7:0]   host_row;
+  logic [2:0]   host_word;
+  logic         bound_host_we;
+  logic         bound_host_re;
+  logic         host_row_written;
+  logic [31:0]  bound_rdata [8];
+  logic [31:0]  bound_host_rdata;
+
   // Bank and report routing
   assign code_addr   = op_addr[7:0];
   assign code_wdata  = op_wdata;
@@ -546,15 +556,6 @@ module uad_regfile #(
 
   // Pair-bound shadow store, one RAM per word of a row (row = 64 c + 8 j + k). A row not written
   // since reset reads as zero, so its first write clears the other seven words beside it.
-  logic [191:0] row_written;
-  logic [7:0]   host_row;
-  logic [2:0]   host_word;
-  logic         bound_host_we;
-  logic         bound_host_re;
-  logic         host_row_written;
-  logic [31:0]  bound_rdata [8];
-  logic [31:0]  bound_host_rdata;
-
   assign host_row         = op_addr[10:3];
   assign host_word        = op_addr[2:0];
   assign bound_host_we    = write_allowed && (op_target == A_BOUND);
