@@ -12,7 +12,9 @@ package uad_pkg;
 
   // Reset values of the resolver settings that the Monte Carlo calibration may still move
   localparam logic [2:0] EXCESS_WINDOWS_RESET = 3'd3;
-  localparam logic [8:0] GUARD_SHARE_RESET = 9'd64;
+  localparam logic [8:0] GUARD_SHARE_RESET = 9'd160;
+  // Pair bounds: 64 lag bins of 8 positions, four bins to a host word
+  localparam int BOUND_WORDS = 16;
   localparam logic FLOOR_MODE_RESET = 1'b1;
   localparam logic [8:0] MULTIPATH_WINDOW_RESET = 9'd40;
 

@@ -82,10 +82,10 @@ module uad_regfile #(
   output logic              floor_mode,
   output logic [2:0][7:0]   restart,
 
-  // Active pair-bound store in the resolver, one row of eight words per cycle
+  // Active pair-bound store in the resolver, one row of sixteen words per cycle
   output logic              bound_we,
   output logic [7:0]        bound_row,
-  output logic [7:0][31:0]  bound_wdata,
+  output logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata,
 
   // Code bank and weight host ports
   output logic              code_we,
@@ -151,7 +151,7 @@ module uad_regfile #(
       16'h004?: decode = A_TRACE;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
-      16'b0011_0???_????_????: decode = (address[10:9] != 2'd3) ? A_BOUND : A_NONE;
+      16'b0011_????_????_????: decode = (address[11:10] != 2'd3) ? A_BOUND : A_NONE;
       16'h40??, 16'h41??: decode = (offset < 8'h04 || (offset >= 8'h10 && offset < 8'h70))
                                    ? A_REPORT : A_NONE;
       default: decode = A_NONE;
@@ -193,7 +193,7 @@ module uad_regfile #(
   typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_TRACE, H_RESP } host_e;
   host_e       host_state;
   logic        op_write;
-  logic [10:0] op_addr;
+  logic [11:0] op_addr;
   logic [31:0] op_wdata;
   target_e     op_target;
 
@@ -231,11 +231,11 @@ module uad_regfile #(
   // Pair-bound shadow store ports
   logic [191:0] row_written;
   logic [7:0]   host_row;
-  logic [2:0]   host_word;
+  logic [3:0]   host_word;
   logic         bound_host_we;
   logic         bound_host_re;
   logic         host_row_written;
-  logic [31:0]  bound_rdata [8];
+  logic [31:0]  bound_rdata [uad_pkg::BOUND_WORDS];
   logic [31:0]  bound_host_rdata;
 
   // Bank and report routing
@@ -311,7 +311,7 @@ module uad_regfile #(
         H_IDLE: begin
           if (cmd_valid && cmd_ready) begin
             op_write   <= cmd_write;
-            op_addr    <= cmd_addr[10:0];
+            op_addr    <= cmd_addr[11:0];
             op_wdata   <= cmd_wdata;
             op_target  <= decode(cmd_addr);
             host_state <= H_EXEC;
@@ -555,9 +555,9 @@ module uad_regfile #(
   end
 
   // Pair-bound shadow store, one RAM per word of a row (row = 64 c + 8 j + k). A row not written
-  // since reset reads as zero, so its first write clears the other seven words beside it.
-  assign host_row         = op_addr[10:3];
-  assign host_word        = op_addr[2:0];
+  // since reset reads as zero, so its first write clears the other fifteen words beside it.
+  assign host_row         = op_addr[11:4];
+  assign host_word        = op_addr[3:0];
   assign bound_host_we    = write_allowed && (op_target == A_BOUND);
   assign bound_host_re    = (host_state == H_EXEC) && !op_write && (op_target == A_BOUND);
   assign bound_host_rdata = host_row_written ? bound_rdata[host_word] : 32'd0;
@@ -574,12 +574,12 @@ module uad_regfile #(
 
   assign copy_read = copy_pending && !bound_host_re;
 
-  for (genvar w = 0; w < 8; w++) begin : g_bound
+  for (genvar w = 0; w < uad_pkg::BOUND_WORDS; w++) begin : g_bound
     tech_ram_sdp #(.DEPTH(192), .WIDTH(32)) u_shadow (
       .clk_w (clk_core),
-      .we    (bound_host_we && (host_word == 3'(w) || !row_written[host_row])),
+      .we    (bound_host_we && (host_word == 4'(w) || !row_written[host_row])),
       .waddr (host_row),
-      .wdata ((host_word == 3'(w)) ? op_wdata : 32'd0),
+      .wdata ((host_word == 4'(w)) ? op_wdata : 32'd0),
       .clk_r (clk_core),
       .en_r  (copy_read || bound_host_re),
       .raddr (copy_read ? copy_row : host_row),

@@ -42,7 +42,7 @@ module uad_resolver #(
 
   input  logic                bound_we,
   input  logic [7:0]          bound_row,
-  input  logic [7:0][31:0]    bound_wdata,
+  input  logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata,
 
   output logic                rep_we,
   input  logic                rep_ready,
@@ -303,7 +303,7 @@ module uad_resolver #(
   logic [52:0]       guard_sum;
   logic [49:0]       guard_largest;
   logic [1:0]        window_index;
-  logic [4:0]        bound_bin;
+  logic [5:0]        bound_bin;
   logic [39:0]       bound_excess;
   logic              bound_valid;
   logic [7:0]        bound_value;
@@ -350,16 +350,16 @@ module uad_resolver #(
     .rdata (window_rdata)
   );
 
-  // Active pair bounds, one row of 32 lag bins per (carrier, leaking code, victim code). Rows not
+  // Active pair bounds, one row of 64 lag bins per (carrier, leaking code, victim code). Rows not
   // written since reset read as zero, because the RAM itself has no reset.
   logic [ROWS-1:0] row_written;
   logic [7:0]      bound_raddr;
-  logic [255:0]    bound_rdata;
+  logic [32*uad_pkg::BOUND_WORDS-1:0] bound_rdata;
   logic [7:0]      bound_byte;
 
   assign bound_raddr = {carrier, guard_code[2:0], report_code};
 
-  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(256)) u_bounds (
+  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(32 * uad_pkg::BOUND_WORDS)) u_bounds (
     .clk_w (clk_core),
     .we    (bound_we && bound_row < 8'(ROWS)),
     .waddr (bound_row),
@@ -380,7 +380,7 @@ module uad_resolver #(
 
   assign bound_byte = bound_valid ? bound_rdata[8 * bound_bin +: 8] : 8'd0;
 
-  // Lag bin of the victim's window against a counted window, (d + 256) >>> 4 held to 0 .. 31
+  // Lag bin of the victim's window against a counted window, (d + 256) >>> 3 held to 0 .. 63
   logic [9:0]         guard_pos;
   logic signed [11:0] lag;
 
@@ -389,7 +389,7 @@ module uad_resolver #(
 
   // Fields that one of the two views never reads
   logic unused_fields;
-  assign unused_fields = ^{report_result.windows, guard_result, lag[3:0]};
+  assign unused_fields = ^{report_result.windows, guard_result, lag[2:0]};
 
   // Sliding window sum. The delay line returns m(p - EW) before the write at p lands, which also
   // covers EW = 16 where both addresses are the same.
@@ -1015,7 +1015,7 @@ module uad_resolver #(
         end
 
         S_TERM_BIN: begin
-          bound_bin    <= lag[11] ? 5'd0 : (lag[10:4] > 7'd31) ? 5'd31 : lag[8:4];
+          bound_bin    <= lag[11] ? 6'd0 : (lag[10:3] > 8'd63) ? 6'd63 : lag[8:3];
           bound_excess <= window_rdata[39:0];
           state        <= S_TERM_BYTE;
         end

@@ -333,7 +333,7 @@ module uad_core #(
   logic              lvl_restart;
   logic              bound_we;
   logic [7:0]        bound_row;
-  logic [7:0][31:0]  bound_wdata;
+  logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata;
 
   uad_resolver #(.W(W)) u_resolver (
     .clk_core        (clk_core),

@@ -94,7 +94,7 @@ module tb_regs #(
   logic [2:0][7:0]   restart;
   logic              bound_we;
   logic [7:0]        bound_row;
-  logic [7:0][31:0]  bound_wdata;
+  logic [15:0][31:0] bound_wdata;
   logic              code_we;
   logic [7:0]        code_addr;
   logic [31:0]       code_wdata;
@@ -243,7 +243,7 @@ module tb_regs #(
   end
 
   // Active pair-bound store of the resolver, with the rows of the last copy and its length
-  logic [7:0][31:0] bound_active [192];
+  logic [15:0][31:0] bound_active [192];
   int               bound_rows = 0;
   int               bound_copy_cycles = 0;
   int               bound_copy_start = 0;
@@ -463,10 +463,10 @@ module tb_regs #(
     read_expect(16'h0030, 32'd1024, 2'd0);
     read_expect(16'h0031, 32'd31, 2'd0);
     read_expect(16'h0032, 32'd3, 2'd0);
-    read_expect(16'h0033, 32'd64, 2'd0);
+    read_expect(16'h0033, 32'd160, 2'd0);
     read_expect(16'h0034, 32'd1, 2'd0);
     check(timing_offset == 12'd31, "active TIMING_OFFSET at reset");
-    check(multipath_window == 9'd40 && excess_windows == 3'd3 && guard_share == 9'd64 && floor_mode,
+    check(multipath_window == 9'd40 && excess_windows == 3'd3 && guard_share == 9'd160 && floor_mode,
           "active MULTIPATH_WINDOW, EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE at reset");
     read_expect(16'h0003, 32'h0, 2'd0);
     read_expect(16'h0002, 32'h0, 2'd0);
@@ -495,19 +495,19 @@ module tb_regs #(
 
     // Pair bounds: a row's unwritten words read zero, carrier 3 is no address
     write_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
-    write_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd7, 32'h0102_0304, 2'd0);
-    write_expect(16'h35FF, 32'h8000_0001, 2'd0);
-    write_expect(16'h3600, 32'h1, 2'd2);
-    write_expect(16'h37FF, 32'h1, 2'd2);
+    write_expect(16'h3000 + 16'h400 + 16'h80 * 3 + 16'h10 * 5 + 16'd15, 32'h0102_0304, 2'd0);
+    write_expect(16'h3BFF, 32'h8000_0001, 2'd0);
+    write_expect(16'h3C00, 32'h1, 2'd2);
+    write_expect(16'h3FFF, 32'h1, 2'd2);
     read_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
     read_expect(16'h3001, 32'h0, 2'd0);
-    read_expect(16'h3007, 32'h0, 2'd0);
-    read_expect(16'h3008, 32'h0, 2'd0);
-    read_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd7, 32'h0102_0304, 2'd0);
-    read_expect(16'h3000 + 16'h200 + 16'h40 * 3 + 16'd8 * 5 + 16'd6, 32'h0, 2'd0);
-    read_expect(16'h35FF, 32'h8000_0001, 2'd0);
-    read_expect(16'h3600, 32'h0, 2'd2);
-    read_expect(16'h3800, 32'h0, 2'd2);
+    read_expect(16'h300F, 32'h0, 2'd0);
+    read_expect(16'h3010, 32'h0, 2'd0);
+    read_expect(16'h3000 + 16'h400 + 16'h80 * 3 + 16'h10 * 5 + 16'd15, 32'h0102_0304, 2'd0);
+    read_expect(16'h3000 + 16'h400 + 16'h80 * 3 + 16'h10 * 5 + 16'd14, 32'h0, 2'd0);
+    read_expect(16'h3BFF, 32'h8000_0001, 2'd0);
+    read_expect(16'h3C00, 32'h0, 2'd2);
+    read_expect(16'h3E00, 32'h0, 2'd2);
     write_expect(16'h3001, 32'h0000_0055, 2'd0);
     read_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
     read_expect(16'h3001, 32'h0000_0055, 2'd0);
@@ -531,9 +531,9 @@ module tb_regs #(
     check(excess_windows == 3'd7 && guard_share == 9'h1FF && !floor_mode,
           "active EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE after an idle commit");
     check(bound_rows == 192, $sformatf("%0d pair-bound rows copied in order", bound_rows));
-    check(bound_active[0] == {192'd0, 32'h0000_0055, 32'hDEAD_BEEF}
-          && bound_active[64 + 24 + 5] == {32'h0102_0304, 224'd0}
-          && bound_active[191] == {32'h8000_0001, 224'd0} && bound_active[1] == '0
+    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'hDEAD_BEEF}
+          && bound_active[64 + 24 + 5] == {32'h0102_0304, 480'd0}
+          && bound_active[191] == {32'h8000_0001, 480'd0} && bound_active[1] == '0
           && bound_active[190] == '0, "active pair bounds after an idle commit");
     check(bound_copy_cycles > 0 && bound_copy_cycles <= 200,
           $sformatf("pair-bound copy done after %0d cycles", bound_copy_cycles));
