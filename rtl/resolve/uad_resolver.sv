@@ -8,7 +8,8 @@
 // bounds of the other detected codes' counted windows, at its own window and at its far window, and
 // the eight report entries are written. Queued groups simply wait in the store until their turn.
 module uad_resolver #(
-  parameter int W = 128
+  parameter int W           = 128,
+  parameter int BOUND_WORDS = 16
 ) (
   input  logic                clk_core,
   input  logic                rst_core_n,
@@ -42,7 +43,7 @@ module uad_resolver #(
 
   input  logic                bound_we,
   input  logic [7:0]          bound_row,
-  input  logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata,
+  input  logic [BOUND_WORDS-1:0][31:0] bound_wdata,
 
   output logic                rep_we,
   input  logic                rep_ready,
@@ -354,12 +355,12 @@ module uad_resolver #(
   // written since reset read as zero, because the RAM itself has no reset.
   logic [ROWS-1:0] row_written;
   logic [7:0]      bound_raddr;
-  logic [32*uad_pkg::BOUND_WORDS-1:0] bound_rdata;
+  logic [32*BOUND_WORDS-1:0] bound_rdata;
   logic [7:0]      bound_byte;
 
   assign bound_raddr = {carrier, guard_code[2:0], report_code};
 
-  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(32 * uad_pkg::BOUND_WORDS)) u_bounds (
+  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(32 * BOUND_WORDS)) u_bounds (
     .clk_w (clk_core),
     .we    (bound_we && bound_row < 8'(ROWS)),
     .waddr (bound_row),

@@ -335,7 +335,7 @@ module uad_core #(
   logic [7:0]        bound_row;
   logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata;
 
-  uad_resolver #(.W(W)) u_resolver (
+  uad_resolver #(.W(W), .BOUND_WORDS(uad_pkg::BOUND_WORDS)) u_resolver (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_sync_n),
     .start           (resolver_start),
