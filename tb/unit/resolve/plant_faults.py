@@ -8,7 +8,8 @@ import sys
 RESOLVER = "rtl/resolve/uad_resolver.sv"
 COMBINER = "rtl/comb/uad_combiner.sv"
 
-# name, file, original text, faulty text, testbench, text the failure report must contain
+# name, file, original text, faulty text, testbench, text the failure report must contain. The
+# rows in DRAFTS below carry one more field, the line of the busy-cell resolver that they target.
 FAULTS = [
     ("censor bound", RESOLVER,
      "PROD_W'({m_value, 8'd0}) <= censor_limit", "PROD_W'({m_value, 8'd0}) < censor_limit",
@@ -27,7 +28,7 @@ FAULTS = [
      "resolver", "tie"),
     ("multipath window bound", RESOLVER,
      "distance >= 10'(multipath_set)", "distance > 10'(multipath_set)",
-     "resolver", "collision gap 32"),
+     "resolver", "collision gap 40"),
     ("collision ratio bound", RESOLVER,
      "PROD_W'({far_max, 8'd0}) >= collision_level", "PROD_W'({far_max, 8'd0}) > collision_level",
      "resolver", "collision at the ratio"),
@@ -52,10 +53,7 @@ FAULTS = [
      "resolver", "leakage guard"),
     ("guard limit exclusive", RESOLVER,
      "|| PROD_W'({report_result.energy, 8'd0}) <= guard_limit", "|| PROD_W'({report_result.energy, 8'd0}) < guard_limit",
-     "resolver", "leakage bound"),
-    ("code judged against its own excess", RESOLVER,
-     "? excess_sum - 43'(report_result.energy - te_level[47:8])", "? excess_sum",
-     "resolver", "leakage bound"),
+     "resolver", "flat pair bounds"),
     ("collision limit inclusive", RESOLVER,
      "PROD_W'({report_result.far_energy, 8'd0}) > guard_limit",
      "PROD_W'({report_result.far_energy, 8'd0}) >= guard_limit",
@@ -108,6 +106,92 @@ FAULTS = [
      "combiner", "weights_changed"),
 ]
 
+# Faults in the busy-cell guard, excess, floor and pair-bound store. Their texts are written ahead
+# of that RTL and must be rewritten against it, each on the line named last. Until then each one
+# fails as not found.
+DRAFTS = [
+    ("lag bin offset", RESOLVER,
+     "(lag + 11'sd256) >>> 4", "(lag + 11'sd255) >>> 4",
+     "resolver", "lag bin d = -240",
+     "bin b(d) = (d + 256) >>> 4 of a counted window's lag"),
+    ("upper end bin not held", RESOLVER,
+     "(lag_bin_raw > 6'sd31) ? 5'd31 : 5'(lag_bin_raw)", "5'(lag_bin_raw)",
+     "resolver", "lag bin d = 256",
+     "bin held at 31 for d of 256 and above"),
+    ("lower end bin not held", RESOLVER,
+     "(lag_bin_raw < 6'sd0) ? 5'd0", "(1'b0) ? 5'd0",
+     "resolver", "lag bin d = -257",
+     "bin held at 0 for d below -256"),
+    ("guard share not held at 1.0", RESOLVER,
+     "(guard_share > 9'd256) ? 9'd256 : guard_share", "guard_share",
+     "resolver", "guard share 300",
+     "GUARD_SHARE latched at start and held at 256"),
+    ("share taken of the largest term too", RESOLVER,
+     "term_sum - term_max", "term_sum",
+     "resolver", "guard share",
+     "S - P, the terms after the largest, before the share multiply"),
+    ("largest term from the first code", RESOLVER,
+     "if (term > term_max) term_max <= term;", "if (term_max == '0) term_max <= term;",
+     "resolver", "largest term on the later code",
+     "P(q), the largest t_j of the other detected codes"),
+    ("far window judged at p*", RESOLVER,
+     "guard_position <= report_result.far_position;", "guard_position <= report_result.position;",
+     "resolver", "collision at p",
+     "the position at which G_k is formed for the collision test"),
+    ("far window tie to the later start", RESOLVER,
+     "40'(window_sum) > far_max", "40'(window_sum) >= far_max",
+     "resolver", "far window tie",
+     "p_far, the earliest of equal far windows"),
+    ("excess windows closer than EW", RESOLVER,
+     "window_pos >= counted_start[n] + 10'(window_length)", "window_pos > counted_start[n] + 10'(window_length)",
+     "resolver", "excess separation",
+     "the EW separation of a further window from every counted start"),
+    ("excess window below threshold counted", RESOLVER,
+     "next_above && count < windows_allowed", "count < windows_allowed",
+     "resolver", "excess",
+     "the threshold compare that ends the further-window search"),
+    ("excess tie to the later start", RESOLVER,
+     "40'(window_sum) > next_max", "40'(window_sum) >= next_max",
+     "resolver", "excess tie",
+     "the earliest of equal further windows"),
+    ("excess windows not held at 4", RESOLVER,
+     "(excess_windows > 3'd4) ? 3'd4 : excess_windows", "excess_windows",
+     "resolver", "excess windows 5",
+     "R latched at start, 5 to 7 read as 4"),
+    ("excess windows 0 not read as 1", RESOLVER,
+     "(excess_windows == 3'd0) ? 3'd1", "(1'b0) ? 3'd1",
+     "resolver", "excess windows 0",
+     "R latched at start, 0 read as 1"),
+    ("own code's term counted", RESOLVER,
+     "if (leak_code != report_code && detected[leak_code])", "if (detected[leak_code])",
+     "resolver", "excess windows",
+     "j != k in the sum of terms onto code k"),
+    ("floor follows L in mode 1", RESOLVER,
+     "(floor_mode_set && previous_level < level) ? previous_level : level", "level",
+     "resolver", "floor mode 1 step 1",
+     "the floor target T = min(L, L') with FLOOR_MODE bit 0"),
+    ("previous level kept over a restart", RESOLVER,
+     "previous_we = state == S_FLOOR_WRITE;", "previous_we = state == S_FLOOR_WRITE && !restart_now;",
+     "resolver", "floor mode 1 step 2",
+     "L' written with L on every update, restart or not"),
+    ("previous level written for disabled codes", RESOLVER,
+     "codes_on[slot] && state == S_FLOOR_WRITE", "state == S_FLOOR_WRITE",
+     "resolver", "floor mode 1 step 2",
+     "L' written only for a code that is processed"),
+    ("bound row without its carrier", RESOLVER,
+     ".waddr (bound_row),", ".waddr ({2'b00, bound_row[5:0]}),",
+     "resolver", "pair bounds by carrier",
+     "write address of the pair-bound store"),
+    ("bound written without its enable", RESOLVER,
+     ".we    (bound_we),", ".we    (1'b1),",
+     "resolver", "every pair-bound row",
+     "write enable of the pair-bound store"),
+    ("bound rows transposed", RESOLVER,
+     "{carrier, leak_code, report_code}", "{carrier, report_code, leak_code}",
+     "resolver", "pair bounds by carrier",
+     "read address of the pair-bound store, row 64 c + 8 j + k"),
+]
+
 
 def main():
     build = os.path.join(os.environ.get("BUILD", "build"), "resolve", "faults")
@@ -115,7 +199,8 @@ def main():
     only = sys.argv[1:]
     caught = 0
     missed = []
-    for index, (name, path, original, faulty, bench, message) in enumerate(FAULTS):
+    faults = [row + (None,) for row in FAULTS] + DRAFTS
+    for index, (name, path, original, faulty, bench, message, target) in enumerate(faults):
         if only and str(index) not in only:
             continue
         area = os.path.join(build, f"{index:02d}")
@@ -123,14 +208,15 @@ def main():
         rtl = os.path.join(area, "rtl")
         for folder in ("rtl/comb", "rtl/resolve"):
             shutil.copytree(folder, os.path.join(area, folder))
-        target = os.path.join(area, path)
-        with open(target) as handle:
+        copy = os.path.join(area, path)
+        with open(copy) as handle:
             text = handle.read()
         if text.count(original) != 1:
-            missed.append(f"{index} {name}: original text found {text.count(original)} times")
-            print(f"fault {index:2d} {name}: original text found {text.count(original)} times in {path}")
+            where = f" (to be written against: {target})" if target else ""
+            missed.append(f"{index} {name}: original text found {text.count(original)} times{where}")
+            print(f"fault {index:2d} {name}: original text found {text.count(original)} times in {path}{where}")
             continue
-        with open(target, "w") as handle:
+        with open(copy, "w") as handle:
             handle.write(text.replace(original, faulty))
 
         comb = os.path.join(rtl, "comb", "uad_combiner.sv")

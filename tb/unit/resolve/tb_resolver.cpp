@@ -24,14 +24,43 @@
 #define TB_COLS 4
 #endif
 
+// Resolver state index of S_WAIT, in the order of the state enumeration
+#ifndef TB_STATE_WAIT
+#define TB_STATE_WAIT 3
+#endif
+
 namespace {
 
 constexpr int kMaxPositions = 2 * TB_W;
 constexpr int kCols = TB_COLS;
 constexpr uint64_t kMetricMask = (uint64_t(1) << 36) - 1;
 
-// Resolver state index of S_WAIT, in the order of the state enumeration
-constexpr int kStateWait = 3;
+// Core cycles per chip that go with each window (56.32 and 51.2 MHz)
+static_assert(TB_W == 141 || TB_W == 128, "no core clock known for this window");
+constexpr int kChipCycles = TB_W == 141 ? 44 : 40;
+
+// Report deadline margin left to the resolver after the last metric. The window of WINDOW_START
+// 2118 ends at chip 1059 + W + 128, processing starts 64 chips later, the correlation may use its
+// whole 80 % budget (5,120 chips) and the reports are due at chip 1216 + 6400.
+constexpr int kWindowEndChip = 1059 + TB_W + 128;
+constexpr uint64_t kTailLimitChips = 1216 + 6400 - (kWindowEndChip + 64) - 5120;
+constexpr uint64_t kTailLimit = kTailLimitChips * kChipCycles;
+
+// Windows counted in a code's excess, with their starts and excesses when those are given
+struct ExpectWindows {
+  int carrier;
+  int code;
+  size_t count;
+  std::vector<int> starts;
+  std::vector<uint64_t> excess;
+};
+
+struct ExpectLevel {
+  int carrier;
+  int code;
+  uint64_t level;
+  uint64_t floor;
+};
 
 struct Subframe {
   std::string name;
@@ -42,8 +71,11 @@ struct Subframe {
   int npos_register = kMaxPositions;
   int pass_period = 0;  // cycles from one pass to the next, 0 for back-to-back metrics
   std::array<std::array<std::vector<uint64_t>, 8>, 3> profile;
-  // Hand-worked statuses {carrier, code, status} that the reference must give
+  // Hand-worked statuses {carrier, code, status}, windows and levels that the reference must give
   std::vector<std::array<int, 3>> expect_status;
+  std::vector<ExpectWindows> expect_windows;
+  std::vector<ExpectLevel> expect_levels;
+  bool quiet = false;  // no summary line, for long series of similar subframes
 };
 
 struct Written {
@@ -80,18 +112,25 @@ class Bench {
     dut_->floor_shift = 0;
     dut_->censor = 0;
     dut_->timing_offset = 0;
-    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
+    dut_->excess_windows = 0;
+    dut_->guard_share = 0;
+    dut_->floor_mode = 0;
+    dut_->bound_we = 0;
+    dut_->bound_row = 0;
+    for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = 0;
     dut_->restart = 0;
     dut_->rep_ready = 0;
     dut_->eval();
     for (int i = 0; i < 4; i++) tick();
     dut_->rst_core_n = 1;
     tick();
-    for (auto& row : floor_) row.fill(0);
   }
 
   int failures = 0;
   uint64_t longest_tail = 0;
+  int model_compared = 0;
+  int rows_written = 0;
+  int wait_seen = 0;
 
   void run(Subframe& sf) {
     const int P = ref::clamp_positions(sf.npos_register, kMaxPositions);
@@ -116,11 +155,12 @@ class Bench {
         entries[k] = ref::resolve(sf.profile[c][k], sf.settings, floor_[c][k], restart_[c][k], &level);
         expected_levels[c * 8 + k] = level;
       }
+      hand_check(sf, c, entries, expected_levels);
       ref::guard(entries, sf.codes[c], sf.settings, c);
       for (const auto& [carrier, code, status] : sf.expect_status) {
         if (carrier == c && entries[code].status != status) {
-          fail(sf.name, "reference gives carrier %d code %d status %d, expected %d", c, code, entries[code].status,
-               status);
+          reference_fail(sf.name, "reference gives carrier %d code %d status %d, expected %d", c, code,
+                         entries[code].status, status);
         }
       }
       model_check(sf, c, P, entries, expected_levels);
@@ -130,6 +170,9 @@ class Bench {
     }
 
     model_first_ = false;
+
+    // Pair bounds, every row after reset and then only the rows that change
+    write_bounds(sf.settings.bounds);
 
     // Settings and start
     const ref::Settings& s = sf.settings;
@@ -146,15 +189,9 @@ class Bench {
     dut_->floor_shift = s.floor_shift;
     dut_->censor = s.censor;
     dut_->timing_offset = s.timing_offset & 0xFFF;
-    for (int i = 0; i < 7; i++) dut_->leakage_bound[i] = 0;
-    for (int c = 0; c < 3; c++) {
-      for (int k = 0; k < 8; k++) {
-        for (int b = 0; b < 9; b++) {
-          const int bit = (c * 8 + k) * 9 + b;
-          if ((s.leakage_bound[c][k] >> b) & 1) dut_->leakage_bound[bit / 32] |= 1u << (bit % 32);
-        }
-      }
-    }
+    dut_->excess_windows = s.excess_windows & 0x7;
+    dut_->guard_share = s.guard_share & 0x1FF;
+    dut_->floor_mode = s.floor_mode & 1;
     dut_->seq = ++seq_;
     entries_.clear();
     levels_.clear();
@@ -185,8 +222,10 @@ class Bench {
             dut_->met_last = last;
             if (last && sf.pass_period >= 128) {
               // At the full pass rate the previous group must be resolved before this one ends
-              if (dut_->rootp->uad_resolver__DOT__state != kStateWait) {
+              if (dut_->rootp->uad_resolver__DOT__state != TB_STATE_WAIT) {
                 fail(sf.name, "resolver still busy with the previous group when carrier %d group %d ended", c, g);
+              } else {
+                wait_seen++;
               }
             }
             tick();
@@ -255,10 +294,34 @@ class Bench {
       counts[words[0] >> 30]++;
       if (first_timing < 0 && (words[0] >> 30) == 1) first_timing = words[0] & 0x7FF;
     }
-    std::printf("resolver: %-26s %2zu entries, %2zu levels, none/acc/coll/guard %2d/%2d/%2d/%2d, T8 %5d, "
-                "%6" PRIu64 " cycles after the last group\n",
-                sf.name.c_str(), entries_.size(), levels_.size(), counts[0], counts[1], counts[2], counts[3],
-                first_timing, done_cycle_ - last_group_end);
+    if (!sf.quiet) {
+      std::printf("resolver: %-34s %2zu entries, %2zu levels, none/acc/coll/guard %2d/%2d/%2d/%2d, T8 %5d, "
+                  "%6" PRIu64 " cycles after the last group\n",
+                  sf.name.c_str(), entries_.size(), levels_.size(), counts[0], counts[1], counts[2], counts[3],
+                  first_timing, done_cycle_ - last_group_end);
+    }
+  }
+
+  template <typename... Args>
+  void fail(const std::string& name, const char* format, Args... args) {
+    if (failures < 40) {
+      std::printf("FAIL resolver %s: ", name.c_str());
+      std::printf(format, args...);
+      std::printf("\n");
+    }
+    failures++;
+  }
+
+  // A hand-worked value, the reference and the model that disagree make the expected results
+  // themselves wrong, so these are all printed whatever the RTL does
+  int reference_failures = 0;
+  template <typename... Args>
+  void reference_fail(const std::string& name, const char* format, Args... args) {
+    std::printf("FAIL resolver %s: ", name.c_str());
+    std::printf(format, args...);
+    std::printf("\n");
+    reference_failures++;
+    failures++;
   }
 
  private:
@@ -269,14 +332,69 @@ class Bench {
   uint32_t seq_ = 0;
   int done_count_ = 0;
   int late_entries_ = 0;
-  std::array<std::array<uint64_t, 8>, 3> floor_{};
+  std::array<std::array<ref::FloorState, 8>, 3> floor_{};
   std::array<std::array<bool, 8>, 3> restart_{};
   bool first_ = true;
   std::map<int, Written> entries_;
+  std::map<int, ref::Level> levels_;
   std::array<std::array<uint64_t, 8>, 3> model_floor_{};
+  std::array<std::array<uint64_t, 8>, 3> model_previous_{};
   bool model_first_ = true;
+  ref::PairBounds store_{};
+  bool store_written_ = false;
 
-  // The bit-exact model's step functions on the same profiles must give the same words and levels
+  // Rows go in one per cycle, with an idle cycle after every fifth so that the write enable toggles
+  void write_bounds(const ref::PairBounds& bounds) {
+    int count = 0;
+    for (int c = 0; c < 3; c++) {
+      for (int j = 0; j < 8; j++) {
+        for (int k = 0; k < 8; k++) {
+          if (store_written_ && bounds[c][j][k] == store_[c][j][k]) continue;
+          dut_->bound_we = 1;
+          dut_->bound_row = 64 * c + 8 * j + k;
+          for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = ref::bound_word(bounds, c, j, k, w);
+          tick();
+          dut_->bound_we = 0;
+          if (++count % 5 == 0) tick();
+        }
+      }
+    }
+    // Data left on the port while the enable is low must not be written
+    dut_->bound_row = 0;
+    for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = 0xFFFFFFFFu;
+    tick();
+    store_ = bounds;
+    store_written_ = true;
+    rows_written += count;
+  }
+
+  // Hand-worked windows and levels against the reference, before the guard
+  void hand_check(const Subframe& sf, int c, const std::array<ref::Entry, 8>& entries,
+                  const std::map<int, ref::Level>& levels) {
+    for (const ExpectWindows& expect : sf.expect_windows) {
+      if (expect.carrier != c) continue;
+      const ref::Entry& entry = entries[expect.code];
+      bool same = entry.windows.size() == expect.count;
+      for (size_t n = 0; same && n < expect.starts.size(); n++) same = entry.windows[n].start == expect.starts[n];
+      for (size_t n = 0; same && n < expect.excess.size(); n++) same = entry.windows[n].excess == expect.excess[n];
+      if (!same) {
+        reference_fail(sf.name, "reference counts %zu windows on carrier %d code %d (first at %d), expected %zu",
+             entry.windows.size(), c, expect.code, entry.windows.empty() ? -1 : entry.windows[0].start,
+             expect.count);
+      }
+    }
+    for (const ExpectLevel& expect : sf.expect_levels) {
+      if (expect.carrier != c) continue;
+      const ref::Level& level = levels.at(c * 8 + expect.code);
+      if (level.level != expect.level || level.floor != expect.floor) {
+        reference_fail(sf.name, "reference gives carrier %d code %d L %" PRIu64 " F %" PRIu64 ", expected %" PRIu64
+             " %" PRIu64, c, expect.code, level.level, level.floor, expect.level, expect.floor);
+      }
+    }
+  }
+
+  // The bit-exact model's step functions on the same profiles must give the same words, levels
+  // and counted windows
   void model_check(const Subframe& sf, int c, int P, const std::array<ref::Entry, 8>& entries,
                    const std::map<int, ref::Level>& levels) {
     uad::dsp::ResolverSettings settings;
@@ -289,23 +407,40 @@ class Bench {
     settings.floor_shift = sf.settings.floor_shift;
     settings.censor = sf.settings.censor;
     settings.timing_offset = sf.settings.timing_offset;
+    settings.excess_windows = sf.settings.excess_windows;
+    settings.guard_share = sf.settings.guard_share;
+    settings.floor_mode = sf.settings.floor_mode;
     std::array<uad::dsp::CodeResult, 8> results{};
     bool enabled[8];
     for (int k = 0; k < 8; k++) {
       enabled[k] = (sf.codes[c] >> k) & 1;
       if (!enabled[k]) continue;
       const bool restart = model_first_ || ((sf.restart[c] >> k) & 1);
-      results[k] = uad::dsp::resolve_profile(sf.profile[c][k].data(), P, settings, model_floor_[c][k], restart);
+      results[k] = uad::dsp::resolve_profile(sf.profile[c][k].data(), P, settings, model_floor_[c][k],
+                                             model_previous_[c][k], restart);
       model_floor_[c][k] = results[k].floor;
+      model_previous_[c][k] = results[k].level.level;
       const ref::Level& level = levels.at(c * 8 + k);
       if (results[k].level.mean != level.mean || results[k].level.level != level.level ||
           results[k].floor != level.floor || results[k].effective != level.effective) {
-        fail(sf.name, "reference and model differ on the level of carrier %d code %d", c, k);
+        reference_fail(sf.name, "reference and model differ on the level of carrier %d code %d", c, k);
+      }
+      bool same = results[k].windows == static_cast<int>(entries[k].windows.size());
+      for (int n = 0; same && n < results[k].windows; n++) {
+        same = results[k].window_position[n] == entries[k].windows[n].start &&
+               results[k].window_excess[n] == entries[k].windows[n].excess;
+      }
+      if (!same || results[k].far_position != entries[k].far_position) {
+        reference_fail(sf.name, "reference and model differ on the windows of carrier %d code %d", c, k);
       }
     }
-    uint32_t bounds[8];
-    for (int k = 0; k < 8; k++) bounds[k] = sf.settings.leakage_bound[c][k];
-    uad::dsp::leakage_guard(results.data(), enabled, 8, settings.leakage_ratio, bounds, settings.threshold);
+    std::vector<uint32_t> bounds(8 * 8 * 8);
+    for (int j = 0; j < 8; j++) {
+      for (int k = 0; k < 8; k++) {
+        for (int w = 0; w < 8; w++) bounds[(j * 8 + k) * 8 + w] = ref::bound_word(sf.settings.bounds, c, j, k, w);
+      }
+    }
+    uad::dsp::leakage_guard(results.data(), enabled, 8, settings, bounds.data());
     for (int k = 0; k < 8; k++) {
       if (!enabled[k]) continue;
       uad::ReportEntry entry;
@@ -315,27 +450,11 @@ class Bench {
       entry.peak = results[k].peak;
       entry.floor = results[k].effective;
       if (entry.words() != entries[k].words()) {
-        fail(sf.name, "reference and model differ on carrier %d code %d: status %d/%d T8 %d/%d", c, k,
+        reference_fail(sf.name, "reference and model differ on carrier %d code %d: status %d/%d T8 %d/%d", c, k,
              entries[k].status, entry.status, entries[k].timing, entry.timing);
       }
       model_compared++;
     }
-  }
-
- public:
-  int model_compared = 0;
-
- private:
-  std::map<int, ref::Level> levels_;
-
-  template <typename... Args>
-  void fail(const std::string& name, const char* format, Args... args) {
-    if (failures < 40) {
-      std::printf("FAIL resolver %s: ", name.c_str());
-      std::printf(format, args...);
-      std::printf("\n");
-    }
-    failures++;
   }
 
   // The report table takes an entry only on every other edge, as at its divided clock's phase
@@ -376,13 +495,23 @@ ref::Settings defaults() {
   ref::Settings s;
   s.threshold = 24 * 256;
   s.energy_window = 8;
-  s.multipath_window = 32;
+  s.multipath_window = uad::dsp::kMultipathWindowReset;
   s.collision_ratio = 128;
   s.timing_fraction = 128;
   s.leakage_ratio = 16;
   s.floor_shift = 3;
   s.censor = 1024;
+  s.excess_windows = uad::dsp::kExcessWindowsReset;
+  s.guard_share = uad::dsp::kGuardShareReset;
+  s.floor_mode = uad::dsp::kFloorModeReset;
   return s;
+}
+
+// Bound of every other code of carrier c onto code k, in every lag bin
+void bound_onto(ref::Settings& s, int c, int k, uint8_t value) {
+  for (int j = 0; j < 8; j++) {
+    if (j != k) s.bounds[c][j][k].fill(value);
+  }
 }
 
 Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos) {
@@ -412,10 +541,19 @@ Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos
       }
     }
   }
-  // Leakage bounds from none to about 0.19, so that some weaker accesses are guarded
-  for (auto& carrier : sf.settings.leakage_bound) {
-    for (auto& bound : carrier) bound = (rng() % 4 == 0) ? 0 : static_cast<uint32_t>(rng() % 48);
+  // Pair bounds from none to about 0.19 in random bins, so that some weaker accesses are guarded,
+  // and the busy-cell settings over their whole fields
+  for (auto& carrier : sf.settings.bounds) {
+    for (auto& leaking : carrier) {
+      for (auto& row : leaking) {
+        const bool none = rng() % 4 == 0;
+        for (auto& bin : row) bin = none ? 0 : static_cast<uint8_t>(rng() % 48);
+      }
+    }
   }
+  sf.settings.excess_windows = static_cast<uint32_t>(rng() % 8);
+  sf.settings.guard_share = static_cast<uint32_t>(rng() % 512);
+  sf.settings.floor_mode = static_cast<uint32_t>(rng() % 2);
   return sf;
 }
 
@@ -433,6 +571,174 @@ Subframe edge_case(const std::string& name, uint64_t before, uint64_t at_edge, i
   m[q - 1] = before;
   m[q] = at_edge;
   sf.profile[0][0] = m;
+  return sf;
+}
+
+// Probe cases. THRESHOLD is one above a multiple of 256, so that THRESHOLD x E is E modulo 256 and
+// the victim's own level can put its limit anywhere modulo 256. The aggressors sit on a level of
+// 1024, where floor(THRESHOLD x E / 256) is exactly 24,580.
+constexpr uint32_t kProbeThreshold = 24 * 256 + 1;
+constexpr uint64_t kProbeLevel = 1024;
+constexpr uint64_t kProbeOwn = 24580;
+
+struct Aggressor {
+  std::vector<uint64_t> profile;
+  std::array<uint8_t, 32> row{};                  // bound onto the victim, by lag bin
+  std::vector<std::pair<int, uint64_t>> windows;  // hand-worked counted windows (start, excess)
+};
+
+// Level 1024 with blocks of EW metrics {start, value}
+std::vector<uint64_t> blocks(std::vector<std::array<uint64_t, 2>> list, int ew) {
+  std::vector<uint64_t> m(kMaxPositions, kProbeLevel);
+  for (const auto& [start, value] : list) {
+    for (int i = 0; i < ew; i++) m[start + i] = value;
+  }
+  return m;
+}
+
+Aggressor spike(int at, uint64_t value, std::array<uint8_t, 32> row) {
+  Aggressor a;
+  a.profile = blocks({{uint64_t(at), value}}, 1);
+  a.row = row;
+  a.windows = {{at, value - kProbeOwn}};
+  return a;
+}
+
+std::array<uint8_t, 32> uniform_row(uint8_t value) {
+  std::array<uint8_t, 32> row;
+  row.fill(value);
+  return row;
+}
+
+// Bins with values apart by at least 4, so that a window taken in the wrong bin changes the limit
+std::array<uint8_t, 32> sloped_row(int first, int step) {
+  std::array<uint8_t, 32> row;
+  for (int b = 0; b < 32; b++) row[b] = static_cast<uint8_t>(first + step * b);
+  return row;
+}
+
+// The part of the victim's limit above THRESHOLD x E: the largest term whole and GUARD_SHARE of
+// the others, each term summed over the aggressor's hand-worked windows
+uint64_t probe_term(const std::vector<Aggressor>& aggressors, int position, uint32_t share) {
+  uint64_t sum = 0;
+  uint64_t largest = 0;
+  for (const Aggressor& a : aggressors) {
+    uint64_t term = 0;
+    for (const auto& [start, excess] : a.windows) term += a.row[ref::lag_bin(position - start)] * excess;
+    sum += term;
+    largest = std::max(largest, term);
+  }
+  return largest + ((std::min<uint32_t>(share, 256) * (sum - largest)) >> 8);
+}
+
+// Victim profile on its own level with a window of EW metrics summing to energy at position and a
+// single metric of energy / 2 sixty positions away, which is its own second window
+std::vector<uint64_t> victim_profile(uint64_t level, int position, uint64_t energy, int ew) {
+  std::vector<uint64_t> m(kMaxPositions, level);
+  const uint64_t part = energy / ew;
+  for (int i = 0; i < ew - 1; i++) m[position + i] = part;
+  m[position + ew - 1] = energy - (ew - 1) * part;
+  m[position >= 60 ? position - 60 : position + 60] = energy / 2;
+  return m;
+}
+
+// Level from 1024 to 1279 that makes THRESHOLD x E + term equal to residue modulo 256
+uint64_t victim_level(uint64_t term, uint64_t residue) {
+  return kProbeLevel + ((residue + 256 - term % 256) % 256);
+}
+
+// The aggressors are codes 0 to n - 1 and the victim is code n, on carriers 0 and 1. On carrier 0
+// the victim's window is exactly at its limit (256 s = THRESHOLD x E + term) and guarded, on
+// carrier 1 it is one above and kept, so the limit that the RTL forms is pinned to within one.
+// Only the rows onto the victim are set, beside a full diagonal that must never count.
+Subframe probe_case(const std::string& name, ref::Settings settings, const std::vector<Aggressor>& aggressors,
+                    int position) {
+  Subframe sf;
+  sf.name = name;
+  sf.carriers = 0x3;
+  const int n = static_cast<int>(aggressors.size());
+  const uint8_t codes = static_cast<uint8_t>((2 << n) - 1);
+  sf.codes = {codes, codes, 0};
+  sf.restart = {codes, codes, 0};
+  sf.settings = settings;
+  sf.settings.threshold = kProbeThreshold;
+  sf.settings.leakage_ratio = 0;
+  sf.settings.collision_ratio = 511;
+  const int ew = ref::clamp_window(settings.energy_window, kMaxPositions);
+  const uint64_t term = probe_term(aggressors, position, settings.guard_share);
+  for (int c = 0; c < 2; c++) {
+    for (int a = 0; a < n; a++) {
+      sf.profile[c][a] = aggressors[a].profile;
+      std::copy(aggressors[a].row.begin(), aggressors[a].row.end(), sf.settings.bounds[c][a][n].begin());
+      ExpectWindows expect{c, a, aggressors[a].windows.size(), {}, {}};
+      for (const auto& [start, excess] : aggressors[a].windows) {
+        expect.starts.push_back(start);
+        expect.excess.push_back(excess);
+      }
+      sf.expect_windows.push_back(expect);
+      sf.expect_status.push_back({c, a, 1});
+    }
+    for (int k = 0; k <= n; k++) sf.settings.bounds[c][k][k].fill(255);
+    const uint64_t level = victim_level(term, c == 0 ? 0 : 255);
+    const uint64_t energy = (kProbeThreshold * level + term + c) / 256;
+    sf.profile[c][n] = victim_profile(level, position, energy, ew);
+    sf.expect_status.push_back({c, n, c == 0 ? 3 : 1});
+  }
+  return sf;
+}
+
+// The collision judged at p_far. Code 0 has one window at 100 with excess 75,420, and code 1 has p*
+// at 150 (bin 19 of it) and its strongest far window at 230 (bin 24), or two equal ones at 210
+// (bin 22) and 230 with tie set. On carrier 0 the far window is exactly at its limit and the code
+// is accepted, on carrier 1 one above and collided.
+Subframe far_case(const std::string& name, uint8_t peak_bound, uint8_t far_bound, bool tie) {
+  Subframe sf;
+  sf.name = name;
+  sf.carriers = 0x3;
+  sf.codes = {0x03, 0x03, 0};
+  sf.restart = {0x03, 0x03, 0};
+  sf.settings = defaults();
+  sf.settings.threshold = kProbeThreshold;
+  sf.settings.energy_window = 1;
+  sf.settings.leakage_ratio = 0;
+  sf.settings.collision_ratio = 64;
+  const int far = tie ? 210 : 230;
+  std::array<uint8_t, 32> row = uniform_row(255);
+  row[ref::lag_bin(150 - 100)] = peak_bound;
+  row[ref::lag_bin(far - 100)] = far_bound;
+  const Aggressor aggressor = spike(100, 100000, row);
+  for (int c = 0; c < 2; c++) {
+    sf.profile[c][0] = aggressor.profile;
+    sf.settings.bounds[c][0][1] = row;
+    sf.settings.bounds[c][1][1].fill(255);
+    const uint64_t far_term = uint64_t(far_bound) * aggressor.windows[0].second;
+    const uint64_t peak_term = uint64_t(peak_bound) * aggressor.windows[0].second;
+    const uint64_t level = victim_level(far_term, c == 0 ? 0 : 255);
+    const uint64_t far_energy = (kProbeThreshold * level + far_term + c) / 256;
+    const uint64_t energy = std::max((kProbeThreshold * level + peak_term) / 256 + 1, far_energy) + 100;
+    std::vector<uint64_t> m(kMaxPositions, level);
+    m[150] = energy;
+    m[far] = far_energy;
+    if (tie) m[230] = far_energy;
+    sf.profile[c][1] = m;
+    sf.expect_status.push_back({c, 0, 1});
+    sf.expect_status.push_back({c, 1, c == 0 ? 1 : 2});
+  }
+  return sf;
+}
+
+// Flat profiles at given levels on codes 0 to 3 of carrier 0
+Subframe floor_case(const std::string& name, uint32_t mode, std::array<uint64_t, 4> levels, uint8_t codes,
+                    uint8_t restart) {
+  Subframe sf;
+  sf.name = name;
+  sf.carriers = 0x1;
+  sf.codes = {codes, 0, 0};
+  sf.restart = {restart, 0, 0};
+  sf.settings = defaults();
+  sf.settings.floor_shift = 2;
+  sf.settings.floor_mode = mode;
+  for (int k = 0; k < 4; k++) sf.profile[0][k] = std::vector<uint64_t>(kMaxPositions, levels[k]);
   return sf;
 }
 
@@ -455,12 +761,33 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
   {
-    // The slowest tail: every code detected, so each one runs its timing and guard multiplies
+    // The slowest tail: every code detected with four windows above threshold, R = 4, a far window
+    // strong enough to be judged at p_far and nonzero bounds in every bin
     Subframe sf = random_subframe(rng, "full rate, all detected", kMaxPositions);
     sf.pass_period = 128;
     for (auto& carrier : sf.profile) {
       for (auto& code : carrier) {
-        for (int i = 0; i < 6; i++) code[40 + i] += 500000000;
+        for (int i = 0; i < 6; i++) {
+          code[40 + i] += 500000000;
+          code[100 + i] += 450000000;
+          code[160 + i] += 400000000;
+          code[220 + i] += 350000000;
+        }
+      }
+    }
+    sf.settings.excess_windows = 4;
+    sf.settings.guard_share = 64;
+    sf.settings.leakage_ratio = 0;
+    for (auto& carrier : sf.settings.bounds) {
+      for (auto& leaking : carrier) {
+        for (auto& row : leaking) {
+          for (auto& bin : row) bin = static_cast<uint8_t>(rng() % 16 + 1);
+        }
+      }
+    }
+    for (int c = 0; c < 3; c++) {
+      for (int k = 0; k < 8; k++) {
+        sf.expect_windows.push_back(ExpectWindows{c, k, 4, {}, {}});
       }
     }
     cases.push_back(sf);
@@ -540,7 +867,8 @@ int main(int argc, char** argv) {
   }
 
   // Collision exactly at and just inside the multipath window, single-position windows
-  for (int gap : {32, 31}) {
+  const int gap_reset = static_cast<int>(uad::dsp::kMultipathWindowReset);
+  for (int gap : {gap_reset, gap_reset - 1}) {
     Subframe sf = edge_case("collision gap " + std::to_string(gap), 1000, 1000000, 60);
     sf.settings.energy_window = 1;
     sf.profile[0][0][60 + gap] = 600000;
@@ -628,23 +956,28 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
 
-  // Leakage bound with E = 1000 and THRESHOLD = 24 x 256, so a code's excess over its threshold is
-  // s_max - 24,000. On carrier 1, code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and
-  // is guarded, and code 0 is judged against code 1's excess alone, so a bound of 511 keeps it.
-  // Carrier 2 repeats this with code 1 one above, which is kept. On carrier 0 the excesses of codes
-  // 0 and 1 (32,000,000 each) add up, so code 2 at exactly 16 x 64,000,000 above its threshold is
-  // guarded where the larger excess alone would keep it.
+  // Pair bounds flat over the lag bins, one window per code and GUARD_SHARE 1.0, with E = 1000 and
+  // THRESHOLD = 24 x 256, so a code's excess over its threshold is s_max - 24,000. On carrier 1,
+  // code 1 sits exactly at 256 s = THRESHOLD x E + 16 x 63,976,000 and is guarded, and code 0 is
+  // judged against code 1's excess alone, so a bound of 255 keeps it. Carrier 2 repeats this with
+  // code 1 one above, which is kept. On carrier 0 the excesses of codes 0 and 1 (32,000,000 each)
+  // add up, so code 2 at exactly 16 x 64,000,000 above its threshold is guarded where the larger
+  // excess alone would keep it.
   {
     Subframe sf;
-    sf.name = "leakage bound";
+    sf.name = "flat pair bounds";
     sf.carriers = 0x7;
     sf.codes = {0x07, 0x03, 0x03};
     sf.restart = {0x07, 0x03, 0x03};
     sf.settings = defaults();
     sf.settings.leakage_ratio = 0;
-    sf.settings.leakage_bound[0] = {16, 16, 16, 0, 0, 0, 0, 0};
-    sf.settings.leakage_bound[1] = {511, 16, 0, 0, 0, 0, 0, 0};
-    sf.settings.leakage_bound[2] = {511, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.excess_windows = 1;
+    sf.settings.guard_share = 256;
+    for (int k = 0; k < 3; k++) bound_onto(sf.settings, 0, k, 16);
+    for (int c = 1; c < 3; c++) {
+      bound_onto(sf.settings, c, 0, 255);
+      bound_onto(sf.settings, c, 1, 16);
+    }
     for (int c = 0; c < 3; c++) {
       for (int k = 0; k < 3; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
     }
@@ -674,8 +1007,11 @@ int main(int argc, char** argv) {
     sf.restart = {0, 0x03, 0x03};
     sf.settings = defaults();
     sf.settings.leakage_ratio = 0;
-    sf.settings.leakage_bound[1] = {16, 16, 0, 0, 0, 0, 0, 0};
-    sf.settings.leakage_bound[2] = {16, 16, 0, 0, 0, 0, 0, 0};
+    sf.settings.excess_windows = 1;
+    for (int c = 1; c < 3; c++) {
+      bound_onto(sf.settings, c, 0, 16);
+      bound_onto(sf.settings, c, 1, 16);
+    }
     const uint64_t second[3] = {0, 502812, 510000};
     for (int c = 1; c < 3; c++) {
       for (int k = 0; k < 2; k++) sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 1000);
@@ -688,6 +1024,234 @@ int main(int argc, char** argv) {
     sf.profile[1][1][177] = 502816;
     sf.expect_status = {{1, 0, 1}, {1, 1, 1}, {2, 0, 1}, {2, 1, 2}};
     cases.push_back(sf);
+  }
+
+  // Excess windows, probed through the limit that they give another code. EW = 4 on a level of 1024,
+  // so a window's excess is s - 24,580, and the bounds onto the victim at 250 rise by 4 per bin.
+  ref::Settings probe = defaults();
+  probe.energy_window = 4;
+  const std::array<uint8_t, 32> slope = sloped_row(100, 4);
+  {
+    // Five blocks of 4 x 100,000 down to 4 x 30,000, counted strongest first up to R
+    Aggressor five;
+    five.profile = blocks({{40, 100000}, {80, 80000}, {120, 60000}, {160, 40000}, {200, 30000}}, 4);
+    five.row = slope;
+    const std::vector<std::pair<int, uint64_t>> all = {{40, 375420}, {80, 295420}, {120, 215420}, {160, 135420}};
+    const int counted[8] = {1, 1, 2, 3, 4, 4, 4, 4};
+    for (uint32_t r : {0u, 1u, 2u, 3u, 4u, 5u, 7u}) {
+      probe.excess_windows = r;
+      five.windows.assign(all.begin(), all.begin() + counted[r]);
+      cases.push_back(probe_case("excess windows " + std::to_string(r), probe, {five}, 250));
+    }
+  }
+  probe.excess_windows = 4;
+  {
+    // Blocks at 96 (4 x 50,000), 100 (4 x 100,000) and 104 (4 x 40,000). After 100, the starts 97
+    // (250,000) and 103 (220,000) lie EW - 1 away and never count, while 96 (200,000) and then 104
+    // (160,000) lie exactly EW away. The fourth search finds only windows of 4096 and stops.
+    Aggressor sides;
+    sides.profile = blocks({{96, 50000}, {100, 100000}, {104, 40000}}, 4);
+    sides.row = slope;
+    sides.windows = {{100, 375420}, {96, 175420}, {104, 135420}};
+    cases.push_back(probe_case("excess separation", probe, {sides}, 250));
+  }
+  {
+    // A metric of 21,508 at 150 makes windows 147 to 150 exactly at the threshold (24,580), which
+    // do not count. One more and the earliest of them counts with an excess of 1.
+    Aggressor at;
+    at.profile = blocks({{100, 100000}}, 4);
+    at.profile[150] = 21508;
+    at.row = slope;
+    at.windows = {{100, 375420}};
+    cases.push_back(probe_case("excess at the threshold", probe, {at}, 250));
+    at.profile[150] = 21509;
+    at.windows = {{100, 375420}, {147, 1}};
+    cases.push_back(probe_case("excess one above the threshold", probe, {at}, 250));
+  }
+  {
+    // Two equal blocks at 120 and 200 with R = 2: the earlier one counts (bins 24 and 19 differ)
+    Aggressor tie;
+    tie.profile = blocks({{40, 100000}, {120, 50000}, {200, 50000}}, 4);
+    tie.row = slope;
+    tie.windows = {{40, 375420}, {120, 175420}};
+    ref::Settings two = probe;
+    two.excess_windows = 2;
+    cases.push_back(probe_case("excess tie", two, {tie}, 250));
+  }
+  {
+    // Further windows on both sides of p*, found strongest first
+    Aggressor both;
+    both.profile = blocks({{150, 100000}, {60, 80000}, {220, 60000}, {20, 40000}}, 4);
+    both.row = slope;
+    both.windows = {{150, 375420}, {60, 295420}, {220, 215420}, {20, 135420}};
+    cases.push_back(probe_case("excess on both sides", probe, {both}, 250));
+  }
+
+  // Lag bins at their edges: one window of excess 75,420 at q, the victim at q + d, EW = 1 and a
+  // bound of 8 + 7b in bin b. The lags beyond +-255 need W = 141.
+  probe = defaults();
+  probe.energy_window = 1;
+  {
+    struct Lag {
+      int d;
+      int bin;
+    };
+    const Lag lags[] = {{-281, 0}, {-257, 0}, {-256, 0}, {-255, 0}, {-241, 0}, {-240, 1}, {-1, 15}, {0, 16},
+                        {15, 16},  {16, 17},  {239, 30}, {240, 31}, {255, 31}, {256, 31}, {281, 31}};
+    int skipped = 0;
+    for (const Lag& lag : lags) {
+      const int q = lag.d < 0 ? -lag.d : 100 - std::min(lag.d, 100);
+      const int position = q + lag.d;
+      if (q >= kMaxPositions || position >= kMaxPositions) {
+        skipped++;
+        continue;
+      }
+      if (ref::lag_bin(lag.d) != lag.bin) {
+        bench.reference_fail("lag bin", "reference puts d = %d in bin %d, expected %d", lag.d, ref::lag_bin(lag.d),
+                             lag.bin);
+      }
+      cases.push_back(probe_case("lag bin d = " + std::to_string(lag.d), probe, {spike(q, 100000, sloped_row(8, 7))},
+                                 position));
+    }
+    std::printf("resolver: %d lag bin cases need more than %d positions and are not run here\n", skipped,
+                kMaxPositions);
+  }
+
+  // The largest term whole and GUARD_SHARE of the rest. Code 0 leaks 100 x 75,420 = 7,542,000 and
+  // code 1 leaks 90 x 35,420 = 3,187,800, so the term is 7,542,000 at share 0, 8,338,950 at 64 and
+  // 10,729,800 at 256 and at 300, which is read as 256.
+  for (uint32_t share : {0u, 64u, 256u, 300u}) {
+    probe.guard_share = share;
+    cases.push_back(probe_case("guard share " + std::to_string(share), probe,
+                               {spike(100, 100000, uniform_row(100)), spike(140, 60000, uniform_row(90))}, 200));
+  }
+  probe.guard_share = 64;
+  // Code 1's term (255 x 35,420 = 9,032,100) is the largest and code 0's (20 x 75,420) is shared,
+  // 9,409,200 in all
+  cases.push_back(probe_case("largest term on the later code", probe,
+                             {spike(100, 100000, uniform_row(20)), spike(140, 60000, uniform_row(255))}, 200));
+  // The shared part is rounded down: 64 x 22 x 75,421 / 256 = 414,815.5 gives 414,815
+  cases.push_back(probe_case("guard share rounded down", probe,
+                             {spike(100, 100001, uniform_row(22)), spike(140, 60000, uniform_row(255))}, 200));
+
+  // The collision judged at p_far with its own bins, in both directions, and the earlier of two
+  // equal far windows
+  cases.push_back(far_case("collision at p_far, not at p*", 200, 20, false));
+  cases.push_back(far_case("collision at p*, not at p_far", 20, 200, false));
+  cases.push_back(far_case("far window tie", 200, 20, true));
+
+  // Rows by carrier. Code 0 leaks 76,000 (one window of 100,000 on a level of 1000) and code 1 has
+  // 40,000 against a threshold of 24,000. Carrier 0 has only its diagonal rows (255), so nothing is
+  // guarded. Carrier 1 has 100 from code 0 onto code 1, which guards it (6,144,000 + 7,600,000 >=
+  // 10,240,000). Carrier 2 has 255 from code 1 onto code 0 only, which keeps both.
+  auto carrier_rows = [&](const std::string& name, uint8_t carriers, uint8_t bound) {
+    Subframe sf;
+    sf.name = name;
+    sf.carriers = carriers;
+    sf.codes = {0x03, 0x03, 0x03};
+    sf.restart = {0x03, 0x03, 0x03};
+    sf.settings = defaults();
+    sf.settings.energy_window = 1;
+    sf.settings.leakage_ratio = 0;
+    for (int c = 0; c < 3; c++) {
+      sf.profile[c][0] = std::vector<uint64_t>(kMaxPositions, 1000);
+      sf.profile[c][1] = std::vector<uint64_t>(kMaxPositions, 1000);
+      sf.profile[c][0][100] = 100000;
+      sf.profile[c][1][150] = 40000;
+      sf.settings.bounds[c][0][0].fill(255);
+      sf.settings.bounds[c][1][1].fill(255);
+    }
+    sf.settings.bounds[0][0][1].fill(bound);
+    sf.settings.bounds[1][0][1].fill(100);
+    sf.settings.bounds[2][1][0].fill(255);
+    sf.expect_status = {{0, 0, 1}, {0, 1, bound ? 3 : 1}, {1, 0, 1}, {1, 1, 3}, {2, 0, 1}, {2, 1, 1}};
+    return sf;
+  };
+  cases.push_back(carrier_rows("pair bounds by carrier", 0x7, 0));
+
+  // A row rewritten between subframes is used from the next start
+  cases.push_back(carrier_rows("bound row rewritten 1", 0x1, 100));
+  cases.push_back(carrier_rows("bound row rewritten 2", 0x1, 0));
+  cases.push_back(carrier_rows("bound row rewritten 3", 0x1, 100));
+
+  // Floor with its previous level L', FLOOR_SHIFT 2 and flat profiles. Code 0 rises for one
+  // subframe twice and F stays, then the rise holds. Code 1 restarts on its rise, so L' is 4000
+  // and the next 2000 pulls F down. Code 2 is disabled while its profile rises, so its L' stays at
+  // 1000 and its first rise holds F. Code 3 falls at once. Then FLOOR_MODE 0 moves F on a one-
+  // subframe rise, and L' is kept in that mode too.
+  {
+    const std::array<uint64_t, 4> levels[8] = {{1000, 1000, 1000, 4000}, {4000, 4000, 4000, 4000},
+                                               {1000, 2000, 4000, 1000}, {4000, 2000, 4000, 1000},
+                                               {4000, 2000, 4000, 1000}, {1000, 1000, 1000, 1000},
+                                               {4000, 1000, 1000, 1000}, {4000, 1000, 1000, 1000}};
+    const uint32_t modes[8] = {1, 1, 1, 1, 1, 0, 0, 1};
+    const uint8_t codes[8] = {0x0F, 0x0B, 0x0F, 0x0F, 0x0F, 0x0F, 0x0F, 0x0F};
+    const uint8_t restarts[8] = {0x0F, 0x02, 0, 0, 0, 0x0F, 0, 0};
+    const uint64_t floors[8][4] = {{256000, 256000, 256000, 1024000}, {256000, 1024000, 0, 1024000},
+                                   {256000, 896000, 256000, 832000},  {256000, 800000, 448000, 688000},
+                                   {448000, 728000, 592000, 580000},  {256000, 256000, 256000, 256000},
+                                   {448000, 256000, 256000, 256000},  {592000, 256000, 256000, 256000}};
+    for (int i = 0; i < 8; i++) {
+      Subframe sf = floor_case("floor mode " + std::to_string(modes[i]) + " step " + std::to_string(i), modes[i],
+                               levels[i], codes[i], restarts[i]);
+      for (int k = 0; k < 4; k++) {
+        if ((codes[i] >> k) & 1) sf.expect_levels.push_back(ExpectLevel{0, k, levels[i][k], floors[i][k]});
+      }
+      cases.push_back(sf);
+    }
+  }
+
+  // Every row of the store: bin b of row r = 64c + 8j + k holds 1 + (r + 7b) mod 192, so no two rows
+  // agree in any bin. For each ordered pair (j, k), code j leaks one window of 256,000 (THRESHOLD
+  // 0 on a zero level) onto code k, which sits exactly at its limit of B x 1000 and is guarded, and
+  // in a second subframe one above and kept, on all three carriers at once. The lag moves through
+  // the bins with the pair.
+  {
+    ref::PairBounds distinct{};
+    for (int c = 0; c < 3; c++) {
+      for (int j = 0; j < 8; j++) {
+        for (int k = 0; k < 8; k++) {
+          for (int b = 0; b < 32; b++) {
+            distinct[c][j][k][b] = static_cast<uint8_t>(1 + (64 * c + 8 * j + k + 7 * b) % 192);
+          }
+        }
+      }
+    }
+    int pairs = 0;
+    for (int j = 0; j < 8; j++) {
+      for (int k = 0; k < 8; k++) {
+        if (j == k) continue;
+        const int bin = (7 * j + 3 * k) % 32;
+        const int d = 16 * bin - 248;
+        const int at = std::max(0, -d) + 2;
+        for (int above = 0; above < 2; above++) {
+          Subframe sf;
+          sf.name = "every pair-bound row " + std::to_string(j) + " onto " + std::to_string(k) +
+                    (above ? " above" : " at");
+          sf.quiet = true;
+          const uint8_t codes = static_cast<uint8_t>((1 << j) | (1 << k));
+          sf.codes = {codes, codes, codes};
+          sf.restart = {codes, codes, codes};
+          sf.settings = defaults();
+          sf.settings.threshold = 0;
+          sf.settings.energy_window = 1;
+          sf.settings.leakage_ratio = 0;
+          sf.settings.bounds = distinct;
+          for (int c = 0; c < 3; c++) {
+            const uint64_t bound = distinct[c][j][k][bin];
+            sf.profile[c][j] = std::vector<uint64_t>(kMaxPositions, 0);
+            sf.profile[c][k] = std::vector<uint64_t>(kMaxPositions, 0);
+            sf.profile[c][j][at] = 256000;
+            sf.profile[c][k][at + d] = bound * 1000 + above;
+            sf.expect_status.push_back({c, j, 1});
+            sf.expect_status.push_back({c, k, above ? 1 : 3});
+          }
+          cases.push_back(sf);
+        }
+        pairs++;
+      }
+    }
+    std::printf("resolver: %d ordered code pairs on three carriers test every pair-bound row\n", pairs);
   }
 
   // Censoring, including a CENSOR value below 256
@@ -725,8 +1289,8 @@ int main(int argc, char** argv) {
     Subframe sf = random_subframe(rng, "floor " + std::to_string(i), kMaxPositions);
     sf.settings.floor_shift = i;
     sf.restart = {static_cast<uint8_t>(i == 2 ? 0xFF : 0), static_cast<uint8_t>(1 << i), 0};
-    // A noise step on carrier 2
-    if (i == 3) {
+    // A noise step on carrier 2 that holds for two subframes, so that both floor rules move
+    if (i == 3 || i == 4) {
       for (auto& code : sf.profile[2]) {
         for (auto& v : code) v *= 4;
       }
@@ -805,28 +1369,47 @@ int main(int argc, char** argv) {
     sf.settings.leakage_ratio = 511;
     sf.settings.multipath_window = 511;
     sf.settings.floor_shift = 7;
+    sf.settings.excess_windows = 7;
+    sf.settings.guard_share = 511;
+    for (auto& carrier : sf.settings.bounds) {
+      for (auto& leaking : carrier) {
+        for (auto& row : leaking) row.fill(255);
+      }
+    }
     cases.push_back(sf);
   }
 
   for (auto& sf : cases) bench.run(sf);
 
   std::printf("resolver: W %d, %d codes per group\n", TB_W, kCols);
-  std::printf("resolver: %zu subframes, at full rate %" PRIu64 " cycles from the last group to done\n", cases.size(),
-              bench.longest_tail);
-  std::printf("resolver: %d entries also compared with the bit-exact model's step functions\n", bench.model_compared);
+  std::printf("resolver: %zu subframes, %d pair-bound rows written\n", cases.size(), bench.rows_written);
+  std::printf("resolver: %d entries also compared with the bit-exact model's step functions, %d disagreements "
+              "among the hand-worked values, the reference and the model\n",
+              bench.model_compared, bench.reference_failures);
   if (bench.model_compared == 0) {
     std::printf("FAIL resolver: nothing compared with the model\n");
     bench.failures++;
   }
-  if (bench.longest_tail == 0) {
+  if (bench.longest_tail == 0 || bench.wait_seen == 0) {
     std::printf("FAIL resolver: no full-rate subframe was timed\n");
     bench.failures++;
   }
-  // One group correlation is a pass of 128 cycles at every position
+
+  // At the full rate the last group and the carrier's guard must fit in one group correlation, a
+  // pass of 128 cycles at every position, as every earlier group does before the next one ends,
+  // and the last carrier's must also fit in the report deadline margin
   const uint64_t group_cycles = uint64_t(kMaxPositions) * 128;
+  std::printf("resolver: at full rate %" PRIu64 " cycles from the last metric to done, limits %" PRIu64
+              " (one group correlation) and %" PRIu64 " (deadline margin of %" PRIu64 " chips)\n",
+              bench.longest_tail, group_cycles, kTailLimit, kTailLimitChips);
   if (bench.longest_tail > group_cycles) {
     std::printf("FAIL resolver: last group took %" PRIu64 " cycles, more than one group correlation (%" PRIu64
                 ")\n", bench.longest_tail, group_cycles);
+    bench.failures++;
+  }
+  if (bench.longest_tail > kTailLimit) {
+    std::printf("FAIL resolver: last group took %" PRIu64 " cycles, more than the deadline margin (%" PRIu64 ")\n",
+                bench.longest_tail, kTailLimit);
     bench.failures++;
   }
   if (bench.failures) {

@@ -62,6 +62,8 @@ module tb_xcheck;
   logic [35:0]       lvl_mean, lvl_level, lvl_effective;
   logic [43:0]       lvl_floor;
   logic              rep_ready = 1'b0;
+  logic              bound_we = 1'b0;
+  logic [7:0]        bound_row = '0;
 
   // The report table takes an entry on every other edge
   always @(posedge clk) rep_ready <= !rep_ready;
@@ -82,14 +84,19 @@ module tb_xcheck;
     .npos             (10'd2),
     .threshold        (16'd512),
     .energy_window    (5'd8),
-    .multipath_window (9'd32),
+    .multipath_window (9'd40),
     .collision_ratio  (9'd128),
     .timing_fraction  (9'd128),
     .leakage_ratio    (9'd16),
     .floor_shift      (3'd3),
     .censor           (16'd1024),
     .timing_offset    (12'hFE0),
-    .leakage_bound    ('0),
+    .excess_windows   (3'd3),
+    .guard_share      (9'd64),
+    .floor_mode       (1'b1),
+    .bound_we         (bound_we),
+    .bound_row        (bound_row),
+    .bound_wdata      ({8{32'h0102_0304}}),
     .restart          ('0),
     .rep_we           (rep_we),
     .rep_ready        (rep_ready),
@@ -141,6 +148,15 @@ module tb_xcheck;
     #1 wt_copy_start = 1'b1;
     @(posedge clk) #1 wt_copy_start = 1'b0;
     repeat (220) @(posedge clk);
+
+    // Every pair-bound row, as the processing copy writes them
+    for (int row = 0; row < 192; row++) begin
+      #1 bound_we = 1'b1;
+      bound_row = 8'(row);
+      @(posedge clk);
+    end
+    #1 bound_we = 1'b0;
+    @(posedge clk);
     #1 start = 1'b1;
     @(posedge clk) #1 start = 1'b0;
     for (int p = 0; p < 2; p++) begin
