@@ -243,7 +243,10 @@ class Bench {
     while (done_count_ == 0 && cycle_ < limit) tick();
     for (int i = 0; i < 50; i++) tick();
     if (done_count_ != 1) fail(sf.name, "done seen %d times", done_count_);
-    if (sf.pass_period >= 128) longest_tail = std::max(longest_tail, done_cycle_ - last_group_end);
+    if (done_count_ && done_cycle_ < last_group_end) fail(sf.name, "done before the last metric");
+    if (sf.pass_period >= 128 && done_cycle_ >= last_group_end) {
+      longest_tail = std::max(longest_tail, done_cycle_ - last_group_end);
+    }
     if (late_entries_) fail(sf.name, "%d entries written after done", late_entries_);
 
     // Entries
@@ -298,7 +301,7 @@ class Bench {
       std::printf("resolver: %-34s %2zu entries, %2zu levels, none/acc/coll/guard %2d/%2d/%2d/%2d, T8 %5d, "
                   "%6" PRIu64 " cycles after the last group\n",
                   sf.name.c_str(), entries_.size(), levels_.size(), counts[0], counts[1], counts[2], counts[3],
-                  first_timing, done_cycle_ - last_group_end);
+                  first_timing, done_cycle_ >= last_group_end ? done_cycle_ - last_group_end : 0);
     }
   }
 

@@ -1,6 +1,6 @@
 # Combiner and resolver unit tests
 
-The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone in Verilator, each against a reference written for these tests (`reference.h`) and against the step functions of the bit-exact model (`uad::dsp::combine_metric`, `resolve_profile` and `leakage_guard`), which the benches link from `build/model/libuadmodel.a`. Every flop, RAM and input starts from a random value (`--x-initial unique` and `+verilator+rand+reset+2`), so a read of state that reset does not clear shows up as a mismatch. A short Icarus run of both units checks that no control output is unknown after reset.
+The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone in Verilator, each against a reference written for these tests (`reference.h`) and against the step functions of the bit-exact model (`uad::dsp::combine_metric`, `resolve_profile` and `leakage_guard`), which the benches link from `build/model/libuadmodel.a`. Every flop, RAM and input starts from a random value (`--x-initial unique` and `+verilator+rand+reset+2`), so a read of state that reset does not clear shows up as a mismatch. A short Icarus run of both units checks that no control output is unknown after reset, with every pair-bound row written before the resolver's start as the processing copy writes them.
 
 | target | where | what it runs |
 |---|---|---|
@@ -14,9 +14,11 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner. It sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, checks the hand-worked statuses of the leakage cases against the reference, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group is resolved within the correlation of the next.
+The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, then only the rows that change, one per cycle with an idle cycle after every fifth), and it then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
 
-The hand-made profiles hit each rule at its boundary:
+Each subframe is also checked against itself before the RTL is: the reference must give every hand-worked status, counted window and floor value, and the model's `resolve_profile` and `leakage_guard` must give the same words, levels, counted windows and p_far as the reference. These disagreements are printed in full, with their count at the end.
+
+The guard and excess cases are probes. The aggressors sit on a level of 1024 with THRESHOLD 6145, so a window's excess is s - 24,580. THRESHOLD is one above a multiple of 256, so THRESHOLD x E is E modulo 256, and the victim's own level puts its limit G = THRESHOLD x E + term on any residue. On carrier 0 the victim is exactly at G and guarded, and on carrier 1 it is one above and kept. A limit that the RTL forms one too high or too low therefore changes a status. The term is worked out from the windows listed in the case, and every code's own row holds 255, which must never count.
 
 | case | what it shows |
 |---|---|
@@ -26,20 +28,40 @@ The hand-made profiles hit each rule at its boundary:
 | timing offset 700 and -700, held at zero | TIMING_OFFSET of either sign added before the one rounding, and a negative T8 held at 0 |
 | peak below the floor | a raised floor puts the level above every metric, so T64 = 32p* |
 | timing fraction above 1.0 | the fraction is held at 1.0, so q is the first position at the peak |
-| collision gap 32 and 31 | a window exactly MULTIPATH_WINDOW away collides, one position closer does not |
+| collision gap 40 and 39 | a window exactly MULTIPATH_WINDOW (its reset value) away collides, one position closer does not |
 | collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
 | tie | the earlier of two equal windows is p* |
-| leakage guard | a code below the ratio is guarded and loses its timing, a code exactly at the ratio is kept |
-| leakage guard collided | a collided code below the ratio is guarded, one above it stays collided |
-| collided code sets Pmax | a collided code is the strongest of its carrier, so an accepted code at 1/8 of it is guarded and one exactly at the ratio is kept |
-| leakage bound | a code exactly at THRESHOLD x E + LEAKAGE_BOUND x the other codes' excess is guarded and one above is kept, the excesses of two codes add up, and no code counts its own excess |
+| leakage guard | a code below LEAKAGE_RATIO of Pmax is guarded and loses its timing, a code exactly at the ratio is kept |
+| leakage guard collided, collided code sets Pmax | the ratio on collided codes, and a collided code as the strongest |
+| flat pair bounds | with one window per code, GUARD_SHARE 1.0 and bounds equal in every bin, a code exactly at THRESHOLD x E plus its bound times the other codes' excess is guarded and one above is kept, two codes' terms add up, and no code counts its own |
 | collision above the leakage | a second window exactly at the raised limit is no collision, one above it is |
+| excess windows 0 to 7 | five blocks counted strongest first up to R, with 0 read as 1 and 5 and 7 as 4, each in its own lag bin |
+| excess separation | after p* = 100 the starts 97 and 103 (EW - 1 away, and larger) never count, while 96 and then 104 (exactly EW away) do, and the search stops at windows below threshold |
+| excess at and one above the threshold | a window with 256 s = THRESHOLD x E does not count, one above counts with an excess of 1 |
+| excess tie, excess on both sides | of two equal further windows the earlier counts, and further windows are found before and after p* |
+| lag bin d = -281 to 281 | the bins at d = -256, -241/-240, -1/0, 15/16, 239/240 and 255/256, and beyond both ends (the lags beyond +-255 run at W = 141 only) |
+| guard share 0, 64, 256, 300 | the largest term whole and GUARD_SHARE of the rest, 300 read as 256 |
+| largest term on the later code, guard share rounded down | the largest term is found wherever it is, and the shared part is rounded down (414,815.5 gives 414,815) |
+| collision at p_far, not at p*, and the reverse | the far window is judged against the limit at its own position and bins |
+| far window tie | p_far is the earlier of two equal far windows |
+| pair bounds by carrier | rows of one carrier never act on another, a row from code k onto code j is not used for j onto k, and bounds of 0 mean no guard |
+| bound row rewritten 1 to 3 | a row written between subframes is used from the next start, back and forth |
+| every pair-bound row | all 192 rows hold distinct bytes in every bin, and for each ordered pair (j, k) on all three carriers code k is exactly at its limit B x 1000 (guarded) and in a second subframe one above (kept), 112 subframes |
+| floor mode 1 and 0, steps 0 to 7 | a one-subframe rise leaves F alone, a rise that holds moves it, a fall moves it at once, a restart sets L', a disabled code keeps its L' while its profile rises, and FLOOR_MODE 0 follows L |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept, with the background and M0 worked out for the window (four of 1,008 with M0 = 252 at W = 128, four of 1,000 with M0 = 250 at W = 141) |
-| floor, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step, a code off in the first subframe after reset |
+| floor 0 to 5, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step held for two subframes, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
 | all codes disabled, one carrier, no carrier | eight zero entries, one carrier only, and `done` with no entry |
-| full-scale metrics | every metric at 2^36 - 1 |
+| full-scale metrics, large settings | every metric at 2^36 - 1, and every setting at the top of its field with every bound at 255 |
+
+The random subframes draw EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
 
 ## Resolver throughput
 
-A detected code costs four passes over its profile (sum, censored sum, window search, collision check), two short reads of the strongest window, two 44-bit divisions of 44 cycles, four serial multiplies of 16 cycles and up to 32 interpolation steps, about 4P + 290 cycles in all. With P = 282 (W = 141) that is about 1,420 cycles per code, or 5,700 cycles for a group of four codes against the 36,096 cycles (2W x 128) that the next group takes to correlate, and the bench fails when the last group takes longer than that. The guard then takes two serial multiplies per code, about 300 cycles per carrier. The bench has two full-rate subframes, one with random profiles and one with every code detected, which is the slowest. From the last metric of a subframe to `done` it measures 3,918 and 5,250 cycles at W = 128, and 4,956 and 5,674 cycles at W = 141, including the guard and the eight report writes.
+Two full-rate subframes are timed, one with random profiles and one with every code detected, four windows above threshold per code, R = 4, a far window strong enough to need the limit at p_far, and bounds of 1 to 16 in every bin. The bench prints the cycles from the last metric to `done`, which include the last group, the carrier's guard and the eight report writes, and fails when they exceed either of two limits. The first is one group correlation (2W x 128 cycles, 36,096 at W = 141), because every earlier group and guard must fit in that time anyway. The second is the specification's report deadline left after the correlation: the reports are due at chip 7616, the window of WINDOW_START 2118 ends at chip 1059 + W + 128 and processing starts 64 chips later, and the correlation may take its whole 80 % budget of 5,120 chips. That leaves 1,104 chips (48,576 cycles at 44 cycles per chip) at W = 141 and 1,117 chips (44,680 cycles at 40) at W = 128. We take the budget rather than the measured correlation, so that the limit holds for any correlation that meets its own.
+
+The release 2.0 resolver, with its single-window excess and one bound per code, took 3,918 and 5,250 cycles at W = 128 and 4,956 and 5,674 cycles at W = 141 (random profiles and every code detected, `make resolve-test` on the working tree on top of cd0e02b). The busy-cell resolver has not been run on this bench yet.
+
+## Planted faults
+
+`plant_faults.py` holds each fault as the original text, the faulty text, the bench and a text that the bench's failure report must contain. A fault whose original text is not found exactly once, which does not build or which the bench does not catch is reported and makes the script fail. The faults of the busy-cell guard, excess, floor and pair-bound store (`DRAFTS`) were written before that RTL and name the line that each one targets, so they fail as not found until they are rewritten against it. The excess search's threshold compare cannot be planted as `>` against `>=`, because a window exactly at the threshold has an excess of 0 either way, so the draft drops the compare instead.
