@@ -79,7 +79,7 @@ These are the points on which the RTL must follow the model. Each is exercised b
 | `test_link` | CRC-6 against long division and hand-computed remainders, word decode, lock after the 8th idle and loss at the 4th error of a 64-word block (also through STATUS), framing with two starts, a start one sample early |
 | `test_chan` | mixer tables, carrier 1 pass-through, outer-carrier phase from the sample count, filter impulse response, full-scale filter sum, rounding and symmetric saturation, decimation parity from the start flag, group rejoin keeping the one-beam sum coherent (peak ratio 4.000 from 4 to 8 antennas) |
 | `test_corr` | code against itself, railed input at -255 giving 32,640 per rail (and -256 wrapping), random windows against a wide reference, packed and strided sums alike, combining at full scale with the largest weights, random weights, beams and masks |
-| `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, the edge level from E, interpolation to 1/64 chip at and beside a step, the search from two positions before the window, a peak below E, TIMING_OFFSET with one rounding and both limits of T8, ties, the leakage guard over accepted and collided codes, LEAKAGE_BOUND at and below its limit with the other codes' excesses summed, a second window at the raised limit |
-| `test_config` | commit arming, capture at the start sample, copy exactly 375 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, the hardware's steps (lock only on an idle after 8, SEQ and COMMIT shown at the hardware's start, a commit armed in between captured there but not once its window has begun, copy before start, rows shown one by one, header refused before its entries), window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words, soft reset, speed |
+| `test_resolver` | censoring at and above the limit, floor restart and update with arithmetic shift, threshold against max(floor, level), energy window, collision at and inside the multipath window and at the ratio, the edge level from E, interpolation to 1/64 chip at and beside a step, the search from two positions before the window, a peak below E, TIMING_OFFSET with one rounding and both limits of T8, ties, the leakage guard over accepted and collided codes, the floor target min(L, L') with FLOOR_MODE (a one-subframe rise, a held rise, a fall, a restart) and the old rule, counted excess windows (R from 0 to 8, EW and EW - 1 on both sides, a window at the threshold, ties, no start left), lag bins at their edges, pair bounds at and below their limit with the terms summed, the largest term whole and GUARD_SHARE 0 to 511 of the rest rounded down, a code's own and undetected codes' rows unused, bounds of 0, and a second window judged against the limit at p_far |
+| `test_config` | commit arming, capture at the start sample, copy exactly 375 slots after the first completion, refusals that change nothing, window moved earlier and later in the very next subframe, stale window of a rejoined group left out of the mask, overflow forced once, restart flags per code, carrier and mask, restart of a code changed while disabled, B judged on its effective value, commits with every link down while collecting and while captured, report slot cleared, the hardware's steps (lock only on an idle after 8, SEQ and COMMIT shown at the hardware's start, a commit armed in between captured there but not once its window has begun, copy before start, rows shown one by one, header refused before its entries), window start at and above its limit for W = 128 and 141, group skew of 120 to 5000 slots, register map and report words (EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE and every PAIR_BOUND word read back and refused while armed, the LEAKAGE_BOUND addresses unmapped), soft reset, speed |
 
 Every test was seen to fail once with a fault planted in a copy of the model (26 faults, at least three per test, and six more for the edge level, the search start, the rounding of T8, the excess in the guard, its sum over the other codes and the collision limit), and the driver check was seen to fail on a wrong expected status, a bad number and a case that checks nothing. The hardware steps were seen to fail on four planted faults (the header check, the idle count, SEQ shown at the model's own start, and no capture of a commit armed in between). Not covered here: bit slip and the alignment search (the model starts from aligned words), the channelizer elastic buffer (only the forced overflow exists in the model), and clock crossings. Those are left to the unit benches of the RTL.
