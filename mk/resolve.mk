@@ -3,6 +3,7 @@ RESOLVE_BUILD := $(BUILD)/resolve
 RESOLVE_TB := tb/unit/resolve
 COMB_RTL := rtl/comb/uad_combiner.sv
 RESOLVE_RTL := rtl/resolve/uad_serial_mult.sv rtl/resolve/uad_resolver.sv
+RESOLVE_PKG := rtl/pkg/uad_pkg.sv
 COMB_TECH_GENERIC := rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_lutram.sv
 RESOLVE_TECH_GENERIC := rtl/tech/generic/tech_ram_sdp.sv rtl/tech/generic/tech_lutram.sv \
 	rtl/tech/generic/tech_arith_divider.sv
@@ -24,7 +25,7 @@ resolve-lint:
 	done
 	for w in 128 141; do \
 	  $(VERILATOR) --lint-only $(RESOLVE_VFLAGS) -GW=$$w --top-module uad_resolver \
-	    $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) || exit 1; \
+	    flow/lint.vlt $(RESOLVE_PKG) $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) || exit 1; \
 	done
 
 # Unit testbenches
@@ -35,19 +36,19 @@ RESOLVE_VERILATE = $(VERILATOR) --cc --exe --build --build-jobs 2 -j 2 $(RESOLVE
 	--x-assign unique --x-initial unique \
 	-CFLAGS "$(RESOLVE_CFLAGS) -I$(CURDIR)/$(RESOLVE_TB) -I$(CURDIR)/model" -LDFLAGS $(abspath $(RESOLVE_MODEL_LIB))
 
-$(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
+$(RESOLVE_BUILD)/resolver_w%/Vuad_resolver: $(RESOLVE_PKG) $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	mkdir -p $(@D)
 	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=$* -CFLAGS -DTB_W=$* \
-	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
+	  $(RESOLVE_PKG) $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
-$(RESOLVE_BUILD)/resolver_cols%/Vuad_resolver: $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
+$(RESOLVE_BUILD)/resolver_cols%/Vuad_resolver: $(RESOLVE_PKG) $(RESOLVE_RTL) $(RESOLVE_TECH_GENERIC) $(RESOLVE_TB)/tb_resolver.cpp \
 		$(RESOLVE_TB)/reference.h $(RESOLVE_MODEL_LIB)
 	mkdir -p $(@D)
 	$(RESOLVE_VERILATE) --public-flat-rw --Mdir $(@D) --top-module uad_resolver -GW=141 -CFLAGS -DTB_W=141 \
 	  -CFLAGS -DTB_COLS=$* \
-	  $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
+	  $(RESOLVE_PKG) $(RESOLVE_TECH_GENERIC) $(RESOLVE_RTL) $(CURDIR)/$(RESOLVE_TB)/tb_resolver.cpp > $(@D).build.log 2>&1 \
 	  || { tail -30 $(@D).build.log; exit 1; }
 
 $(RESOLVE_BUILD)/combiner_c%/Vuad_combiner: $(COMB_RTL) $(COMB_TECH_GENERIC) $(RESOLVE_TB)/tb_combiner.cpp \
@@ -73,9 +74,9 @@ resolve-sim: $(RESOLVE_SIMS)
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-resolve-xcheck: $(COMB_RTL) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
+resolve-xcheck: $(COMB_RTL) $(RESOLVE_PKG) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
 	mkdir -p $(RESOLVE_BUILD)/icarus
-	$(IVERILOG) -g2012 -o $(RESOLVE_BUILD)/icarus/xcheck.vvp -s tb_xcheck $(sort $(COMB_TECH_GENERIC) \
+	$(IVERILOG) -g2012 -o $(RESOLVE_BUILD)/icarus/xcheck.vvp -s tb_xcheck $(RESOLVE_PKG) $(sort $(COMB_TECH_GENERIC) \
 	  $(RESOLVE_TECH_GENERIC)) $(COMB_RTL) $(RESOLVE_RTL) $(RESOLVE_TB)/tb_xcheck.sv
 	timeout 300 $(VVP) -n $(RESOLVE_BUILD)/icarus/xcheck.vvp > $(RESOLVE_BUILD)/icarus/xcheck.log
 	grep -E "FAIL|PASSED|FAILED" $(RESOLVE_BUILD)/icarus/xcheck.log | head -20
@@ -91,9 +92,9 @@ $(RESOLVE_BUILD)/ooc/uad_combiner.json: $(COMB_RTL) $(COMB_TECH_ECP5) mk/resolve
 	$(YOSYS) -q -l $(@D)/uad_combiner.synth.log -p "read_slang $(COMB_TECH_ECP5) $(COMB_RTL) --top uad_combiner; \
 	  synth_ecp5 -top uad_combiner -nowidelut -json $@; tee -q -o $(@D)/uad_combiner.stat stat"
 
-$(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5) mk/resolve.mk
+$(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_PKG) $(RESOLVE_RTL) $(RESOLVE_TECH_ECP5) mk/resolve.mk
 	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang -GW=141 $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
+	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang -GW=141 $(RESOLVE_PKG) $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
 	  synth_ecp5 -top uad_resolver -nowidelut -json $@; tee -q -o $(@D)/uad_resolver.stat stat"
 
 # The static placer does not always settle the resolver at W = 141: some of its block RAMs stay

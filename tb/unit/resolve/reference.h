@@ -40,8 +40,12 @@ inline uint64_t combine(const std::array<int16_t, 8>& yi, const std::array<int16
   return metric >> 4;
 }
 
-// Pair bounds of every carrier, B[c][j][k][b] in 1/256
-using PairBounds = std::array<std::array<std::array<std::array<uint8_t, 32>, 8>, 8>, 3>;
+// Pair bounds of every carrier, B[c][j][k][b] in 1/256, 64 lag bins of 8 positions, four bins to a
+// PAIR_BOUND word
+constexpr int kBoundBins = 64;
+constexpr int kBoundWords = kBoundBins / 4;
+using BoundRow = std::array<uint8_t, kBoundBins>;
+using PairBounds = std::array<std::array<std::array<BoundRow, 8>, 8>, 3>;
 
 struct Settings {
   int npos = 256;
@@ -115,7 +119,7 @@ inline int clamp_excess_windows(uint32_t value) {
 }
 
 // Lag bin of a window starting d positions after a counted window of the leaking code
-inline int lag_bin(int d) { return std::clamp((d + 256) >> 4, 0, 31); }
+inline int lag_bin(int d) { return std::clamp((d + 256) >> 3, 0, kBoundBins - 1); }
 
 // One code: level, floor update, search, collision, timing and counted windows
 inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, FloorState& state, bool restart,

@@ -32,6 +32,9 @@
 namespace {
 
 constexpr int kMaxPositions = 2 * TB_W;
+
+// The bound write port carries one whole row of the store
+static_assert(sizeof(Vuad_resolver::bound_wdata) == 4 * ref::kBoundWords, "bound_wdata is not one pair-bound row");
 constexpr int kCols = TB_COLS;
 constexpr uint64_t kMetricMask = (uint64_t(1) << 36) - 1;
 
@@ -117,7 +120,7 @@ class Bench {
     dut_->floor_mode = 0;
     dut_->bound_we = 0;
     dut_->bound_row = 0;
-    for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = 0;
+    for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0;
     dut_->restart = 0;
     dut_->rep_ready = 0;
     dut_->eval();
@@ -355,7 +358,7 @@ class Bench {
           if (store_written_ && bounds[c][j][k] == store_[c][j][k]) continue;
           dut_->bound_we = 1;
           dut_->bound_row = 64 * c + 8 * j + k;
-          for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = ref::bound_word(bounds, c, j, k, w);
+          for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = ref::bound_word(bounds, c, j, k, w);
           tick();
           dut_->bound_we = 0;
           if (++count % 5 == 0) tick();
@@ -364,7 +367,7 @@ class Bench {
     }
     // Data left on the port while the enable is low must not be written
     dut_->bound_row = 0;
-    for (int w = 0; w < 8; w++) dut_->bound_wdata[w] = 0xFFFFFFFFu;
+    for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0xFFFFFFFFu;
     tick();
     store_ = bounds;
     store_written_ = true;
@@ -437,10 +440,12 @@ class Bench {
         reference_fail(sf.name, "reference and model differ on the windows of carrier %d code %d", c, k);
       }
     }
-    std::vector<uint32_t> bounds(8 * 8 * 8);
+    std::vector<uint32_t> bounds(8 * 8 * ref::kBoundWords);
     for (int j = 0; j < 8; j++) {
       for (int k = 0; k < 8; k++) {
-        for (int w = 0; w < 8; w++) bounds[(j * 8 + k) * 8 + w] = ref::bound_word(sf.settings.bounds, c, j, k, w);
+        for (int w = 0; w < ref::kBoundWords; w++) {
+          bounds[(j * 8 + k) * ref::kBoundWords + w] = ref::bound_word(sf.settings.bounds, c, j, k, w);
+        }
       }
     }
     uad::dsp::leakage_guard(results.data(), enabled, 8, settings, bounds.data());
@@ -586,7 +591,7 @@ constexpr uint64_t kProbeOwn = 24580;
 
 struct Aggressor {
   std::vector<uint64_t> profile;
-  std::array<uint8_t, 32> row{};                  // bound onto the victim, by lag bin
+  ref::BoundRow row{};                            // bound onto the victim, by lag bin
   std::vector<std::pair<int, uint64_t>> windows;  // hand-worked counted windows (start, excess)
 };
 
@@ -599,7 +604,7 @@ std::vector<uint64_t> blocks(std::vector<std::array<uint64_t, 2>> list, int ew) 
   return m;
 }
 
-Aggressor spike(int at, uint64_t value, std::array<uint8_t, 32> row) {
+Aggressor spike(int at, uint64_t value, ref::BoundRow row) {
   Aggressor a;
   a.profile = blocks({{uint64_t(at), value}}, 1);
   a.row = row;
@@ -607,16 +612,21 @@ Aggressor spike(int at, uint64_t value, std::array<uint8_t, 32> row) {
   return a;
 }
 
-std::array<uint8_t, 32> uniform_row(uint8_t value) {
-  std::array<uint8_t, 32> row;
+ref::BoundRow uniform_row(uint8_t value) {
+  ref::BoundRow row;
   row.fill(value);
   return row;
 }
 
-// Bins with values apart by at least 4, so that a window taken in the wrong bin changes the limit
-std::array<uint8_t, 32> sloped_row(int first, int step) {
-  std::array<uint8_t, 32> row;
-  for (int b = 0; b < 32; b++) row[b] = static_cast<uint8_t>(first + step * b);
+// Bins with values apart by at least 4, so that a window taken in the wrong bin changes the limit.
+// A slope that would wrap past 255 stops the bench, because two bins could then agree.
+ref::BoundRow sloped_row(int first, int step) {
+  if (first < 0 || first + step * (ref::kBoundBins - 1) > 255) {
+    std::printf("FAIL resolver: sloped row %d + %d b does not fit a byte\n", first, step);
+    std::exit(1);
+  }
+  ref::BoundRow row;
+  for (int b = 0; b < ref::kBoundBins; b++) row[b] = static_cast<uint8_t>(first + step * b);
   return row;
 }
 
@@ -691,8 +701,8 @@ Subframe probe_case(const std::string& name, ref::Settings settings, const std::
 }
 
 // The collision judged at p_far. Code 0 has one window at 100 with excess 75,420, and code 1 has p*
-// at 150 (bin 19 of it) and its strongest far window at 230 (bin 24), or two equal ones at 210
-// (bin 22) and 230 with tie set. On carrier 0 the far window is exactly at its limit and the code
+// at 150 (bin 38 of it) and its strongest far window at 230 (bin 48), or two equal ones at 210
+// (bin 45) and 230 with tie set. On carrier 0 the far window is exactly at its limit and the code
 // is accepted, on carrier 1 one above and collided.
 Subframe far_case(const std::string& name, uint8_t peak_bound, uint8_t far_bound, bool tie) {
   Subframe sf;
@@ -706,7 +716,7 @@ Subframe far_case(const std::string& name, uint8_t peak_bound, uint8_t far_bound
   sf.settings.leakage_ratio = 0;
   sf.settings.collision_ratio = 64;
   const int far = tie ? 210 : 230;
-  std::array<uint8_t, 32> row = uniform_row(255);
+  ref::BoundRow row = uniform_row(255);
   row[ref::lag_bin(150 - 100)] = peak_bound;
   row[ref::lag_bin(far - 100)] = far_bound;
   const Aggressor aggressor = spike(100, 100000, row);
@@ -1030,10 +1040,11 @@ int main(int argc, char** argv) {
   }
 
   // Excess windows, probed through the limit that they give another code. EW = 4 on a level of 1024,
-  // so a window's excess is s - 24,580, and the bounds onto the victim at 250 rise by 4 per bin.
+  // so a window's excess is s - 24,580, and the bounds onto the victim at 250 rise by 4 per bin
+  // (the aggressors' windows from 20 to 220 fall in bins 35 to 60, bounds 143 to 243).
   ref::Settings probe = defaults();
   probe.energy_window = 4;
-  const std::array<uint8_t, 32> slope = sloped_row(100, 4);
+  const ref::BoundRow slope = sloped_row(3, 4);
   {
     // Five blocks of 4 x 100,000 down to 4 x 30,000, counted strongest first up to R
     Aggressor five;
@@ -1072,7 +1083,7 @@ int main(int argc, char** argv) {
     cases.push_back(probe_case("excess one above the threshold", probe, {at}, 250));
   }
   {
-    // Two equal blocks at 120 and 200 with R = 2: the earlier one counts (bins 24 and 19 differ)
+    // Two equal blocks at 120 and 200 with R = 2: the earlier one counts (bins 48 and 38 differ)
     Aggressor tie;
     tie.profile = blocks({{40, 100000}, {120, 50000}, {200, 50000}}, 4);
     tie.row = slope;
@@ -1091,7 +1102,8 @@ int main(int argc, char** argv) {
   }
 
   // Lag bins at their edges: one window of excess 75,420 at q, the victim at q + d, EW = 1 and a
-  // bound of 8 + 7b in bin b. The lags beyond +-255 need W = 141.
+  // bound of 3 + 4b in bin b. Every edge of a 16-position bin is also an edge of an 8-position one,
+  // so those lags stay beside the new edges. The lags beyond +-255 need W = 141.
   probe = defaults();
   probe.energy_window = 1;
   {
@@ -1099,8 +1111,9 @@ int main(int argc, char** argv) {
       int d;
       int bin;
     };
-    const Lag lags[] = {{-281, 0}, {-257, 0}, {-256, 0}, {-255, 0}, {-241, 0}, {-240, 1}, {-1, 15}, {0, 16},
-                        {15, 16},  {16, 17},  {239, 30}, {240, 31}, {255, 31}, {256, 31}, {281, 31}};
+    const Lag lags[] = {{-281, 0}, {-257, 0}, {-256, 0}, {-255, 0}, {-249, 0}, {-248, 1}, {-241, 1},
+                        {-240, 2}, {-1, 31},  {0, 32},   {7, 32},   {8, 33},   {15, 33},  {16, 34},
+                        {239, 61}, {240, 62}, {247, 62}, {248, 63}, {255, 63}, {256, 63}, {281, 63}};
     int skipped = 0;
     for (const Lag& lag : lags) {
       const int q = lag.d < 0 ? -lag.d : 100 - std::min(lag.d, 100);
@@ -1113,7 +1126,7 @@ int main(int argc, char** argv) {
         bench.reference_fail("lag bin", "reference puts d = %d in bin %d, expected %d", lag.d, ref::lag_bin(lag.d),
                              lag.bin);
       }
-      cases.push_back(probe_case("lag bin d = " + std::to_string(lag.d), probe, {spike(q, 100000, sloped_row(8, 7))},
+      cases.push_back(probe_case("lag bin d = " + std::to_string(lag.d), probe, {spike(q, 100000, sloped_row(3, 4))},
                                  position));
     }
     std::printf("resolver: %d lag bin cases need more than %d positions and are not run here\n", skipped,
@@ -1214,7 +1227,7 @@ int main(int argc, char** argv) {
     for (int c = 0; c < 3; c++) {
       for (int j = 0; j < 8; j++) {
         for (int k = 0; k < 8; k++) {
-          for (int b = 0; b < 32; b++) {
+          for (int b = 0; b < ref::kBoundBins; b++) {
             distinct[c][j][k][b] = static_cast<uint8_t>(1 + (64 * c + 8 * j + k + 7 * b) % 192);
           }
         }
@@ -1224,8 +1237,8 @@ int main(int argc, char** argv) {
     for (int j = 0; j < 8; j++) {
       for (int k = 0; k < 8; k++) {
         if (j == k) continue;
-        const int bin = (7 * j + 3 * k) % 32;
-        const int d = 16 * bin - 248;
+        const int bin = (7 * j + 3 * k) % ref::kBoundBins;
+        const int d = 8 * bin - 252;
         const int at = std::max(0, -d) + 2;
         for (int above = 0; above < 2; above++) {
           Subframe sf;

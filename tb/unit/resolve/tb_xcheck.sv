@@ -96,7 +96,7 @@ module tb_xcheck;
     .floor_mode       (1'b1),
     .bound_we         (bound_we),
     .bound_row        (bound_row),
-    .bound_wdata      ({8{32'h0102_0304}}),
+    .bound_wdata      ({uad_pkg::BOUND_WORDS{32'h0102_0304}}),
     .restart          ('0),
     .rep_we           (rep_we),
     .rep_ready        (rep_ready),
