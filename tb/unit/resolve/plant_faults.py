@@ -8,8 +8,7 @@ import sys
 RESOLVER = "rtl/resolve/uad_resolver.sv"
 COMBINER = "rtl/comb/uad_combiner.sv"
 
-# name, file, original text, faulty text, testbench, text the failure report must contain. The
-# rows in DRAFTS below carry one more field, the line of the busy-cell resolver that they target.
+# name, file, original text, faulty text, testbench, text that a FAIL line of the bench must contain
 FAULTS = [
     ("censor bound", RESOLVER,
      "PROD_W'({m_value, 8'd0}) <= censor_limit", "PROD_W'({m_value, 8'd0}) < censor_limit",
@@ -21,7 +20,7 @@ FAULTS = [
      "restart_set     <= after_reset ? '1 : restart;", "restart_set     <= restart;",
      "resolver", "level tap"),
     ("stale floor after reset", RESOLVER,
-     "floor_valid[slot] ? floor_rdata : 44'd0", "floor_rdata",
+     "floor_valid[slot] ? floor_rdata[43:0] : 44'd0", "floor_rdata[43:0]",
      "resolver", "level tap"),
     ("tie goes to the later window", RESOLVER,
      "40'(window_sum) > energy_max", "40'(window_sum) >= energy_max",
@@ -52,7 +51,7 @@ FAULTS = [
      "PROD_W'({report_result.energy, 8'd0}) <= leakage_level",
      "resolver", "leakage guard"),
     ("guard limit exclusive", RESOLVER,
-     "|| PROD_W'({report_result.energy, 8'd0}) <= guard_limit", "|| PROD_W'({report_result.energy, 8'd0}) < guard_limit",
+     "PROD_W'({report_result.energy, 8'd0}) <= guard_limit", "PROD_W'({report_result.energy, 8'd0}) < guard_limit",
      "resolver", "flat pair bounds"),
     ("collision limit inclusive", RESOLVER,
      "PROD_W'({report_result.far_energy, 8'd0}) > guard_limit",
@@ -106,20 +105,19 @@ FAULTS = [
      "combiner", "weights_changed"),
 ]
 
-# Faults in the busy-cell guard, excess, floor and pair-bound store. Their texts are written ahead
-# of that RTL and must be rewritten against it, each on the line named last. Until then each one
-# fails as not found.
-DRAFTS = [
+# Faults in the busy-cell guard, excess, floor and pair-bound store, each with the part of the
+# resolver that its line forms
+BUSY_CELL = [
     ("lag bin offset", RESOLVER,
-     "(lag + 11'sd256) >>> 4", "(lag + 11'sd255) >>> 4",
-     "resolver", "lag bin d = -240",
-     "bin b(d) = (d + 256) >>> 4 of a counted window's lag"),
+     "window_rdata[49:40]}) + 12'sd256;", "window_rdata[49:40]}) + 12'sd255;",
+     "resolver", "lag bin d = -248",
+     "bin b(d) = (d + 256) >>> 3 of a counted window's lag"),
     ("upper end bin not held", RESOLVER,
-     "(lag_bin_raw > 6'sd31) ? 5'd31 : 5'(lag_bin_raw)", "5'(lag_bin_raw)",
+     "(lag[10:3] > 8'd63) ? 6'd63 : lag[8:3]", "lag[8:3]",
      "resolver", "lag bin d = 256",
-     "bin held at 31 for d of 256 and above"),
+     "bin held at 63 for d of 256 and above"),
     ("lower end bin not held", RESOLVER,
-     "(lag_bin_raw < 6'sd0) ? 5'd0", "(1'b0) ? 5'd0",
+     "lag[11] ? 6'd0 : (lag[10:3]", "(lag[10:3]",
      "resolver", "lag bin d = -257",
      "bin held at 0 for d below -256"),
     ("guard share not held at 1.0", RESOLVER,
@@ -127,55 +125,58 @@ DRAFTS = [
      "resolver", "guard share 300",
      "GUARD_SHARE latched at start and held at 256"),
     ("share taken of the largest term too", RESOLVER,
-     "term_sum - term_max", "term_sum",
+     "guard_mul_a     <= guard_sum - 53'(guard_largest);", "guard_mul_a     <= guard_sum;",
      "resolver", "guard share",
      "S - P, the terms after the largest, before the share multiply"),
     ("largest term from the first code", RESOLVER,
-     "if (term > term_max) term_max <= term;", "if (term_max == '0) term_max <= term;",
+     "if (term > guard_largest) guard_largest <= term;", "if (guard_largest == '0) guard_largest <= term;",
      "resolver", "largest term on the later code",
      "P(q), the largest t_j of the other detected codes"),
     ("far window judged at p*", RESOLVER,
-     "guard_position <= report_result.far_position;", "guard_position <= report_result.position;",
+     "guard_far ? report_result.far_position : report_result.position",
+     "guard_far ? report_result.position : report_result.position",
      "resolver", "collision at p",
      "the position at which G_k is formed for the collision test"),
     ("far window tie to the later start", RESOLVER,
-     "40'(window_sum) > far_max", "40'(window_sum) >= far_max",
+     "check_far && check_sum > far_max", "check_far && check_sum >= far_max",
      "resolver", "far window tie",
      "p_far, the earliest of equal far windows"),
     ("excess windows closer than EW", RESOLVER,
-     "window_pos >= counted_start[n] + 10'(window_length)", "window_pos > counted_start[n] + 10'(window_length)",
+     "11'(window_pos) >= 11'(window_start[n]) + 11'(window_length)",
+     "11'(window_pos) > 11'(window_start[n]) + 11'(window_length)",
      "resolver", "excess separation",
      "the EW separation of a further window from every counted start"),
     ("excess window below threshold counted", RESOLVER,
-     "next_above && count < windows_allowed", "count < windows_allowed",
+     "window_count < excess_set && PROD_W'({candidate_sum, 8'd0}) > threshold_level;",
+     "window_count < excess_set;",
      "resolver", "excess",
      "the threshold compare that ends the further-window search"),
     ("excess tie to the later start", RESOLVER,
-     "40'(window_sum) > next_max", "40'(window_sum) >= next_max",
+     "check_apart && check_sum > candidate_sum", "check_apart && check_sum >= candidate_sum",
      "resolver", "excess tie",
      "the earliest of equal further windows"),
     ("excess windows not held at 4", RESOLVER,
      "(excess_windows > 3'd4) ? 3'd4 : excess_windows", "excess_windows",
      "resolver", "excess windows 5",
      "R latched at start, 5 to 7 read as 4"),
-    ("excess windows 0 not read as 1", RESOLVER,
-     "(excess_windows == 3'd0) ? 3'd1", "(1'b0) ? 3'd1",
+    ("excess windows 0 read as 2", RESOLVER,
+     "(excess_windows == 3'd0) ? 3'd1", "(excess_windows == 3'd0) ? 3'd2",
      "resolver", "excess windows 0",
      "R latched at start, 0 read as 1"),
     ("own code's term counted", RESOLVER,
-     "if (leak_code != report_code && detected[leak_code])", "if (detected[leak_code])",
+     "guard_code[2:0] == report_code ||", "1'b0 ||",
      "resolver", "excess windows",
      "j != k in the sum of terms onto code k"),
     ("floor follows L in mode 1", RESOLVER,
-     "(floor_mode_set && previous_level < level) ? previous_level : level", "level",
+     "if (floor_mode_set && level_before < level)", "if (1'b0)",
      "resolver", "floor mode 1 step 1",
      "the floor target T = min(L, L') with FLOOR_MODE bit 0"),
     ("previous level kept over a restart", RESOLVER,
-     "previous_we = state == S_FLOOR_WRITE;", "previous_we = state == S_FLOOR_WRITE && !restart_now;",
+     ".wdata ({level, floor_new}),", ".wdata ({restart_now ? level_before : level, floor_new}),",
      "resolver", "floor mode 1 step 2",
      "L' written with L on every update, restart or not"),
     ("previous level written for disabled codes", RESOLVER,
-     "codes_on[slot] && state == S_FLOOR_WRITE", "state == S_FLOOR_WRITE",
+     ".we    (state == S_FLOOR_WRITE),", ".we    (state == S_FLOOR_WRITE || (state == S_CODE && !codes_on[slot])),",
      "resolver", "floor mode 1 step 2",
      "L' written only for a code that is processed"),
     ("bound row without its carrier", RESOLVER,
@@ -183,70 +184,128 @@ DRAFTS = [
      "resolver", "pair bounds by carrier",
      "write address of the pair-bound store"),
     ("bound written without its enable", RESOLVER,
-     ".we    (bound_we),", ".we    (1'b1),",
+     ".we    (bound_we && bound_row < 8'(ROWS)),", ".we    (bound_row < 8'(ROWS)),",
      "resolver", "every pair-bound row",
      "write enable of the pair-bound store"),
     ("bound rows transposed", RESOLVER,
-     "{carrier, leak_code, report_code}", "{carrier, report_code, leak_code}",
+     "{carrier, guard_code[2:0], report_code}", "{carrier, report_code, guard_code[2:0]}",
      "resolver", "pair bounds by carrier",
      "read address of the pair-bound store, row 64 c + 8 j + k"),
+    ("lag bin of 16 positions", RESOLVER,
+     "(lag[10:3] > 8'd63) ? 6'd63 : lag[8:3]", "(lag[10:4] > 7'd63) ? 6'd63 : 6'(lag[10:4])",
+     "resolver", "lag bin d = 8",
+     "bin width, 8 positions"),
+    ("upper bound words from the lower half", RESOLVER,
+     ".wdata (bound_wdata),", ".wdata ({bound_wdata[7:0], bound_wdata[7:0]}),",
+     "resolver", "lag bin d = 0",
+     "write data of the pair-bound store, words 8 to 15 holding bins 32 to 63"),
 ]
+
+# Faults shown to change nothing that the resolver puts out. Each stays listed with its reason and
+# is still planted: its original text must be found, and a bench that catches it disproves the
+# reason, which fails the script.
+EQUIVALENT = [
+    ("excess windows 0 not read as 1", RESOLVER,
+     "(excess_windows == 3'd0) ? 3'd1 : ", "",
+     "resolver",
+     "R = 0 then stops the count after p*, because window_count starts at 1 and is never below 0, "
+     "which is what R = 1 does"),
+    ("excess window at the threshold counted", RESOLVER,
+     "PROD_W'({candidate_sum, 8'd0}) > threshold_level;", "PROD_W'({candidate_sum, 8'd0}) >= threshold_level;",
+     "resolver",
+     "a window with 256 s = THRESHOLD x E has s = floor(THRESHOLD x E / 256) and so an excess of 0, "
+     "and every later candidate is no larger, so the terms do not change"),
+]
+
+
+def plant(index, name, path, original, faulty, bench, build, make):
+    """Builds the bench on a copy of the RTL with one fault and runs it. Returns (failed, output)."""
+    area = os.path.join(build, f"{index:02d}")
+    shutil.rmtree(area, ignore_errors=True)
+    rtl = os.path.join(area, "rtl")
+    for folder in ("rtl/comb", "rtl/resolve"):
+        shutil.copytree(folder, os.path.join(area, folder))
+    copy = os.path.join(area, path)
+    with open(copy) as handle:
+        text = handle.read()
+    with open(copy, "w") as handle:
+        handle.write(text.replace(original, faulty))
+
+    comb = os.path.join(rtl, "comb", "uad_combiner.sv")
+    resolve = " ".join(os.path.join(rtl, "resolve", f) for f in ("uad_serial_mult.sv", "uad_resolver.sv"))
+    binary = (os.path.join(area, "resolver_w141", "Vuad_resolver") if bench == "resolver"
+              else os.path.join(area, "combiner_c4", "Vuad_combiner"))
+    built = subprocess.run([make, "--no-print-directory", f"RESOLVE_BUILD={area}", f"COMB_RTL={comb}",
+                            f"RESOLVE_RTL={resolve}", binary], capture_output=True, text=True)
+    if built.returncode != 0:
+        return None, built.stdout + built.stderr
+    try:
+        run = subprocess.run([binary, "+verilator+rand+reset+2", "+verilator+seed+5"], capture_output=True,
+                             text=True, timeout=300)
+        output = run.stdout + run.stderr
+        failed = run.returncode != 0
+    except subprocess.TimeoutExpired:
+        output, failed = "time-out", True
+    with open(os.path.join(area, "run.log"), "w") as handle:
+        handle.write(output)
+    return failed, output
 
 
 def main():
     build = os.path.join(os.environ.get("BUILD", "build"), "resolve", "faults")
     make = os.environ.get("MAKE", "make")
     only = sys.argv[1:]
+    rows = ([("fault",) + row + (None,) for row in FAULTS] + [("fault",) + row for row in BUSY_CELL]
+            + [("equivalent",) + row for row in EQUIVALENT])
+
+    # Every original text must be found exactly once before anything is built, so that a fault
+    # whose line has changed stops the run instead of passing unplanted
+    lost = []
+    for index, row in enumerate(rows):
+        path, original = row[2], row[3]
+        with open(path) as handle:
+            found = handle.read().count(original)
+        if found != 1:
+            lost.append(f"fault {index} {row[1]}: original text found {found} times in {path}")
+    if lost:
+        for line in lost:
+            print(f"ERROR {line}")
+        print(f"planted faults: {len(lost)} original texts not found, nothing planted")
+        sys.exit(2)
+
     caught = 0
     missed = []
-    faults = [row + (None,) for row in FAULTS] + DRAFTS
-    for index, (name, path, original, faulty, bench, message, target) in enumerate(faults):
+    equivalent = 0
+    for index, row in enumerate(rows):
         if only and str(index) not in only:
             continue
-        area = os.path.join(build, f"{index:02d}")
-        shutil.rmtree(area, ignore_errors=True)
-        rtl = os.path.join(area, "rtl")
-        for folder in ("rtl/comb", "rtl/resolve"):
-            shutil.copytree(folder, os.path.join(area, folder))
-        copy = os.path.join(area, path)
-        with open(copy) as handle:
-            text = handle.read()
-        if text.count(original) != 1:
-            where = f" (to be written against: {target})" if target else ""
-            missed.append(f"{index} {name}: original text found {text.count(original)} times{where}")
-            print(f"fault {index:2d} {name}: original text found {text.count(original)} times in {path}{where}")
-            continue
-        with open(copy, "w") as handle:
-            handle.write(text.replace(original, faulty))
-
-        comb = os.path.join(rtl, "comb", "uad_combiner.sv")
-        resolve = " ".join(os.path.join(rtl, "resolve", f) for f in ("uad_serial_mult.sv", "uad_resolver.sv"))
-        binary = (os.path.join(area, "resolver_w141", "Vuad_resolver") if bench == "resolver"
-                  else os.path.join(area, "combiner_c4", "Vuad_combiner"))
-        built = subprocess.run([make, "--no-print-directory", f"RESOLVE_BUILD={area}", f"COMB_RTL={comb}",
-                                f"RESOLVE_RTL={resolve}", binary], capture_output=True, text=True)
-        if built.returncode != 0:
+        kind, name, path, original, faulty, bench = row[:6]
+        failed, output = plant(index, name, path, original, faulty, bench, build, make)
+        if failed is None:
             missed.append(f"{index} {name}: did not build")
             print(f"fault {index:2d} {name}: did not build")
+            print(output[-2000:])
             continue
-        try:
-            run = subprocess.run([binary, "+verilator+rand+reset+2", "+verilator+seed+5"], capture_output=True,
-                                 text=True, timeout=300)
-            output = run.stdout + run.stderr
-            failed = run.returncode != 0
-        except subprocess.TimeoutExpired:
-            output, failed = "time-out", True
         failures = [line for line in output.splitlines() if line.startswith("FAIL")]
         first = failures[0] if failures else output.strip()[-200:]
-        with open(os.path.join(area, "run.log"), "w") as handle:
-            handle.write(output)
+        if kind == "equivalent":
+            reason = row[6]
+            if failed:
+                missed.append(f"{index} {name}: listed as equivalent but caught")
+                print(f"fault {index:2d} {name}: listed as equivalent but CAUGHT ({first})")
+            else:
+                equivalent += 1
+                print(f"fault {index:2d} {name}: equivalent, not caught ({reason})")
+            continue
+        message = row[6]
         if failed and any(message in line for line in failures):
             caught += 1
-            print(f"fault {index:2d} {name}: caught ({first})")
+            print(f"fault {index:2d} {name}: caught ({first}; named check '{message}' failed)")
         else:
+            named = "" if not failed else ", named check did not fail"
             missed.append(f"{index} {name}")
-            print(f"fault {index:2d} {name}: MISSED (testbench failed: {failed}, expected '{message}')")
-    print(f"planted faults: {caught} caught, {len(missed)} missed")
+            print(f"fault {index:2d} {name}: MISSED (testbench failed: {failed}{named}, expected '{message}')")
+    print(f"planted faults: {caught} caught, {len(missed)} missed, {equivalent} listed as equivalent")
     if missed or caught == 0:
         sys.exit(1)
 

@@ -196,6 +196,7 @@ class Bench {
     dut_->guard_share = s.guard_share & 0x1FF;
     dut_->floor_mode = s.floor_mode & 1;
     dut_->seq = ++seq_;
+    case_failures_ = 0;
     entries_.clear();
     levels_.clear();
     done_count_ = 0;
@@ -308,9 +309,10 @@ class Bench {
     }
   }
 
+  // A few lines for each failing subframe, so that every failing case is named in the log
   template <typename... Args>
   void fail(const std::string& name, const char* format, Args... args) {
-    if (failures < 40) {
+    if (case_failures_++ < 3) {
       std::printf("FAIL resolver %s: ", name.c_str());
       std::printf(format, args...);
       std::printf("\n");
@@ -338,6 +340,7 @@ class Bench {
   uint32_t seq_ = 0;
   int done_count_ = 0;
   int late_entries_ = 0;
+  int case_failures_ = 0;
   std::array<std::array<ref::FloorState, 8>, 3> floor_{};
   std::array<std::array<bool, 8>, 3> restart_{};
   bool first_ = true;
@@ -365,8 +368,9 @@ class Bench {
         }
       }
     }
-    // Data left on the port while the enable is low must not be written
-    dut_->bound_row = 0;
+    // Data left on the port while the enable is low must not be written. It is left on row 1 (code 0
+    // onto code 1 of carrier 0), which most probes use, because row 0 is a diagonal and never read.
+    dut_->bound_row = 1;
     for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0xFFFFFFFFu;
     tick();
     store_ = bounds;
