@@ -6,7 +6,7 @@ The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone
 |---|---|---|
 | `make resolve-test` | CI | lint (COLS 1, 2, 4, 8 and W 128, 141), both Verilator benches, the Icarus four-state run at W = 141 |
 | `make resolve-faults` | outside CI | plants each fault of `plant_faults.py` in a copy of the RTL and expects its bench to fail with the named check |
-| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75.1 MHz for each unit (the resolver at W = 141, seed 2), fails below 75.1 MHz |
+| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75.1 MHz for each unit (the resolver at W = 141, seed 6), fails below 75.1 MHz |
 
 ## Combiner bench
 
@@ -14,9 +14,9 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, then only the rows that change, one per cycle with an idle cycle after every fifth), and it then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
+The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, then only the rows that change, one per cycle with an idle cycle after every fifth). A row is 64 lag bins of 8 positions in 16 words, bin 4w + n in byte n of word w, and the bench does not build when `bound_wdata` is not one such row. After the writes it leaves all-ones data on row 1 (code 0 onto code 1 of carrier 0) with the enable low, because most probes read that row and a write without the enable then shows, while the diagonal row 0 is never read. It then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
 
-Each subframe is also checked against itself before the RTL is: the reference must give every hand-worked status, counted window and floor value, and the model's `resolve_profile` and `leakage_guard` must give the same words, levels, counted windows and p_far as the reference. These disagreements are printed in full, with their count at the end.
+Each subframe is also checked against itself before the RTL is: the reference must give every hand-worked status, counted window and floor value, and the model's `resolve_profile` and `leakage_guard` must give the same words, levels, counted windows and p_far as the reference. These disagreements are printed in full, with their count at the end. A disagreement of the RTL prints at most three lines per subframe, so every failing subframe is named in the log.
 
 The guard and excess cases are probes. The aggressors sit on a level of 1024 with THRESHOLD 6145, so a window's excess is s - 24,580. THRESHOLD is one above a multiple of 256, so THRESHOLD x E is E modulo 256, and the victim's own level puts its limit G = THRESHOLD x E + term on any residue. On carrier 0 the victim is exactly at G and guarded, and on carrier 1 it is one above and kept. A limit that the RTL forms one too high or too low therefore changes a status. The term is worked out from the windows listed in the case, and every code's own row holds 255, which must never count.
 
@@ -39,7 +39,7 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 | excess separation | after p* = 100 the starts 97 and 103 (EW - 1 away, and larger) never count, while 96 and then 104 (exactly EW away) do, and the search stops at windows below threshold |
 | excess at and one above the threshold | a window with 256 s = THRESHOLD x E does not count, one above counts with an excess of 1 |
 | excess tie, excess on both sides | of two equal further windows the earlier counts, and further windows are found before and after p* |
-| lag bin d = -281 to 281 | the bins at d = -256, -241/-240, -1/0, 15/16, 239/240 and 255/256, and beyond both ends (the lags beyond +-255 run at W = 141 only) |
+| lag bin d = -281 to 281 | the bins at d = -256, -249/-248, -241/-240, -1/0, 7/8, 15/16, 239/240, 247/248 and 255/256, and beyond both ends, with a bound of 3 + 4b in bin b (d = -281, -257, -256, 256 and 281 need W = 141) |
 | guard share 0, 64, 256, 300 | the largest term whole and GUARD_SHARE of the rest, 300 read as 256 |
 | largest term on the later code, guard share rounded down | the largest term is found wherever it is, and the shared part is rounded down (414,815.5 gives 414,815) |
 | collision at p_far, not at p*, and the reverse | the far window is judged against the limit at its own position and bins |
