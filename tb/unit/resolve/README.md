@@ -60,8 +60,28 @@ The random subframes draw EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE over their 
 
 Two full-rate subframes are timed, one with random profiles and one with every code detected, four windows above threshold per code, R = 4, a far window strong enough to need the limit at p_far, and bounds of 1 to 16 in every bin. The bench prints the cycles from the last metric to `done`, which include the last group, the carrier's guard and the eight report writes, and fails when they exceed either of two limits. The first is one group correlation (2W x 128 cycles, 36,096 at W = 141), because every earlier group and guard must fit in that time anyway. The second is the specification's report deadline left after the correlation: the reports are due at chip 7616, the window of WINDOW_START 2118 ends at chip 1059 + W + 128 and processing starts 64 chips later, and the correlation may take its whole 80 % budget of 5,120 chips. That leaves 1,104 chips (48,576 cycles at 44 cycles per chip) at W = 141 and 1,117 chips (44,680 cycles at 40) at W = 128. We take the budget rather than the measured correlation, so that the limit holds for any correlation that meets its own.
 
-The release 2.0 resolver, with its single-window excess and one bound per code, took 3,918 and 5,250 cycles at W = 128 and 4,956 and 5,674 cycles at W = 141 (random profiles and every code detected, `make resolve-test` on the working tree on top of cd0e02b). The busy-cell resolver has not been run on this bench yet.
+The busy-cell resolver's figures are below (`make resolve-test` on 96dc802, every code detected with R = 4 unless the row says random). Every code of that subframe comes out collided, so each one also forms its limit at p_far, which is the longest path through the guard.
+
+| build | cycles from the last metric to `done` | one group correlation | deadline margin |
+|---|---|---|---|
+| W = 141, four codes per group | 14,566 (random 4,947) | 36,096 | 48,576 |
+| W = 128, four codes per group | 13,934 (random 3,622) | 32,768 | 44,680 |
+| W = 141, one code per group | 8,734 | 36,096 | 48,576 |
+| W = 141, eight codes per group | 22,342 | 36,096 | 48,576 |
+
+The release 2.0 resolver, with its single-window excess and one bound per code, took 3,918 and 5,250 cycles at W = 128 and 4,956 and 5,674 cycles at W = 141 (random profiles and every code detected, `make resolve-test` on the working tree on top of cd0e02b). The further counted windows and the guard at p_far make the slowest tail about 2.6 times longer, and at four codes per group it still uses less than a third of the deadline margin.
 
 ## Planted faults
 
-`plant_faults.py` holds each fault as the original text, the faulty text, the bench and a text that the bench's failure report must contain. A fault whose original text is not found exactly once, which does not build or which the bench does not catch is reported and makes the script fail. The faults of the busy-cell guard, excess, floor and pair-bound store (`DRAFTS`) were written before that RTL and name the line that each one targets, so they fail as not found until they are rewritten against it. The excess search's threshold compare cannot be planted as `>` against `>=`, because a window exactly at the threshold has an excess of 0 either way, so the draft drops the compare instead.
+`plant_faults.py` holds each fault as the original text, the faulty text, the bench and a text that one of the bench's FAIL lines must contain, so that a fault counts as caught only by the check that names it. Before anything is built, every original text must be found exactly once in the RTL, and the script stops with an error naming each one that is not (seen with a row whose text is not in the resolver: exit 2, nothing planted). A fault that does not build or that its check does not catch makes the script fail.
+
+The busy-cell rows (`BUSY_CELL`) carry the part of the resolver that their line forms: the lag bin offset, its two end clamps and its width, GUARD_SHARE and its clamp, the largest term, the position of the far window and its tie, the EW separation, the threshold compare and the tie of the further windows, both ends of the R clamp, the code's own row, the floor target, L' on a restart and for a disabled code, and the pair-bound store's write address, write enable, write data words and read address. `make resolve-faults` on b7fa113 caught 52 of 52, each by its named check, in 15 minutes (guard share 64 and excess at the threshold were named afterwards and caught again by `plant_faults.py 34 39`).
+
+Two faults change nothing that the resolver puts out, so they stay listed (`EQUIVALENT`) with the reason, and another fault was drawn for each area. The script still plants them and fails if the bench catches one, which would disprove its reason.
+
+| fault | why nothing changes | drawn instead |
+|---|---|---|
+| R = 0 not read as 1 | the count starts at 1 with p* and is never below 0, so R = 0 stops after p*, as R = 1 does | R = 0 read as 2 |
+| a further window exactly at the threshold counted (`>=`) | 256 s = THRESHOLD x E gives an excess of 0, and every later candidate is no larger, so no term changes | the threshold compare dropped |
+
+The bench parks its idle bound data on row 1, because on row 0, a diagonal that the guard never reads, a write without the enable would change nothing that the bench sees.
