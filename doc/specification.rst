@@ -241,7 +241,7 @@ The clock divider wrappers and these rules are tested by ``make report-test``, w
 
 Against a table on the core clock, the resolver spends 13 or 14 cycles instead of 7 between the first and the last entry of a carrier, which costs at most 21 cycles over three carriers.
 The header is taken at most one cycle later and reaches the RAM half a report clock cycle after that, so a subframe's reports are complete at most 23 cycles later and h2 grows by at most 22.
-That is small against the report margin of 51,558 cycles in the full-load run (see Reports).
+That is small against the report margin of 51,184 cycles in the full-load run (see Reports).
 At W = 128 and 51.2 MHz the full-load run (``make tb-full`` on the RTL of commit fd0f058) wrote its header 6 cycles later than without the report clock (3bce388), because only the last carrier's entries follow the last correlated group.
 The correlation time and the settings copy do not pass through the table.
 A report read holds the register file for 6 or 7 core cycles instead of 4, which is still less than the 14.08 cycles that the bus needs per read.
@@ -687,10 +687,10 @@ The table is not cleared by a core reset.
 A subframe's reports must be complete within 6400 chips of its UpPTS ending, which is 281,600 cycles after chip 1216 of the subframe.
 The sequencer counts the deadline from the subframe start, (1216 + 6400) x CHIP_CYCLES = 335,104 cycles (chip 7616, or 304,640 cycles at 51.2 MHz).
 With WS = 2118 the window ends at chip 1328, and processing starts one collection time (64 chips) later.
-Correlation takes at most 1,692 passes of 129 cycles and the fill, about 4,962 chips, and resolving the last group and the guard take 5,674 cycles (129 chips) more, the figure of the W = 141 resolver bench of ``make resolve-test`` with every code detected (run on the working tree on top of cd0e02b).
-Reports are then complete near chip 6,483 (1328 + 64 + 4,962 + 129), about 1,133 chips before the deadline.
-The full-load run of 3 carriers, 8 codes, 282 positions and 8 beams (``make tb-full`` at cd0e02b, with WS = 2112) measured 216,627 correlation cycles and completed its reports 230,042 cycles after the UpPTS end, 51,558 cycles (1,172 chips) before the deadline.
-Its header was therefore written 283,546 cycles after the subframe start (chip 6,444), just after the next subframe start.
+Correlation takes at most 1,692 passes of 129 cycles and the fill, about 4,962 chips, and resolving the last group and the guard take at most 14,566 cycles (331 chips) more, the figure of the W = 141 resolver bench of ``make resolve-test`` with every code detected and collided at EXCESS_WINDOWS 4, so that every code also runs the guard at its far window (the busy-cell resolver on the tree of the merge of its bench; release 2.0's resolver took 5,674 cycles).
+Reports are then complete near chip 6,685 (1328 + 64 + 4,962 + 331), about 931 chips before the deadline.
+The full-load run of 3 carriers, 8 codes, 282 positions and 8 beams (``make tb-full`` with the busy-cell resolver on the working tree on top of f007a17, with WS = 2112) measured 216,627 correlation cycles and completed its reports 230,416 cycles after the UpPTS end, 51,184 cycles (1,163 chips) before the deadline, against 230,042 with release 2.0's resolver.
+Its header was therefore written 283,920 cycles after the subframe start (chip 6,453), just after the next subframe start.
 At W = 128 and 51.2 MHz, release 1.0 completed its full load (256 positions) 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before its deadline, with the header at 256,226 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).
 At COLS = 2 and 1 the deadline falls at the same chip (section Rates and the core clock gives it in cycles).
 The full-load runs there (``make tb-full-cols2`` and ``make tb-full-cols1`` at 21a398c) completed their reports 451,458 cycles (5,130 chips) and 898,431 cycles (5,105 chips) after the UpPTS end, against 563,200 and 1,126,400.
