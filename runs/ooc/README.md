@@ -60,7 +60,12 @@ The static placer did not finish the resolver at W = 141 on seed 1 or seed 3.
 Four of its 14 block RAMs stayed overlapped (`overlap: ... RAM=28.6%`) for over 9,000 iterations on seed 1 and over 4,000 on seed 3, with no change, and both runs were stopped.
 Seeds 2 and 4 placed in under 500 iterations and reached 118.3 and 119.9 MHz (seed 4 by hand with the same nextpnr options).
 The resolver at W = 128, with 12 block RAMs, placed on seed 1 in the release runs, so the extra RAMs of the wider store are the likely trigger, but we have not shown it.
-`resolve-ooc` now uses seed 2 for both units (`RESOLVE_OOC_SEED`) and fails a run that takes more than 30 minutes instead of waiting forever.
+`resolve-ooc` then used seed 2 for both units (`RESOLVE_OOC_SEED`) and fails a run that takes more than 30 minutes instead of waiting forever.
+
+The busy-cell resolver has 29 block RAMs alone (the profile store, the counted windows and the 512-bit active pair-bound store), and its static placement left block RAMs overlapped for 6 to 12 minutes on seeds 2, 3, 4, 5 and 7, which were stopped.
+Seed 6 placed, and `resolve-ooc` now uses it: 94.2 MHz at 75.1 MHz with 4,715 LUT4 and 29 DP16KD (`make resolve-ooc` with the 64-bin resolver on the working tree on top of f007a17), and 99.5 MHz with the 32-bin store of the first version (cc1a190).
+The first version missed at 69.2 MHz on a path from the bound RAM's output through the byte select, which now has a cycle of its own.
+The default placer (HeAP) reached 100.9 MHz on seed 2 with the first version, but the project keeps the static placer for every run.
 On seed 1, before that change, the combiner reached 102.5 MHz with the same RTL.
 
 ### Not run
