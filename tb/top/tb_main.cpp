@@ -89,9 +89,11 @@ constexpr int kFullLoadTaps = kFullLoadPasses * 128;
 // The model takes a subframe start about 150 ns before the core does
 constexpr double kNearStartPs = 300e3;
 constexpr double kNearCopyPs = 500e3;
+constexpr int64_t kLockMarginSlots = 2;
 
 struct Expectation {
   int mask = -1;
+  int join = 0;
   std::map<std::pair<int, int>, int> status;
   bool checked = false;
   std::string origin;
@@ -132,6 +134,16 @@ class Harness {
   // Receiver lock per antenna and the slot of the last word sent to it
   bool receiver_locked[8] = {};
   uint64_t last_word_slot[8] = {};
+
+  // Lock words of every receiver, and at each core subframe start the slot of its SF word and the
+  // receivers locked on a word before it
+  std::vector<uint64_t> lock_slots[8];
+  struct StartSeen {
+    uint64_t slot;
+    uint64_t sf_slot;
+    int locked;
+  };
+  std::map<uint32_t, StartSeen> starts_seen;
 
   // Reports
   std::map<uint32_t, Expectation> expectations;
@@ -261,6 +273,14 @@ class Harness {
 
   // Slot in which group A sends sample index sample (first slot at or after it)
   uint64_t slot_of_sample(int64_t sample) const { return uint64_t((sample * 375 + 255) / 256); }
+
+  // Slot of the last front-end SF word at or before a slot
+  uint64_t sf_slot_before(uint64_t slot) const {
+    int64_t subframe = frontend.subframe_of(int64_t(slot) * 256 / 375);
+    while (slot_of_sample(frontend.first_sf + (subframe + 1) * kSamplesPerSubframe) <= slot) ++subframe;
+    while (subframe > 0 && slot_of_sample(frontend.first_sf + subframe * kSamplesPerSubframe) > slot) --subframe;
+    return slot_of_sample(frontend.first_sf + subframe * kSamplesPerSubframe);
+  }
 
   void step() {
     const std::vector<Edge>& edges = scheduler.next();
@@ -433,6 +453,7 @@ class Harness {
       bool locked = *probes->receiver_locked[a] != 0;
       if (locked != receiver_locked[a]) recorder.lock_changed(a, locked);
       if (locked && !receiver_locked[a]) {
+        lock_slots[a].push_back(last_word_slot[a]);
         if (verbose) printf("tb: %.3f us antenna %d locked on the word of slot %llu\n", now_ps() * 1e-6, a,
                             (unsigned long long)last_word_slot[a]);
         if (!model->link_locked(a, last_word_slot[a])) {
@@ -457,6 +478,10 @@ class Harness {
       if (verbose) printf("tb: %.3f us SEQ %u starts at slot %llu\n", now_ps() * 1e-6, *probes->seq + 1,
                           (unsigned long long)slot_now());
       hardware_step(Step::kSubframeStart, *probes->seq + 1);
+      uint64_t sf_slot = sf_slot_before(slot_now());
+      int locked = 0;
+      for (int a = 0; a < 8; ++a) locked |= (receiver_locked[a] && !lock_slots[a].empty() && lock_slots[a].back() < sf_slot) << a;
+      starts_seen[*probes->seq + 1] = {slot_now(), sf_slot, locked};
       if (guard_seq >= 0 && *probes->seq == uint32_t(guard_seq)) guard_next_start = core_cycle_index;
       for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
       watch_times.clear();
@@ -757,9 +782,11 @@ class Harness {
     if (found != expectations.end()) {
       Expectation& expectation = found->second;
       expectation.checked = true;
-      if (expectation.mask >= 0 && expected->antenna_mask != expectation.mask) {
+      int mask = expectation.mask;
+      if (expectation.join) mask |= joined_links(seq, expectation);
+      if (mask >= 0 && expected->antenna_mask != mask) {
         snprintf(text, sizeof text, "report: SEQ %u mask 0x%02x, scenario expects 0x%02x (%s)", seq,
-                 expected->antenna_mask, expectation.mask, expectation.origin.c_str());
+                 expected->antenna_mask, mask, expectation.origin.c_str());
         fail(text);
       }
       for (const auto& [key, status] : expectation.status) {
@@ -774,6 +801,53 @@ class Harness {
   }
 
   bool budget_checked = false;
+
+  // Links of a relocking set that join the mask of SEQ seq: those that locked on a word before the
+  // SF word of SEQ seq - 1, so that they were PENDING at it and FRAMED at the next. The start must
+  // split the set. A lock word within kLockMarginSlots of the SF word leaves the order undecided,
+  // because the slot of the SF word is rounded from its sample.
+  int joined_links(uint32_t seq, const Expectation& expectation) {
+    auto found = starts_seen.find(seq - 1);
+    if (found == starts_seen.end()) {
+      fail("report: start of SEQ " + std::to_string(seq - 1) + " not seen for the links joining SEQ " +
+           std::to_string(seq) + " (" + expectation.origin + ")");
+      return 0;
+    }
+    const StartSeen& start = found->second;
+    if (start.slot - start.sf_slot > 8) {
+      fail("report: the start of SEQ " + std::to_string(seq - 1) + " at slot " + std::to_string(start.slot) +
+           " is no SF word (" + expectation.origin + ")");
+      return 0;
+    }
+    int joined = start.locked & expectation.join;
+    std::string distances;
+    for (int a = 0; a < 8; ++a) {
+      if (!(expectation.join >> a & 1)) continue;
+      int64_t nearest = INT64_MAX;
+      for (uint64_t slot : lock_slots[a]) {
+        int64_t distance = int64_t(slot) - int64_t(start.sf_slot);
+        if (std::llabs(distance) < std::llabs(nearest)) nearest = distance;
+      }
+      if (nearest == INT64_MAX) {
+        fail("report: antenna " + std::to_string(a) + " never locked (" + expectation.origin + ")");
+        return 0;
+      }
+      distances += " " + std::to_string(a) + ":" + std::to_string(nearest);
+      if (std::llabs(nearest) < kLockMarginSlots) {
+        fail("report: antenna " + std::to_string(a) + " locked " + std::to_string(nearest) + " slots from the SF word of SEQ " +
+             std::to_string(seq - 1) + ", too close to tell the order (" + expectation.origin + ")");
+      }
+    }
+    printf("tb: %s SEQ %u SF word at slot %llu, lock words of antennas 0x%02x at%s slots from it, joining SEQ %u 0x%02x\n",
+           name.c_str(), seq - 1, (unsigned long long)start.sf_slot, expectation.join, distances.c_str(), seq, joined);
+    if (joined == 0 || joined == expectation.join) {
+      char text[200];
+      snprintf(text, sizeof text, "report: the start of SEQ %u does not split the relock of antennas 0x%02x (%s)", seq - 1,
+               expectation.join, expectation.origin.c_str());
+      fail(text);
+    }
+    return joined;
+  }
 
   bool report_read(uint32_t seq) const {
     for (uint32_t value : reports_read)
@@ -1450,6 +1524,10 @@ class Scenario {
       Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
       expectation.origin = origin(line);
       if (line.args.count("mask")) expectation.mask = int(required(line, "mask"));
+      if (line.args.count("join")) {
+        expectation.join = int(required(line, "join"));
+        if (expectation.mask < 0) throw std::runtime_error("join= needs mask=");
+      }
       if (line.args.count("status")) {
         expectation.status[{int(required(line, "carrier")), int(required(line, "code"))}] =
             int(required(line, "status"));
