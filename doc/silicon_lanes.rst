@@ -51,8 +51,14 @@ What was run
 ------------
 
 Each simulation below runs the RTL on the top-level testbench, bit for bit against the model.
-The regressions at COLS = 2 and 1, the CI cases and the planted load ran at commit 21a398c.
-Commit 10ced99 then wrote the event time as a part-select of the cycle count, the same function with 40 fewer LUTs in ``uad_trace`` alone, and the COLS = 4 regression, every full load, the trace event and lane cases at COLS = 2 and 1 (trace_probe_events, trace_event_time_held, trace_probe_lanes, all passing) and synthesis ran again there with the figures below.
+The planted load ran at commit 21a398c.
+Commit 10ced99 then wrote the event time as a part-select of the cycle count, the same function with 40 fewer LUTs in ``uad_trace`` alone, and every full load and synthesis ran again there with the figures below.
+
+The short regressions ran at commit eb1bfff, after the cases timed against the core clock were changed (below).
+At that commit the model already holds the busy-cell resolver and its new settings, whose RTL is not merged yet, so the tree as committed fails at every setting on cases that the lane count does not touch.
+Of its 69 short cases, 21 stop at the first level tap whose floor differs from the model's (22 at COLS = 1, where trace_probe_metrics runs on into SEQ 3), and 9 at a write to a setting that the RTL does not have yet (the six busy cases, release2_guard, frames_group_stop and frames_multipath).
+We therefore ran the regressions twice: on the tree as committed, and on the same tree with the model of 10ced99 (release 2.0's resolver, which the RTL still has) in place of ``model/``, ``mk/model.mk`` and ``mk/montecarlo.mk``, built outside the repository.
+The second run is the one that judges the lane counts.
 The testbench takes the setting as ``TB_COLS``, ``TB_W`` and ``TB_CHIP_CYCLES`` (``make tb-short TB_COLS=2 TB_CHIP_CYCLES=88``), and the targets below set them.
 Each setting builds in its own folder.
 
@@ -68,16 +74,16 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - 62 of 62 cases pass (6 min 30 s with four at a time, ``TB_JOBS=4``)
+     - with the model of 10ced99, 64 of 69 pass (11 min) and busy_bounds_copy, busy_case2_ghosts, busy_third_access, busy_weak_after_strong and release2_guard fail, which need the busy-cell resolver. As committed, 39 of 69 pass (5 min 30 s)
    * - COLS = 2
-     - ``make tb-short-cols2 TB_JOBS=5``
-     - 60 of 62 pass (8 min 5 s), relock_across_start and watch_subframe_start miss (below)
+     - ``make tb-short-cols2 TB_JOBS=4``
+     - with the model of 10ced99, 64 of 69 pass (13 min 24 s) and the same five fail. As committed, 39 of 69 pass (5 min 41 s)
    * - COLS = 1
-     - ``make tb-short-cols1 TB_JOBS=5``
-     - 58 of 62 pass (11 min 34 s with the build), relock_across_start, watch_subframe_start, watch_processing and trace_probe_full_window miss (below)
+     - ``make tb-short-cols1 TB_JOBS=4``
+     - with the model of 10ced99, 64 of 69 pass (16 min 37 s) and the same five fail. As committed, 38 of 69 pass (7 min 15 s)
    * - COLS = 2
-     - ``make tb-ci-cols2`` (a CI step)
-     - basic, collided, collect_boundary, trace_probe_lanes and trace_probe_events pass, 48 s from an empty build folder with the build
+     - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
+     - with the model of 10ced99, all 5 pass (49 s). As committed, trace_probe_events fails on a floor and the other four pass (45 s)
    * - COLS = 4
      - ``make tb-full``
      - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,042 cycles after the UpPTS end (limit 281,600), 17 s
@@ -121,31 +127,85 @@ The model and the RTL agree on such a run, and only the load check catches it.
 
 Against the check of release 2.0, which expected two code groups (216,576 taps) at every setting, the COLS = 1 run would have passed.
 
-Misses at COLS = 2 and 1
-------------------------
+Cases timed against the core clock
+----------------------------------
 
-Four short cases miss an expectation that was set for the timing at 56.32 MHz.
-In each of them the RTL and the model agree on every report and register read, and the cases stay in the regression as they are.
+Four short cases were first written at 56.32 MHz with a stimulus or a count that moved with the core clock, and they missed at COLS = 2 or 1 while the RTL and the model agreed on every report and read.
+Each now keeps its intent at every lane count, with the same threshold as before.
+In the regressions with the model of 10ced99, watch_processing had 1,769, 1,520 and 1,421 reads during processing at COLS = 4, 2 and 1 (1,000 needed), watch_subframe_start 17, 13 and 13 reads within 300 ns before a start (10 needed), and trace_probe_full_window stored every record of SEQ 2 and SEQ 4 at all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 20 40 40
 
    * - case
-     - COLS
-     - cause
-   * - relock_across_start
-     - 2 and 1
-     - The case places a subframe start a few word slots between the relocks of two links of group A. Which links lock before the start depends on the bit phase at which each receiver leaves its reset, and that release passes through the core clock, so other links lock on each side and SEQ 4 reads mask 0xFC (COLS = 2) and 0xF3 (COLS = 1) against the case's 0xF2. With the mask expectations taken out, a copy of the case outside the repository ran to SEQ 8 bit exact at both settings.
-   * - watch_subframe_start
-     - 2 and 1
-     - The case needs 10 reads within 300 ns before the core's subframe start and gets 5 (14 at COLS = 4), because the core takes the start sooner after the link's start word at a faster clock.
+     - what moved with the clock
+     - change
    * - watch_processing
-     - 1
-     - The case needs 1,000 reads during processing and gets 721. With one column only the groups of the two enabled codes are correlated, so processing lasts half as long as at COLS = 4.
+     - The case needs 1,000 reads during processing. It enabled codes 0 and 3, which share one group at COLS = 4, so the whole group was correlated, while COLS = 1 correlates only the two enabled codes, and processing took half as long (721 reads).
+     - CODE_ENABLE1 is 0x0F, the whole first group. Every setting then makes 4 / COLS passes of COLS codes per position at 44 x 4 / COLS cycles per chip, so processing takes the same time.
    * - trace_probe_full_window
-     - 1
-     - The post-trigger lengths assume four codes per group (9,024 lane records per subframe). At COLS = 1 only the two enabled codes are correlated (4,512 records, all of SEQ 2 present and bit exact), the first capture ends later, the second capture's trigger subframe (SEQ 4) has passed when it is armed, and the case reaches its time limit, also with the limit raised to 60 ms.
+     - The same. Its post-trigger lengths hold 9,024 lane and 1,128 metric records per subframe, four codes, while COLS = 1 gave 4,512 lane records, so the first capture ended late and the trigger subframe of the second had passed when it was armed.
+     - CODE_ENABLE1 is 0x0F, so every setting correlates the same four codes and the records fill the same blocks.
+   * - watch_subframe_start
+     - The host keeps at most four rounds of reads outstanding, so the reads come in bursts about 70 ns apart (six at COLS = 4, four at COLS = 2 and 1), and 1.2 to 1.8 us from one burst to the next while the replies return. The reads began 12 samples before the SF, so those near the start came from the second or third burst, whose time depends on the reply latency. The ten steps of 90 ns cover less than one burst period, and only 5 reads landed within 300 ns before a start at COLS = 2 and 1.
+     - The reads begin 3 samples before the SF. The first burst, whose time from the host's send hardly depends on the clock, then sweeps across the core's start from about 650 ns before it to 150 ns after it at every setting.
+   * - relock_across_start
+     - Which links lock before the start depends on the bit at which each receiver leaves its reset. The release follows the host's write or the clock watch through a few core cycles, and each link clock that it moves changes a receiver's search by two bits, or 32 word slots. Each setting therefore locks the links in another order around the start, and group B's relock at its first placement came entirely after the start at COLS = 2 and 1.
+     - The case gives the links that rejoin (``join=0x0F`` and ``0xF0``), and the testbench adds to the mask those whose lock word came before the SF word of the start, which makes them PENDING there and FRAMED one subframe earlier. It fails when the start does not split the relock or a lock word lies less than 2 slots from the SF word. Group B's clock stop comes 70 samples earlier, where its relock straddles the start at all three settings.
+
+The lock words of relock_across_start, in word slots from the SF word of the start that they straddle, and the masks that follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - group A (SEQ 3)
+     - SEQ 4 mask
+     - group B (SEQ 6)
+     - SEQ 7 mask
+   * - COLS = 4
+     - -6, +9, +252, +268
+     - 0xF2
+     - -117, -101, +189, +334
+     - 0x3F
+   * - COLS = 2
+     - -38, -22, +217, +233
+     - 0xFC
+     - -51, +13, +28, +315
+     - 0x4F
+   * - COLS = 1
+     - -199, -183, +57, +76
+     - 0xF3
+     - -132, +13, +76, +91
+     - 0x8F
+
+A lock only a few slots from the SF word, as group A has at COLS = 4, is reached at one setting only, because the placement cannot hold the release on one link clock across core clocks.
+At its first placement group B locked 13 slots before and 3 slots after the SF word at COLS = 4, and that case is no longer run.
+
+Each case was seen to fail on a fault of the kind it was written for, planted in a copy of the RTL kept outside the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - case and setting
+     - fault
+     - first failure
+   * - watch_subframe_start, COLS = 4 and 2
+     - SEQ read one cycle after it changes
+     - ``usb: watch read read 0x00000008, model 0x00000009`` at the start of SEQ 9
+   * - watch_processing, COLS = 1
+     - report slot not cleared at the processing start
+     - ``usb: watch read read 0x00000002, model 0x00000000`` during the processing of SEQ 4
+   * - trace_probe_full_window, COLS = 1
+     - lane record position cut to 8 bits
+     - lane record 2048 differs from the model's
+   * - relock_across_start, COLS = 1
+     - a rejoining antenna FRAMED at its first SF
+     - lane results of SEQ 3 differ from the model's
+
+The new check of relock_across_start failed on group B's first placement at COLS = 2 and 1 (``the start of SEQ 6 does not split the relock of antennas 0xf0``) and on a placement 7 samples earlier still at COLS = 1 (``antenna 6 locked 0 slots from the SF word of SEQ 6, too close to tell the order``).
 
 Not run
 -------

@@ -190,4 +190,4 @@ Each item gives its reason.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
-29. At the silicon lane counts four short cases miss expectations that were set for 56.32 MHz, while the RTL and the model agree on every report and read: relock_across_start (COLS = 2 and 1, other links lock on each side of the subframe start), watch_subframe_start (2 and 1, 5 reads just before a start against 10), watch_processing (1, 721 reads during processing against 1,000) and trace_probe_full_window (1, its post-trigger lengths assume four codes per group, so its second trigger subframe has passed when it is armed). `make tb-short-cols2` and `make tb-short-cols1` therefore fail. Nothing is synthesized or timed at COLS = 2 or 1 (silicon lane counts document).
+29. Since commit 7dba9be the model holds the busy-cell resolver and its new settings while the RTL keeps release 2.0's, so the short regression fails at every lane count as committed (39 of 69 cases pass at COLS = 4 and 2 and 38 at COLS = 1, the others stopping at a floor that differs from the model's or at a write to a new setting). With the model of 10ced99 in place, 64 of 69 pass at COLS = 4 and 2 and at COLS = 1, and the five misses (busy_bounds_copy, busy_case2_ghosts, busy_third_access, busy_weak_after_strong, release2_guard) need the new resolver. The four cases whose stimulus or count followed the core clock (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window) now hold at every lane count. relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone (silicon lane counts document). Nothing is synthesized or timed at COLS = 2 or 1.

@@ -106,7 +106,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -141,9 +141,9 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | DEBUG.FORCE_OVF on antenna 0 while it is PENDING after a group reset: out of the mask of SEQ 4 (0xFE), back in SEQ 5 |
 | stale_carrier_entries | carrier 0 disabled by a later commit, its entries in slot 0 read zero in SEQ 4 |
 | soft_reset_with_group_bit | CONTROL written with SOFT_RESET and GROUP_A_RESET: the group keeps its lock (STATUS 0x000300FF) and reports resume after the reset |
-| watch_processing | COMMIT and h0, h1 and three entry words of both slots read every 4 us through the processing of SEQ 2 to 5, with commit 2 armed between subframes and commit 3 armed during processing; at least 1,000 of the reads must run between a processing start and its header write |
-| watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 90 ns later each time; at least 10 reads must run within 300 ns before the core's start |
-| relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that one link locks 5 to 11 slots before a subframe start and the next 5 to 11 after it (masks 0xF0, 0xF8, 0xFF and 0x0F, 0x2F, 0xFF) |
+| watch_processing | COMMIT and h0, h1 and three entry words of both slots read every 4 us through the processing of SEQ 2 to 5, with commit 2 armed between subframes and commit 3 armed during processing; at least 1,000 of the reads must run between a processing start and its header write. The four codes of the first group are enabled, so processing takes as long at every COLS |
+| watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 3 samples before the SF and 90 ns later each time, so that the first burst of reads sweeps across the core's start; at least 10 reads must run within 300 ns before it |
+| relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that a subframe start splits the group's relock: the links that locked before it join the mask one subframe earlier than the others (`join`, masks 0xF0, 0xF2, 0xFF and 0x0F, 0x3F, 0xFF at COLS 4) |
 | copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
 | collect_boundary | antenna 6 lags antenna 0 by 377 slots and the other six by 373: it completes 2 slots (15 cycles) after the 375-slot collection time opened by antenna 0 in SEQ 2 and 4 (mask 0xBF), and 2 slots before the end of the one opened by the others in SEQ 3, where FORCE_OVF makes antenna 0's window invalid (mask 0xFE) |
 | busy_third_access | two +10 dB Case 1 accesses and a third 9 dB weaker on carrier 1, the third accepted in SEQ 2 to 4 |
@@ -168,7 +168,7 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_probe_chan | antenna 3's channelizer output from the start of SEQ 2, the whole window equal to the model's |
 | trace_probe_lanes | 1016 lane results of SEQ 2, each equal to the model's |
 | trace_probe_metrics | 254 combiner metrics from SEQ 2 on, each equal to the model's |
-| trace_probe_full_window | NPOS 282: all 9,024 lane results of SEQ 2 and all 1,128 metrics of SEQ 4 stored (`complete_seq`) and equal to the model's, with a second access detected at position 275, beyond the 256 positions of W = 128 |
+| trace_probe_full_window | NPOS 282 with the four codes of the first group enabled: all 9,024 lane results of SEQ 2 and all 1,128 metrics of SEQ 4 stored (`complete_seq`) and equal to the model's, with a second access detected at position 275, beyond the 256 positions of W = 128 |
 | trace_probe_reports | report entries and headers of SEQ 2 and 3, captured until ABORT, equal to the model's reports |
 | trace_probe_events | check errors on links 5 and 6, the lock loss of link 5 and a group A reset (no lock loss), then a clock loss of group B, as driven |
 | trace_trigger_link_fault | link-fault trigger on link 5 only, a check error on link 2 leaves the capture armed, the first bad word of link 5 is stored |
@@ -221,7 +221,7 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `expect_lane` | `magnitude` | |
 | `budget` | | |
 | `expect_guard_after_start` | `seq` | `carrier=2` |
-| `expect_report` | `seq` | `mask` (not compared), `status` with `carrier` and `code` (not compared) |
+| `expect_report` | `seq` | `mask` (not compared), `join` with `mask` (none), `status` with `carrier` and `code` (not compared) |
 | `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
 | `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
 | `repeat N write ADDR VALUE`, `repeat N read ADDR` | the words | `expect` as for `write` |
@@ -311,7 +311,7 @@ At W = 141 and 56.32 MHz, `make tb-full` at cd0e02b correlated the full load in 
 
     tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
 
-At the silicon lane counts (commit 21a398c, `TB_JOBS=5`), `make tb-full-cols2` correlated the full load in 433,187 of 450,560 cycles and completed its reports 451,458 cycles after the UpPTS end (limit 563,200), and `make tb-full-cols1` in 866,331 of 901,120 cycles with reports at 898,431 (limit 1,126,400), 17 s and 25 s. `make tb-short-cols2` passed 60 of 62 cases in 8 min 5 s and `make tb-short-cols1` 58 of 62 in 11 min 34 s, the misses being expectations tuned at 56.32 MHz (README known issues), and `make tb-ci-cols2` passed its 5 cases in 48 s from an empty build folder. A copy of full_load that clears one code group of carrier 1 failed the load check at all three settings (for example `budget: fewer correlation cycles than the full load's taps` at 830,235 of 866,304 at COLS = 1), and the event-time check with cycles in place of ticks failed trace_probe_events and trace_event_time_held at COLS = 2.
+At the silicon lane counts (commit 21a398c, `TB_JOBS=5`), `make tb-full-cols2` correlated the full load in 433,187 of 450,560 cycles and completed its reports 451,458 cycles after the UpPTS end (limit 563,200), and `make tb-full-cols1` in 866,331 of 901,120 cycles with reports at 898,431 (limit 1,126,400), 17 s and 25 s. `make tb-short-cols2` passed 60 of 62 cases and `make tb-short-cols1` 58 of 62, the misses being four cases timed against the 56.32 MHz clock, and `make tb-ci-cols2` passed its 5 cases in 48 s from an empty build folder. At eb1bfff those four cases hold at every lane count (silicon lane counts document). On that tree with the model of 10ced99, whose resolver the RTL still has, `make tb-short`, `make tb-short-cols2` and `make tb-short-cols1` (`TB_JOBS=4`) passed 64 of 69 at each setting in 11, 13 and 17 minutes, the misses being the five cases that need the busy-cell resolver, and `make tb-ci-cols2` passed its 5 cases in 49 s. As committed, with the busy-cell model, 39, 39 and 38 of 69 pass (README known issues). A copy of full_load that clears one code group of carrier 1 failed the load check at all three settings (for example `budget: fewer correlation cycles than the full load's taps` at 830,235 of 866,304 at COLS = 1), and the event-time check with cycles in place of ticks failed trace_probe_events and trace_event_time_held at COLS = 2.
 
     tb: budget SEQ 2 correlation 433187 of 450560 cycles (76.9 % of the subframe), reports 451458 cycles after UpPTS end, limit 563200
     tb: budget SEQ 2 correlation 866331 of 901120 cycles (76.9 % of the subframe), reports 898431 cycles after UpPTS end, limit 1126400
