@@ -512,7 +512,7 @@ module tb_usb #(
         6: send_unknown(8'($urandom_range(4, 255)));
         7: send_trace(32'($urandom()), 16'($urandom_range(0, 6)));
         8: send_unknown(8'h00);
-        default: send_read(16'h002B, 32'd32, 2'd0);
+        default: send_read(16'h002B, 32'd40, 2'd0);
       endcase
     end
     wait_replies("protocol", 40000);
@@ -622,7 +622,7 @@ module tb_usb #(
     wait_usb(10);
     clear_streams();
     send_read(16'h0029, 32'd1234, 2'd0);
-    send_read(16'h002B, 32'd32, 2'd0);
+    send_read(16'h002B, 32'd40, 2'd0);
     wait_usb(5);
     rst_usb_n = 1'b1;
     wait_replies("first access after a USB reset", 6000);
@@ -805,7 +805,7 @@ module tb_usb #(
                                            i % 2 == 0 ? threshold_value : 32'h55AD_0001, 2'd0);
     while (from_device.size() < 15) @(posedge clk_usb);
     long_stop("stop in a register reply", 20us);
-    send_read(16'h002B, 32'd32, 2'd0);
+    send_read(16'h002B, 32'd40, 2'd0);
     send_read(16'h0029, threshold_value, 2'd0);
     usb_clock_run = 1'b1;
     first_read_after_reset("stop in a register reply");
