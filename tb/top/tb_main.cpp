@@ -185,6 +185,7 @@ class Harness {
   // from its last level tap, after which the guard runs, to its first entry write
   int guard_seq = -1;
   int guard_carrier = 2;
+  int guard_cols = 0;  // the lane count at which the overlap is required, 0 for every one
   uint32_t guard_processing = 0;
   uint64_t guard_next_start = 0, guard_last_level = 0, guard_first_entry = 0;
 
@@ -892,7 +893,14 @@ class Harness {
         printf("tb: %s guard of %s from %lld to %lld cycles after the start of SEQ %d\n", name.c_str(), which.c_str(),
                (long long)(guard_last_level - guard_next_start), (long long)(guard_first_entry - guard_next_start),
                guard_seq + 1);
-        if (guard_last_level <= guard_next_start) fail("guard: " + which + " began before the next subframe start");
+        // With fewer lanes the resolver's tail is shorter in chips, so the overlap that the case
+        // needs at one lane count may not happen at another, where the race cannot arise either
+        bool required_here = guard_cols == 0 || guard_cols == TB_COLS;
+        if (guard_last_level <= guard_next_start) {
+          if (required_here) fail("guard: " + which + " began before the next subframe start");
+          else printf("tb: %s guard of %s ends before the next subframe start at COLS %d, required at COLS %d only\n",
+                      name.c_str(), which.c_str(), TB_COLS, guard_cols);
+        }
       }
     }
     if (watch_inside < watch_inside_minimum) {
@@ -1520,6 +1528,7 @@ class Scenario {
     } else if (line.command == "expect_guard_after_start") {
       harness.guard_seq = int(required(line, "seq"));
       harness.guard_carrier = int(arg(line, "carrier", 2));
+      harness.guard_cols = int(arg(line, "cols", 0));
     } else if (line.command == "expect_report") {
       Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
       expectation.origin = origin(line);

@@ -220,7 +220,7 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `expect_watch` | | `inside=0`, `near_start=0`, `after_copy=0` |
 | `expect_lane` | `magnitude` | |
 | `budget` | | |
-| `expect_guard_after_start` | `seq` | `carrier=2` |
+| `expect_guard_after_start` | `seq` | `carrier=2`, `cols=0` (the lane count at which the overlap is required, 0 for every one; at another the figures are printed only) |
 | `expect_report` | `seq` | `mask` (not compared), `join` with `mask` (none), `status` with `carrier` and `code` (not compared) |
 | `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
 | `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
