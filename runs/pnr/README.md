@@ -5,6 +5,34 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Run 6: first place and route with the busy-cell resolver (f007a17)
+
+`make -k -j4 pnr-seeds` at f007a17 (the busy-cell resolver with 64 lag bins and its pair-bound stores, the core at the silicon lane counts), with release 2.0's floorplan and nothing else changed, side by side with unit runs on the same machine.
+Synthesis gave 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 multipliers, against 51,025, 32,135, 61 and 98 in release 2.0, and after packing 61,109 of 83,640 LUT sites (73 %) against 67 %.
+The resolver and the register file's pair-bound shadow store add 31 block RAMs, and the shadow store has no region.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | router | crossing check, PLL read-back |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | not routed: stopped by the 90-minute limit with 65,262 of 280,451 arcs left | | | | | over 4,700 s | no report |
+| 2 | 75.37 MHz, 33.8 % | 117.88 MHz, 17.9 % | 155.18 MHz, 29.3 % | 128.80 MHz, 7.3 % | 78.02 MHz, 30.0 % | 3,846 s | pass, pass |
+| 3 | not routed: stopped by the 90-minute limit with 87,646 of 280,182 arcs left | | | | | over 4,700 s | no report |
+| 4 | 75.80 MHz, 34.6 % | 113.61 MHz, 13.6 % | 145.10 MHz, 20.9 % | 149.66 MHz, 24.7 % | 81.30 MHz, 35.5 % | 3,712 s | pass, pass |
+
+Seeds 2 and 4 meet every clock with no hold violation listed and pass the crossing check (17,503 paths, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back.
+The placer's own estimate before routing put the SDRAM clock at 74 to 79 MHz on every seed, and the routed figures are 113.6 and 117.9 MHz, so that estimate says nothing about this clock.
+The core clock's worst path on seed 2 starts at a block RAM output of the pair-bound shadow store and runs through the host read select (5.72 ns logic, 7.55 ns routing), and on seed 4 it is the combiner's weight check as in release 2.0 (2.73 ns logic, 10.46 ns routing).
+The router took 3,700 to 3,850 s on the seeds that finished, against 822 to 2,323 s in release 2.0, because the design is about 4,000 LUTs and 31 block RAMs larger on the same regions.
+Seeds 1 and 3, the committed seed among them, had not finished routing when `PNR_TIMEOUT` (5,400 s for nextpnr) stopped them, still ripping up about 300 arcs per thousand iterations, and `flow/timing.py` failed both for want of a routed report.
+The run therefore misses the sign-off rule (the committed seed must meet every clock), and the image with the busy-cell resolver has not closed.
+
+    build/top/seed4/pnr.log: Info: Max frequency for clock '$glbnet$clk_core': 75.80 MHz (PASS at 56.32 MHz)
+    build/top/seed4/pnr.log: Info: Max frequency for clock '$glbnet$clk_sdram': 113.61 MHz (PASS at 100.00 MHz)
+    build/top/seed4/pnr.log: Info: Router1 time 3712.38s
+    build/top/seed2/crossings.txt: crossings: 17503 paths between clocks, 0 unlisted, 0 of 14 pointer bounds above the shorter period
+
+The placement of seed 4 is in `placement-busy-seed4.png`.
+Not done yet: the next step is to find where the router of seeds 1 and 3 kept ripping up (the congested tiles and the nets there) and where the 31 new block RAMs landed, before any region or setting changes; the pair-bound shadow store, which has no region, is the first suspect but is not shown to be the cause.
+
 ## Release run of release 2.0 at 71b57ea
 
 `make -k -j10 full MC_THREADS=4` from a clean clone of 71b57ea routed the four seeds side by side with the rest of the full-size target, with the floorplan of run 5 below.
