@@ -369,10 +369,10 @@ Where a row is still open or its target is missed, the README lists it among the
      - The last carrier's guard of a subframe runs about 1,000 to 1,700 cycles after the next subframe starts, so bounds switched at the subframe start would guard carrier 2 of subframe n - 1 with bounds written for a new code bank.
      - The pair bounds are a processing setting, copied with the code words at the processing start of the tagged subframe, one row per cycle beside the code words' and weights' copy, into an active store inside the resolver.
      - Top case busy_bounds_copy (full load, a commit of code words and bounds armed during SEQ 2, `expect_guard_after_start` shows SEQ 2's last guard after SEQ 3 starts); register file bench copy checks.
-     - RTL_B5_STATUS
+     - met: busy_bounds_copy bit exact in `make tb-short` with the busy-cell RTL (69 of 69 cases, the working tree on top of f007a17), the last guard of SEQ 2 running 1,525 to 2,510 cycles after SEQ 3 starts; without the copy at the processing start the model guards code 2 already in SEQ 2 and the case fails
    * - B3
      - serious
      - The whole core did not elaborate at COLS = 2 or 1. The sequencer refused a holdoff above 2^18 and a collection time above 2^12 cycles (281,600 and 5,632 at 88 cycles per chip, 563,200 and 11,264 at 176). The 19-bit trace event time in core cycles held at 4.65 ms at 112.64 MHz and at 2.33 ms at 225.28 MHz, short of a 5 ms subframe. The testbench's full-load check expected two code groups, so a run that dropped three quarters of the load at COLS = 1 would pass, and its build took no COLS.
      - The holdoff and collection counters take their widths from their cycle counts, and the event time counts ticks of 2^s cycles (s = clog2(ceil(CHIP_CYCLES / 44)), 17.76 ns at 88 and 176), so the record layout is the same at every lane count. The testbench builds at TB_COLS, TB_W and TB_CHIP_CYCLES and expects 3 x 2W x 8 / COLS passes of 128 taps. The core lints at COLS = 2 and 1 as well.
      - tb-short-cols2 and tb-short-cols1 (every short top case at 112.64 and 225.28 MHz) and tb-full-cols2 and tb-full-cols1 (full load against 80 % of a subframe and the report deadline) in the full-size target; tb-ci-cols2 in CI (five cases at COLS = 2); lint.
-     - met at 21a398c: full load 433,187 of 450,560 (COLS = 2) and 866,331 of 901,120 (COLS = 1) correlation cycles, reports 451,458 and 898,431 cycles after the UpPTS end; tb-short-cols2 60 of 62 and tb-short-cols1 58 of 62, every case bit exact against the model, four cases missing expectations set for 56.32 MHz (README known issues); tb-ci-cols2 5 of 5; the full-load check fails on a planted dropped code group at every setting
+     - met at 21a398c: full load 433,187 of 450,560 (COLS = 2) and 866,331 of 901,120 (COLS = 1) correlation cycles, reports 451,458 and 898,431 cycles after the UpPTS end; tb-short-cols2 60 of 62 and tb-short-cols1 58 of 62 at that commit, and 69 of 69 at both with the busy-cell resolver and the four clock-timed cases rewritten (working tree on top of aabcba7), every case bit exact against the model, four cases missing expectations set for 56.32 MHz (README known issues); tb-ci-cols2 5 of 5; the full-load check fails on a planted dropped code group at every setting

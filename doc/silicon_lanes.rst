@@ -74,16 +74,16 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - with the model of 10ced99, 64 of 69 pass (11 min) and busy_bounds_copy, busy_case2_ghosts, busy_third_access, busy_weak_after_strong and release2_guard fail, which need the busy-cell resolver. As committed, 39 of 69 pass (5 min 30 s)
+     - 69 of 69 bit exact with the busy-cell resolver (working tree on top of f007a17, ``TB_JOBS=8``, and in the CI dry run of 6e55529)
    * - COLS = 2
      - ``make tb-short-cols2 TB_JOBS=4``
-     - with the model of 10ced99, 64 of 69 pass (13 min 24 s) and the same five fail. As committed, 39 of 69 pass (5 min 41 s)
+     - 69 of 69 bit exact with the busy-cell resolver (working tree on top of aabcba7 with the case option of 6e55529, ``TB_JOBS=5``, about 10 minutes beside other runs)
    * - COLS = 1
      - ``make tb-short-cols1 TB_JOBS=4``
-     - with the model of 10ced99, 64 of 69 pass (16 min 37 s) and the same five fail. As committed, 38 of 69 pass (7 min 15 s)
+     - 69 of 69 bit exact, the same tree (about 13 minutes beside other runs)
    * - COLS = 2
      - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
-     - with the model of 10ced99, all 5 pass (49 s). As committed, trace_probe_events fails on a floor and the other four pass (45 s)
+     - all 5 pass (114 s in the CI dry run of 6e55529)
    * - COLS = 4
      - ``make tb-full``
      - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,042 cycles after the UpPTS end (limit 281,600), 17 s

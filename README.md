@@ -26,7 +26,7 @@ The steps run side by side, six at a time, each with its own log printed whole w
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 71b57ea, passed 22 of 22 steps in 623 s (with the full-size target running beside it), 62 of 62 top-level cases at W = 141 among them; at 8a48dff it took 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 6e55529, passed 23 of 23 steps in about 12.5 minutes with the two silicon lane-count regressions running beside it (tb-short 522 s with 69 cases, synth 483 s); the later commits change documents only. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -63,11 +63,11 @@ The figures here come from the head of this work (the commit of this README) unl
 | settings calibrated on the tuning seed only | EXCESS_WINDOWS 3, GUARD_SHARE 160, host margin 0.9, FLOOR_MODE 1, MULTIPATH_WINDOW 40, THRESHOLD kept at 3264 | `runs/montecarlo/attempts.sh` steps floor, pairs, busy, busy-threshold | yes |
 | every top-level case bit exact against the model, with the new busy-cell cases | 69 of 69 at COLS = 4 (busy_third_access, busy_eight_equal, busy_weak_after_strong, busy_case2_ghosts, busy_noise_step, busy_bounds_copy and release2_guard among them) | `make tb-short` | yes |
 | release 2.0's statuses at release 2.0's guard setting | 24 entries equal word for word | `make cmodel-release2` (in `cmodel-test`) | yes |
-| whole short regression at the silicon lane counts | COLS2_RESULT | `make tb-short-cols2`, `make tb-short-cols1` | COLS_MET |
+| whole short regression at the silicon lane counts | 69 of 69 bit exact at COLS = 2 (112.64 MHz) and at COLS = 1 (225.28 MHz); five of them at COLS = 2 in CI | `make tb-short-cols2`, `make tb-short-cols1` on the working tree on top of aabcba7 (the case and option of 6e55529 included), `make tb-ci-cols2` | yes (known issue 29) |
 | full load at every lane count, correlation within 80 % and reports within one subframe | COLS = 4: 216,627 of 225,280 cycles, reports 230,416 after the UpPTS end (limit 281,600); COLS = 2: 433,187 of 450,560, 451,458 (563,200); COLS = 1: 866,331 of 901,120, 898,431 (1,126,400) | `make tb-full`, and `tb-full-cols2`, `tb-full-cols1` at 10ced99 (before the resolver change) | yes |
 | resolver alone a third above the core clock | 94.2 MHz at 75.1 MHz (seed 6) | `make resolve-ooc`, `runs/ooc` | yes |
 | resolver unit bench from the specification, with planted faults | resolve-test passes at W = 141 and 128; 52 of 52 planted faults caught, two more listed as equivalent | `make resolve-test` (CI), `make resolve-faults` | yes |
-| image closes at 56.32 MHz on four seeds with hold and the crossing check | PNR_RESULT | `make pnr-seeds`, `runs/pnr` | no |
+| image closes at 56.32 MHz on four seeds with hold and the crossing check | seeds 2 and 4 meet every clock with no hold violation listed, crossing check and PLL read-back pass (core 75.37 and 75.80 MHz, SDRAM 117.88 and 113.61 MHz, links 128.80 to 155.18 MHz, USB 78.02 and 81.30 MHz), after 3,700 to 3,850 s of routing; seeds 1 (committed) and 3 were stopped unrouted by the 90-minute limit | `make pnr-seeds` at f007a17, run 6 of `runs/pnr` | no (known issue 30) |
 | every release 2.0 sign-off item again, from a clean checkout of the release commit | not run | | no |
 
 Utilization after synthesis with the busy-cell resolver (`make synth` of `make pnr-seeds` at f007a17, whose RTL is the head's apart from the resolver's BOUND_WORDS parameter and the unit bench fixes): 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D, against 51,025 LUTs, 32,135 flops and 61 block RAMs in release 2.0 and the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
@@ -218,4 +218,6 @@ Each item gives its reason.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
-29. Since commit 7dba9be the model holds the busy-cell resolver and its new settings while the RTL keeps release 2.0's, so the short regression fails at every lane count as committed (39 of 69 cases pass at COLS = 4 and 2 and 38 at COLS = 1, the others stopping at a floor that differs from the model's or at a write to a new setting). With the model of 10ced99 in place, 64 of 69 pass at COLS = 4 and 2 and at COLS = 1, and the five misses (busy_bounds_copy, busy_case2_ghosts, busy_third_access, busy_weak_after_strong, release2_guard) need the new resolver. The four cases whose stimulus or count followed the core clock (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window) now hold at every lane count. relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone (silicon lane counts document). Nothing is synthesized or timed at COLS = 2 or 1.
+29. The short regression runs bit exact at every lane count, but four of its cases had stimulus or counts that followed the core clock and were rewritten for it (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window, silicon lane counts document): relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone, and watch_subframe_start keeps only 3 reads of margin at COLS = 2 and 1 (13 against 10). busy_bounds_copy needs its last guard to run after the next subframe start only at COLS = 4, because with fewer lanes the resolver's tail is shorter in chips and the race does not arise. Nothing is synthesized or timed at COLS = 2 or 1, and coverage, the four-state run, the netlist smoke run, the 100 ms trace and the planted bugs ran at COLS = 4 only.
+30. The FPGA image with the busy-cell resolver has not closed: in the first place and route (run 6 of the place-and-route record, f007a17) seeds 2 and 4 meet every clock with hold, crossings and PLL read-back, but the committed seed 1 and seed 3 were still routing when the 90-minute limit stopped them, and the router took 3,700 to 3,850 s on the seeds that finished against 822 to 2,323 s in release 2.0. The design grew by about 4,000 LUTs and 31 block RAMs (73 % of the LUT sites after packing), the pair-bound shadow store has no region, and the cause of the long rip-up is not found yet. Release 3.0, with every sign-off item run again from a clean checkout, is therefore not made.
+31. The resolver alone places with the static placer only on seed 6 of seeds 2 to 7 (`resolve-ooc`, out-of-context record), the other seeds leaving block RAMs overlapped for many minutes, and its worst-case tail from the last metric to the last report is now 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), against 5,674 before, inside the report margin of about 48,600 cycles.
