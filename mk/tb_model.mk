@@ -1,7 +1,7 @@
 # Top-level cases on the bit-exact model alone, for cases that the RTL cannot run yet
 TB_MODEL_BUILD := $(BUILD)/tb/model
 
-$(TB_MODEL_BUILD)/model_cases: tb/top/model_cases.cpp tb/top/frontend.h $(MODEL_HEADERS) model/stimulus.h \
+$(TB_MODEL_BUILD)/model_cases: tb/top/model_cases.cpp tb/top/frontend.h tb/top/registers.h $(MODEL_HEADERS) model/stimulus.h \
 		$(BUILD)/model/libuadmodel.a $(BUILD)/montecarlo/libuadstim.a
 	@mkdir -p $(dir $@)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel -Itb/top $< $(BUILD)/montecarlo/libuadstim.a $(BUILD)/model/libuadmodel.a -o $@

@@ -53,17 +53,6 @@ void fail(const std::string& message) {
   }
 }
 
-static const std::map<std::string, uint16_t> kRegisters = {
-    {"ID", 0x0000},           {"PARAMS", 0x0001},          {"CONTROL", 0x0002},
-    {"COMMIT", 0x0003},       {"STATUS", 0x0004},          {"STICKY", 0x0005},
-    {"SEQ", 0x0006},          {"DEBUG", 0x0008},           {"REPORT_ACK", 0x000A},
-    {"WINDOW_START", 0x0010}, {"CARRIER_ENABLE", 0x0011},  {"CHAN_SHIFT", 0x0012},
-    {"CODE_ENABLE0", 0x0020}, {"CODE_ENABLE1", 0x0021},    {"CODE_ENABLE2", 0x0022},
-    {"BEAMS0", 0x0024},       {"BEAMS1", 0x0025},          {"BEAMS2", 0x0026},
-    {"NPOS", 0x0028},         {"THRESHOLD", 0x0029},       {"ENERGY_WINDOW", 0x002A},
-    {"MULTIPATH_WINDOW", 0x002B}, {"COLLISION_RATIO", 0x002C}, {"TIMING_FRACTION", 0x002D},
-    {"LEAKAGE_RATIO", 0x002E}, {"FLOOR_SHIFT", 0x002F},    {"CENSOR", 0x0030},
-};
 
 #ifndef TB_COLS
 #define TB_COLS 4
@@ -1415,13 +1404,7 @@ class Scenario {
 
   double required_real(const Line& line, const std::string& key) const { return decimal(line.args.at(key)); }
 
-  uint16_t address(const std::string& text) const {
-    auto found = kRegisters.find(text);
-    if (found != kRegisters.end()) return found->second;
-    found = kTraceRegisters.find(text);
-    if (found != kTraceRegisters.end()) return found->second;
-    return uint16_t(number(text));
-  }
+  uint16_t address(const std::string& text) const { return register_address(text, number); }
 
   std::string origin(const Line& line) const {
     return line.file + ":" + std::to_string(line.number) + " " + line.text;

@@ -15,6 +15,7 @@
 
 #include "frontend.h"
 #include "ft245_host.h"
+#include "registers.h"
 #include "sdram_port.h"
 #include "uad_model.h"
 
@@ -22,14 +23,6 @@ namespace tb {
 
 void fail(const std::string& message);
 
-static const std::map<std::string, uint16_t> kTraceRegisters = {
-    {"TRACE_CONTROL", 0x0040},   {"TRACE_MODE", 0x0041},       {"TRACE_TRIGGER_SEQ", 0x0042},
-    {"TRACE_POST", 0x0043},      {"TRACE_RING", 0x0044},       {"TRACE_STATUS", 0x0045},
-    {"TRACE_BLOCKS", 0x0046},    {"TRACE_START", 0x0047},      {"TRACE_TRIG_ADDR", 0x0048},
-    {"TRACE_TRIG_SEQ", 0x0049},  {"TRACE_TRIG_SAMPLE", 0x004A}, {"TRACE_WORDS", 0x004B},
-};
-
-inline bool is_trace_register(uint16_t address) { return address >= 0x0040 && address <= 0x004F; }
 
 constexpr int kBlockWords = 256;
 constexpr int kPayloadWords = 254;
