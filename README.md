@@ -68,6 +68,7 @@ The figures here come from the head of this work (the commit of this README) unl
 | resolver alone a third above the core clock | 94.2 MHz at 75.1 MHz (seed 6) | `make resolve-ooc`, `runs/ooc` | yes |
 | resolver unit bench from the specification, with planted faults | resolve-test passes at W = 141 and 128; 52 of 52 planted faults caught, two more listed as equivalent | `make resolve-test` (CI), `make resolve-faults` | yes |
 | image closes at 56.32 MHz on four seeds with hold and the crossing check | seeds 2 and 4 meet every clock with no hold violation listed, crossing check and PLL read-back pass (core 75.37 and 75.80 MHz, SDRAM 117.88 and 113.61 MHz, links 128.80 to 155.18 MHz, USB 78.02 and 81.30 MHz), after 3,700 to 3,850 s of routing; seeds 1 (committed) and 3 were stopped unrouted by the 90-minute limit | `make pnr-seeds` at f007a17, run 6 of `runs/pnr` | no (known issue 30) |
+| planted bugs in the busy-cell guard, excess and floor and in the pair-bound copy, each caught | m35 to m43, 9 of 9 caught: the seven in the resolver by resolve-test, the bounds copy and the sequencer's wait for it by top-test, in 9 min 36 s at two checks side by side | `scripts/mutate.py run` with those ids, outside CI; the other rows of `make mutant-full` were not run again | yes |
 | every release 2.0 sign-off item again, from a clean checkout of the release commit | not run | | no |
 
 Utilization after synthesis with the busy-cell resolver (`make synth` of `make pnr-seeds` at f007a17, whose RTL is the head's apart from the resolver's BOUND_WORDS parameter and the unit bench fixes): 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D, against 51,025 LUTs, 32,135 flops and 61 block RAMs in release 2.0 and the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
