@@ -269,7 +269,7 @@ def run_rows(root, rows, work, jobs, passing, parallel=1):
     return sum(run_parallel(one, rows, parallel))
 
 
-def draw(root, count, seed, files, run, check=None):
+def draw(root, count, seed, files, run, check=None, match=None):
     rows = read_table(os.path.join(root, TABLE)) if os.path.exists(os.path.join(root, TABLE)) else []
     taken = {(r["file"], r["line"], r["operator"]) for r in rows}
     rng = random.Random(seed)
@@ -285,7 +285,7 @@ def draw(root, count, seed, files, run, check=None):
             lines = handle.read().split("\n")
         index = rng.randrange(len(lines))
         line = lines[index]
-        if not is_code(line):
+        if not is_code(line) or (match and not re.search(match, line)):
             continue
         operators = list(OPERATORS) + (["swap-pins"] if LOCATE.search(line) else [])
         rng.shuffle(operators)
@@ -318,6 +318,7 @@ def main():
     parser.add_argument("--run", default="ci", help="rows to apply (ci, full or all), or the run of drawn rows")
     parser.add_argument("--id", action="append", default=[])
     parser.add_argument("--check", help="check for drawn rows instead of the one for their area")
+    parser.add_argument("--match", help="draw only lines that match this expression, to aim rows at one function")
     parser.add_argument("--work", default="build/mutants")
     parser.add_argument("--jobs", type=int, default=2, help="make jobs of each check")
     parser.add_argument("--parallel", type=int, default=1, help="checks run side by side, each on its own copy")
@@ -327,7 +328,7 @@ def main():
 
     if args.action == "draw":
         return draw(root, args.count, args.seed, args.file, args.run if args.run in ("ci", "full") else "full",
-                    args.check)
+                    args.check, args.match)
 
     rows = read_table(os.path.join(root, TABLE))
     if args.id:
