@@ -11,12 +11,17 @@ FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA"}
 # that fills it. The RAM's write port and the pointers then cross the device.
 # The trace core side's control (commands, snapshot, output queue) gets its own strip, while the
 # probe unit, which reads every unit of the core, is left to the placer.
+# The pair-bound shadow RAMs and the resolver's active store, joined by a 512-bit copy bus and
+# read through a 512-bit byte select, sit on the block RAM rows below the resolver. Placed freely,
+# the active store took the RAM sites in the left half of the centre region, and both buses
+# crossed the busiest tiles of the device.
 REGIONS = [
     ("link_a", (1, 10, 22, 46), r"(^|\.)u_link_a\."),
     ("link_b", (1, 47, 22, 84), r"(^|\.)u_link_b\."),
     ("raw", (23, 10, 32, 84), r"(^|\.)u_trace\.g_raw\["),
     ("sdram", (111, 8, 125, 90), r"(^|\.)(u_sdram_trace\.|u_trace\.u_records\.(rd_|u_rd_|g_block))"),
     ("trace", (33, 1, 45, 56), r"(^|\.)u_trace_path\.u_trace\.(?!u_probe\.)"),
+    ("bounds", (75, 57, 110, 85), r"(^|\.)u_(resolver\.u_bounds\.|regfile\.g_bound\[)"),
     ("centre", (46, 1, 110, 56), r"(^|\.)u_(corr|comb|resolver)\."),
     ("usb", (64, 1, 104, 10), r"(^|\.)u_usb\."),
 ]

@@ -2,8 +2,9 @@
 
 PNR_SEEDS := 1 2 3 4
 
-# A seed that has not finished by then is stopped and reported as failed (exit 124)
-PNR_TIMEOUT ?= 5400
+# A seed that has not finished by then is stopped and reported as failed (exit 124). Seeds that
+# routed took up to 75 minutes in all beside other jobs, too close to the former 90 minutes.
+PNR_TIMEOUT ?= 7200
 
 # Targets are expanded when this file is read, ahead of mk/top.mk, so the paths are spelled out
 SEED_BUILD := $(BUILD)/top
@@ -56,5 +57,6 @@ $(SEED_BUILD)/seed%/timing.txt: $(SEED_BUILD)/uad_fpga_top.json fpga/uad_fpga_to
 	$(PYTHON) flow/pll_check.py $(@D)/$(FPGA_TOP).unpacked.config $(@D)/routed.json > $(@D)/pll.txt \
 	  || { cat $(@D)/pll.txt; rm -f $@; exit 1; }
 	$(PYTHON) flow/placement_png.py $(@D)/routed.json $(@D)/placement.png
+	$(PYTHON) flow/congestion.py $(@D)/routed.json --png $(@D)/congestion.png > $(@D)/congestion.txt
 
 # The netlist's own rule, which runs synthesis when its inputs' content changes, is in mk/top.mk

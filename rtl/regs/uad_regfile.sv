@@ -2,8 +2,8 @@
 //
 // The host writes shadow copies of every setting and then COMMIT. The sequencer moves the capture
 // settings to their active copies at the next subframe start and the processing settings at that
-// subframe's processing start, and the state returns to IDLE once the code and weight banks have been
-// copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
+// subframe's processing start, and the state returns to IDLE once the code and weight banks and the
+// pair bounds have been copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
 // weight and pair-bound reads take one cycle more than the other registers, and report reads wait
 // for the report table's reply. The pair-bound shadow store is copied to the resolver's active
 // store row by row at the processing copy, beside the code and weight banks.

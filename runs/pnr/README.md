@@ -5,6 +5,33 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Run 7: where run 6 congested, and the bounds region (run 6 netlist)
+
+We read run 6 before changing anything. The router log of seeds 1 and 3 names no place, so `flow/congestion.py` (now also run by the seed rule) counts the general routing wires (H00 to H06, V00 to V06) that signal nets use in each tile of a routed netlist, and names the units of the cells in the busiest 8 x 8 windows. On seeds 2 and 4 the centre region carried 41.8 and 42.3 wires per tile against 34.4 and 34.6 over the device, and its LUT sites were 73 % full. The busiest windows (57.5 and 58.0 wires per tile) lay in the left half of the centre region, X 45 to 70 and Y 10 to 47, among the combiner, the correlator and resolver cells:
+
+    congestion: window X47-54 Y19-26: 57.5 wires per tile, 438 LUT cells (resolver 226, combiner 128, correlator 73, channelizer 8)
+    congestion: window X48-55 Y39-46: 56.9 wires per tile, 445 LUT cells (combiner 190, correlator 129, resolver 59, trace 32)
+
+These resolver cells belong to the active pair-bound store (`u_resolver.u_bounds`, 15 block RAMs of one 512-bit row). The placer put it on the block RAM rows 22 and 46 at X 46 to 73, in the middle of the combiner, while the rest of the resolver sits at X 75 to 110 and the 16 shadow RAMs of the register file (`u_regfile.g_bound[*]`) at X 19 to 69. So both 512-bit buses of the bound path, the copy from the shadow RAMs and the read into the 64-to-1 byte select, ran through the busiest part of the device. Nets driven by the active store used 11,943 and 11,307 wires, of which 8,309 and 8,109 lay in X 45 to 70, Y 10 to 47, about a sixth of all wires there.
+The heat map of seed 2 (`congestion-busy-seed2.png`, wires per tile from black through red to yellow, regions in cyan) shows that part of the centre region as the brightest area of the device.
+
+We therefore gave the bound path a region of its own and tried two places for it, each on all four seeds of the run 6 netlist, eight runs side by side on one machine (`nextpnr-ecp5` with the options of `make pnr-seeds` and the same 90-minute limit). The region takes the active store and the 16 shadow RAMs with their logic (31 block RAMs) by instance name. The first place (V1, X 75 to 110 and Y 40 to 74) takes the block RAM rows 46 and 70 below the resolver, half of it inside the centre region. The second (V2, X 75 to 110 and Y 57 to 85) takes rows 70 and 82, clear of the centre region.
+
+| seed | place | routing | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | centre region |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | V1 | 2,208 s | 72.72 MHz, 29.1 % | 121.32 MHz, 21.3 % | 156.08 MHz, 30.1 % | 150.38 MHz, 25.3 % | 81.10 MHz, 35.2 % | 40.5 wires per tile |
+| 2 | V1 | 2,643 s | 73.47 MHz, 30.5 % | 118.99 MHz, 19.0 % | 153.42 MHz, 27.8 % | 149.66 MHz, 24.7 % | 78.36 MHz, 30.6 % | 40.9 |
+| 3 | V1 | 1,818 s | 69.05 MHz, 22.6 % | 120.69 MHz, 20.7 % | 159.21 MHz, 32.7 % | 163.45 MHz, 36.2 % | 78.29 MHz, 30.5 % | 40.1 |
+| 4 | V1 | stopped by hand after 2,262 s of routing with 141,259 arcs left, once V2 was chosen | | | | | | |
+| 1 (committed) | V2 | 1,364 s | 73.06 MHz, 29.7 % | 127.89 MHz, 27.9 % | 151.81 MHz, 26.5 % | 148.81 MHz, 24.0 % | 82.32 MHz, 37.2 % | 38.1 |
+| 2 | V2 | 2,725 s | 71.89 MHz, 27.6 % | 124.16 MHz, 24.2 % | 158.58 MHz, 32.2 % | 152.63 MHz, 27.2 % | 78.46 MHz, 30.8 % | 38.4 |
+| 3 | V2 | 1,828 s | 71.32 MHz, 26.6 % | 111.12 MHz, 11.1 % | 151.29 MHz, 26.1 % | 150.67 MHz, 25.6 % | 80.02 MHz, 33.4 % | 38.0 |
+| 4 | V2 | SEED4_V2 | | | | | | |
+
+Every seed that finished meets every clock with no hold violation listed and passes the crossing check (17,503 paths, none unlisted) and the PLL read-back. With V2 the nets of the active store use 9,666 wires on seed 1 and none of them, nor any of the shadow RAMs' 6,866, lies in X 45 to 70, Y 10 to 47. The busiest window falls from 57.5 to 55.8 wires per tile, and the centre region from 41.8 to 38.1. The committed seed routes in 1,364 s where run 6 left it unrouted after 4,700 s. V2 frees the centre region altogether and routed the committed seed fastest, so `flow/floorplan.py` takes V2 as the region `bounds`. The register file's other logic follows its shadow RAMs into the region (`placement-bounds-seed1.png`).
+
+Seed 4 stalled with both places. On V2 it kept about 79,000 arcs from 1,700 s of routing on, and single batches of 1,000 arcs took 117 to 377 s, against 2 to 40 s elsewhere. We have not found the cause, and no routed netlist is written when a seed is stopped. One suspect is the core reset, the net with the most wires in every routed seed (8,924 on seed 2 of run 6), which the router rips up and routes again whole. `PNR_TIMEOUT` rises to 7,200 s because the seeds that routed in run 6 took up to 75 minutes beside other jobs.
+
 ## Run 6: first place and route with the busy-cell resolver (f007a17)
 
 `make -k -j4 pnr-seeds` at f007a17 (the busy-cell resolver with 64 lag bins and its pair-bound stores, the core at the silicon lane counts), with release 2.0's floorplan and nothing else changed, side by side with unit runs on the same machine.
