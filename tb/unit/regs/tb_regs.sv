@@ -262,6 +262,26 @@ module tb_regs #(
     if (bound_copy_done) bound_copy_cycles = cycle_count - bound_copy_start;
   end
 
+  // Bound copy done pulses, exactly one per processing copy and after its last row
+  int process_copies = 0;
+  int bound_done_pulses = 0;
+
+  always @(posedge clk) begin
+    if (process_copy) begin
+      check(bound_done_pulses == process_copies,
+            $sformatf("%0d pair-bound done pulses before processing copy %0d", bound_done_pulses,
+                      process_copies + 1));
+      process_copies++;
+    end
+    if (bound_copy_done) begin
+      bound_done_pulses++;
+      check(bound_done_pulses == process_copies,
+            $sformatf("pair-bound done pulse %0d in processing copy %0d", bound_done_pulses,
+                      process_copies));
+      check(bound_rows == 192, $sformatf("pair-bound done pulse after %0d rows", bound_rows));
+    end
+  end
+
   // Resolver model: one entry per enabled code of each enabled carrier, then done
   int          resolver_delay = 3000;
   int          resolver_runs = 0;
@@ -437,6 +457,11 @@ module tb_regs #(
   initial begin
     logic [31:0] value;
     logic [31:0] soft_resets_before;
+    logic [1:0]  status;
+    int          pulses_before;
+    int          code_copies_before;
+    int          wt_copies_before;
+    int          polls;
 
     // An access in the first cycle after reset
     cmd_valid = 1'b1;
@@ -704,6 +729,79 @@ module tb_regs #(
     read_expect(16'h0005, 32'h0, 2'd0);
     resolver_delay = 3000;
 
+    // Bank copies shorter than the pair-bound copy, so that the commit waits on the bounds alone.
+    // A shadow write right after the commit must not reach a row that the copy has yet to read.
+    $display("regs: pair-bound copy ending last, no antenna on line");
+    write_expect(16'h000A, 32'd0, 2'd0);
+    framed = 8'h00;
+    copy_delay = 8;
+    write_expect(16'h3000, 32'h2468_ACE0, 2'd0);
+    write_expect(16'h3BFF, 32'h1357_9BDF, 2'd0);
+
+    pulses_before = bound_done_pulses;
+    code_copies_before = code_copies;
+    wt_copies_before = wt_copies;
+    write_expect(16'h0003, 32'd14, 2'd0);
+    check(bound_done_pulses == pulses_before + 1,
+          $sformatf("COMMIT reply after %0d pair-bound done pulses, expected 1",
+                    bound_done_pulses - pulses_before));
+    $display("regs: COMMIT reply %0d cycles after the processing copy", cycle_count - bound_copy_start);
+    check(cycle_count - bound_copy_start <= 260,
+          $sformatf("COMMIT reply %0d cycles after the processing copy", cycle_count - bound_copy_start));
+    check(code_copies == code_copies_before + 1 && wt_copies == wt_copies_before + 1,
+          "bank copies of a commit whose pair-bound copy ends last");
+
+    write_expect(16'h3BFF, 32'h0F0F_0F0F, 2'd0);
+    write_expect(16'h3000, 32'h0F0F_0F0F, 2'd0);
+    read_expect(16'h0003, 32'h0000_0E0E, 2'd0);
+    repeat (300) step();
+    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'h2468_ACE0}
+          && bound_active[191] == {32'h1357_9BDF, 480'd0},
+          "active pair bounds of an idle commit whose pair-bound copy ends last");
+    check(bound_done_pulses == pulses_before + 1, "one pair-bound done pulse for an idle commit");
+
+    // The same at a processing start, polled by PAIR_BOUND reads and writes until a write is taken
+    $display("regs: pair-bound copy ending last, at a processing start");
+    framed = 8'hFF;
+    write_expect(16'h3000, 32'h6677_8899, 2'd0);
+    write_expect(16'h3BFF, 32'h2233_4455, 2'd0);
+    write_expect(16'h0003, 32'd15, 2'd0);
+
+    subframe_start_pulse(0);
+    repeat (3) step();
+    read_expect(16'h0003, 32'h0002_0F0E, 2'd0);
+    pulses_before = bound_done_pulses;
+    code_copies_before = code_copies;
+    wt_copies_before = wt_copies;
+    repeat (5000) step();
+    window_pulse(8'hFF, 8'hFF);
+    repeat (COLLECT - 100) step();
+
+    polls = 0;
+    do begin
+      read_expect(16'h3BFF, 32'h2233_4455, 2'd0);
+      host(1'b1, 16'h3BFF, 32'h0F0F_0F0F, status, value);
+      polls++;
+    end while (status == 2'd1 && polls < 100);
+    $display("regs: PAIR_BOUND write taken at poll %0d, %0d cycles after the processing copy", polls,
+             cycle_count - bound_copy_start);
+    check(status == 2'd0 && polls > 1, $sformatf("PAIR_BOUND write status %0d at poll %0d", status, polls));
+    check(bound_done_pulses == pulses_before + 1,
+          $sformatf("PAIR_BOUND write taken after %0d pair-bound done pulses, expected 1",
+                    bound_done_pulses - pulses_before));
+    check(code_copies == code_copies_before + 1 && wt_copies == wt_copies_before + 1,
+          "bank copies at a processing start whose pair-bound copy ends last");
+
+    write_expect(16'h3000, 32'h0F0F_0F0F, 2'd0);
+    read_expect(16'h0003, 32'h0000_0F0F, 2'd0);
+    wait_report();
+    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'h6677_8899}
+          && bound_active[191] == {32'h2233_4455, 480'd0},
+          "active pair bounds at a processing start whose pair-bound copy ends last");
+    check(bound_done_pulses == pulses_before + 1, "one pair-bound done pulse at a processing start");
+    write_expect(16'h000A, 32'd0, 2'd0);
+    copy_delay = 200;
+
     // Sticky events, RW1C, and control pulses
     $display("regs: sticky, debug and control");
     lock_loss_event = 8'h21;
@@ -732,6 +830,10 @@ module tb_regs #(
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));
+
+    check(process_copies > 0 && bound_done_pulses == process_copies,
+          $sformatf("%0d pair-bound done pulses for %0d processing copies", bound_done_pulses,
+                    process_copies));
 
     $display("regs: %0d checks, %0d errors", checks, errors);
     if (errors != 0) $fatal(1, "regs: FAILED");
