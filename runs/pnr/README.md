@@ -26,11 +26,11 @@ We therefore gave the bound path a region of its own and tried two places for it
 | 1 (committed) | V2 | 1,364 s | 73.06 MHz, 29.7 % | 127.89 MHz, 27.9 % | 151.81 MHz, 26.5 % | 148.81 MHz, 24.0 % | 82.32 MHz, 37.2 % | 38.1 |
 | 2 | V2 | 2,725 s | 71.89 MHz, 27.6 % | 124.16 MHz, 24.2 % | 158.58 MHz, 32.2 % | 152.63 MHz, 27.2 % | 78.46 MHz, 30.8 % | 38.4 |
 | 3 | V2 | 1,828 s | 71.32 MHz, 26.6 % | 111.12 MHz, 11.1 % | 151.29 MHz, 26.1 % | 150.67 MHz, 25.6 % | 80.02 MHz, 33.4 % | 38.0 |
-| 4 | V2 | SEED4_V2 | | | | | | |
+| 4 | V2 | stopped by the 90-minute limit after 4,319 s of routing with 34,312 arcs left | | | | | | |
 
 Every seed that finished meets every clock with no hold violation listed and passes the crossing check (17,503 paths, none unlisted) and the PLL read-back. With V2 the nets of the active store use 9,666 wires on seed 1 and none of them, nor any of the shadow RAMs' 6,866, lies in X 45 to 70, Y 10 to 47. The busiest window falls from 57.5 to 55.8 wires per tile, and the centre region from 41.8 to 38.1. The committed seed routes in 1,364 s where run 6 left it unrouted after 4,700 s. V2 frees the centre region altogether and routed the committed seed fastest, so `flow/floorplan.py` takes V2 as the region `bounds`. The register file's other logic follows its shadow RAMs into the region (`placement-bounds-seed1.png`).
 
-Seed 4 stalled with both places. On V2 it kept about 79,000 arcs from 1,700 s of routing on, and single batches of 1,000 arcs took 117 to 377 s, against 2 to 40 s elsewhere. We have not found the cause, and no routed netlist is written when a seed is stopped. One suspect is the core reset, the net with the most wires in every routed seed (8,924 on seed 2 of run 6), which the router rips up and routes again whole. `PNR_TIMEOUT` rises to 7,200 s because the seeds that routed in run 6 took up to 75 minutes beside other jobs.
+Seed 4 stalled with both places. On V2 it kept about 79,000 arcs from 1,700 s to about 3,000 s of routing, single batches of 1,000 arcs taking 117 to 377 s against 2 to 40 s elsewhere, and it was falling again (37,876 arcs at 4,079 s) when the limit stopped it. We have not found the cause, and no routed netlist is written when a seed is stopped. One suspect is the core reset, the net with the most wires in every routed seed (8,924 on seed 2 of run 6), which the router rips up and routes again whole. `PNR_TIMEOUT` rises to 7,200 s because the seeds that routed in run 6 took up to 75 minutes beside other jobs.
 
 ## Run 6: first place and route with the busy-cell resolver (f007a17)
 
