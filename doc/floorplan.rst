@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The whole design (``uad_fpga_top``) fills 67 % of the LUT sites of the LFE5U-85F (56,565 of 83,640 after packing in the release run at 07d9726), and without guidance the placer spreads the link groups and the trace path across the middle of the device.
-We therefore constrain seven groups of units to rectangular regions of the tile grid, next to the pins they serve, and leave the rest of the design free.
+The whole design (``uad_fpga_top``) fills 73 % of the LUT sites of the LFE5U-85F (61,109 of 83,640 after packing in the release run of release 3.0 at 08f9cc2), and without guidance the placer spreads the link groups and the trace path across the middle of the device.
+We therefore constrain eight groups of units to rectangular regions of the tile grid, next to the pins they serve, and leave the rest of the design free.
 The constraints are applied by ``flow/floorplan.py``, which ``nextpnr-ecp5`` runs through ``--pre-place`` in ``make pnr`` and ``make pnr-seeds``.
 
 Tile grid and pins
@@ -49,50 +49,62 @@ Regions
    * - link_a
      - 1 to 22, 10 to 46
      - link group A (``u_link_a``)
-     - 1,085 / 5,544
+     - 1,050 / 5,544
      - receivers, link FIFOs and speed bridge beside their pads and clock pin
    * - link_b
      - 1 to 22, 47 to 84
      - link group B (``u_link_b``)
-     - 1,011 / 5,880
+     - 1,077 / 5,880
      - the same for group B
    * - raw
      - 23 to 32, 10 to 84
      - raw stages of the trace core side (``u_trace.g_raw[*]``)
-     - 543 / 5,440
+     - 632 / 5,440
      - next to both link groups instead of between them
    * - trace
      - 33 to 45, 1 to 56
      - control of the trace core side (``u_trace`` without its raw stages and probe unit) and the write side of its record FIFO
-     - 855 / 5,304
+     - 971 / 5,304
      - beside the raw stages and the correlator, so that the command, snapshot and output queue logic stays in one place
    * - centre
      - 46 to 110, 1 to 56
      - correlator, combiner, resolver (``u_corr``, ``u_comb``, ``u_resolver``)
-     - 14,012 / 26,520
+     - 16,887 / 26,520
      - the block between the link groups and the SDRAM side, where the placer puts these units anyway
+   * - bounds
+     - 75 to 110, 57 to 85
+     - pair-bound shadow RAMs of the register file (``u_regfile.g_bound[*]``) and the resolver's active pair-bound store (``u_resolver.u_bounds``)
+     - 1,283 / 7,488
+     - the 31 block RAMs of the bound path on rows 70 and 82 below the resolver, clear of the centre region
    * - usb
      - 64 to 104, 1 to 10
      - USB bridge (``u_usb``)
-     - 897 / 2,624
+     - 899 / 2,624
      - below the bank 1 pads, whose registers are in the I/O cells
    * - sdram
      - 111 to 125, 8 to 90
      - SDRAM side of the trace path (``u_sdram_trace``), and the block RAM and read side of the trace record FIFO
-     - 3,359 / 8,512
+     - 3,232 / 8,512
      - beside banks 2 and 3, along the whole SDRAM pin range; the record FIFO's block RAM output is not registered, so its read data must stay beside the writer
 
-The LUT counts are those that the script printed in the release run of release 2.0 at 71b57ea, the same on every seed.
+The LUT counts are those that the script printed in the release run of release 3.0 at 08f9cc2, the same on every seed.
 The channelizers (about 24,600 LUTs), the register file, the report table, the trace probe unit, and the clock and reset logic are not constrained.
 They fill the lower half of the device and the space left inside the regions.
 The usb region lies inside the top of the centre region, and every other pair of regions is disjoint.
-No region has more than 53 % of its LUT sites taken by its own units.
+No region has more than 64 % of its LUT sites taken by its own units (the centre region, against 53 % in release 2.0).
 
 The trace and centre regions were added for W = 141 at 56.32 MHz.
 In the first run at that clock, with the regions of release 1.0, the core clock kept only 13.8 and 14.4 % on two seeds, and its worst path ran through the unconstrained control of the trace core side across the device and back several times (place-and-route record).
 A region that took the whole trace core side, probe unit included, filled 70 % of its LUT sites and stalled the router.
 With the probe unit left out and the record FIFO in the SDRAM region, the FIFO's write interface (ready, the output queue's pop and the write) crossed the device twice in one core cycle, so the FIFO is split by instance name: its write side (``wr_*``, ``u_wr_*``, ``staged*``) goes with the output queue and its block RAM and read side (``rd_*``, ``u_rd_*``, ``g_block``) with the SDRAM writer.
 Its gray pointers, handshakes and the RAM's write port then cross the device, and the crossing check bounds the pointers by the SDRAM period.
+
+The bounds region came with the busy-cell resolver.
+Its active pair-bound store is one 512-bit row per pair of codes (15 block RAMs), written from the 16 shadow RAMs of the register file over a 512-bit copy bus and read through a 512-to-8 byte select.
+Without a region the placer put the store on the block RAM rows of the left half of the centre region, between the correlator and the combiner, and the shadow RAMs further left, so both buses ran through the busiest tiles of the device.
+The committed seed and one other were still routing when the 90-minute limit stopped them (run 6 of the place-and-route record).
+With the region the nets of the bound path leave the centre region, and its wire use per tile falls from about 42 to 38 (``flow/congestion.py``).
+The rest of the register file follows its shadow RAMs into the region.
 
 The centre region follows the arrangement that the placer finds without constraints, with the correlator on the left, the combiner in the middle and the resolver on the right of the upper half.
 Our first centre region (X 30 to 105, Y 15 to 70) pushed these units down from the top rows.
@@ -106,7 +118,7 @@ A flop takes the region of the LUT that drives its data input, even when its own
 The packer may put such a pair into one slice, and a pair whose halves are constrained to two regions can never be legalised.
 The static placer's legaliser then keeps searching and never returns.
 This happened on the first try, where the USB bridge's flops that register the output of the SDRAM side's LUT RAM were in the usb region and the RAM in the sdram region, and four seeds were still legalising after 30 minutes.
-In the release run the rule moves 1,099 flops (1,151 with the netlist of 4f87fca).
+In the release run of release 3.0 the rule moves 1,024 flops.
 
 Checks
 ------
@@ -118,18 +130,23 @@ Both checks were seen to fail: a pattern for the USB bridge that matches nothing
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement-w141-seed1.png
-   :alt: Placement of seed 1 in the release run of release 2.0, one colour per unit, regions outlined
+.. image:: ../runs/pnr/placement-bounds-seed1.png
+   :alt: Placement of seed 1 in the release run of release 3.0, one colour per unit, regions outlined
 
-The picture shows the committed seed (1) of the release run of release 2.0 at 71b57ea, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
+The picture shows the committed seed (1) of the release run of release 3.0 at 08f9cc2, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
 The regions are outlined in cyan and the colours are listed in the place-and-route record.
 The trace region is the white strip left of the correlator.
 Link group A (green) sits beside its pads in rows 17 to 44 and group B beside rows 47 to 77, each next to the raw stages (light pink) that record its words.
-The correlator, combiner and resolver run from left to right across the upper middle, the USB bridge sits under its pads at the top right, and the SDRAM side fills the right edge.
+The correlator, combiner and resolver run from left to right across the upper middle, the register file (yellow) and the pair-bound stores fill the bounds region below the resolver, the USB bridge sits under its pads at the top right, and the SDRAM side fills the right edge.
 The channelizers take the lower half and the free sites of the regions.
 
 Routed runs
 -----------
+
+In the release run of release 3.0 (``make -k -j10 full MC_THREADS=4`` from a clean clone of 08f9cc2, with the busy-cell resolver and the bounds region) every seed meets every clock with no hold violation listed and passes the crossing check and the PLL read-back.
+The core clock keeps 24.6 to 29.7 % on the four seeds (70.15 to 73.06 MHz), the SDRAM clock 11.1 to 27.9 %, link A 25.4 to 32.2 %, link B 24.0 to 30.7 % and the USB clock 30.8 to 37.2 %.
+Routing took 1,144 to 4,385 s per seed, and seed 4 finished 91.5 minutes after it started, after a stall of about 26 minutes, so it needed the 120-minute limit of ``make pnr-seeds``.
+The core clock's worst path on seeds 2 to 4 runs from a pair-bound shadow RAM in the bounds region through the host read select to the USB response FIFO at the top, and on seed 3 the SDRAM clock's worst path reaches a flop of the trace status snapshot in the trace region from the SDRAM region (place-and-route record).
 
 In the release run of release 2.0 (``make -k -j10 full MC_THREADS=4`` from a clean clone of 71b57ea, W = 141 at 56.32 MHz) every seed meets every clock with no hold violation listed and passes the crossing check and the PLL read-back.
 The core clock keeps 32.5 to 34.7 % on the four seeds (74.63 to 75.88 MHz), the SDRAM clock 14.9 to 24.0 %, link A 24.0 to 38.8 %, link B 6.6 to 19.8 % and the USB clock 10.1 to 16.7 %, and routing took 14 to 39 minutes per seed.

@@ -74,28 +74,28 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - 69 of 69 bit exact with the busy-cell resolver (working tree on top of f007a17, ``TB_JOBS=8``, and in the CI dry run of 6e55529)
+     - 69 of 69 bit exact with the busy-cell resolver (CI dry run of 08f9cc2, the release 3.0 commit)
    * - COLS = 2
      - ``make tb-short-cols2 TB_JOBS=4``
-     - 69 of 69 bit exact with the busy-cell resolver (working tree on top of aabcba7 with the case option of 6e55529, ``TB_JOBS=5``, about 10 minutes beside other runs)
+     - 69 of 69 bit exact with the busy-cell resolver (release 3.0 run at 08f9cc2)
    * - COLS = 1
      - ``make tb-short-cols1 TB_JOBS=4``
-     - 69 of 69 bit exact, the same tree (about 13 minutes beside other runs)
+     - 69 of 69 bit exact (release 3.0 run at 08f9cc2)
    * - COLS = 2
      - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
-     - all 5 pass (114 s in the CI dry run of 6e55529)
+     - all 5 pass (97 s in the CI dry run of 08f9cc2)
    * - COLS = 4
      - ``make tb-full``
-     - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,042 cycles after the UpPTS end (limit 281,600), 17 s
+     - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,416 cycles after the UpPTS end (limit 281,600), release 3.0 run at 08f9cc2
    * - COLS = 2
      - ``make tb-full-cols2``
-     - 433,187 of 450,560 (76.9 %), reports 451,458 cycles after the UpPTS end (limit 563,200), 17 s
+     - 433,187 of 450,560 (76.9 %), reports 451,542 cycles after the UpPTS end (limit 563,200), release 3.0 run
    * - COLS = 1
      - ``make tb-full-cols1``
-     - 866,331 of 901,120 (76.9 %), reports 898,431 cycles after the UpPTS end (limit 1,126,400), 25 s
+     - 866,331 of 901,120 (76.9 %), reports 898,227 cycles after the UpPTS end (limit 1,126,400), release 3.0 run
    * - COLS = 4
      - ``make synth``
-     - passes: 50,948 LUTs, 32,135 flops, 61 block RAMs and 98 MULT18X18D, against 51,025 LUTs and the same flops, block RAMs and multipliers at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
+     - passes: 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D with the busy-cell resolver (release 3.0 run); before it, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
 
 The full-load check in the testbench expects 3 x 2W x 8 / COLS passes of 128 taps, so a run that drops a code group fails it.
 We saw it fail at every setting on a copy of the full_load case, kept outside the repository, that also writes CODE_ENABLE1 with one code group of carrier 1 cleared (0x0F at COLS = 4, 0x3F at COLS = 2, 0x7F at COLS = 1).

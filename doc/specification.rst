@@ -659,7 +659,8 @@ When no antenna is FRAMED or PENDING and no collection is open or queued, an ARM
 A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
-The processing copy takes at most about 260 cycles (192 code words and 192 weights in parallel), and the register file holds host commands meanwhile.
+The processing copy takes at most about 260 cycles (192 code words, 192 weights and 192 pair-bound rows in parallel), and the register file holds host commands meanwhile.
+The pair-bound copy takes 194 cycles, or 195 when a PAIR_BOUND read is taken just as it starts, and the commit waits for all three copies.
 A COMMIT written with no antenna on line is answered after both copies are done.
 The host therefore sees each copy as one step.
 COMMIT reads ARMED up to the core's subframe start and CAPTURED from it, and reads IDLE with the new number in use from the first command after the processing copy.

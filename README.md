@@ -9,7 +9,7 @@ SRAMs, clock gates, the clock divider, the arithmetic divider, synchronizers, in
 The report table runs on the core clock divided by two, which becomes a clock enable on the FPGA (specification, section Report clock).
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
 The design searches W = 141 chips (282 half-chip positions) on 32 lanes with a 56.32 MHz core clock (44 cycles per chip, parameter CHIP_CYCLES); release 1.0 closed W = 128 at 51.2 MHz and release 2.0 closed W = 141.
-The resolver is now built for a busy cell: its leakage guard uses a bound per pair of codes and lag bin, counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver), and the whole core also runs with 16 and 8 lanes at 112.64 and 225.28 MHz for silicon.
+Release 3.0 builds the resolver for a busy cell: its leakage guard uses a bound per pair of codes and lag bin, it counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver). The whole core also runs with 16 and 8 lanes at 112.64 and 225.28 MHz for silicon.
 
 ## Test command
 
@@ -19,14 +19,14 @@ make test
 
 `.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, ecpunpack, Verilator and Icarus, and runs `make test`.
 That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge), with W = 141 at 56.32 MHz and W = 128 at 51.2 MHz as a second value where a unit depends on them.
-It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (62 cases, trace captures read back over USB among them), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
+It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (69 cases, trace captures read back over USB and the busy-cell cases among them), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
 Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that four planted bugs are caught.
 The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the four planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
 
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 6e55529, passed 23 of 23 steps in about 12.5 minutes with the two silicon lane-count regressions running beside it (tb-short 522 s with 69 cases, synth 483 s); the later commits change documents only. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 08f9cc2 (the release commit), passed 23 of 23 steps in 12 minutes 36 seconds beside the release run's first ten minutes (tb-short 526 s with 69 cases, synth 464 s). At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -47,36 +47,63 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
 The silicon team takes the RTL with the silicon lane counts document, the specification and the interface document.
 
-## Towards release 3.0: the busy cell and the silicon lane counts
+## Release 3.0
 
-Release 3.0 is not made yet: the busy-cell resolver and the silicon lane counts are built and meet their detection bars and regressions, but the FPGA image with the new resolver has not closed at 56.32 MHz (first place and route below), so the clean-checkout run of the full-size target has not been made and release 2.0's tables below remain the sign-off record of the image.
-The figures here come from the head of this work (the commit of this README) unless a row names another.
+Release 3.0 is commit 08f9cc2: the resolver is built for a busy cell, and the whole core also runs at the silicon lane counts.
+The leakage guard uses a bound per pair of codes and lag bin, the resolver counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver).
+The core runs with COLS = 4 at 56.32 MHz on the FPGA and with COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz for silicon (silicon lane counts document).
+The pair-bound path has its own placement region (floorplan, section Regions), because without it the committed seed did not route (runs 6 and 7 of the place-and-route record).
+Its full-size target was run once from a clean clone of 08f9cc2 with `make -k -j10 full MC_THREADS=4`, and make exited 0 after 1 hour 40 minutes, so every target of `full` passed (record in `runs/release`).
+Every figure below comes from that run unless its row names another; later commits change only documents.
+
+### Sign-off items of an FPGA design
 
 | item | figure | run | met |
 |---|---|---|---|
-| third access 9 dB below two equal +10 dB accesses accepted at least 95 % (Case 1) and 90 % (Case 3) | 96.20 % and 93.10 % (1,000 trials each) | recorded Monte Carlo run, sources of 1ccc22b (`runs/montecarlo`) | yes, by small margins (known issue 3) |
-| eight equal accesses at 0 dB on one carrier, each accepted at least 99 % | 100.00 % on Case 1 and Case 3 (8,000 accesses each) | same | yes |
-| -12 dB access in each of the eight subframes after a +10 dB access within one point of the lone figure | every subframe within +0.19 point, upper end of the difference at most 0.77 point (2,000 events per profile) | same | yes |
-| accepted ghosts per silent code below 1e-3 beside two +10 dB accesses, two arrivals of one code, a lone +10 dB Case 2 access | 1.67e-4 and 0 (12,000 each), 0 and 0 (14,000 each), 1.43e-4 (14,000) | same | yes |
-| false alarms per code below 1e-3 in each of the eight reports after a noise step, a core reset and a group rejoin | worst upper ends 8.75e-4, 8.75e-4 and 6.67e-4 (40,800 code-subframes per report) | same | yes |
-| release 2.0's bars kept | noise alone 3.37e-4 pooled, worst code 6.10e-4 (up to 7.83e-4); Case 1 99.62 % and 99.73 %, Case 3 99.09 % and 95.63 %; Case 3 timing 95.65 % (held-out seed) and 96.45 % (second bank); no two-access near-far row worse than release 2.0 | same, and the edge runs of the record | yes |
-| settings calibrated on the tuning seed only | EXCESS_WINDOWS 3, GUARD_SHARE 160, host margin 0.9, FLOOR_MODE 1, MULTIPATH_WINDOW 40, THRESHOLD kept at 3264 | `runs/montecarlo/attempts.sh` steps floor, pairs, busy, busy-threshold | yes |
-| every top-level case bit exact against the model, with the new busy-cell cases | 69 of 69 at COLS = 4 (busy_third_access, busy_eight_equal, busy_weak_after_strong, busy_case2_ghosts, busy_noise_step, busy_bounds_copy and release2_guard among them) | `make tb-short` | yes |
-| release 2.0's statuses at release 2.0's guard setting | 24 entries equal word for word | `make cmodel-release2` (in `cmodel-test`) | yes |
-| whole short regression at the silicon lane counts | 69 of 69 bit exact at COLS = 2 (112.64 MHz) and at COLS = 1 (225.28 MHz); five of them at COLS = 2 in CI | `make tb-short-cols2`, `make tb-short-cols1` on the working tree on top of aabcba7 (the case and option of 6e55529 included), `make tb-ci-cols2` | yes (known issue 29) |
-| full load at every lane count, correlation within 80 % and reports within one subframe | COLS = 4: 216,627 of 225,280 cycles, reports 230,416 after the UpPTS end (limit 281,600); COLS = 2: 433,187 of 450,560, 451,458 (563,200); COLS = 1: 866,331 of 901,120, 898,431 (1,126,400) | `make tb-full`, and `tb-full-cols2`, `tb-full-cols1` at 10ced99 (before the resolver change) | yes |
-| resolver alone a third above the core clock | 94.2 MHz at 75.1 MHz (seed 6) | `make resolve-ooc`, `runs/ooc` | yes |
-| resolver unit bench from the specification, with planted faults | resolve-test passes at W = 141 and 128; 52 of 52 planted faults caught, two more listed as equivalent | `make resolve-test` (CI), `make resolve-faults` | yes |
-| image closes at 56.32 MHz on four seeds with hold and the crossing check | seeds 2 and 4 meet every clock with no hold violation listed, crossing check and PLL read-back pass (core 75.37 and 75.80 MHz, SDRAM 117.88 and 113.61 MHz, links 128.80 to 155.18 MHz, USB 78.02 and 81.30 MHz), after 3,700 to 3,850 s of routing; seeds 1 (committed) and 3 were stopped unrouted by the 90-minute limit | `make pnr-seeds` at f007a17, run 6 of `runs/pnr` | no (known issue 30) |
-| planted bugs in the busy-cell guard, excess and floor and in the pair-bound copy, each caught | m35 to m43, 9 of 9 caught: the seven in the resolver by resolve-test, the bounds copy and the sequencer's wait for it by top-test, in 9 min 36 s at two checks side by side | `scripts/mutate.py run` with those ids, outside CI; the other rows of `make mutant-full` were not run again | yes |
-| every release 2.0 sign-off item again, from a clean checkout of the release commit | not run | | no |
+| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 69 of 69 top-level cases at COLS = 4 and five at COLS = 2, in about 12.5 minutes | `.ci/run` with an empty HOME on a clean clone of 08f9cc2 | yes |
+| full-length Verilator runs show the stated rates | full-load subframe at COLS = 4, 2 and 1, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
+| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 70.15 to 73.06 MHz at 56.32 (24.6 to 29.7 %), SDRAM 111.12 to 127.89 MHz at 100 (lowest seed 3, 11.1 %), links 148.81 to 158.58 MHz at 120 (24.0 % and more), USB 78.46 to 82.32 MHz at 60 (30.8 % and more); routing 1,144 to 4,385 s per seed, seed 4 inside the 120-minute limit only (known issue 8) | release run, `make pnr-seeds`, `runs/pnr` | yes |
+| PLL C read back from every bitstream | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
+| every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
+| every clock crossing listed, synchronized and bounded in the routed delays | 17,503 paths between clocks on each seed, none unlisted, every crossing within its bound, 0 of 14 pointer bounds above the shorter period | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
+| each external interface has a timing budget with its assumed figures marked | SDRAM, USB and link input budgets at 56.32 MHz with the routed figures of this run, every margin positive on assumed figures | `fpga/README.md` | yes, on assumed figures (known issue 10) |
+| testbench covers 90 % of the RTL's lines | 3,138 of 3,225 lines with every point hit (97.30 %), 3,193 with a point hit (99.01 %), 69 cases PASS | release run, `make coverage` | yes |
+| smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model, PLLs replaced by testbench clocks at 56.32 and 100 MHz (5.83 ms simulated, 361 s); cell model tests 296,135 checks with five planted cell faults caught | release run, `make netlist-smoke`, `runs/netlist` | yes |
+| short four-state run (Icarus) shows no unknown control output after reset | passes at 56.32 MHz, the planted flop without reset caught | release run and CI, `make xstate xstate-planted` | yes (core only, known issue 17) |
+| bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
+| pin and bank plan, clock and reset plan, floorplan; interface specified fully enough to verify from; hand-off for silicon | `doc/pin_plan.rst`, `doc/clock_reset_plan.rst`, `doc/floorplan.rst` (bounds region, picture of seed 1 of this run), `doc/interface.rst` (pair bounds, EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE), `doc/silicon_lanes.rst` | documents | yes |
+| planted bugs: at least three in CI, one in the constraints, each caught | CI 4 of 4 (one in the pin constraints); outside CI 41 of 41 in one `make mutant-full`, among them m35 to m51 in the guard, the excess, the floor and the pair-bound copy | CI and release run | yes |
+| FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
+| resolver unit bench written from the specification, with its own planted faults | resolve-test passes at W = 141 and 128 with the busy-cell rules; 52 of 52 planted resolver faults caught, two more listed as equivalent | CI; `make resolve-faults` on b7fa113 (resolver bench notes) | yes |
 
-Utilization after synthesis with the busy-cell resolver (`make synth` of `make pnr-seeds` at f007a17, whose RTL is the head's apart from the resolver's BOUND_WORDS parameter and the unit bench fixes): 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D, against 51,025 LUTs, 32,135 flops and 61 block RAMs in release 2.0 and the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers.
-The resolver takes 29 block RAMs and the pair-bound shadow store in the register file 16, against the customer's estimates of 24 and 2; the estimates are neither targets nor limits.
+### Targets
+
+| target | figure | run | met |
+|---|---|---|---|
+| whole main path bit exact against the model on every regression frame, collided frames included | 69 of 69 short cases at COLS = 4 (CI), among them busy_third_access, busy_eight_equal, busy_weak_after_strong, busy_case2_ghosts, busy_noise_step, busy_bounds_copy and release2_guard, and 69 of 69 at COLS = 2 and at COLS = 1; full_load and trace_raw_100ms | CI and release run (`tb-short-cols2`, `tb-short-cols1`) | yes |
+| correlation within 80 % of a subframe | COLS = 4: 216,627 of 225,280 cycles (76.9 %); COLS = 2: 433,187 of 450,560; COLS = 1: 866,331 of 901,120 | release run, `make tb-full`, `tb-full-cols2`, `tb-full-cols1` | yes |
+| reports within one subframe of the UpPTS end | COLS = 4: 230,416 cycles after the UpPTS end (limit 281,600); COLS = 2: 451,542 (563,200); COLS = 1: 898,227 (1,126,400) | same | yes |
+| false alarms per code on noise alone below 1e-3, every code on its own | pooled 3.37e-4 (3.14e-4 to 3.61e-4), worst code (carrier 0, code 0) 6.10e-4 (4.75e-4 to 7.83e-4), 100,000 subframes | release run, `make montecarlo`, `runs/montecarlo` | yes |
+| detection of a lone access at -12 dB per-antenna chip SNR at least 99 % | Case 1 99.62 %, Case 3 99.09 % (98.88 to 99.26 %) | same | yes, Case 3 by 0.09 point (known issue 1) |
+| timing within a quarter chip in 95 % of detections | Case 1 99.73 %, Case 3 95.63 % (95.21 to 96.02 %); Case 3 on the held-out seed 95.65 %, on the second code bank 96.45 % | same; held-out seed and second bank from `make montecarlo` options (`runs/montecarlo`, busy-cell resolver) | yes, Case 3 by less than a point (known issue 1) |
+| third access 9 dB below two equal +10 dB accesses accepted in at least 95 % (Case 1) and 90 % (Case 3) | 96.20 % and 93.10 % (1,000 trials each) | release run, `make montecarlo` | yes, by small margins (known issue 3) |
+| eight equal accesses at 0 dB on one carrier, each accepted in at least 99 % | 100.00 % on Case 1 and Case 3 (8,000 accesses each) | same | yes |
+| -12 dB access in each of the eight subframes after a +10 dB access within one point of the lone figure | every subframe within +0.19 point, upper end of the difference at most 0.77 point (2,000 events per profile) | same | yes |
+| accepted ghosts per silent code below 1e-3 beside two +10 dB accesses, two arrivals of one code and a lone +10 dB Case 2 access | 1.67e-4 and 0 (12,000 each), 0 and 0 (14,000 each), 1.43e-4 (14,000) | same | yes |
+| false alarms per code below 1e-3 in each of the eight reports after a noise step, a core reset and a group rejoin | worst upper ends 8.75e-4, 8.75e-4 and 6.67e-4 (40,800 code-subframes per report) | same | yes |
+| settings calibrated on the tuning seed only | EXCESS_WINDOWS 3, GUARD_SHARE 160, host margin 0.9, FLOOR_MODE 1, MULTIPATH_WINDOW 40, THRESHOLD kept at 3264, with release 2.0's other register defaults | `runs/montecarlo/attempts.sh` steps floor, pairs, busy, busy-threshold | yes |
+| release 2.0's statuses at release 2.0's guard setting | 24 entries equal word for word | `make cmodel-release2` (in CI's `cmodel-test`) | yes |
+| raw trace at 240 MB/s into the SDRAM, 100 ms of it held, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | release run, `make trace-full` | yes |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,909 s) | release run, `make tb-trace-full` | yes |
+| each unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 97.3 and resolver 94.2 (seed 6), report table 146.2, link group 135.1 (core) and 186.6 (link at 160), trace core side 94.9 (core) and 203.6 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz | release run, `runs/ooc` | yes |
+| a link group that loses its clock, or a link that loses framing, leaves combining within a subframe and rejoins by itself | top cases rejoin_coherent, rejoin_stale, frames_group_stop, r4_group_reset, relock_across_start | CI | yes |
+| each reset alone, in mid-traffic, and an access in the first cycle after each reset | every reset with its case in the review table | CI | yes |
+
+Utilization after synthesis: 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D, against 51,025 LUTs, 32,135 flops and 61 block RAMs in release 2.0 and the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers; after packing 61,109 of 83,640 LUT sites (73 %). The resolver takes 29 block RAMs and the pair-bound shadow store in the register file 16, against the customer's estimates of 24 and 2; the estimates are neither targets nor limits. The per-unit table is in `runs/pnr/README.md`.
 
 ## Release 2.0
 
-Release 2.0 is commit 71b57ea: the search window is W = 141 chips within the same 32 lanes, and the core clock is 56.32 MHz from PLL C with internal feedback from its secondary output (clock and reset plan, section Clocks).
+Release 2.0 is commit 71b57ea, kept here as the record of that release: the search window is W = 141 chips within the same 32 lanes, and the core clock is 56.32 MHz from PLL C with internal feedback from its secondary output (clock and reset plan, section Clocks).
 The load is 3 carriers x 282 positions x 2 code groups x 128 taps = 216,576 cycles in 1,692 passes against an 80 % budget of 225,280 cycles, and the reports are due 281,600 cycles after the UpPTS end (specification, section Rates and the core clock).
 Every figure that was a fixed number of core cycles now follows CHIP_CYCLES: the 2.5 ms holdoff, the 50 us collection time (375 word slots in the model), the report deadline and the clock-loss limits of 1.25 us and 5 us.
 Its full-size target was run once from a clean clone of 71b57ea with `make -k -j10 full MC_THREADS=4` and passed every target in 56 minutes (record in `runs/release`).
@@ -178,7 +205,7 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. Release 2.0 closes with thinner margins on some clocks than release 1.0: link B keeps 6.6 % on seed 3 and the USB clock 10.1 to 16.7 % on the four seeds (its path from the TXE# input register is mostly routing), and routing took up to 39 minutes on a seed, with long rip-up phases on seeds 2 and 3; in the development runs at 56.32 MHz two seeds stalled and were stopped (place-and-route record).
+2. Release 3.0 closes with the SDRAM clock at only 11.1 % on seed 3, where its worst path runs from the reader's data FIFO reset synchronizer to a flop of the trace status snapshot at the other edge of the device (8.24 ns of routing), and the core clock keeps 24.6 to 29.7 % against 32.5 to 34.7 % in release 2.0, its worst path on seeds 2 to 4 running from a pair-bound shadow RAM through the host read select to the USB response FIFO (place-and-route record). The USB clock's path from the TXE# input register is still mostly routing. Seed 4 routed only because `PNR_TIMEOUT` was raised from 90 to 120 minutes before the release run: it finished 91.5 minutes after it started, after 4,385 s of routing with a long stall at about 79,000 arcs.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. Two busy-cell bars pull against each other and are met by small margins: a third access 9 dB below two +10 dB accesses is accepted in 96.20 % (Case 1, bar 95 %) and 93.10 % (Case 3, bar 90 %) of trials, and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
    GUARD_SHARE and the host margin trade one against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so another bank or energy window moves both figures and its host must check them.
@@ -190,9 +217,9 @@ Each item gives its reason.
    When a noise step ends the floor is left at 2.7 to 3 times the noise and comes down by an eighth of the gap per subframe, so the threshold stays raised for about 20 subframes after interference stops (level taps of the floor study); no bar covers it.
    On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins still depend on the seed. In the release 2.0 run the four seeds routed in 14 to 39 minutes and the SDRAM clock kept 14.9 to 24.0 % (19.7 to 33.7 % at 51.2 MHz in release 1.0), but in the floorplan's own runs at 82d9bbc one seed spent about 17 minutes with the arcs left hardly falling and took 38 minutes. router1 prints no congestion figures, and router2 diverged on one seed before the floorplan, so it is not used.
-   The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes) then stops the seed and reports it as failed.
-9. The channelizers take 24,517 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), and trace capture with the SDRAM controller 7,574 against 4,200 (release 2.0 run). The device closes at 67 %, so nothing was cut.
+8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). The cause is not found; the core reset, the net with the most routing wires, is a suspect only. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+   The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (120 minutes since release 3.0) then stops the seed and reports it as failed.
+9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run). The device closes at 73 % of its LUT sites, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
     The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins.
@@ -214,11 +241,13 @@ Each item gives its reason.
 23. The unit testbenches run one seed each in CI. usb-test takes about 30 s more than before because of its 65,535-word burst.
 24. The synthesized netlist is made again only when the content of what synthesis reads changes (a hash of every input in `build/top/synth.inputs`), so `make -j full` runs one synthesis for the seeds and the netlist smoke run (seen: touching the RTL left the netlist alone, one changed line started synthesis; this came after the release run, whose clean checkout was not affected). The seed, unit-timing and simulation rules still decide from file dates, so a checkout laid anew repeats them even when nothing changed, which costs time and no result.
 25. At 56.32 MHz a sample pair has 22 cycles against the channelizer's 15-cycle schedule, so a schedule regression is hidden in the main channelizer run; only its second run at 51.2 MHz (20 cycles, 4 subframes, in CI) catches the planted drained-pipeline fault.
-    The combiner is the tightest unit alone (94.8 MHz at 75.1, a weight LUT RAM read into a compare, mostly routing); registering that read was not tried.
-    The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), so `resolve-ooc` uses seed 2 with a 30-minute time-out; the cause is not shown.
+    The resolver (94.2 MHz at 75.1, seed 6) and the trace core side (94.9 MHz) are now the tightest units alone, before the combiner (97.3 MHz, a weight LUT RAM read into a compare, mostly routing), and in the whole design the combiner's weight check is still the core clock's worst path on the committed seed; registering that read was not tried.
+    The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), and with the busy-cell resolver only seed 6 places (known issue 31), so `resolve-ooc` uses seed 6 with a 30-minute time-out; the cause is not shown.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
 29. The short regression runs bit exact at every lane count, but four of its cases had stimulus or counts that followed the core clock and were rewritten for it (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window, silicon lane counts document): relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone, and watch_subframe_start keeps only 3 reads of margin at COLS = 2 and 1 (13 against 10). busy_bounds_copy needs its last guard to run after the next subframe start only at COLS = 4, because with fewer lanes the resolver's tail is shorter in chips and the race does not arise. Nothing is synthesized or timed at COLS = 2 or 1, and coverage, the four-state run, the netlist smoke run, the 100 ms trace and the planted bugs ran at COLS = 4 only.
-30. The FPGA image with the busy-cell resolver has not closed: in the first place and route (run 6 of the place-and-route record, f007a17) seeds 2 and 4 meet every clock with hold, crossings and PLL read-back, but the committed seed 1 and seed 3 were still routing when the 90-minute limit stopped them, and the router took 3,700 to 3,850 s on the seeds that finished against 822 to 2,323 s in release 2.0. The design grew by about 4,000 LUTs and 31 block RAMs (73 % of the LUT sites after packing), the pair-bound shadow store has no region, and the cause of the long rip-up is not found yet. Release 3.0, with every sign-off item run again from a clean checkout, is therefore not made.
+30. The FPGA image with the busy-cell resolver closes only with the pair-bound path in a region of its own. Without it (run 6, f007a17) the committed seed and seed 3 were still routing when the 90-minute limit stopped them, because the placer put the active store's 512-bit copy and read buses through the busiest tiles between the correlator and the combiner. The region was chosen from two places tried on all four seeds (run 7), and no third place or a narrower bound path in the RTL was tried. In the release run all four seeds meet every clock, but routing took 1,144 to 4,385 s against 822 to 2,323 s in release 2.0, and seed 4 finished only because the place-and-route limit was raised to 120 minutes before the run (known issue 8).
 31. The resolver alone places with the static placer only on seed 6 of seeds 2 to 7 (`resolve-ooc`, out-of-context record), the other seeds leaving block RAMs overlapped for many minutes, and its worst-case tail from the last metric to the last report is now 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), against 5,674 before, inside the report margin of about 48,600 cycles.
+32. The sequencer's wait for the pair-bound copy has about one cycle of margin in the full core: the bound copy ends 194 cycles after the processing copy starts (195 when a PAIR_BOUND read is taken just as it starts) and the weight copy at 195, so a fault that drops the wait cannot be seen at the top level. Planted bug m50, drawn on that line, was first missed by top-test; the register file bench now shortens its stand-in code and weight copies so that the bound copy ends last, and catches it. The bench does not require that a PAIR_BOUND read actually stalled the copy.
+33. Planted bugs m35 to m43 were placed on chosen lines of the guard, the excess, the floor and the pair-bound copy, not drawn, so they are not a random sample; m44 to m51 were drawn by the script from the lines of those functions (`draw --match`). m49 (the floor store's depth 32 to 33) is caught only by the resolver's lint step, which fails on the wider address, not by a simulated result.

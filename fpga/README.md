@@ -10,6 +10,20 @@ signals and does not know which device it runs on.
 The PLLs (`uad_fpga_clocks`) and their settings, and the domain that each clock feeds, are in the
 clock and reset plan, section Clocks.
 
+The release 3.0 run at 08f9cc2 (`make -k -j10 full MC_THREADS=4` from a clean checkout) routed
+all four seeds of `make pnr-seeds`. On each of them every clock meets its target, nextpnr lists
+no hold violation and the PLL read-back passes. The maximum frequencies reported by nextpnr are
+given below in MHz.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core (`clk_core`) | 56.32 | 73.06 | 71.89 | 71.32 | 70.15 |
+| SDRAM (`clk_sdram`) | 100 | 127.89 | 124.16 | 111.12 | 121.01 |
+| USB (`usb_clkout`) | 60 | 82.32 | 78.46 | 80.02 | 79.75 |
+| link A (`link_clk_p[0]`) | 120 | 151.81 | 158.58 | 151.29 | 150.49 |
+| link B (`link_clk_p[1]`) | 120 | 148.81 | 152.63 | 150.67 | 156.86 |
+| reference (`clk_ref`) | 10 | 1270.65 | 1282.05 | 1406.47 | 1412.43 |
+
 ## Clock-domain crossings
 
 The six clock nets of the routed design (core, SDRAM, reference, USB and the two link clocks)
@@ -33,17 +47,16 @@ bound, beside a 6.93 ns status path that meets its own loose bound in the same c
 report without the detailed section, and on a table whose FIFO acknowledge row allows one 10 ns
 period of its receiving clock although the acknowledge leaves on the 6.67 ns clock. These
 figures are from `make crossings-test` on the working tree on top of d482b8f, where the run
-took 29 s.
+took 29 s. The release 3.0 run does not include `make crossings-test`, so they were not repeated
+there.
 
-In the release 1.0 run at 07d9726 (51.2 MHz core clock) the check passes on all four seeds of
-`make pnr-seeds`, with 17,503 paths between clocks and none unlisted (place-and-route record).
-At 56.32 MHz only seed 1 has been routed so far (working tree on top of 1cb0c8a with the new
-PLL). Its routed netlist was checked again by the current `flow/crossings.py` against the
-crossing table of d482b8f with the kind column added, and it passes with 17,503 paths between
-clocks, none unlisted, all 14 pointer bounds within the shorter period and the slowest pointer
-path at 1.49 ns (trace record FIFO acknowledge, against 10 ns). The same netlist against that
-table with every pointer row bounded by its receiving period, as before d482b8f, fails on 7 of
-the 14 pointer rows. Seeds 2 to 4 have not been run at 56.32 MHz.
+In the release 3.0 run at 08f9cc2 the check passes on all four seeds. Each of them has 17,503
+paths between clocks, none unlisted, and none of the 14 pointer bounds above the shorter period.
+The slowest pointer path is in the trace record FIFO on every seed, at 3.42 ns on seed 1 and
+3.52 ns on seeds 2 to 4, against its bound of 10 ns. With every pointer row bounded by its
+receiving period instead, as in the crossing table before d482b8f, the seed 1 netlist of the
+working tree on top of 1cb0c8a failed on 7 of the 14 pointer rows. That comparison was not
+repeated on the release 3.0 netlists.
 
 ## SDRAM I/O budget
 
@@ -61,10 +74,11 @@ cell on the same clock network, so most of their delay cancels and only the skew
 counts. `make sdram-io` places the unit alone on its real pins (seed 1, at 9184cac), and all 55
 SDRAM pins and the clock pin get their registers in the I/O logic (56 IOLOGIC components in the
 log). The one fabric path at the pins is the DQ output enable, which routes in 3.95 ns there (path
-to `g_dq[31].u_pad.T`). In the whole design of the release 1.0 run at 07d9726 the same path
-takes 4.01 to 4.69 ns on the four seeds, and 3.87 ns on seed 1 at 56.32 MHz (working tree on top
-of 1cb0c8a). It rises a cycle before the first write word and falls a cycle after the last, so
-it has a full cycle of slack.
+to `g_dq[31].u_pad.T`). The release 3.0 run does not include `make sdram-io`, so that figure was
+not repeated. In the whole design of the release 3.0 run at 08f9cc2 the same path (to
+`g_sdram_dq[31].u_pad.T`) takes 4.19 to 4.84 ns on seeds 1 to 4, and the slowest of the 32 DQ
+pads is `g_sdram_dq[29]` on seed 1 at 4.91 ns. The enable rises a cycle before the first write
+word and falls a cycle after the last, so it has a full cycle of slack.
 
 | SDRAM item | value | source |
 |---|---|---|
@@ -130,7 +144,7 @@ report the paths inside the I/O cell or the clock insertion delay.
 | input register setup, hold | 0.1 ns | 0.0 ns | assumed |
 | output register clock to pad, LVCMOS33 | 1.5 ns | 3.0 ns | assumed |
 | output buffer enable or disable | | 3.0 ns | assumed |
-| bus enable flop to pad T, routed | | 2.99 ns | nextpnr, release 1.0 run at 07d9726 (2.55 to 2.99 ns on the four seeds) |
+| bus enable flop to pad T, routed | | 2.83 ns | nextpnr, release 3.0 run at 08f9cc2 (2.53 to 2.83 ns on seeds 1 to 4) |
 
 Inputs. The byte launched at one edge arrives at the input register at most 7.2 + 0.5 + 1.0 +
 3.6 = 12.3 ns after that edge, while the next edge reaches the register at least 16.67 + 0.4 +
@@ -148,30 +162,28 @@ CLKOUT edge, and its value reaches the FT232H 5.3 ns to 7.5 ns after that edge. 
 at the same edge is 5.3 ns. This is still the tightest external path of the design, but it no
 longer depends on where the bridge is placed.
 
-Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.99 + 3.0 = 9.99 ns after the
+Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.83 + 3.0 = 9.83 ns after the
 edge that sets it. The bridge raises it one clock after OE# has gone high at the FT232H, and OE#
 goes low again only one clock after the enable has fallen, so either side has 16.67 ns plus the
 launch time before the other one drives. The same clock lies between the enable and the first
 WR#, and between the last WR# and the enable falling.
 
-The routed run was made with `make synth` and `make pnr` (seed 1) at commit 4beacfa. All 14
-USB pads have their registers in the I/O logic (14 SIOLOGIC, 10 of them with the input register
-and a delay value of 127, the eight data pins with the output register as well), and no flop
-marked for the I/O cell was left in the fabric. Every register-to-register path of the USB clock
-meets 60 MHz. The slowest one goes from the TXE# input register through the bus-direction
-logic to the OE# output register in 10.37 ns (96.44 MHz), and the slowest output path of the
-previous layout (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. That run had the
-51.2 MHz core clock. Its other clocks reached core 76.23 MHz, link A 138.24 MHz, link B
-133.05 MHz and SDRAM 666 MHz, with no hold violation listed, and the USB crossings routed in
-1.40 ns (to the core) and 1.27 ns (from it). In the release 1.0 run at 07d9726, also at
-51.2 MHz, the USB clock meets 60 MHz on all four seeds (71.66 to 84.67 MHz), its critical path
-on every seed still runs from the TXE# input register to the OE# output register, and seed 1 has
-64 IOLOGIC and 14 SIOLOGIC cells after packing.
+In the release 3.0 run at 08f9cc2 all 14 USB pads have their registers in the I/O logic on seeds
+1 to 4. Each seed has 14 SIOLOGIC cells. Ten of them (the eight data pins, RXF# and TXE#) hold the
+input register with a delay value of 127, the eight data pins hold the output register as well,
+and RD#, WR#, OE# and SIWU# hold only their output register. None of the 109 flops that synthesis
+marks for an I/O cell is left in the fabric. The 64 IOLOGIC cells of each seed are the 55 SDRAM
+pins, the SDRAM clock pin and the eight link data pins.
 
-At 56.32 MHz, seed 1 (working tree on top of 1cb0c8a with the new PLL) reaches 88.84 MHz on the
-USB clock and 64.11 MHz on the core clock, with no hold violation listed. Its worst USB crossing
-paths are 1.13 ns to the core and 1.65 ns from it, and the bus enable reaches the data pads' T
-inputs in 2.38 ns, within the 2.99 ns used above.
+Every register-to-register path of the USB clock meets 60 MHz in that run, at 78.46 to 82.32 MHz.
+The critical path starts at the TXE# input register on every seed and passes the byte counter of
+the reply (`tx_index_after`) before it ends at the OE# output register on seeds 1 and 2 (12.15 ns
+and 12.75 ns), at the output register of `usb_d[1]` on seed 3 (12.50 ns) and at the WR# output
+register on seed 4 (12.54 ns). The slowest output path of the layout before the pins moved into I/O
+registers at 4beacfa (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. nextpnr's
+cross-domain reports give 0.94 to 1.12 ns from the USB clock to the core and 1.51 to 1.76 ns the
+other way, and the bus enable reaches the data pads' T inputs in at most 2.83 ns (seed 1), the
+figure used above.
 
 Every assumed figure of this budget must be replaced by the FT232H and ECP5 data sheet values
 and the board's lengths before a board is run. The output setup margin of 1.17 ns is the one to
@@ -245,10 +257,14 @@ margin than that, or does not qualify the mode at 240 Mb/s, each receiver has to
 delay (`DELAYF`) in a training mode before lock, which is not built. nextpnr does not time the
 paths inside the I/O logic or the clock insertion delay, so no routed run checks this budget.
 The `IDDRX1F` outputs and everything after them are fabric paths of the link clock and are
-timed by nextpnr. `make synth pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED
+timed by nextpnr. In the release 3.0 run at 08f9cc2 the 16 outputs reach their first flops
+(`history` in `uad_link_rx`) at most 2.21 ns after the clock edge (seed 4, with 2.14, 1.91 and
+1.95 ns on seeds 1 to 3), well within the 8.33 ns period, and both link clocks meet 120 MHz on every
+seed (section Clocks). `make synth pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED
 and DEL_VALUE 39, one on each link data pin, each feeding the `IDDRX1F` of its pin, and the pack
-log connects each of them to its pin's I/O logic. The netlist of the release 1.0 run at 07d9726
-has the same eight (netlist run record).
+log connects each of them to its pin's I/O logic. The synthesized netlist of the release 3.0 run
+has the same eight, and on seeds 1 to 4 the routed IOLOGIC of each link data pin holds its
+`IDDRX1F` with a delay value of 39.
 
 ## Resets
 

@@ -4,6 +4,28 @@ Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context -
 Release 1.0 ran the core clock at 51.2 MHz and timed it alone at 75 MHz, which is the target in the older sections below.
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
 
+## Release 3.0 run at 08f9cc2
+
+The release run of release 3.0 (`make -k -j10 full MC_THREADS=4` from a clean clone of 08f9cc2) timed every unit alone again through `link-ooc`, `chan-ooc`, `corr-ooc`, `resolve-ooc`, `report-ooc`, `trace-ooc` and `sdram-ooc`, beside the four place-and-route seeds and the other full-size jobs, and every unit meets its clocks.
+
+| unit | clock | target | achieved | release 2.0 |
+|---|---|---|---|---|
+| link group | link, core | 160, 75.1 MHz | 186.6, 135.1 MHz | 186.6, 135.1 MHz |
+| channelizer, one antenna, NWIN = 538 | core | 75.1 MHz | 105.2 MHz | 105.2 MHz |
+| correlator array, COLS = 4, W = 141, seeds 1 to 4 | core | 75.1 MHz | 145.9, 139.5, 138.6, 143.7 MHz | the same |
+| combiner, COLS = 4, seed 6 | core | 75.1 MHz | 97.3 MHz | 94.8 MHz (seed 2) |
+| resolver with the busy-cell guard, W = 141, seed 6 | core | 75.1 MHz | 94.2 MHz | 118.3 MHz (seed 2) |
+| report table with its divider | core | 75.1 MHz | 146.2 MHz | 146.2 MHz |
+| trace core side | core, clk_sdram | 75.1, 133 MHz | 94.9, 203.6 MHz | 102.8, 188.1 MHz |
+| SDRAM side | clk_sdram, clk_usb | 133, 80 MHz | 141.6, 225.6 MHz | 139.6, 209.2 MHz |
+
+The combiner and the resolver share `RESOLVE_OOC_SEED`, which moved from 2 to 6 with the busy-cell resolver (section below), so the combiner's figure is from another seed.
+The trace core side changed only in its event time, which now counts ticks of a lane-count dependent length (one cycle at COLS = 4), and its core clock figure fell from 102.8 to 94.9 MHz. We have not looked into why, and it keeps 26 % over its target.
+
+    build/resolve/ooc/uad_resolver.pnr.log:Max frequency for clock 'clk_core': 94.22 MHz (PASS at 75.10 MHz)
+    build/chan/ooc.log:Info: Max frequency for clock 'clk_core': 105.22 MHz (PASS at 75.10 MHz)
+    build/trace/ooc/pnr.log:Max frequency for clock  'clk_core': 94.86 MHz (PASS at 75.10 MHz)
+
 ## W = 141 at 75.1 MHz
 
 With the wider window the core clock is 56.32 MHz, so every unit alone must now reach 75.1 MHz.

@@ -5,6 +5,48 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Release run of release 3.0 at 08f9cc2
+
+`make -k -j10 full MC_THREADS=4` from a clean clone of 08f9cc2 routed the four seeds side by side with the rest of the full-size target, with the bounds region of run 7.
+The committed seed stays 1. Its placement and routing came out exactly as in run 7 (same iteration counts, figures and placement picture), because the netlist differs from run 6's only in names.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 73.06 MHz, 29.7 % | 127.89 MHz, 27.9 % | 151.81 MHz, 26.5 % | 148.81 MHz, 24.0 % | 82.32 MHz, 37.2 % | 1,144 s |
+| 2 | 71.89 MHz, 27.6 % | 124.16 MHz, 24.2 % | 158.58 MHz, 32.2 % | 152.63 MHz, 27.2 % | 78.46 MHz, 30.8 % | 2,209 s |
+| 3 | 71.32 MHz, 26.6 % | 111.12 MHz, 11.1 % | 151.29 MHz, 26.1 % | 150.67 MHz, 25.6 % | 80.02 MHz, 33.4 % | 1,520 s |
+| 4 | 70.15 MHz, 24.6 % | 121.01 MHz, 21.0 % | 150.49 MHz, 25.4 % | 156.86 MHz, 30.7 % | 79.75 MHz, 32.9 % | 4,385 s |
+
+Every seed meets every clock with no hold violation listed, passes the crossing check (17,503 paths, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back, and packs with ecppack.
+Seeds 1 to 3 routed as in run 7. Seed 4 stalled again between 85,000 and 75,000 arcs from 1,377 s to 2,951 s of routing and then finished at 4,385 s, 91.5 minutes after it started, so it passed only because `PNR_TIMEOUT` had been raised to 7,200 s.
+The core clock's worst path on seed 1 is the combiner's weight check as in release 2.0 (2.56 ns logic, 11.13 ns routing), and on seeds 2 to 4 it runs from a pair-bound shadow RAM through the register file's host read select into the USB response FIFO (5.54 to 5.72 ns logic, 8.37 to 8.54 ns routing), now from the bounds region to the USB region at the top.
+The SDRAM clock's worst path stays in the SDRAM side on seeds 1, 2 and 4 (the controller's command logic, the reader's output register), but on seed 3 it runs from the reader's data FIFO reset synchronizer to a flop of the trace status snapshot (0.75 ns logic, 8.24 ns routing), which sits with the trace core side at the other edge of the device, and leaves 11.1 %.
+The USB clock's path runs from the TXE# input register into the bridge's output registers on every seed, 3.3 to 3.5 ns of logic and 8.8 to 9.3 ns of routing.
+
+    build/top/seed1/pnr.log: Info: Max frequency for clock '$glbnet$clk_core': 73.06 MHz (PASS at 56.32 MHz)
+    build/top/seed1/pnr.log: Info: Router1 time 1144.23s
+    build/top/seed1/floorplan.txt: floorplan: region bounds (75, 57, 110, 85): 3407 cells (DP16KD 31/32, TRELLIS_COMB 1283/7488, TRELLIS_FF 2093/7488)
+    build/top/seed1/congestion.txt: congestion: region (46, 1, 110, 56): 38.1 wires per tile, 21312 LUT cells in 3640 tiles (73% of 8 per tile)
+
+### Synthesis by unit
+
+`make synth` in the release run, by unit, against the customer's estimates (`build/top/utilization.txt`):
+
+| unit | LUTs | estimate | flops | EBR | estimate | MULT18X18D | estimate |
+|---|---|---|---|---|---|---|---|
+| link receiver and speed bridge | 1,983 | 2,400 | 2,625 | 0 | 0 | 0 | 0 |
+| channelizer and UpPTS capture | 24,687 | 7,600 | 12,163 | 24 | 24 | 64 | 48 |
+| correlator lanes with code banks | 5,931 | 22,400 | 2,941 | 6 | 40 | 0 | 0 |
+| beamforming and noncoherent combiner | 4,209 | 5,200 | 3,728 | 2 | 8 | 34 | 40 |
+| delay-profile store and collision resolver | 6,961 | 4,600 | 3,887 | 29 | 24 | 0 | 4 |
+| register file and FPACH report | 2,712 | 2,400 | 2,787 | 20 | 2 | 0 | 2 |
+| trace capture and SDRAM controller | 7,529 | 4,200 | 5,759 | 11 | 16 | 0 | 0 |
+| USB bridge, clocks, resets and top level | 1,067 | 2,600 | 710 | 0 | 4 | 0 | 0 |
+| total | 55,079 | 51,400 | 34,600 | 92 | 118 | 98 | 94 |
+| device (LFE5U-85F) | 83,640 | | 83,640 | 208 | | 156 | |
+
+After packing, 61,109 of 83,640 LUT sites (73 %), 34,491 flops, 1,472 LUT RAM write ports, 92 of 208 DP16KD and 98 of 156 MULT18X18D are used.
+
 ## Run 7: where run 6 congested, and the bounds region (run 6 netlist)
 
 We read run 6 before changing anything. The router log of seeds 1 and 3 names no place, so `flow/congestion.py` (now also run by the seed rule) counts the general routing wires (H00 to H06, V00 to V06) that signal nets use in each tile of a routed netlist, and names the units of the cells in the busiest 8 x 8 windows. On seeds 2 and 4 the centre region carried 41.8 and 42.3 wires per tile against 34.4 and 34.6 over the device, and its LUT sites were 73 % full. The busiest windows (57.5 and 58.0 wires per tile) lay in the left half of the centre region, X 45 to 70 and Y 10 to 47, among the combiner, the correlator and resolver cells:

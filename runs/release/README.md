@@ -1,5 +1,53 @@
 # Release runs
 
+## Release 3.0
+
+The release commit is 08f9cc2 (the busy-cell resolver, the silicon lane counts and the bounds region of the floorplan, W = 141 at 56.32 MHz). We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
+
+    make -k -j10 full MC_THREADS=4
+
+make exited 0 after 1 hour 40 minutes 26 seconds (07:53:13 to 09:33:39 UTC), so every target of `full` passed: the four place-and-route seeds with the crossing check and the PLL read-back, every unit alone, the full-load subframe at COLS = 4, 2 and 1, the short regression at COLS = 2 and 1, both 100 ms raw captures, the Monte Carlo figures, coverage, the Rumur model, the four-state run and its planted flop, the netlist smoke run with its cell model tests, and every planted bug outside CI.
+A CI dry run of the same commit ran beside it for its first 13 minutes and passed 23 of 23 steps, so the wall times include that load.
+No item was run again. Later commits change only documents.
+
+| item | result |
+|---|---|
+| place and route, four seeds | all meet every clock, no hold violation listed, crossing check and PLL read-back PASS on each, bitstream packed on each |
+| committed seed 1 | core 73.06 (29.7 %), SDRAM 127.89 (27.9 %), link A 151.81, link B 148.81, USB 82.32 MHz, routed in 1,144 s |
+| seeds 2 and 3 | core 71.89 and 71.32 MHz, SDRAM 124.16 and 111.12 MHz (11.1 %, seed 3), lowest link 148.81 MHz, lowest USB 78.46 MHz; routed in 2,209 and 1,520 s |
+| seed 4 | core 70.15 MHz (24.6 %), SDRAM 121.01 MHz, link A 150.49, link B 156.86, USB 79.75 MHz; routed in 4,385 s and finished 91.5 minutes after it started, inside the 120-minute limit raised before this run and beyond the former 90 minutes |
+| crossings | 17,503 paths between clocks on each seed, none unlisted, none over its bound, 0 of 14 pointer bounds above the shorter period |
+| PLL C read back from each bitstream | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz on all four seeds |
+| synthesis | 55,079 LUTs, 34,600 flops, 92 DP16KD, 98 MULT18X18D; 61,109 of 83,640 LUT sites (73 %) after packing |
+| units alone at 75.1 MHz on the core clock | channelizer 105.2, correlator 138.6 to 145.9 (four seeds), combiner 97.3 and resolver 94.2 (seed 6), report table 146.2, link group 135.1 and 186.6 (link at 160), trace core side 94.9 and 203.6 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz |
+| full-load subframe, COLS = 4 | correlation 216,627 of 225,280 cycles (76.9 %), reports 230,416 cycles after the UpPTS end (limit 281,600) |
+| full-load subframe, COLS = 2 and 1 | correlation 433,187 of 450,560 and 866,331 of 901,120 cycles, reports 451,542 and 898,227 cycles after the UpPTS end (limits 563,200 and 1,126,400) |
+| short regression at COLS = 2 and 1 | 69 of 69 bit exact at each |
+| 100 ms raw capture, unit level | 6,004,566 link words in 23,643 blocks, none lost, 241.9 MB/s, record FIFO peak 4 of 512, longest refresh gap 10.38 us |
+| 100 ms raw capture over USB | 6,018,792 link words in 23,700 blocks read back word for word, 1,909 s |
+| Monte Carlo | 56 pass lines, every bar of release 3 met, the figures equal to the recorded run of the busy-cell resolver (`runs/montecarlo`), 3,205 s |
+| coverage | 69 cases PASS, 3,138 of 3,225 lines with every point hit (97.30 %), 3,193 with a point hit (99.01 %) |
+| Rumur model of the FIFO reset handshake | no error, 78,908 states |
+| four-state run | PASSED; the planted flop without reset fails it as it must |
+| netlist smoke run | PASS, 5.83 ms simulated in 361 s; cell model tests 296,135 checks with five planted cell faults caught |
+| planted bugs outside CI | 41 caught, 0 failed (m35 to m51 in the guard, the excess, the floor and the pair-bound copy among them) |
+
+Lines from the log:
+
+    seed 1
+      $glbnet$clk_sdram                           127.89   100.00   27.9%  PASS
+      $glbnet$clk_core                             73.06    56.32   29.7%  PASS
+      hold: no hold/min-delay violation listed by nextpnr after routing
+    crossings: 17503 paths between clocks, 0 unlisted, 0 of 14 pointer bounds above the shorter period
+    pll-check: 80 MHz in, phase detector 3.2 MHz, VCO 563.2 MHz, CLKOP 56.32 MHz
+    tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230416 cycles after UpPTS end, limit 281600
+    tb: budget SEQ 2 correlation 866331 of 901120 cycles (76.9 % of the subframe), reports 898227 cycles after UpPTS end, limit 1126400
+    pass triple-case1+10-9: third access accepted in at least 95 %
+    coverage: 3138 of 3225 lines with every point hit, 97.30 %
+    mutate: 41 caught, 0 failed
+
+Not checked by this run: hold is judged only by what nextpnr lists, the netlist smoke run is untimed and two-state, the four-state run covers the core only, and nothing is synthesized or timed at COLS = 2 or 1 (README known issues).
+
 ## Release 2.0
 
 The release commit is 71b57ea (W = 141 at 56.32 MHz). We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
