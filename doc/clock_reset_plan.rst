@@ -411,10 +411,11 @@ keeps the skew between the bits under one step of the source, so that a step has
 the next one leaves and the receiver never sees two steps in flight. The link FIFOs' request
 path from the 120 MHz link clock into the core, for example, is bounded by the 8.33 ns link
 period and not by the 17.76 ns core period. The snapshot request and answer are single toggles
-that do not change again until they are answered, so they keep one receiving period. Seed 1 of
-the whole design at 56.32 MHz (working tree on top of commit 1cb0c8a) meets every row, with
-17,503 paths between clocks, none unlisted, and the slowest pointer or handshake path at 1.49 ns
-(trace record FIFO acknowledge, against 10 ns).
+that do not change again until they are answered, so they keep one receiving period. In the
+release run of release 3.0 at 08f9cc2 every seed meets every row, with 17,503 paths between
+clocks, none unlisted, and the slowest pointer path in the trace record FIFO at 3.42 to 3.52 ns
+(against 10 ns). The first run at 56.32 MHz (seed 1, working tree on top of 1cb0c8a) had 1.49 ns
+there.
 
 A single toggle or level that only has to be seen at all (the clock toggles, the close toggle,
 the burst level and the reset requests) has the specification's latency as its bound. The
