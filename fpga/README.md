@@ -10,19 +10,9 @@ signals and does not know which device it runs on.
 The PLLs (`uad_fpga_clocks`) and their settings, and the domain that each clock feeds, are in the
 clock and reset plan, section Clocks.
 
-The release 3.0 run at 08f9cc2 (`make -k -j10 full MC_THREADS=4` from a clean checkout) routed
-all four seeds of `make pnr-seeds`. On each of them every clock meets its target, nextpnr lists
-no hold violation and the PLL read-back passes. The maximum frequencies reported by nextpnr are
-given below in MHz.
-
-| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
-|---|---|---|---|---|---|
-| core (`clk_core`) | 56.32 | 73.06 | 71.89 | 71.32 | 70.15 |
-| SDRAM (`clk_sdram`) | 100 | 127.89 | 124.16 | 111.12 | 121.01 |
-| USB (`usb_clkout`) | 60 | 82.32 | 78.46 | 80.02 | 79.75 |
-| link A (`link_clk_p[0]`) | 120 | 151.81 | 158.58 | 151.29 | 150.49 |
-| link B (`link_clk_p[1]`) | 120 | 148.81 | 152.63 | 150.67 | 156.86 |
-| reference (`clk_ref`) | 10 | 1270.65 | 1282.05 | 1406.47 | 1412.43 |
+In the release 3.0 run at 08f9cc2 every clock meets its target on all four seeds, with no hold
+violation listed and the PLL read-back passing. The figures per seed are in the place-and-route
+record, section Release run of release 3.0 at 08f9cc2.
 
 ## Clock-domain crossings
 
