@@ -56,13 +56,20 @@ The pair-bound path has its own placement region (floorplan, section Regions), b
 Its full-size target was run once from a clean clone of 08f9cc2 with `make -k -j10 full MC_THREADS=4`, and make exited 0 after 1 hour 40 minutes, so every target of `full` passed (record in `runs/release`).
 Every figure below comes from that run unless its row names another; later commits change only documents.
 
+A second run of the same target from a clean checkout of 08f9cc2 (rumur installed first) exited 2.
+Seeds 1 to 3 gave the first run's figures exactly (routing 1,802, 3,557 and 2,350 s), and so did the Monte Carlo, coverage, the full-load subframe at COLS = 4, 2 and 1, both 100 ms captures, the units alone, the four-state run, the netlist smoke run, the Rumur model and the planted bugs.
+Two items failed.
+Seed 4 was stopped by the 120-minute limit with 30,314 arcs left after 5,795 s of routing, after a stall at 85,000 to 77,000 arcs from 2,225 to 4,470 s (one batch of 1,000 iterations took 147 s), the same signature as in the first run.
+`tb-short-cols1` passed 67 of 69, because r1_link_fast and r1_link_slow were stopped by the 900 s wall-clock limit per case, while the same cases took 643 s at COLS = 2 and 720 to 744 s in the coverage build of that run, so the limit decided them by machine load and not by the design (known issue 34).
+Release 3.0's sign-off therefore rests on one passing run of two, and its seed 4 is not reproducible inside the limit (known issue 8).
+
 ### Sign-off items of an FPGA design
 
 | item | figure | run | met |
 |---|---|---|---|
 | CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 69 of 69 top-level cases at COLS = 4 and five at COLS = 2, in about 12.5 minutes | `.ci/run` with an empty HOME on a clean clone of 08f9cc2 | yes |
 | full-length Verilator runs show the stated rates | full-load subframe at COLS = 4, 2 and 1, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
-| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 70.15 to 73.06 MHz at 56.32 (24.6 to 29.7 %), SDRAM 111.12 to 127.89 MHz at 100 (lowest seed 3, 11.1 %), links 148.81 to 158.58 MHz at 120 (24.0 % and more), USB 78.46 to 82.32 MHz at 60 (30.8 % and more); routing 1,144 to 4,385 s per seed, seed 4 inside the 120-minute limit only (known issue 8) | release run, `make pnr-seeds`, `runs/pnr` | yes |
+| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 70.15 to 73.06 MHz at 56.32 (24.6 to 29.7 %), SDRAM 111.12 to 127.89 MHz at 100 (lowest seed 3, 11.1 %), links 148.81 to 158.58 MHz at 120 (24.0 % and more), USB 78.46 to 82.32 MHz at 60 (30.8 % and more); routing 1,144 to 4,385 s per seed, seed 4 inside the 120-minute limit only, and stopped by it in a second run (known issue 8) | release run, `make pnr-seeds`, `runs/pnr` | yes in the release run, not in the second run (seed 4) |
 | PLL C read back from every bitstream | INT_OS, CLKI_DIV 25, CLKFB_DIV 16, CLKOS_DIV 11, CLKOP_DIV 10, VCO 563.2 MHz, CLKOP 56.32 MHz on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
 | every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
 | every clock crossing listed, synchronized and bounded in the routed delays | 17,503 paths between clocks on each seed, none unlisted, every crossing within its bound, 0 of 14 pointer bounds above the shorter period | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
@@ -217,7 +224,7 @@ Each item gives its reason.
    When a noise step ends the floor is left at 2.7 to 3 times the noise and comes down by an eighth of the gap per subframe, so the threshold stays raised for about 20 subframes after interference stops (level taps of the floor study); no bar covers it.
    On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). The cause is not found; the core reset, the net with the most routing wires, is a suspect only. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). In a second run of the release commit seed 4 stalled at 85,000 to 77,000 arcs for about 37 minutes and was stopped by the 120-minute limit with 30,314 arcs left, so release 3.0's seed 4 closes on some runs only. The cause is not found; the core reset, the net with the most routing wires, is a suspect only. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (120 minutes since release 3.0) then stops the seed and reports it as failed.
 9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run). The device closes at 73 % of its LUT sites, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
@@ -251,3 +258,4 @@ Each item gives its reason.
 31. The resolver alone places with the static placer only on seed 6 of seeds 2 to 7 (`resolve-ooc`, out-of-context record), the other seeds leaving block RAMs overlapped for many minutes, and its worst-case tail from the last metric to the last report is now 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), against 5,674 before, inside the report margin of about 48,600 cycles.
 32. The sequencer's wait for the pair-bound copy has about one cycle of margin in the full core: the bound copy ends 194 cycles after the processing copy starts (195 when a PAIR_BOUND read is taken just as it starts) and the weight copy at 195, so a fault that drops the wait cannot be seen at the top level. Planted bug m50, drawn on that line, was first missed by top-test; the register file bench now shortens its stand-in code and weight copies so that the bound copy ends last, and catches it. The bench does not require that a PAIR_BOUND read actually stalled the copy.
 33. Planted bugs m35 to m43 were placed on chosen lines of the guard, the excess, the floor and the pair-bound copy, not drawn, so they are not a random sample; m44 to m51 were drawn by the script from the lines of those functions (`draw --match`). m49 (the floor store's depth 32 to 33) is caught only by the resolver's lint step, which fails on the wider address, not by a simulated result.
+34. Every top-level short case runs under a fixed wall-clock limit of 900 s, which stops a hung simulation but also decides a slow correct one by machine load: in a second run of the release 3.0 target r1_link_fast and r1_link_slow at COLS = 1 were stopped by it.

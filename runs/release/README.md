@@ -48,6 +48,20 @@ Lines from the log:
 
 Not checked by this run: hold is judged only by what nextpnr lists, the netlist smoke run is untimed and two-state, the four-state run covers the core only, and nothing is synthesized or timed at COLS = 2 or 1 (README known issues).
 
+### Second run of the release commit
+
+The same target was run a second time from a clean checkout of 08f9cc2, with rumur installed first, and make exited 2.
+Seeds 1 to 3 gave the first run's figures exactly (core 73.06, 71.89 and 71.32 MHz, every clock met), routed in 1,802, 3,557 and 2,350 s.
+The Monte Carlo (56 pass lines), coverage (97.30 %), the full-load subframe at COLS = 4, 2 and 1, both 100 ms captures, the units alone, the four-state run, the netlist smoke run, the Rumur model (78,908 states) and the planted bugs (41 of 41) gave the first run's results.
+Two items failed:
+
+| item | result |
+|---|---|
+| seed 4 | stopped by the 7,200 s limit with 30,314 arcs left after 5,795 s of routing; it stalled at 85,000 to 77,000 arcs from 2,225 to 4,470 s of routing, one batch of 1,000 iterations taking 147 s |
+| short regression at COLS = 1 | 67 of 69: r1_link_fast and r1_link_slow stopped by the 900 s wall-clock limit per case, while the same cases took 643 s at COLS = 2 and 720 to 744 s in the coverage build of the same run |
+
+The first failure is the stall of the first run (known issue 8 of the README), now past the limit. The second is a limit that decides a correct case by machine load (known issue 34 of the README).
+
 ## Release 2.0
 
 The release commit is 71b57ea (W = 141 at 56.32 MHz). We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
