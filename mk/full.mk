@@ -2,9 +2,8 @@
 
 PNR_SEEDS := 1 2 3 4
 
-# A seed that has not finished by then is stopped and reported as failed (exit 124). Seeds that
-# routed took up to 75 minutes in all beside other jobs, too close to the former 90 minutes.
-PNR_TIMEOUT ?= 7200
+# A seed that has not finished by then is stopped and reported as failed (exit 124)
+PNR_TIMEOUT ?= 5400
 
 # Targets are expanded when this file is read, ahead of mk/top.mk, so the paths are spelled out
 SEED_BUILD := $(BUILD)/top
@@ -20,8 +19,8 @@ $(error full: missing $(FULL_MISSING) (needs $(FULL_TOOLS)))
 endif
 endif
 
-.PHONY: full pnr-seeds
-full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full \
+.PHONY: full pnr-seeds closure-bars
+full: pnr-seeds closure-bars link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full \
 	tb-short-cols2 tb-short-cols1 tb-full-cols2 tb-full-cols1 \
 	trace-full montecarlo coverage model xstate xstate-planted netlist-smoke mutant-full
 
@@ -37,6 +36,11 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(SEED_BUILD)/seed$(seed)/timing.txt)
 	@passed=0; for seed in $(filter-out $(PNR_SEED),$(PNR_SEEDS)); do \
 	  grep -q "^timing: PASS" $(TOP_BUILD)/seed$$seed/timing.txt && passed=$$((passed + 1)); done; \
 	  test $$passed -ge 1 || { echo "pnr-seeds: no other seed meets every clock" >&2; exit 1; }
+
+# Closure bars: every seed meets every clock, and the committed seed and two others keep 30 % on
+# the core clock, 20 % on the others and route in under 45 minutes
+closure-bars: $(foreach seed,$(PNR_SEEDS),$(SEED_BUILD)/seed$(seed)/timing.txt)
+	$(PYTHON) flow/closure_bars.py $(SEED_BUILD) $(PNR_SEED) $(PNR_SEEDS)
 
 # PLL C is read back from every seed's bitstream. A seed that fails the read-back loses its
 # timing summary, so that pnr-seeds cannot pass on it and the next run routes it again.
