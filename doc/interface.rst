@@ -328,6 +328,10 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
      - FLOOR_MODE
      - shadow
      - [0] the floor follows the smaller of this and the previous level, reset 1
+   * - 0x0035
+     - FLOOR_FALL
+     - shadow
+     - [8:0] in 1/256 of the floor, a level below this share of the floor sets the floor to the level, 0 never, reset 192
    * - 0x0040
      - TRACE_CONTROL
      - WO, self-clearing
@@ -411,7 +415,7 @@ For example, the code bank of seed 1 at an energy window of 6 and a margin of 1.
 
 The bounds are a processing setting like the code words, and the copy at the processing start takes them in the same step.
 The guard of the last carrier of a subframe runs after the next subframe has started, so a commit that changes both the code words and the bounds guards that carrier with the old ones and the next subframe with the new ones.
-Writing the same value into every bin of B[c][j][k] for every j gives one bound per victim code, and with EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0 and MULTIPATH_WINDOW 32 the detector then gives the statuses of release 2.0, whose per-code LEAKAGE_BOUND registers (0x0060 to 0x0077) are gone and answer bad address.
+Writing the same value into every bin of B[c][j][k] for every j gives one bound per victim code, and with EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, FLOOR_FALL 0 and MULTIPATH_WINDOW 32 the detector then gives the statuses of release 2.0, whose per-code LEAKAGE_BOUND registers (0x0060 to 0x0077) are gone and answer bad address.
 The detector cannot check a bound against the bank, and a bound left from another bank or energy window is used as written.
 At reset every PAIR_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
 The guard also sees only the enabled codes of a carrier.

@@ -499,7 +499,10 @@ It is unsigned except in the floor update and the edge level, which use signed d
    The level is L = floor(S1 / N1) over the N1 kept positions with sum S1.
    L depends only on this profile, so it needs no earlier state.
 2. Floor. The running floor F has 8 fraction bits, and the code also keeps its previous level L' (the L of the last subframe that processed it).
-   On a restart F = L << 8, otherwise F = F + (((T << 8) - F) >>> FLOOR_SHIFT) with a signed difference, where the target T is min(L, L') when FLOOR_MODE bit 0 is set and L when it is clear.
+   On a restart F = L << 8.
+   Otherwise, when FLOOR_FALL x F > L x 2^16 (the level fell below FLOOR_FALL / 256 of the floor), F = L << 8 as well, which we call a jump.
+   Otherwise F = F + (((T << 8) - F) >>> FLOOR_SHIFT) with a signed difference, where the target T is min(L, L') when FLOOR_MODE bit 0 is set and L when it is clear.
+   FLOOR_FALL 0 never jumps and gives the floor of release 3.0.
    L' then takes this subframe's L, restart or not.
    A restart follows a reset and every change of the antenna mask, and for a carrier every change of its effective B or its weights, and for a code every change of its code words.
    B is compared as used (see Combiner), so BEAMS changing from 0 to 1 or from 9 to 8 restarts nothing.
@@ -625,6 +628,11 @@ The same trials then gave the lone-access figures in every subframe after the ac
 After a noise step the floor follows one subframe later than before, and until it catches up the threshold uses E = L as it did with the old rule, because L is above F in either case.
 A restart keyed on the ratio of L to F alone was not used, because a +3 dB access on one code raises L past F by more than a 6 dB noise step does.
 Two strong accesses on one carrier in consecutive subframes still move the floor, by an eighth of the smaller rise.
+
+A fall of the level cannot come from an access, because an access only adds power, so the floor follows a large fall at once.
+Without the jump, a floor raised by a noise step or by a run of strong accesses comes down by an eighth of the gap per subframe and keeps the threshold high for about 20 subframes after the event ends.
+In the first subframe after the event L is back at the noise while L' still holds the raised level, so a rule that waited for L' would not help in exactly that subframe.
+Each code's L is the censored mean of about 280 positions over eight antennas and varies by a few percent from subframe to subframe, so steady noise never falls below FLOOR_FALL / 256 of F and keeps the floor of release 3.0.
 
 Floors are kept for every (carrier, code) across subframes and updated only in subframes where the code is enabled.
 The previous level L' is kept and updated with the floor.

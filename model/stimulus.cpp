@@ -405,7 +405,8 @@ std::vector<RegisterWrite> settings_writes(const Settings& s) {
           {0x002A, s.energy_window},    {0x002B, s.multipath_window}, {0x002C, s.collision_ratio},
           {0x002D, s.timing_fraction},  {0x002E, s.leakage_ratio},  {0x002F, s.floor_shift},
           {0x0030, s.censor},           {0x0031, uint32_t(s.timing_offset) & 0xFFFu},
-          {0x0032, s.excess_windows},   {0x0033, s.guard_share},    {0x0034, s.floor_mode}};
+          {0x0032, s.excess_windows},   {0x0033, s.guard_share},    {0x0034, s.floor_mode},
+          {0x0035, s.floor_fall}};
 }
 
 std::vector<RegisterWrite> steering_writes(int carrier, int beam, double angle_deg) {
@@ -628,6 +629,7 @@ void global_field(Scenario& s, const std::string& key, const std::string& value)
   else if (key == "excess_windows") set.excess_windows = uint32_t(parse_int(value));
   else if (key == "guard_share") set.guard_share = uint32_t(parse_int(value));
   else if (key == "floor_mode") set.floor_mode = uint32_t(parse_int(value));
+  else if (key == "floor_fall") set.floor_fall = uint32_t(parse_int(value));
   else if (key == "floor_shift") set.floor_shift = uint32_t(parse_int(value));
   else if (key == "censor") set.censor = uint32_t(parse_int(value));
   else if (key == "timing_offset") set.timing_offset = int32_t(parse_int(value));

@@ -125,6 +125,7 @@ struct Settings {
   uint32_t excess_windows = dsp::kExcessWindowsReset;
   uint32_t guard_share = dsp::kGuardShareReset;
   uint32_t floor_mode = dsp::kFloorModeReset;
+  uint32_t floor_fall = dsp::kFloorFallReset;
   uint32_t floor_shift = 3;
   uint32_t censor = 1024;
   // TIMING_OFFSET in 1/64 chip, written like the other settings

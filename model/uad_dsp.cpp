@@ -225,8 +225,10 @@ Level censored_level(const uint64_t* metric, int positions, uint32_t censor) {
 }
 
 uint64_t update_floor(uint64_t floor, uint64_t level, uint64_t previous, bool restart,
-                      uint32_t floor_shift, uint32_t floor_mode) {
+                      uint32_t floor_shift, uint32_t floor_mode, uint32_t floor_fall) {
   if (restart) return level << 8;
+  if (static_cast<unsigned __int128>(floor_fall & 0x1FFu) * floor > static_cast<unsigned __int128>(level) << 16)
+    return level << 8;
   uint64_t follow = (floor_mode & 1u) ? std::min(level, previous) : level;
   int64_t target = static_cast<int64_t>(follow << 8);
   int64_t current = static_cast<int64_t>(floor);
@@ -319,7 +321,7 @@ CodeResult resolve_profile(const uint64_t* metric, int positions, const Resolver
   result.restart = restart;
   result.level = censored_level(metric, positions, settings.censor);
   result.floor = update_floor(floor, result.level.level, previous_level, restart, settings.floor_shift,
-                              settings.floor_mode);
+                              settings.floor_mode, settings.floor_fall);
   result.effective = std::max(result.floor >> 8, result.level.level);
 
   int window = clamp_energy_window(settings.energy_window, positions);

@@ -191,6 +191,7 @@ constexpr int kEdgeLead = 2;
 constexpr uint32_t kExcessWindowsReset = 3;
 constexpr uint32_t kGuardShareReset = 160;
 constexpr uint32_t kFloorModeReset = 1;
+constexpr uint32_t kFloorFallReset = 192;
 constexpr uint32_t kMultipathWindowReset = 40;
 
 struct ResolverSettings {
@@ -206,6 +207,7 @@ struct ResolverSettings {
   uint32_t excess_windows = kExcessWindowsReset;  // R, 0 read as 1 and above 4 as 4
   uint32_t guard_share = kGuardShareReset;        // in 1/256, above 256 read as 256
   uint32_t floor_mode = kFloorModeReset;          // bit 0: a rise must hold for two subframes
+  uint32_t floor_fall = kFloorFallReset;          // in 1/256 of F, 0 never jumps
 };
 
 inline int clamp_excess_windows(uint32_t value) {
@@ -245,8 +247,9 @@ struct CodeResult {
 Level censored_level(const uint64_t* metric, int positions, uint32_t censor);
 // previous is the level of the code's last processed subframe. With floor_mode bit 0 the floor
 // moves towards the smaller of the two levels, so a rise that lasts one subframe leaves it alone.
+// A level below floor_fall / 256 of the floor sets the floor to the level at once.
 uint64_t update_floor(uint64_t floor, uint64_t level, uint64_t previous, bool restart,
-                      uint32_t floor_shift, uint32_t floor_mode);
+                      uint32_t floor_shift, uint32_t floor_mode, uint32_t floor_fall);
 int clamp_energy_window(uint32_t value, int positions);
 // s_p for p = 0 .. positions - window
 std::vector<uint64_t> energy_sums(const uint64_t* metric, int positions, int window);

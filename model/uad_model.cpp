@@ -774,6 +774,9 @@ ReplyStatus Detector::write(uint16_t address, uint32_t data, uint64_t slot) {
   } else if (address == reg::kFloorMode) {
     field = &sh.resolver.floor_mode;
     width_mask = 0x1;
+  } else if (address == reg::kFloorFall) {
+    field = &sh.resolver.floor_fall;
+    width_mask = 0x1FF;
   } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x400) {
     field = &sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {
@@ -854,6 +857,8 @@ ReplyStatus Detector::read(uint16_t address, uint32_t* data, uint64_t slot) {
     value = sh.resolver.guard_share;
   } else if (address == reg::kFloorMode) {
     value = sh.resolver.floor_mode;
+  } else if (address == reg::kFloorFall) {
+    value = sh.resolver.floor_fall;
   } else if (address >= reg::kPairBound && address < reg::kPairBound + kCarriers * 0x400) {
     value = sh.pair_bound[address - reg::kPairBound];
   } else if (address >= 0x1000 && address < 0x1000 + kCarriers * 0x40) {

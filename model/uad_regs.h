@@ -34,6 +34,7 @@ constexpr uint16_t kTimingOffset = 0x0031;
 constexpr uint16_t kExcessWindows = 0x0032;
 constexpr uint16_t kGuardShare = 0x0033;
 constexpr uint16_t kFloorMode = 0x0034;
+constexpr uint16_t kFloorFall = 0x0035;
 constexpr uint16_t kPairBound = 0x3000;  // + 0x400 carrier + 0x80 leaking code + 0x10 victim code + word
 
 constexpr uint32_t kIdValue = 0x55AD0001u;

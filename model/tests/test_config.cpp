@@ -562,6 +562,7 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kExcessWindows, 0), dsp::kExcessWindowsReset);
   CHECK_EQ(read_value(detector, reg::kGuardShare, 0), dsp::kGuardShareReset);
   CHECK_EQ(read_value(detector, reg::kFloorMode, 0), dsp::kFloorModeReset);
+  CHECK_EQ(read_value(detector, reg::kFloorFall, 0), dsp::kFloorFallReset);
   CHECK_EQ(read_value(detector, reg::kCensor, 0), 1024u);
   CHECK_EQ(read_value(detector, reg::kThreshold, 0), 0u);
   CHECK_EQ(read_value(detector, reg::kTimingOffset, 0), 31u);
@@ -569,7 +570,7 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::weight(2, 3, 2), 0), 0u);
 
   // LEAKAGE_BOUND (0x0060 to 0x0077) is gone and answers like any unused address
-  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0035, 0x003F, 0x0058,
+  const uint16_t unmapped[] = {0x0007, 0x0009, 0x000B, 0x0013, 0x0023, 0x0027, 0x0036, 0x003F, 0x0058,
                                0x0060, 0x006B, 0x0077, 0x10C0, 0x20C0, 0x2FFF, 0x3C00, 0x3FFF, 0x4004,
                                0x4070, 0x4200, 0xFFFF};
   for (uint16_t address : unmapped) {
@@ -599,6 +600,10 @@ void registers() {
   CHECK_EQ(read_value(detector, reg::kFloorMode, 0), 1u);
   detector.write(reg::kFloorMode, 0, 0);
   CHECK_EQ(read_value(detector, reg::kFloorMode, 0), 0u);
+  detector.write(reg::kFloorFall, 0xFFFFFFFFu, 0);
+  CHECK_EQ(read_value(detector, reg::kFloorFall, 0), 0x1FFu);
+  detector.write(reg::kFloorFall, 0, 0);
+  CHECK_EQ(read_value(detector, reg::kFloorFall, 0), 0u);
 
   // Pair bounds: every word of the three carriers, the diagonal included, reads back whole
   CHECK_EQ(reg::pair_bound(2, 7, 7, 15), 0x3BFFu);

@@ -56,29 +56,40 @@ void censoring() {
 
 void floor_update() {
   // FLOOR_MODE 0: the floor follows L, as before
-  CHECK_EQ(dsp::update_floor(12345, 100, 0, true, 2, 0), 25600);
-  CHECK_EQ(dsp::update_floor(25600, 200, 0, false, 2, 0), 32000);
-  CHECK_EQ(dsp::update_floor(32000, 0, 0, false, 2, 0), 24000);
-  CHECK_EQ(dsp::update_floor(1001, 0, 0, false, 1, 0), 500);
-  CHECK_EQ(dsp::update_floor(1001, 0, 0, false, 0, 0), 0);
-  CHECK_EQ(dsp::update_floor(25600, 101, 0, false, 7, 0), 25602);
+  CHECK_EQ(dsp::update_floor(12345, 100, 0, true, 2, 0, 0), 25600);
+  CHECK_EQ(dsp::update_floor(25600, 200, 0, false, 2, 0, 0), 32000);
+  CHECK_EQ(dsp::update_floor(32000, 0, 0, false, 2, 0, 0), 24000);
+  CHECK_EQ(dsp::update_floor(1001, 0, 0, false, 1, 0, 0), 500);
+  CHECK_EQ(dsp::update_floor(1001, 0, 0, false, 0, 0, 0), 0);
+  CHECK_EQ(dsp::update_floor(25600, 101, 0, false, 7, 0, 0), 25602);
 
   // FLOOR_MODE 1: the target is min(L, L'), so a rise must be seen twice while a fall counts at once
-  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 1), 25600);
-  CHECK_EQ(dsp::update_floor(25600, 200, 200, false, 2, 1), 32000);
-  CHECK_EQ(dsp::update_floor(25600, 400, 200, false, 2, 1), 32000);
-  CHECK_EQ(dsp::update_floor(25600, 50, 100, false, 2, 1), 22400);
-  CHECK_EQ(dsp::update_floor(25600, 50, 400, false, 2, 1), 22400);
-  CHECK_EQ(dsp::update_floor(25600, 100, 0, false, 0, 1), 0);
+  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 1, 0), 25600);
+  CHECK_EQ(dsp::update_floor(25600, 200, 200, false, 2, 1, 0), 32000);
+  CHECK_EQ(dsp::update_floor(25600, 400, 200, false, 2, 1, 0), 32000);
+  CHECK_EQ(dsp::update_floor(25600, 50, 100, false, 2, 1, 0), 22400);
+  CHECK_EQ(dsp::update_floor(25600, 50, 400, false, 2, 1, 0), 22400);
+  CHECK_EQ(dsp::update_floor(25600, 100, 0, false, 0, 1, 0), 0);
   // A restart takes L whatever L' is
-  CHECK_EQ(dsp::update_floor(12345, 300, 0, true, 2, 1), 76800);
+  CHECK_EQ(dsp::update_floor(12345, 300, 0, true, 2, 1, 0), 76800);
   // Only bit 0 selects the rule
-  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 2), 32000);
-  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 3), 25600);
+  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 2, 0), 32000);
+  CHECK_EQ(dsp::update_floor(25600, 200, 100, false, 2, 3, 0), 25600);
 
-  // Floor state across subframes and a restart, FLOOR_MODE 0
+  // FLOOR_FALL: a level below FLOOR_FALL / 256 of F sets F to L, the boundary itself does not
+  CHECK_EQ(dsp::update_floor(25600, 74, 400, false, 3, 1, 192), 18944);
+  CHECK_EQ(dsp::update_floor(25600, 75, 400, false, 3, 1, 192), 25600 + ((19200 - 25600) >> 3));
+  CHECK_EQ(dsp::update_floor(25601, 75, 400, false, 3, 1, 192), 19200);
+  CHECK_EQ(dsp::update_floor(25600, 99, 400, false, 3, 1, 256), 25344);
+  CHECK_EQ(dsp::update_floor(25600, 1, 400, false, 3, 1, 0), 25600 + ((256 - 25600) >> 3));
+  CHECK_EQ(dsp::update_floor(25600, 1, 400, false, 3, 1, 0x200 | 192), 256);
+  CHECK_EQ(dsp::update_floor(25600, 0, 0, false, 3, 0, 1), 0);
+  CHECK_EQ(dsp::update_floor(uint64_t{1} << 43, 1, 0, false, 3, 0, 511), 256);
+
+  // Floor state across subframes and a restart, FLOOR_MODE 0 and no jump
   dsp::ResolverSettings s = settings();
   s.floor_mode = 0;
+  s.floor_fall = 0;
   Profile flat(32, 100);
   dsp::CodeResult first = dsp::resolve_profile(flat.data(), 32, s, 0, 0, true);
   CHECK_EQ(first.floor, 25600);
@@ -110,6 +121,17 @@ void floor_update() {
   dsp::CodeResult fall = dsp::resolve_profile(quiet.data(), 32, s, first.floor, first.level.level, false);
   CHECK_EQ(fall.floor, 25600 - (25600 - 5120) / 4);
   CHECK_EQ(fall.effective, 80);
+
+  // With the jump at its reset value the same falls take F to L at once
+  s.floor_fall = dsp::kFloorFallReset;
+  fall = dsp::resolve_profile(quiet.data(), 32, s, first.floor, first.level.level, false);
+  CHECK_EQ(fall.floor, 5120);
+  CHECK_EQ(fall.effective, 20);
+  s.floor_mode = 0;
+  quieter = dsp::resolve_profile(flat.data(), 32, s, second.floor, second.level.level, false);
+  CHECK_EQ(quieter.floor, 25600);
+  CHECK_EQ(quieter.effective, 100);
+  s.floor_mode = 1;
 
   // A restart on the loud subframe: F and L' both take 500, so the next 500 holds F
   dsp::CodeResult restarted = dsp::resolve_profile(louder.data(), 32, s, first.floor, first.level.level, true);
