@@ -16,6 +16,7 @@ package uad_pkg;
   // Pair bounds: 64 lag bins of 8 positions, four bins to a host word
   localparam int BOUND_WORDS = 16;
   localparam logic FLOOR_MODE_RESET = 1'b1;
+  localparam logic [8:0] FLOOR_FALL_RESET = 9'd192;
   localparam logic [8:0] MULTIPATH_WINDOW_RESET = 9'd40;
 
 endpackage

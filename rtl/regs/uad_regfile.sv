@@ -80,6 +80,7 @@ module uad_regfile #(
   output logic [2:0]        excess_windows,
   output logic [8:0]        guard_share,
   output logic              floor_mode,
+  output logic [8:0]        floor_fall,
   output logic [2:0][7:0]   restart,
 
   // Active pair-bound store in the resolver, one row of sixteen words per cycle
@@ -147,7 +148,7 @@ module uad_regfile #(
       16'h0020, 16'h0021, 16'h0022,
       16'h0024, 16'h0025, 16'h0026,
       16'h0028, 16'h0029, 16'h002A, 16'h002B, 16'h002C, 16'h002D, 16'h002E, 16'h002F,
-      16'h0030, 16'h0031, 16'h0032, 16'h0033, 16'h0034: decode = A_SHADOW;
+      16'h0030, 16'h0031, 16'h0032, 16'h0033, 16'h0034, 16'h0035: decode = A_SHADOW;
       16'h004?: decode = A_TRACE;
       16'h10??: decode = (offset < 8'hC0) ? A_CODE : A_NONE;
       16'h20??: decode = (offset < 8'hC0) ? A_WEIGHT : A_NONE;
@@ -185,6 +186,7 @@ module uad_regfile #(
   logic [2:0]      sh_excess_windows;
   logic [8:0]      sh_guard_share;
   logic            sh_floor_mode;
+  logic [8:0]      sh_floor_fall;
 
   // Calibrated leading-edge offset in 1/64 chip (Monte Carlo at -12 dB, default settings)
   localparam logic [11:0] TIMING_OFFSET_RESET = 12'd31;
@@ -287,6 +289,7 @@ module uad_regfile #(
           8'h32: read_value = 32'(sh_excess_windows);
           8'h33: read_value = 32'(sh_guard_share);
           8'h34: read_value = 32'(sh_floor_mode);
+          8'h35: read_value = 32'(sh_floor_fall);
           default: read_value = '0;
         endcase
       end
@@ -442,6 +445,7 @@ module uad_regfile #(
       sh_excess_windows   <= uad_pkg::EXCESS_WINDOWS_RESET;
       sh_guard_share      <= uad_pkg::GUARD_SHARE_RESET;
       sh_floor_mode       <= uad_pkg::FLOOR_MODE_RESET;
+      sh_floor_fall       <= uad_pkg::FLOOR_FALL_RESET;
     end else if (shadow_we) begin
       unique casez (op_addr[7:0])
         8'h10: sh_window_start     <= op_wdata[13:0];
@@ -462,6 +466,7 @@ module uad_regfile #(
         8'h32: sh_excess_windows   <= op_wdata[2:0];
         8'h33: sh_guard_share      <= op_wdata[8:0];
         8'h34: sh_floor_mode       <= op_wdata[0];
+        8'h35: sh_floor_fall       <= op_wdata[8:0];
         default: ;
       endcase
     end
@@ -502,6 +507,7 @@ module uad_regfile #(
       excess_windows         <= uad_pkg::EXCESS_WINDOWS_RESET;
       guard_share            <= uad_pkg::GUARD_SHARE_RESET;
       floor_mode             <= uad_pkg::FLOOR_MODE_RESET;
+      floor_fall             <= uad_pkg::FLOOR_FALL_RESET;
       beams_changed          <= '0;
     end else begin
       unique case (commit_state)
@@ -541,6 +547,7 @@ module uad_regfile #(
             excess_windows   <= sh_excess_windows;
             guard_share      <= sh_guard_share;
             floor_mode       <= sh_floor_mode;
+            floor_fall       <= sh_floor_fall;
             config_number    <= armed_number;
             for (int c = 0; c < 3; c++) begin
               beams_changed[c] <= effective_beams(sh_beams[c]) != effective_beams(beams[c]);

@@ -39,6 +39,7 @@ module uad_resolver #(
   input  logic [2:0]          excess_windows,
   input  logic [8:0]          guard_share,
   input  logic                floor_mode,
+  input  logic [8:0]          floor_fall,
   input  logic [2:0][7:0]     restart,
 
   input  logic                bound_we,
@@ -99,6 +100,7 @@ module uad_resolver #(
   logic [2:0]      excess_set;
   logic [8:0]      share_set;
   logic            floor_mode_set;
+  logic [8:0]      floor_fall_set;
   logic [23:0]     restart_set;
   logic            after_reset;
   logic [23:0]     floor_valid;
@@ -275,6 +277,7 @@ module uad_resolver #(
   logic [35:0]       level_before;
   logic signed [44:0] floor_step;
   logic              restart_now;
+  logic              floor_jump;
   logic [40:0]       window_sum;
   logic [39:0]       energy_max;
   logic [9:0]        peak_pos;
@@ -332,6 +335,18 @@ module uad_resolver #(
     .raddr (slot),
     .rdata (floor_rdata)
   );
+
+  // The floor jump borrows the guard multiplier for FLOOR_FALL x F while the level is divided. The
+  // division takes 44 or 45 cycles against the product's 11, so the floor states find it done and
+  // the jump costs no cycle.
+`ifndef SYNTHESIS
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (rst_core_n) begin
+      assert (!(state == S_FLOOR_DIFF && (guard_mul_busy || guard_mul_start)))
+        else $error("FAIL assert: floor jump product not ready for carrier %0d code %0d", carrier, code);
+    end
+  end
+`endif
 
   // Counted windows of the carrier's codes, start and excess
   logic        window_we;
@@ -500,6 +515,7 @@ module uad_resolver #(
       excess_set      <= 3'd1;
       share_set       <= '0;
       floor_mode_set  <= 1'b0;
+      floor_fall_set  <= '0;
       restart_set     <= '0;
       after_reset     <= 1'b1;
       floor_valid     <= '0;
@@ -537,6 +553,7 @@ module uad_resolver #(
       level_before    <= '0;
       floor_step      <= '0;
       restart_now     <= 1'b0;
+      floor_jump      <= 1'b0;
       window_sum      <= '0;
       energy_max      <= '0;
       peak_pos        <= '0;
@@ -655,6 +672,7 @@ module uad_resolver #(
             excess_set      <= (excess_windows == 3'd0) ? 3'd1 : (excess_windows > 3'd4) ? 3'd4 : excess_windows;
             share_set       <= (guard_share > 9'd256) ? 9'd256 : guard_share;
             floor_mode_set  <= floor_mode;
+            floor_fall_set  <= floor_fall;
             restart_set     <= after_reset ? '1 : restart;
             after_reset     <= 1'b0;
             code_ready      <= '0;
@@ -738,6 +756,9 @@ module uad_resolver #(
         end
 
         S_LEVEL_GO: begin
+          guard_mul_start <= 1'b1;
+          guard_mul_a     <= 53'(floor_valid[slot] ? floor_rdata[43:0] : 44'd0);
+          guard_mul_b     <= floor_fall_set;
           div_start       <= 1'b1;
           div_numerator   <= sum_kept;
           div_denominator <= kept_count;
@@ -759,8 +780,10 @@ module uad_resolver #(
           state        <= S_FLOOR_DIFF;
         end
 
-        // With FLOOR_MODE set the floor follows the smaller of this and the previous level
+        // With FLOOR_MODE set the floor follows the smaller of this and the previous level. A level
+        // below FLOOR_FALL / 256 of the floor takes the floor with it.
         S_FLOOR_DIFF: begin
+          floor_jump <= guard_mul_product[52:0] > {1'b0, level, 16'd0};
           if (floor_mode_set && level_before < level)
             floor_step <= $signed({1'b0, level_before, 8'd0}) - $signed({1'b0, floor_old});
           else
@@ -769,7 +792,7 @@ module uad_resolver #(
         end
 
         S_FLOOR_NEW: begin
-          if (restart_now) floor_new <= {level, 8'd0};
+          if (restart_now || floor_jump) floor_new <= {level, 8'd0};
           else floor_new <= floor_old + 44'(floor_step >>> shift_set);
           state <= S_FLOOR_WRITE;
         end

@@ -163,6 +163,7 @@ module uad_core #(
   logic [2:0]      excess_windows;
   logic [8:0]      guard_share;
   logic            floor_mode;
+  logic [8:0]      floor_fall;
   logic [2:0][7:0] restart;
   logic [7:0]      force_ovf;
 
@@ -361,6 +362,7 @@ module uad_core #(
     .excess_windows  (excess_windows),
     .guard_share     (guard_share),
     .floor_mode      (floor_mode),
+    .floor_fall      (floor_fall),
     .restart         (restart),
     .bound_we        (bound_we),
     .bound_row       (bound_row),
@@ -555,6 +557,7 @@ module uad_core #(
     .excess_windows        (excess_windows),
     .guard_share           (guard_share),
     .floor_mode            (floor_mode),
+    .floor_fall            (floor_fall),
     .restart               (restart),
     .bound_we              (bound_we),
     .bound_row             (bound_row),

@@ -91,6 +91,7 @@ module tb_regs #(
   logic [2:0]        excess_windows;
   logic [8:0]        guard_share;
   logic              floor_mode;
+  logic [8:0]        floor_fall;
   logic [2:0][7:0]   restart;
   logic              bound_we;
   logic [7:0]        bound_row;
@@ -144,7 +145,7 @@ module tb_regs #(
     .window_start, .capture_carrier_enable, .chan_shift,
     .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
     .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
-    .censor, .timing_offset, .excess_windows, .guard_share, .floor_mode, .restart,
+    .censor, .timing_offset, .excess_windows, .guard_share, .floor_mode, .floor_fall, .restart,
     .bound_we, .bound_row, .bound_wdata,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
@@ -490,9 +491,11 @@ module tb_regs #(
     read_expect(16'h0032, 32'd3, 2'd0);
     read_expect(16'h0033, 32'd160, 2'd0);
     read_expect(16'h0034, 32'd1, 2'd0);
+    read_expect(16'h0035, 32'd192, 2'd0);
     check(timing_offset == 12'd31, "active TIMING_OFFSET at reset");
-    check(multipath_window == 9'd40 && excess_windows == 3'd3 && guard_share == 9'd160 && floor_mode,
-          "active MULTIPATH_WINDOW, EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE at reset");
+    check(multipath_window == 9'd40 && excess_windows == 3'd3 && guard_share == 9'd160 && floor_mode
+          && floor_fall == 9'd192,
+          "active MULTIPATH_WINDOW, EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE and FLOOR_FALL at reset");
     read_expect(16'h0003, 32'h0, 2'd0);
     read_expect(16'h0002, 32'h0, 2'd0);
     read_expect(16'h0007, 32'h0, 2'd2);
@@ -503,20 +506,22 @@ module tb_regs #(
     write_expect(16'h0000, 32'h1, 2'd2);
     write_expect(16'h0006, 32'h1, 2'd2);
     write_expect(16'h4010, 32'h1, 2'd2);
-    write_expect(16'h0035, 32'h1, 2'd2);
+    write_expect(16'h0036, 32'h1, 2'd2);
     write_expect(16'h003F, 32'h1, 2'd2);
     write_expect(16'h0078, 32'h1, 2'd2);
     read_expect(16'h0078, 32'h0, 2'd2);
     read_expect(16'h0077, 32'h0, 2'd2);
     write_expect(16'h0060, 32'hFFFF_FFFF, 2'd2);
     read_expect(16'h0060, 32'h0, 2'd2);
-    read_expect(16'h0035, 32'h0, 2'd2);
+    read_expect(16'h0036, 32'h0, 2'd2);
     write_expect(16'h0032, 32'hFFFF_FFFF, 2'd0);
     read_expect(16'h0032, 32'h7, 2'd0);
     write_expect(16'h0033, 32'hFFFF_FFFF, 2'd0);
     read_expect(16'h0033, 32'h1FF, 2'd0);
     write_expect(16'h0034, 32'hFFFF_FFFE, 2'd0);
     read_expect(16'h0034, 32'h0, 2'd0);
+    write_expect(16'h0035, 32'hFFFF_FFFF, 2'd0);
+    read_expect(16'h0035, 32'h1FF, 2'd0);
 
     // Pair bounds: a row's unwritten words read zero, carrier 3 is no address
     write_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
@@ -553,8 +558,8 @@ module tb_regs #(
     read_expect(16'h0003, 32'h0000_0505, 2'd0);
     check(window_start == 14'd100 && npos == 10'd64, "active copies after an idle commit");
     check(timing_offset == 12'hFC0, "active TIMING_OFFSET after an idle commit");
-    check(excess_windows == 3'd7 && guard_share == 9'h1FF && !floor_mode,
-          "active EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE after an idle commit");
+    check(excess_windows == 3'd7 && guard_share == 9'h1FF && !floor_mode && floor_fall == 9'h1FF,
+          "active EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE and FLOOR_FALL after an idle commit");
     check(bound_rows == 192, $sformatf("%0d pair-bound rows copied in order", bound_rows));
     check(bound_active[0] == {448'd0, 32'h0000_0055, 32'hDEAD_BEEF}
           && bound_active[64 + 24 + 5] == {32'h0102_0304, 480'd0}
@@ -589,9 +594,11 @@ module tb_regs #(
     write_expect(16'h2000, 32'd999, 2'd1);
     write_expect(16'h3000, 32'd999, 2'd1);
     write_expect(16'h0033, 32'd999, 2'd1);
+    write_expect(16'h0035, 32'd0, 2'd1);
     write_expect(16'h0003, 32'd9, 2'd1);
     write_expect(16'h0005, 32'h0, 2'd0);
     read_expect(16'h0010, 32'd300, 2'd0);
+    read_expect(16'h0035, 32'h1FF, 2'd0);
     check(window_start == 14'(WS_LIMIT) && npos == 10'd2, "no copy before the subframe start");
 
     subframe_start_pulse(0);

@@ -61,6 +61,7 @@ struct Settings {
   uint32_t excess_windows = uad::dsp::kExcessWindowsReset;
   uint32_t guard_share = uad::dsp::kGuardShareReset;
   uint32_t floor_mode = uad::dsp::kFloorModeReset;
+  uint32_t floor_fall = uad::dsp::kFloorFallReset;
   PairBounds bounds{};
 };
 

@@ -118,6 +118,7 @@ class Bench {
     dut_->excess_windows = 0;
     dut_->guard_share = 0;
     dut_->floor_mode = 0;
+    dut_->floor_fall = 0;
     dut_->bound_we = 0;
     dut_->bound_row = 0;
     for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0;
@@ -195,6 +196,7 @@ class Bench {
     dut_->excess_windows = s.excess_windows & 0x7;
     dut_->guard_share = s.guard_share & 0x1FF;
     dut_->floor_mode = s.floor_mode & 1;
+    dut_->floor_fall = s.floor_fall & 0x1FF;
     dut_->seq = ++seq_;
     case_failures_ = 0;
     entries_.clear();
@@ -420,6 +422,7 @@ class Bench {
     settings.excess_windows = sf.settings.excess_windows;
     settings.guard_share = sf.settings.guard_share;
     settings.floor_mode = sf.settings.floor_mode;
+    settings.floor_fall = sf.settings.floor_fall;
     std::array<uad::dsp::CodeResult, 8> results{};
     bool enabled[8];
     for (int k = 0; k < 8; k++) {
@@ -566,6 +569,7 @@ Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos
   sf.settings.excess_windows = static_cast<uint32_t>(rng() % 8);
   sf.settings.guard_share = static_cast<uint32_t>(rng() % 512);
   sf.settings.floor_mode = static_cast<uint32_t>(rng() % 2);
+  sf.settings.floor_fall = 0;
   return sf;
 }
 
@@ -755,6 +759,7 @@ Subframe floor_case(const std::string& name, uint32_t mode, std::array<uint64_t,
   sf.settings = defaults();
   sf.settings.floor_shift = 2;
   sf.settings.floor_mode = mode;
+  sf.settings.floor_fall = 0;
   for (int k = 0; k < 4; k++) sf.profile[0][k] = std::vector<uint64_t>(kMaxPositions, levels[k]);
   return sf;
 }
@@ -879,6 +884,7 @@ int main(int argc, char** argv) {
     for (int i = 0; i < 8; i++) low.profile[0][0][60 + i] = 5000;
     low.settings.threshold = 0;
     low.settings.floor_shift = 7;
+    low.settings.floor_fall = 0;
     low.settings.collision_ratio = 511;
     cases.push_back(low);
   }

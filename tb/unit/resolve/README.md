@@ -56,6 +56,8 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 
 The random subframes draw EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
 
+The reference keeps the floor of release 3.0 and has no floor jump. The random subframes (and every case built on them), the floor mode steps and the peak below the floor therefore write FLOOR_FALL 0, because at its reset value of 192 their levels fall below three quarters of the floor. The other cases run at the reset value, and the model check shows that no jump happens in them.
+
 ## Resolver throughput
 
 Two full-rate subframes are timed, one with random profiles and one with every code detected, four windows above threshold per code, R = 4, a far window strong enough to need the limit at p_far, and bounds of 1 to 16 in every bin. The bench prints the cycles from the last metric to `done`, which include the last group, the carrier's guard and the eight report writes, and fails when they exceed either of two limits. The first is one group correlation (2W x 128 cycles, 36,096 at W = 141), because every earlier group and guard must fit in that time anyway. The second is the specification's report deadline left after the correlation: the reports are due at chip 7616, the window of WINDOW_START 2118 ends at chip 1059 + W + 128 and processing starts 64 chips later, and the correlation may take its whole 80 % budget of 5,120 chips. That leaves 1,104 chips (48,576 cycles at 44 cycles per chip) at W = 141 and 1,117 chips (44,680 cycles at 40) at W = 128. We take the budget rather than the measured correlation, so that the limit holds for any correlation that meets its own.
