@@ -387,7 +387,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x3000 + 0x400 c + 0x80 j + 0x10 k + w
      - PAIR_BOUND
      - shadow
-     - lag bins 4w to 4w + 3 of the bound of code j onto code k of carrier c, bin 4w + n in bits [8n+7:8n], in 1/256; words with j = k are stored and never used; reset 0
+     - lag bins 4w to 4w + 3 of the bound of code j onto code k of carrier c, bin 4w + n in bits [8n+7:8n], in 1/256; words with j = k are stored and never used; reset 0 (cleared after every core reset, see Pair bounds)
    * - 0x4000 + 0x100 s + h
      - REPORT header
      - RO
@@ -414,6 +414,9 @@ The guard of the last carrier of a subframe runs after the next subframe has sta
 Writing the same value into every bin of B[c][j][k] for every j gives one bound per victim code, and with EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0 and MULTIPATH_WINDOW 32 the detector then gives the statuses of release 2.0, whose per-code LEAKAGE_BOUND registers (0x0060 to 0x0077) are gone and answer bad address.
 The detector cannot check a bound against the bank, and a bound left from another bank or energy window is used as written.
 At reset every PAIR_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
+The register file clears the pair-bound store after every core reset, which takes 1,536 core cycles (27.3 us) from the end of the reset.
+A PAIR_BOUND read or write or a COMMIT read or write that arrives in that time is held until the clear is done, and the commands behind it wait with it, while every other command is executed at once.
+A PAIR_BOUND read replies one core cycle later than a code or weight read.
 The guard also sees only the enabled codes of a carrier.
 An access on a code that is in the bank but cleared in CODE_ENABLE has no excess, so its ghosts on the enabled codes are judged against the plain threshold alone, as without the guard.
 In the Monte Carlo one such access at the worst delay left accepted ghosts from about -6 dB per antenna up (Monte Carlo figures, section Near-far).
@@ -472,7 +475,7 @@ Bits 31 to 23 of the word address are ignored.
 
 A write of CONTROL.SOFT_RESET gets no reply.
 Commands run in order and replies come back in command order.
-While the settings copy of a commit runs (at most about 260 core cycles) the register file holds the next command, and a COMMIT written with no antenna on line replies only after both copies are done.
+While the settings copy of a commit runs (1,539 core cycles, 27.3 us, most of it for the pair bounds) the register file holds the next command, and a COMMIT written with no antenna on line replies only after both copies are done.
 
 The bridge follows the FT232H synchronous FIFO mode.
 A byte is read on each USB clock edge with RXF# and RD# low at the pins, and written on each edge with TXE# and WR# low.
@@ -573,11 +576,11 @@ Concurrent requests
    * - a read of the trace status registers during a capture
      - a snapshot a few microseconds old, final once the state is DONE
    * - any access in the first cycle after a reset ends
-     - the port is closed until the FIFO reset handshake completes, then the command is executed normally
+     - the port is closed until the FIFO reset handshake completes, then the command is executed normally, except a PAIR_BOUND or COMMIT access, which is held until the pair-bound store is cleared (1,536 core cycles after a core reset ends)
    * - a USB clock stop of more than 6 us inside a command or a reply
      - the USB reset drops the partial command, the rest of the reply and every queued command and reply, and the next session starts clean
    * - commands sent behind a soft reset
-     - a command that has entered the command FIFO when the core reset starts is dropped, like every reply still in the response FIFO; a command still being received or waiting for the FIFO is executed once the core is out of reset and the FIFO has reopened (about 1 us, the reset itself and the 17 rounds of both clocks in which the FIFO reopens), so the host waits at least 2 us after SOFT_RESET before it sends the next command
+     - a command that has entered the command FIFO when the core reset starts is dropped, like every reply still in the response FIFO; a command still being received or waiting for the FIFO is executed once the core is out of reset and the FIFO has reopened (about 1 us, the reset itself and the 17 rounds of both clocks in which the FIFO reopens), so the host waits at least 2 us after SOFT_RESET before it sends the next command, and 30 us before a PAIR_BOUND or COMMIT access that must not be held behind the clear of the pair-bound store
    * - a core reset (PLL unlock or SOFT_RESET) while replies are in flight
      - a reply that the bridge has started to send is completed, replies still in the response FIFO are dropped, and the command that the register file is executing gets no reply
    * - a subframe whose collection ends while another still waits for processing

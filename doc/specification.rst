@@ -411,6 +411,47 @@ Window n is written from WS to WS + 537, which with the Monte Carlo record's WS 
 Processing starts one collection time (64 chips) later, near chip 1392, and the correlation ends at most about 4,962 chips after that, near chip 6354.
 That is before window n + 1 starts at chip 1059 of subframe n + 1 (chip 7459 counted from the SF of n), with about 1,100 chips to spare.
 
+A window that moves earlier from one subframe to the next can still overtake the last passes of carrier 2, and the move that is allowed is limited.
+We count the move as M = WS(n) - WS(n + 1) in decimated samples and all times in core cycles from r, the cycle in which the capture takes the last sample of window n on carrier 2 for the antenna whose window completes first.
+That antenna also starts the collection, and every other antenna's samples come later by the same skew in both subframes.
+The schedule at full load (3 carriers, 8 codes, NPOS 282, COLS 4) with a commit processed in subframe n is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - event
+   * - r + 1
+     - address 537 of window n is written, win_done follows at r + 2 and opens the collection
+   * - r + 2,818
+     - collection over, the subframe is queued and the sequencer requests the processing copy
+   * - r + 4,357
+     - pair-bound copy done, 1,538 cycles after the request, and the copy's done event follows
+   * - r + 4,360
+     - array start (r + 2,821 in a subframe without a copy)
+   * - r + 4,363 + 128 P + i
+     - chip i of pass P reads address p + 2i, passes back to back, P = 0 to 1,691
+   * - r + 220,811
+     - the last pass (P = 1,691, carrier 2, last code group, p = 281) reads address 281
+   * - r + 1 + 22 (12,263 - M + a)
+     - window n + 1 writes address a, one input sample pair (22 cycles) per address at the nominal link rate
+
+Address 281 is the binding one, because the passes move on by one address every 128 cycles and the capture by one every 22, and the addresses above 281 are read within the last pass.
+A pass is correct when each address is written in a later cycle than it is read, which for address 281 holds while 1 + 22 (12,544 - M) > 220,811, that is up to M = 2,507 at the nominal link rate, with 4 cycles to spare.
+Window samples arrive with a jitter of a few cycles (a link word slot is 7.5 cycles), and over the 10,000 samples or so between the two addresses a link clock 200 ppm fast brings address 281 of window n + 1 in about 44 cycles earlier and one 200 ppm slow about 44 cycles later.
+The largest backward move is therefore 2,500 samples (1,250 chips), which works at every link rate within 200 ppm, and moves of 2,510 samples or more fail at every such rate.
+Without the longer copy the limit was 2,568 samples at the nominal rate (a 194-cycle copy), and in a subframe without a commit it is 2,577.
+A lighter load ends the correlation earlier, and each pass fewer than 1,692 raises the limit by 128 / 22 = 5.8 samples.
+Moving the window later, or earlier by at most the limit, works in the next subframe.
+
+Beyond the limit, pass p of the last code group of carrier 2 (codes 4 to 7 when both groups are enabled) reads samples of window n + 1 when 106 p > 84,944 - 22 M, in its chips i < (106 p + 22 M - 84,944) / 43, that is at addresses p, p + 2 and so on.
+A move of 2,600 samples, for example, spoils positions 262 to 281, and one of 2,700 spoils positions 241 to 281.
+Positions of the first code group of carrier 2 are spoiled only from M = 4,148 on.
+The metrics of those positions then mix two windows for every code of the group, so their levels, floors and reports can differ from those of window n alone, with a missed access, a ghost or a wrong timing.
+Nothing flags it, because the window's validity, the antenna mask and the deadline are all decided before and apart from it.
+The host must therefore move the window earlier in steps of at most 2,500 samples, one step per subframe.
+
 Subframe timing and processing
 ------------------------------
 
@@ -659,10 +700,16 @@ When no antenna is FRAMED or PENDING and no collection is open or queued, an ARM
 A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
-The processing copy takes at most about 260 cycles (192 code words, 192 weights and 192 pair-bound rows in parallel), and the register file holds host commands meanwhile.
-The pair-bound copy takes 194 cycles, or 195 when a PAIR_BOUND read is taken just as it starts, and the commit waits for all three copies.
+The processing copy moves the code words (192), the weights (192) and the pair bounds (1,536 words of 64 bits) at one word per cycle each, and the register file holds host commands meanwhile.
+The three copies start together on the copy request, so the code and weight copies end within about 260 cycles and the pair-bound copy always ends last, 1,538 cycles after the request (27.3 us).
+The sequencer still waits for all three done pulses, so a slower code or weight copy could only delay the end, never reorder the steps below.
+The cycle after the last done pulse carries the copy's done event, which returns COMMIT to IDLE and folds the code, weight and beam changes of the commit into the floor restart flags.
+The processing start takes those flags in the next cycle and starts the array one cycle later, 1,541 cycles after the request, so it waits for all three copies, and a processed commit delays the array start by 1,539 cycles.
+The guard therefore never reads a bound before it is copied, also when one carrier with one code group and a small NPOS reaches its first guard about 1,000 cycles after the start.
+Host commands are held for 1,539 cycles, from the request up to the done event.
 A COMMIT written with no antenna on line is answered after both copies are done.
 The host therefore sees each copy as one step.
+
 COMMIT reads ARMED up to the core's subframe start and CAPTURED from it, and reads IDLE with the new number in use from the first command after the processing copy.
 
 While the state is ARMED or CAPTURED, writes to shadow settings, code words, weights and COMMIT are refused with reply status 1 and change nothing.
@@ -673,7 +720,22 @@ The correlator array and the combiner check the copy from their side.
 Each asserts that no host write reaches its code or weight shadow from the copy request to its done pulse (simulation only, run with ``--assert`` in the top-level testbench).
 The hold and the refusal each keep such a write out on their own, so only a fault that removes both can fire the assertion.
 
-Moving the window earlier or later works in the next subframe, because the capture settings change at the subframe start, ahead of either window.
+Moving the window later, or earlier by at most 2,500 samples, works in the next subframe, because the capture settings change at the subframe start, ahead of either window (see Capture for the limit and what happens beyond it).
+
+Pair-bound store
+~~~~~~~~~~~~~~~~
+
+The shadow store in the register file and the active store in the resolver hold B[c][j][k][b] in 64-bit words, 1,536 each (12,288 bytes, 6 block RAMs each on the FPGA).
+Word 512 c + 64 j + 8 k + v holds bins 8v to 8v + 7, bin 8v + i in bits 8i + 7 to 8i, so PAIR_BOUND word w of the host is the low (even w) or high (odd w) half of word v = w >> 1.
+The copy moves one word per cycle on a 64-bit bus, and the guard reads the one word that a term's lag bin needs and takes its byte, so no bus between the two stores and the guard is wider than 64 bits.
+A PAIR_BOUND read holds the register file one cycle longer than a code or weight read, because the half of the shadow word is selected into a register of its own before the reply.
+
+Unwritten bounds read 0 after every reset.
+The RAMs have no reset, so the register file clears both stores after each core reset, one word per cycle from the first cycle out of reset, which takes 1,536 cycles (27.3 us).
+A PAIR_BOUND access or COMMIT that reaches the register file during the clear is held there, and the commands behind it with it, until the clear is done, and every other command is executed at once.
+The first PAIR_BOUND or COMMIT access after a reset is therefore taken at the earliest 1,536 cycles after the reset ends.
+Holding COMMIT keeps the copy out of the clear.
+Processing cannot read the active store during the clear either, because the capture restarts at the reset, and the first window after it is complete no earlier than 538 samples (11,836 cycles) after a subframe start, plus the collection time.
 
 Reports
 -------
