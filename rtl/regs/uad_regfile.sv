@@ -3,10 +3,11 @@
 // The host writes shadow copies of every setting and then COMMIT. The sequencer moves the capture
 // settings to their active copies at the next subframe start and the processing settings at that
 // subframe's processing start, and the state returns to IDLE once the code and weight banks and the
-// pair bounds have been copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank,
-// weight and pair-bound reads take one cycle more than the other registers, and report reads wait
-// for the report table's reply. The pair-bound shadow store is copied to the resolver's active
-// store row by row at the processing copy, beside the code and weight banks.
+// pair bounds have been copied too. Shadow writes are refused with status 1 from the COMMIT write until then. Code bank
+// and weight reads take one cycle more than the other registers, pair-bound reads two, and report
+// reads wait for the report table's reply. The pair-bound shadow store is copied to the resolver's
+// active store one 64-bit word per cycle at the processing copy, beside the code and weight banks,
+// and both stores are cleared after reset.
 module uad_regfile #(
   parameter int COLS = 4,
   parameter int W    = 128
@@ -82,10 +83,10 @@ module uad_regfile #(
   output logic              floor_mode,
   output logic [2:0][7:0]   restart,
 
-  // Active pair-bound store in the resolver, one row of sixteen words per cycle
+  // Active pair-bound store in the resolver, one word of eight lag bins per cycle
   output logic              bound_we,
-  output logic [7:0]        bound_row,
-  output logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata,
+  output logic [10:0]       bound_addr,
+  output logic [63:0]       bound_wdata,
 
   // Code bank and weight host ports
   output logic              code_we,
@@ -205,7 +206,12 @@ module uad_regfile #(
     else             out_of_reset <= 1'b1;
   end
 
-  assign cmd_ready = out_of_reset && (host_state == H_IDLE) && !copy_busy;
+  // The pair-bound page and COMMIT also wait for the clear of the pair-bound stores after reset
+  logic clearing;
+  logic held_by_clear;
+
+  assign held_by_clear = clearing && (cmd_addr[15:12] == 4'h3 || cmd_addr == 16'h0003);
+  assign cmd_ready     = out_of_reset && (host_state == H_IDLE) && !copy_busy && !held_by_clear;
 
   logic shadow_locked;
   logic exec_write;
@@ -229,13 +235,11 @@ module uad_regfile #(
   end
 
   // Pair-bound shadow store ports
-  logic [191:0] row_written;
-  logic [7:0]   host_row;
-  logic [3:0]   host_word;
+  logic [10:0]  host_word;
   logic         bound_host_we;
   logic         bound_host_re;
-  logic         host_row_written;
-  logic [31:0]  bound_rdata [uad_pkg::BOUND_WORDS];
+  logic         bound_read_select;
+  logic [1:0][31:0] bound_rdata;
   logic [31:0]  bound_host_rdata;
 
   // Bank and report routing
@@ -344,7 +348,7 @@ module uad_regfile #(
           end
         end
 
-        H_WAIT: if (op_target != A_REPORT || rep_rd_valid) begin
+        H_WAIT: if ((op_target != A_REPORT || rep_rd_valid) && !bound_read_select) begin
           rsp_status <= STATUS_OK;
           unique case (op_target)
             A_CODE:   rsp_rdata <= code_rdata;
@@ -554,74 +558,90 @@ module uad_regfile #(
     end
   end
 
-  // Pair-bound shadow store, one RAM per word of a row (row = 64 c + 8 j + k). A row not written
-  // since reset reads as zero, so its first write clears the other fifteen words beside it.
-  assign host_row         = op_addr[11:4];
-  assign host_word        = op_addr[3:0];
+  // Pair-bound shadow store, two RAMs of 32-bit halves. Word 512 c + 64 j + 8 k + v holds bins
+  // 8v to 8v + 7, and host word w is the low (even w) or high half of word w >> 1.
+  localparam int          BOUND_DEPTH = 3 * 64 * uad_pkg::BOUND_WORDS / 2;
+  localparam logic [10:0] BOUND_LAST  = 11'(BOUND_DEPTH - 1);
+
+  assign host_word        = {op_addr[11:4], op_addr[3:1]};
   assign bound_host_we    = write_allowed && (op_target == A_BOUND);
   assign bound_host_re    = (host_state == H_EXEC) && !op_write && (op_target == A_BOUND);
-  assign bound_host_rdata = host_row_written ? bound_rdata[host_word] : 32'd0;
 
-  // Copy to the resolver, one row per cycle. It waits a cycle for a host read that holds the read
-  // port, which a command taken just before the copy began can still do.
-  logic       copy_pending;
-  logic       copy_read;
-  logic [7:0] copy_row;
-  logic       copy_fetch;
-  logic [7:0] fetch_row;
-  logic       fetch_written;
-  logic       fetch_last;
+  // Sweep of every word, a clear after reset or the copy to the resolver. The copy waits a cycle
+  // for a host read that holds the read port, which a command taken just before it began can do.
+  logic        copy_pending;
+  logic        copy_read;
+  logic [10:0] sweep_addr;
+  logic        copy_fetch;
+  logic [10:0] fetch_addr;
+  logic        fetch_last;
 
   assign copy_read = copy_pending && !bound_host_re;
 
-  for (genvar w = 0; w < uad_pkg::BOUND_WORDS; w++) begin : g_bound
-    tech_ram_sdp #(.DEPTH(192), .WIDTH(32)) u_shadow (
+  for (genvar h = 0; h < 2; h++) begin : g_bound
+    tech_ram_sdp #(.DEPTH(BOUND_DEPTH), .WIDTH(32)) u_shadow (
       .clk_w (clk_core),
-      .we    (bound_host_we && (host_word == 4'(w) || !row_written[host_row])),
-      .waddr (host_row),
-      .wdata ((host_word == 4'(w)) ? op_wdata : 32'd0),
+      .we    (clearing || (bound_host_we && op_addr[0] == 1'(h))),
+      .waddr (clearing ? sweep_addr : host_word),
+      .wdata (clearing ? 32'd0 : op_wdata),
       .clk_r (clk_core),
       .en_r  (copy_read || bound_host_re),
-      .raddr (copy_read ? copy_row : host_row),
-      .rdata (bound_rdata[w])
+      .raddr (copy_read ? sweep_addr : host_word),
+      .rdata (bound_rdata[h])
     );
-
-    assign bound_wdata[w] = fetch_written ? bound_rdata[w] : 32'd0;
   end
 
-  assign bound_we  = copy_fetch;
-  assign bound_row = fetch_row;
+  assign bound_we    = clearing || copy_fetch;
+  assign bound_addr  = clearing ? sweep_addr : fetch_addr;
+  assign bound_wdata = copy_fetch ? bound_rdata : 64'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      row_written      <= '0;
-      host_row_written <= 1'b0;
-      copy_pending     <= 1'b0;
-      copy_row         <= '0;
-      copy_fetch       <= 1'b0;
-      fetch_row        <= '0;
-      fetch_written    <= 1'b0;
-      fetch_last       <= 1'b0;
-      bound_copy_done  <= 1'b0;
+      clearing        <= 1'b1;
+      copy_pending    <= 1'b0;
+      sweep_addr      <= '0;
+      copy_fetch      <= 1'b0;
+      fetch_addr      <= '0;
+      fetch_last      <= 1'b0;
+      bound_copy_done <= 1'b0;
     end else begin
-      if (bound_host_we) row_written[host_row] <= 1'b1;
-      if (bound_host_re) host_row_written <= row_written[host_row];
-
-      if (process_copy) begin
+      if (clearing) begin
+        sweep_addr <= (sweep_addr == BOUND_LAST) ? 11'd0 : sweep_addr + 1'b1;
+        if (sweep_addr == BOUND_LAST) clearing <= 1'b0;
+      end else if (process_copy) begin
         copy_pending <= 1'b1;
-        copy_row     <= '0;
+        sweep_addr   <= '0;
       end else if (copy_read) begin
-        copy_row <= copy_row + 1'b1;
-        if (copy_row == 8'd191) copy_pending <= 1'b0;
+        sweep_addr <= sweep_addr + 1'b1;
+        if (sweep_addr == BOUND_LAST) copy_pending <= 1'b0;
       end
 
       copy_fetch      <= copy_read;
-      fetch_row       <= copy_row;
-      fetch_written   <= row_written[copy_row];
-      fetch_last      <= copy_read && copy_row == 8'd191;
+      fetch_addr      <= sweep_addr;
+      fetch_last      <= copy_read && sweep_addr == BOUND_LAST;
       bound_copy_done <= fetch_last;
     end
   end
+
+  // Host read, its half selected into a register of its own ahead of the reply
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) bound_read_select <= 1'b0;
+    else             bound_read_select <= bound_host_re;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (bound_read_select) bound_host_rdata <= bound_rdata[op_addr[0]];
+  end
+
+`ifndef SYNTHESIS
+  // COMMIT waits for the clear, so no copy and no processing start can meet it
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (rst_core_n && clearing) begin
+      assert (!process_copy && !proc_begin)
+        else $error("FAIL assert: pair-bound copy or processing start during the clear after reset");
+    end
+  end
+`endif
 
   // Floor restart flags. A flag waits until its code is processed, so a code changed while it was
   // disabled still restarts when it is enabled again.

@@ -42,8 +42,8 @@ module uad_resolver #(
   input  logic [2:0][7:0]     restart,
 
   input  logic                bound_we,
-  input  logic [7:0]          bound_row,
-  input  logic [BOUND_WORDS-1:0][31:0] bound_wdata,
+  input  logic [10:0]         bound_addr,
+  input  logic [63:0]         bound_wdata,
 
   output logic                rep_we,
   input  logic                rep_ready,
@@ -70,7 +70,7 @@ module uad_resolver #(
   localparam int PROD_W = 56;
   localparam int GUARD_W = 62;
   localparam int EDGE_LEAD = 2;
-  localparam int ROWS = 192;
+  localparam int BOUND_DEPTH = 3 * 64 * BOUND_WORDS / 2;
 
   // Start address of a (carrier, code) profile. Written as shifts and adds so that synthesis builds
   // no multiplier for the constant P_MAX.
@@ -238,7 +238,7 @@ module uad_resolver #(
     S_PEAK_GO, S_PEAK, S_FRACTION_GO, S_FRACTION_MUL, S_EDGE,
     S_EDGE_END, S_INTERP, S_OFFSET, S_INTERP_TIMING,
     S_STORE, S_GUARD_GO, S_GUARD_MUL, S_LIMIT_GO, S_LIMIT_MUL,
-    S_TERM_CODE, S_TERM_BIN, S_TERM_BYTE, S_TERM_GO, S_TERM_MUL, S_TERM_END,
+    S_TERM_CODE, S_TERM_BIN, S_TERM_READ, S_TERM_BYTE, S_TERM_GO, S_TERM_MUL, S_TERM_END,
     S_SHARE_GO, S_SHARE_MUL, S_JUDGE,
     S_REPORT, S_DONE
   } state_t;
@@ -306,7 +306,6 @@ module uad_resolver #(
   logic [1:0]        window_index;
   logic [5:0]        bound_bin;
   logic [39:0]       bound_excess;
-  logic              bound_valid;
   logic [7:0]        bound_value;
   logic [1:0]        verdict;
   result_t           results [8];
@@ -351,35 +350,26 @@ module uad_resolver #(
     .rdata (window_rdata)
   );
 
-  // Active pair bounds, one row of 64 lag bins per (carrier, leaking code, victim code). Rows not
-  // written since reset read as zero, because the RAM itself has no reset.
-  logic [ROWS-1:0] row_written;
-  logic [7:0]      bound_raddr;
-  logic [32*BOUND_WORDS-1:0] bound_rdata;
-  logic [7:0]      bound_byte;
+  // Active pair bounds, word 512 c + 64 j + 8 k + v holding lag bins 8v to 8v + 7 of the bound of
+  // leaking code j onto victim code k. The register file clears the store after reset.
+  logic [10:0] bound_raddr;
+  logic [63:0] bound_rdata;
+  logic [7:0]  bound_byte;
 
-  assign bound_raddr = {carrier, guard_code[2:0], report_code};
+  assign bound_raddr = {carrier, guard_code[2:0], report_code, bound_bin[5:3]};
 
-  tech_ram_sdp #(.DEPTH(ROWS), .WIDTH(32 * BOUND_WORDS)) u_bounds (
+  tech_ram_sdp #(.DEPTH(BOUND_DEPTH), .WIDTH(64)) u_bounds (
     .clk_w (clk_core),
-    .we    (bound_we && bound_row < 8'(ROWS)),
-    .waddr (bound_row),
+    .we    (bound_we && bound_addr < 11'(BOUND_DEPTH)),
+    .waddr (bound_addr),
     .wdata (bound_wdata),
     .clk_r (clk_core),
-    .en_r  (state == S_TERM_CODE),
+    .en_r  (state == S_TERM_READ),
     .raddr (bound_raddr),
     .rdata (bound_rdata)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      row_written <= '0;
-    end else if (bound_we && bound_row < 8'(ROWS)) begin
-      row_written[bound_row] <= 1'b1;
-    end
-  end
-
-  assign bound_byte = bound_valid ? bound_rdata[8 * bound_bin +: 8] : 8'd0;
+  assign bound_byte = bound_rdata[8 * bound_bin[2:0] +: 8];
 
   // Lag bin of the victim's window against a counted window, (d + 256) >>> 3 held to 0 .. 63
   logic [9:0]         guard_pos;
@@ -572,7 +562,6 @@ module uad_resolver #(
       window_index    <= '0;
       bound_bin       <= '0;
       bound_excess    <= '0;
-      bound_valid     <= 1'b0;
       bound_value     <= '0;
       verdict         <= '0;
       rep_we          <= 1'b0;
@@ -1000,7 +989,7 @@ module uad_resolver #(
         end
 
         // Term of each other detected code, its pair bound in each counted window's lag bin times
-        // that window's excess. The bound row is read here and held for the code's windows.
+        // that window's excess
         S_TERM_CODE: begin
           if (guard_code == 4'd8) begin
             state <= S_SHARE_GO;
@@ -1008,7 +997,6 @@ module uad_resolver #(
                        || guard_result.status != 2'd1) begin
             guard_code <= guard_code + 1'b1;
           end else begin
-            bound_valid  <= row_written[bound_raddr];
             term         <= '0;
             window_index <= '0;
             state        <= S_TERM_BIN;
@@ -1018,10 +1006,13 @@ module uad_resolver #(
         S_TERM_BIN: begin
           bound_bin    <= lag[11] ? 6'd0 : (lag[10:3] > 8'd63) ? 6'd63 : lag[8:3];
           bound_excess <= window_rdata[39:0];
-          state        <= S_TERM_BYTE;
+          state        <= S_TERM_READ;
         end
 
-        // The bound RAM's output is not registered, so the byte select gets a cycle of its own
+        // The bin's word is read from its registered address, and the byte select of the RAM's
+        // unregistered output gets a cycle of its own
+        S_TERM_READ: state <= S_TERM_BYTE;
+
         S_TERM_BYTE: begin
           bound_value <= bound_byte;
           state       <= S_TERM_GO;

@@ -332,8 +332,8 @@ module uad_core #(
   logic [35:0]       lvl_effective;
   logic              lvl_restart;
   logic              bound_we;
-  logic [7:0]        bound_row;
-  logic [uad_pkg::BOUND_WORDS-1:0][31:0] bound_wdata;
+  logic [10:0]       bound_addr;
+  logic [63:0]       bound_wdata;
 
   uad_resolver #(.W(W), .BOUND_WORDS(uad_pkg::BOUND_WORDS)) u_resolver (
     .clk_core        (clk_core),
@@ -363,7 +363,7 @@ module uad_core #(
     .floor_mode      (floor_mode),
     .restart         (restart),
     .bound_we        (bound_we),
-    .bound_row       (bound_row),
+    .bound_addr      (bound_addr),
     .bound_wdata     (bound_wdata),
     .rep_we          (rep_we),
     .rep_ready       (rep_ready),
@@ -557,7 +557,7 @@ module uad_core #(
     .floor_mode            (floor_mode),
     .restart               (restart),
     .bound_we              (bound_we),
-    .bound_row             (bound_row),
+    .bound_addr            (bound_addr),
     .bound_wdata           (bound_wdata),
     .code_we               (code_we),
     .code_addr             (code_addr),

@@ -93,8 +93,8 @@ module tb_regs #(
   logic              floor_mode;
   logic [2:0][7:0]   restart;
   logic              bound_we;
-  logic [7:0]        bound_row;
-  logic [15:0][31:0] bound_wdata;
+  logic [10:0]       bound_addr;
+  logic [63:0]       bound_wdata;
   logic              code_we;
   logic [7:0]        code_addr;
   logic [31:0]       code_wdata;
@@ -145,7 +145,7 @@ module tb_regs #(
     .carrier_enable, .code_enable, .beams, .npos, .threshold, .energy_window,
     .multipath_window, .collision_ratio, .timing_fraction, .leakage_ratio, .floor_shift,
     .censor, .timing_offset, .excess_windows, .guard_share, .floor_mode, .restart,
-    .bound_we, .bound_row, .bound_wdata,
+    .bound_we, .bound_addr, .bound_wdata,
     .code_we, .code_addr, .code_wdata, .code_rdata, .code_changed,
     .wt_we, .wt_addr, .wt_wdata, .wt_rdata, .weights_changed,
     .rep_rd_en, .rep_rd_addr, .rep_rd_valid, .rep_rd_data
@@ -242,25 +242,39 @@ module tb_regs #(
     end
   end
 
-  // Active pair-bound store of the resolver, with the rows of the last copy and its length
-  logic [15:0][31:0] bound_active [192];
-  int               bound_rows = 0;
-  int               bound_copy_cycles = 0;
-  int               bound_copy_start = 0;
-  int               cycle_count = 0;
+  // Active pair-bound store of the resolver, with the words of the last clear or copy in order,
+  // the length of the copy and the cycle of the last reset release
+  localparam int BOUND_DEPTH = 1536;
+
+  logic [63:0] bound_active [BOUND_DEPTH];
+  int          bound_words = 0;
+  int          bound_copy_cycles = 0;
+  int          bound_copy_start = 0;
+  int          cycle_count = 0;
+  int          release_cycle = 0;
 
   always @(posedge clk) begin
     cycle_count++;
+    if (!rst_n) begin
+      bound_words = 0;
+      release_cycle = cycle_count + 1;
+    end
     if (process_copy) begin
-      bound_rows = 0;
+      bound_words = 0;
       bound_copy_start = cycle_count;
     end
     if (bound_we) begin
-      if (bound_row == 8'(bound_rows)) bound_rows++;
-      bound_active[bound_row] = bound_wdata;
+      if (bound_addr == 11'(bound_words)) bound_words++;
+      bound_active[bound_addr] = bound_wdata;
     end
     if (bound_copy_done) bound_copy_cycles = cycle_count - bound_copy_start;
   end
+
+  function automatic bit bounds_zero_except(input int word);
+    for (int v = 0; v < BOUND_DEPTH; v++)
+      if (v != word && bound_active[v] !== 64'd0) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Bound copy done pulses, exactly one per processing copy and after its last row
   int process_copies = 0;
@@ -278,7 +292,7 @@ module tb_regs #(
       check(bound_done_pulses == process_copies,
             $sformatf("pair-bound done pulse %0d in processing copy %0d", bound_done_pulses,
                       process_copies));
-      check(bound_rows == 192, $sformatf("pair-bound done pulse after %0d rows", bound_rows));
+      check(bound_words == BOUND_DEPTH, $sformatf("pair-bound done pulse after %0d words", bound_words));
     end
   end
 
@@ -345,6 +359,8 @@ module tb_regs #(
     cmd_write = write;
     cmd_addr  = addr;
     cmd_wdata = data;
+    // cmd_ready depends on the address while the pair-bound store is cleared
+    #1;
     do begin
       accepted = cmd_ready;
       step();
@@ -518,8 +534,12 @@ module tb_regs #(
     write_expect(16'h0034, 32'hFFFF_FFFE, 2'd0);
     read_expect(16'h0034, 32'h0, 2'd0);
 
-    // Pair bounds: a row's unwritten words read zero, carrier 3 is no address
+    // Pair bounds: the first write waits for the clear after reset, unwritten words read zero,
+    // carrier 3 is no address
     write_expect(16'h3000, 32'hDEAD_BEEF, 2'd0);
+    check(cycle_count - release_cycle >= BOUND_DEPTH,
+          $sformatf("PAIR_BOUND write answered %0d cycles after reset, during the clear", cycle_count - release_cycle));
+    check(bounds_zero_except(-1), "active pair bounds cleared after reset");
     write_expect(16'h3000 + 16'h400 + 16'h80 * 3 + 16'h10 * 5 + 16'd15, 32'h0102_0304, 2'd0);
     write_expect(16'h3BFF, 32'h8000_0001, 2'd0);
     write_expect(16'h3C00, 32'h1, 2'd2);
@@ -555,13 +575,12 @@ module tb_regs #(
     check(timing_offset == 12'hFC0, "active TIMING_OFFSET after an idle commit");
     check(excess_windows == 3'd7 && guard_share == 9'h1FF && !floor_mode,
           "active EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE after an idle commit");
-    check(bound_rows == 192, $sformatf("%0d pair-bound rows copied in order", bound_rows));
-    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'hDEAD_BEEF}
-          && bound_active[64 + 24 + 5] == {32'h0102_0304, 480'd0}
-          && bound_active[191] == {32'h8000_0001, 480'd0} && bound_active[1] == '0
-          && bound_active[190] == '0, "active pair bounds after an idle commit");
-    check(bound_copy_cycles > 0 && bound_copy_cycles <= 200,
-          $sformatf("pair-bound copy done after %0d cycles", bound_copy_cycles));
+    check(bound_words == BOUND_DEPTH, $sformatf("%0d pair-bound words copied in order", bound_words));
+    check(bound_active[0] == {32'h0000_0055, 32'hDEAD_BEEF}
+          && bound_active[512 + 192 + 40 + 7] == {32'h0102_0304, 32'd0}
+          && bound_active[1535] == {32'h8000_0001, 32'd0} && bound_active[1] == '0
+          && bound_active[1534] == '0, "active pair bounds after an idle commit");
+    check(bound_copy_cycles == 1538, $sformatf("pair-bound copy done after %0d cycles", bound_copy_cycles));
     check(code_copies == 1 && wt_copies == 1, "bank copies after an idle commit");
     write_expect(16'h0010, 32'(WS_LIMIT), 2'd0);
     write_expect(16'h0003, 32'd5, 2'd0);
@@ -746,7 +765,7 @@ module tb_regs #(
           $sformatf("COMMIT reply after %0d pair-bound done pulses, expected 1",
                     bound_done_pulses - pulses_before));
     $display("regs: COMMIT reply %0d cycles after the processing copy", cycle_count - bound_copy_start);
-    check(cycle_count - bound_copy_start <= 260,
+    check(cycle_count - bound_copy_start <= 1600,
           $sformatf("COMMIT reply %0d cycles after the processing copy", cycle_count - bound_copy_start));
     check(code_copies == code_copies_before + 1 && wt_copies == wt_copies_before + 1,
           "bank copies of a commit whose pair-bound copy ends last");
@@ -755,8 +774,8 @@ module tb_regs #(
     write_expect(16'h3000, 32'h0F0F_0F0F, 2'd0);
     read_expect(16'h0003, 32'h0000_0E0E, 2'd0);
     repeat (300) step();
-    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'h2468_ACE0}
-          && bound_active[191] == {32'h1357_9BDF, 480'd0},
+    check(bound_active[0] == {32'h0000_0055, 32'h2468_ACE0}
+          && bound_active[1535] == {32'h1357_9BDF, 32'd0},
           "active pair bounds of an idle commit whose pair-bound copy ends last");
     check(bound_done_pulses == pulses_before + 1, "one pair-bound done pulse for an idle commit");
 
@@ -795,8 +814,8 @@ module tb_regs #(
     write_expect(16'h3000, 32'h0F0F_0F0F, 2'd0);
     read_expect(16'h0003, 32'h0000_0F0F, 2'd0);
     wait_report();
-    check(bound_active[0] == {448'd0, 32'h0000_0055, 32'h6677_8899}
-          && bound_active[191] == {32'h2233_4455, 480'd0},
+    check(bound_active[0] == {32'h0000_0055, 32'h6677_8899}
+          && bound_active[1535] == {32'h2233_4455, 32'd0},
           "active pair bounds at a processing start whose pair-bound copy ends last");
     check(bound_done_pulses == pulses_before + 1, "one pair-bound done pulse at a processing start");
     write_expect(16'h000A, 32'd0, 2'd0);
@@ -827,6 +846,29 @@ module tb_regs #(
       step();
     end
     check(soft_resets == soft_resets_before + 1, "soft reset pulse");
+
+    // Core reset after bounds were written: a PAIR_BOUND write waits for the clear, other commands
+    // do not, and one word written after the reset and committed leaves every other word zero
+    $display("regs: pair bounds cleared by a core reset");
+    framed = 8'h00;
+    step();
+    rst_n = 1'b0;
+    repeat (3) step();
+    rst_n = 1'b1;
+    step();
+    read_expect(16'h0000, 32'h55AD_0001, 2'd0);
+    check(cycle_count - release_cycle < 20,
+          $sformatf("ID read answered %0d cycles after reset, held by the clear", cycle_count - release_cycle));
+    write_expect(16'h3010, 32'h0000_00AA, 2'd0);
+    check(cycle_count - release_cycle >= BOUND_DEPTH,
+          $sformatf("PAIR_BOUND write answered %0d cycles after reset, during the clear", cycle_count - release_cycle));
+    read_expect(16'h3000, 32'h0, 2'd0);
+    read_expect(16'h3001, 32'h0, 2'd0);
+    read_expect(16'h3BFF, 32'h0, 2'd0);
+    read_expect(16'h3010, 32'h0000_00AA, 2'd0);
+    write_expect(16'h0003, 32'd9, 2'd0);
+    check(bound_words == BOUND_DEPTH && bound_active[8] == {32'd0, 32'h0000_00AA} && bounds_zero_except(8),
+          "active pair bounds after a core reset and one word committed");
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));

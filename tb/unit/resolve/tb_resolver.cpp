@@ -33,8 +33,9 @@ namespace {
 
 constexpr int kMaxPositions = 2 * TB_W;
 
-// The bound write port carries one whole row of the store
-static_assert(sizeof(Vuad_resolver::bound_wdata) == 4 * ref::kBoundWords, "bound_wdata is not one pair-bound row");
+// The bound write port carries one store word of eight lag bins, two PAIR_BOUND words
+constexpr int kStoreWords = ref::kBoundWords / 2;
+static_assert(sizeof(Vuad_resolver::bound_wdata) == 8, "bound_wdata is not one pair-bound store word");
 constexpr int kCols = TB_COLS;
 constexpr uint64_t kMetricMask = (uint64_t(1) << 36) - 1;
 
@@ -119,8 +120,8 @@ class Bench {
     dut_->guard_share = 0;
     dut_->floor_mode = 0;
     dut_->bound_we = 0;
-    dut_->bound_row = 0;
-    for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0;
+    dut_->bound_addr = 0;
+    dut_->bound_wdata = 0;
     dut_->restart = 0;
     dut_->rep_ready = 0;
     dut_->eval();
@@ -352,26 +353,34 @@ class Bench {
   ref::PairBounds store_{};
   bool store_written_ = false;
 
-  // Rows go in one per cycle, with an idle cycle after every fifth so that the write enable toggles
+  // Words go in one per cycle, word 512 c + 64 j + 8 k + v with bins 8v to 8v + 7, and an idle
+  // cycle after every fifth so that the write enable toggles. The store has no reset, so every
+  // row is written after reset.
   void write_bounds(const ref::PairBounds& bounds) {
     int count = 0;
+    int words = 0;
     for (int c = 0; c < 3; c++) {
       for (int j = 0; j < 8; j++) {
         for (int k = 0; k < 8; k++) {
           if (store_written_ && bounds[c][j][k] == store_[c][j][k]) continue;
-          dut_->bound_we = 1;
-          dut_->bound_row = 64 * c + 8 * j + k;
-          for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = ref::bound_word(bounds, c, j, k, w);
-          tick();
-          dut_->bound_we = 0;
-          if (++count % 5 == 0) tick();
+          count++;
+          for (int v = 0; v < kStoreWords; v++) {
+            dut_->bound_we = 1;
+            dut_->bound_addr = 512 * c + 64 * j + 8 * k + v;
+            dut_->bound_wdata = uint64_t(ref::bound_word(bounds, c, j, k, 2 * v))
+                              | uint64_t(ref::bound_word(bounds, c, j, k, 2 * v + 1)) << 32;
+            tick();
+            dut_->bound_we = 0;
+            if (++words % 5 == 0) tick();
+          }
         }
       }
     }
-    // Data left on the port while the enable is low must not be written. It is left on row 1 (code 0
-    // onto code 1 of carrier 0), which most probes use, because row 0 is a diagonal and never read.
-    dut_->bound_row = 1;
-    for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0xFFFFFFFFu;
+    // Data left on the port while the enable is low must not be written. It is left on bins 32 to
+    // 39 (lags 0 to 63) of code 0 onto code 1 of carrier 0, which most probes use, because the
+    // diagonal row of code 0 is never read.
+    dut_->bound_addr = 8 + 4;
+    dut_->bound_wdata = ~uint64_t(0);
     tick();
     store_ = bounds;
     store_written_ = true;

@@ -63,7 +63,7 @@ module tb_xcheck;
   logic [43:0]       lvl_floor;
   logic              rep_ready = 1'b0;
   logic              bound_we = 1'b0;
-  logic [7:0]        bound_row = '0;
+  logic [10:0]       bound_addr = '0;
 
   // The report table takes an entry on every other edge
   always @(posedge clk) rep_ready <= !rep_ready;
@@ -95,8 +95,8 @@ module tb_xcheck;
     .guard_share      (uad_pkg::GUARD_SHARE_RESET),
     .floor_mode       (uad_pkg::FLOOR_MODE_RESET),
     .bound_we         (bound_we),
-    .bound_row        (bound_row),
-    .bound_wdata      ({uad_pkg::BOUND_WORDS{32'h0102_0304}}),
+    .bound_addr       (bound_addr),
+    .bound_wdata      ({2{32'h0102_0304}}),
     .restart          ('0),
     .rep_we           (rep_we),
     .rep_ready        (rep_ready),
@@ -149,10 +149,10 @@ module tb_xcheck;
     @(posedge clk) #1 wt_copy_start = 1'b0;
     repeat (220) @(posedge clk);
 
-    // Every pair-bound row, as the processing copy writes them
-    for (int row = 0; row < 192; row++) begin
+    // Every pair-bound word, as the processing copy writes them
+    for (int word = 0; word < 1536; word++) begin
       #1 bound_we = 1'b1;
-      bound_row = 8'(row);
+      bound_addr = 11'(word);
       @(posedge clk);
     end
     #1 bound_we = 1'b0;
