@@ -752,6 +752,7 @@ The sequencer counts the deadline from the subframe start, (1216 + 6400) x CHIP_
 With WS = 2118 the window ends at chip 1328, and processing starts one collection time (64 chips) later.
 Correlation takes at most 1,692 passes of 129 cycles and the fill, about 4,962 chips, and resolving the last group and the guard take at most 14,566 cycles (331 chips) more, the figure of the W = 141 resolver bench of ``make resolve-test`` with every code detected and collided at EXCESS_WINDOWS 4, so that every code also runs the guard at its far window (the busy-cell resolver on the tree of the merge of its bench; release 2.0's resolver took 5,674 cycles).
 Reports are then complete near chip 6,685 (1328 + 64 + 4,962 + 331), about 931 chips before the deadline.
+Since the pair bounds moved to 64-bit words, the guard reads one word per term window in a cycle of its own, which adds at most 448 cycles to that tail (8 codes, 7 other codes, 4 windows, own and far window), and a commit processed in the subframe starts the array 1,539 cycles (35 chips) later, so the margin stays above 880 chips (counted from the RTL, not measured by the resolver bench).
 The full-load run of 3 carriers, 8 codes, 282 positions and 8 beams (``make tb-full`` with the busy-cell resolver on the working tree on top of f007a17, with WS = 2112) measured 216,627 correlation cycles and completed its reports 230,416 cycles after the UpPTS end, 51,184 cycles (1,163 chips) before the deadline, against 230,042 with release 2.0's resolver.
 Its header was therefore written 283,920 cycles after the subframe start (chip 6,453), just after the next subframe start.
 At W = 128 and 51.2 MHz, release 1.0 completed its full load (256 positions) 207,586 cycles after the UpPTS end, 48,414 cycles (1,210 chips) before its deadline, with the header at 256,226 cycles (``make tb-full`` in the release run, ``make full`` at 07d9726).

@@ -11,10 +11,10 @@ FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA"}
 # that fills it. The RAM's write port and the pointers then cross the device.
 # The trace core side's control (commands, snapshot, output queue) gets its own strip, while the
 # probe unit, which reads every unit of the core, is left to the placer.
-# The pair-bound shadow RAMs and the resolver's active store, joined by a 512-bit copy bus and
-# read through a 512-bit byte select, sit on the block RAM rows below the resolver. Placed freely,
-# the active store took the RAM sites in the left half of the centre region, and both buses
-# crossed the busiest tiles of the device.
+# The pair-bound shadow RAMs and the resolver's active store sit on the block RAM rows below the
+# resolver. The region was made when a 512-bit copy bus and a 512-bit byte select joined them, and
+# the active store, placed freely, took the RAM sites in the left half of the centre region. Both
+# stores now have 64-bit words, and the region stays until a routed run shows it is not needed.
 REGIONS = [
     ("link_a", (1, 10, 22, 46), r"(^|\.)u_link_a\."),
     ("link_b", (1, 47, 22, 84), r"(^|\.)u_link_b\."),
