@@ -732,7 +732,7 @@ A PAIR_BOUND read holds the register file one cycle longer than a code or weight
 
 Unwritten bounds read 0 after every reset.
 The RAMs have no reset, so the register file clears both stores after each core reset, one word per cycle from the first cycle out of reset, which takes 1,536 cycles (27.3 us).
-A PAIR_BOUND access or COMMIT that reaches the register file during the clear is held there, and the commands behind it with it, until the clear is done, and every other command is executed at once.
+The register file does not take an access to the pair-bound page (0x3000 to 0x3FFF) or to COMMIT during the clear, so it waits with the commands behind it until the clear is done, and every other command is executed at once.
 The first PAIR_BOUND or COMMIT access after a reset is therefore taken at the earliest 1,536 cycles after the reset ends.
 Holding COMMIT keeps the copy out of the clear.
 Processing cannot read the active store during the clear either, because the capture restarts at the reset, and the first window after it is complete no earlier than 538 samples (11,836 cycles) after a subframe start, plus the collection time.
