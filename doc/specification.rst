@@ -660,6 +660,8 @@ A collection that is still open keeps the commit waiting, so a subframe that col
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
 The processing copy takes at most about 260 cycles (192 code words, 192 weights and 192 pair-bound rows in parallel), and the register file holds host commands meanwhile.
+The combiner reads one weight per cycle from its shadow bank, reads the active word in the next cycle, where it also writes the new one, and compares the two a cycle later, because the LUT RAM read of the active word and the 32-bit compare together made the worst core-clock path on the committed seed of the release 3.0 run.
+Its done pulse therefore comes 196 cycles after the copy request, one more than without that register, and it waits for the compare of word 191, so that a change in that word alone still restarts the floor of carrier 2.
 The pair-bound copy takes 194 cycles, or 195 when a PAIR_BOUND read is taken just as it starts, and the commit waits for all three copies.
 A COMMIT written with no antenna on line is answered after both copies are done.
 The host therefore sees each copy as one step.

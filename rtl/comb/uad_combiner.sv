@@ -97,6 +97,11 @@ module uad_combiner #(
   logic [7:0]  check_index;
   logic        check_written;
   logic        check_end;
+  logic        compare_valid;
+  logic [1:0]  compare_carrier;
+  logic [31:0] compare_copy;
+  logic [31:0] compare_active;
+  logic        compare_end;
   logic        copy_finish;
   logic [2:0]  changed_run;
   logic [31:0] active_loaded;
@@ -114,6 +119,8 @@ module uad_combiner #(
       check_index     <= '0;
       check_written   <= 1'b0;
       check_end       <= 1'b0;
+      compare_valid   <= 1'b0;
+      compare_end     <= 1'b0;
       copy_finish     <= 1'b0;
       changed_run     <= '0;
       active_loaded   <= '0;
@@ -136,12 +143,14 @@ module uad_combiner #(
       check_written <= shadow_written[copy_index];
       check_end     <= copy_read && copy_index == 8'd191;
 
-      if (copy_check) begin
-        if (copy_value != active_value) changed_run[check_index[7:6]] <= 1'b1;
-        if (check_index[2:0] == 3'd7) active_loaded[check_index[7:3]] <= 1'b1;
-      end
+      if (copy_check && check_index[2:0] == 3'd7) active_loaded[check_index[7:3]] <= 1'b1;
 
-      copy_finish <= check_end;
+      compare_valid <= copy_check;
+      compare_end   <= check_end;
+      if (compare_valid && compare_copy != compare_active) changed_run[compare_carrier] <= 1'b1;
+
+      // The done pulse waits for the compare of word 191, or a change in that word alone is lost
+      copy_finish <= compare_end;
       if (copy_finish) begin
         wt_copy_done    <= 1'b1;
         weights_changed <= changed_run;
@@ -149,11 +158,19 @@ module uad_combiner #(
     end
   end
 
+  // The active word is read in the check cycle, with the write of the same word, and compared
+  // a cycle later, so that the LUT RAM read and the 32-bit compare are split by a register
+  always_ff @(posedge clk_core) begin
+    compare_carrier <= check_index[7:6];
+    compare_copy    <= copy_value;
+    compare_active  <= active_value;
+  end
+
 `ifndef SYNTHESIS
   // Host writes against the settings copy, from its start to its done pulse
   always @(posedge clk_core or negedge rst_core_n) begin
     if (rst_core_n) begin
-      assert (!(wt_we && (wt_copy_start || copy_read || copy_check || copy_finish || wt_copy_done)))
+      assert (!(wt_we && (wt_copy_start || copy_read || copy_check || compare_valid || copy_finish || wt_copy_done)))
         else $error("FAIL assert: weight 0x%02x written during a settings copy", wt_addr);
     end
   end

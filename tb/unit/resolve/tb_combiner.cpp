@@ -294,6 +294,10 @@ int main(int argc, char** argv) {
   bench.write_weight(0, 0, 0, ref::Weight{-1, 0});
   bench.copy("carriers 0 and 2");
 
+  // The last word alone, which is compared just before the done pulse
+  bench.write_weight(2, 7, 7, ref::Weight{0, 2});
+  bench.copy("last word alone");
+
   // Full scale: the largest weights against the largest and the most negative lane values
   for (int c = 0; c < 3; c++) {
     for (int b = 0; b < 8; b++) {

@@ -145,6 +145,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | watch_subframe_start | COMMIT and SEQ read back to back across ten subframe starts with a commit armed each time, starting 3 samples before the SF and 90 ns later each time, so that the first burst of reads sweeps across the core's start; at least 10 reads must run within 300 ns before it |
 | relock_across_start | a host reset of group A and, three subframes later, a clock stop of group B, each timed so that a subframe start splits the group's relock: the links that locked before it join the mask one subframe earlier than the others (`join`, masks 0xF0, 0xF2, 0xFF and 0x0F, 0x3F, 0xFF at COLS 4) |
 | copy_race | 160 code and weight writes queued back to back against the settings copies of commits 2 and 3: refused while captured, held during the copy, accepted after it, with at least two written within 0.5 us after a copy |
+| weight_last_word | commit 2 changes weight word 191 (carrier 2, beam 7, antenna 7) alone, on a carrier with one beam: the combiner flags the change and carrier 2's floor restarts with the model's |
 | collect_boundary | antenna 6 lags antenna 0 by 377 slots and the other six by 373: it completes 2 slots (15 cycles) after the 375-slot collection time opened by antenna 0 in SEQ 2 and 4 (mask 0xBF), and 2 slots before the end of the one opened by the others in SEQ 3, where FORCE_OVF makes antenna 0's window invalid (mask 0xFE) |
 | busy_third_access | two +10 dB Case 1 accesses and a third 9 dB weaker on carrier 1, the third accepted in SEQ 2 to 4 |
 | busy_eight_equal | eight Case 3 accesses at 0 dB on the eight codes of carrier 1, each accepted in SEQ 2 to 4 |
