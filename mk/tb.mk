@@ -21,7 +21,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --asser
 	-DTB_COLS=$(TB_COLS) -DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
-.PHONY: tb-build tb-short tb-smoke tb-full tb-trace-full coverage
+.PHONY: tb-build tb-short tb-limit-check tb-smoke tb-full tb-trace-full coverage
 
 # Verilator's own make does not know the model libraries, so each recipe removes the binary first
 # to link it again when only the model changed
@@ -43,32 +43,56 @@ $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
-# Short cases on binary $(1), TB_JOBS at a time and at most 900 s each, with a log and an exit
-# status per case in folder $(2) and extra options $(3) ($$name is the case). Every case runs even
-# after a failure, a case passes only with exit 0 and its PASS line, and a missing status counts
-# as a failure. The number of failed cases is left in $(2)/failed, so that a report can still
-# follow before the rule fails.
+# Each case ends at its own simulated-time limit (its limit line, 60 ms without one), which
+# stops a case that waits for something that never comes whatever the machine's load. The wall
+# clock only backs that up, for a simulation that stops advancing: a case is killed after
+# TB_WALL_MARGIN times (TB_WALL_START + its limit in ms x TB_WALL_PER_MS) seconds, where the
+# rate is the slowest wall time per simulated ms measured at this lane count under the load of
+# the full-size target (testbench README).
+TB_WALL_MARGIN ?= 4
+TB_WALL_START := 60
+TB_WALL_PER_MS := $(if $(filter 1,$(TB_COLS)),3.3,$(if $(filter 2,$(TB_COLS)),2.6,2.3))
+
+# Cases $(4) on binary $(1), TB_JOBS at a time, with a log and an exit status per case in folder
+# $(2) and extra options $(3) ($$name is the case). Every case runs even after a failure, a case
+# passes only with exit 0 and its PASS line, and a missing status counts as a failure. The number
+# of failed cases is left in $(2)/failed, so that a report can still follow before the rule fails.
 define run_cases
-@test -n "$(TB_SHORT)" || { echo "$@: no cases in tests/cases/top"; exit 1; }
-@mkdir -p $(2) && rm -f $(2)/*.rc $(2)/failed
-@printf '%s\n' $(TB_SHORT) | xargs -P $(TB_JOBS) -I{} sh -c \
-	'name=$$(basename {} .txt); timeout 900 $(1) --name=$$name $(3) {} \
-	> $(2)/$$name.log 2>&1; echo $$? > $(2)/$$name.rc'
-@passed=0; failed=0; for case in $(TB_SHORT); do \
+@test -n "$(4)" || { echo "$@: no cases in tests/cases/top"; exit 1; }
+@mkdir -p $(2) && rm -f $(2)/*.rc $(2)/*.wall $(2)/failed
+@printf '%s\n' $(4) | xargs -P $(TB_JOBS) -I{} sh -c \
+	'name=$$(basename {} .txt); \
+	wall=$$(awk -v margin=$(TB_WALL_MARGIN) -v start=$(TB_WALL_START) -v rate=$(TB_WALL_PER_MS) \
+	"BEGIN { ms = 60 } \$$1 == \"limit\" { for (i = 2; i <= NF; i++) if (\$$i ~ /^ms=/) ms = substr(\$$i, 4) + 0 } \
+	END { printf \"%d\", margin * (start + rate * ms) + 1 }" {}); echo $$wall > $(2)/$$name.wall; \
+	timeout $$wall $(1) --name=$$name $(3) {} > $(2)/$$name.log 2>&1; echo $$? > $(2)/$$name.rc'
+@passed=0; failed=0; for case in $(4); do \
 	name=$$(basename $$case .txt); status=$$(cat $(2)/$$name.rc 2>/dev/null || echo missing); \
 	summary=$$(grep '^tb: '"$$name"' ' $(2)/$$name.log | tail -1); \
 	if [ "$$status" = 0 ] && echo "$$summary" | grep -q ' PASS '; then \
 		passed=$$((passed + 1)); echo "$$summary"; \
 	else \
 		failed=$$((failed + 1)); echo "tb: $$name FAIL (exit $$status)"; \
+		[ "$$status" = 124 ] && echo "tb: $$name stopped by the wall clock after $$(cat $(2)/$$name.wall) s"; \
 		grep 'FAIL\|first failure' $(2)/$$name.log | head -3; \
 	fi; \
 done; echo "$@: $$passed passed, $$failed failed"; echo $$failed > $(2)/failed
 endef
 
-tb-short: tb-build
-	$(call run_cases,$(TB_BUILD)/fast/Vuad_core,$(TB_BUILD)/runs)
+tb-short: tb-build tb-limit-check
+	$(call run_cases,$(TB_BUILD)/fast/Vuad_core,$(TB_BUILD)/runs,,$(TB_SHORT))
 	@test "$$(cat $(TB_BUILD)/runs/failed)" = 0
+
+# A case that waits for a report that never comes must end on its simulated-time limit and
+# count as a failure
+TB_HANG := tests/cases/hang/wait_forever.txt
+
+tb-limit-check: tb-build
+	$(call run_cases,$(TB_BUILD)/fast/Vuad_core,$(TB_BUILD)/hang,,$(TB_HANG))
+	@test "$$(cat $(TB_BUILD)/hang/failed)" = 1 && test "$$(cat $(TB_BUILD)/hang/wait_forever.rc)" = 1 \
+		&& grep -q '^tb: wait_forever first failure: time limit of 8 ms simulated reached' $(TB_BUILD)/hang/wait_forever.log \
+		|| { echo "tb-limit-check: the case that never ends was not stopped on its simulated-time limit"; exit 1; }
+	@echo "tb-limit-check: PASS"
 
 # One case, for the planted-bug runs
 tb-smoke: tb-build
@@ -84,7 +108,7 @@ tb-trace-full: tb-build
 # Line coverage of the RTL over the short regression
 coverage: cmodel stimulus $(TB_BUILD)/cov/Vuad_core
 	@rm -rf $(TB_BUILD)/coverage
-	$(call run_cases,$(TB_BUILD)/cov/Vuad_core,$(TB_BUILD)/coverage,--coverage=$(TB_BUILD)/coverage/$$name.dat)
+	$(call run_cases,$(TB_BUILD)/cov/Vuad_core,$(TB_BUILD)/coverage,--coverage=$(TB_BUILD)/coverage/$$name.dat,$(TB_SHORT))
 	verilator_coverage --write-info $(TB_BUILD)/coverage/lines.info $(TB_BUILD)/coverage/*.dat
 	awk -f tb/top/coverage_summary.awk $(TB_BUILD)/coverage/lines.info | sort
 	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated --annotate-min 1 $(TB_BUILD)/coverage/*.dat \

@@ -2014,7 +2014,11 @@ int main(int argc, char** argv) {
   auto wall_start = std::chrono::steady_clock::now();
   scenario.prepare();
   bool in_time = scenario.run();
-  if (!in_time) fail("time limit reached");
+  if (!in_time) {
+    char text[80];
+    std::snprintf(text, sizeof text, "time limit of %g ms simulated reached", scenario.limit_ps * 1e-9);
+    fail(text);
+  }
   if (!g_failures) harness.finish();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 

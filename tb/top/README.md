@@ -293,18 +293,30 @@ Only what the host sees is compared: every register reply, the reports and the t
 | target | what it does |
 |---|---|
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
-| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default) and at most 900 s each, one summary line each |
+| `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default), one summary line each, after `make tb-limit-check` |
+| `make tb-limit-check` | `tests/cases/hang/wait_forever.txt`, which waits for a report that never comes, must end on its 8 ms simulated-time limit and count as a failure |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
 | `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when either is exceeded or the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
 | `make tb-short-cols2`, `make tb-short-cols1` | the short cases at 2 code columns and 88 cycles per chip, or 1 and 176, each setting built in its own folder (`build/tb-2-141-88`, `build/tb-1-141-176`); outside CI, in `make full` |
 | `make tb-full-cols2`, `make tb-full-cols1` | `full_load` at those settings, in `make full` |
 | `make tb-ci-cols2` | basic, collided, collect_boundary, trace_probe_lanes and trace_probe_events at 2 code columns, a CI step |
 | `make tb-trace-full` | `trace_raw_100ms`, the 100 ms raw capture read back whole |
-| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage`, with the same case runner and 900 s limit as `make tb-short` |
+| `make coverage` | line coverage of the RTL over the short cases, in `build/tb/coverage`, with the same case runner and time limits as `make tb-short` |
 | `make netlist-smoke` | the netlist smoke case (`tests/cases/netlist/smoke.txt`) on the synthesized netlist, outside CI |
 | `make netlist-smoke-rtl` | the same case on the RTL core with the netlist build of the testbench |
 
 A single case runs as `build/tb/fast/Vuad_core [-v] tests/cases/top/basic.txt`, where `-v` prints every host command, every register-file response and each report. Any other setting is given on the command line, for example `make tb-short TB_COLS=2 TB_W=141 TB_CHIP_CYCLES=88`, and builds in `build/tb-COLS-W-CHIP_CYCLES`; the core refuses to elaborate when the load does not fit 80 % of a subframe.
+
+### Time limits
+
+Every case ends at its own simulated-time limit, its `limit` line or 60 ms without one, and fails there with `time limit of N ms simulated reached` if it has not reached its `end`.
+A case that waits for an event that never comes is therefore stopped by simulated time, which no load on the machine changes.
+The wall clock is only a backstop for a simulation that stops advancing, and a case stopped by it is reported as such.
+Its limit in seconds is 4 x (60 + R x the case's limit in ms), rounded down, plus 1, with R the slowest wall time per simulated millisecond of r1_link_fast and r1_link_slow (200.6 to 200.9 ms simulated, each with `limit ms=215`) that we could read in the logs at that lane count: 2.3 s at COLS = 4 (446.4 s in the coverage build of the release 3.0 run), 2.6 s at COLS = 2 and 3.3 s at COLS = 1 (522.2 and 649.7 s in an earlier run of `make tb-short-cols2` and `make tb-short-cols1` before the release, slower than the release run's 371.6 and 568.6 s).
+Those two cases then get 2,219, 2,477 and 3,079 s, and a case with `limit ms=20` gets 425 to 505 s, so a correct run is stopped only on a machine four times slower than the slowest run measured.
+The margin covers the spread seen so far between runs of the same case (r1_link_fast took 222 to 446 s at COLS = 4 and 555 to 650 s at COLS = 1), where the fixed 900 s limit used before left only 1.4 times the slowest time at COLS = 1, so the machine's load could decide the result.
+`make tb-limit-check` shows the simulated-time stop.
+With `TB_WALL_MARGIN=0.01` the same case was killed by the wall clock after 1 s and reported as `FAIL (exit 124)`, and the check failed as it must.
 
 ## Results
 
@@ -331,7 +343,7 @@ The release 1.0 run at W = 128 and 51.2 MHz, `make -k -j10 full MC_THREADS=4` fr
     tb: trace_raw_100ms          PASS  sim  916.76 ms  wall 1109.9 s  reports 183 windows 1464 lanes 374784 metrics 46848 levels 366 accesses 25101 backlog 1
     Total coverage (2960/3040) 97.00%
 
-The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and below 90 % of the lines. The gate is the annotated total, the lines with every coverage point hit, which is the figure given above. The count of lines with any point hit (`lines.info`) is printed beside it and is not a gate, because it counts the same lines (the rule fails if the two totals differ) and so can never be the lower one. Each case is stopped after 900 s, as in `make tb-short`, since both rules use one case runner. On the working tree on top of 8333c40, `make coverage TB_JOBS=3` passed all 62 cases with 2,965 of 3,045 lines with every point hit (97.37 %) and 3,014 with a point hit (98.98 %) in 956 s, the longest case r1_link_fast at 343 s. Run on `basic` alone it failed at the gate (84.43 % with every point hit, 89.59 % with a point hit), with a failing case added it printed the report and then failed on the case, and with one line taken out of `lines.info` it failed on the two totals. The runs below are earlier.
+The full-size target does not run `make tb-short` itself. `make coverage` ran all 59 short cases on its own build, and each of them printed PASS in the log, but that target did not then fail on a failing case, because the case's exit status was lost in its pipe to grep; since then it fails on a failing or missing case and below 90 % of the lines. The gate is the annotated total, the lines with every coverage point hit, which is the figure given above. The count of lines with any point hit (`lines.info`) is printed beside it and is not a gate, because it counts the same lines (the rule fails if the two totals differ) and so can never be the lower one. Each case has the same time limits as in `make tb-short`, since both rules use one case runner. On the working tree on top of 8333c40, `make coverage TB_JOBS=3` passed all 62 cases with 2,965 of 3,045 lines with every point hit (97.37 %) and 3,014 with a point hit (98.98 %) in 956 s, the longest case r1_link_fast at 343 s. Run on `basic` alone it failed at the gate (84.43 % with every point hit, 89.59 % with a point hit), with a failing case added it printed the report and then failed on the case, and with one line taken out of `lines.info` it failed on the two totals. The runs below are earlier.
 
 The short regression passes bit exact on all 29 cases (`make tb-short TB_JOBS=3` at commit c20ddea, about six minutes with three cases at a time, of which the two R1 cases take under three minutes each). In the same tree `make tb-full` passed with the budget figures below unchanged. A full `make test` from a clean clone passed all 13 steps in 22 minutes, before the planted-bug check stopped repeating the baselines that the chain had just run. Line coverage of the RTL over the short cases is 96.0 % (1876 of 1949 lines, `make coverage`, before the trace-read and unknown-opcode packets were added to `basic`). The least covered file is the USB bridge at 86 %.
 
