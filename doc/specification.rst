@@ -1011,6 +1011,9 @@ The core steps its epoch through 1, 2 and 3 every time the write side of the FIF
 The epoch flop runs on the board reset, so a core reset moves it on and never back.
 The STOP that is sent first after every reopening brings the new epoch to the SDRAM side.
 While the read side of the FIFO is closed, the writer drops the records in its intake and decide stage and clears all three fields, and the snapshot crossing clears the epoch of its newest copy.
+The snapshot crossing registers the open flag, ``sdram_status_valid`` and ``sdram_status`` together before it uses them, so its newest copy follows them one clk_sdram cycle late and in their own order.
+An SDRAM reset, and so a board reset, clears the registered open flag at once, as it closes the read side at once.
+When the read side closes because the write side did, one more copy can leave with the old epoch, but the core stepped its epoch when the write side closed, before the read side learned of it, so it ignores that copy.
 The writer takes the epoch from every STOP and ARM that it decides, and the armed flag and the capture number from every ARM.
 After a reopening the core therefore ignores every copy until the SDRAM side has decided the first STOP, and from then on each copy that it takes reflects only records written after the reopening.
 

@@ -38,24 +38,47 @@ module uad_trace_snapshot #(
   tech_reset_sync u_board_sdram (.clk(clk_sdram), .rst_n_in(rst_board_n), .rst_n_out(board_sdram_n));
   tech_reset_sync u_sdram_reset (.clk(clk_sdram), .rst_n_in(rst_sdram_n), .rst_n_out(sdram_local_n));
 
+  // Input register. The open flag and the reports come from the SDRAM region, and without it
+  // the flag ran through this block's logic and back across the device in one SDRAM cycle.
+  // All three inputs take the same cycle, so the newest copy follows them one cycle later and
+  // in the same order. An SDRAM reset (and so a board reset) clears the open flag at once,
+  // as it closes the record crossing at once.
+  logic             open_seen;
+  logic             snap_seen;
+  logic [WIDTH-1:0] snap_word;
+
+  always_ff @(posedge clk_sdram or negedge sdram_local_n) begin
+    if (!sdram_local_n) begin
+      open_seen <= 1'b0;
+      snap_seen <= 1'b0;
+    end else begin
+      open_seen <= sdram_open;
+      snap_seen <= snap_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (snap_valid) snap_word <= snap_data;
+  end
+
   // Bit 0 is the ready flag, which an SDRAM reset clears, so that a copy taken in reset never
   // reports the memory as ready. The other fields keep the last report.
   always_ff @(posedge clk_sdram or negedge sdram_local_n) begin
-    if (!sdram_local_n)  newest_ready <= 1'b0;
-    else if (snap_valid) newest_ready <= snap_data[0];
+    if (!sdram_local_n) newest_ready <= 1'b0;
+    else if (snap_seen) newest_ready <= snap_word[0];
   end
 
   // The epoch clears as the record crossing closes, so that no copy taken after the closing
   // names the epoch before it
   always_ff @(posedge clk_sdram or negedge board_sdram_n) begin
-    if (!board_sdram_n)   newest_epoch <= '0;
-    else if (!sdram_open) newest_epoch <= '0;
-    else if (snap_valid)  newest_epoch <= snap_data[WIDTH-1:WIDTH-2];
+    if (!board_sdram_n)  newest_epoch <= '0;
+    else if (!open_seen) newest_epoch <= '0;
+    else if (snap_seen)  newest_epoch <= snap_word[WIDTH-1:WIDTH-2];
   end
 
   always_ff @(posedge clk_sdram or negedge board_sdram_n) begin
-    if (!board_sdram_n)  newest_rest <= '0;
-    else if (snap_valid) newest_rest <= snap_data[WIDTH-3:1];
+    if (!board_sdram_n) newest_rest <= '0;
+    else if (snap_seen) newest_rest <= snap_word[WIDTH-3:1];
   end
 
   tech_sync u_answer_sync (.clk(clk_sdram), .rst_n(board_sdram_n), .d(answer), .q(answer_seen));
