@@ -4,6 +4,41 @@ Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context -
 Release 1.0 ran the core clock at 51.2 MHz and timed it alone at 75 MHz, which is the target in the older sections below.
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
 
+## Trace core side after the event-time change, and the combiner's weight read
+
+In the release 3.0 run the trace core side fell from 102.8 to 94.9 MHz on the core clock, and the event-time change was the only change to it.
+At COLS = 4 that change is no change in function (the tick is one cycle, so the 19-bit field is the saturated cycle count as before), and the netlists of release 2.0 and 3.0 differ by one LUT4 (4,195 and 4,196) with the same 2,796 flops.
+Both critical paths are the same path, from a flop of the output queue through its room flag, the command logic and the arbiter's next grant (`grant_next`) into a flop, 13 LUT levels in both runs.
+Only its routing grew, from 7.00 to 7.99 ns, with one hop of 1.51 ns from the command logic to the request logic of the sources.
+We placed both netlists again on seeds 2 and 3 with the same clock file, and the spread between seeds is as large as the drop, so the drop is placement.
+
+| trace netlist | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| release 2.0 (71b57ea) | 102.75 MHz | 101.05 MHz | 96.40 MHz |
+| release 3.0 (08f9cc2), `make trace-ooc` on this branch before any change | 94.86 MHz | 99.43 MHz | 95.34 MHz |
+| next grant worked out with and without the pop, `take` selecting at the end (not kept) | 94.30 MHz | 96.73 MHz | 97.38 MHz |
+| with the snapshot's input register (committed) | 96.96 MHz | | |
+
+The grant change is local and provably the same function, and it takes the arbiter path off the top, but the next paths are just as deep.
+With it, seed 1 was limited by a 13-level path through the probe unit's record assembly into a clock enable (10.60 ns), and the three seeds moved by no more than the seed-to-seed spread, so we did not keep it.
+The core side has carried several paths of 13 to 14 LUT levels since its first out-of-context run (93.9 MHz at 41b0aae, section below), so a real gain needs the arbiter and the probe record assembly each cut by a register, which changes the record timing that the trace testbench and the top-level trace cases check, and is not a local fix.
+The committed netlist keeps 29 % over 75.1 MHz on seed 1, and the SDRAM clock side reads 192.5 MHz.
+
+    build/before/trace/ooc/pnr.log:Info: Max frequency for clock  'clk_core': 94.86 MHz (PASS at 75.10 MHz)
+    build/trace/ooc/pnr.log:Info: Max frequency for clock  'clk_core': 96.96 MHz (PASS at 75.10 MHz)
+    build/trace/ooc/pnr.log:Info: 2.91 ns logic, 7.40 ns routing
+
+The combiner alone (`build/resolve/ooc/uad_combiner.report.json`, seed 6) was limited in the release run by the same path as the committed seed of the full design, from the copy index through the LUT RAM read address and the 32-bit weight compare into `changed_run` (10.28 ns).
+With the active word registered before the compare it reaches 122.3 MHz, against 97.3 MHz, and its worst path is now the shadow block RAM's read into the LUT RAM write data (8.18 ns, 4.62 ns of it logic).
+It maps to 2,535 LUT4 and 3,445 flops, against 2,632 and 3,377.
+
+| unit, seed | release 3.0 run | this branch |
+|---|---|---|
+| trace core side, seed 1 | 94.9 MHz core, 203.6 MHz clk_sdram | 97.0 MHz core, 192.5 MHz clk_sdram |
+| combiner, COLS = 4, seed 6 | 97.3 MHz | 122.3 MHz |
+
+Not run: the other units, hold out of context, and the combiner on seeds other than 6.
+
 ## Release 3.0 run at 08f9cc2
 
 The release run of release 3.0 (`make -k -j10 full MC_THREADS=4` from a clean clone of 08f9cc2) timed every unit alone again through `link-ooc`, `chan-ooc`, `corr-ooc`, `resolve-ooc`, `report-ooc`, `trace-ooc` and `sdram-ooc`, beside the four place-and-route seeds and the other full-size jobs, and every unit meets its clocks.
