@@ -710,6 +710,8 @@ Without the CAPTURED case, a commit captured at a subframe start whose links the
 
 The processing copy moves the code words (192), the weights (192) and the pair bounds (1,536 words of 64 bits) at one word per cycle each, and the register file holds host commands meanwhile.
 The three copies start together on the copy request, so the code and weight copies end within about 260 cycles and the pair-bound copy always ends last, 1,538 cycles after the request (27.3 us).
+The combiner reads one weight per cycle from its shadow bank, reads the active word in the next cycle, where it also writes the new one, and compares the two a cycle later, because the LUT RAM read of the active word and the 32-bit compare together made the worst core-clock path on the committed seed of the release 3.0 run.
+Its done pulse therefore comes 196 cycles after the copy request, and it waits for the compare of word 191, so that a change in that word alone still restarts the floor of carrier 2.
 The sequencer still waits for all three done pulses, so a slower code or weight copy could only delay the end, never reorder the steps below.
 The cycle after the last done pulse carries the copy's done event, which returns COMMIT to IDLE and folds the code, weight and beam changes of the commit into the floor restart flags.
 The processing start takes those flags in the next cycle and starts the array one cycle later, 1,541 cycles after the request, so it waits for all three copies, and a processed commit delays the array start by 1,539 cycles.
@@ -1080,6 +1082,9 @@ The core steps its epoch through 1, 2 and 3 every time the write side of the FIF
 The epoch flop runs on the board reset, so a core reset moves it on and never back.
 The STOP that is sent first after every reopening brings the new epoch to the SDRAM side.
 While the read side of the FIFO is closed, the writer drops the records in its intake and decide stage and clears all three fields, and the snapshot crossing clears the epoch of its newest copy.
+The snapshot crossing registers the open flag, ``sdram_status_valid`` and ``sdram_status`` together before it uses them, so its newest copy follows them one clk_sdram cycle late and in their own order.
+An SDRAM reset, and so a board reset, clears the registered open flag at once, as it closes the read side at once.
+When the read side closes because the write side did, one more copy can leave with the old epoch, but the core stepped its epoch when the write side closed, before the read side learned of it, so it ignores that copy.
 The writer takes the epoch from every STOP and ARM that it decides, and the armed flag and the capture number from every ARM.
 After a reopening the core therefore ignores every copy until the SDRAM side has decided the first STOP, and from then on each copy that it takes reflects only records written after the reopening.
 
