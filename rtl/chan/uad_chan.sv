@@ -176,26 +176,23 @@ module uad_chan #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      round_first   <= 1'b0;
-      round_valid   <= 1'b0;
-      round_carrier <= '0;
-      round_meta    <= '0;
-      round_shift   <= '0;
-      round_q_hold  <= '0;
-      round_value   <= '0;
-      round_y_i     <= '0;
+      round_first <= 1'b0;
+      round_valid <= 1'b0;
     end else begin
       round_first <= res_valid;
       round_valid <= round_first;
-      if (res_valid) begin
-        round_carrier <= res_carrier;
-        round_meta    <= res_meta;
-        round_shift   <= shift_now;
-        round_q_hold  <= res_q;
-      end
-      if (res_valid || round_first) round_value <= (ACC_W+1)'(round_in) + round_bias;
-      if (round_first) round_y_i <= round_y;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (res_valid) begin
+      round_carrier <= res_carrier;
+      round_meta    <= res_meta;
+      round_shift   <= shift_now;
+      round_q_hold  <= res_q;
+    end
+    if (res_valid || round_first) round_value <= (ACC_W+1)'(round_in) + round_bias;
+    if (round_first) round_y_i <= round_y;
   end
 
   // Window position
@@ -212,18 +209,15 @@ module uad_chan #(
 
   // Capture writes
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tap_valid   <= 1'b0;
-      tap_carrier <= '0;
-      tap_addr    <= '0;
-      tap_data    <= '0;
-    end else begin
-      tap_valid <= write_now;
-      if (write_now) begin
-        tap_carrier <= round_carrier;
-        tap_addr    <= offset[9:0];
-        tap_data    <= {round_y_i, round_y};
-      end
+    if (!rst_core_n) tap_valid <= 1'b0;
+    else             tap_valid <= write_now;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (write_now) begin
+      tap_carrier <= round_carrier;
+      tap_addr    <= offset[9:0];
+      tap_data    <= {round_y_i, round_y};
     end
   end
 
@@ -239,7 +233,6 @@ module uad_chan #(
       framed_run     <= 1'b0;
       overflow_mark  <= 1'b0;
       finish_pending <= 1'b0;
-      finish_valid   <= 1'b0;
       win_done       <= 1'b0;
       win_valid      <= 1'b0;
       overflow_event <= 1'b0;
@@ -260,13 +253,14 @@ module uad_chan #(
 
       // Done follows the last write by one cycle, so a read issued on done sees the whole window
       finish_pending <= window_finish;
-      finish_valid   <= framed_run && !overflow_mark;
       win_done       <= finish_pending;
       win_valid      <= finish_pending && finish_valid;
 
       overflow_event <= buffer_drop || force_ovf;
     end
   end
+
+  always_ff @(posedge clk_core) finish_valid <= framed_run && !overflow_mark;
 
   // Capture buffers
   logic [2:0][17:0] ram_rdata;
@@ -294,15 +288,13 @@ module uad_chan #(
 
   // Read port, RAM latency plus one output register
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_pending <= 1'b0;
-      read_carrier <= '0;
-      rd_data      <= '0;
-    end else begin
-      read_pending <= rd_en;
-      read_carrier <= rd_carrier;
-      if (read_pending) rd_data <= read_carrier == 2'd3 ? '0 : ram_rdata[read_carrier];
-    end
+    if (!rst_core_n) read_pending <= 1'b0;
+    else             read_pending <= rd_en;
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_carrier <= rd_carrier;
+    if (read_pending) rd_data <= read_carrier == 2'd3 ? '0 : ram_rdata[read_carrier];
   end
 
 endmodule

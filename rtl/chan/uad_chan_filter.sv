@@ -155,14 +155,10 @@ module uad_chan_filter #(
       pass_active  <= 1'b0;
       pass_carrier <= '0;
       pass_phase   <= '0;
-      pass_index   <= '0;
-      pass_meta    <= '0;
     end else if (queue_pop) begin
       pass_active  <= 1'b1;
       pass_carrier <= '0;
       pass_phase   <= '0;
-      pass_index   <= queue_front.index;
-      pass_meta    <= queue_front.meta;
     end else if (pass_last) begin
       pass_active  <= 1'b0;
     end else if (pass_active) begin
@@ -175,30 +171,45 @@ module uad_chan_filter #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      pass_index <= queue_front.index;
+      pass_meta  <= queue_front.meta;
+    end
+  end
+
   // Control pipeline: address, read and pre-add, multiply, two adder levels, accumulate
   typedef struct packed {
-    logic              valid;
     logic [1:0]        carrier;
     logic [2:0]        phase;
     logic [META_W-1:0] meta;
   } stage_t;
 
+  logic   addr_valid, rd_valid, mul_valid, add1_valid, add2_valid;
   stage_t addr_stage, rd_stage, mul_stage, add1_stage, add2_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      addr_stage <= '0;
-      rd_stage   <= '0;
-      mul_stage  <= '0;
-      add1_stage <= '0;
-      add2_stage <= '0;
+      addr_valid <= 1'b0;
+      rd_valid   <= 1'b0;
+      mul_valid  <= 1'b0;
+      add1_valid <= 1'b0;
+      add2_valid <= 1'b0;
     end else begin
-      addr_stage <= '{pass_active, pass_carrier, pass_phase, pass_meta};
-      rd_stage   <= addr_stage;
-      mul_stage  <= rd_stage;
-      add1_stage <= mul_stage;
-      add2_stage <= add1_stage;
+      addr_valid <= pass_active;
+      rd_valid   <= addr_valid;
+      mul_valid  <= rd_valid;
+      add1_valid <= mul_valid;
+      add2_valid <= add1_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_stage <= '{pass_carrier, pass_phase, pass_meta};
+    rd_stage   <= addr_stage;
+    mul_stage  <= rd_stage;
+    add1_stage <= mul_stage;
+    add2_stage <= add1_stage;
   end
 
   // Bank addresses, pairing and coefficients of the phase
@@ -246,7 +257,7 @@ module uad_chan_filter #(
     assign odd_word  = bank_rdata[2 * read_select[l] + 1];
 
     always_ff @(posedge clk) begin
-      if (addr_stage.valid) begin
+      if (addr_valid) begin
         pre_i[l] <= 14'(signed'(even_word[25:13])) + 14'(signed'(odd_word[25:13]));
         pre_q[l] <= 14'(signed'(even_word[12:0])) + 14'(signed'(odd_word[12:0]));
         coeff[l] <= coefficient(tap_index[l]);
@@ -259,7 +270,7 @@ module uad_chan_filter #(
   logic signed [29:0] prod_q [MULTS];
 
   always_ff @(posedge clk) begin
-    if (rd_stage.valid) begin
+    if (rd_valid) begin
       for (int u = 0; u < MULTS; u++) begin
         prod_i[u] <= pre_i[u] * coeff[u];
         prod_q[u] <= pre_q[u] * coeff[u];
@@ -273,39 +284,31 @@ module uad_chan_filter #(
   logic signed [ACC_W-1:0] total_i, total_q;
 
   always_ff @(posedge clk) begin
-    if (mul_stage.valid) begin
+    if (mul_valid) begin
       sum_i[0] <= ACC_W'(prod_i[0]) + ACC_W'(prod_i[1]);
       sum_i[1] <= ACC_W'(prod_i[2]) + ACC_W'(prod_i[3]);
       sum_q[0] <= ACC_W'(prod_q[0]) + ACC_W'(prod_q[1]);
       sum_q[1] <= ACC_W'(prod_q[2]) + ACC_W'(prod_q[3]);
     end
-    if (add1_stage.valid) begin
+    if (add1_valid) begin
       total_i <= sum_i[0] + sum_i[1];
       total_q <= sum_q[0] + sum_q[1];
     end
   end
 
   // Accumulate over the phases of one carrier
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      res_i <= '0;
-      res_q <= '0;
-    end else if (add2_stage.valid) begin
+  always_ff @(posedge clk) begin
+    if (add2_valid) begin
       res_i <= (add2_stage.phase == '0 ? '0 : res_i) + total_i;
       res_q <= (add2_stage.phase == '0 ? '0 : res_q) + total_q;
     end
+    res_carrier <= add2_stage.carrier;
+    res_meta    <= add2_stage.meta;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      res_valid   <= 1'b0;
-      res_carrier <= '0;
-      res_meta    <= '0;
-    end else begin
-      res_valid   <= add2_stage.valid && add2_stage.phase == 3'(PHASES - 1);
-      res_carrier <= add2_stage.carrier;
-      res_meta    <= add2_stage.meta;
-    end
+    if (!rst_n) res_valid <= 1'b0;
+    else        res_valid <= add2_valid && add2_stage.phase == 3'(PHASES - 1);
   end
 
 `ifndef SYNTHESIS
@@ -314,9 +317,15 @@ module uad_chan_filter #(
 
   assign run_ahead = take_index - pass_index;
 
+  // Flops may power up at any value, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (in_valid && write_carrier != '0)
         $error("FAIL assert: a sample arrived while the carriers of the last one were written");
       if (queue_push && !queue_pop && queue_count == ($clog2(QUEUE)+1)'(QUEUE))

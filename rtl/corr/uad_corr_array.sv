@@ -210,45 +210,39 @@ module uad_corr_array #(
   logic       tag_pos_last, tag_final;
   logic [5:1] last_delay;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tag_carrier  <= '0;
-      tag_group    <= '0;
-      tag_pos      <= '0;
-      tag_pos_last <= 1'b0;
-      tag_final    <= 1'b0;
-      last_delay   <= '0;
-    end else begin
-      if (issue_valid && issue_last) begin
-        tag_carrier  <= issue_carrier;
-        tag_group    <= issue_group;
-        tag_pos      <= issue_pos;
-        tag_pos_last <= issue_pos_last;
-        tag_final    <= issue_pos_last && !next_exists;
-      end
-      last_delay <= {last_delay[4:1], issue_valid && issue_last};
+  always_ff @(posedge clk_core) begin
+    if (issue_valid && issue_last) begin
+      tag_carrier  <= issue_carrier;
+      tag_group    <= issue_group;
+      tag_pos      <= issue_pos;
+      tag_pos_last <= issue_pos_last;
+      tag_final    <= issue_pos_last && !next_exists;
     end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) last_delay <= '0;
+    else             last_delay <= {last_delay[4:1], issue_valid && issue_last};
   end
 
   assign finish = last_delay[5] && tag_final;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      res_valid   <= 1'b0;
-      res_carrier <= '0;
-      res_group   <= '0;
-      res_pos     <= '0;
-      res_last    <= 1'b0;
-      done        <= 1'b0;
+      res_valid <= 1'b0;
+      done      <= 1'b0;
     end else begin
       res_valid <= last_delay[5];
       done      <= finish || (state == SEEK && !first_found[SLOT_W]);
-      if (last_delay[5]) begin
-        res_carrier <= tag_carrier;
-        res_group   <= tag_group;
-        res_pos     <= tag_pos;
-        res_last    <= tag_pos_last;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (last_delay[5]) begin
+      res_carrier <= tag_carrier;
+      res_group   <= tag_group;
+      res_pos     <= tag_pos;
+      res_last    <= tag_pos_last;
     end
   end
 
@@ -268,8 +262,14 @@ module uad_corr_array #(
 `ifndef SYNTHESIS
   // The register file keeps host writes off the code bank from the copy request to its end. A
   // write in between would go half into the active copy, so it is checked here as well.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk_core or negedge rst_core_n) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(code_we && (code_copy_start || copy_pending || state == COPY)))
         else $error("FAIL assert: code word 0x%02x written during a settings copy", code_addr);
     end
@@ -284,20 +284,19 @@ module uad_corr_array #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      root_valid    <= 1'b0;
-      root_first    <= 1'b0;
-      root_last     <= 1'b0;
-      root_chip_low <= '0;
-      word_valid    <= 1'b0;
-      word_chip_low <= '0;
+      root_valid <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      root_valid    <= issue_valid;
-      root_first    <= issue_chip == 7'd0;
-      root_last     <= issue_last;
-      root_chip_low <= issue_chip[3:0];
-      word_valid    <= root_valid;
-      word_chip_low <= root_chip_low;
+      root_valid <= issue_valid;
+      word_valid <= root_valid;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    root_first    <= issue_chip == 7'd0;
+    root_last     <= issue_last;
+    root_chip_low <= issue_chip[3:0];
+    word_chip_low <= root_chip_low;
   end
 
   // Column level: code word, chip and lane control
@@ -313,15 +312,12 @@ module uad_corr_array #(
   logic [COLS-1:0][1:0]  column_chip;
   logic [COLS-1:0]       column_valid, column_first, column_last;
 
-  always_ff @(posedge gclk_word or negedge rst_core_n) begin
-    if (!rst_core_n) code_word <= '0;
-    else if (word_load) code_word <= code_word_rdata;
+  always_ff @(posedge gclk_word) begin
+    if (word_load) code_word <= code_word_rdata;
   end
 
-  always_ff @(posedge gclk_chip or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      column_chip <= '0;
-    end else if (word_valid) begin
+  always_ff @(posedge gclk_chip) begin
+    if (word_valid) begin
       for (int col = 0; col < COLS; col++) column_chip[col] <= code_word[col][2 * word_chip_low +: 2];
     end
   end
@@ -331,15 +327,14 @@ module uad_corr_array #(
   for (genvar col = 0; col < COLS; col++) begin : g_column
     (* keep *)
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        column_valid[col] <= 1'b0;
-        column_first[col] <= 1'b0;
-        column_last[col]  <= 1'b0;
-      end else begin
-        column_valid[col] <= root_valid;
-        column_first[col] <= root_first;
-        column_last[col]  <= root_last;
-      end
+      if (!rst_core_n) column_valid[col] <= 1'b0;
+      else             column_valid[col] <= root_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      column_first[col] <= root_first;
+      column_last[col]  <= root_last;
     end
   end
 
@@ -349,9 +344,8 @@ module uad_corr_array #(
 
   tech_clock_gate uad_cg_sample (.clk(clk_core), .enable(word_valid), .test_enable(1'b0), .gclk(gclk_sample));
 
-  always_ff @(posedge gclk_sample or negedge rst_core_n) begin
-    if (!rst_core_n) row_sample <= '0;
-    else if (word_valid) row_sample <= cap_data;
+  always_ff @(posedge gclk_sample) begin
+    if (word_valid) row_sample <= cap_data;
   end
 
   // Lanes

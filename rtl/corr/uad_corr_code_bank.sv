@@ -65,17 +65,11 @@ module uad_corr_code_bank #(
       copy_finish  <= 1'b0;
       copy_done    <= 1'b0;
       copy_addr    <= '0;
-      fetch_addr   <= '0;
-      write_addr   <= '0;
-      copy_written <= 1'b0;
     end else begin
       copy_done   <= copy_finish;
       copy_finish <= copy_write && write_addr == 8'(WORDS - 1);
       copy_write  <= copy_fetch;
       copy_fetch  <= copy_read;
-      write_addr  <= fetch_addr;
-      fetch_addr  <= copy_addr;
-      if (copy_read) copy_written <= shadow_written[copy_addr];
 
       if (copy_go) begin
         copy_busy <= 1'b1;
@@ -87,6 +81,12 @@ module uad_corr_code_bank #(
       end
       if (copy_finish) copy_busy <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= fetch_addr;
+    fetch_addr <= copy_addr;
+    if (copy_read) copy_written <= shadow_written[copy_addr];
   end
 
   // Shadow RAM
@@ -115,11 +115,8 @@ module uad_corr_code_bank #(
   assign active_waddr = active_index(write_addr[7:6], write_code / COLS, write_addr[2:0]);
 
   // Block RAM outputs are slow, so both words are registered before the compare
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      new_word <= '0;
-      old_word <= '0;
-    end else if (copy_fetch) begin
+  always_ff @(posedge clk) begin
+    if (copy_fetch) begin
       new_word <= copy_written ? shadow_rdata : 32'd0;
       old_word <= active_loaded ? active_rdata[fetch_code % COLS] : 32'd0;
     end

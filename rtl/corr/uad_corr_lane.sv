@@ -22,21 +22,22 @@ module uad_corr_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last  <= 1'b0;
       acc_valid     <= 1'b0;
-      acc_first     <= 1'b0;
       acc_last      <= 1'b0;
       res_load      <= 1'b0;
     end else begin
       product_valid <= chip_valid;
-      product_first <= chip_first;
-      product_last  <= chip_last;
       acc_valid     <= product_valid;
-      acc_first     <= product_first;
       acc_last      <= product_valid & product_last;
       res_load      <= acc_last;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    product_first <= chip_first;
+    product_last  <= chip_last;
+    acc_first     <= product_first;
   end
 
   // Multiply by conj(j^v)
@@ -61,11 +62,8 @@ module uad_corr_lane (
 
   logic signed [9:0] product_i, product_q;
 
-  always_ff @(posedge gclk_product or negedge rst_n) begin
-    if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
-    end else if (product_valid) begin
+  always_ff @(posedge gclk_product) begin
+    if (product_valid) begin
       product_i <= term_i;
       product_q <= term_q;
     end
@@ -74,21 +72,15 @@ module uad_corr_lane (
   // Accumulate, restarting on the first chip of a pass
   logic signed [15:0] acc_i, acc_q;
 
-  always_ff @(posedge gclk_acc or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_i <= '0;
-      acc_q <= '0;
-    end else if (acc_valid) begin
+  always_ff @(posedge gclk_acc) begin
+    if (acc_valid) begin
       acc_i <= (acc_first ? 16'sd0 : acc_i) + 16'(product_i);
       acc_q <= (acc_first ? 16'sd0 : acc_q) + 16'(product_q);
     end
   end
 
-  always_ff @(posedge gclk_res or negedge rst_n) begin
-    if (!rst_n) begin
-      res_i <= '0;
-      res_q <= '0;
-    end else if (res_load) begin
+  always_ff @(posedge gclk_res) begin
+    if (res_load) begin
       res_i <= acc_i;
       res_q <= acc_q;
     end

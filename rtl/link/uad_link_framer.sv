@@ -107,12 +107,18 @@ module uad_link_framer (
           count     <= subframe_flag ? '0 : next_count;
           started   <= 1'b1;
           smp_valid <= 1'b1;
-          smp_sf    <= subframe_flag;
-          smp_i     <= entry_word[29:18];
-          smp_q     <= entry_word[17:6];
-          smp_n     <= subframe_flag ? '0 : next_count;
         end
       end
+    end
+  end
+
+  // Sample out, qualified by smp_valid
+  always_ff @(posedge clk_core) begin
+    if (fifo_open && entry_valid && entry_locked && good_sample) begin
+      smp_sf <= subframe_flag;
+      smp_i  <= entry_word[29:18];
+      smp_q  <= entry_word[17:6];
+      smp_n  <= subframe_flag ? '0 : next_count;
     end
   end
 

@@ -69,9 +69,6 @@ module uad_report_table (
       launch_clear  <= 1'b0;
       launch_write  <= 1'b0;
       launch_read   <= 1'b0;
-      launch_slot   <= 1'b0;
-      launch_row    <= '0;
-      launch_addr   <= '0;
     end else begin
       clear_pending <= (clear_pending || clear) && !launch;
       read_pending  <= (read_pending || rd_en) && !launch;
@@ -80,15 +77,17 @@ module uad_report_table (
         launch_clear <= clear_pending || clear;
         launch_write <= rep_we || hdr_we;
         launch_read  <= read_pending || rd_en;
-        launch_slot  <= slot;
-        launch_row   <= rep_we ? 5'd4 + {rep_carrier, rep_code} : 5'd0;
-        launch_addr  <= rd_addr;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (launch) launch_data <= rep_we ? rep_word : hdr_word;
+    if (launch) begin
+      launch_slot <= slot;
+      launch_row  <= rep_we ? 5'd4 + {rep_carrier, rep_code} : 5'd0;
+      launch_addr <= rd_addr;
+      launch_data <= rep_we ? rep_word : hdr_word;
+    end
   end
 
   // Report clock domain. Reports outlive a core reset like the RAM behind them, so only power-on
@@ -109,13 +108,13 @@ module uad_report_table (
   logic         read_valid;
 
   always_ff @(posedge clk_report or negedge report_rst_n) begin
-    if (!report_rst_n) begin
-      read_word  <= '0;
-      read_valid <= 1'b0;
-    end else if (report_enable && launch_read) begin
-      read_word  <= launch_addr[1:0];
+    if (!report_rst_n) read_valid <= 1'b0;
+    else if (report_enable && launch_read)
       read_valid <= row_valid[launch_addr[8]][launch_addr[6:2]] & ~launch_addr[7];
-    end
+  end
+
+  always_ff @(posedge clk_report) begin
+    if (report_enable && launch_read) read_word <= launch_addr[1:0];
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -141,13 +140,12 @@ module uad_report_table (
   assign report_rdata = read_valid ? read_row[32*read_word +: 32] : 32'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      rd_valid <= 1'b0;
-      rd_data  <= '0;
-    end else begin
-      rd_valid <= report_phase && launch_read;
-      if (report_phase && launch_read) rd_data <= report_rdata;
-    end
+    if (!rst_core_n) rd_valid <= 1'b0;
+    else             rd_valid <= report_phase && launch_read;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (report_phase && launch_read) rd_data <= report_rdata;
   end
 
 endmodule

@@ -238,30 +238,35 @@ module uad_usb_bridge #(
 
   always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
     if (!rst_usb_sync_n) begin
-      rx_count    <= '0;
-      rx_opcode   <= '0;
-      rx_fields   <= '0;
-      cmd_held    <= 1'b0;
-      cmd_wr_data <= '0;
+      rx_count <= '0;
+      cmd_held <= 1'b0;
     end else begin
       if (cmd_wr_valid && cmd_wr_ready) cmd_held <= 1'b0;
 
       if (rx_take) begin
-        if (rx_count == 3'd0) rx_opcode <= rx_byte;
-        else                  rx_fields[8*(rx_count-3'd1) +: 8] <= rx_byte;
-
         if (rx_last) begin
           rx_count <= '0;
           cmd_held <= 1'b1;
-          unique case (rx_kind_byte)
-            8'h01:   cmd_wr_data <= {K_WRITE, rx_fields[15:0], rx_byte, rx_fields[39:16]};
-            8'h02:   cmd_wr_data <= {K_READ, rx_byte, rx_fields[7:0], 32'd0};
-            8'h03:   cmd_wr_data <= {K_TRACE, 9'd0, rx_fields[22:0], rx_byte, rx_fields[39:32]};
-            default: cmd_wr_data <= {K_UNKNOWN, 16'd0, 24'd0, rx_byte};
-          endcase
         end else begin
           rx_count <= rx_count + 3'd1;
         end
+      end
+    end
+  end
+
+  // Packet fields and the assembled command, qualified by rx_count and cmd_held
+  always_ff @(posedge clk_usb) begin
+    if (rx_take) begin
+      if (rx_count == 3'd0) rx_opcode <= rx_byte;
+      else                  rx_fields[8*(rx_count-3'd1) +: 8] <= rx_byte;
+
+      if (rx_last) begin
+        unique case (rx_kind_byte)
+          8'h01:   cmd_wr_data <= {K_WRITE, rx_fields[15:0], rx_byte, rx_fields[39:16]};
+          8'h02:   cmd_wr_data <= {K_READ, rx_byte, rx_fields[7:0], 32'd0};
+          8'h03:   cmd_wr_data <= {K_TRACE, 9'd0, rx_fields[22:0], rx_byte, rx_fields[39:32]};
+          default: cmd_wr_data <= {K_UNKNOWN, 16'd0, 24'd0, rx_byte};
+        endcase
       end
     end
   end
@@ -352,24 +357,17 @@ module uad_usb_bridge #(
   always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
     if (!rst_usb_sync_n) begin
       tx_kind       <= K_WRITE;
-      tx_status     <= '0;
-      tx_data       <= '0;
       tx_loaded     <= 1'b0;
       tx_index      <= '0;
-      tx_length     <= '0;
       word_valid    <= '0;
-      word_data     <= '0;
       words_fetched <= '0;
       trace_pad     <= 1'b0;
       trace_request <= 1'b0;
     end else begin
       if (rsp_rd_ready) begin
         tx_kind       <= rsp_rd_data[42:41];
-        tx_status     <= rsp_rd_data[40:39];
-        tx_data       <= rsp_rd_data[38:0];
         tx_loaded     <= 1'b1;
         tx_index      <= '0;
-        tx_length     <= reply_length(rsp_rd_data[42:41], rsp_rd_data[15:0]);
         words_fetched <= '0;
         word_valid    <= '0;
 
@@ -391,22 +389,31 @@ module uad_usb_bridge #(
         if (rddat_valid && rddat_ready) words_fetched <= words_fetched + 17'd1;
 
         unique case ({word_done, rddat_valid && rddat_ready})
-          2'b10: begin
-            word_data[0]  <= word_data[1];
-            word_valid    <= {1'b0, word_valid[1]};
-          end
-          2'b01: begin
-            if (word_valid[0]) word_data[1] <= rddat_word;
-            else               word_data[0] <= rddat_word;
-            word_valid <= word_valid[0] ? 2'b11 : 2'b01;
-          end
-          2'b11: begin
-            word_data[0] <= rddat_word;
-            word_valid   <= 2'b01;
-          end
+          2'b10:   word_valid <= {1'b0, word_valid[1]};
+          2'b01:   word_valid <= word_valid[0] ? 2'b11 : 2'b01;
+          2'b11:   word_valid <= 2'b01;
           default: ;
         endcase
       end
+    end
+  end
+
+  // Reply fields and trace words, qualified by tx_loaded and word_valid
+  always_ff @(posedge clk_usb) begin
+    if (rsp_rd_ready) begin
+      tx_status <= rsp_rd_data[40:39];
+      tx_data   <= rsp_rd_data[38:0];
+      tx_length <= reply_length(rsp_rd_data[42:41], rsp_rd_data[15:0]);
+    end else begin
+      unique case ({word_done, rddat_valid && rddat_ready})
+        2'b10: word_data[0] <= word_data[1];
+        2'b01: begin
+          if (word_valid[0]) word_data[1] <= rddat_word;
+          else               word_data[0] <= rddat_word;
+        end
+        2'b11:   word_data[0] <= rddat_word;
+        default: ;
+      endcase
     end
   end
 
@@ -568,17 +575,17 @@ module uad_usb_bridge #(
 
   assign trace_reads_open = reads_open != '0 || burst_seen;
 
+  always_ff @(posedge clk_core) begin
+    if (cmd_rd_ready) core_entry <= cmd_rd_data;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_state <= C_IDLE;
-      core_entry <= '0;
     end else begin
       unique case (core_state)
         C_IDLE: begin
-          if (cmd_rd_valid) begin
-            core_entry <= cmd_rd_data;
-            core_state <= (cmd_rd_data[49] == 1'b0) ? C_ISSUE : C_LOCAL;
-          end
+          if (cmd_rd_valid) core_state <= (cmd_rd_data[49] == 1'b0) ? C_ISSUE : C_LOCAL;
         end
 
         // A soft reset write gets no reply, so do not wait for one
