@@ -20,7 +20,7 @@ CHAN_MODEL_LIB := $(BUILD)/model/libuadmodel.a
 $(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h \
 	  model/uad_dsp.h $(CHAN_MODEL_LIB)
 	mkdir -p $(CHAN_BUILD)
-	$(VERILATOR) --cc --exe --build -j 2 --assert -Irtl/chan --top-module uad_chan -GNWIN=538 \
+	$(VERILATOR) --cc --exe --build -j 2 --assert --x-assign unique --x-initial unique -Irtl/chan --top-module uad_chan -GNWIN=538 \
 	  --Mdir $(CHAN_BUILD)/obj -o tb_chan -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
 	  -CFLAGS "-O2 -std=c++17 -DCHAN_NWIN=538 -DCHAN_CHIP_CYCLES=44 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/chan" \
 	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
@@ -30,15 +30,19 @@ $(CHAN_BUILD)/obj/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/
 $(CHAN_BUILD)/obj512/tb_chan: $(CHAN_RTL) $(CHAN_TECH_GENERIC) $(CHAN_TB) rtl/chan/uad_chan_coeffs.svh model/chan_coeffs.h \
 	  model/uad_dsp.h $(CHAN_MODEL_LIB)
 	mkdir -p $(CHAN_BUILD)
-	$(VERILATOR) --cc --exe --build -j 2 --assert -Irtl/chan --top-module uad_chan -GNWIN=512 \
+	$(VERILATOR) --cc --exe --build -j 2 --assert --x-assign unique --x-initial unique -Irtl/chan --top-module uad_chan -GNWIN=512 \
 	  --Mdir $(CHAN_BUILD)/obj512 -o tb_chan -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
 	  -CFLAGS "-O2 -std=c++17 -DCHAN_NWIN=512 -DCHAN_CHIP_CYCLES=40 -I$(CURDIR)/model -I$(CURDIR)/tb/unit/chan" \
 	  -LDFLAGS "$(abspath $(CHAN_MODEL_LIB))" \
 	  $(CHAN_TECH_GENERIC) $(CHAN_RTL) $(CURDIR)/tb/unit/chan/tb_chan.cpp
 
+# Flops and memories start at random values, so that a missing reset shows up
+CHAN_TB_SEED ?= 1
+CHAN_RANDOM := +verilator+rand+reset+2 +verilator+seed+$(CHAN_TB_SEED)
+
 chan-test: chan-lint $(CHAN_BUILD)/obj/tb_chan $(CHAN_BUILD)/obj512/tb_chan chan-xcheck chan-synth
-	$(CHAN_BUILD)/obj/tb_chan --rate-subframes=$(CHAN_RATE_SUBFRAMES)
-	$(CHAN_BUILD)/obj512/tb_chan --rate-subframes=4
+	$(CHAN_BUILD)/obj/tb_chan --rate-subframes=$(CHAN_RATE_SUBFRAMES) $(CHAN_RANDOM)
+	$(CHAN_BUILD)/obj512/tb_chan --rate-subframes=4 $(CHAN_RANDOM)
 
 # Each planted fault must be reported by the check named for it (outside CI, about three minutes)
 chan-faults: $(CHAN_MODEL_LIB)

@@ -66,7 +66,12 @@ link_run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; grep -E "^tb_|ERROR" 
 LINK_RTL := rtl/tech/generic/tech_sync.sv rtl/tech/generic/tech_reset_sync.sv \
 	rtl/tech/generic/tech_lutram.sv rtl/tech/generic/tech_iddr.sv \
 	rtl/link/uad_cdc_handshake.sv rtl/link/uad_cdc_fifo.sv
-LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style
+LINK_VERILATOR := $(VERILATOR) --binary --timing -O2 --build-jobs 2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	--x-assign unique --x-initial unique
+
+# Flops and memories start at random values, so that a missing reset shows up
+LINK_TB_SEED ?= 1
+LINK_RANDOM := +verilator+rand+reset+2 +verilator+seed+$(LINK_TB_SEED)
 
 .PHONY: link-test link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
 link-test: link-test-tech link-test-cdc link-test-rx link-test-group link-xcheck
@@ -76,7 +81,7 @@ link-test-tech:
 	$(LINK_VERILATOR) --top-module tb_tech -Mdir $(LINK_BUILD)/tech_tb tb/unit/link/tb_tech.sv \
 	  rtl/tech/generic/tech_arith_divider.sv rtl/tech/generic/tech_ram_dp.sv \
 	  rtl/tech/generic/tech_lutram.sv > $(LINK_BUILD)/tech_tb.build.log 2>&1
-	$(call link_run,$(LINK_BUILD)/tech_tb/Vtb_tech,$(LINK_BUILD)/tech_tb.log)
+	$(call link_run,$(LINK_BUILD)/tech_tb/Vtb_tech $(LINK_RANDOM),$(LINK_BUILD)/tech_tb.log)
 
 link-test-cdc:
 	@mkdir -p $(LINK_BUILD)
@@ -96,7 +101,7 @@ link-test-rx:
 	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) --top-module tb_link_rx -Mdir $(LINK_BUILD)/rx rtl/pkg/uad_pkg.sv \
 	  tb/unit/link/tb_link_rx.sv $(LINK_RTL) rtl/link/uad_link_rx.sv > $(LINK_BUILD)/rx.build.log 2>&1
-	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1,$(LINK_BUILD)/rx.log)
+	$(call link_run,$(LINK_BUILD)/rx/Vtb_link_rx +seed=1 $(LINK_RANDOM),$(LINK_BUILD)/rx.log)
 
 LINK_GROUP_TESTS := framing ppm clock_stop core_reset core_reset_clock_stop
 
@@ -107,7 +112,7 @@ link-test-group:
 	  rtl/link/uad_link_rx.sv rtl/link/uad_link_framer.sv rtl/link/uad_clock_watch.sv \
 	  rtl/link/uad_link_group.sv > $(LINK_BUILD)/group.build.log 2>&1
 	set -e; for test in $(LINK_GROUP_TESTS); do \
-	  $(call link_run,$(LINK_BUILD)/group/Vtb_link_group +test=$$test +seed=1,$(LINK_BUILD)/group.$$test.log); \
+	  $(call link_run,$(LINK_BUILD)/group/Vtb_link_group +test=$$test +seed=1 $(LINK_RANDOM),$(LINK_BUILD)/group.$$test.log); \
 	done
 
 # Out-of-context timing of one link group, outside CI. The I/O cell has no pad to sit on

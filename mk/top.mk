@@ -40,16 +40,22 @@ regs-test:
 	  grep -q "^regs: PASSED" $(TOP_BUILD)/regs$$w-test.log; \
 	done
 
+# Flops and memories of the report and USB benches start at random values, so that a missing reset
+# shows up
+TOP_RANDOM_BUILD := --x-assign unique --x-initial unique
+TOP_TB_SEED ?= 1
+TOP_RANDOM := +verilator+rand+reset+2 +verilator+seed+$(TOP_TB_SEED)
+
 # Report table across its clock boundary, on a real divided clock and on the FPGA's clock enable.
 # Both runs must leave the same signature of the core-side ports.
 report-test:
 	@mkdir -p $(TOP_BUILD)
 	set -e; for tech in generic ecp5; do \
-	  $(TOP_VERILATOR_TB) --top-module tb_report_table -Mdir $(TOP_BUILD)/report-$$tech \
+	  $(TOP_VERILATOR_TB) $(TOP_RANDOM_BUILD) --top-module tb_report_table -Mdir $(TOP_BUILD)/report-$$tech \
 	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/$$tech/tech_clock_divider.sv rtl/regs/uad_report_table.sv \
 	    tb/unit/regs/tb_report_table.sv > $(TOP_BUILD)/report-$$tech-build.log 2>&1 \
 	    || { tail -40 $(TOP_BUILD)/report-$$tech-build.log; exit 1; }; \
-	  $(TOP_BUILD)/report-$$tech/Vtb_report_table | tee $(TOP_BUILD)/report-$$tech-test.log; \
+	  $(TOP_BUILD)/report-$$tech/Vtb_report_table $(TOP_RANDOM) | tee $(TOP_BUILD)/report-$$tech-test.log; \
 	  grep -q "^report: PASSED" $(TOP_BUILD)/report-$$tech-test.log; \
 	done
 	grep "^report: signature" $(TOP_BUILD)/report-generic-test.log > $(TOP_BUILD)/report-signatures.txt
@@ -80,10 +86,10 @@ report-ooc:
 
 usb-test:
 	@mkdir -p $(TOP_BUILD)
-	$(TOP_VERILATOR_TB) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \
+	$(TOP_VERILATOR_TB) $(TOP_RANDOM_BUILD) --top-module tb_usb -Mdir $(TOP_BUILD)/usb $(TOP_INCLUDE) $(TOP_GENERIC) \
 	  tb/unit/usb/tb_usb.sv > $(TOP_BUILD)/usb-build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/usb-build.log; exit 1; }
-	$(TOP_BUILD)/usb/Vtb_usb | tee $(TOP_BUILD)/usb-test.log
+	$(TOP_BUILD)/usb/Vtb_usb $(TOP_RANDOM) | tee $(TOP_BUILD)/usb-test.log
 	grep -q "^usb: PASSED" $(TOP_BUILD)/usb-test.log
 
 # FPGA top: lint, pins, synthesis, packing, place and route, bitstream

@@ -68,6 +68,9 @@ struct Stream {
   int gap = 0;
   double ppm = 0;
   bool check_backlog = false;
+  // Core reset of reset_cycles cycles when sample reset_at arrives; samples arriving meanwhile are lost
+  int reset_at = -1;
+  int reset_cycles = 0;
   std::vector<Subframe> subframes;
 };
 
@@ -119,8 +122,17 @@ void fail(const char* what, uint64_t cycle, const std::string& detail) {
 class Bench {
  public:
   Bench() : top_(std::make_unique<Vuad_chan>()), ref_(kWindow), rng_(12345) {
+    // Inputs start at random values in the random-start build, so every one is driven first
     top_->clk_core = 0;
     top_->rst_core_n = 0;
+    top_->smp_valid = 0;
+    top_->force_ovf = 0;
+    top_->rd_en = 0;
+    top_->smp_sf = 0;
+    top_->framed = 0;
+    top_->chan_shift = 0;
+    top_->window_start = 0;
+    top_->carrier_enable = 0;
     top_->eval();
     for (int i = 0; i < 4; i++) tick();
     top_->rst_core_n = 1;
@@ -140,6 +152,10 @@ class Bench {
       const uint64_t now = cycle_;
       top_->smp_valid = 0;
       top_->force_ovf = 0;
+      if (stream.reset_at >= 0 && next == size_t(stream.reset_at) && arrival[next] == now) {
+        reset_in_traffic(stream, drives, arrival, next);
+        continue;
+      }
       if (next < drives.size() && arrival[next] == now) {
         const Drive& d = drives[next];
         top_->smp_valid = 1;
@@ -194,6 +210,38 @@ class Bench {
     max_backlog_seen_ = std::max(max_backlog_seen_, max_backlog);
   }
 
+  // The reset drops every sample in flight and every queued read, and the channelizer starts again
+  // as after power-up, so the reference and the model start afresh too. A write shown in the cycle
+  // before the reset never reaches the RAM, because the reset clears its enable.
+  void reset_in_traffic(const Stream& stream, const std::vector<Drive>& drives, const std::vector<uint64_t>& arrival,
+                        size_t& next) {
+    std::printf("  core reset of %d cycles at sample %zu\n", stream.reset_cycles, next);
+    top_->rst_core_n = 0;
+    top_->rd_en = 0;
+    top_->eval();
+    for (int k = 0; k < stream.reset_cycles; k++) {
+      while (next < drives.size() && arrival[next] <= cycle_) {
+        if (drives[next].sample.sf) starts_driven_++;
+        next++;
+      }
+      tick();
+    }
+    pending_.clear();
+    ref_ = chanref::Channelizer(kWindow);
+    model_ = ModelChannel();
+    current_subframe_ = -1;
+    done_subframes_.clear();
+    done_starts_.clear();
+    reads_.clear();
+    read_now_ = {false, 0};
+    read_last_ = {false, 0};
+    tap_last_.first = false;
+    window_writes_.clear();
+    resets_++;
+    top_->rst_core_n = 1;
+    top_->eval();
+  }
+
   void finish() {
     if (!ref_.writes.empty()) fail("writes", cycle_, std::to_string(ref_.writes.size()) + " expected writes missing");
     if (!ref_.dones.empty()) fail("done", cycle_, std::to_string(ref_.dones.size()) + " expected window completions missing");
@@ -211,6 +259,7 @@ class Bench {
     if (invalid_windows_ < 4) fail("coverage", cycle_, "too few invalid windows");
     if (forced_ == 0 || dropped_ == 0) fail("coverage", cycle_, "overflow not seen both forced and real");
     if (reads_checked_ < 50000) fail("coverage", cycle_, "too few reads checked");
+    if (resets_ == 0) fail("coverage", cycle_, "no reset in mid-traffic");
 
     // Windows with the same tag started from different stream phases and must match
     std::map<int, std::vector<const Window*>> by_tag;
@@ -482,6 +531,7 @@ class Bench {
   uint64_t carrier_writes_[3] = {};
   uint64_t writes_checked_ = 0, reads_checked_ = 0;
   int valid_windows_ = 0, invalid_windows_ = 0, forced_ = 0, dropped_ = 0, max_backlog_seen_ = 0;
+  int resets_ = 0;
 };
 
 Subframe sub(int length, int start, int enable, int shift, Data data, uint32_t seed) {
@@ -578,6 +628,23 @@ Stream restart_stream() {
   return st;
 }
 
+// A core reset in the middle of a window while samples keep coming, then framed windows from the
+// next subframe start on, the last one tagged like the reference window of the main stream
+Stream reset_stream() {
+  Stream st;
+  st.name = "reset";
+  st.preroll = 500;
+  st.reset_at = 500 + 1400 + 700;
+  st.reset_cycles = 3;
+  st.subframes.push_back(sub(1400, 60, 7, 12, Data::kRandom, 600));
+  st.subframes.push_back(sub(1400, 60, 7, 12, Data::kRandom, 601));
+  st.subframes.push_back(sub(1400, 60, 7, 12, Data::kRandom, 602));
+  Subframe tagged = sub(1400, 60, 7, 10, Data::kRandom, 400);
+  tagged.tag = 1;
+  st.subframes.push_back(tagged);
+  return st;
+}
+
 // Full-length subframes with the link clock off by ppm
 Stream rate_stream(int subframes, double ppm) {
   Stream st;
@@ -600,6 +667,7 @@ int main(int argc, char** argv) {
   Bench bench;
   bench.run(main_stream());
   bench.run(restart_stream());
+  bench.run(reset_stream());
   bench.run(rate_stream(rate_subframes, 200));
   bench.run(rate_stream(rate_subframes, -200));
   bench.finish();

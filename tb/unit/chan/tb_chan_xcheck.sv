@@ -1,4 +1,5 @@
-// Four-state run of uad_chan: no unknown control output from the end of reset on
+// Four-state run of uad_chan: no unknown control output from the end of reset on, through a
+// second reset in the middle of a window
 `timescale 1ns / 1ps
 
 module tb_chan_xcheck #(
@@ -93,20 +94,32 @@ module tb_chan_xcheck #(
     repeat (2) @(posedge clk);
     #1 rst_n = 1'b1;
 
-    // One window starting at the subframe start, samples every eight cycles
-    for (int n = 0; n < 1100; n++) begin
-      @(negedge clk);
-      smp_valid = 1'b1;
-      smp_sf = n == 0;
-      smp_n = 15'(n);
-      smp_i = 12'($urandom);
-      smp_q = 12'($urandom);
-      framed = 1'b1;
-      force_ovf = n == 300;
-      @(negedge clk);
-      smp_valid = 1'b0;
-      force_ovf = 1'b0;
-      repeat (6) @(negedge clk);
+    // A window starting at the subframe start, samples every eight cycles. The first one is cut by
+    // a core reset in its middle, and the second one runs to its end.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 1100; n++) begin
+        if (pass == 0 && n == 500) begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (3) @(negedge clk);
+          rst_n = 1'b1;
+          writes = 0;
+          dones = 0;
+          break;
+        end
+        @(negedge clk);
+        smp_valid = 1'b1;
+        smp_sf = n == 0;
+        smp_n = 15'(n);
+        smp_i = 12'($urandom);
+        smp_q = 12'($urandom);
+        framed = 1'b1;
+        force_ovf = n == 300;
+        @(negedge clk);
+        smp_valid = 1'b0;
+        force_ovf = 1'b0;
+        repeat (6) @(negedge clk);
+      end
     end
     repeat (200) @(negedge clk);
 

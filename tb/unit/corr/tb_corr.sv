@@ -347,7 +347,7 @@ module tb_corr #(
 
   // Scenario plan, interpreted by one loop so that each task has one call site
   typedef enum {
-    FILL_RANDOM, FILL_RAILED, CODES_RANDOM, CODES_RAILED, READ_ALL, COPY, RUN, SECTION
+    FILL_RANDOM, FILL_RAILED, CODES_RANDOM, CODES_RAILED, READ_ALL, COPY, RUN, RESET, SECTION
   } action_t;
 
   typedef enum {ALONE, HOST_WRITES, COPY_REQUEST, COPY_WITH_START, RAILED_VALUES} side_t;
@@ -380,6 +380,42 @@ module tb_corr #(
     for (int c = 0; c < 3; c++) codes[c] = 8'($urandom);
     return codes;
   endfunction
+
+  // Core reset in the middle of a run or of a copy. Afterwards the array is idle, the shadow reads
+  // zero and the active codes are all zero until the next copy, as after power-up.
+  task automatic reset_during(side_t side, int after, string name);
+    if (side == COPY_REQUEST) begin
+      @(negedge clk);
+      code_copy_start = 1'b1;
+      @(negedge clk);
+      code_copy_start = 1'b0;
+    end else begin
+      void'(build_expected(3'b111, '1, NPOS_MAX));
+      @(negedge clk);
+      carrier_enable = 3'b111;
+      code_enable = '1;
+      npos = 10'(NPOS_MAX);
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+    end
+    repeat (after) @(negedge clk);
+    if (side == COPY_REQUEST) check(!code_copy_done, {name, ": copy finished before the reset came"});
+    else                      check(busy, {name, ": array idle when the reset came"});
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    expected.delete();
+    seen_result = 0;
+    for (int n = 0; n < 192; n++) begin
+      shadow[n] = '0;
+      active[n] = '0;
+    end
+    rst_n = 1'b1;
+    @(negedge clk);
+    check(!busy && !done && !res_valid && !code_copy_done && code_changed == '0,
+          $sformatf("%s: busy %b done %b res_valid %b copy done %b changed %h after the reset", name, busy, done,
+                    res_valid, code_copy_done, code_changed));
+  endtask
 
   // Activity beside a run
   task automatic beside_run(side_t side, int first_result);
@@ -468,6 +504,20 @@ module tb_corr #(
     add(RUN, "copy with start", 3'b010, '1, 3, COPY_WITH_START);
     add(SECTION, "shadow isolation");
 
+    // Resets in the middle of a copy and of a run, each followed by an access in its first cycle
+    add(RESET, "reset during a copy", 3'b111, '1, 40, COPY_REQUEST);
+    add(READ_ALL);
+    add(RUN, "zero codes after a reset", 3'b011, '1, 3);
+    add(CODES_RANDOM);
+    add(COPY);
+    add(RESET, "reset during a run", 3'b111, '1, 1500);
+    add(READ_ALL);
+    add(RUN, "zero codes after a reset in a run", 3'b111, '1, 3);
+    add(CODES_RANDOM);
+    add(COPY);
+    add(RUN, "codes copied after a reset", 3'b110, '1, 4);
+    add(SECTION, "resets in mid-traffic");
+
     add(FILL_RAILED);
     add(CODES_RAILED);
     add(COPY);
@@ -504,6 +554,7 @@ module tb_corr #(
           for (int n = 0; n < 256; n++) host_read_check(n);
         end
         COPY: copy_codes();
+        RESET: reset_during(step.side, step.positions, step.name);
         RUN: begin
           int cycles;
           automatic int first_result = res_count;

@@ -13,8 +13,13 @@ module tb_link_group #(
   localparam real LINK_PERIOD = 1.0e6 / 120.0;
 
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_board_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_board_n = 1'b1;
+
+  // The resets fall after time zero rather than start low, because the simulator acts on the edge
+  // of an asynchronous reset and the flops start at random values
+  initial #1 {rst_core_n, rst_board_n} = '0;
+
   logic [1:0] link_clk = '0;
   logic [1:0][3:0] link_pad = '0;
   logic [1:0] host_group_reset = '0;

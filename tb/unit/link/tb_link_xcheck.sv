@@ -67,7 +67,13 @@ module tb_link_xcheck;
     #50000 rst_core_n = 1'b1;
     repeat (4) @(posedge clk_core);
     checking = 1'b1;
-    #150000000;
+
+    // Core reset in mid-traffic, checked through
+    #75000000;
+    @(negedge clk_core) rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #75000000;
     if (locked !== 4'hF) begin
       $display("ERROR: idle stream not locked (%b)", locked);
       errors = errors + 1;

@@ -3,8 +3,13 @@
 module tb_report_table;
 
   logic clk = 1'b0;
-  logic rst_board_n = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_board_n = 1'b1;
+  logic rst_core_n = 1'b1;
+
+  // The resets fall after time zero rather than start low, because the simulator acts on the edge
+  // of an asynchronous reset and the flops start at random values
+  initial #1 {rst_board_n, rst_core_n} = '0;
+
   always #8.878 clk = ~clk;
 
   int errors = 0;

@@ -19,9 +19,13 @@ module tb_usb #(
     if (usb_clock_run || clk_usb) clk_usb = ~clk_usb;
   end
 
-  logic rst_board_n = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_usb_n = 1'b0;
+  logic rst_board_n = 1'b1;
+  logic rst_core_n = 1'b1;
+  logic rst_usb_n = 1'b1;
+
+  // The resets fall after time zero rather than start low, because the simulator acts on the edge
+  // of an asynchronous reset and the flops start at random values
+  initial #1 {rst_board_n, rst_core_n, rst_usb_n} = '0;
 
   int errors = 0;
   int checks = 0;
@@ -130,10 +134,12 @@ module tb_usb #(
                 (take_tx && $urandom_range(99) < tx_drop_after);
   end
 
-  // The byte buffer behind the input registers must never overflow
+  // The byte buffer behind the input registers must never overflow. Like the pin checks above, the
+  // check starts with the first board reset release, before which the flops may hold their random
+  // power-up values in simulation.
   int rx_overflows = 0;
   always @(posedge clk_usb) begin
-    if (u_core.u_usb.rx_used > 4'd8) begin
+    if (rst_board_n && u_core.u_usb.rx_used > 4'd8) begin
       rx_overflows++;
       $display("FAIL %0t: received byte buffer holds %0d bytes", $time, u_core.u_usb.rx_used);
     end
