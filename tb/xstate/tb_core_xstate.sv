@@ -1,4 +1,4 @@
-// Four-state run of uad_core from power-up through reset, first host accesses and first subframe
+// Four-state run of uad_core from power-up through reset, first host accesses and one processed subframe
 `timescale 1ps / 1ps
 
 module tb_core_xstate;
@@ -15,9 +15,13 @@ module tb_core_xstate;
   always #5000 clk_sdram = !clk_sdram;
   always #8334 if (usb_clock_on) clk_usb = !clk_usb;
 
+  // The strobe runs every nanosecond up to the first subframe start, then every 4 ns, which still
+  // samples every cycle of the fastest clock (8.33 ns) and keeps the processed subframe affordable
+  longint strobe_half = 500;
+
   initial begin
     #37;
-    forever #500 strobe = !strobe;
+    forever #(strobe_half) strobe = !strobe;
   end
 
   // Pins
@@ -217,6 +221,7 @@ module tb_core_xstate;
   longint release_at;
   longint locked_at;
   longint subframe_at;
+  longint report_at = -1;
 
   initial begin
     // Power-up: every flop and input unknown, then the reset pins asserted before the first clock edge
@@ -277,6 +282,45 @@ module tb_core_xstate;
     #20_000_000;
     read_all_status();
 
+    // One processed subframe, unless the run stops here (the planted run). The antennas are framed
+    // at the second subframe start, and a small load (carrier 0, code 0, two positions, window at
+    // the subframe start) armed before it is processed in that subframe.
+    if (!$test$plusargs("first_subframe_only")) begin
+      strobe_half = 2000;
+      write_register(16'h0011, 32'h0000_0001, "CARRIER_ENABLE");
+      write_register(16'h0020, 32'h0000_0001, "CODE_ENABLE0");
+      write_register(16'h0021, 32'h0000_0000, "CODE_ENABLE1");
+      write_register(16'h0022, 32'h0000_0000, "CODE_ENABLE2");
+      write_register(16'h0028, 32'h0000_0002, "NPOS");
+      write_register(16'h0010, 32'h0000_0000, "WINDOW_START");
+      write_register(16'h1000, 32'h1B1B_1B1B, "CODE");
+      write_register(16'h0003, 32'h0000_0006, "COMMIT");
+
+      // The report interrupt of subframe 2, at most 1 ms after its start
+      for (int poll = 0; poll < 700 && irq !== 1'b1; poll++) #10_000_000;
+      report_at = $time;
+      if (irq !== 1'b1) fail("no report interrupt within 7 ms of the first subframe start");
+      read_status(16'h0006, "SEQ");
+      if (value !== 32'd2) fail($sformatf("SEQ reads %0d at the report interrupt", value));
+      read_status(16'h0004, "STATUS");
+      if (value[25:18] !== 8'hFF) fail($sformatf("antenna mask 0x%02x in STATUS", value[25:18]));
+      read_status(16'h0003, "COMMIT");
+      if (value[7:0] !== 8'd6) fail($sformatf("COMMIT reads 0x%08x after the processed subframe", value));
+
+      // Header and the entry of carrier 0, code 0 in slot 0 (SEQ 2)
+      read_status(16'h4000, "REPORT h0");
+      if (value !== 32'd2) fail($sformatf("report h0 reads %0d", value));
+      read_status(16'h4001, "REPORT h1");
+      if (value[15:0] !== 16'hFF06) fail($sformatf("report h1 reads 0x%08x", value));
+      read_status(16'h4002, "REPORT h2");
+      read_status(16'h4003, "REPORT h3");
+      for (int w = 0; w < 4; w++) read_status(16'(16'h4010 + w), $sformatf("REPORT c0 k0 w%0d", w));
+      write_register(16'h000A, 32'h0000_0000, "REPORT_ACK");
+      #1_000_000;
+      if (irq !== 1'b0) fail("report interrupt still high after REPORT_ACK");
+      read_all_status();
+    end
+
     $display("xstate: usb_data_out first known at %0d ps, usb_data_oe first high at %0d ps", data_known_at,
              data_oe_at);
     if (data_oe_at < 0) fail("the bridge never drove the USB bus");
@@ -285,8 +329,8 @@ module tb_core_xstate;
     if (status_watched == 0) fail("no status register watched");
     $display("xstate: %0d state registers and %0d status registers watched, %0d strobes, %0d host bytes out, %0d in",
              states_watched, status_watched, strobes, u_host.bytes_sent, u_host.bytes_received);
-    $display("xstate: locked at %0d ps, subframe start seen by %0d ps, end at %0d ps", locked_at, subframe_at,
-             $time);
+    $display("xstate: locked at %0d ps, subframe start seen by %0d ps, report interrupt at %0d ps, end at %0d ps",
+             locked_at, subframe_at, report_at, $time);
     errors += u_host.errors;
     if (errors == 0) $display("xstate: PASSED");
     else $display("xstate: FAILED with %0d errors from %0d ps to %0d ps", errors, first_fail_at, last_fail_at);
@@ -294,7 +338,7 @@ module tb_core_xstate;
   end
 
   initial begin
-    #1_000_000_000;
+    #10_000_000_000;
     $display("FAIL xstate: time-out");
     $display("xstate: FAILED with time-out");
     $finish;

@@ -1,10 +1,11 @@
 # Four-state run of the core
 
-`make xstate` runs `uad_core` with the generic technology wrappers in Icarus 13 (`iverilog -g2012`), in four states, from power-up through reset, the first host accesses over the FT245 pins and the first subframe start.
+`make xstate` runs `uad_core` with the generic technology wrappers in Icarus 13 (`iverilog -g2012`), in four states, from power-up through reset, the first host accesses over the FT245 pins, the first subframe start and one processed subframe with its report.
 Every flop starts unknown and every input is unknown until the reset pins are asserted.
 The run fails on an unknown (X or Z) value on a control output, a status register or a state machine register, from 1 ns after the reset pins are asserted to the end of the run.
 It is in CI and in `make full`, with `make xstate-planted` beside it.
-The figures below are from the release run, `make -k -j10 full MC_THREADS=4` from a clean clone of commit 07d9726, where `make xstate` passed and `make xstate-planted` failed its planted flop as it must. The earlier run at dc1c303 gave the same figures.
+The figures below are from `make xstate` and `make xstate-planted` on the working tree on top of commit 58a6e19, run one after the other beside other jobs.
+Until then the run ended 30 us after the first subframe start, before any window was processed (release run of 07d9726), and it could not see a correlator, combiner or resolver flop that is read before its first write.
 
 ## Stimulus
 
@@ -27,10 +28,16 @@ The SDRAM has no model here, so DQ is Z unless the controller drives it, and no 
 | 17.8 us to 24.9 us | writes of STICKY, THRESHOLD, TRACE_RING, REPORT_ACK and COMMIT (an idle commit, which runs both settings copies), THRESHOLD and COMMIT read back |
 | 31.2 us | STATUS reads all eight links locked |
 | 35.8 us | SEQ reads 1 after an SF sample on every link |
-| 56.4 us to 65.8 us | the 17 reads again, then the end |
+| 56.4 us to 65.0 us | the 17 reads again |
+| 65.5 us to 69.0 us | CARRIER_ENABLE 1, CODE_ENABLE 1, 0 and 0, NPOS 2, WINDOW_START 0, one code word and COMMIT 6, so that carrier 0, code 0 and two positions are processed |
+| 5.035 ms | second SF on every link, the antennas are framed and subframe 2 captures configuration 6 |
+| 5.309 ms | report interrupt of subframe 2 |
+| 5.310 ms to 5.316 ms | SEQ, STATUS (mask 0xFF), COMMIT, the header h0 to h3 and the entry of carrier 0, code 0 read, REPORT_ACK written |
+| 5.318 ms to 5.327 ms | the 17 reads again, then the end |
 
-The sample words carry random I and Q, so the channelizers run on data for 30 us after the subframe start.
-The read values are also compared where the run knows them (ID, THRESHOLD, the configuration number of COMMIT, the lock bits and SEQ).
+The sample words carry random I and Q, so the channelizers run on data from the first subframe start on.
+The check strobe runs every nanosecond up to the configuration writes and every 4 ns after them, which still samples every cycle of the fastest clock (8.33 ns).
+The read values are also compared where the run knows them (ID, THRESHOLD, the configuration number of COMMIT, the lock bits, SEQ, the antenna mask, the report header's SEQ, configuration and mask, and the interrupt before and after REPORT_ACK).
 
 ## What is checked
 
@@ -44,7 +51,8 @@ An X or Z bit is found with the XOR reduction rather than `$isunknown`, because 
 | SDRAM control | sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_dq_oe | always known |
 | SDRAM data | sdram_dq_out | known whenever sdram_dq_oe is not 0 |
 | other outputs | irq, led | always known |
-| status registers, over USB | the 17 registers read, twice | reply status and data known, status 0 |
+| status registers, over USB | the 17 registers read three times, and SEQ, STATUS and COMMIT at the report | reply status and data known, status 0 |
+| report, over USB | header h0 to h3 and the four words of carrier 0, code 0 in slot 0 | reply status and data known, status 0 |
 | status registers, in place | COMMIT, STATUS, STICKY, SEQ and irq in `uad_regfile`, TRACE_MODE to TRACE_WORDS in `uad_trace` (16 watches) | always known |
 | state registers, in place | 47 instances of 15 registers | always known |
 
@@ -72,16 +80,19 @@ The status watches are listed by name in the script, and a module or field that 
 
 ## Result
 
-    xstate: 2000 ps checks on, reset pins asserted since 1000 ps
-    xstate: 1500000 ps reset pins released (board and USB at 1000000 ps)
-    xstate: 3000000 ps USB clock starts, usb_data_out xxxxxxxx, usb_data_oe 0
-    xstate: usb_data_out first known at 3000537 ps, usb_data_oe first high at 7651537 ps
-    xstate: 47 state registers and 16 status registers watched, 65822 strobes, 164 host bytes out, 268 in
-    xstate: locked at 31152492 ps, subframe start seen by 35802864 ps, end at 65821932 ps
+    xstate: 5309508060 ps read SEQ               0x00000002
+    xstate: 5310074772 ps read STATUS            0x03ffffff
+    xstate: 5311274868 ps read REPORT h0         0x00000002
+    xstate: 5311908252 ps read REPORT h1         0x0001ff06
+    xstate: 5312541636 ps read REPORT h2         0x00003c0d
+    xstate: 5313141684 ps read REPORT h3         0x00000133
+    xstate: 47 state registers and 16 status registers watched, 1380456 strobes, 311 host bytes out, 454 in
+    xstate: locked at 30519108 ps, subframe start seen by 35169480 ps, report interrupt at 5308955516 ps, end at 5326959456 ps
     xstate: PASSED
 
 No unknown value was found.
-At dc1c303 the compile and run took 8 s, and `make xstate-planted` 12 s (15 s for both in one make), so both are in CI. The release run does not time them separately.
+The run took 14 min (`time make xstate`, 13 min 52 s of CPU), against 10 s for the run that ended after the first subframe start, and it stays in CI.
+`make xstate-planted` (below) stops 20 us after the first subframe start with `+first_subframe_only` and took 11 s.
 
 The USB data output register has no reset, because it shares its I/O cell with the data input register, which has none (specification, section Resets).
 In this run it stays unknown from power-up until the first USB clock edge, 1.5 us after the USB reset pin is released, while usb_data_oe is 0 from the reset assertion on.
@@ -93,12 +104,12 @@ The run fails if usb_data_oe is high while the register is unknown, or if it ris
 `make xstate-planted` builds the same run with the reset of one flop removed in the copy (its reset assignment becomes `q <= q`) and passes only if the run fails and names that register.
 The flop is `irq` in `uad_regfile`:
 
-    prepare_rtl: rtl/regs/uad_regfile.sv:388: planted fault, irq keeps its value through reset
+    prepare_rtl: rtl/regs/uad_regfile.sv:413: planted fault, irq keeps its value through reset
     FAIL xstate at 2537 ps: unknown irq x or led 0011
     FAIL xstate at 2537 ps: unknown status register tb_core_xstate.u_core.u_regfile.irq = x
-    xstate: FAILED with 38298 errors from 2537 ps to 19150537 ps
+    xstate: FAILED with 37904 errors from 2537 ps to 18953537 ps
 
-The pin stays unknown until the REPORT_ACK write clears it at 19.2 us, well after the reset release.
+The pin stays unknown until the REPORT_ACK write clears it at 19.0 us, well after the reset release.
 With `XSTATE_PLANTED=rtl/regs/uad_sequencer.sv:proc_state` (a run by hand at dc1c303) the run fails on `u_seq.proc_state` and on led[3] from 2.5 ns until 1.59 us, where the first core clock after the release takes the case default.
 An unknown state register that the case default repairs at the first clock is therefore seen only because the check runs through reset.
 
@@ -123,7 +134,7 @@ Icarus also warns that it ignores `unique` on case statements and that `always_c
 
 - Registers that hold only data (RAM contents, sample and word pipelines, the I/O cell data registers) are not watched. They reach the check only through a control output, a status register or a state register.
 - State machines kept in flags and counters rather than in a state register (the link receiver's alignment and lock, the SDRAM controller's command timing, the channelizer and the trace stages) are checked only through what they drive.
-- The run ends 30 us after the first subframe start. No window completes, so the correlator, combiner and resolver only leave reset and run the settings copy, no report is written and irq is never set.
+- One subframe is processed, with one carrier, one code and two positions, so most lanes, codes and positions of the correlator and resolver never run in four states. Registers without reset that only a full load reaches are checked by the random-start runs instead (Clock and reset plan, section Verification of the distribution).
 - No trace capture, trace read, SDRAM read, soft reset, group reset or clock loss is exercised, and the SDRAM has no model.
 - The if and case statements of the RTL take an unknown condition as false or as the default, so an unknown that they absorb is not seen (the proc_state example above).
 - One seed and one timing of the clocks and resets.
