@@ -21,7 +21,7 @@ endif
 endif
 
 .PHONY: full pnr-seeds
-full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full \
+full: pnr-seeds link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full tb-short-random \
 	tb-short-cols2 tb-short-cols1 tb-full-cols2 tb-full-cols1 \
 	trace-full montecarlo coverage model xstate xstate-planted netlist-smoke mutant-full
 

@@ -41,6 +41,15 @@ $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/cov.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
 
+# The same core with every flop and memory at a random value at power-up, for tb-short-random
+$(TB_BUILD)/random/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
+		$(BUILD)/montecarlo/libuadstim.a
+	@mkdir -p $(TB_BUILD)/random
+	@rm -f $@
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign unique --x-initial unique -Mdir $(TB_BUILD)/random \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/random.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/random.log; exit 1; }
+
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
 # Short cases on binary $(1), TB_JOBS at a time and at most 900 s each, with a log and an exit
@@ -69,6 +78,16 @@ endef
 tb-short: tb-build
 	$(call run_cases,$(TB_BUILD)/fast/Vuad_core,$(TB_BUILD)/runs)
 	@test "$$(cat $(TB_BUILD)/runs/failed)" = 0
+
+# The short cases with random initial values (outside CI). The fast build starts every flop at
+# zero, which is also what most removed resets gave, so only this run sees a flop that lost a reset
+# it needs. Every core reset of a case then lands on random state as well.
+TB_RANDOM_SEED ?= 1
+
+.PHONY: tb-short-random
+tb-short-random: cmodel stimulus $(TB_BUILD)/random/Vuad_core
+	$(call run_cases,$(TB_BUILD)/random/Vuad_core,$(TB_BUILD)/random-runs,+verilator+rand+reset+2 +verilator+seed+$(TB_RANDOM_SEED))
+	@test "$$(cat $(TB_BUILD)/random-runs/failed)" = 0
 
 # One case, for the planted-bug runs
 tb-smoke: tb-build

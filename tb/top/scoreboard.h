@@ -115,6 +115,7 @@ class Scoreboard {
       fail("scoreboard: antenna " + std::to_string(antenna) + " tap_carrier " + std::to_string(carrier));
       return;
     }
+    written_[antenna][carrier] = true;
     auto& window = partial_[antenna][carrier];
     if (address == 0) window.clear();
     if (address != int(window.size())) {
@@ -176,10 +177,15 @@ class Scoreboard {
     counts.runs++;
     char text[240];
 
-    // Lane results
+    // Lane results. A capture buffer that no window has written since power-up holds what its RAM
+    // powered up with, which the model takes as zero, so its lanes are not compared.
     size_t model_lanes = 0;
+    size_t unwritten_lanes = 0;
+    for (const auto& entry : lanes_)
+      if (!written_[std::get<3>(entry.first)][std::get<0>(entry.first)]) ++unwritten_lanes;
     for (const uad::LaneTap& tap : model.lanes) {
       if (tap.seq != seq) continue;
+      if (!written_[tap.antenna][tap.carrier]) continue;
       ++model_lanes;
       auto found = lanes_.find({tap.carrier, tap.code, tap.position, tap.antenna});
       if (found == lanes_.end()) {
@@ -198,9 +204,9 @@ class Scoreboard {
       }
       counts.lanes++;
     }
-    if (model_lanes != lanes_.size()) {
-      snprintf(text, sizeof text, "lanes: seq %u: RTL produced %zu lane results, model %zu", seq, lanes_.size(),
-               model_lanes);
+    if (model_lanes != lanes_.size() - unwritten_lanes) {
+      snprintf(text, sizeof text, "lanes: seq %u: RTL produced %zu lane results, model %zu", seq,
+               lanes_.size() - unwritten_lanes, model_lanes);
       fail(text);
     }
 
@@ -290,6 +296,7 @@ class Scoreboard {
   std::array<std::array<std::deque<std::vector<uint32_t>>, 3>, 8> rtl_windows_;
   std::array<std::array<std::deque<uad::WindowTap>, 3>, 8> model_windows_;
   std::map<LaneKey, std::pair<int16_t, int16_t>> lanes_;
+  bool written_[8][3] = {};
   std::map<MetricKey, uint64_t> metrics_;
   std::map<LevelKey, LevelValue> levels_;
   bool run_active_ = false;

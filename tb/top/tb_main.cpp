@@ -42,6 +42,9 @@ static std::string g_first_failure;
 static uint64_t g_failures = 0;
 static double g_now_ps = 0;
 
+// Simulator options (+verilator+...) from the command line, for the run with random initial values
+static std::vector<const char*> g_verilator_args;
+
 double sim_time_us() { return g_now_ps * 1e-6; }
 
 void fail(const std::string& message) {
@@ -192,6 +195,7 @@ class Harness {
 
   void build(uint32_t seed, double ppm, double phase_b_ps, bool sdram_clock) {
     context = std::make_unique<VerilatedContext>();
+    if (g_verilator_args.size() > 1) context->commandArgs(int(g_verilator_args.size()), g_verilator_args.data());
     dut = std::make_unique<Vuad_core>(context.get());
     uad::Params params;
     params.cols = TB_COLS;
@@ -243,6 +247,21 @@ class Harness {
     dut->sdram_dq_in = 0;
     dut->link_data = uint8_t(links[0].pads_for(0) | (links[1].pads_for(0) << 4));
     dut->eval();
+
+    // Verilator applies an asynchronous reset on its edge, so a flop that starts at a random value
+    // with its reset already low keeps that value until a clock edge. With random initial values,
+    // a few pulses of every clock before time zero let the asserted resets take hold everywhere,
+    // as they would at once in silicon, before any check looks at the outputs.
+    if (g_verilator_args.size() > 1) {
+      for (int pulse = 0; pulse < 8; ++pulse) {
+        dut->clk_core = dut->clk_usb = dut->clk_sdram = 1;
+        dut->link_clk = 3;
+        dut->eval();
+        dut->clk_core = dut->clk_usb = dut->clk_sdram = 0;
+        dut->link_clk = 0;
+        dut->eval();
+      }
+    }
 
     events.insert({200e3, [this] { dut->rst_board_n = 1; }});
     events.insert({260e3, [this] { dut->rst_usb_n = 1; }});
@@ -1988,8 +2007,10 @@ int main(int argc, char** argv) {
   std::string name;
   bool verbose = false;
   std::string coverage_file;
+  g_verilator_args.push_back(argv[0]);
   for (int index = 1; index < argc; ++index) {
     std::string argument = argv[index];
+    if (argument.rfind("+verilator+", 0) == 0) g_verilator_args.push_back(argv[index]);
     if (argument == "-v") verbose = true;
     else if (argument.rfind("--name=", 0) == 0) name = argument.substr(7);
     else if (argument.rfind("--coverage=", 0) == 0) coverage_file = argument.substr(11);
