@@ -233,6 +233,79 @@ PLL lock times are not given here, because no board has been measured.
 A later loss of lock of PLL B or C resets only the core, and one of PLL A only the SDRAM side.
 A clock loss or a host group bit resets only its own link group, and a soft reset only the core.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Inside the core domain only flops whose value after a reset matters take the reset, as the specification states in section Resets.
+State registers, valid flags, counters, pointers, sticky status and settings keep it, and pipeline and data registers lose it.
+A register without reset is read only under a flag or state that the reset clears and that is set no earlier than the register itself is loaded.
+For example, the correlator lanes keep their valid, last and load flags, while the products, sums and results are plain flops that are meaningful only while those flags say so.
+
+The table counts the flops of each unit on an asynchronous reset (core, board or domain reset) and without one, in bits, from Yosys after ``proc`` with the generic wrappers.
+A channelizer is counted once, and the core has eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - unit
+     - with reset, before
+     - with reset, now
+     - registers that lost the reset
+   * - channelizer (``uad_chan``)
+     - 443
+     - 86
+     - rounding pipeline, capture write address and data, read port data, the window's finish flag copy, the filter's pass index and tags, the side fields of its five pipeline stages, its accumulators and result tags
+   * - correlator array
+     - 3,650
+     - 454
+     - products, sums and results of all 32 lanes with their first and last marks, code word, chip, sample and side registers of the distribution, pass tags and result tags, and the compare pipeline of the code copy
+   * - link group
+     - 466
+     - 466
+     - none. The framer's sample outputs had no reset value before either and now sit in a block of their own
+   * - USB bridge
+     - 503
+     - 231
+     - packet fields, the assembled command, reply status, data and length, trace words and the core-side command entry
+   * - report table
+     - 121
+     - 72
+     - launch slot, row and address, read word select and read data
+
+The combiner, resolver, register file, sequencer, trace and SDRAM units still reset every flop.
+
+Per-unit reset registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset synchronizer (``u_core_reset``) drives the reset of every unit of the core domain.
+With the core parameter ``UNIT_RESET_REGS`` set, it drives one flop per unit instead (``g_unit_reset[*].g_reg``, eighteen in all: both link groups, the eight channelizers, correlator array, combiner, resolver, the core side of the USB bridge, register file, sequencer, report table and trace path), and each flop drives the reset of its unit.
+These flops are cleared asynchronously with the synchronizer and set on the next core edge after it releases, so every unit leaves the core reset one core cycle later than today and all of them on the same edge.
+The core then leaves the board reset five core edges after both PLLs are locked rather than four, and a soft reset six cycles after the write rather than five.
+The reset of a unit still asserts at once, so a reset and the port closures of the table below keep their timing.
+The flops carry ``keep`` (``dont_touch`` in the ASIC flow), because synthesis would otherwise merge them into one.
+
+The parameter is off by default and in the FPGA build today.
+It is meant for the case where the routed wire count of the core reset stays high after the change of the previous section.
+A unit's reset flop can then be placed near its unit, and the synchronizer's net shrinks to eighteen loads.
+The other choice is a global clock network for the core reset, and the routed wire counts decide between the two.
+``make lint-core`` elaborates the core with the parameter set, and the top-level testbench builds it with ``TB_PARAMS=-GUNIT_RESET_REGS=1`` and a ``TB_BUILD`` folder of its own.
+
+Verification of the distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A regression that starts every flop at zero cannot see a register that wrongly lost its reset, because zero is also the value that the removed reset gave.
+The checks below therefore start flops and memories at random values.
+
+* The Verilator unit benches of the channelizer, correlator array, link group, USB bridge and report table are built with ``--x-assign unique --x-initial unique`` and run with ``+verilator+rand+reset+2`` and a seed.
+  Each has a core reset in mid-traffic followed by an access in the first cycle after it.
+* ``make tb-short-random`` (in ``make full``) runs the short top-level cases on a build with random initial values, with every core reset of a case landing on random state as well.
+* ``make xstate`` runs the core in four states through one processed subframe, its report and its interrupt, and ``make xstate-planted`` still fails on a flop whose reset was removed.
+* Planted faults that remove a needed reset are rows of the mutant table (operator ``hold-register``).
+
+Simulators act on the edge of an asynchronous reset, so a flop that starts at a random value with its reset already low keeps that value until its first clock edge.
+The benches therefore drive their reset pins low just after time zero, and the top-level testbench pulses every clock a few times with the resets asserted before time zero, as the level-sensitive reset of silicon would clear those flops at once.
+
 Ports
 ~~~~~
 

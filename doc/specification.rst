@@ -711,6 +711,17 @@ The USB data output register in particular shares its I/O cell with the data inp
 Such a value never reaches a pin, because the USB bus and DQ are driven only while usb_data_oe or the DQ output enable is high, and both enables are reset.
 usb_data_out and sdram_dq_out are therefore don't-care while their enable is low, and every other output of ``uad_core`` is known once the reset pins are asserted.
 
+Inside the core domain only flops whose value after a reset matters take the reset: state registers, valid flags, counters, pointers, sticky status and settings.
+Pipeline and data registers have none, and each of them is read only under a valid flag or a state that the reset clears and that is set no earlier than the register is loaded.
+A register without reset can therefore hold any value after power-up and keeps its old value through a core reset, and neither may reach an output, a register read, a report or a trace record.
+The Clock and reset plan, section Reset distribution, lists the units where this applies and how it is tested.
+The capture buffers are RAMs and are never cleared, so the lanes of an antenna whose buffer no window has written since power-up correlate its power-up contents.
+Such an antenna has had no valid window and is outside the antenna mask, so these lanes never reach a metric or a report, but a lane probe of the trace records them as they are.
+
+The core reset reaches each unit either straight from its synchronizer or, with the core parameter ``UNIT_RESET_REGS`` set, through one flop per unit.
+Such a flop asserts together with the synchronizer and releases exactly one core cycle after it.
+Every unit then leaves the core reset on the same edge, one core cycle later than without the flops, and no unit sees another one still in reset.
+
 Cross-domain FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -13,11 +13,13 @@ TB_COLS := 4
 TB_W := 141
 TB_CHIP_CYCLES := 44
 TB_SETTING := $(TB_COLS)-$(TB_W)-$(TB_CHIP_CYCLES)
+# Further core parameters, for example TB_PARAMS=-GUNIT_RESET_REGS=1 with a TB_BUILD folder of its own
+TB_PARAMS ?=
 TB_BUILD := $(BUILD)/tb$(if $(filter 4-141-44,$(TB_SETTING)),,-$(TB_SETTING))
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --assert -Wno-fatal -Wno-lint -Wno-style \
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg -GCOLS=$(TB_COLS) -GW=$(TB_W) \
-	-GCHIP_CYCLES=$(TB_CHIP_CYCLES) -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
+	-GCHIP_CYCLES=$(TB_CHIP_CYCLES) $(TB_PARAMS) -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
 	-DTB_COLS=$(TB_COLS) -DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 

@@ -18,6 +18,7 @@ lint-core:
 	  $(TOP_GENERIC)
 	$(VERILATOR) --lint-only -Wall $(TOP_INCLUDE) --top-module uad_core -GCOLS=1 -GCHIP_CYCLES=176 flow/lint.vlt \
 	  $(TOP_GENERIC)
+	$(VERILATOR) --lint-only -Wall $(TOP_INCLUDE) --top-module uad_core -GUNIT_RESET_REGS=1 flow/lint.vlt $(TOP_GENERIC)
 
 # Unit tests of the register file and the USB bridge
 TOP_VERILATOR_TB := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint \

@@ -2,7 +2,8 @@
 module uad_core #(
   parameter int COLS        = 4,
   parameter int W           = 141,
-  parameter int CHIP_CYCLES = 44
+  parameter int CHIP_CYCLES = 44,
+  parameter bit UNIT_RESET_REGS = 1'b0
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
@@ -75,6 +76,37 @@ module uad_core #(
     .rst_n_out(rst_core_sync_n)
   );
 
+  // Core reset of each unit. With UNIT_RESET_REGS set, each unit takes it from a flop of its own,
+  // so the synchronizer drives eighteen flops rather than every flop of the core. The flops assert
+  // with the synchronizer and release one cycle after it, all on the same edge, so no unit leaves
+  // reset before another. Synthesis keeps the copies apart although they are logically identical.
+  localparam int U_LINK_A = 0;
+  localparam int U_LINK_B = 1;
+  localparam int U_CHAN = 2;
+  localparam int U_CORR = 10;
+  localparam int U_COMB = 11;
+  localparam int U_RESOLVER = 12;
+  localparam int U_USB = 13;
+  localparam int U_REGFILE = 14;
+  localparam int U_SEQ = 15;
+  localparam int U_REPORT = 16;
+  localparam int U_TRACE = 17;
+  localparam int UNITS = 18;
+
+  logic [UNITS-1:0] unit_rst_n;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    if (UNIT_RESET_REGS) begin : g_reg
+      (* keep *)
+      always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+        if (!rst_core_sync_n) unit_rst_n[u] <= 1'b0;
+        else                  unit_rst_n[u] <= 1'b1;
+      end
+    end else begin : g_net
+      assign unit_rst_n[u] = rst_core_sync_n;
+    end
+  end
+
   // Link groups
   logic [7:0]        locked;
   logic [7:0]        framed;
@@ -96,7 +128,7 @@ module uad_core #(
   /* verilator lint_off PINCONNECTEMPTY */
   uad_link_group #(.CHIP_CYCLES(CHIP_CYCLES)) u_link_a (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_sync_n),
+    .rst_core_n         (unit_rst_n[U_LINK_A]),
     .rst_board_n        (rst_board_n),
     .link_clk           (link_clk[0]),
     .link_pad           (link_data[3:0]),
@@ -120,7 +152,7 @@ module uad_core #(
 
   uad_link_group #(.CHIP_CYCLES(CHIP_CYCLES)) u_link_b (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_sync_n),
+    .rst_core_n         (unit_rst_n[U_LINK_B]),
     .rst_board_n        (rst_board_n),
     .link_clk           (link_clk[1]),
     .link_pad           (link_data[7:4]),
@@ -191,7 +223,7 @@ module uad_core #(
 
     uad_chan #(.NWIN(NWIN)) u_chan (
       .clk_core      (clk_core),
-      .rst_core_n    (rst_core_sync_n),
+      .rst_core_n    (unit_rst_n[U_CHAN + a]),
       .smp_valid     (smp_valid[a]),
       .smp_sf        (smp_sf[a]),
       .smp_i         (smp_i[a]),
@@ -244,7 +276,7 @@ module uad_core #(
 
   uad_corr_array #(.COLS(COLS), .W(W)) u_corr (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (unit_rst_n[U_CORR]),
     .start          (corr_start),
     .carrier_enable (carrier_enable),
     .code_enable    (code_enable),
@@ -289,7 +321,7 @@ module uad_core #(
 
   uad_combiner #(.COLS(COLS)) u_comb (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (unit_rst_n[U_COMB]),
     .res_valid      (res_valid),
     .res_carrier    (res_carrier),
     .res_group      (res_group),
@@ -337,7 +369,7 @@ module uad_core #(
 
   uad_resolver #(.W(W), .BOUND_WORDS(uad_pkg::BOUND_WORDS)) u_resolver (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (unit_rst_n[U_RESOLVER]),
     .start           (resolver_start),
     .seq             (proc_seq),
     .met_valid       (met_valid),
@@ -429,7 +461,7 @@ module uad_core #(
     .clk_usb     (clk_usb),
     .rst_usb_n   (usb_reset_n),
     .clk_core    (clk_core),
-    .rst_core_n  (rst_core_sync_n),
+    .rst_core_n  (unit_rst_n[U_USB]),
     .rst_board_n (rst_board_n),
     .usb_data_in (usb_data_in),
     .usb_data_out(usb_data_out),
@@ -499,7 +531,7 @@ module uad_core #(
   /* verilator lint_off PINCONNECTEMPTY */
   uad_regfile #(.COLS(COLS), .W(W)) u_regfile (
     .clk_core              (clk_core),
-    .rst_core_n            (rst_core_sync_n),
+    .rst_core_n            (unit_rst_n[U_REGFILE]),
     .cmd_valid             (cmd_valid),
     .cmd_ready             (cmd_ready),
     .cmd_write             (cmd_write),
@@ -585,7 +617,7 @@ module uad_core #(
 
   uad_sequencer #(.CHIP_CYCLES(CHIP_CYCLES)) u_seq (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_sync_n),
+    .rst_core_n       (unit_rst_n[U_SEQ]),
     .smp_valid        (smp_valid),
     .smp_sf           (smp_sf),
     .framed           (framed),
@@ -648,7 +680,7 @@ module uad_core #(
     .clk_report (clk_report),
     .report_enable(report_enable),
     .report_phase(report_phase),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (unit_rst_n[U_REPORT]),
     .rst_board_n(board_core_n),
     .slot       (proc_seq[0]),
     .clear      (report_clear),
@@ -669,7 +701,7 @@ module uad_core #(
   // Trace capture. Report rows count once, when the report table takes them.
   uad_trace_path #(.COLS(COLS), .CHIP_CYCLES(CHIP_CYCLES)) u_trace_path (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_sync_n),
+    .rst_core_n         (unit_rst_n[U_TRACE]),
     .rst_board_n        (rst_board_n),
     .clk_sdram          (clk_sdram),
     .rst_sdram_n        (rst_sdram_n),
