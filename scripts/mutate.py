@@ -50,6 +50,7 @@ OPERATORS = {
     "flip-compare": regex(r"==|!=|>=", lambda m: {"==": "!=", "!=": "==", ">=": "<"}[m.group(0)]),
     "drop-reset-term": regex(r"\s+or\s+negedge\s+\w+", lambda m: ""),
     "hold-register": regex(r"^(\s*)(\w+)(\s*)<=\s*[^;]*;", lambda m: "%s%s%s<= %s;" % m.group(1, 2, 3, 2)),
+    "drop-assignment": regex(r"^(\s*)\w+\s*<=\s*[^;]*;", lambda m: m.group(1) + ";"),
     "clock-frequency": regex(r"(FREQUENCY\s+(?:PORT|NET)\s+\"?[\w\[\]]+\"?\s+)([\d.]+)",
                              lambda m: m.group(1) + "%g" % (float(m.group(2)) * 2)),
     "drop-io-type": regex(r"\s*IO_TYPE\s*=\s*\w+", lambda m: ""),
