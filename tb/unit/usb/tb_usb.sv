@@ -972,6 +972,29 @@ module tb_usb #(
     compare_replies("burst after a USB reset in a burst", 1'b0, replies);
     clear_streams();
 
+    // USB reset while a whole command waits at the command FIFO, which a core reset holds closed.
+    // The command goes with the USB session, and the first access after both resets is answered
+    // alone.
+    $display("usb: USB reset with a command held");
+    rst_core_n = 1'b0;
+    wait_usb(20);
+    push_bytes('{8'h01, 8'h29, 8'h00, 8'd99, 8'd0, 8'd0, 8'd0});
+    for (int i = 0; i < 500 && !u_core.u_usb.cmd_held; i++) @(posedge clk_usb);
+    wait_usb(20);
+    check(u_core.u_usb.cmd_held, "no command held at the closed command FIFO");
+    rst_usb_n = 1'b0;
+    to_device.delete();
+    wait_usb(10);
+    rst_core_n = 1'b1;
+    clear_streams();
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    wait_usb(5);
+    rst_usb_n = 1'b1;
+    wait_replies("first access after a USB reset with a command held", 6000);
+    wait_usb(2000);
+    compare_replies("first access after a USB reset with a command held", 1'b0, replies);
+    clear_streams();
+
     check(rx_overflows == 0, $sformatf("%0d byte buffer overflows", rx_overflows));
     check(port_errors == 0, $sformatf("%0d read port errors", port_errors));
     $display("usb: %0d bytes in, %0d bytes out, %0d read requests, %0d port words",
