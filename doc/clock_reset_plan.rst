@@ -301,7 +301,7 @@ The checks below therefore start flops and memories at random values.
   Each has a core reset in mid-traffic followed by an access in the first cycle after it.
 * ``make tb-short-random`` (in ``make full``) runs the short top-level cases on a build with random initial values, with every core reset of a case landing on random state as well.
 * ``make xstate`` runs the core in four states through one processed subframe, its report and its interrupt, and ``make xstate-planted`` still fails on a flop whose reset was removed.
-* Planted faults that remove a needed reset are rows of the mutant table (operator ``hold-register``).
+* Planted faults that remove a needed reset are rows of the mutant table (operator ``drop-assignment`` on a reset line). The valid flag of the code bank's active copy without its reset is caught by ``corr-test`` at power-up, and the USB bridge's held-command flag by ``usb-test``, which resets the USB domain while a command waits at a command FIFO closed by a core reset.
 
 Simulators act on the edge of an asynchronous reset, so a flop that starts at a random value with its reset already low keeps that value until its first clock edge.
 The benches therefore drive their reset pins low just after time zero, and the top-level testbench pulses every clock a few times with the resets asserted before time zero, as the level-sensitive reset of silicon would clear those flops at once.
