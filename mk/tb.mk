@@ -13,11 +13,13 @@ TB_COLS := 4
 TB_W := 141
 TB_CHIP_CYCLES := 44
 TB_SETTING := $(TB_COLS)-$(TB_W)-$(TB_CHIP_CYCLES)
+# Further core parameters, for example TB_PARAMS=-GUNIT_RESET_REGS=1 with a TB_BUILD folder of its own
+TB_PARAMS ?=
 TB_BUILD := $(BUILD)/tb$(if $(filter 4-141-44,$(TB_SETTING)),,-$(TB_SETTING))
 
 TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --assert -Wno-fatal -Wno-lint -Wno-style \
 	--build-jobs $(TB_JOBS) -j $(TB_JOBS) -Irtl/chan -Irtl/pkg -GCOLS=$(TB_COLS) -GW=$(TB_W) \
-	-GCHIP_CYCLES=$(TB_CHIP_CYCLES) -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
+	-GCHIP_CYCLES=$(TB_CHIP_CYCLES) $(TB_PARAMS) -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/tb/top -I$(TB_ROOT)/tb/common -I$(TB_ROOT)/model \
 	-DTB_COLS=$(TB_COLS) -DTB_W=$(TB_W) -DTB_CHIP_CYCLES=$(TB_CHIP_CYCLES)" \
 	-LDFLAGS "$(abspath $(BUILD))/montecarlo/libuadstim.a $(abspath $(BUILD))/model/libuadmodel.a"
 
@@ -40,6 +42,15 @@ $(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
 		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/cov.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
+
+# The same core with every flop and memory at a random value at power-up, for tb-short-random
+$(TB_BUILD)/random/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
+		$(BUILD)/montecarlo/libuadstim.a
+	@mkdir -p $(TB_BUILD)/random
+	@rm -f $@
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign unique --x-initial unique -Mdir $(TB_BUILD)/random \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/random.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/random.log; exit 1; }
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
@@ -93,6 +104,16 @@ tb-limit-check: tb-build
 		&& grep -q '^tb: wait_forever first failure: time limit of 8 ms simulated reached' $(TB_BUILD)/hang/wait_forever.log \
 		|| { echo "tb-limit-check: the case that never ends was not stopped on its simulated-time limit"; exit 1; }
 	@echo "tb-limit-check: PASS"
+
+# The short cases with random initial values (outside CI). The fast build starts every flop at
+# zero, which is also what most removed resets gave, so only this run sees a flop that lost a reset
+# it needs. Every core reset of a case then lands on random state as well.
+TB_RANDOM_SEED ?= 1
+
+.PHONY: tb-short-random
+tb-short-random: cmodel stimulus $(TB_BUILD)/random/Vuad_core
+	$(call run_cases,$(TB_BUILD)/random/Vuad_core,$(TB_BUILD)/random-runs,+verilator+rand+reset+2 +verilator+seed+$(TB_RANDOM_SEED),$(TB_SHORT))
+	@test "$$(cat $(TB_BUILD)/random-runs/failed)" = 0
 
 # One case, for the planted-bug runs
 tb-smoke: tb-build

@@ -19,9 +19,13 @@ module tb_usb #(
     if (usb_clock_run || clk_usb) clk_usb = ~clk_usb;
   end
 
-  logic rst_board_n = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_usb_n = 1'b0;
+  logic rst_board_n = 1'b1;
+  logic rst_core_n = 1'b1;
+  logic rst_usb_n = 1'b1;
+
+  // The resets fall after time zero rather than start low, because the simulator acts on the edge
+  // of an asynchronous reset and the flops start at random values
+  initial #1 {rst_board_n, rst_core_n, rst_usb_n} = '0;
 
   int errors = 0;
   int checks = 0;
@@ -130,10 +134,12 @@ module tb_usb #(
                 (take_tx && $urandom_range(99) < tx_drop_after);
   end
 
-  // The byte buffer behind the input registers must never overflow
+  // The byte buffer behind the input registers must never overflow. Like the pin checks above, the
+  // check starts with the first board reset release, before which the flops may hold their random
+  // power-up values in simulation.
   int rx_overflows = 0;
   always @(posedge clk_usb) begin
-    if (u_core.u_usb.rx_used > 4'd8) begin
+    if (rst_board_n && u_core.u_usb.rx_used > 4'd8) begin
       rx_overflows++;
       $display("FAIL %0t: received byte buffer holds %0d bytes", $time, u_core.u_usb.rx_used);
     end
@@ -964,6 +970,29 @@ module tb_usb #(
     fence_falls("burst after the USB reset", $realtime - 2, 133.4);
     wait_replies("burst after a USB reset in a burst", 1000);
     compare_replies("burst after a USB reset in a burst", 1'b0, replies);
+    clear_streams();
+
+    // USB reset while a whole command waits at the command FIFO, which a core reset holds closed.
+    // The command goes with the USB session, and the first access after both resets is answered
+    // alone.
+    $display("usb: USB reset with a command held");
+    rst_core_n = 1'b0;
+    wait_usb(20);
+    push_bytes('{8'h01, 8'h29, 8'h00, 8'd99, 8'd0, 8'd0, 8'd0});
+    for (int i = 0; i < 500 && !u_core.u_usb.cmd_held; i++) @(posedge clk_usb);
+    wait_usb(20);
+    check(u_core.u_usb.cmd_held, "no command held at the closed command FIFO");
+    rst_usb_n = 1'b0;
+    to_device.delete();
+    wait_usb(10);
+    rst_core_n = 1'b1;
+    clear_streams();
+    send_read(16'h0000, 32'h55AD_0001, 2'd0);
+    wait_usb(5);
+    rst_usb_n = 1'b1;
+    wait_replies("first access after a USB reset with a command held", 6000);
+    wait_usb(2000);
+    compare_replies("first access after a USB reset with a command held", 1'b0, replies);
     clear_streams();
 
     check(rx_overflows == 0, $sformatf("%0d byte buffer overflows", rx_overflows));
