@@ -22,7 +22,7 @@ endif
 .PHONY: full pnr-seeds closure-bars
 full: pnr-seeds closure-bars link-ooc chan-ooc corr-ooc resolve-ooc report-ooc trace-ooc sdram-ooc tb-full tb-trace-full tb-short-random \
 	tb-short-cols2 tb-short-cols1 tb-full-cols2 tb-full-cols1 \
-	trace-full montecarlo coverage model xstate xstate-planted netlist-smoke mutant-full
+	trace-full montecarlo coverage model xstate xstate-subframe xstate-planted netlist-smoke mutant-full
 
 # Every seed is routed on its own; the committed seed must meet every clock and pass the crossing
 # check, and at least one of the others must meet every clock

@@ -7,7 +7,7 @@ XSTATE_PLANTED ?= rtl/regs/uad_regfile.sv:irq
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: xstate xstate-planted
+.PHONY: xstate xstate-subframe xstate-planted
 
 # $(1) run name, $(2) extra options of prepare_rtl.py, $(3) plusargs of the run
 define xstate_run
@@ -24,9 +24,15 @@ define xstate_run
 	  | head -40
 endef
 
+# CI stops 20 us after the first subframe start; the full-size target runs on through one
+# processed subframe and its report, which takes about 14 minutes
 xstate:
-	$(call xstate_run,core)
+	$(call xstate_run,core,,+first_subframe_only)
 	grep -q "^xstate: PASSED" $(XSTATE_BUILD)/core/run.log
+
+xstate-subframe:
+	$(call xstate_run,subframe)
+	grep -q "^xstate: PASSED" $(XSTATE_BUILD)/subframe/run.log
 
 # The same run with the reset of one control flop removed must fail. It stops 20 us after the
 # first subframe start, long after the planted flop has shown up.
