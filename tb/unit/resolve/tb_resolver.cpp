@@ -376,10 +376,10 @@ class Bench {
         }
       }
     }
-    // Data left on the port while the enable is low must not be written. It is left on bins 32 to
-    // 39 (lags 0 to 63) of code 0 onto code 1 of carrier 0, which most probes use, because the
-    // diagonal row of code 0 is never read.
-    dut_->bound_addr = 8 + 4;
+    // Data left on the port while the enable is low must not be written. It is left on bins 0 to 7
+    // of code 0 onto code 1 of carrier 0, whose bin 3 the case of every pair-bound row reads for
+    // that pair, because the diagonal row of code 0 is never read.
+    dut_->bound_addr = 8;
     dut_->bound_wdata = ~uint64_t(0);
     tick();
     store_ = bounds;

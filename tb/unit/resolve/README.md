@@ -14,7 +14,7 @@ The bench plays the correlator array. It sets a new lane result every 128 cycles
 
 ## Resolver bench
 
-The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, because the store has no reset and the register file's clear is not part of the bench, then only the rows that change). A row is 64 lag bins of 8 positions in eight 64-bit words at 512 c + 64 j + 8 k + v, bin 8v + i in byte i of word v, written one word per cycle with an idle cycle after every fifth, and the bench does not build when `bound_wdata` is not one such word. After the writes it leaves all-ones data on word 4 of row 1 (bins 32 to 39 of code 0 onto code 1 of carrier 0) with the enable low, because most probes read those bins and a write without the enable then shows, while the diagonal row 0 is never read. It then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
+The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, because the store has no reset and the register file's clear is not part of the bench, then only the rows that change). A row is 64 lag bins of 8 positions in eight 64-bit words at 512 c + 64 j + 8 k + v, bin 8v + i in byte i of word v, written one word per cycle with an idle cycle after every fifth, and the bench does not build when `bound_wdata` is not one such word. After the writes it leaves all-ones data on word 0 of row 1 (bins 0 to 7 of code 0 onto code 1 of carrier 0) with the enable low, because the case of every pair-bound row reads bin 3 of that row and a write without the enable then shows, while the diagonal row 0 is never read. It then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
 
 Each subframe is also checked against itself before the RTL is: the reference must give every hand-worked status, counted window and floor value, and the model's `resolve_profile` and `leakage_guard` must give the same words, levels, counted windows and p_far as the reference. These disagreements are printed in full, with their count at the end. A disagreement of the RTL prints at most three lines per subframe, so every failing subframe is named in the log.
 
