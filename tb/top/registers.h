@@ -18,7 +18,7 @@ static const std::map<std::string, uint16_t> kRegisters = {
     {"MULTIPATH_WINDOW", 0x002B}, {"COLLISION_RATIO", 0x002C}, {"TIMING_FRACTION", 0x002D},
     {"LEAKAGE_RATIO", 0x002E}, {"FLOOR_SHIFT", 0x002F},    {"CENSOR", 0x0030},
     {"TIMING_OFFSET", 0x0031}, {"EXCESS_WINDOWS", 0x0032}, {"GUARD_SHARE", 0x0033},
-    {"FLOOR_MODE", 0x0034},
+    {"FLOOR_MODE", 0x0034},   {"FLOOR_FALL", 0x0035},
 };
 
 static const std::map<std::string, uint16_t> kTraceRegisters = {
