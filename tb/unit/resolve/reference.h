@@ -61,6 +61,7 @@ struct Settings {
   uint32_t excess_windows = uad::dsp::kExcessWindowsReset;
   uint32_t guard_share = uad::dsp::kGuardShareReset;
   uint32_t floor_mode = uad::dsp::kFloorModeReset;
+  uint32_t floor_fall = uad::dsp::kFloorFallReset;  // in 1/256 of F, 9 bits
   PairBounds bounds{};
 };
 
@@ -142,9 +143,13 @@ inline Entry resolve(const std::vector<uint64_t>& m, const Settings& s, FloorSta
   }
   const uint64_t level = s1 / n1;
 
-  // Floor. With FLOOR_MODE bit 0 the target is min(L, L'), and L' takes L in every case.
+  // Floor. A level below FLOOR_FALL / 256 of F takes F to L at once (the jump), which needs
+  // FLOOR_FALL x F > L x 2^16 exactly, a product of up to 53 bits. Otherwise with FLOOR_MODE bit 0
+  // the target is min(L, L'), and L' takes L in every case.
   uint64_t& floor = state.floor;
-  if (restart) {
+  const unsigned __int128 fall_side = static_cast<unsigned __int128>(s.floor_fall & 0x1FF) * floor;
+  const unsigned __int128 level_side = static_cast<unsigned __int128>(level) << 16;
+  if (restart || fall_side > level_side) {
     floor = level << 8;
   } else {
     const uint64_t target = (s.floor_mode & 1) ? std::min(level, state.previous) : level;

@@ -79,6 +79,8 @@ struct Subframe {
   std::vector<ExpectWindows> expect_windows;
   std::vector<ExpectLevel> expect_levels;
   bool quiet = false;  // no summary line, for long series of similar subframes
+  // FLOOR_FALL driven from the cycle after the start, to show that the start's value is used
+  int floor_fall_after_start = -1;
 };
 
 struct Written {
@@ -118,6 +120,7 @@ class Bench {
     dut_->excess_windows = 0;
     dut_->guard_share = 0;
     dut_->floor_mode = 0;
+    dut_->floor_fall = 0;
     dut_->bound_we = 0;
     dut_->bound_row = 0;
     for (int w = 0; w < ref::kBoundWords; w++) dut_->bound_wdata[w] = 0;
@@ -195,6 +198,7 @@ class Bench {
     dut_->excess_windows = s.excess_windows & 0x7;
     dut_->guard_share = s.guard_share & 0x1FF;
     dut_->floor_mode = s.floor_mode & 1;
+    dut_->floor_fall = s.floor_fall & 0x1FF;
     dut_->seq = ++seq_;
     case_failures_ = 0;
     entries_.clear();
@@ -204,6 +208,7 @@ class Bench {
     dut_->start = 1;
     tick();
     dut_->start = 0;
+    if (sf.floor_fall_after_start >= 0) dut_->floor_fall = sf.floor_fall_after_start & 0x1FF;
     tick();
     tick();
 
@@ -420,6 +425,7 @@ class Bench {
     settings.excess_windows = sf.settings.excess_windows;
     settings.guard_share = sf.settings.guard_share;
     settings.floor_mode = sf.settings.floor_mode;
+    settings.floor_fall = sf.settings.floor_fall;
     std::array<uad::dsp::CodeResult, 8> results{};
     bool enabled[8];
     for (int k = 0; k < 8; k++) {
@@ -516,6 +522,7 @@ ref::Settings defaults() {
   s.excess_windows = uad::dsp::kExcessWindowsReset;
   s.guard_share = uad::dsp::kGuardShareReset;
   s.floor_mode = uad::dsp::kFloorModeReset;
+  s.floor_fall = uad::dsp::kFloorFallReset;
   return s;
 }
 
@@ -566,6 +573,7 @@ Subframe random_subframe(std::mt19937_64& rng, const std::string& name, int npos
   sf.settings.excess_windows = static_cast<uint32_t>(rng() % 8);
   sf.settings.guard_share = static_cast<uint32_t>(rng() % 512);
   sf.settings.floor_mode = static_cast<uint32_t>(rng() % 2);
+  sf.settings.floor_fall = static_cast<uint32_t>(rng() % 512);
   return sf;
 }
 
@@ -755,7 +763,24 @@ Subframe floor_case(const std::string& name, uint32_t mode, std::array<uint64_t,
   sf.settings = defaults();
   sf.settings.floor_shift = 2;
   sf.settings.floor_mode = mode;
+  sf.settings.floor_fall = 0;
   for (int k = 0; k < 4; k++) sf.profile[0][k] = std::vector<uint64_t>(kMaxPositions, levels[k]);
+  return sf;
+}
+
+// Flat profiles at given levels on the eight codes of carrier 0, FLOOR_SHIFT 3
+Subframe jump_case(const std::string& name, uint32_t fall, uint32_t mode, const std::array<uint64_t, 8>& levels,
+                   uint8_t restart) {
+  Subframe sf;
+  sf.name = name;
+  sf.carriers = 0x1;
+  sf.codes = {0xFF, 0, 0};
+  sf.restart = {restart, 0, 0};
+  sf.settings = defaults();
+  sf.settings.floor_shift = 3;
+  sf.settings.floor_mode = mode;
+  sf.settings.floor_fall = fall;
+  for (int k = 0; k < 8; k++) sf.profile[0][k] = std::vector<uint64_t>(kMaxPositions, levels[k]);
   return sf;
 }
 
@@ -879,6 +904,7 @@ int main(int argc, char** argv) {
     for (int i = 0; i < 8; i++) low.profile[0][0][60 + i] = 5000;
     low.settings.threshold = 0;
     low.settings.floor_shift = 7;
+    low.settings.floor_fall = 0;
     low.settings.collision_ratio = 511;
     cases.push_back(low);
   }
@@ -1194,7 +1220,7 @@ int main(int argc, char** argv) {
   cases.push_back(carrier_rows("bound row rewritten 2", 0x1, 0));
   cases.push_back(carrier_rows("bound row rewritten 3", 0x1, 100));
 
-  // Floor with its previous level L', FLOOR_SHIFT 2 and flat profiles. Code 0 rises for one
+  // Floor of release 3.0 (FLOOR_FALL 0) with its previous level L', FLOOR_SHIFT 2 and flat profiles. Code 0 rises for one
   // subframe twice and F stays, then the rise holds. Code 1 restarts on its rise, so L' is 4000
   // and the next 2000 pulls F down. Code 2 is disabled while its profile rises, so its L' stays at
   // 1000 and its first rise holds F. Code 3 falls at once. Then FLOOR_MODE 0 moves F on a one-
@@ -1219,6 +1245,66 @@ int main(int argc, char** argv) {
       }
       cases.push_back(sf);
     }
+  }
+
+  // Floor jump, F = L << 8 when FLOOR_FALL x F > L x 2^16, on flat profiles with FLOOR_SHIFT 3.
+  // Step 1 at FLOOR_FALL 192 from F = 256,000: L = 750 sits exactly on the boundary and takes the
+  // slow rule (248,000), L = 749 jumps. Code 2 has F = 25,824 with a fraction, so in step 2 L = 75
+  // jumps (192 x 25,824 > 75 x 2^16) where a compare on F >> 8 would not. Codes 3 and 4 do the same
+  // at the top of F (F = (2^36 - 1) << 8): 0.75 (2^36 - 1) lies between 51,539,607,551 (jump) and
+  // 51,539,607,552. Codes 5 and 6 restart in step 1 on a rise and on a small fall, and code 7 jumps
+  // in step 1 and falls slowly after it. After each jump the next step follows release 3.0's rule
+  // (code 1 holds in step 2 on a rise with FLOOR_MODE 1). Step 3 has FLOOR_FALL 0 and every level
+  // falls to a tenth or less without a jump. Step 4 (FLOOR_FALL 256, FLOOR_MODE 0) jumps when F > 256 L,
+  // so L = F >> 8 jumps on codes 0 and 2, whose F has a fraction, and not on code 5, whose F is
+  // 300 << 8. Step 5 (FLOOR_FALL 511, the largest) jumps even on rises below 511 / 256 of F: code 0
+  // rises to 1,662, the largest L that jumps, and code 1 to 146, one above its largest. Code 3's
+  // 511 x F needs all 53 bits of the product. Step 6 is release 3.0's rule after those jumps with
+  // FLOOR_MODE 0.
+  {
+    constexpr uint64_t top = (uint64_t(1) << 36) - 1;
+    const std::array<uint64_t, 8> levels[7] = {
+        {1000, 1000, 101, top, top, 1000, 1000, 1000},
+        {750, 749, 100, 51539607552, 51539607551, 3000, 900, 500},
+        {750, 800, 75, 51539607552, 51539607551, 3000, 900, 480},
+        {75, 74, 7, top / 16, 100, 300, 90, 48},
+        {833, 73, 66, top, 45097156620, 300, 799, 1000},
+        {1662, 146, 131, top, 45097156619, 598, 1594, 1021},
+        {1500, 65, 117, top - 5, 40587440957, 538, 1434, 514}};
+    const uint32_t falls[7] = {192, 192, 192, 0, 256, 511, 192};
+    const uint32_t modes[7] = {1, 1, 1, 1, 0, 1, 0};
+    const uint8_t restarts[7] = {0xFF, 0x60, 0, 0x22, 0, 0, 0};
+    const uint64_t floors[7][8] = {
+        {256000, 256000, 25856, 17592186044160, 17592186044160, 256000, 256000, 256000},
+        {248000, 191744, 25824, 17042430230304, 13194139533056, 768000, 230400, 128000},
+        {241000, 191744, 19200, 16561393893180, 13194139533056, 768000, 230400, 127360},
+        {213275, 18944, 17024, 14628658609972, 11544872094624, 76800, 204480, 112976},
+        {213248, 18688, 16896, 14999099539245, 11544872094636, 76800, 204488, 130854},
+        {425472, 18688, 33536, 17592186044160, 11544872094464, 153088, 408064, 146497},
+        {420288, 18432, 33088, 17592186044000, 11400561193280, 151168, 402944, 144632}};
+    for (int i = 0; i < 7; i++) {
+      Subframe sf = jump_case("floor jump " + std::to_string(i) + ", floor fall " + std::to_string(falls[i]) +
+                                  ", mode " + std::to_string(modes[i]),
+                              falls[i], modes[i], levels[i], restarts[i]);
+      for (int k = 0; k < 8; k++) sf.expect_levels.push_back(ExpectLevel{0, k, levels[i][k], floors[i][k]});
+      cases.push_back(sf);
+    }
+
+    // FLOOR_FALL is taken at the start. Every code falls to half with 192 at the start and 0 after it,
+    // so every code jumps, then rises by half with 0 at the start and 511 after it, which would jump.
+    const std::array<uint64_t, 8> half = {820, 36, 64, top / 2, 22266721080, 295, 787, 282};
+    const std::array<uint64_t, 8> rise = {1230, 54, 96, top, 33400081620, 442, 1180, 423};
+    const uint64_t jumped[8] = {209920, 9216, 16384, 8796093021952, 5700280596480, 75520, 201472, 72192};
+    Subframe latched = jump_case("floor fall taken at the start 192", 192, 1, half, 0);
+    latched.floor_fall_after_start = 0;
+    Subframe held = jump_case("floor fall taken at the start 0", 0, 1, rise, 0);
+    held.floor_fall_after_start = 511;
+    for (int k = 0; k < 8; k++) {
+      latched.expect_levels.push_back(ExpectLevel{0, k, half[k], jumped[k]});
+      held.expect_levels.push_back(ExpectLevel{0, k, rise[k], jumped[k]});
+    }
+    cases.push_back(latched);
+    cases.push_back(held);
   }
 
   // Every row of the store: bin b of row r = 64c + 8j + k holds 1 + (r + 7b) mod 192, so no two rows

@@ -26,7 +26,7 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 | edge before window, edge at position 0 | T64 = 32q when the previous metric reaches the level or q = 0 |
 | edge at the first search position, flat front | the search starts two positions before p*, and a front already above the level gives T64 = 32q |
 | timing offset 700 and -700, held at zero | TIMING_OFFSET of either sign added before the one rounding, and a negative T8 held at 0 |
-| peak below the floor | a raised floor puts the level above every metric, so T64 = 32p* |
+| peak below the floor | a raised floor (FLOOR_FALL 0, so it falls slowly) puts the level above every metric, so T64 = 32p* |
 | timing fraction above 1.0 | the fraction is held at 1.0, so q is the first position at the peak |
 | collision gap 40 and 39 | a window exactly MULTIPATH_WINDOW (its reset value) away collides, one position closer does not |
 | collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
@@ -47,14 +47,16 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 | pair bounds by carrier | rows of one carrier never act on another, a row from code k onto code j is not used for j onto k, and bounds of 0 mean no guard |
 | bound row rewritten 1 to 3 | a row written between subframes is used from the next start, back and forth |
 | every pair-bound row | all 192 rows hold distinct bytes in every bin, and for each ordered pair (j, k) on all three carriers code k is exactly at its limit B x 1000 (guarded) and in a second subframe one above (kept), 112 subframes |
-| floor mode 1 and 0, steps 0 to 7 | a one-subframe rise leaves F alone, a rise that holds moves it, a fall moves it at once, a restart sets L', a disabled code keeps its L' while its profile rises, and FLOOR_MODE 0 follows L |
+| floor mode 1 and 0, steps 0 to 7 | with FLOOR_FALL 0, a one-subframe rise leaves F alone, a rise that holds moves it, a fall moves it at once, a restart sets L', a disabled code keeps its L' while its profile rises, and FLOOR_MODE 0 follows L |
+| floor jump 0 to 6 | FLOOR_FALL x F > L x 2^16 with F and L on flat profiles: exactly on the boundary no jump and one below a jump at 192, a floor with a fraction that jumps where F >> 8 would not, the boundary at the top of F, restarts on a rise and a small fall, FLOOR_FALL 0 with falls to a tenth, 256 with L = F >> 8, 511 with the largest rise that jumps and one above it and a product that needs all 53 bits, release 3.0's rule in the subframe after each jump in FLOOR_MODE 1 and 0 |
+| floor fall taken at the start 192 and 0 | FLOOR_FALL changed in the cycle after the start (192 to 0, 0 to 511) does not change that subframe's floors |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept, with the background and M0 worked out for the window (four of 1,008 with M0 = 252 at W = 128, four of 1,000 with M0 = 250 at W = 141) |
 | floor 0 to 5, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step held for two subframes, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
 | all codes disabled, one carrier, no carrier | eight zero entries, one carrier only, and `done` with no entry |
 | full-scale metrics, large settings | every metric at 2^36 - 1, and every setting at the top of its field with every bound at 255 |
 
-The random subframes draw EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
+The random subframes draw EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE and FLOOR_FALL over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
 
 ## Resolver throughput
 
