@@ -29,7 +29,7 @@ $(MODEL_BUILD)/tests/%: model/tests/%.cpp model/tests/check.h model/tests/fronte
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_BUILD)/libuadmodel.a -o $@
 
 # Every test binary and every driver case must pass, and at least one case must exist
-cmodel-test: cmodel cmodel-release2 $(MODEL_TEST_BINS)
+cmodel-test: cmodel cmodel-release2 cmodel-release3 $(MODEL_TEST_BINS)
 	@test -n "$(MODEL_CASES)" || { echo "cmodel-test: no cases in tests/cases/model"; exit 1; }
 	@set -e; for test in $(MODEL_TEST_BINS); do timeout 60 $$test; done
 	@set -e; for case in $(MODEL_CASES); do \

@@ -172,6 +172,7 @@ class Runner {
   }
 
   const std::vector<uad::SubframeReport>& reports() const { return model_->reports; }
+  const std::vector<uad::LevelTap>& levels() const { return model_->levels; }
 
  private:
   std::string name_;
@@ -489,23 +490,44 @@ void print_reports(const std::vector<uad::SubframeReport>& reports, FILE* out) {
   }
 }
 
+// One line per level tap. A tap counts as a jump when F became L << 8 without a restart from a
+// floor more than one step of 1/256 away, which release 3.0's rule cannot do at FLOOR_SHIFT 1 to 7.
+int print_levels(const std::vector<uad::LevelTap>& levels, FILE* out) {
+  std::map<std::pair<int, int>, uint64_t> floors;
+  int jumps = 0;
+  for (const auto& tap : levels) {
+    auto key = std::make_pair(tap.carrier, tap.code);
+    auto before = floors.find(key);
+    bool jump = !tap.restart && before != floors.end() && tap.floor == tap.level << 8 &&
+                (before->second > tap.floor + 1 || before->second < tap.floor);
+    jumps += jump;
+    fprintf(out, "level seq=%u carrier=%d code=%d L=%llu F=%llu E=%llu restart=%d%s\n", tap.seq, tap.carrier, tap.code,
+            (unsigned long long)tap.level, (unsigned long long)tap.floor, (unsigned long long)tap.effective,
+            int(tap.restart), jump ? " jump" : "");
+    floors[key] = tap.floor;
+  }
+  return jumps;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   bool verbose = false;
   bool reports = false;
+  bool levels = false;
   std::vector<std::string> files;
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (option == "-v") verbose = true;
     else if (option == "--reports") reports = true;
+    else if (option == "--levels") levels = true;
     else if (option.rfind("-", 0) == 0) {
-      fprintf(stderr, "usage: model_cases [-v] [--reports] CASE...\n");
+      fprintf(stderr, "usage: model_cases [-v] [--reports] [--levels] CASE...\n");
       return 2;
     } else files.push_back(option);
   }
   if (files.empty()) {
-    fprintf(stderr, "usage: model_cases [-v] [--reports] CASE...\n");
+    fprintf(stderr, "usage: model_cases [-v] [--reports] [--levels] CASE...\n");
     return 2;
   }
 
@@ -528,6 +550,7 @@ int main(int argc, char** argv) {
       runner.fail(error.what());
     }
     if (reports) print_reports(runner.reports(), stdout);
+    if (levels) printf("model_cases: %s floor jumps %d\n", name.c_str(), print_levels(runner.levels(), stdout));
     std::string skipped;
     for (const auto& [what, count] : runner.skipped) skipped += " " + what + " x" + std::to_string(count);
     int detections = 0;

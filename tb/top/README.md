@@ -152,6 +152,9 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | busy_case2_ghosts | a +10 dB Case 2 access accepted and not collided at MULTIPATH_WINDOW 40, its ghosts on other codes guarded |
 | busy_noise_step | a +6 dB noise step at the start of SEQ 4, no false alarm on the seven silent codes in SEQ 4 to 6 |
 | busy_bounds_copy | full load, with a commit of code words and pair bounds armed during SEQ 2: SEQ 2 is guarded with the old bounds although SEQ 3 starts before its last carrier's guard (`expect_guard_after_start`), and SEQ 3 with the new |
+| floor_jump_noise_step | a +6 dB noise step in SEQ 3 to 5 that ends: every floor of carrier 1 jumps in SEQ 6, and a -12 dB access is detected in SEQ 6 to 8 with no false alarm on the other codes |
+| floor_jump_after_strong | four +10 dB accesses on code 0 of carrier 1 in SEQ 2 to 5: every floor of the carrier jumps in SEQ 6, and a -12 dB access on code 5 is detected in SEQ 6 to 8 |
+| release3_floor | FLOOR_FALL 0 after a noise step that ends and after three strong accesses, whose reports equal those of release 3.0's model |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
 
 ### Trace, reset and USB clock cases
@@ -276,6 +279,10 @@ A `frames` file is read by the stimulus library (`model/stimulus.cpp`) with the 
 `make tb-model` runs the cases on the bit-exact model without the RTL (`tb/top/model_cases.cpp`), for cases whose RTL is not written yet. It reads the same case language and sends the same link words (`frontend.h`, or the stimulus library with `frames`), but the model decides every instant itself, as in the netlist build, and each host command reaches it 3 slots (0.4 us) after the one before. It judges `expect_report` and the `expect=` and `status=` of reads and writes against the model. Trace commands, USB clock stops, the release timing of resets and the RTL-side checks (`budget`, `expect_watch`, `expect_first` and the like) are counted as not modelled in each case's line. `relock_across_start` is left out, because its masks come from the lock instants of the RTL's receivers, and the model alone locks by its own rule and reports 0xFF there. `trace_raw_100ms` is left out for its length.
 
 `make cmodel-release2` (part of `make cmodel-test`) runs `release2_guard` this way and compares every report line, entry words included, with `tests/cases/model/release2_guard.reports`. `scripts/gen_release2_reports.sh` made that file: it checks out 71b57ea in a scratch worktree, builds that model and stimulus library, drops the scenario keys that release 2.0 does not know (which leaves its own guard), and runs the same runner on it. The two models give the same 24 entries because the settings reduce the new guard to the old one. With one bound per victim code in every bin, EXCESS_WINDOWS 1 and GUARD_SHARE 256 the limit is THRESHOLD x E_k + B_k x (sum of the other codes' strongest-window excess), which is release 2.0's G_k as long as the sum stays below the old 2^40 clamp and every bound is below 256 (the largest of this bank is 20), because a pair-bound byte holds 8 bits where LEAKAGE_BOUND held 9. FLOOR_MODE 0 is the old floor, MULTIPATH_WINDOW 32 the old default, and the collision window judged at its own position meets the same limit when the bins are flat.
+
+`make cmodel-release3` (also part of `make cmodel-test`) does the same for the floor of release 3.0. It runs `release3_floor`, whose scenario writes FLOOR_FALL 0, and compares its reports with `tests/cases/model/release3_floor.reports`, which `scripts/gen_release3_reports.sh` made from the model of release 3.0 (08f9cc2, exported with `git archive` into a scratch folder) with the `floor_fall` line dropped from the scenario. The rule also runs the case with `--levels` and fails when the model counts a floor jump. The scenario has a noise step that ends and three strong accesses, each followed by a weak access, so the jump would change its statuses: with FLOOR_FALL left at its reset value the model detects the weak access in SEQ 5, 6 and 10, where release 3.0 misses it, and counts 16 jumps.
+
+`model_cases --levels` prints every level tap (L, F and E) and the number of floor jumps, a tap whose F became L << 8 without a restart from a floor more than one step of 1/256 away. Release 3.0's rule cannot do that at FLOOR_SHIFT 1 to 7, but at FLOOR_SHIFT 0 every update would count.
 
 ## Netlist build
 
