@@ -152,7 +152,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | busy_case2_ghosts | a +10 dB Case 2 access accepted and not collided at MULTIPATH_WINDOW 40, its ghosts on other codes guarded |
 | busy_noise_step | a +6 dB noise step at the start of SEQ 4, no false alarm on the seven silent codes in SEQ 4 to 6 |
 | busy_bounds_copy | full load, with a commit of code words and pair bounds armed during SEQ 2: SEQ 2 is guarded with the old bounds although SEQ 3 starts before its last carrier's guard (`expect_guard_after_start`), and SEQ 3 with the new |
-| floor_jump_noise_step | a +6 dB noise step in SEQ 3 to 5 that ends: every floor of carrier 1 jumps in SEQ 6, and a -12 dB access is detected in SEQ 6 to 8 with no false alarm on the other codes |
+| floor_jump_noise_step | FLOOR_FALL read back as 0x1FF after a write of all ones, then a +6 dB noise step in SEQ 3 to 5 that ends: every floor of carrier 1 jumps in SEQ 6, and a -12 dB access is detected in SEQ 6 to 8 with no false alarm on the other codes |
 | floor_jump_after_strong | four +10 dB accesses on code 0 of carrier 1 in SEQ 2 to 5: every floor of the carrier jumps in SEQ 6, and a -12 dB access on code 5 is detected in SEQ 6 to 8 |
 | release3_floor | FLOOR_FALL 0 after a noise step that ends and after three strong accesses, whose reports equal those of release 3.0's model |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
