@@ -20,7 +20,7 @@ FAULTS = [
      "restart_set     <= after_reset ? '1 : restart;", "restart_set     <= restart;",
      "resolver", "level tap"),
     ("stale floor after reset", RESOLVER,
-     "floor_valid[slot] ? floor_rdata[43:0] : 44'd0", "floor_rdata[43:0]",
+     "floor_old    <= floor_valid[slot] ? floor_rdata[43:0] : 44'd0", "floor_old    <= floor_rdata[43:0]",
      "resolver", "level tap"),
     ("tie goes to the later window", RESOLVER,
      "40'(window_sum) > energy_max", "40'(window_sum) >= energy_max",
@@ -201,6 +201,34 @@ BUSY_CELL = [
      "write data of the pair-bound store, words 8 to 15 holding bins 32 to 63"),
 ]
 
+# Faults in the floor jump, each with the part of the jump that its line forms
+FLOOR_JUMP = [
+    ("floor jump on the boundary", RESOLVER,
+     "guard_mul_product[52:0] > {1'b0, level, 16'd0}", "guard_mul_product[52:0] >= {1'b0, level, 16'd0}",
+     "resolver", "floor jump 1",
+     "the strict compare FLOOR_FALL x F > L x 2^16"),
+    ("floor jump product cut to 52 bits", RESOLVER,
+     "guard_mul_product[52:0] > {1'b0, level, 16'd0}", "53'(guard_mul_product[51:0]) > {1'b0, level, 16'd0}",
+     "resolver", "floor jump 5",
+     "the 53-bit product of FLOOR_FALL and F"),
+    ("floor jump at a fixed share", RESOLVER,
+     "guard_mul_b     <= floor_fall_set;", "guard_mul_b     <= 9'd256;",
+     "resolver", "floor jump 3",
+     "FLOOR_FALL as the multiplier of the jump compare"),
+    ("restart only with a jump", RESOLVER,
+     "if (restart_now || floor_jump) floor_new", "if (restart_now && floor_jump) floor_new",
+     "resolver", "floor jump 1",
+     "the restart and the jump as separate ways to F = L << 8"),
+    ("floor fall not latched at start", RESOLVER,
+     "guard_mul_b     <= floor_fall_set;", "guard_mul_b     <= floor_fall;",
+     "resolver", "floor fall taken at the start",
+     "FLOOR_FALL latched at start"),
+    ("stale floor in the jump product", RESOLVER,
+     "guard_mul_a     <= 53'(floor_valid[slot] ? floor_rdata[43:0] : 44'd0);", "guard_mul_a     <= 53'(floor_rdata[43:0]);",
+     "resolver", "level tap",
+     "F read as 0 for a floor not written since reset"),
+]
+
 # Faults shown to change nothing that the resolver puts out. Each stays listed with its reason and
 # is still planted: its original text must be found, and a bench that catches it disproves the
 # reason, which fails the script.
@@ -256,7 +284,7 @@ def main():
     make = os.environ.get("MAKE", "make")
     only = sys.argv[1:]
     rows = ([("fault",) + row + (None,) for row in FAULTS] + [("fault",) + row for row in BUSY_CELL]
-            + [("equivalent",) + row for row in EQUIVALENT])
+            + [("equivalent",) + row for row in EQUIVALENT] + [("fault",) + row for row in FLOOR_JUMP])
 
     # Every original text must be found exactly once before anything is built, so that a fault
     # whose line has changed stops the run instead of passing unplanted
