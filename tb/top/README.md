@@ -391,6 +391,7 @@ The last two faults add the later subframe to the model's taps as well. The earl
 |---|---|---|---|
 | `make mutant-check` in CI (`.ci/run`) at cdbe3ae | ci: m02, m03, m17, m24 | all four (link-test, resolve-test, pins-check, top-test) | none |
 | `make mutant-full` in the release run, `make full` at 07d9726 | full: m04 to m10, m12, m14 to m16, m18 to m21, m25, m26, m28 to m34 | all 24 | none |
+| `scripts/mutate.py run --id m52 --id m53 --id m54 --id m55` at 0ca5b66, after the table rows were committed | full: m52 to m55 (floor jump and floor lines of the resolver) | all four by resolve-test, 69 to 74 s each after a 73 s baseline | none |
 
 The full rows were caught by these checks:
 
