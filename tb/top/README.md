@@ -282,6 +282,8 @@ A `frames` file is read by the stimulus library (`model/stimulus.cpp`) with the 
 
 `make cmodel-release3` (also part of `make cmodel-test`) does the same for the floor of release 3.0. It runs `release3_floor`, whose scenario writes FLOOR_FALL 0, and compares its reports with `tests/cases/model/release3_floor.reports`, which `scripts/gen_release3_reports.sh` made from the model of release 3.0 (08f9cc2, exported with `git archive` into a scratch folder) with the `floor_fall` line dropped from the scenario. The rule also runs the case with `--levels` and fails when the model counts a floor jump. The scenario has a noise step that ends and three strong accesses, each followed by a weak access, so the jump would change its statuses: with FLOOR_FALL left at its reset value the model detects the weak access in SEQ 5, 6 and 10, where release 3.0 misses it, and counts 16 jumps.
 
+The three cases also run on the RTL, each bit exact against the model with its level taps, so every jump's F is compared: on the merge of the jump's RTL (1d17d39) `make tb-short TB_JOBS=2` passed 72 of 72 in 23 minutes, with `floor_jump_noise_step`, `floor_jump_after_strong` and `release3_floor` at 59 to 61 s each.
+
 `model_cases --levels` prints every level tap (L, F and E) and the number of floor jumps, a tap whose F became L << 8 without a restart from a floor more than one step of 1/256 away. Release 3.0's rule cannot do that at FLOOR_SHIFT 1 to 7, but at FLOOR_SHIFT 0 every update would count.
 
 ## Netlist build

@@ -79,7 +79,7 @@ The release 2.0 resolver, with its single-window excess and one bound per code, 
 
 The busy-cell rows (`BUSY_CELL`) carry the part of the resolver that their line forms: the lag bin offset, its two end clamps and its width, GUARD_SHARE and its clamp, the largest term, the position of the far window and its tie, the EW separation, the threshold compare and the tie of the further windows, both ends of the R clamp, the code's own row, the floor target, L' on a restart and for a disabled code, and the pair-bound store's write address, write enable, write data words and read address. `make resolve-faults` on b7fa113 caught 52 of 52, each by its named check, in 15 minutes (guard share 64 and excess at the threshold were named afterwards and caught again by `plant_faults.py 34 39`).
 
-The floor jump rows (`FLOOR_JUMP`) carry the strict compare (planted as `>=`), the 53-bit product (cut to 52 bits), FLOOR_FALL as the multiplier (a fixed 256 in its place), the restart and the jump as separate ways to F = L << 8 (the restart taken only with a jump), FLOOR_FALL latched at start (the input used directly) and the zero floor of a code not written since reset in the product. `plant_faults.py 3 54 55 56 57 58 59` on the merge of the jump's RTL (feae77e with the rows added) caught all seven, each by its named check, in 90 s. The jump's product reads the same floor word as `floor_old`, so the original text of fault 3 now names the `floor_old` line, because the script stops when a text is found twice.
+The floor jump rows (`FLOOR_JUMP`) carry the strict compare (planted as `>=`), the 53-bit product (cut to 52 bits), FLOOR_FALL as the multiplier (a fixed 256 in its place), the restart and the jump as separate ways to F = L << 8 (the restart taken only with a jump), FLOOR_FALL latched at start (the input used directly) and the zero floor of a code not written since reset in the product. `plant_faults.py 3 54 55 56 57 58 59` on the merge of the jump's RTL (feae77e with the rows added) caught all seven, each by its named check, in 90 s. `make resolve-faults` on 1d17d39 then caught 58 of 58, each by its named check, with both equivalent faults not caught, in 18 minutes. The jump's product reads the same floor word as `floor_old`, so the original text of fault 3 now names the `floor_old` line, because the script stops when a text is found twice.
 
 Two faults change nothing that the resolver puts out, so they stay listed (`EQUIVALENT`) with the reason, and another fault was drawn for each area. The script still plants them and fails if the bench catches one, which would disprove its reason.
 
