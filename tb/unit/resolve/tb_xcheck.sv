@@ -94,6 +94,7 @@ module tb_xcheck;
     .excess_windows   (uad_pkg::EXCESS_WINDOWS_RESET),
     .guard_share      (uad_pkg::GUARD_SHARE_RESET),
     .floor_mode       (uad_pkg::FLOOR_MODE_RESET),
+    .floor_fall       (uad_pkg::FLOOR_FALL_RESET),
     .bound_we         (bound_we),
     .bound_addr       (bound_addr),
     .bound_wdata      ({2{32'h0102_0304}}),

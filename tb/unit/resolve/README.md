@@ -26,7 +26,7 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 | edge before window, edge at position 0 | T64 = 32q when the previous metric reaches the level or q = 0 |
 | edge at the first search position, flat front | the search starts two positions before p*, and a front already above the level gives T64 = 32q |
 | timing offset 700 and -700, held at zero | TIMING_OFFSET of either sign added before the one rounding, and a negative T8 held at 0 |
-| peak below the floor | a raised floor puts the level above every metric, so T64 = 32p* |
+| peak below the floor | a raised floor (FLOOR_FALL 0, so it falls slowly) puts the level above every metric, so T64 = 32p* |
 | timing fraction above 1.0 | the fraction is held at 1.0, so q is the first position at the peak |
 | collision gap 40 and 39 | a window exactly MULTIPATH_WINDOW (its reset value) away collides, one position closer does not |
 | collision at the ratio, multipath window 0 | 256 s = COLLISION_RATIO x s_max collides, and with a zero window the access collides with itself |
@@ -47,16 +47,16 @@ The guard and excess cases are probes. The aggressors sit on a level of 1024 wit
 | pair bounds by carrier | rows of one carrier never act on another, a row from code k onto code j is not used for j onto k, and bounds of 0 mean no guard |
 | bound row rewritten 1 to 3 | a row written between subframes is used from the next start, back and forth |
 | every pair-bound row | all 192 rows hold distinct bytes in every bin, and for each ordered pair (j, k) on all three carriers code k is exactly at its limit B x 1000 (guarded) and in a second subframe one above (kept), 112 subframes |
-| floor mode 1 and 0, steps 0 to 7 | a one-subframe rise leaves F alone, a rise that holds moves it, a fall moves it at once, a restart sets L', a disabled code keeps its L' while its profile rises, and FLOOR_MODE 0 follows L |
+| floor mode 1 and 0, steps 0 to 7 | with FLOOR_FALL 0, a one-subframe rise leaves F alone, a rise that holds moves it, a fall moves it at once, a restart sets L', a disabled code keeps its L' while its profile rises, and FLOOR_MODE 0 follows L |
+| floor jump 0 to 6 | FLOOR_FALL x F > L x 2^16 with F and L on flat profiles: exactly on the boundary no jump and one below a jump at 192, a floor with a fraction that jumps where F >> 8 would not, the boundary at the top of F, restarts on a rise and a small fall, FLOOR_FALL 0 with falls to a tenth, 256 with L = F >> 8, 511 with the largest rise that jumps and one above it and a product that needs all 53 bits, release 3.0's rule in the subframe after each jump in FLOOR_MODE 1 and 0 |
+| floor fall taken at the start 192 and 0 | FLOOR_FALL changed in the cycle after the start (192 to 0, 0 to 511) does not change that subframe's floors |
 | censor boundary | a metric with 256 m = CENSOR x M0 is kept, with the background and M0 worked out for the window (four of 1,008 with M0 = 252 at W = 128, four of 1,000 with M0 = 250 at W = 141) |
 | floor 0 to 5, restart while disabled | restarts, every FLOOR_SHIFT, a 4x noise step held for two subframes, a code off in the first subframe after reset |
 | npos 0 to 17 and above maximum | clamping, and a window longer than the profile cut to the profile |
 | all codes disabled, one carrier, no carrier | eight zero entries, one carrier only, and `done` with no entry |
 | full-scale metrics, large settings | every metric at 2^36 - 1, and every setting at the top of its field with every bound at 255 |
 
-The random subframes draw EXCESS_WINDOWS, GUARD_SHARE and FLOOR_MODE over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
-
-The reference keeps the floor of release 3.0 and has no floor jump. The random subframes (and every case built on them), the floor mode steps and the peak below the floor therefore write FLOOR_FALL 0, because at its reset value of 192 their levels fall below three quarters of the floor. The other cases run at the reset value, and the model check shows that no jump happens in them.
+The random subframes draw EXCESS_WINDOWS, GUARD_SHARE, FLOOR_MODE and FLOOR_FALL over their fields and the pair bounds per row (a quarter of the rows zero, the others 0 to 47 per bin).
 
 ## Resolver throughput
 
@@ -78,6 +78,8 @@ The release 2.0 resolver, with its single-window excess and one bound per code, 
 `plant_faults.py` holds each fault as the original text, the faulty text, the bench and a text that one of the bench's FAIL lines must contain, so that a fault counts as caught only by the check that names it. Before anything is built, every original text must be found exactly once in the RTL, and the script stops with an error naming each one that is not (seen with a row whose text is not in the resolver: exit 2, nothing planted). A fault that does not build or that its check does not catch makes the script fail.
 
 The busy-cell rows (`BUSY_CELL`) carry the part of the resolver that their line forms: the lag bin offset, its two end clamps and its width, GUARD_SHARE and its clamp, the largest term, the position of the far window and its tie, the EW separation, the threshold compare and the tie of the further windows, both ends of the R clamp, the code's own row, the floor target, L' on a restart and for a disabled code, and the pair-bound store's write address, write enable, write data words and read address. `make resolve-faults` on b7fa113 caught 52 of 52, each by its named check, in 15 minutes (guard share 64 and excess at the threshold were named afterwards and caught again by `plant_faults.py 34 39`).
+
+The floor jump rows (`FLOOR_JUMP`) carry the strict compare (planted as `>=`), the 53-bit product (cut to 52 bits), FLOOR_FALL as the multiplier (a fixed 256 in its place), the restart and the jump as separate ways to F = L << 8 (the restart taken only with a jump), FLOOR_FALL latched at start (the input used directly) and the zero floor of a code not written since reset in the product. `plant_faults.py 3 54 55 56 57 58 59` on the merge of the jump's RTL (feae77e with the rows added) caught all seven, each by its named check, in 90 s. `make resolve-faults` on 1d17d39 then caught 58 of 58, each by its named check, with both equivalent faults not caught, in 18 minutes. The jump's product reads the same floor word as `floor_old`, so the original text of fault 3 now names the `floor_old` line, because the script stops when a text is found twice.
 
 Two faults change nothing that the resolver puts out, so they stay listed (`EQUIVALENT`) with the reason, and another fault was drawn for each area. The script still plants them and fails if the bench catches one, which would disprove its reason.
 
