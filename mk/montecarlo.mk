@@ -44,3 +44,8 @@ $(MC_BUILD)/edge_study: model/edge_study.cpp model/stimulus.h $(MODEL_HEADERS) $
 # Pair bounds of the Monte Carlo code banks and the guard limits they give (runs/montecarlo/attempts.sh)
 $(MC_BUILD)/guard_study: model/guard_study.cpp model/stimulus.h $(MODEL_HEADERS) $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB)
 	$(MC_CXX) $(MC_CXXFLAGS) -Imodel $< $(MC_BUILD)/libuadstim.a $(MC_MODEL_LIB) -o $@
+
+# Floor and level taps around the end of a noise step and a run of strong accesses (runs/montecarlo/attempts.sh)
+$(MC_BUILD)/floor_study: model/floor_study.cpp
+	@mkdir -p $(dir $@)
+	$(MC_CXX) $(MC_CXXFLAGS) $< -o $@

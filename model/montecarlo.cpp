@@ -1,5 +1,6 @@
 // Monte Carlo figures of the bit-exact detector model
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <chrono>
 #include <cmath>
@@ -24,6 +25,9 @@ namespace {
 
 constexpr int kWarmupSubframes = 4;
 constexpr int kEventSubframes = 8;  // subframes watched after a reset, rejoin or noise step
+constexpr int kStepSubframes = 16;  // length of a noise step whose end is watched
+// 256 L / F of steady noise, counted below each of these shares of the floor
+constexpr std::array<int, 7> kFallShares{{128, 160, 192, 208, 224, 240, 256}};
 
 // Noise is drawn only around the window, with room for the channelizer history
 constexpr int kNoiseMargin = 128;
@@ -66,9 +70,15 @@ struct Tally {
   uint64_t collided_alarms = 0;
   std::array<std::array<uint64_t, kCodes>, kCarriers> code_events{};
   std::array<std::array<uint64_t, kCodes>, kCarriers> code_chances{};
-  // After an event, per subframe index
+  // After an event, per subframe index, and after a noise step ends
   std::array<uint64_t, kEventSubframes> event_alarms{};
   std::array<uint64_t, kEventSubframes> event_chances{};
+  std::array<uint64_t, kEventSubframes> end_alarms{};
+  std::array<uint64_t, kEventSubframes> end_chances{};
+  // 256 L / F before the update on steady noise, restarts left out
+  uint64_t fall_samples = 0;
+  double fall_smallest = 1e30;
+  std::array<uint64_t, kFallShares.size()> fall_below{};
   uint64_t events = 0;
   // Threshold sweep: 256 s_max / E of empty codes and of the accessed code
   std::vector<double> empty_ratio;
@@ -119,7 +129,12 @@ struct Tally {
     for (int i = 0; i < kEventSubframes; ++i) {
       event_alarms[i] += t.event_alarms[i];
       event_chances[i] += t.event_chances[i];
+      end_alarms[i] += t.end_alarms[i];
+      end_chances[i] += t.end_chances[i];
     }
+    fall_samples += t.fall_samples;
+    fall_smallest = std::min(fall_smallest, t.fall_smallest);
+    for (size_t i = 0; i < fall_below.size(); ++i) fall_below[i] += t.fall_below[i];
     events += t.events;
     empty_ratio.insert(empty_ratio.end(), t.empty_ratio.begin(), t.empty_ratio.end());
     access_ratio.insert(access_ratio.end(), t.access_ratio.begin(), t.access_ratio.end());
@@ -145,7 +160,9 @@ struct Tally {
   }
 };
 
-enum class Kind { kNoise, kAccess, kPair, kTriple, kEight, kAfterStrong, kPlaced, kReset, kRejoin, kNoiseStep };
+enum class Kind {
+  kNoise, kAccess, kPair, kTriple, kEight, kAfterStrong, kAfterStep, kPlaced, kReset, kRejoin, kNoiseStep
+};
 
 struct Experiment {
   std::string name;
@@ -160,6 +177,8 @@ struct Experiment {
   bool same_code = false;
   double delay_span = 0.0;  // latest first path in chips after the UpPTS start, 0 for W - 8
   bool hidden = false;  // placed access on a code cleared in CODE_ENABLE
+  int strong_count = 2;  // equal strong accesses beside the weaker one of a triple row
+  int run_length = 1;  // consecutive subframes with the strong access of an after row
 };
 
 struct Options {
@@ -262,6 +281,12 @@ class Stream {
     detector_.reports.clear();
     last_levels_.swap(detector_.levels);
     detector_.levels.clear();
+    fall_ratios_.clear();
+    for (const LevelTap& l : last_levels_) {
+      uint64_t& before = floor_before_[l.carrier * kCodes + l.code];
+      if (!l.restart && before > 0) fall_ratios_.push_back(65536.0 * double(l.level) / double(before));
+      before = l.floor;
+    }
     last_metrics_.swap(detector_.metrics);
     detector_.metrics.clear();
     return produced;
@@ -315,6 +340,7 @@ class Stream {
   Random& random() { return random_; }
   const CodeBank& bank() const { return bank_; }
   const std::vector<LevelTap>& levels() const { return last_levels_; }
+  const std::vector<double>& fall_ratios() const { return fall_ratios_; }
 
  private:
   static constexpr uint64_t kLead = 512;
@@ -367,6 +393,8 @@ class Stream {
   std::array<bool, 2> group_on_{{true, true}};
   std::vector<LevelTap> last_levels_;
   std::vector<MetricTap> last_metrics_;
+  std::vector<double> fall_ratios_;
+  std::array<uint64_t, kCarriers * kCodes> floor_before_{};
   uint64_t slot_ = 0;
   int subframe_ = 0;
   int config_ = 0;
@@ -381,7 +409,7 @@ class Stream {
 // Chunks
 
 void count_alarms(const SubframeReport& report, int skip_carrier, int skip_code, Tally& t,
-                  int event_index = -1) {
+                  int event_index = -1, bool step_end = false) {
   for (int c = 0; c < kCarriers; ++c) {
     for (int k = 0; k < kCodes; ++k) {
       if (c == skip_carrier && k == skip_code) continue;
@@ -392,8 +420,8 @@ void count_alarms(const SubframeReport& report, int skip_carrier, int skip_code,
       t.code_events[c][k] += alarm;
       t.code_chances[c][k] += 1;
       if (event_index >= 0 && event_index < kEventSubframes) {
-        t.event_alarms[event_index] += alarm;
-        t.event_chances[event_index] += 1;
+        (step_end ? t.end_alarms : t.event_alarms)[event_index] += alarm;
+        (step_end ? t.end_chances : t.event_chances)[event_index] += 1;
       }
     }
   }
@@ -552,8 +580,8 @@ void pair_trial(const Options& options, const Experiment& e, Stream& stream, Tal
   }
 }
 
-// Two equal accesses and a third below_db weaker, on three codes of one carrier. The weaker
-// one is counted in the weak fields and both stronger ones in the strong fields.
+// strong_count equal accesses and one more below_db weaker, on distinct codes of one carrier. The
+// weaker one is counted in the weak fields and the stronger ones in the strong fields.
 void triple_trial(const Options& options, const Experiment& e, Stream& stream, Tally& t) {
   Random& random = stream.random();
   Access first;
@@ -561,27 +589,41 @@ void triple_trial(const Options& options, const Experiment& e, Stream& stream, T
   first.code = random.below(kCodes);
   first.snr_db = e.snr_db;
   first.profile = e.profile;
+  std::vector<Access> strong{first};
+  auto taken = [&](int code) {
+    return std::any_of(strong.begin(), strong.end(), [&](const Access& a) { return a.code == code; });
+  };
+
+  // Draw order of release 3.0 for two strong codes, so that its trials repeat
   Access second = first;
   second.code = (first.code + 1 + random.below(kCodes - 1)) % kCodes;
+  strong.push_back(second);
+  while (int(strong.size()) < e.strong_count) {
+    Access next = first;
+    do next.code = random.below(kCodes);
+    while (taken(next.code));
+    strong.push_back(next);
+  }
   Access weak = first;
   weak.snr_db = e.snr_db - e.below_db;
   do weak.code = random.below(kCodes);
-  while (weak.code == first.code || weak.code == second.code);
-  double first_delay = random.uniform() * e.delay_span;
-  double second_delay = random.uniform() * e.delay_span;
+  while (taken(weak.code));
+  std::vector<Stream::Placed> placed;
+  for (const Access& a : strong) placed.push_back({a, random.uniform() * e.delay_span});
   double weak_delay = random.uniform() * e.delay_span;
+  placed.push_back({weak, weak_delay});
 
   SubframeReport report;
   t.subframes += 1;
   t.trials += 1;
-  if (!stream.run({{first, first_delay}, {second, second_delay}, {weak, weak_delay}}, 0.0, &report)) {
+  if (!stream.run(placed, 0.0, &report)) {
     t.missing_reports += 1;
     return;
   }
   const auto& entries = report.entries[first.carrier];
-  for (int code : {first.code, second.code}) {
-    t.strong_detected += entries[code].status == 1 || entries[code].status == 2;
-    t.strong_collided += entries[code].status == 2;
+  for (const Access& a : strong) {
+    t.strong_detected += entries[a.code].status == 1 || entries[a.code].status == 2;
+    t.strong_collided += entries[a.code].status == 2;
   }
   int weak_status = entries[weak.code].status;
   t.weak_collided += weak_status == 2;
@@ -592,17 +634,18 @@ void triple_trial(const Options& options, const Experiment& e, Stream& stream, T
     t.weak_timed += std::fabs(entries[weak.code].timing - expected) <= 2.0;
   }
   if (!options.dump.empty()) {
-    // status, s_max and E of the two strong codes and the weak one, for the guard study
+    // status, s_max and E of the strong codes and the weak one, for the guard study
     std::ostringstream line;
     line << e.name << " " << first.carrier;
-    for (int code : {first.code, second.code, weak.code}) {
+    for (const auto& p : placed) {
+      int code = p.access.code;
       line << " " << code << " " << entries[code].status << " " << entries[code].energy << " "
            << entries[code].floor;
     }
     t.dump.push_back(line.str());
   }
   for (int k = 0; k < kCodes; ++k) {
-    if (k == first.code || k == second.code || k == weak.code) continue;
+    if (k == weak.code || taken(k)) continue;
     t.silent_accepted += entries[k].status == 1;
     t.silent_chances += 1;
   }
@@ -641,18 +684,55 @@ void eight_trial(const Options& options, const Experiment& e, Stream& stream, Ta
   }
 }
 
-// Level taps of one subframe, one line per code
-void record_levels(const Experiment& e, int event, int index, const Stream& stream, Tally& t) {
+// Level taps of one subframe, one line per code. The phase names the part of the event, and the
+// carrier of the strong access is -1 for noise events.
+void record_levels(const Experiment& e, int event, int index, const char* phase, int strong_carrier,
+                   const Stream& stream, Tally& t) {
   for (const LevelTap& l : stream.levels()) {
     std::ostringstream line;
-    line << e.name << " " << event << " " << index << " " << l.carrier << " " << l.code << " "
-         << l.level << " " << l.floor << " " << l.effective;
+    line << e.name << " " << event << " " << index << " " << phase << " " << strong_carrier << " "
+         << l.carrier << " " << l.code << " " << l.level << " " << l.floor << " " << l.effective << " "
+         << l.restart;
     t.levels.push_back(line.str());
   }
 }
 
-// A strong access, then a weak access on another code of the same carrier in each of the next
-// kEventSubframes subframes, then four quiet subframes
+// A weak access on a random code, or on another code of strong_carrier, in each of the next
+// kEventSubframes subframes after an event. The subframe index of the level taps starts at first_index.
+void weak_accesses(const Options& options, const Experiment& e, Stream& stream, Tally& t, bool record,
+                   int event, int first_index, int strong_carrier, int strong_code) {
+  Random& random = stream.random();
+  SubframeReport report;
+  for (int i = 0; i < kEventSubframes; ++i) {
+    Access weak;
+    weak.profile = e.profile;
+    weak.snr_db = e.snr_db;
+    if (strong_carrier >= 0) {
+      weak.carrier = strong_carrier;
+      weak.code = (strong_code + 1 + random.below(kCodes - 1)) % kCodes;
+    } else {
+      weak.carrier = random.below(kCarriers);
+      weak.code = random.below(kCodes);
+    }
+    double delay = random.uniform() * e.delay_span;
+    t.subframes += 1;
+    t.after_trials[i] += 1;
+    if (!stream.run({{weak, delay}}, 0.0, &report)) {
+      t.missing_reports += 1;
+      continue;
+    }
+    if (record) record_levels(e, event, first_index + i, "after", strong_carrier, stream, t);
+    const ReportEntry& entry = report.entries[weak.carrier][weak.code];
+    if (entry.status == 1) {
+      t.after_detected[i] += 1;
+      double expected = first_path_t8(delay, options.settings.window_start, options.params);
+      t.after_timed[i] += std::fabs(entry.timing - expected) <= 2.0;
+    }
+  }
+}
+
+// A +10 dB access on one code in run_length consecutive subframes, then a weak access on another
+// code of the same carrier in each of the next kEventSubframes subframes, then four quiet subframes
 void after_strong_event(const Options& options, const Experiment& e, Stream& stream, Tally& t,
                         bool record, int event) {
   Random& random = stream.random();
@@ -663,32 +743,31 @@ void after_strong_event(const Options& options, const Experiment& e, Stream& str
   strong.profile = e.profile;
 
   SubframeReport report;
-  t.subframes += 1;
-  if (!stream.run({{strong, random.uniform() * e.delay_span}}, 0.0, &report)) t.missing_reports += 1;
-  if (record) record_levels(e, event, 0, stream, t);
-  for (int i = 0; i < kEventSubframes; ++i) {
-    Access weak = strong;
-    weak.snr_db = e.snr_db;
-    weak.code = (strong.code + 1 + random.below(kCodes - 1)) % kCodes;
-    double delay = random.uniform() * e.delay_span;
+  for (int i = 0; i < e.run_length; ++i) {
     t.subframes += 1;
-    t.after_trials[i] += 1;
-    if (!stream.run({{weak, delay}}, 0.0, &report)) {
-      t.missing_reports += 1;
-      continue;
-    }
-    if (record) record_levels(e, event, i + 1, stream, t);
-    const ReportEntry& entry = report.entries[weak.carrier][weak.code];
-    if (entry.status == 1) {
-      t.after_detected[i] += 1;
-      double expected = first_path_t8(delay, options.settings.window_start, options.params);
-      t.after_timed[i] += std::fabs(entry.timing - expected) <= 2.0;
-    }
+    if (!stream.run({{strong, random.uniform() * e.delay_span}}, 0.0, &report)) t.missing_reports += 1;
+    if (record) record_levels(e, event, i, "strong", strong.carrier, stream, t);
   }
+  weak_accesses(options, e, stream, t, record, event, e.run_length, strong.carrier, strong.code);
   for (int i = 0; i < 4; ++i) {
     t.subframes += 1;
     if (!stream.run({}, 0.0, &report)) t.missing_reports += 1;
+    if (record) record_levels(e, event, e.run_length + kEventSubframes + i, "quiet", strong.carrier, stream, t);
   }
+  t.events += 1;
+}
+
+// Noise 6 dB up for kStepSubframes subframes, then a weak access on a random code in each of the
+// next kEventSubframes subframes. The next event's step follows at once.
+void after_step_event(const Options& options, const Experiment& e, Stream& stream, Tally& t, bool record,
+                      int event) {
+  SubframeReport report;
+  for (int i = 0; i < kStepSubframes; ++i) {
+    t.subframes += 1;
+    if (!stream.run({}, 6.0, &report)) t.missing_reports += 1;
+    if (record) record_levels(e, event, i, "step", -1, stream, t);
+  }
+  weak_accesses(options, e, stream, t, record, event, kStepSubframes, -1, -1);
   t.events += 1;
 }
 
@@ -750,6 +829,11 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
           break;
         }
         count_alarms(report, -1, -1, t);
+        for (double ratio : stream.fall_ratios()) {
+          t.fall_samples += 1;
+          t.fall_smallest = std::min(t.fall_smallest, ratio);
+          for (size_t i = 0; i < kFallShares.size(); ++i) t.fall_below[i] += ratio < kFallShares[i];
+        }
         if (options.sweep) {
           for (int c = 0; c < kCarriers; ++c) {
             for (int k = 0; k < kCodes; ++k) t.empty_ratio.push_back(stream.ratio(c, k));
@@ -775,6 +859,10 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
 
       case Kind::kAfterStrong:
         after_strong_event(options, e, stream, t, !options.levels.empty() && chunk == 0 && n < 10, n);
+        break;
+
+      case Kind::kAfterStep:
+        after_step_event(options, e, stream, t, !options.levels.empty() && chunk == 0 && n < 10, n);
         break;
 
       case Kind::kPlaced:
@@ -804,14 +892,15 @@ void run_chunk(const Options& options, const Experiment& e, const LeakagePlaceme
       }
 
       case Kind::kNoiseStep: {
+        // The reports after the step starts and after it ends
         bool record = !options.levels.empty() && chunk == 0 && n < 10;
-        for (int i = 0; i < kEventSubframes; ++i) {
+        for (int i = 0; i < kStepSubframes; ++i) {
           count_alarms(next_report(stream, 6.0, t), -1, -1, t, i);
-          if (record) record_levels(e, n, i, stream, t);
+          if (record) record_levels(e, n, i, "step", -1, stream, t);
         }
-        for (int i = 0; i < 4; ++i) {
-          next_report(stream, 0.0, t);
-          if (record) record_levels(e, n, kEventSubframes + i, stream, t);
+        for (int i = 0; i < kEventSubframes; ++i) {
+          count_alarms(next_report(stream, 0.0, t), -1, -1, t, i, true);
+          if (record) record_levels(e, n, kStepSubframes + i, "after", -1, stream, t);
         }
         t.events += 1;
         break;
@@ -877,14 +966,25 @@ std::vector<Experiment> experiments(const Options& options) {
       }
     }
   }
-  // Three accesses on one carrier, two equal and one weaker
+  // Three accesses on one carrier, two equal and one weaker. The 9 dB rows carry bars and get
+  // 10,000 trials, so that their intervals decide them.
   for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
     for (double below : {3.0, 6.0, 9.0}) {
       char name[64];
       std::snprintf(name, sizeof name, "triple-%s+10-%.0f", tag, below);
-      Experiment triple{name, Kind::kTriple, trials(1000, 0), 10.0, profile};
+      Experiment triple{name, Kind::kTriple, trials(below == 9.0 ? 10000 : 1000, 0), 10.0, profile};
       triple.below_db = below;
       add(triple);
+    }
+  }
+  // Three to six equal accesses and one more 9 dB below them, measured without a bar
+  for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
+    for (int count = 3; count <= 6; ++count) {
+      std::string name = "crowd" + std::to_string(count) + "-" + tag + "+10-9";
+      Experiment crowd{name, Kind::kTriple, trials(1000, 0), 10.0, profile};
+      crowd.below_db = 9.0;
+      crowd.strong_count = count;
+      add(crowd);
     }
   }
   // Eight equal accesses on one carrier, and a weak access in each subframe after a strong one
@@ -892,6 +992,15 @@ std::vector<Experiment> experiments(const Options& options) {
     add({std::string("eight-") + tag + "+0", Kind::kEight, trials(1000, 0), 0.0, profile});
     add({std::string("after-") + tag, Kind::kAfterStrong, trials(2000, 0), snr, profile,
          Fading::kRandomPhase, true, 25});
+  }
+  // A weak access in each subframe after four strong ones on one code, and after a noise step ends
+  for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
+    Experiment run{std::string("run-") + tag, Kind::kAfterStrong, trials(2000, 0), snr, profile,
+                   Fading::kRandomPhase, true, 25};
+    run.run_length = 4;
+    add(run);
+    add({std::string("step-") + tag, Kind::kAfterStep, trials(2000, 0), snr, profile, Fading::kRandomPhase,
+         true, 25});
   }
   // One path at the worst leakage placement, and Case 3 from the same first-path delay
   for (auto [tag, profile] : {std::pair{"flat", Profile::kFlat}, std::pair{"case3", Profile::kCase3}}) {
@@ -982,7 +1091,7 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       << " timing_fraction " << s.timing_fraction << " leakage_ratio " << s.leakage_ratio
       << " floor_shift " << s.floor_shift << " censor " << s.censor << " timing_offset "
       << s.timing_offset << " excess_windows " << s.excess_windows << " guard_share " << s.guard_share
-      << " floor_mode " << s.floor_mode << " bounds " << (s.code_bounds ? "code" : "pair")
+ << " floor_mode " << s.floor_mode << " floor_fall " << s.floor_fall << " bounds " << (s.code_bounds ? "code" : "pair")
       << " leakage_margin " << s.leakage_margin << " beams 8 (unit vectors)\n";
   CodeBank bank = make_code_bank(options.code_seed);
   for (int c = 0; c < kCarriers; ++c) {
@@ -1030,10 +1139,17 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
           << t.weak_collided << ", guarded " << t.weak_guarded << ", timing within 1/4 chip "
           << interval(t.weak_timed, t.weak_detected, true) << "\n";
     }
-    if (e.kind == Kind::kAfterStrong) {
-      out << "  " << t.events << " events, a +10 dB access then a " << e.snr_db
-          << " dB access on another code of its carrier in each of the next " << kEventSubframes
-          << " subframes\n";
+    if (e.kind == Kind::kAfterStrong || e.kind == Kind::kAfterStep) {
+      if (e.kind == Kind::kAfterStep) {
+        out << "  " << t.events << " events, noise 6 dB up for " << kStepSubframes << " subframes then a "
+            << e.snr_db << " dB access on a random code in each of the next " << kEventSubframes
+            << " subframes\n";
+      } else {
+        out << "  " << t.events << " events, a +10 dB access on one code in " << e.run_length
+            << " consecutive subframes then a " << e.snr_db
+            << " dB access on another code of its carrier in each of the next " << kEventSubframes
+            << " subframes\n";
+      }
       for (int i = 0; i < kEventSubframes; ++i) {
         out << "  subframe " << i + 1 << ": detected " << interval(t.after_detected[i], t.after_trials[i], true)
             << " of " << t.after_trials[i] << ", timing within 1/4 chip "
@@ -1058,14 +1174,15 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
           << t.silent_accepted << " in " << t.silent_chances << ")\n";
     }
     if (e.kind == Kind::kTriple) {
-      out << "  snr " << e.snr_db << " dB twice and " << e.snr_db - e.below_db
-          << " dB, stronger detected " << interval(t.strong_detected, 2 * t.trials, true)
+      out << "  snr " << e.snr_db << " dB on " << e.strong_count << " codes and " << e.snr_db - e.below_db
+          << " dB, stronger detected " << interval(t.strong_detected, uint64_t(e.strong_count) * t.trials, true)
           << ", collided " << t.strong_collided << "\n";
       out << "  weaker accepted " << interval(t.weak_detected, t.trials, true) << ", collided "
           << t.weak_collided << ", guarded " << t.weak_guarded << ", timing within 1/4 chip "
           << interval(t.weak_timed, t.weak_detected, true) << "\n";
       out << "  accepted on the silent codes of the carrier "
-          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe\n";
+          << interval(t.silent_accepted, t.silent_chances, false) << " per code and subframe ("
+          << t.silent_accepted << " in " << t.silent_chances << ")\n";
     }
     if (e.kind == Kind::kPlaced) {
       char text[200];
@@ -1103,6 +1220,13 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
       out << "  worst code (carrier " << worst_c << ", code " << worst_k << ") "
           << interval(t.code_events[worst_c][worst_k], t.code_chances[worst_c][worst_k], false)
           << "\n";
+      char text[120];
+      std::snprintf(text, sizeof text, "  256 L / F on steady noise: smallest %.1f in %llu code-subframes, below",
+                    t.fall_samples ? t.fall_smallest : 0.0, (unsigned long long)t.fall_samples);
+      out << text;
+      for (size_t i = 0; i < kFallShares.size(); ++i) {
+        out << " " << kFallShares[i] << ": " << t.fall_below[i] << (i + 1 < kFallShares.size() ? "," : "\n");
+      }
       for (int c = 0; c < kCarriers; ++c) {
         for (int k = 0; k < kCodes; ++k) {
           out << "  carrier " << c << " code " << k << ": " << t.code_events[c][k] << " in "
@@ -1122,6 +1246,15 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
         out << " " << rate(wilson(t.event_alarms[i], t.event_chances[i]).high);
       }
       out << " (" << (t.event_chances[0]) << " code-subframes per report)\n";
+      if (e.kind == Kind::kNoiseStep) {
+        out << "  after the step of " << kStepSubframes << " subframes ends, by report:";
+        for (int i = 0; i < kEventSubframes; ++i) {
+          out << " " << rate(double(t.end_alarms[i]) / std::max<uint64_t>(t.end_chances[i], 1));
+        }
+        out << "\n  upper ends by report:";
+        for (int i = 0; i < kEventSubframes; ++i) out << " " << rate(wilson(t.end_alarms[i], t.end_chances[i]).high);
+        out << " (" << t.end_chances[0] << " code-subframes per report)\n";
+      }
     }
   }
 
@@ -1153,6 +1286,10 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
         }
       }
       verdict.check(worst_high < 1e-3, "noise: every code's upper bound below 1e-3");
+      char text[120];
+      std::snprintf(text, sizeof text, "noise: no floor jump on steady noise (smallest 256 L / F %.1f, FLOOR_FALL %u)",
+                    t.fall_smallest, unsigned(options.settings.floor_fall));
+      verdict.check(t.fall_samples > 0 && t.fall_smallest >= double(options.settings.floor_fall & 0x1FFu), text);
     }
     if (e.name == "case1" || e.name == "case3") {
       verdict.check(pd >= 0.99, e.name + ": detection at least 99 %");
@@ -1179,10 +1316,17 @@ std::string describe(const Options& options, const std::vector<Experiment>& list
                       e.name + ": report " + std::to_string(i + 1) + " alarms per code below 1e-3 (upper end)");
       }
     }
-    if (e.kind == Kind::kAfterStrong) {
+    if (e.kind == Kind::kNoiseStep) {
+      for (int i = 0; i < kEventSubframes; ++i) {
+        verdict.check(t.end_chances[i] > 0 && wilson(t.end_alarms[i], t.end_chances[i]).high < 1e-3,
+                      e.name + ": report " + std::to_string(i + 1) +
+                          " after the step ends, alarms per code below 1e-3 (upper end)");
+      }
+    }
+    if (e.kind == Kind::kAfterStrong || e.kind == Kind::kAfterStep) {
       // Within one point of the lone figure of the same run, judged on the interval of the
       // difference (Newcombe's hybrid score). An interval that straddles the point is a miss.
-      std::string lone_name = e.name == "after-case1" ? "case1" : "case3";
+      std::string lone_name = e.profile == Profile::kCase1 ? "case1" : "case3";
       auto lone = std::find_if(list.begin(), list.end(), [&](const Experiment& x) { return x.name == lone_name; });
       if (lone == list.end()) {
         verdict.check(false, e.name + ": needs the " + lone_name + " row in the same run");

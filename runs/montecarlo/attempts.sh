@@ -6,10 +6,10 @@ study=${STUDY:-build/montecarlo/edge_study}
 window=${WINDOW:-141}
 out=${OUT:-build/montecarlo/attempts_w$window}
 threads=${THREADS:-6}
-steps=" ${*:-window threshold edge margin guard floor pairs busy busy-threshold} "
+steps=" ${*:-window threshold edge margin guard floor pairs busy busy-threshold fall} "
 for step in $steps; do
   case $step in
-    window | threshold | edge | margin | guard | floor | pairs | busy | busy-threshold) ;;
+    window | threshold | edge | margin | guard | floor | pairs | busy | busy-threshold | fall) ;;
     *) echo "attempts: unknown step $step" >&2; exit 2 ;;
   esac
 done
@@ -119,4 +119,22 @@ fi
 if [[ $steps == *" busy-threshold "* ]]; then
   run busy_threshold_3264.txt --seed 101 \
     --only noise,case1,case3,reset,rejoin,noise-step,after-case1,after-case3,eight-case1+0,eight-case3+0
+fi
+
+# Floor jump: level taps around the end of a 16-subframe noise step and of four strong accesses,
+# without the jump and at the share of the first proposal, then 256 L / F on steady noise without
+# the jump, then the rows after both events at each candidate share. The share is the largest
+# candidate that lies at least 16/256 below the smallest ratio of steady noise.
+if [[ $steps == *" fall "* ]]; then
+  for share in 0 192; do
+    run "fall_taps_$share.txt" --seed 101 --scale 0.005 --only step-case1,run-case1,noise-step \
+      --set floor_fall=$share --levels "$out/fall_levels_$share.txt"
+  done
+  "${FLOOR_STUDY:-build/montecarlo/floor_study}" "$out/fall_levels_0.txt" "$out/fall_levels_192.txt" \
+    > "$out/floor_study.txt"
+  run fall_noise_0.txt --seed 101 --scale 0.5 --only noise --set floor_fall=0
+  for share in ${FALL_SHARES:-0 160 192}; do
+    run "fall_events_$share.txt" --seed 101 --scale 0.25 \
+      --only case1,case3,noise-step,step-case1,step-case3,run-case1,run-case3 --set floor_fall=$share
+  done
 fi
