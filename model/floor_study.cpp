@@ -107,15 +107,16 @@ void study(const std::string& path) {
   }
 
   std::printf("%s\n", path.c_str());
-  std::printf("row           group    index phase   codes  L/N   L'/N  F/N before      F/N after  E/N   256 L/F smallest  F set to L\n");
+  std::printf("row           group    index phase   codes  L/N   L'/N  F/N before      F/N after  E/N   256 L/F smallest (median, largest)  F set to L\n");
   for (const auto& [key, c] : cells) {
     auto [row, group, index] = key;
     auto [low, high] = std::minmax_element(c.before.begin(), c.before.end());
     double fall = c.fall.empty() ? 0.0 : *std::min_element(c.fall.begin(), c.fall.end());
-    std::printf("%-13s %-8s %5d %-6s %6zu %5.2f %5.2f %5.2f (%4.2f-%4.2f) %9.2f %5.2f %8.0f (median %4.0f) %5d\n",
+    double largest = c.fall.empty() ? 0.0 : *std::max_element(c.fall.begin(), c.fall.end());
+    std::printf("%-13s %-8s %5d %-6s %6zu %5.2f %5.2f %5.2f (%4.2f-%4.2f) %9.2f %5.2f %8.0f (%4.0f, %4.0f) %16d\n",
                 row.c_str(), group.c_str(), index, c.phase.c_str(), c.level.size(), median(c.level),
                 median(c.previous), median(c.before), *low, *high, median(c.after), median(c.effective), fall,
-                median(c.fall), c.jumps);
+                median(c.fall), largest, c.jumps);
   }
   std::printf("\n");
 }

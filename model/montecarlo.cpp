@@ -993,13 +993,15 @@ std::vector<Experiment> experiments(const Options& options) {
     add({std::string("after-") + tag, Kind::kAfterStrong, trials(2000, 0), snr, profile,
          Fading::kRandomPhase, true, 25});
   }
-  // A weak access in each subframe after four strong ones on one code, and after a noise step ends
+  // A weak access in each subframe after four strong ones on one code, and after a noise step ends.
+  // 3,000 events, because at 2,000 the Case 3 test of one point fails by chance in about one row in
+  // five even when the figures are equal.
   for (auto [tag, profile] : {std::pair{"case1", Profile::kCase1}, std::pair{"case3", Profile::kCase3}}) {
-    Experiment run{std::string("run-") + tag, Kind::kAfterStrong, trials(2000, 0), snr, profile,
+    Experiment run{std::string("run-") + tag, Kind::kAfterStrong, trials(3000, 0), snr, profile,
                    Fading::kRandomPhase, true, 25};
     run.run_length = 4;
     add(run);
-    add({std::string("step-") + tag, Kind::kAfterStep, trials(2000, 0), snr, profile, Fading::kRandomPhase,
+    add({std::string("step-") + tag, Kind::kAfterStep, trials(3000, 0), snr, profile, Fading::kRandomPhase,
          true, 25});
   }
   // One path at the worst leakage placement, and Case 3 from the same first-path delay

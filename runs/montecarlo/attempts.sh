@@ -74,8 +74,9 @@ if [[ $steps == *" guard "* ]]; then
   run guard_ratio80.txt --seed 101 --only "$nearfar,$pairs" --set leakage_ratio=80 --set leakage_margin=0
 fi
 
-# Release 2.0's guard and floor as settings of the busy-cell resolver
-release2="--set bounds=code --set excess_windows=1 --set guard_share=256 --set floor_mode=0 --set multipath_window=32"
+# Release 2.0's guard and floor as settings of the resolver
+release2="--set bounds=code --set excess_windows=1 --set guard_share=256 --set floor_mode=0 --set floor_fall=0"
+release2="$release2 --set multipath_window=32"
 
 # Floor: level taps after a +10 dB access and during a +6 dB noise step, with release 2.0's rule
 # and with the floor following the smaller of two levels
