@@ -70,7 +70,7 @@ void test_settings() {
   for (const auto& w : writes) addresses.insert(w.address);
   CHECK(addresses ==
             std::set<uint16_t>({0x10, 0x12, 0x29, 0x2A, 0x2B, 0x2C, 0x2D, 0x2E, 0x2F, 0x30, 0x31, 0x32, 0x33,
-                                0x34}),
+                                0x34, 0x35}),
         "settings addresses");
 
   auto steer = steering_writes(2, 1, 30.0);
