@@ -631,8 +631,17 @@ Two strong accesses on one carrier in consecutive subframes still move the floor
 
 A fall of the level cannot come from an access, because an access only adds power, so the floor follows a large fall at once.
 Without the jump, a floor raised by a noise step or by a run of strong accesses comes down by an eighth of the gap per subframe and keeps the threshold high for about 20 subframes after the event ends.
-In the first subframe after the event L is back at the noise while L' still holds the raised level, so a rule that waited for L' would not help in exactly that subframe.
-Each code's L is the censored mean of about 280 positions over eight antennas and varies by a few percent from subframe to subframe, so steady noise never falls below FLOOR_FALL / 256 of F and keeps the floor of release 3.0.
+In the level taps of the tuning seed with FLOOR_FALL 0, a +6 dB noise step of 16 subframes held L at 3.9 to 4.0 times the noise N and brought F to 3.3 to 3.7 N.
+In the first subframe after the step L was back at N while L' still held 3.9 N, so E was 3.2 N (5 dB high) and still 1.9 N in the eighth subframe.
+Four consecutive subframes with a +10 dB access on one code raised L on every code of that carrier to a median of 6.6 to 6.8 N and F to 2.1 to 3.3 N, which left E at 2.6 N in the first subframe after and 1.6 N in the eighth.
+A -12 dB access was then detected in none of 500 trials in the first subframe after either event, on Case 1 and Case 3 (Monte Carlo record, section Floor after interference ends).
+A rule that waited for L' to fall as well would not help in exactly that subframe, because L' still holds the raised level there.
+
+In the first subframe after these events 256 L / F was at most 83 after the noise step and at most 125 after the strong accesses.
+On steady noise it was never below 214.6 in 1,200,000 code-subframes of the tuning seed, and below 224 in only 76 of them, because each code's L is the censored mean of about 280 positions over eight antennas and varies by a few percent.
+FLOOR_FALL is 192 (three quarters), the largest multiple of 16 that lies at least 16 below the smallest ratio of steady noise.
+Steady noise therefore keeps the floor of release 3.0, and every floor that stands more than 4/3 above the level jumps, which covers both events with room for shorter or weaker ones.
+With the jump, E was 1.00 to 1.04 N in the first subframe after both events, and 160 and 192 gave the same figures on every row of the tuning seed.
 
 Floors are kept for every (carrier, code) across subframes and updated only in subframes where the code is enabled.
 The previous level L' is kept and updated with the floor.

@@ -41,13 +41,168 @@ The lone runs put one access at each of the weaker levels, for comparison.
     make montecarlo                  # every figure into build/montecarlo/results.txt, MC_THREADS (12) threads
     make montecarlo MC_WINDOW=128    # the same at the release 1.0 window
     runs/montecarlo/attempts.sh      # the sweeps and studies behind the defaults, THREADS (6) threads, WINDOW (141)
-    runs/montecarlo/attempts.sh edge # one step of them (window, threshold, edge, margin, guard, floor, pairs, busy, busy-threshold)
+    runs/montecarlo/attempts.sh edge # one step of them (window, threshold, edge, margin, guard, floor, pairs, busy, busy-threshold, fall)
     make montecarlo-smoke            # CI, 2 threads, about 10 s with the stimulus test
 
 `make montecarlo` exits with status 1 when a bar is missed, which includes any single code whose false-alarm interval reaches 1e-3, a report position after an event whose pooled interval reaches it, and a weak access after a strong one whose difference from the lone figure is not shown to be within one point.
+With the rows of release 4 (622,700 subframes) it took 4,554 s with 6 threads on a shared machine, and `make montecarlo-smoke` still takes about 11 s.
 With the busy-cell rows (about 330,000 subframes) it took 734 s with 12 threads.
 At W = 141 before them it took 1,207 s with 5 threads, and the calibration steps of `attempts.sh` (`window`, `threshold`, `edge` and `margin`) took 3,688 s with 5 threads.
 At W = 128 it took 1,085 s with 6 threads at bab4caa, before the three-access, placement and Case 2 rows were added (19,000 subframes).
+
+## Results of release 4
+
+Release 4 adds the floor jump (FLOOR_FALL 192, reset value, section Floor after interference ends) and the rows that measure the floor after interference ends.
+The noise-step row now holds the noise 6 dB up for 16 subframes and counts the eight reports after the step starts and the eight after it ends.
+The rows `step-case1` and `step-case3` put a -12 dB access on a random code in each of the eight subframes after such a step, and the next step follows at once.
+The rows `run-case1` and `run-case3` put a +10 dB access on one code in four consecutive subframes, then a -12 dB access on another code of that carrier in each of the next eight, then four quiet subframes.
+Both have 3,000 events per subframe position and are judged like the rows after one strong access, on the interval of the difference from the lone figure of the same run.
+The third-access rows at 9 dB have 10,000 trials each, and the rows `crowd3` to `crowd6` put three to six equal +10 dB accesses and one 9 dB below them on one carrier, 1,000 trials each, without a bar.
+Every bar of releases 2.0 and 3.0 is kept, and the noise row adds one: no floor on steady noise may jump.
+
+The recorded run is `make montecarlo MC_THREADS=6` (`build/montecarlo/montecarlo --window 141 --threads 6`) at 041cafb, seed 20261 and code bank 1, and every bar is met (97 pass lines, none failed, exit status 0).
+It took 4,554 s (1 h 16 min wall clock for the make target) for 622,700 counted subframes, on a machine that the run shared with other jobs, so the six threads got 4.2 cores on average.
+The settings are those of release 3.0 with FLOOR_FALL 192.
+
+| bar | trials | figure | 95 % interval | met |
+|---|---|---|---|---|
+| -12 dB access in each of the 8 subframes after a +6 dB noise step of 16 subframes ends, within one point of the lone figure, Case 1 | 3,000 per subframe | 99.60 to 99.77 % against 99.62 % | difference at most +0.02 point, upper end at most 0.34 point | yes, every subframe |
+| the same, Case 3 | 3,000 per subframe | 98.97 to 99.37 % against 99.09 % | difference at most +0.12 point, upper end at most 0.58 point | yes, every subframe |
+| false alarms per code in each of the 8 reports after the step ends | 40,800 per report | 2.21e-4 to 4.66e-4 | worst upper end 7.27e-4 (fourth report) | yes |
+| the same in each of the 8 reports after the step starts | 40,800 per report | 1.23e-4 to 4.66e-4 | worst upper end 7.27e-4 (first and second report) | yes |
+| -12 dB access in each of the 8 subframes after four consecutive +10 dB accesses on another code of its carrier, within one point of the lone figure, Case 1 | 3,000 per subframe | 99.50 to 99.83 % against 99.62 % | difference at most +0.12 point, upper end at most 0.46 point | yes, every subframe |
+| the same, Case 3 | 3,000 per subframe | 98.83 to 99.33 % against 99.09 % | difference at most +0.26 point, upper end at most 0.74 point | yes, every subframe |
+| third access 9 dB below two +10 dB accesses, Case 1, accepted at least 95 % | 10,000 | 96.23 % (374 guarded) | 95.84 to 96.59 % | yes |
+| the same, Case 3, at least 90 % | 10,000 | 93.29 % (670 guarded) | 92.78 to 93.76 % | yes |
+| no floor jump on steady noise | 2,400,000 code-subframes | smallest 256 L / F 213.5 against FLOOR_FALL 192 | 166 below 224, 37,413 below 240 | yes |
+
+The figures of each subframe are in `results.txt`, and these are some of its lines:
+
+      256 L / F on steady noise: smallest 213.5 in 2400000 code-subframes, below 128: 0, 160: 0, 192: 0, 208: 0, 224: 166, 240: 37413, 256: 725085
+    pass noise: no floor jump on steady noise (smallest 256 L / F 213.5, FLOOR_FALL 192)
+    pass triple-case1+10-9: third access accepted in at least 95 %
+    pass triple-case3+10-9: third access accepted in at least 90 %
+    pass run-case3: subframe 2 within one point of case3 (difference 0.26 points, upper end 0.74)
+    pass step-case3: subframe 1 within one point of case3 (difference 0.12 points, upper end 0.58)
+    pass noise-step: report 4 after the step ends, alarms per code below 1e-3 (upper end)
+
+Every bar of releases 2.0 and 3.0 is met, with the figures of the release 3.0 run to the trial except in two rows:
+
+| bar | release 3.0 (1ccc22b) | release 4 (041cafb) |
+|---|---|---|
+| false alarms per code on noise alone, pooled | 3.37e-4 (808), 3.14e-4 to 3.61e-4 | the same |
+| the worst single code (carrier 0, code 0) | 6.10e-4, up to 7.83e-4 | the same |
+| Case 1 and Case 3 at -12 dB, detection | 99.62 % and 99.09 % (98.88 to 99.26 %) | the same |
+| Case 1 and Case 3, timing within 1/4 chip | 99.73 % and 95.63 % (95.21 to 96.02 %) | the same |
+| -12 dB access in each of the 8 subframes after one +10 dB access, Case 1 and Case 3 | upper ends of the difference at most 0.55 and 0.77 point | the same |
+| eight equal accesses at 0 dB, each accepted | 100.00 % of 8,000 on both profiles | the same |
+| accepted ghosts beside two +10 dB accesses, Case 1 and Case 3 | 1.67e-4 (2 in 12,000) and 0 | the same |
+| accepted ghosts beside two arrivals of one code, and beside a lone +10 dB Case 2 access | 0, 0 and 1.43e-4 (2 in 14,000, up to 5.2e-4) | 0, 0 and 0 (up to 2.74e-4) |
+| false alarms per code after a core soft reset, worst report | 5.88e-4, up to 8.75e-4 | the same |
+| the same after a group rejoin | 4.17e-4, up to 6.67e-4 | the same |
+| the same after the noise rose by 6 dB (8 subframes, then 16) | 5.88e-4, up to 8.75e-4 | 4.66e-4, up to 7.27e-4 |
+| third access 9 dB below two +10 dB accesses, Case 1 and Case 3 | 96.20 % and 93.10 % of 1,000 | 96.23 % and 93.29 % of 10,000 |
+
+The figures on steady noise are the same because no floor jumped there, and the rows after a single strong access are the same because with FLOOR_MODE 1 one strong subframe does not move the floor, so nothing jumps after it.
+The rows with strong accesses in consecutive subframes of one stream were run again with the same build at FLOOR_FALL 0 (`--only case2+10,pair-case1+10-0,pair-case3+10-0,same-case1+10-0,same-case3+10-0,triple-case1+10-9,triple-case3+10-9,nearfar+10 --set floor_fall=0`, 236 s), and every figure came out the same to the trial.
+So the Case 2 ghost row reads 0 in 14,000 with or without the jump, against 2 in 14,000 in the release 3.0 table, although no model, stimulus or Monte Carlo source changed between 1ccc22b and e097480.
+We did not find the cause of that difference. The release 3.0 log is not kept, and the -12 dB Case 2 row of this run reads exactly 1.43e-4 (1 in 7,000), so the release 3.0 table may have taken its figure from that row.
+With 10,000 trials the third-access bars are decided by their intervals, whose lower ends lie 0.84 point (Case 1) and 2.78 points (Case 3) above the bars.
+
+Rows without a bar, from the same run.
+The silent codes are the 8 - N - 1 codes without an access, so the last rows have few chances.
+
+| strong +10 dB accesses N | Case 1, weaker 9 dB below accepted | guarded | accepted ghosts per silent code | Case 3, weaker accepted | guarded | accepted ghosts per silent code |
+|---|---|---|---|---|---|---|
+| 1 (`pair-*+10-9`) | 100.00 % | 0 | 0 in 6,000 | 99.90 % | 1 | 0 in 6,000 |
+| 2 (`triple-*+10-9`, 10,000 trials) | 96.23 % | 374 | 9 in 50,000 (up to 3.4e-4) | 93.29 % | 670 | 9 in 50,000 (up to 3.4e-4) |
+| 3 | 64.20 % (61.18 to 67.11) | 358 | 2 in 4,000 (up to 1.8e-3) | 50.70 % (47.60 to 53.79) | 485 | 1 in 4,000 (up to 1.4e-3) |
+| 4 | 23.50 % (20.98 to 26.23) | 724 | 1 in 3,000 (up to 1.9e-3) | 20.30 % (17.92 to 22.90) | 703 | 0 in 3,000 (up to 1.3e-3) |
+| 5 | 9.10 % (7.47 to 11.04) | 759 | 1 in 2,000 (up to 2.8e-3) | 7.40 % (5.94 to 9.19) | 691 | 0 in 2,000 (up to 1.9e-3) |
+| 6 | 3.00 % (2.11 to 4.25) | 679 | 0 in 1,000 (up to 3.8e-3) | 3.40 % (2.44 to 4.71) | 569 | 0 in 1,000 (up to 3.8e-3) |
+
+Each further strong access adds GUARD_SHARE of one more term to the guard limit, which lowers the nominal near-far limit by 2.1 dB for the second strong access and by 1.4, 1.1, 0.9 and 0.7 dB for the third to the sixth (specification, section Resolver).
+An access 9 dB below three equal ones is therefore lost in about half of the trials and one below six in almost all.
+Beside five and six strong accesses 15 to 40 % of the weak accesses are neither accepted nor guarded.
+We take this to be the leakage of the strong codes raising the weak code's level L, and with it its threshold, as one strong access raised L on every code of its carrier to 5 to 8 times the noise, but the level taps of these rows were not dumped.
+The ghost counts beside three to six strong accesses are too few to bound the rate below 1e-3.
+
+Case 3 timing on the held-out seed and the second code bank, with the same build and settings:
+
+| seed, code bank | Case 3 detection | Case 3 timing within 1/4 chip | Case 1 timing within 1/4 chip |
+|---|---|---|---|
+| 20261, bank 1 (recorded) | 99.09 % (98.88 to 99.26) | 95.63 % (95.21 to 96.02) of 9,909 | 99.73 % |
+| 202, bank 1 (held out, `--only case1,case3 --seed 202`, 134 s) | 99.14 % (98.94 to 99.30) | 95.65 % (95.23 to 96.04) of 9,914 | 99.73 % |
+| 303, bank 2 (`--only case1,case3 --seed 303 --code-seed 2`, 130 s) | 99.23 % (99.04 to 99.38) | 96.45 % (96.07 to 96.80) of 9,923 | 99.80 % |
+
+These are the figures of release 3.0 to the trial, because a lone access meets steady noise, on which no floor jumps.
+
+## Floor after interference ends
+
+Release 3.0's floor follows the smaller of this and the previous level by an eighth of the gap per subframe, in both directions.
+FLOOR_FALL (specification, section Resolver) adds a jump: when L falls below FLOOR_FALL / 256 of F, F is set to L.
+Everything in this section ran on the tuning seed (101) and code bank 1, with the `fall` step of `runs/montecarlo/attempts.sh` (`THREADS=6`, 1,149 s) at 852903a.
+The recorded seed was run only for the recorded figures above.
+
+### Level taps
+
+The step first dumps the level taps of every code for ten events of each kind (`montecarlo --levels`), without the jump (FLOOR_FALL 0) and at 192, and `floor_study` lines them up per subframe.
+The lines below were printed again from the same level files by the `floor_study` of d90a691, which adds the largest ratio.
+N is the code's own level once the event is over, L' the previous level, F before the update and E = max(F, L) after it, and the figures are medians over the codes, with the range of F in brackets.
+The noise step lasts 16 subframes (index 0 to 15) and the weak accesses follow in subframes 16 to 23.
+The run of four +10 dB accesses on one code fills subframes 0 to 3, and "carrier" is the 8 codes of its carrier over ten events.
+
+    FLOOR_FALL 0
+    row           group    index phase   codes  L/N   L'/N  F/N before      F/N after  E/N   256 L/F smallest (median, largest)  F set to L
+    step-case1    all         15 step      240  3.89  3.91  3.51 (3.32-3.70)      3.54  3.89      256 ( 282,  323)                0
+    step-case1    all         16 after     240  1.00  3.89  3.54 (3.36-3.73)      3.22  3.22       63 (  72,   81)                0
+    step-case1    all         17 after     240  1.00  1.00  3.22 (3.06-3.40)      2.94  2.94       69 (  79,   88)                0
+    step-case1    all         23 after     240  1.00  1.00  1.98 (1.89-2.07)      1.86  1.86      113 ( 129,  147)                0
+    run-case1     carrier      3 strong     80  6.59  6.61  2.34 (1.74-2.98)      2.83  6.59      401 ( 712, 1010)                0
+    run-case1     carrier      4 after      80  1.04  6.59  2.83 (2.07-3.33)      2.61  2.61       75 (  96,  125)                0
+    run-case1     carrier      5 after      80  1.05  1.04  2.61 (1.94-3.04)      2.41  2.41       83 ( 104,  136)                0
+    run-case1     carrier     11 after      80  1.04  1.04  1.73 (1.41-1.93)      1.64  1.64      129 ( 156,  183)                0
+    FLOOR_FALL 192
+    step-case1    all         16 after     240  1.00  3.89  3.46 (3.26-3.63)      1.00  1.00       65 (  74,   83)              240
+    step-case1    all         17 after     240  1.00  1.00  1.00 (0.88-1.13)      1.00  1.01      215 ( 255,  301)                0
+    run-case1     carrier      4 after      80  1.04  6.59  2.71 (2.07-3.18)      1.04  1.04       80 (  98,  125)               80
+    run-case1     carrier      5 after      80  1.05  1.04  1.04 (0.93-1.19)      1.04  1.06      228 ( 259,  285)                0
+
+Without the jump, the 16 subframes at +6 dB hold L at about 3.9 N and bring F to 3.3 to 3.7 N.
+In the first subframe after the step L is back at N while L' still holds 3.9 N, so E is 3.2 N, 5 dB above the noise, and the eighth subframe still has 1.9 N.
+Four strong accesses in a row raise L on every code of the carrier to a median of 6.6 to 6.8 N, and F follows from the second of them to 2.1 to 3.3 N, which leaves E at 2.6 N in the first subframe after and 1.6 N in the eighth.
+The codes of the other carriers stay at the noise throughout.
+So the cause is the one that the floor study of release 3.0 found for a single access, now in both directions: the floor needs about 20 subframes to come down from a raised level, and a rule that waited for L' to fall would wait exactly through the first subframe.
+Note that with FLOOR_FALL 0 the events of a chunk follow each other 4 to 8 subframes apart, so some floors had not yet come down from the event before, which is why F starts above N in some of them.
+
+In the first subframe after either event 256 L / F is at most 83 (noise step) and 125 (four strong accesses), and at 192 every code of the affected carriers jumps there and only there.
+
+### Steady noise
+
+The same step runs 50,000 subframes of noise alone without the jump and counts 256 L / F before each update, restarts left out:
+
+    256 L / F on steady noise: smallest 214.6 in 1200000 code-subframes, below 128: 0, 160: 0, 192: 0, 208: 0, 224: 76, 240: 18415, 256: 361811
+
+The ratio falls off steeply below 240 (1.5 % of the code-subframes) and 224 (6.3e-5), and it never reached 214.6.
+The rule, written in `attempts.sh` before the sweep, takes the largest multiple of 16 that lies at least 16 below the smallest ratio of steady noise, which is 192 (0.75), the value that the first proposal had put in as the reset value.
+Between 125, the largest ratio after the events, and 214.6 any share would serve these two events, and the upper end was taken so that a floor raised by a shorter or weaker event (more than 4/3 of the level) also comes down at once.
+The recorded run checks the same ratio on 2,400,000 code-subframes of its own noise, with the jump on, as a bar.
+
+### Attempts
+
+The event rows ran at three shares, 500 events per subframe position (`--scale 0.25`, 425 noise steps), with the lone rows of the same run (Case 1 99.72 %, Case 3 98.92 % of 2,500).
+
+| FLOOR_FALL | Case 1 after a noise step, subframes 1 to 8 | Case 3 after a noise step | Case 1 after four +10 dB accesses | Case 3 after four +10 dB accesses | alarms per code in the 8 reports after the step ends |
+|---|---|---|---|---|---|
+| 0 (release 3.0) | 0.0, 0.0, 0.0, 0.0, 0.0, 0.8, 4.2, 8.0 % | 0.0, 0.0, 0.0, 0.2, 0.0, 1.0, 3.2, 10.6 % | 0.0, 0.6, 2.2, 4.6, 13.2, 19.0, 29.8, 44.4 % | 0.0, 0.4, 0.4, 1.8, 6.8, 12.6, 22.0, 37.0 % | 0 in 81,600 |
+| 160 | 100.0, 99.6, 99.6, 99.4, 100.0, 99.8, 99.8, 99.4 % | 100.0, 99.0, 99.0, 99.0, 99.2, 99.6, 99.2, 99.0 % | 99.4, 99.6, 99.6, 99.2, 99.8, 99.8, 99.4, 99.8 % | 99.4, 99.6, 99.2, 98.8, 99.0, 99.0, 99.2, 99.6 % | 3.06e-4 (25 in 81,600) |
+| 192, chosen | the same to the trial | the same | the same | the same | the same |
+
+Without the jump a -12 dB access is lost in every trial of the first subframe after both events, and in the eighth subframe still in 90 % (noise step) and 56 to 63 % (strong accesses) of them.
+With the jump every row is at the lone figure within its trial noise, and 160 and 192 give the same trials because every code of both events jumps at either share.
+At 500 events the test of one point cannot be decided (the interval of a difference is about 1.3 points wide), so several subframes print FAIL at both shares although their figures equal the lone ones.
+The recorded run therefore has 3,000 events per subframe position, where an equal figure passes the test with room.
+After the step ends the alarm rate is that of steady noise (3.2e-4 on the same seed), so the first report after a jump behaves like the first report after a restart.
 
 ## Results of the busy-cell resolver
 
@@ -743,7 +898,11 @@ The leakage bound now covers that case, because a ghost's second window must cle
 - A fresh-clone run of `make montecarlo`, at either W, and a full run at W = 141 on any seed but the recorded one.
 - A full run at W = 128 with the rows added since bab4caa.
 - At W = 141, the `guard` step of `attempts.sh` (the former guard), and the three-access, placement, cleared-code and Case 2 rows on any seed but the recorded one.
-- Four or more accesses on one carrier, and collisions on one code beside a stronger access on another code.
+- Collisions on one code beside a stronger access on another code.
+- The level taps beside three to six strong accesses, and ghost counts there large enough to bound the rate below 1e-3.
+- Noise steps shorter than 16 subframes or smaller than 6 dB, runs of two or three strong accesses, and the floor jump with FLOOR_MODE 0. The taps show a margin for them (every floor more than 4/3 above the level jumps), but no row measures them.
+- The rows after a noise step and after four strong accesses on any seed but the tuning and recorded seeds, and the level taps of the Case 3 rows (only Case 1 rows were dumped).
+- FLOOR_FALL above 192 on the event rows. The rule of the calibration excluded 208 and up before they were run.
 - Any RTL run. These figures are the model's.
 - Coherent or mixed beams, frequency offsets and Doppler. Case 2 was run only for the rows in its own section.
 - Other front-end levels than 128 LSB. The second code bank was run for the timing study only.
