@@ -640,7 +640,8 @@ A rule that waited for L' to fall as well would not help in exactly that subfram
 In the first subframe after these events 256 L / F was at most 83 after the noise step and at most 125 after the strong accesses.
 On steady noise it was never below 214.6 in 1,200,000 code-subframes of the tuning seed, and below 224 in only 76 of them, because each code's L is the censored mean of about 280 positions over eight antennas and varies by a few percent.
 FLOOR_FALL is 192 (three quarters), the largest multiple of 16 that lies at least 16 below the smallest ratio of steady noise.
-Steady noise therefore keeps the floor of release 3.0, and every floor that stands more than 4/3 above the level jumps, which covers both events with room for shorter or weaker ones.
+Steady noise therefore keeps the floor of release 3.0, and every floor above 4/3 of the level jumps, which covers both events with room for shorter or weaker ones.
+On the recorded seed the smallest ratio of steady noise was 213.5 in 2,400,000 code-subframes.
 With the jump, E was 1.00 to 1.04 N in the first subframe after both events, and 160 and 192 gave the same figures on every row of the tuning seed.
 
 Floors are kept for every (carrier, code) across subframes and updated only in subframes where the code is enabled.
