@@ -5,6 +5,57 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Core reset wiring in the release 3.0 run
+
+The core reset leaves its synchronizer (`u_core_reset`) through one inverter LUT, because every flop's LSR input is active high, and that LUT's output is the largest fabric net of the design on every seed.
+`flow/net_wires.py` counts the pips of each net in a routed netlist and the asynchronous-reset flops behind each reset net, per unit, and with `--shared` it splits the reset's pips into those that lead to the flops of one unit only and those shared by several units.
+It fails on a netlist without routing (a placed, unrouted netlist written with `--no-route` gives `net_wires: no routed net in the netlist` and exit status 1).
+We ran `python3 flow/net_wires.py --shared --top 8` on the four routed netlists of the release 3.0 run below.
+
+| seed | core reset pips | general wires | slices reset | pips to one unit | pips shared by units | largest signal net | SDRAM reset |
+|---|---|---|---|---|---|---|---|
+| 1 | 31,811 | 8,600 | 9,036 | 28,845 | 2,966 | 1,694 pips | 1,441 pips |
+| 2 | 32,692 | 9,666 | 8,944 | 29,594 | 3,098 | 1,575 pips | 1,397 pips |
+| 3 | 32,476 | 9,128 | 9,087 | 29,372 | 3,104 | 1,643 pips | 1,485 pips |
+| 4 | 33,252 | 9,951 | 9,051 | 29,982 | 3,270 | 1,679 pips | 1,540 pips |
+
+Only the core clock's global net has more pips (48,786 to 49,081). The largest signal nets are the combiner's fan-out of `met_valid` and `column[0]` to its 516 loads, and the constant nets (GND 8,259 to 8,828 pips, VCC 3,003 to 3,326) are left out of that column.
+The reset carries 2.2 to 2.5 % of all general wires of the design.
+Its 13,554 flops are the same on every seed:
+
+| unit | flops on the core reset |
+|---|---|
+| channelizer and capture | 3,707 |
+| correlator array | 2,810 |
+| resolver | 2,763 |
+| trace core side | 1,499 |
+| combiner | 979 |
+| register file and sequencer | 875 |
+| report table | 456 |
+| trace raw stages | 355 |
+| USB bridge, core side | 89 |
+| link groups, core side | 15 |
+| top level | 6 |
+
+    net_wires: async reset u_core.u_core_reset.stage_TRELLIS_FF_DI_Q_LUT4_D_Z: rank 2 by pips, 31811 pips, 8600 general wires, 13554 loads, 13554 flops in 9036 slices (channelizer 3707, correlator 2810, resolver 2763, trace 1499, combiner 979, regfile/seq 875, report 456, trace raw 355, usb 89, link 15, other 6)
+    net_wires: async reset u_core.u_core_reset.stage_TRELLIS_FF_DI_Q_LUT4_D_Z: 28845 pips serve one unit, 2966 serve several
+
+### Global network or one register per unit
+
+nextpnr-ecp5 promotes a net to a global network by itself only when it has at least five clock-pin loads, so the reset was never promoted (the run's logs promote the five clocks only). A net driven by an instantiated DCCA always goes on a global, and when it drives other pins than clocks it takes one of the eight globals that reach the fabric, of which the five clocks leave at least three. Every load is then routed from the global wire in its tile with locked routing before the general router starts. We found this in the source of the nextpnr ECP5 global router, not in its documentation.
+A small design of 2,048 flops behind a three-flop reset synchronizer, placed and routed on seed 1 with the pins of the crossing test, shows what that gives (scratch runs, not committed):
+
+| reset path | global | reset pips | general wires | routed by |
+|---|---|---|---|---|
+| synchronizer, inverter LUT, LSR (today's structure) | none | 3,574 | 629 | general router |
+| synchronizer, DCCA, inverter LUT, LSR | one LUT load | 3,364 | 485 | general router |
+| inverted synchronizer, DCCA, LSR | 1,233 slices | 3,179 | 302 | global router, locked |
+
+The second line is the catch. The RTL writes active-low resets, and Yosys maps every flop with its LSR multiplexer set to `LSR` and puts one inverter LUT in front of all of them, so a DCCA inside the reset wrapper ends up driving that one LUT, and the LUT's output is an ordinary net again. The global helps only when the flops see the DCCA output directly, so the flops of the core must get an active-high reset (or the inversion must be folded into the slices' LSR multiplexer, which this Yosys does not do).
+
+We recommend the global network. From 90.2 to 90.7 % of the reset's pips lead to the flops of a single unit, so one synchronized register per unit removes at most the 2,966 to 3,270 shared pips and leaves eleven reset nets in general routing, the channelizer's alone with 3,707 flops, seven times the loads of the largest signal net. On a global, the whole tree is routed and locked before the general router starts, so it can never be ripped up, and nextpnr still times the release at every LSR input as a flop input. Dropping the reset from data and pipeline registers comes first in either case, because the channelizer, correlator and resolver hold 68 % of the loads.
+Not done: a full place and route with the core reset on a global, so the gain in routing time and the release timing across the device are not measured, and seed 4's routing stall (run 7) is not shown to come from the reset, which has only 2 to 5 % more pips there than on the other seeds.
+
 ## Release run of release 3.0 at 08f9cc2
 
 `make -k -j10 full MC_THREADS=4` from a clean clone of 08f9cc2 routed the four seeds side by side with the rest of the full-size target, with the bounds region of run 7.
