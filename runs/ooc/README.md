@@ -4,6 +4,46 @@ Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context -
 Release 1.0 ran the core clock at 51.2 MHz and timed it alone at 75 MHz, which is the target in the older sections below.
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
 
+## Static placer stall on the resolver's block RAMs
+
+As we read the nextpnr source, the static placer first spreads every cell by an electrostatic model, one density map per cell group (logic, flops, block RAMs, multipliers), and it legalises the block RAMs and multipliers only once less than 15 % of each of their groups' area overlaps on a tile. Its loop has no iteration limit. A DP16KD covers two tiles, so two block RAMs on the same spot add 2 to the overlap of the group, which is twice the RAM count (58 for the resolver's 29 RAMs).
+During spreading, pairs of block RAMs come to lie exactly on top of each other, and a pair that has met never parts again, because both cells then feel the same density force and only their wirelength forces differ, which the preconditioner scales down as the density penalty grows. Every seed that placed the resolver freely still had four stacked pairs when it legalised (`RAM=13.8%`, 8 of 58), and the legaliser took them apart at once. A seed stalls when a fifth pair forms, so the outcome of a seed is luck. The fewer block RAMs a unit has, the fewer stacked pairs it takes: with 20 or 14 RAMs the third pair already reaches 15 %.
+
+We found this on seed 2 of the resolver at 08f9cc2, rerun with `--static-dump-density`, which writes the density map of each group at every iteration. From iteration 420 to 2,684 the RAM map held exactly twelve tiles at density 2.0 (six pairs on both tiles of their footprint), while those tiles changed 1,409 times and the density penalty rose from 5.8 to 2,227. The RAMs move as pairs, not as single cells piling into a tile. Which RAMs pair up is not visible in the dump, and we have not found out.
+
+    base_s2.log:   iter=925 steplen=1.846944 a=465.031891 penalty=[467.88, 467.88, 467.88, 467.88]
+    base_s2.log:   overlap: COMB=2.1%, FF=0.3%, RAM=20.7%, MUL=0.0%        (the same from iteration 438)
+    base_s1.log:   overlap: COMB=10.9%, FF=3.3%, RAM=13.8%, MUL=0.0%
+    base_s1.log:   Strict legalising 29 cells...
+
+The static placer does not depend on the thread count: seed 2 with `--threads 1` and with the default thread pool gave the same overlap and wirelength on every one of its first 300 iterations, so the runs below used one thread each, four side by side.
+
+### Runs
+
+Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 75.1 --seed N --threads 1`, on the resolver at W = 141 synthesized as in `resolve-ooc`, with a limit of 10 to 20 minutes. A run counts as stalled when its RAM overlap stayed above 15 % and unchanged until it was stopped, for 1,286 to 2,494 iterations, or 487 on seed 2 of release 3.0, whose rerun with the density dump stayed for 2,264. The pinned runs add `--pre-place` with the script that became `flow/ram_sites.py`, which binds every DP16KD to a site before placement, in name order along the sites nearest the device centre (row 46 for the resolver). The region run constrains the 29 DP16KD to a box of the rows around row 46 (X 0 to 126, Y 40 to 50) and leaves them free inside it.
+
+| resolver | DP16KD | placement | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| release 2.0 (71b57ea) | 14 | free | stalled, 42.9 % from iteration 419 | | stalled, 28.6 % from iteration 461 | |
+| release 2.0 | 14 | pinned | 117.2 MHz | | 110.0 MHz | |
+| release 3.0 (08f9cc2) | 29 | free | 97.5 MHz | stalled, 20.7 % from iteration 438 | 96.3 MHz | 97.3 MHz |
+| release 3.0 | 29 | RAMs in a region | | 92.3 MHz | | |
+| release 3.0 | 29 | pinned | 95.7 MHz | 96.6 MHz | 95.3 MHz | 97.0 MHz |
+| 64-bit pair-bound store (82d1686) | 20 | free | 105.7 MHz | stalled, 20.0 % from iteration 492 | stalled, 30.0 % from iteration 494 | stalled, 20.0 % from iteration 485 |
+| 64-bit pair-bound store | 20 | pinned | 110.4 MHz | 102.4 MHz | 106.9 MHz | 100.2 MHz |
+
+Release 3.0's resolver also placed free on seeds 5, 6 and 7 (99.0, 94.2 and 95.8 MHz), and seed 6 gave the 94.2 MHz of the release run, so the netlist is the release one. Seeds 1 and 3 of release 2.0's resolver stall as the earlier record says, at the same 28.6 % on seed 3.
+The region kept seed 2 from stalling (it legalised at `RAM=12.1%`), but a region changes only where the cells go, not the stacking, so one seed does not show that it helps in general, and we did not try it further.
+With the RAMs pinned, the placer has no block RAM left to spread, legalises the RAM group at iteration 0 and never stalled (eleven resolver runs on three netlists, the make run below included, and the combiner's). The figures stay within the spread of the free seeds (95.3 to 97.0 MHz against 94.2 to 99.0 MHz for release 3.0), well above 75.1 MHz, and the unit is an upper bound for the full design anyway, whose regions keep the block RAMs near their logic.
+The resolver with the 64-bit pair-bound store is commit 82d1686, which is not on this branch, synthesized by `make build/resolve/ooc/uad_resolver.json` in a checkout of it (20 DP16KD, 3,551 LUT4). Free, it places only on seed 1 and misses the bar. Pinned, it meets 75.1 MHz on all four seeds, the committed seed 1 included.
+
+`resolve-ooc` now runs both units with `flow/ram_sites.py` on seed 1, the committed seed, in place of seed 6. `make resolve-ooc` on this branch gave the same 95.74 MHz as the pinned run of seed 1 with one thread:
+
+    build/resolve/ooc/uad_combiner.pnr.log: Max frequency for clock 'clk_core': 97.89 MHz (PASS at 75.10 MHz)
+    build/resolve/ooc/uad_resolver.pnr.log: Max frequency for clock 'clk_core': 95.74 MHz (PASS at 75.10 MHz)
+
+Not run: the other choices the placer offers (`--placer-heap-*` options act only on the HeAP placer, and the static placer has no option of its own but the density dump), the combiner on seeds 2 to 4 with its RAMs pinned, hold out of context, and the resolver on seeds beyond 4 with its RAMs pinned. The multipliers form a group of the same kind, so the combiner's 34 MULT18X18D could stack the same way; it placed on seed 1 here and on seeds 1, 2 and 6 before.
+
 ## Release 3.0 run at 08f9cc2
 
 The release run of release 3.0 (`make -k -j10 full MC_THREADS=4` from a clean clone of 08f9cc2) timed every unit alone again through `link-ooc`, `chan-ooc`, `corr-ooc`, `resolve-ooc`, `report-ooc`, `trace-ooc` and `sdram-ooc`, beside the four place-and-route seeds and the other full-size jobs, and every unit meets its clocks.
