@@ -97,14 +97,14 @@ $(RESOLVE_BUILD)/ooc/uad_resolver.json: $(RESOLVE_PKG) $(RESOLVE_RTL) $(RESOLVE_
 	$(YOSYS) -q -l $(@D)/uad_resolver.synth.log -p "read_slang -GW=141 $(RESOLVE_PKG) $(RESOLVE_TECH_ECP5) $(RESOLVE_RTL) --top uad_resolver; \
 	  synth_ecp5 -top uad_resolver -nowidelut -json $@; tee -q -o $(@D)/uad_resolver.stat stat"
 
-# The static placer can leave two block RAMs of these units stacked for good and never return (the
-# resolver on seed 2, for example), so flow/ram_sites.py fixes them first, and a run that has not
-# finished in 30 minutes fails.
+# The static placer can leave two block RAMs or multipliers of these units stacked for good and never
+# return (the resolver on seed 2, for example), so flow/block_sites.py fixes them first, and a run
+# that has not finished in 30 minutes fails.
 RESOLVE_OOC_SEED ?= 1
 
-$(RESOLVE_BUILD)/ooc/%.report.json: $(RESOLVE_BUILD)/ooc/%.json flow/ram_sites.py
+$(RESOLVE_BUILD)/ooc/%.report.json: $(RESOLVE_BUILD)/ooc/%.json flow/block_sites.py
 	timeout 1800 $(NEXTPNR) --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \
-	  --pre-place flow/ram_sites.py --seed $(RESOLVE_OOC_SEED) --freq $(RESOLVE_OOC_MHZ) --report $@ \
+	  --pre-place flow/block_sites.py --seed $(RESOLVE_OOC_SEED) --freq $(RESOLVE_OOC_MHZ) --report $@ \
 	  --log $(RESOLVE_BUILD)/ooc/$*.pnr.log
 
 resolve-ooc: $(RESOLVE_BUILD)/ooc/uad_combiner.report.json $(RESOLVE_BUILD)/ooc/uad_resolver.report.json

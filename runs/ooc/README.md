@@ -20,7 +20,7 @@ The static placer does not depend on the thread count: seed 2 with `--threads 1`
 
 ### Runs
 
-Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 75.1 --seed N --threads 1`, on the resolver at W = 141 synthesized as in `resolve-ooc`, with a limit of 10 to 20 minutes. A run counts as stalled when its RAM overlap stayed above 15 % and unchanged until it was stopped, for 1,286 to 2,494 iterations, or 487 on seed 2 of release 3.0, whose rerun with the density dump stayed for 2,264. The pinned runs add `--pre-place` with the script that became `flow/ram_sites.py`, which binds every DP16KD to a site before placement, in name order along the sites nearest the device centre (row 46 for the resolver). The region run constrains the 29 DP16KD to a box of the rows around row 46 (X 0 to 126, Y 40 to 50) and leaves them free inside it.
+Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 75.1 --seed N --threads 1`, on the resolver at W = 141 synthesized as in `resolve-ooc`, with a limit of 10 to 20 minutes. A run counts as stalled when its RAM overlap stayed above 15 % and unchanged until it was stopped, for 1,286 to 2,494 iterations, or 487 on seed 2 of release 3.0, whose rerun with the density dump stayed for 2,264. The pinned runs add `--pre-place` with the script that became `flow/block_sites.py`, which binds every DP16KD to a site before placement, in name order along the sites nearest the device centre (row 46 for the resolver). The region run constrains the 29 DP16KD to a box of the rows around row 46 (X 0 to 126, Y 40 to 50) and leaves them free inside it.
 
 | resolver | DP16KD | placement | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
@@ -34,15 +34,22 @@ Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --
 
 Release 3.0's resolver also placed free on seeds 5, 6 and 7 (99.0, 94.2 and 95.8 MHz), and seed 6 gave the 94.2 MHz of the release run, so the netlist is the release one. Seeds 1 and 3 of release 2.0's resolver stall as the earlier record says, at the same 28.6 % on seed 3.
 The region kept seed 2 from stalling (it legalised at `RAM=12.1%`), but a region changes only where the cells go, not the stacking, so one seed does not show that it helps in general, and we did not try it further.
-With the RAMs pinned, the placer has no block RAM left to spread, legalises the RAM group at iteration 0 and never stalled (eleven resolver runs on three netlists, the make run below included, and the combiner's). The figures stay within the spread of the free seeds (95.3 to 97.0 MHz against 94.2 to 99.0 MHz for release 3.0), well above 75.1 MHz, and the unit is an upper bound for the full design anyway, whose regions keep the block RAMs near their logic.
+With the RAMs pinned, the placer has no block RAM left to spread, legalises the RAM group at iteration 0 and never stalled (eleven resolver runs on three netlists, the make runs below included, and eight combiner runs). The resolver has no multiplier, so its figures hold for `flow/block_sites.py` as committed. The figures stay within the spread of the free seeds (95.3 to 97.0 MHz against 94.2 to 99.0 MHz for release 3.0), well above 75.1 MHz, and the unit is an upper bound for the full design anyway, whose regions keep the block RAMs near their logic.
 The resolver with the 64-bit pair-bound store is commit 82d1686, which is not on this branch, synthesized by `make build/resolve/ooc/uad_resolver.json` in a checkout of it (20 DP16KD, 3,551 LUT4). Free, it places only on seed 1 and misses the bar. Pinned, it meets 75.1 MHz on all four seeds, the committed seed 1 included.
 
-`resolve-ooc` now runs both units with `flow/ram_sites.py` on seed 1, the committed seed, in place of seed 6. `make resolve-ooc` on this branch gave the same 95.74 MHz as the pinned run of seed 1 with one thread:
+The combiner shows that its multipliers are on the same edge. With its two block RAMs pinned it placed on seeds 1 to 4, but each time with `MUL=14.7%` when it legalised (five of its 34 MULT18X18D stacked), one multiplier short of the stall. `flow/block_sites.py` therefore pins the multipliers the same way, along the multiplier row nearest the centre (row 58), and the combiner keeps its margin:
 
-    build/resolve/ooc/uad_combiner.pnr.log: Max frequency for clock 'clk_core': 97.89 MHz (PASS at 75.10 MHz)
+| combiner, seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| block RAMs pinned | 97.9 MHz | 96.8 MHz | 96.4 MHz | 92.6 MHz |
+| block RAMs and multipliers pinned | 96.3 MHz | 92.2 MHz | 93.3 MHz | 98.7 MHz |
+
+`resolve-ooc` now runs both units with `flow/block_sites.py` on seed 1, the committed seed, in place of seed 6. `make resolve-ooc` on this branch gave the same 95.74 MHz for the resolver as the pinned run of seed 1 with one thread:
+
+    build/resolve/ooc/uad_combiner.pnr.log: Max frequency for clock 'clk_core': 96.26 MHz (PASS at 75.10 MHz)
     build/resolve/ooc/uad_resolver.pnr.log: Max frequency for clock 'clk_core': 95.74 MHz (PASS at 75.10 MHz)
 
-Not run: the other choices the placer offers (`--placer-heap-*` options act only on the HeAP placer, and the static placer has no option of its own but the density dump), the combiner on seeds 2 to 4 with its RAMs pinned, hold out of context, and the resolver on seeds beyond 4 with its RAMs pinned. The multipliers form a group of the same kind, so the combiner's 34 MULT18X18D could stack the same way; it placed on seed 1 here and on seeds 1, 2 and 6 before.
+Not run: the other choices the placer offers (`--placer-heap-*` options act only on the HeAP placer, and the static placer has no option of its own but the density dump), hold out of context, and the resolver on seeds beyond 4 with its RAMs pinned. Which RAMs or multipliers stack, and why pairs meet at all, is not known.
 
 ## Release 3.0 run at 08f9cc2
 

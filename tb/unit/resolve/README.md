@@ -6,7 +6,7 @@ The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone
 |---|---|---|
 | `make resolve-test` | CI | lint (COLS 1, 2, 4, 8 and W 128, 141), both Verilator benches, the Icarus four-state run at W = 141 |
 | `make resolve-faults` | outside CI | plants each fault of `plant_faults.py` in a copy of the RTL and expects its bench to fail with the named check |
-| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75.1 MHz for each unit (the resolver at W = 141, seed 1, block RAMs fixed by `flow/ram_sites.py`), fails below 75.1 MHz |
+| `make resolve-ooc` | outside CI | Yosys and nextpnr out of context at 75.1 MHz for each unit (the resolver at W = 141, seed 1, block RAMs and multipliers fixed by `flow/block_sites.py`), fails below 75.1 MHz |
 
 ## Combiner bench
 
