@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <deque>
 #include <map>
+#include <set>
 #include <string>
 #include <tuple>
 #include <vector>
@@ -32,6 +33,21 @@ class Scoreboard {
   std::array<int, 8> max_backlog{};
   std::array<uint64_t, 8> overflow_events{};
   int largest_lane = 0;
+
+  // Passes of one carrier that read samples of the next window after a backward WINDOW_START move
+  // beyond the specification's limit. Its lane results from position `from` on (any position when
+  // from is -1), the metrics there and the levels of the codes whose metrics differ may differ from
+  // the model, and at least one lane result must, the first of them at position `from`.
+  struct Overrun {
+    uint32_t seq = 0;
+    int carrier = -1;
+    int from = -1;
+    bool judged = false;
+    uint64_t lanes_differing = 0;
+    int first_position = -1;
+    std::set<int> codes;
+  };
+  Overrun overrun;
 
   // One core cycle, sampled after the rising edge
   void cycle(const Probes& probes, uad::Detector& model) {
@@ -189,6 +205,13 @@ class Scoreboard {
         break;
       }
       if (found->second.first != tap.i || found->second.second != tap.q) {
+        if (spoilable(seq, tap.carrier, tap.position)) {
+          overrun.lanes_differing++;
+          if (overrun.first_position < 0 || tap.position < overrun.first_position)
+            overrun.first_position = tap.position;
+          counts.lanes++;
+          continue;
+        }
         snprintf(text, sizeof text,
                  "lanes: seq %u carrier %d code %d position %d antenna %d: RTL %d%+dj, model %d%+dj", seq,
                  tap.carrier, tap.code, tap.position, tap.antenna, found->second.first, found->second.second,
@@ -217,6 +240,11 @@ class Scoreboard {
         break;
       }
       if (found->second != tap.metric) {
+        if (spoilable(seq, tap.carrier, tap.position)) {
+          overrun.codes.insert(tap.code);
+          counts.metrics++;
+          continue;
+        }
         snprintf(text, sizeof text, "metrics: seq %u carrier %d code %d position %d: RTL %llu, model %llu", seq,
                  tap.carrier, tap.code, tap.position, (unsigned long long)found->second,
                  (unsigned long long)tap.metric);
@@ -250,6 +278,10 @@ class Scoreboard {
         break;
       }
       if (found->second != expected) {
+        if (seq == overrun.seq && tap.carrier == overrun.carrier && overrun.codes.count(tap.code)) {
+          counts.levels++;
+          continue;
+        }
         const LevelValue& actual = found->second;
         snprintf(text, sizeof text,
                  "levels: seq %u carrier %d code %d: RTL mean %llu level %llu floor %llu effective %llu restart %llu,"
@@ -269,12 +301,37 @@ class Scoreboard {
       fail(text);
     }
 
+    if (seq == overrun.seq && overrun.carrier >= 0) judge_overrun();
+
     erase_through(model.lanes, seq);
     erase_through(model.metrics, seq);
     erase_through(model.levels, seq);
     lanes_.clear();
     metrics_.clear();
     levels_.clear();
+  }
+
+  bool spoilable(uint32_t seq, int carrier, int position) const {
+    return seq == overrun.seq && carrier == overrun.carrier && position >= overrun.from;
+  }
+
+  void judge_overrun() {
+    char text[200];
+    overrun.judged = true;
+    if (overrun.lanes_differing == 0) {
+      snprintf(text, sizeof text, "overrun: seq %u carrier %d: every lane result equals the model's", overrun.seq,
+               overrun.carrier);
+      fail(text);
+      return;
+    }
+    printf("tb: overrun seq %u carrier %d: %llu lane results differ from position %d on, %zu codes' metrics\n",
+           overrun.seq, overrun.carrier, (unsigned long long)overrun.lanes_differing, overrun.first_position,
+           overrun.codes.size());
+    if (overrun.from >= 0 && overrun.first_position != overrun.from) {
+      snprintf(text, sizeof text, "overrun: seq %u carrier %d: first lane result that differs at position %d, "
+               "expected at %d", overrun.seq, overrun.carrier, overrun.first_position, overrun.from);
+      fail(text);
+    }
   }
 
   template <typename Tap>

@@ -154,6 +154,9 @@ class Harness {
   int overflow_limit = -1;
   std::map<int, int> overflow_limits;  // per antenna, over the default
   int lane_magnitude = -1;
+  // Report of the carrier whose passes read the next window (scoreboard.overrun)
+  bool overrun_expected = false;
+  int overrun_report_words = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
   uint64_t min_detections = 0, min_traces = 0;
   uint64_t detections_compared = 0, traces_checked = 0;
@@ -684,8 +687,11 @@ class Harness {
     addresses.push_back(base);
     for (size_t index = 0; index < addresses.size(); ++index) {
       auto command = host.send(false, addresses[index], 0, "report read");
-      // h2 and h3 are the hardware's own cycle counts
-      command->check_data = index != 1 && index != 2;
+      // h2 and h3 are the hardware's own cycle counts, and the entries of a carrier whose passes read
+      // the next window are judged as a whole in compare_report
+      bool spoiled = overrun_expected && seq == scoreboard.overrun.seq && index >= 3 && index < 99 &&
+                     int(index - 3) / 32 == scoreboard.overrun.carrier;
+      command->check_data = index != 1 && index != 2 && !spoiled;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       bool last = index + 1 == addresses.size();
       command->on_reply = [this, words, index, last, slot, seq](const HostCommand&, int, uint32_t data) {
@@ -724,12 +730,19 @@ class Harness {
       fail(text);
       return;
     }
+    const auto& overrun = scoreboard.overrun;
+    bool spoiled_report = overrun_expected && seq == overrun.seq;
+    if (spoiled_report) overrun_report_words = 0;
     for (int c = 0; c < 3; ++c) {
       for (int k = 0; k < 8; ++k) {
         std::array<uint32_t, 4> model_words{};
         if (expected->enabled[c * 8 + k]) model_words = expected->entries[c][k].words();
         for (int i = 0; i < 4; ++i) {
           uint32_t actual = words[3 + (c * 8 + k) * 4 + i];
+          if (actual != model_words[i] && spoiled_report && c == overrun.carrier) {
+            ++overrun_report_words;
+            continue;
+          }
           if (actual != model_words[i]) {
             snprintf(text, sizeof text, "report: SEQ %u carrier %d code %d word %d: RTL 0x%08x, model 0x%08x", seq,
                      c, k, i, actual, model_words[i]);
@@ -737,6 +750,15 @@ class Harness {
             return;
           }
         }
+      }
+    }
+    if (spoiled_report) {
+      printf("tb: overrun report SEQ %u carrier %d: %d entry words differ from the model\n", seq, overrun.carrier,
+             overrun_report_words);
+      if (overrun_report_words == 0) {
+        fail("overrun: report SEQ " + std::to_string(seq) + " carrier " + std::to_string(overrun.carrier) +
+             " equals the model's although its passes read the next window");
+        return;
       }
     }
     reports_compared++;
@@ -874,6 +896,8 @@ class Harness {
            std::to_string(lane_magnitude));
     }
     if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    if (overrun_expected && (!scoreboard.overrun.judged || overrun_report_words < 0))
+      fail("overrun: SEQ " + std::to_string(scoreboard.overrun.seq) + " was not processed and read");
     if (guard_seq >= 0) {
       std::string which = "carrier " + std::to_string(guard_carrier) + " of SEQ " + std::to_string(guard_seq);
       if (!guard_next_start || !guard_last_level || !guard_first_entry) {
@@ -1512,6 +1536,16 @@ class Scenario {
       harness.guard_seq = int(required(line, "seq"));
       harness.guard_carrier = int(arg(line, "carrier", 2));
       harness.guard_cols = int(arg(line, "cols", 0));
+    } else if (line.command == "expect_overrun") {
+      // The first position that may differ holds at the lane count `cols`, at another any may
+      auto& overrun = harness.scoreboard.overrun;
+      overrun.seq = uint32_t(required(line, "seq"));
+      overrun.carrier = int(required(line, "carrier"));
+      overrun.from = int(required(line, "from"));
+      int cols = int(arg(line, "cols", 0));
+      if (overrun.carrier < 0 || overrun.carrier > 2 || overrun.from < 0) throw std::runtime_error("bad carrier= or from=");
+      if (cols != 0 && cols != TB_COLS) overrun.from = -1;
+      harness.overrun_expected = true;
     } else if (line.command == "expect_report") {
       Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
       expectation.origin = origin(line);
