@@ -85,6 +85,8 @@ struct Probes {
   const CData* subframe_start;
   const IData* seq;
   const CData* copy_done;
+  const CData* copy_request;
+  const CData* collect_running;
   const CData* report_clear;
   const IData* proc_seq;
   const CData* header_write;
@@ -151,6 +153,8 @@ struct Probes {
     subframe_start = TB_CORE(u_seq__DOT__subframe_start);
     seq = TB_CORE(u_seq__DOT__seq);
     copy_done = TB_CORE(u_seq__DOT__process_copy_done);
+    copy_request = TB_CORE(u_seq__DOT__process_copy);
+    collect_running = TB_CORE(u_seq__DOT__collect_running);
     report_clear = TB_CORE(u_seq__DOT__report_clear);
     proc_seq = TB_CORE(u_seq__DOT__proc_seq);
     header_write = TB_CORE(u_seq__DOT__hdr_we);

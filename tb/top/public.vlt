@@ -19,6 +19,8 @@ public_flat_rd -module "uad_link_rx" -var "locked"
 public_flat_rd -module "uad_sequencer" -var "subframe_start"
 public_flat_rd -module "uad_sequencer" -var "seq"
 public_flat_rd -module "uad_sequencer" -var "process_copy_done"
+public_flat_rd -module "uad_sequencer" -var "process_copy"
+public_flat_rd -module "uad_sequencer" -var "collect_running"
 public_flat_rd -module "uad_sequencer" -var "report_clear"
 public_flat_rd -module "uad_sequencer" -var "proc_seq"
 public_flat_rd -module "uad_sequencer" -var "hdr_we"

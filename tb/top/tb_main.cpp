@@ -181,6 +181,18 @@ class Harness {
   uint32_t guard_processing = 0;
   uint64_t guard_next_start = 0, guard_last_level = 0, guard_first_entry = 0;
 
+  // Full-load schedule in core cycles: the end of the last collection, the last settings copy, and
+  // per processed SEQ its collection end, copy length (-1 without a copy) and last pass
+  bool collect_was_running = false;
+  uint64_t collection_end = 0, copy_request_cycle = 0, copy_done_cycle = 0;
+  struct Schedule {
+    uint64_t collection_end = 0;
+    long copy_cycles = -1;
+    uint64_t last_pass = 0;
+  };
+  std::map<uint32_t, Schedule> schedules;
+  uint32_t schedule_seq = 0;
+
   // Timed pin events
   std::multimap<double, std::function<void()>> events;
 
@@ -479,7 +491,12 @@ class Harness {
       for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
       watch_times.clear();
     }
+    if (collect_was_running && !*probes->collect_running) collection_end = core_cycle_index;
+    collect_was_running = *probes->collect_running;
+    if (*probes->copy_request) copy_request_cycle = core_cycle_index;
+    if (*probes->res_valid && schedules.count(schedule_seq)) schedules[schedule_seq].last_pass = core_cycle_index;
     if (*probes->copy_done) {
+      copy_done_cycle = core_cycle_index;
       copy_done_ps = now_ps();
       hardware_step(Step::kCopyDone);
     }
@@ -488,6 +505,11 @@ class Harness {
       if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
+      schedule_seq = *probes->proc_seq;
+      Schedule& schedule = schedules[schedule_seq];
+      schedule.collection_end = collection_end;
+      if (copy_request_cycle > collection_end && copy_done_cycle > copy_request_cycle)
+        schedule.copy_cycles = long(copy_done_cycle - copy_request_cycle);
       guard_processing = *probes->proc_seq;
     }
     if (guard_processing == uint32_t(guard_seq)) {
@@ -787,6 +809,19 @@ class Harness {
       if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 80 % of a subframe");
       if (correlation < kFullLoadTaps) fail("budget: fewer correlation cycles than the full load's taps");
       if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
+      // The settings copy lies between the collection end and the array start, so the 80 % must
+      // hold from the collection end, in a subframe that processes a commit
+      auto schedule = schedules.find(seq);
+      if (schedule == schedules.end() || !schedule->second.collection_end || !schedule->second.last_pass) {
+        fail("budget: SEQ " + std::to_string(seq) + " has no collection end or no last pass");
+      } else {
+        long span = long(schedule->second.last_pass - schedule->second.collection_end);
+        printf("tb: budget SEQ %u collection end to last pass %ld of %d cycles (%.1f %% of the subframe), "
+               "settings copy %ld cycles\n",
+               seq, span, kCorrelationBudget, 100.0 * span / kSubframeCycles, schedule->second.copy_cycles);
+        if (schedule->second.copy_cycles < 0) fail("budget: no settings copy before the processing start");
+        if (span > kCorrelationBudget) fail("budget: collection end to last pass over 80 % of a subframe");
+      }
       budget_checked = true;
     }
 

@@ -134,7 +134,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | FORCE_OVF on an antenna that is PENDING after a rejoin |
 | soft_reset_with_group_bit | soft reset written together with a group reset bit |
 | stale_carrier_entries | entries of a carrier disabled by a later commit read zero |
-| full_load | three carriers, eight codes, 282 positions, eight beams, window at the UpPTS, with the budget check |
+| full_load | three carriers, eight codes, 282 positions, eight beams, window at the UpPTS, commit 2 processed in SEQ 2, with the budget check |
 | late_window_start | WINDOW_START 12288 clamped to 12,272, so both windows are credited to their own subframes with the full mask |
 | armed_all_links_down | commit armed in SEQ 2, both groups reset while SEQ 2 collects: the commit stays armed, SEQ 2 is processed with configuration 1, the copies follow after it |
 | captured_no_links | commit captured at the start of SEQ 2, both link clocks stopped before its window: the processing copy is taken at once, shadow writes are accepted again and SEQ 4 reports with configuration 2 |
@@ -299,7 +299,7 @@ Only what the host sees is compared: every register reply, the reports and the t
 | `make tb-build` | builds the model library and the testbench into `build/tb/fast`, with `--assert` |
 | `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default) and at most 900 s each, one summary line each |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
-| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when either is exceeded or the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
+| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz), the cycles from the collection end to the result of the last pass with the settings copy of a commit processed in that subframe, and the report time after the UpPTS end, and failing when any of them is exceeded, when the subframe had no settings copy, or when the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
 | `make tb-short-cols2`, `make tb-short-cols1` | the short cases at 2 code columns and 88 cycles per chip, or 1 and 176, each setting built in its own folder (`build/tb-2-141-88`, `build/tb-1-141-176`); outside CI, in `make full` |
 | `make tb-full-cols2`, `make tb-full-cols1` | `full_load` at those settings, in `make full` |
 | `make tb-ci-cols2` | basic, collided, collect_boundary, trace_probe_lanes and trace_probe_events at 2 code columns, a CI step |
