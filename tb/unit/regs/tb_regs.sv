@@ -282,6 +282,24 @@ module tb_regs #(
     end
   end
 
+  // PAIR_BOUND host reads are held from the copy request up to the done event: none may be taken
+  // inside the copy, and the checks need at least one that waited there
+  logic copy_running = 1'b0;
+  int   bound_reads_held = 0;
+
+  always @(posedge clk) begin
+    if (process_copy) copy_running <= 1'b1;
+    if (process_copy_done) copy_running <= 1'b0;
+    if ((copy_running || process_copy) && !process_copy_done && cmd_valid && !cmd_write
+        && cmd_addr[15:12] == 4'h3) begin
+      if (cmd_ready)
+        check(1'b0, $sformatf("PAIR_BOUND read %h taken during the copy, %0d cycles after its request",
+                              cmd_addr, cycle_count - bound_copy_start));
+      else
+        bound_reads_held++;
+    end
+  end
+
   // Resolver model: one entry per enabled code of each enabled carrier, then done
   int          resolver_delay = 3000;
   int          resolver_runs = 0;
@@ -802,6 +820,24 @@ module tb_regs #(
     write_expect(16'h000A, 32'd0, 2'd0);
     copy_delay = 200;
 
+    // A PAIR_BOUND read offered during the copy is answered after the copy's done event
+    $display("regs: PAIR_BOUND read during the copy");
+    write_expect(16'h3A5A, 32'h5A5A_A5A5, 2'd0);
+    write_expect(16'h0003, 32'd16, 2'd0);
+    repeat (HOLDOFF) step();
+    subframe_start_pulse(0);
+    repeat (5000) step();
+    pulses_before = bound_done_pulses;
+    window_pulse(8'hFF, 8'hFF);
+    while (!process_copy) step();
+    repeat (3) step();
+    read_expect(16'h3A5A, 32'h5A5A_A5A5, 2'd0);
+    $display("regs: PAIR_BOUND read answered %0d cycles after the copy request", cycle_count - bound_copy_start);
+    check(!copy_running && bound_done_pulses == pulses_before + 1,
+          "PAIR_BOUND read answered before the copy's done event");
+    wait_report();
+    write_expect(16'h000A, 32'd0, 2'd0);
+
     // Sticky events, RW1C, and control pulses
     $display("regs: sticky, debug and control");
     lock_loss_event = 8'h21;
@@ -830,6 +866,9 @@ module tb_regs #(
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));
+
+    check(bound_reads_held > 0, "no PAIR_BOUND read waited for a copy");
+    $display("regs: PAIR_BOUND reads held for %0d cycles during copies", bound_reads_held);
 
     check(process_copies > 0 && bound_done_pulses == process_copies,
           $sformatf("%0d pair-bound done pulses for %0d processing copies", bound_done_pulses,
