@@ -287,6 +287,10 @@ module tb_regs #(
                       process_copies + 1));
       process_copies++;
     end
+    if (proc_begin)
+      check(bound_done_pulses == process_copies,
+            $sformatf("processing start after %0d pair-bound done pulses in %0d processing copies",
+                      bound_done_pulses, process_copies));
     if (bound_copy_done) begin
       bound_done_pulses++;
       check(bound_done_pulses == process_copies,
