@@ -153,7 +153,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | busy_noise_step | a +6 dB noise step at the start of SEQ 4, no false alarm on the seven silent codes in SEQ 4 to 6 |
 | busy_bounds_copy | full load, with a commit of code words and pair bounds armed during SEQ 2: SEQ 2 is guarded with the old bounds although SEQ 3 starts before its last carrier's guard (`expect_guard_after_start`), and SEQ 3 with the new |
 | bounds_after_reset | pair bounds written, soft reset, then only PAIR_BOUND 0x3010 written and committed: the other words read 0 and code 1 is accepted in SEQ 3, where the full bounds of before the reset guarded it in SEQ 2, so bins kept from before the reset would show |
-| bounds_first_guard | carrier 2 alone with codes 6 and 7 and NPOS 8, so that its guard runs about 1,500 cycles after the processing start: the bound of code 7 onto code 6, committed during SEQ 2, guards code 6 in SEQ 3 (accepted in SEQ 2) |
+| bounds_first_guard | carrier 2 alone with codes 6 and 7 and NPOS 4, so that its guard reads the bound of code 7 onto code 6 before the copy would reach it if the processing start did not wait: that bound, committed during SEQ 2, guards code 6 in SEQ 3 (accepted in SEQ 2) |
 | window_move_limit | full load, WINDOW_START moved back by 2,500 samples (the specification's limit) from SEQ 2 to SEQ 3 with a commit processed in SEQ 2 and the link clocks 200 ppm fast: SEQ 2 bit exact, its access on carrier 2 near position 272 accepted |
 | window_move_beyond | the same at the nominal link rate with a move of 2,600 samples: carrier 2's last passes of SEQ 2 differ from the model from position 262 on and so does its report (`expect_overrun`), everything else is bit exact |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
@@ -415,6 +415,8 @@ m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It
 m10 changes an estimate in the utilization table. It was missed while no check compared the estimates, and synthesis now fails unless the unit estimates add up to the customer's totals (`scripts/mutate.py run --run all --id m10`, caught by synth). m15 was undecided while corr-test needed a script that was not yet committed, and a run of that row alone (`--id m15`) shows it caught by corr-test.
 
 m27 wrote the part-select of the status snapshot's command count in the wrong direction. Verilator simulates such a select exactly like the forward one, so no trace-test case could catch it, and the trace bench build stops on Verilator's SELRANGE warning since then (in a copy of the tree at 22cc96f with m27 applied by hand, `make trace-test` fails at the build with `%Error-SELRANGE: rtl/trace/uad_trace.sv:173:32: [80:83] Slice range has ascending bit ordering`). The case written for it, `status_command_count`, found a real fault in the count itself (an old DONE beside a counted ARM ended a new capture), and the snapshot now names the ARM that its state belongs to instead. The count and its line are gone, so m27 left the table, and m33 (trace status snapshot) and m34 (clock watch) were drawn after it.
+
+The pair-bound copy of 64-bit words and the clear after reset got rows m52 to m57, drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m52 to m57 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m52 and m56 stop the clear or the copy, so the bench ends on its time-out.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
 
