@@ -316,6 +316,29 @@ At W = 141 and 56.32 MHz, `make tb-full` at cd0e02b correlated the full load in 
 
     tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
 
+With the pair bounds in 64-bit words (the merge 9604c14 and the cases of 9d8e1a9), `full_load` processes commit 2 in its measured subframe, and the budget counts from the collection end to the result of the last pass with that settings copy. `make tb-full`, `make tb-full-cols2` and `make tb-full-cols1` gave these figures (`TB_JOBS=2`, 16 s, 16 s and 27 s of simulation):
+
+| COLS | settings copy | collection end to last pass | array start to last metric | reports after UpPTS end |
+|---|---|---|---|---|
+| 4 | 1,539 cycles | 218,126 of 225,280 (77.5 %) | 216,627 | 231,974 of 281,600 |
+| 2 | 1,539 cycles | 434,702 of 450,560 (77.2 %) | 433,187 | 453,098 of 563,200 |
+| 1 | 1,539 cycles | 867,854 of 901,120 (77.0 %) | 866,331 | 899,783 of 1,126,400 |
+
+    tb: budget SEQ 2 collection end to last pass 218126 of 225280 cycles (77.5 % of the subframe), settings copy 1539 cycles
+
+On release 3.0's RTL the same count was 216,785 cycles with a 198-cycle copy. The new check failed once without a copy in the subframe (`budget: no settings copy before the processing start`, full_load before commit 2 was added) and once in a copy of the testbench whose limit was lowered by 8,000 cycles.
+
+The four pair-bound and window-move cases took these wall times (one case at a time beside one other):
+
+| case | COLS 4 | COLS 2 | COLS 1 | notes |
+|---|---|---|---|---|
+| bounds_after_reset | 31 s | 41 s | 54 s | |
+| bounds_first_guard | 21 s | 21 s | 25 s | |
+| window_move_limit | 16 s | 17 s | 30 s | |
+| window_move_beyond | 18 s | 18 s | 25 s | first differing lane at position 262 (the specification's), 250 at COLS 2 and 184 at COLS 1 |
+
+The specification gives the limit and the first spoiled position at COLS 4 only. At COLS 2 and 1 a pass takes fewer chips, so the same move spoils more positions, and the move of 2,500 samples still passed there with the link clocks 200 ppm fast.
+
 At the silicon lane counts (commit 21a398c, `TB_JOBS=5`), `make tb-full-cols2` correlated the full load in 433,187 of 450,560 cycles and completed its reports 451,458 cycles after the UpPTS end (limit 563,200), and `make tb-full-cols1` in 866,331 of 901,120 cycles with reports at 898,431 (limit 1,126,400), 17 s and 25 s. `make tb-short-cols2` passed 60 of 62 cases and `make tb-short-cols1` 58 of 62, the misses being four cases timed against the 56.32 MHz clock, and `make tb-ci-cols2` passed its 5 cases in 48 s from an empty build folder. At eb1bfff those four cases hold at every lane count (silicon lane counts document). On that tree with the model of 10ced99, whose resolver the RTL still has, `make tb-short`, `make tb-short-cols2` and `make tb-short-cols1` (`TB_JOBS=4`) passed 64 of 69 at each setting in 11, 13 and 17 minutes, the misses being the five cases that need the busy-cell resolver, and `make tb-ci-cols2` passed its 5 cases in 49 s. As committed, with the busy-cell model, 39, 39 and 38 of 69 pass (README known issues). A copy of full_load that clears one code group of carrier 1 failed the load check at all three settings (for example `budget: fewer correlation cycles than the full load's taps` at 830,235 of 866,304 at COLS = 1), and the event-time check with cycles in place of ticks failed trace_probe_events and trace_event_time_held at COLS = 2.
 
     tb: budget SEQ 2 correlation 433187 of 450560 cycles (76.9 % of the subframe), reports 451458 cycles after UpPTS end, limit 563200
