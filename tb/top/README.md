@@ -439,7 +439,7 @@ m10 changes an estimate in the utilization table. It was missed while no check c
 
 m27 wrote the part-select of the status snapshot's command count in the wrong direction. Verilator simulates such a select exactly like the forward one, so no trace-test case could catch it, and the trace bench build stops on Verilator's SELRANGE warning since then (in a copy of the tree at 22cc96f with m27 applied by hand, `make trace-test` fails at the build with `%Error-SELRANGE: rtl/trace/uad_trace.sv:173:32: [80:83] Slice range has ascending bit ordering`). The case written for it, `status_command_count`, found a real fault in the count itself (an old DONE beside a counted ARM ended a new capture), and the snapshot now names the ARM that its state belongs to instead. The count and its line are gone, so m27 left the table, and m33 (trace status snapshot) and m34 (clock watch) were drawn after it.
 
-The pair-bound copy of 64-bit words and the clear after reset got rows m52 to m57, drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m52 to m57 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m52 and m56 stop the clear or the copy, so the bench ends on its time-out.
+The pair-bound copy of 64-bit words and the clear after reset got rows m52 to m57, drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m52 to m57 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m52 and m56 stop the clear or the copy, so the bench ends on its time-out. A copy of the register file whose shadow store is not cleared after reset (the clear term taken out of the shadow RAMs' write enable) fails `bounds_after_reset` on its read of 0x3011 (0xf0f0f0f0, model 0), and without the reads on the report of SEQ 3 (code 1 status 3, model 1), so the old bins of before the reset would be used. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs. The register file bench catches the command hold taken out of the register file (in a copy, `cmd_ready` without `copy_busy`) with `PAIR_BOUND read 3bff taken during the copy, 4 cycles after its request`.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
 
