@@ -38,7 +38,7 @@ const std::set<std::string> kBridgeOnly = {
     "raw_byte", "trace_read", "trace_mode", "trace_arm", "trace_force", "trace_abort", "trace_wait",
     "trace_readback", "watch", "hold_reports", "wait_burst", "hold_until_release", "wait_release"};
 // Header checks that need the RTL
-const std::set<std::string> kRtlChecks = {"budget", "expect_guard_after_start", "expect_backlog", "expect_overflow", "expect_watch",
+const std::set<std::string> kRtlChecks = {"budget", "expect_guard_after_start", "expect_overrun", "expect_backlog", "expect_overflow", "expect_watch",
                                           "expect_lane", "expect_first", "expect_sdram", "minimum", "poll"};
 
 struct Line {

@@ -152,7 +152,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | busy_case2_ghosts | a +10 dB Case 2 access accepted and not collided at MULTIPATH_WINDOW 40, its ghosts on other codes guarded |
 | busy_noise_step | a +6 dB noise step at the start of SEQ 4, no false alarm on the seven silent codes in SEQ 4 to 6 |
 | busy_bounds_copy | full load, with a commit of code words and pair bounds armed during SEQ 2: SEQ 2 is guarded with the old bounds although SEQ 3 starts before its last carrier's guard (`expect_guard_after_start`), and SEQ 3 with the new |
-| bounds_after_reset | pair bounds written, soft reset, then only PAIR_BOUND 0x3010 written and committed: the other words read 0 and code 1 is accepted in SEQ 3, where the full bounds of before the reset guarded it in SEQ 2, so bins kept from before the reset would show |
+| bounds_after_reset | pair bounds written and copied, soft reset, then only PAIR_BOUND 0x3010 written and committed: the other words read 0 and code 1 is accepted in SEQ 2, and with the other words written back as before the reset the same access is guarded in SEQ 3, so bins kept from before the reset would show |
 | bounds_first_guard | carrier 2 alone with codes 6 and 7 and NPOS 4, so that its guard reads the bound of code 7 onto code 6 before the copy would reach it if the processing start did not wait: that bound, committed during SEQ 2, guards code 6 in SEQ 3 (accepted in SEQ 2) |
 | window_move_limit | full load, WINDOW_START moved back by 2,500 samples (the specification's limit) from SEQ 2 to SEQ 3 with a commit processed in SEQ 2 and the link clocks 200 ppm fast: SEQ 2 bit exact, its access on carrier 2 near position 272 accepted |
 | window_move_beyond | the same at the nominal link rate with a move of 2,600 samples: carrier 2's last passes of SEQ 2 differ from the model from position 262 on and so does its report (`expect_overrun`), everything else is bit exact |
@@ -332,7 +332,7 @@ The four pair-bound and window-move cases took these wall times (one case at a t
 
 | case | COLS 4 | COLS 2 | COLS 1 | notes |
 |---|---|---|---|---|
-| bounds_after_reset | 31 s | 41 s | 54 s | |
+| bounds_after_reset | 18 s | 20 s | 27 s | |
 | bounds_first_guard | 21 s | 21 s | 25 s | |
 | window_move_limit | 16 s | 17 s | 30 s | |
 | window_move_beyond | 18 s | 18 s | 25 s | first differing lane at position 262 (the specification's), 250 at COLS 2 and 184 at COLS 1 |
@@ -439,7 +439,7 @@ m10 changes an estimate in the utilization table. It was missed while no check c
 
 m27 wrote the part-select of the status snapshot's command count in the wrong direction. Verilator simulates such a select exactly like the forward one, so no trace-test case could catch it, and the trace bench build stops on Verilator's SELRANGE warning since then (in a copy of the tree at 22cc96f with m27 applied by hand, `make trace-test` fails at the build with `%Error-SELRANGE: rtl/trace/uad_trace.sv:173:32: [80:83] Slice range has ascending bit ordering`). The case written for it, `status_command_count`, found a real fault in the count itself (an old DONE beside a counted ARM ended a new capture), and the snapshot now names the ARM that its state belongs to instead. The count and its line are gone, so m27 left the table, and m33 (trace status snapshot) and m34 (clock watch) were drawn after it.
 
-The pair-bound copy of 64-bit words and the clear after reset got rows m52 to m57, drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m52 to m57 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m52 and m56 stop the clear or the copy, so the bench ends on its time-out. A copy of the register file whose shadow store is not cleared after reset (the clear term taken out of the shadow RAMs' write enable) fails `bounds_after_reset` on its read of 0x3011 (0xf0f0f0f0, model 0), and without the reads on the report of SEQ 3 (code 1 status 3, model 1), so the old bins of before the reset would be used. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs. The register file bench catches the command hold taken out of the register file (in a copy, `cmd_ready` without `copy_busy`) with `PAIR_BOUND read 3bff taken during the copy, 4 cycles after its request`.
+The pair-bound copy of 64-bit words and the clear after reset got rows m52 to m57, drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m52 to m57 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m52 and m56 stop the clear or the copy, so the bench ends on its time-out. A copy of the register file whose shadow store is not cleared after reset (the clear term taken out of the shadow RAMs' write enable) fails `bounds_after_reset` on its read of 0x3011 (0xf0f0f0f0, model 0), and without the reads on the report of SEQ 2 (code 1 status 3, model 1), so the old bins of before the reset would be used. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs. The register file bench catches the command hold taken out of the register file (in a copy, `cmd_ready` without `copy_busy`) with `PAIR_BOUND read 3bff taken during the copy, 4 cycles after its request`.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
 
