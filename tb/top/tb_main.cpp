@@ -157,6 +157,9 @@ class Harness {
   int overflow_limit = -1;
   std::map<int, int> overflow_limits;  // per antenna, over the default
   int lane_magnitude = -1;
+  // Report of the carrier whose passes read the next window (scoreboard.overrun)
+  bool overrun_expected = false;
+  int overrun_report_words = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
   uint64_t min_detections = 0, min_traces = 0;
   uint64_t detections_compared = 0, traces_checked = 0;
@@ -180,6 +183,18 @@ class Harness {
   int guard_cols = 0;  // the lane count at which the overlap is required, 0 for every one
   uint32_t guard_processing = 0;
   uint64_t guard_next_start = 0, guard_last_level = 0, guard_first_entry = 0;
+
+  // Full-load schedule in core cycles: the end of the last collection, the last settings copy, and
+  // per processed SEQ its collection end, copy length (-1 without a copy) and last pass
+  bool collect_was_running = false;
+  uint64_t collection_end = 0, copy_request_cycle = 0, copy_done_cycle = 0;
+  struct Schedule {
+    uint64_t collection_end = 0;
+    long copy_cycles = -1;
+    uint64_t last_pass = 0;
+  };
+  std::map<uint32_t, Schedule> schedules;
+  uint32_t schedule_seq = 0;
 
   // Timed pin events
   std::multimap<double, std::function<void()>> events;
@@ -495,7 +510,12 @@ class Harness {
       for (double time : watch_times) watch_near_start += now_ps() - time < kNearStartPs;
       watch_times.clear();
     }
+    if (collect_was_running && !*probes->collect_running) collection_end = core_cycle_index;
+    collect_was_running = *probes->collect_running;
+    if (*probes->copy_request) copy_request_cycle = core_cycle_index;
+    if (*probes->res_valid && schedules.count(schedule_seq)) schedules[schedule_seq].last_pass = core_cycle_index;
     if (*probes->copy_done) {
+      copy_done_cycle = core_cycle_index;
       copy_done_ps = now_ps();
       hardware_step(Step::kCopyDone);
     }
@@ -504,6 +524,11 @@ class Harness {
       if (verbose) printf("tb: %.3f us SEQ %u processing starts at slot %llu\n", now_ps() * 1e-6, *probes->proc_seq,
                           (unsigned long long)slot_now());
       hardware_step(Step::kBegin, *probes->proc_seq);
+      schedule_seq = *probes->proc_seq;
+      Schedule& schedule = schedules[schedule_seq];
+      schedule.collection_end = collection_end;
+      if (copy_request_cycle > collection_end && copy_done_cycle > copy_request_cycle)
+        schedule.copy_cycles = long(copy_done_cycle - copy_request_cycle);
       guard_processing = *probes->proc_seq;
     }
     if (guard_processing == uint32_t(guard_seq)) {
@@ -703,8 +728,11 @@ class Harness {
     addresses.push_back(base);
     for (size_t index = 0; index < addresses.size(); ++index) {
       auto command = host.send(false, addresses[index], 0, "report read");
-      // h2 and h3 are the hardware's own cycle counts
-      command->check_data = index != 1 && index != 2;
+      // h2 and h3 are the hardware's own cycle counts, and the entries of a carrier whose passes read
+      // the next window are judged as a whole in compare_report
+      bool spoiled = overrun_expected && seq == scoreboard.overrun.seq && index >= 3 && index < 99 &&
+                     int(index - 3) / 32 == scoreboard.overrun.carrier;
+      command->check_data = index != 1 && index != 2 && !spoiled;
       command->on_drop = [this](const HostCommand&) { reader_busy = false; };
       bool last = index + 1 == addresses.size();
       command->on_reply = [this, words, index, last, slot, seq](const HostCommand&, int, uint32_t data) {
@@ -743,12 +771,19 @@ class Harness {
       fail(text);
       return;
     }
+    const auto& overrun = scoreboard.overrun;
+    bool spoiled_report = overrun_expected && seq == overrun.seq;
+    if (spoiled_report) overrun_report_words = 0;
     for (int c = 0; c < 3; ++c) {
       for (int k = 0; k < 8; ++k) {
         std::array<uint32_t, 4> model_words{};
         if (expected->enabled[c * 8 + k]) model_words = expected->entries[c][k].words();
         for (int i = 0; i < 4; ++i) {
           uint32_t actual = words[3 + (c * 8 + k) * 4 + i];
+          if (actual != model_words[i] && spoiled_report && c == overrun.carrier) {
+            ++overrun_report_words;
+            continue;
+          }
           if (actual != model_words[i]) {
             snprintf(text, sizeof text, "report: SEQ %u carrier %d code %d word %d: RTL 0x%08x, model 0x%08x", seq,
                      c, k, i, actual, model_words[i]);
@@ -756,6 +791,15 @@ class Harness {
             return;
           }
         }
+      }
+    }
+    if (spoiled_report) {
+      printf("tb: overrun report SEQ %u carrier %d: %d entry words differ from the model\n", seq, overrun.carrier,
+             overrun_report_words);
+      if (overrun_report_words == 0) {
+        fail("overrun: report SEQ " + std::to_string(seq) + " carrier " + std::to_string(overrun.carrier) +
+             " equals the model's although its passes read the next window");
+        return;
       }
     }
     reports_compared++;
@@ -784,6 +828,19 @@ class Harness {
       if (correlation > kCorrelationBudget) fail("budget: correlation cycles over 80 % of a subframe");
       if (correlation < kFullLoadTaps) fail("budget: fewer correlation cycles than the full load's taps");
       if (after_uppts > kReportBudget) fail("budget: reports later than one subframe after UpPTS end");
+      // The settings copy lies between the collection end and the array start, so the 80 % must
+      // hold from the collection end, in a subframe that processes a commit
+      auto schedule = schedules.find(seq);
+      if (schedule == schedules.end() || !schedule->second.collection_end || !schedule->second.last_pass) {
+        fail("budget: SEQ " + std::to_string(seq) + " has no collection end or no last pass");
+      } else {
+        long span = long(schedule->second.last_pass - schedule->second.collection_end);
+        printf("tb: budget SEQ %u collection end to last pass %ld of %d cycles (%.1f %% of the subframe), "
+               "settings copy %ld cycles\n",
+               seq, span, kCorrelationBudget, 100.0 * span / kSubframeCycles, schedule->second.copy_cycles);
+        if (schedule->second.copy_cycles < 0) fail("budget: no settings copy before the processing start");
+        if (span > kCorrelationBudget) fail("budget: collection end to last pass over 80 % of a subframe");
+      }
       budget_checked = true;
     }
 
@@ -893,6 +950,8 @@ class Harness {
            std::to_string(lane_magnitude));
     }
     if (budget_report && !budget_checked) fail("budget: no full-load report was read");
+    if (overrun_expected && (!scoreboard.overrun.judged || overrun_report_words < 0))
+      fail("overrun: SEQ " + std::to_string(scoreboard.overrun.seq) + " was not processed and read");
     if (guard_seq >= 0) {
       std::string which = "carrier " + std::to_string(guard_carrier) + " of SEQ " + std::to_string(guard_seq);
       if (!guard_next_start || !guard_last_level || !guard_first_entry) {
@@ -1531,6 +1590,16 @@ class Scenario {
       harness.guard_seq = int(required(line, "seq"));
       harness.guard_carrier = int(arg(line, "carrier", 2));
       harness.guard_cols = int(arg(line, "cols", 0));
+    } else if (line.command == "expect_overrun") {
+      // The first position that may differ holds at the lane count `cols`, at another any may
+      auto& overrun = harness.scoreboard.overrun;
+      overrun.seq = uint32_t(required(line, "seq"));
+      overrun.carrier = int(required(line, "carrier"));
+      overrun.from = int(required(line, "from"));
+      int cols = int(arg(line, "cols", 0));
+      if (overrun.carrier < 0 || overrun.carrier > 2 || overrun.from < 0) throw std::runtime_error("bad carrier= or from=");
+      if (cols != 0 && cols != TB_COLS) overrun.from = -1;
+      harness.overrun_expected = true;
     } else if (line.command == "expect_report") {
       Expectation& expectation = harness.expectations[uint32_t(required(line, "seq"))];
       expectation.origin = origin(line);

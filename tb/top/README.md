@@ -106,7 +106,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_overrun seq=N carrier=C from=P` is for a backward move of WINDOW_START beyond the specification's limit, where the last passes of carrier C in SEQ N read samples of the next window and nothing flags it. Lane results and metrics of carrier C in SEQ N from position P on, and the levels of the codes whose metrics differ there, may then differ from the model, and carrier C's report entries are compared as a whole. The case fails unless at least one lane result differs, the first at position P, and at least one of carrier C's entry words differs, so it fails when the limit is not where the specification puts it. Everything else stays bit exact. P is the first spoiled position that the specification gives for the lane count `cols`, and at another lane count any position of carrier C may differ. `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -134,7 +134,7 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | overflow_mark_pending | FORCE_OVF on an antenna that is PENDING after a rejoin |
 | soft_reset_with_group_bit | soft reset written together with a group reset bit |
 | stale_carrier_entries | entries of a carrier disabled by a later commit read zero |
-| full_load | three carriers, eight codes, 282 positions, eight beams, window at the UpPTS, with the budget check |
+| full_load | three carriers, eight codes, 282 positions, eight beams, window at the UpPTS, commit 2 processed in SEQ 2, with the budget check |
 | late_window_start | WINDOW_START 12288 clamped to 12,272, so both windows are credited to their own subframes with the full mask |
 | armed_all_links_down | commit armed in SEQ 2, both groups reset while SEQ 2 collects: the commit stays armed, SEQ 2 is processed with configuration 1, the copies follow after it |
 | captured_no_links | commit captured at the start of SEQ 2, both link clocks stopped before its window: the processing copy is taken at once, shadow writes are accepted again and SEQ 4 reports with configuration 2 |
@@ -156,6 +156,10 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | floor_jump_noise_step | FLOOR_FALL read back as 0x1FF after a write of all ones, then a +6 dB noise step in SEQ 3 to 5 that ends: every floor of carrier 1 jumps in SEQ 6, and a -12 dB access is detected in SEQ 6 to 8 with no false alarm on the other codes |
 | floor_jump_after_strong | four +10 dB accesses on code 0 of carrier 1 in SEQ 2 to 5: every floor of the carrier jumps in SEQ 6, and a -12 dB access on code 5 is detected in SEQ 6 to 8 |
 | release3_floor | FLOOR_FALL 0 after a noise step that ends and after three strong accesses, whose reports equal those of release 3.0's model |
+| bounds_after_reset | pair bounds written and copied, soft reset, then only PAIR_BOUND 0x3010 written and committed: the other words read 0 and code 1 is accepted in SEQ 2, and with the other words written back as before the reset the same access is guarded in SEQ 3, so bins kept from before the reset would show |
+| bounds_first_guard | carrier 2 alone with codes 6 and 7 and NPOS 4, so that its guard reads the bound of code 7 onto code 6 before the copy would reach it if the processing start did not wait: that bound, committed during SEQ 2, guards code 6 in SEQ 3 (accepted in SEQ 2) |
+| window_move_limit | full load, WINDOW_START moved back by 2,500 samples (the specification's limit) from SEQ 2 to SEQ 3 with a commit processed in SEQ 2 and the link clocks 200 ppm fast: SEQ 2 bit exact, its access on carrier 2 near position 272 accepted |
+| window_move_beyond | the same at the nominal link rate with a move of 2,600 samples: carrier 2's last passes of SEQ 2 differ from the model from position 262 on and so does its report (`expect_overrun`), everything else is bit exact |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
 
 ### Trace, reset and USB clock cases
@@ -225,6 +229,7 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `expect_lane` | `magnitude` | |
 | `budget` | | |
 | `expect_guard_after_start` | `seq` | `carrier=2`, `cols=0` (the lane count at which the overlap is required, 0 for every one; at another the figures are printed only) |
+| `expect_overrun` | `seq`, `carrier`, `from` | `cols=0` (the lane count at which `from` holds, 0 for every one) |
 | `expect_report` | `seq` | `mask` (not compared), `join` with `mask` (none), `status` with `carrier` and `code` (not compared) |
 | `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
 | `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
@@ -305,7 +310,7 @@ Only what the host sees is compared: every register reply, the reports and the t
 | `make tb-short` | every case except `full_load` and `trace_raw_100ms`, `TB_JOBS` at a time (two by default), one summary line each, after `make tb-limit-check` |
 | `make tb-limit-check` | `tests/cases/hang/wait_forever.txt`, which waits for a report that never comes, must end on its 8 ms simulated-time limit and count as a failure |
 | `make tb-smoke` | `basic` only, used by the planted-bug runs |
-| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz) and the report time after the UpPTS end, and failing when either is exceeded or the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
+| `make tb-full` | `full_load`, printing the correlation cycles against the 80 % budget (225,280 cycles at 56.32 MHz), the cycles from the collection end to the result of the last pass with the settings copy of a commit processed in that subframe, and the report time after the UpPTS end, and failing when any of them is exceeded, when the subframe had no settings copy, or when the load is short of 3 x 2W x 8 / COLS passes of 128 taps |
 | `make tb-short-cols2`, `make tb-short-cols1` | the short cases at 2 code columns and 88 cycles per chip, or 1 and 176, each setting built in its own folder (`build/tb-2-141-88`, `build/tb-1-141-176`); outside CI, in `make full` |
 | `make tb-full-cols2`, `make tb-full-cols1` | `full_load` at those settings, in `make full` |
 | `make tb-ci-cols2` | basic, collided, collect_boundary, trace_probe_lanes and trace_probe_events at 2 code columns, a CI step |
@@ -332,6 +337,29 @@ With `TB_WALL_MARGIN=0.01` the same case was killed by the wall clock after 1 s 
 At W = 141 and 56.32 MHz, `make tb-full` at cd0e02b correlated the full load in 216,627 of 225,280 cycles (76.9 % of the subframe) and completed its reports 230,042 cycles after the UpPTS end (limit 281,600), and `make tb-trace-full` on the working tree on top of 1cb0c8a read 6,018,792 link words in 23,700 blocks back over USB word for word in 1,156 s. The short regression passed 62 of 62 cases at a4b3135's tree (`make tb-short TB_JOBS=3`, 9 min 44 s).
 
     tb: budget SEQ 2 correlation 216627 of 225280 cycles (76.9 % of the subframe), reports 230042 cycles after UpPTS end, limit 281600
+
+With the pair bounds in 64-bit words (the merge 9604c14 and the cases of 9d8e1a9), `full_load` processes commit 2 in its measured subframe, and the budget counts from the collection end to the result of the last pass with that settings copy. `make tb-full`, `make tb-full-cols2` and `make tb-full-cols1` gave these figures (`TB_JOBS=2`, 16 s, 16 s and 27 s of simulation):
+
+| COLS | settings copy | collection end to last pass | array start to last metric | reports after UpPTS end |
+|---|---|---|---|---|
+| 4 | 1,539 cycles | 218,126 of 225,280 (77.5 %) | 216,627 | 231,974 of 281,600 |
+| 2 | 1,539 cycles | 434,702 of 450,560 (77.2 %) | 433,187 | 453,098 of 563,200 |
+| 1 | 1,539 cycles | 867,854 of 901,120 (77.0 %) | 866,331 | 899,783 of 1,126,400 |
+
+    tb: budget SEQ 2 collection end to last pass 218126 of 225280 cycles (77.5 % of the subframe), settings copy 1539 cycles
+
+On release 3.0's RTL the same count was 216,785 cycles with a 198-cycle copy. The new check failed once without a copy in the subframe (`budget: no settings copy before the processing start`, full_load before commit 2 was added) and once in a copy of the testbench whose limit was lowered by 8,000 cycles.
+
+The four pair-bound and window-move cases took these wall times (one case at a time beside one other):
+
+| case | COLS 4 | COLS 2 | COLS 1 | notes |
+|---|---|---|---|---|
+| bounds_after_reset | 18 s | 20 s | 27 s | |
+| bounds_first_guard | 21 s | 21 s | 25 s | |
+| window_move_limit | 16 s | 17 s | 30 s | |
+| window_move_beyond | 18 s | 18 s | 25 s | first differing lane at position 262 (the specification's), 250 at COLS 2 and 184 at COLS 1 |
+
+The specification gives the limit and the first spoiled position at COLS 4 only. At COLS 2 and 1 a pass takes fewer chips, so the same move spoils more positions, and the move of 2,500 samples still passed there with the link clocks 200 ppm fast.
 
 At the silicon lane counts (commit 21a398c, `TB_JOBS=5`), `make tb-full-cols2` correlated the full load in 433,187 of 450,560 cycles and completed its reports 451,458 cycles after the UpPTS end (limit 563,200), and `make tb-full-cols1` in 866,331 of 901,120 cycles with reports at 898,431 (limit 1,126,400), 17 s and 25 s. `make tb-short-cols2` passed 60 of 62 cases and `make tb-short-cols1` 58 of 62, the misses being four cases timed against the 56.32 MHz clock, and `make tb-ci-cols2` passed its 5 cases in 48 s from an empty build folder. At eb1bfff those four cases hold at every lane count (silicon lane counts document). On that tree with the model of 10ced99, whose resolver the RTL still has, `make tb-short`, `make tb-short-cols2` and `make tb-short-cols1` (`TB_JOBS=4`) passed 64 of 69 at each setting in 11, 13 and 17 minutes, the misses being the five cases that need the busy-cell resolver, and `make tb-ci-cols2` passed its 5 cases in 49 s. As committed, with the busy-cell model, 39, 39 and 38 of 69 pass (README known issues). A copy of full_load that clears one code group of carrier 1 failed the load check at all three settings (for example `budget: fewer correlation cycles than the full load's taps` at 830,235 of 866,304 at COLS = 1), and the event-time check with cycles in place of ticks failed trace_probe_events and trace_event_time_held at COLS = 2.
 
@@ -433,6 +461,8 @@ m08 drops the asynchronous board reset from the read pointer of the CDC FIFO. It
 m10 changes an estimate in the utilization table. It was missed while no check compared the estimates, and synthesis now fails unless the unit estimates add up to the customer's totals (`scripts/mutate.py run --run all --id m10`, caught by synth). m15 was undecided while corr-test needed a script that was not yet committed, and a run of that row alone (`--id m15`) shows it caught by corr-test.
 
 m27 wrote the part-select of the status snapshot's command count in the wrong direction. Verilator simulates such a select exactly like the forward one, so no trace-test case could catch it, and the trace bench build stops on Verilator's SELRANGE warning since then (in a copy of the tree at 22cc96f with m27 applied by hand, `make trace-test` fails at the build with `%Error-SELRANGE: rtl/trace/uad_trace.sv:173:32: [80:83] Slice range has ascending bit ordering`). The case written for it, `status_command_count`, found a real fault in the count itself (an old DONE beside a counted ARM ended a new capture), and the snapshot now names the ARM that its state belongs to instead. The count and its line are gone, so m27 left the table, and m33 (trace status snapshot) and m34 (clock watch) were drawn after it.
+
+The pair-bound copy of 64-bit words and the clear after reset got rows m60 to m65 (drawn as m52 to m57 and renumbered when they joined the reset and floor rows), drawn by the script from those lines with `draw --match` and committed before the run. On the merge of that store (9604c14 with the bench check of 0f01fa4), `scripts/mutate.py run` with m42, m43, m50, m51 and m60 to m65 caught all ten with top-test (baseline 132 s, each row 112 to 231 s). m43 and m50, which let the processing start go ahead of the pair-bound copy, fail the register file bench on its pair-bound checks, among them `processing start after 1 pair-bound done pulses in 5 processing copies`. Each of them applied to a copy of the RTL also fails `bounds_first_guard` at the top level (SEQ 3 code 6 reads status 1, the model's is 3), while the same case with NPOS 8 passed on m50 because the copy still reached the word first. m60 and m64 stop the clear or the copy, so the bench ends on its time-out. A copy of the register file whose shadow store is not cleared after reset (the clear term taken out of the shadow RAMs' write enable) fails `bounds_after_reset` on its read of 0x3011 (0xf0f0f0f0, model 0), and without the reads on the report of SEQ 2 (code 1 status 3, model 1), so the old bins of before the reset would be used. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs. The register file bench catches the command hold taken out of the register file (in a copy, `cmd_ready` without `copy_busy`) with `PAIR_BOUND read 3bff taken during the copy, 4 cycles after its request`.
 
 The rows marked `equivalent` stay in the table with the reason in its header.
 
