@@ -8,6 +8,7 @@ Rows E1 to E10 come from the same kind of review of the resolver's changed detec
 Rows C1 to C5 come from a review of the closure plan against the FPGA notes, the place-and-route record, the crossing check and the installed place-and-route tools and cell libraries.
 Rows W1 to W3 come from a review of the wider-window plan (W = 141 at 56.32 MHz) against the specification, the clock and reset plan, the FPGA notes, the place-and-route record and the PLL wrapper of release 1.0, with the RTL and the model searched for fixed cycle counts and the Trellis database's PLL tiles read.
 Rows B1 to B5 come from a review of the plan for the busy cell and the silicon lane counts (the guard beside several strong codes, the floor after strong accesses, the core at other lane counts, the trial counts of the rate bars and the moment the bounds take effect) against the specification, the Monte Carlo record, the sequencer, the core, the top-level testbench and the full-load run of release 2.0.
+Rows F1 to F6 come from a review of the plan for closure with room and the floor after interference ends (the floor rule, the narrowed pair-bound path, the reset distribution and the closure bars) against the specification, the Monte Carlo record, the place-and-route record and the release 3.0 run.
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -376,3 +377,39 @@ Where a row is still open or its target is missed, the README lists it among the
      - The holdoff and collection counters take their widths from their cycle counts, and the event time counts ticks of 2^s cycles (s = clog2(ceil(CHIP_CYCLES / 44)), 17.76 ns at 88 and 176), so the record layout is the same at every lane count. The testbench builds at TB_COLS, TB_W and TB_CHIP_CYCLES and expects 3 x 2W x 8 / COLS passes of 128 taps. The core lints at COLS = 2 and 1 as well.
      - tb-short-cols2 and tb-short-cols1 (every short top case at 112.64 and 225.28 MHz) and tb-full-cols2 and tb-full-cols1 (full load against 80 % of a subframe and the report deadline) in the full-size target; tb-ci-cols2 in CI (five cases at COLS = 2); lint.
      - met at 21a398c: full load 433,187 of 450,560 (COLS = 2) and 866,331 of 901,120 (COLS = 1) correlation cycles, reports 451,458 and 898,431 cycles after the UpPTS end; tb-short-cols2 60 of 62 and tb-short-cols1 58 of 62 at that commit, and 69 of 69 at both with the busy-cell resolver and the four clock-timed cases rewritten (working tree on top of aabcba7), every case bit exact against the model, four cases missing expectations set for 56.32 MHz (README known issues); tb-ci-cols2 5 of 5; the full-load check fails on a planted dropped code group at every setting
+   * - F1
+     - serious
+     - In the first subframe after a +6 dB noise step ends, L is back at the noise while L' still holds about four times it, so a floor that waits for L' stays two to three times the noise. On the tuning seed a -12 dB access was detected in 0 of 500 trials in the first subframe after a 16-subframe step or after four consecutive +10 dB accesses, and in only 8 to 44 % in the eighth.
+     - The floor jumps to L when L falls below FLOOR_FALL / 256 of F (reset 192), and release 3.0's rule holds otherwise; FLOOR_FALL 0 gives release 3.0's floor. 192 lies 1/16 below the smallest steady-noise ratio of the tuning seed (214.6 in 1,200,000 code-subframes), so steady noise never jumps.
+     - Monte Carlo rows after a noise step ends and after four strong accesses (3,000 events per subframe), the false alarms of the eight reports after the step ends, and the no-jump bar on steady noise; top cases floor_jump_noise_step, floor_jump_after_strong and release3_floor with `make cmodel-release3`; resolver unit bench floor jump cases and their planted faults.
+     - met in the recorded Monte Carlo run at 041cafb: every subframe after either event within one point of the lone figure (upper ends at most 0.34 and 0.58 point after the step, 0.46 and 0.74 after the strong accesses), false alarms after the step ends at most 7.27e-4 (upper end), no jump on steady noise (smallest ratio 213.5 against 192)
+   * - F2
+     - serious
+     - A narrow copy running beside the correlation would let the guard of a short processing (one carrier, one code group, small NPOS) read a bound before it is copied, and the copy's done event also returns COMMIT to IDLE and folds the code, weight and beam changes into the floor restarts.
+     - The processing start keeps waiting for all three copies. The pair-bound copy moves 1,536 words of 64 bits, ends last by construction 1,538 cycles after the request, and holds host commands for 1,539 cycles (specification, section Configuration).
+     - Top case bounds_first_guard (carrier 2, codes 6 and 7, NPOS 4, the bound committed in the same commit guards code 6 in SEQ 3); register file bench copy and hold checks; tb-full from the collection end with the copy; planted bugs m43, m50 and m60 to m65.
+     - met: bounds_first_guard bit exact, and it fails on m50 and m43 (SEQ 3 code 6 status 1 against the model's 3); tb-full from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 77.2 % at COLS = 2 and 77.0 % at COLS = 1
+   * - F3
+     - moderate
+     - With writes of at most 64 bits, SOFT_RESET, then a write of only 0x3010 and a commit would copy the other bins from before the reset, where the model has zeros.
+     - Both pair-bound stores are cleared after every core reset (1,536 cycles, 27.3 us), and PAIR_BOUND and COMMIT accesses wait for the clear (interface, sections Pair bounds and Concurrent requests).
+     - Top case bounds_after_reset; register file bench clear and mid-run reset checks.
+     - met: bounds_after_reset bit exact; without the shadow clear its read of 0x3011 gives 0xf0f0f0f0 against 0 and SEQ 2 code 1 reads status 3 against 1
+   * - F4
+     - moderate
+     - Release 3.0 met the link, USB and SDRAM clocks with 11.1 % at worst, but earlier runs of the same RTL gave link B 6.6 to 7.3 % and USB 10.1 %, and the resolver alone stalled in the static placer on most seeds.
+     - Bars on the committed seed and two others (core 30 %, other clocks 20 %, routing under 45 minutes) with any clock below its bar traced to its path; the placer stall found first: pairs of block RAMs stacked during spreading never part and hold the overlap above the legalisation gate of 15 %, so the units alone run with their block RAM and multiplier sites fixed (`flow/block_sites.py`).
+     - `make closure-bars` on the four seeds of `make pnr-seeds`; `make resolve-ooc`.
+     - see the place-and-route record, run 9, and the README
+   * - F5
+     - moderate
+     - The four-state run ended before any subframe was processed and the regression started every flop at zero, so a flop that wrongly lost its reset passed both.
+     - Only flops whose value after reset matters keep the reset (channelizer, correlator, link framer, USB bridge and report table so far). Unit benches of those units start from random values and reset in mid-traffic, the top-level regression runs once with random initial values, and the four-state run goes through one processed subframe.
+     - tb-short-random and xstate-subframe in the full-size target; the unit benches in CI; planted bugs m52 to m55.
+     - partly met: tb-short-random 69 of 69 and xstate-subframe passed on the reset branch; m54 and m55 caught, m52 caught by synthesis only and m53 missed; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset
+   * - F6
+     - moderate
+     - Carrier 2's last passes of subframe n read window n + 1 when WINDOW_START moves back by more than about 2,570 samples, and the longer copy lowers that limit.
+     - The specification states the largest backward move with the copy included (2,500 samples at COLS = 4, 2,507 at the nominal link rate) and which positions are spoiled beyond it. Nothing flags it.
+     - Top cases window_move_limit (2,500 samples, link clocks 200 ppm fast, bit exact) and window_move_beyond (2,600 samples, `expect_overrun` from position 262 of carrier 2).
+     - met at COLS = 4; at COLS = 2 and 1 the same move spoils more positions (from 250 and 184) and the limit is not derived there
