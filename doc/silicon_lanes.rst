@@ -86,13 +86,13 @@ Each setting builds in its own folder.
      - all 5 pass (97 s in the CI dry run of 08f9cc2)
    * - COLS = 4
      - ``make tb-full``
-     - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,416 cycles after the UpPTS end (limit 281,600), release 3.0 run at 08f9cc2
+     - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,416 cycles after the UpPTS end (limit 281,600), release 3.0 run at 08f9cc2; with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (pair-bound RTL of 6a9aa7c)
    * - COLS = 2
      - ``make tb-full-cols2``
-     - 433,187 of 450,560 (76.9 %), reports 451,542 cycles after the UpPTS end (limit 563,200), release 3.0 run
+     - 433,187 of 450,560 (76.9 %), reports 451,542 cycles after the UpPTS end (limit 563,200), release 3.0 run; with the copy 434,702 from the collection end (77.2 %), reports 453,098 (pair-bound RTL of 6a9aa7c)
    * - COLS = 1
      - ``make tb-full-cols1``
-     - 866,331 of 901,120 (76.9 %), reports 898,227 cycles after the UpPTS end (limit 1,126,400), release 3.0 run
+     - 866,331 of 901,120 (76.9 %), reports 898,227 cycles after the UpPTS end (limit 1,126,400), release 3.0 run; with the copy 867,854 from the collection end (77.0 %), reports 899,783 (pair-bound RTL of 6a9aa7c)
    * - COLS = 4
      - ``make synth``
      - passes: 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D with the busy-cell resolver (release 3.0 run); before it, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
@@ -216,3 +216,4 @@ The clock crossings of the FPGA, whose bounds are given in core cycles or core p
 Line coverage, the four-state run, the netlist smoke run, the 100 ms raw trace and the planted-bug runs were made at COLS = 4 only.
 Of the unit benches, the correlator array, combiner and resolver run COLS = 1, 2, 4 and 8 (the correlator at 44 cycles per chip), and the channelizer, link, register file, USB and trace benches run at 44 cycles per chip, some also at 40, and never at 88 or 176.
 The detection figures come from the bit-exact model at COLS = 4, and the Monte Carlo was not run at the other lane counts.
+The largest backward move of WINDOW_START (2,500 samples) is derived from the schedule at COLS = 4 only. At COLS = 2 and 1 a move of 2,600 samples spoils carrier 2's positions from 250 and 184 on, against 262 at COLS = 4 (window_move_beyond), and a move of 2,500 samples held in one run at each setting.

@@ -10,6 +10,7 @@ The report table runs on the core clock divided by two, which becomes a clock en
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
 The design searches W = 141 chips (282 half-chip positions) on 32 lanes with a 56.32 MHz core clock (44 cycles per chip, parameter CHIP_CYCLES); release 1.0 closed W = 128 at 51.2 MHz and release 2.0 closed W = 141.
 Release 3.0 builds the resolver for a busy cell: its leakage guard uses a bound per pair of codes and lag bin, it counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver). The whole core also runs with 16 and 8 lanes at 112.64 and 225.28 MHz for silicon.
+Since release 3.0 the floor follows a large fall of the level at once, the pair-bound stores hold 64-bit words, five units keep their reset only where its value matters, and two paths from the release reports are registered (section Since release 3.0). Release 4.0 is not made yet.
 
 ## Test command
 
@@ -19,14 +20,14 @@ make test
 
 `.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, ecpunpack, Verilator and Icarus, and runs `make test`.
 That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge), with W = 141 at 56.32 MHz and W = 128 at 51.2 MHz as a second value where a unit depends on them.
-It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (69 cases, trace captures read back over USB and the busy-cell cases among them), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
-Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that four planted bugs are caught.
-The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the four planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
+It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (77 cases, trace captures read back over USB, the busy-cell, floor-jump and pair-bound cases among them, each ended by its own simulated-time limit after a case that never ends is seen stopped by it), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
+Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that six planted bugs are caught.
+The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the six planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
 
-The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the Monte Carlo figures, coverage, the Rumur model of the FIFO reset handshake, the four-state run, the netlist smoke run and every planted bug outside CI.
+The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the closure bars of the four seeds (`make closure-bars`), the Monte Carlo figures, coverage, the short cases with random initial values (`make tb-short-random`), the Rumur model of the FIFO reset handshake, the four-state run through one processed subframe (`make xstate-subframe`), the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 08f9cc2 (the release commit), passed 23 of 23 steps in 12 minutes 36 seconds beside the release run's first ten minutes (tb-short 526 s with 69 cases, synth 464 s). At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 910ea64, passed 23 of 23 steps in 13 minutes 33 seconds beside the four seeds of run 9 (tb-short 495 s with 77 cases, corr-test 575 s with its random starts, synth 395 s). On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -46,6 +47,37 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
 The silicon team takes the RTL with the silicon lane counts document, the specification and the interface document.
+
+## Since release 3.0
+
+Main carries the work towards release 4 at the same rates, clocks and lane counts (W = 141, 56.32 MHz, COLS = 4 on the FPGA, COLS = 2 and 1 for silicon).
+No run of the full-size target has been made since release 3.0, so release 3.0 below is still the release, and each figure in this section names its own run.
+Branch runs name the branch commit whose RTL or model they ran, which main holds unchanged unless the row says otherwise.
+
+| item | figure | run | met |
+|---|---|---|---|
+| floor after interference ends | FLOOR_FALL (reset 192) sets the floor to the level when the level falls below that share of the floor (specification, section Resolver). A -12 dB access in each of the eight subframes after a 16-subframe +6 dB noise step ends is within one point of the lone figure (upper end of the difference at most 0.34 point on Case 1 and 0.58 on Case 3, 3,000 events per subframe), and after four consecutive +10 dB accesses on another code of its carrier at most 0.46 and 0.74 point | recorded Monte Carlo run at 041cafb, `make montecarlo` (`runs/montecarlo`, section Results of release 4); the model and stimulus are unchanged on main | yes |
+| false alarms per code in each of the eight reports after a noise step ends, and after it starts | worst upper ends 7.27e-4 and 7.27e-4 (40,800 code-subframes per report) | same | yes |
+| no floor jump on steady noise | smallest 256 L / F 213.5 in 2,400,000 code-subframes against 192 (214.6 on the tuning seed, where 192 was chosen by `attempts.sh fall`) | same | yes |
+| third access 9 dB below two +10 dB accesses, 10,000 trials each | 96.23 % (95.84 to 96.59 %) on Case 1 against 95 %, 93.29 % (92.78 to 93.76 %) on Case 3 against 90 % | same | yes |
+| fourth to seventh access 9 dB below three to six +10 dB accesses, no bar | accepted in 64.2, 23.5, 9.1 and 3.0 % (Case 1) and 50.7, 20.3, 7.4 and 3.4 % (Case 3) of 1,000 trials each | same | measured |
+| every bar of releases 2.0 and 3.0 | release 3.0's figures to the trial, except the noise-step rows (now a 16-subframe step, worst upper end 7.27e-4) and the Case 2 ghost row (known issue 35) | same, with `--seed 202` and `--seed 303 --code-seed 2` for Case 3 timing | yes |
+| floor jump bit exact in the RTL | floor_jump_noise_step, floor_jump_after_strong and release3_floor (FLOOR_FALL 0, reports equal to those of release 3.0's model, `make cmodel-release3`) among the 77 short cases; resolver bench floor-jump cases from the specification with seven planted faults caught; `make resolve-faults` 58 caught, 0 missed | CI dry run at 910ea64; resolve-faults at 1d17d39 | yes |
+| pair-bound path narrowed | shadow store of two 1,536 x 32 RAMs and active store of 1,536 x 64, 12 block RAMs against 31, no bus wider than 64 bits; the copy ends last, 1,538 cycles after its request, host commands held 1,539 cycles; both stores cleared after every reset (specification, section Configuration) | `make synth` at 3c8cacf (run 9) | yes |
+| processing with the copy within 80 % of a subframe | from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 434,702 of 450,560 (77.2 %) at COLS = 2 and 867,854 of 901,120 (77.0 %) at COLS = 1; reports 231,974, 453,098 and 899,783 cycles after the UpPTS end | `make tb-full`, `tb-full-cols2`, `tb-full-cols1` on the pair-bound path of 6a9aa7c | yes |
+| the copy's orderings, the bounds after reset and the window move | top cases bounds_first_guard (row F2), bounds_after_reset (F3), window_move_limit and window_move_beyond (F6, limit 2,500 samples at COLS = 4) | CI dry run at 910ea64 | yes |
+| the wait for the copy seen at the top level | bounds_first_guard fails on m50 and m43; m60 to m65, drawn from the copy and clear lines, 6 of 6 caught (m60 and m64 by the bench's time-out); the register file bench requires that PAIR_BOUND reads wait during the copy | `scripts/mutate.py run` at 0f01fa4 | yes |
+| reset only where its value matters | channelizer (2,856 flop bits lost over eight instances), correlator (3,196), USB bridge (272), report table (49) and the link framer's sample outputs; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset | reset branch at 38bece3 | partly |
+| evidence that sees a wrongly classed flop | `make tb-short-random` 69 of 69 (780 s), `make xstate-subframe` through one processed subframe (report at 5.309 ms), unit benches of the changed units with random starts and a reset in mid-traffic; planted bugs m54 and m55 caught, m52 caught only by synthesis, m53 missed | reset branch at 38bece3 | partly |
+| rest of the core reset on a global or one register per unit | routed wires of the core reset in the release 3.0 run counted (31,811 to 33,252 pips, 13,554 flops, 90 % of the pips serving one unit), and a global recommended with an active-high reset at the flops; not built. One register per unit is an option of the core (`UNIT_RESET_REGS`, off) | `flow/net_wires.py` (place-and-route record) | no |
+| paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 on the paths branch at a7f9471; unit timing record | yes |
+| resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | ooc-stall branch on the pair-bound RTL of 82d1686; `make resolve-ooc` at 3c8cacf | yes |
+UNITS_ROW
+CLOSURE_ROWS
+| a case's wall-clock limit | each case ends on its own simulated-time limit, and the wall clock only backs that up at four times the slowest rate measured per lane count (`make tb-limit-check` shows a case that never ends stopped at 8 ms simulated) | CI dry run at 910ea64 | yes |
+| release 4.0 | the full-size target from a clean checkout of a release commit, with every release 3.0 sign-off item | not run | no |
+
+Utilization after synthesis at 3c8cacf: 52,716 LUTs, 32,575 flops, 73 block RAMs and 98 MULT18X18D, against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0.
 
 ## Release 3.0
 
@@ -214,19 +246,19 @@ Each item gives its reason.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
 2. Release 3.0 closes with the SDRAM clock at only 11.1 % on seed 3, where its worst path runs from the reader's data FIFO reset synchronizer to a flop of the trace status snapshot at the other edge of the device (8.24 ns of routing), and the core clock keeps 24.6 to 29.7 % against 32.5 to 34.7 % in release 2.0, its worst path on seeds 2 to 4 running from a pair-bound shadow RAM through the host read select to the USB response FIFO (place-and-route record). The USB clock's path from the TXE# input register is still mostly routing. Seed 4 routed only because `PNR_TIMEOUT` was raised from 90 to 120 minutes before the release run: it finished 91.5 minutes after it started, after 4,385 s of routing with a long stall at about 79,000 arcs.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
-3. Two busy-cell bars pull against each other and are met by small margins: a third access 9 dB below two +10 dB accesses is accepted in 96.20 % (Case 1, bar 95 %) and 93.10 % (Case 3, bar 90 %) of trials, and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
-   GUARD_SHARE and the host margin trade one against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so another bank or energy window moves both figures and its host must check them.
-   Beside three to six strong accesses only the nominal limits of the pair-bound study are known, because the Monte Carlo runs one, two and seven other accesses (the eight equal accesses at 0 dB).
+3. The third-access bars are met, now decided on 10,000 trials each: a third access 9 dB below two +10 dB accesses is accepted in 96.23 % (95.84 to 96.59 %, Case 1, bar 95 %) and 93.29 % (92.78 to 93.76 %, Case 3, bar 90 %), and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
+   GUARD_SHARE and the host margin trade one bar against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so a host with another bank or energy window must check both.
+   An access 9 dB below three, four, five and six equal +10 dB accesses is accepted in only 64.2, 23.5, 9.1 and 3.0 % of Case 1 trials (50.7, 20.3, 7.4 and 3.4 % on Case 3), with no bar. Beside five and six of them 15 to 40 % of those accesses are neither accepted nor guarded, which we take to be the strong codes' leakage raising the weak code's level; the level taps of those rows were not dumped. The ghost counts there are too few to bound the rate below 1e-3.
    Near the sensitivity level a second access 3 dB below a -12 dB access is still accepted in only 37.4 % of Case 3 trials against 42.7 % alone, because the stronger code's leakage raises the weaker one's level.
 4. The guard sees only enabled codes and trusts PAIR_BOUND as written. An access on a code left out of CODE_ENABLE leaves accepted reports on other codes (69.5 % of trials on the worst-placed code at 0 dB), and a bound left at its reset value of 0 gives no guard, so the host must keep every usable code enabled and recompute the bounds on any code bank or ENERGY_WINDOW change (interface, section Pair bounds).
 5. TDD Case 2 is outside the bars: at -12 dB only 40.0 % of lone accesses are accepted, and of the accepted ones only 27.5 % (34.1 % at +10 dB) have their timing within a quarter chip, because with three equal paths the strongest window is often a later path. With MULTIPATH_WINDOW 40 and three counted windows none of 2,000 +10 dB accesses was collided and the ghosts are 1.4e-4 per code.
-6. The floor that follows the smaller of two levels still moves when strong accesses on one carrier come in two subframes in a row (by an eighth of the smaller rise), and no Monte Carlo row measures such a run of accesses.
-   When a noise step ends the floor is left at 2.7 to 3 times the noise and comes down by an eighth of the gap per subframe, so the threshold stays raised for about 20 subframes after interference stops (level taps of the floor study); no bar covers it.
-   On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
+6. The floor jumps to the level when the level falls below FLOOR_FALL / 256 of the floor (192, three quarters). After a 16-subframe +6 dB noise step, or four consecutive +10 dB accesses on one carrier, a -12 dB access is detected at the lone rate in each of the next eight subframes, where without the jump none of 500 trials was detected in the first subframe on the tuning seed.
+   The share rests on the steady-noise ratio of code bank 1 with eight antennas (256 L / F never below 214.6 in 1.2 million code-subframes of the tuning seed, 213.5 on the recorded seed), 1/16 above the share. A code bank, front-end level or antenna count with a wider spread of L could reach it, which the Monte Carlo's no-jump bar would show.
+   Shorter or smaller noise steps, runs of two or three strong accesses and FLOOR_MODE 0 with the jump are not measured. On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
 8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). In a second run of the release commit seed 4 stalled at 85,000 to 77,000 arcs for about 37 minutes and was stopped by the 120-minute limit with 30,314 arcs left, so release 3.0's seed 4 closes on some runs only. The cause is not found; the core reset, the net with the most routing wires, is a suspect only. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (120 minutes since release 3.0) then stops the seed and reports it as failed.
-9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run). The device closes at 73 % of its LUT sites, so nothing was cut.
+9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run), 6 since the 64-bit store (synthesis at 3c8cacf, 52,716 LUTs and 73 block RAMs in all). The device closes at 73 % of its LUT sites, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
     The SDRAM figures are typed from the part's family and tOH could be 3 ns rather than the 2.7 ns used. The testbenches use one read round trip (6.0 ns) and do not model setup and hold at the pins.
@@ -239,7 +271,7 @@ Each item gives its reason.
 14. The top-level trigger checks use latencies that the specification does not state (one core cycle from the register file to the trace unit, one more for an immediate trigger, none for a detection). A link-fault trigger is checked only to within 40 core cycles and a link event's time to within 600. The netlist build of the testbench checks only what the host reads of a trace, not the trigger instant.
 15. One window of the ARM fence against an open trace read is argued and not tested: the 1 USB and 2 core clocks between a reply being taken by the USB side and its burst level reaching the core, which no ARM can meet because the command FIFO takes about 1 us to reopen after a core reset. The other, a core reset while a status-0 reply waits in the response FIFO, is tested since the release run by the top case trace_reply_queued_reset (the queued reply is dropped); no single-line fault was found that would keep that reply through the reset, so no planted bug shows the case failing on the design, only on a wrong count of open reads.
 16. The crossing check's delays are upper bounds, because nextpnr labels every sink of a net with the launching clock of the net's first entry. Its launch patterns name a whole FIFO or unit where synthesis names flops after neighbouring instances, and it does not require a single launching flop per crossing. The block RAM of the trace record FIFO crosses inside the RAM, where no net is routed, so that crossing is bounded by argument only, and the assignment of a 36-bit block RAM's write and read ports to clocks is assumed, not checked against nextpnr's model. The crossing table is written by hand.
-17. Hold is judged only by what nextpnr lists after routing. The netlist smoke run has no timing (ideal clocks, every DELAYG without delay), is two-state, compares no internal tap and has no reset, link fault or clock stop. The four-state run covers the core and not the FPGA top level with its ECP5 cells, ends 30 us after the first subframe start (no subframe is processed, no trace capture or SDRAM read, no reset but the power-up one), sees state machines kept in flags and counters only through what they drive, and cannot see an unknown that an if or case statement absorbs. Icarus 13's `$isunknown` gave wrong answers on some concatenations, so every four-state run uses an XOR reduction (the link group's since after the release run, where a planted unknown bit on one output for one cycle now fails it).
+17. Hold is judged only by what nextpnr lists after routing. The netlist smoke run has no timing (ideal clocks, every DELAYG without delay), is two-state, compares no internal tap and has no reset, link fault or clock stop. The four-state run covers the core and not the FPGA top level with its ECP5 cells, and in CI ends 30 us after the first subframe start; the full-size target's `xstate-subframe` runs on through one processed subframe and its report (no trace capture or SDRAM read, no reset but the power-up one), sees state machines kept in flags and counters only through what they drive, and cannot see an unknown that an if or case statement absorbs. Icarus 13's `$isunknown` gave wrong answers on some concatenations, so every four-state run uses an XOR reduction (the link group's since after the release run, where a planted unknown bit on one output for one cycle now fails it).
 18. Simulation cannot show metastability. The board reset cases check which edge each side leaves reset on, with the release 20 ps before and after each edge, not recovery timing. The reopening of a FIFO after a board reset with one side still held is argued in the formal notes, not a step of the Rumur model. Planted bug m08 (the read pointer's board reset dropped) is now caught only by the check of a stopped side's pointer, because the handshake after every board reset clears the pointers anyway.
 19. In the top-level testbench the model takes five instants from the RTL (a receiver's lock word, the subframe start, the end of a settings copy, the processing start and each report row write). Locks, framing changes and subframe starts still run at the word's slot in the model, about 150 ns ahead of the core, so a STATUS or STICKY read within that time of such an event can differ. No case reads them there.
 20. The correlator array and the combiner assert that no code or weight write lands during a settings copy, but the assertion can fire only when the register file both stops holding commands during the copy and stops refusing shadow writes. No single-line fault from the planted-bug operators removes both, so the table has no row for it.
@@ -249,13 +281,18 @@ Each item gives its reason.
 24. The synthesized netlist is made again only when the content of what synthesis reads changes (a hash of every input in `build/top/synth.inputs`), so `make -j full` runs one synthesis for the seeds and the netlist smoke run (seen: touching the RTL left the netlist alone, one changed line started synthesis; this came after the release run, whose clean checkout was not affected). The seed, unit-timing and simulation rules still decide from file dates, so a checkout laid anew repeats them even when nothing changed, which costs time and no result.
 25. At 56.32 MHz a sample pair has 22 cycles against the channelizer's 15-cycle schedule, so a schedule regression is hidden in the main channelizer run; only its second run at 51.2 MHz (20 cycles, 4 subframes, in CI) catches the planted drained-pipeline fault.
     The resolver (94.2 MHz at 75.1, seed 6) and the trace core side (94.9 MHz) are now the tightest units alone, before the combiner (97.3 MHz, a weight LUT RAM read into a compare, mostly routing), and in the whole design the combiner's weight check is still the core clock's worst path on the committed seed; registering that read was not tried.
-    The static placer did not converge on the resolver alone at W = 141 on seeds 1 and 3 (four of its 14 block RAMs left overlapping after thousands of iterations), and with the busy-cell resolver only seed 6 places (known issue 31), so `resolve-ooc` uses seed 6 with a 30-minute time-out; the cause is not shown.
+    The static placer did not converge on the resolver alone on most seeds. The cause is now shown (out-of-context record): pairs of block RAMs stacked on each other while spreading never part and hold the RAM overlap above the 15 % gate below which the placer legalises, and its loop has no iteration limit. The units alone therefore run with their block RAM and multiplier sites fixed in name order (`flow/block_sites.py`), which is a fixed floorplan and not the placer's choice, and the whole device relies on its stacked pairs staying under the gate.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
 29. The short regression runs bit exact at every lane count, but four of its cases had stimulus or counts that followed the core clock and were rewritten for it (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window, silicon lane counts document): relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone, and watch_subframe_start keeps only 3 reads of margin at COLS = 2 and 1 (13 against 10). busy_bounds_copy needs its last guard to run after the next subframe start only at COLS = 4, because with fewer lanes the resolver's tail is shorter in chips and the race does not arise. Nothing is synthesized or timed at COLS = 2 or 1, and coverage, the four-state run, the netlist smoke run, the 100 ms trace and the planted bugs ran at COLS = 4 only.
-30. The FPGA image with the busy-cell resolver closes only with the pair-bound path in a region of its own. Without it (run 6, f007a17) the committed seed and seed 3 were still routing when the 90-minute limit stopped them, because the placer put the active store's 512-bit copy and read buses through the busiest tiles between the correlator and the combiner. The region was chosen from two places tried on all four seeds (run 7), and no third place or a narrower bound path in the RTL was tried. In the release run all four seeds meet every clock, but routing took 1,144 to 4,385 s against 822 to 2,323 s in release 2.0, and seed 4 finished only because the place-and-route limit was raised to 120 minutes before the run (known issue 8).
-31. The resolver alone places with the static placer only on seed 6 of seeds 2 to 7 (`resolve-ooc`, out-of-context record), the other seeds leaving block RAMs overlapped for many minutes, and its worst-case tail from the last metric to the last report is now 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), against 5,674 before, inside the report margin of about 48,600 cycles.
-32. The sequencer's wait for the pair-bound copy has about one cycle of margin in the full core: the bound copy ends 194 cycles after the processing copy starts (195 when a PAIR_BOUND read is taken just as it starts) and the weight copy at 195, so a fault that drops the wait cannot be seen at the top level. Planted bug m50, drawn on that line, was first missed by top-test; the register file bench now shortens its stand-in code and weight copies so that the bound copy ends last, and catches it. The bench does not require that a PAIR_BOUND read actually stalled the copy.
+30. The pair-bound path had its own placement region in release 3.0 because the active store's 512-bit copy and read buses ran through the busiest tiles (run 6). The stores now hold 64-bit words (12 block RAMs instead of 31, no bus wider than 64 bits), and the region was kept as it was for run 9 without trying the design without it.
+31. The resolver's worst-case tail from the last metric to the last report was 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), and the 64-bit store adds one cycle per guard term (at most 448), inside the report margin of about 48,600 cycles; the tail was not measured again.
+32. The pair-bound copy now ends last by about 1,340 cycles, so the sequencer's wait for it is seen at the top level (bounds_first_guard fails on m50 and m43), and the register file bench requires that PAIR_BOUND reads wait during the copy. A processed commit delays the array start by 1,539 cycles, and PAIR_BOUND and COMMIT accesses wait up to 27.3 us after every reset for the clear of both stores, during which the register file's command ready depends on the command's address. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs.
 33. Planted bugs m35 to m43 were placed on chosen lines of the guard, the excess, the floor and the pair-bound copy, not drawn, so they are not a random sample; m44 to m51 were drawn by the script from the lines of those functions (`draw --match`). m49 (the floor store's depth 32 to 33) is caught only by the resolver's lint step, which fails on the wider address, not by a simulated result.
-34. Every top-level short case runs under a fixed wall-clock limit of 900 s, which stops a hung simulation but also decides a slow correct one by machine load: in a second run of the release 3.0 target r1_link_fast and r1_link_slow at COLS = 1 were stopped by it.
+34. Every top-level case ends on its own simulated-time limit, and its wall-clock limit is only a backstop of four times the slowest wall time per simulated ms measured on this machine at its lane count (2.3, 2.6 and 3.3 s at COLS = 4, 2 and 1). A machine much slower than this one would need a larger `TB_WALL_MARGIN`. Before this change, in a second run of the release 3.0 target, r1_link_fast and r1_link_slow at COLS = 1 were stopped by the fixed 900 s limit.
+35. The Case 2 ghost row reads 0 in 14,000 since the floor jump, against 2 in 14,000 in the release 3.0 record, although no model, stimulus or Monte Carlo source changed between them and the same build at FLOOR_FALL 0 also gives 0. The release 3.0 log is not kept, and the -12 dB Case 2 row gives exactly the figure recorded then (1.43e-4), so the release 3.0 table may have taken it from that row; the cause is not found.
+36. Only the channelizer, the correlator, the link framer, the USB bridge and the report table keep their reset only where its value matters; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset. The rest of the core reset is still one asynchronous net in general wiring: a global was recommended from the routed wire counts and needs an active-high reset at the flops, because the active-low reset leaves one inverter LUT in front of them, and it was not built. The random-start runs use one seed each, the Icarus benches keep an unknown start rather than a random one, and with random starts the scoreboard skips the lane results of an antenna whose capture buffer no window has written since power-up (the RAM holds its power-up value where the model has zeros). Planted bug m52 (the code bank's valid flag kept through reset) is caught only because synthesis refuses the asynchronous-load flop it makes, and m53 (the bridge's held-command flag) is missed; m54 and m55, the same faults as a deleted reset assignment, are caught.
+37. Beyond the specification's backward move of WINDOW_START (2,500 samples from one subframe to the next at COLS = 4) the last positions of carrier 2's last code group read the next window's samples and nothing flags it. The limit and the first spoiled position are derived at COLS = 4 only; at COLS = 2 and 1 the same move spoils positions from 250 and 184 (window_move_beyond), and the limit held there in one run each without being derived.
+38. The floor jump borrows the guard's serial multiplier while the level is divided, which only a simulation assertion checks (the product must be ready in the floor's compare state). FLOOR_FALL's reset value sits in the RTL package and in the model as two constants, tied only by the register file bench and the refusals case. No planted-bug operator applies to FLOOR_FALL's lines in the register file or to the jump's `>` compare, so the drawn rows m56 and m57 both land on the line that selects the jump. The unit bench checks only FLOOR_FALL for being latched at the processing start, and `model_cases --levels` counts a jump by a heuristic that would count every update at FLOOR_SHIFT 0.
+39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
