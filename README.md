@@ -72,7 +72,7 @@ Branch runs name the branch commit whose RTL or model they ran, which main holds
 | rest of the core reset on a global or one register per unit | routed wires of the core reset in the release 3.0 run counted (31,811 to 33,252 pips, 13,554 flops, 90 % of the pips serving one unit), and a global recommended with an active-high reset at the flops; not built. One register per unit is an option of the core (`UNIT_RESET_REGS`, off) | `flow/net_wires.py` (place-and-route record) | no |
 | paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 on the paths branch at a7f9471; unit timing record | yes |
 | resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | ooc-stall branch on the pair-bound RTL of 82d1686; `make resolve-ooc` at 3c8cacf | yes |
-UNITS_ROW
+| every unit alone at 75.1 MHz or more on the core clock | channelizer 106.2, correlator 131.0 to 144.0 (four seeds), combiner 112.5 and resolver 113.1 (seed 1, block sites fixed), report table 148.0, link group 135.7 (core) and 184.4 (link at 160), trace core side 97.0 (core) and 192.5 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz | `make chan-ooc corr-ooc link-ooc report-ooc trace-ooc sdram-ooc resolve-ooc` on the RTL of 3c8cacf | yes |
 CLOSURE_ROWS
 | a case's wall-clock limit | each case ends on its own simulated-time limit, and the wall clock only backs that up at four times the slowest rate measured per lane count (`make tb-limit-check` shows a case that never ends stopped at 8 ms simulated) | CI dry run at 910ea64 | yes |
 | release 4.0 | the full-size target from a clean checkout of a release commit, with every release 3.0 sign-off item | not run | no |

@@ -4,6 +4,23 @@ Each heavy unit is placed and routed alone with `nextpnr-ecp5 --out-of-context -
 Release 1.0 ran the core clock at 51.2 MHz and timed it alone at 75 MHz, which is the target in the older sections below.
 A unit alone has the whole device to itself, so these figures are upper bounds, and the full place and route takes some of the margin back.
 
+## Units alone at 3c8cacf
+
+The RTL of 3c8cacf holds the floor jump, the 64-bit pair-bound stores, the reset classes of the channelizer, correlator, link framer, USB bridge and report table, and the two registered paths. We ran every unit target on it side by side with run 9 of the full design, with `make -k -j6 chan-ooc corr-ooc link-ooc report-ooc trace-ooc sdram-ooc` and `make resolve-ooc` (block sites fixed, seed 1), and every unit meets its clock a third above the design's:
+
+| unit | core clock | other clock |
+|---|---|---|
+| channelizer | 106.2 MHz | |
+| correlator, seeds 1 to 4 | 143.95, 131.03, 138.08 and 140.53 MHz | |
+| combiner, seed 1 | 112.5 MHz | |
+| resolver, seed 1 | 113.1 MHz (3,713 LUT4, 3,183 flops, 20 DP16KD) | |
+| report table | 148.0 MHz | |
+| link group | 135.7 MHz | 184.4 MHz (link at 160) |
+| trace core side | 97.0 MHz | 192.5 MHz (SDRAM at 133) |
+| SDRAM side | | 141.6 MHz (SDRAM at 133), 225.6 MHz (USB at 80) |
+
+Against the release 3.0 run the resolver gained 19 MHz (20 block RAMs instead of 29, no 512-bit byte select) and the combiner 15 MHz (its weight compare registered); the others are within their seed spread.
+
 ## Trace core side after the event-time change, and the combiner's weight read
 
 In the release 3.0 run the trace core side fell from 102.8 to 94.9 MHz on the core clock, and the event-time change was the only change to it.
@@ -15,7 +32,7 @@ We placed both netlists again on seeds 2 and 3 with the same clock file, and the
 | trace netlist | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|
 | release 2.0 (71b57ea) | 102.75 MHz | 101.05 MHz | 96.40 MHz |
-| release 3.0 (08f9cc2), `make trace-ooc` on this branch before any change | 94.86 MHz | 99.43 MHz | 95.34 MHz |
+| release 3.0 (08f9cc2), `make trace-ooc` before any change | 94.86 MHz | 99.43 MHz | 95.34 MHz |
 | next grant worked out with and without the pop, `take` selecting at the end (not kept) | 94.30 MHz | 96.73 MHz | 97.38 MHz |
 | with the snapshot's input register (committed) | 96.96 MHz | | |
 
@@ -32,7 +49,7 @@ The combiner alone (`build/resolve/ooc/uad_combiner.report.json`, seed 6) was li
 With the active word registered before the compare it reaches 122.3 MHz, against 97.3 MHz, and its worst path is now the shadow block RAM's read into the LUT RAM write data (8.18 ns, 4.62 ns of it logic).
 It maps to 2,535 LUT4 and 3,445 flops, against 2,632 and 3,377.
 
-| unit, seed | release 3.0 run | this branch |
+| unit, seed | release 3.0 run | with the registers (a7f9471 and fc6614e) |
 |---|---|---|
 | trace core side, seed 1 | 94.9 MHz core, 203.6 MHz clk_sdram | 97.0 MHz core, 192.5 MHz clk_sdram |
 | combiner, COLS = 4, seed 6 | 97.3 MHz | 122.3 MHz |
@@ -70,7 +87,7 @@ Each run is `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --
 Release 3.0's resolver also placed free on seeds 5, 6 and 7 (99.0, 94.2 and 95.8 MHz), and seed 6 gave the 94.2 MHz of the release run, so the netlist is the release one. Seeds 1 and 3 of release 2.0's resolver stall as the earlier record says, at the same 28.6 % on seed 3.
 The region kept seed 2 from stalling (it legalised at `RAM=12.1%`), but a region changes only where the cells go, not the stacking, so one seed does not show that it helps in general, and we did not try it further.
 With the RAMs pinned, the placer has no block RAM left to spread, legalises the RAM group at iteration 0 and never stalled (eleven resolver runs on three netlists, the make runs below included, and eight combiner runs). The resolver has no multiplier, so its figures hold for `flow/block_sites.py` as committed. The figures stay within the spread of the free seeds (95.3 to 97.0 MHz against 94.2 to 99.0 MHz for release 3.0), well above 75.1 MHz, and the unit is an upper bound for the full design anyway, whose regions keep the block RAMs near their logic.
-The resolver with the 64-bit pair-bound store is commit 82d1686, which is not on this branch, synthesized by `make build/resolve/ooc/uad_resolver.json` in a checkout of it (20 DP16KD, 3,551 LUT4). Free, it places only on seed 1 and misses the bar. Pinned, it meets 75.1 MHz on all four seeds, the committed seed 1 included.
+The resolver with the 64-bit pair-bound store is commit 82d1686, which did not yet hold the block sites, synthesized by `make build/resolve/ooc/uad_resolver.json` in a checkout of it (20 DP16KD, 3,551 LUT4). Free, it places only on seed 1 and misses the bar. Pinned, it meets 75.1 MHz on all four seeds, the committed seed 1 included.
 
 The combiner shows that its multipliers are on the same edge. With its two block RAMs pinned it placed on seeds 1 to 4, but each time with `MUL=14.7%` when it legalised (five of its 34 MULT18X18D stacked), one multiplier short of the stall. `flow/block_sites.py` therefore pins the multipliers the same way, along the multiplier row nearest the centre (row 58), and the combiner keeps its margin:
 
@@ -79,7 +96,7 @@ The combiner shows that its multipliers are on the same edge. With its two block
 | block RAMs pinned | 97.9 MHz | 96.8 MHz | 96.4 MHz | 92.6 MHz |
 | block RAMs and multipliers pinned | 96.3 MHz | 92.2 MHz | 93.3 MHz | 98.7 MHz |
 
-`resolve-ooc` now runs both units with `flow/block_sites.py` on seed 1, the committed seed, in place of seed 6. `make resolve-ooc` on this branch gave the same 95.74 MHz for the resolver as the pinned run of seed 1 with one thread:
+`resolve-ooc` now runs both units with `flow/block_sites.py` on seed 1, the committed seed, in place of seed 6. `make resolve-ooc` at 31d12d9 (release 3.0's resolver) gave the same 95.74 MHz for the resolver as the pinned run of seed 1 with one thread:
 
     build/resolve/ooc/uad_combiner.pnr.log: Max frequency for clock 'clk_core': 96.26 MHz (PASS at 75.10 MHz)
     build/resolve/ooc/uad_resolver.pnr.log: Max frequency for clock 'clk_core': 95.74 MHz (PASS at 75.10 MHz)

@@ -7,7 +7,7 @@ No allow-fail or allow-unconstrained option is used.
 
 ## Two paths from the release 3.0 reports
 
-Two of the worst paths in the release 3.0 run were fixed in the RTL, and this branch (the release 3.0 design with those two changes and the test runner's time limits) was synthesized and routed again on seeds 3 and 1 with `make build/top/seed3/timing.txt` and, 11 minutes later, `make build/top/seed1/timing.txt`, beside the short regression and unit runs, with the floorplan of the release.
+Two of the worst paths in the release 3.0 run were fixed in the RTL, and the release 3.0 design with those two changes and the test runner's time limits (a7f9471) was synthesized and routed again on seeds 3 and 1 with `make build/top/seed3/timing.txt` and, 11 minutes later, `make build/top/seed1/timing.txt`, beside the short regression and unit runs, with the floorplan of the release.
 Synthesis gave 55,180 LUTs and 34,764 flops (55,079 and 34,600 in the release run), with block RAMs and multipliers unchanged.
 
 The core clock's worst path on seed 1 ran from the combiner's copy index through the read address of the active-weight LUT RAM and the 32-bit compare of the active word with the copied one into `changed_run` (13.69 ns, 11 LUT levels):
@@ -35,16 +35,16 @@ The crossing check knows no new crossing, since the new flops are clk_sdram flop
 | seed | run | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing |
 |---|---|---|---|---|---|---|---|
 | 3 | release 3.0 | 71.32 MHz, 26.6 % | 111.12 MHz, 11.1 % | 151.29 MHz | 150.67 MHz | 80.02 MHz | 1,520 s |
-| 3 | this branch | 73.77 MHz, 31.0 % | 127.57 MHz, 27.6 % | 153.96 MHz | 165.54 MHz | 81.10 MHz | 1,595 s |
+| 3 | a7f9471 | 73.77 MHz, 31.0 % | 127.57 MHz, 27.6 % | 153.96 MHz | 165.54 MHz | 81.10 MHz | 1,595 s |
 | 1 (committed) | release 3.0 | 73.06 MHz, 29.7 % | 127.89 MHz, 27.9 % | 151.81 MHz | 148.81 MHz | 82.32 MHz | 1,144 s |
-| 1 (committed) | this branch | 70.98 MHz, 26.0 % | 129.92 MHz, 29.9 % | 170.82 MHz | 169.78 MHz | 82.76 MHz | 1,913 s |
+| 1 (committed) | a7f9471 | 70.98 MHz, 26.0 % | 129.92 MHz, 29.9 % | 170.82 MHz | 169.78 MHz | 82.76 MHz | 1,913 s |
 
 Seed 3 meets every clock with no hold violation listed, passes the crossing check (17,503 paths, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back, and its core clock's worst path is now the pair-bound shadow RAM through the host read select into the USB response FIFO (5.90 ns logic, 7.66 ns routing, 13.56 ns).
 Seed 1 meets every clock as well, with the same crossing and PLL results, but its core clock fell from 73.06 to 70.98 MHz (26.0 %, below the 30 % bar of release 4).
 The combiner's weight check is no longer its worst path, which is now the pair-bound shadow RAM of `g_bound[14]` through the host read select into the USB response FIFO (9 LUT levels, 5.88 ns logic, 8.20 ns routing, 14.09 ns), the path that seeds 2 to 4 of the release already showed and that the host read register of the shadow stores, a separate change of release 4, is meant to remove.
 Until that register is in, the core clock's margin on each seed depends on where that path is placed, and this run does not show what the combiner change alone is worth on the full device beyond taking its path off the top.
 Routing took 1,913 s against 1,144 s on the release run, with the centre region at 37.9 wires per tile (38.1 before).
-Seeds 2 and 4 were not run on this branch, so the closure bars of release 4 are not judged here, and the place-and-route time of one seed beside unit runs is no guide to four seeds side by side.
+Seeds 2 and 4 were not run at a7f9471, so the closure bars of release 4 are not judged here, and the place-and-route time of one seed beside unit runs is no guide to four seeds side by side.
 
     build/top/seed3/timing.txt: $glbnet$clk_sdram                           127.57   100.00   27.6%  PASS
     build/top/seed3/timing.txt: $glbnet$clk_core                             73.77    56.32   31.0%  PASS
