@@ -5,6 +5,55 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Run 9: the release 4 design on four seeds (3c8cacf)
+
+Commit 3c8cacf holds the floor jump, the 64-bit pair-bound stores, the reset classes of the channelizer, correlator, link framer, USB bridge and report table, the registered combiner weight compare, the registered snapshot inputs and the registered PAIR_BOUND host read, with the floorplan of release 3.0 (the bounds region kept) and `PNR_TIMEOUT` back at 5,400 s.
+We cloned it into an empty folder and ran `make -k -j4 pnr-seeds closure-bars`, the four seeds side by side, with a CI dry run and the unit timing runs beside them for part of the time.
+Synthesis gave 52,716 LUTs, 32,575 flops, 73 block RAMs and 98 MULT18X18D.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing | closure bars |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 72.32 MHz, 28.4 % | 131.08 MHz | 151.35 MHz | 146.78 MHz | 88.26 MHz | 2,206 s | core missed |
+| 2 | 73.04 MHz, 29.7 % | 128.07 MHz | 155.76 MHz | 160.77 MHz | 82.93 MHz | 2,930 s | core and routing missed |
+| 3 | 73.81 MHz, 31.1 % | 126.33 MHz | 148.57 MHz | 163.43 MHz | 84.70 MHz | 1,132 s | met |
+| 4 | 70.86 MHz, 25.8 % | 130.58 MHz | 149.30 MHz | 162.28 MHz | 88.83 MHz | 849 s | core missed |
+| release 3.0, seeds 1 to 4 | 70.15 to 73.06 MHz | 111.12 to 127.89 MHz | 150.49 to 158.58 MHz | 148.81 to 156.86 MHz | 78.46 to 82.32 MHz | 1,144 to 4,385 s | |
+
+Every seed meets every clock with no hold violation listed, passes the crossing check (17,539 paths between clocks, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back, and every seed finished inside the 90-minute limit, seed 4 in 849 s of routing against 4,385 s in the release run.
+The SDRAM, link and USB clocks keep at least 20 % on every seed.
+The core clock keeps 30 % on seed 3 only, so `make closure-bars` fails (exit 1): the committed seed misses the core bar, and only one other seed meets every bar.
+Seed 1 stalled for about 10 minutes at 27,000 arcs (batches of 250 and 328 s) before it finished.
+
+    seed      core     SDRAM    link A    link B       USB  routing s  timing  bars
+       1     72.32    131.08    151.35    146.78     88.26       2206    PASS  missed: core
+       3     73.81    126.33    148.57    163.43     84.70       1132    PASS  met
+    closure-bars: FAIL, committed seed 1 misses a bar
+
+The core clock's worst path differs by seed, and each is mostly routing between placement regions:
+
+| seed | worst core path | logic | routing |
+|---|---|---|---|
+| 1 | the register file's host command logic, from one of its flops to the trace unit's register-read valid in the trace strip (45, 8), the USB region (97, 13), the centre (81, 39) and back to a register file flop at (87, 8) | 1.65 ns | 12.17 ns |
+| 2 | from the report table's slot register at (23, 32) through the resolver's report logic (48, 44), the USB region (104, 23) and the register file's command logic into a flop at (99, 57) | 1.84 ns | 11.86 ns |
+| 3 and 4 | the trace probe unit's push-data enable: from a probe flop beside the link regions through a 12-LUT select of the probe point, the correlator's result-group enable at (41, 42) and back to the probe's push-data flop at (19, 59) on seed 4 | 2.91 and 2.73 ns | 10.63 and 11.38 ns |
+
+The pair-bound path and the combiner's weight check, the worst paths of release 3.0, are gone from the top on every seed.
+The next changes are registers on these paths: the register file's command decode across the trace, report and USB request lines, and the probe unit's push enable, whose record timing the trace testbench fixes.
+
+The core reset now has 7,074 flops on its synchronizer's inverter net against 13,554 in release 3.0, and 17,587 to 19,008 pips (4,767 to 6,197 general wires) against 31,811 to 33,252 (8,600 to 9,951), still the largest fabric net (`flow/net_wires.py`).
+Of its loads the resolver holds 2,588, the channelizer 991, the register file and sequencer 941, the trace core side 742 and the combiner 718; the units that keep every reset are the next step, before a global network.
+The general wires of the whole design fell from 386,529 (release 3.0, seed 3) to 358,479 to 364,597.
+
+The placement of seed 1 is in `placement-run9-seed1.png` (regions in cyan).
+
+## Run 8: the floor jump and the 64-bit pair-bound stores (b63b8bb)
+
+Commit b63b8bb holds only the floor jump and the 64-bit pair-bound stores on top of release 3.0. We ran `make -k -j4 pnr-seeds closure-bars` with `PNR_TIMEOUT` at 5,400 s to see what the narrower bound path alone gave.
+Seed 1 routed in 1,890 s and met every clock: core 79.11 MHz (40.5 %), SDRAM 122.10 MHz, link A 154.30, link B 158.23 and USB 84.08 MHz, hold clean, crossings 17,503 paths with none unlisted, PLL read-back PASS.
+Its worst core path was still the combiner's weight check (copy index through the active-weight LUT RAM into the compare).
+Seeds 2 to 4 were stopped by hand after 1,812 to 2,261 s of routing with 59,474, 86,525 and 59,739 arcs left, to start run 9 with every change on free cores, so this run judges no bar.
+Synthesis gave 52,954 LUTs and 73 block RAMs.
+
 ## Two paths from the release 3.0 reports
 
 Two of the worst paths in the release 3.0 run were fixed in the RTL, and the release 3.0 design with those two changes and the test runner's time limits (a7f9471) was synthesized and routed again on seeds 3 and 1 with `make build/top/seed3/timing.txt` and, 11 minutes later, `make build/top/seed1/timing.txt`, beside the short regression and unit runs, with the floorplan of the release.
