@@ -400,7 +400,7 @@ Where a row is still open or its target is missed, the README lists it among the
      - Release 3.0 met the link, USB and SDRAM clocks with 11.1 % at worst, but earlier runs of the same RTL gave link B 6.6 to 7.3 % and USB 10.1 %, and the resolver alone stalled in the static placer on most seeds.
      - Bars on the committed seed and two others (core 30 %, other clocks 20 %, routing under 45 minutes) with any clock below its bar traced to its path; the placer stall found first: pairs of block RAMs stacked during spreading never part and hold the overlap above the legalisation gate of 15 %, so the units alone run with their block RAM and multiplier sites fixed (`flow/block_sites.py`).
      - `make closure-bars` on the four seeds of `make pnr-seeds`; `make resolve-ooc`.
-     - see the place-and-route record, run 9, and the README
+     - partly met in run 9 (3c8cacf): every seed meets every clock with hold, crossings and PLL read-back inside 90 minutes, and the SDRAM, link and USB clocks keep 20 % on every seed, but the core clock keeps 30 % on seed 3 only (70.86 to 73.81 MHz), so `make closure-bars` fails; the resolver alone meets 75.1 MHz on seeds 1 to 4 with its block sites fixed (100.2 to 110.4 MHz) and 113.1 MHz in `make resolve-ooc`
    * - F5
      - moderate
      - The four-state run ended before any subframe was processed and the regression started every flop at zero, so a flop that wrongly lost its reset passed both.

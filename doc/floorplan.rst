@@ -105,6 +105,7 @@ Without a region the placer put the store on the block RAM rows of the left half
 The committed seed and one other were still routing when the 90-minute limit stopped them (run 6 of the place-and-route record).
 With the region the nets of the bound path leave the centre region, and its wire use per tile falls from about 42 to 38 (``flow/congestion.py``).
 The rest of the register file follows its shadow RAMs into the region.
+Since then both stores hold 64-bit words (6 block RAMs each, no bus wider than 64 bits), and the region was kept as it was; run 9 of the place-and-route record placed 12 block RAMs in it, and the design without the region has not been tried.
 
 The centre region follows the arrangement that the placer finds without constraints, with the correlator on the left, the combiner in the middle and the resolver on the right of the upper half.
 Our first centre region (X 30 to 105, Y 15 to 70) pushed these units down from the top rows.

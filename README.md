@@ -73,7 +73,8 @@ Branch runs name the branch commit whose RTL or model they ran, which main holds
 | paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 on the paths branch at a7f9471; unit timing record | yes |
 | resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | ooc-stall branch on the pair-bound RTL of 82d1686; `make resolve-ooc` at 3c8cacf | yes |
 | every unit alone at 75.1 MHz or more on the core clock | channelizer 106.2, correlator 131.0 to 144.0 (four seeds), combiner 112.5 and resolver 113.1 (seed 1, block sites fixed), report table 148.0, link group 135.7 (core) and 184.4 (link at 160), trace core side 97.0 (core) and 192.5 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz | `make chan-ooc corr-ooc link-ooc report-ooc trace-ooc sdram-ooc resolve-ooc` on the RTL of 3c8cacf | yes |
-CLOSURE_ROWS
+| every seed meets every clock with hold, the crossing check and the PLL read-back inside 90 minutes | all four seeds: core 70.86 to 73.81 MHz, SDRAM 126.33 to 131.08, links 146.78 to 163.43, USB 82.93 to 88.83 MHz, no hold violation listed, 17,539 paths between clocks with none unlisted, PLL C read back on each; routing 849 to 2,930 s with `PNR_TIMEOUT` at 5,400 s | run 9 at 3c8cacf, `make pnr-seeds` (place-and-route record) | yes |
+| committed seed and two others: core 73.2 MHz, other clocks 20 % up, routing under 45 minutes | only seed 3 meets every bar (core 73.81 MHz, routing 1,132 s). The core clock misses on seed 1 (72.32 MHz, 28.4 %), seed 2 (73.04 MHz, and 2,930 s of routing) and seed 4 (70.86 MHz); SDRAM, links and USB keep 20 % on every seed. The worst core paths are the register file's host command logic across the trace, report and USB regions (seeds 1 and 2) and the trace probe unit's push enable (seeds 3 and 4), each over 10.6 ns of routing | run 9, `make closure-bars` (exit 1) | no (known issue 2) |
 | a case's wall-clock limit | each case ends on its own simulated-time limit, and the wall clock only backs that up at four times the slowest rate measured per lane count (`make tb-limit-check` shows a case that never ends stopped at 8 ms simulated) | CI dry run at 910ea64 | yes |
 | release 4.0 | the full-size target from a clean checkout of a release commit, with every release 3.0 sign-off item | not run | no |
 
@@ -244,7 +245,7 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. Release 3.0 closes with the SDRAM clock at only 11.1 % on seed 3, where its worst path runs from the reader's data FIFO reset synchronizer to a flop of the trace status snapshot at the other edge of the device (8.24 ns of routing), and the core clock keeps 24.6 to 29.7 % against 32.5 to 34.7 % in release 2.0, its worst path on seeds 2 to 4 running from a pair-bound shadow RAM through the host read select to the USB response FIFO (place-and-route record). The USB clock's path from the TXE# input register is still mostly routing. Seed 4 routed only because `PNR_TIMEOUT` was raised from 90 to 120 minutes before the release run: it finished 91.5 minutes after it started, after 4,385 s of routing with a long stall at about 79,000 arcs.
+2. The closure bars of release 4 are not met. In run 9 (3c8cacf) every seed meets every clock inside the 90-minute limit, but the core clock keeps 30 % only on seed 3 (73.81 MHz); the committed seed gives 72.32 MHz (28.4 %), seed 2 73.04 MHz with 2,930 s of routing, and seed 4 70.86 MHz (25.8 %). The worst paths are mostly routing between regions: the register file's host command logic reaches across the trace strip, the USB region and the centre on seeds 1 and 2, and the trace probe unit's push enable runs from beside the link regions through the correlator's result-group enable and back on seeds 3 and 4 (place-and-route record, run 9). Registers on those two paths are the next change and were not tried. The SDRAM clock's seed-3 path of release 3.0 is registered (126 to 131 MHz on all four seeds in run 9), and the USB clock's path from the TXE# input register is still mostly routing.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. The third-access bars are met, now decided on 10,000 trials each: a third access 9 dB below two +10 dB accesses is accepted in 96.23 % (95.84 to 96.59 %, Case 1, bar 95 %) and 93.29 % (92.78 to 93.76 %, Case 3, bar 90 %), and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
    GUARD_SHARE and the host margin trade one bar against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so a host with another bank or energy window must check both.
@@ -256,8 +257,8 @@ Each item gives its reason.
    The share rests on the steady-noise ratio of code bank 1 with eight antennas (256 L / F never below 214.6 in 1.2 million code-subframes of the tuning seed, 213.5 on the recorded seed), 1/16 above the share. A code bank, front-end level or antenna count with a wider spread of L could reach it, which the Monte Carlo's no-jump bar would show.
    Shorter or smaller noise steps, runs of two or three strong accesses and FLOOR_MODE 0 with the jump are not measured. On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). In a second run of the release commit seed 4 stalled at 85,000 to 77,000 arcs for about 37 minutes and was stopped by the 120-minute limit with 30,314 arcs left, so release 3.0's seed 4 closes on some runs only. The cause is not found; the core reset, the net with the most routing wires, is a suspect only. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
-   The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (120 minutes since release 3.0) then stops the seed and reports it as failed.
+8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). In a second run of the release commit seed 4 stalled at 85,000 to 77,000 arcs for about 37 minutes and was stopped by the 120-minute limit with 30,314 arcs left, so release 3.0's seed 4 closes on some runs only. The cause is not found; the core reset, the net with the most routing wires, is a suspect only. In run 9, with the 64-bit pair-bound stores and the core reset on 7,074 flops instead of 13,554, seed 4 routed in 849 s, but seed 1 stalled for about 10 minutes at 27,000 arcs and seed 2 took 2,930 s, so the stall is not gone. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+   The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes again since run 9, 120 in release 3.0) then stops the seed and reports it as failed.
 9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run), 6 since the 64-bit store (synthesis at 3c8cacf, 52,716 LUTs and 73 block RAMs in all). The device closes at 73 % of its LUT sites, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
