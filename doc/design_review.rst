@@ -406,7 +406,7 @@ Where a row is still open or its target is missed, the README lists it among the
      - The four-state run ended before any subframe was processed and the regression started every flop at zero, so a flop that wrongly lost its reset passed both.
      - Only flops whose value after reset matters keep the reset (channelizer, correlator, link framer, USB bridge and report table so far). Unit benches of those units start from random values and reset in mid-traffic, the top-level regression runs once with random initial values, and the four-state run goes through one processed subframe.
      - tb-short-random and xstate-subframe in the full-size target; the unit benches in CI; planted bugs m52 to m55.
-     - partly met: tb-short-random 69 of 69 and xstate-subframe passed on the reset branch; m54 and m55 caught, m52 caught by synthesis only and m53 missed; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset
+     - partly met: tb-short-random 69 of 69 and xstate-subframe passed at 38bece3; m54 and m55 caught, m52 caught by synthesis only and m53 missed; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset
    * - F6
      - moderate
      - Carrier 2's last passes of subframe n read window n + 1 when WINDOW_START moves back by more than about 2,570 samples, and the longer copy lowers that limit.

@@ -52,7 +52,7 @@ The silicon team takes the RTL with the silicon lane counts document, the specif
 
 Main carries the work towards release 4 at the same rates, clocks and lane counts (W = 141, 56.32 MHz, COLS = 4 on the FPGA, COLS = 2 and 1 for silicon).
 No run of the full-size target has been made since release 3.0, so release 3.0 below is still the release, and each figure in this section names its own run.
-Branch runs name the branch commit whose RTL or model they ran, which main holds unchanged unless the row says otherwise.
+Runs made before the parts were joined name the commit whose RTL or model they ran, which main holds unchanged unless the row says otherwise.
 
 | item | figure | run | met |
 |---|---|---|---|
@@ -67,11 +67,11 @@ Branch runs name the branch commit whose RTL or model they ran, which main holds
 | processing with the copy within 80 % of a subframe | from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 434,702 of 450,560 (77.2 %) at COLS = 2 and 867,854 of 901,120 (77.0 %) at COLS = 1; reports 231,974, 453,098 and 899,783 cycles after the UpPTS end | `make tb-full`, `tb-full-cols2`, `tb-full-cols1` on the pair-bound path of 6a9aa7c | yes |
 | the copy's orderings, the bounds after reset and the window move | top cases bounds_first_guard (row F2), bounds_after_reset (F3), window_move_limit and window_move_beyond (F6, limit 2,500 samples at COLS = 4) | CI dry run at 910ea64 | yes |
 | the wait for the copy seen at the top level | bounds_first_guard fails on m50 and m43; m60 to m65, drawn from the copy and clear lines, 6 of 6 caught (m60 and m64 by the bench's time-out); the register file bench requires that PAIR_BOUND reads wait during the copy | `scripts/mutate.py run` at 0f01fa4 | yes |
-| reset only where its value matters | channelizer (2,856 flop bits lost over eight instances), correlator (3,196), USB bridge (272), report table (49) and the link framer's sample outputs; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset | reset branch at 38bece3 | partly |
-| evidence that sees a wrongly classed flop | `make tb-short-random` 69 of 69 (780 s), `make xstate-subframe` through one processed subframe (report at 5.309 ms), unit benches of the changed units with random starts and a reset in mid-traffic; planted bugs m54 and m55 caught, m52 caught only by synthesis, m53 missed | reset branch at 38bece3 | partly |
-| rest of the core reset on a global or one register per unit | routed wires of the core reset in the release 3.0 run counted (31,811 to 33,252 pips, 13,554 flops, 90 % of the pips serving one unit), and a global recommended with an active-high reset at the flops; not built. One register per unit is an option of the core (`UNIT_RESET_REGS`, off) | `flow/net_wires.py` (place-and-route record) | no |
-| paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 on the paths branch at a7f9471; unit timing record | yes |
-| resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | ooc-stall branch on the pair-bound RTL of 82d1686; `make resolve-ooc` at 3c8cacf | yes |
+| reset only where its value matters | channelizer (2,856 flop bits lost over eight instances), correlator (3,196), USB bridge (272), report table (49) and the link framer's sample outputs; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset | at 38bece3 | partly |
+| evidence that sees a wrongly classed flop | `make tb-short-random` 69 of 69 (780 s), `make xstate-subframe` through one processed subframe (report at 5.309 ms), unit benches of the changed units with random starts and a reset in mid-traffic; planted bugs m54 and m55 caught, m52 caught only by synthesis, m53 missed | at 38bece3 | partly |
+| rest of the core reset on a global or one register per unit | routed wires of the core reset in the release 3.0 run counted (31,811 to 33,252 pips, 13,554 flops, 90 % of the pips serving one unit), and a global recommended with an active-high reset at the flops; not built. With the five units' resets removed it drives 7,074 flops with 17,587 to 19,008 pips in run 9. One register per unit is an option of the core (`UNIT_RESET_REGS`, off) | `flow/net_wires.py` on the release 3.0 run and run 9 (place-and-route record) | no |
+| paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 at a7f9471; unit timing record | yes |
+| resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | the pair-bound RTL of 82d1686 with the block sites of 31d12d9; `make resolve-ooc` at 3c8cacf | yes |
 | every unit alone at 75.1 MHz or more on the core clock | channelizer 106.2, correlator 131.0 to 144.0 (four seeds), combiner 112.5 and resolver 113.1 (seed 1, block sites fixed), report table 148.0, link group 135.7 (core) and 184.4 (link at 160), trace core side 97.0 (core) and 192.5 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz | `make chan-ooc corr-ooc link-ooc report-ooc trace-ooc sdram-ooc resolve-ooc` on the RTL of 3c8cacf | yes |
 | every seed meets every clock with hold, the crossing check and the PLL read-back inside 90 minutes | all four seeds: core 70.86 to 73.81 MHz, SDRAM 126.33 to 131.08, links 146.78 to 163.43, USB 82.93 to 88.83 MHz, no hold violation listed, 17,539 paths between clocks with none unlisted, PLL C read back on each; routing 849 to 2,930 s with `PNR_TIMEOUT` at 5,400 s | run 9 at 3c8cacf, `make pnr-seeds` (place-and-route record) | yes |
 | committed seed and two others: core 73.2 MHz, other clocks 20 % up, routing under 45 minutes | only seed 3 meets every bar (core 73.81 MHz, routing 1,132 s). The core clock misses on seed 1 (72.32 MHz, 28.4 %), seed 2 (73.04 MHz, and 2,930 s of routing) and seed 4 (70.86 MHz); SDRAM, links and USB keep 20 % on every seed. The worst core paths are the register file's host command logic across the trace, report and USB regions (seeds 1 and 2) and the trace probe unit's push enable (seeds 3 and 4), each over 10.6 ns of routing | run 9, `make closure-bars` (exit 1) | no (known issue 2) |
