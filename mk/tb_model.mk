@@ -16,26 +16,22 @@ tb-model: $(TB_MODEL_BUILD)/model_cases
 	@test -n "$(TB_MODEL_CASES)" || { echo "tb-model: no cases"; exit 1; }
 	timeout 900 $(TB_MODEL_BUILD)/model_cases $(TB_MODEL_CASES)
 
-# Release 2.0's guard setting must give release 2.0's reports, entry for entry
-RELEASE2_REPORTS := tests/cases/model/release2_guard.reports
-cmodel-release2: $(TB_MODEL_BUILD)/model_cases
-	@test "$$(grep -c '^entry ' $(RELEASE2_REPORTS))" -gt 0 || { echo "cmodel-release2: no entries in $(RELEASE2_REPORTS)"; exit 1; }
-	@timeout 120 $(TB_MODEL_BUILD)/model_cases --reports tests/cases/top/release2_guard.txt > $(TB_MODEL_BUILD)/release2_guard.out \
-		|| { grep FAIL $(TB_MODEL_BUILD)/release2_guard.out; echo "cmodel-release2: FAIL"; exit 1; }
-	@grep -E '^(report|entry) ' $(TB_MODEL_BUILD)/release2_guard.out > $(TB_MODEL_BUILD)/release2_guard.reports
-	@grep -v '^#' $(RELEASE2_REPORTS) | diff - $(TB_MODEL_BUILD)/release2_guard.reports \
-		|| { echo "cmodel-release2: FAIL, reports differ from release 2.0's ($(RELEASE2_REPORTS) on the left)"; exit 1; }
-	@echo "cmodel-release2: $$(grep -c '^entry ' $(RELEASE2_REPORTS)) entries equal to release 2.0's"
+# An earlier release's setting must give that release's reports, entry for entry, with no floor
+# jump: $(1) target, $(2) case, $(3) release. The reports come from scripts/gen_release_reports.sh.
+define release_reports
+$(1): $$(TB_MODEL_BUILD)/model_cases
+	@test "$$$$(grep -c '^entry ' tests/cases/model/$(2).reports)" -gt 0 || { echo "$(1): no entries in tests/cases/model/$(2).reports"; exit 1; }
+	@timeout 120 $$(TB_MODEL_BUILD)/model_cases --reports --levels tests/cases/top/$(2).txt > $$(TB_MODEL_BUILD)/$(2).out \
+		|| { grep FAIL $$(TB_MODEL_BUILD)/$(2).out; echo "$(1): FAIL"; exit 1; }
+	@grep -q '^model_cases: $(2) floor jumps 0$$$$' $$(TB_MODEL_BUILD)/$(2).out \
+		|| { grep 'floor jumps' $$(TB_MODEL_BUILD)/$(2).out; echo "$(1): FAIL, the floor jumped"; exit 1; }
+	@grep -E '^(report|entry) ' $$(TB_MODEL_BUILD)/$(2).out > $$(TB_MODEL_BUILD)/$(2).reports
+	@grep -v '^#' tests/cases/model/$(2).reports | diff - $$(TB_MODEL_BUILD)/$(2).reports \
+		|| { echo "$(1): FAIL, reports differ from $(3)'s (tests/cases/model/$(2).reports on the left)"; exit 1; }
+	@echo "$(1): $$$$(grep -c '^entry ' tests/cases/model/$(2).reports) entries equal to $(3)'s"
+endef
 
-# FLOOR_FALL 0 must give release 3.0's reports, entry for entry, with no floor jump
-RELEASE3_REPORTS := tests/cases/model/release3_floor.reports
-cmodel-release3: $(TB_MODEL_BUILD)/model_cases
-	@test "$$(grep -c '^entry ' $(RELEASE3_REPORTS))" -gt 0 || { echo "cmodel-release3: no entries in $(RELEASE3_REPORTS)"; exit 1; }
-	@timeout 120 $(TB_MODEL_BUILD)/model_cases --reports --levels tests/cases/top/release3_floor.txt > $(TB_MODEL_BUILD)/release3_floor.out \
-		|| { grep FAIL $(TB_MODEL_BUILD)/release3_floor.out; echo "cmodel-release3: FAIL"; exit 1; }
-	@grep -q '^model_cases: release3_floor floor jumps 0$$' $(TB_MODEL_BUILD)/release3_floor.out \
-		|| { grep 'floor jumps' $(TB_MODEL_BUILD)/release3_floor.out; echo "cmodel-release3: FAIL, the floor jumped"; exit 1; }
-	@grep -E '^(report|entry) ' $(TB_MODEL_BUILD)/release3_floor.out > $(TB_MODEL_BUILD)/release3_floor.reports
-	@grep -v '^#' $(RELEASE3_REPORTS) | diff - $(TB_MODEL_BUILD)/release3_floor.reports \
-		|| { echo "cmodel-release3: FAIL, reports differ from release 3.0's ($(RELEASE3_REPORTS) on the left)"; exit 1; }
-	@echo "cmodel-release3: $$(grep -c '^entry ' $(RELEASE3_REPORTS)) entries equal to release 3.0's"
+# Release 2.0's guard setting and FLOOR_FALL 0 give release 2.0's reports, and FLOOR_FALL 0 alone
+# gives release 3.0's
+$(eval $(call release_reports,cmodel-release2,release2_guard,release 2.0))
+$(eval $(call release_reports,cmodel-release3,release3_floor,release 3.0))

@@ -284,9 +284,9 @@ A `frames` file is read by the stimulus library (`model/stimulus.cpp`) with the 
 
 `make tb-model` runs the cases on the bit-exact model without the RTL (`tb/top/model_cases.cpp`), for cases whose RTL is not written yet. It reads the same case language and sends the same link words (`frontend.h`, or the stimulus library with `frames`), but the model decides every instant itself, as in the netlist build, and each host command reaches it 3 slots (0.4 us) after the one before. It judges `expect_report` and the `expect=` and `status=` of reads and writes against the model. Trace commands, USB clock stops, the release timing of resets and the RTL-side checks (`budget`, `expect_watch`, `expect_first` and the like) are counted as not modelled in each case's line. `relock_across_start` is left out, because its masks come from the lock instants of the RTL's receivers, and the model alone locks by its own rule and reports 0xFF there. `trace_raw_100ms` is left out for its length.
 
-`make cmodel-release2` (part of `make cmodel-test`) runs `release2_guard` this way and compares every report line, entry words included, with `tests/cases/model/release2_guard.reports`. `scripts/gen_release2_reports.sh` made that file: it checks out 71b57ea in a scratch worktree, builds that model and stimulus library, drops the scenario keys that release 2.0 does not know (which leaves its own guard), and runs the same runner on it. The two models give the same 24 entries because the settings reduce the new guard to the old one. With one bound per victim code in every bin, EXCESS_WINDOWS 1 and GUARD_SHARE 256 the limit is THRESHOLD x E_k + B_k x (sum of the other codes' strongest-window excess), which is release 2.0's G_k as long as the sum stays below the old 2^40 clamp and every bound is below 256 (the largest of this bank is 20), because a pair-bound byte holds 8 bits where LEAKAGE_BOUND held 9. FLOOR_MODE 0 is the old floor, MULTIPATH_WINDOW 32 the old default, and the collision window judged at its own position meets the same limit when the bins are flat.
+`make cmodel-release2` (part of `make cmodel-test`) runs `release2_guard` this way and compares every report line, entry words included, with `tests/cases/model/release2_guard.reports`. `scripts/gen_release_reports.sh 71b57ea 'release 2.0' release2_guard 'bounds|binned|excess_windows|guard_share|floor_mode|floor_fall'` made that file: it exports 71b57ea with `git archive` into a scratch folder, builds that model and stimulus library, drops the scenario keys that release 2.0 does not know (which leaves its own guard and floor), and runs the same runner on it. The two models give the same 24 entries because the settings reduce the new guard to the old one. With one bound per victim code in every bin, EXCESS_WINDOWS 1 and GUARD_SHARE 256 the limit is THRESHOLD x E_k + B_k x (sum of the other codes' strongest-window excess), which is release 2.0's G_k as long as the sum stays below the old 2^40 clamp and every bound is below 256 (the largest of this bank is 20), because a pair-bound byte holds 8 bits where LEAKAGE_BOUND held 9. FLOOR_MODE 0 is the old floor, MULTIPATH_WINDOW 32 the old default, and the collision window judged at its own position meets the same limit when the bins are flat.
 
-`make cmodel-release3` (also part of `make cmodel-test`) does the same for the floor of release 3.0. It runs `release3_floor`, whose scenario writes FLOOR_FALL 0, and compares its reports with `tests/cases/model/release3_floor.reports`, which `scripts/gen_release3_reports.sh` made from the model of release 3.0 (08f9cc2, exported with `git archive` into a scratch folder) with the `floor_fall` line dropped from the scenario. The rule also runs the case with `--levels` and fails when the model counts a floor jump. The scenario has a noise step that ends and three strong accesses, each followed by a weak access, so the jump would change its statuses: with FLOOR_FALL left at its reset value the model detects the weak access in SEQ 5, 6 and 10, where release 3.0 misses it, and counts 16 jumps.
+`make cmodel-release3` (also part of `make cmodel-test`) does the same for the floor of release 3.0. It runs `release3_floor`, whose scenario writes FLOOR_FALL 0, and compares its reports with `tests/cases/model/release3_floor.reports`, which `scripts/gen_release_reports.sh 08f9cc2 'release 3.0' release3_floor floor_fall` made from the model of release 3.0 in the same way. Both rules run their case with `--levels` and fail when the model counts a floor jump. The scenario has a noise step that ends and three strong accesses, each followed by a weak access, so the jump would change its statuses: with FLOOR_FALL left at its reset value the model detects the weak access in SEQ 5, 6 and 10, where release 3.0 misses it, and counts 16 jumps.
 
 The three cases also run on the RTL, each bit exact against the model with its level taps, so every jump's F is compared: on the merge of the jump's RTL (1d17d39) `make tb-short TB_JOBS=2` passed 72 of 72 in 23 minutes, with `floor_jump_noise_step`, `floor_jump_after_strong` and `release3_floor` at 59 to 61 s each.
 
