@@ -25,32 +25,22 @@ TB_VERILATOR_FLAGS := --cc --exe --build --top-module uad_core --flatten --asser
 
 .PHONY: tb-build tb-short tb-limit-check tb-smoke tb-full tb-trace-full coverage
 
-# Verilator's own make does not know the model libraries, so each recipe removes the binary first
+# Builds of the core: fast (every flop at zero), cov (line coverage) and random (every flop and
+# memory at a random value at power-up, for tb-short-random)
+TB_VARIANT_FLAGS_fast := --x-assign fast --x-initial fast
+TB_VARIANT_FLAGS_cov := --coverage-line
+TB_VARIANT_FLAGS_random := --x-assign unique --x-initial unique
+
+# Verilator's own make does not know the model libraries, so the recipe removes the binary first
 # to link it again when only the model changed
-$(TB_BUILD)/fast/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
+$(TB_BUILD)/%/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
 		$(BUILD)/montecarlo/libuadstim.a
-	@mkdir -p $(TB_BUILD)/fast
+	@test -n "$(TB_VARIANT_FLAGS_$*)" || { echo "tb: no build $* of the core"; exit 1; }
+	@mkdir -p $(TB_BUILD)/$*
 	@rm -f $@
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign fast --x-initial fast -Mdir $(TB_BUILD)/fast \
-		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/fast.log 2>&1 \
-		|| { tail -40 $(TB_BUILD)/fast.log; exit 1; }
-
-$(TB_BUILD)/cov/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
-		$(BUILD)/montecarlo/libuadstim.a
-	@mkdir -p $(TB_BUILD)/cov
-	@rm -f $@
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov \
-		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/cov.log 2>&1 \
-		|| { tail -40 $(TB_BUILD)/cov.log; exit 1; }
-
-# The same core with every flop and memory at a random value at power-up, for tb-short-random
-$(TB_BUILD)/random/Vuad_core: $(TB_RTL) $(TB_STUBS) $(TB_SOURCES) tb/top/public.vlt mk/tb.mk $(BUILD)/model/libuadmodel.a \
-		$(BUILD)/montecarlo/libuadstim.a
-	@mkdir -p $(TB_BUILD)/random
-	@rm -f $@
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) --x-assign unique --x-initial unique -Mdir $(TB_BUILD)/random \
-		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/random.log 2>&1 \
-		|| { tail -40 $(TB_BUILD)/random.log; exit 1; }
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_VARIANT_FLAGS_$*) -Mdir $(TB_BUILD)/$* \
+		tb/top/public.vlt $(TB_RTL) $(TB_STUBS) $(TB_ROOT)/tb/top/tb_main.cpp $(TB_ROOT)/tb/common/sdram_model.cpp > $(TB_BUILD)/$*.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/$*.log; exit 1; }
 
 tb-build: cmodel stimulus $(TB_BUILD)/fast/Vuad_core
 
