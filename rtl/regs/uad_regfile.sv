@@ -305,33 +305,21 @@ module uad_regfile #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       host_state <= H_IDLE;
-      op_write   <= 1'b0;
-      op_addr    <= '0;
-      op_wdata   <= '0;
       op_target  <= A_NONE;
       rsp_valid  <= 1'b0;
-      rsp_status <= '0;
-      rsp_rdata  <= '0;
-      rsp_write  <= 1'b0;
     end else begin
       unique case (host_state)
         H_IDLE: begin
           if (cmd_valid && cmd_ready) begin
-            op_write   <= cmd_write;
-            op_addr    <= cmd_addr[11:0];
-            op_wdata   <= cmd_wdata;
             op_target  <= decode(cmd_addr);
             host_state <= H_EXEC;
           end
         end
 
         H_EXEC: begin
-          rsp_write <= op_write;
           if (op_target == A_TRACE) begin
             host_state <= H_TRACE;
           end else if (op_write) begin
-            rsp_status <= write_status;
-            rsp_rdata  <= '0;
             if (op_target == A_CONTROL && op_wdata[0]) begin
               host_state <= H_IDLE;
             end else if (write_allowed && op_target == A_COMMIT) begin
@@ -344,29 +332,18 @@ module uad_regfile #(
                        || op_target == A_REPORT) begin
             host_state <= H_WAIT;
           end else begin
-            rsp_status <= (op_target == A_NONE) ? STATUS_BAD : STATUS_OK;
-            rsp_rdata  <= read_value;
             rsp_valid  <= 1'b1;
             host_state <= H_RESP;
           end
         end
 
         H_WAIT: if ((op_target != A_REPORT || rep_rd_valid) && !bound_read_select) begin
-          rsp_status <= STATUS_OK;
-          unique case (op_target)
-            A_CODE:   rsp_rdata <= code_rdata;
-            A_WEIGHT: rsp_rdata <= wt_rdata;
-            A_BOUND:  rsp_rdata <= bound_host_rdata;
-            default:  rsp_rdata <= rep_rd_data;
-          endcase
           rsp_valid  <= 1'b1;
           host_state <= H_RESP;
         end
 
         H_TRACE: begin
           if (trace_reg_ready) begin
-            rsp_status <= trace_reg_status;
-            rsp_rdata  <= trace_reg_rdata;
             rsp_valid  <= 1'b1;
             host_state <= H_RESP;
           end
@@ -389,6 +366,43 @@ module uad_regfile #(
 
         default: host_state <= H_IDLE;
       endcase
+    end
+  end
+
+  // Command fields and reply data, read only in the states that follow their load
+  always_ff @(posedge clk_core) begin
+    if (host_state == H_IDLE && cmd_valid && cmd_ready) begin
+      op_write <= cmd_write;
+      op_addr  <= cmd_addr[11:0];
+      op_wdata <= cmd_wdata;
+    end
+
+    if (host_state == H_EXEC) rsp_write <= op_write;
+
+    if (host_state == H_EXEC && op_target != A_TRACE) begin
+      if (op_write) begin
+        rsp_status <= write_status;
+        rsp_rdata  <= '0;
+      end else if (op_target != A_CODE && op_target != A_WEIGHT && op_target != A_BOUND
+                   && op_target != A_REPORT) begin
+        rsp_status <= (op_target == A_NONE) ? STATUS_BAD : STATUS_OK;
+        rsp_rdata  <= read_value;
+      end
+    end
+
+    if (host_state == H_WAIT) begin
+      rsp_status <= STATUS_OK;
+      unique case (op_target)
+        A_CODE:   rsp_rdata <= code_rdata;
+        A_WEIGHT: rsp_rdata <= wt_rdata;
+        A_BOUND:  rsp_rdata <= bound_host_rdata;
+        default:  rsp_rdata <= rep_rd_data;
+      endcase
+    end
+
+    if (host_state == H_TRACE) begin
+      rsp_status <= trace_reg_status;
+      rsp_rdata  <= trace_reg_rdata;
     end
   end
 

@@ -53,6 +53,7 @@ module uad_core #(
   // Core reset
   logic rst_core_hard_n;
   logic rst_core_sync_n;
+  logic rst_core_tree_n;
   logic soft_reset;
   logic [2:0] soft_reset_hold;
 
@@ -76,8 +77,14 @@ module uad_core #(
     .rst_n_out(rst_core_sync_n)
   );
 
-  // Core reset of each unit. With UNIT_RESET_REGS set, each unit takes it from a flop of its own,
-  // so the synchronizer drives eighteen flops rather than every flop of the core. The flops assert
+  tech_reset_tree u_core_reset_tree (
+    .rst_n_in (rst_core_sync_n),
+    .rst_n_out(rst_core_tree_n)
+  );
+
+  // Core reset of each unit. By default every unit takes it from the reset tree, a global network
+  // on the FPGA. With UNIT_RESET_REGS set, each unit takes it from a flop of its own instead, so
+  // the tree drives eighteen flops rather than every flop of the core. The flops assert
   // with the synchronizer and release one cycle after it, all on the same edge, so no unit leaves
   // reset before another. Synthesis keeps the copies apart although they are logically identical.
   localparam int U_LINK_A = 0;
@@ -98,12 +105,12 @@ module uad_core #(
   for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
     if (UNIT_RESET_REGS) begin : g_reg
       (* keep *)
-      always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-        if (!rst_core_sync_n) unit_rst_n[u] <= 1'b0;
+      always_ff @(posedge clk_core or negedge rst_core_tree_n) begin
+        if (!rst_core_tree_n) unit_rst_n[u] <= 1'b0;
         else                  unit_rst_n[u] <= 1'b1;
       end
     end else begin : g_net
-      assign unit_rst_n[u] = rst_core_sync_n;
+      assign unit_rst_n[u] = rst_core_tree_n;
     end
   end
 

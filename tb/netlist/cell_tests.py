@@ -31,6 +31,7 @@ BEHAVIOURS = [
     ("ODDRX1F", "assign Q = SCLK ? high_bit : low_bit;", "assign Q = SCLK ? low_bit : high_bit;",
      "D0 sent in the low half"),
     ("DELAYG", "assign Z = A;", "assign #(DEL_VALUE * 0.025) Z = A;", "tap count applied as 25 ps a tap"),
+    ("DCCA", "assign CLKO = CLKI & CE;", "assign CLKO = CLKI;", "clock enable ignored"),
     ("DP16KD", "if (WIDE) {dob, wide_low} <= row_data_b;", "if (WIDE) {wide_low, dob} <= row_data_b;",
      "halves of the 36-bit word swapped"),
 ]

@@ -161,6 +161,11 @@ module DELAYG (input A, output Z);
   assign Z = A;
 endmodule
 
+// Global clock buffer, which also carries the core reset
+module DCCA (input CLKI, input CE, output CLKO);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // 16 kbit block RAM in the three layouts that synthesis uses: true dual port 2048 x 9 and
 // 1024 x 18, both ports read-before-write, and 512 x 36 written on port A and read on port B.
 // Output registers are off, so read data leave the array register one cycle after the address.

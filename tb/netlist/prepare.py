@@ -13,7 +13,7 @@ TOP = "uad_fpga_top"
 LIBRARY_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_DPR16X4", "TRELLIS_IO"}
 
 # Cells simulated by tb/netlist/ecp5_models.v, for the parameter sets in tb/netlist/cell_params.txt
-MODEL_CELLS = {"DP16KD", "MULT18X18D", "IDDRX1F", "ODDRX1F", "DELAYG"}
+MODEL_CELLS = {"DP16KD", "MULT18X18D", "IDDRX1F", "ODDRX1F", "DELAYG", "DCCA"}
 
 # Clocks that the testbench drives in place of the PLL outputs (MHz), and the lock signal of each
 HARNESS_CLOCKS = {"clk_core": 56.32, "clk_sdram": 100.0}

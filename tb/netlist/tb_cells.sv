@@ -127,6 +127,20 @@ module tb_cells;
     end
   endtask
 
+  // Global buffer, enabled and stopped
+  logic global_in = 1'b0;
+  logic global_enable = 1'b1;
+  logic global_out;
+  DCCA u_global (.CLKI(global_in), .CE(global_enable), .CLKO(global_out));
+
+  task automatic test_global();
+    for (int n = 0; n < 1000; n++) begin
+      #3 global_in = 1'($urandom);
+      global_enable = (n % 7) != 6;
+      #0.001 check(global_out == (global_in && global_enable), "DCCA output");
+    end
+  endtask
+
   // Block RAM in its three layouts against tech_ram_dp and tech_ram_sdp
   logic ram_clk = 1'b0;
   logic en_a, we_a, en_b, we_b;
@@ -230,6 +244,7 @@ module tb_cells;
     test_mult();
     test_ddr();
     test_delay();
+    test_global();
     test_ram();
     if (errors == 0 && checks > 0) $display("cells: PASSED %0d checks", checks);
     else $display("cells: FAILED %0d of %0d checks", errors, checks);
