@@ -123,51 +123,56 @@ module uad_sequencer #(
   logic [31:0] queued_subframe_cycle;
   logic        queued_late;
   logic        take_queued;
+  logic        collect_open;
+  logic        queue_load;
 
   assign window_hit = win_done & win_valid;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      collect_armed          <= 1'b0;
-      collect_running        <= 1'b0;
-      collect_count          <= '0;
-      collect_mask           <= '0;
-      collect_seq            <= '0;
-      collect_subframe_cycle <= '0;
-      subframe_cycle         <= '0;
-      queued                 <= 1'b0;
-      queued_mask            <= '0;
-      queued_seq             <= '0;
-      queued_subframe_cycle  <= '0;
+      collect_armed   <= 1'b0;
+      collect_running <= 1'b0;
+      collect_count   <= '0;
+      queued          <= 1'b0;
     end else begin
-      if (subframe_start) begin
-        collect_armed  <= 1'b1;
-        subframe_cycle <= cycle;
-      end
+      if (subframe_start) collect_armed <= 1'b1;
 
-      if (collect_armed && !subframe_start && |window_hit) begin
-        collect_armed          <= 1'b0;
-        collect_running        <= 1'b1;
-        collect_count          <= '0;
-        collect_mask           <= window_hit;
-        collect_seq            <= seq;
-        collect_subframe_cycle <= subframe_cycle;
+      if (collect_open) begin
+        collect_armed   <= 1'b0;
+        collect_running <= 1'b1;
+        collect_count   <= '0;
       end else if (collect_running) begin
-        collect_mask  <= collect_mask | window_hit;
         collect_count <= collect_count + 1'b1;
         if (collect_count == COLLECT_W'(COLLECT - 2)) collect_running <= 1'b0;
       end
 
-      // A subframe whose collection ends while the previous one still waits is dropped. It has
-      // missed its deadline by then, which the sticky bit of the waiting subframe reports.
-      if (collect_running && collect_count == COLLECT_W'(COLLECT - 2) && !(queued && !take_queued)) begin
-        queued                <= 1'b1;
-        queued_mask           <= collect_mask | window_hit;
-        queued_seq            <= collect_seq;
-        queued_subframe_cycle <= collect_subframe_cycle;
-      end else if (take_queued) begin
-        queued <= 1'b0;
-      end
+      if (queue_load)       queued <= 1'b1;
+      else if (take_queued) queued <= 1'b0;
+    end
+  end
+
+  // A subframe whose collection ends while the previous one still waits is dropped. It has missed
+  // its deadline by then, which the sticky bit of the waiting subframe reports.
+  assign collect_open = collect_armed && !subframe_start && |window_hit;
+  assign queue_load   = collect_running && collect_count == COLLECT_W'(COLLECT - 2)
+                     && !(queued && !take_queued);
+
+  // Subframe tags and masks, qualified by collect_armed, collect_running and queued
+  always_ff @(posedge clk_core) begin
+    if (subframe_start) subframe_cycle <= cycle;
+
+    if (collect_open) begin
+      collect_mask           <= window_hit;
+      collect_seq            <= seq;
+      collect_subframe_cycle <= subframe_cycle;
+    end else if (collect_running) begin
+      collect_mask <= collect_mask | window_hit;
+    end
+
+    if (queue_load) begin
+      queued_mask           <= collect_mask | window_hit;
+      queued_seq            <= collect_seq;
+      queued_subframe_cycle <= collect_subframe_cycle;
     end
   end
 
@@ -223,11 +228,6 @@ module uad_sequencer #(
       resolver_start      <= 1'b0;
       hdr_we              <= 1'b0;
       report_done         <= 1'b0;
-      antenna_mask        <= '0;
-      proc_seq            <= '0;
-      proc_subframe_cycle <= '0;
-      corr_start_cycle    <= '0;
-      corr_cycles         <= '0;
     end else begin
       process_copy      <= 1'b0;
       process_copy_done <= 1'b0;
@@ -246,10 +246,7 @@ module uad_sequencer #(
           wt_done_seen    <= 1'b0;
           bound_done_seen <= 1'b0;
           if (queued) begin
-            antenna_mask        <= queued_mask;
-            proc_seq            <= queued_seq;
-            proc_subframe_cycle <= queued_subframe_cycle;
-            config_only         <= 1'b0;
+            config_only <= 1'b0;
             if (commit_captured && tag_reached) begin
               process_copy    <= 1'b1;
               code_copy_start <= 1'b1;
@@ -290,15 +287,12 @@ module uad_sequencer #(
         end
 
         P_START: begin
-          corr_start       <= 1'b1;
-          resolver_start   <= 1'b1;
-          corr_start_cycle <= cycle;
-          corr_cycles      <= '0;
-          proc_state       <= P_RUN;
+          corr_start     <= 1'b1;
+          resolver_start <= 1'b1;
+          proc_state     <= P_RUN;
         end
 
         P_RUN: begin
-          if (met_valid) corr_cycles <= cycle - corr_start_cycle;
           if (resolver_done) begin
             hdr_we      <= 1'b1;
             proc_state  <= P_HEADER;
@@ -317,6 +311,23 @@ module uad_sequencer #(
 
         default: proc_state <= P_IDLE;
       endcase
+    end
+  end
+
+  // Subframe fields of the processing, qualified by proc_state and config_only. antenna_mask and
+  // proc_seq leave the unit, and their readers look at them only from proc_begin and corr_start on.
+  always_ff @(posedge clk_core) begin
+    if (take_queued) begin
+      antenna_mask        <= queued_mask;
+      proc_seq            <= queued_seq;
+      proc_subframe_cycle <= queued_subframe_cycle;
+    end
+
+    if (proc_state == P_START) begin
+      corr_start_cycle <= cycle;
+      corr_cycles      <= '0;
+    end else if (proc_state == P_RUN && met_valid) begin
+      corr_cycles <= cycle - corr_start_cycle;
     end
   end
 
