@@ -232,20 +232,9 @@ module uad_sdram_ctrl #(
       rrd_wait        <= 1'b0;
       next_valid      <= 1'b0;
       next_active     <= 1'b0;
-      next_write      <= 1'b0;
-      next_bank       <= '0;
-      next_row        <= '0;
-      next_col        <= '0;
-      next_len        <= '0;
-      next_tag        <= '0;
       burst_active    <= 1'b0;
       burst_left      <= '0;
       burst_index     <= '0;
-      burst_write     <= 1'b0;
-      burst_bank      <= '0;
-      burst_len       <= '0;
-      burst_tag       <= '0;
-      last_write      <= 1'b0;
       turn_wait       <= '0;
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
@@ -290,24 +279,9 @@ module uad_sdram_ctrl #(
       if (init_step == INIT_MODE && init_count == '0) act_wait <= {4{3'(T_MRD)}};
 
       // job slot
-      if (wjob_take) begin
+      if (wjob_take || rjob_take) begin
         next_valid  <= 1'b1;
         next_active <= 1'b0;
-        next_write  <= 1'b1;
-        next_bank   <= wjob_block[1:0];
-        next_row    <= wjob_block[14:3];
-        next_col    <= {wjob_block[2], 8'd0};
-        next_len    <= wjob_len;
-        next_tag    <= wjob_tag;
-      end else if (rjob_take) begin
-        next_valid  <= 1'b1;
-        next_active <= 1'b0;
-        next_write  <= 1'b0;
-        next_bank   <= rjob_addr[9:8];
-        next_row    <= rjob_addr[22:11];
-        next_col    <= {rjob_addr[10], rjob_addr[7:0]};
-        next_len    <= rjob_len;
-        next_tag    <= '0;
       end
 
       if (issue_activate) begin
@@ -335,11 +309,6 @@ module uad_sdram_ctrl #(
         burst_active <= 1'b1;
         burst_left   <= next_len - 1'b1;
         burst_index  <= '0;
-        burst_write  <= next_write;
-        burst_bank   <= next_bank;
-        burst_len    <= next_len;
-        burst_tag    <= next_tag;
-        last_write   <= next_write;
       end else if (burst_continues) begin
         burst_left  <= burst_left - 1'b1;
         burst_index <= burst_index + 1'b1;
@@ -348,6 +317,34 @@ module uad_sdram_ctrl #(
       // write recovery from every data word, without cutting tRAS short
       for (int b = 0; b < 4; b++)
         if (start_next ? recovery_next[b] : recovery_burst[b]) pre_wait[b] <= 3'(T_WR);
+    end
+  end
+
+  // Job and burst fields, qualified by next_valid and burst_active. last_write is read only while
+  // turn_wait runs, which a burst end loads after its start has set last_write.
+  always_ff @(posedge clk) begin
+    if (wjob_take) begin
+      next_write <= 1'b1;
+      next_bank  <= wjob_block[1:0];
+      next_row   <= wjob_block[14:3];
+      next_col   <= {wjob_block[2], 8'd0};
+      next_len   <= wjob_len;
+      next_tag   <= wjob_tag;
+    end else if (rjob_take) begin
+      next_write <= 1'b0;
+      next_bank  <= rjob_addr[9:8];
+      next_row   <= rjob_addr[22:11];
+      next_col   <= {rjob_addr[10], rjob_addr[7:0]};
+      next_len   <= rjob_len;
+      next_tag   <= '0;
+    end
+
+    if (start_next) begin
+      burst_write <= next_write;
+      burst_bank  <= next_bank;
+      burst_len   <= next_len;
+      burst_tag   <= next_tag;
+      last_write  <= next_write;
     end
   end
 

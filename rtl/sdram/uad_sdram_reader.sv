@@ -97,7 +97,11 @@ module uad_sdram_reader (
   assign rjob_addr    = current_addr;
   assign rjob_len     = chunk;
 
+  // The address is read only while current_valid is set, and chunk and room only after settle
   always_ff @(posedge clk) begin
+    if (request_pop)    current_addr <= request[38:16];
+    else if (rjob_take) current_addr <= current_addr + 23'(chunk);
+
     chunk <= 16'(to_block_end) < current_left ? to_block_end : current_left[8:0];
     room  <= 11'(in_flight) + 11'(buffered) + 11'(chunk) <= 11'(BUFFER_WORDS);
   end
@@ -136,7 +140,6 @@ module uad_sdram_reader (
       in_flight     <= '0;
       buffered      <= '0;
       current_valid <= 1'b0;
-      current_addr  <= '0;
       current_left  <= '0;
       settle        <= '0;
       buffer_write  <= '0;
@@ -149,11 +152,9 @@ module uad_sdram_reader (
 
       if (request_pop) begin
         current_valid <= request[15:0] != '0;
-        current_addr  <= request[38:16];
         current_left  <= request[15:0];
       end else if (rjob_take) begin
         current_valid <= current_left != 16'(chunk);
-        current_addr  <= current_addr + 23'(chunk);
         current_left  <= current_left - 16'(chunk);
       end
       if (purge) current_valid <= 1'b0;

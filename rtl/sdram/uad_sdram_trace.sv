@@ -173,14 +173,16 @@ module uad_sdram_trace #(
     if (!rst_n) begin
       snapshot_count     <= '0;
       sdram_status_valid <= 1'b0;
-      sdram_status       <= '0;
     end else begin
       snapshot_count     <= snapshot_count + 1'b1;
       sdram_status_valid <= snapshot_count == '1;
-      if (snapshot_count == '1) begin
-        sdram_status <= SNAP_W'({arm_id, words, trig_block, start_block, blocks, wrapped, full, state, ready});
-      end
     end
+  end
+
+  // Read only with sdram_status_valid
+  always_ff @(posedge clk_sdram) begin
+    if (snapshot_count == '1)
+      sdram_status <= SNAP_W'({arm_id, words, trig_block, start_block, blocks, wrapped, full, state, ready});
   end
 
 endmodule
