@@ -28,21 +28,21 @@ TOP_VERILATOR_TB := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -Wno-
 
 top-test: regs-test report-test usb-test
 
-# Once for the prototype window and once for the wider W = 141
+# Once for the prototype window and once for the wider W = 141, from random initial values
 regs-test:
 	@mkdir -p $(TOP_BUILD)
 	set -e; for w in 128 141; do \
-	  $(TOP_VERILATOR_TB) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
+	  $(TOP_VERILATOR_TB) $(TOP_RANDOM_BUILD) --top-module tb_regs -GW=$$w -Mdir $(TOP_BUILD)/regs$$w $(TOP_PKG) \
 	    rtl/tech/generic/tech_ram_dp.sv rtl/tech/generic/tech_ram_sdp.sv rtl/tech/generic/tech_clock_divider.sv \
 	    $(sort $(wildcard rtl/regs/*.sv)) \
 	    tb/unit/regs/tb_regs.sv \
 	    > $(TOP_BUILD)/regs$$w-build.log 2>&1 || { tail -40 $(TOP_BUILD)/regs$$w-build.log; exit 1; }; \
-	  $(TOP_BUILD)/regs$$w/Vtb_regs | tee $(TOP_BUILD)/regs$$w-test.log; \
+	  $(TOP_BUILD)/regs$$w/Vtb_regs $(TOP_RANDOM) | tee $(TOP_BUILD)/regs$$w-test.log; \
 	  grep -q "^regs: PASSED" $(TOP_BUILD)/regs$$w-test.log; \
 	done
 
-# Flops and memories of the report and USB benches start at random values, so that a missing reset
-# shows up
+# Flops and memories of the register, report and USB benches start at random values, so that a
+# missing reset shows up
 TOP_RANDOM_BUILD := --x-assign unique --x-initial unique
 TOP_TB_SEED ?= 1
 TOP_RANDOM := +verilator+rand+reset+2 +verilator+seed+$(TOP_TB_SEED)

@@ -11,8 +11,12 @@ module tb_regs #(
   localparam int COLLECT  = 64 * CHIP_CYCLES;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_board_n = 1'b1;
   always #(1.0e3 / (2.56 * CHIP_CYCLES)) clk = ~clk;
+
+  // Flops start at random values, and an asynchronous reset acts only on its edge in simulation
+  initial #1 {rst_board_n, rst_n} = '0;
 
   int errors = 0;
   int checks = 0;
@@ -166,12 +170,12 @@ module tb_regs #(
   logic clk_report, report_enable, report_phase;
 
   tech_clock_divider u_report_clock (
-    .clk(clk), .rst_n(1'b1), .clk_div(clk_report), .enable(report_enable), .phase(report_phase)
+    .clk(clk), .rst_n(rst_board_n), .clk_div(clk_report), .enable(report_enable), .phase(report_phase)
   );
 
   uad_report_table u_report (
     .clk_core(clk), .clk_report, .report_enable, .report_phase,
-    .rst_core_n(rst_n), .rst_board_n(1'b1),
+    .rst_core_n(rst_n), .rst_board_n,
     .slot(proc_seq[0]), .clear(report_clear),
     .rep_we, .rep_ready, .rep_carrier, .rep_code, .rep_word,
     .hdr_we, .hdr_ready, .hdr_word,
@@ -186,6 +190,10 @@ module tb_regs #(
   int          code_copies = 0;
   int          wt_copies = 0;
   int          copy_delay = 200;
+
+  // Core reset cycles, so that a resolver run under way ends at a reset
+  int          resets = 0;
+  always @(posedge clk) if (!rst_n) resets++;
 
   initial begin
     for (int i = 0; i < 192; i++) begin
@@ -344,14 +352,17 @@ module tb_regs #(
       restart_seen = restart;
       fork
         begin
+          automatic int run = resets;
           repeat (resolver_delay) @(posedge clk);
-          met_valid <= 1'b1;
-          @(posedge clk);
-          met_valid <= 1'b0;
+          if (run == resets) begin
+            met_valid <= 1'b1;
+            @(posedge clk);
+            met_valid <= 1'b0;
+          end
           for (int c = 0; c < 3; c++) begin
             if (!carrier_enable[c]) continue;
             // Each entry is held until the table takes it
-            for (int k = 0; k < 8; k++) begin
+            for (int k = 0; k < 8 && run == resets; k++) begin
               bit accepted;
               #1;
               rep_we = 1'b1;
@@ -362,13 +373,15 @@ module tb_regs #(
               do begin
                 accepted = rep_ready;
                 @(posedge clk);
-              end while (!accepted);
+              end while (!accepted && run == resets);
             end
           end
           rep_we <= 1'b0;
-          resolver_done <= 1'b1;
-          @(posedge clk);
-          resolver_done <= 1'b0;
+          if (run == resets) begin
+            resolver_done <= 1'b1;
+            @(posedge clk);
+            resolver_done <= 1'b0;
+          end
         end
       join_none
     end
@@ -477,6 +490,19 @@ module tb_regs #(
                       2'd0);
   endtask
 
+  // Core reset with a subframe start sample and a host read in the first cycle after it
+  task automatic core_reset_with_start();
+    rst_n = 1'b0;
+    repeat (3) step();
+    rst_n = 1'b1;
+    fork
+      read_expect(16'h0000, 32'h55AD_0001, 2'd0);
+      subframe_start_pulse(0);
+    join
+    repeat (3) step();
+    check(seq == 32'd1, $sformatf("SEQ %0d after a start sample in the first cycle after reset", seq));
+  endtask
+
   // Copy counters
   int capture_copies = 0;
   always @(posedge clk) if (capture_copy && commit_armed) capture_copies++;
@@ -507,7 +533,7 @@ module tb_regs #(
     cmd_write = 1'b0;
     cmd_addr  = 16'h0000;
     repeat (4) step();
-    rst_n = 1'b1;
+    {rst_board_n, rst_n} = '1;
     while (!cmd_ready) step();
     step();
     cmd_valid = 1'b0;
@@ -916,6 +942,33 @@ module tb_regs #(
     write_expect(16'h0003, 32'd9, 2'd0);
     check(bound_words == BOUND_DEPTH && bound_active[8] == {32'd0, 32'h0000_00AA} && bounds_zero_except(8),
           "active pair bounds after a core reset and one word committed");
+
+    // Core reset in the middle of a collection and in the middle of processing: the next report
+    // is SEQ 1 again and holds only the windows that came after the reset
+    $display("regs: core reset during a collection");
+    framed = 8'hFF;
+    subframe_start_pulse(0);
+    repeat (5000) step();
+    window_pulse(8'h0F, 8'h0F);
+    repeat (1000) step();
+    core_reset_with_start();
+    repeat (5000) step();
+    window_pulse(8'h30, 8'h30);
+    wait_report();
+    check_report(32'd1, 8'h30, 8'd0);
+    write_expect(16'h000A, 32'd0, 2'd0);
+
+    $display("regs: core reset during processing");
+    repeat (HOLDOFF - 3000) step();
+    run_subframe(8'hC3, 8'h00);
+    repeat (2000) step();
+    check(seq == 32'd2 && seq_busy && !irq, "processing of SEQ 2 under way before the reset");
+    core_reset_with_start();
+    repeat (5000) step();
+    window_pulse(8'h81, 8'h81);
+    wait_report();
+    check_report(32'd1, 8'h81, 8'd0);
+    write_expect(16'h000A, 32'd0, 2'd0);
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));
