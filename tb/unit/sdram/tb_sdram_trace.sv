@@ -17,9 +17,12 @@ module tb_sdram_trace;
   always #5.0 clk_sdram = ~clk_sdram;
   always #8.333 clk_usb = ~clk_usb;
 
-  logic rst_board_n = 1'b0;
-  logic rst_sdram_n = 1'b0;
-  logic rst_usb_n = 1'b0;
+  logic rst_board_n = 1'b1;
+  logic rst_sdram_n = 1'b1;
+  logic rst_usb_n = 1'b1;
+
+  // Flops start at random values, and an asynchronous reset acts only on its edge in simulation
+  initial #0.1 {rst_board_n, rst_sdram_n, rst_usb_n} = '0;
 
   logic        rec_valid = 1'b0;
   logic        rec_ready;
@@ -232,6 +235,7 @@ module tb_sdram_trace;
   end
 
   // ------------------------------------------------------------------ record source
+  // Records are offered only while rec_open is high, as the record crossing does
   typedef struct {
     logic [63:0] data;
     logic [7:0]  tag;
@@ -247,7 +251,7 @@ module tb_sdram_trace;
   always @(posedge clk_sdram) begin
     record_t r;
     if (rec_valid && rec_ready) rec_valid <= 1'b0;
-    if ((!rec_valid || rec_ready) && pending.size() != 0 && $urandom_range(99) >= idle_percent) begin
+    if ((!rec_valid || rec_ready) && rec_open && pending.size() != 0 && $urandom_range(99) >= idle_percent) begin
       r = pending.pop_front();
       rec_valid <= 1'b1;
       rec_data  <= r.data;
@@ -427,12 +431,15 @@ module tb_sdram_trace;
       int unsigned a = (address + i) % (1 << 23);
       read_expect.push_back(memory.exists(a) ? memory[a] : unwritten(a));
     end
-    @(posedge clk_usb);
-    rdreq_valid <= 1'b1;
-    rdreq_addr  <= address;
-    rdreq_count <= 16'(count);
-    do @(posedge clk_usb); while (!rdreq_ready);
-    rdreq_valid <= 1'b0;
+    // The request is driven and rdreq_ready sampled between edges. Done at the edge, a request
+    // offered while the port reopens could be dropped before it was taken.
+    @(negedge clk_usb);
+    rdreq_valid = 1'b1;
+    rdreq_addr  = address;
+    rdreq_count = 16'(count);
+    while (!rdreq_ready) @(negedge clk_usb);
+    @(negedge clk_usb);
+    rdreq_valid = 1'b0;
   endtask
 
   task automatic wait_reads(input realtime limit);
@@ -538,6 +545,37 @@ module tb_sdram_trace;
     wait_capture();
     pending.delete();
     check_capture(32, 4, 9, 0);
+
+    // SDRAM reset during a trace read. A read request comes in the first cycle after the release,
+    // and a capture as soon as the record crossing opens again, which takes a few cycles.
+    read_words(0, 2000);
+    repeat (400) @(posedge clk_sdram);
+    if (read_expect.size() == 0 || read_expect.size() == 2000) fail("trace read not under way at the SDRAM reset");
+    rst_sdram_n = 1'b0;
+    rec_open = 1'b0;
+    repeat (40) @(posedge clk_sdram);
+    if (rddat_open !== 1'b0) fail("read crossing open during the SDRAM reset");
+    read_expect.delete();
+    stand_in_restart();
+    written_words = 0;
+    idle_percent = 0;
+    rst_sdram_n = 1'b1;
+    fork
+      read_words(256 * 40 + 17, 700);
+      begin
+        repeat (8) @(posedge clk_sdram);
+        rec_open = 1'b1;
+        send_arm(24, 12, 0, 11);
+        send_data(500, 0, 5);
+        send_trigger();
+        send_data(1500, 0, 5);
+      end
+    join
+    wait_capture();
+    pending.delete();
+    check_capture(24, 12, 11, 0);
+    wait_reads(500_000.0);
+    idle_percent = 20;
 
     $display("refreshes %0d, longest interval %0.3f us", refreshes, longest_refresh_gap / 1000.0);
     if (errors == 0) $display("sdram: PASSED");
