@@ -12,7 +12,7 @@ TRACE_TB_HEADERS := $(wildcard tb/unit/trace/*.h) tb/common/sdram_model.h tb/top
 # Every case of the short run; wrong_phase captures DQ half a cycle late and must see bad words
 TRACE_TB_CASES := raw raw_slow unlocked ring_wrap full_memory trigger_detection trigger_link_fault \
 	trigger_lock_loss second_trigger abort read_refused probe probe_reports probe_lanes probe_lanes_stall probe_events loss \
-	wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read reset_core_capture status_first_arm status_sdram_reset \
+	wrong_phase reset_sdram_capture reset_sdram_read reset_usb_read reset_core_capture reset_core_probe status_first_arm status_sdram_reset \
 	status_core_reset status_arm_phase status_reset_arm_waiting arm_during_read status_command_count
 
 .PHONY: trace-build trace-test trace-full trace-faults
@@ -20,6 +20,7 @@ TRACE_TB_CASES := raw raw_slow unlocked ring_wrap full_memory trigger_detection 
 $(TRACE_TB_BUILD)/obj/tb_trace: $(TRACE_TB_RTL) $(TRACE_TB_CPP) $(TRACE_TB_HEADERS) tb/unit/trace/public.vlt
 	@mkdir -p $(TRACE_TB_BUILD)
 	$(VERILATOR) --cc --exe --build --flatten --top-module tb_trace_top -Wno-fatal -Wno-lint -Wno-style -Werror-SELRANGE \
+	  --x-assign unique --x-initial unique \
 	  --build-jobs $(TRACE_TB_JOBS) -j $(TRACE_TB_JOBS) -Mdir $(TRACE_TB_BUILD)/obj -o tb_trace \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/top -I$(CURDIR)/tb/common -I$(CURDIR)/tb/unit/trace" \
 	  tb/unit/trace/public.vlt $(TRACE_TB_RTL) $(addprefix $(CURDIR)/,$(TRACE_TB_CPP)) \

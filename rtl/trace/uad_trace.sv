@@ -452,6 +452,7 @@ module uad_trace #(
   logic [8:0] source_half;
   logic [8:0] source_gap;
   logic [8:0] source_spare;
+  logic       probe_busy;
 
   assign data_enable   = capturing && !halted;
   assign sources_clear = !capturing || do_arm;
@@ -515,7 +516,8 @@ module uad_trace #(
     .gap                (source_gap[8]),
     .spare              (source_spare[8]),
     .pop                (source_pop[8]),
-    .lost               (source_lost[8])
+    .lost               (source_lost[8]),
+    .busy               (probe_busy)
   );
 
   // Arbiter and output queue. Commands go first, and the sources take turns. The turn is
@@ -581,7 +583,7 @@ module uad_trace #(
 
   assign command_push = command_valid && load;
   assign data_lost    = |source_lost;
-  assign stages_empty = !(|source_valid);
+  assign stages_empty = !(|source_valid) && !probe_busy;
 
   /* verilator lint_off PINCONNECTEMPTY */
   uad_trace_stage #(.WIDTH(72)) u_out (

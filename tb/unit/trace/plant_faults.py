@@ -24,8 +24,8 @@ FAULTS = [
      "purge <= !data_open || !request_open;", "reset_usb_read"),
     ("trace/uad_trace_probe.sv", "{3'd0, met_carrier, met_code, 6'd0, met_pos}", "{3'd0, met_code[1:0], met_carrier, "
      "met_code[2], 6'd0, met_pos}", "probe"),
-    ("trace/uad_trace_probe.sv", "for (int i = EVENTS - 1; i >= 0; i--) begin", "for (int i = 0; i < EVENTS; i++) begin",
-     "probe_events"),
+    ("trace/uad_trace_probe.sv", "current_mask[i] && !(|current_mask[i-1:0]);",
+     "current_mask[i] && !(|(current_mask >> (i + 1)));", "probe_events"),
     ("trace/uad_trace.sv", "if (capturing && !fifo_open) begin",
      "if (capturing && (!fifo_open || snap_state == IDLE)) begin", "status_first_arm"),
     ("sdram/uad_sdram_writer.sv", "end else if (!rec_open) begin\n      id_epoch",
@@ -34,8 +34,7 @@ FAULTS = [
      "end else if (1'b0) begin\n      {d_is_data", "status_reset_arm_waiting"),
     ("trace/uad_trace.sv", "snap_state == DONE && snap_armed && snap_capture == capture_number",
      "snap_state == DONE && snap_armed", "status_arm_phase"),
-    ("trace/uad_trace_probe.sv", "assign source_lost = lane_given_up || queue_lost", "assign source_lost = queue_lost",
-     "probe_lanes_stall"),
+    ("trace/uad_trace_probe.sv", "lane_lost    <= lane_given_up;", "lane_lost    <= 1'b0;", "probe_lanes_stall"),
 ]
 
 
@@ -76,7 +75,7 @@ def main():
             continue
         target.write_text(text.replace(original, faulty))
         command = [args.verilator, "--cc", "--exe", "--build", "--top-module", "tb_trace_top", "-Wno-fatal",
-                   "-Wno-lint", "-Wno-style", "--build-jobs", str(args.jobs), "-j", str(args.jobs),
+                   "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "--build-jobs", str(args.jobs), "-j", str(args.jobs),
                    "-Mdir", str(work / "obj"), "-o", "tb_trace",
                    "-CFLAGS", f"-std=c++17 -O2 -I{root / 'tb/top'} -I{root / 'tb/common'} -I{root / 'tb/unit/trace'}",
                    str(root / "tb/unit/trace/public.vlt"), *sources(root, work), *cpp]

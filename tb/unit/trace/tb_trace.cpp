@@ -599,6 +599,12 @@ void case_probe_lanes(Bench& bench, Run&) {
 // probe queue to fill. The passes that cannot be entered in time are lost, and every loss must show
 // as the loss flag and a gap block, with every held record right.
 void case_probe_lanes_stall(Bench& bench, Run&) {
+  Vtb_trace_top___024root* root = bench.dut().rootp;
+  uint64_t queue_drops = 0;
+  bench.on_core_cycle = [&] {
+    queue_drops += root->tb_trace_top__DOT__u_trace_path__DOT__u_trace__DOT__u_probe__DOT__out_push &&
+                   root->tb_trace_top__DOT__u_trace_path__DOT__u_trace__DOT__u_probe__DOT__out_full;
+  };
   start(bench);
   uint32_t post = 60;
   ArmRecord armed = arm(bench, 1, kTriggerImmediate, post, 0, 0, 0, kProbeLanes);
@@ -651,6 +657,12 @@ void case_probe_lanes_stall(Bench& bench, Run&) {
   printf("trace: %zu lane records held, %zu lost before %d gap blocks, %zu driven\n", held, skipped, gap_blocks,
          expected.size());
   bench.check(gap_blocks > 0 && skipped > 0, "no lane record lost during a 100 us hold");
+
+  // Lane records wait in their source for room, so only the 96-cycle limit may lose them and the
+  // probe's output queue must never drop one
+  bench.on_core_cycle = nullptr;
+  bench.check(queue_drops == 0, format("%llu lane records dropped at the probe's full output queue",
+                                       (unsigned long long)queue_drops));
   check_words_register(bench, capture);
   finish_model(bench);
 }
@@ -965,6 +977,57 @@ void case_reset_core_capture(Bench& bench, Run&) {
   finish_model(bench);
 }
 
+// Core reset while lane records are being entered, reads of the reset values in the first cycles
+// after it, then a lane capture that must hold every record exactly
+void case_reset_core_probe(Bench& bench, Run&) {
+  start(bench);
+  arm(bench, 1, kTriggerImmediate, 4000, 0, 0, 0, kProbeLanes);
+  bench.run_us(5);
+  queue_lane_passes(bench, 400);
+  bench.run_us(50);
+  size_t passes = bench.lanes_sent.size();
+  bench.run_until([&] { return bench.lanes_sent.size() > passes; }, 10, "a lane pass");
+  bench.core_cycles(12);
+  bench.set_core_reset(true);
+  bench.core_cycles(3);
+  bench.release_core_reset([&] { bench.reg_issue(false, kMode, 0); });
+  bench.run_until([&] { return !bench.reg_busy(); }, 100, "the reply to a read right after a core reset");
+  RegReply first = bench.reg_last();
+  bench.check(first.status == 0 && first.data == 0,
+              format("TRACE_MODE read right after a core reset replied status %d data 0x%08X", first.status,
+                     first.data));
+  const std::pair<int, uint32_t> reset_values[] = {
+      {kTriggerSeq, 0}, {kPost, 0}, {kRing, 32768}, {kTrigSeq, 0}, {kTrigSample, 0}};
+  for (const auto& value : reset_values) {
+    uint32_t read = bench.reg_read(value.first);
+    bench.check(read == value.second, format("register 0x%04X reads 0x%08X after a core reset, reset value 0x%08X",
+                                             0x40 + value.first, read, value.second));
+  }
+  Status status = bench.status();
+  bench.check(status.state() == kIdle && status.capture() == 0 && !status.loss() && !status.abort(),
+              format("TRACE_STATUS 0x%08X right after a core reset", status.raw));
+
+  // The passes stop, and a new lane capture starts from a clean list
+  bench.lane_queue.clear();
+  bench.run_us(5);
+  bench.lanes_sent.clear();
+  bench.wait_ready(400);
+  uint32_t post = 10;
+  ArmRecord armed = arm(bench, 1, kTriggerImmediate, post, 0, 0, 0, kProbeLanes);
+  bench.run_us(5);
+  queue_lane_passes(bench, 60);
+  wait_done(bench, 1000);
+  bench.run_us(10);
+  Capture capture = read_capture(bench, armed);
+  bench.check(!capture.status.loss() && !capture.status.abort(), "lane capture after a core reset with loss or abort");
+  bench.check(capture.blocks == post, format("TRACE_BLOCKS %u, TRACE_POST %u", capture.blocks, post));
+  std::vector<uint64_t> held = probe_records(bench, capture, armed);
+  bench.check(held.size() == size_t(post) * 127,
+              format("%zu lane records held after a core reset, %u full blocks expected", held.size(), post));
+  compare_records(bench, held, lane_records(bench), "lane tap after a core reset");
+  check_words_register(bench, capture);
+  finish_model(bench);
+}
 
 // The core side must never show DONE while the SDRAM side still captures
 struct StateWatch {
@@ -1274,6 +1337,7 @@ int main(int argc, char** argv) {
       {"reset_sdram_read", {case_reset_sdram_read, 5000, 0.3}},
       {"reset_usb_read", {case_reset_usb_read, 5000, 0.3}},
       {"reset_core_capture", {case_reset_core_capture, 5000, 1.0}},
+      {"reset_core_probe", {case_reset_core_probe, 5000, 1.0}},
       {"status_first_arm", {case_status_first_arm, 5000, 1.0}},
       {"status_sdram_reset", {case_status_sdram_reset, 5000, 1.0}},
       {"status_core_reset", {case_status_core_reset, 5000, 1.0}},
