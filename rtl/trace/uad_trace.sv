@@ -110,15 +110,17 @@ module uad_trace #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         word_valid[link]  <= 1'b0;
-        word_locked[link] <= 1'b0;
-        word[link]        <= '0;
-        check_error[link] <= 1'b0;
       end else begin
         word_valid[link]  <= raw_valid[link];
-        word_locked[link] <= raw_locked[link];
-        if (raw_valid[link]) word[link] <= raw_word[link];
-        check_error[link] <= word_valid[link] && word_locked[link] && !good;
       end
+    end
+
+    // The word and its lock flag are read only with word_valid. A check error is read only in a
+    // capture, which the reset ends and which starts long after its first load.
+    always_ff @(posedge clk_core) begin
+      word_locked[link] <= raw_locked[link];
+      if (raw_valid[link]) word[link] <= raw_word[link];
+      check_error[link] <= word_valid[link] && word_locked[link] && !good;
     end
   end
 
@@ -253,37 +255,36 @@ module uad_trace #(
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      reg_ready  <= 1'b0;
-      reg_status <= STATUS_OK;
+    if (!rst_core_n) reg_ready <= 1'b0;
+    else             reg_ready <= reg_valid;
+  end
+
+  // Reply fields, read only with reg_ready
+  always_ff @(posedge clk_core) begin
+    if (reg_valid) begin
       reg_rdata  <= '0;
-    end else begin
-      reg_ready <= reg_valid;
-      if (reg_valid) begin
-        reg_rdata  <= '0;
-        reg_status <= STATUS_OK;
-        if (reg_write) begin
-          if (reg_addr == 4'h0)      reg_status <= arm_refused ? STATUS_REFUSED : STATUS_OK;
-          else if (reg_addr <= 4'h4) reg_status <= capturing ? STATUS_REFUSED : STATUS_OK;
-          else                       reg_status <= STATUS_BAD;
-        end else begin
-          unique case (reg_addr)
-            4'h1: reg_rdata <= {8'd0, link_mask, probe_point, 5'd0, trigger_kind, mode};
-            4'h2: reg_rdata <= trigger_seq;
-            4'h3: reg_rdata <= {16'd0, post_blocks};
-            4'h4: reg_rdata <= {16'd0, ring_blocks};
-            4'h5: reg_rdata <= {8'd0, capture_number, 3'd0, snap_wrapped, snap_full, aborted, loss, ready,
-                                6'd0, state};
-            4'h6: reg_rdata <= {16'd0, snap_blocks};
-            4'h7: reg_rdata <= {9'd0, snap_start, 8'd0};
-            4'h8: reg_rdata <= {9'd0, snap_trig_block, 8'd0};
-            4'h9: reg_rdata <= trig_seq;
-            4'hA: reg_rdata <= trig_sample;
-            4'hB: reg_rdata <= snap_words;
-            default: ;
-          endcase
-          if (reg_addr >= 4'hC) reg_status <= STATUS_BAD;
-        end
+      reg_status <= STATUS_OK;
+      if (reg_write) begin
+        if (reg_addr == 4'h0)      reg_status <= arm_refused ? STATUS_REFUSED : STATUS_OK;
+        else if (reg_addr <= 4'h4) reg_status <= capturing ? STATUS_REFUSED : STATUS_OK;
+        else                       reg_status <= STATUS_BAD;
+      end else begin
+        unique case (reg_addr)
+          4'h1: reg_rdata <= {8'd0, link_mask, probe_point, 5'd0, trigger_kind, mode};
+          4'h2: reg_rdata <= trigger_seq;
+          4'h3: reg_rdata <= {16'd0, post_blocks};
+          4'h4: reg_rdata <= {16'd0, ring_blocks};
+          4'h5: reg_rdata <= {8'd0, capture_number, 3'd0, snap_wrapped, snap_full, aborted, loss, ready,
+                              6'd0, state};
+          4'h6: reg_rdata <= {16'd0, snap_blocks};
+          4'h7: reg_rdata <= {9'd0, snap_start, 8'd0};
+          4'h8: reg_rdata <= {9'd0, snap_trig_block, 8'd0};
+          4'h9: reg_rdata <= trig_seq;
+          4'hA: reg_rdata <= trig_sample;
+          4'hB: reg_rdata <= snap_words;
+          default: ;
+        endcase
+        if (reg_addr >= 4'hC) reg_status <= STATUS_BAD;
       end
     end
   end

@@ -43,14 +43,17 @@ module uad_trace_raw (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      held      <= 1'b0;
-      held_word <= '0;
+      held <= 1'b0;
     end else if (clear || flush) begin
       held <= 1'b0;
     end else if (enable && word_valid) begin
-      if (word_locked && !held) held_word <= word;
       held <= word_locked && !held;
     end
+  end
+
+  // Read only while held is set, which it is from the same edge
+  always_ff @(posedge clk_core) begin
+    if (!clear && !flush && enable && word_valid && word_locked && !held) held_word <= word;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */

@@ -42,7 +42,10 @@ module uad_trace_stage #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (accept && tail == 1'(slot)) slot_data[slot] <= push_data;
+      if (accept && tail == 1'(slot)) begin
+        slot_data[slot] <= push_data;
+        slot_gap[slot]  <= carry;
+      end
     end
   end
 
@@ -51,7 +54,6 @@ module uad_trace_stage #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_gap   <= '0;
       head       <= 1'b0;
       tail       <= 1'b0;
       carry      <= 1'b0;
@@ -72,7 +74,6 @@ module uad_trace_stage #(
 
       if (accept) begin
         slot_valid[tail] <= 1'b1;
-        slot_gap[tail]   <= carry;
         tail             <= !tail;
       end
 
