@@ -1040,7 +1040,7 @@ Probe mode takes the point chosen by TRACE_MODE.probe_point.
 Lane results are read from the array's output register, which holds for a pass.
 A pass whose records are not all entered within 96 cycles, or before the next pass result, loses the rest, and the loss sets TRACE_STATUS.loss and marks the next record with gap like any other (below).
 The 8 x COLS records of a pass need that many of the 96 cycles, and the probe stream's 14.08 M records/s are a quarter of what the record crossing takes and 28 % of the writer's 50 M records/s, so lane results are lost only when the SDRAM side stops taking records for longer than the crossing and the probe queue cover.
-At the lane rate that is 530 records (512 in the crossing, 16 in the probe queue and 2 in the output queue), or 37.6 us, while a block of the probe stream fills in 9.0 us and is written in under 3 us, so in practice only a stopped SDRAM clock loses them.
+At the lane rate that is 529 records (512 in the crossing, 15 in the probe queue and 2 in the output queue), or 37.6 us, while a block of the probe stream fills in 9.0 us and is written in under 3 us, so in practice only a stopped SDRAM clock loses them.
 Holding the results for longer would need a copy of every lane's output and would still lose them in such a stop, so the loss is reported instead.
 The trace testbench holds the record port for 100 us during back-to-back passes (``probe_lanes_stall``).
 Report writes wait in a 16-entry queue of their own.
@@ -1049,11 +1049,13 @@ Events that come while a set is being entered collect in a second set, which car
 An event that is already waiting in the second set is lost.
 
 Each link has a two-record stage and the probe point a 16-record queue, in front of a round-robin arbiter that enters one record per cycle into a two-record output queue in front of the record FIFO.
+A probe record passes two registers on its way into the probe queue, the entry register of its source and the queue's input register, so it enters the queue in the second cycle after its source offers it.
+The sources that wait for room (lane results, report writes and link events) offer a record only while the queue holds at most 12, which leaves space for the two records on their way in and keeps one entry free, so they fill at most 15 of the 16 entries and are never dropped there.
 Command records go first.
 While the FIFO is full the records wait in their stages, and a record that finds its stage or queue full is dropped.
 A dropped or lost record sets TRACE_STATUS.loss and marks the next record of its stream with gap.
 Command records are never dropped.
-A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last few records of each stream that were formed before the trigger (two per link, and those in the probe queue).
+A TRIGGER record goes ahead of data records still waiting in the stages, so it can precede the last few records of each stream that were formed before the trigger (two per link, and those in the probe queue and its two entry registers).
 
 Record crossing
 ~~~~~~~~~~~~~~~

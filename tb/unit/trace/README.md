@@ -81,7 +81,7 @@ Blocks take their ring slot when they are closed, which is why the block at TRAC
 | probe | probe point 9 (metrics) up to the post-trigger limit: 508 records, each against the value, carrier, code and position driven on the tap |
 | probe_reports | probe point 10: 40 report entries (four records each) and 5 header writes in write order, ended by ABORT |
 | probe_lanes | probe point 8: 60 passes of lane results 128 cycles apart, each value naming its pass and lane, every record in entry order up to the post-trigger limit, no loss flag |
-| probe_lanes_stall | the same with the record port held for 100 us: the loss flag, every loss in front of a gap block, every held record right |
+| probe_lanes_stall | the same with the record port held for 100 us: the loss flag, every loss in front of a gap block, every held record right, and no lane record dropped at the probe's full output queue (lane records wait for room) |
 | probe_events | probe point 11: a check error, lock losses, a framing fault and a clock loss, alone and four in one cycle, each with its link, core cycles since the subframe start and SEQ, in kind and link order within a cycle |
 | loss | the record port held for 400 us: loss flag, gap blocks on every link, every stored word right |
 | wrong_phase | DQ captured 5 ns late: every word of the first eight blocks must be found wrong |
@@ -89,6 +89,7 @@ Blocks take their ring slot when they are closed, which is why the block at TRAC
 | reset_sdram_read | SDRAM PLL unlock after 500 words of a 2048-word read: the reader sees the crossing close, a request in the first USB cycle after the release completes with stored data, and a later read equals the capture |
 | reset_usb_read | USB reset after 500 words of a read: rddat_open falls, a request in the first USB cycle after the release returns other words of the capture correctly, then a read of no words and another read |
 | reset_core_capture | core reset during a capture, a register write in the first core cycle after it, then a new capture without loss |
+| reset_core_probe | core reset while the lane records of a pass are being entered, a TRACE_MODE read in the first core cycle after it, the reset values of the settings, trigger time and TRACE_STATUS, then a lane capture checked record by record |
 | status_first_arm | ARM as soon as ready shows after power-up, after an SDRAM reset and after a core reset, with the trigger far off: the capture stays ARMED for 30 us while copies of the status from before the ARM still arrive |
 | status_sdram_reset | an SDRAM reset after ARM and TRIGGER, then a capture with an immediate trigger that ends DONE and reads back, and one ended by ABORT |
 | status_core_reset | core resets of 1 to 24 cycles after a finished capture, each followed by ARM with an immediate trigger as soon as it is taken: no DONE within 5 us, and the core side never shows DONE while the SDRAM side captures |
@@ -135,6 +136,9 @@ It simulated 916.7 ms in 1,156 s, against 6,018,792 words, 23,700 blocks and 1,1
 On the same tree as the unit runs, `make trace-test` passed 29 of 29 cases at 56.32 MHz and again at 51.2 MHz, `make trace-faults` caught 16 of 16 planted faults at 56.32 MHz (274 s), and `make trace-smoke` passed 1,198 checks at 56.32 MHz and 1,204 at 51.2 MHz.
 The planted faults were not run at 51.2 MHz.
 
+On fd54de7, which adds the probe's entry stages and removes the reset from the core side's data registers, `make trace-test` passed 30 of 30 cases at 56.32 MHz, `make trace-faults` caught 16 of 16 planted faults (222 s), and `make trace-smoke` passed 1,190 checks.
+`trace-full` and the 51.2 MHz runs were not repeated on it.
+
 The peaks, and the writer's decide flag that `status_reset_arm_waiting` waits for, are read from internal signals made public in `public.vlt`, so a renamed signal stops the build rather than giving a wrong figure.
 
 ## Running
@@ -145,6 +149,7 @@ The peaks, and the writer's decide flag that `status_reset_arm_waiting` waits fo
 | `make trace-full` | the 100 ms raw capture and its read-back, outside CI (about 65 s after the build) |
 | `make trace-faults` | builds a copy of the RTL with each planted fault of `plant_faults.py` and requires its case to fail (about five minutes) |
 
+The build starts every flop and memory at a random value (`--x-assign unique --x-initial unique`, and the bench sets Verilator's random reset mode with the `--seed` value), so that a register that lost a reset it needs shows up at power-up or after a core reset in mid-traffic.
 The build treats Verilator's SELRANGE warning as an error, because Verilator simulates a part-select written in the wrong direction exactly like the forward one, so no case could tell them apart.
 
 One case runs as `build/trace-tb/obj/tb_trace --case=NAME`, with the options `--core-mhz=56.32`, `--ms=2`, `--seed=1`, `--ppm=200`, `--clock-out-ns=4.5`, `--command-out-ns=4.5`, `--data-back-ns=1.5` and `--capture-shift-ns=0`.
