@@ -53,7 +53,9 @@ module uad_trace_raw (
 
   // Read only while held is set, which it is from the same edge
   always_ff @(posedge clk_core) begin
-    if (!clear && !flush && enable && word_valid && word_locked && !held) held_word <= word;
+    if (!clear && !flush && enable && word_valid) begin
+      if (word_locked && !held) held_word <= word;
+    end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
