@@ -193,14 +193,17 @@ module uad_regfile #(
   localparam logic [11:0] TIMING_OFFSET_RESET = 12'd31;
 
   // Host command pipeline
-  typedef enum logic [2:0] { H_IDLE, H_EXEC, H_WAIT, H_HOLD, H_TRACE, H_RESP } host_e;
+  typedef enum logic [2:0] { H_IDLE, H_CHECK, H_EXEC, H_WAIT, H_HOLD, H_TRACE, H_RESP } host_e;
   host_e       host_state;
   logic        op_write;
   logic [11:0] op_addr;
   logic [31:0] op_wdata;
   target_e     op_target;
+  logic        op_clear_hold;
 
-  // Commands wait while the sequencer copies settings, so that the host sees a copy as one step
+  // Commands wait in H_CHECK while the sequencer copies settings, so that the host sees a copy as
+  // one step. The wait is decided there rather than in cmd_ready, because the copy flag comes from
+  // the sequencer and the link groups, too far from the command registers for their load enable.
   logic out_of_reset;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -210,10 +213,10 @@ module uad_regfile #(
 
   // The pair-bound page and COMMIT also wait for the clear of the pair-bound stores after reset
   logic clearing;
-  logic held_by_clear;
+  logic cmd_go;
 
-  assign held_by_clear = clearing && (cmd_addr[15:12] == 4'h3 || cmd_addr == 16'h0003);
-  assign cmd_ready     = out_of_reset && (host_state == H_IDLE) && !copy_busy && !held_by_clear;
+  assign cmd_ready = out_of_reset && (host_state == H_IDLE);
+  assign cmd_go    = (host_state == H_CHECK) && !copy_busy && !(clearing && op_clear_hold);
 
   logic shadow_locked;
   logic exec_write;
@@ -252,9 +255,7 @@ module uad_regfile #(
   assign wt_wdata    = op_wdata;
   assign wt_we       = write_allowed && (op_target == A_WEIGHT);
   assign rep_rd_addr = op_addr[8:0];
-  assign rep_rd_en   = (host_state == H_EXEC) && !op_write && (op_target == A_REPORT);
 
-  assign trace_reg_valid = (host_state == H_EXEC) && (op_target == A_TRACE);
   assign trace_reg_write = op_write;
   assign trace_reg_addr  = op_addr[3:0];
   assign trace_reg_wdata = op_wdata;
@@ -312,9 +313,11 @@ module uad_regfile #(
         H_IDLE: begin
           if (cmd_valid && cmd_ready) begin
             op_target  <= decode(cmd_addr);
-            host_state <= H_EXEC;
+            host_state <= H_CHECK;
           end
         end
+
+        H_CHECK: if (cmd_go) host_state <= H_EXEC;
 
         H_EXEC: begin
           if (op_target == A_TRACE) begin
@@ -369,12 +372,39 @@ module uad_regfile #(
     end
   end
 
+  // Requests to the report table and the trace unit, high in H_EXEC. They come from flops, so that
+  // no LUT of the host logic is shared with a unit in a placement region of its own.
+  logic cmd_take;
+  assign cmd_take = (host_state == H_IDLE) && cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rep_rd_en       <= 1'b0;
+      trace_reg_valid <= 1'b0;
+    end else begin
+      rep_rd_en       <= cmd_go && !op_write && op_target == A_REPORT;
+      trace_reg_valid <= cmd_go && op_target == A_TRACE;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (rst_core_n) begin
+      assert (rep_rd_en == (host_state == H_EXEC && !op_write && op_target == A_REPORT))
+        else $error("FAIL assert: report read request outside its command");
+      assert (trace_reg_valid == (host_state == H_EXEC && op_target == A_TRACE))
+        else $error("FAIL assert: trace register request outside its command");
+    end
+  end
+`endif
+
   // Command fields and reply data, read only in the states that follow their load
   always_ff @(posedge clk_core) begin
-    if (host_state == H_IDLE && cmd_valid && cmd_ready) begin
-      op_write <= cmd_write;
-      op_addr  <= cmd_addr[11:0];
-      op_wdata <= cmd_wdata;
+    if (cmd_take) begin
+      op_write      <= cmd_write;
+      op_addr       <= cmd_addr[11:0];
+      op_wdata      <= cmd_wdata;
+      op_clear_hold <= cmd_addr[15:12] == 4'h3 || cmd_addr == 16'h0003;
     end
 
     if (host_state == H_EXEC) rsp_write <= op_write;

@@ -309,20 +309,24 @@ module tb_regs #(
     end
   end
 
-  // PAIR_BOUND host reads are held from the copy request up to the done event: none may be taken
-  // inside the copy, and the checks need at least one that waited there
+  // PAIR_BOUND host reads are held from the copy request up to the done event: none may reach the
+  // shadow store inside the copy, and the checks need at least one that waited there. The register
+  // file takes a command at once and holds it in H_CHECK, so a read counts as waiting from its
+  // request at the port up to its read of the store (bound_host_re).
   logic copy_running = 1'b0;
+  logic bound_read_waiting = 1'b0;
   int   bound_reads_held = 0;
 
   always @(posedge clk) begin
     if (process_copy) copy_running <= 1'b1;
     if (process_copy_done) copy_running <= 1'b0;
-    if ((copy_running || process_copy) && !process_copy_done && cmd_valid && !cmd_write
-        && cmd_addr[15:12] == 4'h3) begin
-      if (cmd_ready)
-        check(1'b0, $sformatf("PAIR_BOUND read %h taken during the copy, %0d cycles after its request",
-                              cmd_addr, cycle_count - bound_copy_start));
-      else
+    if (cmd_valid && cmd_ready && !cmd_write && cmd_addr[15:12] == 4'h3) bound_read_waiting <= 1'b1;
+    if (u_regfile.bound_host_re) bound_read_waiting <= 1'b0;
+    if ((copy_running || process_copy) && !process_copy_done) begin
+      if (u_regfile.bound_host_re)
+        check(1'b0, $sformatf("PAIR_BOUND read %h done during the copy, %0d cycles after its request",
+                              u_regfile.op_addr, cycle_count - bound_copy_start));
+      else if (bound_read_waiting || (cmd_valid && !cmd_write && cmd_addr[15:12] == 4'h3))
         bound_reads_held++;
     end
   end
@@ -395,7 +399,6 @@ module tb_regs #(
     cmd_write = write;
     cmd_addr  = addr;
     cmd_wdata = data;
-    // cmd_ready depends on the address while the pair-bound store is cleared
     #1;
     do begin
       accepted = cmd_ready;
