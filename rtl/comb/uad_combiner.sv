@@ -82,13 +82,13 @@ module uad_combiner #(
     if (!rst_core_n) begin
       shadow_written <= '0;
       host_written   <= 1'b0;
-      host_addr      <= '0;
     end else begin
       host_written <= shadow_written[wt_addr];
-      host_addr    <= wt_addr[5:0];
       if (wt_we) shadow_written[wt_addr] <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk_core) host_addr <= wt_addr[5:0];
 
   assign wt_rdata = host_written ? host_rdata : default_weight(host_addr[5:3], host_addr[2:0]);
 
@@ -116,8 +116,6 @@ module uad_combiner #(
       copy_read       <= 1'b0;
       copy_index      <= '0;
       copy_check      <= 1'b0;
-      check_index     <= '0;
-      check_written   <= 1'b0;
       check_end       <= 1'b0;
       compare_valid   <= 1'b0;
       compare_end     <= 1'b0;
@@ -138,10 +136,8 @@ module uad_combiner #(
         if (copy_index == 8'd191) copy_read <= 1'b0;
       end
 
-      copy_check    <= copy_read;
-      check_index   <= copy_index;
-      check_written <= shadow_written[copy_index];
-      check_end     <= copy_read && copy_index == 8'd191;
+      copy_check <= copy_read;
+      check_end  <= copy_read && copy_index == 8'd191;
 
       if (copy_check && check_index[2:0] == 3'd7) active_loaded[check_index[7:3]] <= 1'b1;
 
@@ -161,6 +157,8 @@ module uad_combiner #(
   // The active word is read in the check cycle, with the write of the same word, and compared
   // a cycle later, so that the LUT RAM read and the 32-bit compare are split by a register
   always_ff @(posedge clk_core) begin
+    check_index     <= copy_index;
+    check_written   <= shadow_written[copy_index];
     compare_carrier <= check_index[7:6];
     compare_copy    <= copy_value;
     compare_active  <= active_value;
@@ -217,19 +215,11 @@ module uad_combiner #(
       column       <= '0;
       beam         <= '0;
       beams_in_use <= 4'd1;
-      pass_carrier <= '0;
-      pass_group   <= '0;
-      pass_pos     <= '0;
-      pass_last    <= 1'b0;
     end else if (res_valid) begin
       run          <= 1'b1;
       column       <= '0;
       beam         <= '0;
       beams_in_use <= beam_count(beams[res_carrier]);
-      pass_carrier <= res_carrier;
-      pass_group   <= res_group;
-      pass_pos     <= res_pos;
-      pass_last    <= res_last;
     end else if (run) begin
       if (issue_last_beam) begin
         beam <= '0;
@@ -241,9 +231,18 @@ module uad_combiner #(
     end
   end
 
+  // Pass tags are loaded with run and read only while it is set
+  always_ff @(posedge clk_core) begin
+    if (res_valid) begin
+      pass_carrier <= res_carrier;
+      pass_group   <= res_group;
+      pass_pos     <= res_pos;
+      pass_last    <= res_last;
+    end
+  end
+
   // Control pipeline
   typedef struct packed {
-    logic       valid;
     logic       first;
     logic       last_beam;
     logic [1:0] carrier;
@@ -252,11 +251,11 @@ module uad_combiner #(
     logic       group_end;
   } control_t;
 
-  control_t issue_control;
-  control_t control [DEPTH];
+  logic [DEPTH-1:0] control_valid;
+  control_t         issue_control;
+  control_t         control [DEPTH];
 
   always_comb begin
-    issue_control.valid     = run;
     issue_control.first     = beam == 0;
     issue_control.last_beam = issue_last_beam;
     issue_control.carrier   = pass_carrier;
@@ -266,12 +265,13 @@ module uad_combiner #(
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int i = 0; i < DEPTH; i++) control[i] <= '0;
-    end else begin
-      control[0] <= issue_control;
-      for (int i = 1; i < DEPTH; i++) control[i] <= control[i-1];
-    end
+    if (!rst_core_n) control_valid <= '0;
+    else             control_valid <= {control_valid[DEPTH-2:0], run};
+  end
+
+  always_ff @(posedge clk_core) begin
+    control[0] <= issue_control;
+    for (int i = 1; i < DEPTH; i++) control[i] <= control[i-1];
   end
 
   // Weights and samples
@@ -364,35 +364,34 @@ module uad_combiner #(
   end
 
   // Beam sum and output
+  logic        output_valid;
   control_t    output_control;
   logic [39:0] beam_sum;
   logic [39:0] beam_total;
 
+  assign output_valid   = control_valid[DEPTH-1];
   assign output_control = control[DEPTH-1];
   assign beam_total     = (output_control.first ? 40'd0 : beam_sum) + magnitude;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      beam_sum    <= '0;
-      met_valid   <= 1'b0;
-      met_carrier <= '0;
-      met_code    <= '0;
-      met_pos     <= '0;
-      met_value   <= '0;
-      met_last    <= 1'b0;
-    end else begin
       met_valid <= 1'b0;
       met_last  <= 1'b0;
-      if (output_control.valid) begin
-        beam_sum <= beam_total;
-        if (output_control.last_beam) begin
-          met_valid   <= 1'b1;
-          met_carrier <= output_control.carrier;
-          met_code    <= output_control.code;
-          met_pos     <= output_control.pos;
-          met_value   <= beam_total[39:4];
-          met_last    <= output_control.group_end;
-        end
+    end else begin
+      met_valid <= output_valid && output_control.last_beam;
+      met_last  <= output_valid && output_control.last_beam && output_control.group_end;
+    end
+  end
+
+  // The first beam of every code restarts the sum, so a reset in mid-code needs no clear
+  always_ff @(posedge clk_core) begin
+    if (output_valid) begin
+      beam_sum <= beam_total;
+      if (output_control.last_beam) begin
+        met_carrier <= output_control.carrier;
+        met_code    <= output_control.code;
+        met_pos     <= output_control.pos;
+        met_value   <= beam_total[39:4];
       end
     end
   end
