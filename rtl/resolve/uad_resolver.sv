@@ -117,19 +117,18 @@ module uad_resolver #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       store_we        <= 1'b0;
-      store_waddr     <= '0;
-      store_wdata     <= '0;
       store_group_end <= 1'b0;
-      store_carrier   <= '0;
-      store_code      <= '0;
     end else begin
       store_we        <= met_valid;
-      store_waddr     <= slot_base({met_carrier, met_code}) + ADDR_W'(met_pos);
-      store_wdata     <= met_value;
       store_group_end <= met_valid && met_last;
-      store_carrier   <= met_carrier;
-      store_code      <= met_code;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    store_waddr   <= slot_base({met_carrier, met_code}) + ADDR_W'(met_pos);
+    store_wdata   <= met_value;
+    store_carrier <= met_carrier;
+    store_code    <= met_code;
   end
 
   logic              read_active;
@@ -160,20 +159,20 @@ module uad_resolver #(
     if (!rst_core_n) begin
       fetch_valid <= 1'b0;
       fetch_last  <= 1'b0;
-      fetch_pos   <= '0;
       m_valid     <= 1'b0;
       m_last      <= 1'b0;
-      m_pos       <= '0;
-      m_value     <= '0;
     end else begin
       fetch_valid <= read_active;
       fetch_last  <= read_active && read_pos == read_end;
-      fetch_pos   <= read_pos;
       m_valid     <= fetch_valid;
       m_last      <= fetch_last;
-      m_pos       <= fetch_pos;
-      m_value     <= store_rdata;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    fetch_pos <= read_pos;
+    m_pos     <= fetch_pos;
+    m_value   <= store_rdata;
   end
 
   // Shared divider and multiplier
@@ -422,24 +421,22 @@ module uad_resolver #(
     if (!rst_core_n) begin
       sum_valid    <= 1'b0;
       sum_last     <= 1'b0;
-      sum_full     <= 1'b0;
-      sum_pos      <= '0;
-      sum_step     <= '0;
       window_valid <= 1'b0;
       window_last  <= 1'b0;
-      window_pos   <= '0;
     end else begin
-      sum_valid <= m_valid && window_pass;
-      sum_last  <= m_valid && window_pass && m_last;
-      sum_full  <= m_pos >= 10'(window_length) - 1'b1;
-      sum_pos   <= m_pos;
-      sum_step  <= $signed({2'b00, m_value})
-                 - $signed({2'b00, (m_pos >= 10'(window_length)) ? delayed_value : 36'd0});
-
+      sum_valid    <= m_valid && window_pass;
+      sum_last     <= m_valid && window_pass && m_last;
       window_valid <= sum_valid && sum_full;
       window_last  <= sum_last;
-      window_pos   <= sum_pos - (10'(window_length) - 1'b1);
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sum_full   <= m_pos >= 10'(window_length) - 1'b1;
+    sum_pos    <= m_pos;
+    sum_step   <= $signed({2'b00, m_value})
+                - $signed({2'b00, (m_pos >= 10'(window_length)) ? delayed_value : 36'd0});
+    window_pos <= sum_pos - (10'(window_length) - 1'b1);
   end
 
   // Collision and counted-window compares. A window counts only when it starts at least EW
@@ -464,18 +461,17 @@ module uad_resolver #(
     if (!rst_core_n) begin
       check_valid <= 1'b0;
       check_last  <= 1'b0;
-      check_far   <= 1'b0;
-      check_apart <= 1'b0;
-      check_sum   <= '0;
-      check_pos   <= '0;
     end else begin
       check_valid <= window_valid && (state == S_COLLIDE || state == S_EXCESS);
       check_last  <= window_last && (state == S_COLLIDE || state == S_EXCESS);
-      check_far   <= distance >= 10'(multipath_set);
-      check_apart <= &apart;
-      check_sum   <= 40'(window_sum);
-      check_pos   <= window_pos;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    check_far   <= distance >= 10'(multipath_set);
+    check_apart <= &apart;
+    check_sum   <= 40'(window_sum);
+    check_pos   <= window_pos;
   end
 
   // Window and positions as clamped at start. A window longer than the profile is cut to the
@@ -486,7 +482,8 @@ module uad_resolver #(
   assign start_positions = (npos < 10'd2) ? 10'd2 : (npos > 10'(P_MAX)) ? 10'(P_MAX) : npos;
   assign start_window    = (energy_window == 0) ? 5'd1 : (energy_window > 5'd16) ? 5'd16 : energy_window;
 
-  // Sequencer
+  // Sequencer: state, loop counters, settings and the strobes. The values that each step computes
+  // are in the block after it, which has no reset.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state           <= S_IDLE;
@@ -516,84 +513,15 @@ module uad_resolver #(
       guard_code      <= '0;
       read_active     <= 1'b0;
       read_pos        <= '0;
-      read_end        <= '0;
-      read_base       <= '0;
       div_start       <= 1'b0;
-      div_numerator   <= '0;
-      div_denominator <= '0;
       mul_start       <= 1'b0;
-      mul_a           <= '0;
-      mul_b           <= '0;
       guard_mul_start <= 1'b0;
-      guard_mul_a     <= '0;
-      guard_mul_b     <= '0;
-      sum_all         <= '0;
-      sum_kept        <= '0;
-      kept_count      <= '0;
-      mean            <= '0;
-      level           <= '0;
-      effective       <= '0;
-      censor_limit    <= '0;
-      threshold_level <= '0;
-      collision_level <= '0;
-      fraction_level  <= '0;
-      leakage_level   <= '0;
-      floor_old       <= '0;
-      floor_new       <= '0;
-      level_before    <= '0;
-      floor_step      <= '0;
-      restart_now     <= 1'b0;
-      floor_jump      <= 1'b0;
-      window_sum      <= '0;
-      energy_max      <= '0;
-      peak_pos        <= '0;
-      far_max         <= '0;
-      far_pos         <= '0;
-      far_strong      <= 1'b0;
-      candidate_sum   <= '0;
-      candidate_pos   <= '0;
       window_count    <= '0;
-      window_start    <= '0;
-      peak            <= '0;
-      peak_above      <= 1'b0;
-      found           <= 1'b0;
-      edge_pos        <= '0;
-      edge_value      <= '0;
-      edge_before     <= '0;
-      previous        <= '0;
-      interpolate     <= 1'b0;
-      excess64        <= '0;
-      step2           <= '0;
-      bound           <= '0;
       edge_fraction   <= '0;
-      edge_time       <= '0;
-      timing          <= '0;
-      status          <= '0;
-      detected_max    <= '0;
-      te_level        <= '0;
-      guard_limit     <= '0;
-      guard_far       <= 1'b0;
-      term            <= '0;
-      guard_sum       <= '0;
-      guard_largest   <= '0;
       window_index    <= '0;
-      bound_bin       <= '0;
-      bound_excess    <= '0;
-      bound_value     <= '0;
-      verdict         <= '0;
       rep_we          <= 1'b0;
-      rep_carrier     <= '0;
-      rep_code        <= '0;
-      rep_word        <= '0;
       done            <= 1'b0;
       lvl_valid       <= 1'b0;
-      lvl_carrier     <= '0;
-      lvl_code        <= '0;
-      lvl_mean        <= '0;
-      lvl_level       <= '0;
-      lvl_floor       <= '0;
-      lvl_effective   <= '0;
-      lvl_restart     <= 1'b0;
     end else begin
       div_start       <= 1'b0;
       mul_start       <= 1'b0;
@@ -613,33 +541,6 @@ module uad_resolver #(
       if (store_group_end) begin
         for (int k = 0; k < 8; k++) begin
           if (k <= int'(store_code)) code_ready[int'(store_carrier) * 8 + k] <= 1'b1;
-        end
-      end
-
-      // Pass accumulators
-      if (state == S_SUM && m_valid) sum_all <= sum_all + SUM_W'(m_value);
-      if (state == S_PEAK && m_valid && m_value > peak) peak <= m_value;
-      if (window_pass && sum_valid) window_sum <= window_sum + 41'($signed(sum_step));
-      if (state == S_WINDOW && window_valid && 40'(window_sum) > energy_max) begin
-        energy_max <= 40'(window_sum);
-        peak_pos   <= window_pos;
-      end
-      if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) begin
-        far_max <= check_sum;
-        far_pos <= check_pos;
-      end
-      if (check_valid && check_apart && check_sum > candidate_sum) begin
-        candidate_sum <= check_sum;
-        candidate_pos <= check_pos;
-      end
-      if (state == S_EDGE && m_valid) begin
-        previous <= m_value;
-        if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
-            && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
-          found       <= 1'b1;
-          edge_pos    <= m_pos;
-          edge_value  <= m_value;
-          edge_before <= previous;
         end
       end
 
@@ -677,9 +578,8 @@ module uad_resolver #(
           end else if (!carriers_on[carrier]) begin
             carrier <= carrier + 1'b1;
           end else begin
-            code         <= '0;
-            detected_max <= '0;
-            state        <= S_CODE;
+            code  <= '0;
+            state <= S_CODE;
           end
         end
 
@@ -691,11 +591,8 @@ module uad_resolver #(
 
         S_WAIT: begin
           if (code_ready[slot]) begin
-            read_base   <= slot_base(slot);
             read_active <= 1'b1;
             read_pos    <= '0;
-            read_end    <= positions - 1'b1;
-            sum_all     <= '0;
             state       <= S_SUM;
           end
         end
@@ -704,195 +601,100 @@ module uad_resolver #(
         S_SUM: if (m_valid && m_last) state <= S_MEAN_GO;
 
         S_MEAN_GO: begin
-          div_start       <= 1'b1;
-          div_numerator   <= sum_all;
-          div_denominator <= positions;
-          state           <= S_MEAN;
+          div_start <= 1'b1;
+          state     <= S_MEAN;
         end
 
-        S_MEAN: begin
-          if (div_done) begin
-            mean  <= 36'(div_quotient);
-            state <= S_CENSOR_GO;
-          end
-        end
+        S_MEAN: if (div_done) state <= S_CENSOR_GO;
 
         S_CENSOR_GO: begin
           mul_start <= 1'b1;
-          mul_a     <= 40'(mean);
-          mul_b     <= censor_set;
           state     <= S_CENSOR_MUL;
         end
 
         S_CENSOR_MUL: begin
           if (mul_done) begin
-            censor_limit <= mul_product;
-            read_active  <= 1'b1;
-            read_pos     <= '0;
-            read_end     <= positions - 1'b1;
-            sum_kept     <= '0;
-            kept_count   <= '0;
-            state        <= S_CENSOR;
+            read_active <= 1'b1;
+            read_pos    <= '0;
+            state       <= S_CENSOR;
           end
         end
 
-        S_CENSOR: begin
-          if (m_valid && PROD_W'({m_value, 8'd0}) <= censor_limit) begin
-            sum_kept   <= sum_kept + SUM_W'(m_value);
-            kept_count <= kept_count + 1'b1;
-          end
-          if (m_valid && m_last) state <= S_LEVEL_GO;
-        end
+        S_CENSOR: if (m_valid && m_last) state <= S_LEVEL_GO;
 
         S_LEVEL_GO: begin
           guard_mul_start <= 1'b1;
-          guard_mul_a     <= 53'(floor_valid[slot] ? floor_rdata[43:0] : 44'd0);
-          guard_mul_b     <= floor_fall_set;
           div_start       <= 1'b1;
-          div_numerator   <= sum_kept;
-          div_denominator <= kept_count;
           state           <= S_LEVEL;
         end
 
-        S_LEVEL: begin
-          if (div_done) begin
-            level <= 36'(div_quotient);
-            state <= S_FLOOR_READ;
-          end
-        end
+        S_LEVEL: if (div_done) state <= S_FLOOR_READ;
 
         // Floor update
-        S_FLOOR_READ: begin
-          floor_old    <= floor_valid[slot] ? floor_rdata[43:0] : 44'd0;
-          level_before <= floor_valid[slot] ? floor_rdata[79:44] : 36'd0;
-          restart_now  <= restart_set[slot];
-          state        <= S_FLOOR_DIFF;
-        end
-
-        // With FLOOR_MODE set the floor follows the smaller of this and the previous level. A level
-        // below FLOOR_FALL / 256 of the floor takes the floor with it.
-        S_FLOOR_DIFF: begin
-          floor_jump <= guard_mul_product[52:0] > {1'b0, level, 16'd0};
-          if (floor_mode_set && level_before < level)
-            floor_step <= $signed({1'b0, level_before, 8'd0}) - $signed({1'b0, floor_old});
-          else
-            floor_step <= $signed({1'b0, level, 8'd0}) - $signed({1'b0, floor_old});
-          state <= S_FLOOR_NEW;
-        end
-
-        S_FLOOR_NEW: begin
-          if (restart_now || floor_jump) floor_new <= {level, 8'd0};
-          else floor_new <= floor_old + 44'(floor_step >>> shift_set);
-          state <= S_FLOOR_WRITE;
-        end
+        S_FLOOR_READ: state <= S_FLOOR_DIFF;
+        S_FLOOR_DIFF: state <= S_FLOOR_NEW;
+        S_FLOOR_NEW:  state <= S_FLOOR_WRITE;
 
         S_FLOOR_WRITE: begin
-          effective             <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
-          floor_valid[slot]     <= 1'b1;
-          lvl_valid             <= 1'b1;
-          lvl_carrier           <= carrier;
-          lvl_code              <= code[2:0];
-          lvl_mean              <= mean;
-          lvl_level             <= level;
-          lvl_floor             <= floor_new;
-          lvl_effective         <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
-          lvl_restart           <= restart_now;
-          state                 <= S_THRESHOLD_GO;
+          floor_valid[slot] <= 1'b1;
+          lvl_valid         <= 1'b1;
+          state             <= S_THRESHOLD_GO;
         end
 
         // Window search
         S_THRESHOLD_GO: begin
           mul_start <= 1'b1;
-          mul_a     <= 40'(effective);
-          mul_b     <= threshold_set;
           state     <= S_THRESHOLD_MUL;
         end
 
         S_THRESHOLD_MUL: begin
           if (mul_done) begin
-            threshold_level <= mul_product;
-            read_active     <= 1'b1;
-            read_pos        <= '0;
-            read_end        <= positions - 1'b1;
-            window_sum      <= '0;
-            energy_max      <= '0;
-            peak_pos        <= '0;
-            state           <= S_WINDOW;
+            read_active <= 1'b1;
+            read_pos    <= '0;
+            state       <= S_WINDOW;
           end
         end
 
         S_WINDOW: if (window_last) state <= S_PEAK_GO;
 
-        // Peak of the strongest window, reported for every code
         S_PEAK_GO: begin
           read_active <= 1'b1;
           read_pos    <= peak_pos;
-          read_end    <= peak_pos + 10'(window_length) - 1'b1;
-          peak        <= '0;
           state       <= S_PEAK;
         end
 
         S_PEAK: if (m_valid && m_last) state <= S_DETECT;
 
         S_DETECT: begin
-          if (PROD_W'({energy_max, 8'd0}) > threshold_level) begin
-            state <= S_RATIO_GO;
-          end else begin
-            status <= 2'd0;
-            timing <= '0;
-            state  <= S_STORE;
-          end
+          if (PROD_W'({energy_max, 8'd0}) > threshold_level) state <= S_RATIO_GO;
+          else state <= S_STORE;
         end
 
-        // Collision check, with the search for the second counted window in the same pass. The
-        // strongest window is the first counted one.
+        // Collision check and the further counted windows
         S_RATIO_GO: begin
-          mul_start       <= 1'b1;
-          mul_a           <= energy_max;
-          mul_b           <= 16'(collision_set);
-          window_count    <= 3'd1;
-          window_start[0] <= peak_pos;
-          state           <= S_RATIO_MUL;
+          mul_start    <= 1'b1;
+          window_count <= 3'd1;
+          state        <= S_RATIO_MUL;
         end
 
         S_RATIO_MUL: begin
           if (mul_done) begin
-            collision_level <= mul_product;
-            read_active     <= 1'b1;
-            read_pos        <= '0;
-            read_end        <= positions - 1'b1;
-            window_sum      <= '0;
-            far_max         <= '0;
-            far_pos         <= '0;
-            candidate_sum   <= '0;
-            candidate_pos   <= '0;
-            state           <= S_COLLIDE;
+            read_active <= 1'b1;
+            read_pos    <= '0;
+            state       <= S_COLLIDE;
           end
         end
 
         S_COLLIDE: if (check_last) state <= S_COLLIDE_END;
 
-        // Every detected code gets its timing, and the guard decides the collision
-        S_COLLIDE_END: begin
-          far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
-          state      <= S_COUNT;
-        end
+        S_COLLIDE_END: state <= S_COUNT;
 
-        // Counted windows, one more pass for each further window. The search stops at the first
-        // window below threshold.
         S_COUNT: begin
-          if (count_window) begin
-            window_start[window_count[1:0]] <= candidate_pos;
-            window_count                    <= window_count + 1'b1;
-          end
+          if (count_window) window_count <= window_count + 1'b1;
           if (count_window && window_count + 1'b1 < excess_set) begin
-            read_active   <= 1'b1;
-            read_pos      <= '0;
-            read_end      <= positions - 1'b1;
-            window_sum    <= '0;
-            candidate_sum <= '0;
-            candidate_pos <= '0;
-            state         <= S_EXCESS;
+            read_active <= 1'b1;
+            read_pos    <= '0;
+            state       <= S_EXCESS;
           end else begin
             state <= S_FRACTION_GO;
           end
@@ -900,70 +702,36 @@ module uad_resolver #(
 
         S_EXCESS: if (check_last) state <= S_COUNT;
 
-        // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
-        // of |mpk - E| because mpk can sit below E on a weak accepted code.
+        // Leading-edge timing
         S_FRACTION_GO: begin
-          mul_start  <= 1'b1;
-          mul_a      <= (peak >= effective) ? 40'(peak - effective) : 40'(effective - peak);
-          mul_b      <= 16'(fraction_set);
-          peak_above <= peak >= effective;
-          state      <= S_FRACTION_MUL;
+          mul_start <= 1'b1;
+          state     <= S_FRACTION_MUL;
         end
 
         S_FRACTION_MUL: begin
           if (mul_done) begin
-            fraction_level <= peak_above ? PROD_W'({effective, 8'd0}) + mul_product
-                                         : PROD_W'({effective, 8'd0}) - mul_product;
-            read_active    <= 1'b1;
-            read_pos       <= (peak_pos > 10'(EDGE_LEAD)) ? peak_pos - 10'(EDGE_LEAD + 1) : 10'd0;
-            read_end       <= peak_pos + 10'(window_length) - 1'b1;
-            found          <= 1'b0;
-            edge_pos       <= peak_pos;
-            state          <= S_EDGE;
+            read_active <= 1'b1;
+            read_pos    <= (peak_pos > 10'(EDGE_LEAD)) ? peak_pos - 10'(EDGE_LEAD + 1) : 10'd0;
+            state       <= S_EDGE;
           end
         end
 
         S_EDGE: if (m_valid && m_last) state <= S_EDGE_END;
 
-        // Linear interpolation to 1/64 chip, counting the odd k up to 63 with 64 e >= k d
         S_EDGE_END: begin
-          interpolate   <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
-          excess64      <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
-          bound         <= PROD_W'({edge_value - edge_before, 8'd0});
-          step2         <= PROD_W'({edge_value - edge_before, 9'd0});
           edge_fraction <= '0;
           state         <= S_INTERP;
         end
 
         S_INTERP: begin
-          if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) begin
-            edge_fraction <= edge_fraction + 1'b1;
-            bound         <= bound + step2;
-          end else begin
-            state <= S_OFFSET;
-          end
+          if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) edge_fraction <= edge_fraction + 1'b1;
+          else state <= S_OFFSET;
         end
 
-        S_OFFSET: begin
-          edge_time <= (interpolate ? 16'({edge_pos - 1'b1, 5'd0}) + 16'(edge_fraction) : 16'({edge_pos, 5'd0}))
-                     + {{4{offset_set[11]}}, offset_set} + 16'sd4;
-          state     <= S_INTERP_TIMING;
-        end
-
-        // One rounding to 1/8 chip, held to the 11-bit field
-        S_INTERP_TIMING: begin
-          if (edge_time < 0) timing <= '0;
-          else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
-          else timing <= 11'(edge_time >>> 3);
-          status <= 2'd1;
-          state  <= S_STORE;
-        end
+        S_OFFSET:        state <= S_INTERP_TIMING;
+        S_INTERP_TIMING: state <= S_STORE;
 
         S_STORE: begin
-          results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong,
-                                 peak_pos, far_pos, window_count};
-          // Pmax of the carrier's detected codes
-          if (status == 2'd1 && energy_max > detected_max) detected_max <= energy_max;
           code  <= code + 1'b1;
           state <= S_CODE;
         end
@@ -971,48 +739,34 @@ module uad_resolver #(
         // Leakage guard and reports
         S_GUARD_GO: begin
           mul_start <= 1'b1;
-          mul_a     <= detected_max;
-          mul_b     <= 16'(leakage_set);
           state     <= S_GUARD_MUL;
         end
 
         S_GUARD_MUL: begin
           if (mul_done) begin
-            leakage_level <= mul_product;
-            report_code   <= '0;
-            state         <= S_LIMIT_GO;
+            report_code <= '0;
+            state       <= S_LIMIT_GO;
           end
         end
 
-        // Guard limit of each detected code, at its own window and then at its far window. A code
-        // below the leakage ratio needs no limit.
         S_LIMIT_GO: begin
           if (!codes_on[{carrier, report_code}] || report_result.status != 2'd1) begin
             state <= S_REPORT;
           end else if (PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
-            verdict <= 2'd3;
-            state   <= S_REPORT;
+            state <= S_REPORT;
           end else begin
             mul_start <= 1'b1;
-            mul_a     <= 40'(report_result.effective);
-            mul_b     <= threshold_set;
             state     <= S_LIMIT_MUL;
           end
         end
 
         S_LIMIT_MUL: begin
           if (mul_done) begin
-            te_level      <= mul_product;
-            guard_far     <= 1'b0;
-            guard_code    <= '0;
-            guard_sum     <= '0;
-            guard_largest <= '0;
-            state         <= S_TERM_CODE;
+            guard_code <= '0;
+            state      <= S_TERM_CODE;
           end
         end
 
-        // Term of each other detected code, its pair bound in each counted window's lag bin times
-        // that window's excess
         S_TERM_CODE: begin
           if (guard_code == 4'd8) begin
             state <= S_SHARE_GO;
@@ -1020,32 +774,18 @@ module uad_resolver #(
                        || guard_result.status != 2'd1) begin
             guard_code <= guard_code + 1'b1;
           end else begin
-            term         <= '0;
             window_index <= '0;
             state        <= S_TERM_BIN;
           end
         end
 
-        S_TERM_BIN: begin
-          bound_bin    <= lag[11] ? 6'd0 : (lag[10:3] > 8'd63) ? 6'd63 : lag[8:3];
-          bound_excess <= window_rdata[39:0];
-          state        <= S_TERM_READ;
-        end
-
-        // The bin's word is read from its registered address, and the byte select of the RAM's
-        // unregistered output gets a cycle of its own
+        S_TERM_BIN:  state <= S_TERM_READ;
         S_TERM_READ: state <= S_TERM_BYTE;
-
-        S_TERM_BYTE: begin
-          bound_value <= bound_byte;
-          state       <= S_TERM_GO;
-        end
+        S_TERM_BYTE: state <= S_TERM_GO;
 
         S_TERM_GO: begin
           if (bound_value != 8'd0) begin
             guard_mul_start <= 1'b1;
-            guard_mul_a     <= 53'(bound_excess);
-            guard_mul_b     <= 9'(bound_value);
             state           <= S_TERM_MUL;
           end else if (3'(window_index) + 1'b1 == guard_result.windows) begin
             state <= S_TERM_END;
@@ -1057,7 +797,6 @@ module uad_resolver #(
 
         S_TERM_MUL: begin
           if (guard_mul_done) begin
-            term <= term + 50'(guard_mul_product);
             if (3'(window_index) + 1'b1 == guard_result.windows) begin
               state <= S_TERM_END;
             end else begin
@@ -1068,54 +807,373 @@ module uad_resolver #(
         end
 
         S_TERM_END: begin
-          guard_sum <= guard_sum + 53'(term);
-          if (term > guard_largest) guard_largest <= term;
           guard_code <= guard_code + 1'b1;
           state      <= S_TERM_CODE;
         end
 
-        // G = THRESHOLD x E + P + floor(GUARD_SHARE x (S - P) / 256)
         S_SHARE_GO: begin
           if (guard_sum == 53'(guard_largest)) begin
-            guard_limit <= te_level + PROD_W'(guard_largest);
-            state       <= S_JUDGE;
+            state <= S_JUDGE;
           end else begin
             guard_mul_start <= 1'b1;
-            guard_mul_a     <= guard_sum - 53'(guard_largest);
-            guard_mul_b     <= share_set;
             state           <= S_SHARE_MUL;
           end
         end
 
-        S_SHARE_MUL: begin
-          if (guard_mul_done) begin
-            guard_limit <= te_level + PROD_W'(guard_largest) + PROD_W'(guard_mul_product[GUARD_W-2:8]);
-            state       <= S_JUDGE;
-          end
-        end
+        S_SHARE_MUL: if (guard_mul_done) state <= S_JUDGE;
 
         S_JUDGE: begin
           if (guard_far) begin
-            verdict <= (PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) ? 2'd2 : 2'd1;
-            state   <= S_REPORT;
+            state <= S_REPORT;
           end else if (PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
-            verdict <= 2'd3;
-            state   <= S_REPORT;
+            state <= S_REPORT;
           end else if (report_result.far_strong) begin
-            guard_far     <= 1'b1;
-            guard_code    <= '0;
-            guard_sum     <= '0;
-            guard_largest <= '0;
-            state         <= S_TERM_CODE;
+            guard_code <= '0;
+            state      <= S_TERM_CODE;
           end else begin
-            verdict <= 2'd1;
-            state   <= S_REPORT;
+            state <= S_REPORT;
           end
         end
 
         // An entry is held until the report table takes it at its own clock phase
-        S_REPORT: if (!rep_we || rep_ready) begin
-          rep_we      <= 1'b1;
+        S_REPORT: begin
+          if (!rep_we || rep_ready) begin
+            rep_we      <= 1'b1;
+            report_code <= report_code + 1'b1;
+            if (report_code == 3'd7) begin
+              carrier <= carrier + 1'b1;
+              state   <= S_CARRIER;
+            end else begin
+              state <= S_LIMIT_GO;
+            end
+          end
+        end
+
+        S_DONE: begin
+          done  <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // Per-code values, operands and report fields. Each one is loaded in the step that the state
+  // above reaches first, so none is read before a load since the last reset.
+  always_ff @(posedge clk_core) begin
+    // Pass accumulators
+    if (state == S_SUM && m_valid) sum_all <= sum_all + SUM_W'(m_value);
+    if (state == S_PEAK && m_valid && m_value > peak) peak <= m_value;
+    if (window_pass && sum_valid) window_sum <= window_sum + 41'($signed(sum_step));
+    if (state == S_WINDOW && window_valid && 40'(window_sum) > energy_max) begin
+      energy_max <= 40'(window_sum);
+      peak_pos   <= window_pos;
+    end
+    if (state == S_COLLIDE && check_valid && check_far && check_sum > far_max) begin
+      far_max <= check_sum;
+      far_pos <= check_pos;
+    end
+    if (check_valid && check_apart && check_sum > candidate_sum) begin
+      candidate_sum <= check_sum;
+      candidate_pos <= check_pos;
+    end
+    if (state == S_EDGE && m_valid) begin
+      previous <= m_value;
+      if (!found && 11'(m_pos) + 11'(EDGE_LEAD) >= 11'(peak_pos)
+          && PROD_W'({m_value, 8'd0}) >= fraction_level) begin
+        found       <= 1'b1;
+        edge_pos    <= m_pos;
+        edge_value  <= m_value;
+        edge_before <= previous;
+      end
+    end
+
+    case (state)
+      S_CARRIER: if (carrier != 2'd3 && carriers_on[carrier]) detected_max <= '0;
+
+      S_WAIT: begin
+        if (code_ready[slot]) begin
+          read_base <= slot_base(slot);
+          read_end  <= positions - 1'b1;
+          sum_all   <= '0;
+        end
+      end
+
+      // Mean and censored level
+      S_MEAN_GO: begin
+        div_numerator   <= sum_all;
+        div_denominator <= positions;
+      end
+
+      S_MEAN: if (div_done) mean <= 36'(div_quotient);
+
+      S_CENSOR_GO: begin
+        mul_a <= 40'(mean);
+        mul_b <= censor_set;
+      end
+
+      S_CENSOR_MUL: begin
+        if (mul_done) begin
+          censor_limit <= mul_product;
+          read_end     <= positions - 1'b1;
+          sum_kept     <= '0;
+          kept_count   <= '0;
+        end
+      end
+
+      S_CENSOR: begin
+        if (m_valid && PROD_W'({m_value, 8'd0}) <= censor_limit) begin
+          sum_kept   <= sum_kept + SUM_W'(m_value);
+          kept_count <= kept_count + 1'b1;
+        end
+      end
+
+      S_LEVEL_GO: begin
+        guard_mul_a     <= 53'(floor_valid[slot] ? floor_rdata[43:0] : 44'd0);
+        guard_mul_b     <= floor_fall_set;
+        div_numerator   <= sum_kept;
+        div_denominator <= kept_count;
+      end
+
+      S_LEVEL: if (div_done) level <= 36'(div_quotient);
+
+      // Floor update
+      S_FLOOR_READ: begin
+        floor_old    <= floor_valid[slot] ? floor_rdata[43:0] : 44'd0;
+        level_before <= floor_valid[slot] ? floor_rdata[79:44] : 36'd0;
+        restart_now  <= restart_set[slot];
+      end
+
+      // With FLOOR_MODE set the floor follows the smaller of this and the previous level. A level
+      // below FLOOR_FALL / 256 of the floor takes the floor with it.
+      S_FLOOR_DIFF: begin
+        floor_jump <= guard_mul_product[52:0] > {1'b0, level, 16'd0};
+        if (floor_mode_set && level_before < level)
+          floor_step <= $signed({1'b0, level_before, 8'd0}) - $signed({1'b0, floor_old});
+        else
+          floor_step <= $signed({1'b0, level, 8'd0}) - $signed({1'b0, floor_old});
+      end
+
+      S_FLOOR_NEW: begin
+        if (restart_now || floor_jump) floor_new <= {level, 8'd0};
+        else floor_new <= floor_old + 44'(floor_step >>> shift_set);
+      end
+
+      S_FLOOR_WRITE: begin
+        effective     <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
+        lvl_carrier   <= carrier;
+        lvl_code      <= code[2:0];
+        lvl_mean      <= mean;
+        lvl_level     <= level;
+        lvl_floor     <= floor_new;
+        lvl_effective <= (floor_new[43:8] > level) ? floor_new[43:8] : level;
+        lvl_restart   <= restart_now;
+      end
+
+      // Window search
+      S_THRESHOLD_GO: begin
+        mul_a <= 40'(effective);
+        mul_b <= threshold_set;
+      end
+
+      S_THRESHOLD_MUL: begin
+        if (mul_done) begin
+          threshold_level <= mul_product;
+          read_end        <= positions - 1'b1;
+          window_sum      <= '0;
+          energy_max      <= '0;
+          peak_pos        <= '0;
+        end
+      end
+
+      // Peak of the strongest window, reported for every code
+      S_PEAK_GO: begin
+        read_end <= peak_pos + 10'(window_length) - 1'b1;
+        peak     <= '0;
+      end
+
+      S_DETECT: begin
+        if (PROD_W'({energy_max, 8'd0}) <= threshold_level) begin
+          status <= 2'd0;
+          timing <= '0;
+        end
+      end
+
+      // Collision check, with the search for the second counted window in the same pass. The
+      // strongest window is the first counted one.
+      S_RATIO_GO: begin
+        mul_a           <= energy_max;
+        mul_b           <= 16'(collision_set);
+        window_start[0] <= peak_pos;
+      end
+
+      S_RATIO_MUL: begin
+        if (mul_done) begin
+          collision_level <= mul_product;
+          read_end        <= positions - 1'b1;
+          window_sum      <= '0;
+          far_max         <= '0;
+          far_pos         <= '0;
+          candidate_sum   <= '0;
+          candidate_pos   <= '0;
+        end
+      end
+
+      // Every detected code gets its timing, and the guard decides the collision
+      S_COLLIDE_END: far_strong <= PROD_W'({far_max, 8'd0}) >= collision_level;
+
+      // Counted windows, one more pass for each further window. The search stops at the first
+      // window below threshold.
+      S_COUNT: begin
+        if (count_window) window_start[window_count[1:0]] <= candidate_pos;
+        if (count_window && window_count + 1'b1 < excess_set) begin
+          read_end      <= positions - 1'b1;
+          window_sum    <= '0;
+          candidate_sum <= '0;
+          candidate_pos <= '0;
+        end
+      end
+
+      // Leading-edge timing. The edge level is E + fraction x (mpk - E), formed from one product
+      // of |mpk - E| because mpk can sit below E on a weak accepted code.
+      S_FRACTION_GO: begin
+        mul_a      <= (peak >= effective) ? 40'(peak - effective) : 40'(effective - peak);
+        mul_b      <= 16'(fraction_set);
+        peak_above <= peak >= effective;
+      end
+
+      S_FRACTION_MUL: begin
+        if (mul_done) begin
+          fraction_level <= peak_above ? PROD_W'({effective, 8'd0}) + mul_product
+                                       : PROD_W'({effective, 8'd0}) - mul_product;
+          read_end       <= peak_pos + 10'(window_length) - 1'b1;
+          found          <= 1'b0;
+          edge_pos       <= peak_pos;
+        end
+      end
+
+      // Linear interpolation to 1/64 chip, counting the odd k up to 63 with 64 e >= k d
+      S_EDGE_END: begin
+        interpolate <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+        excess64    <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
+        bound       <= PROD_W'({edge_value - edge_before, 8'd0});
+        step2       <= PROD_W'({edge_value - edge_before, 9'd0});
+      end
+
+      S_INTERP: if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) bound <= bound + step2;
+
+      S_OFFSET: begin
+        edge_time <= (interpolate ? 16'({edge_pos - 1'b1, 5'd0}) + 16'(edge_fraction) : 16'({edge_pos, 5'd0}))
+                   + {{4{offset_set[11]}}, offset_set} + 16'sd4;
+      end
+
+      // One rounding to 1/8 chip, held to the 11-bit field
+      S_INTERP_TIMING: begin
+        if (edge_time < 0) timing <= '0;
+        else if ((edge_time >>> 3) > 16'sd2047) timing <= 11'd2047;
+        else timing <= 11'(edge_time >>> 3);
+        status <= 2'd1;
+      end
+
+      S_STORE: begin
+        results[code[2:0]] <= {status, timing, energy_max, peak, effective, far_max, far_strong,
+                               peak_pos, far_pos, window_count};
+        // Pmax of the carrier's detected codes
+        if (status == 2'd1 && energy_max > detected_max) detected_max <= energy_max;
+      end
+
+      S_GUARD_GO: begin
+        mul_a <= detected_max;
+        mul_b <= 16'(leakage_set);
+      end
+
+      S_GUARD_MUL: if (mul_done) leakage_level <= mul_product;
+
+      // Guard limit of each detected code, at its own window and then at its far window. A code
+      // below the leakage ratio needs no limit.
+      S_LIMIT_GO: begin
+        if (codes_on[{carrier, report_code}] && report_result.status == 2'd1) begin
+          if (PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
+            verdict <= 2'd3;
+          end else begin
+            mul_a <= 40'(report_result.effective);
+            mul_b <= threshold_set;
+          end
+        end
+      end
+
+      S_LIMIT_MUL: begin
+        if (mul_done) begin
+          te_level      <= mul_product;
+          guard_far     <= 1'b0;
+          guard_sum     <= '0;
+          guard_largest <= '0;
+        end
+      end
+
+      // Term of each other detected code, its pair bound in each counted window's lag bin times
+      // that window's excess
+      S_TERM_CODE: begin
+        if (guard_code != 4'd8 && guard_code[2:0] != report_code && codes_on[{carrier, guard_code[2:0]}]
+            && guard_result.status == 2'd1) begin
+          term <= '0;
+        end
+      end
+
+      S_TERM_BIN: begin
+        bound_bin    <= lag[11] ? 6'd0 : (lag[10:3] > 8'd63) ? 6'd63 : lag[8:3];
+        bound_excess <= window_rdata[39:0];
+      end
+
+      // The bin's word is read from its registered address, and the byte select of the RAM's
+      // unregistered output gets a cycle of its own
+      S_TERM_BYTE: bound_value <= bound_byte;
+
+      S_TERM_GO: begin
+        if (bound_value != 8'd0) begin
+          guard_mul_a <= 53'(bound_excess);
+          guard_mul_b <= 9'(bound_value);
+        end
+      end
+
+      S_TERM_MUL: if (guard_mul_done) term <= term + 50'(guard_mul_product);
+
+      S_TERM_END: begin
+        guard_sum <= guard_sum + 53'(term);
+        if (term > guard_largest) guard_largest <= term;
+      end
+
+      // G = THRESHOLD x E + P + floor(GUARD_SHARE x (S - P) / 256)
+      S_SHARE_GO: begin
+        if (guard_sum == 53'(guard_largest)) begin
+          guard_limit <= te_level + PROD_W'(guard_largest);
+        end else begin
+          guard_mul_a <= guard_sum - 53'(guard_largest);
+          guard_mul_b <= share_set;
+        end
+      end
+
+      S_SHARE_MUL: begin
+        if (guard_mul_done) guard_limit <= te_level + PROD_W'(guard_largest) + PROD_W'(guard_mul_product[GUARD_W-2:8]);
+      end
+
+      S_JUDGE: begin
+        if (guard_far) begin
+          verdict <= (PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) ? 2'd2 : 2'd1;
+        end else if (PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+          verdict <= 2'd3;
+        end else if (report_result.far_strong) begin
+          guard_far     <= 1'b1;
+          guard_sum     <= '0;
+          guard_largest <= '0;
+        end else begin
+          verdict <= 2'd1;
+        end
+      end
+
+      S_REPORT: begin
+        if (!rep_we || rep_ready) begin
           rep_carrier <= carrier;
           rep_code    <= report_code;
           if (codes_on[{carrier, report_code}]) begin
@@ -1135,23 +1193,11 @@ module uad_resolver #(
           end else begin
             rep_word <= '0;
           end
-          report_code <= report_code + 1'b1;
-          if (report_code == 3'd7) begin
-            carrier <= carrier + 1'b1;
-            state   <= S_CARRIER;
-          end else begin
-            state <= S_LIMIT_GO;
-          end
         end
+      end
 
-        S_DONE: begin
-          done  <= 1'b1;
-          state <= S_IDLE;
-        end
-
-        default: state <= S_IDLE;
-      endcase
-    end
+      default: ;
+    endcase
   end
 
 endmodule

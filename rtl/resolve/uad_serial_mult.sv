@@ -25,33 +25,36 @@ module uad_serial_mult #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiplicand <= '0;
-      upper        <= '0;
-      lower        <= '0;
-      count        <= '0;
-      busy         <= 1'b0;
-      done         <= 1'b0;
-      product      <= '0;
+      count <= '0;
+      busy  <= 1'b0;
+      done  <= 1'b0;
     end else begin
       done <= 1'b0;
 
       if (start) begin
-        multiplicand <= a;
-        upper        <= '0;
-        lower        <= b;
-        count        <= COUNT_W'(B_W);
-        busy         <= 1'b1;
+        count <= COUNT_W'(B_W);
+        busy  <= 1'b1;
       end else if (busy) begin
-        upper <= partial[A_W:1];
-        lower <= {partial[0], lower[B_W-1:1]};
         count <= count - 1'b1;
 
         if (count == 1) begin
-          busy    <= 1'b0;
-          done    <= 1'b1;
-          product <= {partial, lower[B_W-1:1]};
+          busy <= 1'b0;
+          done <= 1'b1;
         end
       end
+    end
+  end
+
+  // Operands and product
+  always_ff @(posedge clk) begin
+    if (start) begin
+      multiplicand <= a;
+      upper        <= '0;
+      lower        <= b;
+    end else if (busy) begin
+      upper <= partial[A_W:1];
+      lower <= {partial[0], lower[B_W-1:1]};
+      if (count == 1) product <= {partial, lower[B_W-1:1]};
     end
   end
 
