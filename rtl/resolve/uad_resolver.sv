@@ -482,6 +482,20 @@ module uad_resolver #(
   assign start_positions = (npos < 10'd2) ? 10'd2 : (npos > 10'(P_MAX)) ? 10'(P_MAX) : npos;
   assign start_window    = (energy_window == 0) ? 5'd1 : (energy_window > 5'd16) ? 5'd16 : energy_window;
 
+  // Decisions that both sequencer blocks take
+  logic detected, count_more, interpolate_step, report_detected, below_leakage, within_limit;
+  logic term_skip, share_none;
+
+  assign detected         = PROD_W'({energy_max, 8'd0}) > threshold_level;
+  assign count_more       = count_window && window_count + 1'b1 < excess_set;
+  assign interpolate_step = interpolate && edge_fraction != 6'd32 && excess64 >= bound;
+  assign report_detected  = codes_on[{carrier, report_code}] && report_result.status == 2'd1;
+  assign below_leakage    = PROD_W'({report_result.energy, 8'd0}) < leakage_level;
+  assign within_limit     = PROD_W'({report_result.energy, 8'd0}) <= guard_limit;
+  assign term_skip        = guard_code[2:0] == report_code || !codes_on[{carrier, guard_code[2:0]}]
+                            || guard_result.status != 2'd1;
+  assign share_none       = guard_sum == 53'(guard_largest);
+
   // Sequencer: state, loop counters, settings and the strobes. The values that each step computes
   // are in the block after it, which has no reset.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -666,7 +680,7 @@ module uad_resolver #(
         S_PEAK: if (m_valid && m_last) state <= S_DETECT;
 
         S_DETECT: begin
-          if (PROD_W'({energy_max, 8'd0}) > threshold_level) state <= S_RATIO_GO;
+          if (detected) state <= S_RATIO_GO;
           else state <= S_STORE;
         end
 
@@ -691,7 +705,7 @@ module uad_resolver #(
 
         S_COUNT: begin
           if (count_window) window_count <= window_count + 1'b1;
-          if (count_window && window_count + 1'b1 < excess_set) begin
+          if (count_more) begin
             read_active <= 1'b1;
             read_pos    <= '0;
             state       <= S_EXCESS;
@@ -724,7 +738,7 @@ module uad_resolver #(
         end
 
         S_INTERP: begin
-          if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) edge_fraction <= edge_fraction + 1'b1;
+          if (interpolate_step) edge_fraction <= edge_fraction + 1'b1;
           else state <= S_OFFSET;
         end
 
@@ -750,9 +764,7 @@ module uad_resolver #(
         end
 
         S_LIMIT_GO: begin
-          if (!codes_on[{carrier, report_code}] || report_result.status != 2'd1) begin
-            state <= S_REPORT;
-          end else if (PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
+          if (!report_detected || below_leakage) begin
             state <= S_REPORT;
           end else begin
             mul_start <= 1'b1;
@@ -770,8 +782,7 @@ module uad_resolver #(
         S_TERM_CODE: begin
           if (guard_code == 4'd8) begin
             state <= S_SHARE_GO;
-          end else if (guard_code[2:0] == report_code || !codes_on[{carrier, guard_code[2:0]}]
-                       || guard_result.status != 2'd1) begin
+          end else if (term_skip) begin
             guard_code <= guard_code + 1'b1;
           end else begin
             window_index <= '0;
@@ -812,7 +823,7 @@ module uad_resolver #(
         end
 
         S_SHARE_GO: begin
-          if (guard_sum == 53'(guard_largest)) begin
+          if (share_none) begin
             state <= S_JUDGE;
           end else begin
             guard_mul_start <= 1'b1;
@@ -825,7 +836,7 @@ module uad_resolver #(
         S_JUDGE: begin
           if (guard_far) begin
             state <= S_REPORT;
-          end else if (PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+          end else if (within_limit) begin
             state <= S_REPORT;
           end else if (report_result.far_strong) begin
             guard_code <= '0;
@@ -994,7 +1005,7 @@ module uad_resolver #(
       end
 
       S_DETECT: begin
-        if (PROD_W'({energy_max, 8'd0}) <= threshold_level) begin
+        if (!detected) begin
           status <= 2'd0;
           timing <= '0;
         end
@@ -1027,7 +1038,7 @@ module uad_resolver #(
       // window below threshold.
       S_COUNT: begin
         if (count_window) window_start[window_count[1:0]] <= candidate_pos;
-        if (count_window && window_count + 1'b1 < excess_set) begin
+        if (count_more) begin
           read_end      <= positions - 1'b1;
           window_sum    <= '0;
           candidate_sum <= '0;
@@ -1055,13 +1066,13 @@ module uad_resolver #(
 
       // Linear interpolation to 1/64 chip, counting the odd k up to 63 with 64 e >= k d
       S_EDGE_END: begin
-        interpolate <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
-        excess64    <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
-        bound       <= PROD_W'({edge_value - edge_before, 8'd0});
-        step2       <= PROD_W'({edge_value - edge_before, 9'd0});
+        interpolate   <= found && edge_pos != 0 && PROD_W'({edge_before, 8'd0}) < fraction_level;
+        excess64      <= (fraction_level - PROD_W'({edge_before, 8'd0})) << 6;
+        bound         <= PROD_W'({edge_value - edge_before, 8'd0});
+        step2         <= PROD_W'({edge_value - edge_before, 9'd0});
       end
 
-      S_INTERP: if (interpolate && edge_fraction != 6'd32 && excess64 >= bound) bound <= bound + step2;
+      S_INTERP: if (interpolate_step) bound <= bound + step2;
 
       S_OFFSET: begin
         edge_time <= (interpolate ? 16'({edge_pos - 1'b1, 5'd0}) + 16'(edge_fraction) : 16'({edge_pos, 5'd0}))
@@ -1093,8 +1104,8 @@ module uad_resolver #(
       // Guard limit of each detected code, at its own window and then at its far window. A code
       // below the leakage ratio needs no limit.
       S_LIMIT_GO: begin
-        if (codes_on[{carrier, report_code}] && report_result.status == 2'd1) begin
-          if (PROD_W'({report_result.energy, 8'd0}) < leakage_level) begin
+        if (report_detected) begin
+          if (below_leakage) begin
             verdict <= 2'd3;
           end else begin
             mul_a <= 40'(report_result.effective);
@@ -1115,10 +1126,7 @@ module uad_resolver #(
       // Term of each other detected code, its pair bound in each counted window's lag bin times
       // that window's excess
       S_TERM_CODE: begin
-        if (guard_code != 4'd8 && guard_code[2:0] != report_code && codes_on[{carrier, guard_code[2:0]}]
-            && guard_result.status == 2'd1) begin
-          term <= '0;
-        end
+        if (guard_code != 4'd8 && !term_skip) term <= '0;
       end
 
       S_TERM_BIN: begin
@@ -1146,11 +1154,11 @@ module uad_resolver #(
 
       // G = THRESHOLD x E + P + floor(GUARD_SHARE x (S - P) / 256)
       S_SHARE_GO: begin
-        if (guard_sum == 53'(guard_largest)) begin
+        if (share_none) begin
           guard_limit <= te_level + PROD_W'(guard_largest);
         end else begin
-          guard_mul_a <= guard_sum - 53'(guard_largest);
-          guard_mul_b <= share_set;
+          guard_mul_a     <= guard_sum - 53'(guard_largest);
+          guard_mul_b     <= share_set;
         end
       end
 
@@ -1161,7 +1169,7 @@ module uad_resolver #(
       S_JUDGE: begin
         if (guard_far) begin
           verdict <= (PROD_W'({report_result.far_energy, 8'd0}) > guard_limit) ? 2'd2 : 2'd1;
-        end else if (PROD_W'({report_result.energy, 8'd0}) <= guard_limit) begin
+        end else if (within_limit) begin
           verdict <= 2'd3;
         end else if (report_result.far_strong) begin
           guard_far     <= 1'b1;

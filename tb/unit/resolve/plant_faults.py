@@ -98,10 +98,10 @@ FAULTS = [
      "assign wt_rdata = host_rdata;",
      "combiner", "reads"),
     ("change flag on carrier 0", COMBINER,
-     "changed_run[check_index[7:6]] <= 1'b1;", "changed_run[0] <= 1'b1;",
+     "changed_run[compare_carrier] <= 1'b1;", "changed_run[0] <= 1'b1;",
      "combiner", "weights_changed"),
     ("row loaded too early", COMBINER,
-     "if (check_index[2:0] == 3'd7) active_loaded", "if (check_index[2:0] == 3'd0) active_loaded",
+     "copy_check && check_index[2:0] == 3'd7) active_loaded", "copy_check && check_index[2:0] == 3'd0) active_loaded",
      "combiner", "weights_changed"),
 ]
 
