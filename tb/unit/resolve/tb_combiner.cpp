@@ -76,6 +76,7 @@ class Bench {
   int metrics_checked = 0;
   int passes_run = 0;
   int model_compared = 0;
+  int resets = 0;
 
   template <typename... Args>
   void fail(const char* format, Args... args) {
@@ -113,7 +114,8 @@ class Bench {
     }
   }
 
-  void copy(const char* phase) {
+  // A copy cut after the given number of cycles returns without its checks
+  void copy(const char* phase, int cut = -1) {
     int expected = 0;
     for (int c = 0; c < 3; c++) {
       for (int b = 0; b < 8; b++) {
@@ -126,6 +128,14 @@ class Bench {
     tick();
     dut_->wt_copy_start = 0;
     int cycles = 0;
+    if (cut >= 0) {
+      while (cycles < cut) {
+        if (dut_->wt_copy_done) fail("%s: wt_copy_done before the cut at %d cycles", phase, cut);
+        tick();
+        cycles++;
+      }
+      return;
+    }
     while (!dut_->wt_copy_done && cycles < 1000) {
       tick();
       cycles++;
@@ -170,6 +180,61 @@ class Bench {
 
   int copy_cycles = 0;
 
+  // Core reset held for a few edges. Metrics in flight are dropped, the weights read their reset
+  // values again (the RAM contents stay but count as unwritten) and every output flag is low.
+  void core_reset(const char* phase, int cycles) {
+    dut_->res_valid = 0;
+    dut_->wt_we = 0;
+    dut_->wt_copy_start = 0;
+    dut_->rst_core_n = 0;
+    dut_->eval();
+    expected_.clear();
+    for (int i = 0; i <= cycles; i++) {
+      if (dut_->met_valid || dut_->met_last || dut_->wt_copy_done || dut_->weights_changed) {
+        fail("%s: met_valid %d, met_last %d, wt_copy_done %d, weights_changed 0x%x in reset", phase, dut_->met_valid,
+             dut_->met_last, dut_->wt_copy_done, dut_->weights_changed);
+      }
+      if (i < cycles) tick();
+    }
+    dut_->rst_core_n = 1;
+    dut_->eval();
+    shadow_ = reset_bank();
+    active_ = reset_bank();
+    resets++;
+  }
+
+  // Pass cut after the given number of cycles, which must leave metrics of it in flight and, with
+  // more than one code per pass, some already out
+  void cut_pass(std::mt19937_64& rng, int c, uint8_t mask, int beams, int cycles) {
+    dut_->antenna_mask = mask;
+    dut_->beams = beams | beams << 4 | beams << 8;
+    Lanes lanes;
+    for (auto& rail : lanes) {
+      for (auto& column : rail) {
+        for (auto& v : column) v = static_cast<int16_t>(static_cast<int>(rng() % 65281) - 32640);
+      }
+    }
+    const int before = metrics_checked;
+    pass(c, 0, 0, false, lanes, mask, beams, cycles);
+    if ((kCols > 1 && metrics_checked == before) || expected_.empty()) {
+      fail("pass cut at %d cycles with %d metrics out and %zu in flight", cycles, metrics_checked - before,
+           expected_.size());
+    }
+  }
+
+  // One pass in the first cycle after a reset, with the beams and mask that the subframe uses
+  void first_pass(std::mt19937_64& rng, uint8_t mask, std::array<int, 3> beams) {
+    dut_->antenna_mask = mask;
+    dut_->beams = beams[0] | beams[1] << 4 | beams[2] << 8;
+    Lanes lanes;
+    for (auto& rail : lanes) {
+      for (auto& column : rail) {
+        for (auto& v : column) v = static_cast<int16_t>(static_cast<int>(rng() % 65281) - 32640);
+      }
+    }
+    pass(1, 0, 5, true, lanes, mask, beams[1]);
+  }
+
  private:
   std::unique_ptr<VerilatedContext> context_;
   std::unique_ptr<Vuad_combiner> dut_;
@@ -177,7 +242,7 @@ class Bench {
   WeightBank active_;
   std::deque<Metric> expected_;
 
-  void pass(int c, int g, int p, bool last, const Lanes& lanes, uint8_t mask, int beams) {
+  void pass(int c, int g, int p, bool last, const Lanes& lanes, uint8_t mask, int beams, int cycles = kPassCycles) {
     for (int k = 0; k < kCols; k++) {
       for (int a = 0; a < 8; a++) {
         const int offset = (k * 8 + a) * 16;
@@ -219,7 +284,7 @@ class Bench {
     dut_->res_last = last;
     tick();
     dut_->res_valid = 0;
-    for (int i = 1; i < kPassCycles; i++) tick();
+    for (int i = 1; i < cycles; i++) tick();
     passes_run++;
   }
 
@@ -318,8 +383,39 @@ int main(int argc, char** argv) {
   // One carrier and a longer run
   bench.subframe(rng, 0x3C, {2, 5, 7}, 0x2, 6, lane_value);
 
-  std::printf("combiner COLS %d: %d passes, %d metrics, %d also compared with the model, copy %d cycles\n", kCols,
-              bench.passes_run, bench.metrics_checked, bench.model_compared, bench.copy_cycles);
+  // Core reset in the middle of a pass with the full-scale weights active. The first pass after it
+  // starts in the first cycle out of reset and must see the reset weights, as must the readback.
+  bench.cut_pass(rng, 1, 0xFF, 8, kCols == 1 ? 10 : 30);
+  bench.core_reset("reset in a pass", 3);
+  bench.first_pass(rng, 0xFF, {8, 8, 8});
+  bench.subframe(rng, 0xFF, {8, 3, 6}, 0x7, 2, lane_value);
+  bench.check_readback("after a reset in a pass");
+
+  // A host write in the first cycle after a reset, then a reset in the middle of a copy
+  for (int c = 0; c < 3; c++) {
+    for (int b = 0; b < 8; b++) {
+      for (int a = 0; a < 8; a++) bench.write_weight(c, b, a, random_weight(rng));
+    }
+  }
+  bench.copy("random weights before a reset");
+  bench.core_reset("reset after a copy", 1);
+  bench.write_weight(2, 3, 4, ref::Weight{-321, 654});
+  bench.check_readback("after a write in the first cycle");
+  bench.copy("copy after a reset");
+  bench.subframe(rng, 0x77, {4, 2, 8}, 0x7, 2, lane_value);
+  for (int c = 0; c < 3; c++) {
+    for (int b = 0; b < 8; b++) {
+      for (int a = 0; a < 8; a++) bench.write_weight(c, b, a, random_weight(rng));
+    }
+  }
+  bench.copy("random weights, copy cut by a reset", 100);
+  bench.core_reset("reset in a copy", 3);
+  bench.check_readback("after a reset in a copy");
+  bench.subframe(rng, 0xFF, {8, 5, 1}, 0x7, 2, lane_value);
+  bench.copy("copy of reset values after a reset");
+
+  std::printf("combiner COLS %d: %d passes, %d metrics, %d also compared with the model, copy %d cycles, %d core resets\n",
+              kCols, bench.passes_run, bench.metrics_checked, bench.model_compared, bench.copy_cycles, bench.resets);
   if (bench.metrics_checked == 0 || bench.model_compared == 0) bench.fail("no metric compared");
   if (bench.failures) {
     std::printf("combiner: FAILED with %d errors\n", bench.failures);

@@ -82,6 +82,9 @@ struct Subframe {
   bool quiet = false;  // no summary line, for long series of similar subframes
   // FLOOR_FALL driven from the cycle after the start, to show that the start's value is used
   int floor_fall_after_start = -1;
+  // Core reset after this many metrics, with the same subframe started again in the first cycle
+  // after the reset ends
+  int reset_after_metrics = -1;
 };
 
 struct Written {
@@ -138,6 +141,7 @@ class Bench {
   int model_compared = 0;
   int rows_written = 0;
   int wait_seen = 0;
+  int resets = 0;
 
   void run(Subframe& sf) {
     const int P = ref::clamp_positions(sf.npos_register, kMaxPositions);
@@ -178,8 +182,11 @@ class Bench {
 
     model_first_ = false;
 
-    // Pair bounds, every row after reset and then only the rows that change
-    write_bounds(sf.settings.bounds);
+    // Pair bounds, every row after reset and then only the rows that change. A subframe started
+    // again after a core reset writes none, so that its start is in the first cycle out of reset
+    // and the store keeps what was written before the reset.
+    if (!restart_after_reset_) write_bounds(sf.settings.bounds);
+    restart_after_reset_ = false;
 
     // Settings and start
     const ref::Settings& s = sf.settings;
@@ -215,6 +222,7 @@ class Bench {
 
     // Metric stream in pass order
     uint64_t last_group_end = cycle_;
+    int metrics_sent = 0;
     for (int c = 0; c < 3; c++) {
       if (!((sf.carriers >> c) & 1)) continue;
       for (int g = 0; g < 8 / kCols; g++) {
@@ -239,6 +247,14 @@ class Bench {
               }
             }
             tick();
+            if (++metrics_sent == sf.reset_after_metrics) {
+              core_reset(sf.name);
+              Subframe again = sf;
+              again.name = sf.name + " again";
+              again.reset_after_metrics = -1;
+              run(again);
+              return;
+            }
           }
           dut_->met_valid = 0;
           dut_->met_last = 0;
@@ -357,6 +373,42 @@ class Bench {
   bool model_first_ = true;
   ref::PairBounds store_{};
   bool store_written_ = false;
+  bool restart_after_reset_ = false;
+
+  // Core reset for a few edges while a subframe is running. No entry, level tap or done may come
+  // out during the reset, and the resolver must have been busy with a group when it came. The
+  // reference then starts as after power-up, with every floor restarting in the next subframe.
+  void core_reset(const std::string& name) {
+    const int state = dut_->rootp->uad_resolver__DOT__state;
+    if (state == 0 || state == TB_STATE_WAIT) fail(name, "reset found the resolver idle or waiting (state %d)", state);
+    std::printf("resolver: %-34s core reset in state %d after cycle %" PRIu64 "\n", name.c_str(), state, cycle_);
+    dut_->met_valid = 0;
+    dut_->met_last = 0;
+    dut_->start = 0;
+    dut_->rst_core_n = 0;
+    dut_->eval();
+    const size_t entries = entries_.size();
+    const size_t levels = levels_.size();
+    const int dones = done_count_;
+    for (int i = 0; i <= 3; i++) {
+      if (dut_->rep_we || dut_->done || dut_->lvl_valid) {
+        fail(name, "rep_we %d, done %d, lvl_valid %d in reset", dut_->rep_we, dut_->done, dut_->lvl_valid);
+      }
+      if (i < 3) tick();
+    }
+    if (entries_.size() != entries || levels_.size() != levels || done_count_ != dones) {
+      fail(name, "entry, level tap or done taken in reset");
+    }
+    dut_->rst_core_n = 1;
+    dut_->eval();
+    floor_ = {};
+    first_ = true;
+    model_floor_ = {};
+    model_previous_ = {};
+    model_first_ = true;
+    restart_after_reset_ = true;
+    resets++;
+  }
 
   // Words go in one per cycle, word 512 c + 64 j + 8 k + v with bins 8v to 8v + 7, and an idle
   // cycle after every fifth so that the write enable toggles. The store has no reset, so every
@@ -1494,10 +1546,34 @@ int main(int argc, char** argv) {
     cases.push_back(sf);
   }
 
+  // Core resets in mid-traffic, each subframe started again in the first cycle after the reset.
+  // Back to back, carrier 0 is being resolved while later groups stream in. At the full rate the
+  // reset comes eight passes after a group end, while that group is resolved.
+  {
+    Subframe sf = random_subframe(rng, "reset back to back", kMaxPositions);
+    sf.reset_after_metrics = kMaxPositions * kCols + 200;
+    cases.push_back(sf);
+  }
+  {
+    // Code 7 of carrier 0 is off here, so in the next subframe it starts from a zero floor without
+    // a restart, which shows that the reset cleared its floor
+    Subframe sf = random_subframe(rng, "reset at full rate", kMaxPositions);
+    sf.pass_period = 128;
+    sf.codes[0] = 0x7F;
+    sf.reset_after_metrics = 2 * kMaxPositions * kCols + 8 * kCols;
+    cases.push_back(sf);
+  }
+  cases.push_back(random_subframe(rng, "after the resets", kMaxPositions));
+
   for (auto& sf : cases) bench.run(sf);
 
   std::printf("resolver: W %d, %d codes per group\n", TB_W, kCols);
-  std::printf("resolver: %zu subframes, %d pair-bound rows written\n", cases.size(), bench.rows_written);
+  std::printf("resolver: %zu subframes, %d pair-bound rows written, %d core resets in mid-traffic\n", cases.size(),
+              bench.rows_written, bench.resets);
+  if (bench.resets != 2) {
+    std::printf("FAIL resolver: %d core resets in mid-traffic, expected 2\n", bench.resets);
+    bench.failures++;
+  }
   std::printf("resolver: %d entries also compared with the bit-exact model's step functions, %d disagreements "
               "among the hand-worked values, the reference and the model\n",
               bench.model_compared, bench.reference_failures);
