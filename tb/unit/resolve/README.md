@@ -12,9 +12,13 @@ The combiner (`uad_combiner`) and the resolver (`uad_resolver`) are tested alone
 
 The bench plays the correlator array. It sets a new lane result every 128 cycles and expects the metric stream in array order, with `met_last` on the last code of the last position. The weight bank is read back word by word after reset and after host writes, and every copy is checked for its `weights_changed` flags. The cases are the reset weights (unit beams), random weights with every BEAMS value from 0 to 15 and masks down to no antenna, single-word changes on one carrier, a rewrite with the same value, and full-scale weights (32767 and -32768) against lanes at +-32,640 and -32,768. The bench is built for COLS 1, 4 and 8.
 
+Three core resets come in mid-traffic: in a pass cut after 30 cycles (10 at COLS 1), with metrics of it already out and others still in flight, after a copy, and in a copy cut after 100 cycles. Every reset is held for one to three edges, and met_valid, met_last, wt_copy_done and weights_changed must be low from its assertion on. In the first cycle after a reset the bench starts a pass or writes a weight. After each reset the weights must read back as their reset values, although the shadow RAM still holds the old words, the next copy must flag only the carriers that differ from the reset bank, and every metric must be computed with the reset weights. A metric of the cut pass that comes out after the reset fails as unexpected or as a wrong metric.
+
 ## Resolver bench
 
 The bench plays the combiner and the register file. Before each start it writes the pair-bound rows of the active store (all 192 after reset, because the store has no reset and the register file's clear is not part of the bench, then only the rows that change). A row is 64 lag bins of 8 positions in eight 64-bit words at 512 c + 64 j + 8 k + v, bin 8v + i in byte i of word v, written one word per cycle with an idle cycle after every fifth, and the bench does not build when `bound_wdata` is not one such word. After the writes it leaves all-ones data on word 0 of row 1 (bins 0 to 7 of code 0 onto code 1 of carrier 0) with the enable low, because the case of every pair-bound row reads bin 3 of that row and a write without the enable then shows, while the diagonal row 0 is never read. It then sends each subframe's profiles in pass order, with four codes per group at W = 141 and 128 and with one and eight codes per group at W = 141, either back to back (so that groups queue in the store) or at the full rate of one pass per 128 cycles. It compares every report entry and every level tap, and checks that each enabled carrier gets exactly eight entries, that no entry comes after `done`, and that `done` is seen once and after the last metric. At the full rate the resolver must be waiting for the group being received when that group ends, which shows that each group, and the guard of the carrier before it, is resolved within the correlation of the next. That check reads the resolver's `state` against the index of `S_WAIT` (3, or `TB_STATE_WAIT`), and the run fails when no full-rate group end found it waiting.
+
+Two subframes reset the core in mid-traffic and are then started again in the first cycle after the reset ends. One is back to back, reset 200 metrics into its second group while the first is resolved, and one at the full rate, reset eight passes after its second group ended. The bench fails when the reset finds the resolver in `S_IDLE` or `S_WAIT`, and when `rep_we`, `done` or `lvl_valid` is high, or an entry, level tap or done is taken, while the reset is asserted. The restarted subframe writes no pair bounds, because the store keeps its contents through the reset, and it is compared with a reference restarted as after power-up, so every floor restarts. Code 7 of carrier 0 is off in the full-rate one, so in the subframe after it that code starts from a zero floor without a restart, which fails when the reset left its floor valid.
 
 Each subframe is also checked against itself before the RTL is: the reference must give every hand-worked status, counted window and floor value, and the model's `resolve_profile` and `leakage_guard` must give the same words, levels, counted windows and p_far as the reference. These disagreements are printed in full, with their count at the end. A disagreement of the RTL prints at most three lines per subframe, so every failing subframe is named in the log.
 
@@ -87,5 +91,21 @@ Two faults change nothing that the resolver puts out, so they stay listed (`EQUI
 |---|---|---|
 | R = 0 not read as 1 | the count starts at 1 with p* and is never below 0, so R = 0 stops after p*, as R = 1 does | R = 0 read as 2 |
 | a further window exactly at the threshold counted (`>=`) | 256 s = THRESHOLD x E gives an excess of 0, and every later candidate is no larger, so no term changes | the threshold compare dropped |
+
+When the registered weight compare was added to the combiner, the original texts of 'change flag on carrier 0' and 'row loaded too early' were no longer found and the script stopped with exit 2 before planting anything. Both rows now name their rewritten lines (`changed_run[compare_carrier]` and `active_loaded` under `copy_check`) with the same faults. After the reset classes of both units, where the compares that both sequencer blocks read became single assigns so that each fault still changes one line, `make resolve-faults` on e729fa6 caught 58 of 58, each by its named check, with both equivalent faults not caught, in 14 minutes.
+
+## Reset classes
+
+Only the flags, counters, state, settings and sticky status of both units and of the serial multiplier keep the core reset, and every other flop is loaded before it is read. A reset removed from a flop that needs it must make a bench fail, so the reset assignment of one register at a time was removed from a copy of the RTL and the bench at W = 141 or COLS 4 was run with random values and with a zero start (`+verilator+rand+reset+0`), where only the mid-traffic resets can see it.
+
+| reset removed | zero start | random start | first failing line |
+|---|---|---|---|
+| combiner stage valid bits (`control_valid`) | fails | fails | `metric 1/0/5: got carrier 1 code 2 pos 0`, a metric of the cut pass after the reset |
+| resolver `state` | fails | fails | `reset back to back again: done seen 0 times` |
+| resolver `after_reset` | fails | fails | `random 0: carrier 0 code 0 level tap`, no restart in the first subframe |
+| resolver `floor_valid` | fails | fails | `after the resets: carrier 0 code 7 level tap` (zero start) |
+| resolver `read_active`, `code_ready`, `m_valid`, `rep_we` | passes | passes | none |
+
+The last row is not caught. `code_ready` is cleared at every start and a stale profile read ends long before the next group is complete, so these two resets change nothing that the resolver puts out. `m_valid` follows reset flops and is clear after the first edge in reset. A stale `rep_we` would write one entry after the reset, but only when the reset lands in the cycle that holds an entry, which neither reset case does. All four keep their reset.
 
 The bench parks its idle bound data on row 1, because on row 0, a diagonal that the guard never reads, a write without the enable would change nothing that the bench sees.
