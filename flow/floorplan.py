@@ -54,6 +54,54 @@ for cell_name, cell in ctx.cells:
             assigned[cell_name] = name
             break
 
+# Synthesis names a LUT after one of the nets near it, so a LUT of one unit can carry the name of
+# another and be pulled into that unit's region. A LUT whose outputs reach no cell of its region is
+# therefore left to the placer, repeated until none is left. Carry chains and LUT RAM are kept as
+# they are, since their cells must stay together.
+CLUSTER_PORTS = {"FCI", "FCO", "WD", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WCK"}
+
+
+def connected(cell, port):
+    try:
+        return cell.ports[port].net is not None
+    except (KeyError, IndexError):
+        return False
+
+
+def output_users(cell):
+    users = []
+    for _, info in cell.ports:
+        net = info.net
+        if net is None or net.driver.cell is None or net.driver.cell.name != cell.name:
+            continue
+        # The user list's iterator has no __iter__ of its own, so a for loop cannot take it
+        walk = net.users.__iter__()
+        while True:
+            try:
+                user = walk.__next__()
+            except StopIteration:
+                break
+            if user.cell is not None:
+                users.append(str(user.cell.name))
+    return users
+
+
+freed = 0
+changed = True
+while changed:
+    changed = False
+    for cell_name, cell in ctx.cells:
+        region = assigned.get(cell_name)
+        if region is None or str(cell.type) != "TRELLIS_COMB":
+            continue
+        if any(connected(cell, port) for port in CLUSTER_PORTS):
+            continue
+        users = output_users(cell)
+        if users and all(assigned.get(user) != region for user in users):
+            assigned[cell_name] = None
+            freed += 1
+            changed = True
+
 # A flop goes where the LUT that drives it goes. The packer may tie the two into one slice, and a
 # pair constrained to two regions cannot be legalised (the static placer then never returns).
 moved = 0
@@ -83,6 +131,7 @@ for cell_name, cell in ctx.cells:
     cells[name][cell_type] = cells[name].get(cell_type, 0) + 1
 
 # Report and check
+print(f"floorplan: {freed} LUTs reach no cell of the region of their name and are left to the placer")
 print(f"floorplan: {moved} flops take the region of the LUT that drives them")
 errors = []
 for name, box, pattern in REGIONS:
