@@ -272,24 +272,57 @@ A channelizer is counted once, and the core has eight.
      - 121
      - 72
      - launch slot, row and address, read word select and read data
+   * - combiner
+     - 615
+     - 331
+     - host address, copy index and written flag, pass tags, the data fields of the control pipeline (its valid bits became a shift register of their own), beam sums and the metric fields beside met_valid
+   * - resolver with its serial multipliers
+     - 3,054
+     - 410
+     - per-code values, operands and guard sums, report and level fields, the store's write address and data, the data fields of the read, window and compare stages, and the multipliers' operands and products
+   * - register file
+     - 624
+     - 546
+     - command address, data and kind, and the reply status, data and kind (the host state, target and reply valid keep it)
+   * - sequencer
+     - 438
+     - 126
+     - subframe and collection tags, the collection and queued masks with their SEQ and cycle, the antenna mask and the processing SEQ, cycle and correlation timing
+   * - trace core side (``uad_trace``, core clock)
+     - 1,303
+     - 596
+     - words and their locked flags, check errors, register read data and status, the held word, the stage slots' gap flags, and the probe's point decode, pass fields, entry records and output record
+   * - SDRAM side (``uad_sdram_trace``)
+     - 778
+     - 607
+     - the controller's queued and burst address and data fields and last write kind, the reader's current address and the status word beside its valid flag
 
-The combiner, resolver, register file, sequencer, trace and SDRAM units still reset every flop.
+The combiner, resolver, sequencer and SDRAM counts come from ``proc``, ``flatten`` and ``memory_map`` of the unit's own arrays, so arrays without reset are counted as flops.
+The SDRAM writer already kept its data out of reset.
+The arithmetic divider wrapper (``tech_arith_divider``) still resets all 118 of its bits, most of what is left in the resolver.
 
-Per-unit reset registers
-~~~~~~~~~~~~~~~~~~~~~~~~
+Reset network
+~~~~~~~~~~~~~
 
-The core reset synchronizer (``u_core_reset``) drives the reset of every unit of the core domain.
-With the core parameter ``UNIT_RESET_REGS`` set, it drives one flop per unit instead (``g_unit_reset[*].g_reg``, eighteen in all: both link groups, the eight channelizers, correlator array, combiner, resolver, the core side of the USB bridge, register file, sequencer, report table and trace path), and each flop drives the reset of its unit.
-These flops are cleared asynchronously with the synchronizer and set on the next core edge after it releases, so every unit leaves the core reset one core cycle later than today and all of them on the same edge.
+The core reset synchronizer (``u_core_reset``) drives the reset of every unit of the core domain through the reset tree (``u_core_reset_tree``, wrapper ``tech_reset_tree``).
+On the FPGA the tree is a DCCA, so the reset runs on one of the global networks beside the five clocks.
+The global carries the reset active high, and the wrapper inverts it back, so synthesis folds that inversion into each flop's active-low reset and the slices' LSR inputs take the global with no LUT between.
+This matters, because nextpnr routes the loads of a global from the global wire of each tile only when they are its direct loads, and with one inverter LUT in front the reset would again be an ordinary net of 7,000 loads.
+The ASIC flow builds the same net as a buffered reset tree, and the generic wrapper is a plain net.
+
+Each reset still asserts at once and releases in the same cycle as the synchronizer, since the DCCA is a buffer with no register.
+The release then has the synchronizer's clock-to-out, the inverter and the global's delay to reach every LSR input within one core period of 17.76 ns.
+We have not checked that nextpnr times this path through the DCCA.
+
+With the core parameter ``UNIT_RESET_REGS`` set, the tree drives one flop per unit instead (``g_unit_reset[*].g_reg``, eighteen in all: both link groups, the eight channelizers, correlator array, combiner, resolver, the core side of the USB bridge, register file, sequencer, report table and trace path), and each flop drives the reset of its unit.
+These flops are cleared asynchronously with the synchronizer and set on the next core edge after it releases, so every unit leaves the core reset one core cycle later and all of them on the same edge.
 The core then leaves the board reset five core edges after both PLLs are locked rather than four, and a soft reset six cycles after the write rather than five.
-The reset of a unit still asserts at once, so a reset and the port closures of the table below keep their timing.
 The flops carry ``keep`` (``dont_touch`` in the ASIC flow), because synthesis would otherwise merge them into one.
-
-The parameter is off by default and in the FPGA build today.
-It is meant for the case where the routed wire count of the core reset stays high after the change of the previous section.
-A unit's reset flop can then be placed near its unit, and the synchronizer's net shrinks to eighteen loads.
-The other choice is a global clock network for the core reset, and the routed wire counts decide between the two.
+The parameter is off by default and in the FPGA build.
 ``make lint-core`` elaborates the core with the parameter set, and the top-level testbench builds it with ``TB_PARAMS=-GUNIT_RESET_REGS=1`` and a ``TB_BUILD`` folder of its own.
+
+The global was chosen over the registers from the routed pips of the release 3.0 run.
+About 90 % of the reset's pips led to the flops of a single unit, so one register per unit would have removed only the shared tenth and left the largest units' reset nets in general routing, while the global's loads are routed and locked before the general router starts.
 
 Verification of the distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +330,8 @@ Verification of the distribution
 A regression that starts every flop at zero cannot see a register that wrongly lost its reset, because zero is also the value that the removed reset gave.
 The checks below therefore start flops and memories at random values.
 
-* The Verilator unit benches of the channelizer, correlator array, link group, USB bridge and report table are built with ``--x-assign unique --x-initial unique`` and run with ``+verilator+rand+reset+2`` and a seed.
-  Each has a core reset in mid-traffic followed by an access in the first cycle after it.
+* The Verilator unit benches of the channelizer, correlator array, link group, USB bridge, report table, combiner, resolver, register file with the sequencer, trace unit and SDRAM side are built with ``--x-assign unique --x-initial unique`` and run with ``+verilator+rand+reset+2`` and a seed.
+  Each has a reset of its domain in mid-traffic followed by an access in the first cycle after it.
 * ``make tb-short-random`` (in ``make full``) runs the short top-level cases on a build with random initial values, with every core reset of a case landing on random state as well.
 * ``make xstate`` runs the core in four states through one processed subframe, its report and its interrupt, and ``make xstate-planted`` still fails on a flop whose reset was removed.
 * Planted faults that remove a needed reset are rows of the mutant table (operator ``drop-assignment`` on a reset line). The valid flag of the code bank's active copy without its reset is caught by ``corr-test`` at power-up, and the USB bridge's held-command flag by ``usb-test``, which resets the USB domain while a command waits at a command FIFO closed by a core reset.

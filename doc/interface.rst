@@ -419,7 +419,7 @@ Writing the same value into every bin of B[c][j][k] for every j gives one bound 
 The detector cannot check a bound against the bank, and a bound left from another bank or energy window is used as written.
 At reset every PAIR_BOUND and LEAKAGE_RATIO is 0, so there is no guard until the host writes them.
 The register file clears the pair-bound store after every core reset, which takes 1,536 core cycles (27.3 us) from the end of the reset.
-A read or write of 0x3000 to 0x3FFF (PAIR_BOUND and the unmapped rest of that page) or of COMMIT that arrives in that time is not taken from the command FIFO until the clear is done, and the commands behind it wait with it, while every other command is executed at once.
+A read or write of 0x3000 to 0x3FFF (PAIR_BOUND and the unmapped rest of that page) or of COMMIT that arrives in that time is held in the register file until the clear is done, and the commands behind it wait in the command FIFO, while every other command is executed at once.
 A PAIR_BOUND read replies one core cycle later than a code or weight read.
 The guard also sees only the enabled codes of a carrier.
 An access on a code that is in the bank but cleared in CODE_ENABLE has no excess, so its ghosts on the enabled codes are judged against the plain threshold alone, as without the guard.

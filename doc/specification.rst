@@ -801,7 +801,7 @@ The Clock and reset plan, section Reset distribution, lists the units where this
 The capture buffers are RAMs and are never cleared, so the lanes of an antenna whose buffer no window has written since power-up correlate its power-up contents.
 Such an antenna has had no valid window and is outside the antenna mask, so these lanes never reach a metric or a report, but a lane probe of the trace records them as they are.
 
-The core reset reaches each unit either straight from its synchronizer or, with the core parameter ``UNIT_RESET_REGS`` set, through one flop per unit.
+The core reset reaches each unit from its synchronizer through a reset tree, a global network on the FPGA, or, with the core parameter ``UNIT_RESET_REGS`` set, through one flop per unit behind the tree.
 Such a flop asserts together with the synchronizer and releases exactly one core cycle after it.
 Every unit then leaves the core reset on the same edge, one core cycle later than without the flops, and no unit sees another one still in reset.
 

@@ -71,6 +71,7 @@ struct Probes {
 
   const CData* cmd_valid;
   const CData* cmd_ready;
+  const CData* cmd_go;
   const CData* cmd_write;
   const SData* cmd_addr;
   const IData* cmd_wdata;
@@ -139,6 +140,7 @@ struct Probes {
 
     cmd_valid = TB_CORE(u_regfile__DOT__cmd_valid);
     cmd_ready = TB_CORE(u_regfile__DOT__cmd_ready);
+    cmd_go = TB_CORE(u_regfile__DOT__cmd_go);
     cmd_write = TB_CORE(u_regfile__DOT__cmd_write);
     cmd_addr = TB_CORE(u_regfile__DOT__cmd_addr);
     cmd_wdata = TB_CORE(u_regfile__DOT__cmd_wdata);

@@ -577,6 +577,10 @@ class Harness {
     }
   }
 
+  bool taken_write = false;
+  uint16_t taken_addr = 0;
+  uint32_t taken_wdata = 0;
+
   void core_cycle() {
     ++core_cycle_index;
     follow_trace_triggers();
@@ -589,8 +593,15 @@ class Harness {
       printf("host: %10.3f us response from the register file, %s 0x%08x\n", now_ps() * 1e-6,
              *probes->rsp_write ? "write" : "read", *probes->rsp_rdata);
     }
+    // The register file takes a command at once and executes it after its check state, by which
+    // time the port can hold the next one (a soft reset write gets no reply)
+    if (*probes->cmd_go) {
+      host.executed(taken_write, taken_addr, taken_wdata, slot_now());
+    }
     if (*probes->cmd_valid && *probes->cmd_ready) {
-      host.executed(*probes->cmd_write != 0, *probes->cmd_addr, *probes->cmd_wdata, slot_now());
+      taken_write = *probes->cmd_write != 0;
+      taken_addr = *probes->cmd_addr;
+      taken_wdata = *probes->cmd_wdata;
     }
     scoreboard.cycle(*probes, *model);
 #endif
