@@ -193,13 +193,23 @@ module uad_trace_probe #(
   logic [31:0]       lane_value;
   logic [63:0]       lane_record;
 
+  // The results are laid out flat first, because Icarus cannot index two packed levels by
+  // variables
+  logic [LANE_RECORDS-1:0][31:0] lane_values;
+
+  for (genvar col = 0; col < COLS; col++) begin : g_col
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      assign lane_values[8 * col + row] = {res_i[col][row], res_q[col][row]};
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     lane_context <= {lane_index[2:0], lane_carrier, lane_code, 6'd0, lane_pos};
     for (int col = 0; col < COLS; col++) begin
       logic [31:0] part;
       part = '0;
       for (int row = 0; row < 8; row++) begin
-        part |= lane_select[8 * col + row] ? {res_i[col][row], res_q[col][row]} : '0;
+        part |= lane_select[8 * col + row] ? lane_values[8 * col + row] : '0;
       end
       lane_part[col] <= part;
     end
