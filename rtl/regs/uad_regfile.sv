@@ -388,8 +388,15 @@ module uad_regfile #(
   end
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on, since flops may start at any value before it
+  logic requests_checked;
+
+  initial requests_checked = 1'b0;
+
   always @(posedge clk_core or negedge rst_core_n) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      requests_checked <= 1'b1;
+    end else if (requests_checked) begin
       assert (rep_rd_en == (host_state == H_EXEC && !op_write && op_target == A_REPORT))
         else $error("FAIL assert: report read request outside its command");
       assert (trace_reg_valid == (host_state == H_EXEC && op_target == A_TRACE))

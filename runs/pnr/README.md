@@ -5,6 +5,63 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Run 10: the reset tree, the register file's check state and the freed LUTs (c45464b)
+
+Commit c45464b adds five changes to run 9's design, each from its reports:
+
+* the core reset on a global network (`tech_reset_tree`, a DCCA whose active-high output reaches every LSR input with no LUT between);
+* the reset classes of the combiner, resolver, register file, sequencer, trace core side and SDRAM side;
+* the register file's check state, so that a command is taken at once and waits for the copy inside, and the copy flag no longer reaches the load enable of the command registers or `cmd_ready`;
+* the probe's entry stage, one registered record per source ahead of the output queue;
+* in the floorplan, LUTs whose outputs reach no cell of the region of their name are left to the placer (1,046 of them on this netlist).
+
+Run 9's worst paths on seeds 1 and 2 ran from the register file's and the sequencer's state through the copy flag into the command registers' load enable, by way of LUTs that Yosys had named after nets of the trace unit and the resolver, so the floorplan held them in the trace strip and the centre:
+
+    routing  3.31  4.49 Net u_core.u_regfile.cmd_write_..._TRELLIS_FF_DI_Q[2] (112,7) -> (45,8)
+       Sink u_core.u_trace_path.u_trace.reg_valid_LUT4_Z_C_LUT4_Z.D
+    routing  2.81  7.49 Net u_core.u_trace_path.u_trace.reg_valid_LUT4_Z_C[2] (45,8) -> (97,13)
+       Sink u_core.u_resolver.far_strong_TRELLIS_FF_Q_CE_..._LUT4_Z.D
+
+On seeds 3 and 4 the probe's link-event batch and source select fed the enable of its stamp and record flops through 12 LUTs.
+We cloned c45464b into an empty folder and ran `make -k -j4 pnr-seeds closure-bars`, with a CI dry run and unit runs beside it.
+Synthesis gave 52,040 LUTs, 32,921 flops, 73 block RAMs and 98 MULT18X18D.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing | closure bars |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 81.46 MHz, 44.6 % | 132.52 MHz | 149.99 MHz | 155.84 MHz | 87.46 MHz | 661 s | met |
+| 2 | 80.00 MHz, 42.0 % | 131.63 MHz | 161.24 MHz | 144.03 MHz | 85.08 MHz | 772 s | met |
+| 3 | 80.63 MHz, 43.2 % | 129.84 MHz | 157.70 MHz | 140.31 MHz | 89.30 MHz | 717 s | link B missed |
+| 4 | 78.78 MHz, 39.9 % | 132.70 MHz | 148.41 MHz | 146.16 MHz | 87.02 MHz | 643 s | met |
+| run 9, seeds 1 to 4 | 70.86 to 73.81 MHz | 126.33 to 131.08 MHz | 148.57 to 155.76 MHz | 146.78 to 163.43 MHz | 82.93 to 88.83 MHz | 849 to 2,930 s | seed 3 only |
+
+Every seed meets every clock with no hold violation listed, passes the crossing check (17,539 paths between clocks, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back, and each finished in 18 to 20 minutes from the netlist, placement included.
+`make closure-bars` passes: the committed seed and two others meet every bar.
+
+    seed      core     SDRAM    link A    link B       USB  routing s  timing  bars
+       1     81.46    132.52    149.99    155.84     87.46        661    PASS  met
+       3     80.63    129.84    157.70    140.31     89.30        717    PASS  missed: link B
+    closure-bars: PASS, committed seed and 2 others meet every bar
+
+Seed 3's link B misses its 144 MHz bar by 0.19 ns.
+Its worst path is the receiver's CRC compare of one link, from the taken word through 11 LUT levels into `crc_match`, all within tiles (10, 68) to (14, 69), with 2.02 ns of logic and 5.11 ns of routing, the hops between adjacent tiles taking 0.3 to 0.85 ns each.
+The same path gives 144.0 to 155.8 MHz on the other seeds and 184.4 MHz with the link group alone, so the cause is the depth of a one-cycle CRC check and not congestion; a CRC computed over two cycles would remove it.
+
+The core clock's worst paths are now spread over the design, each 12.3 to 12.7 ns with 1.5 to 2.8 ns of logic:
+
+| seed | worst core path |
+|---|---|
+| 1 | a link FIFO's read flag through the sequencer's subframe start (the net `subframe_start` from (18, 17) to (80, 28)) into a channelizer's clock enable |
+| 2 | the register file's command address through the code bank's shadow LUT RAM read into the reply data |
+| 3 | a channelizer's result valid through its settings take and bias shift into its rounding register |
+| 4 | the resolver's report code through its result RAM and a compare into a guard register's synchronous clear |
+
+The core reset now has 3,273 loads on the global net (3,272 flops in 2,386 to 2,415 slices) with 6,423 to 6,507 pips and one general wire, against 7,074 flops with 17,587 to 19,008 pips and 4,767 to 6,197 general wires in run 9 (`flow/net_wires.py --shared`).
+Of those flops the register file and sequencer hold 1,038 (their settings), the channelizers 782, the trace core side 469 and the resolver 342.
+The whole design routes with 352,583 to 363,761 general wires, against 358,479 to 364,597 in run 9.
+The placement of seed 1 is in `placement-run10-seed1.png` (regions in cyan).
+
+Not checked in this run: whether nextpnr times the reset release through the DCCA (no path ending at an LSR input is in the reports), and the effect of each of the five changes alone.
+
 ## Run 9: the release 4 design on four seeds (3c8cacf)
 
 Commit 3c8cacf holds the floor jump, the 64-bit pair-bound stores, the reset classes of the channelizer, correlator, link framer, USB bridge and report table, the registered combiner weight compare, the registered snapshot inputs and the registered PAIR_BOUND host read, with the floorplan of release 3.0 (the bounds region kept) and `PNR_TIMEOUT` back at 5,400 s.
