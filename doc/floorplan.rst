@@ -115,6 +115,11 @@ The link groups and the raw stages are the only units that we move far from wher
 Cells are matched by instance name below the top (for example ``(^|\.)u_sdram_trace\.``), so a wrapper instance around the trace path keeps its cells in their regions.
 Pads, I/O logic, PLLs and clock buffers have fixed sites and are skipped.
 
+Yosys names a LUT after a net near it, and that net can belong to another unit, so a name alone can pull a LUT into a region that it does not serve.
+In run 9 of the place-and-route record, LUTs of the register file's command logic carried names of the trace unit and the resolver, sat in the trace strip and the centre, and put two crossings of the device into one core cycle.
+A LUT whose outputs reach no cell of the region of its name is therefore left to the placer, and the script repeats this until no such LUT is left (1,046 LUTs on the netlist of run 10).
+Carry chains and LUT RAM are not freed, because their cells must stay together.
+
 A flop takes the region of the LUT that drives its data input, even when its own name belongs to another unit or to none.
 The packer may put such a pair into one slice, and a pair whose halves are constrained to two regions can never be legalised.
 The static placer's legaliser then keeps searching and never returns.
