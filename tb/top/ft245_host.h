@@ -117,6 +117,11 @@ class Ft245Host {
   }
 
   bool idle() const { return tx_.empty() && sent_.empty() && executed_.empty(); }
+
+  // A byte is ready for the bridge, whether or not this cycle's random stall holds RXF# high
+  bool byte_queued() const {
+    return !tx_.empty() && sim_time_us() >= hold_until_us && !(tx_.front().gated && gate_closed);
+  }
   size_t outstanding() const { return unsent_.size() + sent_.size() + executed_.size(); }
 
   // Transfers happen on the rising edge, with the pins as the device drove them before it

@@ -323,6 +323,7 @@ class Harness {
     }
     if (usb_rise) {
       host_byte_taken = !host.rxf_n && !pins.rd_n;
+      host_stalled = host.rxf_n && host.byte_queued();
       host.before_rise(pins, usb_in_reset());
     }
 
@@ -1166,9 +1167,11 @@ class Harness {
     command.has_expect_data = false;
   }
 
-  // First access after a reset. A host command queued during the reset keeps RXF# low, so the
-  // bridge finds a byte waiting in its first cycle and the register file gets the command as soon
-  // as the FIFO handshake reopens the port. Both distances are measured from the domain's release.
+  // First access after a reset. A host command queued during the reset keeps a byte ready, so the
+  // bridge finds it in its first cycle and the register file gets the command as soon as the FIFO
+  // handshake reopens the port. Both distances are measured from the domain's release. On the USB
+  // side the cycles in which the host's random stall holds RXF# high are not counted, because they
+  // are the host's choice and vary with the timing of everything before the reset.
   struct FirstAccess {
     bool armed = false;
     int edges = 0;        // clock edges since the domain left reset
@@ -1183,7 +1186,7 @@ class Harness {
   void usb_edge_watch() {
 #ifndef TB_NETLIST
     bool released = *probes->usb_reset_n != 0;
-    if (released && !usb_rst_seen) first_usb = {true, 0, !host.rxf_n, -1};
+    if (released && !usb_rst_seen) first_usb = {true, 0, host.byte_queued(), -1};
     usb_rst_seen = released;
     FirstAccess& watch = first_usb;
     if (!watch.armed) return;
@@ -1192,7 +1195,7 @@ class Harness {
       report_first("usb", watch, "USB");
       watch.armed = false;
     }
-    ++watch.edges;
+    if (watch.edges == 0 || !host_stalled) ++watch.edges;
 #endif
   }
 
@@ -1232,6 +1235,7 @@ class Harness {
   }
 
   bool host_byte_taken = false;
+  bool host_stalled = false;
 
   // Byte-triggered actions, to land a reset or a clock stop inside a reply
   struct ByteAction {
