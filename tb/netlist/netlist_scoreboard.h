@@ -24,6 +24,15 @@ class Scoreboard {
   std::array<uint64_t, 8> overflow_events{};
   int largest_lane = 0;
 
+  // The case language's expect_overrun needs the lane taps, so the netlist build refuses it
+  struct Overrun {
+    uint32_t seq = 0;
+    int carrier = -1;
+    int from = -1;
+    bool judged = false;
+  };
+  Overrun overrun;
+
   void reset(uad::Detector&) {}
   void finish(uad::Detector&) {}
 };

@@ -1606,6 +1606,9 @@ class Scenario {
       harness.guard_carrier = int(arg(line, "carrier", 2));
       harness.guard_cols = int(arg(line, "cols", 0));
     } else if (line.command == "expect_overrun") {
+#ifdef TB_NETLIST
+      throw std::runtime_error("expect_overrun needs the lane taps of the RTL build");
+#endif
       // The first position that may differ holds at the lane count `cols`, at another any may
       auto& overrun = harness.scoreboard.overrun;
       overrun.seq = uint32_t(required(line, "seq"));
