@@ -10,9 +10,23 @@ signals and does not know which device it runs on.
 The PLLs (`uad_fpga_clocks`) and their settings, and the domain that each clock feeds, are in the
 clock and reset plan, section Clocks.
 
-In the release 3.0 run at 08f9cc2 every clock meets its target on all four seeds, with no hold
-violation listed and the PLL read-back passing. The figures per seed are in the place-and-route
-record, section Release run of release 3.0 at 08f9cc2.
+In the release 4.0 run at 252ea4f (`make -k -j10 full MC_THREADS=6`) every clock meets its
+target on all four seeds of `make pnr-seeds`, with no hold violation listed and the PLL read-back
+passing. The place-and-route record has no section on this run, so the maximum frequencies that
+each seed's timing summary gives are listed below in MHz.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core (`clk_core`) | 56.32 | 75.98 | 68.98 | 73.99 | 80.15 |
+| SDRAM (`clk_sdram`) | 100 | 129.75 | 128.27 | 128.50 | 133.01 |
+| USB (`usb_clkout`) | 60 | 93.48 | 88.87 | 86.36 | 93.44 |
+| link A (`link_clk_p[0]`) | 120 | 167.34 | 153.19 | 143.78 | 164.18 |
+| link B (`link_clk_p[1]`) | 120 | 155.47 | 159.21 | 143.27 | 155.88 |
+| reference (`clk_ref`) | 10 | 1282.05 | 1282.05 | 1270.65 | 1283.70 |
+
+`make closure-bars` fails in the same run, because only seed 4 beside the committed seed meets
+every bar. Seed 2 keeps 22.5 % on the core clock against the 30 % bar, and both link clocks of
+seed 3 stay below 144 MHz.
 
 ## Clock-domain crossings
 
