@@ -51,16 +51,17 @@ bound, beside a 6.93 ns status path that meets its own loose bound in the same c
 report without the detailed section, and on a table whose FIFO acknowledge row allows one 10 ns
 period of its receiving clock although the acknowledge leaves on the 6.67 ns clock. These
 figures are from `make crossings-test` on the working tree on top of d482b8f, where the run
-took 29 s. The release 3.0 run does not include `make crossings-test`, so they were not repeated
-there.
+took 29 s. The release runs do not include `make crossings-test`, so they were not repeated in
+the release 4.0 run either.
 
-In the release 3.0 run at 08f9cc2 the check passes on all four seeds. Each of them has 17,503
+In the release 4.0 run at 252ea4f the check passes on all four seeds. Each of them has 17,539
 paths between clocks, none unlisted, and none of the 14 pointer bounds above the shorter period.
-The slowest pointer path is in the trace record FIFO on every seed, at 3.42 ns on seed 1 and
-3.52 ns on seeds 2 to 4, against its bound of 10 ns. With every pointer row bounded by its
-receiving period instead, as in the crossing table before d482b8f, the seed 1 netlist of the
-working tree on top of 1cb0c8a failed on 7 of the 14 pointer rows. That comparison was not
-repeated on the release 3.0 netlists.
+The slowest pointer path is in the trace record FIFO on every seed, against its bound of 10 ns:
+3.53 ns on seed 1 (request), 3.52 ns on seed 2 (acknowledge) and 3.50 ns on seeds 3 and 4
+(request). With every pointer row bounded by its receiving period instead, as in the crossing
+table before d482b8f, the routed seed 1 netlist of the same run fails on 7 of the 14 pointer
+rows. We checked this by running `flow/crossings.py` on that netlist against a copy of the table
+with those seven bounds changed. The same netlist passes against the table as committed.
 
 ## SDRAM I/O budget
 
