@@ -79,11 +79,13 @@ cell on the same clock network, so most of their delay cancels and only the skew
 counts. `make sdram-io` places the unit alone on its real pins (seed 1, at 9184cac), and all 55
 SDRAM pins and the clock pin get their registers in the I/O logic (56 IOLOGIC components in the
 log). The one fabric path at the pins is the DQ output enable, which routes in 3.95 ns there (path
-to `g_dq[31].u_pad.T`). The release 3.0 run does not include `make sdram-io`, so that figure was
-not repeated. In the whole design of the release 3.0 run at 08f9cc2 the same path (to
-`g_sdram_dq[31].u_pad.T`) takes 4.19 to 4.84 ns on seeds 1 to 4, and the slowest of the 32 DQ
-pads is `g_sdram_dq[29]` on seed 1 at 4.91 ns. The enable rises a cycle before the first write
-word and falls a cycle after the last, so it has a full cycle of slack.
+to `g_dq[31].u_pad.T`). The release 4.0 run does not include `make sdram-io`, so that figure was
+not repeated. In the whole design of the release 4.0 run at 252ea4f, nextpnr's detailed timing
+report puts the worst arrival of the same path (at `g_sdram_dq[31].u_pad.T`) at 4.27 to 4.70 ns
+on seeds 1 to 4. The slowest of the 32 DQ pads is `g_sdram_dq[28]` on seed 3 at 4.85 ns, which
+is also the worst path from the SDRAM clock to a pad that nextpnr reports on that seed. The
+enable rises a cycle before the first write word and falls a cycle after the last, so it has a
+full cycle of slack.
 
 | SDRAM item | value | source |
 |---|---|---|
@@ -149,7 +151,7 @@ report the paths inside the I/O cell or the clock insertion delay.
 | input register setup, hold | 0.1 ns | 0.0 ns | assumed |
 | output register clock to pad, LVCMOS33 | 1.5 ns | 3.0 ns | assumed |
 | output buffer enable or disable | | 3.0 ns | assumed |
-| bus enable flop to pad T, routed | | 2.83 ns | nextpnr, release 3.0 run at 08f9cc2 (2.53 to 2.83 ns on seeds 1 to 4) |
+| bus enable flop to pad T, routed | | 2.74 ns | nextpnr, release 4.0 run at 252ea4f (2.53 to 2.74 ns on seeds 1 to 4) |
 
 Inputs. The byte launched at one edge arrives at the input register at most 7.2 + 0.5 + 1.0 +
 3.6 = 12.3 ns after that edge, while the next edge reaches the register at least 16.67 + 0.4 +
@@ -167,27 +169,28 @@ CLKOUT edge, and its value reaches the FT232H 5.3 ns to 7.5 ns after that edge. 
 at the same edge is 5.3 ns. This is still the tightest external path of the design, but it no
 longer depends on where the bridge is placed.
 
-Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.83 + 3.0 = 9.83 ns after the
+Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.74 + 3.0 = 9.74 ns after the
 edge that sets it. The bridge raises it one clock after OE# has gone high at the FT232H, and OE#
 goes low again only one clock after the enable has fallen, so either side has 16.67 ns plus the
 launch time before the other one drives. The same clock lies between the enable and the first
 WR#, and between the last WR# and the enable falling.
 
-In the release 3.0 run at 08f9cc2 all 14 USB pads have their registers in the I/O logic on seeds
-1 to 4. Each seed has 14 SIOLOGIC cells. Ten of them (the eight data pins, RXF# and TXE#) hold the
-input register with a delay value of 127, the eight data pins hold the output register as well,
-and RD#, WR#, OE# and SIWU# hold only their output register. None of the 109 flops that synthesis
-marks for an I/O cell is left in the fabric. The 64 IOLOGIC cells of each seed are the 55 SDRAM
-pins, the SDRAM clock pin and the eight link data pins.
+In the release 4.0 run at 252ea4f all 14 USB pads have their registers in the I/O logic on seeds
+1 to 4, as read from each seed's routed netlist. Each seed has 14 SIOLOGIC cells. Ten of them
+(the eight data pins, RXF# and TXE#) hold the input register with a delay value of 127, the eight
+data pins hold the output register as well, and RD#, WR#, OE# and SIWU# hold only their output
+register. None of the 109 flops that synthesis marks for an I/O cell (`syn_useioff`) is left in
+the fabric. The 64 IOLOGIC cells of each seed are the 55 SDRAM pins, the SDRAM clock pin and the
+eight link data pins.
 
-Every register-to-register path of the USB clock meets 60 MHz in that run, at 78.46 to 82.32 MHz.
+Every register-to-register path of the USB clock meets 60 MHz in that run, at 86.36 to 93.48 MHz.
 The critical path starts at the TXE# input register on every seed and passes the byte counter of
-the reply (`tx_index_after`) before it ends at the OE# output register on seeds 1 and 2 (12.15 ns
-and 12.75 ns), at the output register of `usb_d[1]` on seed 3 (12.50 ns) and at the WR# output
-register on seed 4 (12.54 ns). The slowest output path of the layout before the pins moved into I/O
-registers at 4beacfa (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. nextpnr's
-cross-domain reports give 0.94 to 1.12 ns from the USB clock to the core and 1.51 to 1.76 ns the
-other way, and the bus enable reaches the data pads' T inputs in at most 2.83 ns (seed 1), the
+the reply (the carry chain of `tx_index_after`) before it ends at the output register of a data
+pin: `usb_d[0]` on seeds 1 and 4 (10.70 ns on both), `usb_d[1]` on seed 2 (11.25 ns) and
+`usb_d[2]` on seed 3 (11.58 ns). The slowest output path of the layout before the pins moved into
+I/O registers at 4beacfa (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. nextpnr's
+cross-domain reports give 0.94 to 1.14 ns from the USB clock to the core and 1.59 to 1.97 ns the
+other way, and the bus enable reaches the data pads' T inputs in at most 2.74 ns (seed 1), the
 figure used above.
 
 Every assumed figure of this budget must be replaced by the FT232H and ECP5 data sheet values
