@@ -265,14 +265,15 @@ margin than that, or does not qualify the mode at 240 Mb/s, each receiver has to
 delay (`DELAYF`) in a training mode before lock, which is not built. nextpnr does not time the
 paths inside the I/O logic or the clock insertion delay, so no routed run checks this budget.
 The `IDDRX1F` outputs and everything after them are fabric paths of the link clock and are
-timed by nextpnr. In the release 3.0 run at 08f9cc2 the 16 outputs reach their first flops
-(`history` in `uad_link_rx`) at most 2.21 ns after the clock edge (seed 4, with 2.14, 1.91 and
-1.95 ns on seeds 1 to 3), well within the 8.33 ns period, and both link clocks meet 120 MHz on every
-seed (section Clocks). `make synth pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED
-and DEL_VALUE 39, one on each link data pin, each feeding the `IDDRX1F` of its pin, and the pack
-log connects each of them to its pin's I/O logic. The synthesized netlist of the release 3.0 run
-has the same eight, and on seeds 1 to 4 the routed IOLOGIC of each link data pin holds its
-`IDDRX1F` with a delay value of 39.
+timed by nextpnr. In the release 4.0 run at 252ea4f the 16 outputs reach their first flops
+(`history` in `uad_link_rx`) at most 2.20 ns after the clock edge (seed 4, with 2.15, 1.82 and
+1.85 ns on seeds 1 to 3, worst arrivals in nextpnr's detailed timing report), well within the
+8.33 ns period, and both link clocks meet 120 MHz on every seed (section Clocks). `make synth
+pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED and DEL_VALUE 39, one on each
+link data pin, each feeding the `IDDRX1F` of its pin, and the pack log connects each of them to
+its pin's I/O logic. The synthesized netlist of the release 4.0 run has the same eight, the pack
+log of every seed connects each of them to its pin's I/O logic, and on seeds 1 to 4 the routed
+IOLOGIC of each link data pin holds its `IDDRX1F` with a delay value of 39.
 
 ## Resets
 
