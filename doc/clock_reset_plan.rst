@@ -518,10 +518,10 @@ the next one leaves and the receiver never sees two steps in flight. The link FI
 path from the 120 MHz link clock into the core, for example, is bounded by the 8.33 ns link
 period and not by the 17.76 ns core period. The snapshot request and answer are single toggles
 that do not change again until they are answered, so they keep one receiving period. In the
-release run of release 3.0 at 08f9cc2 every seed meets every row, with 17,503 paths between
-clocks, none unlisted, and the slowest pointer path in the trace record FIFO at 3.42 to 3.52 ns
-(against 10 ns). The first run at 56.32 MHz (seed 1, working tree on top of 1cb0c8a) had 1.49 ns
-there.
+release run of release 4.0 at 252ea4f every seed meets every row, with 17,539 paths between
+clocks, none unlisted, and the slowest pointer path in the trace record FIFO at 3.50 to 3.53 ns
+(against 10 ns), as the crossing check reports for each seed. The first run at 56.32 MHz (seed 1,
+working tree on top of 1cb0c8a) had 1.49 ns there.
 
 A single toggle or level that only has to be seen at all (the clock toggles, the close toggle,
 the burst level and the reset requests) has the specification's latency as its bound. The
