@@ -168,6 +168,7 @@ These are the results of ``make pll-check`` on the working tree on top of commit
 Every seed of ``make pnr-seeds`` runs the same check on its own compressed bitstream, and a seed whose bitstream fails it fails too.
 On the same tree, seed 1 of the whole design placed PLL C at the lower left site as well and passed the check with the same dividers.
 A stand-in for nextpnr that returned that seed's results with FEEDBK_PATH CLKOP made the seed fail.
+In the release 4.0 run at 252ea4f all four seeds placed PLL C at the lower left site (``EHXPLL_LL``) and passed the read-back of their own bitstreams with the same dividers.
 
 A pass shows that the bitstream programs PLL C for 56.32 MHz from an 80 MHz input with internal feedback from CLKOS.
 PLL B is not read back, so the 80 MHz input rests on its settings.
