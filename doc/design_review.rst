@@ -304,7 +304,7 @@ Where a row is still open or its target is missed, the README lists it among the
      - The crossing check could pass with a crossing unmeasured: nextpnr lists one worst path per pair of clocks, so on the USB-to-core pair a 30 ns path of the trace-read close toggle (bound 133 ns) hides a 25 ns command FIFO pointer path (bound 19.53 ns), the link FIFO's LUT RAM is not timed from write clock to read data, and a new unsynchronized flop into an existing pair hides in its row.
      - Every crossing is named by its launch and capture cells in the clock and reset plan (section Crossings) with its own bound. ``flow/crossings.py`` follows every net of the routed netlist from flops and RAMs of one clock to flops and RAMs of another and judges each capture pin against its row. It fails on a listed crossing with no path, a path over its bound, a path on no row, or a report without nextpnr's per-endpoint section. LUT RAM reads, the snapshot copy and the board reset release are bounded by argument in the same section.
      - crossings-test in CI (passes on a clean two-clock design, fails on a planted unsynchronized flop, on a toggle routed over its bound and on a report without the detailed section); the check on every seed of pnr-seeds.
-     - passes in CI; in the release run at 07d9726 every seed of pnr-seeds passes with 17,503 paths between clocks, none unlisted, each within its bound (place-and-route record)
+     - passes in CI; in the release 4.0 run at 252ea4f every seed of pnr-seeds passes with 17,539 paths between clocks, none unlisted, each within its bound (the crossing check's report of each seed)
    * - C2
      - serious
      - The netlist smoke run has no models for four primitives: the installed cell library declares MULT18X18D, IDDRX1F, ODDRX1F and DELAYG only as black boxes, so the first host byte never passes its DELAYG, no register is written and every channelizer product is undefined.
@@ -316,13 +316,13 @@ Where a row is still open or its target is missed, the README lists it among the
      - The report clock is the core clock with an enable on the FPGA, so its three crossings never appear in the routed report, and a rule that fails on a missing crossing would fail every run or need an unstated exemption.
      - The crossing table maps the report clock to the core clock net and marks its three crossings as one clock, with that reason. The check confirms that their cells exist, reach each other and sit on the core clock, and nextpnr times them as core paths.
      - The crossing check's table and its run on every routed seed.
-     - passes on all four seeds of the release run at 07d9726, with the three report crossings found as one clock (203, 268 and 453 paths)
+     - passes on all four seeds of the release 4.0 run at 252ea4f, with the three report crossings found as one clock (137, 170 and 322 paths on every seed)
    * - C4
      - moderate
      - A trained-delay fallback could not start at lock: with a steady hold failure on the falling-edge bits every bit is a copy of the next one, the idle word never matches, lock never comes, and training tied to lock never runs.
      - The link format fixes a centre-aligned launch with a stated window, duty cycle and skew, every data pin passes a DELAYG in SCLK_CENTERED mode, and the budget leaves every bit a positive margin, so no training is built. If the data sheet's figures prove worse, training must run in its own mode before lock and again after every group reset.
      - Link input budget in the FPGA notes; pin-plan-check fails when a link data pin loses its centred delay.
-     - margins positive on assumed data sheet figures, listed in the README; the release netlist at 07d9726 has a DELAYG in SCLK_CENTERED mode with 39 taps on all eight link data pins, and pin-plan-check passes in CI at cdbe3ae
+     - margins positive on assumed data sheet figures, listed in the README; the synthesized netlist of the release 4.0 run at 252ea4f has a DELAYG in SCLK_CENTERED mode with 39 taps on all eight link data pins, each feeding its pin's IDDRX1F, and pin-plan-check passes in CI at cdbe3ae
    * - C5
      - moderate
      - A 45/55 forwarded clock moves the falling edge by 0.42 ns, which turned 0.3 ns of margin into -0.12 ns on every falling-edge bit, and the bitstream holds a tap count (DEL_VALUE), not a mode, so setup and hold hold only for the delay they were measured with.
