@@ -168,6 +168,7 @@ These are the results of ``make pll-check`` on the working tree on top of commit
 Every seed of ``make pnr-seeds`` runs the same check on its own compressed bitstream, and a seed whose bitstream fails it fails too.
 On the same tree, seed 1 of the whole design placed PLL C at the lower left site as well and passed the check with the same dividers.
 A stand-in for nextpnr that returned that seed's results with FEEDBK_PATH CLKOP made the seed fail.
+In the release 4.0 run at 252ea4f all four seeds placed PLL C at the lower left site (``EHXPLL_LL``) and passed the read-back of their own bitstreams with the same dividers.
 
 A pass shows that the bitstream programs PLL C for 56.32 MHz from an 80 MHz input with internal feedback from CLKOS.
 PLL B is not read back, so the 80 MHz input rests on its settings.
@@ -518,10 +519,10 @@ the next one leaves and the receiver never sees two steps in flight. The link FI
 path from the 120 MHz link clock into the core, for example, is bounded by the 8.33 ns link
 period and not by the 17.76 ns core period. The snapshot request and answer are single toggles
 that do not change again until they are answered, so they keep one receiving period. In the
-release run of release 3.0 at 08f9cc2 every seed meets every row, with 17,503 paths between
-clocks, none unlisted, and the slowest pointer path in the trace record FIFO at 3.42 to 3.52 ns
-(against 10 ns). The first run at 56.32 MHz (seed 1, working tree on top of 1cb0c8a) had 1.49 ns
-there.
+release run of release 4.0 at 252ea4f every seed meets every row, with 17,539 paths between
+clocks, none unlisted, and the slowest pointer path in the trace record FIFO at 3.50 to 3.53 ns
+(against 10 ns), as the crossing check reports for each seed. The first run at 56.32 MHz (seed 1,
+working tree on top of 1cb0c8a) had 1.49 ns there.
 
 A single toggle or level that only has to be seen at all (the clock toggles, the close toggle,
 the burst level and the reset requests) has the specification's latency as its bound. The

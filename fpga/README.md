@@ -10,9 +10,23 @@ signals and does not know which device it runs on.
 The PLLs (`uad_fpga_clocks`) and their settings, and the domain that each clock feeds, are in the
 clock and reset plan, section Clocks.
 
-In the release 3.0 run at 08f9cc2 every clock meets its target on all four seeds, with no hold
-violation listed and the PLL read-back passing. The figures per seed are in the place-and-route
-record, section Release run of release 3.0 at 08f9cc2.
+In the release 4.0 run at 252ea4f (`make -k -j10 full MC_THREADS=6`) every clock meets its
+target on all four seeds of `make pnr-seeds`, with no hold violation listed and the PLL read-back
+passing. The place-and-route record has no section on this run, so the maximum frequencies that
+each seed's timing summary gives are listed below in MHz.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core (`clk_core`) | 56.32 | 75.98 | 68.98 | 73.99 | 80.15 |
+| SDRAM (`clk_sdram`) | 100 | 129.75 | 128.27 | 128.50 | 133.01 |
+| USB (`usb_clkout`) | 60 | 93.48 | 88.87 | 86.36 | 93.44 |
+| link A (`link_clk_p[0]`) | 120 | 167.34 | 153.19 | 143.78 | 164.18 |
+| link B (`link_clk_p[1]`) | 120 | 155.47 | 159.21 | 143.27 | 155.88 |
+| reference (`clk_ref`) | 10 | 1282.05 | 1282.05 | 1270.65 | 1283.70 |
+
+`make closure-bars` fails in the same run, because only seed 4 beside the committed seed meets
+every bar. Seed 2 keeps 22.5 % on the core clock against the 30 % bar, and both link clocks of
+seed 3 stay below 144 MHz.
 
 ## Clock-domain crossings
 
@@ -37,16 +51,17 @@ bound, beside a 6.93 ns status path that meets its own loose bound in the same c
 report without the detailed section, and on a table whose FIFO acknowledge row allows one 10 ns
 period of its receiving clock although the acknowledge leaves on the 6.67 ns clock. These
 figures are from `make crossings-test` on the working tree on top of d482b8f, where the run
-took 29 s. The release 3.0 run does not include `make crossings-test`, so they were not repeated
-there.
+took 29 s. The release runs do not include `make crossings-test`, so they were not repeated in
+the release 4.0 run either.
 
-In the release 3.0 run at 08f9cc2 the check passes on all four seeds. Each of them has 17,503
+In the release 4.0 run at 252ea4f the check passes on all four seeds. Each of them has 17,539
 paths between clocks, none unlisted, and none of the 14 pointer bounds above the shorter period.
-The slowest pointer path is in the trace record FIFO on every seed, at 3.42 ns on seed 1 and
-3.52 ns on seeds 2 to 4, against its bound of 10 ns. With every pointer row bounded by its
-receiving period instead, as in the crossing table before d482b8f, the seed 1 netlist of the
-working tree on top of 1cb0c8a failed on 7 of the 14 pointer rows. That comparison was not
-repeated on the release 3.0 netlists.
+The slowest pointer path is in the trace record FIFO on every seed, against its bound of 10 ns:
+3.53 ns on seed 1 (request), 3.52 ns on seed 2 (acknowledge) and 3.50 ns on seeds 3 and 4
+(request). With every pointer row bounded by its receiving period instead, as in the crossing
+table before d482b8f, the routed seed 1 netlist of the same run fails on 7 of the 14 pointer
+rows. We checked this by running `flow/crossings.py` on that netlist against a copy of the table
+with those seven bounds changed. The same netlist passes against the table as committed.
 
 ## SDRAM I/O budget
 
@@ -64,11 +79,13 @@ cell on the same clock network, so most of their delay cancels and only the skew
 counts. `make sdram-io` places the unit alone on its real pins (seed 1, at 9184cac), and all 55
 SDRAM pins and the clock pin get their registers in the I/O logic (56 IOLOGIC components in the
 log). The one fabric path at the pins is the DQ output enable, which routes in 3.95 ns there (path
-to `g_dq[31].u_pad.T`). The release 3.0 run does not include `make sdram-io`, so that figure was
-not repeated. In the whole design of the release 3.0 run at 08f9cc2 the same path (to
-`g_sdram_dq[31].u_pad.T`) takes 4.19 to 4.84 ns on seeds 1 to 4, and the slowest of the 32 DQ
-pads is `g_sdram_dq[29]` on seed 1 at 4.91 ns. The enable rises a cycle before the first write
-word and falls a cycle after the last, so it has a full cycle of slack.
+to `g_dq[31].u_pad.T`). The release 4.0 run does not include `make sdram-io`, so that figure was
+not repeated. In the whole design of the release 4.0 run at 252ea4f, nextpnr's detailed timing
+report puts the worst arrival of the same path (at `g_sdram_dq[31].u_pad.T`) at 4.27 to 4.70 ns
+on seeds 1 to 4. The slowest of the 32 DQ pads is `g_sdram_dq[28]` on seed 3 at 4.85 ns, which
+is also the worst path from the SDRAM clock to a pad that nextpnr reports on that seed. The
+enable rises a cycle before the first write word and falls a cycle after the last, so it has a
+full cycle of slack.
 
 | SDRAM item | value | source |
 |---|---|---|
@@ -134,7 +151,7 @@ report the paths inside the I/O cell or the clock insertion delay.
 | input register setup, hold | 0.1 ns | 0.0 ns | assumed |
 | output register clock to pad, LVCMOS33 | 1.5 ns | 3.0 ns | assumed |
 | output buffer enable or disable | | 3.0 ns | assumed |
-| bus enable flop to pad T, routed | | 2.83 ns | nextpnr, release 3.0 run at 08f9cc2 (2.53 to 2.83 ns on seeds 1 to 4) |
+| bus enable flop to pad T, routed | | 2.74 ns | nextpnr, release 4.0 run at 252ea4f (2.53 to 2.74 ns on seeds 1 to 4) |
 
 Inputs. The byte launched at one edge arrives at the input register at most 7.2 + 0.5 + 1.0 +
 3.6 = 12.3 ns after that edge, while the next edge reaches the register at least 16.67 + 0.4 +
@@ -152,27 +169,28 @@ CLKOUT edge, and its value reaches the FT232H 5.3 ns to 7.5 ns after that edge. 
 at the same edge is 5.3 ns. This is still the tightest external path of the design, but it no
 longer depends on where the bridge is placed.
 
-Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.83 + 3.0 = 9.83 ns after the
+Bus turnaround. The enable reaches the pads at most 0.5 + 3.5 + 2.74 + 3.0 = 9.74 ns after the
 edge that sets it. The bridge raises it one clock after OE# has gone high at the FT232H, and OE#
 goes low again only one clock after the enable has fallen, so either side has 16.67 ns plus the
 launch time before the other one drives. The same clock lies between the enable and the first
 WR#, and between the last WR# and the enable falling.
 
-In the release 3.0 run at 08f9cc2 all 14 USB pads have their registers in the I/O logic on seeds
-1 to 4. Each seed has 14 SIOLOGIC cells. Ten of them (the eight data pins, RXF# and TXE#) hold the
-input register with a delay value of 127, the eight data pins hold the output register as well,
-and RD#, WR#, OE# and SIWU# hold only their output register. None of the 109 flops that synthesis
-marks for an I/O cell is left in the fabric. The 64 IOLOGIC cells of each seed are the 55 SDRAM
-pins, the SDRAM clock pin and the eight link data pins.
+In the release 4.0 run at 252ea4f all 14 USB pads have their registers in the I/O logic on seeds
+1 to 4, as read from each seed's routed netlist. Each seed has 14 SIOLOGIC cells. Ten of them
+(the eight data pins, RXF# and TXE#) hold the input register with a delay value of 127, the eight
+data pins hold the output register as well, and RD#, WR#, OE# and SIWU# hold only their output
+register. None of the 109 flops that synthesis marks for an I/O cell (`syn_useioff`) is left in
+the fabric. The 64 IOLOGIC cells of each seed are the 55 SDRAM pins, the SDRAM clock pin and the
+eight link data pins.
 
-Every register-to-register path of the USB clock meets 60 MHz in that run, at 78.46 to 82.32 MHz.
+Every register-to-register path of the USB clock meets 60 MHz in that run, at 86.36 to 93.48 MHz.
 The critical path starts at the TXE# input register on every seed and passes the byte counter of
-the reply (`tx_index_after`) before it ends at the OE# output register on seeds 1 and 2 (12.15 ns
-and 12.75 ns), at the output register of `usb_d[1]` on seed 3 (12.50 ns) and at the WR# output
-register on seed 4 (12.54 ns). The slowest output path of the layout before the pins moved into I/O
-registers at 4beacfa (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. nextpnr's
-cross-domain reports give 0.94 to 1.12 ns from the USB clock to the core and 1.51 to 1.76 ns the
-other way, and the bus enable reaches the data pads' T inputs in at most 2.83 ns (seed 1), the
+the reply (the carry chain of `tx_index_after`) before it ends at the output register of a data
+pin: `usb_d[0]` on seeds 1 and 4 (10.70 ns on both), `usb_d[1]` on seed 2 (11.25 ns) and
+`usb_d[2]` on seed 3 (11.58 ns). The slowest output path of the layout before the pins moved into
+I/O registers at 4beacfa (5.75 ns from a fabric flop to `usb_rd_n`) no longer exists. nextpnr's
+cross-domain reports give 0.94 to 1.14 ns from the USB clock to the core and 1.59 to 1.97 ns the
+other way, and the bus enable reaches the data pads' T inputs in at most 2.74 ns (seed 1), the
 figure used above.
 
 Every assumed figure of this budget must be replaced by the FT232H and ECP5 data sheet values
@@ -247,14 +265,15 @@ margin than that, or does not qualify the mode at 240 Mb/s, each receiver has to
 delay (`DELAYF`) in a training mode before lock, which is not built. nextpnr does not time the
 paths inside the I/O logic or the clock insertion delay, so no routed run checks this budget.
 The `IDDRX1F` outputs and everything after them are fabric paths of the link clock and are
-timed by nextpnr. In the release 3.0 run at 08f9cc2 the 16 outputs reach their first flops
-(`history` in `uad_link_rx`) at most 2.21 ns after the clock edge (seed 4, with 2.14, 1.91 and
-1.95 ns on seeds 1 to 3), well within the 8.33 ns period, and both link clocks meet 120 MHz on every
-seed (section Clocks). `make synth pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED
-and DEL_VALUE 39, one on each link data pin, each feeding the `IDDRX1F` of its pin, and the pack
-log connects each of them to its pin's I/O logic. The synthesized netlist of the release 3.0 run
-has the same eight, and on seeds 1 to 4 the routed IOLOGIC of each link data pin holds its
-`IDDRX1F` with a delay value of 39.
+timed by nextpnr. In the release 4.0 run at 252ea4f the 16 outputs reach their first flops
+(`history` in `uad_link_rx`) at most 2.20 ns after the clock edge (seed 4, with 2.15, 1.82 and
+1.85 ns on seeds 1 to 3, worst arrivals in nextpnr's detailed timing report), well within the
+8.33 ns period, and both link clocks meet 120 MHz on every seed (section Clocks). `make synth
+pack` at ea069aa shows eight `DELAYG` with DEL_MODE SCLK_CENTERED and DEL_VALUE 39, one on each
+link data pin, each feeding the `IDDRX1F` of its pin, and the pack log connects each of them to
+its pin's I/O logic. The synthesized netlist of the release 4.0 run has the same eight, the pack
+log of every seed connects each of them to its pin's I/O logic, and on seeds 1 to 4 the routed
+IOLOGIC of each link data pin holds its `IDDRX1F` with a delay value of 39.
 
 ## Resets
 
