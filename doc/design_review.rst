@@ -310,7 +310,7 @@ Where a row is still open or its target is missed, the README lists it among the
      - The netlist smoke run has no models for four primitives: the installed cell library declares MULT18X18D, IDDRX1F, ODDRX1F and DELAYG only as black boxes, so the first host byte never passes its DELAYG, no register is written and every channelizer product is undefined.
      - The project's own simulation models of these cells for exactly the parameter sets in the netlist, each tested against the RTL operator it replaces, and the PLLs replaced by ideal clocks, all stated in the netlist record.
      - netlist-smoke in the full-size target, with its case tests/cases/netlist/smoke.txt, and netlist-cells (each cell model against its RTL operator, with a planted parameter and a planted behaviour per cell).
-     - passes in the release run at 07d9726, outside CI (5.83 ms simulated, every compared register and report read bit exact against the model and the trace read-back checked). In the release 4.0 run at 252ea4f netlist-cells passes with 297,135 checks and all eleven planted faults caught, but the netlist simulator does not build, because the testbench's expect_overrun checks use a scoreboard member that the netlist scoreboard lacks, so netlist-smoke fails there without running its case
+     - passes in the release run at 07d9726, outside CI (5.83 ms simulated, every compared register and report read bit exact against the model and the trace read-back checked). In the release 4.0 run at 252ea4f netlist-cells passes with 297,135 checks and all eleven planted faults caught, but the netlist simulator does not build, because the testbench's expect_overrun checks use a scoreboard member that the netlist scoreboard lacks, so netlist-smoke fails there without running its case. With the netlist scoreboard mended at 45049c6 (RTL unchanged from the release) it passes again: 5.83 ms simulated in 255 s, bit exact, with the DCCA of the reset tree in the netlist
    * - C3
      - moderate
      - The report clock is the core clock with an enable on the FPGA, so its three crossings never appear in the routed report, and a rule that fails on a missing crossing would fail every run or need an unstated exemption.

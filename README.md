@@ -245,7 +245,8 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. The closure bars of release 4 are not met. In run 9 (3c8cacf) every seed meets every clock inside the 90-minute limit, but the core clock keeps 30 % only on seed 3 (73.81 MHz); the committed seed gives 72.32 MHz (28.4 %), seed 2 73.04 MHz with 2,930 s of routing, and seed 4 70.86 MHz (25.8 %). The worst paths are mostly routing between regions: the register file's host command logic reaches across the trace strip, the USB region and the centre on seeds 1 and 2, and the trace probe unit's push enable runs from beside the link regions through the correlator's result-group enable and back on seeds 3 and 4 (place-and-route record, run 9). Registers on those two paths are the next change and were not tried. The SDRAM clock's seed-3 path of release 3.0 is registered (126 to 131 MHz on all four seeds in run 9), and the USB clock's path from the TXE# input register is still mostly routing.
+2. The closure bars of release 4 were missed in run 9 (3c8cacf), where the core clock kept 30 % only on seed 3, and are met since run 10 (c45464b, place-and-route record): the core clock gives 78.78 to 81.46 MHz (39.9 to 44.6 %) on the four seeds and every seed routes in 643 to 772 s. Seed 3's link B gives 140.31 MHz against its bar of 144 MHz, on the receiver's CRC compare, which checks a whole word in one link cycle through 11 LUT levels in adjacent tiles; the committed seed gives 155.84 MHz on it. A CRC split over two cycles would remove the path and was not tried.
+   The five changes of run 10 (the reset tree, the reset classes, the register file's check state, the probe's entry stage and the freed LUTs of the floorplan) were routed together, so the share of each is not known.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. The third-access bars are met, now decided on 10,000 trials each: a third access 9 dB below two +10 dB accesses is accepted in 96.23 % (95.84 to 96.59 %, Case 1, bar 95 %) and 93.29 % (92.78 to 93.76 %, Case 3, bar 90 %), and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
    GUARD_SHARE and the host margin trade one bar against the other (Monte Carlo record, section Busy cell), and the point was chosen for code bank 1 at ENERGY_WINDOW 6, so a host with another bank or energy window must check both.
@@ -257,8 +258,9 @@ Each item gives its reason.
    The share rests on the steady-noise ratio of code bank 1 with eight antennas (256 L / F never below 214.6 in 1.2 million code-subframes of the tuning seed, 213.5 on the recorded seed), 1/16 above the share. A code bank, front-end level or antenna count with a wider spread of L could reach it, which the Monte Carlo's no-jump bar would show.
    Shorter or smaller noise steps, runs of two or three strong accesses and FLOOR_MODE 0 with the jump are not measured. On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins still depend on the seed, and more so with the busy-cell resolver: in the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs on both placements of the bound path that were tried (run 7 and the release run in the place-and-route record). In a second run of the release commit seed 4 stalled at 85,000 to 77,000 arcs for about 37 minutes and was stopped by the 120-minute limit with 30,314 arcs left, so release 3.0's seed 4 closes on some runs only. The cause is not found; the core reset, the net with the most routing wires, is a suspect only. In run 9, with the 64-bit pair-bound stores and the core reset on 7,074 flops instead of 13,554, seed 4 routed in 849 s, but seed 1 stalled for about 10 minutes at 27,000 arcs and seed 2 took 2,930 s, so the stall is not gone. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+8. Routing time and margins depend on the seed. In the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs, and in a second run of the release commit it stalled for about 37 minutes and was stopped by the 120-minute limit, so release 3.0's seed 4 closes on some runs only. In run 9 seed 1 stalled for about 10 minutes at 27,000 arcs. In run 10, with the core reset on a global and the freed LUTs, the four seeds routed in 643 to 772 s with no stall, but the cause of the earlier stalls was never found, so a later change can bring them back. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes again since run 9, 120 in release 3.0) then stops the seed and reports it as failed.
+   The floorplan also leaves to the placer every LUT whose outputs reach no cell of the region of its name (1,046 on the netlist of run 10), because Yosys names a LUT after a nearby net of any unit. A LUT of one unit that also feeds a cell of another unit's region keeps that region, so such LUTs can still be held far from the rest of their logic.
 9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run), 6 since the 64-bit store (synthesis at 3c8cacf, 52,716 LUTs and 73 block RAMs in all). The device closes at 73 % of its LUT sites, so nothing was cut.
 10. The SDRAM, USB and link input budgets rest on assumed figures, and nextpnr does not time the I/O logic, so their margins are not closed by the routed runs.
     The link budget takes the ECP5 data sheet's centred generic DDR setup and hold (0.52 ns) and its 500 Mb/s limit from memory, because the data sheet was not among the stored documents, and nextpnr builds the SCLK_CENTERED delay as 39 taps, which may differ from the delay that those figures were measured with (each tap moves about 25 ps between setup and hold, and the falling-edge bits keep 0.60 ns).
@@ -281,7 +283,7 @@ Each item gives its reason.
 23. The unit testbenches run one seed each in CI. usb-test takes about 30 s more than before because of its 65,535-word burst.
 24. The synthesized netlist is made again only when the content of what synthesis reads changes (a hash of every input in `build/top/synth.inputs`), so `make -j full` runs one synthesis for the seeds and the netlist smoke run (seen: touching the RTL left the netlist alone, one changed line started synthesis; this came after the release run, whose clean checkout was not affected). The seed, unit-timing and simulation rules still decide from file dates, so a checkout laid anew repeats them even when nothing changed, which costs time and no result.
 25. At 56.32 MHz a sample pair has 22 cycles against the channelizer's 15-cycle schedule, so a schedule regression is hidden in the main channelizer run; only its second run at 51.2 MHz (20 cycles, 4 subframes, in CI) catches the planted drained-pipeline fault.
-    The resolver (94.2 MHz at 75.1, seed 6) and the trace core side (94.9 MHz) are now the tightest units alone, before the combiner (97.3 MHz, a weight LUT RAM read into a compare, mostly routing), and in the whole design the combiner's weight check is still the core clock's worst path on the committed seed; registering that read was not tried.
+    With the reset classes the resolver alone gives 104.2 to 108.6 MHz on seeds 1 to 4 (113.1 MHz on seed 1 before them), 6.8 MHz less on seed 1, which was not looked into.
     The static placer did not converge on the resolver alone on most seeds. The cause is now shown (out-of-context record): pairs of block RAMs stacked on each other while spreading never part and hold the RAM overlap above the 15 % gate below which the placer legalises, and its loop has no iteration limit. The units alone therefore run with their block RAM and multiplier sites fixed in name order (`flow/block_sites.py`), which is a fixed floorplan and not the placer's choice, and the whole device relies on its stacked pairs staying under the gate.
 26. collect_boundary places one antenna 2 slots (about 15 core cycles) either side of the collection time, against a spread of about 7 cycles in the per-antenna RTL latency, so a change in one link's latency can move it. The regression frame cases search 64 or 128 positions through NPOS; the full 282 positions run in full_load, trace_probe_full_window and the Monte Carlo.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
@@ -289,11 +291,14 @@ Each item gives its reason.
 29. The short regression runs bit exact at every lane count, but four of its cases had stimulus or counts that followed the core clock and were rewritten for it (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window, silicon lane counts document): relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone, and watch_subframe_start keeps only 3 reads of margin at COLS = 2 and 1 (13 against 10). busy_bounds_copy needs its last guard to run after the next subframe start only at COLS = 4, because with fewer lanes the resolver's tail is shorter in chips and the race does not arise. Nothing is synthesized or timed at COLS = 2 or 1, and coverage, the four-state run, the netlist smoke run, the 100 ms trace and the planted bugs ran at COLS = 4 only.
 30. The pair-bound path had its own placement region in release 3.0 because the active store's 512-bit copy and read buses ran through the busiest tiles (run 6). The stores now hold 64-bit words (12 block RAMs instead of 31, no bus wider than 64 bits), and the region was kept as it was for run 9 without trying the design without it.
 31. The resolver's worst-case tail from the last metric to the last report was 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), and the 64-bit store adds one cycle per guard term (at most 448), inside the report margin of about 48,600 cycles; the tail was not measured again.
-32. The pair-bound copy now ends last by about 1,340 cycles, so the sequencer's wait for it is seen at the top level (bounds_first_guard fails on m50 and m43), and the register file bench requires that PAIR_BOUND reads wait during the copy. A processed commit delays the array start by 1,539 cycles, and PAIR_BOUND and COMMIT accesses wait up to 27.3 us after every reset for the clear of both stores, during which the register file's command ready depends on the command's address. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs.
+32. The pair-bound copy now ends last by about 1,340 cycles, so the sequencer's wait for it is seen at the top level (bounds_first_guard fails on m50 and m43), and the register file bench requires that PAIR_BOUND reads wait during the copy. A processed commit delays the array start by 1,539 cycles, and PAIR_BOUND and COMMIT accesses wait up to 27.3 us after every reset for the clear of both stores, during which the register file holds such a command in its check state and the commands behind it wait in the command FIFO. That check state adds one core cycle to every host command. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs.
 33. Planted bugs m35 to m43 were placed on chosen lines of the guard, the excess, the floor and the pair-bound copy, not drawn, so they are not a random sample; m44 to m51 were drawn by the script from the lines of those functions (`draw --match`). m49 (the floor store's depth 32 to 33) is caught only by the resolver's lint step, which fails on the wider address, not by a simulated result.
 34. Every top-level case ends on its own simulated-time limit, and its wall-clock limit is only a backstop of four times the slowest wall time per simulated ms measured on this machine at its lane count (2.3, 2.6 and 3.3 s at COLS = 4, 2 and 1). A machine much slower than this one would need a larger `TB_WALL_MARGIN`. Before this change, in a second run of the release 3.0 target, r1_link_fast and r1_link_slow at COLS = 1 were stopped by the fixed 900 s limit.
 35. The Case 2 ghost row reads 0 in 14,000 since the floor jump, against 2 in 14,000 in the release 3.0 record, although no model, stimulus or Monte Carlo source changed between them and the same build at FLOOR_FALL 0 also gives 0. The release 3.0 log is not kept, and the -12 dB Case 2 row gives exactly the figure recorded then (1.43e-4), so the release 3.0 table may have taken it from that row; the cause is not found.
-36. Only the channelizer, the correlator, the link framer, the USB bridge and the report table keep their reset only where its value matters; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset. The rest of the core reset is still one asynchronous net in general wiring: a global was recommended from the routed wire counts and needs an active-high reset at the flops, because the active-low reset leaves one inverter LUT in front of them, and it was not built. The random-start runs use one seed each, the Icarus benches keep an unknown start rather than a random one, and with random starts the scoreboard skips the lane results of an antenna whose capture buffer no window has written since power-up (the RAM holds its power-up value where the model has zeros). Planted bug m52 (the code bank's valid flag kept through reset) is caught only because synthesis refuses the asynchronous-load flop it makes, and m53 (the bridge's held-command flag) is missed; m54 and m55, the same faults as a deleted reset assignment, are caught.
+36. Every unit of the core now keeps its reset only where its value matters, except the arithmetic divider wrapper (`tech_arith_divider`), which still resets all 118 of its bits. The core reset runs on a global network (`tech_reset_tree`, 3,273 loads, one general wire in run 10), and whether nextpnr times its release through the DCCA was not checked; the release has one core period less the synchronizer, an inverter and the global's delay. The random-start runs use one seed each, the Icarus benches keep an unknown start rather than a random one, and with random starts the scoreboard skips the lane results of an antenna whose capture buffer no window has written since power-up (the RAM holds its power-up value where the model has zeros). Planted bug m52 (the code bank's valid flag kept through reset) is caught only because synthesis refuses the asynchronous-load flop it makes, and m53 (the bridge's held-command flag) is missed; m54 and m55, the same faults as a deleted reset assignment, are caught.
+    The resolver bench does not catch a removed reset on `rep_we`, `read_active`, `code_ready` or `m_valid`, which keep their reset: `code_ready` and `read_active` are cleared at every start, `m_valid` clears itself on the first edge in reset, and a stale `rep_we` would write one extra entry only if a reset met the one cycle that holds an entry. The trace smoke run has no core reset in mid-traffic, and the register bench reads no report slot before a board reset.
 37. Beyond the specification's backward move of WINDOW_START (2,500 samples from one subframe to the next at COLS = 4) the last positions of carrier 2's last code group read the next window's samples and nothing flags it. The limit and the first spoiled position are derived at COLS = 4 only; at COLS = 2 and 1 the same move spoils positions from 250 and 184 (window_move_beyond), and the limit held there in one run each without being derived.
 38. The floor jump borrows the guard's serial multiplier while the level is divided, which only a simulation assertion checks (the product must be ready in the floor's compare state). FLOOR_FALL's reset value sits in the RTL package and in the model as two constants, tied only by the register file bench and the refusals case. No planted-bug operator applies to FLOOR_FALL's lines in the register file or to the jump's `>` compare, so the drawn rows m56 and m57 both land on the line that selects the jump. The unit bench checks only FLOOR_FALL for being latched at the processing start, and `model_cases --levels` counts a jump by a heuristic that would count every update at FLOOR_SHIFT 0.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
+40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
+41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
