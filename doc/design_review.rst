@@ -400,13 +400,13 @@ Where a row is still open or its target is missed, the README lists it among the
      - Release 3.0 met the link, USB and SDRAM clocks with 11.1 % at worst, but earlier runs of the same RTL gave link B 6.6 to 7.3 % and USB 10.1 %, and the resolver alone stalled in the static placer on most seeds.
      - Bars on the committed seed and two others (core 30 %, other clocks 20 %, routing under 45 minutes) with any clock below its bar traced to its path; the placer stall found first: pairs of block RAMs stacked during spreading never part and hold the overlap above the legalisation gate of 15 %, so the units alone run with their block RAM and multiplier sites fixed (`flow/block_sites.py`).
      - `make closure-bars` on the four seeds of `make pnr-seeds`; `make resolve-ooc`.
-     - partly met in run 9 (3c8cacf): every seed meets every clock with hold, crossings and PLL read-back inside 90 minutes, and the SDRAM, link and USB clocks keep 20 % on every seed, but the core clock keeps 30 % on seed 3 only (70.86 to 73.81 MHz), so `make closure-bars` fails; the resolver alone meets 75.1 MHz on seeds 1 to 4 with its block sites fixed (100.2 to 110.4 MHz) and 113.1 MHz in `make resolve-ooc`
+     - met in run 10 (c45464b): every seed meets every clock with hold, crossings and PLL read-back in 643 to 772 s of routing, the core clock gives 78.78 to 81.46 MHz, and `make closure-bars` passes with seed 3's link B at 140.31 MHz traced to the receiver's one-cycle CRC compare. Not met in the release 4.0 run at 252ea4f, whose netlist placed differently: only seeds 1 and 4 meet every bar, seed 2 gives 68.98 MHz on a resolver path through the slot-indexed ready flags, and seed 3 gives 143.78 and 143.27 MHz on the links. The resolver alone meets 75.1 MHz on seeds 1 to 4 (104.2 to 108.6 MHz)
    * - F5
      - moderate
      - The four-state run ended before any subframe was processed and the regression started every flop at zero, so a flop that wrongly lost its reset passed both.
-     - Only flops whose value after reset matters keep the reset (channelizer, correlator, link framer, USB bridge and report table so far). Unit benches of those units start from random values and reset in mid-traffic, the top-level regression runs once with random initial values, and the four-state run goes through one processed subframe.
+     - Only flops whose value after reset matters keep the reset. Unit benches of those units start from random values and reset in mid-traffic, the top-level regression runs once with random initial values, and the four-state run goes through one processed subframe.
      - tb-short-random and xstate-subframe in the full-size target; the unit benches in CI; planted bugs m52 to m55.
-     - partly met: tb-short-random 69 of 69 and xstate-subframe passed at 38bece3; m54 and m55 caught, m52 caught by synthesis only and m53 missed; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset
+     - met: every unit of the core keeps its reset only where its value matters (clock and reset plan, section Reset distribution), its unit bench starts from random values and resets in mid-traffic and was seen failing on a removed reset, tb-short-random passes 77 of 77 and xstate-subframe passes in the release 4.0 run at 252ea4f; m54 and m55 caught, m52 caught by synthesis only and m53 missed
    * - F6
      - moderate
      - Carrier 2's last passes of subframe n read window n + 1 when WINDOW_START moves back by more than about 2,570 samples, and the longer copy lowers that limit.

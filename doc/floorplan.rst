@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The whole design (``uad_fpga_top``) fills 73 % of the LUT sites of the LFE5U-85F (61,109 of 83,640 after packing in the release run of release 3.0 at 08f9cc2), and without guidance the placer spreads the link groups and the trace path across the middle of the device.
+The whole design (``uad_fpga_top``) fills 69 % of the LUT sites of the LFE5U-85F (58,102 of 83,640 after packing in the release run of release 4.0 at 252ea4f), and without guidance the placer spreads the link groups and the trace path across the middle of the device.
 We therefore constrain eight groups of units to rectangular regions of the tile grid, next to the pins they serve, and leave the rest of the design free.
 The constraints are applied by ``flow/floorplan.py``, which ``nextpnr-ecp5`` runs through ``--pre-place`` in ``make pnr`` and ``make pnr-seeds``.
 
@@ -87,11 +87,11 @@ Regions
      - 3,232 / 8,512
      - beside banks 2 and 3, along the whole SDRAM pin range; the record FIFO's block RAM output is not registered, so its read data must stay beside the writer
 
-The LUT counts are those that the script printed in the release run of release 3.0 at 08f9cc2, the same on every seed.
+The LUT counts are those that the script printed in the release run of release 3.0 at 08f9cc2, the same on every seed. In the release 4.0 run the script freed 938 LUTs and the regions hold 406 (raw) to 14,715 (centre) LUTs, the centre 55 % of its sites.
 The channelizers (about 24,600 LUTs), the register file, the report table, the trace probe unit, and the clock and reset logic are not constrained.
 They fill the lower half of the device and the space left inside the regions.
 The usb region lies inside the top of the centre region, and every other pair of regions is disjoint.
-No region has more than 64 % of its LUT sites taken by its own units (the centre region, against 53 % in release 2.0).
+In release 3.0 no region had more than 64 % of its LUT sites taken by its own units (the centre region, against 53 % in release 2.0), and in release 4.0 the centre has 55 %.
 
 The trace and centre regions were added for W = 141 at 56.32 MHz.
 In the first run at that clock, with the regions of release 1.0, the core clock kept only 13.8 and 14.4 % on two seeds, and its worst path ran through the unconstrained control of the trace core side across the device and back several times (place-and-route record).
@@ -136,10 +136,10 @@ Both checks were seen to fail: a pattern for the USB bridge that matches nothing
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement-bounds-seed1.png
-   :alt: Placement of seed 1 in the release run of release 3.0, one colour per unit, regions outlined
+.. image:: ../runs/pnr/placement-release4-seed1.png
+   :alt: Placement of seed 1 in the release run of release 4.0, one colour per unit, regions outlined
 
-The picture shows the committed seed (1) of the release run of release 3.0 at 08f9cc2, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
+The picture shows the committed seed (1) of the release run of release 4.0 at 252ea4f, drawn by ``flow/placement_png.py`` from the routed netlist, one tile per 6 x 6 pixels in the colour of the unit with the most cells in the tile.
 The regions are outlined in cyan and the colours are listed in the place-and-route record.
 The trace region is the white strip left of the correlator.
 Link group A (green) sits beside its pads in rows 17 to 44 and group B beside rows 47 to 77, each next to the raw stages (light pink) that record its words.
@@ -148,6 +148,10 @@ The channelizers take the lower half and the free sites of the regions.
 
 Routed runs
 -----------
+
+In the release run of release 4.0 (``make -k -j10 full MC_THREADS=6`` from a clean clone of 252ea4f) every seed meets every clock with no hold violation listed and passes the crossing check and the PLL read-back, each in 21 to 32 minutes with packing and placement.
+The core clock gives 68.98 to 80.15 MHz on the four seeds (22.5 to 42.3 %), the SDRAM clock 128.27 to 133.01 MHz, the links 143.27 to 167.34 MHz and the USB clock 86.36 to 93.48 MHz, and routing took 595 to 971 s per seed.
+The closure bars hold on seeds 1 and 4 only: seed 2's core path runs inside the resolver across the centre region three times, and seed 3's links miss 144 MHz by under 0.2 ns, while run 10 of the same RTL but for one lane select met them on three seeds (place-and-route record).
 
 In the release run of release 3.0 (``make -k -j10 full MC_THREADS=4`` from a clean clone of 08f9cc2, with the busy-cell resolver and the bounds region) every seed meets every clock with no hold violation listed and passes the crossing check and the PLL read-back.
 The core clock keeps 24.6 to 29.7 % on the four seeds (70.15 to 73.06 MHz), the SDRAM clock 11.1 to 27.9 %, link A 25.4 to 32.2 %, link B 24.0 to 30.7 % and the USB clock 30.8 to 37.2 %.

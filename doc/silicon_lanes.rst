@@ -74,28 +74,28 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - 69 of 69 bit exact with the busy-cell resolver (CI dry run of 08f9cc2, the release 3.0 commit)
+     - 77 of 77 bit exact (CI dry run of 6d04458, the release 4.0 RTL but for one assertion)
    * - COLS = 2
      - ``make tb-short-cols2 TB_JOBS=4``
-     - 69 of 69 bit exact with the busy-cell resolver (release 3.0 run at 08f9cc2)
+     - 76 of 77 in the release 4.0 run at 252ea4f, where r4_board_reset counted the host's random stalls into its first-access distance; 77 of 77 at 5dad3e8 with that check mended
    * - COLS = 1
      - ``make tb-short-cols1 TB_JOBS=4``
-     - 69 of 69 bit exact (release 3.0 run at 08f9cc2)
+     - 77 of 77 bit exact (release 4.0 run at 252ea4f)
    * - COLS = 2
      - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
      - all 5 pass (97 s in the CI dry run of 08f9cc2)
    * - COLS = 4
      - ``make tb-full``
-     - 216,627 correlation cycles of 225,280 (76.9 %), reports complete 230,416 cycles after the UpPTS end (limit 281,600), release 3.0 run at 08f9cc2; with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (pair-bound RTL of 6a9aa7c)
+     - 216,627 correlation cycles of 225,280 (76.9 %); with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (limit 281,600), release 4.0 run at 252ea4f
    * - COLS = 2
      - ``make tb-full-cols2``
-     - 433,187 of 450,560 (76.9 %), reports 451,542 cycles after the UpPTS end (limit 563,200), release 3.0 run; with the copy 434,702 from the collection end (77.2 %), reports 453,098 (pair-bound RTL of 6a9aa7c)
+     - 433,187 of 450,560 (76.9 %); with the copy 434,702 from the collection end (77.2 %), reports 453,098 cycles after the UpPTS end (limit 563,200), release 4.0 run
    * - COLS = 1
      - ``make tb-full-cols1``
-     - 866,331 of 901,120 (76.9 %), reports 898,227 cycles after the UpPTS end (limit 1,126,400), release 3.0 run; with the copy 867,854 from the collection end (77.0 %), reports 899,783 (pair-bound RTL of 6a9aa7c)
+     - 866,331 of 901,120 (76.9 %); with the copy 867,854 from the collection end (77.0 %), reports 899,783 cycles after the UpPTS end (limit 1,126,400), release 4.0 run
    * - COLS = 4
      - ``make synth``
-     - passes: 55,079 LUTs, 34,600 flops, 92 block RAMs and 98 MULT18X18D with the busy-cell resolver (release 3.0 run); before it, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
+     - passes: 52,038 LUTs, 32,921 flops, 73 block RAMs and 98 MULT18X18D (release 4.0 run), against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0; before the busy-cell resolver, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
 
 The full-load check in the testbench expects 3 x 2W x 8 / COLS passes of 128 taps, so a run that drops a code group fails it.
 We saw it fail at every setting on a copy of the full_load case, kept outside the repository, that also writes CODE_ENABLE1 with one code group of carrier 1 cleared (0x0F at COLS = 4, 0x3F at COLS = 2, 0x7F at COLS = 1).

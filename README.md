@@ -10,7 +10,7 @@ The report table runs on the core clock divided by two, which becomes a clock en
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
 The design searches W = 141 chips (282 half-chip positions) on 32 lanes with a 56.32 MHz core clock (44 cycles per chip, parameter CHIP_CYCLES); release 1.0 closed W = 128 at 51.2 MHz and release 2.0 closed W = 141.
 Release 3.0 builds the resolver for a busy cell: its leakage guard uses a bound per pair of codes and lag bin, it counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver). The whole core also runs with 16 and 8 lanes at 112.64 and 225.28 MHz for silicon.
-Since release 3.0 the floor follows a large fall of the level at once, the pair-bound stores hold 64-bit words, five units keep their reset only where its value matters, and two paths from the release reports are registered (section Since release 3.0). Release 4.0 is not made yet.
+Release 4.0 (252ea4f) adds a floor that follows a large fall of the level at once, 64-bit pair-bound stores, reset only where its value matters, the core reset on a global network and registered paths from the release 3.0 reports. Its release run failed four items: the closure bars on two of four seeds, one short case at COLS = 2, the netlist smoke run's build and two planted bugs. The case and the build were mended after it (section Release 4.0).
 
 ## Test command
 
@@ -48,37 +48,64 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
 The silicon team takes the RTL with the silicon lane counts document, the specification and the interface document.
 
-## Since release 3.0
+## Release 4.0
 
-Main carries the work towards release 4 at the same rates, clocks and lane counts (W = 141, 56.32 MHz, COLS = 4 on the FPGA, COLS = 2 and 1 for silicon).
-No run of the full-size target has been made since release 3.0, so release 3.0 below is still the release, and each figure in this section names its own run.
-Runs made before the parts were joined name the commit whose RTL or model they ran, which main holds unchanged unless the row says otherwise.
+Release 4.0 is commit 252ea4f, at the same rates, clocks and lane counts as release 3.0 (W = 141, 56.32 MHz, COLS = 4 on the FPGA, COLS = 2 and 1 for silicon).
+The floor jumps to the level when the level falls below FLOOR_FALL / 256 of the floor (specification, section Resolver).
+The pair-bound stores hold 64-bit words (12 block RAMs against 31, a 1,538-cycle copy that ends last, both stores cleared after every reset).
+Every unit of the core keeps its reset only where its value matters, and the core reset reaches its flops on a global network (clock and reset plan, section Reset distribution).
+The register file takes a host command at once and holds it in a check state during the settings copy, and the trace probe enters its records through a registered stage.
+The floorplan leaves to the placer every LUT whose name points at a region that it does not serve (floorplan, section Regions).
+Its full-size target was run once from a clean clone of 252ea4f with `make -k -j10 full MC_THREADS=6`, and make exited 2 after 1 hour 42 minutes (record in `runs/release`).
+Four items failed, and each is marked below with what followed.
+Every figure below comes from that run unless its row names another.
+
+After the release, main differs from 252ea4f in the testbench and the documents only: the first-access check counts only cycles in which the host offers a byte (5dad3e8), and the netlist build of the testbench compiles again (45049c6).
+
+### Sign-off items of an FPGA design
 
 | item | figure | run | met |
 |---|---|---|---|
-| floor after interference ends | FLOOR_FALL (reset 192) sets the floor to the level when the level falls below that share of the floor (specification, section Resolver). A -12 dB access in each of the eight subframes after a 16-subframe +6 dB noise step ends is within one point of the lone figure (upper end of the difference at most 0.34 point on Case 1 and 0.58 on Case 3, 3,000 events per subframe), and after four consecutive +10 dB accesses on another code of its carrier at most 0.46 and 0.74 point | recorded Monte Carlo run at 041cafb, `make montecarlo` (`runs/montecarlo`, section Results of release 4); the model and stimulus are unchanged on main | yes |
-| false alarms per code in each of the eight reports after a noise step ends, and after it starts | worst upper ends 7.27e-4 and 7.27e-4 (40,800 code-subframes per report) | same | yes |
-| no floor jump on steady noise | smallest 256 L / F 213.5 in 2,400,000 code-subframes against 192 (214.6 on the tuning seed, where 192 was chosen by `attempts.sh fall`) | same | yes |
-| third access 9 dB below two +10 dB accesses, 10,000 trials each | 96.23 % (95.84 to 96.59 %) on Case 1 against 95 %, 93.29 % (92.78 to 93.76 %) on Case 3 against 90 % | same | yes |
-| fourth to seventh access 9 dB below three to six +10 dB accesses, no bar | accepted in 64.2, 23.5, 9.1 and 3.0 % (Case 1) and 50.7, 20.3, 7.4 and 3.4 % (Case 3) of 1,000 trials each | same | measured |
-| every bar of releases 2.0 and 3.0 | release 3.0's figures to the trial, except the noise-step rows (now a 16-subframe step, worst upper end 7.27e-4) and the Case 2 ghost row (known issue 35) | same, with `--seed 202` and `--seed 303 --code-seed 2` for Case 3 timing | yes |
-| floor jump bit exact in the RTL | floor_jump_noise_step, floor_jump_after_strong and release3_floor (FLOOR_FALL 0, reports equal to those of release 3.0's model, `make cmodel-release3`) among the 77 short cases; resolver bench floor-jump cases from the specification with seven planted faults caught; `make resolve-faults` 58 caught, 0 missed | CI dry run at 910ea64; resolve-faults at 1d17d39 | yes |
-| pair-bound path narrowed | shadow store of two 1,536 x 32 RAMs and active store of 1,536 x 64, 12 block RAMs against 31, no bus wider than 64 bits; the copy ends last, 1,538 cycles after its request, host commands held 1,539 cycles; both stores cleared after every reset (specification, section Configuration) | `make synth` at 3c8cacf (run 9) | yes |
-| processing with the copy within 80 % of a subframe | from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 434,702 of 450,560 (77.2 %) at COLS = 2 and 867,854 of 901,120 (77.0 %) at COLS = 1; reports 231,974, 453,098 and 899,783 cycles after the UpPTS end | `make tb-full`, `tb-full-cols2`, `tb-full-cols1` on the pair-bound path of 6a9aa7c | yes |
-| the copy's orderings, the bounds after reset and the window move | top cases bounds_first_guard (row F2), bounds_after_reset (F3), window_move_limit and window_move_beyond (F6, limit 2,500 samples at COLS = 4) | CI dry run at 910ea64 | yes |
-| the wait for the copy seen at the top level | bounds_first_guard fails on m50 and m43; m60 to m65, drawn from the copy and clear lines, 6 of 6 caught (m60 and m64 by the bench's time-out); the register file bench requires that PAIR_BOUND reads wait during the copy | `scripts/mutate.py run` at 0f01fa4 | yes |
-| reset only where its value matters | channelizer (2,856 flop bits lost over eight instances), correlator (3,196), USB bridge (272), report table (49) and the link framer's sample outputs; the resolver, register file, sequencer, combiner, trace and SDRAM units keep every reset | at 38bece3 | partly |
-| evidence that sees a wrongly classed flop | `make tb-short-random` 69 of 69 (780 s), `make xstate-subframe` through one processed subframe (report at 5.309 ms), unit benches of the changed units with random starts and a reset in mid-traffic; planted bugs m54 and m55 caught, m52 caught only by synthesis, m53 missed | at 38bece3 | partly |
-| rest of the core reset on a global or one register per unit | routed wires of the core reset in the release 3.0 run counted (31,811 to 33,252 pips, 13,554 flops, 90 % of the pips serving one unit), and a global recommended with an active-high reset at the flops; not built. With the five units' resets removed it drives 7,074 flops with 17,587 to 19,008 pips in run 9. One register per unit is an option of the core (`UNIT_RESET_REGS`, off) | `flow/net_wires.py` on the release 3.0 run and run 9 (place-and-route record) | no |
-| paths from the release 3.0 reports | combiner weight read registered (combiner alone 97.3 to 112.5 MHz), the trace snapshot's SDRAM-side inputs registered (seed 3: SDRAM 111.12 to 127.57 MHz), the PAIR_BOUND host read registered; the trace core side's drop from 102.8 to 94.9 MHz is placement (seed spread as large as the drop, same path) | `make resolve-ooc` at 3c8cacf; seed 3 at a7f9471; unit timing record | yes |
-| resolver alone on the committed seed and two others | the static placer's stall found: pairs of block RAMs stacked while spreading never part and hold the overlap above its 15 % gate, so the units alone run with block RAM and multiplier sites fixed (`flow/block_sites.py`); resolver 110.4, 102.4, 106.9 and 100.2 MHz on seeds 1 to 4, `make resolve-ooc` 113.1 MHz (resolver) and 112.5 MHz (combiner) on seed 1 | the pair-bound RTL of 82d1686 with the block sites of 31d12d9; `make resolve-ooc` at 3c8cacf | yes |
-| every unit alone at 75.1 MHz or more on the core clock | channelizer 106.2, correlator 131.0 to 144.0 (four seeds), combiner 112.5 and resolver 113.1 (seed 1, block sites fixed), report table 148.0, link group 135.7 (core) and 184.4 (link at 160), trace core side 97.0 (core) and 192.5 (SDRAM at 133), SDRAM side 141.6 (SDRAM at 133) and 225.6 (USB at 80) MHz | `make chan-ooc corr-ooc link-ooc report-ooc trace-ooc sdram-ooc resolve-ooc` on the RTL of 3c8cacf | yes |
-| every seed meets every clock with hold, the crossing check and the PLL read-back inside 90 minutes | all four seeds: core 70.86 to 73.81 MHz, SDRAM 126.33 to 131.08, links 146.78 to 163.43, USB 82.93 to 88.83 MHz, no hold violation listed, 17,539 paths between clocks with none unlisted, PLL C read back on each; routing 849 to 2,930 s with `PNR_TIMEOUT` at 5,400 s | run 9 at 3c8cacf, `make pnr-seeds` (place-and-route record) | yes |
-| committed seed and two others: core 73.2 MHz, other clocks 20 % up, routing under 45 minutes | only seed 3 meets every bar (core 73.81 MHz, routing 1,132 s). The core clock misses on seed 1 (72.32 MHz, 28.4 %), seed 2 (73.04 MHz, and 2,930 s of routing) and seed 4 (70.86 MHz); SDRAM, links and USB keep 20 % on every seed. The worst core paths are the register file's host command logic across the trace, report and USB regions (seeds 1 and 2) and the trace probe unit's push enable (seeds 3 and 4), each over 10.6 ns of routing | run 9, `make closure-bars` (exit 1) | no (known issue 2) |
-| a case's wall-clock limit | each case ends on its own simulated-time limit, and the wall clock only backs that up at four times the slowest rate measured per lane count (`make tb-limit-check` shows a case that never ends stopped at 8 ms simulated) | CI dry run at 910ea64 | yes |
-| release 4.0 | the full-size target from a clean checkout of a release commit, with every release 3.0 sign-off item | not run | no |
+| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 77 of 77 top-level cases at COLS = 4 and five at COLS = 2 | `.ci/run` with an empty HOME on a clean clone of 6d04458 (RTL as released but for one assertion) | yes |
+| full-length Verilator runs show the stated rates | full-load subframe at COLS = 4, 2 and 1, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
+| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 68.98 to 80.15 MHz at 56.32, SDRAM 128.27 to 133.01 MHz at 100, links 143.27 to 167.34 MHz at 120, USB 86.36 to 93.48 MHz at 60; routing 595 to 971 s per seed | release run, `make pnr-seeds`, `runs/release` | yes |
+| PLL C read back from every bitstream | PASS on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
+| every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
+| every clock crossing listed, synchronized and bounded in the routed delays | 17,539 paths between clocks on each seed, none unlisted, every crossing within its bound, 0 of 14 pointer bounds above the shorter period | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
+| each external interface has a timing budget with its assumed figures marked | SDRAM, USB and link input budgets with the routed figures of this run, every margin positive on assumed figures | `fpga/README.md` | yes, on assumed figures (known issue 10) |
+| testbench covers 90 % of the RTL's lines | 3,104 of 3,191 lines with every point hit (97.27 %), 3,159 with a point hit (99.00 %), 77 cases PASS | release run, `make coverage` | yes |
+| smoke test passes on the synthesized netlist | the netlist build of the testbench did not compile in the release run (a scoreboard member of the window-move cases missing there); mended at 45049c6, where one detection, register and report reads and a 24-block raw trace are bit exact against the model (5.83 ms simulated, 255 s, the reset tree's DCCA in the netlist); cell model tests 297,135 checks with eleven planted cell faults caught | release run; `make netlist-smoke` at 45049c6 on the release RTL | no in the release run, yes after it |
+| short four-state run (Icarus) shows no unknown control output after reset | passes at 56.32 MHz, the planted flop without reset caught, and through one processed subframe with its report (`make xstate-subframe`, interrupt at 5.379 ms) | release run and CI | yes (core only, known issue 17) |
+| bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
+| pin and bank plan, clock and reset plan, floorplan; interface specified fully enough to verify from; hand-off for silicon | `doc/pin_plan.rst`, `doc/clock_reset_plan.rst` (reset classes and the reset tree), `doc/floorplan.rst` (picture of run 10's seed 1), `doc/interface.rst` (FLOOR_FALL, the pair-bound clear, the command hold), `doc/silicon_lanes.rst` | documents | yes |
+| planted bugs: at least three in CI, one in the constraints, each caught | CI 4 of 4 (one in the pin constraints); outside CI 60 of 62 in one `make mutant-full`, among them m56 to m74 drawn from the floor, copy, reset and host-hold lines; m72 (the sequencer takes a queued subframe in any state) is missed by its check, the register file and sequencer bench, and m74 is equivalent (it edits flops behind `UNIT_RESET_REGS`, off in every build) | CI and release run | no (known issue 42) |
+| FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
+| resolver unit bench written from the specification, with its own planted faults | resolve-test passes at W = 141 and 128 with random starts and resets in mid-traffic; 58 of 58 planted resolver faults caught, two more listed as equivalent | CI; `make resolve-faults` on e729fa6 (resolver bench notes) | yes |
 
-Utilization after synthesis at 3c8cacf: 52,716 LUTs, 32,575 flops, 73 block RAMs and 98 MULT18X18D, against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0.
+### Targets
+
+| target | figure | run | met |
+|---|---|---|---|
+| whole main path bit exact against the model on every regression frame, collided frames included | 77 of 77 short cases at COLS = 4 (CI) and at COLS = 1, and with random initial values; 76 of 77 at COLS = 2 in the release run, where r4_board_reset counted the host's random stalls into its first-access distance (13 USB cycles against 8); 77 of 77 at COLS = 2 after the check was mended (5dad3e8); full_load and trace_raw_100ms | release run (`tb-short-cols1`, `tb-short-cols2`, `tb-short-random`); `make tb-short-cols2` at 5dad3e8 | no in the release run at COLS = 2, yes after it |
+| correlation within 80 % of a subframe, the settings copy included | from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 434,702 of 450,560 (77.2 %) at COLS = 2 and 867,854 of 901,120 (77.0 %) at COLS = 1 | release run, `make tb-full`, `tb-full-cols2`, `tb-full-cols1` | yes |
+| reports within one subframe of the UpPTS end | 231,974, 453,098 and 899,783 cycles after the UpPTS end at COLS = 4, 2 and 1 (limits 281,600, 563,200 and 1,126,400) | same | yes |
+| Monte Carlo bars of releases 2.0, 3.0 and 4 | 97 pass lines, none failing (3,150 s): false alarms on noise alone, lone-access detection and timing (Case 3 by under a point, known issue 1), the busy-cell rows of release 3.0, and release 4's rows below | release run, `make montecarlo`, `runs/montecarlo` | yes |
+| -12 dB access in each of the eight subframes after a 16-subframe +6 dB noise step ends, and after four consecutive +10 dB accesses, within one point of the lone figure | upper end of the difference at most 0.34 and 0.58 point after the step (Case 1, Case 3), 0.46 and 0.74 after the strong accesses, 3,000 events per subframe | release run; figures of the recorded run at 041cafb, whose model and stimulus the release holds unchanged | yes |
+| false alarms per code in each of the eight reports after a noise step ends, and after it starts | worst upper ends 7.27e-4 and 7.27e-4 (40,800 code-subframes per report) | same | yes |
+| no floor jump on steady noise | smallest 256 L / F 213.5 in 2,400,000 code-subframes against 192 | same | yes |
+| third access 9 dB below two +10 dB accesses, 10,000 trials each | 96.23 % on Case 1 against 95 %, 93.29 % on Case 3 against 90 % | same | yes |
+| floor jump bit exact in the RTL | floor_jump_noise_step, floor_jump_after_strong and release3_floor (FLOOR_FALL 0, equal to release 3.0's model, `make cmodel-release3`) among the short cases | CI | yes |
+| pair bounds: the copy's orderings, the bounds after reset and the window move | top cases bounds_first_guard, bounds_after_reset, window_move_limit and window_move_beyond (limit 2,500 samples at COLS = 4); the register file bench holds PAIR_BOUND reads until the copy is done | CI | yes |
+| reset only where its value matters, with evidence that sees a wrongly classed flop | every unit of the core (clock and reset plan, section Reset distribution); unit benches from random starts with resets in mid-traffic, each seen failing on a removed reset; tb-short-random 77 of 77; xstate-subframe through one processed subframe; m54 and m55 caught | release run and CI | yes (known issue 36) |
+| rest of the core reset on a global network, chosen from the routed wires | the core reset's 3,273 loads on a DCCA with 6,423 to 6,507 pips and one general wire, against 7,074 flops with 17,587 to 19,008 pips and 4,767 to 6,197 general wires in run 9 | run 10 at c45464b, `flow/net_wires.py` (place-and-route record) | yes |
+| every seed meets every clock with hold, the crossing check and the PLL read-back inside 90 minutes, with `PNR_TIMEOUT` at 5,400 s | all four seeds, 21 to 32 minutes each with packing and placement, four side by side | release run | yes |
+| committed seed and two others: core 73.2 MHz, other clocks 20 % up, routing under 45 minutes | met in run 10 at c45464b (core 78.78 to 81.46 MHz, seed 3's link B at 140.31 MHz on the receiver's CRC compare). In the release run only seeds 1 and 4 meet every bar: seed 2 gives 68.98 MHz on a resolver path that crosses the centre three times, and seed 3 gives 143.78 and 143.27 MHz on the two links | run 10 (place-and-route record); release run, `make closure-bars` (exit 1) | no in the release run (known issue 2) |
+| each unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 106.2, correlator 131.03 to 143.95 (four seeds), combiner 112.2, resolver 106.3 (seed 1; 108.6, 107.4 and 104.2 on seeds 2 to 4 at 252ea4f's RTL), report table 148.0, link group 135.74 (core) and 184.40 (link at 160), trace core side 120.77 (core) and 201.13 (SDRAM at 133), SDRAM side 159.90 (SDRAM at 133) and 218.05 (USB at 80) MHz | release run, `runs/ooc`; resolver seeds 2 to 4 with `RESOLVE_OOC_SEED` | yes |
+| raw trace at 240 MB/s into the SDRAM, 100 ms of it held, every word accounted for | 6,004,566 link words in 23,643 blocks at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | release run, `make trace-full` | yes |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (1,600 s) | release run, `make tb-trace-full` | yes |
+| a case's wall-clock limit only backs up its simulated-time limit | each case ends on its own simulated-time limit; `make tb-limit-check` shows a case that never ends stopped at 8 ms simulated | CI | yes |
+
+Utilization after synthesis: 52,038 LUTs, 32,921 flops, 73 block RAMs and 98 MULT18X18D, against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0 and the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers; after packing 58,102 of 83,640 LUT sites (69 %). The estimates are neither targets nor limits.
 
 ## Release 3.0
 
@@ -245,7 +272,7 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. The closure bars of release 4 were missed in run 9 (3c8cacf), where the core clock kept 30 % only on seed 3, and are met since run 10 (c45464b, place-and-route record): the core clock gives 78.78 to 81.46 MHz (39.9 to 44.6 %) on the four seeds and every seed routes in 643 to 772 s. Seed 3's link B gives 140.31 MHz against its bar of 144 MHz, on the receiver's CRC compare, which checks a whole word in one link cycle through 11 LUT levels in adjacent tiles; the committed seed gives 155.84 MHz on it. A CRC split over two cycles would remove the path and was not tried.
+2. The closure bars of release 4 were missed in run 9 (3c8cacf), where the core clock kept 30 % only on seed 3, met in run 10 (c45464b, place-and-route record), where the core clock gave 78.78 to 81.46 MHz (39.9 to 44.6 %) on the four seeds and every seed routed in 643 to 772 s, and missed again in the release run at 252ea4f, whose RTL differs from run 10's only in the form of one lane select. There the core clock gives 68.98 to 80.15 MHz: seed 2's worst path (68.98 MHz) and seed 3's run in the resolver from its code register through the slot-indexed ready flags and a compare into the profile read position, crossing the centre region three times with 11.3 to 12.3 ns of routing, and seed 3's links give 143.78 and 143.27 MHz against 144, on the receiver's one-cycle CRC compare (11 LUT levels in adjacent tiles) and a link FIFO's write handshake. A 30 % core margin therefore holds on some placements only. Registering the resolver's ready flag of the current code and splitting the CRC over two cycles are the next changes and were not tried.
    The five changes of run 10 (the reset tree, the reset classes, the register file's check state, the probe's entry stage and the freed LUTs of the floorplan) were routed together, so the share of each is not known.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. The third-access bars are met, now decided on 10,000 trials each: a third access 9 dB below two +10 dB accesses is accepted in 96.23 % (95.84 to 96.59 %, Case 1, bar 95 %) and 93.29 % (92.78 to 93.76 %, Case 3, bar 90 %), and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
@@ -302,3 +329,4 @@ Each item gives its reason.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
 40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
 41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
+42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent. m66 flips the compare of an assertion, so it tests the assertion rather than the design.

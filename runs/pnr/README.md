@@ -5,6 +5,35 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Release run of release 4.0 at 252ea4f
+
+The release commit's RTL differs from run 10's only in the probe's lane select, which now indexes a flat copy of the lane results because Icarus cannot index two packed levels by loop variables.
+The four seeds ran inside `make -k -j10 full MC_THREADS=6` from a clean clone (release record).
+Synthesis gave 52,038 LUTs and 32,921 flops, and the floorplan freed 938 LUTs.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing | closure bars |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 75.98 MHz, 34.9 % | 129.75 MHz | 167.34 MHz | 155.47 MHz | 93.48 MHz | 781 s | met |
+| 2 | 68.98 MHz, 22.5 % | 128.27 MHz | 153.19 MHz | 159.21 MHz | 88.87 MHz | 971 s | core missed |
+| 3 | 73.99 MHz, 31.4 % | 128.50 MHz | 143.78 MHz | 143.27 MHz | 86.36 MHz | 595 s | both links missed |
+| 4 | 80.15 MHz, 42.3 % | 133.01 MHz | 164.18 MHz | 155.88 MHz | 93.44 MHz | 707 s | met |
+
+Every seed meets every clock with no hold violation listed, passes the crossing check (17,539 paths, none unlisted) and the PLL read-back, and finished 21 to 32 minutes after it started, four side by side.
+`make closure-bars` fails, because only seed 4 meets every bar beside the committed seed.
+On seeds 2 and 3 the core clock's worst path is the same path in the resolver, from its code register through the slot-indexed ready flags and a compare into the profile read position, crossing the centre region three times:
+
+    clk-to-q  0.40  0.40 Source u_core.u_resolver.code_Q.Q
+     routing  2.09  2.49 Net ... (103,49) -> (60,49)
+     routing  3.82  6.70 Net ... (60,49) -> (110,13)
+     routing  2.77 10.37 Net ... (110,13) -> (96,52)
+       setup  0.00 14.50 Source u_core.u_resolver.read_pos_Q_1.DI
+    2.19 ns logic, 12.30 ns routing
+
+Seed 3's link A misses on the receiver's CRC compare (6.95 ns, 11 LUT levels in adjacent tiles, the path of run 10's seed 3) and its link B on a link FIFO's write handshake (6.98 ns, 5.32 ns of routing).
+The core clock spans 68.98 to 80.15 MHz here against 78.78 to 81.46 MHz in run 10, so the placement alone moves it by more than the bar's margin.
+Registering the resolver's ready flag of the current code, so that the wait state reads a flop, and splitting the CRC compare over two link cycles are the changes that these paths call for; neither was made before the release.
+The placement of seed 1 is in `placement-release4-seed1.png`.
+
 ## Run 10: the reset tree, the register file's check state and the freed LUTs (c45464b)
 
 Commit c45464b adds five changes to run 9's design, each from its reports:

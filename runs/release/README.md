@@ -1,5 +1,82 @@
 # Release runs
 
+## Release 4.0
+
+The release commit is 252ea4f: release 3.0's design with the floor jump, the 64-bit pair-bound stores, reset only where its value matters in every unit of the core, the core reset on a global network, the register file's check state, the probe's entry stage and the floorplan's freed LUTs (W = 141 at 56.32 MHz, COLS = 4 on the FPGA).
+We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
+
+    make -k -j10 full MC_THREADS=6
+
+The Monte Carlo ran with six threads rather than four to shorten the run; its figures do not depend on the thread count (the recorded run at 041cafb used six and gave release 3.0's figures to the trial).
+make exited 2 after 1 hour 42 minutes 6 seconds (22:28:06 to 00:10:12 UTC).
+Four targets failed: `closure-bars`, `tb-short-cols2` (76 of 77), `netlist-smoke` (the netlist testbench did not compile) and `mutant-full` (60 caught, 2 missed).
+Every other target of `full` passed.
+Unit timing runs, a bisection of the failing case and the short regression at COLS = 2 ran beside it for parts of the time, so the wall times include that load.
+No item was run again from this checkout; the fixes made after it are listed below with their own runs.
+
+| item | result |
+|---|---|
+| place and route, four seeds | all meet every clock, no hold violation listed, crossing check and PLL read-back PASS on each, bitstream packed on each; routed in 781, 971, 595 and 707 s |
+| committed seed 1 | core 75.98 MHz (34.9 %), SDRAM 129.75, link A 167.34, link B 155.47, USB 93.48 MHz |
+| seed 2 | core 68.98 MHz (22.5 %), SDRAM 128.27, link A 153.19, link B 159.21, USB 88.87 MHz |
+| seed 3 | core 73.99 MHz (31.4 %), SDRAM 128.50, link A 143.78, link B 143.27, USB 86.36 MHz |
+| seed 4 | core 80.15 MHz (42.3 %), SDRAM 133.01, link A 164.18, link B 155.88, USB 93.44 MHz |
+| closure bars | FAIL: seeds 1 and 4 meet every bar, seed 2 misses the core bar and seed 3 both link bars (below) |
+| crossings | 17,539 paths between clocks on each seed, none unlisted, 0 of 14 pointer bounds above the shorter period |
+| PLL C read back from each bitstream | PASS on all four seeds |
+| synthesis | 52,038 LUTs, 32,921 flops, 73 DP16KD, 98 MULT18X18D; 58,102 of 83,640 LUT sites (69 %) after packing |
+| units alone at 75.1 MHz on the core clock | channelizer 106.2, correlator 131.03 to 143.95 (four seeds), combiner 112.2 and resolver 106.3 (seed 1, block sites fixed), report table 148.0, link group 135.74 and 184.40 (link at 160), trace core side 120.77 and 201.13 (SDRAM at 133), SDRAM side 159.90 (SDRAM at 133) and 218.05 (USB at 80) MHz |
+| full-load subframe, COLS = 4 | correlation 216,627 of 225,280 cycles (76.9 %), from the collection end to the last pass with the copy 218,126 (77.5 %), reports 231,974 cycles after the UpPTS end (limit 281,600) |
+| full-load subframe, COLS = 2 and 1 | with the copy 434,702 of 450,560 (77.2 %) and 867,854 of 901,120 (77.0 %), reports 453,098 and 899,783 cycles after the UpPTS end (limits 563,200 and 1,126,400) |
+| short regression at COLS = 1 | 77 of 77 bit exact |
+| short regression at COLS = 2 | FAIL, 76 of 77: r4_board_reset, first USB access 13 cycles after the release against 8 (below) |
+| short regression with random initial values | 77 of 77 |
+| 100 ms raw capture, unit level | 6,004,566 link words in 23,643 blocks, none lost, 241.9 MB/s, record FIFO peak 4 of 512, longest refresh gap 10.38 us |
+| 100 ms raw capture over USB | 6,018,792 link words in 23,700 blocks read back word for word (1,600 s) |
+| Monte Carlo | 97 pass lines, none failing, 3,150 s; the model and stimulus are those of the recorded run at 041cafb |
+| coverage | 77 cases PASS, 3,104 of 3,191 lines with every point hit (97.27 %), 3,159 with a point hit (99.00 %) |
+| Rumur model of the FIFO reset handshake | no error, 78,908 states |
+| four-state runs | xstate and xstate-subframe (report interrupt at 5.379 ms) PASSED; the planted flop without reset fails it as it must |
+| netlist smoke run | FAIL: the netlist build of the testbench did not compile; the cell model tests passed (297,135 checks, eleven planted cell faults caught) |
+| planted bugs outside CI | FAIL: 60 caught, m72 and m74 missed (below) |
+
+Lines from the log:
+
+    seed      core     SDRAM    link A    link B       USB  routing s  timing  bars
+       1     75.98    129.75    167.34    155.47     93.48        781    PASS  met
+       2     68.98    128.27    153.19    159.21     88.87        971    PASS  missed: core
+       3     73.99    128.50    143.78    143.27     86.36        595    PASS  missed: link A, link B
+       4     80.15    133.01    164.18    155.88     93.44        707    PASS  met
+    closure-bars: FAIL, 1 other seeds meet every bar, 2 needed
+    tb: FAIL at 5397.203 us: reset: first usb access 13 cycles after the release, limit 8
+    tb_main.cpp:785:38: error: 'class tb::Scoreboard' has no member named 'overrun'
+    mutate: m72 MISSED rtl/regs/uad_sequencer.sv:203 swap-and-or by top-test in 124 s
+    mutate: m74 MISSED rtl/top/uad_core.sv:108 drop-reset-term by tb-smoke in 39 s
+    mutate: 60 caught, 2 failed
+
+### The four failures
+
+Closure bars.
+Run 10 at c45464b, whose RTL differs from the release only in how the probe's lane select indexes the lane results (a change for Icarus), met every bar on the committed seed and two others, with the core clock at 78.78 to 81.46 MHz (place-and-route record).
+The release netlist placed differently, and on seeds 2 and 3 the core clock's worst path is the same path in the resolver, from its code register through the slot-indexed ready flags and a compare into the profile read position, crossing the centre region three times (12.3 and 11.3 ns of routing, 2.19 ns of logic).
+Seed 3's link clocks miss by 0.12 and 0.15 ns, link A on the receiver's one-cycle CRC compare (11 LUT levels in adjacent tiles, as in run 10) and link B on a link FIFO's write handshake.
+The core clock then spans 68.98 to 80.15 MHz over the four seeds, against 78.78 to 81.46 MHz in run 10, so a 30 % core margin holds on some placements only.
+
+Short regression at COLS = 2.
+r4_board_reset counts the USB cycles from the release of the USB reset to the first byte taken, and the host model's random stalls (RXF# high in 20 % of cycles) were counted with them: 13 cycles, five of them stalls.
+The same case already failed at b5d0154, before any change of this release, with no byte waiting at the release because a stall fell on that cycle; the case had last passed at COLS = 2 in the release 3.0 run.
+The testbench now counts only cycles in which the host offers a byte and takes a byte as waiting when the host has one ready (5dad3e8); `make tb-short-cols2` then passes 77 of 77 on main, and a limit of 1 in a scratch copy of the case fails at 8 cycles.
+
+Netlist smoke run.
+The top-level testbench's `expect_overrun` check, added for the window-move cases, used a scoreboard member that the netlist build's scoreboard lacks, and no netlist run had been made since.
+With that member added and the netlist build refusing `expect_overrun` (45049c6, seen refusing window_move_beyond), `make netlist-smoke` passes on the release RTL: 5.83 ms simulated in 255 s, bit exact, with the reset tree's DCCA in the netlist.
+
+Planted bugs.
+m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it cannot be caught and is equivalent.
+m72 makes the sequencer take a queued subframe in any state; its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs.
+
+Not checked by this run: hold is judged only by what nextpnr lists, whether nextpnr times the core reset's release through the DCCA, the netlist smoke run is untimed and two-state, the four-state run covers the core only, and nothing is synthesized or timed at COLS = 2 or 1 (README known issues).
+
 ## Release 3.0
 
 The release commit is 08f9cc2 (the busy-cell resolver, the silicon lane counts and the bounds region of the floorplan, W = 141 at 56.32 MHz). We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
