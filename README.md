@@ -329,4 +329,4 @@ Each item gives its reason.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
 40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
 41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
-42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent. m66 flips the compare of an assertion, so it tests the assertion rather than the design.
+42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent and the table now lists it so. m66 flips the compare of an assertion, so it tests the assertion rather than the design.
