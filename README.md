@@ -285,7 +285,7 @@ Each item gives its reason.
    The share rests on the steady-noise ratio of code bank 1 with eight antennas (256 L / F never below 214.6 in 1.2 million code-subframes of the tuning seed, 213.5 on the recorded seed), 1/16 above the share. A code bank, front-end level or antenna count with a wider spread of L could reach it, which the Monte Carlo's no-jump bar would show.
    Shorter or smaller noise steps, runs of two or three strong accesses and FLOOR_MODE 0 with the jump are not measured. On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins depend on the seed. In the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs, and in a second run of the release commit it stalled for about 37 minutes and was stopped by the 120-minute limit, so release 3.0's seed 4 closes on some runs only. In run 9 seed 1 stalled for about 10 minutes at 27,000 arcs. In run 10, with the core reset on a global and the freed LUTs, the four seeds routed in 643 to 772 s with no stall, but the cause of the earlier stalls was never found, so a later change can bring them back. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+8. Routing time and margins depend on the seed. In the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs, and in a second run of the release commit it stalled for about 37 minutes and was stopped by the 120-minute limit, so release 3.0's seed 4 closes on some runs only. In run 9 seed 1 stalled for about 10 minutes at 27,000 arcs. In run 10, with the core reset on a global and the freed LUTs, the four seeds routed in 643 to 772 s with no stall, and in the release 4.0 run in 595 to 971 s, but the cause of the earlier stalls was never found, so a later change can bring them back. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes again since run 9, 120 in release 3.0) then stops the seed and reports it as failed.
    The floorplan also leaves to the placer every LUT whose outputs reach no cell of the region of its name (1,046 on the netlist of run 10), because Yosys names a LUT after a nearby net of any unit. A LUT of one unit that also feeds a cell of another unit's region keeps that region, so such LUTs can still be held far from the rest of their logic.
 9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run), 6 since the 64-bit store (synthesis at 3c8cacf, 52,716 LUTs and 73 block RAMs in all). The device closes at 73 % of its LUT sites, so nothing was cut.
@@ -316,7 +316,7 @@ Each item gives its reason.
 27. The crossing check applies the shorter-period rule only to rows typed `pointer` in the crossing table, and nothing checks the row kinds against the RTL. It compares with nextpnr's rounded periods, so pointer bounds must be written in cycles, not in nanoseconds.
 28. The tool check of `make full` runs only when `full` is a goal, not for `make model` or `make pnr-seeds` alone.
 29. The short regression runs bit exact at every lane count, but four of its cases had stimulus or counts that followed the core clock and were rewritten for it (relock_across_start, watch_subframe_start, watch_processing, trace_probe_full_window, silicon lane counts document): relock_across_start takes the links that rejoin after a relock from their lock words, because which links lock before a subframe start depends on the core clock, and a lock word only a few slots from the start is reached at COLS = 4 alone, and watch_subframe_start keeps only 3 reads of margin at COLS = 2 and 1 (13 against 10). busy_bounds_copy needs its last guard to run after the next subframe start only at COLS = 4, because with fewer lanes the resolver's tail is shorter in chips and the race does not arise. Nothing is synthesized or timed at COLS = 2 or 1, and coverage, the four-state run, the netlist smoke run, the 100 ms trace and the planted bugs ran at COLS = 4 only.
-30. The pair-bound path had its own placement region in release 3.0 because the active store's 512-bit copy and read buses ran through the busiest tiles (run 6). The stores now hold 64-bit words (12 block RAMs instead of 31, no bus wider than 64 bits), and the region was kept as it was for run 9 without trying the design without it.
+30. The pair-bound path had its own placement region in release 3.0 because the active store's 512-bit copy and read buses ran through the busiest tiles (run 6). The stores now hold 64-bit words (12 block RAMs instead of 31, no bus wider than 64 bits), and the region was kept as it was for run 9, run 10 and release 4.0 without trying the design without it.
 31. The resolver's worst-case tail from the last metric to the last report was 14,566 cycles in the unit bench (every code detected and collided at EXCESS_WINDOWS 4), and the 64-bit store adds one cycle per guard term (at most 448), inside the report margin of about 48,600 cycles; the tail was not measured again.
 32. The pair-bound copy now ends last by about 1,340 cycles, so the sequencer's wait for it is seen at the top level (bounds_first_guard fails on m50 and m43), and the register file bench requires that PAIR_BOUND reads wait during the copy. A processed commit delays the array start by 1,539 cycles, and PAIR_BOUND and COMMIT accesses wait up to 27.3 us after every reset for the clear of both stores, during which the register file holds such a command in its check state and the commands behind it wait in the command FIFO. That check state adds one core cycle to every host command. The clear of the active store cannot be seen at the top level, because the first copy after a reset overwrites every word before any guard runs.
 33. Planted bugs m35 to m43 were placed on chosen lines of the guard, the excess, the floor and the pair-bound copy, not drawn, so they are not a random sample; m44 to m51 were drawn by the script from the lines of those functions (`draw --match`). m49 (the floor store's depth 32 to 33) is caught only by the resolver's lint step, which fails on the wider address, not by a simulated result.
