@@ -74,7 +74,7 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - 77 of 77 bit exact (CI dry run of 6d04458, the release 4.0 RTL but for one assertion)
+     - 77 of 77 bit exact (CI dry run of 6691eac, the release 4.0 RTL)
    * - COLS = 2
      - ``make tb-short-cols2 TB_JOBS=4``
      - 76 of 77 in the release 4.0 run at 252ea4f, where r4_board_reset counted the host's random stalls into its first-access distance; 77 of 77 at 5dad3e8 with that check mended
@@ -83,7 +83,7 @@ Each setting builds in its own folder.
      - 77 of 77 bit exact (release 4.0 run at 252ea4f)
    * - COLS = 2
      - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
-     - all 5 pass (97 s in the CI dry run of 08f9cc2)
+     - all 5 pass (63 s in the CI dry run of 6691eac)
    * - COLS = 4
      - ``make tb-full``
      - 216,627 correlation cycles of 225,280 (76.9 %); with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (limit 281,600), release 4.0 run at 252ea4f

@@ -27,7 +27,7 @@ The steps run side by side, six at a time, each with its own log printed whole w
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the closure bars of the four seeds (`make closure-bars`), the Monte Carlo figures, coverage, the short cases with random initial values (`make tb-short-random`), the Rumur model of the FIFO reset handshake, the four-state run through one processed subframe (`make xstate-subframe`), the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 84a9f36, passed 23 of 23 steps in 7 minutes 47 seconds on an otherwise idle machine (tb-short 302 s with 77 cases, corr-test 314 s with its random starts, synth 229 s); later commits change only documents. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 6691eac, passed 23 of 23 steps in 8 minutes 4 seconds on an otherwise idle machine (tb-short 293 s with 77 cases, corr-test 326 s, synth 228 s); later commits change only documents. At 6d04458, beside unit timing runs, it passed in 10 minutes 22 seconds, and at 84a9f36 in 7 minutes 47 seconds. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -60,13 +60,14 @@ Its full-size target was run once from a clean clone of 252ea4f with `make -k -j
 Four items failed, and each is marked below with what followed.
 Every figure below comes from that run unless its row names another.
 
-After the release, main differs from 252ea4f in the testbench and the documents only: the first-access check counts only cycles in which the host offers a byte (5dad3e8), and the netlist build of the testbench compiles again (45049c6).
+After the release, main differs from 252ea4f in the testbench, the planted-bug table and the documents only: the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), and m74 is listed as equivalent.
+What stays open is the closure bars in a release run, which run 10 met and the release run missed on two seeds (known issue 2).
 
 ### Sign-off items of an FPGA design
 
 | item | figure | run | met |
 |---|---|---|---|
-| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 77 of 77 top-level cases at COLS = 4 and five at COLS = 2 | `.ci/run` with an empty HOME on a clean clone of 6d04458 (RTL as released but for one assertion) | yes |
+| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 77 of 77 top-level cases at COLS = 4 and five at COLS = 2, in 8 minutes 4 seconds | `.ci/run` with an empty HOME on a clean clone of 6691eac (the release RTL, with the testbench mended after it) and of 6d04458 (RTL as released but for one assertion) | yes |
 | full-length Verilator runs show the stated rates | full-load subframe at COLS = 4, 2 and 1, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
 | nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 68.98 to 80.15 MHz at 56.32, SDRAM 128.27 to 133.01 MHz at 100, links 143.27 to 167.34 MHz at 120, USB 86.36 to 93.48 MHz at 60; routing 595 to 971 s per seed | release run, `make pnr-seeds`, `runs/release` | yes |
 | PLL C read back from every bitstream | PASS on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
