@@ -213,9 +213,11 @@ module uad_regfile #(
 
   // The pair-bound page and COMMIT also wait for the clear of the pair-bound stores after reset
   logic clearing;
+  logic cmd_take;
   logic cmd_go;
 
   assign cmd_ready = out_of_reset && (host_state == H_IDLE);
+  assign cmd_take  = cmd_valid && cmd_ready;
   assign cmd_go    = (host_state == H_CHECK) && !copy_busy && !(clearing && op_clear_hold);
 
   logic shadow_locked;
@@ -228,6 +230,11 @@ module uad_regfile #(
                          || (op_target == A_WEIGHT) || (op_target == A_BOUND) || (op_target == A_COMMIT);
   assign exec_write      = (host_state == H_EXEC) && op_write;
   assign write_allowed   = exec_write && write_is_shadow && !shadow_locked;
+
+  // Reads answered by a RAM or the report table, a cycle or more after H_EXEC
+  logic read_waits;
+  assign read_waits = (op_target == A_CODE) || (op_target == A_WEIGHT) || (op_target == A_BOUND)
+                   || (op_target == A_REPORT);
 
   logic [1:0] write_status;
   always_comb begin
@@ -311,7 +318,7 @@ module uad_regfile #(
     end else begin
       unique case (host_state)
         H_IDLE: begin
-          if (cmd_valid && cmd_ready) begin
+          if (cmd_take) begin
             op_target  <= decode(cmd_addr);
             host_state <= H_CHECK;
           end
@@ -331,8 +338,7 @@ module uad_regfile #(
               rsp_valid  <= 1'b1;
               host_state <= H_RESP;
             end
-          end else if (op_target == A_CODE || op_target == A_WEIGHT || op_target == A_BOUND
-                       || op_target == A_REPORT) begin
+          end else if (read_waits) begin
             host_state <= H_WAIT;
           end else begin
             rsp_valid  <= 1'b1;
@@ -374,9 +380,6 @@ module uad_regfile #(
 
   // Requests to the report table and the trace unit, high in H_EXEC. They come from flops, so that
   // no LUT of the host logic is shared with a unit in a placement region of its own.
-  logic cmd_take;
-  assign cmd_take = (host_state == H_IDLE) && cmd_valid && cmd_ready;
-
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rep_rd_en       <= 1'b0;
@@ -388,15 +391,15 @@ module uad_regfile #(
   end
 
 `ifndef SYNTHESIS
-  // Checked from the first reset on, since flops may start at any value before it
-  logic requests_checked;
+  // Flops may power up at any value, so the checks wait for the first reset
+  logic reset_seen;
 
-  initial requests_checked = 1'b0;
+  initial reset_seen = 1'b0;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      requests_checked <= 1'b1;
-    end else if (requests_checked) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (rep_rd_en == (host_state == H_EXEC && !op_write && op_target == A_REPORT))
         else $error("FAIL assert: report read request outside its command");
       assert (trace_reg_valid == (host_state == H_EXEC && op_target == A_TRACE))
@@ -420,8 +423,7 @@ module uad_regfile #(
       if (op_write) begin
         rsp_status <= write_status;
         rsp_rdata  <= '0;
-      end else if (op_target != A_CODE && op_target != A_WEIGHT && op_target != A_BOUND
-                   && op_target != A_REPORT) begin
+      end else if (!read_waits) begin
         rsp_status <= (op_target == A_NONE) ? STATUS_BAD : STATUS_OK;
         rsp_rdata  <= read_value;
       end

@@ -506,6 +506,16 @@ module tb_regs #(
     check(seq == 32'd1, $sformatf("SEQ %0d after a start sample in the first cycle after reset", seq));
   endtask
 
+  // Core reset as above, then one collection of windows: its report is SEQ 1 and holds only them
+  task automatic reset_then_report(input logic [7:0] mask);
+    core_reset_with_start();
+    repeat (5000) step();
+    window_pulse(mask, mask);
+    wait_report();
+    check_report(32'd1, mask, 8'd0);
+    write_expect(16'h000A, 32'd0, 2'd0);
+  endtask
+
   // Copy counters
   int capture_copies = 0;
   always @(posedge clk) if (capture_copy && commit_armed) capture_copies++;
@@ -954,24 +964,14 @@ module tb_regs #(
     repeat (5000) step();
     window_pulse(8'h0F, 8'h0F);
     repeat (1000) step();
-    core_reset_with_start();
-    repeat (5000) step();
-    window_pulse(8'h30, 8'h30);
-    wait_report();
-    check_report(32'd1, 8'h30, 8'd0);
-    write_expect(16'h000A, 32'd0, 2'd0);
+    reset_then_report(8'h30);
 
     $display("regs: core reset during processing");
     repeat (HOLDOFF - 3000) step();
     run_subframe(8'hC3, 8'h00);
     repeat (2000) step();
     check(seq == 32'd2 && seq_busy && !irq, "processing of SEQ 2 under way before the reset");
-    core_reset_with_start();
-    repeat (5000) step();
-    window_pulse(8'h81, 8'h81);
-    wait_report();
-    check_report(32'd1, 8'h81, 8'd0);
-    write_expect(16'h000A, 32'd0, 2'd0);
+    reset_then_report(8'h81);
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));
