@@ -60,7 +60,7 @@ Its full-size target was run once from a clean clone of 252ea4f with `make -k -j
 Four items failed, and each is marked below with what followed.
 Every figure below comes from that run unless its row names another.
 
-After the release, main differs from 252ea4f in the testbench, the planted-bug table and the documents only: the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), and m74 is listed as equivalent.
+After the release, main differs from 252ea4f in the testbench, the planted-bug table, the documents and one register file rewrite that keeps its behaviour (0413297: one flag for the reads that wait, shared by the state machine and the reply data): the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), m74 is listed as equivalent, and m04 points at the line that now makes the report read request (f847f89).
 What stays open is the closure bars in a release run, which run 10 met and the release run missed on two seeds (known issue 2).
 
 ### Sign-off items of an FPGA design
@@ -330,4 +330,4 @@ Each item gives its reason.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
 40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
 41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
-42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent and the table now lists it so. m66 flips the compare of an assertion, so it tests the assertion rather than the design.
+42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent and the table now lists it so. m66 flips the compare of an assertion, so it tests the assertion rather than the design. In the release run m04 did the same by accident: its line had been removed when the report read request became a flop, and the table's fuzzy match followed it into the assertion beside the new flop, so that run's count of 60 caught includes one assertion rather than a design fault. It now points at the request's own line, where top-test catches it.
