@@ -27,7 +27,7 @@ The steps run side by side, six at a time, each with its own log printed whole w
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the closure bars of the four seeds (`make closure-bars`), the Monte Carlo figures, coverage, the short cases with random initial values (`make tb-short-random`), the Rumur model of the FIFO reset handshake, the four-state run through one processed subframe (`make xstate-subframe`), the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of 6691eac, passed 23 of 23 steps in 8 minutes 4 seconds on an otherwise idle machine (tb-short 293 s with 77 cases, corr-test 326 s, synth 228 s); later commits change only documents. At 6d04458, beside unit timing runs, it passed in 10 minutes 22 seconds, and at 84a9f36 in 7 minutes 47 seconds. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of c80aa2e, passed 23 of 23 steps in 7 minutes 10 seconds on an otherwise idle machine; at 6691eac it passed in 8 minutes 4 seconds (tb-short 293 s with 77 cases, corr-test 326 s, synth 228 s); later commits change only documents. At 6d04458, beside unit timing runs, it passed in 10 minutes 22 seconds, and at 84a9f36 in 7 minutes 47 seconds. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
