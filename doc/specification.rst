@@ -715,6 +715,8 @@ A subframe is therefore captured and processed with one configuration, and the p
 
 A commit must not wait for a subframe that will never come.
 When no antenna is FRAMED or PENDING and no collection is open or queued, an ARMED commit makes both copies and a CAPTURED commit makes its processing copy as soon as processing is idle, and the state returns to IDLE.
+A CAPTURED commit whose capture copy has CARRIER_ENABLE = 0 gets no window either, because a window completes only while a carrier is enabled for capture.
+It makes its processing copy in the same way once a subframe has started after its tagged one and no collection is open or queued, so that a window of the subframe before, which an antenna that lags can still complete after the tagged start, opens its collection first.
 A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 

@@ -180,8 +180,13 @@ struct Engine {
 
   // A commit with no antenna in step and no collection open or queued is taken at once. An armed
   // commit gets both copies, a captured one the processing copy that its subframe will never make.
+  // A captured commit whose capture copy disabled every carrier gets no window either, and it is
+  // taken once a subframe has started after its tagged one.
   bool idle_commit_due() const {
-    return s.commit != CommitState::kIdle && !any_framing() && s.collections.empty();
+    if (!s.collections.empty()) return false;
+    if (s.commit != CommitState::kIdle && !any_framing()) return true;
+    return s.commit == CommitState::kCaptured && (s.capture.carrier_enable & 7u) == 0 &&
+           static_cast<int32_t>(s.seq - s.tag) > 0;
   }
 
   void idle_commit() {
@@ -236,6 +241,7 @@ struct Engine {
       s.tag = s.seq;
       s.commit = CommitState::kCaptured;
     }
+    check_idle_commit();
   }
 
   void window_complete(int antenna, uint64_t slot) {

@@ -222,6 +222,35 @@ void captured_without_links() {
   CHECK_EQ(read_value(detector, reg::kThreshold, frontend.slot), 0x3000u);
 }
 
+// A captured commit that disables every carrier gets no window, and it is copied once a subframe
+// has started after its tagged one
+void captured_without_carriers() {
+  Detector detector;
+  detector.record_lanes = false;
+  basic_setup(detector, 8);
+  test::Frontend frontend = noise_frontend();
+  frontend.run_to_sample(detector, 2 * kSubframe + 20000);
+  CHECK(detector.write(reg::kCarrierEnable, 0, frontend.slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 2, frontend.slot) == ReplyStatus::kOk);
+  frontend.run_to_sample(detector, 3 * kSubframe + 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00020201u);
+
+  frontend.run_to_sample(detector, 4 * kSubframe - 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00020201u);
+  CHECK(detector.write(reg::kCarrierEnable, 2, frontend.slot) == ReplyStatus::kRefused);
+
+  frontend.run_to_sample(detector, 4 * kSubframe + 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00000202u);
+  CHECK(detector.write(reg::kCarrierEnable, 2, frontend.slot) == ReplyStatus::kOk);
+  CHECK(detector.write(reg::kCommit, 3, frontend.slot) == ReplyStatus::kOk);
+
+  frontend.run_to_sample(detector, 6 * kSubframe + 100);
+  CHECK_EQ(read_value(detector, reg::kCommit, frontend.slot), 0x00000303u);
+  const SubframeReport* report = report_of(detector, 5);
+  CHECK(report != nullptr);
+  if (report) CHECK_EQ(report->config, 3);
+}
+
 // A carrier disabled by a later commit leaves no entries behind in its report slot
 void report_slot_cleared() {
   Detector detector;
@@ -754,6 +783,7 @@ int main() {
   commit_without_links();
   commit_while_collecting();
   captured_without_links();
+  captured_without_carriers();
   report_slot_cleared();
   hardware_steps();
   beams_restart();

@@ -35,6 +35,7 @@ module uad_sequencer #(
   output logic [7:0]        antenna_mask,
   input  logic [7:0]        config_number,
   input  logic [2:0]        carrier_enable,
+  input  logic [2:0]        capture_carrier_enable,
 
   // Bank copies
   output logic              code_copy_start,
@@ -190,15 +191,24 @@ module uad_sequencer #(
   logic [31:0] corr_start_cycle;
   logic [31:0] corr_cycles;
   logic        proc_late;
+  logic        nothing_collected;
   logic        links_idle;
+  logic        carriers_idle;
   logic        idle_commit;
   logic        tag_reached;
 
   // With no link running and no collection open or queued, an armed commit takes both copies and a
-  // captured one its processing copy, because no subframe will come to take them. The register
-  // file leaves CAPTURED one cycle after process_copy_done, which must not start a second copy.
-  assign links_idle  = !(|(framed | pending)) && !collect_running && !queued;
-  assign idle_commit = (commit_armed || commit_captured) && links_idle && !process_copy_done;
+  // captured one its processing copy, because no subframe will come to take them. A captured
+  // commit whose capture copy disabled every carrier gets no window either, and it takes its copy
+  // once a subframe has started after its tagged one, so that no window of the subframe before can
+  // still open a collection. The register file leaves CAPTURED one cycle after process_copy_done,
+  // which must not start a second copy.
+  assign nothing_collected = !collect_running && !queued;
+  assign links_idle        = !(|(framed | pending)) && nothing_collected;
+  assign carriers_idle     = commit_captured && capture_carrier_enable == '0
+                          && $signed(seq - commit_tag) > 0 && nothing_collected;
+  assign idle_commit       = ((commit_armed || commit_captured) && links_idle || carriers_idle)
+                          && !process_copy_done;
   assign tag_reached = $signed(queued_seq - commit_tag) >= 0;
   assign take_queued = (proc_state == P_IDLE) && queued;
   assign busy        = (proc_state != P_IDLE);

@@ -647,6 +647,7 @@ module uad_core #(
     .antenna_mask     (antenna_mask),
     .config_number    (config_number),
     .carrier_enable   (carrier_enable),
+    .capture_carrier_enable(capture_carrier_enable),
     .code_copy_start  (code_copy_start),
     .code_copy_done   (code_copy_done),
     .wt_copy_start    (wt_copy_start),

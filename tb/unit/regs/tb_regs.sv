@@ -161,7 +161,7 @@ module tb_regs #(
     .smp_valid, .smp_sf, .framed, .pending, .win_done, .win_valid, .seq,
     .commit_armed, .commit_captured, .commit_tag, .capture_copy, .capture_seq,
     .process_copy, .process_copy_done, .copy_busy, .proc_begin, .antenna_mask,
-    .config_number, .carrier_enable,
+    .config_number, .carrier_enable, .capture_carrier_enable,
     .code_copy_start, .code_copy_done, .wt_copy_start, .wt_copy_done, .bound_copy_done,
     .corr_start, .resolver_start, .resolver_done, .met_valid, .proc_seq,
     .report_clear, .hdr_we, .hdr_ready, .hdr_word, .report_done, .deadline_miss, .busy(seq_busy)
@@ -972,6 +972,24 @@ module tb_regs #(
     repeat (2000) step();
     check(seq == 32'd2 && seq_busy && !irq, "processing of SEQ 2 under way before the reset");
     reset_then_report(8'h81);
+
+    // Captured commit that disables every carrier: no window can come, and the processing copy
+    // follows once a subframe has started after the tagged one
+    $display("regs: captured commit without carriers");
+    read_value(16'h0003, value);
+    write_expect(16'h0011, 32'd0, 2'd0);
+    write_expect(16'h0003, 32'd21, 2'd0);
+    repeat (HOLDOFF) step();
+    subframe_start_pulse(0);
+    repeat (3) step();
+    read_expect(16'h0003, {14'd0, 2'd2, 8'd21, value[7:0]}, 2'd0);
+    repeat (HOLDOFF) step();
+    read_expect(16'h0003, {14'd0, 2'd2, 8'd21, value[7:0]}, 2'd0);
+    write_expect(16'h0011, 32'd7, 2'd1);
+    subframe_start_pulse(0);
+    repeat (20) step();
+    read_expect(16'h0003, 32'h0000_1515, 2'd0);
+    write_expect(16'h0011, 32'd7, 2'd0);
 
     check(force_pulses == 1 && group_pulses == 1,
           $sformatf("debug pulses %0d, group reset pulses %0d", force_pulses, group_pulses));

@@ -63,7 +63,7 @@ These are the points on which the RTL must follow the model. Each is exercised b
 - A start flag at the wrong count makes a framing fault and leaves the antenna UNFRAMED, so the misplaced flag is not taken as the first start of a new PENDING state. After lock and before any start flag, the first sample has n = 0.
 - A window completes only while the antenna is FRAMED from its SF to its last sample and at least one carrier is enabled for capture. Only such a completion uses up a pending overflow mark.
 - Floor restart flags collect between processing starts and are cleared only for the codes that the subframe processes, so a flag of a disabled code or carrier waits for its next processed subframe. A change of BEAMS is judged on the effective B.
-- A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. The check is made again after each processed subframe. Standing alone, the model completes such a commit at the processing start, while the RTL completes it when processing has finished. With `follow_hardware` the model completes it at the RTL's copy instead.
+- A commit with no antenna FRAMED or PENDING and no collection open or queued completes at once, with both copies when it is armed and the processing copy when it is captured. A captured commit whose capture copy has CARRIER_ENABLE = 0 completes the same way once a subframe has started after its tagged one, because no window completes without a carrier enabled for capture. The check is made again after each processed subframe and at each subframe start. Standing alone, the model completes such a commit at the processing start, while the RTL completes it when processing has finished. With `follow_hardware` the model completes it at the RTL's copy instead.
 - The report slot is cleared before it is written, so the entries of a carrier that is no longer enabled read zero.
 - Every enabled code reports s_max, mpk over its strongest window and E. T8 is found for every detected code, because the guard can still turn a collided code into an accepted one, and it is reported for accepted codes only.
 - ENERGY_WINDOW is also held to at most NPOS, and TIMING_FRACTION above 256 is treated as 256. The edge level is formed with a signed mpk - E. It can lie above every metric of the window only when mpk is below E and TIMING_FRACTION below 256, and T64 is then 32 p* unless p* - 2 or p* - 1 reaches it.
