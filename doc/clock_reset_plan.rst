@@ -469,13 +469,16 @@ link A FIFO pointers, acknowledge             core   link_a ``u_core.u_link_a.g_
 link A FIFO LUT RAM read                      link_a core   ``u_core.u_link_a.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  RAM read  2 core cycles
 link A clock toggle                           link_a core   ``u_core.u_link_a.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_a.u_bridge.u_toggle_sync.stage*``                         data  toggle    71 core cycles
 link A group reset request                    core   link_a ``u_core.u_link_a.u_bridge.*``                                              ``u_core.u_link_a.u_bridge.u_request_watched.*``                          reset reset     1024 link_a cycles
+link A group hold                             core   link_a ``u_core.u_link_a.u_bridge.*``                                              ``u_core.u_link_a.u_bridge.u_hold_sync.*``                                data  level     8 link_a cycles
 link B FIFO pointers, request                 link_b core   ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_rd_sync_*``                          data  pointer   1 link_b cycle
 link B FIFO pointers, acknowledge             core   link_b ``u_core.u_link_b.g_link[*].u_fifo.*``                                      ``u_core.u_link_b.g_link[*].u_fifo.u_wr_sync_*``                          data  pointer   1 link_b cycle
 link B FIFO LUT RAM read                      link_b core   ``u_core.u_link_b.g_link[*].u_fifo.g_lut.u_ram.*``                          ``*``                                                                     data  RAM read  2 core cycles
 link B clock toggle                           link_b core   ``u_core.u_link_b.u_bridge.u_toggle_sync.d*``                               ``u_core.u_link_b.u_bridge.u_toggle_sync.stage*``                         data  toggle    71 core cycles
 link B group reset request                    core   link_b ``u_core.u_link_b.u_bridge.*``                                              ``u_core.u_link_b.u_bridge.u_request_watched.*``                          reset reset     1024 link_b cycles
+link B group hold                             core   link_b ``u_core.u_link_b.u_bridge.*``                                              ``u_core.u_link_b.u_bridge.u_hold_sync.*``                                data  level     8 link_b cycles
 USB clock toggle                              usb    core   ``u_core.u_usb_watch.u_toggle_sync.d*``                                     ``u_core.u_usb_watch.u_toggle_sync.stage*``                               data  toggle    282 core cycles
 USB reset request                             core   usb    ``u_core.u_usb_watch.*``                                                    ``u_core.u_usb_watch.u_request_watched.*``                                reset reset     256 usb cycles
+USB hold                                      core   usb    ``u_core.u_usb_watch.*``                                                    ``u_core.u_usb_watch.u_hold_sync.*``                                      data  level     8 usb cycles
 command FIFO pointers, request                usb    core   ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_rd_sync_*``                                   data  pointer   1 usb cycle
 command FIFO pointers, acknowledge            core   usb    ``u_core.u_usb.u_cmd_fifo.*``                                               ``u_core.u_usb.u_cmd_fifo.u_wr_sync_*``                                   data  pointer   1 usb cycle
 command FIFO LUT RAM read                     usb    core   ``u_core.u_usb.u_cmd_fifo.g_lut.u_ram.*``                                   ``*``                                                                     data  RAM read  2 core cycles
@@ -527,7 +530,10 @@ working tree on top of 1cb0c8a) had 1.49 ns there.
 A single toggle or level that only has to be seen at all (the clock toggles, the close toggle,
 the burst level and the reset requests) has the specification's latency as its bound. The
 clock-loss limits are times, 1.25 us for a link clock and 5 us for the USB clock, which are 71
-and 282 core cycles at 56.32 MHz.
+and 282 core cycles at 56.32 MHz. A hold is raised half way to the loss, so it must reach the
+watched clock before a stop that is later declared lost can end, which leaves nearly half the
+limit. Its bound of eight receiving cycles (67 ns for a link group, 133 ns for USB) is far inside
+that and keeps the release short as well.
 
 Three kinds of path are not bounded by a synchronizer and get an argument instead.
 

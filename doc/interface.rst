@@ -584,7 +584,7 @@ Concurrent requests
    * - a USB clock stop of more than 6 us inside a command or a reply
      - the USB reset drops the partial command, the rest of the reply and every queued command and reply, and the next session starts clean
    * - commands sent behind a soft reset
-     - a command that has entered the command FIFO when the core reset starts is dropped, like every reply still in the response FIFO; a command still being received or waiting for the FIFO is executed once the core is out of reset and the FIFO has reopened (about 1 us, the reset itself and the 17 rounds of both clocks in which the FIFO reopens), so the host waits at least 2 us after SOFT_RESET before it sends the next command, and 30 us before a PAIR_BOUND or COMMIT access that must not be held behind the clear of the pair-bound store
+     - every command sent after SOFT_RESET is executed and answered, whatever the bridge was sending: the bridge holds the next command until the core reset has closed the command FIFO and sends it once the core is out of reset and the FIFO has reopened (about 1 us, the reset itself and the 17 rounds of both clocks in which the FIFO reopens). Replies still in the response FIFO are dropped. The host waits 30 us after SOFT_RESET before a PAIR_BOUND or COMMIT access that must not be held behind the clear of the pair-bound store
    * - a core reset (PLL unlock or SOFT_RESET) while replies are in flight
      - a reply that the bridge has started to send is completed, replies still in the response FIFO are dropped, and the command that the register file is executing gets no reply
    * - a subframe whose collection ends while another still waits for processing

@@ -323,6 +323,11 @@ A lost clock, a board reset or the host's group reset bit asserts the group's re
 The reset is released only after the link clock has run for 1024 cycles with the request removed, which is counted in the link domain.
 Nothing in the other group or the core is reset.
 
+The loss can be declared up to four link clocks and the synchronizer after the clock has returned, so the receivers could take words that the group reset then drops.
+To avoid this, the speed bridge holds the group once the toggle has been missing for half the loss limit (35 core cycles at 56.32 MHz), and words from the receivers are dropped while it holds.
+The hold ends at the first toggle edge that the core sees, or after a loss at the second, when the group reset has been asserted already, so a stop is either resumed or reset before a word is written.
+The hold reaches the link clock through a two-flop synchronizer, so a word that a receiver completes at the first two link clocks after the restart is still written.
+
 A lost group leaves the combining at once, because its antennas are no longer FRAMED and their windows are invalid (see Capture).
 A lost clock is detected within 71 core cycles (1.26 us) of the last toggle edge that the core saw.
 A link that loses framing leaves within the same subframe.
@@ -1470,6 +1475,7 @@ The bridge speaks the packet protocol of the Detector interface document over th
 Commands cross to the core through a 16-command FIFO and replies come back through a response FIFO, both with the handshake above.
 Commands run in order and every reply is pushed in command order.
 A soft reset write gets no reply, and replies still queued when the core resets are dropped.
+The bridge holds the command after a soft reset write until the core reset has closed the write port of the command FIFO and sends it once the port has reopened, because pushed at once it would be dropped with the FIFO.
 
 Pin registers and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1604,6 +1610,11 @@ The USB clock watch therefore gives the USB domain a reset of its own, with the 
 A toggle of the USB clock (one level per four clocks, 66.7 ns) is sampled in the core domain, and 5 us without an edge, rounded up to whole core cycles (282 at 56.32 MHz, 256 at 51.2 MHz), mean that the clock is lost.
 The USB reset is asserted at once on a lost clock or the reset pin, and it is released only after the USB clock has run for 256 cycles (4.3 us) with both removed, which also holds at power-up.
 The last edge of the toggle can come up to eight USB clocks before the stop, so a stop shorter than 4 us always resumes, a stop longer than 6 us always resets, and a stop in between may do either.
+The core sees a returned clock only at the next toggle edge after its synchronizer, so a stop near the limit can be declared lost up to about 120 ns after CLKOUT has returned.
+The watch therefore holds the bridge once the toggle has been missing for half the limit (141 core cycles, 2.5 us), and the bridge drives neither RD# nor WR# low while it holds.
+The hold ends at the first toggle edge that the core sees, or after a loss at the second, when the USB reset has been asserted already.
+A stop is thus either resumed or reset before the bridge takes a byte of the new session, and a resumed stop goes on about 0.2 us after CLKOUT returns.
+The hold reaches the USB clock through a two-flop synchronizer, so a strobe that was low when the clock stopped still acts at the first two edges after the restart, while an idle bridge needs three edges to drive RD# and takes nothing.
 The limit is far above a few missing clocks and far below the 3 ms of bus idle that come before a USB suspend.
 
 The USB reset clears the received bytes, the parser and the reply in progress, and it closes the USB side of the command FIFO, the response FIFO and the trace read crossing at once.

@@ -32,6 +32,7 @@ module uad_link_group #(
 
   // Speed bridge: clock-loss detector and group reset
   logic group_rst_n;
+  logic group_hold;
   logic clock_lost;
   logic loss_edge;
 
@@ -46,6 +47,7 @@ module uad_link_group #(
     .host_reset  (host_group_reset),
     .clock_lost  (clock_lost),
     .loss_edge   (loss_edge),
+    .domain_hold (group_hold),
     .domain_rst_n(group_rst_n)
   );
 
@@ -74,8 +76,9 @@ module uad_link_group #(
       .word_locked(word_locked)
     );
 
-    // Words that arrive while the FIFO is closed or full are dropped, and the framer
-    // sees the gap as a closed FIFO or as a sample count that no longer fits.
+    // Words that arrive while the FIFO is closed or full, or while the speed bridge holds the
+    // group, are dropped, and the framer sees the gap as a closed FIFO or as a sample count that
+    // no longer fits.
     // A stopped link clock cannot close the FIFO from the write side, so the framer
     // also treats a lost clock as a closed FIFO.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -83,7 +86,7 @@ module uad_link_group #(
       .rst_board_n(rst_board_n),
       .wr_clk     (link_clk),
       .wr_rst_n   (group_rst_n),
-      .wr_valid   (word_valid),
+      .wr_valid   (word_valid && !group_hold),
       .wr_data    ({word_locked, word_data}),
       .wr_ready   (),
       .wr_open    (),

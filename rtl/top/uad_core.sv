@@ -452,6 +452,7 @@ module uad_core #(
   localparam int USB_LOSS_CYCLES = (64 * CHIP_CYCLES + 9) / 10;
 
   logic usb_reset_n;
+  logic usb_hold;
 
   /* verilator lint_off PINCONNECTEMPTY */
   uad_clock_watch #(.LOSS_CYCLES(USB_LOSS_CYCLES), .CLEAN_RUN(256)) u_usb_watch (
@@ -462,6 +463,7 @@ module uad_core #(
     .host_reset  (1'b0),
     .clock_lost  (),
     .loss_edge   (),
+    .domain_hold (usb_hold),
     .domain_rst_n(usb_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -469,6 +471,7 @@ module uad_core #(
   uad_usb_bridge u_usb (
     .clk_usb     (clk_usb),
     .rst_usb_n   (usb_reset_n),
+    .usb_hold    (usb_hold),
     .clk_core    (clk_core),
     .rst_core_n  (unit_rst_n[U_USB]),
     .rst_board_n (rst_board_n),

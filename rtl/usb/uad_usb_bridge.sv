@@ -12,6 +12,7 @@ module uad_usb_bridge #(
 ) (
   input  logic        clk_usb,
   input  logic        rst_usb_n,
+  input  logic        usb_hold,
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_board_n,
@@ -77,6 +78,7 @@ module uad_usb_bridge #(
   // FIFOs
   logic                 cmd_wr_valid;
   logic                 cmd_wr_ready;
+  logic                 cmd_wr_open;
   logic [CMD_WIDTH-1:0] cmd_wr_data;
   logic                 cmd_rd_valid;
   logic                 cmd_rd_ready;
@@ -98,7 +100,7 @@ module uad_usb_bridge #(
     .wr_valid   (cmd_wr_valid),
     .wr_data    (cmd_wr_data),
     .wr_ready   (cmd_wr_ready),
-    .wr_open    (),
+    .wr_open    (cmd_wr_open),
     .rd_clk     (clk_core),
     .rd_rst_n   (rst_core_n),
     .rd_valid   (cmd_rd_valid),
@@ -271,7 +273,19 @@ module uad_usb_bridge #(
     end
   end
 
-  assign cmd_wr_valid = cmd_held;
+  // A command behind a soft reset would reach the command FIFO before the core reset clears it,
+  // so it waits until that reset has closed the FIFO's write port and goes in once it reopens.
+  logic soft_reset_sent;
+  logic cmd_soft_reset;
+
+  assign cmd_soft_reset = cmd_wr_data[49:48] == K_WRITE && cmd_wr_data[47:32] == CONTROL_ADDR && cmd_wr_data[0];
+  assign cmd_wr_valid   = cmd_held && !soft_reset_sent;
+
+  always_ff @(posedge clk_usb or negedge rst_usb_sync_n) begin
+    if (!rst_usb_sync_n)                                     soft_reset_sent <= 1'b0;
+    else if (!cmd_wr_open)                                   soft_reset_sent <= 1'b0;
+    else if (cmd_wr_valid && cmd_wr_ready && cmd_soft_reset) soft_reset_sent <= 1'b1;
+  end
 
   // ---------------------------------------------------------------- replies
 
@@ -473,7 +487,7 @@ module uad_usb_bridge #(
           mode_next = M_IDLE;
           oe_n_next = 1'b1;
         end else begin
-          rd_n_next = oe_n_pin || !rx_room;
+          rd_n_next = oe_n_pin || !rx_room || usb_hold;
         end
       end
 
@@ -481,7 +495,7 @@ module uad_usb_bridge #(
         if (!tx_more || ((pin_txe_n || !tx_byte_ready) && !pin_rxf_n && rx_room)) begin
           mode_next = M_RELEASE;
         end else begin
-          wr_n_next = !(wr_n_pin && tx_byte_ready);
+          wr_n_next = !(wr_n_pin && tx_byte_ready && !usb_hold);
         end
       end
 
