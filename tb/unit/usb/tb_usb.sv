@@ -566,6 +566,17 @@ module tb_usb #(
     compare_replies("after soft reset", 1'b0, replies);
     clear_streams();
 
+    // Commands right behind a soft reset wait for the reset and run after it
+    $display("usb: commands right behind a soft reset");
+    send_soft_reset();
+    threshold_value = 32'h77;
+    send_write(16'h0029, threshold_value, 2'd0);
+    send_read(16'h0029, threshold_value, 2'd0);
+    wait_replies("behind a soft reset", 8000);
+    compare_replies("behind a soft reset", 1'b0, replies);
+    check(soft_resets == 2, $sformatf("%0d soft resets, expected two", soft_resets));
+    clear_streams();
+
     // Same without holding replies: every reply comes back, then nothing more
     for (int i = 0; i < 19; i++) begin
       threshold_value = 32'(200 + i);
@@ -575,7 +586,7 @@ module tb_usb #(
     wait_replies("soft reset, free replies", 20000);
     wait_usb(4000);
     compare_replies("soft reset, free replies", 1'b0, replies);
-    check(soft_resets == 2, "second soft reset once");
+    check(soft_resets == 3, "third soft reset once");
     clear_streams();
     threshold_value = 0;
 
@@ -785,6 +796,27 @@ module tb_usb #(
     compare_replies("short clock stop in a trace read", 1'b0, replies);
     check(clock_losses == seen, "no clock loss on a 4 us stop");
     clear_streams();
+
+    // Stops across the loss limit with the bridge idle, each followed by a new session: the stop
+    // either resumes or resets before the first byte, so both replies come back
+    $display("usb: stops across the loss limit");
+    tx_stall = 0;
+    seen = clock_losses;
+    for (int length = 4900; length <= 5076; length += 2) begin
+      wait_usb(100);
+      usb_clock_run = 1'b0;
+      #(length * 1ns);
+      threshold_value = 32'(length);
+      send_write(16'h0029, threshold_value, 2'd0);
+      send_read(16'h0029, threshold_value, 2'd0);
+      usb_clock_run = 1'b1;
+      wait_replies($sformatf("stop of %0d ns", length), 12000);
+      compare_replies($sformatf("stop of %0d ns", length), 1'b0, replies);
+      clear_streams();
+    end
+    check(clock_losses != seen && clock_losses - seen < 89,
+          $sformatf("%0d of 89 stops near the limit reset", clock_losses - seen));
+    $display("usb: %0d of 89 stops near the limit reset", clock_losses - seen);
 
     // Stop just over the limit after the first three bytes of a write to THRESHOLD. The partial
     // write must not absorb the next session's read of ID, and the reads queued before the clock
