@@ -137,6 +137,7 @@ The SDRAM controller drives every SDRAM pin, and commands, address, DQM and writ
 The clock is forwarded inverted through the output DDR cell, so the part samples each command half a cycle after it was launched, and read data is captured on clk_sdram in each DQ pin's own I/O cell (see SDRAM controller in the specification).
 
 The LEDs show, from led[0] up: clock present on group A, clock present on group B, all eight antennas framed, and subframe processing in progress.
+led[3] is high from the processing start, its settings copy included, to the header write, and while a commit that completes without a processed subframe copies the settings.
 report_irq is high while a report waits for REPORT_ACK.
 
 Link word
@@ -239,7 +240,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0004
      - STATUS
      - RO
-     - [7:0] locked, [15:8] framed, [17:16] group clock present, [25:18] antenna mask of the last processed subframe
+     - [7:0] locked, [15:8] framed (state FRAMED, 0 while PENDING), [17:16] group clock present, [25:18] antenna mask of the last processed subframe
    * - 0x0005
      - STICKY
      - RW1C
@@ -515,6 +516,9 @@ The table is not cleared by a core reset, so after a reset the host waits for th
 
 The header's timing words measure each subframe's margin.
 An h2 above 335,104 ((1216 + 6400) x 44 cycles, one subframe after the UpPTS end) means that the subframe missed the report deadline, which sets STICKY bit 26.
+For n passes (NPOS for every code group with an enabled code on an enabled carrier), h3 is 128 n + 19 + COLS x B, where B is the beam count in use on the last correlated carrier, and h3 is 0 when no pass runs.
+h3 counts the cycles from the array start to the last metric, both included: 3 before the first chip, 128 n of chips with the passes back to back, 6 until the last pass result leaves the lanes, COLS x B in which the combiner takes one beam of one code per cycle, and 10 up to the last metric.
+The pipeline fill is therefore at most 19 + 8 COLS cycles, which is 51 at COLS = 4, 35 at COLS = 2, 27 at COLS = 1 and 83 at COLS = 8.
 With all three carriers and all 8 / COLS code groups correlated over 282 positions, h3 is at least 216,576 (1,692 passes of 128 cycles) and must not exceed 225,280, 80 % of a subframe.
 At COLS = 2 these are 670,208, 433,152 and 450,560 cycles, and at COLS = 1 they are 1,340,416, 866,304 and 901,120.
 

@@ -304,6 +304,7 @@ Framing is tracked in the core domain on words whose locked flag is set.
 An antenna starts UNFRAMED, becomes PENDING at its first SF and FRAMED when the next SF arrives exactly 25,600 samples later.
 A framing fault returns it to UNFRAMED: an SF at any other count, 25,600 samples without an SF, a word without the locked flag, a group reset, or a lost group clock.
 The lost clock has to be handled here because a stopped write clock cannot close its FIFO.
+A sample word with a check error is dropped and not counted, so the count of a PENDING or FRAMED antenna runs one short and its next SF is a framing fault.
 
 We keep alignment and framing apart, which differs from the architecture, where a misplaced subframe start or a wrong sample count drops the lock.
 The effect on combining is the same, and dropping the lock from the core domain would need a crossing back into a link clock that may be stopped.
@@ -325,6 +326,7 @@ Nothing in the other group or the core is reset.
 
 A lost group leaves the combining at once, because its antennas are no longer FRAMED and their windows are invalid (see Capture).
 A lost clock is detected within 71 core cycles (1.26 us) of the last toggle edge that the core saw.
+A clock that has not run since the board reset is declared lost at the loss limit too, which sets its STICKY bit and link event when the core is out of reset by then.
 A link that loses framing leaves within the same subframe.
 When the clock returns, the group needs 1024 clean cycles (8.5 us), realignment (at most 32 slips of 16 words, 68 us), 8 idles and two SFs, so it rejoins by itself within two subframes.
 
@@ -718,6 +720,8 @@ When no antenna is FRAMED or PENDING and no collection is open or queued, an ARM
 A collection that is still open keeps the commit waiting, so a subframe that collected its windows under the previous configuration is processed with it, and the copies follow once that processing is done.
 Without the CAPTURED case, a commit captured at a subframe start whose links then all stopped would refuse every host write until the core was reset.
 
+A captured commit whose tagged subframe is not processed, for example because an overflow mark spoilt every window, makes its processing copy at the next processing start.
+
 The processing copy moves the code words (192), the weights (192) and the pair bounds (1,536 words of 64 bits) at one word per cycle each, and the register file holds host commands meanwhile.
 The three copies start together on the copy request, so the code and weight copies end within about 260 cycles and the pair-bound copy always ends last, 1,538 cycles after the request (27.3 us).
 The combiner reads one weight per cycle from its shadow bank, reads the active word in the next cycle, where it also writes the new one, and compares the two a cycle later, because the LUT RAM read of the active word and the 32-bit compare together made the worst core-clock path on the committed seed of the release 3.0 run.
@@ -1029,11 +1033,11 @@ Probe mode takes the point chosen by TRACE_MODE.probe_point.
    * - 8
      - lane results, 8 x COLS records per pass, entered one per cycle from the cycle after the pass result
    * - 9
-     - combiner metrics, one per metric
+     - combiner metrics, one per metric, the disabled codes of a correlated group included
    * - 10
-     - report entries (four records each) and report headers, in write order
+     - report entries (four records each, all eight codes of a processed carrier, zeros for the disabled ones) and report headers, in write order
    * - 11
-     - link events: check error, lock loss, framing fault and group clock loss
+     - link events: check error, lock loss, framing fault and group clock loss. A check error counts only on a word with the locked flag set, so the error that drops the lock gives a lock-loss event and no check error
    * - other
      - none, only the command records are sent
 
