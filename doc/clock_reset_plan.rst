@@ -212,7 +212,7 @@ The FPGA top derives the core, SDRAM and USB reset pins of the core from it, so 
    * - board, inside blocks
      - board reset
      - on the second edge of each clock after the board reset
-     - one synchronizer per clock in each block: ``u_wr_board`` and ``u_rd_board`` in every ``uad_cdc_fifo``, ``u_board_watched`` and ``u_board_core`` in every ``uad_clock_watch``, ``u_board_core`` in ``uad_core``, ``uad_usb_bridge`` and ``uad_trace_snapshot``, and ``u_board_sdram`` in ``uad_trace`` and ``uad_trace_snapshot``. Clears the state that outlives the domain resets: FIFO pointers and handshakes, loss detectors and reset requests, the report clock divider and row flags, the status snapshot and the trace close count (specification, section Cross-domain FIFO reset)
+     - one synchronizer per clock in each block: ``u_wr_board`` and ``u_rd_board`` in every ``uad_cdc_fifo``, ``u_board_watched`` and ``u_board_core`` in every ``uad_clock_watch``, ``u_board_core`` in ``uad_core``, ``uad_usb_bridge``, ``uad_trace`` and ``uad_trace_snapshot``, ``u_board_usb`` in ``uad_usb_bridge``, and ``u_board_sdram`` in ``uad_trace_snapshot``. Clears the state that outlives the domain resets: FIFO pointers and handshakes, loss detectors and reset requests, the report clock divider and row flags, the status snapshot and the trace close count (specification, section Cross-domain FIFO reset)
 
 The speed bridges and the USB clock watch are one module, ``uad_clock_watch``, with their own loss and clean-run limits.
 Each brings the board reset into its watched clock and into the core clock through synchronizers of its own.
@@ -320,7 +320,7 @@ These flops are cleared asynchronously with the synchronizer and set on the next
 The core then leaves the board reset five core edges after both PLLs are locked rather than four, and a soft reset six cycles after the write rather than five.
 The flops carry ``keep`` (``dont_touch`` in the ASIC flow), because synthesis would otherwise merge them into one.
 The parameter is off by default and in the FPGA build.
-``make lint-core`` elaborates the core with the parameter set, and the top-level testbench builds it with ``TB_PARAMS=-GUNIT_RESET_REGS=1`` and a ``TB_BUILD`` folder of its own.
+``make lint-core`` elaborates the core with the parameter set, and the top-level testbench can build it with ``TB_PARAMS=-GUNIT_RESET_REGS=1`` and a ``TB_BUILD`` folder of its own, but no target of ``make test`` or ``make full`` runs that build, so planted bug m74 on these flops is missed.
 
 The global was chosen over the registers from the routed pips of the release 3.0 run.
 About 90 % of the reset's pips led to the flops of a single unit, so one register per unit would have removed only the shared tenth and left the largest units' reset nets in general routing, while the global's loads are routed and locked before the general router starts.
@@ -404,7 +404,7 @@ The table gives what each port does while the logic behind it is in reset, and w
      - on the next report
    * - ``led[1:0]`` (clock present)
      - core, board reset only
-     - untouched by a core reset. A board reset sets them, and they fall once a clock has been quiet for the loss limit
+     - untouched by a core reset. A board reset sets them, and they fall once a clock has been quiet for the loss limit, also a clock that has not run since the board reset (specification, section Speed bridge)
      - at once
    * - ``led[3:2]`` (all framed, processing)
      - core
@@ -541,10 +541,17 @@ Three kinds of path are not bounded by a synchronizer and get an argument instea
 * The trace status snapshot copy. The copy is loaded together with the request toggle and held
   until the answer returns, and the core takes it two core edges after the request's first
   synchronizer stage, so it must settle within two core periods.
-* The board reset release. The board reset clears the FIFO pointers, handshakes and
-  synchronizer stages directly, without a per-domain synchronizer. Those flops hold their reset
-  value until their own domain's synchronized reset is released, at least two receiving edges
-  later, so a release that reaches them within two receiving periods cannot change them.
+* The board reset release. The raw board reset reaches only the two stages of reset
+  synchronizers, and these stages are the endpoints of the bound. They are the board reset
+  synchronizers, one per clock in each block (``u_wr_board`` and ``u_rd_board`` in every
+  ``uad_cdc_fifo`` and the others that the Resets table lists), and the synchronizers of the
+  core, SDRAM and USB resets, whose pins the FPGA top derives from the board reset. The FIFO
+  pointers, the handshakes and every other flop that the board reset clears take it from one of
+  these synchronizers on their own clock. At the first edge after the release the second stage
+  samples the first stage while it is still cleared, so it can take a 1 no earlier than the
+  second edge. By then its own clear has been released, as long as the release reaches it less
+  than one receiving period after the first stage. The check bounds each stage within two
+  receiving periods and does not compare the two stages of a synchronizer.
 
 The trace record FIFO crosses inside its block RAM, which is written on the core clock and read
 on the SDRAM clock. No routed net crosses there, and the word is read only after its pointer has
