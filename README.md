@@ -60,8 +60,8 @@ Its full-size target was run once from a clean clone of 252ea4f with `make -k -j
 Four items failed, and each is marked below with what followed.
 Every figure below comes from that run unless its row names another.
 
-After the release, main differs from 252ea4f in the testbench, the planted-bug table, the documents and one register file rewrite that keeps its behaviour (0413297: one flag for the reads that wait, shared by the state machine and the reply data): the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), m74 is listed as equivalent, and m04 points at the line that now makes the report read request (f847f89).
-What stays open is the closure bars in a release run, which run 10 met and the release run missed on two seeds (known issue 2).
+After the release, main differs from 252ea4f in the testbench, the planted-bug table, the documents and one register file rewrite that keeps its behaviour (0413297: one flag for the reads that wait, shared by the state machine and the reply data): the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), and m04 points at the line that now makes the report read request (f847f89).
+What stays open is the closure bars in a release run, which run 10 met and the release run missed on two seeds (known issue 2), and planted bugs m72 and m74, which `make mutant-full` reports as missed, m74 because no check builds the core with `UNIT_RESET_REGS` = 1 (known issue 42).
 
 ### Sign-off items of an FPGA design
 
@@ -79,7 +79,7 @@ What stays open is the closure bars in a release run, which run 10 met and the r
 | short four-state run (Icarus) shows no unknown control output after reset | passes at 56.32 MHz, the planted flop without reset caught, and through one processed subframe with its report (`make xstate-subframe`, interrupt at 5.379 ms) | release run and CI | yes (core only, known issue 17) |
 | bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
 | pin and bank plan, clock and reset plan, floorplan; interface specified fully enough to verify from; hand-off for silicon | `doc/pin_plan.rst`, `doc/clock_reset_plan.rst` (reset classes and the reset tree), `doc/floorplan.rst` (picture of run 10's seed 1), `doc/interface.rst` (FLOOR_FALL, the pair-bound clear, the command hold), `doc/silicon_lanes.rst` | documents | yes |
-| planted bugs: at least three in CI, one in the constraints, each caught | CI 4 of 4 (one in the pin constraints); outside CI 60 of 62 in one `make mutant-full`, among them m56 to m74 drawn from the floor, copy, reset and host-hold lines; m72 (the sequencer takes a queued subframe in any state) is missed by its check, the register file and sequencer bench, and m74 is equivalent (it edits flops behind `UNIT_RESET_REGS`, off in every build) | CI and release run | no (known issue 42) |
+| planted bugs: at least three in CI, one in the constraints, each caught | CI 4 of 4 (one in the pin constraints); outside CI 60 of 62 in one `make mutant-full`, among them m56 to m74 drawn from the floor, copy, reset and host-hold lines; m72 (the sequencer takes a queued subframe in any state) is missed by its check, the register file and sequencer bench, and m74 (the unit reset flops behind `UNIT_RESET_REGS` take the core reset only on a clock edge) is missed, because no check builds the core with `UNIT_RESET_REGS` = 1 | CI and release run | no (known issue 42) |
 | FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
 | resolver unit bench written from the specification, with its own planted faults | resolve-test passes at W = 141 and 128 with random starts and resets in mid-traffic; 58 of 58 planted resolver faults caught, two more listed as equivalent | CI; `make resolve-faults` on e729fa6 (resolver bench notes) | yes |
 
@@ -330,4 +330,4 @@ Each item gives its reason.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
 40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
 41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
-42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it is equivalent and the table now lists it so. m66 flips the compare of an assertion, so it tests the assertion rather than the design. In the release run m04 did the same by accident: its line had been removed when the report read request became a flop, and the table's fuzzy match followed it into the assertion beside the new flop, so that run's count of 60 caught includes one assertion rather than a design fault. It now points at the request's own line, where top-test catches it.
+42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 drops the reset term of the unit reset flops behind `UNIT_RESET_REGS`, so they take the core reset only on a core clock edge, against the rule that such a flop asserts together with the synchronizer (specification, section Resets). A core reset while the core clock is stopped (PLL B or C lost) then leaves every unit out of reset until the clock returns, and a core reset with the clock running reaches the units only at the next core edge. m74 is therefore not equivalent. It is missed because no check builds the core with `UNIT_RESET_REGS` = 1: its check, `tb-smoke`, and every other simulation build the core with the parameter off, and `make lint-core` only elaborates it set. m66 flips the compare of an assertion, so it tests the assertion rather than the design. In the release run m04 did the same by accident: its line had been removed when the report read request became a flop, and the table's fuzzy match followed it into the assertion beside the new flop, so that run's count of 60 caught includes one assertion rather than a design fault. It now points at the request's own line, where top-test catches it.

@@ -72,7 +72,7 @@ The top-level testbench's `expect_overrun` check, added for the window-move case
 With that member added and the netlist build refusing `expect_overrun` (45049c6, seen refusing window_move_beyond), `make netlist-smoke` passes on the release RTL: 5.83 ms simulated in 255 s, bit exact, with the reset tree's DCCA in the netlist.
 
 Planted bugs.
-m74 removes the reset of the flops behind `UNIT_RESET_REGS`, which is off in every build that a check runs, so it cannot be caught and is equivalent.
+m74 drops the reset term of the unit reset flops behind `UNIT_RESET_REGS`, so they take the core reset only on a core clock edge rather than with the synchronizer. That is a real fault, and it is missed because no check builds the core with `UNIT_RESET_REGS` = 1.
 m72 makes the sequencer take a queued subframe in any state; its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs.
 
 Not checked by this run: hold is judged only by what nextpnr lists, whether nextpnr times the core reset's release through the DCCA, the netlist smoke run is untimed and two-state, the four-state run covers the core only, and nothing is synthesized or timed at COLS = 2 or 1 (README known issues).
