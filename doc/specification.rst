@@ -326,8 +326,8 @@ Nothing in the other group or the core is reset.
 
 The loss can be declared up to four link clocks and the synchronizer after the clock has returned, so the receivers could take words that the group reset then drops.
 To avoid this, the speed bridge holds the group once the toggle has been missing for half the loss limit (35 core cycles at 56.32 MHz), and words from the receivers are dropped while it holds.
-The hold ends at the first toggle edge that the core sees, or after a loss at the second, when the group reset has been asserted already, so a stop is either resumed or reset before a word is written.
-The hold reaches the link clock through a two-flop synchronizer, so a word that a receiver completes at the first two link clocks after the restart is still written.
+The hold ends at the first toggle edge that the core sees, or after a loss at the second, when the group reset has been asserted already.
+It reaches the link clock through a two-flop synchronizer, so a word that a receiver completes at the first two link clocks after the restart can still be written, and every later word of a stop that is declared lost is dropped.
 
 A lost group leaves the combining at once, because its antennas are no longer FRAMED and their windows are invalid (see Capture).
 A lost clock is detected within 71 core cycles (1.26 us) of the last toggle edge that the core saw.
