@@ -335,6 +335,10 @@ def main():
     rows = read_table(os.path.join(root, TABLE))
     if args.id:
         rows = [r for r in rows if r["id"] in args.id]
+        unknown = sorted(set(args.id) - {r["id"] for r in rows})
+        if unknown:
+            print("mutate: FAIL no row %s" % ", ".join(unknown))
+            return 1
     elif args.run != "all":
         rows = [r for r in rows if r["run"] == args.run]
     if args.action == "show":
