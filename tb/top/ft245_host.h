@@ -42,6 +42,7 @@ struct HostCommand {
   bool watch = false;
   bool droppable = false;  // queued or executed before a reset, so its reply may never come
   bool abandoned = false;  // sent before an unplug: it may still execute, but must get no reply
+  bool answer_required = false;  // its reply must come even where a reset makes it droppable
   bool executed = false;
   int model_status = -1;
   uint32_t model_data = 0;
@@ -232,7 +233,7 @@ class Ft245Host {
   void finish() {
     for (auto* list : {&unsent_, &sent_, &executed_}) {
       for (auto& command : *list) {
-        if (command->droppable) continue;
+        if (command->droppable && !command->answer_required) continue;
         fail("host: no reply for " + command->origin);
         return;
       }
@@ -429,6 +430,7 @@ class Ft245Host {
 
   void drop(const CommandPtr& command) {
     if (verbose) log("dropped", *command);
+    if (command->answer_required) fail("host: no reply for " + command->origin + ", which the case requires");
     if (command->on_drop) command->on_drop(*command);
   }
 

@@ -18,6 +18,8 @@ constexpr int kColumns = TB_COLS;
 #define TB_CHAN(index, name) (&root->uad_core__DOT__g_chan__BRA__##index##__KET____DOT__u_chan__DOT__##name)
 #define TB_RX(group, index) \
   (&root->uad_core__DOT__u_link_##group##__DOT__g_link__BRA__##index##__KET____DOT__u_rx__DOT__locked)
+#define TB_LINK_FIFO(group, index, name) \
+  (&root->uad_core__DOT__u_link_##group##__DOT__g_link__BRA__##index##__KET____DOT__u_fifo__DOT__##name)
 
 // Packed array element of a wide signal
 template <typename Wide>
@@ -82,6 +84,11 @@ struct Probes {
   const CData* regfile_rst_n;
   const CData* usb_reset_n;
   const CData* usb_reads_open;
+
+  // Speed bridge reset and link FIFO write port of each group
+  const CData* group_reset_n[2];
+  std::array<std::array<const CData*, 4>, 2> link_fifo_valid;
+  std::array<std::array<const CData*, 4>, 2> link_fifo_ready;
 
   const CData* subframe_start;
   const IData* seq;
@@ -151,6 +158,16 @@ struct Probes {
     regfile_rst_n = TB_CORE(u_regfile__DOT__rst_core_n);
     usb_reset_n = TB_CORE(u_usb_watch__DOT__domain_rst_n);
     usb_reads_open = TB_CORE(u_usb__DOT__reads_open);
+    group_reset_n[0] = TB_CORE(u_link_a__DOT__u_bridge__DOT__domain_rst_n);
+    group_reset_n[1] = TB_CORE(u_link_b__DOT__u_bridge__DOT__domain_rst_n);
+    link_fifo_valid = {{{TB_LINK_FIFO(a, 0, wr_valid), TB_LINK_FIFO(a, 1, wr_valid), TB_LINK_FIFO(a, 2, wr_valid),
+                         TB_LINK_FIFO(a, 3, wr_valid)},
+                        {TB_LINK_FIFO(b, 0, wr_valid), TB_LINK_FIFO(b, 1, wr_valid), TB_LINK_FIFO(b, 2, wr_valid),
+                         TB_LINK_FIFO(b, 3, wr_valid)}}};
+    link_fifo_ready = {{{TB_LINK_FIFO(a, 0, wr_ready), TB_LINK_FIFO(a, 1, wr_ready), TB_LINK_FIFO(a, 2, wr_ready),
+                         TB_LINK_FIFO(a, 3, wr_ready)},
+                        {TB_LINK_FIFO(b, 0, wr_ready), TB_LINK_FIFO(b, 1, wr_ready), TB_LINK_FIFO(b, 2, wr_ready),
+                         TB_LINK_FIFO(b, 3, wr_ready)}}};
 
     subframe_start = TB_CORE(u_seq__DOT__subframe_start);
     seq = TB_CORE(u_seq__DOT__seq);
@@ -167,6 +184,13 @@ struct Probes {
     entry_code = TB_CORE(u_resolver__DOT__rep_code);
   }
 
+  // A word is written into a link FIFO of the group at the coming edge of its clock
+  bool link_word_written(int group) const {
+    for (int a = 0; a < 4; ++a)
+      if (*link_fifo_valid[group][a] && *link_fifo_ready[group][a]) return true;
+    return false;
+  }
+
   uint32_t lane_i(int column, int antenna) const { return wide_bits(*res_i, (column * 8 + antenna) * 16, 16); }
   uint32_t lane_q(int column, int antenna) const { return wide_bits(*res_q, (column * 8 + antenna) * 16, 16); }
 };
@@ -174,5 +198,6 @@ struct Probes {
 #undef TB_CORE
 #undef TB_CHAN
 #undef TB_RX
+#undef TB_LINK_FIFO
 
 }  // namespace tb

@@ -31,3 +31,5 @@ public_flat_rd -module "uad_sequencer" -var "hdr_ready"
 public_flat_rd -module "uad_resolver" -var "rep_ready"
 public_flat_rd -module "uad_clock_watch" -var "domain_rst_n"
 public_flat_rd -module "uad_usb_bridge" -var "reads_open"
+public_flat_rd -module "uad_cdc_fifo" -var "wr_valid"
+public_flat_rd -module "uad_cdc_fifo" -var "wr_ready"

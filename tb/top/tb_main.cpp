@@ -161,7 +161,7 @@ class Harness {
   bool overrun_expected = false;
   int overrun_report_words = -1;
   uint64_t min_reports = 1, min_windows = 1, min_lanes = 1, min_metrics = 1, min_levels = 1;
-  uint64_t min_detections = 0, min_traces = 0;
+  uint64_t min_detections = 0, min_traces = 0, min_restarts = 0;
   uint64_t detections_compared = 0, traces_checked = 0;
 
   // Periodic reads, and how many of them ran while a subframe was being processed
@@ -230,6 +230,11 @@ class Harness {
     std::mt19937 rng(seed);
     clk_link[0] = scheduler.add("link_a", 120e6, ppm, 500 + (rng() % 4000));
     clk_link[1] = scheduler.add("link_b", 120e6, ppm, 500 + phase_b_ps);
+#ifndef TB_NETLIST
+    resume_watches[0] = {"the USB domain", "byte", clk_usb, probes->usb_reset_n};
+    resume_watches[1] = {"group A", "word", clk_link[0], probes->group_reset_n[0]};
+    resume_watches[2] = {"group B", "word", clk_link[1], probes->group_reset_n[1]};
+#endif
     for (int g = 0; g < 2; ++g) {
       links[g].group = g;
       links[g].frontend = &frontend;
@@ -311,6 +316,7 @@ class Harness {
     g_now_ps = scheduler.now_ps();
     context->time(uint64_t(g_now_ps));
     bool usb_rise = false, core_rise = false, any = false;
+    bool link_rise[2] = {false, false};
     UsbPins pins{};
     for (const Edge& edge : edges) {
       if (!edge.visible) continue;
@@ -320,12 +326,19 @@ class Harness {
         pins = usb_pins();
       }
       if (edge.clock == clk_core && edge.rising) core_rise = true;
+      for (int g = 0; g < 2; ++g) link_rise[g] |= edge.clock == clk_link[g] && edge.rising;
     }
+    bool usb_data = false;
     if (usb_rise) {
       host_byte_taken = !host.rxf_n && !pins.rd_n;
       host_stalled = host.rxf_n && host.byte_queued();
+      usb_data = host_byte_taken || (!host.txe_n && !pins.wr_n);
       host.before_rise(pins, usb_in_reset());
     }
+    bool link_data[2] = {false, false};
+#ifndef TB_NETLIST
+    for (int g = 0; g < 2; ++g) link_data[g] = link_rise[g] && probes->link_word_written(g);
+#endif
 
     for (const Edge& edge : edges) {
       if (!edge.visible || !edge.rising) continue;
@@ -355,6 +368,8 @@ class Harness {
     if (any) dut->eval();
 #ifdef TB_NETLIST
     check_sdram_clock(edges);
+#else
+    watch_resumes(usb_data, link_data);
 #endif
     follow_receiver_locks();
 
@@ -419,6 +434,65 @@ class Harness {
     } else if (now_ps() - last_progress_ps > 2e9) {
       fail("host: no reply for 2 ms with " + std::to_string(host.outstanding()) + " commands outstanding");
       last_progress_ps = now_ps();
+    }
+  }
+
+  // A stopped clock that returns is either resumed or its domain is reset before the domain takes
+  // anything, never both. From each restart until the clock stops again, or until the testbench
+  // resets the domain itself, the domain reset may assert only if no byte has crossed the USB pins
+  // (either way) or no word has entered a link FIFO of the group since the restart.
+  struct ResumeWatch {
+    std::string domain;
+    std::string data;
+    int clock = -1;
+    const CData* reset_n = nullptr;
+    bool stopped = false;
+    bool open = false;
+    bool released = false;
+    double stop_ps = 0, restart_ps = 0, data_ps = -1;
+    uint64_t restarts = 0, resets = 0;
+  };
+  ResumeWatch resume_watches[3];
+
+  void domain_reset_by_testbench(int index) { resume_watches[index].open = false; }
+
+  void watch_resumes(bool usb_data, const bool link_data[2]) {
+    for (int index = 0; index < 3; ++index) {
+      ResumeWatch& watch = resume_watches[index];
+      if (!watch.reset_n) continue;
+      bool stopped = scheduler.clock(watch.clock).stopped;
+      if (stopped && !watch.stopped) {
+        watch.open = false;
+        watch.stop_ps = now_ps();
+      }
+      bool released = *watch.reset_n != 0;
+      if (!stopped && watch.stopped) {
+        watch.open = true;
+        watch.restart_ps = now_ps();
+        watch.data_ps = -1;
+        ++watch.restarts;
+        if (!watch.released) ++watch.resets;
+      }
+      watch.stopped = stopped;
+      bool data = index == 0 ? usb_data : link_data[index - 1];
+      if (watch.open && data && watch.data_ps < 0) watch.data_ps = now_ps();
+      if (watch.open && watch.released && !released) {
+        ++watch.resets;
+        if (watch.data_ps >= 0) {
+          char text[240];
+          snprintf(text, sizeof text,
+                   "clock watch: %s took a %s %.3f us after its clock returned from a stop of %.3f us, and its "
+                   "domain reset asserted %.3f us after the return",
+                   watch.domain.c_str(), watch.data.c_str(), (watch.data_ps - watch.restart_ps) * 1e-6,
+                   (watch.restart_ps - watch.stop_ps) * 1e-6, (now_ps() - watch.restart_ps) * 1e-6);
+          fail(text);
+        } else if (verbose) {
+          printf("tb: %.3f us %s reset %.3f us after its clock returned from a stop of %.3f us\n", now_ps() * 1e-6,
+                 watch.domain.c_str(), (now_ps() - watch.restart_ps) * 1e-6, (watch.restart_ps - watch.stop_ps) * 1e-6);
+        }
+        watch.open = false;
+      }
+      watch.released = released;
     }
   }
 
@@ -653,7 +727,9 @@ class Harness {
       command.model_status = int(model->write(command.address, command.data, slot));
       if (command.address == 0x0002 && (command.data & 6u)) {
         for (int g = 0; g < 2; ++g) {
-          if (command.data & (2u << g)) link_down(g);
+          if (!(command.data & (2u << g))) continue;
+          link_down(g);
+          domain_reset_by_testbench(1 + g);
         }
       }
       if (command.address == 0x0008) {
@@ -998,10 +1074,17 @@ class Harness {
       printf("tb: %s code or weight writes just after a settings copy %llu\n", name.c_str(),
              (unsigned long long)bank_writes_after_copy);
     }
+    for (const ResumeWatch& watch : resume_watches) {
+      if (watch.restarts)
+        printf("tb: %s clock restarts of %s %llu, in reset or reset after %llu of them\n", name.c_str(), watch.domain.c_str(),
+               (unsigned long long)watch.restarts, (unsigned long long)watch.resets);
+    }
     if (watch_reads) {
       printf("tb: %s watch reads %llu, %llu during processing, %llu just before a subframe start\n", name.c_str(),
              (unsigned long long)watch_reads, (unsigned long long)watch_inside, (unsigned long long)watch_near_start);
     }
+    uint64_t restarts = 0;
+    for (const ResumeWatch& watch : resume_watches) restarts += watch.restarts;
     const TapCounts& counts = scoreboard.counts;
     struct Minimum {
       const char* what;
@@ -1009,7 +1092,7 @@ class Harness {
     } minimums[] = {{"reports", reports_compared, min_reports}, {"detections", detections_compared, min_detections},
                     {"trace read-backs", traces_checked, min_traces}, {"windows", counts.windows, min_windows},
                     {"lane results", counts.lanes, min_lanes},   {"metrics", counts.metrics, min_metrics},
-                    {"levels", counts.levels, min_levels}};
+                    {"levels", counts.levels, min_levels}, {"clock restarts", restarts, min_restarts}};
     for (const Minimum& minimum : minimums) {
       if (minimum.seen < minimum.wanted) {
         fail(std::string("nothing to compare: ") + std::to_string(minimum.seen) + " " + minimum.what +
@@ -1269,6 +1352,7 @@ class Harness {
       releases.push_back([this] { dut->rst_core_n = 1; });
     }
     if (domain == "board" || domain == "usb") {
+      domain_reset_by_testbench(0);
       hold_reader(30 + board.restart_ps * 1e-6);
       dut->rst_usb_n = 0;
       host.usb_reset();
@@ -1276,6 +1360,8 @@ class Harness {
       releases.push_back([this] { dut->rst_usb_n = 1; });
     }
     if (domain == "board") {
+      domain_reset_by_testbench(1);
+      domain_reset_by_testbench(2);
       dut->rst_board_n = 0;
       link_down(0);
       link_down(1);
@@ -1585,6 +1671,7 @@ class Scenario {
       harness.min_levels = arg(line, "levels", harness.min_levels);
       harness.min_detections = arg(line, "detections", harness.min_detections);
       harness.min_traces = arg(line, "traces", harness.min_traces);
+      harness.min_restarts = arg(line, "restarts", harness.min_restarts);
     } else if (line.command == "expect_backlog") {
       harness.backlog_limit = int(required(line, "max"));
     } else if (line.command == "expect_overflow") {
@@ -1678,9 +1765,11 @@ class Scenario {
     Harness& h = harness;
     const std::string& command = line.command;
     if (command == "write") {
-      write(address(line.words.at(0)), uint32_t(number(line.words.at(1))), line);
+      auto sent = write(address(line.words.at(0)), uint32_t(number(line.words.at(1))), line);
+      sent->answer_required = line.words.flag("answered");
     } else if (command == "read") {
       auto read = h.host.send(false, address(line.words.at(0)), 0, origin(line));
+      read->answer_required = line.words.flag("answered");
       if (line.args.count("expect")) {
         read->has_expect_data = true;
         read->expect_data = uint32_t(number(line.args.at("expect")));
@@ -1798,6 +1887,7 @@ class Scenario {
         h.core_reset_side_effects();
         h.events.insert({h.now_ps() + length, [&h] { h.dut->rst_core_n = 1; }});
       } else if (domain == "usb") {
+        h.domain_reset_by_testbench(0);
         h.hold_reader(30);
         h.dut->rst_usb_n = 0;
         h.host.usb_reset();

@@ -38,9 +38,13 @@ The receiver asserts `locked` a few link clocks after the last bit of its lock w
 
 Because of this, a subframe start may fall inside a relock, and host reads of COMMIT, SEQ and the report slots may come at any time, processing and subframe starts included. The model still runs its link events at the word's slot, about 150 ns ahead of the core, so STATUS and STICKY bits read within that time of a lock, a framing change or a subframe start can differ. No case reads them there.
 
-A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
+A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset. The word `answered` on a `write` or `read` line takes that excuse away: the command must still be executed and answered, as a command sent 2 us or more after SOFT_RESET must be (Detector interface, section Concurrent requests).
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
+
+Every case also checks the clock watches. A stopped clock that returns must be either resumed or reset before its domain takes anything, never resumed and then reset (specification, section USB clock stop, and the same watch in each speed bridge). From each restart of the USB clock or of a forwarded clock until that clock stops again, or until the testbench resets the domain itself (a group reset write, `rst_usb_n` or a board reset), the domain reset (`u_usb_watch.domain_rst_n`, `u_link_a.u_bridge.domain_rst_n`, `u_link_b.u_bridge.domain_rst_n`) must not assert once a byte has crossed the USB pins in either direction or a word has entered one of the group's link FIFOs (`g_link[a].u_fifo.wr_valid` with `wr_ready`). A reset decided before any of that is fine, and so is a resume. The case's summary then prints how many restarts each domain had and how many of them ended in reset, and `minimum restarts=N` fails a case whose sweep restarted fewer clocks than it should. A violation reads
+
+    tb: FAIL at 225.249 us: clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return
 
 The testbench is built with `--assert`, so the immediate assertions in the RTL run as well. The correlator array and the combiner assert that no code or weight write lands between a settings copy request and its done pulse. A failing assertion stops the run with its message, for example `%Error: uad_corr_array.sv:274: Assertion failed in TOP.uad_core.u_corr: FAIL assert: code word 0x79 written during a settings copy`.
 
@@ -106,7 +110,7 @@ An access in the first cycle after a reset is placed as follows. The case queues
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_overrun seq=N carrier=C from=P` is for a backward move of WINDOW_START beyond the specification's limit, where the last passes of carrier C in SEQ N read samples of the next window and nothing flags it. Lane results and metrics of carrier C in SEQ N from position P on, and the levels of the codes whose metrics differ there, may then differ from the model, and carrier C's report entries are compared as a whole. The case fails unless at least one lane result differs, the first at position P, and at least one of carrier C's entry words differs, so it fails when the limit is not where the specification puts it. Everything else stays bit exact. P is the first spoiled position that the specification gives for the lane count `cols`, and at another lane count any position of carrier C may differ. `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_overrun seq=N carrier=C from=P` is for a backward move of WINDOW_START beyond the specification's limit, where the last passes of carrier C in SEQ N read samples of the next window and nothing flags it. Lane results and metrics of carrier C in SEQ N from position P on, and the levels of the codes whose metrics differ there, may then differ from the model, and carrier C's report entries are compared as a whole. The case fails unless at least one lane result differs, the first at position P, and at least one of carrier C's entry words differs, so it fails when the limit is not where the specification puts it. Everything else stays bit exact. P is the first spoiled position that the specification gives for the lane count `cols`, and at another lane count any position of carrier C may differ. `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us (T may carry a fraction, such as 4.948, and the clock returns on the first edge of its grid after T) while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -222,7 +226,7 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `usb` | | `rx_stall=0`, `tx_stall=0` |
 | `limit` | `ms` | without the line 60 ms |
 | `poll` | | `us=200` |
-| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0` |
+| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0`, `restarts=0` |
 | `expect_backlog` | `max` | without the line no limit |
 | `expect_overflow` | `max` | `antennaN` for antenna N (`max`) |
 | `expect_watch` | | `inside=0`, `near_start=0`, `after_copy=0` |
@@ -231,8 +235,8 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `expect_guard_after_start` | `seq` | `carrier=2`, `cols=0` (the lane count at which the overlap is required, 0 for every one; at another the figures are printed only) |
 | `expect_overrun` | `seq`, `carrier`, `from` | `cols=0` (the lane count at which `from` holds, 0 for every one) |
 | `expect_report` | `seq` | `mask` (not compared), `join` with `mask` (none), `status` with `carrier` and `code` (not compared) |
-| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
-| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
+| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register), the word `answered` (`write` only) |
+| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the words `nocompare` and `answered` |
 | `repeat N write ADDR VALUE`, `repeat N read ADDR` | the words | `expect` as for `write` |
 | `watch REG...`, `watch off` | the words | `us=4` |
 | `load_codes` | `carrier` | `expect` |
