@@ -101,9 +101,9 @@ An access in the first cycle after a reset is placed as follows. The case queues
 | board | rst_board_n with the USB, group B or SDRAM clock stopped through the release | r4_board_reset_stopped |
 | board | rst_board_n released on a rising edge of the core, USB, group A or SDRAM clock | r4_board_reset_phase |
 | core | rst_core_n (core PLL unlock) | r4_core_reset, r4_core_reset_first, trace_read_through_reset |
-| core | CONTROL.SOFT_RESET | r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply, soft_reset_with_group_bit, trace_read_through_reset, trace_reply_queued_reset |
+| core | CONTROL.SOFT_RESET | r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply, soft_reset_with_group_bit, trace_read_through_reset, trace_reply_queued_reset, soft_reset_behind_burst |
 | link group | CONTROL.GROUP_A_RESET | r4_group_reset, overflow_mark_pending, trace_group_reset_during_raw |
-| link group | forwarded clock loss | rejoin_coherent, rejoin_stale, frames_group_stop, captured_no_links, trace_group_reset_during_raw |
+| link group | forwarded clock loss | rejoin_coherent, rejoin_stale, frames_group_stop, captured_no_links, trace_group_reset_during_raw, group_clock_stop_sweep |
 | USB | rst_usb_n | r4_usb_reset, r4_usb_reset_first |
 | SDRAM | rst_sdram_n with the clock running | trace_sdram_reset_read |
 | SDRAM | SDRAM PLL unlock, clocks stopped | trace_sdram_reset_capture |
@@ -165,6 +165,8 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | window_move_limit | full load, WINDOW_START moved back by 2,500 samples (the specification's limit) from SEQ 2 to SEQ 3 with a commit processed in SEQ 2 and the link clocks 200 ppm fast: SEQ 2 bit exact, its access on carrier 2 near position 272 accepted |
 | window_move_beyond | the same at the nominal link rate with a move of 2,600 samples: carrier 2's last passes of SEQ 2 differ from the model from position 262 on and so does its report (`expect_overrun`), everything else is bit exact |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
+| commit_carriers_off | CARRIER_ENABLE 0 committed while every antenna is PENDING and captured at the start of SEQ 2, so that no window completes: COMMIT reads IDLE with number 2 a few hundred microseconds into SEQ 3, CARRIER_ENABLE 7 is accepted, and commit 3 brings the reports back (the access accepted in SEQ 4) |
+| group_clock_stop_sweep | group A's forwarded clock stopped 41 times for 1,150 to 1,350 ns in steps of 5 ns, across the speed bridge's loss limit, with group A sending idles alone so that a resumed receiver cannot read a shifted word as a sample; only the clock watch check judges it, and the sweep ends before the first subframe start |
 
 ### Trace, reset and USB clock cases
 
@@ -202,6 +204,8 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_event_time_held | both forwarded clocks stopped for 11 ms just after SEQ 2 starts: check errors after the restart hold their time at 524,287, and one after the next subframe start counts from it |
 | r4_board_reset_stopped | board resets released with the USB clock (20 us), group B's forwarded clock (50 us) and the SDRAM clock (30 us) stopped, each with commands waiting for the first open cycle, a trace read at the SDRAM domain's release refused with status 3, and a checked capture |
 | r4_board_reset_phase | board resets released on a rising edge of the core, USB, group A and SDRAM clocks, with the same accesses |
+| soft_reset_behind_burst | SOFT_RESET sent about 100 bytes into a 1,500-word trace burst, with no TXE# stalls, so that the bridge reads it only after the burst, and four writes (THRESHOLD, CENSOR, NPOS, GUARD_SHARE) 5 us after it: each is `answered` with status 0 and reads back its value |
+| usb_clock_stop_sweep | CLKOUT stopped 45 times between commands for 4,900 to 5,076 ns in steps of 4 ns, with a purge, a write of THRESHOLD and its read waiting when the clock returns: every stop resumed or reset before the bridge takes a byte, and both replies right |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
 
 ### Commands and options
@@ -427,6 +431,27 @@ The checks on the trigger registers, the trigger flags, TRACE_POST, event times 
 | the last metric record given the value of a later subframe of its key | trace_probe_metrics | metric record 253 (carrier 1 code 1 position 63) is 132640, the model's of SEQ 2 is 132641 |
 
 The last two faults add the later subframe to the model's taps as well. The earlier rule, which accepted a value from any later subframe, passes them by construction, because the faulted record is the last one and nothing after it constrains its SEQ.
+
+### Cases that fail on the current RTL
+
+Four cases check rules that the RTL does not meet yet, and each of them fails on it. They stay in `make tb-short` as misses until the RTL meets the rules. On the tree that added them, `make tb-short TB_JOBS=6` passed 77 of 81 cases in 9 min 46 s, the misses being exactly these four. Their first failures at COLS = 4, and the result of each case alone at COLS = 1 (`make tb-build-cols1`), were these:
+
+| case | rule | first failure at COLS = 4 | wall time | COLS = 1 |
+|---|---|---|---|---|
+| soft_reset_behind_burst | commands sent behind a soft reset (Detector interface, section Concurrent requests) | `host: no reply for soft_reset_behind_burst.txt:15 write THRESHOLD 0x11 expect=0 answered, which the case requires` at 309.393 us | 0.7 s | passes (33 s) |
+| commit_carriers_off | a commit must not wait for a subframe that will never come (specification, section Configuration) | `usb: commit_carriers_off.txt:26 read COMMIT expect=0x00000202 read 0x00020201, scenario expects 0x00000202` at 10,625.653 us | 26 s | fails the same way (34 s) |
+| usb_clock_stop_sweep | a stop is resumed or reset, never both (specification, section USB clock stop) | `clock watch: the USB domain took a byte 0.067 us after its clock returned from a stop of 4.958 us, and its domain reset asserted 0.095 us after the return` at 222.248 us | 0.5 s | passes (19 s) |
+| group_clock_stop_sweep | the same for the speed bridge's watch | `clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return` at 225.249 us | 0.5 s | fails at a stop of 1.229 us (0.7 s) |
+
+The bridge reads no host byte while it sends a burst with TXE# low, so it takes SOFT_RESET only when the burst has ended and puts the THRESHOLD write into the command FIFO right behind it, where the core reset drops it. The register file then executes CENSOR, NPOS and GUARD_SHARE, which the host has marked droppable, and only `answered` makes the missing reply a failure. At COLS = 1 the core executes the reset before the last byte of the write has arrived, so the write survives and the case does not show the fault there.
+
+In the USB sweep the stop asked for 4,948 ns was reset 0.062 us after the clock returned, before any byte, which the rule allows, and the one of 4,952 ns was resumed. The next, 4,956 ns asked and 4,958 ns on the USB clock's grid, was resumed and then reset: the bridge took 0x01 67 ns after the return, and the domain reset asserted 28 ns later. The window moves with the phase of the USB clock against the core clock, and at 225.28 MHz none of the 45 stops fell into it.
+
+These runs stop at their first failure, so the rest of each case has not run on this RTL. In a copy of the testbench whose clock watch check printed instead of failing (discarded after the run), `group_clock_stop_sweep` ran all 41 stops in 0.8 s with that one violation and 21 stops ending in reset, and passed otherwise. `usb_clock_stop_sweep` then failed on the bridge's reply to the rest of the write (`usb: bridge reply 0xee 0x00 with no trace read or unknown opcode outstanding` at 226.920 us), because the USB reset had dropped its first byte.
+
+The model alone has the same commit fault: `model_cases` reads COMMIT as 0x00020201 at slot 79,688 and refuses every write after it, so `make tb-model` fails on `commit_carriers_off` as well. On the RTL the case also needs the model's copy at that instant, because every COMMIT read is compared with the model.
+
+The clock watch check saw 16 restarts in the other short cases and no violation, and 13 of them ended in reset before the domain took anything.
 
 ## Planted bugs
 
