@@ -38,9 +38,13 @@ The receiver asserts `locked` a few link clocks after the last bit of its lock w
 
 Because of this, a subframe start may fall inside a relock, and host reads of COMMIT, SEQ and the report slots may come at any time, processing and subframe starts included. The model still runs its link events at the word's slot, about 150 ns ahead of the core, so STATUS and STICKY bits read within that time of a lock, a framing change or a subframe start can differ. No case reads them there.
 
-A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset.
+A core reset (pin or soft reset) drops queued commands and replies still in the response FIFO. The host marks every command that was in flight at that moment, and any command whose last byte goes out within 0.3 us after it, as droppable: its reply may come or not, and a command that never reaches the register file is not an error. Since droppable replies can only be told apart by their content, the cases read registers with distinct values around a reset, and the report reader pauses for 30 us after each reset. The word `answered` on a `write` or `read` line takes that excuse away: the command must still be executed and answered, as a command sent 2 us or more after SOFT_RESET must be (Detector interface, section Concurrent requests).
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
+
+Every case also checks the clock watches. A stopped clock that returns must be either resumed or reset before its domain takes anything, never resumed and then reset (specification, section USB clock stop, and the same watch in each speed bridge). From each restart of the USB clock or of a forwarded clock until that clock stops again, or until the testbench resets the domain itself (a group reset write, `rst_usb_n` or a board reset), the domain reset (`u_usb_watch.domain_rst_n`, `u_link_a.u_bridge.domain_rst_n`, `u_link_b.u_bridge.domain_rst_n`) must not assert once a byte has crossed the USB pins in either direction or a word has entered one of the group's link FIFOs (`g_link[a].u_fifo.wr_valid` with `wr_ready`). A reset decided before any of that is fine, and so is a resume. The case's summary then prints how many restarts each domain had and how many of them ended in reset, and `minimum restarts=N` fails a case whose sweep restarted fewer clocks than it should. A violation reads
+
+    tb: FAIL at 225.249 us: clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return
 
 The testbench is built with `--assert`, so the immediate assertions in the RTL run as well. The correlator array and the combiner assert that no code or weight write lands between a settings copy request and its done pulse. A failing assertion stops the run with its message, for example `%Error: uad_corr_array.sv:274: Assertion failed in TOP.uad_core.u_corr: FAIL assert: code word 0x79 written during a settings copy`.
 
@@ -97,16 +101,16 @@ An access in the first cycle after a reset is placed as follows. The case queues
 | board | rst_board_n with the USB, group B or SDRAM clock stopped through the release | r4_board_reset_stopped |
 | board | rst_board_n released on a rising edge of the core, USB, group A or SDRAM clock | r4_board_reset_phase |
 | core | rst_core_n (core PLL unlock) | r4_core_reset, r4_core_reset_first, trace_read_through_reset |
-| core | CONTROL.SOFT_RESET | r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply, soft_reset_with_group_bit, trace_read_through_reset, trace_reply_queued_reset |
+| core | CONTROL.SOFT_RESET | r4_soft_reset_burst, r4_soft_reset_first, soft_reset_reply, soft_reset_with_group_bit, trace_read_through_reset, trace_reply_queued_reset, soft_reset_behind_burst |
 | link group | CONTROL.GROUP_A_RESET | r4_group_reset, overflow_mark_pending, trace_group_reset_during_raw |
-| link group | forwarded clock loss | rejoin_coherent, rejoin_stale, frames_group_stop, captured_no_links, trace_group_reset_during_raw |
+| link group | forwarded clock loss | rejoin_coherent, rejoin_stale, frames_group_stop, captured_no_links, trace_group_reset_during_raw, group_clock_stop_sweep |
 | USB | rst_usb_n | r4_usb_reset, r4_usb_reset_first |
 | SDRAM | rst_sdram_n with the clock running | trace_sdram_reset_read |
 | SDRAM | SDRAM PLL unlock, clocks stopped | trace_sdram_reset_capture |
 
 ## Cases
 
-Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_overrun seq=N carrier=C from=P` is for a backward move of WINDOW_START beyond the specification's limit, where the last passes of carrier C in SEQ N read samples of the next window and nothing flags it. Lane results and metrics of carrier C in SEQ N from position P on, and the levels of the codes whose metrics differ there, may then differ from the model, and carrier C's report entries are compared as a whole. The case fails unless at least one lane result differs, the first at position P, and at least one of carrier C's entry words differs, so it fails when the limit is not where the specification puts it. Everything else stays bit exact. P is the first spoiled position that the specification gives for the lane count `cols`, and at another lane count any position of carrier C may differ. `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
+Each case is a text file in `tests/cases/top/` with one command per line. Header commands (`seed`, `clocks`, `frontend`, `lag`, `codes`, `code_fill`, `access`, `rail`, `usb`, `limit`, `minimum`, `expect_*`, `budget`) set up the run. `lag antenna=A slots=S` sends antenna A's words S word slots late, with idles in front, as a longer front-end or cable latency would. Its subframe flags and its window then arrive S slots after those of an antenna without lag, on the model's side as well. The lag holds for the whole run, and the `holds_seq` sample range of a raw capture does not take it into account. The rest run in order: host commands are queued at once, and `wait_sf`, `wait_us`, `wait_idle` and `wait_report` advance time. `watch us=T REG...` reads the listed registers every T us until `watch off`, skipping a round while the host still has more than four rounds outstanding, and `expect_watch` sets how many of those reads must land during processing or just before a subframe start, and how many code or weight writes just after a settings copy. `include` pulls in shared settings (`one_carrier.inc`). `expect_guard_after_start seq=N carrier=C` fails the case unless the last level tap of carrier C in SEQ N, after which that carrier's guard runs, comes after the start of SEQ N + 1, and prints both ends of the guard in core cycles from that start (935 and 1,670 cycles for carrier 2 of SEQ 2 on `full_load` with the release 2.0 RTL, so the full load puts the whole guard of the last carrier after the next subframe start). `expect_overrun seq=N carrier=C from=P` is for a backward move of WINDOW_START beyond the specification's limit, where the last passes of carrier C in SEQ N read samples of the next window and nothing flags it. Lane results and metrics of carrier C in SEQ N from position P on, and the levels of the codes whose metrics differ there, may then differ from the model, and carrier C's report entries are compared as a whole. The case fails unless at least one lane result differs, the first at position P, and at least one of carrier C's entry words differs, so it fails when the limit is not where the specification puts it. Everything else stays bit exact. P is the first spoiled position that the specification gives for the lane count `cols`, and at another lane count any position of carrier C may differ. `expect_report seq=N mask=M join=J` expects mask M plus the links of J whose lock word came before the SF word of the start of SEQ N - 1, because those were PENDING at that start and are FRAMED one subframe before the others. It fails unless that start splits J, and when a lock word of J lies less than 2 slots from the SF word, whose slot is rounded from its sample and cannot tell the order there. The links that lock first depend on the bit at which each receiver leaves its reset, and that release passes through the core clock, so the order differs by lane count. `stop_clock group=usb` and `start_clock group=usb` stop and restart CLKOUT while the host keeps its session, and `unplug us=T` stops it for T us (T may carry a fraction, such as 4.948, and the clock returns on the first edge of its grid after T) while the host abandons its session, as after a reconnect. With `mid_reply=1` either waits until the host is inside a read reply. After an unplug the commands already sent may still execute, but any byte of their replies fails the test, so the case needs no resynchronization step.
 
 | case | what it shows |
 |---|---|
@@ -161,6 +165,8 @@ Each case is a text file in `tests/cases/top/` with one command per line. Header
 | window_move_limit | full load, WINDOW_START moved back by 2,500 samples (the specification's limit) from SEQ 2 to SEQ 3 with a commit processed in SEQ 2 and the link clocks 200 ppm fast: SEQ 2 bit exact, its access on carrier 2 near position 272 accepted |
 | window_move_beyond | the same at the nominal link rate with a move of 2,600 samples: carrier 2's last passes of SEQ 2 differ from the model from position 262 on and so does its report (`expect_overrun`), everything else is bit exact |
 | release2_guard | release 2.0's guard setting (bounds per code, EXCESS_WINDOWS 1, GUARD_SHARE 256, FLOOR_MODE 0, MULTIPATH_WINDOW 32) with a strong and a weak access and their ghosts, whose reports equal those of release 2.0's model |
+| commit_carriers_off | CARRIER_ENABLE 0 committed while every antenna is PENDING and captured at the start of SEQ 2, so that no window completes: COMMIT reads IDLE with number 2 a few hundred microseconds into SEQ 3, CARRIER_ENABLE 7 is accepted, and commit 3 brings the reports back (the access accepted in SEQ 4) |
+| group_clock_stop_sweep | group A's forwarded clock stopped 41 times for 1,150 to 1,350 ns in steps of 5 ns, across the speed bridge's loss limit, with group A sending idles alone so that a resumed receiver cannot read a shifted word as a sample; only the clock watch check judges it, and the sweep ends before the first subframe start |
 
 ### Trace, reset and USB clock cases
 
@@ -198,6 +204,8 @@ Trace commands: `trace_mode mode=raw|probe trigger=immediate|subframe|detection|
 | trace_event_time_held | both forwarded clocks stopped for 11 ms just after SEQ 2 starts: check errors after the restart hold their time at 524,287, and one after the next subframe start counts from it |
 | r4_board_reset_stopped | board resets released with the USB clock (20 us), group B's forwarded clock (50 us) and the SDRAM clock (30 us) stopped, each with commands waiting for the first open cycle, a trace read at the SDRAM domain's release refused with status 3, and a checked capture |
 | r4_board_reset_phase | board resets released on a rising edge of the core, USB, group A and SDRAM clocks, with the same accesses |
+| soft_reset_behind_burst | SOFT_RESET sent about 100 bytes into a 1,500-word trace burst, with no TXE# stalls, so that the bridge reads it only after the burst, and four writes (THRESHOLD, CENSOR, NPOS, GUARD_SHARE) 5 us after it: each is `answered` with status 0 and reads back its value |
+| usb_clock_stop_sweep | CLKOUT stopped 45 times between commands for 4,900 to 5,076 ns in steps of 4 ns, with a purge, a write of THRESHOLD and its read waiting when the clock returns: every stop resumed or reset before the bridge takes a byte, and both replies right |
 | trace_raw_100ms | 100 ms raw capture of all eight links at +200 ppm, read back whole (`make tb-trace-full`, outside tb-short) |
 
 ### Commands and options
@@ -222,7 +230,7 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `usb` | | `rx_stall=0`, `tx_stall=0` |
 | `limit` | `ms` | without the line 60 ms |
 | `poll` | | `us=200` |
-| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0` |
+| `minimum` | | `reports=1`, `windows=1`, `lanes=1`, `metrics=1`, `levels=1`, `detections=0`, `traces=0`, `restarts=0` |
 | `expect_backlog` | `max` | without the line no limit |
 | `expect_overflow` | `max` | `antennaN` for antenna N (`max`) |
 | `expect_watch` | | `inside=0`, `near_start=0`, `after_copy=0` |
@@ -231,8 +239,8 @@ An option that is read only in some uses, such as `carrier` and `code` of `expec
 | `expect_guard_after_start` | `seq` | `carrier=2`, `cols=0` (the lane count at which the overlap is required, 0 for every one; at another the figures are printed only) |
 | `expect_overrun` | `seq`, `carrier`, `from` | `cols=0` (the lane count at which `from` holds, 0 for every one) |
 | `expect_report` | `seq` | `mask` (not compared), `join` with `mask` (none), `status` with `carrier` and `code` (not compared) |
-| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register) |
-| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the word `nocompare` |
+| `write ADDR VALUE`, `commit N` | the words | `expect` (the model's status, 0 for a trace register), the word `answered` (`write` only) |
+| `read ADDR` | ADDR | `expect` (the model's data, none for a trace register), `mask=0xFFFFFFFF`, `status` (as for `write`), the words `nocompare` and `answered` |
 | `repeat N write ADDR VALUE`, `repeat N read ADDR` | the words | `expect` as for `write` |
 | `watch REG...`, `watch off` | the words | `us=4` |
 | `load_codes` | `carrier` | `expect` |
@@ -423,6 +431,27 @@ The checks on the trigger registers, the trigger flags, TRACE_POST, event times 
 | the last metric record given the value of a later subframe of its key | trace_probe_metrics | metric record 253 (carrier 1 code 1 position 63) is 132640, the model's of SEQ 2 is 132641 |
 
 The last two faults add the later subframe to the model's taps as well. The earlier rule, which accepted a value from any later subframe, passes them by construction, because the faulted record is the last one and nothing after it constrains its SEQ.
+
+### Cases that fail on the current RTL
+
+Four cases check rules that the RTL does not meet yet, and each of them fails on it. They stay in `make tb-short` as misses until the RTL meets the rules. On the tree that added them, `make tb-short TB_JOBS=6` passed 77 of 81 cases in 9 min 46 s, the misses being exactly these four. Their first failures at COLS = 4, and the result of each case alone at COLS = 1 (`make tb-build-cols1`), were these:
+
+| case | rule | first failure at COLS = 4 | wall time | COLS = 1 |
+|---|---|---|---|---|
+| soft_reset_behind_burst | commands sent behind a soft reset (Detector interface, section Concurrent requests) | `host: no reply for soft_reset_behind_burst.txt:15 write THRESHOLD 0x11 expect=0 answered, which the case requires` at 309.393 us | 0.7 s | passes (33 s) |
+| commit_carriers_off | a commit must not wait for a subframe that will never come (specification, section Configuration) | `usb: commit_carriers_off.txt:26 read COMMIT expect=0x00000202 read 0x00020201, scenario expects 0x00000202` at 10,625.653 us | 26 s | fails the same way (34 s) |
+| usb_clock_stop_sweep | a stop is resumed or reset, never both (specification, section USB clock stop) | `clock watch: the USB domain took a byte 0.067 us after its clock returned from a stop of 4.958 us, and its domain reset asserted 0.095 us after the return` at 222.248 us | 0.5 s | passes (19 s) |
+| group_clock_stop_sweep | the same for the speed bridge's watch | `clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return` at 225.249 us | 0.5 s | fails at a stop of 1.229 us (0.7 s) |
+
+The bridge reads no host byte while it sends a burst with TXE# low, so it takes SOFT_RESET only when the burst has ended and puts the THRESHOLD write into the command FIFO right behind it, where the core reset drops it. The register file then executes CENSOR, NPOS and GUARD_SHARE, which the host has marked droppable, and only `answered` makes the missing reply a failure. At COLS = 1 the core executes the reset before the last byte of the write has arrived, so the write survives and the case does not show the fault there.
+
+In the USB sweep the stop asked for 4,948 ns was reset 0.062 us after the clock returned, before any byte, which the rule allows, and the one of 4,952 ns was resumed. The next, 4,956 ns asked and 4,958 ns on the USB clock's grid, was resumed and then reset: the bridge took 0x01 67 ns after the return, and the domain reset asserted 28 ns later. The window moves with the phase of the USB clock against the core clock, and at 225.28 MHz none of the 45 stops fell into it.
+
+These runs stop at their first failure, so the rest of each case has not run on this RTL. In a copy of the testbench whose clock watch check printed instead of failing (discarded after the run), `group_clock_stop_sweep` ran all 41 stops in 0.8 s with that one violation and 21 stops ending in reset, and passed otherwise. `usb_clock_stop_sweep` then failed on the bridge's reply to the rest of the write (`usb: bridge reply 0xee 0x00 with no trace read or unknown opcode outstanding` at 226.920 us), because the USB reset had dropped its first byte.
+
+The model alone has the same commit fault: `model_cases` reads COMMIT as 0x00020201 at slot 79,688 and refuses every write after it, so `make tb-model` fails on `commit_carriers_off` as well. On the RTL the case also needs the model's copy at that instant, because every COMMIT read is compared with the model.
+
+The clock watch check saw 16 restarts in the other short cases and no violation, and 13 of them ended in reset before the domain took anything.
 
 ## Planted bugs
 
