@@ -557,9 +557,16 @@ int main(int argc, char** argv) {
     for (const auto& report : runner.reports())
       for (int c = 0; c < kCarriers; ++c)
         for (int k = 0; k < kCodes; ++k) detections += report.enabled[c * 8 + k] && report.entries[c][k].status;
+
+    // A case needs one report unless its minimum line asks for another count, as on the RTL
+    long least_reports = 1;
+    for (const Line& line : lines)
+      if (line.command == "minimum") least_reports = arg(line, "reports", least_reports);
+    if (passed && long(runner.reports().size()) < least_reports) passed = false;
+
     printf("model_cases: %-28s %s reports %zu detections %d%s%s\n", name.c_str(), passed ? "PASS" : "FAIL",
            runner.reports().size(), detections, skipped.empty() ? "" : ", not modelled:", skipped.c_str());
-    if (!passed || runner.reports().empty()) ++failed;
+    if (!passed) ++failed;
   }
   return failed ? 1 : 0;
 }
