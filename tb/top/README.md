@@ -93,7 +93,7 @@ Trace registers are not in the model, so their replies are not compared with it.
 
 `reset board` asserts rst_board_n, rst_core_n, rst_sdram_n and rst_usb_n together, because the FPGA top derives the other three from the board reset. The model gets a soft reset and a link-down of both groups, and the SDRAM model is told to expect a new power-up, because a controller in reset issues no refresh. `reset sdram` asserts rst_sdram_n alone. With `clock=stop` it also stops both SDRAM clocks for the reset time, as an unlocked SDRAM PLL would, and releases the pin 1 us after they restart. `after_bytes=N` places a reset, or a stop of the USB clock, after the next N bytes from the bridge, so that it lands inside a reply.
 
-An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. The bridge's input registers then hold a waiting byte when its domain leaves reset, and the bridge can take it in its first cycle. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`), or of the USB domain if that comes later, to the first command handshake. The USB domain is released by the USB clock watch (`u_usb_watch.domain_rst_n`), 256 USB clocks after its pin. A command queued behind a soft reset is flushed with it, so `hold_until_release` keeps the next command in the host until the core domain leaves reset. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. Those rounds take USB clocks as well, so at a faster core clock the core distance is kept as a time (80 cycles at 88 per chip, 160 at 176); the runs there took at most 24 and 44 cycles, against 16 at 56.32 MHz. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
+An access in the first cycle after a reset is placed as follows. The case queues the command while the reset is asserted, so the host holds RXF# low with the first byte on the bus through the reset. The bridge's input registers then hold a waiting byte when its domain leaves reset, and the bridge can take it in its first cycle. The register file cannot see a command in its first cycle, because the FIFO reset handshake keeps the port closed until both sides are released. There we measure from the release of the core domain (`u_regfile.rst_core_n`), or of the USB domain if that comes later, to the first command handshake. The USB domain is released by the USB clock watch (`u_usb_watch.domain_rst_n`), 256 USB clocks after its pin. The bridge holds a command behind a soft reset until the command FIFO has reopened, and `hold_until_release` keeps the next command in the host until the core domain leaves reset, so that the case measures the first access rather than the bridge's hold. `expect_first usb=N core=M` fails the case when no byte was waiting or either distance is larger than given. The cases allow 8 USB cycles, for the input register and OE# one clock ahead of RD#, and 40 core cycles, for the 17 rounds of both clocks within which the specification's FIFO model reopens both ports, followed by the command crossing. Those rounds take USB clocks as well, so at a faster core clock the core distance is kept as a time (80 cycles at 88 per chip, 160 at 176); the runs there took at most 24 and 44 cycles, against 16 at 56.32 MHz. For the SDRAM domain, `wait_release domain=sdram` runs to its release edge, and the case then sends a trace read and a TRACE_STATUS read that must find the part not ready. The links keep sending through a group reset, so a link word arrives in the first slot after every group reset, and the raw captures check that nothing after the relock is lost.
 
 | domain | reset | cases |
 |---|---|---|
@@ -432,26 +432,22 @@ The checks on the trigger registers, the trigger flags, TRACE_POST, event times 
 
 The last two faults add the later subframe to the model's taps as well. The earlier rule, which accepted a value from any later subframe, passes them by construction, because the faulted record is the last one and nothing after it constrains its SEQ.
 
-### Cases that fail on the current RTL
+### Cases for the soft reset, the capture escape and the clock watches
 
-Four cases check rules that the RTL does not meet yet, and each of them fails on it. They stay in `make tb-short` as misses until the RTL meets the rules. On the tree that added them, `make tb-short TB_JOBS=6` passed 77 of 81 cases in 9 min 46 s, the misses being exactly these four. Their first failures at COLS = 4, and the result of each case alone at COLS = 1 (`make tb-build-cols1`), were these:
+Four cases check rules that the RTL before 40cdbd8 did not meet, and each failed there. Their first failures at COLS = 4 on the RTL of f22fdc1, and the result of each case alone at COLS = 1 (`make tb-build-cols1`) on that RTL, were these:
 
-| case | rule | first failure at COLS = 4 | wall time | COLS = 1 |
-|---|---|---|---|---|
-| soft_reset_behind_burst | commands sent behind a soft reset (Detector interface, section Concurrent requests) | `host: no reply for soft_reset_behind_burst.txt:15 write THRESHOLD 0x11 expect=0 answered, which the case requires` at 309.393 us | 0.7 s | passes (33 s) |
-| commit_carriers_off | a commit must not wait for a subframe that will never come (specification, section Configuration) | `usb: commit_carriers_off.txt:26 read COMMIT expect=0x00000202 read 0x00020201, scenario expects 0x00000202` at 10,625.653 us | 26 s | fails the same way (34 s) |
-| usb_clock_stop_sweep | a stop is resumed or reset, never both (specification, section USB clock stop) | `clock watch: the USB domain took a byte 0.067 us after its clock returned from a stop of 4.958 us, and its domain reset asserted 0.095 us after the return` at 222.248 us | 0.5 s | passes (19 s) |
-| group_clock_stop_sweep | the same for the speed bridge's watch | `clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return` at 225.249 us | 0.5 s | fails at a stop of 1.229 us (0.7 s) |
+| case | rule | first failure at COLS = 4 on f22fdc1 | COLS = 1 on f22fdc1 |
+|---|---|---|---|
+| soft_reset_behind_burst | commands sent behind a soft reset (Detector interface, section Concurrent requests) | `host: no reply for soft_reset_behind_burst.txt:15 write THRESHOLD 0x11 expect=0 answered, which the case requires` at 309.393 us | passes |
+| commit_carriers_off | a commit must not wait for a subframe that will never come (specification, section Configuration) | `usb: commit_carriers_off.txt:26 read COMMIT expect=0x00000202 read 0x00020201, scenario expects 0x00000202` at 10,625.653 us | fails the same way |
+| usb_clock_stop_sweep | a stop is resumed or reset, never both (specification, section USB clock stop) | `clock watch: the USB domain took a byte 0.067 us after its clock returned from a stop of 4.958 us, and its domain reset asserted 0.095 us after the return` at 222.248 us | passes |
+| group_clock_stop_sweep | the same for the speed bridge's watch (specification, section Speed bridge) | `clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return` at 225.249 us | fails at a stop of 1.229 us |
 
-The bridge reads no host byte while it sends a burst with TXE# low, so it takes SOFT_RESET only when the burst has ended and puts the THRESHOLD write into the command FIFO right behind it, where the core reset drops it. The register file then executes CENSOR, NPOS and GUARD_SHARE, which the host has marked droppable, and only `answered` makes the missing reply a failure. At COLS = 1 the core executes the reset before the last byte of the write has arrived, so the write survives and the case does not show the fault there.
+The bridge reads no host byte while it sends a burst with TXE# low, so it takes SOFT_RESET only when the burst has ended, and the write behind it reaches the bridge at once. Without the bridge's hold behind a soft reset that write entered the command FIFO before the core reset cleared it. The register file then executed CENSOR, NPOS and GUARD_SHARE, which the host had marked droppable, and only `answered` makes the missing reply a failure. At COLS = 1 the core executed the reset before the last byte of the write arrived, so the case does not show the fault there.
 
-In the USB sweep the stop asked for 4,948 ns was reset 0.062 us after the clock returned, before any byte, which the rule allows, and the one of 4,952 ns was resumed. The next, 4,956 ns asked and 4,958 ns on the USB clock's grid, was resumed and then reset: the bridge took 0x01 67 ns after the return, and the domain reset asserted 28 ns later. The window moves with the phase of the USB clock against the core clock, and at 225.28 MHz none of the 45 stops fell into it.
+In the USB sweep the window of stops that resumed and then reset moves with the phase of the USB clock against the core clock; at 56.32 MHz the stop of 4,958 ns on the USB clock's grid fell into it, and at 225.28 MHz none of the 45 did.
 
-These runs stop at their first failure, so the rest of each case has not run on this RTL. In a copy of the testbench whose clock watch check printed instead of failing (discarded after the run), `group_clock_stop_sweep` ran all 41 stops in 0.8 s with that one violation and 21 stops ending in reset, and passed otherwise. `usb_clock_stop_sweep` then failed on the bridge's reply to the rest of the write (`usb: bridge reply 0xee 0x00 with no trace read or unknown opcode outstanding` at 226.920 us), because the USB reset had dropped its first byte.
-
-The model alone has the same commit fault: `model_cases` reads COMMIT as 0x00020201 at slot 79,688 and refuses every write after it, so `make tb-model` fails on `commit_carriers_off` as well. On the RTL the case also needs the model's copy at that instant, because every COMMIT read is compared with the model.
-
-The clock watch check saw 16 restarts in the other short cases and no violation, and 13 of them ended in reset before the domain took anything.
+At 37327a4, whose RTL and cases are those of 40cdbd8, all four pass at COLS = 4 (26, 33, 14 and 1 s of wall time alone), and `make tb-short TB_JOBS=10` passed 81 of 81 cases in 7 minutes 38 seconds. The USB sweep resets on 32 of its 45 stops and the group sweep on 21 of its 41, and the clock watch check flags none. `make tb-model` runs all four on the model alone.
 
 ## Planted bugs
 
