@@ -5,6 +5,24 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Run 11: the host-side mends (f0ef4a3)
+
+Commit f0ef4a3 adds three mends to the release 4.0 RTL: the bridge holds a command behind a soft reset, the clock watches hold their domains from half the loss limit, and the sequencer completes a captured commit whose capture copy disables every carrier.
+The holds add three crossings (a level from the core into each link clock and the USB clock), listed in the clock and reset plan before the run.
+We cloned f0ef4a3 into an empty folder and ran `make -k -j5 pnr-seeds closure-bars`, with planted-bug and testbench runs beside it.
+
+| seed | core, 56.32 MHz | SDRAM, 100 MHz | link A, 120 MHz | link B, 120 MHz | USB, 60 MHz | routing | closure bars |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 85.23 MHz, 51.3 % | 139.57 MHz | 159.16 MHz | 162.60 MHz | 79.22 MHz | 750 s | met |
+| 2 | 79.31 MHz, 40.8 % | 129.99 MHz | 145.20 MHz | 152.70 MHz | 81.89 MHz | 597 s | met |
+| 3 | 81.75 MHz, 45.2 % | 135.43 MHz | 145.31 MHz | 156.54 MHz | 78.92 MHz | 816 s | met |
+| 4 | 80.08 MHz, 42.2 % | 120.73 MHz | 149.03 MHz | 143.12 MHz | 77.88 MHz | 1,972 s | link B missed |
+
+Every seed meets every clock with no hold violation listed, passes the crossing check (17,542 paths between clocks, three more than the release 4.0 run, none unlisted, 0 of 14 pointer bounds above the shorter period) and the PLL read-back, and `make closure-bars` passes.
+Seed 4's link B misses its 144 MHz bar on the receiver's CRC compare again (6.99 ns, 2.02 ns of logic in 10 LUT levels between tiles (22, 78) and (16, 78)), the path of run 10's seed 3 and the release 4.0 run's seed 3; the compare was left as it is.
+Seed 4 also routed for 1,972 s against 597 to 816 s on the others; the router's log was not read for the cause.
+The placement of seed 1 is in `placement-run11-seed1.png`.
+
 ## Release run of release 4.0 at 252ea4f
 
 The release commit's RTL differs from run 10's only in the probe's lane select, which now indexes a flat copy of the lane results because Icarus cannot index two packed levels by loop variables.
