@@ -369,7 +369,7 @@ class Harness {
 #ifdef TB_NETLIST
     check_sdram_clock(edges);
 #else
-    watch_resumes(usb_data, link_data);
+    watch_resumes(usb_rise, usb_data, link_rise, link_data);
 #endif
     follow_receiver_locks();
 
@@ -440,7 +440,10 @@ class Harness {
   // A stopped clock that returns is either resumed or its domain is reset before the domain takes
   // anything, never both. From each restart until the clock stops again, or until the testbench
   // resets the domain itself, the domain reset may assert only if no byte has crossed the USB pins
-  // (either way) or no word has entered a link FIFO of the group since the restart.
+  // (either way) or no word has entered a link FIFO of the group since the restart. A transfer at
+  // the first rising edge after the restart was offered before the stop (a strobe held at the pins,
+  // a word held at the FIFO's write port), which the specification takes as the end of the transfer
+  // that the stop interrupted, so it does not count.
   struct ResumeWatch {
     std::string domain;
     std::string data;
@@ -450,13 +453,13 @@ class Harness {
     bool open = false;
     bool released = false;
     double stop_ps = 0, restart_ps = 0, data_ps = -1;
-    uint64_t restarts = 0, resets = 0;
+    uint64_t restarts = 0, resets = 0, edges = 0;
   };
   ResumeWatch resume_watches[3];
 
   void domain_reset_by_testbench(int index) { resume_watches[index].open = false; }
 
-  void watch_resumes(bool usb_data, const bool link_data[2]) {
+  void watch_resumes(bool usb_rise, bool usb_data, const bool link_rise[2], const bool link_data[2]) {
     for (int index = 0; index < 3; ++index) {
       ResumeWatch& watch = resume_watches[index];
       if (!watch.reset_n) continue;
@@ -470,12 +473,15 @@ class Harness {
         watch.open = true;
         watch.restart_ps = now_ps();
         watch.data_ps = -1;
+        watch.edges = 0;
         ++watch.restarts;
         if (!watch.released) ++watch.resets;
       }
       watch.stopped = stopped;
+      bool rise = index == 0 ? usb_rise : link_rise[index - 1];
       bool data = index == 0 ? usb_data : link_data[index - 1];
-      if (watch.open && data && watch.data_ps < 0) watch.data_ps = now_ps();
+      if (watch.open && rise) ++watch.edges;
+      if (watch.open && data && watch.edges > 1 && watch.data_ps < 0) watch.data_ps = now_ps();
       if (watch.open && watch.released && !released) {
         ++watch.resets;
         if (watch.data_ps >= 0) {

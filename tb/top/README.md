@@ -42,7 +42,7 @@ A core reset (pin or soft reset) drops queued commands and replies still in the 
 
 The STICKY clock-loss bits [25:24] are masked when STICKY is compared, because the model is told that a link went down but not why.
 
-Every case also checks the clock watches. A stopped clock that returns must be either resumed or reset before its domain takes anything, never resumed and then reset (specification, section USB clock stop, and the same watch in each speed bridge). From each restart of the USB clock or of a forwarded clock until that clock stops again, or until the testbench resets the domain itself (a group reset write, `rst_usb_n` or a board reset), the domain reset (`u_usb_watch.domain_rst_n`, `u_link_a.u_bridge.domain_rst_n`, `u_link_b.u_bridge.domain_rst_n`) must not assert once a byte has crossed the USB pins in either direction or a word has entered one of the group's link FIFOs (`g_link[a].u_fifo.wr_valid` with `wr_ready`). A reset decided before any of that is fine, and so is a resume. The case's summary then prints how many restarts each domain had and how many of them ended in reset, and `minimum restarts=N` fails a case whose sweep restarted fewer clocks than it should. A violation reads
+Every case also checks the clock watches. A stopped clock that returns must be either resumed or reset before its domain takes anything, never resumed and then reset (specification, section USB clock stop, and the same watch in each speed bridge). From each restart of the USB clock or of a forwarded clock until that clock stops again, or until the testbench resets the domain itself (a group reset write, `rst_usb_n` or a board reset), the domain reset (`u_usb_watch.domain_rst_n`, `u_link_a.u_bridge.domain_rst_n`, `u_link_b.u_bridge.domain_rst_n`) must not assert once a byte has crossed the USB pins in either direction or a word has entered one of the group's link FIFOs (`g_link[a].u_fifo.wr_valid` with `wr_ready`). A transfer at the first rising edge after the restart does not count, because it was offered before the stop (a strobe held at the pins, or a word held at the FIFO's write port since the last edge before the stop) and ends the transfer that the stop interrupted (specification, section USB clock stop). A reset decided before any later transfer is fine, and so is a resume. The case's summary then prints how many restarts each domain had and how many of them ended in reset, and `minimum restarts=N` fails a case whose sweep restarted fewer clocks than it should. A violation reads
 
     tb: FAIL at 225.249 us: clock watch: group A took a word 0.025 us after its clock returned from a stop of 1.246 us, and its domain reset asserted 0.045 us after the return
 
