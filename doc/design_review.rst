@@ -9,6 +9,7 @@ Rows C1 to C5 come from a review of the closure plan against the FPGA notes, the
 Rows W1 to W3 come from a review of the wider-window plan (W = 141 at 56.32 MHz) against the specification, the clock and reset plan, the FPGA notes, the place-and-route record and the PLL wrapper of release 1.0, with the RTL and the model searched for fixed cycle counts and the Trellis database's PLL tiles read.
 Rows B1 to B5 come from a review of the plan for the busy cell and the silicon lane counts (the guard beside several strong codes, the floor after strong accesses, the core at other lane counts, the trial counts of the rate bars and the moment the bounds take effect) against the specification, the Monte Carlo record, the sequencer, the core, the top-level testbench and the full-load run of release 2.0.
 Rows F1 to F6 come from a review of the plan for closure with room and the floor after interference ends (the floor rule, the narrowed pair-bound path, the reset distribution and the closure bars) against the specification, the Monte Carlo record, the place-and-route record and the release 3.0 run.
+Rows H1 to H3 are faults that directed runs of the core at the host's side found in release 4.0 (a soft reset behind a trace burst, a commit that disables every carrier, and clock stops near a watch's loss limit).
 Each row gives the failing case, the fix that went into the specification, and the test or run that covers it, named as in the repository.
 Top cases are the scenarios in ``tests/cases/top`` run by ``make tb-short`` (and ``make tb-full`` for full_load), and the other names are make targets.
 Where a row is still open or its target is missed, the README lists it among the known issues.
@@ -413,3 +414,21 @@ Where a row is still open or its target is missed, the README lists it among the
      - The specification states the largest backward move with the copy included (2,500 samples at COLS = 4, 2,507 at the nominal link rate) and which positions are spoiled beyond it. Nothing flags it.
      - Top cases window_move_limit (2,500 samples, link clocks 200 ppm fast, bit exact) and window_move_beyond (2,600 samples, `expect_overrun` from position 262 of carrier 2).
      - met at COLS = 4; at COLS = 2 and 1 the same move spoils more positions (from 250 and 184) and the limit is not derived there
+   * - H1
+     - serious
+     - A trace read of 1,500 words, SOFT_RESET about 100 bytes into its burst and four writes 5 us later: the bridge reads no host byte during the burst, takes SOFT_RESET after it and pushes the next write into the command FIFO at once, and the core reset drops it (no reply, THRESHOLD reads 0) at 56.32 MHz.
+     - The bridge holds the command behind a SOFT_RESET write until the core reset has closed the command FIFO's write port and sends it once the port reopens, so every command sent after SOFT_RESET is executed (interface, section Concurrent requests).
+     - Top case soft_reset_behind_burst; usb-test's commands right behind a soft reset; planted bugs m75 and m76.
+     - met: soft_reset_behind_burst passes at COLS = 4, 2 and 1 and usb-test in CI in the release 4.1 run at 40cdbd8; m75 and m76 caught by top-test
+   * - H2
+     - serious
+     - CARRIER_ENABLE = 0 committed while the antennas are PENDING and captured at the next subframe start: no window completes, so COMMIT stays CAPTURED and every shadow and COMMIT write is refused until a core reset.
+     - A CAPTURED commit whose capture copy has CARRIER_ENABLE = 0 makes its processing copy once a subframe has started after its tagged one and no collection is open or queued, in the RTL and the model (specification, section Configuration).
+     - Top case commit_carriers_off; the register file bench's captured commit without carriers; the model test captured_without_carriers; planted bugs m78 and m79.
+     - met: commit_carriers_off passes at COLS = 4, 2 and 1 in the release 4.1 run, regs-test and cmodel-test in CI; m78 and m79 caught by top-test
+   * - H3
+     - serious
+     - A USB clock stop of about 4,950 ns between commands: the core sees the returned clock only at the next toggle after its synchronizer and declares the loss about 100 ns after CLKOUT is back, after the bridge has taken the first byte of the new session, which the USB reset then drops, and the rest is parsed as new commands. A group clock stop just under 1.25 us does the same to the receivers' words.
+     - Each clock watch holds its domain from half the loss limit until the core sees the clock again, or after a loss until the reset is asserted; the bridge drives no strobe low and the link groups drop receiver words while held (specification, sections Speed bridge and USB clock stop).
+     - Top cases usb_clock_stop_sweep and group_clock_stop_sweep and the clock watch check in every case; usb-test's 89 stops across the limit; planted bug m80.
+     - met but for the first two edges after a restart, which still act on what was decided before the stop (README known issue 43): usb_clock_stop_sweep passes at every lane count in the release 4.1 run, group_clock_stop_sweep failed there at COLS = 2 and 1 on a word offered before the stop and passes at all three with the check counting from the second edge (3a9a829); m80 caught by top-test, m77 equivalent

@@ -5,6 +5,12 @@ The placer takes region constraints from `flow/floorplan.py` (`--pre-place`), de
 No allow-fail or allow-unconstrained option is used.
 `flow/timing.py` fails a seed unless the routed log has a timing section, every clock passes and no hold violation is listed, and `flow/crossings.py` checks every routed path between clocks (see Clock-domain crossings below).
 
+## Release run of release 4.1 at 40cdbd8
+
+The release commit has run 11's RTL and constraints, and synthesis gave the same netlist (52,129 LUTs, 32,931 flops), so each seed placed and routed as in run 11: the same Fmax on every clock of every seed, the same crossing count (17,542 paths, none unlisted) and the closure bars met by seeds 1 to 3, with seed 4's link B at 143.12 MHz.
+Only the routing times differ, 1,114, 699, 904 and 2,211 s against run 11's 750, 597, 816 and 1,972 s, because the seeds ran beside the Monte Carlo and the short regressions.
+The placement is that of run 11 (`placement-run11-seed1.png`).
+
 ## Run 11: the host-side mends (f0ef4a3)
 
 Commit f0ef4a3 adds three mends to the release 4.0 RTL: the bridge holds a command behind a soft reset, the clock watches hold their domains from half the loss limit, and the sequencer completes a captured commit whose capture copy disables every carrier.
