@@ -10,7 +10,8 @@ The report table runs on the core clock divided by two, which becomes a clock en
 The lane count is a parameter (LANES = 8 x COLS) and so is the search window (W).
 The design searches W = 141 chips (282 half-chip positions) on 32 lanes with a 56.32 MHz core clock (44 cycles per chip, parameter CHIP_CYCLES); release 1.0 closed W = 128 at 51.2 MHz and release 2.0 closed W = 141.
 Release 3.0 builds the resolver for a busy cell: its leakage guard uses a bound per pair of codes and lag bin, it counts up to three windows of each detected code, and its floor follows the noise and not one-subframe accesses (specification, section Resolver). The whole core also runs with 16 and 8 lanes at 112.64 and 225.28 MHz for silicon.
-Release 4.0 (252ea4f) adds a floor that follows a large fall of the level at once, 64-bit pair-bound stores, reset only where its value matters, the core reset on a global network and registered paths from the release 3.0 reports. Its release run failed four items: the closure bars on two of four seeds, one short case at COLS = 2, the netlist smoke run's build and two planted bugs. The case and the build were mended after it (section Release 4.0).
+Release 4.0 (252ea4f) adds a floor that follows a large fall of the level at once, 64-bit pair-bound stores, reset only where its value matters, the core reset on a global network and registered paths from the release 3.0 reports.
+Release 4.1 (40cdbd8) mends three faults at the host's side: a command lost behind a soft reset, a commit that never completed with every carrier disabled, and a clock stop near a watch's limit that was resumed and then reset. Its release run met the closure bars and failed three items, which are marked in section Release 4.1 with what followed.
 
 ## Test command
 
@@ -20,7 +21,7 @@ make test
 
 `.ci/run` installs the Debian packages it uses (g++, make, perl, python3, git), checks the preinstalled Yosys, nextpnr-ecp5, ecppack, ecpunpack, Verilator and Icarus, and runs `make test`.
 That chain lints the RTL, runs the model's unit tests, a short Monte Carlo and the SDRAM model's self-test, and the unit testbenches (links, the link input delay's tap count read back from a bitstream, channelizer, correlator, resolver and combiner, SDRAM side, the whole trace path against the SDRAM model, register file, report table and USB bridge), with W = 141 at 56.32 MHz and W = 128 at 51.2 MHz as a second value where a unit depends on them.
-It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (77 cases, trace captures read back over USB, the busy-cell, floor-jump and pair-bound cases among them, each ended by its own simulated-time limit after a case that never ends is seen stopped by it), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
+It then runs a four-state Icarus run of the whole core from power-up to the first subframe start together with a planted flop without reset that it must catch, and the top-level testbench at W = 141 and 56.32 MHz on short frames bit for bit against the model (81 cases, trace captures read back over USB, the busy-cell, floor-jump and pair-bound cases among them, each ended by its own simulated-time limit after a case that never ends is seen stopped by it), and five of those cases again with the silicon setting of two code columns at 112.64 MHz.
 Last, it synthesizes the whole design for the device, checks the generated pin and bank plan against the netlist, packs the design with nextpnr, reads the core clock PLL back from a packed bitstream (`make pll-check`: internal feedback from CLKOS and the four dividers must give 56.32 MHz; it fails on planted CLKOP feedback, a wrong divider, a missing word and a garbled line), prints the utilization, shows the crossing check passing on a small routed design and failing on four planted faults, and checks that six planted bugs are caught.
 The steps run side by side, six at a time, each with its own log printed whole when it ends; the steps that link the model wait for it to be built, the netlist checks wait for synthesis, and the six planted bugs run last, side by side, each on its own copy. Every step runs even after another fails, and `make test` fails when any step fails or does not run (seen once with a bad compiler flag given to the SDRAM model's test in a shortened chain: that step failed, the others ran and `make test` exited 2).
 
@@ -48,6 +49,56 @@ The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/
 The hand-off to a board team is the pin and bank plan, the clock and reset plan, the floorplan, the interface document and the timing budgets in the FPGA notes.
 The silicon team takes the RTL with the silicon lane counts document, the specification and the interface document.
 
+## Release 4.1
+
+Release 4.1 is commit 40cdbd8, release 4.0 with three mends at the host's side and the same rates, clocks and lane counts.
+The bridge holds the command after a SOFT_RESET write until the core reset has closed the command FIFO, so every command sent after SOFT_RESET is executed, also behind a trace burst (interface, section Concurrent requests).
+A captured commit whose capture copy has CARRIER_ENABLE = 0 completes once a subframe has started after its tagged one, where before it waited for a window that never came and refused every host write (specification, section Configuration).
+Each clock watch holds its domain from half the loss limit until the core has seen the clock again or reset the domain, so a USB or link clock stop near the limit is resumed or reset before the domain takes data, never resumed and then reset (specification, sections Speed bridge and USB clock stop).
+Four top-level cases, a clock watch check in every case and unit bench checks cover the three; each failed on the release 4.0 RTL (testbench notes).
+Its full-size target was run once from a clean clone of 40cdbd8 with `make -k -j10 full MC_THREADS=6`, and make exited 2 after 2 hours 0 minutes 5 seconds (record in `runs/release`).
+Three items failed in that run, and each is marked below with what followed.
+Every figure below comes from that run unless its row names another.
+After the release, main differs from 40cdbd8 in the testbench's clock watch check, which counts transfers from the second edge after a restart (3a9a829), and in the documents.
+
+### Sign-off items of an FPGA design
+
+| item | figure | run | met |
+|---|---|---|---|
+| CI lints, runs the self-checking top-level testbench against the model, synthesizes the whole design and packs it | 23 steps pass, 81 of 81 top-level cases at COLS = 4 and five at COLS = 2, in 24 minutes 59 seconds beside the planted-bug and four-state runs after the release run | `.ci/run` with an empty HOME on a clean clone of 3a9a829 (the release RTL, with the clock watch check mended after it) | yes |
+| full-length Verilator runs show the stated rates | full-load subframe at COLS = 4, 2 and 1, 100 ms raw capture at unit level and read back over USB (targets below) | release run | yes |
+| nextpnr meets every clock with hold on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation listed: core 79.31 to 85.23 MHz at 56.32, SDRAM 120.73 to 139.57 MHz at 100, links 143.12 to 162.60 MHz at 120, USB 77.88 to 81.89 MHz at 60; routing 699 to 2,211 s per seed | release run, `make pnr-seeds`, `runs/release` | yes |
+| PLL C read back from every bitstream | PASS on all four seeds; `make pll-check` in CI fails on planted CLKOP feedback and a wrong divider | release run and CI | yes |
+| every port has its pin and I/O standard | 88 ports, `make pins-check` and `make pin-plan-check`, plan in `doc/pin_plan.rst` | CI | yes |
+| every clock crossing listed, synchronized and bounded in the routed delays | 17,542 paths between clocks on each seed, none unlisted, every crossing within its bound (the three hold crossings among them), 0 of 14 pointer bounds above the shorter period | release run (`flow/crossings.py` on every seed), `make crossings-test` in CI with four planted faults | yes |
+| each external interface has a timing budget with its assumed figures marked | SDRAM, USB and link input budgets, every margin positive on assumed figures; the budgets keep the routed figures of the release 4.0 run | `fpga/README.md` | yes, on assumed figures (known issue 10) |
+| testbench covers 90 % of the RTL's lines | 3,109 of 3,196 lines with every point hit (97.28 %), 3,164 with a point hit (99.00 %), 81 cases PASS | release run, `make coverage` | yes |
+| smoke test passes on the synthesized netlist | one detection, register and report reads and a 24-block raw trace bit exact against the model (5.83 ms simulated, 475 s); cell model tests 297,135 checks with eleven planted cell faults caught | release run, `make netlist-smoke` | yes |
+| short four-state run (Icarus) shows no unknown control output after reset | xstate passes at 56.32 MHz and the planted flop without reset is caught; xstate-subframe was stopped by its 1,800 s limit, and the same compiled run without that limit passed through one processed subframe and its report (interrupt at 5.379 ms, 41.7 minutes beside the planted-bug run) | release run; its `xstate.vvp` run again afterwards | yes (core only, known issue 17; the limit is known issue 44) |
+| bitstream packs | ecppack on seeds 1 to 4 | release run | yes |
+| pin and bank plan, clock and reset plan, floorplan; interface specified fully enough to verify from; hand-off for silicon | `doc/pin_plan.rst`, `doc/clock_reset_plan.rst` (the hold crossings, the board reset release bounded at the reset synchronizers), `doc/floorplan.rst`, `doc/interface.rst` (commands behind a soft reset, h3's pipeline fill), `doc/silicon_lanes.rst` | documents | yes |
+| planted bugs: at least three in CI, one in the constraints, each caught | CI 6 of 6 (one in the pin constraints); outside CI 65 of 67 in a run of the whole table with six rows side by side, among them m75 to m80 drawn from the soft-reset hold, the watch hold and the capture escape (m77 equivalent, m78 the same fault as m63); m72 and m74 missed. `make mutant-full` itself, one row at a time, was stopped at m43 with m01 to m42 caught | CI; `scripts/mutate.py run --run full --parallel 6` in the release checkout after the release run (51 minutes) | no (known issue 42) |
+| FIFO reset handshake model-checked | no error, 78,908 states | release run, `make model` | yes |
+| resolver unit bench written from the specification, with its own planted faults | resolve-test passes at W = 141 and 128 with random starts and resets in mid-traffic; 58 of 58 planted resolver faults caught, two more listed as equivalent | CI; `make resolve-faults` on e729fa6 (resolver bench notes) | yes |
+
+### Targets
+
+| target | figure | run | met |
+|---|---|---|---|
+| whole main path bit exact against the model on every regression frame, collided frames included | 81 of 81 short cases at COLS = 4 (CI) and with random initial values; 80 of 81 at COLS = 2 and at COLS = 1 in the release run, where the clock watch check of group_clock_stop_sweep counted a word taken at the first edge after a restart, which was offered before the stop; with the check counting from the second edge (3a9a829) the case passes at COLS = 4, 2 and 1 | release run (`tb-short-cols1`, `tb-short-cols2`, `tb-short-random`); the case alone at 3a9a829 | no in the release run at COLS = 2 and 1, yes after it |
+| every command sent after SOFT_RESET executed, a commit with every carrier disabled completed, a clock stop near a watch's limit resumed or reset and never both | soft_reset_behind_burst, commit_carriers_off, usb_clock_stop_sweep (32 of 45 stops reset) and group_clock_stop_sweep (21 of 41) pass at COLS = 4, each failed on the release 4.0 RTL; usb-test's 89 stops across the limit (57 reset) and commands right behind SOFT_RESET; the register file bench's commit without carriers | release run and CI | yes |
+| correlation within 80 % of a subframe, the settings copy included | from the collection end to the last pass 218,126 of 225,280 cycles (77.5 %) at COLS = 4, 434,702 of 450,560 (77.2 %) at COLS = 2 and 867,854 of 901,120 (77.0 %) at COLS = 1 | release run, `make tb-full`, `tb-full-cols2`, `tb-full-cols1` | yes |
+| reports within one subframe of the UpPTS end | 231,974, 453,098 and 899,783 cycles after the UpPTS end at COLS = 4, 2 and 1 (limits 281,600, 563,200 and 1,126,400) | same | yes |
+| Monte Carlo bars of releases 2.0, 3.0 and 4 | 97 pass lines, none failing (6,976 s beside the other runs); the Monte Carlo makes no commit with every carrier disabled, the only case that the model change of this release alters | release run, `make montecarlo`, `runs/montecarlo` | yes |
+| committed seed and two others: core 73.2 MHz, other clocks 20 % up, routing under 45 minutes | seeds 1 to 3 meet every bar; seed 4's link B gives 143.12 MHz on the receiver's CRC compare | release run, `make closure-bars` | yes |
+| every seed meets every clock with hold, the crossing check and the PLL read-back inside 90 minutes, with `PNR_TIMEOUT` at 5,400 s | all four seeds | release run | yes |
+| each unit alone a third above its clock (75.1 MHz on the core clock) | channelizer 106.2, correlator 131.03 to 143.95 (four seeds), combiner 112.2, resolver 106.3, report table 148.0, link group 134.86 (core) and 180.44 (link at 160), trace core side 120.77 (core) and 201.13 (SDRAM at 133), SDRAM side 159.90 (SDRAM at 133) and 218.05 (USB at 80) MHz | release run, `runs/ooc` | yes |
+| raw trace at 240 MB/s into the SDRAM, 100 ms of it held, every word accounted for | 6,004,566 link words in 23,643 blocks (100.056 ms) at 241.9 MB/s, none lost, record FIFO peak 4 of 512, longest refresh gap 10.38 us | release run, `make trace-full` | yes |
+| the same read back whole over USB at the top level | 6,018,792 link words in 23,700 blocks checked word for word (2,790 s beside the other runs) | release run, `make tb-trace-full` | yes |
+| a case's wall-clock limit only backs up its simulated-time limit | `make tb-limit-check` shows a case that never ends stopped at 8 ms simulated | CI | yes |
+
+Utilization after synthesis: 52,129 LUTs, 32,931 flops, 73 block RAMs and 98 MULT18X18D, against the customer's estimates of 51,400 LUTs, 118 RAMs and 94 multipliers; after packing 58,195 of 83,640 LUT sites (70 %). The estimates are neither targets nor limits.
+
 ## Release 4.0
 
 Release 4.0 is commit 252ea4f, at the same rates, clocks and lane counts as release 3.0 (W = 141, 56.32 MHz, COLS = 4 on the FPGA, COLS = 2 and 1 for silicon).
@@ -60,8 +111,7 @@ Its full-size target was run once from a clean clone of 252ea4f with `make -k -j
 Four items failed, and each is marked below with what followed.
 Every figure below comes from that run unless its row names another.
 
-After the release, main differs from 252ea4f in the testbench, the planted-bug table, the documents and one register file rewrite that keeps its behaviour (0413297: one flag for the reads that wait, shared by the state machine and the reply data): the first-access check counts only cycles in which the host offers a byte (5dad3e8), the netlist build of the testbench compiles again (45049c6), and m04 points at the line that now makes the report read request (f847f89).
-What stays open is the closure bars in a release run, which run 10 met and the release run missed on two seeds (known issue 2), and planted bugs m72 and m74, which `make mutant-full` reports as missed, m74 because no check builds the core with `UNIT_RESET_REGS` = 1 (known issue 42).
+Its failures were mended after it and are held by release 4.1: the first-access check of r4_board_reset (5dad3e8), the netlist build of the testbench (45049c6) and m04's row (f847f89). Planted bugs m72 and m74 are still missed, and the closure bars were met in the release 4.1 run.
 
 ### Sign-off items of an FPGA design
 
@@ -273,7 +323,7 @@ Each item gives its reason.
 1. Case 3 meets its bars by less than a point at W = 141: detection 99.09 % (98.88 to 99.26 %, 99.05 % on the tuning seed) and timing 95.63 % (95.21 to 96.02 %) on the recorded seed, timing 95.65 % on the held-out seed and 96.45 % on the second code bank (Monte Carlo record, busy-cell resolver), so another bank or front end may fall below them.
    In the dumped W = 141 profiles nearly every timing miss is within one chip of the first path (noise on its leading edge), and the strongest window never starts more than 4 chips from the path, so the extra positions did not let noise ahead of the path win.
    The search from two positions before the window was kept although the search from the window start scored about 0.1 point higher on the tuning seed, because the dumped profiles showed the window starting after the edge (Monte Carlo record).
-2. The closure bars of release 4 were missed in run 9 (3c8cacf), where the core clock kept 30 % only on seed 3, met in run 10 (c45464b, place-and-route record), where the core clock gave 78.78 to 81.46 MHz (39.9 to 44.6 %) on the four seeds and every seed routed in 643 to 772 s, and missed again in the release run at 252ea4f, whose RTL differs from run 10's only in the form of one lane select. There the core clock gives 68.98 to 80.15 MHz: seed 2's worst path (68.98 MHz) and seed 3's run in the resolver from its code register through the slot-indexed ready flags and a compare into the profile read position, crossing the centre region three times with 11.3 to 12.3 ns of routing, and seed 3's links give 143.78 and 143.27 MHz against 144, on the receiver's one-cycle CRC compare (11 LUT levels in adjacent tiles) and a link FIFO's write handshake. A 30 % core margin therefore holds on some placements only. Registering the resolver's ready flag of the current code and splitting the CRC over two cycles are the next changes and were not tried.
+2. The closure bars were missed in run 9 (3c8cacf), met in run 10 (c45464b), missed in the release 4.0 run at 252ea4f (core 68.98 MHz on seed 2, on a resolver path through the slot-indexed ready flags that crossed the centre region three times, and both links of seed 3 at 143.78 and 143.27 MHz), and met in run 11 and the release 4.1 run at 40cdbd8, where the core clock gives 79.31 to 85.23 MHz on the four seeds and seeds 1 to 3 meet every bar. The release 4.1 netlist places differently from release 4.0's, so the met bars come from the placement as much as from the RTL, and the core margin has spanned 69 to 85 MHz over placements of nearly the same RTL. Seed 4's link B gives 143.12 MHz against 144 on the receiver's one-cycle CRC compare (10 LUT levels in adjacent tiles), the same path that missed in run 10 and release 4.0. Registering the resolver's ready flag of the current code and splitting the CRC over two cycles are the changes these paths call for, and neither was made.
    The five changes of run 10 (the reset tree, the reset classes, the register file's check state, the probe's entry stage and the freed LUTs of the floorplan) were routed together, so the share of each is not known.
    PLL C's internal feedback at a total division of 176 and its loop filter settings (ICP_CURRENT 12, LPF_RESISTOR 8, as Trellis' ecppll writes them) have been tried neither on a board nor against the vendor's loop calculation, and lock time and jitter are not known. PLL B is not read back, so the 80 MHz input of PLL C is taken from its settings.
 3. The third-access bars are met, now decided on 10,000 trials each: a third access 9 dB below two +10 dB accesses is accepted in 96.23 % (95.84 to 96.59 %, Case 1, bar 95 %) and 93.29 % (92.78 to 93.76 %, Case 3, bar 90 %), and beside two +10 dB Case 1 accesses 2 of 12,000 silent code-subframes carry an accepted ghost (up to 6.08e-4 against 1e-3).
@@ -286,7 +336,7 @@ Each item gives its reason.
    The share rests on the steady-noise ratio of code bank 1 with eight antennas (256 L / F never below 214.6 in 1.2 million code-subframes of the tuning seed, 213.5 on the recorded seed), 1/16 above the share. A code bank, front-end level or antenna count with a wider spread of L could reach it, which the Monte Carlo's no-jump bar would show.
    Shorter or smaller noise steps, runs of two or three strong accesses and FLOOR_MODE 0 with the jump are not measured. On noise alone the pooled false-alarm rate is 3.37e-4 per code against 2.98e-4 with release 2.0's floor. The per-code figures and the pair bounds are for one code bank.
 7. TIMING_OFFSET's reset value (31/64 chip) fits only after the recommended TIMING_FRACTION (120) and ENERGY_WINDOW (6) are written. At the reset values T8 reads one to two chips early.
-8. Routing time and margins depend on the seed. In the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs, and in a second run of the release commit it stalled for about 37 minutes and was stopped by the 120-minute limit, so release 3.0's seed 4 closes on some runs only. In run 9 seed 1 stalled for about 10 minutes at 27,000 arcs. In run 10, with the core reset on a global and the freed LUTs, the four seeds routed in 643 to 772 s with no stall, and in the release 4.0 run in 595 to 971 s, but the cause of the earlier stalls was never found, so a later change can bring them back. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
+8. Routing time and margins depend on the seed. In the release 3.0 run the four seeds took 19 to 73 minutes of routing, and seed 4 stalled for about half an hour at about 79,000 arcs, and in a second run of the release commit it stalled for about 37 minutes and was stopped by the 120-minute limit, so release 3.0's seed 4 closes on some runs only. In run 9 seed 1 stalled for about 10 minutes at 27,000 arcs. In run 10, with the core reset on a global and the freed LUTs, the four seeds routed in 643 to 772 s with no stall, in the release 4.0 run in 595 to 971 s, and in the release 4.1 run in 699 to 2,211 s (seed 4, whose log was not read for the cause), but the cause of the earlier stalls was never found, so a later change can bring them back. router1 prints no congestion figures, so `flow/congestion.py` counts the routing wires per tile of a routed netlist after the fact, and nothing shows where a seed that never finishes is stuck. router2 diverged on one seed before the floorplan, so it is not used.
    The floorplan script gives each flop the region of the LUT that drives it, because the static placer hung for over 30 minutes when a flop packed beside another unit's LUT was constrained to a different region. That rule guesses how the packer groups cells; another grouping across two regions would hang the placer again, and `PNR_TIMEOUT` (90 minutes again since run 9, 120 in release 3.0) then stops the seed and reports it as failed.
    The floorplan also leaves to the placer every LUT whose outputs reach no cell of the region of its name (1,046 on the netlist of run 10), because Yosys names a LUT after a nearby net of any unit. A LUT of one unit that also feeds a cell of another unit's region keeps that region, so such LUTs can still be held far from the rest of their logic.
 9. The channelizers take 24,687 LUTs at W = 141 against the customer's estimate of 7,600 (three full-precision delay lines and the mixer constants per antenna), trace capture with the SDRAM controller 7,529 against 4,200, and the resolver 6,961 against 4,600 with 29 block RAMs against 24, and the register file's pair-bound shadow store adds 16 block RAMs (release 3.0 run), 6 since the 64-bit store (synthesis at 3c8cacf, 52,716 LUTs and 73 block RAMs in all). The device closes at 73 % of its LUT sites, so nothing was cut.
@@ -330,4 +380,9 @@ Each item gives its reason.
 39. The top-level testbench's report reader skips a SEQ equal to the stale number left in its slot, so a subframe with the same SEQ before and after a reset is never read, and the register file bench's host task reads the command ready in the same step as it changes the command, so a fault whose ready depends on the command's fields hangs the bench instead of failing a check (m60 and m64 are caught by its time-out).
 40. The probe unit's link-event batch is the trace core side's worst path alone (10 LUT levels, 119.2 MHz), against the entry stage's aim of about four. Its point decode is registered and follows TRACE_MODE one cycle late, which is safe only because a settings write and ARM are separate register commands, and no assertion checks it. A record entered in the cycle after ABORT now waits ahead of the STOP and is stored, where before it could follow the STOP and be dropped on the SDRAM side; that case is not tested on its own.
 41. The top-level testbench takes the instant at which the model executes a host command from the register file's internal `cmd_go`, with the fields taken at the port, so the netlist build of the testbench (which has no such probe) does not compare command timing.
-42. Two planted bugs of the release run are not caught. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 drops the reset term of the unit reset flops behind `UNIT_RESET_REGS`, so they take the core reset only on a core clock edge, against the rule that such a flop asserts together with the synchronizer (specification, section Resets). A core reset while the core clock is stopped (PLL B or C lost) then leaves every unit out of reset until the clock returns, and a core reset with the clock running reaches the units only at the next core edge. m74 is therefore not equivalent. It is missed because no check builds the core with `UNIT_RESET_REGS` = 1: its check, `tb-smoke`, and every other simulation build the core with the parameter off, and `make lint-core` only elaborates it set. m66 flips the compare of an assertion, so it tests the assertion rather than the design. In the release run m04 did the same by accident: its line had been removed when the report read request became a flop, and the table's fuzzy match followed it into the assertion beside the new flop, so that run's count of 60 caught includes one assertion rather than a design fault. It now points at the request's own line, where top-test catches it.
+42. Two planted bugs are not caught, in the release 4.0 run and in the run of the whole table after the release 4.1 run. m72 makes the sequencer take a queued subframe in any state, and its check, `top-test`, runs the register file and sequencer bench, whose subframes never queue while processing runs. The top-level short regression catches it (window_move_beyond misses the report of SEQ 2, a run of `make tb-short` on the mutated sequencer at 6029077), but the table keeps the check that the script drew. m74 drops the reset term of the unit reset flops behind `UNIT_RESET_REGS`, so they take the core reset only on a core clock edge, against the rule that such a flop asserts together with the synchronizer (specification, section Resets). A core reset while the core clock is stopped (PLL B or C lost) then leaves every unit out of reset until the clock returns, and a core reset with the clock running reaches the units only at the next core edge. m74 is therefore not equivalent. It is missed because no check builds the core with `UNIT_RESET_REGS` = 1: its check, `tb-smoke`, and every other simulation build the core with the parameter off, and `make lint-core` only elaborates it set. m66 flips the compare of an assertion, so it tests the assertion rather than the design. In the release run m04 did the same by accident: its line had been removed when the report read request became a flop, and the table's fuzzy match followed it into the assertion beside the new flop, so that run's count of 60 caught includes one assertion rather than a design fault. It now points at the request's own line, where top-test catches it. m75 to m80 were drawn by the script from the bridge's soft-reset hold, the clock watch's hold and the sequencer's capture escape. m77 widens the hold synchronizer to two bits, whose extra bit is a zero-extended input cut off at the output, so it is equivalent (top-test missed it in a run of the new rows alone at eefd8a8), and m78 landed on m63's rewritten line with the same operator and plants the same fault; m79 and m80 were drawn beside them, and m75, m76, m78, m79 and m80 are caught. The watch rows run with top-test, whose USB bench stops the clock across the loss limit, because link-test never stops a link clock near it.
+
+43. The clock watches' hold crosses into the watched clock through a two-flop synchronizer, so the domain still acts at the first two edges after a restart on what was decided before the stop: a strobe low at the USB pins moves a byte, and a word offered to a link FIFO, or completed by a receiver at the first edge, can be written. A stop declared lost after the return then drops that byte or word with the domain reset. An idle bridge needs three edges to drive RD#, so a new session's first byte is never taken there. A hold set asynchronously would close the gap but could reach a running domain at any point of its clock when a stop ends just before the hold is raised, so it was not used. The top-level clock watch check counts transfers from the second edge after a restart, where the specification allows two, and no sweep or case has shown a transfer at the second edge. The check excused the first edge only after it had failed group_clock_stop_sweep at COLS = 2 and 1 in the release 4.1 run (release record).
+    The bridge keeps the bus for a whole trace burst (up to 8.7 ms for 65,535 words) and reads no host byte meanwhile, so a SOFT_RESET sent during a burst takes effect only after it. The commands behind it are held in the bridge until the command FIFO has reopened and are not lost.
+    A captured commit whose capture copy disables every carrier completes one subframe after its tagged start, and that wait rests on no window of the subframe before being later than one subframe; a lagging antenna's late window is at most about 375 slots late in the cases run.
+44. `make xstate-subframe` stops its Icarus run after 1,800 s, and the run through one processed subframe needs more than that on this machine beside other work: in the release 4.1 run and in a second run of the target beside the planted-bug run it was stopped during the subframe, and the same compiled run without the limit passed in 41.7 minutes. Icarus reaches about 2.6 us of simulated time a second here, and the run lasts 5.4 ms. The limit was not raised.

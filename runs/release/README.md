@@ -1,5 +1,83 @@
 # Release runs
 
+## Release 4.1
+
+The release commit is 40cdbd8: release 4.0 with the bridge's hold behind a soft reset, the clock watches' hold near the loss limit and the sequencer's completion of a captured commit whose capture copy disables every carrier, with four new top-level cases and the clock watch check.
+We cloned it into an empty folder and ran the full-size target once, with nothing built beforehand and rumur installed from its Debian package:
+
+    make -k -j10 full MC_THREADS=6
+
+make exited 2 after 2 hours 0 minutes 5 seconds (19:02:13 to 21:02:18 UTC).
+Three targets failed: `xstate-subframe` (stopped by its 30-minute limit), `tb-short-cols2` and `tb-short-cols1` (80 of 81 each, group_clock_stop_sweep), and `mutant-full`, which we stopped at m43 after 1 hour 44 minutes because, one row at a time on the loaded machine, it would not have ended in time for the release.
+Every other target of `full` passed.
+A planted-bug run of six rows, the four new cases at three lane counts and a copy of the testbench with both holds removed ran beside it for parts of the time, so the wall times include that load.
+After the run, `make xstate-subframe` and the whole planted-bug table (`scripts/mutate.py run --run full --parallel 6`) ran again in the same checkout, and the group sweep alone at the three lane counts with the clock watch check mended (below).
+
+| item | result |
+|---|---|
+| place and route, four seeds | all meet every clock, no hold violation listed, crossing check and PLL read-back PASS on each, bitstream packed on each; routed in 1,114, 699, 904 and 2,211 s; the netlist and the figures equal run 11's at f0ef4a3, whose RTL is the same |
+| committed seed 1 | core 85.23 MHz (51.3 %), SDRAM 139.57, link A 159.16, link B 162.60, USB 79.22 MHz |
+| seed 2 | core 79.31 MHz (40.8 %), SDRAM 129.99, link A 145.20, link B 152.70, USB 81.89 MHz |
+| seed 3 | core 81.75 MHz (45.2 %), SDRAM 135.43, link A 145.31, link B 156.54, USB 78.92 MHz |
+| seed 4 | core 80.08 MHz (42.2 %), SDRAM 120.73, link A 149.03, link B 143.12, USB 77.88 MHz |
+| closure bars | PASS: seeds 1 to 3 meet every bar, seed 4 misses link B's 144 MHz on the receiver's CRC compare |
+| crossings | 17,542 paths between clocks on each seed (three more than release 4.0, the hold levels), none unlisted, 0 of 14 pointer bounds above the shorter period |
+| PLL C read back from each bitstream | PASS on all four seeds |
+| synthesis | 52,129 LUTs, 32,931 flops, 73 DP16KD, 98 MULT18X18D; 58,195 of 83,640 LUT sites (70 %) after packing |
+| units alone at 75.1 MHz on the core clock | channelizer 106.2, correlator 131.03 to 143.95 (four seeds), combiner 112.2 and resolver 106.3 (seed 1, block sites fixed), report table 148.0, link group 134.86 and 180.44 (link at 160), trace core side 120.77 and 201.13 (SDRAM at 133), SDRAM side 159.90 (SDRAM at 133) and 218.05 (USB at 80) MHz |
+| full-load subframe, COLS = 4 | correlation 216,627 of 225,280 cycles (76.9 %), from the collection end to the last pass with the copy 218,126 (77.5 %), reports 231,974 cycles after the UpPTS end (limit 281,600) |
+| full-load subframe, COLS = 2 and 1 | with the copy 434,702 of 450,560 (77.2 %) and 867,854 of 901,120 (77.0 %), reports 453,098 and 899,783 cycles after the UpPTS end (limits 563,200 and 1,126,400) |
+| short regression at COLS = 2 and 1 | FAIL, 80 of 81 at each: group_clock_stop_sweep (below) |
+| short regression with random initial values | 81 of 81 |
+| 100 ms raw capture, unit level | 6,004,566 link words in 23,643 blocks, none lost, 241.9 MB/s, record FIFO peak 4 of 512, longest refresh gap 10.38 us |
+| 100 ms raw capture over USB | 6,018,792 link words in 23,700 blocks read back word for word (2,790 s) |
+| Monte Carlo | 97 pass lines, none failing, 6,976 s |
+| coverage | 81 cases PASS, 3,109 of 3,196 lines with every point hit (97.28 %), 3,164 with a point hit (99.00 %) |
+| Rumur model of the FIFO reset handshake | no error, 78,908 states |
+| four-state runs | xstate PASSED and the planted flop without reset fails it as it must; xstate-subframe FAIL, stopped by its 1,800 s limit during the subframe (below), and PASSED without the limit afterwards |
+| netlist smoke run | PASS, 5.83 ms simulated in 475 s; cell model tests 297,135 checks with eleven planted cell faults caught |
+| planted bugs outside CI | stopped at m43 with m01 to m42 caught; the whole table afterwards: 65 caught, m72 and m74 missed (as in release 4.0), m75, m76, m78, m79 and m80 caught (m77 is listed as equivalent and does not run) |
+
+Lines from the log:
+
+    seed      core     SDRAM    link A    link B       USB  routing s  timing  bars
+       1     85.23    139.57    159.16    162.60     79.22       1114    PASS  met
+       2     79.31    129.99    145.20    152.70     81.89        699    PASS  met
+       3     81.75    135.43    145.31    156.54     78.92        904    PASS  met
+       4     80.08    120.73    149.03    143.12     77.88       2211    PASS  missed: link B
+    closure-bars: PASS, committed seed and 2 others meet every bar
+    tb: group_clock_stop_sweep first failure: clock watch: group A took a word 0.000 us after its clock returned from a stop of 1.229 us, and its domain reset asserted 0.038 us after the return
+    make: *** [mk/xstate.mk:34: xstate-subframe] Error 1
+    make: *** [mk/ci.mk:81: mutant-full] Terminated
+
+### The three failures
+
+Short regression at COLS = 2 and 1.
+group_clock_stop_sweep failed at both with a word taken at the first link clock edge after the restart of a 1.229 us stop, 38 ns (COLS = 2) and 25 ns (COLS = 1) before the group reset asserted.
+The check sampled the FIFO's write handshake at each rising edge after the restart, and at the first one the FIFO took a word that the receiver had offered at the last edge before the stop.
+That edge acts on what was decided before the stop, in the same way as a USB write offered when CLKOUT stopped is judged at the first edge after it (specification, section USB clock stop), and no hold synchronized into the link clock can reach it.
+The check now counts transfers from the second rising edge after the restart (3a9a829); the specification already allows the first two edges.
+With it the case passes at COLS = 4, 2 and 1 (21, 25 and 25 of 41 stops reset), and on a copy of that tree with both holds removed from the RTL it still fails, on a word taken 25 ns after the return, as it did on the release 4.0 RTL.
+The whole short regression was not run again at COLS = 2 and 1; the change can only excuse a transfer at the first edge, and every other case passed in the release run.
+
+Four-state run through one processed subframe.
+xstate-subframe was stopped by its 1,800 s limit, with the Monte Carlo, three place-and-route seeds and the short regressions running beside it. Its log ends at the commit write at 109 us, because Icarus writes the log to the file in blocks, and the last 20 lines, which make printed, show register traffic and no error.
+`make xstate-subframe` run again in the same checkout beside the planted-bug run was stopped by the same limit. The run's compiled `xstate.vvp`, started by hand without the limit at 21:12:56, passed at 21:54:39 (41.7 minutes): no unknown value, report interrupt at 5.379 ms as in the release 4.0 run.
+
+    xstate: locked at 70172280 ps, subframe start seen by 74889324 ps, report interrupt at 5379142064 ps, end at 5397581772 ps
+    xstate: PASSED
+
+Planted bugs.
+`make mutant-full` runs one row at a time, and on this machine with the other targets beside it the rows took 1 to 5 minutes each, so the 80-row table would have run until about 22:45.
+We stopped it at m43, with m01 to m42 caught, and ran the whole table again in the same checkout with six rows side by side.
+That run (20:48:45 to 21:40:04 UTC, 51 minutes, part of it beside the CI dry run) caught 65 of the 67 rows that run outside CI. m72 and m74 are missed as in the release 4.0 run (README known issue 42), and m75, m76, m78, m79 and m80, drawn from this release's changes, are caught.
+
+    mutate: m74 MISSED rtl/top/uad_core.sv:108 drop-reset-term by tb-smoke in 98 s
+    mutate: m72 MISSED rtl/regs/uad_sequencer.sv:213 swap-and-or by top-test in 278 s
+    mutate: 65 caught, 2 failed
+
+Not checked by this run: hold is judged only by what nextpnr lists, whether nextpnr times the core reset's release through the DCCA, the netlist smoke run is untimed and two-state, the four-state run covers the core only, and nothing is synthesized or timed at COLS = 2 or 1 (README known issues).
+
 ## Release 4.0
 
 The release commit is 252ea4f: release 3.0's design with the floor jump, the 64-bit pair-bound stores, reset only where its value matters in every unit of the core, the core reset on a global network, the register file's check state, the probe's entry stage and the floorplan's freed LUTs (W = 141 at 56.32 MHz, COLS = 4 on the FPGA).
