@@ -74,28 +74,28 @@ Each setting builds in its own folder.
      - the core lints clean at COLS = 4, 2 and 1
    * - COLS = 4
      - ``make tb-short TB_JOBS=4``
-     - 77 of 77 bit exact (CI dry run of 6691eac, the release 4.0 RTL)
+     - 81 of 81 bit exact (CI dry run of 3a9a829, the release 4.1 RTL)
    * - COLS = 2
      - ``make tb-short-cols2 TB_JOBS=4``
-     - 76 of 77 in the release 4.0 run at 252ea4f, where r4_board_reset counted the host's random stalls into its first-access distance; 77 of 77 at 5dad3e8 with that check mended
+     - 80 of 81 in the release 4.1 run at 40cdbd8, where the clock watch check of group_clock_stop_sweep counted a word offered before a clock stop; the case passes alone at 3a9a829 with the check counting from the second edge
    * - COLS = 1
      - ``make tb-short-cols1 TB_JOBS=4``
-     - 77 of 77 bit exact (release 4.0 run at 252ea4f)
+     - 80 of 81 in the release 4.1 run, the same case as at COLS = 2, which passes alone at 3a9a829
    * - COLS = 2
      - ``make tb-ci-cols2 TB_JOBS=4`` (a CI step)
-     - all 5 pass (63 s in the CI dry run of 6691eac)
+     - all 5 pass (306 s in the CI dry run of 3a9a829, beside other runs)
    * - COLS = 4
      - ``make tb-full``
-     - 216,627 correlation cycles of 225,280 (76.9 %); with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (limit 281,600), release 4.0 run at 252ea4f
+     - 216,627 correlation cycles of 225,280 (76.9 %); with the 1,539-cycle copy of the 64-bit pair-bound store, 218,126 cycles from the collection end to the last pass (77.5 %) and reports 231,974 cycles after the UpPTS end (limit 281,600), release 4.1 run at 40cdbd8 (the same figures as release 4.0)
    * - COLS = 2
      - ``make tb-full-cols2``
-     - 433,187 of 450,560 (76.9 %); with the copy 434,702 from the collection end (77.2 %), reports 453,098 cycles after the UpPTS end (limit 563,200), release 4.0 run
+     - 433,187 of 450,560 (76.9 %); with the copy 434,702 from the collection end (77.2 %), reports 453,098 cycles after the UpPTS end (limit 563,200), release 4.1 run
    * - COLS = 1
      - ``make tb-full-cols1``
-     - 866,331 of 901,120 (76.9 %); with the copy 867,854 from the collection end (77.0 %), reports 899,783 cycles after the UpPTS end (limit 1,126,400), release 4.0 run
+     - 866,331 of 901,120 (76.9 %); with the copy 867,854 from the collection end (77.0 %), reports 899,783 cycles after the UpPTS end (limit 1,126,400), release 4.1 run
    * - COLS = 4
      - ``make synth``
-     - passes: 52,038 LUTs, 32,921 flops, 73 block RAMs and 98 MULT18X18D (release 4.0 run), against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0; before the busy-cell resolver, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
+     - passes: 52,129 LUTs, 32,931 flops, 73 block RAMs and 98 MULT18X18D (release 4.1 run; 52,038 LUTs in release 4.0), against 55,079 LUTs, 34,600 flops and 92 block RAMs in release 3.0; before the busy-cell resolver, 50,948 LUTs at 10ced99 against 51,025 at eee73cc (the sequencer alone synthesizes to the same 219 LUTs and 433 flops before and after)
 
 The full-load check in the testbench expects 3 x 2W x 8 / COLS passes of 128 taps, so a run that drops a code group fails it.
 We saw it fail at every setting on a copy of the full_load case, kept outside the repository, that also writes CODE_ENABLE1 with one code group of carrier 1 cleared (0x0F at COLS = 4, 0x3F at COLS = 2, 0x7F at COLS = 1).
