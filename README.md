@@ -28,7 +28,7 @@ The steps run side by side, six at a time, each with its own log printed whole w
 The full-size runs are one target outside CI, `make -k -j10 full MC_THREADS=4`: place and route on four seeds with the crossing check and the PLL read-back on each, every unit alone, the full-load subframe, the short cases and the full-load subframe at the silicon lane counts (COLS = 2 at 112.64 MHz and COLS = 1 at 225.28 MHz), 100 ms raw captures at unit level and over USB, the closure bars of the four seeds (`make closure-bars`), the Monte Carlo figures, coverage, the short cases with random initial values (`make tb-short-random`), the Rumur model of the FIFO reset handshake, the four-state run through one processed subframe (`make xstate-subframe`), the netlist smoke run and every planted bug outside CI.
 It needs make, python3, yosys and yosys-config, nextpnr-ecp5, ecppack, ecpunpack, verilator and verilator_coverage, iverilog and vvp, rumur (Debian package `rumur`, which CI does not install), cc, g++, git and timeout, and it stops before its first step with a message naming any of them that is missing (seen with rumur absent and with ecpunpack hidden).
 
-The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of c80aa2e, passed 23 of 23 steps in 7 minutes 10 seconds on an otherwise idle machine; at 6691eac it passed in 8 minutes 4 seconds (tb-short 293 s with 77 cases, corr-test 326 s, synth 228 s); later commits change only documents. At 6d04458, beside unit timing runs, it passed in 10 minutes 22 seconds, and at 84a9f36 in 7 minutes 47 seconds. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
+The last CI dry run, `.ci/run` with an empty HOME and only /usr/local/bin, /usr/bin and /bin on PATH on a clean clone of c7f0575, passed 23 of 23 steps in 19 minutes 6 seconds with one four-state run beside it (tb-short 664 s with 81 cases, corr-test 767 s, synth 500 s); later commits change only documents. At 3a9a829 it passed in 24 minutes 59 seconds beside the planted-bug run of the whole table. At c80aa2e, on an otherwise idle machine with 77 cases, it passed in 7 minutes 10 seconds, so the longer times come mostly from the load beside them, which was not measured apart from the four new cases (about 70 s of wall time between them). At 6d04458, beside unit timing runs, it passed in 10 minutes 22 seconds, and at 84a9f36 in 7 minutes 47 seconds. At 910ea64, beside the four seeds of run 9, it passed in 13 minutes 33 seconds. On a clean clone of 08f9cc2 (release 3.0) it passed in 12 minutes 36 seconds beside the release run's first ten minutes. At 71b57ea, 22 steps took 623 s, and at 8a48dff 445 s. The serial chain of before, run the same way at 9520158, passed 21 of 21 in 2,266 s, which is why the steps now run side by side.
 
 ## Documents
 
@@ -385,4 +385,4 @@ Each item gives its reason.
 43. The clock watches' hold crosses into the watched clock through a two-flop synchronizer, so the domain still acts at the first two edges after a restart on what was decided before the stop: a strobe low at the USB pins moves a byte, and a word offered to a link FIFO, or completed by a receiver at the first edge, can be written. A stop declared lost after the return then drops that byte or word with the domain reset. An idle bridge needs three edges to drive RD#, so a new session's first byte is never taken there. A hold set asynchronously would close the gap but could reach a running domain at any point of its clock when a stop ends just before the hold is raised, so it was not used. The top-level clock watch check counts transfers from the second edge after a restart, where the specification allows two, and no sweep or case has shown a transfer at the second edge. The check excused the first edge only after it had failed group_clock_stop_sweep at COLS = 2 and 1 in the release 4.1 run (release record).
     The bridge keeps the bus for a whole trace burst (up to 8.7 ms for 65,535 words) and reads no host byte meanwhile, so a SOFT_RESET sent during a burst takes effect only after it. The commands behind it are held in the bridge until the command FIFO has reopened and are not lost.
     A captured commit whose capture copy disables every carrier completes one subframe after its tagged start, and that wait rests on no window of the subframe before being later than one subframe; a lagging antenna's late window is at most about 375 slots late in the cases run.
-44. `make xstate-subframe` stops its Icarus run after 1,800 s, and the run through one processed subframe needs more than that on this machine beside other work: in the release 4.1 run and in a second run of the target beside the planted-bug run it was stopped during the subframe, and the same compiled run without the limit passed in 41.7 minutes. Icarus reaches about 2.6 us of simulated time a second here, and the run lasts 5.4 ms. The limit was not raised.
+44. `make xstate-subframe` stops its Icarus run after 1,800 s, and the run through one processed subframe now needs more than that on this machine: in the release 4.1 run, in a second run beside the planted-bug run and in a third on a nearly idle machine (28 minutes of CPU in its 30) it was stopped during the subframe, while the same compiled run without the limit passed in 41.7 minutes. Icarus reaches about 2.6 us of simulated time a second here, and the run lasts 5.4 ms; whether the release 4.0 run was close to the limit was not recorded. The target therefore fails as it stands, and the limit was not raised, so the four-state sign-off item rests on the run without the limit.

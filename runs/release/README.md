@@ -62,7 +62,7 @@ The whole short regression was not run again at COLS = 2 and 1; the change can o
 
 Four-state run through one processed subframe.
 xstate-subframe was stopped by its 1,800 s limit, with the Monte Carlo, three place-and-route seeds and the short regressions running beside it. Its log ends at the commit write at 109 us, because Icarus writes the log to the file in blocks, and the last 20 lines, which make printed, show register traffic and no error.
-`make xstate-subframe` run again in the same checkout beside the planted-bug run was stopped by the same limit. The run's compiled `xstate.vvp`, started by hand without the limit at 21:12:56, passed at 21:54:39 (41.7 minutes): no unknown value, report interrupt at 5.379 ms as in the release 4.0 run.
+`make xstate-subframe` run again in the same checkout was stopped by the same limit beside the planted-bug run, and once more on a nearly idle machine (28 minutes of CPU in its 30). The run's compiled `xstate.vvp`, started by hand without the limit at 21:12:56, passed at 21:54:39 (41.7 minutes): no unknown value, report interrupt at 5.379 ms as in the release 4.0 run.
 
     xstate: locked at 70172280 ps, subframe start seen by 74889324 ps, report interrupt at 5379142064 ps, end at 5397581772 ps
     xstate: PASSED
