@@ -240,7 +240,7 @@ The recommended values from the Monte Carlo runs are in the Monte Carlo record a
    * - 0x0004
      - STATUS
      - RO
-     - [7:0] locked, [15:8] framed (state FRAMED, 0 while PENDING), [17:16] group clock present, [25:18] antenna mask of the last processed subframe
+     - [7:0] locked as the core sees it, [15:8] framed (state FRAMED, 0 while PENDING), [17:16] group clock present, [25:18] antenna mask of the last processed subframe. A locked bit is 0 while its link's FIFO is closed (core reset, group reset, lost group clock) and is set again by the first word that crosses after the FIFO has reopened. After a core reset it therefore reads 0, even for a link whose receiver stayed locked, for up to 0.31 us after the reset is released, which after SOFT_RESET is 0.39 us from the start of the core reset at 56.32 MHz and 0.41 us at 51.2 MHz (the FIFO's reset handshake, one 133 ns word slot and the pointer crossing, allowing each two-flop synchronizer one edge late). A host that checks its links after SOFT_RESET reads STATUS 1 us or more after sending it
    * - 0x0005
      - STICKY
      - RW1C
