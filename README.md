@@ -354,7 +354,7 @@ Each item gives its reason.
 16. The crossing check's delays are upper bounds, because nextpnr labels every sink of a net with the launching clock of the net's first entry. Its launch patterns name a whole FIFO or unit where synthesis names flops after neighbouring instances, and it does not require a single launching flop per crossing. The block RAM of the trace record FIFO crosses inside the RAM, where no net is routed, so that crossing is bounded by argument only, and the assignment of a 36-bit block RAM's write and read ports to clocks is assumed, not checked against nextpnr's model. The crossing table is written by hand.
 17. Hold is judged only by what nextpnr lists after routing. The netlist smoke run has no timing (ideal clocks, every DELAYG without delay), is two-state, compares no internal tap and has no reset, link fault or clock stop. The four-state run covers the core and not the FPGA top level with its ECP5 cells, and in CI ends 30 us after the first subframe start; the full-size target's `xstate-subframe` runs on through one processed subframe and its report (no trace capture or SDRAM read, no reset but the power-up one), sees state machines kept in flags and counters only through what they drive, and cannot see an unknown that an if or case statement absorbs. Icarus 13's `$isunknown` gave wrong answers on some concatenations, so every four-state run uses an XOR reduction (the link group's since after the release run, where a planted unknown bit on one output for one cycle now fails it).
 18. Simulation cannot show metastability. The board reset cases check which edge each side leaves reset on, with the release 20 ps before and after each edge, not recovery timing. The reopening of a FIFO after a board reset with one side still held is argued in the formal notes, not a step of the Rumur model. Planted bug m08 (the read pointer's board reset dropped) is now caught only by the check of a stopped side's pointer, because the handshake after every board reset clears the pointers anyway.
-19. In the top-level testbench the model takes five instants from the RTL (a receiver's lock word, the subframe start, the end of a settings copy, the processing start and each report row write). Locks, framing changes and subframe starts still run at the word's slot in the model, about 150 ns ahead of the core, so a STATUS or STICKY read within that time of such an event can differ. The model also keeps a link's locked bit through a core reset, where the RTL's reads 0 until the link's FIFO has reopened and passed a word (up to 0.31 us after the reset is released, Detector interface, section Registers), so a STATUS read in that time would differ as well. No case reads them there.
+19. In the top-level testbench the model takes five instants from the RTL (a receiver's lock word, the subframe start, the end of a settings copy, the processing start and each report row write). Locks, framing changes and subframe starts still run at the word's slot in the model, about 150 ns ahead of the core, so a STATUS or STICKY read within that time of such an event can differ. The model also keeps a link's locked bit through a core reset, where the RTL's reads 0 until the link's FIFO has reopened and passed a word (up to 0.31 us after the reset is released, Detector interface, section Registers), so a STATUS read in that time would differ as well. No case reads them there. That 0.31 us bound is derived from the RTL (reset synchronizers, FIFO reset handshake, word slot and pointer crossing); no committed run measures it.
 20. The correlator array and the combiner assert that no code or weight write lands during a settings copy, but the assertion can fire only when the register file both stops holding commands during the copy and stops refusing shadow writes. No single-line fault from the planted-bug operators removes both, so the table has no row for it.
 21. Planted bug m27, a reversed part-select of the trace status snapshot's command count, was never caught by a simulation: Verilator simulates the reversed select like the forward one. The case written for it found a real fault in the count (an old DONE beside a counted ARM ended a new capture), the count gave way to the snapshot's ARM fields, and m27 left the table with its line, so it could not stay in the table as it was. m33 and m34 were drawn after it.
 22. The report table's move to a divided clock needs a generated-clock constraint in the ASIC flow, which is not in this repository.
